@@ -1,0 +1,94 @@
+Numerics
+========
+
+The RTL and the NumPy model compute exactly the integer operations below, so they agree bit for bit. Two helpers are used throughout.
+
+* ``rs(v, n)`` is ``floor((v + 2^(n-1)) / 2^n)`` for ``n > 0``, which rounds half up (``-2.5`` gives ``-2``).
+* ``sat(v, w)`` clamps ``v`` to the ``w``-bit two's complement range ``[-2^(w-1), 2^(w-1) - 1]``.
+
+Complex values are pairs of integers, and every product below is exact before it is rounded.
+
+Formats
+-------
+
+========================= ========================= ==========================================
+Quantity                  Format                    Scale
+========================= ========================= ==========================================
+RE, I and Q               12-bit two's complement   1.0 = 512 (unit-power constellation)
+SINR                      16-bit unsigned           1.0 = 256, linear
+llr_scale                 8-bit unsigned            1.0 = 16
+IDFT internal value       18-bit two's complement   input RE times 32, then scaled per stage
+IDFT constants            integers, 1.0 = 32,768    nearest integer to 32,768 cos and sin
+LLR                       5-bit two's complement    -15 to +15, positive means bit 0
+========================= ========================= ==========================================
+
+IDFT
+----
+
+A transform-precoded UE sends ``M = 12 x prb_count`` samples per data symbol, and ``M = 2^p x 3^q x 5^c`` with ``p >= 2`` and ``q >= 1``. The receiver computes ``X[k] = sum_n x[n] exp(+j 2 pi n k / M)`` as a prime-factor transform over the three coprime factors ``N1 = 2^p``, ``N2 = 3^q`` and ``N3 = 5^c``, so twiddle factors appear only inside a factor.
+
+Input map
+~~~~~~~~~
+
+Each input RE is multiplied by 32 and placed in a three-dimensional array ``A[n1][n2][n3] = 32 x[(n1 M/N1 + n2 M/N2 + n3 M/N3) mod M]``.
+
+Stages
+~~~~~~
+
+The stages run in this fixed order: ``floor(p / 2)`` radix-4 stages along dimension 1, one radix-2 stage along dimension 1 when ``p`` is odd, ``q`` radix-3 stages along dimension 2, and ``c`` radix-5 stages along dimension 3. That is at most 7 stages for the allowed lengths. Every stage is a decimation-in-frequency stage along its own dimension.
+
+A stage of radix ``r`` works on sub-sequences of the current length ``Ncur`` along its dimension (``Ncur`` is the dimension's size at its first stage and is divided by ``r`` after each stage). With ``L = Ncur / r``, for every sub-sequence and every ``n`` in ``0 .. L-1`` it takes ``a_m = A[n + m L]`` for ``m = 0 .. r-1`` (positions along the dimension, relative to the sub-sequence) and forms
+
+* ``b_k = sat(rs(sum_m a_m C_r[(k m) mod r], 15 + s_r), 18)`` for ``k = 0 .. r-1``,
+* ``t_k = sat(rs(b_k T(Ncur, n k), 15), 18)`` when ``Ncur > r``, and ``t_k = b_k`` in the last stage of the dimension,
+
+and writes ``t_k`` back at position ``n + k L``. The real and imaginary parts are rounded and saturated separately.
+
+=========== ============================================================ =====
+Radix ``r`` ``C_r[m]`` (real, imaginary)                                 s_r
+=========== ============================================================ =====
+2           (32768, 0), (-32768, 0)                                      1
+3           (32768, 0), (-16384, 28378), (-16384, -28378)                 1
+4           (32768, 0), (0, 32768), (-32768, 0), (0, -32768)             2
+5           (32768, 0), (10126, 31164), (-26510, 19261), (-26510, -19261), (10126, -31164)   2
+=========== ============================================================ =====
+
+``C_r[m]`` is the nearest integer to ``32768 exp(+j 2 pi m / r)``. The twiddle is ``T(Ncur, e) = W_B[(e x B / Ncur) mod B]`` with one table per dimension, ``B = 1024`` for dimension 1, ``729`` for dimension 2 and ``125`` for dimension 3, and ``W_B[i]`` the nearest integers to ``32768 cos(2 pi i / B)`` and ``32768 sin(2 pi i / B)``. No entry of these tables falls on a half.
+
+Output map
+~~~~~~~~~~
+
+After the last stage the value at position ``i_d`` along dimension ``d`` belongs to frequency ``k_d``, where the digits of ``i_d`` in the mixed radix of that dimension's stages (first stage most significant) are the digits of ``k_d`` with the first stage least significant. The output index is the ``k`` in ``0 .. M-1`` with ``k mod N1 = k1``, ``k mod N2 = k2`` and ``k mod N3 = k3``.
+
+Each output value ``y[k]`` is scaled back to the RE format with ``out[k] = sat(rs(y[k] G_M, 16), 12)``, where ``S`` is the sum of ``s_r`` over the transform's stages and ``G_M`` is the nearest integer to ``2^16 x 2^S / (32 sqrt(M))``. The output therefore has the unit-power scale of the input, because the inverse of transform precoding includes ``1 / sqrt(M)``.
+
+The model reports the error of every length against ``numpy.fft`` in double precision on the same input, as the ratio of signal power to error power. The specification requires at least 45 dB at every length.
+
+PTRS samples and sample index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output samples are taken in natural order ``k = 0 .. M-1``. Samples at the PTRS positions of a kind 4 descriptor are removed, and the rest receive consecutive codeword indices that continue across the UE's data symbols of the slot.
+
+Effective SINR of a transform-precoded symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample of a transform-precoded symbol uses one SINR, the smallest SINR item of the frame. The smallest value is used because an IDFT output sample spreads over every subcarrier, and a faded PRB lowers the reliability of every sample. It is a conservative estimate, so LLR magnitudes are never inflated.
+
+Soft demapper
+-------------
+
+For ``Qm`` of 2, 4, 6 and 8, each dimension carries ``Qm / 2`` bits on the levels ``a`` in ``{-(2^(Qm/2) - 1), ..., -1, 1, ..., 2^(Qm/2) - 1}`` with the Gray labels of TS 38.211 section 5.1, and the constellation is divided by ``sqrt(N)`` with ``N`` = 2, 10, 42 and 170. Bits ``b0, b2, ...`` are on I and ``b1, b3, ...`` on Q.
+
+1. Level domain, per dimension: ``u = rs(y K, 14)`` with ``K`` = 11585, 25905, 53090 and 106811 (the nearest integer to ``sqrt(N) x 2^13``), so ``u`` is in level units with 8 fractional bits.
+2. Per bit: ``a0`` is the level nearest to ``u / 256`` among the levels whose label has that bit 0, and ``a1`` the nearest among those with it 1. ``D = (a0 - a1)(2u - 256(a0 + a1))``, which is 256 times the difference of the squared distances. A tie between two candidates gives the same ``D``.
+3. Per PRB or symbol: ``G = min(262143, rs(sinr x llr_scale x R, 20))`` with ``R`` = 8388608, 1677722, 399458 and 98690 (the nearest integer to ``2^24 / N``).
+4. Per bit: ``LLR = clamp(rs(clamp(D, -131072, 131071) x G, 24), -15, 15)``.
+
+For pi/2-BPSK (``Qm = 1``, transform precoding only) the two dimensions are taken as QPSK (``N = 2``), giving ``D_I`` and ``D_Q``. The single LLR uses ``D = D_I + D_Q`` when the codeword index ``i`` is even and ``D = D_Q - D_I`` when it is odd, which removes the ``exp(j pi (i mod 2) / 2)`` rotation of TS 38.211 section 5.1.1. Steps 3 and 4 then use ``R`` for ``N = 2``.
+
+The SINR of a CP-OFDM RE is the SINR item of its PRB and layer.
+
+De-interleaving
+---------------
+
+A UE's data REs, in codeword order, fill its CBs in order. CB ``r`` takes ``E_r / Qm`` REs. RE ``j`` of the CB yields the LLRs of its bits ``i = 0 .. Qm-1``, which are bits ``f[i + j Qm]`` of the bit-interleaved sequence of TS 38.212 section 5.4.2.2. The CB is sent in the order of ``e``, so LLR position ``i E_r / Qm + j`` of the output frame holds the LLR of bit ``i`` of RE ``j``.
