@@ -31,6 +31,7 @@ package pusch_pkg;
   typedef logic [15:0]       sinr_t;       // linear, 1.0 = 256
   typedef logic signed [4:0] llr_t;        // -15 .. +15
   typedef logic [16:0]       cw_index_t;   // RE index in a UE's slot codeword
+  typedef logic [15:0]       timestamp_t;  // time base in 61.44 MHz cycles, wraps
 
   typedef enum logic [3:0] {
     QM_BPSK   = 4'd1,
@@ -117,6 +118,7 @@ package pusch_pkg;
     logic          eof;         // last entry of a frame, verdict valid
     logic          good;        // verdict with eof
     error_t        error;       // reason when not good
+    timestamp_t    timestamp;   // with eof: time base at the frame's last word
     frame_header_t header;
     re_t   [1:0]   re;          // re[0] is the earlier RE
     sinr_t [1:0]   sinr;        // SINR of each RE's PRB and layer
@@ -138,6 +140,7 @@ package pusch_pkg;
     logic          last;        // last entry of the frame's kept REs
     logic          token;       // verdict token, valid bits are 0
     logic          good;        // with token: 1 frame good, 0 abort the slot
+    timestamp_t    timestamp;   // with token: end of the frame
     // UE configuration, constant over the slot
     logic          transform_precoding;
     logic [3:0]    qm;
@@ -162,6 +165,7 @@ package pusch_pkg;
     logic          slot_start;
     logic          token;
     logic          good;
+    timestamp_t    timestamp;
     logic [3:0]    qm;
     logic [7:0]    llr_scale;
   } symbol_entry_t;
@@ -177,6 +181,7 @@ package pusch_pkg;
     logic                slot_start;
     logic                token;
     logic                good;
+    timestamp_t          timestamp;
     logic [3:0]          qm;
   } llr_entry_t;
 
@@ -187,8 +192,9 @@ package pusch_pkg;
     logic [7:0]  cb;
     stream_t     stream;
     logic [3:0]  qm;
-    logic        abort;
+    logic        aborted;
     logic [17:0] e;
+    timestamp_t  timestamp;     // end of the frame that completed the CB
   } cb_header_t;
 
 endpackage
