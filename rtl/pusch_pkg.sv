@@ -102,8 +102,11 @@ package pusch_pkg;
     logic [17:0] e_short;
   } ue_entry_t;
 
-  // Per-context configuration that the walker loads at the UE's first frame of a slot and the store reads.
+  // Per-context configuration. The walker loads every valid UE of a slot at the
+  // slot's first frame, and the store reads it.
   typedef struct packed {
+    logic        valid;
+    logic [3:0]  last_symbol;  // the UE's slot ends with this symbol's token
     logic [15:0] slot;
     logic        two_layers;
     logic [3:0]  qm;
@@ -125,9 +128,10 @@ package pusch_pkg;
   } rx_entry_t;
 
   // WALK TO CORE
-  // An entry carries up to two kept REs of one frame, or only a token. A token
-  // entry carries the frame's verdict, or a slot abort, behind all of the
-  // frame's REs.
+  // An entry carries up to two kept REs of one frame, or only a token. A good
+  // token follows the frame's REs on the frame's own path (IDFT or bypass). A
+  // slot abort is sent as two tokens with good = 0, one on each path, and the
+  // store acts on the second, so every token of an earlier frame has arrived.
   typedef struct packed {
     logic [1:0]    valid;       // valid[1] only with valid[0]
     re_t   [1:0]   re;
