@@ -157,7 +157,9 @@ package pusch_pkg;
   } walk_entry_t;
 
   // CORE, INTO THE DEMAPPER
-  // IDFT output and CP-OFDM bypass share this format.
+  // IDFT output and CP-OFDM bypass share this format. The layer demap writes
+  // CP-OFDM entries and their tokens in this format into the bypass buffer,
+  // which never refuses an entry (an overflow is an error, not a stall).
   typedef struct packed {
     logic [1:0]    valid;
     re_t   [1:0]   re;
