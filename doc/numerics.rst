@@ -81,7 +81,7 @@ For ``Qm`` of 2, 4, 6 and 8, each dimension carries ``Qm / 2`` bits on the level
 
 1. Level domain, per dimension: ``u = rs(y K, 14)`` with ``K`` = 11585, 25905, 53090 and 106811 (the nearest integer to ``sqrt(N) x 2^13``), so ``u`` is in level units with 8 fractional bits.
 2. Per bit: ``a0`` is the level nearest to ``u / 256`` among the levels whose label has that bit 0, and ``a1`` the nearest among those with it 1. ``D = (a0 - a1)(2u - 256(a0 + a1))``, which is 256 times the difference of the squared distances. A tie between two candidates gives the same ``D``.
-3. Per PRB or symbol: ``G = min(262143, rs(sinr x llr_scale x R, 20))`` with ``R`` = 8388608, 1677722, 399458 and 98690 (the nearest integer to ``2^24 / N``).
+3. Per PRB or symbol: ``G = min(131071, rs(sinr x llr_scale x R, 20))`` with ``R`` = 8388608, 1677722, 399458 and 98690 (the nearest integer to ``2^24 / N``).
 4. Per bit: ``LLR = clamp(rs(clamp(D, -131072, 131071) x G, 24), -15, 15)``.
 
 For pi/2-BPSK (``Qm = 1``, transform precoding only) the two dimensions are taken as QPSK (``N = 2``), giving ``D_I`` and ``D_Q``. The single LLR uses ``D = D_I + D_Q`` when the codeword index ``i`` is even and ``D = D_Q - D_I`` when it is odd, which removes the ``exp(j pi (i mod 2) / 2)`` rotation of TS 38.211 section 5.1.1. Steps 3 and 4 then use ``R`` for ``N = 2``.
