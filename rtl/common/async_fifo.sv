@@ -1,0 +1,173 @@
+// Dual-clock first-word fall-through FIFO with Gray-coded pointers.
+module async_fifo #(
+    parameter int WIDTH      = 8,
+    parameter int DEPTH_LOG2 = 4
+) (
+    input  logic                  write_clock,
+    input  logic                  write_reset,
+    input  logic                  write_enable,
+    input  logic [WIDTH-1:0]      write_data,
+    output logic                  full,
+    output logic [DEPTH_LOG2:0]   write_level,
+    input  logic                  read_clock,
+    input  logic                  read_reset,
+    input  logic                  read_enable,
+    output logic [WIDTH-1:0]      read_data,
+    output logic                  empty,
+    output logic [DEPTH_LOG2:0]   read_level
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index--)
+      result[bit_index] = result[bit_index+1] ^ value[bit_index];
+    return result;
+  endfunction
+
+  // RESET EXCHANGE
+  // A reset on either side clears both sides. Each side's registered reset
+  // asserts the other side's reset synchronizer, and each side then waits
+  // until it sees the other side running before it accepts a transfer.
+  logic write_reset_held;
+  logic read_reset_held;
+  logic write_peer_reset;
+  logic read_peer_reset;
+  logic write_clear;
+  logic read_clear;
+  logic write_running;
+  logic read_running;
+  logic write_peer_running;
+  logic read_peer_running;
+
+  always_ff @(posedge write_clock) write_reset_held <= write_reset;
+  always_ff @(posedge read_clock)  read_reset_held  <= read_reset;
+
+  reset_sync write_peer_reset_sync (
+      .clock    (write_clock),
+      .reset_in (read_reset_held),
+      .reset_out(write_peer_reset)
+  );
+
+  reset_sync read_peer_reset_sync (
+      .clock    (read_clock),
+      .reset_in (write_reset_held),
+      .reset_out(read_peer_reset)
+  );
+
+  assign write_clear = write_reset || write_reset_held || write_peer_reset;
+  assign read_clear  = read_reset || read_reset_held || read_peer_reset;
+
+  always_ff @(posedge write_clock) write_running <= !write_clear;
+  always_ff @(posedge read_clock)  read_running  <= !read_clear;
+
+  // Three stages, so the peer's pointer has passed its own synchronizer and
+  // decode register before the first transfer.
+  sync_bit #(
+      .STAGES(3)
+  ) write_peer_running_sync (
+      .clock   (write_clock),
+      .reset   (write_clear),
+      .data_in (read_running),
+      .data_out(write_peer_running)
+  );
+
+  sync_bit #(
+      .STAGES(3)
+  ) read_peer_running_sync (
+      .clock   (read_clock),
+      .reset   (read_clear),
+      .data_in (write_running),
+      .data_out(read_peer_running)
+  );
+
+  // STORAGE
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0] sync_read_word;
+
+  // POINTERS
+  pointer_t write_binary;
+  pointer_t write_gray;
+  pointer_t read_binary;
+  pointer_t read_gray;
+
+  // WRITE SIDE
+  pointer_t sync_read_gray [2];
+  pointer_t read_binary_seen;
+  pointer_t write_count;
+  logic     write_accept;
+
+  assign write_count  = write_binary - read_binary_seen;
+  assign full         = write_clear || !write_peer_running || write_count[DEPTH_LOG2];
+  assign write_level  = write_count;
+  assign write_accept = write_enable && !full;
+
+  always_ff @(posedge write_clock) begin
+    if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  // The Gray pointer is registered from the binary one a cycle after the
+  // write, so the entry is in memory before the read side can see it.
+  always_ff @(posedge write_clock) begin
+    if (write_clear) begin
+      write_binary      <= '0;
+      write_gray        <= '0;
+      sync_read_gray[0] <= '0;
+      sync_read_gray[1] <= '0;
+      read_binary_seen  <= '0;
+    end else begin
+      if (write_accept) write_binary <= write_binary + 1'b1;
+      write_gray        <= to_gray(write_binary);
+      sync_read_gray[0] <= read_gray;
+      sync_read_gray[1] <= sync_read_gray[0];
+      read_binary_seen  <= from_gray(sync_read_gray[1]);
+    end
+  end
+
+  // READ SIDE
+  pointer_t sync_write_gray [2];
+  pointer_t write_binary_seen;
+  pointer_t read_count;
+  logic     word_valid;
+  logic     pop;
+  logic     fetch;
+
+  assign read_count = write_binary_seen - read_binary;
+  assign empty      = !word_valid;
+  assign read_level = read_count + pointer_t'(word_valid);
+  assign read_data  = sync_read_word;
+  assign pop        = read_enable && word_valid;
+  assign fetch      = !read_clear && read_peer_running && (read_count != '0) && (!word_valid || pop);
+
+  always_ff @(posedge read_clock) begin
+    if (fetch) sync_read_word <= memory[read_binary[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (read_clear) begin
+      read_binary        <= '0;
+      read_gray          <= '0;
+      sync_write_gray[0] <= '0;
+      sync_write_gray[1] <= '0;
+      write_binary_seen  <= '0;
+      word_valid         <= 1'b0;
+    end else begin
+      if (fetch) read_binary <= read_binary + 1'b1;
+      if (fetch)    word_valid <= 1'b1;
+      else if (pop) word_valid <= 1'b0;
+      read_gray          <= to_gray(read_binary);
+      sync_write_gray[0] <= write_gray;
+      sync_write_gray[1] <= sync_write_gray[0];
+      write_binary_seen  <= from_gray(sync_write_gray[1]);
+    end
+  end
+
+endmodule
