@@ -1,3 +1,10 @@
+rtl/pusch_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bit.sv
+rtl/common/pulse_sync.sv
+rtl/common/gray_sync.sv
+rtl/common/handshake_sync.sv
+rtl/common/async_fifo.sv
 rtl/top/clock_plls.sv
 rtl/top/rx_phy.sv
 rtl/top/tx_phy.sv
