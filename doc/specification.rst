@@ -1,0 +1,299 @@
+Specification
+=============
+
+pothole-pusch turns the equalized REs of up to 16 UEs into de-interleaved 5-bit LLRs, one output frame per code block (CB). Two layers of a 273-PRB, 30 kHz carrier arrive at 2 x 3,276 x 14 x 2,000 = 183.456 M RE/s. The device is an LFE5U-85F-8BG381 (83,640 LUT4, 208 EBR, 156 MULT18X18D). Formats at the pins and registers are in the interface note, the fixed-point arithmetic in the numerics note, and balls, banks and I/O standards in the pin plan. This note gives the units, the rules that decide what the image does when things go wrong, and the arithmetic behind every buffer and margin.
+
+Units and clocks
+----------------
+
+======================================= ============ =============================================
+Unit                                    Clock        Rate it must hold
+======================================= ============ =============================================
+LVDS receive, deskew, deframe           rx 138.24    one 44-bit link word per cycle
+RX FIFO                                 rx to walk   1,024 entries of 2 REs
+Tables, mask walker, RE extraction      walk 92.16   2 REs per cycle, no bubble
+Layer demap, index, bypass buffer       core 122.88  2 REs per cycle
+IDFT                                    core 122.88  2 samples per cycle, any order of lengths
+Soft demapper                           core 122.88  2 REs per cycle
+LLR FIFO                                core to walk 1,024 entries of 2 REs
+Page allocator, store write             walk 92.16   2 REs per cycle, no bubble
+Store read, TX framing                  tx 138.24    one 72-bit word (14 LLRs) per cycle
+SPI shift register                      sck          up to 30 MHz
+Registers, counters, time base          ctrl 61.44   one SPI word per 32 SCK periods
+======================================= ============ =============================================
+
+The core PLL (VCO 737.28 MHz from the 30.72 MHz reference) gives core (divide 6), walk (divide 8) and ctrl (divide 12). The TX PLL (VCO 552.96 MHz) gives the 276.48 MHz edge clock, and a CLKDIVF divides it to tx. The rx edge clock is the forwarded clock of the input link and a CLKDIVF divides it to rx. A port in the rx or tx domain is clocked by the CLKDIVF output itself.
+
+Data path
+---------
+
+Each input frame carries one UE's REs of one symbol. The deframer strips sync, header, SINR items and trailer, and writes two REs of one PRB per RX FIFO entry with their SINR items attached. The frame's verdict (CRC, item count, sequence) rides on the frame's last entry, because the deframer holds that entry back for the two trailer words.
+
+The walker reads one entry per walk cycle. It selects the committed table bank for the frame's slot, builds each PRB's skip mask one PRB ahead and compacts the kept REs into a dense per-UE stream. CP-OFDM REs go to the bypass buffer and transform-precoded REs go to the IDFT. The layer demap stage tags every RE with slot parity, UE and symbol, and gives a CP-OFDM RE its codeword index. A transform-precoded sample gets its codeword index at the IDFT output, after the PTRS samples of a kind 4 descriptor are removed.
+
+The IDFT output and the bypass buffer merge ahead of the soft demapper. IDFT output has priority, and the bypass buffer is read only while the LLR FIFO holds fewer than 128 REs. The demapper writes Qm LLRs per RE into the LLR FIFO, and the store writes them into pages at 2 REs per walk cycle. A CB is released to the tx side when its last RE is written and the verdict of the frame holding that RE is good. The tx side reads released CBs row by row at 14 LLRs per cycle and returns each page after its last read.
+
+Walker
+------
+
+At 92.16 MHz a 500 us slot has 46,080 walk cycles. A full slot has 2 x 3,276 x 14 = 91,728 REs, which the walker takes at 2 per cycle in 45,864 cycles. That leaves 216 cycles. The sender's clock may run 100 ppm fast against ours, so its slot can be 4.6 cycles shorter, and 211 spare cycles remain.
+
+A slot carries up to 16 x 14 = 224 frames. One lost cycle per frame (224) is more than the 211 spare cycles, so the walker takes no bubble at a frame, UE, PRB or symbol boundary. Every frame holds 12 x NL x PRBs REs, an even number, so an entry never straddles two frames. SINR items, headers and verdicts take no walker cycle.
+
+Store write
+-----------
+
+Only data REs reach the store. With DMRS at symbol 2 alone, symbols 3 to 13 of slot n and 0 to 1 of slot n+1 are 13 data symbols in a row. They last 13 x 3,291.43 = 42,788.6 walk cycles, or 42,784.3 with the sender 100 ppm fast, and hold 13 x 6,552 = 85,176 REs that the store writes in 42,588 cycles. The margin is 196 cycles (0.46%), so the store write and the page allocator take no bubble, and the store takes two REs of different CBs in one cycle.
+
+Verdict tokens travel as their own entries in the walk-to-core and LLR FIFOs (the internal stream types of the RTL package). With 16 frames per symbol the 13-symbol run carries 208 tokens, which is 12 cycles more than the margin. The store then falls 24 REs behind and recovers them in the next DMRS symbol, which leaves 3,291 cycles idle. The cost is 0.13 us on a CB that completes at the end of the run. We accept it rather than widen the entries.
+
+RX FIFO and the sender's pacing
+-------------------------------
+
+The input link moves 44 bits per rx cycle. Items are 24 bits, so 6 cycles carry 11 items, and the link carries 138.24 x 11 / 6 = 253.44 M items/s. A PRB is 13 items per layer, 12 of them REs, so a frame delivers REs at up to 253.44 x 12 / 13 = 233.94 M RE/s. The walker takes 2 x 92.16 = 184.32 M RE/s. The 4.40 Gb/s of the requirements counts RE bits only, and with one SINR item per 12 REs the payload is 183.456 M x 26 = 4.77 Gb/s of the 6.08 Gb/s link.
+
+The budgets here assume that the sender starts the frames of a symbol no earlier than one symbol period (4,937 rx cycles, 35.71 us) after it started those of the previous symbol, and sends a symbol's frames back to back. The worst symbol is a single 6,552-RE frame. Its payload is ceil(273 x 26 x 24 / 44) = 3,872 words (28.01 us), and the walker starts 4 words after the frame starts, so at the last RE the FIFO holds 6,552 - 184.32 x (28.01 - 0.03) = 1,395 REs. They leave in 1,395 / 184.32 = 7.6 us. The walker needs 6,552 / 184.32 = 35.55 us for the symbol, which is less than the 35.71 us period (35.70 us with the sender 100 ppm fast), so a symbol never starts on a FIFO left over from the last one.
+
+The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18.
+
+Note that the credit rule of the interface note allows more. Its credit is capped at 6,552 REs and refills at 183.5 M RE/s, and frames of 408 REs start whenever 408 credits are left. A sender that has saved a full credit can therefore run at line rate for 6,552 / (233.94 - 183.47) = 130 us, which fills the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delays the last RE by 35 us. That breaks the HARQ bound below, so the pacing rule must add the symbol spacing above.
+
+IDFT
+----
+
+A symbol carries at most 6,552 transform-precoded samples over both layers (for example 3,240 and 36 on each layer). At 2 samples per core cycle that is 3,276 of the 4,388.6 core cycles of a symbol (74.6%). The mixed orders are the budget's test cases:
+
+========================== ======= ============== ===========================
+Order in one symbol        Samples Cycles         Cycles if short ones wait
+========================== ======= ============== ===========================
+3,240, 36, 3,240, 36       6,552   3,276 (74.6%)  6,480 (148%)
+2,880, 384, 2,880, 384     6,528   3,264 (74.4%)  5,760 (131%)
+========================== ======= ============== ===========================
+
+The last column adds (N_long - N_short) / 2 cycles per pair, which a delay-feedback pipeline costs when a short transform may not start until a long one has left. The IDFT therefore never stalls its input. A short transform that finishes behind a long one waits at the output, and that wait is latency only. While a 3,240-point transform drains (1,620 cycles), at most 1,620 x 184.32 / 122.88 = 2,430 samples of shorter transforms can arrive, which bounds the output wait buffer.
+
+We budget the IDFT latency at M core cycles from a transform's last input sample to its last output sample, which is 26.4 us for M = 3,240. A transform that waits behind a longer one finishes at most N_short / 2 cycles after it, so the bound stays 26.4 us plus 0.15 us.
+
+From transform precoding to CP-OFDM
+-----------------------------------
+
+Slot n has two transform-precoded UEs, one per layer, each with M = 3,240 and data in symbol 13. Slot n+1 is full-band two-layer CP-OFDM with data in symbols 0 and 1 and DMRS in symbol 2. When the walker moves on to slot n+1, the IDFT still holds up to 5,670 samples of slot n, and the CP-OFDM REs arrive at the full walker rate. The store takes 184.32 M RE/s, only 0.47% more than the walker, so the backlog in front of the store does not shrink until symbol 2 of slot n+1 gives the store a symbol with no data.
+
+The backlog sits in the bypass buffer, because IDFT output has priority at the merge. A CP-OFDM RE queued behind the last sample of the second transform waits for:
+
+* the IDFT latency, 26.4 us;
+* the store writing the transform's output, which leaves the IDFT at 245.76 M/s and enters the store at 184.32 M/s, 3,240 / 184.32 - 3,240 / 245.76 = 4.4 us;
+* the 128 REs allowed into the LLR FIFO ahead of it, 0.7 us.
+
+That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the bypass buffer holds at least 2,903 entries of 2 REs. We size it at 3,072 entries (6,144 REs). Kept at the full 139-bit core entry that is 24 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) are kept once per frame, an entry is 72 bits (two REs and their SINR index) and the buffer is 12 EBR, with one more for the SINR items and frame fields. The resource table assumes the second form. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
+
+Output link
+-----------
+
+The output link carries 18 x 4 x 138.24 = 9.953 Gb/s, or 14 LLRs (70 bits) per word, which is 1.935 G LLR/s and 69,120 LLRs (4,937 words) per symbol period. A full data symbol at 256-QAM makes 6,552 x 8 = 52,416 LLRs, or 3,744 words (75.8%). Every CB adds 8 words (2 sync, 2 header, 2 trailer, 2 idle) and up to 13 unused LLR fields in its last word, so a symbol can complete up to (4,937 - 3,744) / 9 = 132 CBs before the link falls behind.
+
+HARQ latency
+------------
+
+We measure from the end of the last input frame of the completing symbol to the last bit of the CB's last payload word at the pins. The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
+
+================================= ============ ============ =========================================
+Part                              Class A      Class B      Source
+================================= ============ ============ =========================================
+RX FIFO drain                     7.6 us       7.6 us       1,395 REs at 184.32 M RE/s
+IDFT and store lag                0            31.5 us      from the case above
+Fixed pipeline                    2.0 us       2.0 us       assumed, measured in the full-rate run
+Release delay                     9.6 us       41.1 us
+Link time left                    50.4 us      18.9 us      60 us less the release delay
+Largest backlog                   6,967 words  2,612 words  link time x 138.24 MHz
+Largest E alone on the link       97,400       36,500       (backlog - 4) x 14, rounded down
+================================= ============ ============ =========================================
+
+A CB is in class B when its UE is transform-precoded, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline covers the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
+
+A single CB can miss the bound with an empty queue (M = 3,240, QPSK at the lowest rate and C = 1 give E = 84,240, which with its header is 6,022 words, over the class B backlog of 2,612). A symbol in which 16 UEs each complete a CB of E = 10,000 needs 16 x (715 + 8) = 11,568 words, over either backlog.
+
+The host scheduler keeps to this envelope, with W(s) the link words (ceil(E/14) + 8 per CB) of every CB that completes in symbol s:
+
+* every CB has ceil(E/14) + 4 words at most the backlog of its class;
+* W(s) is at most the backlog of the worst class among the CBs completing in s;
+* for every k of 1 or more, W(s - k) + ... + W(s) is at most that backlog plus 4,937 k - 4,050 words.
+
+Here 4,937 is the number of link words in a symbol period and 4,050 the longest symbol on the input link (16 frames of 17 two-layer PRBs take 4,032 words). The third rule covers a symbol whose CBs are released late and overlap those of the next. The rules are sufficient, not necessary, because they place every release at the end of its symbol. A full-load CP-OFDM slot at 256-QAM with one CB completing per symbol passes them (W is about 3,760, and two symbols make 7,520 against 6,967 + 887). A transform-precoded symbol at 256-QAM whose two UEs both complete a CB fails the second rule (2 x 1,860 = 3,720 words against 2,612), although the first UE's frame ends 14 us before the second and both CBs leave by about 55 us. The generator of the 200 full-rate slots keeps inside the envelope, and the testbench reports the worst latency of every run.
+
+The envelope uses the class A and B delays above, so it holds only under the sender's symbol spacing. Throttle cannot help the bound within a slot, because tables are written ahead of the air slot (see the throttle below).
+
+Store capacity, pages and throttle
+----------------------------------
+
+The store has 96 EBR of 512 words of 36 bits. A word holds 7 LLRs of one row of one CB, so the store holds 96 x 512 x 7 = 344,064 LLRs. A page is 64 words, which makes 768 pages. A tile is 7 REs of one CB, one word per row, so it is Qm words, and a page holds floor(64 / Qm) tiles (448 LLRs, or 420 at 64-QAM). A CB of E LLRs takes ceil(ceil(E / (7 Qm)) / floor(64 / Qm)) pages, which is 23 pages for E = 10,000 at 256-QAM.
+
+An open CB holds the pages of the LLRs written so far. A released CB holds its pages until the last read of each. The link rules above keep the released CBs to at most 6,967 words, which is 97,538 LLRs or 233 pages at 420 LLRs, plus one partial page each. A CB with E under 2,000 is the only CB of its transport block, because LDPC segmentation with C > 1 needs B over 3,840 bits, which puts over 1,900 bits in each CB. So at most 32 such CBs (16 UEs, two slot parities) are queued, and the 6,967 words hold at most 6,967 / (143 + 8) = 46 larger ones. The queued CBs therefore hold at most 233 + 32 + 46 = 311 pages.
+
+The envelope adds a store rule: the open CBs of both slot parities take at most 384 pages in total, counting each CB at its full E. The peak occupancy inside the envelope is then 384 + 311 = 695 pages, and THROTTLE_HIGH is set to 696 so that the 200 full-rate slots never assert throttle. THROTTLE_LOW is set to 576, so that returning the pages of one large CB does not toggle it. The headroom above the high watermark is 72 pages (at least 30,240 LLRs).
+
+Throttle is asserted one register after the count reaches THROTTLE_HIGH. The host reads the tables of slots that are already granted, and we assume that it can shrink allocations from 4 slots after it sees throttle. Traffic outside the envelope that grows the store by more than 72 pages in those 4 slots exhausts the store before throttle has any effect, and the exhaustion rule below then applies. Throttle is a warning to the scheduler, not a guarantee.
+
+SPI
+---
+
+At 30 MHz a 500 us slot carries 15,000 SCK periods, or 1,875 bytes. A transaction costs 4 bytes (command and address), 5 for a read. The host writes one slot as follows:
+
+================================================= ======
+Transaction                                        Bytes
+================================================= ======
+16 UE entries, one write from bank offset 0x000    260
+128 mask descriptors, one write from 0x400         1,028
+COMMIT                                             8
+STICKY to LATENCY_WORST, one read of 6 words       29
+Total                                              1,325
+================================================= ======
+
+That is 71% of the slot (353 us). Every descriptor slot is written because an unused one must read as kind 0. The count already includes the 64 UCI descriptors of the upgrade, so the upgrade adds nothing. A base-image host that writes only 64 descriptors and one kind 0 after them would need 781 bytes, but that relies on the walker stopping at the first unused descriptor, which the interface note does not state.
+
+A register read has one turnaround byte, which gives the ctrl domain 8 SCK periods (267 ns, 16 ctrl cycles) to fetch the word before its first bit leaves on spi_miso.
+
+Resources
+---------
+
+================================= ======== ====== ====== ======== ====== ====== ==========================================
+Unit                              Required               Design
+--------------------------------- ---------------------- ---------------------- ------------------------------------------
+\                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
+================================= ======== ====== ====== ======== ====== ====== ==========================================
+LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      RX FIFO entry is 147 bits
+Tables, mask walker               5,200    8      0      5,200    8      0
+RE extraction, layer demap        2,400    4      0      2,700    17     0      bypass buffer, 6,144 REs
+IDFT                              11,500   16     56     12,500   30     64     seven stages per half, output wait buffer
+Soft demapper                     4,600    2      24     4,600    10     24     LLR FIFO, 1,024 x 131 bits
+Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
+LVDS transmit, framing            3,000    4      0      3,000    4      0
+Registers, slot timing, counters  2,400    2      0      2,400    2      0
+Upgrade: UCI planes               4,100    8      0      4,100    8      0
+Total                             45,500   144    80     47,400   184    88
+Share of the LFE5U-85F                                   57%      88%    56%
+================================= ======== ====== ====== ======== ====== ====== ==========================================
+
+The design's LUT figures are the required estimates plus our own estimates of the additions. They are neither padded nor cut, and synthesis replaces them.
+
+Clock crossings
+---------------
+
+Every crossing below has its synchronizer in the RTL. nextpnr has no working false-path or max-delay constraint, so the release run reads each crossing's routed delay from the routed timing report and checks it against the bound. The bound is on the slowest bit of the path from the source register to the first synchronizer flop.
+
+===================================== ============ ================================================ ==========
+What crosses                          From, to     Synchronizer                                     Bound
+===================================== ============ ================================================ ==========
+REs, SINR, headers, verdicts          rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
+rx clock alive                        rx, walk     toggle, 2 flops, timeout in walk                 10.85 ns
+kept REs, context, tokens             walk, core   async FIFO, Gray pointers                        8.13 ns
+LLRs, indices, tokens                 core, walk   async FIFO, Gray pointers                        8.13 ns
+store data                            walk, tx     dual-clock EBR, read only after the CB's entry   none
+completed CB descriptors              walk, tx     async FIFO, Gray pointers                        7.23 ns
+freed pages                           tx, walk     async FIFO, Gray pointers                        7.23 ns
+table banks                           ctrl, walk   dual-clock EBR, banks in use refuse writes       none
+bank commit                           ctrl, walk   req/ack handshake, data held until ack           10.85 ns
+SPI words, write                      sck, ctrl    toggle with held 32-bit word                     16.28 ns
+SPI words, read                       ctrl, sck    held word loaded during the turnaround byte      16.67 ns
+configuration, domain resets          ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
+counters, errors, log entries         all, ctrl    snapshot by req/ack in the counting domain       16.28 ns
+throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
+time base                             ctrl, rx, tx Gray code, 2 flops                               7.23 ns
+PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none
+===================================== ============ ================================================ ==========
+
+A Gray pointer bound is the smaller of the two clock periods, so that every bit of a pointer settles within one sampling period and the synchronizer never sees two steps at once. A handshake bound is one destination period, because the data is held from before the request until after the acknowledge. The dual-clock EBR crossings have no routed path between the clocks. The store is safe because the tx side reads a page only after its completion descriptor has crossed the completion FIFO (at least 10.85 + 2 x 7.23 ns after the last write), and the walk side reuses a page only after its entry has crossed the freed-page FIFO.
+
+Resets and clock loss
+---------------------
+
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+
+======== ====================================================================================================
+Domain   A reset of this domain alone, in mid-traffic
+======== ====================================================================================================
+rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
+core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. Frames are accepted from the next slot.
+tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
+ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
+======== ====================================================================================================
+
+The list of CBs that need abort frames (every CB that holds pages) is kept in a walk-domain memory whose valid flags only reset_n clears, so that a store group reset from either side can still name them. An abort frame for a CB aborted in this way carries the fields of its header.
+
+A lost rx clock holds rx in reset, with an asynchronous assert and a synchronous release when the clock returns. The walker sees the toggle synchronizer stop and drops the open slot as above.
+
+A lock loss of the TX PLL resets tx and the store group. A lock loss of the core PLL resets core, walk and ctrl. These survive it, because they are cleared only by reset_n or CONTROL bit 8:
+
+* STICKY bits 0 and 1, which are set asynchronously by the loss of lock;
+* the PLL lock-loss counter and every other counter;
+* the error log.
+
+The committed tables are lost with a core PLL lock loss, so the first slots after it are dropped as having no table until the host writes them again.
+
+Errors, verdicts and slot drops
+-------------------------------
+
+A frame is longer than the RX FIFO, so the walker works on its REs before its trailer is checked. The verdict travels behind the frame's last RE as a token through the walker, core and the LLR FIFO. A completed CB is released only after the verdict of the frame that holds its last RE. A bad verdict drops the rest of the slot.
+
+======================================================== ===================================================================
+Event                                                     Action
+======================================================== ===================================================================
+CRC, length or sequence error, or a frame with no table   drop the rest of the slot, abort its open and unreleased CBs, log
+RX FIFO overflow, lost rx clock, alignment loss           the same
+frame of slot n+1 while slot n still expects a frame      abort slot n's open and unreleased CBs, accept the frame
+expected frame missing, no later frame                    abort slot n's open and unreleased CBs at the timeout, log code 7
+no free page                                              see page exhaustion below
+more data REs than the CBs need, or fewer                 allocation mismatch, drop the extra REs or abort the last CB
+======================================================== ===================================================================
+
+A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
+
+The walker derives the expected frames of a slot from its table: one frame per valid UE for every symbol from first_symbol to first_symbol + symbol_count - 1, in UE order within a symbol. When the last expected frame has been accepted the slot is closed. A symbol in which no UE has a frame carries nothing on the link, so the timeout counts from the last accepted frame of symbol s to the next expected frame of symbol s', and fires after (s' - s + 2) symbol periods of 3,291 walk cycles. For the next UE in the same symbol that is 6,583 walk cycles (71.4 us). The interface note states a flat 71.4 us, which drops a valid slot whose UEs leave symbols empty. Its where-requests-meet table needs the rule above.
+
+A missing last frame of slot n is normally found by the first frame of slot n+1, which is accepted as usual, and only slot n's open and unreleased CBs are aborted. CBs of slot n that completed in earlier, good frames are released as usual.
+
+Page exhaustion
+~~~~~~~~~~~~~~~
+
+When a CB needs a page and none is free, the store aborts every open CB of that slot at once, returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave. The next slot starts with the returned pages.
+
+For example, 16 UEs of 17 PRBs each, two layers, 256-QAM and C = 1 give E = 13 x 17 x 12 x 2 x 8 = 42,432, which is 95 pages a CB and 1,520 pages in all, against 768. The 16 open CBs reach the free pages about 6 symbols into the slot, and the slot is lost. That traffic is outside the envelope (1,520 pages against 384).
+
+UCI upgrade
+-----------
+
+HARQ-ACK and the two CSI parts are placed by descriptors of kinds 5 to 8, which give a count and a spacing per symbol. The walker keeps the counters nested, in this order per UE and symbol:
+
+1. The HARQ-ACK reserved set (kind 5) is placed over the REs left after DMRS, PTRS and reserved REs.
+2. CSI part 1 (kind 7) is placed over those REs less the reserved set.
+3. CSI part 2 (kind 8) is placed over the REs left after CSI part 1, the reserved set included.
+4. Data takes the rest, the reserved set included.
+5. HARQ-ACK (kind 6) is placed over the reserved set when the UE-symbol has a kind 5 descriptor. Each HARQ-ACK RE is copied to the HARQ-ACK stream, and the stream that owns it (CSI part 2 or data) gets Qm zero LLRs at the same index.
+
+The reserved set is therefore a placement set and not a stream. Only its HARQ-ACK REs leave as HARQ-ACK, and the rest of the set stays in CSI part 2 or data. Without a kind 5 descriptor, HARQ-ACK of more than two bits is rate-matched: kind 6 is placed first over the available REs, and the other kinds count around it.
+
+A transform-precoded UE has its UCI multiplexed before the DFT, so its UCI REs are samples of the IDFT output. For such a UE the same counters run in core, on the sample index after the IDFT and after PTRS removal, where the codeword index is assigned. The walker passes every data-symbol sample of that UE to the IDFT.
+
+A completed UCI stream leaves ahead of every data CB still queued, and no data CB waits for its UE's UCI. The requirement's "sent ahead of the data" read as "every UCI stream of a UE before its data" contradicts the 60 us bound: with DMRS at symbol 2, HARQ-ACK starts in symbol 3, so a data CB that completes in symbol 0 would wait at least 3 symbol periods (107 us). We keep the 60 us bound and read "ahead" as link priority.
+
+Figures that contradict
+-----------------------
+
+Where two of the customer's figures contradict each other we keep the external one and record the arithmetic.
+
+* The output link has 18 data pairs and a forwarded clock on the right side, 19 pairs. The right side of the CABGA381 has 17 A/B pairs with a true LVDS driver (9 in bank 2 and 8 in bank 3), so 19 - 17 = 2 outputs use emulated LVDS (LVDS25E) on C/D pairs. tx_clk stays on a true pair, and lanes 16 and 17 are emulated. Each lane runs at 552.96 Mb/s. The pin plan takes the LVDS25E switching limit from the ECP5 data sheet as an assumed figure and states whether 552.96 Mb/s holds. Where it does not, lanes 16 and 17 miss the specification's rate, and we report that rather than move a lane.
+* The UCI streams "sent ahead of the data" and the 60 us bound, as above.
+* Every transform-precoding length and modulation order is allowed, and every CB must leave within 60 us. Some allowed allocations cannot do both (M = 3,240, QPSK, C = 1 gives E = 84,240, which needs 43.5 us of link time after a class B release delay of 41.1 us). We keep the 60 us bound, and the host keeps E inside the envelope.
+
+Assumptions
+-----------
+
+These inputs are not from the customer and are checked only as stated:
+
+* the sender keeps the symbol spacing of 4,937 rx cycles and sends a symbol within its own period;
+* the sender's clock runs within 100 ppm of ours;
+* the IDFT latency is at most M core cycles from the last input sample to the last output sample;
+* the fixed pipeline adds at most 2 us;
+* the host can change allocations 4 slots after it sees throttle;
+* the LVDS25E limit, from the pin plan.
