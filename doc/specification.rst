@@ -1,7 +1,7 @@
 Specification
 =============
 
-pothole-pusch turns the equalized REs of up to 16 UEs into de-interleaved 5-bit LLRs, one output frame per code block (CB). Two layers of a 273-PRB, 30 kHz carrier arrive at 2 x 3,276 x 14 x 2,000 = 183.456 M RE/s. The device is an LFE5U-85F-8BG381 (83,640 LUT4, 208 EBR, 156 MULT18X18D). Formats at the pins and registers are in the interface note, the fixed-point arithmetic in the numerics note, and balls, banks and I/O standards in the pin plan. This note gives the units, the rules that decide what the image does when things go wrong, and the arithmetic behind every buffer and margin.
+pothole-pusch turns the equalized REs of up to 16 UEs into de-interleaved 5-bit LLRs, one output frame per code block (CB). Two layers of a 273-PRB, 30 kHz carrier arrive at 2 x 3,276 x 14 x 2,000 = 183.456 M RE/s. The device is an LFE5U-85F-8BG381 (83,640 LUT4, 208 EBR, 156 MULT18X18D). Formats at the pins and registers are in the interface note, the fixed-point arithmetic in the numerics note, and balls, banks and I/O standards in the pin plan.
 
 Units and clocks
 ----------------
@@ -95,7 +95,7 @@ The output link carries 18 x 4 x 138.24 = 9.953 Gb/s, or 14 LLRs (70 bits) per w
 HARQ latency
 ------------
 
-We measure from the end of the last input frame of the completing symbol to the last bit of the CB's last payload word at the pins. The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
+We measure from the end of the input frame that holds the CB's last RE to the last bit of the CB's last payload word at the pins. That frame never ends after the completing symbol, so the measure is stricter than the requirement, and it is the one the device records (the frame's end time rides with its verdict token). The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
 
 ================================= ============ ============ =========================================
 Part                              Class A      Class B      Source
@@ -117,9 +117,10 @@ The host scheduler keeps to this envelope, with W(s) the link words (ceil(E/14) 
 
 * every CB has ceil(E/14) + 4 words at most the backlog of its class;
 * W(s) is at most the backlog of the worst class among the CBs completing in s;
-* for every k of 1 or more, W(s - k) + ... + W(s) is at most that backlog plus 4,937 k - 4,050 words.
+* for every k of 1 or more, W(s - k) + ... + W(s) is at most that backlog plus 4,937 k - 4,050 words;
+* where symbol s holds class B CBs, W(s + 1) is added to W(s) in both sums, because CP-OFDM CBs of the next symbol can pass the IDFT's output at the merge and be released first.
 
-Here 4,937 is the number of link words in a symbol period and 4,050 the longest symbol on the input link (16 frames of 17 two-layer PRBs take 4,032 words). The third rule covers a symbol whose CBs are released late and overlap those of the next. The rules are sufficient, not necessary, because they place every release at the end of its symbol. A full-load CP-OFDM slot at 256-QAM with one CB completing per symbol passes them (W is about 3,760, and two symbols make 7,520 against 6,967 + 887). A transform-precoded symbol at 256-QAM whose two UEs both complete a CB fails the second rule (2 x 1,860 = 3,720 words against 2,612), although the first UE's frame ends 14 us before the second and both CBs leave by about 55 us. The generator of the 200 full-rate slots keeps inside the envelope, and the testbench reports the worst latency of every run.
+Here 4,937 is the number of link words in a symbol period and 4,050 the longest symbol on the input link (16 frames of 17 two-layer PRBs take 4,032 words). The third rule covers a symbol whose CBs are released late and overlap those of the next. It follows from the spacing rule, because any frame of symbol s ends at least k x 35.71 - 29.3 us after the last frame of symbol s - k. A CB of symbol s + 2 cannot pass the IDFT, because its REs reach the merge at least 71.4 us after symbol s started and the IDFT has emitted symbol s by 63.5 us. The rules are sufficient, not necessary, because they place every release at its latest time. A full-load CP-OFDM slot at 256-QAM with one CB completing per symbol passes them (W is about 3,760, and two symbols make 7,520 against 6,967 + 887). A transform-precoded symbol at 256-QAM whose two UEs both complete a CB fails the second rule (2 x 1,860 = 3,720 words against 2,612), although the first UE's frame ends 14 us before the second and both CBs leave by about 55 us. The generator of the 200 full-rate slots keeps inside the envelope, and the testbench reports the worst latency of every run.
 
 The envelope uses the class A and B delays above, so it holds only under the sender's symbol spacing. Throttle cannot help the bound within a slot, because tables are written ahead of the air slot (see the throttle below).
 
@@ -130,9 +131,9 @@ The store has 96 EBR of 512 words of 36 bits. A word holds 7 LLRs of one row of 
 
 An open CB holds the pages of the LLRs written so far. A released CB holds its pages until the last read of each. The link rules above keep the released CBs to at most 6,967 words, which is 97,538 LLRs or 233 pages at 420 LLRs, plus one partial page each. A CB with E under 2,000 is the only CB of its transport block, because LDPC segmentation with C > 1 needs B over 3,840 bits, which puts over 1,900 bits in each CB. So at most 32 such CBs (16 UEs, two slot parities) are queued, and the 6,967 words hold at most 6,967 / (143 + 8) = 46 larger ones. The queued CBs therefore hold at most 233 + 32 + 46 = 311 pages.
 
-The envelope adds a store rule: the open CBs of both slot parities take at most 384 pages in total, counting each CB at its full E. The peak occupancy inside the envelope is then 384 + 311 = 695 pages, and THROTTLE_HIGH is set to 696 so that the 200 full-rate slots never assert throttle. THROTTLE_LOW is set to 576, so that returning the pages of one large CB does not toggle it. The headroom above the high watermark is 72 pages (at least 30,240 LLRs).
+The envelope adds a store rule: the open CBs of both slot parities take at most 384 pages in total, counting each CB at its full E. That allows, for example, 16 open CBs of 24 pages (E up to 10,752 at 256-QAM) or 32 of 12 pages (E up to 5,376). The peak occupancy inside the envelope is then 384 + 311 = 695 pages, and THROTTLE_HIGH is set to 696 so that the 200 full-rate slots never assert throttle. THROTTLE_LOW is set to 576, so that returning the pages of one large CB does not toggle it. The headroom above the high watermark is 72 pages (at least 30,240 LLRs).
 
-Throttle is asserted one register after the count reaches THROTTLE_HIGH. The host reads the tables of slots that are already granted, and we assume that it can shrink allocations from 4 slots after it sees throttle. Traffic outside the envelope that grows the store by more than 72 pages in those 4 slots exhausts the store before throttle has any effect, and the exhaustion rule below then applies. Throttle is a warning to the scheduler, not a guarantee.
+Throttle is asserted one register after the count reaches THROTTLE_HIGH. Grants and tables are issued ahead of the air slot, and we assume that the host can shrink allocations from the fourth slot after it sees throttle. Traffic outside the envelope that grows the store by more than 72 pages in those 4 slots exhausts the store before throttle has any effect, and the exhaustion rule below then applies. Throttle is a warning to the scheduler, not a guarantee.
 
 SPI
 ---
