@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. Each finding below was shown with a worked case, and the plan was changed for every one that has a fix. The arithmetic behind the figures is in the specification. A covering test marked "not yet written" is still owed, and this table changes as the tests land.
+Every finding below is a fault in the plan, shown with a worked case and listed with its fix or the reason for none. Findings 1 to 12 came from the review of the plan by reviewers who had no part in it, and finding 13 from the pin data while the plan was drafted. Findings 14 to 22 are further faults found against the plan. The arithmetic behind the figures is in the specification. A test marked "not yet written" is still owed, and the table is updated as tests land.
 
 Findings
 --------
@@ -14,7 +14,7 @@ Findings
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
    * - 1
      - A reset of tx alone during a drain strands the pages of every queued and half-read CB, and about four such resets empty the free list. A reset of walk alone rebuilds the free list while tx still reads a CB, so new CBs overwrite its pages and it leaves with wrong LLRs under a good CRC.
      - high

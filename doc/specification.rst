@@ -77,7 +77,7 @@ We budget the IDFT latency at M core cycles from a transform's last input sample
 From transform precoding to CP-OFDM
 -----------------------------------
 
-Slot n has two transform-precoded UEs, one per layer, each with M = 3,240 and data in symbol 13. Slot n+1 is full-band two-layer CP-OFDM with data in symbols 0 and 1 and DMRS in symbol 2. When the walker moves on to slot n+1, the IDFT still holds up to 5,670 samples of slot n, and the CP-OFDM REs arrive at the full walker rate. The store takes 184.32 M RE/s, only 0.47% more than the walker, so the backlog in front of the store does not shrink until symbol 2 of slot n+1 gives the store a symbol with no data.
+Slot n has two transform-precoded UEs, one per layer, each with M = 3,240 and data in symbol 13. Slot n+1 is full-band two-layer CP-OFDM with data in symbols 0 and 1 and DMRS in symbol 2. When the walker moves on to slot n+1, the IDFT still holds about 5,400 samples of slot n (the whole second transform and the part of the first that it has not emitted), and the CP-OFDM REs arrive at the full walker rate. The store takes 184.32 M RE/s, only 0.47% more than the walker, so the backlog in front of the store does not shrink until symbol 2 of slot n+1 gives the store a symbol with no data.
 
 The backlog sits in the bypass buffer, because IDFT output has priority at the merge. A CP-OFDM RE queued behind the last sample of the second transform waits for:
 
@@ -109,7 +109,7 @@ Largest backlog                   6,967 words  2,612 words  link time x 138.24 M
 Largest E alone on the link       97,400       36,500       (backlog - 4) x 14, rounded down
 ================================= ============ ============ =========================================
 
-A CB is in class B when its UE is transform-precoded, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline covers the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
+A CB is in class B when its UE is transform-precoded, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline includes the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
 
 A single CB can miss the bound with an empty queue (M = 3,240, QPSK at the lowest rate and C = 1 give E = 84,240, which with its header is 6,022 words, over the class B backlog of 2,612). A symbol in which 16 UEs each complete a CB of E = 10,000 needs 16 x (715 + 8) = 11,568 words, over either backlog.
 
@@ -120,7 +120,7 @@ The host scheduler keeps to this envelope, with W(s) the link words (ceil(E/14) 
 * for every k of 1 or more, W(s - k) + ... + W(s) is at most that backlog plus 4,937 k - 4,050 words;
 * where symbol s holds class B CBs, W(s + 1) is added to W(s) in both sums, because CP-OFDM CBs of the next symbol can pass the IDFT's output at the merge and be released first.
 
-Here 4,937 is the number of link words in a symbol period and 4,050 the longest symbol on the input link (16 frames of 17 two-layer PRBs take 4,032 words). The third rule covers a symbol whose CBs are released late and overlap those of the next. It follows from the spacing rule, because any frame of symbol s ends at least k x 35.71 - 29.3 us after the last frame of symbol s - k. A CB of symbol s + 2 cannot pass the IDFT, because its REs reach the merge at least 71.4 us after symbol s started and the IDFT has emitted symbol s by 63.5 us. The rules are sufficient, not necessary, because they place every release at its latest time. A full-load CP-OFDM slot at 256-QAM with one CB completing per symbol passes them (W is about 3,760, and two symbols make 7,520 against 6,967 + 887). A transform-precoded symbol at 256-QAM whose two UEs both complete a CB fails the second rule (2 x 1,860 = 3,720 words against 2,612), although the first UE's frame ends 14 us before the second and both CBs leave by about 55 us. The generator of the 200 full-rate slots keeps inside the envelope, and the testbench reports the worst latency of every run.
+Here 4,937 is the number of link words in a symbol period and 4,050 the longest symbol on the input link (16 frames of 17 two-layer PRBs take 4,032 words). The third rule handles a symbol whose CBs are released late and overlap those of the next. It follows from the spacing rule, because any frame of symbol s ends at least k x 35.71 - 29.3 us after the last frame of symbol s - k. A CB of symbol s + 2 cannot pass the IDFT, because its REs reach the merge at least 71.4 us after symbol s started and the IDFT has emitted symbol s by 63.5 us. The rules are sufficient, not necessary, because they place every release at its latest time. A full-load CP-OFDM slot at 256-QAM with one CB completing per symbol passes them (W is about 3,760, and two symbols make 7,520 against 6,967 + 887). A transform-precoded symbol at 256-QAM whose two UEs both complete a CB fails the second rule (2 x 1,860 = 3,720 words against 2,612), although the first UE's frame ends 14 us before the second and both CBs leave by about 55 us. The generator of the 200 full-rate slots keeps inside the envelope, and the testbench reports the worst latency of every run.
 
 The envelope uses the class A and B delays above, so it holds only under the sender's symbol spacing. Throttle cannot help the bound within a slot, because tables are written ahead of the air slot (see the throttle below).
 
@@ -150,7 +150,7 @@ STICKY to LATENCY_WORST, one read of 6 words       29
 Total                                              1,325
 ================================================= ======
 
-That is 71% of the slot (353 us). Every descriptor slot is written because an unused one must read as kind 0. The count already includes the 64 UCI descriptors of the upgrade, so the upgrade adds nothing. A base-image host that writes only 64 descriptors and one kind 0 after them would need 781 bytes, but that relies on the walker stopping at the first unused descriptor, which the interface note does not state.
+That is 71% of the slot (353 us). Every descriptor slot is written because an unused one must read as kind 0. The count already includes the 64 UCI descriptors of the upgrade, so the upgrade adds nothing. The gaps with spi_cs_n high between transactions are not counted. A base-image host that writes only 64 descriptors and one kind 0 after them would need 821 bytes, but that relies on the walker stopping at the first unused descriptor, which the interface note does not state.
 
 A register read has one turnaround byte, which gives the ctrl domain 8 SCK periods (267 ns, 16 ctrl cycles) to fetch the word before its first bit leaves on spi_miso.
 
@@ -165,7 +165,7 @@ Unit                              Required               Design
 LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      RX FIFO entry is 147 bits
 Tables, mask walker               5,200    8      0      5,200    8      0
 RE extraction, layer demap        2,400    4      0      2,700    17     0      bypass buffer, 6,144 REs
-IDFT                              11,500   16     56     12,500   30     64     seven stages per half, output wait buffer
+IDFT                              11,500   16     56     12,500   30     64     seven stages, output wait buffer
 Soft demapper                     4,600    2      24     4,600    10     24     LLR FIFO, 1,024 x 131 bits
 Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
 LVDS transmit, framing            3,000    4      0      3,000    4      0
@@ -293,7 +293,7 @@ Assumptions
 These inputs are not from the customer and are checked only as stated:
 
 * the sender keeps the symbol spacing of 4,937 rx cycles and sends a symbol within its own period;
-* the sender's clock runs within 100 ppm of ours;
+* the sender's clock runs within 100 ppm of ours (the interface note gives 100 ppm against nominal, and our reference's own error adds to that, at 4.6 walk cycles a slot per 100 ppm);
 * the IDFT latency is at most M core cycles from the last input sample to the last output sample;
 * the fixed pipeline adds at most 2 us;
 * the host can change allocations 4 slots after it sees throttle;
