@@ -166,13 +166,13 @@ LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      
 Tables, mask walker               5,200    8      0      5,200    8      0
 RE extraction, layer demap        2,400    4      0      2,700    17     0      bypass buffer, 6,144 REs
 IDFT                              11,500   16     56     12,500   30     64     seven stages, output wait buffer
-Soft demapper                     4,600    2      24     4,600    10     24     LLR FIFO, 1,024 x 131 bits
+Soft demapper                     4,600    2      24     4,600    10     30     LLR FIFO, 1,024 x 131 bits, RTL uses 30
 Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
 LVDS transmit, framing            3,000    4      0      3,000    4      0
 Registers, slot timing, counters  2,400    2      0      2,400    2      0
 Upgrade: UCI planes               4,100    8      0      4,100    8      0
-Total                             45,500   144    80     47,400   184    88
-Share of the LFE5U-85F                                   57%      88%    56%
+Total                             45,500   144    80     47,400   184    94
+Share of the LFE5U-85F                                   57%      88%    60%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
 The design's LUT figures are the required estimates plus our own estimates of the additions. They are neither padded nor cut, and synthesis replaces them.
