@@ -27,7 +27,7 @@ CONTROL_DIRECTION = {
 }
 PULL_UP = {"reset_n", "spi_cs_n"}
 
-CLOCK_FREQUENCY_MHZ = {"ref_clk": "30.72", "rx_clk": "276.48"}
+CLOCK_FREQUENCY_MHZ = {"ref_clk": "30.72", "rx_clk": "276.48", "spi_sck": "30"}
 
 
 class PlanError(Exception):
@@ -217,7 +217,9 @@ def lpf_text(rows):
         pin(f"tx_data[{lane}]")
 
     out += ["", "# HOST AND CONTROL"]
-    for signal in ["spi_sck"] + CONTROL_ORDER:
+    pin("spi_sck")
+    out.append(f'FREQUENCY PORT "spi_sck" {CLOCK_FREQUENCY_MHZ["spi_sck"]} MHz;')
+    for signal in CONTROL_ORDER:
         pin(signal, " PULLMODE=UP" if signal in PULL_UP else "")
     return "\n".join(out) + "\n"
 

@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+TOP     := pusch_top
+BUILD   := build/flow
+LPF     := constraints/pusch.lpf
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+PYTHON  ?= python3
+FILES   ?= rtl/files.f
+
+DEVICE   := --85k --package CABGA381 --speed 8
+PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static
+RTL      := $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(FILES))
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+# CONTENT KEYS
+# Outputs live in directories named by a hash of their inputs' content, the
+# commands and the tool versions, so a stage reruns when any of them changes
+# and never because of a file date.
+digest = $(shell { echo '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
+
+YOSYS_VERSION   := $(shell yosys -V)
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
+
+SYNTH_CMD  = read_slang -D SYNTHESIS -v $(CELLS_BB) -f $(FILES) --top $(TOP); synth_ecp5 -nowidelut -top $(TOP)
+SYNTH_KEY := $(call digest,$(FILES) $(RTL),$(SYNTH_CMD) $(YOSYS_VERSION))
+SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
+NETLIST   := $(SYNTH_DIR)/$(TOP).json
+
+PNR_KEY   := $(call digest,$(LPF),$(SYNTH_KEY) $(PNR_ARGS) $(NEXTPNR_VERSION))
+PACK_DIR  := $(BUILD)/pack-$(PNR_KEY)
+pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
+
+.PHONY: test lint model-test io-test sim synth pack pnr seeds ooc bit release pins clean
+
+# CHECKS
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt -y tb/models \
+	  -f $(FILES) --top-module $(TOP)
+
+pins:
+	$(PYTHON) tools/pinplan.py --check
+
+model-test:
+	@if [ ! -d tests/model ]; then echo "model-test: tests/model is not built yet"; exit 1; fi
+	$(PYTHON) -m pytest -q tests/model
+
+IO_TEST_DIR := $(BUILD)/io-test
+IO_TEST_SRC := tb/io/io_loop_tb.sv rtl/top/clock_plls.sv rtl/top/rx_phy.sv rtl/top/tx_phy.sv rtl/top/pusch_io.sv
+
+io-test:
+	mkdir -p $(IO_TEST_DIR)/obj
+	verilator --binary --timing -Wno-ZERODLY -Wno-PINCONNECTEMPTY --timescale 1ns/1ps \
+	  -Mdir $(IO_TEST_DIR)/obj -o io_loop_tb --top-module io_loop_tb -y tb/models $(IO_TEST_SRC)
+	$(IO_TEST_DIR)/obj/io_loop_tb | tee $(IO_TEST_DIR)/verilator.log
+	grep -q "^io-test: PASS" $(IO_TEST_DIR)/verilator.log
+	iverilog -g2012 -o $(IO_TEST_DIR)/io_loop_tb.vvp -s io_loop_tb -y tb/models -Y .sv $(IO_TEST_SRC)
+	vvp -n $(IO_TEST_DIR)/io_loop_tb.vvp | tee $(IO_TEST_DIR)/icarus.log
+	grep -q "^io-test: PASS" $(IO_TEST_DIR)/icarus.log
+
+sim:
+	@echo "sim: the top-level testbench is not built yet"; exit 1
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST):
+	mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/synth.log -p "$(SYNTH_CMD) -json $@.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	mv $@.tmp $@
+	@echo "synth: $@"
+
+# PLACE AND ROUTE
+pack: $(PACK_DIR)/pack.log
+
+$(PACK_DIR)/pack.log: | $(NETLIST)
+	mkdir -p $(PACK_DIR)
+	nextpnr-ecp5 $(PNR_ARGS) --json $(NETLIST) --pack-only -l $@.tmp -q
+	mv $@.tmp $@
+	@grep -A40 "Device utilisation" $@ | grep -E "TRELLIS_IO|TRELLIS_FF|TRELLIS_COMB|DP16KD|MULT18X18D|EHXPLLL|CLKDIVF|ECLKSYNCB"
+
+$(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
+	mkdir -p $(@D)
+	nextpnr-ecp5 $(PNR_ARGS) --seed $* --json $(NETLIST) --textcfg $(@D)/$(TOP).config \
+	  --report $(@D)/report.json --write $(@D)/routed.json -l $(@D)/pnr.log -q \
+	  || echo "nextpnr exited with status $$?"
+	$(PYTHON) flow/report.py --log $(@D)/pnr.log --report $(@D)/report.json --routed $(@D)/routed.json \
+	  --lpf $(LPF) --json $(@D)/summary.json | tee $@.tmp
+	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png
+	mv $@.tmp $@
+
+pnr: $(call pnr_dir,$(SEED))/summary.txt
+
+seeds:
+	$(MAKE) -k -j2 $(foreach seed,$(SEEDS),$(call pnr_dir,$(seed))/summary.txt) || true
+	$(PYTHON) flow/report.py --seeds --committed $(SEED) \
+	  $(foreach seed,$(SEEDS),$(call pnr_dir,$(seed)))
+
+bit: $(call pnr_dir,$(SEED))/$(TOP).bit
+
+%/$(TOP).bit: %/summary.txt
+	ecppack --input $*/$(TOP).config --bit $@
+
+# OUT OF CONTEXT
+OOC_KEY = $(call digest,$(FILES) $(RTL),$(UNIT) $(FREQ) $(DEVICE) $(YOSYS_VERSION) $(NEXTPNR_VERSION))
+OOC_DIR = build/ooc/$(UNIT)-$(FREQ)-$(OOC_KEY)
+
+ooc:
+	@if [ -z "$(UNIT)" ] || [ -z "$(FREQ)" ]; then echo "ooc: set UNIT=<module> FREQ=<MHz>"; exit 1; fi
+	mkdir -p $(OOC_DIR)
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang -D SYNTHESIS -v $(CELLS_BB) -f $(FILES) --top $(UNIT); \
+	  synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC_DIR)/$(UNIT).json"
+	nextpnr-ecp5 $(DEVICE) --placer static --out-of-context --freq $(FREQ) --json $(OOC_DIR)/$(UNIT).json \
+	  --report $(OOC_DIR)/report.json -l $(OOC_DIR)/pnr.log -q || echo "nextpnr exited with status $$?"
+	$(PYTHON) flow/report.py --log $(OOC_DIR)/pnr.log --report $(OOC_DIR)/report.json --ooc $(FREQ) \
+	  --json $(OOC_DIR)/summary.json | tee $(OOC_DIR)/summary.txt
+
+# CI AND RELEASE
+TEST_STAGES := pins lint model-test io-test sim synth pack
+
+test:
+	@rm -f $(BUILD)/test-summary.txt; mkdir -p $(BUILD)
+	@passed=0; failed=0; \
+	for stage in $(TEST_STAGES); do \
+	  echo "=== $$stage"; \
+	  if $(MAKE) --no-print-directory $$stage; then \
+	    echo "PASS $$stage" >> $(BUILD)/test-summary.txt; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$stage" >> $(BUILD)/test-summary.txt; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "=== summary"; cat $(BUILD)/test-summary.txt; \
+	echo "$$passed passed, $$failed failed" | tee -a $(BUILD)/test-summary.txt; \
+	[ $$failed -eq 0 ]
+
+release:
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	  echo "release: the working tree has uncommitted changes"; exit 1; fi
+	$(MAKE) test
+	$(MAKE) seeds
+	$(MAKE) bit
+
+clean:
+	rm -rf $(BUILD) build/ooc
