@@ -86,7 +86,7 @@ The item count in trailer 0 must equal ``13 x count x (layers + 1)``. The equali
 Frame order and pacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Frames are sent slot by slot and symbol by symbol. Within a symbol they are sent in increasing UE number, and only for UEs whose table entry includes that symbol. The sender paces frames with an RE credit that grows at 183.5 M RE/s by the sender's clock and is capped at 6,552 REs. A frame of ``R`` REs starts only when the credit is at least ``R``, and it then costs ``R``. Within a frame the words follow back to back. The sender's clock is within 100 ppm of nominal.
+Frames are sent slot by slot and symbol by symbol. Within a symbol they are sent in increasing UE number, and only for UEs whose table entry includes that symbol. The first frame of a symbol starts at least one symbol period (4,937 word cycles, 1/28,000 s by the sender's clock) after the first frame of the previous symbol. The frames of a symbol follow each other with the minimum gap of 4 idle words, and the words of a frame follow back to back. A symbol therefore arrives as one burst of at most 6,552 REs at line rate. The sender's clock is within 100 ppm of nominal.
 
 Output frame
 ~~~~~~~~~~~~
@@ -240,7 +240,7 @@ The remaining ``C - cb_short_count`` CBs have ``E = e_short + NL x Qm``, as in T
 Mask descriptor
 ~~~~~~~~~~~~~~~
 
-A descriptor removes REs from the data stream of one UE or of every UE. Kinds 1 to 4 are the base kinds:
+A descriptor removes REs from the data stream of one UE or of every UE. The walker evaluates all 128 descriptors of a bank, and a descriptor of kind 0 has no effect, so the host rewrites only the descriptors that change and clears unused ones to kind 0. Kinds 1 to 4 are the base kinds:
 
 ====== ======= ============= ==============================================================
 Word   Bits    Field         Meaning
@@ -280,7 +280,7 @@ two banks committed with one slot number      the lower-numbered bank is used
 two CBs complete in one cycle                 both are released, the lower UE number first
 abort of a CB while it is being read          the frame is cut at the next word boundary, its pages are returned after the read stops, and its abort frame follows
 a frame of slot n+1 while slot n is open      slot n's open and unreleased CBs are aborted and the frame is accepted
-expected frame missing                        after 2 symbol periods (71.4 us) without a frame the open slot is dropped and its CBs aborted
+expected frame missing                        the open slot is dropped and its CBs aborted when the next expected frame (symbol s') has not started (s' - s + 2) symbol periods after the last frame of symbol s
 no free page                                  the slot's open CBs are aborted at once, their pages returned, and its LLRs discarded up to the end of the slot
 reset of one domain during a transfer         see the specification, no port accepts a transfer while the logic behind it is in reset
 counter read while it counts                  the value is sampled in its own domain and is never torn, a count in the same cycle shows in the next read
