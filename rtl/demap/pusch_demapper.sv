@@ -12,7 +12,7 @@ module pusch_demapper
 
   `include "demap_tables.svh"
 
-  localparam int LATENCY = 9;
+  localparam int LATENCY = 12;
 
   // CONSTANTS PER MODULATION ORDER
   function automatic logic signed [17:0] level_gain(input logic [3:0] qm);
@@ -33,19 +33,20 @@ module pusch_demapper
     endcase
   endfunction
 
-  // Bits per dimension, with pi/2-BPSK taken as QPSK.
-  function automatic logic [2:0] dimension_bits(input logic [3:0] qm);
+  // Bits per dimension less one, with pi/2-BPSK taken as QPSK.
+  function automatic logic [1:0] dimension_code(input logic [3:0] qm);
     case (qm)
-      4'd4:    return 3'd2;
-      4'd6:    return 3'd3;
-      4'd8:    return 3'd4;
-      default: return 3'd1;
+      4'd4:    return 2'd1;
+      4'd6:    return 2'd2;
+      4'd8:    return 2'd3;
+      default: return 2'd0;
     endcase
   endfunction
 
   // TAG PIPELINE
   symbol_entry_t entry_delay [LATENCY];
   logic          valid_delay [LATENCY];
+  logic [1:0]    code_delay  [LATENCY];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -55,197 +56,236 @@ module pusch_demapper
       for (int stage = 1; stage < LATENCY; stage++) valid_delay[stage] <= valid_delay[stage - 1];
     end
     entry_delay[0] <= in_entry;
-    for (int stage = 1; stage < LATENCY; stage++) entry_delay[stage] <= entry_delay[stage - 1];
+    code_delay[0]  <= dimension_code(in_entry.qm);
+    for (int stage = 1; stage < LATENCY; stage++) begin
+      entry_delay[stage] <= entry_delay[stage - 1];
+      code_delay[stage]  <= code_delay[stage - 1];
+    end
   end
 
-  // STAGE 1 LEVEL DOMAIN AND GAIN PRODUCTS
-  logic signed [29:0] level_product [2][2];  // [re][dimension]
-  logic        [23:0] sinr_scale    [2];
-  logic        [23:0] gain_constant;
-  logic        [2:0]  bits_1;
+  // STAGE 1 PRODUCTS
+  logic signed [29:0] level_1 [2][2];  // [re][dimension]
+  logic        [23:0] sinr_scale_1 [2];
+  logic        [23:0] constant_1;
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      level_product[n][0] <= in_entry.re[n].i * level_gain(in_entry.qm);
-      level_product[n][1] <= in_entry.re[n].q * level_gain(in_entry.qm);
-      sinr_scale[n]       <= in_entry.sinr[n] * in_entry.llr_scale;
+      level_1[n][0]   <= in_entry.re[n].i * level_gain(in_entry.qm);
+      level_1[n][1]   <= in_entry.re[n].q * level_gain(in_entry.qm);
+      sinr_scale_1[n] <= in_entry.sinr[n] * in_entry.llr_scale;
     end
-    gain_constant <= noise_gain(in_entry.qm);
-    bits_1        <= dimension_bits(in_entry.qm);
+    constant_1 <= noise_gain(in_entry.qm);
   end
 
-  // STAGE 2 ROUND U, GAIN PRODUCT
-  logic signed [17:0] level_2 [2][2];
-  logic        [47:0] gain_product [2];
-  logic        [2:0]  bits_2;
+  // STAGE 2 ROUND U, GAIN PARTIAL PRODUCTS
+  // sinr x llr_scale x R is split into four 12 x 12 partial products so that
+  // each fits one multiplier and the sum can be pipelined.
+  logic signed [17:0] level_2   [2][2];
+  logic        [23:0] partial_2 [2][4];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) level_2[n][d] <= 18'((level_product[n][d] + 30'sd8192) >>> 14);
-      gain_product[n] <= sinr_scale[n] * gain_constant;
+      for (int d = 0; d < 2; d++) level_2[n][d] <= 18'((level_1[n][d] + 30'sd8192) >>> 14);
+      partial_2[n][0] <= sinr_scale_1[n][11:0]  * constant_1[11:0];
+      partial_2[n][1] <= sinr_scale_1[n][11:0]  * constant_1[23:12];
+      partial_2[n][2] <= sinr_scale_1[n][23:12] * constant_1[11:0];
+      partial_2[n][3] <= sinr_scale_1[n][23:12] * constant_1[23:12];
     end
-    bits_2 <= bits_1;
   end
 
-  // STAGE 3 SLICE, ROUND AND CLAMP GAIN
+  // STAGE 3 SLICE, FIRST GAIN SUM
   logic signed [17:0] level_3 [2][2];
   logic        [3:0]  slice_3 [2][2];
-  logic        [16:0] gain_3  [2];
-  logic        [2:0]  bits_3;
+  logic        [36:0] low_3   [2];
+  logic        [47:0] high_3  [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
-        automatic logic signed [19:0] index = (20'(level_2[n][d]) + (20'sd256 <<< bits_2)) >>> 9;
-        automatic logic signed [19:0] top   = (20'sd1 <<< bits_2) - 20'sd1;
+        automatic logic signed [19:0] index = (20'(level_2[n][d]) + (20'sd512 <<< code_delay[1])) >>> 9;
+        automatic logic signed [19:0] top   = (20'sd2 <<< code_delay[1]) - 20'sd1;
         level_3[n][d] <= level_2[n][d];
         slice_3[n][d] <= index < 0 ? 4'd0 : (index > top ? 4'(top) : 4'(index));
       end
-      begin
-        automatic logic [27:0] rounded = 28'((gain_product[n] + 48'd524288) >> 20);
-        gain_3[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
-      end
+      low_3[n]  <= 37'(partial_2[n][0]) + (37'(partial_2[n][1]) << 12);
+      high_3[n] <= (48'(partial_2[n][2]) << 12) + (48'(partial_2[n][3]) << 24);
     end
-    bits_3 <= bits_2;
   end
 
-  // STAGE 4 NEAREST LEVELS PER BIT
-  // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
-  logic signed [5:0]  level_zero_4 [2][2][4];
-  logic signed [5:0]  level_one_4  [2][2][4];
-  logic signed [17:0] level_4      [2][2];
-  logic        [16:0] gain_4       [2];
+  // STAGE 4 LEVELS FROM THE LABEL TABLES, SECOND GAIN SUM
+  logic signed [17:0] level_4 [2][2];
+  logic signed [5:0]  near_4  [2][2][4];
+  logic signed [5:0]  left_4  [2][2][4];
+  logic signed [5:0]  right_4 [2][2][4];
+  logic               label_4 [2][2][4];
+  logic        [47:0] gain_4  [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic int          row       = (int'(bits_3) - 1) * 64 + int'(slice_3[n][d]) * 4 + m;
-          automatic logic signed [5:0] span = (6'sd1 <<< bits_3) - 6'sd1;
-          automatic logic signed [5:0] near = 6'(2 * slice_3[n][d]) - span;
-          automatic logic signed [5:0] left  = DEMAP_LEFT[row];
-          automatic logic signed [5:0] right = DEMAP_RIGHT[row];
-          automatic logic signed [5:0] left_level  = 6'(2 * left) - span;
-          automatic logic signed [5:0] right_level = 6'(2 * right) - span;
-          automatic logic signed [5:0] other;
-          if (left < 0)       other = right_level;
-          else if (right < 0) other = left_level;
-          else other = (20'(level_3[n][d]) * 2 < 20'(left_level + right_level) * 256) ? left_level : right_level;
-          if (DEMAP_LABEL[row]) begin
-            level_zero_4[n][d][m] <= other;
-            level_one_4[n][d][m]  <= near;
-          end else begin
-            level_zero_4[n][d][m] <= near;
-            level_one_4[n][d][m]  <= other;
-          end
+          automatic logic [7:0] row = {code_delay[2], slice_3[n][d], 2'(m)};
+          near_4[n][d][m]  <= 6'(2 * slice_3[n][d]) - ((6'sd2 <<< code_delay[2]) - 6'sd1);
+          left_4[n][d][m]  <= DEMAP_LEFT[row];
+          right_4[n][d][m] <= DEMAP_RIGHT[row];
+          label_4[n][d][m] <= DEMAP_LABEL[row];
         end
         level_4[n][d] <= level_3[n][d];
       end
-      gain_4[n] <= gain_3[n];
+      gain_4[n] <= 48'(low_3[n]) + high_3[n];
     end
   end
 
-  // STAGE 5 DISTANCE TERMS
+  // STAGE 5 NEAREST LEVEL WITH THE OTHER LABEL, ROUND AND CLAMP GAIN
+  // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
+  logic signed [5:0]  zero_5  [2][2][4];
+  logic signed [5:0]  one_5   [2][2][4];
+  logic signed [17:0] level_5 [2][2];
+  logic        [16:0] gain_5  [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [5:0] other;
+          if (left_4[n][d][m] == 0)       other = right_4[n][d][m];
+          else if (right_4[n][d][m] == 0) other = left_4[n][d][m];
+          else if (20'(level_4[n][d]) * 2 < 20'(left_4[n][d][m] + right_4[n][d][m]) * 256) other = left_4[n][d][m];
+          else other = right_4[n][d][m];
+          zero_5[n][d][m] <= label_4[n][d][m] ? other : near_4[n][d][m];
+          one_5[n][d][m]  <= label_4[n][d][m] ? near_4[n][d][m] : other;
+        end
+        level_5[n][d] <= level_4[n][d];
+      end
+      begin
+        automatic logic [27:0] rounded = 28'((gain_4[n] + 48'd524288) >> 20);
+        gain_5[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
+      end
+    end
+  end
+
+  // STAGE 6 DISTANCE TERMS
   // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so half of it is a
   // small factor that is applied with shifts and adds instead of a multiplier.
-  logic signed [19:0] term_5 [2][2][4];
-  logic signed [4:0]  half_5 [2][2][4];
-  logic        [16:0] gain_5 [2];
+  logic signed [20:0] term_6      [2][2][4];
+  logic        [3:0]  magnitude_6 [2][2][4];
+  logic               negative_6  [2][2][4];
+  logic        [16:0] gain_6      [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          term_5[n][d][m] <= 20'(level_4[n][d]) * 2 - 20'(level_zero_4[n][d][m] + level_one_4[n][d][m]) * 256;
-          half_5[n][d][m] <= 5'((level_zero_4[n][d][m] - level_one_4[n][d][m]) >>> 1);
-        end
-      end
-      gain_5[n] <= gain_4[n];
-    end
-  end
-
-  // STAGE 6 METRIC
-  logic signed [25:0] metric_6 [2][2][4];
-  logic        [16:0] gain_6   [2];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          automatic logic        [3:0]  magnitude = half_5[n][d][m] < 0 ? 4'(-half_5[n][d][m]) : 4'(half_5[n][d][m]);
-          automatic logic signed [25:0] doubled   = 26'(term_5[n][d][m]) <<< 1;
-          automatic logic signed [25:0] sum       = (magnitude[0] ? doubled : 26'sd0)
-                                                  + (magnitude[1] ? doubled <<< 1 : 26'sd0)
-                                                  + (magnitude[2] ? doubled <<< 2 : 26'sd0)
-                                                  + (magnitude[3] ? doubled <<< 3 : 26'sd0);
-          metric_6[n][d][m] <= half_5[n][d][m] < 0 ? -sum : sum;
+          automatic logic signed [5:0] half = (zero_5[n][d][m] - one_5[n][d][m]) >>> 1;
+          term_6[n][d][m]      <= (21'(level_5[n][d]) * 2 - 21'(zero_5[n][d][m] + one_5[n][d][m]) * 256) * 2;
+          magnitude_6[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
+          negative_6[n][d][m]  <= half < 0;
         end
       end
       gain_6[n] <= gain_5[n];
     end
   end
 
-  // STAGE 7 PI/2-BPSK AND CLAMP
+  // STAGE 7 PARTIAL METRICS
+  logic signed [25:0] pair_7     [2][2][4][2];
+  logic               negative_7 [2][2][4];
+  logic        [16:0] gain_7     [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [25:0] term = 26'(term_6[n][d][m]);
+          pair_7[n][d][m][0] <= (magnitude_6[n][d][m][0] ? term : 26'sd0) + (magnitude_6[n][d][m][1] ? term <<< 1 : 26'sd0);
+          pair_7[n][d][m][1] <= (magnitude_6[n][d][m][2] ? term <<< 2 : 26'sd0) + (magnitude_6[n][d][m][3] ? term <<< 3 : 26'sd0);
+          negative_7[n][d][m] <= negative_6[n][d][m];
+        end
+      end
+      gain_7[n] <= gain_6[n];
+    end
+  end
+
+  // STAGE 8 METRIC
+  logic signed [25:0] metric_8 [2][2][4];
+  logic        [16:0] gain_8   [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [25:0] sum = pair_7[n][d][m][0] + pair_7[n][d][m][1];
+          metric_8[n][d][m] <= negative_7[n][d][m] ? -sum : sum;
+        end
+      end
+      gain_8[n] <= gain_7[n];
+    end
+  end
+
+  // STAGE 9 PI/2-BPSK AND CLAMP
   function automatic logic signed [17:0] clamp18(input logic signed [26:0] value);
     if (value > 27'sd131071)  return 18'sd131071;
     if (value < -27'sd131072) return -18'sd131072;
     return 18'(value);
   endfunction
 
-  symbol_entry_t entry_6;
-  logic signed [17:0] metric_7 [2][8];
-  logic        [16:0] gain_7   [2];
-
-  assign entry_6 = entry_delay[5];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      if (entry_6.qm == 4'd1) begin
-        automatic logic odd = entry_6.cw_index[0] ^ n[0];
-        metric_7[n][0] <= clamp18(odd ? 27'(metric_6[n][1][0]) - 27'(metric_6[n][0][0])
-                                      : 27'(metric_6[n][1][0]) + 27'(metric_6[n][0][0]));
-        for (int i = 1; i < 8; i++) metric_7[n][i] <= '0;
-      end else begin
-        for (int i = 0; i < 8; i++) metric_7[n][i] <= clamp18(27'(metric_6[n][i % 2][i / 2]));
-      end
-      gain_7[n] <= gain_6[n];
-    end
-  end
-
-  // STAGE 8 SCALE
-  logic signed [35:0] scaled_8 [2][8];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) scaled_8[n][i] <= metric_7[n][i] * $signed({1'b0, gain_7[n]});
-    end
-  end
-
-  // STAGE 9 ROUND, SATURATE AND PACK
   symbol_entry_t entry_8;
+  logic signed [17:0] metric_9 [2][8];
+  logic        [16:0] gain_9   [2];
 
   assign entry_8 = entry_delay[7];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
+      if (entry_8.qm == 4'd1) begin
+        automatic logic odd = entry_8.cw_index[0] ^ n[0];
+        metric_9[n][0] <= clamp18(odd ? 27'(metric_8[n][1][0]) - 27'(metric_8[n][0][0])
+                                      : 27'(metric_8[n][1][0]) + 27'(metric_8[n][0][0]));
+        for (int i = 1; i < 8; i++) metric_9[n][i] <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) metric_9[n][i] <= clamp18(27'(metric_8[n][i % 2][i / 2]));
+      end
+      gain_9[n] <= gain_8[n];
+    end
+  end
+
+  // STAGE 10 AND 11 SCALE
+  logic signed [35:0] scaled_10 [2][8];
+  logic signed [35:0] scaled_11 [2][8];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic signed [12:0] rounded = 13'((scaled_8[n][i] + 36'sd8388608) >>> 24);
-        automatic logic               used    = i < ((entry_8.qm == 4'd1) ? 1 : int'(entry_8.qm));
+        scaled_10[n][i] <= metric_9[n][i] * $signed({1'b0, gain_9[n]});
+        scaled_11[n][i] <= scaled_10[n][i];
+      end
+    end
+  end
+
+  // STAGE 12 ROUND, SATURATE AND PACK
+  symbol_entry_t entry_11;
+
+  assign entry_11 = entry_delay[10];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        automatic logic signed [12:0] rounded = 13'((scaled_11[n][i] + 36'sd8388608) >>> 24);
+        automatic logic               used    = i < ((entry_11.qm == 4'd1) ? 1 : int'(entry_11.qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
                              : rounded > 13'sd15 ? 5'sd15
                              : rounded < -13'sd15 ? -5'sd15 : 5'(rounded);
       end
     end
-    out_entry.valid      <= entry_8.valid;
-    out_entry.cw_index   <= entry_8.cw_index;
-    out_entry.ue         <= entry_8.ue;
-    out_entry.parity     <= entry_8.parity;
-    out_entry.symbol     <= entry_8.symbol;
-    out_entry.slot_start <= entry_8.slot_start;
-    out_entry.token      <= entry_8.token;
-    out_entry.good       <= entry_8.good;
-    out_entry.timestamp  <= entry_8.timestamp;
-    out_entry.qm         <= entry_8.qm;
+    out_entry.valid      <= entry_11.valid;
+    out_entry.cw_index   <= entry_11.cw_index;
+    out_entry.ue         <= entry_11.ue;
+    out_entry.parity     <= entry_11.parity;
+    out_entry.symbol     <= entry_11.symbol;
+    out_entry.slot_start <= entry_11.slot_start;
+    out_entry.token      <= entry_11.token;
+    out_entry.good       <= entry_11.good;
+    out_entry.timestamp  <= entry_11.timestamp;
+    out_entry.qm         <= entry_11.qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];

@@ -2,8 +2,9 @@
 module pusch_merge
   import pusch_pkg::*;
 #(
-  parameter int BYPASS_DEPTH_LOG2 = 11,  // 2,048 entries of two REs
-  parameter int HOLD_LEVEL        = 16   // free entries kept for the demapper pipeline
+  parameter int BYPASS_DEPTH = 3072,  // 6,144 REs
+  parameter int HOLD_LEVEL   = 16,    // free entries kept for the demapper pipeline
+  parameter int BYPASS_BELOW = 64     // store FIFO entries under which the bypass may go
 ) (
   input  logic          clock,
   input  logic          reset,
@@ -18,47 +19,54 @@ module pusch_merge
 
   input  logic          store_full,        // core side of the store's FIFO
   input  logic [11:0]   store_free,        // free entries of that FIFO
+  input  logic [11:0]   store_level,       // entries held in that FIFO
 
   output logic          out_valid,
   output symbol_entry_t out_entry,
-  output logic [BYPASS_DEPTH_LOG2:0] bypass_level
+  output logic [12:0]   bypass_level
 );
 
-  localparam int DEPTH = 1 << BYPASS_DEPTH_LOG2;
+  localparam int POINTER_BITS = $clog2(BYPASS_DEPTH);
 
   // BYPASS BUFFER
-  symbol_entry_t                memory [DEPTH];
-  logic [BYPASS_DEPTH_LOG2:0]   write_pointer;
-  logic [BYPASS_DEPTH_LOG2:0]   read_pointer;
-  symbol_entry_t                head;
-  logic                         head_valid;
-  logic                         bypass_empty;
-  logic                         bypass_full;
-  logic                         take_bypass;
-  logic                         room;
+  symbol_entry_t             memory [BYPASS_DEPTH];
+  logic [POINTER_BITS-1:0]   write_pointer;
+  logic [POINTER_BITS-1:0]   read_pointer;
+  symbol_entry_t             head;
+  logic                      head_valid;
+  logic                      bypass_empty;
+  logic                      bypass_full;
+  logic                      take_bypass;
+  logic                      room;
+  logic                      write;
+  logic                      fetch;
 
-  assign bypass_level = write_pointer - read_pointer;
-  assign bypass_full  = bypass_level == (BYPASS_DEPTH_LOG2 + 1)'(DEPTH);
-  assign bypass_empty = write_pointer == read_pointer;
+  function automatic logic [POINTER_BITS-1:0] next(input logic [POINTER_BITS-1:0] pointer);
+    return pointer == POINTER_BITS'(BYPASS_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign bypass_full  = bypass_level == 13'(BYPASS_DEPTH);
+  assign bypass_empty = bypass_level == '0;
+  assign write        = bypass_valid && !bypass_full;
 
   always_ff @(posedge clock) begin
-    if (bypass_valid && !bypass_full) memory[write_pointer[BYPASS_DEPTH_LOG2-1:0]] <= bypass_entry;
+    if (write) memory[write_pointer] <= bypass_entry;
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       write_pointer   <= '0;
+      bypass_level    <= '0;
       bypass_overflow <= 1'b0;
     end else begin
       bypass_overflow <= bypass_valid && bypass_full;
-      if (bypass_valid && !bypass_full) write_pointer <= write_pointer + 1'b1;
+      if (write) write_pointer <= next(write_pointer);
+      bypass_level <= bypass_level + 13'(write) - 13'(fetch);
     end
   end
 
   // Registered read, so the buffer maps to block RAM and the head register
   // is its output register.
-  logic fetch;
-
   assign fetch = !bypass_empty && (!head_valid || take_bypass);
 
   always_ff @(posedge clock) begin
@@ -66,7 +74,7 @@ module pusch_merge
       read_pointer <= '0;
       head_valid   <= 1'b0;
     end else if (fetch) begin
-      read_pointer <= read_pointer + 1'b1;
+      read_pointer <= next(read_pointer);
       head_valid   <= 1'b1;
     end else if (take_bypass) begin
       head_valid   <= 1'b0;
@@ -74,14 +82,16 @@ module pusch_merge
   end
 
   always_ff @(posedge clock) begin
-    if (fetch) head <= memory[read_pointer[BYPASS_DEPTH_LOG2-1:0]];
+    if (fetch) head <= memory[read_pointer];
   end
 
   // ARBITRATION
   // The IDFT output goes first because the IDFT cannot hold back its input.
+  // The bypass goes only while the store's FIFO is nearly empty, so bypass
+  // REs never queue in front of IDFT output that arrives later.
   assign room            = !store_full && store_free > 12'(HOLD_LEVEL);
   assign transform_ready = room;
-  assign take_bypass     = room && head_valid && !transform_valid;
+  assign take_bypass     = room && head_valid && !transform_valid && store_level < 12'(BYPASS_BELOW);
 
   always_ff @(posedge clock) begin
     if (reset) begin
