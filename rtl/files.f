@@ -10,3 +10,6 @@ rtl/top/rx_phy.sv
 rtl/top/tx_phy.sv
 rtl/top/pusch_io.sv
 rtl/top/pusch_top.sv
++incdir+rtl/demap
+rtl/demap/pusch_demapper.sv
+rtl/demap/pusch_merge.sv
