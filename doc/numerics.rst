@@ -69,6 +69,20 @@ PTRS samples and sample index
 
 The output samples are taken in natural order ``k = 0 .. M-1``. Samples at the PTRS positions of a kind 4 descriptor are removed, and the rest receive consecutive codeword indices that continue across the UE's data symbols of the slot.
 
+The PTRS positions are the sample indices ``m`` of TS 38.211 section 6.4.1.2.2.2 (the table of PT-RS symbol mapping), with ``M`` the transform length. Divisions are integer divisions rounded down, and ``s x M / 8`` is formed before it is divided.
+
+====== ======= ================================================================================
+Groups Samples Sample indices ``m``
+====== ======= ================================================================================
+2      2       ``s M/4 + k - 1`` for ``s`` in 1, 3 and ``k`` in 0, 1
+2      4       ``k`` for ``k`` in 0 .. 3, and ``M + k`` for ``k`` in -4 .. -1
+4      2       ``s M/8 + k - 1`` for ``s`` in 1, 3, 5, 7 and ``k`` in 0, 1
+4      4       ``k`` for ``k`` in 0 .. 3, ``s M/4 + M/8 + k`` for ``s`` in 1, 2 and ``k`` in -2 .. 1, and ``M + k`` for ``k`` in -4 .. -1
+8      4       ``k`` for ``k`` in 0 .. 3, ``s M/8 + M/16 + k`` for ``s`` in 1 .. 6 and ``k`` in -2 .. 1, and ``M + k`` for ``k`` in -4 .. -1
+====== ======= ================================================================================
+
+Eight groups of two samples are not defined. The positions of 4 groups of 4 overlap for ``M = 12``, and those of 8 groups of 4 overlap for ``M < 36``, so the host must not configure them there (the model rejects them). For ``M = 36`` and 2 groups of 2 the positions are 8, 9, 26 and 27.
+
 Effective SINR of a transform-precoded symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
