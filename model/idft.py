@@ -336,10 +336,11 @@ def main():
 
     commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True,
                             text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--", "model"], capture_output=True,
-                           text=True, check=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--", "model/idft.py", "model/fixed.py"],
+                           capture_output=True, text=True, check=True).stdout.strip()
     if dirty:
-        raise SystemExit("model/ has uncommitted changes, so the table could not name its commit")
+        raise SystemExit("model/idft.py or model/fixed.py has uncommitted changes, so the table"
+                         " could not name its commit")
     rows = error_table(symbols=arguments.symbols, seed=arguments.seed)
 
     title = "IDFT error per length"
