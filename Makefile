@@ -69,7 +69,8 @@ synth: $(NETLIST)
 
 $(NETLIST):
 	mkdir -p $(SYNTH_DIR)
-	yosys -q -l $(SYNTH_DIR)/synth.log -p "$(SYNTH_CMD) -json $@.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	yosys -q -l $(SYNTH_DIR)/synth.log -p "$(SYNTH_CMD) -json $@.tmp; tee -q -o $(SYNTH_DIR)/stat.txt stat" \
+	  || { grep -iE "error" $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	mv $@.tmp $@
 	@echo "synth: $@"
 
