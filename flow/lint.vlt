@@ -7,3 +7,6 @@ lint_off -rule PINCONNECTEMPTY
 // are reported against the instantiating file, hence the rule-wide waiver.
 lint_off -file "*tb/models/*"
 lint_off -rule ZERODLY
+
+// A package defines constants for every unit, and not all are used in every build
+lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
