@@ -1,0 +1,621 @@
+import json
+import math
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from model import link, tables, walker
+from model.store import (ABORTED, OPEN, PAGES, PENDING, RELEASED, WAITING, UeCodeword,
+                         pages_for, pages_in_use)
+
+SYMBOL_US = 500.0 / 14
+TIMEOUT_US = 2 * SYMBOL_US
+SPI_SCK_HZ = 30_000_000
+SPI_GAP_SCK = 4                  # spi_cs_n high between transactions, in SCK periods
+
+COUNTERS = [
+    ("frames_accepted", 0x0080), ("crc_errors", 0x0084), ("length_errors", 0x0088),
+    ("sequence_errors", 0x008C), ("slots_without_table", 0x0090), ("rx_fifo_overflows", 0x0094),
+    ("rx_clock_losses", 0x0098), ("pll_lock_losses", 0x009C), ("slots_dropped", 0x00A0),
+    ("slot_timeouts", 0x00A4), ("cbs_sent", 0x00A8), ("cbs_aborted", 0x00AC),
+    ("store_exhaustion_events", 0x00B0), ("alignment_losses", 0x00B4),
+    ("allocation_mismatches", 0x00B8), ("table_writes_refused", 0x00BC),
+]
+
+
+class ChainError(ValueError):
+    pass
+
+
+# SPI SCHEDULE
+
+@dataclass
+class SpiTransaction:
+    word: int           # rx word index at which the host may start it
+    data: bytes
+    start: int = 0      # modeled start and end, in rx word indices
+    end: int = 0
+
+
+def spi_words(byte_count):
+    """rx word cycles that a transaction of byte_count bytes and its gap take at 30 MHz."""
+    return math.ceil((8 * byte_count + SPI_GAP_SCK) * link.WORD_RATE_HZ / SPI_SCK_HZ)
+
+
+def schedule_spi(transactions):
+    """Start each transaction at its word index or when the previous one ends."""
+    free = 0
+    for transaction in transactions:
+        transaction.start = max(transaction.word, free)
+        transaction.end = transaction.start + spi_words(len(transaction.data))
+        free = transaction.end
+    return transactions
+
+
+def read_spi_file(path):
+    transactions = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            try:
+                word = int(fields[0])
+                data = bytes(int(value, 16) for value in fields[1:])
+            except ValueError as error:
+                raise ChainError(f"{path}:{number}: {error}") from None
+            if len(data) < 4 or any(len(value) != 2 for value in fields[1:]):
+                raise ChainError(f"{path}:{number}: a transaction needs two hex digits a byte and at least 4 bytes")
+            if transactions and word < transactions[-1].word:
+                raise ChainError(f"{path}:{number}: word indices must not decrease")
+            transactions.append(SpiTransaction(word, data))
+    return schedule_spi(transactions)
+
+
+def write_spi_file(path, transactions):
+    with open(path, "w") as handle:
+        for transaction in transactions:
+            handle.write(f"{transaction.word} {transaction.data.hex(' ')}\n")
+
+
+# CHAIN
+
+@dataclass
+class FrameRecord:
+    """What the model did with one received frame, for the timing estimate."""
+    start: int
+    end: int
+    res: int
+    slot: int
+    ue: int
+    symbol: int
+    verdict: str
+    processed: bool = False
+    transform_length: int = 0      # M when the frame went through the IDFT
+    data_res: int = 0
+    pages_after: int = 0
+    open_full_pages: int = 0
+
+
+@dataclass
+class OutputRecord:
+    frame: link.OutputFrame
+    order: int                     # position in the model's release order
+    frame_index: int = None        # frame that holds the CB's last RE (data frames)
+
+
+@dataclass
+class SlotState:
+    slot: int
+    bank_index: int
+    bank: tables.Bank
+    expected: list
+    codewords: dict
+    position: int = 0
+    last_symbol: int = 0
+    exhausted: bool = False
+
+
+@dataclass
+class ChainResult:
+    outputs: list
+    counters: dict
+    unchecked: dict
+    frames: list
+    events: list
+    peak_pages: int
+    slots: list = field(default_factory=list)
+
+    def by_key(self):
+        return {record.frame.key: record.frame for record in self.outputs}
+
+
+class Chain:
+    """Frame sequencing, extraction, demapping and code block assembly of the whole image."""
+
+    def __init__(self, clock=None, demap=None, deinterleave=None):
+        if demap is None:
+            from model.demapper import demap
+        if deinterleave is None:
+            from model.deinterleave import deinterleave
+        self.demap = demap
+        self.deinterleave = deinterleave
+        self.clock = clock or link.ClockPlan()
+        self.memory = tables.TableMemory()
+        self.counters = {name: 0 for name, _ in COUNTERS}
+        self.unchecked = {"alignment_losses": "the link's alignment state machine is not modeled"}
+        self.outputs = []
+        self.events = []
+        self.frames = []
+        self.open = None
+        self.last_slot = None
+        self.last_slot_closed = False
+        self.previous_end = None
+        self.peak_pages = 0
+        self.walker_accepted = 0
+        self.slot_log = []
+
+    # EVENTS
+
+    def _log(self, kind, slot, detail=""):
+        self.events.append((kind, slot, detail))
+
+    def _release(self, block, frame_index):
+        e = self.deinterleave(np.asarray(block.llrs))
+        frame = link.OutputFrame(block.slot, block.ue, block.index, 0, block.qm, block.e, False,
+                                 np.asarray(e, dtype=np.int64))
+        block.state = RELEASED
+        block.llrs = None
+        self.outputs.append(OutputRecord(frame, len(self.outputs), frame_index))
+        self.counters["cbs_sent"] += 1
+
+    def _abort_block(self, block):
+        block.state = ABORTED
+        block.llrs = None
+        frame = link.OutputFrame(block.slot, block.ue, block.index, 0, block.qm, block.e, True)
+        self.outputs.append(OutputRecord(frame, len(self.outputs)))
+        self.counters["cbs_aborted"] += 1
+
+    def _abort_slot(self, reason):
+        """Abort every CB of the open slot that has not been released."""
+        state = self.open
+        for ue in sorted(state.codewords):
+            for block in state.codewords[ue].blocks:
+                if block.state not in (RELEASED, ABORTED):
+                    self._abort_block(block)
+        self.counters["slots_dropped"] += 1
+        self._log("slot dropped", state.slot, reason)
+        self.slot_log.append((state.slot, "dropped", reason))
+        self.last_slot = state.slot
+        self.last_slot_closed = False
+        self.open = None
+
+    def _close_slot(self):
+        self.slot_log.append((self.open.slot, "complete", ""))
+        self.last_slot = self.open.slot
+        self.last_slot_closed = True
+        self.open = None
+
+    def _open_slot(self, slot, bank_index):
+        bank = self.memory.bank(bank_index)
+        bank.check()
+        codewords = {ue: UeCodeword.from_entry(slot, ue, entry)
+                     for ue, entry in enumerate(bank.ues) if entry.valid}
+        self.open = SlotState(slot, bank_index, bank, walker.expected_frames(bank), codewords)
+
+    # TABLE WRITES
+
+    def apply_spi(self, transaction):
+        command, address, words = tables.parse_spi(transaction.data)
+        if command != tables.SPI_WRITE:
+            return
+        in_use = (self.open.bank_index,) if self.open is not None else ()
+        before = self.memory.refused
+        self.memory.write(address, words, in_use)
+        self.counters["table_writes_refused"] += self.memory.refused - before
+
+    # FRAMES
+
+    def _between_frames(self, start_word):
+        """Clock losses and the timeout between the previous frame and one starting at start_word.
+
+        The timeout runs from the end of the last accepted frame, of symbol s, and fires
+        after s' - s + 2 symbol periods, with s' the symbol of the next expected frame."""
+        if self.open is None or self.previous_end is None:
+            return
+        for loss_word, _ in self.clock.losses:
+            if self.previous_end - 1 <= loss_word < start_word:
+                self._abort_slot("rx clock lost")
+                return
+        state = self.open
+        next_symbol = state.expected[state.position][0]
+        limit = (next_symbol - state.last_symbol + 2) * SYMBOL_US
+        gap = self.clock.time_us(start_word) - self.clock.time_us(self.previous_end)
+        if gap > limit:
+            self.counters["slot_timeouts"] += 1
+            self._abort_slot("timeout")
+
+    def frame(self, received):
+        index = len(self.frames)
+        header = received.header
+        record = FrameRecord(received.start, received.end, header.res, header.slot, header.ue,
+                             header.symbol, received.verdict)
+        self.frames.append(record)
+
+        self._between_frames(received.start)
+        if received.verdict == "good":
+            self.counters["frames_accepted"] += 1
+        elif received.verdict == "crc":
+            self.counters["crc_errors"] += 1
+        elif received.verdict == "length":
+            self.counters["length_errors"] += 1
+
+        if self.open is not None and header.slot != self.open.slot:
+            # The specification aborts slot n here but does not say whether this
+            # counts as a sequence error or a dropped slot.
+            self.unchecked["sequence_errors"] = "a frame of a later slot arrived while a slot was open"
+            self.unchecked["slots_dropped"] = "a frame of a later slot arrived while a slot was open"
+            self.counters["sequence_errors"] += 1
+            self._abort_slot("frame of another slot")
+
+        if self.open is None:
+            if header.slot == self.last_slot:
+                if self.last_slot_closed:
+                    self.counters["sequence_errors"] += 1
+                self.previous_end = received.end
+                return
+            bank_index = self.memory.bank_for_slot(header.slot)
+            if bank_index is None:
+                self.counters["slots_without_table"] += 1
+                self.counters["slots_dropped"] += 1
+                self._log("slot dropped", header.slot, "no table")
+                self.slot_log.append((header.slot, "dropped", "no table"))
+                self.last_slot = header.slot
+                self.last_slot_closed = False
+                self.previous_end = received.end
+                return
+            self._open_slot(header.slot, bank_index)
+
+        state = self.open
+        expected = state.expected[state.position] if state.position < len(state.expected) else None
+        entry = state.bank.ues[header.ue]
+        if expected != (header.symbol, header.ue) or not walker.header_matches(header, entry):
+            self.counters["sequence_errors"] += 1
+            self._abort_slot("sequence")
+            self.previous_end = received.end
+            return
+
+        if received.verdict != "good":
+            self._abort_slot(received.verdict)
+            self.previous_end = received.end
+            return
+
+        record.processed = True
+        if state.exhausted:
+            self._advance(state, header, received)
+            return
+        codeword = state.codewords[header.ue]
+        sinr, re_i, re_q = link.split_items(header, received.items)
+        kept = walker.extract(state.bank, header.ue, entry, header.symbol, sinr, re_i, re_q)
+        if entry.transform_precoding and walker.tp_symbol_carries_data(state.bank, header.ue, entry, header.symbol):
+            record.transform_length = 12 * entry.prb_count
+        if len(kept.i):
+            cw_index = codeword.received + np.arange(len(kept.i))
+            llrs = self.demap(kept.i, kept.q, entry.qm, kept.sinr, entry.llr_scale, cw_index)
+            llrs = np.asarray(llrs, dtype=np.int64).reshape(len(kept.i), max(entry.qm, 1))
+        else:
+            llrs = np.zeros((0, max(entry.qm, 1)), dtype=np.int64)
+        completed = codeword.add(llrs, index)
+        record.data_res = len(kept.i)
+
+        pages = pages_in_use(state.codewords.values())
+        record.pages_after = pages
+        record.open_full_pages = sum(pages_for(block.res, block.qm)
+                                     for other in state.codewords.values() for block in other.blocks
+                                     if block.state == OPEN)
+        self.peak_pages = max(self.peak_pages, pages)
+        if pages > PAGES:
+            # The store aborts the slot's CBs and discards its LLRs, but the walker
+            # keeps the slot open up to its last frame.
+            self.counters["store_exhaustion_events"] += 1
+            self.unchecked["slots_dropped"] = "the specification does not say whether page exhaustion counts as a dropped slot"
+            self._log("store exhausted", state.slot)
+            for ue in sorted(state.codewords):
+                for block in state.codewords[ue].blocks:
+                    if block.state != RELEASED:
+                        self._abort_block(block)
+            state.exhausted = True
+            self._advance(state, header, received)
+            return
+
+        for block in completed:
+            self._release(block, index)
+
+        if header.symbol == entry.symbols[-1]:
+            if codeword.mismatch:
+                self.counters["allocation_mismatches"] += 1
+                self._log("allocation mismatch", state.slot, f"ue {header.ue}: {codeword.received} REs for {codeword.capacity}")
+                for block in codeword.blocks:
+                    if block.state in (WAITING, OPEN):
+                        self._abort_block(block)
+
+        self._advance(state, header, received)
+
+    def _advance(self, state, header, received):
+        state.position += 1
+        state.last_symbol = header.symbol
+        self.walker_accepted += 1
+        if state.position == len(state.expected):
+            self._close_slot()
+        self.previous_end = received.end
+
+    def finish(self, stream_end):
+        """End of the input stream: an open slot times out if the stream ran long enough."""
+        if self.open is None:
+            return
+        self._between_frames(stream_end)
+        if self.open is not None:
+            raise ChainError(f"slot {self.open.slot} is still open when the input ends")
+
+    def result(self):
+        if self.walker_accepted != self.counters["frames_accepted"]:
+            self.unchecked["frames_accepted"] = (
+                f"{self.counters['frames_accepted']} frames passed CRC and length checks but "
+                f"{self.walker_accepted} were accepted into open slots, and the interface does not say which it counts")
+        return ChainResult(self.outputs, dict(self.counters), dict(self.unchecked), self.frames,
+                           self.events, self.peak_pages, self.slot_log)
+
+
+def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None):
+    """Run the chain over received frames and SPI transactions in rx word order."""
+    chain = Chain(clock, demap, deinterleave)
+    pending = list(transactions)
+    for received in received_frames:
+        while pending and pending[0].end <= received.start:
+            chain.apply_spi(pending.pop(0))
+        chain.frame(received)
+    while pending:
+        chain.apply_spi(pending.pop(0))
+    chain.counters["rx_clock_losses"] = len(clock.losses)
+    chain.finish(stream_end)
+    return chain.result()
+
+
+def run_case(folder, demap=None, deinterleave=None):
+    """Run the model from a case folder's input files."""
+    folder = Path(folder)
+    for name in ("tables.spi", "rx_lanes.hex", "rx_clock.txt"):
+        if not (folder / name).is_file():
+            raise ChainError(f"{folder / name} is missing")
+    clock = link.ClockPlan.read(folder / "rx_clock.txt")
+    transactions = read_spi_file(folder / "tables.spi")
+    nibbles = link.read_lanes_hex(folder / "rx_lanes.hex")
+    receiver = link.LinkReceiver(nibbles, clock.losses)
+    result = run(receiver.frames(), transactions, clock, len(nibbles), demap, deinterleave)
+    if receiver.alignment_faults:
+        result.unchecked["alignment_faults_seen_by_model"] = str(receiver.alignment_faults)
+    return result
+
+
+# EXPECTED FILES
+
+def write_expected_frames(path, outputs):
+    """One frame a line: slot ue cb stream qm abort e, then the payload words in hex."""
+    with open(path, "w") as handle:
+        for record in outputs:
+            frame = record.frame
+            fields = [frame.slot, frame.ue, frame.cb, frame.stream, frame.qm, int(frame.abort), frame.e]
+            line = " ".join(str(value) for value in fields)
+            if not frame.abort:
+                line += " " + " ".join(link.payload_hex(frame.llrs))
+            handle.write(line + "\n")
+
+
+def read_expected_frames(path):
+    frames = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) < 7:
+                raise ChainError(f"{path}:{number}: fewer than 7 fields")
+            slot, ue, cb, stream, qm, abort, e = (int(value) for value in fields[:7])
+            words = [int(value, 16) for value in fields[7:]]
+            expected_words = 0 if abort else -(-e // link.LLRS_PER_WORD)
+            if len(words) != expected_words or any(len(value) != 18 for value in fields[7:]):
+                raise ChainError(f"{path}:{number}: {len(words)} payload words, E = {e} needs {expected_words}")
+            frame = link.OutputFrame(slot, ue, cb, stream, qm, e, bool(abort))
+            if not abort:
+                frame.llrs = link.unpack_llrs(words, e)
+            frames.append(frame)
+    return frames
+
+
+def write_expected_counters(path, counters, unchecked):
+    with open(path, "w") as handle:
+        for name, offset in COUNTERS:
+            if name in unchecked:
+                handle.write(f"# {name} unchecked: {unchecked[name]}\n")
+            else:
+                handle.write(f"{name} {counters[name]}\n")
+
+
+def read_expected_counters(path):
+    counters = {}
+    names = {name for name, _ in COUNTERS}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in names:
+                raise ChainError(f"{path}:{number}: cannot parse {line.strip()!r}")
+            counters[fields[0]] = int(fields[1])
+    return counters
+
+
+# TIMING ESTIMATE
+
+WALK_RE_RATE = 184.32            # M RE/s out of the RX FIFO and into the store
+CORE_MHZ = 122.88
+TX_MHZ = 138.24
+PIPELINE_US = 2.0                # the specification's assumed fixed pipeline
+FRAMING_WORDS = 6
+IDLE_WORDS = 2
+LATENCY_BOUND_US = 60.0
+RX_FIFO_RES = 2048
+
+
+@dataclass
+class LatencyEstimate:
+    latencies: list              # (slot, ue, cb, latency in us)
+    worst_us: float
+    misses: int
+    peak_pages: int
+    rx_fifo_peak: int
+    link_busy: float
+
+    def summary(self):
+        return (f"estimate: {len(self.latencies)} data CBs, worst latency {self.worst_us:.1f} us, "
+                f"{self.misses} over {LATENCY_BOUND_US:.0f} us, store peak at most {self.peak_pages} of {PAGES} pages, "
+                f"RX FIFO peak {self.rx_fifo_peak} of {RX_FIFO_RES} REs, output link busy {100 * self.link_busy:.1f}%")
+
+
+def estimate_latency(result, clock):
+    """Coarse timing of every data CB, from the end of the frame holding its last RE to its last LLR on the link.
+
+    The RX FIFO is drained at 184.32 M RE/s. A transform takes M core cycles from its
+    last input to its last output, and one that follows a longer one ends M / 2 cycles
+    after it. The store writes data REs at 184.32 M RE/s in arrival order. A CB is
+    released after the fixed pipeline behind its frame's last RE, and the output link
+    serves released CBs in order at 14 LLRs a cycle plus 8 words a CB."""
+    frames = result.frames
+    word_us = 1 / TX_MHZ
+    frame_end = [clock.time_us(record.end) for record in frames]
+    release = []
+    drain = 0.0
+    idft_free = 0.0
+    store_free = 0.0
+    fifo_peak = 0.0
+    for record, end in zip(frames, frame_end):
+        start = clock.time_us(record.start)
+        payload_start = start + 4 * word_us
+        backlog = max(0.0, (drain - payload_start) * WALK_RE_RATE)
+        drain = max(end - 2 * word_us, max(drain, payload_start) + record.res / WALK_RE_RATE)
+        fifo_peak = max(fifo_peak, backlog + record.res - (end - 2 * word_us - payload_start) * WALK_RE_RATE)
+        arrival = drain
+        if record.transform_length:
+            half = record.transform_length / 2 / CORE_MHZ
+            idft_free = max(drain + 2 * half, idft_free + half)
+            arrival = idft_free
+        store_free = max(arrival, store_free + record.data_res / WALK_RE_RATE)
+        release.append(max(store_free, end) + PIPELINE_US)
+
+    data = [record for record in result.outputs if not record.frame.abort]
+    data.sort(key=lambda record: (release[record.frame_index], record.order))
+    link_free = 0.0
+    busy = 0.0
+    latencies = []
+    holds = []
+    for record in data:
+        frame = record.frame
+        start = max(link_free, release[record.frame_index])
+        service = (-(-frame.e // link.LLRS_PER_WORD) + FRAMING_WORDS + IDLE_WORDS) * word_us
+        link_free = start + service
+        busy += service
+        latencies.append((frame.slot, frame.ue, frame.cb, link_free - frame_end[record.frame_index]))
+        holds.append((release[record.frame_index], link_free, pages_for(frame.e // frame.qm, frame.qm)))
+
+    # Released CBs hold their pages until their last word leaves. Adding the
+    # largest open-CB occupancy of any frame makes the peak an upper bound.
+    events = []
+    for released, finished, pages in holds:
+        events += [(released, pages), (finished, -pages)]
+    queued = 0
+    peak = 0
+    for _, delta in sorted(events):
+        queued += delta
+        peak = max(peak, queued)
+    peak += max((record.pages_after for record in frames), default=0)
+    span = frame_end[-1] - clock.time_us(frames[0].start) if frames else 0.0
+    worst = max((latency for *_, latency in latencies), default=0.0)
+    misses = sum(1 for *_, latency in latencies if latency > LATENCY_BOUND_US)
+    return LatencyEstimate(latencies, worst, misses, peak, int(round(fifo_peak)),
+                           busy / span if span > 0 else 0.0)
+
+
+# HOST ENVELOPE
+
+BACKLOG_WORDS = {"A": 6967, "B": 2612}
+SYMBOL_WORDS = 4937
+LONGEST_SYMBOL_WORDS = 4050
+STORE_RES_PER_SYMBOL = 6583
+IDFT_CATCH_UP_RES = 5806
+OPEN_PAGE_LIMIT = 384
+
+
+def envelope_violations(result, slot_order):
+    """Breaches of the specification's host envelope by the data CBs of a run.
+
+    slot_order maps each slot number to its position in the run, so that symbols
+    are numbered across slots."""
+    frames = result.frames
+    data_res = {}
+    tp_symbols = set()
+    for record in frames:
+        if not record.processed:
+            continue
+        symbol = 14 * slot_order[record.slot] + record.symbol
+        data_res[symbol] = data_res.get(symbol, 0) + record.data_res
+        if record.transform_length:
+            tp_symbols.add(symbol)
+
+    class_b_symbols = set()
+    for symbol in sorted(tp_symbols):
+        class_b_symbols.add(symbol)
+        caught_up = 0
+        later = symbol + 1
+        while caught_up < IDFT_CATCH_UP_RES and later < symbol + 30:
+            class_b_symbols.add(later)
+            caught_up += STORE_RES_PER_SYMBOL - data_res.get(later, 0)
+            later += 1
+
+    words = {}
+    worst_class = {}
+    violations = []
+    for record in result.outputs:
+        frame = record.frame
+        if frame.abort:
+            continue
+        source = frames[record.frame_index]
+        symbol = 14 * slot_order[source.slot] + source.symbol
+        cb_class = "B" if source.transform_length or symbol in class_b_symbols else "A"
+        cb_words = -(-frame.e // link.LLRS_PER_WORD)
+        if cb_words + 4 > BACKLOG_WORDS[cb_class]:
+            violations.append(f"slot {frame.slot} ue {frame.ue} cb {frame.cb}: E = {frame.e} over the class {cb_class} backlog")
+        words[symbol] = words.get(symbol, 0) + cb_words + 8
+        if worst_class.get(symbol) != "B":
+            worst_class[symbol] = cb_class
+
+    def load(symbol):
+        total = words.get(symbol, 0)
+        if worst_class.get(symbol) == "B":
+            total += words.get(symbol + 1, 0)
+        return total
+
+    for symbol in sorted(words):
+        backlog = BACKLOG_WORDS[worst_class[symbol]]
+        if load(symbol) > backlog:
+            violations.append(f"symbol {symbol}: {load(symbol)} link words over the backlog {backlog}")
+        total = load(symbol)
+        for k in range(1, 15):
+            total += load(symbol - k) if symbol - k in words else 0
+            if total > backlog + SYMBOL_WORDS * k - LONGEST_SYMBOL_WORDS:
+                violations.append(f"symbols {symbol - k} to {symbol}: {total} link words")
+                break
+    return violations
+
+
+def open_pages_at_full_e(result):
+    """Largest sum, over the frames, of the full-E pages of every CB open after that frame."""
+    return max((record.open_full_pages for record in result.frames), default=0)
