@@ -511,7 +511,7 @@ class CaseBuilder:
         link.write_lanes_hex(folder / "rx_lanes.hex", nibbles)
         self.clock.write(folder / "rx_clock.txt")
         manifest = {
-            "generated_by": "model/generator.py",
+            "generated_by": "model/generator.py, do not edit; rerun the command from the repository root",
             "command": command,
             "case": self.name,
             "kind": self.kind,
