@@ -13,7 +13,10 @@ FILES   ?= rtl/files.f
 
 DEVICE   := --85k --package CABGA381 --speed 8
 PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static
-RTL      := $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(FILES))
+# Every file under rtl/ counts as a synthesis input, so included headers and
+# memory images are covered along with the files that the list names.
+RTL      := $(sort $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*[+-]/d' -e '/^[[:space:]]*$$/d' $(FILES)) \
+              $(shell find rtl -type f))
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # CONTENT KEYS
