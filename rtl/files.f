@@ -5,6 +5,7 @@ rtl/common/pulse_sync.sv
 rtl/common/gray_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/event_sync.sv
 rtl/top/clock_plls.sv
 rtl/top/rx_phy.sv
 rtl/top/tx_phy.sv

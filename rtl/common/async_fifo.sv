@@ -4,13 +4,18 @@ module async_fifo #(
     parameter int DEPTH_LOG2 = 4
 ) (
     input  logic                  write_clock,
+    // Each reset is used on its own clock and also asserts the peer side.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                  write_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                  write_enable,
     input  logic [WIDTH-1:0]      write_data,
     output logic                  full,
     output logic [DEPTH_LOG2:0]   write_level,
     input  logic                  read_clock,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                  read_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                  read_enable,
     output logic [WIDTH-1:0]      read_data,
     output logic                  empty,
@@ -34,9 +39,11 @@ module async_fifo #(
   endfunction
 
   // RESET EXCHANGE
-  // A reset on either side clears both sides. Each side's registered reset
-  // asserts the other side's reset synchronizer, and each side then waits
-  // until it sees the other side running before it accepts a transfer.
+  // A reset on either side clears both sides. Each side's reset asserts the
+  // other side's reset synchronizer directly, so both resets must come from
+  // registers. Each side then waits until it sees the other side running
+  // before it accepts a transfer. The running flags are cleared at once by
+  // the peer's reset, so a side never sees a stale flag from before a reset.
   logic write_reset_held;
   logic read_reset_held;
   logic write_peer_reset;
@@ -53,21 +60,28 @@ module async_fifo #(
 
   reset_sync write_peer_reset_sync (
       .clock    (write_clock),
-      .reset_in (read_reset_held),
+      .reset_in (read_reset),
       .reset_out(write_peer_reset)
   );
 
   reset_sync read_peer_reset_sync (
       .clock    (read_clock),
-      .reset_in (write_reset_held),
+      .reset_in (write_reset),
       .reset_out(read_peer_reset)
   );
 
   assign write_clear = write_reset || write_reset_held || write_peer_reset;
   assign read_clear  = read_reset || read_reset_held || read_peer_reset;
 
-  always_ff @(posedge write_clock) write_running <= !write_clear;
-  always_ff @(posedge read_clock)  read_running  <= !read_clear;
+  always_ff @(posedge write_clock or posedge write_peer_reset) begin
+    if (write_peer_reset) write_running <= 1'b0;
+    else                  write_running <= !write_clear;
+  end
+
+  always_ff @(posedge read_clock or posedge read_peer_reset) begin
+    if (read_peer_reset) read_running <= 1'b0;
+    else                 read_running <= !read_clear;
+  end
 
   // Three stages, so the peer's pointer has passed its own synchronizer and
   // decode register before the first transfer.
@@ -107,7 +121,8 @@ module async_fifo #(
 
   assign write_count  = write_binary - read_binary_seen;
   assign full         = write_clear || !write_peer_running || write_count[DEPTH_LOG2];
-  assign write_level  = write_count;
+  // The count is only meaningful once the peer's pointer has been seen.
+  assign write_level  = (write_clear || !write_peer_running) ? '0 : write_count;
   assign write_accept = write_enable && !full;
 
   always_ff @(posedge write_clock) begin
@@ -141,10 +156,10 @@ module async_fifo #(
   logic     fetch;
 
   assign read_count = write_binary_seen - read_binary;
-  assign empty      = !word_valid;
-  assign read_level = read_count + pointer_t'(word_valid);
+  assign empty      = read_clear || !read_peer_running || !word_valid;
+  assign read_level = (read_clear || !read_peer_running) ? '0 : read_count + pointer_t'(word_valid);
   assign read_data  = sync_read_word;
-  assign pop        = read_enable && word_valid;
+  assign pop        = read_enable && !empty;
   assign fetch      = !read_clear && read_peer_running && (read_count != '0) && (!word_valid || pop);
 
   always_ff @(posedge read_clock) begin

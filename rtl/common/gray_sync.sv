@@ -18,7 +18,9 @@ module gray_sync #(
 
   // SOURCE REGISTER
   if (SOURCE_GRAY) begin : g_gray_in
-    assign source_gray = source_count;
+    logic unused_clock;
+    assign unused_clock = source_clock;
+    assign source_gray  = source_count;
   end else begin : g_binary_in
     always_ff @(posedge source_clock) source_gray <= source_count ^ (source_count >> 1);
   end

@@ -1,0 +1,48 @@
+UNIT_COMMON_DIR := build/unit/common
+UNIT_COMMON_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv
+UNIT_COMMON_TB  := tb/unit/common/async_fifo_tb.sv
+
+# Clock pairs (half periods in ns) and seeds: rx to walk, ctrl to tx, tx to sck
+UNIT_COMMON_RUNS := \
+  "+write_half=3.617 +read_half=5.425 +seed=1" \
+  "+write_half=8.138 +read_half=3.617 +seed=2" \
+  "+write_half=3.617 +read_half=16.67 +seed=3 +cycles=60000"
+
+# Each mutant breaks the FIFO in one way that the test must catch.
+UNIT_COMMON_MUTANTS := \
+  "s/assign full         = write_clear || /assign full         = /" \
+  "s/\.reset_in (read_reset),/.reset_in (1'b0),/" \
+  "s/if (write_accept) memory/if (write_enable) memory/"
+
+# Testbench style: initialized variables, blocking updates of counters and
+# run-time clock periods
+UNIT_COMMON_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-ZERODLY
+
+.PHONY: unit-common unit-common-fifo unit-common-mutants
+
+unit-common: unit-common-fifo unit-common-mutants
+
+unit-common-fifo:
+	mkdir -p $(UNIT_COMMON_DIR)/fifo
+	verilator --binary --timing -Wall $(UNIT_COMMON_WAIVERS) --timescale 1ns/1ps -Mdir $(UNIT_COMMON_DIR)/fifo \
+	  -o async_fifo_tb --top-module async_fifo_tb $(UNIT_COMMON_RTL) $(UNIT_COMMON_TB) > $(UNIT_COMMON_DIR)/fifo/build.log
+	@run=0; for args in $(UNIT_COMMON_RUNS); do \
+	  run=$$((run + 1)); \
+	  $(UNIT_COMMON_DIR)/fifo/async_fifo_tb $$args | tee $(UNIT_COMMON_DIR)/fifo/run$$run.log; \
+	  grep -q "^async_fifo_tb: PASS" $(UNIT_COMMON_DIR)/fifo/run$$run.log || { echo "unit-common: run $$run failed"; exit 1; }; \
+	done
+
+unit-common-mutants:
+	@index=0; for mutation in $(UNIT_COMMON_MUTANTS); do \
+	  index=$$((index + 1)); dir=$(UNIT_COMMON_DIR)/mutant$$index; mkdir -p $$dir; \
+	  sed -e "$$mutation" rtl/common/async_fifo.sv > $$dir/async_fifo.sv; \
+	  if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo.sv; then \
+	    echo "unit-common: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
+	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Mdir $$dir -o async_fifo_tb \
+	    --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
+	    $(UNIT_COMMON_TB) > $$dir/build.log 2>&1 || { echo "unit-common: mutant $$index does not build"; exit 1; }; \
+	  $$dir/async_fifo_tb +seed=1 +cycles=40000 > $$dir/run.log; \
+	  if grep -q "^async_fifo_tb: FAIL" $$dir/run.log; then \
+	    echo "unit-common: mutant $$index caught: $$(grep -m1 ERROR $$dir/run.log)"; \
+	  else echo "unit-common: mutant $$index ($$mutation) NOT caught"; exit 1; fi; \
+	done
