@@ -37,7 +37,7 @@ PNR_KEY   := $(call digest,$(LPF),$(SYNTH_KEY) $(PNR_ARGS) $(NEXTPNR_VERSION))
 PACK_DIR  := $(BUILD)/pack-$(PNR_KEY)
 pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
 
-.PHONY: test lint model-test io-test sim synth pack pnr seeds ooc bit release pins clean
+.PHONY: test lint model-test unit-test io-test sim synth pack pnr seeds ooc bit release pins clean
 
 # CHECKS
 lint:
@@ -66,6 +66,16 @@ io-test:
 
 sim:
 	@echo "sim: the top-level testbench is not built yet"; exit 1
+
+# Each unit testbench directory brings a fragment tb/unit/<name>/<name>.mk
+# that defines the target unit-<name>.
+UNIT_FRAGMENTS := $(sort $(wildcard tb/unit/*/*.mk))
+UNIT_TESTS     := $(foreach fragment,$(UNIT_FRAGMENTS),unit-$(notdir $(patsubst %/,%,$(dir $(fragment)))))
+include $(UNIT_FRAGMENTS)
+
+unit-test: $(UNIT_TESTS)
+	@if [ -z "$(UNIT_TESTS)" ]; then echo "unit-test: no unit testbenches found"; exit 1; fi
+	@echo "unit-test: $(UNIT_TESTS) passed"
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -123,7 +133,7 @@ ooc:
 	  --json $(OOC_DIR)/summary.json | tee $(OOC_DIR)/summary.txt
 
 # CI AND RELEASE
-TEST_STAGES := pins lint model-test io-test sim synth pack
+TEST_STAGES := pins lint model-test unit-test io-test sim synth pack
 
 test:
 	@rm -f $(BUILD)/test-summary.txt; mkdir -p $(BUILD)
