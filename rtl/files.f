@@ -14,3 +14,8 @@ rtl/top/pusch_top.sv
 +incdir+rtl/demap
 rtl/demap/pusch_demapper.sv
 rtl/demap/pusch_merge.sv
+rtl/walker/walker_pkg.sv
+rtl/walker/pusch_tables.sv
+rtl/walker/pusch_walker.sv
+rtl/walker/pusch_layer_demap.sv
+rtl/walker/pusch_walk_top.sv

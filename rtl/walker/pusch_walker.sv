@@ -1,0 +1,1115 @@
+// Mask walker: slot sequencing, descriptor scan, RE extraction and slot contexts.
+module pusch_walker
+  import pusch_pkg::*;
+  import walker_pkg::*;
+#(
+  parameter int LIST_SLOTS     = 24,    // descriptors of kinds 1 to 3 per symbol
+  parameter int TIMEOUT_CYCLES = 6583,  // two symbol periods
+  parameter int SYMBOL_CYCLES  = 3291
+) (
+  input  logic                              clock,
+  input  logic                              reset,
+
+  // RX FIFO, first-word fall-through
+  input  rx_entry_t                         rx_entry,
+  input  logic                              rx_empty,
+  output logic                              rx_read,
+  input  logic                              link_down,        // level, synchronous to walk
+  input  logic                              link_error,       // pulse, synchronous to walk
+  input  error_t                            link_error_code,
+
+  // table banks
+  output logic                              table_read_enable,
+  output logic [9:0]                        table_read_address,
+  input  logic [63:0]                       table_read_data,
+  output logic                              lookup_valid,
+  output logic [15:0]                       lookup_slot,
+  input  logic                              lookup_hit,
+  input  logic [1:0]                        lookup_bank,
+  input  logic [7:0]                        lookup_descriptor_count,
+  output logic                              release_bank,
+
+  // events
+  output logic                              event_frame_accepted,
+  output logic                              event_slot_dropped,
+  output logic                              event_error_valid,
+  output error_t                            event_error_code,
+  output logic [15:0]                       event_error_slot,
+  output logic [3:0]                        event_error_symbol,
+  output logic [3:0]                        event_error_ue,
+
+  // context of every (slot parity, UE), index {parity, ue}
+  output context_config_t [NUM_CONTEXTS-1:0] context_config,
+
+  // walk-to-core FIFO
+  output logic                              core_write,
+  output core_word_t                        core_data,
+  input  logic                              core_full
+);
+
+  // TYPES
+  typedef struct packed {
+    logic        all_ues;
+    logic [3:0]  ue;
+    logic [1:0]  layers;
+    logic [1:0]  period;
+    logic [8:0]  prb_first;
+    logic [8:0]  prb_last;
+  } range_t;
+
+  typedef struct packed {
+    logic [3:0]  ue;
+    logic        parity;
+    logic [3:0]  symbol;
+    logic        two_layers;
+    logic        layer;
+    logic        transform_precoding;
+    logic        keep_symbol;
+    logic [3:0]  qm;
+    logic [7:0]  llr_scale;
+    logic [8:0]  prb_count;
+    logic        ptrs_enable;
+    logic [1:0]  ptrs_groups;
+    logic        ptrs_samples;
+    logic        slot_start;
+  } frame_info_t;
+
+  typedef struct packed {
+    logic           valid;
+    logic           data;      // an RX entry of an accepted frame
+    logic           sof;
+    logic           eof;
+    logic           tag;       // frame_info entry
+    logic [3:0]     position;  // entry within the PRB
+    logic [8:0]     prb;
+    logic [3:0]     ue;
+    logic [1:0]     abort_parity;  // slot parities to abort
+    timestamp_t     timestamp;
+    re_t   [1:0]    re;
+    sinr_t [1:0]    sinr;
+  } item_t;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LOOKUP,
+    S_LOAD,
+    S_PLAN,
+    S_PREPARE,
+    S_OPEN,
+    S_CLOSED,
+    S_DROPPED
+  } state_t;
+
+  function automatic logic [4:0] lowest16(logic [15:0] vector);
+    lowest16 = 5'd16;
+    for (int index = 15; index >= 0; index--) if (vector[index]) lowest16 = 5'(index);
+  endfunction
+
+  function automatic logic [4:0] lowest14(logic [13:0] vector);
+    lowest14 = 5'd16;
+    for (int index = 13; index >= 0; index--) if (vector[index]) lowest14 = 5'(index);
+  endfunction
+
+  function automatic logic [15:0] above16(logic [3:0] index);
+    for (int bit_index = 0; bit_index < 16; bit_index++) above16[bit_index] = bit_index > int'(index);
+  endfunction
+
+  function automatic logic [13:0] above14(logic [3:0] index);
+    for (int bit_index = 0; bit_index < 14; bit_index++) above14[bit_index] = bit_index > int'(index);
+  endfunction
+
+  function automatic logic [1:0] period_mask(logic [1:0] code);
+    return (code == 2'd2) ? 2'b11 : (code == 2'd1) ? 2'b01 : 2'b00;
+  endfunction
+
+  // INPUT SKID
+  // Two entries, so rx_read depends on registers only.
+  rx_entry_t  skid [2];
+  logic [1:0] skid_count;
+  logic       head_valid;
+  rx_entry_t  head;
+  logic       take;
+
+  assign rx_read    = !rx_empty && (skid_count != 2'd2);
+  assign head_valid = skid_count != 2'd0;
+  assign head       = skid[0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count + 2'(rx_read) - 2'(take);
+    end
+    if (take)                                  skid[0] <= (skid_count == 2'd2) ? skid[1] : rx_entry;
+    else if (rx_read && skid_count == 2'd0)    skid[0] <= rx_entry;
+    if (rx_read && (skid_count == 2'd2 - 2'(take))) skid[1] <= rx_entry;
+  end
+
+  // UE TABLE OF THE OPEN SLOT
+  logic [15:0]       ue_transform;
+  logic [15:0]       ue_two_layers;
+  logic [15:0]       ue_layer;
+  logic [3:0]        ue_qm         [16];
+  logic [7:0]        ue_scale      [16];
+  logic [8:0]        ue_prb_start  [16];
+  logic [8:0]        ue_prb_count  [16];
+  logic [8:0]        ue_prb_end    [16];
+  logic [13:0][15:0] ue_in_symbol;
+  logic [13:0]       occupied;
+
+  // SLOT STATE
+  state_t      state;
+  logic [15:0] slot;
+  logic [1:0]  bank;
+  logic [7:0]  descriptor_count;
+  logic        in_frame;
+  logic [15:0] ue_started;
+  logic        frame_tag;
+  logic        parity;
+
+  assign parity = slot[0];
+
+  // EXPECTED FRAME
+  frame_header_t expected;
+  logic          expected_valid;
+  logic          plan_busy;
+  logic [15:0]   idle_cycles;
+  logic [15:0]   idle_limit;
+
+  // DESCRIPTOR SETS
+  // The scanner fills the next set while the walker uses the current one.
+  // The current set is loaded from the next one when the first frame of a
+  // new symbol is accepted, so no register needs a select.
+  range_t [LIST_SLOTS-1:0]  next_range;
+  logic   [LIST_SLOTS-1:0]  next_slot_valid;
+  logic   [11:0]            next_pattern [LIST_SLOTS];
+  logic   [4:0]             next_count;
+  logic                     next_overflow;
+  logic   [15:0]            next_tp_remove;
+  logic   [15:0]            next_ptrs_enable;
+  logic   [1:0]             next_ptrs_groups  [16];
+  logic   [15:0]            next_ptrs_samples;
+  logic   [3:0]             next_symbol;
+  logic                     next_ready;
+
+  range_t [LIST_SLOTS-1:0]  current_range;
+  logic   [LIST_SLOTS-1:0]  current_slot_valid;
+  logic   [11:0]            current_pattern [LIST_SLOTS];
+  logic   [11:0]            mask_pattern    [LIST_SLOTS];  // one cycle behind, for stage C
+  logic                     current_overflow;
+  logic   [15:0]            current_tp_remove;
+  logic   [15:0]            current_ptrs_enable;
+  logic   [1:0]             current_ptrs_groups [16];
+  logic   [15:0]            current_ptrs_samples;
+  logic   [3:0]             current_symbol;
+  logic                     current_valid;
+
+  logic                     switch_set;
+  logic                     switch_delayed;
+  logic                     scan_start;
+  logic   [3:0]             scan_symbol_request;
+
+  // PIPELINE
+  // Every stage carries the whole item, and the late stages leave some fields unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  item_t        item_b;
+  item_t        item_c;
+  item_t        item_d;
+  item_t        item_e;
+  /* verilator lint_on UNUSEDSIGNAL */
+  frame_info_t  frame_info [2];
+  logic         abort_in_flight;
+  logic [1:0]   owed;
+  logic         owed_second;
+  logic         abort_busy;
+  logic         output_lost;
+
+  assign abort_in_flight = (item_b.valid && item_b.abort_parity != 2'd0) || (item_c.valid && item_c.abort_parity != 2'd0)
+                           || (item_d.valid && item_d.abort_parity != 2'd0) || (item_e.valid && item_e.abort_parity != 2'd0);
+  assign abort_busy      = abort_in_flight || owed != 2'd0;
+
+  // TABLE LOAD
+  logic        load_issue_active;
+  logic [4:0]  load_issue_row;
+  logic        load_arrival;
+  logic [4:0]  load_arrival_row;
+  logic [31:8] load_word0;
+  logic [8:0]  load_prb_start;
+  logic [8:0]  load_prb_count;
+  logic        load_done;
+
+  // SCANNER
+  logic        scan_active;
+  logic [3:0]  scan_symbol;
+  logic [7:0]  scan_index;
+  logic        scan_issued;
+  logic        scan_data_valid;
+  logic [63:0] scan_data;
+  logic [15:0] scan_cp_ues;
+  logic [15:0] scan_tp_ues;
+  logic        scan_issue;
+  logic        scan_reset;
+
+  assign table_read_enable  = load_issue_active || scan_issue;
+  assign table_read_address = load_issue_active ? {bank, 3'b000, load_issue_row}
+                                                : {bank, 1'b1, scan_index[6:0]};
+
+  // ============================================================
+  // CONTROL
+  // ============================================================
+  logic          header_new_slot;
+  logic          set_ready;
+  logic          set_switch;
+  logic          accept;
+  frame_info_t   accepted_info;
+  item_t         item_a;
+  logic          timeout;
+  logic          link_error_pending;
+  error_t        link_error_pending_code;
+
+  assign header_new_slot = (state == S_IDLE) || (head.header.slot != slot);
+  assign set_ready       = (current_valid && current_symbol == head.header.symbol)
+                           || (next_ready && next_symbol == head.header.symbol);
+  assign set_switch      = !(current_valid && current_symbol == head.header.symbol);
+  assign timeout         = idle_cycles >= idle_limit;
+
+  assign lookup_valid = state == S_LOOKUP;
+  assign lookup_slot  = head.header.slot;
+
+  always_comb begin
+    accepted_info                     = '0;
+    accepted_info.ue                  = head.header.ue;
+    accepted_info.parity              = parity;
+    accepted_info.symbol              = head.header.symbol;
+    accepted_info.two_layers          = head.header.two_layers;
+    accepted_info.layer               = head.header.layer;
+    accepted_info.transform_precoding = ue_transform[head.header.ue];
+    accepted_info.qm                  = ue_qm[head.header.ue];
+    accepted_info.llr_scale           = ue_scale[head.header.ue];
+    accepted_info.prb_count           = head.header.prb_count;
+    accepted_info.slot_start          = !ue_started[head.header.ue];
+    if (set_switch) begin
+      accepted_info.keep_symbol  = !next_tp_remove[head.header.ue];
+      accepted_info.ptrs_enable  = next_ptrs_enable[head.header.ue];
+      accepted_info.ptrs_groups  = next_ptrs_groups[head.header.ue];
+      accepted_info.ptrs_samples = next_ptrs_samples[head.header.ue];
+    end else begin
+      accepted_info.keep_symbol  = !current_tp_remove[head.header.ue];
+      accepted_info.ptrs_enable  = current_ptrs_enable[head.header.ue];
+      accepted_info.ptrs_groups  = current_ptrs_groups[head.header.ue];
+      accepted_info.ptrs_samples = current_ptrs_samples[head.header.ue];
+    end
+  end
+
+  // One item per cycle leaves the control stage, an RX entry or an abort.
+  logic [3:0]  position;
+  logic [3:0]  position_last;
+  logic [8:0]  prb;
+  logic [3:0]  frame_ue;
+  logic [3:0]  frame_symbol;
+  logic        frame_last;       // no frame expected after this one
+  logic        plan_start;
+  logic        plan_first;       // plan the slot's first frame
+
+
+  state_t     next_state;
+  logic       event_slot_drop_c;
+  logic       event_log_c;
+  error_t     event_code_c;
+  logic [3:0] event_symbol_c;
+  logic [3:0] event_ue_c;
+  logic [15:0] event_slot_c;
+  logic       event_accept_c;
+  logic       release_c;
+  logic       clear_frame;
+  logic       close_frame;
+  logic       abort_c;
+  logic       abort_log_c;
+  error_t     abort_code_c;
+  logic [3:0] abort_symbol_c;
+  logic [3:0] abort_ue_c;
+  logic       set_slot_c;
+
+  always_comb begin
+    item_a            = '0;
+    take              = 1'b0;
+    accept            = 1'b0;
+    next_state        = state;
+    event_slot_drop_c = 1'b0;
+    event_log_c       = 1'b0;
+    event_code_c      = ERR_NONE;
+    event_symbol_c    = head.header.symbol;
+    event_ue_c        = head.header.ue;
+    event_slot_c      = slot;
+    event_accept_c    = 1'b0;
+    release_c         = 1'b0;
+    clear_frame       = 1'b0;
+    close_frame       = 1'b0;
+    abort_c           = 1'b0;
+    abort_log_c       = 1'b0;
+    abort_code_c      = ERR_NONE;
+    abort_symbol_c    = frame_symbol;
+    abort_ue_c        = frame_ue;
+    set_slot_c        = 1'b0;
+
+    item_a.sof       = head.sof;
+    item_a.eof       = head.eof;
+    item_a.tag       = frame_tag;
+    item_a.position  = position;
+    item_a.prb       = prb;
+    item_a.ue        = frame_ue;
+    item_a.timestamp = head.timestamp;
+    item_a.re        = head.re;
+    item_a.sinr      = head.sinr;
+
+    if (output_lost) begin
+      // Entries were lost at the walk-to-core FIFO (core reset). Both slot
+      // parities may have REs in core, so both are aborted.
+      item_a.valid = 1'b1;
+      item_a.abort_parity = 2'b11;
+      clear_frame  = 1'b1;
+      if (state == S_OPEN || state == S_CLOSED) begin
+        event_slot_drop_c = 1'b1;
+        release_c         = state == S_OPEN;
+        next_state        = S_DROPPED;
+      end
+    end else begin
+      case (state)
+        S_IDLE, S_CLOSED, S_DROPPED: begin
+          if (head_valid) begin
+            if (head.sof && header_new_slot) begin
+              if (!abort_busy) begin
+                next_state = S_LOOKUP;
+              end else if (core_full) begin
+                // Abort tokens are held up by a core reset, so this slot cannot
+                // start behind them and is dropped.
+                event_slot_drop_c = 1'b1;
+                event_slot_c      = head.header.slot;
+                set_slot_c        = 1'b1;
+                next_state        = S_DROPPED;
+              end
+            end else if (head.sof && state == S_CLOSED) begin
+              event_log_c  = 1'b1;
+              event_code_c = ERR_SEQUENCE;
+              next_state   = S_DROPPED;
+              take         = 1'b1;
+            end else begin
+              take = 1'b1;
+            end
+          end
+        end
+
+        S_LOOKUP: begin
+          if (!lookup_hit) begin
+            event_slot_drop_c = 1'b1;
+            event_log_c       = 1'b1;
+            event_code_c      = ERR_NO_TABLE;
+            event_slot_c      = head.header.slot;
+            set_slot_c        = 1'b1;
+            next_state        = S_DROPPED;
+          end else begin
+            next_state = S_LOAD;
+          end
+        end
+
+        S_LOAD:    if (load_done) next_state = S_PLAN;
+        S_PLAN:    next_state = S_PREPARE;
+        S_PREPARE: if (!plan_start && !plan_busy && !scan_active && !scan_start) next_state = S_OPEN;
+
+        S_OPEN: begin
+          if (link_down) begin
+            abort_c      = 1'b1;
+            abort_log_c  = 1'b1;
+            abort_code_c = ERR_RX_CLOCK;
+          end else if (link_error_pending) begin
+            abort_c      = 1'b1;
+            abort_log_c  = 1'b1;
+            abort_code_c = link_error_pending_code;
+          end else if (timeout) begin
+            abort_c      = 1'b1;
+            abort_log_c  = 1'b1;
+            abort_code_c = ERR_TIMEOUT;
+            if (!in_frame) begin
+              abort_symbol_c = expected.symbol;
+              abort_ue_c     = expected.ue;
+            end
+          end else if (head_valid) begin
+            if (in_frame) begin
+              if (head.sof) begin
+                abort_c      = 1'b1;
+                abort_log_c  = 1'b1;
+                abort_code_c = ERR_LENGTH;
+              end else begin
+                take = 1'b1;
+                if (!head.eof) begin
+                  item_a.valid = 1'b1;
+                  item_a.data  = 1'b1;
+                end else if (head.good) begin
+                  item_a.valid   = 1'b1;
+                  item_a.data    = 1'b1;
+                  close_frame    = 1'b1;
+                  event_accept_c = 1'b1;
+                  if (frame_last) begin
+                    next_state = S_CLOSED;
+                    release_c  = 1'b1;
+                  end
+                end else begin
+                  abort_c      = 1'b1;
+                  abort_log_c  = 1'b1;
+                  abort_code_c = head.error;
+                end
+              end
+            end else if (!head.sof) begin
+              take = 1'b1;
+            end else if (head.header.slot != slot) begin
+              // The first frame of a later slot ends this one. Its open CBs
+              // are aborted and the frame starts the new slot.
+              abort_c        = 1'b1;
+              abort_log_c    = 1'b1;
+              abort_code_c   = ERR_SEQUENCE;
+              abort_symbol_c = expected.symbol;
+              abort_ue_c     = expected.ue;
+            end else if (plan_busy) begin
+              // wait for the expected frame
+            end else if (!expected_valid || head.header != expected) begin
+              abort_c        = 1'b1;
+              abort_log_c    = 1'b1;
+              abort_code_c   = ERR_SEQUENCE;
+              abort_symbol_c = head.header.symbol;
+              abort_ue_c     = head.header.ue;
+            end else if (set_ready) begin
+              if (set_switch ? next_overflow : current_overflow) begin
+                abort_c        = 1'b1;
+                abort_log_c    = 1'b1;
+                abort_code_c   = ERR_ALLOCATION;
+                abort_symbol_c = head.header.symbol;
+                abort_ue_c     = head.header.ue;
+              end else begin
+                take         = 1'b1;
+                accept       = 1'b1;
+                item_a.valid = 1'b1;
+                item_a.data  = 1'b1;
+                item_a.tag   = !frame_tag;
+                item_a.prb   = head.header.prb_start;
+                item_a.ue    = head.header.ue;
+                item_a.position = 4'd0;
+              end
+            end
+          end
+        end
+
+        default: next_state = S_IDLE;
+      endcase
+
+      if (abort_c) begin
+        item_a.valid      = 1'b1;
+        item_a.data       = 1'b0;
+        item_a.abort_parity      = parity ? 2'b10 : 2'b01;
+        event_slot_drop_c = 1'b1;
+        event_log_c       = abort_log_c;
+        event_code_c      = abort_code_c;
+        event_symbol_c    = abort_symbol_c;
+        event_ue_c        = abort_ue_c;
+        release_c         = 1'b1;
+        clear_frame       = 1'b1;
+        next_state        = S_DROPPED;
+      end
+    end
+  end
+
+  assign switch_set = accept && set_switch;
+
+  logic [3:0] first_symbol;
+  logic [4:0] following_symbol;
+
+  assign first_symbol     = 4'(lowest14(occupied));
+  assign following_symbol = lowest14(occupied & above14(next_symbol));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_error_pending <= 1'b0;
+    end else if (link_error) begin
+      link_error_pending      <= 1'b1;
+      link_error_pending_code <= link_error_code;
+    end else if (state != S_OPEN) begin
+      link_error_pending <= 1'b0;
+    end else if (link_error_pending && !output_lost && !link_down) begin
+      link_error_pending <= 1'b0;
+    end
+  end
+
+  // Control registers
+  always_ff @(posedge clock) begin
+    event_frame_accepted <= 1'b0;
+    event_slot_dropped   <= 1'b0;
+    event_error_valid    <= 1'b0;
+    release_bank         <= 1'b0;
+    plan_start           <= 1'b0;
+    scan_start           <= 1'b0;
+    switch_delayed       <= switch_set;
+    if (reset) begin
+      state         <= S_IDLE;
+      in_frame      <= 1'b0;
+      frame_tag     <= 1'b0;
+      current_valid <= 1'b0;
+      idle_cycles   <= '0;
+    end else begin
+      state <= next_state;
+
+      event_frame_accepted <= event_accept_c;
+      event_slot_dropped   <= event_slot_drop_c;
+      event_error_valid    <= event_log_c;
+      event_error_code     <= event_code_c;
+      event_error_slot     <= event_slot_c;
+      event_error_symbol   <= event_symbol_c;
+      event_error_ue       <= event_ue_c;
+      release_bank         <= release_c;
+
+      if (state == S_LOOKUP) begin
+        slot <= head.header.slot;
+        if (lookup_hit) begin
+          bank             <= lookup_bank;
+          descriptor_count <= lookup_descriptor_count;
+          ue_started       <= 16'd0;
+          current_valid    <= 1'b0;
+        end
+      end
+      if (set_slot_c) slot <= head.header.slot;
+
+      if (state == S_PLAN) begin
+        plan_start          <= 1'b1;
+        scan_start          <= occupied != 14'd0;
+        scan_symbol_request <= first_symbol;
+      end
+
+      // frame tracking
+      if (clear_frame) in_frame <= 1'b0;
+      if (close_frame) in_frame <= 1'b0;
+      if (accept) begin
+        in_frame                   <= 1'b1;
+        frame_tag                  <= !frame_tag;
+        frame_info[!frame_tag]     <= accepted_info;
+        frame_ue                   <= head.header.ue;
+        frame_symbol               <= head.header.symbol;
+        ue_started[head.header.ue] <= 1'b1;
+        position                   <= 4'd1;
+        position_last              <= head.header.two_layers ? 4'd11 : 4'd5;
+        prb                        <= head.header.prb_start;
+        plan_start                 <= 1'b1;
+      end else if (take && in_frame && !head.eof) begin
+        if (position == position_last) begin
+          position <= 4'd0;
+          prb      <= prb + 9'd1;
+        end else begin
+          position <= position + 4'd1;
+        end
+      end
+
+      // symbol sets
+      if (switch_set) begin
+        current_valid       <= 1'b1;
+        current_symbol      <= next_symbol;
+        current_range       <= next_range;
+        current_slot_valid  <= next_slot_valid;
+        current_pattern     <= next_pattern;
+        current_overflow    <= next_overflow;
+        current_tp_remove   <= next_tp_remove;
+        current_ptrs_enable <= next_ptrs_enable;
+        current_ptrs_groups <= next_ptrs_groups;
+        current_ptrs_samples <= next_ptrs_samples;
+        if (!following_symbol[4]) begin
+          scan_start          <= 1'b1;
+          scan_symbol_request <= following_symbol[3:0];
+        end
+      end
+
+      // idle time while the slot expects a frame
+      if (state != S_OPEN || take) idle_cycles <= '0;
+      else if (!timeout)          idle_cycles <= idle_cycles + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (switch_delayed) mask_pattern <= current_pattern;
+  end
+
+  // ============================================================
+  // FRAME PLANNER
+  // ============================================================
+  // Works out the next expected frame within a few cycles of accepting one,
+  // well before the shortest frame (6 entries) has passed.
+  logic [1:0]  plan_step;
+  logic [15:0] plan_row;
+  logic [3:0]  plan_symbol;
+  logic [3:0]  plan_ue;
+  logic [4:0]  plan_next_symbol;
+  logic [4:0]  plan_next_ue;
+  logic [3:0]  plan_gap;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      plan_busy      <= 1'b0;
+      plan_step      <= 2'd0;
+      expected_valid <= 1'b0;
+      frame_last     <= 1'b0;
+    end else if (plan_start) begin
+      expected_valid <= 1'b0;
+      plan_busy <= 1'b1;
+      plan_step <= 2'd1;
+      plan_first <= state == S_PREPARE;
+      // plan from the frame just accepted, or from before symbol 0
+      plan_symbol <= frame_symbol;
+      plan_ue     <= frame_ue;
+    end else if (plan_step == 2'd1) begin
+      plan_row   <= ue_in_symbol[plan_symbol] & above16(plan_ue);
+      plan_step  <= 2'd2;
+      if (plan_first) begin
+        plan_next_symbol <= lowest14(occupied);
+        plan_row         <= 16'd0;
+      end else begin
+        plan_next_symbol <= lowest14(occupied & above14(plan_symbol));
+      end
+    end else if (plan_step == 2'd2) begin
+      plan_step <= 2'd3;
+      if (plan_row != 16'd0) begin
+        plan_next_ue     <= lowest16(plan_row);
+        plan_next_symbol <= {1'b0, plan_symbol};
+      end else if (!plan_next_symbol[4]) begin
+        plan_next_ue <= lowest16(ue_in_symbol[plan_next_symbol[3:0]]);
+      end else begin
+        plan_next_ue <= 5'd16;
+      end
+    end else if (plan_step == 2'd3) begin
+      plan_busy            <= 1'b0;
+      plan_step            <= 2'd0;
+      expected_valid       <= !plan_next_ue[4];
+      frame_last           <= plan_next_ue[4];
+      expected.slot        <= slot;
+      expected.symbol      <= plan_next_symbol[3:0];
+      expected.ue          <= plan_next_ue[3:0];
+      expected.prb_start   <= ue_prb_start[plan_next_ue[3:0]];
+      expected.prb_count   <= ue_prb_count[plan_next_ue[3:0]];
+      expected.two_layers  <= ue_two_layers[plan_next_ue[3:0]];
+      expected.layer       <= ue_two_layers[plan_next_ue[3:0]] ? 1'b0 : ue_layer[plan_next_ue[3:0]];
+      plan_gap             <= plan_first ? 4'd0 : 4'(plan_next_symbol[3:0] - plan_symbol);
+    end
+  end
+
+  // The timeout between frames grows by one symbol period for every symbol
+  // without a frame.
+  always_ff @(posedge clock) begin
+    idle_limit <= in_frame ? 16'(TIMEOUT_CYCLES) : 16'(TIMEOUT_CYCLES + SYMBOL_CYCLES * plan_gap);
+  end
+
+  // ============================================================
+  // TABLE LOAD
+  // ============================================================
+  logic [3:0] load_ue;
+  logic [3:0] load_first;
+  logic [3:0] load_count;
+  logic [4:0] load_end;
+  logic [3:0] load_last;
+  logic       load_valid;
+
+  assign load_ue    = load_arrival_row[4:1];
+  assign load_first = load_word0[23:20];
+  assign load_count = load_word0[19:16];
+  assign load_end   = 5'(load_first) + 5'(load_count) - 5'd1;
+  assign load_last  = (load_end > 5'd13) ? 4'd13 : load_end[3:0];
+  assign load_valid = load_word0[31] && load_count != 4'd0 && load_first <= 4'd13;
+
+  always_ff @(posedge clock) begin
+    load_arrival     <= load_issue_active;
+    load_arrival_row <= load_issue_row;
+    load_done        <= 1'b0;
+    if (reset) begin
+      load_issue_active <= 1'b0;
+      load_arrival      <= 1'b0;
+    end else begin
+      if (state == S_LOOKUP && lookup_hit) begin
+        load_issue_active <= 1'b1;
+        load_issue_row    <= 5'd0;
+        ue_in_symbol      <= '0;
+        occupied          <= 14'd0;
+      end else if (load_issue_active) begin
+        load_issue_row <= load_issue_row + 5'd1;
+        if (load_issue_row == 5'd31) load_issue_active <= 1'b0;
+      end
+
+      if (load_arrival && !load_arrival_row[0]) begin
+        load_word0     <= table_read_data[31:8];
+        load_prb_start <= table_read_data[56:48];
+        load_prb_count <= table_read_data[40:32];
+      end
+      if (load_arrival && load_arrival_row[0]) begin
+        ue_transform[load_ue]  <= load_word0[30];
+        ue_two_layers[load_ue] <= load_word0[29];
+        ue_layer[load_ue]      <= load_word0[28];
+        ue_qm[load_ue]         <= load_word0[27:24];
+        ue_scale[load_ue]      <= load_word0[15:8];
+        ue_prb_start[load_ue]  <= load_prb_start;
+        ue_prb_count[load_ue]  <= load_prb_count;
+        ue_prb_end[load_ue]    <= load_prb_start + load_prb_count - 9'd1;
+        for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
+          if (load_valid && 4'(symbol) >= load_first && 4'(symbol) <= load_last) begin
+            ue_in_symbol[symbol][load_ue] <= 1'b1;
+            occupied[symbol]              <= 1'b1;
+          end
+        end
+        context_config[{parity, load_ue}] <= '{
+          valid:          load_valid,
+          last_symbol:    load_last,
+          slot:           slot,
+          two_layers:     load_word0[29],
+          qm:             load_word0[27:24],
+          cb_count:       table_read_data[31:24],
+          cb_short_count: table_read_data[23:16],
+          e_short:        table_read_data[49:32]
+        };
+        if (load_ue == 4'd15) load_done <= 1'b1;
+      end
+    end
+  end
+
+  // ============================================================
+  // DESCRIPTOR SCAN
+  // ============================================================
+  // Descriptors of kinds 1 to 3 that can touch a CP-OFDM UE of the symbol go
+  // into the list. For a transform-precoded UE, kinds 1 and 3 are checked
+  // against its PRB range in a separate queue, one UE per cycle.
+  localparam int CHECK_DEPTH = 8;
+
+  typedef struct packed {
+    logic [8:0]  prb_first;
+    logic [8:0]  prb_last;
+    logic [1:0]  period;
+    logic [15:0] ues;
+  } check_t;
+
+  check_t     check_queue [CHECK_DEPTH];
+  logic [3:0] check_count;
+  logic       check_push;
+  check_t     check_in;
+  logic       check_head_done;
+
+  // scan decode
+  logic [3:0]  scan_kind;
+  logic        scan_all;
+  logic [3:0]  scan_ue;
+  logic [1:0]  scan_layers;
+  logic        scan_selects;
+  logic [15:0] scan_ue_select;
+  logic [15:0] scan_layer_ok;
+  logic [11:0] scan_pattern;
+
+  assign scan_kind      = scan_data[31:28];
+  assign scan_all       = scan_data[27];
+  assign scan_ue        = scan_data[26:23];
+  assign scan_layers    = scan_data[22:21];
+  assign scan_selects   = scan_data[{2'b00, scan_symbol}];
+  assign scan_ue_select = scan_all ? 16'hFFFF : 16'(1) << scan_ue;
+  assign scan_pattern   = scan_data[43:32];
+
+  always_comb begin
+    for (int ue = 0; ue < 16; ue++) scan_layer_ok[ue] = ue_layer[ue] ? scan_layers[1] : scan_layers[0];
+  end
+
+  assign scan_reset = state == S_LOOKUP && lookup_hit;
+  assign scan_issue = scan_active && !load_issue_active && (scan_index < descriptor_count)
+                      && (32'(check_count) + 32'(scan_issued) + 32'(scan_data_valid) < CHECK_DEPTH);
+
+  always_comb begin
+    check_in.prb_first = scan_data[61:53];
+    check_in.prb_last  = scan_data[52:44];
+    check_in.period    = scan_data[20:19];
+    check_in.ues       = scan_ue_select & scan_tp_ues & scan_layer_ok;
+    check_push = scan_data_valid && scan_selects && (scan_kind == 4'd1 || scan_kind == 4'd3)
+                 && scan_pattern != 12'd0 && check_in.ues != 16'd0;
+  end
+
+  // checker pipeline
+  logic [15:0] check_remaining;
+  logic [3:0]  check_pick;
+  logic        check_1_valid;
+  logic [3:0]  check_1_ue;
+  logic [8:0]  check_1_first;
+  logic [8:0]  check_1_last;
+  logic [1:0]  check_1_period;
+  logic [8:0]  check_1_start;
+  logic [8:0]  check_1_end;
+  logic        check_2_valid;
+  logic [3:0]  check_2_ue;
+  logic [8:0]  check_2_low;
+  logic [8:0]  check_2_high;
+  logic [1:0]  check_2_offset;
+  logic [9:0]  check_2_span;
+  logic        scan_idle;
+
+  assign check_remaining = check_queue[0].ues;
+  assign check_pick      = 4'(lowest16(check_remaining));
+  assign check_head_done = check_count != 4'd0 && (check_remaining & ~(16'(1) << check_pick)) == 16'd0;
+  assign check_2_span    = {1'b0, check_2_high} - {1'b0, check_2_low};
+
+  assign scan_idle = !scan_issue && !scan_issued && !scan_data_valid && check_count == 4'd0
+                     && !check_1_valid && !check_2_valid && (scan_index >= descriptor_count);
+
+  always_ff @(posedge clock) begin
+    scan_issued     <= scan_issue;
+    scan_data_valid <= scan_issued;
+    scan_data       <= table_read_data;
+    if (reset) begin
+      scan_active   <= 1'b0;
+      next_ready    <= 1'b0;
+      check_count   <= 4'd0;
+      check_1_valid <= 1'b0;
+      check_2_valid <= 1'b0;
+    end else begin
+      if (scan_reset) begin
+        scan_active   <= 1'b0;
+        next_ready    <= 1'b0;
+        check_count   <= 4'd0;
+      end else if (scan_start) begin
+        scan_active       <= 1'b1;
+        scan_symbol       <= scan_symbol_request;
+        scan_index        <= 8'd0;
+        scan_cp_ues       <= ue_in_symbol[scan_symbol_request] & ~ue_transform;
+        scan_tp_ues       <= ue_in_symbol[scan_symbol_request] & ue_transform;
+        next_ready        <= 1'b0;
+        next_count        <= 5'd0;
+        next_slot_valid   <= '0;
+        next_overflow     <= 1'b0;
+        next_tp_remove    <= 16'd0;
+        next_ptrs_enable  <= 16'd0;
+      end else if (scan_active) begin
+        if (scan_issue) scan_index <= scan_index + 8'd1;
+
+        // list of the symbol
+        if (scan_data_valid && scan_selects && scan_kind >= 4'd1 && scan_kind <= 4'd3
+            && scan_pattern != 12'd0 && scan_layers != 2'd0 && (scan_ue_select & scan_cp_ues) != 16'd0) begin
+          if (32'(next_count) < LIST_SLOTS) begin
+            next_slot_valid[next_count] <= 1'b1;
+            next_range[next_count]      <= '{
+              all_ues:   scan_all,
+              ue:        scan_ue,
+              layers:    scan_layers,
+              period:    scan_data[20:19],
+              prb_first: scan_data[61:53],
+              prb_last:  scan_data[52:44]
+            };
+            next_pattern[next_count]    <= scan_pattern;
+            next_count                  <= next_count + 5'd1;
+          end else begin
+            next_overflow <= 1'b1;
+          end
+        end
+
+        // PTRS of transform-precoded UEs
+        if (scan_data_valid && scan_selects && scan_kind == 4'd4) begin
+          for (int ue = 0; ue < 16; ue++) begin
+            if (scan_ue_select[ue] && scan_tp_ues[ue] && scan_layer_ok[ue]) begin
+              next_ptrs_enable[ue]  <= 1'b1;
+              next_ptrs_groups[ue]  <= scan_data[35:34];
+              next_ptrs_samples[ue] <= scan_data[32];
+            end
+          end
+        end
+
+        if (check_2_valid && check_2_low <= check_2_high && check_2_span >= 10'(check_2_offset))
+          next_tp_remove[check_2_ue] <= 1'b1;
+
+        if (scan_idle) begin
+          scan_active <= 1'b0;
+          next_ready  <= 1'b1;
+          next_symbol <= scan_symbol;
+        end
+      end
+      if (switch_set) next_ready <= 1'b0;
+
+      // check queue
+      if (!scan_reset) begin
+      if (check_count != 4'd0) check_queue[0].ues <= check_remaining & ~(16'(1) << check_pick);
+      if (check_head_done) begin
+        for (int index = 0; index < CHECK_DEPTH - 1; index++) check_queue[index] <= check_queue[index+1];
+      end
+      if (check_push) check_queue[3'(check_count - 4'(check_head_done))] <= check_in;
+      check_count <= check_count + 4'(check_push) - 4'(check_head_done);
+      end
+
+      check_1_valid  <= check_count != 4'd0 && !scan_reset;
+      check_1_ue     <= check_pick;
+      check_1_first  <= check_queue[0].prb_first;
+      check_1_last   <= check_queue[0].prb_last;
+      check_1_period <= check_queue[0].period;
+      check_1_start  <= ue_prb_start[check_pick];
+      check_1_end    <= ue_prb_end[check_pick];
+
+      check_2_valid  <= check_1_valid && !scan_reset;
+      check_2_ue     <= check_1_ue;
+      check_2_low    <= (check_1_first > check_1_start) ? check_1_first : check_1_start;
+      check_2_high   <= (check_1_last < check_1_end) ? check_1_last : check_1_end;
+      check_2_offset <= (check_1_first[1:0] - ((check_1_first > check_1_start) ? check_1_first[1:0] : check_1_start[1:0]))
+                        & period_mask(check_1_period);
+    end
+  end
+
+  // ============================================================
+  // EXTRACTION PIPELINE
+  // ============================================================
+  // B: descriptor hits for the entry's PRB, C: skip masks, D: kept REs,
+  // E: walk-to-core word.
+  logic [LIST_SLOTS-1:0] hit_c [2];
+  logic [11:0]           mask_d [2];
+  logic [1:0]            keep_e;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      item_b <= '0;
+      item_c <= '0;
+      item_d <= '0;
+      item_e <= '0;
+    end else begin
+      item_b <= item_a;
+      item_c <= item_b;
+      item_d <= item_c;
+      item_e <= item_d;
+    end
+  end
+
+  // B
+  logic [LIST_SLOTS-1:0] selects_b;
+
+  always_comb begin
+    for (int index = 0; index < LIST_SLOTS; index++)
+      selects_b[index] = current_slot_valid[index]
+                         && (current_range[index].all_ues || current_range[index].ue == item_b.ue)
+                         && item_b.prb >= current_range[index].prb_first
+                         && item_b.prb <= current_range[index].prb_last
+                         && ((item_b.prb[1:0] - current_range[index].prb_first[1:0])
+                             & period_mask(current_range[index].period)) == 2'd0;
+  end
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < LIST_SLOTS; index++) begin
+      hit_c[0][index] <= selects_b[index] && current_range[index].layers[0];
+      hit_c[1][index] <= selects_b[index] && current_range[index].layers[1];
+    end
+  end
+
+  // C
+  logic [11:0] mask_c [2];
+
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      mask_c[layer] = 12'd0;
+      for (int index = 0; index < LIST_SLOTS; index++)
+        if (hit_c[layer][index]) mask_c[layer] = mask_c[layer] | mask_pattern[index];
+    end
+  end
+
+  always_ff @(posedge clock) mask_d <= mask_c;
+
+  // D
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_info_t info_d;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign info_d = frame_info[item_d.tag];
+
+  logic [11:0] layer_mask;
+  assign layer_mask = info_d.layer ? mask_d[1] : mask_d[0];
+
+  always_ff @(posedge clock) begin
+    if (info_d.transform_precoding) begin
+      keep_e <= {2{info_d.keep_symbol}};
+    end else if (info_d.two_layers) begin
+      keep_e <= {!mask_d[1][item_d.position], !mask_d[0][item_d.position]};
+    end else begin
+      keep_e <= {!layer_mask[{item_d.position[2:0], 1'b1}], !layer_mask[{item_d.position[2:0], 1'b0}]};
+    end
+  end
+
+  // E
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_info_t info_e;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        wrote;       // the frame has written a word
+  logic        data_seen;   // the frame has written a data entry
+  sinr_t       sinr_running;
+  sinr_t       sinr_entry;
+  sinr_t       sinr_frame;
+  logic [1:0]  valid_e;
+  logic        write_data;
+  logic        owed_parity;
+  logic [1:0]  owed_next;
+
+  assign info_e       = frame_info[item_e.tag];
+  assign sinr_entry   = (item_e.sinr[0] < item_e.sinr[1]) ? item_e.sinr[0] : item_e.sinr[1];
+  assign sinr_frame   = (item_e.sof || sinr_entry < sinr_running) ? sinr_entry : sinr_running;
+  assign valid_e      = (keep_e == 2'b11) ? 2'b11 : (keep_e != 2'b00) ? 2'b01 : 2'b00;
+  assign write_data   = item_e.valid && item_e.data && (valid_e != 2'b00 || item_e.eof);
+  assign owed_parity  = !owed[0];
+
+  always_comb begin
+    owed_next = owed;
+    if (!write_data && owed != 2'd0 && !core_full && owed_second) owed_next[owed_parity] = 1'b0;
+    if (item_e.valid) owed_next = owed_next | item_e.abort_parity;
+  end
+
+  always_comb begin
+    core_data                              = '0;
+    core_data.entry.valid                  = valid_e;
+    core_data.entry.re[0]                  = keep_e[0] ? item_e.re[0] : item_e.re[1];
+    core_data.entry.re[1]                  = item_e.re[1];
+    core_data.entry.sinr[0]                = keep_e[0] ? item_e.sinr[0] : item_e.sinr[1];
+    core_data.entry.sinr[1]                = item_e.sinr[1];
+    core_data.entry.ue                     = info_e.ue;
+    core_data.entry.parity                 = info_e.parity;
+    core_data.entry.symbol                 = info_e.symbol;
+    core_data.entry.slot_start             = info_e.slot_start && (item_e.sof || !wrote);
+    core_data.entry.first                  = valid_e != 2'b00 && (item_e.sof || !data_seen);
+    core_data.entry.last                   = item_e.eof && valid_e != 2'b00;
+    core_data.entry.token                  = item_e.eof && valid_e == 2'b00;
+    core_data.entry.good                   = item_e.eof;
+    core_data.entry.timestamp              = item_e.timestamp;
+    core_data.entry.transform_precoding    = info_e.transform_precoding;
+    core_data.entry.qm                     = info_e.qm;
+    core_data.entry.llr_scale              = info_e.llr_scale;
+    core_data.entry.prb_count              = info_e.prb_count;
+    core_data.entry.ptrs_enable            = info_e.ptrs_enable;
+    core_data.entry.ptrs_groups            = info_e.ptrs_groups;
+    core_data.entry.ptrs_samples           = info_e.ptrs_samples;
+    core_data.entry.sinr_min               = sinr_frame;
+    core_data.token_follows                = item_e.eof && valid_e != 2'b00;
+    core_write                             = write_data;
+    if (!write_data && owed != 2'd0) begin
+      // slot abort: one token for the IDFT path, then one for the bypass
+      core_data                           = '0;
+      core_data.entry.token               = 1'b1;
+      core_data.entry.parity              = owed_parity;
+      core_data.entry.transform_precoding = !owed_second;
+      core_write                          = !core_full;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    output_lost <= 1'b0;
+    if (reset) begin
+      owed        <= 2'd0;
+      owed_second <= 1'b0;
+    end else begin
+      if (item_e.valid && item_e.data) begin
+        sinr_running <= sinr_frame;
+        if (item_e.sof) begin
+          wrote     <= write_data;
+          data_seen <= valid_e != 2'b00;
+        end else begin
+          wrote     <= wrote || write_data;
+          data_seen <= data_seen || valid_e != 2'b00;
+        end
+      end
+      if (write_data && core_full) output_lost <= 1'b1;
+      if (!write_data && owed != 2'd0 && !core_full) owed_second <= !owed_second;
+      owed <= owed_next;
+    end
+  end
+
+endmodule

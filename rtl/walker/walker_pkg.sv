@@ -1,0 +1,14 @@
+// Word format of the walk-to-core FIFO.
+package walker_pkg;
+
+  import pusch_pkg::*;
+
+  // A data entry can carry its frame's good token, so the walker writes at
+  // most one word per RX entry. The layer demap sends the token as its own
+  // entry after the data. good and timestamp then belong to the token.
+  typedef struct packed {
+    logic        token_follows;
+    walk_entry_t entry;
+  } core_word_t;
+
+endpackage
