@@ -126,6 +126,7 @@ class ChainResult:
     events: list
     peak_pages: int
     slots: list = field(default_factory=list)
+    banks: dict = field(default_factory=dict)   # table of every slot that was opened
 
     def by_key(self):
         return {record.frame.key: record.frame for record in self.outputs}
@@ -154,6 +155,7 @@ class Chain:
         self.previous_end = None
         self.peak_pages = 0
         self.walker_accepted = 0
+        self.banks = {}
         self.slot_log = []
 
     # EVENTS
@@ -203,6 +205,7 @@ class Chain:
         codewords = {ue: UeCodeword.from_entry(slot, ue, entry)
                      for ue, entry in enumerate(bank.ues) if entry.valid}
         self.open = SlotState(slot, bank_index, bank, walker.expected_frames(bank), codewords)
+        self.banks[slot] = bank
 
     # TABLE WRITES
 
@@ -364,7 +367,7 @@ class Chain:
                 f"{self.counters['frames_accepted']} frames passed CRC and length checks but "
                 f"{self.walker_accepted} were accepted into open slots, and the interface does not say which it counts")
         return ChainResult(self.outputs, dict(self.counters), dict(self.unchecked), self.frames,
-                           self.events, self.peak_pages, self.slot_log)
+                           self.events, self.peak_pages, self.slot_log, self.banks)
 
 
 def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None):

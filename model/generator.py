@@ -771,6 +771,9 @@ def _frame_with_boundary(plan, rng):
     candidates = [frame for frame in plan.frames[:-1] if frame.boundaries
                   and not plan.bank.ues[frame.ue].transform_precoding
                   and frame.boundaries[0] + 1 < frame.header.res]
+    # Leave an earlier frame with a CB boundary, so that the slot has CBs sent before the event.
+    earliest = next((n for n, frame in enumerate(plan.frames) if frame.boundaries), None)
+    candidates = [frame for frame in candidates if plan.frames.index(frame) > earliest]
     if not candidates:
         raise AssertionError("no frame with a CB boundary inside it")
     return candidates[int(rng.integers(0, len(candidates)))]
@@ -926,3 +929,42 @@ CASES = {
     "full_rate_200": case_full_rate_200,
 }
 FULL_ONLY = {"full_rate_200"}
+
+
+# PACING CHECK
+
+def pacing_violations(words, frames, spaced):
+    """Breaches of the sender's rules by a written input stream: idle before each frame,
+    RE credit, the RX FIFO fill and, for spaced pacing, the symbol spacing."""
+    problems = []
+    words = np.asarray(words, dtype=np.uint64)
+    credit = link.CREDIT_CAP * link.CREDIT_UNIT
+    position = 0
+    level = 0.0
+    level_word = 0
+    previous_end = None
+    symbol_start = None
+    symbol_key = None
+    for frame in frames:
+        credit = min(link.CREDIT_CAP * link.CREDIT_UNIT, credit + link.CREDIT_STEP * (frame.start - position))
+        position = frame.start
+        gap = words[max(0, frame.start - link.RX_IDLE_BEFORE_FRAME):frame.start]
+        if len(gap) < link.RX_IDLE_BEFORE_FRAME or np.any(gap != np.uint64(link.RX_IDLE_WORD)):
+            problems.append(f"frame at word {frame.start}: fewer than 4 idle words before it")
+        if credit < frame.res * link.CREDIT_UNIT:
+            problems.append(f"frame at word {frame.start}: {credit / link.CREDIT_UNIT:.0f} credits for {frame.res} REs")
+        credit -= frame.res * link.CREDIT_UNIT
+        payload = link.payload_word_count(frame.header.items)
+        level = max(0.0, level - DRAIN_PER_WORD * (frame.start - level_word))
+        if level + frame.res - DRAIN_PER_WORD * payload > FIFO_LIMIT + 1:
+            problems.append(f"frame at word {frame.start}: RX FIFO fill {level + frame.res - DRAIN_PER_WORD * payload:.0f} REs")
+        level = max(0.0, level + frame.res - DRAIN_PER_WORD * (payload + 4))
+        level_word = frame.end
+        key = (frame.header.slot, frame.header.symbol)
+        if spaced and key != symbol_key:
+            if symbol_start is not None and frame.start < symbol_start + SYMBOL_WORDS - 1:
+                problems.append(f"frame at word {frame.start}: symbol starts {frame.start - symbol_start} words after the last")
+            symbol_start = frame.start
+            symbol_key = key
+        previous_end = frame.end
+    return problems
