@@ -1,0 +1,207 @@
+// Unit testbench of the transform precoding path against the model's expected samples.
+module idft_tb;
+  import pusch_pkg::*;
+
+  localparam int DRAIN_CYCLES = 200000;
+
+  logic          clock = 1'b0;
+  logic          reset = 1'b1;
+  logic          in_valid = 1'b0;
+  walk_entry_t   in_entry = '0;
+  logic          out_valid;
+  symbol_entry_t out_entry;
+
+  always #4 clock = ~clock;
+
+  pusch_tp_path dut (
+    .clock    (clock),
+    .reset    (reset),
+    .in_valid (in_valid),
+    .in_entry (in_entry),
+    .out_valid(out_valid),
+    .out_entry(out_entry)
+  );
+
+  // FILES
+  string directory;
+  int    stimulus_file;
+  int    expected_file;
+
+  initial begin
+    if (!$value$plusargs("dir=%s", directory)) directory = "build/unit/idft";
+    stimulus_file = $fopen({directory, "/stimulus.txt"}, "r");
+    expected_file = $fopen({directory, "/expected.txt"}, "r");
+    if (stimulus_file == 0 || expected_file == 0) begin
+      $display("idft_tb: cannot open the files in %s", directory);
+      $fatal(1);
+    end
+  end
+
+  // DRIVE
+  int  sent = 0;
+  bit  driving_done = 0;
+  longint cycle = 0;
+
+  always @(posedge clock) cycle <= cycle + 1;
+
+  initial begin
+    int idle, valid, i0, q0, i1, q1, ue, parity, symbol, slot_start, first, last, token, good;
+    int timestamp, qm, llr_scale, prb_count, ptrs_enable, ptrs_groups, ptrs_samples, sinr_min;
+    int fields;
+
+    repeat (8) @(posedge clock);
+    reset <= 1'b0;
+    repeat (4) @(posedge clock);
+    while (!$feof(stimulus_file)) begin
+      fields = $fscanf(stimulus_file,
+                       "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+                       idle, valid, i0, q0, i1, q1, ue, parity, symbol, slot_start, first, last,
+                       token, good, timestamp, qm, llr_scale, prb_count, ptrs_enable, ptrs_groups,
+                       ptrs_samples, sinr_min);
+      if (fields != 22) begin
+        $display("idft_tb: stimulus line %0d has %0d fields", sent + 1, fields);
+        $fatal(1);
+      end
+      if (idle != 0) begin
+        in_valid <= 1'b0;
+        in_entry <= '0;
+        repeat (idle) @(posedge clock);
+      end
+      in_valid                     <= 1'b1;
+      in_entry                     <= '0;
+      in_entry.valid               <= 2'(valid);
+      in_entry.re[0].i             <= 12'(i0);
+      in_entry.re[0].q             <= 12'(q0);
+      in_entry.re[1].i             <= 12'(i1);
+      in_entry.re[1].q             <= 12'(q1);
+      in_entry.ue                  <= 4'(ue);
+      in_entry.parity              <= 1'(parity);
+      in_entry.symbol              <= 4'(symbol);
+      in_entry.slot_start          <= 1'(slot_start);
+      in_entry.first               <= 1'(first);
+      in_entry.last                <= 1'(last);
+      in_entry.token               <= 1'(token);
+      in_entry.good                <= 1'(good);
+      in_entry.timestamp           <= 16'(timestamp);
+      in_entry.transform_precoding <= 1'b1;
+      in_entry.qm                  <= 4'(qm);
+      in_entry.llr_scale           <= 8'(llr_scale);
+      in_entry.prb_count           <= 9'(prb_count);
+      in_entry.ptrs_enable         <= 1'(ptrs_enable);
+      in_entry.ptrs_groups         <= 2'(ptrs_groups);
+      in_entry.ptrs_samples        <= 1'(ptrs_samples);
+      in_entry.sinr_min            <= 16'(sinr_min);
+      sent++;
+      @(posedge clock);
+    end
+    in_valid <= 1'b0;
+    in_entry <= '0;
+    driving_done = 1;
+  end
+
+  // EXPECTED ITEMS
+  typedef int item_t [13];
+  item_t expected [$];
+
+  initial begin
+    item_t item;
+    int    fields;
+    while (!$feof(expected_file)) begin
+      fields = 0;
+      for (int f = 0; f < 13; f++) fields += $fscanf(expected_file, "%d", item[f]);
+      if (fields == 13) expected.push_back(item);
+      else if (fields > 0 || !$feof(expected_file)) begin
+        $display("idft_tb: expected line %0d has %0d fields", expected.size() + 1, fields);
+        $fatal(1);
+      end
+    end
+  end
+
+  // CHECK
+  // The output is compared sample by sample and token by token, so the packing
+  // of samples into entries after PTRS removal is free.
+  int received = 0;
+  int passed = 0;
+  int failed = 0;
+  int samples = 0;
+  int tokens = 0;
+
+  task automatic report(input string what, input item_t got, input item_t want);
+    failed++;
+    if (failed <= 10)
+      $display("idft_tb: cycle %0d %s %0d got %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d want %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d",
+               cycle, what, received, got[1], got[2], got[3], got[4], got[5], got[7], got[10], got[11],
+               want[1], want[2], want[3], want[4], want[5], want[7], want[10], want[11]);
+  endtask
+
+  always @(posedge clock) begin
+    if (!reset && out_valid) begin
+      item_t got;
+      item_t want;
+      int    count;
+      count = out_entry.token ? 1 : int'(out_entry.valid[0]) + int'(out_entry.valid[1]);
+      if (out_entry.token && out_entry.valid != 2'b00) begin
+        $display("idft_tb: cycle %0d token with valid bits %b", cycle, out_entry.valid);
+        failed++;
+      end
+      if (out_entry.valid == 2'b10) begin
+        $display("idft_tb: cycle %0d valid[1] without valid[0]", cycle);
+        failed++;
+      end
+      for (int n = 0; n < count; n++) begin
+        got[0]  = int'(out_entry.token);
+        got[1]  = out_entry.token ? 0 : int'($signed(out_entry.re[n].i));
+        got[2]  = out_entry.token ? 0 : int'($signed(out_entry.re[n].q));
+        got[3]  = out_entry.token ? 0 : int'(out_entry.cw_index) + n;
+        got[4]  = out_entry.token ? 0 : int'(out_entry.sinr[n]);
+        got[5]  = int'(out_entry.ue);
+        got[6]  = int'(out_entry.parity);
+        got[7]  = int'(out_entry.symbol);
+        got[8]  = out_entry.token ? 0 : int'(out_entry.qm);
+        got[9]  = out_entry.token ? 0 : int'(out_entry.llr_scale);
+        got[10] = n == 0 ? int'(out_entry.slot_start) : 0;
+        got[11] = out_entry.token ? int'(out_entry.good) : 0;
+        got[12] = out_entry.token ? int'(out_entry.timestamp) : 0;
+        if (received >= expected.size()) begin
+          $display("idft_tb: cycle %0d output beyond the %0d expected items", cycle, expected.size());
+          failed++;
+        end else begin
+          want = expected[received];
+          // qm and llr_scale of a token are not checked
+          if (want[0] == 1) begin
+            want[8] = 0;
+            want[9] = 0;
+          end
+          if (got == want) passed++;
+          else report(want[0] ? "token" : "sample", got, want);
+          if (want[0] != 0) tokens++;
+          else samples++;
+        end
+        received++;
+      end
+    end
+  end
+
+  // END OF RUN
+  // The path has no ready and its input is never stalled, so an input that is
+  // dropped shows up as a missing or wrong output here.
+  initial begin
+    int idle = 0;
+    wait (driving_done);
+    while (received < expected.size() && idle < DRAIN_CYCLES) begin
+      @(posedge clock);
+      idle = out_valid ? 0 : idle + 1;
+    end
+    repeat (100) @(posedge clock);
+    if (received < expected.size()) begin
+      $display("idft_tb: %0d expected items never came out", expected.size() - received);
+      failed += expected.size() - received;
+    end
+    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked", sent, samples, tokens);
+    $display("idft_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1, "idft_tb: FAIL");
+    $display("idft_tb: PASS");
+    $finish;
+  end
+
+endmodule
