@@ -239,45 +239,15 @@ def largest_tp_count(limit):
 
 
 def random_bank(rng, spec):
-    """A random table within one slot's PRB and symbol window."""
-    window = range(spec.first_symbol, spec.last_symbol + 1)
-    blocks = max(1, min(spec.prbs, int(rng.integers(1, max(2, spec.ues)))))
-    sizes = split_prbs(rng, spec.prbs, blocks)
-    entries = []
-    start = 0
-    for size in sizes:
-        mode = rng.choice(spec.modes)
-        layouts = []
-        if mode == "two":
-            layouts = [dict(two_layers=True, layer=0, tp=False)]
-        elif mode == "pair":
-            layouts = [dict(two_layers=False, layer=0, tp=False), dict(two_layers=False, layer=1, tp=False)]
-        elif mode == "single":
-            layouts = [dict(two_layers=False, layer=int(rng.integers(0, 2)), tp=False)]
-        elif mode == "tp":
-            layouts = [dict(two_layers=False, layer=int(rng.integers(0, 2)), tp=True)]
-        else:
-            layouts = [dict(two_layers=False, layer=0, tp=True), dict(two_layers=False, layer=1, tp=True)]
-        for layout in layouts:
-            count = largest_tp_count(size) if layout["tp"] else size
-            ranges = [(window.start, len(window))]
-            if rng.random() < spec.time_split and len(window) >= 2:
-                cut = int(rng.integers(1, len(window)))
-                ranges = [(window.start, cut), (window.start + cut, len(window) - cut)]
-            elif not spec.full_load:
-                first = int(rng.integers(window.start, window.stop))
-                ranges = [(first, int(rng.integers(1, window.stop - first + 1)))]
-            for first, length in ranges:
-                qm = int(rng.choice(spec.tp_qms if layout["tp"] else spec.qms))
-                entries.append(UeEntry(valid=True, transform_precoding=layout["tp"],
-                                       two_layers=layout["two_layers"], layer=layout["layer"], qm=qm,
-                                       first_symbol=first, symbol_count=length,
-                                       llr_scale=int(rng.choice(spec.llr_scales)),
-                                       prb_start=start, prb_count=count))
-        start += size
-    if len(entries) > spec.ues:
-        keep = rng.choice(len(entries), size=spec.ues, replace=False)
-        entries = [entries[k] for k in sorted(keep)]
+    """A random table within one slot's PRB and symbol window.
+
+    With full_load every PRB of both layers carries a UE in every symbol of the window."""
+    for attempt in range(100):
+        entries = _random_entries(rng, spec, max(1, spec.ues - attempt // 4))
+        if len(entries) <= spec.ues:
+            break
+    else:
+        entries = entries[:spec.ues]
     numbers = rng.choice(tables.NUM_UES, size=len(entries), replace=False)
     bank = Bank()
     for number, entry in zip(numbers, entries):
@@ -285,6 +255,52 @@ def random_bank(rng, spec):
     add_descriptors(rng, bank, spec)
     finish_bank(rng, bank, spec)
     return bank
+
+
+def _random_entries(rng, spec, block_limit):
+    window = range(spec.first_symbol, spec.last_symbol + 1)
+    blocks = int(rng.integers(1, max(2, min(block_limit, spec.prbs) + 1)))
+    entries = []
+    start = 0
+    for size in split_prbs(rng, spec.prbs, blocks):
+        mode = rng.choice(spec.modes)
+        if mode == "two":
+            layouts = [(True, 0, False)]
+        elif mode == "pair":
+            layouts = [(False, 0, False), (False, 1, False)]
+        elif mode == "single":
+            layouts = [(False, int(rng.integers(0, 2)), False)]
+            if spec.full_load:
+                layouts.append((False, 1 - layouts[0][1], False))
+        elif mode == "tp":
+            layouts = [(False, int(rng.integers(0, 2)), True)]
+            if spec.full_load:
+                layouts.append((False, 1 - layouts[0][1], False))
+        else:
+            layouts = [(False, 0, True), (False, 1, True)]
+        for two_layers, layer, tp in layouts:
+            pieces = [(start, size, tp)]
+            if tp and largest_tp_count(size) < size:
+                count = largest_tp_count(size)
+                pieces = [(start, count, True)]
+                if spec.full_load:
+                    pieces.append((start + count, size - count, False))
+            ranges = [(window.start, len(window))]
+            if rng.random() < spec.time_split and len(window) >= 2:
+                cut = int(rng.integers(1, len(window)))
+                ranges = [(window.start, cut), (window.start + cut, len(window) - cut)]
+            elif not spec.full_load:
+                first = int(rng.integers(window.start, window.stop))
+                ranges = [(first, int(rng.integers(1, window.stop - first + 1)))]
+            for prb_start, count, precoded in pieces:
+                for first, length in ranges:
+                    qm = int(rng.choice(spec.tp_qms if precoded else spec.qms))
+                    entries.append(UeEntry(valid=True, transform_precoding=precoded, two_layers=two_layers,
+                                           layer=layer, qm=qm, first_symbol=first, symbol_count=length,
+                                           llr_scale=int(rng.choice(spec.llr_scales)),
+                                           prb_start=prb_start, prb_count=count))
+        start += size
+    return entries
 
 
 def add_descriptors(rng, bank, spec):
@@ -623,7 +639,7 @@ def case_qm_each(size="ci", seed=101):
     ci = size == "ci"
     for n, qm in enumerate((1, 2, 4, 6, 8)):
         spec = SlotSpec(prbs=32 if ci else 273, first_symbol=0, last_symbol=2 if ci else 13,
-                        ues=4 if ci else 12, qms=(qm,), tp_qms=(qm,),
+                        ues=4 if ci else 12, qms=(2,) if qm == 1 else (qm,), tp_qms=(qm,),
                         modes=("tp", "tp_pair") if qm == 1 else SlotSpec.modes,
                         dmrs_symbols=(1,) if ci else (2, 11), e_limit=6000 if ci else 40_000)
         bank = random_bank(builder.rng, spec)
