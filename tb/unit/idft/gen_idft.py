@@ -74,6 +74,17 @@ class Writer:
             token=1, i=0, q=0, cw_index=0, sinr=0, ue=ue, parity=parity, symbol=symbol, qm=qm,
             llr_scale=llr_scale, slot_start=0, good=1, timestamp=timestamp))
 
+    def masked_frame(self, rng, ue, parity, symbol, qm, llr_scale):
+        """A symbol whose REs are all removed (DMRS) sends only its token."""
+        timestamp = int(rng.integers(0, 65536))
+        self.entry(dict(
+            valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol, slot_start=0,
+            first=0, last=0, token=1, good=1, timestamp=timestamp, qm=qm, llr_scale=llr_scale,
+            prb_count=0, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
+        self.items.append(dict(
+            token=1, i=0, q=0, cw_index=0, sinr=0, ue=ue, parity=parity, symbol=symbol, qm=qm,
+            llr_scale=llr_scale, slot_start=0, good=1, timestamp=timestamp))
+
     def abort(self, rng, parity):
         timestamp = int(rng.integers(0, 65536))
         self.entry(dict(
@@ -92,14 +103,17 @@ def random_ptrs(rng, m):
     return options[rng.integers(len(options))]
 
 
-def add_slot(writer, rng, slot, ues, symbols):
+def add_slot(writer, rng, slot, ues, symbols, dmrs_symbol=None):
     """Frames of one slot, symbol by symbol and UE by UE, each symbol at the start of its period."""
     parity = slot & 1
     for symbol in range(symbols):
         writer.wait_until(writer.cycles + (-writer.cycles) % SYMBOL_CYCLES)
         for ue, (m, qm, llr_scale, ptrs, kind) in sorted(ues.items()):
-            writer.frame(rng, ue, parity, symbol, m, symbol == 0, qm, llr_scale,
-                         ptrs[symbol] if ptrs else None, kind)
+            if symbol == dmrs_symbol:
+                writer.masked_frame(rng, ue, parity, symbol, qm, llr_scale)
+            else:
+                writer.frame(rng, ue, parity, symbol, m, symbol == 0, qm, llr_scale,
+                             ptrs[symbol] if ptrs else None, kind)
 
 
 def build(rng, quick):
@@ -117,8 +131,8 @@ def build(rng, quick):
             used += m
             kind = "qam" if rng.random() < 0.85 else str(rng.choice(["uniform", "constant"]))
             ues[len(ues)] = (m, int(rng.choice([1, 2, 4, 6, 8])), int(rng.integers(0, 256)),
-                             [random_ptrs(rng, m) for _ in range(2)], kind)
-        add_slot(writer, rng, slot, ues, 2)
+                             [random_ptrs(rng, m) for _ in range(3)], kind)
+        add_slot(writer, rng, slot, ues, 3, dmrs_symbol=1)
         if slot == 1:
             writer.abort(rng, slot & 1)
         slot += 1
