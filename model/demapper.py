@@ -4,7 +4,7 @@ from model.fixed import rs
 
 LLR_LIMIT = 15
 D_LIMIT = 131072
-GAIN_LIMIT = 262143
+GAIN_LIMIT = 131071
 
 # per Qm: constellation energy N, level scale K = round(sqrt(N) 2^13), gain R = round(2^24 / N)
 ENERGY = {2: 2, 4: 10, 6: 42, 8: 170}
