@@ -16,7 +16,7 @@ def level_scale(qm):
 
 def defined_gain(sinr, llr_scale, qm):
     product = int(sinr) * llr_scale * round(2 ** 24 / energy(qm))
-    return min(262143, (product + 2 ** 19) >> 20)
+    return min(131071, (product + 2 ** 19) >> 20)
 
 
 # CONSTELLATIONS OF TS 38.211 SECTION 5.1
@@ -170,7 +170,7 @@ def test_bpsk_rotation_by_parity():
 
 
 def test_gain_saturates():
-    assert demapper.gain(65535, 255, 2) == 262143
+    assert demapper.gain(65535, 255, 2) == 131071
     assert demapper.gain(256, 16, 2) == 2 ** 15
     assert demapper.gain(0, 255, 8) == 0
     assert demapper.gain(256, 16, 1) == demapper.gain(256, 16, 2)
