@@ -19,3 +19,9 @@ rtl/walker/pusch_tables.sv
 rtl/walker/pusch_walker.sv
 rtl/walker/pusch_layer_demap.sv
 rtl/walker/pusch_walk_top.sv
+rtl/store/store_pkg.sv
+rtl/store/store_memory.sv
+rtl/store/store_ring.sv
+rtl/store/store_write.sv
+rtl/store/store_read.sv
+rtl/store/pusch_store.sv

@@ -1,0 +1,102 @@
+// Completion queue from walk to tx that keeps each entry until the reader has delivered it.
+module store_ring
+  import store_pkg::*;
+#(
+  parameter int DEPTH_LOG2 = 5
+) (
+  input  logic        write_clock,
+  input  logic        write_hard_reset,
+  input  logic        write_enable,
+  input  completion_t write_data,
+  output logic        full,
+
+  input  logic        read_clock,
+  input  logic        read_hard_reset,
+  output logic        available,        // an entry at the issue pointer
+  output completion_t issue_data,
+  input  logic        issue_next,
+  input  logic        rewind,           // issue pointer back to the oldest undelivered entry
+  input  logic        done_next,
+  output logic        issue_at_done
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index--)
+      result[bit_index] = result[bit_index+1] ^ value[bit_index];
+    return result;
+  endfunction
+
+  // The pointers are cleared by reset_n alone. A store group reset leaves the
+  // entries in place, so that the reader can still send their aborts.
+  completion_t memory [DEPTH];
+
+  pointer_t write_pointer;
+  pointer_t write_gray;
+  pointer_t done_gray_sync [2];
+  pointer_t done_seen;
+  pointer_t issue_pointer;
+  pointer_t done_pointer;
+  pointer_t done_gray;
+  pointer_t write_gray_sync [2];
+  pointer_t write_seen;
+
+  // WRITE SIDE
+
+  always_ff @(posedge write_clock) begin
+    if (write_enable && !full) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (write_hard_reset) begin
+      write_pointer     <= '0;
+      write_gray        <= '0;
+      done_gray_sync[0] <= '0;
+      done_gray_sync[1] <= '0;
+      done_seen         <= '0;
+    end else begin
+      if (write_enable && !full) write_pointer <= write_pointer + 1'b1;
+      write_gray        <= to_gray(write_pointer);
+      done_gray_sync[0] <= done_gray;
+      done_gray_sync[1] <= done_gray_sync[0];
+      done_seen         <= from_gray(done_gray_sync[1]);
+    end
+  end
+
+  assign full = (write_pointer - done_seen) >= pointer_t'(DEPTH);
+
+  // READ SIDE
+
+  always_ff @(posedge read_clock) begin
+    if (read_hard_reset) begin
+      issue_pointer      <= '0;
+      done_pointer       <= '0;
+      done_gray          <= '0;
+      write_gray_sync[0] <= '0;
+      write_gray_sync[1] <= '0;
+      write_seen         <= '0;
+    end else begin
+      if (rewind)          issue_pointer <= done_pointer + pointer_t'(done_next);
+      else if (issue_next) issue_pointer <= issue_pointer + 1'b1;
+      if (done_next) done_pointer <= done_pointer + 1'b1;
+      done_gray          <= to_gray(done_pointer);
+      write_gray_sync[0] <= write_gray;
+      write_gray_sync[1] <= write_gray_sync[0];
+      write_seen         <= from_gray(write_gray_sync[1]);
+    end
+  end
+
+  assign available     = issue_pointer != write_seen;
+  assign issue_data    = memory[issue_pointer[DEPTH_LOG2-1:0]];
+  assign issue_at_done = issue_pointer == done_pointer;
+
+endmodule

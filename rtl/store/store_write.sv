@@ -1,0 +1,662 @@
+// Walk side of the store: open-CB contexts, tile staging, page allocation and releases.
+module store_write
+  import pusch_pkg::*;
+  import store_pkg::*;
+(
+  input  logic                                 clock,
+  input  logic                                 hard_reset,      // reset_n only
+  input  logic                                 group_reset,     // store group, walk side
+
+  // LLR FIFO, first-word fall-through
+  input  logic                                 entry_valid,
+  input  store_entry_t                         entry,
+  output logic                                 entry_pop,
+
+  // walker context registers, data one cycle after the address
+  output logic [4:0]                           config_address,
+  input  context_config_t                      config_data,
+
+  // page memory write port
+  output logic [1:0][BANKS-1:0]                write_enable,
+  output line_t [1:0][BANKS-1:0]               write_line,
+  output logic [1:0][BANKS-1:0][WORD_BITS-1:0] write_data,
+
+  // page chain links
+  output logic                                 link_write,
+  output page_t                                link_page,
+  output page_t                                link_next,
+
+  // completion queue
+  output logic                                 push,
+  output completion_t                          push_entry,
+  input  logic                                 queue_full,
+  output logic                                 epoch,
+
+  // pages returned by the reader
+  input  logic                                 freed_valid,
+  input  page_t                                freed_page,
+  output logic                                 freed_pop,
+
+  // status
+  output logic [9:0]                           pages_in_use,
+  output logic                                 error_valid,
+  output error_t                               error_code,
+  output logic [15:0]                          error_slot,
+  output logic [3:0]                           error_symbol,
+  output logic [3:0]                           error_ue,
+  output logic [1:0]                           extra_res
+);
+
+  typedef struct packed {
+    logic [15:0] slot;
+    logic [3:0]  qm;
+    logic        two_layers;
+    logic [7:0]  cb_count;
+    logic [7:0]  cb_short_count;
+    logic [17:0] e_short;
+    logic [17:0] e_long;
+    logic [3:0]  last_symbol;
+    logic [7:0]  cb_open;        // CBs complete, index of the open CB
+    logic [7:0]  cb_release;     // first CB not yet released
+    logic [17:0] llr_count;      // LLRs of the open CB so far
+    logic [17:0] e_open;
+    logic [2:0]  tile_slot;
+    logic        tile_half;
+    logic [4:0]  tile_word;      // first word of the tile in its half-page
+    logic        open_paged;     // the open CB holds a page
+    page_t       page;           // page taken last
+    page_t       open_first;
+    page_t       pending_first;  // first page of CB cb_release
+    logic        extra;
+    timestamp_t  timestamp;
+  } context_t;
+
+  function automatic logic [LANE_BITS-1:0] rotate_lanes(input logic [7:0][4:0] llr, input logic [2:0] shift);
+    logic [7:0][4:0] lanes;
+    for (int lane = 0; lane < 8; lane++) lanes[lane] = llr[3'(lane - int'(shift))];
+    return lanes;
+  endfunction
+
+  // The abort sweep reads its own copy of the fields it sends.
+  typedef struct packed {
+    logic [15:0] slot;
+    logic [3:0]  qm;
+    logic        two_layers;
+    logic [7:0]  cb_count;
+    logic [7:0]  cb_short_count;
+    logic [17:0] e_short;
+    logic [7:0]  cb_open;
+    logic [7:0]  cb_release;
+    logic        open_paged;
+    page_t       page;
+    page_t       open_first;
+    page_t       pending_first;
+    timestamp_t  timestamp;
+  } sweep_t;
+
+
+  // CONTEXT STATE
+  context_t             context_main  [32];
+  sweep_t               context_sweep [32];
+  logic [LANE_BITS-1:0] staging [SLOTS][32];
+
+  logic [31:0] live;       // a slot is open in the context
+  logic [31:0] captured;   // context_main holds a slot's configuration
+  logic [31:0] doomed;     // abort waiting for the sweep
+  logic [31:0] release_on_doom;
+  logic [31:0] stale;      // pages predate the last group reset
+
+  logic [1:0]       parity_valid;
+  logic [1:0][15:0] parity_slot;
+  logic [1:0]       dead_valid;
+  logic [1:0][15:0] dead_slot;
+  logic [1:0]       abort_half;
+
+  initial begin
+    live     = '0;
+    captured = '0;
+  end
+
+  // STAGE 1 ENTRY
+  logic         s1_valid;
+  store_entry_t s1;
+  logic [4:0]   s1_context;
+  logic         stall;
+  logic         take;
+
+  assign s1_context = {s1.parity, s1.ue};
+
+  // A slot start waits while its context still holds an earlier slot, so the
+  // sweep sends that slot's aborts first.
+  assign stall = s1_valid && !group_reset && s1.slot_start && !(s1.token && !s1.good)
+              && (doomed[s1_context] || live[s1_context]);
+  assign take      = s1_valid && !stall;
+  assign entry_pop = entry_valid && !stall;
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) begin
+      s1_valid <= 1'b0;
+    end else if (!stall) begin
+      s1_valid <= entry_valid;
+      s1       <= entry;
+    end
+  end
+
+  // FREE LIST
+  // Pages are first handed out in order from fresh, later from the FIFO of
+  // returned pages.
+  logic [10:0] fresh;
+  page_t       free_memory [PAGES];
+  page_t       free_read;
+  page_t       free_write;
+  logic [9:0]  free_count;
+  logic        page_available;
+  page_t       alloc_page;
+
+  assign page_available = (fresh != 11'(PAGES)) || (free_count != '0);
+  assign alloc_page     = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
+  assign freed_pop      = freed_valid && !group_reset;
+  assign pages_in_use   = 10'(fresh - 11'(free_count));
+
+  // DATA PATH
+  context_t             context_read;
+  context_t             work;
+  logic                 accept;
+  logic                 write_context;
+  logic                 start_live;
+  logic                 doom_one;
+  logic                 doom_release;
+  logic                 doom_parity;
+  logic                 abort_token;
+  logic                 alloc;
+  logic                 fail;
+  logic [1:0]           re_used;
+  logic [1:0]           re_tile;
+  logic [1:0]           re_close;
+  logic [1:0]           re_stage;
+  logic [1:0][2:0]      re_slot;
+  logic [1:0][LANE_BITS-1:0] re_lanes;
+  logic [1:0]           flush_now;
+  logic [1:0]           flush_tile;
+  page_t [1:0]          flush_page;
+  logic [1:0][4:0]      flush_word;
+  logic [SLOTS-1:0][LANE_BITS-1:0] staged;
+  logic [1:0][SLOTS-1:0][LANE_BITS-1:0] flush_slots;
+  logic                 data_push;
+  completion_t          data_entry;
+  logic                 event_valid;
+  error_t               event_code;
+  logic [1:0]           extra_count;
+  logic                 tile_index;
+  logic                 cb_end;
+  logic                 close;
+  logic                 closed_x;
+  logic                 closed_y;
+  logic [17:0]          nl_qm;
+
+  assign context_read = context_main[s1_context];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) staged[slot] = staging[slot][s1_context];
+  end
+
+  always_comb begin
+    work          = context_read;
+    accept       = 1'b0;
+    write_context = 1'b0;
+    start_live    = 1'b0;
+    doom_one      = 1'b0;
+    doom_release  = 1'b0;
+    doom_parity   = 1'b0;
+    abort_token   = 1'b0;
+    alloc         = 1'b0;
+    fail          = 1'b0;
+    link_write    = 1'b0;
+    link_page     = work.page;
+    link_next     = alloc_page;
+    re_used       = '0;
+    re_tile       = '0;
+    re_close      = '0;
+    re_slot       = '0;
+    re_lanes      = '0;
+    flush_now     = '0;
+    flush_tile    = '0;
+    flush_page    = '0;
+    flush_word    = '0;
+    data_push     = 1'b0;
+    data_entry    = '0;
+    event_valid   = 1'b0;
+    event_code    = ERR_NONE;
+    extra_count   = '0;
+    tile_index    = 1'b0;
+    cb_end        = 1'b0;
+    close         = 1'b0;
+    nl_qm         = '0;
+
+    // ENTRY DECISION
+    if (take && !group_reset) begin
+      if (s1.token && !s1.good) begin
+        abort_token = 1'b1;
+      end else if (doomed[s1_context]) begin
+        // discarded until the context's next slot
+      end else if (s1.slot_start) begin
+        if (!config_data.valid) begin
+          event_valid = s1.valid != '0;
+          event_code  = ERR_ALLOCATION;
+        end else begin
+          nl_qm               = 18'(config_data.qm) << config_data.two_layers;
+          work                = '0;
+          work.slot           = config_data.slot;
+          work.qm             = config_data.qm;
+          work.two_layers     = config_data.two_layers;
+          work.cb_count       = config_data.cb_count;
+          work.cb_short_count = config_data.cb_short_count;
+          work.e_short        = config_data.e_short;
+          work.e_long         = config_data.e_short + nl_qm;
+          work.last_symbol    = config_data.last_symbol;
+          work.e_open         = (config_data.cb_short_count != '0) ? config_data.e_short
+                                                                   : config_data.e_short + nl_qm;
+          write_context       = 1'b1;
+          start_live          = 1'b1;
+          // A CB of fewer than two REs could close two tiles of one half in a
+          // cycle, so such a table is aborted whole.
+          if (!(config_data.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || config_data.cb_count == '0
+              || config_data.e_short < 18'(config_data.qm) << 1) begin
+            doom_one    = 1'b1;
+            event_valid = 1'b1;
+            event_code  = ERR_ALLOCATION;
+          end else if (dead_valid[s1.parity] && config_data.slot == dead_slot[s1.parity]) begin
+            doom_one = 1'b1;
+          end else begin
+            accept = 1'b1;
+          end
+        end
+      end else if (live[s1_context]) begin
+        write_context = 1'b1;
+        accept       = 1'b1;
+      end
+    end
+
+    // DATA REs
+    if (accept) begin
+      for (int n = 0; n < 2; n++) begin
+        if (s1.valid[n] && !fail) begin
+          if (work.cb_open == work.cb_count) begin
+            extra_count = extra_count + 1'b1;
+            work.extra  = 1'b1;
+          end else begin
+            re_used[n]  = 1'b1;
+            re_tile[n]  = tile_index;
+            re_slot[n]  = work.tile_slot;
+            re_lanes[n] = rotate_lanes(s1.llr[n], work.tile_word[2:0]);
+            cb_end      = work.llr_count + 18'(work.qm) == work.e_open;
+            close       = cb_end || work.tile_slot == 3'd6;
+
+            if (close && !work.tile_half && work.tile_word == '0) begin
+              if (!page_available || alloc) begin
+                fail = 1'b1;
+              end else begin
+                alloc = 1'b1;
+                if (work.open_paged || work.cb_open != work.cb_release) begin
+                  link_write = 1'b1;
+                  link_page  = work.page;
+                end
+                if (!work.open_paged) work.open_first = alloc_page;
+                work.open_paged = 1'b1;
+                work.page       = alloc_page;
+              end
+            end
+
+            if (fail) begin
+              re_used[n] = 1'b0;
+            end else begin
+              if (close) begin
+                re_close[n]                  = 1'b1;
+                flush_now[work.tile_half]    = 1'b1;
+                flush_tile[work.tile_half]   = tile_index;
+                flush_page[work.tile_half]   = work.page;
+                flush_word[work.tile_half]   = work.tile_word;
+                tile_index                   = 1'b1;
+              end
+
+              if (cb_end) begin
+                if (work.cb_open == work.cb_release) work.pending_first = work.open_first;
+                work.cb_open    = work.cb_open + 1'b1;
+                work.open_paged = 1'b0;
+                work.llr_count  = '0;
+                work.e_open     = (work.cb_open < work.cb_short_count) ? work.e_short : work.e_long;
+                work.tile_slot  = '0;
+                work.tile_half  = 1'b0;
+                work.tile_word  = '0;
+              end else begin
+                work.llr_count = work.llr_count + 18'(work.qm);
+                if (close) begin
+                  work.tile_slot = '0;
+                  if (!work.tile_half) begin
+                    work.tile_half = 1'b1;
+                  end else begin
+                    work.tile_half = 1'b0;
+                    work.tile_word = work.tile_word + 5'(work.qm);
+                    if (6'(work.tile_word) + 6'(work.qm) > 6'(HALF_WORDS)) work.tile_word = '0;
+                  end
+                end else begin
+                  work.tile_slot = work.tile_slot + 1'b1;
+                end
+              end
+            end
+          end
+        end
+      end
+
+      if (fail) begin
+        doom_parity = 1'b1;
+        event_valid = 1'b1;
+        event_code  = ERR_STORE_FULL;
+      end
+
+      // VERDICT
+      if (s1.token && s1.good && !fail) begin
+        if (s1.symbol == work.last_symbol) begin
+          work.timestamp = s1.timestamp;
+          doom_one       = 1'b1;
+          doom_release   = 1'b1;
+          if (work.cb_open != work.cb_count || work.extra) begin
+            event_valid = 1'b1;
+            event_code  = ERR_ALLOCATION;
+          end
+        end else if (work.cb_open != work.cb_release) begin
+          if (queue_full) begin
+            doom_parity = 1'b1;
+            event_valid = 1'b1;
+            event_code  = ERR_STORE_FULL;
+          end else begin
+            data_push                 = 1'b1;
+            data_entry.slot           = work.slot;
+            data_entry.ue             = s1.ue;
+            data_entry.qm             = work.qm;
+            data_entry.two_layers     = work.two_layers;
+            data_entry.e_short        = work.e_short;
+            data_entry.cb_short_count = work.cb_short_count;
+            data_entry.cb_first       = work.cb_release;
+            data_entry.data_count     = work.cb_open - work.cb_release;
+            data_entry.first_page     = work.pending_first;
+            data_entry.timestamp      = s1.timestamp;
+            work.cb_release           = work.cb_open;
+          end
+        end
+      end
+    end
+
+    // STAGING AND FLUSH DATA
+    closed_x = (re_close[0] && !re_tile[0]) || (re_close[1] && !re_tile[1]);
+    closed_y = re_close[1] && re_tile[1];
+    for (int n = 0; n < 2; n++) re_stage[n] = re_used[n] && !(re_tile[n] ? closed_y : closed_x);
+
+    for (int half = 0; half < 2; half++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        flush_slots[half][slot] = staged[slot];
+        for (int n = 0; n < 2; n++)
+          if (re_used[n] && re_tile[n] == flush_tile[half] && re_slot[n] == 3'(slot))
+            flush_slots[half][slot] = re_lanes[n];
+      end
+    end
+  end
+
+  sweep_t work_fields;
+
+  always_comb begin
+    work_fields.slot           = work.slot;
+    work_fields.qm             = work.qm;
+    work_fields.two_layers     = work.two_layers;
+    work_fields.cb_count       = work.cb_count;
+    work_fields.cb_short_count = work.cb_short_count;
+    work_fields.e_short        = work.e_short;
+    work_fields.cb_open        = work.cb_open;
+    work_fields.cb_release     = work.cb_release;
+    work_fields.open_paged     = work.open_paged;
+    work_fields.page           = work.page;
+    work_fields.open_first     = work.open_first;
+    work_fields.pending_first  = work.pending_first;
+    work_fields.timestamp      = work.timestamp;
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_context) begin
+      context_main[s1_context]  <= work;
+      context_sweep[s1_context] <= work_fields;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (re_stage[0] && re_slot[0] == 3'(slot))      staging[slot][s1_context] <= re_lanes[0];
+      else if (re_stage[1] && re_slot[1] == 3'(slot)) staging[slot][s1_context] <= re_lanes[1];
+    end
+  end
+
+  // ABORT SWEEP
+  // The sweep sends the aborts of doomed contexts from its own copy of the
+  // context memory, in cycles without a data-path push.
+  logic [4:0]  lowest_doomed;
+  logic [4:0]  config_select;
+  logic        config_for_sweep;
+  logic [4:0]  sweep_context;
+  logic        sweep_armed;
+  sweep_t      sweep_read;
+  logic        sweep_go;
+  logic        sweep_push;
+  completion_t sweep_entry;
+  logic [7:0]  sweep_data;
+  logic [7:0]  sweep_abort;
+  logic        sweep_live;
+  logic        sweep_parity;
+
+  always_comb begin
+    lowest_doomed = '0;
+    for (int index = 31; index >= 0; index--) if (doomed[index]) lowest_doomed = 5'(index);
+  end
+
+  always_comb begin
+    if (stall) begin
+      config_select    = s1_context;
+      config_for_sweep = 1'b1;
+    end else if (entry_valid && entry.slot_start) begin
+      config_select    = {entry.parity, entry.ue};
+      config_for_sweep = 1'b0;
+    end else begin
+      config_select    = lowest_doomed;
+      config_for_sweep = doomed != '0;
+    end
+  end
+
+  assign config_address = config_select;
+
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      sweep_armed <= 1'b0;
+    end else begin
+      sweep_armed <= config_for_sweep;
+    end
+    sweep_context <= config_select;
+  end
+
+  assign sweep_read   = context_sweep[sweep_context];
+  assign sweep_live   = live[sweep_context];
+  assign sweep_parity = sweep_context[4];
+  assign sweep_go     = sweep_armed && doomed[sweep_context] && !group_reset && !hard_reset
+                     && !(take && s1.token) && !queue_full;
+
+  always_comb begin
+    sweep_push  = 1'b0;
+    sweep_entry = '0;
+    sweep_data  = '0;
+    sweep_abort = '0;
+    if (sweep_live) begin
+      if (release_on_doom[sweep_context] && !stale[sweep_context])
+        sweep_data = sweep_read.cb_open - sweep_read.cb_release;
+      sweep_abort                = sweep_read.cb_count - sweep_read.cb_release - sweep_data;
+      sweep_entry.slot           = sweep_read.slot;
+      sweep_entry.qm             = sweep_read.qm;
+      sweep_entry.two_layers     = sweep_read.two_layers;
+      sweep_entry.e_short        = sweep_read.e_short;
+      sweep_entry.cb_short_count = sweep_read.cb_short_count;
+      sweep_entry.cb_first       = sweep_read.cb_release;
+      sweep_entry.data_count     = sweep_data;
+      sweep_entry.abort_count    = sweep_abort;
+      sweep_entry.first_page     = (sweep_read.cb_open != sweep_read.cb_release) ? sweep_read.pending_first
+                                                                                 : sweep_read.open_first;
+      sweep_entry.chain_free     = !stale[sweep_context]
+                                && (sweep_read.open_paged
+                                    || (sweep_data == '0 && sweep_read.cb_open != sweep_read.cb_release));
+      sweep_entry.chain_last     = sweep_read.page;
+      sweep_entry.timestamp      = sweep_read.timestamp;
+      sweep_push                 = (sweep_data != '0) || (sweep_abort != '0);
+    end else if (config_data.valid && dead_valid[sweep_parity] && config_data.slot == dead_slot[sweep_parity]
+                 && !(captured[sweep_context] && sweep_read.slot == config_data.slot)) begin
+      // a UE of the dropped slot whose first RE never arrived
+      sweep_entry.slot           = config_data.slot;
+      sweep_entry.qm             = config_data.qm;
+      sweep_entry.two_layers     = config_data.two_layers;
+      sweep_entry.e_short        = config_data.e_short;
+      sweep_entry.cb_short_count = config_data.cb_short_count;
+      sweep_entry.abort_count    = config_data.cb_count;
+      sweep_push                 = config_data.cb_count != '0;
+    end
+    sweep_entry.ue = sweep_context[3:0];
+  end
+
+  // COMPLETION QUEUE PUSH
+  always_comb begin
+    push       = 1'b0;
+    push_entry = data_entry;
+    if (data_push) begin
+      push = 1'b1;
+    end else if (sweep_go && sweep_push) begin
+      push       = 1'b1;
+      push_entry = sweep_entry;
+    end
+    push_entry.epoch = epoch;
+  end
+
+  // CONTEXT FLAGS
+  logic group_reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) begin
+      live             <= '0;
+      captured         <= '0;
+      doomed           <= '0;
+      release_on_doom  <= '0;
+      stale            <= '0;
+      parity_valid     <= '0;
+      dead_valid       <= '0;
+      abort_half       <= '0;
+      epoch            <= 1'b0;
+      group_reset_seen <= 1'b0;
+    end else if (group_reset) begin
+      group_reset_seen <= 1'b1;
+      if (!group_reset_seen) epoch <= !epoch;
+      doomed     <= '1;
+      stale      <= '1;
+      abort_half <= '0;
+      dead_valid <= parity_valid;
+      dead_slot  <= parity_slot;
+    end else begin
+      group_reset_seen <= 1'b0;
+
+      if (sweep_go) begin
+        doomed[sweep_context]          <= 1'b0;
+        live[sweep_context]            <= 1'b0;
+        release_on_doom[sweep_context] <= 1'b0;
+      end
+
+      if (start_live) begin
+        live[s1_context]          <= 1'b1;
+        captured[s1_context]      <= 1'b1;
+        stale[s1_context]         <= 1'b0;
+        parity_valid[s1.parity]   <= 1'b1;
+        parity_slot[s1.parity]    <= config_data.slot;
+        if (dead_valid[s1.parity] && config_data.slot != dead_slot[s1.parity])
+          dead_valid[s1.parity] <= 1'b0;
+      end
+
+      if (stall && !doomed[s1_context]) doomed[s1_context] <= 1'b1;
+      if (doom_one) doomed[s1_context] <= 1'b1;
+      if (doom_release) release_on_doom[s1_context] <= 1'b1;
+
+      if (abort_token) abort_half[s1.parity] <= !abort_half[s1.parity];
+
+      if (doom_parity || (abort_token && abort_half[s1.parity])) begin
+        doomed[s1.parity*16 +: 16] <= '1;
+        dead_valid[s1.parity]      <= parity_valid[s1.parity];
+        dead_slot[s1.parity]       <= parity_slot[s1.parity];
+      end
+    end
+  end
+
+  // FREE LIST UPDATE
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      fresh      <= '0;
+      free_read  <= '0;
+      free_write <= '0;
+      free_count <= '0;
+    end else begin
+      if (alloc) begin
+        if (fresh != 11'(PAGES)) fresh <= fresh + 1'b1;
+        else free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+      end
+      if (freed_pop) free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
+      free_count <= free_count + 10'(freed_pop) - 10'(alloc && fresh == 11'(PAGES));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (freed_pop) free_memory[free_write] <= freed_page;
+  end
+
+  // PAGE WRITE
+  // The flush is registered, and each bank takes its lane of the staged tile.
+  logic [1:0]                           flush_valid_q;
+  page_t [1:0]                          flush_page_q;
+  logic [1:0][4:0]                      flush_word_q;
+  logic [3:0]                           flush_qm_q;
+  logic [1:0][SLOTS-1:0][LANE_BITS-1:0] flush_slots_q;
+
+  always_ff @(posedge clock) begin
+    if (group_reset) flush_valid_q <= '0;
+    else             flush_valid_q <= flush_now;
+    flush_page_q  <= flush_page;
+    flush_word_q  <= flush_word;
+    flush_qm_q    <= work.qm;
+    flush_slots_q <= flush_slots;
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [2:0] row;
+        logic [1:0] line;
+        row  = 3'(bank) - flush_word_q[half][2:0];
+        line = flush_word_q[half][4:3] + 2'(3'(bank) < flush_word_q[half][2:0]);
+        write_enable[half][bank] = flush_valid_q[half] && (4'(row) < flush_qm_q);
+        write_line[half][bank]   = {flush_page_q[half], line};
+        for (int slot = 0; slot < SLOTS; slot++)
+          write_data[half][bank][5*slot +: 5] = flush_slots_q[half][slot][5*bank +: 5];
+      end
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      error_valid <= 1'b0;
+      extra_res   <= '0;
+    end else begin
+      error_valid <= event_valid;
+      extra_res   <= extra_count;
+    end
+    error_code   <= event_code;
+    error_slot   <= (start_live || !live[s1_context]) ? config_data.slot : context_read.slot;
+    error_symbol <= s1.symbol;
+    error_ue     <= s1.ue;
+  end
+
+endmodule
