@@ -1,0 +1,709 @@
+// Input link receiver: lane alignment, deskew, deframing and the RX FIFO into walk.
+module pusch_rx
+  import pusch_pkg::*;
+#(
+    parameter int FIFO_DEPTH_LOG2 = 10
+) (
+    // rx domain
+    input  logic                      clk_rx,
+    input  logic                      rx_reset,
+    input  logic [RX_LANES-1:0][3:0]  rx_nibble,
+    output logic [RX_LANES-1:0]       rx_delay_loadn,
+    output logic [RX_LANES-1:0]       rx_delay_move,
+    output logic [RX_LANES-1:0]       rx_delay_direction,
+
+    // walk domain
+    input  logic                      clk_walk,
+    input  logic                      walk_reset,
+    input  logic                      entry_read,
+    output rx_entry_t                 entry,
+    output logic                      entry_empty,
+    output logic [FIFO_DEPTH_LOG2:0]  entry_level,
+    output logic                      rx_alive,          // toggles while rx runs
+
+    // ctrl domain
+    input  logic                      clk_ctrl,
+    input  logic                      ctrl_reset,
+    input  logic [15:0]               time_base_gray,
+    input  logic [RX_LANES-1:0][6:0]  rx_delay_tap,
+    output logic                      link_aligned,
+    output logic                      frame_good_event,
+    output logic                      crc_error_event,
+    output logic                      length_error_event,
+    output logic                      overflow_event,
+    output logic                      alignment_loss_event
+);
+
+  localparam int FIFO_DEPTH   = 1 << FIFO_DEPTH_LOG2;
+  localparam int LOCK_COUNT   = 8;    // identical idle nibbles before a lane locks
+  localparam int SKEW_SPAN    = 6;    // latest minus earliest lane sync, in words
+  localparam int DESKEW_DELAY = SKEW_SPAN + 2;
+  localparam int LANE_QUORUM  = 6;    // lanes in a failed window that make it a real frame
+
+  typedef enum logic [2:0] {
+    HUNT,
+    HEADER0,
+    HEADER1,
+    PAYLOAD,
+    TRAILER0,
+    TRAILER1
+  } parse_state_t;
+
+  function automatic logic [31:0] crc_advance(logic [31:0] crc, logic [RX_WORD_BITS-1:0] word);
+    for (int bit_index = RX_WORD_BITS - 1; bit_index >= 0; bit_index--) begin
+      logic feedback;
+      feedback = crc[31] ^ word[bit_index];
+      crc      = {crc[30:0], 1'b0} ^ (feedback ? CRC_POLY : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  // =========================================================================
+  // LANE ALIGNMENT
+  // =========================================================================
+  logic [RX_LANES-1:0][3:0] raw_nibble;
+  logic [RX_LANES-1:0][3:0] raw_previous;
+  logic [RX_LANES-1:0][3:0] aligned;
+  logic [RX_LANES-1:0][3:0] aligned_1;     // one word earlier
+  logic [RX_LANES-1:0][3:0] aligned_2;     // two words earlier
+  logic [RX_LANES-1:0][1:0] slip;
+  logic [RX_LANES-1:0]      locked;
+  logic [RX_LANES-1:0][3:0] repeat_count;
+  logic [RX_LANES-1:0]      unlock;        // from the deskew window
+
+  function automatic logic is_idle_rotation(logic [3:0] nibble);
+    return nibble == 4'hC || nibble == 4'h6 || nibble == 4'h3 || nibble == 4'h9;
+  endfunction
+
+  function automatic logic [1:0] slip_of(logic [3:0] nibble);
+    case (nibble)
+      4'h9:    return 2'd1;
+      4'h3:    return 2'd2;
+      4'h6:    return 2'd3;
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk_rx) begin
+    raw_nibble   <= rx_nibble;
+    raw_previous <= raw_nibble;
+    aligned_1    <= aligned;
+    aligned_2    <= aligned_1;
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      logic [7:0] pair;
+      pair          = {raw_previous[lane], raw_nibble[lane]};
+      aligned[lane] <= 4'(pair >> slip[lane]);
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      if (rx_reset || unlock[lane]) begin
+        locked[lane]       <= 1'b0;
+        repeat_count[lane] <= '0;
+        slip[lane]         <= '0;
+      end else if (!locked[lane]) begin
+        if (raw_nibble[lane] == raw_previous[lane] && is_idle_rotation(raw_nibble[lane])) begin
+          repeat_count[lane] <= repeat_count[lane] + 1'b1;
+          if (repeat_count[lane] == 4'(LOCK_COUNT - 1)) begin
+            locked[lane] <= 1'b1;
+            slip[lane]   <= slip_of(raw_nibble[lane]);
+          end
+        end else begin
+          repeat_count[lane] <= '0;
+        end
+      end
+    end
+  end
+
+  // =========================================================================
+  // SYNC DETECTION AND DESKEW
+  // =========================================================================
+  // Every lane is delayed by DESKEW_DELAY minus its arrival offset in the
+  // window, so all lanes show sync word 1 in the same cycle, DESKEW_DELAY
+  // cycles after the first lane saw it. The window closes SKEW_SPAN cycles
+  // after it opens and is judged in the next cycle.
+  logic [RX_LANES-1:0]                     lane_enable;   // from the parser, registered
+  logic [RX_LANES-1:0]                     lane_sync;
+  logic [RX_LANES-1:0][3:0]                delay_line [DESKEW_DELAY];
+  logic [RX_LANES-1:0][3:0]                tap;
+  logic [RX_LANES-1:0][2:0]                arrival;
+  logic [RX_LANES-1:0]                     arrived;
+  logic                                    window_open;
+  logic [2:0]                              window_count;
+  logic                                    window_done;
+  logic                                    start_pending;
+  logic                                    align_fail_pending;
+  logic                                    link_up;
+
+  always_comb begin
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      lane_sync[lane] = locked[lane] && lane_enable[lane]
+                     && aligned_2[lane] == IDLE_NIBBLE
+                     && aligned_1[lane] == SYNC0_NIBBLE
+                     && aligned[lane]   == SYNC1_NIBBLE;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    delay_line[0] <= aligned;
+    for (int stage = 1; stage < DESKEW_DELAY; stage++) delay_line[stage] <= delay_line[stage-1];
+  end
+
+  always_ff @(posedge clk_rx) begin
+    window_done        <= 1'b0;
+    start_pending      <= 1'b0;
+    align_fail_pending <= 1'b0;
+    unlock             <= '0;
+
+    if (!window_open) begin
+      if (|lane_sync) begin
+        window_open  <= 1'b1;
+        window_count <= 3'd1;
+        arrived      <= lane_sync;
+        for (int lane = 0; lane < RX_LANES; lane++) arrival[lane] <= '0;
+      end
+    end else begin
+      window_count <= window_count + 1'b1;
+      for (int lane = 0; lane < RX_LANES; lane++) begin
+        if (lane_sync[lane] && !arrived[lane]) begin
+          arrived[lane] <= 1'b1;
+          arrival[lane] <= window_count;
+        end
+      end
+      if (window_count == 3'(SKEW_SPAN)) begin
+        window_open <= 1'b0;
+        window_done <= 1'b1;
+      end
+    end
+
+    if (window_done) begin
+      if (&arrived) begin
+        for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY) - 4'(arrival[lane]);
+        start_pending <= 1'b1;
+      end else if ($countones(arrived) >= LANE_QUORUM) begin
+        unlock             <= ~arrived;
+        align_fail_pending <= 1'b1;
+      end
+    end
+
+    if (rx_reset) begin
+      window_open <= 1'b0;
+      window_done <= 1'b0;
+      for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY);
+    end
+  end
+
+  // The deskewed word; lane 0 is the least significant nibble.
+  logic [RX_WORD_BITS-1:0] word;
+  logic                    word_start;    // word is sync word 1 of a new frame
+  logic                    word_align_fail;
+
+  always_ff @(posedge clk_rx) begin
+    for (int lane = 0; lane < RX_LANES; lane++) word[4*lane +: 4] <= delay_line[tap[lane] - 1][lane];
+    word_start      <= start_pending && !rx_reset;
+    word_align_fail <= align_fail_pending && !rx_reset;
+  end
+
+  // =========================================================================
+  // FRAME PARSER
+  // =========================================================================
+  parse_state_t  state;
+  frame_header_t header;
+  logic          header_valid;     // count within 1 to NUM_PRBS
+  logic          version_ok;
+  logic [2:0]    phase;            // gearbox phase, 11 items per 6 words
+  logic [19:0]   leftover;         // low bits of the previous word, right-aligned
+  logic [12:0]   items_left;
+  logic [4:0]    item_position;    // item within the PRB
+  logic [4:0]    prb_items;        // 13 or 26
+  logic [12:0]   frame_items;
+  logic          payload_last;     // this word completes the last item
+  logic [2:0]    payload_within;   // payload ends within 1, 2 or 3 words
+
+  function automatic logic [1:0] phase_items(logic [2:0] value);
+    return value == 3'd0 ? 2'd1 : 2'd2;
+  endfunction
+
+  // Items of the frame from header word 0, 13 per PRB and layer
+  logic [12:0] prb_thirteen;
+  logic [12:0] word_items;
+
+  assign prb_thirteen = (13'(word[10:2]) << 3) + (13'(word[10:2]) << 2) + 13'(word[10:2]);
+  assign word_items   = word[1] ? prb_thirteen << 1 : prb_thirteen;
+
+  assign payload_last = (state == PAYLOAD) && payload_within[0];
+
+  // Lane sync detection is held off until the lane has sent its own trailer
+  // word 1, so payload data never opens a deskew window. A lane's data
+  // reaches the parser tap + 1 cycles after it arrives, and its next sync
+  // word 1 comes at least 6 words after its trailer word 1. The enable is
+  // registered, so it looks one more word ahead: the payload words left
+  // (1, 2 or 3) follow from the items left and the gearbox phase.
+  always_comb begin
+    payload_within[0] = items_left <= 13'(phase_items(phase));
+    payload_within[1] = items_left <= ((phase == 3'd0 || phase == 3'd5) ? 13'd3 : 13'd4);
+    payload_within[2] = items_left <= ((phase == 3'd0 || phase >= 3'd4) ? 13'd5 : 13'd6);
+  end
+
+  always_ff @(posedge clk_rx) begin
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      case (state)
+        HUNT:     lane_enable[lane] <= !word_start && !start_pending && !window_done;
+        TRAILER1,
+        TRAILER0: lane_enable[lane] <= 1'b1;
+        PAYLOAD:  lane_enable[lane] <= (payload_within[0] && tap[lane] >= 4'd3)
+                                    || (payload_within[1] && tap[lane] >= 4'd4)
+                                    || (payload_within[2] && tap[lane] >= 4'd5);
+        default:  lane_enable[lane] <= 1'b0;
+      endcase
+    end
+    if (rx_reset) lane_enable <= '0;
+  end
+
+  // Gearbox
+  logic [23:0] item_a;
+  logic [23:0] item_b;
+  logic [19:0] leftover_next;
+
+  always_comb begin
+    case (phase)
+      3'd0:    {item_a, item_b, leftover_next} = {word[43:20], 24'h0, word[19:0]};
+      3'd1:    {item_a, item_b, leftover_next} = {leftover[19:0], word[43:40], word[39:16], 4'h0, word[15:0]};
+      3'd2:    {item_a, item_b, leftover_next} = {leftover[15:0], word[43:36], word[35:12], 8'h0, word[11:0]};
+      3'd3:    {item_a, item_b, leftover_next} = {leftover[11:0], word[43:32], word[31:8], 12'h0, word[7:0]};
+      3'd4:    {item_a, item_b, leftover_next} = {leftover[7:0], word[43:28], word[27:4], 16'h0, word[3:0]};
+      default: {item_a, item_b, leftover_next} = {leftover[3:0], word[43:24], word[23:0], 20'h0};
+    endcase
+  end
+
+  // PRB structure and RE pairing
+  // Item A sits at the registered PRB position and item B one after it. A
+  // pair never takes an SINR item of its own word, because a PRB's SINR
+  // items come before its REs and the REs of a PRB are even in number, so
+  // pairs use the registered SINR values.
+  logic [15:0] sinr_held [2];
+  logic        position_first;    // item A is the PRB's first item
+  logic        position_second;
+  logic        position_last;
+  logic        position_before_last;
+  logic        item_a_valid;
+  logic        item_b_valid;
+  logic        item_a_sinr;
+  logic        item_b_sinr;
+  logic        item_a_re;
+  logic        item_b_re;
+  logic        pending_valid;
+  re_t         pending_re;
+  logic        pair_valid;
+  re_t   [1:0] pair_re;
+  sinr_t [1:0] pair_sinr;
+  logic [4:0]  position_next;
+
+  assign item_a_valid = state == PAYLOAD;
+  assign item_b_valid = state == PAYLOAD && phase != 3'd0 && items_left != 13'd1;
+  assign item_a_sinr  = position_first || (header.two_layers && position_second);
+  assign item_b_sinr  = position_last || (header.two_layers && position_first);
+  assign item_a_re    = item_a_valid && !item_a_sinr;
+  assign item_b_re    = item_b_valid && !item_b_sinr;
+  assign pair_sinr    = header.two_layers ? {sinr_held[1], sinr_held[0]} : {sinr_held[0], sinr_held[0]};
+
+  always_comb begin
+    pair_valid = 1'b0;
+    pair_re    = {re_t'(item_b), re_t'(item_a)};
+    if (pending_valid && item_a_re) begin
+      pair_valid = 1'b1;
+      pair_re    = {re_t'(item_a), pending_re};
+    end else if (pending_valid && item_b_re) begin
+      pair_valid = 1'b1;
+      pair_re    = {re_t'(item_b), pending_re};
+    end else if (item_a_re && item_b_re) begin
+      pair_valid = 1'b1;
+    end
+  end
+
+  always_comb begin
+    case ({item_b_valid, item_a_valid})
+      2'b01:   position_next = position_last ? 5'd0 : item_position + 5'd1;
+      2'b11:   position_next = position_last ? 5'd1 : position_before_last ? 5'd0 : item_position + 5'd2;
+      default: position_next = item_position;
+    endcase
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (item_a_valid && item_a_sinr) sinr_held[position_second] <= item_a[15:0];
+    if (item_b_valid && item_b_sinr) sinr_held[position_first]  <= item_b[15:0];
+
+    if (pending_valid && item_a_re && item_b_re) pending_re <= re_t'(item_b);
+    else if (!pending_valid && item_a_re)        pending_re <= re_t'(item_a);
+    else if (!pending_valid && item_b_re)        pending_re <= re_t'(item_b);
+
+    if (state != PAYLOAD) begin
+      item_position        <= '0;
+      position_first       <= 1'b1;
+      position_second      <= 1'b0;
+      position_last        <= 1'b0;
+      position_before_last <= 1'b0;
+      pending_valid        <= 1'b0;
+    end else begin
+      item_position        <= position_next;
+      position_first       <= position_next == 5'd0;
+      position_second      <= position_next == 5'd1;
+      position_last        <= position_next == prb_items - 5'd1;
+      position_before_last <= position_next == prb_items - 5'd2;
+      pending_valid        <= pending_valid ^ item_a_re ^ item_b_re;
+    end
+  end
+
+  // Parser state
+  logic [31:0] crc;
+  logic [31:0] crc_word_term;     // crc_advance(0, word) of the previous word
+  logic        crc_word_first;
+  logic        crc_word_covered;
+  logic [31:0] crc_received;
+  logic        length_ok;
+  logic        trailer_zero_ok;
+  logic        verdict_pending;   // trailer 1 seen, CRC settles next cycle
+  logic        header_reject;     // count out of range, verdict at once
+  logic        pair_last;         // this pair is the frame's last
+  logic        first_pair;
+
+  always_ff @(posedge clk_rx) begin
+    verdict_pending <= 1'b0;
+    header_reject   <= 1'b0;
+    if (rx_reset) begin
+      state <= HUNT;
+    end else begin
+      case (state)
+        HUNT: begin
+          if (word_start) state <= HEADER0;
+        end
+
+        HEADER0: begin
+          header       <= frame_header_t'(word);
+          header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
+          prb_items    <= word[1] ? 5'd26 : 5'd13;
+          items_left   <= word_items;
+          frame_items  <= word_items;
+          state        <= HEADER1;
+        end
+
+        HEADER1: begin
+          version_ok <= word[43:40] == RX_VERSION && word[39:0] == '0;
+          if (header_valid) begin
+            state <= PAYLOAD;
+          end else begin
+            header_reject <= 1'b1;
+            state         <= HUNT;
+          end
+        end
+
+        PAYLOAD: begin
+          items_left <= items_left - (payload_last ? items_left : 13'(phase_items(phase)));
+          if (payload_last) state <= TRAILER0;
+        end
+
+        TRAILER0: begin
+          length_ok <= word[43:28] == 16'(frame_items) && word[27:0] == '0;
+          state     <= TRAILER1;
+        end
+
+        default: begin
+          crc_received    <= word[43:12];
+          trailer_zero_ok <= word[11:0] == '0;
+          verdict_pending <= 1'b1;
+          state           <= HUNT;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (rx_reset || state != PAYLOAD) begin
+      phase    <= '0;
+      leftover <= '0;
+    end else begin
+      phase    <= phase == 3'd5 ? 3'd0 : phase + 1'b1;
+      leftover <= leftover_next;
+    end
+  end
+
+  assign pair_last = pair_valid && payload_last;
+
+  // =========================================================================
+  // CRC
+  // =========================================================================
+  // The word's own term is computed a cycle ahead, so the loop holds only the
+  // 32-bit advance of the register.
+  always_ff @(posedge clk_rx) begin
+    crc_word_term    <= crc_advance(32'h0, word);
+    crc_word_first   <= state == HEADER0;
+    crc_word_covered <= state == HEADER0 || state == HEADER1 || state == PAYLOAD || state == TRAILER0;
+    if (crc_word_covered)
+      crc <= crc_advance(crc_word_first ? 32'hFFFF_FFFF : crc, '0) ^ crc_word_term;
+  end
+
+  // =========================================================================
+  // TIME BASE
+  // =========================================================================
+  logic [15:0] time_base;
+
+  gray_sync #(
+      .WIDTH      (16),
+      .SOURCE_GRAY(1'b1)
+  ) time_base_sync (
+      .source_clock     (clk_ctrl),
+      .source_count     (time_base_gray),
+      .destination_clock(clk_rx),
+      .destination_reset(rx_reset),
+      .destination_count(time_base)
+  );
+
+  // =========================================================================
+  // VERDICT AND FIFO WRITE
+  // =========================================================================
+  rx_entry_t   held_entry;         // the frame's last entry, waiting for the trailer
+  rx_entry_t   fifo_write_data;
+  logic        fifo_write;
+  logic        fifo_full;
+  logic [FIFO_DEPTH_LOG2:0] fifo_level;
+  logic        frame_overflow;
+  logic        frame_written;     // an entry of the frame is in the FIFO
+  timestamp_t  frame_end_time;
+  logic        verdict_ready;
+  logic        verdict_good;
+  error_t      verdict_error;
+  logic        room_for_pair;
+
+  // A pair is written only while two entries are free, so the held-back last
+  // entry always has its place.
+  // room_for_pair is registered, so it allows for the write in flight and
+  // the one decided in the same cycle. The level shows a write a cycle late.
+  always_ff @(posedge clk_rx) begin
+    room_for_pair <= !fifo_full
+                  && fifo_level + (FIFO_DEPTH_LOG2 + 1)'(fifo_write) <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 3);
+  end
+
+  always_comb begin
+    verdict_good  = 1'b0;
+    verdict_error = ERR_NONE;
+    if (frame_overflow)                        verdict_error = ERR_OVERFLOW;
+    else if (crc != ~crc_received || !trailer_zero_ok) verdict_error = ERR_CRC;
+    else if (!length_ok || !version_ok)        verdict_error = ERR_LENGTH;
+    else                                       verdict_good  = 1'b1;
+  end
+
+  logic event_good;
+  logic event_crc;
+  logic event_length;
+  logic event_overflow;
+
+  always_ff @(posedge clk_rx) begin
+    fifo_write     <= 1'b0;
+    event_good     <= 1'b0;
+    event_crc      <= 1'b0;
+    event_length   <= 1'b0;
+    event_overflow <= 1'b0;
+    verdict_ready  <= verdict_pending;
+
+    if (state == HEADER1) begin
+      first_pair     <= 1'b1;
+      frame_written  <= 1'b0;
+      frame_overflow <= 1'b0;
+    end
+
+    if (state == TRAILER1) frame_end_time <= time_base;
+
+    // A write refused by a FIFO that went full for a reset of either side
+    if (fifo_write && fifo_full) frame_overflow <= 1'b1;
+
+    if (pair_valid) begin
+      rx_entry_t pair_entry;
+      pair_entry           = '0;
+      pair_entry.sof       = first_pair;
+      pair_entry.header    = header;
+      pair_entry.re        = pair_re;
+      pair_entry.sinr      = pair_sinr;
+      first_pair          <= 1'b0;
+      if (pair_last) begin
+        held_entry <= pair_entry;
+      end else if (!frame_overflow && room_for_pair) begin
+        fifo_write      <= 1'b1;
+        fifo_write_data <= pair_entry;
+        frame_written   <= 1'b1;
+      end else begin
+        frame_overflow <= 1'b1;
+      end
+    end
+
+    // Trailer checked: the held entry goes out with the verdict. It is also
+    // the frame's first entry when an overflow dropped every other one.
+    if (verdict_ready) begin
+      fifo_write_data           <= held_entry;
+      fifo_write_data.sof       <= !frame_written;
+      fifo_write_data.eof       <= 1'b1;
+      fifo_write_data.good      <= verdict_good;
+      fifo_write_data.error     <= verdict_error;
+      fifo_write_data.timestamp <= frame_end_time;
+      fifo_write                <= !fifo_full;
+      event_good                <= verdict_good && !fifo_full;
+      event_crc                 <= verdict_error == ERR_CRC && !fifo_full;
+      event_length              <= verdict_error == ERR_LENGTH && !fifo_full;
+      event_overflow            <= verdict_error == ERR_OVERFLOW || fifo_full;
+    end
+
+    // A frame that never reached its payload leaves a verdict-only entry, so
+    // the walker drops the slot without waiting for a timeout.
+    if (header_reject || word_align_fail) begin
+      fifo_write_data           <= '0;
+      fifo_write_data.sof       <= 1'b1;
+      fifo_write_data.eof       <= 1'b1;
+      fifo_write_data.error     <= header_reject ? ERR_LENGTH : ERR_ALIGN;
+      fifo_write_data.header    <= header_reject ? header : '0;
+      fifo_write_data.timestamp <= time_base;
+      fifo_write                <= !fifo_full;
+      event_length              <= header_reject && !fifo_full;
+      event_overflow            <= fifo_full;
+    end
+
+    if (rx_reset) begin
+      fifo_write     <= 1'b0;
+      frame_overflow <= 1'b0;
+      event_good     <= 1'b0;
+      event_crc      <= 1'b0;
+      event_length   <= 1'b0;
+      event_overflow <= 1'b0;
+      verdict_ready  <= 1'b0;
+    end
+  end
+
+  // =========================================================================
+  // RX FIFO
+  // =========================================================================
+  async_fifo #(
+      .WIDTH     ($bits(rx_entry_t)),
+      .DEPTH_LOG2(FIFO_DEPTH_LOG2)
+  ) entry_fifo (
+      .write_clock (clk_rx),
+      .write_reset (rx_reset),
+      .write_enable(fifo_write),
+      .write_data  (fifo_write_data),
+      .full        (fifo_full),
+      .write_level (fifo_level),
+      .read_clock  (clk_walk),
+      .read_reset  (walk_reset),
+      .read_enable (entry_read),
+      .read_data   (entry),
+      .empty       (entry_empty),
+      .read_level  (entry_level)
+  );
+
+  // =========================================================================
+  // DELAY TAPS
+  // =========================================================================
+  // The tap registers are re-sent from ctrl without end, so a reset of rx
+  // alone picks them up again within a few cycles. Each lane is loaded to
+  // its DEL_VALUE start and then stepped up, one MOVE pulse per 4 cycles.
+  logic [RX_LANES*7-1:0]    tap_request_data;
+  logic                     tap_update_valid;
+  logic [RX_LANES*7-1:0]    tap_update;
+  logic [RX_LANES-1:0][6:0] tap_target;
+  logic [RX_LANES-1:0][6:0] tap_current;
+  logic [RX_LANES-1:0]      tap_loaded;
+  logic [1:0]               move_phase;
+
+  assign tap_request_data = rx_delay_tap;
+
+  handshake_sync #(
+      .WIDTH(RX_LANES * 7)
+  ) tap_sync (
+      .source_clock     (clk_ctrl),
+      .source_reset     (ctrl_reset),
+      .source_valid     (1'b1),
+      .source_ready     (),
+      .source_data      (tap_request_data),
+      .destination_clock(clk_rx),
+      .destination_reset(rx_reset),
+      .destination_valid(tap_update_valid),
+      .destination_data (tap_update)
+  );
+
+  always_ff @(posedge clk_rx) begin
+    move_phase <= move_phase + 1'b1;
+    if (tap_update_valid) tap_target <= tap_update;
+
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      rx_delay_direction[lane] <= 1'b0;
+      if (move_phase == 2'd0) begin
+        rx_delay_move[lane]  <= 1'b0;
+        rx_delay_loadn[lane] <= 1'b1;
+        if (!tap_loaded[lane] || tap_target[lane] < tap_current[lane]) begin
+          rx_delay_loadn[lane] <= 1'b0;
+          tap_current[lane]    <= '0;
+          tap_loaded[lane]     <= 1'b1;
+        end else if (tap_target[lane] > tap_current[lane] && rx_delay_loadn[lane]
+                     && !rx_delay_move[lane]) begin
+          rx_delay_move[lane] <= 1'b1;
+          tap_current[lane]   <= tap_current[lane] + 1'b1;
+        end
+      end
+    end
+
+    if (rx_reset) begin
+      move_phase     <= '0;
+      tap_target     <= '0;
+      tap_current    <= '0;
+      tap_loaded     <= '0;
+      rx_delay_move  <= '0;
+      rx_delay_loadn <= '1;
+    end
+  end
+
+  // =========================================================================
+  // STATUS AND EVENTS
+  // =========================================================================
+  logic [3:0] alive_count;
+  logic       link_up_previous;
+  logic       event_alignment_loss;
+
+  always_ff @(posedge clk_rx) begin
+    if (rx_reset) alive_count <= '0;
+    else          alive_count <= alive_count + 1'b1;
+    link_up              <= &locked && !rx_reset;
+    link_up_previous     <= link_up && !rx_reset;
+    event_alignment_loss <= link_up_previous && !link_up && !rx_reset;
+  end
+
+  sync_bit alive_sync (
+      .clock   (clk_walk),
+      .reset   (1'b0),
+      .data_in (alive_count[3]),
+      .data_out(rx_alive)
+  );
+
+  sync_bit aligned_sync (
+      .clock   (clk_ctrl),
+      .reset   (ctrl_reset),
+      .data_in (link_up),
+      .data_out(link_aligned)
+  );
+
+  logic [4:0] rx_events;
+  logic [4:0] ctrl_events;
+
+  assign rx_events = {event_alignment_loss, event_overflow, event_length, event_crc, event_good};
+  assign {alignment_loss_event, overflow_event, length_error_event, crc_error_event,
+          frame_good_event} = ctrl_events;
+
+  for (genvar index = 0; index < 5; index++) begin : g_event
+    event_sync counter_sync (
+        .source_clock     (clk_rx),
+        .source_reset     (rx_reset),
+        .source_event     (rx_events[index]),
+        .destination_clock(clk_ctrl),
+        .destination_reset(ctrl_reset),
+        .destination_event(ctrl_events[index])
+    );
+  end
+
+endmodule
