@@ -25,3 +25,4 @@ rtl/store/store_ring.sv
 rtl/store/store_write.sv
 rtl/store/store_read.sv
 rtl/store/pusch_store.sv
+rtl/rx/pusch_rx.sv
