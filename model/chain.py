@@ -610,9 +610,10 @@ def envelope_violations(result, slot_order):
         backlog = BACKLOG_WORDS[worst_class[symbol]]
         if load(symbol) > backlog:
             violations.append(f"symbol {symbol}: {load(symbol)} link words over the backlog {backlog}")
+        # Only the window's last symbol takes the next symbol's words with it.
         total = load(symbol)
         for k in range(1, 15):
-            total += load(symbol - k) if symbol - k in words else 0
+            total += words.get(symbol - k, 0)
             if total > backlog + SYMBOL_WORDS * k - LONGEST_SYMBOL_WORDS:
                 violations.append(f"symbols {symbol - k} to {symbol}: {total} link words")
                 break

@@ -553,6 +553,11 @@ class CaseBuilder:
             if self.pacing == "spaced":
                 estimate = chain.estimate_latency(result, self.clock)
                 manifest["latency_estimate"] = estimate.summary()
+                order = {plan.number & 0xFFFF: position for position, plan in enumerate(self.slots)}
+                violations = chain.envelope_violations(result, order)
+                manifest["envelope"] = (f"{len(violations)} breaches of the host envelope, open CBs at most "
+                                        f"{chain.open_pages_at_full_e(result)} pages at full E")
+                manifest["envelope_breaches"] = violations[:20]
         with open(folder / "manifest.json", "w") as handle:
             json.dump(manifest, handle, indent=2)
             handle.write("\n")
@@ -709,14 +714,15 @@ def case_tp_then_cp(size="ci", seed=104):
     rng = builder.rng
     ci = size == "ci"
     first = 13 if ci else 0
+    # QPSK keeps the class B symbols inside the host envelope at full load.
     entries = {
-        0: _entry(layer=1, qm=4, first_symbol=first, symbol_count=14 - first, prb_start=0, prb_count=273),
-        1: _entry(transform_precoding=True, layer=0, qm=4, first_symbol=first, symbol_count=14 - first,
+        0: _entry(layer=1, qm=2, first_symbol=first, symbol_count=14 - first, prb_start=0, prb_count=273),
+        1: _entry(transform_precoding=True, layer=0, qm=2, first_symbol=first, symbol_count=14 - first,
                   prb_start=0, prb_count=270),
     }
     descriptors = [] if ci else [_dmrs((2,))]
     builder.add_slot(fill_slot(rng, SLOT_BASE, _bank(rng, entries, descriptors, e_limit=30_000)))
-    entries = {1: _entry(two_layers=True, qm=6, first_symbol=0, symbol_count=3 if ci else 14,
+    entries = {1: _entry(two_layers=True, qm=2, first_symbol=0, symbol_count=3 if ci else 14,
                          prb_start=0, prb_count=273)}
     builder.add_slot(fill_slot(rng, SLOT_BASE + 1, _bank(rng, entries, [_dmrs((2,))], e_limit=30_000)))
     return builder
@@ -730,8 +736,8 @@ def case_idft_orders(size="ci", seed=105):
         entries = {}
         for layer in (0, 1):
             common = dict(transform_precoding=True, layer=layer, first_symbol=0, symbol_count=count)
-            entries[2 * layer] = _entry(qm=int(rng.choice([2, 4])), prb_start=0, prb_count=long, **common)
-            entries[2 * layer + 1] = _entry(qm=int(rng.choice([2, 4])), prb_start=long, prb_count=short, **common)
+            entries[2 * layer] = _entry(qm=2, prb_start=0, prb_count=long, **common)
+            entries[2 * layer + 1] = _entry(qm=2, prb_start=long, prb_count=short, **common)
         builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, e_limit=20_000)))
     return builder
 
@@ -773,6 +779,19 @@ def case_dmrs2_256qam(size="ci", seed=107):
                                  prb_start=start, prb_count=prbs)
             start += prbs
         builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, [_dmrs((2,))], e_limit=10_000)))
+    return builder
+
+
+def case_largest_e(size="ci", seed=116):
+    """One CB at the class A limit of E on an empty link, completing in the slot's second symbol."""
+    builder = _builder("largest_e", size, seed, {}, pacing="spaced")
+    rng = builder.rng
+    entries = {0: _entry(two_layers=True, qm=8, first_symbol=0, symbol_count=2, prb_start=0, prb_count=253)}
+    bank = _bank(rng, entries, cb_counts={0: 1})
+    if bank.ues[0].e_short > (chain.BACKLOG_WORDS["A"] - 4) * link.LLRS_PER_WORD:
+        raise AssertionError("E over the class A limit")
+    builder.add_slot(fill_slot(rng, SLOT_BASE, bank))
+    _small_slots(builder, 1, SLOT_BASE + 1)
     return builder
 
 
@@ -837,10 +856,10 @@ def case_lost_clock(size="ci", seed=110):
 
 
 def _timeout_gap(plan, dropped):
-    """Idle words that make the timeout fire with 10 us to spare, for frames dropped at the end of a slot."""
+    """Idle words that make the timeout fire with 20 us to spare, for frames dropped at the end of a slot."""
     kept = [frame for frame in plan.frames if not frame.drop]
     last = kept[-1].symbol if kept else 0
-    return math.ceil((plan.frames[dropped].symbol - last + 2) * SYMBOL_WORDS + 10 * chain.TX_MHZ)
+    return math.ceil((plan.frames[dropped].symbol - last + 2) * SYMBOL_WORDS + 20 * chain.TX_MHZ)
 
 
 def case_missing_last_frame(size="ci", seed=111):
@@ -942,6 +961,7 @@ CASES = {
     "store_exhausted": case_store_exhausted,
     "frame_errors": case_frame_errors,
     "alloc_mismatch": case_alloc_mismatch,
+    "largest_e": case_largest_e,
     "full_rate_200": case_full_rate_200,
 }
 FULL_ONLY = {"full_rate_200"}
