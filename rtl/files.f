@@ -6,6 +6,7 @@ rtl/common/gray_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/event_sync.sv
+rtl/common/crc32_stream.sv
 rtl/top/clock_plls.sv
 rtl/top/rx_phy.sv
 rtl/top/tx_phy.sv
@@ -26,3 +27,4 @@ rtl/store/store_write.sv
 rtl/store/store_read.sv
 rtl/store/pusch_store.sv
 rtl/rx/pusch_rx.sv
+rtl/tx/pusch_tx.sv

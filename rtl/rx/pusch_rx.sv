@@ -49,15 +49,6 @@ module pusch_rx
     TRAILER1
   } parse_state_t;
 
-  function automatic logic [31:0] crc_advance(logic [31:0] crc, logic [RX_WORD_BITS-1:0] word);
-    for (int bit_index = RX_WORD_BITS - 1; bit_index >= 0; bit_index--) begin
-      logic feedback;
-      feedback = crc[31] ^ word[bit_index];
-      crc      = {crc[30:0], 1'b0} ^ (feedback ? CRC_POLY : 32'h0);
-    end
-    return crc;
-  endfunction
-
   // =========================================================================
   // LANE ALIGNMENT
   // =========================================================================
@@ -357,9 +348,6 @@ module pusch_rx
 
   // Parser state
   logic [31:0] crc;
-  logic [31:0] crc_word_term;     // crc_advance(0, word) of the previous word
-  logic        crc_word_first;
-  logic        crc_word_covered;
   logic [31:0] crc_received;
   logic        length_ok;
   logic        trailer_zero_ok;
@@ -433,15 +421,16 @@ module pusch_rx
   // =========================================================================
   // CRC
   // =========================================================================
-  // The word's own term is computed a cycle ahead, so the loop holds only the
-  // 32-bit advance of the register.
-  always_ff @(posedge clk_rx) begin
-    crc_word_term    <= crc_advance(32'h0, word);
-    crc_word_first   <= state == HEADER0;
-    crc_word_covered <= state == HEADER0 || state == HEADER1 || state == PAYLOAD || state == TRAILER0;
-    if (crc_word_covered)
-      crc <= crc_advance(crc_word_first ? 32'hFFFF_FFFF : crc, '0) ^ crc_word_term;
-  end
+  crc32_stream #(
+      .WIDTH(RX_WORD_BITS),
+      .POLY (CRC_POLY)
+  ) frame_crc (
+      .clock     (clk_rx),
+      .word_valid(state == HEADER0 || state == HEADER1 || state == PAYLOAD || state == TRAILER0),
+      .word_first(state == HEADER0),
+      .word      (word),
+      .crc       (crc)
+  );
 
   // =========================================================================
   // TIME BASE

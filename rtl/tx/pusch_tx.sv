@@ -1,0 +1,382 @@
+// Output link framer: one frame per CB, abort frames, CRC and latency measurement.
+module pusch_tx
+  import pusch_pkg::*;
+(
+    // tx domain
+    input  logic                      clk_tx,
+    input  logic                      tx_reset,
+    input  logic                      cb_valid,
+    input  cb_header_t                cb_header,
+    output logic                      cb_ready,
+    input  logic                      word_valid,
+    input  logic [69:0]               word_data,
+    input  logic                      word_last,
+    input  logic                      word_abort,
+    output logic                      word_ready,
+    output logic [TX_LANES-1:0][3:0]  tx_nibble,
+
+    // ctrl domain
+    input  logic                      clk_ctrl,
+    input  logic                      ctrl_reset,
+    input  logic [15:0]               time_base_gray,
+    output logic                      latency_valid,
+    output logic [15:0]               latency,         // 61.44 MHz cycles
+    output logic                      cb_sent_event,
+    output logic                      cb_aborted_event
+);
+
+  localparam int BUFFER_LOG2  = 4;
+  localparam int BUFFER_DEPTH = 1 << BUFFER_LOG2;
+  localparam int PREFILL      = 8;    // payload words held before a data frame starts
+
+  localparam logic [TX_WORD_BITS-1:0] IDLE_WORD  = {TX_LANES{IDLE_NIBBLE}};
+  localparam logic [TX_WORD_BITS-1:0] SYNC0_WORD = {TX_LANES{SYNC0_NIBBLE}};
+  localparam logic [TX_WORD_BITS-1:0] SYNC1_WORD = {TX_LANES{SYNC1_NIBBLE}};
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SYNC0,
+    SYNC1,
+    HEADER0,
+    HEADER1,
+    PAYLOAD,
+    TRAILER0,
+    TRAILER1
+  } frame_state_t;
+
+  typedef struct packed {
+    logic        cut;
+    logic        last;
+    logic [69:0] data;
+  } beat_t;
+
+  // =========================================================================
+  // WORD BUFFER
+  // =========================================================================
+  beat_t                  buffer [BUFFER_DEPTH];
+  logic [BUFFER_LOG2:0]   buffer_write;
+  logic [BUFFER_LOG2:0]   buffer_read;
+  logic [BUFFER_LOG2:0]   buffer_count;
+  logic [BUFFER_LOG2:0]   terminal_count;   // beats with last or cut
+  logic [BUFFER_LOG2:0]   cut_count;
+  beat_t                  head;
+  logic                   head_valid;
+  logic                   pop;
+  logic                   push;
+
+  assign buffer_count = buffer_write - buffer_read;
+  assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
+  assign head_valid   = buffer_count != '0;
+  assign push         = word_valid && word_ready;
+
+  always_ff @(posedge clk_tx) begin
+    if (push) buffer[buffer_write[BUFFER_LOG2-1:0]] <= '{cut: word_abort, last: word_last, data: word_data};
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (tx_reset) begin
+      buffer_write   <= '0;
+      buffer_read    <= '0;
+      terminal_count <= '0;
+      cut_count      <= '0;
+      word_ready     <= 1'b0;
+    end else begin
+      buffer_write   <= buffer_write + (BUFFER_LOG2 + 1)'(push);
+      buffer_read    <= buffer_read + (BUFFER_LOG2 + 1)'(pop);
+      terminal_count <= terminal_count + (BUFFER_LOG2 + 1)'(push && (word_last || word_abort))
+                                       - (BUFFER_LOG2 + 1)'(pop && (head.last || head.cut));
+      cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
+                                  - (BUFFER_LOG2 + 1)'(pop && head.cut);
+      // Registered, so it counts the word accepted in this cycle
+      word_ready     <= buffer_count + (BUFFER_LOG2 + 1)'(push) < (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
+    end
+  end
+
+  // =========================================================================
+  // CB HEADERS
+  // =========================================================================
+  cb_header_t next_header;
+  logic       next_valid;
+  cb_header_t frame_header;
+  logic       take_next;
+
+  assign cb_ready = !next_valid && !tx_reset;
+
+  always_ff @(posedge clk_tx) begin
+    if (tx_reset)              next_valid <= 1'b0;
+    else if (cb_valid && cb_ready) next_valid <= 1'b1;
+    else if (take_next)        next_valid <= 1'b0;
+    if (cb_valid && cb_ready) next_header <= cb_header;
+  end
+
+  // =========================================================================
+  // FRAME SEQUENCER
+  // =========================================================================
+  // A data frame starts once PREFILL words or the CB's last word are in the
+  // buffer. If the buffer still runs dry, or the CB's length disagrees with
+  // its E, the frame is cut and this block sends the abort frame. A CB that
+  // the store cuts (a cut beat) is cut here too, and the store then hands
+  // over its abort header itself.
+  frame_state_t           state;
+  logic [1:0]             idle_count;
+  logic                   abort_pending;   // own abort frame for frame_header
+  logic                   discarding;      // dropping the rest of a cut CB's words
+  logic [17:0]            llrs_left;
+  logic                   llrs_within_word;
+  logic                   data_ready;
+  logic                   frame_go;
+
+  logic [TX_WORD_BITS-1:0] emit_word;
+  logic                    emit_first;      // header word 0, the CRC starts
+  logic                    emit_covered;
+  logic                    emit_crc;        // trailer word 1
+  logic                    emit_last_data;  // last payload word of a complete frame
+  logic                    emit_sent;
+  logic                    emit_aborted;
+
+  assign data_ready = terminal_count != '0 || buffer_count >= (BUFFER_LOG2 + 1)'(PREFILL);
+  assign frame_go   = state == IDLE && idle_count != 2'd0 && !discarding
+                   && (abort_pending || (next_valid && (next_header.aborted || data_ready)));
+  assign take_next  = frame_go && !abort_pending;
+
+  always_comb begin
+    logic [69:0] mask;
+    for (int field = 0; field < LLRS_PER_WORD; field++)
+      mask[5*field +: 5] = (llrs_left > 18'(field)) ? 5'h1F : 5'h00;
+
+    pop            = 1'b0;
+    emit_word      = IDLE_WORD;
+    emit_first     = 1'b0;
+    emit_covered   = 1'b0;
+    emit_crc       = 1'b0;
+    emit_last_data = 1'b0;
+    emit_sent      = 1'b0;
+    emit_aborted   = 1'b0;
+
+    case (state)
+      SYNC0:   emit_word = SYNC0_WORD;
+      SYNC1:   emit_word = SYNC1_WORD;
+      HEADER0: begin
+        emit_word    = {frame_header.slot, frame_header.ue, frame_header.cb, frame_header.stream,
+                        frame_header.qm, frame_header.aborted, 37'h0};
+        emit_first   = 1'b1;
+        emit_covered = 1'b1;
+      end
+      HEADER1: begin
+        emit_word    = {frame_header.e, 54'h0};
+        emit_covered = 1'b1;
+      end
+      PAYLOAD: begin
+        pop = head_valid;
+        if (head_valid && !head.cut && head.last == llrs_within_word) begin
+          emit_word      = {2'b00, head.data & mask};
+          emit_covered   = 1'b1;
+          emit_last_data = head.last;
+        end
+      end
+      TRAILER0: begin
+        emit_word    = {frame_header.aborted ? 18'h0 : frame_header.e, 54'h0};
+        emit_covered = 1'b1;
+      end
+      TRAILER1: begin
+        emit_crc     = 1'b1;
+        emit_sent    = !frame_header.aborted;
+        emit_aborted = frame_header.aborted;
+      end
+      default: pop = discarding && head_valid;
+    endcase
+  end
+
+  always_ff @(posedge clk_tx) begin
+    case (state)
+      IDLE: begin
+        if (idle_count != 2'd2) idle_count <= idle_count + 1'b1;
+        if (discarding && head_valid && (head.last || head.cut)) discarding <= 1'b0;
+
+        if (frame_go) begin
+          if (abort_pending) begin
+            frame_header.aborted <= 1'b1;
+            abort_pending        <= 1'b0;
+            state         <= SYNC0;
+          end else if (cut_count != '0 && !next_header.aborted) begin
+            // Cut by the store before its frame began: drop its words and
+            // wait for the store's abort header.
+            discarding <= 1'b1;
+          end else begin
+            frame_header <= next_header;
+            llrs_left    <= next_header.e;
+            state        <= SYNC0;
+          end
+        end
+      end
+
+      SYNC0:   state <= SYNC1;
+      SYNC1:   state <= HEADER0;
+      HEADER0: state <= HEADER1;
+      HEADER1: state <= frame_header.aborted ? TRAILER0 : PAYLOAD;
+
+      PAYLOAD: begin
+        llrs_left <= llrs_left - 18'(LLRS_PER_WORD);
+        if (!head_valid || head.cut || head.last != llrs_within_word) begin
+          // Cut at this word boundary
+          state         <= IDLE;
+          idle_count    <= '0;
+          abort_pending <= !(head_valid && head.cut);
+          discarding    <= !(head_valid && (head.last || head.cut));
+        end else if (head.last) begin
+          state <= TRAILER0;
+        end
+      end
+
+      TRAILER0: state <= TRAILER1;
+
+      default: begin
+        state      <= IDLE;
+        idle_count <= '0;
+      end
+    endcase
+
+    if (tx_reset) begin
+      state         <= IDLE;
+      idle_count    <= '0;
+      abort_pending <= 1'b0;
+      discarding    <= 1'b0;
+    end
+  end
+
+  assign llrs_within_word = llrs_left <= 18'(LLRS_PER_WORD);
+
+  // =========================================================================
+  // CRC AND OUTPUT PIPELINE
+  // =========================================================================
+  // Stage A holds the sequencer's word. The CRC register covers it two
+  // cycles later, when it is in stage C, in time for trailer word 1.
+  logic [TX_WORD_BITS-1:0] word_a;
+  logic [TX_WORD_BITS-1:0] word_b;
+  logic [31:0]             crc;
+  logic [2:0]              flags_a;         // {first, covered, crc}
+  logic                    crc_b;           // word_b is trailer word 1
+  logic                    last_data_a;
+  logic                    last_data_b;
+  logic                    last_data_c;
+  logic                    sent_a;
+  logic                    aborted_a;
+  timestamp_t              stamp_a;
+  timestamp_t              stamp_b;
+  timestamp_t              stamp_c;
+  logic [TX_WORD_BITS-1:0] word_c;
+
+  always_ff @(posedge clk_tx) begin
+    word_a      <= emit_word;
+    flags_a     <= {emit_first, emit_covered, emit_crc};
+    last_data_a <= emit_last_data;
+    sent_a      <= emit_sent;
+    aborted_a   <= emit_aborted;
+    stamp_a     <= frame_header.timestamp;
+
+    word_b      <= word_a;
+    crc_b       <= flags_a[0];
+    last_data_b <= last_data_a;
+    stamp_b     <= stamp_a;
+
+    word_c      <= crc_b ? {~crc, 40'h0} : word_b;
+    last_data_c <= last_data_b;
+    stamp_c     <= stamp_b;
+
+    if (tx_reset) begin
+      word_a      <= IDLE_WORD;
+      word_b      <= IDLE_WORD;
+      word_c      <= IDLE_WORD;
+      flags_a     <= '0;
+      crc_b       <= 1'b0;
+      last_data_a <= 1'b0;
+      last_data_b <= 1'b0;
+      last_data_c <= 1'b0;
+      sent_a      <= 1'b0;
+      aborted_a   <= 1'b0;
+    end
+  end
+
+  crc32_stream #(
+      .WIDTH(TX_WORD_BITS),
+      .POLY (CRC_POLY)
+  ) frame_crc (
+      .clock     (clk_tx),
+      .word_valid(flags_a[1]),
+      .word_first(flags_a[2]),
+      .word      (word_a),
+      .crc       (crc)
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < TX_LANES; lane++) tx_nibble[lane] = word_c[4*lane +: 4];
+  end
+
+  // =========================================================================
+  // LATENCY
+  // =========================================================================
+  // Measured when the CB's last payload word leaves the framer, one register
+  // ahead of the pins.
+  logic [15:0] time_base;
+  logic        latency_write;
+  logic [15:0] latency_value;
+  logic        latency_empty;
+
+  gray_sync #(
+      .WIDTH      (16),
+      .SOURCE_GRAY(1'b1)
+  ) time_base_sync (
+      .source_clock     (clk_ctrl),
+      .source_count     (time_base_gray),
+      .destination_clock(clk_tx),
+      .destination_reset(tx_reset),
+      .destination_count(time_base)
+  );
+
+  always_ff @(posedge clk_tx) begin
+    latency_write <= last_data_c && !tx_reset;
+    latency_value <= time_base - stamp_c;
+  end
+
+  async_fifo #(
+      .WIDTH     (16),
+      .DEPTH_LOG2(4)
+  ) latency_fifo (
+      .write_clock (clk_tx),
+      .write_reset (tx_reset),
+      .write_enable(latency_write),
+      .write_data  (latency_value),
+      .full        (),
+      .write_level (),
+      .read_clock  (clk_ctrl),
+      .read_reset  (ctrl_reset),
+      .read_enable (!latency_empty),
+      .read_data   (latency),
+      .empty       (latency_empty),
+      .read_level  ()
+  );
+
+  assign latency_valid = !latency_empty;
+
+  // =========================================================================
+  // EVENTS
+  // =========================================================================
+  event_sync sent_sync (
+      .source_clock     (clk_tx),
+      .source_reset     (tx_reset),
+      .source_event     (sent_a),
+      .destination_clock(clk_ctrl),
+      .destination_reset(ctrl_reset),
+      .destination_event(cb_sent_event)
+  );
+
+  event_sync aborted_sync (
+      .source_clock     (clk_tx),
+      .source_reset     (tx_reset),
+      .source_event     (aborted_a),
+      .destination_clock(clk_ctrl),
+      .destination_reset(ctrl_reset),
+      .destination_event(cb_aborted_event)
+  );
+
+endmodule
