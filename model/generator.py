@@ -1,7 +1,5 @@
 import json
 import math
-import shlex
-import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -441,7 +439,7 @@ class CaseBuilder:
 
     # PACING
 
-    def _ready(self, plan, frame, slot_position):
+    def _ready(self, frame, slot_position):
         ready = 0
         if self.pacing == "spaced":
             # One symbol period after the previous symbol with frames started, even where
@@ -498,7 +496,7 @@ class CaseBuilder:
         self.writer.idle(TAIL)
 
     def _send(self, frame, slot_position):
-        ready = self._ready(None, frame, slot_position)
+        ready = self._ready(frame, slot_position)
         words = link.build_input_frame(frame.header, frame.items, frame.item_count)
         cut_after = None
         if frame.cut_item is not None:
@@ -540,7 +538,8 @@ class CaseBuilder:
             "lane_skew_bits": self.skew,
             "ppm": self.clock.ppm,
             "spi_sck_hz": chain.SPI_SCK_HZ,
-            "bank_contents_at_start": "every table bank reads as zero",
+            "bank_contents_at_start": ("any, every bank word is written" if self.full_bank_writes
+                                       else "every table bank reads as zero"),
             "notes": self.notes,
         }
         result = None
@@ -610,7 +609,11 @@ SLOT_BASE = 0x2F40
 
 def _builder(name, size, seed, params, pacing="compressed", **options):
     params = dict(params, size=size)
-    return CaseBuilder(name, name, seed, params, pacing=pacing, **options)
+    builder = CaseBuilder(name, name, seed, params, pacing=pacing, **options)
+    # Full-size cases write every word of a bank, as the specification's host does,
+    # so they do not rely on the banks reading as zero.
+    builder.full_bank_writes = size == "full"
+    return builder
 
 
 def _entry(**fields):
@@ -978,7 +981,6 @@ def pacing_violations(words, frames, spaced):
     position = 0
     level = 0.0
     level_word = 0
-    previous_end = None
     symbol_start = None
     symbol_key = None
     for frame in frames:
@@ -1002,5 +1004,4 @@ def pacing_violations(words, frames, spaced):
                 problems.append(f"frame at word {frame.start}: symbol starts {frame.start - symbol_start} words after the last")
             symbol_start = frame.start
             symbol_key = key
-        previous_end = frame.end
     return problems

@@ -245,10 +245,14 @@ def bank_address(bank, offset=0):
 def bank_writes(bank_index, new, old=None):
     """Write bursts (address, words) that turn bank contents old into new.
 
-    Only words that differ are written, grouped into bursts of consecutive addresses."""
+    Without old every word is written. With old only words that differ are written,
+    grouped into bursts of consecutive addresses."""
     target = new.words()
-    current = old.words() if old is not None else {offset: 0 for offset in target}
-    changed = sorted(offset for offset, word in target.items() if current.get(offset, 0) != word)
+    if old is None:
+        changed = sorted(target)
+    else:
+        current = old.words()
+        changed = sorted(offset for offset, word in target.items() if current.get(offset, 0) != word)
     bursts = []
     for offset in changed:
         if bursts and bursts[-1][0] + 4 * len(bursts[-1][1]) == offset:
