@@ -98,7 +98,6 @@ module store_write
   // CONTEXT STATE
   context_t             context_main  [32];
   sweep_t               context_sweep [32];
-  logic [LANE_BITS-1:0] staging [SLOTS][32];
 
   logic [31:0] live;       // a slot is open in the context
   logic [31:0] captured;   // context_main holds a slot's configuration
@@ -146,6 +145,7 @@ module store_write
   // Pages are first handed out in order from fresh, later from the FIFO of
   // returned pages.
   logic [10:0] fresh;
+  (* ram_style = "distributed" *)
   page_t       free_memory [PAGES];
   page_t       free_read;
   page_t       free_write;
@@ -196,8 +196,18 @@ module store_write
 
   assign context_read = context_main[s1_context];
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) staged[slot] = staging[slot][s1_context];
+  // TILE STAGING
+  // One memory per RE place of a tile. The REs of an entry always go to
+  // different places, so each memory needs one write port.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_staging
+    logic [LANE_BITS-1:0] staging [32];
+
+    always_ff @(posedge clock) begin
+      if (re_stage[0] && re_slot[0] == 3'(slot))      staging[s1_context] <= re_lanes[0];
+      else if (re_stage[1] && re_slot[1] == 3'(slot)) staging[s1_context] <= re_lanes[1];
+    end
+
+    assign staged[slot] = staging[s1_context];
   end
 
   always_comb begin
@@ -424,10 +434,6 @@ module store_write
     if (write_context) begin
       context_main[s1_context]  <= work;
       context_sweep[s1_context] <= work_fields;
-    end
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (re_stage[0] && re_slot[0] == 3'(slot))      staging[slot][s1_context] <= re_lanes[0];
-      else if (re_stage[1] && re_slot[1] == 3'(slot)) staging[slot][s1_context] <= re_lanes[1];
     end
   end
 
