@@ -547,7 +547,8 @@ module pusch_rx
       fifo_write_data           <= '0;
       fifo_write_data.sof       <= 1'b1;
       fifo_write_data.eof       <= 1'b1;
-      fifo_write_data.error     <= header_reject ? ERR_LENGTH : ERR_ALIGN;
+      if (header_reject) fifo_write_data.error <= ERR_LENGTH;
+      else               fifo_write_data.error <= ERR_ALIGN;
       fifo_write_data.header    <= header_reject ? header : '0;
       fifo_write_data.timestamp <= time_base;
       fifo_write                <= !fifo_full;

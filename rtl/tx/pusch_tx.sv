@@ -70,7 +70,7 @@ module pusch_tx
   assign push         = word_valid && word_ready;
 
   always_ff @(posedge clk_tx) begin
-    if (push) buffer[buffer_write[BUFFER_LOG2-1:0]] <= '{cut: word_abort, last: word_last, data: word_data};
+    if (push) buffer[buffer_write[BUFFER_LOG2-1:0]] <= {word_abort, word_last, word_data};
   end
 
   always_ff @(posedge clk_tx) begin
@@ -213,7 +213,10 @@ module pusch_tx
       SYNC0:   state <= SYNC1;
       SYNC1:   state <= HEADER0;
       HEADER0: state <= HEADER1;
-      HEADER1: state <= frame_header.aborted ? TRAILER0 : PAYLOAD;
+      HEADER1: begin
+        if (frame_header.aborted) state <= TRAILER0;
+        else                      state <= PAYLOAD;
+      end
 
       PAYLOAD: begin
         llrs_left <= llrs_left - 18'(LLRS_PER_WORD);
