@@ -12,7 +12,7 @@ module pusch_demapper
 
   `include "demap_tables.svh"
 
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
 
   // CONSTANTS PER MODULATION ORDER
   function automatic logic signed [17:0] level_gain(input logic [3:0] qm);
@@ -165,72 +165,47 @@ module pusch_demapper
   end
 
   // STAGE 6 DISTANCE TERMS
-  // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so half of it is a
-  // small factor that is applied with shifts and adds instead of a multiplier.
-  logic signed [20:0] term_6      [2][2][4];
-  logic        [3:0]  magnitude_6 [2][2][4];
-  logic               negative_6  [2][2][4];
-  logic        [16:0] gain_6      [2];
+  // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
+  // times twice the second factor, which still fits 18 bits.
+  logic signed [17:0] term_6 [2][2][4];
+  logic signed [4:0]  half_6 [2][2][4];
+  logic        [16:0] gain_6 [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [5:0] half = (zero_5[n][d][m] - one_5[n][d][m]) >>> 1;
-          term_6[n][d][m]      <= (21'(level_5[n][d]) * 2 - 21'(zero_5[n][d][m] + one_5[n][d][m]) * 256) * 2;
-          magnitude_6[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
-          negative_6[n][d][m]  <= half < 0;
+          term_6[n][d][m] <= 18'((21'(level_5[n][d]) * 2 - 21'(zero_5[n][d][m] + one_5[n][d][m]) * 256) * 2);
+          half_6[n][d][m] <= 5'((zero_5[n][d][m] - one_5[n][d][m]) >>> 1);
         end
       end
       gain_6[n] <= gain_5[n];
     end
   end
 
-  // STAGE 7 PARTIAL METRICS
-  logic signed [25:0] pair_7     [2][2][4][2];
-  logic               negative_7 [2][2][4];
-  logic        [16:0] gain_7     [2];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          automatic logic signed [25:0] term = 26'(term_6[n][d][m]);
-          pair_7[n][d][m][0] <= (magnitude_6[n][d][m][0] ? term : 26'sd0) + (magnitude_6[n][d][m][1] ? term <<< 1 : 26'sd0);
-          pair_7[n][d][m][1] <= (magnitude_6[n][d][m][2] ? term <<< 2 : 26'sd0) + (magnitude_6[n][d][m][3] ? term <<< 3 : 26'sd0);
-          negative_7[n][d][m] <= negative_6[n][d][m];
-        end
-      end
-      gain_7[n] <= gain_6[n];
-    end
-  end
-
-  // STAGE 8 METRIC
-  logic signed [25:0] metric_8 [2][2][4];
+  // STAGE 7 AND 8 METRIC
+  logic signed [22:0] metric_7 [2][2][4];
+  logic signed [22:0] metric_8 [2][2][4];
+  logic        [16:0] gain_7   [2];
   logic        [16:0] gain_8   [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [25:0] sum = pair_7[n][d][m][0] + pair_7[n][d][m][1];
-          metric_8[n][d][m] <= negative_7[n][d][m] ? -sum : sum;
+          metric_7[n][d][m] <= term_6[n][d][m] * half_6[n][d][m];
+          metric_8[n][d][m] <= metric_7[n][d][m];
         end
       end
+      gain_7[n] <= gain_6[n];
       gain_8[n] <= gain_7[n];
     end
   end
 
-  // STAGE 9 PI/2-BPSK AND CLAMP
-  function automatic logic signed [17:0] clamp18(input logic signed [26:0] value);
-    if (value > 27'sd131071)  return 18'sd131071;
-    if (value < -27'sd131072) return -18'sd131072;
-    return 18'(value);
-  endfunction
-
+  // STAGE 9 PI/2-BPSK
   symbol_entry_t entry_8;
-  logic signed [17:0] metric_9 [2][8];
-  logic        [16:0] gain_9   [2];
+  logic signed [23:0] sum_9  [2][8];
+  logic        [16:0] gain_9 [2];
 
   assign entry_8 = entry_delay[7];
 
@@ -238,54 +213,68 @@ module pusch_demapper
     for (int n = 0; n < 2; n++) begin
       if (entry_8.qm == 4'd1) begin
         automatic logic odd = entry_8.cw_index[0] ^ n[0];
-        metric_9[n][0] <= clamp18(odd ? 27'(metric_8[n][1][0]) - 27'(metric_8[n][0][0])
-                                      : 27'(metric_8[n][1][0]) + 27'(metric_8[n][0][0]));
-        for (int i = 1; i < 8; i++) metric_9[n][i] <= '0;
+        sum_9[n][0] <= odd ? 24'(metric_8[n][1][0]) - 24'(metric_8[n][0][0])
+                           : 24'(metric_8[n][1][0]) + 24'(metric_8[n][0][0]);
+        for (int i = 1; i < 8; i++) sum_9[n][i] <= '0;
       end else begin
-        for (int i = 0; i < 8; i++) metric_9[n][i] <= clamp18(27'(metric_8[n][i % 2][i / 2]));
+        for (int i = 0; i < 8; i++) sum_9[n][i] <= 24'(metric_8[n][i % 2][i / 2]);
       end
       gain_9[n] <= gain_8[n];
     end
   end
 
-  // STAGE 10 AND 11 SCALE
-  logic signed [35:0] scaled_10 [2][8];
-  logic signed [35:0] scaled_11 [2][8];
+  // STAGE 10 CLAMP
+  logic signed [17:0] metric_10 [2][8];
+  logic        [16:0] gain_10   [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        scaled_10[n][i] <= metric_9[n][i] * $signed({1'b0, gain_9[n]});
-        scaled_11[n][i] <= scaled_10[n][i];
+        metric_10[n][i] <= sum_9[n][i] > 24'sd131071  ? 18'sd131071
+                         : sum_9[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_9[n][i]);
+      end
+      gain_10[n] <= gain_9[n];
+    end
+  end
+
+  // STAGE 11 AND 12 SCALE
+  logic signed [35:0] scaled_11 [2][8];
+  logic signed [35:0] scaled_12 [2][8];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        scaled_11[n][i] <= metric_10[n][i] * $signed({1'b0, gain_10[n]});
+        scaled_12[n][i] <= scaled_11[n][i];
       end
     end
   end
 
-  // STAGE 12 ROUND, SATURATE AND PACK
-  symbol_entry_t entry_11;
+  // STAGE 13 ROUND, SATURATE AND PACK
+  symbol_entry_t entry_12;
 
-  assign entry_11 = entry_delay[10];
+  assign entry_12 = entry_delay[11];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic signed [12:0] rounded = 13'((scaled_11[n][i] + 36'sd8388608) >>> 24);
-        automatic logic               used    = i < ((entry_11.qm == 4'd1) ? 1 : int'(entry_11.qm));
+        automatic logic signed [12:0] rounded = 13'((scaled_12[n][i] + 36'sd8388608) >>> 24);
+        automatic logic               used    = i < ((entry_12.qm == 4'd1) ? 1 : int'(entry_12.qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
                              : rounded > 13'sd15 ? 5'sd15
                              : rounded < -13'sd15 ? -5'sd15 : 5'(rounded);
       end
     end
-    out_entry.valid      <= entry_11.valid;
-    out_entry.cw_index   <= entry_11.cw_index;
-    out_entry.ue         <= entry_11.ue;
-    out_entry.parity     <= entry_11.parity;
-    out_entry.symbol     <= entry_11.symbol;
-    out_entry.slot_start <= entry_11.slot_start;
-    out_entry.token      <= entry_11.token;
-    out_entry.good       <= entry_11.good;
-    out_entry.timestamp  <= entry_11.timestamp;
-    out_entry.qm         <= entry_11.qm;
+    out_entry.valid      <= entry_12.valid;
+    out_entry.cw_index   <= entry_12.cw_index;
+    out_entry.ue         <= entry_12.ue;
+    out_entry.parity     <= entry_12.parity;
+    out_entry.symbol     <= entry_12.symbol;
+    out_entry.slot_start <= entry_12.slot_start;
+    out_entry.token      <= entry_12.token;
+    out_entry.good       <= entry_12.good;
+    out_entry.timestamp  <= entry_12.timestamp;
+    out_entry.qm         <= entry_12.qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];
