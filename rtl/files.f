@@ -28,3 +28,7 @@ rtl/store/store_read.sv
 rtl/store/pusch_store.sv
 rtl/rx/pusch_rx.sv
 rtl/tx/pusch_tx.sv
+rtl/ctrl/ctrl_resets.sv
+rtl/ctrl/ctrl_error_log.sv
+rtl/ctrl/ctrl_spi.sv
+rtl/ctrl/pusch_ctrl.sv
