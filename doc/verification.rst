@@ -51,15 +51,16 @@ dmrs2_256qam          22,981    symbol   full-band 256-QAM across a slot boundar
 crc_after_cb          12,340    credit   bit error in a frame after a CB boundary
 lane_slip             10,779    credit   one lane drops a bit after a CB boundary, then 2,048 idle words
 lost_clock            12,236    credit   rx clock stops for 10 us after a CB boundary
-missing_last_frame    18,862    credit   last frame of a slot lost, timeout
+missing_last_frame    20,245    credit   last frame of a slot lost, timeout 20 us after the bound
 next_slot_first       8,468     credit   last two frames of a slot lost, next slot follows at once
 store_exhausted       43,670    credit   two open CBs of E = 208,896 exceed the 768 pages
 frame_errors          19,252    credit   a length error, two frames swapped, a slot without a table
 alloc_mismatch        10,031    credit   one UE with 30 data REs too many, one with 200 too few
+largest_e             27,322    symbol   one CB of E = 97,152 alone on the link, estimated at 59.2 us
 full_rate_200         13.8 M    symbol   200 full-load slots inside the specification's envelope (build only)
 ===================== ========= ======== ===================================================================
 
-Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts. Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
+Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
 
 Files
 -----
@@ -67,7 +68,7 @@ Files
 Each case folder holds six files, all generated.
 
 ``tables.spi``
-   One SPI transaction per line, ``<rx word index> <byte> <byte> ...`` in hex, as sent on spi_mosi. The testbench starts a transaction when it has sent that rx word, or when the previous transaction has ended, with SCK at 30 MHz. The generator places every commit at least 700 rx words (5 us) before the first frame of its slot at that rate. Only write and COMMIT transactions appear. The generator writes only words that differ from what the bank last held, so the banks must read as zero at the start of the case (the EBR contents after configuration).
+   One SPI transaction per line, ``<rx word index> <byte> <byte> ...`` in hex, as sent on spi_mosi. The testbench starts a transaction when it has sent that rx word, or when the previous transaction has ended, with SCK at 30 MHz. The generator places every commit at least 700 rx words (5 us) before the first frame of its slot at that rate. Only write and COMMIT transactions appear. In CI cases the generator writes only words that differ from what the bank last held, so the banks must read as zero at the start of the case (the EBR contents after configuration). Full-size cases write every word of a bank, as the specification's host does.
 
 ``rx_lanes.hex``
    One line per 138.24 MHz rx word cycle, 11 hex digits, lane 10 first. Each digit is the nibble that lane sends in that cycle, bit 3 first on the wire. Skew, bit errors and lane slips are already applied, so a line equals the 44-bit link word only where the lanes are aligned.
