@@ -466,11 +466,11 @@ module pusch_rx
 
   // A pair is written only while two entries are free, so the held-back last
   // entry always has its place.
-  // room_for_pair is registered, so it allows for the write in flight and
-  // the one decided in the same cycle. The level shows a write a cycle late.
+  // room_for_pair is registered and allows for three writes that the level
+  // does not show yet: one in the FIFO's write register, one issued and one
+  // decided in the same cycle.
   always_ff @(posedge clk_rx) begin
-    room_for_pair <= !fifo_full
-                  && fifo_level + (FIFO_DEPTH_LOG2 + 1)'(fifo_write) <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 3);
+    room_for_pair <= !fifo_full && fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
   end
 
   always_comb begin

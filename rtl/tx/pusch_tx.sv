@@ -65,6 +65,17 @@ module pusch_tx
   logic                   push;
 
   assign buffer_count = buffer_write - buffer_read;
+
+  // Data readiness is registered from the next counts, so it is exact.
+  logic [BUFFER_LOG2:0] buffer_write_next;
+  logic [BUFFER_LOG2:0] buffer_read_next;
+  logic [BUFFER_LOG2:0] terminal_count_next;
+  logic                 data_ready;
+
+  assign buffer_write_next   = buffer_write + (BUFFER_LOG2 + 1)'(push);
+  assign buffer_read_next    = buffer_read + (BUFFER_LOG2 + 1)'(pop);
+  assign terminal_count_next = terminal_count + (BUFFER_LOG2 + 1)'(push && (word_last || word_abort))
+                                              - (BUFFER_LOG2 + 1)'(pop && (head.last || head.cut));
   assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
   assign head_valid   = buffer_count != '0;
   assign push         = word_valid && word_ready;
@@ -80,11 +91,13 @@ module pusch_tx
       terminal_count <= '0;
       cut_count      <= '0;
       word_ready     <= 1'b0;
+      data_ready     <= 1'b0;
     end else begin
-      buffer_write   <= buffer_write + (BUFFER_LOG2 + 1)'(push);
-      buffer_read    <= buffer_read + (BUFFER_LOG2 + 1)'(pop);
-      terminal_count <= terminal_count + (BUFFER_LOG2 + 1)'(push && (word_last || word_abort))
-                                       - (BUFFER_LOG2 + 1)'(pop && (head.last || head.cut));
+      buffer_write   <= buffer_write_next;
+      buffer_read    <= buffer_read_next;
+      terminal_count <= terminal_count_next;
+      data_ready     <= terminal_count_next != '0
+                     || buffer_write_next - buffer_read_next >= (BUFFER_LOG2 + 1)'(PREFILL);
       cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
                                   - (BUFFER_LOG2 + 1)'(pop && head.cut);
       // Registered, so it counts the word accepted in this cycle
@@ -123,7 +136,6 @@ module pusch_tx
   logic                   discarding;      // dropping the rest of a cut CB's words
   logic [17:0]            llrs_left;
   logic                   llrs_within_word;
-  logic                   data_ready;
   logic                   frame_go;
 
   logic [TX_WORD_BITS-1:0] emit_word;
@@ -134,7 +146,6 @@ module pusch_tx
   logic                    emit_sent;
   logic                    emit_aborted;
 
-  assign data_ready = terminal_count != '0 || buffer_count >= (BUFFER_LOG2 + 1)'(PREFILL);
   assign frame_go   = state == IDLE && idle_count != 2'd0 && !discarding
                    && (abort_pending || (next_valid && (next_header.aborted || data_ready)));
   assign take_next  = frame_go && !abort_pending;
