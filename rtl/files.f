@@ -28,7 +28,16 @@ rtl/store/store_read.sv
 rtl/store/pusch_store.sv
 rtl/rx/pusch_rx.sv
 rtl/tx/pusch_tx.sv
+rtl/idft/idft_tables.sv
+rtl/idft/idft_ram.sv
+rtl/idft/idft_fifo.sv
+rtl/idft/idft_twiddle_rom.sv
+rtl/idft/idft_first.sv
+rtl/idft/idft_unit.sv
+rtl/idft/idft_reader.sv
+rtl/idft/pusch_tp_path.sv
 rtl/ctrl/ctrl_resets.sv
 rtl/ctrl/ctrl_error_log.sv
 rtl/ctrl/ctrl_spi.sv
 rtl/ctrl/pusch_ctrl.sv
+rtl/top/pusch_core.sv

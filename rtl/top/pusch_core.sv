@@ -1,0 +1,385 @@
+// Demapper core: receiver, walker, IDFT, demapper, store, framer and control.
+module pusch_core
+  import pusch_pkg::*;
+(
+  input  logic             clk_core,
+  input  logic             clk_walk,
+  input  logic             clk_ctrl,
+  input  logic             clk_tx,
+  input  logic             clk_rx,
+  input  logic             core_pll_locked,
+  input  logic             tx_pll_locked,
+
+  input  logic [10:0][3:0] rx_nibble,
+  output logic [10:0]      rx_delay_loadn,
+  output logic [10:0]      rx_delay_move,
+  output logic [10:0]      rx_delay_direction,
+  output logic [17:0][3:0] tx_nibble,
+
+  input  logic             reset_n_pin,
+  input  logic             spi_sck_pin,
+  input  logic             spi_cs_n_pin,
+  input  logic             spi_mosi_pin,
+  output logic             spi_miso_pin,
+  output logic             throttle_pin,
+  output logic             irq_n_pin
+);
+
+  // RESETS AND CONTROL
+  logic             ctrl_reset;
+  logic             rx_reset;
+  logic             walk_reset;
+  logic             core_reset;
+  logic             tx_reset;
+  logic             walk_hard_reset;
+  logic             tx_hard_reset;
+  logic             control_enable;
+  logic [10:0][6:0] rx_delay;
+  logic [15:0]      throttle_high;
+  logic [15:0]      throttle_low;
+  timestamp_t       timebase_gray;
+
+  logic             table_write_enable;
+  logic [15:0]      table_write_address;
+  logic [31:0]      table_write_data;
+  logic             table_write_refused;
+  logic             commit_valid;
+  logic [1:0]       commit_bank;
+  logic [15:0]      commit_slot;
+  logic [3:0]       bank_committed;
+  logic [3:0]       bank_in_use;
+  logic [3:0][15:0] bank_slot;
+  logic             uci_descriptor;
+
+  logic             link_aligned;
+  logic             frame_good_event;
+  logic             crc_error_event;
+  logic             length_error_event;
+  logic             overflow_event;
+  logic             alignment_loss_event;
+
+  logic             walker_frame_accepted;
+  logic             walker_slot_dropped;
+  logic             walker_error_valid;
+  error_t           walker_error_code;
+  logic [15:0]      walker_error_slot;
+  logic [3:0]       walker_error_symbol;
+  logic [3:0]       walker_error_ue;
+
+  logic             cb_sent_event;
+  logic             cb_aborted_event;
+  logic             latency_valid;
+  timestamp_t       latency;
+
+  logic             store_throttle;
+  logic [15:0]      pages_in_use;
+  logic [15:0]      pages_peak;
+  logic             peak_clear;
+  logic             store_error_valid;
+  error_t           store_error_code;
+  logic [15:0]      store_error_slot;
+  logic [3:0]       store_error_symbol;
+  logic [3:0]       store_error_ue;
+
+  pusch_ctrl ctrl (
+    .clk_ctrl              (clk_ctrl),
+    .clk_rx                (clk_rx),
+    .clk_walk              (clk_walk),
+    .clk_core              (clk_core),
+    .clk_tx                (clk_tx),
+    .reset_n_pin           (reset_n_pin),
+    .core_pll_locked       (core_pll_locked),
+    .tx_pll_locked         (tx_pll_locked),
+    .spi_sck_pin           (spi_sck_pin),
+    .spi_cs_n_pin          (spi_cs_n_pin),
+    .spi_mosi_pin          (spi_mosi_pin),
+    .spi_miso_pin          (spi_miso_pin),
+    .irq_n_pin             (irq_n_pin),
+    .throttle_pin          (throttle_pin),
+    .ctrl_reset            (ctrl_reset),
+    .rx_reset              (rx_reset),
+    .walk_reset            (walk_reset),
+    .core_reset            (core_reset),
+    .tx_reset              (tx_reset),
+    .walk_hard_reset       (walk_hard_reset),
+    .tx_hard_reset         (tx_hard_reset),
+    .control_enable        (control_enable),
+    .rx_delay              (rx_delay),
+    .throttle_high         (throttle_high),
+    .throttle_low          (throttle_low),
+    .timebase_gray         (timebase_gray),
+    .table_write_enable    (table_write_enable),
+    .table_write_address   (table_write_address),
+    .table_write_data      (table_write_data),
+    .table_write_refused   (table_write_refused),
+    .commit_valid          (commit_valid),
+    .commit_bank           (commit_bank),
+    .commit_slot           (commit_slot),
+    .bank_committed        (bank_committed),
+    .bank_in_use           (bank_in_use),
+    .bank_slot             (bank_slot),
+    .uci_descriptor        (uci_descriptor),
+    .rx_link_aligned       (link_aligned),
+    .rx_crc_error          (crc_error_event),
+    .rx_length_error       (length_error_event),
+    .rx_fifo_overflow      (overflow_event),
+    .rx_alignment_loss     (alignment_loss_event),
+    .walker_frame_accepted (walker_frame_accepted),
+    .walker_slot_dropped   (walker_slot_dropped),
+    .walker_error_valid    (walker_error_valid),
+    .walker_error_code     (walker_error_code),
+    .walker_error_slot     (walker_error_slot),
+    .walker_error_symbol   (walker_error_symbol),
+    .walker_error_ue       (walker_error_ue),
+    .tx_cb_sent            (cb_sent_event),
+    .tx_cb_aborted         (cb_aborted_event),
+    .tx_latency_valid      (latency_valid),
+    .tx_latency            (latency),
+    .store_throttle        (store_throttle),
+    .store_pages_in_use    (pages_in_use),
+    .store_pages_peak      (pages_peak),
+    .store_peak_clear      (peak_clear),
+    .store_error_valid     (store_error_valid),
+    .store_error_code      (store_error_code),
+    .store_error_slot      (store_error_slot),
+    .store_error_symbol    (store_error_symbol),
+    .store_error_ue        (store_error_ue)
+  );
+
+  // INPUT LINK
+  rx_entry_t rx_entry;
+  logic      rx_empty;
+  logic      rx_read;
+  logic      rx_alive;
+
+  pusch_rx rx (
+    .clk_rx               (clk_rx),
+    .rx_reset             (rx_reset),
+    .rx_nibble            (rx_nibble),
+    .rx_delay_loadn       (rx_delay_loadn),
+    .rx_delay_move        (rx_delay_move),
+    .rx_delay_direction   (rx_delay_direction),
+    .clk_walk             (clk_walk),
+    .walk_reset           (walk_reset),
+    .entry_read           (rx_read),
+    .entry                (rx_entry),
+    .entry_empty          (rx_empty),
+    .entry_level          (),
+    .rx_alive             (rx_alive),
+    .clk_ctrl             (clk_ctrl),
+    .ctrl_reset           (ctrl_reset),
+    .time_base_gray       (timebase_gray),
+    .rx_delay_tap         (rx_delay),
+    .link_aligned         (link_aligned),
+    .frame_good_event     (frame_good_event),
+    .crc_error_event      (crc_error_event),
+    .length_error_event   (length_error_event),
+    .overflow_event       (overflow_event),
+    .alignment_loss_event (alignment_loss_event)
+  );
+
+  // RX CLOCK PRESENCE AND ENABLE
+  // The rx toggle is watched in the walk domain. Without an edge for 64 walk
+  // cycles (about 6 rx clock divider periods) the link is taken as down.
+  logic       rx_alive_walk;
+  logic       rx_alive_last;
+  logic [6:0] rx_quiet;
+  logic       link_down;
+  logic       link_down_last;
+  logic       enable_walk;
+  logic       walker_read;
+
+  sync_bit rx_alive_sync (.clock(clk_walk), .reset(walk_reset), .data_in(rx_alive), .data_out(rx_alive_walk));
+  sync_bit enable_sync   (.clock(clk_walk), .reset(walk_reset), .data_in(control_enable), .data_out(enable_walk));
+
+  always_ff @(posedge clk_walk) begin
+    if (walk_reset) begin
+      rx_alive_last  <= 1'b0;
+      rx_quiet       <= '0;
+      link_down_last <= 1'b0;
+    end else begin
+      rx_alive_last  <= rx_alive_walk;
+      link_down_last <= link_down;
+      if (rx_alive_walk != rx_alive_last) rx_quiet <= '0;
+      else if (!rx_quiet[6]) rx_quiet <= rx_quiet + 1'b1;
+    end
+  end
+
+  assign link_down = rx_quiet[6];
+
+  // Frames are read and discarded while the image is disabled.
+  assign rx_read = enable_walk ? walker_read : !rx_empty;
+
+  // WALKER, TABLES AND LAYER DEMAP
+  context_config_t [NUM_CONTEXTS-1:0] context_config;
+  logic          idft_valid;
+  walk_entry_t   idft_entry;
+  logic          bypass_valid;
+  symbol_entry_t bypass_entry;
+
+  pusch_walk_top walk (
+    .clock_ctrl          (clk_ctrl),
+    .reset_ctrl          (ctrl_reset),
+    .table_write_enable  (table_write_enable),
+    .table_write_address (table_write_address),
+    .table_write_data    (table_write_data),
+    .table_write_refused (table_write_refused),
+    .commit_valid        (commit_valid),
+    .commit_bank         (commit_bank),
+    .commit_slot         (commit_slot),
+    .bank_committed      (bank_committed),
+    .bank_in_use         (bank_in_use),
+    .committed_slot      (bank_slot),
+    .frame_accepted      (walker_frame_accepted),
+    .slot_dropped        (walker_slot_dropped),
+    .uci_descriptor      (uci_descriptor),
+    .error_valid         (walker_error_valid),
+    .error_code          (walker_error_code),
+    .error_slot          (walker_error_slot),
+    .error_symbol        (walker_error_symbol),
+    .error_ue            (walker_error_ue),
+    .clock_walk          (clk_walk),
+    .reset_walk          (walk_reset),
+    .rx_entry            (rx_entry),
+    .rx_empty            (rx_empty || !enable_walk),
+    .rx_read             (walker_read),
+    .link_down           (link_down),
+    .link_error          (link_down && !link_down_last),
+    .link_error_code     (ERR_RX_CLOCK),
+    .context_config      (context_config),
+    .clock_core          (clk_core),
+    .reset_core          (core_reset),
+    .idft_valid          (idft_valid),
+    .idft_entry          (idft_entry),
+    .bypass_valid        (bypass_valid),
+    .bypass_entry        (bypass_entry)
+  );
+
+  // TRANSFORM PRECODING PATH
+  logic          transform_valid;
+  logic          transform_ready;
+  symbol_entry_t transform_entry;
+  logic          transform_overflow;
+
+  pusch_tp_path transform (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .in_valid  (idft_valid),
+    .in_entry  (idft_entry),
+    .out_valid (transform_valid),
+    .out_ready (transform_ready),
+    .out_entry (transform_entry),
+    .overflow  (transform_overflow)
+  );
+
+  // MERGE AND DEMAPPER
+  logic          store_full;
+  logic [10:0]   store_level;
+  logic          merged_valid;
+  symbol_entry_t merged_entry;
+  logic          bypass_overflow;
+  logic          llr_valid;
+  llr_entry_t    llr_entry;
+
+  pusch_merge merge (
+    .clock           (clk_core),
+    .reset           (core_reset),
+    .bypass_valid    (bypass_valid),
+    .bypass_entry    (bypass_entry),
+    .bypass_overflow (bypass_overflow),
+    .transform_valid (transform_valid),
+    .transform_entry (transform_entry),
+    .transform_ready (transform_ready),
+    .store_full      (store_full),
+    .store_free      (12'd1024 - 12'(store_level)),
+    .store_level     (12'(store_level)),
+    .out_valid       (merged_valid),
+    .out_entry       (merged_entry),
+    .bypass_level    ()
+  );
+
+  pusch_demapper demapper (
+    .clock     (clk_core),
+    .reset     (core_reset),
+    .in_valid  (merged_valid),
+    .in_entry  (merged_entry),
+    .out_valid (llr_valid),
+    .out_entry (llr_entry)
+  );
+
+  // STORE
+  logic [4:0]  config_address;
+  context_config_t config_data;
+  logic        cb_valid;
+  cb_header_t  cb_header;
+  logic        cb_ready;
+  logic        word_valid;
+  logic [69:0] word_data;
+  logic        word_last;
+  logic        word_abort;
+  logic        word_ready;
+
+  always_ff @(posedge clk_walk) config_data <= context_config[config_address];
+
+  pusch_store store (
+    .clk_core        (clk_core),
+    .core_reset      (core_reset),
+    .llr_valid       (llr_valid),
+    .llr_entry       (llr_entry),
+    .llr_full        (store_full),
+    .llr_level       (store_level),
+    .clk_walk        (clk_walk),
+    .walk_reset      (walk_reset),
+    .walk_hard_reset (walk_hard_reset),
+    .config_address  (config_address),
+    .config_data     (config_data),
+    .throttle_high   (throttle_high),
+    .throttle_low    (throttle_low),
+    .throttle        (store_throttle),
+    .pages_in_use    (pages_in_use),
+    .pages_peak      (pages_peak),
+    .peak_clear      (peak_clear),
+    .error_valid     (store_error_valid),
+    .error_code      (store_error_code),
+    .error_slot      (store_error_slot),
+    .error_symbol    (store_error_symbol),
+    .error_ue        (store_error_ue),
+    .extra_res       (),
+    .clk_tx          (clk_tx),
+    .tx_reset        (tx_reset),
+    .tx_hard_reset   (tx_hard_reset),
+    .cb_valid        (cb_valid),
+    .cb_header       (cb_header),
+    .cb_ready        (cb_ready),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .word_last       (word_last),
+    .word_abort      (word_abort),
+    .word_ready      (word_ready),
+    .core_lock_lost  (!core_pll_locked),
+    .tx_lock_lost    (!tx_pll_locked)
+  );
+
+  // OUTPUT LINK
+  pusch_tx tx (
+    .clk_tx           (clk_tx),
+    .tx_reset         (tx_reset),
+    .cb_valid         (cb_valid),
+    .cb_header        (cb_header),
+    .cb_ready         (cb_ready),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .word_last        (word_last),
+    .word_abort       (word_abort),
+    .word_ready       (word_ready),
+    .tx_nibble        (tx_nibble),
+    .clk_ctrl         (clk_ctrl),
+    .ctrl_reset       (ctrl_reset),
+    .time_base_gray   (timebase_gray),
+    .latency_valid    (latency_valid),
+    .latency          (latency),
+    .cb_sent_event    (cb_sent_event),
+    .cb_aborted_event (cb_aborted_event)
+  );
+
+endmodule
