@@ -1,0 +1,1031 @@
+// Pin-level testbench of pusch_top against the model's case files.
+`timescale 1ns / 1ps
+module pusch_top_tb;
+
+  localparam realtime REF_PERIOD   = 1000.0 / 30.72;
+  localparam realtime RX_UI        = 1000.0 / 552.96;    // nominal, before the case's ppm
+  localparam realtime TX_UI        = 1000.0 / 552.96;
+  localparam realtime SCK_HALF     = 1000.0 / 60.0;      // 30 MHz
+  localparam realtime CTRL_PERIOD  = 1000.0 / 61.44;
+  localparam int      RX_LANES     = 11;
+  localparam int      TX_LANES     = 18;
+  localparam int      SPI_GAP_SCK  = 4;
+  localparam int      RX_DELAY_TAP = 36;                 // half a UI at 25 ps a tap
+  localparam int      THROTTLE_HIGH_PAGES = 696;
+  localparam int      THROTTLE_LOW_PAGES  = 576;
+  localparam int      IRQ_ENABLE_BITS     = 32'h1FF;
+  localparam int      MAX_REPORTED = 5;
+
+  // REGISTERS
+  localparam logic [23:0] REG_ID            = 24'h000000;
+  localparam logic [23:0] REG_CONTROL       = 24'h000008;
+  localparam logic [23:0] REG_STATUS        = 24'h00000C;
+  localparam logic [23:0] REG_STICKY        = 24'h000010;
+  localparam logic [23:0] REG_IRQ_ENABLE    = 24'h000014;
+  localparam logic [23:0] REG_THROTTLE_HIGH = 24'h000018;
+  localparam logic [23:0] REG_RX_DELAY      = 24'h000040;
+  localparam logic [23:0] REG_COUNTERS      = 24'h000080;
+  localparam logic [31:0] ID_VALUE          = 32'h50555343;
+  localparam logic [31:0] CONTROL_ENABLE    = 32'h1;
+  localparam logic [31:0] CONTROL_CLEAR     = 32'h100;
+
+  // DEVICE PINS
+  logic                ref_clk  = 1'b0;
+  logic                rx_clk   = 1'b0;
+  logic [10:0]         rx_data  = '0;
+  wire                 tx_clk;
+  wire  [17:0]         tx_data;
+  logic                spi_sck  = 1'b0;
+  logic                spi_cs_n = 1'b1;
+  logic                spi_mosi = 1'b0;
+  wire                 spi_miso;
+  wire                 throttle;
+  wire                 irq_n;
+  logic                reset_n  = 1'b0;
+
+  pusch_top dut (
+      .ref_clk (ref_clk),
+      .rx_clk  (rx_clk),
+      .rx_data (rx_data),
+      .tx_clk  (tx_clk),
+      .tx_data (tx_data),
+      .spi_sck (spi_sck),
+      .spi_cs_n(spi_cs_n),
+      .spi_mosi(spi_mosi),
+      .spi_miso(spi_miso),
+      .throttle(throttle),
+      .irq_n   (irq_n),
+      .reset_n (reset_n)
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("tb: ERROR at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  // OPTIONS
+  string   case_dir, prep_dir;
+  bit      relaxed;            // reset tests: aborts allowed, data still exact
+  bit      spaced;             // symbol-paced case: the 60 us bound is checked
+  int      recover_slot = -1;  // reset tests: this slot and later ones must leave as data
+  realtime timeout_us   = 400.0;
+  string   reset_kind   = "";
+  int      reset_word   = -1;
+  int      reset_frame  = -1;
+  realtime reset_hold_ns = 4000.0;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("tb: FAIL, no +case=<folder>");
+      $fatal(1);
+    end
+    if (!$value$plusargs("prep=%s", prep_dir)) begin
+      $display("tb: FAIL, no +prep=<folder>");
+      $fatal(1);
+    end
+    relaxed = $test$plusargs("relaxed");
+    spaced  = $test$plusargs("spaced");
+    void'($value$plusargs("recover_slot=%d", recover_slot));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("reset_kind=%s", reset_kind));
+    void'($value$plusargs("reset_word=%d", reset_word));
+    void'($value$plusargs("reset_frame=%d", reset_frame));
+    void'($value$plusargs("reset_hold_ns=%f", reset_hold_ns));
+  end
+
+  // REFERENCE CLOCK
+  bit ref_enable = 1'b1;
+
+  always #(REF_PERIOD / 2.0) if (ref_enable) ref_clk = ~ref_clk;
+
+  // ===========================================================================
+  // INPUT LINK
+  // ===========================================================================
+  // Words come from rx_lanes.hex (lane 10 first, bit 3 of each nibble first on
+  // the wire). Edges are placed at absolute times from a start point, so the
+  // 1 ps time precision never accumulates into a frequency error.
+  logic [43:0] rx_words[$];
+  realtime     rx_ui;
+  int          loss_word[$];
+  realtime     loss_ns[$];
+  int          words_sent   = 0;
+  bit          stream_go    = 1'b0;
+  bit          stream_done  = 1'b0;
+
+  task automatic load_rx_inputs();
+    int          fd, count;
+    logic [43:0] word;
+    string       key;
+    real         ppm, value;
+    int          index;
+
+    fd = $fopen({case_dir, "/rx_lanes.hex"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/rx_lanes.hex", case_dir);
+      $fatal(1);
+    end
+    while ($fscanf(fd, "%h", word) == 1) rx_words.push_back(word);
+    $fclose(fd);
+    if (rx_words.size() == 0) begin
+      $display("tb: FAIL, %s/rx_lanes.hex holds no words", case_dir);
+      $fatal(1);
+    end
+
+    fd = $fopen({prep_dir, "/clock.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/clock.txt", prep_dir);
+      $fatal(1);
+    end
+    ppm = 0.0;
+    while (1) begin
+      count = $fscanf(fd, "%s", key);
+      if (count != 1) break;
+      if (key == "ppm") void'($fscanf(fd, "%f", ppm));
+      else if (key == "loss") begin
+        void'($fscanf(fd, "%d %f", index, value));
+        loss_word.push_back(index);
+        loss_ns.push_back(value);
+      end else begin
+        $display("tb: FAIL, unknown key %s in clock.txt", key);
+        $fatal(1);
+      end
+    end
+    $fclose(fd);
+    rx_ui = RX_UI / (1.0 + ppm * 1.0e-6);
+    $display("tb: %0d rx words, %0.3f ppm, %0d clock losses", rx_words.size(), ppm, loss_word.size());
+  endtask
+
+  // The sender idles with the case's first word until the device is set up.
+  // Idle with any lane skew is periodic in one word, so the stream follows on
+  // without a break.
+  initial begin : rx_driver
+    realtime start;
+    longint  edges;
+    int      next_loss;
+    logic [43:0] word;
+
+    wait (rx_words.size() > 0);
+    start     = $realtime;
+    edges     = 0;
+    next_loss = 0;
+    while (!stream_done) begin
+      if (stream_go && words_sent < rx_words.size()) word = rx_words[words_sent];
+      else word = rx_words[0];
+      for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+        for (int lane = 0; lane < RX_LANES; lane++) rx_data[lane] = word[4*lane+bit_index];
+        rx_clk = ~rx_clk;
+        edges++;
+        #(start + edges * rx_ui - $realtime);
+      end
+      if (stream_go) begin
+        words_sent++;
+        if (next_loss < loss_word.size() && loss_word[next_loss] == words_sent - 1) begin
+          #(loss_ns[next_loss]);
+          next_loss++;
+          start = $realtime;
+          edges = 0;
+        end
+        if (words_sent >= rx_words.size()) stream_done = 1'b1;
+      end
+    end
+    // Idle after the case, with the clock running
+    forever begin
+      for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+        for (int lane = 0; lane < RX_LANES; lane++) rx_data[lane] = rx_words[0][4*lane+bit_index];
+        rx_clk = ~rx_clk;
+        edges++;
+        #(start + edges * rx_ui - $realtime);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // SPI MASTER
+  // ===========================================================================
+  bit spi_busy = 1'b0;
+
+  task automatic spi_acquire();
+    while (spi_busy) @(negedge spi_busy);
+    spi_busy = 1'b1;
+  endtask
+
+  task automatic spi_release();
+    spi_busy = 1'b0;
+  endtask
+
+  // Mode 0: MOSI changes while SCK is low, both sides sample on the rising edge.
+  // One transfer runs at a time, so the byte buffers are shared.
+  localparam int SPI_BUFFER = 8192;
+
+  byte unsigned spi_out[SPI_BUFFER];
+  byte unsigned spi_in[SPI_BUFFER];
+
+  task automatic spi_transfer(input int length);
+    spi_cs_n = 1'b0;
+    for (int index = 0; index < length; index++) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        spi_mosi = spi_out[index][bit_index];
+        #(SCK_HALF);
+        spi_sck = 1'b1;
+        spi_in[index][bit_index] = spi_miso;
+        if ($isunknown(spi_miso)) fail("spi_miso is unknown during a transfer");
+        #(SCK_HALF);
+        spi_sck = 1'b0;
+      end
+    end
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SCK_HALF * SPI_GAP_SCK);
+  endtask
+
+  task automatic spi_command(input logic [7:0] command, input logic [23:0] address);
+    spi_out[0] = command;
+    spi_out[1] = address[23:16];
+    spi_out[2] = address[15:8];
+    spi_out[3] = address[7:0];
+  endtask
+
+  task automatic spi_write(input logic [23:0] address, input logic [31:0] values[]);
+    spi_command(8'h02, address);
+    foreach (values[index])
+      for (int part = 0; part < 4; part++) spi_out[4 + 4*index + part] = values[index][31-8*part -: 8];
+    spi_transfer(4 + 4 * values.size());
+  endtask
+
+  task automatic spi_read(input logic [23:0] address, input int count, output logic [31:0] values[]);
+    for (int index = 0; index < 5 + 4 * count; index++) spi_out[index] = 8'h00;
+    spi_command(8'h0B, address);
+    spi_transfer(5 + 4 * count);
+    values = new[count];
+    for (int index = 0; index < count; index++)
+      for (int part = 0; part < 4; part++) values[index][31-8*part -: 8] = spi_in[5 + 4*index + part];
+  endtask
+
+  task automatic write_register(input logic [23:0] address, input logic [31:0] value);
+    logic [31:0] values[];
+    values = new[1];
+    values[0] = value;
+    spi_write(address, values);
+  endtask
+
+  task automatic read_register(input logic [23:0] address, output logic [31:0] value);
+    logic [31:0] values[];
+    spi_read(address, 1, values);
+    value = values[0];
+  endtask
+
+  // TABLE TRANSACTIONS
+  // One line of spi.txt: <rx word index> <byte count> <bytes in hex>.
+  int           spi_word[$];
+  int           spi_offset[$];
+  int           spi_count[$];
+  byte unsigned spi_data[$];
+  bit           spi_paused = 1'b0;
+  int           spi_sent   = 0;
+
+  task automatic load_spi();
+    int           fd, word, count;
+    logic [7:0]   value;
+    fd = $fopen({prep_dir, "/spi.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/spi.txt", prep_dir);
+      $fatal(1);
+    end
+    while ($fscanf(fd, "%d %d", word, count) == 2) begin
+      spi_word.push_back(word);
+      spi_offset.push_back(spi_data.size());
+      spi_count.push_back(count);
+      for (int index = 0; index < count; index++) begin
+        if ($fscanf(fd, "%h", value) != 1 || count > SPI_BUFFER) begin
+          $display("tb: FAIL, short or long line in spi.txt");
+          $fatal(1);
+        end
+        spi_data.push_back(value);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  initial begin : table_writer
+    wait (stream_go);
+    for (int index = 0; index < spi_word.size(); index++) begin
+      wait (words_sent >= spi_word[index] && !spi_paused);
+      spi_acquire();
+      for (int part = 0; part < spi_count[index]; part++) spi_out[part] = spi_data[spi_offset[index] + part];
+      spi_transfer(spi_count[index]);
+      spi_release();
+      spi_sent++;
+    end
+  end
+
+  // ===========================================================================
+  // EXPECTED FRAMES
+  // ===========================================================================
+  typedef struct {
+    int          slot, ue, cb, stream, qm, abort, e;
+    int          offset;        // first payload word in expected_payload
+    int          group;         // (slot, ue, stream) order group
+    int          position;      // place in its group
+    int          received;      // complete frames received
+    bit          data_received;
+    bit          cut_pending;   // cut on the link, its abort frame not yet seen
+  } expected_t;
+
+  expected_t   expected[$];
+  logic [71:0] expected_payload[$];
+  int          key_index[longint];
+  int          group_index[longint];
+  int          group_size[$];
+  int          group_next[$];       // next expected position in each group
+  int          group_data_last[$];  // last data CB seen in each group (relaxed)
+  int          slot_first[int];     // slot -> expected frames of the slot
+
+  function automatic longint frame_key(input int slot, input int ue, input int cb, input int stream);
+    return longint'(slot) << 16 | longint'(ue) << 12 | longint'(cb) << 2 | longint'(stream);
+  endfunction
+
+  task automatic load_expected();
+    int          fd, count;
+    expected_t   entry;
+    logic [71:0] word;
+    longint      key, group_key;
+    fd = $fopen({case_dir, "/expected_frames.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/expected_frames.txt", case_dir);
+      $fatal(1);
+    end
+    while (1) begin
+      count = $fscanf(fd, "%d %d %d %d %d %d %d", entry.slot, entry.ue, entry.cb, entry.stream, entry.qm,
+                      entry.abort, entry.e);
+      if (count != 7) break;
+      entry.offset        = expected_payload.size();
+      entry.received      = 0;
+      entry.data_received = 1'b0;
+      entry.cut_pending   = 1'b0;
+      if (entry.abort == 0)
+        for (int index = 0; index < (entry.e + 13) / 14; index++) begin
+          if ($fscanf(fd, "%h", word) != 1) begin
+            $display("tb: FAIL, short payload in expected_frames.txt");
+            $fatal(1);
+          end
+          expected_payload.push_back(word);
+        end
+      key       = frame_key(entry.slot, entry.ue, entry.cb, entry.stream);
+      group_key = frame_key(entry.slot, entry.ue, 0, entry.stream);
+      if (key_index.exists(key)) begin
+        $display("tb: FAIL, frame %0d/%0d/%0d/%0d listed twice", entry.slot, entry.ue, entry.cb, entry.stream);
+        $fatal(1);
+      end
+      if (!group_index.exists(group_key)) begin
+        group_index[group_key] = group_next.size();
+        group_size.push_back(0);
+        group_next.push_back(0);
+        group_data_last.push_back(-1);
+      end
+      entry.group    = group_index[group_key];
+      entry.position = group_size[entry.group]++;
+      key_index[key] = expected.size();
+      if (!slot_first.exists(entry.slot)) slot_first[entry.slot] = 0;
+      slot_first[entry.slot]++;
+      expected.push_back(entry);
+    end
+    $fclose(fd);
+    $display("tb: %0d expected frames, %0d payload words", expected.size(), expected_payload.size());
+  endtask
+
+  // ===========================================================================
+  // OUTPUT LINK CAPTURE
+  // ===========================================================================
+  // Each lane is sampled half a UI after every tx_clk edge, where a trained
+  // receiver would sample. A lane finds its nibble boundary on 16 bits of
+  // idle (1100 repeated) and queues nibbles. Frames start when every lane
+  // shows the first sync nibble, so lane skew is taken out by the queues.
+  typedef enum int {LINK_IDLE, LINK_FRAME} link_state_t;
+
+  logic [15:0]  lane_history [TX_LANES];
+  int           lane_phase   [TX_LANES];
+  bit           lane_locked  [TX_LANES];
+  localparam int LANE_BUFFER = 64;
+  logic [3:0]   lane_buffer  [TX_LANES][LANE_BUFFER];
+  int           lane_head    [TX_LANES];
+  int           lane_count   [TX_LANES];
+  longint       tx_bits      = 0;
+  realtime      tx_last_edge = 0.0;
+  link_state_t  link_state   = LINK_IDLE;
+  logic [71:0]  frame_words[$];
+  int           frame_length;      // words from H0 to trailer 1, once H1 is in
+  int           frames_checked = 0;
+  int           frames_passed  = 0;
+  int           frames_failed  = 0;
+  int           data_frames    = 0;
+  int           abort_frames   = 0;
+  int           cut_frames     = 0;
+  int           reported       = 0;
+  bit           frame_in_payload = 1'b0;
+  int           payload_seen   = 0;
+  realtime      last_frame_end = 0.0;
+
+  function automatic void lanes_restart();
+    for (int lane = 0; lane < TX_LANES; lane++) begin
+      lane_locked[lane]  = 1'b0;
+      lane_history[lane] = '0;
+      lane_head[lane]    = 0;
+      lane_count[lane]   = 0;
+    end
+    if (link_state == LINK_FRAME) frame_cut();
+    link_state = LINK_IDLE;
+  endfunction
+
+  always @(tx_clk) begin : tx_sampler
+    realtime now;
+    now = $realtime;
+    if (tx_last_edge > 0.0 && now - tx_last_edge > 4.0 * TX_UI) lanes_restart();
+    tx_last_edge = now;
+    #(TX_UI / 2.0);
+    if (reset_n && stream_go) begin
+      if ($isunknown(tx_data) || $isunknown(tx_clk)) fail("tx_data or tx_clk is unknown");
+      tx_bits++;
+      for (int lane = 0; lane < TX_LANES; lane++) begin
+        lane_history[lane] = {lane_history[lane][14:0], tx_data[lane]};
+        if (!lane_locked[lane]) begin
+          if (lane_history[lane] == 16'hCCCC) begin
+            lane_locked[lane] = 1'b1;
+            lane_phase[lane]  = int'(tx_bits % 4);
+            lane_push(lane, 4'hC);
+          end
+        end else if (int'(tx_bits % 4) == lane_phase[lane])
+          lane_push(lane, lane_history[lane][3:0]);
+      end
+      assemble_words();
+    end
+  end
+
+  function automatic void lane_push(input int lane, input logic [3:0] nibble);
+    if (lane_count[lane] == LANE_BUFFER) begin
+      fail($sformatf("lane %0d: nibble buffer full", lane));
+      return;
+    end
+    lane_buffer[lane][(lane_head[lane] + lane_count[lane]) % LANE_BUFFER] = nibble;
+    lane_count[lane]++;
+  endfunction
+
+  function automatic logic [3:0] lane_pop(input int lane);
+    logic [3:0] nibble;
+    nibble          = lane_buffer[lane][lane_head[lane]];
+    lane_head[lane] = (lane_head[lane] + 1) % LANE_BUFFER;
+    lane_count[lane]--;
+    return nibble;
+  endfunction
+
+  function automatic bit all_lanes_ready();
+    for (int lane = 0; lane < TX_LANES; lane++)
+      if (!lane_locked[lane] || lane_count[lane] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void assemble_words();
+    logic [71:0] word;
+    bit          all_sync;
+    if (link_state == LINK_IDLE) begin
+      // Drop idle nibbles lane by lane, hold a lane at its first sync nibble
+      for (int lane = 0; lane < TX_LANES; lane++)
+        while (lane_count[lane] > 0 && lane_buffer[lane][lane_head[lane]] != 4'hF) begin
+          if (lane_buffer[lane][lane_head[lane]] != 4'hC)
+            fail($sformatf("lane %0d sends nibble %h outside a frame", lane, lane_buffer[lane][lane_head[lane]]));
+          void'(lane_pop(lane));
+        end
+      all_sync = 1'b1;
+      for (int lane = 0; lane < TX_LANES; lane++) begin
+        if (lane_count[lane] == 0) all_sync = 1'b0;
+        if (lane_count[lane] > 13) begin
+          fail($sformatf("lane %0d leads the others by more than 3 words", lane));
+          lane_count[lane] = 0;
+        end
+      end
+      if (!all_sync) return;
+      link_state = LINK_FRAME;
+      frame_words.delete();
+      frame_length = 0;
+      payload_seen = 0;
+    end
+    while (link_state == LINK_FRAME && all_lanes_ready()) begin
+      for (int lane = 0; lane < TX_LANES; lane++) word[4*lane +: 4] = lane_pop(lane);
+      frame_word(word);
+    end
+  endfunction
+
+  // Word numbers within a frame: 0 and 1 sync, 2 and 3 header, then payload
+  // and the two trailer words. Bits 71:70 are zero in every header, payload
+  // and trailer word, so an all-idle word can only be a cut.
+  function automatic void frame_word(input logic [71:0] word);
+    int index;
+    index = frame_words.size();
+    frame_words.push_back(word);
+    if (index == 0) begin
+      if (word != {18{4'hF}}) fail($sformatf("first sync word is %h", word));
+      return;
+    end
+    if (index == 1) begin
+      if (word != '0) fail($sformatf("second sync word is %h", word));
+      return;
+    end
+    if (word == {18{4'hC}}) begin
+      void'(frame_words.pop_back());
+      frame_cut();
+      link_state = LINK_IDLE;
+      return;
+    end
+    if (index == 3) frame_length = frame_words[2][37] ? 4 : 4 + (int'(word[71:54]) + 13) / 14;
+    if (index >= 4 && index < frame_length) begin
+      frame_in_payload = 1'b1;
+      payload_seen     = index - 3;
+    end
+    if (index >= 3 && index == frame_length + 1) begin
+      frame_in_payload = 1'b0;
+      frame_done();
+      link_state = LINK_IDLE;
+    end
+  endfunction
+
+  // CRC-32/BZIP2 over 72-bit words, most significant bit first
+  function automatic logic [31:0] crc_words(input int first, input int last);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int index = first; index <= last; index++)
+      for (int bit_index = 71; bit_index >= 0; bit_index--)
+        crc = (crc[31] ^ frame_words[index][bit_index]) ? {crc[30:0], 1'b0} ^ 32'h04C11DB7 : {crc[30:0], 1'b0};
+    return ~crc;
+  endfunction
+
+  function automatic string frame_name(input logic [71:0] h0);
+    return $sformatf("slot %0d ue %0d cb %0d stream %0d", h0[71:56], h0[55:52], h0[51:44], h0[43:42]);
+  endfunction
+
+  function automatic void frame_problem(input string message);
+    frames_failed++;
+    errors++;
+    if (reported < MAX_REPORTED) $display("tb: ERROR at %0.3f us: %s", $realtime / 1000.0, message);
+    else if (reported == MAX_REPORTED) $display("tb: further frame mismatches not shown");
+    reported++;
+  endfunction
+
+  function automatic void frame_cut();
+    logic [71:0] h0;
+    longint      key;
+    frame_in_payload = 1'b0;
+    cut_frames++;
+    if (frame_words.size() < 3) begin
+      if (!relaxed) fail($sformatf("frame cut before its header (%0d words)", frame_words.size()));
+      return;
+    end
+    h0  = frame_words[2];
+    key = frame_key(int'(h0[71:56]), int'(h0[55:52]), int'(h0[51:44]), int'(h0[43:42]));
+    if (!key_index.exists(key)) begin
+      frame_problem($sformatf("cut frame of %s, which is not expected", frame_name(h0)));
+      return;
+    end
+    expected[key_index[key]].cut_pending = 1'b1;
+    $display("tb: %s cut after %0d words at %0.3f us", frame_name(h0), frame_words.size(), $realtime / 1000.0);
+  endfunction
+
+  function automatic void frame_done();
+    logic [71:0] h0, h1, trailer0, trailer1, got, want;
+    longint      key;
+    int          index, words, count;
+    bit          bad;
+    string       name;
+    h0       = frame_words[2];
+    h1       = frame_words[3];
+    trailer0 = frame_words[frame_length];
+    trailer1 = frame_words[frame_length+1];
+    name     = frame_name(h0);
+    words    = frame_length - 4;
+    frames_checked++;
+    last_frame_end = $realtime;
+    bad = 1'b0;
+
+    // Format
+    if (crc_words(2, frame_length) != trailer1[71:40]) begin
+      frame_problem($sformatf("%s: CRC %h, computed %h", name, trailer1[71:40], crc_words(2, frame_length)));
+      return;
+    end
+    if (h0[36:0] != '0 || h1[53:0] != '0 || trailer0[53:0] != '0 || trailer1[39:0] != '0) begin
+      frame_problem($sformatf("%s: reserved header or trailer bits set", name));
+      return;
+    end
+    count = int'(trailer0[71:54]);
+    if (count != (h0[37] ? 0 : int'(h1[71:54]))) begin
+      frame_problem($sformatf("%s: LLR count %0d with E %0d, abort %0d", name, count, h1[71:54], h0[37]));
+      return;
+    end
+
+    // Against the model
+    key = frame_key(int'(h0[71:56]), int'(h0[55:52]), int'(h0[51:44]), int'(h0[43:42]));
+    if (!key_index.exists(key)) begin
+      frame_problem($sformatf("%s: unexpected frame (abort %0d)", name, h0[37]));
+      return;
+    end
+    index = key_index[key];
+    expected[index].received++;
+    if (expected[index].received > 1) begin
+      frame_problem($sformatf("%s: frame received %0d times", name, expected[index].received));
+      return;
+    end
+    if (int'(h0[41:38]) != expected[index].qm || int'(h1[71:54]) != expected[index].e) begin
+      frame_problem($sformatf("%s: qm %0d E %0d, expected qm %0d E %0d", name, h0[41:38], h1[71:54],
+                              expected[index].qm, expected[index].e));
+      return;
+    end
+    // Order within (slot, ue, stream)
+    if (!relaxed) begin
+      if (expected[index].position != group_next[expected[index].group]) begin
+        frame_problem($sformatf("%s: arrived in place %0d of its UE and stream, listed in place %0d", name,
+                                group_next[expected[index].group], expected[index].position));
+        group_next[expected[index].group] = expected[index].position + 1;
+        return;
+      end
+      group_next[expected[index].group]++;
+    end else if (!h0[37]) begin
+      if (expected[index].position < group_data_last[expected[index].group]) begin
+        frame_problem($sformatf("%s: data CB leaves after a later CB of its UE and stream", name));
+        return;
+      end
+      group_data_last[expected[index].group] = expected[index].position;
+    end
+
+    if (expected[index].cut_pending && !h0[37]) begin
+      frame_problem($sformatf("%s: a data frame follows its own cut frame", name));
+      return;
+    end
+    expected[index].cut_pending = 1'b0;
+
+    if (h0[37]) begin
+      abort_frames++;
+      if (expected[index].abort == 0 && !relaxed) begin
+        frame_problem($sformatf("%s: abort frame, the model sends data", name));
+        return;
+      end
+    end else begin
+      data_frames++;
+      if (expected[index].abort != 0) begin
+        frame_problem($sformatf("%s: data frame, the model aborts this CB", name));
+        return;
+      end
+      for (int word = 0; word < words; word++) begin
+        got  = frame_words[4 + word];
+        want = expected_payload[expected[index].offset + word];
+        if (got !== want) begin
+          for (int llr = 0; llr < 14; llr++)
+            if (got[5*llr +: 5] !== want[5*llr +: 5]) begin
+              frame_problem($sformatf("%s: payload word %0d differs (%h, expected %h), LLR %0d is %0d, expected %0d",
+                                      name, word, got, want, 14 * word + llr, $signed(got[5*llr +: 5]),
+                                      $signed(want[5*llr +: 5])));
+              break;
+            end
+          if (got[71:70] != 2'b00) frame_problem($sformatf("%s: payload word %0d bits 71:70 set", name, word));
+          return;
+        end
+      end
+      expected[index].data_received = 1'b1;
+    end
+
+    frames_passed++;
+  endfunction
+
+  function automatic int frames_outstanding();
+    int count;
+    count = 0;
+    foreach (expected[index]) if (expected[index].received == 0) count++;
+    return count;
+  endfunction
+
+  // ===========================================================================
+  // CONTROL OUTPUT MONITORS
+  // ===========================================================================
+  bit      checking_outputs = 1'b0;
+  bit      throttle_seen    = 1'b0;
+  realtime throttle_first   = 0.0;
+
+  always @(throttle or irq_n or spi_miso or tx_clk or tx_data) begin
+    if (checking_outputs && reset_n && ($isunknown(throttle) || $isunknown(irq_n) || $isunknown(spi_miso)
+        || $isunknown(tx_clk) || $isunknown(tx_data)))
+      fail($sformatf("unknown control output: throttle %b irq_n %b spi_miso %b tx_clk %b", throttle, irq_n,
+                     spi_miso, tx_clk));
+    if (checking_outputs && throttle === 1'b1 && !throttle_seen) begin
+      throttle_seen  = 1'b1;
+      throttle_first = $realtime;
+      $display("tb: throttle asserted at %0.3f us", $realtime / 1000.0);
+    end
+  end
+
+  always @(spi_miso) if (checking_outputs && spi_cs_n && spi_miso !== 1'b0) fail("spi_miso not low while spi_cs_n is high");
+
+  always @(posedge spi_cs_n) begin
+    #(5.0);
+    if (checking_outputs && spi_miso !== 1'b0) fail("spi_miso not low 5 ns after spi_cs_n rose");
+  end
+
+  // ===========================================================================
+  // SETUP
+  // ===========================================================================
+  task automatic configure(input bit clear_counters);
+    logic [31:0] values[];
+    values = new[RX_LANES];
+    foreach (values[lane]) values[lane] = RX_DELAY_TAP;
+    spi_write(REG_RX_DELAY, values);
+    values = new[2];
+    values[0] = THROTTLE_HIGH_PAGES;
+    values[1] = THROTTLE_LOW_PAGES;
+    spi_write(REG_THROTTLE_HIGH, values);
+    write_register(REG_IRQ_ENABLE, IRQ_ENABLE_BITS);
+    write_register(REG_CONTROL, CONTROL_ENABLE);
+    if (clear_counters) write_register(REG_CONTROL, CONTROL_ENABLE | CONTROL_CLEAR);
+  endtask
+
+  task automatic wait_link_aligned(input string when);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(REG_STATUS, status);
+      if (status[3] && status[2] && status[11:8] == 4'h0) return;
+      #(1000.0);
+    end
+    fail($sformatf("%s: STATUS %h, the input link did not align within 100 polls", when, status));
+  endtask
+
+  // The first transaction after a reset starts with the release itself. A
+  // write and its read-back must show the whole word or the reset value.
+  task automatic first_access(input string when, input bit ctrl_was_reset);
+    logic [31:0] values[];
+    logic [31:0] value;
+    values = new[1];
+    values[0] = 32'h0000_00A5;
+    spi_write(REG_IRQ_ENABLE, values);
+    read_register(REG_IRQ_ENABLE, value);
+    if (value == 32'h0000_00A5) $display("tb: %s: first access after the reset taken whole", when);
+    else if (ctrl_was_reset && value == 32'h0)
+      $display("tb: %s: first access after the reset refused whole", when);
+    else fail($sformatf("%s: IRQ_ENABLE reads %h after writing 000000a5", when, value));
+    read_register(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("%s: ID reads %h", when, value));
+    write_register(REG_IRQ_ENABLE, IRQ_ENABLE_BITS);
+  endtask
+
+  // ===========================================================================
+  // RESET EVENTS
+  // ===========================================================================
+  int      pll_losses_injected = 0;
+  realtime reset_at = 0.0;
+
+  function automatic int domain_bit(input string kind);
+    case (kind)
+      "rx":    return 4;
+      "walk":  return 5;
+      "core":  return 6;
+      "tx":    return 7;
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin : reset_events
+    wait (stream_go);
+    if (reset_kind != "") begin
+      if (reset_word >= 0) wait (words_sent >= reset_word);
+      else wait (data_frames + abort_frames >= reset_frame && frame_in_payload && payload_seen >= 8);
+      reset_at = $realtime;
+      $display("tb: %s reset at %0.3f us, rx word %0d, output frame %0d", reset_kind, $realtime / 1000.0,
+               words_sent, frames_checked + 1);
+      if (domain_bit(reset_kind) >= 0) begin
+        spi_acquire();
+        write_register(REG_CONTROL, CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)));
+        #(reset_hold_ns);
+        write_register(REG_CONTROL, CONTROL_ENABLE);
+        first_access({reset_kind, " reset"}, 1'b0);
+        wait_link_aligned({reset_kind, " reset"});
+        spi_release();
+      end else begin
+        // The host stops its table writes until it has set the device up again.
+        spi_paused = 1'b1;
+        spi_acquire();
+        case (reset_kind)
+          "core_pll": begin
+            force dut.core_pll_locked = 1'b0;
+            pll_losses_injected = 1;
+            #(reset_hold_ns);
+            release dut.core_pll_locked;
+          end
+          "tx_pll": begin
+            force dut.tx_pll_locked = 1'b0;
+            pll_losses_injected = 1;
+            #(reset_hold_ns);
+            release dut.tx_pll_locked;
+          end
+          "ref": begin
+            ref_enable = 1'b0;
+            pll_losses_injected = 2;
+            #(reset_hold_ns);
+            ref_enable = 1'b1;
+            wait (dut.core_pll_locked && dut.tx_pll_locked);
+          end
+          default: begin
+            $display("tb: FAIL, unknown reset kind %s", reset_kind);
+            $fatal(1);
+          end
+        endcase
+        first_access({reset_kind, " lock loss"}, reset_kind != "tx_pll");
+        if (reset_kind != "tx_pll") configure(1'b0);
+        wait_link_aligned({reset_kind, " lock loss"});
+        spi_release();
+        spi_paused = 1'b0;
+      end
+      $display("tb: %s reset handled by %0.3f us", reset_kind, $realtime / 1000.0);
+    end
+  end
+
+  // ===========================================================================
+  // END OF CASE
+  // ===========================================================================
+  int          counter_offset[$];
+  longint      counter_value[$];
+
+  task automatic load_counters();
+    int     fd, offset;
+    longint value;
+    fd = $fopen({prep_dir, "/counters.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/counters.txt", prep_dir);
+      $fatal(1);
+    end
+    while ($fscanf(fd, "%h %d", offset, value) == 2) begin
+      counter_offset.push_back(offset);
+      counter_value.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] counters[];
+    logic [31:0] block[];
+    logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
+    int          missing, slot_frames;
+    realtime     worst_us;
+    string       throttle_text;
+
+    // Registers
+    spi_acquire();
+    spi_read(REG_COUNTERS, 16, counters);
+    spi_read(REG_STATUS, 9, block);
+    spi_release();
+    status         = block[0];
+    sticky         = block[1];
+    irq_enable     = block[2];
+    store_pages    = block[5];
+    latency_worst  = block[6];
+    latency_limit  = block[7];
+    latency_misses = block[8];
+
+    foreach (counter_offset[index]) begin
+      logic [31:0] got;
+      got = counters[(counter_offset[index] - 'h80) / 4];
+      if (relaxed && counter_offset[index] != 'h9C) continue;
+      if (relaxed) begin
+        if (got != counter_value[index] + pll_losses_injected)
+          fail($sformatf("counter at %h is %0d, expected %0d", counter_offset[index], got,
+                         counter_value[index] + pll_losses_injected));
+      end else if (got != counter_value[index])
+        fail($sformatf("counter at %h is %0d, expected %0d", counter_offset[index], got, counter_value[index]));
+    end
+
+    worst_us = latency_worst * CTRL_PERIOD / 1000.0;
+    if (throttle_seen) throttle_text = "seen";
+    else throttle_text = "never asserted";
+    $display("tb: STATUS %h, STICKY %h, STORE_PAGES in use %0d, peak %0d", status, sticky, store_pages[15:0],
+             store_pages[31:16]);
+    $display("tb: latency worst %0d cycles (%0.2f us), limit %0d, misses %0d, throttle %s", latency_worst,
+             worst_us, latency_limit, latency_misses, throttle_text);
+    if (status[11:8] != 4'h0) fail($sformatf("STATUS shows domains in reset (%b)", status[11:8]));
+    if (status[1:0] != 2'b11) fail($sformatf("STATUS shows a PLL unlocked (%b)", status[1:0]));
+    if (store_pages[15:0] != 0) fail($sformatf("%0d store pages still in use after the traffic", store_pages[15:0]));
+    if (spaced && latency_misses != 0) fail($sformatf("%0d CBs missed the 60 us bound", latency_misses));
+    if (throttle !== 1'b0) fail("throttle asserted with the store empty");
+    if (store_pages[31:16] >= THROTTLE_HIGH_PAGES && !throttle_seen)
+      fail($sformatf("peak of %0d pages without throttle", store_pages[31:16]));
+    if (store_pages[31:16] < THROTTLE_HIGH_PAGES && throttle_seen)
+      fail($sformatf("throttle asserted with a peak of %0d pages", store_pages[31:16]));
+    if (pll_losses_injected > 0 && sticky[1:0] == 2'b00) fail("STICKY shows no PLL lock loss");
+    if (pll_losses_injected == 0 && sticky[1:0] != 2'b00) fail($sformatf("STICKY shows a PLL lock loss (%b)", sticky[1:0]));
+
+    // Interrupt follows STICKY and IRQ_ENABLE
+    if (irq_n !== !(|(sticky & irq_enable)))
+      fail($sformatf("irq_n is %b with STICKY %h and IRQ_ENABLE %h", irq_n, sticky, irq_enable));
+    spi_acquire();
+    write_register(REG_STICKY, 32'hFFFF_FFFF);
+    #(2000.0);
+    read_register(REG_STICKY, sticky);
+    spi_release();
+    if (sticky == 0 && irq_n !== 1'b1) fail("irq_n still low after STICKY was cleared");
+
+    // Every expected frame exactly once, or a whole slot missing in a reset test
+    missing = 0;
+    foreach (slot_first[slot]) begin
+      int got, data;
+      got  = 0;
+      data = 0;
+      foreach (expected[index])
+        if (expected[index].slot == slot) begin
+          if (expected[index].received > 0) got++;
+          if (expected[index].data_received) data++;
+        end
+      if (relaxed && got == 0 && (recover_slot < 0 || slot < recover_slot)) begin
+        $display("tb: slot %0d: no frames, the slot was never opened", slot);
+        continue;
+      end
+      if (relaxed && recover_slot >= 0 && slot >= recover_slot && data != slot_first[slot])
+        fail($sformatf("slot %0d: %0d of %0d CBs left as data after the reset", slot, data, slot_first[slot]));
+      foreach (expected[index])
+        if (expected[index].slot == slot && expected[index].received == 0) begin
+          missing++;
+          if (missing <= MAX_REPORTED)
+            fail($sformatf("slot %0d ue %0d cb %0d stream %0d: no frame (abort %0d expected)", slot,
+                           expected[index].ue, expected[index].cb, expected[index].stream, expected[index].abort));
+          else errors++;
+        end
+      if (relaxed)
+        $display("tb: slot %0d: %0d of %0d CBs as data, %0d aborted", slot, data, slot_first[slot], got - data);
+    end
+    foreach (expected[index])
+      if (expected[index].cut_pending)
+        fail($sformatf("slot %0d ue %0d cb %0d: cut on the link and never aborted", expected[index].slot,
+                       expected[index].ue, expected[index].cb));
+    $display("tb: frames: %0d expected, %0d checked, %0d passed, %0d failed, %0d missing (%0d data, %0d abort, %0d cut)",
+             expected.size(), frames_checked, frames_passed, frames_failed, missing, data_frames, abort_frames,
+             cut_frames);
+  endtask
+
+  // ===========================================================================
+  // SEQUENCE
+  // ===========================================================================
+  initial begin : main_sequence
+    logic [31:0] value;
+    realtime     deadline;
+
+    load_rx_inputs();
+    load_spi();
+    load_expected();
+    load_counters();
+
+    // Reset and PLL lock, then an SPI access that starts as reset_n rises
+    #(3000.0);
+    reset_n = 1'b1;
+    read_register(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %h right after reset_n", value));
+    checking_outputs = 1'b1;
+
+    configure(1'b1);
+    wait_link_aligned("setup");
+    write_register(REG_STICKY, 32'hFFFF_FFFF);
+    read_register(REG_STICKY, value);
+    if (value != 0) fail($sformatf("STICKY reads %h after the clear at setup", value));
+    if (irq_n !== 1'b1) fail("irq_n low after setup");
+
+    $display("tb: setup done at %0.3f us, stream starts", $realtime / 1000.0);
+    stream_go = 1'b1;
+
+    // Stream, then the frames still queued in the device
+    wait (stream_done && spi_sent == spi_word.size());
+    $display("tb: stream sent at %0.3f us, %0d frames outstanding", $realtime / 1000.0, frames_outstanding());
+    deadline = $realtime + timeout_us * 1000.0;
+    while ($realtime < deadline && (relaxed || frames_outstanding() > 0 || link_state == LINK_FRAME)) begin
+      #(1000.0);
+      if (relaxed && $realtime - last_frame_end > 100_000.0 && link_state == LINK_IDLE) break;
+    end
+    if (!relaxed && frames_outstanding() > 0)
+      $display("tb: time-out, %0d frames outstanding %0.1f us after the stream", frames_outstanding(), timeout_us);
+    #(20_000.0);
+
+    final_checks();
+    if (errors == 0) begin
+      $display("tb: PASS");
+      $finish;
+    end else begin
+      $display("tb: FAIL, %0d errors", errors);
+      $fatal(1);
+    end
+  end
+
+  // Hard limit on simulated time, from the stream length
+  initial begin : watchdog
+    realtime lost;
+    wait (rx_words.size() > 0);
+    #(1.0);
+    lost = 0.0;
+    foreach (loss_ns[index]) lost += loss_ns[index];
+    #(200_000.0 + rx_words.size() * 4.0 * RX_UI * 1.5 + lost + timeout_us * 2000.0 + 2.0 * reset_hold_ns);
+    $display("tb: FAIL, simulation time-out at %0.3f us", $realtime / 1000.0);
+    $fatal(1);
+  end
+
+endmodule

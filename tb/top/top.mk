@@ -1,0 +1,97 @@
+SIM_BUILD   := build/sim
+SIM_TB      := tb/top/pusch_top_tb.sv
+SIM_MODELS  := $(wildcard tb/models/*.sv)
+SIM_SOURCES := $(SIM_TB) $(SIM_MODELS) $(shell find rtl -type f) rtl/files.f
+SIM_CASES   := tests/cases
+FULL_CASES  := build/cases
+SIM_JOBS    ?= 2
+
+# Verilator warnings are printed but do not stop the build, because the RTL
+# is linted on its own by make lint.
+SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                 --build-jobs 4 -y tb/models
+SIM_IO_FILES  := rtl/top/pusch_top.sv rtl/top/pusch_io.sv rtl/top/clock_plls.sv rtl/top/rx_phy.sv rtl/top/tx_phy.sv
+
+.PHONY: sim sim-full sim-gate sim-x sim-selftest sim-smoke coverage
+
+# RTL TESTBENCH
+$(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb -f rtl/files.f $(SIM_TB) \
+	  > $(SIM_BUILD)/rtl.build.log 2>&1 || { tail -30 $(SIM_BUILD)/rtl.build.log; exit 1; }
+
+sim: $(SIM_BUILD)/rtl/pusch_top_tb sim-selftest
+	$(PYTHON) tools/run_cases.py ci --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/ci --jobs $(SIM_JOBS) --wall 600
+
+sim-smoke: $(SIM_BUILD)/rtl/pusch_top_tb
+	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary $< --out $(SIM_BUILD)/smoke --jobs 1
+
+# RELEASE CASES
+# Full-size versions of the generated cases and the 200 full-rate slots,
+# written under build/ and never committed.
+$(FULL_CASES)/.written: $(wildcard model/*.py)
+	mkdir -p $(FULL_CASES)
+	$(PYTHON) -m model generate --size full --out $(FULL_CASES)
+	$(PYTHON) -m model generate full_rate_200 --size full --out $(FULL_CASES)
+	touch $@
+
+sim-full: $(SIM_BUILD)/rtl/pusch_top_tb $(FULL_CASES)/.written
+	$(PYTHON) tools/run_cases.py cases --binary $< --cases $(FULL_CASES) --out $(SIM_BUILD)/full --jobs $(SIM_JOBS) \
+	  --wall 36000
+
+# TESTBENCH SELF-TEST
+# The stand-in core replays the expected frames and registers, once as they
+# are and once with each planted fault, which the testbench must report.
+$(SIM_BUILD)/stub/pusch_top_tb: $(SIM_TB) tb/top/stub_core.sv $(SIM_MODELS) $(SIM_IO_FILES)
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb $(SIM_IO_FILES) \
+	  tb/top/stub_core.sv $(SIM_TB) > $(SIM_BUILD)/stub.build.log 2>&1 || { tail -30 $(SIM_BUILD)/stub.build.log; exit 1; }
+
+sim-selftest: $(SIM_BUILD)/stub/pusch_top_tb
+	$(PYTHON) tools/run_cases.py selftest --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/selftest --jobs $(SIM_JOBS) \
+	  --wall 300
+
+# FOUR-STATE RUN
+sim-x:
+	mkdir -p $(SIM_BUILD)/x
+	iverilog -g2012 -o $(SIM_BUILD)/x/pusch_top_tb.vvp -s pusch_top_tb -y tb/models -Y .sv -I rtl/demap \
+	  -c rtl/files.f $(SIM_TB) > $(SIM_BUILD)/x/build.log 2>&1 || { cat $(SIM_BUILD)/x/build.log | head -40; exit 1; }
+	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary "vvp -n $(SIM_BUILD)/x/pusch_top_tb.vvp" \
+	  --out $(SIM_BUILD)/x/run --jobs 1 --wall 3600
+
+# GATE LEVEL
+# The netlist comes from the same synthesis script as make synth, written as
+# Verilog. The vendor cells are simulated with Yosys's ECP5 models, the I/O
+# and clock primitives with the project's own models.
+SIM_GATE_DIR := $(SIM_BUILD)/gate
+SIM_CELLS    := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+
+$(SIM_GATE_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang -D SYNTHESIS -v $(CELLS_BB) -f rtl/files.f --top pusch_top; \
+	  synth_ecp5 -nowidelut -top pusch_top; write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+$(SIM_GATE_DIR)/obj/pusch_top_tb: $(SIM_GATE_DIR)/pusch_top.v $(SIM_TB) $(SIM_MODELS) tb/top/gate_cells.sv
+	$(SIM_VERILATOR) -Wno-MULTIDRIVEN -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb \
+	  -DNO_INCLUDES -I$(dir $(SIM_CELLS)) $(SIM_CELLS) $(dir $(SIM_CELLS))common_sim.vh tb/top/gate_cells.sv \
+	  $(SIM_GATE_DIR)/pusch_top.v $(SIM_TB) > $(SIM_GATE_DIR)/build.log 2>&1 \
+	  || { tail -30 $(SIM_GATE_DIR)/build.log; exit 1; }
+
+sim-gate: $(SIM_GATE_DIR)/obj/pusch_top_tb
+	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary $< --out $(SIM_GATE_DIR)/run --jobs 1 --wall 7200
+
+# COVERAGE
+SIM_COVERAGE := $(SIM_BUILD)/coverage
+
+$(SIM_COVERAGE)/obj/pusch_top_tb: $(SIM_SOURCES)
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) --coverage-line -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb -f rtl/files.f $(SIM_TB) \
+	  > $(SIM_COVERAGE)/build.log 2>&1 || { tail -30 $(SIM_COVERAGE)/build.log; exit 1; }
+
+coverage: $(SIM_COVERAGE)/obj/pusch_top_tb
+	rm -rf $(SIM_COVERAGE)/runs
+	$(PYTHON) tools/run_cases.py ci --binary $< --cases $(SIM_CASES) --out $(SIM_COVERAGE)/runs --jobs $(SIM_JOBS) \
+	  --wall 1200 --coverage || echo "coverage: some cases failed, their lines still count"
+	verilator_coverage --write-info $(SIM_COVERAGE)/merged.info $$(find $(SIM_COVERAGE)/runs -name coverage.dat)
+	$(PYTHON) tools/run_cases.py coverage --info $(SIM_COVERAGE)/merged.info --out $(SIM_COVERAGE)/summary.txt

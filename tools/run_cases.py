@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+"""Run case folders through the top-level testbench and report each run."""
+import argparse
+import collections
+import concurrent.futures
+import json
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import chain, link  # noqa: E402
+
+HEX_LINE = re.compile(r"^[0-9a-fA-F]{11}$")
+COUNTER_OFFSETS = dict(chain.COUNTERS)
+
+
+class CaseError(Exception):
+    pass
+
+
+# PREPARATION
+# The model's own readers check every input file, so a malformed line stops
+# the run here instead of being skipped by the testbench's $fscanf.
+
+def prepare(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        with open(case / "rx_lanes.hex") as handle:
+            for number, line in enumerate(handle, 1):
+                if not HEX_LINE.match(line.strip()):
+                    raise CaseError(f"{case}/rx_lanes.hex:{number}: not 11 hex digits: {line.strip()!r}")
+
+        clock = link.ClockPlan.read(case / "rx_clock.txt")
+        with open(folder / "clock.txt", "w") as handle:
+            handle.write(f"ppm {clock.ppm:.6f}\n")
+            for word, duration in clock.losses:
+                handle.write(f"loss {word} {duration * 1000.0:.3f}\n")
+
+        transactions = chain.read_spi_file(case / "tables.spi")
+        with open(folder / "spi.txt", "w") as handle:
+            for transaction in transactions:
+                handle.write(f"{transaction.word} {len(transaction.data)} {transaction.data.hex(' ')}\n")
+
+        frames = chain.read_expected_frames(case / "expected_frames.txt")
+        counters = chain.read_expected_counters(case / "expected_counters.txt")
+        with open(folder / "counters.txt", "w") as handle:
+            for name, value in counters.items():
+                handle.write(f"{COUNTER_OFFSETS[name]:x} {value}\n")
+
+        manifest = json.loads((case / "manifest.json").read_text())
+    except (OSError, ValueError, KeyError) as error:
+        raise CaseError(f"{case}: {error}") from None
+    return manifest, frames
+
+
+# RUNS
+
+Run = collections.namedtuple("Run", "name case plusargs expect_pass")
+
+# Reset tests on reset_base: each domain alone by CONTROL, each PLL lock alone,
+# and the reference stopped. rx and core go in the middle of the input stream,
+# walk, tx and the tx PLL while a CB is on the output link.
+RESET_TESTS = [
+    ("reset_rx", ["+reset_kind=rx", "+reset_word=7000"]),
+    ("reset_walk", ["+reset_kind=walk", "+reset_frame=6"]),
+    ("reset_core", ["+reset_kind=core", "+reset_word=7000"]),
+    ("reset_tx", ["+reset_kind=tx", "+reset_frame=6"]),
+    ("lock_core_pll", ["+reset_kind=core_pll", "+reset_word=7000"]),
+    ("lock_tx_pll", ["+reset_kind=tx_pll", "+reset_frame=6"]),
+    ("lock_both_ref_stopped", ["+reset_kind=ref", "+reset_word=7000", "+reset_hold_ns=2000"]),
+]
+
+# Faults that the stand-in core plants, each of which the testbench must report
+SELFTEST_FAULTS = {
+    1: "payload bit flipped",
+    2: "frame dropped",
+    3: "counter off by one",
+    4: "CRC wrong",
+    5: "frame sent twice",
+    6: "CBs of one UE out of order",
+    7: "throttle with an empty store",
+}
+
+
+def run_one(command, run, out, wall_limit, coverage=False):
+    folder = out / run.name
+    try:
+        manifest, frames = prepare(run.case, folder / "prep")
+    except CaseError as error:
+        return run, False, f"input files: {error}", 0.0
+    plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}"] + list(run.plusargs)
+    if manifest.get("pacing") == "spaced":
+        plusargs.append("+spaced")
+    if coverage:
+        plusargs.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
+    log = folder / "sim.log"
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command + plusargs, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=wall_limit, cwd=ROOT)
+        status = result.returncode
+    except subprocess.TimeoutExpired:
+        return run, False, f"time-out after {wall_limit} s", time.time() - start
+    except OSError as error:
+        return run, False, f"cannot run {command[0]}: {error}", time.time() - start
+    elapsed = time.time() - start
+    text = log.read_text(errors="replace")
+    passed = status == 0 and re.search(r"^tb: PASS$", text, re.M) is not None
+    failed = re.search(r"^tb: FAIL", text, re.M) is not None
+    if not passed and not failed and status == 0:
+        return run, False, "no PASS or FAIL line in the log", elapsed
+    summary = [line[4:] for line in text.splitlines()
+               if line.startswith(("tb: frames:", "tb: latency", "tb: ERROR", "tb: FAIL"))]
+    details = "; ".join(summary[:4]) if summary else f"exit status {status}"
+    return run, passed, details, elapsed
+
+
+def case_folders(root, names=None):
+    folders = sorted(path for path in Path(root).iterdir() if (path / "manifest.json").is_file())
+    if names:
+        folders = [path for path in folders if path.name in names]
+    return folders
+
+
+def report(results, out, expect_label="passed"):
+    passed = failed = 0
+    lines = []
+    for run, ok, details, elapsed in results:
+        good = ok == run.expect_pass
+        if run.expect_pass:
+            verdict = "PASS" if ok else "FAIL"
+        else:
+            verdict = "PASS" if not ok else "FAIL"
+            details = ("caught: " if not ok else "NOT caught: ") + details
+        passed += good
+        failed += not good
+        lines.append(f"{verdict} {run.name} ({elapsed:.0f} s): {details}")
+    lines.append(f"{passed} passed, {failed} failed")
+    text = "\n".join(lines)
+    print(text)
+    (out / "summary.txt").write_text(text + "\n")
+    return failed == 0
+
+
+def execute(binary, runs, out, jobs, wall_limit, coverage=False):
+    out.mkdir(parents=True, exist_ok=True)
+    command = shlex.split(binary or "")
+    if not command or shutil.which(command[0]) is None:
+        print(f"run_cases: no testbench executable {binary!r}")
+        for run in runs:
+            print(f"FAIL {run.name}: not run")
+        print(f"0 passed, {len(runs)} failed")
+        return False
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(run_one, command, run, out, wall_limit, coverage) for run in runs]
+        results = []
+        for future in futures:
+            results.append(future.result())
+            run, ok, details, elapsed = results[-1]
+            print(f"  {run.name}: {'ok' if ok else 'failed'} in {elapsed:.0f} s", flush=True)
+    return report(results, out)
+
+
+# COVERAGE
+
+def coverage_summary(info, out, minimum):
+    """Per-file line coverage of rtl/ from a Verilator lcov file."""
+    files = collections.OrderedDict()
+    current = None
+    for line in Path(info).read_text().splitlines():
+        if line.startswith("SF:"):
+            current = Path(line[3:]).resolve()
+            files.setdefault(current, {})
+        elif line.startswith("DA:") and current is not None:
+            number, count = line[3:].split(",")[:2]
+            lines = files[current]
+            lines[int(number)] = max(lines.get(int(number), 0), int(count))
+    rtl = (ROOT / "rtl").resolve()
+    rows = []
+    total_hit = total_lines = 0
+    for path, lines in files.items():
+        if rtl not in path.parents or not lines:
+            continue
+        hit = sum(1 for count in lines.values() if count > 0)
+        rows.append((str(path.relative_to(ROOT)), hit, len(lines)))
+        total_hit += hit
+        total_lines += len(lines)
+    if not rows:
+        print("coverage: no rtl/ lines in the coverage data")
+        return False
+    text = ["File                                   Lines hit   Lines   Percent"]
+    for name, hit, count in sorted(rows):
+        text.append(f"{name:<38} {hit:>9} {count:>7} {100.0 * hit / count:>8.1f}")
+    text.append(f"{'total':<38} {total_hit:>9} {total_lines:>7} {100.0 * total_hit / total_lines:>8.1f}")
+    percent = 100.0 * total_hit / total_lines
+    verdict = "meets" if percent >= minimum else "is below"
+    text.append(f"coverage: {percent:.1f}% of RTL lines hit, which {verdict} the release's {minimum:.0f}%")
+    Path(out).write_text("\n".join(text) + "\n")
+    print("\n".join(text))
+    return percent >= minimum
+
+
+# COMMAND LINE
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("mode", choices=("ci", "cases", "selftest", "coverage"))
+    parser.add_argument("names", nargs="*", help="case names (cases mode), all when none")
+    parser.add_argument("--binary", help="testbench executable")
+    parser.add_argument("--cases", default="tests/cases", help="folder of case folders")
+    parser.add_argument("--out", default="build/sim")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--wall", type=int, default=900, help="wall-clock limit of one run, s")
+    parser.add_argument("--plusargs", default="", help="extra plusargs for every run")
+    parser.add_argument("--no-resets", action="store_true", help="ci mode: leave out the reset tests")
+    parser.add_argument("--info", help="coverage mode: lcov file from verilator_coverage")
+    parser.add_argument("--minimum", type=float, default=90.0, help="coverage mode: release figure, percent")
+    parser.add_argument("--coverage", action="store_true", help="write a coverage file for each run")
+    arguments = parser.parse_args(argv)
+    out = ROOT / arguments.out
+    extra = arguments.plusargs.split()
+
+    if arguments.mode == "coverage":
+        return 0 if coverage_summary(arguments.info, out, arguments.minimum) else 1
+
+    if arguments.mode == "selftest":
+        case = ROOT / arguments.cases / "reset_base"
+        runs = [Run("clean", case, extra, True)]
+        runs += [Run(f"fault{number}_{text.replace(' ', '_')}", case, extra + [f"+stub_fault={number}"], False)
+                 for number, text in SELFTEST_FAULTS.items()]
+        return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall) else 1
+
+    folders = case_folders(ROOT / arguments.cases, arguments.names)
+    if arguments.names and len(folders) != len(arguments.names):
+        found = {path.name for path in folders}
+        print(f"run_cases: no case folder for {sorted(set(arguments.names) - found)}")
+        return 1
+    if not folders:
+        print(f"run_cases: no case folders under {arguments.cases}")
+        return 1
+    runs = [Run(path.name, path, extra, True) for path in folders]
+    if arguments.mode == "ci" and not arguments.no_resets:
+        base = ROOT / arguments.cases / "reset_base"
+        slots = json.loads((base / "manifest.json").read_text())["slots"]
+        for name, plusargs in RESET_TESTS:
+            runs.append(Run(name, base, extra + plusargs + ["+relaxed", f"+recover_slot={slots[-1]}"], True))
+    return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall, arguments.coverage) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
