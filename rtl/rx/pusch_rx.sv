@@ -123,6 +123,8 @@ module pusch_rx
   logic                                    window_open;
   logic [2:0]                              window_count;
   logic                                    window_done;
+  logic                                    window_failed;
+  logic [RX_LANES-1:0]                     arrived_held;
   logic                                    start_pending;
   logic                                    align_fail_pending;
   logic                                    link_up;
@@ -168,19 +170,27 @@ module pusch_rx
       end
     end
 
+    // A failed window is counted a cycle later, off the start path.
+    window_failed <= 1'b0;
     if (window_done) begin
+      arrived_held <= arrived;
       if (&arrived) begin
         for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY) - 4'(arrival[lane]);
         start_pending <= 1'b1;
-      end else if ($countones(arrived) >= LANE_QUORUM) begin
-        unlock             <= ~arrived;
-        align_fail_pending <= 1'b1;
+      end else begin
+        window_failed <= 1'b1;
       end
     end
 
+    if (window_failed && $countones(arrived_held) >= LANE_QUORUM) begin
+      unlock             <= ~arrived_held;
+      align_fail_pending <= 1'b1;
+    end
+
     if (rx_reset) begin
-      window_open <= 1'b0;
-      window_done <= 1'b0;
+      window_open   <= 1'b0;
+      window_done   <= 1'b0;
+      window_failed <= 1'b0;
       for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY);
     end
   end

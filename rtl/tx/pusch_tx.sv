@@ -64,18 +64,14 @@ module pusch_tx
   logic                   pop;
   logic                   push;
 
-  assign buffer_count = buffer_write - buffer_read;
+  // Data readiness is registered from the next counts, so it is exact, and
+  // it is decoded from the counts without an adder on the path.
+  logic push_terminal;
+  logic pop_terminal;
+  logic data_ready;
 
-  // Data readiness is registered from the next counts, so it is exact.
-  logic [BUFFER_LOG2:0] buffer_write_next;
-  logic [BUFFER_LOG2:0] buffer_read_next;
-  logic [BUFFER_LOG2:0] terminal_count_next;
-  logic                 data_ready;
-
-  assign buffer_write_next   = buffer_write + (BUFFER_LOG2 + 1)'(push);
-  assign buffer_read_next    = buffer_read + (BUFFER_LOG2 + 1)'(pop);
-  assign terminal_count_next = terminal_count + (BUFFER_LOG2 + 1)'(push && (word_last || word_abort))
-                                              - (BUFFER_LOG2 + 1)'(pop && (head.last || head.cut));
+  assign push_terminal = push && (word_last || word_abort);
+  assign pop_terminal  = pop && (head.last || head.cut);
   assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
   assign head_valid   = buffer_count != '0;
   assign push         = word_valid && word_ready;
@@ -88,16 +84,20 @@ module pusch_tx
     if (tx_reset) begin
       buffer_write   <= '0;
       buffer_read    <= '0;
+      buffer_count   <= '0;
       terminal_count <= '0;
       cut_count      <= '0;
       word_ready     <= 1'b0;
       data_ready     <= 1'b0;
     end else begin
-      buffer_write   <= buffer_write_next;
-      buffer_read    <= buffer_read_next;
-      terminal_count <= terminal_count_next;
-      data_ready     <= terminal_count_next != '0
-                     || buffer_write_next - buffer_read_next >= (BUFFER_LOG2 + 1)'(PREFILL);
+      buffer_write   <= buffer_write + (BUFFER_LOG2 + 1)'(push);
+      buffer_read    <= buffer_read + (BUFFER_LOG2 + 1)'(pop);
+      buffer_count   <= buffer_count + (BUFFER_LOG2 + 1)'(push) - (BUFFER_LOG2 + 1)'(pop);
+      terminal_count <= terminal_count + (BUFFER_LOG2 + 1)'(push_terminal) - (BUFFER_LOG2 + 1)'(pop_terminal);
+      data_ready     <= push_terminal || terminal_count > (BUFFER_LOG2 + 1)'(pop_terminal)
+                     || buffer_count > (BUFFER_LOG2 + 1)'(PREFILL)
+                     || (buffer_count == (BUFFER_LOG2 + 1)'(PREFILL) && (push || !pop))
+                     || (buffer_count == (BUFFER_LOG2 + 1)'(PREFILL - 1) && push && !pop);
       cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
                                   - (BUFFER_LOG2 + 1)'(pop && head.cut);
       // Registered, so it counts the word accepted in this cycle
