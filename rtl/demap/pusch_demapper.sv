@@ -102,10 +102,13 @@ module pusch_demapper
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
-        automatic logic signed [19:0] index = (20'(level_2[n][d]) + (20'sd512 <<< code_delay[1])) >>> 9;
-        automatic logic signed [19:0] top   = (20'sd2 <<< code_delay[1]) - 20'sd1;
+        automatic logic signed [19:0] sum   = 20'(level_2[n][d]) + (20'sd512 <<< code_delay[1]);
+        automatic logic        [3:0]  top   = 4'((5'd2 << code_delay[1]) - 5'd1);
+        automatic logic        [10:0] index = 11'(sum >>> 9);
         level_3[n][d] <= level_2[n][d];
-        slice_3[n][d] <= index < 0 ? 4'd0 : (index > top ? 4'(top) : 4'(index));
+        if (index[10])                               slice_3[n][d] <= 4'd0;
+        else if (index[9:4] != '0 || index[3:0] > top) slice_3[n][d] <= top;
+        else                                         slice_3[n][d] <= index[3:0];
       end
       low_3[n]  <= 37'(partial_2[n][0]) + (37'(partial_2[n][1]) << 12);
       high_3[n] <= (48'(partial_2[n][2]) << 12) + (48'(partial_2[n][3]) << 24);
