@@ -38,6 +38,14 @@ module ctrl_spi (
 
   assign received = {shift_in, spi_mosi};
 
+  // spi_cs_n can be high from power-up without a rising edge, so these start
+  // at their reset values, as the flops do after configuration.
+  initial begin
+    phase     = PHASE_HEADER;
+    bit_count = '0;
+    load_next = 1'b0;
+  end
+
   always_ff @(posedge spi_sck or posedge spi_cs_n) begin
     if (spi_cs_n) begin
       phase     <= PHASE_HEADER;
@@ -50,8 +58,8 @@ module ctrl_spi (
         PHASE_HEADER: begin
           if (bit_count == 5'd7 && received[7:0] != COMMAND_WRITE && received[7:0] != COMMAND_READ)
             phase <= PHASE_IGNORE;
-          if (bit_count == 5'd31)
-            phase <= received[31:24] == COMMAND_READ ? PHASE_TURNAROUND : PHASE_WRITE;
+          if (bit_count == 5'd31 && received[31:24] == COMMAND_READ)  phase <= PHASE_TURNAROUND;
+          if (bit_count == 5'd31 && received[31:24] == COMMAND_WRITE) phase <= PHASE_WRITE;
         end
         PHASE_TURNAROUND: begin
           if (bit_count == 5'd7) begin
@@ -102,7 +110,10 @@ module ctrl_spi (
   logic [31:0] shift_out;
   logic        loaded_toggle;
 
-  initial loaded_toggle = 1'b0;
+  initial begin
+    shift_out     = '0;
+    loaded_toggle = 1'b0;
+  end
 
   always_ff @(negedge spi_sck or posedge spi_cs_n) begin
     if (spi_cs_n)       shift_out <= '0;

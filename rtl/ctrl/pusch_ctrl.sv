@@ -329,26 +329,31 @@ module pusch_ctrl
   // their error code, from the walker and the store.
   logic [1:0]  increment [COUNTERS];
   logic [31:0] counter   [COUNTERS];
+  logic [3:0]  walker_logged;
+  logic [3:0]  store_logged;
 
-  function automatic logic [1:0] logged(input error_t code);
-    return 2'(walker_error_valid && walker_error_code == code) + 2'(store_arrived && store_code == code);
+  assign walker_logged = walker_error_valid ? walker_error_code : ERR_NONE;
+  assign store_logged  = store_arrived ? store_code : ERR_NONE;
+
+  function automatic logic [1:0] logged(input logic [3:0] walker_code, input logic [3:0] store_entry_code, input error_t code);
+    return 2'(walker_code == code) + 2'(store_entry_code == code);
   endfunction
 
   assign increment[FRAMES_ACCEPTED]      = 2'(walker_frame_accepted);
   assign increment[CRC_ERRORS]           = 2'(rx_crc_error);
   assign increment[LENGTH_ERRORS]        = 2'(rx_length_error);
-  assign increment[SEQUENCE_ERRORS]      = logged(ERR_SEQUENCE);
-  assign increment[SLOTS_NO_TABLE]       = logged(ERR_NO_TABLE);
+  assign increment[SEQUENCE_ERRORS]      = logged(walker_logged, store_logged, ERR_SEQUENCE);
+  assign increment[SLOTS_NO_TABLE]       = logged(walker_logged, store_logged, ERR_NO_TABLE);
   assign increment[RX_FIFO_OVERFLOWS]    = 2'(rx_fifo_overflow);
   assign increment[RX_CLOCK_LOSSES]      = 2'(rx_clock_lost);
   assign increment[PLL_LOCK_LOSSES]      = 2'(core_lock_lost) + 2'(tx_lock_lost);
   assign increment[SLOTS_DROPPED]        = 2'(walker_slot_dropped);
-  assign increment[SLOT_TIMEOUTS]        = logged(ERR_TIMEOUT);
+  assign increment[SLOT_TIMEOUTS]        = logged(walker_logged, store_logged, ERR_TIMEOUT);
   assign increment[CBS_SENT]             = 2'(tx_cb_sent);
   assign increment[CBS_ABORTED]          = 2'(tx_cb_aborted);
-  assign increment[STORE_EXHAUSTIONS]    = logged(ERR_STORE_FULL);
+  assign increment[STORE_EXHAUSTIONS]    = logged(walker_logged, store_logged, ERR_STORE_FULL);
   assign increment[ALIGNMENT_LOSSES]     = 2'(rx_alignment_loss);
-  assign increment[ALLOCATION_MISMATCH]  = logged(ERR_ALLOCATION);
+  assign increment[ALLOCATION_MISMATCH]  = logged(walker_logged, store_logged, ERR_ALLOCATION);
   assign increment[TABLE_WRITES_REFUSED] = 2'(table_write_refused);
 
   // A count in the clear cycle is kept

@@ -210,31 +210,41 @@ module ctrl_tb;
     #(4 * sck_half);
   endtask
 
-  task automatic spi_write(input logic [23:0] address, input logic [31:0] words[$]);
+  task automatic spi_write_pair(input logic [23:0] address, input logic [31:0] first, input logic [31:0] second);
     logic [31:0] ignored;
     spi_select();
     spi_shift({8'h02, address}, 32, ignored);
-    foreach (words[index]) spi_shift(words[index], 32, ignored);
+    spi_shift(first, 32, ignored);
+    spi_shift(second, 32, ignored);
     spi_deselect();
   endtask
 
-  task automatic spi_read(input logic [23:0] address, input int count, output logic [31:0] words[$]);
+  task automatic spi_write(input logic [23:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    spi_select();
+    spi_shift({8'h02, address}, 32, ignored);
+    spi_shift(value, 32, ignored);
+    spi_deselect();
+  endtask
+
+  // The words read land in words[0] onwards
+  logic [31:0] words [16];
+
+  task automatic spi_read(input logic [23:0] address, input int count);
     logic [31:0] word;
-    words = {};
     spi_select();
     spi_shift({8'h0B, address}, 32, word);
     spi_shift(32'd0, 8, word);
     check("spi_miso in the turnaround byte", word, 32'd0);
-    repeat (count) begin
+    for (int index = 0; index < count; index++) begin
       spi_shift(32'd0, 32, word);
-      words.push_back(word);
+      words[index] = word;
     end
     spi_deselect();
   endtask
 
   task automatic read_one(input logic [23:0] address, output logic [31:0] word);
-    logic [31:0] words[$];
-    spi_read(address, 1, words);
+    spi_read(address, 1);
     word = words[0];
   endtask
 
@@ -283,8 +293,23 @@ module ctrl_tb;
     end
   end
 
+  // UNKNOWN OUTPUTS
+  // Only the four-state run can see an X. Outputs are checked from the first
+  // release of ctrl_reset on.
+  bit released = 1'b0;
+
+  always @(posedge clk_ctrl) begin
+    if (reset_n_pin && !ctrl_reset) released <= 1'b1;
+    if (released && $isunknown({irq_n, spi_miso, throttle_pin, ctrl_reset, rx_reset, walk_reset, core_reset,
+                                tx_reset, walk_hard_reset, tx_hard_reset, control_enable, rx_delay,
+                                throttle_high, throttle_low, timebase_gray, table_write_enable,
+                                commit_valid, store_peak_clear})) begin
+      errors++;
+      $display("ERROR %0t: an output is unknown after reset", $realtime);
+    end
+  end
+
   // TESTS
-  logic [31:0] words[$];
   logic [31:0] word;
   logic [31:0] ignored;
 
@@ -303,9 +328,9 @@ module ctrl_tb;
     expect_register("STATUS after reset", STATUS, 32'h0000_000F);
 
     // Write and read back with auto-increment
-    spi_write(THROTTLE_HIGH, '{32'd700, 32'd500});
-    spi_write(LATENCY_LIMIT, '{32'd1000});
-    spi_read(IRQ_ENABLE, 6, words);
+    spi_write_pair(THROTTLE_HIGH, 32'd700, 32'd500);
+    spi_write(LATENCY_LIMIT, 32'd1000);
+    spi_read(IRQ_ENABLE, 6);
     check("IRQ_ENABLE", words[0], 32'd0);
     check("THROTTLE_HIGH", words[1], 32'd700);
     check("THROTTLE_LOW", words[2], 32'd500);
@@ -332,13 +357,13 @@ module ctrl_tb;
 
     // A slow read, so that the prefetch runs far ahead of the SCK edges
     sck_half = 500.0;
-    spi_read(THROTTLE_HIGH, 2, words);
+    spi_read(THROTTLE_HIGH, 2);
     check("THROTTLE_HIGH at 1 MHz", words[0], 32'd700);
     check("THROTTLE_LOW at 1 MHz", words[1], 32'd500);
     sck_half = 16.667;
 
     // RX_DELAY
-    spi_write(RX_DELAY + 24'd12, '{32'h55});
+    spi_write(RX_DELAY + 24'd12, 32'h55);
     check("rx_delay[3]", 32'(rx_delay[3]), 32'h55);
     check("rx_delay[2]", 32'(rx_delay[2]), 32'h00);
     expect_register("RX_DELAY[3]", RX_DELAY + 24'd12, 32'h55);
@@ -353,7 +378,7 @@ module ctrl_tb;
       log_store({4'd8, 16'h0100, 4'd0, 4'd1}, 2);
     join
     #300;
-    spi_read(COUNTERS, 16, words);
+    spi_read(COUNTERS, 16);
     check("frames accepted", words[0], 32'd1000);
     check("CRC errors", words[1], 32'd5);
     check("length errors", words[2], 32'd0);
@@ -364,11 +389,11 @@ module ctrl_tb;
     expect_register("STICKY after store exhaustion", STICKY, 32'h0000_0010);
 
     // Counter clear, which also empties the error log
-    spi_write(CONTROL, '{32'h0000_0101});
+    spi_write(CONTROL, 32'h0000_0101);
     expect_register("CONTROL, bit 8 self-clearing", CONTROL, 32'h0000_0001);
     check("control_enable", 32'(control_enable), 32'd1);
-    spi_read(COUNTERS, 16, words);
-    foreach (words[index]) check($sformatf("counter %0d after clear", index), words[index], 32'd0);
+    spi_read(COUNTERS, 16);
+    for (int index = 0; index < 16; index++) check($sformatf("counter %0d after clear", index), words[index], 32'd0);
     expect_register("ERROR_LOG after clear", ERROR_LOG, 32'd0);
 
     // Error log, oldest first. A read that ends at the last counter
@@ -377,14 +402,14 @@ module ctrl_tb;
     log_store({4'd10, 16'h1236, 4'd13, 4'd15}, 1);
     #300;
     log_walker({4'd4, 16'h1235, 4'd0, 4'd2});
-    spi_read(COUNTERS + 24'h3C, 1, words);
-    spi_read(ERROR_LOG, 2, words);
+    spi_read(COUNTERS + 24'h3C, 1);
+    spi_read(ERROR_LOG, 2);
     check("ERROR_LOG entry 0", words[0], 32'h8312_3435);
     check("word after ERROR_LOG", words[1], 32'd0);
     expect_register("ERROR_LOG entry 1", ERROR_LOG, 32'h8A12_36DF);
     expect_register("ERROR_LOG entry 2", ERROR_LOG, 32'h8412_3502);
     expect_register("ERROR_LOG empty", ERROR_LOG, 32'd0);
-    spi_read(COUNTERS, 16, words);
+    spi_read(COUNTERS, 16);
     check("sequence errors", words[3], 32'd1);
     check("slots without a table", words[4], 32'd1);
     check("allocation mismatches", words[14], 32'd1);
@@ -413,24 +438,24 @@ module ctrl_tb;
     expect_register("ERROR_LOG empty after 16", ERROR_LOG, 32'd0);
 
     // STICKY write-one-to-clear and irq_n
-    spi_write(STICKY, '{32'h0000_0030});
+    spi_write(STICKY, 32'h0000_0030);
     @(negedge clk_ctrl); table_write_refused = 1'b1;
     @(negedge clk_ctrl); table_write_refused = 1'b0;
-    spi_write(IRQ_ENABLE, '{32'h0000_0040});
+    spi_write(IRQ_ENABLE, 32'h0000_0040);
     #100;
     check("irq_n with STICKY bit 6 enabled", 32'(irq_n), 32'd0);
     expect_register("STICKY bit 6", STICKY, 32'h0000_0040);
     expect_register("table writes refused", COUNTERS + 24'h3C, 32'd1);
-    spi_write(STICKY, '{32'h0000_0001});
+    spi_write(STICKY, 32'h0000_0001);
     expect_register("STICKY after clearing another bit", STICKY, 32'h0000_0040);
-    spi_write(STICKY, '{32'h0000_0040});
+    spi_write(STICKY, 32'h0000_0040);
     expect_register("STICKY after W1C", STICKY, 32'h0000_0000);
     #100;
     check("irq_n after W1C", 32'(irq_n), 32'd1);
 
     // Table writes, commit and bank status
-    spi_write(BANK0 + 24'h3000, '{32'hCAFE_0001, 32'hCAFE_0002});
-    spi_write(COMMIT, '{32'h0002_BEEF});
+    spi_write_pair(BANK0 + 24'h3000, 32'hCAFE_0001, 32'hCAFE_0002);
+    spi_write(COMMIT, 32'h0002_BEEF);
     #200;
     check("table writes", 32'(table_addresses.size()), 32'd2);
     if (table_addresses.size() == 2) begin
@@ -439,7 +464,7 @@ module ctrl_tb;
       check("table data 1", table_data[1], 32'hCAFE_0002);
     end
     check("commits", 32'(commits), 32'd1);
-    spi_read(BANK_STATUS, 3, words);
+    spi_read(BANK_STATUS, 3);
     check("BANK_STATUS", words[0], 32'h0000_0045);
     check("bank slots 0 and 1", words[1], 32'h1111_0000);
     check("bank slots 2 and 3", words[2], 32'h3333_2222);
@@ -450,7 +475,7 @@ module ctrl_tb;
     latency_value(16'd1500);
     latency_value(16'd200);
     #200;
-    spi_read(LATENCY_WORST, 3, words);
+    spi_read(LATENCY_WORST, 3);
     check("LATENCY_WORST", words[0], 32'd1500);
     check("LATENCY_MISSES", words[2], 32'd1);
     expect_register("LATENCY_WORST after its read", LATENCY_WORST, 32'd0);
@@ -466,16 +491,16 @@ module ctrl_tb;
     expect_register("STORE_PAGES after its read", STORE_PAGES, {16'd150, 16'd150});
 
     // Domain holds
-    spi_write(CONTROL, '{32'h0000_00F1});
+    spi_write(CONTROL, 32'h0000_00F1);
     #300;
     check("resets held", 32'({rx_reset, walk_reset, core_reset, tx_reset}), 32'b1111);
     expect_register("STATUS with domains held", STATUS, 32'h0000_0F0F);
-    spi_write(CONTROL, '{32'h0000_0001});
+    spi_write(CONTROL, 32'h0000_0001);
     #300;
     check("resets released", 32'({rx_reset, walk_reset, core_reset, tx_reset}), 32'b0000);
 
     // rx clock loss holds rx in reset until the clock returns
-    spi_write(STICKY, '{32'h0000_01FF});
+    spi_write(STICKY, 32'h0000_01FF);
     rx_running = 1'b0;
     #1000;
     check("rx_reset without rx clock", 32'(rx_reset), 32'd1);
@@ -488,8 +513,8 @@ module ctrl_tb;
 
     // Core PLL lock loss stops ctrl. STICKY and the counters survive it,
     // CONTROL and LATENCY_LIMIT return to their reset values.
-    spi_write(STICKY, '{32'h0000_01FF});
-    spi_write(IRQ_ENABLE, '{32'h0000_0001});
+    spi_write(STICKY, 32'h0000_01FF);
+    spi_write(IRQ_ENABLE, 32'h0000_0001);
     pulses(EVENT_CRC, 3);
     #300;
     core_pll_locked = 1'b0;
