@@ -120,7 +120,9 @@ module async_fifo #(
   logic     write_accept;
 
   assign write_count  = write_binary - read_binary_seen;
-  assign full         = write_clear || !write_peer_running || write_count[DEPTH_LOG2];
+  // Full and not-empty are equality tests, kept off the subtractors
+  assign full         = write_clear || !write_peer_running
+                     || write_binary == {~read_binary_seen[DEPTH_LOG2], read_binary_seen[DEPTH_LOG2-1:0]};
   // The count is only meaningful once the peer's pointer has been seen.
   assign write_level  = (write_clear || !write_peer_running) ? '0 : write_count;
   assign write_accept = write_enable && !full;
@@ -160,7 +162,7 @@ module async_fifo #(
   assign read_level = (read_clear || !read_peer_running) ? '0 : read_count + pointer_t'(word_valid);
   assign read_data  = sync_read_word;
   assign pop        = read_enable && !empty;
-  assign fetch      = !read_clear && read_peer_running && (read_count != '0) && (!word_valid || pop);
+  assign fetch      = !read_clear && read_peer_running && (write_binary_seen != read_binary) && (!word_valid || pop);
 
   always_ff @(posedge read_clock) begin
     if (fetch) sync_read_word <= memory[read_binary[DEPTH_LOG2-1:0]];
