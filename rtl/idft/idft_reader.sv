@@ -1,0 +1,392 @@
+// Output map, PTRS sample removal, codeword indices and tokens of the transform precoding path.
+module idft_reader
+  import pusch_pkg::*;
+#(
+  parameter int DEPTH = 4096               // words of one sample in each output bank
+) (
+  input  logic                     clock,
+  input  logic                     reset,
+
+  input  logic                     job_valid,
+  input  logic [199:0]             job_data,
+  output logic                     job_pop,
+
+  input  logic [19:0]              in_written,
+  output logic [19:0]              in_free,
+  output logic [$clog2(DEPTH)-1:0] read_address [2],     // bank 0 holds even positions
+  input  logic [23:0]              read_data    [2],
+
+  output logic                     out_valid,
+  input  logic                     out_ready,
+  output symbol_entry_t            out_entry
+);
+
+  localparam int BITS = $clog2(DEPTH);
+  localparam int OUTPUT_DEPTH = 16;
+
+  function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
+    logic [19:0] difference;
+    difference = b - a;
+    return !difference[19];
+  endfunction
+
+  // JOB FIELDS
+  // frame: 0 token, 12:1 M, 16:13 ue, 17 parity, 21:18 symbol, 22 slot start, 26:23 qm,
+  // 34:27 llr_scale, 35 PTRS, 37:36 groups, 38 samples, 54:39 sinr_min, 58:55 p, 61:59 q,
+  // 63:62 c, 135:64 dimension 2 weights, 171:136 dimension 3 weights
+  // token: 0 token, 16:13 ue, 17 parity, 21:18 symbol, 22 good, 38:23 timestamp
+  logic        job_token;
+  assign job_token = job_data[0];
+
+  // OUTPUT FIFO WITH CREDITS FOR READS IN FLIGHT
+  symbol_entry_t fifo_in;
+  logic          fifo_push;
+  logic          fifo_empty;
+  logic          fifo_full;
+  logic [4:0]    fifo_level;
+  logic [3:0]    in_flight;
+
+  idft_fifo #(.WIDTH($bits(symbol_entry_t)), .DEPTH(OUTPUT_DEPTH)) output_fifo (
+    .clock     (clock),
+    .reset     (reset),
+    .push      (fifo_push),
+    .push_data (fifo_in),
+    .pop       (out_ready && !fifo_empty),
+    .head      (out_entry),
+    .empty     (fifo_empty),
+    .full      (fifo_full)
+  );
+  assign out_valid = !fifo_empty;
+
+  always_ff @(posedge clock) begin
+    if (reset) fifo_level <= '0;
+    else fifo_level <= fifo_level + 5'(fifo_push) - 5'(out_ready && !fifo_empty);
+  end
+
+  logic credit;
+  assign credit = 5'(fifo_level) + 5'(in_flight) < 5'(OUTPUT_DEPTH - 1);
+
+  // FRAME STATE
+  logic        running;
+  logic [19:0] frame_base;
+  logic [11:0] length;
+  logic [11:0] k;
+  logic [9:0]  k1;
+  logic [1:0]  d2 [6];
+  logic [2:0]  d3 [3];
+  logic [3:0]  p;
+  logic [2:0]  q;
+  logic [1:0]  c;
+  logic [11:0] weight2 [6];
+  logic [11:0] weight3 [3];
+  logic [11:0] weight3x3 [3];
+  logic [11:0] start [8];
+  logic [2:0]  group;
+  logic [3:0]  group_count;
+  logic [2:0]  group_length;
+  logic        ptrs_on;
+
+  logic        frame_ready;
+  logic        begin_frame;
+  logic        emit_token;
+  logic        step;
+  logic        frame_done;
+
+  assign frame_ready = job_valid && !job_token && !running
+                    && not_after(in_free + 20'(job_data[12:1]), in_written);
+  assign begin_frame = frame_ready;
+  assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
+  assign step        = running && credit;
+  assign frame_done  = step && k + 12'd2 == length;
+  assign job_pop     = emit_token || frame_done;
+
+  // PTRS GROUP STARTS
+  logic [11:0] m;
+  logic [14:0] multiple [8];
+  logic [11:0] next_start [8];
+  logic [3:0]  next_count;
+  assign m = job_data[12:1];
+  always_comb begin
+    for (int s = 0; s < 8; s++) multiple[s] = 15'(m) * 15'(s);
+    for (int s = 0; s < 8; s++) next_start[s] = 12'hfff;
+    next_count = 4'd0;
+    case ({job_data[37:36], job_data[38]})
+      3'b000: begin   // 2 groups of 2
+        next_start[0] = 12'(m >> 2) - 12'd1;
+        next_start[1] = 12'(multiple[3] >> 2) - 12'd1;
+        next_count = 4'd2;
+      end
+      3'b001: begin   // 2 groups of 4
+        next_start[0] = 12'd0;
+        next_start[1] = m - 12'd4;
+        next_count = 4'd2;
+      end
+      3'b010: begin   // 4 groups of 2
+        for (int s = 0; s < 4; s++) next_start[s] = 12'(multiple[2*s+1] >> 3) - 12'd1;
+        next_count = 4'd4;
+      end
+      3'b011: begin   // 4 groups of 4
+        next_start[0] = 12'd0;
+        next_start[1] = 12'(multiple[1] >> 2) + 12'(m >> 3) - 12'd2;
+        next_start[2] = 12'(multiple[2] >> 2) + 12'(m >> 3) - 12'd2;
+        next_start[3] = m - 12'd4;
+        next_count = 4'd4;
+      end
+      default: begin  // 8 groups of 4
+        next_start[0] = 12'd0;
+        for (int s = 1; s < 7; s++) next_start[s] = 12'(multiple[s] >> 3) + 12'(m >> 4) - 12'd2;
+        next_start[7] = m - 12'd4;
+        next_count = 4'd8;
+      end
+    endcase
+  end
+
+  // CODEWORD INDEX PER SLOT PARITY AND UE
+  cw_index_t counters [32];
+  cw_index_t cw;
+  logic [4:0] context_id;
+  logic       first_entry;
+
+  // ADDRESSES OF k AND k + 1
+  // k is even, so k1 + 1 stays within the first digit and only dimensions 2
+  // and 3 carry.
+  function automatic logic [9:0] reverse_digits(input logic [9:0] value, input logic [3:0] bits);
+    logic [9:0] out;
+    out = '0;
+    for (int d = 0; d < 5; d++) begin
+      if (2 * d + 1 < bits) out = (out << 2) | 10'((value >> (2 * d)) & 10'd3);
+    end
+    if (bits[0]) out = (out << 1) | 10'((value >> (bits - 1)) & 10'd1);
+    return out;
+  endfunction
+
+  logic [1:0]  d2_next [6];
+  logic [2:0]  d3_next [3];
+  logic [1:0]  d2_step [6];
+  logic [2:0]  d3_step [3];
+  always_comb begin
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      d2_next[i] = d2[i];
+      if (carry && i < q) begin
+        if (d2[i] == 2'd2) d2_next[i] = 2'd0;
+        else begin d2_next[i] = d2[i] + 2'd1; carry = 1'b0; end
+      end
+    end
+    carry = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      d3_next[i] = d3[i];
+      if (carry && i < c) begin
+        if (d3[i] == 3'd4) d3_next[i] = 3'd0;
+        else begin d3_next[i] = d3[i] + 3'd1; carry = 1'b0; end
+      end
+    end
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      d2_step[i] = d2_next[i];
+      if (carry && i < q) begin
+        if (d2_next[i] == 2'd2) d2_step[i] = 2'd0;
+        else begin d2_step[i] = d2_next[i] + 2'd1; carry = 1'b0; end
+      end
+    end
+    carry = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      d3_step[i] = d3_next[i];
+      if (carry && i < c) begin
+        if (d3_next[i] == 3'd4) d3_step[i] = 3'd0;
+        else begin d3_step[i] = d3_next[i] + 3'd1; carry = 1'b0; end
+      end
+    end
+  end
+
+  function automatic logic [11:0] term3(input logic [2:0] digit, input logic [11:0] weight,
+                                        input logic [11:0] weight_x3);
+    case (digit)
+      3'd1:    return weight;
+      3'd2:    return weight << 1;
+      3'd3:    return weight_x3;
+      3'd4:    return weight << 2;
+      default: return '0;
+    endcase
+  endfunction
+
+  logic [11:0] position_even;
+  logic [11:0] position_odd;
+  always_comb begin
+    logic [11:0] common;
+    common = 12'(k1[1:0]) + {reverse_digits(k1 >> 2, p - 4'd2), 2'b00};
+    position_even = common;
+    position_odd  = common + 12'd1;
+    for (int i = 0; i < 6; i++) begin
+      position_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+      position_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      position_even += term3(d3[i], weight3[i], weight3x3[i]);
+      position_odd  += term3(d3_next[i], weight3[i], weight3x3[i]);
+    end
+  end
+
+  // PTRS MEMBERSHIP OF k AND k + 1
+  // Groups can touch (8 groups of 4 in M = 36), so the pair is checked
+  // against the current group and the one after it.
+  logic remove_even;
+  logic remove_odd;
+  logic [1:0] group_step;
+  always_comb begin
+    logic [11:0] first [2];
+    logic [11:0] limit [2];
+    logic        live  [2];
+    logic        passed [2];
+    for (int g = 0; g < 2; g++) begin
+      first[g]  = start[3'(group + 3'(g))];
+      limit[g]  = first[g] + 12'(group_length);
+      live[g]   = ptrs_on && 4'(group) + 4'(g) < group_count;
+      passed[g] = live[g] && k + 12'd2 >= limit[g];
+    end
+    remove_even = (live[0] && k >= first[0] && k < limit[0]) || (live[1] && k >= first[1] && k < limit[1]);
+    remove_odd  = (live[0] && k + 12'd1 >= first[0] && k + 12'd1 < limit[0])
+               || (live[1] && k + 12'd1 >= first[1] && k + 12'd1 < limit[1]);
+    group_step  = passed[0] ? (passed[1] ? 2'd2 : 2'd1) : 2'd0;
+  end
+
+  // FRAME SEQUENCE
+  logic [3:0]  ue;
+  logic        parity;
+  logic [3:0]  symbol;
+  logic        slot_start;
+  logic [3:0]  qm;
+  logic [7:0]  llr_scale;
+  sinr_t       sinr_min;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      running    <= 1'b0;
+      frame_base <= '0;
+      in_free    <= '0;
+      for (int i = 0; i < 32; i++) counters[i] <= '0;
+    end else begin
+      if (begin_frame) begin
+        running     <= 1'b1;
+        length      <= job_data[12:1];
+        ue          <= job_data[16:13];
+        parity      <= job_data[17];
+        symbol      <= job_data[21:18];
+        slot_start  <= job_data[22];
+        qm          <= job_data[26:23];
+        llr_scale   <= job_data[34:27];
+        ptrs_on     <= job_data[35];
+        sinr_min    <= job_data[54:39];
+        p           <= job_data[58:55];
+        q           <= job_data[61:59];
+        c           <= job_data[63:62];
+        for (int i = 0; i < 6; i++) weight2[i] <= job_data[64 + 12*i +: 12];
+        for (int i = 0; i < 3; i++) begin
+          weight3[i]   <= job_data[136 + 12*i +: 12];
+          weight3x3[i] <= 12'(job_data[136 + 12*i +: 12]) * 12'd3;
+        end
+        start        <= next_start;
+        group_count  <= next_count;
+        group_length <= job_data[38] ? 3'd4 : 3'd2;
+        group        <= '0;
+        k            <= '0;
+        k1           <= '0;
+        for (int i = 0; i < 6; i++) d2[i] <= '0;
+        for (int i = 0; i < 3; i++) d3[i] <= '0;
+        context_id   <= {job_data[17], job_data[16:13]};
+        cw           <= job_data[22] ? '0 : counters[{job_data[17], job_data[16:13]}];
+        first_entry  <= 1'b1;
+      end
+
+      if (step) begin
+        k  <= k + 12'd2;
+        k1 <= (k1 + 10'd2) & 10'((1 << p) - 1);
+        d2 <= d2_step;
+        d3 <= d3_step;
+        group <= group + 3'(group_step);
+        cw <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
+        if (!(remove_even && remove_odd)) first_entry <= 1'b0;
+        if (frame_done) begin
+          running    <= 1'b0;
+          in_free    <= in_free + 20'(length);
+          counters[context_id] <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
+        end
+      end
+    end
+  end
+
+  // READ PIPELINE
+  typedef struct packed {
+    logic        valid;
+    logic        token;
+    logic [1:0]  keep;
+    cw_index_t   cw;
+    logic        slot_start;
+  } tag_t;
+
+  tag_t tag_0, tag_1, tag_2;
+  logic [19:0] slot_even;
+  logic [19:0] slot_odd;
+  assign slot_even = in_free + 20'(position_even);
+  assign slot_odd  = in_free + 20'(position_odd);
+
+  always_ff @(posedge clock) begin
+    read_address[0] <= BITS'(slot_even[19:1]);
+    read_address[1] <= BITS'(slot_odd[19:1]);
+    tag_0 <= '0;
+    if (step && !(remove_even && remove_odd)) begin
+      tag_0.valid      <= 1'b1;
+      tag_0.keep       <= {!remove_odd, !remove_even};
+      tag_0.cw         <= cw;
+      tag_0.slot_start <= slot_start && first_entry;
+    end
+    tag_1 <= reset ? '0 : tag_0;
+    tag_2 <= reset ? '0 : tag_1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) in_flight <= '0;
+    else in_flight <= in_flight + 4'(step && !(remove_even && remove_odd)) - 4'(tag_2.valid);
+  end
+
+  logic [23:0] sample_even;
+  logic [23:0] sample_odd;
+  always_ff @(posedge clock) begin
+    sample_even <= read_data[0];
+    sample_odd  <= read_data[1];
+  end
+
+  // OUTPUT ENTRIES
+  always_comb begin
+    fifo_in   = '0;
+    fifo_push = 1'b0;
+    if (tag_2.valid) begin
+      fifo_push           = 1'b1;
+      fifo_in.valid       = tag_2.keep == 2'b11 ? 2'b11 : 2'b01;
+      fifo_in.re[0]       = tag_2.keep[0] ? sample_even : sample_odd;
+      fifo_in.re[1]       = sample_odd;
+      if (tag_2.keep != 2'b11) fifo_in.re[1] = '0;
+      fifo_in.sinr[0]     = sinr_min;
+      fifo_in.sinr[1]     = tag_2.keep == 2'b11 ? sinr_min : '0;
+      fifo_in.cw_index    = tag_2.cw;
+      fifo_in.ue          = ue;
+      fifo_in.parity      = parity;
+      fifo_in.symbol      = symbol;
+      fifo_in.slot_start  = tag_2.slot_start;
+      fifo_in.qm          = qm;
+      fifo_in.llr_scale   = llr_scale;
+    end else if (emit_token) begin
+      fifo_push           = 1'b1;
+      fifo_in.token       = 1'b1;
+      fifo_in.ue          = job_data[16:13];
+      fifo_in.parity      = job_data[17];
+      fifo_in.symbol      = job_data[21:18];
+      fifo_in.good        = job_data[22];
+      fifo_in.timestamp   = job_data[38:23];
+      fifo_in.qm          = job_data[42:39];
+      fifo_in.llr_scale   = job_data[50:43];
+    end
+  end
+
+endmodule

@@ -1,0 +1,565 @@
+// One transform stage on two lanes, from one position ring to the next.
+module idft_unit #(
+  parameter int IN_DEPTH  = 512,          // input ring words of two positions
+  parameter int OUT_DEPTH = 512,          // output ring words of two positions
+  parameter bit LAST      = 1'b0,         // scale by G_M into RE format instead of the twiddle
+  parameter int OUT_WIDTH = LAST ? 48 : 72
+) (
+  input  logic                         clock,
+  input  logic                         reset,
+
+  input  logic                         config_valid,
+  input  logic [71:0]                  config_data,
+  output logic                         config_pop,
+
+  input  logic [19:0]                  in_written,
+  output logic [19:0]                  in_free,
+  output logic                         read_enable,
+  output logic [$clog2(IN_DEPTH)-1:0]  read_address,
+  input  logic [71:0]                  read_data,
+
+  input  logic [19:0]                  out_free,
+  output logic [19:0]                  out_written,
+  output logic                         write_enable,
+  output logic [$clog2(OUT_DEPTH)-1:0] write_address,
+  output logic [OUT_WIDTH-1:0]         write_data
+);
+
+  localparam int IN_BITS  = $clog2(IN_DEPTH);
+  localparam int OUT_BITS = $clog2(OUT_DEPTH);
+  localparam logic [19:0] OUT_CAPACITY = 20'(2 * OUT_DEPTH);
+
+  typedef logic signed [17:0] sample_t [2];    // real, imaginary
+
+  function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
+    logic [19:0] difference;
+    difference = b - a;
+    return !difference[19];
+  endfunction
+
+  // PLAN FIELDS
+  logic [2:0]  radix;
+  logic [2:0]  top_size;
+  logic [9:0]  low_size;
+  logic [9:0]  nlow_size;
+  logic [9:0]  width;
+  logic [9:0]  high_size;
+  logic [9:0]  step_n;
+  logic [9:0]  step_top;
+  logic        twiddle_on;
+  logic [1:0]  table_select;
+  logic [16:0] gain;
+  logic [11:0] span;          // (radix - 1) x width
+  logic [10:0] table_size;
+
+  logic [11:0] next_span;
+  always_comb begin
+    case (config_data[2:0])
+      3'd2:    next_span = 12'(config_data[35:26]);
+      3'd3:    next_span = 12'(config_data[35:26]) << 1;
+      3'd4:    next_span = 12'(config_data[35:26]) * 12'd3;
+      3'd5:    next_span = 12'(config_data[35:26]) << 2;
+      default: next_span = '0;
+    endcase
+  end
+
+  // ISSUE
+  logic        active;
+  logic        in_group;
+  logic [2:0]  element;
+  logic [2:0]  gap;
+  logic [2:0]  previous_radix;
+  logic        half;
+  logic [17:0] x;
+  logic [17:0] x_last;
+  logic [17:0] x_element;
+  logic [9:0]  low;
+  logic [9:0]  nlow;
+  logic [9:0]  high;
+  logic [2:0]  top;
+  logic [9:0]  nu_n;
+  logic [9:0]  nu_top;
+
+  logic [19:0] needed;
+  logic        ready;
+  logic        start;
+  logic        issue;
+  logic [2:0]  element_now;
+  logic [17:0] x_now;
+  logic        group_end;
+  logic        block_end;
+  logic        frame_end;
+  logic [10:0] nu_sum;
+  logic [9:0]  nu;
+
+  assign needed    = {x_last, 2'b00} + {18'd0, half, 1'b0} + 20'd2;
+  assign ready     = not_after(needed, in_written) && not_after(needed, out_free + OUT_CAPACITY);
+  assign start     = active && !in_group && gap == 0 && ready;
+  assign issue     = in_group || start;
+  assign element_now = in_group ? element : 3'd0;
+  assign x_now     = in_group ? x_element : x;
+  assign group_end = issue && element_now == radix - 3'd1;
+  assign block_end = low == low_size - 10'd1 && nlow == nlow_size - 10'd1;
+  assign frame_end = half && block_end && high == high_size - 10'd1 && top == top_size - 3'd1;
+  assign nu_sum    = 11'(nu_n) + 11'(nu_top);
+  assign nu        = nu_sum >= table_size ? 10'(nu_sum - table_size) : nu_sum[9:0];
+
+  assign config_pop    = !active && config_valid;
+  assign read_enable   = issue;
+  assign read_address  = IN_BITS'({x_now, half});
+  assign in_free       = {x, 2'b00};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      active         <= 1'b0;
+      in_group       <= 1'b0;
+      element        <= '0;
+      gap            <= '0;
+      previous_radix <= 3'd1;
+      half           <= 1'b0;
+      x              <= '0;
+      x_last         <= '0;
+      x_element      <= '0;
+    end else begin
+      if (gap != 0) gap <= gap - 3'd1;
+
+      if (config_pop) begin
+        radix        <= config_data[2:0];
+        top_size     <= config_data[5:3];
+        low_size     <= config_data[15:6];
+        nlow_size    <= config_data[25:16];
+        width        <= config_data[35:26];
+        high_size    <= config_data[45:36];
+        step_n       <= config_data[55:46];
+        step_top     <= config_data[65:56];
+        twiddle_on   <= LAST ? 1'b0 : config_data[66];
+        table_select <= config_data[68:67];
+        gain         <= config_data[62:46];
+        span         <= next_span;
+        x_last       <= x + 18'(next_span);
+        case (config_data[68:67])
+          2'd0:    table_size <= 11'd1024;
+          2'd1:    table_size <= 11'd729;
+          default: table_size <= 11'd125;
+        endcase
+        gap          <= previous_radix > config_data[2:0] ? previous_radix - config_data[2:0] : 3'd0;
+        active       <= 1'b1;
+        low          <= '0;
+        nlow         <= '0;
+        high         <= '0;
+        top          <= '0;
+        nu_n         <= '0;
+        nu_top       <= '0;
+        half         <= 1'b0;
+      end
+
+      if (issue) begin
+        if (group_end) begin
+          in_group <= 1'b0;
+          previous_radix <= radix;
+          if (!half) begin
+            half <= 1'b1;
+          end else begin
+            half   <= 1'b0;
+            x      <= x + 18'd1 + (block_end ? 18'(span) : 18'd0);
+            x_last <= x + 18'd1 + (block_end ? 18'(span) : 18'd0) + 18'(span);
+            low    <= low == low_size - 10'd1 ? '0 : low + 10'd1;
+            if (low == low_size - 10'd1) begin
+              if (nlow == nlow_size - 10'd1) begin
+                nlow <= '0;
+                nu_n <= '0;
+                high <= high == high_size - 10'd1 ? '0 : high + 10'd1;
+                if (high == high_size - 10'd1) begin
+                  top <= top + 3'd1;
+                  nu_top <= 10'(11'(nu_top) + 11'(step_top) >= table_size
+                                ? 11'(nu_top) + 11'(step_top) - table_size
+                                : 11'(nu_top) + 11'(step_top));
+                end
+              end else begin
+                nlow <= nlow + 10'd1;
+                nu_n <= 10'(11'(nu_n) + 11'(step_n) >= table_size
+                            ? 11'(nu_n) + 11'(step_n) - table_size
+                            : 11'(nu_n) + 11'(step_n));
+              end
+            end
+            if (frame_end) active <= 1'b0;
+          end
+        end else begin
+          in_group  <= 1'b1;
+          element   <= element_now + 3'd1;
+          x_element <= x_now + 18'(width);
+        end
+      end
+    end
+  end
+
+  // GROUP INFORMATION ALONG THE READ LATENCY
+  // Plan values that the output side needs travel with each group, because
+  // the issue side may already hold the next frame's plan.
+  typedef struct packed {
+    logic        valid;
+    logic        last;
+    logic [2:0]  element;
+    logic [2:0]  radix;
+    logic [17:0] x;
+    logic        half;
+    logic [9:0]  nu;
+    logic [19:0] written;
+    logic [9:0]  width;
+    logic [10:0] table_size;
+    logic [1:0]  table_select;
+    logic [16:0] gain;
+  } tag_t;
+
+  tag_t tag_now;
+  tag_t tag_1;
+  tag_t tag_2;
+  logic [71:0] data_2;
+
+  always_comb begin
+    tag_now         = '0;
+    tag_now.valid   = issue;
+    tag_now.last    = group_end;
+    tag_now.element = element_now;
+    tag_now.radix   = radix;
+    tag_now.x       = x;
+    tag_now.half    = half;
+    tag_now.nu      = twiddle_on ? nu : 10'd0;
+    // Every position below the next group's first one is written once this
+    // group is, because a position is written by a group at or below it.
+    tag_now.width        = width;
+    tag_now.table_size   = table_size;
+    tag_now.table_select = table_select;
+    tag_now.gain         = gain;
+    tag_now.written = half ? {x + 18'd1 + (block_end ? 18'(span) : 18'd0), 2'b00}
+                           : {x, 2'b10};
+  end
+
+  always_ff @(posedge clock) begin
+    tag_1  <= reset ? '0 : tag_now;
+    tag_2  <= reset ? '0 : tag_1;
+    data_2 <= read_data;
+  end
+
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  radix;
+    logic [17:0] x;
+    logic        half;
+    logic [9:0]  nu;
+    logic [9:0]  width;
+    logic [10:0] table_size;
+    logic [1:0]  table_select;
+    logic [16:0] gain;
+    logic [19:0] written;
+  } group_t;
+
+  group_t group_1;
+  group_t group_2;
+  group_t group_h;
+
+  // LANES, COLLECTION AND PRE-ADDITION
+  sample_t a     [2][5];
+  sample_t s1_a0 [2];
+  logic signed [19:0] s1_f1 [2][2];      // u for radix 5, a1 + a2 for radix 3, a1 otherwise
+  sample_t s1_a2 [2];
+  sample_t s1_a3 [2];
+  logic signed [19:0] s1_v  [2][2];
+  logic signed [19:0] s1_d1 [2][2];
+  logic signed [19:0] s1_e1 [2][2];
+  logic signed [19:0] s1_e2 [2][2];
+
+  logic signed [19:0] s2_f1 [2][2];
+  sample_t s2_a0 [2];
+  sample_t s2_a2 [2];
+  sample_t s2_a3 [2];
+  logic signed [35:0] s2_p  [2][2];      // 18318 v for radix 5, 28378 (a1 - a2) for radix 3
+  logic signed [35:0] s2_k1 [2][2];
+  logic signed [35:0] s2_k2 [2][2];
+  logic signed [35:0] s2_k3 [2][2];
+
+  sample_t h_a0 [2];
+  logic signed [19:0] h_f1 [2][2];
+  sample_t h_a2 [2];
+  sample_t h_a3 [2];
+  logic signed [36:0] h_p  [2][2];
+  logic signed [36:0] h_sa [2][2];
+  logic signed [36:0] h_sb [2][2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    sample_t incoming;
+    assign incoming[0] = $signed(data_2[36*lane+35 -: 18]);
+    assign incoming[1] = $signed(data_2[36*lane+17 -: 18]);
+
+    always_ff @(posedge clock) begin
+      if (tag_2.valid && !tag_2.last) a[lane][tag_2.element] <= incoming;
+    end
+
+    // the last element goes straight into the pre-addition
+    sample_t e [5];
+    always_comb begin
+      for (int m = 0; m < 5; m++) e[m] = a[lane][m];
+      e[tag_2.element] = incoming;
+    end
+
+    always_ff @(posedge clock) begin
+      if (tag_2.valid && tag_2.last) begin
+        s1_a0[lane] <= e[0];
+        s1_a2[lane] <= e[2];
+        s1_a3[lane] <= e[3];
+        for (int c = 0; c < 2; c++) begin
+          case (tag_2.radix)
+            3'd5: begin
+              s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
+              s1_v[lane][c]  <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
+            end
+            3'd3: begin
+              s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[2][c]);
+              s1_v[lane][c]  <= 20'(e[1][c]) - 20'(e[2][c]);
+            end
+            default: begin
+              s1_f1[lane][c] <= 20'(e[1][c]);
+              s1_v[lane][c]  <= '0;
+            end
+          endcase
+          s1_d1[lane][c] <= 20'(e[1][c]) - 20'(e[4][c]);
+          s1_e1[lane][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
+          s1_e2[lane][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
+        end
+      end
+    end
+
+    // CONSTANT PRODUCTS
+    always_ff @(posedge clock) begin
+      s2_a0[lane] <= s1_a0[lane];
+      s2_a2[lane] <= s1_a2[lane];
+      s2_a3[lane] <= s1_a3[lane];
+      for (int c = 0; c < 2; c++) begin
+        s2_f1[lane][c] <= s1_f1[lane][c];
+        s2_p[lane][c]  <= group_1.radix == 3'd5 ? 36'(s1_v[lane][c]) * 36'sd18318
+                                                : 36'(s1_v[lane][c]) * 36'sd28378;
+        s2_k1[lane][c] <= 36'(s1_d1[lane][c]) * 36'sd11903;
+        s2_k2[lane][c] <= 36'(s1_e1[lane][c]) * 36'sd31164;
+        s2_k3[lane][c] <= 36'(s1_e2[lane][c]) * 36'sd19261;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (group_2.valid) begin
+        h_a0[lane] <= s2_a0[lane];
+        h_a2[lane] <= s2_a2[lane];
+        h_a3[lane] <= s2_a3[lane];
+        for (int c = 0; c < 2; c++) begin
+          h_f1[lane][c] <= s2_f1[lane][c];
+          h_p[lane][c]  <= 37'(s2_p[lane][c]);
+          h_sa[lane][c] <= 37'(s2_k1[lane][c]) + 37'(s2_k3[lane][c]);
+          h_sb[lane][c] <= 37'(s2_k1[lane][c]) + 37'(s2_k2[lane][c]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    group_1 <= '0;
+    if (tag_2.valid && tag_2.last) begin
+      group_1.valid        <= 1'b1;
+      group_1.radix        <= tag_2.radix;
+      group_1.x            <= tag_2.x;
+      group_1.half         <= tag_2.half;
+      group_1.nu           <= tag_2.nu;
+      group_1.width        <= tag_2.width;
+      group_1.table_size   <= tag_2.table_size;
+      group_1.table_select <= tag_2.table_select;
+      group_1.gain         <= tag_2.gain;
+      group_1.written      <= tag_2.written;
+    end
+    group_2 <= group_1;
+    if (reset) begin
+      group_1 <= '0;
+      group_2 <= '0;
+    end
+  end
+
+  // OUTPUT SEQUENCE
+  // A group is held for radix cycles while its outputs k = 0 .. radix-1 are formed.
+  logic [2:0]  k;
+  logic        sequencing;
+  logic [17:0] x_k;
+  logic [9:0]  index_k;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sequencing <= 1'b0;
+      group_h    <= '0;
+    end else if (group_2.valid) begin
+      group_h    <= group_2;
+      sequencing <= 1'b1;
+      k          <= '0;
+      x_k        <= group_2.x;
+      index_k    <= '0;
+    end else if (sequencing) begin
+      if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
+      k       <= k + 3'd1;
+      x_k     <= x_k + 18'(group_h.width);
+      index_k <= 11'(index_k) + 11'(group_h.nu) >= group_h.table_size
+                   ? 10'(11'(index_k) + 11'(group_h.nu) - group_h.table_size)
+                   : 10'(11'(index_k) + 11'(group_h.nu));
+    end
+  end
+
+  // SUMS AT 2^17
+  typedef struct packed {
+    logic        valid;
+    logic        last;
+    logic [OUT_BITS-1:0] address;
+    logic [19:0] written;
+  } out_tag_t;
+
+  out_tag_t o1, o2, o3, o4;
+  logic signed [17:0] b      [2][2];
+  logic signed [39:0] total  [2][2];
+
+  always_ff @(posedge clock) begin
+    o1.valid   <= sequencing && !reset;
+    o1.last    <= k == group_h.radix - 3'd1;
+    o1.address <= OUT_BITS'({x_k, group_h.half});
+    o1.written <= group_h.written;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_sum
+    always_ff @(posedge clock) begin
+      for (int c = 0; c < 2; c++) begin
+        automatic int o = 1 - c;      // the other component
+        automatic logic signed [39:0] a0 = 40'(h_a0[lane][c]);
+        automatic logic signed [39:0] f1 = 40'(h_f1[lane][c]);
+        automatic logic signed [39:0] f1o = 40'(h_f1[lane][o]);
+        automatic logic signed [39:0] a2 = 40'(h_a2[lane][c]);
+        automatic logic signed [39:0] a3 = 40'(h_a3[lane][c]);
+        automatic logic signed [39:0] a3o = 40'(h_a3[lane][o]);
+        automatic logic signed [39:0] po = 40'(h_p[lane][o]);
+        automatic logic signed [39:0] p  = 40'(h_p[lane][c]);
+        automatic logic signed [39:0] sao = 40'(h_sa[lane][o]);
+        automatic logic signed [39:0] sbo = 40'(h_sb[lane][o]);
+        // sign of j for the real part (c = 0) is -1, for the imaginary part +1
+        automatic logic signed [39:0] j_f1 = c == 0 ? -f1o : f1o;
+        automatic logic signed [39:0] j_a3 = c == 0 ? -a3o : a3o;
+        case (group_h.radix)
+          3'd2: total[lane][c] <= k == 0 ? (a0 + f1) <<< 16 : (a0 - f1) <<< 16;
+          3'd3: case (k)
+                  3'd0:    total[lane][c] <= (a0 + f1) <<< 16;
+                  3'd1:    total[lane][c] <= (a0 <<< 16) - (f1 <<< 15) + (c == 0 ? -(po <<< 1) : (po <<< 1));
+                  default: total[lane][c] <= (a0 <<< 16) - (f1 <<< 15) - (c == 0 ? -(po <<< 1) : (po <<< 1));
+                endcase
+          3'd4: case (k)
+                  3'd0:    total[lane][c] <= (a0 + f1 + a2 + a3) <<< 15;
+                  3'd1:    total[lane][c] <= (a0 + j_f1 - a2 - j_a3) <<< 15;
+                  3'd2:    total[lane][c] <= (a0 - f1 + a2 - a3) <<< 15;
+                  default: total[lane][c] <= (a0 - j_f1 - a2 + j_a3) <<< 15;
+                endcase
+          3'd5: case (k)
+                  3'd0:    total[lane][c] <= (a0 + f1) <<< 15;
+                  3'd1:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) + p + (c == 0 ? -sao : sao);
+                  3'd4:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) + p - (c == 0 ? -sao : sao);
+                  3'd2:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) - p - (c == 0 ? -sbo : sbo);
+                  default: total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) - p + (c == 0 ? -sbo : sbo);
+                endcase
+          default: total[lane][c] <= a0 <<< 17;
+        endcase
+      end
+    end
+
+    // rs(total, 17) and saturation to 18 bits
+    always_ff @(posedge clock) begin
+      for (int c = 0; c < 2; c++) begin
+        automatic logic signed [39:0] rounded = (total[lane][c] + 40'sd65536) >>> 17;
+        b[lane][c] <= rounded > 40'sd131071 ? 18'sd131071 : rounded < -40'sd131072 ? -18'sd131072 : 18'(rounded);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    o2 <= reset ? '0 : o1;
+    o3 <= reset ? '0 : o2;
+    o4 <= reset ? '0 : o3;
+  end
+
+  // TWIDDLE OR GAIN
+  logic signed [17:0] cosine [2];
+  logic signed [17:0] sine   [2];
+  logic [1:0]         rom_select [2];
+  logic [9:0]         rom_index  [2];
+
+  if (!LAST) begin : g_twiddle
+    assign rom_select[0] = group_h.table_select;
+    assign rom_index[0]  = index_k;
+    assign rom_select[1] = '0;
+    assign rom_index[1]  = '0;
+    idft_twiddle_rom twiddles (
+      .clock        (clock),
+      .table_select (rom_select),
+      .index        (rom_index),
+      .cosine       (cosine),
+      .sine         (sine)
+    );
+  end else begin : g_no_twiddle
+    assign cosine = '{default: '0};
+    assign sine   = '{default: '0};
+  end
+
+  // the ROM answers two cycles after the index, as b is ready
+  logic signed [35:0] product [2][4];
+  logic [16:0]        gain_2;
+  logic [16:0]        gain_3;
+  always_ff @(posedge clock) begin
+    gain_2 <= group_h.gain;
+    gain_3 <= gain_2;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_rotate
+    logic signed [17:0] result [2];
+    always_ff @(posedge clock) begin
+      if (LAST) begin
+        product[lane][0] <= 36'(b[lane][0]) * 36'($signed({1'b0, gain_3}));
+        product[lane][1] <= 36'(b[lane][1]) * 36'($signed({1'b0, gain_3}));
+        product[lane][2] <= '0;
+        product[lane][3] <= '0;
+      end else begin
+        product[lane][0] <= b[lane][0] * cosine[0];
+        product[lane][1] <= b[lane][1] * sine[0];
+        product[lane][2] <= b[lane][0] * sine[0];
+        product[lane][3] <= b[lane][1] * cosine[0];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (LAST) begin
+        for (int c = 0; c < 2; c++) begin
+          automatic logic signed [36:0] rounded = (37'(product[lane][c]) + 37'sd32768) >>> 16;
+          result[c] <= rounded > 37'sd2047 ? 18'sd2047 : rounded < -37'sd2048 ? -18'sd2048 : 18'(rounded);
+        end
+      end else begin
+        automatic logic signed [37:0] re = 38'(product[lane][0]) - 38'(product[lane][1]);
+        automatic logic signed [37:0] im = 38'(product[lane][2]) + 38'(product[lane][3]);
+        automatic logic signed [37:0] re_r = (re + 38'sd16384) >>> 15;
+        automatic logic signed [37:0] im_r = (im + 38'sd16384) >>> 15;
+        result[0] <= re_r > 38'sd131071 ? 18'sd131071 : re_r < -38'sd131072 ? -18'sd131072 : 18'(re_r);
+        result[1] <= im_r > 38'sd131071 ? 18'sd131071 : im_r < -38'sd131072 ? -18'sd131072 : 18'(im_r);
+      end
+    end
+
+    if (LAST) begin : g_re
+      assign write_data[24*lane +: 24] = {result[0][11:0], result[1][11:0]};
+    end else begin : g_wide
+      assign write_data[36*lane +: 36] = {result[0], result[1]};
+    end
+  end
+
+  assign write_enable  = o4.valid;
+  assign write_address = o4.address;
+
+  always_ff @(posedge clock) begin
+    if (reset) out_written <= '0;
+    else if (o4.valid && o4.last) out_written <= o4.written;
+  end
+
+endmodule
