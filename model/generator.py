@@ -609,6 +609,8 @@ SLOT_BASE = 0x2F40
 
 def _builder(name, size, seed, params, pacing="compressed", **options):
     params = dict(params, size=size)
+    if size == "full":
+        pacing = "spaced"
     builder = CaseBuilder(name, name, seed, params, pacing=pacing, **options)
     # Full-size cases write every word of a bank, as the specification's host does,
     # so they do not rely on the banks reading as zero.
@@ -723,11 +725,14 @@ def case_tp_then_cp(size="ci", seed=104):
         1: _entry(transform_precoding=True, layer=0, qm=2, first_symbol=first, symbol_count=14 - first,
                   prb_start=0, prb_count=270),
     }
+    # Full size: one CB per data symbol, so that no symbol completes two CBs of a UE.
     descriptors = [] if ci else [_dmrs((2,))]
-    builder.add_slot(fill_slot(rng, SLOT_BASE, _bank(rng, entries, descriptors, e_limit=30_000)))
+    per_symbol = None if ci else {0: 13, 1: 13}
+    builder.add_slot(fill_slot(rng, SLOT_BASE, _bank(rng, entries, descriptors, per_symbol, e_limit=30_000)))
     entries = {1: _entry(two_layers=True, qm=2, first_symbol=0, symbol_count=3 if ci else 14,
                          prb_start=0, prb_count=273)}
-    builder.add_slot(fill_slot(rng, SLOT_BASE + 1, _bank(rng, entries, [_dmrs((2,))], e_limit=30_000)))
+    per_symbol = None if ci else {1: 13}
+    builder.add_slot(fill_slot(rng, SLOT_BASE + 1, _bank(rng, entries, [_dmrs((2,))], per_symbol, e_limit=30_000)))
     return builder
 
 
@@ -741,7 +746,8 @@ def case_idft_orders(size="ci", seed=105):
             common = dict(transform_precoding=True, layer=layer, first_symbol=0, symbol_count=count)
             entries[2 * layer] = _entry(qm=2, prb_start=0, prb_count=long, **common)
             entries[2 * layer + 1] = _entry(qm=2, prb_start=long, prb_count=short, **common)
-        builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, e_limit=20_000)))
+        per_symbol = None if size == "ci" else {ue: count for ue in entries}
+        builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, cb_counts=per_symbol, e_limit=20_000)))
     return builder
 
 
@@ -775,13 +781,16 @@ def case_dmrs2_256qam(size="ci", seed=107):
     slots = [(13, 1), (0, 3)] if ci else [(0, 14), (0, 14), (0, 14)]
     for n, (first, length) in enumerate(slots):
         entries = {}
-        sizes = split_prbs(rng, 273, 4)
+        # Full size: one UE with one CB per data symbol, the specification's example
+        # of a full-load 256-QAM slot inside the envelope.
+        sizes = split_prbs(rng, 273, 4) if ci else [273]
         start = 0
         for ue, prbs in enumerate(sizes):
             entries[ue] = _entry(two_layers=True, qm=8, first_symbol=first, symbol_count=length,
                                  prb_start=start, prb_count=prbs)
             start += prbs
-        builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, [_dmrs((2,))], e_limit=10_000)))
+        per_symbol = None if ci else {0: 13}
+        builder.add_slot(fill_slot(rng, SLOT_BASE + n, _bank(rng, entries, [_dmrs((2,))], per_symbol, e_limit=10_000)))
     return builder
 
 
@@ -931,20 +940,27 @@ def case_alloc_mismatch(size="ci", seed=115):
 def case_full_rate_200(size="full", seed=200, slot_count=200):
     builder = _builder("full_rate_200", size, seed, {"slots": slot_count}, pacing="spaced")
     rng = builder.rng
+    previous = None
     for n in range(slot_count):
-        for attempt in range(8):
+        number = (SLOT_BASE + n) & 0xFFFF
+        for attempt in range(12):
+            # Transform precoding is dropped after four attempts, because its class B
+            # backlog is the rule that a random slot breaks most often.
             spec = SlotSpec(prbs=273, first_symbol=0, last_symbol=13, ues=int(rng.integers(1, 17)),
-                            qms=(2, 4, 6, 8), tp_qms=(1, 2, 4), dmrs_symbols=((2,), (2, 11), (2, 7, 11))[n % 3],
-                            e_limit=12_000 >> min(attempt, 3), time_split=0.3, reserved=0.2)
-            bank = random_bank(rng, spec)
-            plan = fill_slot(rng, (SLOT_BASE + n) & 0xFFFF, bank)
-            result = run_plans([plan])
-            if not chain.envelope_violations(result, {plan.number: 0}) and \
+                            qms=(2, 4, 6, 8), tp_qms=(1, 2), dmrs_symbols=((2,), (2, 11), (2, 7, 11))[n % 3],
+                            modes=SlotSpec.modes if attempt < 4 else ("two", "pair", "single"),
+                            e_limit=12_000 >> min(attempt // 2, 3), time_split=0.3, reserved=0.2)
+            plan = fill_slot(rng, number, random_bank(rng, spec))
+            plans = [previous, plan] if previous is not None else [plan]
+            result = run_plans(plans)
+            order = {item.number: position for position, item in enumerate(plans)}
+            if not chain.envelope_violations(result, order) and \
                     chain.open_pages_at_full_e(result) <= chain.OPEN_PAGE_LIMIT:
                 break
         else:
-            builder.notes.append(f"slot {plan.number} stays outside the envelope after 8 attempts")
+            builder.notes.append(f"slot {number} stays outside the envelope after 12 attempts")
         builder.add_slot(plan)
+        previous = plan
     return builder
 
 
