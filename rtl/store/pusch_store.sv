@@ -4,7 +4,7 @@ module pusch_store
   import store_pkg::*;
 #(
   parameter int LLR_FIFO_LOG2 = 10,
-  parameter int QUEUE_LOG2    = 5
+  parameter int QUEUE_LOG2    = 6
 ) (
   // CORE
   input  logic                   clk_core,

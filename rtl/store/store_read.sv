@@ -447,6 +447,13 @@ module store_read
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!group_reset && item_write && fifo_write - fifo_read == (FIFO_LOG2 + 1)'(FIFO_DEPTH) && !pop)
+      $error("store_read: output FIFO overflow");
+  end
+`endif
+
   always_comb begin
     cb_valid   = !group_reset && !fifo_empty && head.is_header;
     cb_header  = cb_header_t'(head.payload[$bits(cb_header_t)-1:0]);

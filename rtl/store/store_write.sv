@@ -181,13 +181,14 @@ module store_write
   page_t [1:0]          flush_page;
   logic [1:0][4:0]      flush_word;
   logic [SLOTS-1:0][LANE_BITS-1:0] staged;
-  logic [1:0][SLOTS-1:0][LANE_BITS-1:0] flush_slots;
+  logic [SLOTS-1:0][LANE_BITS-1:0] tile_slots;   // tile open at the entry's start
   logic                 data_push;
   completion_t          data_entry;
   logic                 event_valid;
   error_t               event_code;
   logic [1:0]           extra_count;
   logic                 tile_index;
+  logic                 two_flushes;
   logic                 cb_end;
   logic                 close;
   logic                 closed_x;
@@ -239,6 +240,7 @@ module store_write
     event_code    = ERR_NONE;
     extra_count   = '0;
     tile_index    = 1'b0;
+    two_flushes   = 1'b0;
     cb_end        = 1'b0;
     close         = 1'b0;
     nl_qm         = '0;
@@ -303,6 +305,7 @@ module store_write
             close       = cb_end || work.tile_slot == 3'd6;
 
             if (close && !work.tile_half && work.tile_word == '0) begin
+              if (alloc) two_flushes = 1'b1;
               if (!page_available || alloc) begin
                 fail = 1'b1;
               end else begin
@@ -320,6 +323,7 @@ module store_write
             if (fail) begin
               re_used[n] = 1'b0;
             end else begin
+              if (close && flush_now[work.tile_half]) two_flushes = 1'b1;
               if (close) begin
                 re_close[n]                  = 1'b1;
                 flush_now[work.tile_half]    = 1'b1;
@@ -402,13 +406,11 @@ module store_write
     closed_y = re_close[1] && re_tile[1];
     for (int n = 0; n < 2; n++) re_stage[n] = re_used[n] && !(re_tile[n] ? closed_y : closed_x);
 
-    for (int half = 0; half < 2; half++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        flush_slots[half][slot] = staged[slot];
-        for (int n = 0; n < 2; n++)
-          if (re_used[n] && re_tile[n] == flush_tile[half] && re_slot[n] == 3'(slot))
-            flush_slots[half][slot] = re_lanes[n];
-      end
+    // A second tile closed in the same cycle holds only RE 1, in place 0.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tile_slots[slot] = staged[slot];
+      for (int n = 0; n < 2; n++)
+        if (re_used[n] && !re_tile[n] && re_slot[n] == 3'(slot)) tile_slots[slot] = re_lanes[n];
     end
   end
 
@@ -436,6 +438,14 @@ module store_write
       context_sweep[s1_context] <= work_fields;
     end
   end
+
+`ifndef SYNTHESIS
+  // One entry takes at most one page and closes at most one tile per half,
+  // which holds while every CB has at least two REs.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && two_flushes) $error("store_write: two pages or two tiles of one half in one cycle");
+  end
+`endif
 
   // ABORT SWEEP
   // The sweep sends the aborts of doomed contexts from its own copy of the
@@ -624,7 +634,9 @@ module store_write
   page_t [1:0]                          flush_page_q;
   logic [1:0][4:0]                      flush_word_q;
   logic [3:0]                           flush_qm_q;
-  logic [1:0][SLOTS-1:0][LANE_BITS-1:0] flush_slots_q;
+  logic [1:0]                           flush_second_q;
+  logic [SLOTS-1:0][LANE_BITS-1:0]      tile_slots_q;
+  logic [LANE_BITS-1:0]                 second_lanes_q;
 
   always_ff @(posedge clock) begin
     if (group_reset) flush_valid_q <= '0;
@@ -632,7 +644,9 @@ module store_write
     flush_page_q  <= flush_page;
     flush_word_q  <= flush_word;
     flush_qm_q    <= work.qm;
-    flush_slots_q <= flush_slots;
+    flush_second_q <= flush_now & flush_tile;
+    tile_slots_q   <= tile_slots;
+    second_lanes_q <= re_lanes[1];
   end
 
   always_comb begin
@@ -645,7 +659,8 @@ module store_write
         write_enable[half][bank] = flush_valid_q[half] && (4'(row) < flush_qm_q);
         write_line[half][bank]   = {flush_page_q[half], line};
         for (int slot = 0; slot < SLOTS; slot++)
-          write_data[half][bank][5*slot +: 5] = flush_slots_q[half][slot][5*bank +: 5];
+          write_data[half][bank][5*slot +: 5] = tile_slots_q[slot][5*bank +: 5];
+        if (flush_second_q[half]) write_data[half][bank][4:0] = second_lanes_q[5*bank +: 5];
       end
     end
   end
