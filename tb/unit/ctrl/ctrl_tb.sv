@@ -296,16 +296,18 @@ module ctrl_tb;
   // UNKNOWN OUTPUTS
   // Only the four-state run can see an X. Outputs are checked from the first
   // release of ctrl_reset on.
-  bit released = 1'b0;
+  bit           released = 1'b0;
+  logic [138:0] outputs;
+
+  assign outputs = {irq_n, spi_miso, throttle_pin, ctrl_reset, rx_reset, walk_reset, core_reset, tx_reset,
+                    walk_hard_reset, tx_hard_reset, control_enable, rx_delay, throttle_high, throttle_low,
+                    timebase_gray, table_write_enable, commit_valid, store_peak_clear};
 
   always @(posedge clk_ctrl) begin
     if (reset_n_pin && !ctrl_reset) released <= 1'b1;
-    if (released && $isunknown({irq_n, spi_miso, throttle_pin, ctrl_reset, rx_reset, walk_reset, core_reset,
-                                tx_reset, walk_hard_reset, tx_hard_reset, control_enable, rx_delay,
-                                throttle_high, throttle_low, timebase_gray, table_write_enable,
-                                commit_valid, store_peak_clear})) begin
+    if (released && $isunknown(outputs)) begin
       errors++;
-      $display("ERROR %0t: an output is unknown after reset", $realtime);
+      $display("ERROR %0t: an output is unknown after reset (%b)", $realtime, outputs);
     end
   end
 
