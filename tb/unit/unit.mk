@@ -19,11 +19,11 @@ unit-demapper: $(UNIT_BUILD)/demapper/obj/demapper_tb
 	grep -q "^demapper_tb: PASS" $(UNIT_BUILD)/demapper/full.log
 
 # IDFT
-IDFT_RTL := rtl/pusch_pkg.sv rtl/idft/pusch_tp_path.sv
+IDFT_RTL := rtl/pusch_pkg.sv rtl/idft/idft_tables.sv rtl/idft/pusch_tp_path.sv
 
 $(UNIT_BUILD)/idft/obj/idft_tb: tb/unit/idft/idft_tb.sv $(IDFT_RTL) $(wildcard rtl/idft/*.sv rtl/idft/*.svh rtl/common/*.sv)
 	mkdir -p $(UNIT_BUILD)/idft
-	$(UNIT_VERILATOR) -Irtl/idft -yrtl/idft -yrtl/common -Mdir $(UNIT_BUILD)/idft/obj -o idft_tb \
+	$(UNIT_VERILATOR) -Irtl/idft -y rtl/idft -y rtl/common -Mdir $(UNIT_BUILD)/idft/obj -o idft_tb \
 	  --top-module idft_tb $(IDFT_RTL) tb/unit/idft/idft_tb.sv
 
 unit-idft: $(UNIT_BUILD)/idft/obj/idft_tb

@@ -9,7 +9,9 @@ module idft_tb;
   logic          in_valid = 1'b0;
   walk_entry_t   in_entry = '0;
   logic          out_valid;
+  logic          out_ready = 1'b1;
   symbol_entry_t out_entry;
+  logic          overflow;
 
   always #4 clock = ~clock;
 
@@ -19,7 +21,9 @@ module idft_tb;
     .in_valid (in_valid),
     .in_entry (in_entry),
     .out_valid(out_valid),
-    .out_entry(out_entry)
+    .out_ready(out_ready),
+    .out_entry(out_entry),
+    .overflow (overflow)
   );
 
   // FILES
@@ -121,6 +125,7 @@ module idft_tb;
   // The output is compared sample by sample and token by token, so the packing
   // of samples into entries after PTRS removal is free.
   int received = 0;
+  int position = 0;
   int passed = 0;
   int failed = 0;
   int samples = 0;
@@ -128,14 +133,25 @@ module idft_tb;
 
   task automatic report(input string what, input item_t got, input item_t want);
     failed++;
-    if (failed <= 10)
+    if (failed <= 20)
       $display("idft_tb: cycle %0d %s %0d got %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d want %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d",
                cycle, what, received, got[1], got[2], got[3], got[4], got[5], got[7], got[10], got[11],
                want[1], want[2], want[3], want[4], want[5], want[7], want[10], want[11]);
   endtask
 
+  // INPUT NEVER REFUSED
+  int overflows = 0;
+
   always @(posedge clock) begin
-    if (!reset && out_valid) begin
+    if (!reset && overflow) begin
+      overflows++;
+      failed++;
+      if (overflows <= 10) $display("idft_tb: cycle %0d overflow, an input was lost", cycle);
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!reset && out_valid && out_ready) begin
       item_t got;
       item_t want;
       int    count;
@@ -162,11 +178,19 @@ module idft_tb;
         got[10] = n == 0 ? int'(out_entry.slot_start) : 0;
         got[11] = out_entry.token ? int'(out_entry.good) : 0;
         got[12] = out_entry.token ? int'(out_entry.timestamp) : 0;
-        if (received >= expected.size()) begin
+        // Resynchronise on tokens, so an error stays inside its own frame.
+        if (got[0] == 1)
+          while (position < expected.size() && expected[position][0] == 0) begin
+            report("missing sample", got, expected[position]);
+            position++;
+          end
+        if (position >= expected.size()) begin
           $display("idft_tb: cycle %0d output beyond the %0d expected items", cycle, expected.size());
           failed++;
+        end else if (got[0] == 0 && expected[position][0] == 1) begin
+          report("extra sample", got, expected[position]);
         end else begin
-          want = expected[received];
+          want = expected[position];
           // qm and llr_scale of a token are not checked
           if (want[0] == 1) begin
             want[8] = 0;
@@ -176,6 +200,7 @@ module idft_tb;
           else report(want[0] ? "token" : "sample", got, want);
           if (want[0] != 0) tokens++;
           else samples++;
+          position++;
         end
         received++;
       end
@@ -183,21 +208,20 @@ module idft_tb;
   end
 
   // END OF RUN
-  // The path has no ready and its input is never stalled, so an input that is
-  // dropped shows up as a missing or wrong output here.
   initial begin
     int idle = 0;
     wait (driving_done);
-    while (received < expected.size() && idle < DRAIN_CYCLES) begin
+    while (position < expected.size() && idle < DRAIN_CYCLES) begin
       @(posedge clock);
-      idle = out_valid ? 0 : idle + 1;
+      idle = out_valid && out_ready ? 0 : idle + 1;
     end
     repeat (100) @(posedge clock);
-    if (received < expected.size()) begin
-      $display("idft_tb: %0d expected items never came out", expected.size() - received);
-      failed += expected.size() - received;
+    if (position < expected.size()) begin
+      $display("idft_tb: %0d expected items never came out", expected.size() - position);
+      failed += expected.size() - position;
     end
-    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked", sent, samples, tokens);
+    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked, %0d overflows", sent, samples,
+             tokens, overflows);
     $display("idft_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "idft_tb: FAIL");
     $display("idft_tb: PASS");
