@@ -48,18 +48,15 @@ module store_write
 );
 
   typedef struct packed {
-    logic [15:0] slot;
     logic [3:0]  qm;
     logic        two_layers;
     logic [7:0]  cb_count;
     logic [7:0]  cb_short_count;
     logic [17:0] e_short;
-    logic [17:0] e_long;
     logic [3:0]  last_symbol;
     logic [7:0]  cb_open;        // CBs complete, index of the open CB
     logic [7:0]  cb_release;     // first CB not yet released
-    logic [17:0] llr_count;      // LLRs of the open CB so far
-    logic [17:0] e_open;
+    logic [17:0] llr_left;       // LLRs still to come in the open CB
     logic [2:0]  tile_slot;
     logic        tile_half;
     logic [4:0]  tile_word;      // first word of the tile in its half-page
@@ -68,7 +65,6 @@ module store_write
     page_t       open_first;
     page_t       pending_first;  // first page of CB cb_release
     logic        extra;
-    timestamp_t  timestamp;
   } context_t;
 
   function automatic logic [LANE_BITS-1:0] rotate_lanes(input logic [7:0][4:0] llr, input logic [2:0] shift);
@@ -189,6 +185,10 @@ module store_write
   logic [1:0]           extra_count;
   logic                 tile_index;
   logic                 two_flushes;
+  logic                 ended;
+  logic                 used_before;
+  logic                 left_is_one;
+  logic                 left_is_two;
   logic                 cb_end;
   logic                 close;
   logic                 closed_x;
@@ -241,6 +241,10 @@ module store_write
     extra_count   = '0;
     tile_index    = 1'b0;
     two_flushes   = 1'b0;
+    ended         = 1'b0;
+    used_before   = 1'b0;
+    left_is_one   = 1'b0;
+    left_is_two   = 1'b0;
     cb_end        = 1'b0;
     close         = 1'b0;
     nl_qm         = '0;
@@ -258,15 +262,13 @@ module store_write
         end else begin
           nl_qm               = 18'(config_data.qm) << config_data.two_layers;
           work                = '0;
-          work.slot           = config_data.slot;
           work.qm             = config_data.qm;
           work.two_layers     = config_data.two_layers;
           work.cb_count       = config_data.cb_count;
           work.cb_short_count = config_data.cb_short_count;
           work.e_short        = config_data.e_short;
-          work.e_long         = config_data.e_short + nl_qm;
           work.last_symbol    = config_data.last_symbol;
-          work.e_open         = (config_data.cb_short_count != '0) ? config_data.e_short
+          work.llr_left       = (config_data.cb_short_count != '0) ? config_data.e_short
                                                                    : config_data.e_short + nl_qm;
           write_context       = 1'b1;
           start_live          = 1'b1;
@@ -290,7 +292,12 @@ module store_write
     end
 
     // DATA REs
+    // The CB-end tests compare the LLRs left at the entry's start with Qm and
+    // 2 Qm, so the two REs do not chain an adder.
+    left_is_one = work.llr_left == 18'(work.qm);
+    left_is_two = work.llr_left == 18'(work.qm) << 1;
     if (accept) begin
+      if (!start_live) nl_qm = 18'(work.qm) << work.two_layers;
       for (int n = 0; n < 2; n++) begin
         if (s1.valid[n] && !fail) begin
           if (work.cb_open == work.cb_count) begin
@@ -301,7 +308,8 @@ module store_write
             re_tile[n]  = tile_index;
             re_slot[n]  = work.tile_slot;
             re_lanes[n] = rotate_lanes(s1.llr[n], work.tile_word[2:0]);
-            cb_end      = work.llr_count + 18'(work.qm) == work.e_open;
+            cb_end      = !ended && (used_before ? left_is_two : left_is_one);
+            used_before = 1'b1;
             close       = cb_end || work.tile_slot == 3'd6;
 
             if (close && !work.tile_half && work.tile_word == '0) begin
@@ -337,13 +345,13 @@ module store_write
                 if (work.cb_open == work.cb_release) work.pending_first = work.open_first;
                 work.cb_open    = work.cb_open + 1'b1;
                 work.open_paged = 1'b0;
-                work.llr_count  = '0;
-                work.e_open     = (work.cb_open < work.cb_short_count) ? work.e_short : work.e_long;
+                work.llr_left   = (work.cb_open < work.cb_short_count) ? work.e_short : work.e_short + nl_qm;
+                ended           = 1'b1;
                 work.tile_slot  = '0;
                 work.tile_half  = 1'b0;
                 work.tile_word  = '0;
               end else begin
-                work.llr_count = work.llr_count + 18'(work.qm);
+                work.llr_left = work.llr_left - 18'(work.qm);
                 if (close) begin
                   work.tile_slot = '0;
                   if (!work.tile_half) begin
@@ -371,7 +379,6 @@ module store_write
       // VERDICT
       if (s1.token && s1.good && !fail) begin
         if (s1.symbol == work.last_symbol) begin
-          work.timestamp = s1.timestamp;
           doom_one       = 1'b1;
           doom_release   = 1'b1;
           if (work.cb_open != work.cb_count || work.extra) begin
@@ -385,7 +392,7 @@ module store_write
             event_code  = ERR_STORE_FULL;
           end else begin
             data_push                 = 1'b1;
-            data_entry.slot           = work.slot;
+            data_entry.slot           = parity_slot[s1.parity];
             data_entry.ue             = s1.ue;
             data_entry.qm             = work.qm;
             data_entry.two_layers     = work.two_layers;
@@ -417,7 +424,7 @@ module store_write
   sweep_t work_fields;
 
   always_comb begin
-    work_fields.slot           = work.slot;
+    work_fields.slot           = start_live ? config_data.slot : parity_slot[s1.parity];
     work_fields.qm             = work.qm;
     work_fields.two_layers     = work.two_layers;
     work_fields.cb_count       = work.cb_count;
@@ -429,7 +436,7 @@ module store_write
     work_fields.page           = work.page;
     work_fields.open_first     = work.open_first;
     work_fields.pending_first  = work.pending_first;
-    work_fields.timestamp      = work.timestamp;
+    work_fields.timestamp      = s1.timestamp;
   end
 
   always_ff @(posedge clock) begin
@@ -675,7 +682,7 @@ module store_write
       extra_res   <= extra_count;
     end
     error_code   <= event_code;
-    error_slot   <= (start_live || !live[s1_context]) ? config_data.slot : context_read.slot;
+    error_slot   <= (start_live || !live[s1_context]) ? config_data.slot : parity_slot[s1.parity];
     error_symbol <= s1.symbol;
     error_ue     <= s1.ue;
   end
