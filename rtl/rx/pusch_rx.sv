@@ -37,7 +37,7 @@ module pusch_rx
   localparam int FIFO_DEPTH   = 1 << FIFO_DEPTH_LOG2;
   localparam int LOCK_COUNT   = 8;    // identical idle nibbles before a lane locks
   localparam int SKEW_SPAN    = 6;    // latest minus earliest lane sync, in words
-  localparam int DESKEW_DELAY = SKEW_SPAN + 2;
+  localparam int DESKEW_DELAY = SKEW_SPAN + 3;
   localparam int LANE_QUORUM  = 6;    // lanes in a failed window that make it a real frame
 
   typedef enum logic [2:0] {
@@ -112,10 +112,12 @@ module pusch_rx
   // =========================================================================
   // Every lane is delayed by DESKEW_DELAY minus its arrival offset in the
   // window, so all lanes show sync word 1 in the same cycle, DESKEW_DELAY
-  // cycles after the first lane saw it. The window closes SKEW_SPAN cycles
-  // after it opens and is judged in the next cycle.
+  // cycles after the first lane saw it. The sync flags are registered, the
+  // window closes SKEW_SPAN cycles after it opens and is judged in the next
+  // cycle.
   logic [RX_LANES-1:0]                     lane_enable;   // from the parser, registered
   logic [RX_LANES-1:0]                     lane_sync;
+  logic [RX_LANES-1:0]                     lane_synced;   // lane_sync a cycle later
   logic [RX_LANES-1:0][3:0]                delay_line [DESKEW_DELAY];
   logic [RX_LANES-1:0][3:0]                tap;
   logic [RX_LANES-1:0][2:0]                arrival;
@@ -144,22 +146,23 @@ module pusch_rx
   end
 
   always_ff @(posedge clk_rx) begin
+    lane_synced        <= rx_reset ? '0 : lane_sync;
     window_done        <= 1'b0;
     start_pending      <= 1'b0;
     align_fail_pending <= 1'b0;
     unlock             <= '0;
 
     if (!window_open) begin
-      if (|lane_sync) begin
+      if (|lane_synced) begin
         window_open  <= 1'b1;
         window_count <= 3'd1;
-        arrived      <= lane_sync;
+        arrived      <= lane_synced;
         for (int lane = 0; lane < RX_LANES; lane++) arrival[lane] <= '0;
       end
     end else begin
       window_count <= window_count + 1'b1;
       for (int lane = 0; lane < RX_LANES; lane++) begin
-        if (lane_sync[lane] && !arrived[lane]) begin
+        if (lane_synced[lane] && !arrived[lane]) begin
           arrived[lane] <= 1'b1;
           arrival[lane] <= window_count;
         end
@@ -220,7 +223,7 @@ module pusch_rx
   logic [4:0]    prb_items;        // 13 or 26
   logic [12:0]   frame_items;
   logic          payload_last;     // this word completes the last item
-  logic [2:0]    payload_within;   // payload ends within 1, 2 or 3 words
+  logic [3:0]    payload_within;   // payload ends within 1, 2, 3 or 4 words
 
   function automatic logic [1:0] phase_items(logic [2:0] value);
     return value == 3'd0 ? 2'd1 : 2'd2;
@@ -240,11 +243,12 @@ module pusch_rx
   // reaches the parser tap + 1 cycles after it arrives, and its next sync
   // word 1 comes at least 6 words after its trailer word 1. The enable is
   // registered, so it looks one more word ahead: the payload words left
-  // (1, 2 or 3) follow from the items left and the gearbox phase.
+  // (1 to 4) follow from the items left and the gearbox phase.
   always_comb begin
     payload_within[0] = items_left <= 13'(phase_items(phase));
     payload_within[1] = items_left <= ((phase == 3'd0 || phase == 3'd5) ? 13'd3 : 13'd4);
     payload_within[2] = items_left <= ((phase == 3'd0 || phase >= 3'd4) ? 13'd5 : 13'd6);
+    payload_within[3] = items_left <= ((phase == 3'd1 || phase == 3'd2) ? 13'd8 : 13'd7);
   end
 
   always_ff @(posedge clk_rx) begin
@@ -255,7 +259,8 @@ module pusch_rx
         TRAILER0: lane_enable[lane] <= 1'b1;
         PAYLOAD:  lane_enable[lane] <= (payload_within[0] && tap[lane] >= 4'd3)
                                     || (payload_within[1] && tap[lane] >= 4'd4)
-                                    || (payload_within[2] && tap[lane] >= 4'd5);
+                                    || (payload_within[2] && tap[lane] >= 4'd5)
+                                    || (payload_within[3] && tap[lane] >= 4'd6);
         default:  lane_enable[lane] <= 1'b0;
       endcase
     end

@@ -135,7 +135,7 @@ module pusch_tx
   logic                   abort_pending;   // own abort frame for frame_header
   logic                   discarding;      // dropping the rest of a cut CB's words
   logic [17:0]            llrs_left;
-  logic                   llrs_within_word;
+  logic                   llrs_within_word; // llrs_left is 14 or less
   logic                   frame_go;
 
   logic [TX_WORD_BITS-1:0] emit_word;
@@ -153,7 +153,7 @@ module pusch_tx
   always_comb begin
     logic [69:0] mask;
     for (int field = 0; field < LLRS_PER_WORD; field++)
-      mask[5*field +: 5] = (llrs_left > 18'(field)) ? 5'h1F : 5'h00;
+      mask[5*field +: 5] = (!llrs_within_word || llrs_left[3:0] > 4'(field)) ? 5'h1F : 5'h00;
 
     pop            = 1'b0;
     emit_word      = IDLE_WORD;
@@ -214,8 +214,9 @@ module pusch_tx
             // wait for the store's abort header.
             discarding <= 1'b1;
           end else begin
-            frame_header <= next_header;
-            llrs_left    <= next_header.e;
+            frame_header     <= next_header;
+            llrs_left        <= next_header.e;
+            llrs_within_word <= next_header.e <= 18'(LLRS_PER_WORD);
             state        <= SYNC0;
           end
         end
@@ -230,7 +231,8 @@ module pusch_tx
       end
 
       PAYLOAD: begin
-        llrs_left <= llrs_left - 18'(LLRS_PER_WORD);
+        llrs_left        <= llrs_left - 18'(LLRS_PER_WORD);
+        llrs_within_word <= llrs_left <= 18'(2 * LLRS_PER_WORD);
         if (!head_valid || head.cut || head.last != llrs_within_word) begin
           // Cut at this word boundary
           state         <= IDLE;
@@ -258,7 +260,6 @@ module pusch_tx
     end
   end
 
-  assign llrs_within_word = llrs_left <= 18'(LLRS_PER_WORD);
 
   // =========================================================================
   // CRC AND OUTPUT PIPELINE
