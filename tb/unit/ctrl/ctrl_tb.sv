@@ -311,6 +311,18 @@ module ctrl_tb;
     end
   end
 
+  // TURNAROUND MARGIN
+  // Time from read_word_ready to the SCK edge that loads the word, least
+  // over the run (the RTL asserts that it is never negative).
+  realtime ready_time = 0;
+  realtime least_margin = 1.0e9;
+
+  always @(posedge dut.read_word_ready) ready_time = $realtime;
+
+  always @(negedge spi_sck) begin
+    if (dut.spi.load_next && $realtime - ready_time < least_margin) least_margin = $realtime - ready_time;
+  end
+
   // TESTS
   logic [31:0] word;
   logic [31:0] ignored;
@@ -542,6 +554,7 @@ module ctrl_tb;
     expect_register("STICKY after TX PLL lock loss", STICKY, 32'h0000_0003);
     expect_register("PLL lock losses after TX", COUNTERS + 24'h1C, 32'd2);
 
+    $display("unit-ctrl: read word ready %0.1f ns or more before its load", least_margin);
     if (errors == 0) $display("unit-ctrl: PASS (%0d checks)", checks);
     else             $display("unit-ctrl: FAIL (%0d of %0d checks)", errors, checks);
     $finish;
