@@ -65,17 +65,31 @@ def prepare(case, folder):
 Run = collections.namedtuple("Run", "name case plusargs expect_pass")
 
 # Reset tests on reset_base: each domain alone by CONTROL, each PLL lock alone,
-# and the reference stopped. rx and core go in the middle of the input stream,
-# walk, tx and the tx PLL while a CB is on the output link.
+# and the reference stopped. Word triggers strike in the middle of the second
+# slot's input, frame triggers while a CB of that slot is on the output link.
 RESET_TESTS = [
-    ("reset_rx", ["+reset_kind=rx", "+reset_word=7000"]),
-    ("reset_walk", ["+reset_kind=walk", "+reset_frame=6"]),
-    ("reset_core", ["+reset_kind=core", "+reset_word=7000"]),
-    ("reset_tx", ["+reset_kind=tx", "+reset_frame=6"]),
-    ("lock_core_pll", ["+reset_kind=core_pll", "+reset_word=7000"]),
-    ("lock_tx_pll", ["+reset_kind=tx_pll", "+reset_frame=6"]),
-    ("lock_both_ref_stopped", ["+reset_kind=ref", "+reset_word=7000", "+reset_hold_ns=2000"]),
+    ("reset_rx", "rx", "word"),
+    ("reset_walk", "walk", "frame"),
+    ("reset_core", "core", "word"),
+    ("reset_tx", "tx", "frame"),
+    ("lock_core_pll", "core_pll", "word"),
+    ("lock_tx_pll", "tx_pll", "frame"),
+    ("lock_both_ref_stopped", "ref", "word"),
 ]
+
+
+def reset_plusargs(base, kind, trigger):
+    manifest = json.loads((base / "manifest.json").read_text())
+    slots = manifest["slots"]
+    plusargs = [f"+reset_kind={kind}", "+relaxed", f"+recover_slot={slots[-1]}"]
+    if trigger == "word":
+        plusargs.append(f"+reset_word={manifest['slot_middle_words'][1]}")
+    else:
+        first_slot = sum(1 for frame in chain.read_expected_frames(base / "expected_frames.txt")
+                         if frame.slot == slots[0])
+        plusargs.append(f"+reset_frame={first_slot + 1}")
+    return plusargs
+
 
 # Faults that the stand-in core plants, each of which the testbench must report
 SELFTEST_FAULTS = {
@@ -95,7 +109,8 @@ def run_one(command, run, out, wall_limit, coverage=False):
         manifest, frames = prepare(run.case, folder / "prep")
     except CaseError as error:
         return run, False, f"input files: {error}", 0.0
-    plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}"] + list(run.plusargs)
+    plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}", f"+received={folder / 'received_frames.txt'}"]
+    plusargs += list(run.plusargs)
     if manifest.get("pacing") == "spaced":
         plusargs.append("+spaced")
     if coverage:
@@ -238,20 +253,25 @@ def main(argv=None):
                  for number, text in SELFTEST_FAULTS.items()]
         return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall) else 1
 
-    folders = case_folders(ROOT / arguments.cases, arguments.names)
-    if arguments.names and len(folders) != len(arguments.names):
+    reset_names = {name for name, _, _ in RESET_TESTS}
+    case_names = [name for name in arguments.names if name not in reset_names]
+    folders = case_folders(ROOT / arguments.cases, case_names)
+    if arguments.names and not case_names:
+        folders = []
+    elif case_names and len(folders) != len(case_names):
         found = {path.name for path in folders}
-        print(f"run_cases: no case folder for {sorted(set(arguments.names) - found)}")
+        print(f"run_cases: no case folder for {sorted(set(case_names) - found)}")
         return 1
-    if not folders:
+    if not folders and not (arguments.mode == "ci" and arguments.names):
         print(f"run_cases: no case folders under {arguments.cases}")
         return 1
     runs = [Run(path.name, path, extra, True) for path in folders]
     if arguments.mode == "ci" and not arguments.no_resets:
         base = ROOT / arguments.cases / "reset_base"
-        slots = json.loads((base / "manifest.json").read_text())["slots"]
-        for name, plusargs in RESET_TESTS:
-            runs.append(Run(name, base, extra + plusargs + ["+relaxed", f"+recover_slot={slots[-1]}"], True))
+        for name, kind, trigger in RESET_TESTS:
+            if arguments.names and name not in arguments.names:
+                continue
+            runs.append(Run(name, base, extra + reset_plusargs(base, kind, trigger), True))
     return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall, arguments.coverage) else 1
 
 

@@ -23,11 +23,29 @@ def case_smoke_qpsk(seed=301):
 
 
 # Five small slots, so that a reset in the second slot leaves slots whose
-# tables are written after the reset has ended.
+# tables are written after the reset has ended. The idle gap after each slot
+# absorbs the SPI time of a reset test, which would otherwise push a later
+# commit past the first frame of its slot.
+SLOT_GAP_WORDS = 8000
+
+
 def case_reset_base(seed=302):
-    builder = _builder("reset_base", "ci", seed, {})
+    builder = _builder("reset_base", "ci", seed, {"slot_gap_words": SLOT_GAP_WORDS})
     _small_slots(builder, 5, symbols=4, ues=3, e_limit=2500, prbs=32)
+    for plan in builder.slots:
+        plan.frames[-1].gap_after = SLOT_GAP_WORDS
     return builder
+
+
+def slot_middles(builder):
+    """rx word index in the middle of each slot's middle frame, where a reset test strikes."""
+    middles = []
+    for plan in builder.slots:
+        frames = [frame for frame in builder.writer.frames if frame.header.slot == plan.number & 0xFFFF]
+        if frames:
+            frame = frames[len(frames) // 2]
+            middles.append((frame.start + frame.end) // 2)
+    return middles
 
 
 CASES = {"smoke_qpsk": case_smoke_qpsk, "reset_base": case_reset_base}
@@ -53,6 +71,7 @@ def main(argv=None):
         manifest = json.loads(manifest_path.read_text())
         manifest["generated_by"] = "tb/top/gen_cases.py with the model's generator, do not edit; " \
                                    "rerun the command from the repository root"
+        manifest["slot_middle_words"] = slot_middles(builder)
         manifest_path.write_text(json.dumps(manifest, indent=2) + "\n")
         aborts = sum(1 for record in result.outputs if record.frame.abort)
         print(f"{folder}: {len(builder.writer.words())} rx words, {len(result.outputs)} output frames, "

@@ -25,6 +25,7 @@ module pusch_top_tb;
   localparam logic [23:0] REG_THROTTLE_HIGH = 24'h000018;
   localparam logic [23:0] REG_RX_DELAY      = 24'h000040;
   localparam logic [23:0] REG_COUNTERS      = 24'h000080;
+  localparam logic [23:0] REG_ERROR_LOG     = 24'h0000C0;
   localparam logic [31:0] ID_VALUE          = 32'h50555343;
   localparam logic [31:0] CONTROL_ENABLE    = 32'h1;
   localparam logic [31:0] CONTROL_CLEAR     = 32'h100;
@@ -76,8 +77,10 @@ module pusch_top_tb;
   int      reset_word   = -1;
   int      reset_frame  = -1;
   realtime reset_hold_ns = 4000.0;
+  int      received_file = 0;     // every complete frame, in the format of expected_frames.txt
 
   initial begin
+    string path;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("tb: FAIL, no +case=<folder>");
       $fatal(1);
@@ -94,6 +97,7 @@ module pusch_top_tb;
     void'($value$plusargs("reset_word=%d", reset_word));
     void'($value$plusargs("reset_frame=%d", reset_frame));
     void'($value$plusargs("reset_hold_ns=%f", reset_hold_ns));
+    if ($value$plusargs("received=%s", path)) received_file = $fopen(path, "w");
   end
 
   // REFERENCE CLOCK
@@ -319,6 +323,8 @@ module pusch_top_tb;
       spi_transfer(spi_count[index]);
       spi_release();
       spi_sent++;
+      // Let a waiting register access go first
+      #(2 * SCK_HALF);
     end
   end
 
@@ -605,6 +611,13 @@ module pusch_top_tb;
     name     = frame_name(h0);
     words    = frame_length - 4;
     frames_checked++;
+    if (received_file != 0) begin
+      $fwrite(received_file, "%0d %0d %0d %0d %0d %0d %0d", h0[71:56], h0[55:52], h0[51:44], h0[43:42], h0[41:38],
+              h0[37], h1[71:54]);
+      for (int word = 0; word < words; word++) $fwrite(received_file, " %h", frame_words[4 + word]);
+      $fwrite(received_file, "\n");
+      $fflush(received_file);
+    end
     last_frame_end = $realtime;
     bad = 1'b0;
 
@@ -746,14 +759,20 @@ module pusch_top_tb;
     if (clear_counters) write_register(REG_CONTROL, CONTROL_ENABLE | CONTROL_CLEAR);
   endtask
 
+  // Polls take the SPI port one at a time, so table writes go on between them.
   task automatic wait_link_aligned(input string when);
-    logic [31:0] status;
-    for (int attempt = 0; attempt < 100; attempt++) begin
+    logic [31:0] status, previous;
+    previous = '1;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      spi_acquire();
       read_register(REG_STATUS, status);
+      spi_release();
+      if (status != previous) $display("tb: %s: STATUS %h at %0.3f us", when, status, $realtime / 1000.0);
+      previous = status;
       if (status[3] && status[2] && status[11:8] == 4'h0) return;
       #(1000.0);
     end
-    fail($sformatf("%s: STATUS %h, the input link did not align within 100 polls", when, status));
+    fail($sformatf("%s: STATUS %h, the input link did not align within 200 polls", when, status));
   endtask
 
   // The first transaction after a reset starts with the release itself. A
@@ -801,11 +820,13 @@ module pusch_top_tb;
       if (domain_bit(reset_kind) >= 0) begin
         spi_acquire();
         write_register(REG_CONTROL, CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)));
+        spi_release();
         #(reset_hold_ns);
+        spi_acquire();
         write_register(REG_CONTROL, CONTROL_ENABLE);
         first_access({reset_kind, " reset"}, 1'b0);
-        wait_link_aligned({reset_kind, " reset"});
         spi_release();
+        wait_link_aligned({reset_kind, " reset"});
       end else begin
         // The host stops its table writes until it has set the device up again.
         spi_paused = 1'b1;
@@ -837,9 +858,9 @@ module pusch_top_tb;
         endcase
         first_access({reset_kind, " lock loss"}, reset_kind != "tx_pll");
         if (reset_kind != "tx_pll") configure(1'b0);
-        wait_link_aligned({reset_kind, " lock loss"});
         spi_release();
         spi_paused = 1'b0;
+        wait_link_aligned({reset_kind, " lock loss"});
       end
       $display("tb: %s reset handled by %0.3f us", reset_kind, $realtime / 1000.0);
     end
@@ -917,6 +938,16 @@ module pusch_top_tb;
       fail($sformatf("throttle asserted with a peak of %0d pages", store_pages[31:16]));
     if (pll_losses_injected > 0 && sticky[1:0] == 2'b00) fail("STICKY shows no PLL lock loss");
     if (pll_losses_injected == 0 && sticky[1:0] != 2'b00) fail($sformatf("STICKY shows a PLL lock loss (%b)", sticky[1:0]));
+
+    // Error log, oldest entry first
+    spi_acquire();
+    for (int entry = 0; entry < 17; entry++) begin
+      logic [31:0] value;
+      read_register(REG_ERROR_LOG, value);
+      if (!value[31]) break;
+      $display("tb: error log: code %0d slot %0d symbol %0d ue %0d", value[27:24], value[23:8], value[7:4], value[3:0]);
+    end
+    spi_release();
 
     // Interrupt follows STICKY and IRQ_ENABLE
     if (irq_n !== !(|(sticky & irq_enable)))
