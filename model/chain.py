@@ -1,4 +1,3 @@
-import json
 import math
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -6,8 +5,8 @@ from pathlib import Path
 import numpy as np
 
 from model import link, tables, walker
-from model.store import (ABORTED, OPEN, PAGES, PENDING, RELEASED, WAITING, UeCodeword,
-                         pages_for, pages_in_use)
+from model.store import (ABORTED, OPEN, PAGES, RELEASED, WAITING, UeCodeword, pages_for,
+                         pages_in_use)
 
 SYMBOL_US = 500.0 / 14
 TIMEOUT_US = 2 * SYMBOL_US

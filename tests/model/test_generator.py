@@ -4,7 +4,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from model import chain, generator, link, walker
+from model import generator, link, walker
 from model.tables import KIND_PTRS_TP
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
