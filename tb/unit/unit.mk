@@ -30,6 +30,9 @@ unit-idft: $(UNIT_BUILD)/idft/obj/idft_tb
 	PYTHONPATH=. $(PYTHON) tb/unit/idft/gen_idft.py --out $(UNIT_BUILD)/idft/full
 	$< +dir=$(UNIT_BUILD)/idft/full | tee $(UNIT_BUILD)/idft/full.log
 	grep -q "^idft_tb: PASS" $(UNIT_BUILD)/idft/full.log
+	PYTHONPATH=. $(PYTHON) tb/unit/idft/gen_idft.py --out $(UNIT_BUILD)/idft/stalled --quick --seed 2
+	$< +dir=$(UNIT_BUILD)/idft/stalled +stall=10 | tee $(UNIT_BUILD)/idft/stalled.log
+	grep -q "^idft_tb: PASS" $(UNIT_BUILD)/idft/stalled.log
 
 # SELF-TEST
 # Each testbench runs a short case twice, the second time with one expected

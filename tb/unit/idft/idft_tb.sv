@@ -26,6 +26,13 @@ module idft_tb;
     .overflow (overflow)
   );
 
+  // OUTPUT STALLS
+  int stall_percent;
+
+  initial if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+
+  always @(posedge clock) out_ready <= $urandom_range(99) >= stall_percent;
+
   // FILES
   string directory;
   int    stimulus_file;
@@ -220,8 +227,8 @@ module idft_tb;
       $display("idft_tb: %0d expected items never came out", expected.size() - position);
       failed += expected.size() - position;
     end
-    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked, %0d overflows", sent, samples,
-             tokens, overflows);
+    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked, %0d overflows, %0d cycles",
+             sent, samples, tokens, overflows, cycle);
     $display("idft_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "idft_tb: FAIL");
     $display("idft_tb: PASS");
