@@ -101,7 +101,6 @@ def test_input_frame_checks_fail_on_bad_frames():
 
 
 def test_item_packing_is_msb_first():
-    header = link.InputHeader(1, 0, 0, 0, 1, False, 0)
     items = np.arange(13, dtype=np.uint64) + 0xABC000
     payload = link.pack_items(items)
     assert int(payload[0]) >> 20 == 0xABC000
