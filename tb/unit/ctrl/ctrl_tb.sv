@@ -536,13 +536,15 @@ module ctrl_tb;
     #2000;
     core_pll_locked = 1'b1;
     ctrl_running    = 1'b1;
-    wait (!ctrl_reset);
-    #500;
+    // The first access starts in the cycle in which ctrl_reset ends
+    @(negedge ctrl_reset);
+    spi_read(LATENCY_WORST, 3);
+    check("LATENCY_LIMIT after the lock loss", words[1], 32'd3686);
+    check("LATENCY_MISSES across the lock loss", words[2], 32'd1);
     expect_register("STICKY after core PLL lock loss", STICKY, 32'h0000_0001);
     expect_register("PLL lock losses", COUNTERS + 24'h1C, 32'd1);
     expect_register("CRC errors across the lock loss", COUNTERS + 24'h04, 32'd3);
     expect_register("CONTROL after the lock loss", CONTROL, 32'd0);
-    expect_register("LATENCY_LIMIT after the lock loss", LATENCY_LIMIT, 32'd3686);
     check("irq_n after core PLL lock loss", 32'(irq_n), 32'd0);
 
     // TX PLL lock loss resets tx only
