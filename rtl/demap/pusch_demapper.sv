@@ -227,8 +227,10 @@ module pusch_demapper
   end
 
   // STAGE 10 CLAMP
+  // The gain is copied per multiplier so that no register drives eight
+  // multipliers spread over the die.
   logic signed [17:0] metric_10 [2][8];
-  logic        [16:0] gain_10   [2];
+  logic        [16:0] gain_10   [2][8];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
@@ -236,7 +238,7 @@ module pusch_demapper
         metric_10[n][i] <= sum_9[n][i] > 24'sd131071  ? 18'sd131071
                          : sum_9[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_9[n][i]);
       end
-      gain_10[n] <= gain_9[n];
+      for (int i = 0; i < 8; i++) gain_10[n][i] <= gain_9[n];
     end
   end
 
@@ -247,7 +249,7 @@ module pusch_demapper
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        scaled_11[n][i] <= metric_10[n][i] * $signed({1'b0, gain_10[n]});
+        scaled_11[n][i] <= metric_10[n][i] * $signed({1'b0, gain_10[n][i]});
         scaled_12[n][i] <= scaled_11[n][i];
       end
     end
