@@ -219,8 +219,7 @@ module pusch_rx
   logic [2:0]    phase;            // gearbox phase, 11 items per 6 words
   logic [19:0]   leftover;         // low bits of the previous word, right-aligned
   logic [12:0]   items_left;
-  logic [4:0]    item_position;    // item within the PRB
-  logic [4:0]    prb_items;        // 13 or 26
+  logic          items_single;     // items_left is 1
   logic [12:0]   frame_items;
   logic          payload_last;     // this word completes the last item
   logic [3:0]    payload_within;   // payload ends within 1, 2, 3 or 4 words
@@ -284,11 +283,14 @@ module pusch_rx
   end
 
   // PRB structure and RE pairing
-  // Item A sits at the registered PRB position and item B one after it. A
-  // pair never takes an SINR item of its own word, because a PRB's SINR
+  // Item A sits at the PRB position held one-hot, and item B one after it.
+  // The ring is 13 or 26 positions long and turns by the items of the word.
+  // A pair never takes an SINR item of its own word, because a PRB's SINR
   // items come before its REs and the REs of a PRB are even in number, so
   // pairs use the registered SINR values.
   logic [15:0] sinr_held [2];
+  logic [25:0] position;
+  logic [25:0] position_next;
   logic        position_first;    // item A is the PRB's first item
   logic        position_second;
   logic        position_last;
@@ -304,10 +306,9 @@ module pusch_rx
   logic        pair_valid;
   re_t   [1:0] pair_re;
   sinr_t [1:0] pair_sinr;
-  logic [4:0]  position_next;
 
   assign item_a_valid = state == PAYLOAD;
-  assign item_b_valid = state == PAYLOAD && phase != 3'd0 && items_left != 13'd1;
+  assign item_b_valid = state == PAYLOAD && phase != 3'd0 && !items_single;
   assign item_a_sinr  = position_first || (header.two_layers && position_second);
   assign item_b_sinr  = position_last || (header.two_layers && position_first);
   assign item_a_re    = item_a_valid && !item_a_sinr;
@@ -328,12 +329,18 @@ module pusch_rx
     end
   end
 
+  assign position_first       = position[0];
+  assign position_second      = position[1];
+  assign position_last        = header.two_layers ? position[25] : position[12];
+  assign position_before_last = header.two_layers ? position[24] : position[11];
+
   always_comb begin
     case ({item_b_valid, item_a_valid})
-      2'b01:   position_next = position_last ? 5'd0 : item_position + 5'd1;
-      2'b11:   position_next = position_last ? 5'd1 : position_before_last ? 5'd0 : item_position + 5'd2;
-      default: position_next = item_position;
+      2'b01:   position_next = {position[24:0], position_last};
+      2'b11:   position_next = {position[23:0], position_last, position_before_last};
+      default: position_next = position;
     endcase
+    if (!header.two_layers) position_next[25:13] = '0;
   end
 
   always_ff @(posedge clk_rx) begin
@@ -345,19 +352,11 @@ module pusch_rx
     else if (!pending_valid && item_b_re)        pending_re <= re_t'(item_b);
 
     if (state != PAYLOAD) begin
-      item_position        <= '0;
-      position_first       <= 1'b1;
-      position_second      <= 1'b0;
-      position_last        <= 1'b0;
-      position_before_last <= 1'b0;
-      pending_valid        <= 1'b0;
+      position      <= 26'd1;
+      pending_valid <= 1'b0;
     end else begin
-      item_position        <= position_next;
-      position_first       <= position_next == 5'd0;
-      position_second      <= position_next == 5'd1;
-      position_last        <= position_next == prb_items - 5'd1;
-      position_before_last <= position_next == prb_items - 5'd2;
-      pending_valid        <= pending_valid ^ item_a_re ^ item_b_re;
+      position      <= position_next;
+      pending_valid <= pending_valid ^ item_a_re ^ item_b_re;
     end
   end
 
@@ -385,8 +384,8 @@ module pusch_rx
         HEADER0: begin
           header       <= frame_header_t'(word);
           header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
-          prb_items    <= word[1] ? 5'd26 : 5'd13;
           items_left   <= word_items;
+          items_single <= word_items == 13'd1;
           frame_items  <= word_items;
           state        <= HEADER1;
         end
@@ -402,7 +401,8 @@ module pusch_rx
         end
 
         PAYLOAD: begin
-          items_left <= items_left - (payload_last ? items_left : 13'(phase_items(phase)));
+          items_left   <= items_left - (payload_last ? items_left : 13'(phase_items(phase)));
+          items_single <= items_left - 13'(phase_items(phase)) == 13'd1;
           if (payload_last) state <= TRAILER0;
         end
 
