@@ -222,6 +222,7 @@ class SlotSpec:
     e_limit: int = E_LIMIT
     sinr_db: tuple = (8.0, 22.0)
     llr_scales: tuple = (8, 12, 16, 20, 24)
+    tp_first_part_only: bool = False    # a UE split in time is transform-precoded in its first part only
 
 
 def split_prbs(rng, total, parts):
@@ -291,7 +292,9 @@ def _random_entries(rng, spec, block_limit):
                 first = int(rng.integers(window.start, window.stop))
                 ranges = [(first, int(rng.integers(1, window.stop - first + 1)))]
             for prb_start, count, precoded in pieces:
-                for first, length in ranges:
+                for part, (first, length) in enumerate(ranges):
+                    if spec.tp_first_part_only and part > 0:
+                        precoded = False
                     qm = int(rng.choice(spec.tp_qms if precoded else spec.qms))
                     entries.append(UeEntry(valid=True, transform_precoding=precoded, two_layers=two_layers,
                                            layer=layer, qm=qm, first_symbol=first, symbol_count=length,
@@ -943,14 +946,29 @@ def case_full_rate_200(size="full", seed=200, slot_count=200):
     previous = None
     for n in range(slot_count):
         number = (SLOT_BASE + n) & 0xFFFF
-        for attempt in range(12):
-            # Transform precoding is dropped after four attempts, because its class B
-            # backlog is the rule that a random slot breaks most often.
+        dmrs = ((2,), (2, 11), (2, 7, 11))[n % 3]
+        for attempt in range(16):
+            # Every fourth slot tries transform precoding first, at QPSK, with DMRS in symbols
+            # 0 and 7 and its transform-precoded UEs ending before symbol 7. The DMRS symbols
+            # let the store catch up behind the IDFT, so class B never reaches the next slot.
+            precoding = n % 4 == 1 and attempt < 8
             spec = SlotSpec(prbs=273, first_symbol=0, last_symbol=13, ues=int(rng.integers(1, 17)),
-                            qms=(2, 4, 6, 8), tp_qms=(1, 2), dmrs_symbols=((2,), (2, 11), (2, 7, 11))[n % 3],
-                            modes=SlotSpec.modes if attempt < 4 else ("two", "pair", "single"),
-                            e_limit=12_000 >> min(attempt // 2, 3), time_split=0.3, reserved=0.2)
-            plan = fill_slot(rng, number, random_bank(rng, spec))
+                            qms=(2,) if precoding else (2, 4, 6, 8), tp_qms=(1, 2),
+                            dmrs_symbols=(0, 7) if precoding else dmrs,
+                            modes=SlotSpec.modes if precoding else ("two", "pair", "single"),
+                            time_split=0.9 if precoding else 0.3, tp_first_part_only=True,
+                            e_limit=12_000 >> min(attempt % 8 // 2, 3), reserved=0.2)
+            bank = random_bank(rng, spec)
+            precoded = [entry for entry in bank.ues if entry.valid and entry.transform_precoding]
+            if precoding and (not precoded or any(entry.symbols[-1] >= 7 for entry in precoded)):
+                continue
+            if precoded:
+                # A DMRS symbol without data lets the store catch up behind the IDFT.
+                for descriptor in bank.descriptors:
+                    if descriptor.kind == KIND_DMRS:
+                        descriptor.pattern = 0xFFF
+                finish_bank(rng, bank, spec)
+            plan = fill_slot(rng, number, bank)
             plans = [previous, plan] if previous is not None else [plan]
             result = run_plans(plans)
             order = {item.number: position for position, item in enumerate(plans)}
@@ -958,7 +976,7 @@ def case_full_rate_200(size="full", seed=200, slot_count=200):
                     chain.open_pages_at_full_e(result) <= chain.OPEN_PAGE_LIMIT:
                 break
         else:
-            builder.notes.append(f"slot {number} stays outside the envelope after 12 attempts")
+            builder.notes.append(f"slot {number} stays outside the envelope after 16 attempts")
         builder.add_slot(plan)
         previous = plan
     return builder
