@@ -3,6 +3,8 @@ module idft_unit #(
   parameter int IN_DEPTH  = 512,          // input ring words of two positions
   parameter int OUT_DEPTH = 512,          // output ring words of two positions
   parameter bit LAST      = 1'b0,         // scale by G_M into RE format instead of the twiddle
+  parameter bit RADIX4    = 1'b1,         // radix 2 and 4 stages can fall on this unit
+  parameter bit RADIX5    = 1'b1,         // radix 5 stages can fall on this unit
   parameter int OUT_WIDTH = LAST ? 48 : 72
 ) (
   input  logic                         clock,
@@ -256,104 +258,140 @@ module idft_unit #(
 
   group_t group_1;
   group_t group_2;
+  group_t group_3;
   group_t group_h;
 
   // LANES, COLLECTION AND PRE-ADDITION
-  sample_t a     [2][5];
-  sample_t s1_a0 [2];
-  logic signed [19:0] s1_f1 [2][2];      // u for radix 5, a1 + a2 for radix 3, a1 otherwise
-  sample_t s1_a2 [2];
-  sample_t s1_a3 [2];
-  logic signed [19:0] s1_v  [2][2];
-  logic signed [19:0] s1_d1 [2][2];
-  logic signed [19:0] s1_e1 [2][2];
-  logic signed [19:0] s1_e2 [2][2];
+  // f1 is u = a1 + a2 + a3 + a4 for radix 5, a1 + a2 for radix 3 and a1
+  // otherwise. The operands of the constant products are v, d1 = a1 - a4,
+  // e1 = d2 - d1 and e2 = d1 + d2 for radix 5, and a1 - a2 for radix 3.
+  sample_t            s1_a0 [2];
+  logic signed [19:0] s1_f1 [2][2];
+  sample_t            s1_a2 [2];
+  sample_t            s1_a3 [2];
+  logic signed [19:0] s1_op [2][4][2];
 
+  sample_t            s2_a0 [2];
   logic signed [19:0] s2_f1 [2][2];
-  sample_t s2_a0 [2];
-  sample_t s2_a2 [2];
-  sample_t s2_a3 [2];
-  logic signed [35:0] s2_p  [2][2];      // 18318 v for radix 5, 28378 (a1 - a2) for radix 3
-  logic signed [35:0] s2_k1 [2][2];
-  logic signed [35:0] s2_k2 [2][2];
-  logic signed [35:0] s2_k3 [2][2];
+  sample_t            s2_a2 [2];
+  sample_t            s2_a3 [2];
+  logic signed [34:0] s2_high [2][4][2];
+  logic signed [17:0] s2_low  [2][4][2];
 
-  sample_t h_a0 [2];
+  sample_t            s3_a0 [2];
+  logic signed [19:0] s3_f1 [2][2];
+  sample_t            s3_a2 [2];
+  sample_t            s3_a3 [2];
+  logic signed [36:0] s3_k   [2][4][2];
+
+  sample_t            h_a0 [2];
   logic signed [19:0] h_f1 [2][2];
-  sample_t h_a2 [2];
-  sample_t h_a3 [2];
+  sample_t            h_a2 [2];
+  sample_t            h_a3 [2];
   logic signed [36:0] h_p  [2][2];
   logic signed [36:0] h_sa [2][2];
   logic signed [36:0] h_sb [2][2];
 
+  localparam int PRODUCTS = RADIX5 ? 4 : 1;
+
+  // constant of each product for radix 5, and 28378 for radix 3 in product 0
+  function automatic logic signed [16:0] constant_of(input int slot, input logic five);
+    case (slot)
+      0:       return five ? 17'sd18318 : 17'sd28378;
+      1:       return 17'sd11903;
+      2:       return 17'sd31164;
+      default: return 17'sd19261;
+    endcase
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    sample_t a [5];
     sample_t incoming;
     assign incoming[0] = $signed(data_2[36*lane+35 -: 18]);
     assign incoming[1] = $signed(data_2[36*lane+17 -: 18]);
 
     always_ff @(posedge clock) begin
-      if (tag_2.valid && !tag_2.last) a[lane][tag_2.element] <= incoming;
+      if (tag_2.valid && !tag_2.last) a[tag_2.element] <= incoming;
     end
 
     // the last element goes straight into the pre-addition
     sample_t e [5];
     always_comb begin
-      for (int m = 0; m < 5; m++) e[m] = a[lane][m];
+      for (int m = 0; m < 5; m++) e[m] = a[m];
       e[tag_2.element] = incoming;
     end
 
     always_ff @(posedge clock) begin
-      if (tag_2.valid && tag_2.last) begin
-        s1_a0[lane] <= e[0];
-        s1_a2[lane] <= e[2];
-        s1_a3[lane] <= e[3];
-        for (int c = 0; c < 2; c++) begin
-          case (tag_2.radix)
-            3'd5: begin
-              s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
-              s1_v[lane][c]  <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
-            end
-            3'd3: begin
-              s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[2][c]);
-              s1_v[lane][c]  <= 20'(e[1][c]) - 20'(e[2][c]);
-            end
-            default: begin
-              s1_f1[lane][c] <= 20'(e[1][c]);
-              s1_v[lane][c]  <= '0;
-            end
-          endcase
-          s1_d1[lane][c] <= 20'(e[1][c]) - 20'(e[4][c]);
-          s1_e1[lane][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
-          s1_e2[lane][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
+      s1_a0[lane] <= e[0];
+      s1_a2[lane] <= e[2];
+      s1_a3[lane] <= e[3];
+      for (int c = 0; c < 2; c++) begin
+        if (RADIX5 && tag_2.radix == 3'd5) begin
+          s1_f1[lane][c]    <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
+          s1_op[lane][0][c] <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
+        end else if (tag_2.radix == 3'd3) begin
+          s1_f1[lane][c]    <= 20'(e[1][c]) + 20'(e[2][c]);
+          s1_op[lane][0][c] <= 20'(e[1][c]) - 20'(e[2][c]);
+        end else begin
+          s1_f1[lane][c]    <= 20'(e[1][c]);
+          s1_op[lane][0][c] <= '0;
         end
+        s1_op[lane][1][c] <= 20'(e[1][c]) - 20'(e[4][c]);
+        s1_op[lane][2][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
+        s1_op[lane][3][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
       end
     end
 
     // CONSTANT PRODUCTS
-    always_ff @(posedge clock) begin
-      s2_a0[lane] <= s1_a0[lane];
-      s2_a2[lane] <= s1_a2[lane];
-      s2_a3[lane] <= s1_a3[lane];
-      for (int c = 0; c < 2; c++) begin
-        s2_f1[lane][c] <= s1_f1[lane][c];
-        s2_p[lane][c]  <= group_1.radix == 3'd5 ? 36'(s1_v[lane][c]) * 36'sd18318
-                                                : 36'(s1_v[lane][c]) * 36'sd28378;
-        s2_k1[lane][c] <= 36'(s1_d1[lane][c]) * 36'sd11903;
-        s2_k2[lane][c] <= 36'(s1_e1[lane][c]) * 36'sd31164;
-        s2_k3[lane][c] <= 36'(s1_e2[lane][c]) * 36'sd19261;
+    // An operand is split as 4 h + l, so that h fits a multiplier input, and
+    // l times the constant is added afterwards.
+    for (genvar slot = 0; slot < PRODUCTS; slot++) begin : g_product
+      for (genvar c = 0; c < 2; c++) begin : g_component
+        logic signed [17:0] high;
+        logic signed [16:0] constant;
+        assign high     = 18'(s1_op[lane][slot][c] >>> 2);
+        assign constant = constant_of(slot, group_1.radix == 3'd5);
+        always_ff @(posedge clock) begin
+          s2_high[lane][slot][c] <= high * constant;
+          case (s1_op[lane][slot][c][1:0])
+            2'd1:    s2_low[lane][slot][c] <= 18'(constant);
+            2'd2:    s2_low[lane][slot][c] <= 18'(constant) <<< 1;
+            2'd3:    s2_low[lane][slot][c] <= (18'(constant) <<< 1) + 18'(constant);
+            default: s2_low[lane][slot][c] <= '0;
+          endcase
+          s3_k[lane][slot][c]    <= (37'(s2_high[lane][slot][c]) <<< 2) + 37'(s2_low[lane][slot][c]);
+        end
+      end
+    end
+    if (PRODUCTS == 1) begin : g_no_five
+      for (genvar slot = 1; slot < 4; slot++) begin : g_zero
+        assign s2_high[lane][slot] = '{default: '0};
+        assign s2_low[lane][slot]  = '{default: '0};
+        assign s3_k[lane][slot]    = '{default: '0};
       end
     end
 
     always_ff @(posedge clock) begin
-      if (group_2.valid) begin
-        h_a0[lane] <= s2_a0[lane];
-        h_a2[lane] <= s2_a2[lane];
-        h_a3[lane] <= s2_a3[lane];
+      s2_a0[lane] <= s1_a0[lane];
+      s2_a2[lane] <= s1_a2[lane];
+      s2_a3[lane] <= s1_a3[lane];
+      s2_f1[lane] <= s1_f1[lane];
+      s3_a0[lane] <= s2_a0[lane];
+      s3_a2[lane] <= s2_a2[lane];
+      s3_a3[lane] <= s2_a3[lane];
+      s3_f1[lane] <= s2_f1[lane];
+    end
+
+    always_ff @(posedge clock) begin
+      if (group_3.valid) begin
+        h_a0[lane] <= s3_a0[lane];
+        h_a2[lane] <= s3_a2[lane];
+        h_a3[lane] <= s3_a3[lane];
+        h_f1[lane] <= s3_f1[lane];
         for (int c = 0; c < 2; c++) begin
-          h_f1[lane][c] <= s2_f1[lane][c];
-          h_p[lane][c]  <= 37'(s2_p[lane][c]);
-          h_sa[lane][c] <= 37'(s2_k1[lane][c]) + 37'(s2_k3[lane][c]);
-          h_sb[lane][c] <= 37'(s2_k1[lane][c]) + 37'(s2_k2[lane][c]);
+          h_p[lane][c]  <= s3_k[lane][0][c];
+          h_sa[lane][c] <= s3_k[lane][1][c] + s3_k[lane][3][c];
+          h_sb[lane][c] <= s3_k[lane][1][c] + s3_k[lane][2][c];
         end
       end
     end
@@ -374,9 +412,11 @@ module idft_unit #(
       group_1.written      <= tag_2.written;
     end
     group_2 <= group_1;
+    group_3 <= group_2;
     if (reset) begin
       group_1 <= '0;
       group_2 <= '0;
+      group_3 <= '0;
     end
   end
 
@@ -391,11 +431,11 @@ module idft_unit #(
     if (reset) begin
       sequencing <= 1'b0;
       group_h    <= '0;
-    end else if (group_2.valid) begin
-      group_h    <= group_2;
+    end else if (group_3.valid) begin
+      group_h    <= group_3;
       sequencing <= 1'b1;
       k          <= '0;
-      x_k        <= group_2.x;
+      x_k        <= group_3.x;
       index_k    <= '0;
     end else if (sequencing) begin
       if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
@@ -408,6 +448,8 @@ module idft_unit #(
   end
 
   // SUMS AT 2^17
+  // Every sum is x 2^13 + y, with x a signed combination of a0, f1, a2 and
+  // a3 and y the constant products.
   typedef struct packed {
     logic        valid;
     logic        last;
@@ -426,48 +468,90 @@ module idft_unit #(
     o1.written <= group_h.written;
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_sum
-    always_ff @(posedge clock) begin
-      for (int c = 0; c < 2; c++) begin
-        automatic int o = 1 - c;      // the other component
-        automatic logic signed [39:0] a0 = 40'(h_a0[lane][c]);
-        automatic logic signed [39:0] f1 = 40'(h_f1[lane][c]);
-        automatic logic signed [39:0] f1o = 40'(h_f1[lane][o]);
-        automatic logic signed [39:0] a2 = 40'(h_a2[lane][c]);
-        automatic logic signed [39:0] a3 = 40'(h_a3[lane][c]);
-        automatic logic signed [39:0] a3o = 40'(h_a3[lane][o]);
-        automatic logic signed [39:0] po = 40'(h_p[lane][o]);
-        automatic logic signed [39:0] p  = 40'(h_p[lane][c]);
-        automatic logic signed [39:0] sao = 40'(h_sa[lane][o]);
-        automatic logic signed [39:0] sbo = 40'(h_sb[lane][o]);
-        // sign of j for the real part (c = 0) is -1, for the imaginary part +1
-        automatic logic signed [39:0] j_f1 = c == 0 ? -f1o : f1o;
-        automatic logic signed [39:0] j_a3 = c == 0 ? -a3o : a3o;
-        case (group_h.radix)
-          3'd2: total[lane][c] <= k == 0 ? (a0 + f1) <<< 16 : (a0 - f1) <<< 16;
-          3'd3: case (k)
-                  3'd0:    total[lane][c] <= (a0 + f1) <<< 16;
-                  3'd1:    total[lane][c] <= (a0 <<< 16) - (f1 <<< 15) + (c == 0 ? -(po <<< 1) : (po <<< 1));
-                  default: total[lane][c] <= (a0 <<< 16) - (f1 <<< 15) - (c == 0 ? -(po <<< 1) : (po <<< 1));
-                endcase
-          3'd4: case (k)
-                  3'd0:    total[lane][c] <= (a0 + f1 + a2 + a3) <<< 15;
-                  3'd1:    total[lane][c] <= (a0 + j_f1 - a2 - j_a3) <<< 15;
-                  3'd2:    total[lane][c] <= (a0 - f1 + a2 - a3) <<< 15;
-                  default: total[lane][c] <= (a0 - j_f1 - a2 + j_a3) <<< 15;
-                endcase
-          3'd5: case (k)
-                  3'd0:    total[lane][c] <= (a0 + f1) <<< 15;
-                  3'd1:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) + p + (c == 0 ? -sao : sao);
-                  3'd4:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) + p - (c == 0 ? -sao : sao);
-                  3'd2:    total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) - p - (c == 0 ? -sbo : sbo);
-                  default: total[lane][c] <= (a0 <<< 15) - (f1 <<< 13) - p + (c == 0 ? -sbo : sbo);
-                endcase
-          default: total[lane][c] <= a0 <<< 17;
-        endcase
-      end
-    end
+  // operand choices, shared by both lanes
+  logic [2:0] shift_a;          // a0 << shift_a
+  logic       use_b;
+  logic [1:0] shift_b;          // f1 << 3, 2 or 0
+  logic       negate_b;
+  logic       swap_b;           // take f1 of the other component, with the sign of j
+  logic       use_cd;           // radix 4 only
+  logic       negate_c;
+  logic       negate_d;
+  logic       swap_d;
+  logic       use_p;
+  logic       negate_p;
+  logic [1:0] use_s;            // 0 none, 1 SA, 2 SB, 3 twice Q of radix 3
+  logic       negate_s;
 
+  always_comb begin
+    shift_a  = 3'd4; use_b = 1'b1; shift_b = 2'd0; negate_b = 1'b0; swap_b = 1'b0;
+    use_cd   = 1'b0; negate_c = 1'b0; negate_d = 1'b0; swap_d = 1'b0;
+    use_p    = 1'b0; negate_p = 1'b0; use_s = 2'd0; negate_s = 1'b0;
+    case (group_h.radix)
+      3'd2: if (RADIX4) begin
+        shift_a = 3'd3; shift_b = 2'd3; negate_b = k[0];
+      end
+      3'd3: begin
+        shift_a = 3'd3; shift_b = k == 0 ? 2'd3 : 2'd2; negate_b = k != 0;
+        use_s = k == 0 ? 2'd0 : 2'd3; negate_s = k == 3'd2;
+      end
+      3'd4: if (RADIX4) begin
+        shift_a = 3'd2; shift_b = 2'd2; use_cd = 1'b1;
+        swap_b  = k[0]; swap_d = k[0];
+        negate_b = k == 3'd2 || k == 3'd3;
+        negate_c = k[0];
+        negate_d = k == 3'd1 || k == 3'd2;
+      end
+      3'd5: if (RADIX5) begin
+        shift_a = 3'd2; shift_b = k == 0 ? 2'd2 : 2'd0; negate_b = k != 0;
+        use_p = k != 0; negate_p = k == 3'd2 || k == 3'd3;
+        use_s = k == 0 ? 2'd0 : (k == 3'd1 || k == 3'd4) ? 2'd1 : 2'd2;
+        negate_s = k == 3'd4 || k == 3'd2;
+      end
+      default: use_b = 1'b0;
+    endcase
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_sum
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      localparam int O = 1 - c;
+      // j times a value puts minus its imaginary part in the real part
+      localparam bit J_NEGATES = c == 0;
+      logic signed [24:0] term_a, term_b, term_c, term_d;
+      logic signed [24:0] x;
+      logic signed [38:0] y;
+      always_comb begin
+        logic signed [24:0] f;
+        logic signed [24:0] d;
+        logic signed [38:0] p;
+        logic signed [38:0] q;
+        term_a = 25'(h_a0[lane][c]) <<< shift_a;
+        f = swap_b ? 25'(h_f1[lane][O]) : 25'(h_f1[lane][c]);
+        if (swap_b && J_NEGATES) f = -f;
+        f = shift_b == 2'd3 ? f <<< 3 : shift_b == 2'd2 ? f <<< 2 : f;
+        term_b = !use_b ? '0 : negate_b ? -f : f;
+        term_c = use_cd ? (negate_c ? -(25'(h_a2[lane][c]) <<< 2) : 25'(h_a2[lane][c]) <<< 2) : '0;
+        d = swap_d ? 25'(h_a3[lane][O]) : 25'(h_a3[lane][c]);
+        if (swap_d && J_NEGATES) d = -d;
+        term_d = use_cd ? (negate_d ? -(d <<< 2) : d <<< 2) : '0;
+        x = term_a + term_b + term_c + term_d;
+        p = use_p ? 39'(h_p[lane][c]) : '0;
+        if (negate_p) p = -p;
+        case (use_s)
+          2'd1:    q = 39'(h_sa[lane][O]);
+          2'd2:    q = 39'(h_sb[lane][O]);
+          2'd3:    q = 39'(h_p[lane][O]) <<< 1;
+          default: q = '0;
+        endcase
+        // the sine terms enter the real part with a minus sign
+        if (negate_s ^ J_NEGATES) q = -q;
+        y = p + q;
+      end
+      always_ff @(posedge clock) total[lane][c] <= (40'(x) <<< 13) + 40'(y);
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_round
     // rs(total, 17) and saturation to 18 bits
     always_ff @(posedge clock) begin
       for (int c = 0; c < 2; c++) begin

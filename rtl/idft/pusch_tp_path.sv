@@ -314,7 +314,10 @@ module pusch_tp_path
     logic [$clog2(OUT_WORDS)-1:0] waddr;
     logic [(IS_LAST ? 48 : 72)-1:0] wdata;
 
-    idft_unit #(.IN_DEPTH(IN_WORDS), .OUT_DEPTH(OUT_WORDS), .LAST(IS_LAST)) unit (
+    // Stages after the first are aligned to the last unit, so radix 5 falls on
+    // units 4 to 6 only and radix 2 and 4 on units 1 to 5 only.
+    idft_unit #(.IN_DEPTH(IN_WORDS), .OUT_DEPTH(OUT_WORDS), .LAST(IS_LAST),
+                .RADIX4(u <= 5), .RADIX5(u >= 4)) unit (
       .clock         (clock),
       .reset         (reset),
       .config_valid  (config_valid),
