@@ -200,7 +200,10 @@ module pusch_ctrl
   // ACCESS SEQUENCING
   // pointer is the next write address, or in a read the address of the word
   // in read_word. A read word's side effects (log pop, clear on read) take
-  // place when the next load shows that it was shifted out whole.
+  // place when the next load shows that it was shifted out whole. After a
+  // reset, words are ignored until a header arrives, because the words of a
+  // transaction cut by the reset would otherwise land at address zero on.
+  logic          transaction_open;
   word_address_t pointer;
   word_address_t shifting_pointer;
   logic          shifting_valid;
@@ -217,13 +220,17 @@ module pusch_ctrl
     write_request <= 1'b0;
     read_done     <= 1'b0;
     if (ctrl_reset) begin
-      pointer        <= '0;
-      shifting_valid <= 1'b0;
+      transaction_open <= 1'b0;
+      pointer          <= '0;
+      shifting_valid   <= 1'b0;
     end else if (header_valid) begin
-      pointer        <= word(header_address);
-      shifting_valid <= 1'b0;
-      fetch_request  <= header_read;
-      fetch_pointer  <= word(header_address);
+      transaction_open <= 1'b1;
+      pointer          <= word(header_address);
+      shifting_valid   <= 1'b0;
+      fetch_request    <= header_read;
+      fetch_pointer    <= word(header_address);
+    end else if (!transaction_open) begin
+      pointer <= '0;
     end else if (write_valid) begin
       pointer       <= pointer + 22'd1;
       write_request <= 1'b1;

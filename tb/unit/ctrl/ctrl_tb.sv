@@ -323,6 +323,15 @@ module ctrl_tb;
     if (dut.spi.load_next && $realtime - ready_time < least_margin) least_margin = $realtime - ready_time;
   end
 
+  // STRAY WRITES
+  int stray_writes = 0;
+  bit watch_writes = 1'b0;
+
+  always @(posedge clk_ctrl) begin
+    if (dut.header_valid) watch_writes <= 1'b0;
+    if (watch_writes && dut.write_request) stray_writes++;
+  end
+
   // TESTS
   logic [31:0] word;
   logic [31:0] ignored;
@@ -531,9 +540,14 @@ module ctrl_tb;
     spi_write(IRQ_ENABLE, 32'h0000_0001);
     pulses(EVENT_CRC, 3);
     #300;
+    // A transaction with an odd number of words toggles the SPI request an
+    // odd number of times while ctrl is stopped, and none of it may be used.
     core_pll_locked = 1'b0;
     ctrl_running    = 1'b0;
-    #2000;
+    stray_writes    = 0;
+    watch_writes    = 1'b1;
+    spi_write_pair(STATUS, 32'h0000_00F1, 32'h0000_00F1);
+    #500;
     core_pll_locked = 1'b1;
     ctrl_running    = 1'b1;
     // The first access starts in the cycle in which ctrl_reset ends
@@ -541,6 +555,7 @@ module ctrl_tb;
     spi_read(LATENCY_WORST, 3);
     check("LATENCY_LIMIT after the lock loss", words[1], 32'd3686);
     check("LATENCY_MISSES across the lock loss", words[2], 32'd1);
+    check("writes of a transaction cut by the reset", 32'(stray_writes), 32'd0);
     expect_register("STICKY after core PLL lock loss", STICKY, 32'h0000_0001);
     expect_register("PLL lock losses", COUNTERS + 24'h1C, 32'd1);
     expect_register("CRC errors across the lock loss", COUNTERS + 24'h04, 32'd3);
