@@ -58,6 +58,8 @@ module store_read
     slot_kind_t  kind;
     cb_header_t  header;
     logic [3:0]  count;        // LLRs of a pair
+    logic [3:0]  fill;         // LLRs held in the funnel before this slot
+    logic        emit;         // the pair completes a word
     logic        block_last;   // last pair of the CB
     logic        cb_final;     // the item ends the CB on the link
     logic        entry_end;    // and the entry
@@ -134,6 +136,13 @@ module store_read
   assign pair_count = last_pair ? 4'(remaining) : 4'd14;
   assign link_page  = page;
 
+  // The funnel's fill level depends only on the LLR counts, so it is worked
+  // out here and travels with the slot.
+  logic [3:0] fill_track;
+  logic [4:0] fill_total;
+
+  assign fill_total = 5'(fill_track) + 5'(pair_count);
+
   always_comb begin
     issue    = 1'b0;
     slot     = '0;
@@ -160,6 +169,8 @@ module store_read
         issue           = 1'b1;
         slot.kind       = SLOT_PAIR;
         slot.count      = pair_count;
+        slot.fill       = fill_track;
+        slot.emit       = fill_total >= 5'd14;
         slot.block_last = last_pair && last_row;
         slot.cb_final   = slot.block_last;
         slot.entry_end  = slot.entry_end && slot.block_last;
@@ -169,6 +180,7 @@ module store_read
         issue          = 1'b1;
         slot.kind      = SLOT_FLUSH;
         slot.cb_final  = 1'b1;
+        slot.fill      = fill_track;
       end
       CHAIN: if (!freed_full) begin
         free_now = 1'b1;
@@ -202,6 +214,16 @@ module store_read
   always_ff @(posedge clock) begin
     read_bank <= word_index[2:0];
     read_line <= {page, word_index[4:3]};
+  end
+
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      fill_track <= '0;
+    end else if (issue && slot.kind == SLOT_PAIR) begin
+      fill_track <= slot.emit ? 4'(fill_total - 5'd14) : 4'(fill_total);
+    end else if (issue && slot.kind == SLOT_FLUSH) begin
+      fill_track <= '0;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -329,17 +351,18 @@ module store_read
 
   // FUNNEL
   // Rows rarely end on a word, so each pair of words is rotated onto the LLRs
-  // left over from the last one.
+  // left over from the last one. The rotation is registered ahead of the merge.
   slot_t                funnel_slot;
   logic                 funnel_valid;
   logic [13:0][4:0]     chunk;
   logic [13:0][4:0]     rotated;
+  slot_t                merge_slot;
+  logic                 merge_valid;
+  logic [13:0][4:0]     merge_rotated;
   logic [13:0][4:0]     combined;
   logic [13:0][4:0]     accumulator;
   logic [13:0][4:0]     accumulator_next;
-  logic [3:0]           fill;
-  logic [3:0]           fill_next;
-  logic [4:0]           total;
+  logic [3:0]           fill_after;
   logic                 item_write;
   item_t                item;
 
@@ -355,53 +378,60 @@ module store_read
 
     for (int lane = 0; lane < 14; lane++) begin
       int source;
-      source = lane - int'(fill);
+      source = lane - int'(funnel_slot.fill);
       if (source < 0) source = source + 14;
-      rotated[lane]  = chunk[source];
-      combined[lane] = (4'(lane) < fill) ? accumulator[lane] : rotated[lane];
+      rotated[lane] = chunk[source];
     end
+  end
 
-    total            = 5'(fill) + 5'(funnel_slot.count);
+  always_ff @(posedge clock) begin
+    if (group_reset) merge_valid <= 1'b0;
+    else             merge_valid <= funnel_valid;
+    merge_slot    <= funnel_slot;
+    merge_rotated <= rotated;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 14; lane++)
+      combined[lane] = (4'(lane) < merge_slot.fill) ? accumulator[lane] : merge_rotated[lane];
+
+    fill_after       = 4'(5'(merge_slot.fill) + 5'(merge_slot.count) - (merge_slot.emit ? 5'd14 : 5'd0));
     item_write       = 1'b0;
     item             = '0;
-    item.cb_final    = funnel_slot.cb_final;
-    item.entry_end   = funnel_slot.entry_end;
-    fill_next        = fill;
+    item.cb_final    = merge_slot.cb_final;
+    item.entry_end   = merge_slot.entry_end;
     accumulator_next = accumulator;
 
-    if (funnel_valid) begin
-      case (funnel_slot.kind)
+    if (merge_valid) begin
+      case (merge_slot.kind)
         SLOT_HEADER: begin
           item_write     = 1'b1;
           item.is_header = 1'b1;
-          item.payload   = 70'(funnel_slot.header);
+          item.payload   = 70'(merge_slot.header);
         end
         SLOT_PAIR: begin
-          if (total >= 5'd14) begin
+          if (merge_slot.emit) begin
             item_write   = 1'b1;
             item.payload = combined;
-            fill_next    = 4'(total - 5'd14);
-            item.last    = funnel_slot.block_last && fill_next == '0;
+            item.last    = merge_slot.block_last && fill_after == '0;
             for (int lane = 0; lane < 14; lane++)
-              accumulator_next[lane] = (4'(lane) < fill_next) ? rotated[lane] : '0;
+              accumulator_next[lane] = (4'(lane) < fill_after) ? merge_rotated[lane] : '0;
           end else begin
-            fill_next        = 4'(total);
             accumulator_next = combined;
           end
           item.cb_final  = item.last;
-          item.entry_end = funnel_slot.entry_end && item.last;
+          item.entry_end = merge_slot.entry_end && item.last;
         end
         SLOT_FLUSH: begin
-          item_write   = fill != '0;
-          item.payload = accumulator;
-          item.last    = 1'b1;
-          fill_next        = '0;
+          item_write       = merge_slot.fill != '0;
+          item.payload     = accumulator;
+          item.last        = 1'b1;
           accumulator_next = '0;
         end
         SLOT_CUT: begin
-          item_write = 1'b1;
-          item.last  = 1'b1;
-          item.cut   = 1'b1;
+          item_write     = 1'b1;
+          item.last      = 1'b1;
+          item.cut       = 1'b1;
           item.cb_final  = 1'b0;
           item.entry_end = 1'b0;
         end
@@ -411,13 +441,8 @@ module store_read
   end
 
   always_ff @(posedge clock) begin
-    if (group_reset) begin
-      fill        <= '0;
-      accumulator <= '0;
-    end else begin
-      fill        <= fill_next;
-      accumulator <= accumulator_next;
-    end
+    if (group_reset) accumulator <= '0;
+    else             accumulator <= accumulator_next;
   end
 
   // OUTPUT FIFO
@@ -443,7 +468,7 @@ module store_read
     end else begin
       if (item_write) fifo_write <= fifo_write + 1'b1;
       if (pop)        fifo_read  <= fifo_read + 1'b1;
-      reserved <= reserved + 5'(issue) - 5'(funnel_valid && !item_write) - 5'(pop);
+      reserved <= reserved + 5'(issue) - 5'(merge_valid && !item_write) - 5'(pop);
     end
   end
 
