@@ -112,13 +112,26 @@ module store_write
     captured = '0;
   end
 
-  // STAGE 1 ENTRY
-  logic         s1_valid;
-  store_entry_t s1;
-  logic [4:0]   s1_context;
-  logic         stall;
-  logic         take;
+  // STAGES
+  // Stage A holds an entry while its configuration arrives and its context is
+  // read. Stage B (s1) decides and writes the context back, and the state it
+  // wrote is forwarded when the next entry has the same context.
+  logic            a_valid;
+  store_entry_t    a_entry;
+  logic            a_new;
+  context_config_t a_config;
+  logic [4:0]      a_context;
+  logic            s1_valid;
+  store_entry_t    s1;
+  context_config_t s1_config;
+  logic [4:0]      s1_context;
+  logic            stall;
+  logic            take;
+  context_t        context_q;
+  context_t        work_q;
+  logic            forward;
 
+  assign a_context  = {a_entry.parity, a_entry.ue};
   assign s1_context = {s1.parity, s1.ue};
 
   // A slot start waits while its context still holds an earlier slot, so the
@@ -130,29 +143,53 @@ module store_write
 
   always_ff @(posedge clock) begin
     if (hard_reset) begin
+      a_valid  <= 1'b0;
+      a_new    <= 1'b0;
       s1_valid <= 1'b0;
     end else if (!stall) begin
-      s1_valid <= entry_valid;
-      s1       <= entry;
+      a_valid   <= entry_valid;
+      a_new     <= entry_valid;
+      s1_valid  <= a_valid;
+    end else begin
+      a_new <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (a_new) a_config <= config_data;
+    if (!stall) begin
+      a_entry   <= entry;
+      s1        <= a_entry;
+      s1_config <= a_new ? config_data : a_config;
+      context_q <= context_main[a_context];
+      forward   <= a_valid && s1_valid && a_context == s1_context && write_context;
+    end
+    if (write_context) work_q <= work;
   end
 
   // FREE LIST
   // Pages are first handed out in order from fresh, later from the FIFO of
-  // returned pages.
-  logic [10:0] fresh;
+  // returned pages. Two are kept ready in registers, so a page can be taken
+  // every cycle without a read of the FIFO memory on the way.
+  logic [10:0]     fresh;
   (* ram_style = "distributed" *)
-  page_t       free_memory [PAGES];
-  page_t       free_read;
-  page_t       free_write;
-  logic [9:0]  free_count;
-  logic        page_available;
-  page_t       alloc_page;
+  page_t           free_memory [PAGES];
+  page_t           free_read;
+  page_t           free_write;
+  logic [9:0]      free_count;
+  page_t [1:0]     ready;
+  logic [1:0]      ready_count;
+  logic            page_available;
+  page_t           alloc_page;
+  logic            refill;
+  page_t           refill_page;
 
-  assign page_available = (fresh != 11'(PAGES)) || (free_count != '0);
-  assign alloc_page     = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
+  assign page_available = ready_count != '0;
+  assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
-  assign pages_in_use   = 10'(fresh - 11'(free_count));
+  assign refill         = (ready_count != 2'd2 || alloc) && ((fresh != 11'(PAGES)) || (free_count != '0));
+  assign refill_page    = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
+  assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count));
 
   // DATA PATH
   context_t             context_read;
@@ -195,7 +232,7 @@ module store_write
   logic                 closed_y;
   logic [17:0]          nl_qm;
 
-  assign context_read = context_main[s1_context];
+  assign context_read = forward ? work_q : context_q;
 
   // TILE STAGING
   // One memory per RE place of a tile. The REs of an entry always go to
@@ -256,30 +293,30 @@ module store_write
       end else if (doomed[s1_context]) begin
         // discarded until the context's next slot
       end else if (s1.slot_start) begin
-        if (!config_data.valid) begin
+        if (!s1_config.valid) begin
           event_valid = s1.valid != '0;
           event_code  = ERR_ALLOCATION;
         end else begin
-          nl_qm               = 18'(config_data.qm) << config_data.two_layers;
+          nl_qm               = 18'(s1_config.qm) << s1_config.two_layers;
           work                = '0;
-          work.qm             = config_data.qm;
-          work.two_layers     = config_data.two_layers;
-          work.cb_count       = config_data.cb_count;
-          work.cb_short_count = config_data.cb_short_count;
-          work.e_short        = config_data.e_short;
-          work.last_symbol    = config_data.last_symbol;
-          work.llr_left       = (config_data.cb_short_count != '0) ? config_data.e_short
-                                                                   : config_data.e_short + nl_qm;
+          work.qm             = s1_config.qm;
+          work.two_layers     = s1_config.two_layers;
+          work.cb_count       = s1_config.cb_count;
+          work.cb_short_count = s1_config.cb_short_count;
+          work.e_short        = s1_config.e_short;
+          work.last_symbol    = s1_config.last_symbol;
+          work.llr_left       = (s1_config.cb_short_count != '0) ? s1_config.e_short
+                                                                   : s1_config.e_short + nl_qm;
           write_context       = 1'b1;
           start_live          = 1'b1;
           // A CB of fewer than two REs could close two tiles of one half in a
           // cycle, so such a table is aborted whole.
-          if (!(config_data.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || config_data.cb_count == '0
-              || config_data.e_short < 18'(config_data.qm) << 1) begin
+          if (!(s1_config.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || s1_config.cb_count == '0
+              || s1_config.e_short < 18'(s1_config.qm) << 1) begin
             doom_one    = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
-          end else if (dead_valid[s1.parity] && config_data.slot == dead_slot[s1.parity]) begin
+          end else if (dead_valid[s1.parity] && s1_config.slot == dead_slot[s1.parity]) begin
             doom_one = 1'b1;
           end else begin
             accept = 1'b1;
@@ -424,7 +461,7 @@ module store_write
   sweep_t work_fields;
 
   always_comb begin
-    work_fields.slot           = start_live ? config_data.slot : parity_slot[s1.parity];
+    work_fields.slot           = start_live ? s1_config.slot : parity_slot[s1.parity];
     work_fields.qm             = work.qm;
     work_fields.two_layers     = work.two_layers;
     work_fields.cb_count       = work.cb_count;
@@ -595,8 +632,8 @@ module store_write
         captured[s1_context]      <= 1'b1;
         stale[s1_context]         <= 1'b0;
         parity_valid[s1.parity]   <= 1'b1;
-        parity_slot[s1.parity]    <= config_data.slot;
-        if (dead_valid[s1.parity] && config_data.slot != dead_slot[s1.parity])
+        parity_slot[s1.parity]    <= s1_config.slot;
+        if (dead_valid[s1.parity] && s1_config.slot != dead_slot[s1.parity])
           dead_valid[s1.parity] <= 1'b0;
       end
 
@@ -617,18 +654,37 @@ module store_write
   // FREE LIST UPDATE
   always_ff @(posedge clock) begin
     if (group_reset) begin
-      fresh      <= '0;
-      free_read  <= '0;
-      free_write <= '0;
-      free_count <= '0;
+      fresh       <= '0;
+      free_read   <= '0;
+      free_write  <= '0;
+      free_count  <= '0;
+      ready_count <= '0;
     end else begin
-      if (alloc) begin
+      if (refill) begin
         if (fresh != 11'(PAGES)) fresh <= fresh + 1'b1;
         else free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
       end
       if (freed_pop) free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
-      free_count <= free_count + 10'(freed_pop) - 10'(alloc && fresh == 11'(PAGES));
+      free_count  <= free_count + 10'(freed_pop) - 10'(refill && fresh == 11'(PAGES));
+      ready_count <= ready_count + 2'(refill) - 2'(alloc);
     end
+  end
+
+  // take from ready[0], refill behind the last held page
+  always_ff @(posedge clock) begin
+    case ({alloc, refill})
+      2'b10: ready[0] <= ready[1];
+      2'b01: ready[ready_count[0]] <= refill_page;
+      2'b11: begin
+        if (ready_count == 2'd2) begin
+          ready[0] <= ready[1];
+          ready[1] <= refill_page;
+        end else begin
+          ready[0] <= refill_page;
+        end
+      end
+      default: ;
+    endcase
   end
 
   always_ff @(posedge clock) begin
@@ -682,7 +738,7 @@ module store_write
       extra_res   <= extra_count;
     end
     error_code   <= event_code;
-    error_slot   <= (start_live || !live[s1_context]) ? config_data.slot : parity_slot[s1.parity];
+    error_slot   <= (start_live || !live[s1_context]) ? s1_config.slot : parity_slot[s1.parity];
     error_symbol <= s1.symbol;
     error_ue     <= s1.ue;
   end
