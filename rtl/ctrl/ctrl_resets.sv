@@ -150,8 +150,12 @@ module ctrl_resets (
 
   // PLL LOCK-LOSS CAPTURE
   // ctrl runs from the core PLL and may stop while it is unlocked, so each
-  // loss sets a flop asynchronously once the PLL has been seen locked. The
-  // flop and everything that counts it are reset by reset_n only.
+  // loss sets a flop asynchronously. The flop and everything that counts it
+  // are reset by reset_n only. A PLL is armed after 1,024 ctrl cycles of
+  // steady lock and disarmed by each loss, so that the lock toggling of one
+  // acquisition counts once.
+  localparam int ARM_BITS = 10;
+
   logic [1:0] locked;
   logic [1:0] locked_sync;
   logic [1:0] armed;
@@ -159,6 +163,7 @@ module ctrl_resets (
   logic [1:0] captured;
   logic [1:0] captured_sync;
   logic [1:0] captured_last;
+  logic [ARM_BITS-1:0] steady [2];
 
   assign locked = {tx_pll_locked, core_pll_locked};
 
@@ -186,10 +191,14 @@ module ctrl_resets (
 
     always_ff @(posedge clk_ctrl) begin
       if (power_reset) begin
+        steady[pll]        <= '0;
         armed[pll]         <= 1'b0;
         captured_last[pll] <= 1'b0;
       end else begin
-        if (locked_sync[pll]) armed[pll] <= 1'b1;
+        if (!locked_sync[pll])    steady[pll] <= '0;
+        else if (!(&steady[pll])) steady[pll] <= steady[pll] + 1'b1;
+        if (captured_sync[pll] && !captured_last[pll]) armed[pll] <= 1'b0;
+        else if (&steady[pll])                        armed[pll] <= 1'b1;
         captured_last[pll] <= captured_sync[pll];
       end
     end

@@ -571,6 +571,20 @@ module ctrl_tb;
     expect_register("STICKY after TX PLL lock loss", STICKY, 32'h0000_0003);
     expect_register("PLL lock losses after TX", COUNTERS + 24'h1C, 32'd2);
 
+    // Lock toggling within 1,024 ctrl cycles of the relock counts no more
+    repeat (3) begin
+      tx_pll_locked = 1'b0;
+      #40;
+      tx_pll_locked = 1'b1;
+      #200;
+    end
+    #20000;
+    tx_pll_locked = 1'b0;
+    #40;
+    tx_pll_locked = 1'b1;
+    #300;
+    expect_register("PLL lock losses after toggling", COUNTERS + 24'h1C, 32'd3);
+
     $display("unit-ctrl: read word ready %0.1f ns or more before its load", least_margin);
     if (errors == 0) $display("unit-ctrl: PASS (%0d checks)", checks);
     else             $display("unit-ctrl: FAIL (%0d of %0d checks)", errors, checks);
