@@ -16,7 +16,7 @@ FIELDS = ["id", "file", "line", "digest", "operator", "status", "note"]
 
 # Each file that faults are drawn from, with the check that must catch them.
 TARGETS = {
-    "rtl/demap/pusch_demapper.sv": ["make", "--no-print-directory", "-f", "Makefile", "-f", "tb/unit/unit.mk", "unit-demapper"],
+    "rtl/demap/pusch_demapper.sv": ["make", "--no-print-directory", "unit-demapper"],
     "rtl/common/async_fifo.sv": ["make", "--no-print-directory", "unit-common"],
     "constraints/pusch.lpf": ["make", "--no-print-directory", "pins"],
 }
