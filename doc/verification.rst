@@ -57,7 +57,7 @@ store_exhausted       43,670    credit   two open CBs of E = 208,896 exceed the 
 frame_errors          19,252    credit   a length error, two frames swapped, a slot without a table
 alloc_mismatch        10,031    credit   one UE with 30 data REs too many, one with 200 too few
 largest_e             27,322    symbol   one CB of E = 97,152 alone on the link, estimated at 59.2 us
-full_rate_200         13.8 M    symbol   200 full-load slots inside the specification's envelope (build only)
+full_rate_200         13.9 M    symbol   200 full-load slots inside the host envelope, TP at QPSK in some (build only)
 ===================== ========= ======== ===================================================================
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench checks LATENCY_MISSES only on symbol-paced cases whose manifest reports no breach. Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
@@ -103,7 +103,7 @@ The testbench configures the device (reset, CONTROL enable, watermarks, counter 
 Running
 -------
 
-``python3 -m pytest -q tests/model`` runs the model tests, and ``make model-test`` runs the same in CI. ``python3 -m model generate`` rewrites every CI case in ``tests/cases/``, and ``python3 -m model generate full_rate_200 --size full --out build/cases`` writes the full-rate case. ``python3 -m model run <folder> --latency`` runs the model on a case's input files, compares the result with its expected files and prints the timing estimate.
+``python3 -m pytest -q tests/model`` runs the model tests, and ``make model-test`` runs the same in CI. ``python3 -m model generate`` rewrites every CI case in ``tests/cases/``, and ``python3 -m model generate full_rate_200 --size full --out build/cases`` writes the full-rate case (about 5 minutes and 270 MB). The generator retries each full-rate slot, with the slot before it, until the pair keeps the envelope, and it lists any slot that never does in the manifest's notes. ``python3 -m model run <folder> --latency`` runs the model on a case's input files, compares the result with its expected files and prints the timing estimate.
 
 Checks seen to fail
 -------------------
