@@ -478,12 +478,14 @@ module pusch_rx
   logic        verdict_good;
   error_t      verdict_error;
   logic        room_for_pair;
+  rx_entry_t   pair_entry;        // a registered pair, written in the next cycle
+  logic        pair_entry_valid;
+  logic        pair_entry_last;
 
   // A pair is written only while two entries are free, so the held-back last
-  // entry always has its place.
-  // room_for_pair is registered and allows for three writes that the level
-  // does not show yet: one in the FIFO's write register, one issued and one
-  // decided in the same cycle.
+  // entry always has its place. room_for_pair is registered and allows for
+  // three writes that the level does not show yet: one in the FIFO's write
+  // register, one issued and one decided in the same cycle.
   always_ff @(posedge clk_rx) begin
     room_for_pair <= !fifo_full && fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
   end
@@ -521,20 +523,24 @@ module pusch_rx
     // A write refused by a FIFO that went full for a reset of either side
     if (fifo_write && fifo_full) frame_overflow <= 1'b1;
 
-    if (pair_valid) begin
-      rx_entry_t pair_entry;
-      pair_entry           = '0;
-      pair_entry.sof       = first_pair;
-      pair_entry.header    = header;
-      pair_entry.re        = pair_re;
-      pair_entry.sinr      = pair_sinr;
-      first_pair          <= 1'b0;
-      if (pair_last) begin
+    // Pairs are registered first, and the write data takes the pair in every
+    // cycle that has no verdict, so no wide enable hangs on the pairing logic.
+    pair_entry_valid <= pair_valid;
+    pair_entry_last  <= pair_last;
+    pair_entry       <= '0;
+    pair_entry.sof   <= first_pair;
+    pair_entry.header <= header;
+    pair_entry.re    <= pair_re;
+    pair_entry.sinr  <= pair_sinr;
+    if (pair_valid) first_pair <= 1'b0;
+
+    fifo_write_data <= pair_entry;
+    if (pair_entry_valid) begin
+      if (pair_entry_last) begin
         held_entry <= pair_entry;
       end else if (!frame_overflow && room_for_pair) begin
-        fifo_write      <= 1'b1;
-        fifo_write_data <= pair_entry;
-        frame_written   <= 1'b1;
+        fifo_write    <= 1'b1;
+        frame_written <= 1'b1;
       end else begin
         frame_overflow <= 1'b1;
       end
@@ -572,8 +578,9 @@ module pusch_rx
     end
 
     if (rx_reset) begin
-      fifo_write     <= 1'b0;
-      frame_overflow <= 1'b0;
+      fifo_write       <= 1'b0;
+      pair_entry_valid <= 1'b0;
+      frame_overflow   <= 1'b0;
       event_good     <= 1'b0;
       event_crc      <= 1'b0;
       event_length   <= 1'b0;
