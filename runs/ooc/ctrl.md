@@ -13,7 +13,7 @@ Clocks (MHz)
 Hold violations: 0
 ```
 
-The critical ctrl path is the register read multiplexer, from `fetch_stage_pointer` through the address decode to `read_word` (8.1 ns over eight LUT levels, 6.3 ns of it routing). The read path is already two stages, and the SPI read has 16 ctrl cycles of turnaround, so a third stage costs nothing if the block grows.
+The critical ctrl path is the register read multiplexer, from `fetch_stage_pointer` through the address decode to `read_word` (8.1 ns over eight LUT levels, 6.3 ns of it routing). The read path is already two stages, and the SPI read has 16 ctrl cycles of turnaround, so a third stage would still leave ample margin if the block grows.
 
 ## Resources
 
