@@ -44,7 +44,7 @@ module idft_reader
   logic          fifo_empty;
   logic          fifo_full;
   logic [4:0]    fifo_level;
-  logic [3:0]    in_flight;
+  logic [3:0]    in_flight;   // entries between the address and the output FIFO
 
   idft_fifo #(.WIDTH($bits(symbol_entry_t)), .DEPTH(OUTPUT_DEPTH)) output_fifo (
     .clock     (clock),
@@ -92,7 +92,7 @@ module idft_reader
   logic        step;
   logic        frame_done;
 
-  assign frame_ready = job_valid && !job_token && !running
+  assign frame_ready = job_valid && !job_token && !running && in_flight == 0
                     && not_after(in_free + 20'(job_data[12:1]), in_written);
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
@@ -211,20 +211,26 @@ module idft_reader
     endcase
   endfunction
 
-  logic [11:0] position_even;
-  logic [11:0] position_odd;
+  // Positions are summed in two registered halves to keep the adders short.
+  logic [11:0] low_even, low_odd, high_even, high_odd;
   always_comb begin
     logic [11:0] common;
-    common = 12'(k1[1:0]) + {reverse_digits(k1 >> 2, p - 4'd2), 2'b00};
-    position_even = common;
-    position_odd  = common + 12'd1;
-    for (int i = 0; i < 6; i++) begin
-      position_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
-      position_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+    common   = 12'(k1[1:0]) + {reverse_digits(k1 >> 2, p - 4'd2), 2'b00};
+    low_even = common;
+    low_odd  = common + 12'd1;
+    high_even = '0;
+    high_odd  = '0;
+    for (int i = 0; i < 3; i++) begin
+      low_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+      low_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+    end
+    for (int i = 3; i < 6; i++) begin
+      high_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
+      high_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
     end
     for (int i = 0; i < 3; i++) begin
-      position_even += term3(d3[i], weight3[i], weight3x3[i]);
-      position_odd  += term3(d3_next[i], weight3[i], weight3x3[i]);
+      high_even += term3(d3[i], weight3[i], weight3x3[i]);
+      high_odd  += term3(d3_next[i], weight3[i], weight3x3[i]);
     end
   end
 
@@ -325,22 +331,34 @@ module idft_reader
     logic        slot_start;
   } tag_t;
 
-  tag_t tag_0, tag_1, tag_2;
+  tag_t tag_b, tag_0, tag_1, tag_2;
+  logic [11:0] low_even_b, low_odd_b, high_even_b, high_odd_b;
+  logic [19:0] base_b;
+
+  always_ff @(posedge clock) begin
+    low_even_b  <= low_even;
+    low_odd_b   <= low_odd;
+    high_even_b <= high_even;
+    high_odd_b  <= high_odd;
+    base_b      <= in_free;
+    tag_b <= '0;
+    if (step && !(remove_even && remove_odd)) begin
+      tag_b.valid      <= 1'b1;
+      tag_b.keep       <= {!remove_odd, !remove_even};
+      tag_b.cw         <= cw;
+      tag_b.slot_start <= slot_start && first_entry;
+    end
+  end
+
   logic [19:0] slot_even;
   logic [19:0] slot_odd;
-  assign slot_even = in_free + 20'(position_even);
-  assign slot_odd  = in_free + 20'(position_odd);
+  assign slot_even = base_b + 20'(low_even_b + high_even_b);
+  assign slot_odd  = base_b + 20'(low_odd_b + high_odd_b);
 
   always_ff @(posedge clock) begin
     read_address[0] <= BITS'(slot_even[19:1]);
     read_address[1] <= BITS'(slot_odd[19:1]);
-    tag_0 <= '0;
-    if (step && !(remove_even && remove_odd)) begin
-      tag_0.valid      <= 1'b1;
-      tag_0.keep       <= {!remove_odd, !remove_even};
-      tag_0.cw         <= cw;
-      tag_0.slot_start <= slot_start && first_entry;
-    end
+    tag_0 <= reset ? '0 : tag_b;
     tag_1 <= reset ? '0 : tag_0;
     tag_2 <= reset ? '0 : tag_1;
   end
