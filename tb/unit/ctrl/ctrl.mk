@@ -7,9 +7,18 @@ UNIT_CTRL_SRC := rtl/pusch_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.s
 # Testbench style: initialized variables, blocking updates and run-time delays
 UNIT_CTRL_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-ZERODLY -Wno-UNUSEDSIGNAL
 
-.PHONY: unit-ctrl unit-ctrl-verilator unit-ctrl-icarus
+# Each mutant breaks one rule that the test must catch: the log pop of an
+# entry that was never read, the turnaround length, the words of a
+# transaction cut by a reset, and the lock-loss capture while ctrl is stopped.
+UNIT_CTRL_MUTANTS := \
+  "rtl/ctrl/pusch_ctrl.sv:s/ \&\& log_fetched;/;/" \
+  "rtl/ctrl/ctrl_spi.sv:s/if (bit_count == 5'd7) begin/if (bit_count == 5'd6) begin/" \
+  "rtl/ctrl/pusch_ctrl.sv:s/end else if (!transaction_open) begin/end else if (1'b0) begin/" \
+  "rtl/ctrl/ctrl_resets.sv:s/always_ff @(posedge clk_ctrl or posedge lock_set\[pll\]) begin/always_ff @(posedge clk_ctrl) begin/"
 
-unit-ctrl: unit-ctrl-verilator unit-ctrl-icarus
+.PHONY: unit-ctrl unit-ctrl-verilator unit-ctrl-icarus unit-ctrl-mutants
+
+unit-ctrl: unit-ctrl-verilator unit-ctrl-icarus unit-ctrl-mutants
 
 unit-ctrl-verilator:
 	mkdir -p $(UNIT_CTRL_DIR)
@@ -26,3 +35,19 @@ unit-ctrl-icarus:
 	vvp -n $(UNIT_CTRL_DIR)/ctrl_tb.vvp $(UNIT_CTRL_ARGS) > $(UNIT_CTRL_DIR)/icarus.log || true
 	@tail -n 3 $(UNIT_CTRL_DIR)/icarus.log
 	@grep -q "^unit-ctrl: PASS" $(UNIT_CTRL_DIR)/icarus.log
+
+unit-ctrl-mutants:
+	@index=0; for mutant in $(UNIT_CTRL_MUTANTS); do \
+	  index=$$((index + 1)); dir=$(UNIT_CTRL_DIR)/mutant$$index; mkdir -p $$dir; \
+	  file=$${mutant%%:*}; mutation=$${mutant#*:}; \
+	  sed -e "$$mutation" $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then \
+	    echo "unit-ctrl: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
+	  sources=$$(echo $(UNIT_CTRL_SRC) | sed -e "s@$$file@$$dir/$$(basename $$file)@"); \
+	  iverilog -g2012 -o $$dir/ctrl_tb.vvp -s ctrl_tb $$sources 2> $$dir/build.log \
+	    || { echo "unit-ctrl: mutant $$index does not build"; exit 1; }; \
+	  vvp -n $$dir/ctrl_tb.vvp > $$dir/run.log 2>&1 || true; \
+	  if grep -q "^unit-ctrl: PASS" $$dir/run.log; then \
+	    echo "unit-ctrl: mutant $$index ($$mutation) NOT caught"; exit 1; fi; \
+	  echo "unit-ctrl: mutant $$index caught: $$(grep -m1 -E 'ERROR|rror' $$dir/run.log)"; \
+	done
