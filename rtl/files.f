@@ -7,6 +7,7 @@ rtl/common/handshake_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/event_sync.sv
 rtl/common/crc32_stream.sv
+rtl/common/mult18_registered.sv
 rtl/top/clock_plls.sv
 rtl/top/rx_phy.sv
 rtl/top/tx_phy.sv

@@ -187,19 +187,27 @@ module pusch_demapper
   end
 
   // STAGE 7 AND 8 METRIC
-  logic signed [22:0] metric_7 [2][2][4];
-  logic signed [22:0] metric_8 [2][2][4];
-  logic        [16:0] gain_7   [2];
-  logic        [16:0] gain_8   [2];
+  logic signed [35:0] product_8 [2][2][4];
+  logic signed [22:0] metric_8  [2][2][4];
+  logic        [16:0] gain_7    [2];
+  logic        [16:0] gain_8    [2];
+
+  for (genvar n = 0; n < 2; n++) begin : metric_re
+    for (genvar d = 0; d < 2; d++) begin : metric_dimension
+      for (genvar m = 0; m < 4; m++) begin : metric_bit
+        mult18_registered multiplier (
+          .clock (clock),
+          .a     (term_6[n][d][m]),
+          .b     (18'(half_6[n][d][m])),
+          .p     (product_8[n][d][m])
+        );
+        assign metric_8[n][d][m] = 23'(product_8[n][d][m]);
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          metric_7[n][d][m] <= term_6[n][d][m] * half_6[n][d][m];
-          metric_8[n][d][m] <= metric_7[n][d][m];
-        end
-      end
       gain_7[n] <= gain_6[n];
       gain_8[n] <= gain_7[n];
     end
@@ -227,10 +235,8 @@ module pusch_demapper
   end
 
   // STAGE 10 CLAMP
-  // The gain is copied per multiplier so that no register drives eight
-  // multipliers spread over the die.
   logic signed [17:0] metric_10 [2][8];
-  logic        [16:0] gain_10   [2][8];
+  logic        [16:0] gain_10   [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
@@ -238,20 +244,21 @@ module pusch_demapper
         metric_10[n][i] <= sum_9[n][i] > 24'sd131071  ? 18'sd131071
                          : sum_9[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_9[n][i]);
       end
-      for (int i = 0; i < 8; i++) gain_10[n][i] <= gain_9[n];
+      gain_10[n] <= gain_9[n];
     end
   end
 
   // STAGE 11 AND 12 SCALE
-  logic signed [35:0] scaled_11 [2][8];
   logic signed [35:0] scaled_12 [2][8];
 
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) begin
-        scaled_11[n][i] <= metric_10[n][i] * $signed({1'b0, gain_10[n][i]});
-        scaled_12[n][i] <= scaled_11[n][i];
-      end
+  for (genvar n = 0; n < 2; n++) begin : scale_re
+    for (genvar i = 0; i < 8; i++) begin : scale_bit
+      mult18_registered multiplier (
+        .clock (clock),
+        .a     (metric_10[n][i]),
+        .b     ($signed({1'b0, gain_10[n]})),
+        .p     (scaled_12[n][i])
+      );
     end
   end
 

@@ -1,5 +1,5 @@
 UNIT_DEMAPPER_DIR := build/unit/demapper
-UNIT_DEMAPPER_RTL := rtl/pusch_pkg.sv rtl/demap/pusch_demapper.sv
+UNIT_DEMAPPER_RTL := rtl/pusch_pkg.sv rtl/common/mult18_registered.sv rtl/demap/pusch_demapper.sv
 UNIT_DEMAPPER_TB  := $(UNIT_DEMAPPER_DIR)/obj/demapper_tb
 UNIT_DEMAPPER_GEN := PYTHONPATH=. $(PYTHON) tb/unit/demapper/gen_demapper.py
 
