@@ -112,6 +112,47 @@ module store_write
     captured = '0;
   end
 
+  // DATA PATH
+  context_t             context_read;
+  context_t             work;
+  logic                 accept;
+  logic                 write_context;
+  logic                 start_live;
+  logic                 doom_one;
+  logic                 doom_release;
+  logic                 doom_parity;
+  logic                 abort_token;
+  logic                 alloc;
+  logic                 fail;
+  logic [1:0]           re_used;
+  logic [1:0]           re_tile;
+  logic [1:0]           re_close;
+  logic [1:0]           re_stage;
+  logic [1:0][2:0]      re_slot;
+  logic [1:0][LANE_BITS-1:0] re_lanes;
+  logic [1:0]           flush_now;
+  logic [1:0]           flush_tile;
+  page_t [1:0]          flush_page;
+  logic [1:0][4:0]      flush_word;
+  logic [SLOTS-1:0][LANE_BITS-1:0] staged;
+  logic [SLOTS-1:0][LANE_BITS-1:0] tile_slots;   // tile open at the entry's start
+  logic                 data_push;
+  completion_t          data_entry;
+  logic                 event_valid;
+  error_t               event_code;
+  logic [1:0]           extra_count;
+  logic                 tile_index;
+  logic                 two_flushes;
+  logic                 ended;
+  logic                 used_before;
+  logic                 left_is_one;
+  logic                 left_is_two;
+  logic                 cb_end;
+  logic                 close;
+  logic                 closed_x;
+  logic                 closed_y;
+  logic [17:0]          nl_qm;
+
   // STAGES
   // Stage A holds an entry while its configuration arrives and its context is
   // read. Stage B (s1) decides and writes the context back, and the state it
@@ -190,47 +231,6 @@ module store_write
   assign refill         = (ready_count != 2'd2 || alloc) && ((fresh != 11'(PAGES)) || (free_count != '0));
   assign refill_page    = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count));
-
-  // DATA PATH
-  context_t             context_read;
-  context_t             work;
-  logic                 accept;
-  logic                 write_context;
-  logic                 start_live;
-  logic                 doom_one;
-  logic                 doom_release;
-  logic                 doom_parity;
-  logic                 abort_token;
-  logic                 alloc;
-  logic                 fail;
-  logic [1:0]           re_used;
-  logic [1:0]           re_tile;
-  logic [1:0]           re_close;
-  logic [1:0]           re_stage;
-  logic [1:0][2:0]      re_slot;
-  logic [1:0][LANE_BITS-1:0] re_lanes;
-  logic [1:0]           flush_now;
-  logic [1:0]           flush_tile;
-  page_t [1:0]          flush_page;
-  logic [1:0][4:0]      flush_word;
-  logic [SLOTS-1:0][LANE_BITS-1:0] staged;
-  logic [SLOTS-1:0][LANE_BITS-1:0] tile_slots;   // tile open at the entry's start
-  logic                 data_push;
-  completion_t          data_entry;
-  logic                 event_valid;
-  error_t               event_code;
-  logic [1:0]           extra_count;
-  logic                 tile_index;
-  logic                 two_flushes;
-  logic                 ended;
-  logic                 used_before;
-  logic                 left_is_one;
-  logic                 left_is_two;
-  logic                 cb_end;
-  logic                 close;
-  logic                 closed_x;
-  logic                 closed_y;
-  logic [17:0]          nl_qm;
 
   assign context_read = forward ? work_q : context_q;
 
