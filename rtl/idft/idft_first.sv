@@ -408,12 +408,12 @@ module idft_first #(
       product[3] <= bf[lane][1] * cosine[lane];
     end
     always_ff @(posedge clock) begin
-      automatic logic signed [37:0] re = 38'(product[0]) - 38'(product[1]);
-      automatic logic signed [37:0] im = 38'(product[2]) + 38'(product[3]);
-      automatic logic signed [37:0] re_r = (re + 38'sd16384) >>> 15;
-      automatic logic signed [37:0] im_r = (im + 38'sd16384) >>> 15;
-      result[0] <= re_r > 38'sd131071 ? 18'sd131071 : re_r < -38'sd131072 ? -18'sd131072 : 18'(re_r);
-      result[1] <= im_r > 38'sd131071 ? 18'sd131071 : im_r < -38'sd131072 ? -18'sd131072 : 18'(im_r);
+      automatic logic signed [36:0] re = 37'(product[0]) - 37'(product[1]);
+      automatic logic signed [36:0] im = 37'(product[2]) + 37'(product[3]);
+      automatic logic signed [22:0] re_r = 23'(($signed(re[36:14]) + 23'sd1) >>> 1);
+      automatic logic signed [22:0] im_r = 23'(($signed(im[36:14]) + 23'sd1) >>> 1);
+      result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
+      result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
     end
     assign write_data[36*lane +: 36] = {result[0], result[1]};
   end

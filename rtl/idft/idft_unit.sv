@@ -459,7 +459,7 @@ module idft_unit #(
 
   out_tag_t o1, o2, o3, o4;
   logic signed [17:0] b      [2][2];
-  logic signed [39:0] total  [2][2];
+  logic signed [37:0] total  [2][2];
 
   always_ff @(posedge clock) begin
     o1.valid   <= sequencing && !reset;
@@ -512,51 +512,59 @@ module idft_unit #(
     endcase
   end
 
+  // Signed terms are added as x + (y ^ s) + s, which costs one carry chain
+  // where a negation and an addition would cost two.
+  function automatic logic signed [24:0] add_signed(input logic signed [24:0] a,
+                                                    input logic signed [24:0] b, input logic minus);
+    return a + (b ^ {25{minus}}) + 25'(minus);
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_sum
     for (genvar c = 0; c < 2; c++) begin : g_component
       localparam int O = 1 - c;
       // j times a value puts minus its imaginary part in the real part
       localparam bit J_NEGATES = c == 0;
-      logic signed [24:0] term_a, term_b, term_c, term_d;
       logic signed [24:0] x;
-      logic signed [38:0] y;
+      logic signed [37:0] z;
+      logic               minus_z;
       always_comb begin
         logic signed [24:0] f;
+        logic signed [24:0] a2;
         logic signed [24:0] d;
-        logic signed [38:0] p;
-        logic signed [38:0] q;
-        term_a = 25'(h_a0[lane][c]) <<< shift_a;
-        f = swap_b ? 25'(h_f1[lane][O]) : 25'(h_f1[lane][c]);
-        if (swap_b && J_NEGATES) f = -f;
-        f = shift_b == 2'd3 ? f <<< 3 : shift_b == 2'd2 ? f <<< 2 : f;
-        term_b = !use_b ? '0 : negate_b ? -f : f;
-        term_c = use_cd ? (negate_c ? -(25'(h_a2[lane][c]) <<< 2) : 25'(h_a2[lane][c]) <<< 2) : '0;
-        d = swap_d ? 25'(h_a3[lane][O]) : 25'(h_a3[lane][c]);
-        if (swap_d && J_NEGATES) d = -d;
-        term_d = use_cd ? (negate_d ? -(d <<< 2) : d <<< 2) : '0;
-        x = term_a + term_b + term_c + term_d;
-        p = use_p ? 39'(h_p[lane][c]) : '0;
-        if (negate_p) p = -p;
+        logic signed [37:0] p;
+        logic signed [37:0] q;
+        logic               minus_q;
+        f  = swap_b ? 25'(h_f1[lane][O]) : 25'(h_f1[lane][c]);
+        f  = !use_b ? '0 : shift_b == 2'd3 ? f <<< 3 : shift_b == 2'd2 ? f <<< 2 : f;
+        a2 = use_cd ? 25'(h_a2[lane][c]) <<< 2 : '0;
+        d  = use_cd ? (swap_d ? 25'(h_a3[lane][O]) : 25'(h_a3[lane][c])) <<< 2 : '0;
+        x  = add_signed(add_signed(add_signed(25'(h_a0[lane][c]) <<< shift_a, f,
+                                              use_b && (negate_b ^ (swap_b && J_NEGATES))),
+                                   a2, use_cd && negate_c),
+                        d, use_cd && (negate_d ^ (swap_d && J_NEGATES)));
+        // y = (-1)^negate_p (p + (-1)^minus_q q)
+        p = use_p ? 38'(h_p[lane][c]) : '0;
         case (use_s)
-          2'd1:    q = 39'(h_sa[lane][O]);
-          2'd2:    q = 39'(h_sb[lane][O]);
-          2'd3:    q = 39'(h_p[lane][O]) <<< 1;
+          2'd1:    q = 38'(h_sa[lane][O]);
+          2'd2:    q = 38'(h_sb[lane][O]);
+          2'd3:    q = 38'(h_p[lane][O]) <<< 1;
           default: q = '0;
         endcase
-        // the sine terms enter the real part with a minus sign
-        if (negate_s ^ J_NEGATES) q = -q;
-        y = p + q;
+        minus_q = (negate_s ^ J_NEGATES) ^ (use_p && negate_p);
+        z       = p + (q ^ {38{minus_q}}) + 38'(minus_q);
+        minus_z = use_p && negate_p;
       end
-      always_ff @(posedge clock) total[lane][c] <= (40'(x) <<< 13) + 40'(y);
+      always_ff @(posedge clock)
+        total[lane][c] <= (38'(x) <<< 13) + (z ^ {38{minus_z}}) + 38'(minus_z);
     end
   end
 
+  // rs(total, 17) and saturation to 18 bits
   for (genvar lane = 0; lane < 2; lane++) begin : g_round
-    // rs(total, 17) and saturation to 18 bits
     always_ff @(posedge clock) begin
       for (int c = 0; c < 2; c++) begin
-        automatic logic signed [39:0] rounded = (total[lane][c] + 40'sd65536) >>> 17;
-        b[lane][c] <= rounded > 40'sd131071 ? 18'sd131071 : rounded < -40'sd131072 ? -18'sd131072 : 18'(rounded);
+        automatic logic signed [21:0] rounded = 22'(($signed(total[lane][c][37:16]) + 22'sd1) >>> 1);
+        b[lane][c] <= rounded > 22'sd131071 ? 18'sd131071 : rounded < -22'sd131072 ? -18'sd131072 : 18'(rounded);
       end
     end
   end
@@ -603,8 +611,8 @@ module idft_unit #(
     logic signed [17:0] result [2];
     always_ff @(posedge clock) begin
       if (LAST) begin
-        product[lane][0] <= 36'(b[lane][0]) * 36'($signed({1'b0, gain_3}));
-        product[lane][1] <= 36'(b[lane][1]) * 36'($signed({1'b0, gain_3}));
+        product[lane][0] <= b[lane][0] * $signed({1'b0, gain_3});
+        product[lane][1] <= b[lane][1] * $signed({1'b0, gain_3});
         product[lane][2] <= '0;
         product[lane][3] <= '0;
       end else begin
@@ -618,16 +626,16 @@ module idft_unit #(
     always_ff @(posedge clock) begin
       if (LAST) begin
         for (int c = 0; c < 2; c++) begin
-          automatic logic signed [36:0] rounded = (37'(product[lane][c]) + 37'sd32768) >>> 16;
-          result[c] <= rounded > 37'sd2047 ? 18'sd2047 : rounded < -37'sd2048 ? -18'sd2048 : 18'(rounded);
+          automatic logic signed [20:0] rounded = 21'(($signed(product[lane][c][35:15]) + 21'sd1) >>> 1);
+          result[c] <= rounded > 21'sd2047 ? 18'sd2047 : rounded < -21'sd2048 ? -18'sd2048 : 18'(rounded);
         end
       end else begin
-        automatic logic signed [37:0] re = 38'(product[lane][0]) - 38'(product[lane][1]);
-        automatic logic signed [37:0] im = 38'(product[lane][2]) + 38'(product[lane][3]);
-        automatic logic signed [37:0] re_r = (re + 38'sd16384) >>> 15;
-        automatic logic signed [37:0] im_r = (im + 38'sd16384) >>> 15;
-        result[0] <= re_r > 38'sd131071 ? 18'sd131071 : re_r < -38'sd131072 ? -18'sd131072 : 18'(re_r);
-        result[1] <= im_r > 38'sd131071 ? 18'sd131071 : im_r < -38'sd131072 ? -18'sd131072 : 18'(im_r);
+        automatic logic signed [36:0] re = 37'(product[lane][0]) - 37'(product[lane][1]);
+        automatic logic signed [36:0] im = 37'(product[lane][2]) + 37'(product[lane][3]);
+        automatic logic signed [22:0] re_r = 23'(($signed(re[36:14]) + 23'sd1) >>> 1);
+        automatic logic signed [22:0] im_r = 23'(($signed(im[36:14]) + 23'sd1) >>> 1);
+        result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
+        result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
       end
     end
 
