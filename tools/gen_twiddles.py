@@ -267,8 +267,6 @@ def write(path):
     lines.append(f"  localparam int PLAN_WORDS   = {PLAN_WORDS};")
     lines.append(f"  localparam int PLAN_DEPTH   = {len(plan_rom)};")
     lines.append(f"  localparam int TWIDDLE_DEPTH = {len(twiddles)};")
-    lines.append(f"  localparam int TABLE_OFFSET [3] = '{{{TABLE_OFFSETS[1]}, {TABLE_OFFSETS[2]}, {TABLE_OFFSETS[3]}}};")
-    lines.append(f"  localparam int TABLE_BASE   [3] = '{{1024, 729, 125}};")
     lines.append("")
     lines.append("  // PLAN WORDS BY LENGTH")
     lines.append(f"  localparam logic [35:0] PLAN [{len(plan_rom)}] = '{{")

@@ -30,9 +30,7 @@ module idft_first #(
   typedef logic signed [17:0] sample_t [2];
 
   function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
-    logic [19:0] difference;
-    difference = b - a;
-    return !difference[19];
+    return $signed(b - a) >= 0;
   endfunction
 
   function automatic logic [11:0] add_mod(input logic [11:0] a, input logic [11:0] b,
@@ -43,7 +41,6 @@ module idft_first #(
   endfunction
 
   // PLAN FIELDS
-  logic [2:0]  top_size;
   logic [9:0]  a_size;
   logic [6:0]  b_size;
   logic [8:0]  n_size;
@@ -80,7 +77,6 @@ module idft_first #(
   logic [11:0] current;
   logic [9:0]  group_x;
   logic [9:0]  group_nu;
-  logic        group_single;
   logic        group_last;
   logic [19:0] group_base;
 
@@ -134,7 +130,6 @@ module idft_first #(
       if (gap != 0) gap <= gap - 2'd1;
 
       if (config_pop) begin
-        top_size   <= config_data[2:0];
         a_size     <= config_data[12:3];
         b_size     <= config_data[19:13];
         n_size     <= config_data[28:20];
@@ -167,7 +162,6 @@ module idft_first #(
         group_base   <= frame_base;
         group_x      <= x;
         group_nu     <= twiddle_on ? nu_n : 10'd0;
-        group_single <= single;
         previous_pair <= !single;
         x            <= x_next;
         // step to the next group's butterfly
@@ -355,7 +349,6 @@ module idft_first #(
 
     always_ff @(posedge clock) begin
       for (int c = 0; c < 2; c++) begin
-        automatic int o = 1 - c;
         automatic sample_t in [4];
         in = word[1] ? hold_second : hold_first;
         case (k)
@@ -408,15 +401,16 @@ module idft_first #(
       product[3] <= bf[lane][1] * cosine[lane];
     end
     always_ff @(posedge clock) begin
-      automatic logic signed [36:0] re = 37'(product[0]) - 37'(product[1]);
-      automatic logic signed [36:0] im = 37'(product[2]) + 37'(product[3]);
-      automatic logic signed [22:0] re_r = 23'(($signed(re[36:14]) + 23'sd1) >>> 1);
-      automatic logic signed [22:0] im_r = 23'(($signed(im[36:14]) + 23'sd1) >>> 1);
+      automatic logic signed [22:0] re_r = 23'((((37'(product[0]) - 37'(product[1])) >>> 14) + 37'sd1) >>> 1);
+      automatic logic signed [22:0] im_r = 23'((((37'(product[2]) + 37'(product[3])) >>> 14) + 37'sd1) >>> 1);
       result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
       result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
     end
     assign write_data[36*lane +: 36] = {result[0], result[1]};
   end
+
+  logic unused_fields;
+  assign unused_fields = ^{config_data[107:106], config_data[35:29], config_data[2:0], slot_a[0], slot_b[0]};
 
   assign write_enable  = o4.valid;
   assign write_address = o4.address;

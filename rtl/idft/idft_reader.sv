@@ -25,9 +25,7 @@ module idft_reader
   localparam int OUTPUT_DEPTH = 16;
 
   function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
-    logic [19:0] difference;
-    difference = b - a;
-    return !difference[19];
+    return $signed(b - a) >= 0;
   endfunction
 
   // JOB FIELDS
@@ -68,7 +66,6 @@ module idft_reader
 
   // FRAME STATE
   logic        running;
-  logic [19:0] frame_base;
   logic [11:0] length;
   logic [11:0] k;
   logic [9:0]  k1;
@@ -269,7 +266,6 @@ module idft_reader
   always_ff @(posedge clock) begin
     if (reset) begin
       running    <= 1'b0;
-      frame_base <= '0;
       in_free    <= '0;
       for (int i = 0; i < 32; i++) counters[i] <= '0;
     end else begin
@@ -325,7 +321,6 @@ module idft_reader
   // READ PIPELINE
   typedef struct packed {
     logic        valid;
-    logic        token;
     logic [1:0]  keep;
     cw_index_t   cw;
     logic        slot_start;
@@ -374,6 +369,9 @@ module idft_reader
     sample_even <= read_data[0];
     sample_odd  <= read_data[1];
   end
+
+  logic unused_fields;
+  assign unused_fields = ^{fifo_full, slot_even[0], slot_odd[0]};
 
   // OUTPUT ENTRIES
   always_comb begin

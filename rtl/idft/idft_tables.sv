@@ -4,8 +4,6 @@ package idft_tables;
   localparam int PLAN_WORDS   = 19;
   localparam int PLAN_DEPTH   = 1007;
   localparam int TWIDDLE_DEPTH = 941;
-  localparam int TABLE_OFFSET [3] = '{0, 513, 878};
-  localparam int TABLE_BASE   [3] = '{1024, 729, 125};
 
   // PLAN WORDS BY LENGTH
   localparam logic [35:0] PLAN [1007] = '{

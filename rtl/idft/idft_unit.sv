@@ -34,9 +34,7 @@ module idft_unit #(
   typedef logic signed [17:0] sample_t [2];    // real, imaginary
 
   function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
-    logic [19:0] difference;
-    difference = b - a;
-    return !difference[19];
+    return $signed(b - a) >= 0;
   endfunction
 
   // PLAN FIELDS
@@ -347,12 +345,12 @@ module idft_unit #(
     // l times the constant is added afterwards.
     for (genvar slot = 0; slot < PRODUCTS; slot++) begin : g_product
       for (genvar c = 0; c < 2; c++) begin : g_component
-        logic signed [17:0] high;
+        logic signed [17:0] operand_high;
         logic signed [16:0] constant;
-        assign high     = 18'(s1_op[lane][slot][c] >>> 2);
+        assign operand_high = 18'(s1_op[lane][slot][c] >>> 2);
         assign constant = constant_of(slot, group_1.radix == 3'd5);
         always_ff @(posedge clock) begin
-          s2_high[lane][slot][c] <= high * constant;
+          s2_high[lane][slot][c] <= operand_high * constant;
           case (s1_op[lane][slot][c][1:0])
             2'd1:    s2_low[lane][slot][c] <= 18'(constant);
             2'd2:    s2_low[lane][slot][c] <= 18'(constant) <<< 1;
@@ -514,9 +512,9 @@ module idft_unit #(
 
   // Signed terms are added as x + (y ^ s) + s, which costs one carry chain
   // where a negation and an addition would cost two.
-  function automatic logic signed [24:0] add_signed(input logic signed [24:0] a,
-                                                    input logic signed [24:0] b, input logic minus);
-    return a + (b ^ {25{minus}}) + 25'(minus);
+  function automatic logic signed [24:0] add_signed(input logic signed [24:0] left,
+                                                    input logic signed [24:0] right, input logic minus);
+    return left + (right ^ {25{minus}}) + 25'(minus);
   endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_sum
@@ -524,7 +522,7 @@ module idft_unit #(
       localparam int O = 1 - c;
       // j times a value puts minus its imaginary part in the real part
       localparam bit J_NEGATES = c == 0;
-      logic signed [24:0] x;
+      logic signed [24:0] combination;
       logic signed [37:0] z;
       logic               minus_z;
       always_comb begin
@@ -538,7 +536,7 @@ module idft_unit #(
         f  = !use_b ? '0 : shift_b == 2'd3 ? f <<< 3 : shift_b == 2'd2 ? f <<< 2 : f;
         a2 = use_cd ? 25'(h_a2[lane][c]) <<< 2 : '0;
         d  = use_cd ? (swap_d ? 25'(h_a3[lane][O]) : 25'(h_a3[lane][c])) <<< 2 : '0;
-        x  = add_signed(add_signed(add_signed(25'(h_a0[lane][c]) <<< shift_a, f,
+        combination = add_signed(add_signed(add_signed(25'(h_a0[lane][c]) <<< shift_a, f,
                                               use_b && (negate_b ^ (swap_b && J_NEGATES))),
                                    a2, use_cd && negate_c),
                         d, use_cd && (negate_d ^ (swap_d && J_NEGATES)));
@@ -555,7 +553,7 @@ module idft_unit #(
         minus_z = use_p && negate_p;
       end
       always_ff @(posedge clock)
-        total[lane][c] <= (38'(x) <<< 13) + (z ^ {38{minus_z}}) + 38'(minus_z);
+        total[lane][c] <= (38'(combination) <<< 13) + (z ^ {38{minus_z}}) + 38'(minus_z);
     end
   end
 
@@ -578,10 +576,10 @@ module idft_unit #(
   // TWIDDLE OR GAIN
   logic signed [17:0] cosine [2];
   logic signed [17:0] sine   [2];
-  logic [1:0]         rom_select [2];
-  logic [9:0]         rom_index  [2];
 
   if (!LAST) begin : g_twiddle
+    logic [1:0] rom_select [2];
+    logic [9:0] rom_index  [2];
     assign rom_select[0] = group_h.table_select;
     assign rom_index[0]  = index_k;
     assign rom_select[1] = '0;
@@ -594,8 +592,8 @@ module idft_unit #(
       .sine         (sine)
     );
   end else begin : g_no_twiddle
-    assign cosine = '{default: '0};
-    assign sine   = '{default: '0};
+    assign cosine     = '{default: '0};
+    assign sine       = '{default: '0};
   end
 
   // the ROM answers two cycles after the index, as b is ready
@@ -630,10 +628,10 @@ module idft_unit #(
           result[c] <= rounded > 21'sd2047 ? 18'sd2047 : rounded < -21'sd2048 ? -18'sd2048 : 18'(rounded);
         end
       end else begin
-        automatic logic signed [36:0] re = 37'(product[lane][0]) - 37'(product[lane][1]);
-        automatic logic signed [36:0] im = 37'(product[lane][2]) + 37'(product[lane][3]);
-        automatic logic signed [22:0] re_r = 23'(($signed(re[36:14]) + 23'sd1) >>> 1);
-        automatic logic signed [22:0] im_r = 23'(($signed(im[36:14]) + 23'sd1) >>> 1);
+        automatic logic signed [22:0] re_r =
+          23'((((37'(product[lane][0]) - 37'(product[lane][1])) >>> 14) + 37'sd1) >>> 1);
+        automatic logic signed [22:0] im_r =
+          23'((((37'(product[lane][2]) + 37'(product[lane][3])) >>> 14) + 37'sd1) >>> 1);
         result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
         result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
       end
@@ -645,6 +643,9 @@ module idft_unit #(
       assign write_data[36*lane +: 36] = {result[0], result[1]};
     end
   end
+
+  logic unused_fields;
+  assign unused_fields = ^{config_data[71:69], group_h};
 
   assign write_enable  = o4.valid;
   assign write_address = o4.address;

@@ -25,9 +25,7 @@ module pusch_tp_path
   localparam int CONFIG_DEPTH = 16;
 
   function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
-    logic [19:0] difference;
-    difference = b - a;
-    return !difference[19];
+    return $signed(b - a) >= 0;
   endfunction
 
   // INPUT RING
@@ -93,6 +91,11 @@ module pusch_tp_path
   idft_ram #(.WIDTH(24), .DEPTH(INPUT_WORDS)) input_odd (
     .clock(clock), .write_enable(write_odd), .write_address(address_odd), .write_data(data_odd),
     .read_enable(input_read), .read_address(input_address[1]), .read_data(input_data[1]));
+
+  // The layer demap sends transform-precoded entries only, and their per-RE
+  // SINR items are replaced by the frame's smallest one.
+  logic unused_fields;
+  assign unused_fields = ^{in_entry.sinr, in_entry.transform_precoding};
 
   // FRAME AND TOKEN QUEUE
   // record: 0 token, 12:1 M, 16:13 ue, 17 parity, 21:18 symbol, 22 slot start or good,
@@ -179,7 +182,7 @@ module pusch_tp_path
   initial for (int n = 0; n < PLAN_DEPTH; n++) plan_rom[n] = PLAN[n];
 
   logic [35:0]  plan_word;
-  logic [10:0]  plan_address;
+  logic [9:0]   plan_address;
   logic [4:0]   word_count;
   logic         reading;
   logic         collected;
@@ -232,11 +235,11 @@ module pusch_tp_path
       if (!reading && !read_pending && !collected && !queue_empty && !queue_head[0]) begin
         reading      <= 1'b1;
         word_count   <= '0;
-        plan_address <= 11'(queue_head[60:55]) * 11'(PLAN_WORDS);
+        plan_address <= 10'(queue_head[60:55]) * 10'(PLAN_WORDS);
       end else if (reading) begin
         read_pending <= 1'b1;
         read_word    <= word_count;
-        plan_address <= plan_address + 11'd1;
+        plan_address <= plan_address + 10'd1;
         word_count   <= word_count + 5'd1;
         if (word_count == 5'(PLAN_WORDS - 1)) reading <= 1'b0;
       end
