@@ -243,11 +243,29 @@ module pusch_rx
   // word 1 comes at least 6 words after its trailer word 1. The enable is
   // registered, so it looks one more word ahead: the payload words left
   // (1 to 4) follow from the items left and the gearbox phase.
-  always_comb begin
-    payload_within[0] = items_left <= 13'(phase_items(phase));
-    payload_within[1] = items_left <= ((phase == 3'd0 || phase == 3'd5) ? 13'd3 : 13'd4);
-    payload_within[2] = items_left <= ((phase == 3'd0 || phase >= 3'd4) ? 13'd5 : 13'd6);
-    payload_within[3] = items_left <= ((phase == 3'd1 || phase == 3'd2) ? 13'd8 : 13'd7);
+  // The flags are registered from the next item count and phase.
+  function automatic logic [3:0] ends_within(logic [12:0] items, logic [2:0] at_phase);
+    ends_within[0] = items <= 13'(phase_items(at_phase));
+    ends_within[1] = items <= ((at_phase == 3'd0 || at_phase == 3'd5) ? 13'd3 : 13'd4);
+    ends_within[2] = items <= ((at_phase == 3'd0 || at_phase >= 3'd4) ? 13'd5 : 13'd6);
+    ends_within[3] = items <= ((at_phase == 3'd1 || at_phase == 3'd2) ? 13'd8 : 13'd7);
+  endfunction
+
+  always_ff @(posedge clk_rx) begin
+    logic [12:0] items_next;
+    logic [2:0]  phase_next;
+
+    if (state == HEADER0)      items_next = word_items;
+    else if (payload_last)     items_next = '0;
+    else if (state == PAYLOAD) items_next = items_left - 13'(phase_items(phase));
+    else                       items_next = items_left;
+
+    if (state == PAYLOAD) phase_next = phase == 3'd5 ? 3'd0 : phase + 1'b1;
+    else                  phase_next = '0;
+
+    items_left     <= items_next;
+    items_single   <= items_next == 13'd1;
+    payload_within <= ends_within(items_next, phase_next);
   end
 
   always_ff @(posedge clk_rx) begin
@@ -384,8 +402,6 @@ module pusch_rx
         HEADER0: begin
           header       <= frame_header_t'(word);
           header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
-          items_left   <= word_items;
-          items_single <= word_items == 13'd1;
           frame_items  <= word_items;
           state        <= HEADER1;
         end
@@ -401,8 +417,6 @@ module pusch_rx
         end
 
         PAYLOAD: begin
-          items_left   <= items_left - (payload_last ? items_left : 13'(phase_items(phase)));
-          items_single <= items_left - 13'(phase_items(phase)) == 13'd1;
           if (payload_last) state <= TRAILER0;
         end
 
