@@ -149,7 +149,7 @@ Offset  Name             Type  Content
 ======= ================ ===== =============================================================
 0x0000  ID               RO    ``0x50555343``
 0x0004  VERSION          RO    bits 15:8 major, 7:0 minor, bit 16 set in the upgrade image
-0x0008  CONTROL          RW    bit 0 enable, bits 7:4 hold the rx, walk, core and tx domains in reset (bit 4 rx to bit 7 tx), bit 8 clear all counters (self-clearing)
+0x0008  CONTROL          RW    bit 0 enable (frames are discarded while it is 0, reset value 1), bits 7:4 hold the rx, walk, core and tx domains in reset (bit 4 rx to bit 7 tx), bit 8 clear the counters, LATENCY_MISSES and the error log (self-clearing)
 0x000C  STATUS           RO    bit 0 core PLL locked, 1 tx PLL locked, 2 rx clock present, 3 input link aligned, 4 throttle, 11:8 domains in reset (rx, walk, core, tx)
 0x0010  STICKY           W1C   bit 0 core PLL lock lost, 1 tx PLL lock lost, 2 rx clock lost, 3 slot dropped, 4 store exhausted, 5 error log overflow, 6 table write refused, 7 60 us bound missed, 8 UCI descriptor in a base image
 0x0014  IRQ_ENABLE       RW    STICKY bits that assert irq_n
@@ -163,14 +163,14 @@ Offset  Name             Type  Content
 0x0080  counters         RO    see below, wrap at 2^32, cleared by CONTROL bit 8
 0x00C0  ERROR_LOG        RO    oldest log entry, removed by the read (see below)
 0x0100  COMMIT           WO    bits 17:16 bank, 15:0 slot number
-0x0104  BANK_STATUS      RO    bits 3:0 bank committed, 7:4 bank in use by the walker, bits 16k+31:16k... see below
-0x1000  BANK0            RW    table bank 0, layout below
-0x2000  BANK1            RW    table bank 1
-0x3000  BANK2            RW    table bank 2
-0x4000  BANK3            RW    table bank 3
+0x0104  BANK_STATUS      RO    bits 3:0 bank committed, 7:4 bank in use by the walker
+0x1000  BANK0            WO    table bank 0, layout below
+0x2000  BANK1            WO    table bank 1
+0x3000  BANK2            WO    table bank 2
+0x4000  BANK3            WO    table bank 3
 ======= ================ ===== =============================================================
 
-BANK_STATUS bits 3:0 show which banks are committed and 7:4 which are in use by the walker. The committed slot numbers are read at 0x0108 (banks 0 and 1, bank 0 in bits 15:0) and 0x010C (banks 2 and 3).
+The committed slot numbers are read at 0x0108 (banks 0 and 1, bank 0 in bits 15:0) and 0x010C (banks 2 and 3). The table banks are write-only, and a read of them returns zero.
 
 ====== =========================== ====== ==============================
 Offset Counter                     Offset Counter

@@ -261,7 +261,7 @@ module pusch_ctrl
     table_write_enable <= 1'b0;
     commit_valid       <= 1'b0;
     if (ctrl_reset) begin
-      control_enable <= 1'b0;
+      control_enable <= 1'b1;
       hold           <= '0;
       throttle_high  <= THROTTLE_HIGH_RESET;
       throttle_low   <= THROTTLE_LOW_RESET;

@@ -559,7 +559,7 @@ module ctrl_tb;
     expect_register("STICKY after core PLL lock loss", STICKY, 32'h0000_0001);
     expect_register("PLL lock losses", COUNTERS + 24'h1C, 32'd1);
     expect_register("CRC errors across the lock loss", COUNTERS + 24'h04, 32'd3);
-    expect_register("CONTROL after the lock loss", CONTROL, 32'd0);
+    expect_register("CONTROL after the lock loss", CONTROL, 32'd1);
     check("irq_n after core PLL lock loss", 32'(irq_n), 32'd0);
 
     // TX PLL lock loss resets tx only
