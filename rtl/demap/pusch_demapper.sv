@@ -12,7 +12,9 @@ module pusch_demapper
 
   `include "demap_tables.svh"
 
-  localparam int LATENCY = 13;
+  // Register stage k below is written at clock edge k after the entry is
+  // presented, and entry_delay[k - 2] holds that entry's tags meanwhile.
+  localparam int LATENCY = 14;
 
   // CONSTANTS PER MODULATION ORDER
   function automatic logic signed [17:0] level_gain(input logic [3:0] qm);
@@ -47,6 +49,8 @@ module pusch_demapper
   symbol_entry_t entry_delay [LATENCY];
   logic          valid_delay [LATENCY];
   logic [1:0]    code_delay  [LATENCY];
+  logic [23:0]   constant_1;
+  logic [23:0]   constant_2;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -61,232 +65,252 @@ module pusch_demapper
       entry_delay[stage] <= entry_delay[stage - 1];
       code_delay[stage]  <= code_delay[stage - 1];
     end
+    constant_1 <= noise_gain(in_entry.qm);
+    constant_2 <= constant_1;
   end
 
-  // STAGE 1 PRODUCTS
-  logic signed [29:0] level_1 [2][2];  // [re][dimension]
-  logic        [23:0] sinr_scale_1 [2];
-  logic        [23:0] constant_1;
+  // STAGE 2 PRODUCTS
+  logic signed [35:0] level_2      [2][2];  // [re][dimension]
+  logic signed [35:0] sinr_scale_2 [2];
+
+  for (genvar n = 0; n < 2; n++) begin : products
+    mult18_registered level_i (
+      .clock (clock),
+      .a     (18'(in_entry.re[n].i)),
+      .b     (level_gain(in_entry.qm)),
+      .p     (level_2[n][0])
+    );
+    mult18_registered level_q (
+      .clock (clock),
+      .a     (18'(in_entry.re[n].q)),
+      .b     (level_gain(in_entry.qm)),
+      .p     (level_2[n][1])
+    );
+    mult18_registered sinr_scale (
+      .clock (clock),
+      .a     ($signed({2'b00, in_entry.sinr[n]})),
+      .b     ($signed({10'd0, in_entry.llr_scale})),
+      .p     (sinr_scale_2[n])
+    );
+  end
+
+  // STAGE 3 ROUND U
+  logic signed [17:0] level_3 [2][2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      level_1[n][0]   <= in_entry.re[n].i * level_gain(in_entry.qm);
-      level_1[n][1]   <= in_entry.re[n].q * level_gain(in_entry.qm);
-      sinr_scale_1[n] <= in_entry.sinr[n] * in_entry.llr_scale;
+      for (int d = 0; d < 2; d++) level_3[n][d] <= 18'((level_2[n][d] + 36'sd8192) >>> 14);
     end
-    constant_1 <= noise_gain(in_entry.qm);
   end
 
-  // STAGE 2 ROUND U, GAIN PARTIAL PRODUCTS
+  // STAGE 4 GAIN PARTIAL PRODUCTS
   // sinr x llr_scale x R is split into four 12 x 12 partial products so that
   // each fits one multiplier and the sum can be pipelined.
-  logic signed [17:0] level_2   [2][2];
-  logic        [23:0] partial_2 [2][4];
+  logic signed [35:0] partial_4 [2][4];
 
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) level_2[n][d] <= 18'((level_1[n][d] + 30'sd8192) >>> 14);
-      partial_2[n][0] <= sinr_scale_1[n][11:0]  * constant_1[11:0];
-      partial_2[n][1] <= sinr_scale_1[n][11:0]  * constant_1[23:12];
-      partial_2[n][2] <= sinr_scale_1[n][23:12] * constant_1[11:0];
-      partial_2[n][3] <= sinr_scale_1[n][23:12] * constant_1[23:12];
+  for (genvar n = 0; n < 2; n++) begin : partials
+    for (genvar k = 0; k < 4; k++) begin : partial
+      localparam int PRODUCT_LOW  = (k / 2) * 12;
+      localparam int CONSTANT_LOW = (k % 2) * 12;
+      mult18_registered multiplier (
+        .clock (clock),
+        .a     ($signed({6'd0, sinr_scale_2[n][PRODUCT_LOW +: 12]})),
+        .b     ($signed({6'd0, constant_2[CONSTANT_LOW +: 12]})),
+        .p     (partial_4[n][k])
+      );
     end
   end
 
-  // STAGE 3 SLICE, FIRST GAIN SUM
-  logic signed [17:0] level_3 [2][2];
-  logic        [3:0]  slice_3 [2][2];
-  logic        [36:0] low_3   [2];
-  logic        [47:0] high_3  [2];
+  // STAGE 4 SLICE
+  logic signed [17:0] level_4 [2][2];
+  logic        [3:0]  slice_4 [2][2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
-        automatic logic signed [19:0] sum   = 20'(level_2[n][d]) + (20'sd512 <<< code_delay[1]);
-        automatic logic        [3:0]  top   = 4'((5'd2 << code_delay[1]) - 5'd1);
+        automatic logic signed [19:0] sum   = 20'(level_3[n][d]) + (20'sd512 <<< code_delay[2]);
+        automatic logic        [3:0]  top   = 4'((5'd2 << code_delay[2]) - 5'd1);
         automatic logic        [10:0] index = 11'(sum >>> 9);
-        level_3[n][d] <= level_2[n][d];
-        if (index[10])                               slice_3[n][d] <= 4'd0;
-        else if (index[9:4] != '0 || index[3:0] > top) slice_3[n][d] <= top;
-        else                                         slice_3[n][d] <= index[3:0];
+        level_4[n][d] <= level_3[n][d];
+        if (index[10])                                  slice_4[n][d] <= 4'd0;
+        else if (index[9:4] != '0 || index[3:0] > top)  slice_4[n][d] <= top;
+        else                                            slice_4[n][d] <= index[3:0];
       end
-      low_3[n]  <= 37'(partial_2[n][0]) + (37'(partial_2[n][1]) << 12);
-      high_3[n] <= (48'(partial_2[n][2]) << 12) + (48'(partial_2[n][3]) << 24);
     end
   end
 
-  // STAGE 4 LEVELS FROM THE LABEL TABLES, SECOND GAIN SUM
-  logic signed [17:0] level_4 [2][2];
-  logic signed [5:0]  near_4  [2][2][4];
-  logic signed [5:0]  left_4  [2][2][4];
-  logic signed [5:0]  right_4 [2][2][4];
-  logic               label_4 [2][2][4];
-  logic        [47:0] gain_4  [2];
+  // STAGE 5 LEVELS FROM THE LABEL TABLES, FIRST GAIN SUM
+  logic signed [17:0] level_5 [2][2];
+  logic signed [5:0]  near_5  [2][2][4];
+  logic signed [5:0]  left_5  [2][2][4];
+  logic signed [5:0]  right_5 [2][2][4];
+  logic               label_5 [2][2][4];
+  logic        [36:0] low_5   [2];
+  logic        [47:0] high_5  [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic [7:0] row = {code_delay[2], slice_3[n][d], 2'(m)};
-          near_4[n][d][m]  <= 6'(2 * slice_3[n][d]) - ((6'sd2 <<< code_delay[2]) - 6'sd1);
-          left_4[n][d][m]  <= DEMAP_LEFT[row];
-          right_4[n][d][m] <= DEMAP_RIGHT[row];
-          label_4[n][d][m] <= DEMAP_LABEL[row];
+          automatic logic [7:0] row = {code_delay[3], slice_4[n][d], 2'(m)};
+          near_5[n][d][m]  <= 6'(2 * slice_4[n][d]) - ((6'sd2 <<< code_delay[3]) - 6'sd1);
+          left_5[n][d][m]  <= DEMAP_LEFT[row];
+          right_5[n][d][m] <= DEMAP_RIGHT[row];
+          label_5[n][d][m] <= DEMAP_LABEL[row];
         end
-        level_4[n][d] <= level_3[n][d];
+        level_5[n][d] <= level_4[n][d];
       end
-      gain_4[n] <= 48'(low_3[n]) + high_3[n];
+      low_5[n]  <= 37'(partial_4[n][0][23:0]) + (37'(partial_4[n][1][23:0]) << 12);
+      high_5[n] <= (48'(partial_4[n][2][23:0]) << 12) + (48'(partial_4[n][3][23:0]) << 24);
     end
   end
 
-  // STAGE 5 NEAREST LEVEL WITH THE OTHER LABEL, ROUND AND CLAMP GAIN
+  // STAGE 6 NEAREST LEVEL WITH THE OTHER LABEL, SECOND GAIN SUM
   // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
-  logic signed [5:0]  zero_5  [2][2][4];
-  logic signed [5:0]  one_5   [2][2][4];
-  logic signed [17:0] level_5 [2][2];
-  logic        [16:0] gain_5  [2];
+  logic signed [5:0]  zero_6  [2][2][4];
+  logic signed [5:0]  one_6   [2][2][4];
+  logic signed [17:0] level_6 [2][2];
+  logic        [47:0] gain_6  [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
           automatic logic signed [5:0] other;
-          if (left_4[n][d][m] == 0)       other = right_4[n][d][m];
-          else if (right_4[n][d][m] == 0) other = left_4[n][d][m];
-          else if (20'(level_4[n][d]) * 2 < 20'(left_4[n][d][m] + right_4[n][d][m]) * 256) other = left_4[n][d][m];
-          else other = right_4[n][d][m];
-          zero_5[n][d][m] <= label_4[n][d][m] ? other : near_4[n][d][m];
-          one_5[n][d][m]  <= label_4[n][d][m] ? near_4[n][d][m] : other;
+          if (left_5[n][d][m] == 0)       other = right_5[n][d][m];
+          else if (right_5[n][d][m] == 0) other = left_5[n][d][m];
+          else if (20'(level_5[n][d]) * 2 < 20'(left_5[n][d][m] + right_5[n][d][m]) * 256) other = left_5[n][d][m];
+          else other = right_5[n][d][m];
+          zero_6[n][d][m] <= label_5[n][d][m] ? other : near_5[n][d][m];
+          one_6[n][d][m]  <= label_5[n][d][m] ? near_5[n][d][m] : other;
         end
-        level_5[n][d] <= level_4[n][d];
+        level_6[n][d] <= level_5[n][d];
       end
-      begin
-        automatic logic [27:0] rounded = 28'((gain_4[n] + 48'd524288) >> 20);
-        gain_5[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
-      end
+      gain_6[n] <= 48'(low_5[n]) + high_5[n];
     end
   end
 
-  // STAGE 6 DISTANCE TERMS
+  // STAGE 7 DISTANCE TERMS, ROUND AND CLAMP GAIN
   // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
   // times twice the second factor, which still fits 18 bits.
-  logic signed [17:0] term_6 [2][2][4];
-  logic signed [4:0]  half_6 [2][2][4];
-  logic        [16:0] gain_6 [2];
+  logic signed [17:0] term_7 [2][2][4];
+  logic signed [4:0]  half_7 [2][2][4];
+  logic        [16:0] gain_7 [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          term_6[n][d][m] <= 18'((21'(level_5[n][d]) * 2 - 21'(zero_5[n][d][m] + one_5[n][d][m]) * 256) * 2);
-          half_6[n][d][m] <= 5'((zero_5[n][d][m] - one_5[n][d][m]) >>> 1);
+          term_7[n][d][m] <= 18'((21'(level_6[n][d]) * 2 - 21'(zero_6[n][d][m] + one_6[n][d][m]) * 256) * 2);
+          half_7[n][d][m] <= 5'((zero_6[n][d][m] - one_6[n][d][m]) >>> 1);
         end
       end
-      gain_6[n] <= gain_5[n];
+      begin
+        automatic logic [27:0] rounded = 28'((gain_6[n] + 48'd524288) >> 20);
+        gain_7[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
+      end
     end
   end
 
-  // STAGE 7 AND 8 METRIC
-  logic signed [35:0] product_8 [2][2][4];
-  logic signed [22:0] metric_8  [2][2][4];
-  logic        [16:0] gain_7    [2];
+  // STAGE 8 AND 9 METRIC
+  logic signed [35:0] product_9 [2][2][4];
   logic        [16:0] gain_8    [2];
+  logic        [16:0] gain_9    [2];
 
   for (genvar n = 0; n < 2; n++) begin : metric_re
     for (genvar d = 0; d < 2; d++) begin : metric_dimension
       for (genvar m = 0; m < 4; m++) begin : metric_bit
         mult18_registered multiplier (
           .clock (clock),
-          .a     (term_6[n][d][m]),
-          .b     (18'(half_6[n][d][m])),
-          .p     (product_8[n][d][m])
+          .a     (term_7[n][d][m]),
+          .b     (18'(half_7[n][d][m])),
+          .p     (product_9[n][d][m])
         );
-        assign metric_8[n][d][m] = 23'(product_8[n][d][m]);
       end
     end
   end
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      gain_7[n] <= gain_6[n];
       gain_8[n] <= gain_7[n];
-    end
-  end
-
-  // STAGE 9 PI/2-BPSK
-  symbol_entry_t entry_8;
-  logic signed [23:0] sum_9  [2][8];
-  logic        [16:0] gain_9 [2];
-
-  assign entry_8 = entry_delay[7];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      if (entry_8.qm == 4'd1) begin
-        automatic logic odd = entry_8.cw_index[0] ^ n[0];
-        sum_9[n][0] <= odd ? 24'(metric_8[n][1][0]) - 24'(metric_8[n][0][0])
-                           : 24'(metric_8[n][1][0]) + 24'(metric_8[n][0][0]);
-        for (int i = 1; i < 8; i++) sum_9[n][i] <= '0;
-      end else begin
-        for (int i = 0; i < 8; i++) sum_9[n][i] <= 24'(metric_8[n][i % 2][i / 2]);
-      end
       gain_9[n] <= gain_8[n];
     end
   end
 
-  // STAGE 10 CLAMP
-  logic signed [17:0] metric_10 [2][8];
-  logic        [16:0] gain_10   [2];
+  // STAGE 10 PI/2-BPSK
+  symbol_entry_t entry_9;
+  logic signed [23:0] sum_10  [2][8];
+  logic        [16:0] gain_10 [2];
+
+  assign entry_9 = entry_delay[8];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) begin
-        metric_10[n][i] <= sum_9[n][i] > 24'sd131071  ? 18'sd131071
-                         : sum_9[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_9[n][i]);
+      if (entry_9.qm == 4'd1) begin
+        automatic logic odd = entry_9.cw_index[0] ^ n[0];
+        sum_10[n][0] <= odd ? 24'(product_9[n][1][0]) - 24'(product_9[n][0][0])
+                            : 24'(product_9[n][1][0]) + 24'(product_9[n][0][0]);
+        for (int i = 1; i < 8; i++) sum_10[n][i] <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) sum_10[n][i] <= 24'(product_9[n][i % 2][i / 2]);
       end
       gain_10[n] <= gain_9[n];
     end
   end
 
-  // STAGE 11 AND 12 SCALE
-  logic signed [35:0] scaled_12 [2][8];
+  // STAGE 11 CLAMP
+  logic signed [17:0] metric_11 [2][8];
+  logic        [16:0] gain_11   [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        metric_11[n][i] <= sum_10[n][i] > 24'sd131071  ? 18'sd131071
+                         : sum_10[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_10[n][i]);
+      end
+      gain_11[n] <= gain_10[n];
+    end
+  end
+
+  // STAGE 12 AND 13 SCALE
+  logic signed [35:0] scaled_13 [2][8];
 
   for (genvar n = 0; n < 2; n++) begin : scale_re
     for (genvar i = 0; i < 8; i++) begin : scale_bit
       mult18_registered multiplier (
         .clock (clock),
-        .a     (metric_10[n][i]),
-        .b     ($signed({1'b0, gain_10[n]})),
-        .p     (scaled_12[n][i])
+        .a     (metric_11[n][i]),
+        .b     ($signed({1'b0, gain_11[n]})),
+        .p     (scaled_13[n][i])
       );
     end
   end
 
-  // STAGE 13 ROUND, SATURATE AND PACK
-  symbol_entry_t entry_12;
+  // STAGE 14 ROUND, SATURATE AND PACK
+  symbol_entry_t entry_13;
 
-  assign entry_12 = entry_delay[11];
+  assign entry_13 = entry_delay[12];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic signed [12:0] rounded = 13'((scaled_12[n][i] + 36'sd8388608) >>> 24);
-        automatic logic               used    = i < ((entry_12.qm == 4'd1) ? 1 : int'(entry_12.qm));
+        automatic logic signed [12:0] rounded = 13'((scaled_13[n][i] + 36'sd8388608) >>> 24);
+        automatic logic               used    = i < ((entry_13.qm == 4'd1) ? 1 : int'(entry_13.qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
                              : rounded > 13'sd15 ? 5'sd15
                              : rounded < -13'sd15 ? -5'sd15 : 5'(rounded);
       end
     end
-    out_entry.valid      <= entry_12.valid;
-    out_entry.cw_index   <= entry_12.cw_index;
-    out_entry.ue         <= entry_12.ue;
-    out_entry.parity     <= entry_12.parity;
-    out_entry.symbol     <= entry_12.symbol;
-    out_entry.slot_start <= entry_12.slot_start;
-    out_entry.token      <= entry_12.token;
-    out_entry.good       <= entry_12.good;
-    out_entry.timestamp  <= entry_12.timestamp;
-    out_entry.qm         <= entry_12.qm;
+    out_entry.valid      <= entry_13.valid;
+    out_entry.cw_index   <= entry_13.cw_index;
+    out_entry.ue         <= entry_13.ue;
+    out_entry.parity     <= entry_13.parity;
+    out_entry.symbol     <= entry_13.symbol;
+    out_entry.slot_start <= entry_13.slot_start;
+    out_entry.token      <= entry_13.token;
+    out_entry.good       <= entry_13.good;
+    out_entry.timestamp  <= entry_13.timestamp;
+    out_entry.qm         <= entry_13.qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];
