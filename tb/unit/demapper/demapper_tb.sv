@@ -38,8 +38,11 @@ module demapper_tb;
   end
 
   // DRIVE
+  // A stimulus line with gap -1 is offered while reset is asserted, and the
+  // demapper must drop it.
   int sent = 0;
   bit driving_done = 0;
+  bit traffic = 0;
 
   initial begin
     int gap, valid, i0, q0, i1, q1, sinr0, sinr1, llr_scale;
@@ -48,6 +51,7 @@ module demapper_tb;
 
     repeat (4) @(posedge clock);
     reset <= 1'b0;
+    traffic = 1;
     @(posedge clock);
     while (!$feof(stimulus_file)) begin
       fields = $fscanf(stimulus_file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
@@ -57,7 +61,8 @@ module demapper_tb;
         $display("demapper_tb: stimulus line %0d has %0d fields", sent + 1, fields);
         $fatal(1);
       end
-      if (gap != 0) begin
+      reset <= gap < 0;
+      if (gap > 0) begin
         in_valid <= 1'b0;
         in_entry <= '0;
         @(posedge clock);
@@ -84,81 +89,175 @@ module demapper_tb;
       sent++;
       @(posedge clock);
     end
+    reset    <= 1'b0;
     in_valid <= 1'b0;
     in_entry <= '0;
     driving_done = 1;
   end
 
+  // EXPECTED ENTRIES IN FLIGHT
+  // Every offered entry has its expected line. It is read when the entry is
+  // offered, and queued with the cycle number unless reset drops the entry.
+  typedef struct {
+    int     line;
+    longint cycle;
+    bit     after_reset;
+    int     valid;
+    int     llr [2][8];
+    int     tags [9];
+  } expected_t;
+
+  expected_t in_flight [$];
+  longint    cycle = 0;
+
+  function automatic expected_t read_expected(input int line);
+    expected_t want;
+    int fields;
+    want.line = line;
+    fields = $fscanf(expected_file, "%d", want.valid);
+    for (int n = 0; n < 2; n++)
+      for (int b = 0; b < 8; b++) fields += $fscanf(expected_file, "%d", want.llr[n][b]);
+    for (int t = 0; t < 9; t++) fields += $fscanf(expected_file, "%d", want.tags[t]);
+    if (fields != 26) begin
+      $display("demapper_tb: expected line %0d has %0d fields", line, fields);
+      $fatal(1);
+    end
+    return want;
+  endfunction
+
   // CHECK
+  int offered = 0;
   int received = 0;
   int passed = 0;
   int failed = 0;
   int llrs_checked = 0;
 
-  always @(posedge clock) begin
-    if (!reset && out_valid) begin
-      int valid, cw_index, ue, parity, symbol, slot_start, token, good, timestamp, qm;
-      int llr [2][8];
-      int fields;
-      bit ok;
+  int resets = 0;
+  int aborted = 0;
+  int dropped = 0;
+  int after_reset = 0;
+  int in_reset_outputs = 0;
+  int stale_outputs = 0;
+  int latency = -1;
+  bit reset_before = 1'b1;
 
-      fields = $fscanf(expected_file, "%d", valid);
-      for (int n = 0; n < 2; n++)
-        for (int b = 0; b < 8; b++) fields += $fscanf(expected_file, "%d", llr[n][b]);
-      fields += $fscanf(expected_file, "%d %d %d %d %d %d %d %d %d\n",
-                        cw_index, ue, parity, symbol, slot_start, token, good, timestamp, qm);
-      if (fields != 26) begin
-        $display("demapper_tb: output %0d has no expected line (%0d fields read)", received, fields);
-        failed++;
-      end else begin
-        ok = out_entry.valid == 2'(valid) && out_entry.cw_index == 17'(cw_index)
-             && out_entry.ue == 4'(ue) && out_entry.parity == 1'(parity)
-             && out_entry.symbol == 4'(symbol) && out_entry.slot_start == 1'(slot_start)
-             && out_entry.token == 1'(token) && out_entry.good == 1'(good)
-             && out_entry.timestamp == 16'(timestamp) && out_entry.qm == 4'(qm);
-        for (int n = 0; n < 2; n++) begin
-          if (valid[n]) begin
-            for (int b = 0; b < 8; b++) begin
-              llrs_checked++;
-              if ($signed(out_entry.llr[n][b]) != llr[n][b]) ok = 0;
-            end
-          end
-        end
-        if (ok) passed++;
-        else begin
-          failed++;
-          if (failed <= 10) begin
-            $display("demapper_tb: entry %0d qm %0d mismatch", received, qm);
-            for (int n = 0; n < 2; n++)
-              $display("  RE %0d got %0d %0d %0d %0d %0d %0d %0d %0d want %0d %0d %0d %0d %0d %0d %0d %0d", n,
-                       $signed(out_entry.llr[n][0]), $signed(out_entry.llr[n][1]), $signed(out_entry.llr[n][2]),
-                       $signed(out_entry.llr[n][3]), $signed(out_entry.llr[n][4]), $signed(out_entry.llr[n][5]),
-                       $signed(out_entry.llr[n][6]), $signed(out_entry.llr[n][7]),
-                       llr[n][0], llr[n][1], llr[n][2], llr[n][3], llr[n][4], llr[n][5], llr[n][6], llr[n][7]);
-          end
+  task automatic compare(input expected_t want);
+    bit ok;
+    ok = out_entry.valid == 2'(want.valid) && out_entry.cw_index == 17'(want.tags[0])
+         && out_entry.ue == 4'(want.tags[1]) && out_entry.parity == 1'(want.tags[2])
+         && out_entry.symbol == 4'(want.tags[3]) && out_entry.slot_start == 1'(want.tags[4])
+         && out_entry.token == 1'(want.tags[5]) && out_entry.good == 1'(want.tags[6])
+         && out_entry.timestamp == 16'(want.tags[7]) && out_entry.qm == 4'(want.tags[8]);
+    for (int n = 0; n < 2; n++) begin
+      if (want.valid[n]) begin
+        for (int b = 0; b < 8; b++) begin
+          llrs_checked++;
+          if ($signed(out_entry.llr[n][b]) != want.llr[n][b]) ok = 0;
         end
       end
-      received++;
     end
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed <= 10) begin
+        $display("demapper_tb: entry %0d qm %0d mismatch%s", want.line, want.tags[8],
+                 want.after_reset ? ", offered in the first cycle after a reset" : "");
+        for (int n = 0; n < 2; n++)
+          $display("  RE %0d got %0d %0d %0d %0d %0d %0d %0d %0d want %0d %0d %0d %0d %0d %0d %0d %0d", n,
+                   $signed(out_entry.llr[n][0]), $signed(out_entry.llr[n][1]), $signed(out_entry.llr[n][2]),
+                   $signed(out_entry.llr[n][3]), $signed(out_entry.llr[n][4]), $signed(out_entry.llr[n][5]),
+                   $signed(out_entry.llr[n][6]), $signed(out_entry.llr[n][7]),
+                   want.llr[n][0], want.llr[n][1], want.llr[n][2], want.llr[n][3],
+                   want.llr[n][4], want.llr[n][5], want.llr[n][6], want.llr[n][7]);
+      end
+    end
+  endtask
+
+  always @(posedge clock) begin
+    cycle <= cycle + 1;
+
+    // OUTPUT
+    // The output seen at the edge that first samples reset was registered
+    // before it, so it is neither taken nor flagged.
+    if (reset && !reset_before && traffic) begin
+      resets++;
+      aborted += in_flight.size();
+      if (in_flight.size() == 0) begin
+        $display("demapper_tb: cycle %0d reset with no entry in flight", cycle);
+        failed++;
+      end
+      in_flight.delete();
+    end else if (reset && out_valid) begin
+      in_reset_outputs++;
+      failed++;
+      if (in_reset_outputs <= 5) $display("demapper_tb: cycle %0d out_valid while reset is asserted", cycle);
+    end else if (!reset && out_valid) begin
+      if (in_flight.size() == 0) begin
+        stale_outputs++;
+        failed++;
+        if (stale_outputs <= 5) $display("demapper_tb: cycle %0d output with no entry in flight", cycle);
+      end else if (latency >= 0 && cycle - in_flight[0].cycle < latency) begin
+        stale_outputs++;
+        failed++;
+        if (stale_outputs <= 5)
+          $display("demapper_tb: cycle %0d output before entry %0d can have passed", cycle, in_flight[0].line);
+      end else begin
+        expected_t want;
+        want = in_flight.pop_front();
+        if (latency < 0) latency = int'(cycle - want.cycle);
+        if (cycle - want.cycle != latency) begin
+          failed++;
+          if (failed <= 10)
+            $display("demapper_tb: cycle %0d entry %0d out after %0d cycles, not %0d", cycle, want.line,
+                     cycle - want.cycle, latency);
+        end else begin
+          compare(want);
+        end
+        received++;
+      end
+    end
+
+    // INPUT
+    if (in_valid) begin
+      expected_t want;
+      offered++;
+      want = read_expected(offered);
+      if (reset) dropped++;
+      else begin
+        want.cycle       = cycle;
+        want.after_reset = reset_before && traffic && resets > 0;
+        if (want.after_reset) after_reset++;
+        in_flight.push_back(want);
+      end
+    end
+
+    reset_before = reset;
   end
 
   // END OF RUN
   initial begin
     int idle = 0;
     wait (driving_done);
-    while (received < sent && idle < TIMEOUT_CYCLES) begin
+    while (in_flight.size() > 0 && idle < TIMEOUT_CYCLES) begin
       @(posedge clock);
       idle++;
     end
     repeat (20) @(posedge clock);
-    if (received != sent) begin
-      $display("demapper_tb: %0d entries sent, %0d received", sent, received);
-      failed += sent - received;
+    if (in_flight.size() != 0) begin
+      $display("demapper_tb: %0d entries never came out", in_flight.size());
+      failed += in_flight.size();
     end
-    $display("demapper_tb: %0d LLRs compared", llrs_checked);
+    if (after_reset != resets) begin
+      $display("demapper_tb: %0d resets but %0d entries offered in the first cycle after one", resets, after_reset);
+      failed++;
+    end
+    $display("demapper_tb: %0d entries offered, %0d received, %0d LLRs compared", offered, received, llrs_checked);
+    $display("demapper_tb: %0d resets, %0d entries aborted, %0d dropped in reset, %0d checked after a reset",
+             resets, aborted, dropped, after_reset);
+    $display("demapper_tb: %0d outputs in reset, %0d stale outputs", in_reset_outputs, stale_outputs);
+    $display("demapper_tb: %s", failed != 0 || passed == 0 ? "FAIL" : "PASS");
     $display("demapper_tb: %0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed == 0) $fatal(1, "demapper_tb: FAIL");
-    $display("demapper_tb: PASS");
+    if (failed != 0 || passed == 0) $fatal(1);
     $finish;
   end
 

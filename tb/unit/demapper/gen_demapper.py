@@ -51,13 +51,24 @@ def expected_llrs(entry):
     return llrs
 
 
+def reset_starts(rng, count, resets):
+    """Entry numbers at which a reset starts, spread over the run and well apart."""
+    if resets == 0:
+        return set()
+    span = count // (resets + 1)
+    return {span * (n + 1) + int(rng.integers(-span // 4, span // 4 + 1)) for n in range(resets)}
+
+
 def main():
     parser = argparse.ArgumentParser(description="stimulus and expected LLRs for the demapper testbench")
     parser.add_argument("--out", required=True)
     parser.add_argument("--entries", type=int, default=4000)
+    parser.add_argument("--resets", type=int, default=4, help="resets in mid-traffic")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="change one expected LLR, to show that the testbench fails")
+    parser.add_argument("--corrupt-after-reset", action="store_true",
+                        help="change the expected LLR of the entry in the first cycle after a reset")
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
@@ -66,7 +77,30 @@ def main():
         qm = int(rng.choice(ORDERS))
         entries.append(random_token(rng, qm) if rng.random() < 0.03 else random_entry(rng, qm))
 
-    corrupt_index = next(n for n in range(len(entries) // 2, len(entries)) if entries[n]["valid"])
+    # The 16 entries ahead of a reset go back to back, so the pipeline is full
+    # when it starts. Each reset holds for 1 to 4 cycles with an entry offered
+    # in every one of them, and the next entry comes in the first cycle after.
+    starts = reset_starts(rng, len(entries), arguments.resets)
+    gaps = [int(rng.random() < 0.2) for _ in entries]
+    in_reset = [False] * len(entries)
+    after_reset = []
+    for start in sorted(starts):
+        length = int(rng.integers(1, 5))
+        for n in range(start - 16, start):
+            gaps[n] = 0
+        for n in range(start, start + length):
+            in_reset[n] = True
+        gaps[start + length] = 0
+        entries[start + length] = random_entry(rng, int(rng.choice(ORDERS)))
+        after_reset.append(start + length)
+
+    # Entries offered shortly ahead of a reset may be aborted, so the corrupted
+    # entry is taken at least 40 entries before any reset.
+    checked = [not in_reset[n] and not any(0 <= start - n <= 40 for start in starts)
+               for n in range(len(entries))]
+    corrupt_index = next(n for n in range(len(entries) // 2, len(entries)) if entries[n]["valid"] and checked[n])
+    if arguments.corrupt_after_reset:
+        corrupt_index = after_reset[len(after_reset) // 2]
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -75,16 +109,16 @@ def main():
             tags = (f"{entry['cw_index']} {entry['ue']} {entry['parity']} {entry['symbol']} "
                     f"{entry['slot_start']} {entry['token']} {entry['good']} {entry['timestamp']} "
                     f"{entry['qm']}")
-            gap = int(rng.random() < 0.2)
+            gap = -1 if in_reset[number] else gaps[number]
             stimulus.write(f"{gap} {entry['valid']} {entry['re'][0, 0]} {entry['re'][0, 1]} "
                            f"{entry['re'][1, 0]} {entry['re'][1, 1]} {entry['sinr'][0]} "
                            f"{entry['sinr'][1]} {entry['llr_scale']} {tags}\n")
             llrs = expected_llrs(entry)
-            if arguments.corrupt and number == corrupt_index:
+            if (arguments.corrupt or arguments.corrupt_after_reset) and number == corrupt_index:
                 llrs[0, 0] = llrs[0, 0] + 1 if llrs[0, 0] < 15 else 14
             flat = " ".join(str(v) for v in llrs.reshape(-1))
             expected.write(f"{entry['valid']} {flat} {tags}\n")
-    print(f"gen_demapper: {len(entries)} entries in {out}")
+    print(f"gen_demapper: {len(entries)} entries and {len(starts)} resets in {out}")
 
 
 if __name__ == "__main__":
