@@ -142,7 +142,7 @@ module pusch_walker
     end
     if (take)                                  skid[0] <= (skid_count == 2'd2) ? skid[1] : rx_entry;
     else if (rx_read && skid_count == 2'd0)    skid[0] <= rx_entry;
-    if (rx_read && (skid_count == 2'd2 - 2'(take))) skid[1] <= rx_entry;
+    if (rx_read && (skid_count - 2'(take)) == 2'd1) skid[1] <= rx_entry;
   end
 
   // UE TABLE OF THE OPEN SLOT
