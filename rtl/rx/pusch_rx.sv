@@ -251,19 +251,19 @@ module pusch_rx
     ends_within[3] = items <= ((at_phase == 3'd1 || at_phase == 3'd2) ? 13'd8 : 13'd7);
   endfunction
 
+  // The count loaded in header word 0 reaches the flags in header word 1.
   always_ff @(posedge clk_rx) begin
     logic [12:0] items_next;
     logic [2:0]  phase_next;
 
-    if (state == HEADER0)      items_next = word_items;
-    else if (payload_last)     items_next = '0;
+    if (payload_last)          items_next = '0;
     else if (state == PAYLOAD) items_next = items_left - 13'(phase_items(phase));
     else                       items_next = items_left;
 
     if (state == PAYLOAD) phase_next = phase == 3'd5 ? 3'd0 : phase + 1'b1;
     else                  phase_next = '0;
 
-    items_left     <= items_next;
+    items_left     <= state == HEADER0 ? word_items : items_next;
     items_single   <= items_next == 13'd1;
     payload_within <= ends_within(items_next, phase_next);
   end
