@@ -164,7 +164,9 @@ module store_write
   logic [4:0]      a_context;
   logic            s1_valid;
   store_entry_t    s1;
+  /* verilator lint_off UNUSEDSIGNAL */
   context_config_t s1_config;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      s1_context;
   logic            stall;
   logic            take;
@@ -172,7 +174,32 @@ module store_write
   context_t        work_q;
   logic            forward;
 
+  context_config_t a_table;
+  context_t        a_fresh;
+  logic            a_unusable;
+  context_t        s1_fresh;
+  logic            s1_unusable;
+  logic [17:0]     a_nl_qm;
+
   assign a_context  = {a_entry.parity, a_entry.ue};
+  assign a_table    = a_new ? config_data : a_config;
+
+  // A slot's first entry starts from a context built here from the table.
+  always_comb begin
+    a_nl_qm                = 18'(a_table.qm) << a_table.two_layers;
+    a_fresh                = '0;
+    a_fresh.qm             = a_table.qm;
+    a_fresh.two_layers     = a_table.two_layers;
+    a_fresh.cb_count       = a_table.cb_count;
+    a_fresh.cb_short_count = a_table.cb_short_count;
+    a_fresh.e_short        = a_table.e_short;
+    a_fresh.last_symbol    = a_table.last_symbol;
+    a_fresh.llr_left       = (a_table.cb_short_count != '0) ? a_table.e_short : a_table.e_short + a_nl_qm;
+    // A CB of fewer than two REs could close two tiles of one half in a
+    // cycle, so such a table is aborted whole.
+    a_unusable = !(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
+              || a_table.e_short < 18'(a_table.qm) << 1;
+  end
   assign s1_context = {s1.parity, s1.ue};
 
   // A slot start waits while its context still holds an earlier slot, so the
@@ -201,7 +228,9 @@ module store_write
     if (!stall) begin
       a_entry   <= entry;
       s1        <= a_entry;
-      s1_config <= a_new ? config_data : a_config;
+      s1_config   <= a_table;
+      s1_fresh    <= a_fresh;
+      s1_unusable <= a_unusable;
       context_q <= context_main[a_context];
       forward   <= a_valid && s1_valid && a_context == s1_context && write_context;
     end
@@ -297,22 +326,10 @@ module store_write
           event_valid = s1.valid != '0;
           event_code  = ERR_ALLOCATION;
         end else begin
-          nl_qm               = 18'(s1_config.qm) << s1_config.two_layers;
-          work                = '0;
-          work.qm             = s1_config.qm;
-          work.two_layers     = s1_config.two_layers;
-          work.cb_count       = s1_config.cb_count;
-          work.cb_short_count = s1_config.cb_short_count;
-          work.e_short        = s1_config.e_short;
-          work.last_symbol    = s1_config.last_symbol;
-          work.llr_left       = (s1_config.cb_short_count != '0) ? s1_config.e_short
-                                                                   : s1_config.e_short + nl_qm;
-          write_context       = 1'b1;
-          start_live          = 1'b1;
-          // A CB of fewer than two REs could close two tiles of one half in a
-          // cycle, so such a table is aborted whole.
-          if (!(s1_config.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || s1_config.cb_count == '0
-              || s1_config.e_short < 18'(s1_config.qm) << 1) begin
+          work          = s1_fresh;
+          write_context = 1'b1;
+          start_live    = 1'b1;
+          if (s1_unusable) begin
             doom_one    = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
@@ -334,7 +351,7 @@ module store_write
     left_is_one = work.llr_left == 18'(work.qm);
     left_is_two = work.llr_left == 18'(work.qm) << 1;
     if (accept) begin
-      if (!start_live) nl_qm = 18'(work.qm) << work.two_layers;
+      nl_qm = 18'(work.qm) << work.two_layers;
       for (int n = 0; n < 2; n++) begin
         if (s1.valid[n] && !fail) begin
           if (work.cb_open == work.cb_count) begin
@@ -346,6 +363,7 @@ module store_write
             re_slot[n]  = work.tile_slot;
             re_lanes[n] = rotate_lanes(s1.llr[n], work.tile_word[2:0]);
             cb_end      = !ended && (used_before ? left_is_two : left_is_one);
+            if (ended && work.llr_left == 18'(work.qm)) two_flushes = 1'b1;
             used_before = 1'b1;
             close       = cb_end || work.tile_slot == 3'd6;
 
@@ -484,10 +502,10 @@ module store_write
   end
 
 `ifndef SYNTHESIS
-  // One entry takes at most one page and closes at most one tile per half,
-  // which holds while every CB has at least two REs.
+  // One entry ends at most one CB, takes at most one page and closes at most
+  // one tile per half, which holds while every CB has at least two REs.
   always_ff @(posedge clock) begin
-    if (!hard_reset && two_flushes) $error("store_write: two pages or two tiles of one half in one cycle");
+    if (!hard_reset && two_flushes) $error("store_write: a CB of fewer than two REs reached the write port");
   end
 `endif
 
