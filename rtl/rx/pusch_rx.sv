@@ -243,29 +243,36 @@ module pusch_rx
   // word 1 comes at least 6 words after its trailer word 1. The enable is
   // registered, so it looks one more word ahead: the payload words left
   // (1 to 4) follow from the items left and the gearbox phase.
-  // The flags are registered from the next item count and phase.
-  function automatic logic [3:0] ends_within(logic [12:0] items, logic [2:0] at_phase);
-    ends_within[0] = items <= 13'(phase_items(at_phase));
-    ends_within[1] = items <= ((at_phase == 3'd0 || at_phase == 3'd5) ? 13'd3 : 13'd4);
-    ends_within[2] = items <= ((at_phase == 3'd0 || at_phase >= 3'd4) ? 13'd5 : 13'd6);
-    ends_within[3] = items <= ((at_phase == 3'd1 || at_phase == 3'd2) ? 13'd8 : 13'd7);
+  // The flags are registered for the next word. Its count is this count
+  // less the items of this word, so each flag compares this count with a
+  // small per-phase threshold and no subtractor is on the path. The count
+  // loaded in header word 0 reaches the flags in header word 1.
+  function automatic logic [15:0] thresholds(logic in_payload, logic [2:0] at_phase);
+    if (!in_payload) return {4'd7, 4'd5, 4'd3, 4'd1};
+    case (at_phase)
+      3'd0:    return {4'd9, 4'd7, 4'd5, 4'd3};
+      3'd1:    return {4'd10, 4'd8, 4'd6, 4'd4};
+      3'd2:    return {4'd9, 4'd8, 4'd6, 4'd4};
+      3'd3:    return {4'd9, 4'd7, 4'd6, 4'd4};
+      3'd4:    return {4'd9, 4'd7, 4'd5, 4'd4};
+      default: return {4'd9, 4'd7, 4'd5, 4'd3};
+    endcase
   endfunction
 
-  // The count loaded in header word 0 reaches the flags in header word 1.
   always_ff @(posedge clk_rx) begin
-    logic [12:0] items_next;
-    logic [2:0]  phase_next;
+    logic [15:0] limit;
+    logic [3:0]  taken;
+    logic        low_count;         // items_left below 16
 
-    if (payload_last)          items_next = '0;
-    else if (state == PAYLOAD) items_next = items_left - 13'(phase_items(phase));
-    else                       items_next = items_left;
+    limit = thresholds(state == PAYLOAD, phase);
+    taken = state == PAYLOAD ? 4'(phase_items(phase)) : 4'd0;
+    low_count = items_left[12:4] == '0;
+    for (int k = 0; k < 4; k++) payload_within[k] <= low_count && items_left[3:0] <= limit[4*k +: 4];
+    items_single <= low_count && items_left[3:0] == taken + 4'd1;
 
-    if (state == PAYLOAD) phase_next = phase == 3'd5 ? 3'd0 : phase + 1'b1;
-    else                  phase_next = '0;
-
-    items_left     <= state == HEADER0 ? word_items : items_next;
-    items_single   <= items_next == 13'd1;
-    payload_within <= ends_within(items_next, phase_next);
+    if (state == HEADER0)      items_left <= word_items;
+    else if (payload_last)     items_left <= '0;
+    else if (state == PAYLOAD) items_left <= items_left - 13'(phase_items(phase));
   end
 
   always_ff @(posedge clk_rx) begin
