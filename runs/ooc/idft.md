@@ -17,7 +17,7 @@ The second version gives every constant product one 18 x 17 multiplier. The oper
 | MULT18X18D | 259 | 127 | 127 |
 | DPR16X4 | 285 | 285 | 285 |
 
-Every CCU2C occupies two LUT4 sites, so the third version needs about 35,500 of the 83,640 LUT4 of the device, against the 11,500 LUTs that the specification's table gives the IDFT. The multipliers (127 of 156) and the block RAMs (56 of 208) are also above the table's 56 and about 30. The estimate is missed by a factor of three, and this is an open issue, not a figure that a later run is expected to meet without changes to the architecture.
+Every CCU2C occupies two LUT4 sites. nextpnr packs the third version (at the lint-clean commit add5aa0, the same logic) into 39,978 TRELLIS_COMB (47% of the device), 28,532 TRELLIS_FF, 56 DP16KD and 127 MULT18X18D, so it needs about 40,000 of the 83,640 LUT4 sites, against the 11,500 LUTs that the specification's table gives the IDFT. The multipliers (127 of 156) and the block RAMs (56 of 208) are also above the table's 56 and about 30. The estimate is missed by a factor of three, and this is an open issue, not a figure that a later run is expected to meet without changes to the architecture.
 
 The block RAMs are spent as follows.
 
@@ -32,7 +32,7 @@ The block RAMs are spent as follows.
 
 ## Timing
 
-The place and route at 164 MHz of the third version had not finished when this record was written, so no achieved frequency is recorded for it. The run of the first version was stopped after the design was found not to fit. Neither version has been timed, and the block's timing at 164 MHz is unknown.
+The place and route at 164 MHz of the third version (`make ooc UNIT=pusch_tp_path FREQ=164` at add5aa0) was still in detailed placement when this record was written, so no achieved frequency is recorded for it. The run of the first version was stopped after the design was found not to fit. Neither version has been timed, and the block's timing at 164 MHz is unknown.
 
 ## Not checked here
 
