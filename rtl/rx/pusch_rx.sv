@@ -126,6 +126,8 @@ module pusch_rx
   logic [2:0]                              window_count;
   logic                                    window_done;
   logic                                    window_failed;
+  logic                                    window_failed_late;
+  logic                                    window_quorum;
   logic [RX_LANES-1:0]                     arrived_held;
   logic                                    start_pending;
   logic                                    align_fail_pending;
@@ -173,8 +175,10 @@ module pusch_rx
       end
     end
 
-    // A failed window is counted a cycle later, off the start path.
-    window_failed <= 1'b0;
+    // A failed window is counted over the next two cycles, off the start path.
+    window_failed       <= 1'b0;
+    window_failed_late  <= window_failed;
+    window_quorum       <= $countones(arrived_held) >= LANE_QUORUM;
     if (window_done) begin
       arrived_held <= arrived;
       if (&arrived) begin
@@ -185,7 +189,7 @@ module pusch_rx
       end
     end
 
-    if (window_failed && $countones(arrived_held) >= LANE_QUORUM) begin
+    if (window_failed_late && window_quorum) begin
       unlock             <= ~arrived_held;
       align_fail_pending <= 1'b1;
     end
@@ -193,7 +197,8 @@ module pusch_rx
     if (rx_reset) begin
       window_open   <= 1'b0;
       window_done   <= 1'b0;
-      window_failed <= 1'b0;
+      window_failed      <= 1'b0;
+      window_failed_late <= 1'b0;
       for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY);
     end
   end
