@@ -45,7 +45,8 @@ def main():
         "// Row (k - 1) x 64 + level x 4 + bit: k bits per dimension, level 0 is the",
         "// most negative, bit 0 is the first bit of the dimension (b0 or b1). The",
         "// left and right levels are the nearest levels below and above with the",
-        "// other label bit, in level units, and 0 where there is none.",
+        "// other label bit, in level units, and 0 where there is none. The middle",
+        "// is their sum, twice the decision point between them.",
     ]
     label_rows, left_rows, right_rows = [], [], []
     for k in range(1, 5):
@@ -58,7 +59,8 @@ def main():
                 left_rows.append(2 * left[j][m] - span if present and left[j][m] >= 0 else 0)
                 right_rows.append(2 * right[j][m] - span if present and right[j][m] >= 0 else 0)
     lines.append("localparam logic DEMAP_LABEL [0:255] = '{" + ", ".join(f"1'b{v}" for v in label_rows) + "};")
-    for name, rows in (("DEMAP_LEFT", left_rows), ("DEMAP_RIGHT", right_rows)):
+    middle_rows = [left + right for left, right in zip(left_rows, right_rows)]
+    for name, rows in (("DEMAP_LEFT", left_rows), ("DEMAP_RIGHT", right_rows), ("DEMAP_MIDDLE", middle_rows)):
         body = ", ".join(f"6'sd{v}" if v >= 0 else f"-6'sd{-v}" for v in rows)
         lines.append(f"localparam logic signed [5:0] {name} [0:255] = '{{{body}}};")
     out.write_text("\n".join(lines) + "\n")

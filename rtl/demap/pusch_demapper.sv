@@ -144,6 +144,7 @@ module pusch_demapper
   logic signed [5:0]  near_5  [2][2][4];
   logic signed [5:0]  left_5  [2][2][4];
   logic signed [5:0]  right_5 [2][2][4];
+  logic signed [5:0]  middle_5 [2][2][4];
   logic               label_5 [2][2][4];
   logic        [36:0] low_5   [2];
   logic        [47:0] high_5  [2];
@@ -156,6 +157,7 @@ module pusch_demapper
           near_5[n][d][m]  <= 6'(2 * slice_4[n][d]) - ((6'sd2 <<< code_delay[3]) - 6'sd1);
           left_5[n][d][m]  <= DEMAP_LEFT[row];
           right_5[n][d][m] <= DEMAP_RIGHT[row];
+          middle_5[n][d][m] <= DEMAP_MIDDLE[row];
           label_5[n][d][m] <= DEMAP_LABEL[row];
         end
         level_5[n][d] <= level_4[n][d];
@@ -179,7 +181,7 @@ module pusch_demapper
           automatic logic signed [5:0] other;
           if (left_5[n][d][m] == 0)       other = right_5[n][d][m];
           else if (right_5[n][d][m] == 0) other = left_5[n][d][m];
-          else if (20'(level_5[n][d]) * 2 < 20'(left_5[n][d][m] + right_5[n][d][m]) * 256) other = left_5[n][d][m];
+          else if (level_5[n][d] < 18'(middle_5[n][d][m]) * 128) other = left_5[n][d][m];
           else other = right_5[n][d][m];
           zero_6[n][d][m] <= label_5[n][d][m] ? other : near_5[n][d][m];
           one_6[n][d][m]  <= label_5[n][d][m] ? near_5[n][d][m] : other;
@@ -192,17 +194,21 @@ module pusch_demapper
 
   // STAGE 7 DISTANCE TERMS, ROUND AND CLAMP GAIN
   // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
-  // times twice the second factor, which still fits 18 bits.
-  logic signed [17:0] term_7 [2][2][4];
-  logic signed [4:0]  half_7 [2][2][4];
-  logic        [16:0] gain_7 [2];
+  // times twice the second factor. Half of it is at most 15, so the product is
+  // built from shifts and adds to keep the multipliers for the wide products.
+  logic signed [17:0] term_7      [2][2][4];
+  logic        [3:0]  magnitude_7 [2][2][4];
+  logic               negative_7  [2][2][4];
+  logic        [16:0] gain_7      [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          term_7[n][d][m] <= 18'((21'(level_6[n][d]) * 2 - 21'(zero_6[n][d][m] + one_6[n][d][m]) * 256) * 2);
-          half_7[n][d][m] <= 5'((zero_6[n][d][m] - one_6[n][d][m]) >>> 1);
+          automatic logic signed [5:0] half = (zero_6[n][d][m] - one_6[n][d][m]) >>> 1;
+          term_7[n][d][m]      <= 18'((21'(level_6[n][d]) * 2 - 21'(zero_6[n][d][m] + one_6[n][d][m]) * 256) * 2);
+          magnitude_7[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
+          negative_7[n][d][m]  <= half < 0;
         end
       end
       begin
@@ -212,27 +218,37 @@ module pusch_demapper
     end
   end
 
-  // STAGE 8 AND 9 METRIC
-  logic signed [35:0] product_9 [2][2][4];
-  logic        [16:0] gain_8    [2];
-  logic        [16:0] gain_9    [2];
-
-  for (genvar n = 0; n < 2; n++) begin : metric_re
-    for (genvar d = 0; d < 2; d++) begin : metric_dimension
-      for (genvar m = 0; m < 4; m++) begin : metric_bit
-        mult18_registered multiplier (
-          .clock (clock),
-          .a     (term_7[n][d][m]),
-          .b     (18'(half_7[n][d][m])),
-          .p     (product_9[n][d][m])
-        );
-      end
-    end
-  end
+  // STAGE 8 PARTIAL METRICS
+  logic signed [22:0] pair_8     [2][2][4][2];
+  logic               negative_8 [2][2][4];
+  logic        [16:0] gain_8     [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [22:0] term = 23'(term_7[n][d][m]);
+          pair_8[n][d][m][0] <= (magnitude_7[n][d][m][0] ? term : 23'sd0) + (magnitude_7[n][d][m][1] ? term <<< 1 : 23'sd0);
+          pair_8[n][d][m][1] <= (magnitude_7[n][d][m][2] ? term <<< 2 : 23'sd0) + (magnitude_7[n][d][m][3] ? term <<< 3 : 23'sd0);
+          negative_8[n][d][m] <= negative_7[n][d][m];
+        end
+      end
       gain_8[n] <= gain_7[n];
+    end
+  end
+
+  // STAGE 9 METRIC
+  logic signed [22:0] product_9 [2][2][4];
+  logic        [16:0] gain_9    [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [22:0] sum = pair_8[n][d][m][0] + pair_8[n][d][m][1];
+          product_9[n][d][m] <= negative_8[n][d][m] ? -sum : sum;
+        end
+      end
       gain_9[n] <= gain_8[n];
     end
   end
