@@ -37,6 +37,8 @@ PNR_KEY   := $(call digest,$(LPF),$(SYNTH_KEY) $(PNR_ARGS) $(NEXTPNR_VERSION))
 PACK_DIR  := $(BUILD)/pack-$(PNR_KEY)
 pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
 
+
+.PHONY: docs mutants
 .PHONY: test lint model-test unit-test io-test sim synth pack pnr seeds ooc bit release pins clean
 
 # CHECKS
@@ -46,6 +48,13 @@ lint:
 
 pins:
 	$(PYTHON) tools/pinplan.py --check
+
+docs:
+	$(PYTHON) tools/check_docs.py
+
+# Each planted fault of tests/mutants/table.csv must be caught by its check.
+mutants:
+	$(PYTHON) tools/mutants.py run
 
 model-test:
 	@if [ ! -d tests/model ]; then echo "model-test: tests/model is not built yet"; exit 1; fi
@@ -133,7 +142,7 @@ ooc:
 	  --json $(OOC_DIR)/summary.json | tee $(OOC_DIR)/summary.txt
 
 # CI AND RELEASE
-TEST_STAGES := pins lint model-test unit-test io-test sim synth pack
+TEST_STAGES := docs pins lint model-test unit-test io-test sim mutants synth pack
 
 test:
 	@rm -f $(BUILD)/test-summary.txt; mkdir -p $(BUILD)

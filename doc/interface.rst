@@ -128,14 +128,16 @@ SPI
 
 The SPI port is mode 0 (data sampled on the rising edge of spi_sck, changed on the falling edge), most significant bit first, with spi_sck up to 30 MHz. A transaction starts when spi_cs_n falls and ends when it rises.
 
-================ ========= =======================================================
-Bytes            Write     Read
-================ ========= =======================================================
-command          ``0x02``  ``0x0B``
-address          3 bytes, byte address, a multiple of 4
-turnaround       none      1 byte, spi_miso low
-data             32-bit words, most significant byte first, address +4 per word
-================ ========= =======================================================
+============ ============================== ==============================
+Bytes        Write                          Read
+============ ============================== ==============================
+command      ``0x02``                       ``0x0B``
+address      3 bytes, a multiple of 4       3 bytes, a multiple of 4
+turnaround   none                           1 byte, spi_miso low
+data         32-bit words, MSB byte first   32-bit words, MSB byte first
+============ ============================== ==============================
+
+The address is a byte address and advances by 4 with every data word.
 
 A write word takes effect when its 32nd bit is received. A word cut short by spi_cs_n is discarded. Another command byte is ignored up to the end of the transaction.
 

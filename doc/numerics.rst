@@ -44,14 +44,14 @@ A stage of radix ``r`` works on sub-sequences of the current length ``Ncur`` alo
 
 and writes ``t_k`` back at position ``n + k L``. The real and imaginary parts are rounded and saturated separately.
 
-=========== ============================================================ =====
-Radix ``r`` ``C_r[m]`` (real, imaginary)                                 s_r
-=========== ============================================================ =====
-2           (32768, 0), (-32768, 0)                                      1
-3           (32768, 0), (-16384, 28378), (-16384, -28378)                 1
-4           (32768, 0), (0, 32768), (-32768, 0), (0, -32768)             2
-5           (32768, 0), (10126, 31164), (-26510, 19261), (-26510, -19261), (10126, -31164)   2
-=========== ============================================================ =====
+=========== ============================================================================== =====
+Radix ``r`` ``C_r[m]`` (real, imaginary)                                                   s_r
+=========== ============================================================================== =====
+2           (32768, 0), (-32768, 0)                                                        1
+3           (32768, 0), (-16384, 28378), (-16384, -28378)                                  1
+4           (32768, 0), (0, 32768), (-32768, 0), (0, -32768)                               2
+5           (32768, 0), (10126, 31164), (-26510, 19261), (-26510, -19261), (10126, -31164) 2
+=========== ============================================================================== =====
 
 ``C_r[m]`` is the nearest integer to ``32768 exp(+j 2 pi m / r)``. The twiddle is ``T(Ncur, e) = W_B[(e x B / Ncur) mod B]`` with one table per dimension, ``B = 1024`` for dimension 1, ``729`` for dimension 2 and ``125`` for dimension 3, and ``W_B[i]`` the nearest integers to ``32768 cos(2 pi i / B)`` and ``32768 sin(2 pi i / B)``. No entry of these tables falls on a half.
 

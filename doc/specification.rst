@@ -56,7 +56,7 @@ The budgets here assume that the sender starts the frames of a symbol no earlier
 
 The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18.
 
-Note that the credit rule of the interface note allows more. Its credit is capped at 6,552 REs and refills at 183.5 M RE/s, and frames of 408 REs start whenever 408 credits are left. A sender that has saved a full credit can therefore run at line rate for 6,552 / (233.94 - 183.47) = 130 us, which fills the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delays the last RE by 35 us. That breaks the HARQ bound below, so the pacing rule must add the symbol spacing above.
+The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 
 IDFT
 ----
@@ -85,7 +85,7 @@ The backlog sits in the bypass buffer, because IDFT output has priority at the m
 * the store writing the transform's output, which leaves the IDFT at 245.76 M/s and enters the store at 184.32 M/s, 3,240 / 184.32 - 3,240 / 245.76 = 4.4 us;
 * the 128 REs allowed into the LLR FIFO ahead of it, 0.7 us.
 
-That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the bypass buffer holds at least 2,903 entries of 2 REs. We size it at 3,072 entries (6,144 REs). Kept at the full 139-bit core entry that is 24 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) are kept once per frame, an entry is 72 bits (two REs and their SINR index) and the buffer is 12 EBR, with one more for the SINR items and frame fields. The resource table assumes the second form. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
+That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the bypass buffer holds at least 2,903 entries of 2 REs. We size it at 3,072 entries (6,144 REs). The RTL keeps the full 139-bit core entry, which is 24 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
 
 Output link
 -----------
@@ -150,7 +150,7 @@ STICKY to LATENCY_WORST, one read of 6 words       29
 Total                                              1,325
 ================================================= ======
 
-That is 71% of the slot (353 us). Every descriptor slot is written because an unused one must read as kind 0. The count already includes the 64 UCI descriptors of the upgrade, so the upgrade adds nothing. The gaps with spi_cs_n high between transactions are not counted. A base-image host that writes only 64 descriptors and one kind 0 after them would need 821 bytes, but that relies on the walker stopping at the first unused descriptor, which the interface note does not state.
+That is 71% of the slot (353 us) in the worst case, where every descriptor of the bank changes. The walker evaluates all 128 descriptors and a kind 0 descriptor has no effect, so a host rewrites only the descriptors that differ from what the bank held. The count already includes the 64 UCI descriptors of the upgrade, so the upgrade adds nothing. The gaps with spi_cs_n high between transactions are not counted.
 
 A register read has one turnaround byte, which gives the ctrl domain 8 SCK periods (267 ns, 16 ctrl cycles) to fetch the word before its first bit leaves on spi_miso.
 
@@ -197,7 +197,8 @@ bank commit                           ctrl, walk   req/ack handshake, data held 
 SPI words, write                      sck, ctrl    toggle with held 32-bit word                     16.28 ns
 SPI words, read                       ctrl, sck    held word loaded during the turnaround byte      16.67 ns
 configuration, domain resets          ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
-counters, errors, log entries         all, ctrl    snapshot by req/ack in the counting domain       16.28 ns
+counter events, rx and walker errors  all, ctrl    event crossing (count and toggle), 2 flops       16.28 ns
+store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
 time base                             ctrl, rx, tx Gray code, 2 flops                               7.23 ns
 PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none
@@ -250,7 +251,7 @@ more data REs than the CBs need, or fewer                 allocation mismatch, d
 
 A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
 
-The walker derives the expected frames of a slot from its table: one frame per valid UE for every symbol from first_symbol to first_symbol + symbol_count - 1, in UE order within a symbol. When the last expected frame has been accepted the slot is closed. A symbol in which no UE has a frame carries nothing on the link, so the timeout counts from the last accepted frame of symbol s to the next expected frame of symbol s', and fires after (s' - s + 2) symbol periods of 3,291 walk cycles. For the next UE in the same symbol that is 6,583 walk cycles (71.4 us). The interface note states a flat 71.4 us, which drops a valid slot whose UEs leave symbols empty. Its where-requests-meet table needs the rule above.
+The walker derives the expected frames of a slot from its table: one frame per valid UE for every symbol from first_symbol to first_symbol + symbol_count - 1, in UE order within a symbol. When the last expected frame has been accepted the slot is closed. A symbol in which no UE has a frame carries nothing on the link, so the timeout counts from the last accepted frame of symbol s to the next expected frame of symbol s', and fires after (s' - s + 2) symbol periods of 3,291 walk cycles. For the next UE in the same symbol that is 6,583 walk cycles (71.4 us). A flat 71.4 us would drop a valid slot whose UEs leave symbols empty.
 
 A missing last frame of slot n is normally found by the first frame of slot n+1, which is accepted as usual, and only slot n's open and unreleased CBs are aborted. CBs of slot n that completed in earlier, good frames are released as usual.
 
