@@ -27,12 +27,28 @@ class Writer:
             self.idle += cycle - self.cycles
             self.cycles = cycle
 
-    def entry(self, fields):
-        self.entries.append((self.idle, fields))
+    def entry(self, fields, in_reset=False):
+        self.entries.append((-1 if in_reset else self.idle, fields))
         self.idle = 0
         self.cycles += 1
 
-    def frame(self, rng, ue, parity, symbol, m, slot_start, qm, llr_scale, ptrs, kind="qam"):
+    def wait_outputs(self, count):
+        """No input until this many items of the segment have come out."""
+        self.entries.append((-2, dict(count=count, idle=self.idle)))
+        self.idle = 0
+
+    def reset(self, cycles=0):
+        """Ends the segment of expected items. With cycles, a reset with no input
+        is asserted here, and without, the reset that a cut frame asserted ends
+        here. The next entry comes in the first cycle after the reset."""
+        if cycles:
+            self.entries.append((-3, dict(count=cycles, idle=self.idle)))
+        self.items.append(dict(token=-1))
+        self.idle = 0
+        self.cycles = 0
+        self.counters = {ue: 0 for ue in range(16)}
+
+    def frame(self, rng, ue, parity, symbol, m, slot_start, qm, llr_scale, ptrs, kind="qam", cut=None):
         if kind == "qam":
             i, q = qam_symbol(rng, m)
         elif kind == "uniform":
@@ -46,18 +62,22 @@ class Writer:
         group_code, sample_code = PTRS_CODES[(groups, samples)]
 
         for n in range(m // 2):
-            self.entry(dict(
+            if cut and n == cut[0] + cut[1]:
+                break
+            self.entry(in_reset=bool(cut) and n >= cut[0], fields=dict(
                 valid=3, i0=i[2 * n], q0=q[2 * n], i1=i[2 * n + 1], q1=q[2 * n + 1],
                 ue=ue, parity=parity, symbol=symbol, slot_start=int(slot_start and n == 0),
                 first=int(n == 0), last=int(n == m // 2 - 1), token=0, good=0, timestamp=0,
                 qm=qm, llr_scale=llr_scale, prb_count=m // 12, ptrs_enable=int(bool(ptrs)),
                 ptrs_groups=group_code, ptrs_samples=sample_code,
                 sinr_min=sinr_min if n == m // 2 - 1 else 0))
-        self.entry(dict(
-            valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol, slot_start=0,
-            first=0, last=0, token=1, good=1, timestamp=timestamp, qm=qm, llr_scale=llr_scale,
-            prb_count=m // 12, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
+        if not cut:
+            self.entry(dict(
+                valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol, slot_start=0,
+                first=0, last=0, token=1, good=1, timestamp=timestamp, qm=qm, llr_scale=llr_scale,
+                prb_count=m // 12, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
 
+        # The items of a cut frame stay in the segment, and the reset drops them with the rest.
         out_i, out_q = idft_fixed(i, q)
         keep = np.ones(m, dtype=bool)
         if ptrs:
@@ -103,11 +123,15 @@ def random_ptrs(rng, m):
     return options[rng.integers(len(options))]
 
 
+def next_symbol(writer):
+    writer.wait_until(writer.cycles + (-writer.cycles) % SYMBOL_CYCLES)
+
+
 def add_slot(writer, rng, slot, ues, symbols, dmrs_symbol=None):
     """Frames of one slot, symbol by symbol and UE by UE, each symbol at the start of its period."""
     parity = slot & 1
     for symbol in range(symbols):
-        writer.wait_until(writer.cycles + (-writer.cycles) % SYMBOL_CYCLES)
+        next_symbol(writer)
         for ue, (m, qm, llr_scale, ptrs, kind) in sorted(ues.items()):
             if symbol == dmrs_symbol:
                 writer.masked_frame(rng, ue, parity, symbol, qm, llr_scale)
@@ -148,6 +172,45 @@ def build(rng, quick):
     return writer
 
 
+def build_resets(rng):
+    writer = Writer()
+
+    def ue(m, ptrs=None):
+        return (m, int(rng.choice([1, 2, 4, 6, 8])), int(rng.integers(0, 256)), [ptrs] * 3, "qam")
+
+    def cut_frame(ue_number, parity, symbol, m, slot_start, cut):
+        _, qm, llr_scale, _, _ = ue(m)
+        writer.frame(rng, ue_number, parity, symbol, m, slot_start, qm, llr_scale, None, cut=cut)
+
+    # LONG TRANSFORM CUT IN ITS INPUT
+    add_slot(writer, rng, 0, {0: ue(3240), 1: ue(36, (2, 2))}, 1)
+    next_symbol(writer)
+    cut_frame(0, 0, 1, 3240, False, (810, 3))
+    writer.reset()
+
+    # SHORT TRANSFORM BEHIND A LONG ONE, CUT IN ITS INPUT
+    add_slot(writer, rng, 1, {0: ue(3240, (8, 4))}, 1)
+    cut_frame(1, 1, 0, 36, True, (9, 2))
+    writer.reset()
+
+    # LONG TRANSFORM CUT IN ITS OUTPUT, SHORT ONE WAITING
+    add_slot(writer, rng, 2, {0: ue(3240), 1: ue(36)}, 1)
+    writer.wait_outputs(1000)
+    writer.reset(4)
+
+    # TOKENS FIRST, THEN A CUT IN THE MIDDLE OF THE WORK
+    add_slot(writer, rng, 3, {0: ue(3240), 1: ue(36), 2: ue(3240, (4, 4)), 3: ue(36)}, 2, dmrs_symbol=0)
+    writer.wait_until(writer.cycles + 600)
+    writer.reset(1)
+
+    # CLEAN SLOT
+    ptrs = [(2, 2), None, (4, 2)]
+    add_slot(writer, rng, 4, {0: (3240, 2, 100, ptrs, "qam"), 1: (36, 1, 200, ptrs, "qam"),
+                              2: (384, 8, 50, ptrs, "uniform"), 3: (12, 4, 30, [None] * 3, "qam")},
+             3, dmrs_symbol=1)
+    return writer
+
+
 ENTRY_FIELDS = ("valid", "i0", "q0", "i1", "q1", "ue", "parity", "symbol", "slot_start", "first",
                 "last", "token", "good", "timestamp", "qm", "llr_scale", "prb_count", "ptrs_enable",
                 "ptrs_groups", "ptrs_samples", "sinr_min")
@@ -160,26 +223,43 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true", help="five lengths and one symbol per order")
+    parser.add_argument("--resets", action="store_true", help="resets in mid-traffic instead of the lengths")
     parser.add_argument("--corrupt", action="store_true",
                         help="change one expected sample, to show that the testbench fails")
     arguments = parser.parse_args()
 
-    writer = build(np.random.default_rng(arguments.seed), arguments.quick)
+    rng = np.random.default_rng(arguments.seed)
+    writer = build_resets(rng) if arguments.resets else build(rng, arguments.quick)
     if arguments.corrupt:
-        item = next(item for item in writer.items[len(writer.items) // 2:] if not item["token"])
+        # With resets the changed sample is the first one after the second reset.
+        if arguments.resets:
+            first = [n for n, item in enumerate(writer.items) if item["token"] == -1][1]
+        else:
+            first = len(writer.items) // 2
+        item = next(item for item in writer.items[first:] if item["token"] == 0)
         item["i"] = item["i"] + 1 if item["i"] < 2047 else 2046
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    # Lines of -2 (wait for outputs) and -3 (reset with no input) carry a count
+    # and the idle cycles ahead of them. A segment of expected items ends with
+    # a line whose token field is -1.
     with open(out / "stimulus.txt", "w") as stimulus:
         for idle, fields in writer.entries:
-            stimulus.write(" ".join(str(int(v)) for v in [idle] + [fields[f] for f in ENTRY_FIELDS]) + "\n")
+            if idle < -1:
+                values = [idle, fields["count"], fields["idle"]] + [0] * (len(ENTRY_FIELDS) - 2)
+            else:
+                values = [idle] + [fields[f] for f in ENTRY_FIELDS]
+            stimulus.write(" ".join(str(int(v)) for v in values) + "\n")
     with open(out / "expected.txt", "w") as expected:
         for item in writer.items:
-            expected.write(" ".join(str(int(item[f])) for f in ITEM_FIELDS) + "\n")
-    samples = sum(1 for item in writer.items if not item["token"])
-    print(f"gen_idft: {len(writer.entries)} entries over {writer.cycles} cycles, "
-          f"{samples} samples and {len(writer.items) - samples} tokens expected, in {out}")
+            expected.write(" ".join(str(int(item.get(f, 0))) for f in ITEM_FIELDS) + "\n")
+    samples = sum(1 for item in writer.items if item["token"] == 0)
+    tokens = sum(1 for item in writer.items if item["token"] == 1)
+    resets = len(writer.items) - samples - tokens
+    entries = sum(1 for idle, _ in writer.entries if idle >= -1)
+    print(f"gen_idft: {entries} entries, {samples} samples, {tokens} tokens "
+          f"and {resets} resets, in {out}")
 
 
 if __name__ == "__main__":
