@@ -24,9 +24,9 @@ UNIT_DEMAPPER_FAULTS := \
   "stale:s/stage = 0; stage < LATENCY; stage++) valid_delay/stage = 1; stage < LATENCY; stage++) valid_delay/" \
   "reset:s/stage < LATENCY; stage++) valid_delay\[stage\] <= 1'b0/stage < LATENCY - 1; stage++) valid_delay[stage] <= 1'b0/"
 
-# The short case is run three times, then with one expected LLR changed and
-# with the LLR of an entry offered in the first cycle after a reset changed,
-# and the testbench must count exactly one more failure in each.
+# The short case is run as generated, with one expected LLR changed, and with
+# the LLR of the entry offered in the first cycle after a reset changed. The
+# testbench must count exactly one more failure in each changed run.
 unit-demapper-selftest: $(UNIT_DEMAPPER_TB)
 	$(UNIT_DEMAPPER_GEN) --out $(UNIT_DEMAPPER_DIR)/short --entries 400
 	$(UNIT_DEMAPPER_GEN) --out $(UNIT_DEMAPPER_DIR)/corrupt --entries 400 --corrupt
