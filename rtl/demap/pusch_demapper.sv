@@ -86,12 +86,22 @@ module pusch_demapper
       .b     (level_gain(in_entry.qm)),
       .p     (level_2[n][1])
     );
-    mult18_registered sinr_scale (
-      .clock (clock),
-      .a     ($signed({2'b00, in_entry.sinr[n]})),
-      .b     ($signed({10'd0, in_entry.llr_scale})),
-      .p     (sinr_scale_2[n])
-    );
+  end
+
+  // sinr x llr_scale is built from shifts and adds over the 8 bits of the
+  // scale, in two register stages, because the IDFT needs every multiplier.
+  logic [23:0] sinr_scale_half_1 [2][2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        automatic logic [23:0] sum = '0;
+        for (int b = 0; b < 4; b++)
+          if (in_entry.llr_scale[4 * h + b]) sum += 24'(in_entry.sinr[n]) << (4 * h + b);
+        sinr_scale_half_1[n][h] <= sum;
+      end
+      sinr_scale_2[n] <= 36'(sinr_scale_half_1[n][0] + sinr_scale_half_1[n][1]);
+    end
   end
 
   // STAGE 3 ROUND U
