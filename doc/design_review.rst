@@ -113,12 +113,12 @@ Findings
    * - 20
      - The credit rule of the sender caps the credit at 6,552 REs. Frames of 408 REs can then follow at line rate for 130 us, which fills the RX FIFO to 6,442 REs and delays the completing RE by 35 us, over the HARQ budget.
      - high
-     - The sender also keeps one symbol period (4,937 rx cycles) between the starts of consecutive symbols. The interface note does not state it yet.
+     - The sender also keeps one symbol period (4,937 rx cycles) between the starts of consecutive symbols, as the interface note states.
      - Top-level case with a sender that catches up at line rate: not yet written.
    * - 21
      - A slot whose UEs leave symbols 4 to 9 empty has no frame for 214 us. A flat 71.4 us timeout drops that valid slot.
      - medium
-     - The timeout is (s' - s + 2) symbol periods from the last frame of symbol s to the next expected frame of symbol s'. The interface note still states the flat figure.
+     - The timeout is (s' - s + 2) symbol periods from the last frame of symbol s to the next expected frame of symbol s', as the interface note states.
      - Top-level test with empty symbols inside a slot: not yet written.
    * - 22
      - Token-only entries cost a store cycle. 13 data symbols of 16 frames each carry 208 tokens against 196 spare cycles.
