@@ -79,6 +79,7 @@ module pusch_walker
     logic           data;      // an RX entry of an accepted frame
     logic           sof;
     logic           eof;
+    logic           switch_set; // load the current descriptor set as this entry moves on
     logic           tag;       // frame_info entry
     logic [3:0]     position;  // entry within the PRB
     logic [8:0]     prb;
@@ -173,6 +174,7 @@ module pusch_walker
   frame_header_t expected;
   logic          expected_valid;
   logic          plan_busy;
+  logic          head_match;
   logic [15:0]   idle_cycles;
   logic [15:0]   idle_limit;
 
@@ -212,6 +214,7 @@ module pusch_walker
   // PIPELINE
   // Every stage carries the whole item, and the late stages leave some fields unread.
   /* verilator lint_off UNUSEDSIGNAL */
+  item_t        item_a2;
   item_t        item_b;
   item_t        item_c;
   item_t        item_d;
@@ -224,7 +227,7 @@ module pusch_walker
   logic         abort_busy;
   logic         output_lost;
 
-  assign abort_in_flight = (item_b.valid && item_b.abort_parity != 2'd0) || (item_c.valid && item_c.abort_parity != 2'd0)
+  assign abort_in_flight = (item_a2.valid && item_a2.abort_parity != 2'd0) || (item_b.valid && item_b.abort_parity != 2'd0) || (item_c.valid && item_c.abort_parity != 2'd0)
                            || (item_d.valid && item_d.abort_parity != 2'd0) || (item_e.valid && item_e.abort_parity != 2'd0);
   assign abort_busy      = abort_in_flight || owed != 2'd0;
 
@@ -309,6 +312,7 @@ module pusch_walker
   logic [3:0]  frame_symbol;
   logic        frame_last;       // no frame expected after this one
   logic        plan_start;
+  logic        plan_kick;        // start planning the slot's first frame
   logic        plan_first;       // plan the slot's first frame
 
 
@@ -414,7 +418,7 @@ module pusch_walker
 
         S_LOAD:    if (load_done) next_state = S_PLAN;
         S_PLAN:    next_state = S_PREPARE;
-        S_PREPARE: if (!plan_start && !plan_busy && !scan_active && !scan_start) next_state = S_OPEN;
+        S_PREPARE: if (!plan_kick && !plan_busy && !scan_active && !scan_start) next_state = S_OPEN;
 
         S_OPEN: begin
           if (link_down) begin
@@ -471,7 +475,7 @@ module pusch_walker
               abort_ue_c     = expected.ue;
             end else if (plan_busy) begin
               // wait for the expected frame
-            end else if (!expected_valid || head.header != expected) begin
+            end else if (!expected_valid || !head_match) begin
               abort_c        = 1'b1;
               abort_log_c    = 1'b1;
               abort_code_c   = ERR_SEQUENCE;
@@ -493,6 +497,7 @@ module pusch_walker
                 item_a.prb   = head.header.prb_start;
                 item_a.ue    = head.header.ue;
                 item_a.position = 4'd0;
+                item_a.switch_set = set_switch;
               end
             end
           end
@@ -517,7 +522,7 @@ module pusch_walker
     end
   end
 
-  assign switch_set = accept && set_switch;
+  assign switch_set = item_a2.valid && item_a2.switch_set;
 
   logic [3:0] first_symbol;
   logic [4:0] following_symbol;
@@ -544,7 +549,7 @@ module pusch_walker
     event_slot_dropped   <= 1'b0;
     event_error_valid    <= 1'b0;
     release_bank         <= 1'b0;
-    plan_start           <= 1'b0;
+    plan_kick            <= 1'b0;
     scan_start           <= 1'b0;
     switch_delayed       <= switch_set;
     if (reset) begin
@@ -577,7 +582,7 @@ module pusch_walker
       if (set_slot_c) slot <= head.header.slot;
 
       if (state == S_PLAN) begin
-        plan_start          <= 1'b1;
+        plan_kick           <= 1'b1;
         scan_start          <= occupied != 14'd0;
         scan_symbol_request <= first_symbol;
       end
@@ -595,7 +600,6 @@ module pusch_walker
         position                   <= 4'd1;
         position_last              <= head.header.two_layers ? 4'd11 : 4'd5;
         prb                        <= head.header.prb_start;
-        plan_start                 <= 1'b1;
       end else if (take && in_frame && !head.eof) begin
         if (position == position_last) begin
           position <= 4'd0;
@@ -638,39 +642,42 @@ module pusch_walker
   // ============================================================
   // Works out the next expected frame within a few cycles of accepting one,
   // well before the shortest frame (6 entries) has passed.
-  logic [1:0]  plan_step;
-  logic [15:0] plan_row;
-  logic [3:0]  plan_symbol;
-  logic [3:0]  plan_ue;
-  logic [4:0]  plan_next_symbol;
-  logic [4:0]  plan_next_ue;
-  logic [3:0]  plan_gap;
+  logic [2:0]    plan_step;
+  logic [15:0]   plan_row;
+  logic [3:0]    plan_symbol;
+  logic [3:0]    plan_ue;
+  logic [4:0]    plan_next_symbol;
+  logic [4:0]    plan_next_ue;
+  logic [3:0]    plan_gap;
+  frame_header_t plan_header;
+  frame_header_t expected_upcoming;
+
+  assign plan_start = accept || plan_kick;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       plan_busy      <= 1'b0;
-      plan_step      <= 2'd0;
+      plan_step      <= 3'd0;
       expected_valid <= 1'b0;
       frame_last     <= 1'b0;
     end else if (plan_start) begin
       expected_valid <= 1'b0;
-      plan_busy <= 1'b1;
-      plan_step <= 2'd1;
-      plan_first <= state == S_PREPARE;
-      // plan from the frame just accepted, or from before symbol 0
-      plan_symbol <= frame_symbol;
-      plan_ue     <= frame_ue;
-    end else if (plan_step == 2'd1) begin
+      plan_busy      <= 1'b1;
+      plan_step      <= 3'd1;
+      plan_first     <= !accept;
+      plan_symbol    <= head.header.symbol;
+      plan_ue        <= head.header.ue;
+    end else if (plan_step == 3'd1) begin
       plan_row   <= ue_in_symbol[plan_symbol] & above16(plan_ue);
-      plan_step  <= 2'd2;
+      plan_step  <= 3'd2;
       if (plan_first) begin
         plan_next_symbol <= lowest14(occupied);
         plan_row         <= 16'd0;
       end else begin
         plan_next_symbol <= lowest14(occupied & above14(plan_symbol));
       end
-    end else if (plan_step == 2'd2) begin
-      plan_step <= 2'd3;
+    end else if (plan_step == 3'd2) begin
+      plan_step <= 3'd3;
       if (plan_row != 16'd0) begin
         plan_next_ue     <= lowest16(plan_row);
         plan_next_symbol <= {1'b0, plan_symbol};
@@ -679,20 +686,36 @@ module pusch_walker
       end else begin
         plan_next_ue <= 5'd16;
       end
-    end else if (plan_step == 2'd3) begin
-      plan_busy            <= 1'b0;
-      plan_step            <= 2'd0;
-      expected_valid       <= !plan_next_ue[4];
-      frame_last           <= plan_next_ue[4];
-      expected.slot        <= slot;
-      expected.symbol      <= plan_next_symbol[3:0];
-      expected.ue          <= plan_next_ue[3:0];
-      expected.prb_start   <= ue_prb_start[plan_next_ue[3:0]];
-      expected.prb_count   <= ue_prb_count[plan_next_ue[3:0]];
-      expected.two_layers  <= ue_two_layers[plan_next_ue[3:0]];
-      expected.layer       <= ue_two_layers[plan_next_ue[3:0]] ? 1'b0 : ue_layer[plan_next_ue[3:0]];
-      plan_gap             <= plan_first ? 4'd0 : 4'(plan_next_symbol[3:0] - plan_symbol);
+    end else if (plan_step == 3'd3) begin
+      // frame_last is needed by the eof of a one-PRB frame, a cycle before
+      // the expected header
+      plan_step              <= 3'd4;
+      frame_last             <= plan_next_ue[4];
+      plan_header.slot       <= slot;
+      plan_header.symbol     <= plan_next_symbol[3:0];
+      plan_header.ue         <= plan_next_ue[3:0];
+      plan_header.prb_start  <= ue_prb_start[plan_next_ue[3:0]];
+      plan_header.prb_count  <= ue_prb_count[plan_next_ue[3:0]];
+      plan_header.two_layers <= ue_two_layers[plan_next_ue[3:0]];
+      plan_header.layer      <= ue_two_layers[plan_next_ue[3:0]] ? 1'b0 : ue_layer[plan_next_ue[3:0]];
+      plan_gap               <= plan_first ? 4'd0 : 4'(plan_next_symbol[3:0] - plan_symbol);
+    end else if (plan_step == 3'd4) begin
+      plan_busy      <= 1'b0;
+      plan_step      <= 3'd0;
+      expected_valid <= !frame_last;
+      expected       <= plan_header;
     end
+  end
+
+  // The header compare is registered for the entry that will be at the head
+  // next cycle, so the accept decision starts from a flop.
+  assign expected_upcoming = (plan_step == 3'd4) ? plan_header : expected;
+
+  always_ff @(posedge clock) begin
+    if (take) head_match <= (skid_count == 2'd2) ? skid[1].header == expected_upcoming
+                                                 : rx_entry.header == expected_upcoming;
+    else      head_match <= (skid_count == 2'd0) ? rx_entry.header == expected_upcoming
+                                                 : skid[0].header == expected_upcoming;
   end
 
   // The timeout between frames grows by one symbol period for every symbol
@@ -963,12 +986,14 @@ module pusch_walker
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      item_a2 <= '0;
       item_b <= '0;
       item_c <= '0;
       item_d <= '0;
       item_e <= '0;
     end else begin
-      item_b <= item_a;
+      item_a2 <= item_a;
+      item_b  <= item_a2;
       item_c <= item_b;
       item_d <= item_c;
       item_e <= item_d;
