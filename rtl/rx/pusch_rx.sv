@@ -225,7 +225,6 @@ module pusch_rx
   logic [19:0]   leftover;         // low bits of the previous word, right-aligned
   logic [12:0]   items_left;
   logic          items_single;     // items_left is 1
-  logic [12:0]   frame_items;
   logic          payload_last;     // this word completes the last item
   logic [3:0]    payload_within;   // payload ends within 1, 2, 3 or 4 words
 
@@ -233,12 +232,12 @@ module pusch_rx
     return value == 3'd0 ? 2'd1 : 2'd2;
   endfunction
 
-  // Items of the frame from header word 0, 13 per PRB and layer
+  // Items of the frame from the registered header, 13 per PRB and layer
   logic [12:0] prb_thirteen;
-  logic [12:0] word_items;
+  logic [12:0] header_items;
 
-  assign prb_thirteen = (13'(word[10:2]) << 3) + (13'(word[10:2]) << 2) + 13'(word[10:2]);
-  assign word_items   = word[1] ? prb_thirteen << 1 : prb_thirteen;
+  assign prb_thirteen = (13'(header.prb_count) << 3) + (13'(header.prb_count) << 2) + 13'(header.prb_count);
+  assign header_items = header.two_layers ? prb_thirteen << 1 : prb_thirteen;
 
   assign payload_last = (state == PAYLOAD) && payload_within[0];
 
@@ -250,8 +249,9 @@ module pusch_rx
   // (1 to 4) follow from the items left and the gearbox phase.
   // The flags are registered for the next word. Its count is this count
   // less the items of this word, so each flag compares this count with a
-  // small per-phase threshold and no subtractor is on the path. The count
-  // loaded in header word 0 reaches the flags in header word 1.
+  // small per-phase threshold and no subtractor is on the path. The count is
+  // loaded in header word 1, and the flags are clear for the first payload
+  // word, because a frame carries at least 13 items.
   function automatic logic [15:0] thresholds(logic in_payload, logic [2:0] at_phase);
     if (!in_payload) return {4'd7, 4'd5, 4'd3, 4'd1};
     case (at_phase)
@@ -275,7 +275,12 @@ module pusch_rx
     for (int k = 0; k < 4; k++) payload_within[k] <= low_count && items_left[3:0] <= limit[4*k +: 4];
     items_single <= low_count && items_left[3:0] == taken + 4'd1;
 
-    if (state == HEADER0)      items_left <= word_items;
+    if (state == HEADER1) begin
+      payload_within <= '0;
+      items_single   <= 1'b0;
+    end
+
+    if (state == HEADER1)      items_left <= header_items;
     else if (payload_last)     items_left <= '0;
     else if (state == PAYLOAD) items_left <= items_left - 13'(phase_items(phase));
   end
@@ -414,7 +419,6 @@ module pusch_rx
         HEADER0: begin
           header       <= frame_header_t'(word);
           header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
-          frame_items  <= word_items;
           state        <= HEADER1;
         end
 
@@ -433,7 +437,7 @@ module pusch_rx
         end
 
         TRAILER0: begin
-          length_ok <= word[43:28] == 16'(frame_items) && word[27:0] == '0;
+          length_ok <= word[43:28] == 16'(header_items) && word[27:0] == '0;
           state     <= TRAILER1;
         end
 
