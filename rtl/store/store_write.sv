@@ -141,14 +141,31 @@ module store_write
   logic                 event_valid;
   error_t               event_code;
   logic [1:0]           extra_count;
-  logic                 tile_index;
   logic                 two_flushes;
   logic                 ended;
-  logic                 used_before;
   logic                 left_is_one;
   logic                 left_is_two;
-  logic                 cb_end;
-  logic                 close;
+  logic                 all_done;
+  logic                 last_cb;
+  logic [17:0]          e_next;
+  logic [5:0]           word_step;
+  logic                 half_y;
+  logic [4:0]           word_y;
+  logic                 need_x;
+  logic                 need_y;
+  logic                 u0;
+  logic                 u1;
+  logic                 e1;
+  logic                 e2;
+  logic                 cx0;
+  logic                 cx1;
+  logic                 r1x;
+  logic                 r1y;
+  logic                 close_x;
+  logic                 cy;
+  logic                 alloc_x;
+  logic                 alloc_y;
+  page_t                open_first;
   logic                 closed_x;
   logic                 closed_y;
   logic [17:0]          nl_qm;
@@ -257,7 +274,7 @@ module store_write
   assign page_available = ready_count != '0;
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
-  assign refill         = (ready_count != 2'd2 || alloc) && ((fresh != 11'(PAGES)) || (free_count != '0));
+  assign refill         = ready_count != 2'd2 && ((fresh != 11'(PAGES)) || (free_count != '0));
   assign refill_page    = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count));
 
@@ -305,15 +322,8 @@ module store_write
     event_valid   = 1'b0;
     event_code    = ERR_NONE;
     extra_count   = '0;
-    tile_index    = 1'b0;
     two_flushes   = 1'b0;
-    ended         = 1'b0;
-    used_before   = 1'b0;
-    left_is_one   = 1'b0;
-    left_is_two   = 1'b0;
-    cb_end        = 1'b0;
-    close         = 1'b0;
-    nl_qm         = '0;
+    open_first    = work.open_first;
 
     // ENTRY DECISION
     if (take && !group_reset) begin
@@ -346,85 +356,97 @@ module store_write
     end
 
     // DATA REs
-    // The CB-end tests compare the LLRs left at the entry's start with Qm and
-    // 2 Qm, so the two REs do not chain an adder.
+    // Every decision for the two REs is taken from the context at the entry's
+    // start. A CB has at least two REs, so RE 1 never ends a CB that RE 0
+    // opened, at most one page is taken, and a second tile closed in the same
+    // cycle is the next tile, in the other half.
+    nl_qm       = 18'(work.qm) << work.two_layers;
     left_is_one = work.llr_left == 18'(work.qm);
     left_is_two = work.llr_left == 18'(work.qm) << 1;
+    all_done    = work.cb_open == work.cb_count;
+    last_cb     = work.cb_open + 1'b1 == work.cb_count;
+    e_next      = (work.cb_open + 1'b1 < work.cb_short_count) ? work.e_short : work.e_short + nl_qm;
+    word_step   = 6'(work.tile_word) + 6'(work.qm);
+    half_y      = !work.tile_half;
+    word_y      = !work.tile_half ? work.tile_word
+                : (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
+    need_x      = !work.tile_half && work.tile_word == '0;
+    need_y      = work.tile_half && word_y == '0;
+
+    u0      = accept && s1.valid[0] && !all_done;
+    e1      = u0 && left_is_one;
+    u1      = accept && s1.valid[1] && !all_done && !(e1 && last_cb);
+    e2      = u1 && !e1 && left_is_two;
+    cx0     = u0 && (e1 || work.tile_slot == 3'd6);
+    r1x     = u1 && !cx0;
+    r1y     = u1 && cx0;
+    cx1     = r1x && (e2 || work.tile_slot == 3'd5);
+    close_x = cx0 || cx1;
+    cy      = r1y && e2;
+    alloc_x = close_x && need_x;
+    alloc_y = cy && need_y;
+    fail    = (alloc_x || alloc_y) && !page_available;
+    alloc   = (alloc_x || alloc_y) && page_available;
+    ended   = (e1 || e2) && !fail;
+
     if (accept) begin
-      nl_qm = 18'(work.qm) << work.two_layers;
-      for (int n = 0; n < 2; n++) begin
-        if (s1.valid[n] && !fail) begin
-          if (work.cb_open == work.cb_count) begin
-            extra_count = extra_count + 1'b1;
-            work.extra  = 1'b1;
-          end else begin
-            re_used[n]  = 1'b1;
-            re_tile[n]  = tile_index;
-            re_slot[n]  = work.tile_slot;
-            re_lanes[n] = rotate_lanes(s1.llr[n], work.tile_word[2:0]);
-            cb_end      = !ended && (used_before ? left_is_two : left_is_one);
-            if (ended && work.llr_left == 18'(work.qm)) two_flushes = 1'b1;
-            used_before = 1'b1;
-            close       = cb_end || work.tile_slot == 3'd6;
+      extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
+      if (extra_count != '0) work.extra = 1'b1;
+      two_flushes = e1 && u1 && e_next == 18'(work.qm);
+    end
 
-            if (close && !work.tile_half && work.tile_word == '0) begin
-              if (alloc) two_flushes = 1'b1;
-              if (!page_available || alloc) begin
-                fail = 1'b1;
-              end else begin
-                alloc = 1'b1;
-                if (work.open_paged || work.cb_open != work.cb_release) begin
-                  link_write = 1'b1;
-                  link_page  = work.page;
-                end
-                if (!work.open_paged) work.open_first = alloc_page;
-                work.open_paged = 1'b1;
-                work.page       = alloc_page;
-              end
-            end
+    if (!fail) begin
+      re_used     = {u1, u0};
+      re_tile     = {r1y, 1'b0};
+      re_close    = {cx1 || cy, cx0};
+      re_slot[0]  = work.tile_slot;
+      re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
+      re_lanes[0] = rotate_lanes(s1.llr[0], work.tile_word[2:0]);
+      re_lanes[1] = rotate_lanes(s1.llr[1], r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0]);
 
-            if (fail) begin
-              re_used[n] = 1'b0;
-            end else begin
-              if (close && flush_now[work.tile_half]) two_flushes = 1'b1;
-              if (close) begin
-                re_close[n]                  = 1'b1;
-                flush_now[work.tile_half]    = 1'b1;
-                flush_tile[work.tile_half]   = tile_index;
-                flush_page[work.tile_half]   = work.page;
-                flush_word[work.tile_half]   = work.tile_word;
-                tile_index                   = 1'b1;
-              end
-
-              if (cb_end) begin
-                if (work.cb_open == work.cb_release) work.pending_first = work.open_first;
-                work.cb_open    = work.cb_open + 1'b1;
-                work.open_paged = 1'b0;
-                work.llr_left   = (work.cb_open < work.cb_short_count) ? work.e_short : work.e_short + nl_qm;
-                ended           = 1'b1;
-                work.tile_slot  = '0;
-                work.tile_half  = 1'b0;
-                work.tile_word  = '0;
-              end else begin
-                work.llr_left = work.llr_left - 18'(work.qm);
-                if (close) begin
-                  work.tile_slot = '0;
-                  if (!work.tile_half) begin
-                    work.tile_half = 1'b1;
-                  end else begin
-                    work.tile_half = 1'b0;
-                    work.tile_word = work.tile_word + 5'(work.qm);
-                    if (6'(work.tile_word) + 6'(work.qm) > 6'(HALF_WORDS)) work.tile_word = '0;
-                  end
-                end else begin
-                  work.tile_slot = work.tile_slot + 1'b1;
-                end
-              end
-            end
-          end
-        end
+      if (close_x) begin
+        flush_now[work.tile_half]  = 1'b1;
+        flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
+        flush_word[work.tile_half] = work.tile_word;
+      end
+      if (cy) begin
+        flush_now[half_y]  = 1'b1;
+        flush_tile[half_y] = 1'b1;
+        flush_page[half_y] = alloc ? alloc_page : work.page;
+        flush_word[half_y] = word_y;
       end
 
+      if (alloc && (work.open_paged || work.cb_open != work.cb_release)) begin
+        link_write = 1'b1;
+        link_page  = work.page;
+      end
+
+      open_first = (alloc && !work.open_paged) ? alloc_page : work.open_first;
+      if (alloc) work.page = alloc_page;
+      work.open_first = open_first;
+
+      if (ended) begin
+        if (work.cb_open == work.cb_release) work.pending_first = open_first;
+        work.cb_open    = work.cb_open + 1'b1;
+        work.open_paged = 1'b0;
+        work.llr_left   = e_next - ((e1 && u1) ? 18'(work.qm) : '0);
+        work.tile_slot  = (e1 && u1) ? 3'd1 : 3'd0;
+        work.tile_half  = 1'b0;
+        work.tile_word  = '0;
+      end else begin
+        work.open_paged = work.open_paged || alloc;
+        work.llr_left   = work.llr_left - (u1 ? 18'(work.qm) << 1 : u0 ? 18'(work.qm) : '0);
+        if (close_x) begin
+          work.tile_slot = r1y ? 3'd1 : 3'd0;
+          work.tile_half = half_y;
+          work.tile_word = word_y;
+        end else begin
+          work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
+        end
+      end
+    end
+
+    if (accept) begin
       if (fail) begin
         doom_parity = 1'b1;
         event_valid = 1'b1;
