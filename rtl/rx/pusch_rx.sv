@@ -520,13 +520,18 @@ module pusch_rx
     room_for_pair <= !fifo_full && fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
   end
 
+  // The CRC settles a cycle before verdict_ready and is compared here.
+  logic crc_ok;
+
+  always_ff @(posedge clk_rx) crc_ok <= crc == ~crc_received && trailer_zero_ok;
+
   always_comb begin
     verdict_good  = 1'b0;
     verdict_error = ERR_NONE;
-    if (frame_overflow)                        verdict_error = ERR_OVERFLOW;
-    else if (crc != ~crc_received || !trailer_zero_ok) verdict_error = ERR_CRC;
-    else if (!length_ok || !version_ok)        verdict_error = ERR_LENGTH;
-    else                                       verdict_good  = 1'b1;
+    if (frame_overflow)                  verdict_error = ERR_OVERFLOW;
+    else if (!crc_ok)                    verdict_error = ERR_CRC;
+    else if (!length_ok || !version_ok)  verdict_error = ERR_LENGTH;
+    else                                 verdict_good  = 1'b1;
   end
 
   logic event_good;
