@@ -81,6 +81,14 @@ def apply(path, text, operator):
     raise ValueError(f"unknown operator {operator}")
 
 
+def locate(lines, index, wanted):
+    """The drawn line's index, following it when other lines have moved it."""
+    if index < len(lines) and digest(lines[index].rstrip("\n")) == wanted:
+        return index
+    matches = [number for number, text in enumerate(lines) if digest(text.rstrip("\n")) == wanted]
+    return min(matches, key=lambda number: abs(number - index)) if matches else None
+
+
 def draw(count, seed):
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
@@ -127,37 +135,46 @@ def run(work, only):
     if not rows:
         print("mutants: the table is empty")
         return 1
-    caught = missed = 0
+    caught = missed = gone = 0
+    constraints_run = 0
     for row in rows:
         if only and row["id"] not in only:
             continue
         path = row["file"]
         lines = (ROOT / path).read_text().splitlines(keepends=True)
-        index = int(row["line"]) - 1
-        if index >= len(lines) or digest(lines[index].rstrip("\n")) != row["digest"]:
-            print(f"mutant {row['id']}: line {path}:{row['line']} has changed since the draw, so it is not run")
-            missed += 1
+        index = locate(lines, int(row["line"]) - 1, row["digest"])
+        if index is None:
+            print(f"mutant {row['id']}: the line drawn at {path}:{row['line']} is gone, so the row leaves the table")
+            gone += 1
             continue
         if row["status"] == "equivalent":
             print(f"mutant {row['id']}: listed as equivalent ({row['note']}), not counted")
             continue
+        constraints_run += path.endswith(".lpf")
         tree = work / f"mutant-{row['id']}"
         copy_tree(tree)
         original = lines[index]
         lines[index] = apply(path, original, row["operator"])
         (tree / path).write_text("".join(lines))
-        print(f"mutant {row['id']}: {path}:{row['line']} {row['operator']}")
+        print(f"mutant {row['id']}: {path}:{index + 1} {row['operator']}")
         print(f"  - {original.strip()}")
         print(f"  + {lines[index].strip()}")
         result = subprocess.run(TARGETS[path], cwd=tree, capture_output=True, text=True, timeout=1800)
         (work / f"mutant-{row['id']}.log").write_text(result.stdout + result.stderr)
-        if result.returncode != 0:
+        output = result.stdout + result.stderr
+        if result.returncode != 0 and "%Error: Exiting due to" in output:
+            print(f"mutant {row['id']}: does not build, so the row leaves the table")
+            gone += 1
+        elif result.returncode != 0:
             print(f"mutant {row['id']}: caught by {' '.join(TARGETS[path][-1:])}")
             caught += 1
         else:
             print(f"mutant {row['id']}: NOT caught by {' '.join(TARGETS[path][-1:])}")
             missed += 1
         shutil.rmtree(tree)
+    if caught + missed < 3 or constraints_run == 0:
+        print("mutants: fewer than three faults, or none in the constraints, were run; draw more rows")
+        missed += 1
     print(f"mutants: {caught} passed, {missed} failed")
     return 0 if missed == 0 else 1
 
