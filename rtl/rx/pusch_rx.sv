@@ -235,6 +235,7 @@ module pusch_rx
   // Items of the frame from the registered header, 13 per PRB and layer
   logic [12:0] prb_thirteen;
   logic [12:0] header_items;
+  logic [12:0] frame_items;
 
   assign prb_thirteen = (13'(header.prb_count) << 3) + (13'(header.prb_count) << 2) + 13'(header.prb_count);
   assign header_items = header.two_layers ? prb_thirteen << 1 : prb_thirteen;
@@ -280,7 +281,8 @@ module pusch_rx
       items_single   <= 1'b0;
     end
 
-    if (state == HEADER1)      items_left <= header_items;
+    if (state == HEADER1)      frame_items <= header_items;
+    if (state == HEADER1)      items_left  <= header_items;
     else if (payload_last)     items_left <= '0;
     else if (state == PAYLOAD) items_left <= items_left - 13'(phase_items(phase));
   end
@@ -437,7 +439,7 @@ module pusch_rx
         end
 
         TRAILER0: begin
-          length_ok <= word[43:28] == 16'(header_items) && word[27:0] == '0;
+          length_ok <= word[43:28] == 16'(frame_items) && word[27:0] == '0;
           state     <= TRAILER1;
         end
 
