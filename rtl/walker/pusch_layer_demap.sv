@@ -54,11 +54,29 @@ module pusch_layer_demap
   logic        slot_start_pending;
   logic        slot_start_now;
 
-  assign key            = {entry.parity, entry.ue};
-  assign index_base     = (step == STEP_DATA && entry.slot_start) ? '0 : index_memory[key];
+  // The last update is kept in a register and written to the memory a cycle
+  // later, which takes the memory write off the adder path.
+  logic        recent_valid;
+  logic [4:0]  recent_key;
+  cw_index_t   recent_index;
+
+  assign key        = {entry.parity, entry.ue};
+  assign index_base = (step == STEP_DATA && entry.slot_start) ? '0
+                    : (recent_valid && recent_key == key)    ? recent_index
+                    : index_memory[key];
 
   always_ff @(posedge clock) begin
-    if (index_update) index_memory[key] <= index_write;
+    if (recent_valid) index_memory[recent_key] <= recent_index;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      recent_valid <= 1'b0;
+    end else if (index_update) begin
+      recent_valid <= 1'b1;
+      recent_key   <= key;
+      recent_index <= index_write;
+    end
   end
 
   // STEP DECISION
