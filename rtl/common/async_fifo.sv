@@ -118,11 +118,10 @@ module async_fifo #(
   pointer_t read_binary_seen;
   pointer_t write_count;
   logic     write_accept;
+  logic     pointers_full;    // registered from the next pointers
 
   assign write_count  = write_binary - read_binary_seen;
-  // Full and not-empty are equality tests, kept off the subtractors
-  assign full         = write_clear || !write_peer_running
-                     || write_binary == {~read_binary_seen[DEPTH_LOG2], read_binary_seen[DEPTH_LOG2-1:0]};
+  assign full         = write_clear || !write_peer_running || pointers_full;
   // The count is only meaningful once the peer's pointer has been seen.
   assign write_level  = (write_clear || !write_peer_running) ? '0 : write_count;
   assign write_accept = write_enable && !full;
@@ -140,12 +139,19 @@ module async_fifo #(
       sync_read_gray[0] <= '0;
       sync_read_gray[1] <= '0;
       read_binary_seen  <= '0;
+      pointers_full     <= 1'b0;
     end else begin
-      if (write_accept) write_binary <= write_binary + 1'b1;
+      pointer_t write_next;
+      pointer_t read_next;
+      write_next = write_binary + pointer_t'(write_accept);
+      read_next  = from_gray(sync_read_gray[1]);
+
+      write_binary      <= write_next;
       write_gray        <= to_gray(write_binary);
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
-      read_binary_seen  <= from_gray(sync_read_gray[1]);
+      read_binary_seen  <= read_next;
+      pointers_full     <= write_next == {~read_next[DEPTH_LOG2], read_next[DEPTH_LOG2-1:0]};
     end
   end
 
@@ -156,13 +162,14 @@ module async_fifo #(
   logic     word_valid;
   logic     pop;
   logic     fetch;
+  logic     memory_holds;     // unread entries in memory, registered from the next pointers
 
   assign read_count = write_binary_seen - read_binary;
   assign empty      = read_clear || !read_peer_running || !word_valid;
   assign read_level = (read_clear || !read_peer_running) ? '0 : read_count + pointer_t'(word_valid);
   assign read_data  = sync_read_word;
   assign pop        = read_enable && !empty;
-  assign fetch      = !read_clear && read_peer_running && (write_binary_seen != read_binary) && (!word_valid || pop);
+  assign fetch      = !read_clear && read_peer_running && memory_holds && (!word_valid || pop);
 
   always_ff @(posedge read_clock) begin
     if (fetch) sync_read_word <= memory[read_binary[DEPTH_LOG2-1:0]];
@@ -176,14 +183,21 @@ module async_fifo #(
       sync_write_gray[1] <= '0;
       write_binary_seen  <= '0;
       word_valid         <= 1'b0;
+      memory_holds       <= 1'b0;
     end else begin
-      if (fetch) read_binary <= read_binary + 1'b1;
+      pointer_t read_next;
+      pointer_t write_next;
+      read_next  = read_binary + pointer_t'(fetch);
+      write_next = from_gray(sync_write_gray[1]);
+
+      read_binary <= read_next;
       if (fetch)    word_valid <= 1'b1;
       else if (pop) word_valid <= 1'b0;
       read_gray          <= to_gray(read_binary);
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
-      write_binary_seen  <= from_gray(sync_write_gray[1]);
+      write_binary_seen  <= write_next;
+      memory_holds       <= write_next != read_next;
     end
   end
 
