@@ -12,7 +12,7 @@ PYTHON  ?= python3
 FILES   ?= rtl/files.f
 
 DEVICE   := --85k --package CABGA381 --speed 8
-PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static
+PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static --detailed-timing-report
 # Every file under rtl/ counts as a synthesis input, so included headers and
 # memory images are covered along with the files that the list names.
 RTL      := $(sort $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*[+-]/d' -e '/^[[:space:]]*$$/d' $(FILES)) \
@@ -110,10 +110,13 @@ $(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
 	nextpnr-ecp5 $(PNR_ARGS) --seed $* --json $(NETLIST) --textcfg $(@D)/$(TOP).config \
 	  --report $(@D)/report.json --write $(@D)/routed.json -l $(@D)/pnr.log -q \
 	  || echo "nextpnr exited with status $$?"
+	status=0; \
 	$(PYTHON) flow/report.py --log $(@D)/pnr.log --report $(@D)/report.json --routed $(@D)/routed.json \
-	  --lpf $(LPF) --json $(@D)/summary.json | tee $@.tmp
-	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png
-	mv $@.tmp $@
+	  --lpf $(LPF) --json $(@D)/summary.json > $@.tmp || status=1; \
+	$(PYTHON) flow/cdc_check.py $(@D)/report.json --waivers constraints/cdc_waivers.txt \
+	  --summary $(@D)/cdc.txt >> $@.tmp || status=1; \
+	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png || status=1; \
+	cp $@.tmp $(@D)/result.txt; cat $@.tmp; mv $@.tmp $@; exit $$status
 
 pnr: $(call pnr_dir,$(SEED))/summary.txt
 
