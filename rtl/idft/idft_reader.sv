@@ -104,7 +104,10 @@ module idft_reader
   logic [3:0]  next_count;
   assign m = job_data[12:1];
   always_comb begin
-    for (int s = 0; s < 8; s++) multiple[s] = 15'(m) * 15'(s);
+    for (int s = 0; s < 8; s++) begin
+      multiple[s] = '0;
+      for (int b = 0; b < 3; b++) if (s[b]) multiple[s] += 15'(m) << b;
+    end
     for (int s = 0; s < 8; s++) next_start[s] = 12'hfff;
     next_count = 4'd0;
     case ({job_data[37:36], job_data[38]})
@@ -286,7 +289,7 @@ module idft_reader
         for (int i = 0; i < 6; i++) weight2[i] <= job_data[64 + 12*i +: 12];
         for (int i = 0; i < 3; i++) begin
           weight3[i]   <= job_data[136 + 12*i +: 12];
-          weight3x3[i] <= 12'(job_data[136 + 12*i +: 12]) * 12'd3;
+          weight3x3[i] <= (12'(job_data[136 + 12*i +: 12]) << 1) + 12'(job_data[136 + 12*i +: 12]);
         end
         start        <= next_start;
         group_count  <= next_count;

@@ -57,7 +57,7 @@ module idft_unit #(
     case (config_data[2:0])
       3'd2:    next_span = 12'(config_data[35:26]);
       3'd3:    next_span = 12'(config_data[35:26]) << 1;
-      3'd4:    next_span = 12'(config_data[35:26]) * 12'd3;
+      3'd4:    next_span = (12'(config_data[35:26]) << 1) + 12'(config_data[35:26]);
       3'd5:    next_span = 12'(config_data[35:26]) << 2;
       default: next_span = '0;
     endcase
@@ -142,7 +142,9 @@ module idft_unit #(
           2'd1:    table_size <= 11'd729;
           default: table_size <= 11'd125;
         endcase
-        gap          <= previous_radix > config_data[2:0] ? previous_radix - config_data[2:0] : 3'd0;
+        // a smaller radix after radix 5 also waits for the three late cycles
+        gap          <= RADIX5 && previous_radix == 3'd5 && config_data[2:0] != 3'd5 ? 3'(4'd8 - 4'(config_data[2:0]))
+                      : previous_radix > config_data[2:0] ? previous_radix - config_data[2:0] : 3'd0;
         active       <= 1'b1;
         low          <= '0;
         nlow         <= '0;
@@ -257,7 +259,10 @@ module idft_unit #(
   group_t group_1;
   group_t group_2;
   group_t group_3;
+  group_t group_late;            // a late group waiting for its last products
   group_t group_h;
+  group_t group_ready;
+  logic   ready_valid;
 
   // LANES, COLLECTION AND PRE-ADDITION
   // f1 is u = a1 + a2 + a3 + a4 for radix 5, a1 + a2 for radix 3 and a1
@@ -273,14 +278,13 @@ module idft_unit #(
   logic signed [19:0] s2_f1 [2][2];
   sample_t            s2_a2 [2];
   sample_t            s2_a3 [2];
-  logic signed [34:0] s2_high [2][4][2];
-  logic signed [17:0] s2_low  [2][4][2];
-
+  logic signed [34:0] s2_high [2][2];
+  logic signed [17:0] s2_low  [2][2];
+  logic signed [36:0] s3_k    [2][2];
   sample_t            s3_a0 [2];
   logic signed [19:0] s3_f1 [2][2];
   sample_t            s3_a2 [2];
   sample_t            s3_a3 [2];
-  logic signed [36:0] s3_k   [2][4][2];
 
   sample_t            h_a0 [2];
   logic signed [19:0] h_f1 [2][2];
@@ -290,17 +294,60 @@ module idft_unit #(
   logic signed [36:0] h_sa [2][2];
   logic signed [36:0] h_sb [2][2];
 
-  localparam int PRODUCTS = RADIX5 ? 4 : 1;
-
   // constant of each product for radix 5, and 28378 for radix 3 in product 0
-  function automatic logic signed [16:0] constant_of(input int slot, input logic five);
+  function automatic logic signed [16:0] constant_of(input logic [1:0] slot, input logic five);
     case (slot)
-      0:       return five ? 17'sd18318 : 17'sd28378;
-      1:       return 17'sd11903;
-      2:       return 17'sd31164;
+      2'd0:    return five ? 17'sd18318 : 17'sd28378;
+      2'd1:    return 17'sd11903;
+      2'd2:    return 17'sd31164;
       default: return 17'sd19261;
     endcase
   endfunction
+
+  // PRODUCT SLOTS
+  // A unit with radix 5 has one multiplier per lane and component. A radix-5
+  // group feeds its four products through them in the four cycles after its
+  // last element, and a radix-3 group its one product in the first of them.
+  // A unit without radix 5 has one multiplier per lane, and a radix-3 group
+  // feeds its real and imaginary products in two cycles. Such a late group is
+  // ready LATE_CYCLES after the others.
+  localparam int MULTIPLIERS = RADIX5 ? 2 : 1;
+  localparam int LATE_CYCLES = RADIX5 ? 3 : 1;
+  localparam logic [2:0] LATE_RADIX = RADIX5 ? 3'd5 : 3'd3;
+  localparam logic [1:0] LAST_SLOT  = RADIX5 ? 2'd3 : 2'd1;
+
+  logic       collect;
+  logic [1:0] slot;
+  logic [1:0] slot_count;
+  logic       slot_late;
+  logic       late_1;
+  logic [1:0] slot_2;
+  logic [1:0] slot_3;
+  logic       late_2;
+  logic       late_3;
+
+  assign collect = tag_2.valid && tag_2.last;
+  assign slot    = group_1.valid ? 2'd0 : slot_count;
+  assign late_1  = group_1.valid ? group_1.radix == LATE_RADIX : slot_late;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_count <= '0;
+      slot_late  <= 1'b0;
+    end else if (group_1.valid) begin
+      slot_count <= 2'd1;
+      slot_late  <= group_1.radix == LATE_RADIX;
+    end else if (slot_late && slot_count != LAST_SLOT) begin
+      slot_count <= slot_count + 2'd1;
+    end else begin
+      slot_count <= '0;
+      slot_late  <= 1'b0;
+    end
+    slot_2 <= slot;
+    slot_3 <= slot_2;
+    late_2 <= late_1;
+    late_3 <= late_2;
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     sample_t a [5];
@@ -319,53 +366,32 @@ module idft_unit #(
       e[tag_2.element] = incoming;
     end
 
+    // The operands are held until the next group's last element, past the
+    // last product slot, and the other values move on every cycle.
     always_ff @(posedge clock) begin
       s1_a0[lane] <= e[0];
       s1_a2[lane] <= e[2];
       s1_a3[lane] <= e[3];
       for (int c = 0; c < 2; c++) begin
-        if (RADIX5 && tag_2.radix == 3'd5) begin
-          s1_f1[lane][c]    <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
-          s1_op[lane][0][c] <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
-        end else if (tag_2.radix == 3'd3) begin
-          s1_f1[lane][c]    <= 20'(e[1][c]) + 20'(e[2][c]);
-          s1_op[lane][0][c] <= 20'(e[1][c]) - 20'(e[2][c]);
-        end else begin
-          s1_f1[lane][c]    <= 20'(e[1][c]);
-          s1_op[lane][0][c] <= '0;
-        end
-        s1_op[lane][1][c] <= 20'(e[1][c]) - 20'(e[4][c]);
-        s1_op[lane][2][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
-        s1_op[lane][3][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
+        if (RADIX5 && tag_2.radix == 3'd5) s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
+        else if (tag_2.radix == 3'd3) s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[2][c]);
+        else s1_f1[lane][c] <= 20'(e[1][c]);
       end
-    end
-
-    // CONSTANT PRODUCTS
-    // An operand is split as 4 h + l, so that h fits a multiplier input, and
-    // l times the constant is added afterwards.
-    for (genvar slot = 0; slot < PRODUCTS; slot++) begin : g_product
-      for (genvar c = 0; c < 2; c++) begin : g_component
-        logic signed [17:0] operand_high;
-        logic signed [16:0] constant;
-        assign operand_high = 18'(s1_op[lane][slot][c] >>> 2);
-        assign constant = constant_of(slot, group_1.radix == 3'd5);
-        always_ff @(posedge clock) begin
-          s2_high[lane][slot][c] <= operand_high * constant;
-          case (s1_op[lane][slot][c][1:0])
-            2'd1:    s2_low[lane][slot][c] <= 18'(constant);
-            2'd2:    s2_low[lane][slot][c] <= 18'(constant) <<< 1;
-            2'd3:    s2_low[lane][slot][c] <= (18'(constant) <<< 1) + 18'(constant);
-            default: s2_low[lane][slot][c] <= '0;
-          endcase
-          s3_k[lane][slot][c]    <= (37'(s2_high[lane][slot][c]) <<< 2) + 37'(s2_low[lane][slot][c]);
+      if (collect) begin
+        for (int c = 0; c < 2; c++) begin
+          if (RADIX5 && tag_2.radix == 3'd5) s1_op[lane][0][c] <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
+          else if (tag_2.radix == 3'd3) s1_op[lane][0][c] <= 20'(e[1][c]) - 20'(e[2][c]);
+          else s1_op[lane][0][c] <= '0;
+          if (RADIX5) begin
+            s1_op[lane][1][c] <= 20'(e[1][c]) - 20'(e[4][c]);
+            s1_op[lane][2][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
+            s1_op[lane][3][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
+          end else begin
+            s1_op[lane][1][c] <= '0;
+            s1_op[lane][2][c] <= '0;
+            s1_op[lane][3][c] <= '0;
+          end
         end
-      end
-    end
-    if (PRODUCTS == 1) begin : g_no_five
-      for (genvar slot = 1; slot < 4; slot++) begin : g_zero
-        assign s2_high[lane][slot] = '{default: '0};
-        assign s2_low[lane][slot]  = '{default: '0};
-        assign s3_k[lane][slot]    = '{default: '0};
       end
     end
 
@@ -380,24 +406,90 @@ module idft_unit #(
       s3_f1[lane] <= s2_f1[lane];
     end
 
+    // CONSTANT PRODUCTS
+    // An operand is split as 4 h + l, so that h fits a multiplier input, and
+    // l times the constant is added afterwards.
+    for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_multiplier
+      logic signed [19:0] operand;
+      logic signed [17:0] operand_high;
+      logic signed [16:0] constant;
+      assign operand      = RADIX5 ? s1_op[lane][slot][c] : s1_op[lane][0][slot[0]];
+      assign operand_high = 18'(operand >>> 2);
+      assign constant     = constant_of(RADIX5 ? slot : 2'd0, late_1 && RADIX5);
+      always_ff @(posedge clock) begin
+        s2_high[lane][c] <= operand_high * constant;
+        case (operand[1:0])
+          2'd1:    s2_low[lane][c] <= 18'(constant);
+          2'd2:    s2_low[lane][c] <= 18'(constant) <<< 1;
+          2'd3:    s2_low[lane][c] <= (18'(constant) <<< 1) + 18'(constant);
+          default: s2_low[lane][c] <= '0;
+        endcase
+        s3_k[lane][c] <= (37'(s2_high[lane][c]) <<< 2) + 37'(s2_low[lane][c]);
+      end
+    end
+    if (!RADIX5) begin : g_one_multiplier
+      assign s2_high[lane][1] = '0;
+      assign s2_low[lane][1]  = '0;
+      assign s3_k[lane][1]    = '0;
+    end
+
+    // A late group keeps a0 and f1 aside and gathers its products.
+    logic signed [36:0] acc_p  [2];
+    logic signed [36:0] acc_sa [2];
+    logic signed [36:0] acc_sb [2];
+    sample_t            acc_a0;
+    logic signed [19:0] acc_f1 [2];
+
     always_ff @(posedge clock) begin
-      if (group_3.valid) begin
+      if (late_3) begin
+        for (int c = 0; c < 2; c++) begin
+          case (slot_3)
+            2'd0: acc_p[c] <= RADIX5 ? s3_k[lane][c] : s3_k[lane][0];
+            2'd1: begin acc_sa[c] <= s3_k[lane][c]; acc_sb[c] <= s3_k[lane][c]; end
+            2'd2: acc_sb[c] <= acc_sb[c] + s3_k[lane][c];
+            default: ;
+          endcase
+        end
+        if (slot_3 == 2'd0) begin
+          acc_a0 <= s3_a0[lane];
+          acc_f1 <= s3_f1[lane];
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (group_3.valid && group_3.radix != LATE_RADIX) begin
         h_a0[lane] <= s3_a0[lane];
         h_a2[lane] <= s3_a2[lane];
         h_a3[lane] <= s3_a3[lane];
         h_f1[lane] <= s3_f1[lane];
-        for (int c = 0; c < 2; c++) begin
-          h_p[lane][c]  <= s3_k[lane][0][c];
-          h_sa[lane][c] <= s3_k[lane][1][c] + s3_k[lane][3][c];
-          h_sb[lane][c] <= s3_k[lane][1][c] + s3_k[lane][2][c];
+        h_p[lane]  <= s3_k[lane];
+        if (!RADIX5) begin
+          h_sa[lane] <= '{default: '0};
+          h_sb[lane] <= '{default: '0};
+        end
+      end else if (ready_valid) begin
+        h_a0[lane] <= acc_a0;
+        h_f1[lane] <= acc_f1;
+        if (RADIX5) begin
+          for (int c = 0; c < 2; c++) begin
+            h_p[lane][c]  <= acc_p[c];
+            h_sa[lane][c] <= acc_sa[c] + s3_k[lane][c];
+            h_sb[lane][c] <= acc_sb[c];
+          end
+        end else begin
+          h_p[lane][0] <= acc_p[0];
+          h_p[lane][1] <= s3_k[lane][0];
         end
       end
     end
   end
 
+  logic [2:0] late_wait;
+
   always_ff @(posedge clock) begin
     group_1 <= '0;
-    if (tag_2.valid && tag_2.last) begin
+    if (collect) begin
       group_1.valid        <= 1'b1;
       group_1.radix        <= tag_2.radix;
       group_1.x            <= tag_2.x;
@@ -411,10 +503,22 @@ module idft_unit #(
     end
     group_2 <= group_1;
     group_3 <= group_2;
+    if (group_3.valid && group_3.radix == LATE_RADIX) group_late <= group_3;
+    late_wait <= {late_wait[1:0], group_3.valid && group_3.radix == LATE_RADIX};
     if (reset) begin
-      group_1 <= '0;
-      group_2 <= '0;
-      group_3 <= '0;
+      group_1   <= '0;
+      group_2   <= '0;
+      group_3   <= '0;
+      late_wait <= '0;
+    end
+  end
+
+  always_comb begin
+    group_ready = group_3;
+    ready_valid = group_3.valid && group_3.radix != LATE_RADIX;
+    if (late_wait[LATE_CYCLES-1]) begin
+      group_ready = group_late;
+      ready_valid = 1'b1;
     end
   end
 
@@ -429,11 +533,11 @@ module idft_unit #(
     if (reset) begin
       sequencing <= 1'b0;
       group_h    <= '0;
-    end else if (group_3.valid) begin
-      group_h    <= group_3;
+    end else if (ready_valid) begin
+      group_h    <= group_ready;
       sequencing <= 1'b1;
       k          <= '0;
-      x_k        <= group_3.x;
+      x_k        <= group_ready.x;
       index_k    <= '0;
     end else if (sequencing) begin
       if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
@@ -444,6 +548,14 @@ module idft_unit #(
                    : 10'(11'(index_k) + 11'(group_h.nu));
     end
   end
+
+`ifndef SYNTHESIS
+  // The gaps between frames of different radix must keep a group from
+  // arriving while the previous one is still being sequenced.
+  always_ff @(posedge clock)
+    if (!reset && ready_valid && sequencing && k != group_h.radix - 3'd1)
+      $fatal(1, "idft_unit: a group is ready before the previous one has been sequenced");
+`endif
 
   // SUMS AT 2^17
   // Every sum is x 2^13 + y, with x a signed combination of a0, f1, a2 and

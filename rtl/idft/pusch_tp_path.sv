@@ -129,7 +129,8 @@ module pusch_tp_path
     end else if (in_valid && in_entry.last) begin
       bad_length     = index == 6'd63;
       record_push    = !bad_length;
-      record[12:1]   = 12'(in_entry.first ? in_entry.prb_count : frame_prb_count) * 12'd12;
+      record[12:1]   = (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 3)
+                     + (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 2);
       record[16:13]  = in_entry.first ? in_entry.ue : frame_ue;
       record[17]     = in_entry.first ? in_entry.parity : frame_parity;
       record[21:18]  = in_entry.first ? in_entry.symbol : frame_symbol;
@@ -178,6 +179,15 @@ module pusch_tp_path
   end
 
   // PLAN SEQUENCER
+  // Constant products are built from shifts, because Yosys would give each
+  // one a multiplier block.
+  function automatic logic [9:0] plan_base(input logic [5:0] position);
+    logic [9:0] base;
+    base = '0;
+    for (int b = 0; b < 5; b++) if (PLAN_WORDS[b]) base += 10'(position) << b;
+    return base;
+  endfunction
+
   logic [35:0] plan_rom [PLAN_DEPTH];
   initial for (int n = 0; n < PLAN_DEPTH; n++) plan_rom[n] = PLAN[n];
 
@@ -235,7 +245,7 @@ module pusch_tp_path
       if (!reading && !read_pending && !collected && !queue_empty && !queue_head[0]) begin
         reading      <= 1'b1;
         word_count   <= '0;
-        plan_address <= 10'(queue_head[60:55]) * 10'(PLAN_WORDS);
+        plan_address <= plan_base(queue_head[60:55]);
       end else if (reading) begin
         read_pending <= 1'b1;
         read_word    <= word_count;
