@@ -54,7 +54,7 @@ Info: Max frequency for clock   'clk_tx': 108.00 MHz (FAIL at 184.03 MHz)
   entry_rewind -> freed_fifo.write_peer_running -> read_port.free_now -> read_port issue   9.26 ns
 ```
 
-The walk path now starts at the stall decision, which gates every action of the decision stage, and ends at the completion queue's write pointer through the token's push and the sweep's arbitration. The next steps are to register the stall decision one stage ahead (it depends only on flags and the entry), to register the push and its entry so that the queue is written a cycle later, and to take the sweep's go signal from registered conditions. On the tx side the freed-page FIFO's full flag and the output credit feed the issue decision combinationally, and both can be registered with one more place of credit. The clk_core figure depends on placement (146 to 193 MHz over four runs) because its path is the serial Gray decode in the shared FIFO.
+The walk path now starts at the stall decision, which gates every action of the decision stage, and ends at the completion queue's write pointer through the token's push and the sweep's arbitration. The next steps are to register the stall decision one stage ahead (it depends only on flags and the entry), to register the push and its entry so that the queue is written a cycle later, and to take the sweep's go signal from registered conditions. On the tx side the freed-page FIFO's full flag and the output credit feed the issue decision combinationally, and both can be registered with one more place of credit. The clk_core figure depends on placement (146 to 166 MHz over the three routed runs) because its path is the serial Gray decode in the shared FIFO.
 
 ## Resources
 
