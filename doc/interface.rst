@@ -237,7 +237,7 @@ Word   Bits    Field                Meaning
 3      17:0    e_short              E of the leading CBs, a multiple of NL x Qm
 ====== ======= ==================== ===========================================================
 
-The remaining ``C - cb_short_count`` CBs have ``E = e_short + NL x Qm``, as in TS 38.212 section 5.4.2.1. The UE's data REs of the slot, taken in codeword order, fill CB 0 first. If the slot ends with more data REs than the CBs need, the extra REs are dropped, and if it ends with fewer, the last open CB is aborted. Both count as an allocation mismatch. A transform-precoded UE must have a prb_count of ``2^a x 3^b x 5^c``, which gives the 53 allowed lengths M.
+The remaining ``C - cb_short_count`` CBs have ``E = e_short + NL x Qm``, as in TS 38.212 section 5.4.2.1. Every CB must hold at least two REs (``e_short >= 2 Qm``), and a UE entry with a shorter CB aborts that UE's CBs of the slot (code 10). A descriptor that removes an RE of a two-layer UE removes both layers of that subcarrier, because the CBs of such a UE hold whole layer pairs. The UE's data REs of the slot, taken in codeword order, fill CB 0 first. If the slot ends with more data REs than the CBs need, the extra REs are dropped, and if it ends with fewer, the last open CB is aborted. Both count as an allocation mismatch. A transform-precoded UE must have a prb_count of ``2^a x 3^b x 5^c``, which gives the 53 allowed lengths M.
 
 Mask descriptor
 ~~~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ two CBs complete in one cycle                 both are released, the lower UE nu
 abort of a CB while it is being read          the frame is cut at the next word boundary, its pages are returned after the read stops, and its abort frame follows
 a frame of slot n+1 while slot n is open      slot n's open and unreleased CBs are aborted and the frame is accepted
 expected frame missing                        the open slot is dropped and its CBs aborted when the next expected frame (symbol s') has not started (s' - s + 2) symbol periods after the last frame of symbol s
-no free page                                  the slot's open CBs are aborted at once, their pages returned, and its LLRs discarded up to the end of the slot
+no free page, or a full completion queue      every unreleased CB of the slot is aborted at once, its pages returned, and the slot's LLRs discarded up to its end
 reset of one domain during a transfer         see the specification, no port accepts a transfer while the logic behind it is in reset
 counter read while it counts                  the value is sampled in its own domain and is never torn, a count in the same cycle shows in the next read
 ERROR_LOG read while an event is logged       the read returns the oldest entry, and the new entry is kept

@@ -258,7 +258,7 @@ A missing last frame of slot n is normally found by the first frame of slot n+1,
 Page exhaustion
 ~~~~~~~~~~~~~~~
 
-When a CB needs a page and none is free, the store aborts every open CB of that slot at once, returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave. The next slot starts with the returned pages.
+When a CB needs a page and none is free, or a good verdict finds the 64-entry completion queue full, the store aborts every unreleased CB of that slot at once (open, or complete and waiting for its verdict), returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave. The next slot starts with the returned pages.
 
 For example, 16 UEs of 17 PRBs each, two layers, 256-QAM and C = 1 give E = 13 x 17 x 12 x 2 x 8 = 42,432, which is 95 pages a CB and 1,520 pages in all, against 768. The 16 open CBs reach the free pages about 6 symbols into the slot, and the slot is lost. That traffic is outside the envelope (1,520 pages against 384).
 
