@@ -108,6 +108,12 @@ module async_fifo #(
   logic [WIDTH-1:0] sync_read_word;
 
   // POINTERS
+  // Full and memory-holds are registered from the next own pointer and the
+  // peer's synchronized Gray pointer, which is what the decoded pointer will
+  // hold in the next cycle. Compared in Gray code, full is the peer pointer
+  // with its two top bits inverted, and no decoder is on the path.
+  localparam pointer_t FULL_GRAY = pointer_t'(3) << (DEPTH_LOG2 - 1);
+
   pointer_t write_binary;
   pointer_t write_gray;
   pointer_t read_binary;
@@ -118,7 +124,7 @@ module async_fifo #(
   pointer_t read_binary_seen;
   pointer_t write_count;
   logic     write_accept;
-  logic     pointers_full;    // registered from the next pointers
+  logic     pointers_full;
 
   assign write_count  = write_binary - read_binary_seen;
   assign full         = write_clear || !write_peer_running || pointers_full;
@@ -142,16 +148,14 @@ module async_fifo #(
       pointers_full     <= 1'b0;
     end else begin
       pointer_t write_next;
-      pointer_t read_next;
       write_next = write_binary + pointer_t'(write_accept);
-      read_next  = from_gray(sync_read_gray[1]);
 
       write_binary      <= write_next;
       write_gray        <= to_gray(write_binary);
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
-      read_binary_seen  <= read_next;
-      pointers_full     <= write_next == {~read_next[DEPTH_LOG2], read_next[DEPTH_LOG2-1:0]};
+      read_binary_seen  <= from_gray(sync_read_gray[1]);
+      pointers_full     <= to_gray(write_next) == (sync_read_gray[1] ^ FULL_GRAY);
     end
   end
 
@@ -162,7 +166,7 @@ module async_fifo #(
   logic     word_valid;
   logic     pop;
   logic     fetch;
-  logic     memory_holds;     // unread entries in memory, registered from the next pointers
+  logic     memory_holds;     // unread entries in memory
 
   assign read_count = write_binary_seen - read_binary;
   assign empty      = read_clear || !read_peer_running || !word_valid;
@@ -186,9 +190,7 @@ module async_fifo #(
       memory_holds       <= 1'b0;
     end else begin
       pointer_t read_next;
-      pointer_t write_next;
-      read_next  = read_binary + pointer_t'(fetch);
-      write_next = from_gray(sync_write_gray[1]);
+      read_next = read_binary + pointer_t'(fetch);
 
       read_binary <= read_next;
       if (fetch)    word_valid <= 1'b1;
@@ -196,8 +198,8 @@ module async_fifo #(
       read_gray          <= to_gray(read_binary);
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
-      write_binary_seen  <= write_next;
-      memory_holds       <= write_next != read_next;
+      write_binary_seen  <= from_gray(sync_write_gray[1]);
+      memory_holds       <= to_gray(read_next) != sync_write_gray[1];
     end
   end
 
