@@ -109,8 +109,14 @@ module pusch_tp_path
   logic        queue_pop;
   logic [5:0]  index;
   logic        bad_length;
+  logic [11:0] received;
 
   assign index = length_index(in_entry.first ? in_entry.prb_count : frame_prb_count);
+
+  // A frame whose sample count is not 12 x prb_count of its first entry is
+  // dropped like one with a length that is not allowed. Its samples are
+  // overwritten by the next frame, and its token still goes through.
+  assign received = (in_entry.first ? 12'd0 : count) + (sample_valid ? 12'(samples) : 12'd0);
 
   always_comb begin
     record      = '0;
@@ -127,10 +133,10 @@ module pusch_tp_path
       record[42:39]  = in_entry.qm;
       record[50:43]  = in_entry.llr_scale;
     end else if (in_valid && in_entry.last) begin
-      bad_length     = index == 6'd63;
-      record_push    = !bad_length;
       record[12:1]   = (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 3)
                      + (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 2);
+      bad_length     = index == 6'd63 || received != record[12:1];
+      record_push    = !bad_length;
       record[16:13]  = in_entry.first ? in_entry.ue : frame_ue;
       record[17]     = in_entry.first ? in_entry.parity : frame_parity;
       record[21:18]  = in_entry.first ? in_entry.symbol : frame_symbol;
