@@ -24,7 +24,12 @@ module idft_unit #(
   output logic [19:0]                  out_written,
   output logic                         write_enable,
   output logic [$clog2(OUT_DEPTH)-1:0] write_address,
-  output logic [OUT_WIDTH-1:0]         write_data
+  output logic [OUT_WIDTH-1:0]         write_data,
+
+  output logic [1:0]                   twiddle_select,    // one port of a shared idft_twiddle_rom
+  output logic [9:0]                   twiddle_index,
+  input  logic signed [17:0]           twiddle_cosine,
+  input  logic signed [17:0]           twiddle_sine
 );
 
   localparam int IN_BITS  = $clog2(IN_DEPTH);
@@ -689,24 +694,12 @@ module idft_unit #(
   logic signed [17:0] cosine [2];
   logic signed [17:0] sine   [2];
 
-  if (!LAST) begin : g_twiddle
-    logic [1:0] rom_select [2];
-    logic [9:0] rom_index  [2];
-    assign rom_select[0] = group_h.table_select;
-    assign rom_index[0]  = index_k;
-    assign rom_select[1] = '0;
-    assign rom_index[1]  = '0;
-    idft_twiddle_rom twiddles (
-      .clock        (clock),
-      .table_select (rom_select),
-      .index        (rom_index),
-      .cosine       (cosine),
-      .sine         (sine)
-    );
-  end else begin : g_no_twiddle
-    assign cosine     = '{default: '0};
-    assign sine       = '{default: '0};
-  end
+  assign twiddle_select = LAST ? 2'd0 : group_h.table_select;
+  assign twiddle_index  = LAST ? 10'd0 : index_k;
+  assign cosine[0]      = LAST ? 18'sd0 : twiddle_cosine;
+  assign sine[0]        = LAST ? 18'sd0 : twiddle_sine;
+  assign cosine[1]      = '0;
+  assign sine[1]        = '0;
 
   // the ROM answers two cycles after the index, as b is ready
   logic signed [35:0] product [2][4];

@@ -284,6 +284,34 @@ module pusch_tp_path
     .pop(first_pop), .head(first_config), .empty(first_empty), .full(first_full));
   assign first_valid = !first_empty;
 
+  // TWIDDLE ROMS
+  // Units 1 and 2, 3 and 4, and 5 and 6 share a ROM, one port each. Unit 6
+  // scales by the gain, so its port is idle.
+  logic [1:0]         twiddle_select [1:6];
+  logic [9:0]         twiddle_index  [1:6];
+  logic signed [17:0] twiddle_cosine [1:6];
+  logic signed [17:0] twiddle_sine   [1:6];
+
+  for (genvar pair = 0; pair < 3; pair++) begin : g_twiddles
+    logic [1:0]         rom_select [2];
+    logic [9:0]         rom_index  [2];
+    logic signed [17:0] rom_cosine [2];
+    logic signed [17:0] rom_sine   [2];
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      assign rom_select[port]                    = twiddle_select[2*pair + 1 + port];
+      assign rom_index[port]                     = twiddle_index[2*pair + 1 + port];
+      assign twiddle_cosine[2*pair + 1 + port]   = rom_cosine[port];
+      assign twiddle_sine[2*pair + 1 + port]     = rom_sine[port];
+    end
+    idft_twiddle_rom twiddles (
+      .clock        (clock),
+      .table_select (rom_select),
+      .index        (rom_index),
+      .cosine       (rom_cosine),
+      .sine         (rom_sine)
+    );
+  end
+
   logic        ring_write   [1:7];
   logic [11:0] ring_waddr   [1:7];
   logic [71:0] ring_wdata   [1:7];
@@ -351,7 +379,11 @@ module pusch_tp_path
       .out_written   (written[u+1]),
       .write_enable  (ring_write[u+1]),
       .write_address (waddr),
-      .write_data    (wdata)
+      .write_data    (wdata),
+      .twiddle_select(twiddle_select[u]),
+      .twiddle_index (twiddle_index[u]),
+      .twiddle_cosine(twiddle_cosine[u]),
+      .twiddle_sine  (twiddle_sine[u])
     );
     assign ring_waddr[u+1] = 12'(waddr);
     assign ring_wdata[u+1] = 72'(wdata);
