@@ -329,7 +329,7 @@ module idft_first #(
     logic [19:0]         written;
   } out_tag_t;
 
-  out_tag_t o1, o2, o3, o4;
+  out_tag_t o1, o2, o3, o4, o5, o6;
   logic signed [17:0] bf [2][2];
 
   logic [1:0]         rom_select [2];
@@ -389,17 +389,27 @@ module idft_first #(
     o2 <= reset ? '0 : o1;
     o3 <= reset ? '0 : o2;
     o4 <= reset ? '0 : o3;
+    o5 <= reset ? '0 : o4;
+    o6 <= reset ? '0 : o5;
   end
 
+  // The twiddle goes through a fabric register and the multiplier's own
+  // input register, so bf is delayed by one cycle to match.
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotate
     logic signed [35:0] product [4];
     logic signed [17:0] result  [2];
+    logic signed [17:0] cosine_q;
+    logic signed [17:0] sine_q;
+    logic signed [17:0] bf_q [2];
     always_ff @(posedge clock) begin
-      product[0] <= bf[lane][0] * cosine[lane];
-      product[1] <= bf[lane][1] * sine[lane];
-      product[2] <= bf[lane][0] * sine[lane];
-      product[3] <= bf[lane][1] * cosine[lane];
+      cosine_q <= cosine[lane];
+      sine_q   <= sine[lane];
+      bf_q     <= bf[lane];
     end
+    mult18_registered real_cosine (.clock(clock), .a(bf_q[0]), .b(cosine_q), .p(product[0]));
+    mult18_registered imaginary_sine (.clock(clock), .a(bf_q[1]), .b(sine_q), .p(product[1]));
+    mult18_registered real_sine (.clock(clock), .a(bf_q[0]), .b(sine_q), .p(product[2]));
+    mult18_registered imaginary_cosine (.clock(clock), .a(bf_q[1]), .b(cosine_q), .p(product[3]));
     always_ff @(posedge clock) begin
       automatic logic signed [22:0] re_r = 23'((((37'(product[0]) - 37'(product[1])) >>> 14) + 37'sd1) >>> 1);
       automatic logic signed [22:0] im_r = 23'((((37'(product[2]) + 37'(product[3])) >>> 14) + 37'sd1) >>> 1);
@@ -412,12 +422,12 @@ module idft_first #(
   logic unused_fields;
   assign unused_fields = ^{config_data[107:106], config_data[35:29], config_data[2:0], slot_a[0], slot_b[0]};
 
-  assign write_enable  = o4.valid;
-  assign write_address = o4.address;
+  assign write_enable  = o6.valid;
+  assign write_address = o6.address;
 
   always_ff @(posedge clock) begin
     if (reset) out_written <= '0;
-    else if (o4.valid && o4.last) out_written <= o4.written;
+    else if (o6.valid && o6.last) out_written <= o6.written;
   end
 
 endmodule

@@ -572,7 +572,7 @@ module idft_unit #(
     logic [19:0] written;
   } out_tag_t;
 
-  out_tag_t o1, o2, o3, o4;
+  out_tag_t o1, o2, o3, o4, o5, o6;
   logic signed [17:0] b      [2][2];
   logic signed [37:0] total  [2][2];
 
@@ -688,6 +688,8 @@ module idft_unit #(
     o2 <= reset ? '0 : o1;
     o3 <= reset ? '0 : o2;
     o4 <= reset ? '0 : o3;
+    o5 <= reset ? '0 : o4;
+    o6 <= reset ? '0 : o5;
   end
 
   // TWIDDLE OR GAIN
@@ -701,29 +703,36 @@ module idft_unit #(
   assign cosine[1]      = '0;
   assign sine[1]        = '0;
 
-  // the ROM answers two cycles after the index, as b is ready
+  // The ROM answers two cycles after the index, as b is ready. Its output
+  // goes through a fabric register and the multiplier's own input register,
+  // to keep the block RAM, the mirror negation and the route to the
+  // multiplier in separate cycles, so b is delayed by one cycle to match.
   logic signed [35:0] product [2][4];
   logic [16:0]        gain_2;
   logic [16:0]        gain_3;
+  logic signed [17:0] cosine_q;
+  logic signed [17:0] sine_q;
+  logic signed [17:0] b_q [2][2];
   always_ff @(posedge clock) begin
-    gain_2 <= group_h.gain;
-    gain_3 <= gain_2;
+    gain_2   <= group_h.gain;
+    gain_3   <= gain_2;
+    cosine_q <= LAST ? 18'($signed({1'b0, gain_3})) : cosine[0];
+    sine_q   <= LAST ? 18'sd0 : sine[0];
+    b_q      <= b;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotate
     logic signed [17:0] result [2];
-    always_ff @(posedge clock) begin
-      if (LAST) begin
-        product[lane][0] <= b[lane][0] * $signed({1'b0, gain_3});
-        product[lane][1] <= b[lane][1] * $signed({1'b0, gain_3});
-        product[lane][2] <= '0;
-        product[lane][3] <= '0;
-      end else begin
-        product[lane][0] <= b[lane][0] * cosine[0];
-        product[lane][1] <= b[lane][1] * sine[0];
-        product[lane][2] <= b[lane][0] * sine[0];
-        product[lane][3] <= b[lane][1] * cosine[0];
-      end
+
+    mult18_registered real_cosine (.clock(clock), .a(b_q[lane][0]), .b(cosine_q), .p(product[lane][0]));
+    if (LAST) begin : g_gain
+      mult18_registered imaginary_gain (.clock(clock), .a(b_q[lane][1]), .b(cosine_q), .p(product[lane][1]));
+      assign product[lane][2] = '0;
+      assign product[lane][3] = '0;
+    end else begin : g_twiddle
+      mult18_registered imaginary_sine (.clock(clock), .a(b_q[lane][1]), .b(sine_q), .p(product[lane][1]));
+      mult18_registered real_sine (.clock(clock), .a(b_q[lane][0]), .b(sine_q), .p(product[lane][2]));
+      mult18_registered imaginary_cosine (.clock(clock), .a(b_q[lane][1]), .b(cosine_q), .p(product[lane][3]));
     end
 
     always_ff @(posedge clock) begin
@@ -750,14 +759,14 @@ module idft_unit #(
   end
 
   logic unused_fields;
-  assign unused_fields = ^{config_data[71:69], group_h};
+  assign unused_fields = ^{config_data[71:69], group_h, sine_q};
 
-  assign write_enable  = o4.valid;
-  assign write_address = o4.address;
+  assign write_enable  = o6.valid;
+  assign write_address = o6.address;
 
   always_ff @(posedge clock) begin
     if (reset) out_written <= '0;
-    else if (o4.valid && o4.last) out_written <= o4.written;
+    else if (o6.valid && o6.last) out_written <= o6.written;
   end
 
 endmodule
