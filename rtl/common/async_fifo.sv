@@ -108,10 +108,11 @@ module async_fifo #(
   logic [WIDTH-1:0] sync_read_word;
 
   // POINTERS
-  // Full and memory-holds are registered from the next own pointer and the
-  // peer's synchronized Gray pointer, which is what the decoded pointer will
-  // hold in the next cycle. Compared in Gray code, full is the peer pointer
-  // with its two top bits inverted, and no decoder is on the path.
+  // Full and memory-holds are registered. Each side keeps its own pointer
+  // and the pointer one step on in Gray code, and compares both with the
+  // peer's synchronized Gray pointer (which the decoded copy will hold in
+  // the next cycle), so only a multiplexer follows the transfer decision.
+  // In Gray code, full is the peer pointer with its two top bits inverted.
   localparam pointer_t FULL_GRAY = pointer_t'(3) << (DEPTH_LOG2 - 1);
 
   pointer_t write_binary;
@@ -125,6 +126,8 @@ module async_fifo #(
   pointer_t write_count;
   logic     write_accept;
   logic     pointers_full;
+  pointer_t write_gray_now;
+  pointer_t write_gray_step;     // Gray code of write_binary + 1
 
   assign write_count  = write_binary - read_binary_seen;
   assign full         = write_clear || !write_peer_running || pointers_full;
@@ -136,8 +139,8 @@ module async_fifo #(
     if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
   end
 
-  // The Gray pointer is registered from the binary one a cycle after the
-  // write, so the entry is in memory before the read side can see it.
+  // The Gray pointer that crosses follows the write by a cycle, so the
+  // entry is in memory before the read side can see it.
   always_ff @(posedge write_clock) begin
     if (write_clear) begin
       write_binary      <= '0;
@@ -146,16 +149,20 @@ module async_fifo #(
       sync_read_gray[1] <= '0;
       read_binary_seen  <= '0;
       pointers_full     <= 1'b0;
+      write_gray_now    <= '0;
+      write_gray_step   <= to_gray(pointer_t'(1));
     end else begin
-      pointer_t write_next;
-      write_next = write_binary + pointer_t'(write_accept);
-
-      write_binary      <= write_next;
-      write_gray        <= to_gray(write_binary);
+      if (write_accept) begin
+        write_binary    <= write_binary + 1'b1;
+        write_gray_now  <= write_gray_step;
+        write_gray_step <= to_gray(write_binary + pointer_t'(2));
+      end
+      write_gray        <= write_gray_now;
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
       read_binary_seen  <= from_gray(sync_read_gray[1]);
-      pointers_full     <= to_gray(write_next) == (sync_read_gray[1] ^ FULL_GRAY);
+      pointers_full     <= write_accept ? write_gray_step == (sync_read_gray[1] ^ FULL_GRAY)
+                                        : write_gray_now == (sync_read_gray[1] ^ FULL_GRAY);
     end
   end
 
@@ -167,6 +174,8 @@ module async_fifo #(
   logic     pop;
   logic     fetch;
   logic     memory_holds;     // unread entries in memory
+  pointer_t read_gray_now;
+  pointer_t read_gray_step;
 
   assign read_count = write_binary_seen - read_binary;
   assign empty      = read_clear || !read_peer_running || !word_valid;
@@ -188,18 +197,22 @@ module async_fifo #(
       write_binary_seen  <= '0;
       word_valid         <= 1'b0;
       memory_holds       <= 1'b0;
+      read_gray_now      <= '0;
+      read_gray_step     <= to_gray(pointer_t'(1));
     end else begin
-      pointer_t read_next;
-      read_next = read_binary + pointer_t'(fetch);
-
-      read_binary <= read_next;
+      if (fetch) begin
+        read_binary    <= read_binary + 1'b1;
+        read_gray_now  <= read_gray_step;
+        read_gray_step <= to_gray(read_binary + pointer_t'(2));
+      end
       if (fetch)    word_valid <= 1'b1;
       else if (pop) word_valid <= 1'b0;
-      read_gray          <= to_gray(read_binary);
+      read_gray          <= read_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
       write_binary_seen  <= from_gray(sync_write_gray[1]);
-      memory_holds       <= to_gray(read_next) != sync_write_gray[1];
+      memory_holds       <= fetch ? read_gray_step != sync_write_gray[1]
+                                  : read_gray_now != sync_write_gray[1];
     end
   end
 
