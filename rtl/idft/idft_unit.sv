@@ -283,9 +283,9 @@ module idft_unit #(
   logic signed [19:0] s2_f1 [2][2];
   sample_t            s2_a2 [2];
   sample_t            s2_a3 [2];
-  logic signed [34:0] s2_high [2][2];
+  logic signed [35:0] s2_high [2][2];
   logic signed [17:0] s2_low  [2][2];
-  logic signed [36:0] s3_k    [2][2];
+  logic signed [36:0] s3_k    [2][2];    // from the multiplier's output register
   sample_t            s3_a0 [2];
   logic signed [19:0] s3_f1 [2][2];
   sample_t            s3_a2 [2];
@@ -413,24 +413,27 @@ module idft_unit #(
 
     // CONSTANT PRODUCTS
     // An operand is split as 4 h + l, so that h fits a multiplier input, and
-    // l times the constant is added afterwards.
+    // l times the constant is added afterwards. The multiplier registers its
+    // inputs and output, and 4 h + l is formed on the way to the sums.
     for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_multiplier
       logic signed [19:0] operand;
       logic signed [17:0] operand_high;
       logic signed [16:0] constant;
+      logic signed [17:0] low_1;
       assign operand      = RADIX5 ? s1_op[lane][slot][c] : s1_op[lane][0][slot[0]];
       assign operand_high = 18'(operand >>> 2);
       assign constant     = constant_of(RADIX5 ? slot : 2'd0, late_1 && RADIX5);
+      mult18_registered multiplier (.clock(clock), .a(operand_high), .b(18'(constant)), .p(s2_high[lane][c]));
       always_ff @(posedge clock) begin
-        s2_high[lane][c] <= operand_high * constant;
         case (operand[1:0])
-          2'd1:    s2_low[lane][c] <= 18'(constant);
-          2'd2:    s2_low[lane][c] <= 18'(constant) <<< 1;
-          2'd3:    s2_low[lane][c] <= (18'(constant) <<< 1) + 18'(constant);
-          default: s2_low[lane][c] <= '0;
+          2'd1:    low_1 <= 18'(constant);
+          2'd2:    low_1 <= 18'(constant) <<< 1;
+          2'd3:    low_1 <= (18'(constant) <<< 1) + 18'(constant);
+          default: low_1 <= '0;
         endcase
-        s3_k[lane][c] <= (37'(s2_high[lane][c]) <<< 2) + 37'(s2_low[lane][c]);
+        s2_low[lane][c] <= low_1;
       end
+      assign s3_k[lane][c] = (37'(s2_high[lane][c]) <<< 2) + 37'(s2_low[lane][c]);
     end
     if (!RADIX5) begin : g_one_multiplier
       assign s2_high[lane][1] = '0;
