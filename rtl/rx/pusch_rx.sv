@@ -242,13 +242,8 @@ module pusch_rx
 
   assign payload_last = (state == PAYLOAD) && payload_within[0];
 
-  // Lane sync detection is held off until the lane has sent its own trailer
-  // word 1, so payload data never opens a deskew window. A lane's data
-  // reaches the parser tap + 1 cycles after it arrives, and its next sync
-  // word 1 comes at least 6 words after its trailer word 1. The enable is
-  // registered, so it looks one more word ahead: the payload words left
-  // (1 to 4) follow from the items left and the gearbox phase.
-  // The flags are registered for the next word. Its count is this count
+  // Payload end flags, registered for the next word. Flag k is set when the
+  // payload ends within k + 1 words. Its count is this count
   // less the items of this word, so each flag compares this count with a
   // small per-phase threshold and no subtractor is on the path. The count is
   // loaded in header word 1, and the flags are clear for the first payload
@@ -287,6 +282,11 @@ module pusch_rx
     else if (state == PAYLOAD) items_left <= items_left - 13'(phase_items(phase));
   end
 
+  // Lane sync detection is held off until the lane has sent its own trailer
+  // word 1, so payload data never opens a deskew window. A lane's data
+  // reaches the parser tap + 1 cycles after it arrives, and its next sync
+  // word 1 comes at least 6 words after its trailer word 1. The enable is
+  // registered, so it looks one word further ahead than the tap alone needs.
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) begin
       case (state)
