@@ -36,7 +36,7 @@ Each lane carries 4 bits per 138.24 MHz word cycle, DDR on the 276.48 MHz forwar
 Idle, alignment and sync
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Between frames every lane sends the idle nibble ``0xC`` (``1100``) in every word cycle. The receiver finds the nibble boundary of each lane from the idle pattern, because no rotation of ``1100`` other than itself equals ``1100``. A frame starts with two sync words in which every nibble is ``0xF`` and then ``0x0``. The receiver marks the start of a frame on each lane independently at the ``0xC, 0xF, 0x0`` nibble sequence and deskews the lanes on it. The deskew range is 3 word cycles either way. A frame is preceded by at least 4 idle words on the input link and at least 2 idle words on the output link.
+Between frames every lane sends the idle nibble ``0xC`` (``1100``) in every word cycle. The receiver finds the nibble boundary of each lane from the idle pattern, because no rotation of ``1100`` other than itself equals ``1100``. A frame starts with two sync words in which every nibble is ``0xF`` and then ``0x0``. The receiver marks the start of a frame on each lane independently at the ``0xC, 0xF, 0x0`` nibble sequence and deskews the lanes on it. The deskew range is 24 bit times (6 word cycles) between the earliest and the latest lane, bit skew included. A lane that loses alignment relocks after 9 identical idle nibbles. A frame is preceded by at least 4 idle words on the input link and at least 2 idle words on the output link.
 
 CRC
 ~~~
@@ -81,7 +81,7 @@ RE               bits 23:12 I, bits 11:0 Q, two's complement, 1.0 = 512
 SINR             bits 23:16 zero, bits 15:0 linear SINR, unsigned, 1.0 = 256
 ================ ============================================================
 
-The item count in trailer 0 must equal ``13 x count x (layers + 1)``. The equalizer sends every RE of the allocated PRBs, DMRS and PTRS positions included, and one frame for every symbol in the UE's symbol range, even where every RE is masked.
+The item count in trailer 0 must equal ``13 x count x (layers + 1)``. A frame with more than one fault gets one verdict, chosen in this order: RX FIFO overflow, CRC error (which includes nonzero low bits of trailer 1), length error (item count, nonzero low bits of trailer 0, a version other than 1, or a PRB count of 0 or over 273). The equalizer sends every RE of the allocated PRBs, DMRS and PTRS positions included, and one frame for every symbol in the UE's symbol range, even where every RE is masked.
 
 Frame order and pacing
 ~~~~~~~~~~~~~~~~~~~~~~
