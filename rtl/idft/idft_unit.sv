@@ -271,13 +271,15 @@ module idft_unit #(
 
   // LANES, COLLECTION AND PRE-ADDITION
   // f1 is u = a1 + a2 + a3 + a4 for radix 5, a1 + a2 for radix 3 and a1
-  // otherwise. The operands of the constant products are v, d1 = a1 - a4,
-  // e1 = d2 - d1 and e2 = d1 + d2 for radix 5, and a1 - a2 for radix 3.
+  // otherwise. The operands of the constant products are v = t1 - t2,
+  // d1 = a1 - a4, e1 = d2 - d1 and e2 = d1 + d2 for radix 5, with t1 = a1 + a4,
+  // t2 = a2 + a3 and d2 = a2 - a3, and a1 - a2 for radix 3. The pairs are
+  // held, and one adder per component forms the operand of each slot.
   sample_t            s1_a0 [2];
   logic signed [19:0] s1_f1 [2][2];
   sample_t            s1_a2 [2];
   sample_t            s1_a3 [2];
-  logic signed [19:0] s1_op [2][4][2];
+  logic signed [19:0] s1_pair [2][4][2];   // d1 (a1 - a2 for radix 3), t1, t2, d2
 
   sample_t            s2_a0 [2];
   logic signed [19:0] s2_f1 [2][2];
@@ -384,17 +386,15 @@ module idft_unit #(
       end
       if (collect) begin
         for (int c = 0; c < 2; c++) begin
-          if (RADIX5 && tag_2.radix == 3'd5) s1_op[lane][0][c] <= 20'(e[1][c]) + 20'(e[4][c]) - 20'(e[2][c]) - 20'(e[3][c]);
-          else if (tag_2.radix == 3'd3) s1_op[lane][0][c] <= 20'(e[1][c]) - 20'(e[2][c]);
-          else s1_op[lane][0][c] <= '0;
+          s1_pair[lane][0][c] <= 20'(e[1][c]) - 20'(RADIX5 && tag_2.radix == 3'd5 ? e[4][c] : e[2][c]);
           if (RADIX5) begin
-            s1_op[lane][1][c] <= 20'(e[1][c]) - 20'(e[4][c]);
-            s1_op[lane][2][c] <= 20'(e[2][c]) - 20'(e[3][c]) - 20'(e[1][c]) + 20'(e[4][c]);
-            s1_op[lane][3][c] <= 20'(e[1][c]) - 20'(e[4][c]) + 20'(e[2][c]) - 20'(e[3][c]);
+            s1_pair[lane][1][c] <= 20'(e[1][c]) + 20'(e[4][c]);
+            s1_pair[lane][2][c] <= 20'(e[2][c]) + 20'(e[3][c]);
+            s1_pair[lane][3][c] <= 20'(e[2][c]) - 20'(e[3][c]);
           end else begin
-            s1_op[lane][1][c] <= '0;
-            s1_op[lane][2][c] <= '0;
-            s1_op[lane][3][c] <= '0;
+            s1_pair[lane][1][c] <= '0;
+            s1_pair[lane][2][c] <= '0;
+            s1_pair[lane][3][c] <= '0;
           end
         end
       end
@@ -420,7 +420,25 @@ module idft_unit #(
       logic signed [17:0] operand_high;
       logic signed [16:0] constant;
       logic signed [17:0] low_1;
-      assign operand      = RADIX5 ? s1_op[lane][slot][c] : s1_op[lane][0][slot[0]];
+      always_comb begin
+        logic signed [19:0] left;
+        logic signed [19:0] right;
+        logic               minus;
+        left  = s1_pair[lane][0][c];
+        right = '0;
+        minus = 1'b0;
+        if (!RADIX5) begin
+          left = s1_pair[lane][0][slot[0]];
+        end else if (late_1) begin
+          case (slot)
+            2'd0:    begin left = s1_pair[lane][1][c]; right = s1_pair[lane][2][c]; minus = 1'b1; end
+            2'd1:    ;
+            2'd2:    begin left = s1_pair[lane][3][c]; right = s1_pair[lane][0][c]; minus = 1'b1; end
+            default: begin left = s1_pair[lane][3][c]; right = s1_pair[lane][0][c]; end
+          endcase
+        end
+        operand = left + (right ^ {20{minus}}) + 20'(minus);
+      end
       assign operand_high = 18'(operand >>> 2);
       assign constant     = constant_of(RADIX5 ? slot : 2'd0, late_1 && RADIX5);
       mult18_registered multiplier (.clock(clock), .a(operand_high), .b(18'(constant)), .p(s2_high[lane][c]));
