@@ -577,10 +577,10 @@ def received_frames(plan, start=0):
             continue
         length = 2 + link.input_frame_length(frame.header)
         verdict = "good"
-        if frame.item_count is not None and frame.item_count != frame.header.items:
-            verdict = "length"
-        elif frame.bit_error_item is not None or frame.slip is not None:
+        if frame.bit_error_item is not None or frame.slip is not None:
             verdict = "crc"
+        elif frame.item_count is not None and frame.item_count != frame.header.items:
+            verdict = "length"
         elif frame.cut_item is not None:
             verdict = "clock"
         frames.append(link.ReceivedFrame(word, word + length, frame.header, frame.items, verdict))

@@ -634,10 +634,10 @@ class LinkReceiver:
                 cursors = [4 * (loss + 1)] * RX_LANES
                 continue
             parsed = parse_input_frame(self._lane_words(data_starts, length))
-            if not parsed.version_ok or not parsed.length_ok:
-                verdict = "length"
-            elif not parsed.crc_ok:
+            if not parsed.crc_ok:
                 verdict = "crc"
+            elif not parsed.version_ok or not parsed.length_ok:
+                verdict = "length"
             else:
                 verdict = "good"
             yield ReceivedFrame(start_word, end_word, header, parsed.items, verdict)
