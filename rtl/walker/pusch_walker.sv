@@ -90,6 +90,14 @@ module pusch_walker
     sinr_t [1:0]    sinr;
   } item_t;
 
+  typedef struct packed {
+    logic match;       // equals the expected header
+    logic same_slot;
+    logic set_ready;   // its symbol's descriptor set is ready
+    logic set_switch;  // that set is the next one
+    logic overflow;    // that set overflowed
+  } head_check_t;
+
   typedef enum logic [2:0] {
     S_IDLE,
     S_LOOKUP,
@@ -174,7 +182,7 @@ module pusch_walker
   frame_header_t expected;
   logic          expected_valid;
   logic          plan_busy;
-  logic          head_match;
+  head_check_t   head_check;
   logic [15:0]   idle_cycles;
   logic [15:0]   idle_limit;
 
@@ -267,14 +275,13 @@ module pusch_walker
   frame_info_t   accepted_info;
   item_t         item_a;
   logic          timeout;
+  logic          timeout_soon;
   logic          link_error_pending;
   error_t        link_error_pending_code;
 
-  assign header_new_slot = (state == S_IDLE) || (head.header.slot != slot);
-  assign set_ready       = (current_valid && current_symbol == head.header.symbol)
-                           || (next_ready && next_symbol == head.header.symbol);
-  assign set_switch      = !(current_valid && current_symbol == head.header.symbol);
-  assign timeout         = idle_cycles >= idle_limit;
+  assign header_new_slot = (state == S_IDLE) || !head_check.same_slot;
+  assign set_ready       = head_check.set_ready;
+  assign set_switch      = head_check.set_switch;
 
   assign lookup_valid = state == S_LOOKUP;
   assign lookup_slot  = head.header.slot;
@@ -313,6 +320,8 @@ module pusch_walker
   logic        frame_last;       // no frame expected after this one
   logic        plan_start;
   logic        plan_kick;        // start planning the slot's first frame
+  logic        accepted;
+  logic        slot_written;
   logic        plan_first;       // plan the slot's first frame
 
 
@@ -380,7 +389,8 @@ module pusch_walker
     end else begin
       case (state)
         S_IDLE, S_CLOSED, S_DROPPED: begin
-          if (head_valid) begin
+          // head_check.same_slot is a cycle late after the slot number changes
+          if (head_valid && !slot_written) begin
             if (head.sof && header_new_slot) begin
               if (!abort_busy) begin
                 next_state = S_LOOKUP;
@@ -465,7 +475,7 @@ module pusch_walker
               end
             end else if (!head.sof) begin
               take = 1'b1;
-            end else if (head.header.slot != slot) begin
+            end else if (!head_check.same_slot) begin
               // The first frame of a later slot ends this one. Its open CBs
               // are aborted and the frame starts the new slot.
               abort_c        = 1'b1;
@@ -475,14 +485,14 @@ module pusch_walker
               abort_ue_c     = expected.ue;
             end else if (plan_busy) begin
               // wait for the expected frame
-            end else if (!expected_valid || !head_match) begin
+            end else if (!expected_valid || !head_check.match) begin
               abort_c        = 1'b1;
               abort_log_c    = 1'b1;
               abort_code_c   = ERR_SEQUENCE;
               abort_symbol_c = head.header.symbol;
               abort_ue_c     = head.header.ue;
             end else if (set_ready) begin
-              if (set_switch ? next_overflow : current_overflow) begin
+              if (head_check.overflow) begin
                 abort_c        = 1'b1;
                 abort_log_c    = 1'b1;
                 abort_code_c   = ERR_ALLOCATION;
@@ -550,10 +560,15 @@ module pusch_walker
     event_error_valid    <= 1'b0;
     release_bank         <= 1'b0;
     plan_kick            <= 1'b0;
+    accepted             <= accept;
+    slot_written         <= state == S_LOOKUP || set_slot_c;
     scan_start           <= 1'b0;
     switch_delayed       <= switch_set;
     if (reset) begin
       state         <= S_IDLE;
+      timeout       <= 1'b0;
+      accepted      <= 1'b0;
+      slot_written  <= 1'b0;
       in_frame      <= 1'b0;
       frame_tag     <= 1'b0;
       current_valid <= 1'b0;
@@ -630,6 +645,7 @@ module pusch_walker
       // idle time while the slot expects a frame
       if (state != S_OPEN || take) idle_cycles <= '0;
       else if (!timeout)          idle_cycles <= idle_cycles + 16'd1;
+      timeout <= state == S_OPEN && !take && timeout_soon;
     end
   end
 
@@ -652,7 +668,7 @@ module pusch_walker
   frame_header_t plan_header;
   frame_header_t expected_upcoming;
 
-  assign plan_start = accept || plan_kick;
+  assign plan_start = accepted || plan_kick;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -664,9 +680,9 @@ module pusch_walker
       expected_valid <= 1'b0;
       plan_busy      <= 1'b1;
       plan_step      <= 3'd1;
-      plan_first     <= !accept;
-      plan_symbol    <= head.header.symbol;
-      plan_ue        <= head.header.ue;
+      plan_first     <= !accepted;
+      plan_symbol    <= frame_symbol;
+      plan_ue        <= frame_ue;
     end else if (plan_step == 3'd1) begin
       plan_row   <= ue_in_symbol[plan_symbol] & above16(plan_ue);
       plan_step  <= 3'd2;
@@ -711,12 +727,31 @@ module pusch_walker
   // next cycle, so the accept decision starts from a flop.
   assign expected_upcoming = (plan_step == 3'd4) ? plan_header : expected;
 
+  // The other checks use this cycle's state. A change of it that they miss
+  // only delays an accept by a cycle, because every change comes at least a
+  // cycle before the next frame is due.
+  function automatic head_check_t check_header(frame_header_t header);
+    check_header.match      = header == expected_upcoming;
+    check_header.same_slot  = header.slot == slot;
+    check_header.set_switch = !(current_valid && current_symbol == header.symbol);
+    check_header.set_ready  = !check_header.set_switch || (next_ready && next_symbol == header.symbol);
+    check_header.overflow   = check_header.set_switch ? next_overflow : current_overflow;
+  endfunction
+
+  head_check_t check_skid0;
+  head_check_t check_skid1;
+  head_check_t check_rx;
+
+  assign check_skid0 = check_header(skid[0].header);
+  assign check_skid1 = check_header(skid[1].header);
+  assign check_rx    = check_header(rx_entry.header);
+
   always_ff @(posedge clock) begin
-    if (take) head_match <= (skid_count == 2'd2) ? skid[1].header == expected_upcoming
-                                                 : rx_entry.header == expected_upcoming;
-    else      head_match <= (skid_count == 2'd0) ? rx_entry.header == expected_upcoming
-                                                 : skid[0].header == expected_upcoming;
+    if (take) head_check <= (skid_count == 2'd2) ? check_skid1 : check_rx;
+    else      head_check <= (skid_count == 2'd0) ? check_rx : check_skid0;
   end
+
+  assign timeout_soon = idle_cycles + 16'd1 >= idle_limit;
 
   // The timeout between frames grows by one symbol period for every symbol
   // without a frame.
