@@ -44,6 +44,8 @@ module pusch_tp_path
   logic        frame_parity;
   logic [3:0]  frame_symbol;
   logic        frame_slot_start;
+  logic [31:0] start_pending;        // per slot parity and UE, a dropped frame began the slot
+  logic [4:0]  frame_context;
   logic [3:0]  frame_qm;
   logic [7:0]  frame_llr_scale;
   logic [8:0]  frame_prb_count;
@@ -117,6 +119,7 @@ module pusch_tp_path
   // dropped like one with a length that is not allowed. Its samples are
   // overwritten by the next frame, and its token still goes through.
   assign received = (in_entry.first ? 12'd0 : count) + (sample_valid ? 12'(samples) : 12'd0);
+  assign frame_context = in_entry.first ? {in_entry.parity, in_entry.ue} : {frame_parity, frame_ue};
 
   always_comb begin
     record      = '0;
@@ -140,7 +143,7 @@ module pusch_tp_path
       record[16:13]  = in_entry.first ? in_entry.ue : frame_ue;
       record[17]     = in_entry.first ? in_entry.parity : frame_parity;
       record[21:18]  = in_entry.first ? in_entry.symbol : frame_symbol;
-      record[22]     = frame_slot_start || in_entry.slot_start;
+      record[22]     = frame_slot_start || in_entry.slot_start || start_pending[frame_context];
       record[26:23]  = in_entry.first ? in_entry.qm : frame_qm;
       record[34:27]  = in_entry.first ? in_entry.llr_scale : frame_llr_scale;
       record[35]     = in_entry.ptrs_enable;
@@ -160,6 +163,7 @@ module pusch_tp_path
       frame_base       <= '0;
       count            <= '0;
       frame_slot_start <= 1'b0;
+      start_pending    <= '0;
       overflow         <= 1'b0;
     end else begin
       overflow <= lost_sample || bad_length || (record_push && queue_full);
@@ -176,6 +180,8 @@ module pusch_tp_path
         if (in_entry.last) begin
           count            <= '0;
           frame_slot_start <= 1'b0;
+          // the slot start of a dropped frame goes to the UE's next frame
+          start_pending[frame_context] <= bad_length && record[22];
           if (!bad_length) frame_base <= frame_base + 20'(record[12:1]);
         end else if (sample_valid) begin
           count <= count + 12'(samples);
