@@ -14,7 +14,7 @@ module pusch_demapper
 
   // Register stage k below is written at clock edge k after the entry is
   // presented, and entry_delay[k - 2] holds that entry's tags meanwhile.
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   // CONSTANTS PER MODULATION ORDER
   function automatic logic signed [17:0] level_gain(input logic [3:0] qm);
@@ -312,31 +312,39 @@ module pusch_demapper
     end
   end
 
-  // STAGE 14 ROUND, SATURATE AND PACK
-  symbol_entry_t entry_13;
+  // STAGE 14 ROUND
+  logic signed [12:0] rounded_14 [2][8];
 
-  assign entry_13 = entry_delay[12];
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) rounded_14[n][i] <= 13'((scaled_13[n][i] + 36'sd8388608) >>> 24);
+    end
+  end
+
+  // STAGE 15 SATURATE AND PACK
+  symbol_entry_t entry_14;
+
+  assign entry_14 = entry_delay[13];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic signed [12:0] rounded = 13'((scaled_13[n][i] + 36'sd8388608) >>> 24);
-        automatic logic               used    = i < ((entry_13.qm == 4'd1) ? 1 : int'(entry_13.qm));
+        automatic logic used = i < ((entry_14.qm == 4'd1) ? 1 : int'(entry_14.qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
-                             : rounded > 13'sd15 ? 5'sd15
-                             : rounded < -13'sd15 ? -5'sd15 : 5'(rounded);
+                             : rounded_14[n][i] > 13'sd15 ? 5'sd15
+                             : rounded_14[n][i] < -13'sd15 ? -5'sd15 : 5'(rounded_14[n][i]);
       end
     end
-    out_entry.valid      <= entry_13.valid;
-    out_entry.cw_index   <= entry_13.cw_index;
-    out_entry.ue         <= entry_13.ue;
-    out_entry.parity     <= entry_13.parity;
-    out_entry.symbol     <= entry_13.symbol;
-    out_entry.slot_start <= entry_13.slot_start;
-    out_entry.token      <= entry_13.token;
-    out_entry.good       <= entry_13.good;
-    out_entry.timestamp  <= entry_13.timestamp;
-    out_entry.qm         <= entry_13.qm;
+    out_entry.valid      <= entry_14.valid;
+    out_entry.cw_index   <= entry_14.cw_index;
+    out_entry.ue         <= entry_14.ue;
+    out_entry.parity     <= entry_14.parity;
+    out_entry.symbol     <= entry_14.symbol;
+    out_entry.slot_start <= entry_14.slot_start;
+    out_entry.token      <= entry_14.token;
+    out_entry.good       <= entry_14.good;
+    out_entry.timestamp  <= entry_14.timestamp;
+    out_entry.qm         <= entry_14.qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];
