@@ -132,8 +132,9 @@ def run_one(command, run, out, wall_limit, coverage=False):
     failed = re.search(r"^tb: FAIL", text, re.M) is not None
     if not passed and not failed and status == 0:
         return run, False, "no PASS or FAIL line in the log", elapsed
-    summary = [line[4:] for line in text.splitlines()
-               if line.startswith(("tb: frames:", "tb: latency", "tb: ERROR", "tb: FAIL"))]
+    summary = [line[4:] if line.startswith("tb: ") else line.strip() for line in text.splitlines()
+               if line.startswith(("tb: frames:", "tb: latency", "tb: ERROR", "tb: FAIL"))
+               or re.search(r"%(Error|Fatal)", line)]
     details = "; ".join(summary[:4]) if summary else f"exit status {status}"
     return run, passed, details, elapsed
 

@@ -42,7 +42,7 @@ module pusch_top_tb;
   wire                 spi_miso;
   wire                 throttle;
   wire                 irq_n;
-  logic                reset_n  = 1'b0;
+  logic                reset_n  = 1'b1;
 
   pusch_top dut (
       .ref_clk (ref_clk),
@@ -196,9 +196,10 @@ module pusch_top_tb;
       end
     end
     // Idle after the case, with the clock running
+    word = rx_words[0];
     forever begin
       for (int bit_index = 3; bit_index >= 0; bit_index--) begin
-        for (int lane = 0; lane < RX_LANES; lane++) rx_data[lane] = rx_words[0][4*lane+bit_index];
+        for (int lane = 0; lane < RX_LANES; lane++) rx_data[lane] = word[4*lane+bit_index];
         rx_clk = ~rx_clk;
         edges++;
         #(start + edges * rx_ui - $realtime);
@@ -255,8 +256,11 @@ module pusch_top_tb;
 
   task automatic spi_write(input logic [23:0] address, input logic [31:0] values[]);
     spi_command(8'h02, address);
-    foreach (values[index])
-      for (int part = 0; part < 4; part++) spi_out[4 + 4*index + part] = values[index][31-8*part -: 8];
+    foreach (values[index]) begin
+      logic [31:0] value;
+      value = values[index];
+      for (int part = 0; part < 4; part++) spi_out[4 + 4*index + part] = value[31-8*part -: 8];
+    end
     spi_transfer(4 + 4 * values.size());
   endtask
 
@@ -265,8 +269,11 @@ module pusch_top_tb;
     spi_command(8'h0B, address);
     spi_transfer(5 + 4 * count);
     values = new[count];
-    for (int index = 0; index < count; index++)
-      for (int part = 0; part < 4; part++) values[index][31-8*part -: 8] = spi_in[5 + 4*index + part];
+    for (int index = 0; index < count; index++) begin
+      logic [31:0] value;
+      for (int part = 0; part < 4; part++) value[31-8*part -: 8] = spi_in[5 + 4*index + part];
+      values[index] = value;
+    end
   endtask
 
   task automatic write_register(input logic [23:0] address, input logic [31:0] value);
@@ -331,24 +338,78 @@ module pusch_top_tb;
   // ===========================================================================
   // EXPECTED FRAMES
   // ===========================================================================
-  typedef struct {
-    int          slot, ue, cb, stream, qm, abort, e;
-    int          offset;        // first payload word in expected_payload
-    int          group;         // (slot, ue, stream) order group
-    int          position;      // place in its group
-    int          received;      // complete frames received
-    bit          data_received;
-    bit          cut_pending;   // cut on the link, its abort frame not yet seen
-  } expected_t;
 
-  expected_t   expected[$];
+  // One entry per expected frame, in file order. Separate queues rather
+  // than a queue of structs, which Icarus does not take.
+  int          expected_slot[$], expected_ue[$], expected_cb[$], expected_stream[$];
+  int          expected_qm[$], expected_abort[$], expected_e[$];
+  int          expected_offset[$];       // first payload word in expected_payload
+  int          expected_group[$];        // (slot, ue, stream) order group
+  int          expected_position[$];     // place in its group
+  int          expected_received[$];     // complete frames received
+  bit          expected_data_received[$];
+  bit          expected_cut_pending[$];  // cut on the link, its abort frame not yet seen
   logic [71:0] expected_payload[$];
-  int          key_index[longint];
-  int          group_index[longint];
   int          group_size[$];
   int          group_next[$];       // next expected position in each group
   int          group_data_last[$];  // last data CB seen in each group (relaxed)
-  int          slot_first[int];     // slot -> expected frames of the slot
+  int          slot_list[$];        // slots in order of first appearance
+
+  // KEY LOOKUP
+  // Open-addressed hash tables hold index + 1 of a frame and of a group's
+  // first frame. Both simulators take fixed arrays, where Icarus has no
+  // associative arrays.
+  localparam int HASH_SIZE = 1 << 18;
+
+  int          frame_hash[HASH_SIZE];
+  int          group_hash[HASH_SIZE];
+  longint      group_keys[$];
+
+  function automatic int hash_of(input longint key);
+    return int'((key * 64'd2654435761) % HASH_SIZE);
+  endfunction
+
+  // Index of the expected frame with this key, or -1
+  function automatic int find_frame(input longint key);
+    int slot;
+    slot = hash_of(key);
+    while (frame_hash[slot] != 0) begin
+      if (frame_key(expected_slot[frame_hash[slot]-1], expected_ue[frame_hash[slot]-1],
+                    expected_cb[frame_hash[slot]-1], expected_stream[frame_hash[slot]-1]) == key)
+        return frame_hash[slot] - 1;
+      slot = (slot + 1) % HASH_SIZE;
+    end
+    return -1;
+  endfunction
+
+  function automatic void add_frame_key(input longint key, input int index);
+    int slot;
+    slot = hash_of(key);
+    while (frame_hash[slot] != 0) slot = (slot + 1) % HASH_SIZE;
+    frame_hash[slot] = index + 1;
+  endfunction
+
+  // Group number of (slot, ue, stream), a new one when first seen
+  function automatic int group_of(input longint key);
+    int slot;
+    slot = hash_of(key);
+    while (group_hash[slot] != 0) begin
+      if (group_keys[group_hash[slot]-1] == key) return group_hash[slot] - 1;
+      slot = (slot + 1) % HASH_SIZE;
+    end
+    group_hash[slot] = group_keys.size() + 1;
+    group_keys.push_back(key);
+    group_size.push_back(0);
+    group_next.push_back(0);
+    group_data_last.push_back(-1);
+    return group_keys.size() - 1;
+  endfunction
+
+  function automatic int slot_index(input int slot);
+    for (int index = slot_list.size() - 1; index >= 0; index--) if (slot_list[index] == slot) return index;
+    slot_list.push_back(slot);
+    return slot_list.size() - 1;
+  endfunction
 
   function automatic longint frame_key(input int slot, input int ue, input int cb, input int stream);
     return longint'(slot) << 16 | longint'(ue) << 12 | longint'(cb) << 2 | longint'(stream);
@@ -356,51 +417,50 @@ module pusch_top_tb;
 
   task automatic load_expected();
     int          fd, count;
-    expected_t   entry;
+    int          slot, ue, cb, stream, qm, abort, e, group;
     logic [71:0] word;
-    longint      key, group_key;
+    longint      key;
     fd = $fopen({case_dir, "/expected_frames.txt"}, "r");
     if (fd == 0) begin
       $display("tb: FAIL, cannot open %s/expected_frames.txt", case_dir);
       $fatal(1);
     end
     while (1) begin
-      count = $fscanf(fd, "%d %d %d %d %d %d %d", entry.slot, entry.ue, entry.cb, entry.stream, entry.qm,
-                      entry.abort, entry.e);
+      count = $fscanf(fd, "%d %d %d %d %d %d %d", slot, ue, cb, stream, qm, abort, e);
       if (count != 7) break;
-      entry.offset        = expected_payload.size();
-      entry.received      = 0;
-      entry.data_received = 1'b0;
-      entry.cut_pending   = 1'b0;
-      if (entry.abort == 0)
-        for (int index = 0; index < (entry.e + 13) / 14; index++) begin
+      key = frame_key(slot, ue, cb, stream);
+      if (find_frame(key) >= 0) begin
+        $display("tb: FAIL, frame %0d/%0d/%0d/%0d listed twice", slot, ue, cb, stream);
+        $fatal(1);
+      end
+      add_frame_key(key, expected_slot.size());
+      group = group_of(frame_key(slot, ue, 0, stream));
+      expected_slot.push_back(slot);
+      expected_ue.push_back(ue);
+      expected_cb.push_back(cb);
+      expected_stream.push_back(stream);
+      expected_qm.push_back(qm);
+      expected_abort.push_back(abort);
+      expected_e.push_back(e);
+      expected_offset.push_back(expected_payload.size());
+      expected_group.push_back(group);
+      expected_position.push_back(group_size[group]);
+      expected_received.push_back(0);
+      expected_data_received.push_back(1'b0);
+      expected_cut_pending.push_back(1'b0);
+      group_size[group] = group_size[group] + 1;
+      void'(slot_index(slot));
+      if (abort == 0)
+        for (int index = 0; index < (e + 13) / 14; index++) begin
           if ($fscanf(fd, "%h", word) != 1) begin
             $display("tb: FAIL, short payload in expected_frames.txt");
             $fatal(1);
           end
           expected_payload.push_back(word);
         end
-      key       = frame_key(entry.slot, entry.ue, entry.cb, entry.stream);
-      group_key = frame_key(entry.slot, entry.ue, 0, entry.stream);
-      if (key_index.exists(key)) begin
-        $display("tb: FAIL, frame %0d/%0d/%0d/%0d listed twice", entry.slot, entry.ue, entry.cb, entry.stream);
-        $fatal(1);
-      end
-      if (!group_index.exists(group_key)) begin
-        group_index[group_key] = group_next.size();
-        group_size.push_back(0);
-        group_next.push_back(0);
-        group_data_last.push_back(-1);
-      end
-      entry.group    = group_index[group_key];
-      entry.position = group_size[entry.group]++;
-      key_index[key] = expected.size();
-      if (!slot_first.exists(entry.slot)) slot_first[entry.slot] = 0;
-      slot_first[entry.slot]++;
-      expected.push_back(entry);
     end
     $fclose(fd);
-    $display("tb: %0d expected frames, %0d payload words", expected.size(), expected_payload.size());
+    $display("tb: %0d expected frames, %0d payload words", expected_slot.size(), expected_payload.size());
   endtask
 
   // ===========================================================================
@@ -545,7 +605,11 @@ module pusch_top_tb;
       link_state = LINK_IDLE;
       return;
     end
-    if (index == 3) frame_length = frame_words[2][37] ? 4 : 4 + (int'(word[71:54]) + 13) / 14;
+    if (index == 3) begin
+      logic [71:0] h0;
+      h0 = frame_words[2];
+      frame_length = h0[37] ? 4 : 4 + (int'(word[71:54]) + 13) / 14;
+    end
     if (index >= 4 && index < frame_length) begin
       frame_in_payload = 1'b1;
       payload_seen     = index - 3;
@@ -561,9 +625,12 @@ module pusch_top_tb;
   function automatic logic [31:0] crc_words(input int first, input int last);
     logic [31:0] crc;
     crc = 32'hFFFFFFFF;
-    for (int index = first; index <= last; index++)
+    for (int index = first; index <= last; index++) begin
+      logic [71:0] word;
+      word = frame_words[index];
       for (int bit_index = 71; bit_index >= 0; bit_index--)
-        crc = (crc[31] ^ frame_words[index][bit_index]) ? {crc[30:0], 1'b0} ^ 32'h04C11DB7 : {crc[30:0], 1'b0};
+        crc = (crc[31] ^ word[bit_index]) ? {crc[30:0], 1'b0} ^ 32'h04C11DB7 : {crc[30:0], 1'b0};
+    end
     return ~crc;
   endfunction
 
@@ -582,6 +649,7 @@ module pusch_top_tb;
   function automatic void frame_cut();
     logic [71:0] h0;
     longint      key;
+    int          index;
     frame_in_payload = 1'b0;
     cut_frames++;
     if (frame_words.size() < 3) begin
@@ -590,11 +658,12 @@ module pusch_top_tb;
     end
     h0  = frame_words[2];
     key = frame_key(int'(h0[71:56]), int'(h0[55:52]), int'(h0[51:44]), int'(h0[43:42]));
-    if (!key_index.exists(key)) begin
+    index = find_frame(key);
+    if (index < 0) begin
       frame_problem($sformatf("cut frame of %s, which is not expected", frame_name(h0)));
       return;
     end
-    expected[key_index[key]].cut_pending = 1'b1;
+    expected_cut_pending[index] = 1'b1;
     $display("tb: %s cut after %0d words at %0.3f us", frame_name(h0), frame_words.size(), $realtime / 1000.0);
   endfunction
 
@@ -638,59 +707,59 @@ module pusch_top_tb;
 
     // Against the model
     key = frame_key(int'(h0[71:56]), int'(h0[55:52]), int'(h0[51:44]), int'(h0[43:42]));
-    if (!key_index.exists(key)) begin
+    index = find_frame(key);
+    if (index < 0) begin
       frame_problem($sformatf("%s: unexpected frame (abort %0d)", name, h0[37]));
       return;
     end
-    index = key_index[key];
-    expected[index].received++;
-    if (expected[index].received > 1) begin
-      frame_problem($sformatf("%s: frame received %0d times", name, expected[index].received));
+    expected_received[index]++;
+    if (expected_received[index] > 1) begin
+      frame_problem($sformatf("%s: frame received %0d times", name, expected_received[index]));
       return;
     end
-    if (int'(h0[41:38]) != expected[index].qm || int'(h1[71:54]) != expected[index].e) begin
+    if (int'(h0[41:38]) != expected_qm[index] || int'(h1[71:54]) != expected_e[index]) begin
       frame_problem($sformatf("%s: qm %0d E %0d, expected qm %0d E %0d", name, h0[41:38], h1[71:54],
-                              expected[index].qm, expected[index].e));
+                              expected_qm[index], expected_e[index]));
       return;
     end
     // Order within (slot, ue, stream)
     if (!relaxed) begin
-      if (expected[index].position != group_next[expected[index].group]) begin
+      if (expected_position[index] != group_next[expected_group[index]]) begin
         frame_problem($sformatf("%s: arrived in place %0d of its UE and stream, listed in place %0d", name,
-                                group_next[expected[index].group], expected[index].position));
-        group_next[expected[index].group] = expected[index].position + 1;
+                                group_next[expected_group[index]], expected_position[index]));
+        group_next[expected_group[index]] = expected_position[index] + 1;
         return;
       end
-      group_next[expected[index].group]++;
+      group_next[expected_group[index]]++;
     end else if (!h0[37]) begin
-      if (expected[index].position < group_data_last[expected[index].group]) begin
+      if (expected_position[index] < group_data_last[expected_group[index]]) begin
         frame_problem($sformatf("%s: data CB leaves after a later CB of its UE and stream", name));
         return;
       end
-      group_data_last[expected[index].group] = expected[index].position;
+      group_data_last[expected_group[index]] = expected_position[index];
     end
 
-    if (expected[index].cut_pending && !h0[37]) begin
+    if (expected_cut_pending[index] && !h0[37]) begin
       frame_problem($sformatf("%s: a data frame follows its own cut frame", name));
       return;
     end
-    expected[index].cut_pending = 1'b0;
+    expected_cut_pending[index] = 1'b0;
 
     if (h0[37]) begin
       abort_frames++;
-      if (expected[index].abort == 0 && !relaxed) begin
+      if (expected_abort[index] == 0 && !relaxed) begin
         frame_problem($sformatf("%s: abort frame, the model sends data", name));
         return;
       end
     end else begin
       data_frames++;
-      if (expected[index].abort != 0) begin
+      if (expected_abort[index] != 0) begin
         frame_problem($sformatf("%s: data frame, the model aborts this CB", name));
         return;
       end
       for (int word = 0; word < words; word++) begin
         got  = frame_words[4 + word];
-        want = expected_payload[expected[index].offset + word];
+        want = expected_payload[expected_offset[index] + word];
         if (got !== want) begin
           for (int llr = 0; llr < 14; llr++)
             if (got[5*llr +: 5] !== want[5*llr +: 5]) begin
@@ -703,7 +772,7 @@ module pusch_top_tb;
           return;
         end
       end
-      expected[index].data_received = 1'b1;
+      expected_data_received[index] = 1'b1;
     end
 
     frames_passed++;
@@ -712,7 +781,7 @@ module pusch_top_tb;
   function automatic int frames_outstanding();
     int count;
     count = 0;
-    foreach (expected[index]) if (expected[index].received == 0) count++;
+    foreach (expected_slot[index]) if (expected_received[index] == 0) count++;
     return count;
   endfunction
 
@@ -961,38 +1030,41 @@ module pusch_top_tb;
 
     // Every expected frame exactly once, or a whole slot missing in a reset test
     missing = 0;
-    foreach (slot_first[slot]) begin
-      int got, data;
-      got  = 0;
-      data = 0;
-      foreach (expected[index])
-        if (expected[index].slot == slot) begin
-          if (expected[index].received > 0) got++;
-          if (expected[index].data_received) data++;
+    foreach (slot_list[position]) begin
+      int got, data, slot, listed;
+      slot   = slot_list[position];
+      got    = 0;
+      data   = 0;
+      listed = 0;
+      foreach (expected_slot[index])
+        if (expected_slot[index] == slot) begin
+          listed++;
+          if (expected_received[index] > 0) got++;
+          if (expected_data_received[index]) data++;
         end
       if (relaxed && got == 0 && (recover_slot < 0 || slot < recover_slot)) begin
         $display("tb: slot %0d: no frames, the slot was never opened", slot);
         continue;
       end
-      if (relaxed && recover_slot >= 0 && slot >= recover_slot && data != slot_first[slot])
-        fail($sformatf("slot %0d: %0d of %0d CBs left as data after the reset", slot, data, slot_first[slot]));
-      foreach (expected[index])
-        if (expected[index].slot == slot && expected[index].received == 0) begin
+      if (relaxed && recover_slot >= 0 && slot >= recover_slot && data != listed)
+        fail($sformatf("slot %0d: %0d of %0d CBs left as data after the reset", slot, data, listed));
+      foreach (expected_slot[index])
+        if (expected_slot[index] == slot && expected_received[index] == 0) begin
           missing++;
           if (missing <= MAX_REPORTED)
             fail($sformatf("slot %0d ue %0d cb %0d stream %0d: no frame (abort %0d expected)", slot,
-                           expected[index].ue, expected[index].cb, expected[index].stream, expected[index].abort));
+                           expected_ue[index], expected_cb[index], expected_stream[index], expected_abort[index]));
           else errors++;
         end
       if (relaxed)
-        $display("tb: slot %0d: %0d of %0d CBs as data, %0d aborted", slot, data, slot_first[slot], got - data);
+        $display("tb: slot %0d: %0d of %0d CBs as data, %0d aborted", slot, data, listed, got - data);
     end
-    foreach (expected[index])
-      if (expected[index].cut_pending)
-        fail($sformatf("slot %0d ue %0d cb %0d: cut on the link and never aborted", expected[index].slot,
-                       expected[index].ue, expected[index].cb));
+    foreach (expected_slot[index])
+      if (expected_cut_pending[index])
+        fail($sformatf("slot %0d ue %0d cb %0d: cut on the link and never aborted", expected_slot[index],
+                       expected_ue[index], expected_cb[index]));
     $display("tb: frames: %0d expected, %0d checked, %0d passed, %0d failed, %0d missing (%0d data, %0d abort, %0d cut)",
-             expected.size(), frames_checked, frames_passed, frames_failed, missing, data_frames, abort_frames,
+             expected_slot.size(), frames_checked, frames_passed, frames_failed, missing, data_frames, abort_frames,
              cut_frames);
   endtask
 
@@ -1008,7 +1080,11 @@ module pusch_top_tb;
     load_expected();
     load_counters();
 
-    // Reset and PLL lock, then an SPI access that starts as reset_n rises
+    // Reset and PLL lock, then an SPI access that starts as reset_n rises.
+    // reset_n falls after time zero, so that every asynchronous reset sees an
+    // edge in a four-state simulator.
+    #(10.0);
+    reset_n = 1'b0;
     #(3000.0);
     reset_n = 1'b1;
     read_register(REG_ID, value);

@@ -5,6 +5,7 @@ SIM_SOURCES := $(SIM_TB) $(SIM_MODELS) $(shell find rtl -type f) rtl/files.f
 SIM_CASES   := tests/cases
 FULL_CASES  := build/cases
 SIM_JOBS    ?= 2
+CELLS_BB    ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # Verilator warnings are printed but do not stop the build, because the RTL
 # is linted on its own by make lint.
@@ -52,19 +53,34 @@ sim-selftest: $(SIM_BUILD)/stub/pusch_top_tb
 	  --wall 300
 
 # FOUR-STATE RUN
-sim-x:
-	mkdir -p $(SIM_BUILD)/x
-	iverilog -g2012 -o $(SIM_BUILD)/x/pusch_top_tb.vvp -s pusch_top_tb -y tb/models -Y .sv -I rtl/demap \
-	  -c rtl/files.f $(SIM_TB) > $(SIM_BUILD)/x/build.log 2>&1 || { cat $(SIM_BUILD)/x/build.log | head -40; exit 1; }
-	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary "vvp -n $(SIM_BUILD)/x/pusch_top_tb.vvp" \
-	  --out $(SIM_BUILD)/x/run --jobs 1 --wall 3600
+# Icarus cannot parse parts of the RTL (unpacked array parameters, assignment
+# patterns with member names, automatic variables in always blocks, inside),
+# so the run takes the design as Yosys elaborates it, before any mapping to
+# device cells. Its internal cells come from Yosys's simlib.v.
+SIM_X_DIR := $(SIM_BUILD)/x
+
+$(SIM_X_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/elaborate.log -p "read_slang -D SYNTHESIS -v $(CELLS_BB) -f rtl/files.f --top pusch_top; \
+	  proc; opt_clean; memory -nomap; opt_clean; write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+sim-x: $(SIM_X_DIR)/pusch_top.v
+	iverilog -g2012 -o $(SIM_X_DIR)/pusch_top_tb.vvp -s pusch_top_tb -y tb/models -Y .sv $< \
+	  $(shell yosys-config --datdir)/simlib.v $(SIM_TB) > $(SIM_X_DIR)/build.log 2>&1 \
+	  || { head -40 $(SIM_X_DIR)/build.log; exit 1; }
+	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary "vvp -n $(SIM_X_DIR)/pusch_top_tb.vvp" \
+	  --out $(SIM_X_DIR)/run --jobs 1 --wall 3600
 
 # GATE LEVEL
-# The netlist comes from the same synthesis script as make synth, written as
-# Verilog. The vendor cells are simulated with Yosys's ECP5 models, the I/O
-# and clock primitives with the project's own models.
-SIM_GATE_DIR := $(SIM_BUILD)/gate
-SIM_CELLS    := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+# The netlist comes from the synthesis script of make synth, written as
+# Verilog. LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 use Yosys's ECP5 models
+# (common_sim.vh and ccu2c_sim.vh, which cells_sim.v includes). cells_sim.v
+# itself declares DP16KD as a black box and the vendor library has no
+# MULT18X18D model, so those two come from tb/top/gate_cells.sv. The I/O and
+# clock primitives use the project's models in tb/models.
+SIM_GATE_DIR   := $(SIM_BUILD)/gate
+SIM_ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
 
 $(SIM_GATE_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
 	mkdir -p $(@D)
@@ -73,10 +89,9 @@ $(SIM_GATE_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
 	mv $@.tmp $@
 
 $(SIM_GATE_DIR)/obj/pusch_top_tb: $(SIM_GATE_DIR)/pusch_top.v $(SIM_TB) $(SIM_MODELS) tb/top/gate_cells.sv
-	$(SIM_VERILATOR) -Wno-MULTIDRIVEN -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb \
-	  -DNO_INCLUDES -I$(dir $(SIM_CELLS)) $(SIM_CELLS) $(dir $(SIM_CELLS))common_sim.vh tb/top/gate_cells.sv \
-	  $(SIM_GATE_DIR)/pusch_top.v $(SIM_TB) > $(SIM_GATE_DIR)/build.log 2>&1 \
-	  || { tail -30 $(SIM_GATE_DIR)/build.log; exit 1; }
+	$(SIM_VERILATOR) -Wno-MULTIDRIVEN -I$(SIM_ECP5_CELLS) -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb \
+	  $(SIM_ECP5_CELLS)/common_sim.vh $(SIM_ECP5_CELLS)/ccu2c_sim.vh tb/top/gate_cells.sv $< $(SIM_TB) \
+	  > $(SIM_GATE_DIR)/build.log 2>&1 || { tail -30 $(SIM_GATE_DIR)/build.log; exit 1; }
 
 sim-gate: $(SIM_GATE_DIR)/obj/pusch_top_tb
 	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary $< --out $(SIM_GATE_DIR)/run --jobs 1 --wall 7200
