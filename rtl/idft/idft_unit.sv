@@ -42,6 +42,14 @@ module idft_unit #(
     return $signed(b - a) >= 0;
   endfunction
 
+  function automatic logic [10:0] table_size_of(input logic [1:0] select);
+    case (select)
+      2'd0:    return 11'd1024;
+      2'd1:    return 11'd729;
+      default: return 11'd125;
+    endcase
+  endfunction
+
   // PLAN FIELDS
   logic [2:0]  radix;
   logic [2:0]  top_size;
@@ -142,11 +150,7 @@ module idft_unit #(
         gain         <= config_data[62:46];
         span         <= next_span;
         x_last       <= x + 18'(next_span);
-        case (config_data[68:67])
-          2'd0:    table_size <= 11'd1024;
-          2'd1:    table_size <= 11'd729;
-          default: table_size <= 11'd125;
-        endcase
+        table_size   <= table_size_of(config_data[68:67]);
         // a smaller radix after radix 5 also waits for the three late cycles
         gap          <= RADIX5 && previous_radix == 3'd5 && config_data[2:0] != 3'd5 ? 3'(4'd8 - 4'(config_data[2:0]))
                       : previous_radix > config_data[2:0] ? previous_radix - config_data[2:0] : 3'd0;
@@ -213,7 +217,6 @@ module idft_unit #(
     logic [9:0]  nu;
     logic [19:0] written;
     logic [9:0]  width;
-    logic [10:0] table_size;
     logic [1:0]  table_select;
     logic [16:0] gain;
   } tag_t;
@@ -235,7 +238,6 @@ module idft_unit #(
     // Every position below the next group's first one is written once this
     // group is, because a position is written by a group at or below it.
     tag_now.width        = width;
-    tag_now.table_size   = table_size;
     tag_now.table_select = table_select;
     tag_now.gain         = gain;
     tag_now.written = half ? {x + 18'd1 + (block_end ? 18'(span) : 18'd0), 2'b00}
@@ -255,7 +257,6 @@ module idft_unit #(
     logic        half;
     logic [9:0]  nu;
     logic [9:0]  width;
-    logic [10:0] table_size;
     logic [1:0]  table_select;
     logic [16:0] gain;
     logic [19:0] written;
@@ -522,7 +523,6 @@ module idft_unit #(
       group_1.half         <= tag_2.half;
       group_1.nu           <= tag_2.nu;
       group_1.width        <= tag_2.width;
-      group_1.table_size   <= tag_2.table_size;
       group_1.table_select <= tag_2.table_select;
       group_1.gain         <= tag_2.gain;
       group_1.written      <= tag_2.written;
@@ -569,8 +569,8 @@ module idft_unit #(
       if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
       k       <= k + 3'd1;
       x_k     <= x_k + 18'(group_h.width);
-      index_k <= 11'(index_k) + 11'(group_h.nu) >= group_h.table_size
-                   ? 10'(11'(index_k) + 11'(group_h.nu) - group_h.table_size)
+      index_k <= 11'(index_k) + 11'(group_h.nu) >= table_size_of(group_h.table_select)
+                   ? 10'(11'(index_k) + 11'(group_h.nu) - table_size_of(group_h.table_select))
                    : 10'(11'(index_k) + 11'(group_h.nu));
     end
   end
