@@ -114,7 +114,7 @@ def run_one(command, run, out, wall_limit, coverage=False):
     if manifest.get("pacing") == "spaced":
         plusargs.append("+spaced")
     if coverage:
-        plusargs.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
+        plusargs += [f"+verilator+coverage+file+{folder / 'coverage.dat'}", "+finish_on_fail"]
     log = folder / "sim.log"
     start = time.time()
     try:
@@ -187,26 +187,26 @@ def execute(binary, runs, out, jobs, wall_limit, coverage=False):
 
 # COVERAGE
 
-def coverage_summary(info, out, minimum):
+def coverage_summary(info, out, minimum, root=ROOT):
     """Per-file line coverage of rtl/ from a Verilator lcov file."""
     files = collections.OrderedDict()
     current = None
     for line in Path(info).read_text().splitlines():
         if line.startswith("SF:"):
-            current = Path(line[3:]).resolve()
+            current = (Path(root) / line[3:]).resolve()
             files.setdefault(current, {})
         elif line.startswith("DA:") and current is not None:
             number, count = line[3:].split(",")[:2]
             lines = files[current]
             lines[int(number)] = max(lines.get(int(number), 0), int(count))
-    rtl = (ROOT / "rtl").resolve()
+    rtl = (Path(root) / "rtl").resolve()
     rows = []
     total_hit = total_lines = 0
     for path, lines in files.items():
         if rtl not in path.parents or not lines:
             continue
         hit = sum(1 for count in lines.values() if count > 0)
-        rows.append((str(path.relative_to(ROOT)), hit, len(lines)))
+        rows.append((str(path.relative_to(Path(root).resolve())), hit, len(lines)))
         total_hit += hit
         total_lines += len(lines)
     if not rows:
@@ -240,12 +240,13 @@ def main(argv=None):
     parser.add_argument("--info", help="coverage mode: lcov file from verilator_coverage")
     parser.add_argument("--minimum", type=float, default=90.0, help="coverage mode: release figure, percent")
     parser.add_argument("--coverage", action="store_true", help="write a coverage file for each run")
+    parser.add_argument("--root", default=str(ROOT), help="coverage mode: folder the source paths start from")
     arguments = parser.parse_args(argv)
     out = ROOT / arguments.out
     extra = arguments.plusargs.split()
 
     if arguments.mode == "coverage":
-        return 0 if coverage_summary(arguments.info, out, arguments.minimum) else 1
+        return 0 if coverage_summary(arguments.info, out, arguments.minimum, arguments.root) else 1
 
     if arguments.mode == "selftest":
         case = ROOT / arguments.cases / "reset_base"

@@ -1118,8 +1118,10 @@ module pusch_top_tb;
       $display("tb: PASS");
       $finish;
     end else begin
+      // A coverage run ends normally, so that the simulator writes its data
       $display("tb: FAIL, %0d errors", errors);
-      $fatal(1);
+      if ($test$plusargs("finish_on_fail")) $finish;
+      else $fatal(1);
     end
   end
 
