@@ -960,7 +960,7 @@ module pusch_top_tb;
     logic [31:0] counters[];
     logic [31:0] block[];
     logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
-    int          missing, slot_frames;
+    int          missing;
     realtime     worst_us;
     string       throttle_text;
 

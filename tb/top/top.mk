@@ -88,8 +88,11 @@ $(SIM_GATE_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
 	  synth_ecp5 -nowidelut -top pusch_top; write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
+# The flattened netlist makes C++ functions too large for gcc at -O2 in
+# reasonable time, so they are split and compiled at -O1.
 $(SIM_GATE_DIR)/obj/pusch_top_tb: $(SIM_GATE_DIR)/pusch_top.v $(SIM_TB) $(SIM_MODELS) tb/top/gate_cells.sv
 	$(SIM_VERILATOR) -Wno-MULTIDRIVEN -I$(SIM_ECP5_CELLS) -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb \
+	  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
 	  $(SIM_ECP5_CELLS)/common_sim.vh $(SIM_ECP5_CELLS)/ccu2c_sim.vh tb/top/gate_cells.sv $< $(SIM_TB) \
 	  > $(SIM_GATE_DIR)/build.log 2>&1 || { tail -30 $(SIM_GATE_DIR)/build.log; exit 1; }
 
