@@ -21,7 +21,10 @@ $(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
 	$(SIM_VERILATOR) -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb -f rtl/files.f $(SIM_TB) \
 	  > $(SIM_BUILD)/rtl.build.log 2>&1 || { tail -30 $(SIM_BUILD)/rtl.build.log; exit 1; }
 
+# The testbench's own cases are not among the model's, so the model rechecks
+# their expected files here.
 sim: $(SIM_BUILD)/rtl/pusch_top_tb sim-selftest
+	$(PYTHON) -m model run $(SIM_CASES)/smoke_qpsk $(SIM_CASES)/reset_base
 	$(PYTHON) tools/run_cases.py ci --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/ci --jobs $(SIM_JOBS) --wall 600
 
 sim-smoke: $(SIM_BUILD)/rtl/pusch_top_tb
