@@ -60,6 +60,8 @@ module idft_first #(
   logic [1:0]  gap;
   logic        previous_pair;
   logic [19:0] frame_base;
+  logic [19:0] frame_limit;      // frame_base + length, set with the plan
+  logic [19:0] out_limit;
   logic [2:0]  top;
   logic [9:0]  a;
   logic [6:0]  b;
@@ -93,8 +95,8 @@ module idft_first #(
 
   assign x_next     = x + (single ? 10'd1 : 10'd2);
   assign last_group = x_next == length[11:2];
-  assign ready      = not_after(frame_base + 20'(length), in_written)
-                   && not_after(frame_base + {8'd0, x_next, 2'b00}, out_free + OUT_CAPACITY);
+  assign ready      = not_after(frame_limit, in_written)
+                   && not_after(frame_base + {8'd0, x_next, 2'b00}, out_limit);
   assign start      = active && !in_group && settle == 0 && gap == 0 && ready;
   assign issue      = in_group || start;
   assign element_now = in_group ? element : 2'd0;
@@ -114,6 +116,9 @@ module idft_first #(
   assign slot_b = frame_base + 20'(address_b);
   assign read_address[0] = address_a[0] ? IN_BITS'(slot_b[19:1]) : IN_BITS'(slot_a[19:1]);
   assign read_address[1] = address_a[0] ? IN_BITS'(slot_a[19:1]) : IN_BITS'(slot_b[19:1]);
+
+  // The free space of ring 1 is seen a cycle late, which only delays a start.
+  always_ff @(posedge clock) out_limit <= out_free + OUT_CAPACITY;
 
   always_ff @(posedge clock) begin
     t_base <= add_mod(add_mod(acc_top, acc_a, length), add_mod(acc_b, acc_n, length), length);
@@ -140,6 +145,7 @@ module idft_first #(
         step_n     <= config_data[83:72];
         beta       <= config_data[92:84];
         length     <= config_data[104:93];
+        frame_limit <= frame_base + 20'(config_data[104:93]);
         quarter    <= 12'(config_data[104:95]);
         single     <= config_data[105];
         gap        <= previous_pair && config_data[105] ? 2'd2 : 2'd0;

@@ -84,7 +84,6 @@ module idft_unit #(
   logic [2:0]  previous_radix;
   logic        half;
   logic [17:0] x;
-  logic [17:0] x_last;
   logic [17:0] x_element;
   logic [9:0]  low;
   logic [9:0]  nlow;
@@ -93,7 +92,8 @@ module idft_unit #(
   logic [9:0]  nu_n;
   logic [9:0]  nu_top;
 
-  logic [19:0] needed;
+  logic [19:0] needed;           // one past the last position of the next group
+  logic [19:0] out_limit;
   logic        ready;
   logic        start;
   logic        issue;
@@ -105,8 +105,7 @@ module idft_unit #(
   logic [10:0] nu_sum;
   logic [9:0]  nu;
 
-  assign needed    = {x_last, 2'b00} + {18'd0, half, 1'b0} + 20'd2;
-  assign ready     = not_after(needed, in_written) && not_after(needed, out_free + OUT_CAPACITY);
+  assign ready     = not_after(needed, in_written) && not_after(needed, out_limit);
   assign start     = active && !in_group && gap == 0 && ready;
   assign issue     = in_group || start;
   assign element_now = in_group ? element : 3'd0;
@@ -122,6 +121,10 @@ module idft_unit #(
   assign read_address  = IN_BITS'({x_now, half});
   assign in_free       = {x, 2'b00};
 
+  // The free space of the next ring is seen a cycle late, which only delays a
+  // start, to keep the adder off the issue path.
+  always_ff @(posedge clock) out_limit <= out_free + OUT_CAPACITY;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       active         <= 1'b0;
@@ -131,7 +134,7 @@ module idft_unit #(
       previous_radix <= 3'd1;
       half           <= 1'b0;
       x              <= '0;
-      x_last         <= '0;
+      needed         <= 20'd2;
       x_element      <= '0;
     end else begin
       if (gap != 0) gap <= gap - 3'd1;
@@ -149,7 +152,7 @@ module idft_unit #(
         table_select <= config_data[68:67];
         gain         <= config_data[62:46];
         span         <= next_span;
-        x_last       <= x + 18'(next_span);
+        needed       <= {x + 18'(next_span), 2'b00} + 20'd2;
         table_size   <= table_size_of(config_data[68:67]);
         // a smaller radix after radix 5 also waits for the three late cycles
         gap          <= RADIX5 && previous_radix == 3'd5 && config_data[2:0] != 3'd5 ? 3'(4'd8 - 4'(config_data[2:0]))
@@ -169,11 +172,12 @@ module idft_unit #(
           in_group <= 1'b0;
           previous_radix <= radix;
           if (!half) begin
-            half <= 1'b1;
+            half   <= 1'b1;
+            needed <= needed + 20'd2;
           end else begin
             half   <= 1'b0;
             x      <= x + 18'd1 + (block_end ? 18'(span) : 18'd0);
-            x_last <= x + 18'd1 + (block_end ? 18'(span) : 18'd0) + 18'(span);
+            needed <= {x + 18'd1 + (block_end ? 18'(span) : 18'd0) + 18'(span), 2'b00} + 20'd2;
             low    <= low == low_size - 10'd1 ? '0 : low + 10'd1;
             if (low == low_size - 10'd1) begin
               if (nlow == nlow_size - 10'd1) begin
