@@ -105,12 +105,16 @@ module pusch_demapper
   end
 
   // STAGE 3 ROUND U
-  logic signed [17:0] level_3 [2][2];
+  logic signed [17:0] level_3  [2][2];
+  logic signed [19:0] offset_3;       // 256 times the number of levels
+  logic        [3:0]  top_3;          // highest level index
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) level_3[n][d] <= 18'((level_2[n][d] + 36'sd8192) >>> 14);
     end
+    offset_3 <= 20'sd512 <<< code_delay[1];
+    top_3    <= 4'((5'd2 << code_delay[1]) - 5'd1);
   end
 
   // STAGE 4 GAIN PARTIAL PRODUCTS
@@ -138,13 +142,12 @@ module pusch_demapper
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
-        automatic logic signed [19:0] sum   = 20'(level_3[n][d]) + (20'sd512 <<< code_delay[2]);
-        automatic logic        [3:0]  top   = 4'((5'd2 << code_delay[2]) - 5'd1);
+        automatic logic signed [19:0] sum   = 20'(level_3[n][d]) + offset_3;
         automatic logic        [10:0] index = 11'(sum >>> 9);
         level_4[n][d] <= level_3[n][d];
-        if (index[10])                                  slice_4[n][d] <= 4'd0;
-        else if (index[9:4] != '0 || index[3:0] > top)  slice_4[n][d] <= top;
-        else                                            slice_4[n][d] <= index[3:0];
+        if (index[10])                                   slice_4[n][d] <= 4'd0;
+        else if (index[9:4] != '0 || index[3:0] > top_3) slice_4[n][d] <= top_3;
+        else                                             slice_4[n][d] <= index[3:0];
       end
     end
   end
