@@ -4,6 +4,9 @@
 // DP16KD: synchronous read and write, outputs unregistered or with OUTREG,
 // INITVAL rows of 16 words in 20-bit slots. Widths below 18 see the 16 data
 // bits of each 18-bit word (parity bits 8 and 17 left out), 9 sees halves.
+// Width 36 is the pseudo dual-port mode as Yosys maps it: port A writes
+// {DIB, DIA} with byte enables on ADA[3:0], port B reads {DOB, DOA}, both at
+// address bits 13:5, and one 36-bit word is two consecutive 18-bit words.
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
     parameter integer DATA_WIDTH_B = 18,
@@ -236,7 +239,30 @@ module DP16KD #(
 
   reg [17:0] latch_a = 18'h0, latch_b = 18'h0, out_a = 18'h0, out_b = 18'h0;
 
-  always @(posedge CLKA) begin
+  localparam bit WIDE = DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36;
+
+  initial
+    if (WIDE && (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36))
+      $display("DP16KD %m: width 36 is modelled only on both ports");
+
+  // PSEUDO DUAL PORT
+  reg [35:0] wide_latch = 36'h0;
+
+  always @(posedge CLKA)
+    if (WIDE && CEA && WEA && select_a) begin
+      if (address_a[0]) memory[{address_a[13:5], 1'b0}][8:0]  = data_a[8:0];
+      if (address_a[1]) memory[{address_a[13:5], 1'b0}][17:9] = data_a[17:9];
+      if (address_a[2]) memory[{address_a[13:5], 1'b1}][8:0]  = data_b[8:0];
+      if (address_a[3]) memory[{address_a[13:5], 1'b1}][17:9] = data_b[17:9];
+    end
+
+  always @(posedge CLKB or posedge RSTB)
+    if (WIDE) begin
+      if (RSTB) wide_latch <= 36'h0;
+      else if (CEB && select_b) wide_latch <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
+    end
+
+  always @(posedge CLKA) if (!WIDE) begin
     if (RSTA) latch_a <= 18'h0;
     else if (CEA && select_a) begin
       if (!WEA || WRITEMODE_A == "READBEFOREWRITE") latch_a <= access(DATA_WIDTH_A, address_a, data_a, 1'b0);
@@ -249,7 +275,7 @@ module DP16KD #(
     else if (OCEA) out_a <= latch_a;
   end
 
-  always @(posedge CLKB) begin
+  always @(posedge CLKB) if (!WIDE) begin
     if (RSTB) latch_b <= 18'h0;
     else if (CEB && select_b) begin
       if (!WEB || WRITEMODE_B == "READBEFOREWRITE") latch_b <= access(DATA_WIDTH_B, address_b, data_b, 1'b0);
@@ -262,8 +288,8 @@ module DP16KD #(
     else if (OCEB) out_b <= latch_b;
   end
 
-  wire [17:0] read_a = REGMODE_A == "OUTREG" ? out_a : latch_a;
-  wire [17:0] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;
+  wire [17:0] read_a = WIDE ? wide_latch[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
+  wire [17:0] read_b = WIDE ? wide_latch[35:18] : REGMODE_B == "OUTREG" ? out_b : latch_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_a;
