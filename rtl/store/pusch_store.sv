@@ -85,13 +85,17 @@ module pusch_store
 
   assign walk_group = walk_own_reset || walk_own_reset_q || walk_peer_reset;
 
+  // The write port takes the group reset from a register, a cycle after the
+  // FIFOs, so the reset does not reach its decisions through the synchronizers.
   always_ff @(posedge clk_walk) walk_group_q <= walk_group;
 
   // The tx side leaves the group reset only after walk has, so the walk
   // epoch has settled when tx samples it.
   reset_sync tx_peer_sync (.clock(clk_tx), .reset_in(walk_group_q), .reset_out(tx_peer_reset));
 
-  assign tx_group = tx_own_reset || tx_own_reset_q || tx_peer_reset;
+  // Registered, so the freed-page FIFO's reset comes from a flop and the
+  // reader's issue logic does not wait on the reset synchronizers.
+  always_ff @(posedge clk_tx) tx_group <= tx_own_reset || tx_own_reset_q || tx_peer_reset;
 
   // LLR FIFO
   // The store counts REs itself, so the codeword index and Qm of an entry
@@ -141,6 +145,7 @@ module pusch_store
   logic                                 push;
   completion_t                          push_entry;
   logic                                 queue_full;
+  logic                                 queue_almost_full;
   logic                                 epoch;
   logic                                 freed_empty;
   page_t                                freed_read_page;
@@ -150,7 +155,7 @@ module pusch_store
   store_write write_port (
       .clock         (clk_walk),
       .hard_reset    (walk_hard_reset),
-      .group_reset   (walk_group),
+      .group_reset   (walk_group_q),
       .entry_valid   (!fifo_empty),
       .entry         (fifo_entry),
       .entry_pop     (fifo_pop),
@@ -165,6 +170,7 @@ module pusch_store
       .push          (push),
       .push_entry    (push_entry),
       .queue_full    (queue_full),
+      .queue_almost_full(queue_almost_full),
       .epoch         (epoch),
       .freed_valid   (!freed_empty),
       .freed_page    (freed_read_page),
@@ -181,6 +187,8 @@ module pusch_store
   // PAGE CHAIN LINKS
   // Written in walk when a page is taken, read in tx only for pages of CBs
   // whose completion entry has crossed, so the read never meets a write.
+  // Kept in LUTs, because the store has no block RAM to spare for it.
+  (* ram_style = "distributed" *)
   page_t link_memory [PAGES];
   page_t link_read_page;
   page_t link_read_next;
@@ -223,6 +231,7 @@ module pusch_store
       .write_enable    (push),
       .write_data      (push_entry),
       .full            (queue_full),
+      .almost_full     (queue_almost_full),
       .read_clock      (clk_tx),
       .read_hard_reset (tx_hard_reset),
       .available       (entry_available),
@@ -237,6 +246,7 @@ module pusch_store
   logic  freed_write;
   page_t freed_write_page;
   logic  freed_full;
+  logic [4:0] freed_level;
 
   async_fifo #(
       .WIDTH     ($bits(page_t)),
@@ -247,7 +257,7 @@ module pusch_store
       .write_enable(freed_write),
       .write_data  (freed_write_page),
       .full        (freed_full),
-      .write_level (),
+      .write_level (freed_level),
       .read_clock  (clk_walk),
       .read_reset  (walk_group),
       .read_enable (freed_pop),
@@ -281,6 +291,7 @@ module pusch_store
       .freed_valid    (freed_write),
       .freed_page     (freed_write_page),
       .freed_full     (freed_full),
+      .freed_level    (freed_level),
       .cb_valid       (cb_valid),
       .cb_header      (cb_header),
       .cb_ready       (cb_ready),

@@ -30,6 +30,7 @@ module store_read
   output logic                         freed_valid,
   output page_t                        freed_page,
   input  logic                         freed_full,
+  input  logic [4:0]                   freed_level,
 
   // framer
   output logic                         cb_valid,
@@ -57,8 +58,13 @@ module store_read
   typedef struct packed {
     slot_kind_t  kind;
     cb_header_t  header;
-    logic [3:0]  count;        // LLRs of a pair
     logic [3:0]  fill;         // LLRs held in the funnel before this slot
+    logic [3:0]  count;        // LLRs of a pair
+    logic [3:0]  fill_after;
+    logic [13:0] fill_select;  // the masks are filled in a stage after the issue
+    logic [13:0] fill_mask;    // lanes below that fill
+    logic [13:0] after_mask;   // lanes below the fill after this slot
+    logic [13:0] count_mask;   // lanes below count
     logic        emit;         // the pair completes a word
     logic        block_last;   // last pair of the CB
     logic        cb_final;     // the item ends the CB on the link
@@ -93,6 +99,10 @@ module store_read
   logic        stale;
   logic [7:0]  block;          // CB of the entry being issued
   logic [7:0]  block_total;
+  logic        block_ready;    // the flags below belong to block
+  logic        block_more;
+  logic        block_aborted;
+  logic        block_end;
   logic [16:0] divide_value;
   logic [4:0]  divide_step;
   logic [1:0]  divide_remainder;
@@ -111,28 +121,33 @@ module store_read
   logic        data_read;      // a data CB of the entry was read
   logic [4:0]  reserved;       // FIFO places taken by items and slots in flight
   logic        room;
+  logic        output_room;    // registered credits
+  logic        freed_room;
   logic        issue;
   slot_t       slot;
   logic        free_now;
   page_t       free_page;
   logic [4:0]  word_index;
-  logic        last_row;
-  logic        last_pair;
-  logic        page_end;
+  logic        last_row;       // row == qm - 1
+  logic        last_pair;      // remaining <= 14
+  logic        link_valid;     // link_held belongs to page
+  page_t       link_held;
+  logic        res_block_small;
+  logic [17:0] res_block_held;
+  logic        block_steady;
+  logic        page_is_last;   // page == chain_last, valid with link_valid
+  logic        page_end;       // the next pair starts a new page
   logic [3:0]  pair_count;
 
   assign stale       = current.epoch != tx_epoch;
   assign block_total = current.data_count + current.abort_count;
-  assign room     = reserved < 5'(FIFO_DEPTH) && !freed_full;
+  assign room     = output_room && freed_room;
   assign cb_index = current.cb_first + block;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
   assign res_block = (cb_index < current.cb_short_count) ? res_short : res_long;
 
   assign word_index = row_base + 5'(row);
-  assign last_row   = row == current.qm - 1'b1;
-  assign last_pair  = remaining <= 18'd14;
-  assign page_end   = 6'(row_base) + 2 * 6'(current.qm) > 6'(HALF_WORDS);
   assign pair_count = last_pair ? 4'(remaining) : 4'd14;
   assign link_page  = page;
 
@@ -140,8 +155,10 @@ module store_read
   // out here and travels with the slot.
   logic [3:0] fill_track;
   logic [4:0] fill_total;
+  logic [3:0] fill_next;
 
   assign fill_total = 5'(fill_track) + 5'(pair_count);
+  assign fill_next  = (fill_total >= 5'd14) ? 4'(fill_total - 5'd14) : 4'(fill_total);
 
   always_comb begin
     issue    = 1'b0;
@@ -156,20 +173,23 @@ module store_read
     slot.header.qm        = current.qm;
     slot.header.e         = e_block;
     slot.header.timestamp = current.timestamp;
-    slot.header.aborted   = stale || block >= current.data_count;
-    slot.entry_end        = block == block_total - 1'b1;
+    slot.header.aborted   = block_aborted;
+    slot.entry_end        = block_end;
+    slot.fill             = fill_track;
+    slot.count            = pair_count;
+    slot.fill_after       = fill_next;
 
     case (state)
-      BLOCK: if (block != block_total && room) begin
+      BLOCK: if (block_ready && block_more && room) begin
         issue         = 1'b1;
         slot.kind     = SLOT_HEADER;
         slot.cb_final = slot.header.aborted;
       end
-      ROWS: if (room) begin
+      // A pair that moves on to a linked page waits while the link of a page
+      // taken in the last cycle is still being read.
+      ROWS: if (room && (link_valid || !(last_pair ? last_row : page_end))) begin
         issue           = 1'b1;
         slot.kind       = SLOT_PAIR;
-        slot.count      = pair_count;
-        slot.fill       = fill_track;
         slot.emit       = fill_total >= 5'd14;
         slot.block_last = last_pair && last_row;
         slot.cb_final   = slot.block_last;
@@ -180,9 +200,8 @@ module store_read
         issue          = 1'b1;
         slot.kind      = SLOT_FLUSH;
         slot.cb_final  = 1'b1;
-        slot.fill      = fill_track;
       end
-      CHAIN: if (!freed_full) begin
+      CHAIN: if (freed_room && link_valid) begin
         free_now = 1'b1;
       end
       IDLE: if (cut_pending && room) begin
@@ -220,53 +239,87 @@ module store_read
     if (group_reset) begin
       fill_track <= '0;
     end else if (issue && slot.kind == SLOT_PAIR) begin
-      fill_track <= slot.emit ? 4'(fill_total - 5'd14) : 4'(fill_total);
+      fill_track <= fill_next;
     end else if (issue && slot.kind == SLOT_FLUSH) begin
       fill_track <= '0;
     end
+  end
+
+  always_ff @(posedge clock) link_held <= link_next;
+
+  // The CB flags are registered, and BLOCK waits a cycle after the block
+  // changes so that they are never stale.
+  always_ff @(posedge clock) begin
+    block_more    <= block != block_total;
+    block_aborted <= stale || block >= current.data_count;
+    block_end     <= block == block_total - 1'b1;
   end
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
       state        <= IDLE;
       entry_next   <= 1'b0;
+      link_valid   <= 1'b0;
+      block_ready  <= 1'b0;
+      block_steady <= 1'b0;
     end else begin
-      entry_next <= 1'b0;
+      entry_next   <= 1'b0;
+      link_valid   <= 1'b1;
+      block_steady <= 1'b1;
+      block_ready  <= block_steady;
       case (state)
         IDLE: begin
           if (!cut_pending && entry_available && !entry_next) state <= LOAD;
         end
 
         LOAD: begin
-          current      <= entry;
+          current     <= entry;
           block        <= entry_at_done ? delivered : '0;
-          block_page   <= entry.first_page;
-          data_read    <= 1'b0;
-          divide_value <= entry.e_short[17:1];
-          divide_step  <= '0;
-          divide_remainder <= '0;
-          res_short    <= entry.e_short >> (entry.qm == 4'd2 ? 1 : entry.qm == 4'd4 ? 2 :
-                                            entry.qm == 4'd8 ? 3 : 0);
-          state        <= (entry.qm == 4'd6) ? DIVIDE : BLOCK;
+          block_steady <= 1'b0;
+          block_ready  <= 1'b0;
+          block_page  <= entry.first_page;
+          data_read   <= 1'b0;
+          last_pair   <= 1'b0;
+          divide_step <= '0;
+          state       <= DIVIDE;
         end
 
-        // E / 6 as (E / 2) / 3, one quotient bit a cycle
+        // The row length is set up from the registered entry. E / 6 is taken
+        // as (E / 2) / 3, one quotient bit a cycle, shifted in.
         DIVIDE: begin
           logic [2:0] partial;
-          partial = {divide_remainder, divide_value[16 - divide_step]};
-          res_short[16 - divide_step] <= partial >= 3'd3;
-          divide_remainder <= (partial >= 3'd3) ? 2'(partial - 3'd3) : 2'(partial);
+          logic       quotient;
+          partial  = {divide_remainder, divide_value[16]};
+          quotient = partial >= 3'd3;
           divide_step <= divide_step + 1'b1;
-          if (divide_step == 5'd16) begin
-            res_short[17] <= 1'b0;
-            state         <= BLOCK;
+          if (divide_step == '0) begin
+            divide_value     <= current.e_short[17:1];
+            divide_remainder <= '0;
+            res_short        <= current.e_short >> (current.qm == 4'd2 ? 1 : current.qm == 4'd4 ? 2 :
+                                                    current.qm == 4'd8 ? 3 : 0);
+            if (current.qm != 4'd6) begin
+              state        <= BLOCK;
+              block_steady <= 1'b0;
+              block_ready  <= 1'b0;
+            end
+          end else begin
+            divide_value     <= divide_value << 1;
+            res_short        <= {res_short[16:0], quotient};
+            divide_remainder <= quotient ? 2'(partial - 3'd3) : 2'(partial);
+            if (divide_step == 5'd17) begin
+              res_short    <= {1'b0, res_short[15:0], quotient};
+              state        <= BLOCK;
+              block_steady <= 1'b0;
+              block_ready  <= 1'b0;
+            end
           end
         end
 
-        BLOCK: begin
-          if (block == block_total) begin
+        BLOCK: if (block_ready) begin
+          if (!block_more) begin
             if (current.chain_free && !stale) begin
-              state <= CHAIN;
+              state      <= CHAIN;
+              link_valid <= 1'b0;
               if (data_read) page <= next_block_page;
               else           page <= current.first_page;
             end else begin
@@ -274,13 +327,19 @@ module store_read
             end
           end else if (issue) begin
             if (slot.header.aborted) begin
-              block <= block + 1'b1;
+              block        <= block + 1'b1;
+              block_steady <= 1'b0;
+              block_ready  <= 1'b0;
             end else begin
-              state     <= ROWS;
-              row       <= '0;
-              row_base  <= '0;
-              remaining <= res_block;
-              page      <= block_page;
+              state      <= ROWS;
+              row        <= '0;
+              last_row   <= current.qm == 4'd1;
+              row_base   <= '0;
+              page_end   <= 1'b0;
+              remaining  <= res_block_held;
+              last_pair  <= res_block_small;
+              page       <= block_page;
+              link_valid <= 1'b0;
             end
           end
         end
@@ -288,23 +347,31 @@ module store_read
         ROWS: begin
           if (issue) begin
             if (last_pair) begin
-              row_base  <= '0;
-              remaining <= res_block;
-              page      <= block_page;
-              row       <= row + 1'b1;
+              row_base   <= '0;
+              page_end   <= 1'b0;
+              remaining  <= res_block_held;
+              last_pair  <= res_block_small;
+              page       <= block_page;
+              link_valid <= 1'b0;
+              row        <= row + 1'b1;
+              last_row   <= 5'(row) + 5'd2 == 5'(current.qm);
               if (last_row) begin
-                block_page      <= link_next;
-                next_block_page <= link_next;
+                block_page      <= link_held;
+                next_block_page <= link_held;
                 data_read       <= 1'b1;
                 state           <= FLUSH;
               end
             end else begin
               remaining <= remaining - 18'd14;
+              last_pair <= remaining <= 18'd28;
               if (page_end) begin
-                row_base <= '0;
-                page     <= link_next;
+                row_base   <= '0;
+                page_end   <= 1'b0;
+                page       <= link_held;
+                link_valid <= 1'b0;
               end else begin
                 row_base <= row_base + 5'(current.qm);
+                page_end <= 6'(row_base) + 6'(current.qm) + (6'(current.qm) << 1) > 6'(HALF_WORDS);
               end
             end
           end
@@ -312,15 +379,21 @@ module store_read
 
         FLUSH: begin
           if (issue) begin
-            block <= block + 1'b1;
-            state <= BLOCK;
+            block        <= block + 1'b1;
+            block_steady <= 1'b0;
+            block_ready  <= 1'b0;
+            state        <= BLOCK;
           end
         end
 
         CHAIN: begin
           if (free_now) begin
-            if (page == current.chain_last) state <= FINISH;
-            else                            page  <= link_next;
+            if (page_is_last) begin
+              state <= FINISH;
+            end else begin
+              page       <= link_held;
+              link_valid <= 1'b0;
+            end
           end
         end
 
@@ -336,8 +409,27 @@ module store_read
 
   assign res_long = res_short + (current.two_layers ? 18'd2 : 18'd1);
 
+  // The row length of a block is registered twice, and BLOCK waits two
+  // cycles after the block or the row length changes.
+  always_ff @(posedge clock) begin
+    res_block_held  <= res_block;
+    res_block_small <= res_block_held <= 18'd14;
+    page_is_last    <= page == current.chain_last;
+  end
+
   // PIPELINE TO THE FUNNEL
   slot_t [LATENCY-1:0] slot_delay;
+  slot_t               slot_masked;
+
+  always_comb begin
+    slot_masked = slot_delay[0];
+    for (int lane = 0; lane < 14; lane++) begin
+      slot_masked.fill_select[lane] = 4'(lane) == slot_delay[0].fill;
+      slot_masked.fill_mask[lane]   = 4'(lane) < slot_delay[0].fill;
+      slot_masked.after_mask[lane]  = 4'(lane) < slot_delay[0].fill_after;
+      slot_masked.count_mask[lane]  = 4'(lane) < slot_delay[0].count;
+    end
+  end
   logic  [LATENCY-1:0] slot_valid;
 
   always_ff @(posedge clock) begin
@@ -346,7 +438,7 @@ module store_read
     end else begin
       slot_valid <= {slot_valid[LATENCY-2:0], issue};
     end
-    slot_delay <= {slot_delay[LATENCY-2:0], slot};
+    slot_delay <= {slot_delay[LATENCY-2:1], slot_masked, slot};
   end
 
   // FUNNEL
@@ -356,13 +448,14 @@ module store_read
   logic                 funnel_valid;
   logic [13:0][4:0]     chunk;
   logic [13:0][4:0]     rotated;
+  /* verilator lint_off UNUSEDSIGNAL */
   slot_t                merge_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 merge_valid;
   logic [13:0][4:0]     merge_rotated;
   logic [13:0][4:0]     combined;
   logic [13:0][4:0]     accumulator;
   logic [13:0][4:0]     accumulator_next;
-  logic [3:0]           fill_after;
   logic                 item_write;
   item_t                item;
 
@@ -374,13 +467,16 @@ module store_read
       chunk[lane]     = read_data[0][5*lane +: 5];
       chunk[lane + 7] = read_data[1][5*lane +: 5];
     end
-    for (int lane = 0; lane < 14; lane++) if (4'(lane) >= funnel_slot.count) chunk[lane] = '0;
+    for (int lane = 0; lane < 14; lane++) if (!funnel_slot.count_mask[lane]) chunk[lane] = '0;
 
+    // one-hot rotation as an AND-OR, so that it maps to a shallow tree
     for (int lane = 0; lane < 14; lane++) begin
-      int source;
-      source = lane - int'(funnel_slot.fill);
-      if (source < 0) source = source + 14;
-      rotated[lane] = chunk[source];
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        logic [13:0] terms;
+        for (int shift = 0; shift < 14; shift++)
+          terms[shift] = funnel_slot.fill_select[shift] && chunk[(lane - shift + 14) % 14][bit_index];
+        rotated[lane][bit_index] = |terms;
+      end
     end
   end
 
@@ -393,9 +489,8 @@ module store_read
 
   always_comb begin
     for (int lane = 0; lane < 14; lane++)
-      combined[lane] = (4'(lane) < merge_slot.fill) ? accumulator[lane] : merge_rotated[lane];
+      combined[lane] = merge_slot.fill_mask[lane] ? accumulator[lane] : merge_rotated[lane];
 
-    fill_after       = 4'(5'(merge_slot.fill) + 5'(merge_slot.count) - (merge_slot.emit ? 5'd14 : 5'd0));
     item_write       = 1'b0;
     item             = '0;
     item.cb_final    = merge_slot.cb_final;
@@ -413,9 +508,9 @@ module store_read
           if (merge_slot.emit) begin
             item_write   = 1'b1;
             item.payload = combined;
-            item.last    = merge_slot.block_last && fill_after == '0;
+            item.last    = merge_slot.block_last && merge_slot.after_mask == '0;
             for (int lane = 0; lane < 14; lane++)
-              accumulator_next[lane] = (4'(lane) < fill_after) ? merge_rotated[lane] : '0;
+              accumulator_next[lane] = merge_slot.after_mask[lane] ? merge_rotated[lane] : '0;
           end else begin
             accumulator_next = combined;
           end
@@ -423,7 +518,7 @@ module store_read
           item.entry_end = merge_slot.entry_end && item.last;
         end
         SLOT_FLUSH: begin
-          item_write       = merge_slot.fill != '0;
+          item_write       = merge_slot.fill_mask[0];
           item.payload     = accumulator;
           item.last        = 1'b1;
           accumulator_next = '0;
@@ -469,6 +564,21 @@ module store_read
       if (item_write) fifo_write <= fifo_write + 1'b1;
       if (pop)        fifo_read  <= fifo_read + 1'b1;
       reserved <= reserved + 5'(issue) - 5'(merge_valid && !item_write) - 5'(pop);
+    end
+  end
+
+  // CREDITS
+  // Both are registered and count an issue in this cycle as taken, and the
+  // output credit comes back a cycle after the framer takes the word, so the
+  // output FIFO keeps one place spare. The freed-page FIFO is written two
+  // cycles after the issue, so four places are kept for pages in flight.
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      output_room <= 1'b0;
+      freed_room  <= 1'b0;
+    end else begin
+      output_room <= reserved - 5'(merge_valid && !item_write) < 5'(FIFO_DEPTH - 1);
+      freed_room  <= !freed_full && freed_level <= 5'd12;
     end
   end
 

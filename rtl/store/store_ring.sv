@@ -8,7 +8,8 @@ module store_ring
   input  logic        write_hard_reset,
   input  logic        write_enable,
   input  completion_t write_data,
-  output logic        full,
+  output logic        full,             // registered
+  output logic        almost_full,      // one place left
 
   input  logic        read_clock,
   input  logic        read_hard_reset,
@@ -56,6 +57,8 @@ module store_ring
     if (write_enable && !full) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
   end
 
+  // The fill flags are registered from the next write pointer and the done
+  // pointer already decoded, which only makes them late to clear.
   always_ff @(posedge write_clock) begin
     if (write_hard_reset) begin
       write_pointer     <= '0;
@@ -63,16 +66,23 @@ module store_ring
       done_gray_sync[0] <= '0;
       done_gray_sync[1] <= '0;
       done_seen         <= '0;
+      full              <= 1'b0;
+      almost_full       <= 1'b0;
     end else begin
-      if (write_enable && !full) write_pointer <= write_pointer + 1'b1;
+      pointer_t write_next;
+      pointer_t count_next;
+      write_next = write_pointer + pointer_t'(write_enable && !full);
+      count_next = write_next - done_seen;
+
+      write_pointer     <= write_next;
       write_gray        <= to_gray(write_pointer);
       done_gray_sync[0] <= done_gray;
       done_gray_sync[1] <= done_gray_sync[0];
       done_seen         <= from_gray(done_gray_sync[1]);
+      full              <= count_next >= pointer_t'(DEPTH);
+      almost_full       <= count_next >= pointer_t'(DEPTH - 1);
     end
   end
-
-  assign full = (write_pointer - done_seen) >= pointer_t'(DEPTH);
 
   // READ SIDE
 

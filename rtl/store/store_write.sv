@@ -27,9 +27,10 @@ module store_write
   output page_t                                link_next,
 
   // completion queue
-  output logic                                 push,
+  output logic                                 push,            // registered
   output completion_t                          push_entry,
   input  logic                                 queue_full,
+  input  logic                                 queue_almost_full,
   output logic                                 epoch,
 
   // pages returned by the reader
@@ -65,6 +66,15 @@ module store_write
     page_t       open_first;
     page_t       pending_first;  // first page of CB cb_release
     logic        extra;
+    // kept with the fields they are derived from, so no compare opens a decision
+    logic        left_is_one;    // llr_left == qm
+    logic        left_is_two;    // llr_left == 2 qm
+    logic        all_done;       // cb_open == cb_count
+    logic        last_cb;        // cb_open + 1 == cb_count
+    logic        next_short;     // cb_open + 1 < cb_short_count
+    logic        need_x;         // a tile closed in this half takes a page
+    logic        need_y;         // and one closed in the other half
+    logic        none_pending;   // cb_open == cb_release
   } context_t;
 
   function automatic logic [LANE_BITS-1:0] rotate_lanes(input logic [7:0][4:0] llr, input logic [2:0] shift);
@@ -88,6 +98,9 @@ module store_write
     page_t       open_first;
     page_t       pending_first;
     timestamp_t  timestamp;
+    logic [7:0]  pending;        // cb_open - cb_release
+    logic [7:0]  unopened;       // cb_count - cb_open
+    logic [7:0]  unreleased;     // cb_count - cb_release
   } sweep_t;
 
 
@@ -123,13 +136,16 @@ module store_write
   logic                 doom_parity;
   logic                 abort_token;
   logic                 alloc;
+  logic                 chain_write;
+  page_t                chain_page;
+  page_t                chain_next;
   logic                 fail;
   logic [1:0]           re_used;
   logic [1:0]           re_tile;
   logic [1:0]           re_close;
   logic [1:0]           re_stage;
   logic [1:0][2:0]      re_slot;
-  logic [1:0][LANE_BITS-1:0] re_lanes;
+  logic [1:0][2:0]      re_shift;
   logic [1:0]           flush_now;
   logic [1:0]           flush_tile;
   page_t [1:0]          flush_page;
@@ -148,6 +164,22 @@ module store_write
   logic                 all_done;
   logic                 last_cb;
   logic [17:0]          e_next;
+  logic [17:0]          left_less_one;   // the CB's LLR count after one or two REs
+  logic [17:0]          left_less_two;
+  logic [17:0]          next_less_one;
+  logic [17:0]          e_long;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t             entry_context;   // the context the decisions start from
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]           qm_three;
+  logic                 next_is_one;
+  logic                 next_is_two;
+  logic                 next_is_three;
+  logic                 left_is_three;
+  logic                 left_is_four;
+  logic                 last_cb_after;
+  logic                 next_short_after;
+  logic                 need_y_after;
   logic [5:0]           word_step;
   logic                 half_y;
   logic [4:0]           word_y;
@@ -186,7 +218,19 @@ module store_write
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      s1_context;
   logic            stall;
+  logic            blocked;
+  logic            s1_doomed_flag;   // the context's flags as the entry entered B
+  logic            s1_live;
+  logic            s1_doomed;
+  logic            fail_q;           // a CB found no page in the last cycle
+  logic            fail_parity;
+  logic [31:0]     doomed_next;
+  logic [31:0]     live_next;
+  logic            flag_doomed;
+  logic            s1_dead;          // the entry's slot was dropped
+  logic            flag_live;
   logic            take;
+  logic            queue_busy;
   context_t        context_q;
   context_t        work_q;
   logic            forward;
@@ -194,7 +238,6 @@ module store_write
   context_config_t a_table;
   context_t        a_fresh;
   logic            a_unusable;
-  context_t        s1_fresh;
   logic            s1_unusable;
   logic [17:0]     a_nl_qm;
 
@@ -212,6 +255,13 @@ module store_write
     a_fresh.e_short        = a_table.e_short;
     a_fresh.last_symbol    = a_table.last_symbol;
     a_fresh.llr_left       = (a_table.cb_short_count != '0) ? a_table.e_short : a_table.e_short + a_nl_qm;
+    a_fresh.left_is_one    = a_fresh.llr_left == 18'(a_table.qm);
+    a_fresh.left_is_two    = a_fresh.llr_left == 18'(a_table.qm) << 1;
+    a_fresh.all_done       = a_table.cb_count == '0;
+    a_fresh.last_cb        = a_table.cb_count == 8'd1;
+    a_fresh.next_short     = a_table.cb_short_count > 8'd1;
+    a_fresh.need_x         = 1'b1;
+    a_fresh.none_pending   = 1'b1;
     // A CB of fewer than two REs could close two tiles of one half in a
     // cycle, so such a table is aborted whole.
     a_unusable = !(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
@@ -221,8 +271,7 @@ module store_write
 
   // A slot start waits while its context still holds an earlier slot, so the
   // sweep sends that slot's aborts first.
-  assign stall = s1_valid && !group_reset && s1.slot_start && !(s1.token && !s1.good)
-              && (doomed[s1_context] || live[s1_context]);
+  assign stall     = blocked && !group_reset;
   assign take      = s1_valid && !stall;
   assign entry_pop = entry_valid && !stall;
 
@@ -246,11 +295,16 @@ module store_write
       a_entry   <= entry;
       s1        <= a_entry;
       s1_config   <= a_table;
-      s1_fresh    <= a_fresh;
       s1_unusable <= a_unusable;
-      context_q <= context_main[a_context];
-      forward   <= a_valid && s1_valid && a_context == s1_context && write_context;
+      context_q <= a_entry.slot_start ? a_fresh : context_main[a_context];
+      forward   <= a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
     end
+    s1_doomed_flag <= flag_doomed;
+    s1_live        <= flag_live;
+    // A change of the dropped slot by the entry in stage B comes with a
+    // parity abort or a missing page, which holds a slot start for a cycle.
+    if (!stall) s1_dead <= dead_valid[a_entry.parity] && a_table.slot == dead_slot[a_entry.parity];
+    else        s1_dead <= dead_valid[s1.parity] && s1_config.slot == dead_slot[s1.parity];
     if (write_context) work_q <= work;
   end
 
@@ -280,18 +334,29 @@ module store_write
 
   assign context_read = forward ? work_q : context_q;
 
-  // TILE STAGING
-  // One memory per RE place of a tile. The REs of an entry always go to
-  // different places, so each memory needs one write port.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_staging
-    logic [LANE_BITS-1:0] staging [32];
+  // STALL DECISION
+  // Taken a cycle ahead from the flags as they are, so the entry in stage B
+  // may still change them for the entry behind it. That happens only for its
+  // own context or, through a parity abort, for a token or a CB that finds no
+  // page, and the entry behind is then held for a cycle to look again. A
+  // parity abort for a missing page lands a cycle late and counts the same. A
+  // held entry sees the sweep's clear a cycle late, which lengthens only a stall.
+  logic a_start;
+  logic a_touched;
+  logic parity_risk;
 
-    always_ff @(posedge clock) begin
-      if (re_stage[0] && re_slot[0] == 3'(slot))      staging[s1_context] <= re_lanes[0];
-      else if (re_stage[1] && re_slot[1] == 3'(slot)) staging[s1_context] <= re_lanes[1];
-    end
+  assign parity_risk = s1.token && (s1.good ? queue_busy : abort_half[s1.parity]);
 
-    assign staged[slot] = staging[s1_context];
+  assign a_start   = a_valid && a_entry.slot_start && !(a_entry.token && !a_entry.good);
+  assign a_touched = group_reset
+                  || (fail_q && fail_parity == a_entry.parity)
+                  || (s1_valid && (s1_context == a_context
+                                   || (s1.parity == a_entry.parity && (parity_risk || !page_available))));
+
+  always_ff @(posedge clock) begin
+    if (hard_reset)  blocked <= 1'b0;
+    else if (!stall) blocked <= a_start && (doomed[a_context] || live[a_context] || a_touched);
+    else             blocked <= doomed[s1_context] || live[s1_context];
   end
 
   always_comb begin
@@ -305,14 +370,14 @@ module store_write
     abort_token   = 1'b0;
     alloc         = 1'b0;
     fail          = 1'b0;
-    link_write    = 1'b0;
-    link_page     = work.page;
-    link_next     = alloc_page;
+    chain_write    = 1'b0;
+    chain_page     = work.page;
+    chain_next     = alloc_page;
     re_used       = '0;
     re_tile       = '0;
     re_close      = '0;
     re_slot       = '0;
-    re_lanes      = '0;
+    re_shift      = '0;
     flush_now     = '0;
     flush_tile    = '0;
     flush_page    = '0;
@@ -329,27 +394,26 @@ module store_write
     if (take && !group_reset) begin
       if (s1.token && !s1.good) begin
         abort_token = 1'b1;
-      end else if (doomed[s1_context]) begin
+      end else if (s1_doomed) begin
         // discarded until the context's next slot
       end else if (s1.slot_start) begin
         if (!s1_config.valid) begin
           event_valid = s1.valid != '0;
           event_code  = ERR_ALLOCATION;
         end else begin
-          work          = s1_fresh;
           write_context = 1'b1;
           start_live    = 1'b1;
           if (s1_unusable) begin
             doom_one    = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
-          end else if (dead_valid[s1.parity] && s1_config.slot == dead_slot[s1.parity]) begin
+          end else if (s1_dead) begin
             doom_one = 1'b1;
           end else begin
             accept = 1'b1;
           end
         end
-      end else if (live[s1_context]) begin
+      end else if (s1_live) begin
         write_context = 1'b1;
         accept       = 1'b1;
       end
@@ -360,22 +424,38 @@ module store_write
     // start. A CB has at least two REs, so RE 1 never ends a CB that RE 0
     // opened, at most one page is taken, and a second tile closed in the same
     // cycle is the next tile, in the other half.
-    nl_qm       = 18'(work.qm) << work.two_layers;
-    left_is_one = work.llr_left == 18'(work.qm);
-    left_is_two = work.llr_left == 18'(work.qm) << 1;
-    all_done    = work.cb_open == work.cb_count;
-    last_cb     = work.cb_open + 1'b1 == work.cb_count;
-    e_next      = (work.cb_open + 1'b1 < work.cb_short_count) ? work.e_short : work.e_short + nl_qm;
-    word_step   = 6'(work.tile_word) + 6'(work.qm);
-    half_y      = !work.tile_half;
-    word_y      = !work.tile_half ? work.tile_word
-                : (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
-    need_x      = !work.tile_half && work.tile_word == '0;
-    need_y      = work.tile_half && word_y == '0;
+    entry_context = work;
+    left_is_one = work.left_is_one;
+    left_is_two = work.left_is_two;
+    all_done    = work.all_done;
+    last_cb     = work.last_cb;
+    need_x      = work.need_x;
+    need_y      = work.need_y;
 
-    u0      = accept && s1.valid[0] && !all_done;
+    // next state's values and flags, worked out beside the decision
+    nl_qm         = 18'(work.qm) << work.two_layers;
+    qm_three      = 6'(work.qm) + (6'(work.qm) << 1);
+    e_long        = work.e_short + nl_qm;
+    e_next        = work.next_short ? work.e_short : e_long;
+    left_less_one = work.llr_left - 18'(work.qm);
+    left_less_two = work.llr_left - (18'(work.qm) << 1);
+    next_less_one = e_next - 18'(work.qm);
+    next_is_one   = e_next == 18'(work.qm);
+    next_is_two   = e_next == 18'(work.qm) << 1;
+    next_is_three = e_next == 18'(qm_three);
+    left_is_three = work.llr_left == 18'(qm_three);
+    left_is_four  = work.llr_left == 18'(work.qm) << 2;
+    last_cb_after    = work.cb_open + 8'd2 == work.cb_count;
+    next_short_after = work.cb_open + 8'd2 < work.cb_short_count;
+    word_step     = 6'(work.tile_word) + 6'(work.qm);
+    half_y        = !work.tile_half;
+    word_y        = !work.tile_half ? work.tile_word
+                  : (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
+    need_y_after  = !work.tile_half && word_step + 6'(work.qm) > 6'(HALF_WORDS);
+
+    u0      = accept && !s1.token && s1.valid[0] && !all_done;
     e1      = u0 && left_is_one;
-    u1      = accept && s1.valid[1] && !all_done && !(e1 && last_cb);
+    u1      = accept && !s1.token && s1.valid[1] && !all_done && !(e1 && last_cb);
     e2      = u1 && !e1 && left_is_two;
     cx0     = u0 && (e1 || work.tile_slot == 3'd6);
     r1x     = u1 && !cx0;
@@ -389,10 +469,10 @@ module store_write
     alloc   = (alloc_x || alloc_y) && page_available;
     ended   = (e1 || e2) && !fail;
 
-    if (accept) begin
+    if (accept && !s1.token) begin
       extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
       if (extra_count != '0) work.extra = 1'b1;
-      two_flushes = e1 && u1 && e_next == 18'(work.qm);
+      two_flushes = e1 && u1 && next_is_one;
     end
 
     if (!fail) begin
@@ -401,8 +481,8 @@ module store_write
       re_close    = {cx1 || cy, cx0};
       re_slot[0]  = work.tile_slot;
       re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
-      re_lanes[0] = rotate_lanes(s1.llr[0], work.tile_word[2:0]);
-      re_lanes[1] = rotate_lanes(s1.llr[1], r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0]);
+      re_shift[0] = work.tile_word[2:0];
+      re_shift[1] = r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0];
 
       if (close_x) begin
         flush_now[work.tile_half]  = 1'b1;
@@ -416,9 +496,9 @@ module store_write
         flush_word[half_y] = word_y;
       end
 
-      if (alloc && (work.open_paged || work.cb_open != work.cb_release)) begin
-        link_write = 1'b1;
-        link_page  = work.page;
+      if (alloc && (work.open_paged || !work.none_pending)) begin
+        chain_write = 1'b1;
+        chain_page  = work.page;
       end
 
       open_first = (alloc && !work.open_paged) ? alloc_page : work.open_first;
@@ -426,44 +506,57 @@ module store_write
       work.open_first = open_first;
 
       if (ended) begin
-        if (work.cb_open == work.cb_release) work.pending_first = open_first;
-        work.cb_open    = work.cb_open + 1'b1;
-        work.open_paged = 1'b0;
-        work.llr_left   = e_next - ((e1 && u1) ? 18'(work.qm) : '0);
-        work.tile_slot  = (e1 && u1) ? 3'd1 : 3'd0;
-        work.tile_half  = 1'b0;
-        work.tile_word  = '0;
+        if (work.none_pending) work.pending_first = open_first;
+        work.cb_open      = work.cb_open + 1'b1;
+        work.open_paged   = 1'b0;
+        work.llr_left     = (e1 && u1) ? next_less_one : e_next;
+        work.left_is_one  = (e1 && u1) ? next_is_two : next_is_one;
+        work.left_is_two  = (e1 && u1) ? next_is_three : next_is_two;
+        work.all_done     = work.last_cb;
+        work.last_cb      = last_cb_after;
+        work.next_short   = next_short_after;
+        work.none_pending = 1'b0;
+        work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
+        work.tile_half    = 1'b0;
+        work.tile_word    = '0;
+        work.need_x       = 1'b1;
+        work.need_y       = 1'b0;
       end else begin
-        work.open_paged = work.open_paged || alloc;
-        work.llr_left   = work.llr_left - (u1 ? 18'(work.qm) << 1 : u0 ? 18'(work.qm) : '0);
+        work.open_paged  = work.open_paged || alloc;
+        work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
+        work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
+        work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
         if (close_x) begin
           work.tile_slot = r1y ? 3'd1 : 3'd0;
           work.tile_half = half_y;
           work.tile_word = word_y;
+          work.need_x    = need_y;
+          work.need_y    = need_y_after;
         end else begin
           work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
         end
       end
     end
 
-    if (accept) begin
-      if (fail) begin
-        doom_parity = 1'b1;
-        event_valid = 1'b1;
-        event_code  = ERR_STORE_FULL;
-      end
+    if (fail) begin
+      event_valid = 1'b1;
+      event_code  = ERR_STORE_FULL;
+    end
 
-      // VERDICT
-      if (s1.token && s1.good && !fail) begin
-        if (s1.symbol == work.last_symbol) begin
+    // VERDICT
+    // A token carries no REs, so it is decided from the context at its start,
+    // apart from the RE logic.
+    if (accept && s1.token) begin
+      if (s1.good) begin
+        if (s1.symbol == context_read.last_symbol) begin
           doom_one       = 1'b1;
           doom_release   = 1'b1;
-          if (work.cb_open != work.cb_count || work.extra) begin
+          if (context_read.cb_open != context_read.cb_count || context_read.extra) begin
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
           end
-        end else if (work.cb_open != work.cb_release) begin
-          if (queue_full) begin
+        end else if (context_read.cb_open != context_read.cb_release) begin
+          if (queue_busy) begin
             doom_parity = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_STORE_FULL;
@@ -471,31 +564,21 @@ module store_write
             data_push                 = 1'b1;
             data_entry.slot           = parity_slot[s1.parity];
             data_entry.ue             = s1.ue;
-            data_entry.qm             = work.qm;
-            data_entry.two_layers     = work.two_layers;
-            data_entry.e_short        = work.e_short;
-            data_entry.cb_short_count = work.cb_short_count;
-            data_entry.cb_first       = work.cb_release;
-            data_entry.data_count     = work.cb_open - work.cb_release;
-            data_entry.first_page     = work.pending_first;
+            data_entry.qm             = context_read.qm;
+            data_entry.two_layers     = context_read.two_layers;
+            data_entry.e_short        = context_read.e_short;
+            data_entry.cb_short_count = context_read.cb_short_count;
+            data_entry.cb_first       = context_read.cb_release;
+            data_entry.data_count     = context_read.cb_open - context_read.cb_release;
+            data_entry.first_page     = context_read.pending_first;
             data_entry.timestamp      = s1.timestamp;
-            work.cb_release           = work.cb_open;
+            work.cb_release           = context_read.cb_open;
+            work.none_pending         = 1'b1;
           end
         end
       end
     end
 
-    // STAGING AND FLUSH DATA
-    closed_x = (re_close[0] && !re_tile[0]) || (re_close[1] && !re_tile[1]);
-    closed_y = re_close[1] && re_tile[1];
-    for (int n = 0; n < 2; n++) re_stage[n] = re_used[n] && !(re_tile[n] ? closed_y : closed_x);
-
-    // A second tile closed in the same cycle holds only RE 1, in place 0.
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tile_slots[slot] = staged[slot];
-      for (int n = 0; n < 2; n++)
-        if (re_used[n] && !re_tile[n] && re_slot[n] == 3'(slot)) tile_slots[slot] = re_lanes[n];
-    end
   end
 
   sweep_t work_fields;
@@ -514,16 +597,149 @@ module store_write
     work_fields.open_first     = work.open_first;
     work_fields.pending_first  = work.pending_first;
     work_fields.timestamp      = s1.timestamp;
+    work_fields.pending        = '0;
+    work_fields.unopened       = '0;
+    work_fields.unreleased     = '0;
   end
 
   always_ff @(posedge clock) begin
-    if (write_context) begin
-      context_main[s1_context]  <= work;
-      context_sweep[s1_context] <= work_fields;
+    if (write_context) context_main[s1_context] <= work;
+  end
+
+  // STAGE C
+  // The decision's effects on the staging memories, the links and the sweep
+  // copy are registered and carried out a cycle later. Each is read only
+  // after further cycles (the next tile of the context, the completion entry,
+  // the sweep of a doomed context), so the delay is never seen.
+  logic                      c_write_context;
+  logic [4:0]                c_context;
+  sweep_t                    c_fields;
+  logic [1:0]                c_used;
+  logic [1:0]                c_tile;
+  logic [1:0]                c_close;
+  logic [1:0][2:0]           c_slot;
+  logic [1:0][2:0]           c_shift;
+  logic [1:0][7:0][4:0]      c_llr;
+  logic [1:0][LANE_BITS-1:0] c_lanes;
+  logic [1:0]                c_flush_now;
+  logic [1:0]                c_flush_tile;
+  page_t [1:0]               c_flush_page;
+  logic [1:0][4:0]           c_flush_word;
+  logic [3:0]                c_qm;
+  logic                      c_link_write;
+  page_t                     c_link_page;
+  page_t                     c_link_next;
+
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      c_flush_now <= '0;
+    end else begin
+      c_flush_now <= flush_now;
+    end
+    if (hard_reset) begin
+      c_write_context <= 1'b0;
+      c_link_write    <= 1'b0;
+    end else begin
+      c_write_context <= write_context;
+      c_link_write    <= chain_write;
+    end
+    c_context    <= s1_context;
+    c_fields     <= work_fields;
+    c_used       <= re_used;
+    c_tile       <= re_tile;
+    c_close      <= re_close;
+    c_slot       <= re_slot;
+    c_shift      <= re_shift;
+    c_llr        <= s1.llr;
+    c_flush_tile <= flush_tile;
+    c_flush_page <= flush_page;
+    c_flush_word <= flush_word;
+    c_qm         <= work.qm;
+    c_link_page  <= chain_page;
+    c_link_next  <= chain_next;
+  end
+
+  // The sweep's counts are worked out here, off its own path.
+  sweep_t c_sweep;
+
+  always_comb begin
+    c_sweep            = c_fields;
+    c_sweep.pending    = c_fields.cb_open - c_fields.cb_release;
+    c_sweep.unopened   = c_fields.cb_count - c_fields.cb_open;
+    c_sweep.unreleased = c_fields.cb_count - c_fields.cb_release;
+  end
+
+  always_ff @(posedge clock) begin
+    if (c_write_context) context_sweep[c_context] <= c_sweep;
+  end
+
+  // each RE's LLRs turned onto the banks of its row
+  for (genvar n = 0; n < 2; n++) begin : g_lanes
+    assign c_lanes[n] = rotate_lanes(c_llr[n], c_shift[n]);
+  end
+
+  assign link_write = c_link_write;
+  assign link_page  = c_link_page;
+  assign link_next  = c_link_next;
+
+  // TILE STAGING
+  // One memory per RE place of a tile. The REs of an entry always go to
+  // different places, so each memory needs one write port.
+  assign closed_x = (c_close[0] && !c_tile[0]) || (c_close[1] && !c_tile[1]);
+  assign closed_y = c_close[1] && c_tile[1];
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) re_stage[n] = c_used[n] && !(c_tile[n] ? closed_y : closed_x);
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_staging
+    logic [LANE_BITS-1:0] staging [32];
+
+    always_ff @(posedge clock) begin
+      if (re_stage[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
+      else if (re_stage[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
+    end
+
+    assign staged[slot] = staging[c_context];
+  end
+
+  // A second tile closed in the same cycle holds only RE 1, in place 0.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tile_slots[slot] = staged[slot];
+      for (int n = 0; n < 2; n++)
+        if (c_used[n] && !c_tile[n] && c_slot[n] == 3'(slot)) tile_slots[slot] = c_lanes[n];
     end
   end
 
 `ifndef SYNTHESIS
+  // The stored flags must agree with the fields they stand for.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && accept && !s1.token
+        && (entry_context.left_is_one != (entry_context.llr_left == 18'(entry_context.qm))
+            || entry_context.left_is_two != (entry_context.llr_left == 18'(entry_context.qm) << 1)
+            || entry_context.all_done != (entry_context.cb_open == entry_context.cb_count)
+            || entry_context.last_cb != (entry_context.cb_open + 1'b1 == entry_context.cb_count)
+            || entry_context.next_short != (entry_context.cb_open + 1'b1 < entry_context.cb_short_count)
+            || entry_context.need_x != (!entry_context.tile_half && entry_context.tile_word == '0)
+            || entry_context.need_y != (entry_context.tile_half && word_y == '0)
+            || entry_context.none_pending != (entry_context.cb_open == entry_context.cb_release)))
+      $error("store_write: a context flag disagrees with its fields");
+  end
+
+  // The flags put together for stage B must be those the registers take.
+  always_ff @(posedge clock) begin
+    if (flag_doomed != doomed_next[stall ? s1_context : a_context]
+        || flag_live != live_next[stall ? s1_context : a_context])
+      $error("store_write: the flags for stage B differ from the next flags");
+  end
+
+  // A sweep clears a doomed context, and only once.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && sweep_go && !doomed[sweep_held_context])
+      $error("store_write: the sweep went for a context that is not doomed");
+  end
+
   // One entry ends at most one CB, takes at most one page and closes at most
   // one tile per half, which holds while every CB has at least two REs.
   always_ff @(posedge clock) begin
@@ -539,8 +755,14 @@ module store_write
   logic        config_for_sweep;
   logic [4:0]  sweep_context;
   logic        sweep_armed;
-  sweep_t      sweep_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sweep_t      sweep_read;           // the counts stand in for cb_count and cb_open
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        sweep_go;
+  logic        sweep_held;          // the sweep's entry, registered ahead of its go
+  logic [4:0]  sweep_held_context;
+  completion_t sweep_held_entry;
+  logic        sweep_held_push;
   logic        sweep_push;
   completion_t sweep_entry;
   logic [7:0]  sweep_data;
@@ -548,9 +770,32 @@ module store_write
   logic        sweep_live;
   logic        sweep_parity;
 
+  // LOWEST DOOMED CONTEXT
+  // Registered, without the context being swept in this cycle, so it never
+  // names a context that is already clear. One doomed in this cycle is seen
+  // a cycle later.
+  logic [31:0] doomed_left;
+  logic [31:0] doomed_lowest_bit;
+  logic        any_doomed;
+
   always_comb begin
-    lowest_doomed = '0;
-    for (int index = 31; index >= 0; index--) if (doomed[index]) lowest_doomed = 5'(index);
+    doomed_left = doomed;
+    if (sweep_go) doomed_left[sweep_held_context] = 1'b0;
+    doomed_lowest_bit = doomed_left & (~doomed_left + 32'd1);
+  end
+
+  always_ff @(posedge clock) begin
+    if (hard_reset || group_reset) begin
+      lowest_doomed <= '0;
+      any_doomed    <= 1'b0;
+    end else begin
+      for (int position = 0; position < 5; position++) begin
+        logic [31:0] members;
+        for (int index = 0; index < 32; index++) members[index] = ((index >> position) & 1) != 0;
+        lowest_doomed[position] <= |(doomed_lowest_bit & members);
+      end
+      any_doomed <= doomed_left != '0;
+    end
   end
 
   always_comb begin
@@ -562,17 +807,20 @@ module store_write
       config_for_sweep = 1'b0;
     end else begin
       config_select    = lowest_doomed;
-      config_for_sweep = doomed != '0;
+      config_for_sweep = any_doomed;
     end
   end
 
   assign config_address = config_select;
 
+  // The lowest doomed context is doomed by construction, and a stalled one is
+  // checked. One sweep at a time is in flight, because the flags it read do
+  // not show that sweep yet and a context must never be swept twice.
   always_ff @(posedge clock) begin
     if (group_reset) begin
       sweep_armed <= 1'b0;
     end else begin
-      sweep_armed <= config_for_sweep;
+      sweep_armed <= config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
     end
     sweep_context <= config_select;
   end
@@ -580,8 +828,15 @@ module store_write
   assign sweep_read   = context_sweep[sweep_context];
   assign sweep_live   = live[sweep_context];
   assign sweep_parity = sweep_context[4];
-  assign sweep_go     = sweep_armed && doomed[sweep_context] && !group_reset && !hard_reset
-                     && !(take && s1.token) && !queue_full;
+  assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
+
+  always_ff @(posedge clock) begin
+    if (group_reset || hard_reset) sweep_held <= 1'b0;
+    else                           sweep_held <= sweep_armed;
+    sweep_held_context <= sweep_context;
+    sweep_held_entry   <= sweep_entry;
+    sweep_held_push    <= sweep_push;
+  end
 
   always_comb begin
     sweep_push  = 1'b0;
@@ -589,9 +844,12 @@ module store_write
     sweep_data  = '0;
     sweep_abort = '0;
     if (sweep_live) begin
-      if (release_on_doom[sweep_context] && !stale[sweep_context])
-        sweep_data = sweep_read.cb_open - sweep_read.cb_release;
-      sweep_abort                = sweep_read.cb_count - sweep_read.cb_release - sweep_data;
+      if (release_on_doom[sweep_context] && !stale[sweep_context]) begin
+        sweep_data  = sweep_read.pending;
+        sweep_abort = sweep_read.unopened;
+      end else begin
+        sweep_abort = sweep_read.unreleased;
+      end
       sweep_entry.slot           = sweep_read.slot;
       sweep_entry.qm             = sweep_read.qm;
       sweep_entry.two_layers     = sweep_read.two_layers;
@@ -600,11 +858,9 @@ module store_write
       sweep_entry.cb_first       = sweep_read.cb_release;
       sweep_entry.data_count     = sweep_data;
       sweep_entry.abort_count    = sweep_abort;
-      sweep_entry.first_page     = (sweep_read.cb_open != sweep_read.cb_release) ? sweep_read.pending_first
-                                                                                 : sweep_read.open_first;
+      sweep_entry.first_page     = (sweep_read.pending != '0) ? sweep_read.pending_first : sweep_read.open_first;
       sweep_entry.chain_free     = !stale[sweep_context]
-                                && (sweep_read.open_paged
-                                    || (sweep_data == '0 && sweep_read.cb_open != sweep_read.cb_release));
+                                && (sweep_read.open_paged || (sweep_data == '0 && sweep_read.pending != '0));
       sweep_entry.chain_last     = sweep_read.page;
       sweep_entry.timestamp      = sweep_read.timestamp;
       sweep_push                 = (sweep_data != '0) || (sweep_abort != '0);
@@ -623,26 +879,79 @@ module store_write
   end
 
   // COMPLETION QUEUE PUSH
-  always_comb begin
-    push       = 1'b0;
-    push_entry = data_entry;
-    if (data_push) begin
-      push = 1'b1;
-    end else if (sweep_go && sweep_push) begin
-      push       = 1'b1;
-      push_entry = sweep_entry;
-    end
-    push_entry.epoch = epoch;
+  // The push is registered, so the queue counts as full one entry early while
+  // a push is on its way.
+  assign queue_busy = queue_full || (push && queue_almost_full);
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) push <= 1'b0;
+    else            push <= data_push || (sweep_go && sweep_held_push);
+    push_entry       <= data_push ? data_entry : sweep_held_entry;
+    push_entry.epoch <= epoch;
   end
 
   // CONTEXT FLAGS
+  // A missing page dooms the parity a cycle after the entry that found it, so
+  // the page logic stays off the flag inputs. The entry behind sees it through
+  // fail_q.
   logic group_reset_seen;
+
+  assign s1_doomed = s1_doomed_flag || (fail_q && fail_parity == s1.parity);
+
+  always_comb begin
+    doomed_next = doomed;
+    live_next   = live;
+    if (hard_reset) begin
+      doomed_next = '0;
+      live_next   = '0;
+    end else if (group_reset) begin
+      doomed_next = '1;
+    end else begin
+      if (sweep_go) begin
+        doomed_next[sweep_held_context] = 1'b0;
+        live_next[sweep_held_context]   = 1'b0;
+      end
+      if (start_live) live_next[s1_context] = 1'b1;
+      if (stall && live[s1_context] && !doomed[s1_context]) doomed_next[s1_context] = 1'b1;
+      if (doom_one) doomed_next[s1_context] = 1'b1;
+      if (doom_parity || (abort_token && abort_half[s1.parity])) doomed_next[s1.parity*16 +: 16] = '1;
+      if (fail_q) doomed_next[fail_parity*16 +: 16] = '1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    doomed <= doomed_next;
+    live   <= live_next;
+  end
+
+  // The flags of the context that is in stage B in the next cycle, put
+  // together from the registers and this cycle's changes side by side
+  // rather than read out of doomed_next.
+  always_comb begin
+    logic [4:0] index;
+    logic       same;
+    logic       swept;
+    index = stall ? s1_context : a_context;
+    same  = s1_valid && s1_context == index;
+    swept = sweep_go && sweep_held_context == index;
+    flag_doomed = !hard_reset
+               && (group_reset
+                   || (doomed[index] && !swept)
+                   || (fail_q && fail_parity == index[4])
+                   || (same && (doom_one || (stall && live[s1_context] && !doomed[s1_context])))
+                   || (s1.parity == index[4] && (doom_parity || (abort_token && abort_half[s1.parity]))));
+    flag_live   = !hard_reset && ((live[index] && !swept) || (same && start_live));
+  end
+
+  always_ff @(posedge clock) begin
+    if (hard_reset || group_reset) fail_q <= 1'b0;
+    else                           fail_q <= fail;
+    fail_parity <= s1.parity;
+  end
 
   always_ff @(posedge clock) begin
     if (hard_reset) begin
-      live             <= '0;
       captured         <= '0;
-      doomed           <= '0;
       release_on_doom  <= '0;
       stale            <= '0;
       parity_valid     <= '0;
@@ -653,7 +962,6 @@ module store_write
     end else if (group_reset) begin
       group_reset_seen <= 1'b1;
       if (!group_reset_seen) epoch <= !epoch;
-      doomed     <= '1;
       stale      <= '1;
       abort_half <= '0;
       dead_valid <= parity_valid;
@@ -661,14 +969,9 @@ module store_write
     end else begin
       group_reset_seen <= 1'b0;
 
-      if (sweep_go) begin
-        doomed[sweep_context]          <= 1'b0;
-        live[sweep_context]            <= 1'b0;
-        release_on_doom[sweep_context] <= 1'b0;
-      end
+      if (sweep_go) release_on_doom[sweep_held_context] <= 1'b0;
 
       if (start_live) begin
-        live[s1_context]          <= 1'b1;
         captured[s1_context]      <= 1'b1;
         stale[s1_context]         <= 1'b0;
         parity_valid[s1.parity]   <= 1'b1;
@@ -677,16 +980,17 @@ module store_write
           dead_valid[s1.parity] <= 1'b0;
       end
 
-      if (stall && !doomed[s1_context]) doomed[s1_context] <= 1'b1;
-      if (doom_one) doomed[s1_context] <= 1'b1;
       if (doom_release) release_on_doom[s1_context] <= 1'b1;
 
       if (abort_token) abort_half[s1.parity] <= !abort_half[s1.parity];
 
       if (doom_parity || (abort_token && abort_half[s1.parity])) begin
-        doomed[s1.parity*16 +: 16] <= '1;
-        dead_valid[s1.parity]      <= parity_valid[s1.parity];
-        dead_slot[s1.parity]       <= parity_slot[s1.parity];
+        dead_valid[s1.parity] <= parity_valid[s1.parity];
+        dead_slot[s1.parity]  <= parity_slot[s1.parity];
+      end
+      if (fail_q) begin
+        dead_valid[fail_parity] <= parity_valid[fail_parity];
+        dead_slot[fail_parity]  <= parity_slot[fail_parity];
       end
     end
   end
@@ -743,13 +1047,13 @@ module store_write
 
   always_ff @(posedge clock) begin
     if (group_reset) flush_valid_q <= '0;
-    else             flush_valid_q <= flush_now;
-    flush_page_q  <= flush_page;
-    flush_word_q  <= flush_word;
-    flush_qm_q    <= work.qm;
-    flush_second_q <= flush_now & flush_tile;
+    else             flush_valid_q <= c_flush_now;
+    flush_page_q   <= c_flush_page;
+    flush_word_q   <= c_flush_word;
+    flush_qm_q     <= c_qm;
+    flush_second_q <= c_flush_now & c_flush_tile;
     tile_slots_q   <= tile_slots;
-    second_lanes_q <= re_lanes[1];
+    second_lanes_q <= c_lanes[1];
   end
 
   always_comb begin
