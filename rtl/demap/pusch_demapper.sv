@@ -14,7 +14,7 @@ module pusch_demapper
 
   // Register stage k below is written at clock edge k after the entry is
   // presented, and entry_delay[k - 2] holds that entry's tags meanwhile.
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 16;
 
   // CONSTANTS PER MODULATION ORDER
   function automatic logic signed [17:0] level_gain(input logic [3:0] qm);
@@ -180,24 +180,27 @@ module pusch_demapper
     end
   end
 
-  // STAGE 6 NEAREST LEVEL WITH THE OTHER LABEL, SECOND GAIN SUM
-  // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
-  logic signed [5:0]  zero_6  [2][2][4];
-  logic signed [5:0]  one_6   [2][2][4];
-  logic signed [17:0] level_6 [2][2];
-  logic        [47:0] gain_6  [2];
+  // STAGE 6 SIDE OF THE OTHER LABEL, SECOND GAIN SUM
+  // The nearest level with the other label is on the left when there is no
+  // candidate on the right, or when u lies below the point between them.
+  logic               left_side_6 [2][2][4];
+  logic signed [5:0]  near_6      [2][2][4];
+  logic signed [5:0]  left_6      [2][2][4];
+  logic signed [5:0]  right_6     [2][2][4];
+  logic               label_6     [2][2][4];
+  logic signed [17:0] level_6     [2][2];
+  logic        [47:0] gain_6      [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [5:0] other;
-          if (left_5[n][d][m] == 0)       other = right_5[n][d][m];
-          else if (right_5[n][d][m] == 0) other = left_5[n][d][m];
-          else if (level_5[n][d] < 18'(middle_5[n][d][m]) * 128) other = left_5[n][d][m];
-          else other = right_5[n][d][m];
-          zero_6[n][d][m] <= label_5[n][d][m] ? other : near_5[n][d][m];
-          one_6[n][d][m]  <= label_5[n][d][m] ? near_5[n][d][m] : other;
+          left_side_6[n][d][m] <= right_5[n][d][m] == 0
+                               || (left_5[n][d][m] != 0 && level_5[n][d] < 18'(middle_5[n][d][m]) * 128);
+          near_6[n][d][m]  <= near_5[n][d][m];
+          left_6[n][d][m]  <= left_5[n][d][m];
+          right_6[n][d][m] <= right_5[n][d][m];
+          label_6[n][d][m] <= label_5[n][d][m];
         end
         level_6[n][d] <= level_5[n][d];
       end
@@ -205,149 +208,170 @@ module pusch_demapper
     end
   end
 
-  // STAGE 7 DISTANCE TERMS, ROUND AND CLAMP GAIN
+  // STAGE 7 NEAREST LEVELS PER LABEL
+  // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
+  logic signed [5:0]  zero_7  [2][2][4];
+  logic signed [5:0]  one_7   [2][2][4];
+  logic signed [17:0] level_7 [2][2];
+  logic        [47:0] gain_7  [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [5:0] other = left_side_6[n][d][m] ? left_6[n][d][m] : right_6[n][d][m];
+          zero_7[n][d][m] <= label_6[n][d][m] ? other : near_6[n][d][m];
+          one_7[n][d][m]  <= label_6[n][d][m] ? near_6[n][d][m] : other;
+        end
+        level_7[n][d] <= level_6[n][d];
+      end
+      gain_7[n] <= gain_6[n];
+    end
+  end
+
+  // STAGE 8 DISTANCE TERMS, ROUND AND CLAMP GAIN
   // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
   // times twice the second factor. Half of it is at most 15, so the product is
   // built from shifts and adds to keep the multipliers for the wide products.
-  logic signed [17:0] term_7      [2][2][4];
-  logic        [3:0]  magnitude_7 [2][2][4];
-  logic               negative_7  [2][2][4];
-  logic        [16:0] gain_7      [2];
+  logic signed [17:0] term_8      [2][2][4];
+  logic        [3:0]  magnitude_8 [2][2][4];
+  logic               negative_8  [2][2][4];
+  logic        [16:0] gain_8      [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [5:0] half = (zero_6[n][d][m] - one_6[n][d][m]) >>> 1;
-          term_7[n][d][m]      <= 18'((21'(level_6[n][d]) * 2 - 21'(zero_6[n][d][m] + one_6[n][d][m]) * 256) * 2);
-          magnitude_7[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
-          negative_7[n][d][m]  <= half < 0;
+          automatic logic signed [5:0] half = (zero_7[n][d][m] - one_7[n][d][m]) >>> 1;
+          term_8[n][d][m]      <= 18'((21'(level_7[n][d]) * 2 - 21'(zero_7[n][d][m] + one_7[n][d][m]) * 256) * 2);
+          magnitude_8[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
+          negative_8[n][d][m]  <= half < 0;
         end
       end
       begin
-        automatic logic [27:0] rounded = 28'((gain_6[n] + 48'd524288) >> 20);
-        gain_7[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
+        automatic logic [27:0] rounded = 28'((gain_7[n] + 48'd524288) >> 20);
+        gain_8[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
       end
     end
   end
 
-  // STAGE 8 PARTIAL METRICS
-  logic signed [22:0] pair_8     [2][2][4][2];
-  logic               negative_8 [2][2][4];
-  logic        [16:0] gain_8     [2];
+  // STAGE 9 PARTIAL METRICS
+  logic signed [22:0] pair_9     [2][2][4][2];
+  logic               negative_9 [2][2][4];
+  logic        [16:0] gain_9     [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [22:0] term = 23'(term_7[n][d][m]);
-          pair_8[n][d][m][0] <= (magnitude_7[n][d][m][0] ? term : 23'sd0) + (magnitude_7[n][d][m][1] ? term <<< 1 : 23'sd0);
-          pair_8[n][d][m][1] <= (magnitude_7[n][d][m][2] ? term <<< 2 : 23'sd0) + (magnitude_7[n][d][m][3] ? term <<< 3 : 23'sd0);
-          negative_8[n][d][m] <= negative_7[n][d][m];
-        end
-      end
-      gain_8[n] <= gain_7[n];
-    end
-  end
-
-  // STAGE 9 METRIC
-  logic signed [22:0] product_9 [2][2][4];
-  logic        [16:0] gain_9    [2];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          automatic logic signed [22:0] sum = pair_8[n][d][m][0] + pair_8[n][d][m][1];
-          product_9[n][d][m] <= negative_8[n][d][m] ? -sum : sum;
+          automatic logic signed [22:0] term = 23'(term_8[n][d][m]);
+          pair_9[n][d][m][0] <= (magnitude_8[n][d][m][0] ? term : 23'sd0) + (magnitude_8[n][d][m][1] ? term <<< 1 : 23'sd0);
+          pair_9[n][d][m][1] <= (magnitude_8[n][d][m][2] ? term <<< 2 : 23'sd0) + (magnitude_8[n][d][m][3] ? term <<< 3 : 23'sd0);
+          negative_9[n][d][m] <= negative_8[n][d][m];
         end
       end
       gain_9[n] <= gain_8[n];
     end
   end
 
-  // STAGE 10 PI/2-BPSK
-  symbol_entry_t entry_9;
-  logic signed [23:0] sum_10  [2][8];
-  logic        [16:0] gain_10 [2];
-
-  assign entry_9 = entry_delay[8];
+  // STAGE 10 METRIC
+  logic signed [22:0] product_10 [2][2][4];
+  logic        [16:0] gain_10    [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      if (entry_9.qm == 4'd1) begin
-        automatic logic odd = entry_9.cw_index[0] ^ n[0];
-        sum_10[n][0] <= odd ? 24'(product_9[n][1][0]) - 24'(product_9[n][0][0])
-                            : 24'(product_9[n][1][0]) + 24'(product_9[n][0][0]);
-        for (int i = 1; i < 8; i++) sum_10[n][i] <= '0;
-      end else begin
-        for (int i = 0; i < 8; i++) sum_10[n][i] <= 24'(product_9[n][i % 2][i / 2]);
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic signed [22:0] sum = pair_9[n][d][m][0] + pair_9[n][d][m][1];
+          product_10[n][d][m] <= negative_9[n][d][m] ? -sum : sum;
+        end
       end
       gain_10[n] <= gain_9[n];
     end
   end
 
-  // STAGE 11 CLAMP
-  logic signed [17:0] metric_11 [2][8];
-  logic        [16:0] gain_11   [2];
+  // STAGE 11 PI/2-BPSK
+  symbol_entry_t entry_10;
+  logic signed [23:0] sum_11  [2][8];
+  logic        [16:0] gain_11 [2];
+
+  assign entry_10 = entry_delay[9];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) begin
-        metric_11[n][i] <= sum_10[n][i] > 24'sd131071  ? 18'sd131071
-                         : sum_10[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_10[n][i]);
+      if (entry_10.qm == 4'd1) begin
+        automatic logic odd = entry_10.cw_index[0] ^ n[0];
+        sum_11[n][0] <= odd ? 24'(product_10[n][1][0]) - 24'(product_10[n][0][0])
+                            : 24'(product_10[n][1][0]) + 24'(product_10[n][0][0]);
+        for (int i = 1; i < 8; i++) sum_11[n][i] <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) sum_11[n][i] <= 24'(product_10[n][i % 2][i / 2]);
       end
       gain_11[n] <= gain_10[n];
     end
   end
 
-  // STAGE 12 AND 13 SCALE
-  logic signed [35:0] scaled_13 [2][8];
+  // STAGE 12 CLAMP
+  logic signed [17:0] metric_12 [2][8];
+  logic        [16:0] gain_12   [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        metric_12[n][i] <= sum_11[n][i] > 24'sd131071  ? 18'sd131071
+                         : sum_11[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_11[n][i]);
+      end
+      gain_12[n] <= gain_11[n];
+    end
+  end
+
+  // STAGE 13 AND 14 SCALE
+  logic signed [35:0] scaled_14 [2][8];
 
   for (genvar n = 0; n < 2; n++) begin : scale_re
     for (genvar i = 0; i < 8; i++) begin : scale_bit
       mult18_registered multiplier (
         .clock (clock),
-        .a     (metric_11[n][i]),
-        .b     ($signed({1'b0, gain_11[n]})),
-        .p     (scaled_13[n][i])
+        .a     (metric_12[n][i]),
+        .b     ($signed({1'b0, gain_12[n]})),
+        .p     (scaled_14[n][i])
       );
     end
   end
 
-  // STAGE 14 ROUND
-  logic signed [12:0] rounded_14 [2][8];
+  // STAGE 15 ROUND
+  logic signed [12:0] rounded_15 [2][8];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) rounded_14[n][i] <= 13'((scaled_13[n][i] + 36'sd8388608) >>> 24);
+      for (int i = 0; i < 8; i++) rounded_15[n][i] <= 13'((scaled_14[n][i] + 36'sd8388608) >>> 24);
     end
   end
 
-  // STAGE 15 SATURATE AND PACK
-  symbol_entry_t entry_14;
+  // STAGE 16 SATURATE AND PACK
+  symbol_entry_t entry_15;
 
-  assign entry_14 = entry_delay[13];
+  assign entry_15 = entry_delay[14];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic used = i < ((entry_14.qm == 4'd1) ? 1 : int'(entry_14.qm));
+        automatic logic used = i < ((entry_15.qm == 4'd1) ? 1 : int'(entry_15.qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
-                             : rounded_14[n][i] > 13'sd15 ? 5'sd15
-                             : rounded_14[n][i] < -13'sd15 ? -5'sd15 : 5'(rounded_14[n][i]);
+                             : rounded_15[n][i] > 13'sd15 ? 5'sd15
+                             : rounded_15[n][i] < -13'sd15 ? -5'sd15 : 5'(rounded_15[n][i]);
       end
     end
-    out_entry.valid      <= entry_14.valid;
-    out_entry.cw_index   <= entry_14.cw_index;
-    out_entry.ue         <= entry_14.ue;
-    out_entry.parity     <= entry_14.parity;
-    out_entry.symbol     <= entry_14.symbol;
-    out_entry.slot_start <= entry_14.slot_start;
-    out_entry.token      <= entry_14.token;
-    out_entry.good       <= entry_14.good;
-    out_entry.timestamp  <= entry_14.timestamp;
-    out_entry.qm         <= entry_14.qm;
+    out_entry.valid      <= entry_15.valid;
+    out_entry.cw_index   <= entry_15.cw_index;
+    out_entry.ue         <= entry_15.ue;
+    out_entry.parity     <= entry_15.parity;
+    out_entry.symbol     <= entry_15.symbol;
+    out_entry.slot_start <= entry_15.slot_start;
+    out_entry.token      <= entry_15.token;
+    out_entry.good       <= entry_15.good;
+    out_entry.timestamp  <= entry_15.timestamp;
+    out_entry.qm         <= entry_15.qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];
