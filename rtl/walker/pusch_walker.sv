@@ -834,7 +834,7 @@ module pusch_walker
   // ============================================================
   // Descriptors of kinds 1 to 3 that can touch a CP-OFDM UE of the symbol go
   // into the list. For a transform-precoded UE, kinds 1 and 3 are checked
-  // against its PRB range in a separate queue, one UE per cycle.
+  // against its PRB range through a small queue, one UE per cycle.
   localparam int CHECK_DEPTH = 8;
 
   typedef struct packed {
@@ -844,13 +844,7 @@ module pusch_walker
     logic [15:0] ues;
   } check_t;
 
-  check_t     check_queue [CHECK_DEPTH];
-  logic [3:0] check_count;
-  logic       check_push;
-  check_t     check_in;
-  logic       check_head_done;
-
-  // scan decode
+  // DECODE
   logic [3:0]  scan_kind;
   logic        scan_all;
   logic [3:0]  scan_ue;
@@ -872,22 +866,50 @@ module pusch_walker
     for (int ue = 0; ue < 16; ue++) scan_layer_ok[ue] = ue_layer[ue] ? scan_layers[1] : scan_layers[0];
   end
 
-  assign scan_reset = state == S_LOOKUP && lookup_hit;
-  assign scan_issue = scan_active && !load_issue_active && (scan_index < descriptor_count)
-                      && (32'(check_count) + 32'(scan_issued) + 32'(scan_data_valid) < CHECK_DEPTH);
+  logic        list_write;
+  range_t      list_range;
+  logic [11:0] list_pattern;
+  logic        ptrs_write;
+  logic [15:0] ptrs_ues;
+  logic [1:0]  ptrs_groups;
+  logic        ptrs_samples;
+  logic        check_push;
+  check_t      check_in;
 
-  always_comb begin
-    check_in.prb_first = scan_data[61:53];
-    check_in.prb_last  = scan_data[52:44];
-    check_in.period    = scan_data[20:19];
-    check_in.ues       = scan_ue_select & scan_tp_ues & scan_layer_ok;
-    check_push = scan_data_valid && scan_selects && (scan_kind == 4'd1 || scan_kind == 4'd3)
-                 && scan_pattern != 12'd0 && check_in.ues != 16'd0;
+  always_ff @(posedge clock) begin
+    list_write   <= scan_data_valid && scan_selects && scan_kind >= 4'd1 && scan_kind <= 4'd3
+                    && scan_pattern != 12'd0 && scan_layers != 2'd0 && (scan_ue_select & scan_cp_ues) != 16'd0;
+    list_range   <= '{
+      all_ues:   scan_all,
+      ue:        scan_ue,
+      layers:    scan_layers,
+      period:    scan_data[20:19],
+      prb_first: scan_data[61:53],
+      prb_last:  scan_data[52:44]
+    };
+    list_pattern <= scan_pattern;
+    ptrs_write   <= scan_data_valid && scan_selects && scan_kind == 4'd4;
+    ptrs_ues     <= scan_ue_select & scan_tp_ues & scan_layer_ok;
+    ptrs_groups  <= scan_data[35:34];
+    ptrs_samples <= scan_data[32];
+    check_push   <= scan_data_valid && scan_selects && (scan_kind == 4'd1 || scan_kind == 4'd3)
+                    && scan_pattern != 12'd0 && (scan_ue_select & scan_tp_ues & scan_layer_ok) != 16'd0;
+    check_in     <= '{
+      prb_first: scan_data[61:53],
+      prb_last:  scan_data[52:44],
+      period:    scan_data[20:19],
+      ues:       scan_ue_select & scan_tp_ues & scan_layer_ok
+    };
   end
 
-  // checker pipeline
-  logic [15:0] check_remaining;
-  logic [3:0]  check_pick;
+  // CHECK QUEUE
+  check_t      check_fifo [CHECK_DEPTH];
+  logic [2:0]  check_write_pointer;
+  logic [2:0]  check_read_pointer;
+  logic [3:0]  check_count;
+  check_t      check_current;
+  logic        check_current_last;
+  logic        check_load;
   logic        check_1_valid;
   logic [3:0]  check_1_ue;
   logic [8:0]  check_1_first;
@@ -903,58 +925,49 @@ module pusch_walker
   logic [9:0]  check_2_span;
   logic        scan_idle;
 
-  assign check_remaining = check_queue[0].ues;
-  assign check_pick      = 4'(lowest16(check_remaining));
-  assign check_head_done = check_count != 4'd0 && (check_remaining & ~(16'(1) << check_pick)) == 16'd0;
-  assign check_2_span    = {1'b0, check_2_high} - {1'b0, check_2_low};
+  assign check_current_last = (check_current.ues & (check_current.ues - 16'd1)) == 16'd0;
+  assign check_load         = check_count != 4'd0 && check_current_last;
+  assign check_2_span       = {1'b0, check_2_high} - {1'b0, check_2_low};
 
-  assign scan_idle = !scan_issue && !scan_issued && !scan_data_valid && check_count == 4'd0
-                     && !check_1_valid && !check_2_valid && (scan_index >= descriptor_count);
+  assign scan_reset = state == S_LOOKUP && lookup_hit;
+  assign scan_issue = scan_active && !load_issue_active && (scan_index < descriptor_count)
+                      && check_count <= 4'(CHECK_DEPTH - 4);
+  assign scan_idle  = !scan_issue && !scan_issued && !scan_data_valid && !list_write && !ptrs_write && !check_push
+                      && check_count == 4'd0 && check_current.ues == 16'd0 && !check_1_valid && !check_2_valid
+                      && (scan_index >= descriptor_count);
 
   always_ff @(posedge clock) begin
     scan_issued     <= scan_issue;
     scan_data_valid <= scan_issued;
     scan_data       <= table_read_data;
     if (reset) begin
-      scan_active   <= 1'b0;
-      next_ready    <= 1'b0;
-      check_count   <= 4'd0;
-      check_1_valid <= 1'b0;
-      check_2_valid <= 1'b0;
+      scan_active <= 1'b0;
+      next_ready  <= 1'b0;
     end else begin
       if (scan_reset) begin
-        scan_active   <= 1'b0;
-        next_ready    <= 1'b0;
-        check_count   <= 4'd0;
+        scan_active <= 1'b0;
+        next_ready  <= 1'b0;
       end else if (scan_start) begin
-        scan_active       <= 1'b1;
-        scan_symbol       <= scan_symbol_request;
-        scan_index        <= 8'd0;
-        scan_cp_ues       <= ue_in_symbol[scan_symbol_request] & ~ue_transform;
-        scan_tp_ues       <= ue_in_symbol[scan_symbol_request] & ue_transform;
-        next_ready        <= 1'b0;
-        next_count        <= 5'd0;
-        next_slot_valid   <= '0;
-        next_overflow     <= 1'b0;
-        next_tp_remove    <= 16'd0;
-        next_ptrs_enable  <= 16'd0;
+        scan_active      <= 1'b1;
+        scan_symbol      <= scan_symbol_request;
+        scan_index       <= 8'd0;
+        scan_cp_ues      <= ue_in_symbol[scan_symbol_request] & ~ue_transform;
+        scan_tp_ues      <= ue_in_symbol[scan_symbol_request] & ue_transform;
+        next_ready       <= 1'b0;
+        next_count       <= 5'd0;
+        next_slot_valid  <= '0;
+        next_overflow    <= 1'b0;
+        next_tp_remove   <= 16'd0;
+        next_ptrs_enable <= 16'd0;
       end else if (scan_active) begin
         if (scan_issue) scan_index <= scan_index + 8'd1;
 
         // list of the symbol
-        if (scan_data_valid && scan_selects && scan_kind >= 4'd1 && scan_kind <= 4'd3
-            && scan_pattern != 12'd0 && scan_layers != 2'd0 && (scan_ue_select & scan_cp_ues) != 16'd0) begin
+        if (list_write) begin
           if (32'(next_count) < LIST_SLOTS) begin
             next_slot_valid[next_count] <= 1'b1;
-            next_range[next_count]      <= '{
-              all_ues:   scan_all,
-              ue:        scan_ue,
-              layers:    scan_layers,
-              period:    scan_data[20:19],
-              prb_first: scan_data[61:53],
-              prb_last:  scan_data[52:44]
-            };
-            next_pattern[next_count]    <= scan_pattern;
+            next_range[next_count]      <= list_range;
+            next_pattern[next_count]    <= list_pattern;
             next_count                  <= next_count + 5'd1;
           end else begin
             next_overflow <= 1'b1;
@@ -962,12 +975,12 @@ module pusch_walker
         end
 
         // PTRS of transform-precoded UEs
-        if (scan_data_valid && scan_selects && scan_kind == 4'd4) begin
+        if (ptrs_write) begin
           for (int ue = 0; ue < 16; ue++) begin
-            if (scan_ue_select[ue] && scan_tp_ues[ue] && scan_layer_ok[ue]) begin
+            if (ptrs_ues[ue]) begin
               next_ptrs_enable[ue]  <= 1'b1;
-              next_ptrs_groups[ue]  <= scan_data[35:34];
-              next_ptrs_samples[ue] <= scan_data[32];
+              next_ptrs_groups[ue]  <= ptrs_groups;
+              next_ptrs_samples[ue] <= ptrs_samples;
             end
           end
         end
@@ -982,33 +995,49 @@ module pusch_walker
         end
       end
       if (switch_set) next_ready <= 1'b0;
-
-      // check queue
-      if (!scan_reset) begin
-      if (check_count != 4'd0) check_queue[0].ues <= check_remaining & ~(16'(1) << check_pick);
-      if (check_head_done) begin
-        for (int index = 0; index < CHECK_DEPTH - 1; index++) check_queue[index] <= check_queue[index+1];
-      end
-      if (check_push) check_queue[3'(check_count - 4'(check_head_done))] <= check_in;
-      check_count <= check_count + 4'(check_push) - 4'(check_head_done);
-      end
-
-      check_1_valid  <= check_count != 4'd0 && !scan_reset;
-      check_1_ue     <= check_pick;
-      check_1_first  <= check_queue[0].prb_first;
-      check_1_last   <= check_queue[0].prb_last;
-      check_1_period <= check_queue[0].period;
-      check_1_start  <= ue_prb_start[check_pick];
-      check_1_end    <= ue_prb_end[check_pick];
-
-      check_2_valid  <= check_1_valid && !scan_reset;
-      check_2_ue     <= check_1_ue;
-      check_2_low    <= (check_1_first > check_1_start) ? check_1_first : check_1_start;
-      check_2_high   <= (check_1_last < check_1_end) ? check_1_last : check_1_end;
-      check_2_offset <= (check_1_first[1:0] - ((check_1_first > check_1_start) ? check_1_first[1:0] : check_1_start[1:0]))
-                        & period_mask(check_1_period);
     end
   end
+
+  always_ff @(posedge clock) begin
+    if (reset || scan_reset) begin
+      check_write_pointer <= 3'd0;
+      check_read_pointer  <= 3'd0;
+      check_count         <= 4'd0;
+      check_current.ues   <= 16'd0;
+      check_1_valid       <= 1'b0;
+      check_2_valid       <= 1'b0;
+    end else begin
+      if (check_push) begin
+        check_fifo[check_write_pointer] <= check_in;
+        check_write_pointer             <= check_write_pointer + 3'd1;
+      end
+      if (check_load) begin
+        check_current      <= check_fifo[check_read_pointer];
+        check_read_pointer <= check_read_pointer + 3'd1;
+      end else begin
+        check_current.ues <= check_current.ues & (check_current.ues - 16'd1);
+      end
+      check_count   <= check_count + 4'(check_push) - 4'(check_load);
+      check_1_valid <= check_current.ues != 16'd0;
+      check_2_valid <= check_1_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    check_1_ue     <= 4'(lowest16(check_current.ues));
+    check_1_first  <= check_current.prb_first;
+    check_1_last   <= check_current.prb_last;
+    check_1_period <= check_current.period;
+
+    check_2_ue     <= check_1_ue;
+    check_2_low    <= (check_1_first > check_1_start) ? check_1_first : check_1_start;
+    check_2_high   <= (check_1_last < check_1_end) ? check_1_last : check_1_end;
+    check_2_offset <= (check_1_first[1:0] - ((check_1_first > check_1_start) ? check_1_first[1:0] : check_1_start[1:0]))
+                      & period_mask(check_1_period);
+  end
+
+  assign check_1_start = ue_prb_start[check_1_ue];
+  assign check_1_end   = ue_prb_end[check_1_ue];
 
   // ============================================================
   // EXTRACTION PIPELINE
