@@ -187,17 +187,28 @@ module pusch_store
   // PAGE CHAIN LINKS
   // Written in walk when a page is taken, read in tx only for pages of CBs
   // whose completion entry has crossed, so the read never meets a write.
-  // Kept in LUTs, because the store has no block RAM to spare for it.
-  (* ram_style = "distributed" *)
-  page_t link_memory [PAGES];
-  page_t link_read_page;
-  page_t link_read_next;
+  // Three banks of 256 in LUTs, because the store has no block RAM to spare.
+  // The read takes two cycles, one for the bank and one for the choice.
+  page_t       link_read_page;
+  page_t       link_read_next;
+  page_t [2:0] link_bank_word;
+  logic [1:0]  link_bank_select;
 
-  always_ff @(posedge clk_walk) begin
-    if (link_write) link_memory[link_write_page] <= link_write_next;
+  for (genvar bank = 0; bank < 3; bank++) begin : g_link
+    (* ram_style = "distributed" *)
+    page_t memory [256];
+
+    always_ff @(posedge clk_walk) begin
+      if (link_write && link_write_page[9:8] == 2'(bank)) memory[link_write_page[7:0]] <= link_write_next;
+    end
+
+    always_ff @(posedge clk_tx) link_bank_word[bank] <= memory[link_read_page[7:0]];
   end
 
-  assign link_read_next = link_memory[link_read_page];
+  always_ff @(posedge clk_tx) begin
+    link_bank_select <= link_read_page[9:8];
+    link_read_next   <= link_bank_word[link_bank_select];
+  end
 
   // PAGE MEMORY
   logic [2:0]                read_bank;

@@ -19,7 +19,7 @@ module store_read
 
   // page chain links
   output page_t                        link_page,
-  input  page_t                        link_next,
+  input  page_t                        link_next,      // two cycles after the page
 
   // page memory read port
   output logic [2:0]                   read_bank,
@@ -130,8 +130,8 @@ module store_read
   logic [4:0]  word_index;
   logic        last_row;       // row == qm - 1
   logic        last_pair;      // remaining <= 14
-  logic        link_valid;     // link_held belongs to page
-  page_t       link_held;
+  logic        link_settle;
+  logic        link_valid;     // link_next belongs to page
   logic        res_block_small;
   logic [17:0] res_block_held;
   logic        block_steady;
@@ -245,7 +245,6 @@ module store_read
     end
   end
 
-  always_ff @(posedge clock) link_held <= link_next;
 
   // The CB flags are registered, and BLOCK waits a cycle after the block
   // changes so that they are never stale.
@@ -259,12 +258,14 @@ module store_read
     if (group_reset) begin
       state        <= IDLE;
       entry_next   <= 1'b0;
+      link_settle  <= 1'b0;
       link_valid   <= 1'b0;
       block_ready  <= 1'b0;
       block_steady <= 1'b0;
     end else begin
       entry_next   <= 1'b0;
-      link_valid   <= 1'b1;
+      link_settle  <= 1'b1;
+      link_valid   <= link_settle;
       block_steady <= 1'b1;
       block_ready  <= block_steady;
       case (state)
@@ -318,12 +319,13 @@ module store_read
         BLOCK: if (block_ready) begin
           if (!block_more) begin
             if (current.chain_free && !stale) begin
-              state      <= CHAIN;
-              link_valid <= 1'b0;
+              state       <= CHAIN;
+              link_settle <= 1'b0;
+              link_valid  <= 1'b0;
               if (data_read) page <= next_block_page;
               else           page <= current.first_page;
             end else begin
-              state      <= FINISH;
+              state <= FINISH;
             end
           end else if (issue) begin
             if (slot.header.aborted) begin
@@ -339,7 +341,8 @@ module store_read
               remaining  <= res_block_held;
               last_pair  <= res_block_small;
               page       <= block_page;
-              link_valid <= 1'b0;
+              link_settle <= 1'b0;
+              link_valid  <= 1'b0;
             end
           end
         end
@@ -352,12 +355,13 @@ module store_read
               remaining  <= res_block_held;
               last_pair  <= res_block_small;
               page       <= block_page;
-              link_valid <= 1'b0;
+              link_settle <= 1'b0;
+              link_valid  <= 1'b0;
               row        <= row + 1'b1;
               last_row   <= 5'(row) + 5'd2 == 5'(current.qm);
               if (last_row) begin
-                block_page      <= link_held;
-                next_block_page <= link_held;
+                block_page      <= link_next;
+                next_block_page <= link_next;
                 data_read       <= 1'b1;
                 state           <= FLUSH;
               end
@@ -367,8 +371,9 @@ module store_read
               if (page_end) begin
                 row_base   <= '0;
                 page_end   <= 1'b0;
-                page       <= link_held;
-                link_valid <= 1'b0;
+                page       <= link_next;
+                link_settle <= 1'b0;
+                link_valid  <= 1'b0;
               end else begin
                 row_base <= row_base + 5'(current.qm);
                 page_end <= 6'(row_base) + 6'(current.qm) + (6'(current.qm) << 1) > 6'(HALF_WORDS);
@@ -391,8 +396,9 @@ module store_read
             if (page_is_last) begin
               state <= FINISH;
             end else begin
-              page       <= link_held;
-              link_valid <= 1'b0;
+              page       <= link_next;
+              link_settle <= 1'b0;
+              link_valid  <= 1'b0;
             end
           end
         end

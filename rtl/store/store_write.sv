@@ -75,6 +75,9 @@ module store_write
     logic        need_x;         // a tile closed in this half takes a page
     logic        need_y;         // and one closed in the other half
     logic        none_pending;   // cb_open == cb_release
+    logic [17:0] e_long;         // e_short + NL qm
+    logic [2:0]  short_is;       // e_short == qm, 2 qm, 3 qm
+    logic [2:0]  long_is;        // e_long == qm, 2 qm, 3 qm
   } context_t;
 
   function automatic logic [LANE_BITS-1:0] rotate_lanes(input logic [7:0][4:0] llr, input logic [2:0] shift);
@@ -129,6 +132,7 @@ module store_write
   context_t             context_read;
   context_t             work;
   logic                 accept;
+  logic                 accept_fast;     // accept, from registered terms
   logic                 write_context;
   logic                 start_live;
   logic                 doom_one;
@@ -167,7 +171,6 @@ module store_write
   logic [17:0]          left_less_one;   // the CB's LLR count after one or two REs
   logic [17:0]          left_less_two;
   logic [17:0]          next_less_one;
-  logic [17:0]          e_long;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t             entry_context;   // the context the decisions start from
   /* verilator lint_on UNUSEDSIGNAL */
@@ -200,7 +203,6 @@ module store_write
   page_t                open_first;
   logic                 closed_x;
   logic                 closed_y;
-  logic [17:0]          nl_qm;
 
   // STAGES
   // Stage A holds an entry while its configuration arrives and its context is
@@ -228,6 +230,9 @@ module store_write
   logic [31:0]     live_next;
   logic            flag_doomed;
   logic            s1_dead;          // the entry's slot was dropped
+  logic            s1_open;          // the entry is accepted if taken
+  logic            flag_dead;
+  logic            flag_open;
   logic            flag_live;
   logic            take;
   logic            queue_busy;
@@ -240,6 +245,7 @@ module store_write
   logic            a_unusable;
   logic            s1_unusable;
   logic [17:0]     a_nl_qm;
+  logic [2:0][17:0] a_qm_multiple;
 
   assign a_context  = {a_entry.parity, a_entry.ue};
   assign a_table    = a_new ? config_data : a_config;
@@ -262,6 +268,14 @@ module store_write
     a_fresh.next_short     = a_table.cb_short_count > 8'd1;
     a_fresh.need_x         = 1'b1;
     a_fresh.none_pending   = 1'b1;
+    a_fresh.e_long         = a_table.e_short + a_nl_qm;
+    a_qm_multiple[0]       = 18'(a_table.qm);
+    a_qm_multiple[1]       = 18'(a_table.qm) << 1;
+    a_qm_multiple[2]       = 18'(a_table.qm) + (18'(a_table.qm) << 1);
+    for (int multiple = 0; multiple < 3; multiple++) begin
+      a_fresh.short_is[multiple] = a_table.e_short == a_qm_multiple[multiple];
+      a_fresh.long_is[multiple]  = a_fresh.e_long == a_qm_multiple[multiple];
+    end
     // A CB of fewer than two REs could close two tiles of one half in a
     // cycle, so such a table is aborted whole.
     a_unusable = !(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
@@ -301,17 +315,16 @@ module store_write
     end
     s1_doomed_flag <= flag_doomed;
     s1_live        <= flag_live;
-    // A change of the dropped slot by the entry in stage B comes with a
-    // parity abort or a missing page, which holds a slot start for a cycle.
-    if (!stall) s1_dead <= dead_valid[a_entry.parity] && a_table.slot == dead_slot[a_entry.parity];
-    else        s1_dead <= dead_valid[s1.parity] && s1_config.slot == dead_slot[s1.parity];
+    s1_dead        <= flag_dead;
+    s1_open        <= flag_open;
     if (write_context) work_q <= work;
   end
 
   // FREE LIST
   // Pages are first handed out in order from fresh, later from the FIFO of
   // returned pages. Two are kept ready in registers, so a page can be taken
-  // every cycle without a read of the FIFO memory on the way.
+  // every cycle without a read of the FIFO memory on the way. A page from the
+  // FIFO is fetched into a register a cycle before it joins them.
   logic [10:0]     fresh;
   (* ram_style = "distributed" *)
   page_t           free_memory [PAGES];
@@ -322,15 +335,23 @@ module store_write
   logic [1:0]      ready_count;
   logic            page_available;
   page_t           alloc_page;
+  logic            fetch;
+  logic            fetched;         // free_held joins the ready pages
+  page_t           free_held;
+  logic            take_fresh;
   logic            refill;
   page_t           refill_page;
+  logic            short_of_pages;
 
   assign page_available = ready_count != '0;
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
-  assign refill         = ready_count != 2'd2 && ((fresh != 11'(PAGES)) || (free_count != '0));
-  assign refill_page    = (fresh != 11'(PAGES)) ? page_t'(fresh) : free_memory[free_read];
-  assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count));
+  assign short_of_pages = 2'(ready_count) + 2'(fetched) < 2'd2;
+  assign take_fresh     = short_of_pages && fresh != 11'(PAGES);
+  assign fetch          = short_of_pages && fresh == 11'(PAGES) && free_count != '0;
+  assign refill         = take_fresh || fetched;
+  assign refill_page    = fetched ? free_held : page_t'(fresh);
+  assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
 
   assign context_read = forward ? work_q : context_q;
 
@@ -433,16 +454,14 @@ module store_write
     need_y      = work.need_y;
 
     // next state's values and flags, worked out beside the decision
-    nl_qm         = 18'(work.qm) << work.two_layers;
     qm_three      = 6'(work.qm) + (6'(work.qm) << 1);
-    e_long        = work.e_short + nl_qm;
-    e_next        = work.next_short ? work.e_short : e_long;
+    e_next        = work.next_short ? work.e_short : work.e_long;
     left_less_one = work.llr_left - 18'(work.qm);
     left_less_two = work.llr_left - (18'(work.qm) << 1);
     next_less_one = e_next - 18'(work.qm);
-    next_is_one   = e_next == 18'(work.qm);
-    next_is_two   = e_next == 18'(work.qm) << 1;
-    next_is_three = e_next == 18'(qm_three);
+    next_is_one   = work.next_short ? work.short_is[0] : work.long_is[0];
+    next_is_two   = work.next_short ? work.short_is[1] : work.long_is[1];
+    next_is_three = work.next_short ? work.short_is[2] : work.long_is[2];
     left_is_three = work.llr_left == 18'(qm_three);
     left_is_four  = work.llr_left == 18'(work.qm) << 2;
     last_cb_after    = work.cb_open + 8'd2 == work.cb_count;
@@ -453,9 +472,9 @@ module store_write
                   : (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
     need_y_after  = !work.tile_half && word_step + 6'(work.qm) > 6'(HALF_WORDS);
 
-    u0      = accept && !s1.token && s1.valid[0] && !all_done;
+    u0      = accept_fast && !s1.token && s1.valid[0] && !all_done;
     e1      = u0 && left_is_one;
-    u1      = accept && !s1.token && s1.valid[1] && !all_done && !(e1 && last_cb);
+    u1      = accept_fast && !s1.token && s1.valid[1] && !all_done && !(e1 && last_cb);
     e2      = u1 && !e1 && left_is_two;
     cx0     = u0 && (e1 || work.tile_slot == 3'd6);
     r1x     = u1 && !cx0;
@@ -469,7 +488,7 @@ module store_write
     alloc   = (alloc_x || alloc_y) && page_available;
     ended   = (e1 || e2) && !fail;
 
-    if (accept && !s1.token) begin
+    if (accept_fast && !s1.token) begin
       extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
       if (extra_count != '0) work.extra = 1'b1;
       two_flushes = e1 && u1 && next_is_one;
@@ -546,7 +565,7 @@ module store_write
     // VERDICT
     // A token carries no REs, so it is decided from the context at its start,
     // apart from the RE logic.
-    if (accept && s1.token) begin
+    if (accept_fast && s1.token) begin
       if (s1.good) begin
         if (s1.symbol == context_read.last_symbol) begin
           doom_one       = 1'b1;
@@ -727,6 +746,11 @@ module store_write
       $error("store_write: a context flag disagrees with its fields");
   end
 
+  // The registered acceptance must match the decision.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && accept_fast != accept) $error("store_write: the registered acceptance is wrong");
+  end
+
   // The flags put together for stage B must be those the registers take.
   always_ff @(posedge clock) begin
     if (flag_doomed != doomed_next[stall ? s1_context : a_context]
@@ -771,16 +795,16 @@ module store_write
   logic        sweep_parity;
 
   // LOWEST DOOMED CONTEXT
-  // Registered, without the context being swept in this cycle, so it never
-  // names a context that is already clear. One doomed in this cycle is seen
-  // a cycle later.
+  // Registered, without the context whose sweep is held in this cycle, so it
+  // never names a context that is already clear. One doomed in this cycle is
+  // seen a cycle later.
   logic [31:0] doomed_left;
   logic [31:0] doomed_lowest_bit;
   logic        any_doomed;
 
   always_comb begin
     doomed_left = doomed;
-    if (sweep_go) doomed_left[sweep_held_context] = 1'b0;
+    if (sweep_held) doomed_left[sweep_held_context] = 1'b0;
     doomed_lowest_bit = doomed_left & (~doomed_left + 32'd1);
   end
 
@@ -897,6 +921,7 @@ module store_write
   logic group_reset_seen;
 
   assign s1_doomed = s1_doomed_flag || (fail_q && fail_parity == s1.parity);
+  assign accept_fast = take && !group_reset && s1_open && !(fail_q && fail_parity == s1.parity);
 
   always_comb begin
     doomed_next = doomed;
@@ -941,6 +966,27 @@ module store_write
                    || (same && (doom_one || (stall && live[s1_context] && !doomed[s1_context])))
                    || (s1.parity == index[4] && (doom_parity || (abort_token && abort_half[s1.parity]))));
     flag_live   = !hard_reset && ((live[index] && !swept) || (same && start_live));
+  end
+
+  // A change of the dropped slot by the entry in stage B comes with a parity
+  // abort or a missing page, which holds a slot start for a cycle. Whether the
+  // entry is accepted is settled here too, apart from a missing page in the
+  // cycle before it, which stage B adds.
+  always_comb begin
+    logic        parity;
+    logic        abort;
+    logic        start;
+    logic        table_valid;
+    logic [15:0] table_slot;
+    logic        unusable;
+    parity      = stall ? s1.parity : a_entry.parity;
+    abort       = stall ? s1.token && !s1.good : a_entry.token && !a_entry.good;
+    start       = stall ? s1.slot_start : a_entry.slot_start;
+    table_valid = stall ? s1_config.valid : a_table.valid;
+    table_slot  = stall ? s1_config.slot : a_table.slot;
+    unusable    = stall ? s1_unusable : a_unusable;
+    flag_dead   = dead_valid[parity] && table_slot == dead_slot[parity];
+    flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
   end
 
   always_ff @(posedge clock) begin
@@ -1003,15 +1049,19 @@ module store_write
       free_write  <= '0;
       free_count  <= '0;
       ready_count <= '0;
+      fetched     <= 1'b0;
     end else begin
-      if (refill) begin
-        if (fresh != 11'(PAGES)) fresh <= fresh + 1'b1;
-        else free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
-      end
-      if (freed_pop) free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
-      free_count  <= free_count + 10'(freed_pop) - 10'(refill && fresh == 11'(PAGES));
+      if (take_fresh) fresh <= fresh + 1'b1;
+      if (fetch)      free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+      if (freed_pop)  free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
+      free_count  <= free_count + 10'(freed_pop) - 10'(fetch);
       ready_count <= ready_count + 2'(refill) - 2'(alloc);
+      fetched     <= fetch;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (fetch) free_held <= free_memory[free_read];
   end
 
   // take from ready[0], refill behind the last held page
