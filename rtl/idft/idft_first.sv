@@ -62,6 +62,7 @@ module idft_first #(
   logic [19:0] frame_base;
   logic [19:0] frame_limit;      // frame_base + length, set with the plan
   logic [19:0] out_limit;
+  logic [19:0] out_needed;       // frame_base + 4 x_next, one past the next group's outputs
   logic [2:0]  top;
   logic [9:0]  a;
   logic [6:0]  b;
@@ -82,7 +83,7 @@ module idft_first #(
   logic        group_last;
   logic [19:0] group_base;
 
-  logic [9:0]  x_next;
+  logic [9:0]  x_next;           // x of the group after the next one to start
   logic        last_group;
   logic        ready;
   logic        start;
@@ -93,10 +94,9 @@ module idft_first #(
   logic [11:0] address_b;
   logic        group_end;
 
-  assign x_next     = x + (single ? 10'd1 : 10'd2);
   assign last_group = x_next == length[11:2];
   assign ready      = not_after(frame_limit, in_written)
-                   && not_after(frame_base + {8'd0, x_next, 2'b00}, out_limit);
+                   && not_after(out_needed, out_limit);
   assign start      = active && !in_group && settle == 0 && gap == 0 && ready;
   assign issue      = in_group || start;
   assign element_now = in_group ? element : 2'd0;
@@ -161,6 +161,8 @@ module idft_first #(
         acc_n      <= '0;
         nu_n       <= '0;
         x          <= '0;
+        x_next     <= config_data[105] ? 10'd1 : 10'd2;
+        out_needed <= frame_base + (config_data[105] ? 20'd4 : 20'd8);
       end
 
       if (start) begin
@@ -170,6 +172,8 @@ module idft_first #(
         group_nu     <= twiddle_on ? nu_n : 10'd0;
         previous_pair <= !single;
         x            <= x_next;
+        x_next       <= x_next + (single ? 10'd1 : 10'd2);
+        out_needed   <= out_needed + (single ? 20'd4 : 20'd8);
         // step to the next group's butterfly
         if (n + (single ? 9'd1 : 9'd2) >= n_size) begin
           n     <= '0;
