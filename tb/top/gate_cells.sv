@@ -298,7 +298,9 @@ module DP16KD #(
 
 endmodule
 
-// MULT18X18D as Yosys maps it: combinational, no input or output registers.
+// MULT18X18D with optional input and output registers, all on CLK0 with CE0
+// and a synchronous RST0. The pipeline register and the other clocks are not
+// modelled.
 module MULT18X18D #(
     parameter REG_INPUTA_CLK = "NONE",
     parameter REG_INPUTB_CLK = "NONE",
@@ -345,15 +347,34 @@ module MULT18X18D #(
 );
 
   initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" ||
-        REG_OUTPUT_CLK != "NONE")
-      $display("MULT18X18D %m: registers are not modelled");
+    if (REG_PIPELINE_CLK != "NONE" || (REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+        (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") ||
+        (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0"))
+      $display("MULT18X18D %m: only registers on CLK0 are modelled");
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  reg  [17:0] a_register = 18'h0, b_register = 18'h0;
+  reg  [35:0] p_register = 36'h0;
+
+  wire [17:0] a = REG_INPUTA_CLK == "NONE" ? a_in : a_register;
+  wire [17:0] b = REG_INPUTB_CLK == "NONE" ? b_in : b_register;
   wire [35:0] a_wide = SIGNEDA ? {{18{a[17]}}, a} : {18'b0, a};
   wire [35:0] b_wide = SIGNEDB ? {{18{b[17]}}, b} : {18'b0, b};
-  wire [35:0] product = a_wide * b_wide;
+  wire [35:0] multiplied = a_wide * b_wide;
+  wire [35:0] product = REG_OUTPUT_CLK == "NONE" ? multiplied : p_register;
+
+  always @(posedge CLK0) begin
+    if (RST0) begin
+      a_register <= 18'h0;
+      b_register <= 18'h0;
+      p_register <= 36'h0;
+    end else if (CE0) begin
+      a_register <= a_in;
+      b_register <= b_in;
+      p_register <= multiplied;
+    end
+  end
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
           P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
