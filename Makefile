@@ -73,14 +73,13 @@ io-test:
 	vvp -n $(IO_TEST_DIR)/io_loop_tb.vvp | tee $(IO_TEST_DIR)/icarus.log
 	grep -q "^io-test: PASS" $(IO_TEST_DIR)/icarus.log
 
-sim:
-	@echo "sim: the top-level testbench is not built yet"; exit 1
 
 # Each unit testbench directory brings a fragment tb/unit/<name>/<name>.mk
 # that defines the target unit-<name>.
 UNIT_FRAGMENTS := $(sort $(wildcard tb/unit/*/*.mk))
 UNIT_TESTS     := $(foreach fragment,$(UNIT_FRAGMENTS),unit-$(notdir $(patsubst %/,%,$(dir $(fragment)))))
 include $(UNIT_FRAGMENTS)
+include tb/top/top.mk
 
 unit-test: $(UNIT_TESTS)
 	@if [ -z "$(UNIT_TESTS)" ]; then echo "unit-test: no unit testbenches found"; exit 1; fi
