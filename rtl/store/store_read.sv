@@ -246,6 +246,35 @@ module store_read
   end
 
 
+  // PAGE
+  // The page has its own register with its loads decoded beside the state
+  // machine, so the load does not wait on the machine's decisions.
+  logic page_from_block;
+  logic page_from_link;
+  logic page_from_chain;
+
+  assign page_from_block = issue && ((state == BLOCK && !block_aborted) || (state == ROWS && last_pair));
+  assign page_from_link  = (issue && state == ROWS && !last_pair && page_end)
+                        || (free_now && state == CHAIN && !page_is_last);
+  assign page_from_chain = state == BLOCK && block_ready && !block_more && current.chain_free && !stale;
+
+  // The link of a new page arrives two cycles after it.
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      link_settle <= 1'b0;
+      link_valid  <= 1'b0;
+    end else begin
+      link_settle <= !(page_from_block || page_from_link || page_from_chain);
+      link_valid  <= link_settle && !(page_from_block || page_from_link || page_from_chain);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (page_from_block)      page <= block_page;
+    else if (page_from_link)  page <= link_next;
+    else if (page_from_chain) page <= data_read ? next_block_page : current.first_page;
+  end
+
   // The CB flags are registered, and BLOCK waits a cycle after the block
   // changes so that they are never stale.
   always_ff @(posedge clock) begin
@@ -258,14 +287,10 @@ module store_read
     if (group_reset) begin
       state        <= IDLE;
       entry_next   <= 1'b0;
-      link_settle  <= 1'b0;
-      link_valid   <= 1'b0;
       block_ready  <= 1'b0;
       block_steady <= 1'b0;
     end else begin
       entry_next   <= 1'b0;
-      link_settle  <= 1'b1;
-      link_valid   <= link_settle;
       block_steady <= 1'b1;
       block_ready  <= block_steady;
       case (state)
@@ -320,10 +345,6 @@ module store_read
           if (!block_more) begin
             if (current.chain_free && !stale) begin
               state       <= CHAIN;
-              link_settle <= 1'b0;
-              link_valid  <= 1'b0;
-              if (data_read) page <= next_block_page;
-              else           page <= current.first_page;
             end else begin
               state <= FINISH;
             end
@@ -340,9 +361,6 @@ module store_read
               page_end   <= 1'b0;
               remaining  <= res_block_held;
               last_pair  <= res_block_small;
-              page       <= block_page;
-              link_settle <= 1'b0;
-              link_valid  <= 1'b0;
             end
           end
         end
@@ -354,9 +372,6 @@ module store_read
               page_end   <= 1'b0;
               remaining  <= res_block_held;
               last_pair  <= res_block_small;
-              page       <= block_page;
-              link_settle <= 1'b0;
-              link_valid  <= 1'b0;
               row        <= row + 1'b1;
               last_row   <= 5'(row) + 5'd2 == 5'(current.qm);
               if (last_row) begin
@@ -371,9 +386,6 @@ module store_read
               if (page_end) begin
                 row_base   <= '0;
                 page_end   <= 1'b0;
-                page       <= link_next;
-                link_settle <= 1'b0;
-                link_valid  <= 1'b0;
               end else begin
                 row_base <= row_base + 5'(current.qm);
                 page_end <= 6'(row_base) + 6'(current.qm) + (6'(current.qm) << 1) > 6'(HALF_WORDS);
@@ -396,9 +408,6 @@ module store_read
             if (page_is_last) begin
               state <= FINISH;
             end else begin
-              page       <= link_next;
-              link_settle <= 1'b0;
-              link_valid  <= 1'b0;
             end
           end
         end
