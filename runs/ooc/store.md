@@ -8,6 +8,22 @@ We synthesized and placed `pusch_store` alone, with its LLR FIFO, page memory, c
 | clk_walk | write port, allocator, contexts, sweep | 92.16 MHz | 123 MHz |
 | clk_tx | reader, funnel, output FIFO | 138.24 MHz | 184 MHz |
 
+## Commands
+
+The file list holds `rtl/pusch_pkg.sv`, `rtl/common/reset_sync.sv`, `rtl/common/sync_bit.sv`, `rtl/common/async_fifo.sv` and the six files of `rtl/store/`, package first. The pre-pack script holds the three constraints of the table above.
+
+```
+yosys -p "read_slang -D SYNTHESIS -f store.f --top pusch_store; \
+  synth_ecp5 -nowidelut -top pusch_store -json pusch_store.json; tee -o stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context --seed 1 \
+  --pre-pack clocks.py --json pusch_store.json --report report.json --detailed-timing-report -l pnr.log
+
+# clocks.py
+ctx.addClock("clk_core", 164)
+ctx.addClock("clk_walk", 123)
+ctx.addClock("clk_tx", 184)
+```
+
 ## Runs
 
 The first netlist did not fit at all. The tile staging was a two-dimensional array, which Yosys left as flip-flops and multiplexers, and the free list went to a block RAM.
@@ -38,44 +54,88 @@ We then made these changes, each checked with the smoke testbench before the nex
 - Every decision for both REs of an entry is taken from the context at the entry's start. This relies on every CB having at least two REs, which the store enforces by aborting a table with a shorter CB.
 - The funnel's fill level is worked out at issue time from the LLR counts, and the rotation is registered ahead of the merge with the left-over LLRs.
 
-| Clock | Constraint (MHz) | Required (MHz) | First routed netlist | After the context stage split | Committed RTL |
+| Clock | Constraint (MHz) | Required (MHz) | First routed netlist | After the context stage split | Before this round |
 |---|---|---|---|---|---|
 | clk_core | 164 | 122.88 | 147.95 | 166.17 | 146.01 |
 | clk_walk | 123 | 92.16 | 32.83 | 38.10 | 41.78 |
 | clk_tx | 184 | 138.24 | 106.11 | 113.57 | 108.00 |
 
-The walk and tx sides still fail, and not only by the margin. They fail at the device frequencies too. The committed RTL's reports show where the time now goes:
+The walk path then started at the stall decision, which gated every action of the decision stage, and ended at the completion queue's write pointer through the token's push and the sweep's arbitration. On the tx side the freed-page FIFO's full flag and the output credit fed the issue decision combinationally. The clk_core path was the serial Gray decode in the shared FIFO, and it moved between 146 and 166 MHz with placement.
+
+## Closing the walk and tx clocks
+
+Each step below was checked with the smoke testbench (now with entries back to back, so the write port has to take one every walk cycle) before the next. Between routed runs we ranked paths on the synthesized netlist by LUT levels, because a routed run took 15 to 20 minutes.
+
+On the walk side the decision stage kept only the loop through the context, and everything else was taken out of it:
+
+- The stall is a register, set a cycle ahead from the flags as they are. The entry in stage B can only change them for its own context or, by a parity abort, when it is a token meeting a full queue or the second abort token, or when no page is ready. A slot start behind such an entry is held for a cycle to look again. A held entry sees the sweep's clear a cycle late, which lengthens a stall and adds none.
+- The doomed, live and dropped-slot flags and the acceptance of the entry are registered as the entry enters stage B, from the flags' next values. A missing page dooms the parity a cycle after the entry that found it, and the entry behind learns of it from that register.
+- The context keeps the compares it needs (LLRs left equal to Qm or 2 Qm, last CB, all CBs done, next CB short, page needed in either half, nothing pending), each updated from values worked out beside the decision, together with E of the long CB and its compares. A token is decided from the context at its start, apart from the RE logic, because a token carries no REs.
+- The completion push is registered, and the queue counts as full one entry early while a push is on its way. The sweep reads its entry a cycle ahead of its go, keeps one sweep in flight, picks the lowest doomed context from a register, and keeps its counts in the sweep copy, worked out when the copy is written.
+- The staging memories, the link writes and the sweep copy are written a stage after the decision, and the LLR rotation moves with them. Each is read only after further cycles (the context's next tile, the CB's completion entry, the sweep of a doomed context).
+- A page from the free-list FIFO is fetched into a register a cycle before it joins the two ready pages, and the write port takes the group reset from a register.
+
+On the tx side the issue decision was rebuilt from registers:
+
+- Both credits are registered. The output credit keeps one place of the output FIFO spare, and the freed-page credit keeps four places for pages still in flight. The old check read the full flag two cycles before the write, so a chain of frees could have been dropped by a full FIFO.
+- The CB flags (more CBs, aborted, last of the entry) and the row length are registered, and BLOCK waits two cycles after the CB changes.
+- The link table is read in two cycles from three banks of 256, and a pair that moves on to a linked page waits while the link of a new page is still on its way. That costs at most one cycle per CB.
+- The page has its own register with its loads decoded beside the state machine, the last-row and page-end flags are kept, and the funnel's rotation masks are worked out a stage after the issue.
+- The tx side of the reset group comes from a register, which also gives the freed-page FIFO a reset from a flop as that FIFO expects.
+
+## Results
+
+We reran the RTL from before this round with the same commands. Its figures differ from the record above (clk_core 97.24, clk_walk 45.52, clk_tx 98.26 MHz), and we take the rerun as the baseline. From the first commit of this round on, the run also takes the shared FIFO as committed at the time, which compares its pointers in Gray code, so part of the clk_core gain is not the store's.
+
+| Clock | Required (MHz) | Target (MHz) | Rerun before this round | First commit of this round | Second commit | Final |
+|---|---|---|---|---|---|---|
+| clk_core | 122.88 | 164 | 97.24 | 177.46 | 176.68 | 162.23 |
+| clk_walk | 92.16 | 123 | 45.52 | 97.36 | 101.73 | 105.79 |
+| clk_tx | 138.24 | 184 | 98.26 | 107.69 | 140.49 | 146.82 |
 
 ```
-Info: Max frequency for clock 'clk_walk': 41.78 MHz (FAIL at 123.00 MHz)
-  write_port.stall -> write_port.s1_valid -> write_port.work (carry) -> write_port.event_code
-    -> write_port.sweep_armed -> queue.write_data -> queue.write_pointer CE        23.9 ns
-Info: Max frequency for clock   'clk_tx': 108.00 MHz (FAIL at 184.03 MHz)
-  entry_rewind -> freed_fifo.write_peer_running -> read_port.free_now -> read_port issue   9.26 ns
+ERROR: Max frequency for clock 'clk_core': 162.23 MHz (FAIL at 164.02 MHz)
+ERROR: Max frequency for clock 'clk_walk': 105.79 MHz (FAIL at 123.00 MHz)
+ERROR: Max frequency for clock   'clk_tx': 146.82 MHz (FAIL at 184.03 MHz)
+  walk: group reset register -> blocked -> s1_open -> u1 -> r1y -> fail -> work -> context_main   9.45 ns
+  tx:   merge_slot -> item_write -> output_room (carry) -> output_room                             6.81 ns
+  core: llr_fifo.write_reset_held -> write_peer_running -> llr_full -> write_accept -> memory ADA  6.16 ns
 ```
 
-The walk path now starts at the stall decision, which gates every action of the decision stage, and ends at the completion queue's write pointer through the token's push and the sweep's arbitration. The next steps are to register the stall decision one stage ahead (it depends only on flags and the entry), to register the push and its entry so that the queue is written a cycle later, and to take the sweep's go signal from registered conditions. On the tx side the freed-page FIFO's full flag and the output credit feed the issue decision combinationally, and both can be registered with one more place of credit. The clk_core figure depends on placement (146 to 166 MHz over the three routed runs) because its path is the serial Gray decode in the shared FIFO.
+Both device clocks are met out of context. None of the three reaches a third above its clock, although clk_core missed by 1% in the final run and passed in the two before.
+
+- The walk path is now the context loop itself: the forwarded context, the decisions for both REs of an entry, the page taken or missed, the next-state choice and the context write. It is about eight LUT levels, and routing is most of its delay. It cannot be cut without a bubble between entries of one context, which the store write does not allow. A smaller placement region for the write port, or a decision table read from the stored flags in one LUT level, are what we would try next.
+- The tx path is the output credit, which takes the merge stage's write decision into a carry chain. Taking the credit back from the FIFO pointers a cycle later would shorten it at the price of one more spare place. The issue decision into the page load was the path before the last change (7.12 ns).
+- The clk_core paths are both in the shared FIFO's write side. In the final run the write address of the FIFO's block RAM waits on the full flag, which is built from the reset and peer-running flags combinationally (6.16 ns). In the run before it was the serial decode of the read pointer (ten LUT levels, 5.66 ns). A full flag registered together with those reset terms, and a balanced decode, would give the margin back.
+
+## Behaviour
+
+None of the added stages gives the write port a bubble. The stall is the only hold on the input, and it is still set only for a slot start whose context holds an earlier slot, or behind an entry that may abort the slot's parity (a token meeting a full queue, the second abort token, or no ready page), which is the abort path anyway. A stall ends a cycle later than before. In the smoke testbench, with the LLR FIFO kept full, the write port took an entry in every cycle but 9 of 41,703 (4 before), all of them slot starts behind an unswept context.
+
+The abort and verdict order holds. Data and abort entries reach the completion queue through one push register in the order they were decided, a context is swept only once it is doomed, and a doomed context takes no further data push. A missing page dooms the parity a cycle later than before, and the entry behind the one that found it is discarded through that register, so the same CBs are aborted. A token is decided from the context at its start, which relies on tokens carrying no REs, as the package states.
+
+The reader spends two cycles per CB in BLOCK and at most one cycle per CB on a link that is still being read. The output FIFO keeps one place spare, and a chain of freed pages is returned every third cycle instead of every cycle. The tx side enters and leaves the reset group a cycle later, and the write port a cycle after the FIFOs.
+
+We ran the top-level testbench on its 18 cases with this store and with the store from before this round. Thirteen pass with both. Five fail with both, on the same errors outside the store (idft_orders, lane_slip, largest_e, lost_clock and tp_ptrs_boundary), and store_exhausted passes only with the new store, where the old one kept 146 pages after the traffic. We take that to be the freed-page credit above. The worst CB latency grows by 3 to 8 cycles of 61.44 MHz in most cases and by 24 in mu_mimo16.
 
 ## Resources
 
-The customer's table gives the store 9,500 LUTs and 96 EBR. The page memory is exactly 96 EBR. The LLR FIFO (1,024 entries of 110 bits) adds 7 EBR, which the specification counts under the soft demapper.
+| Resource | Target | Before this round | Final |
+|---|---|---|---|
+| LUT4 (synthesis) | | 7,737 | 8,372 |
+| CCU2C (synthesis) | | 270 | 306 |
+| DPR16X4 (synthesis) | | 686 | 710 |
+| TRELLIS_COMB (nextpnr) | 9,500 | 12,637 | 13,490 |
+| TRELLIS_FF | | 6,657 | 7,551 |
+| DP16KD, page memory | 96 | 96 | 96 |
+| DP16KD, LLR FIFO | | 7 | 7 |
 
-| Resource | Target | First netlist | First routed | Committed |
-|---|---|---|---|---|
-| LUT4 (synthesis) | | 22,345 | 7,994 | 7,743 |
-| CCU2C (synthesis) | | 283 | 283 | 270 |
-| DPR16X4 (synthesis) | | 378 | 662 | 686 |
-| TRELLIS_COMB (nextpnr, LUT memory and carry cells included) | 9,500 | not placed | 12,800 | 12,643 |
-| TRELLIS_FF | | 15,175 | 6,214 | 6,674 |
-| DP16KD, page memory | 96 | 96 | 96 | 96 |
-| DP16KD, LLR FIFO | | 8 | 7 | 7 |
+The flip-flops grew with the registered decisions and the stage after the decision, and the LUTs with the kept flags and the second sweep stage. The store is further over its LUT target than before.
 
-The store is over its LUT target by about a third.
-
-Most of the LUTs go to LUT memory and to the read side. In LUT memory there are the link table and the free list (768 entries of 10 bits each, 144 DPR16X4 apiece), the seven staging memories (140), the context memory and its sweep copy, and the 64-entry completion queue. The read side needs a 48-to-1 choice of 35 bits in each half, which is an OR of the EBR outputs after each is registered and cleared unless selected (3,360 flip-flops and about 1,200 LUTs). The link table and the free list would each fit one EBR, which would save about 1,500 LUTs, but that takes the store past 96 EBR.
+Most of the excess is still LUT memory. The link table and the free list each fit one EBR, and the link table's read is now registered, which an EBR gives for free (Yosys put it in one until we forced LUTs). Together they would save about 1,500 LUTs but take the store to 105 EBR against the 103 it has. The LLR FIFO could give one back, because its 110-bit entry carries a 16-bit timestamp that only tokens use and LLRs that only REs use. Overlaying the two makes 94 bits, or 6 EBR, which leaves room for the link table alone. We did not make that change, because the timestamp of every entry reaches the sweep copy and so the abort headers, and that needs checking against the model first.
 
 ## Not checked here
 
-- nextpnr does not time paths between clocks, so the crossings (LLR FIFO, completion queue, freed-page FIFO, link table, page memory, epoch and reset synchronizers) are not bounded in this run.
-- Only seed 1 was run.
-- The smoke testbench that was used between runs lives in the build directory and is not the proof. It covers a clean slot at Qm 1, 2, 4, 6 and 8, a slot abort with an unstarted UE, too few and too many REs, a tx reset and a walk reset in mid-read (the cut word and the abort that follows), page exhaustion with the framer stopped, a TX PLL lock-loss pulse and CBs whose last RE closes a second tile in the same cycle. The top-level testbench against the model has not been run against the store.
+- nextpnr does not time paths between clocks, so the crossings (LLR FIFO, completion queue, freed-page FIFO, link table, page memory, epoch and reset synchronizers) are not bounded in these runs.
+- Only seed 1 was run, and the design was not placed in context.
+- The smoke testbench lives in the build directory. It covers what it did before, now with entries back to back, and in addition a context's next slot right behind its last one (finished and unfinished) and the read rate in long CBs. Simulation assertions in the write port check the kept flags against their fields, the registered acceptance and flags against the decision, and that the sweep never goes for a context that is not doomed. Each was seen to fail on a planted fault.
