@@ -146,8 +146,23 @@ def case_folders(root, names=None):
     return folders
 
 
+def known_misses(path=ROOT / "tests" / "known_misses.txt"):
+    """Cases that fail for a listed reason, one 'name reason' line each."""
+    misses = {}
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            text = line.split("#", 1)[0].strip()
+            if text:
+                name, _, reason = text.partition(" ")
+                misses[name] = reason.strip()
+    return misses
+
+
 def report(results, out, expect_label="passed"):
     passed = failed = 0
+    listed = known_misses()
+    missed = []
+    fixed = []
     lines = []
     for run, ok, details, elapsed in results:
         good = ok == run.expect_pass
@@ -156,14 +171,24 @@ def report(results, out, expect_label="passed"):
         else:
             verdict = "PASS" if not ok else "FAIL"
             details = ("caught: " if not ok else "NOT caught: ") + details
+        if run.name in listed:
+            if good:
+                fixed.append(run.name)
+            else:
+                missed.append(run.name)
+                verdict = "MISS"
         passed += good
         failed += not good
         lines.append(f"{verdict} {run.name} ({elapsed:.0f} s): {details}")
     lines.append(f"{passed} passed, {failed} failed")
+    if missed:
+        lines.append(f"listed misses that failed as listed: {', '.join(missed)}")
+    for name in fixed:
+        lines.append(f"{name} passes but is listed as a miss in tests/known_misses.txt, so the list is out of date")
     text = "\n".join(lines)
     print(text)
     (out / "summary.txt").write_text(text + "\n")
-    return failed == 0
+    return failed == len(missed) and not fixed
 
 
 def execute(binary, runs, out, jobs, wall_limit, coverage=False):
