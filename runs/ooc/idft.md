@@ -17,7 +17,7 @@ ERROR: Max frequency for clock 'clock': 62.72 MHz (FAIL at 164.00 MHz)
 
 Every multiplier of the block was built that way. We now register the twiddle in the fabric after the negation and multiply in `mult18_registered`, which uses the DSP block's own input and output registers, and the butterfly result waits one cycle to meet the twiddle. With that alone (75c68c0) the block reached 75.63 MHz, and the critical path moved to the radix-5 constant products, from the group register through the constant selection into a multiplier without registers (13.2 ns, 8.9 ns of it routing). Commit f1bee2a gives those products the registered multiplier as well and adds the 4 h + l correction on the way to the sums.
 
-Commit f1bee2a reached 81.00 MHz, and 9e6992d, with the same data path, 75.28 MHz. Both critical paths are the issue control of unit 6, from its position registers through the adders and comparisons that decide whether the next group's inputs are written and its outputs have room, into the group counters and `active` (12.4 ns and 13.3 ns, about 70% routing). No hold violation was reported. Commit bf2189c keeps the next needed position and the next ring's free limit in registers, which takes two adders off that path. It has not been placed and routed yet.
+Commit f1bee2a reached 81.00 MHz, and 9e6992d, with the same data path, 75.28 MHz. Both critical paths are the issue control of unit 6, from its position registers through the adders and comparisons that decide whether the next group's inputs are written and its outputs have room, into the group counters and `active` (12.4 ns and 13.3 ns, about 70% routing). No hold violation was reported.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source g_unit[6].unit.half_TRELLIS_FF_Q.Q
@@ -28,7 +28,9 @@ Info:      setup  0.00  12.35 Source g_unit[6].unit.active_TRELLIS_FF_Q.DI
 Info: 3.58 ns logic, 8.77 ns routing
 ```
 
-The block is still far from 164 MHz and below its own 122.88 MHz.
+Commit bf2189c keeps the next needed position and the next ring's free limit in registers, which takes two adders off that path. It reached 71.63 MHz, because the same kind of path in the first unit became critical, from its group size through the adders of the next butterfly index and its output position into the start and read logic (13.96 ns, 9.93 ns of it routing). Commit a39b43f keeps those two values in registers as well and reached 80.19 MHz, with no hold violation. Its critical path is the new length check at the input, from the frame's PRB count through 12 x prb_count, the comparison with the samples received and the record push into the write enable of the frame queue's LUT RAM (12.47 ns, 9.61 ns of it routing). Registering the frame length at the first entry would shorten it, but that has not been done.
+
+The block is still far from 164 MHz and below its own 122.88 MHz. Placement also varies a lot between runs, and the same data path gave 81.00 MHz in f1bee2a and 75.28 MHz in 9e6992d.
 
 ## Resources
 
@@ -40,16 +42,16 @@ Commit 5091e7d gave every radix-3 and radix-5 constant product its own multiplie
 - The radix-5 operands are formed in their slot, by one adder per component from held pair sums and differences, where four operands were built in parallel.
 - The twiddle table size is derived from its select code instead of travelling with every group.
 
-| Commit | da3af98 | d5aa7f7 | 2558c4a | 75c68c0 | f1bee2a | 9e6992d |
-|---|---|---|---|---|---|---|
-| Step | start | time-shared products | shared ROMs | registered twiddles | registered products, held pairs | table size |
-| Yosys LUT4 | 21,864 | 25,019 | 25,054 | 25,117 | 23,500 | 23,536 |
-| Yosys CCU2C | 6,847 | 6,224 | 6,221 | 6,229 | 6,115 | 6,124 |
-| TRELLIS_FF | 28,532 | 28,120 | 28,120 | 27,530 | 26,486 | 26,378 |
-| DP16KD | 56 | 56 | 52 | 52 | 52 | 52 |
-| MULT18X18D | 127 | 70 | 70 | 70 | 70 | 70 |
-| DPR16X4 | 285 | 285 | 285 | 285 | 285 | 285 |
-| nextpnr TRELLIS_COMB | 39,978 | | | 41,899 | 40,006 | 40,064 |
+| Commit | da3af98 | d5aa7f7 | 2558c4a | 75c68c0 | f1bee2a | 9e6992d | a39b43f |
+|---|---|---|---|---|---|---|---|
+| Step | start | time-shared products | shared ROMs | registered twiddles | registered products, held pairs | table size | registered issue limits |
+| Yosys LUT4 | 21,864 | 25,019 | 25,054 | 25,117 | 23,500 | 23,536 | 23,464 |
+| Yosys CCU2C | 6,847 | 6,224 | 6,221 | 6,229 | 6,115 | 6,124 | 6,164 |
+| TRELLIS_FF | 28,532 | 28,120 | 28,120 | 27,530 | 26,486 | 26,378 | 26,555 |
+| DP16KD | 56 | 56 | 52 | 52 | 52 | 52 | 52 |
+| MULT18X18D | 127 | 70 | 70 | 70 | 70 | 70 | 70 |
+| DPR16X4 | 285 | 285 | 285 | 285 | 285 | 285 | 285 |
+| nextpnr TRELLIS_COMB | 39,978 | | | 41,899 | 40,006 | 40,064 | 40,104 |
 
 The time-shared products save 42 multipliers and the shifts 15. The time sharing cost about 1,900 LUT4 sites in operand and accumulator multiplexers, and the held pairs won that back. The block is still about 3.5 times the specification's 11,500 LUTs. The six stage units hold about 80% of it. In each unit the output sums, which select and add five shifted terms per output and component, and the stage registers of the butterfly values are the largest parts. Every signed term costs a LUT per bit for its sign ahead of the carry chain, because Yosys does not fold a variable sign into the CCU2C as its own adder map does for a subtraction (a registered 38-bit `x + (y ^ s) + s` alone took 19 CCU2C and 38 LUT4). The figures below are Yosys `stat` of each module synthesized alone at 8f27757, with LUT4 sites counted as above.
 
@@ -67,7 +69,7 @@ The 52 block RAMs are the input ring (12, 8,192 samples of 24 bits), rings 1 to 
 
 We measured latency with a probe testbench that is not in the repository. It sends frames back to back at two samples per cycle, or at 1.5 (the walker's 184.32 M RE/s) with an idle cycle after every third entry, keeps the output ready, and counts the cycles from a frame's last input entry to its last output sample.
 
-| Case | da3af98 | 9e6992d |
+| Case | da3af98 | a39b43f |
 |---|---|---|
 | M = 3,240 alone | 5,196 | 5,215 (42.4 us) |
 | 36 behind 3,240 and 3,240, 1.5 samples per cycle | 5,223 | 5,244 (42.7 us) |
@@ -93,7 +95,7 @@ The HARQ budget should therefore use 5,215 cycles (42.4 us) for M = 3,240 and 5,
 
 ## Not checked here
 
-- Only seed 1 was run, and every run missed 164 MHz. The block has not been placed with the rest of the image.
+- Only seed 1 was run, and every run missed 164 MHz and 122.88 MHz. The block has not been placed with the rest of the image.
 - Commits d5aa7f7 and 2558c4a were only synthesized, not packed or placed.
 - The latency and ring occupancy figures come from the probe testbench.
 - A frame whose sample count differs from 12 x prb_count is now dropped with an overflow pulse, its token passes in order, and its slot start goes to the UE's next frame. The unit testbench has no such frame, so this was checked only with the probe.
