@@ -48,7 +48,10 @@ module pusch_tp_path
   logic [4:0]  frame_context;
   logic [3:0]  frame_qm;
   logic [7:0]  frame_llr_scale;
-  logic [8:0]  frame_prb_count;
+  logic [5:0]  frame_index;          // length index of the first entry's PRB count
+  logic [11:0] frame_length;
+  logic [11:0] length_less_one;
+  logic [11:0] length_less_two;
 
   logic        sample_valid;
   logic [1:0]  samples;
@@ -111,14 +114,21 @@ module pusch_tp_path
   logic        queue_pop;
   logic [5:0]  index;
   logic        bad_length;
-  logic [11:0] received;
+  logic        short_or_long;
 
-  assign index = length_index(in_entry.first ? in_entry.prb_count : frame_prb_count);
+  assign index = length_index(in_entry.prb_count);
 
   // A frame whose sample count is not 12 x prb_count of its first entry is
   // dropped like one with a length that is not allowed. Its samples are
-  // overwritten by the next frame, and its token still goes through.
-  assign received = (in_entry.first ? 12'd0 : count) + (sample_valid ? 12'(samples) : 12'd0);
+  // overwritten by the next frame, and its token still goes through. The
+  // length is registered at the first entry to keep the check short, and a
+  // frame of one entry is always short.
+  always_comb begin
+    if (in_entry.first) short_or_long = 1'b1;
+    else if (!sample_valid) short_or_long = count != frame_length;
+    else if (in_entry.valid[1]) short_or_long = count != length_less_two;
+    else short_or_long = count != length_less_one;
+  end
   assign frame_context = in_entry.first ? {in_entry.parity, in_entry.ue} : {frame_parity, frame_ue};
 
   always_comb begin
@@ -136,9 +146,8 @@ module pusch_tp_path
       record[42:39]  = in_entry.qm;
       record[50:43]  = in_entry.llr_scale;
     end else if (in_valid && in_entry.last) begin
-      record[12:1]   = (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 3)
-                     + (12'(in_entry.first ? in_entry.prb_count : frame_prb_count) << 2);
-      bad_length     = index == 6'd63 || received != record[12:1];
+      record[12:1]   = frame_length;
+      bad_length     = frame_index == 6'd63 || short_or_long;
       record_push    = !bad_length;
       record[16:13]  = in_entry.first ? in_entry.ue : frame_ue;
       record[17]     = in_entry.first ? in_entry.parity : frame_parity;
@@ -150,7 +159,7 @@ module pusch_tp_path
       record[37:36]  = in_entry.ptrs_groups;
       record[38]     = in_entry.ptrs_samples;
       record[54:39]  = in_entry.sinr_min;
-      record[60:55]  = index;
+      record[60:55]  = frame_index;
     end
   end
 
@@ -174,7 +183,10 @@ module pusch_tp_path
           frame_symbol    <= in_entry.symbol;
           frame_qm        <= in_entry.qm;
           frame_llr_scale <= in_entry.llr_scale;
-          frame_prb_count <= in_entry.prb_count;
+          frame_index     <= index;
+          frame_length    <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
+          length_less_one <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2) - 12'd1;
+          length_less_two <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2) - 12'd2;
         end
         frame_slot_start <= (frame_slot_start && !in_entry.first) || in_entry.slot_start;
         if (in_entry.last) begin
