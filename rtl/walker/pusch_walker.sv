@@ -244,7 +244,8 @@ module pusch_walker
   logic [4:0]  load_issue_row;
   logic        load_arrival;
   logic [4:0]  load_arrival_row;
-  logic [31:8] load_word0;
+  logic [30:24] load_flags;    // word 0: layers, precoding, Qm
+  logic [7:0]   load_scale;
   logic [8:0]  load_prb_start;
   logic [8:0]  load_prb_count;
   logic        load_done;
@@ -767,14 +768,14 @@ module pusch_walker
   logic [3:0] load_count;
   logic [4:0] load_end;
   logic [3:0] load_last;
+  logic [3:0] load_first_held;
   logic       load_valid;
 
+  // Symbol range of the UE, decoded from word 0 as it arrives
   assign load_ue    = load_arrival_row[4:1];
-  assign load_first = load_word0[23:20];
-  assign load_count = load_word0[19:16];
+  assign load_first = table_read_data[23:20];
+  assign load_count = table_read_data[19:16];
   assign load_end   = 5'(load_first) + 5'(load_count) - 5'd1;
-  assign load_last  = (load_end > 5'd13) ? 4'd13 : load_end[3:0];
-  assign load_valid = load_word0[31] && load_count != 4'd0 && load_first <= 4'd13;
 
   always_ff @(posedge clock) begin
     load_arrival     <= load_issue_active;
@@ -795,21 +796,25 @@ module pusch_walker
       end
 
       if (load_arrival && !load_arrival_row[0]) begin
-        load_word0     <= table_read_data[31:8];
+        load_flags      <= table_read_data[30:24];
+        load_scale      <= table_read_data[15:8];
+        load_first_held <= load_first;
+        load_last       <= (load_end > 5'd13) ? 4'd13 : load_end[3:0];
+        load_valid      <= table_read_data[31] && load_count != 4'd0 && load_first <= 4'd13;
         load_prb_start <= table_read_data[56:48];
         load_prb_count <= table_read_data[40:32];
       end
       if (load_arrival && load_arrival_row[0]) begin
-        ue_transform[load_ue]  <= load_word0[30];
-        ue_two_layers[load_ue] <= load_word0[29];
-        ue_layer[load_ue]      <= load_word0[28];
-        ue_qm[load_ue]         <= load_word0[27:24];
-        ue_scale[load_ue]      <= load_word0[15:8];
+        ue_transform[load_ue]  <= load_flags[30];
+        ue_two_layers[load_ue] <= load_flags[29];
+        ue_layer[load_ue]      <= load_flags[28];
+        ue_qm[load_ue]         <= load_flags[27:24];
+        ue_scale[load_ue]      <= load_scale;
         ue_prb_start[load_ue]  <= load_prb_start;
         ue_prb_count[load_ue]  <= load_prb_count;
         ue_prb_end[load_ue]    <= load_prb_start + load_prb_count - 9'd1;
         for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
-          if (load_valid && 4'(symbol) >= load_first && 4'(symbol) <= load_last) begin
+          if (load_valid && 4'(symbol) >= load_first_held && 4'(symbol) <= load_last) begin
             ue_in_symbol[symbol][load_ue] <= 1'b1;
             occupied[symbol]              <= 1'b1;
           end
@@ -818,8 +823,8 @@ module pusch_walker
           valid:          load_valid,
           last_symbol:    load_last,
           slot:           slot,
-          two_layers:     load_word0[29],
-          qm:             load_word0[27:24],
+          two_layers:     load_flags[29],
+          qm:             load_flags[27:24],
           cb_count:       table_read_data[31:24],
           cb_short_count: table_read_data[23:16],
           e_short:        table_read_data[49:32]
