@@ -467,6 +467,7 @@ module store_read
   slot_t                merge_slot;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 merge_valid;
+  logic                 merge_drop;      // the merge writes no item
   logic [13:0][4:0]     merge_rotated;
   logic [13:0][4:0]     combined;
   logic [13:0][4:0]     accumulator;
@@ -496,8 +497,14 @@ module store_read
   end
 
   always_ff @(posedge clock) begin
-    if (group_reset) merge_valid <= 1'b0;
-    else             merge_valid <= funnel_valid;
+    if (group_reset) begin
+      merge_valid <= 1'b0;
+      merge_drop  <= 1'b0;
+    end else begin
+      merge_valid <= funnel_valid;
+      merge_drop  <= funnel_valid && ((funnel_slot.kind == SLOT_PAIR && !funnel_slot.emit)
+                                      || (funnel_slot.kind == SLOT_FLUSH && !funnel_slot.fill_mask[0]));
+    end
     merge_slot    <= funnel_slot;
     merge_rotated <= rotated;
   end
@@ -578,7 +585,7 @@ module store_read
     end else begin
       if (item_write) fifo_write <= fifo_write + 1'b1;
       if (pop)        fifo_read  <= fifo_read + 1'b1;
-      reserved <= reserved + 5'(issue) - 5'(merge_valid && !item_write) - 5'(pop);
+      reserved <= reserved + 5'(issue) - 5'(merge_drop) - 5'(pop);
     end
   end
 
@@ -592,12 +599,17 @@ module store_read
       output_room <= 1'b0;
       freed_room  <= 1'b0;
     end else begin
-      output_room <= reserved - 5'(merge_valid && !item_write) < 5'(FIFO_DEPTH - 1);
+      output_room <= reserved - 5'(merge_drop) < 5'(FIFO_DEPTH - 1);
       freed_room  <= !freed_full && freed_level <= 5'd12;
     end
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!group_reset && merge_drop != (merge_valid && !item_write))
+      $error("store_read: the registered drop disagrees with the merge");
+  end
+
   always_ff @(posedge clock) begin
     if (!group_reset && item_write && fifo_write - fifo_read == (FIFO_LOG2 + 1)'(FIFO_DEPTH) && !pop)
       $error("store_read: output FIFO overflow");

@@ -207,7 +207,8 @@ module store_write
   // STAGES
   // Stage A holds an entry while its configuration arrives and its context is
   // read. Stage B (s1) decides and writes the context back, and the state it
-  // wrote is forwarded when the next entry has the same context.
+  // wrote is forwarded when the next entry has the same context. Stage C
+  // carries out the decision's writes to the staging, links and sweep copy.
   logic            a_valid;
   store_entry_t    a_entry;
   logic            a_new;
