@@ -87,26 +87,26 @@ On the tx side the issue decision was rebuilt from registers:
 
 We reran the RTL from before this round with the same commands. Its figures differ from the record above (clk_core 97.24, clk_walk 45.52, clk_tx 98.26 MHz), and we take the rerun as the baseline. From the first commit of this round on, the run also takes the shared FIFO as committed at the time, which compares its pointers in Gray code, so part of the clk_core gain is not the store's.
 
-| Clock | Required (MHz) | Target (MHz) | Rerun before this round | First commit of this round | Second commit | Final |
-|---|---|---|---|---|---|---|
-| clk_core | 122.88 | 164 | 97.24 | 177.46 | 176.68 | 162.23 |
-| clk_walk | 92.16 | 123 | 45.52 | 97.36 | 101.73 | 105.79 |
-| clk_tx | 138.24 | 184 | 98.26 | 107.69 | 140.49 | 146.82 |
+| Clock | Required (MHz) | Target (MHz) | Rerun before this round | First commit | Second commit | Third commit | Final |
+|---|---|---|---|---|---|---|---|
+| clk_core | 122.88 | 164 | 97.24 | 177.46 | 176.68 | 162.23 | 168.55 |
+| clk_walk | 92.16 | 123 | 45.52 | 97.36 | 101.73 | 105.79 | 99.08 |
+| clk_tx | 138.24 | 184 | 98.26 | 107.69 | 140.49 | 146.82 | 153.92 |
 
 ```
-ERROR: Max frequency for clock 'clk_core': 162.23 MHz (FAIL at 164.02 MHz)
-ERROR: Max frequency for clock 'clk_walk': 105.79 MHz (FAIL at 123.00 MHz)
-ERROR: Max frequency for clock   'clk_tx': 146.82 MHz (FAIL at 184.03 MHz)
-  walk: group reset register -> blocked -> s1_open -> u1 -> r1y -> fail -> work -> context_main   9.45 ns
-  tx:   merge_slot -> item_write -> output_room (carry) -> output_room                             6.81 ns
-  core: llr_fifo.write_reset_held -> write_peer_running -> llr_full -> write_accept -> memory ADA  6.16 ns
+Info: Max frequency for clock 'clk_core': 168.55 MHz (PASS at 164.02 MHz)
+ERROR: Max frequency for clock 'clk_walk': 99.08 MHz (FAIL at 123.00 MHz)
+ERROR: Max frequency for clock   'clk_tx': 153.92 MHz (FAIL at 184.03 MHz)
+  walk: group reset register -> blocked -> s1_open -> u0 -> u1 -> cx0 -> take_fresh -> work -> context_main  10.09 ns
+  tx:   page memory EBR DOB (4.26 ns clock to output) -> captured                                           6.50 ns
+  core: llr_fifo.sync_read_gray[0] -> read_binary_seen, ten LUT levels                                     5.93 ns
 ```
 
-Both device clocks are met out of context. None of the three reaches a third above its clock, although clk_core missed by 1% in the final run and passed in the two before.
+The final run differs from the third commit only on the tx side, so the walk figures of the two (99.08 and 105.79 MHz) show how much placement alone moves the walk clock. Both device clocks are met out of context in every run from the second commit on, and clk_core meets its margin. clk_walk and clk_tx do not reach a third above their clocks.
 
 - The walk path is now the context loop itself: the forwarded context, the decisions for both REs of an entry, the page taken or missed, the next-state choice and the context write. It is about eight LUT levels, and routing is most of its delay. It cannot be cut without a bubble between entries of one context, which the store write does not allow. A smaller placement region for the write port, or a decision table read from the stored flags in one LUT level, are what we would try next.
-- The tx path is the output credit, which takes the merge stage's write decision into a carry chain. Taking the credit back from the FIFO pointers a cycle later would shorten it at the price of one more spare place. The issue decision into the page load was the path before the last change (7.12 ns).
-- The clk_core paths are both in the shared FIFO's write side. In the final run the write address of the FIFO's block RAM waits on the full flag, which is built from the reset and peer-running flags combinationally (6.16 ns). In the run before it was the serial decode of the read pointer (ten LUT levels, 5.66 ns). A full flag registered together with those reset terms, and a balanced decode, would give the margin back.
+- The tx path is now the page memory's own output delay (4.26 ns from clock to output) and the route to the capture register. The EBR's output register would take most of it, at one more cycle of read latency. The output credit (6.81 ns) and before it the issue decision into the page load (7.12 ns) were the paths of the last two runs.
+- The clk_core paths are both in the shared FIFO's write side: the serial decode of the read pointer (ten LUT levels, 5.93 ns) and, in the third commit's run, the write address of the FIFO's block RAM waiting on a full flag built from the reset and peer-running flags combinationally (6.16 ns). A balanced decode and a full flag registered together with those reset terms would give the clock a steady margin.
 
 ## Behaviour
 
@@ -116,17 +116,17 @@ The abort and verdict order holds. Data and abort entries reach the completion q
 
 The reader spends two cycles per CB in BLOCK and at most one cycle per CB on a link that is still being read. The output FIFO keeps one place spare, and a chain of freed pages is returned every third cycle instead of every cycle. The tx side enters and leaves the reset group a cycle later, and the write port a cycle after the FIFOs.
 
-We ran the top-level testbench on its 18 cases with this store and with the store from before this round. Thirteen pass with both. Five fail with both, on the same errors outside the store (idft_orders, lane_slip, largest_e, lost_clock and tp_ptrs_boundary), and store_exhausted passes only with the new store, where the old one kept 146 pages after the traffic. We take that to be the freed-page credit above. The worst CB latency grows by 3 to 8 cycles of 61.44 MHz in most cases and by 24 in mu_mimo16.
+We ran the top-level testbench on its 18 cases with this store (third and final commits) and with the store from before this round, building it by hand as its make fragment does, because `make sim` does not run it yet. Thirteen pass with both. Five fail with both, on the same errors outside the store (idft_orders, lane_slip, largest_e, lost_clock and tp_ptrs_boundary), and store_exhausted passes only with the new store, where the old one kept 146 pages after the traffic. We take that to be the freed-page credit above. The worst CB latency grows by 3 to 8 cycles of 61.44 MHz in most cases and by 24 in mu_mimo16.
 
 ## Resources
 
 | Resource | Target | Before this round | Final |
 |---|---|---|---|
-| LUT4 (synthesis) | | 7,737 | 8,372 |
+| LUT4 (synthesis) | | 7,737 | 8,361 |
 | CCU2C (synthesis) | | 270 | 306 |
 | DPR16X4 (synthesis) | | 686 | 710 |
-| TRELLIS_COMB (nextpnr) | 9,500 | 12,637 | 13,490 |
-| TRELLIS_FF | | 6,657 | 7,551 |
+| TRELLIS_COMB (nextpnr) | 9,500 | 12,637 | 13,479 |
+| TRELLIS_FF | | 6,657 | 7,552 |
 | DP16KD, page memory | 96 | 96 | 96 |
 | DP16KD, LLR FIFO | | 7 | 7 |
 
