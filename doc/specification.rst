@@ -223,7 +223,7 @@ ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
 
 The list of CBs that need abort frames (every CB that holds pages) is kept in a walk-domain memory whose valid flags only reset_n clears, so that a store group reset from either side can still name them. An abort frame for a CB aborted in this way carries the fields of its header.
 
-A lost rx clock holds rx in reset, with an asynchronous assert and a synchronous release when the clock returns. The walker sees the toggle synchronizer stop and drops the open slot as above.
+A lost rx clock holds rx in reset, with an asynchronous assert and a synchronous release when the clock returns. The reset empties the RX FIFO, so frames that were received whole but still wait in it are lost with the frame in progress. The walker sees the toggle synchronizer stop and drops the open slot as above, from the oldest frame it has not taken. CBs whose last RE the walker took before the loss, in a frame with a good verdict, still leave as data.
 
 A lock loss of the TX PLL resets tx and the store group. A lock loss of the core PLL resets core, walk and ctrl. These survive it, because they are cleared only by reset_n or CONTROL bit 8:
 
