@@ -28,7 +28,7 @@ Info:      setup  0.00  12.35 Source g_unit[6].unit.active_TRELLIS_FF_Q.DI
 Info: 3.58 ns logic, 8.77 ns routing
 ```
 
-Commit bf2189c keeps the next needed position and the next ring's free limit in registers, which takes two adders off that path. It reached 71.63 MHz, because the same kind of path in the first unit became critical, from its group size through the adders of the next butterfly index and its output position into the start and read logic (13.96 ns, 9.93 ns of it routing). Commit a39b43f keeps those two values in registers as well and reached 80.19 MHz, with no hold violation. Its critical path is the new length check at the input, from the frame's PRB count through 12 x prb_count, the comparison with the samples received and the record push into the write enable of the frame queue's LUT RAM (12.47 ns, 9.61 ns of it routing). Commit 3856b1e registers the frame length, its length index and the count limits at the first entry, so the check compares registers only. It passes `make unit-idft` but has not been placed and routed.
+Commit bf2189c keeps the next needed position and the next ring's free limit in registers, which takes two adders off that path. It reached 71.63 MHz, because the same kind of path in the first unit became critical, from its group size through the adders of the next butterfly index and its output position into the start and read logic (13.96 ns, 9.93 ns of it routing). Commit a39b43f keeps those two values in registers as well and reached 80.19 MHz, with no hold violation. Its critical path is the new length check at the input, from the frame's PRB count through 12 x prb_count, the comparison with the samples received and the record push into the write enable of the frame queue's LUT RAM (12.47 ns, 9.61 ns of it routing). Commit 3856b1e registers the frame length, its length index and the count limits at the first entry, so the check compares registers only. It reached 75.98 MHz (40,081 TRELLIS_COMB, 26,572 TRELLIS_FF, 52 DP16KD, 70 MULT18X18D, no hold violation), and its critical path is the plan sequencer, from the first unit's configuration queue pointer through the queue-full checks into the write enable of a unit's configuration queue (13.16 ns, 11.24 ns of it routing across the die).
 
 The block is still far from 164 MHz and below its own 122.88 MHz. Placement also varies a lot between runs, and the same data path gave 81.00 MHz in f1bee2a and 75.28 MHz in 9e6992d.
 
