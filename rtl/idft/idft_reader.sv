@@ -304,6 +304,10 @@ module idft_reader
         first_entry  <= 1'b1;
       end
 
+      // A UE whose first symbol of the slot is masked whole starts the slot
+      // with a token, which restarts its codeword index.
+      if (emit_token && job_data[51]) counters[{job_data[17], job_data[16:13]}] <= '0;
+
       if (step) begin
         k  <= k + 12'd2;
         k1 <= (k1 + 10'd2) & 10'((1 << p) - 1);
@@ -405,6 +409,7 @@ module idft_reader
       fifo_in.timestamp   = job_data[38:23];
       fifo_in.qm          = job_data[42:39];
       fifo_in.llr_scale   = job_data[50:43];
+      fifo_in.slot_start  = job_data[51];
     end
   end
 

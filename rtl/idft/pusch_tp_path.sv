@@ -105,7 +105,7 @@ module pusch_tp_path
   // FRAME AND TOKEN QUEUE
   // record: 0 token, 12:1 M, 16:13 ue, 17 parity, 21:18 symbol, 22 slot start or good,
   // frame: 26:23 qm, 34:27 llr_scale, 35 PTRS, 37:36 groups, 38 samples, 54:39 sinr_min,
-  // 60:55 length index; token: 38:23 timestamp, 42:39 qm, 50:43 llr_scale
+  // 60:55 length index; token: 38:23 timestamp, 42:39 qm, 50:43 llr_scale, 51 slot start
   logic [63:0] record;
   logic        record_push;
   logic [63:0] queue_head;
@@ -145,6 +145,7 @@ module pusch_tp_path
       record[38:23]  = in_entry.timestamp;
       record[42:39]  = in_entry.qm;
       record[50:43]  = in_entry.llr_scale;
+      record[51]     = in_entry.slot_start && in_entry.good;
     end else if (in_valid && in_entry.last) begin
       record[12:1]   = frame_length;
       bad_length     = frame_index == 6'd63 || short_or_long;
