@@ -74,6 +74,8 @@ The last column adds (N_long - N_short) / 2 cycles per pair, which a delay-feedb
 
 We budget the IDFT latency at M core cycles from a transform's last input sample to its last output sample, which is 26.4 us for M = 3,240. A transform that waits behind a longer one finishes at most N_short / 2 cycles after it, so the bound stays 26.4 us plus 0.15 us.
 
+The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate.
+
 From transform precoding to CP-OFDM
 -----------------------------------
 
@@ -108,6 +110,8 @@ Link time left                    50.4 us      18.9 us      60 us less the relea
 Largest backlog                   6,967 words  2,612 words  link time x 138.24 MHz
 Largest E alone on the link       97,400       36,500       (backlog - 4) x 14, rounded down
 ================================= ============ ============ =========================================
+
+With the measured IDFT latency of 42.4 us in place of 26.4 us, the class B release delay is 57.1 us and only 2.9 us (about 400 words) of link time is left, so a class B CB over about 5,500 LLRs misses the bound. The figures in the table keep the budgeted latency, and the miss is open.
 
 A CB is in class B when its UE is transform-precoded, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline includes the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
 
@@ -165,7 +169,7 @@ Unit                              Required               Design
 LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      RX FIFO entry is 147 bits
 Tables, mask walker               5,200    8      0      5,200    8      0
 RE extraction, layer demap        2,400    4      0      2,700    17     0      bypass buffer, 6,144 REs
-IDFT                              11,500   16     56     12,500   30     64     seven stages, output wait buffer
+IDFT                              11,500   16     56     40,081   52     70     seven ring-coupled stage units, see below
 Soft demapper                     4,600    2      24     4,600    10     30     LLR FIFO, 1,024 x 131 bits, RTL uses 30
 Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
 LVDS transmit, framing            3,000    4      0      3,000    4      0
@@ -175,7 +179,7 @@ Total                             45,500   144    80     47,400   184    94
 Share of the LFE5U-85F                                   57%      88%    60%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's LUT figures are the required estimates plus our own estimates of the additions. They are neither padded nor cut, and synthesis replaces them.
+The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the device is about 88% full with it, against the 57% of the estimate.
 
 Clock crossings
 ---------------
