@@ -175,11 +175,11 @@ Paged store                       9,500    96     0      10,100   96     0      
 LVDS transmit, framing            3,000    4      0      3,000    4      0
 Registers, slot timing, counters  2,400    2      0      2,400    2      0
 Upgrade: UCI planes               4,100    8      0      4,100    8      0
-Total                             45,500   144    80     47,400   184    94
-Share of the LFE5U-85F                                   57%      88%    60%
+Total                             45,500   144    80     74,981   206    100
+Share of the LFE5U-85F                                   90%      99%    64%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the device is about 88% full with it, against the 57% of the estimate.
+The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the estimates come to 90% of the device with it. Synthesis of the whole image (below) packs to 88% of the LUT4 sites and 192 EBR.
 
 Clock crossings
 ---------------
