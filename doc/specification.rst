@@ -179,7 +179,7 @@ Total                             45,500   144    80     74,981   206    100
 Share of the LFE5U-85F                                   90%      99%    64%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the estimates come to 90% of the device with it. Synthesis of the whole image (below) packs to 88% of the LUT4 sites and 192 EBR.
+The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the estimates come to 90% of the device with it. The whole image packs to 88% of the LUT4 sites and 192 EBR (the full-device run record in runs).
 
 Clock crossings
 ---------------
