@@ -145,7 +145,8 @@ module pusch_layer_demap
               hold_re_next   = entry.re[0];
               hold_sinr_next = entry.sinr[0];
             end
-            step_next = total[0] ? STEP_FLUSH : STEP_TOKEN;
+            if (total[0]) step_next = STEP_FLUSH;
+            else          step_next = STEP_TOKEN;
             done      = !fifo_data.token_follows;
           end
         end
@@ -173,7 +174,8 @@ module pusch_layer_demap
       held_valid         <= 1'b0;
       slot_start_pending <= 1'b0;
     end else if (word_valid) begin
-      step               <= done ? STEP_DATA : step_next;
+      if (done) step <= STEP_DATA;
+      else      step <= step_next;
       held_valid         <= hold_next;
       held_re            <= hold_re_next;
       held_sinr          <= hold_sinr_next;

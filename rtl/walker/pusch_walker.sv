@@ -133,7 +133,8 @@ module pusch_walker
 
   // INPUT SKID
   // Two entries, so rx_read depends on registers only.
-  rx_entry_t  skid [2];
+  rx_entry_t  skid_head;
+  rx_entry_t  skid_next;
   logic [1:0] skid_count;
   logic       head_valid;
   rx_entry_t  head;
@@ -141,7 +142,7 @@ module pusch_walker
 
   assign rx_read    = !rx_empty && (skid_count != 2'd2);
   assign head_valid = skid_count != 2'd0;
-  assign head       = skid[0];
+  assign head       = skid_head;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -149,9 +150,9 @@ module pusch_walker
     end else begin
       skid_count <= skid_count + 2'(rx_read) - 2'(take);
     end
-    if (take)                                  skid[0] <= (skid_count == 2'd2) ? skid[1] : rx_entry;
-    else if (rx_read && skid_count == 2'd0)    skid[0] <= rx_entry;
-    if (rx_read && (skid_count - 2'(take)) == 2'd1) skid[1] <= rx_entry;
+    if (take)                                  skid_head <= (skid_count == 2'd2) ? skid_next : rx_entry;
+    else if (rx_read && skid_count == 2'd0)    skid_head <= rx_entry;
+    if (rx_read && (skid_count - 2'(take)) == 2'd1) skid_next <= rx_entry;
   end
 
   // UE TABLE OF THE OPEN SLOT
@@ -163,7 +164,14 @@ module pusch_walker
   logic [8:0]        ue_prb_start  [16];
   logic [8:0]        ue_prb_count  [16];
   logic [8:0]        ue_prb_end    [16];
-  logic [13:0][15:0] ue_in_symbol;
+  logic [13:0]       ue_symbols    [16];
+  logic [13:0][15:0] ue_in_symbol;       // [symbol][ue]
+
+  for (genvar symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin : symbol_ues
+    for (genvar ue = 0; ue < NUM_UES; ue++) begin : symbol_ue
+      assign ue_in_symbol[symbol][ue] = ue_symbols[ue][symbol];
+    end
+  end
   logic [13:0]       occupied;
 
   // SLOT STATE
@@ -192,24 +200,24 @@ module pusch_walker
   // new symbol is accepted, so no register needs a select.
   range_t [LIST_SLOTS-1:0]  next_range;
   logic   [LIST_SLOTS-1:0]  next_slot_valid;
-  logic   [11:0]            next_pattern [LIST_SLOTS];
+  logic   [LIST_SLOTS-1:0][11:0] next_pattern;
   logic   [4:0]             next_count;
   logic                     next_overflow;
   logic   [15:0]            next_tp_remove;
   logic   [15:0]            next_ptrs_enable;
-  logic   [1:0]             next_ptrs_groups  [16];
+  logic   [15:0][1:0]       next_ptrs_groups;
   logic   [15:0]            next_ptrs_samples;
   logic   [3:0]             next_symbol;
   logic                     next_ready;
 
   range_t [LIST_SLOTS-1:0]  current_range;
   logic   [LIST_SLOTS-1:0]  current_slot_valid;
-  logic   [11:0]            current_pattern [LIST_SLOTS];
-  logic   [11:0]            mask_pattern    [LIST_SLOTS];  // one cycle behind, for stage C
+  logic   [LIST_SLOTS-1:0][11:0] current_pattern;
+  logic   [LIST_SLOTS-1:0][11:0] mask_pattern;  // one cycle behind, for stage C
   logic                     current_overflow;
   logic   [15:0]            current_tp_remove;
   logic   [15:0]            current_ptrs_enable;
-  logic   [1:0]             current_ptrs_groups [16];
+  logic   [15:0][1:0]       current_ptrs_groups;
   logic   [15:0]            current_ptrs_samples;
   logic   [3:0]             current_symbol;
   logic                     current_valid;
@@ -743,8 +751,8 @@ module pusch_walker
   head_check_t check_skid1;
   head_check_t check_rx;
 
-  assign check_skid0 = check_header(skid[0].header);
-  assign check_skid1 = check_header(skid[1].header);
+  assign check_skid0 = check_header(skid_head.header);
+  assign check_skid1 = check_header(skid_next.header);
   assign check_rx    = check_header(rx_entry.header);
 
   always_ff @(posedge clock) begin
@@ -770,12 +778,28 @@ module pusch_walker
   logic [3:0] load_last;
   logic [3:0] load_first_held;
   logic       load_valid;
+  context_config_t load_context;
+  logic [13:0] load_symbols;
+
+  assign load_symbols = load_valid ? 14'(((15'd2 << load_last) - 15'd1) & ~((15'd1 << load_first_held) - 15'd1)) : 14'd0;
 
   // Symbol range of the UE, decoded from word 0 as it arrives
   assign load_ue    = load_arrival_row[4:1];
   assign load_first = table_read_data[23:20];
   assign load_count = table_read_data[19:16];
   assign load_end   = 5'(load_first) + 5'(load_count) - 5'd1;
+
+  always_comb begin
+    load_context                = '0;
+    load_context.valid          = load_valid;
+    load_context.last_symbol    = load_last;
+    load_context.slot           = slot;
+    load_context.two_layers     = load_flags[29];
+    load_context.qm             = load_flags[27:24];
+    load_context.cb_count       = table_read_data[31:24];
+    load_context.cb_short_count = table_read_data[23:16];
+    load_context.e_short        = table_read_data[49:32];
+  end
 
   always_ff @(posedge clock) begin
     load_arrival     <= load_issue_active;
@@ -784,11 +808,11 @@ module pusch_walker
     if (reset) begin
       load_issue_active <= 1'b0;
       load_arrival      <= 1'b0;
+      context_config    <= '0;
     end else begin
       if (state == S_LOOKUP && lookup_hit) begin
         load_issue_active <= 1'b1;
         load_issue_row    <= 5'd0;
-        ue_in_symbol      <= '0;
         occupied          <= 14'd0;
       end else if (load_issue_active) begin
         load_issue_row <= load_issue_row + 5'd1;
@@ -813,22 +837,9 @@ module pusch_walker
         ue_prb_start[load_ue]  <= load_prb_start;
         ue_prb_count[load_ue]  <= load_prb_count;
         ue_prb_end[load_ue]    <= load_prb_start + load_prb_count - 9'd1;
-        for (int symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin
-          if (load_valid && 4'(symbol) >= load_first_held && 4'(symbol) <= load_last) begin
-            ue_in_symbol[symbol][load_ue] <= 1'b1;
-            occupied[symbol]              <= 1'b1;
-          end
-        end
-        context_config[{parity, load_ue}] <= '{
-          valid:          load_valid,
-          last_symbol:    load_last,
-          slot:           slot,
-          two_layers:     load_flags[29],
-          qm:             load_flags[27:24],
-          cb_count:       table_read_data[31:24],
-          cb_short_count: table_read_data[23:16],
-          e_short:        table_read_data[49:32]
-        };
+        ue_symbols[load_ue] <= load_symbols;
+        occupied            <= occupied | load_symbols;
+        context_config[{parity, load_ue}] <= load_context;
         if (load_ue == 4'd15) load_done <= 1'b1;
       end
     end
@@ -884,14 +895,12 @@ module pusch_walker
   always_ff @(posedge clock) begin
     list_write   <= scan_data_valid && scan_selects && scan_kind >= 4'd1 && scan_kind <= 4'd3
                     && scan_pattern != 12'd0 && scan_layers != 2'd0 && (scan_ue_select & scan_cp_ues) != 16'd0;
-    list_range   <= '{
-      all_ues:   scan_all,
-      ue:        scan_ue,
-      layers:    scan_layers,
-      period:    scan_data[20:19],
-      prb_first: scan_data[61:53],
-      prb_last:  scan_data[52:44]
-    };
+    list_range.all_ues   <= scan_all;
+    list_range.ue        <= scan_ue;
+    list_range.layers    <= scan_layers;
+    list_range.period    <= scan_data[20:19];
+    list_range.prb_first <= scan_data[61:53];
+    list_range.prb_last  <= scan_data[52:44];
     list_pattern <= scan_pattern;
     ptrs_write   <= scan_data_valid && scan_selects && scan_kind == 4'd4;
     ptrs_ues     <= scan_ue_select & scan_tp_ues & scan_layer_ok;
@@ -899,12 +908,10 @@ module pusch_walker
     ptrs_samples <= scan_data[32];
     check_push   <= scan_data_valid && scan_selects && (scan_kind == 4'd1 || scan_kind == 4'd3)
                     && scan_pattern != 12'd0 && (scan_ue_select & scan_tp_ues & scan_layer_ok) != 16'd0;
-    check_in     <= '{
-      prb_first: scan_data[61:53],
-      prb_last:  scan_data[52:44],
-      period:    scan_data[20:19],
-      ues:       scan_ue_select & scan_tp_ues & scan_layer_ok
-    };
+    check_in.prb_first <= scan_data[61:53];
+    check_in.prb_last  <= scan_data[52:44];
+    check_in.period    <= scan_data[20:19];
+    check_in.ues       <= scan_ue_select & scan_tp_ues & scan_layer_ok;
   end
 
   // CHECK QUEUE
@@ -1050,7 +1057,7 @@ module pusch_walker
   // B: descriptor hits for the entry's PRB, C: skip masks, D: kept REs,
   // E: walk-to-core word.
   logic [LIST_SLOTS-1:0] hit_c [2];
-  logic [11:0]           mask_d [2];
+  logic [1:0][11:0]      mask_d;
   logic [1:0]            keep_e;
 
   always_ff @(posedge clock) begin
@@ -1072,25 +1079,22 @@ module pusch_walker
   // B
   logic [LIST_SLOTS-1:0] selects_b;
 
-  always_comb begin
-    for (int index = 0; index < LIST_SLOTS; index++)
-      selects_b[index] = current_slot_valid[index]
-                         && (current_range[index].all_ues || current_range[index].ue == item_b.ue)
-                         && item_b.prb >= current_range[index].prb_first
-                         && item_b.prb <= current_range[index].prb_last
-                         && ((item_b.prb[1:0] - current_range[index].prb_first[1:0])
-                             & period_mask(current_range[index].period)) == 2'd0;
-  end
+  for (genvar index = 0; index < LIST_SLOTS; index++) begin : slot_hit
+    range_t range;
+    assign range            = current_range[index];
+    assign selects_b[index] = current_slot_valid[index]
+                              && (range.all_ues || range.ue == item_b.ue)
+                              && item_b.prb >= range.prb_first && item_b.prb <= range.prb_last
+                              && ((item_b.prb[1:0] - range.prb_first[1:0]) & period_mask(range.period)) == 2'd0;
 
-  always_ff @(posedge clock) begin
-    for (int index = 0; index < LIST_SLOTS; index++) begin
-      hit_c[0][index] <= selects_b[index] && current_range[index].layers[0];
-      hit_c[1][index] <= selects_b[index] && current_range[index].layers[1];
+    always_ff @(posedge clock) begin
+      hit_c[0][index] <= selects_b[index] && range.layers[0];
+      hit_c[1][index] <= selects_b[index] && range.layers[1];
     end
   end
 
   // C
-  logic [11:0] mask_c [2];
+  logic [1:0][11:0] mask_c;
 
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
