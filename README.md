@@ -51,7 +51,7 @@ Figures name the commit and the run that made them.
 | Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` (ba2d026) |
 | Top-level testbench, CI cases | 22 passed, 3 listed misses (idft_orders, lane_slip, lost_clock), including all seven reset and PLL lock tests | `make sim` (ba2d026) |
 | Line coverage of the RTL | 94.5% over the CI cases, against the release's 90% | `make coverage` (c7d302f) |
-| 200 full-rate slots | run once, on a case written before the generator kept every slot inside the host envelope: 8,675 of 9,727 frames right, 38 misses of 60 us, worst 66.15 us, no throttle | `make sim-full` (c7d302f), not run since |
+| 200 full-rate slots | 7,657 of 7,669 frames right, 11 wrong and 1 missing (slot 12161, UEs 3 and 15, with two allocation mismatches), 12 misses of 60 us (worst 76.89 us), store peak 187 pages, no throttle | `tools/run_cases.py cases full_rate_200` on the generated case, testbench built from the tree at ba2d026 with the walker's then uncommitted edits |
 | Out-of-context timing (a third above each clock) | demapper 165.5 MHz at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 123.7 at 82 (met), store core 168.6 at 164 (met), walk 99.1 at 123 and tx 153.9 at 184 (device clocks met, margins not), IDFT 76.0 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
 | Whole device | synthesizes and packs: 73,699 of 83,640 LUT4 sites (88%), 49,566 FF, 192 of 208 EBR, 99 of 156 multipliers. Placement completes. Routing does not converge in the time allowed | `runs/full/` (5d3da0f) |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
@@ -66,7 +66,7 @@ Targets missed:
 1. The IDFT is about 40,000 LUT4 sites, 52 EBR and 70 multipliers against the specification's 11,500 LUTs, about 30 EBR and 56 to 64 multipliers. Its seven stage units each support several radices and hold full-precision sums, and they are about 80% of it. It is the cause of the device being 88% full.
 2. The IDFT reaches 76 MHz out of context against 164 MHz, below its own 122.88 MHz clock. The critical paths are its issue and sequencing control, about 85% routing.
 3. The IDFT's latency is about 1.6 M cycles (42.4 us at M = 3,240) against the M cycles the HARQ budget assumed. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us (idft_orders misses by up to 2.3 us). Meeting M cycles needs another structure.
-4. The whole device has not been routed. nextpnr's router1 left about 150,000 of its arcs unrouted after 75 minutes and router2 stalled at about 42,000 overused wires, both at 88% LUT use. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device.
+4. The whole device has not been routed. nextpnr's router1 had 125,074 of 318,738 arcs left after 85 minutes, and router2 rose back to about 58,000 overused wires after 13 iterations, both at 88% LUT use. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device, and no bitstream has been packed from it.
 5. The store's walk side reaches 99 MHz and its tx side 154 MHz out of context, which meet the device clocks but not the third of margin (123 and 184 MHz). The walk side is limited by the per-context decision loop and the tx side by the page EBR's output delay. The store is 13,479 LUT4 sites against 9,500.
 6. The demapper is about 7,000 LUT4 sites against 4,600, because its metric and gain products are built from shifts and adds to leave multipliers to the IDFT.
 7. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
@@ -80,7 +80,7 @@ Failing tests, kept in the run as listed misses:
 
 Open and unchecked:
 
-12. The 200 full-rate slots have not been run on the current design. The one run was on a case that left the host envelope, where the bypass buffer overflowed, and on a transform path that lost a slot start carried on a token (fixed since).
+12. The 200 full-rate slots fail: slot 12161 gives 11 wrong frames and 1 missing with two allocation mismatches, cause not found, and 12 CBs miss 60 us (worst 76.89 us), which the IDFT latency of item 3 explains only in part. An earlier run on a case outside the host envelope overflowed the bypass buffer.
 13. The four-state Icarus run shows irq_n going X after IRQ_ENABLE is written. The cause is not found; unreset event-crossing counts are suspected.
 14. The gate-level smoke case has not passed. Its first run had every LLR zero from incomplete DP16KD and MULT18X18D models, which were fixed after it.
 15. IDFT overflow and bypass-buffer overflow pulses are not counted or logged, so a lost entry shows only as an allocation mismatch at the UE's last symbol. Neither the store's dropped extra REs.
