@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every finding below is a fault in the plan, shown with a worked case and listed with its fix or the reason for none. Findings 1 to 12 came from the review of the plan by reviewers who had no part in it, and finding 13 from the pin data while the plan was drafted. Findings 14 to 22 are further faults found against the plan. The arithmetic behind the figures is in the specification. A test marked "not yet written" is still owed, and the table is updated as tests land.
+Every finding below is a fault in the plan, shown with a worked case and listed with its fix or the reason for none. Findings 1 to 12 came from the review of the plan by reviewers who had no part in it, and finding 13 from the pin data while the plan was drafted. Findings 14 to 22 are further faults found against the plan. The arithmetic behind the figures is in the specification. A test marked "not yet written" is still owed. Results name the commit they were run at.
 
 Findings
 --------
@@ -19,27 +19,27 @@ Findings
      - A reset of tx alone during a drain strands the pages of every queued and half-read CB, and about four such resets empty the free list. A reset of walk alone rebuilds the free list while tx still reads a CB, so new CBs overwrite its pages and it leaves with wrong LLRs under a good CRC.
      - high
      - Allocator, both store ports, completion FIFO and freed-page FIFO are one reset group. A reset of walk or tx, or a lock loss of either PLL, resets the group, sends abort frames for every open, queued or half-read CB, and rebuilds the free list once both sides are out of reset.
-     - Top-level test, reset of walk, tx and each PLL lock alone during a full drain: not yet written.
+     - Top-level reset tests reset_walk, reset_tx, lock_core_pll, lock_tx_pll and lock_both_ref_stopped: pass at ba2d026.
    * - 2
      - A 6,552-RE frame is longer than the RX FIFO, so the walker cuts through. At 256-QAM with E near 10,000 the first CB of a frame is sent about 13 us before the frame's CRC arrives, and a bit error, lane slip or lost clock lets up to 4 corrupted CBs out as valid.
      - high
      - The frame's verdict travels as a token behind its last RE, and a completed CB is released only after the verdict of the frame holding its last RE.
-     - Top-level test, a CRC error, a lane slip and a lost clock each after a CB boundary inside a frame: not yet written.
+     - Top-level cases crc_after_cb (pass), lane_slip (listed miss, a garbage header after the slip is taken as a frame) and lost_clock (listed miss, see the specification's clock-loss rule).
    * - 3
      - A transform-precoded UE at M = 3,240 is last in symbol 13 of slot n, and its table entry is a CP-OFDM UE first in symbol 0 of slot n+1. Its bypass REs reach the store while the IDFT still emits the old CB, and one context per UE mixes the two.
      - high
      - Every RE carries slot parity, and open-CB contexts are keyed by slot parity and UE (32 contexts).
-     - Top-level test of that case at full load: not yet written.
+     - Top-level case tp_then_cp: pass at ba2d026. Full-size run not done.
    * - 4
      - A delay-feedback IDFT cannot start a short transform until a long one has left. 3,240, 36, 3,240, 36 on two layers needs 148% of the IDFT, and 2,880, 384, 2,880, 384 needs 131%. The input cannot stall, so the slot is lost.
      - high
      - The IDFT takes any order of lengths back to back at 2 samples per cycle. Short transforms wait at the output, which costs latency only.
-     - IDFT unit test and top-level full-rate case with each order: not yet written.
+     - IDFT unit test, both orders back to back at 2 samples a cycle with no input stall: pass. Top-level idft_orders: frames right, but 3 CBs miss 60 us (listed miss, IDFT latency).
    * - 5
      - M = 2,916 leaves 1,458 = 2 x 3^6 per half-pipeline, which needs seven stages where the plan had six.
      - high
      - Seven stage positions (about 8 more MULT18X18D).
-     - Model IDFT test over all 53 lengths at 45 dB (tests/model/test_idft.py). RTL IDFT test: not yet written.
+     - Model IDFT test over all 53 lengths at 45 dB (tests/model/test_idft.py) and the RTL IDFT unit test over all 53 lengths: pass.
    * - 6
      - Upgrade. If every UCI stream of a UE must leave before its data, a data CB that completes in symbol 0 waits for HARQ-ACK from symbol 3, at least 107 us, and 11 CBs of a 273-PRB 256-QAM UE miss 60 us.
      - high
@@ -54,42 +54,42 @@ Findings
      - The PTRS of a transform-precoded UE is removed after the IDFT, but the codeword index was assigned before it. With M = 384, 2 PTRS groups of 2, QPSK and E = 1,520 the CB boundary falls 4 samples early and the pi/2-BPSK rotation is wrong.
      - medium
      - Only slot parity, UE, symbol and sample index pass the IDFT, and the index is assigned after PTRS removal.
-     - Top-level test, transform precoding with PTRS, a CB boundary inside a symbol and pi/2-BPSK: not yet written.
+     - Top-level case tp_ptrs_boundary: pass at ba2d026.
    * - 9
      - The HARQ derivation left out the RX FIFO. A symbol sent at line rate leaves 1,395 REs in it, 7.6 us before the completing RE reaches the walker, and ten queued CBs of E = 10,500 that pass on paper take at least 62.4 us.
      - medium
      - The drain is part of the HARQ derivation and of the envelope.
-     - 200 full-rate slots at the sender's fastest pacing, worst latency reported: not yet written.
+     - 200 full-rate slots: run once on the current design, 12 misses of 60 us and one slot with wrong frames (open).
    * - 10
      - With DMRS at symbol 2 alone, 13 data symbols run in a row and the store write has 0.46% margin, not 4%. A 3% loss to bubbles leaves it about 2,170 REs behind and adds about 12 us to every CB.
      - medium
      - Store write and page allocator take no bubble.
-     - Top-level full-rate run across a slot boundary, DMRS at symbol 2, 256-QAM, FIFO high-water marks reported: not yet written.
+     - Top-level case dmrs2_256qam: pass at ba2d026. The full-rate run across slot boundaries is the run of finding 9.
    * - 11
      - One CB misses with an empty queue. M = 3,240, QPSK, C = 1 give E = 84,240, 43.5 us of link time after a 41.1 us release delay.
      - medium
      - The specification derives the largest E per class (97,400 and 36,500) and the host keeps to it. The external figures are kept.
-     - Envelope check in the model and a top-level case at the largest E: not yet written.
+     - Envelope check in the model; top-level case largest_e (E = 97,152 alone): pass at ba2d026, worst 57.9 us.
    * - 12
      - The core PLL also clocks ctrl, so its lock loss would wipe the error log that should record it.
      - medium
      - The lock-loss sticky bits, the counters and the error log are cleared only by reset_n or a counter clear.
-     - Top-level test, core PLL lock loss in mid-traffic, then STICKY and the counters read over SPI: not yet written.
+     - Top-level test lock_core_pll (STICKY, counters and the error log read after the loss) and the control unit test: pass.
    * - 13
      - The right side of the CABGA381 has 17 true LVDS pairs against 18 data pairs and a clock.
      - high
      - Two outputs use LVDS25E on C/D pairs. The pin plan states whether the data-sheet limit holds 552.96 Mb/s.
-     - Pin plan check against the Trellis database: see the pin plan.
+     - make pins (generator check against the Trellis database).
    * - 14
      - Slot n ends with two transform-precoded UEs at M = 3,240 in symbol 13, and slot n+1 is full-band two-layer CP-OFDM from symbol 0. The IDFT still holds up to 5,670 samples while CP-OFDM REs arrive at the full rate, and the store has 0.47% to spare, so 5,806 REs queue until the DMRS symbol.
      - high
      - A bypass buffer of 6,144 REs ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B.
-     - Top-level test of the transition at full load, bypass high-water mark and latency reported: not yet written.
+     - Top-level case tp_then_cp at CI size: pass. The full-load transition is not run at full size.
    * - 15
      - With the forwarded clock on an emulated pair, its slower edges and extra skew move the sampling point of all 18 lanes.
      - medium
      - tx_clk is on a true pair, and data lanes 16 and 17 are on emulated pairs.
-     - Pin plan: see the pin plan.
+     - make pins.
    * - 16
      - Upgrade. A transform-precoded UE multiplexes UCI before its DFT, so UCI REs are time samples, and a walker that counts subcarriers picks the wrong REs.
      - medium
@@ -99,7 +99,7 @@ Findings
      - The last frame of slot n is lost. Without a rule the slot stays open and its CBs never complete or abort.
      - medium
      - The walker knows the expected frames from the table. A frame of slot n+1 aborts only slot n's open and unreleased CBs and is accepted. Otherwise the slot is aborted at the timeout.
-     - Top-level test, last frame of a slot dropped, with and without a following slot: not yet written.
+     - Top-level cases missing_last_frame and next_slot_first: pass at ba2d026.
    * - 18
      - Upgrade. With a 1 or 2-bit HARQ-ACK, treating the reserved set as the HARQ-ACK stream takes REs from CSI part 2 and data that were never punctured.
      - medium
@@ -109,7 +109,7 @@ Findings
      - 16 UEs of 17 two-layer PRBs at 256-QAM with C = 1 need 1,520 pages against 768. Without a rule the allocator stalls the pipeline and the input overflows.
      - high
      - With no free page the store aborts the slot's open CBs at once, returns their pages, logs and discards the slot's LLRs at full rate.
-     - Top-level test of that slot followed by a normal one: not yet written.
+     - Top-level case store_exhausted: pass at ba2d026, pages return to zero.
    * - 20
      - The credit rule of the sender caps the credit at 6,552 REs. Frames of 408 REs can then follow at line rate for 130 us, which fills the RX FIFO to 6,442 REs and delays the completing RE by 35 us, over the HARQ budget.
      - high
