@@ -291,16 +291,18 @@ module pusch_demapper
   end
 
   // STAGE 11 PI/2-BPSK
-  symbol_entry_t entry_10;
+  logic [3:0] qm_10;
+  logic       odd_10;
   logic signed [23:0] sum_11  [2][8];
   logic        [16:0] gain_11 [2];
 
-  assign entry_10 = entry_delay[9];
+  assign qm_10  = entry_delay[9].qm;
+  assign odd_10 = entry_delay[9].cw_index[0];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      if (entry_10.qm == 4'd1) begin
-        automatic logic odd = entry_10.cw_index[0] ^ n[0];
+      if (qm_10 == 4'd1) begin
+        automatic logic odd = odd_10 ^ n[0];
         sum_11[n][0] <= odd ? 24'(product_10[n][1][0]) - 24'(product_10[n][0][0])
                             : 24'(product_10[n][1][0]) + 24'(product_10[n][0][0]);
         for (int i = 1; i < 8; i++) sum_11[n][i] <= '0;
@@ -349,29 +351,26 @@ module pusch_demapper
   end
 
   // STAGE 16 SATURATE AND PACK
-  symbol_entry_t entry_15;
-
-  assign entry_15 = entry_delay[14];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        automatic logic used = i < ((entry_15.qm == 4'd1) ? 1 : int'(entry_15.qm));
+        automatic logic used = i < ((entry_delay[14].qm == 4'd1) ? 1 : int'(entry_delay[14].qm));
         out_entry.llr[n][i] <= !used ? 5'sd0
                              : rounded_15[n][i] > 13'sd15 ? 5'sd15
                              : rounded_15[n][i] < -13'sd15 ? -5'sd15 : 5'(rounded_15[n][i]);
       end
     end
-    out_entry.valid      <= entry_15.valid;
-    out_entry.cw_index   <= entry_15.cw_index;
-    out_entry.ue         <= entry_15.ue;
-    out_entry.parity     <= entry_15.parity;
-    out_entry.symbol     <= entry_15.symbol;
-    out_entry.slot_start <= entry_15.slot_start;
-    out_entry.token      <= entry_15.token;
-    out_entry.good       <= entry_15.good;
-    out_entry.timestamp  <= entry_15.timestamp;
-    out_entry.qm         <= entry_15.qm;
+    out_entry.valid      <= entry_delay[14].valid;
+    out_entry.cw_index   <= entry_delay[14].cw_index;
+    out_entry.ue         <= entry_delay[14].ue;
+    out_entry.parity     <= entry_delay[14].parity;
+    out_entry.symbol     <= entry_delay[14].symbol;
+    out_entry.slot_start <= entry_delay[14].slot_start;
+    out_entry.token      <= entry_delay[14].token;
+    out_entry.good       <= entry_delay[14].good;
+    out_entry.timestamp  <= entry_delay[14].timestamp;
+    out_entry.qm         <= entry_delay[14].qm;
   end
 
   assign out_valid = valid_delay[LATENCY - 1];

@@ -52,7 +52,6 @@ module pusch_core
   logic             uci_descriptor;
 
   logic             link_aligned;
-  logic             frame_good_event;
   logic             crc_error_event;
   logic             length_error_event;
   logic             overflow_event;
@@ -171,7 +170,7 @@ module pusch_core
     .time_base_gray       (timebase_gray),
     .rx_delay_tap         (rx_delay),
     .link_aligned         (link_aligned),
-    .frame_good_event     (frame_good_event),
+    .frame_good_event     (),
     .crc_error_event      (crc_error_event),
     .length_error_event   (length_error_event),
     .overflow_event       (overflow_event),
@@ -259,7 +258,10 @@ module pusch_core
   logic          transform_valid;
   logic          transform_ready;
   symbol_entry_t transform_entry;
+  // The IDFT and bypass overflow pulses are not counted or logged yet.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic          transform_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   pusch_tp_path transform (
     .clock     (clk_core),
@@ -277,7 +279,9 @@ module pusch_core
   logic [10:0]   store_level;
   logic          merged_valid;
   symbol_entry_t merged_entry;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic          bypass_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic          llr_valid;
   llr_entry_t    llr_entry;
 
