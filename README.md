@@ -66,7 +66,7 @@ Targets missed:
 1. The IDFT is about 40,000 LUT4 sites, 52 EBR and 70 multipliers against the specification's 11,500 LUTs, about 30 EBR and 56 to 64 multipliers. Its seven stage units each support several radices and hold full-precision sums, and they are about 80% of it. It is the cause of the device being 88% full.
 2. The IDFT reaches 76 MHz out of context against 164 MHz, below its own 122.88 MHz clock. The critical paths are its issue and sequencing control, about 85% routing.
 3. The IDFT's latency is about 1.6 M cycles (42.4 us at M = 3,240) against the M cycles the HARQ budget assumed. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us (idft_orders misses by up to 2.3 us). Meeting M cycles needs another structure.
-4. The whole device has not been routed. nextpnr's router1 had 125,074 of 318,738 arcs left after 85 minutes, and router2 rose back to about 58,000 overused wires after 13 iterations, both at 88% LUT use. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device, and no bitstream has been packed from it.
+4. The whole device has not been routed. nextpnr's router1 had 102,905 of 318,738 arcs left after 123 minutes, and router2 rose back to about 70,000 overused wires after 16 iterations, both at 88% LUT use. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device, and no bitstream has been packed from it.
 5. The store's walk side reaches 99 MHz and its tx side 154 MHz out of context, which meet the device clocks but not the third of margin (123 and 184 MHz). The walk side is limited by the per-context decision loop and the tx side by the page EBR's output delay. The store is 13,479 LUT4 sites against 9,500.
 6. The demapper is about 7,000 LUT4 sites against 4,600, because its metric and gain products are built from shifts and adds to leave multipliers to the IDFT.
 7. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.

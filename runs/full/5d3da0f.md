@@ -34,12 +34,13 @@ Max frequency for clock  'spi_sck':          154.27 MHz (PASS at 30.00 MHz)
 
 ## Routing
 
-router1 (seed 2) had routed 61% of the 318,738 arcs after 85 minutes, with 125,074 left and the count falling by about 7,000 every 10 minutes, which would take about three more hours. router2 on the same netlist (seed 2) began at 136,334 overused wires, went down to 41,825 after 7 iterations and rose again to 58,716 after 13, so it was not converging. A first router1 run on seed 1 of an earlier commit (2d57894 netlist) was stopped by its time limit at 7,000 s with 154,832 arcs left.
+router1 (seed 2) had 125,074 of the 318,738 arcs left after 85 minutes and 102,905 after 123 minutes, when we stopped it, falling by less than 2,000 every 10 minutes by then. router2 on the same netlist (seed 2) began at 136,334 overused wires, went down to 41,825 after 7 iterations and rose again to 70,230 after 16, when we stopped it. A first router1 run on seed 1 of an earlier commit (2d57894 netlist) was stopped by its time limit at 7,000 s with 154,832 arcs left.
 
 ```
 Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
 Info:     548000 |   149509     395418 |  312   665 |    125074|       6.48    5122.69|
-Info:     iter=13 wires=1589188 overused=56770 overuse=58716 archfail=NA
+Info:     677000 |   197234     475045 |  489   511 |    102905|      24.62    7355.66|
+Info:     iter=16 wires=1618226 overused=67625 overuse=70230 archfail=NA
 ```
 
 ## Cause and next fix
