@@ -33,6 +33,8 @@ module pusch_layer_demap
   step_t       step;
   step_t       step_next;
   logic        done;
+  logic        emit_pair;
+  logic        emit_single;
 
   assign entry      = fifo_data.entry;
   assign word_valid = !fifo_empty;
@@ -49,7 +51,7 @@ module pusch_layer_demap
   logic [4:0]  key;
   cw_index_t   index_memory [NUM_CONTEXTS];
   cw_index_t   index_base;
-  cw_index_t   index_write;
+  cw_index_t   index_sum;
   logic        index_update;
   logic        slot_start_pending;
   logic        slot_start_now;
@@ -60,10 +62,25 @@ module pusch_layer_demap
   logic [4:0]  recent_key;
   cw_index_t   recent_index;
 
-  assign key        = {entry.parity, entry.ue};
-  assign index_base = (step == STEP_DATA && entry.slot_start) ? '0
-                    : (recent_valid && recent_key == key)    ? recent_index
-                    : index_memory[key];
+  // Both sums are formed before the select, so the adders run beside the
+  // memory read and the key compare.
+  cw_index_t   memory_index;
+  logic        index_start;
+  logic        index_recent;
+
+  assign key          = {entry.parity, entry.ue};
+  assign memory_index = index_memory[key];
+  assign index_start  = step == STEP_DATA && entry.slot_start;
+  assign index_recent = recent_valid && recent_key == key;
+  assign index_base   = index_start ? '0 : index_recent ? recent_index : memory_index;
+
+  always_comb begin
+    if (index_start)       index_sum = emit_pair ? cw_index_t'(2) : '0;
+    else if (index_recent) index_sum = emit_pair ? recent_index + cw_index_t'(2)
+                                     : emit_single ? recent_index + cw_index_t'(1) : recent_index;
+    else                   index_sum = emit_pair ? memory_index + cw_index_t'(2)
+                                     : emit_single ? memory_index + cw_index_t'(1) : memory_index;
+  end
 
   always_ff @(posedge clock) begin
     if (recent_valid) index_memory[recent_key] <= recent_index;
@@ -75,7 +92,7 @@ module pusch_layer_demap
     end else if (index_update) begin
       recent_valid <= 1'b1;
       recent_key   <= key;
-      recent_index <= index_write;
+      recent_index <= index_sum;
     end
   end
 
@@ -83,8 +100,6 @@ module pusch_layer_demap
   logic [1:0]  count;        // REs of this word
   logic [1:0]  total;        // with the held RE
   logic        emit_idft;
-  logic        emit_pair;
-  logic        emit_single;
   logic        emit_token;
   logic        hold_next;
   re_t         hold_re_next;
@@ -107,7 +122,6 @@ module pusch_layer_demap
     step_next      = STEP_DATA;
     done           = 1'b0;
     index_update   = 1'b0;
-    index_write    = index_base;
 
     if (word_valid) begin
       case (step)
@@ -133,7 +147,6 @@ module pusch_layer_demap
             if (total >= 2'd2) begin
               emit_pair    = 1'b1;
               index_update = 1'b1;
-              index_write  = index_base + cw_index_t'(2);
             end else if (entry.slot_start) begin
               index_update = 1'b1;
             end
@@ -153,7 +166,6 @@ module pusch_layer_demap
         STEP_FLUSH: begin
           emit_single  = 1'b1;
           index_update = 1'b1;
-          index_write  = index_base + cw_index_t'(1);
           hold_next    = 1'b0;
           step_next    = STEP_TOKEN;
         end

@@ -762,10 +762,17 @@ module pusch_walker
 
   assign timeout_soon = idle_cycles + 16'd1 >= idle_limit;
 
+  // a table of constants, so no multiplier is inferred
+  function automatic logic [15:0] gap_limit(logic [3:0] gap);
+    gap_limit = 16'(TIMEOUT_CYCLES);
+    for (int symbols = 1; symbols < NUM_SYMBOLS; symbols++)
+      if (gap == 4'(symbols)) gap_limit = 16'(TIMEOUT_CYCLES + SYMBOL_CYCLES * symbols);
+  endfunction
+
   // The timeout between frames grows by one symbol period for every symbol
   // without a frame.
   always_ff @(posedge clock) begin
-    idle_limit <= in_frame ? 16'(TIMEOUT_CYCLES) : 16'(TIMEOUT_CYCLES + SYMBOL_CYCLES * plan_gap);
+    idle_limit <= in_frame ? 16'(TIMEOUT_CYCLES) : gap_limit(plan_gap);
   end
 
   // ============================================================
