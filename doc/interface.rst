@@ -258,6 +258,8 @@ Word   Bits    Field         Meaning
 1      11:0    pattern       bit k selects subcarrier k of each selected PRB
 ====== ======= ============= ==============================================================
 
+At most 24 descriptors of kinds 1 to 3 may select CP-OFDM UEs in one symbol. A symbol with more drops its slot with code 10. A committed bank takes effect a few microseconds after the commit, once the walker has read its 128 descriptors.
+
 An RE of UE ``u`` on PRB ``p``, subcarrier ``k``, layer ``l`` and symbol ``s`` is removed when a descriptor of kind 1, 2 or 3 selects ``u``, ``l`` and ``s``, ``prb_first <= p <= prb_last``, ``(p - prb_first)`` is a multiple of the period, and pattern bit ``k`` is set. For a one-layer UE, ``l`` is its layer field.
 
 A transform-precoded UE loses whole symbols only. A symbol of such a UE carries data only when no descriptor of kind 1 or 3 removes any of its REs, otherwise all its REs are removed. Kind 2 does not apply to it. Kind 4 selects the UE and the symbols as above and gives the PTRS sample positions in word 1 instead: bits 3:2 are the number of PTRS groups (2, 4 or 8 for codes 0, 1, 2) and bits 1:0 the samples per group (2 or 4 for codes 0, 1). The positions are those of TS 38.211 section 6.4.1.2.2.2 for ``M = 12 x prb_count``. The samples at those positions are removed after the IDFT.

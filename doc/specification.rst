@@ -203,6 +203,7 @@ SPI words, read                       ctrl, sck    held word loaded during the t
 configuration, domain resets          ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
 counter events, rx and walker errors  all, ctrl    event crossing (count and toggle), 2 flops       16.28 ns
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
+walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
 time base                             ctrl, rx, tx Gray code, 2 flops                               7.23 ns
 PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none

@@ -52,7 +52,7 @@ Figures name the commit and the run that made them.
 | Top-level testbench, CI cases | 22 passed, 3 listed misses (idft_orders, lane_slip, lost_clock), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 2a2187d |
 | Line coverage of the RTL | 94.5% over the CI cases, against the release's 90% | `make coverage` (c7d302f) |
 | 200 full-rate slots | 7,657 of 7,669 frames right, 11 wrong and 1 missing (slot 12161, UEs 3 and 15, with two allocation mismatches), 12 misses of 60 us (worst 76.89 us), store peak 187 pages, no throttle | `tools/run_cases.py cases full_rate_200` on the generated case, testbench built from the tree at ba2d026 with the walker's then uncommitted edits |
-| Out-of-context timing (a third above each clock) | demapper 165.5 MHz at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 123.7 at 82 (met), store core 168.6 at 164 (met), walk 99.1 at 123 and tx 153.9 at 184 (device clocks met, margins not), IDFT 76.0 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
+| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 165.5 MHz at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 123.7 at 82 (met), store core 168.6 at 164 (met), walk 99.1 at 123 and tx 153.9 at 184 (device clocks met, margins not), IDFT 76.0 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
 | Whole device | synthesizes and packs: 73,699 of 83,640 LUT4 sites (88%), 49,566 FF, 192 of 208 EBR, 99 of 156 multipliers. Placement completes. Routing does not converge in the time allowed | `runs/full/` (5d3da0f) |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
 | Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` at 2a2187d |
@@ -90,4 +90,6 @@ Open and unchecked:
 18. Data-sheet figures (the LVDS25E limit, PLL ranges, I/O timing) come from public quotations of the ECP5 data sheet and are marked as assumed.
 19. The PTRS sample positions of transform precoding come from a third-party reading of TS 38.211 Table 6.4.1.2.2.2-1; the model and the RTL agree with each other.
 20. The UCI upgrade is not built. The base image stores the UCI descriptor kinds and flags them, and its interface, streams and pins are defined.
-21. Out-of-context runs used one seed, except the receiver (two).
+21. Out-of-context runs used one seed, except the receiver and the walker.
+22. The walker pauses about 41 + D walk cycles at each slot's first frame while it plans the slot's descriptor lists (D descriptors in use, about 170 cycles with all 128). That uses most of the 211 spare cycles of a slot and adds up to about 1.8 us to the RX FIFO drain of the HARQ budget, which does not yet count it. Preloading the next slot's bank would remove it.
+23. Only the walker's own smoke test (not committed) and the top-level cases exercise it. Refused writes to a bank in use, commit races, two banks with one slot number, descriptor-list overflow and a slot with 128 descriptors are not exercised.
