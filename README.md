@@ -48,15 +48,15 @@ Figures name the commit and the run that made them.
 | Item | Result | Source |
 |---|---|---|
 | Model against its references | IDFT within 45 dB at every one of the 53 lengths (worst 54.9 dB at M = 3,072), demapper equal to an exact max-log search, de-interleaver equal to the TS 38.212 loop, CRC check value | `runs/idft_error/snr_per_length.rst` (c33d242), `make model-test` |
-| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at 2a2187d |
-| Top-level testbench, CI cases | 22 passed, 3 listed misses (idft_orders, lane_slip, lost_clock), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 2a2187d |
+| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at 006e492 |
+| Top-level testbench, CI cases | 22 passed, 3 listed misses (idft_orders, lane_slip, lost_clock), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 006e492 |
 | Line coverage of the RTL | 94.5% over the CI cases, against the release's 90% | `make coverage` (c7d302f) |
 | 200 full-rate slots | 7,657 of 7,669 frames right, 11 wrong and 1 missing (slot 12161, UEs 3 and 15, with two allocation mismatches), 12 misses of 60 us (worst 76.89 us), store peak 187 pages, no throttle | `tools/run_cases.py cases full_rate_200` on the generated case, testbench built from the tree at ba2d026 with the walker's then uncommitted edits |
 | Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 165.5 MHz at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 123.7 at 82 (met), store core 168.6 at 164 (met), walk 99.1 at 123 and tx 153.9 at 184 (device clocks met, margins not), IDFT 76.0 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
 | Whole device | synthesizes and packs: 73,699 of 83,640 LUT4 sites (88%), 49,566 FF, 192 of 208 EBR, 99 of 156 multipliers. Placement completes. Routing does not converge in the time allowed | `runs/full/` (5d3da0f) |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
-| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` at 2a2187d |
-| CI | `bash .ci/run` with an empty HOME on a clean clone at 2a2187d: 10 passed, 0 failed in 17 minutes | |
+| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` at 006e492 |
+| CI | `bash .ci/run` with an empty HOME on a clean clone at 006e492: 10 passed, 0 failed in 17 minutes | |
 
 ## Known issues
 
