@@ -73,7 +73,6 @@ io-test:
 	vvp -n $(IO_TEST_DIR)/io_loop_tb.vvp | tee $(IO_TEST_DIR)/icarus.log
 	grep -q "^io-test: PASS" $(IO_TEST_DIR)/icarus.log
 
-
 # Each unit testbench directory brings a fragment tb/unit/<name>/<name>.mk
 # that defines the target unit-<name>.
 UNIT_FRAGMENTS := $(sort $(wildcard tb/unit/*/*.mk))

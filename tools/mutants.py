@@ -160,8 +160,8 @@ def run(work, only):
         print(f"  - {original.strip()}")
         print(f"  + {lines[index].strip()}")
         result = subprocess.run(TARGETS[path], cwd=tree, capture_output=True, text=True, timeout=1800)
-        (work / f"mutant-{row['id']}.log").write_text(result.stdout + result.stderr)
         output = result.stdout + result.stderr
+        (work / f"mutant-{row['id']}.log").write_text(output)
         if result.returncode != 0 and "%Error: Exiting due to" in output:
             print(f"mutant {row['id']}: does not build, so the row leaves the table")
             gone += 1

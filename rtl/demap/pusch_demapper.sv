@@ -48,7 +48,7 @@ module pusch_demapper
   // TAG PIPELINE
   symbol_entry_t entry_delay [LATENCY];
   logic          valid_delay [LATENCY];
-  logic [1:0]    code_delay  [LATENCY];
+  logic [1:0]    code_delay  [4];        // only up to the level tables
   logic [23:0]   constant_1;
   logic [23:0]   constant_2;
 
@@ -60,11 +60,9 @@ module pusch_demapper
       for (int stage = 1; stage < LATENCY; stage++) valid_delay[stage] <= valid_delay[stage - 1];
     end
     entry_delay[0] <= in_entry;
-    code_delay[0]  <= dimension_code(in_entry.qm);
-    for (int stage = 1; stage < LATENCY; stage++) begin
-      entry_delay[stage] <= entry_delay[stage - 1];
-      code_delay[stage]  <= code_delay[stage - 1];
-    end
+    for (int stage = 1; stage < LATENCY; stage++) entry_delay[stage] <= entry_delay[stage - 1];
+    code_delay[0] <= dimension_code(in_entry.qm);
+    for (int stage = 1; stage < 4; stage++) code_delay[stage] <= code_delay[stage - 1];
     constant_1 <= noise_gain(in_entry.qm);
     constant_2 <= constant_1;
   end
