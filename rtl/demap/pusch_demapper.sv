@@ -84,22 +84,12 @@ module pusch_demapper
       .b     (level_gain(in_entry.qm)),
       .p     (level_2[n][1])
     );
-  end
-
-  // sinr x llr_scale is built from shifts and adds over the 8 bits of the
-  // scale, in two register stages, because the IDFT needs every multiplier.
-  logic [23:0] sinr_scale_half_1 [2][2];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int h = 0; h < 2; h++) begin
-        automatic logic [23:0] sum = '0;
-        for (int b = 0; b < 4; b++)
-          if (in_entry.llr_scale[4 * h + b]) sum += 24'(in_entry.sinr[n]) << (4 * h + b);
-        sinr_scale_half_1[n][h] <= sum;
-      end
-      sinr_scale_2[n] <= 36'(sinr_scale_half_1[n][0] + sinr_scale_half_1[n][1]);
-    end
+    mult18_registered sinr_scale (
+      .clock (clock),
+      .a     ($signed({2'b00, in_entry.sinr[n]})),
+      .b     ($signed({10'd0, in_entry.llr_scale})),
+      .p     (sinr_scale_2[n])
+    );
   end
 
   // STAGE 3 ROUND U
@@ -229,21 +219,17 @@ module pusch_demapper
 
   // STAGE 8 DISTANCE TERMS, ROUND AND CLAMP GAIN
   // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
-  // times twice the second factor. Half of it is at most 15, so the product is
-  // built from shifts and adds to keep the multipliers for the wide products.
-  logic signed [17:0] term_8      [2][2][4];
-  logic        [3:0]  magnitude_8 [2][2][4];
-  logic               negative_8  [2][2][4];
-  logic        [16:0] gain_8      [2];
+  // times twice the second factor, which still fits 18 bits.
+  logic signed [17:0] term_8 [2][2][4];
+  logic signed [4:0]  half_8 [2][2][4];
+  logic        [16:0] gain_8 [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
-          automatic logic signed [5:0] half = (zero_7[n][d][m] - one_7[n][d][m]) >>> 1;
-          term_8[n][d][m]      <= 18'((21'(level_7[n][d]) * 2 - 21'(zero_7[n][d][m] + one_7[n][d][m]) * 256) * 2);
-          magnitude_8[n][d][m] <= half < 0 ? 4'(-half) : 4'(half);
-          negative_8[n][d][m]  <= half < 0;
+          term_8[n][d][m] <= 18'((21'(level_7[n][d]) * 2 - 21'(zero_7[n][d][m] + one_7[n][d][m]) * 256) * 2);
+          half_8[n][d][m] <= 5'((zero_7[n][d][m] - one_7[n][d][m]) >>> 1);
         end
       end
       begin
@@ -253,37 +239,27 @@ module pusch_demapper
     end
   end
 
-  // STAGE 9 PARTIAL METRICS
-  logic signed [22:0] pair_9     [2][2][4][2];
-  logic               negative_9 [2][2][4];
+  // STAGE 9 AND 10 METRIC
+  logic signed [35:0] product_10 [2][2][4];
   logic        [16:0] gain_9     [2];
+  logic        [16:0] gain_10    [2];
 
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          automatic logic signed [22:0] term = 23'(term_8[n][d][m]);
-          pair_9[n][d][m][0] <= (magnitude_8[n][d][m][0] ? term : 23'sd0) + (magnitude_8[n][d][m][1] ? term <<< 1 : 23'sd0);
-          pair_9[n][d][m][1] <= (magnitude_8[n][d][m][2] ? term <<< 2 : 23'sd0) + (magnitude_8[n][d][m][3] ? term <<< 3 : 23'sd0);
-          negative_9[n][d][m] <= negative_8[n][d][m];
-        end
+  for (genvar n = 0; n < 2; n++) begin : metric_re
+    for (genvar d = 0; d < 2; d++) begin : metric_dimension
+      for (genvar m = 0; m < 4; m++) begin : metric_bit
+        mult18_registered multiplier (
+          .clock (clock),
+          .a     (term_8[n][d][m]),
+          .b     (18'(half_8[n][d][m])),
+          .p     (product_10[n][d][m])
+        );
       end
-      gain_9[n] <= gain_8[n];
     end
   end
 
-  // STAGE 10 METRIC
-  logic signed [22:0] product_10 [2][2][4];
-  logic        [16:0] gain_10    [2];
-
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          automatic logic signed [22:0] sum = pair_9[n][d][m][0] + pair_9[n][d][m][1];
-          product_10[n][d][m] <= negative_9[n][d][m] ? -sum : sum;
-        end
-      end
+      gain_9[n]  <= gain_8[n];
       gain_10[n] <= gain_9[n];
     end
   end
