@@ -294,8 +294,8 @@ module pusch_demapper
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
-        metric_12[n][i] <= sum_11[n][i] > 24'sd131071  ? 18'sd131071
-                         : sum_11[n][i] < -24'sd131072 ? -18'sd131072 : 18'(sum_11[n][i]);
+        automatic logic sign = sum_11[n][i][23];
+        metric_12[n][i] <= sum_11[n][i][23:17] != {7{sign}} ? {sign, {17{!sign}}} : sum_11[n][i][17:0];
       end
       gain_12[n] <= gain_11[n];
     end
@@ -316,11 +316,21 @@ module pusch_demapper
   end
 
   // STAGE 15 ROUND
-  logic signed [12:0] rounded_15 [2][8];
+  // A product whose bits 35 to 28 differ saturates whatever its rounding bit,
+  // so only the five bits below them take the rounding add.
+  logic signed [4:0] rounded_15 [2][8];
+  logic              above_15   [2][8];
+  logic              below_15   [2][8];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) rounded_15[n][i] <= 13'((scaled_14[n][i] + 36'sd8388608) >>> 24);
+      for (int i = 0; i < 8; i++) begin
+        automatic logic sign = scaled_14[n][i][35];
+        automatic logic wide = scaled_14[n][i][35:28] != {8{sign}};
+        rounded_15[n][i] <= scaled_14[n][i][28:24] + 5'(scaled_14[n][i][23]);
+        above_15[n][i]   <= wide ? !sign : scaled_14[n][i][28:23] == 6'b011111;
+        below_15[n][i]   <= wide ? sign  : scaled_14[n][i][28:23] == 6'b100000;
+      end
     end
   end
 
@@ -330,9 +340,7 @@ module pusch_demapper
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 8; i++) begin
         automatic logic used = i < ((entry_delay[14].qm == 4'd1) ? 1 : int'(entry_delay[14].qm));
-        out_entry.llr[n][i] <= !used ? 5'sd0
-                             : rounded_15[n][i] > 13'sd15 ? 5'sd15
-                             : rounded_15[n][i] < -13'sd15 ? -5'sd15 : 5'(rounded_15[n][i]);
+        out_entry.llr[n][i] <= !used ? 5'sd0 : above_15[n][i] ? 5'sd15 : below_15[n][i] ? -5'sd15 : rounded_15[n][i];
       end
     end
     out_entry.valid      <= entry_delay[14].valid;
