@@ -982,6 +982,20 @@ def case_full_rate_200(size="full", seed=200, slot_count=200):
     return builder
 
 
+def case_full_rate_cut(size="full", seed=200, first=65, count=1):
+    """Slots first to first + count - 1 of the full-rate case, sent on their own.
+
+    The default is slot 12161, whose CP-OFDM REs of symbol 4 overflow the bypass buffer
+    behind the transform of symbol 3."""
+    builder = case_full_rate_200(size, seed, slot_count=first + count)
+    builder.name = builder.kind = "full_rate_cut"
+    builder.params.update(slots=count, first=first)
+    builder.slots = builder.slots[first:]
+    builder.notes = [note for note in builder.notes
+                     if any(f"slot {plan.number} " in note for plan in builder.slots)]
+    return builder
+
+
 CASES = {
     "qm_each": case_qm_each,
     "tp_lengths": case_tp_lengths,
@@ -1000,8 +1014,9 @@ CASES = {
     "alloc_mismatch": case_alloc_mismatch,
     "largest_e": case_largest_e,
     "full_rate_200": case_full_rate_200,
+    "full_rate_cut": case_full_rate_cut,
 }
-FULL_ONLY = {"full_rate_200"}
+FULL_ONLY = {"full_rate_200", "full_rate_cut"}
 
 
 # PACING CHECK
