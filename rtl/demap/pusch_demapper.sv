@@ -93,15 +93,15 @@ module pusch_demapper
   end
 
   // STAGE 3 ROUND U
-  logic signed [17:0] level_3  [2][2];
-  logic signed [19:0] offset_3;       // 256 times the number of levels
+  logic signed [14:0] level_3  [2][2];  // |u| <= 13,351 from a 12-bit RE
+  logic signed [15:0] offset_3;       // 256 times the number of levels
   logic        [3:0]  top_3;          // highest level index
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) level_3[n][d] <= 18'((level_2[n][d] + 36'sd8192) >>> 14);
+      for (int d = 0; d < 2; d++) level_3[n][d] <= 15'((level_2[n][d] + 36'sd8192) >>> 14);
     end
-    offset_3 <= 20'sd512 <<< code_delay[1];
+    offset_3 <= 16'sd512 <<< code_delay[1];
     top_3    <= 4'((5'd2 << code_delay[1]) - 5'd1);
   end
 
@@ -124,24 +124,24 @@ module pusch_demapper
   end
 
   // STAGE 4 SLICE
-  logic signed [17:0] level_4 [2][2];
+  logic signed [14:0] level_4 [2][2];
   logic        [3:0]  slice_4 [2][2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
-        automatic logic signed [19:0] sum   = 20'(level_3[n][d]) + offset_3;
-        automatic logic        [10:0] index = 11'(sum >>> 9);
+        automatic logic signed [15:0] sum   = 16'(level_3[n][d]) + offset_3;
+        automatic logic        [6:0]  index = 7'(sum >>> 9);
         level_4[n][d] <= level_3[n][d];
-        if (index[10])                                   slice_4[n][d] <= 4'd0;
-        else if (index[9:4] != '0 || index[3:0] > top_3) slice_4[n][d] <= top_3;
+        if (index[6])                                    slice_4[n][d] <= 4'd0;
+        else if (index[5:4] != '0 || index[3:0] > top_3) slice_4[n][d] <= top_3;
         else                                             slice_4[n][d] <= index[3:0];
       end
     end
   end
 
   // STAGE 5 LEVELS FROM THE LABEL TABLES, FIRST GAIN SUM
-  logic signed [17:0] level_5 [2][2];
+  logic signed [14:0] level_5 [2][2];
   logic signed [5:0]  near_5  [2][2][4];
   logic signed [5:0]  left_5  [2][2][4];
   logic signed [5:0]  right_5 [2][2][4];
@@ -176,7 +176,7 @@ module pusch_demapper
   logic signed [5:0]  left_6      [2][2][4];
   logic signed [5:0]  right_6     [2][2][4];
   logic               label_6     [2][2][4];
-  logic signed [17:0] level_6     [2][2];
+  logic signed [14:0] level_6     [2][2];
   logic        [47:0] gain_6      [2];
 
   always_ff @(posedge clock) begin
@@ -184,7 +184,7 @@ module pusch_demapper
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
           left_side_6[n][d][m] <= right_5[n][d][m] == 0
-                               || (left_5[n][d][m] != 0 && level_5[n][d] < 18'(middle_5[n][d][m]) * 128);
+                               || (left_5[n][d][m] != 0 && $signed(level_5[n][d][14:7]) < 8'(middle_5[n][d][m]));
           near_6[n][d][m]  <= near_5[n][d][m];
           left_6[n][d][m]  <= left_5[n][d][m];
           right_6[n][d][m] <= right_5[n][d][m];
@@ -200,7 +200,7 @@ module pusch_demapper
   // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
   logic signed [5:0]  zero_7  [2][2][4];
   logic signed [5:0]  one_7   [2][2][4];
-  logic signed [17:0] level_7 [2][2];
+  logic signed [14:0] level_7 [2][2];
   logic        [47:0] gain_7  [2];
 
   always_ff @(posedge clock) begin
@@ -232,10 +232,8 @@ module pusch_demapper
           half_8[n][d][m] <= 5'((zero_7[n][d][m] - one_7[n][d][m]) >>> 1);
         end
       end
-      begin
-        automatic logic [27:0] rounded = 28'((gain_7[n] + 48'd524288) >> 20);
-        gain_8[n] <= rounded > 28'd131071 ? 17'd131071 : 17'(rounded);
-      end
+      if (gain_7[n][47:37] != '0 || gain_7[n][36:19] == '1) gain_8[n] <= 17'd131071;
+      else                                                  gain_8[n] <= gain_7[n][36:20] + 17'(gain_7[n][19]);
     end
   end
 
