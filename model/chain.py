@@ -78,6 +78,125 @@ def write_spi_file(path, transactions):
             handle.write(f"{transaction.word} {transaction.data.hex(' ')}\n")
 
 
+# RX FIFO DRAIN
+# The walker reads one RX FIFO entry (two REs) a walk cycle. Its read times
+# decide which frames a lost rx clock takes with it, because the rx reset
+# empties the FIFO. The delays were measured on the RTL testbench.
+
+WALK_MHZ = 92.16
+WALK_CYCLE_US = 1 / WALK_MHZ
+PAYLOAD_OFFSET = 4                  # sync and header words ahead of the payload
+ENTRY_DELAY_US = 0.167              # from the earliest lane's word that completes an entry to its earliest read
+VERDICT_DELAY_US = 0.151            # from the earliest lane's last trailer word to the read of the last entry
+SLOT_START_CYCLES = 43              # pause at a slot's first frame, less the first symbol's scan
+SET_CYCLES = 7                      # a symbol's first read to the next symbol's set, less its scan
+NO_TABLE_CYCLES = 3
+ABORT_CYCLES = 8                    # abort tokens ahead of the lookup when a frame of a new slot ends an open one
+CHECK_START_CYCLES = 5              # from a descriptor's read to its first UE check
+SKID_CYCLES = 2                     # entries the walker holds outside the FIFO
+EMPTY_EARLIEST_US = 0.49            # from the last rx word before a clock loss to the FIFO reading empty
+EMPTY_LATEST_US = 0.59
+
+
+def scan_cycles(bank, symbol):
+    """Walk cycles of the descriptor scan of a symbol, one per descriptor at the least.
+
+    Kinds 1 and 3 that select transform-precoded UEs queue a check of one UE a cycle,
+    which outlasts the scan when it comes late in the list."""
+    if symbol is None:
+        return 0
+    precoded = [ue for ue, entry in enumerate(bank.ues)
+                if entry.valid and entry.transform_precoding and symbol in entry.symbols]
+    free = 0
+    for index, descriptor in enumerate(bank.descriptors):
+        if descriptor.kind not in (tables.KIND_DMRS, tables.KIND_RESERVED) or not descriptor.pattern:
+            continue
+        checked = [ue for ue in precoded if descriptor.selects(ue, bank.ues[ue].layer, symbol)]
+        if checked:
+            free = max(free, index + CHECK_START_CYCLES) + len(checked)
+    return len(bank.descriptors) + max(0, free - len(bank.descriptors) - 1)
+
+
+def occupied_symbols(bank):
+    return sorted({symbol for entry in bank.ues if entry.valid for symbol in entry.symbols})
+
+
+class RxDrain:
+    """Walk-side read times of the RX FIFO entries, in us from the start of word 0."""
+
+    def __init__(self, clock):
+        self.clock = clock
+        self.period = 1e6 / (link.WORD_RATE_HZ * (1 + clock.ppm * 1e-6))
+        self.free = 0.0             # the walker's next read, at the earliest
+        self.set_ready = 0.0        # the next symbol's descriptor set, at the earliest
+        self.symbol = None
+        self.last_end = 0
+
+    def entry_words(self, header):
+        """Payload word that completes each entry but the last, which waits for the trailer."""
+        layers = header.layer_count
+        second = np.arange(1, header.res - 1, 2)
+        prb, rest = np.divmod(second, 12 * layers)
+        items = prb * 13 * layers + layers + rest
+        return (link.ITEM_BITS * (items + 1) - 1) // link.RX_WORD_BITS
+
+    def frame(self, received, pause_cycles=0, bank=None):
+        """Read times of the frame's first and last entries.
+
+        pause_cycles is the walker's own delay at the first entry. The bank of an
+        open slot sets how soon the next symbol's descriptor set is ready."""
+        for loss_word, _ in self.clock.losses:
+            if self.last_end - 1 <= loss_word < received.start:
+                self.free = max(self.free, self.empty(loss_word)[1])
+                self.symbol = None
+        self.last_end = received.end
+
+        header = received.header
+        start = self.clock.time_us(received.start)
+        payload = link.payload_word_count(header.items)
+        available = start + (PAYLOAD_OFFSET + self.entry_words(header) + 1) * self.period + ENTRY_DELAY_US
+        trailer_end = start + (PAYLOAD_OFFSET + payload + 2) * self.period
+        available = np.append(available, trailer_end + VERDICT_DELAY_US)
+        first = max(available[0], self.free)
+        symbol = (header.slot, header.symbol)
+        if symbol != self.symbol:
+            first = max(first, self.set_ready)
+        available[0] = first + pause_cycles * WALK_CYCLE_US
+        steps = np.arange(len(available)) * WALK_CYCLE_US
+        reads = np.maximum.accumulate(available - steps) + steps
+        if symbol != self.symbol:
+            following = None
+            if bank is not None:
+                following = next((s for s in occupied_symbols(bank) if s > header.symbol), None)
+            self.set_ready = 0.0
+            if following is not None:
+                self.set_ready = reads[0] + (SET_CYCLES + scan_cycles(bank, following)) * WALK_CYCLE_US
+            self.symbol = symbol
+        self.free = reads[-1] + WALK_CYCLE_US
+        return first, float(reads[-1])
+
+    def empty(self, loss_word):
+        """Earliest and latest time at which a clock loss after loss_word empties the FIFO."""
+        stop = self.clock.time_us(loss_word) + self.period
+        return stop + EMPTY_EARLIEST_US, stop + EMPTY_LATEST_US
+
+    def lost(self, received, taken):
+        """The clock loss that empties the FIFO before the walker holds the frame's last entry, or None."""
+        held = taken - SKID_CYCLES * WALK_CYCLE_US
+        for loss_word, _ in self.clock.losses:
+            if loss_word < received.start - 1:
+                continue
+            earliest, latest = self.empty(loss_word)
+            if held < earliest:
+                continue
+            if held < latest:
+                raise ChainError(f"frame at word {received.start} is read {held - earliest:.3f} us after the "
+                                 f"earliest RX FIFO reset of the clock loss at word {loss_word}, "
+                                 f"inside the {latest - earliest:.2f} us the model cannot resolve")
+            return loss_word
+        return None
+
+
 # CHAIN
 
 @dataclass
@@ -95,6 +214,7 @@ class FrameRecord:
     data_res: int = 0
     pages_after: int = 0
     open_full_pages: int = 0
+    taken: float = None            # walker's read of the last RX FIFO entry, us
 
 
 @dataclass
@@ -156,6 +276,7 @@ class Chain:
         self.walker_accepted = 0
         self.banks = {}
         self.slot_log = []
+        self.drain = RxDrain(self.clock)
 
     # EVENTS
 
@@ -253,6 +374,10 @@ class Chain:
         elif received.verdict == "length":
             self.counters["length_errors"] += 1
 
+        if received.verdict != "clock" and self._lost_in_fifo(received, record):
+            self.previous_end = received.end
+            return
+
         if self.open is not None and header.slot != self.open.slot:
             # The specification aborts slot n here but does not say whether this
             # counts as a sequence error or a dropped slot.
@@ -343,6 +468,39 @@ class Chain:
                         self._abort_block(block)
 
         self._advance(state, header, received)
+
+    def _lost_in_fifo(self, received, record):
+        """Time the walker's reads of a frame, and drop the slot when a clock loss empties the FIFO first."""
+        header = received.header
+        current = self.open.slot if self.open is not None else self.last_slot
+        if self.open is not None and header.slot == self.open.slot:
+            bank_index, bank = self.open.bank_index, self.open.bank
+        else:
+            bank_index = self.memory.bank_for_slot(header.slot)
+            bank = self.memory.bank(bank_index) if bank_index is not None else None
+        pause = 0
+        if header.slot != current:
+            pause = NO_TABLE_CYCLES
+            if bank is not None:
+                symbols = occupied_symbols(bank)
+                pause = SLOT_START_CYCLES + scan_cycles(bank, symbols[0] if symbols else None)
+            if self.open is not None:
+                pause += ABORT_CYCLES
+        elif self.open is None:
+            bank = None
+        first, record.taken = self.drain.frame(received, pause, bank)
+        loss = self.drain.lost(received, record.taken)
+        if loss is None:
+            return False
+
+        self._log("frame lost in the RX FIFO", header.slot, f"symbol {header.symbol} ue {header.ue}")
+        if self.open is not None:
+            self._abort_slot("rx clock lost")
+        elif header.slot != current and bank_index is not None and first < self.drain.empty(loss)[0]:
+            # The walker holds the first entry outside the FIFO, so it opens the slot and drops it.
+            self._open_slot(header.slot, bank_index)
+            self._abort_slot("rx clock lost")
+        return True
 
     def _advance(self, state, header, received):
         state.position += 1
@@ -486,7 +644,8 @@ class LatencyEstimate:
 def estimate_latency(result, clock):
     """Coarse timing of every data CB, from the end of the frame holding its last RE to its last LLR on the link.
 
-    The RX FIFO is drained at 184.32 M RE/s. A transform takes M core cycles from its
+    A frame leaves the RX FIFO when the walker reads its last entry, or where that
+    was not timed, at 184.32 M RE/s. A transform takes M core cycles from its
     last input to its last output, and one that follows a longer one ends M / 2 cycles
     after it. The store writes data REs at 184.32 M RE/s in arrival order. A CB is
     released after the fixed pipeline behind its frame's last RE, and the output link
@@ -505,10 +664,10 @@ def estimate_latency(result, clock):
         backlog = max(0.0, (drain - payload_start) * WALK_RE_RATE)
         drain = max(end - 2 * word_us, max(drain, payload_start) + record.res / WALK_RE_RATE)
         fifo_peak = max(fifo_peak, backlog + record.res - (end - 2 * word_us - payload_start) * WALK_RE_RATE)
-        arrival = drain
+        arrival = drain if record.taken is None else record.taken
         if record.transform_length:
             half = record.transform_length / 2 / CORE_MHZ
-            idft_free = max(drain + 2 * half, idft_free + half)
+            idft_free = max(arrival + 2 * half, idft_free + half)
             arrival = idft_free
         store_free = max(arrival, store_free + record.data_res / WALK_RE_RATE)
         release.append(max(store_free, end) + PIPELINE_US)

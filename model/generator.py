@@ -1,5 +1,7 @@
+import copy
 import json
 import math
+import tempfile
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -862,12 +864,42 @@ def case_lane_slip(size="ci", seed=109):
     return _error_case("lane_slip", size, seed, apply)
 
 
+def _shows_fifo_loss(builder):
+    """Whether a trial run sends a CB of the first slot and loses, in the RX FIFO, a whole frame that ends a CB."""
+    trial = copy.deepcopy(builder)
+    trial.build()
+    with tempfile.TemporaryDirectory() as folder:
+        try:
+            result = trial.write(folder, "trial")
+        except chain.ChainError:
+            return False
+    plan = builder.slots[0]
+    lost = {detail for kind, slot, detail in result.events
+            if kind == "frame lost in the RX FIFO" and slot == plan.number}
+    whole = [frame for frame in plan.frames
+             if frame.boundaries and frame.cut_item is None and f"symbol {frame.symbol} ue {frame.ue}" in lost]
+    sent = any(not record.frame.abort for record in result.outputs if record.frame.slot == plan.number)
+    return bool(whole) and sent
+
+
 def case_lost_clock(size="ci", seed=110):
-    def apply(builder, frame, item):
-        frame.cut_item = item
-        frame.cut_us = 10.0
-        frame.gap_after = REALIGN_GAP
-    return _error_case("lost_clock", size, seed, apply)
+    """The rx clock stops inside a frame while whole frames, one of them ending a CB, wait in the RX FIFO."""
+    builder = _builder("lost_clock", size, seed, {})
+    for attempt in range(20):
+        builder.slots = []
+        _small_slots(builder, 2)
+        plan = builder.slots[0]
+        for frame in plan.frames[1:-1]:
+            if plan.bank.ues[frame.ue].transform_precoding:
+                continue
+            item = item_of_re(frame.header, frame.header.res // 2)
+            frame.cut_item, frame.cut_us, frame.gap_after = item, 10.0, REALIGN_GAP
+            if _shows_fifo_loss(builder):
+                builder.notes.append(f"slot {plan.number} symbol {frame.symbol} ue {frame.ue}: rx clock lost at "
+                                     f"item {item}, with a frame that ends a CB still in the RX FIFO")
+                return builder
+            frame.cut_item, frame.cut_us, frame.gap_after = None, 0.0, 0
+    raise AssertionError("lost_clock: no frame to cut with a CB end in the RX FIFO")
 
 
 def _timeout_gap(plan, dropped):

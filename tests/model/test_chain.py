@@ -73,6 +73,7 @@ def test_case_outcomes(results):
     assert results["crc_after_cb"].counters["crc_errors"] == 1
     assert results["lost_clock"].counters["rx_clock_losses"] == 1
     assert any(record.verdict == "clock" for record in results["lost_clock"].frames)
+    assert any(kind == "frame lost in the RX FIFO" for kind, *_ in results["lost_clock"].events)
     assert any(record.verdict in ("crc", "length") for record in results["lane_slip"].frames)
     assert results["missing_last_frame"].counters["slot_timeouts"] == 1
     assert results["next_slot_first"].counters["slot_timeouts"] == 0
@@ -220,3 +221,49 @@ def test_latency_estimate_and_envelope(results):
     result = generator.run_plans([generator.fill_slot(rng, 3, bank)])
     assert result.outputs[0].frame.e == 3240 * 14 * 2
     assert chain.envelope_violations(result, {3: 0})
+
+
+# RX FIFO DRAIN
+
+# The walker's read of a frame's last RX FIFO entry, and the RX FIFO reset at the
+# clock loss, on lost_clock in the RTL testbench (us from the start of word 0).
+RTL_LAST_READS = {(12096, 0, 5): 41.678, (12096, 1, 9): 49.816, (12096, 2, 5): 52.095,
+                  (12097, 0, 0): 84.365, (12097, 3, 13): 103.310}
+RTL_FIFO_RESET = 52.252
+
+
+def reads_off(result, tolerance=0.03):
+    taken = {(record.slot, record.symbol, record.ue): record.taken for record in result.frames}
+    return [key for key, time in RTL_LAST_READS.items() if abs(taken[key] - time) > tolerance]
+
+
+def test_walker_reads_follow_the_rtl(results, monkeypatch):
+    assert reads_off(results["lost_clock"]) == []
+    clock = link.ClockPlan.read(CASES / "lost_clock" / "rx_clock.txt")
+    (loss, _), = clock.losses
+    earliest, latest = chain.RxDrain(clock).empty(loss)
+    assert earliest <= RTL_FIFO_RESET <= latest
+
+    monkeypatch.setattr(chain, "SLOT_START_CYCLES", chain.SLOT_START_CYCLES + 4)
+    assert (12097, 0, 0) in reads_off(chain.run_case(CASES / "lost_clock"))
+
+
+def test_frames_still_in_the_fifo_are_lost_with_the_clock(monkeypatch):
+    expected = chain.read_expected_frames(CASES / "lost_clock" / "expected_frames.txt")
+    # A FIFO that is never emptied takes every frame received before the loss.
+    monkeypatch.setattr(chain, "EMPTY_EARLIEST_US", 1e6)
+    monkeypatch.setattr(chain, "EMPTY_LATEST_US", 1e6)
+    assert command_line.compare_frames(chain.run_case(CASES / "lost_clock"), expected)
+
+
+def test_clock_loss_too_close_to_a_read_is_refused():
+    clock = link.ClockPlan(losses=[(1000, 10.0)])
+    drain = chain.RxDrain(clock)
+    earliest, latest = drain.empty(1000)
+    frame = link.ReceivedFrame(900, 990, link.InputHeader(0, 0, 0, 0, 1, False), None, "good")
+    skid = chain.SKID_CYCLES * chain.WALK_CYCLE_US
+    assert drain.lost(frame, earliest - 0.01 + skid) is None
+    assert drain.lost(frame, latest + 0.01 + skid) == 1000
+    with pytest.raises(chain.ChainError):
+        drain.lost(frame, (earliest + latest) / 2 + skid)
+
