@@ -27,7 +27,7 @@ module idft_first #(
   localparam int OUT_BITS = $clog2(OUT_DEPTH);
   localparam logic [19:0] OUT_CAPACITY = 20'(2 * OUT_DEPTH);
 
-  typedef logic signed [17:0] sample_t [2];
+  typedef logic signed [11:0] sample_t [2];      // input format, real and imaginary
 
   function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
     return $signed(b - a) >= 0;
@@ -67,12 +67,12 @@ module idft_first #(
   logic [9:0]  a;
   logic [6:0]  b;
   logic [8:0]  n;
+  logic [11:0] step_n2;          // 2 step_n mod M
   logic [11:0] acc_top;
-  logic [11:0] acc_a;
-  logic [11:0] acc_b;
-  logic [11:0] acc_n;
+  logic [11:0] base_a;           // acc_top + a step_a, mod M
+  logic [11:0] base_b;           // base_a + b step_b, mod M
   logic [9:0]  nu_n;
-  logic [11:0] t_base;
+  logic [11:0] t_base;           // base_b + n step_n, mod M
   logic [9:0]  x;                // relative butterfly index of the next group
 
   logic        in_group;
@@ -121,8 +121,6 @@ module idft_first #(
   always_ff @(posedge clock) out_limit <= out_free + OUT_CAPACITY;
 
   always_ff @(posedge clock) begin
-    t_base <= add_mod(add_mod(acc_top, acc_a, length), add_mod(acc_b, acc_n, length), length);
-
     if (reset) begin
       active        <= 1'b0;
       in_group      <= 1'b0;
@@ -143,6 +141,7 @@ module idft_first #(
         step_a     <= config_data[59:48];
         step_b     <= config_data[71:60];
         step_n     <= config_data[83:72];
+        step_n2    <= add_mod(config_data[83:72], config_data[83:72], config_data[104:93]);
         beta       <= config_data[92:84];
         length     <= config_data[104:93];
         frame_limit <= frame_base + 20'(config_data[104:93]);
@@ -156,9 +155,9 @@ module idft_first #(
         b          <= '0;
         n          <= '0;
         acc_top    <= '0;
-        acc_a      <= '0;
-        acc_b      <= '0;
-        acc_n      <= '0;
+        base_a     <= '0;
+        base_b     <= '0;
+        t_base     <= '0;
         nu_n       <= '0;
         x          <= '0;
         x_next     <= config_data[105] ? 10'd1 : 10'd2;
@@ -176,34 +175,38 @@ module idft_first #(
         out_needed   <= out_needed + (single ? 20'd4 : 20'd8);
         // step to the next group's butterfly
         if (n + (single ? 9'd1 : 9'd2) >= n_size) begin
-          n     <= '0;
-          acc_n <= '0;
-          nu_n  <= '0;
+          n    <= '0;
+          nu_n <= '0;
           if (b == b_size - 7'd1) begin
-            b     <= '0;
-            acc_b <= '0;
+            b <= '0;
             if (a == a_size - 10'd1) begin
               a       <= '0;
-              acc_a   <= '0;
               top     <= top + 3'd1;
               acc_top <= add_mod(acc_top, step_top, length);
+              base_a  <= add_mod(acc_top, step_top, length);
+              base_b  <= add_mod(acc_top, step_top, length);
+              t_base  <= add_mod(acc_top, step_top, length);
             end else begin
-              a     <= a + 10'd1;
-              acc_a <= add_mod(acc_a, step_a, length);
+              a      <= a + 10'd1;
+              base_a <= add_mod(base_a, step_a, length);
+              base_b <= add_mod(base_a, step_a, length);
+              t_base <= add_mod(base_a, step_a, length);
             end
           end else begin
-            b     <= b + 7'd1;
-            acc_b <= add_mod(acc_b, step_b, length);
+            b      <= b + 7'd1;
+            base_b <= add_mod(base_b, step_b, length);
+            t_base <= add_mod(base_b, step_b, length);
           end
         end else begin
-          n     <= n + 9'd2;
-          acc_n <= add_mod(acc_n, add_mod(step_n, step_n, length), length);
-          nu_n  <= nu_n + 10'(beta) + 10'(beta);
+          n      <= n + 9'd2;
+          t_base <= add_mod(t_base, step_n2, length);
+          nu_n   <= nu_n + 10'(beta) + 10'(beta);
         end
       end
 
       if (issue) begin
-        current <= add_mod(current_now, single ? add_mod(quarter, quarter, length) : quarter, length);
+        // 2 x quarter is M / 2, so it needs no reduction
+        current <= add_mod(current_now, single ? {quarter[10:0], 1'b0} : quarter, length);
         if (group_end) begin
           in_group <= 1'b0;
           // the frame ends when its last group has been issued
@@ -258,10 +261,10 @@ module idft_first #(
   // COLLECTION
   sample_t value_a;
   sample_t value_b;
-  assign value_a[0] = 18'($signed(tag_2.swap ? data_2[1][23:12] : data_2[0][23:12])) <<< 5;
-  assign value_a[1] = 18'($signed(tag_2.swap ? data_2[1][11:0]  : data_2[0][11:0]))  <<< 5;
-  assign value_b[0] = 18'($signed(tag_2.swap ? data_2[0][23:12] : data_2[1][23:12])) <<< 5;
-  assign value_b[1] = 18'($signed(tag_2.swap ? data_2[0][11:0]  : data_2[1][11:0]))  <<< 5;
+  assign value_a[0] = tag_2.swap ? data_2[1][23:12] : data_2[0][23:12];
+  assign value_a[1] = tag_2.swap ? data_2[1][11:0]  : data_2[0][11:0];
+  assign value_b[0] = tag_2.swap ? data_2[0][23:12] : data_2[1][23:12];
+  assign value_b[1] = tag_2.swap ? data_2[0][11:0]  : data_2[1][11:0];
 
   sample_t first_in  [4];        // butterfly x
   sample_t second_in [4];        // butterfly x + 1
@@ -347,8 +350,12 @@ module idft_first #(
   logic signed [17:0] cosine     [2];
   logic signed [17:0] sine       [2];
 
+  // The inputs are 12-bit samples at 2^5, so a sum of four is exact in 14
+  // bits and the butterfly's rounding to 2^-2 and its saturation never act.
+  // Lane 0 gives k = 0 and 2 from the pair sums, lane 1 k = 1 and 3 from the
+  // pair differences.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic signed [19:0] total [2];
+    logic signed [13:0] total [2];
     logic [9:0]         index;
     logic [1:0]         k;
     logic [9:0]         nu_b;
@@ -358,25 +365,30 @@ module idft_first #(
     assign index = k == 2'd0 ? 10'd0 : k == 2'd1 ? nu_b : k == 2'd2 ? nu_b << 1 : (nu_b << 1) + nu_b;
 
     always_ff @(posedge clock) begin
+      automatic sample_t            in [4];
+      automatic logic signed [13:0] near [2];
+      automatic logic signed [13:0] far  [2];
+      in = word[1] ? hold_second : hold_first;
       for (int c = 0; c < 2; c++) begin
-        automatic sample_t in [4];
-        in = word[1] ? hold_second : hold_first;
-        case (k)
-          2'd0: total[c] <= 20'(in[0][c]) + 20'(in[1][c]) + 20'(in[2][c]) + 20'(in[3][c]);
-          2'd1: total[c] <= c == 0 ? 20'(in[0][0]) - 20'(in[1][1]) - 20'(in[2][0]) + 20'(in[3][1])
-                                   : 20'(in[0][1]) + 20'(in[1][0]) - 20'(in[2][1]) - 20'(in[3][0]);
-          2'd2: total[c] <= 20'(in[0][c]) - 20'(in[1][c]) + 20'(in[2][c]) - 20'(in[3][c]);
-          default: total[c] <= c == 0 ? 20'(in[0][0]) + 20'(in[1][1]) - 20'(in[2][0]) - 20'(in[3][1])
-                                      : 20'(in[0][1]) - 20'(in[1][0]) - 20'(in[2][1]) + 20'(in[3][0]);
-        endcase
+        if (lane == 0) begin
+          near[c] = 14'(in[0][c]) + 14'(in[2][c]);
+          far[c]  = 14'(in[1][c]) + 14'(in[3][c]);
+        end else begin
+          near[c] = 14'(in[0][c]) - 14'(in[2][c]);
+          far[c]  = 14'(in[1][c]) - 14'(in[3][c]);
+        end
+      end
+      if (lane == 0) begin
+        total[0] <= word[0] ? near[0] - far[0] : near[0] + far[0];
+        total[1] <= word[0] ? near[1] - far[1] : near[1] + far[1];
+      end else begin
+        total[0] <= word[0] ? near[0] + far[1] : near[0] - far[1];
+        total[1] <= word[0] ? near[1] - far[0] : near[1] + far[0];
       end
     end
 
     always_ff @(posedge clock) begin
-      for (int c = 0; c < 2; c++) begin
-        automatic logic signed [19:0] rounded = (total[c] + 20'sd2) >>> 2;
-        bf[lane][c] <= rounded > 20'sd131071 ? 18'sd131071 : rounded < -20'sd131072 ? -18'sd131072 : 18'(rounded);
-      end
+      for (int c = 0; c < 2; c++) bf[lane][c] <= 18'(total[c]);
     end
 
     assign rom_index[lane]  = index;
@@ -404,7 +416,10 @@ module idft_first #(
   end
 
   // The twiddle goes through a fabric register and the multiplier's own
-  // input register, so bf is delayed by one cycle to match.
+  // input register, so bf is delayed by one cycle to match. bf is the
+  // butterfly output at 2^-3, so the products are shifted by 11 instead of 14.
+  // |bf| <= 8192 and |cosine| + |sine| <= 46340, so a rotated value stays
+  // within 92,681 and the saturation to 18 bits never acts.
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotate
     logic signed [35:0] product [4];
     logic signed [17:0] result  [2];
@@ -420,12 +435,23 @@ module idft_first #(
     mult18_registered imaginary_sine (.clock(clock), .a(bf_q[1]), .b(sine_q), .p(product[1]));
     mult18_registered real_sine (.clock(clock), .a(bf_q[0]), .b(sine_q), .p(product[2]));
     mult18_registered imaginary_cosine (.clock(clock), .a(bf_q[1]), .b(cosine_q), .p(product[3]));
-    always_ff @(posedge clock) begin
-      automatic logic signed [22:0] re_r = 23'((((37'(product[0]) - 37'(product[1])) >>> 14) + 37'sd1) >>> 1);
-      automatic logic signed [22:0] im_r = 23'((((37'(product[2]) + 37'(product[3])) >>> 14) + 37'sd1) >>> 1);
-      result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
-      result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
+    logic signed [29:0] term [4];
+    logic signed [18:0] rotated [2];
+    always_comb begin
+      for (int t = 0; t < 4; t++) term[t] = product[t][29:0];
+      rotated[0] = 19'((((31'(term[0]) - 31'(term[1])) >>> 11) + 31'sd1) >>> 1);
+      rotated[1] = 19'((((31'(term[2]) + 31'(term[3])) >>> 11) + 31'sd1) >>> 1);
     end
+    always_ff @(posedge clock) begin
+      result[0] <= 18'(rotated[0]);
+      result[1] <= 18'(rotated[1]);
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clock)
+      if (!reset && (rotated[0] != 19'(18'(rotated[0])) || rotated[1] != 19'(18'(rotated[1]))))
+        $fatal(1, "idft_first: a rotated butterfly output is beyond 18 bits");
+`endif
     assign write_data[36*lane +: 36] = {result[0], result[1]};
   end
 

@@ -12,11 +12,21 @@ module idft_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
+  // The rings never read a word in the cycle it is written, so the collision
+  // result is left undefined. Yosys would otherwise add a bypass register and
+  // multiplexer on every data bit.
+  (* no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clock) begin
     if (write_enable) memory[write_address] <= write_data;
     if (read_enable) read_data <= memory[read_address];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (write_enable && read_enable && write_address == read_address)
+      $fatal(1, "idft_ram: word %0d is read in the cycle it is written", write_address);
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 // Output map, PTRS sample removal, codeword indices and tokens of the transform precoding path.
 module idft_reader
   import pusch_pkg::*;
+  import idft_tables::*;
 #(
   parameter int DEPTH = 4096               // words of one sample in each output bank
 ) (
@@ -8,11 +9,14 @@ module idft_reader
   input  logic                     reset,
 
   input  logic                     job_valid,
-  input  logic [199:0]             job_data,
+  input  logic [63:0]              job_data,
   output logic                     job_pop,
+  output logic [9:0]               plan_address,          // registered read of the plan ROM
+  input  logic [35:0]              plan_word,
 
   input  logic [19:0]              in_written,
   output logic [19:0]              in_free,
+  output logic                     read_enable,
   output logic [$clog2(DEPTH)-1:0] read_address [2],     // bank 0 holds even positions
   input  logic [23:0]              read_data    [2],
 
@@ -30,9 +34,9 @@ module idft_reader
 
   // JOB FIELDS
   // frame: 0 token, 12:1 M, 16:13 ue, 17 parity, 21:18 symbol, 22 slot start, 26:23 qm,
-  // 34:27 llr_scale, 35 PTRS, 37:36 groups, 38 samples, 54:39 sinr_min, 58:55 p, 61:59 q,
-  // 63:62 c, 135:64 dimension 2 weights, 171:136 dimension 3 weights
-  // token: 0 token, 16:13 ue, 17 parity, 21:18 symbol, 22 good, 38:23 timestamp
+  // 34:27 llr_scale, 35 PTRS, 37:36 groups, 38 samples, 54:39 sinr_min, 60:55 length index
+  // token: 0 token, 16:13 ue, 17 parity, 21:18 symbol, 22 good, 38:23 timestamp,
+  // 42:39 qm, 50:43 llr_scale, 51 slot start
   logic        job_token;
   assign job_token = job_data[0];
 
@@ -83,19 +87,72 @@ module idft_reader
   logic [2:0]  group_length;
   logic        ptrs_on;
 
+  logic        fetching;
+  logic        fetched;
   logic        frame_ready;
   logic        begin_frame;
   logic        emit_token;
   logic        step;
   logic        frame_done;
 
-  assign frame_ready = job_valid && !job_token && !running && in_flight == 0
+  assign frame_ready = job_valid && !job_token && fetched && !running && in_flight == 0
                     && not_after(in_free + 20'(job_data[12:1]), in_written);
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
   assign step        = running && credit;
   assign frame_done  = step && k + 12'd2 == length;
-  assign job_pop     = emit_token || frame_done;
+  assign job_pop     = emit_token || begin_frame;
+
+  // READER WORDS OF THE JOB AT THE HEAD
+  // A frame's job leaves the queue as it begins, so the words of the next
+  // frame are fetched while this one is read out.
+  logic [1:0]  fetch_count;
+  logic        fetch_valid [2];
+  logic [1:0]  fetch_number [2];
+  logic [35:0] fetch_word;
+  logic [11:0] next_weight2 [6];
+  logic [11:0] next_weight3 [3];
+  logic [3:0]  next_p;
+  logic [2:0]  next_q;
+  logic [1:0]  next_c;
+
+  always_ff @(posedge clock) begin
+    fetch_word      <= plan_word;
+    fetch_number[0] <= fetch_count;
+    fetch_number[1] <= fetch_number[0];
+    if (reset) begin
+      fetching       <= 1'b0;
+      fetched        <= 1'b0;
+      fetch_valid[0] <= 1'b0;
+      fetch_valid[1] <= 1'b0;
+    end else begin
+      fetch_valid[0] <= fetching;
+      fetch_valid[1] <= fetch_valid[0];
+      if (!fetching && !fetched && job_valid && !job_token && !job_pop) begin
+        fetching     <= 1'b1;
+        fetch_count  <= '0;
+        plan_address <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
+      end else if (fetching) begin
+        fetch_count  <= fetch_count + 2'd1;
+        plan_address <= plan_address + 10'd1;
+        if (fetch_count == 2'(PLAN_READER_WORDS - 1)) fetching <= 1'b0;
+      end
+      if (fetch_valid[1] && fetch_number[1] == 2'(PLAN_READER_WORDS - 1)) fetched <= 1'b1;
+      if (job_pop) fetched <= 1'b0;
+    end
+    if (fetch_valid[1]) begin
+      case (fetch_number[1])
+        2'd0: for (int i = 0; i < 3; i++) next_weight2[i] <= fetch_word[12*i +: 12];
+        2'd1: for (int i = 0; i < 3; i++) next_weight2[i + 3] <= fetch_word[12*i +: 12];
+        2'd2: for (int i = 0; i < 3; i++) next_weight3[i] <= fetch_word[12*i +: 12];
+        default: begin
+          next_p <= fetch_word[3:0];
+          next_q <= fetch_word[6:4];
+          next_c <= fetch_word[8:7];
+        end
+      endcase
+    end
+  end
 
   // PTRS GROUP STARTS
   logic [11:0] m;
@@ -142,7 +199,9 @@ module idft_reader
   end
 
   // CODEWORD INDEX PER SLOT PARITY AND UE
-  cw_index_t counters [32];
+  // The counters are LUT RAM, so a reset clears their valid flags instead.
+  cw_index_t   counters [32];
+  logic [31:0] counter_valid;
   cw_index_t cw;
   logic [4:0] context_id;
   logic       first_entry;
@@ -268,9 +327,9 @@ module idft_reader
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      running    <= 1'b0;
-      in_free    <= '0;
-      for (int i = 0; i < 32; i++) counters[i] <= '0;
+      running       <= 1'b0;
+      in_free       <= '0;
+      counter_valid <= '0;
     end else begin
       if (begin_frame) begin
         running     <= 1'b1;
@@ -283,13 +342,13 @@ module idft_reader
         llr_scale   <= job_data[34:27];
         ptrs_on     <= job_data[35];
         sinr_min    <= job_data[54:39];
-        p           <= job_data[58:55];
-        q           <= job_data[61:59];
-        c           <= job_data[63:62];
-        for (int i = 0; i < 6; i++) weight2[i] <= job_data[64 + 12*i +: 12];
+        p           <= next_p;
+        q           <= next_q;
+        c           <= next_c;
+        weight2     <= next_weight2;
         for (int i = 0; i < 3; i++) begin
-          weight3[i]   <= job_data[136 + 12*i +: 12];
-          weight3x3[i] <= (12'(job_data[136 + 12*i +: 12]) << 1) + 12'(job_data[136 + 12*i +: 12]);
+          weight3[i]   <= next_weight3[i];
+          weight3x3[i] <= (next_weight3[i] << 1) + next_weight3[i];
         end
         start        <= next_start;
         group_count  <= next_count;
@@ -300,13 +359,14 @@ module idft_reader
         for (int i = 0; i < 6; i++) d2[i] <= '0;
         for (int i = 0; i < 3; i++) d3[i] <= '0;
         context_id   <= {job_data[17], job_data[16:13]};
-        cw           <= job_data[22] ? '0 : counters[{job_data[17], job_data[16:13]}];
+        cw           <= job_data[22] || !counter_valid[{job_data[17], job_data[16:13]}]
+                        ? '0 : counters[{job_data[17], job_data[16:13]}];
         first_entry  <= 1'b1;
       end
 
       // A UE whose first symbol of the slot is masked whole starts the slot
       // with a token, which restarts its codeword index.
-      if (emit_token && job_data[51]) counters[{job_data[17], job_data[16:13]}] <= '0;
+      if (emit_token && job_data[51]) counter_valid[{job_data[17], job_data[16:13]}] <= 1'b0;
 
       if (step) begin
         k  <= k + 12'd2;
@@ -319,11 +379,14 @@ module idft_reader
         if (frame_done) begin
           running    <= 1'b0;
           in_free    <= in_free + 20'(length);
-          counters[context_id] <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
+          counter_valid[context_id] <= 1'b1;
         end
       end
     end
   end
+
+  always_ff @(posedge clock)
+    if (!reset && frame_done) counters[context_id] <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
 
   // READ PIPELINE
   typedef struct packed {
@@ -364,6 +427,7 @@ module idft_reader
     tag_1 <= reset ? '0 : tag_0;
     tag_2 <= reset ? '0 : tag_1;
   end
+  assign read_enable = tag_0.valid;
 
   always_ff @(posedge clock) begin
     if (reset) in_flight <= '0;
@@ -378,7 +442,7 @@ module idft_reader
   end
 
   logic unused_fields;
-  assign unused_fields = ^{fifo_full, slot_even[0], slot_odd[0]};
+  assign unused_fields = ^{fifo_full, slot_even[0], slot_odd[0], job_data[63:61]};
 
   // OUTPUT ENTRIES
   always_comb begin

@@ -204,86 +204,117 @@ module pusch_tp_path
   end
 
   // PLAN SEQUENCER
-  // Constant products are built from shifts, because Yosys would give each
-  // one a multiplier block.
-  function automatic logic [9:0] plan_base(input logic [5:0] position);
-    logic [9:0] base;
-    base = '0;
-    for (int b = 0; b < 5; b++) if (PLAN_WORDS[b]) base += 10'(position) << b;
-    return base;
-  endfunction
+  // A frame's unit words are written into the configuration queues one word
+  // a cycle as they leave the ROM, and every queue takes the entry in the
+  // cycle its last word is written. The queues are checked for room before
+  // the first read, because only the sequencer pushes them.
+  localparam int QUEUES = 7;                 // queue 0 feeds the first stage
 
   logic [35:0] plan_rom [PLAN_DEPTH];
   initial for (int n = 0; n < PLAN_DEPTH; n++) plan_rom[n] = PLAN[n];
 
-  logic [35:0]  plan_word;
-  logic [9:0]   plan_address;
-  logic [4:0]   word_count;
-  logic         reading;
-  logic         collected;
-  logic [35:0]  words [PLAN_WORDS];
-  logic         read_pending;
-  logic [4:0]   read_word;
+  logic        busy;
+  logic        settle;
+  logic        room;                       // every configuration queue has room
+  logic        start;
+  logic        job_push;
+  logic        job_full;
 
-  logic         first_push;
-  logic         unit_push;
-  logic         job_push;
-  logic [199:0] job_record;
-  logic         first_full;
-  logic [6:1]   unit_full;
-  logic         job_full;
-  logic         targets_full;
+  logic        address_valid;
+  logic [3:0]  address_word;
+  logic [9:0]  plan_address;
+  logic        word_valid;
+  logic [3:0]  word_number;
+  logic [35:0] plan_word;
+  logic        held_valid;
+  logic [3:0]  held_number;
+  logic [35:0] held_word;                  // fabric copy beside the ROM
+  logic        commit [QUEUES];            // one copy per queue
 
-  assign targets_full = first_full || (|unit_full) || job_full;
+  assign start     = !busy && !settle && room && !job_full && !queue_empty && !queue_head[0];
+  assign job_push  = commit[0] || (!busy && !queue_empty && queue_head[0] && !job_full);
+  assign queue_pop = job_push;
 
-  always_ff @(posedge clock) plan_word <= plan_rom[plan_address];
-
-  always_comb begin
-    queue_pop  = 1'b0;
-    first_push = 1'b0;
-    unit_push  = 1'b0;
-    job_push   = 1'b0;
-    job_record = '0;
-    if (!queue_empty && queue_head[0] && !reading && !read_pending && !collected) begin
-      job_record[63:0] = queue_head;
-      job_push         = !job_full;
-      queue_pop        = !job_full;
-    end else if (collected && !targets_full) begin
-      first_push              = 1'b1;
-      unit_push               = 1'b1;
-      job_push                = 1'b1;
-      queue_pop               = 1'b1;
-      job_record[54:0]        = queue_head[54:0];
-      job_record[63:55]       = words[18][8:0];
-      job_record[135:64]      = {words[16], words[15]};
-      job_record[171:136]     = words[17];
-    end
+  always_ff @(posedge clock) begin
+    plan_word   <= plan_rom[plan_address];
+    held_word   <= plan_word;
+    word_number <= address_word;
+    held_number <= word_number;
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      reading      <= 1'b0;
-      collected    <= 1'b0;
-      read_pending <= 1'b0;
+      busy          <= 1'b0;
+      settle        <= 1'b0;
+      address_valid <= 1'b0;
+      word_valid    <= 1'b0;
+      held_valid    <= 1'b0;
     end else begin
-      read_pending <= 1'b0;
-      if (!reading && !read_pending && !collected && !queue_empty && !queue_head[0]) begin
-        reading      <= 1'b1;
-        word_count   <= '0;
-        plan_address <= plan_base(queue_head[60:55]);
-      end else if (reading) begin
-        read_pending <= 1'b1;
-        read_word    <= word_count;
+      word_valid <= address_valid;
+      held_valid <= word_valid;
+      settle     <= commit[0];
+      if (start) begin
+        busy          <= 1'b1;
+        address_valid <= 1'b1;
+        address_word  <= '0;
+        plan_address  <= {queue_head[60:55], 4'd0} - 10'(queue_head[60:55]);
+      end else if (address_valid) begin
+        address_word <= address_word + 4'd1;
         plan_address <= plan_address + 10'd1;
-        word_count   <= word_count + 5'd1;
-        if (word_count == 5'(PLAN_WORDS - 1)) reading <= 1'b0;
+        if (address_word == 4'(PLAN_UNIT_WORDS - 1)) address_valid <= 1'b0;
       end
-      if (read_pending) begin
-        words[read_word] <= plan_word;
-        if (read_word == 5'(PLAN_WORDS - 1)) collected <= 1'b1;
-      end
-      if (collected && !targets_full) collected <= 1'b0;
+      if (commit[0]) busy <= 1'b0;
     end
+  end
+
+  // CONFIGURATION QUEUES
+  // Queue 0 holds words 0 to 2 and queue u words 2u + 1 and 2u + 2.
+  logic [4:0]  config_write [QUEUES];
+  logic [4:0]  config_read  [QUEUES];
+  logic        config_full  [QUEUES];
+  logic        config_take  [QUEUES];
+  logic        config_empty [QUEUES];
+  logic [35:0] config_head  [QUEUES][3];
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    localparam int SLICES = q == 0 ? 3 : 2;
+    localparam int FIRST  = q == 0 ? 0 : 2 * q + 1;
+
+    logic [35:0] data;
+    logic        write [SLICES];
+
+    always_ff @(posedge clock) begin
+      data <= held_word;
+      for (int h = 0; h < SLICES; h++) write[h] <= held_valid && held_number == 4'(FIRST + h);
+      commit[q] <= held_valid && held_number == 4'(PLAN_UNIT_WORDS - 1) && !reset;
+    end
+
+    for (genvar h = 0; h < SLICES; h++) begin : g_slice
+      logic [35:0] memory [CONFIG_DEPTH];
+      always_ff @(posedge clock) if (write[h]) memory[config_write[q][3:0]] <= data;
+      assign config_head[q][h] = memory[config_read[q][3:0]];
+    end
+    if (SLICES == 2) begin : g_unused
+      assign config_head[q][2] = '0;
+    end
+
+    assign config_empty[q] = config_write[q] == config_read[q];
+    assign config_full[q]  = config_write[q] == {~config_read[q][4], config_read[q][3:0]};
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        config_write[q] <= '0;
+        config_read[q]  <= '0;
+      end else begin
+        if (commit[q]) config_write[q] <= config_write[q] + 5'd1;
+        if (config_take[q] && !config_empty[q]) config_read[q] <= config_read[q] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    room <= 1'b1;
+    for (int q = 0; q < QUEUES; q++) if (config_full[q]) room <= 1'b0;
   end
 
   // STAGE UNITS
@@ -296,12 +327,10 @@ module pusch_tp_path
   logic         first_valid;
   logic [107:0] first_config;
   logic         first_pop;
-  logic         first_empty;
 
-  idft_fifo #(.WIDTH(108), .DEPTH(CONFIG_DEPTH)) first_queue (
-    .clock(clock), .reset(reset), .push(first_push), .push_data({words[2], words[1], words[0]}),
-    .pop(first_pop), .head(first_config), .empty(first_empty), .full(first_full));
-  assign first_valid = !first_empty;
+  assign first_valid    = !config_empty[0];
+  assign first_config   = {config_head[0][2], config_head[0][1], config_head[0][0]};
+  assign config_take[0] = first_pop;
 
   // TWIDDLE ROMS
   // Units 1 and 2, 3 and 4, and 5 and 6 share a ROM, one port each. Unit 6
@@ -364,12 +393,10 @@ module pusch_tp_path
     logic        config_valid;
     logic [71:0] config_data;
     logic        config_pop;
-    logic        config_empty;
 
-    idft_fifo #(.WIDTH(72), .DEPTH(CONFIG_DEPTH)) unit_queue (
-      .clock(clock), .reset(reset), .push(unit_push), .push_data({words[2*u+2], words[2*u+1]}),
-      .pop(config_pop), .head(config_data), .empty(config_empty), .full(unit_full[u]));
-    assign config_valid = !config_empty;
+    assign config_valid   = !config_empty[u];
+    assign config_data    = {config_head[u][1], config_head[u][0]};
+    assign config_take[u] = config_pop;
 
     // ring u between unit u-1 and unit u
     idft_ram #(.WIDTH(72), .DEPTH(IN_WORDS)) ring (
@@ -411,27 +438,33 @@ module pusch_tp_path
   assign ring_waddr[1][11:$clog2(RING_WORDS)] = '0;
 
   // OUTPUT RING AND READER
+  logic        output_read;
   logic [11:0] output_address [2];
   logic [23:0] output_data    [2];
 
   idft_ram #(.WIDTH(24), .DEPTH(OUTPUT_WORDS)) output_even (
     .clock(clock), .write_enable(ring_write[7]), .write_address(ring_waddr[7][11:0] ),
-    .write_data(ring_wdata[7][23:0]), .read_enable(1'b1), .read_address(output_address[0]),
+    .write_data(ring_wdata[7][23:0]), .read_enable(output_read), .read_address(output_address[0]),
     .read_data(output_data[0]));
   idft_ram #(.WIDTH(24), .DEPTH(OUTPUT_WORDS)) output_odd (
     .clock(clock), .write_enable(ring_write[7]), .write_address(ring_waddr[7][11:0]),
-    .write_data(ring_wdata[7][47:24]), .read_enable(1'b1), .read_address(output_address[1]),
+    .write_data(ring_wdata[7][47:24]), .read_enable(output_read), .read_address(output_address[1]),
     .read_data(output_data[1]));
 
-  logic         job_valid;
-  logic [199:0] job_data;
-  logic         job_pop;
-  logic         job_empty;
+  logic        job_valid;
+  logic [63:0] job_data;
+  logic        job_pop;
+  logic        job_empty;
 
-  idft_fifo #(.WIDTH(200), .DEPTH(QUEUE_DEPTH)) job_queue (
-    .clock(clock), .reset(reset), .push(job_push), .push_data(job_record),
+  idft_fifo #(.WIDTH(64), .DEPTH(QUEUE_DEPTH)) job_queue (
+    .clock(clock), .reset(reset), .push(job_push), .push_data(queue_head),
     .pop(job_pop), .head(job_data), .empty(job_empty), .full(job_full));
   assign job_valid = !job_empty;
+
+  // reader words of the next job, on the ROM's second port
+  logic [9:0]  fetch_address;
+  logic [35:0] fetch_word;
+  always_ff @(posedge clock) fetch_word <= plan_rom[fetch_address];
 
   idft_reader #(.DEPTH(OUTPUT_WORDS)) reader (
     .clock        (clock),
@@ -439,8 +472,11 @@ module pusch_tp_path
     .job_valid    (job_valid),
     .job_data     (job_data),
     .job_pop      (job_pop),
+    .plan_address (fetch_address),
+    .plan_word    (fetch_word),
     .in_written   (written[7]),
     .in_free      (freed[7]),
+    .read_enable  (output_read),
     .read_address (output_address),
     .read_data    (output_data),
     .out_valid    (out_valid),
