@@ -176,7 +176,8 @@ module pusch_demapper
   logic signed [5:0]  left_6      [2][2][4];
   logic signed [5:0]  right_6     [2][2][4];
   logic               label_6     [2][2][4];
-  logic signed [14:0] level_6     [2][2];
+  logic signed [8:0]  base_6      [2][2];     // u / 128 less the nearest level
+  logic        [6:0]  fraction_6  [2][2];     // low bits of u
   logic        [47:0] gain_6      [2];
 
   always_ff @(posedge clock) begin
@@ -190,66 +191,52 @@ module pusch_demapper
           right_6[n][d][m] <= right_5[n][d][m];
           label_6[n][d][m] <= label_5[n][d][m];
         end
-        level_6[n][d] <= level_5[n][d];
+        base_6[n][d]     <= 9'($signed(level_5[n][d][14:7])) - 9'(near_5[n][d][0]);
+        fraction_6[n][d] <= level_5[n][d][6:0];
       end
       gain_6[n] <= 48'(low_5[n]) + high_5[n];
     end
   end
 
-  // STAGE 7 NEAREST LEVELS PER LABEL
+  // STAGE 7 DISTANCE TERMS, ROUND AND CLAMP GAIN
   // a0 is the nearest level whose label bit is 0, a1 the nearest with it 1.
-  logic signed [5:0]  zero_7  [2][2][4];
-  logic signed [5:0]  one_7   [2][2][4];
-  logic signed [14:0] level_7 [2][2];
-  logic        [47:0] gain_7  [2];
+  // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
+  // times twice the second factor, which still fits 18 bits. The sum a0 + a1 is
+  // the nearest level plus the other one, and only bits 17 to 9 of the term
+  // take it, so the part shared by every bit of a dimension is formed once.
+  logic signed [17:0] term_7 [2][2][4];
+  logic signed [4:0]  half_7 [2][2][4];
+  logic        [16:0] gain_7 [2];
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
       for (int d = 0; d < 2; d++) begin
         for (int m = 0; m < 4; m++) begin
           automatic logic signed [5:0] other = left_side_6[n][d][m] ? left_6[n][d][m] : right_6[n][d][m];
-          zero_7[n][d][m] <= label_6[n][d][m] ? other : near_6[n][d][m];
-          one_7[n][d][m]  <= label_6[n][d][m] ? near_6[n][d][m] : other;
+          automatic logic signed [5:0] zero  = label_6[n][d][m] ? other : near_6[n][d][m];
+          automatic logic signed [5:0] one   = label_6[n][d][m] ? near_6[n][d][m] : other;
+          term_7[n][d][m] <= {9'(base_6[n][d] - 9'(other)), fraction_6[n][d], 2'b00};
+          half_7[n][d][m] <= 5'((zero - one) >>> 1);
         end
-        level_7[n][d] <= level_6[n][d];
       end
-      gain_7[n] <= gain_6[n];
+      if (gain_6[n][47:37] != '0 || gain_6[n][36:19] == '1) gain_7[n] <= 17'd131071;
+      else                                                  gain_7[n] <= gain_6[n][36:20] + 17'(gain_6[n][19]);
     end
   end
 
-  // STAGE 8 DISTANCE TERMS, ROUND AND CLAMP GAIN
-  // D = (a0 - a1)(2u - 256(a0 + a1)), and a0 - a1 is even, so D is half of it
-  // times twice the second factor, which still fits 18 bits.
-  logic signed [17:0] term_8 [2][2][4];
-  logic signed [4:0]  half_8 [2][2][4];
-  logic        [16:0] gain_8 [2];
-
-  always_ff @(posedge clock) begin
-    for (int n = 0; n < 2; n++) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int m = 0; m < 4; m++) begin
-          term_8[n][d][m] <= 18'((21'(level_7[n][d]) * 2 - 21'(zero_7[n][d][m] + one_7[n][d][m]) * 256) * 2);
-          half_8[n][d][m] <= 5'((zero_7[n][d][m] - one_7[n][d][m]) >>> 1);
-        end
-      end
-      if (gain_7[n][47:37] != '0 || gain_7[n][36:19] == '1) gain_8[n] <= 17'd131071;
-      else                                                  gain_8[n] <= gain_7[n][36:20] + 17'(gain_7[n][19]);
-    end
-  end
-
-  // STAGE 9 AND 10 METRIC
-  logic signed [35:0] product_10 [2][2][4];
-  logic        [16:0] gain_9     [2];
-  logic        [16:0] gain_10    [2];
+  // STAGE 8 AND 9 METRIC
+  logic signed [35:0] product_9 [2][2][4];
+  logic        [16:0] gain_8    [2];
+  logic        [16:0] gain_9    [2];
 
   for (genvar n = 0; n < 2; n++) begin : metric_re
     for (genvar d = 0; d < 2; d++) begin : metric_dimension
       for (genvar m = 0; m < 4; m++) begin : metric_bit
         mult18_registered multiplier (
           .clock (clock),
-          .a     (term_8[n][d][m]),
-          .b     (18'(half_8[n][d][m])),
-          .p     (product_10[n][d][m])
+          .a     (term_7[n][d][m]),
+          .b     (18'(half_7[n][d][m])),
+          .p     (product_9[n][d][m])
         );
       end
     end
@@ -257,7 +244,22 @@ module pusch_demapper
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 2; n++) begin
-      gain_9[n]  <= gain_8[n];
+      gain_8[n] <= gain_7[n];
+      gain_9[n] <= gain_8[n];
+    end
+  end
+
+  // STAGE 10 METRIC INTO THE FABRIC
+  // The products are registered once more before the pi/2-BPSK sum, because
+  // the route out of a DSP block alone took up to 3.1 ns of the 6.1 ns period.
+  logic signed [23:0] product_10 [2][2][4];
+  logic        [16:0] gain_10    [2];
+
+  always_ff @(posedge clock) begin
+    for (int n = 0; n < 2; n++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int m = 0; m < 4; m++) product_10[n][d][m] <= 24'(product_9[n][d][m]);
+      end
       gain_10[n] <= gain_9[n];
     end
   end
