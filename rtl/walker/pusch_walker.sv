@@ -91,6 +91,7 @@ module pusch_walker
   } item_t;
 
   typedef struct packed {
+    logic alignment;   // alignment-error entry, header not valid
     logic match;       // equals the expected header
     logic same_slot;
     logic set_ready;   // its symbol's descriptor set is ready
@@ -400,7 +401,11 @@ module pusch_walker
         S_IDLE, S_CLOSED, S_DROPPED: begin
           // head_check.same_slot is a cycle late after the slot number changes
           if (head_valid && !slot_written) begin
-            if (head.sof && header_new_slot) begin
+            if (head_check.alignment) begin
+              event_log_c  = 1'b1;
+              event_code_c = ERR_ALIGN;
+              take         = 1'b1;
+            end else if (head.sof && header_new_slot) begin
               if (!abort_busy) begin
                 next_state = S_LOOKUP;
               end else if (core_full) begin
@@ -484,6 +489,15 @@ module pusch_walker
               end
             end else if (!head.sof) begin
               take = 1'b1;
+            end else if (head_check.alignment) begin
+              // A frame was lost at the deskew. The entry has no header, so it
+              // is taken here and the open slot is dropped.
+              take           = 1'b1;
+              abort_c        = 1'b1;
+              abort_log_c    = 1'b1;
+              abort_code_c   = ERR_ALIGN;
+              abort_symbol_c = expected.symbol;
+              abort_ue_c     = expected.ue;
             end else if (!head_check.same_slot) begin
               // The first frame of a later slot ends this one. Its open CBs
               // are aborted and the frame starts the new slot.
@@ -575,6 +589,7 @@ module pusch_walker
     switch_delayed       <= switch_set;
     if (reset) begin
       state         <= S_IDLE;
+      slot          <= '0;
       timeout       <= 1'b0;
       accepted      <= 1'b0;
       slot_written  <= 1'b0;
@@ -739,7 +754,8 @@ module pusch_walker
   // The other checks use this cycle's state. A change of it that they miss
   // only delays an accept by a cycle, because every change comes at least a
   // cycle before the next frame is due.
-  function automatic head_check_t check_header(frame_header_t header);
+  function automatic head_check_t check_header(frame_header_t header, logic sof, logic eof, error_t error);
+    check_header.alignment  = sof && eof && error == ERR_ALIGN;
     check_header.match      = header == expected_upcoming;
     check_header.same_slot  = header.slot == slot;
     check_header.set_switch = !(current_valid && current_symbol == header.symbol);
@@ -751,9 +767,9 @@ module pusch_walker
   head_check_t check_skid1;
   head_check_t check_rx;
 
-  assign check_skid0 = check_header(skid_head.header);
-  assign check_skid1 = check_header(skid_next.header);
-  assign check_rx    = check_header(rx_entry.header);
+  assign check_skid0 = check_header(skid_head.header, skid_head.sof, skid_head.eof, skid_head.error);
+  assign check_skid1 = check_header(skid_next.header, skid_next.sof, skid_next.eof, skid_next.error);
+  assign check_rx    = check_header(rx_entry.header, rx_entry.sof, rx_entry.eof, rx_entry.error);
 
   always_ff @(posedge clock) begin
     if (take) head_check <= (skid_count == 2'd2) ? check_skid1 : check_rx;
