@@ -273,248 +273,14 @@ module idft_unit #(
   group_t group_h;
   group_t group_ready;
   logic   ready_valid;
+  logic   collect;
 
-  // LANES, COLLECTION AND PRE-ADDITION
-  // f1 is u = a1 + a2 + a3 + a4 for radix 5, a1 + a2 for radix 3 and a1
-  // otherwise. The operands of the constant products are v = t1 - t2,
-  // d1 = a1 - a4, e1 = d2 - d1 and e2 = d1 + d2 for radix 5, with t1 = a1 + a4,
-  // t2 = a2 + a3 and d2 = a2 - a3, and a1 - a2 for radix 3. The pairs are
-  // held, and one adder per component forms the operand of each slot.
-  sample_t            s1_a0 [2];
-  logic signed [19:0] s1_f1 [2][2];
-  sample_t            s1_a2 [2];
-  sample_t            s1_a3 [2];
-  logic signed [19:0] s1_pair [2][4][2];   // d1 (a1 - a2 for radix 3), t1, t2, d2
-
-  sample_t            s2_a0 [2];
-  logic signed [19:0] s2_f1 [2][2];
-  sample_t            s2_a2 [2];
-  sample_t            s2_a3 [2];
-  logic signed [35:0] s2_high [2][2];
-  logic signed [17:0] s2_low  [2][2];
-  logic signed [36:0] s3_k    [2][2];    // from the multiplier's output register
-  sample_t            s3_a0 [2];
-  logic signed [19:0] s3_f1 [2][2];
-  sample_t            s3_a2 [2];
-  sample_t            s3_a3 [2];
-
-  sample_t            h_a0 [2];
-  logic signed [19:0] h_f1 [2][2];
-  sample_t            h_a2 [2];
-  sample_t            h_a3 [2];
-  logic signed [36:0] h_p  [2][2];
-  logic signed [36:0] h_sa [2][2];
-  logic signed [36:0] h_sb [2][2];
-
-  // constant of each product for radix 5, and 28378 for radix 3 in product 0
-  function automatic logic signed [16:0] constant_of(input logic [1:0] slot, input logic five);
-    case (slot)
-      2'd0:    return five ? 17'sd18318 : 17'sd28378;
-      2'd1:    return 17'sd11903;
-      2'd2:    return 17'sd31164;
-      default: return 17'sd19261;
-    endcase
-  endfunction
-
-  // PRODUCT SLOTS
-  // A unit with radix 5 has one multiplier per lane and component. A radix-5
-  // group feeds its four products through them in the four cycles after its
-  // last element, and a radix-3 group its one product in the first of them.
-  // A unit without radix 5 has one multiplier per lane, and a radix-3 group
-  // feeds its real and imaginary products in two cycles. Such a late group is
-  // ready LATE_CYCLES after the others.
-  localparam int MULTIPLIERS = RADIX5 ? 2 : 1;
+  // Radix-5 groups in a unit with radix 5, and radix-3 groups in one without,
+  // wait for their products and are ready LATE_CYCLES after the others.
   localparam int LATE_CYCLES = RADIX5 ? 3 : 1;
   localparam logic [2:0] LATE_RADIX = RADIX5 ? 3'd5 : 3'd3;
-  localparam logic [1:0] LAST_SLOT  = RADIX5 ? 2'd3 : 2'd1;
-
-  logic       collect;
-  logic [1:0] slot;
-  logic [1:0] slot_count;
-  logic       slot_late;
-  logic       late_1;
-  logic [1:0] slot_2;
-  logic [1:0] slot_3;
-  logic       late_2;
-  logic       late_3;
 
   assign collect = tag_2.valid && tag_2.last;
-  assign slot    = group_1.valid ? 2'd0 : slot_count;
-  assign late_1  = group_1.valid ? group_1.radix == LATE_RADIX : slot_late;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      slot_count <= '0;
-      slot_late  <= 1'b0;
-    end else if (group_1.valid) begin
-      slot_count <= 2'd1;
-      slot_late  <= group_1.radix == LATE_RADIX;
-    end else if (slot_late && slot_count != LAST_SLOT) begin
-      slot_count <= slot_count + 2'd1;
-    end else begin
-      slot_count <= '0;
-      slot_late  <= 1'b0;
-    end
-    slot_2 <= slot;
-    slot_3 <= slot_2;
-    late_2 <= late_1;
-    late_3 <= late_2;
-  end
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    sample_t a [5];
-    sample_t incoming;
-    assign incoming[0] = $signed(data_2[36*lane+35 -: 18]);
-    assign incoming[1] = $signed(data_2[36*lane+17 -: 18]);
-
-    always_ff @(posedge clock) begin
-      if (tag_2.valid && !tag_2.last) a[tag_2.element] <= incoming;
-    end
-
-    // the last element goes straight into the pre-addition
-    sample_t e [5];
-    always_comb begin
-      for (int m = 0; m < 5; m++) e[m] = a[m];
-      e[tag_2.element] = incoming;
-    end
-
-    // The operands are held until the next group's last element, past the
-    // last product slot, and the other values move on every cycle.
-    always_ff @(posedge clock) begin
-      s1_a0[lane] <= e[0];
-      s1_a2[lane] <= e[2];
-      s1_a3[lane] <= e[3];
-      for (int c = 0; c < 2; c++) begin
-        if (RADIX5 && tag_2.radix == 3'd5) s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[4][c]) + 20'(e[2][c]) + 20'(e[3][c]);
-        else if (tag_2.radix == 3'd3) s1_f1[lane][c] <= 20'(e[1][c]) + 20'(e[2][c]);
-        else s1_f1[lane][c] <= 20'(e[1][c]);
-      end
-      if (collect) begin
-        for (int c = 0; c < 2; c++) begin
-          s1_pair[lane][0][c] <= 20'(e[1][c]) - 20'(RADIX5 && tag_2.radix == 3'd5 ? e[4][c] : e[2][c]);
-          if (RADIX5) begin
-            s1_pair[lane][1][c] <= 20'(e[1][c]) + 20'(e[4][c]);
-            s1_pair[lane][2][c] <= 20'(e[2][c]) + 20'(e[3][c]);
-            s1_pair[lane][3][c] <= 20'(e[2][c]) - 20'(e[3][c]);
-          end else begin
-            s1_pair[lane][1][c] <= '0;
-            s1_pair[lane][2][c] <= '0;
-            s1_pair[lane][3][c] <= '0;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      s2_a0[lane] <= s1_a0[lane];
-      s2_a2[lane] <= s1_a2[lane];
-      s2_a3[lane] <= s1_a3[lane];
-      s2_f1[lane] <= s1_f1[lane];
-      s3_a0[lane] <= s2_a0[lane];
-      s3_a2[lane] <= s2_a2[lane];
-      s3_a3[lane] <= s2_a3[lane];
-      s3_f1[lane] <= s2_f1[lane];
-    end
-
-    // CONSTANT PRODUCTS
-    // An operand is split as 4 h + l, so that h fits a multiplier input, and
-    // l times the constant is added afterwards. The multiplier registers its
-    // inputs and output, and 4 h + l is formed on the way to the sums.
-    for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_multiplier
-      logic signed [19:0] operand;
-      logic signed [17:0] operand_high;
-      logic signed [16:0] constant;
-      logic signed [17:0] low_1;
-      always_comb begin
-        logic signed [19:0] left;
-        logic signed [19:0] right;
-        logic               minus;
-        left  = s1_pair[lane][0][c];
-        right = '0;
-        minus = 1'b0;
-        if (!RADIX5) begin
-          left = s1_pair[lane][0][slot[0]];
-        end else if (late_1) begin
-          case (slot)
-            2'd0:    begin left = s1_pair[lane][1][c]; right = s1_pair[lane][2][c]; minus = 1'b1; end
-            2'd1:    ;
-            2'd2:    begin left = s1_pair[lane][3][c]; right = s1_pair[lane][0][c]; minus = 1'b1; end
-            default: begin left = s1_pair[lane][3][c]; right = s1_pair[lane][0][c]; end
-          endcase
-        end
-        operand = left + (right ^ {20{minus}}) + 20'(minus);
-      end
-      assign operand_high = 18'(operand >>> 2);
-      assign constant     = constant_of(RADIX5 ? slot : 2'd0, late_1 && RADIX5);
-      mult18_registered multiplier (.clock(clock), .a(operand_high), .b(18'(constant)), .p(s2_high[lane][c]));
-      always_ff @(posedge clock) begin
-        case (operand[1:0])
-          2'd1:    low_1 <= 18'(constant);
-          2'd2:    low_1 <= 18'(constant) <<< 1;
-          2'd3:    low_1 <= (18'(constant) <<< 1) + 18'(constant);
-          default: low_1 <= '0;
-        endcase
-        s2_low[lane][c] <= low_1;
-      end
-      assign s3_k[lane][c] = (37'(s2_high[lane][c]) <<< 2) + 37'(s2_low[lane][c]);
-    end
-    if (!RADIX5) begin : g_one_multiplier
-      assign s2_high[lane][1] = '0;
-      assign s2_low[lane][1]  = '0;
-      assign s3_k[lane][1]    = '0;
-    end
-
-    // A late group keeps a0 and f1 aside and gathers its products.
-    logic signed [36:0] acc_p  [2];
-    logic signed [36:0] acc_sa [2];
-    logic signed [36:0] acc_sb [2];
-    sample_t            acc_a0;
-    logic signed [19:0] acc_f1 [2];
-
-    always_ff @(posedge clock) begin
-      if (late_3) begin
-        for (int c = 0; c < 2; c++) begin
-          case (slot_3)
-            2'd0: acc_p[c] <= RADIX5 ? s3_k[lane][c] : s3_k[lane][0];
-            2'd1: begin acc_sa[c] <= s3_k[lane][c]; acc_sb[c] <= s3_k[lane][c]; end
-            2'd2: acc_sb[c] <= acc_sb[c] + s3_k[lane][c];
-            default: ;
-          endcase
-        end
-        if (slot_3 == 2'd0) begin
-          acc_a0 <= s3_a0[lane];
-          acc_f1 <= s3_f1[lane];
-        end
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      if (group_3.valid && group_3.radix != LATE_RADIX) begin
-        h_a0[lane] <= s3_a0[lane];
-        h_a2[lane] <= s3_a2[lane];
-        h_a3[lane] <= s3_a3[lane];
-        h_f1[lane] <= s3_f1[lane];
-        h_p[lane]  <= s3_k[lane];
-        if (!RADIX5) begin
-          h_sa[lane] <= '{default: '0};
-          h_sb[lane] <= '{default: '0};
-        end
-      end else if (ready_valid) begin
-        h_a0[lane] <= acc_a0;
-        h_f1[lane] <= acc_f1;
-        if (RADIX5) begin
-          for (int c = 0; c < 2; c++) begin
-            h_p[lane][c]  <= acc_p[c];
-            h_sa[lane][c] <= acc_sa[c] + s3_k[lane][c];
-            h_sb[lane][c] <= acc_sb[c];
-          end
-        end else begin
-          h_p[lane][0] <= acc_p[0];
-          h_p[lane][1] <= s3_k[lane][0];
-        end
-      end
-    end
-  end
 
   logic [2:0] late_wait;
 
@@ -549,6 +315,23 @@ module idft_unit #(
     if (late_wait[LATE_CYCLES-1]) begin
       group_ready = group_late;
       ready_valid = 1'b1;
+    end
+  end
+
+  // COLLECTION EVENTS
+  // after_r[n] is set n cycles after the last element of a radix-r group arrived.
+  logic [5:1] after_3;
+  logic [7:1] after_5;
+  logic [2:1] after_1;
+
+  always_ff @(posedge clock) begin
+    after_3 <= {after_3[4:1], collect && tag_2.radix == 3'd3};
+    after_5 <= {after_5[6:1], RADIX5 && collect && tag_2.radix == 3'd5};
+    after_1 <= {after_1[1], RADIX4 && collect && tag_2.radix == 3'd1};
+    if (reset) begin
+      after_3 <= '0;
+      after_5 <= '0;
+      after_1 <= '0;
     end
   end
 
@@ -587,9 +370,293 @@ module idft_unit #(
       $fatal(1, "idft_unit: a group is ready before the previous one has been sequenced");
 `endif
 
-  // SUMS AT 2^17
-  // Every sum is x 2^13 + y, with x a signed combination of a0, f1, a2 and
-  // a3 and y the constant products.
+  // OUTPUT SIGNS AND SELECTS
+  // Every output is x + y. Radix 2 and 4 take x from s02 or d02 and y from s13
+  // or j d13. Radix 3 and 5 take x from X0, X1 or X1 +- P0 and y from j P,
+  // j SA or j SB, so y holds the other component.
+  logic [2:0] radix_h;
+  logic       first_output;
+  logic       odd_pair;                  // radix 4, outputs 1 and 3
+  logic       middle_pair;               // radix 5, outputs 2 and 3
+  logic       minus_y [2];
+  logic       minus_v [2];
+
+  assign radix_h      = group_h.radix;
+  assign first_output = k == 3'd0;
+  assign odd_pair     = radix_h == 3'd4 && k[0];
+  assign middle_pair  = radix_h == 3'd5 && (k == 3'd2 || k == 3'd3);
+  assign minus_y[0]   = radix_h == 3'd3 ? k == 3'd1 : k == 3'd1 || k == 3'd2;
+  assign minus_y[1]   = radix_h == 3'd3 ? k == 3'd2 : k == 3'd3 || k == 3'd4;
+  assign minus_v[0]   = radix_h == 3'd2 ? k[0] : k == 3'd1 || k == 3'd2;
+  assign minus_v[1]   = radix_h == 3'd2 ? k[0] : k == 3'd2 || k == 3'd3;
+
+  logic [2:0] radix_1;
+  logic [2:0] radix_2;
+  always_ff @(posedge clock) begin
+    radix_1 <= radix_h;
+    radix_2 <= radix_1;
+  end
+
+  // PRODUCT SLOTS
+  // Radix 5 takes m1 = 19261 e2, -m3 = -50425 d2, m2 = 11903 d1 and
+  // P0 = 18318 v through one multiplier per lane and component, so that
+  // SA = m1 + m2 and -SB = m1 - m3 need one adder. The constant of m3 is
+  // negated to keep a variable sign out of that adder. Radix 3 takes
+  // P = 28378 d in the first slot, or in two slots on the single multiplier
+  // of a unit without radix 5.
+  localparam int MULTIPLIERS = RADIX5 ? 2 : 1;
+  localparam int LOW_BITS    = RADIX5 ? 2 : 1;
+
+  logic [2:0] constant_code;          // 0 none, 1 P, 2 m1, 3 -m3, 4 m2, 5 P0
+  always_comb begin
+    constant_code = 3'd0;
+    if (after_3[2]) constant_code = 3'd1;
+    if (RADIX5) begin
+      if (after_5[2]) constant_code = 3'd2;
+      if (after_5[3]) constant_code = 3'd3;
+      if (after_5[4]) constant_code = 3'd4;
+      if (after_5[5]) constant_code = 3'd5;
+    end
+    if (!RADIX5 && after_3[3]) constant_code = 3'd1;
+  end
+
+  function automatic logic signed [17:0] constant_of(input logic [2:0] code);
+    case (code)
+      3'd1:    return 18'sd28378;
+      3'd2:    return 18'sd19261;
+      3'd3:    return -18'sd50425;
+      3'd4:    return 18'sd11903;
+      3'd5:    return 18'sd18318;
+      default: return 18'sd0;
+    endcase
+  endfunction
+
+  // l times the constant
+  function automatic logic signed [18:0] low_product_of(input logic [1:0] low_bits, input logic [2:0] code);
+    case ({code, low_bits})
+      {3'd1, 2'd1}: return 19'sd28378;
+      {3'd1, 2'd2}: return 19'sd56756;
+      {3'd1, 2'd3}: return 19'sd85134;
+      {3'd2, 2'd1}: return 19'sd19261;
+      {3'd2, 2'd2}: return 19'sd38522;
+      {3'd2, 2'd3}: return 19'sd57783;
+      {3'd3, 2'd1}: return -19'sd50425;
+      {3'd3, 2'd2}: return -19'sd100850;
+      {3'd3, 2'd3}: return -19'sd151275;
+      {3'd4, 2'd1}: return 19'sd11903;
+      {3'd4, 2'd2}: return 19'sd23806;
+      {3'd4, 2'd3}: return 19'sd35709;
+      {3'd5, 2'd1}: return 19'sd18318;
+      {3'd5, 2'd2}: return 19'sd36636;
+      {3'd5, 2'd3}: return 19'sd54954;
+      default:        return '0;
+    endcase
+  endfunction
+
+  logic signed [17:0] constant;
+  logic [2:0]         code_1;
+  logic [2:0]         code_2;
+  assign constant = constant_of(constant_code);
+  always_ff @(posedge clock) begin
+    code_1 <= constant_code;
+    code_2 <= code_1;
+  end
+
+  // LANES
+  sample_t b [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    sample_t incoming;
+    sample_t delay_1;
+    sample_t delay_2;
+    sample_t delay_3;
+    assign incoming[0] = $signed(data_2[36*lane+35 -: 18]);
+    assign incoming[1] = $signed(data_2[36*lane+17 -: 18]);
+
+    always_ff @(posedge clock) begin
+      delay_1 <= incoming;
+      delay_2 <= delay_1;
+      delay_3 <= delay_2;
+    end
+
+    // BUTTERFLY ON ARRIVAL
+    // pairs (a0, a0) (a1, a1) for radix 2, (a1, a2) for radix 3, (a0, a2)
+    // (a1, a3) for radix 4 and (a2, a3) (a1, a4) for radix 5
+    logic partner_same;
+    logic partner_1;
+    logic partner_2;
+    logic partner_3;
+    assign partner_same = RADIX4 && tag_2.radix == 3'd2;
+    assign partner_1    = tag_2.radix == 3'd3 || (RADIX5 && tag_2.radix == 3'd5 && tag_2.element == 3'd3);
+    assign partner_2    = RADIX4 && tag_2.radix == 3'd4;
+    assign partner_3    = RADIX5 && tag_2.radix == 3'd5 && tag_2.element == 3'd4;
+
+    logic signed [18:0] sum  [4][2];    // newest first
+    logic signed [18:0] diff [4][2];
+    logic signed [17:0] first [2];      // a0
+    logic signed [17:0] first_1 [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_pair
+      logic signed [17:0] partner;
+      assign partner = ({18{partner_1}} & delay_1[c]) | ({18{partner_2}} & delay_2[c])
+                     | ({18{partner_3}} & delay_3[c]) | ({18{partner_same}} & incoming[c]);
+
+      always_ff @(posedge clock) begin
+        sum[0][c]  <= 19'(partner) + 19'(incoming[c]);
+        diff[0][c] <= 19'(partner) - 19'(incoming[c]);
+        // Radix 3 and 1 see zero as the second pair, which turns u into f or
+        // a0 and e2 into d.
+        sum[1][c]  <= RADIX5 && collect && tag_2.radix <= 3'd3 && tag_2.radix != 3'd2 ? '0 : sum[0][c];
+        diff[1][c] <= RADIX5 && collect && tag_2.radix <= 3'd3 && tag_2.radix != 3'd2 ? '0 : diff[0][c];
+        sum[2][c]  <= sum[1][c];
+        diff[2][c] <= diff[1][c];
+        sum[3][c]  <= sum[2][c];
+        diff[3][c] <= diff[2][c];
+        if (tag_2.valid && tag_2.element == 3'd0) first[c] <= incoming[c];
+        first_1[c] <= first[c];
+      end
+    end
+
+    // SECOND BUTTERFLY AND OPERANDS
+    // u = t1 + t2, v = t1 - t2 and e2 = d1 + d2 from t1 = a1 + a4,
+    // t2 = a2 + a3, d1 = a1 - a4 and d2 = a2 - a3
+    logic signed [19:0] u [2];
+    logic signed [19:0] operand [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_second
+      if (RADIX5) begin : g_five
+        logic signed [19:0] v [4];
+        logic signed [19:0] e2;
+        always_ff @(posedge clock) begin
+          u[c] <= 20'(sum[0][c]) + 20'(sum[1][c]);
+          v[0] <= 20'(sum[0][c]) - 20'(sum[1][c]);
+          e2   <= 20'(diff[0][c]) + 20'(diff[1][c]);
+          v[1] <= v[0];
+          v[2] <= v[1];
+          v[3] <= v[2];
+        end
+        assign operand[c] = ({20{after_3[2] || after_5[2]}} & e2)
+                          | ({20{after_5[3] || after_5[4]}} & 20'(diff[3][c]))
+                          | ({20{after_5[5]}} & v[3]);
+      end else begin : g_three
+        assign u[c]       = 20'(sum[1][c]);
+        assign operand[c] = c == 0 ? 20'(diff[1][0]) : 20'(diff[2][1]);
+      end
+    end
+
+    // CONSTANT PRODUCTS
+    // The operand is split as 2^LOW_BITS h + l so that h fits the multiplier.
+    logic signed [35:0] constant_product [2];
+    for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_multiplier
+      logic signed [19:0]     source;
+      logic signed [17:0]     operand_high;
+      logic [LOW_BITS-1:0]    low_1;
+      logic [LOW_BITS-1:0]    low_2;
+      logic signed [35:0]     raw;
+      assign source = RADIX5 ? operand[c] : (after_3[3] ? operand[1] : operand[0]);
+      assign operand_high = 18'(source >>> LOW_BITS);
+      mult18_registered multiplier (.clock(clock), .a(operand_high), .b(constant), .p(raw));
+      always_ff @(posedge clock) begin
+        low_1 <= source[LOW_BITS-1:0];
+        low_2 <= low_1;
+      end
+      assign constant_product[c] = (raw <<< LOW_BITS) + 36'(low_product_of(2'(low_2), code_2));
+    end
+    if (!RADIX5) begin : g_one_multiplier
+      assign constant_product[1] = '0;
+    end
+
+    // HELD VALUES
+    logic signed [20:0] x_a [2];         // a0 + u, X0 / 2^15
+    logic signed [21:0] x_b [2];         // 4 a0 - u or 4 a0 - 2 f, X1 / 2^13
+    logic signed [20:0] hold_x0 [2];
+    logic signed [21:0] hold_x1 [2];
+    logic signed [18:0] hold_s02 [2];
+    logic signed [18:0] hold_d02 [2];
+    logic signed [18:0] hold_s13 [2];
+    logic signed [18:0] hold_d13 [2];
+    logic signed [35:0] hold_p  [2];     // P0 of radix 5, zero otherwise
+    logic signed [35:0] hold_sa [2];     // SA, or P of radix 3
+    logic signed [35:0] hold_sb [2];     // -SB
+
+    always_ff @(posedge clock) begin
+      if (after_1[2] || after_3[2] || after_5[2]) begin
+        for (int c = 0; c < 2; c++) begin
+          x_a[c] <= 21'(first_1[c]) + 21'(u[c]);
+          x_b[c] <= (22'(first_1[c]) <<< 2) - (after_5[2] ? 22'(u[c]) : 22'(u[c]) <<< 1);
+        end
+      end
+      if (ready_valid) begin
+        hold_x0  <= x_a;
+        hold_x1  <= x_b;
+        hold_s02 <= sum[3];
+        hold_d02 <= diff[3];
+        hold_s13 <= sum[2];
+        hold_d13 <= diff[2];
+      end
+    end
+
+    if (RADIX5) begin : g_hold_five
+      for (genvar c = 0; c < 2; c++) begin : g_component
+        logic signed [35:0] hold_m1;
+        logic signed [35:0] pair_total;
+        assign pair_total = hold_m1 + constant_product[c];
+        always_ff @(posedge clock) begin
+          if (after_3[3]) hold_m1 <= '0;
+          if (after_5[4]) hold_m1 <= constant_product[c];
+          if (after_3[4] || after_5[6]) hold_sa[c] <= pair_total;
+          if (after_5[5]) hold_sb[c] <= pair_total;
+          if (ready_valid) hold_p[c] <= '0;
+          if (after_5[7]) hold_p[c] <= constant_product[c];
+        end
+      end
+    end else begin : g_hold_three
+      always_ff @(posedge clock) begin
+        if (after_3[4]) hold_sa[0] <= constant_product[0];
+        if (after_3[5]) hold_sa[1] <= constant_product[0];
+      end
+      assign hold_p  = '{default: '0};
+      assign hold_sb = '{default: '0};
+    end
+
+    // SUMS
+    logic signed [35:0] x_s [2];
+    logic signed [35:0] y_s [2];
+    logic               carry_y [2];
+    logic signed [20:0] x_o [2];
+    logic signed [20:0] y_o [2];
+    logic               carry_v [2];
+    logic signed [35:0] total [2];
+    logic signed [20:0] pair_out [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_sum
+      localparam int O = 1 - c;
+      always_ff @(posedge clock) begin
+        x_s[c] <= (first_output ? 36'(hold_x0[c]) <<< 15 : 36'(hold_x1[c]) <<< 13)
+                + (RADIX5 ? (hold_p[c] ^ {36{middle_pair}}) + 36'(middle_pair) : 36'sd0);
+        y_s[c]     <= first_output ? '0 : ((RADIX5 && middle_pair ? hold_sb[O] : hold_sa[O]) ^ {36{minus_y[c]}});
+        carry_y[c] <= !first_output && minus_y[c];
+        x_o[c]     <= odd_pair ? 21'(hold_d02[c]) : 21'(hold_s02[c]);
+        y_o[c]     <= (odd_pair ? 21'(hold_d13[O]) : 21'(hold_s13[c])) ^ {21{minus_v[c]}};
+        carry_v[c] <= minus_v[c];
+        total[c]    <= x_s[c] + y_s[c] + 36'(carry_y[c]);
+        pair_out[c] <= x_o[c] + y_o[c] + 21'(carry_v[c]);
+      end
+
+      // rs(sum, 15 + s) with the pair sums at 2^15 and saturation
+      always_ff @(posedge clock) begin
+        automatic logic signed [19:0] halves;
+        automatic logic signed [18:0] rounded;
+        if (RADIX5 && radix_2 == 3'd5) halves = total[c][35:16];
+        else if (!RADIX4 || radix_2 == 3'd3 || radix_2 == 3'd1) halves = total[c][34:15];
+        else halves = pair_out[c][20:1];
+        rounded = halves[19:1] + 19'(halves[0]);
+        b[lane][c] <= rounded[18:17] == {2{rounded[18]}} ? rounded[17:0] : {rounded[18], {17{!rounded[18]}}};
+      end
+    end
+  end
+
+  // WRITE TAGS
   typedef struct packed {
     logic        valid;
     logic        last;
@@ -598,115 +665,12 @@ module idft_unit #(
   } out_tag_t;
 
   out_tag_t o1, o2, o3, o4, o5, o6;
-  logic signed [17:0] b      [2][2];
-  logic signed [37:0] total  [2][2];
 
   always_ff @(posedge clock) begin
     o1.valid   <= sequencing && !reset;
     o1.last    <= k == group_h.radix - 3'd1;
     o1.address <= OUT_BITS'({x_k, group_h.half});
     o1.written <= group_h.written;
-  end
-
-  // operand choices, shared by both lanes
-  logic [2:0] shift_a;          // a0 << shift_a
-  logic       use_b;
-  logic [1:0] shift_b;          // f1 << 3, 2 or 0
-  logic       negate_b;
-  logic       swap_b;           // take f1 of the other component, with the sign of j
-  logic       use_cd;           // radix 4 only
-  logic       negate_c;
-  logic       negate_d;
-  logic       swap_d;
-  logic       use_p;
-  logic       negate_p;
-  logic [1:0] use_s;            // 0 none, 1 SA, 2 SB, 3 twice Q of radix 3
-  logic       negate_s;
-
-  always_comb begin
-    shift_a  = 3'd4; use_b = 1'b1; shift_b = 2'd0; negate_b = 1'b0; swap_b = 1'b0;
-    use_cd   = 1'b0; negate_c = 1'b0; negate_d = 1'b0; swap_d = 1'b0;
-    use_p    = 1'b0; negate_p = 1'b0; use_s = 2'd0; negate_s = 1'b0;
-    case (group_h.radix)
-      3'd2: if (RADIX4) begin
-        shift_a = 3'd3; shift_b = 2'd3; negate_b = k[0];
-      end
-      3'd3: begin
-        shift_a = 3'd3; shift_b = k == 0 ? 2'd3 : 2'd2; negate_b = k != 0;
-        use_s = k == 0 ? 2'd0 : 2'd3; negate_s = k == 3'd2;
-      end
-      3'd4: if (RADIX4) begin
-        shift_a = 3'd2; shift_b = 2'd2; use_cd = 1'b1;
-        swap_b  = k[0]; swap_d = k[0];
-        negate_b = k == 3'd2 || k == 3'd3;
-        negate_c = k[0];
-        negate_d = k == 3'd1 || k == 3'd2;
-      end
-      3'd5: if (RADIX5) begin
-        shift_a = 3'd2; shift_b = k == 0 ? 2'd2 : 2'd0; negate_b = k != 0;
-        use_p = k != 0; negate_p = k == 3'd2 || k == 3'd3;
-        use_s = k == 0 ? 2'd0 : (k == 3'd1 || k == 3'd4) ? 2'd1 : 2'd2;
-        negate_s = k == 3'd4 || k == 3'd2;
-      end
-      default: use_b = 1'b0;
-    endcase
-  end
-
-  // Signed terms are added as x + (y ^ s) + s, which costs one carry chain
-  // where a negation and an addition would cost two.
-  function automatic logic signed [24:0] add_signed(input logic signed [24:0] left,
-                                                    input logic signed [24:0] right, input logic minus);
-    return left + (right ^ {25{minus}}) + 25'(minus);
-  endfunction
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_sum
-    for (genvar c = 0; c < 2; c++) begin : g_component
-      localparam int O = 1 - c;
-      // j times a value puts minus its imaginary part in the real part
-      localparam bit J_NEGATES = c == 0;
-      logic signed [24:0] combination;
-      logic signed [37:0] z;
-      logic               minus_z;
-      always_comb begin
-        logic signed [24:0] f;
-        logic signed [24:0] a2;
-        logic signed [24:0] d;
-        logic signed [37:0] p;
-        logic signed [37:0] q;
-        logic               minus_q;
-        f  = swap_b ? 25'(h_f1[lane][O]) : 25'(h_f1[lane][c]);
-        f  = !use_b ? '0 : shift_b == 2'd3 ? f <<< 3 : shift_b == 2'd2 ? f <<< 2 : f;
-        a2 = use_cd ? 25'(h_a2[lane][c]) <<< 2 : '0;
-        d  = use_cd ? (swap_d ? 25'(h_a3[lane][O]) : 25'(h_a3[lane][c])) <<< 2 : '0;
-        combination = add_signed(add_signed(add_signed(25'(h_a0[lane][c]) <<< shift_a, f,
-                                              use_b && (negate_b ^ (swap_b && J_NEGATES))),
-                                   a2, use_cd && negate_c),
-                        d, use_cd && (negate_d ^ (swap_d && J_NEGATES)));
-        // y = (-1)^negate_p (p + (-1)^minus_q q)
-        p = use_p ? 38'(h_p[lane][c]) : '0;
-        case (use_s)
-          2'd1:    q = 38'(h_sa[lane][O]);
-          2'd2:    q = 38'(h_sb[lane][O]);
-          2'd3:    q = 38'(h_p[lane][O]) <<< 1;
-          default: q = '0;
-        endcase
-        minus_q = (negate_s ^ J_NEGATES) ^ (use_p && negate_p);
-        z       = p + (q ^ {38{minus_q}}) + 38'(minus_q);
-        minus_z = use_p && negate_p;
-      end
-      always_ff @(posedge clock)
-        total[lane][c] <= (38'(combination) <<< 13) + (z ^ {38{minus_z}}) + 38'(minus_z);
-    end
-  end
-
-  // rs(total, 17) and saturation to 18 bits
-  for (genvar lane = 0; lane < 2; lane++) begin : g_round
-    always_ff @(posedge clock) begin
-      for (int c = 0; c < 2; c++) begin
-        automatic logic signed [21:0] rounded = 22'(($signed(total[lane][c][37:16]) + 22'sd1) >>> 1);
-        b[lane][c] <= rounded > 22'sd131071 ? 18'sd131071 : rounded < -22'sd131072 ? -18'sd131072 : 18'(rounded);
-      end
-    end
   end
 
   always_ff @(posedge clock) begin
@@ -728,38 +692,36 @@ module idft_unit #(
   assign cosine[1]      = '0;
   assign sine[1]        = '0;
 
-  // The ROM answers two cycles after the index, as b is ready. Its output
-  // goes through a fabric register and the multiplier's own input register,
-  // to keep the block RAM, the mirror negation and the route to the
-  // multiplier in separate cycles, so b is delayed by one cycle to match.
+  // The ROM answers two cycles after the index. Its output goes through a
+  // fabric register and the multiplier's input register, to keep the block
+  // RAM, the mirror negation and the route to the multiplier in separate cycles.
   logic signed [35:0] product [2][4];
   logic [16:0]        gain_2;
   logic [16:0]        gain_3;
   logic signed [17:0] cosine_q;
   logic signed [17:0] sine_q;
-  logic signed [17:0] b_q [2][2];
   always_ff @(posedge clock) begin
     gain_2   <= group_h.gain;
     gain_3   <= gain_2;
     cosine_q <= LAST ? 18'($signed({1'b0, gain_3})) : cosine[0];
     sine_q   <= LAST ? 18'sd0 : sine[0];
-    b_q      <= b;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotate
     logic signed [17:0] result [2];
 
-    mult18_registered real_cosine (.clock(clock), .a(b_q[lane][0]), .b(cosine_q), .p(product[lane][0]));
+    mult18_registered real_cosine (.clock(clock), .a(b[lane][0]), .b(cosine_q), .p(product[lane][0]));
     if (LAST) begin : g_gain
-      mult18_registered imaginary_gain (.clock(clock), .a(b_q[lane][1]), .b(cosine_q), .p(product[lane][1]));
+      mult18_registered imaginary_gain (.clock(clock), .a(b[lane][1]), .b(cosine_q), .p(product[lane][1]));
       assign product[lane][2] = '0;
       assign product[lane][3] = '0;
     end else begin : g_twiddle
-      mult18_registered imaginary_sine (.clock(clock), .a(b_q[lane][1]), .b(sine_q), .p(product[lane][1]));
-      mult18_registered real_sine (.clock(clock), .a(b_q[lane][0]), .b(sine_q), .p(product[lane][2]));
-      mult18_registered imaginary_cosine (.clock(clock), .a(b_q[lane][1]), .b(cosine_q), .p(product[lane][3]));
+      mult18_registered imaginary_sine (.clock(clock), .a(b[lane][1]), .b(sine_q), .p(product[lane][1]));
+      mult18_registered real_sine (.clock(clock), .a(b[lane][0]), .b(sine_q), .p(product[lane][2]));
+      mult18_registered imaginary_cosine (.clock(clock), .a(b[lane][1]), .b(cosine_q), .p(product[lane][3]));
     end
 
+    // Products stay within 2^32, so 35 bits hold each sum.
     always_ff @(posedge clock) begin
       if (LAST) begin
         for (int c = 0; c < 2; c++) begin
@@ -767,12 +729,12 @@ module idft_unit #(
           result[c] <= rounded > 21'sd2047 ? 18'sd2047 : rounded < -21'sd2048 ? -18'sd2048 : 18'(rounded);
         end
       end else begin
-        automatic logic signed [22:0] re_r =
-          23'((((37'(product[lane][0]) - 37'(product[lane][1])) >>> 14) + 37'sd1) >>> 1);
-        automatic logic signed [22:0] im_r =
-          23'((((37'(product[lane][2]) + 37'(product[lane][3])) >>> 14) + 37'sd1) >>> 1);
-        result[0] <= re_r > 23'sd131071 ? 18'sd131071 : re_r < -23'sd131072 ? -18'sd131072 : 18'(re_r);
-        result[1] <= im_r > 23'sd131071 ? 18'sd131071 : im_r < -23'sd131072 ? -18'sd131072 : 18'(im_r);
+        automatic logic signed [20:0] re_sum = 21'((35'(product[lane][0]) - 35'(product[lane][1])) >>> 14);
+        automatic logic signed [20:0] im_sum = 21'((35'(product[lane][2]) + 35'(product[lane][3])) >>> 14);
+        automatic logic signed [19:0] re_r   = re_sum[20:1] + 20'(re_sum[0]);
+        automatic logic signed [19:0] im_r   = im_sum[20:1] + 20'(im_sum[0]);
+        result[0] <= re_r[19:17] == {3{re_r[19]}} ? re_r[17:0] : {re_r[19], {17{!re_r[19]}}};
+        result[1] <= im_r[19:17] == {3{im_r[19]}} ? im_r[17:0] : {im_r[19], {17{!im_r[19]}}};
       end
     end
 
@@ -784,7 +746,7 @@ module idft_unit #(
   end
 
   logic unused_fields;
-  assign unused_fields = ^{config_data[71:69], group_h, sine_q};
+  assign unused_fields = ^{config_data[71:69], group_h, sine_q, after_3, after_5};
 
   assign write_enable  = o6.valid;
   assign write_address = o6.address;
