@@ -30,11 +30,27 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic pointer_t from_gray(pointer_t value);
+  // Each bit is the parity of the bits above it. The parities within groups
+  // of four are kept as nets of their own, so that synthesis cannot fold the
+  // decode into one chain through every bit when it recovers area.
+  localparam int GROUPS = DEPTH_LOG2 / 4 + 1;
+
+  function automatic pointer_t group_parity(pointer_t value);
     pointer_t result;
-    result[DEPTH_LOG2] = value[DEPTH_LOG2];
-    for (int bit_index = DEPTH_LOG2 - 1; bit_index >= 0; bit_index--)
-      result[bit_index] = result[bit_index+1] ^ value[bit_index];
+    for (int bit_index = 0; bit_index <= DEPTH_LOG2; bit_index++) begin
+      result[bit_index] = 1'b0;
+      for (int other = bit_index; other <= DEPTH_LOG2 && other / 4 == bit_index / 4; other++)
+        result[bit_index] ^= value[other];
+    end
+    return result;
+  endfunction
+
+  function automatic pointer_t from_group_parity(pointer_t parity);
+    pointer_t result;
+    for (int bit_index = 0; bit_index <= DEPTH_LOG2; bit_index++) begin
+      result[bit_index] = parity[bit_index];
+      for (int group = bit_index / 4 + 1; group < GROUPS; group++) result[bit_index] ^= parity[4 * group];
+    end
     return result;
   endfunction
 
@@ -128,6 +144,9 @@ module async_fifo #(
   logic     pointers_full;
   pointer_t write_gray_now;
   pointer_t write_gray_step;     // Gray code of write_binary + 1
+  (* keep *) pointer_t read_parity;
+
+  assign read_parity = group_parity(sync_read_gray[1]);
 
   assign write_count  = write_binary - read_binary_seen;
   assign full         = write_clear || !write_peer_running || pointers_full;
@@ -160,7 +179,7 @@ module async_fifo #(
       write_gray        <= write_gray_now;
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
-      read_binary_seen  <= from_gray(sync_read_gray[1]);
+      read_binary_seen  <= from_group_parity(read_parity);
       pointers_full     <= write_accept ? write_gray_step == (sync_read_gray[1] ^ FULL_GRAY)
                                         : write_gray_now == (sync_read_gray[1] ^ FULL_GRAY);
     end
@@ -176,6 +195,9 @@ module async_fifo #(
   logic     memory_holds;     // unread entries in memory
   pointer_t read_gray_now;
   pointer_t read_gray_step;
+  (* keep *) pointer_t write_parity;
+
+  assign write_parity = group_parity(sync_write_gray[1]);
 
   assign read_count = write_binary_seen - read_binary;
   assign empty      = read_clear || !read_peer_running || !word_valid;
@@ -210,7 +232,7 @@ module async_fifo #(
       read_gray          <= read_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
-      write_binary_seen  <= from_gray(sync_write_gray[1]);
+      write_binary_seen  <= from_group_parity(write_parity);
       memory_holds       <= fetch ? read_gray_step != sync_write_gray[1]
                                   : read_gray_now != sync_write_gray[1];
     end

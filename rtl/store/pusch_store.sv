@@ -156,6 +156,7 @@ module pusch_store
       .clock         (clk_walk),
       .hard_reset    (walk_hard_reset),
       .group_reset   (walk_group_q),
+      .group_reset_next(walk_group),
       .entry_valid   (!fifo_empty),
       .entry         (fifo_entry),
       .entry_pop     (fifo_pop),
@@ -187,28 +188,23 @@ module pusch_store
   // PAGE CHAIN LINKS
   // Written in walk when a page is taken, read in tx only for pages of CBs
   // whose completion entry has crossed, so the read never meets a write.
-  // Three banks of 256 in LUTs, because the store has no block RAM to spare.
-  // The read takes two cycles, one for the bank and one for the choice.
-  page_t       link_read_page;
-  page_t       link_read_next;
-  page_t [2:0] link_bank_word;
-  logic [1:0]  link_bank_select;
+  page_t      link_read_page;
+  page_t      link_read_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] link_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_link
-    (* ram_style = "distributed" *)
-    page_t memory [256];
+  store_block_ram links (
+      .write_clock  (clk_walk),
+      .write_enable (link_write),
+      .write_address(link_write_page),
+      .write_data   (18'(link_write_next)),
+      .read_clock   (clk_tx),
+      .read_address (link_read_page),
+      .read_data    (link_word)
+  );
 
-    always_ff @(posedge clk_walk) begin
-      if (link_write && link_write_page[9:8] == 2'(bank)) memory[link_write_page[7:0]] <= link_write_next;
-    end
-
-    always_ff @(posedge clk_tx) link_bank_word[bank] <= memory[link_read_page[7:0]];
-  end
-
-  always_ff @(posedge clk_tx) begin
-    link_bank_select <= link_read_page[9:8];
-    link_read_next   <= link_bank_word[link_bank_select];
-  end
+  assign link_read_next = page_t'(link_word);
 
   // PAGE MEMORY
   logic [2:0]                read_bank;

@@ -4,15 +4,15 @@ package store_pkg;
   import pusch_pkg::*;
 
   // PAGE MEMORY
-  // Two halves (even and odd tiles of a CB) of eight banks, six EBR of 512
-  // words per bank. A page is four lines of every bank, 64 words.
-  localparam int PAGES          = 768;
-  localparam int BANKS          = 8;
-  localparam int EBRS_PER_BANK  = 6;
-  localparam int HALF_WORDS     = 32;     // words of a page in one half
-  localparam int SLOTS          = 7;      // REs of a tile, LLRs of a word
-  localparam int WORD_BITS      = 35;
-  localparam int LANE_BITS      = 40;     // eight 5-bit LLR lanes of one RE
+  // Two halves (even and odd tiles of a CB) of eight banks, three blocks of
+  // 1,024 lines per bank. A page is four lines of every bank, 64 words.
+  localparam int PAGES           = 768;
+  localparam int BANKS           = 8;
+  localparam int BLOCKS_PER_BANK = 3;
+  localparam int HALF_WORDS      = 32;     // words of a page in one half
+  localparam int SLOTS           = 7;      // REs of a tile, LLRs of a word
+  localparam int WORD_BITS       = 35;
+  localparam int LANE_BITS       = 40;     // eight 5-bit LLR lanes of one RE
 
   typedef logic [9:0]  page_t;
   typedef logic [11:0] line_t;            // {page, line of the page}

@@ -43,7 +43,7 @@ module store_read
   input  logic                         word_ready
 );
 
-  localparam int LATENCY     = 5;        // issue to funnel
+  localparam int LATENCY     = 6;        // issue to funnel
   localparam int FIFO_LOG2   = 4;
   localparam int FIFO_DEPTH  = 1 << FIFO_LOG2;
 
@@ -120,8 +120,7 @@ module store_read
   page_t       next_block_page;
   logic        data_read;      // a data CB of the entry was read
   logic [4:0]  reserved;       // FIFO places taken by items and slots in flight
-  logic        room;
-  logic        output_room;    // registered credits
+  logic        room;           // both credits, registered
   logic        freed_room;
   logic        issue;
   slot_t       slot;
@@ -141,7 +140,6 @@ module store_read
 
   assign stale       = current.epoch != tx_epoch;
   assign block_total = current.data_count + current.abort_count;
-  assign room     = output_room && freed_room;
   assign cb_index = current.cb_first + block;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
@@ -596,11 +594,11 @@ module store_read
   // cycles after the issue, so four places are kept for pages in flight.
   always_ff @(posedge clock) begin
     if (group_reset) begin
-      output_room <= 1'b0;
-      freed_room  <= 1'b0;
+      room       <= 1'b0;
+      freed_room <= 1'b0;
     end else begin
-      output_room <= reserved - 5'(merge_drop) < 5'(FIFO_DEPTH - 1);
-      freed_room  <= !freed_full && freed_level <= 5'd12;
+      room       <= reserved - 5'(merge_drop) < 5'(FIFO_DEPTH - 1) && !freed_full && freed_level <= 5'd12;
+      freed_room <= !freed_full && freed_level <= 5'd12;
     end
   end
 

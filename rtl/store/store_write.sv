@@ -6,6 +6,7 @@ module store_write
   input  logic                                 clock,
   input  logic                                 hard_reset,      // reset_n only
   input  logic                                 group_reset,     // store group, walk side
+  input  logic                                 group_reset_next, // group_reset a cycle ahead
 
   // LLR FIFO, first-word fall-through
   input  logic                                 entry_valid,
@@ -74,6 +75,10 @@ module store_write
     logic        next_short;     // cb_open + 1 < cb_short_count
     logic        need_x;         // a tile closed in this half takes a page
     logic        need_y;         // and one closed in the other half
+    logic [4:0]  word_y;         // first word of the next tile in the other half
+    logic        need_y_after;   // need_y once a tile closes in this half
+    logic        slot_five;      // tile_slot == 5
+    logic        slot_six;       // tile_slot == 6
     logic        none_pending;   // cb_open == cb_release
     logic [17:0] e_long;         // e_short + NL qm
     logic [2:0]  short_is;       // e_short == qm, 2 qm, 3 qm
@@ -104,6 +109,9 @@ module store_write
     logic [7:0]  pending;        // cb_open - cb_release
     logic [7:0]  unopened;       // cb_count - cb_open
     logic [7:0]  unreleased;     // cb_count - cb_release
+    logic        any_pending;    // pending != 0
+    logic        any_unopened;
+    logic        any_unreleased;
   } sweep_t;
 
 
@@ -133,6 +141,7 @@ module store_write
   context_t             work;
   logic                 accept;
   logic                 accept_fast;     // accept, from registered terms
+  logic                 accept_re;       // and the entry carries REs
   logic                 write_context;
   logic                 start_live;
   logic                 doom_one;
@@ -184,6 +193,8 @@ module store_write
   logic                 next_short_after;
   logic                 need_y_after;
   logic [5:0]           word_step;
+  logic [4:0]           word_on;         // tile_word a tile on in the same half
+  logic                 word_y_over;     // word_y leaves no room for a tile after it
   logic                 half_y;
   logic [4:0]           word_y;
   logic                 need_x;
@@ -206,9 +217,11 @@ module store_write
 
   // STAGES
   // Stage A holds an entry while its configuration arrives and its context is
-  // read. Stage B (s1) decides and writes the context back, and the state it
-  // wrote is forwarded when the next entry has the same context. Stage C
-  // carries out the decision's writes to the staging, links and sweep copy.
+  // read. Stage B (s1) decides, and its result is forwarded when the next
+  // entry has the same context. Stage C writes the result to the context
+  // memory, the staging, the links and the sweep copy. A context read in
+  // stage A takes the result held for stage C when its context matches,
+  // because that write has not reached the memory yet.
   logic            a_valid;
   store_entry_t    a_entry;
   logic            a_new;
@@ -220,8 +233,11 @@ module store_write
   context_config_t s1_config;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      s1_context;
-  logic            stall;
-  logic            blocked;
+  logic            stall;            // registered
+  logic            stall_next;
+  logic            accept_base;      // accept_fast apart from the stall and a missing page
+  logic            accept_base_re;   // and the entry carries REs
+  logic            fail_same;        // the entry in B has the parity of fail_q
   logic            s1_doomed_flag;   // the context's flags as the entry entered B
   logic            s1_live;
   logic            s1_doomed;
@@ -231,7 +247,6 @@ module store_write
   logic [31:0]     live_next;
   logic            flag_doomed;
   logic            s1_dead;          // the entry's slot was dropped
-  logic            s1_open;          // the entry is accepted if taken
   logic            flag_dead;
   logic            flag_open;
   logic            flag_live;
@@ -239,6 +254,8 @@ module store_write
   logic            queue_busy;
   context_t        context_q;
   context_t        work_q;
+  logic            c_write_context;
+  logic [4:0]      c_context;
   logic            forward;
 
   context_config_t a_table;
@@ -247,6 +264,8 @@ module store_write
   logic            s1_unusable;
   logic [17:0]     a_nl_qm;
   logic [2:0][17:0] a_qm_multiple;
+  logic            a_short_zero;      // e_short == 0
+  logic            a_short_below;     // e_short == -qm, modulo 2^18
 
   assign a_context  = {a_entry.parity, a_entry.ue};
   assign a_table    = a_new ? config_data : a_config;
@@ -262,8 +281,6 @@ module store_write
     a_fresh.e_short        = a_table.e_short;
     a_fresh.last_symbol    = a_table.last_symbol;
     a_fresh.llr_left       = (a_table.cb_short_count != '0) ? a_table.e_short : a_table.e_short + a_nl_qm;
-    a_fresh.left_is_one    = a_fresh.llr_left == 18'(a_table.qm);
-    a_fresh.left_is_two    = a_fresh.llr_left == 18'(a_table.qm) << 1;
     a_fresh.all_done       = a_table.cb_count == '0;
     a_fresh.last_cb        = a_table.cb_count == 8'd1;
     a_fresh.next_short     = a_table.cb_short_count > 8'd1;
@@ -273,10 +290,18 @@ module store_write
     a_qm_multiple[0]       = 18'(a_table.qm);
     a_qm_multiple[1]       = 18'(a_table.qm) << 1;
     a_qm_multiple[2]       = 18'(a_table.qm) + (18'(a_table.qm) << 1);
-    for (int multiple = 0; multiple < 3; multiple++) begin
+    for (int multiple = 0; multiple < 3; multiple++)
       a_fresh.short_is[multiple] = a_table.e_short == a_qm_multiple[multiple];
-      a_fresh.long_is[multiple]  = a_fresh.e_long == a_qm_multiple[multiple];
-    end
+
+    // The long CB's compares come from e_short itself, which keeps the adder
+    // off this path. E_long is NL qm above e_short, modulo 2^18 as in the sum.
+    a_short_zero           = a_table.e_short == '0;
+    a_short_below          = (a_table.qm == '0) ? a_short_zero : a_table.e_short == {14'h3fff, 4'(-a_table.qm)};
+    a_fresh.long_is[0]     = a_table.two_layers ? a_short_below : a_short_zero;
+    a_fresh.long_is[1]     = a_table.two_layers ? a_short_zero : a_fresh.short_is[0];
+    a_fresh.long_is[2]     = a_table.two_layers ? a_fresh.short_is[0] : a_fresh.short_is[1];
+    a_fresh.left_is_one    = (a_table.cb_short_count != '0) ? a_fresh.short_is[0] : a_fresh.long_is[0];
+    a_fresh.left_is_two    = (a_table.cb_short_count != '0) ? a_fresh.short_is[1] : a_fresh.long_is[1];
     // A CB of fewer than two REs could close two tiles of one half in a
     // cycle, so such a table is aborted whole.
     a_unusable = !(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
@@ -286,7 +311,6 @@ module store_write
 
   // A slot start waits while its context still holds an earlier slot, so the
   // sweep sends that slot's aborts first.
-  assign stall     = blocked && !group_reset;
   assign take      = s1_valid && !stall;
   assign entry_pop = entry_valid && !stall;
 
@@ -311,13 +335,14 @@ module store_write
       s1        <= a_entry;
       s1_config   <= a_table;
       s1_unusable <= a_unusable;
-      context_q <= a_entry.slot_start ? a_fresh : context_main[a_context];
+      context_q <= a_entry.slot_start                            ? a_fresh
+                 : (c_write_context && c_context == a_context) ? work_q
+                 : context_main[a_context];
       forward   <= a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
     end
     s1_doomed_flag <= flag_doomed;
     s1_live        <= flag_live;
     s1_dead        <= flag_dead;
-    s1_open        <= flag_open;
     if (write_context) work_q <= work;
   end
 
@@ -325,16 +350,16 @@ module store_write
   // Pages are first handed out in order from fresh, later from the FIFO of
   // returned pages. Two are kept ready in registers, so a page can be taken
   // every cycle without a read of the FIFO memory on the way. A page from the
-  // FIFO is fetched into a register a cycle before it joins them.
+  // FIFO is fetched a cycle before it joins them, and the FIFO memory is one
+  // EBR whose read register holds the fetched page.
   logic [10:0]     fresh;
-  (* ram_style = "distributed" *)
   page_t           free_memory [PAGES];
   page_t           free_read;
   page_t           free_write;
   logic [9:0]      free_count;
   page_t [1:0]     ready;
   logic [1:0]      ready_count;
-  logic            page_available;
+  logic            page_available;  // ready_count != 0
   page_t           alloc_page;
   logic            fetch;
   logic            fetched;         // free_held joins the ready pages
@@ -344,7 +369,6 @@ module store_write
   page_t           refill_page;
   logic            short_of_pages;
 
-  assign page_available = ready_count != '0;
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
   assign short_of_pages = 2'(ready_count) + 2'(fetched) < 2'd2;
@@ -375,10 +399,17 @@ module store_write
                   || (s1_valid && (s1_context == a_context
                                    || (s1.parity == a_entry.parity && (parity_risk || !page_available))));
 
+  // The stall is registered together with the next group reset, so neither
+  // the reset's fanout nor the flag lookup opens the decision path.
+  always_comb begin
+    if (!stall) stall_next = a_start && (doomed[a_context] || live[a_context] || a_touched);
+    else        stall_next = doomed[s1_context] || live[s1_context];
+    stall_next = stall_next && !group_reset_next;
+  end
+
   always_ff @(posedge clock) begin
-    if (hard_reset)  blocked <= 1'b0;
-    else if (!stall) blocked <= a_start && (doomed[a_context] || live[a_context] || a_touched);
-    else             blocked <= doomed[s1_context] || live[s1_context];
+    if (hard_reset) stall <= 1'b0;
+    else            stall <= stall_next;
   end
 
   always_comb begin
@@ -468,19 +499,20 @@ module store_write
     last_cb_after    = work.cb_open + 8'd2 == work.cb_count;
     next_short_after = work.cb_open + 8'd2 < work.cb_short_count;
     word_step     = 6'(work.tile_word) + 6'(work.qm);
+    word_on       = (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
+    word_y_over   = 6'(work.word_y) + (6'(work.qm) << 1) > 6'(HALF_WORDS);
     half_y        = !work.tile_half;
-    word_y        = !work.tile_half ? work.tile_word
-                  : (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
-    need_y_after  = !work.tile_half && word_step + 6'(work.qm) > 6'(HALF_WORDS);
+    word_y        = work.word_y;
+    need_y_after  = work.need_y_after;
 
-    u0      = accept_fast && !s1.token && s1.valid[0] && !all_done;
+    u0      = accept_re && s1.valid[0] && !all_done;
     e1      = u0 && left_is_one;
-    u1      = accept_fast && !s1.token && s1.valid[1] && !all_done && !(e1 && last_cb);
+    u1      = accept_re && s1.valid[1] && !all_done && !(e1 && last_cb);
     e2      = u1 && !e1 && left_is_two;
-    cx0     = u0 && (e1 || work.tile_slot == 3'd6);
+    cx0     = u0 && (e1 || work.slot_six);
     r1x     = u1 && !cx0;
     r1y     = u1 && cx0;
-    cx1     = r1x && (e2 || work.tile_slot == 3'd5);
+    cx1     = r1x && (e2 || work.slot_five);
     close_x = cx0 || cx1;
     cy      = r1y && e2;
     alloc_x = close_x && need_x;
@@ -537,23 +569,35 @@ module store_write
         work.next_short   = next_short_after;
         work.none_pending = 1'b0;
         work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
+        work.slot_five    = 1'b0;
+        work.slot_six     = 1'b0;
         work.tile_half    = 1'b0;
         work.tile_word    = '0;
+        work.word_y       = '0;
         work.need_x       = 1'b1;
         work.need_y       = 1'b0;
+        work.need_y_after = 1'b0;
       end else begin
         work.open_paged  = work.open_paged || alloc;
         work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
         work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
         work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
         if (close_x) begin
-          work.tile_slot = r1y ? 3'd1 : 3'd0;
-          work.tile_half = half_y;
-          work.tile_word = word_y;
-          work.need_x    = need_y;
-          work.need_y    = need_y_after;
+          work.tile_slot    = r1y ? 3'd1 : 3'd0;
+          work.slot_five    = 1'b0;
+          work.slot_six     = 1'b0;
+          work.tile_half    = half_y;
+          work.tile_word    = word_y;
+          work.word_y       = word_on;
+          work.need_x       = need_y;
+          work.need_y       = need_y_after;
+          work.need_y_after = entry_context.tile_half && word_y_over;
         end else begin
           work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
+          work.slot_five = u1 ? entry_context.tile_slot == 3'd3 : u0 ? entry_context.tile_slot == 3'd4
+                                                                     : entry_context.slot_five;
+          work.slot_six  = u1 ? entry_context.tile_slot == 3'd4 : u0 ? entry_context.tile_slot == 3'd5
+                                                                     : entry_context.slot_six;
         end
       end
     end
@@ -620,19 +664,17 @@ module store_write
     work_fields.pending        = '0;
     work_fields.unopened       = '0;
     work_fields.unreleased     = '0;
-  end
-
-  always_ff @(posedge clock) begin
-    if (write_context) context_main[s1_context] <= work;
+    work_fields.any_pending    = 1'b0;
+    work_fields.any_unopened   = 1'b0;
+    work_fields.any_unreleased = 1'b0;
   end
 
   // STAGE C
-  // The decision's effects on the staging memories, the links and the sweep
-  // copy are registered and carried out a cycle later. Each is read only
-  // after further cycles (the next tile of the context, the completion entry,
-  // the sweep of a doomed context), so the delay is never seen.
-  logic                      c_write_context;
-  logic [4:0]                c_context;
+  // The decision's effects on the context, the staging memories, the links
+  // and the sweep copy are registered and carried out a cycle later. Apart
+  // from the context, which stage A reads past, each is read only after
+  // further cycles (the next tile of the context, the completion entry, the
+  // sweep of a doomed context), so the delay is never seen.
   sweep_t                    c_fields;
   logic [1:0]                c_used;
   logic [1:0]                c_tile;
@@ -687,10 +729,16 @@ module store_write
     c_sweep.pending    = c_fields.cb_open - c_fields.cb_release;
     c_sweep.unopened   = c_fields.cb_count - c_fields.cb_open;
     c_sweep.unreleased = c_fields.cb_count - c_fields.cb_release;
+    c_sweep.any_pending    = c_fields.cb_open != c_fields.cb_release;
+    c_sweep.any_unopened   = c_fields.cb_count != c_fields.cb_open;
+    c_sweep.any_unreleased = c_fields.cb_count != c_fields.cb_release;
   end
 
   always_ff @(posedge clock) begin
-    if (c_write_context) context_sweep[c_context] <= c_sweep;
+    if (c_write_context) begin
+      context_main[c_context]  <= work_q;
+      context_sweep[c_context] <= c_sweep;
+    end
   end
 
   // each RE's LLRs turned onto the banks of its row
@@ -734,6 +782,16 @@ module store_write
 
 `ifndef SYNTHESIS
   // The stored flags must agree with the fields they stand for.
+  logic [5:0] check_step;
+  logic [4:0] check_word_y;
+  logic       check_over;
+
+  always_comb begin
+    check_step   = 6'(entry_context.tile_word) + 6'(entry_context.qm);
+    check_over   = check_step + 6'(entry_context.qm) > 6'(HALF_WORDS);
+    check_word_y = !entry_context.tile_half ? entry_context.tile_word : check_over ? '0 : 5'(check_step);
+  end
+
   always_ff @(posedge clock) begin
     if (!hard_reset && accept && !s1.token
         && (entry_context.left_is_one != (entry_context.llr_left == 18'(entry_context.qm))
@@ -742,7 +800,11 @@ module store_write
             || entry_context.last_cb != (entry_context.cb_open + 1'b1 == entry_context.cb_count)
             || entry_context.next_short != (entry_context.cb_open + 1'b1 < entry_context.cb_short_count)
             || entry_context.need_x != (!entry_context.tile_half && entry_context.tile_word == '0)
-            || entry_context.need_y != (entry_context.tile_half && word_y == '0)
+            || entry_context.need_y != (entry_context.tile_half && check_word_y == '0)
+            || entry_context.word_y != check_word_y
+            || entry_context.need_y_after != (!entry_context.tile_half && check_over)
+            || entry_context.slot_five != (entry_context.tile_slot == 3'd5)
+            || entry_context.slot_six != (entry_context.tile_slot == 3'd6)
             || entry_context.none_pending != (entry_context.cb_open == entry_context.cb_release)))
       $error("store_write: a context flag disagrees with its fields");
   end
@@ -872,8 +934,10 @@ module store_write
       if (release_on_doom[sweep_context] && !stale[sweep_context]) begin
         sweep_data  = sweep_read.pending;
         sweep_abort = sweep_read.unopened;
+        sweep_push  = sweep_read.any_pending || sweep_read.any_unopened;
       end else begin
         sweep_abort = sweep_read.unreleased;
+        sweep_push  = sweep_read.any_unreleased;
       end
       sweep_entry.slot           = sweep_read.slot;
       sweep_entry.qm             = sweep_read.qm;
@@ -883,12 +947,12 @@ module store_write
       sweep_entry.cb_first       = sweep_read.cb_release;
       sweep_entry.data_count     = sweep_data;
       sweep_entry.abort_count    = sweep_abort;
-      sweep_entry.first_page     = (sweep_read.pending != '0) ? sweep_read.pending_first : sweep_read.open_first;
+      sweep_entry.first_page     = sweep_read.any_pending ? sweep_read.pending_first : sweep_read.open_first;
       sweep_entry.chain_free     = !stale[sweep_context]
-                                && (sweep_read.open_paged || (sweep_data == '0 && sweep_read.pending != '0));
+                                && (sweep_read.open_paged
+                                    || (!release_on_doom[sweep_context] && sweep_read.any_pending));
       sweep_entry.chain_last     = sweep_read.page;
       sweep_entry.timestamp      = sweep_read.timestamp;
-      sweep_push                 = (sweep_data != '0) || (sweep_abort != '0);
     end else if (config_data.valid && dead_valid[sweep_parity] && config_data.slot == dead_slot[sweep_parity]
                  && !(captured[sweep_context] && sweep_read.slot == config_data.slot)) begin
       // a UE of the dropped slot whose first RE never arrived
@@ -921,8 +985,9 @@ module store_write
   // fail_q.
   logic group_reset_seen;
 
-  assign s1_doomed = s1_doomed_flag || (fail_q && fail_parity == s1.parity);
-  assign accept_fast = take && !group_reset && s1_open && !(fail_q && fail_parity == s1.parity);
+  assign s1_doomed   = s1_doomed_flag || (fail_q && fail_same);
+  assign accept_fast = accept_base && !stall && !(fail_q && fail_same);
+  assign accept_re   = accept_base_re && !stall && !(fail_q && fail_same);
 
   always_comb begin
     doomed_next = doomed;
@@ -994,6 +1059,26 @@ module store_write
     if (hard_reset || group_reset) fail_q <= 1'b0;
     else                           fail_q <= fail;
     fail_parity <= s1.parity;
+    fail_same   <= stall || a_entry.parity == s1.parity;
+  end
+
+  // ACCEPTANCE
+  // Registered from the next values of its terms. The stall and the
+  // missing-page term are added in stage B.
+  logic s1_valid_next;
+  logic s1_token_next;
+
+  assign s1_valid_next = stall ? s1_valid : a_valid;
+  assign s1_token_next = stall ? s1.token : a_entry.token;
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) begin
+      accept_base    <= 1'b0;
+      accept_base_re <= 1'b0;
+    end else begin
+      accept_base    <= s1_valid_next && !group_reset_next && flag_open;
+      accept_base_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -1050,13 +1135,15 @@ module store_write
       free_write  <= '0;
       free_count  <= '0;
       ready_count <= '0;
+      page_available <= 1'b0;
       fetched     <= 1'b0;
     end else begin
       if (take_fresh) fresh <= fresh + 1'b1;
       if (fetch)      free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
       if (freed_pop)  free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
-      free_count  <= free_count + 10'(freed_pop) - 10'(fetch);
-      ready_count <= ready_count + 2'(refill) - 2'(alloc);
+      free_count     <= free_count + 10'(freed_pop) - 10'(fetch);
+      ready_count    <= ready_count + 2'(refill) - 2'(alloc);
+      page_available <= ready_count + 2'(refill) - 2'(alloc) != '0;
       fetched     <= fetch;
     end
   end
