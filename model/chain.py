@@ -1,3 +1,4 @@
+import collections
 import math
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -93,6 +94,9 @@ SET_CYCLES = 7                      # a symbol's first read to the next symbol's
 NO_TABLE_CYCLES = 3
 ABORT_CYCLES = 8                    # abort tokens ahead of the lookup when a frame of a new slot ends an open one
 CHECK_START_CYCLES = 5              # from a descriptor's read to its first UE check
+CROSSING_US = 0.069                 # from an entry's write in rx to its earliest read in walk
+RX_FIFO_ENTRIES = 1024
+RX_FIFO_SPARE = 4                   # writes the deframer allows for beyond the level it sees
 SKID_CYCLES = 2                     # entries the walker holds outside the FIFO
 EMPTY_EARLIEST_US = 0.49            # from the last rx word before a clock loss to the FIFO reading empty
 EMPTY_LATEST_US = 0.59
@@ -131,6 +135,8 @@ class RxDrain:
         self.set_ready = 0.0        # the next symbol's descriptor set, at the earliest
         self.symbol = None
         self.last_end = 0
+        self.queued = collections.deque()   # read times of the frames not yet read to the end
+        self.peak = 0
 
     def entry_words(self, header):
         """Payload word that completes each entry but the last, which waits for the trailer."""
@@ -149,6 +155,7 @@ class RxDrain:
             if self.last_end - 1 <= loss_word < received.start:
                 self.free = max(self.free, self.empty(loss_word)[1])
                 self.symbol = None
+                self.queued.clear()
         self.last_end = received.end
 
         header = received.header
@@ -173,7 +180,18 @@ class RxDrain:
                 self.set_ready = reads[0] + (SET_CYCLES + scan_cycles(bank, following)) * WALK_CYCLE_US
             self.symbol = symbol
         self.free = reads[-1] + WALK_CYCLE_US
+        self._count(available - CROSSING_US, reads)
         return first, float(reads[-1])
+
+    def _count(self, writes, reads):
+        """Entries in the FIFO after the frame's last payload write and after its last write."""
+        for time in writes[-2:]:
+            while self.queued and self.queued[0][-1] <= time:
+                self.queued.popleft()
+            held = sum(len(earlier) - np.searchsorted(earlier, time, "right") for earlier in self.queued)
+            held += np.searchsorted(writes, time, "right") - np.searchsorted(reads, time, "right")
+            self.peak = max(self.peak, int(held))
+        self.queued.append(reads)
 
     def empty(self, loss_word):
         """Earliest and latest time at which a clock loss after loss_word empties the FIFO."""
@@ -246,6 +264,7 @@ class ChainResult:
     peak_pages: int
     slots: list = field(default_factory=list)
     banks: dict = field(default_factory=dict)   # table of every slot that was opened
+    rx_fifo_peak: int = None                    # REs held at the most, from the timed reads
 
     def by_key(self):
         return {record.frame.key: record.frame for record in self.outputs}
@@ -524,7 +543,7 @@ class Chain:
                 f"{self.counters['frames_accepted']} frames passed CRC and length checks but "
                 f"{self.walker_accepted} were accepted into open slots, and the interface does not say which it counts")
         return ChainResult(self.outputs, dict(self.counters), dict(self.unchecked), self.frames,
-                           self.events, self.peak_pages, self.slot_log, self.banks)
+                           self.events, self.peak_pages, self.slot_log, self.banks, 2 * self.drain.peak)
 
 
 def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None):
@@ -553,6 +572,9 @@ def run_case(folder, demap=None, deinterleave=None):
     nibbles = link.read_lanes_hex(folder / "rx_lanes.hex")
     receiver = link.LinkReceiver(nibbles, clock.losses)
     result = run(receiver.frames(), transactions, clock, len(nibbles), demap, deinterleave)
+    if result.rx_fifo_peak > 2 * (RX_FIFO_ENTRIES - RX_FIFO_SPARE):
+        raise ChainError(f"{folder}: the RX FIFO would hold {result.rx_fifo_peak} REs, "
+                         f"and the model does not follow an overflow")
     if receiver.alignment_faults:
         result.unchecked["alignment_faults_seen_by_model"] = str(receiver.alignment_faults)
     return result

@@ -248,11 +248,22 @@ def test_walker_reads_follow_the_rtl(results, monkeypatch):
     assert (12097, 0, 0) in reads_off(chain.run_case(CASES / "lost_clock"))
 
 
+# RX FIFO level in entries at the fullest frame start or end, in the RTL testbench
+RTL_FIFO_LEVELS = {"dmrs2_256qam": 750, "store_exhausted": 763, "qm_each": 456}
+
+
+def test_fifo_fill_follows_the_rtl(results, monkeypatch):
+    for name, level in RTL_FIFO_LEVELS.items():
+        assert 0 <= results[name].rx_fifo_peak - 2 * level <= 16, name
+    monkeypatch.setattr(chain, "RX_FIFO_ENTRIES", 700)
+    with pytest.raises(chain.ChainError):
+        chain.run_case(CASES / "store_exhausted")
+
+
 def test_frames_still_in_the_fifo_are_lost_with_the_clock(monkeypatch):
     expected = chain.read_expected_frames(CASES / "lost_clock" / "expected_frames.txt")
-    # A FIFO that is never emptied takes every frame received before the loss.
-    monkeypatch.setattr(chain, "EMPTY_EARLIEST_US", 1e6)
-    monkeypatch.setattr(chain, "EMPTY_LATEST_US", 1e6)
+    # Without the drain timing every frame received before the loss is taken.
+    monkeypatch.setattr(chain.RxDrain, "lost", lambda drain, received, taken: None)
     assert command_line.compare_frames(chain.run_case(CASES / "lost_clock"), expected)
 
 
