@@ -197,6 +197,40 @@ def check_reader(m, plan, order, weight, reader):
         assert got == position, (m, k)
 
 
+def reader_deltas(weights, digits, top):
+    """Change of a dimension's part of the position when its lowest j digits wrap, modulo 4096."""
+    deltas = []
+    for j in range(len(weights) + 1):
+        weight = weights[j] if j < digits else 0
+        deltas.append((weight - top * sum(weights[:min(j, digits)])) % 4096 if j <= digits else 0)
+    return deltas
+
+
+def check_reader_steps(m, reader):
+    """Run the reader's digit counters and delta sums over every k of a frame."""
+    _, q, c = factors(m)
+    for dimension, n, count, top in ((2, 3 ** q, q, 2), (3, 5 ** c, c, 4)):
+        weights = reader["weights2"] if dimension == 2 else reader["weights3"]
+        deltas = reader_deltas(weights, count, top)
+        digits = [0] * count
+        part = 0
+        for k in range(m):
+            want = 0
+            value = k % n
+            for w in weights[:count]:
+                want += (value % (top + 1)) * w
+                value //= top + 1
+            assert part == want, (m, dimension, k)
+            wrapped = 0
+            while wrapped < count and digits[wrapped] == top:
+                wrapped += 1
+            for i in range(wrapped):
+                digits[i] = 0
+            if wrapped < count:
+                digits[wrapped] += 1
+            part = (part + deltas[wrapped]) % 4096
+
+
 # PACKING
 
 def pack(fields):
@@ -228,13 +262,13 @@ def plan_words(first, units, reader):
         else:
             words.append(pack([(unit["high"], 10), (unit["step_n"], 10), (unit["step_top"], 10),
                                (unit["twiddle"], 1), (unit["table"], 2)]))
-    w2 = reader["weights2"]
-    w3 = reader["weights3"]
+    d2 = reader_deltas(reader["weights2"], reader["q"], 2)
+    d3 = reader_deltas(reader["weights3"], reader["c"], 4)
     reader_words = [
-        pack([(w2[0], 12), (w2[1], 12), (w2[2], 12)]),
-        pack([(w2[3], 12), (w2[4], 12), (w2[5], 12)]),
-        pack([(w3[0], 12), (w3[1], 12), (w3[2], 12)]),
-        pack([(reader["p"], 4), (reader["q"], 3), (reader["c"], 2)]),
+        pack([(d2[0], 12), (d2[1], 12), (d2[2], 12)]),
+        pack([(d2[3], 12), (d2[4], 12), (d2[5], 12)]),
+        pack([(d3[0], 12), (d3[1], 12), (d3[2], 12)]),
+        pack([(d2[6], 12), (d3[3], 12), (reader["p"], 4), (reader["q"], 3), (reader["c"], 2)]),
     ]
     assert len(words) == UNIT_WORDS and len(reader_words) == READER_WORDS
     return words, reader_words
@@ -262,6 +296,7 @@ def write(path):
         for stage, unit in zip(unit_stages(plan)[1:], units):
             check_unit(m, plan, order, weight, stage, unit)
         check_reader(m, plan, order, weight, reader)
+        check_reader_steps(m, reader)
         words, reader_words = plan_words(first, units, reader)
         unit_rom += words
         reader_rom += reader_words

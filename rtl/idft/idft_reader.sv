@@ -78,24 +78,26 @@ module idft_reader
   logic [3:0]  p;
   logic [2:0]  q;
   logic [1:0]  c;
-  logic [11:0] weight2 [6];
-  logic [11:0] weight3 [3];
-  logic [11:0] weight3x3 [3];
+  logic [11:0] delta2 [7];
+  logic [11:0] delta3 [4];
+  logic [11:0] even2;            // dimension 2 and 3 parts of the positions of k and k + 1
+  logic [11:0] odd2;
+  logic [11:0] even3;
+  logic [11:0] odd3;
   logic [11:0] start [8];
   logic [2:0]  group;
   logic [3:0]  group_count;
   logic [2:0]  group_length;
   logic        ptrs_on;
 
-  logic        fetching;
-  logic        fetched;
+  logic        prepared;
   logic        frame_ready;
   logic        begin_frame;
   logic        emit_token;
   logic        step;
   logic        frame_done;
 
-  assign frame_ready = job_valid && !job_token && fetched && !running && in_flight == 0
+  assign frame_ready = job_valid && !job_token && prepared && !running && in_flight == 0
                     && not_after(in_free + 20'(job_data[12:1]), in_written);
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
@@ -103,126 +105,145 @@ module idft_reader
   assign frame_done  = step && k + 12'd2 == length;
   assign job_pop     = emit_token || begin_frame;
 
-  // READER WORDS OF THE JOB AT THE HEAD
-  // A frame's job leaves the queue as it begins, so the words of the next
-  // frame are fetched while this one is read out.
-  logic [1:0]  fetch_count;
+  // NEXT FRAME
+  // A frame's job leaves the queue as it begins, so the next frame's reader
+  // words are fetched and its PTRS group starts formed, one a cycle, while
+  // this one is read out.
+  logic        preparing;
+  logic [2:0]  prepare_count;
   logic        fetch_valid [2];
   logic [1:0]  fetch_number [2];
   logic [35:0] fetch_word;
-  logic [11:0] next_weight2 [6];
-  logic [11:0] next_weight3 [3];
+  logic [11:0] next_delta2 [7];
+  logic [11:0] next_delta3 [4];
   logic [3:0]  next_p;
   logic [2:0]  next_q;
   logic [1:0]  next_c;
 
+  logic [11:0] m;
+  logic [2:0]  ptrs_code;        // groups, samples
+  logic        groups_of_four;
+  logic [3:0]  next_count;
+  assign m              = job_data[12:1];
+  assign ptrs_code      = {job_data[37:36], job_data[38]};
+  assign groups_of_four = ptrs_code != 3'b000 && ptrs_code != 3'b010;
+  assign next_count     = ptrs_code[2] ? 4'd8 : ptrs_code[1] ? 4'd4 : 4'd2;
+
+  // Start i is (multiple >> shift) + offset with multiple = (2i + 1) M for
+  // groups of two and i M for groups of four, whose first and last groups
+  // sit at 0 and M - 4 instead.
+  logic [14:0] multiple;
+  logic [14:0] multiple_step;
+  logic        shift_three;
+  logic [11:0] offset;
+  logic [11:0] next_start [8];
+  logic [11:0] start_value;
+  always_comb begin
+    if (groups_of_four && prepare_count == 3'd0) start_value = '0;
+    else if (groups_of_four && 4'(prepare_count) == next_count - 4'd1) start_value = m - 12'd4;
+    else start_value = 12'(shift_three ? multiple >> 3 : multiple >> 2) + offset;
+  end
+
   always_ff @(posedge clock) begin
     fetch_word      <= plan_word;
-    fetch_number[0] <= fetch_count;
+    fetch_number[0] <= prepare_count[1:0];
     fetch_number[1] <= fetch_number[0];
     if (reset) begin
-      fetching       <= 1'b0;
-      fetched        <= 1'b0;
+      preparing      <= 1'b0;
+      prepared       <= 1'b0;
       fetch_valid[0] <= 1'b0;
       fetch_valid[1] <= 1'b0;
     end else begin
-      fetch_valid[0] <= fetching;
+      fetch_valid[0] <= preparing && prepare_count < 3'(PLAN_READER_WORDS);
       fetch_valid[1] <= fetch_valid[0];
-      if (!fetching && !fetched && job_valid && !job_token && !job_pop) begin
-        fetching     <= 1'b1;
-        fetch_count  <= '0;
-        plan_address <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
-      end else if (fetching) begin
-        fetch_count  <= fetch_count + 2'd1;
-        plan_address <= plan_address + 10'd1;
-        if (fetch_count == 2'(PLAN_READER_WORDS - 1)) fetching <= 1'b0;
+      if (!preparing && !prepared && job_valid && !job_token && !job_pop) begin
+        preparing     <= 1'b1;
+        prepare_count <= '0;
+        plan_address  <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
+        multiple      <= groups_of_four ? '0 : 15'(m);
+        multiple_step <= groups_of_four ? 15'(m) : 15'(m) << 1;
+        shift_three   <= ptrs_code[2] || ptrs_code == 3'b010;
+        offset        <= !groups_of_four ? 12'hfff : ptrs_code[2] ? (m >> 4) - 12'd2 : (m >> 3) - 12'd2;
+      end else if (preparing) begin
+        prepare_count <= prepare_count + 3'd1;
+        plan_address  <= plan_address + 10'd1;
+        multiple      <= multiple + multiple_step;
+        next_start[prepare_count] <= start_value;
+        if (prepare_count == 3'd7) preparing <= 1'b0;
       end
-      if (fetch_valid[1] && fetch_number[1] == 2'(PLAN_READER_WORDS - 1)) fetched <= 1'b1;
-      if (job_pop) fetched <= 1'b0;
+      if (preparing && prepare_count == 3'd7) prepared <= 1'b1;
+      if (job_pop) prepared <= 1'b0;
     end
     if (fetch_valid[1]) begin
       case (fetch_number[1])
-        2'd0: for (int i = 0; i < 3; i++) next_weight2[i] <= fetch_word[12*i +: 12];
-        2'd1: for (int i = 0; i < 3; i++) next_weight2[i + 3] <= fetch_word[12*i +: 12];
-        2'd2: for (int i = 0; i < 3; i++) next_weight3[i] <= fetch_word[12*i +: 12];
+        2'd0: for (int i = 0; i < 3; i++) next_delta2[i] <= fetch_word[12*i +: 12];
+        2'd1: for (int i = 0; i < 3; i++) next_delta2[i + 3] <= fetch_word[12*i +: 12];
+        2'd2: for (int i = 0; i < 3; i++) next_delta3[i] <= fetch_word[12*i +: 12];
         default: begin
-          next_p <= fetch_word[3:0];
-          next_q <= fetch_word[6:4];
-          next_c <= fetch_word[8:7];
+          next_delta2[6] <= fetch_word[11:0];
+          next_delta3[3] <= fetch_word[23:12];
+          next_p         <= fetch_word[27:24];
+          next_q         <= fetch_word[30:28];
+          next_c         <= fetch_word[32:31];
         end
       endcase
     end
-  end
-
-  // PTRS GROUP STARTS
-  logic [11:0] m;
-  logic [14:0] multiple [8];
-  logic [11:0] next_start [8];
-  logic [3:0]  next_count;
-  assign m = job_data[12:1];
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      multiple[s] = '0;
-      for (int b = 0; b < 3; b++) if (s[b]) multiple[s] += 15'(m) << b;
-    end
-    for (int s = 0; s < 8; s++) next_start[s] = 12'hfff;
-    next_count = 4'd0;
-    case ({job_data[37:36], job_data[38]})
-      3'b000: begin   // 2 groups of 2
-        next_start[0] = 12'(m >> 2) - 12'd1;
-        next_start[1] = 12'(multiple[3] >> 2) - 12'd1;
-        next_count = 4'd2;
-      end
-      3'b001: begin   // 2 groups of 4
-        next_start[0] = 12'd0;
-        next_start[1] = m - 12'd4;
-        next_count = 4'd2;
-      end
-      3'b010: begin   // 4 groups of 2
-        for (int s = 0; s < 4; s++) next_start[s] = 12'(multiple[2*s+1] >> 3) - 12'd1;
-        next_count = 4'd4;
-      end
-      3'b011: begin   // 4 groups of 4
-        next_start[0] = 12'd0;
-        next_start[1] = 12'(multiple[1] >> 2) + 12'(m >> 3) - 12'd2;
-        next_start[2] = 12'(multiple[2] >> 2) + 12'(m >> 3) - 12'd2;
-        next_start[3] = m - 12'd4;
-        next_count = 4'd4;
-      end
-      default: begin  // 8 groups of 4
-        next_start[0] = 12'd0;
-        for (int s = 1; s < 7; s++) next_start[s] = 12'(multiple[s] >> 3) + 12'(m >> 4) - 12'd2;
-        next_start[7] = m - 12'd4;
-        next_count = 4'd8;
-      end
-    endcase
   end
 
   // CODEWORD INDEX PER SLOT PARITY AND UE
   // The counters are LUT RAM, so a reset clears their valid flags instead.
   cw_index_t   counters [32];
   logic [31:0] counter_valid;
-  cw_index_t cw;
-  logic [4:0] context_id;
-  logic       first_entry;
+  cw_index_t   cw;
+  logic [4:0]  context_id;
+  logic        first_entry;
 
-  // ADDRESSES OF k AND k + 1
-  // k is even, so k1 + 1 stays within the first digit and only dimensions 2
-  // and 3 carry.
-  function automatic logic [9:0] reverse_digits(input logic [9:0] value, input logic [3:0] bits);
-    logic [9:0] out;
+  // DIGITS OF k + 1 AND k + 2
+  // k is even, so k1 + 1 stays within the first digit, and dimensions 2 and 3
+  // step their digits and the parts of the position with them. The plan gives
+  // the change of a part when the lowest j digits wrap (delta2[j], delta3[j]).
+  function automatic logic [7:0] reverse_digits(input logic [7:0] value, input int bits);
+    logic [7:0] out;
     out = '0;
-    for (int d = 0; d < 5; d++) begin
-      if (2 * d + 1 < bits) out = (out << 2) | 10'((value >> (2 * d)) & 10'd3);
+    for (int d = 0; d < 4; d++) begin
+      if (2 * d + 1 < bits) out = (out << 2) | 8'((value >> (2 * d)) & 8'd3);
     end
-    if (bits[0]) out = (out << 1) | 10'((value >> (bits - 1)) & 10'd1);
+    if (bits % 2 == 1) out = (out << 1) | 8'((value >> (bits - 1)) & 8'd1);
     return out;
+  endfunction
+
+  function automatic logic [2:0] trailing2(input logic [1:0] digit [6], input logic [2:0] count);
+    logic [2:0] wrapped;
+    logic       run;
+    wrapped = '0;
+    run     = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      if (run && 3'(i) < count && digit[i] == 2'd2) wrapped = wrapped + 3'd1;
+      else run = 1'b0;
+    end
+    return wrapped;
+  endfunction
+
+  function automatic logic [1:0] trailing3(input logic [2:0] digit [3], input logic [1:0] count);
+    logic [1:0] wrapped;
+    logic       run;
+    wrapped = '0;
+    run     = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      if (run && 2'(i) < count && digit[i] == 3'd4) wrapped = wrapped + 2'd1;
+      else run = 1'b0;
+    end
+    return wrapped;
   endfunction
 
   logic [1:0]  d2_next [6];
   logic [2:0]  d3_next [3];
   logic [1:0]  d2_step [6];
   logic [2:0]  d3_step [3];
+  logic [2:0]  wrap2_next;       // digits that wrap from k + 1 to k + 2
+  logic [2:0]  wrap2_step;       // and from k + 2 to k + 3
+  logic [1:0]  wrap3_next;
+  logic [1:0]  wrap3_step;
   always_comb begin
     logic carry;
     carry = 1'b1;
@@ -257,40 +278,31 @@ module idft_reader
         else begin d3_step[i] = d3_next[i] + 3'd1; carry = 1'b0; end
       end
     end
+
+    wrap2_next = trailing2(d2_next, q);
+    wrap2_step = trailing2(d2_step, q);
+    wrap3_next = trailing3(d3_next, c);
+    wrap3_step = trailing3(d3_step, c);
   end
 
-  function automatic logic [11:0] term3(input logic [2:0] digit, input logic [11:0] weight,
-                                        input logic [11:0] weight_x3);
-    case (digit)
-      3'd1:    return weight;
-      3'd2:    return weight << 1;
-      3'd3:    return weight_x3;
-      3'd4:    return weight << 2;
-      default: return '0;
-    endcase
-  endfunction
-
-  // Positions are summed in two registered halves to keep the adders short.
-  logic [11:0] low_even, low_odd, high_even, high_odd;
+  // POSITIONS OF k AND k + 1
+  logic [7:0]  reversed;
+  logic [11:0] sum_even;
+  logic [11:0] sum_odd;
   always_comb begin
-    logic [11:0] common;
-    common   = 12'(k1[1:0]) + {reverse_digits(k1 >> 2, p - 4'd2), 2'b00};
-    low_even = common;
-    low_odd  = common + 12'd1;
-    high_even = '0;
-    high_odd  = '0;
-    for (int i = 0; i < 3; i++) begin
-      low_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
-      low_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
-    end
-    for (int i = 3; i < 6; i++) begin
-      high_even += d2[i] == 2'd1 ? weight2[i] : d2[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
-      high_odd  += d2_next[i] == 2'd1 ? weight2[i] : d2_next[i] == 2'd2 ? weight2[i] << 1 : 12'd0;
-    end
-    for (int i = 0; i < 3; i++) begin
-      high_even += term3(d3[i], weight3[i], weight3x3[i]);
-      high_odd  += term3(d3_next[i], weight3[i], weight3x3[i]);
-    end
+    case (p)
+      4'd3:    reversed = reverse_digits(8'(k1 >> 2), 1);
+      4'd4:    reversed = reverse_digits(8'(k1 >> 2), 2);
+      4'd5:    reversed = reverse_digits(8'(k1 >> 2), 3);
+      4'd6:    reversed = reverse_digits(8'(k1 >> 2), 4);
+      4'd7:    reversed = reverse_digits(8'(k1 >> 2), 5);
+      4'd8:    reversed = reverse_digits(8'(k1 >> 2), 6);
+      4'd9:    reversed = reverse_digits(8'(k1 >> 2), 7);
+      4'd10:   reversed = reverse_digits(8'(k1 >> 2), 8);
+      default: reversed = '0;
+    endcase
+    sum_even = {2'b00, reversed, k1[1:0]} + even2 + even3;
+    sum_odd  = {2'b00, reversed, k1[1], 1'b1} + odd2 + odd3;
   end
 
   // PTRS MEMBERSHIP OF k AND k + 1
@@ -345,11 +357,12 @@ module idft_reader
         p           <= next_p;
         q           <= next_q;
         c           <= next_c;
-        weight2     <= next_weight2;
-        for (int i = 0; i < 3; i++) begin
-          weight3[i]   <= next_weight3[i];
-          weight3x3[i] <= (next_weight3[i] << 1) + next_weight3[i];
-        end
+        delta2      <= next_delta2;
+        delta3      <= next_delta3;
+        even2       <= '0;
+        odd2        <= next_delta2[0];
+        even3       <= '0;
+        odd3        <= next_delta3[0];
         start        <= next_start;
         group_count  <= next_count;
         group_length <= job_data[38] ? 3'd4 : 3'd2;
@@ -373,6 +386,10 @@ module idft_reader
         k1 <= (k1 + 10'd2) & 10'((1 << p) - 1);
         d2 <= d2_step;
         d3 <= d3_step;
+        even2 <= odd2 + delta2[wrap2_next];
+        odd2  <= odd2 + delta2[wrap2_next] + delta2[wrap2_step];
+        even3 <= odd3 + delta3[wrap3_next];
+        odd3  <= odd3 + delta3[wrap3_next] + delta3[wrap3_step];
         group <= group + 3'(group_step);
         cw <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
         if (!(remove_even && remove_odd)) first_entry <= 1'b0;
@@ -397,14 +414,13 @@ module idft_reader
   } tag_t;
 
   tag_t tag_b, tag_0, tag_1, tag_2;
-  logic [11:0] low_even_b, low_odd_b, high_even_b, high_odd_b;
+  logic [11:0] sum_even_b;
+  logic [11:0] sum_odd_b;
   logic [19:0] base_b;
 
   always_ff @(posedge clock) begin
-    low_even_b  <= low_even;
-    low_odd_b   <= low_odd;
-    high_even_b <= high_even;
-    high_odd_b  <= high_odd;
+    sum_even_b  <= sum_even;
+    sum_odd_b   <= sum_odd;
     base_b      <= in_free;
     tag_b <= '0;
     if (step && !(remove_even && remove_odd)) begin
@@ -417,8 +433,8 @@ module idft_reader
 
   logic [19:0] slot_even;
   logic [19:0] slot_odd;
-  assign slot_even = base_b + 20'(low_even_b + high_even_b);
-  assign slot_odd  = base_b + 20'(low_odd_b + high_odd_b);
+  assign slot_even = base_b + 20'(sum_even_b);
+  assign slot_odd  = base_b + 20'(sum_odd_b);
 
   always_ff @(posedge clock) begin
     read_address[0] <= BITS'(slot_even[19:1]);
