@@ -79,7 +79,11 @@ module pusch_ctrl
     input  error_t           store_error_code,
     input  logic [15:0]      store_error_slot,
     input  logic [3:0]       store_error_symbol,
-    input  logic [3:0]       store_error_ue
+    input  logic [3:0]       store_error_ue,
+
+    // CORE DOMAIN: OVERFLOWS
+    input  logic             idft_overflow,              // pulses
+    input  logic             bypass_overflow
 );
 
   // REGISTER MAP
@@ -95,6 +99,7 @@ module pusch_ctrl
   localparam logic [23:0] ADDRESS_LATENCY_WORST  = 24'h00_0024;
   localparam logic [23:0] ADDRESS_LATENCY_LIMIT  = 24'h00_0028;
   localparam logic [23:0] ADDRESS_LATENCY_MISSES = 24'h00_002C;
+  localparam logic [23:0] ADDRESS_CORE_OVERFLOWS = 24'h00_0030;
   localparam logic [23:0] ADDRESS_RX_DELAY       = 24'h00_0040;
   localparam logic [23:0] ADDRESS_COUNTERS       = 24'h00_0080;
   localparam logic [23:0] ADDRESS_ERROR_LOG      = 24'h00_00C0;
@@ -307,6 +312,36 @@ module pusch_ctrl
     end
   end
 
+  // CORE OVERFLOWS
+  // An overflow can repeat in every core cycle, twice the ctrl rate, and an
+  // event crossing replays one event per ctrl cycle. Each source therefore
+  // alternates its events between two crossings, so neither falls behind.
+  logic [1:0]      core_event;
+  logic [1:0]      core_lane;
+  logic [1:0][1:0] core_arrived;
+  logic [1:0][1:0] core_overflow;     // ctrl, events per cycle (bypass, IDFT)
+
+  assign core_event = {bypass_overflow, idft_overflow};
+
+  initial core_lane = '0;
+
+  always_ff @(posedge clk_core) core_lane <= core_lane ^ core_event;
+
+  for (genvar source = 0; source < 2; source++) begin : g_core_overflow
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      event_sync overflow_sync (
+          .source_clock     (clk_core),
+          .source_reset     (core_reset),
+          .source_event     (core_event[source] && core_lane[source] == 1'(lane)),
+          .destination_clock(clk_ctrl),
+          .destination_reset(ctrl_reset),
+          .destination_event(core_arrived[source][lane])
+      );
+    end
+
+    assign core_overflow[source] = 2'(core_arrived[source][0]) + 2'(core_arrived[source][1]);
+  end
+
   // ERROR LOG
   logic [31:0] log_head;
   logic        log_pop;
@@ -326,6 +361,7 @@ module pusch_ctrl
       .store_entry  ({store_error_code, store_error_slot, store_error_symbol, store_error_ue}),
       .store_arrived(store_arrived),
       .store_code   (store_code),
+      .core_overflow(core_overflow),
       .pop          (log_pop),
       .head         (log_head),
       .overflow     (log_overflow)
@@ -370,6 +406,15 @@ module pusch_ctrl
       else if (counter_clear) counter[index] <= 32'(increment[index]);
       else                    counter[index] <= counter[index] + 32'(increment[index]);
     end
+  end
+
+  // The counter block is full, so the core overflows count at 0x0030
+  logic [31:0] core_overflows;
+
+  always_ff @(posedge clk_ctrl) begin
+    if (power_reset)        core_overflows <= '0;
+    else if (counter_clear) core_overflows <= 32'(core_overflow[0]) + 32'(core_overflow[1]);
+    else                    core_overflows <= core_overflows + 32'(core_overflow[0]) + 32'(core_overflow[1]);
   end
 
   // LATENCY STATISTICS
@@ -518,6 +563,7 @@ module pusch_ctrl
       word(ADDRESS_LATENCY_WORST):  selected = {16'd0, latency_worst};
       word(ADDRESS_LATENCY_LIMIT):  selected = {16'd0, latency_limit};
       word(ADDRESS_LATENCY_MISSES): selected = latency_misses;
+      word(ADDRESS_CORE_OVERFLOWS): selected = core_overflows;
       word(ADDRESS_ERROR_LOG):      selected = log_head;
       word(ADDRESS_BANK_STATUS):    selected = {24'd0, bank_in_use, bank_committed};
       word(ADDRESS_BANK_SLOTS_01):  selected = {bank_slot[1], bank_slot[0]};

@@ -79,6 +79,8 @@ module pusch_core
   logic [15:0]      store_error_slot;
   logic [3:0]       store_error_symbol;
   logic [3:0]       store_error_ue;
+  logic             transform_overflow;
+  logic             bypass_overflow;
 
   pusch_ctrl ctrl (
     .clk_ctrl              (clk_ctrl),
@@ -142,7 +144,9 @@ module pusch_core
     .store_error_code      (store_error_code),
     .store_error_slot      (store_error_slot),
     .store_error_symbol    (store_error_symbol),
-    .store_error_ue        (store_error_ue)
+    .store_error_ue        (store_error_ue),
+    .idft_overflow         (transform_overflow),
+    .bypass_overflow       (bypass_overflow)
   );
 
   // INPUT LINK
@@ -258,10 +262,6 @@ module pusch_core
   logic          transform_valid;
   logic          transform_ready;
   symbol_entry_t transform_entry;
-  // The IDFT and bypass overflow pulses are not counted or logged yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic          transform_overflow;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   pusch_tp_path transform (
     .clock     (clk_core),
@@ -279,9 +279,6 @@ module pusch_core
   logic [10:0]   store_level;
   logic          merged_valid;
   symbol_entry_t merged_entry;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic          bypass_overflow;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic          llr_valid;
   llr_entry_t    llr_entry;
 

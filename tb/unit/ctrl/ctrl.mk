@@ -1,6 +1,6 @@
 UNIT_CTRL_DIR := build/ctrl/unit
 UNIT_CTRL_SRC := rtl/pusch_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv \
-  rtl/common/gray_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
+  rtl/common/event_sync.sv rtl/common/gray_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
   rtl/ctrl/ctrl_resets.sv rtl/ctrl/ctrl_error_log.sv rtl/ctrl/ctrl_spi.sv rtl/ctrl/pusch_ctrl.sv \
   tb/unit/ctrl/ctrl_tb.sv
 
@@ -9,12 +9,14 @@ UNIT_CTRL_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-ZERODLY
 
 # Each mutant breaks one rule that the test must catch: the log pop of an
 # entry that was never read, the turnaround length, the words of a
-# transaction cut by a reset, and the lock-loss capture while ctrl is stopped.
+# transaction cut by a reset, the lock-loss capture while ctrl is stopped,
+# and the alternation of core overflows between two crossings.
 UNIT_CTRL_MUTANTS := \
   "rtl/ctrl/pusch_ctrl.sv:s/ \&\& log_fetched;/;/" \
   "rtl/ctrl/ctrl_spi.sv:s/if (bit_count == 5'd7) begin/if (bit_count == 5'd6) begin/" \
   "rtl/ctrl/pusch_ctrl.sv:s/end else if (!transaction_open) begin/end else if (1'b0) begin/" \
-  "rtl/ctrl/ctrl_resets.sv:s/always_ff @(posedge clk_ctrl or posedge lock_set\[pll\]) begin/always_ff @(posedge clk_ctrl) begin/"
+  "rtl/ctrl/ctrl_resets.sv:s/always_ff @(posedge clk_ctrl or posedge lock_set\[pll\]) begin/always_ff @(posedge clk_ctrl) begin/" \
+  "rtl/ctrl/pusch_ctrl.sv:s/core_lane\[source\] == 1'(lane)/1'(lane) == 1'b0/"
 
 .PHONY: unit-ctrl unit-ctrl-verilator unit-ctrl-icarus unit-ctrl-mutants
 

@@ -65,6 +65,8 @@ module ctrl_tb;
   logic             store_peak_clear;
   logic             store_error_valid = 1'b0;
   logic [27:0]      store_error = '0;
+  logic             idft_overflow = 1'b0;
+  logic             bypass_overflow = 1'b0;
 
   localparam int EVENT_CRC      = 0;
   localparam int EVENT_LENGTH   = 1;
@@ -137,7 +139,9 @@ module ctrl_tb;
       .store_error_code     (error_t'(store_error[27:24])),
       .store_error_slot     (store_error[23:8]),
       .store_error_symbol   (store_error[7:4]),
-      .store_error_ue       (store_error[3:0])
+      .store_error_ue       (store_error[3:0]),
+      .idft_overflow        (idft_overflow),
+      .bypass_overflow      (bypass_overflow)
   );
 
   // STORE MODEL
@@ -157,6 +161,7 @@ module ctrl_tb;
   localparam logic [23:0] STORE_PAGES    = 24'h020;
   localparam logic [23:0] LATENCY_WORST  = 24'h024;
   localparam logic [23:0] LATENCY_LIMIT  = 24'h028;
+  localparam logic [23:0] CORE_OVERFLOWS = 24'h030;
   localparam logic [23:0] RX_DELAY       = 24'h040;
   localparam logic [23:0] COUNTERS       = 24'h080;
   localparam logic [23:0] ERROR_LOG      = 24'h0C0;
@@ -270,6 +275,17 @@ module ctrl_tb;
   task automatic log_store(input logic [27:0] entry, input int count);
     repeat (count) begin @(negedge clk_walk); store_error_valid = 1'b1; store_error = entry; end
     @(negedge clk_walk); store_error_valid = 1'b0;
+  endtask
+
+  // core overflows in consecutive core cycles
+  task automatic overflow_idft(input int count);
+    repeat (count) begin @(negedge clk_core); idft_overflow = 1'b1; end
+    @(negedge clk_core); idft_overflow = 1'b0;
+  endtask
+
+  task automatic overflow_bypass(input int count);
+    repeat (count) begin @(negedge clk_core); bypass_overflow = 1'b1; end
+    @(negedge clk_core); bypass_overflow = 1'b0;
   endtask
 
   task automatic latency_value(input timestamp_t value);
@@ -459,6 +475,49 @@ module ctrl_tb;
       expect_register($sformatf("ERROR_LOG entry %0d of 16", entry), ERROR_LOG, 32'h8A00_0000);
     end
     expect_register("ERROR_LOG empty after 16", ERROR_LOG, 32'd0);
+
+    // Core overflows: each is counted at its rate of one per core cycle and
+    // logged behind the walker and store entries of the same cycles
+    spi_write(CONTROL, 32'h0000_0101);
+    spi_write(STICKY, 32'h0000_01FF);
+    fork
+      overflow_idft(5);
+      overflow_bypass(3);
+      log_walker({4'd3, 16'h0042, 4'd7, 4'd9});
+      log_store({4'd10, 16'h0043, 4'd1, 4'd2}, 2);
+    join
+    #500;
+    expect_register("CORE_OVERFLOWS", CORE_OVERFLOWS, 32'd8);
+    begin
+      int idft_entries, bypass_entries, other_entries;
+      idft_entries   = 0;
+      bypass_entries = 0;
+      other_entries  = 0;
+      for (int entry = 0; entry < 12; entry++) begin
+        read_one(ERROR_LOG, word);
+        if (word == 32'h8B00_0000) idft_entries++;
+        else if (word == 32'h8C00_0000) bypass_entries++;
+        else if (word == 32'h8300_4279 || word == 32'h8A00_4312) other_entries++;
+        else if (word != 32'd0 || entry != 11) check("ERROR_LOG entry with core overflows", word, 32'hFFFF_FFFF);
+      end
+      check("IDFT overflow entries", 32'(idft_entries), 32'd5);
+      check("bypass overflow entries", 32'(bypass_entries), 32'd3);
+      check("walker and store entries among them", 32'(other_entries), 32'd3);
+    end
+    expect_register("STICKY after core overflows", STICKY, 32'h0000_0000);
+
+    // A long burst is counted whole. The log keeps 16 entries and flags
+    // the rest, and the counter clear restarts the count.
+    overflow_bypass(1000);
+    #500;
+    expect_register("CORE_OVERFLOWS after a burst", CORE_OVERFLOWS, 32'd1008);
+    expect_register("STICKY after a burst", STICKY, 32'h0000_0020);
+    for (int entry = 0; entry < 16; entry++) begin
+      expect_register($sformatf("ERROR_LOG burst entry %0d", entry), ERROR_LOG, 32'h8C00_0000);
+    end
+    expect_register("ERROR_LOG empty after the burst", ERROR_LOG, 32'd0);
+    spi_write(CONTROL, 32'h0000_0101);
+    expect_register("CORE_OVERFLOWS after clear", CORE_OVERFLOWS, 32'd0);
 
     // STICKY write-one-to-clear and irq_n
     spi_write(STICKY, 32'h0000_0030);
