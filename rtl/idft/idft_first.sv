@@ -94,9 +94,14 @@ module idft_first #(
   logic [11:0] address_b;
   logic        group_end;
 
+  // The start check is registered. Its limits move only at a start, which
+  // is followed by at least one cycle in the group, or at a new plan, which
+  // settles for two cycles, and the rings' counts only grow, so a stale value
+  // can delay a start by a cycle but never allow an early one.
+  always_ff @(posedge clock)
+    ready <= not_after(frame_limit, in_written) && not_after(out_needed, out_limit);
+
   assign last_group = x_next == length[11:2];
-  assign ready      = not_after(frame_limit, in_written)
-                   && not_after(out_needed, out_limit);
   assign start      = active && !in_group && settle == 0 && gap == 0 && ready;
   assign issue      = in_group || start;
   assign element_now = in_group ? element : 2'd0;
@@ -106,16 +111,31 @@ module idft_first #(
   assign group_end  = issue && element_now == (single ? 2'd1 : 2'd3);
 
   assign config_pop  = !active && config_valid;
-  assign read_enable = issue;
-  assign in_free     = frame_base;
 
+  // READ ADDRESSES
+  // The addresses are registered before the ring, so the positions of a frame
+  // are released a cycle after its last issue, once their reads are done.
   // Two addresses of a cycle always differ in parity, so each bank is read once.
+  logic        read_issue;
+  logic [11:0] read_a;
+  logic [11:0] read_b;
+  logic [19:0] read_base;
   logic [19:0] slot_a;
   logic [19:0] slot_b;
-  assign slot_a = frame_base + 20'(address_a);
-  assign slot_b = frame_base + 20'(address_b);
-  assign read_address[0] = address_a[0] ? IN_BITS'(slot_b[19:1]) : IN_BITS'(slot_a[19:1]);
-  assign read_address[1] = address_a[0] ? IN_BITS'(slot_a[19:1]) : IN_BITS'(slot_b[19:1]);
+
+  always_ff @(posedge clock) begin
+    read_issue <= issue && !reset;
+    read_a     <= address_a;
+    read_b     <= address_b;
+    read_base  <= frame_base;
+    in_free    <= reset ? '0 : frame_base;
+  end
+
+  assign slot_a = read_base + 20'(read_a);
+  assign slot_b = read_base + 20'(read_b);
+  assign read_enable     = read_issue;
+  assign read_address[0] = read_a[0] ? IN_BITS'(slot_b[19:1]) : IN_BITS'(slot_a[19:1]);
+  assign read_address[1] = read_a[0] ? IN_BITS'(slot_a[19:1]) : IN_BITS'(slot_b[19:1]);
 
   // The free space of ring 1 is seen a cycle late, which only delays a start.
   always_ff @(posedge clock) out_limit <= out_free + OUT_CAPACITY;
@@ -236,6 +256,7 @@ module idft_first #(
   } tag_t;
 
   tag_t tag_1;
+  tag_t tag_read;
   tag_t tag_2;
   logic [23:0] data_2 [2];
 
@@ -253,7 +274,8 @@ module idft_first #(
       tag_1.nu_next <= in_group ? group_nu + (twiddle_on ? 10'(beta) : 10'd0)
                                 : (twiddle_on ? nu_n + 10'(beta) : 10'd0);
     end
-    tag_2     <= reset ? '0 : tag_1;
+    tag_read  <= reset ? '0 : tag_1;
+    tag_2     <= reset ? '0 : tag_read;
     data_2[0] <= read_data[0];
     data_2[1] <= read_data[1];
   end

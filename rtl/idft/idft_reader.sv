@@ -73,8 +73,8 @@ module idft_reader
   logic [11:0] length;
   logic [11:0] k;
   logic [9:0]  k1;
-  logic [1:0]  d2 [6];
-  logic [2:0]  d3 [3];
+  logic [1:0]  ahead2 [6];       // digits of k + 2 in dimensions 2 and 3
+  logic [2:0]  ahead3 [3];
   logic [3:0]  p;
   logic [2:0]  q;
   logic [1:0]  c;
@@ -84,6 +84,8 @@ module idft_reader
   logic [11:0] odd2;
   logic [11:0] even3;
   logic [11:0] odd3;
+  logic [11:0] pick2 [2];        // deltas from k + 1 to k + 2 and from k + 2 to k + 3
+  logic [11:0] pick3 [2];
   logic [11:0] start [8];
   logic [2:0]  group;
   logic [3:0]  group_count;
@@ -97,8 +99,14 @@ module idft_reader
   logic        step;
   logic        frame_done;
 
-  assign frame_ready = job_valid && !job_token && prepared && !running && in_flight == 0
-                    && not_after(in_free + 20'(job_data[12:1]), in_written);
+  // The ring check is registered and cleared while a frame runs. The head
+  // changes only at a pop, after which prepared is low for eight cycles, and
+  // in_free moves only at the end of a frame, so the check is never stale.
+  logic        ring_ready;
+  always_ff @(posedge clock)
+    ring_ready <= !reset && !running && not_after(in_free + 20'(job_data[12:1]), in_written);
+
+  assign frame_ready = job_valid && !job_token && prepared && !running && in_flight == 0 && ring_ready;
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
   assign step        = running && credit;
@@ -198,10 +206,12 @@ module idft_reader
   logic [4:0]  context_id;
   logic        first_entry;
 
-  // DIGITS OF k + 1 AND k + 2
-  // k is even, so k1 + 1 stays within the first digit, and dimensions 2 and 3
-  // step their digits and the parts of the position with them. The plan gives
-  // the change of a part when the lowest j digits wrap (delta2[j], delta3[j]).
+  // DIGITS AND DELTAS
+  // k is even, so k1 + 1 stays within the first digit. Dimensions 2 and 3
+  // step their parts of the position by a delta from the plan, chosen by how
+  // many of the lowest digits wrap (delta2[j], delta3[j]). The digits run two
+  // ahead of k and the deltas are picked a step early, to keep the digit
+  // carries off the adders.
   function automatic logic [7:0] reverse_digits(input logic [7:0] value, input int bits);
     logic [7:0] out;
     out = '0;
@@ -212,77 +222,53 @@ module idft_reader
     return out;
   endfunction
 
-  function automatic logic [2:0] trailing2(input logic [1:0] digit [6], input logic [2:0] count);
-    logic [2:0] wrapped;
-    logic       run;
-    wrapped = '0;
-    run     = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      if (run && 3'(i) < count && digit[i] == 2'd2) wrapped = wrapped + 3'd1;
-      else run = 1'b0;
-    end
-    return wrapped;
-  endfunction
-
-  function automatic logic [1:0] trailing3(input logic [2:0] digit [3], input logic [1:0] count);
-    logic [1:0] wrapped;
-    logic       run;
-    wrapped = '0;
-    run     = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      if (run && 2'(i) < count && digit[i] == 3'd4) wrapped = wrapped + 2'd1;
-      else run = 1'b0;
-    end
-    return wrapped;
-  endfunction
-
-  logic [1:0]  d2_next [6];
-  logic [2:0]  d3_next [3];
-  logic [1:0]  d2_step [6];
-  logic [2:0]  d3_step [3];
-  logic [2:0]  wrap2_next;       // digits that wrap from k + 1 to k + 2
-  logic [2:0]  wrap2_step;       // and from k + 2 to k + 3
-  logic [1:0]  wrap3_next;
-  logic [1:0]  wrap3_step;
+  logic [1:0]  ahead2_next [6];  // digits of k + 4
+  logic [2:0]  ahead3_next [3];
+  logic [11:0] pick2_next [2];
+  logic [11:0] pick3_next [2];
   always_comb begin
-    logic carry;
-    carry = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      d2_next[i] = d2[i];
-      if (carry && i < q) begin
-        if (d2[i] == 2'd2) d2_next[i] = 2'd0;
-        else begin d2_next[i] = d2[i] + 2'd1; carry = 1'b0; end
-      end
-    end
-    carry = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      d3_next[i] = d3[i];
-      if (carry && i < c) begin
-        if (d3[i] == 3'd4) d3_next[i] = 3'd0;
-        else begin d3_next[i] = d3[i] + 3'd1; carry = 1'b0; end
-      end
-    end
-    carry = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      d2_step[i] = d2_next[i];
-      if (carry && i < q) begin
-        if (d2_next[i] == 2'd2) d2_step[i] = 2'd0;
-        else begin d2_step[i] = d2_next[i] + 2'd1; carry = 1'b0; end
-      end
-    end
-    carry = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      d3_step[i] = d3_next[i];
-      if (carry && i < c) begin
-        if (d3_next[i] == 3'd4) d3_step[i] = 3'd0;
-        else begin d3_step[i] = d3_next[i] + 3'd1; carry = 1'b0; end
-      end
-    end
+    logic       carry;
+    logic [2:0] run2;
+    logic [1:0] run3;
+    logic       open;
 
-    wrap2_next = trailing2(d2_next, q);
-    wrap2_step = trailing2(d2_step, q);
-    wrap3_next = trailing3(d3_next, c);
-    wrap3_step = trailing3(d3_step, c);
+    // trailing top digits above digit 0
+    run2 = 3'd1;
+    open = 1'b1;
+    for (int i = 1; i < 6; i++) begin
+      if (open && 3'(i) < q && ahead2[i] == 2'd2) run2 = run2 + 3'd1;
+      else open = 1'b0;
+    end
+    run3 = 2'd1;
+    open = 1'b1;
+    for (int i = 1; i < 3; i++) begin
+      if (open && 2'(i) < c && ahead3[i] == 3'd4) run3 = run3 + 2'd1;
+      else open = 1'b0;
+    end
+    pick2_next[0] = delta2[q != 0 && ahead2[0] == 2'd1 ? run2 : 3'd0];
+    pick2_next[1] = delta2[q != 0 && ahead2[0] == 2'd0 ? run2 : 3'd0];
+    pick3_next[0] = delta3[c != 0 && ahead3[0] == 3'd3 ? run3 : 2'd0];
+    pick3_next[1] = delta3[c != 0 && ahead3[0] == 3'd2 ? run3 : 2'd0];
+
+    // add two
+    carry = ahead2[0] != 2'd0;
+    ahead2_next[0] = q == 0 ? 2'd0 : ahead2[0] == 2'd0 ? 2'd2 : ahead2[0] - 2'd1;
+    for (int i = 1; i < 6; i++) begin
+      ahead2_next[i] = ahead2[i];
+      if (carry && 3'(i) < q) begin
+        ahead2_next[i] = ahead2[i] == 2'd2 ? 2'd0 : ahead2[i] + 2'd1;
+        carry = ahead2[i] == 2'd2;
+      end
+    end
+    carry = ahead3[0] >= 3'd3;
+    ahead3_next[0] = c == 0 ? 3'd0 : ahead3[0] >= 3'd3 ? ahead3[0] - 3'd3 : ahead3[0] + 3'd2;
+    for (int i = 1; i < 3; i++) begin
+      ahead3_next[i] = ahead3[i];
+      if (carry && 2'(i) < c) begin
+        ahead3_next[i] = ahead3[i] == 3'd4 ? 3'd0 : ahead3[i] + 3'd1;
+        carry = ahead3[i] == 3'd4;
+      end
+    end
   end
 
   // POSITIONS OF k AND k + 1
@@ -363,14 +349,18 @@ module idft_reader
         odd2        <= next_delta2[0];
         even3       <= '0;
         odd3        <= next_delta3[0];
+        pick2       <= '{next_delta2[0], next_delta2[1]};
+        pick3       <= '{next_delta3[0], next_delta3[0]};
+        for (int i = 0; i < 6; i++) ahead2[i] <= '0;
+        for (int i = 0; i < 3; i++) ahead3[i] <= '0;
+        ahead2[0]   <= next_q != 0 ? 2'd2 : 2'd0;
+        ahead3[0]   <= next_c != 0 ? 3'd2 : 3'd0;
         start        <= next_start;
         group_count  <= next_count;
         group_length <= job_data[38] ? 3'd4 : 3'd2;
         group        <= '0;
         k            <= '0;
         k1           <= '0;
-        for (int i = 0; i < 6; i++) d2[i] <= '0;
-        for (int i = 0; i < 3; i++) d3[i] <= '0;
         context_id   <= {job_data[17], job_data[16:13]};
         cw           <= job_data[22] || !counter_valid[{job_data[17], job_data[16:13]}]
                         ? '0 : counters[{job_data[17], job_data[16:13]}];
@@ -384,12 +374,14 @@ module idft_reader
       if (step) begin
         k  <= k + 12'd2;
         k1 <= (k1 + 10'd2) & 10'((1 << p) - 1);
-        d2 <= d2_step;
-        d3 <= d3_step;
-        even2 <= odd2 + delta2[wrap2_next];
-        odd2  <= odd2 + delta2[wrap2_next] + delta2[wrap2_step];
-        even3 <= odd3 + delta3[wrap3_next];
-        odd3  <= odd3 + delta3[wrap3_next] + delta3[wrap3_step];
+        ahead2 <= ahead2_next;
+        ahead3 <= ahead3_next;
+        pick2  <= pick2_next;
+        pick3  <= pick3_next;
+        even2  <= odd2 + pick2[0];
+        odd2   <= odd2 + pick2[0] + pick2[1];
+        even3  <= odd3 + pick3[0];
+        odd3   <= odd3 + pick3[0] + pick3[1];
         group <= group + 3'(group_step);
         cw <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
         if (!(remove_even && remove_odd)) first_entry <= 1'b0;
