@@ -50,6 +50,15 @@ module idft_unit #(
     endcase
   endfunction
 
+  // (a + b) mod size for a and b below size
+  function automatic logic [9:0] wrap_add(input logic [9:0] a, input logic [9:0] b, input logic [10:0] size);
+    logic [10:0] total;
+    logic [10:0] over;                 // bit 10 is the borrow, since size <= 1024
+    total = 11'(a) + 11'(b);
+    over  = total - size;
+    return over[10] ? total[9:0] : over[9:0];
+  endfunction
+
   // PLAN FIELDS
   logic [2:0]  radix;
   logic [2:0]  top_size;
@@ -66,15 +75,13 @@ module idft_unit #(
   logic [10:0] table_size;
 
   logic [11:0] next_span;
-  always_comb begin
-    case (config_data[2:0])
-      3'd2:    next_span = 12'(config_data[35:26]);
-      3'd3:    next_span = 12'(config_data[35:26]) << 1;
-      3'd4:    next_span = (12'(config_data[35:26]) << 1) + 12'(config_data[35:26]);
-      3'd5:    next_span = 12'(config_data[35:26]) << 2;
-      default: next_span = '0;
-    endcase
-  end
+  logic [2:0]  next_radix;
+  logic [9:0]  next_width;
+  assign next_radix = config_data[2:0];
+  assign next_width = config_data[35:26];
+  assign next_span  = (next_radix == 3'd2 || next_radix == 3'd4 ? 12'(next_width) : 12'd0)
+                    + (next_radix == 3'd3 || next_radix == 3'd4 ? 12'(next_width) << 1
+                     : next_radix == 3'd5 ? 12'(next_width) << 2 : 12'd0);
 
   // ISSUE
   logic        active;
@@ -102,8 +109,13 @@ module idft_unit #(
   logic        group_end;
   logic        block_end;
   logic        frame_end;
-  logic [10:0] nu_sum;
   logic [9:0]  nu;
+  logic [9:0]  low_next;
+  logic [9:0]  nlow_next;
+  logic [9:0]  high_next;
+  logic        low_last;
+  logic        nlow_last;
+  logic        high_last;
 
   assign ready     = not_after(needed, in_written) && not_after(needed, out_limit);
   assign start     = active && !in_group && gap == 0 && ready;
@@ -111,10 +123,15 @@ module idft_unit #(
   assign element_now = in_group ? element : 3'd0;
   assign x_now     = in_group ? x_element : x;
   assign group_end = issue && element_now == radix - 3'd1;
-  assign block_end = low == low_size - 10'd1 && nlow == nlow_size - 10'd1;
-  assign frame_end = half && block_end && high == high_size - 10'd1 && top == top_size - 3'd1;
-  assign nu_sum    = 11'(nu_n) + 11'(nu_top);
-  assign nu        = nu_sum >= table_size ? 10'(nu_sum - table_size) : nu_sum[9:0];
+  assign low_next  = low + 10'd1;
+  assign nlow_next = nlow + 10'd1;
+  assign high_next = high + 10'd1;
+  assign low_last  = low_next == low_size;
+  assign nlow_last = nlow_next == nlow_size;
+  assign high_last = high_next == high_size;
+  assign block_end = low_last && nlow_last;
+  assign frame_end = half && block_end && high_last && top + 3'd1 == top_size;
+  assign nu        = wrap_add(nu_n, nu_top, table_size);
 
   assign config_pop    = !active && config_valid;
   assign read_enable   = issue;
@@ -152,7 +169,7 @@ module idft_unit #(
         table_select <= config_data[68:67];
         gain         <= config_data[62:46];
         span         <= next_span;
-        needed       <= {x + 18'(next_span), 2'b00} + 20'd2;
+        needed       <= {x + 18'(next_span), 2'b10};
         table_size   <= table_size_of(config_data[68:67]);
         // a smaller radix after radix 5 also waits for the three late cycles
         gap          <= RADIX5 && previous_radix == 3'd5 && config_data[2:0] != 3'd5 ? 3'(4'd8 - 4'(config_data[2:0]))
@@ -171,30 +188,27 @@ module idft_unit #(
         if (group_end) begin
           in_group <= 1'b0;
           previous_radix <= radix;
+          // needed is {x + span, 2'b10} while half is clear
           if (!half) begin
             half   <= 1'b1;
-            needed <= needed + 20'd2;
+            needed <= {needed[19:2] + 18'd1, 2'b00};
           end else begin
             half   <= 1'b0;
             x      <= x + 18'd1 + (block_end ? 18'(span) : 18'd0);
-            needed <= {x + 18'd1 + (block_end ? 18'(span) : 18'd0) + 18'(span), 2'b00} + 20'd2;
-            low    <= low == low_size - 10'd1 ? '0 : low + 10'd1;
-            if (low == low_size - 10'd1) begin
-              if (nlow == nlow_size - 10'd1) begin
+            needed <= {x + 18'd1 + (block_end ? 18'(span) : 18'd0) + 18'(span), 2'b10};
+            low    <= low_last ? '0 : low_next;
+            if (low_last) begin
+              if (nlow_last) begin
                 nlow <= '0;
                 nu_n <= '0;
-                high <= high == high_size - 10'd1 ? '0 : high + 10'd1;
-                if (high == high_size - 10'd1) begin
-                  top <= top + 3'd1;
-                  nu_top <= 10'(11'(nu_top) + 11'(step_top) >= table_size
-                                ? 11'(nu_top) + 11'(step_top) - table_size
-                                : 11'(nu_top) + 11'(step_top));
+                high <= high_last ? '0 : high_next;
+                if (high_last) begin
+                  top    <= top + 3'd1;
+                  nu_top <= wrap_add(nu_top, step_top, table_size);
                 end
               end else begin
-                nlow <= nlow + 10'd1;
-                nu_n <= 10'(11'(nu_n) + 11'(step_n) >= table_size
-                            ? 11'(nu_n) + 11'(step_n) - table_size
-                            : 11'(nu_n) + 11'(step_n));
+                nlow <= nlow_next;
+                nu_n <= wrap_add(nu_n, step_n, table_size);
               end
             end
             if (frame_end) active <= 1'b0;
@@ -356,9 +370,7 @@ module idft_unit #(
       if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
       k       <= k + 3'd1;
       x_k     <= x_k + 18'(group_h.width);
-      index_k <= 11'(index_k) + 11'(group_h.nu) >= table_size_of(group_h.table_select)
-                   ? 10'(11'(index_k) + 11'(group_h.nu) - table_size_of(group_h.table_select))
-                   : 10'(11'(index_k) + 11'(group_h.nu));
+      index_k <= wrap_add(index_k, group_h.nu, table_size_of(group_h.table_select));
     end
   end
 
@@ -392,9 +404,11 @@ module idft_unit #(
 
   logic [2:0] radix_1;
   logic [2:0] radix_2;
+  logic       take_b;                    // pair sum, or radix-3 range in the last unit
   always_ff @(posedge clock) begin
     radix_1 <= radix_h;
     radix_2 <= radix_1;
+    take_b  <= RADIX4 ? radix_1 == 3'd2 || radix_1 == 3'd4 : radix_1 != 3'd5;
   end
 
   // PRODUCT SLOTS
@@ -462,6 +476,31 @@ module idft_unit #(
     code_2 <= code_1;
   end
 
+  // PARTNER AND OPERAND SELECTS
+  logic partner_same;                  // radix 2
+  logic partner_1;
+  logic partner_2;
+  logic partner_3;
+  logic take_e2;
+  logic take_d;
+  logic take_v;
+
+  always_ff @(posedge clock) begin
+    partner_same <= RADIX4 && tag_1.radix == 3'd2;
+    partner_1    <= tag_1.radix == 3'd3 || (RADIX5 && tag_1.radix == 3'd5 && tag_1.element == 3'd3);
+    partner_2    <= RADIX4 && tag_1.radix == 3'd4;
+    partner_3    <= RADIX5 && tag_1.radix == 3'd5 && tag_1.element == 3'd4;
+    take_e2      <= after_3[1] || after_5[1];
+    take_d       <= after_5[2] || after_5[3];
+    take_v       <= after_5[4];
+    if (reset) begin
+      partner_same <= 1'b0;
+      partner_1    <= 1'b0;
+      partner_2    <= 1'b0;
+      partner_3    <= 1'b0;
+    end
+  end
+
   // LANES
   sample_t b [2];
 
@@ -482,14 +521,6 @@ module idft_unit #(
     // BUTTERFLY ON ARRIVAL
     // pairs (a0, a0) (a1, a1) for radix 2, (a1, a2) for radix 3, (a0, a2)
     // (a1, a3) for radix 4 and (a2, a3) (a1, a4) for radix 5
-    logic partner_same;
-    logic partner_1;
-    logic partner_2;
-    logic partner_3;
-    assign partner_same = RADIX4 && tag_2.radix == 3'd2;
-    assign partner_1    = tag_2.radix == 3'd3 || (RADIX5 && tag_2.radix == 3'd5 && tag_2.element == 3'd3);
-    assign partner_2    = RADIX4 && tag_2.radix == 3'd4;
-    assign partner_3    = RADIX5 && tag_2.radix == 3'd5 && tag_2.element == 3'd4;
 
     logic signed [18:0] sum  [4][2];    // newest first
     logic signed [18:0] diff [4][2];
@@ -498,11 +529,33 @@ module idft_unit #(
 
     for (genvar c = 0; c < 2; c++) begin : g_pair
       logic signed [17:0] partner;
+      logic signed [18:0] pair_sum;
       assign partner = ({18{partner_1}} & delay_1[c]) | ({18{partner_2}} & delay_2[c])
-                     | ({18{partner_3}} & delay_3[c]) | ({18{partner_same}} & incoming[c]);
+                     | ({18{partner_3}} & delay_3[c]);
+
+`ifdef SYNTHESIS
+      // Radix 2 adds the element to itself inside the carry cells, where
+      // the LUT takes partner_same as a third input.
+      logic [19:0] pair_a;
+      logic [19:0] pair_b;
+      logic [19:0] pair_s;
+      logic [10:0] pair_carry;
+      assign pair_a        = 20'(19'(incoming[c]));
+      assign pair_b        = 20'(19'(partner));
+      assign pair_carry[0] = 1'b0;
+      for (genvar i = 0; i < 10; i++) begin : g_carry
+        CCU2C #(.INIT0(16'h06AA), .INIT1(16'h06AA), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+          .CIN(pair_carry[i]), .COUT(pair_carry[i+1]),
+          .A0(pair_a[2*i]), .B0(pair_b[2*i]), .C0(partner_same), .D0(1'b1), .S0(pair_s[2*i]),
+          .A1(pair_a[2*i+1]), .B1(pair_b[2*i+1]), .C1(partner_same), .D1(1'b1), .S1(pair_s[2*i+1]));
+      end
+      assign pair_sum = pair_s[18:0];
+`else
+      assign pair_sum = (partner_same ? 19'(incoming[c]) : 19'(partner)) + 19'(incoming[c]);
+`endif
 
       always_ff @(posedge clock) begin
-        sum[0][c]  <= 19'(partner) + 19'(incoming[c]);
+        sum[0][c]  <= pair_sum;
         diff[0][c] <= 19'(partner) - 19'(incoming[c]);
         // Radix 3 and 1 see zero as the second pair, which turns u into f or
         // a0 and e2 into d.
@@ -535,9 +588,7 @@ module idft_unit #(
           v[2] <= v[1];
           v[3] <= v[2];
         end
-        assign operand[c] = ({20{after_3[2] || after_5[2]}} & e2)
-                          | ({20{after_5[3] || after_5[4]}} & 20'(diff[3][c]))
-                          | ({20{after_5[5]}} & v[3]);
+        assign operand[c] = ({20{take_e2}} & e2) | ({20{take_d}} & 20'(diff[3][c])) | ({20{take_v}} & v[3]);
       end else begin : g_three
         assign u[c]       = 20'(sum[1][c]);
         assign operand[c] = c == 0 ? 20'(diff[1][0]) : 20'(diff[2][1]);
@@ -620,39 +671,127 @@ module idft_unit #(
     end
 
     // SUMS
-    logic signed [35:0] x_s [2];
-    logic signed [35:0] y_s [2];
-    logic               carry_y [2];
-    logic signed [20:0] x_o [2];
-    logic signed [20:0] y_o [2];
-    logic               carry_v [2];
-    logic signed [35:0] total [2];
+    // Radix 5 adds P0 into y first, as P0 + (+-y), and takes x +- that, so
+    // only one adder sees a variable sign on a held value. The x values are
+    // multiples of 2^13, so the second sum needs the bits from 13 up and a
+    // carry when the low bits of a subtracted z are zero.
+    logic signed [22:0] x_s [2];         // x / 2^13
+    logic signed [35:0] z [2];
+    logic               minus_z [2];
+    logic signed [22:0] total [2];       // sum / 2^13
+    logic signed [20:0] pair_1 [2];
     logic signed [20:0] pair_out [2];
 
     for (genvar c = 0; c < 2; c++) begin : g_sum
       localparam int O = 1 - c;
+      logic signed [35:0] y_other;
+      logic               flip;
+      logic signed [20:0] y_pair;
+      logic               low_carry;
+      logic signed [22:0] total_next;
+      logic signed [20:0] pair_next;
+
+      assign y_other   = RADIX5 && middle_pair ? hold_sb[O] : hold_sa[O];
+      assign flip      = RADIX5 ? middle_pair ^ minus_y[c] : 1'b0;
+      assign y_pair    = (odd_pair ? 21'(hold_d13[O]) : 21'(hold_s13[c])) ^ {21{minus_v[c]}};
+      assign low_carry = minus_z[c] && z[c][12:0] == '0;
+
       always_ff @(posedge clock) begin
-        x_s[c] <= (first_output ? 36'(hold_x0[c]) <<< 15 : 36'(hold_x1[c]) <<< 13)
-                + (RADIX5 ? (hold_p[c] ^ {36{middle_pair}}) + 36'(middle_pair) : 36'sd0);
-        y_s[c]     <= first_output ? '0 : ((RADIX5 && middle_pair ? hold_sb[O] : hold_sa[O]) ^ {36{minus_y[c]}});
-        carry_y[c] <= !first_output && minus_y[c];
-        x_o[c]     <= odd_pair ? 21'(hold_d02[c]) : 21'(hold_s02[c]);
-        y_o[c]     <= (odd_pair ? 21'(hold_d13[O]) : 21'(hold_s13[c])) ^ {21{minus_v[c]}};
-        carry_v[c] <= minus_v[c];
-        total[c]    <= x_s[c] + y_s[c] + 36'(carry_y[c]);
-        pair_out[c] <= x_o[c] + y_o[c] + 21'(carry_v[c]);
+        x_s[c]      <= first_output ? 23'(hold_x0[c]) <<< 2 : 23'(hold_x1[c]);
+        z[c]        <= first_output ? '0 : RADIX5 ? hold_p[c] + (y_other ^ {36{flip}}) + 36'(flip) : y_other;
+        minus_z[c]  <= !first_output && (RADIX5 ? middle_pair : minus_y[c]);
+        total[c]    <= total_next;
+        pair_1[c]   <= pair_next;
+        pair_out[c] <= pair_1[c];
       end
 
-      // rs(sum, 15 + s) with the pair sums at 2^15 and saturation
-      always_ff @(posedge clock) begin
-        automatic logic signed [19:0] halves;
-        automatic logic signed [18:0] rounded;
-        if (RADIX5 && radix_2 == 3'd5) halves = total[c][35:16];
-        else if (!RADIX4 || radix_2 == 3'd3 || radix_2 == 3'd1) halves = total[c][34:15];
-        else halves = pair_out[c][20:1];
-        rounded = halves[19:1] + 19'(halves[0]);
-        b[lane][c] <= rounded[18:17] == {2{rounded[18]}} ? rounded[17:0] : {rounded[18], {17{!rounded[18]}}};
+`ifdef SYNTHESIS
+      // The sign of z and the choice between s02 and d02 go into the carry
+      // cells' LUTs, which take them as third and fourth inputs. A leading
+      // half cell turns its A and B into the carry in.
+      logic [23:0] total_a;
+      logic [23:0] total_b;
+      logic [23:0] total_s;
+      logic [12:0] total_carry;
+      assign total_a        = {x_s[c], low_carry};
+      assign total_b        = {z[c][35:13], low_carry};
+      assign total_carry[0] = 1'b0;
+      for (genvar i = 0; i < 12; i++) begin : g_total
+        CCU2C #(.INIT0(16'h96AA), .INIT1(16'h96AA), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+          .CIN(total_carry[i]), .COUT(total_carry[i+1]),
+          .A0(total_a[2*i]), .B0(total_b[2*i]), .C0(i == 0 ? 1'b0 : minus_z[c]), .D0(1'b1), .S0(total_s[2*i]),
+          .A1(total_a[2*i+1]), .B1(total_b[2*i+1]), .C1(minus_z[c]), .D1(1'b1), .S1(total_s[2*i+1]));
       end
+      assign total_next = total_s[23:1];
+
+      if (RADIX4) begin : g_pair_carry
+        logic [21:0] pair_a;
+        logic [21:0] pair_b;
+        logic [21:0] pair_c;
+        logic [21:0] pair_s;
+        logic [11:0] pair_carry;
+        assign pair_a        = {y_pair, minus_v[c]};
+        assign pair_b        = {21'(hold_d02[c]), minus_v[c]};
+        assign pair_c        = {21'(hold_s02[c]), 1'b0};
+        assign pair_carry[0] = 1'b0;
+        for (genvar i = 0; i < 11; i++) begin : g_pair
+          CCU2C #(.INIT0(i == 0 ? 16'h96AA : 16'h665A), .INIT1(16'h665A), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            .CIN(pair_carry[i]), .COUT(pair_carry[i+1]),
+            .A0(pair_a[2*i]), .B0(pair_b[2*i]), .C0(pair_c[2*i]), .D0(i == 0 ? 1'b1 : odd_pair), .S0(pair_s[2*i]),
+            .A1(pair_a[2*i+1]), .B1(pair_b[2*i+1]), .C1(pair_c[2*i+1]), .D1(odd_pair), .S1(pair_s[2*i+1]));
+        end
+        assign pair_next = pair_s[21:1];
+      end else begin : g_no_pair
+        assign pair_next = '0;
+      end
+`else
+      assign total_next = x_s[c] + (z[c][35:13] ^ {23{minus_z[c]}}) + 23'(low_carry);
+      assign pair_next  = (odd_pair ? 21'(hold_d02[c]) : 21'(hold_s02[c])) + y_pair + 21'(minus_v[c]);
+`endif
+
+      // rs(sum, 15 + s) with the pair sums at 2^15 and saturation. The
+      // increment by the lowest bit takes the choice of sum in its carry cells.
+      logic [19:0] halves_a;
+      logic [19:0] halves_b;
+      logic [19:0] rounded;
+      if (RADIX4 && RADIX5) begin : g_three_sums
+        assign halves_a = radix_2 == 3'd5 ? total[c][22:3] : total[c][21:2];
+        assign halves_b = pair_out[c][20:1];
+      end else if (RADIX4) begin : g_two_sums
+        assign halves_a = total[c][21:2];
+        assign halves_b = pair_out[c][20:1];
+      end else begin : g_last_sums
+        logic unused_pair;
+        assign halves_a    = total[c][22:3];
+        assign halves_b    = total[c][21:2];
+        assign unused_pair = ^pair_out[c];
+      end
+
+`ifdef SYNTHESIS
+      logic        halves_first;
+      logic [21:0] round_a;
+      logic [21:0] round_b;
+      logic [21:0] round_s;
+      logic [11:0] round_carry;
+      assign halves_first   = take_b ? halves_b[0] : halves_a[0];
+      assign round_a        = {{2{halves_a[19]}}, halves_a[19:1], halves_first};
+      assign round_b        = {{2{halves_b[19]}}, halves_b[19:1], halves_first};
+      assign round_carry[0] = 1'b0;
+      for (genvar i = 0; i < 11; i++) begin : g_round
+        CCU2C #(.INIT0(i == 0 ? 16'h96AA : 16'hCA00), .INIT1(16'hCA00), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+          .CIN(round_carry[i]), .COUT(round_carry[i+1]),
+          .A0(round_a[2*i]), .B0(round_b[2*i]), .C0(i == 0 ? 1'b0 : take_b), .D0(1'b1), .S0(round_s[2*i]),
+          .A1(round_a[2*i+1]), .B1(round_b[2*i+1]), .C1(take_b), .D1(1'b1), .S1(round_s[2*i+1]));
+      end
+      assign rounded = round_s[20:1];
+`else
+      logic [19:0] halves;
+      assign halves  = take_b ? halves_b : halves_a;
+      assign rounded = {halves[19], halves[19:1]} + 20'(halves[0]);
+`endif
+
+      always_ff @(posedge clock)
+        b[lane][c] <= rounded[19:17] == {3{rounded[19]}} ? rounded[17:0] : {rounded[19], {17{!rounded[19]}}};
     end
   end
 
@@ -746,7 +885,7 @@ module idft_unit #(
   end
 
   logic unused_fields;
-  assign unused_fields = ^{config_data[71:69], group_h, sine_q, after_3, after_5};
+  assign unused_fields = ^{config_data[71:69], group_h, sine_q, after_3, after_5, take_e2, take_d, take_v, radix_2};
 
   assign write_enable  = o6.valid;
   assign write_address = o6.address;
@@ -757,3 +896,20 @@ module idft_unit #(
   end
 
 endmodule
+
+`ifdef SYNTHESIS
+// Ports of the ECP5 carry cell that the sums use. Yosys's ECP5 cell library
+// replaces this declaration, which is needed only because the black box file
+// read ahead of the RTL does not list CCU2C.
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0     = 16'h0000,
+  parameter [15:0] INIT1     = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  CIN, A0, B0, C0, D0, A1, B1, C1, D1,
+  output S0, S1, COUT
+);
+endmodule
+`endif
