@@ -15,6 +15,8 @@ def main(argv=None):
     generate.add_argument("--size", choices=("ci", "full"), default="ci")
     generate.add_argument("--out", default="tests/cases")
     generate.add_argument("--seed", type=int, help="seed instead of the case's own")
+    generate.add_argument("--first", type=int, help="full_rate_cut: first full-rate slot sent, counted from 0")
+    generate.add_argument("--count", type=int, help="full_rate_cut: number of full-rate slots sent")
 
     run = commands.add_parser("run", help="run the model on a case folder and compare with its expected files")
     run.add_argument("folders", nargs="+")
@@ -33,14 +35,20 @@ def generate_cases(arguments):
             print(f"unknown case {name}", file=sys.stderr)
             return 2
         options = {"size": arguments.size}
-        if arguments.seed is not None:
-            options["seed"] = arguments.seed
+        extra = []
+        for key in ("seed", "first", "count"):
+            value = getattr(arguments, key)
+            if value is not None:
+                options[key] = value
+                extra += [f"--{key}", str(value)]
+        if name != "full_rate_cut" and ("first" in options or "count" in options):
+            print(f"--first and --count apply to full_rate_cut only, not to {name}", file=sys.stderr)
+            return 2
         builder = generator.CASES[name](**options)
         builder.build()
         folder = Path(arguments.out) / name
         command = " ".join(["python3 -m model generate", name, "--size", arguments.size, "--out",
-                            shlex.quote(arguments.out)]
-                           + (["--seed", str(arguments.seed)] if arguments.seed is not None else []))
+                            shlex.quote(arguments.out)] + extra)
         result = builder.write(folder, command)
         print(f"{folder}: {len(builder.writer.words())} rx words, {len(result.outputs)} output frames, "
               f"{sum(1 for record in result.outputs if record.frame.abort)} aborts")

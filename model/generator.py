@@ -1018,7 +1018,8 @@ def case_full_rate_cut(size="full", seed=200, first=65, count=1):
     """Slots first to first + count - 1 of the full-rate case, sent on their own.
 
     The default is slot 12161, whose CP-OFDM REs of symbol 4 overflow the bypass buffer
-    behind the transform of symbol 3."""
+    behind the transform of symbol 3. With first = 77 it is slot 12173, whose run of
+    3,072-point transforms on both layers gives the 60 us misses."""
     builder = case_full_rate_200(size, seed, slot_count=first + count)
     builder.name = builder.kind = "full_rate_cut"
     builder.params.update(slots=count, first=first)
