@@ -100,15 +100,20 @@ module async_fifo #(
   end
 
   // Three stages, so the peer's pointer has passed its own synchronizer and
-  // decode register before the first transfer.
+  // decode register before the first transfer. On the write side the third
+  // stage is kept here, because the registered full flag needs its input.
+  logic write_peer_seen;
+
   sync_bit #(
-      .STAGES(3)
+      .STAGES(2)
   ) write_peer_running_sync (
       .clock   (write_clock),
       .reset   (write_clear),
       .data_in (read_running),
-      .data_out(write_peer_running)
+      .data_out(write_peer_seen)
   );
+
+  always_ff @(posedge write_clock) write_peer_running <= !write_clear && write_peer_seen;
 
   sync_bit #(
       .STAGES(3)
@@ -141,7 +146,8 @@ module async_fifo #(
   pointer_t read_binary_seen;
   pointer_t write_count;
   logic     write_accept;
-  logic     pointers_full;
+  logic     pointers_full_next;
+  logic     write_blocked;       // held reset, peer not running or pointers full
   pointer_t write_gray_now;
   pointer_t write_gray_step;     // Gray code of write_binary + 1
   (* keep *) pointer_t read_parity;
@@ -149,7 +155,9 @@ module async_fifo #(
   assign read_parity = group_parity(sync_read_gray[1]);
 
   assign write_count  = write_binary - read_binary_seen;
-  assign full         = write_clear || !write_peer_running || pointers_full;
+  // Only the resets that can start in this cycle are added to the register,
+  // so the memory's write enable is one LUT from flops.
+  assign full         = write_reset || write_peer_reset || write_blocked;
   // The count is only meaningful once the peer's pointer has been seen.
   assign write_level  = (write_clear || !write_peer_running) ? '0 : write_count;
   assign write_accept = write_enable && !full;
@@ -167,7 +175,6 @@ module async_fifo #(
       sync_read_gray[0] <= '0;
       sync_read_gray[1] <= '0;
       read_binary_seen  <= '0;
-      pointers_full     <= 1'b0;
       write_gray_now    <= '0;
       write_gray_step   <= to_gray(pointer_t'(1));
     end else begin
@@ -180,10 +187,13 @@ module async_fifo #(
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
       read_binary_seen  <= from_group_parity(read_parity);
-      pointers_full     <= write_accept ? write_gray_step == (sync_read_gray[1] ^ FULL_GRAY)
-                                        : write_gray_now == (sync_read_gray[1] ^ FULL_GRAY);
     end
   end
+
+  assign pointers_full_next = write_accept ? write_gray_step == (sync_read_gray[1] ^ FULL_GRAY)
+                                           : write_gray_now == (sync_read_gray[1] ^ FULL_GRAY);
+
+  always_ff @(posedge write_clock) write_blocked <= write_clear || !write_peer_seen || pointers_full_next;
 
   // READ SIDE
   pointer_t sync_write_gray [2];

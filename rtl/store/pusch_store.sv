@@ -200,6 +200,7 @@ module pusch_store
       .write_address(link_write_page),
       .write_data   (18'(link_write_next)),
       .read_clock   (clk_tx),
+      .read_enable  (1'b1),
       .read_address (link_read_page),
       .read_data    (link_word)
   );

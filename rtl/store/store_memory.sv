@@ -16,6 +16,7 @@ module store_memory
   // A bank is three blocks of 1,024 lines, each block two EBR side by side in
   // their 18-bit mode.
   localparam int BLOCKS = BANKS * BLOCKS_PER_BANK;
+  localparam int GROUPS = BLOCKS / 4;
 
   // READ SELECT
   logic [BLOCKS-1:0] select;
@@ -35,7 +36,7 @@ module store_memory
   for (genvar half = 0; half < 2; half++) begin : g_half
 
     logic [BLOCKS-1:0][WORD_BITS-1:0] captured;
-    logic [BANKS-1:0][WORD_BITS-1:0]  bank_word;
+    logic [GROUPS-1:0][WORD_BITS-1:0] group_word;
     logic [WORD_BITS-1:0]             half_word;
 
     for (genvar index = 0; index < BLOCKS; index++) begin : g_block
@@ -57,6 +58,7 @@ module store_memory
           .write_address(write_line[half][BANK][9:0]),
           .write_data   (write_data[half][BANK][17:0]),
           .read_clock   (read_clock),
+          .read_enable  (1'b1),
           .read_address (read_line[9:0]),
           .read_data    (read_word[0])
       );
@@ -67,6 +69,7 @@ module store_memory
           .write_address(write_line[half][BANK][9:0]),
           .write_data   (18'(write_data[half][BANK][WORD_BITS-1:18])),
           .read_clock   (read_clock),
+          .read_enable  (1'b1),
           .read_address (read_line[9:0]),
           .read_data    (read_word[1])
       );
@@ -77,21 +80,19 @@ module store_memory
     end
 
     // COMBINE
-    logic [BANKS-1:0][WORD_BITS-1:0] bank_or;
+    // Groups of four blocks, the most that one LUT level takes.
+    logic [GROUPS-1:0][WORD_BITS-1:0] group_or;
 
     always_comb begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_or[bank] = '0;
-        for (int block = 0; block < BLOCKS_PER_BANK; block++)
-          bank_or[bank] = bank_or[bank] | captured[bank * BLOCKS_PER_BANK + block];
-      end
+      for (int group = 0; group < GROUPS; group++)
+        group_or[group] = captured[4*group] | captured[4*group+1] | captured[4*group+2] | captured[4*group+3];
     end
 
-    always_ff @(posedge read_clock) bank_word <= bank_or;
+    always_ff @(posedge read_clock) group_word <= group_or;
 
     always_comb begin
       half_word = '0;
-      for (int bank = 0; bank < BANKS; bank++) half_word = half_word | bank_word[bank];
+      for (int group = 0; group < GROUPS; group++) half_word = half_word | group_word[group];
     end
 
     always_ff @(posedge read_clock) read_data[half] <= half_word;
@@ -100,7 +101,7 @@ module store_memory
 endmodule
 
 
-// One EBR of 1,024 by 18 bits with a write port and a registered read port on another clock.
+// One EBR of 1,024 by 18 bits with a write port and a read port through the output register.
 /* verilator lint_off DECLFILENAME */
 module store_block_ram (
   input  logic        write_clock,
@@ -109,6 +110,7 @@ module store_block_ram (
   input  logic [17:0] write_data,
 
   input  logic        read_clock,
+  input  logic        read_enable,   // loads the output register
   input  logic [9:0]  read_address,
   output logic [17:0] read_data      // two cycles after the address
 );
@@ -144,7 +146,7 @@ module store_block_ram (
     .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
     .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
 
-    .CLKB(read_clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CLKB(read_clock), .CEB(1'b1), .OCEB(read_enable), .WEB(1'b0), .RSTB(1'b0),
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
     .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
     .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
@@ -169,7 +171,7 @@ module store_block_ram (
 
   always_ff @(posedge read_clock) begin
     read_word <= memory[read_address];
-    read_data <= read_word;
+    if (read_enable) read_data <= read_word;
   end
 `endif
 

@@ -59,12 +59,11 @@ module store_read
     slot_kind_t  kind;
     cb_header_t  header;
     logic [3:0]  fill;         // LLRs held in the funnel before this slot
-    logic [3:0]  count;        // LLRs of a pair
+    logic [4:0]  fill_end;     // fill plus the LLRs of a pair
     logic [3:0]  fill_after;
-    logic [13:0] fill_select;  // the masks are filled in a stage after the issue
-    logic [13:0] fill_mask;    // lanes below that fill
+    logic [13:0] fill_mask;    // lanes below that fill, filled in a stage after the issue
     logic [13:0] after_mask;   // lanes below the fill after this slot
-    logic [13:0] count_mask;   // lanes below count
+    logic [13:0] count_mask;   // lanes that the pair's LLRs reach once rotated by fill
     logic        emit;         // the pair completes a word
     logic        block_last;   // last pair of the CB
     logic        cb_final;     // the item ends the CB on the link
@@ -174,7 +173,7 @@ module store_read
     slot.header.aborted   = block_aborted;
     slot.entry_end        = block_end;
     slot.fill             = fill_track;
-    slot.count            = pair_count;
+    slot.fill_end         = fill_total;
     slot.fill_after       = fill_next;
 
     case (state)
@@ -437,10 +436,10 @@ module store_read
   always_comb begin
     slot_masked = slot_delay[0];
     for (int lane = 0; lane < 14; lane++) begin
-      slot_masked.fill_select[lane] = 4'(lane) == slot_delay[0].fill;
       slot_masked.fill_mask[lane]   = 4'(lane) < slot_delay[0].fill;
       slot_masked.after_mask[lane]  = 4'(lane) < slot_delay[0].fill_after;
-      slot_masked.count_mask[lane]  = 4'(lane) < slot_delay[0].count;
+      slot_masked.count_mask[lane]  = (4'(lane) >= slot_delay[0].fill && 5'(lane) < slot_delay[0].fill_end)
+                                   || 5'(lane + 14) < slot_delay[0].fill_end;
     end
   end
   logic  [LATENCY-1:0] slot_valid;
@@ -476,22 +475,28 @@ module store_read
   assign funnel_slot  = slot_delay[LATENCY-1];
   assign funnel_valid = slot_valid[LATENCY-1];
 
+  // The rotation is a barrel of four 2:1 stages (by 1, 2, 4 and 8 lanes,
+  // modulo 14), and the lanes past the pair's LLRs are cleared at its end.
+  logic [4:0][13:0][4:0] turned;
+
   always_comb begin
     for (int lane = 0; lane < 7; lane++) begin
       chunk[lane]     = read_data[0][5*lane +: 5];
       chunk[lane + 7] = read_data[1][5*lane +: 5];
     end
-    for (int lane = 0; lane < 14; lane++) if (!funnel_slot.count_mask[lane]) chunk[lane] = '0;
+  end
 
-    // one-hot rotation as an AND-OR, so that it maps to a shallow tree
-    for (int lane = 0; lane < 14; lane++) begin
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        logic [13:0] terms;
-        for (int shift = 0; shift < 14; shift++)
-          terms[shift] = funnel_slot.fill_select[shift] && chunk[(lane - shift + 14) % 14][bit_index];
-        rotated[lane][bit_index] = |terms;
-      end
+  assign turned[0] = chunk;
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_turn
+    for (genvar lane = 0; lane < 14; lane++) begin : g_lane
+      assign turned[stage+1][lane] = funnel_slot.fill[stage] ? turned[stage][(lane + 14 - (1 << stage) % 14) % 14]
+                                                             : turned[stage][lane];
     end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 14; lane++) rotated[lane] = funnel_slot.count_mask[lane] ? turned[4][lane] : '0;
   end
 
   always_ff @(posedge clock) begin
@@ -565,25 +570,35 @@ module store_read
   logic [FIFO_LOG2:0]    fifo_write;
   logic [FIFO_LOG2:0]    fifo_read;
   logic                  fifo_empty;
+  logic                  fifo_single;    // one item held
+  logic [FIFO_LOG2:0]    fifo_read_after;
   item_t                 head;
   logic                  pop;
 
-  assign fifo_empty = fifo_write == fifo_read;
-  assign head       = fifo_memory[fifo_read[FIFO_LOG2-1:0]];
+  assign head        = fifo_memory[fifo_read[FIFO_LOG2-1:0]];
+  assign fifo_single = fifo_write == fifo_read_after;
 
   always_ff @(posedge clock) begin
     if (item_write) fifo_memory[fifo_write[FIFO_LOG2-1:0]] <= item;
   end
 
+  // Empty is registered, so the framer's handshake does not wait on a
+  // pointer compare.
   always_ff @(posedge clock) begin
     if (group_reset) begin
-      fifo_write <= '0;
-      fifo_read  <= '0;
-      reserved   <= '0;
+      fifo_write      <= '0;
+      fifo_read       <= '0;
+      fifo_read_after <= (FIFO_LOG2 + 1)'(1);
+      fifo_empty      <= 1'b1;
+      reserved        <= '0;
     end else begin
       if (item_write) fifo_write <= fifo_write + 1'b1;
-      if (pop)        fifo_read  <= fifo_read + 1'b1;
-      reserved <= reserved + 5'(issue) - 5'(merge_drop) - 5'(pop);
+      if (pop) begin
+        fifo_read       <= fifo_read + 1'b1;
+        fifo_read_after <= fifo_read_after + 1'b1;
+      end
+      fifo_empty <= !item_write && (pop ? fifo_single : fifo_empty);
+      reserved   <= reserved + 5'(issue) - 5'(merge_drop) - 5'(pop);
     end
   end
 

@@ -85,6 +85,13 @@ module store_write
     logic [2:0]  long_is;        // e_long == qm, 2 qm, 3 qm
   } context_t;
 
+  // Three times Qm from a table, so that no carry chain opens the CB-end test.
+  function automatic logic [15:0][5:0] three_times();
+    for (int value = 0; value < 16; value++) three_times[value] = 6'(3 * value);
+  endfunction
+
+  localparam logic [15:0][5:0] TIMES_THREE = three_times();
+
   function automatic logic [LANE_BITS-1:0] rotate_lanes(input logic [7:0][4:0] llr, input logic [2:0] shift);
     logic [7:0][4:0] lanes;
     for (int lane = 0; lane < 8; lane++) lanes[lane] = llr[3'(lane - int'(shift))];
@@ -238,6 +245,7 @@ module store_write
   logic            accept_base;      // accept_fast apart from the stall and a missing page
   logic            accept_base_re;   // and the entry carries REs
   logic            fail_same;        // the entry in B has the parity of fail_q
+  logic            hold;             // stall, or the parity lost a page in the last cycle
   logic            s1_doomed_flag;   // the context's flags as the entry entered B
   logic            s1_live;
   logic            s1_doomed;
@@ -350,10 +358,8 @@ module store_write
   // Pages are first handed out in order from fresh, later from the FIFO of
   // returned pages. Two are kept ready in registers, so a page can be taken
   // every cycle without a read of the FIFO memory on the way. A page from the
-  // FIFO is fetched a cycle before it joins them, and the FIFO memory is one
-  // EBR whose read register holds the fetched page.
+  // FIFO is fetched a cycle before it joins them.
   logic [10:0]     fresh;
-  page_t           free_memory [PAGES];
   page_t           free_read;
   page_t           free_write;
   logic [9:0]      free_count;
@@ -368,6 +374,15 @@ module store_write
   logic            refill;
   page_t           refill_page;
   logic            short_of_pages;
+  page_t           free_read_next;
+  page_t           free_out;
+  logic            bypass_hit;      // the head was written as the EBR read it
+  page_t           bypass_page;
+  logic            bypass_use;
+  page_t           bypass_held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0]     free_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
@@ -486,7 +501,7 @@ module store_write
     need_y      = work.need_y;
 
     // next state's values and flags, worked out beside the decision
-    qm_three      = 6'(work.qm) + (6'(work.qm) << 1);
+    qm_three      = TIMES_THREE[work.qm];
     e_next        = work.next_short ? work.e_short : work.e_long;
     left_less_one = work.llr_left - 18'(work.qm);
     left_less_two = work.llr_left - (18'(work.qm) << 1);
@@ -615,11 +630,11 @@ module store_write
         if (s1.symbol == context_read.last_symbol) begin
           doom_one       = 1'b1;
           doom_release   = 1'b1;
-          if (context_read.cb_open != context_read.cb_count || context_read.extra) begin
+          if (!context_read.all_done || context_read.extra) begin
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
           end
-        end else if (context_read.cb_open != context_read.cb_release) begin
+        end else if (!context_read.none_pending) begin
           if (queue_busy) begin
             doom_parity = 1'b1;
             event_valid = 1'b1;
@@ -793,7 +808,7 @@ module store_write
   end
 
   always_ff @(posedge clock) begin
-    if (!hard_reset && accept && !s1.token
+    if (!hard_reset && accept
         && (entry_context.left_is_one != (entry_context.llr_left == 18'(entry_context.qm))
             || entry_context.left_is_two != (entry_context.llr_left == 18'(entry_context.qm) << 1)
             || entry_context.all_done != (entry_context.cb_open == entry_context.cb_count)
@@ -861,14 +876,28 @@ module store_write
   // Registered, without the context whose sweep is held in this cycle, so it
   // never names a context that is already clear. One doomed in this cycle is
   // seen a cycle later.
-  logic [31:0] doomed_left;
-  logic [31:0] doomed_lowest_bit;
-  logic        any_doomed;
+  logic [31:0]     doomed_left;
+  logic [7:0]      group_any;        // a doomed context among each four
+  logic [7:0][1:0] group_lowest;
+  logic [2:0]      lowest_group;
+  logic            any_doomed;
 
+  // Found by groups of four rather than by an increment over all 32 flags,
+  // which synthesis spreads over many more LUTs.
   always_comb begin
     doomed_left = doomed;
     if (sweep_held) doomed_left[sweep_held_context] = 1'b0;
-    doomed_lowest_bit = doomed_left & (~doomed_left + 32'd1);
+
+    for (int group = 0; group < 8; group++) begin
+      group_any[group]    = doomed_left[4*group +: 4] != '0;
+      group_lowest[group] = doomed_left[4*group]   ? 2'd0
+                          : doomed_left[4*group+1] ? 2'd1
+                          : doomed_left[4*group+2] ? 2'd2
+                          : doomed_left[4*group+3] ? 2'd3 : 2'd0;
+    end
+
+    lowest_group = '0;
+    for (int group = 7; group >= 0; group--) if (group_any[group]) lowest_group = 3'(group);
   end
 
   always_ff @(posedge clock) begin
@@ -876,12 +905,8 @@ module store_write
       lowest_doomed <= '0;
       any_doomed    <= 1'b0;
     end else begin
-      for (int position = 0; position < 5; position++) begin
-        logic [31:0] members;
-        for (int index = 0; index < 32; index++) members[index] = ((index >> position) & 1) != 0;
-        lowest_doomed[position] <= |(doomed_lowest_bit & members);
-      end
-      any_doomed <= doomed_left != '0;
+      lowest_doomed <= {lowest_group, group_lowest[lowest_group]};
+      any_doomed    <= group_any != '0;
     end
   end
 
@@ -912,7 +937,13 @@ module store_write
     sweep_context <= config_select;
   end
 
-  assign sweep_read   = context_sweep[sweep_context];
+  // The sweep copy is read a cycle early, with its address, and the stage C
+  // write to the same context, which the memory takes only at this edge, is
+  // passed around it.
+  always_ff @(posedge clock) begin
+    sweep_read <= (c_write_context && c_context == config_select) ? c_sweep : context_sweep[config_select];
+  end
+
   assign sweep_live   = live[sweep_context];
   assign sweep_parity = sweep_context[4];
   assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
@@ -986,8 +1017,8 @@ module store_write
   logic group_reset_seen;
 
   assign s1_doomed   = s1_doomed_flag || (fail_q && fail_same);
-  assign accept_fast = accept_base && !stall && !(fail_q && fail_same);
-  assign accept_re   = accept_base_re && !stall && !(fail_q && fail_same);
+  assign accept_fast = accept_base && !hold;
+  assign accept_re   = accept_base_re && !hold;
 
   always_comb begin
     doomed_next = doomed;
@@ -1060,6 +1091,13 @@ module store_write
     else                           fail_q <= fail;
     fail_parity <= s1.parity;
     fail_same   <= stall || a_entry.parity == s1.parity;
+  end
+
+  // The stall and the missing-page term in one register, so the RE logic
+  // starts from flops.
+  always_ff @(posedge clock) begin
+    if (hard_reset) hold <= 1'b0;
+    else            hold <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
   end
 
   // ACCEPTANCE
@@ -1139,7 +1177,7 @@ module store_write
       fetched     <= 1'b0;
     end else begin
       if (take_fresh) fresh <= fresh + 1'b1;
-      if (fetch)      free_read <= (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+      free_read   <= free_read_next;
       if (freed_pop)  free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
       free_count     <= free_count + 10'(freed_pop) - 10'(fetch);
       ready_count    <= ready_count + 2'(refill) - 2'(alloc);
@@ -1148,9 +1186,54 @@ module store_write
     end
   end
 
+  // FREE LIST MEMORY
+  // One EBR, read through its output register so that its long clock-to-output
+  // delay stays off the refill. The read address is the head that the FIFO
+  // will have in the next cycle, so the page still arrives a cycle after its
+  // fetch. A page written to that head in the same cycle is missed by the
+  // read and taken from a bypass register instead.
+  assign free_read_next = group_reset ? '0
+                        : !fetch      ? free_read
+                        : (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+
+  store_block_ram free_list (
+      .write_clock  (clock),
+      .write_enable (freed_pop),
+      .write_address(free_write),
+      .write_data   (18'(freed_page)),
+      .read_clock   (clock),
+      .read_enable  (fetch),
+      .read_address (free_read_next),
+      .read_data    (free_word)
+  );
+
+  assign free_out  = page_t'(free_word);
+  assign free_held = bypass_use ? bypass_held : free_out;
+
   always_ff @(posedge clock) begin
-    if (fetch) free_held <= free_memory[free_read];
+    bypass_hit  <= freed_pop && free_write == free_read_next;
+    bypass_page <= freed_page;
+    if (fetch) begin
+      bypass_use  <= bypass_hit;
+      bypass_held <= bypass_page;
+    end
   end
+
+`ifndef SYNTHESIS
+  // The fetched page must be the FIFO's head as a plain memory holds it.
+  page_t free_shadow [PAGES];
+  page_t free_expected;
+
+  always_ff @(posedge clock) begin
+    if (freed_pop) free_shadow[free_write] <= freed_page;
+    if (fetch)     free_expected <= free_shadow[free_read];
+  end
+
+  always_ff @(posedge clock) begin
+    if (!hard_reset && !group_reset && fetched && free_held != free_expected)
+      $error("store_write: the fetched page differs from the free list's head");
+  end
+`endif
 
   // take from ready[0], refill behind the last held page
   always_ff @(posedge clock) begin
@@ -1167,10 +1250,6 @@ module store_write
       end
       default: ;
     endcase
-  end
-
-  always_ff @(posedge clock) begin
-    if (freed_pop) free_memory[free_write] <= freed_page;
   end
 
   // PAGE WRITE

@@ -10,7 +10,7 @@ UNIT_COMMON_RUNS := \
 
 # Each mutant breaks the FIFO in one way that the test must catch.
 UNIT_COMMON_MUTANTS := \
-  "s/assign full         = write_clear || /assign full         = /" \
+  "s/assign full         = write_reset || write_peer_reset || /assign full         = /" \
   "s/\.reset_in (read_reset),/.reset_in (1'b0),/" \
   "s/if (write_accept) memory/if (write_enable) memory/"
 
