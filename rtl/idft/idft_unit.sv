@@ -283,9 +283,8 @@ module idft_unit #(
   group_t group_1;
   group_t group_2;
   group_t group_3;
-  group_t group_late;            // a late group waiting for its last products
+  group_t group_waiting;         // the group that is ready next
   group_t group_h;
-  group_t group_ready;
   logic   ready_valid;
   logic   collect;
 
@@ -313,7 +312,7 @@ module idft_unit #(
     end
     group_2 <= group_1;
     group_3 <= group_2;
-    if (group_3.valid && group_3.radix == LATE_RADIX) group_late <= group_3;
+    if (group_2.valid) group_waiting <= group_2;
     late_wait <= {late_wait[1:0], group_3.valid && group_3.radix == LATE_RADIX};
     if (reset) begin
       group_1   <= '0;
@@ -323,14 +322,20 @@ module idft_unit #(
     end
   end
 
-  always_comb begin
-    group_ready = group_3;
-    ready_valid = group_3.valid && group_3.radix != LATE_RADIX;
-    if (late_wait[LATE_CYCLES-1]) begin
-      group_ready = group_late;
-      ready_valid = 1'b1;
-    end
-  end
+  assign ready_valid = (group_3.valid && group_3.radix != LATE_RADIX) || late_wait[LATE_CYCLES-1];
+
+`ifndef SYNTHESIS
+  // A group waits from the cycle before it can be ready, so group_h loads
+  // from one register for late and other groups alike. The next group must
+  // not replace it before it is ready, which the spacing of ready groups and
+  // the gaps between frames ensure. The check compares it with the group that
+  // a choice between late and other groups would take.
+  group_t group_late;
+  always_ff @(posedge clock) if (group_3.valid && group_3.radix == LATE_RADIX) group_late <= group_3;
+  always_ff @(posedge clock)
+    if (!reset && ready_valid && group_waiting != (late_wait[LATE_CYCLES-1] ? group_late : group_3))
+      $fatal(1, "idft_unit: the waiting group was replaced before it was ready");
+`endif
 
   // COLLECTION EVENTS
   // after_r[n] is set n cycles after the last element of a radix-r group arrived.
@@ -361,10 +366,10 @@ module idft_unit #(
       sequencing <= 1'b0;
       group_h    <= '0;
     end else if (ready_valid) begin
-      group_h    <= group_ready;
+      group_h    <= group_waiting;
       sequencing <= 1'b1;
       k          <= '0;
-      x_k        <= group_ready.x;
+      x_k        <= group_waiting.x;
       index_k    <= '0;
     end else if (sequencing) begin
       if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
@@ -535,7 +540,8 @@ module idft_unit #(
 
 `ifdef SYNTHESIS
       // Radix 2 adds the element to itself inside the carry cells, where
-      // the LUT takes partner_same as a third input.
+      // the LUT takes partner_same as a third input (INIT 16'h06AA adds A
+      // and B, or A and A when C).
       logic [19:0] pair_a;
       logic [19:0] pair_b;
       logic [19:0] pair_s;
@@ -671,10 +677,10 @@ module idft_unit #(
     end
 
     // SUMS
-    // Radix 5 adds P0 into y first, as P0 + (+-y), and takes x +- that, so
-    // only one adder sees a variable sign on a held value. The x values are
-    // multiples of 2^13, so the second sum needs the bits from 13 up and a
-    // carry when the low bits of a subtracted z are zero.
+    // Radix 5 forms z = P0 +- y, with the sign in the LUT that picks j SA or
+    // j SB, and then x +- z. The x values are multiples of 2^13, so the second
+    // sum needs the bits from 13 up and a carry when the low bits of a
+    // subtracted z are zero.
     logic signed [22:0] x_s [2];         // x / 2^13
     logic signed [35:0] z [2];
     logic               minus_z [2];
@@ -708,7 +714,9 @@ module idft_unit #(
 `ifdef SYNTHESIS
       // The sign of z and the choice between s02 and d02 go into the carry
       // cells' LUTs, which take them as third and fourth inputs. A leading
-      // half cell turns its A and B into the carry in.
+      // half cell turns its A and B into the carry in. INIT 16'h96AA adds
+      // A and B xor C, and 16'h665A adds A and (D ? B : C), with the carry
+      // generated from A in both.
       logic [23:0] total_a;
       logic [23:0] total_b;
       logic [23:0] total_s;
@@ -750,7 +758,8 @@ module idft_unit #(
 `endif
 
       // rs(sum, 15 + s) with the pair sums at 2^15 and saturation. The
-      // increment by the lowest bit takes the choice of sum in its carry cells.
+      // increment by the lowest bit takes the choice of sum in its carry cells
+      // (INIT 16'hCA00 passes C ? B : A and generates no carry).
       logic [19:0] halves_a;
       logic [19:0] halves_b;
       logic [19:0] rounded;
