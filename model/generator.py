@@ -741,6 +741,28 @@ def case_tp_then_cp(size="ci", seed=104):
     return builder
 
 
+def case_tp_pair_then_cp(size="ci", seed=117):
+    """Transforms of 3,240 points on both layers in symbol 13, then a full-band CP-OFDM slot.
+
+    The CP-OFDM REs wait in the bypass buffer while the IDFT drains, which is the
+    specification's case for sizing that buffer."""
+    builder = _builder("tp_pair_then_cp", size, seed, {}, pacing="spaced")
+    rng = builder.rng
+    ci = size == "ci"
+    first = 13 if ci else 0
+    # pi/2-BPSK and one CB per symbol keep the last CB short on the link.
+    entries = {ue: _entry(transform_precoding=True, layer=ue, qm=1, first_symbol=first, symbol_count=14 - first,
+                          prb_start=0, prb_count=270) for ue in (0, 1)}
+    descriptors = [] if ci else [_dmrs((2,))]
+    per_symbol = {ue: 14 - first - (0 if ci else 1) for ue in (0, 1)}
+    builder.add_slot(fill_slot(rng, SLOT_BASE, _bank(rng, entries, descriptors, per_symbol, e_limit=30_000)))
+    entries = {2: _entry(two_layers=True, qm=2, first_symbol=0, symbol_count=3 if ci else 14,
+                         prb_start=0, prb_count=273)}
+    per_symbol = {2: 6 if ci else 39}
+    builder.add_slot(fill_slot(rng, SLOT_BASE + 1, _bank(rng, entries, [_dmrs((2,))], per_symbol, e_limit=30_000)))
+    return builder
+
+
 def case_idft_orders(size="ci", seed=105):
     builder = _builder("idft_orders", size, seed, {}, pacing="spaced")
     rng = builder.rng
@@ -1034,6 +1056,7 @@ CASES = {
     "tp_lengths": case_tp_lengths,
     "mu_mimo16": case_mu_mimo16,
     "tp_then_cp": case_tp_then_cp,
+    "tp_pair_then_cp": case_tp_pair_then_cp,
     "idft_orders": case_idft_orders,
     "tp_ptrs_boundary": case_tp_ptrs_boundary,
     "dmrs2_256qam": case_dmrs2_256qam,
