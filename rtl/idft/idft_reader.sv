@@ -202,7 +202,9 @@ module idft_reader
   // The counters are LUT RAM, so a reset clears their valid flags instead.
   cw_index_t   counters [32];
   logic [31:0] counter_valid;
-  cw_index_t   cw;
+  cw_index_t   cw;               // samples kept before the last step
+  logic [1:0]  kept;             // samples kept by the last step, added at the next one
+  logic        closing;          // the frame ended in the previous cycle
   logic [4:0]  context_id;
   logic        first_entry;
 
@@ -293,26 +295,33 @@ module idft_reader
 
   // PTRS MEMBERSHIP OF k AND k + 1
   // Groups can touch (8 groups of 4 in M = 36), so the pair is checked
-  // against the current group and the one after it.
-  logic remove_even;
-  logic remove_odd;
-  logic [1:0] group_step;
-  always_comb begin
-    logic [11:0] first [2];
-    logic [11:0] limit [2];
-    logic        live  [2];
-    logic        passed [2];
-    for (int g = 0; g < 2; g++) begin
-      first[g]  = start[3'(group + 3'(g))];
-      limit[g]  = first[g] + 12'(group_length);
-      live[g]   = ptrs_on && 4'(group) + 4'(g) < group_count;
-      passed[g] = live[g] && k + 12'd2 >= limit[g];
-    end
-    remove_even = (live[0] && k >= first[0] && k < limit[0]) || (live[1] && k >= first[1] && k < limit[1]);
-    remove_odd  = (live[0] && k + 12'd1 >= first[0] && k + 12'd1 < limit[0])
-               || (live[1] && k + 12'd1 >= first[1] && k + 12'd1 < limit[1]);
-    group_step  = passed[0] ? (passed[1] ? 2'd2 : 2'd1) : 2'd0;
-  end
+  // against the current group and the one after it. Both are held in
+  // registers with their limits, and the group after them is looked up
+  // ahead. The model accepts only groups in increasing order, so at most
+  // one group ends in a step.
+  logic        remove_even;
+  logic        remove_odd;
+  logic        passed;
+  logic [11:0] first0;
+  logic [11:0] limit0;
+  logic [11:0] first1;
+  logic [11:0] limit1;
+  logic [11:0] after;
+  logic        live0;
+  logic        live1;
+  assign after  = start[3'(group + 3'd2)];
+  assign live0  = ptrs_on && 4'(group) < group_count;
+  assign live1  = ptrs_on && 4'(group) + 4'd1 < group_count;
+  assign passed = live0 && k + 12'd2 >= limit0;
+  assign remove_even = (live0 && k >= first0 && k < limit0) || (live1 && k >= first1 && k < limit1);
+  assign remove_odd  = (live0 && k + 12'd1 >= first0 && k + 12'd1 < limit0)
+                    || (live1 && k + 12'd1 >= first1 && k + 12'd1 < limit1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && step && passed && live1 && k + 12'd2 >= limit1)
+      $fatal(1, "idft_reader: two PTRS groups end in one step");
+`endif
 
   // FRAME SEQUENCE
   logic [3:0]  ue;
@@ -359,11 +368,16 @@ module idft_reader
         group_count  <= next_count;
         group_length <= job_data[38] ? 3'd4 : 3'd2;
         group        <= '0;
+        first0       <= next_start[0];
+        limit0       <= next_start[0] + 12'(job_data[38] ? 3'd4 : 3'd2);
+        first1       <= next_start[1];
+        limit1       <= next_start[1] + 12'(job_data[38] ? 3'd4 : 3'd2);
         k            <= '0;
         k1           <= '0;
         context_id   <= {job_data[17], job_data[16:13]};
         cw           <= job_data[22] || !counter_valid[{job_data[17], job_data[16:13]}]
                         ? '0 : counters[{job_data[17], job_data[16:13]}];
+        kept         <= '0;
         first_entry  <= 1'b1;
       end
 
@@ -382,8 +396,15 @@ module idft_reader
         odd2   <= odd2 + pick2[0] + pick2[1];
         even3  <= odd3 + pick3[0];
         odd3   <= odd3 + pick3[0] + pick3[1];
-        group <= group + 3'(group_step);
-        cw <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
+        if (passed) begin
+          group  <= group + 3'd1;
+          first0 <= first1;
+          limit0 <= limit1;
+          first1 <= after;
+          limit1 <= after + 12'(group_length);
+        end
+        cw   <= cw + cw_index_t'(kept);
+        kept <= 2'(!remove_even) + 2'(!remove_odd);
         if (!(remove_even && remove_odd)) first_entry <= 1'b0;
         if (frame_done) begin
           running    <= 1'b0;
@@ -394,8 +415,12 @@ module idft_reader
     end
   end
 
-  always_ff @(posedge clock)
-    if (!reset && frame_done) counters[context_id] <= cw + cw_index_t'(!remove_even) + cw_index_t'(!remove_odd);
+  // The count of a frame's last step reaches cw a cycle later, so the UE's
+  // counter is written then, before the next frame can begin.
+  always_ff @(posedge clock) begin
+    closing <= !reset && frame_done;
+    if (closing) counters[context_id] <= cw + cw_index_t'(kept);
+  end
 
   // READ PIPELINE
   typedef struct packed {
@@ -418,7 +443,7 @@ module idft_reader
     if (step && !(remove_even && remove_odd)) begin
       tag_b.valid      <= 1'b1;
       tag_b.keep       <= {!remove_odd, !remove_even};
-      tag_b.cw         <= cw;
+      tag_b.cw         <= cw + cw_index_t'(kept);
       tag_b.slot_start <= slot_start && first_entry;
     end
   end

@@ -273,7 +273,7 @@ module pusch_tp_path
   logic [4:0]  config_read  [QUEUES];
   logic        config_full  [QUEUES];
   logic        config_take  [QUEUES];
-  logic        config_empty [QUEUES];
+  logic        config_ready [QUEUES];      // registered, the queue holds an entry
   logic [35:0] config_head  [QUEUES][3];
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
@@ -298,16 +298,19 @@ module pusch_tp_path
       assign config_head[q][2] = '0;
     end
 
-    assign config_empty[q] = config_write[q] == config_read[q];
-    assign config_full[q]  = config_write[q] == {~config_read[q][4], config_read[q][3:0]};
+    logic [4:0] read_next;
+    assign read_next      = config_read[q] + 5'd1;
+    assign config_full[q] = config_write[q] == {~config_read[q][4], config_read[q][3:0]};
 
     always_ff @(posedge clock) begin
       if (reset) begin
         config_write[q] <= '0;
         config_read[q]  <= '0;
+        config_ready[q] <= 1'b0;
       end else begin
         if (commit[q]) config_write[q] <= config_write[q] + 5'd1;
-        if (config_take[q] && !config_empty[q]) config_read[q] <= config_read[q] + 5'd1;
+        if (config_take[q] && config_ready[q]) config_read[q] <= read_next;
+        config_ready[q] <= commit[q] || (config_ready[q] && !(config_take[q] && config_write[q] == read_next));
       end
     end
   end
@@ -328,7 +331,7 @@ module pusch_tp_path
   logic [107:0] first_config;
   logic         first_pop;
 
-  assign first_valid    = !config_empty[0];
+  assign first_valid    = config_ready[0];
   assign first_config   = {config_head[0][2], config_head[0][1], config_head[0][0]};
   assign config_take[0] = first_pop;
 
@@ -394,7 +397,7 @@ module pusch_tp_path
     logic [71:0] config_data;
     logic        config_pop;
 
-    assign config_valid   = !config_empty[u];
+    assign config_valid   = config_ready[u];
     assign config_data    = {config_head[u][1], config_head[u][0]};
     assign config_take[u] = config_pop;
 
