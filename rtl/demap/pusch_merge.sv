@@ -2,7 +2,7 @@
 module pusch_merge
   import pusch_pkg::*;
 #(
-  parameter int BYPASS_DEPTH = 3072,  // 6,144 REs
+  parameter int BYPASS_DEPTH = 4608,  // 9,216 REs
   parameter int HOLD_LEVEL   = 16,    // free entries kept for the demapper pipeline
   parameter int BYPASS_BELOW = 64     // store FIFO entries under which the bypass may go
 ) (
