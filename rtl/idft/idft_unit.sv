@@ -535,34 +535,70 @@ module idft_unit #(
     for (genvar c = 0; c < 2; c++) begin : g_pair
       logic signed [17:0] partner;
       logic signed [18:0] pair_sum;
-      assign partner = ({18{partner_1}} & delay_1[c]) | ({18{partner_2}} & delay_2[c])
+      logic signed [18:0] pair_diff;
+      // Without radix 1 and 2, the last unit takes a1 or a2 and never zero.
+      assign partner = !RADIX4 ? (partner_3 ? delay_3[c] : delay_1[c])
+                     : ({18{partner_1}} & delay_1[c]) | ({18{partner_2}} & delay_2[c])
                      | ({18{partner_3}} & delay_3[c]);
 
 `ifdef SYNTHESIS
-      // Radix 2 adds the element to itself inside the carry cells, where
-      // the LUT takes partner_same as a third input (INIT 16'h06AA adds A
-      // and B, or A and A when C).
       logic [19:0] pair_a;
-      logic [19:0] pair_b;
       logic [19:0] pair_s;
       logic [10:0] pair_carry;
       assign pair_a        = 20'(19'(incoming[c]));
-      assign pair_b        = 20'(19'(partner));
       assign pair_carry[0] = 1'b0;
-      for (genvar i = 0; i < 10; i++) begin : g_carry
-        CCU2C #(.INIT0(16'h06AA), .INIT1(16'h06AA), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
-          .CIN(pair_carry[i]), .COUT(pair_carry[i+1]),
-          .A0(pair_a[2*i]), .B0(pair_b[2*i]), .C0(partner_same), .D0(1'b1), .S0(pair_s[2*i]),
-          .A1(pair_a[2*i+1]), .B1(pair_b[2*i+1]), .C1(partner_same), .D1(1'b1), .S1(pair_s[2*i+1]));
+      if (RADIX4) begin : g_with_self
+        // Radix 2 adds the element to itself inside the carry cells, where
+        // the LUT takes partner_same as a third input (INIT 16'h06AA adds A
+        // and B, or A and A when C).
+        logic [19:0] pair_b;
+        assign pair_b = 20'(19'(partner));
+        for (genvar i = 0; i < 10; i++) begin : g_carry
+          CCU2C #(.INIT0(16'h06AA), .INIT1(16'h06AA), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            .CIN(pair_carry[i]), .COUT(pair_carry[i+1]),
+            .A0(pair_a[2*i]), .B0(pair_b[2*i]), .C0(partner_same), .D0(1'b1), .S0(pair_s[2*i]),
+            .A1(pair_a[2*i+1]), .B1(pair_b[2*i+1]), .C1(partner_same), .D1(1'b1), .S1(pair_s[2*i+1]));
+        end
+        assign pair_diff = 19'(partner) - 19'(incoming[c]);
+      end else begin : g_choice
+        // The choice of a1 or a2 goes into the carry cells of both sums, with
+        // not A + (D ? B : C) + 1 for the difference.
+        logic [19:0] pair_b;
+        logic [19:0] pair_c;
+        logic [21:0] diff_a;
+        logic [21:0] diff_b;
+        logic [21:0] diff_c;
+        logic [21:0] diff_s;
+        logic [11:0] diff_carry;
+        assign pair_b        = 20'(19'(delay_3[c]));
+        assign pair_c        = 20'(19'(delay_1[c]));
+        assign diff_a        = {2'(pair_a[19]), pair_a[18:0], 1'b1};
+        assign diff_b        = {2'(pair_b[19]), pair_b[18:0], 1'b1};
+        assign diff_c        = {2'(pair_c[19]), pair_c[18:0], 1'b0};
+        assign diff_carry[0] = 1'b0;
+        for (genvar i = 0; i < 10; i++) begin : g_carry
+          CCU2C #(.INIT0(16'h665A), .INIT1(16'h665A), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            .CIN(pair_carry[i]), .COUT(pair_carry[i+1]),
+            .A0(pair_a[2*i]), .B0(pair_b[2*i]), .C0(pair_c[2*i]), .D0(partner_3), .S0(pair_s[2*i]),
+            .A1(pair_a[2*i+1]), .B1(pair_b[2*i+1]), .C1(pair_c[2*i+1]), .D1(partner_3), .S1(pair_s[2*i+1]));
+        end
+        for (genvar i = 0; i < 11; i++) begin : g_borrow
+          CCU2C #(.INIT0(i == 0 ? 16'h96AA : 16'h99A5), .INIT1(16'h99A5), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            .CIN(diff_carry[i]), .COUT(diff_carry[i+1]),
+            .A0(diff_a[2*i]), .B0(diff_b[2*i]), .C0(diff_c[2*i]), .D0(i == 0 ? 1'b1 : partner_3), .S0(diff_s[2*i]),
+            .A1(diff_a[2*i+1]), .B1(diff_b[2*i+1]), .C1(diff_c[2*i+1]), .D1(partner_3), .S1(diff_s[2*i+1]));
+        end
+        assign pair_diff = diff_s[19:1];
       end
       assign pair_sum = pair_s[18:0];
 `else
-      assign pair_sum = (partner_same ? 19'(incoming[c]) : 19'(partner)) + 19'(incoming[c]);
+      assign pair_sum  = (partner_same ? 19'(incoming[c]) : 19'(partner)) + 19'(incoming[c]);
+      assign pair_diff = 19'(partner) - 19'(incoming[c]);
 `endif
 
       always_ff @(posedge clock) begin
         sum[0][c]  <= pair_sum;
-        diff[0][c] <= 19'(partner) - 19'(incoming[c]);
+        diff[0][c] <= pair_diff;
         // Radix 3 and 1 see zero as the second pair, which turns u into f or
         // a0 and e2 into d.
         sum[1][c]  <= RADIX5 && collect && tag_2.radix <= 3'd3 && tag_2.radix != 3'd2 ? '0 : sum[0][c];
@@ -625,7 +661,7 @@ module idft_unit #(
 
     // HELD VALUES
     logic signed [20:0] x_a [2];         // a0 + u, X0 / 2^15
-    logic signed [21:0] x_b [2];         // 4 a0 - u or 4 a0 - 2 f, X1 / 2^13
+    logic signed [21:0] x_b [2];         // X1 / 2^13 = 4 a0 - u or 4 a0 - 2 f, inverted with radix 5
     logic signed [20:0] hold_x0 [2];
     logic signed [21:0] hold_x1 [2];
     logic signed [18:0] hold_s02 [2];
@@ -636,16 +672,48 @@ module idft_unit #(
     logic signed [35:0] hold_sa [2];     // SA, or P of radix 3
     logic signed [35:0] hold_sb [2];     // -SB
 
+    // With radix 5, X1 is kept inverted, as not(4 a0 - g) = not(4 a0) + g, so
+    // that the carry cells can take the choice of g = u or 2 u.
+    logic signed [21:0] x_b_next [2];
+    for (genvar c = 0; c < 2; c++) begin : g_x1
+      if (!RADIX5) begin : g_three
+        assign x_b_next[c] = (22'(first_1[c]) <<< 2) - (22'(u[c]) <<< 1);
+      end else begin : g_five
+`ifdef SYNTHESIS
+      // INIT 16'h99A5 adds not A and (D ? B : C), with the carry generated
+      // from not A.
+      logic [21:0] x1_a;
+      logic [21:0] x1_b;
+      logic [21:0] x1_c;
+      logic [21:0] x1_s;
+      logic [11:0] x1_carry;
+      assign x1_a        = 22'(first_1[c]) <<< 2;
+      assign x1_b        = 22'(u[c]);
+      assign x1_c        = 22'(u[c]) <<< 1;
+      assign x1_carry[0] = 1'b0;
+      for (genvar i = 0; i < 11; i++) begin : g_carry
+        CCU2C #(.INIT0(16'h99A5), .INIT1(16'h99A5), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+          .CIN(x1_carry[i]), .COUT(x1_carry[i+1]),
+          .A0(x1_a[2*i]), .B0(x1_b[2*i]), .C0(x1_c[2*i]), .D0(after_5[2]), .S0(x1_s[2*i]),
+          .A1(x1_a[2*i+1]), .B1(x1_b[2*i+1]), .C1(x1_c[2*i+1]), .D1(after_5[2]), .S1(x1_s[2*i+1]));
+      end
+      assign x_b_next[c] = x1_s;
+`else
+      assign x_b_next[c] = ~(22'(first_1[c]) <<< 2) + (after_5[2] ? 22'(u[c]) : 22'(u[c]) <<< 1);
+`endif
+      end
+    end
+
     always_ff @(posedge clock) begin
       if (after_1[2] || after_3[2] || after_5[2]) begin
         for (int c = 0; c < 2; c++) begin
-          x_a[c] <= 21'(first_1[c]) + 21'(u[c]);
-          x_b[c] <= (22'(first_1[c]) <<< 2) - (after_5[2] ? 22'(u[c]) : 22'(u[c]) <<< 1);
+          x_a[c]     <= 21'(first_1[c]) + 21'(u[c]);
+          x_b[c] <= x_b_next[c];
         end
       end
       if (ready_valid) begin
-        hold_x0  <= x_a;
-        hold_x1  <= x_b;
+        hold_x0     <= x_a;
+        hold_x1     <= x_b;
         hold_s02 <= sum[3];
         hold_d02 <= diff[3];
         hold_s13 <= sum[2];
@@ -703,7 +771,7 @@ module idft_unit #(
       assign low_carry = minus_z[c] && z[c][12:0] == '0;
 
       always_ff @(posedge clock) begin
-        x_s[c]      <= first_output ? 23'(hold_x0[c]) <<< 2 : 23'(hold_x1[c]);
+        x_s[c]      <= first_output ? 23'(hold_x0[c]) <<< 2 : 23'($signed(hold_x1[c] ^ {22{RADIX5}}));
         z[c]        <= first_output ? '0 : RADIX5 ? hold_p[c] + (y_other ^ {36{flip}}) + 36'(flip) : y_other;
         minus_z[c]  <= !first_output && (RADIX5 ? middle_pair : minus_y[c]);
         total[c]    <= total_next;
