@@ -42,53 +42,42 @@ module ctrl_resets (
   // DOMAIN RESETS
   // Each request is an OR of pins, PLL lock outputs and ctrl registers, all
   // glitch-free, into the asynchronous set of its domain's synchronizer.
-  reset_sync power_sync (
-      .clock    (clk_ctrl),
-      .reset_in (reset_request),
-      .reset_out(power_reset)
-  );
+  // The synchronizers power up asserted, as the device's flops can. An
+  // unlocked PLL holds its requests high from power-up without an edge, and
+  // a synchronizer that powered up released would be unknown in a
+  // four-state simulation until its first clock edge. The event crossings,
+  // whose counts and toggles have no reset, would keep that unknown.
+  localparam int SYNCHRONIZERS = 8;
 
-  reset_sync walk_hard_sync (
-      .clock    (clk_walk),
-      .reset_in (reset_request),
-      .reset_out(walk_hard_reset)
-  );
+  logic [SYNCHRONIZERS-1:0] sync_clock;
+  logic [SYNCHRONIZERS-1:0] sync_request;
+  logic [SYNCHRONIZERS-1:0] sync_reset;
 
-  reset_sync tx_hard_sync (
-      .clock    (clk_tx),
-      .reset_in (reset_request),
-      .reset_out(tx_hard_reset)
-  );
+  assign sync_clock   = {clk_tx, clk_core, clk_walk, clk_rx, clk_ctrl, clk_tx, clk_walk, clk_ctrl};
+  assign sync_request = {reset_request || tx_lock_request || hold[3],
+                         reset_request || core_lock_request || hold[2],
+                         reset_request || core_lock_request || hold[1],
+                         reset_request || hold[0] || !rx_clock_present,
+                         reset_request || core_lock_request,
+                         reset_request,
+                         reset_request,
+                         reset_request};
 
-  reset_sync ctrl_sync (
-      .clock    (clk_ctrl),
-      .reset_in (reset_request || core_lock_request),
-      .reset_out(ctrl_reset)
-  );
+  assign {tx_reset, core_reset, walk_reset, rx_reset, ctrl_reset, tx_hard_reset, walk_hard_reset, power_reset} =
+      sync_reset;
 
-  reset_sync rx_sync (
-      .clock    (clk_rx),
-      .reset_in (reset_request || hold[0] || !rx_clock_present),
-      .reset_out(rx_reset)
-  );
+  for (genvar index = 0; index < SYNCHRONIZERS; index++) begin : sync_domain
+    logic [1:0] stage;
 
-  reset_sync walk_sync (
-      .clock    (clk_walk),
-      .reset_in (reset_request || core_lock_request || hold[1]),
-      .reset_out(walk_reset)
-  );
+    initial stage = '1;
 
-  reset_sync core_sync (
-      .clock    (clk_core),
-      .reset_in (reset_request || core_lock_request || hold[2]),
-      .reset_out(core_reset)
-  );
+    always_ff @(posedge sync_clock[index] or posedge sync_request[index]) begin
+      if (sync_request[index]) stage <= '1;
+      else                     stage <= {stage[0], 1'b0};
+    end
 
-  reset_sync tx_sync (
-      .clock    (clk_tx),
-      .reset_in (reset_request || tx_lock_request || hold[3]),
-      .reset_out(tx_reset)
-  );
+    assign sync_reset[index] = stage[1];
+  end
 
   // RESET STATUS
   for (genvar domain = 0; domain < 4; domain++) begin : g_status
@@ -118,6 +107,7 @@ module ctrl_resets (
   logic [5:0] rx_quiet;
 
   initial rx_divider = '0;
+  initial rx_clock_present = 1'b0;
 
   always_ff @(posedge clk_rx) rx_divider <= rx_divider + 4'd1;
 

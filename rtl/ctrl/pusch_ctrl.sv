@@ -141,13 +141,15 @@ module pusch_ctrl
 
   // RESETS
   logic       power_reset;
-  logic [3:0] hold;
+  logic [3:0] hold;               // reset requests, known before ctrl's clock runs
   logic [3:0] in_reset;
   logic [1:0] pll_locked;
   logic       rx_clock_present;
   logic       rx_clock_lost;
   logic       core_lock_lost;
   logic       tx_lock_lost;
+
+  initial hold = '0;
 
   ctrl_resets resets (
       .reset_n_pin     (reset_n_pin),

@@ -5,7 +5,7 @@ module ctrl_tb;
 
   // CLOCKS
   real sck_half = 16.667;   // 30 MHz
-  bit  ctrl_running = 1'b1;
+  bit  ctrl_running = 1'b0;
   bit  rx_running   = 1'b1;
 
   logic clk_ctrl = 1'b0;
@@ -21,9 +21,9 @@ module ctrl_tb;
   initial begin #1.3; forever begin #3.617; clk_tx = !clk_tx; end end
 
   // DUT
-  logic             reset_n_pin = 1'b0;
-  logic             core_pll_locked = 1'b1;
-  logic             tx_pll_locked = 1'b1;
+  logic             reset_n_pin = 1'b1;
+  logic             core_pll_locked = 1'b0;
+  logic             tx_pll_locked = 1'b0;
   logic             spi_sck = 1'b0;
   logic             spi_cs_n = 1'b1;
   logic             spi_mosi = 1'b0;
@@ -356,7 +356,18 @@ module ctrl_tb;
     if ($test$plusargs("flip_expected")) flip = 1'b1;
     $timeformat(-9, 1, " ns", 0);
 
-    #200;
+    // Power-up as on the board: reset_n falls after time zero while both
+    // PLLs are unlocked and the PLL clocks stopped. Every domain reset must
+    // be asserted and known before those clocks run.
+    #10;
+    reset_n_pin = 1'b0;
+    #40;
+    check("domain resets before the PLLs lock",
+          32'({ctrl_reset, rx_reset, walk_reset, core_reset, tx_reset, walk_hard_reset, tx_hard_reset}), 32'h7F);
+    core_pll_locked = 1'b1;
+    tx_pll_locked   = 1'b1;
+    ctrl_running    = 1'b1;
+    #150;
     reset_n_pin = 1'b1;
     wait (!ctrl_reset && !rx_reset && !walk_reset && !tx_reset);
     #500;
