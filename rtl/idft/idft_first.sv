@@ -85,6 +85,9 @@ module idft_first #(
 
   logic [9:0]  x_next;           // x of the group after the next one to start
   logic        last_group;
+  logic        n_wrap;           // the next group's butterfly steps past n, b or a
+  logic        b_wrap;
+  logic        a_wrap;
   logic        ready;
   logic        start;
   logic        issue;
@@ -94,14 +97,28 @@ module idft_first #(
   logic [11:0] address_b;
   logic        group_end;
 
-  // The start check is registered. Its limits move only at a start, which
-  // is followed by at least one cycle in the group, or at a new plan, which
-  // settles for two cycles, and the rings' counts only grow, so a stale value
-  // can delay a start by a cycle but never allow an early one.
-  always_ff @(posedge clock)
-    ready <= not_after(frame_limit, in_written) && not_after(out_needed, out_limit);
+  // The start check and the group counters' wrap flags are registered. The
+  // values they come from move only at a start, which is followed by at
+  // least one cycle in the group, or at a new plan, which settles for two
+  // cycles. The rings' counts only grow, so a stale check can delay a start
+  // by a cycle but never allow an early one.
+  always_ff @(posedge clock) begin
+    ready      <= not_after(frame_limit, in_written) && not_after(out_needed, out_limit);
+    last_group <= x_next == length[11:2];
+    n_wrap     <= n + (single ? 9'd1 : 9'd2) >= n_size;
+    b_wrap     <= b == b_size - 7'd1;
+    a_wrap     <= a == a_size - 10'd1;
+  end
 
-  assign last_group = x_next == length[11:2];
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && start && (!not_after(frame_limit, in_written) || !not_after(out_needed, out_limit)
+                            || last_group != (x_next == length[11:2])
+                            || n_wrap != (n + (single ? 9'd1 : 9'd2) >= n_size)
+                            || b_wrap != (b == b_size - 7'd1) || a_wrap != (a == a_size - 10'd1)))
+      $fatal(1, "idft_first: a group starts on a stale check");
+`endif
+
   assign start      = active && !in_group && settle == 0 && gap == 0 && ready;
   assign issue      = in_group || start;
   assign element_now = in_group ? element : 2'd0;
@@ -194,12 +211,12 @@ module idft_first #(
         x_next       <= x_next + (single ? 10'd1 : 10'd2);
         out_needed   <= out_needed + (single ? 20'd4 : 20'd8);
         // step to the next group's butterfly
-        if (n + (single ? 9'd1 : 9'd2) >= n_size) begin
+        if (n_wrap) begin
           n    <= '0;
           nu_n <= '0;
-          if (b == b_size - 7'd1) begin
+          if (b_wrap) begin
             b <= '0;
-            if (a == a_size - 10'd1) begin
+            if (a_wrap) begin
               a       <= '0;
               top     <= top + 3'd1;
               acc_top <= add_mod(acc_top, step_top, length);

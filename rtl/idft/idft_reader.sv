@@ -107,6 +107,12 @@ module idft_reader
     ring_ready <= !reset && !running && not_after(in_free + 20'(job_data[12:1]), in_written);
 
   assign frame_ready = job_valid && !job_token && prepared && !running && in_flight == 0 && ring_ready;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && frame_ready && !not_after(in_free + 20'(job_data[12:1]), in_written))
+      $fatal(1, "idft_reader: a frame begins on a stale ring check");
+`endif
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
   assign step        = running && credit;

@@ -86,15 +86,33 @@ module pusch_tp_path
     end
   end
 
+  // The ring writes are registered, and the frame they close is released to
+  // the first stage a cycle later with them.
+  logic        store_even;
+  logic        store_odd;
+  logic [11:0] store_address [2];
+  logic [23:0] store_data [2];
+  logic [19:0] stored_base;
+
+  always_ff @(posedge clock) begin
+    store_even       <= write_even && !reset;
+    store_odd        <= write_odd && !reset;
+    store_address[0] <= address_even;
+    store_address[1] <= address_odd;
+    store_data[0]    <= data_even;
+    store_data[1]    <= data_odd;
+    stored_base      <= reset ? '0 : frame_base;
+  end
+
   logic [23:0] input_data [2];
   logic [11:0] input_address [2];
   logic        input_read;
 
   idft_ram #(.WIDTH(24), .DEPTH(INPUT_WORDS)) input_even (
-    .clock(clock), .write_enable(write_even), .write_address(address_even), .write_data(data_even),
+    .clock(clock), .write_enable(store_even), .write_address(store_address[0]), .write_data(store_data[0]),
     .read_enable(input_read), .read_address(input_address[0]), .read_data(input_data[0]));
   idft_ram #(.WIDTH(24), .DEPTH(INPUT_WORDS)) input_odd (
-    .clock(clock), .write_enable(write_odd), .write_address(address_odd), .write_data(data_odd),
+    .clock(clock), .write_enable(store_odd), .write_address(store_address[1]), .write_data(store_data[1]),
     .read_enable(input_read), .read_address(input_address[1]), .read_data(input_data[1]));
 
   // The layer demap sends transform-precoded entries only, and their per-RE
@@ -320,11 +338,17 @@ module pusch_tp_path
     for (int q = 0; q < QUEUES; q++) if (config_full[q]) room <= 1'b0;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    for (int q = 0; q < QUEUES; q++)
+      if (!reset && start && config_full[q]) $fatal(1, "pusch_tp_path: a plan is read for a full configuration queue");
+`endif
+
   // STAGE UNITS
   logic [19:0] written [8];      // written[s]: positions written into ring s (ring 0 is the input)
   logic [19:0] freed   [8];      // freed[s]: positions of ring s that its reader has finished
 
-  assign written[0]  = frame_base;
+  assign written[0]  = stored_base;
   assign input_free  = freed[0];
 
   logic         first_valid;
