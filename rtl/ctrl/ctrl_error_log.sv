@@ -111,6 +111,7 @@ module ctrl_error_log
     else if (store_arrived) write_entry = store_head[27:0];
     else                    write_entry = {core_code, 24'd0};
   end
+
   assign full        = (write_pointer[3:0] == read_pointer[3:0]) && (write_pointer[4] != read_pointer[4]);
   assign empty       = write_pointer == read_pointer;
   assign head        = empty ? 32'd0 : {1'b1, 3'b000, memory[read_pointer[3:0]]};
