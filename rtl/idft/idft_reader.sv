@@ -170,7 +170,7 @@ module idft_reader
     end else begin
       fetch_valid[0] <= preparing && prepare_count < 3'(PLAN_READER_WORDS);
       fetch_valid[1] <= fetch_valid[0];
-      if (!preparing && !prepared && job_valid && !job_token && !job_pop) begin
+      if (!preparing && !prepared && job_valid && !job_token) begin
         preparing     <= 1'b1;
         prepare_count <= '0;
         plan_address  <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
