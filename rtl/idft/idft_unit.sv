@@ -113,9 +113,10 @@ module idft_unit #(
   logic [9:0]  low_next;
   logic [9:0]  nlow_next;
   logic [9:0]  high_next;
-  logic        low_last;
+  logic        low_last;               // registered, see COUNT ENDS
   logic        nlow_last;
   logic        high_last;
+  logic        top_last;
 
   assign ready     = not_after(needed, in_written) && not_after(needed, out_limit);
   assign start     = active && !in_group && gap == 0 && ready;
@@ -126,17 +127,34 @@ module idft_unit #(
   assign low_next  = low + 10'd1;
   assign nlow_next = nlow + 10'd1;
   assign high_next = high + 10'd1;
-  assign low_last  = low_next == low_size;
-  assign nlow_last = nlow_next == nlow_size;
-  assign high_last = high_next == high_size;
   assign block_end = low_last && nlow_last;
-  assign frame_end = half && block_end && high_last && top + 3'd1 == top_size;
+  assign frame_end = half && block_end && high_last && top_last;
   assign nu        = wrap_add(nu_n, nu_top, table_size);
 
   assign config_pop    = !active && config_valid;
   assign read_enable   = issue;
   assign read_address  = IN_BITS'({x_now, half});
   assign in_free       = {x, 2'b00};
+
+  // COUNT ENDS
+  // The last-count flags are registered to keep the counter compares off the
+  // issue path. The counts change only at the end of a group with half set,
+  // and a group with half clear always lies between two such ends, so the
+  // flags have settled by the next use. The check below compares them.
+  always_ff @(posedge clock) begin
+    low_last  <= low_next == low_size;
+    nlow_last <= nlow_next == nlow_size;
+    high_last <= high_next == high_size;
+    top_last  <= top + 3'd1 == top_size;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && active && issue && half
+        && {low_last, nlow_last, high_last, top_last}
+           != {low_next == low_size, nlow_next == nlow_size, high_next == high_size, top + 3'd1 == top_size})
+      $fatal(1, "idft_unit: a registered count end was used before it had settled");
+`endif
 
   // The free space of the next ring is seen a cycle late, which only delays a
   // start, to keep the adder off the issue path.
