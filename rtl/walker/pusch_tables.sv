@@ -138,8 +138,9 @@ module pusch_tables
 
   assign address_bank     = 2'(table_write_address[15:12] - 4'd1);
   assign address_word     = table_write_address[11:2];
+  // UE entries are words 0 to 63 and descriptors words 256 to 511 of a bank
   assign address_in_table = (table_write_address[15:12] >= 4'd1) && (table_write_address[15:12] <= 4'd4)
-                            && (address_word < 10'd320) && (table_write_address[1:0] == 2'd0);
+                            && (address_word < 10'd64 || address_word[9:8] == 2'b01) && (table_write_address[1:0] == 2'd0);
 
   // CTRL: BANK STATE
   // A write to a committed bank waits for the walker to uncommit it, because
