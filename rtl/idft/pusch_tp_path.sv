@@ -182,7 +182,7 @@ module pusch_tp_path
     end
   end
 
-  idft_fifo #(.WIDTH(64), .DEPTH(QUEUE_DEPTH)) queue (
+  idft_fifo #(.WIDTH(64), .DEPTH(QUEUE_DEPTH), .LATE(1'b1)) queue (
     .clock(clock), .reset(reset), .push(record_push), .push_data(record),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty), .full(queue_full));
 
