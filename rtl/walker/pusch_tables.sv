@@ -36,6 +36,7 @@ module pusch_tables
   output logic [1:0]       lookup_bank,
   output logic [7:0]       lookup_descriptor_count,
   input  logic             release_bank,
+  output logic [3:0]       bank_changed,          // pulse, a commit or uncommit request arrived
   input  logic             event_frame_accepted,
   input  logic             event_slot_dropped,
   input  logic             event_error_valid,
@@ -327,6 +328,7 @@ module pusch_tables
   logic       take_request;
 
   assign take_request = request_arrived;
+  assign bank_changed = take_request ? 4'(1) << request_arrival.bank : 4'd0;
 
   always_ff @(posedge clock_walk) begin
     if (reset_walk) begin

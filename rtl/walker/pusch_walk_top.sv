@@ -56,6 +56,7 @@ module pusch_walk_top
   logic [1:0]  lookup_bank;
   logic [7:0]  lookup_descriptor_count;
   logic        release_bank;
+  logic [3:0]  bank_changed;
   logic        event_frame_accepted;
   logic        event_slot_dropped;
   logic        event_error_valid;
@@ -102,6 +103,7 @@ module pusch_walk_top
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
     .release_bank           (release_bank),
+    .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),
     .event_slot_dropped     (event_slot_dropped),
     .event_error_valid      (event_error_valid),
@@ -129,6 +131,7 @@ module pusch_walk_top
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
     .release_bank           (release_bank),
+    .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),
     .event_slot_dropped     (event_slot_dropped),
     .event_error_valid      (event_error_valid),

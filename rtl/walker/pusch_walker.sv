@@ -28,6 +28,7 @@ module pusch_walker
   input  logic [1:0]                        lookup_bank,
   input  logic [7:0]                        lookup_descriptor_count,
   output logic                              release_bank,
+  input  logic [3:0]                        bank_changed,     // pulse, a request for the bank reached walk
 
   // events
   output logic                              event_frame_accepted,
@@ -165,15 +166,14 @@ module pusch_walker
   logic [8:0]        ue_prb_start  [16];
   logic [8:0]        ue_prb_count  [16];
   logic [8:0]        ue_prb_end    [16];
-  logic [13:0]       ue_symbols    [16];
-  logic [13:0][15:0] ue_in_symbol;       // [symbol][ue]
-
-  for (genvar symbol = 0; symbol < NUM_SYMBOLS; symbol++) begin : symbol_ues
-    for (genvar ue = 0; ue < NUM_UES; ue++) begin : symbol_ue
-      assign ue_in_symbol[symbol][ue] = ue_symbols[ue][symbol];
-    end
-  end
+  logic [3:0]        ue_first      [16];  // 15 for a UE without frames
+  logic [3:0]        ue_last       [16];
   logic [13:0]       occupied;
+
+  // UEs with a frame in a symbol, from their symbol ranges
+  function automatic logic [15:0] ues_in(logic [3:0] symbol, logic [3:0] first [16], logic [3:0] last [16]);
+    for (int ue = 0; ue < 16; ue++) ues_in[ue] = first[ue] <= symbol && symbol <= last[ue];
+  endfunction
 
   // SLOT STATE
   state_t      state;
@@ -186,6 +186,28 @@ module pusch_walker
   logic        parity;
 
   assign parity = slot[0];
+
+  // NEXT SLOT PRELOAD
+  // Once the open slot needs its UE table no more, the bank of the following
+  // slot number is loaded and its first symbol scanned, so the slot can start
+  // without waiting for the scan. The UE table and contexts are loaded again
+  // when its first frame arrives, and the scan is used only if the bank has
+  // not changed since.
+  logic [15:0] slot_next;
+  logic        preload_hit;
+  logic        preload_allowed;
+  logic        preload_go;
+  logic        preload_loading;
+  logic        preload_scanning;
+  logic        preload_busy;
+  logic        preload_good;
+  logic        preload_ready;
+  logic [1:0]  preload_bank;
+  logic        fast_start;
+  logic        slot_preloaded;
+  logic        lookup_loaded;    // the cycle after a lookup hit
+
+  assign preload_busy = preload_loading || preload_scanning;
 
   // EXPECTED FRAME
   frame_header_t expected;
@@ -294,7 +316,7 @@ module pusch_walker
   assign set_switch      = head_check.set_switch;
 
   assign lookup_valid = state == S_LOOKUP;
-  assign lookup_slot  = head.header.slot;
+  assign lookup_slot  = (state == S_LOOKUP) ? head.header.slot : slot_next;
 
   always_comb begin
     accepted_info                     = '0;
@@ -590,6 +612,7 @@ module pusch_walker
     if (reset) begin
       state         <= S_IDLE;
       slot          <= '0;
+      slot_next     <= 16'd1;
       timeout       <= 1'b0;
       accepted      <= 1'b0;
       slot_written  <= 1'b0;
@@ -609,19 +632,27 @@ module pusch_walker
       event_error_ue       <= event_ue_c;
       release_bank         <= release_c;
 
+      if (state == S_LOOKUP || set_slot_c) begin
+        slot      <= head.header.slot;
+        slot_next <= head.header.slot + 16'd1;
+      end
+      if ((state == S_LOOKUP && lookup_hit) || preload_go) begin
+        bank             <= lookup_bank;
+        descriptor_count <= lookup_descriptor_count;
+      end
       if (state == S_LOOKUP) begin
-        slot <= head.header.slot;
         if (lookup_hit) begin
-          bank             <= lookup_bank;
-          descriptor_count <= lookup_descriptor_count;
           ue_started       <= 16'd0;
           current_valid    <= 1'b0;
         end
       end
-      if (set_slot_c) slot <= head.header.slot;
 
       if (state == S_PLAN) begin
         plan_kick           <= 1'b1;
+        scan_start          <= occupied != 14'd0 && !slot_preloaded;
+        scan_symbol_request <= first_symbol;
+      end
+      if (preload_loading && load_done) begin
         scan_start          <= occupied != 14'd0;
         scan_symbol_request <= first_symbol;
       end
@@ -678,6 +709,57 @@ module pusch_walker
   end
 
   // ============================================================
+  // NEXT SLOT PRELOAD
+  // ============================================================
+  // The open slot reads its UE table only up to the plan after its last
+  // accept. A first frame that arrives before the preload is ready restarts
+  // the load as usual.
+  assign preload_allowed = ((state == S_OPEN && frame_last && !expected_valid) || state == S_CLOSED || state == S_DROPPED)
+                           && !plan_busy && !plan_kick && !scan_active && !scan_start && !load_issue_active && !load_arrival;
+  assign preload_go      = preload_allowed && !preload_busy && !preload_ready && preload_hit && bank_changed == 4'd0;
+  assign fast_start      = lookup_hit && preload_ready && lookup_bank == preload_bank && !bank_changed[preload_bank];
+
+  always_ff @(posedge clock) begin
+    preload_hit       <= lookup_hit && state != S_LOOKUP && bank_changed == 4'd0;
+    lookup_loaded     <= state == S_LOOKUP && lookup_hit && !reset;
+    if (reset) begin
+      preload_loading  <= 1'b0;
+      preload_scanning <= 1'b0;
+      preload_good     <= 1'b0;
+      preload_ready    <= 1'b0;
+      preload_bank     <= 2'd0;
+      slot_preloaded   <= 1'b0;
+    end else begin
+      if (preload_go) begin
+        preload_loading <= 1'b1;
+        preload_good    <= 1'b1;
+        preload_bank    <= lookup_bank;
+      end
+      if (preload_loading && load_done) begin
+        preload_loading  <= 1'b0;
+        preload_scanning <= 1'b1;
+      end
+      if (preload_scanning && !scan_start && !scan_active) begin
+        preload_scanning <= 1'b0;
+        preload_ready    <= preload_good;
+      end
+      if (bank_changed[preload_bank] || set_slot_c) begin
+        preload_good  <= 1'b0;
+        preload_ready <= 1'b0;
+      end
+      if (state == S_LOOKUP) begin
+        slot_preloaded <= fast_start;
+        preload_good   <= 1'b0;
+        preload_ready  <= 1'b0;
+        if (lookup_hit) begin
+          preload_loading  <= 1'b0;
+          preload_scanning <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ============================================================
   // FRAME PLANNER
   // ============================================================
   // Works out the next expected frame within a few cycles of accepting one,
@@ -708,7 +790,7 @@ module pusch_walker
       plan_symbol    <= frame_symbol;
       plan_ue        <= frame_ue;
     end else if (plan_step == 3'd1) begin
-      plan_row   <= ue_in_symbol[plan_symbol] & above16(plan_ue);
+      plan_row   <= ues_in(plan_symbol, ue_first, ue_last) & above16(plan_ue);
       plan_step  <= 3'd2;
       if (plan_first) begin
         plan_next_symbol <= lowest14(occupied);
@@ -722,7 +804,7 @@ module pusch_walker
         plan_next_ue     <= lowest16(plan_row);
         plan_next_symbol <= {1'b0, plan_symbol};
       end else if (!plan_next_symbol[4]) begin
-        plan_next_ue <= lowest16(ue_in_symbol[plan_next_symbol[3:0]]);
+        plan_next_ue <= lowest16(ues_in(plan_next_symbol[3:0], ue_first, ue_last));
       end else begin
         plan_next_ue <= 5'd16;
       end
@@ -824,8 +906,9 @@ module pusch_walker
     load_context.e_short        = table_read_data[49:32];
   end
 
+  // A load restarted by a lookup drops the read issued in the same cycle.
   always_ff @(posedge clock) begin
-    load_arrival     <= load_issue_active;
+    load_arrival     <= load_issue_active && !(state == S_LOOKUP && lookup_hit);
     load_arrival_row <= load_issue_row;
     load_done        <= 1'b0;
     if (reset) begin
@@ -833,7 +916,7 @@ module pusch_walker
       load_arrival      <= 1'b0;
       context_config    <= '0;
     end else begin
-      if (state == S_LOOKUP && lookup_hit) begin
+      if ((state == S_LOOKUP && lookup_hit) || preload_go) begin
         load_issue_active <= 1'b1;
         load_issue_row    <= 5'd0;
         occupied          <= 14'd0;
@@ -860,10 +943,11 @@ module pusch_walker
         ue_prb_start[load_ue]  <= load_prb_start;
         ue_prb_count[load_ue]  <= load_prb_count;
         ue_prb_end[load_ue]    <= load_prb_start + load_prb_count - 9'd1;
-        ue_symbols[load_ue] <= load_symbols;
+        ue_first[load_ue]      <= load_valid ? load_first_held : 4'd15;
+        ue_last[load_ue]       <= load_last;
         occupied            <= occupied | load_symbols;
-        context_config[{parity, load_ue}] <= load_context;
-        if (load_ue == 4'd15) load_done <= 1'b1;
+        if (!preload_loading) context_config[{parity, load_ue}] <= load_context;
+        if (load_ue == 4'd15 && !(state == S_LOOKUP && lookup_hit)) load_done <= 1'b1;
       end
     end
   end
@@ -964,7 +1048,7 @@ module pusch_walker
   assign check_load         = check_count != 4'd0 && check_current_last;
   assign check_2_span       = {1'b0, check_2_high} - {1'b0, check_2_low};
 
-  assign scan_reset = state == S_LOOKUP && lookup_hit;
+  assign scan_reset = lookup_loaded && !slot_preloaded;
   assign scan_issue = scan_active && !load_issue_active && (scan_index < descriptor_count)
                       && check_count <= 4'(CHECK_DEPTH - 4);
   assign scan_idle  = !scan_issue && !scan_issued && !scan_data_valid && !list_write && !ptrs_write && !check_push
@@ -986,8 +1070,8 @@ module pusch_walker
         scan_active      <= 1'b1;
         scan_symbol      <= scan_symbol_request;
         scan_index       <= 8'd0;
-        scan_cp_ues      <= ue_in_symbol[scan_symbol_request] & ~ue_transform;
-        scan_tp_ues      <= ue_in_symbol[scan_symbol_request] & ue_transform;
+        scan_cp_ues      <= ues_in(scan_symbol_request, ue_first, ue_last) & ~ue_transform;
+        scan_tp_ues      <= ues_in(scan_symbol_request, ue_first, ue_last) & ue_transform;
         next_ready       <= 1'b0;
         next_count       <= 5'd0;
         next_slot_valid  <= '0;
