@@ -1,16 +1,16 @@
 # Mask walker and layer demap out of context
 
-`pusch_walker` runs on walk (92.16 MHz) and `pusch_layer_demap` on core (122.88 MHz), so each is timed alone about a third above its clock: the walker at 123 MHz and the layer demap at 164 MHz. The final runs are `make ooc UNIT=pusch_walker FREQ=123` and `make ooc UNIT=pusch_layer_demap FREQ=164` on commit 00ba6d6 (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`, LFE5U-85F-8BG381, seed 1). The earlier runs used the same commands from a script under `build/walker/`, some with seeds 2 and 3.
+`pusch_walker` runs on walk (92.16 MHz) and `pusch_layer_demap` on core (122.88 MHz), so each is timed alone about a third above its clock: the walker at 123 MHz and the layer demap at 164 MHz. The final runs are `make ooc UNIT=pusch_walker FREQ=123` and `make ooc UNIT=pusch_tables FREQ=123` on commit ab0d7d9 and `make ooc UNIT=pusch_layer_demap FREQ=164` on commit 00ba6d6, whose layer demap is unchanged since (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`, LFE5U-85F-8BG381, seed 1). The earlier runs used the same commands from a script under `build/walker/`, some with seeds 2 and 3.
 
 ```
 pusch_walker at 123 MHz
 Utilization
-  LUT4           4163 / 83640     5.0 %
-  TRELLIS_FF     6232 / 83640     7.5 %
+  LUT4           4181 / 83640     5.0 %
+  TRELLIS_FF     6162 / 83640     7.4 %
   DP16KD            0 / 208       0.0 %
   MULT18X18D        0 / 156       0.0 %
 Clocks (MHz)
-  clock                        target   123.00  achieved   134.07  met
+  clock                        target   123.00  achieved   134.12  met
 Hold violations: 0
 
 pusch_layer_demap at 164 MHz
@@ -44,8 +44,29 @@ We took the set switch off the accept by carrying it in the entry and loading th
 | symbol range decoded at arrival | 54d5dfe | 1, 3 | 133.71, 131.15 | planner step 2 |
 | Icarus-compatible arrays, context file reset | fa8f06a | 1 | 123.85 | |
 | timeout limit from a constant table (no MULT18X18D) | 00ba6d6 | 1 | 134.07 | |
+| alignment-error entries | 0518731 | 1 | 131.91 | |
+| next-slot preload, first trial | not committed | 1 | 124.89 | preload bank compare to the scanner reset and the list clock enables |
+| scanner reset registered, symbol ranges | ab0d7d9 | 1 | 134.12 | |
 
 Commit fa8f06a still used one MULT18X18D for the timeout limit (3,291 times the number of symbols without a frame). The limit now comes from a table of constants.
+
+## Alignment entries and the slot-start pause
+
+After a lane slip the receiver writes an entry with sof, eof and the alignment error (code 9) and an all-zero header. The walker took it as the first frame of slot 0, looked the slot up and dropped it as having no table, so lane_slip counted one slot without a table and one dropped slot too many. The header checks now carry a flag for such an entry. Outside an open slot it is taken and logged, and in an open slot it drops the slot, because the frame it stands for is lost. Its cost was 22 LUT4 and about 2 MHz.
+
+At a slot's first frame the walker looked the bank up, loaded the 32 table rows and scanned every descriptor for the first symbol before it accepted the frame. We measured 45 walk cycles with 4 descriptors and 170 with 128 from the lookup to the first accept. The walker now preloads the bank whose slot number follows the open slot's, once the open slot has planned past its last accept and the scanner is idle. The preload writes the UE table but no contexts, because the store may still read the contexts of the other parity. At the first frame the rows are loaded again for the contexts, and the preloaded scan is kept when the lookup returns the same bank and no commit request for that bank has reached walk since. A first frame that arrives while the preload is still running restarts the load as before. The store therefore sees the same contexts at the same point as before.
+
+The first trial reached 124.89 MHz, with the preload check feeding the scanner reset. We now reset the scanner one cycle after the lookup. Each UE's symbol set is also held as its first and last symbol instead of a 14-bit mask, which pays for most of the preload.
+
+| Commit | LUT4 | TRELLIS_FF | Achieved (MHz) | Pause, 4 descriptors | Pause, 128 descriptors |
+|---|---|---|---|---|---|
+| 00ba6d6 | 4,163 | 6,232 | 134.07 | 45 | not possible |
+| 0518731 | 4,185 | 6,233 | 131.91 | 45 | not possible |
+| 21454ae (walker as 0518731) | | | | 45 | 170 |
+| ab0d7d9, bank preloaded | 4,181 | 6,162 | 134.12 | 42 | 42 |
+| ab0d7d9, first frame during the preload | | | | 45 | 170 |
+
+Pauses are walk cycles from the lookup to the first accept, taken from the walker smoke testbench, which is kept outside the repository. Before 21454ae a bank could not hold more than 32 descriptors, because the table write decode dropped every word above 319 without a refusal.
 
 ## Layer demap runs
 
@@ -60,27 +81,28 @@ The codeword index of each (slot parity, UE) is kept in distributed RAM. In the 
 
 ## Tables
 
-`pusch_tables` has a ctrl and a walk side, and `make ooc UNIT=pusch_tables FREQ=123` gives both clocks 123 MHz, which is strict for ctrl (61.44 MHz).
+`pusch_tables` has a ctrl and a walk side, and `make ooc UNIT=pusch_tables FREQ=123` gives both clocks 123 MHz, which is strict for ctrl (61.44 MHz). On 00ba6d6 it gave 633 LUT4, 235.52 MHz on ctrl and 136.99 MHz on walk. On ab0d7d9 it gives:
 
 ```
 Utilization
-  LUT4            633 / 83640     0.8 %
-  TRELLIS_FF      586 / 83640     0.7 %
+  LUT4            626 / 83640     0.7 %
+  TRELLIS_FF      585 / 83640     0.7 %
   DP16KD            4 / 208       1.9 %
 Clocks (MHz)
-  clock_ctrl                   target   123.00  achieved   235.52  met
-  clock_walk                   target   123.00  achieved   136.99  met
+  clock_ctrl                   target   123.00  achieved   207.34  met
+  clock_walk                   target   123.00  achieved   136.84  met
 Hold violations: 0
 Cross-domain and I/O paths (ns)
   posedge clock_ctrl -> posedge clock_walk: 1.12
-  posedge clock_walk -> posedge clock_ctrl: 0.92
+  posedge clock_walk -> posedge clock_ctrl: 0.94
 ```
 
-The four banks are two 1,024 x 32 memories (even and odd table words) in 4 DP16KD. With the walker that makes 4,796 LUT4 and 4 EBR against the specification's 5,200 LUTs and 8 EBR for tables and walker. The layer demap's 424 LUT4 leave room for the walk-to-core FIFO (32 words of 155 bits in distributed RAM inside `pusch_walk_top`), which was not placed on its own.
+The four banks are two 1,024 x 32 memories (even and odd table words) in 4 DP16KD. With the walker that makes 4,807 LUT4 and 4 EBR against the specification's 5,200 LUTs and 8 EBR for tables and walker. The layer demap's 424 LUT4 leave room for the walk-to-core FIFO (32 words of 155 bits in distributed RAM inside `pusch_walk_top`), which was not placed on its own.
 
 ## Not checked here
 
 - `pusch_walk_top` (three clocks, with the walk-to-core FIFO) was not placed and routed.
 - The crossing delays above are the routed paths of this run only. The crossings are not checked against their bounds here.
-- The walker met 123 MHz on seed 1 at 00ba6d6 only as reported above. Seeds 2 and 3 were run on earlier commits.
-- Function is checked by a smoke testbench outside the repository (two banks, CP-OFDM and transform-precoded UEs, a missing table, a CRC error, missing frames, a timeout and a lost rx clock), not by these runs.
+- The walker met 123 MHz on seed 1 at ab0d7d9 only as reported above. Seeds 2 and 3 were run on earlier commits.
+- Function is checked by the top-level cases (at ab0d7d9, 25 passed and idft_orders failed as listed) and by smoke testbenches outside the repository, not by these runs. The smoke testbenches cover two banks, CP-OFDM and transform-precoded UEs, a missing table, a CRC error, missing frames, a timeout, a lost rx clock, alignment entries inside and outside an open slot with a bank committed for slot 0, a preloaded bank rewritten and committed again before its slot, and a bank of 128 descriptors.
+- A four-state Icarus run of `pusch_walk_top` alone from reset shows no unknown control output or context. The whole-design `make sim-x` did not build at ab0d7d9, because Icarus has no model for the CCU2C cells that `rtl/idft/idft_unit.sv` now places.
