@@ -583,7 +583,16 @@ module store_read
   end
 
   // Empty is registered, so the framer's handshake does not wait on a
-  // pointer compare.
+  // pointer compare, and the count of places taken is worked out one up and
+  // one down ahead of the issue and the pop.
+  logic [4:0] reserved_base;
+  logic [4:0] reserved_up;
+  logic [4:0] reserved_down;
+
+  assign reserved_base = reserved - 5'(merge_drop);
+  assign reserved_up   = reserved_base + 1'b1;
+  assign reserved_down = reserved_base - 1'b1;
+
   always_ff @(posedge clock) begin
     if (group_reset) begin
       fifo_write      <= '0;
@@ -598,7 +607,7 @@ module store_read
         fifo_read_after <= fifo_read_after + 1'b1;
       end
       fifo_empty <= !item_write && (pop ? fifo_single : fifo_empty);
-      reserved   <= reserved + 5'(issue) - 5'(merge_drop) - 5'(pop);
+      reserved        <= (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
     end
   end
 
@@ -612,7 +621,7 @@ module store_read
       room       <= 1'b0;
       freed_room <= 1'b0;
     end else begin
-      room       <= reserved - 5'(merge_drop) < 5'(FIFO_DEPTH - 1) && !freed_full && freed_level <= 5'd12;
+      room       <= reserved_base < 5'(FIFO_DEPTH - 1) && !freed_full && freed_level <= 5'd12;
       freed_room <= !freed_full && freed_level <= 5'd12;
     end
   end

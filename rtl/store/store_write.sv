@@ -79,6 +79,7 @@ module store_write
     logic        need_y_after;   // need_y once a tile closes in this half
     logic        slot_five;      // tile_slot == 5
     logic        slot_six;       // tile_slot == 6
+    logic        first_copy;     // place-0 memory of the open tile
     logic        none_pending;   // cb_open == cb_release
     logic [17:0] e_long;         // e_short + NL qm
     logic [2:0]  short_is;       // e_short == qm, 2 qm, 3 qm
@@ -161,17 +162,15 @@ module store_write
   page_t                chain_next;
   logic                 fail;
   logic [1:0]           re_used;
-  logic [1:0]           re_tile;
-  logic [1:0]           re_close;
-  logic [1:0]           re_stage;
+  logic [1:0]           re_copy;         // place-0 memory, where the RE takes place 0
   logic [1:0][2:0]      re_slot;
   logic [1:0][2:0]      re_shift;
   logic [1:0]           flush_now;
   logic [1:0]           flush_tile;
   page_t [1:0]          flush_page;
   logic [1:0][4:0]      flush_word;
-  logic [SLOTS-1:0][LANE_BITS-1:0] staged;
-  logic [SLOTS-1:0][LANE_BITS-1:0] tile_slots;   // tile open at the entry's start
+  logic [SLOTS-1:0][LANE_BITS-1:0] staged;       // tile open at the entry's start
+  logic [LANE_BITS-1:0]            second_staged; // place 0 of a second tile closed with it
   logic                 data_push;
   completion_t          data_entry;
   logic                 event_valid;
@@ -199,7 +198,7 @@ module store_write
   logic                 last_cb_after;
   logic                 next_short_after;
   logic                 need_y_after;
-  logic [5:0]           word_step;
+  logic [4:0]           word_step;
   logic [4:0]           word_on;         // tile_word a tile on in the same half
   logic                 word_y_over;     // word_y leaves no room for a tile after it
   logic                 half_y;
@@ -219,16 +218,15 @@ module store_write
   logic                 alloc_x;
   logic                 alloc_y;
   page_t                open_first;
-  logic                 closed_x;
-  logic                 closed_y;
 
   // STAGES
   // Stage A holds an entry while its configuration arrives and its context is
-  // read. Stage B (s1) decides, and its result is forwarded when the next
-  // entry has the same context. Stage C writes the result to the context
-  // memory, the staging, the links and the sweep copy. A context read in
-  // stage A takes the result held for stage C when its context matches,
-  // because that write has not reached the memory yet.
+  // read. Stage B (s1) decides, and its result goes straight to the next
+  // entry's context register when that entry has the same context. Stage C
+  // writes the result to the context memory, the staging, the links and the
+  // sweep copy. A context read in stage A takes the result held for stage C
+  // when its context matches, because that write has not reached the memory
+  // yet.
   logic            a_valid;
   store_entry_t    a_entry;
   logic            a_new;
@@ -264,7 +262,7 @@ module store_write
   context_t        work_q;
   logic            c_write_context;
   logic [4:0]      c_context;
-  logic            forward;
+  logic            forward;          // the entry in A takes the context from the decision
 
   context_config_t a_table;
   context_t        a_fresh;
@@ -343,10 +341,10 @@ module store_write
       s1        <= a_entry;
       s1_config   <= a_table;
       s1_unusable <= a_unusable;
-      context_q <= a_entry.slot_start                            ? a_fresh
+      context_q <= forward                                        ? work
+                 : a_entry.slot_start                            ? a_fresh
                  : (c_write_context && c_context == a_context) ? work_q
                  : context_main[a_context];
-      forward   <= a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
     end
     s1_doomed_flag <= flag_doomed;
     s1_live        <= flag_live;
@@ -393,7 +391,8 @@ module store_write
   assign refill_page    = fetched ? free_held : page_t'(fresh);
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
 
-  assign context_read = forward ? work_q : context_q;
+  assign context_read = context_q;
+  assign forward      = a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
 
   // STALL DECISION
   // Taken a cycle ahead from the flags as they are, so the entry in stage B
@@ -442,8 +441,7 @@ module store_write
     chain_page     = work.page;
     chain_next     = alloc_page;
     re_used       = '0;
-    re_tile       = '0;
-    re_close      = '0;
+    re_copy       = '0;
     re_slot       = '0;
     re_shift      = '0;
     flush_now     = '0;
@@ -513,8 +511,8 @@ module store_write
     left_is_four  = work.llr_left == 18'(work.qm) << 2;
     last_cb_after    = work.cb_open + 8'd2 == work.cb_count;
     next_short_after = work.cb_open + 8'd2 < work.cb_short_count;
-    word_step     = 6'(work.tile_word) + 6'(work.qm);
-    word_on       = (word_step + 6'(work.qm) > 6'(HALF_WORDS)) ? '0 : 5'(word_step);
+    word_step     = work.tile_word + 5'(work.qm);
+    word_on       = (6'(work.tile_word) + (6'(work.qm) << 1) > 6'(HALF_WORDS)) ? '0 : word_step;
     word_y_over   = 6'(work.word_y) + (6'(work.qm) << 1) > 6'(HALF_WORDS);
     half_y        = !work.tile_half;
     word_y        = work.word_y;
@@ -544,8 +542,7 @@ module store_write
 
     if (!fail) begin
       re_used     = {u1, u0};
-      re_tile     = {r1y, 1'b0};
-      re_close    = {cx1 || cy, cx0};
+      re_copy     = {r1y != work.first_copy, work.first_copy};
       re_slot[0]  = work.tile_slot;
       re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
       re_shift[0] = work.tile_word[2:0];
@@ -567,6 +564,10 @@ module store_write
         chain_write = 1'b1;
         chain_page  = work.page;
       end
+
+      // Each new tile takes the other place-0 memory, so a tile's first RE
+      // survives until its flush has read it.
+      work.first_copy = work.first_copy ^ (close_x && !cy);
 
       open_first = (alloc && !work.open_paged) ? alloc_page : work.open_first;
       if (alloc) work.page = alloc_page;
@@ -692,8 +693,7 @@ module store_write
   // sweep of a doomed context), so the delay is never seen.
   sweep_t                    c_fields;
   logic [1:0]                c_used;
-  logic [1:0]                c_tile;
-  logic [1:0]                c_close;
+  logic [1:0]                c_copy;
   logic [1:0][2:0]           c_slot;
   logic [1:0][2:0]           c_shift;
   logic [1:0][7:0][4:0]      c_llr;
@@ -723,8 +723,7 @@ module store_write
     c_context    <= s1_context;
     c_fields     <= work_fields;
     c_used       <= re_used;
-    c_tile       <= re_tile;
-    c_close      <= re_close;
+    c_copy       <= re_copy;
     c_slot       <= re_slot;
     c_shift      <= re_shift;
     c_llr        <= s1.llr;
@@ -766,34 +765,45 @@ module store_write
   assign link_next  = c_link_next;
 
   // TILE STAGING
-  // One memory per RE place of a tile. The REs of an entry always go to
-  // different places, so each memory needs one write port.
-  assign closed_x = (c_close[0] && !c_tile[0]) || (c_close[1] && !c_tile[1]);
-  assign closed_y = c_close[1] && c_tile[1];
+  // One memory per RE place of a tile, and two for place 0. Every RE is
+  // staged in stage C, and a closed tile is read back a cycle later in
+  // stage D. The REs of an entry always go to different memories, so each
+  // memory needs one write port.
+  logic [4:0] d_context;
+  logic       d_copy;
 
-  always_comb begin
-    for (int n = 0; n < 2; n++) re_stage[n] = c_used[n] && !(c_tile[n] ? closed_y : closed_x);
+  always_ff @(posedge clock) begin
+    d_context <= c_context;
+    d_copy    <= c_copy[0];
   end
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_staging
+  for (genvar slot = 1; slot < SLOTS; slot++) begin : g_staging
     logic [LANE_BITS-1:0] staging [32];
 
     always_ff @(posedge clock) begin
-      if (re_stage[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
-      else if (re_stage[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
+      if (c_used[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
+      else if (c_used[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
     end
 
-    assign staged[slot] = staging[c_context];
+    assign staged[slot] = staging[d_context];
   end
 
-  // A second tile closed in the same cycle holds only RE 1, in place 0.
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tile_slots[slot] = staged[slot];
-      for (int n = 0; n < 2; n++)
-        if (c_used[n] && !c_tile[n] && c_slot[n] == 3'(slot)) tile_slots[slot] = c_lanes[n];
+  for (genvar copy = 0; copy < 2; copy++) begin : g_first
+    logic [LANE_BITS-1:0] staging [32];
+    logic [LANE_BITS-1:0] first;
+
+    always_ff @(posedge clock) begin
+      if (c_used[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
+      else if (c_used[1] && c_slot[1] == '0 && c_copy[1] == 1'(copy)) staging[c_context] <= c_lanes[1];
     end
+
+    assign first = staging[d_context];
   end
+
+  // A second tile closed in the same cycle holds only RE 1, in place 0 of
+  // the other memory.
+  assign staged[0]     = d_copy ? g_first[1].first : g_first[0].first;
+  assign second_staged = d_copy ? g_first[0].first : g_first[1].first;
 
 `ifndef SYNTHESIS
   // The stored flags must agree with the fields they stand for.
@@ -869,7 +879,11 @@ module store_write
   completion_t sweep_entry;
   logic [7:0]  sweep_data;
   logic [7:0]  sweep_abort;
-  logic        sweep_live;
+  logic        sweep_live;          // the context's flags, read a cycle early
+  logic        sweep_release;
+  logic        sweep_stale;
+  logic        sweep_captured;
+  logic [4:0]  sweep_pick;          // config_select whenever a sweep is armed
   logic        sweep_parity;
 
   // LOWEST DOOMED CONTEXT
@@ -937,14 +951,47 @@ module store_write
     sweep_context <= config_select;
   end
 
-  // The sweep copy is read a cycle early, with its address, and the stage C
-  // write to the same context, which the memory takes only at this edge, is
-  // passed around it.
+  assign sweep_read = context_sweep[sweep_context];
+
+  // The context's flags are read a cycle early, with this cycle's changes to
+  // them put together beside the registers. The address is taken from
+  // registers alone, because config_select waits on the LLR FIFO's block RAM
+  // when a slot starts, and then no sweep is armed.
+  assign sweep_pick = stall ? s1_context : lowest_doomed;
+
   always_ff @(posedge clock) begin
-    sweep_read <= (c_write_context && c_context == config_select) ? c_sweep : context_sweep[config_select];
+    logic started;
+    logic cleared;
+    started = start_live && s1_context == sweep_pick;
+    cleared = sweep_go && sweep_held_context == sweep_pick;
+    if (hard_reset) begin
+      sweep_live     <= 1'b0;
+      sweep_release  <= 1'b0;
+      sweep_stale    <= 1'b0;
+      sweep_captured <= 1'b0;
+    end else if (group_reset) begin
+      sweep_live     <= live[sweep_pick];
+      sweep_release  <= release_on_doom[sweep_pick];
+      sweep_stale    <= 1'b1;
+      sweep_captured <= captured[sweep_pick];
+    end else begin
+      sweep_live     <= (live[sweep_pick] && !cleared) || started;
+      sweep_release  <= (release_on_doom[sweep_pick] && !cleared) || (doom_release && s1_context == sweep_pick);
+      sweep_stale    <= stale[sweep_pick] && !started;
+      sweep_captured <= captured[sweep_pick] || started;
+    end
   end
 
-  assign sweep_live   = live[sweep_context];
+`ifndef SYNTHESIS
+  // An armed sweep must see the flags of its own context.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && sweep_armed
+        && (sweep_live != live[sweep_context] || sweep_release != release_on_doom[sweep_context]
+            || sweep_stale != stale[sweep_context] || sweep_captured != captured[sweep_context]))
+      $error("store_write: the sweep's flags differ from its context's");
+  end
+`endif
+
   assign sweep_parity = sweep_context[4];
   assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
 
@@ -962,7 +1009,7 @@ module store_write
     sweep_data  = '0;
     sweep_abort = '0;
     if (sweep_live) begin
-      if (release_on_doom[sweep_context] && !stale[sweep_context]) begin
+      if (sweep_release && !sweep_stale) begin
         sweep_data  = sweep_read.pending;
         sweep_abort = sweep_read.unopened;
         sweep_push  = sweep_read.any_pending || sweep_read.any_unopened;
@@ -979,13 +1026,13 @@ module store_write
       sweep_entry.data_count     = sweep_data;
       sweep_entry.abort_count    = sweep_abort;
       sweep_entry.first_page     = sweep_read.any_pending ? sweep_read.pending_first : sweep_read.open_first;
-      sweep_entry.chain_free     = !stale[sweep_context]
+      sweep_entry.chain_free     = !sweep_stale
                                 && (sweep_read.open_paged
-                                    || (!release_on_doom[sweep_context] && sweep_read.any_pending));
+                                    || (!sweep_release && sweep_read.any_pending));
       sweep_entry.chain_last     = sweep_read.page;
       sweep_entry.timestamp      = sweep_read.timestamp;
     end else if (config_data.valid && dead_valid[sweep_parity] && config_data.slot == dead_slot[sweep_parity]
-                 && !(captured[sweep_context] && sweep_read.slot == config_data.slot)) begin
+                 && !(sweep_captured && sweep_read.slot == config_data.slot)) begin
       // a UE of the dropped slot whose first RE never arrived
       sweep_entry.slot           = config_data.slot;
       sweep_entry.qm             = config_data.qm;
@@ -1253,7 +1300,13 @@ module store_write
   end
 
   // PAGE WRITE
-  // The flush is registered, and each bank takes its lane of the staged tile.
+  // The flush goes through stage D, where the tile is read back, and is
+  // registered again before each bank takes its lane of the tile.
+  logic [1:0]                           d_flush_now;
+  logic [1:0]                           d_flush_tile;
+  page_t [1:0]                          d_flush_page;
+  logic [1:0][4:0]                      d_flush_word;
+  logic [3:0]                           d_qm;
   logic [1:0]                           flush_valid_q;
   page_t [1:0]                          flush_page_q;
   logic [1:0][4:0]                      flush_word_q;
@@ -1263,14 +1316,23 @@ module store_write
   logic [LANE_BITS-1:0]                 second_lanes_q;
 
   always_ff @(posedge clock) begin
-    if (group_reset) flush_valid_q <= '0;
-    else             flush_valid_q <= c_flush_now;
-    flush_page_q   <= c_flush_page;
-    flush_word_q   <= c_flush_word;
-    flush_qm_q     <= c_qm;
-    flush_second_q <= c_flush_now & c_flush_tile;
-    tile_slots_q   <= tile_slots;
-    second_lanes_q <= c_lanes[1];
+    if (group_reset) begin
+      d_flush_now   <= '0;
+      flush_valid_q <= '0;
+    end else begin
+      d_flush_now   <= c_flush_now;
+      flush_valid_q <= d_flush_now;
+    end
+    d_flush_tile   <= c_flush_tile;
+    d_flush_page   <= c_flush_page;
+    d_flush_word   <= c_flush_word;
+    d_qm           <= c_qm;
+    flush_page_q   <= d_flush_page;
+    flush_word_q   <= d_flush_word;
+    flush_qm_q     <= d_qm;
+    flush_second_q <= d_flush_now & d_flush_tile;
+    tile_slots_q   <= staged;
+    second_lanes_q <= second_staged;
   end
 
   always_comb begin
