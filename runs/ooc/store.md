@@ -134,8 +134,67 @@ The flip-flops grew with the registered decisions and the stage after the decisi
 
 Most of the excess is still LUT memory. The link table and the free list each fit one EBR, and the link table's read is now registered, which an EBR gives for free (Yosys put it in one until we forced LUTs). Together they would save about 1,500 LUTs but take the store to 105 EBR against the 103 it has. The LLR FIFO could give one back, because its 110-bit entry carries a 16-bit timestamp that only tokens use and LLRs that only REs use. Overlaying the two makes 94 bits, or 6 EBR, which leaves room for the link table alone. We did not make that change, because the timestamp of every entry reaches the sweep copy and so the abort headers, and that needs checking against the model first.
 
+## Output registers and block RAM for the LUT memories
+
+At the start of this round the tx clock waited on the page EBR's clock-to-output delay, the walk clock on the context loop and on the group reset's fanout into the stall, and the store took 13,479 LUT4 sites, about 2,800 of them in LUT memory. We made the changes below in the three commits of the results table. Each step was checked with the smoke testbench, which now also writes a trace of the store's ports (every header and word taken by the framer, every error and extra-RE count, every change of the free-page count and the throttle). The trace was compared line by line with that of the RTL before the step. Each commit then passed `make lint`, `make unit-common` and `make sim`, except one line of the first, which changes only a compare for tables that the store rejects and was checked with the smoke testbench and lint alone.
+
+On the tx side:
+
+- The page memory is built from DP16KD in their 1,024 x 18 mode, placed directly with the port B output register, because Yosys never enables that register. A bank is three blocks of 1,024 lines, each two EBR wide, so the count stays at 96. The clock-to-output delay falls from 4.26 to 0.70 ns, and the read takes five cycles from the line, so the reader's slots wait one more cycle (LATENCY 6). Only 24 blocks per half are combined, in groups of four.
+- The funnel rotates with a barrel of four 2:1 stages (by 1, 2, 4 and 8 lanes, modulo 14), and the lanes past the pair are cleared with a mask that is rotated in the slot pipeline.
+- The two credits are one register, the output FIFO's empty flag is registered, and the count of places taken is worked out one up and one down ahead of the issue and the pop.
+
+On the walk side:
+
+- The stall is one register, computed together with the next group reset, and the acceptance is registered from the next values of its terms. Stage B adds only the stall and a page missed in the last cycle, which share one register.
+- The context memory is written in stage C, and stage A takes the result held for stage C when it reads the same context. When the next entry has the same context, the decision's result goes straight into its context register, so the decision starts from flops.
+- The context keeps the next tile's word in the other half and its page flag, flags for tile places 5 and 6, and which place-0 memory the open tile uses. A slot's first context compares e_short with 0, Qm and -Qm (modulo 2^18) instead of adding E_long first, 3 Qm comes from a table, and a token's verdict uses the kept all-done and none-pending flags.
+- The sweep copy keeps whether anything is pending, unopened or unreleased. The context's flags for the sweep are read a cycle early, from registers alone. The lowest doomed context is found by groups of four. The second commit also read the sweep copy itself a cycle early, but Yosys turned that read back into a registered address on the LUT memory, which gives the same netlist as the plain read, so the last commit reads it as before.
+- Every RE is staged in stage C, and a closed tile is read back from the staging in a new stage D before the page write. Place 0 has two memories that alternate from tile to tile, so the first RE of the next tile never overwrites the tile that is being flushed. This removes the multiplexers that merged the entry's own REs into the flushed tile (about 800 LUTs).
+- The link table and the free list are one EBR each. The link table is read through the output register, so its read still takes two cycles. The free list is read through the output register at the head that the FIFO will have in the next cycle, so a page still arrives a cycle after its fetch. A page written to that head in the same cycle is missed by the EBR read, and it comes from a bypass register instead.
+
+In the shared FIFO:
+
+- The Gray decode is built from the parities of four-bit groups, kept as nets of their own. Without them synthesis folded the decode into one chain of ten LUTs while it recovered area.
+- The full flag is one register for the held reset, the peer's running flag and the pointer compare, and only the two resets that can start in the same cycle are added after it, so the memory's write enable is one LUT from flops. For that, the third stage of the write side's running synchronizer is a flop of the FIFO itself, with the same reset.
+
+## Results of the third round
+
+All runs are seed 1 unless marked. The second seed shows how far placement alone moves the walk and tx clocks.
+
+| | Target | Before this round | 7e5f57a | 8fabd90 | 8fabd90, seed 2 | 8c9bf47 | 8c9bf47, seed 2 |
+|---|---|---|---|---|---|---|---|
+| clk_core (MHz) | 164 | 168.55 | 171.79 | 237.76 | 252.21 | 254.39 | 242.60 |
+| clk_walk (MHz) | 123 | 99.08 | 108.74 | 121.30 | 103.08 | 118.25 | 128.16 |
+| clk_tx (MHz) | 184 | 153.92 | 163.08 | 155.67 | 151.03 | 164.26 | 146.71 |
+| TRELLIS_COMB | 9,500 | 13,479 | 10,354 | 9,753 | 9,753 | 9,486 | 9,486 |
+| TRELLIS_FF | | 7,552 | 6,003 | 5,804 | 5,804 | 5,858 | 5,858 |
+| TRELLIS_RAMW (DPR16X4) | | 710 | 426 | 426 | 426 | 446 | 446 |
+| DP16KD | | 103 | 105 | 105 | 105 | 105 | 105 |
+
+```
+Info: Max frequency for clock 'clk_core': 254.39 MHz (PASS at 164.02 MHz)
+ERROR: Max frequency for clock 'clk_walk': 118.25 MHz (FAIL at 123.00 MHz)
+ERROR: Max frequency for clock   'clk_tx': 164.26 MHz (FAIL at 184.03 MHz)
+  walk: llr_fifo EBR DOB (4.26 ns) -> fifo_entry -> config_select -> sweep_context     8.46 ns
+  tx:   block_more -> issue -> page load enable                                        6.09 ns
+```
+
+The store now fits the specification's 9,500 LUT4 sites, and clk_core keeps a wide margin. clk_walk reaches a third above its clock on seed 2 only, and clk_tx on neither seed, although both device clocks are met in every run.
+
+- The walk path of the final run starts at the LLR FIFO's EBR, which has no output register, and goes through the slot-start test of the FIFO's head to the configuration address and the sweep's context. The runs between the commits ended in turn on the decision loop, on the sweep's entry (the 32 to 1 flag reads and the dropped-slot compares of config_data) and on this path, all between 8.2 and 9.0 ns, so no single change will now give the third. Reading the LLR FIFO through its output register would take the first of them, at one more cycle between the FIFO and the configuration address.
+- The tx paths are the reader's issue decision into the page register's load and, in other runs, into the count of output places taken. The page EBR path is gone.
+- ABC maps the whole store against the delay of its deepest path, whichever clock that path is on, and then relaxes every other path up to that delay to save area. The tx logic is therefore mapped to about as many LUT levels as the walk logic, which is why the tx figure moved down in some runs after the page EBR path had gone. In the whole device the IDFT's deeper logic sets that delay, so these out-of-context figures are likely to be better than in context.
+
+The store's behaviour at its ports is unchanged. The smoke testbench's traces are equal line for line to those of the RTL before this round, free-page count included, and the top-level testbench passes its 22 CI cases with the 3 listed misses, as before. A CB's first word leaves one tx cycle later than before, because of the page EBR's output register, and a tile reaches the page memory one walk cycle later, which the reader never sees, because it reads a CB only after its completion entry has crossed. With the rest of the design as it stood at the start of this round, the whole image still synthesizes and packs (`make synth pack`: 67,270 of 83,640 LUT4 sites and 194 of 208 EBR).
+
+The new simulation assertions compare the kept flags with their fields (now also for tokens), the fetched page with a plain copy of the free list, and the sweep's flags with the context's. Each was seen to fail on a planted fault in a copy of the RTL (a wrong next page flag, the bypass removed, the sweep's address taken from the lowest doomed context alone). The port trace caught a single place-0 memory (30,775 wrong LLRs in the smoke testbench) and, in the second commit, the early read of the sweep copy without its stage C bypass (different abort headers).
+
 ## Not checked here
 
 - nextpnr does not time paths between clocks, so the crossings (LLR FIFO, completion queue, freed-page FIFO, link table, page memory, epoch and reset synchronizers) are not bounded in these runs.
-- Only seed 1 was run, and the design was not placed in context.
+- Only seed 1 was run before the third round, and seeds 1 and 2 in it. The design was not placed in context.
 - The smoke testbench lives in the build directory. It covers what it did before, now with entries back to back, and in addition a context's next slot right behind its last one (finished and unfinished) and the read rate in long CBs. Simulation assertions in the write port check the kept flags against their fields, the registered acceptance and flags against the decision, and that the sweep never goes for a context that is not doomed. Each was seen to fail on a planted fault.
+- In the third round the smoke testbench also writes the port trace described above. The same-cycle terms of the sweep's early flags (a slot starting, a sweep clearing or a release in the context that the sweep picks) never occurred in it, and the assertion on those flags would report them if they differed.
+- The gate-level smoke case and the four-state run (`make sim-gate`, `make sim-x`) were not run with the placed DP16KD. The testbench's DP16KD model covers the 18-bit mode with the output register and the output clock enable that the store uses.
+- Nothing relies on what an EBR returns when one address is read and written in the same cycle, because the free list's bypass covers that case, but the hardware's behaviour there was not checked.
