@@ -50,8 +50,7 @@ module pusch_tp_path
   logic [7:0]  frame_llr_scale;
   logic [5:0]  frame_index;          // length index of the first entry's PRB count
   logic [11:0] frame_length;
-  logic [11:0] length_less_one;
-  logic [11:0] length_less_two;
+  logic [11:0] remaining;            // frame_length - count
 
   logic        sample_valid;
   logic [1:0]  samples;
@@ -139,15 +138,22 @@ module pusch_tp_path
   // A frame whose sample count is not 12 x prb_count of its first entry is
   // dropped like one with a length that is not allowed. Its samples are
   // overwritten by the next frame, and its token still goes through. The
-  // length is registered at the first entry to keep the check short, and a
-  // frame of one entry is always short.
+  // samples still due are counted down from the first entry, so the check
+  // compares a register with a constant, and a frame of one entry is always
+  // short.
   always_comb begin
     if (in_entry.first) short_or_long = 1'b1;
-    else if (!sample_valid) short_or_long = count != frame_length;
-    else if (in_entry.valid[1]) short_or_long = count != length_less_two;
-    else short_or_long = count != length_less_one;
+    else if (!sample_valid) short_or_long = remaining != 12'd0;
+    else if (in_entry.valid[1]) short_or_long = remaining != 12'd2;
+    else short_or_long = remaining != 12'd1;
   end
   assign frame_context = in_entry.first ? {in_entry.parity, in_entry.ue} : {frame_parity, frame_ue};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && remaining != frame_length - count)
+      $fatal(1, "pusch_tp_path: the samples still due disagree with the count");
+`endif
 
   always_comb begin
     record      = '0;
@@ -190,6 +196,7 @@ module pusch_tp_path
     if (reset) begin
       frame_base       <= '0;
       count            <= '0;
+      remaining        <= frame_length;
       frame_slot_start <= 1'b0;
       start_pending    <= '0;
       overflow         <= 1'b0;
@@ -204,9 +211,12 @@ module pusch_tp_path
           frame_llr_scale <= in_entry.llr_scale;
           frame_index     <= index;
           frame_length    <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
-          length_less_one <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2) - 12'd1;
-          length_less_two <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2) - 12'd2;
         end
+        if (in_entry.last) remaining <= in_entry.first ? (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2)
+                                                       : frame_length;
+        else if (in_entry.first) remaining <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2)
+                                              - count - (sample_valid ? 12'(samples) : 12'd0);
+        else if (sample_valid) remaining <= remaining - 12'(samples);
         frame_slot_start <= (frame_slot_start && !in_entry.first) || in_entry.slot_start;
         if (in_entry.last) begin
           count            <= '0;
