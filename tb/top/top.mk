@@ -59,8 +59,9 @@ sim-selftest: $(SIM_BUILD)/stub/pusch_top_tb
 # Icarus cannot parse parts of the RTL (unpacked array parameters, assignment
 # patterns with member names, automatic variables in always blocks, inside),
 # so the run takes the design as Yosys elaborates it, before any mapping to
-# device cells. Its internal cells come from Yosys's simlib.v, and the
-# MULT18X18D that the RTL places directly from tb/top/gate_cells.sv.
+# device cells. Its internal cells come from Yosys's simlib.v, the CCU2C that
+# the IDFT's stage units place directly from Yosys's ECP5 models, and the
+# MULT18X18D from tb/top/gate_cells.sv.
 SIM_X_DIR := $(SIM_BUILD)/x
 
 $(SIM_X_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
@@ -70,8 +71,9 @@ $(SIM_X_DIR)/pusch_top.v: $(shell find rtl -type f) rtl/files.f
 	mv $@.tmp $@
 
 sim-x: $(SIM_X_DIR)/pusch_top.v
-	iverilog -g2012 -o $(SIM_X_DIR)/pusch_top_tb.vvp -s pusch_top_tb -y tb/models -Y .sv $< \
-	  $(shell yosys-config --datdir)/simlib.v tb/top/gate_cells.sv $(SIM_TB) > $(SIM_X_DIR)/build.log 2>&1 \
+	iverilog -g2012 -o $(SIM_X_DIR)/pusch_top_tb.vvp -s pusch_top_tb -y tb/models -Y .sv -I$(SIM_ECP5_CELLS) $< \
+	  $(shell yosys-config --datdir)/simlib.v $(SIM_ECP5_CELLS)/common_sim.vh $(SIM_ECP5_CELLS)/ccu2c_sim.vh \
+	  tb/top/gate_cells.sv $(SIM_TB) > $(SIM_X_DIR)/build.log 2>&1 \
 	  || { head -40 $(SIM_X_DIR)/build.log; exit 1; }
 	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary "vvp -n $(SIM_X_DIR)/pusch_top_tb.vvp" \
 	  --out $(SIM_X_DIR)/run --jobs 1 --wall 3600
