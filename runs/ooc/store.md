@@ -186,7 +186,7 @@ The store now fits the specification's 9,500 LUT4 sites, and clk_core keeps a wi
 - The tx paths are the reader's issue decision into the page register's load and, in other runs, into the count of output places taken. The page EBR path is gone.
 - ABC maps the whole store against the delay of its deepest path, whichever clock that path is on, and then relaxes every other path up to that delay to save area. The tx logic is therefore mapped to about as many LUT levels as the walk logic, which is why the tx figure moved down in some runs after the page EBR path had gone. In the whole device the IDFT's deeper logic sets that delay, so these out-of-context figures are likely to be better than in context.
 
-The store's behaviour at its ports is unchanged. The smoke testbench's traces are equal line for line to those of the RTL before this round, apart from one extra step of the free-page count (7, then 6) where a page now comes back a tx cycle later, and its peaks and final counts are the same. The top-level testbench passes its 22 CI cases with the 3 listed misses, as before. A CB's first word leaves one tx cycle later than before, because of the page EBR's output register, and a tile reaches the page memory one walk cycle later, which the reader never sees, because it reads a CB only after its completion entry has crossed. With the rest of the design as it stood at the start of this round, the whole image still synthesizes and packs (`make synth pack`: 67,270 of 83,640 LUT4 sites and 194 of 208 EBR).
+The store's behaviour at its ports is unchanged. The smoke testbench's traces are equal line for line to those of the RTL before this round, apart from one extra step of the free-page count (7, then 6) where a page now comes back a tx cycle later, and its peaks and final counts are the same. The top-level testbench passes its 22 CI cases with the 3 listed misses, as before, and on the whole tree at 4287ac7, with the other units' changes of the same evening, it passes 25 cases with the one listed miss (idft_orders). A CB's first word leaves one tx cycle later than before, because of the page EBR's output register, and a tile reaches the page memory one walk cycle later, which the reader never sees, because it reads a CB only after its completion entry has crossed. With the rest of the design as it stood at the start of this round, the whole image still synthesizes and packs (`make synth pack`: 67,270 of 83,640 LUT4 sites and 194 of 208 EBR).
 
 The new simulation assertions compare the kept flags with their fields (now also for tokens), the fetched page with a plain copy of the free list, and the sweep's flags with the context's. Each was seen to fail on a planted fault in a copy of the RTL (a wrong next page flag, the bypass removed, the sweep's address taken from the lowest doomed context alone). The port trace caught a single place-0 memory (30,775 wrong LLRs in the smoke testbench) and, in the second commit, the early read of the sweep copy without its stage C bypass (different abort headers).
 
