@@ -32,6 +32,52 @@ Commit bf2189c keeps the next needed position and the next ring's free limit in 
 
 The block is still far from 164 MHz and below its own 122.88 MHz. Placement also varies a lot between runs, and the same data path gave 81.00 MHz in f1bee2a and 75.28 MHz in 9e6992d.
 
+Commit f4632c0 took the plan sequencer's queue checks off that path (see Resources). Its stage units are still those of 3856b1e. It reached 83.78 MHz (37,821 TRELLIS_COMB, 24,427 TRELLIS_FF, 52 DP16KD, 70 MULT18X18D, no hold violation), and the critical path moved into unit 5, from a group register through the output sum into the register of a total (11.94 ns, 8.84 ns of it routing).
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_unit[5].unit.group_h_TRELLIS_FF_Q_5.Q
+Info:    routing  1.86  2.25 Net g_unit[5].unit.group_h[78] (78,57) -> (87,69)
+Info:      setup  0.00  11.94 Source g_unit[5].unit.total[1]_TRELLIS_FF_Q_5.DI
+Info: 3.10 ns logic, 8.84 ns routing
+ERROR: Max frequency for clock 'clock': 83.78 MHz (FAIL at 164.00 MHz)
+```
+
+nextpnr names only the worst path, so we also timed the control around the stage units on its own. In a copy of the tree each `idft_unit` was replaced by registers that pass its inputs to its outputs, and `pusch_tp_path` went through the same synthesis and nextpnr commands. Each row below is one such run, and the change after it removed the path named. A first stub that reduced the unit inputs with an XOR tree timed its own tree and is left out.
+
+| Control at | Fmax (MHz) | Critical path | Change that followed |
+|---|---|---|---|
+| 033e3da | 92.00 | reader, PTRS group lookup, limit adder and compares into the codeword index adder (10.87 ns) | kept count added to the index a step later |
+| 033e3da and that change | 95.47 | reader, the same lookup into the entry tag (10.47 ns) | current and next PTRS group held in registers with their limits (fd9e523) |
+| fd9e523 | 115.83 | input ring, `frame_base + count` and the free-space compares into the ring's write enable (8.63 ns) | ring writes registered (54b92b6) |
+| fd9e523 and that change | 110.22 | first stage, group wrap compares into the base registers (9.07 ns) | wrap and last-group flags registered (54b92b6) |
+| 54b92b6 | 116.40 | reader, `in_flight` and the job head through the pop into the preparation registers (8.59 ns) | preparation no longer waits on the pop (bd1ca22) |
+| bd1ca22 | 117.41 | input, frame length check through the record push into the write enables of the frame queue's LUT RAM (8.52 ns) | frame queue written a cycle after the push (ba1f047) |
+| ba1f047 | 120.77 | reader, `in_flight` through the token emission into the codeword counters' valid flags (8.28 ns) | none |
+
+Each check that is now registered can be a cycle late only when its inputs cannot have moved, because they change only at an event that is followed by idle cycles: a group start, a new plan, the end of a frame or a queue commit. In simulation each is compared with its live value, and the run stops if a group start, a frame or a plan read acts on a stale one. `make unit-idft` passes with these checks. Each of them stopped the run once in a copy with the idle cycles removed (no settle after a new plan in the first stage, a reader ring check without the frame length, a sequencer room check against a narrowed full flag). The other new checks stopped it on a planted fault as well: the ring collision (output ring read at its write address), the rotation range (butterfly at 2^0), two PTRS groups ending in one step (next limit taken from the first group) and the samples still due (counted down by one).
+
+Commit ba1f047, with the stage units of eea9c3a, reached 103.92 MHz (23,247 TRELLIS_COMB, 25,033 TRELLIS_FF, 52 DP16KD, 70 MULT18X18D, no hold violation). The stage units no longer limit the block. Its critical path is the input's frame length check, from the sample count through the comparison with the registered lengths and the record push into the frame queue's write pointer (9.62 ns, 7.79 ns of it routing).
+
+```
+Info:   clk-to-q  0.40  0.40 Source count_TRELLIS_FF_Q_9.Q
+Info:    routing  1.81  5.30 Net overflow_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_1_D[3] (55,81) -> (51,60)
+Info:    routing  1.73  8.65 Net overflow_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z[2] (51,57) -> (33,44)
+Info: 1.84 ns logic, 7.79 ns routing
+ERROR: Max frequency for clock 'clock': 103.92 MHz (FAIL at 164.00 MHz)
+```
+
+Commit 509c836 counts the samples still due down from a frame's first entry, so the check compares a register with 0, 1 or 2, and a simulation check stops the run if that count ever differs from the length less the samples received. It reached 108.48 MHz (23,263 TRELLIS_COMB, 25,043 TRELLIS_FF, 52 DP16KD, 70 MULT18X18D, no hold violation). Its critical path is the reader's start of a frame, from the job queue's read pointer through the head's UE and parity, the lookup of that UE's codeword counter and valid flag, into the codeword index register (9.22 ns, 7.38 ns of it routing).
+
+```
+Info:   clk-to-q  0.40  0.40 Source job_queue.memory.0.0_DO_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  1.44  5.12 Net reader.counters.0.5_DO_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_3_D[2] (20,24) -> (16,36)
+Info:                          Sink reader.cw_TRELLIS_FF_Q_5.DI
+Info: 1.84 ns logic, 7.38 ns routing
+ERROR: Max frequency for clock 'clock': 108.48 MHz (FAIL at 164.00 MHz)
+```
+
+The block now limits on its own control, and every path named above is about 80% routing between parts of the block that sit far apart. The next step is to read the codeword counter while the frame is prepared, with a bypass for a counter that the frame before it writes, and then to time the reader's token emission, the last stubbed path above. The block is still short of 122.88 MHz.
+
 ## Resources
 
 Commit 5091e7d gave every radix-3 and radix-5 constant product its own multiplier and was the start of this work. Since then, each step checked bit-exact with `make unit-idft`:
@@ -65,6 +111,31 @@ The time-shared products save 42 multipliers and the shifts 15. The time sharing
 
 The 52 block RAMs are the input ring (12, 8,192 samples of 24 bits), rings 1 to 5 (2 each, 1,024 positions of 36 bits), ring 6 (8, 4,096 positions), the output ring (12, 8,192 samples), the four twiddle ROMs (2 each) and the plan table (2). Rings 1 to 5 already have the smallest depth at their 72-bit width. In the probe runs below the input ring held at most 5,706 samples at the walker's pace (6,522 at two samples per cycle), and ring 6 filled to 4,088 of its 4,096 positions, so neither can halve. The output ring held at most 3,690 positions, but the last unit needs room for a whole frame before its first group, because that group writes across the frame. With the output ring at 4,096 samples (6 EBR fewer) no sample was lost, but a 3,240-point transform that followed another finished 1,070 cycles later, so we kept 8,192.
 
+### Control outside the stage units
+
+The next table is Yosys `stat` of the logic outside the stage units with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), in LUT4 sites counted as above. At d2a8340 the configuration queues were `idft_fifo` instances, and they are counted with `pusch_tp_path` in both columns.
+
+| Part | d2a8340 | 509c836 |
+|---|---|---|
+| `pusch_tp_path`: input ring control, frame checks, plan sequencer, configuration queues | 1,503 | 1,365 |
+| frame and job queues | 850 | 447 |
+| ring bypass logic in `idft_ram` | 654 | 0 |
+| `idft_first` | 2,362 | 1,596 |
+| `idft_reader` with its output FIFO | 2,730 | 1,728 |
+| twiddle ROMs (4) | 1,084 | 836 |
+| Total LUT4 sites | 9,183 | 5,972 |
+| TRELLIS_FF | 4,950 | 3,356 |
+
+The changes, each checked bit-exact with `make unit-idft`:
+
+- A ring word is never read in the cycle it is written, because a position is published only after its write and released only after its read. `idft_ram` therefore marks its memory `no_rw_check`, which removes the bypass register and multiplexer that Yosys put on every data bit (82 LUT4 and 155 FF per ring), and the simulation stops if a word is read as it is written. The output ring is read only when the reader uses the word.
+- The twiddle ROM forms a mirrored address as (base + B) + ~i + 1 in the same adder as base + i.
+- The plan ROM holds the unit words of every length first and the reader words after them, so both bases are shifts and one adder. The sequencer writes each unit word into its configuration queue as it leaves the ROM, and all seven queues take the entry in the cycle its last word is written. Room is checked from a registered flag before the first read, because only the sequencer pushes the queues, and each queue's non-empty flag is a register. The 19 held plan words and the 200-bit job record are gone, and the job queue holds the 64-bit frame record.
+- The reader fetches its four plan words on the ROM's second port while the previous frame is read out, and forms the PTRS group starts one a cycle from a running multiple of M. Its dimension 2 and 3 parts of the output position step by deltas from the plan (the change when the lowest j digits wrap) where nine weighted digits were summed, and `tools/gen_twiddles.py` runs the same digit counters over every k of every length before it writes the table.
+- The codeword counters are LUT RAM with 32 valid flags, which a reset clears.
+- The first stage's inputs are 12-bit samples at 2^5, so a radix-4 sum is exact in 14 bits and its rounding and saturation never act. The rotation takes the butterfly at 2^-3 and shifts the products by 11. Since |bf| <= 8,192 and |cos| + |sin| <= 46,340 in the table, a rotated value stays within 92,681, so its saturation was removed, and the simulation stops if a value needs more than 18 bits.
+- The first stage keeps the start of the next group as four running sums (top, a, b and n), one modular adder each, where three were chained every cycle.
+
 ## Latency
 
 We measured latency with a probe testbench that is not in the repository. It sends frames back to back at two samples per cycle, or at 1.5 (the walker's 184.32 M RE/s) with an idle cycle after every third entry, keeps the output ready, and counts the cycles from a frame's last input entry to its last output sample.
@@ -93,10 +164,16 @@ That is close to the floor of this structure, about 1.5 M cycles, and well above
 
 The HARQ budget should therefore use 5,215 cycles (42.4 us) for M = 3,240 and 5,244 cycles (42.7 us) for a short transform that follows two long ones at the walker's pace.
 
+The control of 509c836 puts at most five more registers on a frame's path (the input ring's release, the frame queue's late write, the first stage's start check and read address, and the reader's ring check), and the plan is read into the queues about two cycles sooner than before. The probe figures above were not measured again, and the unit test's full run took 175,058 cycles against 175,049 at d2a8340.
+
 ## Not checked here
 
 - Only seed 1 was run, and every run missed 164 MHz and 122.88 MHz. The block has not been placed with the rest of the image.
 - Commits d5aa7f7 and 2558c4a were only synthesized, not packed or placed.
 - The latency and ring occupancy figures come from the probe testbench.
+- The control was timed alone with the stage units stubbed, which places it on an emptier die than in the block.
+- The top-level testbench (`make sim`) ran at 14aceec and 509c836 only. At 509c836 it gave 25 passed and idft_orders failed as listed (worst 62.35 us).
+- The unit testbench never fills a configuration queue, so the sequencer's room check was exercised only with the planted fault.
+- The reader assumes that at most one PTRS group ends per step. That holds for every pattern the model accepts (strictly increasing positions). A pattern that the model rejects stops the simulation, and its removal in hardware is not defined.
 - A frame whose sample count differs from 12 x prb_count is now dropped with an overflow pulse, its token passes in order, and its slot start goes to the UE's next frame. The unit testbench has no such frame, so this was checked only with the probe.
-- The per-module figures come from each module synthesized alone, so logic that Yosys trims across module boundaries in the full block is still counted in them.
+- The per-module figures come from each module synthesized alone, so logic that Yosys trims across module boundaries in the full block is still counted in them. The same holds for the control table, where the first stage's twiddle ROM is counted in full although its table select is constant.
