@@ -78,6 +78,16 @@ module pusch_tables
   logic [31:0] memory_write_data;
   logic [9:0]  memory_read_row;
 
+  // The block RAM holds zeros after configuration, and the walker reads every
+  // descriptor of a bank whether the host wrote it or not, so simulation
+  // starts from the same zeros.
+  initial begin
+    for (int row = 0; row < 1024; row++) begin
+      memory_even[row] = '0;
+      memory_odd[row]  = '0;
+    end
+  end
+
   always_ff @(posedge clock_ctrl) begin
     if (memory_write && !memory_write_odd) memory_even[memory_write_row] <= memory_write_data;
     if (memory_write &&  memory_write_odd) memory_odd[memory_write_row]  <= memory_write_data;
