@@ -151,7 +151,7 @@ Offset  Name             Type  Content
 ======= ================ ===== =============================================================
 0x0000  ID               RO    ``0x50555343``
 0x0004  VERSION          RO    bits 15:8 major, 7:0 minor, bit 16 set in the upgrade image
-0x0008  CONTROL          RW    bit 0 enable (frames are discarded while it is 0, reset value 1), bits 7:4 hold the rx, walk, core and tx domains in reset (bit 4 rx to bit 7 tx), bit 8 clear the counters, LATENCY_MISSES and the error log (self-clearing)
+0x0008  CONTROL          RW    bit 0 enable (frames are discarded while it is 0, reset value 1), bits 7:4 hold the rx, walk, core and tx domains in reset (bit 4 rx to bit 7 tx), bit 8 clear the counters, LATENCY_MISSES, CORE_OVERFLOWS and the error log (self-clearing)
 0x000C  STATUS           RO    bit 0 core PLL locked, 1 tx PLL locked, 2 rx clock present, 3 input link aligned, 4 throttle, 11:8 domains in reset (rx, walk, core, tx)
 0x0010  STICKY           W1C   bit 0 core PLL lock lost, 1 tx PLL lock lost, 2 rx clock lost, 3 slot dropped, 4 store exhausted, 5 error log overflow, 6 table write refused, 7 60 us bound missed, 8 UCI descriptor in a base image
 0x0014  IRQ_ENABLE       RW    STICKY bits that assert irq_n
@@ -161,6 +161,7 @@ Offset  Name             Type  Content
 0x0024  LATENCY_WORST    RO    worst CB latency since the last read, in 61.44 MHz cycles
 0x0028  LATENCY_LIMIT    RW    bound in 61.44 MHz cycles, reset value 3,686 (60 us)
 0x002C  LATENCY_MISSES   RO    CBs over the bound since the last counter clear
+0x0030  CORE_OVERFLOWS   RO    IDFT input and bypass-buffer losses since the last counter clear, wraps at 2^32
 0x0040  RX_DELAY[0..10]  RW    DELAYF tap value of input lanes 0 to 10 (one register each, 0x0040 + 4 x lane), bits 6:0
 0x0080  counters         RO    see below, wrap at 2^32, cleared by CONTROL bit 8
 0x00C0  ERROR_LOG        RO    oldest log entry, removed by the read (see below)
@@ -202,7 +203,11 @@ Code    Event
 8       store exhausted
 9       input link alignment lost
 10      allocation mismatch (more or fewer data REs than the CBs need)
+11      IDFT overflow (an input sample, a transform of bad length or a queued transform lost)
+12      bypass buffer overflow (a CP-OFDM entry lost)
 ======= ===================================================
+
+Entries of codes 11 and 12 carry zero slot, symbol and UE. Up to 15 of each code wait for a free log cycle, and a further one is counted but not logged and sets STICKY bit 5. An alignment loss in an open slot drops the slot and is logged with the slot and the expected symbol and UE. Outside an open slot it is logged with the last slot number, the last symbol and UE 0.
 
 Table banks
 -----------
@@ -281,6 +286,7 @@ host writes a bank that the walker uses       the write is refused, counted and 
 host writes a committed bank not in use       the bank is uncommitted at once, and the write takes effect
 commit against the first frame of its slot    decided in the walk domain: a commit that completes before the walker accepts the slot's first frame is used, a later one is not and the slot is dropped as having no table
 two banks committed with one slot number      the lower-numbered bank is used
+commit or write to a preloaded bank           the walker preloads the bank of slot n+1 once slot n has planned its last frame, a bank that is not shown as in use, so a write to it is accepted, and any commit or write to it discards the preload, which is then loaded again at the slot's first frame
 two CBs complete in one cycle                 both are released, the lower UE number first
 abort of a CB while it is being read          the frame is cut at the next word boundary, its pages are returned after the read stops, and its abort frame follows
 a frame of slot n+1 while slot n is open      slot n's open and unreleased CBs are aborted and the frame is accepted

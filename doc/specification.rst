@@ -54,7 +54,7 @@ The input link moves 44 bits per rx cycle. Items are 24 bits, so 6 cycles carry 
 
 The budgets here assume that the sender starts the frames of a symbol no earlier than one symbol period (4,937 rx cycles, 35.71 us) after it started those of the previous symbol, and sends a symbol's frames back to back. The worst symbol is a single 6,552-RE frame. Its payload is ceil(273 x 26 x 24 / 44) = 3,872 words (28.01 us), and the walker starts 4 words after the frame starts, so at the last RE the FIFO holds 6,552 - 184.32 x (28.01 - 0.03) = 1,395 REs. They leave in 1,395 / 184.32 = 7.6 us. The walker needs 6,552 / 184.32 = 35.55 us for the symbol, which is less than the 35.71 us period (35.70 us with the sender 100 ppm fast), so a symbol never starts on a FIFO left over from the last one.
 
-The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18.
+The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
 
 The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 
@@ -87,7 +87,7 @@ The backlog sits in the bypass buffer, because IDFT output has priority at the m
 * the store writing the transform's output, which leaves the IDFT at 245.76 M/s and enters the store at 184.32 M/s, 3,240 / 184.32 - 3,240 / 245.76 = 4.4 us;
 * the 128 REs allowed into the LLR FIFO ahead of it, 0.7 us.
 
-That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the bypass buffer holds at least 2,903 entries of 2 REs. We size it at 3,072 entries (6,144 REs). The RTL keeps the full 139-bit core entry, which is 24 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
+That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the budgeted IDFT needs at least 2,903 entries of 2 REs. The RTL's IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs (about 1,470 entries), and at 3,072 entries the buffer overflowed in this case at CI size (tp_pair_then_cp) and in one of the 200 full-rate slots. The buffer therefore has 4,608 entries (9,216 REs), and the full-rate slot that overflowed peaks at 4,162 entries. The RTL keeps the full 139-bit core entry, which is 36 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
 
 Output link
 -----------
@@ -168,7 +168,7 @@ Unit                              Required               Design
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      RX FIFO entry is 147 bits
 Tables, mask walker               5,200    8      0      5,200    8      0
-RE extraction, layer demap        2,400    4      0      2,700    17     0      bypass buffer, 6,144 REs
+RE extraction, layer demap        2,400    4      0      2,700    36     0      bypass buffer, 9,216 REs
 IDFT                              11,500   16     56     40,081   52     70     seven ring-coupled stage units, see below
 Soft demapper                     4,600    2      24     4,600    10     30     LLR FIFO, 1,024 x 131 bits, RTL uses 30
 Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
@@ -202,6 +202,7 @@ SPI words, write                      sck, ctrl    toggle with held 32-bit word 
 SPI words, read                       ctrl, sck    held word loaded during the turnaround byte      16.67 ns
 configuration, domain resets          ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
 counter events, rx and walker errors  all, ctrl    event crossing (count and toggle), 2 flops       16.28 ns
+IDFT and bypass overflows             core, ctrl   two event crossings per source, alternate events 8.13 ns
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
@@ -214,7 +215,7 @@ A Gray pointer bound is the smaller of the two clock periods, so that every bit 
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic
