@@ -12,7 +12,10 @@ PYTHON  ?= python3
 FILES   ?= rtl/files.f
 
 DEVICE   := --85k --package CABGA381 --speed 8
-PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static --detailed-timing-report
+# On the whole image router1 stalled with about 227,000 of 318,000 arcs left,
+# while router2 brought the overused wires down to about 10,000 in 15
+# iterations, and a little faster without timing-driven costs.
+PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --no-tmdriv --detailed-timing-report
 # Every file under rtl/ counts as a synthesis input, so included headers and
 # memory images are covered along with the files that the list names.
 RTL      := $(sort $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*[+-]/d' -e '/^[[:space:]]*$$/d' $(FILES)) \
@@ -119,7 +122,7 @@ $(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
 pnr: $(call pnr_dir,$(SEED))/summary.txt
 
 seeds:
-	$(MAKE) -k -j2 $(foreach seed,$(SEEDS),$(call pnr_dir,$(seed))/summary.txt) || true
+	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(call pnr_dir,$(seed))/summary.txt) || true
 	$(PYTHON) flow/report.py --seeds --committed $(SEED) \
 	  $(foreach seed,$(SEEDS),$(call pnr_dir,$(seed)))
 
