@@ -74,7 +74,24 @@ The last column adds (N_long - N_short) / 2 cycles per pair, which a delay-feedb
 
 We budget the IDFT latency at M core cycles from a transform's last input sample to its last output sample, which is 26.4 us for M = 3,240. A transform that waits behind a longer one finishes at most N_short / 2 cycles after it, so the bound stays 26.4 us plus 0.15 us.
 
-The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate.
+The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate. Later changes to the control added up to five cycles per transform, which was counted from the design and not measured again.
+
+The RTL also falls short of the throughput budget at some long lengths. A probe testbench, which is not in the repository, sent one length back to back at two samples per cycle with the output always ready and measured the steady period per transform at ebea77a, in core cycles against M / 2:
+
+========= ========= ==============================
+M         Period    Limited by
+========= ========= ==============================
+3,240     2,190     ring 6 (radix-5 last stage)
+3,072     2,388     rings 2 and 3
+3,000     1,885     ring 6
+2,916     2,001     rings 1 and 2
+2,880     1,746     ring 6
+2,592     1,785     rings 3 and 4
+2,304     1,239     ring 5
+1,536     773       none
+========= ========= ==============================
+
+A unit can start a group only when the previous unit has written all r positions it reads, which span (r - 1) / r of the unit's block, and a ring of 1,024 positions holds exactly one radix-4 block of unit 2 at M = 3,072, so the units ahead of it wait for room. Two 3,072-point transforms per symbol need 4,776 of the 4,388 core cycles, so a run of such symbols builds a backlog without limit, and two 3,240-point transforms need 4,380. Doubling all six stage rings brings every length to M / 2 + 9 cycles with the same outputs, at 18 more EBR, and doubling rings 2 and 3 alone fixes 3,072 at 4 EBR. The image has 2 EBR left, so neither is built.
 
 From transform precoding to CP-OFDM
 -----------------------------------
@@ -166,20 +183,21 @@ Unit                              Required               Design
 --------------------------------- ---------------------- ---------------------- ------------------------------------------
 \                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
-LVDS receive, deskew, deframe     2,800    4      0      2,800    9      0      RX FIFO entry is 147 bits
-Tables, mask walker               5,200    8      0      5,200    8      0
-RE extraction, layer demap        2,400    4      0      2,700    36     0      bypass buffer, 9,216 REs
-IDFT                              11,500   16     56     40,081   52     70     seven ring-coupled stage units, see below
-Soft demapper                     4,600    2      24     4,600    10     30     LLR FIFO, 1,024 x 131 bits, RTL uses 30
-Paged store                       9,500    96     0      10,100   96     0      32 contexts (slot parity x UE)
-LVDS transmit, framing            3,000    4      0      3,000    4      0
-Registers, slot timing, counters  2,400    2      0      2,400    2      0
-Upgrade: UCI planes               4,100    8      0      4,100    8      0
-Total                             45,500   144    80     74,981   206    100
-Share of the LFE5U-85F                                   90%      99%    64%
+LVDS receive, deskew, deframe     2,800    4      0      2,710    9      0      RX FIFO entry is 147 bits
+Tables, mask walker, layer demap  7,600    12     0      5,749    4      0      walk-to-core FIFO in LUT RAM
+Bypass buffer and merge           \        \      \      1,000    36     0      bypass buffer, 9,216 REs
+IDFT                              11,500   16     56     21,168   52     70     seven ring-coupled stage units, see below
+Soft demapper                     4,600    2      24     2,405    0      46     metric and gain products in DSP blocks
+Paged store and LLR FIFO          9,500    96     0      9,164    105    0      link table, free list and LLR FIFO in EBR
+LVDS transmit, framing            3,000    4      0      1,247    0      0
+Registers, slot timing, counters  2,400    2      0      1,706    0      0
+Context configuration read        \        \      \      1,000    0      0      32 x 60-bit multiplexer in the core
+Upgrade: UCI planes               4,100    8      0      \        \      \      not built
+Total                             45,500   144    80     46,831   206    116
+Share of the LFE5U-85F                                   56%      99%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's LUT figures are the required estimates plus our own estimates of the additions, except the IDFT row, which is the packed figure of its out-of-context run (LUT4 sites with two per carry cell). They are neither padded nor cut. The IDFT's stage units hold about 80% of its LUTs, and the estimates come to 90% of the device with it. The whole image packs to 88% of the LUT4 sites and 192 EBR (the full-device run record in runs).
+The design's figures are per unit from the synthesized image at 7ed7497 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. EBR use is 206 of 208, so nothing that needs block RAM can be added without taking it from elsewhere. The whole image packs to about 60% of the LUT4 sites (the full-device run record in runs).
 
 Clock crossings
 ---------------

@@ -15,7 +15,7 @@ The model runs the image's steps in order on the input link's nibbles:
 * store: CB filling, pages, release on the verdict of the frame holding a CB's last RE, aborts, and de-interleaving (``model/deinterleave.py``);
 * output: one frame per CB, data or abort, keyed by slot, UE, CB and stream.
 
-It does not model the link's alignment state machine, single-domain resets, PLL lock loss, throttle, the UCI kinds (which the base image stores but does not separate) or cycle timing. A coarse timing estimate gives each data CB's latency, the RX FIFO peak and an upper bound on store pages. It uses the specification's rates, IDFT latency and 2 us pipeline, and it is labelled as an estimate wherever it is printed.
+It does not model the link's alignment state machine, single-domain resets, PLL lock loss, throttle, the UCI kinds (which the base image stores but does not separate) or cycle timing, with one exception. The walker's reads of the RX FIFO are timed (one entry a walk cycle, the slot-start pause of 43 cycles plus the first symbol's descriptor scan, the next symbol's scan and the abort-token wait), so that a lost rx clock loses exactly the frames whose last entry was not yet read when the FIFO empties. These read times agree with the RTL testbench to within 21 ns on every CI case and on the 10,269 frames of the 200 full-rate slots. The model still charges the full slot-start pause where the walker has preloaded the slot's bank and pauses only about 42 cycles, so it overestimates that pause. A coarse timing estimate gives each data CB's latency, the RX FIFO peak and an upper bound on store pages. It uses the specification's rates, IDFT latency and 2 us pipeline, and it is labelled as an estimate wherever it is printed.
 
 Model rules
 -----------
@@ -45,19 +45,21 @@ qm_each               18,880    credit   a slot per modulation order, pi/2-BPSK 
 tp_lengths            12,418    credit   M = 3,240, 2,916 and 12, then 12 random lengths up to M = 540
 mu_mimo16             14,559    credit   16 UEs as MU-MIMO pairs on layers 0 and 1
 tp_then_cp            21,308    symbol   TP UE at M = 3,240 last in symbol 13, same entry CP-OFDM first in the next slot
+tp_pair_then_cp       21,308    symbol   3,240-point transforms on both layers in symbol 13, then full-band CP-OFDM (bypass sizing)
 idft_orders           22,504    symbol   3,240, 36, 3,240, 36 and 2,880, 384, 2,880, 384 on both layers
 tp_ptrs_boundary      6,372     credit   TP with PTRS, a CB boundary inside a symbol, pi/2-BPSK
 dmrs2_256qam          22,981    symbol   full-band 256-QAM across a slot boundary, DMRS at symbol 2 only
 crc_after_cb          12,340    credit   bit error in a frame after a CB boundary
 lane_slip             10,779    credit   one lane drops a bit after a CB boundary, then 2,048 idle words
-lost_clock            12,236    credit   rx clock stops for 10 us after a CB boundary
+lost_clock            12,455    credit   rx clock stops mid-frame while a whole frame that ends a CB is still queued
 missing_last_frame    20,245    credit   last frame of a slot lost, timeout 20 us after the bound
 next_slot_first       8,468     credit   last two frames of a slot lost, next slot follows at once
 store_exhausted       43,670    credit   two open CBs of E = 208,896 exceed the 768 pages
 frame_errors          19,252    credit   a length error, two frames swapped, a slot without a table
 alloc_mismatch        10,031    credit   one UE with 30 data REs too many, one with 200 too few
-largest_e             27,322    symbol   one CB of E = 97,152 alone on the link, estimated at 59.2 us
+largest_e             27,322    symbol   one CB of E = 97,152 alone on the link, estimated at 59.4 us
 full_rate_200         13.9 M    symbol   200 full-load slots inside the host envelope, TP at QPSK in some (build only)
+full_rate_cut         varies    symbol   chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ===================== ========= ======== ===================================================================
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench checks LATENCY_MISSES only on symbol-paced cases whose manifest reports no breach. Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
