@@ -30,6 +30,8 @@ module pusch_core
   logic             rx_reset;
   logic             walk_reset;
   logic             core_reset;
+  logic             walk_reset_source;
+  logic             core_reset_source;
   logic             tx_reset;
   logic             walk_hard_reset;
   logic             tx_hard_reset;
@@ -99,8 +101,8 @@ module pusch_core
     .throttle_pin          (throttle_pin),
     .ctrl_reset            (ctrl_reset),
     .rx_reset              (rx_reset),
-    .walk_reset            (walk_reset),
-    .core_reset            (core_reset),
+    .walk_reset            (walk_reset_source),
+    .core_reset            (core_reset_source),
     .tx_reset              (tx_reset),
     .walk_hard_reset       (walk_hard_reset),
     .tx_hard_reset         (tx_hard_reset),
@@ -148,6 +150,17 @@ module pusch_core
     .idft_overflow         (transform_overflow),
     .bypass_overflow       (bypass_overflow)
   );
+
+  // RESET DISTRIBUTION
+  // The core and walk resets reach about 4,000 and 2,700 flip-flops, so they
+  // run on two global lines instead of the general routing.
+`ifdef SYNTHESIS
+  DCCA core_reset_buffer (.CLKI(core_reset_source), .CE(1'b1), .CLKO(core_reset));
+  DCCA walk_reset_buffer (.CLKI(walk_reset_source), .CE(1'b1), .CLKO(walk_reset));
+`else
+  assign core_reset = core_reset_source;
+  assign walk_reset = walk_reset_source;
+`endif
 
   // INPUT LINK
   rx_entry_t rx_entry;
@@ -214,7 +227,9 @@ module pusch_core
   assign rx_read = enable_walk ? walker_read : !rx_empty;
 
   // WALKER, TABLES AND LAYER DEMAP
-  context_config_t [NUM_CONTEXTS-1:0] context_config;
+  logic            context_write;
+  logic [4:0]      context_write_address;
+  context_config_t context_write_data;
   logic          idft_valid;
   walk_entry_t   idft_entry;
   logic          bypass_valid;
@@ -249,7 +264,9 @@ module pusch_core
     .link_down           (link_down),
     .link_error          (link_down && !link_down_last),
     .link_error_code     (ERR_RX_CLOCK),
-    .context_config      (context_config),
+    .context_write         (context_write),
+    .context_write_address (context_write_address),
+    .context_write_data    (context_write_data),
     .clock_core          (clk_core),
     .reset_core          (core_reset),
     .idft_valid          (idft_valid),
@@ -320,7 +337,22 @@ module pusch_core
   logic        word_abort;
   logic        word_ready;
 
-  always_ff @(posedge clk_walk) config_data <= context_config[config_address];
+  // CONTEXT MEMORY
+  // An entry that has not been written since the walk reset reads as zero.
+  context_config_t             context_memory [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0]     context_written;
+
+  always_ff @(posedge clk_walk) begin
+    if (context_write) context_memory[context_write_address] <= context_write_data;
+  end
+
+  always_ff @(posedge clk_walk) begin
+    if (walk_reset)         context_written <= '0;
+    else if (context_write) context_written[context_write_address] <= 1'b1;
+  end
+
+  always_ff @(posedge clk_walk)
+    config_data <= context_written[config_address] ? context_memory[config_address] : '0;
 
   pusch_store store (
     .clk_core        (clk_core),

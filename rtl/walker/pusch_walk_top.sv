@@ -36,7 +36,9 @@ module pusch_walk_top
   input  logic                              link_down,
   input  logic                              link_error,
   input  error_t                            link_error_code,
-  output context_config_t [NUM_CONTEXTS-1:0] context_config,
+  output logic                              context_write,
+  output logic [4:0]                        context_write_address,
+  output context_config_t                   context_write_data,
 
   // CORE DOMAIN
   input  logic                              clock_core,
@@ -139,7 +141,9 @@ module pusch_walk_top
     .event_error_slot       (event_error_slot),
     .event_error_symbol     (event_error_symbol),
     .event_error_ue         (event_error_ue),
-    .context_config         (context_config),
+    .context_write          (context_write),
+    .context_write_address  (context_write_address),
+    .context_write_data     (context_write_data),
     .core_write             (core_write),
     .core_data              (core_write_data),
     .core_full              (core_full)

@@ -39,8 +39,10 @@ module pusch_walker
   output logic [3:0]                        event_error_symbol,
   output logic [3:0]                        event_error_ue,
 
-  // context of every (slot parity, UE), index {parity, ue}
-  output context_config_t [NUM_CONTEXTS-1:0] context_config,
+  // context of every (slot parity, UE), written at address {parity, ue}
+  output logic                              context_write,
+  output logic [4:0]                        context_write_address,
+  output context_config_t                   context_write_data,
 
   // walk-to-core FIFO
   output logic                              core_write,
@@ -914,7 +916,6 @@ module pusch_walker
     if (reset) begin
       load_issue_active <= 1'b0;
       load_arrival      <= 1'b0;
-      context_config    <= '0;
     end else begin
       if ((state == S_LOOKUP && lookup_hit) || preload_go) begin
         load_issue_active <= 1'b1;
@@ -946,11 +947,16 @@ module pusch_walker
         ue_first[load_ue]      <= load_valid ? load_first_held : 4'd15;
         ue_last[load_ue]       <= load_last;
         occupied            <= occupied | load_symbols;
-        if (!preload_loading) context_config[{parity, load_ue}] <= load_context;
         if (load_ue == 4'd15 && !(state == S_LOOKUP && lookup_hit)) load_done <= 1'b1;
       end
     end
   end
+
+  // The context memory sits with its reader, so only one write port crosses
+  // the die. Its entries read as zero until written after a walk reset.
+  assign context_write         = !reset && load_arrival && load_arrival_row[0] && !preload_loading;
+  assign context_write_address = {parity, load_ue};
+  assign context_write_data    = load_context;
 
   // ============================================================
   // DESCRIPTOR SCAN
