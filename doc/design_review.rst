@@ -24,7 +24,7 @@ Findings
      - A 6,552-RE frame is longer than the RX FIFO, so the walker cuts through. At 256-QAM with E near 10,000 the first CB of a frame is sent about 13 us before the frame's CRC arrives, and a bit error, lane slip or lost clock lets up to 4 corrupted CBs out as valid.
      - high
      - The frame's verdict travels as a token behind its last RE, and a completed CB is released only after the verdict of the frame holding its last RE.
-     - Top-level cases crc_after_cb (pass), lane_slip (listed miss, a garbage header after the slip is taken as a frame) and lost_clock (listed miss, see the specification's clock-loss rule).
+     - Top-level cases crc_after_cb, lane_slip and lost_clock: pass at 7ed7497.
    * - 3
      - A transform-precoded UE at M = 3,240 is last in symbol 13 of slot n, and its table entry is a CP-OFDM UE first in symbol 0 of slot n+1. Its bypass REs reach the store while the IDFT still emits the old CB, and one context per UE mixes the two.
      - high
@@ -34,7 +34,7 @@ Findings
      - A delay-feedback IDFT cannot start a short transform until a long one has left. 3,240, 36, 3,240, 36 on two layers needs 148% of the IDFT, and 2,880, 384, 2,880, 384 needs 131%. The input cannot stall, so the slot is lost.
      - high
      - The IDFT takes any order of lengths back to back at 2 samples per cycle. Short transforms wait at the output, which costs latency only.
-     - IDFT unit test, both orders back to back at 2 samples a cycle with no input stall: pass. Top-level idft_orders: frames right, but 3 CBs miss 60 us (listed miss, IDFT latency).
+     - IDFT unit test, both orders back to back at 2 samples a cycle with no input stall: pass. Top-level idft_orders at 7ed7497: frames right, but 3 CBs miss 60 us (listed miss, IDFT latency). The RTL's steady period is over M / 2 at seven lengths from 2,304 up (specification, IDFT), which no test yet checks at full rate.
    * - 5
      - M = 2,916 leaves 1,458 = 2 x 3^6 per half-pipeline, which needs seven stages where the plan had six.
      - high
@@ -59,7 +59,7 @@ Findings
      - The HARQ derivation left out the RX FIFO. A symbol sent at line rate leaves 1,395 REs in it, 7.6 us before the completing RE reaches the walker, and ten queued CBs of E = 10,500 that pass on paper take at least 62.4 us.
      - medium
      - The drain is part of the HARQ derivation and of the envelope.
-     - 200 full-rate slots: run once on the current design, 12 misses of 60 us and one slot with wrong frames (open).
+     - 200 full-rate slots at 7ed7497: every frame right, 12 misses of 60 us in one slot from the IDFT's latency and throughput (open).
    * - 10
      - With DMRS at symbol 2 alone, 13 data symbols run in a row and the store write has 0.46% margin, not 4%. A 3% loss to bubbles leaves it about 2,170 REs behind and adds about 12 us to every CB.
      - medium
@@ -83,8 +83,8 @@ Findings
    * - 14
      - Slot n ends with two transform-precoded UEs at M = 3,240 in symbol 13, and slot n+1 is full-band two-layer CP-OFDM from symbol 0. The IDFT still holds up to 5,670 samples while CP-OFDM REs arrive at the full rate, and the store has 0.47% to spare, so 5,806 REs queue until the DMRS symbol.
      - high
-     - A bypass buffer of 6,144 REs ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B.
-     - Top-level case tp_then_cp at CI size: pass. The full-load transition is not run at full size.
+     - A bypass buffer ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B. The RTL's IDFT latency made 6,144 REs overflow, so the buffer holds 9,216 REs.
+     - Top-level cases tp_then_cp and tp_pair_then_cp at CI size: pass at 7ed7497. The full-load transition is not run at full size.
    * - 15
      - With the forwarded clock on an emulated pair, its slower edges and extra skew move the sampling point of all 18 lanes.
      - medium
