@@ -48,15 +48,15 @@ Figures name the commit and the run that made them.
 | Item | Result | Source |
 |---|---|---|
 | Model against its references | IDFT within 45 dB at every one of the 53 lengths (worst 54.9 dB at M = 3,072), demapper equal to an exact max-log search, de-interleaver equal to the TS 38.212 loop, CRC check value | `runs/idft_error/snr_per_length.rst` (c33d242), `make model-test` |
-| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at 006e492 |
-| Top-level testbench, CI cases | 22 passed, 3 listed misses (idft_orders, lane_slip, lost_clock), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 006e492 |
-| Line coverage of the RTL | 94.5% over the CI cases, against the release's 90% | `make coverage` (c7d302f) |
-| 200 full-rate slots | 7,657 of 7,669 frames right, 11 wrong and 1 missing (slot 12161, UEs 3 and 15, with two allocation mismatches), 12 misses of 60 us (worst 76.89 us), store peak 187 pages, no throttle | `tools/run_cases.py cases full_rate_200` on the generated case, testbench built from the tree at ba2d026 with the walker's then uncommitted edits |
-| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 165.5 MHz at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 123.7 at 82 (met), store core 168.6 at 164 (met), walk 99.1 at 123 and tx 153.9 at 184 (device clocks met, margins not), IDFT 76.0 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
-| Whole device | synthesizes and packs: 73,699 of 83,640 LUT4 sites (88%), 49,566 FF, 192 of 208 EBR, 99 of 156 multipliers. Placement completes. Routing does not converge in the time allowed | `runs/full/` (5d3da0f) |
+| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at a2b0898 |
+| Top-level testbench, CI cases | 25 passed, 1 listed miss (idft_orders), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at a2b0898 (16 minutes for the whole `.ci/run`) |
+| Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
+| Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
+| 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
+| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 118.3 and 128.2 (seeds 1 and 2) at 123 and tx 146.7 to 164.3 at 184 (device clocks met, margins not), IDFT 108.5 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
+| Whole device | synthesizes and packs: 49,102 of 83,640 LUT4 sites (58%), 44,531 FF, 206 of 208 EBR, 116 of 156 multipliers (a2b0898; 60% at 7ed7497). Placement completes. Routing does not converge: router2 reaches 8,133 overused wires at best and then turns | `runs/full/7ed7497.md` (7ed7497 and a2b0898) |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
-| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` at 006e492 |
-| CI | `bash .ci/run` with an empty HOME on a clean clone at 006e492: 10 passed, 0 failed in 17 minutes | |
+| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` in `make test` on a clean clone at a2b0898 |
 
 ## Known issues
 
@@ -64,32 +64,34 @@ This is the one list of what is missed, open or weak. Each has its reason.
 
 Targets missed:
 
-1. The IDFT is about 40,000 LUT4 sites, 52 EBR and 70 multipliers against the specification's 11,500 LUTs, about 30 EBR and 56 to 64 multipliers. Its seven stage units each support several radices and hold full-precision sums, and they are about 80% of it. It is the cause of the device being 88% full.
-2. The IDFT reaches 76 MHz out of context against 164 MHz, below its own 122.88 MHz clock. The critical paths are its issue and sequencing control, about 85% routing.
-3. The IDFT's latency is about 1.6 M cycles (42.4 us at M = 3,240) against the M cycles the HARQ budget assumed. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us (idft_orders misses by up to 2.3 us). Meeting M cycles needs another structure.
-4. The whole device has not been routed. nextpnr's router1 had 102,905 of 318,738 arcs left after 123 minutes, and router2 rose back to about 70,000 overused wires after 16 iterations, both at 88% LUT use. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device, and no bitstream has been packed from it.
-5. The store's walk side reaches 99 MHz and its tx side 154 MHz out of context, which meet the device clocks but not the third of margin (123 and 184 MHz). The walk side is limited by the per-context decision loop and the tx side by the page EBR's output delay. The store is 13,479 LUT4 sites against 9,500.
-6. The demapper is about 7,000 LUT4 sites against 4,600, because its metric and gain products are built from shifts and adds to leave multipliers to the IDFT.
+1. The IDFT is about 21,200 LUT4 sites, 52 EBR and 70 multipliers in the synthesized image (7ed7497), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Its six stage units hold about 15,000 sites. Out of context it packs to 23,263 sites (509c836).
+2. The IDFT reaches 108.5 MHz out of context against 164 MHz (509c836), below its own 122.88 MHz clock. The critical path is the reader's frame start, from the job queue head through the codeword counter lookup into the index register, about 80% routing.
+3. The IDFT's latency is 5,215 cycles (42.4 us) for M = 3,240 against the M cycles of the HARQ budget, plus up to five cycles per transform from later control changes that were not measured. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us. Meeting M cycles needs another structure.
+4. The IDFT does not keep two samples per cycle at every length. At M = 3,072 it emits a transform every 2,388 cycles against 1,536, and 3,240, 3,000, 2,916, 2,880, 2,592 and 2,304 are also slower than M / 2, because the stage rings are too small for the units ahead to run on. Two 3,072-point transforms a symbol therefore build a backlog without limit. Doubling the six rings fixes every length at 18 EBR and doubling rings 2 and 3 fixes 3,072 at 4 EBR, but only 2 EBR are left (specification, IDFT).
+5. The whole device has not been routed. At 58% of the LUT4 sites, router2 brings the overused wires down to 8,133 (a2b0898, seed 1) and then turns, and router1 stalls with about 227,000 arcs left. The overuse sits in the middle of the die, where the walk-to-core FIFO, layer demap, IDFT reader, bypass buffer, demapper and LLR FIFO meet, on the short and medium general wires. Two floorplans with column bands per unit did not get through placement. Every clock's closure, hold and the clock-crossing bounds are therefore unchecked on the device, no bitstream has been packed, and `flow/report.py` and `flow/cdc_check.py` have not run on a routed image. The placement estimates are core 63 MHz, walk 48, tx 76 and rx 101.
+6. The store's walk side reaches 118.3 and 128.2 MHz (seeds 1 and 2) and its tx side 146.7 to 164.3 MHz out of context, which meet the device clocks but not reliably the third of margin (123 and 184 MHz). The walk side is limited by the LLR FIFO's EBR output into the configuration address and the tx side by the reader's issue decision.
 7. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
-8. EBR use is 192 of 208 against the specification's estimate of 144 (the RX FIFO carries the frame header in every entry, and the bypass buffer keeps full 139-bit entries, 24 EBR).
+8. EBR use is 206 of 208 against the specification's estimate of 144. The bypass buffer keeps full 139-bit entries (36 EBR for 9,216 REs), the RX FIFO carries the frame header in every entry (9 EBR), and the store keeps its link table, free list and LLR FIFO in block RAM.
 
 Failing tests, kept in the run as listed misses:
 
-9. idft_orders misses the 60 us bound 3 times (worst 62.34 us), from the IDFT latency above.
-10. lane_slip: after a lane slip the receiver writes an alignment-error entry with an empty header, which the walker takes as a frame of slot 0 without a table, so two counters are one too high. The walker should log such an entry and never look up its slot.
-11. lost_clock: the rx reset empties the RX FIFO when the clock stops, so a good frame still queued is lost and its UE's CBs are aborted, as the specification states. The model treats every frame received before the loss as taken, because it does not time the FIFO drain.
+9. idft_orders misses the 60 us bound 3 times (worst 62.35 us), from the IDFT latency above.
 
 Open and unchecked:
 
-12. The 200 full-rate slots fail: slot 12161 gives 11 wrong frames and 1 missing with two allocation mismatches, cause not found, and 12 CBs miss 60 us (worst 76.89 us), which the IDFT latency of item 3 explains only in part. An earlier run on a case outside the host envelope overflowed the bypass buffer.
-13. The four-state Icarus run shows irq_n going X after IRQ_ENABLE is written. The cause is not found; unreset event-crossing counts are suspected.
-14. The gate-level smoke case has not passed. Its first run had every LLR zero from incomplete DP16KD and MULT18X18D models, which were fixed after it.
-15. IDFT overflow and bypass-buffer overflow pulses are not counted or logged, so a lost entry shows only as an allocation mismatch at the UE's last symbol. Neither the store's dropped extra REs.
-16. The RX delay taps are set by the host (RX_DELAY); the image does not train them.
-17. nextpnr checks hold without a clock-skew term, so a passing hold figure would be weaker than it looks.
-18. Data-sheet figures (the LVDS25E limit, PLL ranges, I/O timing) come from public quotations of the ECP5 data sheet and are marked as assumed.
-19. The PTRS sample positions of transform precoding come from a third-party reading of TS 38.211 Table 6.4.1.2.2.2-1; the model and the RTL agree with each other.
-20. The UCI upgrade is not built. The base image stores the UCI descriptor kinds and flags them, and its interface, streams and pins are defined.
-21. Out-of-context runs used one seed, except the receiver and the walker.
-22. The walker pauses about 41 + D walk cycles at each slot's first frame while it plans the slot's descriptor lists (D descriptors in use, about 170 cycles with all 128). That uses most of the 211 spare cycles of a slot and adds up to about 1.8 us to the RX FIFO drain of the HARQ budget, which does not yet count it. Preloading the next slot's bank would remove it.
-23. Only the walker's own smoke test (not committed) and the top-level cases exercise it. Refused writes to a bank in use, commit races, two banks with one slot number, descriptor-list overflow and a slot with 128 descriptors are not exercised.
+10. The 200 full-rate slots miss 60 us 12 times (worst 76.89 us), all in slot 12173, whose 3,072-point transforms meet the IDFT throughput limit of item 4 and add about 3.15 us of backlog a symbol on top of the IDFT latency. Three CP-OFDM CBs of that slot wait behind the IDFT output at the merge. The generator's envelope assumes the budgeted IDFT, so it lets this slot through.
+11. IDFT and bypass-buffer overflows are counted (CORE_OVERFLOWS) and logged (codes 11 and 12), but their log entries carry no slot, symbol or UE, they have no STICKY bit or interrupt, and the store's dropped extra REs are still not counted. A UE whose slot-start entry is lost in an overflow gets no frame, no abort and no log entry of its own.
+12. The RX delay taps are set by the host (RX_DELAY); the image does not train them. After a lane slip the slipped lane stays wrongly locked until a deskew window fails, and frames are lost until about 9 idle words let it relock. Where those frames belong to the next slot, the device drops frames that the model accepts.
+13. nextpnr checks hold without a clock-skew term, so a passing hold figure would be weaker than it looks.
+14. Data-sheet figures (the LVDS25E limit, PLL ranges, I/O timing) come from public quotations of the ECP5 data sheet and are marked as assumed.
+15. The PTRS sample positions of transform precoding come from a third-party reading of TS 38.211 Table 6.4.1.2.2.2-1; the model and the RTL agree with each other. The IDFT's reader assumes that at most one PTRS group ends per step, which holds for every pattern the model accepts, and the tables do not reject a pattern that breaks it.
+16. The UCI upgrade is not built. The base image stores the UCI descriptor kinds and flags them, and its interface, streams and pins are defined.
+17. Out-of-context runs used one seed, except the receiver, the walker and the store (two) and the demapper (three).
+18. The walker pauses about 42 walk cycles at a slot's first frame when it could preload the slot's bank during the slot before, and about 41 + D cycles otherwise (D descriptors in use, about 170 with all 128). The model charges the longer pause in every case, so it overestimates the RX FIFO fill of preloaded slots.
+19. Only the walker's own smoke tests (not committed) exercise refused writes to a bank in use, commit races, two banks with one slot number, descriptor-list overflow and a bank with 128 descriptors.
+20. The IDFT's stage units place ECP5 carry cells (CCU2C) and the store places DP16KD directly under SYNTHESIS, with behavioural code in simulation, so the CI cases run the behavioural code. The carry cells were compared cycle for cycle with the behavioural sums only in a harness outside the repository, and the netlist smoke case sends no transform-precoded frame. Both files declare their cell as a black box, which would clash with a second declaration.
+21. Several timing assumptions of the IDFT are guarded only by simulation checks that stop the run, not by a proof: a ring word is never read in the cycle it is written, and a stage unit's waiting group and registered count flags settle before use. The unit test never fills a configuration queue, so its room check was exercised only by a planted fault.
+22. The demapper's bit-test rounding is exact only while sinr x llr_scale x R stays below 2^47, which the largest values meet with 0.4% headroom, and its 15-bit u assumes 12-bit REs and a level gain of at most 106,811.
+23. tp_lengths is credit-paced, so its latency is not checked, and it shows 2 CBs over 60 us (61.15 us), from the IDFT latency.
+24. The RX FIFO fill reaches 1,532 REs in the CI cases against the derivation's 1,395, which leaves a margin of 34% rather than 47%.
+25. The four-state run and the netlist smoke case cover only smoke_qpsk.
