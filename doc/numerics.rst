@@ -1,7 +1,7 @@
 Numerics
 ========
 
-The RTL and the NumPy model compute exactly the integer operations below, so they agree bit for bit. Two helpers are used throughout.
+The RTL and the NumPy model compute exactly the integer operations below, so they agree bit for bit. Two functions are used throughout.
 
 * ``rs(v, n)`` is ``floor((v + 2^(n-1)) / 2^n)`` for ``n > 0``, which rounds half up (``-2.5`` gives ``-2``).
 * ``sat(v, w)`` clamps ``v`` to the ``w``-bit two's complement range ``[-2^(w-1), 2^(w-1) - 1]``.
