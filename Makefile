@@ -13,8 +13,8 @@ FILES   ?= rtl/files.f
 
 DEVICE   := --85k --package CABGA381 --speed 8
 # On the whole image router1 stalled with about 227,000 of 318,000 arcs left,
-# while router2 brought the overused wires down to about 10,000 in 15
-# iterations, and a little faster without timing-driven costs.
+# while router2 brought the overused wires down to 9,789 in 12 iterations, and
+# to 9,056 in 11 without timing-driven costs, before they rose again.
 PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --no-tmdriv --detailed-timing-report
 # Every file under rtl/ counts as a synthesis input, so included headers and
 # memory images are covered along with the files that the list names.
