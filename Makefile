@@ -11,11 +11,13 @@ SEEDS   ?= 1 2 3 4
 PYTHON  ?= python3
 FILES   ?= rtl/files.f
 
-DEVICE   := --85k --package CABGA381 --speed 8
+DEVICE    := --85k --package CABGA381 --speed 8
+FLOORPLAN := flow/floorplan.py
 # On the whole image router1 stalled with about 227,000 of 318,000 arcs left,
-# while router2 brought the overused wires down to 9,789 in 12 iterations, and
-# to 9,056 in 11 without timing-driven costs, before they rose again.
-PNR_ARGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --no-tmdriv --detailed-timing-report
+# and router2 turned back at about 8,000 to 10,000 overused wires, until the
+# floorplan fixed the block RAMs and multipliers next to their units.
+PNR_ARGS := $(DEVICE) --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --router router2 --no-tmdriv \
+            --detailed-timing-report
 # Every file under rtl/ counts as a synthesis input, so included headers and
 # memory images are covered along with the files that the list names.
 RTL      := $(sort $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*[+-]/d' -e '/^[[:space:]]*$$/d' $(FILES)) \
@@ -36,13 +38,13 @@ SYNTH_KEY := $(call digest,$(FILES) $(RTL),$(SYNTH_CMD) $(YOSYS_VERSION))
 SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
 NETLIST   := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY   := $(call digest,$(LPF),$(SYNTH_KEY) $(PNR_ARGS) $(NEXTPNR_VERSION))
+PNR_KEY   := $(call digest,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_ARGS) $(NEXTPNR_VERSION))
 PACK_DIR  := $(BUILD)/pack-$(PNR_KEY)
 pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
 
 
 .PHONY: docs mutants
-.PHONY: test lint model-test unit-test io-test sim synth pack pnr seeds ooc bit release pins clean
+.PHONY: test lint model-test unit-test io-test sim synth pack floorplan pnr seeds ooc bit release pins clean
 
 # CHECKS
 lint:
@@ -119,6 +121,10 @@ $(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
 	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png || status=1; \
 	cp $@.tmp $(@D)/result.txt; cat $@.tmp; mv $@.tmp $@; exit $$status
 
+# Every block RAM and multiplier of the netlist must get a site.
+floorplan: | $(NETLIST)
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --run flow/floorplan_check.py -q
+
 pnr: $(call pnr_dir,$(SEED))/summary.txt
 
 seeds:
@@ -146,7 +152,7 @@ ooc:
 	  --json $(OOC_DIR)/summary.json | tee $(OOC_DIR)/summary.txt
 
 # CI AND RELEASE
-TEST_STAGES := docs pins lint model-test unit-test io-test sim mutants synth pack
+TEST_STAGES := docs pins lint model-test unit-test io-test sim mutants synth pack floorplan
 
 test:
 	@rm -f $(BUILD)/test-summary.txt; mkdir -p $(BUILD)

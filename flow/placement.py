@@ -11,20 +11,30 @@ from pathlib import Path
 SCALE = 4
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
-# Cell colours, RGB
-COLOURS = {
-    "TRELLIS_COMB": (70, 110, 200),
-    "TRELLIS_FF": (70, 110, 200),
-    "TRELLIS_RAMW": (70, 110, 200),
-    "DP16KD": (200, 60, 60),
-    "MULT18X18D": (40, 160, 70),
-    "ALU54B": (40, 160, 70),
-    "TRELLIS_IO": (30, 30, 30),
-    "IOLOGIC": (120, 80, 160),
-    "SIOLOGIC": (120, 80, 160),
-}
-CLOCKING = (230, 140, 20)
+# Cell colours by unit (first matching name prefix), RGB. Block RAMs and
+# multipliers are drawn at full strength, logic tiles by how full they are.
+UNITS = [
+    ("core.rx.", "receiver", (150, 150, 150)),
+    ("io.rx", "receiver", (150, 150, 150)),
+    ("core.walk.", "walker", (200, 160, 40)),
+    ("core.transform.", "IDFT", (60, 100, 210)),
+    ("core.merge.", "bypass", (150, 60, 190)),
+    ("core.demapper.", "demapper", (40, 160, 70)),
+    ("core.store.", "store", (210, 60, 60)),
+    ("core.tx.", "transmitter", (30, 170, 180)),
+    ("io.tx", "transmitter", (30, 170, 180)),
+    ("core.ctrl.", "control", (120, 80, 40)),
+]
+OTHER = (90, 90, 90)
+HARD = {"DP16KD", "MULT18X18D", "ALU54B"}
 BACKGROUND = (245, 245, 245)
+
+
+def colour_of(name):
+    for prefix, _, colour in UNITS:
+        if name.startswith(prefix):
+            return colour
+    return OTHER
 
 
 def write_png(path, width, height, pixels):
@@ -48,14 +58,17 @@ def main():
 
     # Tile occupancy by kind, the densest kind wins each tile
     tiles = {}
-    for cell in module["cells"].values():
+    hard = set()
+    for name, cell in module["cells"].items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             continue
         x, y = int(match[1]), int(match[2])
-        colour = COLOURS.get(cell["type"], CLOCKING)
+        colour = colour_of(name)
         counts = tiles.setdefault((x, y), {})
         counts[colour] = counts.get(colour, 0) + 1
+        if cell["type"] in HARD:
+            hard.add((x, y))
     if not tiles:
         print("placement: no placed cells found", file=sys.stderr)
         return 1
@@ -66,14 +79,15 @@ def main():
     pixels = bytearray(BACKGROUND * (width * height))
     for (x, y), counts in tiles.items():
         colour = max(counts, key=counts.get)
-        fill = min(1.0, 0.35 + 0.65 * sum(counts.values()) / 16.0)
+        fill = 1.0 if (x, y) in hard else min(1.0, 0.25 + 0.6 * sum(counts.values()) / 16.0)
         shade = tuple(int(BACKGROUND[i] + (colour[i] - BACKGROUND[i]) * fill) for i in range(3))
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(shade)
     write_png(Path(sys.argv[2]), width, height, pixels)
-    print(f"placement: {sys.argv[2]} ({width}x{height}, {len(tiles)} tiles)")
+    legend = ", ".join(dict.fromkeys(f"{label} {colour}" for _, label, colour in UNITS))
+    print(f"placement: {sys.argv[2]} ({width}x{height}, {len(tiles)} tiles); colours: {legend}, other {OTHER}")
     return 0
 
 

@@ -1,0 +1,78 @@
+import re
+
+DSP_ROWS = (10, 34, 58)
+UPPER_EBR_ROWS = (22, 46)
+LOWER_EBR_ROWS = (70, 82)
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+sites = {"DP16KD": [], "MULT18X18D": []}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in sites:
+        location = ctx.getBelLocation(bel)
+        sites[kind].append((location.x, location.y, location.z, str(bel)))
+for kind in sites:
+    sites[kind].sort()
+
+blocks = {kind: [] for kind in sites}
+for name, cell in ctx.cells:
+    if cell.type in blocks:
+        blocks[cell.type].append((name, cell))
+
+taken_sites = set()
+placed = set()
+
+
+def assign(kind, prefix, rows, first_x, last_x):
+    group = sorted(((name, cell) for name, cell in blocks[kind]
+                    if name not in placed and name.startswith(prefix)), key=lambda item: natural_key(item[0]))
+    if not group:
+        raise RuntimeError(f"floorplan: no {kind} named {prefix}*")
+    free = [site for site in sites[kind]
+            if site[3] not in taken_sites and site[1] in rows and first_x <= site[0] <= last_x]
+    if len(free) < len(group):
+        raise RuntimeError(f"floorplan: {prefix}* needs {len(group)} {kind} sites, {len(free)} are free")
+    chosen = sorted(free[:len(group)])
+    for (name, cell), site in zip(group, chosen):
+        cell.setAttr("BEL", site[3])
+        taken_sites.add(site[3])
+        placed.add(name)
+    columns = [site[0] for site in chosen]
+    print(f"floorplan: {len(group):3d} {kind:10s} {prefix}* at x {min(columns)} to {max(columns)}")
+
+
+# Only the block RAMs and multipliers are fixed, and the placer gathers each
+# unit's logic around its own. Left free, the static placer spread the IDFT's
+# multipliers over the whole width of the die and router2 did not converge.
+# Each group takes the free sites of its rows column by column from the left.
+
+# MULTIPLIERS
+# The IDFT stages run left to right over the upper two DSP rows, and the
+# demapper takes the right of all three.
+for stage in ("first", "g_unit[1]", "g_unit[2]", "g_unit[3]", "g_unit[4]", "g_unit[5]", "g_unit[6]"):
+    assign("MULT18X18D", f"core.transform.{stage}.", DSP_ROWS[:2], 0, 84)
+assign("MULT18X18D", "core.demapper.", DSP_ROWS, 85, 125)
+
+# UPPER BLOCK RAM ROWS
+# Receiver and walker tables at the left, then the IDFT's memories in the
+# order that the data passes them, and the bypass buffer at the right.
+for prefix in ("core.rx.", "core.walk.", "core.transform.input_", "core.transform.first.",
+               "core.transform.plan_rom", "core.transform.g_unit[1].", "core.transform.g_twiddles[0].",
+               "core.transform.g_unit[2].", "core.transform.g_unit[3].", "core.transform.g_twiddles[1].",
+               "core.transform.g_unit[4].", "core.transform.g_unit[5].", "core.transform.g_twiddles[2].",
+               "core.transform.g_unit[6].", "core.transform.output_", "core.store.links"):
+    assign("DP16KD", prefix, UPPER_EBR_ROWS, 0, 80)
+assign("DP16KD", "core.merge.", UPPER_EBR_ROWS, 81, 125)
+
+# LOWER BLOCK RAM ROWS
+# The store's 96 pages, then its LLR FIFO and free list at the right.
+assign("DP16KD", "core.store.pages.", LOWER_EBR_ROWS, 0, 125)
+assign("DP16KD", "core.store.", LOWER_EBR_ROWS, 0, 125)
+
+unplaced = [name for kind in blocks for name, _ in blocks[kind] if name not in placed]
+if unplaced:
+    raise RuntimeError(f"floorplan: {len(unplaced)} block RAMs or multipliers have no site, such as {unplaced[:3]}")

@@ -1,0 +1,2 @@
+ctx.pack()
+exec(open("flow/floorplan.py").read())

@@ -24,6 +24,7 @@ This is what `.ci/run` calls. It runs these stages and ends with a `N passed, N 
 | `mutants` | the planted faults of `tests/mutants/table.csv`, each of which its check must catch |
 | `synth` | Yosys synthesis of the whole image |
 | `pack` | nextpnr packing for the device |
+| `floorplan` | `flow/floorplan.py` finds a site for every block RAM and multiplier of the synthesized netlist |
 
 A top-level case listed in `tests/known_misses.txt` still runs every time. It is reported as a miss when it fails as listed, and the stage fails if any other case fails or if a listed case passes.
 
