@@ -156,6 +156,7 @@ def check(nets, periods, waivers):
     arcs, data_driver, reset_net = collect_arcs(nets, problems)
     rows = collections.OrderedDict()
     groups = collections.OrderedDict()
+    crossings = 0
 
     def row(launch, capture, rule, bound, launches=1):
         if launches > 1:
@@ -185,6 +186,7 @@ def check(nets, periods, waivers):
             continue
         if launch == capture and not hidden:
             continue
+        crossings += 1
 
         if is_reset_stage(arc, data_driver, reset_net):
             entry = row(launch, capture, "reset", None, arc["launches"])
@@ -216,7 +218,7 @@ def check(nets, periods, waivers):
                 continue
             waiver["arcs"].append(arc)
             if waiver["rule"] == "skew":
-                groups.setdefault(("skew", waiver["line"]), []).append(arc)
+                groups.setdefault(("skew", f"waiver line {waiver['line']}"), []).append(arc)
                 continue
             rule = waiver["rule"]
 
@@ -269,7 +271,7 @@ def check(nets, periods, waivers):
         if not waiver["arcs"]:
             problems.append(f"waiver line {waiver['line']} ({waiver['pattern'].pattern}) matches no crossing")
 
-    if not rows:
+    if not crossings:
         problems.append("no clock-crossing arc was found, which a design with several clocks cannot have")
     return rows, list(dict.fromkeys(problems))
 
