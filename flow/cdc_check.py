@@ -65,7 +65,7 @@ def load_waivers(path):
             pattern = re.compile(fields[0])
         except re.error as error:
             raise CheckError(f"{path}:{number}: {error}")
-        waivers.append({"line": number, "pattern": pattern, "rule": fields[1], "reason": fields[2], "arcs": []})
+        waivers.append({"line": number, "pattern": pattern, "rule": fields[1], "arcs": []})
     return waivers
 
 
@@ -77,10 +77,10 @@ def load_report(path):
     if not isinstance(report, dict):
         raise CheckError("the report is not a JSON object")
     nets = report.get("detailed_net_timings")
-    if not nets:
+    if not nets or not isinstance(nets, list):
         raise CheckError("the report has no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
     fmax = report.get("fmax")
-    if not fmax:
+    if not fmax or not isinstance(fmax, dict):
         raise CheckError("the report has no fmax section")
     periods = {}
     for clock, figures in fmax.items():
