@@ -22,7 +22,7 @@ HELD = re.compile(r"(^|\.)sync_data(_|$)")
 # Flops of reset_sync and of the domain reset synchronizers, set asynchronously
 RESET_STAGE = re.compile(r"(^|\.)(sync_reset_stage|sync_domain\[\d+\]\.stage)(_|$)")
 
-WAIVER_RULE = re.compile(r"^(none|skew|delay=(\d+(\.\d+)?))$")
+WAIVER_RULE = re.compile(r"^(skew|delay=(\d+(\.\d+)?))$")
 
 
 class CheckError(Exception):
@@ -60,7 +60,7 @@ def load_waivers(path):
             continue
         fields = text.split(None, 2)
         if len(fields) != 3 or not WAIVER_RULE.match(fields[1]):
-            raise CheckError(f"{path}:{number}: expected a cell pattern, none, skew or delay=<ns>, and a reason")
+            raise CheckError(f"{path}:{number}: expected a cell pattern, skew or delay=<ns>, and a reason")
         try:
             pattern = re.compile(fields[0])
         except re.error as error:
@@ -232,14 +232,12 @@ def check(nets, periods, waivers):
             bound = min(source, destination)
         elif rule == "held":
             bound = destination
-        elif rule == "none":
-            bound = None
         else:
             bound = float(rule.split("=", 1)[1])
-        entry = row(launch, capture, rule if rule in ("stage", "held", "none") else "waived", bound, arc["launches"])
+        entry = row(launch, capture, rule if rule in ("stage", "held") else "waived", bound, arc["launches"])
         entry["arcs"] += 1
         entry["delay"] = max(entry["delay"], arc["high"])
-        if bound is not None and arc["high"] > bound:
+        if arc["high"] > bound:
             problems.append(f"{label}: {arc['high']:.2f} ns over the {bound:.2f} ns bound ({launch} to {capture})")
 
     # A Gray pointer steps at most once per source cycle, so a sample is one
