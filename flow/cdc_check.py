@@ -242,7 +242,9 @@ def check(nets, periods, waivers):
 
     # A Gray pointer steps at most once per source cycle, so a sample is one
     # step or its neighbour while every bit arrives within a source period of
-    # the others. The absolute delay only adds latency.
+    # the others. The absolute delay adds latency, but it must stay under two
+    # destination periods, so that a pointer cleared by a reset arrives before
+    # the far side leaves the reset it gets from the exchange.
     # A bus taken once two samples agree needs its bits within one
     # destination period, so that at most one sample is torn.
     for (kind, name), members in groups.items():
@@ -264,6 +266,10 @@ def check(nets, periods, waivers):
         if skew > bound:
             problems.append(f"{name}: {skew:.2f} ns of skew over {len(members)} bits, over the {bound:.2f} ns bound "
                             f"({launch} to {capture})")
+        latest = max(arc["high"] for arc in members)
+        if kind == "gray" and latest > 2 * destination:
+            problems.append(f"{name}: {latest:.2f} ns to the synchronizer, over two destination periods "
+                            f"({2 * destination:.2f} ns, {launch} to {capture})")
 
     for waiver in waivers:
         if not waiver["arcs"]:
