@@ -44,7 +44,7 @@ pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
 
 
 .PHONY: docs mutants
-.PHONY: test lint model-test unit-test io-test sim synth pack floorplan pnr seeds ooc bit release pins clean
+.PHONY: test lint model-test unit-test io-test sim cdc-cases synth pack floorplan pnr seeds ooc bit release pins clean
 
 # CHECKS
 lint:
@@ -121,6 +121,10 @@ $(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
 	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png || status=1; \
 	cp $@.tmp $(@D)/result.txt; cat $@.tmp; mv $@.tmp $@; exit $$status
 
+# Each rule of the crossing check against its crafted reports
+cdc-cases:
+	$(PYTHON) flow/cdc_check.py --cases tests/cases/cdc
+
 # Every block RAM and multiplier of the netlist must get a site.
 floorplan: | $(NETLIST)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --run flow/floorplan_check.py -q
@@ -152,7 +156,7 @@ ooc:
 	  --json $(OOC_DIR)/summary.json | tee $(OOC_DIR)/summary.txt
 
 # CI AND RELEASE
-TEST_STAGES := docs pins lint model-test unit-test io-test sim mutants synth pack floorplan
+TEST_STAGES := docs pins lint model-test unit-test io-test sim mutants cdc-cases synth pack floorplan
 
 test:
 	@rm -f $(BUILD)/test-summary.txt; mkdir -p $(BUILD)

@@ -22,6 +22,7 @@ This is what `.ci/run` calls. It runs these stages and ends with a `N passed, N 
 | `io-test` | the I/O primitive models in a loopback, in Verilator and Icarus |
 | `sim` | the self-checking top-level testbench on the committed cases and the reset tests, and its own planted faults |
 | `mutants` | the planted faults of `tests/mutants/table.csv`, each of which its check must catch |
+| `cdc-cases` | the clock-crossing check of `flow/cdc_check.py` against its crafted reports in `tests/cases/cdc`, each rule with a report it must fail |
 | `synth` | Yosys synthesis of the whole image |
 | `pack` | nextpnr packing for the device |
 | `floorplan` | `flow/floorplan.py` finds a site for every block RAM and multiplier of the synthesized netlist |
