@@ -199,6 +199,23 @@ Share of the LFE5U-85F                                   54%      99%    74%
 
 The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. EBR use is 206 of 208, so nothing that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
 
+Floorplan
+---------
+
+``flow/floorplan.py`` fixes every block RAM and multiplier to a site before placement, and the placer gathers each unit's logic around its own blocks. The LFE5U-85F has three DSP rows (y = 10, 34 and 58, 52 multipliers each) and four EBR rows (y = 22, 46, 70 and 82, 52 blocks each). With 206 of 208 EBR in use, a unit left to the placer gets its blocks wherever they are free, so the units overlapped across the die and the routing did not converge.
+
+======================================================================= ================ ==============
+Blocks                                                                  Rows (y)         Columns (x)
+======================================================================= ================ ==============
+IDFT multipliers, first stage to unit 6                                 DSP 10, 34       4 to 82
+demapper multipliers                                                    DSP 10, 34, 58   87 to 119
+RX FIFO, walker tables, IDFT memories in data order, store link table   EBR 22, 46       4 to 78
+bypass buffer                                                           EBR 22, 46       82 to 120
+store pages, LLR FIFO, free list                                        EBR 70, 82       4 to 120
+======================================================================= ================ ==============
+
+Each group takes the free sites of its rows column by column from the left, in the order of the table. The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
+
 Clock crossings
 ---------------
 
@@ -209,26 +226,34 @@ What crosses                          From, to     Synchronizer                 
 ===================================== ============ ================================================ ==========
 REs, SINR, headers, verdicts          rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
 rx clock alive                        rx, walk     toggle, 2 flops, timeout in walk                 10.85 ns
-kept REs, context, tokens             walk, core   async FIFO, Gray pointers                        8.13 ns
+kept REs, context, tokens             walk, core   async FIFO, Gray pointers                        10.85 ns
 LLRs, indices, tokens                 core, walk   async FIFO, Gray pointers                        8.13 ns
 store data                            walk, tx     dual-clock EBR, read only after the CB's entry   none
-completed CB descriptors              walk, tx     async FIFO, Gray pointers                        7.23 ns
+completed CB descriptors              walk, tx     async FIFO, Gray pointers                        10.85 ns
 freed pages                           tx, walk     async FIFO, Gray pointers                        7.23 ns
 table banks                           ctrl, walk   dual-clock EBR, banks in use refuse writes       none
 bank commit                           ctrl, walk   req/ack handshake, data held until ack           10.85 ns
 SPI words, write                      sck, ctrl    toggle with held 32-bit word                     16.28 ns
 SPI words, read                       ctrl, sck    held word loaded during the turnaround byte      16.67 ns
-configuration, domain resets          ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
+configuration                         ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
+throttle watermarks                   ctrl, walk   2-flop bus, taken when two samples agree         10.85 ns
+domain resets (CONTROL bits 7:4)      ctrl, all    asynchronous assert, 2-flop synchronous release  none
 counter events, rx and walker errors  all, ctrl    event crossing (count and toggle), 2 flops       16.28 ns
 IDFT and bypass overflows             core, ctrl   two event crossings per source, alternate events 8.13 ns
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
-time base                             ctrl, rx, tx Gray code, 2 flops                               7.23 ns
+time base                             ctrl, rx, tx Gray code, 2 flops                               16.28 ns
 PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none
 ===================================== ============ ================================================ ==========
 
-A Gray pointer bound is the smaller of the two clock periods, so that every bit of a pointer settles within one sampling period and the synchronizer never sees two steps at once. A handshake bound is one destination period, because the data is held from before the request until after the acknowledge. The dual-clock EBR crossings have no routed path between the clocks. The store is safe because the tx side reads a page only after its completion descriptor has crossed the completion FIFO (at least 10.85 + 2 x 7.23 ns after the last write), and the walk side reuses a page only after its entry has crossed the freed-page FIFO.
+``flow/cdc_check.py`` checks each routed crossing by the rule of its synchronizer, with the bounds of the table:
+
+* The bits of a Gray pointer (or Gray code) must reach their first flops within one source period of each other, because the code steps at most once per source cycle, so every sample is a code that was held. They must also arrive within two destination periods, so that a pointer cleared by a reset is seen before the far side leaves its reset.
+* A single-bit synchronizer is bounded by the smaller of the two periods, and a held word (handshake or held bus) by one destination period, because the word is held from before the request until after the acknowledge.
+* A reset request asserts a reset synchronizer asynchronously and has no bound, but it must be glitch-free, so it is an OR of flops, pins and lock outputs.
+* Any other crossing needs a line in ``constraints/cdc_waivers.txt`` with its bound and reason.
+* nextpnr names only one launch clock per net, so an endpoint that it lists once per launch clock passes only under the reset rule or a waiver. The dual-clock EBR crossings have no routed path between the clocks. The store is safe because the tx side reads a page only after its completion descriptor has crossed the completion FIFO (at least 10.85 + 2 x 7.23 ns after the last write), and the walk side reuses a page only after its entry has crossed the freed-page FIFO.
 
 Resets and clock loss
 ---------------------
