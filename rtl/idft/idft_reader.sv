@@ -45,8 +45,8 @@ module idft_reader
   logic          fifo_push;
   logic          fifo_empty;
   logic          fifo_full;
-  logic [4:0]    fifo_level;
   logic [3:0]    in_flight;   // entries between the address and the output FIFO
+  logic [4:0]    committed;   // FIFO entries and entries in flight
 
   idft_fifo #(.WIDTH($bits(symbol_entry_t)), .DEPTH(OUTPUT_DEPTH)) output_fifo (
     .clock     (clock),
@@ -60,16 +60,9 @@ module idft_reader
   );
   assign out_valid = !fifo_empty;
 
-  always_ff @(posedge clock) begin
-    if (reset) fifo_level <= '0;
-    else fifo_level <= fifo_level + 5'(fifo_push) - 5'(out_ready && !fifo_empty);
-  end
-
-  logic credit;
-  assign credit = 5'(fifo_level) + 5'(in_flight) < 5'(OUTPUT_DEPTH - 1);
-
   // FRAME STATE
   logic        running;
+  logic        credit;
   logic [11:0] length;
   logic [11:0] k;
   logic [9:0]  k1;
@@ -97,6 +90,7 @@ module idft_reader
   logic        begin_frame;
   logic        emit_token;
   logic        step;
+  logic        issue;            // a step that reads at least one sample
   logic        frame_done;
 
   // The ring check is registered and cleared while a frame runs. The head
@@ -106,18 +100,41 @@ module idft_reader
   always_ff @(posedge clock)
     ring_ready <= !reset && !running && not_after(in_free + 20'(job_data[12:1]), in_written);
 
-  assign frame_ready = job_valid && !job_token && prepared && !running && in_flight == 0 && ring_ready;
+  // Preparation starts only on a frame at the head and prepared falls at
+  // every pop, so prepared alone says that the head is that frame.
+  assign frame_ready = prepared && !running && in_flight == 0 && ring_ready;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (!reset && frame_ready && !not_after(in_free + 20'(job_data[12:1]), in_written))
       $fatal(1, "idft_reader: a frame begins on a stale ring check");
+    if (!reset && prepared && !(job_valid && !job_token))
+      $fatal(1, "idft_reader: prepared without a frame at the head");
+  end
 `endif
   assign begin_frame = frame_ready;
   assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
   assign step        = running && credit;
   assign frame_done  = step && k + 12'd2 == length;
   assign job_pop     = emit_token || begin_frame;
+
+  // The output FIFO and the reads in flight are counted in one register, to
+  // keep an adder off the credit.
+  always_ff @(posedge clock) begin
+    if (reset) committed <= '0;
+    else committed <= committed + 5'(issue) + 5'(emit_token) - 5'(out_ready && !fifo_empty);
+  end
+  assign credit = committed < 5'(OUTPUT_DEPTH - 1);
+
+`ifndef SYNTHESIS
+  logic [4:0] fifo_level;
+  always_ff @(posedge clock) begin
+    if (reset) fifo_level <= '0;
+    else fifo_level <= fifo_level + 5'(fifo_push) - 5'(out_ready && !fifo_empty);
+    if (!reset && committed != fifo_level + 5'(in_flight))
+      $fatal(1, "idft_reader: the credit count differs from the FIFO level and the reads in flight");
+  end
+`endif
 
   // NEXT FRAME
   // A frame's job leaves the queue as it begins, so the next frame's reader
@@ -133,6 +150,8 @@ module idft_reader
   logic [3:0]  next_p;
   logic [2:0]  next_q;
   logic [1:0]  next_c;
+  logic [4:0]  next_context;     // slot parity and UE
+  logic        next_slot_start;
 
   logic [11:0] m;
   logic [2:0]  ptrs_code;        // groups, samples
@@ -174,6 +193,8 @@ module idft_reader
         preparing     <= 1'b1;
         prepare_count <= '0;
         plan_address  <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
+        next_context  <= {job_data[17], job_data[16:13]};
+        next_slot_start <= job_data[22];
         multiple      <= groups_of_four ? '0 : 15'(m);
         multiple_step <= groups_of_four ? 15'(m) : 15'(m) << 1;
         shift_three   <= ptrs_code[2] || ptrs_code == 3'b010;
@@ -213,6 +234,36 @@ module idft_reader
   logic        closing;          // the frame ended in the previous cycle
   logic [4:0]  context_id;
   logic        first_entry;
+  cw_index_t   cw_total;
+  cw_index_t   next_cw;
+  logic        clear_pending;
+  logic [4:0]  clear_context;
+  assign cw_total = cw + cw_index_t'(kept);
+
+  // The next frame's count is read in its first preparation cycle, once its
+  // context is registered. The frame still running writes its own count
+  // later, so a close of that context replaces the value read.
+  always_ff @(posedge clock) begin
+    if (closing && context_id == next_context)
+      next_cw <= next_slot_start ? '0 : cw_total;
+    else if (preparing && prepare_count == 3'd0)
+      next_cw <= next_slot_start || !counter_valid[next_context] ? '0 : counters[next_context];
+  end
+
+  // A slot-start token clears its context a cycle after the pop. The next
+  // frame reads its count two cycles after the pop at the earliest.
+  always_ff @(posedge clock) begin
+    clear_pending <= !reset && emit_token && job_data[51];
+    clear_context <= {job_data[17], job_data[16:13]};
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && begin_frame && (next_context != {job_data[17], job_data[16:13]}
+        || next_cw != (job_data[22] || !counter_valid[{job_data[17], job_data[16:13]}]
+                       ? '0 : counters[{job_data[17], job_data[16:13]}])))
+      $fatal(1, "idft_reader: a frame begins on a stale codeword count");
+`endif
 
   // DIGITS AND DELTAS
   // k is even, so k1 + 1 stays within the first digit. Dimensions 2 and 3
@@ -380,16 +431,15 @@ module idft_reader
         limit1       <= next_start[1] + 12'(job_data[38] ? 3'd4 : 3'd2);
         k            <= '0;
         k1           <= '0;
-        context_id   <= {job_data[17], job_data[16:13]};
-        cw           <= job_data[22] || !counter_valid[{job_data[17], job_data[16:13]}]
-                        ? '0 : counters[{job_data[17], job_data[16:13]}];
+        context_id   <= next_context;
+        cw           <= next_cw;
         kept         <= '0;
         first_entry  <= 1'b1;
       end
 
       // A UE whose first symbol of the slot is masked whole starts the slot
       // with a token, which restarts its codeword index.
-      if (emit_token && job_data[51]) counter_valid[{job_data[17], job_data[16:13]}] <= 1'b0;
+      if (clear_pending) counter_valid[clear_context] <= 1'b0;
 
       if (step) begin
         k  <= k + 12'd2;
@@ -409,7 +459,7 @@ module idft_reader
           first1 <= after;
           limit1 <= after + 12'(group_length);
         end
-        cw   <= cw + cw_index_t'(kept);
+        cw   <= cw_total;
         kept <= 2'(!remove_even) + 2'(!remove_odd);
         if (!(remove_even && remove_odd)) first_entry <= 1'b0;
         if (frame_done) begin
@@ -425,7 +475,7 @@ module idft_reader
   // counter is written then, before the next frame can begin.
   always_ff @(posedge clock) begin
     closing <= !reset && frame_done;
-    if (closing) counters[context_id] <= cw + cw_index_t'(kept);
+    if (closing) counters[context_id] <= cw_total;
   end
 
   // READ PIPELINE
@@ -437,6 +487,7 @@ module idft_reader
   } tag_t;
 
   tag_t tag_b, tag_0, tag_1, tag_2;
+  assign issue = step && !(remove_even && remove_odd);
   logic [11:0] sum_even_b;
   logic [11:0] sum_odd_b;
   logic [19:0] base_b;
@@ -446,10 +497,10 @@ module idft_reader
     sum_odd_b   <= sum_odd;
     base_b      <= in_free;
     tag_b <= '0;
-    if (step && !(remove_even && remove_odd)) begin
+    if (issue) begin
       tag_b.valid      <= 1'b1;
       tag_b.keep       <= {!remove_odd, !remove_even};
-      tag_b.cw         <= cw + cw_index_t'(kept);
+      tag_b.cw         <= cw_total;
       tag_b.slot_start <= slot_start && first_entry;
     end
   end
@@ -470,7 +521,7 @@ module idft_reader
 
   always_ff @(posedge clock) begin
     if (reset) in_flight <= '0;
-    else in_flight <= in_flight + 4'(step && !(remove_even && remove_odd)) - 4'(tag_2.valid);
+    else in_flight <= in_flight + 4'(issue) - 4'(tag_2.valid);
   end
 
   logic [23:0] sample_even;
@@ -502,8 +553,8 @@ module idft_reader
       fifo_in.slot_start  = tag_2.slot_start;
       fifo_in.qm          = qm;
       fifo_in.llr_scale   = llr_scale;
-    end else if (emit_token) begin
-      fifo_push           = 1'b1;
+    end else begin
+      fifo_push           = emit_token;
       fifo_in.token       = 1'b1;
       fifo_in.ue          = job_data[16:13];
       fifo_in.parity      = job_data[17];
