@@ -84,6 +84,10 @@ module idft_reader
   logic [3:0]  group_count;
   logic [2:0]  group_length;
   logic        ptrs_on;
+  logic [11:0] next_length;      // shape of the frame being prepared
+  logic        next_four;
+  logic [3:0]  next_count;
+  logic [2:0]  next_group_length;
 
   logic        prepared;
   logic        frame_ready;
@@ -93,16 +97,33 @@ module idft_reader
   logic        issue;            // a step that reads at least one sample
   logic        frame_done;
 
-  // The ring check is registered and cleared while a frame runs. The head
-  // changes only at a pop, after which prepared is low for eight cycles, and
-  // in_free moves only at the end of a frame, so the check is never stale.
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  keep;
+    cw_index_t   cw;
+    logic        slot_start;
+  } tag_t;
+
+  tag_t tag_b, tag_0, tag_1, tag_2;
+
+  // The ring check is registered and cleared while a frame runs. Its length
+  // is taken at the start of preparation, which is eight cycles ahead of
+  // prepared, and in_free moves only at the end of a frame, so the check is
+  // never stale.
   logic        ring_ready;
   always_ff @(posedge clock)
-    ring_ready <= !reset && !running && not_after(in_free + 20'(job_data[12:1]), in_written);
+    ring_ready <= !reset && !running && not_after(in_free + 20'(next_length), in_written);
 
-  // Preparation starts only on a frame at the head and prepared falls at
-  // every pop, so prepared alone says that the head is that frame.
-  assign frame_ready = prepared && !running && in_flight == 0 && ring_ready;
+  // quiet is !running && in_flight == 0, formed from the next values of both
+  // and held in a register to keep the reader's state off the token emission.
+  logic        quiet;
+  always_ff @(posedge clock)
+    quiet <= reset || (!begin_frame && (!running || frame_done) && !issue
+                       && !tag_b.valid && !tag_0.valid && !tag_1.valid);
+
+  // Preparation starts only on a frame at the head and prepared falls when
+  // that frame begins, so prepared alone says that the head is that frame.
+  assign frame_ready = prepared && quiet && ring_ready;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock) begin
@@ -110,10 +131,12 @@ module idft_reader
       $fatal(1, "idft_reader: a frame begins on a stale ring check");
     if (!reset && prepared && !(job_valid && !job_token))
       $fatal(1, "idft_reader: prepared without a frame at the head");
+    if (!reset && quiet != (!running && in_flight == 0))
+      $fatal(1, "idft_reader: quiet differs from the reader's state");
   end
 `endif
   assign begin_frame = frame_ready;
-  assign emit_token  = job_valid && job_token && !running && credit && in_flight == 0;
+  assign emit_token  = job_valid && job_token && quiet && credit;
   assign step        = running && credit;
   assign frame_done  = step && k + 12'd2 == length;
   assign job_pop     = emit_token || begin_frame;
@@ -156,11 +179,9 @@ module idft_reader
   logic [11:0] m;
   logic [2:0]  ptrs_code;        // groups, samples
   logic        groups_of_four;
-  logic [3:0]  next_count;
   assign m              = job_data[12:1];
   assign ptrs_code      = {job_data[37:36], job_data[38]};
   assign groups_of_four = ptrs_code != 3'b000 && ptrs_code != 3'b010;
-  assign next_count     = ptrs_code[2] ? 4'd8 : ptrs_code[1] ? 4'd4 : 4'd2;
 
   // Start i is (multiple >> shift) + offset with multiple = (2i + 1) M for
   // groups of two and i M for groups of four, whose first and last groups
@@ -172,8 +193,8 @@ module idft_reader
   logic [11:0] next_start [8];
   logic [11:0] start_value;
   always_comb begin
-    if (groups_of_four && prepare_count == 3'd0) start_value = '0;
-    else if (groups_of_four && 4'(prepare_count) == next_count - 4'd1) start_value = m - 12'd4;
+    if (next_four && prepare_count == 3'd0) start_value = '0;
+    else if (next_four && 4'(prepare_count) == next_count - 4'd1) start_value = next_length - 12'd4;
     else start_value = 12'(shift_three ? multiple >> 3 : multiple >> 2) + offset;
   end
 
@@ -195,6 +216,10 @@ module idft_reader
         plan_address  <= 10'(PLAN_READER_BASE) + 10'({job_data[60:55], 2'b00});
         next_context  <= {job_data[17], job_data[16:13]};
         next_slot_start <= job_data[22];
+        next_length   <= m;
+        next_four     <= groups_of_four;
+        next_count    <= ptrs_code[2] ? 4'd8 : ptrs_code[1] ? 4'd4 : 4'd2;
+        next_group_length <= job_data[38] ? 3'd4 : 3'd2;
         multiple      <= groups_of_four ? '0 : 15'(m);
         multiple_step <= groups_of_four ? 15'(m) : 15'(m) << 1;
         shift_three   <= ptrs_code[2] || ptrs_code == 3'b010;
@@ -207,7 +232,7 @@ module idft_reader
         if (prepare_count == 3'd7) preparing <= 1'b0;
       end
       if (preparing && prepare_count == 3'd7) prepared <= 1'b1;
-      if (job_pop) prepared <= 1'b0;
+      if (begin_frame) prepared <= 1'b0;
     end
     if (fetch_valid[1]) begin
       case (fetch_number[1])
@@ -423,12 +448,12 @@ module idft_reader
         ahead3[0]   <= next_c != 0 ? 3'd2 : 3'd0;
         start        <= next_start;
         group_count  <= next_count;
-        group_length <= job_data[38] ? 3'd4 : 3'd2;
+        group_length <= next_group_length;
         group        <= '0;
         first0       <= next_start[0];
-        limit0       <= next_start[0] + 12'(job_data[38] ? 3'd4 : 3'd2);
+        limit0       <= next_start[0] + 12'(next_group_length);
         first1       <= next_start[1];
-        limit1       <= next_start[1] + 12'(job_data[38] ? 3'd4 : 3'd2);
+        limit1       <= next_start[1] + 12'(next_group_length);
         k            <= '0;
         k1           <= '0;
         context_id   <= next_context;
@@ -479,14 +504,6 @@ module idft_reader
   end
 
   // READ PIPELINE
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  keep;
-    cw_index_t   cw;
-    logic        slot_start;
-  } tag_t;
-
-  tag_t tag_b, tag_0, tag_1, tag_2;
   assign issue = step && !(remove_even && remove_odd);
   logic [11:0] sum_even_b;
   logic [11:0] sum_odd_b;
@@ -497,7 +514,7 @@ module idft_reader
     sum_odd_b   <= sum_odd;
     base_b      <= in_free;
     tag_b <= '0;
-    if (issue) begin
+    if (issue && !reset) begin
       tag_b.valid      <= 1'b1;
       tag_b.keep       <= {!remove_odd, !remove_even};
       tag_b.cw         <= cw_total;
