@@ -513,6 +513,8 @@ module idft_reader
     sum_even_b  <= sum_even;
     sum_odd_b   <= sum_odd;
     base_b      <= in_free;
+    // A reset of one cycle can meet a step, so the tag is cleared in reset
+    // as well, or a stale entry would leave after it.
     tag_b <= '0;
     if (issue && !reset) begin
       tag_b.valid      <= 1'b1;

@@ -177,3 +177,58 @@ The control of 509c836 puts at most five more registers on a frame's path (the i
 - The reader assumes that at most one PTRS group ends per step. That holds for every pattern the model accepts (strictly increasing positions). A pattern that the model rejects stops the simulation, and its removal in hardware is not defined.
 - A frame whose sample count differs from 12 x prb_count is now dropped with an overflow pulse, its token passes in order, and its slot start goes to the UE's next frame. The unit testbench has no such frame, so this was checked only with the probe.
 - The per-module figures come from each module synthesized alone, so logic that Yosys trims across module boundaries in the full block is still counted in them. The same holds for the control table, where the first stage's twiddle ROM is counted in full although its table select is constant.
+
+## Reader frame start and token emission
+
+At 509c836 the block was limited by the reader's start of a frame. The head of the job queue gave the UE and slot parity, these addressed the codeword counters (LUT RAM) and their valid flags, and the count was loaded into `cw` in the cycle the frame began. With the stage units stubbed, the reader's next path was the token emission, from `in_flight` through the credit adder into the counters' valid flags.
+
+Commit 8fa2006 takes the lookup out of the frame start:
+
+- The next frame's context and slot start are registered when its preparation starts, and its count is read from the counters in the first preparation cycle into `next_cw`. The frame still running writes its own counter a cycle after it ends, so a close of the same context replaces the value read.
+- A slot-start token clears its valid flag a cycle after its pop. The next frame reads its count two cycles after that pop at the earliest.
+- A frame begins on `prepared` without looking at the head, because preparation starts only on a frame at the head and `prepared` falls when that frame begins.
+- The output FIFO's level and the reads in flight are kept in one register (`committed`), so the credit is a register compared with 15.
+
+Commit 43471f5 takes the reader's state off the token emission. A registered `quiet` flag equals `!running && in_flight == 0` and is formed from the next values of both, so a token is emitted on the head's token bit, `quiet` and the credit. The next frame's length and PTRS shape are also registered when its preparation starts, so the ring check and the group starts no longer read the job queue. The read tags are now cleared in reset as well. Before, a reset of one cycle that met a step left a valid tag, which pushed a stale entry after the reset and wrapped `in_flight`. The core reset from `reset_sync` lasts at least two cycles, so the image never reached this.
+
+Every value that is now taken early is compared with its live value in simulation, and the run stops on a difference: the count and context at a frame start, a frame at the head while `prepared` is set, `quiet` against `running` and `in_flight`, and `committed` against the FIFO level plus the reads in flight. Each check stopped the run once on a planted fault in a copy of the file: no bypass, the slot-start clear a cycle later, preparation started on a token, `quiet` without `tag_1`, `quiet` without the frame end term (at 90% output stalls), `committed` without the tokens, and the length register never loaded (the existing ring check).
+
+`make unit-idft` passes (181,319 items). A per-cycle trace of the reader's ports (job pop, plan address, `in_free`, read enable and addresses, output valid and entry) was identical to that of 2a0a75d in its three runs, and in the short set at 90% and 97% output stalls. The trace harness is not in the repository. `make sim` gave 25 passed with idft_orders failing as listed, at the same worst latencies as before (62.35 us in idft_orders).
+
+| Run | Fmax (MHz) | Critical path |
+|---|---|---|
+| 509c836, seed 1 | 108.48 | reader frame start, job queue head through the counter lookup into `cw` (9.22 ns) |
+| 8fa2006, seed 1 | 88.83 | unit 4 issue control, `needed` through `active`, `issue` and `group_end` into `nu_n` (11.26 ns, 8.62 ns routing) |
+| 8fa2006, seed 2 | 106.13 | job queue write pointer through the plan sequencer's room check and `start` into `plan_address` (9.42 ns, 7.77 ns routing) |
+| 43471f5, seed 1 | 103.62 | plan sequencer, `config_read[1]` through unit 1's configuration queue and `next_span` into `needed` (9.65 ns, 6.77 ns routing) |
+| 43471f5, seed 2 | 98.98 | unit 4 issue control, `in_group` through `group_end` into `nu_n` (10.10 ns, 8.09 ns routing) |
+
+The seed 2 rows ran nextpnr by hand on the JSON of `make ooc` with `--seed 2`. The block packs to 23,378 TRELLIS_COMB and 25,097 TRELLIS_FF at 43471f5, against 23,263 and 25,043 at 509c836, with the same 52 DP16KD and 70 MULT18X18D. No run reported a hold violation.
+
+The reader no longer limits the block, but the block did not get faster: 103.62 MHz on seed 1 against 108.48 at 509c836. The paths that now limit it lie in unit 4's issue control and in the plan sequencer's feed of the configuration queues and the first units. They are 70 to 82% routing, with single nets that cross up to 47 columns, and the figure moves by 5 to 17 MHz between seeds of the same netlist.
+
+```
+Info:   clk-to-q  0.40  0.40 Source config_read[1]_TRELLIS_FF_Q.Q
+Info:    routing  2.21  2.60 Net config_read[1][0] (82,47) -> (47,43)
+Info:    routing  1.01  7.26 Net g_unit[1].unit.next_span[9] (46,42) -> (44,41)
+Info:      setup  0.00  9.65 Source g_unit[1].unit.needed_TRELLIS_FF_Q_18.DI
+Info: 2.88 ns logic, 6.77 ns routing
+ERROR: Max frequency for clock 'clock': 103.62 MHz (FAIL at 164.00 MHz)
+```
+
+We also timed the control alone, as before, on a copy of the tree. 2a0a75d has the transform path of 509c836. In these runs the twiddle ROMs and, in two of them, the first stage were replaced by registers too, because a stubbed unit took the twiddle ROM's unregistered output straight into a register.
+
+| Control at | Replaced | Fmax (MHz) | Critical path |
+|---|---|---|---|
+| 2a0a75d | units, twiddle ROMs, first stage | 122.46 | reader, `in_flight` through the credit adder and `step` into the digit registers (8.17 ns) |
+| 8fa2006 | units | 119.52 | twiddle ROM, block RAM output through the mirror negation into the stub's register (8.37 ns, 4.26 ns clock to output) |
+| 8fa2006 | units, twiddle ROMs | 129.85 | first stage, `step_a` through the modular add of `a_wrap` into `t_base` (7.70 ns) |
+| 43471f5 | units, twiddle ROMs, first stage | 128.77 | reader, `k` through the PTRS membership compares and `issue` into `tag_b` (7.77 ns) |
+
+The twiddle ROM path exists in the real block, because the ROM's block RAM has no output register and the negation follows it. The reader's own limit is now the step's PTRS decision. Deciding the membership of the next pair a step ahead would take it off `issue`.
+
+Not checked here:
+
+- The unit testbench never reaches the bypass or the slot-start clear, because every frame there is followed by its token and no masked symbol carries a slot start. In the top-level cases, tp_ptrs_boundary reaches the clear three times and no case reaches the bypass. Both were run bit-exact, with the reader's trace unchanged, on a stimulus outside the repository with frames of one context back to back without tokens (six bypasses) and slot-start tokens followed by a queued frame (a count read two cycles after the pop).
+- The frame end term of `quiet` is reached only with the output stalled most of the time, which the unit test's 10% does not do.
+- The block ran on seeds 1 and 2 only, and the control-alone runs place it on an emptier die.
