@@ -55,7 +55,7 @@ Figures name the commit and the run that made them.
 | Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
-| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 118.3 and 128.2 (seeds 1 and 2) at 123 and tx 146.7 to 164.3 at 184 (device clocks met, margins not), IDFT 108.5 at 164 (missed, below its own 122.88 MHz) | `runs/ooc/` |
+| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 118.3 and 128.2 (seeds 1 and 2) at 123 and tx 146.7 to 164.3 at 184 (device clocks met, margins not), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
 | Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 69 to 135 iterations): 49,102 of 83,640 LUT4 sites (58%), 44,531 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (62.6 to 71.3 MHz) and SPI meet their clocks. Core reaches 42.3 to 44.9 MHz, walk 41.7 to 49.8, tx 69.1 to 88.5 and rx 100.0 to 114.6. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at 5420caa, `runs/full/5420caa.md` |
 | Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds, each rule failing its crafted report | `flow/cdc_check.py` of 24b2148 on the reports of 5420caa, `make cdc-cases` |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
@@ -68,7 +68,7 @@ This is the one list of what is missed, open or weak. Each has its reason.
 Targets missed:
 
 1. The IDFT is about 21,200 LUT4 sites, 52 EBR and 70 multipliers in the synthesized image (7ed7497), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Its six stage units hold about 15,000 sites. Out of context it packs to 23,263 sites (509c836).
-2. The IDFT reaches 108.5 MHz out of context against 164 MHz (509c836), below its own 122.88 MHz clock. The critical path is the reader's frame start, from the job queue head through the codeword counter lookup into the index register, about 80% routing.
+2. The IDFT reaches 103.6 MHz (seed 1) and 99.0 MHz (seed 2) out of context against 164 MHz (43471f5), below its own 122.88 MHz clock. The critical paths are the plan sequencer's feed of the configuration queues and unit 4's issue control, 70 to 82% routing, and the figure moves by up to 17 MHz between seeds of one netlist. The reader's frame start and token emission no longer limit it (the control alone reaches 128.8 MHz). A twiddle ROM's block RAM has no output register, and its path through the mirror negation took 8.37 ns in a run of the control alone.
 3. The IDFT's latency is 5,215 cycles (42.4 us) for M = 3,240 against the M cycles of the HARQ budget, plus up to five cycles per transform from later control changes that were not measured. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us. Meeting M cycles needs another structure.
 4. The IDFT does not keep two samples per cycle at every length. At M = 3,072 it emits a transform every 2,388 cycles against 1,536, and 3,240, 3,000, 2,916, 2,880, 2,592 and 2,304 are also slower than M / 2, because the stage rings are too small for the units ahead to run on. Two 3,072-point transforms a symbol therefore build a backlog without limit. Doubling the six rings fixes every length at 18 EBR and doubling rings 2 and 3 fixes 3,072 at 4 EBR, but only 2 EBR are left (specification, IDFT).
 5. The whole device routes, but only ctrl and SPI meet their clocks (5420caa, four seeds): core 42.3 to 44.9 MHz against 122.88, walk 41.7 to 49.8 against 92.16, tx 69.1 to 88.5 and rx 100.0 to 114.6 against 138.24. The worst core, walk and rx paths start at a domain reset register and run through an async FIFO's combinational clear into its status flags and the consumer's logic. The worst tx paths are the store reader's row address into the farthest page EBR and the tx reset into the framer. About 90% of each path is routing, and the walker and layer demap were placed far from the IDFT's input ring. The release's criteria of every clock on the committed seed and one other are therefore not met.
@@ -101,3 +101,4 @@ Open and unchecked:
 26. The crossing check finds synchronizers and waivers by cell name. Two waivers (the SPI MISO shift register and the SPI state enable) name cells that Yosys names, so a new synthesis can rename them, and the check then fails on the unmatched arcs and the unused waivers. The asynchronous set mode of the reset synchronizer stages is assumed by the check, not read from the report (all 26 have it in the netlist of a2b0898).
 27. That every reset request is glitch-free is read from the RTL, not checked. The store's freed-page FIFO takes its read reset from a LUT that ORs three flops (an OR has no static hazard), although the FIFO's own rule asks for a register.
 28. The crossing check sees only what nextpnr times. Clock-tree skew, the dual-clock block RAM and LUT RAM memories' write-to-read paths and the capture of a PLL lock loss are not in the report and are unchecked.
+29. The IDFT unit test never reaches the reader's bypass of a codeword count that the frame before writes, or the clear of a slot-start token's context just before the next frame reads it, because every frame there is followed by its token and masked symbols carry no slot start. Both were exercised only with stimulus outside the repository, and the top-level cases reach only the clear.
