@@ -34,6 +34,7 @@ Info: Routing complete.
 Two variants were tried on the netlist of a2b0898 outside the committed flow and dropped:
 
 - A floorplan that put the IDFT multipliers over all three DSP rows from x = 22 and each ring next to its stage's multipliers gave a longer placement (509,187 to 518,418) and converged on one seed of three. The other two came down to 124 and 36 overused wires and then rose past 700.
+- Timing-driven placement and routing (the committed floorplan without `--no-tmdriv`, seeds 1 and 2) gave better placement estimates (core 52.98 and 54.07 MHz, walk 62.10 and 57.17) but did not route. router2 came down to a few hundred overused wires and then wandered, at 717 and 339 after 96 and 217 iterations when we stopped it.
 - `--router2-alt-weights` converged more slowly. With the committed floorplan it stood at 389 and 220 overused wires after 83 and 133 iterations (seeds 1 and 2), and without a floorplan at 7,266 after 27 iterations on the placement of 7ed7497.
 
 ## Utilization
