@@ -104,6 +104,9 @@ module pusch_store
   store_entry_t fifo_entry;
   logic         fifo_empty;
   logic         fifo_pop;
+  store_entry_t head_entry;
+  logic         head_valid;
+  logic         head_pop;
 
   always_comb begin
     llr_compact.valid      = llr_entry.valid;
@@ -135,6 +138,19 @@ module pusch_store
       .read_level  ()
   );
 
+  // FIFO HEAD REGISTER
+  // The FIFO's block RAM has no output register, and its slow clock-to-output
+  // delay led into the configuration address. The write port therefore takes
+  // its entries from this register, a cycle later, and a stall holds the
+  // entry here while the FIFO holds the next.
+  assign fifo_pop = !fifo_empty && (!head_valid || head_pop);
+
+  always_ff @(posedge clk_walk) begin
+    if (walk_reset)                   head_valid <= 1'b0;
+    else if (!head_valid || head_pop) head_valid <= !fifo_empty;
+    if (!head_valid || head_pop) head_entry <= fifo_entry;
+  end
+
   // WALK SIDE
   logic [1:0][BANKS-1:0]                write_enable;
   line_t [1:0][BANKS-1:0]               write_line;
@@ -157,9 +173,9 @@ module pusch_store
       .hard_reset    (walk_hard_reset),
       .group_reset   (walk_group_q),
       .group_reset_next(walk_group),
-      .entry_valid   (!fifo_empty),
-      .entry         (fifo_entry),
-      .entry_pop     (fifo_pop),
+      .entry_valid   (head_valid),
+      .entry         (head_entry),
+      .entry_pop     (head_pop),
       .config_address(config_address),
       .config_data   (config_data),
       .write_enable  (write_enable),

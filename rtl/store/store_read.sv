@@ -119,9 +119,8 @@ module store_read
   page_t       next_block_page;
   logic        data_read;      // a data CB of the entry was read
   logic [4:0]  reserved;       // FIFO places taken by items and slots in flight
-  logic        room;           // both credits, registered
   logic        freed_room;
-  logic        issue;
+  logic        issue;          // registered
   slot_t       slot;
   logic        free_now;
   page_t       free_page;
@@ -136,6 +135,9 @@ module store_read
   logic        page_is_last;   // page == chain_last, valid with link_valid
   logic        page_end;       // the next pair starts a new page
   logic [3:0]  pair_count;
+  logic        remaining_small; // remaining <= 28, kept
+  logic        last_row_step;   // row + 2 == qm, kept
+  logic        page_end_step;   // row_base + 3 qm > 32, kept
 
   assign stale       = current.epoch != tx_epoch;
   assign block_total = current.data_count + current.abort_count;
@@ -148,6 +150,14 @@ module store_read
   assign pair_count = last_pair ? 4'(remaining) : 4'd14;
   assign link_page  = page;
 
+  function automatic logic page_end_at(input logic [4:0] base, input logic [3:0] qm);
+    return 6'(base) + 6'(qm) + (6'(qm) << 1) > 6'(HALF_WORDS);
+  endfunction
+
+  function automatic logic last_row_at(input logic [3:0] row_now, input logic [3:0] qm);
+    return 5'(row_now) + 5'd2 == 5'(qm);
+  endfunction
+
   // The funnel's fill level depends only on the LLR counts, so it is worked
   // out here and travels with the slot.
   logic [3:0] fill_track;
@@ -158,7 +168,6 @@ module store_read
   assign fill_next  = (fill_total >= 5'd14) ? 4'(fill_total - 5'd14) : 4'(fill_total);
 
   always_comb begin
-    issue    = 1'b0;
     slot     = '0;
     free_now = 1'b0;
     free_page = page;
@@ -177,15 +186,11 @@ module store_read
     slot.fill_after       = fill_next;
 
     case (state)
-      BLOCK: if (block_ready && block_more && room) begin
-        issue         = 1'b1;
+      BLOCK: if (issue) begin
         slot.kind     = SLOT_HEADER;
         slot.cb_final = slot.header.aborted;
       end
-      // A pair that moves on to a linked page waits while the link of a page
-      // taken in the last cycle is still being read.
-      ROWS: if (room && (link_valid || !(last_pair ? last_row : page_end))) begin
-        issue           = 1'b1;
+      ROWS: if (issue) begin
         slot.kind       = SLOT_PAIR;
         slot.emit       = fill_total >= 5'd14;
         slot.block_last = last_pair && last_row;
@@ -193,16 +198,14 @@ module store_read
         slot.entry_end  = slot.entry_end && slot.block_last;
         free_now        = last_row && (last_pair || page_end);
       end
-      FLUSH: if (room) begin
-        issue          = 1'b1;
+      FLUSH: if (issue) begin
         slot.kind      = SLOT_FLUSH;
         slot.cb_final  = 1'b1;
       end
       CHAIN: if (freed_room && link_valid) begin
         free_now = 1'b1;
       end
-      IDLE: if (cut_pending && room) begin
-        issue     = 1'b1;
+      IDLE: if (issue) begin
         slot.kind = SLOT_CUT;
       end
       default: ;
@@ -351,13 +354,16 @@ module store_read
               block_steady <= 1'b0;
               block_ready  <= 1'b0;
             end else begin
-              state      <= ROWS;
-              row        <= '0;
-              last_row   <= current.qm == 4'd1;
-              row_base   <= '0;
-              page_end   <= 1'b0;
-              remaining  <= res_block_held;
-              last_pair  <= res_block_small;
+              state           <= ROWS;
+              row             <= '0;
+              last_row        <= current.qm == 4'd1;
+              last_row_step   <= last_row_at('0, current.qm);
+              row_base        <= '0;
+              page_end        <= 1'b0;
+              page_end_step   <= page_end_at('0, current.qm);
+              remaining       <= res_block_held;
+              remaining_small <= res_block_held <= 18'd28;
+              last_pair       <= res_block_small;
             end
           end
         end
@@ -365,12 +371,15 @@ module store_read
         ROWS: begin
           if (issue) begin
             if (last_pair) begin
-              row_base   <= '0;
-              page_end   <= 1'b0;
-              remaining  <= res_block_held;
-              last_pair  <= res_block_small;
-              row        <= row + 1'b1;
-              last_row   <= 5'(row) + 5'd2 == 5'(current.qm);
+              row_base        <= '0;
+              page_end        <= 1'b0;
+              page_end_step   <= page_end_at('0, current.qm);
+              remaining       <= res_block_held;
+              remaining_small <= res_block_held <= 18'd28;
+              last_pair       <= res_block_small;
+              row             <= row + 1'b1;
+              last_row        <= last_row_step;
+              last_row_step   <= last_row_at(row + 1'b1, current.qm);
               if (last_row) begin
                 block_page      <= link_next;
                 next_block_page <= link_next;
@@ -378,14 +387,17 @@ module store_read
                 state           <= FLUSH;
               end
             end else begin
-              remaining <= remaining - 18'd14;
-              last_pair <= remaining <= 18'd28;
+              remaining       <= remaining - 18'd14;
+              remaining_small <= remaining - 18'd14 <= 18'd28;
+              last_pair       <= remaining_small;
               if (page_end) begin
-                row_base   <= '0;
-                page_end   <= 1'b0;
+                row_base      <= '0;
+                page_end      <= 1'b0;
+                page_end_step <= page_end_at('0, current.qm);
               end else begin
-                row_base <= row_base + 5'(current.qm);
-                page_end <= 6'(row_base) + 6'(current.qm) + (6'(current.qm) << 1) > 6'(HALF_WORDS);
+                row_base      <= row_base + 5'(current.qm);
+                page_end      <= page_end_step;
+                page_end_step <= page_end_at(row_base + 5'(current.qm), current.qm);
               end
             end
           end
@@ -612,21 +624,82 @@ module store_read
   end
 
   // CREDITS
-  // Both are registered and count an issue in this cycle as taken, and the
-  // output credit comes back a cycle after the framer takes the word, so the
-  // output FIFO keeps one place spare. The freed-page FIFO is written two
-  // cycles after the issue, so four places are kept for pages in flight.
+  // Both count an issue in this cycle as taken, and the output credit comes
+  // back a cycle after the framer takes the word, so the output FIFO keeps
+  // one place spare. A pair's page reaches the freed-page FIFO four cycles
+  // after the level that let it issue, so five places are kept for pages in
+  // flight.
+  logic room_next;
+
+  assign room_next = !group_reset && reserved_base < 5'(FIFO_DEPTH - 1) && freed_room;
+
   always_ff @(posedge clock) begin
-    if (group_reset) begin
-      room       <= 1'b0;
-      freed_room <= 1'b0;
-    end else begin
-      room       <= reserved_base < 5'(FIFO_DEPTH - 1) && !freed_full && freed_level <= 5'd12;
-      freed_room <= !freed_full && freed_level <= 5'd12;
-    end
+    if (group_reset) freed_room <= 1'b0;
+    else             freed_room <= !freed_full && freed_level <= 5'd11;
+  end
+
+  // ISSUE DECISION
+  // Registered, so the page load, the places count and the state machine
+  // start from a flop. The next cycle's decision is taken from the values
+  // that the state machine's registers will hold then, which are known in
+  // this cycle. A pair that moves on to a linked page waits while the link
+  // of a page taken in the last cycle is still being read.
+  logic rows_next;
+  logic issue_next;
+
+  always_comb begin
+    rows_next = 1'b0;
+    if (state == BLOCK)     rows_next = !(res_block_small && current.qm == 4'd1);
+    else if (!issue)        rows_next = link_settle || !(last_pair ? last_row : page_end);
+    else if (last_pair)     rows_next = !(res_block_small && last_row_step);
+    else if (page_end)      rows_next = !(remaining_small && last_row);
+    else                    rows_next = link_settle || !(remaining_small ? last_row : page_end_step);
+
+    case (state)
+      IDLE, FINISH: issue_next = cut_pending && !(state == IDLE && issue) && !framer_reset && !hard_reset;
+      BLOCK:        issue_next = issue ? !block_aborted && rows_next : block_steady && block_more;
+      ROWS:         issue_next = (issue && last_pair && last_row) || rows_next;
+      FLUSH:        issue_next = !issue;
+      default:      issue_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (group_reset) issue <= 1'b0;
+    else             issue <= issue_next && room_next;
   end
 
 `ifndef SYNTHESIS
+  // The registered issue must equal the decision taken from this cycle's
+  // registers, outside a group reset.
+  logic room;
+  logic issue_now;
+
+  always_ff @(posedge clock) room <= room_next;
+
+  always_comb begin
+    case (state)
+      BLOCK:   issue_now = block_ready && block_more && room;
+      ROWS:    issue_now = room && (link_valid || !(last_pair ? last_row : page_end));
+      FLUSH:   issue_now = room;
+      IDLE:    issue_now = cut_pending && room;
+      default: issue_now = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (!group_reset && issue != issue_now)
+      $error("store_read: the registered issue differs from the decision");
+  end
+
+  // The kept row flags must agree with their fields.
+  always_ff @(posedge clock) begin
+    if (!group_reset && state == ROWS
+        && (remaining_small != (remaining <= 18'd28) || last_row_step != last_row_at(row, current.qm)
+            || page_end_step != page_end_at(row_base, current.qm)))
+      $error("store_read: a kept row flag disagrees with its field");
+  end
+
   always_ff @(posedge clock) begin
     if (!group_reset && merge_drop != (merge_valid && !item_write))
       $error("store_read: the registered drop disagrees with the merge");

@@ -267,6 +267,8 @@ module store_write
   context_config_t a_table;
   context_t        a_fresh;
   logic            a_unusable;
+  logic            config_unusable;   // for the table that arrives in this cycle
+  logic            a_config_unusable;
   logic            s1_unusable;
   logic [17:0]     a_nl_qm;
   logic [2:0][17:0] a_qm_multiple;
@@ -308,11 +310,14 @@ module store_write
     a_fresh.long_is[2]     = a_table.two_layers ? a_fresh.short_is[0] : a_fresh.short_is[1];
     a_fresh.left_is_one    = (a_table.cb_short_count != '0) ? a_fresh.short_is[0] : a_fresh.long_is[0];
     a_fresh.left_is_two    = (a_table.cb_short_count != '0) ? a_fresh.short_is[1] : a_fresh.long_is[1];
-    // A CB of fewer than two REs could close two tiles of one half in a
-    // cycle, so such a table is aborted whole.
-    a_unusable = !(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
-              || a_table.e_short < 18'(a_table.qm) << 1;
   end
+
+  // A CB of fewer than two REs could close two tiles of one half in a
+  // cycle, so such a table is aborted whole. The test is made on the table as
+  // it arrives and kept beside it, so the table select does not open it.
+  assign config_unusable = !(config_data.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || config_data.cb_count == '0
+                        || config_data.e_short < 18'(config_data.qm) << 1;
+  assign a_unusable      = a_new ? config_unusable : a_config_unusable;
   assign s1_context = {s1.parity, s1.ue};
 
   // A slot start waits while its context still holds an earlier slot, so the
@@ -335,7 +340,10 @@ module store_write
   end
 
   always_ff @(posedge clock) begin
-    if (a_new) a_config <= config_data;
+    if (a_new) begin
+      a_config          <= config_data;
+      a_config_unusable <= config_unusable;
+    end
     if (!stall) begin
       a_entry   <= entry;
       s1        <= a_entry;
@@ -1031,16 +1039,19 @@ module store_write
                                     || (!sweep_release && sweep_read.any_pending));
       sweep_entry.chain_last     = sweep_read.page;
       sweep_entry.timestamp      = sweep_read.timestamp;
-    end else if (config_data.valid && dead_valid[sweep_parity] && config_data.slot == dead_slot[sweep_parity]
-                 && !(sweep_captured && sweep_read.slot == config_data.slot)) begin
-      // a UE of the dropped slot whose first RE never arrived
+    end else begin
+      // A UE of the dropped slot whose first RE never arrived. The entry is
+      // only used when it is pushed, so the slot compares gate the push alone.
       sweep_entry.slot           = config_data.slot;
       sweep_entry.qm             = config_data.qm;
       sweep_entry.two_layers     = config_data.two_layers;
       sweep_entry.e_short        = config_data.e_short;
       sweep_entry.cb_short_count = config_data.cb_short_count;
       sweep_entry.abort_count    = config_data.cb_count;
-      sweep_push                 = config_data.cb_count != '0;
+      sweep_push                 = config_data.valid && dead_valid[sweep_parity]
+                                && config_data.slot == dead_slot[sweep_parity]
+                                && !(sweep_captured && sweep_read.slot == config_data.slot)
+                                && config_data.cb_count != '0;
     end
     sweep_entry.ue = sweep_context[3:0];
   end
