@@ -842,6 +842,14 @@ module store_write
       $error("store_write: a context flag disagrees with its fields");
   end
 
+  // The kept test of a table must be that of the table in stage A.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && a_valid
+        && a_unusable != (!(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
+                          || a_table.e_short < 18'(a_table.qm) << 1))
+      $error("store_write: the kept table test differs from the table");
+  end
+
   // The registered acceptance must match the decision.
   always_ff @(posedge clock) begin
     if (!hard_reset && accept_fast != accept) $error("store_write: the registered acceptance is wrong");

@@ -198,3 +198,62 @@ The new simulation assertions compare the kept flags with their fields (now also
 - In the third round the smoke testbench also writes the port trace described above. The same-cycle terms of the sweep's early flags (a slot starting, a sweep clearing or a release in the context that the sweep picks) never occurred in it, and the assertion on those flags would report them if they differed.
 - The gate-level smoke case and the four-state run (`make sim-gate`, `make sim-x`) were not run with the placed DP16KD. The testbench's DP16KD model covers the 18-bit mode with the output register and the output clock enable that the store uses.
 - Nothing relies on what an EBR returns when one address is read and written in the same cycle, because the free list's bypass covers that case, but the hardware's behaviour there was not checked.
+
+## Output register behind the LLR FIFO and a registered issue
+
+We started from 2a0a75d, whose store RTL equals that of 8c9bf47, and reran it with the commands above on seeds 1 to 4. Seed 1 repeated the figures of the last table (walk 118.25 MHz, tx 164.26 MHz). Seed 2 gave walk 116.67 and tx 142.01 MHz instead of 128.16 and 146.71 MHz, which we could not explain, so the rerun is the baseline. The two paths to remove were these:
+
+```
+  walk: llr_fifo.memory.0.1.DOB0 (4.26 ns) -> entry_valid -> config_select -> sweep_context   8.46 ns
+  tx:   block_more -> link_valid -> issue -> page_is_last -> page CE                           6.09 ns
+```
+
+On the walk side the write port now takes its entries from a register behind the LLR FIFO, in `pusch_store`. The FIFO is popped whenever that register is empty or the write port takes its entry, so a stall holds the entry in the register and the next one stays in the FIFO. The write port still takes an entry in every cycle outside a stall, and each entry reaches it one walk cycle later. Two paths that came up once the FIFO path had gone were also shortened:
+
+- The test for a table with an unusable CB size is made on the configuration as it arrives and kept beside it, so the table select of stage A no longer feeds its 18-bit compare.
+- The dropped-slot compares of the sweep gate only its push. The sweep's entry takes the configuration's fields whenever its context is not live, because an entry is only used when it is pushed.
+
+On the tx side the issue decision is a register. Its next value is worked out from the values that the state machine's registers (state, block flags, row and pair flags, link flags, credits, cut) will hold in the next cycle, case by case, so the reader issues in the same cycles as before. Three row flags (remaining at most 28, row + 2 equal to Qm, row_base + 3 Qm above 32) are kept as registers beside their fields for that. The freed-page credit is now read from its own register, one cycle older than before, so its threshold drops from 12 to 11 FIFO places. A pair's page then reaches the freed-page FIFO at most four cycles after the level that let it issue, and the 16-place FIFO keeps five places for pages in flight.
+
+| Clock | Target (MHz) | Before, seeds 1 to 4 | e9dec71, seeds 1 to 4 |
+|---|---|---|---|
+| clk_core | 164 | 254.39, 280.27, 243.25, 248.08 | 219.78, 256.34, 256.81, 253.61 |
+| clk_walk | 123 | 118.25, 116.67, 116.16, 130.91 | 126.95, 132.12, 113.19, 125.11 |
+| clk_tx | 184 | 164.26, 142.01, 163.27, 139.10 | 168.78, 152.49, 166.86, 156.27 |
+| TRELLIS_COMB | 9,500 | 9,486 | 9,481 |
+| TRELLIS_FF | | 5,858 | 5,973 |
+| DP16KD | | 105 | 105 |
+
+```
+Info: Max frequency for clock 'clk_core': 219.78 MHz (PASS at 164.02 MHz)
+Info: Max frequency for clock 'clk_walk': 126.95 MHz (PASS at 123.00 MHz)
+ERROR: Max frequency for clock   'clk_tx': 168.78 MHz (FAIL at 184.03 MHz)
+  walk (seed 1): hold -> u0 -> u1 -> need_x -> page_available -> ready                      7.88 ns
+  walk (seed 3): all_done -> u0 -> u1 -> need_y -> fail -> work -> context_q                8.84 ns
+  tx (seeds 1, 2, 4): current.qm -> row_base + qm (CCU2C) -> page_end_at -> page_end_step    5.93 to 6.40 ns
+  tx (seed 3): page_end_step -> last_row -> issue                                            5.99 ns
+```
+
+The walk clock now meets its third of margin on three seeds of four, and the FIFO and table paths are gone from every run. The tx clock gains 4 to 17 MHz but still misses 184 MHz on every seed. The DP16KD instances keep their names and count. Of the 115 added flip-flops, 111 are the head register and its valid flag.
+
+- The walk paths left are the decision loop itself, from the registered acceptance and the context flags through the RE decisions and the page test into the next context, between 7.6 and 8.8 ns with routing at about three quarters of it.
+- The tx paths left end in the kept row flags, whose next values still add row_base and Qm in a carry chain, and in the issue register behind them.
+
+We also tried two further steps on the tx side and did not keep them, because neither gave a better figure on the same seeds and the walk clock moved down with the placement:
+
+| Variant | clk_walk (MHz) | clk_tx (MHz) |
+|---|---|---|
+| The row flags set from per-entry limits (32 - 4 Qm) without adders, seeds 1 and 2 | 116.66, 128.83 | 171.70, 153.82 |
+| and the output FIFO's empty flag set a cycle ahead of a group reset, seeds 1 to 4 | 116.40, 95.17, 109.43, 122.84 | 151.86, 155.62, 159.06, 155.38 |
+
+The walk logic is the same in both variants as in e9dec71, so the walk figures of these runs (95 to 129 MHz) show how far placement alone moves that clock.
+
+The store's ports behave as before. `make sim` passes the 25 CI runs with idft_orders as its listed miss, and every run's received frames are equal, byte for byte, to those of the same run on 2a0a75d. The worst latency of a run grows by at most one 61.44 MHz cycle. The write port never stalls in any CI run, so we also drove the store alone with a scratch testbench in the build directory, which sends a context's next slot right behind its last token (about 310 stall cycles and 250 cycles with the head register held per run), aborts about one slot in six and throttles the framer's ready. Over ten seeds its traces of the framer's headers and words, the completion queue's entries, the errors and the final page counts were equal to those of 2a0a75d. Removing the hold of the head register in a copy of the RTL lost a slot-start entry there, and the run timed out with different traces.
+
+The new simulation assertions compare the registered issue with the decision taken from the registers of the same cycle, the kept row flags with their fields, and the kept table test with the table in stage A. Each failed on a planted fault in a copy of the RTL: the issue without the block's settle flag, the row flag of the next row taken from the current one, and the table test taken from the previous entry.
+
+Not checked here:
+
+- The head register's hold is exercised only by the scratch testbench, which is not part of `make test`.
+- The variants and the seed counts above are all that was run. The store was not placed in context, and the crossings were not timed.
+- `make sim-gate` and `make sim-x` were not run with these changes.
