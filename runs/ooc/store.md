@@ -250,6 +250,8 @@ The walk logic is the same in both variants as in e9dec71, so the walk figures o
 
 The store's ports behave as before. `make sim` passes the 25 CI runs with idft_orders as its listed miss, and every run's received frames are equal, byte for byte, to those of the same run on 2a0a75d. The worst latency of a run grows by at most one 61.44 MHz cycle. The write port never stalls in any CI run, so we also drove the store alone with a scratch testbench in the build directory, which sends a context's next slot right behind its last token (about 310 stall cycles and 250 cycles with the head register held per run), aborts about one slot in six and throttles the framer's ready. Over ten seeds its traces of the framer's headers and words, the completion queue's entries, the errors and the final page counts were equal to those of 2a0a75d. Removing the hold of the head register in a copy of the RTL lost a slot-start entry there, and the run timed out with different traces.
 
+With these changes the whole image still synthesizes and packs (`make synth pack`). It takes 49,209 of 83,640 LUT4 sites (49,102 at 2a0a75d), 44,646 flip-flops (44,531), 206 of 208 EBR and 116 multipliers, and its DP16KD and MULT18X18D instances have the same names as in the netlist of 2a0a75d.
+
 The new simulation assertions compare the registered issue with the decision taken from the registers of the same cycle, the kept row flags with their fields, and the kept table test with the table in stage A. Each failed on a planted fault in a copy of the RTL: the issue without the block's settle flag, the row flag of the next row taken from the current one, and the table test taken from the previous entry.
 
 Not checked here:
