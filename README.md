@@ -50,8 +50,8 @@ Figures name the commit and the run that made them.
 | Item | Result | Source |
 |---|---|---|
 | Model against its references | IDFT within 45 dB at every one of the 53 lengths (worst 54.9 dB at M = 3,072), demapper equal to an exact max-log search, de-interleaver equal to the TS 38.212 loop, CRC check value | `runs/idft_error/snr_per_length.rst` (c33d242), `make model-test` |
-| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at a2b0898 |
-| Top-level testbench, CI cases | 25 passed, 1 listed miss (idft_orders), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at a2b0898 (16 minutes for the whole `.ci/run`) |
+| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at 9f01701 |
+| Top-level testbench, CI cases | 25 passed, 1 listed miss (idft_orders), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 9f01701 (16 minutes for the whole `.ci/run`, 12 stages passed) |
 | Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
@@ -59,7 +59,7 @@ Figures name the commit and the run that made them.
 | Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 65 to 172 iterations): 49,209 of 83,640 LUT4 sites (58%), 44,700 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (64.2 to 69.3 MHz) and SPI meet their clocks. Core reaches 48.2 to 50.5 MHz, walk 48.6 to 55.4, tx 74.5 to 84.4 and rx 101.7 to 106.3. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at 9f01701, `runs/full/9f01701.md` (first routes at 5420caa in `runs/full/5420caa.md`) |
 | Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds of 9f01701 and of 5420caa, and each rule fails its crafted report | `flow/cdc_check.py` of 04c69c0 on the reports of `make seeds`, `make cdc-cases` |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
-| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` in `make test` on a clean clone at a2b0898 |
+| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` in `make test` on a clean clone at 9f01701 |
 
 ## Known issues
 
