@@ -214,7 +214,7 @@ bypass buffer                                                           EBR 22, 
 store pages, LLR FIFO, free list                                        EBR 70, 82       4 to 120
 ======================================================================= ================ ==============
 
-Each group takes the free sites of its rows column by column from the left, in the order of the table. The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
+Each group takes the free sites of its rows column by column from the left, in the order of the table. The registers that feed the core and walk reset lines take the nearest free slices to their DCCA buffers (x = 67, y = 2). The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
 
 Clock crossings
 ---------------
@@ -258,7 +258,7 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic

@@ -73,6 +73,29 @@ assign("DP16KD", "core.merge.", UPPER_EBR_ROWS, 81, 125)
 assign("DP16KD", "core.store.pages.", LOWER_EBR_ROWS, 0, 125)
 assign("DP16KD", "core.store.", LOWER_EBR_ROWS, 0, 125)
 
+# RESET LINES
+# The register that feeds each global reset line takes the first flip-flop of
+# a free slice next to the line's buffer, which the packer has placed.
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+slice_flops = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF" and str(bel).endswith(".FF0"):
+        location = ctx.getBelLocation(bel)
+        slice_flops.append((location.x, location.y, location.z, str(bel)))
+for line, buffer in (("core.core_reset_line", "core.core_reset_buffer"),
+                     ("core.walk_reset_line", "core.walk_reset_buffer")):
+    flops = [name for name, cell in cells.items() if cell.type == "TRELLIS_FF" and name.startswith(line)]
+    if len(flops) != 1 or buffer not in cells or cells[buffer].bel is None:
+        raise RuntimeError(f"floorplan: expected one flip-flop {line}* and a placed {buffer}, found {flops}")
+    anchor = ctx.getBelLocation(cells[buffer].bel)
+    free = [site for site in slice_flops if site[3] not in taken_sites]
+    site = min(free, key=lambda site: (abs(site[0] - anchor.x) + abs(site[1] - anchor.y), site))
+    cells[flops[0]].setAttr("BEL", site[3])
+    taken_sites.add(site[3])
+    print(f"floorplan: {flops[0]} at {site[3]}, next to {buffer}")
+
 unplaced = [name for kind in blocks for name, _ in blocks[kind] if name not in placed]
 if unplaced:
     raise RuntimeError(f"floorplan: {len(unplaced)} block RAMs or multipliers have no site, such as {unplaced[:3]}")

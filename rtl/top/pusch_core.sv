@@ -30,8 +30,11 @@ module pusch_core
   logic             rx_reset;
   logic             walk_reset;
   logic             core_reset;
+  // The sources also reach synchronous logic in ctrl.
+  /* verilator lint_off SYNCASYNCNET */
   logic             walk_reset_source;
   logic             core_reset_source;
+  /* verilator lint_on SYNCASYNCNET */
   logic             tx_reset;
   logic             walk_hard_reset;
   logic             tx_hard_reset;
@@ -153,13 +156,34 @@ module pusch_core
 
   // RESET DISTRIBUTION
   // The core and walk resets reach about 4,000 and 2,700 flip-flops, so they
-  // run on two global lines instead of the general routing.
+  // run on two global lines instead of the general routing. Each line is fed
+  // by a register of its own that the floorplan puts beside its buffer, so
+  // the way from the synchronizer to the buffer is not part of the paths that
+  // the reset starts. The register asserts with the synchronizer and releases
+  // one cycle after it. keep stops Yosys from merging it with the first stage
+  // of a FIFO's peer-reset synchronizer, which has the same inputs.
+  (* keep *) logic core_reset_line;
+  (* keep *) logic walk_reset_line;
+
+  initial core_reset_line = 1'b1;
+  initial walk_reset_line = 1'b1;
+
+  always_ff @(posedge clk_core or posedge core_reset_source) begin
+    if (core_reset_source) core_reset_line <= 1'b1;
+    else                   core_reset_line <= 1'b0;
+  end
+
+  always_ff @(posedge clk_walk or posedge walk_reset_source) begin
+    if (walk_reset_source) walk_reset_line <= 1'b1;
+    else                   walk_reset_line <= 1'b0;
+  end
+
 `ifdef SYNTHESIS
-  DCCA core_reset_buffer (.CLKI(core_reset_source), .CE(1'b1), .CLKO(core_reset));
-  DCCA walk_reset_buffer (.CLKI(walk_reset_source), .CE(1'b1), .CLKO(walk_reset));
+  DCCA core_reset_buffer (.CLKI(core_reset_line), .CE(1'b1), .CLKO(core_reset));
+  DCCA walk_reset_buffer (.CLKI(walk_reset_line), .CE(1'b1), .CLKO(walk_reset));
 `else
-  assign core_reset = core_reset_source;
-  assign walk_reset = walk_reset_source;
+  assign core_reset = core_reset_line;
+  assign walk_reset = walk_reset_line;
 `endif
 
   // INPUT LINK
