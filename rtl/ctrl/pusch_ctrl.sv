@@ -542,44 +542,82 @@ module pusch_ctrl
   end
 
   // READ PATH
-  // Two stages: the address is registered, then the word is selected. The
-  // word is in read_word about five ctrl cycles after the request reaches
-  // ctrl, well inside the turnaround byte.
-  logic          fetch_stage;
-  word_address_t fetch_stage_pointer;
-  logic [31:0]   selected;
-  logic          log_fetched;
+  // Two stages: the address is registered together with its decode into one
+  // select per readable word, then the selected word is taken. The word is
+  // in read_word about five ctrl cycles after the request reaches ctrl, well
+  // inside the turnaround byte.
+  localparam int FIXED_WORDS = 17;
+  localparam int SELECTS     = FIXED_WORDS + 11 + COUNTERS;
+
+  function automatic logic [SELECTS-1:0] decode(word_address_t address);
+    logic [SELECTS-1:0] result;
+    result[0]  = address == word(ADDRESS_ID);
+    result[1]  = address == word(ADDRESS_VERSION);
+    result[2]  = address == word(ADDRESS_CONTROL);
+    result[3]  = address == word(ADDRESS_STATUS);
+    result[4]  = address == word(ADDRESS_STICKY);
+    result[5]  = address == word(ADDRESS_IRQ_ENABLE);
+    result[6]  = address == word(ADDRESS_THROTTLE_HIGH);
+    result[7]  = address == word(ADDRESS_THROTTLE_LOW);
+    result[8]  = address == word(ADDRESS_STORE_PAGES);
+    result[9]  = address == word(ADDRESS_LATENCY_WORST);
+    result[10] = address == word(ADDRESS_LATENCY_LIMIT);
+    result[11] = address == word(ADDRESS_LATENCY_MISSES);
+    result[12] = address == word(ADDRESS_CORE_OVERFLOWS);
+    result[13] = address == word(ADDRESS_ERROR_LOG);
+    result[14] = address == word(ADDRESS_BANK_STATUS);
+    result[15] = address == word(ADDRESS_BANK_SLOTS_01);
+    result[16] = address == word(ADDRESS_BANK_SLOTS_23);
+    for (int lane = 0; lane < 11; lane++)
+      result[FIXED_WORDS + lane] = address == word(ADDRESS_RX_DELAY) + 22'(lane);
+    for (int index = 0; index < COUNTERS; index++)
+      result[FIXED_WORDS + 11 + index] = address == word(ADDRESS_COUNTERS) + 22'(index);
+    return result;
+  endfunction
+
+  logic                     fetch_stage;
+  word_address_t            fetch_stage_pointer;
+  logic [SELECTS-1:0]       fetch_stage_select;
+  logic [SELECTS-1:0][31:0] readable;
+  logic [31:0]              selected;
+  logic                     log_fetched;
 
   always_comb begin
+    readable = '0;
+    readable[0]  = ID;
+    readable[1]  = VERSION;
+    readable[2]  = {24'd0, hold, 3'b000, control_enable};
+    readable[3]  = status;
+    readable[4]  = 32'(sticky);
+    readable[5]  = 32'(irq_enable);
+    readable[6]  = {16'd0, throttle_high};
+    readable[7]  = {16'd0, throttle_low};
+    readable[8]  = store_pages;
+    readable[9]  = {16'd0, latency_worst};
+    readable[10] = {16'd0, latency_limit};
+    readable[11] = latency_misses;
+    readable[12] = core_overflows;
+    readable[13] = log_head;
+    readable[14] = {24'd0, bank_in_use, bank_committed};
+    readable[15] = {bank_slot[1], bank_slot[0]};
+    readable[16] = {bank_slot[3], bank_slot[2]};
+    for (int lane = 0; lane < 11; lane++) readable[FIXED_WORDS + lane] = {25'd0, rx_delay[lane]};
+    for (int index = 0; index < COUNTERS; index++) readable[FIXED_WORDS + 11 + index] = counter[index];
+
     selected = '0;
-    case (fetch_stage_pointer)
-      word(ADDRESS_ID):             selected = ID;
-      word(ADDRESS_VERSION):        selected = VERSION;
-      word(ADDRESS_CONTROL):        selected = {24'd0, hold, 3'b000, control_enable};
-      word(ADDRESS_STATUS):         selected = status;
-      word(ADDRESS_STICKY):         selected = 32'(sticky);
-      word(ADDRESS_IRQ_ENABLE):     selected = 32'(irq_enable);
-      word(ADDRESS_THROTTLE_HIGH):  selected = {16'd0, throttle_high};
-      word(ADDRESS_THROTTLE_LOW):   selected = {16'd0, throttle_low};
-      word(ADDRESS_STORE_PAGES):    selected = store_pages;
-      word(ADDRESS_LATENCY_WORST):  selected = {16'd0, latency_worst};
-      word(ADDRESS_LATENCY_LIMIT):  selected = {16'd0, latency_limit};
-      word(ADDRESS_LATENCY_MISSES): selected = latency_misses;
-      word(ADDRESS_CORE_OVERFLOWS): selected = core_overflows;
-      word(ADDRESS_ERROR_LOG):      selected = log_head;
-      word(ADDRESS_BANK_STATUS):    selected = {24'd0, bank_in_use, bank_committed};
-      word(ADDRESS_BANK_SLOTS_01):  selected = {bank_slot[1], bank_slot[0]};
-      word(ADDRESS_BANK_SLOTS_23):  selected = {bank_slot[3], bank_slot[2]};
-      default: begin
-        for (int lane = 0; lane < 11; lane++) begin
-          if (fetch_stage_pointer == word(ADDRESS_RX_DELAY) + 22'(lane)) selected = {25'd0, rx_delay[lane]};
-        end
-        for (int index = 0; index < COUNTERS; index++) begin
-          if (fetch_stage_pointer == word(ADDRESS_COUNTERS) + 22'(index)) selected = counter[index];
-        end
-      end
-    endcase
+    for (int index = 0; index < SELECTS; index++)
+      if (fetch_stage_select[index]) selected = selected | readable[index];
   end
+
+  always_ff @(posedge clk_ctrl) fetch_stage_select <= decode(fetch_pointer);
+
+`ifndef SYNTHESIS
+  // The addresses are distinct, so at most one select is set.
+  always_ff @(posedge clk_ctrl) begin
+    if (!ctrl_reset && !$onehot0(fetch_stage_select))
+      $error("pusch_ctrl: read selects %b for one address", fetch_stage_select);
+  end
+`endif
 
   always_ff @(posedge clk_ctrl) begin
     if (ctrl_reset) begin
