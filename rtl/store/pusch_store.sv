@@ -292,13 +292,19 @@ module pusch_store
 
   // TX SIDE
   logic epoch_tx;
+  logic framer_reset;
+
+  // The reader takes the framer's reset from a register of its own, because
+  // tx_reset arrives from across the die. It then starts in the same cycle as
+  // the group reset, which clears the cut and frame flags anyway.
+  always_ff @(posedge clk_tx) framer_reset <= tx_reset;
 
   sync_bit epoch_sync (.clock(clk_tx), .reset(1'b0), .data_in(epoch), .data_out(epoch_tx));
 
   store_read read_port (
       .clock          (clk_tx),
       .hard_reset     (tx_hard_reset),
-      .framer_reset   (tx_reset),
+      .framer_reset   (framer_reset),
       .group_reset    (tx_group),
       .epoch          (epoch_tx),
       .entry_available(entry_available),

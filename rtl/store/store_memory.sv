@@ -10,7 +10,7 @@ module store_memory
   input  logic                                      read_clock,
   input  logic [2:0]                                read_bank,
   input  line_t                                     read_line,
-  output logic [1:0][WORD_BITS-1:0]                 read_data     // five cycles after the line
+  output logic [1:0][WORD_BITS-1:0]                 read_data     // six cycles after the line
 );
 
   // A bank is three blocks of 1,024 lines, each block two EBR side by side in
@@ -18,30 +18,45 @@ module store_memory
   localparam int BLOCKS = BANKS * BLOCKS_PER_BANK;
   localparam int GROUPS = BLOCKS / 4;
 
-  // READ SELECT
-  logic [BLOCKS-1:0] select;
-  logic [BLOCKS-1:0] select_delay [2];
-
-  always_comb begin
-    for (int index = 0; index < BLOCKS; index++)
-      select[index] = (read_bank == 3'(index / BLOCKS_PER_BANK))
-                   && (read_line[11:10] == 2'(index % BLOCKS_PER_BANK));
-  end
-
-  always_ff @(posedge read_clock) begin
-    select_delay[0] <= select;
-    select_delay[1] <= select_delay[0];
-  end
-
   for (genvar half = 0; half < 2; half++) begin : g_half
 
     logic [BLOCKS-1:0][WORD_BITS-1:0] captured;
     logic [GROUPS-1:0][WORD_BITS-1:0] group_word;
     logic [WORD_BITS-1:0]             half_word;
 
+    // ADDRESS COPIES
+    // Each group of four blocks has its own copy of the bank and line, so
+    // that no register drives EBR across the die. Yosys merges identical
+    // registers unless they are kept. The copies add a cycle to the read.
+    logic [GROUPS-1:0][2:0] group_bank;
+    line_t [GROUPS-1:0]     group_line;
+
+    (* keep *) always_ff @(posedge read_clock) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_bank[group] <= read_bank;
+        group_line[group] <= read_line;
+      end
+    end
+
+    // READ SELECT
+    logic [BLOCKS-1:0] select;
+    logic [BLOCKS-1:0] select_delay [2];
+
+    always_comb begin
+      for (int index = 0; index < BLOCKS; index++)
+        select[index] = (group_bank[index / 4] == 3'(index / BLOCKS_PER_BANK))
+                     && (group_line[index / 4][11:10] == 2'(index % BLOCKS_PER_BANK));
+    end
+
+    (* keep *) always_ff @(posedge read_clock) begin
+      select_delay[0] <= select;
+      select_delay[1] <= select_delay[0];
+    end
+
     for (genvar index = 0; index < BLOCKS; index++) begin : g_block
       localparam int BANK  = index / BLOCKS_PER_BANK;
       localparam int BLOCK = index % BLOCKS_PER_BANK;
+      localparam int GROUP = index / 4;
 
       logic                 block_write;
       logic [WORD_BITS-1:0] memory_out;
@@ -59,7 +74,7 @@ module store_memory
           .write_data   (write_data[half][BANK][17:0]),
           .read_clock   (read_clock),
           .read_enable  (1'b1),
-          .read_address (read_line[9:0]),
+          .read_address (group_line[GROUP][9:0]),
           .read_data    (read_word[0])
       );
 
@@ -70,7 +85,7 @@ module store_memory
           .write_data   (18'(write_data[half][BANK][WORD_BITS-1:18])),
           .read_clock   (read_clock),
           .read_enable  (1'b1),
-          .read_address (read_line[9:0]),
+          .read_address (group_line[GROUP][9:0]),
           .read_data    (read_word[1])
       );
 

@@ -43,7 +43,7 @@ module store_read
   input  logic                         word_ready
 );
 
-  localparam int LATENCY     = 6;        // issue to funnel
+  localparam int LATENCY     = 7;        // issue to funnel
   localparam int FIFO_LOG2   = 4;
   localparam int FIFO_DEPTH  = 1 << FIFO_LOG2;
 
@@ -212,8 +212,9 @@ module store_read
     endcase
   end
 
-  // The page is read in the issue cycle and returned two cycles later, well
-  // before walk can write it again.
+  // The page's last line reaches its EBR in the same cycle as the page enters
+  // the freed-page FIFO, and walk sees the page only after that FIFO's pointer
+  // has crossed, so the read always comes first.
   logic  [1:0] free_delay;
   page_t [1:0] free_page_delay;
 
@@ -611,7 +612,6 @@ module store_read
       fifo_read       <= '0;
       fifo_read_after <= (FIFO_LOG2 + 1)'(1);
       fifo_empty      <= 1'b1;
-      reserved        <= '0;
     end else begin
       if (item_write) fifo_write <= fifo_write + 1'b1;
       if (pop) begin
@@ -619,8 +619,19 @@ module store_read
         fifo_read_after <= fifo_read_after + 1'b1;
       end
       fifo_empty <= !item_write && (pop ? fifo_single : fifo_empty);
-      reserved        <= (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
     end
+  end
+
+  // The count of places is cleared from a local copy of the group reset, a
+  // cycle late at both ends. The group reset clears the issue, the drop and
+  // the output FIFO, so nothing is counted in the cycle after it ends.
+  logic reset_local;
+
+  (* keep *) always_ff @(posedge clock) reset_local <= group_reset;
+
+  always_ff @(posedge clock) begin
+    if (reset_local) reserved <= '0;
+    else             reserved <= (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
   end
 
   // CREDITS
@@ -631,7 +642,7 @@ module store_read
   // flight.
   logic room_next;
 
-  assign room_next = !group_reset && reserved_base < 5'(FIFO_DEPTH - 1) && freed_room;
+  assign room_next = !reset_local && reserved_base < 5'(FIFO_DEPTH - 1) && freed_room;
 
   always_ff @(posedge clock) begin
     if (group_reset) freed_room <= 1'b0;
@@ -698,6 +709,11 @@ module store_read
         && (remaining_small != (remaining <= 18'd28) || last_row_step != last_row_at(row, current.qm)
             || page_end_step != page_end_at(row_base, current.qm)))
       $error("store_read: a kept row flag disagrees with its field");
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_local && !group_reset && (issue || pop || merge_drop))
+      $error("store_read: the count of places changes in the cycle after a group reset");
   end
 
   always_ff @(posedge clock) begin
