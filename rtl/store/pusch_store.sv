@@ -299,6 +299,13 @@ module pusch_store
   // the group reset, which clears the cut and frame flags anyway.
   always_ff @(posedge clk_tx) framer_reset <= tx_reset;
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_tx) begin
+    if (framer_reset && !tx_group)
+      $error("pusch_store: the reader's framer reset is outside the tx group reset");
+  end
+`endif
+
   sync_bit epoch_sync (.clock(clk_tx), .reset(1'b0), .data_in(epoch), .data_out(epoch_tx));
 
   store_read read_port (
