@@ -296,8 +296,9 @@ module pusch_store
 
   // The reader takes the framer's reset from a register of its own, because
   // tx_reset arrives from across the die. It then starts in the same cycle as
-  // the group reset, which clears the cut and frame flags anyway.
-  always_ff @(posedge clk_tx) framer_reset <= tx_reset;
+  // the group reset, which clears the cut and frame flags anyway. Kept, or
+  // Yosys merges it with a register of tx_reset in the framer.
+  (* keep *) always_ff @(posedge clk_tx) framer_reset <= tx_reset;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_tx) begin

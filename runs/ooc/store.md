@@ -259,3 +259,71 @@ Not checked here:
 - The head register's hold is exercised only by the scratch testbench, which is not part of `make test`.
 - The variants and the seed counts above are all that was run. The store was not placed in context, and the crossings were not timed.
 - `make sim-gate` and `make sim-x` were not run with these changes.
+
+## Address copies per group of page blocks
+
+In the whole-device runs of 9f01701 the tx clock reached 74.5 to 84.4 MHz. The floorplan puts the 96 page EBR in the two lower EBR rows from x = 4 to 111, and on three seeds the worst tx path was the reader's single `read_line` register driving the row address of all of them. On the fourth it started at the tx domain reset register of the control unit, at the left edge, and ended in the reader's count of output places.
+
+```
+  seed 1: read_port.read_line -> pages.g_half[0].g_block[19].high_part.ebr.ADB4     11.85 ns, 11.28 ns routing
+  seed 3: core.tx_reset (2,90) -> (118,59) -> tx data_ready -> read_port.pop -> reserved   12.58 ns, 11.29 ns routing
+```
+
+We made these changes:
+
+- Each half of the page memory has six groups of four blocks (eight EBR, about ten columns). Every group gets its own registers for the bank and line, and decodes and delays its own block selects. Identical registers are merged by Yosys, so the processes that load them carry `(* keep *)`.
+- The copies add a cycle, so a word arrives six cycles after the line and the reader's slot pipeline is one stage longer (LATENCY 7).
+- The reader's count of places taken is cleared from a local register of the group reset, one cycle late at both ends. A simulation assertion checks that no issue, pop or drop happens in the cycle after the group reset ends, which is what makes the late clear safe.
+- The reader takes the framer reset from a register in `pusch_store` instead of `tx_reset` itself. That register rises in the same cycle as the tx side of the group reset, which clears the cut and frame flags anyway, and an assertion checks that it never stands outside the group reset.
+
+In the synthesized image (`make synth`) the page EBR take their row address from 12 distinct flip-flops, and there are 144 line, 36 bank and 96 select flip-flops in the copies. The 206 DP16KD and 116 MULT18X18D instances have the same names as in the netlist of 9f01701, and `make pack floorplan` places every one of them.
+
+The extra cycle is absorbed by the reader's own flow control. The output credit counts each slot from its issue until its item is popped or dropped, so a longer pipeline only lengthens the loop from issue to pop, to about 11 cycles against the 15 places that the credit allows. A long CB still issues a pair in every cycle. The page of a pair still enters the freed-page FIFO two cycles after its issue, which is now the cycle in which its last line reaches the EBR, and walk can take the page only after the FIFO's pointer has crossed.
+
+## Results of the address copies
+
+Out of context with the commands above, against the last figures of this record (e9dec71, whose store RTL and shared FIFO are unchanged since).
+
+| Clock | Target (MHz) | e9dec71, seeds 1 and 2 | Address copies, seeds 1 and 2 |
+|---|---|---|---|
+| clk_core | 164 | 219.78, 256.34 | 249.31, 252.53 |
+| clk_walk | 123 | 126.95, 132.12 | 104.65, 130.02 |
+| clk_tx | 184 | 168.78, 152.49 | 165.73, 156.86 |
+| TRELLIS_COMB | 9,500 | 9,481 | 9,552 |
+| TRELLIS_FF | | 5,973 | 6,311 |
+| DP16KD | | 105 | 105 |
+
+```
+ERROR: Max frequency for clock   'clk_tx': 165.73 MHz (FAIL at 184.03 MHz)
+  tx (seed 1): current.qm -> row_base + qm (CCU2C) -> page_end_at -> page_end_step   6.03 ns
+  tx (seed 2): issue -> entry_next -> cut_pending -> issue                            6.38 ns
+```
+
+Out of context the page EBR are placed freely, so these runs do not show the whole-device path, and the tx figures stay within the earlier spread. The walk logic is unchanged, and its 104.65 MHz on seed 1 is placement alone. The store now takes 52 LUT4 sites more than the specification's 9,500, mostly the block selects, which are decoded in each half instead of once. The 338 added flip-flops are the copies (276), one more slot stage and the two reset registers.
+
+`make lint` and `make sim` pass (25 runs, idft_orders listed), and every run's frames pass against the expected files. The worst latency of a run grows by at most one 61.44 MHz cycle (smoke_qpsk 197 to 198, tp_lengths 3,757 to 3,758). Both new assertions failed on a planted fault in a copy of the RTL, run through the same 25 CI runs. With the output FIFO's empty flag kept through a group reset, the count-of-places assertion failed at the end of the first reset in every run. With the tx side of the group reset taken from `tx_own_reset_q` alone, the framer reset assertion failed in reset_tx and lock_tx_pll, and the other runs passed.
+
+Not checked here:
+
+- The seed 3 path is only partly removed. The framer's ready still follows `tx_reset` combinationally and feeds the reader's pop, and the route from the control unit's reset register to the tx side is about 7 ns on its own. A tx-local reset register in the control unit or the framer would remove it.
+- One whole-device seed only, below, and on a netlist in which Yosys had merged the reader's framer reset register with a register of `tx_reset` in the framer. The register is now kept, and that netlist was synthesized but not routed.
+
+## Whole device, seed 1
+
+We ran `make pnr SEED=1` on the image with the address copies and compared it with seed 1 of 9f01701, whose RTL outside the store is the same. The design routed in 57 iterations (router2 328 s).
+
+| Clock | Target (MHz) | 9f01701, seed 1 | Address copies, seed 1 |
+|---|---|---|---|
+| clk_core | 122.88 | 48.18 | 57.81 |
+| clk_walk | 92.16 | 48.55 | 56.95 |
+| clk_tx | 138.24 | 84.39 | 88.52 |
+| clk_rx | 138.24 | 104.68 | 95.01 |
+| clk_ctrl | 61.44 | 68.28 | 65.34 |
+
+The store's read address is off the tx critical path. From the routed report, the worst delay from `read_line` to a page EBR fell from 11.68 ns to 6.49 ns (into a group copy) and 5.66 ns (from a copy to its EBR). The tx clock is now set by the control unit's reset register, which reaches the framer's own registers after 10.44 ns of routing.
+
+```
+  clk_tx: core.ctrl.resets.g_status[3].domain_reset -> core.tx_reset (7,92) -> (120,62) -> core.tx.sent_a LSR   11.30 ns
+```
+
+The report shows no hold violation. The crossing check of this run failed on the SPI waivers, whose flop names changed again with this synthesis, and on no store crossing. The other clocks moved with placement, because no logic outside the store changed.
