@@ -282,7 +282,7 @@ The extra cycle is absorbed by the reader's own flow control. The output credit 
 
 ## Results of the address copies
 
-Out of context with the commands above, against the last figures of this record (e9dec71, whose store RTL and shared FIFO are unchanged since).
+Out of context with the commands above, against the last figures of this record (e9dec71, whose store RTL and shared FIFO are unchanged since). The runs are of the first commit of this change, whose store netlist differs from the final one only in the kept framer reset register.
 
 | Clock | Target (MHz) | e9dec71, seeds 1 and 2 | Address copies, seeds 1 and 2 |
 |---|---|---|---|
@@ -301,12 +301,12 @@ ERROR: Max frequency for clock   'clk_tx': 165.73 MHz (FAIL at 184.03 MHz)
 
 Out of context the page EBR are placed freely, so these runs do not show the whole-device path, and the tx figures stay within the earlier spread. The walk logic is unchanged, and its 104.65 MHz on seed 1 is placement alone. The store now takes 52 LUT4 sites more than the specification's 9,500, mostly the block selects, which are decoded in each half instead of once. The 338 added flip-flops are the copies (276), one more slot stage and the two reset registers.
 
-`make lint` and `make sim` pass (25 runs, idft_orders listed), and every run's frames pass against the expected files. The worst latency of a run grows by at most one 61.44 MHz cycle (smoke_qpsk 197 to 198, tp_lengths 3,757 to 3,758). Both new assertions failed on a planted fault in a copy of the RTL, run through the same 25 CI runs. With the output FIFO's empty flag kept through a group reset, the count-of-places assertion failed at the end of the first reset in every run. With the tx side of the group reset taken from `tx_own_reset_q` alone, the framer reset assertion failed in reset_tx and lock_tx_pll, and the other runs passed.
+`make lint` and `make sim` pass (25 runs, idft_orders listed), and every run's frames pass against the expected files. Against an earlier CI run of the store without the copies, the worst latency of a run grows by at most one 61.44 MHz cycle (smoke_qpsk 197 to 198, tp_lengths 3,757 to 3,758). Both new assertions failed on a planted fault in a copy of the RTL, run through the same 25 CI runs. With the output FIFO's empty flag kept through a group reset, the count-of-places assertion failed at the end of the first reset in every run. With the tx side of the group reset taken from `tx_own_reset_q` alone, the framer reset assertion failed in reset_tx and lock_tx_pll, and the other runs passed.
 
 Not checked here:
 
 - The seed 3 path is only partly removed. The framer's ready still follows `tx_reset` combinationally and feeds the reader's pop, and the route from the control unit's reset register to the tx side is about 7 ns on its own. A tx-local reset register in the control unit or the framer would remove it.
-- One whole-device seed only, below, and on a netlist in which Yosys had merged the reader's framer reset register with a register of `tx_reset` in the framer. The register is now kept, and that netlist was synthesized but not routed.
+- One whole-device seed only, below, and on a netlist in which Yosys had merged the reader's framer reset register with a register of `tx_reset` in the framer. The register is now kept. That netlist passes `make synth pack floorplan` (49,301 of 83,640 LUT4 sites, 206 EBR, 116 multipliers) but was not routed.
 
 ## Whole device, seed 1
 
