@@ -278,7 +278,7 @@ We made these changes:
 
 In the synthesized image (`make synth`) the page EBR take their row address from 12 distinct flip-flops, and there are 144 line, 36 bank and 96 select flip-flops in the copies. The 206 DP16KD and 116 MULT18X18D instances have the same names as in the netlist of 9f01701, and `make pack floorplan` places every one of them.
 
-The extra cycle is absorbed by the reader's own flow control. The output credit counts each slot from its issue until its item is popped or dropped, so a longer pipeline only lengthens the loop from issue to pop, to about 11 cycles against the 15 places that the credit allows. A long CB still issues a pair in every cycle. The page of a pair still enters the freed-page FIFO two cycles after its issue, which is now the cycle in which its last line reaches the EBR, and walk can take the page only after the FIFO's pointer has crossed.
+The extra cycle is absorbed by the reader's own flow control. The output credit counts each slot from its issue until its item is popped or dropped, so a longer pipeline only lengthens the loop from issue to pop, to about 11 cycles against the 15 places that the credit allows, which still lets a long CB issue a pair in every cycle. We did not measure the read rate itself. The page of a pair still enters the freed-page FIFO two cycles after its issue, which is now the cycle in which its last line reaches the EBR, and walk can take the page only after the FIFO's pointer has crossed.
 
 ## Results of the address copies
 
@@ -299,7 +299,7 @@ ERROR: Max frequency for clock   'clk_tx': 165.73 MHz (FAIL at 184.03 MHz)
   tx (seed 2): issue -> entry_next -> cut_pending -> issue                            6.38 ns
 ```
 
-Out of context the page EBR are placed freely, so these runs do not show the whole-device path, and the tx figures stay within the earlier spread. The walk logic is unchanged, and its 104.65 MHz on seed 1 is placement alone. The store now takes 52 LUT4 sites more than the specification's 9,500, mostly the block selects, which are decoded in each half instead of once. The 338 added flip-flops are the copies (276), one more slot stage and the two reset registers.
+Out of context the page EBR are placed freely, so these runs do not show the whole-device path, and the tx figures stay within the earlier spread. The walk logic is unchanged, and its 104.65 MHz on seed 1 is placement alone. The store now takes 52 LUT4 sites more than the specification's 9,500, mostly the block selects, which are decoded in each half instead of once. The 338 added flip-flops are mostly the copies (276) and one more slot stage.
 
 `make lint` and `make sim` pass (25 runs, idft_orders listed), and every run's frames pass against the expected files. Against an earlier CI run of the store without the copies, the worst latency of a run grows by at most one 61.44 MHz cycle (smoke_qpsk 197 to 198, tp_lengths 3,757 to 3,758). Both new assertions failed on a planted fault in a copy of the RTL, run through the same 25 CI runs. With the output FIFO's empty flag kept through a group reset, the count-of-places assertion failed at the end of the first reset in every run. With the tx side of the group reset taken from `tx_own_reset_q` alone, the framer reset assertion failed in reset_tx and lock_tx_pll, and the other runs passed.
 
