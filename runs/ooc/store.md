@@ -306,24 +306,25 @@ Out of context the page EBR are placed freely, so these runs do not show the who
 Not checked here:
 
 - The seed 3 path is only partly removed. The framer's ready still follows `tx_reset` combinationally and feeds the reader's pop, and the route from the control unit's reset register to the tx side is about 7 ns on its own. A tx-local reset register in the control unit or the framer would remove it.
-- One whole-device seed only, below, and on a netlist in which Yosys had merged the reader's framer reset register with a register of `tx_reset` in the framer. The register is now kept. That netlist passes `make synth pack floorplan` (49,301 of 83,640 LUT4 sites, 206 EBR, 116 multipliers) but was not routed.
+- Two whole-device seeds only, below. Seed 1 was routed from a netlist in which Yosys had merged the reader's framer reset register with a register of `tx_reset` in the framer. The register is now kept, and seed 2 is of that final netlist, which also passes `make pack floorplan` (49,301 of 83,640 LUT4 sites, 206 EBR, 116 multipliers).
 
-## Whole device, seed 1
+## Whole device, seeds 1 and 2
 
-We ran `make pnr SEED=1` on the image with the address copies and compared it with seed 1 of 9f01701, whose RTL outside the store is the same. The design routed in 57 iterations (router2 328 s).
+We ran `make pnr` on seeds 1 and 2 of the image with the address copies and compared them with the same seeds of 9f01701, whose RTL outside the store is the same. Both routed (57 and 80 iterations).
 
-| Clock | Target (MHz) | 9f01701, seed 1 | Address copies, seed 1 |
+| Clock | Target (MHz) | 9f01701, seeds 1 and 2 | Address copies, seeds 1 and 2 |
 |---|---|---|---|
-| clk_core | 122.88 | 48.18 | 57.81 |
-| clk_walk | 92.16 | 48.55 | 56.95 |
-| clk_tx | 138.24 | 84.39 | 88.52 |
-| clk_rx | 138.24 | 104.68 | 95.01 |
-| clk_ctrl | 61.44 | 68.28 | 65.34 |
+| clk_core | 122.88 | 48.18, 48.21 | 57.81, 53.97 |
+| clk_walk | 92.16 | 48.55, 55.39 | 56.95, 52.41 |
+| clk_tx | 138.24 | 84.39, 76.66 | 88.52, 87.35 |
+| clk_rx | 138.24 | 104.68, 101.96 | 95.01, 99.42 |
+| clk_ctrl | 61.44 | 68.28, 69.33 | 65.34, 72.83 |
 
-The store's read address is off the tx critical path. From the routed report, the worst delay from `read_line` to a page EBR fell from 11.68 ns to 6.49 ns (into a group copy) and 5.66 ns (from a copy to its EBR). The tx clock is now set by the control unit's reset register, which reaches the framer's own registers after 10.44 ns of routing.
+The store's read address is off the tx critical path. From the routed report of seed 1, the worst net delay from `read_line` to a page EBR fell from 11.68 ns to 6.49 ns (into a group copy) and 5.66 ns (from a copy to its EBR), and seed 2 gives 5.87 and 5.67 ns. The tx clock is now set by the control unit's reset register, which reaches the tx side after 6 to 7 ns of routing. On seed 2 that path still runs through the framer's ready into the reader's pop.
 
 ```
-  clk_tx: core.ctrl.resets.g_status[3].domain_reset -> core.tx_reset (7,92) -> (120,62) -> core.tx.sent_a LSR   11.30 ns
+  seed 1: core.ctrl.resets.g_status[3].domain_reset -> core.tx_reset (7,92) -> (120,62) -> core.tx.sent_a LSR   11.30 ns
+  seed 2: core.tx_reset (8,91) -> (119,60) -> tx next_valid -> read_port.pop -> output FIFO -> entry_done        11.45 ns
 ```
 
-The report shows no hold violation. The crossing check of this run failed on the SPI waivers, whose flop names changed again with this synthesis, and on no store crossing. The other clocks moved with placement, because no logic outside the store changed.
+Neither report shows a hold violation. The crossing check of both runs failed on the SPI waivers, whose flop names changed again with this synthesis, and on no store crossing. The other clocks moved with placement, because no logic outside the store changed.
