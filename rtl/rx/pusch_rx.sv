@@ -222,6 +222,7 @@ module pusch_rx
   logic          header_valid;     // count within 1 to NUM_PRBS
   logic          version_ok;
   logic [2:0]    phase;            // gearbox phase, 11 items per 6 words
+  logic [5:0]    phase_hot;        // phase, one-hot
   logic [19:0]   leftover;         // low bits of the previous word, right-aligned
   logic [12:0]   items_left;
   logic          items_single;     // items_left is 1
@@ -260,21 +261,22 @@ module pusch_rx
     endcase
   endfunction
 
+  logic [3:0] items_taken;          // items of this word
+  logic       items_low;            // items_left below 16
+  logic       items_single_next;
+
+  assign items_taken       = state == PAYLOAD ? 4'(phase_items(phase)) : 4'd0;
+  assign items_low         = items_left[12:4] == '0;
+  assign items_single_next = state != HEADER1 && items_low && items_left[3:0] == items_taken + 4'd1;
+
   always_ff @(posedge clk_rx) begin
     logic [15:0] limit;
-    logic [3:0]  taken;
-    logic        low_count;         // items_left below 16
 
     limit = thresholds(state == PAYLOAD, phase);
-    taken = state == PAYLOAD ? 4'(phase_items(phase)) : 4'd0;
-    low_count = items_left[12:4] == '0;
-    for (int k = 0; k < 4; k++) payload_within[k] <= low_count && items_left[3:0] <= limit[4*k +: 4];
-    items_single <= low_count && items_left[3:0] == taken + 4'd1;
+    for (int k = 0; k < 4; k++) payload_within[k] <= items_low && items_left[3:0] <= limit[4*k +: 4];
+    items_single <= items_single_next;
 
-    if (state == HEADER1) begin
-      payload_within <= '0;
-      items_single   <= 1'b0;
-    end
+    if (state == HEADER1) payload_within <= '0;
 
     if (state == HEADER1)      frame_items <= header_items;
     if (state == HEADER1)      items_left  <= header_items;
@@ -308,16 +310,13 @@ module pusch_rx
   logic [23:0] item_b;
   logic [19:0] leftover_next;
 
-  always_comb begin
-    case (phase)
-      3'd0:    {item_a, item_b, leftover_next} = {word[43:20], 24'h0, word[19:0]};
-      3'd1:    {item_a, item_b, leftover_next} = {leftover[19:0], word[43:40], word[39:16], 4'h0, word[15:0]};
-      3'd2:    {item_a, item_b, leftover_next} = {leftover[15:0], word[43:36], word[35:12], 8'h0, word[11:0]};
-      3'd3:    {item_a, item_b, leftover_next} = {leftover[11:0], word[43:32], word[31:8], 12'h0, word[7:0]};
-      3'd4:    {item_a, item_b, leftover_next} = {leftover[7:0], word[43:28], word[27:4], 16'h0, word[3:0]};
-      default: {item_a, item_b, leftover_next} = {leftover[3:0], word[43:24], word[23:0], 20'h0};
-    endcase
-  end
+  assign {item_a, item_b, leftover_next} =
+      ({68{phase_hot[0]}} & {word[43:20], 24'h0, word[19:0]})
+    | ({68{phase_hot[1]}} & {leftover[19:0], word[43:40], word[39:16], 4'h0, word[15:0]})
+    | ({68{phase_hot[2]}} & {leftover[15:0], word[43:36], word[35:12], 8'h0, word[11:0]})
+    | ({68{phase_hot[3]}} & {leftover[11:0], word[43:32], word[31:8], 12'h0, word[7:0]})
+    | ({68{phase_hot[4]}} & {leftover[7:0], word[43:28], word[27:4], 16'h0, word[3:0]})
+    | ({68{phase_hot[5]}} & {leftover[3:0], word[43:24], word[23:0], 20'h0});
 
   // PRB structure and RE pairing
   // Item A sits at the PRB position held one-hot, and item B one after it.
@@ -328,14 +327,17 @@ module pusch_rx
   logic [15:0] sinr_held [2];
   logic [25:0] position;
   logic [25:0] position_next;
+  logic [25:0] position_following;  // position in the next cycle
   logic        position_first;    // item A is the PRB's first item
   logic        position_second;
   logic        position_last;
   logic        position_before_last;
+  logic        payload_following;   // state is PAYLOAD in the next cycle
+  logic        item_b_following;    // item B is valid in the next cycle
   logic        item_a_valid;
   logic        item_b_valid;
-  logic        item_a_sinr;
-  logic        item_b_sinr;
+  logic        item_a_sinr_load;
+  logic        item_b_sinr_load;
   logic        item_a_re;
   logic        item_b_re;
   logic        pending_valid;
@@ -344,13 +346,30 @@ module pusch_rx
   re_t   [1:0] pair_re;
   sinr_t [1:0] pair_sinr;
 
-  assign item_a_valid = state == PAYLOAD;
-  assign item_b_valid = state == PAYLOAD && phase != 3'd0 && !items_single;
-  assign item_a_sinr  = position_first || (header.two_layers && position_second);
-  assign item_b_sinr  = position_last || (header.two_layers && position_first);
-  assign item_a_re    = item_a_valid && !item_a_sinr;
-  assign item_b_re    = item_b_valid && !item_b_sinr;
-  assign pair_sinr    = header.two_layers ? {sinr_held[1], sinr_held[0]} : {sinr_held[0], sinr_held[0]};
+  assign pair_sinr = header.two_layers ? {sinr_held[1], sinr_held[0]} : {sinr_held[0], sinr_held[0]};
+
+  // Item flags are decoded a cycle ahead from the next state, phase, count
+  // and position, so the pairing enables start at registers. The header is
+  // loaded in HEADER0, when no flag can be set, and holds through the payload.
+  assign payload_following = !rx_reset && (state == HEADER1 ? header_valid : state == PAYLOAD && !payload_last);
+  assign item_b_following  = !rx_reset && state == PAYLOAD && !payload_last && !phase_hot[5] && !items_single_next;
+  assign position_following = state == PAYLOAD ? position_next : 26'd1;
+
+  always_ff @(posedge clk_rx) begin
+    logic a_sinr;
+    logic b_sinr;
+
+    a_sinr = position_following[0] || (header.two_layers && position_following[1]);
+    b_sinr = (header.two_layers ? position_following[25] : position_following[12])
+          || (header.two_layers && position_following[0]);
+
+    item_a_valid     <= payload_following;
+    item_b_valid     <= item_b_following;
+    item_a_re        <= payload_following && !a_sinr;
+    item_b_re        <= item_b_following && !b_sinr;
+    item_a_sinr_load <= payload_following && a_sinr;
+    item_b_sinr_load <= item_b_following && b_sinr;
+  end
 
   always_comb begin
     pair_valid = 1'b0;
@@ -381,21 +400,44 @@ module pusch_rx
   end
 
   always_ff @(posedge clk_rx) begin
-    if (item_a_valid && item_a_sinr) sinr_held[position_second] <= item_a[15:0];
-    if (item_b_valid && item_b_sinr) sinr_held[position_first]  <= item_b[15:0];
+    if (item_a_sinr_load) sinr_held[position_second] <= item_a[15:0];
+    if (item_b_sinr_load) sinr_held[position_first]  <= item_b[15:0];
 
     if (pending_valid && item_a_re && item_b_re) pending_re <= re_t'(item_b);
     else if (!pending_valid && item_a_re)        pending_re <= re_t'(item_a);
     else if (!pending_valid && item_b_re)        pending_re <= re_t'(item_b);
 
-    if (state != PAYLOAD) begin
-      position      <= 26'd1;
-      pending_valid <= 1'b0;
-    end else begin
-      position      <= position_next;
-      pending_valid <= pending_valid ^ item_a_re ^ item_b_re;
+    position <= position_following;
+    if (state != PAYLOAD) pending_valid <= 1'b0;
+    else                  pending_valid <= pending_valid ^ item_a_re ^ item_b_re;
+  end
+
+`ifndef SYNTHESIS
+  // Registered decode against the live one
+  logic decode_armed;
+
+  always_ff @(posedge clk_rx) begin
+    logic live_a_valid;
+    logic live_b_valid;
+    logic live_a_sinr;
+    logic live_b_sinr;
+
+    live_a_valid = state == PAYLOAD;
+    live_b_valid = state == PAYLOAD && phase != 3'd0 && !items_single;
+    live_a_sinr  = position_first || (header.two_layers && position_second);
+    live_b_sinr  = position_last || (header.two_layers && position_first);
+
+    if (rx_reset) decode_armed <= 1'b1;
+    if (decode_armed) begin
+      assert (phase_hot == 6'd1 << phase)
+        else $error("pusch_rx: phase_hot %b against phase %0d", phase_hot, phase);
+      assert ({item_a_valid, item_b_valid, item_a_re, item_b_re, item_a_sinr_load, item_b_sinr_load}
+              == {live_a_valid, live_b_valid, live_a_valid && !live_a_sinr, live_b_valid && !live_b_sinr,
+                  live_a_valid && live_a_sinr, live_b_valid && live_b_sinr})
+        else $error("pusch_rx: registered item flags differ from the phase decode");
     end
   end
+`endif
 
   // Parser state
   logic [31:0] crc;
@@ -455,11 +497,13 @@ module pusch_rx
 
   always_ff @(posedge clk_rx) begin
     if (rx_reset || state != PAYLOAD) begin
-      phase    <= '0;
-      leftover <= '0;
+      phase     <= '0;
+      phase_hot <= 6'd1;
+      leftover  <= '0;
     end else begin
-      phase    <= phase == 3'd5 ? 3'd0 : phase + 1'b1;
-      leftover <= leftover_next;
+      phase     <= phase == 3'd5 ? 3'd0 : phase + 1'b1;
+      phase_hot <= {phase_hot[4:0], phase_hot[5]};
+      leftover  <= leftover_next;
     end
   end
 
