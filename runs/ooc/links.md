@@ -72,3 +72,49 @@ nextpnr reports only the longest routed path for each pair of clocks. Every one 
 - The time base arrives as a Gray code on an input port, so its crossing into rx and tx has no source register in these runs and is not measured.
 - The read of a LUT RAM FIFO (the framer's latency FIFO) crosses from the write clock through the RAM to the read register. nextpnr does not report that path. It is safe because an entry is read at least three read cycles after its pointer moves.
 - The asynchronous assertion of the reset synchronizers is not a timed path.
+
+## Receiver phase decode in the routed device
+
+In the routed device of 9f01701 the worst clk_rx path on seeds 1 to 3 started at the gearbox `phase` register. It went through item B's valid flag, the SINR position flags and the pairing decode into `pair_entry` or `sinr_held`, and more than 8 ns of its 9.4 to 9.8 ns was routing:
+
+```
+Source core.rx.phase_TRELLIS_FF_Q_1.Q
+Source core.rx.pair_re_LUT4_Z_1_C_LUT4_Z_D_LUT4_Z_C_LUT4_Z_1.F
+Source core.rx.pending_valid_LUT4_C_1_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+...
+Source core.rx.pair_entry_TRELLIS_FF_Q_106.DI
+1.29 ns logic, 8.26 ns routing
+```
+
+The item flags are now decoded a cycle ahead and registered. These are item A and B valid, item A and B as an RE, and item A and B as an SINR load, taken from the next state, the item count, the phase and the next PRB position. The gearbox is driven by a one-hot copy of the phase (`phase_hot`) that rotates with it. The enables of `pending_re` and `sinr_held` and the pair selects now start at registers. In the synthesized block the deepest path from `phase` to `pair_entry` fell from 5 LUT levels to 3, and no enable depends on `phase` any longer. The lookahead is 6 LUT levels deep into item B's flags, through the item count compare, which is as deep as the payload-end flags already were.
+
+An assertion in the RTL (simulation only) compares the registered flags and `phase_hot` with the live decode in every cycle after the first rx reset. We removed the single-item term from item B's lookahead in a scratch copy, and `smoke_qpsk` stopped on that assertion. The same fault left the frames of that case unchanged, so the frame check alone would not have found it.
+
+To check the ports, we traced the RX FIFO writes (cycle time and entry), the rx event pulses and the delay-line controls in scratch copies of the old and new block, over all 26 top-level cases. The traces were identical (216,333 lines). A copy that let item B through in phase 5 differed at line 959 of `smoke_qpsk`, so the comparison does see a change. The trace code is not in the repository.
+
+| Figure | Before (0f32b1e, routed as 9f01701) | With the registered decode |
+|---|---|---|
+| Out of context, clk_rx (MHz) | 193.72 | 194.40 |
+| Out of context, worst clk_rx path | header word 1 compare into `version_ok`, 5.16 ns | RX FIFO write level into `room_for_pair`, 5.14 ns |
+| Out of context, LUTs and flip-flops | 2,791 and 2,290 | 2,779 and 2,301 |
+| Whole device packed, TRELLIS_COMB and flip-flops | 49,209 and 44,700 | 49,350 and 44,711 |
+| Whole device seed 1, clk_rx (MHz) | 104.68 | 101.94 |
+| Whole device seed 2, clk_rx (MHz) | 101.96 | 98.64 |
+| Whole device seed 4, clk_rx (MHz) | 101.65 | 103.30 |
+
+The worst clk_rx path of each routed seed is now elsewhere:
+
+| Seed | Worst clk_rx path | Delay |
+|---|---|---|
+| 1 | rx domain reset, from its register in the control block, through the RX FIFO's write accept into its `write_blocked` register | 9.81 ns, 8.52 ns routing |
+| 2 | rx domain reset through the RX FIFO's write level into `room_for_pair` | 10.14 ns, 8.05 ns routing |
+| 4 | deskew `window_open` into the `arrival` enables | 9.68 ns, 8.57 ns routing |
+
+The phase path no longer shows on any of these seeds, but clk_rx gained nothing overall, because the reset path into the RX FIFO (already worst on seed 4 before) and the deskew window are as long. nextpnr reports only the worst path of each clock, so the new delay of the phase path is not known.
+
+Not checked or not met:
+
+- clk_rx stays far below its 138.24 MHz target on every seed run, and the reset path into the RX FIFO is left as it was. It runs inside `async_fifo`.
+- The `make pnr` target failed on every seed run, on timing as before and on the crossing check. Yosys gave the SPI state flops new names again, so the SPI waiver matched none of them.
+- The whole-device runs are `make pnr SEED=1`, `2` and `4`. Seed 3 and `make seeds` were not run.
+- The whole device packs 141 more TRELLIS_COMB than 0f32b1e, although the block alone lost 12 LUTs out of context. We did not find where the difference comes from.
