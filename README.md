@@ -55,7 +55,7 @@ Figures name the commit and the run that made them.
 | Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
-| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 191.4 and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 113.2 to 132.1 (seeds 1 to 4, three of four above) at 123 and tx 152.5 to 168.8 at 184 (device clocks met, margins not, e9dec71), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
+| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 194.4 (5d8d3a4) and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 113.2 to 132.1 (seeds 1 to 4, three of four above, e9dec71) and 104.7 and 130.0 (seeds 1 and 2, with the page address copies) at 123, and tx 165.7 and 156.9 at 184 (device clocks met, margins not), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
 | Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 65 to 172 iterations): 49,209 of 83,640 LUT4 sites (58%), 44,700 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (64.2 to 69.3 MHz) and SPI meet their clocks. Core reaches 48.2 to 50.5 MHz, walk 48.6 to 55.4, tx 74.5 to 84.4 and rx 101.7 to 106.3. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at 9f01701, `runs/full/9f01701.md` (first routes at 5420caa in `runs/full/5420caa.md`) |
 | Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds of 9f01701 and of 5420caa, and each rule fails its crafted report | `flow/cdc_check.py` of 04c69c0 on the reports of `make seeds`, `make cdc-cases` |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
@@ -72,7 +72,7 @@ Targets missed:
 3. The IDFT's latency is 5,215 cycles (42.4 us) for M = 3,240 against the M cycles of the HARQ budget, plus up to five cycles per transform from later control changes that were not measured. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us. Meeting M cycles needs another structure.
 4. The IDFT does not keep two samples per cycle at every length. At M = 3,072 it emits a transform every 2,388 cycles against 1,536, and 3,240, 3,000, 2,916, 2,880, 2,592 and 2,304 are also slower than M / 2, because the stage rings are too small for the units ahead to run on. Two 3,072-point transforms a symbol therefore build a backlog without limit. Doubling the six rings fixes every length at 18 EBR and doubling rings 2 and 3 fixes 3,072 at 4 EBR, but only 2 EBR are left (specification, IDFT).
 5. The whole device routes, but only ctrl and SPI meet their clocks (9f01701, four seeds): core 48.2 to 50.5 MHz against 122.88, walk 48.6 to 55.4 against 92.16, tx 74.5 to 84.4 and rx 101.7 to 106.3 against 138.24. The worst core and walk paths start at a domain reset register and run through an async FIFO's combinational clear into its status flags and the consumer's logic. Driving the FIFO flags from registers only gave core 60.0 and walk 62.2 MHz on one seed, but it is not merged, because a write offered in the first cycle of a FIFO's own reset is then taken and discarded. The worst tx path is the store reader's row address into the farthest page EBR, and the worst rx path the receiver's phase into its pair registers. About 90% of each path is routing. The release's criteria of every clock on the committed seed and one other are therefore not met.
-6. The store's walk side reaches 113.2 to 132.1 MHz out of context over seeds 1 to 4 (three of four above 123) and its tx side 152.5 to 168.8 MHz against 184 (e9dec71). The walk side is limited by the write port's decision loop and the tx side by the reader's kept row flags ahead of the registered issue. Runs with the same walk logic ranged from 95 to 132 MHz with placement.
+6. The store's walk side reaches 113.2 to 132.1 MHz out of context over seeds 1 to 4 (e9dec71, three of four above 123), and 104.7 and 130.0 MHz on seeds 1 and 2 with the page address copies, whose walk logic is the same. Its tx side reaches 165.7 and 156.9 MHz against 184. The walk side is limited by the write port's decision loop and the tx side by the reader's kept row flags ahead of the registered issue. Runs with the same walk logic ranged from 95 to 132 MHz with placement. Out of context the store now takes 9,552 LUT4 sites, mostly from the block selects decoded next to each group of pages.
 7. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
 8. EBR use is 206 of 208 against the specification's estimate of 144. The bypass buffer keeps full 139-bit entries (36 EBR for 9,216 REs), the RX FIFO carries the frame header in every entry (9 EBR), and the store keeps its link table, free list and LLR FIFO in block RAM.
 
