@@ -50,16 +50,16 @@ Figures name the commit and the run that made them.
 | Item | Result | Source |
 |---|---|---|
 | Model against its references | IDFT within 45 dB at every one of the 53 lengths (worst 54.9 dB at M = 3,072), demapper equal to an exact max-log search, de-interleaver equal to the TS 38.212 loop, CRC check value | `runs/idft_error/snr_per_length.rst` (c33d242), `make model-test` |
-| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at 9f01701 |
-| Top-level testbench, CI cases | 25 passed, 1 listed miss (idft_orders), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at 9f01701 (16 minutes for the whole `.ci/run`, 12 stages passed) |
+| Demapper and IDFT RTL against the model | bit-exact: demapper 3,925 entries with four resets in traffic, IDFT 181,319 samples and tokens over all 53 lengths, both mixed orders at 2 samples a cycle with no input stall, output stalls and resets | `make unit-demapper`, `make unit-idft` in `make test` on a clean clone at f9c547c |
+| Top-level testbench, CI cases | 25 passed, 1 listed miss (idft_orders), including all seven reset and PLL lock tests, and its seven planted faults caught | `make sim` in `make test` on a clean clone at f9c547c (18 minutes for the whole `.ci/run`, 12 stages passed) |
 | Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
 | Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 194.4 (5d8d3a4) and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 113.2 to 132.1 (seeds 1 to 4, three of four above, e9dec71) and 104.7 and 130.0 (seeds 1 and 2, with the page address copies) at 123, and tx 165.7 and 156.9 at 184 (device clocks met, margins not), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
-| Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 65 to 172 iterations): 49,209 of 83,640 LUT4 sites (58%), 44,700 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (64.2 to 69.3 MHz) and SPI meet their clocks. Core reaches 48.2 to 50.5 MHz, walk 48.6 to 55.4, tx 74.5 to 84.4 and rx 101.7 to 106.3. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at 9f01701, `runs/full/9f01701.md` (first routes at 5420caa in `runs/full/5420caa.md`) |
-| Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds of 9f01701 and of 5420caa, and each rule fails its crafted report | `flow/cdc_check.py` of 04c69c0 on the reports of `make seeds`, `make cdc-cases` |
+| Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 90 to 160 iterations): 49,333 of 83,640 LUT4 sites (58%), 45,094 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (79.4 to 91.9 MHz) and SPI meet their clocks. Core reaches 62.2 to 67.1 MHz, walk 62.7 to 68.6, tx 70.5 to 82.6 and rx 105.1 to 115.1. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at f9c547c, `runs/full/f9c547c.md` (earlier runs in `runs/full/9f01701.md` and `runs/full/5420caa.md`) |
+| Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds of f9c547c, 9f01701 and 5420caa, and each rule fails its crafted report | `flow/cdc_check.py` of 13b8e2d on the reports of `make seeds`, `make cdc-cases` |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
-| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` in `make test` on a clean clone at 9f01701 |
+| Planted faults | four drawn faults, one in the FIFO, one in the demapper and two in the constraints, all caught | `make mutants` in `make test` on a clean clone at f9c547c |
 
 ## Known issues
 
@@ -71,14 +71,14 @@ Targets missed:
 2. The IDFT reaches 103.6 MHz (seed 1) and 99.0 MHz (seed 2) out of context against 164 MHz (43471f5), below its own 122.88 MHz clock. The critical paths are the plan sequencer's feed of the configuration queues and unit 4's issue control, 70 to 82% routing, and the figure moves by up to 17 MHz between seeds of one netlist. The reader's frame start and token emission no longer limit it (the control alone reaches 128.8 MHz). A twiddle ROM's block RAM has no output register, and its path through the mirror negation took 8.37 ns in a run of the control alone.
 3. The IDFT's latency is 5,215 cycles (42.4 us) for M = 3,240 against the M cycles of the HARQ budget, plus up to five cycles per transform from later control changes that were not measured. The class B release delay becomes 57.1 us, so a transform-precoded CB over about 5,500 LLRs misses 60 us. Meeting M cycles needs another structure.
 4. The IDFT does not keep two samples per cycle at every length. At M = 3,072 it emits a transform every 2,388 cycles against 1,536, and 3,240, 3,000, 2,916, 2,880, 2,592 and 2,304 are also slower than M / 2, because the stage rings are too small for the units ahead to run on. Two 3,072-point transforms a symbol therefore build a backlog without limit. Doubling the six rings fixes every length at 18 EBR and doubling rings 2 and 3 fixes 3,072 at 4 EBR, but only 2 EBR are left (specification, IDFT).
-5. The whole device routes, but only ctrl and SPI meet their clocks (9f01701, four seeds): core 48.2 to 50.5 MHz against 122.88, walk 48.6 to 55.4 against 92.16, tx 74.5 to 84.4 and rx 101.7 to 106.3 against 138.24. The worst core and walk paths start at a domain reset register and run through an async FIFO's combinational clear into its status flags and the consumer's logic. Driving the FIFO flags from registers only gave core 60.0 and walk 62.2 MHz on one seed, but it is not merged, because a write offered in the first cycle of a FIFO's own reset is then taken and discarded. The worst tx path is the store reader's row address into the farthest page EBR, and the worst rx path the receiver's phase into its pair registers. About 90% of each path is routing. The release's criteria of every clock on the committed seed and one other are therefore not met.
+5. The whole device routes, but only ctrl and SPI meet their clocks (f9c547c, four seeds): core 62.2 to 67.1 MHz against 122.88, walk 62.7 to 68.6 against 92.16, tx 70.5 to 82.6 and rx 105.1 to 115.1 against 138.24. The worst core and walk paths run between units (LLR FIFO into the bypass read enable, IDFT job queue into the reader, store entry into the configuration data) or start at a table EBR read without its output register. The worst tx paths start at the tx domain reset, which has no global line, and the worst rx paths at the time base synchronizer and the rx reset. About 80% of each path is routing. Driving the async FIFOs' status flags from registers only, measured on one seed before the reset lines had their registers, gave core 60.0 and walk 62.2 MHz, but it is not merged, because a write offered in the first cycle of a FIFO's own reset is then taken and discarded. The release's criteria of every clock on the committed seed and one other are therefore not met.
 6. The store's walk side reaches 113.2 to 132.1 MHz out of context over seeds 1 to 4 (e9dec71, three of four above 123), and 104.7 and 130.0 MHz on seeds 1 and 2 with the page address copies, whose walk logic is the same. Its tx side reaches 165.7 and 156.9 MHz against 184. The walk side is limited by the write port's decision loop and the tx side by the reader's kept row flags ahead of the registered issue. Runs with the same walk logic ranged from 95 to 132 MHz with placement. Out of context the store now takes 9,552 LUT4 sites, mostly from the block selects decoded next to each group of pages.
 7. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
 8. EBR use is 206 of 208 against the specification's estimate of 144. The bypass buffer keeps full 139-bit entries (36 EBR for 9,216 REs), the RX FIFO carries the frame header in every entry (9 EBR), and the store keeps its link table, free list and LLR FIFO in block RAM.
 
 Failing tests, kept in the run as listed misses:
 
-9. idft_orders misses the 60 us bound 3 times (worst 62.35 us), from the IDFT latency above.
+9. idft_orders misses the 60 us bound 3 times (worst 62.37 us at f9c547c, one tx cycle later than before the page address copies), from the IDFT latency above.
 
 Open and unchecked:
 
@@ -95,12 +95,14 @@ Open and unchecked:
 20. The IDFT's stage units place ECP5 carry cells (CCU2C) and the store places DP16KD directly under SYNTHESIS, with behavioural code in simulation, so the CI cases run the behavioural code. The carry cells were compared cycle for cycle with the behavioural sums only in a harness outside the repository, and the netlist smoke case sends no transform-precoded frame. Both files declare their cell as a black box, which would clash with a second declaration.
 21. Several timing assumptions of the IDFT are guarded only by simulation checks that stop the run, not by a proof: a ring word is never read in the cycle it is written, and a stage unit's waiting group and registered count flags settle before use. The unit test never fills a configuration queue, so its room check was exercised only by a planted fault.
 22. The demapper's bit-test rounding is exact only while sinr x llr_scale x R stays below 2^47, which the largest values meet with 0.4% headroom, and its 15-bit u assumes 12-bit REs and a level gain of at most 106,811.
-23. tp_lengths is credit-paced, so its latency is not checked, and it shows 2 CBs over 60 us (61.15 us), from the IDFT latency.
+23. tp_lengths is credit-paced, so its latency is not checked, and it shows 2 CBs over 60 us (61.17 us at f9c547c), from the IDFT latency.
 24. The RX FIFO fill reaches 1,532 REs in the CI cases against the derivation's 1,395, which leaves a margin of 34% rather than 47%.
 25. The four-state run and the netlist smoke case cover only smoke_qpsk.
-26. The crossing check finds synchronizers and waivers by cell name. Two waivers (the SPI MISO shift register and the SPI state enable) name cells that Yosys names, so a new synthesis can rename them, and the check then fails on the unmatched arcs and the unused waivers. The asynchronous set mode of the reset synchronizer stages is assumed by the check, not read from the report (all 26 have it in the netlist of a2b0898).
+26. The crossing check finds synchronizers and waivers by cell name. Two waivers (the SPI MISO shift register and the SPI state enable) name cells that Yosys names, and three syntheses named the SPI state flops differently, so that waiver now matches every flop named after the spi_mosi decode. A rename that the patterns miss makes the check fail on the unmatched arcs and the unused waiver. The asynchronous set mode of the reset synchronizer stages is assumed by the check, not read from the report (all 26 have it in the netlist of a2b0898).
 27. That every reset request is glitch-free is read from the RTL, not checked. The store's freed-page FIFO takes its read reset from a LUT that ORs three flops (an OR has no static hazard), although the FIFO's own rule asks for a register.
 28. The crossing check sees only what nextpnr times. Clock-tree skew, the dual-clock block RAM and LUT RAM memories' write-to-read paths and the capture of a PLL lock loss are not in the report and are unchecked.
 29. The IDFT unit test never reaches the reader's bypass of a codeword count that the frame before writes, or the clear of a slot-start token's context just before the next frame reads it, because every frame there is followed by its token and masked symbols carry no slot start. Both were exercised only with stimulus outside the repository, and the top-level cases reach only the clear.
 30. Nothing in `make test` stalls the store's write port, so its stall logic and the register behind the LLR FIFO that holds an entry during a stall were exercised only by a store testbench outside the repository (about 310 stall cycles a run over ten seeds, port traces equal to those before the change). An entry held there survives a core reset, as entries in the write port's stages already did, and no test reaches that.
 31. The store assumes that a context's configuration is not rewritten for the next slot of the same parity before the store has read it for the slot before. The walker's tables change a slot (500 us) apart against tens of microseconds of store lag, but the rule is not checked.
+32. The store's page memory returns a word one tx cycle later than before its address copies, and the reader's output credit is argued to absorb that at the full read rate, which was not measured. The copies cost about 70 LUT4 sites, and the store takes 9,552 out of context.
+33. After the receiver's registered phase decode the whole image packs 141 more LUT4 sites, while the receiver alone lost 12 out of context. The difference was not traced.
