@@ -55,7 +55,7 @@ Figures name the commit and the run that made them.
 | Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90% | `make coverage` at 7ed7497 |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
-| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 194.4 (5d8d3a4) and framer 195.5 at 184 (met), control 128.7 at 82 (met), store core 242.6 to 254.4 at 164 (met), store walk 113.2 to 132.1 (seeds 1 to 4, three of four above, e9dec71) and 104.7 and 130.0 (seeds 1 and 2, with the page address copies) at 123, and tx 165.7 and 156.9 at 184 (device clocks met, margins not), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
+| Out-of-context timing (a third above each clock) | walker 134.1 MHz at 123 (met), layer demap 221.5 at 164 (met), demapper 190.7 at 164 (met), receiver 194.4 (5d8d3a4) and framer 195.5 at 184 (met), control 128.7 at 82 (met, not rerun since the read decode was registered), store core 242.6 to 254.4 at 164 (met), store walk 113.2 to 132.1 (seeds 1 to 4, three of four above, e9dec71) and 104.7 and 130.0 (seeds 1 and 2, with the page address copies) at 123, and tx 165.7 and 156.9 at 184 (device clocks met, margins not), IDFT 103.6 and 99.0 (seeds 1 and 2) at 164 (missed, below its own 122.88 MHz; 108.5 on seed 1 at 509c836 before the reader's change) | `runs/ooc/` |
 | Whole device | places and routes on all four seeds with the hard-block floorplan (router2, 90 to 160 iterations): 49,333 of 83,640 LUT4 sites (58%), 45,094 FF, 206 of 208 EBR, 116 of 156 multipliers, 39 I/O. Only ctrl (79.4 to 91.9 MHz) and SPI meet their clocks. Core reaches 62.2 to 67.1 MHz, walk 62.7 to 68.6, tx 70.5 to 82.6 and rx 105.1 to 115.1. No hold violation is reported, and the bitstream packs (seed 1) | `make seeds` at f9c547c, `runs/full/f9c547c.md` (earlier runs in `runs/full/9f01701.md` and `runs/full/5420caa.md`) |
 | Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds of f9c547c, 9f01701 and 5420caa, and each rule fails its crafted report | `flow/cdc_check.py` of 13b8e2d on the reports of `make seeds`, `make cdc-cases` |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
