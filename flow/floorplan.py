@@ -9,17 +9,23 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+# Sites of the hard blocks, and the first flip-flop of every slice
 sites = {"DP16KD": [], "MULT18X18D": []}
+slice_flops = []
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
+    location = ctx.getBelLocation(bel)
     if kind in sites:
-        location = ctx.getBelLocation(bel)
         sites[kind].append((location.x, location.y, location.z, str(bel)))
+    elif kind == "TRELLIS_FF" and str(bel).endswith(".FF0"):
+        slice_flops.append((location.x, location.y, location.z, str(bel)))
 for kind in sites:
     sites[kind].sort()
 
+cells = {}
 blocks = {kind: [] for kind in sites}
 for name, cell in ctx.cells:
+    cells[name] = cell
     if cell.type in blocks:
         blocks[cell.type].append((name, cell))
 
@@ -76,14 +82,6 @@ assign("DP16KD", "core.store.", LOWER_EBR_ROWS, 0, 125)
 # RESET LINES
 # The register that feeds each global reset line takes the first flip-flop of
 # a free slice next to the line's buffer, which the packer has placed.
-cells = {}
-for name, cell in ctx.cells:
-    cells[name] = cell
-slice_flops = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "TRELLIS_FF" and str(bel).endswith(".FF0"):
-        location = ctx.getBelLocation(bel)
-        slice_flops.append((location.x, location.y, location.z, str(bel)))
 for line, buffer in (("core.core_reset_line", "core.core_reset_buffer"),
                      ("core.walk_reset_line", "core.walk_reset_buffer")):
     flops = [name for name, cell in cells.items() if cell.type == "TRELLIS_FF" and name.startswith(line)]
