@@ -44,7 +44,7 @@ pnr_dir    = $(BUILD)/pnr-$(PNR_KEY)-seed$(1)
 
 
 .PHONY: docs mutants
-.PHONY: test lint model-test unit-test io-test sim cdc-cases synth pack floorplan pnr seeds ooc bit release pins clean
+.PHONY: test lint model-test unit-test io-test sim cdc-cases synth pack floorplan resources pnr seeds ooc bit release pins clean
 
 # CHECKS
 lint:
@@ -126,6 +126,10 @@ cdc-cases:
 	$(PYTHON) flow/cdc_check.py --cases tests/cases/cdc
 
 # Every block RAM and multiplier of the netlist must get a site.
+# Cells of the synthesized image by unit, for the specification's resource table
+resources: | $(NETLIST)
+	$(PYTHON) flow/unit_resources.py $(NETLIST)
+
 floorplan: | $(NETLIST)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --run flow/floorplan_check.py -q
 
