@@ -86,6 +86,7 @@ class SlotPlan:
     codeword_bits: dict             # ue -> list of e arrays, one per CB
     write_table: bool = True
     data_res: dict = field(default_factory=dict)
+    unpaced: bool = False           # frames follow at line rate, breaking the sender's pacing rule
 
 
 def sinr_items(rng, entry, sinr_db):
@@ -423,6 +424,7 @@ class CaseBuilder:
         self.notes = []
         self.full_bank_writes = False
         self.commit_index = {}
+        self.symbol_time = False        # spaced pacing counts the symbols that carry no frame
 
     # TABLES
 
@@ -445,13 +447,17 @@ class CaseBuilder:
     # PACING
 
     def _ready(self, frame, slot_position):
+        if self.slots[slot_position].unpaced:
+            return 0
         ready = 0
         if self.pacing == "spaced":
             # One symbol period after the previous symbol with frames started, even where
-            # symbols without frames lie between, so that short cases stay short.
+            # symbols without frames lie between, so that short cases stay short. With
+            # symbol_time the empty symbols take their own periods, as on the air.
             symbol = 14 * slot_position + frame.symbol
             if self.previous_symbol is not None and symbol != self.previous_symbol[0]:
-                ready = math.ceil(self.previous_symbol[1] + SYMBOL_WORDS)
+                periods = symbol - self.previous_symbol[0] if self.symbol_time else 1
+                ready = math.ceil(self.previous_symbol[1] + periods * SYMBOL_WORDS)
         # RX FIFO fill, modeled as a fluid drained at 184.32 M RE/s.
         payload = link.payload_word_count(frame.header.items)
         start = max(ready, self.writer.length + link.RX_IDLE_BEFORE_FRAME)

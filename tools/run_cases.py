@@ -64,14 +64,18 @@ def prepare(case, folder):
 
 Run = collections.namedtuple("Run", "name case plusargs expect_pass")
 
-# Reset tests on reset_base: each domain alone by CONTROL, each PLL lock alone,
-# and the reference stopped. Word triggers strike in the middle of the second
-# slot's input, frame triggers while a CB of that slot is on the output link.
+# Reset tests on reset_base: each domain alone by CONTROL, ctrl by reset_n (its
+# only reset apart from a core PLL lock loss), the SPI side by spi_cs_n, each PLL
+# lock alone, and the reference stopped. Word triggers strike in the middle of
+# the second slot's input, frame triggers while a CB of that slot is on the
+# output link.
 RESET_TESTS = [
     ("reset_rx", "rx", "word"),
     ("reset_walk", "walk", "frame"),
     ("reset_core", "core", "word"),
     ("reset_tx", "tx", "frame"),
+    ("reset_ctrl", "reset_n", "word"),
+    ("reset_spi", "spi", "word"),
     ("lock_core_pll", "core_pll", "word"),
     ("lock_tx_pll", "tx_pll", "frame"),
     ("lock_both_ref_stopped", "ref", "word"),
@@ -81,7 +85,10 @@ RESET_TESTS = [
 def reset_plusargs(base, kind, trigger):
     manifest = json.loads((base / "manifest.json").read_text())
     slots = manifest["slots"]
-    plusargs = [f"+reset_kind={kind}", "+relaxed", f"+recover_slot={slots[-1]}"]
+    plusargs = [f"+reset_kind={kind}", f"+recover_slot={slots[-1]}"]
+    # A cut SPI transaction leaves the traffic alone, so that test keeps every check.
+    if kind != "spi":
+        plusargs.append("+relaxed")
     if trigger == "word":
         plusargs.append(f"+reset_word={manifest['slot_middle_words'][1]}")
     else:
@@ -100,7 +107,11 @@ SELFTEST_FAULTS = {
     5: "frame sent twice",
     6: "CBs of one UE out of order",
     7: "throttle with an empty store",
+    8: "SPI word cut short taken",
 }
+
+# Faults that only an SPI reset test reaches
+SELFTEST_SPI_RESET = {8}
 
 
 def run_one(command, run, out, wall_limit, coverage=False):
@@ -109,8 +120,11 @@ def run_one(command, run, out, wall_limit, coverage=False):
         manifest, frames = prepare(run.case, folder / "prep")
     except CaseError as error:
         return run, False, f"input files: {error}", 0.0
-    plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}", f"+received={folder / 'received_frames.txt'}"]
+    plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}", f"+received={folder / 'received_frames.txt'}",
+                f"+frame_times={folder / 'frame_times.txt'}"]
     plusargs += list(run.plusargs)
+    # A case that breaks the pacing rule names the checks that replace the model's frames.
+    plusargs += manifest.get("testbench_plusargs", [])
     if manifest.get("pacing") == "spaced":
         plusargs.append("+spaced")
     if coverage:
@@ -275,8 +289,10 @@ def main(argv=None):
 
     if arguments.mode == "selftest":
         case = ROOT / arguments.cases / "reset_base"
-        runs = [Run("clean", case, extra, True)]
-        runs += [Run(f"fault{number}_{text.replace(' ', '_')}", case, extra + [f"+stub_fault={number}"], False)
+        spi_reset = reset_plusargs(case, "spi", "word")
+        runs = [Run("clean", case, extra, True), Run("clean_spi_reset", case, extra + spi_reset, True)]
+        runs += [Run(f"fault{number}_{text.replace(' ', '_')}", case,
+                     extra + [f"+stub_fault={number}"] + (spi_reset if number in SELFTEST_SPI_RESET else []), False)
                  for number, text in SELFTEST_FAULTS.items()]
         return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall) else 1
 

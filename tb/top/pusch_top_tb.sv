@@ -78,6 +78,9 @@ module pusch_top_tb;
   int      reset_frame  = -1;
   realtime reset_hold_ns = 4000.0;
   int      received_file = 0;     // every complete frame, in the format of expected_frames.txt
+  int      times_file    = 0;     // start and end time of every complete frame
+  int      expect_log_code = 0;   // an error log entry of this code must be read at the end
+  int      expect_counter  = -1;  // the counter at this offset must be nonzero at the end
 
   initial begin
     string path;
@@ -98,6 +101,9 @@ module pusch_top_tb;
     void'($value$plusargs("reset_frame=%d", reset_frame));
     void'($value$plusargs("reset_hold_ns=%f", reset_hold_ns));
     if ($value$plusargs("received=%s", path)) received_file = $fopen(path, "w");
+    if ($value$plusargs("frame_times=%s", path)) times_file = $fopen(path, "w");
+    void'($value$plusargs("expect_log_code=%d", expect_log_code));
+    void'($value$plusargs("expect_counter=%h", expect_counter));
   end
 
   // REFERENCE CLOCK
@@ -116,6 +122,7 @@ module pusch_top_tb;
   int          loss_word[$];
   realtime     loss_ns[$];
   int          words_sent   = 0;
+  realtime     stream_start_ns = -1.0;
   bit          stream_go    = 1'b0;
   bit          stream_done  = 1'b0;
 
@@ -176,6 +183,10 @@ module pusch_top_tb;
     edges     = 0;
     next_loss = 0;
     while (!stream_done) begin
+      if (stream_go && words_sent == 0 && stream_start_ns < 0.0) begin
+        stream_start_ns = $realtime;
+        if (times_file != 0) $fwrite(times_file, "# word0_ns %0.3f word_ns %0.6f\n", stream_start_ns, 4.0 * rx_ui);
+      end
       if (stream_go && words_sent < rx_words.size()) word = rx_words[words_sent];
       else word = rx_words[0];
       for (int bit_index = 3; bit_index >= 0; bit_index--) begin
@@ -245,6 +256,24 @@ module pusch_top_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(2 * SCK_HALF * SPI_GAP_SCK);
+  endtask
+
+  // The SPI side is reset by spi_cs_n. Raise it after bit_count bits and hold it
+  // high for one SCK period only, so that the next transaction starts in the
+  // first SCK cycle after that reset.
+  task automatic spi_transfer_cut(input int bit_count);
+    spi_cs_n = 1'b0;
+    for (int index = 0; index < bit_count; index++) begin
+      spi_mosi = spi_out[index / 8][7 - index % 8];
+      #(SCK_HALF);
+      spi_sck = 1'b1;
+      #(SCK_HALF);
+      spi_sck = 1'b0;
+    end
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SCK_HALF);
   endtask
 
   task automatic spi_command(input logic [7:0] command, input logic [23:0] address);
@@ -321,12 +350,23 @@ module pusch_top_tb;
     $fclose(fd);
   endtask
 
+  bit spi_table_cut = 1'b0;
+
   initial begin : table_writer
     wait (stream_go);
     for (int index = 0; index < spi_word.size(); index++) begin
       wait (words_sent >= spi_word[index] && !spi_paused);
       spi_acquire();
       for (int part = 0; part < spi_count[index]; part++) spi_out[part] = spi_data[spi_offset[index] + part];
+      // SPI reset test: the first table write of at least two words after the
+      // reset word is cut in its second data word, and sent again whole at once.
+      if (reset_kind == "spi" && !spi_table_cut && words_sent >= reset_word && spi_data[spi_offset[index]] == 8'h02
+          && spi_count[index] >= 12) begin
+        $display("tb: spi reset: table write %0d of %0d bytes cut after %0d bits at %0.3f us", index,
+                 spi_count[index], 8 * 8 + 13, $realtime / 1000.0);
+        spi_transfer_cut(8 * 8 + 13);
+        spi_table_cut = 1'b1;
+      end
       spi_transfer(spi_count[index]);
       spi_release();
       spi_sent++;
@@ -494,6 +534,7 @@ module pusch_top_tb;
   bit           frame_in_payload = 1'b0;
   int           payload_seen   = 0;
   realtime      last_frame_end = 0.0;
+  realtime      frame_start_ns = 0.0;
 
   function automatic void lanes_restart();
     for (int lane = 0; lane < TX_LANES; lane++) begin
@@ -592,6 +633,7 @@ module pusch_top_tb;
     index = frame_words.size();
     frame_words.push_back(word);
     if (index == 0) begin
+      frame_start_ns = $realtime;
       if (word != {18{4'hF}}) fail($sformatf("first sync word is %h", word));
       return;
     end
@@ -688,6 +730,11 @@ module pusch_top_tb;
       $fflush(received_file);
     end
     last_frame_end = $realtime;
+    if (times_file != 0) begin
+      $fwrite(times_file, "%0d %0d %0d %0d %0d %0.3f %0.3f\n", h0[71:56], h0[55:52], h0[51:44], h0[43:42], h0[37],
+              frame_start_ns, $realtime);
+      $fflush(times_file);
+    end
     bad = 1'b0;
 
     // Format
@@ -868,6 +915,12 @@ module pusch_top_tb;
   int      pll_losses_injected = 0;
   realtime reset_at = 0.0;
 
+  // Write command to IRQ_ENABLE with one data word, for a transfer to cut
+  task automatic values_cut(input logic [31:0] value);
+    spi_command(8'h02, REG_IRQ_ENABLE);
+    for (int part = 0; part < 4; part++) spi_out[4 + part] = value[31-8*part -: 8];
+  endtask
+
   function automatic int domain_bit(input string kind);
     case (kind)
       "rx":    return 4;
@@ -886,7 +939,33 @@ module pusch_top_tb;
       reset_at = $realtime;
       $display("tb: %s reset at %0.3f us, rx word %0d, output frame %0d", reset_kind, $realtime / 1000.0,
                words_sent, frames_checked + 1);
-      if (domain_bit(reset_kind) >= 0) begin
+      if (reset_kind == "spi") begin
+        logic [31:0] value;
+        spi_acquire();
+        values_cut(32'h0000_0F0F);
+        spi_transfer_cut(4 * 8 + 21);
+        read_register(REG_IRQ_ENABLE, value);
+        if (value != IRQ_ENABLE_BITS)
+          fail($sformatf("spi reset: IRQ_ENABLE reads %h after a write cut short, expected %h", value, IRQ_ENABLE_BITS));
+        else $display("tb: spi reset: the word cut short was discarded");
+        first_access("spi reset", 1'b0);
+        spi_release();
+        wait (spi_table_cut || stream_done);
+        if (!spi_table_cut) fail("spi reset: no table write of two words or more after the reset word");
+      end else if (reset_kind == "reset_n") begin
+        // reset_n is the reset of ctrl, and it resets every other domain with it.
+        spi_paused = 1'b1;
+        spi_acquire();
+        reset_n = 1'b0;
+        #(reset_hold_ns);
+        reset_n = 1'b1;
+        lanes_restart();
+        first_access("reset_n", 1'b1);
+        configure(1'b0);
+        spi_release();
+        spi_paused = 1'b0;
+        wait_link_aligned("reset_n");
+      end else if (domain_bit(reset_kind) >= 0) begin
         spi_acquire();
         write_register(REG_CONTROL, CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)));
         spi_release();
@@ -961,6 +1040,8 @@ module pusch_top_tb;
     logic [31:0] block[];
     logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
     int          missing;
+    bit          log_code_seen;
+    bit          lossy;
     realtime     worst_us;
     string       throttle_text;
 
@@ -980,6 +1061,8 @@ module pusch_top_tb;
     foreach (counter_offset[index]) begin
       logic [31:0] got;
       got = counters[(counter_offset[index] - 'h80) / 4];
+      if (expect_counter == counter_offset[index] && got == 0)
+        fail($sformatf("counter at %h is 0, expected an event", counter_offset[index]));
       if (relaxed && counter_offset[index] != 'h9C) continue;
       if (relaxed) begin
         if (got != counter_value[index] + pll_losses_injected)
@@ -1009,14 +1092,17 @@ module pusch_top_tb;
     if (pll_losses_injected == 0 && sticky[1:0] != 2'b00) fail($sformatf("STICKY shows a PLL lock loss (%b)", sticky[1:0]));
 
     // Error log, oldest entry first
+    log_code_seen = 1'b0;
     spi_acquire();
     for (int entry = 0; entry < 17; entry++) begin
       logic [31:0] value;
       read_register(REG_ERROR_LOG, value);
       if (!value[31]) break;
       $display("tb: error log: code %0d slot %0d symbol %0d ue %0d", value[27:24], value[23:8], value[7:4], value[3:0]);
+      if (int'(value[27:24]) == expect_log_code) log_code_seen = 1'b1;
     end
     spi_release();
+    if (expect_log_code != 0 && !log_code_seen) fail($sformatf("no error log entry of code %0d", expect_log_code));
 
     // Interrupt follows STICKY and IRQ_ENABLE
     if (irq_n !== !(|(sticky & irq_enable)))
@@ -1028,7 +1114,10 @@ module pusch_top_tb;
     spi_release();
     if (sticky == 0 && irq_n !== 1'b1) fail("irq_n still low after STICKY was cleared");
 
-    // Every expected frame exactly once, or a whole slot missing in a reset test
+    // Every expected frame exactly once, or a whole slot missing in a reset test.
+    // reset_n clears the list of CBs owed abort frames, so CBs of slots before
+    // the recovery slot may be missing without one.
+    lossy   = relaxed && reset_kind == "reset_n";
     missing = 0;
     foreach (slot_list[position]) begin
       int got, data, slot, listed;
@@ -1048,6 +1137,11 @@ module pusch_top_tb;
       end
       if (relaxed && recover_slot >= 0 && slot >= recover_slot && data != listed)
         fail($sformatf("slot %0d: %0d of %0d CBs left as data after the reset", slot, data, listed));
+      if (lossy && recover_slot >= 0 && slot < recover_slot) begin
+        $display("tb: slot %0d: %0d of %0d CBs as data, %0d aborted, %0d lost with reset_n", slot, data, listed,
+                 got - data, listed - got);
+        continue;
+      end
       foreach (expected_slot[index])
         if (expected_slot[index] == slot && expected_received[index] == 0) begin
           missing++;
@@ -1060,7 +1154,7 @@ module pusch_top_tb;
         $display("tb: slot %0d: %0d of %0d CBs as data, %0d aborted", slot, data, listed, got - data);
     end
     foreach (expected_slot[index])
-      if (expected_cut_pending[index])
+      if (expected_cut_pending[index] && !(lossy && expected_slot[index] < recover_slot))
         fail($sformatf("slot %0d ue %0d cb %0d: cut on the link and never aborted", expected_slot[index],
                        expected_ue[index], expected_cb[index]));
     $display("tb: frames: %0d expected, %0d checked, %0d passed, %0d failed, %0d missing (%0d data, %0d abort, %0d cut)",

@@ -23,7 +23,7 @@ module pusch_core (
 );
 
   // Faults, one per run: 1 payload bit, 2 dropped frame, 3 counter, 4 CRC,
-  // 5 repeated frame, 6 swapped CB order, 7 throttle
+  // 5 repeated frame, 6 swapped CB order, 7 throttle, 8 SPI word cut short taken
   int fault = 0;
 
   initial void'($value$plusargs("stub_fault=%d", fault));
@@ -84,6 +84,10 @@ module pusch_core (
       address += 4;
     end
   end
+
+  always @(posedge spi_cs_n_pin)
+    if (fault == 8 && command == 8'h02 && bit_count > 32 && bit_count % 32 != 0 && address == 24'h14)
+      registers[address] = word_in;
 
   always @(negedge spi_sck_pin) if (!spi_cs_n_pin && command == 8'h0B && bit_count >= 40) begin
     if ((bit_count - 40) % 32 == 0) begin

@@ -22,9 +22,12 @@ $(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
 	  > $(SIM_BUILD)/rtl.build.log 2>&1 || { tail -30 $(SIM_BUILD)/rtl.build.log; exit 1; }
 
 # The testbench's own cases are not among the model's, so the model rechecks
-# their expected files here.
+# their expected files here. pacing_overflow is left out, because the model
+# does not follow an RX FIFO overflow and its expected files come from the
+# paced twin of its slots.
 sim: $(SIM_BUILD)/rtl/pusch_top_tb sim-selftest
-	$(PYTHON) -m model run $(SIM_CASES)/smoke_qpsk $(SIM_CASES)/reset_base
+	$(PYTHON) -m model run $(SIM_CASES)/smoke_qpsk $(SIM_CASES)/reset_base $(SIM_CASES)/pacing_line_rate \
+	  $(SIM_CASES)/empty_symbols
 	$(PYTHON) tools/run_cases.py ci --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/ci --jobs $(SIM_JOBS) --wall 600
 
 sim-smoke: $(SIM_BUILD)/rtl/pusch_top_tb
