@@ -840,6 +840,30 @@ def case_largest_e(size="ci", seed=116):
     return builder
 
 
+def case_token_run(size="full", seed=117, ues=16):
+    """13 data symbols in a row, symbols 3 to 13 of one slot and 0 to 1 of the next with DMRS
+    at symbol 2 alone, at 256-QAM on both layers, with one CB per UE and data symbol.
+
+    With 16 UEs each symbol is 16 frames and the run carries 208 verdict tokens, 12 more
+    than the store's spare cycles. The one-UE twin carries 13, so it shows the store's lag
+    without the token cost."""
+    name = "token_run" if ues == 16 else "token_run_one"
+    builder = _builder(name, size, seed, {"ues": ues}, pacing="spaced")
+    rng = builder.rng
+    prbs = 272 // ues
+    for n, count in enumerate((14, 3)):
+        entries = {ue: _entry(two_layers=True, qm=8, first_symbol=0, symbol_count=count, prb_start=prbs * ue,
+                              prb_count=prbs) for ue in range(ues)}
+        bank = _bank(rng, entries, [_dmrs((2,))], cb_counts={ue: count - 1 for ue in range(ues)})
+        builder.add_slot(fill_slot(rng, SLOT_BASE + n, bank))
+    builder.notes.append(f"{ues} UEs of {prbs} two-layer PRBs, DMRS at symbol 2 only, one CB per UE and data symbol")
+    return builder
+
+
+def case_token_run_one(size="full", seed=117):
+    return case_token_run(size, seed, ues=1)
+
+
 def _small_slots(builder, count, first_number=SLOT_BASE, symbols=4, ues=4, e_limit=2500, prbs=40):
     spec = SlotSpec(prbs=prbs, first_symbol=0, last_symbol=symbols - 1, ues=ues, dmrs_symbols=(1,),
                     e_limit=e_limit)
@@ -1077,8 +1101,10 @@ CASES = {
     "largest_e": case_largest_e,
     "full_rate_200": case_full_rate_200,
     "full_rate_cut": case_full_rate_cut,
+    "token_run": case_token_run,
+    "token_run_one": case_token_run_one,
 }
-FULL_ONLY = {"full_rate_200", "full_rate_cut"}
+FULL_ONLY = {"full_rate_200", "full_rate_cut", "token_run", "token_run_one"}
 
 
 # PACING CHECK

@@ -176,6 +176,7 @@ module pusch_top_tb;
     realtime start;
     longint  edges;
     int      next_loss;
+    realtime word_start;
     logic [43:0] word;
 
     wait (rx_words.size() > 0);
@@ -183,10 +184,7 @@ module pusch_top_tb;
     edges     = 0;
     next_loss = 0;
     while (!stream_done) begin
-      if (stream_go && words_sent == 0 && stream_start_ns < 0.0) begin
-        stream_start_ns = $realtime;
-        if (times_file != 0) $fwrite(times_file, "# word0_ns %0.3f word_ns %0.6f\n", stream_start_ns, 4.0 * rx_ui);
-      end
+      word_start = $realtime;
       if (stream_go && words_sent < rx_words.size()) word = rx_words[words_sent];
       else word = rx_words[0];
       for (int bit_index = 3; bit_index >= 0; bit_index--) begin
@@ -196,6 +194,11 @@ module pusch_top_tb;
         #(start + edges * rx_ui - $realtime);
       end
       if (stream_go) begin
+        // stream_go can rise inside an idle word, which then counts as word 0
+        if (words_sent == 0) begin
+          stream_start_ns = word_start;
+          if (times_file != 0) $fwrite(times_file, "# word0_ns %0.3f word_ns %0.6f\n", stream_start_ns, 4.0 * rx_ui);
+        end
         words_sent++;
         if (next_loss < loss_word.size() && loss_word[next_loss] == words_sent - 1) begin
           #(loss_ns[next_loss]);

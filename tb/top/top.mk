@@ -13,7 +13,7 @@ SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal 
                  --build-jobs 4 -y tb/models
 SIM_IO_FILES  := rtl/top/pusch_top.sv rtl/top/pusch_io.sv rtl/top/clock_plls.sv rtl/top/rx_phy.sv rtl/top/tx_phy.sv
 
-.PHONY: sim sim-full sim-gate sim-x sim-selftest sim-smoke coverage
+.PHONY: sim sim-full sim-tokens sim-gate sim-x sim-selftest sim-smoke coverage
 
 # RTL TESTBENCH
 $(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
@@ -40,9 +40,18 @@ $(FULL_CASES)/.written: $(wildcard model/*.py)
 	mkdir -p $(FULL_CASES)
 	$(PYTHON) -m model generate --size full --out $(FULL_CASES)
 	$(PYTHON) -m model generate full_rate_200 --size full --out $(FULL_CASES)
+	$(PYTHON) -m model generate token_run token_run_one --size full --out $(FULL_CASES)
 	touch $@
 
-sim-full: $(SIM_BUILD)/rtl/pusch_top_tb $(FULL_CASES)/.written
+# 13 data symbols in a row, with 16 frames and with one frame in each, and the
+# store's lag and the cost of the verdict tokens from the two runs' frame times
+sim-tokens: $(SIM_BUILD)/rtl/pusch_top_tb $(FULL_CASES)/.written
+	$(PYTHON) tools/run_cases.py cases token_run token_run_one --binary $< --cases $(FULL_CASES) --out $(SIM_BUILD)/tokens \
+	  --jobs $(SIM_JOBS) --wall 3600
+	$(PYTHON) tb/top/store_lag.py $(FULL_CASES)/token_run $(SIM_BUILD)/tokens/token_run \
+	  --twin $(FULL_CASES)/token_run_one $(SIM_BUILD)/tokens/token_run_one
+
+sim-full: $(SIM_BUILD)/rtl/pusch_top_tb $(FULL_CASES)/.written sim-tokens
 	$(PYTHON) tools/run_cases.py cases --binary $< --cases $(FULL_CASES) --out $(SIM_BUILD)/full --jobs $(SIM_JOBS) \
 	  --wall 36000
 
