@@ -114,14 +114,14 @@ Findings
      - The credit rule of the sender caps the credit at 6,552 REs. Frames of 408 REs can then follow at line rate for 130 us, which fills the RX FIFO to 6,442 REs and delays the completing RE by 35 us, over the HARQ budget.
      - high
      - The sender also keeps one symbol period (4,937 rx cycles) between the starts of consecutive symbols, as the interface note states.
-     - Top-level case with a sender that catches up at line rate: not yet written.
+     - Top-level cases pacing_line_rate (16 frames of 408 REs a symbol at line rate and the minimum spacing, bit-exact, no overflow) and pacing_overflow (the same symbols without the spacing: RX FIFO overflow logged as code 5, the slot dropped, the next slot whole): pass at 35650c3.
    * - 21
      - A slot whose UEs leave symbols 4 to 9 empty has no frame for 214 us. A flat 71.4 us timeout drops that valid slot.
      - medium
      - The timeout is (s' - s + 2) symbol periods from the last frame of symbol s to the next expected frame of symbol s', as the interface note states.
-     - Top-level test with empty symbols inside a slot: not yet written.
+     - Top-level case empty_symbols (symbols 4 to 9 empty, symbol 10 seven periods after symbol 3): pass at 35650c3, and fails on an RTL copy with a flat two-period timeout.
    * - 22
      - Token-only entries cost a store cycle. 13 data symbols of 16 frames each carry 208 tokens against 196 spare cycles.
      - low
      - None. The store falls 24 REs behind and recovers in the next DMRS symbol, 0.13 us on one CB.
-     - Full-rate run of finding 10: not yet written.
+     - Full-size cases token_run and token_run_one in make sim-full (make sim-tokens) at 860e497: both bit-exact, the store 0.335 us behind symbol 3 at the run's last symbol, of which the tokens cost 0.166 us (31 REs) against the 0.13 us derived.

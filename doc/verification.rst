@@ -58,11 +58,72 @@ store_exhausted       43,670    credit   two open CBs of E = 208,896 exceed the 
 frame_errors          19,252    credit   a length error, two frames swapped, a slot without a table
 alloc_mismatch        10,031    credit   one UE with 30 data REs too many, one with 200 too few
 largest_e             27,322    symbol   one CB of E = 97,152 alone on the link, estimated at 59.4 us
+pacing_line_rate      46,475    symbol   16 frames of 408 REs a symbol at line rate, symbols at the minimum spacing
+pacing_overflow       32,893    credit   the same symbols without the symbol spacing, so the RX FIFO overflows
+empty_symbols         88,191    symbol   UEs in symbols 0 to 3 and 10 to 13 only, empty symbols sent as idle
+token_run             131,825   symbol   13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
+token_run_one         131,661   symbol   the same REs in one frame a symbol (build only)
 full_rate_200         13.9 M    symbol   200 full-load slots inside the host envelope, TP at QPSK in some (build only)
 full_rate_cut         varies    symbol   chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ===================== ========= ======== ===================================================================
 
+smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow and empty_symbols are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of every one of them except pacing_overflow (see below).
+
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench checks LATENCY_MISSES only on symbol-paced cases whose manifest reports no breach. Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
+
+Sender pacing
+~~~~~~~~~~~~~
+
+pacing_line_rate and pacing_overflow send the same slot of 16 two-layer UEs of 17 PRBs over 4 symbols, the case of review finding 20, followed by a small slot. In pacing_line_rate every frame follows the last after 4 idle words and every symbol starts one symbol period after the last, which is the fastest the interface allows. The model puts the RX FIFO peak at 1,161 REs, and the testbench checks every frame and counter as usual.
+
+pacing_overflow keeps the RE credit and breaks only the symbol spacing, so the first slot goes out at line rate for 4 x 4,032 words. The model raises an error at an RX FIFO overflow rather than follow it, so the case takes its expected frames from the same slots with every slot paced, and its manifest gives the testbench the reset tests' relaxed check: every CB of the first slot leaves as its expected data or as an abort frame, the second slot leaves whole as data, an error log entry of code 5 is read and the RX FIFO overflow counter is not zero. The split between data and aborted CBs in the dropped slot is therefore not checked against the model.
+
+Empty symbols
+~~~~~~~~~~~~~
+
+empty_symbols has UEs in symbols 0 to 3 and 10 to 13 only. Its generator sends the empty symbols as idle words (``symbol_time`` of the case builder), so symbol 10 starts 7 symbol periods after symbol 3. The walker's timeout there is 9 periods, and a flat timeout of 2 periods would drop the slot.
+
+Reset tests
+-----------
+
+The reset tests run on reset_base, five small slots with 8,000 idle words after each. A word trigger strikes in the middle of the second slot's input and a frame trigger while a CB of that slot is on the output link. The first register access after each reset starts as the reset ends. It writes IRQ_ENABLE and reads it back, and the word must be taken whole or, where ctrl was reset, refused whole.
+
+===================== =================================== ==========================================================
+Test                  Reset                               Checked
+===================== =================================== ==========================================================
+reset_rx              CONTROL bit 4, word trigger         relaxed: every CB once, as data or abort, last slot as data
+reset_walk            CONTROL bit 5, frame trigger        relaxed
+reset_core            CONTROL bit 6, word trigger         relaxed
+reset_tx              CONTROL bit 7, frame trigger        relaxed
+reset_ctrl            reset_n, word trigger               relaxed, and CBs of earlier slots may be missing
+reset_spi             spi_cs_n, word trigger              every frame and counter as in the model
+lock_core_pll         core PLL lock forced low            relaxed, STICKY and the lock-loss counter
+lock_tx_pll           TX PLL lock forced low              relaxed, STICKY and the lock-loss counter
+lock_both_ref_stopped ref_clk stopped                     relaxed, STICKY and the lock-loss counter
+===================== =================================== ==========================================================
+
+ctrl has no reset of its own. It is reset by reset_n, which resets every domain, and by a core PLL lock loss, which lock_core_pll covers. reset_ctrl therefore pulses reset_n for 4 us in mid-traffic and sets the device up again. reset_n also clears the list of CBs owed abort frames, so CBs of the slots before the last may be missing without an abort frame, and a frame cut on the link needs no abort after it. Every frame that does leave is checked.
+
+The SPI side is reset by spi_cs_n. reset_spi cuts a write to IRQ_ENABLE after 21 of its data bits and holds spi_cs_n high for one SCK period, then reads IRQ_ENABLE, which must be unchanged. Later it cuts the first table write of at least two words after the trigger in its second data word and sends it again whole after one SCK period. The traffic must then match the model exactly.
+
+Store lag and token cost
+------------------------
+
+token_run sends symbols 0 to 13 of one slot and 0 to 2 of the next, 16 two-layer UEs of 17 PRBs at 256-QAM with DMRS at symbol 2 alone and one CB per UE and data symbol, so symbols 3 to 13 and 0 to 1 are the 13 data symbols of review finding 22 with 208 verdict tokens. token_run_one sends the same layout as one UE of 272 PRBs, with 13 tokens. ``make sim-tokens`` (part of ``make sim-full``) runs both and ``tb/top/store_lag.py`` reads the testbench's frame times. The last CB of a symbol completes with the symbol's last RE, so its release delay (input frame end to the first sync word on the output link) holds the store's backlog. We take the lag as that delay less the one of symbol 3.
+
+At 860e497 both cases pass bit-exact with no latency miss (worst 9.46 us and 35.78 us):
+
+====================== =============== ============== ============
+Symbol                  Release delay   Lag            Lag, twin
+====================== =============== ============== ============
+3 (slot n)              7.265 us        0              0
+12 (slot n)             7.267 us        0.002 us       0.002 us
+13 (slot n)             7.306 us        0.040 us       0.033 us
+0 (slot n+1)            7.728 us        0.462 us       0.462 us
+1 (slot n+1)            7.600 us        0.335 us       0.168 us
+====================== =============== ============== ============
+
+Within slot n the tokens cost nothing measurable. The walker's pause at the first frame of slot n+1 adds 0.43 us to both runs, and in the last symbol the 16-frame run recovers less of it. The tokens cost 0.166 us (31 REs) at the run's end, against the 0.13 us (24 REs) that the specification derives. The frame times resolve one link word (7.2 ns). The full ``make sim-full`` was not run for this figure, only these two cases through ``make sim-tokens``.
 
 Files
 -----
@@ -119,3 +180,14 @@ Every check of the model tests is also run on a bad input, in the tests themselv
 * ``python3 -m model run`` on a flipped payload bit and a changed counter;
 * the pacing check on a frame moved too close to the one before;
 * the envelope check on a single CB of E = 90,720.
+
+The top-level testbench's own checks are run on bad input as follows:
+
+* ``make sim-selftest`` runs the stand-in core ``tb/top/stub_core.sv`` once clean, once clean with the SPI reset test, and once with each of its eight planted faults (a flipped payload bit, a dropped frame, a counter off by one, a wrong CRC, a repeated frame, two CBs of a UE swapped, throttle with an empty store, and a write word cut short by spi_cs_n that is taken), each of which must fail;
+* the checks of pacing_line_rate, run on the input of pacing_overflow with its relaxed checks removed, fail on the aborted CBs;
+* the log code and counter checks of pacing_overflow fail when asked for code 9 and a nonzero rx clock loss counter;
+* empty_symbols fails on an RTL copy whose walker uses a flat timeout of two symbol periods, with UE 2's three CBs aborted;
+* reset_ctrl fails on a copy of reset_base with one payload bit of the last slot flipped;
+* ``tb/top/store_lag.py`` fails on frame times without the word 0 line and on an unparsed line.
+
+The last five were run by hand on scratch copies at 35650c3 and 860e497 and are not part of ``make test``.
