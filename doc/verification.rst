@@ -67,7 +67,7 @@ full_rate_200         13.9 M    symbol   200 full-load slots inside the host env
 full_rate_cut         varies    symbol   chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ===================== ========= ======== ===================================================================
 
-smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow and empty_symbols are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of every one of them except pacing_overflow (see below).
+smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow and empty_symbols are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below).
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench checks LATENCY_MISSES only on symbol-paced cases whose manifest reports no breach. Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
 

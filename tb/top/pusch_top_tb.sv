@@ -919,7 +919,7 @@ module pusch_top_tb;
   realtime reset_at = 0.0;
 
   // Write command to IRQ_ENABLE with one data word, for a transfer to cut
-  task automatic values_cut(input logic [31:0] value);
+  task automatic load_irq_enable_write(input logic [31:0] value);
     spi_command(8'h02, REG_IRQ_ENABLE);
     for (int part = 0; part < 4; part++) spi_out[4 + part] = value[31-8*part -: 8];
   endtask
@@ -945,7 +945,7 @@ module pusch_top_tb;
       if (reset_kind == "spi") begin
         logic [31:0] value;
         spi_acquire();
-        values_cut(32'h0000_0F0F);
+        load_irq_enable_write(32'h0000_0F0F);
         spi_transfer_cut(4 * 8 + 21);
         read_register(REG_IRQ_ENABLE, value);
         if (value != IRQ_ENABLE_BITS)
@@ -1044,6 +1044,7 @@ module pusch_top_tb;
     logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
     int          missing;
     bit          log_code_seen;
+    bit          counter_found;
     bit          lossy;
     realtime     worst_us;
     string       throttle_text;
@@ -1061,11 +1062,14 @@ module pusch_top_tb;
     latency_limit  = block[7];
     latency_misses = block[8];
 
+    counter_found = 1'b0;
     foreach (counter_offset[index]) begin
       logic [31:0] got;
       got = counters[(counter_offset[index] - 'h80) / 4];
-      if (expect_counter == counter_offset[index] && got == 0)
-        fail($sformatf("counter at %h is 0, expected an event", counter_offset[index]));
+      if (expect_counter == counter_offset[index]) begin
+        counter_found = 1'b1;
+        if (got == 0) fail($sformatf("counter at %h is 0, expected an event", counter_offset[index]));
+      end
       if (relaxed && counter_offset[index] != 'h9C) continue;
       if (relaxed) begin
         if (got != counter_value[index] + pll_losses_injected)
@@ -1074,6 +1078,9 @@ module pusch_top_tb;
       end else if (got != counter_value[index])
         fail($sformatf("counter at %h is %0d, expected %0d", counter_offset[index], got, counter_value[index]));
     end
+
+    if (expect_counter >= 0 && !counter_found)
+      fail($sformatf("counter at %h is not in the case's counter file", expect_counter));
 
     worst_us = latency_worst * CTRL_PERIOD / 1000.0;
     if (throttle_seen) throttle_text = "seen";
