@@ -74,7 +74,7 @@ Credit pacing keeps the interface's RE credit, four idle words before a frame an
 Sender pacing
 ~~~~~~~~~~~~~
 
-pacing_line_rate and pacing_overflow send the same slot of 16 two-layer UEs of 17 PRBs over 4 symbols, the case of review finding 20, followed by a small slot. In pacing_line_rate every frame follows the last after 4 idle words and every symbol starts one symbol period after the last, which is the fastest the interface allows. The model puts the RX FIFO peak at 1,161 REs, and the testbench checks every frame and counter as usual.
+pacing_line_rate and pacing_overflow send the same slot of 16 two-layer UEs of 17 PRBs over 4 symbols, the case of review finding 20, followed by a small slot. In pacing_line_rate every frame follows the last after 4 idle words and every symbol starts one symbol period after the last, which is the fastest the interface allows. The slot starts after more than 4,937 idle words, so the sender holds a full RE credit, as one that had fallen behind would, and only the symbol spacing holds it back. The model puts the RX FIFO peak at 1,161 REs, and the testbench checks every frame and counter as usual.
 
 pacing_overflow keeps the RE credit and breaks only the symbol spacing, so the first slot goes out at line rate for 4 x 4,032 words. The model raises an error at an RX FIFO overflow rather than follow it, so the case takes its expected frames from the same slots with every slot paced, and its manifest gives the testbench the reset tests' relaxed check: every CB of the first slot leaves as its expected data or as an abort frame, the second slot leaves whole as data, an error log entry of code 5 is read and the RX FIFO overflow counter is not zero. The split between data and aborted CBs in the dropped slot is therefore not checked against the model.
 
