@@ -86,6 +86,7 @@ class SlotPlan:
     codeword_bits: dict             # ue -> list of e arrays, one per CB
     write_table: bool = True
     data_res: dict = field(default_factory=dict)
+    unpaced: bool = False           # frames follow at line rate, breaking the sender's pacing rule
 
 
 def sinr_items(rng, entry, sinr_db):
@@ -423,6 +424,7 @@ class CaseBuilder:
         self.notes = []
         self.full_bank_writes = False
         self.commit_index = {}
+        self.symbol_time = False        # spaced pacing counts the symbols that carry no frame
 
     # TABLES
 
@@ -445,13 +447,17 @@ class CaseBuilder:
     # PACING
 
     def _ready(self, frame, slot_position):
+        if self.slots[slot_position].unpaced:
+            return 0
         ready = 0
         if self.pacing == "spaced":
             # One symbol period after the previous symbol with frames started, even where
-            # symbols without frames lie between, so that short cases stay short.
+            # symbols without frames lie between, so that short cases stay short. With
+            # symbol_time the empty symbols take their own periods, as on the air.
             symbol = 14 * slot_position + frame.symbol
             if self.previous_symbol is not None and symbol != self.previous_symbol[0]:
-                ready = math.ceil(self.previous_symbol[1] + SYMBOL_WORDS)
+                periods = symbol - self.previous_symbol[0] if self.symbol_time else 1
+                ready = math.ceil(self.previous_symbol[1] + periods * SYMBOL_WORDS)
         # RX FIFO fill, modeled as a fluid drained at 184.32 M RE/s.
         payload = link.payload_word_count(frame.header.items)
         start = max(ready, self.writer.length + link.RX_IDLE_BEFORE_FRAME)
@@ -834,6 +840,30 @@ def case_largest_e(size="ci", seed=116):
     return builder
 
 
+def case_token_run(size="full", seed=117, ues=16):
+    """13 data symbols in a row, symbols 3 to 13 of one slot and 0 to 1 of the next with DMRS
+    at symbol 2 alone, at 256-QAM on both layers, with one CB per UE and data symbol.
+
+    With 16 UEs each symbol is 16 frames and the run carries 208 verdict tokens, 12 more
+    than the store's spare cycles. The one-UE twin carries 13, so it shows the store's lag
+    without the token cost."""
+    name = "token_run" if ues == 16 else "token_run_one"
+    builder = _builder(name, size, seed, {"ues": ues}, pacing="spaced")
+    rng = builder.rng
+    prbs = 272 // ues
+    for n, count in enumerate((14, 3)):
+        entries = {ue: _entry(two_layers=True, qm=8, first_symbol=0, symbol_count=count, prb_start=prbs * ue,
+                              prb_count=prbs) for ue in range(ues)}
+        bank = _bank(rng, entries, [_dmrs((2,))], cb_counts={ue: count - 1 for ue in range(ues)})
+        builder.add_slot(fill_slot(rng, SLOT_BASE + n, bank))
+    builder.notes.append(f"{ues} UEs of {prbs} two-layer PRBs, DMRS at symbol 2 only, one CB per UE and data symbol")
+    return builder
+
+
+def case_token_run_one(size="full", seed=117):
+    return case_token_run(size, seed, ues=1)
+
+
 def _small_slots(builder, count, first_number=SLOT_BASE, symbols=4, ues=4, e_limit=2500, prbs=40):
     spec = SlotSpec(prbs=prbs, first_symbol=0, last_symbol=symbols - 1, ues=ues, dmrs_symbols=(1,),
                     e_limit=e_limit)
@@ -1071,8 +1101,10 @@ CASES = {
     "largest_e": case_largest_e,
     "full_rate_200": case_full_rate_200,
     "full_rate_cut": case_full_rate_cut,
+    "token_run": case_token_run,
+    "token_run_one": case_token_run_one,
 }
-FULL_ONLY = {"full_rate_200", "full_rate_cut"}
+FULL_ONLY = {"full_rate_200", "full_rate_cut", "token_run", "token_run_one"}
 
 
 # PACING CHECK
