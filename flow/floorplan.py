@@ -81,18 +81,25 @@ assign("DP16KD", "core.store.", LOWER_EBR_ROWS, 0, 125)
 
 # RESET LINES
 # The register that feeds each global reset line takes the first flip-flop of
-# a free slice next to the line's buffer, which the packer has placed.
-for line, buffer in (("core.core_reset_line", "core.core_reset_buffer"),
-                     ("core.walk_reset_line", "core.walk_reset_buffer")):
-    flops = [name for name, cell in cells.items() if cell.type == "TRELLIS_FF" and name.startswith(line)]
-    if len(flops) != 1 or buffer not in cells or cells[buffer].bel is None:
-        raise RuntimeError(f"floorplan: expected one flip-flop {line}* and a placed {buffer}, found {flops}")
+# a free slice next to the line's buffer, which the packer has placed. Each
+# register gets a tile of its own, because the flip-flops of one tile cannot
+# take clocks and set signals from four domains.
+lines = sorted(name for name, cell in cells.items()
+               if cell.type == "TRELLIS_FF" and re.match(r"core\.\w+_reset_line_TRELLIS_FF", name))
+if len(lines) < 2:
+    raise RuntimeError(f"floorplan: expected the core and walk reset-line flip-flops, found {lines}")
+taken_tiles = set()
+for flop in lines:
+    buffer = flop.split("_reset_line")[0] + "_reset_buffer"
+    if buffer not in cells or cells[buffer].bel is None:
+        raise RuntimeError(f"floorplan: {flop} has no placed buffer {buffer}")
     anchor = ctx.getBelLocation(cells[buffer].bel)
-    free = [site for site in slice_flops if site[3] not in taken_sites]
+    free = [site for site in slice_flops if site[3] not in taken_sites and site[:2] not in taken_tiles]
     site = min(free, key=lambda site: (abs(site[0] - anchor.x) + abs(site[1] - anchor.y), site))
-    cells[flops[0]].setAttr("BEL", site[3])
+    cells[flop].setAttr("BEL", site[3])
     taken_sites.add(site[3])
-    print(f"floorplan: {flops[0]} at {site[3]}, next to {buffer}")
+    taken_tiles.add(site[:2])
+    print(f"floorplan: {flop} at {site[3]}, next to {buffer}")
 
 unplaced = [name for kind in blocks for name, _ in blocks[kind] if name not in placed]
 if unplaced:
