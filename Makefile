@@ -16,8 +16,12 @@ FLOORPLAN := flow/floorplan.py
 # On the whole image router1 stalled with about 227,000 of 318,000 arcs left,
 # and router2 turned back at about 8,000 to 10,000 overused wires, until the
 # floorplan fixed the block RAMs and multipliers next to their units.
-PNR_ARGS := $(DEVICE) --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --router router2 --no-tmdriv \
+# Placement and routing are timing-driven (runs/full/8585fa1-tmdriv.md). A
+# seed whose router2 run does not converge is stopped after PNR_TIMEOUT
+# seconds and reported as failed, with router2's congestion heatmaps kept.
+PNR_ARGS := $(DEVICE) --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --router router2 \
             --detailed-timing-report
+PNR_TIMEOUT ?= 3600
 # Every file under rtl/ counts as a synthesis input, so included headers and
 # memory images are covered along with the files that the list names.
 RTL      := $(sort $(shell sed -e 's@//.*@@' -e 's/#.*//' -e '/^[[:space:]]*[+-]/d' -e '/^[[:space:]]*$$/d' $(FILES)) \
@@ -110,8 +114,10 @@ $(PACK_DIR)/pack.log: | $(NETLIST)
 
 $(BUILD)/pnr-$(PNR_KEY)-seed%/summary.txt: | $(NETLIST)
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(PNR_ARGS) --seed $* --json $(NETLIST) --textcfg $(@D)/$(TOP).config \
-	  --report $(@D)/report.json --write $(@D)/routed.json -l $(@D)/pnr.log -q \
+	mkdir -p $(@D)/heatmap
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) --seed $* --json $(NETLIST) --textcfg $(@D)/$(TOP).config \
+	  --router2-heatmap $(@D)/heatmap/iteration --report $(@D)/report.json --write $(@D)/routed.json \
+	  -l $(@D)/pnr.log -q \
 	  || echo "nextpnr exited with status $$?"
 	status=0; \
 	$(PYTHON) flow/report.py --log $(@D)/pnr.log --report $(@D)/report.json --routed $(@D)/routed.json \
