@@ -1,0 +1,60 @@
+UNIT_STORE_DIR := build/unit/store
+UNIT_STORE_RTL := rtl/pusch_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+  rtl/store/store_pkg.sv rtl/store/store_memory.sv rtl/store/store_ring.sv rtl/store/store_write.sv \
+  rtl/store/store_read.sv rtl/store/pusch_store.sv
+UNIT_STORE_TB_SRC := tb/unit/store/context_config_check.sv tb/unit/store/store_tb.sv
+UNIT_STORE_TB  := $(UNIT_STORE_DIR)/obj/store_tb
+UNIT_STORE_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+  --timescale 1ns/1ps -O2 --top-module store_tb
+
+UNIT_STORE_SEEDS := 1 2 3 4
+
+.PHONY: unit-store unit-store-seeds unit-store-faults
+
+unit-store: unit-store-seeds unit-store-faults
+
+$(UNIT_STORE_TB): $(UNIT_STORE_TB_SRC) $(UNIT_STORE_RTL)
+	mkdir -p $(UNIT_STORE_DIR)
+	$(UNIT_STORE_VERILATOR) -Mdir $(UNIT_STORE_DIR)/obj -o store_tb $(UNIT_STORE_RTL) $(UNIT_STORE_TB_SRC) \
+	  > $(UNIT_STORE_DIR)/build.log 2>&1 || { tail -n 30 $(UNIT_STORE_DIR)/build.log; exit 1; }
+
+# An RTL assertion prints %Error, which fails the run like a failed check.
+unit-store-seeds: $(UNIT_STORE_TB)
+	@failed=0; for seed in $(UNIT_STORE_SEEDS); do \
+	  $(UNIT_STORE_TB) +seed=$$seed > $(UNIT_STORE_DIR)/seed$$seed.log 2>&1 || true; \
+	  grep "^store_tb" $(UNIT_STORE_DIR)/seed$$seed.log | grep -v ERROR | sed -e "s/^store_tb:/store_tb seed $$seed:/"; \
+	  grep -m5 -E "ERROR|%Error" $(UNIT_STORE_DIR)/seed$$seed.log || true; \
+	  if ! grep -q "^store_tb: PASS" $(UNIT_STORE_DIR)/seed$$seed.log || grep -q "%Error" $(UNIT_STORE_DIR)/seed$$seed.log; then \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-store: $$failed of $(words $(UNIT_STORE_SEEDS)) seeds failed"; test $$failed -eq 0
+
+# Each fault breaks the register behind the LLR FIFO in one way: it takes a
+# new entry during a stall, the FIFO is popped during a stall, or the core
+# reset clears it.
+UNIT_STORE_FAULTS := \
+  "s/    if (!head_valid || head_pop) head_entry <= fifo_entry;/    head_entry <= fifo_entry;/" \
+  "s/assign fifo_pop = !fifo_empty \&\& (!head_valid || head_pop);/assign fifo_pop = !fifo_empty;/" \
+  "s/    if (walk_reset)                   head_valid <= 1'b0;/    if (walk_reset || core_reset)     head_valid <= 1'b0;/"
+
+# The configuration check must also fail on a bad input, a context written
+# twice before the store has read it.
+unit-store-faults: $(UNIT_STORE_TB)
+	@$(UNIT_STORE_TB) +seed=1 +early_config=5 > $(UNIT_STORE_DIR)/early.log 2>&1 || true; \
+	if grep -q "^context_config_check: ERROR .* rewritten" $(UNIT_STORE_DIR)/early.log \
+	   && grep -q "^store_tb: FAIL" $(UNIT_STORE_DIR)/early.log; then \
+	  echo "unit-store: early configuration caught: $$(grep -m1 '^context_config_check: ERROR' $(UNIT_STORE_DIR)/early.log)"; \
+	else echo "unit-store: early configuration NOT caught"; exit 1; fi
+	@index=0; for fault in $(UNIT_STORE_FAULTS); do \
+	  index=$$((index + 1)); dir=$(UNIT_STORE_DIR)/fault$$index; mkdir -p $$dir; \
+	  sed -e "$$fault" rtl/store/pusch_store.sv > $$dir/pusch_store.sv; \
+	  if cmp -s rtl/store/pusch_store.sv $$dir/pusch_store.sv; then \
+	    echo "unit-store: fault $$index ($$fault) does not apply"; exit 1; fi; \
+	  sources=$$(echo $(UNIT_STORE_RTL) | sed -e "s@rtl/store/pusch_store.sv@$$dir/pusch_store.sv@"); \
+	  $(UNIT_STORE_VERILATOR) -Mdir $$dir/obj -o store_tb $$sources $(UNIT_STORE_TB_SRC) > $$dir/build.log 2>&1 \
+	    || { echo "unit-store: fault $$index does not build"; exit 1; }; \
+	  timeout 120 $$dir/obj/store_tb +seed=1 > $$dir/run.log 2>&1 || true; \
+	  if grep -q "^store_tb: PASS" $$dir/run.log; then \
+	    echo "unit-store: fault $$index ($$fault) NOT caught"; exit 1; fi; \
+	  echo "unit-store: fault $$index caught: $$(grep -m1 -E 'ERROR|%Error|^store_tb: FAIL' $$dir/run.log || echo 'no summary line')"; \
+	done
