@@ -1,0 +1,47 @@
+UNIT_WALKER_DIR := build/unit/walker
+UNIT_WALKER_RTL := rtl/pusch_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+  rtl/common/handshake_sync.sv rtl/walker/walker_pkg.sv rtl/walker/pusch_tables.sv rtl/walker/pusch_walker.sv \
+  rtl/walker/pusch_layer_demap.sv rtl/walker/pusch_walk_top.sv
+UNIT_WALKER_TB  := $(UNIT_WALKER_DIR)/obj/walker_tb
+UNIT_WALKER_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+  --timescale 1ns/1ps -O2 --top-module walker_tb
+
+.PHONY: unit-walker unit-walker-run unit-walker-faults
+
+unit-walker: unit-walker-run unit-walker-faults
+
+$(UNIT_WALKER_TB): tb/unit/walker/walker_tb.sv $(UNIT_WALKER_RTL)
+	mkdir -p $(UNIT_WALKER_DIR)
+	$(UNIT_WALKER_VERILATOR) -Mdir $(UNIT_WALKER_DIR)/obj -o walker_tb $(UNIT_WALKER_RTL) tb/unit/walker/walker_tb.sv \
+	  > $(UNIT_WALKER_DIR)/build.log 2>&1 || { tail -n 30 $(UNIT_WALKER_DIR)/build.log; exit 1; }
+
+# An RTL assertion prints %Error, which fails the run like a failed check.
+unit-walker-run: $(UNIT_WALKER_TB)
+	$(UNIT_WALKER_TB) > $(UNIT_WALKER_DIR)/run.log 2>&1 || true
+	@grep -E "^walker_tb|%Error" $(UNIT_WALKER_DIR)/run.log
+	@grep -q "^walker_tb: PASS" $(UNIT_WALKER_DIR)/run.log && ! grep -q "%Error" $(UNIT_WALKER_DIR)/run.log
+
+# Each fault breaks one outcome of the interface note: the higher bank wins
+# a shared slot number, a write to a bank in use is taken, the list limit is
+# one descriptor higher, or the descriptor pass stops before the last one.
+UNIT_WALKER_FAULTS := \
+  "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (lookup_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (lookup_match[bank])/" \
+  "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/parameter int LIST_SLOTS     = 24,/parameter int LIST_SLOTS     = 25,/" \
+  "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/"
+
+unit-walker-faults:
+	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \
+	  index=$$((index + 1)); dir=$(UNIT_WALKER_DIR)/fault$$index; mkdir -p $$dir; \
+	  file=$${fault%%:*}; edit=$${fault#*:}; \
+	  sed -e "$$edit" $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then \
+	    echo "unit-walker: fault $$index ($$edit) does not apply"; exit 1; fi; \
+	  sources=$$(echo $(UNIT_WALKER_RTL) | sed -e "s@$$file@$$dir/$$(basename $$file)@"); \
+	  $(UNIT_WALKER_VERILATOR) -Mdir $$dir/obj -o walker_tb $$sources tb/unit/walker/walker_tb.sv > $$dir/build.log 2>&1 \
+	    || { echo "unit-walker: fault $$index does not build"; exit 1; }; \
+	  timeout 120 $$dir/obj/walker_tb > $$dir/run.log 2>&1 || true; \
+	  if grep -q "^walker_tb: PASS" $$dir/run.log; then \
+	    echo "unit-walker: fault $$index ($$edit) NOT caught"; exit 1; fi; \
+	  echo "unit-walker: fault $$index caught: $$(grep -m1 -E 'ERROR|%Error|^walker_tb: FAIL' $$dir/run.log || echo 'no summary line')"; \
+	done

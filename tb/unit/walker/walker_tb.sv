@@ -1,0 +1,433 @@
+// Unit testbench of the table banks and the walker's choice of bank, against the interface note's outcomes.
+module walker_tb;
+  import pusch_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clock_ctrl = 1'b0;
+  logic clock_walk = 1'b0;
+  logic clock_core = 1'b0;
+
+  always #8.138 clock_ctrl = ~clock_ctrl;
+  always #5.425 clock_walk = ~clock_walk;
+  always #4.069 clock_core = ~clock_core;
+
+  logic reset_ctrl = 1'b1;
+  logic reset_walk = 1'b1;
+  logic reset_core = 1'b1;
+
+  // DUT
+  logic            table_write_enable = 1'b0;
+  logic [15:0]     table_write_address = '0;
+  logic [31:0]     table_write_data = '0;
+  logic            table_write_refused;
+  logic            commit_valid = 1'b0;
+  logic [1:0]      commit_bank = '0;
+  logic [15:0]     commit_slot = '0;
+  logic [3:0]      bank_committed;
+  logic [3:0]      bank_in_use;
+  logic [3:0][15:0] committed_slot;
+  logic            frame_accepted;
+  logic            slot_dropped;
+  logic            uci_descriptor;
+  logic            error_valid;
+  error_t          error_code;
+  logic [15:0]     error_slot;
+  logic [3:0]      error_symbol;
+  logic [3:0]      error_ue;
+  rx_entry_t       rx_entry;
+  logic            rx_empty;
+  logic            rx_read;
+  logic            context_write;
+  logic [4:0]      context_write_address;
+  context_config_t context_write_data;
+  logic            idft_valid;
+  walk_entry_t     idft_entry;
+  logic            bypass_valid;
+  symbol_entry_t   bypass_entry;
+
+  pusch_walk_top dut (
+    .clock_ctrl           (clock_ctrl),
+    .reset_ctrl           (reset_ctrl),
+    .table_write_enable   (table_write_enable),
+    .table_write_address  (table_write_address),
+    .table_write_data     (table_write_data),
+    .table_write_refused  (table_write_refused),
+    .commit_valid         (commit_valid),
+    .commit_bank          (commit_bank),
+    .commit_slot          (commit_slot),
+    .bank_committed       (bank_committed),
+    .bank_in_use          (bank_in_use),
+    .committed_slot       (committed_slot),
+    .frame_accepted       (frame_accepted),
+    .slot_dropped         (slot_dropped),
+    .uci_descriptor       (uci_descriptor),
+    .error_valid          (error_valid),
+    .error_code           (error_code),
+    .error_slot           (error_slot),
+    .error_symbol         (error_symbol),
+    .error_ue             (error_ue),
+    .clock_walk           (clock_walk),
+    .reset_walk           (reset_walk),
+    .rx_entry             (rx_entry),
+    .rx_empty             (rx_empty),
+    .rx_read              (rx_read),
+    .link_down            (1'b0),
+    .link_error           (1'b0),
+    .link_error_code      (ERR_NONE),
+    .context_write        (context_write),
+    .context_write_address(context_write_address),
+    .context_write_data   (context_write_data),
+    .clock_core           (clock_core),
+    .reset_core           (reset_core),
+    .idft_valid           (idft_valid),
+    .idft_entry           (idft_entry),
+    .bypass_valid         (bypass_valid),
+    .bypass_entry         (bypass_entry)
+  );
+
+  // RX FIFO MODEL
+  // First-word fall-through, filled by the test, read by the walker.
+  rx_entry_t rx_memory [65536];
+  int        rx_head = 0;
+  int        rx_tail = 0;
+
+  assign rx_empty = rx_head == rx_tail;
+  assign rx_entry = rx_memory[rx_head[15:0]];
+
+  always @(posedge clock_walk) if (rx_read && !rx_empty) rx_head <= rx_head + 1;
+
+  // One PRB of one layer, each RE tagged with its symbol and subcarrier in I
+  // and its slot in Q.
+  task automatic push_frame(int slot, int symbol, int ue);
+    for (int pair = 0; pair < 6; pair++) begin
+      rx_entry_t entry = '0;
+      entry.sof              = pair == 0;
+      entry.eof              = pair == 5;
+      entry.good             = pair == 5;
+      entry.timestamp        = 16'(symbol);
+      entry.header.slot      = 16'(slot);
+      entry.header.symbol    = 4'(symbol);
+      entry.header.ue        = 4'(ue);
+      entry.header.prb_start = '0;
+      entry.header.prb_count = 9'd1;
+      for (int n = 0; n < 2; n++) begin
+        entry.re[n].i = 12'({4'(symbol), 4'(2 * pair + n)});
+        entry.re[n].q = 12'(slot);
+        entry.sinr[n] = 16'd256;
+      end
+      rx_memory[rx_tail[15:0]] = entry;
+      rx_tail++;
+    end
+  endtask
+
+  task automatic push_slot(int slot, int first, int count);
+    for (int symbol = first; symbol < first + count; symbol++) push_frame(slot, symbol, 0);
+  endtask
+
+  // HOST
+  // Table words are written one per 32 SCK periods at 30 MHz (65 ctrl
+  // cycles), as the SPI port delivers them.
+  int refused = 0;
+
+  always @(posedge clock_ctrl) if (!reset_ctrl && table_write_refused) refused++;
+
+  task automatic host_write(int bank, int offset, logic [31:0] data);
+    @(negedge clock_ctrl);
+    table_write_enable  = 1'b1;
+    table_write_address = 16'(32'h1000 * (bank + 1) + offset);
+    table_write_data    = data;
+    @(negedge clock_ctrl);
+    table_write_enable  = 1'b0;
+    repeat (64) @(negedge clock_ctrl);
+  endtask
+
+  task automatic host_commit(int bank, int slot);
+    @(negedge clock_ctrl);
+    commit_valid = 1'b1;
+    commit_bank  = 2'(bank);
+    commit_slot  = 16'(slot);
+    @(negedge clock_ctrl);
+    commit_valid = 1'b0;
+  endtask
+
+  // UE 0: CP-OFDM, one layer, QPSK, one PRB, one CB of all its data REs.
+  // The bank is told apart by llr_scale (16 + bank + 16 x mark).
+  task automatic write_ue(int bank, int first, int count, int data_res, int mark = 0);
+    host_write(bank, 'h000, {1'b1, 1'b0, 1'b0, 1'b0, 4'd2, 4'(first), 4'(count), 8'(16 + bank + 16 * mark), 8'd0});
+    host_write(bank, 'h004, {7'd0, 9'd0, 7'd0, 9'd1});
+    host_write(bank, 'h008, {8'd1, 8'd1, 16'd0});
+    host_write(bank, 'h00C, 32'(2 * data_res));
+  endtask
+
+  // A descriptor for UE 0 on layer 0 in one symbol and one PRB
+  task automatic write_descriptor(int bank, int index, int kind, int symbol, logic [11:0] pattern, int prb = 0);
+    host_write(bank, 'h400 + 8 * index, {4'(kind), 1'b0, 4'd0, 2'b01, 2'd0, 5'd0, 14'(1 << symbol)});
+    host_write(bank, 'h404 + 8 * index, {2'd0, 9'(prb), 9'(prb), pattern});
+  endtask
+
+  // OUTPUT CAPTURE
+  // Every bypass RE by its tag, with the llr_scale it carries.
+  int re_scale [int];
+  int re_seen  [int];
+
+  always @(posedge clock_core) begin
+    if (!reset_core && bypass_valid && !bypass_entry.token) begin
+      for (int n = 0; n < 2; n++) begin
+        if (bypass_entry.valid[n]) begin
+          int tag;
+          tag = int'({bypass_entry.re[n].q, bypass_entry.re[n].i});
+          re_scale[tag] = int'(bypass_entry.llr_scale);
+          if (re_seen.exists(tag)) re_seen[tag]++;
+          else                     re_seen[tag] = 1;
+        end
+      end
+    end
+  end
+
+  int log_code [$];
+  int log_slot [$];
+
+  always @(posedge clock_ctrl) begin
+    if (!reset_ctrl && error_valid) begin
+      log_code.push_back(int'(error_code));
+      log_slot.push_back(int'(error_slot));
+    end
+  end
+
+  function automatic int tag_of(int slot, int symbol, int subcarrier);
+    return int'({12'(slot), 4'd0, 4'(symbol), 4'(subcarrier)});
+  endfunction
+
+  // REs of a slot that reached the bypass, and the llr_scale values they had
+  function automatic int slot_res(int slot, output int scale);
+    int count = 0;
+    scale = -1;
+    foreach (re_seen[tag]) begin
+      if (tag[23:12] == 12'(slot)) begin
+        count += re_seen[tag];
+        if (scale == -1) scale = re_scale[tag];
+        else if (scale != re_scale[tag]) scale = -2;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int logged(int code, int slot);
+    int count = 0;
+    foreach (log_code[index]) if (log_code[index] == code && log_slot[index] == slot) count++;
+    return count;
+  endfunction
+
+  task automatic wait_walk(int cycles);
+    repeat (cycles) @(negedge clock_walk);
+  endtask
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(bit condition, string what);
+    if (condition) begin
+      passed++;
+      $display("walker_tb: ok   %s", what);
+    end else begin
+      failed++;
+      $display("walker_tb: ERROR %s", what);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    int scale;
+    int count;
+    int used_from;
+    int dropped_after;
+    int race_used;
+    int race_dropped;
+    int race_mixed;
+
+    repeat (10) @(negedge clock_ctrl);
+    reset_ctrl = 1'b0;
+    reset_walk = 1'b0;
+    reset_core = 1'b0;
+    repeat (200) @(negedge clock_walk);
+
+    // TWO BANKS WITH ONE SLOT NUMBER
+    // Banks 3 and 1 both committed with slot 1, bank 3 first: bank 1 is used.
+    write_ue(1, 0, 2, 24);
+    write_ue(3, 0, 2, 24);
+    host_commit(3, 1);
+    host_commit(1, 1);
+    wait_walk(3000);
+    push_slot(1, 0, 2);
+    wait_walk(3000);
+    count = slot_res(1, scale);
+    check(count == 24 && scale == 17, $sformatf("two banks with slot 1: 24 REs at llr_scale 17 of bank 1 (%0d REs, llr_scale %0d)", count, scale));
+
+    // REFUSED WRITE TO A BANK IN USE
+    // Slot 3 on bank 1 is held open after its first frame while the host
+    // writes bank 1. The write is refused and counted, the bank keeps its
+    // content (seen again at slot 5), and a write once the bank is released
+    // takes effect and uncommits it.
+    host_commit(1, 3);
+    wait_walk(3000);
+    push_frame(3, 0, 0);
+    wait_walk(200);
+    check(bank_in_use[1], "bank 1 shows in use while slot 3 is open");
+    refused = 0;
+    host_write(1, 'h000, {1'b1, 1'b0, 1'b0, 1'b0, 4'd2, 4'd0, 4'd2, 8'd99, 8'd0});
+    check(refused == 1, $sformatf("a write to bank 1 in use is refused once (%0d refusals)", refused));
+    push_frame(3, 1, 0);
+    wait_walk(3000);
+    count = slot_res(3, scale);
+    check(count == 24 && scale == 17, $sformatf("slot 3 uses bank 1 as it was (%0d REs, llr_scale %0d)", count, scale));
+    host_commit(1, 5);
+    wait_walk(3000);
+    push_slot(5, 0, 2);
+    wait_walk(3000);
+    count = slot_res(5, scale);
+    check(count == 24 && scale == 17, $sformatf("bank 1 is unchanged by the refused write at slot 5 (%0d REs, llr_scale %0d)", count, scale));
+    check(!bank_in_use[1] && bank_committed[1], "bank 1 is released and still committed after slot 5");
+    refused = 0;
+    write_ue(1, 0, 2, 24, 1);
+    check(refused == 0 && !bank_committed[1], $sformatf("a write to bank 1 not in use is taken and uncommits it (%0d refusals, committed %0d)",
+                                                      refused, bank_committed[1]));
+    host_commit(1, 7);
+    wait_walk(3000);
+    push_slot(7, 0, 2);
+    wait_walk(3000);
+    count = slot_res(7, scale);
+    check(count == 24 && scale == 33, $sformatf("slot 7 on bank 1 sees the accepted write (%0d REs, llr_scale %0d)", count, scale));
+
+    // COMMIT RACE
+    // Bank 2 is committed for a one-frame slot while its frame arrives, at
+    // offsets from well before to well after the commit, 10 cycles apart and
+    // then cycle by cycle from 120 to 143. Each slot is either
+    // used whole from bank 2 or dropped with code 4, and a later frame never
+    // fares worse than an earlier one.
+    write_ue(2, 0, 1, 12);
+    used_from     = -1;
+    dropped_after = -1000;
+    race_used     = 0;
+    race_dropped  = 0;
+    race_mixed    = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      int slot;
+      int offset;                              // walk cycles from the commit to the frame
+      bit used;
+      bit dropped;
+      slot   = 9 + 2 * trial;
+      offset = (trial < 24) ? 10 * trial - 60 : 96 + trial;
+      if (offset < 0) begin
+        push_frame(slot, 0, 0);
+        wait_walk(-offset);
+        host_commit(2, slot);
+      end else begin
+        fork
+          host_commit(2, slot);
+          begin
+            wait_walk(offset);
+            push_frame(slot, 0, 0);
+          end
+        join
+      end
+      wait_walk(4000);
+      count   = slot_res(slot, scale);
+      used    = count == 12 && scale == 18;
+      dropped = count == 0 && logged(ERR_NO_TABLE, slot) == 1;
+      if (used) race_used++;
+      else if (dropped) race_dropped++;
+      else begin
+        race_mixed++;
+        $display("walker_tb: ERROR commit race at %0d cycles: %0d REs, llr_scale %0d, %0d code 4 entries", offset, count,
+                 scale, logged(ERR_NO_TABLE, slot));
+      end
+      if (used && (used_from < 0 || offset < used_from)) used_from = offset;
+      if (dropped && offset > dropped_after) dropped_after = offset;
+      // The next trial needs bank 2 uncommitted, and a rewrite does that.
+      host_write(2, 'h000, {1'b1, 1'b0, 1'b0, 1'b0, 4'd2, 4'd0, 4'd1, 8'd18, 8'd0});
+    end
+    check(race_mixed == 0, $sformatf("commit race: %0d slots used, %0d dropped with code 4, %0d neither", race_used,
+                                     race_dropped, race_mixed));
+    check(race_used > 0 && race_dropped > 0, "commit race: both outcomes were reached");
+    check(used_from >= 0 && dropped_after < used_from, $sformatf("commit race: no drop after the first use (first use at %0d, last drop at %0d cycles)",
+                                                                used_from, dropped_after));
+
+    // DESCRIPTOR-LIST OVERFLOW
+    // 25 descriptors of kind 3 in one symbol drop the slot with code 10, and
+    // 24 are accepted. They name PRB 5, which UE 0 does not have, so they
+    // remove nothing. A descriptor with an empty pattern is not counted.
+    write_ue(3, 0, 1, 12);
+    for (int index = 0; index < 24; index++) write_descriptor(3, index, 3, 0, 12'h001, 5);
+    host_commit(3, 201);
+    wait_walk(3000);
+    push_slot(201, 0, 1);
+    wait_walk(3000);
+    count = slot_res(201, scale);
+    check(count == 12 && logged(ERR_ALLOCATION, 201) == 0, $sformatf("24 descriptors in a symbol: slot 201 kept (%0d REs, %0d code 10)",
+                                                                   count, logged(ERR_ALLOCATION, 201)));
+    write_descriptor(3, 24, 3, 0, 12'h001, 5);
+    host_commit(3, 203);
+    wait_walk(3000);
+    push_slot(203, 0, 1);
+    wait_walk(3000);
+    count = slot_res(203, scale);
+    check(count == 0 && logged(ERR_ALLOCATION, 203) == 1, $sformatf("25 descriptors in a symbol: slot 203 dropped with code 10 (%0d REs, %0d code 10)",
+                                                                  count, logged(ERR_ALLOCATION, 203)));
+
+    // 128 DESCRIPTORS
+    // Descriptor i removes subcarrier i / 14 of symbol i % 14, so symbols 0
+    // and 1 keep subcarriers 10 and 11 and the others 9 to 11. Descriptor 127
+    // alone removes subcarrier 9 of symbol 1.
+    write_ue(0, 0, 14, 40);
+    for (int index = 0; index < 128; index++) write_descriptor(0, index, 3, index % 14, 12'(1 << (index / 14)));
+    host_commit(0, 205);
+    wait_walk(4000);
+    push_slot(205, 0, 14);
+    wait_walk(6000);
+    begin
+      int wrong = 0;
+      for (int symbol = 0; symbol < 14; symbol++) begin
+        for (int subcarrier = 0; subcarrier < 12; subcarrier++) begin
+          bit kept;
+          int tag;
+          kept = subcarrier >= ((symbol < 2) ? 10 : 9);
+          tag  = tag_of(205, symbol, subcarrier);
+          if (kept != re_seen.exists(tag) || (kept && re_seen[tag] != 1)) begin
+            wrong++;
+            if (wrong <= 5) $display("walker_tb: ERROR slot 205 symbol %0d subcarrier %0d %s", symbol, subcarrier,
+                                     kept ? "missing or repeated" : "not removed");
+          end
+        end
+      end
+      count = slot_res(205, scale);
+      check(wrong == 0 && count == 40, $sformatf("128 descriptors: the 40 REs that no descriptor removes, and only those (%0d REs, %0d wrong)",
+                                                 count, wrong));
+    end
+
+    // No event other than those provoked above
+    begin
+      int unexpected = 0;
+      foreach (log_code[index]) begin
+        if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
+            && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)) begin
+          unexpected++;
+          $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
+        end
+      end
+      check(unexpected == 0, $sformatf("no other error log entries (%0d)", unexpected));
+    end
+
+    $display("walker_tb: %0d passed, %0d failed", passed, failed);
+    $display("walker_tb: %s", failed == 0 ? "PASS" : "FAIL");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("walker_tb: ERROR time-out");
+    $display("walker_tb: FAIL");
+    $finish;
+  end
+
+endmodule
