@@ -23,12 +23,14 @@ unit-walker-run: $(UNIT_WALKER_TB)
 
 # Each fault breaks one outcome of the interface note: the higher bank wins
 # a shared slot number, a write to a bank in use is taken, the list limit is
-# one descriptor higher, or the descriptor pass stops before the last one.
+# one descriptor higher, the descriptor pass stops before the last one, or a
+# write to a preloaded bank keeps the preload.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (lookup_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (lookup_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LIST_SLOTS     = 24,/parameter int LIST_SLOTS     = 25,/" \
-  "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/"
+  "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/" \
+  "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

@@ -245,6 +245,7 @@ module walker_tb;
     int race_used;
     int race_dropped;
     int race_mixed;
+    bit preloaded;
 
     repeat (10) @(negedge clock_ctrl);
     reset_ctrl = 1'b0;
@@ -404,6 +405,38 @@ module walker_tb;
       check(wrong == 0 && count == 40, $sformatf("128 descriptors: the 40 REs that no descriptor removes, and only those (%0d REs, %0d wrong)",
                                                  count, wrong));
     end
+
+    // WRITE TO A PRELOADED BANK
+    // Bank 2 holds slot 302 and is preloaded once slot 301 on bank 3 has
+    // planned its last frame. The host then rewrites UE 0 and adds a
+    // descriptor that removes subcarrier 0. The write is taken, and after the
+    // new commit slot 302 uses the new table.
+    write_ue(3, 0, 1, 12);
+    write_descriptor(3, 24, 0, 0, 12'h000);
+    for (int index = 0; index < 24; index++) write_descriptor(3, index, 0, 0, 12'h000);
+    host_commit(3, 301);
+    write_ue(2, 0, 1, 12);
+    host_commit(2, 302);
+    wait_walk(4000);
+    push_slot(301, 0, 1);
+    wait_walk(2000);
+    preloaded = dut.walker.preload_ready;
+    check(preloaded, "bank 2 is preloaded for slot 302 after slot 301");
+    refused = 0;
+    write_ue(2, 0, 1, 11, 2);
+    write_descriptor(2, 0, 3, 0, 12'h001);
+    check(refused == 0 && !bank_committed[2], $sformatf("writes to the preloaded bank are taken (%0d refusals, committed %0d)",
+                                                      refused, bank_committed[2]));
+    host_commit(2, 302);
+    wait_walk(4000);
+    push_slot(302, 0, 1);
+    wait_walk(3000);
+    count = slot_res(302, scale);
+    check(count == 11 && scale == 50 && !re_seen.exists(tag_of(302, 0, 0)),
+          $sformatf("slot 302 uses the rewritten bank 2 (%0d REs, llr_scale %0d, subcarrier 0 %0s)", count, scale,
+                    re_seen.exists(tag_of(302, 0, 0)) ? "kept" : "removed"));
+    count = slot_res(301, scale);
+    check(count == 12 && scale == 19, $sformatf("slot 301 on bank 3 (%0d REs, llr_scale %0d)", count, scale));
 
     // No event other than those provoked above
     begin
