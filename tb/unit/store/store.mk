@@ -9,9 +9,9 @@ UNIT_STORE_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -W
 
 UNIT_STORE_SEEDS := 1 2 3 4
 
-.PHONY: unit-store unit-store-seeds unit-store-faults
+.PHONY: unit-store unit-store-seeds unit-store-misses unit-store-faults
 
-unit-store: unit-store-seeds unit-store-faults
+unit-store: unit-store-seeds unit-store-misses unit-store-faults
 
 $(UNIT_STORE_TB): $(UNIT_STORE_TB_SRC) $(UNIT_STORE_RTL)
 	mkdir -p $(UNIT_STORE_DIR)
@@ -28,6 +28,26 @@ unit-store-seeds: $(UNIT_STORE_TB)
 	    failed=$$((failed + 1)); fi; \
 	done; \
 	echo "unit-store: $$failed of $(words $(UNIT_STORE_SEEDS)) seeds failed"; test $$failed -eq 0
+
+# LISTED MISSES
+# A slot exhausted by UE 0 before UE 1's first entry arrives sends UE 1's
+# abort frames twice: the sweep aborts UE 1 from its configuration, and its
+# first entry then finds the slot dead and dooms the context again. The run
+# must fail with exactly these errors, and it fails the target once it passes.
+UNIT_STORE_MISS_ARGS  := +seed=1 +exhaust
+UNIT_STORE_MISS_ERROR := ERROR slot [0-9]* UE 1 CB [01](: left 2 times| left after CB [01])$$
+
+unit-store-misses: $(UNIT_STORE_TB)
+	@$(UNIT_STORE_TB) $(UNIT_STORE_MISS_ARGS) > $(UNIT_STORE_DIR)/exhaust.log 2>&1 || true; \
+	listed=$$(grep -cE "$(UNIT_STORE_MISS_ERROR)" $(UNIT_STORE_DIR)/exhaust.log || true); \
+	other=$$(grep -E "ERROR|%Error" $(UNIT_STORE_DIR)/exhaust.log | grep -vcE "$(UNIT_STORE_MISS_ERROR)" || true); \
+	if grep -q "^store_tb: PASS" $(UNIT_STORE_DIR)/exhaust.log; then \
+	  echo "unit-store: the listed miss (duplicate aborts after an exhaustion) now passes, take it off the list"; exit 1; \
+	elif [ "$$listed" -gt 0 ] && [ "$$other" -eq 0 ]; then \
+	  echo "unit-store: listed miss, duplicate abort frames of a UE that starts after its slot is exhausted ($$listed errors)"; \
+	else \
+	  echo "unit-store: the exhaustion run failed in another way"; grep -m5 -E "ERROR|%Error" $(UNIT_STORE_DIR)/exhaust.log; exit 1; \
+	fi
 
 # Each fault breaks the register behind the LLR FIFO in one way: it takes a
 # new entry during a stall, the FIFO is popped during a stall, or the core

@@ -169,17 +169,26 @@ module store_tb;
 
   // A UE with its CBs, REs spread over its symbols, at least one RE a frame.
   function automatic int add_plan(int slot, int ue, int first, int count, int largest);
+    int qm = random_qm();
+    int layers = (qm == 1) ? 1 : random_range(1, 2);
+    int cbs = random_range(1, 3);
+    return add_fixed_plan(slot, ue, first, count, qm, layers, cbs, random_range(0, cbs),
+                          layers * qm * random_range(layers == 1 ? 2 : 1, largest));
+  endfunction
+
+  function automatic int add_fixed_plan(int slot, int ue, int first, int count, int qm, int layers, int cbs,
+                                        int short_cbs, int e_short);
     int plan = plan_count;
     int res;
     int left;
     plan_count++;
     plan_slot[plan]    = slot;
     plan_ue[plan]      = ue;
-    plan_qm[plan]      = random_qm();
-    plan_layers[plan]  = (plan_qm[plan] == 1) ? 1 : random_range(1, 2);
-    plan_cbs[plan]     = random_range(1, 3);
-    plan_short[plan]   = random_range(0, plan_cbs[plan]);
-    plan_e_short[plan] = plan_layers[plan] * plan_qm[plan] * random_range(plan_layers[plan] == 1 ? 2 : 1, largest);
+    plan_qm[plan]      = qm;
+    plan_layers[plan]  = layers;
+    plan_cbs[plan]     = cbs;
+    plan_short[plan]   = short_cbs;
+    plan_e_short[plan] = e_short;
     res = 0;
     for (int cb = 0; cb < plan_cbs[plan]; cb++) res += cb_length(plan, cb) / plan_qm[plan];
     if (count > res) count = res;
@@ -550,6 +559,7 @@ module store_tb;
   int pool;
   int skip_percent;
   bit verbose;
+  bit exhaust;
 
   initial begin
     int early_slot;
@@ -562,6 +572,7 @@ module store_tb;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 10;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+    exhaust = $test$plusargs("exhaust");
 
     repeat (20) @(negedge clk_walk);
     walk_hard_reset = 1'b0;
@@ -614,6 +625,19 @@ module store_tb;
     reset_sequence = 1'b0;
 
     for (int slot = 0; slot < 6; slot++) run_slot(6, 3, 24, 12);
+
+    // PAGE EXHAUSTION
+    // With +exhaust, UE 0 needs 786 pages in symbol 0 against the 768, and
+    // UE 1 of the same slot starts in symbol 1, after the slot's aborts.
+    if (exhaust) begin
+      int first_plan;
+      first_plan = plan_count;
+      void'(add_fixed_plan(slot_number, 0, 0, 1, 8, 1, 4, 4, 88000));
+      void'(add_fixed_plan(slot_number, 1, 1, 1, 2, 1, 2, 2, 40));
+      send_slot(first_plan, plan_count - 1);
+      slot_number++;
+      for (int slot = 0; slot < 2; slot++) run_slot(3, 3, 24, 0);
+    end
 
     // DRAIN
     begin
