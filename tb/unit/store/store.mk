@@ -7,7 +7,8 @@ UNIT_STORE_TB  := $(UNIT_STORE_DIR)/obj/store_tb
 UNIT_STORE_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --timescale 1ns/1ps -O2 --top-module store_tb
 
-UNIT_STORE_SEEDS := 1 2 3 4
+# Four seeds of three UEs a slot, and two of two UEs, which stall more often
+UNIT_STORE_RUNS := "+seed=1" "+seed=2" "+seed=3" "+seed=4" "+seed=5 +pool=2 +slots=100" "+seed=6 +pool=2 +slots=100"
 
 .PHONY: unit-store unit-store-seeds unit-store-misses unit-store-faults
 
@@ -20,14 +21,15 @@ $(UNIT_STORE_TB): $(UNIT_STORE_TB_SRC) $(UNIT_STORE_RTL)
 
 # An RTL assertion prints %Error, which fails the run like a failed check.
 unit-store-seeds: $(UNIT_STORE_TB)
-	@failed=0; for seed in $(UNIT_STORE_SEEDS); do \
-	  $(UNIT_STORE_TB) +seed=$$seed > $(UNIT_STORE_DIR)/seed$$seed.log 2>&1 || true; \
-	  grep "^store_tb" $(UNIT_STORE_DIR)/seed$$seed.log | grep -v ERROR | sed -e "s/^store_tb:/store_tb seed $$seed:/"; \
-	  grep -m5 -E "ERROR|%Error" $(UNIT_STORE_DIR)/seed$$seed.log || true; \
-	  if ! grep -q "^store_tb: PASS" $(UNIT_STORE_DIR)/seed$$seed.log || grep -q "%Error" $(UNIT_STORE_DIR)/seed$$seed.log; then \
+	@failed=0; run=0; for args in $(UNIT_STORE_RUNS); do \
+	  run=$$((run + 1)); \
+	  $(UNIT_STORE_TB) $$args > $(UNIT_STORE_DIR)/run$$run.log 2>&1 || true; \
+	  grep "^store_tb" $(UNIT_STORE_DIR)/run$$run.log | grep -v ERROR | sed -e "s/^store_tb:/store_tb $$args:/"; \
+	  grep -m5 -E "ERROR|%Error" $(UNIT_STORE_DIR)/run$$run.log || true; \
+	  if ! grep -q "^store_tb: PASS" $(UNIT_STORE_DIR)/run$$run.log || grep -q "%Error" $(UNIT_STORE_DIR)/run$$run.log; then \
 	    failed=$$((failed + 1)); fi; \
 	done; \
-	echo "unit-store: $$failed of $(words $(UNIT_STORE_SEEDS)) seeds failed"; test $$failed -eq 0
+	echo "unit-store: $$failed of $$run runs failed"; test $$failed -eq 0
 
 # LISTED MISSES
 # A slot exhausted by UE 0 before UE 1's first entry arrives sends UE 1's

@@ -363,8 +363,23 @@ module store_tb;
         if (reset_hook) reset_while_held();
       end
     end
+    // The sweep that sends a dropped slot's aborts for a UE that never
+    // started is lost if that UE's context still waits for the sweep of its
+    // slot before, so the drop waits until that slot's CBs have left, as a
+    // millisecond of slot spacing does in the device.
     if (cut_after >= 0) begin
       llr_entry_t entry;
+      for (int earlier = first_plan - 1; earlier >= 0 && plan_slot[earlier] >= plan_slot[first_plan] - 16; earlier--) begin
+        if (plan_slot[earlier] % 2 != plan_slot[first_plan] % 2) continue;
+        for (int wait_cycles = 0; !plan_done(earlier); wait_cycles++) begin
+          if (wait_cycles == 100000) begin
+            $display("store_tb: ERROR the CBs of slot %0d UE %0d never left", plan_slot[earlier], plan_ue[earlier]);
+            config_errors++;
+            break;
+          end
+          @(negedge clk_walk);
+        end
+      end
       for (int plan = first_plan; plan <= last_plan; plan++) plan_cut[plan] = 1'b1;
       entry        = base_entry(first_plan, 13);
       entry.token  = 1'b1;
@@ -565,7 +580,7 @@ module store_tb;
     int early_slot;
     llr_memory = new[8 * MAX_RES];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("slots=%d", slots)) slots = 80;
+    if (!$value$plusargs("slots=%d", slots)) slots = 120;
     if (!$value$plusargs("early_config=%d", early_slot)) early_slot = -1;
     if (!$value$plusargs("pool=%d", pool)) pool = 3;
     if (!$value$plusargs("skip=%d", skip_percent)) skip_percent = 40;
