@@ -32,24 +32,35 @@ unit-store-seeds: $(UNIT_STORE_TB)
 	echo "unit-store: $$failed of $$run runs failed"; test $$failed -eq 0
 
 # LISTED MISSES
-# A slot exhausted by UE 0 before UE 1's first entry arrives sends UE 1's
-# abort frames twice: the sweep aborts UE 1 from its configuration, and its
-# first entry then finds the slot dead and dooms the context again. The run
-# must fail with exactly these errors, and it fails the target once it passes.
-UNIT_STORE_MISS_ARGS  := +seed=1 +exhaust
-UNIT_STORE_MISS_ERROR := ERROR slot [0-9]* UE 1 CB [01](: left 2 times| left after CB [01])$$
+# Each run must fail with exactly its listed errors, and the target fails
+# once it passes or fails in another way.
+#
+# exhaust: a slot exhausted by UE 0 before UE 1's first entry arrives sends
+# UE 1's abort frames twice. The sweep aborts UE 1 from its configuration,
+# and UE 1's first entry then finds the slot dead and dooms it again.
+#
+# drop: a slot dropped while a UE's context still waits for the sweep of its
+# slot before sends no abort frames for that UE, which never started. The one
+# sweep serves the slot before and clears the context.
+UNIT_STORE_MISSES := \
+  "exhaust|+seed=1 +exhaust|ERROR slot [0-9]* UE 1 CB [01](: left 2 times| left after CB [01])$$" \
+  "drop|+seed=7 +pool=2 +slots=100 +drop_early|ERROR (slot 1085 UE 0 CB [0-2]: never left|the CBs of slot 1085 UE 0 never left)$$"
 
 unit-store-misses: $(UNIT_STORE_TB)
-	@$(UNIT_STORE_TB) $(UNIT_STORE_MISS_ARGS) > $(UNIT_STORE_DIR)/exhaust.log 2>&1 || true; \
-	listed=$$(grep -cE "$(UNIT_STORE_MISS_ERROR)" $(UNIT_STORE_DIR)/exhaust.log || true); \
-	other=$$(grep -E "ERROR|%Error" $(UNIT_STORE_DIR)/exhaust.log | grep -vcE "$(UNIT_STORE_MISS_ERROR)" || true); \
-	if grep -q "^store_tb: PASS" $(UNIT_STORE_DIR)/exhaust.log; then \
-	  echo "unit-store: the listed miss (duplicate aborts after an exhaustion) now passes, take it off the list"; exit 1; \
-	elif [ "$$listed" -gt 0 ] && [ "$$other" -eq 0 ]; then \
-	  echo "unit-store: listed miss, duplicate abort frames of a UE that starts after its slot is exhausted ($$listed errors)"; \
-	else \
-	  echo "unit-store: the exhaustion run failed in another way"; grep -m5 -E "ERROR|%Error" $(UNIT_STORE_DIR)/exhaust.log; exit 1; \
-	fi
+	@for miss in $(UNIT_STORE_MISSES); do \
+	  name=$${miss%%|*}; rest=$${miss#*|}; args=$${rest%%|*}; pattern=$${rest#*|}; \
+	  log=$(UNIT_STORE_DIR)/miss-$$name.log; \
+	  $(UNIT_STORE_TB) $$args > $$log 2>&1 || true; \
+	  listed=$$(grep -cE "$$pattern" $$log || true); \
+	  other=$$(grep -E "ERROR|%Error" $$log | grep -vcE "$$pattern" || true); \
+	  if grep -q "^store_tb: PASS" $$log; then \
+	    echo "unit-store: listed miss $$name now passes, take it off the list"; exit 1; \
+	  elif [ "$$listed" -gt 0 ] && [ "$$other" -eq 0 ]; then \
+	    echo "unit-store: listed miss $$name ($$args): $$listed listed errors, $$(grep -m1 -E "$$pattern" $$log)"; \
+	  else \
+	    echo "unit-store: listed miss $$name failed in another way"; grep -m5 -E "ERROR|%Error" $$log; exit 1; \
+	  fi; \
+	done
 
 # Each fault breaks the register behind the LLR FIFO in one way: it takes a
 # new entry during a stall, the FIFO is popped during a stall, or the core

@@ -303,6 +303,7 @@ module store_tb;
 
   // Every frame of a slot: symbol by symbol, UE by UE, REs then the good token.
   bit reset_hook = 1'b0;
+  bit drop_early = 1'b0;        // a drop need not wait for the slot before
 
   // A cut slot ends after cut_after frames with the walker's two abort
   // tokens, as for a dropped slot.
@@ -369,7 +370,8 @@ module store_tb;
     // millisecond of slot spacing does in the device.
     if (cut_after >= 0) begin
       llr_entry_t entry;
-      for (int earlier = first_plan - 1; earlier >= 0 && plan_slot[earlier] >= plan_slot[first_plan] - 16; earlier--) begin
+      for (int earlier = first_plan - 1; earlier >= 0 && plan_slot[earlier] >= plan_slot[first_plan] - 16 && !drop_early;
+           earlier--) begin
         if (plan_slot[earlier] % 2 != plan_slot[first_plan] % 2) continue;
         for (int wait_cycles = 0; !plan_done(earlier); wait_cycles++) begin
           if (wait_cycles == 100000) begin
@@ -588,6 +590,7 @@ module store_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     exhaust = $test$plusargs("exhaust");
+    drop_early = $test$plusargs("drop_early");
 
     repeat (20) @(negedge clk_walk);
     walk_hard_reset = 1'b0;
