@@ -24,12 +24,12 @@ Findings
      - A 6,552-RE frame is longer than the RX FIFO, so the walker cuts through. At 256-QAM with E near 10,000 the first CB of a frame is sent about 13 us before the frame's CRC arrives, and a bit error, lane slip or lost clock lets up to 4 corrupted CBs out as valid.
      - high
      - The frame's verdict travels as a token behind its last RE, and a completed CB is released only after the verdict of the frame holding its last RE.
-     - Top-level cases crc_after_cb, lane_slip and lost_clock: pass at 7ed7497.
+     - Top-level cases crc_after_cb, lane_slip and lost_clock: pass at 7ed7497. Store unit test, slots dropped after a random frame (six runs): a CB whose frame's good token came before the drop leaves as data and every other CB as an abort frame, pass at ac8b3b9. A drop while a UE's context still waits for the sweep of its slot before (``+drop_early``) is a listed miss at ac8b3b9, that UE's CBs get no abort frame.
    * - 3
      - A transform-precoded UE at M = 3,240 is last in symbol 13 of slot n, and its table entry is a CP-OFDM UE first in symbol 0 of slot n+1. Its bypass REs reach the store while the IDFT still emits the old CB, and one context per UE mixes the two.
      - high
      - Every RE carries slot parity, and open-CB contexts are keyed by slot parity and UE (32 contexts).
-     - Top-level case tp_then_cp: pass at ba2d026. Full-size run not done.
+     - Top-level case tp_then_cp: pass at ba2d026. Full-size run not done. Store unit test, the same UEs in both parities back to back with the configuration check of each context: pass at ac8b3b9.
    * - 4
      - A delay-feedback IDFT cannot start a short transform until a long one has left. 3,240, 36, 3,240, 36 on two layers needs 148% of the IDFT, and 2,880, 384, 2,880, 384 needs 131%. The input cannot stall, so the slot is lost.
      - high
@@ -109,7 +109,7 @@ Findings
      - 16 UEs of 17 two-layer PRBs at 256-QAM with C = 1 need 1,520 pages against 768. Without a rule the allocator stalls the pipeline and the input overflows.
      - high
      - With no free page the store aborts the slot's open CBs at once, returns their pages, logs and discards the slot's LLRs at full rate.
-     - Top-level case store_exhausted: pass at ba2d026, pages return to zero.
+     - Top-level case store_exhausted: pass at ba2d026, pages return to zero. Store unit test with a UE whose first entry arrives after the exhaustion (``+exhaust``): listed miss at ac8b3b9, that UE's abort frames leave twice.
    * - 20
      - The credit rule of the sender caps the credit at 6,552 REs. Frames of 408 REs can then follow at line rate for 130 us, which fills the RX FIFO to 6,442 REs and delays the completing RE by 35 us, over the HARQ budget.
      - high

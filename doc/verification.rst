@@ -107,6 +107,78 @@ Running
 
 ``python3 -m pytest -q tests/model`` runs the model tests, and ``make model-test`` runs the same in CI. ``python3 -m model generate`` rewrites every CI case in ``tests/cases/``, and ``python3 -m model generate full_rate_200 --size full --out build/cases`` writes the full-rate case (about 5 minutes and 270 MB). The generator retries each full-rate slot, with the slot before it, until the pair keeps the envelope, and it lists any slot that never does in the manifest's notes. ``python3 -m model run <folder> --latency`` runs the model on a case's input files, compares the result with its expected files and prints the timing estimate.
 
+Store and walker unit testbenches
+---------------------------------
+
+The top-level cases never stall the store's write port and never race a commit against a frame, so the store and the table banks have unit testbenches of their own. Both drive their unit at its ports, check the outcomes that the specification and the interface note state, and run in ``make unit-test`` (``make unit-store`` and ``make unit-walker``).
+
+Store
+~~~~~
+
+``tb/unit/store/store_tb.sv`` writes ``pusch_store``'s LLR FIFO as the demapper does, plays the walker's context memory, and takes the CB frames on the tx side with cb_ready and word_ready each low on 30% of cycles and both held low for 50 to 400 cycles before one slot in ten. Its reference fills a UE's CBs in order and puts the LLR of bit i of RE j at position i E / Qm + j (numerics note, De-interleaving). Every CB must leave exactly once with the right header (slot, UE, CB, Qm, E and the timestamp of the frame that completed it) and payload, CBs of a UE must leave in order, and the pages in use must return to zero.
+
+* Each run sends 120 slots of up to three UEs (100 slots of up to two in the last two runs) with random Qm, layer count, CB count and E. 40% of slot numbers are skipped, so a UE's next slot of the same parity often starts while the sweep of its last one is still due, and the write port stalls with an entry held behind the LLR FIFO.
+* 12% of the slots with two or more UEs are dropped after a random frame with the walker's two abort tokens. CBs whose frame had its good token before the drop must leave as data, and the rest as abort frames.
+* An entry is then held on purpose. The tx side stops, the completion queue fills with the releases of four slots of 16 single-symbol UEs, and a later slot's first entry waits for a sweep that cannot push. The FIFO is drained, so the held entry is the only one past core, and core is reset for 8 cycles. The FIFO must report full to core during the reset, the held entry must still be held 40 walk cycles later, and the next entry is offered in the first cycle after the reset. No slot has REs in core, so the walker model drops none, and every CB of the held slot must leave as data once the tx side resumes.
+
+The testbench counts stalls and finds the held entry at the entry handshake of the store's write port (``store_write``'s own ports), which is the only place it looks inside the store.
+
+The walker model keeps two rules that a millisecond between slots of one parity gives the device. A slot starts only after the abort frames of a dropped slot of its parity have left, and a slot is dropped only after the CBs of the slot before of its parity have left. Without them the store loses abort frames (see the listed misses below).
+
+``tb/unit/store/context_config_check.sv`` checks the store's assumption that a context's configuration is never rewritten before the store has read it for the slot before. It watches the context memory's write port and the store's write port, where an entry that starts a slot reads its configuration in the next cycle. It fails on a rewrite before that read, on a slot start that finds a configuration it has already read, and on a slot start that reads a configuration written for another slot. After a slot abort, the sweep reads the configuration of a UE of the dropped slot whose first entry never came, at a cycle that the ports do not show, so any read of that address then counts. The check can therefore miss a rewrite that lands in the few cycles between that first read and the sweep's own. The store testbench instantiates it, and the top-level testbench does not.
+
+Walker and tables
+~~~~~~~~~~~~~~~~~
+
+``tb/unit/walker/walker_tb.sv`` drives ``pusch_walk_top`` with table words at the SPI port's rate (one per 65 ctrl cycles), commits, and RX FIFO entries of one-PRB frames of UE 0. Each RE carries its slot, symbol and subcarrier, and each bank gives UE 0 its own llr_scale, so the bypass output shows which REs were kept and which bank was used.
+
+=================================== ===================================================================================
+Case                                Outcome checked
+=================================== ===================================================================================
+two banks with one slot number      banks 3 and 1 committed with slot 1, bank 1 is used
+write to a bank in use              refused once (table_write_refused), and that slot and the next use the bank unchanged
+write to a committed idle bank      taken, the bank is uncommitted, and the next commit uses the new content
+commit against the first frame      48 one-frame slots with the frame from 60 cycles before to 170 cycles after the commit, cycle by cycle from 120 to 143: each slot is used whole or dropped with code 4, and no slot is dropped after the first one used
+descriptor list                     24 descriptors of kind 3 in one symbol are accepted, 25 drop the slot with code 10
+128 descriptors                     every descriptor of a full bank removes its RE, descriptor 127 included
+write to a preloaded bank           taken, and after the new commit the slot uses the new UE entry and descriptors
+error log                           no entry other than those above
+=================================== ===================================================================================
+
+Descriptors with an empty pattern are not counted against the 24, because they remove nothing, so the list case uses descriptors on a PRB that UE 0 does not have. The preload case reads the walker's internal preload flag to confirm that the bank was preloaded before the write.
+
+Results
+~~~~~~~
+
+Run with ``make unit-store`` and ``make unit-walker`` on the testbenches of ac8b3b9.
+
+====================== ======== ===== ================ ========================= ========
+Run                    Entries  CBs   Aborted CBs      Stalls (in random slots)  Result
+====================== ======== ===== ================ ========================= ========
+store seed 1           2,969    486   19 (8 slots)     24 (1)                    pass
+store seed 2           3,708    554   11 (6 slots)     28 (4)                    pass
+store seed 3           3,548    541   12 (5 slots)     35 (6)                    pass
+store seed 4           3,506    490   10 (3 slots)     28 (5)                    pass
+store seed 5, two UEs  2,249    399   4 (3 slots)      27 (7)                    pass
+store seed 6, two UEs  2,534    423   1 (1 slot)       32 (7)                    pass
+walker                 \        \     \                \                         19 of 19
+====================== ======== ===== ================ ========================= ========
+
+Every store run held an entry through the core reset. The entry offered in the first cycle after the reset was refused in every run, because the FIFO still reported full, and it was taken when offered again. The commit race split at 136 and 137 walk cycles after the commit pulse, which is the commit's crossing and the pass over the bank's descriptors.
+
+Two runs fail and are listed misses of ``make unit-store``, which fails if either passes or fails in another way:
+
+* ``+exhaust`` adds a slot in which UE 0 needs 786 pages in symbol 0 and UE 1 starts in symbol 1. UE 1's two abort frames each leave twice. The store sweeps UE 1 as a UE of the dead slot whose first entry never came and sends its aborts from its configuration. UE 1's first entry then finds the slot dead and dooms the context again, and a second sweep sends the aborts again. A completion queue found full at a good verdict dooms the slot the same way, and seed 36 reached it so at e9f94e4.
+* ``+drop_early`` (seed 7, two UEs) drops a slot while UE 0's context still waits for the sweep of UE 0's slot before. That one sweep sends the slot before's release and clears the context, so the dropped slot's three CBs of UE 0, which never started, get no abort frame. The model aborts every CB of a dropped slot that was not released.
+
+Each testbench is also run on bad inputs, and each must fail:
+
+* the store with the register behind the LLR FIFO reloaded during a stall, the FIFO popped during a stall, and the register cleared by the core reset;
+* the configuration check on a context written twice before the store has read it;
+* the walker with the higher bank winning a shared slot number, a write to a bank in use taken, a list limit of 25, a descriptor pass that stops before the last descriptor, and a preload kept after a write to its bank.
+
+These are not covered by the unit testbenches: a core reset while entries wait in the LLR FIFO (the walker's abort tokens for both parities), resets of walk or tx (the store group), a full completion queue at a good verdict in the committed runs, and transform-precoded UEs.
+
 Checks seen to fail
 -------------------
 
