@@ -323,7 +323,10 @@ module pusch_core
   logic          llr_valid;
   llr_entry_t    llr_entry;
 
-  pusch_merge merge (
+  // Five rows of bypass buffer stand in for the three that the IDFT's latency
+  // bound needs, because the present IDFT holds its output far longer (3,263
+  // entries fill in tp_pair_then_cp and 4,162 in a full-rate slot).
+  pusch_merge #(.BYPASS_BLOCKS(5)) merge (
     .clock           (clk_core),
     .reset           (core_reset),
     .bypass_valid    (bypass_valid),
