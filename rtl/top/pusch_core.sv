@@ -324,7 +324,7 @@ module pusch_core
   llr_entry_t    llr_entry;
 
   // Five rows of bypass buffer stand in for the three that the IDFT's latency
-  // bound needs, because the present IDFT holds its output far longer (3,263
+  // bound needs, because the present IDFT holds its output far longer (over 3,200
   // entries fill in tp_pair_then_cp and 4,162 in a full-rate slot).
   pusch_merge #(.BYPASS_BLOCKS(5)) merge (
     .clock           (clk_core),
