@@ -83,7 +83,7 @@ Findings
    * - 14
      - Slot n ends with two transform-precoded UEs at M = 3,240 in symbol 13, and slot n+1 is full-band two-layer CP-OFDM from symbol 0. The IDFT still holds up to 5,670 samples while CP-OFDM REs arrive at the full rate, and the store has 0.47% to spare, so 5,806 REs queue until the DMRS symbol.
      - high
-     - A bypass buffer ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B. The RTL's IDFT latency made 6,144 REs overflow, so the buffer holds 9,216 REs.
+     - A bypass buffer ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B. The RTL's IDFT latency made 6,144 REs overflow, so the image builds the buffer for 10,240 REs until the IDFT meets its bound, which needs 6,144.
      - Top-level cases tp_then_cp and tp_pair_then_cp at CI size: pass at 7ed7497. The full-load transition is not run at full size.
    * - 15
      - With the forwarded clock on an emulated pair, its slower edges and extra skew move the sampling point of all 18 lanes.

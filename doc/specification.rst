@@ -104,7 +104,28 @@ The backlog sits in the bypass buffer, because IDFT output has priority at the m
 * the store writing the transform's output, which leaves the IDFT at 245.76 M/s and enters the store at 184.32 M/s, 3,240 / 184.32 - 3,240 / 245.76 = 4.4 us;
 * the 128 REs allowed into the LLR FIFO ahead of it, 0.7 us.
 
-That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the budgeted IDFT needs at least 2,903 entries of 2 REs. The RTL's IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs (about 1,470 entries), and at 3,072 entries the buffer overflowed in this case at CI size (tp_pair_then_cp) and in one of the 200 full-rate slots. The buffer therefore has 4,608 entries (9,216 REs), and the full-rate slot that overflowed peaks at 4,162 entries. The RTL keeps the full 139-bit core entry, which is 36 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
+That is 31.5 us at 184.32 M RE/s, or 5,806 REs, which is 2,903 entries of 2 REs. Each frame also leaves a token entry, and at most 32 frames (16 UEs in each of two symbols) fall in that time, so the buffer needs 2,935 entries. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository. The case of the review table (one M = 3,240 transform on layer 0, then CP-OFDM UEs on both layers) holds CP-OFDM REs back for 17.6 us, so it needs less.
+
+Bypass buffer
+~~~~~~~~~~~~~
+
+The buffer keeps only what changes from one entry to the next. Its main memory holds 71-bit words in rows of four 1,024 x 18 EBR, and two small FIFOs beside it hold what a frame shares:
+
+================ ============================= ============================================================
+Memory           Size                          Content
+================ ============================= ============================================================
+main words       1,024 per row, 4 EBR per row  RE word or token word, 71 bits
+SINR FIFO        1,024 x 16 bits, 1 EBR        SINR values that the RE words cannot name
+frame FIFO       64 x 38 bits, LUT RAM         codeword index, UE, parity, symbol, Qm and llr_scale
+================ ============================= ============================================================
+
+An RE word holds the valid bits, both REs, the SINR of re[1], the slot-start flag, a 2-bit source of the SINR of re[0] and a frame flag. The SINR of re[0] is taken from re[0] or re[1] of the RE word before, from re[1] of the same word, or from the SINR FIFO. A PRB has one SINR per layer, so only the first kept RE of each PRB and layer can need the SINR FIFO, which is at most one value per 12 REs that the walker passes. The frame flag is set when the UE, parity, symbol, Qm or scale differ from the RE word before, or the codeword index is not 2 more than before. The entry then takes those fields from the frame FIFO, and otherwise the index counts on by 2. A token word holds all of its entry's fields. After a reset, or after an RE word was lost to a full memory, the next RE word takes its SINR and fields from the two FIFOs, so a loss never corrupts a later entry.
+
+Three rows (3,072 entries, 6,144 REs) cover the 2,935 entries above with 4.7% to spare. In the same 31.5 us the walker passes at most 5,806 / 12 = 484 PRBs and layers, against the 1,024 values of the SINR FIFO, and at most 32 frames, against the 64 of the frame FIFO. The buffer then takes 13 EBR, where a word of the full 139-bit entry took 36 for 9,216 REs.
+
+The present IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs, and tp_pair_then_cp at CI size fills more than 3,200 entries. The image therefore builds the buffer with five rows (5,120 entries, 21 EBR in all) until the IDFT meets its bound, because the full-rate slot that overflowed a 3,072-entry buffer before reached 4,162 entries.
+
+When any of the three memories is full, the entry is lost, counted in CORE_OVERFLOWS and logged as code 12, as the interface note states. The read side issues a word only when its queue of four words and a head register has room for every word in flight, so every flag that the merge decides on leaves a register. A word reaches the decoded entries about five core cycles after it is written.
 
 Output link
 -----------
