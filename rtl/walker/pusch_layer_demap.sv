@@ -36,8 +36,38 @@ module pusch_layer_demap
   logic        emit_pair;
   logic        emit_single;
 
-  assign entry      = fifo_data.entry;
-  assign word_valid = !fifo_empty;
+  // INPUT REGISTERS
+  // The word in work and one spare wait in registers ahead of the decision,
+  // so the read strobe to the FIFO comes from a register and not from the
+  // FIFO's own data.
+  core_word_t  word;
+  core_word_t  spare;
+  logic        spare_valid;
+  logic        take;
+  logic        load;
+
+  assign take      = !fifo_empty && !spare_valid;
+  assign fifo_read = take;
+  assign load      = !word_valid || done;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      word_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (load) begin
+      word_valid  <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (load)      word  <= spare_valid ? spare : fifo_data;
+    else if (take) spare <= fifo_data;
+  end
+
+  assign entry      = word.entry;
   assign to_idft    = entry.transform_precoding;
   assign is_abort   = entry.token && !entry.good;
 
@@ -49,7 +79,15 @@ module pusch_layer_demap
 
   // CODEWORD INDEX PER (PARITY, UE)
   logic [4:0]  key;
-  cw_index_t   index_memory [NUM_CONTEXTS];
+  // The memory keeps each index with its two successors, so that no adder
+  // follows its read.
+  typedef struct packed {
+    cw_index_t plus_two;
+    cw_index_t plus_one;
+    cw_index_t index;
+  } index_set_t;
+
+  index_set_t  index_memory [NUM_CONTEXTS];
   cw_index_t   index_base;
   cw_index_t   index_sum;
   logic        index_update;
@@ -64,7 +102,7 @@ module pusch_layer_demap
 
   // Both sums are formed before the select, so the adders run beside the
   // memory read and the key compare.
-  cw_index_t   memory_index;
+  index_set_t  memory_index;
   logic        index_start;
   logic        index_recent;
 
@@ -72,18 +110,20 @@ module pusch_layer_demap
   assign memory_index = index_memory[key];
   assign index_start  = step == STEP_DATA && entry.slot_start;
   assign index_recent = recent_valid && recent_key == key;
-  assign index_base   = index_start ? '0 : index_recent ? recent_index : memory_index;
+  assign index_base   = index_start ? '0 : index_recent ? recent_index : memory_index.index;
 
   always_comb begin
     if (index_start)       index_sum = emit_pair ? cw_index_t'(2) : '0;
     else if (index_recent) index_sum = emit_pair ? recent_index + cw_index_t'(2)
                                      : emit_single ? recent_index + cw_index_t'(1) : recent_index;
-    else                   index_sum = emit_pair ? memory_index + cw_index_t'(2)
-                                     : emit_single ? memory_index + cw_index_t'(1) : memory_index;
+    else                   index_sum = emit_pair ? memory_index.plus_two
+                                     : emit_single ? memory_index.plus_one : memory_index.index;
   end
 
   always_ff @(posedge clock) begin
-    if (recent_valid) index_memory[recent_key] <= recent_index;
+    if (recent_valid) index_memory[recent_key] <= '{plus_two: recent_index + cw_index_t'(2),
+                                                    plus_one: recent_index + cw_index_t'(1),
+                                                    index:    recent_index};
   end
 
   always_ff @(posedge clock) begin
@@ -128,7 +168,7 @@ module pusch_layer_demap
         STEP_DATA: begin
           if (to_idft) begin
             emit_idft = 1'b1;
-            done      = !fifo_data.token_follows;
+            done      = !word.token_follows;
             step_next = STEP_TOKEN;
           end else if (is_abort) begin
             // the slot is dropped, so a held RE is dropped too
@@ -160,7 +200,7 @@ module pusch_layer_demap
             end
             if (total[0]) step_next = STEP_FLUSH;
             else          step_next = STEP_TOKEN;
-            done      = !fifo_data.token_follows;
+            done      = !word.token_follows;
           end
         end
         STEP_FLUSH: begin
@@ -178,7 +218,6 @@ module pusch_layer_demap
     end
   end
 
-  assign fifo_read = word_valid && done;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -203,7 +242,7 @@ module pusch_layer_demap
       idft_valid <= emit_idft;
     end
     idft_entry <= entry;
-    if (step == STEP_DATA && fifo_data.token_follows) begin
+    if (step == STEP_DATA && word.token_follows) begin
       idft_entry.token <= 1'b0;
     end else if (step == STEP_TOKEN) begin
       idft_entry.valid      <= 2'b00;

@@ -35,6 +35,19 @@ Info: 1.29 ns logic, 4.01 ns routing
 | LUT4 (whole merge) | 1,007 in the image (a2b0898) | 2,084 out of context |
 | Achieved at 164 MHz | not timed alone, 14.90 to 16.07 ns paths in the device | 188.5 and 189.0 MHz |
 
+## Layer demap
+
+`pusch_layer_demap` feeds the merge and the IDFT, and it was timed with `make ooc UNIT=pusch_layer_demap FREQ=164` (static placer, seed 1) and the same nextpnr command with `--seed 2`. Its read strobe to the walk-to-core FIFO came from the decision on the FIFO's own data, which breaks the rule that a ready signal leaves a register. The word in work and one spare word now wait in registers, and the strobe is the FIFO's empty flag and the spare's valid register. Out of context the old figure hid the path from the FIFO's data, because an input port starts no timed path there. With the word in a register, the path from its UE and parity through the index memory and the index adders reached 161.2 and 164.3 MHz. The memory now keeps each index with its two successors, so no adder follows the read.
+
+| | Before (1ccd98a) | Input registers | Index successors stored (final) |
+|---|---|---|---|
+| LUT4 | 424 | 583 | 662 |
+| TRELLIS_FF | 325 | 642 | 642 |
+| Achieved, seed 1 (MHz) | 221.48 | 161.19 | 180.57 |
+| Achieved, seed 2 (MHz) | 213.13 | 164.31 | 189.72 |
+
+A two-word queue read through a multiplexer, tried before the spare register, reached 143.1 and 135.3 MHz, because the multiplexer came ahead of the index memory.
+
 ## Placer
 
 The `make ooc` target uses the static placer. On this netlist it did not converge: after several minutes on each of three tries (two netlists, seeds 1 and 2) its legalizer still reported `RAM=30.8%` overlap, which is 4 of the 13 block RAMs, and the runs were stopped. The figures above therefore come from the heap placer with the other options of the target. The first version (130.1 MHz) was placed by the static placer.
