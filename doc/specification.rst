@@ -123,7 +123,7 @@ An RE word holds the valid bits, both REs, the SINR of re[1], the slot-start fla
 
 Three rows (3,072 entries, 6,144 REs) cover the 2,935 entries above with 4.7% to spare. In the same 31.5 us the walker passes at most 5,806 / 12 = 484 PRBs and layers, against the 1,024 values of the SINR FIFO, and at most 32 frames, against the 64 of the frame FIFO. The buffer then takes 13 EBR, where a word of the full 139-bit entry took 36 for 9,216 REs.
 
-The present IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs, and tp_pair_then_cp at CI size fills more than 3,200 entries. The image therefore builds the buffer with five rows (5,120 entries, 21 EBR in all) until the IDFT meets its bound, because the full-rate slot that overflowed a 3,072-entry buffer before reached 4,162 entries.
+The present IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs, and tp_pair_then_cp at CI size fills more than 3,200 entries. The image therefore builds the buffer with five rows (5,120 entries, 21 EBR in all) until the IDFT meets its bound, because the full-rate slot that overflowed a 3,072-entry buffer before reached 4,162 entries. With five rows the image of 2ebfb13 packs into 191 of the 208 EBR (``make pack``).
 
 When any of the three memories is full, the entry is lost, counted in CORE_OVERFLOWS and logged as code 12, as the interface note states. The read side issues a word only when its queue of four words and a head register has room for every word in flight, so every flag that the merge decides on leaves a register. A word reaches the decoded entries about five core cycles after it is written.
 

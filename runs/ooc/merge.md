@@ -52,6 +52,10 @@ A two-word queue read through a multiplexer, tried before the spare register, re
 
 The `make ooc` target uses the static placer. On this netlist it did not converge: after several minutes on each of three tries (two netlists, seeds 1 and 2) its legalizer still reported `RAM=30.8%` overlap, which is 4 of the 13 block RAMs, and the runs were stopped. The figures above therefore come from the heap placer with the other options of the target. The first version (130.1 MHz) was placed by the static placer.
 
+## Whole image
+
+`make synth`, `make pack` and `make floorplan` on 2ebfb13, with the core's five rows, give 191 of 208 DP16KD (206 at f9c547c), 50,163 TRELLIS_COMB and 46,495 TRELLIS_FF after packing, and the floorplan puts the merge's 21 block RAMs at x 82 to 105 of the upper rows.
+
 ## Not run
 
 - Five rows, the size that the core builds, were not timed alone.
