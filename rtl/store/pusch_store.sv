@@ -53,6 +53,26 @@ module pusch_store
   input  logic                   tx_lock_lost
 );
 
+  // LOCAL RESET REGISTERS
+  // The domain and hard resets arrive from the control block across the die.
+  // Each is registered here first, so that only these flops see that route
+  // and the floorplan can place them beside the store. Every reset below
+  // asserts and releases a cycle later than its input.
+  (* keep *) logic walk_hard_reset_local;
+  (* keep *) logic tx_reset_local;
+  (* keep *) logic tx_hard_reset_local;
+
+  initial walk_hard_reset_local = 1'b1;
+  initial tx_reset_local        = 1'b1;
+  initial tx_hard_reset_local   = 1'b1;
+
+  always_ff @(posedge clk_walk) walk_hard_reset_local <= walk_hard_reset;
+
+  always_ff @(posedge clk_tx) begin
+    tx_reset_local      <= tx_reset;
+    tx_hard_reset_local <= tx_hard_reset;
+  end
+
   // RESET GROUP
   // Each side resets the group on its own reset or a lock loss, and holds it
   // until the other side's reset has ended too. Only a side's own reset is
@@ -76,7 +96,7 @@ module pusch_store
   reset_sync tx_lock_sync   (.clock(clk_tx),   .reset_in(lock_lost), .reset_out(tx_lock_reset));
 
   assign walk_own_reset = walk_reset || walk_lock_reset;
-  assign tx_own_reset   = tx_reset || tx_lock_reset;
+  assign tx_own_reset   = tx_reset_local || tx_lock_reset;
 
   always_ff @(posedge clk_walk) walk_own_reset_q <= walk_own_reset;
   always_ff @(posedge clk_tx)   tx_own_reset_q   <= tx_own_reset;
@@ -138,17 +158,30 @@ module pusch_store
       .read_level  ()
   );
 
-  // FIFO HEAD REGISTER
-  // The FIFO's block RAM has no output register, and its slow clock-to-output
-  // delay led into the configuration address. The write port therefore takes
-  // its entries from this register, a cycle later, and a stall holds the
-  // entry here while the FIFO holds the next.
-  assign fifo_pop = !fifo_empty && (!head_valid || head_pop);
+  // FIFO HEAD REGISTERS
+  // The FIFO's block RAM has no output register, so its entries pass two
+  // registers on the way to the write port. The write port works out its
+  // configuration address a cycle ahead from both, so neither the block RAM
+  // nor the head's slot-start test reaches that address. A stall holds both.
+  store_entry_t ahead_entry;
+  logic         ahead_valid;
+  logic         head_advance;
+  logic         ahead_load;
+
+  assign head_advance = !head_valid || head_pop;
+  assign ahead_load   = head_advance || !ahead_valid;
+  assign fifo_pop     = !fifo_empty && ahead_load;
 
   always_ff @(posedge clk_walk) begin
-    if (walk_reset)                   head_valid <= 1'b0;
-    else if (!head_valid || head_pop) head_valid <= !fifo_empty;
-    if (!head_valid || head_pop) head_entry <= fifo_entry;
+    if (walk_reset) begin
+      ahead_valid <= 1'b0;
+      head_valid  <= 1'b0;
+    end else begin
+      if (ahead_load)   ahead_valid <= !fifo_empty;
+      if (head_advance) head_valid  <= ahead_valid;
+    end
+    if (ahead_load)   ahead_entry <= fifo_entry;
+    if (head_advance) head_entry  <= ahead_entry;
   end
 
   // WALK SIDE
@@ -170,12 +203,14 @@ module pusch_store
 
   store_write write_port (
       .clock         (clk_walk),
-      .hard_reset    (walk_hard_reset),
+      .hard_reset    (walk_hard_reset_local),
       .group_reset   (walk_group_q),
       .group_reset_next(walk_group),
       .entry_valid   (head_valid),
       .entry         (head_entry),
       .entry_pop     (head_pop),
+      .ahead_valid   (ahead_valid),
+      .ahead_entry   (ahead_entry),
       .config_address(config_address),
       .config_data   (config_data),
       .write_enable  (write_enable),
@@ -251,13 +286,13 @@ module pusch_store
       .DEPTH_LOG2(QUEUE_LOG2)
   ) queue (
       .write_clock     (clk_walk),
-      .write_hard_reset(walk_hard_reset),
+      .write_hard_reset(walk_hard_reset_local),
       .write_enable    (push),
       .write_data      (push_entry),
       .full            (queue_full),
       .almost_full     (queue_almost_full),
       .read_clock      (clk_tx),
-      .read_hard_reset (tx_hard_reset),
+      .read_hard_reset (tx_hard_reset_local),
       .available       (entry_available),
       .issue_data      (issue_entry),
       .issue_next      (entry_next),
@@ -283,7 +318,7 @@ module pusch_store
       .full        (freed_full),
       .write_level (freed_level),
       .read_clock  (clk_walk),
-      .read_reset  (walk_group),
+      .read_reset  (walk_group_q),
       .read_enable (freed_pop),
       .read_data   (freed_read_page),
       .empty       (freed_empty),
@@ -294,11 +329,10 @@ module pusch_store
   logic epoch_tx;
   logic framer_reset;
 
-  // The reader takes the framer's reset from a register of its own, because
-  // tx_reset arrives from across the die. It then starts in the same cycle as
-  // the group reset, which clears the cut and frame flags anyway. Kept, or
-  // Yosys merges it with a register of tx_reset in the framer.
-  (* keep *) always_ff @(posedge clk_tx) framer_reset <= tx_reset;
+  // The reader takes the framer's reset a cycle after the local register, so
+  // it starts in the same cycle as the group reset, which clears the cut and
+  // frame flags anyway.
+  (* keep *) always_ff @(posedge clk_tx) framer_reset <= tx_reset_local;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_tx) begin
@@ -311,7 +345,7 @@ module pusch_store
 
   store_read read_port (
       .clock          (clk_tx),
-      .hard_reset     (tx_hard_reset),
+      .hard_reset     (tx_hard_reset_local),
       .framer_reset   (framer_reset),
       .group_reset    (tx_group),
       .epoch          (epoch_tx),

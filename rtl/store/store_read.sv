@@ -138,6 +138,7 @@ module store_read
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
   logic        page_end_step;   // row_base + 3 qm > 32, kept
+  logic signed [6:0] row_limit; // 32 - 4 qm, for the next page_end_step
 
   assign stale       = current.epoch != tx_epoch;
   assign block_total = current.data_count + current.abort_count;
@@ -389,7 +390,7 @@ module store_read
               end
             end else begin
               remaining       <= remaining - 18'd14;
-              remaining_small <= remaining - 18'd14 <= 18'd28;
+              remaining_small <= remaining <= 18'd42;
               last_pair       <= remaining_small;
               if (page_end) begin
                 row_base      <= '0;
@@ -398,7 +399,7 @@ module store_read
               end else begin
                 row_base      <= row_base + 5'(current.qm);
                 page_end      <= page_end_step;
-                page_end_step <= page_end_at(row_base + 5'(current.qm), current.qm);
+                page_end_step <= 7'(row_base) > row_limit;
               end
             end
           end
@@ -437,6 +438,7 @@ module store_read
   // The row length of a block is registered twice, and BLOCK waits two
   // cycles after the block or the row length changes.
   always_ff @(posedge clock) begin
+    row_limit       <= 7'sd32 - 7'(current.qm << 2);
     res_block_held  <= res_block;
     res_block_small <= res_block_held <= 18'd14;
     page_is_last    <= page == current.chain_last;
@@ -573,10 +575,9 @@ module store_read
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (group_reset) accumulator <= '0;
-    else             accumulator <= accumulator_next;
-  end
+  // No reset. Lanes at or above the fill are never read, and the group reset
+  // clears the fill, so the first pair after it overwrites every lane.
+  always_ff @(posedge clock) accumulator <= accumulator_next;
 
   // OUTPUT FIFO
   item_t                 fifo_memory [FIFO_DEPTH];
@@ -601,6 +602,8 @@ module store_read
   logic [4:0] reserved_base;
   logic [4:0] reserved_up;
   logic [4:0] reserved_down;
+  logic [4:0] reserved_next;
+  logic       credit;
 
   assign reserved_base = reserved - 5'(merge_drop);
   assign reserved_up   = reserved_base + 1'b1;
@@ -631,18 +634,23 @@ module store_read
 
   always_ff @(posedge clock) begin
     if (reset_local) reserved <= '0;
-    else             reserved <= (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
+    else             reserved <= reserved_next;
   end
 
   // CREDITS
-  // Both count an issue in this cycle as taken, and the output credit comes
-  // back a cycle after the framer takes the word, so the output FIFO keeps
-  // one place spare. A pair's page reaches the freed-page FIFO four cycles
-  // after the level that let it issue, so five places are kept for pages in
-  // flight.
-  logic room_next;
+  // One register for both, taken from the next count of places and the
+  // freed-page level. The output credit ignores a drop in the cycle of the
+  // issue, which only delays an issue, and comes back a cycle after the
+  // framer takes the word, so the output FIFO keeps one place spare. A pair's
+  // page reaches the freed-page FIFO four cycles after the level that let it
+  // issue, so five places are kept for pages in flight.
+  assign reserved_next = (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
 
-  assign room_next = !reset_local && reserved_base < 5'(FIFO_DEPTH - 1) && freed_room;
+  always_ff @(posedge clock) begin
+    if (group_reset) credit <= 1'b0;
+    else             credit <= (reset_local || reserved_next < 5'(FIFO_DEPTH - 1))
+                               && !freed_full && freed_level <= 5'd11;
+  end
 
   always_ff @(posedge clock) begin
     if (group_reset) freed_room <= 1'b0;
@@ -677,7 +685,7 @@ module store_read
 
   always_ff @(posedge clock) begin
     if (group_reset) issue <= 1'b0;
-    else             issue <= issue_next && room_next;
+    else             issue <= issue_next && credit;
   end
 
 `ifndef SYNTHESIS
@@ -686,7 +694,7 @@ module store_read
   logic room;
   logic issue_now;
 
-  always_ff @(posedge clock) room <= room_next;
+  always_ff @(posedge clock) room <= credit;
 
   always_comb begin
     case (state)
@@ -749,7 +757,16 @@ module store_read
     end
   end
 
-  assign entry_done   = pop && head.cb_final && head.entry_end;
+  // The queue learns of a delivered entry a cycle after the framer takes its
+  // last item, so the framer's ready does not reach the queue's pointers. The
+  // rewind adds the registered count, and no entry is loaded from the done
+  // pointer in that cycle, because an entry is issued in full before its
+  // last item can leave.
+  always_ff @(posedge clock) begin
+    if (hard_reset) entry_done <= 1'b0;
+    else            entry_done <= pop && head.cb_final && head.entry_end;
+  end
+
   assign entry_rewind = group_reset;
 
   always_ff @(posedge clock) begin

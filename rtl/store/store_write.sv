@@ -8,10 +8,14 @@ module store_write
   input  logic                                 group_reset,     // store group, walk side
   input  logic                                 group_reset_next, // group_reset a cycle ahead
 
-  // LLR FIFO, first-word fall-through
+  // LLR FIFO, through two head registers
   input  logic                                 entry_valid,
   input  store_entry_t                         entry,
   output logic                                 entry_pop,
+  input  logic                                 ahead_valid,     // the register ahead of entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  store_entry_t                         ahead_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // walker context registers, data one cycle after the address
   output logic [4:0]                           config_address,
@@ -390,11 +394,16 @@ module store_write
   logic [17:0]     free_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic            fresh_done;      // fresh == PAGES
+  page_t           free_read_after; // free_read a place on, kept
+  logic            free_any;        // free_count != 0
+
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
   assign short_of_pages = 2'(ready_count) + 2'(fetched) < 2'd2;
-  assign take_fresh     = short_of_pages && fresh != 11'(PAGES);
-  assign fetch          = short_of_pages && fresh == 11'(PAGES) && free_count != '0;
+  assign take_fresh     = short_of_pages && !fresh_done;
+  assign free_any       = free_count != '0;
+  assign fetch          = short_of_pages && fresh_done && free_any;
   assign refill         = take_fresh || fetched;
   assign refill_page    = fetched ? free_held : page_t'(fresh);
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
@@ -540,7 +549,7 @@ module store_write
     alloc_y = cy && need_y;
     fail    = (alloc_x || alloc_y) && !page_available;
     alloc   = (alloc_x || alloc_y) && page_available;
-    ended   = (e1 || e2) && !fail;
+    ended   = e1 || e2;
 
     if (accept_fast && !s1.token) begin
       extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
@@ -572,57 +581,63 @@ module store_write
         chain_write = 1'b1;
         chain_page  = work.page;
       end
+    end
 
-      // Each new tile takes the other place-0 memory, so a tile's first RE
-      // survives until its flush has read it.
-      work.first_copy = work.first_copy ^ (close_x && !cy);
+    // NEXT CONTEXT
+    // The context moves on as if a page were ready, so the page test stays
+    // off the loop into the next entry's context. After a missing page the
+    // parity is doomed and its entries are discarded until a slot start, and
+    // the sweep copy keeps the fields from before the decision.
 
-      open_first = (alloc && !work.open_paged) ? alloc_page : work.open_first;
-      if (alloc) work.page = alloc_page;
-      work.open_first = open_first;
+    // Each new tile takes the other place-0 memory, so a tile's first RE
+    // survives until its flush has read it.
+    work.first_copy = work.first_copy ^ (close_x && !cy);
 
-      if (ended) begin
-        if (work.none_pending) work.pending_first = open_first;
-        work.cb_open      = work.cb_open + 1'b1;
-        work.open_paged   = 1'b0;
-        work.llr_left     = (e1 && u1) ? next_less_one : e_next;
-        work.left_is_one  = (e1 && u1) ? next_is_two : next_is_one;
-        work.left_is_two  = (e1 && u1) ? next_is_three : next_is_two;
-        work.all_done     = work.last_cb;
-        work.last_cb      = last_cb_after;
-        work.next_short   = next_short_after;
-        work.none_pending = 1'b0;
-        work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
+    open_first = ((alloc_x || alloc_y) && !work.open_paged) ? alloc_page : work.open_first;
+    if (alloc_x || alloc_y) work.page = alloc_page;
+    work.open_first = open_first;
+
+    if (ended) begin
+      if (work.none_pending) work.pending_first = open_first;
+      work.cb_open      = work.cb_open + 1'b1;
+      work.open_paged   = 1'b0;
+      work.llr_left     = (e1 && u1) ? next_less_one : e_next;
+      work.left_is_one  = (e1 && u1) ? next_is_two : next_is_one;
+      work.left_is_two  = (e1 && u1) ? next_is_three : next_is_two;
+      work.all_done     = work.last_cb;
+      work.last_cb      = last_cb_after;
+      work.next_short   = next_short_after;
+      work.none_pending = 1'b0;
+      work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
+      work.slot_five    = 1'b0;
+      work.slot_six     = 1'b0;
+      work.tile_half    = 1'b0;
+      work.tile_word    = '0;
+      work.word_y       = '0;
+      work.need_x       = 1'b1;
+      work.need_y       = 1'b0;
+      work.need_y_after = 1'b0;
+    end else begin
+      work.open_paged  = work.open_paged || alloc_x || alloc_y;
+      work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
+      work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
+      work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
+      if (close_x) begin
+        work.tile_slot    = r1y ? 3'd1 : 3'd0;
         work.slot_five    = 1'b0;
         work.slot_six     = 1'b0;
-        work.tile_half    = 1'b0;
-        work.tile_word    = '0;
-        work.word_y       = '0;
-        work.need_x       = 1'b1;
-        work.need_y       = 1'b0;
-        work.need_y_after = 1'b0;
+        work.tile_half    = half_y;
+        work.tile_word    = word_y;
+        work.word_y       = word_on;
+        work.need_x       = need_y;
+        work.need_y       = need_y_after;
+        work.need_y_after = entry_context.tile_half && word_y_over;
       end else begin
-        work.open_paged  = work.open_paged || alloc;
-        work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
-        work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
-        work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
-        if (close_x) begin
-          work.tile_slot    = r1y ? 3'd1 : 3'd0;
-          work.slot_five    = 1'b0;
-          work.slot_six     = 1'b0;
-          work.tile_half    = half_y;
-          work.tile_word    = word_y;
-          work.word_y       = word_on;
-          work.need_x       = need_y;
-          work.need_y       = need_y_after;
-          work.need_y_after = entry_context.tile_half && word_y_over;
-        end else begin
-          work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
-          work.slot_five = u1 ? entry_context.tile_slot == 3'd3 : u0 ? entry_context.tile_slot == 3'd4
-                                                                     : entry_context.slot_five;
-          work.slot_six  = u1 ? entry_context.tile_slot == 3'd4 : u0 ? entry_context.tile_slot == 3'd5
-                                                                     : entry_context.slot_six;
-        end
+        work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
+        work.slot_five = u1 ? entry_context.tile_slot == 3'd3 : u0 ? entry_context.tile_slot == 3'd4
+                                                                   : entry_context.slot_five;
+        work.slot_six  = u1 ? entry_context.tile_slot == 3'd4 : u0 ? entry_context.tile_slot == 3'd5
+                                                                   : entry_context.slot_six;
       end
     end
 
@@ -678,12 +693,12 @@ module store_write
     work_fields.cb_count       = work.cb_count;
     work_fields.cb_short_count = work.cb_short_count;
     work_fields.e_short        = work.e_short;
-    work_fields.cb_open        = work.cb_open;
+    work_fields.cb_open        = fail ? context_read.cb_open : work.cb_open;
     work_fields.cb_release     = work.cb_release;
-    work_fields.open_paged     = work.open_paged;
-    work_fields.page           = work.page;
-    work_fields.open_first     = work.open_first;
-    work_fields.pending_first  = work.pending_first;
+    work_fields.open_paged     = fail ? context_read.open_paged : work.open_paged;
+    work_fields.page           = fail ? context_read.page : work.page;
+    work_fields.open_first     = fail ? context_read.open_first : work.open_first;
+    work_fields.pending_first  = fail ? context_read.pending_first : work.pending_first;
     work_fields.timestamp      = s1.timestamp;
     work_fields.pending        = '0;
     work_fields.unopened       = '0;
@@ -953,7 +968,34 @@ module store_write
     end
   end
 
-  assign config_address = config_select;
+  // CONFIGURATION ADDRESS
+  // The same choice a cycle ahead, from the values that the stall, stage B,
+  // the head register and the lowest doomed context will hold, so the address
+  // leaves a register.
+  logic            head_advance;
+  logic            head_start_next;   // the head holds a slot start in the next cycle
+  logic [4:0]      head_context_next;
+  logic [4:0]      lowest_next;
+  logic            stall_taken;       // stall_next as the register takes it
+
+  assign head_advance      = !entry_valid || !stall;
+  assign head_start_next   = head_advance ? ahead_valid && ahead_entry.slot_start : entry_valid && entry.slot_start;
+  assign head_context_next = head_advance ? {ahead_entry.parity, ahead_entry.ue} : {entry.parity, entry.ue};
+  assign lowest_next       = (hard_reset || group_reset) ? '0 : {lowest_group, group_lowest[lowest_group]};
+  assign stall_taken       = !hard_reset && stall_next;
+
+  always_ff @(posedge clock) begin
+    if (stall_taken)          config_address <= stall ? s1_context : a_context;
+    else if (head_start_next) config_address <= head_context_next;
+    else                      config_address <= lowest_next;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!hard_reset && !group_reset && config_address !== config_select)
+      $error("store_write: the registered configuration address differs from the choice");
+  end
+`endif
 
   // The lowest doomed context is doomed by construction, and a stalled one is
   // checked. One sweep at a time is in flight, because the flags it read do
@@ -964,7 +1006,7 @@ module store_write
     end else begin
       sweep_armed <= config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
     end
-    sweep_context <= config_select;
+    sweep_context <= config_address;
   end
 
   assign sweep_read = context_sweep[sweep_context];
@@ -1235,7 +1277,9 @@ module store_write
   always_ff @(posedge clock) begin
     if (group_reset) begin
       fresh       <= '0;
+      fresh_done  <= 1'b0;
       free_read   <= '0;
+      free_read_after <= page_t'(1);
       free_write  <= '0;
       free_count  <= '0;
       ready_count <= '0;
@@ -1243,7 +1287,9 @@ module store_write
       fetched     <= 1'b0;
     end else begin
       if (take_fresh) fresh <= fresh + 1'b1;
+      fresh_done  <= fresh_done || (take_fresh && fresh == 11'(PAGES - 1));
       free_read   <= free_read_next;
+      if (fetch) free_read_after <= (free_read_after == page_t'(PAGES - 1)) ? '0 : free_read_after + 1'b1;
       if (freed_pop)  free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
       free_count     <= free_count + 10'(freed_pop) - 10'(fetch);
       ready_count    <= ready_count + 2'(refill) - 2'(alloc);
@@ -1257,10 +1303,9 @@ module store_write
   // delay stays off the refill. The read address is the head that the FIFO
   // will have in the next cycle, so the page still arrives a cycle after its
   // fetch. A page written to that head in the same cycle is missed by the
-  // read and taken from a bypass register instead.
-  assign free_read_next = group_reset ? '0
-                        : !fetch      ? free_read
-                        : (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+  // read and taken from a bypass register instead. Both candidate heads are
+  // registers, and the fetch only picks one.
+  assign free_read_next = group_reset ? '0 : fetch ? free_read_after : free_read;
 
   store_block_ram free_list (
       .write_clock  (clock),
@@ -1277,7 +1322,7 @@ module store_write
   assign free_held = bypass_use ? bypass_held : free_out;
 
   always_ff @(posedge clock) begin
-    bypass_hit  <= freed_pop && free_write == free_read_next;
+    bypass_hit  <= freed_pop && (fetch ? free_write == free_read_after : free_write == free_read);
     bypass_page <= freed_page;
     if (fetch) begin
       bypass_use  <= bypass_hit;
