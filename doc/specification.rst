@@ -31,7 +31,7 @@ Each input frame carries one UE's REs of one symbol. The deframer strips sync, h
 
 The walker reads one entry per walk cycle. It selects the committed table bank for the frame's slot, builds each PRB's skip mask one PRB ahead and compacts the kept REs into a dense per-UE stream. CP-OFDM REs go to the bypass buffer and transform-precoded REs go to the IDFT. The layer demap stage tags every RE with slot parity, UE and symbol, and gives a CP-OFDM RE its codeword index. A transform-precoded sample gets its codeword index at the IDFT output, after the PTRS samples of a kind 4 descriptor are removed.
 
-The IDFT output and the bypass buffer merge ahead of the soft demapper. IDFT output has priority, and the bypass buffer is read only while the LLR FIFO holds fewer than 128 REs. The demapper writes Qm LLRs per RE into the LLR FIFO, and the store takes each entry through a register behind the FIFO's block RAM and writes its LLRs into pages at 2 REs per walk cycle. A CB is released to the tx side when its last RE is written and the verdict of the frame holding that RE is good. The tx side reads released CBs row by row at 14 LLRs per cycle and returns each page after its last read. Each group of four page blocks has its own copy of the row address next to it, so a word arrives six tx cycles after its row is issued.
+The IDFT output and the bypass buffer merge ahead of the soft demapper. IDFT output has priority, and the bypass buffer is read only while the LLR FIFO holds fewer than 128 REs. The demapper writes Qm LLRs per RE into the LLR FIFO, and the store takes each entry through two registers behind the FIFO's block RAM, so that it can send the walker its configuration address from a register, and writes its LLRs into pages at 2 REs per walk cycle. A CB is released to the tx side when its last RE is written and the verdict of the frame holding that RE is good. The tx side reads released CBs row by row at 14 LLRs per cycle and returns each page after its last read. Each group of four page blocks has its own copy of the row address next to it, so a word arrives six tx cycles after its row is issued.
 
 Walker
 ------
@@ -258,7 +258,7 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), which the floorplan can place beside it, so each of these resets reaches the store a cycle later. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic

@@ -138,7 +138,14 @@ module store_read
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
   logic        page_end_step;   // row_base + 3 qm > 32, kept
-  logic signed [6:0] row_limit; // 32 - 4 qm, for the next page_end_step
+  // decoded from Qm as the entry is loaded
+  logic signed [6:0] row_limit;     // 32 - 4 qm, for the next page_end_step
+  logic [3:0]  qm_less_three;
+  logic [1:0]  qm_shift;            // log2 qm, 0 for 6
+  logic        qm_six;
+  logic        qm_one;
+  logic        page_end_first;      // page_end_at(0, qm)
+  logic        last_row_first;      // last_row_at(0, qm)
 
   assign stale       = current.epoch != tx_epoch;
   assign block_total = current.data_count + current.abort_count;
@@ -301,7 +308,14 @@ module store_read
         end
 
         LOAD: begin
-          current     <= entry;
+          current        <= entry;
+          row_limit      <= 7'sd32 - 7'(entry.qm << 2);
+          qm_less_three  <= entry.qm - 4'd3;
+          qm_shift       <= entry.qm == 4'd2 ? 2'd1 : entry.qm == 4'd4 ? 2'd2 : entry.qm == 4'd8 ? 2'd3 : 2'd0;
+          qm_six         <= entry.qm == 4'd6;
+          qm_one         <= entry.qm == 4'd1;
+          page_end_first <= page_end_at('0, entry.qm);
+          last_row_first <= last_row_at('0, entry.qm);
           block        <= entry_at_done ? delivered : '0;
           block_steady <= 1'b0;
           block_ready  <= 1'b0;
@@ -323,9 +337,8 @@ module store_read
           if (divide_step == '0) begin
             divide_value     <= current.e_short[17:1];
             divide_remainder <= '0;
-            res_short        <= current.e_short >> (current.qm == 4'd2 ? 1 : current.qm == 4'd4 ? 2 :
-                                                    current.qm == 4'd8 ? 3 : 0);
-            if (current.qm != 4'd6) begin
+            res_short        <= current.e_short >> qm_shift;
+            if (!qm_six) begin
               state        <= BLOCK;
               block_steady <= 1'b0;
               block_ready  <= 1'b0;
@@ -358,11 +371,11 @@ module store_read
             end else begin
               state           <= ROWS;
               row             <= '0;
-              last_row        <= current.qm == 4'd1;
-              last_row_step   <= last_row_at('0, current.qm);
+              last_row        <= qm_one;
+              last_row_step   <= last_row_first;
               row_base        <= '0;
               page_end        <= 1'b0;
-              page_end_step   <= page_end_at('0, current.qm);
+              page_end_step   <= page_end_first;
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
@@ -375,13 +388,13 @@ module store_read
             if (last_pair) begin
               row_base        <= '0;
               page_end        <= 1'b0;
-              page_end_step   <= page_end_at('0, current.qm);
+              page_end_step   <= page_end_first;
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
               row             <= row + 1'b1;
               last_row        <= last_row_step;
-              last_row_step   <= last_row_at(row + 1'b1, current.qm);
+              last_row_step   <= row == qm_less_three;
               if (last_row) begin
                 block_page      <= link_next;
                 next_block_page <= link_next;
@@ -395,7 +408,7 @@ module store_read
               if (page_end) begin
                 row_base      <= '0;
                 page_end      <= 1'b0;
-                page_end_step <= page_end_at('0, current.qm);
+                page_end_step <= page_end_first;
               end else begin
                 row_base      <= row_base + 5'(current.qm);
                 page_end      <= page_end_step;
@@ -438,7 +451,6 @@ module store_read
   // The row length of a block is registered twice, and BLOCK waits two
   // cycles after the block or the row length changes.
   always_ff @(posedge clock) begin
-    row_limit       <= 7'sd32 - 7'(current.qm << 2);
     res_block_held  <= res_block;
     res_block_small <= res_block_held <= 18'd14;
     page_is_last    <= page == current.chain_last;
@@ -638,17 +650,16 @@ module store_read
   end
 
   // CREDITS
-  // One register for both, taken from the next count of places and the
-  // freed-page level. The output credit ignores a drop in the cycle of the
-  // issue, which only delays an issue, and comes back a cycle after the
-  // framer takes the word, so the output FIFO keeps one place spare. A pair's
-  // page reaches the freed-page FIFO four cycles after the level that let it
-  // issue, so five places are kept for pages in flight.
+  // One register for both, taken from registers alone. The output credit
+  // counts this cycle's issue and leaves out this cycle's pop and drop, so it
+  // comes back a cycle later than the count, and at most 16 places are ever
+  // taken. A pair's page reaches the freed-page FIFO four cycles after the
+  // level that let it issue, so five places are kept for pages in flight.
   assign reserved_next = (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
 
   always_ff @(posedge clock) begin
     if (group_reset) credit <= 1'b0;
-    else             credit <= (reset_local || reserved_next < 5'(FIFO_DEPTH - 1))
+    else             credit <= (reset_local || (issue ? reserved < 5'(FIFO_DEPTH - 2) : reserved < 5'(FIFO_DEPTH - 1)))
                                && !freed_full && freed_level <= 5'd11;
   end
 
@@ -668,7 +679,7 @@ module store_read
 
   always_comb begin
     rows_next = 1'b0;
-    if (state == BLOCK)     rows_next = !(res_block_small && current.qm == 4'd1);
+    if (state == BLOCK)     rows_next = !(res_block_small && qm_one);
     else if (!issue)        rows_next = link_settle || !(last_pair ? last_row : page_end);
     else if (last_pair)     rows_next = !(res_block_small && last_row_step);
     else if (page_end)      rows_next = !(remaining_small && last_row);

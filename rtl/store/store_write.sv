@@ -557,30 +557,30 @@ module store_write
       two_flushes = e1 && u1 && next_is_one;
     end
 
-    if (!fail) begin
-      re_used     = {u1, u0};
-      re_copy     = {r1y != work.first_copy, work.first_copy};
-      re_slot[0]  = work.tile_slot;
-      re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
-      re_shift[0] = work.tile_word[2:0];
-      re_shift[1] = r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0];
+    // EFFECTS
+    // Gated by a missing page in stage C, so the page test stays off them.
+    re_used     = {u1, u0};
+    re_copy     = {r1y != work.first_copy, work.first_copy};
+    re_slot[0]  = work.tile_slot;
+    re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
+    re_shift[0] = work.tile_word[2:0];
+    re_shift[1] = r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0];
 
-      if (close_x) begin
-        flush_now[work.tile_half]  = 1'b1;
-        flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
-        flush_word[work.tile_half] = work.tile_word;
-      end
-      if (cy) begin
-        flush_now[half_y]  = 1'b1;
-        flush_tile[half_y] = 1'b1;
-        flush_page[half_y] = alloc ? alloc_page : work.page;
-        flush_word[half_y] = word_y;
-      end
+    if (close_x) begin
+      flush_now[work.tile_half]  = 1'b1;
+      flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
+      flush_word[work.tile_half] = work.tile_word;
+    end
+    if (cy) begin
+      flush_now[half_y]  = 1'b1;
+      flush_tile[half_y] = 1'b1;
+      flush_page[half_y] = (alloc_x || alloc_y) ? alloc_page : work.page;
+      flush_word[half_y] = word_y;
+    end
 
-      if (alloc && (work.open_paged || !work.none_pending)) begin
-        chain_write = 1'b1;
-        chain_page  = work.page;
-      end
+    if ((alloc_x || alloc_y) && (work.open_paged || !work.none_pending)) begin
+      chain_write = 1'b1;
+      chain_page  = work.page;
     end
 
     // NEXT CONTEXT
@@ -641,11 +641,6 @@ module store_write
       end
     end
 
-    if (fail) begin
-      event_valid = 1'b1;
-      event_code  = ERR_STORE_FULL;
-    end
-
     // VERDICT
     // A token carries no REs, so it is decided from the context at its start,
     // apart from the RE logic.
@@ -693,12 +688,12 @@ module store_write
     work_fields.cb_count       = work.cb_count;
     work_fields.cb_short_count = work.cb_short_count;
     work_fields.e_short        = work.e_short;
-    work_fields.cb_open        = fail ? context_read.cb_open : work.cb_open;
+    work_fields.cb_open        = work.cb_open;
     work_fields.cb_release     = work.cb_release;
-    work_fields.open_paged     = fail ? context_read.open_paged : work.open_paged;
-    work_fields.page           = fail ? context_read.page : work.page;
-    work_fields.open_first     = fail ? context_read.open_first : work.open_first;
-    work_fields.pending_first  = fail ? context_read.pending_first : work.pending_first;
+    work_fields.open_paged     = work.open_paged;
+    work_fields.page           = work.page;
+    work_fields.open_first     = work.open_first;
+    work_fields.pending_first  = work.pending_first;
     work_fields.timestamp      = s1.timestamp;
     work_fields.pending        = '0;
     work_fields.unopened       = '0;
@@ -729,6 +724,13 @@ module store_write
   logic                      c_link_write;
   page_t                     c_link_page;
   page_t                     c_link_next;
+  logic                      c_fail;          // the entry found no page
+  logic [7:0]                c_before_open;   // fields before the decision
+  logic                      c_before_paged;
+  page_t                     c_before_page;
+  page_t                     c_before_first;
+  page_t                     c_before_pending;
+  logic [1:0]                c_write;         // RE places staged
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
@@ -743,6 +745,12 @@ module store_write
       c_write_context <= write_context;
       c_link_write    <= chain_write;
     end
+    c_fail           <= fail;
+    c_before_open    <= context_read.cb_open;
+    c_before_paged   <= context_read.open_paged;
+    c_before_page    <= context_read.page;
+    c_before_first   <= context_read.open_first;
+    c_before_pending <= context_read.pending_first;
     c_context    <= s1_context;
     c_fields     <= work_fields;
     c_used       <= re_used;
@@ -762,14 +770,23 @@ module store_write
   sweep_t c_sweep;
 
   always_comb begin
-    c_sweep            = c_fields;
-    c_sweep.pending    = c_fields.cb_open - c_fields.cb_release;
-    c_sweep.unopened   = c_fields.cb_count - c_fields.cb_open;
-    c_sweep.unreleased = c_fields.cb_count - c_fields.cb_release;
-    c_sweep.any_pending    = c_fields.cb_open != c_fields.cb_release;
-    c_sweep.any_unopened   = c_fields.cb_count != c_fields.cb_open;
-    c_sweep.any_unreleased = c_fields.cb_count != c_fields.cb_release;
+    c_sweep = c_fields;
+    if (c_fail) begin
+      c_sweep.cb_open       = c_before_open;
+      c_sweep.open_paged    = c_before_paged;
+      c_sweep.page          = c_before_page;
+      c_sweep.open_first    = c_before_first;
+      c_sweep.pending_first = c_before_pending;
+    end
+    c_sweep.pending        = c_sweep.cb_open - c_sweep.cb_release;
+    c_sweep.unopened       = c_sweep.cb_count - c_sweep.cb_open;
+    c_sweep.unreleased     = c_sweep.cb_count - c_sweep.cb_release;
+    c_sweep.any_pending    = c_sweep.cb_open != c_sweep.cb_release;
+    c_sweep.any_unopened   = c_sweep.cb_count != c_sweep.cb_open;
+    c_sweep.any_unreleased = c_sweep.cb_count != c_sweep.cb_release;
   end
+
+  assign c_write = c_fail ? 2'b00 : c_used;
 
   always_ff @(posedge clock) begin
     if (c_write_context) begin
@@ -783,7 +800,7 @@ module store_write
     assign c_lanes[n] = rotate_lanes(c_llr[n], c_shift[n]);
   end
 
-  assign link_write = c_link_write;
+  assign link_write = c_link_write && !c_fail;
   assign link_page  = c_link_page;
   assign link_next  = c_link_next;
 
@@ -804,8 +821,8 @@ module store_write
     logic [LANE_BITS-1:0] staging [32];
 
     always_ff @(posedge clock) begin
-      if (c_used[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
-      else if (c_used[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
+      if (c_write[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
+      else if (c_write[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
     end
 
     assign staged[slot] = staging[d_context];
@@ -816,8 +833,8 @@ module store_write
     logic [LANE_BITS-1:0] first;
 
     always_ff @(posedge clock) begin
-      if (c_used[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
-      else if (c_used[1] && c_slot[1] == '0 && c_copy[1] == 1'(copy)) staging[c_context] <= c_lanes[1];
+      if (c_write[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
+      else if (c_write[1] && c_slot[1] == '0 && c_copy[1] == 1'(copy)) staging[c_context] <= c_lanes[1];
     end
 
     assign first = staging[d_context];
@@ -931,7 +948,8 @@ module store_write
   // which synthesis spreads over many more LUTs.
   always_comb begin
     doomed_left = doomed;
-    if (sweep_held) doomed_left[sweep_held_context] = 1'b0;
+    if (sweep_held)  doomed_left[sweep_held_context] = 1'b0;
+    if (sweep_armed) doomed_left[sweep_context]      = 1'b0;
 
     for (int group = 0; group < 8; group++) begin
       group_any[group]    = doomed_left[4*group +: 4] != '0;
@@ -945,13 +963,24 @@ module store_write
     for (int group = 7; group >= 0; group--) if (group_any[group]) lowest_group = 3'(group);
   end
 
+  // The sweep takes its context a cycle after it is found, so the
+  // configuration address can be registered from it. A context whose sweep
+  // is armed or held is left out as well, because one found beside such a
+  // sweep would otherwise be named again once it is clear.
+  logic [4:0] sweep_candidate;
+  logic       sweep_candidate_any;
+
   always_ff @(posedge clock) begin
     if (hard_reset || group_reset) begin
-      lowest_doomed <= '0;
-      any_doomed    <= 1'b0;
+      lowest_doomed       <= '0;
+      any_doomed          <= 1'b0;
+      sweep_candidate     <= '0;
+      sweep_candidate_any <= 1'b0;
     end else begin
-      lowest_doomed <= {lowest_group, group_lowest[lowest_group]};
-      any_doomed    <= group_any != '0;
+      lowest_doomed       <= {lowest_group, group_lowest[lowest_group]};
+      any_doomed          <= group_any != '0;
+      sweep_candidate     <= lowest_doomed;
+      sweep_candidate_any <= any_doomed;
     end
   end
 
@@ -963,8 +992,8 @@ module store_write
       config_select    = {entry.parity, entry.ue};
       config_for_sweep = 1'b0;
     end else begin
-      config_select    = lowest_doomed;
-      config_for_sweep = any_doomed;
+      config_select    = sweep_candidate;
+      config_for_sweep = sweep_candidate_any;
     end
   end
 
@@ -975,19 +1004,17 @@ module store_write
   logic            head_advance;
   logic            head_start_next;   // the head holds a slot start in the next cycle
   logic [4:0]      head_context_next;
-  logic [4:0]      lowest_next;
   logic            stall_taken;       // stall_next as the register takes it
 
   assign head_advance      = !entry_valid || !stall;
   assign head_start_next   = head_advance ? ahead_valid && ahead_entry.slot_start : entry_valid && entry.slot_start;
   assign head_context_next = head_advance ? {ahead_entry.parity, ahead_entry.ue} : {entry.parity, entry.ue};
-  assign lowest_next       = (hard_reset || group_reset) ? '0 : {lowest_group, group_lowest[lowest_group]};
   assign stall_taken       = !hard_reset && stall_next;
 
   always_ff @(posedge clock) begin
     if (stall_taken)          config_address <= stall ? s1_context : a_context;
     else if (head_start_next) config_address <= head_context_next;
-    else                      config_address <= lowest_next;
+    else                      config_address <= (hard_reset || group_reset) ? '0 : lowest_doomed;
   end
 
 `ifndef SYNTHESIS
@@ -1015,7 +1042,7 @@ module store_write
   // them put together beside the registers. The address is taken from
   // registers alone, because config_select waits on the LLR FIFO's block RAM
   // when a slot starts, and then no sweep is armed.
-  assign sweep_pick = stall ? s1_context : lowest_doomed;
+  assign sweep_pick = stall ? s1_context : sweep_candidate;
 
   always_ff @(posedge clock) begin
     logic started;
@@ -1384,7 +1411,7 @@ module store_write
       d_flush_now   <= '0;
       flush_valid_q <= '0;
     end else begin
-      d_flush_now   <= c_flush_now;
+      d_flush_now   <= c_fail ? 2'b00 : c_flush_now;
       flush_valid_q <= d_flush_now;
     end
     d_flush_tile   <= c_flush_tile;
@@ -1421,10 +1448,11 @@ module store_write
       error_valid <= 1'b0;
       extra_res   <= '0;
     end else begin
-      error_valid <= event_valid;
+      error_valid <= event_valid || fail;
       extra_res   <= extra_count;
     end
-    error_code   <= event_code;
+    // A missing page is added last, because the page test is the latest term.
+    error_code   <= fail ? ERR_STORE_FULL : event_code;
     error_slot   <= (start_live || !live[s1_context]) ? s1_config.slot : parity_slot[s1.parity];
     error_symbol <= s1.symbol;
     error_ue     <= s1.ue;
