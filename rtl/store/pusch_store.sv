@@ -115,7 +115,13 @@ module pusch_store
 
   // Registered, so the freed-page FIFO's reset comes from a flop and the
   // reader's issue logic does not wait on the reset synchronizers.
-  always_ff @(posedge clk_tx) tx_group <= tx_own_reset || tx_own_reset_q || tx_peer_reset;
+  (* keep *) always_ff @(posedge clk_tx) tx_group <= tx_own_reset || tx_own_reset_q || tx_peer_reset;
+
+  // A copy for the framer's handshake alone, kept apart from the group
+  // reset's fanout. Both are kept, or Yosys merges them.
+  logic tx_group_port;
+
+  (* keep *) always_ff @(posedge clk_tx) tx_group_port <= tx_own_reset || tx_own_reset_q || tx_peer_reset;
 
   // LLR FIFO
   // The store counts REs itself, so the codeword index and Qm of an entry
@@ -348,6 +354,7 @@ module pusch_store
       .hard_reset     (tx_hard_reset_local),
       .framer_reset   (framer_reset),
       .group_reset    (tx_group),
+      .port_reset     (tx_group_port),
       .epoch          (epoch_tx),
       .entry_available(entry_available),
       .entry          (issue_entry),

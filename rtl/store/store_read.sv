@@ -7,6 +7,7 @@ module store_read
   input  logic                         hard_reset,     // reset_n only
   input  logic                         framer_reset,   // tx domain reset, the framer restarts
   input  logic                         group_reset,    // store group, tx side
+  input  logic                         port_reset,     // a copy of group_reset for the framer's handshake
   input  logic                         epoch,          // synchronized from walk
 
   // completion queue
@@ -127,6 +128,7 @@ module store_read
   logic [4:0]  word_index;
   logic        last_row;       // row == qm - 1
   logic        last_pair;      // remaining <= 14
+  logic [3:0]  pair_count_kept; // pair_count, kept
   logic        link_settle;
   logic        link_valid;     // link_next belongs to page
   logic        res_block_small;
@@ -138,7 +140,7 @@ module store_read
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
   logic        page_end_step;   // row_base + 3 qm > 32, kept
-  // decoded from Qm as the entry is loaded
+  // decoded from the loaded entry's Qm
   logic signed [6:0] row_limit;     // 32 - 4 qm, for the next page_end_step
   logic [3:0]  qm_less_three;
   logic [1:0]  qm_shift;            // log2 qm, 0 for 6
@@ -155,7 +157,7 @@ module store_read
   assign res_block = (cb_index < current.cb_short_count) ? res_short : res_long;
 
   assign word_index = row_base + 5'(row);
-  assign pair_count = last_pair ? 4'(remaining) : 4'd14;
+  assign pair_count = pair_count_kept;
   assign link_page  = page;
 
   function automatic logic page_end_at(input logic [4:0] base, input logic [3:0] qm);
@@ -308,21 +310,15 @@ module store_read
         end
 
         LOAD: begin
-          current        <= entry;
-          row_limit      <= 7'sd32 - 7'(entry.qm << 2);
-          qm_less_three  <= entry.qm - 4'd3;
-          qm_shift       <= entry.qm == 4'd2 ? 2'd1 : entry.qm == 4'd4 ? 2'd2 : entry.qm == 4'd8 ? 2'd3 : 2'd0;
-          qm_six         <= entry.qm == 4'd6;
-          qm_one         <= entry.qm == 4'd1;
-          page_end_first <= page_end_at('0, entry.qm);
-          last_row_first <= last_row_at('0, entry.qm);
+          current     <= entry;
           block        <= entry_at_done ? delivered : '0;
           block_steady <= 1'b0;
           block_ready  <= 1'b0;
           block_page  <= entry.first_page;
           data_read   <= 1'b0;
           last_pair   <= 1'b0;
-          divide_step <= '0;
+          pair_count_kept <= 4'd14;
+          divide_step <= '1;
           state       <= DIVIDE;
         end
 
@@ -334,7 +330,9 @@ module store_read
           partial  = {divide_remainder, divide_value[16]};
           quotient = partial >= 3'd3;
           divide_step <= divide_step + 1'b1;
-          if (divide_step == '0) begin
+          if (divide_step == '1) begin
+            // the Qm flags settle
+          end else if (divide_step == '0) begin
             divide_value     <= current.e_short[17:1];
             divide_remainder <= '0;
             res_short        <= current.e_short >> qm_shift;
@@ -379,6 +377,7 @@ module store_read
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
+              pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
             end
           end
         end
@@ -392,6 +391,7 @@ module store_read
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
+              pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
               row             <= row + 1'b1;
               last_row        <= last_row_step;
               last_row_step   <= row == qm_less_three;
@@ -405,6 +405,7 @@ module store_read
               remaining       <= remaining - 18'd14;
               remaining_small <= remaining <= 18'd42;
               last_pair       <= remaining_small;
+              pair_count_kept <= remaining_small ? remaining[3:0] + 4'd2 : 4'd14;
               if (page_end) begin
                 row_base      <= '0;
                 page_end      <= 1'b0;
@@ -447,6 +448,18 @@ module store_read
   end
 
   assign res_long = res_short + (current.two_layers ? 18'd2 : 18'd1);
+
+  // The Qm flags are decoded from the loaded entry, and DIVIDE waits a cycle
+  // for them.
+  always_ff @(posedge clock) begin
+    row_limit      <= 7'sd32 - 7'(current.qm << 2);
+    qm_less_three  <= current.qm - 4'd3;
+    qm_shift       <= current.qm == 4'd2 ? 2'd1 : current.qm == 4'd4 ? 2'd2 : current.qm == 4'd8 ? 2'd3 : 2'd0;
+    qm_six         <= current.qm == 4'd6;
+    qm_one         <= current.qm == 4'd1;
+    page_end_first <= page_end_at('0, current.qm);
+    last_row_first <= last_row_at('0, current.qm);
+  end
 
   // The row length of a block is registered twice, and BLOCK waits two
   // cycles after the block or the row length changes.
@@ -725,7 +738,7 @@ module store_read
   // The kept row flags must agree with their fields.
   always_ff @(posedge clock) begin
     if (!group_reset && state == ROWS
-        && (remaining_small != (remaining <= 18'd28) || last_row_step != last_row_at(row, current.qm)
+        && (remaining_small != (remaining <= 18'd28) || pair_count_kept != (last_pair ? 4'(remaining) : 4'd14) || last_row_step != last_row_at(row, current.qm)
             || page_end_step != page_end_at(row_base, current.qm)))
       $error("store_read: a kept row flag disagrees with its field");
   end
@@ -747,9 +760,9 @@ module store_read
 `endif
 
   always_comb begin
-    cb_valid   = !group_reset && !fifo_empty && head.is_header;
+    cb_valid   = !port_reset && !fifo_empty && head.is_header;
     cb_header  = cb_header_t'(head.payload[$bits(cb_header_t)-1:0]);
-    word_valid = !group_reset && !fifo_empty && !head.is_header;
+    word_valid = !port_reset && !fifo_empty && !head.is_header;
     word_data  = head.payload;
     word_last  = head.last;
     word_abort = head.cut;

@@ -234,6 +234,7 @@ module store_write
   logic            a_valid;
   store_entry_t    a_entry;
   logic            a_new;
+  logic            a_new_table;      // a copy of a_new for the table select
   context_config_t a_config;
   logic [4:0]      a_context;
   logic            s1_valid;
@@ -280,7 +281,7 @@ module store_write
   logic            a_short_below;     // e_short == -qm, modulo 2^18
 
   assign a_context  = {a_entry.parity, a_entry.ue};
-  assign a_table    = a_new ? config_data : a_config;
+  assign a_table    = a_new_table ? config_data : a_config;
 
   // A slot's first entry starts from a context built here from the table.
   always_comb begin
@@ -332,16 +333,17 @@ module store_write
   always_ff @(posedge clock) begin
     if (hard_reset) begin
       a_valid  <= 1'b0;
-      a_new    <= 1'b0;
       s1_valid <= 1'b0;
     end else if (!stall) begin
       a_valid   <= entry_valid;
-      a_new     <= entry_valid;
       s1_valid  <= a_valid;
-    end else begin
-      a_new <= 1'b0;
     end
   end
+
+  // The table select drives about 150 multiplexers, so it has a register of
+  // its own. Both are kept, or Yosys merges them.
+  (* keep *) always_ff @(posedge clock) a_new       <= !hard_reset && !stall && entry_valid;
+  (* keep *) always_ff @(posedge clock) a_new_table <= !hard_reset && !stall && entry_valid;
 
   always_ff @(posedge clock) begin
     if (a_new) begin
