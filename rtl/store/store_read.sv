@@ -266,7 +266,7 @@ module store_read
 
   assign page_from_block = issue && ((state == BLOCK && !block_aborted) || (state == ROWS && last_pair));
   assign page_from_link  = (issue && state == ROWS && !last_pair && page_end)
-                        || (free_now && state == CHAIN && !page_is_last);
+                        || (state == CHAIN && freed_room && link_valid && !page_is_last);
   assign page_from_chain = state == BLOCK && block_ready && !block_more && current.chain_free && !stale;
 
   // The link of a new page arrives two cycles after it.

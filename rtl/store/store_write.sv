@@ -218,6 +218,11 @@ module store_write
   logic                 r1x;
   logic                 r1y;
   logic                 close_x;
+  logic                 go;              // REs of this entry are taken
+  logic                 x0_term;
+  logic                 x1_both;
+  logic                 x1_only;
+  logic                 y_term;
   logic                 cy;
   logic                 alloc_x;
   logic                 alloc_y;
@@ -545,8 +550,17 @@ module store_write
     r1x     = u1 && !cx0;
     r1y     = u1 && cx0;
     cx1     = r1x && (e2 || work.slot_five);
-    close_x = cx0 || cx1;
-    cy      = r1y && e2;
+
+    // The tile closes and the page test are written flat over the valid REs,
+    // from terms of the context alone, which takes about three LUT levels off
+    // the page test.
+    go      = accept_re && !all_done;
+    x0_term = left_is_one || work.slot_six;
+    x1_both = !left_is_one && !work.slot_six && (left_is_two || work.slot_five);
+    x1_only = left_is_two || work.slot_five;
+    y_term  = work.slot_six && !left_is_one && left_is_two;
+    close_x = go && (s1.valid[0] ? x0_term || (s1.valid[1] && x1_both) : s1.valid[1] && x1_only);
+    cy      = go && s1.valid[0] && s1.valid[1] && y_term;
     alloc_x = close_x && need_x;
     alloc_y = cy && need_y;
     fail    = (alloc_x || alloc_y) && !page_available;
@@ -876,6 +890,12 @@ module store_write
       $error("store_write: a context flag disagrees with its fields");
   end
 
+  // The flat tile closes must equal the RE by RE ones.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && (close_x != (cx0 || cx1) || cy != (r1y && e2)))
+      $error("store_write: the flat tile close differs from the RE by RE one");
+  end
+
   // The kept test of a table must be that of the table in stage A.
   always_ff @(posedge clock) begin
     if (!hard_reset && a_valid
@@ -948,10 +968,18 @@ module store_write
 
   // Found by groups of four rather than by an increment over all 32 flags,
   // which synthesis spreads over many more LUTs.
+  // The contexts of an armed or held sweep, as a mask set a cycle ahead.
+  logic [31:0] sweep_mask;
+  logic        armed_next;
+
+  always_ff @(posedge clock) begin
+    sweep_mask <= '0;
+    if (!group_reset && armed_next)                sweep_mask[config_address] <= 1'b1;
+    if (!group_reset && !hard_reset && sweep_armed) sweep_mask[sweep_context]  <= 1'b1;
+  end
+
   always_comb begin
-    doomed_left = doomed;
-    if (sweep_held)  doomed_left[sweep_held_context] = 1'b0;
-    if (sweep_armed) doomed_left[sweep_context]      = 1'b0;
+    doomed_left = doomed & ~sweep_mask;
 
     for (int group = 0; group < 8; group++) begin
       group_any[group]    = doomed_left[4*group +: 4] != '0;
@@ -1033,7 +1061,7 @@ module store_write
     if (group_reset) begin
       sweep_armed <= 1'b0;
     end else begin
-      sweep_armed <= config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
+      sweep_armed <= armed_next;
     end
     sweep_context <= config_address;
   end
@@ -1070,6 +1098,16 @@ module store_write
   end
 
 `ifndef SYNTHESIS
+  // The mask must name exactly the armed and held sweeps.
+  always_ff @(posedge clock) begin
+    logic [31:0] expected;
+    expected = '0;
+    if (sweep_armed) expected[sweep_context]      = 1'b1;
+    if (sweep_held)  expected[sweep_held_context] = 1'b1;
+    if (!hard_reset && !group_reset && sweep_mask != expected)
+      $error("store_write: the sweep mask differs from the armed and held sweeps");
+  end
+
   // An armed sweep must see the flags of its own context.
   always_ff @(posedge clock) begin
     if (!hard_reset && sweep_armed
@@ -1079,6 +1117,7 @@ module store_write
   end
 `endif
 
+  assign armed_next   = config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
   assign sweep_parity = sweep_context[4];
   assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
 
