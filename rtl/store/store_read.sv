@@ -98,7 +98,8 @@ module store_read
   completion_t current;
   logic        stale;
   logic [7:0]  block;          // CB of the entry being issued
-  logic [7:0]  block_total;
+  logic [7:0]  block_total;    // kept from the loaded entry
+  logic [7:0]  block_final;    // block_total - 1
   logic        block_ready;    // the flags below belong to block
   logic        block_more;
   logic        block_aborted;
@@ -150,7 +151,6 @@ module store_read
   logic        last_row_first;      // last_row_at(0, qm)
 
   assign stale       = current.epoch != tx_epoch;
-  assign block_total = current.data_count + current.abort_count;
   assign cb_index = current.cb_first + block;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
@@ -291,7 +291,7 @@ module store_read
   always_ff @(posedge clock) begin
     block_more    <= block != block_total;
     block_aborted <= stale || block >= current.data_count;
-    block_end     <= block == block_total - 1'b1;
+    block_end     <= block == block_final;
   end
 
   always_ff @(posedge clock) begin
@@ -449,8 +449,8 @@ module store_read
 
   assign res_long = res_short + (current.two_layers ? 18'd2 : 18'd1);
 
-  // The Qm flags are decoded from the loaded entry, and DIVIDE waits a cycle
-  // for them.
+  // The Qm flags and the CB count are decoded from the loaded entry, and
+  // DIVIDE waits a cycle for them.
   always_ff @(posedge clock) begin
     row_limit      <= 7'sd32 - 7'(current.qm << 2);
     qm_less_three  <= current.qm - 4'd3;
@@ -459,6 +459,8 @@ module store_read
     qm_one         <= current.qm == 4'd1;
     page_end_first <= page_end_at('0, current.qm);
     last_row_first <= last_row_at('0, current.qm);
+    block_total    <= current.data_count + current.abort_count;
+    block_final    <= current.data_count + current.abort_count - 1'b1;
   end
 
   // The row length of a block is registered twice, and BLOCK waits two

@@ -13,7 +13,7 @@ module store_ring
 
   input  logic        read_clock,
   input  logic        read_hard_reset,
-  output logic        available,        // an entry at the issue pointer
+  output logic        available,        // an entry at the issue pointer, registered
   output completion_t issue_data,
   input  logic        issue_next,
   input  logic        rewind,           // issue pointer back to the oldest undelivered entry
@@ -46,10 +46,12 @@ module store_ring
   pointer_t done_gray_sync [2];
   pointer_t done_seen;
   pointer_t issue_pointer;
+  pointer_t issue_plus;             // issue_pointer + 1, kept
+  pointer_t done_plus;              // done_pointer + 1, kept
+  pointer_t write_seen;
   pointer_t done_pointer;
   pointer_t done_gray;
   pointer_t write_gray_sync [2];
-  pointer_t write_seen;
 
   // WRITE SIDE
 
@@ -94,10 +96,24 @@ module store_ring
       write_gray_sync[0] <= '0;
       write_gray_sync[1] <= '0;
       write_seen         <= '0;
+      issue_plus         <= pointer_t'(1);
+      done_plus          <= pointer_t'(1);
+      available          <= 1'b0;
     end else begin
-      if (rewind)          issue_pointer <= done_pointer + pointer_t'(done_next);
-      else if (issue_next) issue_pointer <= issue_pointer + 1'b1;
-      if (done_next) done_pointer <= done_pointer + 1'b1;
+      pointer_t done_after;
+      pointer_t issue_after;
+      done_after  = done_next ? done_plus : done_pointer;
+      issue_after = rewind ? done_after : issue_next ? issue_plus : issue_pointer;
+
+      issue_pointer <= issue_after;
+      issue_plus    <= issue_after + 1'b1;
+      done_pointer  <= done_after;
+      done_plus     <= done_after + 1'b1;
+
+      // Registered from the write pointer as seen a cycle ago, so an entry
+      // that has just crossed becomes available a cycle later.
+      available <= issue_after != write_seen;
+
       done_gray          <= to_gray(done_pointer);
       write_gray_sync[0] <= write_gray;
       write_gray_sync[1] <= write_gray_sync[0];
@@ -105,7 +121,6 @@ module store_ring
     end
   end
 
-  assign available     = issue_pointer != write_seen;
   assign issue_data    = memory[issue_pointer[DEPTH_LOG2-1:0]];
   assign issue_at_done = issue_pointer == done_pointer;
 
