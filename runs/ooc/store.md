@@ -328,3 +328,85 @@ The store's read address is off the tx critical path. From the routed report of 
 ```
 
 Neither report shows a hold violation. The crossing check of both runs failed on the SPI waivers, whose flop names changed again with this synthesis, and on no store crossing. The other clocks moved with placement, because no logic outside the store changed.
+
+## Registered configuration address, local resets and registered credits
+
+The whole-device runs of f9c547c named three store paths. On walk, seed 1 ran from the FIFO head register through the slot-start test to `config_address` and on into the walker's configuration memory, and seed 2 from the free list's `ready_count` through the fetch and the next read head into the bypass compare. On tx, seeds 1 and 3 ran from the control block's tx reset through the framer's ready into the reader's pop and on to the completion queue's `done_pointer`.
+
+```
+  walk (seed 1): store.head_valid -> config_address (3 LUTs) -> config_data LSR                       15.95 ns
+  walk (seed 2): write_port.ready_count -> fetch -> free_read_next -> bypass_hit                       14.57 ns
+  tx (seed 3):   ctrl tx_reset (2,60) -> tx next_valid -> read_port.pop -> entry_done -> done_pointer CE 14.19 ns
+```
+
+We made these changes, each checked with `make lint` and `make sim` before the next:
+
+- The LLR FIFO's entries pass two registers (`ahead_entry`, then `head_entry`) on their way to the write port. The write port works out the configuration address a cycle ahead, from the values that the stall, stage B, the head and the sweep's candidate will hold, and sends it from a register. A stall holds both registers.
+- The sweep's candidate context is the lowest doomed context of the cycle before. The search leaves out the contexts of an armed and a held sweep through a mask register that is set a cycle ahead.
+- The free list keeps its next read head in a register, so the fetch only picks between two kept heads for the EBR address and the bypass compare. The end of the fresh pages is a kept flag.
+- The write port moves its context on as if a page were ready. A missing page now gates the staging, flush and link writes and the sweep copy in stage C, where the sweep copy takes its page fields from before the decision. The parity is doomed a cycle later as before, and every entry of it is discarded until the sweep, so the context that moved on is never read. The tile closes and the page test are written flat over the valid REs.
+- `pusch_store` registers the tx reset and both sides of reset_n in `tx_reset_local`, `tx_hard_reset_local` and `walk_hard_reset_local`, so only these three flops see the route from the control block. The freed-page FIFO takes its walk reset from `walk_group_q`, a register, instead of an OR of the walk reset, its registered copy and two synchronizer outputs. The framer's valid signals take a kept copy of the tx group reset (`tx_group_port`).
+- The completion queue learns of a delivered entry from a register (`entry_done`), a cycle after the framer takes the last item, so the framer's ready ends at that register. The queue's `available` flag is a register too.
+- The reader's output and freed-page credits are one register taken from registers alone. The output credit counts the cycle's issue and leaves out its pop and drop.
+- The reader decodes Qm, the row limit 32 - 4 Qm and the CB count from the loaded entry into registers, and DIVIDE waits one cycle for them. The funnel's pair count is kept with the row fields.
+- The funnel's accumulator has no reset. The group reset clears the fill, and the first pair after it overwrites every lane.
+
+The store's ports are unchanged. Inside the store, `store_write` has two new inputs (`ahead_valid`, `ahead_entry`) and `store_read` one (`port_reset`).
+
+## Results of the registered address and credits
+
+Out of context with the commands above, seeds 1 and 2 side by side. The baseline is a rerun of 8585fa1, whose store RTL equals that of f9c547c, and it repeated the figures of the address copies exactly.
+
+| Clock | Target (MHz) | 8585fa1 | 87fd2ea | 7d4d0f0 | a054e03 | 4025079 | 15ad9db |
+|---|---|---|---|---|---|---|---|
+| clk_core | 164 | 249.31, 252.53 | 220.26, 253.55 | 269.25, 179.86 | 252.33, 231.54 | 213.04, 239.29 | 261.78, 219.20 |
+| clk_walk | 123 | 104.65, 130.02 | 109.15, 118.84 | 123.20, 124.84 | 114.51, 120.76 | 119.19, 125.20 | 129.57, 135.74 |
+| clk_tx | 184 | 165.73, 156.86 | 132.49, 147.34 | 159.64, 167.28 | 189.97, 170.56 | 176.21, 182.82 | 169.78, 192.90 |
+| TRELLIS_COMB | 9,500 | 9,552 | 9,533 | 9,540 | 9,578 | 9,602 | 9,602 |
+| TRELLIS_FF | | 6,311 | 6,447 | 6,493 | 6,499 | 6,531 | 6,562 |
+| DP16KD | | 105 | 105 | 105 | 105 | 105 | 105 |
+
+```
+Info: Max frequency for clock 'clk_core': 219.20 MHz (PASS at 164.02 MHz)
+Info: Max frequency for clock   'clk_tx': 192.90 MHz (PASS at 184.03 MHz)
+Info: Max frequency for clock 'clk_walk': 135.74 MHz (PASS at 123.00 MHz)
+  walk (seed 1): walk_group_q (1.69 ns route) -> write_context -> forward -> context_q         7.72 ns
+  walk (seed 2): accept_base_re -> u0 -> tile close -> page test -> ready_count -> page_available 7.37 ns
+  tx (seed 1):   page_end -> kept row flags -> credit -> issue                                 5.89 ns
+  tx (seed 2):   merge_drop -> reserved_base (CCU2C) -> reserved                              5.18 ns
+```
+
+On 15ad9db seed 2 meets all three clocks with a third of margin, and seed 1 meets walk but not tx. In synthesis the store has 5,990 LUT4, 323 CCU2C, 446 DPR16X4 and 6,562 flip-flops (5,942, 322, 446 and 6,311 at 8585fa1), and nextpnr packs it into 9,602 LUT4 sites against the specification's 9,500. The 50 added sites are mostly the kept Qm flags and pointers, the sweep mask and the second head register, and most of the 251 added flip-flops are that head register (111) and the kept values.
+
+Runs of four states between these commits are not in the table. They gave walk 110.33 to 127.44 MHz and tx 146.18 to 179.89 MHz, within the spread above. The tx logic of a054e03 and 4025079 differs only in the CHAIN page load, yet seed 1 moved from 189.97 to 176.21 MHz, so a single tx figure carries about 10% of placement noise. Between 7d4d0f0 and a054e03 the write port gained only a register for its table select, and walk moved from 123.20 and 124.84 to 114.51 and 120.76 MHz.
+
+The remaining walk paths are the decision loop and the group reset's fanout into it (7.4 to 7.7 ns, about three quarters routing), and the tx paths are the registered issue and the count of places (5.2 to 5.9 ns). Neither has a single cause left, and the figure on each seed depends on where these few LUT levels are placed. A local copy of the group reset for the write port's stage B is what we would try next on walk.
+
+## Behaviour with the registered address and credits
+
+The store still takes an entry in every walk cycle outside a stall, and the reader still issues a pair in every tx cycle while its credits allow. Latency grows by one walk cycle for the second head register and by one tx cycle each for DIVIDE's wait and the registered available flag. The output credit comes back a cycle later than the count, which delays an issue only when the output FIFO is nearly full.
+
+`make sim` passes the 25 CI runs with idft_orders as its listed miss, and every run's received frames are equal, byte for byte, to those of the same run on 8585fa1. The worst latency of a run, in 61.44 MHz cycles, grows by 1 to 3 cycles, and by 8 in mu_mimo16, which has 16 UEs and so the most completion entries per symbol:
+
+| Run | 8585fa1 | 15ad9db |
+|---|---|---|
+| smoke_qpsk | 198 | 200 |
+| dmrs2_256qam | 1,498 | 1,501 |
+| mu_mimo16 | 269 | 277 |
+| largest_e | 3,560 | 3,562 |
+| tp_lengths (2 over 60 us) | 3,758 (61.17 us) | 3,760 (61.20 us) |
+| idft_orders (listed miss) | 3,832 (62.37 us), 3 over 60 us | 3,834 (62.40 us), 4 over 60 us |
+| reset and lock runs | 710 | 712 |
+
+The listed miss idft_orders now has four CBs over 60 us instead of three. The fourth CB was within a few cycles of the bound, and its miss comes from the IDFT latency as before. The changes are all behind the LLR FIFO, whose reads keep their rate, so we expect the RX FIFO fill and the walker's reads that the model times to be unchanged, but we did not compare those levels.
+
+The new simulation assertions compare the registered configuration address with the choice taken from this cycle's registers, the flat tile closes with the RE by RE terms, the sweep mask with the armed and held sweeps, and the kept pair count with its fields. Each was seen to fail on a planted fault in a copy of the RTL: the address's next head taken from the current head (mu_mimo16), place 6 left out of the flat close of RE 0 (smoke_qpsk), the armed sweep left out of the mask (reset_base), and the kept pair count off by one (smoke_qpsk).
+
+## Not checked here
+
+- No CI run stalls the write port, so the hold of both head registers during a stall and the registered address during a stall are exercised by no test in the repository. The scratch testbench of the earlier rounds was not rerun.
+- The whole device was not placed and routed with these changes, so the tx reset registers, the registered configuration address and the free-list bypass were not seen on the paths of the full-device run. The floorplan does not yet place `tx_reset_local`, `tx_hard_reset_local` or `walk_hard_reset_local`.
+- The LLR FIFO's block RAM is the shared FIFO's and has no output register. Its read now goes straight into the first head register, with no logic between.
+- The configuration memory that `config_address` reads is LUT RAM in `pusch_core`, outside the store, and its registered read there is unchanged.
+- A missing page leaves the context memory holding the context as if the page had been taken. Only the parity's discarded entries and the next slot start could read it, and the slot start builds its context from the table. store_exhausted reaches a missing page (code 8) and passes, and we did not check which other runs do.
+- `make sim-gate`, `make sim-x` and `make coverage` were not run.
