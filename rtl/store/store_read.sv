@@ -740,8 +740,8 @@ module store_read
   // The kept row flags must agree with their fields.
   always_ff @(posedge clock) begin
     if (!group_reset && state == ROWS
-        && (remaining_small != (remaining <= 18'd28) || pair_count_kept != (last_pair ? 4'(remaining) : 4'd14) || last_row_step != last_row_at(row, current.qm)
-            || page_end_step != page_end_at(row_base, current.qm)))
+        && (remaining_small != (remaining <= 18'd28) || pair_count_kept != (last_pair ? 4'(remaining) : 4'd14)
+            || last_row_step != last_row_at(row, current.qm) || page_end_step != page_end_at(row_base, current.qm)))
       $error("store_read: a kept row flag disagrees with its field");
   end
 
