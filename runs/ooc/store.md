@@ -400,6 +400,8 @@ The store still takes an entry in every walk cycle outside a stall, and the read
 
 The listed miss idft_orders now has four CBs over 60 us instead of three. The fourth CB was within a few cycles of the bound, and its miss comes from the IDFT latency as before. The changes are all behind the LLR FIFO, whose reads keep their rate, so we expect the RX FIFO fill and the walker's reads that the model times to be unchanged, but we did not compare those levels.
 
+With these changes the whole image still synthesizes, packs and gets a site for every block RAM and multiplier (`make synth pack floorplan` on 22c9d06). It takes 49,344 of 83,640 LUT4 sites (49,333 at f9c547c), 45,346 flip-flops (45,094), 206 of 208 EBR and 116 multipliers.
+
 The new simulation assertions compare the registered configuration address with the choice taken from this cycle's registers, the flat tile closes with the RE by RE terms, the sweep mask with the armed and held sweeps, and the kept pair count with its fields. Each was seen to fail on a planted fault in a copy of the RTL: the address's next head taken from the current head (mu_mimo16), place 6 left out of the flat close of RE 0 (smoke_qpsk), the armed sweep left out of the mask (reset_base), and the kept pair count off by one (smoke_qpsk).
 
 ## Not checked here
