@@ -7,6 +7,7 @@ module store_read
   input  logic                         hard_reset,     // reset_n only
   input  logic                         framer_reset,   // tx domain reset, the framer restarts
   input  logic                         group_reset,    // store group, tx side
+  input  logic                         port_reset,     // a copy of group_reset for the framer's handshake
   input  logic                         epoch,          // synchronized from walk
 
   // completion queue
@@ -97,7 +98,8 @@ module store_read
   completion_t current;
   logic        stale;
   logic [7:0]  block;          // CB of the entry being issued
-  logic [7:0]  block_total;
+  logic [7:0]  block_total;    // kept from the loaded entry
+  logic [7:0]  block_final;    // block_total - 1
   logic        block_ready;    // the flags below belong to block
   logic        block_more;
   logic        block_aborted;
@@ -127,6 +129,7 @@ module store_read
   logic [4:0]  word_index;
   logic        last_row;       // row == qm - 1
   logic        last_pair;      // remaining <= 14
+  logic [3:0]  pair_count_kept; // pair_count, kept
   logic        link_settle;
   logic        link_valid;     // link_next belongs to page
   logic        res_block_small;
@@ -138,16 +141,23 @@ module store_read
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
   logic        page_end_step;   // row_base + 3 qm > 32, kept
+  // decoded from the loaded entry's Qm
+  logic signed [6:0] row_limit;     // 32 - 4 qm, for the next page_end_step
+  logic [3:0]  qm_less_three;
+  logic [1:0]  qm_shift;            // log2 qm, 0 for 6
+  logic        qm_six;
+  logic        qm_one;
+  logic        page_end_first;      // page_end_at(0, qm)
+  logic        last_row_first;      // last_row_at(0, qm)
 
   assign stale       = current.epoch != tx_epoch;
-  assign block_total = current.data_count + current.abort_count;
   assign cb_index = current.cb_first + block;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
   assign res_block = (cb_index < current.cb_short_count) ? res_short : res_long;
 
   assign word_index = row_base + 5'(row);
-  assign pair_count = last_pair ? 4'(remaining) : 4'd14;
+  assign pair_count = pair_count_kept;
   assign link_page  = page;
 
   function automatic logic page_end_at(input logic [4:0] base, input logic [3:0] qm);
@@ -256,7 +266,7 @@ module store_read
 
   assign page_from_block = issue && ((state == BLOCK && !block_aborted) || (state == ROWS && last_pair));
   assign page_from_link  = (issue && state == ROWS && !last_pair && page_end)
-                        || (free_now && state == CHAIN && !page_is_last);
+                        || (state == CHAIN && freed_room && link_valid && !page_is_last);
   assign page_from_chain = state == BLOCK && block_ready && !block_more && current.chain_free && !stale;
 
   // The link of a new page arrives two cycles after it.
@@ -281,7 +291,7 @@ module store_read
   always_ff @(posedge clock) begin
     block_more    <= block != block_total;
     block_aborted <= stale || block >= current.data_count;
-    block_end     <= block == block_total - 1'b1;
+    block_end     <= block == block_final;
   end
 
   always_ff @(posedge clock) begin
@@ -307,7 +317,8 @@ module store_read
           block_page  <= entry.first_page;
           data_read   <= 1'b0;
           last_pair   <= 1'b0;
-          divide_step <= '0;
+          pair_count_kept <= 4'd14;
+          divide_step <= '1;
           state       <= DIVIDE;
         end
 
@@ -319,12 +330,13 @@ module store_read
           partial  = {divide_remainder, divide_value[16]};
           quotient = partial >= 3'd3;
           divide_step <= divide_step + 1'b1;
-          if (divide_step == '0) begin
+          if (divide_step == '1) begin
+            // the Qm flags settle
+          end else if (divide_step == '0) begin
             divide_value     <= current.e_short[17:1];
             divide_remainder <= '0;
-            res_short        <= current.e_short >> (current.qm == 4'd2 ? 1 : current.qm == 4'd4 ? 2 :
-                                                    current.qm == 4'd8 ? 3 : 0);
-            if (current.qm != 4'd6) begin
+            res_short        <= current.e_short >> qm_shift;
+            if (!qm_six) begin
               state        <= BLOCK;
               block_steady <= 1'b0;
               block_ready  <= 1'b0;
@@ -357,14 +369,15 @@ module store_read
             end else begin
               state           <= ROWS;
               row             <= '0;
-              last_row        <= current.qm == 4'd1;
-              last_row_step   <= last_row_at('0, current.qm);
+              last_row        <= qm_one;
+              last_row_step   <= last_row_first;
               row_base        <= '0;
               page_end        <= 1'b0;
-              page_end_step   <= page_end_at('0, current.qm);
+              page_end_step   <= page_end_first;
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
+              pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
             end
           end
         end
@@ -374,13 +387,14 @@ module store_read
             if (last_pair) begin
               row_base        <= '0;
               page_end        <= 1'b0;
-              page_end_step   <= page_end_at('0, current.qm);
+              page_end_step   <= page_end_first;
               remaining       <= res_block_held;
               remaining_small <= res_block_held <= 18'd28;
               last_pair       <= res_block_small;
+              pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
               row             <= row + 1'b1;
               last_row        <= last_row_step;
-              last_row_step   <= last_row_at(row + 1'b1, current.qm);
+              last_row_step   <= row == qm_less_three;
               if (last_row) begin
                 block_page      <= link_next;
                 next_block_page <= link_next;
@@ -389,16 +403,17 @@ module store_read
               end
             end else begin
               remaining       <= remaining - 18'd14;
-              remaining_small <= remaining - 18'd14 <= 18'd28;
+              remaining_small <= remaining <= 18'd42;
               last_pair       <= remaining_small;
+              pair_count_kept <= remaining_small ? remaining[3:0] + 4'd2 : 4'd14;
               if (page_end) begin
                 row_base      <= '0;
                 page_end      <= 1'b0;
-                page_end_step <= page_end_at('0, current.qm);
+                page_end_step <= page_end_first;
               end else begin
                 row_base      <= row_base + 5'(current.qm);
                 page_end      <= page_end_step;
-                page_end_step <= page_end_at(row_base + 5'(current.qm), current.qm);
+                page_end_step <= 7'(row_base) > row_limit;
               end
             end
           end
@@ -433,6 +448,20 @@ module store_read
   end
 
   assign res_long = res_short + (current.two_layers ? 18'd2 : 18'd1);
+
+  // The Qm flags and the CB count are decoded from the loaded entry, and
+  // DIVIDE waits a cycle for them.
+  always_ff @(posedge clock) begin
+    row_limit      <= 7'sd32 - 7'(current.qm << 2);
+    qm_less_three  <= current.qm - 4'd3;
+    qm_shift       <= current.qm == 4'd2 ? 2'd1 : current.qm == 4'd4 ? 2'd2 : current.qm == 4'd8 ? 2'd3 : 2'd0;
+    qm_six         <= current.qm == 4'd6;
+    qm_one         <= current.qm == 4'd1;
+    page_end_first <= page_end_at('0, current.qm);
+    last_row_first <= last_row_at('0, current.qm);
+    block_total    <= current.data_count + current.abort_count;
+    block_final    <= current.data_count + current.abort_count - 1'b1;
+  end
 
   // The row length of a block is registered twice, and BLOCK waits two
   // cycles after the block or the row length changes.
@@ -573,10 +602,9 @@ module store_read
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (group_reset) accumulator <= '0;
-    else             accumulator <= accumulator_next;
-  end
+  // No reset. Lanes at or above the fill are never read, and the group reset
+  // clears the fill, so the first pair after it overwrites every lane.
+  always_ff @(posedge clock) accumulator <= accumulator_next;
 
   // OUTPUT FIFO
   item_t                 fifo_memory [FIFO_DEPTH];
@@ -601,6 +629,8 @@ module store_read
   logic [4:0] reserved_base;
   logic [4:0] reserved_up;
   logic [4:0] reserved_down;
+  logic [4:0] reserved_next;
+  logic       credit;
 
   assign reserved_base = reserved - 5'(merge_drop);
   assign reserved_up   = reserved_base + 1'b1;
@@ -631,18 +661,22 @@ module store_read
 
   always_ff @(posedge clock) begin
     if (reset_local) reserved <= '0;
-    else             reserved <= (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
+    else             reserved <= reserved_next;
   end
 
   // CREDITS
-  // Both count an issue in this cycle as taken, and the output credit comes
-  // back a cycle after the framer takes the word, so the output FIFO keeps
-  // one place spare. A pair's page reaches the freed-page FIFO four cycles
-  // after the level that let it issue, so five places are kept for pages in
-  // flight.
-  logic room_next;
+  // One register for both, taken from registers alone. The output credit
+  // counts this cycle's issue and leaves out this cycle's pop and drop, so it
+  // comes back a cycle later than the count, and at most 16 places are ever
+  // taken. A pair's page reaches the freed-page FIFO four cycles after the
+  // level that let it issue, so five places are kept for pages in flight.
+  assign reserved_next = (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
 
-  assign room_next = !reset_local && reserved_base < 5'(FIFO_DEPTH - 1) && freed_room;
+  always_ff @(posedge clock) begin
+    if (group_reset) credit <= 1'b0;
+    else             credit <= (reset_local || (issue ? reserved < 5'(FIFO_DEPTH - 2) : reserved < 5'(FIFO_DEPTH - 1)))
+                               && !freed_full && freed_level <= 5'd11;
+  end
 
   always_ff @(posedge clock) begin
     if (group_reset) freed_room <= 1'b0;
@@ -660,7 +694,7 @@ module store_read
 
   always_comb begin
     rows_next = 1'b0;
-    if (state == BLOCK)     rows_next = !(res_block_small && current.qm == 4'd1);
+    if (state == BLOCK)     rows_next = !(res_block_small && qm_one);
     else if (!issue)        rows_next = link_settle || !(last_pair ? last_row : page_end);
     else if (last_pair)     rows_next = !(res_block_small && last_row_step);
     else if (page_end)      rows_next = !(remaining_small && last_row);
@@ -677,7 +711,7 @@ module store_read
 
   always_ff @(posedge clock) begin
     if (group_reset) issue <= 1'b0;
-    else             issue <= issue_next && room_next;
+    else             issue <= issue_next && credit;
   end
 
 `ifndef SYNTHESIS
@@ -686,7 +720,7 @@ module store_read
   logic room;
   logic issue_now;
 
-  always_ff @(posedge clock) room <= room_next;
+  always_ff @(posedge clock) room <= credit;
 
   always_comb begin
     case (state)
@@ -706,8 +740,8 @@ module store_read
   // The kept row flags must agree with their fields.
   always_ff @(posedge clock) begin
     if (!group_reset && state == ROWS
-        && (remaining_small != (remaining <= 18'd28) || last_row_step != last_row_at(row, current.qm)
-            || page_end_step != page_end_at(row_base, current.qm)))
+        && (remaining_small != (remaining <= 18'd28) || pair_count_kept != (last_pair ? 4'(remaining) : 4'd14)
+            || last_row_step != last_row_at(row, current.qm) || page_end_step != page_end_at(row_base, current.qm)))
       $error("store_read: a kept row flag disagrees with its field");
   end
 
@@ -728,9 +762,9 @@ module store_read
 `endif
 
   always_comb begin
-    cb_valid   = !group_reset && !fifo_empty && head.is_header;
+    cb_valid   = !port_reset && !fifo_empty && head.is_header;
     cb_header  = cb_header_t'(head.payload[$bits(cb_header_t)-1:0]);
-    word_valid = !group_reset && !fifo_empty && !head.is_header;
+    word_valid = !port_reset && !fifo_empty && !head.is_header;
     word_data  = head.payload;
     word_last  = head.last;
     word_abort = head.cut;
@@ -749,7 +783,16 @@ module store_read
     end
   end
 
-  assign entry_done   = pop && head.cb_final && head.entry_end;
+  // The queue learns of a delivered entry a cycle after the framer takes its
+  // last item, so the framer's ready does not reach the queue's pointers. The
+  // rewind adds the registered count, and no entry is loaded from the done
+  // pointer in that cycle, because an entry is issued in full before its
+  // last item can leave.
+  always_ff @(posedge clock) begin
+    if (hard_reset) entry_done <= 1'b0;
+    else            entry_done <= pop && head.cb_final && head.entry_end;
+  end
+
   assign entry_rewind = group_reset;
 
   always_ff @(posedge clock) begin

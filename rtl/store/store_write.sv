@@ -8,10 +8,14 @@ module store_write
   input  logic                                 group_reset,     // store group, walk side
   input  logic                                 group_reset_next, // group_reset a cycle ahead
 
-  // LLR FIFO, first-word fall-through
+  // LLR FIFO, through two head registers
   input  logic                                 entry_valid,
   input  store_entry_t                         entry,
   output logic                                 entry_pop,
+  input  logic                                 ahead_valid,     // the register ahead of entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  store_entry_t                         ahead_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // walker context registers, data one cycle after the address
   output logic [4:0]                           config_address,
@@ -214,6 +218,11 @@ module store_write
   logic                 r1x;
   logic                 r1y;
   logic                 close_x;
+  logic                 go;              // REs of this entry are taken
+  logic                 x0_term;
+  logic                 x1_both;
+  logic                 x1_only;
+  logic                 y_term;
   logic                 cy;
   logic                 alloc_x;
   logic                 alloc_y;
@@ -230,6 +239,7 @@ module store_write
   logic            a_valid;
   store_entry_t    a_entry;
   logic            a_new;
+  logic            a_new_table;      // a copy of a_new for the table select
   context_config_t a_config;
   logic [4:0]      a_context;
   logic            s1_valid;
@@ -276,7 +286,7 @@ module store_write
   logic            a_short_below;     // e_short == -qm, modulo 2^18
 
   assign a_context  = {a_entry.parity, a_entry.ue};
-  assign a_table    = a_new ? config_data : a_config;
+  assign a_table    = a_new_table ? config_data : a_config;
 
   // A slot's first entry starts from a context built here from the table.
   always_comb begin
@@ -328,16 +338,17 @@ module store_write
   always_ff @(posedge clock) begin
     if (hard_reset) begin
       a_valid  <= 1'b0;
-      a_new    <= 1'b0;
       s1_valid <= 1'b0;
     end else if (!stall) begin
       a_valid   <= entry_valid;
-      a_new     <= entry_valid;
       s1_valid  <= a_valid;
-    end else begin
-      a_new <= 1'b0;
     end
   end
+
+  // The table select drives about 150 multiplexers, so it has a register of
+  // its own. Both are kept, or Yosys merges them.
+  (* keep *) always_ff @(posedge clock) a_new       <= !hard_reset && !stall && entry_valid;
+  (* keep *) always_ff @(posedge clock) a_new_table <= !hard_reset && !stall && entry_valid;
 
   always_ff @(posedge clock) begin
     if (a_new) begin
@@ -390,11 +401,16 @@ module store_write
   logic [17:0]     free_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic            fresh_done;      // fresh == PAGES
+  page_t           free_read_after; // free_read a place on, kept
+  logic            free_any;        // free_count != 0
+
   assign alloc_page     = ready[0];
   assign freed_pop      = freed_valid && !group_reset;
   assign short_of_pages = 2'(ready_count) + 2'(fetched) < 2'd2;
-  assign take_fresh     = short_of_pages && fresh != 11'(PAGES);
-  assign fetch          = short_of_pages && fresh == 11'(PAGES) && free_count != '0;
+  assign take_fresh     = short_of_pages && !fresh_done;
+  assign free_any       = free_count != '0;
+  assign fetch          = short_of_pages && fresh_done && free_any;
   assign refill         = take_fresh || fetched;
   assign refill_page    = fetched ? free_held : page_t'(fresh);
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
@@ -534,13 +550,22 @@ module store_write
     r1x     = u1 && !cx0;
     r1y     = u1 && cx0;
     cx1     = r1x && (e2 || work.slot_five);
-    close_x = cx0 || cx1;
-    cy      = r1y && e2;
+
+    // The tile closes and the page test are written flat over the valid REs,
+    // from terms of the context alone, which takes about three LUT levels off
+    // the page test.
+    go      = accept_re && !all_done;
+    x0_term = left_is_one || work.slot_six;
+    x1_both = !left_is_one && !work.slot_six && (left_is_two || work.slot_five);
+    x1_only = left_is_two || work.slot_five;
+    y_term  = work.slot_six && !left_is_one && left_is_two;
+    close_x = go && (s1.valid[0] ? x0_term || (s1.valid[1] && x1_both) : s1.valid[1] && x1_only);
+    cy      = go && s1.valid[0] && s1.valid[1] && y_term;
     alloc_x = close_x && need_x;
     alloc_y = cy && need_y;
     fail    = (alloc_x || alloc_y) && !page_available;
     alloc   = (alloc_x || alloc_y) && page_available;
-    ended   = (e1 || e2) && !fail;
+    ended   = e1 || e2;
 
     if (accept_fast && !s1.token) begin
       extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
@@ -548,87 +573,88 @@ module store_write
       two_flushes = e1 && u1 && next_is_one;
     end
 
-    if (!fail) begin
-      re_used     = {u1, u0};
-      re_copy     = {r1y != work.first_copy, work.first_copy};
-      re_slot[0]  = work.tile_slot;
-      re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
-      re_shift[0] = work.tile_word[2:0];
-      re_shift[1] = r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0];
+    // EFFECTS
+    // Gated by a missing page in stage C, so the page test stays off them.
+    re_used     = {u1, u0};
+    re_copy     = {r1y != work.first_copy, work.first_copy};
+    re_slot[0]  = work.tile_slot;
+    re_slot[1]  = r1x ? work.tile_slot + 1'b1 : 3'd0;
+    re_shift[0] = work.tile_word[2:0];
+    re_shift[1] = r1x ? work.tile_word[2:0] : e1 ? 3'd0 : word_y[2:0];
 
-      if (close_x) begin
-        flush_now[work.tile_half]  = 1'b1;
-        flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
-        flush_word[work.tile_half] = work.tile_word;
-      end
-      if (cy) begin
-        flush_now[half_y]  = 1'b1;
-        flush_tile[half_y] = 1'b1;
-        flush_page[half_y] = alloc ? alloc_page : work.page;
-        flush_word[half_y] = word_y;
-      end
-
-      if (alloc && (work.open_paged || !work.none_pending)) begin
-        chain_write = 1'b1;
-        chain_page  = work.page;
-      end
-
-      // Each new tile takes the other place-0 memory, so a tile's first RE
-      // survives until its flush has read it.
-      work.first_copy = work.first_copy ^ (close_x && !cy);
-
-      open_first = (alloc && !work.open_paged) ? alloc_page : work.open_first;
-      if (alloc) work.page = alloc_page;
-      work.open_first = open_first;
-
-      if (ended) begin
-        if (work.none_pending) work.pending_first = open_first;
-        work.cb_open      = work.cb_open + 1'b1;
-        work.open_paged   = 1'b0;
-        work.llr_left     = (e1 && u1) ? next_less_one : e_next;
-        work.left_is_one  = (e1 && u1) ? next_is_two : next_is_one;
-        work.left_is_two  = (e1 && u1) ? next_is_three : next_is_two;
-        work.all_done     = work.last_cb;
-        work.last_cb      = last_cb_after;
-        work.next_short   = next_short_after;
-        work.none_pending = 1'b0;
-        work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
-        work.slot_five    = 1'b0;
-        work.slot_six     = 1'b0;
-        work.tile_half    = 1'b0;
-        work.tile_word    = '0;
-        work.word_y       = '0;
-        work.need_x       = 1'b1;
-        work.need_y       = 1'b0;
-        work.need_y_after = 1'b0;
-      end else begin
-        work.open_paged  = work.open_paged || alloc;
-        work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
-        work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
-        work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
-        if (close_x) begin
-          work.tile_slot    = r1y ? 3'd1 : 3'd0;
-          work.slot_five    = 1'b0;
-          work.slot_six     = 1'b0;
-          work.tile_half    = half_y;
-          work.tile_word    = word_y;
-          work.word_y       = word_on;
-          work.need_x       = need_y;
-          work.need_y       = need_y_after;
-          work.need_y_after = entry_context.tile_half && word_y_over;
-        end else begin
-          work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
-          work.slot_five = u1 ? entry_context.tile_slot == 3'd3 : u0 ? entry_context.tile_slot == 3'd4
-                                                                     : entry_context.slot_five;
-          work.slot_six  = u1 ? entry_context.tile_slot == 3'd4 : u0 ? entry_context.tile_slot == 3'd5
-                                                                     : entry_context.slot_six;
-        end
-      end
+    if (close_x) begin
+      flush_now[work.tile_half]  = 1'b1;
+      flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
+      flush_word[work.tile_half] = work.tile_word;
+    end
+    if (cy) begin
+      flush_now[half_y]  = 1'b1;
+      flush_tile[half_y] = 1'b1;
+      flush_page[half_y] = (alloc_x || alloc_y) ? alloc_page : work.page;
+      flush_word[half_y] = word_y;
     end
 
-    if (fail) begin
-      event_valid = 1'b1;
-      event_code  = ERR_STORE_FULL;
+    if ((alloc_x || alloc_y) && (work.open_paged || !work.none_pending)) begin
+      chain_write = 1'b1;
+      chain_page  = work.page;
+    end
+
+    // NEXT CONTEXT
+    // The context moves on as if a page were ready, so the page test stays
+    // off the loop into the next entry's context. After a missing page the
+    // parity is doomed and its entries are discarded until a slot start, and
+    // the sweep copy keeps the fields from before the decision.
+
+    // Each new tile takes the other place-0 memory, so a tile's first RE
+    // survives until its flush has read it.
+    work.first_copy = work.first_copy ^ (close_x && !cy);
+
+    open_first = ((alloc_x || alloc_y) && !work.open_paged) ? alloc_page : work.open_first;
+    if (alloc_x || alloc_y) work.page = alloc_page;
+    work.open_first = open_first;
+
+    if (ended) begin
+      if (work.none_pending) work.pending_first = open_first;
+      work.cb_open      = work.cb_open + 1'b1;
+      work.open_paged   = 1'b0;
+      work.llr_left     = (e1 && u1) ? next_less_one : e_next;
+      work.left_is_one  = (e1 && u1) ? next_is_two : next_is_one;
+      work.left_is_two  = (e1 && u1) ? next_is_three : next_is_two;
+      work.all_done     = work.last_cb;
+      work.last_cb      = last_cb_after;
+      work.next_short   = next_short_after;
+      work.none_pending = 1'b0;
+      work.tile_slot    = (e1 && u1) ? 3'd1 : 3'd0;
+      work.slot_five    = 1'b0;
+      work.slot_six     = 1'b0;
+      work.tile_half    = 1'b0;
+      work.tile_word    = '0;
+      work.word_y       = '0;
+      work.need_x       = 1'b1;
+      work.need_y       = 1'b0;
+      work.need_y_after = 1'b0;
+    end else begin
+      work.open_paged  = work.open_paged || alloc_x || alloc_y;
+      work.llr_left    = u1 ? left_less_two : u0 ? left_less_one : work.llr_left;
+      work.left_is_one = u1 ? left_is_three : u0 ? left_is_two : left_is_one;
+      work.left_is_two = u1 ? left_is_four : u0 ? left_is_three : left_is_two;
+      if (close_x) begin
+        work.tile_slot    = r1y ? 3'd1 : 3'd0;
+        work.slot_five    = 1'b0;
+        work.slot_six     = 1'b0;
+        work.tile_half    = half_y;
+        work.tile_word    = word_y;
+        work.word_y       = word_on;
+        work.need_x       = need_y;
+        work.need_y       = need_y_after;
+        work.need_y_after = entry_context.tile_half && word_y_over;
+      end else begin
+        work.tile_slot = work.tile_slot + 3'(u0) + 3'(u1);
+        work.slot_five = u1 ? entry_context.tile_slot == 3'd3 : u0 ? entry_context.tile_slot == 3'd4
+                                                                   : entry_context.slot_five;
+        work.slot_six  = u1 ? entry_context.tile_slot == 3'd4 : u0 ? entry_context.tile_slot == 3'd5
+                                                                   : entry_context.slot_six;
+      end
     end
 
     // VERDICT
@@ -714,6 +740,13 @@ module store_write
   logic                      c_link_write;
   page_t                     c_link_page;
   page_t                     c_link_next;
+  logic                      c_fail;          // the entry found no page
+  logic [7:0]                c_before_open;   // fields before the decision
+  logic                      c_before_paged;
+  page_t                     c_before_page;
+  page_t                     c_before_first;
+  page_t                     c_before_pending;
+  logic [1:0]                c_write;         // RE places staged
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
@@ -728,6 +761,12 @@ module store_write
       c_write_context <= write_context;
       c_link_write    <= chain_write;
     end
+    c_fail           <= fail;
+    c_before_open    <= context_read.cb_open;
+    c_before_paged   <= context_read.open_paged;
+    c_before_page    <= context_read.page;
+    c_before_first   <= context_read.open_first;
+    c_before_pending <= context_read.pending_first;
     c_context    <= s1_context;
     c_fields     <= work_fields;
     c_used       <= re_used;
@@ -747,14 +786,23 @@ module store_write
   sweep_t c_sweep;
 
   always_comb begin
-    c_sweep            = c_fields;
-    c_sweep.pending    = c_fields.cb_open - c_fields.cb_release;
-    c_sweep.unopened   = c_fields.cb_count - c_fields.cb_open;
-    c_sweep.unreleased = c_fields.cb_count - c_fields.cb_release;
-    c_sweep.any_pending    = c_fields.cb_open != c_fields.cb_release;
-    c_sweep.any_unopened   = c_fields.cb_count != c_fields.cb_open;
-    c_sweep.any_unreleased = c_fields.cb_count != c_fields.cb_release;
+    c_sweep = c_fields;
+    if (c_fail) begin
+      c_sweep.cb_open       = c_before_open;
+      c_sweep.open_paged    = c_before_paged;
+      c_sweep.page          = c_before_page;
+      c_sweep.open_first    = c_before_first;
+      c_sweep.pending_first = c_before_pending;
+    end
+    c_sweep.pending        = c_sweep.cb_open - c_sweep.cb_release;
+    c_sweep.unopened       = c_sweep.cb_count - c_sweep.cb_open;
+    c_sweep.unreleased     = c_sweep.cb_count - c_sweep.cb_release;
+    c_sweep.any_pending    = c_sweep.cb_open != c_sweep.cb_release;
+    c_sweep.any_unopened   = c_sweep.cb_count != c_sweep.cb_open;
+    c_sweep.any_unreleased = c_sweep.cb_count != c_sweep.cb_release;
   end
+
+  assign c_write = c_fail ? 2'b00 : c_used;
 
   always_ff @(posedge clock) begin
     if (c_write_context) begin
@@ -768,7 +816,7 @@ module store_write
     assign c_lanes[n] = rotate_lanes(c_llr[n], c_shift[n]);
   end
 
-  assign link_write = c_link_write;
+  assign link_write = c_link_write && !c_fail;
   assign link_page  = c_link_page;
   assign link_next  = c_link_next;
 
@@ -789,8 +837,8 @@ module store_write
     logic [LANE_BITS-1:0] staging [32];
 
     always_ff @(posedge clock) begin
-      if (c_used[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
-      else if (c_used[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
+      if (c_write[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
+      else if (c_write[1] && c_slot[1] == 3'(slot)) staging[c_context] <= c_lanes[1];
     end
 
     assign staged[slot] = staging[d_context];
@@ -801,8 +849,8 @@ module store_write
     logic [LANE_BITS-1:0] first;
 
     always_ff @(posedge clock) begin
-      if (c_used[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
-      else if (c_used[1] && c_slot[1] == '0 && c_copy[1] == 1'(copy)) staging[c_context] <= c_lanes[1];
+      if (c_write[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
+      else if (c_write[1] && c_slot[1] == '0 && c_copy[1] == 1'(copy)) staging[c_context] <= c_lanes[1];
     end
 
     assign first = staging[d_context];
@@ -840,6 +888,12 @@ module store_write
             || entry_context.slot_six != (entry_context.tile_slot == 3'd6)
             || entry_context.none_pending != (entry_context.cb_open == entry_context.cb_release)))
       $error("store_write: a context flag disagrees with its fields");
+  end
+
+  // The flat tile closes must equal the RE by RE ones.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && (close_x != (cx0 || cx1) || cy != (r1y && e2)))
+      $error("store_write: the flat tile close differs from the RE by RE one");
   end
 
   // The kept test of a table must be that of the table in stage A.
@@ -914,9 +968,18 @@ module store_write
 
   // Found by groups of four rather than by an increment over all 32 flags,
   // which synthesis spreads over many more LUTs.
+  // The contexts of an armed or held sweep, as a mask set a cycle ahead.
+  logic [31:0] sweep_mask;
+  logic        armed_next;
+
+  always_ff @(posedge clock) begin
+    sweep_mask <= '0;
+    if (!group_reset && armed_next)                sweep_mask[config_address] <= 1'b1;
+    if (!group_reset && !hard_reset && sweep_armed) sweep_mask[sweep_context]  <= 1'b1;
+  end
+
   always_comb begin
-    doomed_left = doomed;
-    if (sweep_held) doomed_left[sweep_held_context] = 1'b0;
+    doomed_left = doomed & ~sweep_mask;
 
     for (int group = 0; group < 8; group++) begin
       group_any[group]    = doomed_left[4*group +: 4] != '0;
@@ -930,13 +993,24 @@ module store_write
     for (int group = 7; group >= 0; group--) if (group_any[group]) lowest_group = 3'(group);
   end
 
+  // The sweep takes its context a cycle after it is found, so the
+  // configuration address can be registered from it. A context whose sweep
+  // is armed or held is left out as well, because one found beside such a
+  // sweep would otherwise be named again once it is clear.
+  logic [4:0] sweep_candidate;
+  logic       sweep_candidate_any;
+
   always_ff @(posedge clock) begin
     if (hard_reset || group_reset) begin
-      lowest_doomed <= '0;
-      any_doomed    <= 1'b0;
+      lowest_doomed       <= '0;
+      any_doomed          <= 1'b0;
+      sweep_candidate     <= '0;
+      sweep_candidate_any <= 1'b0;
     end else begin
-      lowest_doomed <= {lowest_group, group_lowest[lowest_group]};
-      any_doomed    <= group_any != '0;
+      lowest_doomed       <= {lowest_group, group_lowest[lowest_group]};
+      any_doomed          <= group_any != '0;
+      sweep_candidate     <= lowest_doomed;
+      sweep_candidate_any <= any_doomed;
     end
   end
 
@@ -948,12 +1022,37 @@ module store_write
       config_select    = {entry.parity, entry.ue};
       config_for_sweep = 1'b0;
     end else begin
-      config_select    = lowest_doomed;
-      config_for_sweep = any_doomed;
+      config_select    = sweep_candidate;
+      config_for_sweep = sweep_candidate_any;
     end
   end
 
-  assign config_address = config_select;
+  // CONFIGURATION ADDRESS
+  // The same choice a cycle ahead, from the values that the stall, stage B,
+  // the head register and the lowest doomed context will hold, so the address
+  // leaves a register.
+  logic            head_advance;
+  logic            head_start_next;   // the head holds a slot start in the next cycle
+  logic [4:0]      head_context_next;
+  logic            stall_taken;       // stall_next as the register takes it
+
+  assign head_advance      = !entry_valid || !stall;
+  assign head_start_next   = head_advance ? ahead_valid && ahead_entry.slot_start : entry_valid && entry.slot_start;
+  assign head_context_next = head_advance ? {ahead_entry.parity, ahead_entry.ue} : {entry.parity, entry.ue};
+  assign stall_taken       = !hard_reset && stall_next;
+
+  always_ff @(posedge clock) begin
+    if (stall_taken)          config_address <= stall ? s1_context : a_context;
+    else if (head_start_next) config_address <= head_context_next;
+    else                      config_address <= (hard_reset || group_reset) ? '0 : lowest_doomed;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!hard_reset && !group_reset && config_address !== config_select)
+      $error("store_write: the registered configuration address differs from the choice");
+  end
+`endif
 
   // The lowest doomed context is doomed by construction, and a stalled one is
   // checked. One sweep at a time is in flight, because the flags it read do
@@ -962,9 +1061,9 @@ module store_write
     if (group_reset) begin
       sweep_armed <= 1'b0;
     end else begin
-      sweep_armed <= config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
+      sweep_armed <= armed_next;
     end
-    sweep_context <= config_select;
+    sweep_context <= config_address;
   end
 
   assign sweep_read = context_sweep[sweep_context];
@@ -973,7 +1072,7 @@ module store_write
   // them put together beside the registers. The address is taken from
   // registers alone, because config_select waits on the LLR FIFO's block RAM
   // when a slot starts, and then no sweep is armed.
-  assign sweep_pick = stall ? s1_context : lowest_doomed;
+  assign sweep_pick = stall ? s1_context : sweep_candidate;
 
   always_ff @(posedge clock) begin
     logic started;
@@ -999,6 +1098,16 @@ module store_write
   end
 
 `ifndef SYNTHESIS
+  // The mask must name exactly the armed and held sweeps.
+  always_ff @(posedge clock) begin
+    logic [31:0] expected;
+    expected = '0;
+    if (sweep_armed) expected[sweep_context]      = 1'b1;
+    if (sweep_held)  expected[sweep_held_context] = 1'b1;
+    if (!hard_reset && !group_reset && sweep_mask != expected)
+      $error("store_write: the sweep mask differs from the armed and held sweeps");
+  end
+
   // An armed sweep must see the flags of its own context.
   always_ff @(posedge clock) begin
     if (!hard_reset && sweep_armed
@@ -1008,6 +1117,7 @@ module store_write
   end
 `endif
 
+  assign armed_next   = config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
   assign sweep_parity = sweep_context[4];
   assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
 
@@ -1235,7 +1345,9 @@ module store_write
   always_ff @(posedge clock) begin
     if (group_reset) begin
       fresh       <= '0;
+      fresh_done  <= 1'b0;
       free_read   <= '0;
+      free_read_after <= page_t'(1);
       free_write  <= '0;
       free_count  <= '0;
       ready_count <= '0;
@@ -1243,7 +1355,9 @@ module store_write
       fetched     <= 1'b0;
     end else begin
       if (take_fresh) fresh <= fresh + 1'b1;
+      fresh_done  <= fresh_done || (take_fresh && fresh == 11'(PAGES - 1));
       free_read   <= free_read_next;
+      if (fetch) free_read_after <= (free_read_after == page_t'(PAGES - 1)) ? '0 : free_read_after + 1'b1;
       if (freed_pop)  free_write <= (free_write == page_t'(PAGES - 1)) ? '0 : free_write + 1'b1;
       free_count     <= free_count + 10'(freed_pop) - 10'(fetch);
       ready_count    <= ready_count + 2'(refill) - 2'(alloc);
@@ -1257,10 +1371,9 @@ module store_write
   // delay stays off the refill. The read address is the head that the FIFO
   // will have in the next cycle, so the page still arrives a cycle after its
   // fetch. A page written to that head in the same cycle is missed by the
-  // read and taken from a bypass register instead.
-  assign free_read_next = group_reset ? '0
-                        : !fetch      ? free_read
-                        : (free_read == page_t'(PAGES - 1)) ? '0 : free_read + 1'b1;
+  // read and taken from a bypass register instead. Both candidate heads are
+  // registers, and the fetch only picks one.
+  assign free_read_next = group_reset ? '0 : fetch ? free_read_after : free_read;
 
   store_block_ram free_list (
       .write_clock  (clock),
@@ -1277,7 +1390,7 @@ module store_write
   assign free_held = bypass_use ? bypass_held : free_out;
 
   always_ff @(posedge clock) begin
-    bypass_hit  <= freed_pop && free_write == free_read_next;
+    bypass_hit  <= freed_pop && (fetch ? free_write == free_read_after : free_write == free_read);
     bypass_page <= freed_page;
     if (fetch) begin
       bypass_use  <= bypass_hit;
@@ -1339,7 +1452,7 @@ module store_write
       d_flush_now   <= '0;
       flush_valid_q <= '0;
     end else begin
-      d_flush_now   <= c_flush_now;
+      d_flush_now   <= c_fail ? 2'b00 : c_flush_now;
       flush_valid_q <= d_flush_now;
     end
     d_flush_tile   <= c_flush_tile;
@@ -1376,10 +1489,11 @@ module store_write
       error_valid <= 1'b0;
       extra_res   <= '0;
     end else begin
-      error_valid <= event_valid;
+      error_valid <= event_valid || fail;
       extra_res   <= extra_count;
     end
-    error_code   <= event_code;
+    // A missing page is added last, because the page test is the latest term.
+    error_code   <= fail ? ERR_STORE_FULL : event_code;
     error_slot   <= (start_live || !live[s1_context]) ? s1_config.slot : parity_slot[s1.parity];
     error_symbol <= s1.symbol;
     error_ue     <= s1.ue;
