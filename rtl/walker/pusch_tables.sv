@@ -29,7 +29,7 @@ module pusch_tables
   input  logic             reset_walk,
   input  logic             read_enable,
   input  logic [9:0]       read_address,          // {bank, row}
-  output logic [63:0]      read_data,             // a cycle after read_enable
+  output logic [63:0]      read_data,             // two cycles after the address
   input  logic             lookup_valid,
   input  logic [15:0]      lookup_slot,
   output logic             lookup_hit,
@@ -69,33 +69,33 @@ module pusch_tables
 
   // BANK MEMORY
   // A row is two table words, the even word in bits 31:0. Rows 0 to 31 are
-  // the UE entries and rows 128 to 255 the mask descriptors.
-  logic [31:0] memory_even [1024];
-  logic [31:0] memory_odd  [1024];
+  // the UE entries and rows 128 to 255 the mask descriptors. The row is read
+  // through the EBR output register, so its data arrives two cycles after
+  // the address.
   logic        memory_write;
   logic [9:0]  memory_write_row;
   logic        memory_write_odd;
   logic [31:0] memory_write_data;
   logic [9:0]  memory_read_row;
+  logic [3:0][17:0] memory_read_part;
 
-  // The block RAM holds zeros after configuration, and the walker reads every
-  // descriptor of a bank whether the host wrote it or not, so simulation
-  // starts from the same zeros.
-  initial begin
-    for (int row = 0; row < 1024; row++) begin
-      memory_even[row] = '0;
-      memory_odd[row]  = '0;
-    end
+  for (genvar part = 0; part < 4; part++) begin : g_memory
+    localparam int ODD = part / 2;
+    localparam int LOW = (part % 2) * 18;
+
+    tables_block_ram block (
+      .write_clock  (clock_ctrl),
+      .write_enable (memory_write && memory_write_odd == 1'(ODD)),
+      .write_address(memory_write_row),
+      .write_data   (18'(memory_write_data >> LOW)),
+      .read_clock   (clock_walk),
+      .read_address (memory_read_row),
+      .read_data    (memory_read_part[part])
+    );
   end
 
-  always_ff @(posedge clock_ctrl) begin
-    if (memory_write && !memory_write_odd) memory_even[memory_write_row] <= memory_write_data;
-    if (memory_write &&  memory_write_odd) memory_odd[memory_write_row]  <= memory_write_data;
-  end
-
-  always_ff @(posedge clock_walk) begin
-    read_data <= {memory_odd[memory_read_row], memory_even[memory_read_row]};
-  end
+  assign read_data = {memory_read_part[3][13:0], memory_read_part[2],
+                      memory_read_part[1][13:0], memory_read_part[0]};
 
   // CROSSINGS
   logic     request_valid;
@@ -312,7 +312,9 @@ module pusch_tables
   logic       pass_active;
   logic [1:0] pass_bank;
   logic [7:0] pass_index;
-  logic       pass_issued;
+  logic       pass_sent;     // read issued a cycle ago
+  logic [6:0] pass_sent_index;
+  logic       pass_issued;   // its data is on read_data
   logic [6:0] pass_arrival_index;
   logic [7:0] pass_count;
   logic       pass_uci;
@@ -327,7 +329,7 @@ module pusch_tables
 
   assign memory_read_row = read_enable ? read_address : {pass_bank, 1'b1, pass_index[6:0]};
   assign pass_kind       = read_data[31:28];
-  assign pass_done       = pass_active && pass_index[7] && !pass_issued;
+  assign pass_done       = pass_active && pass_index[7] && !pass_sent && !pass_issued;
 
   // WALK: REQUESTS, PASS AND STATUS
   logic       restart_pending;
@@ -346,13 +348,16 @@ module pusch_tables
       walk_pending   <= 4'd0;
       walk_in_use    <= 4'd0;
       pass_active    <= 1'b0;
+      pass_sent      <= 1'b0;
       pass_issued    <= 1'b0;
     end else begin
       walk_in_use <= release_bank ? 4'd0 : in_use_now;
 
       // descriptor pass on a pending bank
-      pass_issued        <= pass_active && !read_enable && !pass_index[7];
-      pass_arrival_index <= pass_index[6:0];
+      pass_sent          <= pass_active && !read_enable && !pass_index[7];
+      pass_sent_index    <= pass_index[6:0];
+      pass_issued        <= pass_sent && pass_active;
+      pass_arrival_index <= pass_sent_index;
       if (!pass_active && walk_pending != 4'd0) begin
         pass_active <= 1'b1;
         pass_bank   <= pending_first;
@@ -433,3 +438,85 @@ module pusch_tables
   end
 
 endmodule
+
+
+// One EBR of 1,024 by 18 bits, written from ctrl and read from walk through its output register.
+/* verilator lint_off DECLFILENAME */
+module tables_block_ram (
+  input  logic        write_clock,
+  input  logic        write_enable,
+  input  logic [9:0]  write_address,
+  input  logic [17:0] write_data,
+
+  input  logic        read_clock,
+  input  logic [9:0]  read_address,
+  output logic [17:0] read_data      // two cycles after the address
+);
+
+`ifdef SYNTHESIS
+  // Placed directly, because Yosys does not use the EBR output register. The
+  // DP16KD declaration comes from the store's page memory.
+  DP16KD #(
+    .DATA_WIDTH_A        (18),
+    .DATA_WIDTH_B        (18),
+    .REGMODE_A           ("NOREG"),
+    .REGMODE_B           ("OUTREG"),
+    .RESETMODE           ("SYNC"),
+    .ASYNC_RESET_RELEASE ("SYNC"),
+    .CSDECODE_A          ("0b000"),
+    .CSDECODE_B          ("0b000"),
+    .WRITEMODE_A         ("NORMAL"),
+    .WRITEMODE_B         ("NORMAL"),
+    .GSR                 ("DISABLED")
+  ) ebr (
+    .CLKA(write_clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
+    .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
+    .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
+    .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+    .DIA17(write_data[17]), .DIA16(write_data[16]), .DIA15(write_data[15]), .DIA14(write_data[14]),
+    .DIA13(write_data[13]), .DIA12(write_data[12]), .DIA11(write_data[11]), .DIA10(write_data[10]),
+    .DIA9(write_data[9]), .DIA8(write_data[8]), .DIA7(write_data[7]), .DIA6(write_data[6]),
+    .DIA5(write_data[5]), .DIA4(write_data[4]), .DIA3(write_data[3]), .DIA2(write_data[2]),
+    .DIA1(write_data[1]), .DIA0(write_data[0]),
+    .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+    .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+
+    .CLKB(read_clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
+    .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
+    .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
+    .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+    .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+    .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .DOB17(read_data[17]), .DOB16(read_data[16]), .DOB15(read_data[15]), .DOB14(read_data[14]),
+    .DOB13(read_data[13]), .DOB12(read_data[12]), .DOB11(read_data[11]), .DOB10(read_data[10]),
+    .DOB9(read_data[9]), .DOB8(read_data[8]), .DOB7(read_data[7]), .DOB6(read_data[6]),
+    .DOB5(read_data[5]), .DOB4(read_data[4]), .DOB3(read_data[3]), .DOB2(read_data[2]),
+    .DOB1(read_data[1]), .DOB0(read_data[0])
+  );
+`else
+  logic [17:0] memory [1024];
+  logic [17:0] read_word;
+
+  // The EBR holds zeros after configuration, and the walker reads every
+  // descriptor of a bank whether the host wrote it or not.
+  initial begin
+    for (int row = 0; row < 1024; row++) memory[row] = '0;
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (write_enable) memory[write_address] <= write_data;
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_word <= memory[read_address];
+    read_data <= read_word;
+  end
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */

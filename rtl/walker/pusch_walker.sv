@@ -275,6 +275,9 @@ module pusch_walker
   // TABLE LOAD
   logic        load_issue_active;
   logic [4:0]  load_issue_row;
+  logic        load_restart;
+  logic        load_sent;
+  logic [4:0]  load_sent_row;
   logic        load_arrival;
   logic [4:0]  load_arrival_row;
   logic [30:24] load_flags;    // word 0: layers, precoding, Qm
@@ -289,15 +292,18 @@ module pusch_walker
   logic [7:0]  scan_index;
   logic        scan_issued;
   logic        scan_data_valid;
-  logic [63:0] scan_data;
+  logic [63:0] scan_data;      // the EBR output register
   logic [15:0] scan_cp_ues;
   logic [15:0] scan_tp_ues;
   logic        scan_issue;
   logic        scan_reset;
 
-  assign table_read_enable  = load_issue_active || scan_issue;
-  assign table_read_address = load_issue_active ? {bank, 3'b000, load_issue_row}
-                                                : {bank, 1'b1, scan_index[6:0]};
+  // The lookup cycle reads row 0 of the bank it finds, so the load gains back
+  // the cycle of the EBR output register. A miss discards that read.
+  assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
+  assign table_read_address = (state == S_LOOKUP) ? {lookup_bank, 8'd0}
+                            : load_issue_active   ? {bank, 3'b000, load_issue_row}
+                                                  : {bank, 1'b1, scan_index[6:0]};
 
   // ============================================================
   // CONTROL
@@ -717,7 +723,8 @@ module pusch_walker
   // accept. A first frame that arrives before the preload is ready restarts
   // the load as usual.
   assign preload_allowed = ((state == S_OPEN && frame_last && !expected_valid) || state == S_CLOSED || state == S_DROPPED)
-                           && !plan_busy && !plan_kick && !scan_active && !scan_start && !load_issue_active && !load_arrival;
+                           && !plan_busy && !plan_kick && !scan_active && !scan_start && !load_issue_active && !load_sent
+                           && !load_arrival;
   assign preload_go      = preload_allowed && !preload_busy && !preload_ready && preload_hit && bank_changed == 4'd0;
   assign fast_start      = lookup_hit && preload_ready && lookup_bank == preload_bank && !bank_changed[preload_bank];
 
@@ -908,20 +915,27 @@ module pusch_walker
     load_context.e_short        = table_read_data[49:32];
   end
 
-  // A load restarted by a lookup drops the read issued in the same cycle.
+  // A lookup hit restarts the load at row 1 and drops the reads of an earlier
+  // load that are still on their way. A preload in progress waits a cycle in
+  // the lookup, whose read takes the port.
+  assign load_restart = state == S_LOOKUP && lookup_hit;
+
   always_ff @(posedge clock) begin
-    load_arrival     <= load_issue_active && !(state == S_LOOKUP && lookup_hit);
-    load_arrival_row <= load_issue_row;
+    load_sent        <= load_restart || (load_issue_active && state != S_LOOKUP);
+    load_sent_row    <= load_restart ? 5'd0 : load_issue_row;
+    load_arrival     <= load_sent && !load_restart;
+    load_arrival_row <= load_sent_row;
     load_done        <= 1'b0;
     if (reset) begin
       load_issue_active <= 1'b0;
+      load_sent         <= 1'b0;
       load_arrival      <= 1'b0;
     end else begin
-      if ((state == S_LOOKUP && lookup_hit) || preload_go) begin
+      if (load_restart || preload_go) begin
         load_issue_active <= 1'b1;
-        load_issue_row    <= 5'd0;
+        load_issue_row    <= load_restart ? 5'd1 : 5'd0;
         occupied          <= 14'd0;
-      end else if (load_issue_active) begin
+      end else if (load_issue_active && state != S_LOOKUP) begin
         load_issue_row <= load_issue_row + 5'd1;
         if (load_issue_row == 5'd31) load_issue_active <= 1'b0;
       end
@@ -946,8 +960,8 @@ module pusch_walker
         ue_prb_end[load_ue]    <= load_prb_start + load_prb_count - 9'd1;
         ue_first[load_ue]      <= load_valid ? load_first_held : 4'd15;
         ue_last[load_ue]       <= load_last;
-        occupied            <= occupied | load_symbols;
-        if (load_ue == 4'd15 && !(state == S_LOOKUP && lookup_hit)) load_done <= 1'b1;
+        if (!load_restart) occupied <= occupied | load_symbols;
+        if (load_ue == 4'd15 && !load_restart) load_done <= 1'b1;
       end
     end
   end
@@ -1055,7 +1069,8 @@ module pusch_walker
   assign check_2_span       = {1'b0, check_2_high} - {1'b0, check_2_low};
 
   assign scan_reset = lookup_loaded && !slot_preloaded;
-  assign scan_issue = scan_active && !load_issue_active && (scan_index < descriptor_count)
+  assign scan_data  = table_read_data;
+  assign scan_issue = scan_active && !load_issue_active && state != S_LOOKUP && (scan_index < descriptor_count)
                       && check_count <= 4'(CHECK_DEPTH - 4);
   assign scan_idle  = !scan_issue && !scan_issued && !scan_data_valid && !list_write && !ptrs_write && !check_push
                       && check_count == 4'd0 && check_current.ues == 16'd0 && !check_1_valid && !check_2_valid
@@ -1064,7 +1079,6 @@ module pusch_walker
   always_ff @(posedge clock) begin
     scan_issued     <= scan_issue;
     scan_data_valid <= scan_issued;
-    scan_data       <= table_read_data;
     if (reset) begin
       scan_active <= 1'b0;
       next_ready  <= 1'b0;
