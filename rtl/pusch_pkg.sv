@@ -115,7 +115,21 @@ package pusch_pkg;
     logic [17:0] e_short;
   } context_config_t;
 
-  // RX TO WALK, ONE ENTRY PER TWO REs OF ONE PRB
+  // RX FIFO WORD, TWO REs OF ONE PRB
+  // The frame header crosses once per frame in a FIFO of its own. The last
+  // word of a frame carries the verdict, and its SINR field carries the time
+  // base at the frame's last word instead, because the word before it holds
+  // the same SINR items.
+  typedef struct packed {
+    logic          sof;         // first word of a frame
+    logic          eof;         // last word of a frame, verdict valid
+    logic          good;        // verdict with eof
+    error_t        error;       // reason when not good
+    re_t   [1:0]   re;          // re[0] is the earlier RE
+    sinr_t [1:0]   sinr;        // SINR of each RE's PRB and layer, with eof the time in sinr[0]
+  } rx_word_t;
+
+  // RX TO WALK, ONE ENTRY PER RX FIFO WORD WITH ITS FRAME'S HEADER
   typedef struct packed {
     logic          sof;         // first entry of a frame, header valid
     logic          eof;         // last entry of a frame, verdict valid

@@ -6,7 +6,10 @@ module pusch_rx
 ) (
     // rx domain
     input  logic                      clk_rx,
+    // also used by the control block's status synchronizer
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                      rx_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [RX_LANES-1:0][3:0]  rx_nibble,
     output logic [RX_LANES-1:0]       rx_delay_loadn,
     output logic [RX_LANES-1:0]       rx_delay_move,
@@ -39,6 +42,22 @@ module pusch_rx
   localparam int SKEW_SPAN    = 6;    // latest minus earliest lane sync, in words
   localparam int DESKEW_DELAY = SKEW_SPAN + 3;
   localparam int LANE_QUORUM  = 6;    // lanes in a failed window that make it a real frame
+  localparam int HEADER_DEPTH_LOG2 = 6;  // frames in the RX FIFO at once
+
+  // =========================================================================
+  // RESET
+  // =========================================================================
+  // The rx reset comes from the control block across the die. This register
+  // is placed beside the receiver and drives every rx reset in it. It asserts
+  // with rx_reset, also without the rx clock, and releases a cycle after it.
+  (* keep *) logic receiver_reset;
+
+  initial receiver_reset = 1'b1;
+
+  always_ff @(posedge clk_rx or posedge rx_reset) begin
+    if (rx_reset) receiver_reset <= 1'b1;
+    else          receiver_reset <= 1'b0;
+  end
 
   typedef enum logic [2:0] {
     HUNT,
@@ -89,7 +108,7 @@ module pusch_rx
 
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) begin
-      if (rx_reset || unlock[lane]) begin
+      if (receiver_reset || unlock[lane]) begin
         locked[lane]       <= 1'b0;
         repeat_count[lane] <= '0;
         slip[lane]         <= '0;
@@ -148,7 +167,7 @@ module pusch_rx
   end
 
   always_ff @(posedge clk_rx) begin
-    lane_synced        <= rx_reset ? '0 : lane_sync;
+    lane_synced        <= receiver_reset ? '0 : lane_sync;
     window_done        <= 1'b0;
     start_pending      <= 1'b0;
     align_fail_pending <= 1'b0;
@@ -194,7 +213,7 @@ module pusch_rx
       align_fail_pending <= 1'b1;
     end
 
-    if (rx_reset) begin
+    if (receiver_reset) begin
       window_open   <= 1'b0;
       window_done   <= 1'b0;
       window_failed      <= 1'b0;
@@ -210,8 +229,8 @@ module pusch_rx
 
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) word[4*lane +: 4] <= delay_line[tap[lane] - 1][lane];
-    word_start      <= start_pending && !rx_reset;
-    word_align_fail <= align_fail_pending && !rx_reset;
+    word_start      <= start_pending && !receiver_reset;
+    word_align_fail <= align_fail_pending && !receiver_reset;
   end
 
   // =========================================================================
@@ -302,7 +321,7 @@ module pusch_rx
         default:  lane_enable[lane] <= 1'b0;
       endcase
     end
-    if (rx_reset) lane_enable <= '0;
+    if (receiver_reset) lane_enable <= '0;
   end
 
   // Gearbox
@@ -351,8 +370,8 @@ module pusch_rx
   // Item flags are decoded a cycle ahead from the next state, phase, count
   // and position, so the pairing enables start at registers. The header is
   // loaded in HEADER0, when no flag can be set, and holds through the payload.
-  assign payload_following = !rx_reset && (state == HEADER1 ? header_valid : state == PAYLOAD && !payload_last);
-  assign item_b_following  = !rx_reset && state == PAYLOAD && !payload_last && !phase_hot[5] && !items_single_next;
+  assign payload_following = !receiver_reset && (state == HEADER1 ? header_valid : state == PAYLOAD && !payload_last);
+  assign item_b_following  = !receiver_reset && state == PAYLOAD && !payload_last && !phase_hot[5] && !items_single_next;
   assign position_following = state == PAYLOAD ? position_next : 26'd1;
 
   always_ff @(posedge clk_rx) begin
@@ -427,7 +446,7 @@ module pusch_rx
     live_a_sinr  = position_first || (header.two_layers && position_second);
     live_b_sinr  = position_last || (header.two_layers && position_first);
 
-    if (rx_reset) decode_armed <= 1'b1;
+    if (receiver_reset) decode_armed <= 1'b1;
     if (decode_armed) begin
       assert (phase_hot == 6'd1 << phase)
         else $error("pusch_rx: phase_hot %b against phase %0d", phase_hot, phase);
@@ -452,7 +471,7 @@ module pusch_rx
   always_ff @(posedge clk_rx) begin
     verdict_pending <= 1'b0;
     header_reject   <= 1'b0;
-    if (rx_reset) begin
+    if (receiver_reset) begin
       state <= HUNT;
     end else begin
       case (state)
@@ -461,13 +480,10 @@ module pusch_rx
         end
 
         HEADER0: begin
-          header       <= frame_header_t'(word);
-          header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
-          state        <= HEADER1;
+          state <= HEADER1;
         end
 
         HEADER1: begin
-          version_ok <= word[43:40] == RX_VERSION && word[39:0] == '0;
           if (header_valid) begin
             state <= PAYLOAD;
           end else begin
@@ -481,13 +497,10 @@ module pusch_rx
         end
 
         TRAILER0: begin
-          length_ok <= word[43:28] == 16'(frame_items) && word[27:0] == '0;
-          state     <= TRAILER1;
+          state <= TRAILER1;
         end
 
         default: begin
-          crc_received    <= word[43:12];
-          trailer_zero_ok <= word[11:0] == '0;
           verdict_pending <= 1'b1;
           state           <= HUNT;
         end
@@ -495,16 +508,32 @@ module pusch_rx
     end
   end
 
+  // Header and trailer fields
   always_ff @(posedge clk_rx) begin
-    if (rx_reset || state != PAYLOAD) begin
+    if (state == HEADER0) begin
+      header       <= frame_header_t'(word);
+      header_valid <= word[10:2] != 9'd0 && word[10:2] <= 9'(NUM_PRBS);
+    end
+    if (state == HEADER1)  version_ok <= word[43:40] == RX_VERSION && word[39:0] == '0;
+    if (state == TRAILER0) length_ok  <= word[43:28] == 16'(frame_items) && word[27:0] == '0;
+    if (state == TRAILER1) begin
+      crc_received    <= word[43:12];
+      trailer_zero_ok <= word[11:0] == '0;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (receiver_reset || state != PAYLOAD) begin
       phase     <= '0;
       phase_hot <= 6'd1;
-      leftover  <= '0;
     end else begin
       phase     <= phase == 3'd5 ? 3'd0 : phase + 1'b1;
       phase_hot <= {phase_hot[4:0], phase_hot[5]};
-      leftover  <= leftover_next;
     end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (state == PAYLOAD) leftover <= leftover_next;
   end
 
   assign pair_last = pair_valid && payload_last;
@@ -535,35 +564,42 @@ module pusch_rx
       .source_clock     (clk_ctrl),
       .source_count     (time_base_gray),
       .destination_clock(clk_rx),
-      .destination_reset(rx_reset),
+      .destination_reset(receiver_reset),
       .destination_count(time_base)
   );
 
   // =========================================================================
   // VERDICT AND FIFO WRITE
   // =========================================================================
-  rx_entry_t   held_entry;         // the frame's last entry, waiting for the trailer
-  rx_entry_t   fifo_write_data;
-  logic        fifo_write;
-  logic        fifo_full;
+  rx_word_t      held_word;          // the frame's last word, waiting for the trailer
+  rx_word_t      fifo_write_data;
+  logic          fifo_write;
+  logic          fifo_full;
   logic [FIFO_DEPTH_LOG2:0] fifo_level;
-  logic        frame_overflow;
-  logic        frame_written;     // an entry of the frame is in the FIFO
-  timestamp_t  frame_end_time;
-  logic        verdict_ready;
-  logic        verdict_good;
-  error_t      verdict_error;
-  logic        room_for_pair;
-  rx_entry_t   pair_entry;        // a registered pair, written in the next cycle
-  logic        pair_entry_valid;
-  logic        pair_entry_last;
+  logic          frame_overflow;
+  logic          frame_written;     // a word of the frame is in the FIFO
+  timestamp_t    frame_end_time;
+  logic          verdict_ready;
+  logic          verdict_good;
+  error_t        verdict_error;
+  logic          room_for_pair;
+  rx_word_t      pair_word;         // a registered pair, written in the next cycle
+  logic          pair_word_valid;
+  logic          pair_word_last;
+  frame_header_t header_write_data;
+  logic          header_write;
+  logic          header_full;
+  logic [HEADER_DEPTH_LOG2:0] header_level;
+  logic          frame_recorded;    // the frame's header is in the header FIFO
+  logic          frame_lost;        // a FIFO reset took the header with it
 
   // A pair is written only while two entries are free, so the held-back last
-  // entry always has its place. room_for_pair is registered and allows for
+  // word always has its place. room_for_pair is registered and allows for
   // three writes that the level does not show yet: one in the FIFO's write
-  // register, one issued and one decided in the same cycle.
+  // register, one issued and one decided in the same cycle. While the FIFO
+  // resets its level reads zero and the FIFO refuses the write itself.
   always_ff @(posedge clk_rx) begin
-    room_for_pair <= !fifo_full && fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
+    room_for_pair <= fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
   end
 
   // The CRC settles a cycle before verdict_ready and is compared here.
@@ -584,20 +620,37 @@ module pusch_rx
   logic event_crc;
   logic event_length;
   logic event_overflow;
+  logic verdict_only_written;
+
+  assign verdict_only_written = !fifo_full && !header_full;
 
   always_ff @(posedge clk_rx) begin
-    fifo_write     <= 1'b0;
-    event_good     <= 1'b0;
-    event_crc      <= 1'b0;
-    event_length   <= 1'b0;
-    event_overflow <= 1'b0;
-    verdict_ready  <= verdict_pending;
+    fifo_write        <= 1'b0;
+    header_write      <= 1'b0;
+    header_write_data <= header;
+    event_good        <= 1'b0;
+    event_crc         <= 1'b0;
+    event_length      <= 1'b0;
+    event_overflow    <= 1'b0;
+    verdict_ready     <= verdict_pending;
 
+    // Every word of a frame follows its header into the FIFOs. A frame
+    // without room for its header at the start writes only its last word,
+    // with the header, when both FIFOs have room for them.
     if (state == HEADER1) begin
       first_pair     <= 1'b1;
       frame_written  <= 1'b0;
       frame_overflow <= 1'b0;
+      frame_recorded <= 1'b0;
+      frame_lost     <= 1'b0;
+      header_write   <= header_valid && room_for_pair;
     end
+    if (header_write) frame_recorded <= !header_full;
+
+    // A reset of either side clears both FIFOs. The frame's header has gone
+    // when the header FIFO reads empty or the RX FIFO reports full at level
+    // zero, and the rest of the frame is then not written.
+    if (frame_recorded && (header_level == '0 || (fifo_full && fifo_level == '0))) frame_lost <= 1'b1;
 
     if (state == TRAILER1) frame_end_time <= time_base;
 
@@ -606,20 +659,19 @@ module pusch_rx
 
     // Pairs are registered first, and the write data takes the pair in every
     // cycle that has no verdict, so no wide enable hangs on the pairing logic.
-    pair_entry_valid <= pair_valid;
-    pair_entry_last  <= pair_last;
-    pair_entry       <= '0;
-    pair_entry.sof   <= first_pair;
-    pair_entry.header <= header;
-    pair_entry.re    <= pair_re;
-    pair_entry.sinr  <= pair_sinr;
+    pair_word_valid <= pair_valid;
+    pair_word_last  <= pair_last;
+    pair_word       <= '0;
+    pair_word.sof   <= first_pair;
+    pair_word.re    <= pair_re;
+    pair_word.sinr  <= pair_sinr;
     if (pair_valid) first_pair <= 1'b0;
 
-    fifo_write_data <= pair_entry;
-    if (pair_entry_valid) begin
-      if (pair_entry_last) begin
-        held_entry <= pair_entry;
-      end else if (!frame_overflow && room_for_pair) begin
+    fifo_write_data <= pair_word;
+    if (pair_word_valid) begin
+      if (pair_word_last) begin
+        held_word <= pair_word;
+      end else if (frame_recorded && !frame_lost && !frame_overflow && room_for_pair) begin
         fifo_write    <= 1'b1;
         frame_written <= 1'b1;
       end else begin
@@ -627,69 +679,164 @@ module pusch_rx
       end
     end
 
-    // Trailer checked: the held entry goes out with the verdict. It is also
-    // the frame's first entry when an overflow dropped every other one.
+    // Trailer checked: the held word goes out with the verdict. It is also
+    // the frame's first word when an overflow dropped every other one.
     if (verdict_ready) begin
-      fifo_write_data           <= held_entry;
-      fifo_write_data.sof       <= !frame_written;
-      fifo_write_data.eof       <= 1'b1;
-      fifo_write_data.good      <= verdict_good;
-      fifo_write_data.error     <= verdict_error;
-      fifo_write_data.timestamp <= frame_end_time;
-      fifo_write                <= !fifo_full;
-      event_good                <= verdict_good && !fifo_full;
-      event_crc                 <= verdict_error == ERR_CRC && !fifo_full;
-      event_length              <= verdict_error == ERR_LENGTH && !fifo_full;
-      event_overflow            <= verdict_error == ERR_OVERFLOW || fifo_full;
+      fifo_write_data       <= held_word;
+      fifo_write_data.sof   <= !frame_written;
+      fifo_write_data.eof   <= 1'b1;
+      fifo_write_data.good  <= verdict_good;
+      fifo_write_data.error <= verdict_error;
+      fifo_write_data.sinr  <= {16'd0, frame_end_time};
+      if (frame_recorded) begin
+        fifo_write <= !fifo_full && !frame_lost;
+      end else begin
+        fifo_write   <= verdict_only_written;
+        header_write <= verdict_only_written;
+      end
+      event_good            <= verdict_good && !fifo_full;
+      event_crc             <= verdict_error == ERR_CRC && !fifo_full;
+      event_length          <= verdict_error == ERR_LENGTH && !fifo_full;
+      event_overflow        <= verdict_error == ERR_OVERFLOW || fifo_full;
     end
 
-    // A frame that never reached its payload leaves a verdict-only entry, so
+    // A frame that never reached its payload leaves a verdict-only word, so
     // the walker drops the slot without waiting for a timeout.
     if (header_reject || word_align_fail) begin
-      fifo_write_data           <= '0;
-      fifo_write_data.sof       <= 1'b1;
-      fifo_write_data.eof       <= 1'b1;
+      fifo_write_data       <= '0;
+      fifo_write_data.sof   <= 1'b1;
+      fifo_write_data.eof   <= 1'b1;
       if (header_reject) fifo_write_data.error <= ERR_LENGTH;
       else               fifo_write_data.error <= ERR_ALIGN;
-      fifo_write_data.header    <= header_reject ? header : '0;
-      fifo_write_data.timestamp <= time_base;
-      fifo_write                <= !fifo_full;
-      event_length              <= header_reject && !fifo_full;
-      event_overflow            <= fifo_full;
+      fifo_write_data.sinr  <= {16'd0, time_base};
+      header_write_data     <= header_reject ? header : '0;
+      fifo_write            <= verdict_only_written;
+      header_write          <= verdict_only_written;
+      event_length          <= header_reject && verdict_only_written;
+      event_overflow        <= !verdict_only_written;
     end
 
-    if (rx_reset) begin
-      fifo_write       <= 1'b0;
-      pair_entry_valid <= 1'b0;
-      frame_overflow   <= 1'b0;
-      event_good     <= 1'b0;
-      event_crc      <= 1'b0;
-      event_length   <= 1'b0;
-      event_overflow <= 1'b0;
-      verdict_ready  <= 1'b0;
+    if (receiver_reset) begin
+      fifo_write      <= 1'b0;
+      header_write    <= 1'b0;
+      pair_word_valid <= 1'b0;
+      frame_overflow  <= 1'b0;
+      event_good      <= 1'b0;
+      event_crc       <= 1'b0;
+      event_length    <= 1'b0;
+      event_overflow  <= 1'b0;
+      verdict_ready   <= 1'b0;
     end
   end
 
   // =========================================================================
-  // RX FIFO
+  // RX FIFO AND HEADER FIFO
   // =========================================================================
+  rx_word_t      entry_word;
+  logic          entry_word_empty;
+  logic          word_read;
+  frame_header_t header_head;
+  logic          header_empty;
+  logic          header_read;
+
   async_fifo #(
-      .WIDTH     ($bits(rx_entry_t)),
+      .WIDTH     ($bits(rx_word_t)),
       .DEPTH_LOG2(FIFO_DEPTH_LOG2)
   ) entry_fifo (
       .write_clock (clk_rx),
-      .write_reset (rx_reset),
+      .write_reset (receiver_reset),
       .write_enable(fifo_write),
       .write_data  (fifo_write_data),
       .full        (fifo_full),
       .write_level (fifo_level),
       .read_clock  (clk_walk),
       .read_reset  (walk_reset),
-      .read_enable (entry_read),
-      .read_data   (entry),
-      .empty       (entry_empty),
+      .read_enable (word_read),
+      .read_data   (entry_word),
+      .empty       (entry_word_empty),
       .read_level  (entry_level)
   );
+
+  async_fifo #(
+      .WIDTH     ($bits(frame_header_t)),
+      .DEPTH_LOG2(HEADER_DEPTH_LOG2)
+  ) header_fifo (
+      .write_clock (clk_rx),
+      .write_reset (receiver_reset),
+      .write_enable(header_write),
+      .write_data  (header_write_data),
+      .full        (header_full),
+      .write_level (header_level),
+      .read_clock  (clk_walk),
+      .read_reset  (walk_reset),
+      .read_enable (header_read),
+      .read_data   (header_head),
+      .empty       (header_empty),
+      .read_level  ()
+  );
+
+  // WALK SIDE
+  // Two registers hold the headers of the frame being read and of the next
+  // one. Both FIFOs are read from registers only, and a word waits until its
+  // frame's header is held. The registers clear with either reset, as the
+  // FIFOs do.
+  logic                  rx_reset_walk;
+  logic                  header_clear;
+  frame_header_t [1:0]   header_held;
+  logic [1:0]            header_loaded;
+  logic                  header_current;    // register of the frame being read
+  logic                  header_fill;       // register that takes the next header
+  logic                  word_taken;
+  sinr_t [1:0]           sinr_previous;
+
+  reset_sync header_clear_sync (
+      .clock    (clk_walk),
+      .reset_in (receiver_reset),
+      .reset_out(rx_reset_walk)
+  );
+
+  assign header_clear = walk_reset || rx_reset_walk;
+  assign header_read  = !header_clear && !header_empty && !header_loaded[header_fill];
+  assign word_read    = entry_read && header_loaded[header_current];
+  assign word_taken   = word_read && !entry_word_empty;
+  assign entry_empty  = entry_word_empty || !header_loaded[header_current];
+
+  always_ff @(posedge clk_walk) begin
+    if (header_clear) begin
+      header_loaded  <= 2'b00;
+      header_current <= 1'b0;
+      header_fill    <= 1'b0;
+    end else begin
+      if (header_read) begin
+        header_loaded[header_fill] <= 1'b1;
+        header_fill                <= !header_fill;
+      end
+      if (word_taken && entry_word.eof) begin
+        header_loaded[header_current] <= 1'b0;
+        header_current                <= !header_current;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_walk) begin
+    if (header_read) header_held[header_fill] <= header_head;
+    if (word_taken && !entry_word.eof) sinr_previous <= entry_word.sinr;
+  end
+
+  // The last word's SINR field holds the time, and the word before it in the
+  // same PRB has its SINR items. A frame whose last word is also its first
+  // has a bad verdict, so its SINR is never used.
+  always_comb begin
+    entry           = '0;
+    entry.sof       = entry_word.sof;
+    entry.eof       = entry_word.eof;
+    entry.good      = entry_word.good;
+    entry.error     = entry_word.error;
+    entry.timestamp = entry_word.sinr[0];
+    entry.header    = header_held[header_current];
+    entry.re        = entry_word.re;
+    entry.sinr      = entry_word.eof ? sinr_previous : entry_word.sinr;
+  end
 
   // =========================================================================
   // DELAY TAPS
@@ -716,7 +863,7 @@ module pusch_rx
       .source_ready     (),
       .source_data      (tap_request_data),
       .destination_clock(clk_rx),
-      .destination_reset(rx_reset),
+      .destination_reset(receiver_reset),
       .destination_valid(tap_update_valid),
       .destination_data (tap_update)
   );
@@ -742,7 +889,7 @@ module pusch_rx
       end
     end
 
-    if (rx_reset) begin
+    if (receiver_reset) begin
       move_phase     <= '0;
       tap_target     <= '0;
       tap_current    <= '0;
@@ -760,11 +907,11 @@ module pusch_rx
   logic       event_alignment_loss;
 
   always_ff @(posedge clk_rx) begin
-    if (rx_reset) alive_count <= '0;
+    if (receiver_reset) alive_count <= '0;
     else          alive_count <= alive_count + 1'b1;
-    link_up              <= &locked && !rx_reset;
-    link_up_previous     <= link_up && !rx_reset;
-    event_alignment_loss <= link_up_previous && !link_up && !rx_reset;
+    link_up              <= &locked && !receiver_reset;
+    link_up_previous     <= link_up && !receiver_reset;
+    event_alignment_loss <= link_up_previous && !link_up && !receiver_reset;
   end
 
   sync_bit alive_sync (
@@ -791,7 +938,7 @@ module pusch_rx
   for (genvar index = 0; index < 5; index++) begin : g_event
     event_sync counter_sync (
         .source_clock     (clk_rx),
-        .source_reset     (rx_reset),
+        .source_reset     (receiver_reset),
         .source_event     (rx_events[index]),
         .destination_clock(clk_ctrl),
         .destination_reset(ctrl_reset),
