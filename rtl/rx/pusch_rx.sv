@@ -647,10 +647,10 @@ module pusch_rx
     end
     if (header_write) frame_recorded <= !header_full;
 
-    // A reset of either side clears both FIFOs. The frame's header has gone
-    // when the header FIFO reads empty or the RX FIFO reports full at level
-    // zero, and the rest of the frame is then not written.
-    if (frame_recorded && (header_level == '0 || (fifo_full && fifo_level == '0))) frame_lost <= 1'b1;
+    // A reset of either side clears both FIFOs, and a FIFO that resets reports
+    // full at level zero. The frame's header has then gone, and the rest of
+    // the frame is not written.
+    if (frame_recorded && ((header_full && header_level == '0) || (fifo_full && fifo_level == '0))) frame_lost <= 1'b1;
 
     if (state == TRAILER1) frame_end_time <= time_base;
 
@@ -728,6 +728,18 @@ module pusch_rx
       verdict_ready   <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Last word's SINR against the word written before it
+  sinr_t [1:0] sinr_before_last;
+
+  always_ff @(posedge clk_rx) begin
+    if (pair_word_valid && !pair_word_last) sinr_before_last <= pair_word.sinr;
+    if (!receiver_reset && pair_word_valid && pair_word_last && frame_written && !frame_overflow && !frame_lost)
+      assert (pair_word.sinr == sinr_before_last)
+        else $error("pusch_rx: the last word's SINR items differ from the word before it");
+  end
+`endif
 
   // =========================================================================
   // RX FIFO AND HEADER FIFO
