@@ -62,7 +62,26 @@ The input link moves 44 bits per rx cycle. Items are 24 bits, so 6 cycles carry 
 
 The budgets here assume that the sender starts the frames of a symbol no earlier than one symbol period (4,937 rx cycles, 35.71 us) after it started those of the previous symbol, and sends a symbol's frames back to back. The worst symbol is a single 6,552-RE frame. Its payload is ceil(273 x 26 x 24 / 44) = 3,872 words (28.01 us), and the walker starts 4 words after the frame starts, so at the last RE the FIFO holds 6,552 - 184.32 x (28.01 - 0.03) = 1,395 REs. They leave in 1,395 / 184.32 = 7.6 us. The walker needs 6,552 / 184.32 = 35.55 us for the symbol, which is less than the 35.71 us period (35.70 us with the sender 100 ppm fast), so a symbol never starts on a FIFO left over from the last one.
 
-The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
+The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
+
+The per-frame fields cross once per frame, so an RX FIFO word (rx_word_t) holds only what changes within a frame:
+
+============================== ====
+Field                          Bits
+============================== ====
+two REs, 12-bit I and Q each   48
+SINR items of their PRB        32
+first and last word flags      2
+good flag and error code       5
+Total                          87
+============================== ====
+
+87 bits fit in five EBR side by side at 1,024 x 18 (90 bits), against nine for the 147-bit entry that carried the header and the end time in every word. The capacity is unchanged at 1,024 words. The other fields go as follows:
+
+* The frame header (44 bits) goes into a header FIFO of 64 entries in LUT RAM when the receiver has decoded it, ahead of the frame's first word. On the walk side two registers hold the headers of the frame being read and of the next one, so a word waits until its frame's header is held, and both FIFOs are read from registers only.
+* The time base at the frame's last word (16 bits) rides in the SINR field of the last word. The walk side gives the last word the SINR items of the word before it, which lies in the same PRB because a PRB has 6 or 12 words. Only a frame with a bad verdict can have a single word.
+
+The pacing rule keeps the frames of at most two symbols in the RX FIFO at once (32 frames), because a symbol's frames take at most 35.55 us of walker time plus one slot-start pause of under 2 us, against a spacing of 35.71 us. The header FIFO therefore has twice the room that the pacing rule needs. A frame that finds no room for its header at its start writes only its last word, with its header and an overflow verdict, as a frame does that finds the RX FIFO full. A reset of either side clears both FIFOs. A frame whose header was cleared in this way writes nothing more, so every last word in the RX FIFO has its header in the header FIFO.
 
 The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 

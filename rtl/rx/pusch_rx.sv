@@ -832,12 +832,14 @@ module pusch_rx
 
   always_ff @(posedge clk_walk) begin
     if (header_read) header_held[header_fill] <= header_head;
-    if (word_taken && !entry_word.eof) sinr_previous <= entry_word.sinr;
+    if (word_taken) sinr_previous <= entry_word.sinr;
   end
 
   // The last word's SINR field holds the time, and the word before it in the
   // same PRB has its SINR items. A frame whose last word is also its first
-  // has a bad verdict, so its SINR is never used.
+  // has a bad verdict, so its SINR is never used. The SINR register loads
+  // with every word, the last ones too, so its enable does not wait for the
+  // block RAM's output.
   always_comb begin
     entry           = '0;
     entry.sof       = entry_word.sof;
