@@ -27,7 +27,7 @@ The core PLL (VCO 737.28 MHz from the 30.72 MHz reference) gives core (divide 6)
 Data path
 ---------
 
-Each input frame carries one UE's REs of one symbol. The deframer strips sync, header, SINR items and trailer, and writes two REs of one PRB per RX FIFO entry with their SINR items attached. The frame's verdict (CRC, item count, sequence) rides on the frame's last entry, because the deframer holds that entry back for the two trailer words.
+Each input frame carries one UE's REs of one symbol. The deframer strips sync, header, SINR items and trailer, and writes two REs of one PRB per RX FIFO entry with their SINR items attached. The frame's verdict (CRC, item count, sequence) rides on the frame's last entry, because the deframer holds that entry back for the two trailer words. The frame header crosses once per frame, in a small FIFO beside the RX FIFO.
 
 The walker reads one entry per walk cycle. It selects the committed table bank for the frame's slot, builds each PRB's skip mask one PRB ahead and compacts the kept REs into a dense per-UE stream. CP-OFDM REs go to the bypass buffer and transform-precoded REs go to the IDFT. The layer demap stage tags every RE with slot parity, UE and symbol, and gives a CP-OFDM RE its codeword index. A transform-precoded sample gets its codeword index at the IDFT output, after the PTRS samples of a kind 4 descriptor are removed.
 
@@ -251,7 +251,9 @@ Every crossing below has its synchronizer in the RTL. nextpnr has no working fal
 ===================================== ============ ================================================ ==========
 What crosses                          From, to     Synchronizer                                     Bound
 ===================================== ============ ================================================ ==========
-REs, SINR, headers, verdicts          rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
+REs, SINR, verdicts, end times        rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
+frame headers                         rx, walk     async FIFO of 64 headers, Gray pointers, 2 flops 7.23 ns
+rx reset to the walk-side headers     rx, walk     asynchronous assert, 2-flop synchronous release  none
 rx clock alive                        rx, walk     toggle, 2 flops, timeout in walk                 10.85 ns
 kept REs, context, tokens             walk, core   async FIFO, Gray pointers                        10.85 ns
 LLRs, indices, tokens                 core, walk   async FIFO, Gray pointers                        8.13 ns
@@ -285,7 +287,7 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The rx reset reaches the receiver through a register of its own (``receiver_reset`` in ``pusch_rx``), which is meant to be placed beside the receiver. It also asserts with its source, without the rx clock, and releases one cycle after it. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic

@@ -35,6 +35,8 @@ module pusch_tables
   output logic             lookup_hit,
   output logic [1:0]       lookup_bank,
   output logic [7:0]       lookup_descriptor_count,
+  input  logic [15:0]      early_slot,            // slot of the frame at the walker's head
+  output logic [1:0]       early_bank,            // bank that held early_slot a cycle ago
   input  logic             release_bank,
   output logic [3:0]       bank_changed,          // pulse, a commit or uncommit request arrived
   input  logic             event_frame_accepted,
@@ -301,6 +303,20 @@ module pusch_tables
       lookup_match[bank] = walk_committed[bank] && (walk_slot[bank] == lookup_slot);
     lookup_bank = 2'd0;
     for (int bank = 3; bank >= 0; bank--) if (lookup_match[bank]) lookup_bank = 2'(bank);
+  end
+
+  // The early lookup gives the bank for the read in the lookup cycle from
+  // registers, so the lookup compare does not reach the EBR address.
+  logic [3:0] early_match;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      early_match[bank] = walk_committed[bank] && (walk_slot[bank] == early_slot);
+  end
+
+  always_ff @(posedge clock_walk) begin
+    early_bank <= 2'd0;
+    for (int bank = 3; bank >= 0; bank--) if (early_match[bank]) early_bank <= 2'(bank);
   end
 
   assign lookup_hit              = lookup_match != 4'd0;

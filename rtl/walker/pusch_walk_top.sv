@@ -57,6 +57,8 @@ module pusch_walk_top
   logic        lookup_hit;
   logic [1:0]  lookup_bank;
   logic [7:0]  lookup_descriptor_count;
+  logic [15:0] early_slot;
+  logic [1:0]  early_bank;
   logic        release_bank;
   logic [3:0]  bank_changed;
   logic        event_frame_accepted;
@@ -104,6 +106,8 @@ module pusch_walk_top
     .lookup_hit             (lookup_hit),
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
+    .early_slot             (early_slot),
+    .early_bank             (early_bank),
     .release_bank           (release_bank),
     .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),
@@ -132,6 +136,8 @@ module pusch_walk_top
     .lookup_hit             (lookup_hit),
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
+    .early_slot             (early_slot),
+    .early_bank             (early_bank),
     .release_bank           (release_bank),
     .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),

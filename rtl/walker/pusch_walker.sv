@@ -27,6 +27,8 @@ module pusch_walker
   input  logic                              lookup_hit,
   input  logic [1:0]                        lookup_bank,
   input  logic [7:0]                        lookup_descriptor_count,
+  output logic [15:0]                       early_slot,
+  input  logic [1:0]                        early_bank,
   output logic                              release_bank,
   input  logic [3:0]                        bank_changed,     // pulse, a request for the bank reached walk
 
@@ -298,10 +300,13 @@ module pusch_walker
   logic        scan_issue;
   logic        scan_reset;
 
-  // The lookup cycle reads row 0 of the bank it finds, so the load gains back
-  // the cycle of the EBR output register. A miss discards that read.
+  // The lookup cycle reads row 0 of the bank that held the head's slot a
+  // cycle earlier, so the load gains back the cycle of the EBR output
+  // register. The read is discarded on a miss, and on a commit or uncommit
+  // that changed the bank in between, when the load starts again at row 0.
+  assign early_slot         = head.header.slot;
   assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
-  assign table_read_address = (state == S_LOOKUP) ? {lookup_bank, 8'd0}
+  assign table_read_address = (state == S_LOOKUP) ? {early_bank, 8'd0}
                             : load_issue_active   ? {bank, 3'b000, load_issue_row}
                                                   : {bank, 1'b1, scan_index[6:0]};
 
@@ -918,11 +923,14 @@ module pusch_walker
   // A lookup hit restarts the load at row 1 and drops the reads of an earlier
   // load that are still on their way. A preload in progress waits a cycle in
   // the lookup, whose read takes the port.
+  logic load_early;   // the lookup cycle's read is row 0 of the bank found
+
   assign load_restart = state == S_LOOKUP && lookup_hit;
+  assign load_early   = load_restart && lookup_bank == early_bank;
 
   always_ff @(posedge clock) begin
-    load_sent        <= load_restart || (load_issue_active && state != S_LOOKUP);
-    load_sent_row    <= load_restart ? 5'd0 : load_issue_row;
+    load_sent        <= load_early || (load_issue_active && state != S_LOOKUP);
+    load_sent_row    <= load_early ? 5'd0 : load_issue_row;
     load_arrival     <= load_sent && !load_restart;
     load_arrival_row <= load_sent_row;
     load_done        <= 1'b0;
@@ -933,7 +941,7 @@ module pusch_walker
     end else begin
       if (load_restart || preload_go) begin
         load_issue_active <= 1'b1;
-        load_issue_row    <= load_restart ? 5'd1 : 5'd0;
+        load_issue_row    <= load_early ? 5'd1 : 5'd0;
         occupied          <= 14'd0;
       end else if (load_issue_active && state != S_LOOKUP) begin
         load_issue_row <= load_issue_row + 5'd1;
