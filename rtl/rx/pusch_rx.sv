@@ -592,6 +592,7 @@ module pusch_rx
   logic [HEADER_DEPTH_LOG2:0] header_level;
   logic          frame_recorded;    // the frame's header is in the header FIFO
   logic          frame_lost;        // a FIFO reset took the header with it
+  logic          fifos_resetting;
 
   // A pair is written only while two entries are free, so the held-back last
   // word always has its place. room_for_pair is registered and allows for
@@ -649,8 +650,10 @@ module pusch_rx
 
     // A reset of either side clears both FIFOs, and a FIFO that resets reports
     // full at level zero. The frame's header has then gone, and the rest of
-    // the frame is not written.
-    if (frame_recorded && ((header_full && header_level == '0) || (fifo_full && fifo_level == '0))) frame_lost <= 1'b1;
+    // the frame is not written. The flag is two cycles late, which the FIFOs
+    // cover, because a reset keeps them full for longer than that.
+    fifos_resetting <= (header_full && header_level == '0) || (fifo_full && fifo_level == '0);
+    if (frame_recorded && fifos_resetting) frame_lost <= 1'b1;
 
     if (state == TRAILER1) frame_end_time <= time_base;
 
@@ -798,6 +801,8 @@ module pusch_rx
   logic [1:0]            header_loaded;
   logic                  header_current;    // register of the frame being read
   logic                  header_fill;       // register that takes the next header
+  logic                  header_now;        // header_current with a last word taken a cycle ago
+  logic                  last_taken;
   logic                  word_taken;
   sinr_t [1:0]           sinr_previous;
 
@@ -807,23 +812,29 @@ module pusch_rx
       .reset_out(rx_reset_walk)
   );
 
+  // A last word taken is registered first and moves the header registers a
+  // cycle later, so nothing but that flag waits for the block RAM's output.
+  // header_now already points at the next frame in between.
   assign header_clear = walk_reset || rx_reset_walk;
+  assign header_now   = header_current ^ last_taken;
   assign header_read  = !header_clear && !header_empty && !header_loaded[header_fill];
-  assign word_read    = entry_read && header_loaded[header_current];
+  assign word_read    = entry_read && header_loaded[header_now];
   assign word_taken   = word_read && !entry_word_empty;
-  assign entry_empty  = entry_word_empty || !header_loaded[header_current];
+  assign entry_empty  = entry_word_empty || !header_loaded[header_now];
 
   always_ff @(posedge clk_walk) begin
     if (header_clear) begin
       header_loaded  <= 2'b00;
       header_current <= 1'b0;
       header_fill    <= 1'b0;
+      last_taken     <= 1'b0;
     end else begin
+      last_taken <= word_taken && entry_word.eof;
       if (header_read) begin
         header_loaded[header_fill] <= 1'b1;
         header_fill                <= !header_fill;
       end
-      if (word_taken && entry_word.eof) begin
+      if (last_taken) begin
         header_loaded[header_current] <= 1'b0;
         header_current                <= !header_current;
       end
@@ -847,7 +858,7 @@ module pusch_rx
     entry.good      = entry_word.good;
     entry.error     = entry_word.error;
     entry.timestamp = entry_word.sinr[0];
-    entry.header    = header_held[header_current];
+    entry.header    = header_held[header_now];
     entry.re        = entry_word.re;
     entry.sinr      = entry_word.eof ? sinr_previous : entry_word.sinr;
   end
