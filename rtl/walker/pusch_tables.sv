@@ -31,12 +31,14 @@ module pusch_tables
   input  logic [9:0]       read_address,          // {bank, row}
   output logic [63:0]      read_data,             // two cycles after the address
   input  logic             lookup_valid,
-  input  logic [15:0]      lookup_slot,
+  input  logic [15:0]      lookup_slot,           // the next slot, for the walker's preload
   output logic             lookup_hit,
   output logic [1:0]       lookup_bank,
   output logic [7:0]       lookup_descriptor_count,
-  input  logic [15:0]      early_slot,            // slot of the frame at the walker's head
-  output logic [1:0]       early_bank,            // bank that held early_slot a cycle ago
+  input  logic [15:0]      head_slot,             // slot of the frame at the walker's head
+  output logic             head_hit,              // for head_slot as it was a cycle ago
+  output logic [1:0]       head_bank,
+  output logic [7:0]       head_descriptor_count,
   input  logic             release_bank,
   output logic [3:0]       bank_changed,          // pulse, a commit or uncommit request arrived
   input  logic             event_frame_accepted,
@@ -305,23 +307,32 @@ module pusch_tables
     for (int bank = 3; bank >= 0; bank--) if (lookup_match[bank]) lookup_bank = 2'(bank);
   end
 
-  // The early lookup gives the bank for the read in the lookup cycle from
-  // registers, so the lookup compare does not reach the EBR address.
-  logic [3:0] early_match;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      early_match[bank] = walk_committed[bank] && (walk_slot[bank] == early_slot);
-  end
-
-  always_ff @(posedge clock_walk) begin
-    early_bank <= 2'd0;
-    for (int bank = 3; bank >= 0; bank--) if (early_match[bank]) early_bank <= 2'(bank);
-  end
-
   assign lookup_hit              = lookup_match != 4'd0;
   assign lookup_descriptor_count = walk_count[lookup_bank];
-  assign claim                   = (lookup_valid && lookup_hit) ? 4'(1) << lookup_bank : 4'd0;
+
+  // HEAD LOOKUP
+  // The head frame's slot is compared a cycle ahead with the slot that each
+  // bank will hold, so the walker's lookup cycle decides, claims its bank and
+  // addresses the EBR from registers. The head does not change on the way
+  // into the lookup cycle, so the result is that of a compare in the cycle.
+  logic [3:0] head_equal;
+  logic [3:0] head_match;
+
+  always_ff @(posedge clock_walk) begin
+    for (int bank = 0; bank < 4; bank++)
+      head_equal[bank] <= ((!reset_walk && pass_done && pass_bank == 2'(bank)) ? walk_pending_slot[bank] : walk_slot[bank])
+                          == head_slot;
+  end
+
+  always_comb begin
+    head_match = walk_committed & head_equal;
+    head_bank  = 2'd0;
+    for (int bank = 3; bank >= 0; bank--) if (head_match[bank]) head_bank = 2'(bank);
+  end
+
+  assign head_hit              = head_match != 4'd0;
+  assign head_descriptor_count = walk_count[head_bank];
+  assign claim                 = (lookup_valid && head_hit) ? 4'(1) << head_bank : 4'd0;
   assign in_use_now              = walk_in_use | claim;
 
   // DESCRIPTOR PASS

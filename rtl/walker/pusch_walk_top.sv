@@ -57,8 +57,10 @@ module pusch_walk_top
   logic        lookup_hit;
   logic [1:0]  lookup_bank;
   logic [7:0]  lookup_descriptor_count;
-  logic [15:0] early_slot;
-  logic [1:0]  early_bank;
+  logic [15:0] head_slot;
+  logic        head_hit;
+  logic [1:0]  head_bank;
+  logic [7:0]  head_descriptor_count;
   logic        release_bank;
   logic [3:0]  bank_changed;
   logic        event_frame_accepted;
@@ -106,8 +108,10 @@ module pusch_walk_top
     .lookup_hit             (lookup_hit),
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
-    .early_slot             (early_slot),
-    .early_bank             (early_bank),
+    .head_slot              (head_slot),
+    .head_hit               (head_hit),
+    .head_bank              (head_bank),
+    .head_descriptor_count  (head_descriptor_count),
     .release_bank           (release_bank),
     .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),
@@ -136,8 +140,10 @@ module pusch_walk_top
     .lookup_hit             (lookup_hit),
     .lookup_bank            (lookup_bank),
     .lookup_descriptor_count(lookup_descriptor_count),
-    .early_slot             (early_slot),
-    .early_bank             (early_bank),
+    .head_slot              (head_slot),
+    .head_hit               (head_hit),
+    .head_bank              (head_bank),
+    .head_descriptor_count  (head_descriptor_count),
     .release_bank           (release_bank),
     .bank_changed           (bank_changed),
     .event_frame_accepted   (event_frame_accepted),

@@ -27,8 +27,10 @@ module pusch_walker
   input  logic                              lookup_hit,
   input  logic [1:0]                        lookup_bank,
   input  logic [7:0]                        lookup_descriptor_count,
-  output logic [15:0]                       early_slot,
-  input  logic [1:0]                        early_bank,
+  output logic [15:0]                       head_slot,
+  input  logic                              head_hit,
+  input  logic [1:0]                        head_bank,
+  input  logic [7:0]                        head_descriptor_count,
   output logic                              release_bank,
   input  logic [3:0]                        bank_changed,     // pulse, a request for the bank reached walk
 
@@ -300,13 +302,11 @@ module pusch_walker
   logic        scan_issue;
   logic        scan_reset;
 
-  // The lookup cycle reads row 0 of the bank that held the head's slot a
-  // cycle earlier, so the load gains back the cycle of the EBR output
-  // register. The read is discarded on a miss, and on a commit or uncommit
-  // that changed the bank in between, when the load starts again at row 0.
-  assign early_slot         = head.header.slot;
+  // The lookup cycle reads row 0 of the bank it finds, so the load gains back
+  // the cycle of the EBR output register. A miss discards that read.
+  assign head_slot          = head.header.slot;
   assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
-  assign table_read_address = (state == S_LOOKUP) ? {early_bank, 8'd0}
+  assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
                             : load_issue_active   ? {bank, 3'b000, load_issue_row}
                                                   : {bank, 1'b1, scan_index[6:0]};
 
@@ -329,7 +329,7 @@ module pusch_walker
   assign set_switch      = head_check.set_switch;
 
   assign lookup_valid = state == S_LOOKUP;
-  assign lookup_slot  = (state == S_LOOKUP) ? head.header.slot : slot_next;
+  assign lookup_slot  = slot_next;
 
   always_comb begin
     accepted_info                     = '0;
@@ -463,7 +463,7 @@ module pusch_walker
         end
 
         S_LOOKUP: begin
-          if (!lookup_hit) begin
+          if (!head_hit) begin
             event_slot_drop_c = 1'b1;
             event_log_c       = 1'b1;
             event_code_c      = ERR_NO_TABLE;
@@ -649,12 +649,15 @@ module pusch_walker
         slot      <= head.header.slot;
         slot_next <= head.header.slot + 16'd1;
       end
-      if ((state == S_LOOKUP && lookup_hit) || preload_go) begin
+      if (state == S_LOOKUP && head_hit) begin
+        bank             <= head_bank;
+        descriptor_count <= head_descriptor_count;
+      end else if (preload_go) begin
         bank             <= lookup_bank;
         descriptor_count <= lookup_descriptor_count;
       end
       if (state == S_LOOKUP) begin
-        if (lookup_hit) begin
+        if (head_hit) begin
           ue_started       <= 16'd0;
           current_valid    <= 1'b0;
         end
@@ -731,11 +734,11 @@ module pusch_walker
                            && !plan_busy && !plan_kick && !scan_active && !scan_start && !load_issue_active && !load_sent
                            && !load_arrival;
   assign preload_go      = preload_allowed && !preload_busy && !preload_ready && preload_hit && bank_changed == 4'd0;
-  assign fast_start      = lookup_hit && preload_ready && lookup_bank == preload_bank && !bank_changed[preload_bank];
+  assign fast_start      = head_hit && preload_ready && head_bank == preload_bank && !bank_changed[preload_bank];
 
   always_ff @(posedge clock) begin
     preload_hit       <= lookup_hit && state != S_LOOKUP && bank_changed == 4'd0;
-    lookup_loaded     <= state == S_LOOKUP && lookup_hit && !reset;
+    lookup_loaded     <= state == S_LOOKUP && head_hit && !reset;
     if (reset) begin
       preload_loading  <= 1'b0;
       preload_scanning <= 1'b0;
@@ -765,7 +768,7 @@ module pusch_walker
         slot_preloaded <= fast_start;
         preload_good   <= 1'b0;
         preload_ready  <= 1'b0;
-        if (lookup_hit) begin
+        if (head_hit) begin
           preload_loading  <= 1'b0;
           preload_scanning <= 1'b0;
         end
@@ -923,14 +926,11 @@ module pusch_walker
   // A lookup hit restarts the load at row 1 and drops the reads of an earlier
   // load that are still on their way. A preload in progress waits a cycle in
   // the lookup, whose read takes the port.
-  logic load_early;   // the lookup cycle's read is row 0 of the bank found
-
-  assign load_restart = state == S_LOOKUP && lookup_hit;
-  assign load_early   = load_restart && lookup_bank == early_bank;
+  assign load_restart = state == S_LOOKUP && head_hit;
 
   always_ff @(posedge clock) begin
-    load_sent        <= load_early || (load_issue_active && state != S_LOOKUP);
-    load_sent_row    <= load_early ? 5'd0 : load_issue_row;
+    load_sent        <= load_restart || (load_issue_active && state != S_LOOKUP);
+    load_sent_row    <= load_restart ? 5'd0 : load_issue_row;
     load_arrival     <= load_sent && !load_restart;
     load_arrival_row <= load_sent_row;
     load_done        <= 1'b0;
@@ -941,7 +941,7 @@ module pusch_walker
     end else begin
       if (load_restart || preload_go) begin
         load_issue_active <= 1'b1;
-        load_issue_row    <= load_early ? 5'd1 : 5'd0;
+        load_issue_row    <= load_restart ? 5'd1 : 5'd0;
         occupied          <= 14'd0;
       end else if (load_issue_active && state != S_LOOKUP) begin
         load_issue_row <= load_issue_row + 5'd1;
