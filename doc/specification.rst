@@ -40,13 +40,13 @@ At 92.16 MHz a 500 us slot has 46,080 walk cycles. A full slot has 2 x 3,276 x 1
 
 A slot carries up to 16 x 14 = 224 frames. One lost cycle per frame (224) is more than the 211 spare cycles, so the walker takes no bubble at a frame, UE, PRB or symbol boundary. Every frame holds 12 x NL x PRBs REs, an even number, so an entry never straddles two frames. SINR items, headers and verdicts take no walker cycle.
 
-The table banks are read through the EBR output register, so a row arrives two walk cycles after its address. The walker reads as early as a one-cycle read would let it use the data:
+The table banks are read through the EBR output register, so a row arrives two walk cycles after its address. The walker issues its reads so that it uses every row in the same cycle as it did with a one-cycle read:
 
-* The lookup cycle at a slot's first frame reads row 0 of the bank that the lookup finds, and the load goes on from row 1. A miss discards that read. The load of 32 rows therefore ends in the same cycle as before, and the slot-start pause stays at 43 cycles plus the first symbol's scan.
+* At a slot's first frame the table block compares the slot of the frame at the walker's head with the slot that each bank will hold in the next cycle. The head does not change on its way into the lookup cycle, so that cycle has the same result as a compare of its own, but it decides, claims the bank and reads row 0 of the bank from registers. The load goes on from row 1, and a miss discards the read. The load of 32 rows therefore ends in the same cycle as before, and the slot-start pause stays at 43 cycles plus the first symbol's scan.
 * The descriptor scan takes each descriptor straight from the output register, in the cycle in which it used to take it from a register of its own.
-* The bank commit pass in the table block waits one more cycle for its last descriptor, which only delays a commit by one walk cycle.
+* The commit pass over a bank's descriptors waits one more cycle for its last descriptor, so a commit takes effect one walk cycle later.
 
-A preload of the next slot's bank in progress waits for the lookup cycle, because the lookup's read takes the port.
+A preload of the next slot's bank that is in progress waits out the lookup cycle, because the lookup's read takes the port.
 
 Store write
 -----------

@@ -310,6 +310,29 @@ module pusch_tables
   assign lookup_hit              = lookup_match != 4'd0;
   assign lookup_descriptor_count = walk_count[lookup_bank];
 
+  // DESCRIPTOR PASS
+  logic       pass_active;
+  logic [1:0] pass_bank;
+  logic [7:0] pass_index;
+  logic       pass_sent;     // read issued a cycle ago
+  logic [6:0] pass_sent_index;
+  logic       pass_issued;   // its data is on read_data
+  logic [6:0] pass_arrival_index;
+  logic [7:0] pass_count;
+  logic       pass_uci;
+  logic       pass_done;
+  logic [3:0] pass_kind;
+  logic [1:0] pending_first;
+
+  always_comb begin
+    pending_first = 2'd0;
+    for (int bank = 3; bank >= 0; bank--) if (walk_pending[bank]) pending_first = 2'(bank);
+  end
+
+  assign memory_read_row = read_enable ? read_address : {pass_bank, 1'b1, pass_index[6:0]};
+  assign pass_kind       = read_data[31:28];
+  assign pass_done       = pass_active && pass_index[7] && !pass_sent && !pass_issued;
+
   // HEAD LOOKUP
   // The head frame's slot is compared a cycle ahead with the slot that each
   // bank will hold, so the walker's lookup cycle decides, claims its bank and
@@ -333,30 +356,7 @@ module pusch_tables
   assign head_hit              = head_match != 4'd0;
   assign head_descriptor_count = walk_count[head_bank];
   assign claim                 = (lookup_valid && head_hit) ? 4'(1) << head_bank : 4'd0;
-  assign in_use_now              = walk_in_use | claim;
-
-  // DESCRIPTOR PASS
-  logic       pass_active;
-  logic [1:0] pass_bank;
-  logic [7:0] pass_index;
-  logic       pass_sent;     // read issued a cycle ago
-  logic [6:0] pass_sent_index;
-  logic       pass_issued;   // its data is on read_data
-  logic [6:0] pass_arrival_index;
-  logic [7:0] pass_count;
-  logic       pass_uci;
-  logic       pass_done;
-  logic [3:0] pass_kind;
-  logic [1:0] pending_first;
-
-  always_comb begin
-    pending_first = 2'd0;
-    for (int bank = 3; bank >= 0; bank--) if (walk_pending[bank]) pending_first = 2'(bank);
-  end
-
-  assign memory_read_row = read_enable ? read_address : {pass_bank, 1'b1, pass_index[6:0]};
-  assign pass_kind       = read_data[31:28];
-  assign pass_done       = pass_active && pass_index[7] && !pass_sent && !pass_issued;
+  assign in_use_now            = walk_in_use | claim;
 
   // WALK: REQUESTS, PASS AND STATUS
   logic       restart_pending;
