@@ -1267,7 +1267,7 @@ module pusch_walker
   logic        wrote;       // the frame has written a word
   logic        data_seen;   // the frame has written a data entry
   sinr_t       sinr_running;
-  sinr_t       sinr_entry;
+  sinr_t       sinr_entry;  // smaller SINR of item_e, formed a stage early
   sinr_t       sinr_frame;
   logic [1:0]  valid_e;
   logic        write_data;
@@ -1275,7 +1275,6 @@ module pusch_walker
   logic [1:0]  owed_next;
 
   assign info_e       = frame_info[item_e.tag];
-  assign sinr_entry   = (item_e.sinr[0] < item_e.sinr[1]) ? item_e.sinr[0] : item_e.sinr[1];
   assign sinr_frame   = (item_e.sof || sinr_entry < sinr_running) ? sinr_entry : sinr_running;
   assign valid_e      = (keep_e == 2'b11) ? 2'b11 : (keep_e != 2'b00) ? 2'b01 : 2'b00;
   assign write_data   = item_e.valid && item_e.data && (valid_e != 2'b00 || item_e.eof);
@@ -1322,6 +1321,8 @@ module pusch_walker
       core_write                          = !core_full;
     end
   end
+
+  always_ff @(posedge clock) sinr_entry <= (item_d.sinr[0] < item_d.sinr[1]) ? item_d.sinr[0] : item_d.sinr[1];
 
   always_ff @(posedge clock) begin
     output_lost <= 1'b0;
