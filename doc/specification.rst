@@ -210,7 +210,7 @@ Unit                              Required               Design
 --------------------------------- ---------------------- ---------------------- ------------------------------------------
 \                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
-LVDS receive, deskew, deframe     2,800    4      0      2,722    9      0      RX FIFO entry is 147 bits
+LVDS receive, deskew, deframe     2,800    4      0      2,722    5      0      LUTs before the header FIFO, see below
 Tables, mask walker, layer demap  7,600    12     0      5,637    4      0      walk-to-core FIFO in LUT RAM
 Bypass buffer and merge           \        \      \      1,007    36     0      bypass buffer, 9,216 REs
 IDFT                              11,500   16     56     21,214   52     70     seven ring-coupled stage units, see below
@@ -220,11 +220,11 @@ LVDS transmit, framing            3,000    4      0      1,242    0      0
 Registers, slot timing, counters  2,400    2      0      1,754    0      0
 Context configuration memory      \        \      \      240      0      0      32 x 60 bits of LUT RAM in the core
 Upgrade: UCI planes               4,100    8      0      \        \      \      not built
-Total                             45,500   144    80     45,504   206    116
-Share of the LFE5U-85F                                   54%      99%    74%
+Total                             45,500   144    80     45,504   202    116
+Share of the LFE5U-85F                                   54%      97%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. EBR use is 206 of 208, so nothing that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
+The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. The receiver's EBR figure is that of the RX FIFO word of 9dccb7b, and its LUT figure predates the header FIFO, which adds about 540 LUT4 to the receiver out of context (the receiver's run record). EBR use is 202 of 208, so little that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
 
 Floorplan
 ---------
