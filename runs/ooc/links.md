@@ -51,7 +51,7 @@ The figures are nextpnr's (TRELLIS_COMB counts carry cells and LUT RAM as LUTs).
 | pusch_rx | 2,768 | 2,290 | 9 | 2,800 LUTs, 4 RAMs |
 | pusch_tx | 1,187 | 830 | 0 | 3,000 LUTs, 4 RAMs |
 
-The RX FIFO holds 1,024 entries of the 147-bit rx entry type, which is 9 EBR at 1,024 x 18, as the specification's resource table already states. The framer's 16-word buffer and the latency FIFO are LUT RAM (22 DPR16X4).
+The RX FIFO holds 1,024 entries of the 147-bit rx entry type, which is 9 EBR at 1,024 x 18, as the specification's resource table already states. Since 9dccb7b the word is 87 bits and takes 5 EBR (last section). The framer's 16-word buffer and the latency FIFO are LUT RAM (22 DPR16X4).
 
 ## Clock crossings
 
@@ -118,3 +118,56 @@ Not checked or not met:
 - The `make pnr` target failed on every seed run, on timing as before and on the crossing check. Yosys gave the SPI state flops new names again, so the SPI waiver matched none of them.
 - The whole-device runs are `make pnr SEED=1`, `2` and `4`. Seed 3 and `make seeds` were not run.
 - The whole device packs 141 more TRELLIS_COMB than 0f32b1e, although the block alone lost 12 LUTs out of context. We did not find where the difference comes from.
+
+## Receiver with a header FIFO and its own reset register
+
+At f9c547c every RX FIFO entry carried the frame header and the end time (147 bits, 9 EBR), and on seeds 2 and 3 of the whole device the worst clk_rx path was the rx reset from the control block, across the die, into the RX FIFO's room check and the header register. We changed three things:
+
+- An RX FIFO word (`rx_word_t`) now holds two REs, their SINR items, the first and last flags and the verdict (87 bits, 5 EBR at 1,024 words). The header goes once per frame into a 64-entry header FIFO in LUT RAM, and the end time rides in the last word's SINR field. On the walk side two registers hold the headers of the frame being read and the next one, and the last word takes the SINR items of the word before it. The specification's RX FIFO section derives the figures.
+- `receiver_reset` in `pusch_rx` is a register of its own that drives every rx reset in the block. It asserts with `rx_reset` and releases one rx cycle later. It still has to be placed beside the receiver by the floorplan, which these runs do not use.
+- The header and trailer fields and the gearbox's leftover bits load without a reset, and the room check uses the FIFO level alone, because the FIFO refuses writes in its own reset.
+
+All runs are `make ooc UNIT=pusch_rx FREQ=184` for seed 1 and the same commands with `--seed 2`. Each step moved the worst path:
+
+| Step | Commit | clk_rx seed 1 / 2 (MHz) | clk_walk seed 1 / 2 (MHz) | LUT4 | TRELLIS_FF | EBR | Worst paths |
+|---|---|---|---|---|---|---|---|
+| before | 8585fa1 | 199.92 / 186.08 | 209.73 / 232.61 | 2,779 | 2,301 | 9 | header item count into `items_left` |
+| header FIFO, reset register | 52e18df | 165.65 / 169.00 | 164.91 / 169.43 | 3,328 | 2,431 | 5 | deskew window into `arrival`, item flags into `item_b_re`, RX FIFO output into the SINR register's enable |
+| SINR register loads every word | f440474 | 182.65 / 179.86 | 168.46 / 163.35 | 3,327 | 2,431 | 5 | header FIFO count into `frame_lost`, RX FIFO output into the header registers |
+| reset test registered, header registers move a cycle after a last word | 9dccb7b | 191.02 / 192.31 | 188.75 / 175.07 | 3,322 | 2,433 | 5 | RX FIFO write block (seed 1), failed-window quorum (seed 2), RX FIFO output into `last_taken` |
+
+```
+pusch_rx at 184 MHz, 9dccb7b, seed 1
+Utilization
+  LUT4           3322 / 83640     4.0 %
+  TRELLIS_FF     2433 / 83640     2.9 %
+  DP16KD            5 / 208       2.4 %
+Clocks (MHz)
+  clk_ctrl                     target   184.00  achieved   274.80  met
+  clk_rx                       target   184.00  achieved   191.02  met
+  clk_walk                     target   184.00  achieved   188.75  met
+Hold violations: 0
+```
+
+The receiver is unchanged from 9dccb7b to the end of this work. The header FIFO and the walk-side header registers cost about 540 LUT4 and 130 flip-flops, and the block saves four EBR. The rx clock keeps its margin at 184 MHz on both seeds. The walk side, which runs at 92.16 MHz and is held here to 184 MHz, misses on seed 2:
+
+```
+Source entry_fifo.memory.0.4.DOB13     clk-to-q 4.26
+Source last_taken_TRELLIS_FF_Q_DI_LUT4_Z.F
+Source last_taken_TRELLIS_FF_Q.DI      5.71
+4.44 ns logic, 1.27 ns routing
+```
+
+The RX FIFO's EBR is read without its output register inside `async_fifo`, so any logic on the FIFO's output starts 4.26 ns into the cycle. Against the walk clock's own 123 MHz target that path has 2.4 ns to spare.
+
+To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed).
+
+An assertion in the RTL (simulation only) checks that a good frame's last word has the SINR items of the word before it. A scratch copy that added one to the last word's SINR items stopped smoke_qpsk on that assertion.
+
+Not checked or not met:
+
+- clk_walk misses 184 MHz on seed 2 (175.07 MHz) as above. Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
+- The 64 headers of the header FIFO rest on the pacing argument of the specification. The most headers held at once in the cases was not measured, and no case fills the header FIFO.
+- A frame whose header is cleared by a reset of either side writes nothing more. That rule rests on both FIFOs reporting full for longer than the two cycles that the reset test takes, and on their resets being at most one cycle apart. The reset tests pass, but no test places a reset at each cycle of a frame.
+- The crossing check was not run, because the out-of-context flow writes no detailed timing report. The new crossings are the header FIFO's Gray pointers and the rx reset into the walk-side header registers (a reset synchronizer). The routed rx to walk path of seed 1 was 1.88 ns, the reset assertion into that synchronizer.
+

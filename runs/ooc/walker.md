@@ -1,6 +1,6 @@
 # Mask walker and layer demap out of context
 
-`pusch_walker` runs on walk (92.16 MHz) and `pusch_layer_demap` on core (122.88 MHz), so each is timed alone about a third above its clock: the walker at 123 MHz and the layer demap at 164 MHz. The final runs are `make ooc UNIT=pusch_walker FREQ=123` and `make ooc UNIT=pusch_tables FREQ=123` on commit ab0d7d9 and `make ooc UNIT=pusch_layer_demap FREQ=164` on commit 00ba6d6, whose layer demap is unchanged since (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`, LFE5U-85F-8BG381, seed 1). The earlier runs used the same commands from a script under `build/walker/`, some with seeds 2 and 3.
+`pusch_walker` runs on walk (92.16 MHz) and `pusch_layer_demap` on core (122.88 MHz), so each is timed alone about a third above its clock: the walker at 123 MHz and the layer demap at 164 MHz. The final runs are `make ooc UNIT=pusch_walker FREQ=123` and `make ooc UNIT=pusch_tables FREQ=123` on commit ab0d7d9 and `make ooc UNIT=pusch_layer_demap FREQ=164` on commit 00ba6d6, whose layer demap is unchanged since (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`, LFE5U-85F-8BG381, seed 1). The earlier runs used the same commands from a script under `build/walker/`, some with seeds 2 and 3. The walker with its tables and the walk-to-core FIFO (`pusch_walk_top`) was placed and routed later, on seeds 1 and 2 at 79aa856 (last section).
 
 ```
 pusch_walker at 123 MHz
@@ -101,8 +101,60 @@ The four banks are two 1,024 x 32 memories (even and odd table words) in 4 DP16K
 
 ## Not checked here
 
-- `pusch_walk_top` (three clocks, with the walk-to-core FIFO) was not placed and routed.
+- `pusch_walk_top` (three clocks, with the walk-to-core FIFO) was not placed and routed before the runs of the next section.
 - The crossing delays above are the routed paths of this run only. The crossings are not checked against their bounds here.
 - The walker met 123 MHz on seed 1 at ab0d7d9 only as reported above. Seeds 2 and 3 were run on earlier commits.
 - Function is checked by the top-level cases (at ab0d7d9, 25 passed and idft_orders failed as listed) and by smoke testbenches outside the repository, not by these runs. The smoke testbenches cover two banks, CP-OFDM and transform-precoded UEs, a missing table, a CRC error, missing frames, a timeout, a lost rx clock, alignment entries inside and outside an open slot with a bank committed for slot 0, a preloaded bank rewritten and committed again before its slot, and a bank of 128 descriptors.
 - A four-state Icarus run of `pusch_walk_top` alone from reset shows no unknown control output or context. The whole-design `make sim-x` did not build at ab0d7d9, because Icarus has no model for the CCU2C cells that `rtl/idft/idft_unit.sv` now places.
+
+## Walker with its tables, table reads through the EBR output register
+
+In the whole device (f9c547c) the worst walk path on seeds 3 and 4 started at the table EBR, whose read had no output register, and ran into `load_last`. We placed `pusch_walk_top` (tables, walker, walk-to-core FIFO and layer demap, every clock at 123 MHz) with `make ooc UNIT=pusch_walk_top FREQ=123` for seed 1 and the same Yosys and nextpnr commands with `--seed 2` for seed 2. On 8585fa1 the walk clock reached 102.30 and 107.48 MHz, and seed 1 showed the same path, 6.28 ns of its 9.78 ns in logic, most of it the EBR's clock-to-output:
+
+```
+Source walker.load_end_LUT4_Z.F
+...
+Source walker.load_last_TRELLIS_FF_Q_LSR_LUT4_Z.F
+6.28 ns logic, 3.50 ns routing
+```
+
+The four table EBR are now placed as DP16KD with their output register (`tables_block_ram` in `pusch_tables.sv`), so a row arrives two cycles after its address. Each fix below moved the worst path somewhere else:
+
+1. The descriptor scan takes its data from the output register in place of its own data register, so it keeps its cycles. The table load reads row 0 in the lookup cycle, so it ends in the same cycle as before. That read took its bank from the lookup compare, which then ran into the EBR address (8.93 and 9.50 ns).
+2. A compare of the head frame's slot, registered a cycle ahead, gave the read its bank. The lookup compare still ran through the bank claim into the commit state (8.53 ns), and on seed 2 the check queue into its count was worst (8.55 ns).
+3. The registered compare now uses the slot that each bank will hold in the next cycle, so the lookup cycle itself decides, claims and reads from registers with the same result as a compare in the cycle. The worst path moved to stage E, two SINR compares in a row into the walk-to-core FIFO's write data (8.07 and 8.38 ns).
+4. The smaller SINR of an entry is formed a stage earlier.
+
+| Step | Commit | Seed 1 walk (MHz) | Seed 2 walk (MHz) | LUT4 | TRELLIS_FF | Worst walk path |
+|---|---|---|---|---|---|---|
+| before | 8585fa1 | 102.30 | 107.48 | 5,929 | 5,394 | table EBR into `load_last` |
+| 1, output register, row 0 in the lookup cycle | c9ffe48 | 112.02 | 105.23 | 5,947 | 5,349 | lookup compare into the EBR address |
+| 2, bank from a registered compare | 381aa4e | 117.16 | 116.92 | 5,988 | 5,351 | lookup compare into the commit state, check queue |
+| 3, lookup from the registered compare | e687337 | 123.87 | 119.40 | 6,003 | 5,353 | stage E SINR compares into the FIFO write data |
+| 4, SINR minimum a stage earlier | 79aa856 | 134.93 | 123.93 | 6,017 | 5,369 | planner step, head decision into `skid_head` |
+
+Step 1 was placed from 52e18df, whose walker and tables are those of c9ffe48. The core and ctrl clocks met 123 MHz in every run (core 144.99 and 149.32, ctrl 192.27 and 198.18 MHz at 79aa856). The walk-to-core FIFO and the layer demap are in these figures, and the 4 DP16KD are the table banks.
+
+```
+pusch_walk_top at 123 MHz, 79aa856, seed 1
+Utilization
+  LUT4           6017 / 83640     7.2 %
+  TRELLIS_FF     5369 / 83640     6.4 %
+  DP16KD            4 / 208       1.9 %
+Clocks (MHz)
+  clock_core                   target   123.00  achieved   149.32  met
+  clock_ctrl                   target   123.00  achieved   192.27  met
+  clock_walk                   target   123.00  achieved   134.93  met
+Hold violations: 0
+```
+
+No step was meant to change what the walker does at its ports. We traced every RX FIFO read, walk-to-core write and context write of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (339,304 lines, with the time field of data words masked, because it is read only with a token). Every context write and every walk-to-core word matched in content and cycle, except two abort tokens of lost_clock, which left one walk cycle later because the receiver's new reset register moved the rx clock's alive toggle by one rx cycle (runs/ooc/links.md). The trace code is not in the repository. The make sim stage gave the same 25 passes, the listed miss and the same latency figures at c9ffe48, 52e18df and 9dccb7b as at 8585fa1. Step 4 only moves a compare into the stage before, and it was not traced.
+
+Not checked or not met:
+
+- Seed 2 meets 123 MHz with 0.9 MHz to spare, and seed 1 of step 3 met it with the same logic that missed on seed 2, so the walker's margin is within the spread between placements.
+- The commit pass now sees its last descriptor one cycle later, which delays a commit by one walk cycle. The cases pass with it, but the commit times were not traced.
+- A preload that is loading when a first frame arrives waits out the lookup cycle. We did not check whether any case reaches that path.
+- Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
+- The crossing check was not run, because the out-of-context flow writes no detailed timing report.
+
