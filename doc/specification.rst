@@ -40,11 +40,11 @@ At 92.16 MHz a 500 us slot has 46,080 walk cycles. A full slot has 2 x 3,276 x 1
 
 A slot carries up to 16 x 14 = 224 frames. One lost cycle per frame (224) is more than the 211 spare cycles, so the walker takes no bubble at a frame, UE, PRB or symbol boundary. Every frame holds 12 x NL x PRBs REs, an even number, so an entry never straddles two frames. SINR items, headers and verdicts take no walker cycle.
 
-The table banks are read through the EBR output register, so a row arrives two walk cycles after its address. The walker issues its reads so that it uses every row in the same cycle as it did with a one-cycle read:
+The table banks are read through the EBR output register, so a row arrives two walk cycles after its address. The walker reads a cycle earlier where that cycle would otherwise show:
 
-* At a slot's first frame the table block compares the slot of the frame at the walker's head with the slot that each bank will hold in the next cycle. The head does not change on its way into the lookup cycle, so that cycle has the same result as a compare of its own, but it decides, claims the bank and reads row 0 of the bank from registers. The load goes on from row 1, and a miss discards the read. The load of 32 rows therefore ends in the same cycle as before, and the slot-start pause stays at 43 cycles plus the first symbol's scan.
-* The descriptor scan takes each descriptor straight from the output register, in the cycle in which it used to take it from a register of its own.
-* The commit pass over a bank's descriptors waits one more cycle for its last descriptor, so a commit takes effect one walk cycle later.
+* At a slot's first frame the table block compares the slot of the frame at the walker's head with the slot that each bank will hold in the next cycle. The head does not change on its way into the lookup cycle, so that cycle gets the result of a compare of its own, but it decides, claims the bank and reads row 0 of the bank from registers. The load goes on from row 1, and a miss discards the read. The load of 32 rows therefore takes no cycle more than with a one-cycle read, and the slot-start pause stays at 43 cycles plus the first symbol's scan.
+* The descriptor scan takes each descriptor straight from the output register, which stands in for the register that a one-cycle read would need, so the scan keeps its length.
+* The commit pass over a bank's descriptors ends two cycles after its last read.
 
 A preload of the next slot's bank that is in progress waits out the lookup cycle, because the lookup's read takes the port.
 
@@ -81,7 +81,7 @@ Total                          87
 * The frame header (44 bits) goes into a header FIFO of 64 entries in LUT RAM when the receiver has decoded it, ahead of the frame's first word. On the walk side two registers hold the headers of the frame being read and of the next one, so a word waits until its frame's header is held, and both FIFOs are read from registers only.
 * The time base at the frame's last word (16 bits) rides in the SINR field of the last word. The walk side gives the last word the SINR items of the word before it, which lies in the same PRB because a PRB has 6 or 12 words. Only a frame with a bad verdict can have a single word.
 
-The pacing rule keeps the frames of at most two symbols in the RX FIFO at once (32 frames), because a symbol's frames take at most 35.55 us of walker time plus one slot-start pause of under 2 us, against a spacing of 35.71 us. The header FIFO therefore has twice the room that the pacing rule needs. A frame that finds no room for its header at its start writes only its last word, with its header and an overflow verdict, as a frame does that finds the RX FIFO full. A reset of either side clears both FIFOs. A frame whose header was cleared in this way writes nothing more, so every last word in the RX FIFO has its header in the header FIFO.
+Under the pacing rule the walker finishes a symbol's frames within 35.55 us plus at most one slot-start pause of under 2 us, against a spacing of 35.71 us, so the RX FIFO holds the frames of at most two symbols (32 frames) at once. The header FIFO has twice that room. A frame that finds either FIFO without room at its start writes only its last word, with its header and an overflow verdict, if both FIFOs have room for them at its verdict. A reset of either side clears both FIFOs, and a frame whose header was cleared in this way writes nothing more. Every last word in the RX FIFO therefore has its header in the header FIFO.
 
 The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 
@@ -293,7 +293,7 @@ reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every 
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
