@@ -704,8 +704,10 @@ module pusch_rx
     end
 
     // A frame that never reached its payload leaves a verdict-only word, so
-    // the walker drops the slot without waiting for a timeout.
-    if (header_reject || word_align_fail) begin
+    // the walker drops the slot without waiting for a timeout. The last word
+    // of the frame before goes first if both come in one cycle, because its
+    // header is already in the header FIFO.
+    if ((header_reject || word_align_fail) && !verdict_ready) begin
       fifo_write_data       <= '0;
       fifo_write_data.sof   <= 1'b1;
       fifo_write_data.eof   <= 1'b1;
