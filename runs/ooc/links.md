@@ -149,7 +149,7 @@ Clocks (MHz)
 Hold violations: 0
 ```
 
-The receiver is unchanged from 9dccb7b to the end of this work. The header FIFO and the walk-side header registers cost about 540 LUT4 and 130 flip-flops, and the block saves four EBR. The rx clock keeps its margin at 184 MHz on both seeds. The walk side, which runs at 92.16 MHz and is held here to 184 MHz, misses on seed 2:
+Later the receiver changed only in 5d3c6ca, which lets a frame's last word go ahead of a verdict-only word that is decided in the same cycle, one more term on that write. The header FIFO and the walk-side header registers cost about 540 LUT4 and 130 flip-flops, and the block saves four EBR. The rx clock keeps its margin at 184 MHz on both seeds. The walk side, which runs at 92.16 MHz and is held here to 184 MHz, misses on seed 2:
 
 ```
 Source entry_fifo.memory.0.4.DOB13     clk-to-q 4.26
@@ -160,7 +160,7 @@ Source last_taken_TRELLIS_FF_Q.DI      5.71
 
 The RX FIFO's EBR is read without its output register inside `async_fifo`, so any logic on the FIFO's output starts 4.26 ns into the cycle. Against the walk clock's own 123 MHz target that path has 2.4 ns to spare.
 
-To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed).
+To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed) at 52e18df, 9dccb7b and 5d3c6ca.
 
 An assertion in the RTL (simulation only) checks that a good frame's last word has the SINR items of the word before it. A scratch copy that added one to the last word's SINR items stopped smoke_qpsk on that assertion.
 
