@@ -148,6 +148,8 @@ module pusch_rx
   logic                                    window_failed_late;
   logic                                    window_quorum;
   logic [RX_LANES-1:0]                     arrived_held;
+  logic [2:0]                              arrived_low;   // lanes 0 to 5 of arrived_held
+  logic [2:0]                              arrived_high;  // lanes 6 to 10
   logic                                    start_pending;
   logic                                    align_fail_pending;
   logic                                    link_up;
@@ -197,9 +199,11 @@ module pusch_rx
     // A failed window is counted over the next two cycles, off the start path.
     window_failed       <= 1'b0;
     window_failed_late  <= window_failed;
-    window_quorum       <= $countones(arrived_held) >= LANE_QUORUM;
+    window_quorum       <= 4'(arrived_low) + 4'(arrived_high) >= 4'(LANE_QUORUM);
     if (window_done) begin
       arrived_held <= arrived;
+      arrived_low  <= 3'($countones(arrived[5:0]));
+      arrived_high <= 3'($countones(arrived[RX_LANES-1:6]));
       if (&arrived) begin
         for (int lane = 0; lane < RX_LANES; lane++) tap[lane] <= 4'(DESKEW_DELAY) - 4'(arrival[lane]);
         start_pending <= 1'b1;
