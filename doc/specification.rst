@@ -224,7 +224,7 @@ Total                             45,500   144    80     45,504   202    116
 Share of the LFE5U-85F                                   54%      97%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. The receiver's EBR figure is that of the RX FIFO word of 9dccb7b, and its LUT figure predates the header FIFO, which adds about 540 LUT4 to the receiver out of context (the receiver's run record). EBR use is 202 of 208, so little that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
+The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. The receiver's EBR figure is that of the RX FIFO word of 9dccb7b, and its LUT figure predates the header FIFO, which adds about 570 LUT4 to the receiver out of context (the receiver's run record). EBR use is 202 of 208, so little that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
 
 Floorplan
 ---------

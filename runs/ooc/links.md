@@ -135,38 +135,42 @@ All runs are `make ooc UNIT=pusch_rx FREQ=184` for seed 1 and the same commands 
 | header FIFO, reset register | 52e18df | 165.65 / 169.00 | 164.91 / 169.43 | 3,328 | 2,431 | 5 | deskew window into `arrival`, item flags into `item_b_re`, RX FIFO output into the SINR register's enable |
 | SINR register loads every word | f440474 | 182.65 / 179.86 | 168.46 / 163.35 | 3,327 | 2,431 | 5 | header FIFO count into `frame_lost`, RX FIFO output into the header registers |
 | reset test registered, header registers move a cycle after a last word | 9dccb7b | 191.02 / 192.31 | 188.75 / 175.07 | 3,322 | 2,433 | 5 | RX FIFO write block (seed 1), failed-window quorum (seed 2), RX FIFO output into `last_taken` |
+| last word ahead of a verdict-only word | 5d3c6ca | 178.95 / 182.82 | 176.43 / 190.22 | 3,331 | 2,433 | 5 | failed-window quorum, RX FIFO output into `last_taken` |
+| quorum from two registered half counts | ae1b54c | 193.09 / 197.01 | 184.16 / 190.55 | 3,346 | 2,439 | 5 | RX FIFO level into `room_for_pair`, RX FIFO output into `last_taken` |
+
+The failed-window quorum (a count of 11 lane flags against 6) is old logic that surfaced as the block grew. The count is now formed in two halves when the window closes, in the same cycle as the flags are held, so the quorum keeps its timing.
 
 ```
-pusch_rx at 184 MHz, 9dccb7b, seed 1
+pusch_rx at 184 MHz, ae1b54c, seed 1
 Utilization
-  LUT4           3322 / 83640     4.0 %
-  TRELLIS_FF     2433 / 83640     2.9 %
+  LUT4           3346 / 83640     4.0 %
+  TRELLIS_FF     2439 / 83640     2.9 %
   DP16KD            5 / 208       2.4 %
 Clocks (MHz)
-  clk_ctrl                     target   184.00  achieved   274.80  met
-  clk_rx                       target   184.00  achieved   191.02  met
-  clk_walk                     target   184.00  achieved   188.75  met
+  clk_ctrl                     target   184.00  achieved   294.38  met
+  clk_rx                       target   184.00  achieved   193.09  met
+  clk_walk                     target   184.00  achieved   184.16  met
 Hold violations: 0
 ```
 
-Later the receiver changed only in 5d3c6ca, which lets a frame's last word go ahead of a verdict-only word that is decided in the same cycle, one more term on that write. The header FIFO and the walk-side header registers cost about 540 LUT4 and 130 flip-flops, and the block saves four EBR. The rx clock keeps its margin at 184 MHz on both seeds. The walk side, which runs at 92.16 MHz and is held here to 184 MHz, misses on seed 2:
+5d3c6ca lets a frame's last word go ahead of a verdict-only word that is decided in the same cycle. The header FIFO and the walk-side header registers cost about 570 LUT4 and 140 flip-flops against 8585fa1, and the block saves four EBR. All three clocks meet 184 MHz on both seeds at ae1b54c, but the walk side, which runs at 92.16 MHz and is held here to 184 MHz, has almost no margin left on seed 1 and missed on seed 2 at 9dccb7b:
 
 ```
 Source entry_fifo.memory.0.4.DOB13     clk-to-q 4.26
 Source last_taken_TRELLIS_FF_Q_DI_LUT4_Z.F
-Source last_taken_TRELLIS_FF_Q.DI      5.71
-4.44 ns logic, 1.27 ns routing
+Source last_taken_TRELLIS_FF_Q.DI      5.43
+4.44 ns logic, 0.99 ns routing
 ```
 
-The RX FIFO's EBR is read without its output register inside `async_fifo`, so any logic on the FIFO's output starts 4.26 ns into the cycle. Against the walk clock's own 123 MHz target that path has 2.4 ns to spare.
+The RX FIFO's EBR is read without its output register inside `async_fifo`, so any logic on the FIFO's output starts 4.26 ns into the cycle. Against the walk clock's own 123 MHz target that path has about 2.7 ns to spare.
 
-To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed) at 52e18df, 9dccb7b and 5d3c6ca.
+To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed) at 52e18df, 9dccb7b, 5d3c6ca and ae1b54c.
 
 An assertion in the RTL (simulation only) checks that a good frame's last word has the SINR items of the word before it. A scratch copy that added one to the last word's SINR items stopped smoke_qpsk on that assertion.
 
 Not checked or not met:
 
-- clk_walk misses 184 MHz on seed 2 (175.07 MHz) as above. Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
+- clk_walk meets 184 MHz with 0.16 MHz to spare on seed 1 and missed it on seed 2 at 9dccb7b (175.07 MHz), as above. Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
 - The 64 headers of the header FIFO rest on the pacing argument of the specification. The most headers held at once in the cases was not measured, and no case fills the header FIFO.
 - A frame whose header is cleared by a reset of either side writes nothing more. That rule rests on both FIFOs reporting full for longer than the two cycles that the reset test takes, and on their resets being at most one cycle apart. The reset tests pass, but no test places a reset at each cycle of a frame.
 - The crossing check was not run, because the out-of-context flow writes no detailed timing report. The new crossings are the header FIFO's Gray pointers and the rx reset into the walk-side header registers (a reset synchronizer). The routed rx to walk path of seed 1 was 1.88 ns, the reset assertion into that synchronizer.
