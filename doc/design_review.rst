@@ -24,12 +24,12 @@ Findings
      - A 6,552-RE frame is longer than the RX FIFO, so the walker cuts through. At 256-QAM with E near 10,000 the first CB of a frame is sent about 13 us before the frame's CRC arrives, and a bit error, lane slip or lost clock lets up to 4 corrupted CBs out as valid.
      - high
      - The frame's verdict travels as a token behind its last RE, and a completed CB is released only after the verdict of the frame holding its last RE.
-     - Top-level cases crc_after_cb, lane_slip and lost_clock: pass at 7ed7497.
+     - Top-level cases crc_after_cb, lane_slip and lost_clock: pass at 7ed7497. Store unit test, slots dropped after a random frame (six runs): a CB whose frame's good token came before the drop leaves as data and every other CB as an abort frame, pass at ac8b3b9. A drop while a UE's context still waits for the sweep of its slot before (``+drop_early``) is a listed miss at ac8b3b9, that UE's CBs get no abort frame.
    * - 3
      - A transform-precoded UE at M = 3,240 is last in symbol 13 of slot n, and its table entry is a CP-OFDM UE first in symbol 0 of slot n+1. Its bypass REs reach the store while the IDFT still emits the old CB, and one context per UE mixes the two.
      - high
      - Every RE carries slot parity, and open-CB contexts are keyed by slot parity and UE (32 contexts).
-     - Top-level case tp_then_cp: pass at ba2d026. Full-size run not done.
+     - Top-level case tp_then_cp: pass at ba2d026. Full-size run not done. Store unit test, the same UEs in both parities back to back with the configuration check of each context: pass at ac8b3b9.
    * - 4
      - A delay-feedback IDFT cannot start a short transform until a long one has left. 3,240, 36, 3,240, 36 on two layers needs 148% of the IDFT, and 2,880, 384, 2,880, 384 needs 131%. The input cannot stall, so the slot is lost.
      - high
@@ -83,7 +83,7 @@ Findings
    * - 14
      - Slot n ends with two transform-precoded UEs at M = 3,240 in symbol 13, and slot n+1 is full-band two-layer CP-OFDM from symbol 0. The IDFT still holds up to 5,670 samples while CP-OFDM REs arrive at the full rate, and the store has 0.47% to spare, so 5,806 REs queue until the DMRS symbol.
      - high
-     - A bypass buffer ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B. The RTL's IDFT latency made 6,144 REs overflow, so the buffer holds 9,216 REs.
+     - A bypass buffer ahead of the demapper, read only while the LLR FIFO holds under 128 REs. The 31.5 us wait enters the HARQ budget as class B. The RTL's IDFT latency made 6,144 REs overflow, so the image builds the buffer for 10,240 REs until the IDFT meets its bound, which needs 6,144.
      - Top-level cases tp_then_cp and tp_pair_then_cp at CI size: pass at 7ed7497. The full-load transition is not run at full size.
    * - 15
      - With the forwarded clock on an emulated pair, its slower edges and extra skew move the sampling point of all 18 lanes.
@@ -109,19 +109,19 @@ Findings
      - 16 UEs of 17 two-layer PRBs at 256-QAM with C = 1 need 1,520 pages against 768. Without a rule the allocator stalls the pipeline and the input overflows.
      - high
      - With no free page the store aborts the slot's open CBs at once, returns their pages, logs and discards the slot's LLRs at full rate.
-     - Top-level case store_exhausted: pass at ba2d026, pages return to zero.
+     - Top-level case store_exhausted: pass at ba2d026, pages return to zero. Store unit test with a UE whose first entry arrives after the exhaustion (``+exhaust``): listed miss at ac8b3b9, that UE's abort frames leave twice.
    * - 20
      - The credit rule of the sender caps the credit at 6,552 REs. Frames of 408 REs can then follow at line rate for 130 us, which fills the RX FIFO to 6,442 REs and delays the completing RE by 35 us, over the HARQ budget.
      - high
      - The sender also keeps one symbol period (4,937 rx cycles) between the starts of consecutive symbols, as the interface note states.
-     - Top-level case with a sender that catches up at line rate: not yet written.
+     - Top-level cases pacing_line_rate (16 frames of 408 REs a symbol at line rate and the minimum spacing, bit-exact, no overflow) and pacing_overflow (the same symbols without the spacing: RX FIFO overflow logged as code 5, the slot dropped, the next slot whole): pass at 35650c3.
    * - 21
      - A slot whose UEs leave symbols 4 to 9 empty has no frame for 214 us. A flat 71.4 us timeout drops that valid slot.
      - medium
      - The timeout is (s' - s + 2) symbol periods from the last frame of symbol s to the next expected frame of symbol s', as the interface note states.
-     - Top-level test with empty symbols inside a slot: not yet written.
+     - Top-level case empty_symbols (symbols 4 to 9 empty, symbol 10 seven periods after symbol 3): pass at 35650c3, and fails on an RTL copy with a flat two-period timeout.
    * - 22
      - Token-only entries cost a store cycle. 13 data symbols of 16 frames each carry 208 tokens against 196 spare cycles.
      - low
      - None. The store falls 24 REs behind and recovers in the next DMRS symbol, 0.13 us on one CB.
-     - Full-rate run of finding 10: not yet written.
+     - Full-size cases token_run and token_run_one in make sim-full (make sim-tokens) at 860e497: both bit-exact, the store 0.335 us behind symbol 3 at the run's last symbol, of which the tokens cost 0.166 us (31 REs) against the 0.13 us derived.
