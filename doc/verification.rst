@@ -225,7 +225,7 @@ store seed 6, two UEs  2,534    423   1 (1 slot)       32 (7)                   
 walker                 \        \     \                \                         19 of 19
 ====================== ======== ===== ================ ========================= ========
 
-Every store run held an entry through the core reset. The entry offered in the first cycle after the reset was refused in every run, because the FIFO still reported full, and it was taken when offered again. The commit race split at 136 and 137 walk cycles after the commit pulse, which is the commit's crossing and the pass over the bank's descriptors.
+Every store run held an entry through the core reset. The entry offered in the first cycle after the reset was refused in every run, because the FIFO still reported full, and it was taken when offered again. The commit race split at 136 and 137 walk cycles after the commit pulse, which is the commit's crossing and the pass over the bank's descriptors. Since the table reads go through the EBR output register it splits at 138 and 139 (754e3f8).
 
 Two runs fail and are listed misses of ``make unit-store``, which fails if either passes or fails in another way:
 

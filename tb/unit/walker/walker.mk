@@ -26,7 +26,7 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # one descriptor higher, the descriptor pass stops before the last one, or a
 # write to a preloaded bank keeps the preload.
 UNIT_WALKER_FAULTS := \
-  "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (lookup_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (lookup_match[bank])/" \
+  "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LIST_SLOTS     = 24,/parameter int LIST_SLOTS     = 25,/" \
   "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/" \
