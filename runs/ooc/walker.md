@@ -148,12 +148,12 @@ Clocks (MHz)
 Hold violations: 0
 ```
 
-No step was meant to change what the walker does at its ports. We traced every RX FIFO read, walk-to-core write and context write of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (339,304 lines, with the time field of data words masked, because it is read only with a token). Every context write and every walk-to-core word matched in content and cycle, except two abort tokens of lost_clock, which left one walk cycle later because the receiver's new reset register moved the rx clock's alive toggle by one rx cycle (runs/ooc/links.md). The trace code is not in the repository. The make sim stage gave the same 25 passes, the listed miss and the same latency figures at c9ffe48, 52e18df, 9dccb7b, 60402e6 and 5d3c6ca as at 8585fa1. Step 4 only moves a compare into the stage before, and it was not traced.
+No step was meant to change what the walker does at its ports. We traced every RX FIFO read, walk-to-core write and context write of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (339,304 lines, with the time field of data words masked, because it is read only with a token). Every context write and every walk-to-core word matched in content and cycle, except two abort tokens of lost_clock, which left one walk cycle later because the receiver's new reset register moved the rx clock's alive toggle by one rx cycle (runs/ooc/links.md). The trace code is not in the repository. The make sim stage gave the same 25 passes, the listed miss and the same latency figures at c9ffe48, 52e18df, 9dccb7b, 60402e6 and 5d3c6ca as at 8585fa1. Step 4 only moves a compare into the stage before, and it was not traced. After the main line was merged in (6a07831), make sim passed its 30 cases with idft_orders failing as listed, and the walker testbench passed its 19 checks and caught its five faults. Its fault for two banks with one slot number edited the preload's lookup, which no longer picks the bank at a slot's first frame, so it passed until we pointed it at the head lookup.
 
 Not checked or not met:
 
 - Seed 2 meets 123 MHz with 0.9 MHz to spare, and seed 1 of step 3 met it with the same logic that missed on seed 2, so the walker's margin is within the spread between placements.
-- The commit pass now sees its last descriptor one cycle later, which delays a commit by one walk cycle. The cases pass with it, but the commit times were not traced.
+- The commit pass now sees its last descriptor one cycle later. In the walker testbench the commit race now splits at 138 and 139 walk cycles after the commit pulse, against 136 and 137 on the main line (744ccf5). We did not trace where the second cycle comes from.
 - A preload that is loading when a first frame arrives waits out the lookup cycle. We did not check whether any case reaches that path.
 - Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
 - The crossing check was not run, because the out-of-context flow writes no detailed timing report.
