@@ -164,7 +164,7 @@ Source last_taken_TRELLIS_FF_Q.DI      5.43
 
 The RX FIFO's EBR is read without its output register inside `async_fifo`, so any logic on the FIFO's output starts 4.26 ns into the cycle. Against the walk clock's own 123 MHz target that path has about 2.7 ns to spare.
 
-To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed) at 52e18df, 9dccb7b, 5d3c6ca and ae1b54c. With the main line merged in (6a07831), make sim passed 30 cases, pacing_overflow among them, with idft_orders failing as listed.
+To check the ports, we traced every RX FIFO read of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (with the time field compared only on last words and the SINR items only where the walker uses them). Every data word was read in the same cycle with the same REs, SINR items, header and verdict. Only the three alignment-error words of lane_slip were read one walk cycle later, because such a word and its header are written in the same cycle and the walk side holds the header a cycle after it arrives. The model does not time those words. In lost_clock the abort tokens left one walk cycle later, because the reset register moves the alive toggle by one rx cycle. make sim passed with the same figures as 8585fa1 (25 passed, idft_orders failed as listed) at 52e18df, 9dccb7b, 5d3c6ca and ae1b54c. With the main line merged in (6a07831), make sim passed 30 cases, pacing_overflow among them, with idft_orders failing as listed and every figure equal to the main line's own run at 744ccf5.
 
 An assertion in the RTL (simulation only) checks that a good frame's last word has the SINR items of the word before it. A scratch copy that added one to the last word's SINR items stopped smoke_qpsk on that assertion.
 

@@ -148,7 +148,7 @@ Clocks (MHz)
 Hold violations: 0
 ```
 
-No step was meant to change what the walker does at its ports. We traced every RX FIFO read, walk-to-core write and context write of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (339,304 lines, with the time field of data words masked, because it is read only with a token). Every context write and every walk-to-core word matched in content and cycle, except two abort tokens of lost_clock, which left one walk cycle later because the receiver's new reset register moved the rx clock's alive toggle by one rx cycle (runs/ooc/links.md). The trace code is not in the repository. The make sim stage gave the same 25 passes, the listed miss and the same latency figures at c9ffe48, 52e18df, 9dccb7b, 60402e6 and 5d3c6ca as at 8585fa1. Step 4 only moves a compare into the stage before, and it was not traced. After the main line was merged in (6a07831), make sim passed its 30 cases with idft_orders failing as listed, and the walker testbench passed its 19 checks and caught its five faults. Its fault for two banks with one slot number edited the preload's lookup, which no longer picks the bank at a slot's first frame, so it passed until we pointed it at the head lookup.
+No step was meant to change what the walker does at its ports. We traced every RX FIFO read, walk-to-core write and context write of the walker over the 26 top-level cases and the reset and lock tests, in scratch copies of 8585fa1 and e687337 (339,304 lines, with the time field of data words masked, because it is read only with a token). Every context write and every walk-to-core word matched in content and cycle, except two abort tokens of lost_clock, which left one walk cycle later because the receiver's new reset register moved the rx clock's alive toggle by one rx cycle (runs/ooc/links.md). The trace code is not in the repository. The make sim stage gave the same 25 passes, the listed miss and the same latency figures at c9ffe48, 52e18df, 9dccb7b, 60402e6 and 5d3c6ca as at 8585fa1. Step 4 only moves a compare into the stage before, and it was not traced. After the main line was merged in (6a07831), make sim passed its 30 cases with idft_orders failing as listed and every figure equal to the main line's own run at 744ccf5, and the walker testbench passed its 19 checks and caught its five faults. Its fault for two banks with one slot number edited the preload's lookup, which no longer picks the bank at a slot's first frame, so it passed until we pointed it at the head lookup.
 
 Not checked or not met:
 
