@@ -27,7 +27,7 @@ The core PLL (VCO 737.28 MHz from the 30.72 MHz reference) gives core (divide 6)
 Data path
 ---------
 
-Each input frame carries one UE's REs of one symbol. The deframer strips sync, header, SINR items and trailer, and writes two REs of one PRB per RX FIFO entry with their SINR items attached. The frame's verdict (CRC, item count, sequence) rides on the frame's last entry, because the deframer holds that entry back for the two trailer words.
+Each input frame carries one UE's REs of one symbol. The deframer strips sync, header, SINR items and trailer, and writes two REs of one PRB per RX FIFO entry with their SINR items attached. The frame's verdict (CRC, item count, sequence) rides on the frame's last entry, because the deframer holds that entry back for the two trailer words. The frame header crosses once per frame, in a small FIFO beside the RX FIFO.
 
 The walker reads one entry per walk cycle. It selects the committed table bank for the frame's slot, builds each PRB's skip mask one PRB ahead and compacts the kept REs into a dense per-UE stream. CP-OFDM REs go to the bypass buffer and transform-precoded REs go to the IDFT. The layer demap stage tags every RE with slot parity, UE and symbol, and gives a CP-OFDM RE its codeword index. A transform-precoded sample gets its codeword index at the IDFT output, after the PTRS samples of a kind 4 descriptor are removed.
 
@@ -39,6 +39,14 @@ Walker
 At 92.16 MHz a 500 us slot has 46,080 walk cycles. A full slot has 2 x 3,276 x 14 = 91,728 REs, which the walker takes at 2 per cycle in 45,864 cycles. That leaves 216 cycles. The sender's clock may run 100 ppm fast against ours, so its slot can be 4.6 cycles shorter, and 211 spare cycles remain.
 
 A slot carries up to 16 x 14 = 224 frames. One lost cycle per frame (224) is more than the 211 spare cycles, so the walker takes no bubble at a frame, UE, PRB or symbol boundary. Every frame holds 12 x NL x PRBs REs, an even number, so an entry never straddles two frames. SINR items, headers and verdicts take no walker cycle.
+
+The table banks are read through the EBR output register, so a row arrives two walk cycles after its address. The walker reads a cycle earlier where that cycle would otherwise show:
+
+* At a slot's first frame the table block compares the slot of the frame at the walker's head with the slot that each bank will hold in the next cycle. The head does not change on its way into the lookup cycle, so that cycle gets the result of a compare of its own, but it decides, claims the bank and reads row 0 of the bank from registers. The load goes on from row 1, and a miss discards the read. The load of 32 rows therefore takes no cycle more than with a one-cycle read, and the slot-start pause stays at 43 cycles plus the first symbol's scan.
+* The descriptor scan takes each descriptor straight from the output register, which stands in for the register that a one-cycle read would need, so the scan keeps its length.
+* The commit pass over a bank's descriptors ends two cycles after its last read.
+
+A preload of the next slot's bank that is in progress waits out the lookup cycle, because the lookup's read takes the port.
 
 Store write
 -----------
@@ -54,7 +62,26 @@ The input link moves 44 bits per rx cycle. Items are 24 bits, so 6 cycles carry 
 
 The budgets here assume that the sender starts the frames of a symbol no earlier than one symbol period (4,937 rx cycles, 35.71 us) after it started those of the previous symbol, and sends a symbol's frames back to back. The worst symbol is a single 6,552-RE frame. Its payload is ceil(273 x 26 x 24 / 44) = 3,872 words (28.01 us), and the walker starts 4 words after the frame starts, so at the last RE the FIFO holds 6,552 - 184.32 x (28.01 - 0.03) = 1,395 REs. They leave in 1,395 / 184.32 = 7.6 us. The walker needs 6,552 / 184.32 = 35.55 us for the symbol, which is less than the 35.71 us period (35.70 us with the sender 100 ppm fast), so a symbol never starts on a FIFO left over from the last one.
 
-The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The entry is 147 bits wide (rx_entry_t), which is 9 EBR at 1,024 x 18. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
+The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
+
+The per-frame fields cross once per frame, so an RX FIFO word (rx_word_t) holds only what changes within a frame:
+
+============================== ====
+Field                          Bits
+============================== ====
+two REs, 12-bit I and Q each   48
+SINR items of their PRB        32
+first and last word flags      2
+good flag and error code       5
+Total                          87
+============================== ====
+
+87 bits fit in five EBR side by side at 1,024 x 18 (90 bits), against nine for the 147-bit entry that carried the header and the end time in every word. The capacity is unchanged at 1,024 words. The other fields go as follows:
+
+* The frame header (44 bits) goes into a header FIFO of 64 entries in LUT RAM when the receiver has decoded it, ahead of the frame's first word. On the walk side two registers hold the headers of the frame being read and of the next one, so a word waits until its frame's header is held, and both FIFOs are read from registers only.
+* The time base at the frame's last word (16 bits) rides in the SINR field of the last word. The walk side gives the last word the SINR items of the word before it, which lies in the same PRB because a PRB has 6 or 12 words. Only a frame with a bad verdict can have a single word.
+
+Under the pacing rule the walker finishes a symbol's frames within 35.55 us plus at most one slot-start pause of under 2 us, against a spacing of 35.71 us, so the RX FIFO holds the frames of at most two symbols (32 frames) at once. The header FIFO has twice that room. A frame that finds either FIFO without room at its start writes only its last word, with its header and an overflow verdict, if both FIFOs have room for them at its verdict. A reset of either side clears both FIFOs, and a frame whose header was cleared in this way writes nothing more. Every last word in the RX FIFO therefore has its header in the header FIFO.
 
 The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 
@@ -204,7 +231,7 @@ Unit                              Required               Design
 --------------------------------- ---------------------- ---------------------- ------------------------------------------
 \                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
-LVDS receive, deskew, deframe     2,800    4      0      2,722    9      0      RX FIFO entry is 147 bits
+LVDS receive, deskew, deframe     2,800    4      0      2,722    5      0      LUTs before the header FIFO, see below
 Tables, mask walker, layer demap  7,600    12     0      5,637    4      0      walk-to-core FIFO in LUT RAM
 Bypass buffer and merge           \        \      \      1,007    36     0      bypass buffer, 9,216 REs
 IDFT                              11,500   16     56     21,214   52     70     seven ring-coupled stage units, see below
@@ -214,11 +241,11 @@ LVDS transmit, framing            3,000    4      0      1,242    0      0
 Registers, slot timing, counters  2,400    2      0      1,754    0      0
 Context configuration memory      \        \      \      240      0      0      32 x 60 bits of LUT RAM in the core
 Upgrade: UCI planes               4,100    8      0      \        \      \      not built
-Total                             45,500   144    80     45,504   206    116
-Share of the LFE5U-85F                                   54%      99%    74%
+Total                             45,500   144    80     45,504   202    116
+Share of the LFE5U-85F                                   54%      97%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. EBR use is 206 of 208, so nothing that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
+The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. The receiver's EBR figure is that of the RX FIFO word of 9dccb7b, and its LUT figure predates the header FIFO, which adds about 570 LUT4 to the receiver out of context (the receiver's run record). EBR use is 202 of 208, so little that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
 
 Floorplan
 ---------
@@ -245,7 +272,9 @@ Every crossing below has its synchronizer in the RTL. nextpnr has no working fal
 ===================================== ============ ================================================ ==========
 What crosses                          From, to     Synchronizer                                     Bound
 ===================================== ============ ================================================ ==========
-REs, SINR, headers, verdicts          rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
+REs, SINR, verdicts, end times        rx, walk     async FIFO, Gray pointers, 2 flops               7.23 ns
+frame headers                         rx, walk     async FIFO of 64 headers, Gray pointers, 2 flops 7.23 ns
+rx reset to the walk-side headers     rx, walk     asynchronous assert, 2-flop synchronous release  none
 rx clock alive                        rx, walk     toggle, 2 flops, timeout in walk                 10.85 ns
 kept REs, context, tokens             walk, core   async FIFO, Gray pointers                        10.85 ns
 LLRs, indices, tokens                 core, walk   async FIFO, Gray pointers                        8.13 ns
@@ -279,13 +308,13 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), which the floorplan can place beside it, so each of these resets reaches the store a cycle later. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The rx reset reaches the receiver through a register of its own (``receiver_reset`` in ``pusch_rx``), which is meant to be placed beside the receiver. It also asserts with its source, without the rx clock, and releases one cycle after it. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), which the floorplan can place beside it, so each of these resets reaches the store a cycle later. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
