@@ -62,13 +62,15 @@ module async_fifo #(
   // the peer's reset, so a side never sees a stale flag from before a reset.
   logic write_reset_held;
   logic read_reset_held;
+  // The simulation checks also sample the peer resets on their clocks.
+  /* verilator lint_off SYNCASYNCNET */
   logic write_peer_reset;
   logic read_peer_reset;
+  /* verilator lint_on SYNCASYNCNET */
   logic write_clear;
   logic read_clear;
   logic write_running;
   logic read_running;
-  logic write_peer_running;
   logic read_peer_running;
 
   always_ff @(posedge write_clock) write_reset_held <= write_reset;
@@ -99,9 +101,9 @@ module async_fifo #(
     else                 read_running <= !read_clear;
   end
 
-  // Three stages, so the peer's pointer has passed its own synchronizer and
-  // decode register before the first transfer. On the write side the third
-  // stage is kept here, because the registered full flag needs its input.
+  // Three stages, so the peer's cleared pointer has passed this side's
+  // synchronizer before the first transfer. The flag and level registers
+  // are the third stage.
   logic write_peer_seen;
 
   sync_bit #(
@@ -113,27 +115,29 @@ module async_fifo #(
       .data_out(write_peer_seen)
   );
 
-  always_ff @(posedge write_clock) write_peer_running <= !write_clear && write_peer_seen;
+  logic read_peer_seen;
 
   sync_bit #(
-      .STAGES(3)
+      .STAGES(2)
   ) read_peer_running_sync (
       .clock   (read_clock),
       .reset   (read_clear),
       .data_in (write_running),
-      .data_out(read_peer_running)
+      .data_out(read_peer_seen)
   );
+
+  always_ff @(posedge read_clock) read_peer_running <= !read_clear && read_peer_seen;
 
   // STORAGE
   logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] sync_read_word;
 
   // POINTERS
-  // Full and memory-holds are registered. Each side keeps its own pointer
-  // and the pointer one step on in Gray code, and compares both with the
-  // peer's synchronized Gray pointer (which the decoded copy will hold in
-  // the next cycle), so only a multiplexer follows the transfer decision.
-  // In Gray code, full is the peer pointer with its two top bits inverted.
+  // The flags, memory-holds and levels are registered from next values.
+  // Each side keeps its own pointer and the pointer one step on in Gray
+  // code and compares both with the peer's synchronized Gray pointer, so
+  // only a multiplexer follows the transfer decision. In Gray code, full is
+  // the peer pointer with its two top bits inverted.
   localparam pointer_t FULL_GRAY = pointer_t'(3) << (DEPTH_LOG2 - 1);
 
   pointer_t write_binary;
@@ -143,8 +147,7 @@ module async_fifo #(
 
   // WRITE SIDE
   pointer_t sync_read_gray [2];
-  pointer_t read_binary_seen;
-  pointer_t write_count;
+  pointer_t write_count;       // next value of the level
   logic     write_accept;
   logic     pointers_full_next;
   logic     write_blocked;       // held reset, peer not running or pointers full
@@ -154,13 +157,18 @@ module async_fifo #(
 
   assign read_parity = group_parity(sync_read_gray[1]);
 
-  assign write_count  = write_binary - read_binary_seen;
-  // Only the resets that can start in this cycle are added to the register,
-  // so the memory's write enable is one LUT from flops.
-  assign full         = write_reset || write_peer_reset || write_blocked;
-  // The count is only meaningful once the peer's pointer has been seen.
-  assign write_level  = (write_clear || !write_peer_running) ? '0 : write_count;
+  // Full is the flag register and the two registered resets that can start
+  // in this cycle, so a write is refused from the first cycle of either
+  // reset. The level has no such term and shows zero from the second cycle.
+  assign full         = write_blocked || write_reset || write_peer_reset;
   assign write_accept = write_enable && !full;
+  assign write_count  = write_binary + pointer_t'(write_accept) - from_group_parity(read_parity);
+
+  // The count is only meaningful once the peer's pointer has been seen.
+  always_ff @(posedge write_clock) begin
+    if (write_clear || !write_peer_seen) write_level <= '0;
+    else                                 write_level <= write_count;
+  end
 
   always_ff @(posedge write_clock) begin
     if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
@@ -174,7 +182,6 @@ module async_fifo #(
       write_gray        <= '0;
       sync_read_gray[0] <= '0;
       sync_read_gray[1] <= '0;
-      read_binary_seen  <= '0;
       write_gray_now    <= '0;
       write_gray_step   <= to_gray(pointer_t'(1));
     end else begin
@@ -186,7 +193,6 @@ module async_fifo #(
       write_gray        <= write_gray_now;
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
-      read_binary_seen  <= from_group_parity(read_parity);
     end
   end
 
@@ -197,9 +203,10 @@ module async_fifo #(
 
   // READ SIDE
   pointer_t sync_write_gray [2];
-  pointer_t write_binary_seen;
-  pointer_t read_count;
+  pointer_t read_count;        // next value of the level
   logic     word_valid;
+  logic     word_valid_next;
+  logic     word_shown;       // word_valid once the peer is running
   logic     pop;
   logic     fetch;
   logic     memory_holds;     // unread entries in memory
@@ -209,12 +216,26 @@ module async_fifo #(
 
   assign write_parity = group_parity(sync_write_gray[1]);
 
-  assign read_count = write_binary_seen - read_binary;
-  assign empty      = read_clear || !read_peer_running || !word_valid;
-  assign read_level = (read_clear || !read_peer_running) ? '0 : read_count + pointer_t'(word_valid);
+  // As on the write side, empty adds the registered resets to its register.
+  // A fetch in the first cycle of a clear only loads the output word, which
+  // the clear then marks invalid.
+  assign empty      = !word_shown || read_reset || read_peer_reset;
   assign read_data  = sync_read_word;
   assign pop        = read_enable && !empty;
-  assign fetch      = !read_clear && read_peer_running && memory_holds && (!word_valid || pop);
+  assign fetch      = read_peer_running && memory_holds && (!word_valid || pop);
+  assign word_valid_next = fetch || (word_valid && !pop);
+  assign read_count = from_group_parity(write_parity) - read_binary - pointer_t'(fetch)
+                    + pointer_t'(word_valid_next);
+
+  always_ff @(posedge read_clock) begin
+    if (read_clear || !read_peer_seen) begin
+      word_shown <= 1'b0;
+      read_level <= '0;
+    end else begin
+      word_shown <= word_valid_next;
+      read_level <= read_count;
+    end
+  end
 
   always_ff @(posedge read_clock) begin
     if (fetch) sync_read_word <= memory[read_binary[DEPTH_LOG2-1:0]];
@@ -226,7 +247,6 @@ module async_fifo #(
       read_gray          <= '0;
       sync_write_gray[0] <= '0;
       sync_write_gray[1] <= '0;
-      write_binary_seen  <= '0;
       word_valid         <= 1'b0;
       memory_holds       <= 1'b0;
       read_gray_now      <= '0;
@@ -237,15 +257,35 @@ module async_fifo #(
         read_gray_now  <= read_gray_step;
         read_gray_step <= to_gray(read_binary + pointer_t'(2));
       end
-      if (fetch)    word_valid <= 1'b1;
-      else if (pop) word_valid <= 1'b0;
+      word_valid         <= word_valid_next;
       read_gray          <= read_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
-      write_binary_seen  <= from_group_parity(write_parity);
       memory_holds       <= fetch ? read_gray_step != sync_write_gray[1]
                                   : read_gray_now != sync_write_gray[1];
     end
   end
+
+`ifndef SYNTHESIS
+  // CLEAR CHECKS
+  logic write_clear_before;
+  logic read_clear_before;
+
+  always_ff @(posedge write_clock) begin
+    write_clear_before <= write_clear;
+    if ((write_reset || write_peer_reset) && write_accept)
+      $fatal(1, "async_fifo: a write was taken during a reset");
+    if (write_clear_before && (!full || write_level != '0))
+      $fatal(1, "async_fifo: the write side is open in the cycle after a clear");
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_clear_before <= read_clear;
+    if ((read_reset || read_peer_reset) && pop)
+      $fatal(1, "async_fifo: a read was taken during a reset");
+    if (read_clear_before && (!empty || read_level != '0))
+      $fatal(1, "async_fifo: the read side is open in the cycle after a clear");
+  end
+`endif
 
 endmodule

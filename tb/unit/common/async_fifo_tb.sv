@@ -65,6 +65,16 @@ module async_fifo_tb;
   int          write_after_reset = 0; // write cycles since a reset ended, 0 while in reset
   int          read_after_reset  = 0;
   logic [WIDTH-1:0] sequence_number = '0;
+
+  // Offers in the first cycle of each side's reset, and in the first cycle
+  // after it ends, as seen on each clock: [0] the write reset, [1] the read reset
+  int          writes_at_start[2] = '{0, 0};
+  int          reads_at_start[2]  = '{0, 0};
+  int          writes_at_end[2]   = '{0, 0};
+  int          reads_at_end[2]    = '{0, 0};
+  bit          resets_at_write[2] = '{1'b1, 1'b1};   // resets at the last write edge
+  bit          resets_at_read[2]  = '{1'b1, 1'b1};
+  string       side_name[2]       = '{"write", "read"};
   bit          traffic_on      = 1'b1;
   bit          draining        = 1'b0;
 
@@ -88,6 +98,17 @@ module async_fifo_tb;
 
   // WRITER
   always @(posedge write_clock) begin
+    bit resets_now[2];
+    resets_now = '{write_reset, read_reset};
+    for (int side = 0; side < 2; side++) begin
+      if (resets_now[side] && !resets_at_write[side] && write_enable) begin
+        writes_at_start[side]++;
+        if (!full) fail($sformatf("a write was taken in the first cycle of the %s reset", side_name[side]));
+      end
+      if (!resets_now[side] && resets_at_write[side] && write_enable) writes_at_end[side]++;
+    end
+    resets_at_write = resets_now;
+
     if (write_reset) begin
       if (!full) fail("full is low while the write side is in reset");
       write_after_reset <= 0;
@@ -96,6 +117,7 @@ module async_fifo_tb;
     end
     if (read_reset && !full) fail("full is low while the read side is in reset");
     if (int'(write_level) > DEPTH) fail("write level above the depth");
+    if (!full && int'(write_level) >= DEPTH) fail("write level at the depth while full is low");
     if (full) full_cycles++;
 
     // A refused word is offered again with the same value, so a word taken
@@ -120,6 +142,17 @@ module async_fifo_tb;
   logic [WIDTH-1:0] held_data;
 
   always @(posedge read_clock) begin
+    bit resets_now[2];
+    resets_now = '{write_reset, read_reset};
+    for (int side = 0; side < 2; side++) begin
+      if (resets_now[side] && !resets_at_read[side] && read_enable) begin
+        reads_at_start[side]++;
+        if (!empty) fail($sformatf("a read was taken in the first cycle of the %s reset", side_name[side]));
+      end
+      if (!resets_now[side] && resets_at_read[side] && read_enable) reads_at_end[side]++;
+    end
+    resets_at_read = resets_now;
+
     if (read_reset) begin
       if (!empty) fail("empty is low while the read side is in reset");
       read_after_reset <= 0;
@@ -128,6 +161,7 @@ module async_fifo_tb;
     end
     if (write_reset && !empty) fail("empty is low while the write side is in reset");
     if (int'(read_level) > DEPTH + 1) fail("read level above the depth and the output register");
+    if (!empty && read_level == '0) fail("read level is zero while empty is low");
 
     // First-word fall-through data holds until it is read.
     if (held_valid && !empty && !read_reset && !write_reset && read_data != held_data)
@@ -208,15 +242,24 @@ module async_fifo_tb;
       if (expected[index].written > last_reset_time)
         fail($sformatf("word %0d never arrived", expected[index].value));
     if (!empty) fail("FIFO not empty after the drain");
+    if (write_level != '0 || read_level != '0) fail("a level is not zero after the drain");
 
     // Activity floor: a run that exercised too little does not pass.
     if (write_resets < 20 || read_resets < 20) fail("too few resets");
     if (first_writes < 10 || first_reads < 10) fail("too few transfers in the first cycle after a reset");
     if (reads < cycles / 4) fail("too few reads");
     if (full_cycles == 0) fail("the FIFO was never full");
+    for (int side = 0; side < 2; side++)
+      if (writes_at_start[side] < 10 || reads_at_start[side] < 10 || writes_at_end[side] < 10
+          || reads_at_end[side] < 10)
+        fail($sformatf("too few transfers offered as the %s reset starts or ends", side_name[side]));
 
     $display("async_fifo_tb: writes %0d reads %0d lost at resets %0d write resets %0d read resets %0d first-cycle writes %0d reads %0d",
              writes, reads, lost, write_resets, read_resets, first_writes, first_reads);
+    $display("async_fifo_tb: offered in the first cycle of the write reset: writes %0d reads %0d, after it: writes %0d reads %0d",
+             writes_at_start[0], reads_at_start[0], writes_at_end[0], reads_at_end[0]);
+    $display("async_fifo_tb: offered in the first cycle of the read reset: writes %0d reads %0d, after it: writes %0d reads %0d",
+             writes_at_start[1], reads_at_start[1], writes_at_end[1], reads_at_end[1]);
     if (errors == 0) $display("async_fifo_tb: PASS");
     else             $display("async_fifo_tb: FAIL (%0d errors)", errors);
     $finish;

@@ -8,11 +8,16 @@ UNIT_COMMON_RUNS := \
   "+write_half=8.138 +read_half=3.617 +seed=2" \
   "+write_half=3.617 +read_half=16.67 +seed=3 +cycles=60000"
 
-# Each mutant breaks the FIFO in one way that the test must catch.
+# Each mutant breaks the FIFO in one way that the testbench must catch. They
+# are built with SYNTHESIS defined, which leaves out the FIFO's own checks.
 UNIT_COMMON_MUTANTS := \
-  "s/assign full         = write_reset || write_peer_reset || /assign full         = /" \
+  "s/full         = write_blocked || write_reset || write_peer_reset;/full         = write_blocked;/" \
+  "s/empty      = !word_shown || read_reset || read_peer_reset;/empty      = !word_shown;/" \
   "s/\.reset_in (read_reset),/.reset_in (1'b0),/" \
   "s/if (write_accept) memory/if (write_enable) memory/"
+
+# The first two again with the FIFO's checks, which must stop the run
+UNIT_COMMON_CHECK_MUTANTS := 1 2
 
 # Testbench style: initialized variables, blocking updates of counters and
 # run-time clock periods
@@ -38,11 +43,17 @@ unit-common-mutants:
 	  sed -e "$$mutation" rtl/common/async_fifo.sv > $$dir/async_fifo.sv; \
 	  if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo.sv; then \
 	    echo "unit-common: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
-	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Mdir $$dir -o async_fifo_tb \
-	    --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
-	    $(UNIT_COMMON_TB) > $$dir/build.log 2>&1 || { echo "unit-common: mutant $$index does not build"; exit 1; }; \
-	  $$dir/async_fifo_tb +seed=1 +cycles=40000 > $$dir/run.log; \
-	  if grep -q "^async_fifo_tb: FAIL" $$dir/run.log; then \
-	    echo "unit-common: mutant $$index caught: $$(grep -m1 ERROR $$dir/run.log)"; \
-	  else echo "unit-common: mutant $$index ($$mutation) NOT caught"; exit 1; fi; \
+	  for checks in testbench fifo; do \
+	    if [ $$checks = fifo ] && ! echo " $(UNIT_COMMON_CHECK_MUTANTS) " | grep -q " $$index "; then continue; fi; \
+	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="first cycle"; \
+	    else define=; pattern="async_fifo: "; shown="$$pattern"; fi; \
+	    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $$define -Mdir $$dir/$$checks -o async_fifo_tb \
+	      --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
+	      $(UNIT_COMMON_TB) > $$dir/$$checks.build.log 2>&1 \
+	      || { echo "unit-common: mutant $$index does not build"; exit 1; }; \
+	    $$dir/$$checks/async_fifo_tb +seed=1 +cycles=40000 > $$dir/$$checks.run.log 2>&1 || true; \
+	    if grep -q "$$pattern" $$dir/$$checks.run.log; then \
+	      echo "unit-common: mutant $$index caught by the $$checks checks: $$(grep -m1 "$$shown" $$dir/$$checks.run.log || grep -m1 ERROR $$dir/$$checks.run.log)"; \
+	    else echo "unit-common: mutant $$index ($$mutation) NOT caught by the $$checks checks"; exit 1; fi; \
+	  done; \
 	done
