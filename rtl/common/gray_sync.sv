@@ -13,7 +13,7 @@ module gray_sync #(
 
   logic [WIDTH-1:0] source_gray;
   logic [WIDTH-1:0] sync_gray [STAGES];
-  logic [WIDTH-1:0] gray_last;
+  logic [WIDTH-1:0] group_parity;
   logic [WIDTH-1:0] binary;
 
   // SOURCE REGISTER
@@ -32,12 +32,28 @@ module gray_sync #(
   end
 
   // DECODE
-  assign gray_last = sync_gray[STAGES-1];
+  // The decode takes two cycles, so that no path has more than one LUT of
+  // the XOR prefix. The first register holds, for every bit, the parity of
+  // the bits from it to the top of its group of four, and the second adds
+  // the parities of the whole groups above.
+  function automatic logic [WIDTH-1:0] within_groups(logic [WIDTH-1:0] gray);
+    logic [WIDTH-1:0] result;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      result[bit_index] = 1'b0;
+      for (int other = bit_index; other < WIDTH && other / 4 == bit_index / 4; other++)
+        result[bit_index] ^= gray[other];
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge destination_clock) group_parity <= within_groups(sync_gray[STAGES-1]);
 
   always_comb begin
-    binary[WIDTH-1] = gray_last[WIDTH-1];
-    for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-      binary[bit_index] = binary[bit_index+1] ^ gray_last[bit_index];
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      binary[bit_index] = group_parity[bit_index];
+      for (int group = bit_index / 4 + 1; group < (WIDTH + 3) / 4; group++)
+        binary[bit_index] ^= group_parity[4 * group];
+    end
   end
 
   always_ff @(posedge destination_clock) begin
