@@ -51,6 +51,19 @@ module pusch_tx
   } beat_t;
 
   // =========================================================================
+  // RESET
+  // =========================================================================
+  // The framer takes its reset from a register of its own beside it, so the
+  // tx line's fan-out ends at one flop. It asserts and releases one cycle
+  // after tx_reset, in step with the store reader's copy of the same reset.
+  // Kept, or Yosys merges it with the latency FIFO's held reset.
+  (* keep *) logic framer_reset;
+
+  initial framer_reset = 1'b1;
+
+  always_ff @(posedge clk_tx) framer_reset <= tx_reset;
+
+  // =========================================================================
   // WORD BUFFER
   // =========================================================================
   beat_t                  buffer [BUFFER_DEPTH];
@@ -63,6 +76,7 @@ module pusch_tx
   logic                   head_valid;
   logic                   pop;
   logic                   push;
+  logic                   word_room;
 
   // Data readiness is registered from the next counts, so it is exact, and
   // it is decoded from the counts without an adder on the path.
@@ -75,19 +89,20 @@ module pusch_tx
   assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
   assign head_valid   = buffer_count != '0;
   assign push         = word_valid && word_ready;
+  assign word_ready   = word_room && !framer_reset;
 
   always_ff @(posedge clk_tx) begin
     if (push) buffer[buffer_write[BUFFER_LOG2-1:0]] <= {word_abort, word_last, word_data};
   end
 
   always_ff @(posedge clk_tx) begin
-    if (tx_reset) begin
+    if (framer_reset) begin
       buffer_write   <= '0;
       buffer_read    <= '0;
       buffer_count   <= '0;
       terminal_count <= '0;
       cut_count      <= '0;
-      word_ready     <= 1'b0;
+      word_room      <= 1'b0;
       data_ready     <= 1'b0;
     end else begin
       buffer_write   <= buffer_write + (BUFFER_LOG2 + 1)'(push);
@@ -101,7 +116,7 @@ module pusch_tx
       cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
                                   - (BUFFER_LOG2 + 1)'(pop && head.cut);
       // Registered, so it counts the word accepted in this cycle
-      word_ready     <= buffer_count + (BUFFER_LOG2 + 1)'(push) < (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
+      word_room      <= buffer_count + (BUFFER_LOG2 + 1)'(push) < (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
     end
   end
 
@@ -113,10 +128,10 @@ module pusch_tx
   cb_header_t frame_header;
   logic       take_next;
 
-  assign cb_ready = !next_valid && !tx_reset;
+  assign cb_ready = !next_valid && !framer_reset;
 
   always_ff @(posedge clk_tx) begin
-    if (tx_reset)              next_valid <= 1'b0;
+    if (framer_reset)          next_valid <= 1'b0;
     else if (cb_valid && cb_ready) next_valid <= 1'b1;
     else if (take_next)        next_valid <= 1'b0;
     if (cb_valid && cb_ready) next_header <= cb_header;
@@ -252,7 +267,7 @@ module pusch_tx
       end
     endcase
 
-    if (tx_reset) begin
+    if (framer_reset) begin
       state         <= IDLE;
       idle_count    <= '0;
       abort_pending <= 1'b0;
@@ -297,19 +312,6 @@ module pusch_tx
     word_c      <= crc_b ? {~crc, 40'h0} : word_b;
     last_data_c <= last_data_b;
     stamp_c     <= stamp_b;
-
-    if (tx_reset) begin
-      word_a      <= IDLE_WORD;
-      word_b      <= IDLE_WORD;
-      word_c      <= IDLE_WORD;
-      flags_a     <= '0;
-      crc_b       <= 1'b0;
-      last_data_a <= 1'b0;
-      last_data_b <= 1'b0;
-      last_data_c <= 1'b0;
-      sent_a      <= 1'b0;
-      aborted_a   <= 1'b0;
-    end
   end
 
   crc32_stream #(
@@ -344,12 +346,12 @@ module pusch_tx
       .source_clock     (clk_ctrl),
       .source_count     (time_base_gray),
       .destination_clock(clk_tx),
-      .destination_reset(tx_reset),
+      .destination_reset(framer_reset),
       .destination_count(time_base)
   );
 
   always_ff @(posedge clk_tx) begin
-    latency_write <= last_data_c && !tx_reset;
+    latency_write <= last_data_c && !framer_reset;
     latency_value <= time_base - stamp_c;
   end
 
@@ -358,7 +360,7 @@ module pusch_tx
       .DEPTH_LOG2(4)
   ) latency_fifo (
       .write_clock (clk_tx),
-      .write_reset (tx_reset),
+      .write_reset (framer_reset),
       .write_enable(latency_write),
       .write_data  (latency_value),
       .full        (),
@@ -378,7 +380,7 @@ module pusch_tx
   // =========================================================================
   event_sync sent_sync (
       .source_clock     (clk_tx),
-      .source_reset     (tx_reset),
+      .source_reset     (framer_reset),
       .source_event     (sent_a),
       .destination_clock(clk_ctrl),
       .destination_reset(ctrl_reset),
@@ -387,7 +389,7 @@ module pusch_tx
 
   event_sync aborted_sync (
       .source_clock     (clk_tx),
-      .source_reset     (tx_reset),
+      .source_reset     (framer_reset),
       .source_event     (aborted_a),
       .destination_clock(clk_ctrl),
       .destination_reset(ctrl_reset),
