@@ -114,7 +114,7 @@ The output link carries 18 x 4 x 138.24 = 9.953 Gb/s, or 14 LLRs (70 bits) per w
 HARQ latency
 ------------
 
-We measure from the end of the input frame that holds the CB's last RE to the last bit of the CB's last payload word at the pins. That frame never ends after the completing symbol, so the measure is stricter than the requirement, and it is the one the device records (the frame's end time rides with its verdict token). The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
+We measure from the end of the input frame that holds the CB's last RE to the last bit of the CB's last payload word at the pins. That frame never ends after the completing symbol, so the measure is stricter than the requirement, and it is the one the device records (the frame's end time rides with its verdict token). The rx and tx ends both read the time base four cycles of their own clock after ctrl writes it, so the two delays cancel to within one 61.44 MHz cycle. The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
 
 ================================= ============ ============ =========================================
 Part                              Class A      Class B      Source
@@ -243,7 +243,7 @@ IDFT and bypass overflows             core, ctrl   two event crossings per sourc
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
-time base                             ctrl, rx, tx Gray code, 2 flops                               16.28 ns
+time base                             ctrl, rx, tx Gray code, 2 flops, decoded over 2 cycles        16.28 ns
 PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none
 ===================================== ============ ================================================ ==========
 
@@ -258,7 +258,9 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The rx, walk, core and tx resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The framer and the store reader each take the tx reset through a register of their own, so both reset one tx cycle after the line asserts and leave reset one cycle after it releases. Data path registers have no reset.
+
+An async FIFO drives its full, empty and level outputs from registers. Full and empty also take the FIFO's own registered reset and the synchronized reset of its far side, so the FIFO refuses a transfer from the first cycle of a reset of either side, and it accepts nothing until both sides are out of reset. The levels read zero from the second cycle of a reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole. The framer's header and word ports refuse from the first cycle of its own reset in the same way.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic
