@@ -76,7 +76,6 @@ module pusch_tx
   logic                   head_valid;
   logic                   pop;
   logic                   push;
-  logic                   word_room;
 
   // Data readiness is registered from the next counts, so it is exact, and
   // it is decoded from the counts without an adder on the path.
@@ -89,7 +88,6 @@ module pusch_tx
   assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
   assign head_valid   = buffer_count != '0;
   assign push         = word_valid && word_ready;
-  assign word_ready   = word_room && !framer_reset;
 
   always_ff @(posedge clk_tx) begin
     if (push) buffer[buffer_write[BUFFER_LOG2-1:0]] <= {word_abort, word_last, word_data};
@@ -102,7 +100,7 @@ module pusch_tx
       buffer_count   <= '0;
       terminal_count <= '0;
       cut_count      <= '0;
-      word_room      <= 1'b0;
+      word_ready     <= 1'b0;
       data_ready     <= 1'b0;
     end else begin
       buffer_write   <= buffer_write + (BUFFER_LOG2 + 1)'(push);
@@ -115,8 +113,10 @@ module pusch_tx
                      || (buffer_count == (BUFFER_LOG2 + 1)'(PREFILL - 1) && push && !pop);
       cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
                                   - (BUFFER_LOG2 + 1)'(pop && head.cut);
-      // Registered, so it counts the word accepted in this cycle
-      word_room      <= buffer_count + (BUFFER_LOG2 + 1)'(push) < (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
+      // Registered, so it counts the word accepted in this cycle. tx_reset
+      // runs a cycle ahead of framer_reset, so it shuts the port for the
+      // first cycle of the framer's reset.
+      word_ready     <= !tx_reset && buffer_count + (BUFFER_LOG2 + 1)'(push) < (BUFFER_LOG2 + 1)'(BUFFER_DEPTH);
     end
   end
 
@@ -128,12 +128,19 @@ module pusch_tx
   cb_header_t frame_header;
   logic       take_next;
 
-  assign cb_ready = !next_valid && !framer_reset;
+  logic       next_valid_next;
 
+  assign next_valid_next = (cb_valid && cb_ready) || (next_valid && !take_next);
+
+  // cb_ready is registered from the next state, shut by tx_reset as word_ready is
   always_ff @(posedge clk_tx) begin
-    if (framer_reset)          next_valid <= 1'b0;
-    else if (cb_valid && cb_ready) next_valid <= 1'b1;
-    else if (take_next)        next_valid <= 1'b0;
+    if (framer_reset) begin
+      next_valid <= 1'b0;
+      cb_ready   <= 1'b0;
+    end else begin
+      next_valid <= next_valid_next;
+      cb_ready   <= !tx_reset && !next_valid_next;
+    end
     if (cb_valid && cb_ready) next_header <= cb_header;
   end
 

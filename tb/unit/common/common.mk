@@ -45,7 +45,7 @@ unit-common-mutants:
 	    echo "unit-common: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
 	  for checks in testbench fifo; do \
 	    if [ $$checks = fifo ] && ! echo " $(UNIT_COMMON_CHECK_MUTANTS) " | grep -q " $$index "; then continue; fi; \
-	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="first cycle"; \
+	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="ERROR.*first cycle"; \
 	    else define=; pattern="async_fifo: "; shown="$$pattern"; fi; \
 	    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $$define -Mdir $$dir/$$checks -o async_fifo_tb \
 	      --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
