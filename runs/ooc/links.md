@@ -46,33 +46,33 @@ The framer started at 84.5 MHz on the CRC term of the 72-bit word and reached 15
 
 In the routed device of f9c547c the worst clk_tx paths started at the tx domain reset in the control block and ran across the die into the framer's `sent_a` and the store queue's `done_pointer` (12.10 to 14.19 ns, 11.2 to 13.1 ns of it routing). The worst clk_rx paths on two seeds were the time base decode from the Gray synchronizer into the binary count (8.69 to 9.52 ns).
 
-We made three changes, all at dacfc35:
+We made three changes (dacfc35, and the registered ready flags at 7eaaf26):
 
 - The rx and tx resets now run on global lines, each fed by a register beside its DCCA, as core and walk already did.
 - The framer takes its reset from a register of its own (`framer_reset`, a copy of `tx_reset` one cycle later, as in the store reader). The output pipeline (`word_a` to `word_c`, the CRC flags, `sent_a`, `aborted_a` and the last-word flags) has no reset any longer. The event crossings and the latency FIFO drop these flags while the framer is in reset, and the state machine returns to idle at the first edge of the reset, so the pins carry idle words three cycles later. `cb_ready` and `word_ready` are registers, and `tx_reset`, which runs a cycle ahead of `framer_reset`, clears them, so both ports refuse from the first cycle of the framer's reset.
 - `gray_sync` decodes the time base over two cycles. The first register holds the parity of each bit with the bits above it in its group of four, and the second adds the parities of the higher groups, which leaves one LUT per cycle. Both ends take one more cycle, so the latency measure is unchanged to within one 61.44 MHz cycle.
 
-We placed the framer alone on 8585fa1 and dacfc35 with `make ooc UNIT=pusch_tx FREQ=184` (seed 1) and with the same nextpnr command and `--seed 2` on the same netlist:
+We placed the framer alone on 8585fa1, dacfc35 and 7eaaf26 with `make ooc UNIT=pusch_tx FREQ=184` (seed 1) and with the same nextpnr command and `--seed 2` on the same netlist:
 
 ```
-pusch_tx, dacfc35, seed 1
+pusch_tx, 7eaaf26, seed 1
 Clocks (MHz)
-  clk_ctrl                     target   184.00  achieved   280.27  met
-  clk_tx                       target   184.00  achieved   202.22  met
+  clk_ctrl                     target   184.00  achieved   295.42  met
+  clk_tx                       target   184.00  achieved   216.73  met
 Hold violations: 0
 ```
 
-| Figure | 8585fa1 | dacfc35 |
-|---|---|---|
-| clk_tx, seed 1 (MHz) | 211.46 | 202.22 |
-| clk_tx, seed 2 (MHz) | 197.43 | 206.10 |
-| worst clk_tx path, seed 1 | `buffer_count` into the enable of `abort_pending` | `buffer_read` through the word buffer's LUT RAM into `cut_count` |
-| worst clk_tx path, seed 2 | `buffer_count` into the reset input of `last_data_a` | `data_ready` into the enable of `llrs_left` |
-| LUT4 and flip-flops | 1,171 and 829 | 1,159 and 847 |
+| Figure | 8585fa1 | dacfc35 | 7eaaf26 |
+|---|---|---|---|
+| clk_tx, seed 1 (MHz) | 211.46 | 202.22 | 216.73 |
+| clk_tx, seed 2 (MHz) | 197.43 | 206.10 | 206.31 |
+| worst clk_tx path, seed 1 | `buffer_count` into the enable of `abort_pending` | `buffer_read` through the word buffer's LUT RAM into `cut_count` | the same as dacfc35 |
+| worst clk_tx path, seed 2 | `buffer_count` into the reset input of `last_data_a` | `data_ready` into the enable of `llrs_left` | `idle_count` into the enable of `llrs_left` |
+| LUT4 and flip-flops | 1,171 and 829 | 1,159 and 847 | 1,157 and 848 |
 
-Out of context the tx reset is an input port, so these runs cannot show the gain on the routed device. They show that the framer keeps its margin over 184 MHz. The 18 extra flip-flops are the group parities of the time base and the framer's reset register. The 16 in the receiver's copy of `gray_sync` were not placed out of context.
+Out of context the tx reset is an input port, so these runs cannot show the gain on the routed device. They show that the framer keeps its margin over 184 MHz and that its worst path no longer ends at a reset input. The 19 extra flip-flops are mostly the 16 group parities of the time base, with the framer's reset register and the registered `cb_ready`. The 16 in the receiver's copy of `gray_sync` were not placed out of context.
 
-In the CI cases at dacfc35 every case sent the same frames as at 8585fa1, and the worst latency that the testbench reads back moved by one 61.44 MHz cycle in 17 of 26 cases (for example 710 to 709 in the reset cases and 3,560 to 3,561 in largest_e). No LATENCY_MISSES count changed.
+In the CI cases at dacfc35 and 7eaaf26 every case sent the same frames as at 8585fa1, and the worst latency that the testbench reads back moved by one 61.44 MHz cycle in 17 of 26 cases (for example 710 to 709 in the reset cases and 3,560 to 3,561 in largest_e). No LATENCY_MISSES count changed.
 
 Not run: the whole device with these changes (so the routed tx and rx paths are not known), seeds 3 and 4 out of context, the receiver out of context, and the four-state run.
 
