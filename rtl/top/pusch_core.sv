@@ -30,7 +30,6 @@ module pusch_core
   logic             rx_reset;
   logic             walk_reset;
   logic             core_reset;
-  logic             tx_reset;
   // The sources also reach synchronous logic in ctrl.
   /* verilator lint_off SYNCASYNCNET */
   logic             rx_reset_source;
@@ -157,23 +156,18 @@ module pusch_core
   );
 
   // RESET DISTRIBUTION
-  // Each domain reset runs on a global line instead of the general routing
-  // (core and walk reach about 4,000 and 2,700 flip-flops, rx and tx reach
-  // units at opposite edges of the die). Each line is fed by a register of
-  // its own that the floorplan puts beside its buffer, so the way from the
-  // synchronizer to the buffer is not part of the paths that the reset
-  // starts. The register asserts with the synchronizer and releases one
-  // cycle after it. keep stops Yosys from merging it with the first stage
+  // The core and walk resets reach about 4,000 and 2,700 flip-flops, so they
+  // run on two global lines instead of the general routing. Each line is fed
+  // by a register of its own that the floorplan puts beside its buffer, so
+  // the way from the synchronizer to the buffer is not part of the paths that
+  // the reset starts. The register asserts with the synchronizer and releases
+  // one cycle after it. keep stops Yosys from merging it with the first stage
   // of a FIFO's peer-reset synchronizer, which has the same inputs.
   (* keep *) logic core_reset_line;
   (* keep *) logic walk_reset_line;
-  (* keep *) logic rx_reset_line;
-  (* keep *) logic tx_reset_line;
 
   initial core_reset_line = 1'b1;
   initial walk_reset_line = 1'b1;
-  initial rx_reset_line   = 1'b1;
-  initial tx_reset_line   = 1'b1;
 
   always_ff @(posedge clk_core or posedge core_reset_source) begin
     if (core_reset_source) core_reset_line <= 1'b1;
@@ -185,27 +179,43 @@ module pusch_core
     else                   walk_reset_line <= 1'b0;
   end
 
-  always_ff @(posedge clk_rx or posedge rx_reset_source) begin
-    if (rx_reset_source) rx_reset_line <= 1'b1;
-    else                 rx_reset_line <= 1'b0;
-  end
-
-  always_ff @(posedge clk_tx or posedge tx_reset_source) begin
-    if (tx_reset_source) tx_reset_line <= 1'b1;
-    else                 tx_reset_line <= 1'b0;
-  end
-
 `ifdef SYNTHESIS
   DCCA core_reset_buffer (.CLKI(core_reset_line), .CE(1'b1), .CLKO(core_reset));
   DCCA walk_reset_buffer (.CLKI(walk_reset_line), .CE(1'b1), .CLKO(walk_reset));
-  DCCA rx_reset_buffer   (.CLKI(rx_reset_line),   .CE(1'b1), .CLKO(rx_reset));
-  DCCA tx_reset_buffer   (.CLKI(tx_reset_line),   .CE(1'b1), .CLKO(tx_reset));
 `else
   assign core_reset = core_reset_line;
   assign walk_reset = walk_reset_line;
-  assign rx_reset   = rx_reset_line;
-  assign tx_reset   = tx_reset_line;
 `endif
+
+  // nextpnr routes eight global nets, and the six clocks and the two lines
+  // above take them all. The receiver, the store's tx side and the framer
+  // therefore each get a reset register of their own, which the placer puts
+  // among its loads. Each asserts with its synchronizer and releases one
+  // cycle after it, and keep holds the two tx copies apart.
+  (* keep *) logic rx_reset_local;
+  (* keep *) logic tx_reset_store;
+  (* keep *) logic tx_reset_framer;
+
+  initial rx_reset_local  = 1'b1;
+  initial tx_reset_store  = 1'b1;
+  initial tx_reset_framer = 1'b1;
+
+  always_ff @(posedge clk_rx or posedge rx_reset_source) begin
+    if (rx_reset_source) rx_reset_local <= 1'b1;
+    else                 rx_reset_local <= 1'b0;
+  end
+
+  always_ff @(posedge clk_tx or posedge tx_reset_source) begin
+    if (tx_reset_source) begin
+      tx_reset_store  <= 1'b1;
+      tx_reset_framer <= 1'b1;
+    end else begin
+      tx_reset_store  <= 1'b0;
+      tx_reset_framer <= 1'b0;
+    end
+  end
+
+  assign rx_reset = rx_reset_local;
 
   // INPUT LINK
   rx_entry_t rx_entry;
@@ -424,7 +434,7 @@ module pusch_core
     .error_ue        (store_error_ue),
     .extra_res       (),
     .clk_tx          (clk_tx),
-    .tx_reset        (tx_reset),
+    .tx_reset        (tx_reset_store),
     .tx_hard_reset   (tx_hard_reset),
     .cb_valid        (cb_valid),
     .cb_header       (cb_header),
@@ -441,7 +451,7 @@ module pusch_core
   // OUTPUT LINK
   pusch_tx tx (
     .clk_tx           (clk_tx),
-    .tx_reset         (tx_reset),
+    .tx_reset         (tx_reset_framer),
     .cb_valid         (cb_valid),
     .cb_header        (cb_header),
     .cb_ready         (cb_ready),
