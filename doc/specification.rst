@@ -258,7 +258,7 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the receiver, the store's tx side and the framer each take their domain reset from a register of their own among their loads, which asserts and releases in the same way. The framer and the store reader then take the tx reset through one more register each, so both reset one tx cycle later and leave reset one cycle later. Data path registers have no reset.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the receiver and the tx side (store reader and framer) each take their domain reset from a register of their own among their loads, which asserts and releases in the same way. The framer and the store reader then take the tx reset through one more register each, so both reset one tx cycle later and leave reset one cycle later. Data path registers have no reset.
 
 An async FIFO drives its full, empty and level outputs from registers. Full and empty also take the FIFO's own registered reset and the synchronized reset of its far side, so the FIFO refuses a transfer from the first cycle of a reset of either side, and it accepts nothing until both sides are out of reset. The levels read zero from the second cycle of a reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole. The framer's header and word ready flags are registers that tx_reset clears a cycle before the framer's own reset starts, so its ports also refuse from the first cycle of that reset.
 

@@ -188,17 +188,15 @@ module pusch_core
 `endif
 
   // nextpnr routes eight global nets, and the six clocks and the two lines
-  // above take them all. The receiver, the store's tx side and the framer
-  // therefore each get a reset register of their own, which the placer puts
-  // among its loads. Each asserts with its synchronizer and releases one
-  // cycle after it, and keep holds the two tx copies apart.
+  // above take them all. The receiver and the tx side (store reader and
+  // framer, which sit together) therefore get a reset register each, which
+  // the placer puts among its loads. Each asserts with its synchronizer and
+  // releases one cycle after it.
   (* keep *) logic rx_reset_local;
-  (* keep *) logic tx_reset_store;
-  (* keep *) logic tx_reset_framer;
+  (* keep *) logic tx_reset_local;
 
-  initial rx_reset_local  = 1'b1;
-  initial tx_reset_store  = 1'b1;
-  initial tx_reset_framer = 1'b1;
+  initial rx_reset_local = 1'b1;
+  initial tx_reset_local = 1'b1;
 
   always_ff @(posedge clk_rx or posedge rx_reset_source) begin
     if (rx_reset_source) rx_reset_local <= 1'b1;
@@ -206,13 +204,8 @@ module pusch_core
   end
 
   always_ff @(posedge clk_tx or posedge tx_reset_source) begin
-    if (tx_reset_source) begin
-      tx_reset_store  <= 1'b1;
-      tx_reset_framer <= 1'b1;
-    end else begin
-      tx_reset_store  <= 1'b0;
-      tx_reset_framer <= 1'b0;
-    end
+    if (tx_reset_source) tx_reset_local <= 1'b1;
+    else                 tx_reset_local <= 1'b0;
   end
 
   assign rx_reset = rx_reset_local;
@@ -434,7 +427,7 @@ module pusch_core
     .error_ue        (store_error_ue),
     .extra_res       (),
     .clk_tx          (clk_tx),
-    .tx_reset        (tx_reset_store),
+    .tx_reset        (tx_reset_local),
     .tx_hard_reset   (tx_hard_reset),
     .cb_valid        (cb_valid),
     .cb_header       (cb_header),
@@ -451,7 +444,7 @@ module pusch_core
   // OUTPUT LINK
   pusch_tx tx (
     .clk_tx           (clk_tx),
-    .tx_reset         (tx_reset_framer),
+    .tx_reset         (tx_reset_local),
     .cb_valid         (cb_valid),
     .cb_header        (cb_header),
     .cb_ready         (cb_ready),

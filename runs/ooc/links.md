@@ -48,7 +48,7 @@ In the routed device of f9c547c the worst clk_tx paths started at the tx domain 
 
 We made three changes (dacfc35, and the registered ready flags at 7eaaf26):
 
-- The rx reset, the store's tx reset and the framer's tx reset each leave a register of their own, which the placer puts among their loads (81137b0). A first version put rx and tx on global lines as core and walk are, but nextpnr routes only eight global nets. With ten, `core_reset` and `rx_reset` were left on general routing from their DCCAs, and router2 diverged on seeds 1 and 2 (about 30 overused wires at iteration 40, over 2,000 at iteration 170, stopped).
+- The rx reset and the tx reset of the store reader and framer each leave a register of their own, which the placer puts among their loads. Commit 81137b0 had one tx register for the store and one for the framer, and Yosys merged them into one, so the next commit writes a single tx register. A first version put rx and tx on global lines as core and walk are, but nextpnr's global router used only globals 0 to 7 for the ten promoted nets. `core_reset` and `rx_reset` were not among them, so they went to the general router from their DCCAs, and router2 diverged on seeds 1 and 2 (about 30 overused wires at iteration 40, over 2,000 at iteration 170, stopped).
 - The framer takes its reset from a register of its own (`framer_reset`, a copy of `tx_reset` one cycle later, as in the store reader). The output pipeline (`word_a` to `word_c`, the CRC flags, `sent_a`, `aborted_a` and the last-word flags) has no reset any longer. The event crossings and the latency FIFO drop these flags while the framer is in reset, and the state machine returns to idle at the first edge of the reset, so the pins carry idle words three cycles later. `cb_ready` and `word_ready` are registers, and `tx_reset`, which runs a cycle ahead of `framer_reset`, clears them, so both ports refuse from the first cycle of the framer's reset.
 - `gray_sync` decodes the time base over two cycles. The first register holds the parity of each bit with the bits above it in its group of four, and the second adds the parities of the higher groups, which leaves one LUT per cycle. Both ends take one more cycle, so the latency measure is unchanged to within one 61.44 MHz cycle.
 
