@@ -74,7 +74,18 @@ Out of context the tx reset is an input port, so these runs cannot show the gain
 
 In the CI cases at dacfc35 and 7eaaf26 every case sent the same frames as at 8585fa1, and the worst latency that the testbench reads back moved by one 61.44 MHz cycle in 17 of 26 cases (for example 710 to 709 in the reset cases and 3,560 to 3,561 in largest_e). No LATENCY_MISSES count changed.
 
-Not run: the whole device with these changes (so the routed tx and rx paths are not known), seeds 3 and 4 out of context, the receiver out of context, and the four-state run.
+We tried the whole device with `make pnr` (router2, the committed floorplan). None of these runs routed, so the routed rx and tx paths with these changes are not known:
+
+| Netlist | Seed | Fewest overused wires | Last iteration | Overused there |
+|---|---|---|---|---|
+| global rx and tx lines (7eaaf26) | 1 | 20 at iteration 42 | 170 | 2,012 |
+| global rx and tx lines (7eaaf26) | 2 | 22 at iteration 65 | 178 | 2,015 |
+| local rx and tx registers (81137b0) | 1 | 2 at iteration 98 | 420 | 1,504 |
+| local rx and tx registers (81137b0) | 2 | 113 at iteration 51 | 132 | 2,109 |
+
+We stopped each run by hand. At f9c547c every seed reached zero in 90 to 160 iterations. The earlier trial of FIFO status from registers on the tree of 9f01701 also stopped short of zero on one of its two seeds, so that change may add routing pressure, but we did not trace which nets were overused. Both netlists pack and pass the floorplan check, and `pusch_top` packs 49,226 TRELLIS_COMB at 81137b0 against 49,333 at f9c547c.
+
+Not run: seeds 3 and 4 out of context, the receiver out of context, and the four-state run.
 
 ## Resources
 
