@@ -83,7 +83,20 @@ We tried the whole device with `make pnr` (router2, the committed floorplan). No
 | local rx and tx registers (81137b0) | 1 | 2 at iteration 98 | 420 | 1,504 |
 | local rx and tx registers (81137b0) | 2 | 113 at iteration 51 | 132 | 2,109 |
 
-We stopped each run by hand. At f9c547c every seed reached zero in 90 to 160 iterations. The earlier trial of FIFO status from registers on the tree of 9f01701 also stopped short of zero on one of its two seeds, so that change may add routing pressure, but we did not trace which nets were overused. Both netlists pack and pass the floorplan check, and `pusch_top` packs 49,226 TRELLIS_COMB at 81137b0 against 49,333 at f9c547c.
+We stopped each run by hand. At f9c547c every seed reached zero in 90 to 160 iterations.
+
+With the single tx register (8196235), seeds 3 and 4 routed (zero overused wires at iterations 68 and 74). The crossing check passed on both, no hold violation was reported, and timing failed as before:
+
+| Clock | Target | Seed 3 | Seed 4 | f9c547c, four seeds |
+|---|---|---|---|---|
+| clk_core | 122.88 | 65.40 | 67.97 | 62.19 to 67.12 |
+| clk_walk | 92.16 | 64.48 | 64.20 | 62.69 to 68.64 |
+| clk_tx | 138.24 | 97.71 | 95.21 | 70.48 to 82.64 |
+| clk_rx | 138.24 | 107.37 | 93.55 | 105.09 to 115.13 |
+| clk_ctrl | 61.44 | 83.68 | 73.61 | 79.42 to 91.89 |
+
+No reset starts the worst clk_tx path any longer. On both seeds it runs from the store's page read data into the reader's `merge_rotated` (10.24 and 10.51 ns, 9.1 and 9.4 ns of it routing). The worst clk_rx path starts at the new `rx_reset_local` and ends in the RX FIFO's `write_level` (seed 3, 9.31 ns) or `write_blocked` (seed 4, 10.69 ns), with 7.5 and 9.4 ns of routing. One register does not reach the whole receiver in a cycle, so the FIFO's write side needs a reset register of its own next to it, or the floorplan must place this one.
+ The earlier trial of FIFO status from registers on the tree of 9f01701 also stopped short of zero on one of its two seeds, so that change may add routing pressure, but we did not trace which nets were overused. Both netlists pack and pass the floorplan check, and `pusch_top` packs 49,226 TRELLIS_COMB at 81137b0 against 49,333 at f9c547c.
 
 Not run: seeds 3 and 4 out of context, the receiver out of context, and the four-state run.
 
