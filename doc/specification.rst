@@ -162,7 +162,7 @@ The output link carries 18 x 4 x 138.24 = 9.953 Gb/s, or 14 LLRs (70 bits) per w
 HARQ latency
 ------------
 
-We measure from the end of the input frame that holds the CB's last RE to the last bit of the CB's last payload word at the pins. That frame never ends after the completing symbol, so the measure is stricter than the requirement, and it is the one the device records (the frame's end time rides with its verdict token). The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
+We measure from the end of the input frame that holds the CB's last RE to the last bit of the CB's last payload word at the pins. That frame never ends after the completing symbol, so the measure is stricter than the requirement, and it is the one the device records (the frame's end time rides with its verdict token). The rx and tx ends both read the time base four cycles of their own clock after ctrl writes it, so the two delays cancel to within one 61.44 MHz cycle. The time splits into a release delay, the link work queued ahead, and the CB's own first 4 words and ceil(E/14) payload words.
 
 ================================= ============ ============ =========================================
 Part                              Class A      Class B      Source
@@ -293,7 +293,7 @@ IDFT and bypass overflows             core, ctrl   two event crossings per sourc
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
-time base                             ctrl, rx, tx Gray code, 2 flops                               16.28 ns
+time base                             ctrl, rx, tx Gray code, 2 flops, decoded over 2 cycles        16.28 ns
 PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop synchronous release  none
 ===================================== ============ ================================================ ==========
 
@@ -308,7 +308,9 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. The rx reset reaches the receiver through a register of its own (``receiver_reset`` in ``pusch_rx``), which is meant to be placed beside the receiver. It also asserts with its source, without the rx clock, and releases one cycle after it. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), which the floorplan can place beside it, so each of these resets reaches the store a cycle later. A FIFO whose far side is in reset reports full to its writer and empty to its reader, and it accepts nothing until both sides are out of reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the rx and tx domain resets each leave a register of their own (``rx_reset_local`` and ``tx_reset_local`` in ``pusch_core``), which asserts and releases in the same way. The receiver takes the rx reset through one more register (``receiver_reset`` in ``pusch_rx``), which also asserts without the rx clock. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), and the framer takes the tx reset through its own ``framer_reset``, so these reset a cycle later and leave reset a cycle later. The floorplan places each such register beside its unit. Data path registers have no reset.
+
+An async FIFO drives its full, empty and level outputs from registers. Full and empty also take the FIFO's own registered reset and the synchronized reset of its far side, so the FIFO refuses a transfer from the first cycle of a reset of either side, and it accepts nothing until both sides are out of reset. The levels read zero from the second cycle of a reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole. The framer's header and word ready flags are registers that tx_reset clears a cycle before the framer's own reset starts, so its ports also refuse from the first cycle of that reset.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic

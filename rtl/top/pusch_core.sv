@@ -32,10 +32,11 @@ module pusch_core
   logic             core_reset;
   // The sources also reach synchronous logic in ctrl.
   /* verilator lint_off SYNCASYNCNET */
+  logic             rx_reset_source;
   logic             walk_reset_source;
   logic             core_reset_source;
+  logic             tx_reset_source;
   /* verilator lint_on SYNCASYNCNET */
-  logic             tx_reset;
   logic             walk_hard_reset;
   logic             tx_hard_reset;
   logic             control_enable;
@@ -103,10 +104,10 @@ module pusch_core
     .irq_n_pin             (irq_n_pin),
     .throttle_pin          (throttle_pin),
     .ctrl_reset            (ctrl_reset),
-    .rx_reset              (rx_reset),
+    .rx_reset              (rx_reset_source),
     .walk_reset            (walk_reset_source),
     .core_reset            (core_reset_source),
-    .tx_reset              (tx_reset),
+    .tx_reset              (tx_reset_source),
     .walk_hard_reset       (walk_hard_reset),
     .tx_hard_reset         (tx_hard_reset),
     .control_enable        (control_enable),
@@ -185,6 +186,29 @@ module pusch_core
   assign core_reset = core_reset_line;
   assign walk_reset = walk_reset_line;
 `endif
+
+  // nextpnr routes eight global nets, and the six clocks and the two lines
+  // above take them all. The receiver and the tx side (store reader and
+  // framer, which sit together) therefore get a reset register each, which
+  // the placer puts among its loads. Each asserts with its synchronizer and
+  // releases one cycle after it.
+  (* keep *) logic rx_reset_local;
+  (* keep *) logic tx_reset_local;
+
+  initial rx_reset_local = 1'b1;
+  initial tx_reset_local = 1'b1;
+
+  always_ff @(posedge clk_rx or posedge rx_reset_source) begin
+    if (rx_reset_source) rx_reset_local <= 1'b1;
+    else                 rx_reset_local <= 1'b0;
+  end
+
+  always_ff @(posedge clk_tx or posedge tx_reset_source) begin
+    if (tx_reset_source) tx_reset_local <= 1'b1;
+    else                 tx_reset_local <= 1'b0;
+  end
+
+  assign rx_reset = rx_reset_local;
 
   // INPUT LINK
   rx_entry_t rx_entry;
@@ -406,7 +430,7 @@ module pusch_core
     .error_ue        (store_error_ue),
     .extra_res       (),
     .clk_tx          (clk_tx),
-    .tx_reset        (tx_reset),
+    .tx_reset        (tx_reset_local),
     .tx_hard_reset   (tx_hard_reset),
     .cb_valid        (cb_valid),
     .cb_header       (cb_header),
@@ -423,7 +447,7 @@ module pusch_core
   // OUTPUT LINK
   pusch_tx tx (
     .clk_tx           (clk_tx),
-    .tx_reset         (tx_reset),
+    .tx_reset         (tx_reset_local),
     .cb_valid         (cb_valid),
     .cb_header        (cb_header),
     .cb_ready         (cb_ready),

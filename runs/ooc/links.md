@@ -42,6 +42,64 @@ No step changed what the block does at its ports. We checked every version again
 
 The framer started at 84.5 MHz on the CRC term of the 72-bit word and reached 150 MHz with the shared sliced CRC. The buffer count feeding the readiness flag limited it next (175 MHz once that flag was registered), and then the payload length compare. A buffer count held in a register, a readiness flag decoded from the counts without an adder, and a registered last-word flag brought it to 191 to 208 MHz. The FIFO change above left it at 195.5 MHz.
 
+## Framer reset and time base
+
+In the routed device of f9c547c the worst clk_tx paths started at the tx domain reset in the control block and ran across the die into the framer's `sent_a` and the store queue's `done_pointer` (12.10 to 14.19 ns, 11.2 to 13.1 ns of it routing). The worst clk_rx paths on two seeds were the time base decode from the Gray synchronizer into the binary count (8.69 to 9.52 ns).
+
+We made three changes (dacfc35, and the registered ready flags at 7eaaf26):
+
+- The rx reset and the tx reset of the store reader and framer each leave a register of their own, which the placer puts among their loads. Commit 81137b0 had one tx register for the store and one for the framer, and Yosys merged them into one, so the next commit writes a single tx register. A first version put rx and tx on global lines as core and walk are, but nextpnr's global router used only globals 0 to 7 for the ten promoted nets. `core_reset` and `rx_reset` were not among them, so they went to the general router from their DCCAs, and router2 diverged on seeds 1 and 2 (about 30 overused wires at iteration 40, over 2,000 at iteration 170, stopped).
+- The framer takes its reset from a register of its own (`framer_reset`, a copy of `tx_reset` one cycle later, as in the store reader). The output pipeline (`word_a` to `word_c`, the CRC flags, `sent_a`, `aborted_a` and the last-word flags) has no reset any longer. The event crossings and the latency FIFO drop these flags while the framer is in reset, and the state machine returns to idle at the first edge of the reset, so the pins carry idle words three cycles later. `cb_ready` and `word_ready` are registers, and `tx_reset`, which runs a cycle ahead of `framer_reset`, clears them, so both ports refuse from the first cycle of the framer's reset.
+- `gray_sync` decodes the time base over two cycles. The first register holds the parity of each bit with the bits above it in its group of four, and the second adds the parities of the higher groups, which leaves one LUT per cycle. Both ends take one more cycle, so the latency measure is unchanged to within one 61.44 MHz cycle.
+
+We placed the framer alone on 8585fa1, dacfc35 and 7eaaf26 with `make ooc UNIT=pusch_tx FREQ=184` (seed 1) and with the same nextpnr command and `--seed 2` on the same netlist:
+
+```
+pusch_tx, 7eaaf26, seed 1
+Clocks (MHz)
+  clk_ctrl                     target   184.00  achieved   295.42  met
+  clk_tx                       target   184.00  achieved   216.73  met
+Hold violations: 0
+```
+
+| Figure | 8585fa1 | dacfc35 | 7eaaf26 |
+|---|---|---|---|
+| clk_tx, seed 1 (MHz) | 211.46 | 202.22 | 216.73 |
+| clk_tx, seed 2 (MHz) | 197.43 | 206.10 | 206.31 |
+| worst clk_tx path, seed 1 | `buffer_count` into the enable of `abort_pending` | `buffer_read` through the word buffer's LUT RAM into `cut_count` | the same as dacfc35 |
+| worst clk_tx path, seed 2 | `buffer_count` into the reset input of `last_data_a` | `data_ready` into the enable of `llrs_left` | `idle_count` into the enable of `llrs_left` |
+| LUT4 and flip-flops | 1,171 and 829 | 1,159 and 847 | 1,157 and 848 |
+
+Out of context the tx reset is an input port, so these runs cannot show the gain on the routed device. They show that the framer keeps its margin over 184 MHz and that its worst path no longer ends at a reset input. The 19 extra flip-flops are mostly the 16 group parities of the time base, with the framer's reset register and the registered `cb_ready`. The 16 in the receiver's copy of `gray_sync` were not placed out of context.
+
+In the CI cases at dacfc35 and 7eaaf26 every case sent the same frames as at 8585fa1, and the worst latency that the testbench reads back moved by one 61.44 MHz cycle in 17 of 26 cases (for example 710 to 709 in the reset cases and 3,560 to 3,561 in largest_e). No LATENCY_MISSES count changed.
+
+We tried the whole device with `make pnr` (router2, the committed floorplan). None of these runs routed, so the routed rx and tx paths with these changes are not known:
+
+| Netlist | Seed | Fewest overused wires | Last iteration | Overused there |
+|---|---|---|---|---|
+| global rx and tx lines (7eaaf26) | 1 | 20 at iteration 42 | 170 | 2,012 |
+| global rx and tx lines (7eaaf26) | 2 | 22 at iteration 65 | 178 | 2,015 |
+| local rx and tx registers (81137b0) | 1 | 2 at iteration 98 | 420 | 1,504 |
+| local rx and tx registers (81137b0) | 2 | 113 at iteration 51 | 132 | 2,109 |
+
+We stopped each run by hand. At f9c547c every seed reached zero in 90 to 160 iterations.
+
+With the single tx register (8196235), seeds 3 and 4 routed (zero overused wires at iterations 68 and 74). The crossing check passed on both, no hold violation was reported, and timing failed as before:
+
+| Clock | Target | Seed 3 | Seed 4 | f9c547c, four seeds |
+|---|---|---|---|---|
+| clk_core | 122.88 | 65.40 | 67.97 | 62.19 to 67.12 |
+| clk_walk | 92.16 | 64.48 | 64.20 | 62.69 to 68.64 |
+| clk_tx | 138.24 | 97.71 | 95.21 | 70.48 to 82.64 |
+| clk_rx | 138.24 | 107.37 | 93.55 | 105.09 to 115.13 |
+| clk_ctrl | 61.44 | 83.68 | 73.61 | 79.42 to 91.89 |
+
+No reset starts the worst clk_tx path any longer. On both seeds it runs from the store's page read data into the reader's `merge_rotated` (10.24 and 10.51 ns, 9.1 and 9.4 ns of it routing). The worst clk_rx path starts at the new `rx_reset_local` and ends in the RX FIFO's `write_level` (seed 3, 9.31 ns) or `write_blocked` (seed 4, 10.69 ns), with 7.5 and 9.4 ns of routing. One register does not reach the whole receiver in a cycle, so the FIFO's write side needs a reset register of its own next to it, or the floorplan must place this one.
+ The earlier trial of FIFO status from registers on the tree of 9f01701 also stopped short of zero on one of its two seeds, so that change may add routing pressure, but we did not trace which nets were overused. Both netlists pack and pass the floorplan check, and `pusch_top` packs 49,226 TRELLIS_COMB at 81137b0 against 49,333 at f9c547c.
+
+Not run: seeds 3 and 4 out of context, the receiver out of context, and the four-state run.
+
 ## Resources
 
 The figures are nextpnr's (TRELLIS_COMB counts carry cells and LUT RAM as LUTs).
