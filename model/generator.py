@@ -16,7 +16,7 @@ FIFO_LIMIT = 1395                   # the specification's worst RX FIFO fill
 DRAIN_PER_WORD = chain.WALK_RE_RATE / chain.TX_MHZ
 COMMIT_MARGIN = 700                 # rx words (5 us) between a commit's end and its slot's first frame
 LEAD_IN = 512                       # idle words before the first frame, for lane alignment
-REALIGN_GAP = 2048                  # idle words after a lane slip or a lost clock
+REALIGN_GAP = 2048                  # idle words after a lost clock
 TAIL = 256
 
 E_LIMIT = (1 << 18) - 1 - 16
@@ -71,7 +71,7 @@ class FramePlan:
     drop: bool = False
     item_count: int = None
     bit_error_item: int = None
-    slip: tuple = None              # (lane, item)
+    slip: tuple = None              # (lane, item, "drop" or "repeat")
     cut_item: int = None
     cut_us: float = 0.0
     gap_after: int = 0
@@ -519,8 +519,8 @@ class CaseBuilder:
             self.bit_errors.append((base + stream_bit // link.RX_WORD_BITS,
                                     link.RX_WORD_BITS - 1 - stream_bit % link.RX_WORD_BITS))
         if frame.slip is not None:
-            lane, item = frame.slip
-            self.slips.append((lane, base + (link.ITEM_BITS * item) // link.RX_WORD_BITS, "drop"))
+            lane, item, kind = frame.slip
+            self.slips.append((lane, base + (link.ITEM_BITS * item) // link.RX_WORD_BITS, kind))
         if frame.cut_item is not None:
             self.clock.losses.append(self.writer.clock_losses[-1])
         self._after_frame(frame, start, slot_position)
@@ -911,9 +911,41 @@ def case_crc_after_cb(size="ci", seed=108):
 
 def case_lane_slip(size="ci", seed=109):
     def apply(builder, frame, item):
-        frame.slip = (int(builder.rng.integers(0, link.RX_LANES)), item)
-        frame.gap_after = REALIGN_GAP
+        frame.slip = (int(builder.rng.integers(0, link.RX_LANES)), item, "drop")
     return _error_case("lane_slip", size, seed, apply)
+
+
+def _slip_before_next_slot(name, size, seed, kind):
+    """A slip in the last frame of a slot, followed by the next slot's frames.
+
+    The slipped lane is the only earliest lane for a drop and the latest for a
+    repeat, with a skew that makes the slip move its sync word 1 by a whole word."""
+    builder = _builder(name, size, seed, {"kind": kind})
+    rng = builder.rng
+    # The first slot is long enough for the second slot's commit to end before it does.
+    _small_slots(builder, 1, symbols=12, prbs=24)
+    _small_slots(builder, 1, SLOT_BASE + 1, prbs=24)
+    lane = int(rng.integers(0, link.RX_LANES))
+    if kind == "drop":
+        builder.skew = [int(v) for v in rng.integers(5, 13, link.RX_LANES)]
+        builder.skew[lane] = 1
+    else:
+        builder.skew = [int(v) for v in rng.integers(0, 12, link.RX_LANES)]
+        builder.skew[lane] = 12
+    frame = builder.slots[0].frames[-1]
+    item = int(rng.integers(frame.header.items // 4, 3 * frame.header.items // 4))
+    frame.slip = (lane, item, kind)
+    builder.notes.append(f"slot {builder.slots[0].number} symbol {frame.symbol} ue {frame.ue}: lane {lane} "
+                         f"{'drops' if kind == 'drop' else 'repeats'} a bit at item {item} of the slot's last frame")
+    return builder
+
+
+def case_lane_slip_next_slot(size="ci", seed=118):
+    return _slip_before_next_slot("lane_slip_next_slot", size, seed, "drop")
+
+
+def case_lane_slip_late(size="ci", seed=119):
+    return _slip_before_next_slot("lane_slip_late", size, seed, "repeat")
 
 
 def _shows_fifo_loss(builder):
@@ -1092,6 +1124,8 @@ CASES = {
     "dmrs2_256qam": case_dmrs2_256qam,
     "crc_after_cb": case_crc_after_cb,
     "lane_slip": case_lane_slip,
+    "lane_slip_next_slot": case_lane_slip_next_slot,
+    "lane_slip_late": case_lane_slip_late,
     "lost_clock": case_lost_clock,
     "missing_last_frame": case_missing_last_frame,
     "next_slot_first": case_next_slot_first,

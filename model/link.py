@@ -413,6 +413,7 @@ CREDIT_UNIT = 480               # credit counted in 1/480 RE, so a word adds exa
 CREDIT_STEP = RE_RATE * CREDIT_UNIT // WORD_RATE_HZ
 CREDIT_CAP = 6552
 SYNC_PATTERN = b"110011110000"  # last idle nibble, sync 0, sync 1 of one lane
+DESKEW_WORDS = 6                # latest minus earliest lane's sync word 1, in word cycles
 
 
 @dataclass
@@ -562,8 +563,10 @@ class ReceivedFrame:
 class LinkReceiver:
     """A reference receiver: per-lane bit alignment and deskew on every sync, then parsing.
 
-    It realigns on each frame, so it is more forgiving than the device after a lane
-    slip; the generator leaves enough idle after a slip for the device to realign."""
+    Each lane takes its bit boundary from every frame's sync sequence, as the device
+    does, so a slip costs only the frame it falls in. Lanes whose sync word 1 ends more
+    than DESKEW_WORDS word cycles apart are counted as an alignment fault, which the
+    model does not follow further."""
 
     def __init__(self, nibbles, clock_losses=()):
         self.nibbles = nibbles
@@ -612,7 +615,9 @@ class LinkReceiver:
             if any(start is None for start in starts):
                 return
             earliest = min(starts)
-            if max(starts) - earliest > 15:
+            # Word cycle in which each lane's sync word 1 ends, as the device's window sees it
+            arrivals = [(start + 7) // 4 for start in starts]
+            if max(arrivals) - min(arrivals) > DESKEW_WORDS:
                 self.alignment_faults += 1
                 cursors = [max(cursor, earliest + 12) for cursor in cursors]
                 continue

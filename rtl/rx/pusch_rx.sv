@@ -73,10 +73,14 @@ module pusch_rx
   // =========================================================================
   logic [RX_LANES-1:0][3:0] raw_nibble;
   logic [RX_LANES-1:0][3:0] raw_previous;
+  logic [RX_LANES-1:0][3:0] raw_older;     // two words earlier
+  logic [RX_LANES-1:0][3:0] raw_oldest;    // three words earlier
   logic [RX_LANES-1:0][3:0] aligned;
-  logic [RX_LANES-1:0][3:0] aligned_1;     // one word earlier
-  logic [RX_LANES-1:0][3:0] aligned_2;     // two words earlier
   logic [RX_LANES-1:0][1:0] slip;
+  logic [RX_LANES-1:0]      sync_seen;     // idle, sync 0, sync 1 at some rotation
+  logic [RX_LANES-1:0][1:0] sync_rotation;
+  logic [RX_LANES-1:0]      lane_sync;
+  logic [RX_LANES-1:0]      rotation_take;  // lane_sync that may change the rotation
   logic [RX_LANES-1:0]      locked;
   logic [RX_LANES-1:0][3:0] repeat_count;
   logic [RX_LANES-1:0]      unlock;        // from the deskew window
@@ -94,15 +98,31 @@ module pusch_rx
     endcase
   endfunction
 
+  // A locked lane takes its rotation afresh from every sync sequence it is
+  // enabled for, so a bit slipped inside a frame costs that frame only. The
+  // sequence is found on the raw nibbles a cycle ahead of the aligned ones,
+  // and the new rotation already applies to the nibble after sync word 1.
   always_ff @(posedge clk_rx) begin
     raw_nibble   <= rx_nibble;
     raw_previous <= raw_nibble;
-    aligned_1    <= aligned;
-    aligned_2    <= aligned_1;
+    raw_older    <= raw_previous;
+    raw_oldest   <= raw_older;
     for (int lane = 0; lane < RX_LANES; lane++) begin
-      logic [7:0] pair;
+      logic [7:0]  pair;
+      logic [15:0] history;
+
       pair          = {raw_previous[lane], raw_nibble[lane]};
-      aligned[lane] <= 4'(pair >> slip[lane]);
+      aligned[lane] <= 4'(pair >> (rotation_take[lane] ? sync_rotation[lane] : slip[lane]));
+
+      history             = {raw_oldest[lane], raw_older[lane], raw_previous[lane], raw_nibble[lane]};
+      sync_seen[lane]     <= 1'b0;
+      sync_rotation[lane] <= '0;
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        if (12'(history >> rotation) == {IDLE_NIBBLE, SYNC0_NIBBLE, SYNC1_NIBBLE}) begin
+          sync_seen[lane]     <= 1'b1;
+          sync_rotation[lane] <= 2'(rotation);
+        end
+      end
     end
   end
 
@@ -122,6 +142,8 @@ module pusch_rx
         end else begin
           repeat_count[lane] <= '0;
         end
+      end else if (rotation_take[lane]) begin
+        slip[lane] <= sync_rotation[lane];
       end
     end
   end
@@ -135,7 +157,6 @@ module pusch_rx
   // window closes SKEW_SPAN cycles after it opens and is judged in the next
   // cycle.
   logic [RX_LANES-1:0]                     lane_enable;   // from the parser, registered
-  logic [RX_LANES-1:0]                     lane_sync;
   logic [RX_LANES-1:0]                     lane_synced;   // lane_sync a cycle later
   logic [RX_LANES-1:0][3:0]                delay_line [DESKEW_DELAY];
   logic [RX_LANES-1:0][3:0]                tap;
@@ -156,10 +177,16 @@ module pusch_rx
 
   always_comb begin
     for (int lane = 0; lane < RX_LANES; lane++) begin
-      lane_sync[lane] = locked[lane] && lane_enable[lane]
-                     && aligned_2[lane] == IDLE_NIBBLE
-                     && aligned_1[lane] == SYNC0_NIBBLE
-                     && aligned[lane]   == SYNC1_NIBBLE;
+      lane_sync[lane] = locked[lane] && lane_enable[lane] && sync_seen[lane];
+    end
+  end
+
+  // A lane that has arrived in the window is already in the header, where
+  // header or payload bits can repeat the sequence, so it keeps its rotation
+  // until the window is judged.
+  always_comb begin
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      rotation_take[lane] = lane_sync[lane] && !(arrived[lane] && (window_open || window_done));
     end
   end
 
@@ -250,7 +277,7 @@ module pusch_rx
   logic [12:0]   items_left;
   logic          items_single;     // items_left is 1
   logic          payload_last;     // this word completes the last item
-  logic [3:0]    payload_within;   // payload ends within 1, 2, 3 or 4 words
+  logic [4:0]    payload_within;   // payload ends within 1 to 5 words
 
   function automatic logic [1:0] phase_items(logic [2:0] value);
     return value == 3'd0 ? 2'd1 : 2'd2;
@@ -272,15 +299,15 @@ module pusch_rx
   // small per-phase threshold and no subtractor is on the path. The count is
   // loaded in header word 1, and the flags are clear for the first payload
   // word, because a frame carries at least 13 items.
-  function automatic logic [15:0] thresholds(logic in_payload, logic [2:0] at_phase);
-    if (!in_payload) return {4'd7, 4'd5, 4'd3, 4'd1};
+  function automatic logic [19:0] thresholds(logic in_payload, logic [2:0] at_phase);
+    if (!in_payload) return {4'd9, 4'd7, 4'd5, 4'd3, 4'd1};
     case (at_phase)
-      3'd0:    return {4'd9, 4'd7, 4'd5, 4'd3};
-      3'd1:    return {4'd10, 4'd8, 4'd6, 4'd4};
-      3'd2:    return {4'd9, 4'd8, 4'd6, 4'd4};
-      3'd3:    return {4'd9, 4'd7, 4'd6, 4'd4};
-      3'd4:    return {4'd9, 4'd7, 4'd5, 4'd4};
-      default: return {4'd9, 4'd7, 4'd5, 4'd3};
+      3'd0:    return {4'd11, 4'd9, 4'd7, 4'd5, 4'd3};
+      3'd1:    return {4'd11, 4'd10, 4'd8, 4'd6, 4'd4};
+      3'd2:    return {4'd11, 4'd9, 4'd8, 4'd6, 4'd4};
+      3'd3:    return {4'd11, 4'd9, 4'd7, 4'd6, 4'd4};
+      3'd4:    return {4'd11, 4'd9, 4'd7, 4'd5, 4'd4};
+      default: return {4'd11, 4'd9, 4'd7, 4'd5, 4'd3};
     endcase
   endfunction
 
@@ -293,10 +320,10 @@ module pusch_rx
   assign items_single_next = state != HEADER1 && items_low && items_left[3:0] == items_taken + 4'd1;
 
   always_ff @(posedge clk_rx) begin
-    logic [15:0] limit;
+    logic [19:0] limit;
 
     limit = thresholds(state == PAYLOAD, phase);
-    for (int k = 0; k < 4; k++) payload_within[k] <= items_low && items_left[3:0] <= limit[4*k +: 4];
+    for (int k = 0; k < 5; k++) payload_within[k] <= items_low && items_left[3:0] <= limit[4*k +: 4];
     items_single <= items_single_next;
 
     if (state == HEADER1) payload_within <= '0;
@@ -310,8 +337,9 @@ module pusch_rx
   // Lane sync detection is held off until the lane has sent its own trailer
   // word 1, so payload data never opens a deskew window. A lane's data
   // reaches the parser tap + 1 cycles after it arrives, and its next sync
-  // word 1 comes at least 6 words after its trailer word 1. The enable is
-  // registered, so it looks one word further ahead than the tap alone needs.
+  // word 1 comes at least 6 words after its trailer word 1. Every lane is
+  // enabled from 3 to 5 words after its trailer word 1, so a lane that a
+  // slip moved a word earlier is still enabled for its sync word 1.
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) begin
       case (state)
@@ -321,7 +349,8 @@ module pusch_rx
         PAYLOAD:  lane_enable[lane] <= (payload_within[0] && tap[lane] >= 4'd3)
                                     || (payload_within[1] && tap[lane] >= 4'd4)
                                     || (payload_within[2] && tap[lane] >= 4'd5)
-                                    || (payload_within[3] && tap[lane] >= 4'd6);
+                                    || (payload_within[3] && tap[lane] >= 4'd6)
+                                    || (payload_within[4] && tap[lane] >= 4'd7);
         default:  lane_enable[lane] <= 1'b0;
       endcase
     end
