@@ -55,6 +55,17 @@ Only data REs reach the store. With DMRS at symbol 2 alone, symbols 3 to 13 of s
 
 Verdict tokens travel as their own entries in the walk-to-core and LLR FIFOs (the internal stream types of the RTL package). With 16 frames per symbol the 13-symbol run carries 208 tokens, which is 12 cycles more than the margin. The store then falls 24 REs behind and recovers them in the next DMRS symbol, which leaves 3,291 cycles idle. The cost is 0.13 us on a CB that completes at the end of the run. We accept it rather than widen the entries.
 
+Lane alignment
+--------------
+
+Each lane of the input link is aligned on its own, and the interface note gives what a sender and a verifier see. A lane that is not locked counts identical nibbles that are a rotation of the idle nibble, locks on the ninth and takes its bit rotation from it. A locked lane compares the last four raw nibbles with ``1100 1111 0000`` at each of the four rotations, one cycle ahead of the aligned nibbles, so a rotation found there already applies to the nibble after sync word 1. The lane's rotation is therefore taken afresh from every frame, and a slip inside a frame costs that frame only.
+
+The search is enabled from 3 to 5 words after the lane's own trailer word 1 of the frame before, depending on its deskew tap, and ends when the next frame starts. Enabling it after the trailer keeps payload bits from opening a window. The enable comes at least one word before sync word 1, because a slip can move a lane a whole word earlier. A lane that has joined the open window keeps its rotation until the window is judged, because its header and payload bits can repeat the sequence.
+
+The deskew window opens with the first lane's sync word 1 and takes lanes for 6 more cycles. We delay each lane by 9 cycles less its arrival, so that all lanes show sync word 1 in one cycle. If every lane arrives, the frame starts. If 6 to 10 lanes arrive, the frame is dropped as an alignment loss and the lanes that missed it are unlocked. Fewer than 6 lanes are taken as data of a lost frame and ignored.
+
+While the parser hunts through a frame that it has dropped, every lane is enabled, so payload bits can open a window or set a lane's rotation. The next sync sequence sets the rotation again, but a window opened by payload bits just before it can take that frame's first lanes, and the frame is then lost as well.
+
 RX FIFO and the sender's pacing
 -------------------------------
 

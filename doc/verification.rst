@@ -50,7 +50,9 @@ idft_orders           22,504    symbol   3,240, 36, 3,240, 36 and 2,880, 384, 2,
 tp_ptrs_boundary      6,372     credit   TP with PTRS, a CB boundary inside a symbol, pi/2-BPSK
 dmrs2_256qam          22,981    symbol   full-band 256-QAM across a slot boundary, DMRS at symbol 2 only
 crc_after_cb          12,340    credit   bit error in a frame after a CB boundary
-lane_slip             10,779    credit   one lane drops a bit after a CB boundary, then 2,048 idle words
+lane_slip             10,779    credit   one lane drops a bit after a CB boundary, the slot's next frames 4 idle words apart
+lane_slip_next_slot   12,022    credit   the earliest lane drops a bit in a slot's last frame, the next slot 4 idle words behind
+lane_slip_late        10,826    credit   the latest lane repeats a bit in a slot's last frame, the next slot 4 idle words behind
 lost_clock            12,455    credit   rx clock stops mid-frame while a whole frame that ends a CB is still queued
 missing_last_frame    20,245    credit   last frame of a slot lost, timeout 20 us after the bound
 next_slot_first       8,468     credit   last two frames of a slot lost, next slot follows at once
@@ -128,7 +130,7 @@ Within slot n the tokens cost nothing measurable. The walker's pause at the firs
 Files
 -----
 
-Each case folder holds six files, all generated.
+Each case folder holds six files, all generated, and the lane slip cases a seventh.
 
 ``tables.spi``
    One SPI transaction per line, ``<rx word index> <byte> <byte> ...`` in hex, as sent on spi_mosi. The testbench starts a transaction when it has sent that rx word, or when the previous transaction has ended, with SCK at 30 MHz. The generator places every commit at least 700 rx words (5 us) before the first frame of its slot at that rate. Only write and COMMIT transactions appear. In CI cases the generator writes only words that differ from what the bank last held, so the banks must read as zero at the start of the case (the EBR contents after configuration). Full-size cases write every word of a bank, as the specification's host does.
@@ -157,6 +159,9 @@ rx_fifo_overflows              0x0094   alignment_losses               0x00B4
 rx_clock_losses                0x0098   allocation_mismatches          0x00B8
 pll_lock_losses                0x009C   table_writes_refused           0x00BC
 =============================  =======  =============================  =======
+
+``expected_log.txt``
+   ``code slot symbol ue`` in decimal for each error log entry, oldest first. The testbench reads the error log after the counters and requires exactly these entries. Only the lane slip cases have it, because the model logs only CRC and length errors, and the generator refuses to write the file for a case with any other logged event.
 
 ``manifest.json``
    Seed, case, parameters, the command that wrote the folder, the slots, the lane skew and ppm, notes on where events were placed, and for symbol-paced cases the latency estimate.

@@ -66,6 +66,11 @@ def run_cases(arguments):
         for name, value in counters.items():
             if result.counters[name] != value:
                 problems.append(f"counter {name}: model {result.counters[name]}, file {value}")
+        if (folder / "expected_log.txt").is_file():
+            logged = [tuple(int(field) for field in line.split())
+                      for line in (folder / "expected_log.txt").read_text().splitlines()]
+            if not result.log_complete or logged != result.error_log:
+                problems.append(f"error log: model {result.error_log}, file {logged}")
         status = "ok" if not problems else "FAIL"
         print(f"{folder}: {status}, {len(result.outputs)} frames")
         for problem in problems[:20]:

@@ -22,6 +22,7 @@ COUNTERS = [
     ("store_exhaustion_events", 0x00B0), ("alignment_losses", 0x00B4),
     ("allocation_mismatches", 0x00B8), ("table_writes_refused", 0x00BC),
 ]
+LOG_CODES = {"crc": 1, "length": 2}   # error log codes of the bad frame verdicts
 
 
 class ChainError(ValueError):
@@ -265,6 +266,8 @@ class ChainResult:
     slots: list = field(default_factory=list)
     banks: dict = field(default_factory=dict)   # table of every slot that was opened
     rx_fifo_peak: int = None                    # REs held at the most, from the timed reads
+    error_log: list = None                      # (code, slot, symbol, ue) of each frame error in an open slot
+    log_complete: bool = False                  # no event that the model does not log happened
 
     def by_key(self):
         return {record.frame.key: record.frame for record in self.outputs}
@@ -295,6 +298,7 @@ class Chain:
         self.walker_accepted = 0
         self.banks = {}
         self.slot_log = []
+        self.error_log = []
         self.drain = RxDrain(self.clock)
 
     # EVENTS
@@ -433,6 +437,8 @@ class Chain:
             return
 
         if received.verdict != "good":
+            if received.verdict in LOG_CODES:
+                self.error_log.append((LOG_CODES[received.verdict], header.slot, header.symbol, header.ue))
             self._abort_slot(received.verdict)
             self.previous_end = received.end
             return
@@ -542,8 +548,12 @@ class Chain:
             self.unchecked["frames_accepted"] = (
                 f"{self.counters['frames_accepted']} frames passed CRC and length checks but "
                 f"{self.walker_accepted} were accepted into open slots, and the interface does not say which it counts")
+        logged_elsewhere = ("sequence_errors", "slots_without_table", "rx_fifo_overflows", "rx_clock_losses",
+                            "slot_timeouts", "store_exhaustion_events", "allocation_mismatches")
+        complete = not any(self.counters[name] for name in logged_elsewhere)
         return ChainResult(self.outputs, dict(self.counters), dict(self.unchecked), self.frames,
-                           self.events, self.peak_pages, self.slot_log, self.banks, 2 * self.drain.peak)
+                           self.events, self.peak_pages, self.slot_log, self.banks, 2 * self.drain.peak,
+                           list(self.error_log), complete)
 
 
 def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None):
@@ -577,10 +587,19 @@ def run_case(folder, demap=None, deinterleave=None):
                          f"and the model does not follow an overflow")
     if receiver.alignment_faults:
         result.unchecked["alignment_faults_seen_by_model"] = str(receiver.alignment_faults)
+        result.log_complete = False
     return result
 
 
 # EXPECTED FILES
+
+def write_expected_log(path, entries):
+    """One error log entry a line, oldest first: code slot symbol ue."""
+    with open(path, "w") as handle:
+        for entry in entries:
+            handle.write(" ".join(str(value) for value in entry) + "\n")
+
+
 
 def write_expected_frames(path, outputs):
     """One frame a line: slot ue cb stream qm abort e, then the payload words in hex."""

@@ -425,6 +425,7 @@ class CaseBuilder:
         self.full_bank_writes = False
         self.commit_index = {}
         self.symbol_time = False        # spaced pacing counts the symbols that carry no frame
+        self.check_log = False          # write the model's error log for the testbench to compare
 
     # TABLES
 
@@ -560,6 +561,11 @@ class CaseBuilder:
             chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
             manifest["expected_frames"] = len(result.outputs)
             manifest["expected_aborts"] = sum(1 for record in result.outputs if record.frame.abort)
+            if self.check_log:
+                if not result.log_complete:
+                    raise chain.ChainError(f"{self.name}: the case has an event that the model does not log")
+                chain.write_expected_log(folder / "expected_log.txt", result.error_log)
+                manifest["expected_log_entries"] = len(result.error_log)
             if self.pacing == "spaced":
                 estimate = chain.estimate_latency(result, self.clock)
                 manifest["latency_estimate"] = estimate.summary()
@@ -912,6 +918,7 @@ def case_crc_after_cb(size="ci", seed=108):
 def case_lane_slip(size="ci", seed=109):
     def apply(builder, frame, item):
         frame.slip = (int(builder.rng.integers(0, link.RX_LANES)), item, "drop")
+        builder.check_log = True
     return _error_case("lane_slip", size, seed, apply)
 
 
@@ -935,6 +942,7 @@ def _slip_before_next_slot(name, size, seed, kind):
     frame = builder.slots[0].frames[-1]
     item = int(rng.integers(frame.header.items // 4, 3 * frame.header.items // 4))
     frame.slip = (lane, item, kind)
+    builder.check_log = True
     builder.notes.append(f"slot {builder.slots[0].number} symbol {frame.symbol} ue {frame.ue}: lane {lane} "
                          f"{'drops' if kind == 'drop' else 'repeats'} a bit at item {item} of the slot's last frame")
     return builder

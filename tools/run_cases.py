@@ -54,6 +54,16 @@ def prepare(case, folder):
             for name, value in counters.items():
                 handle.write(f"{COUNTER_OFFSETS[name]:x} {value}\n")
 
+        log = folder / "log.txt"
+        log.unlink(missing_ok=True)
+        if (case / "expected_log.txt").is_file():
+            with open(case / "expected_log.txt") as handle, open(log, "w") as out:
+                for number, line in enumerate(handle, 1):
+                    fields = line.split()
+                    if len(fields) != 4 or not all(field.isdigit() for field in fields):
+                        raise CaseError(f"{case}/expected_log.txt:{number}: not code, slot, symbol and ue: {line.strip()!r}")
+                    out.write(" ".join(fields) + "\n")
+
         manifest = json.loads((case / "manifest.json").read_text())
     except (OSError, ValueError, KeyError) as error:
         raise CaseError(f"{case}: {error}") from None
@@ -122,6 +132,8 @@ def run_one(command, run, out, wall_limit, coverage=False):
         return run, False, f"input files: {error}", 0.0
     plusargs = [f"+case={run.case}", f"+prep={folder / 'prep'}", f"+received={folder / 'received_frames.txt'}",
                 f"+frame_times={folder / 'frame_times.txt'}"]
+    if (folder / "prep" / "log.txt").is_file():
+        plusargs.append(f"+expected_log={folder / 'prep' / 'log.txt'}")
     plusargs += list(run.plusargs)
     # A case that breaks the pacing rule names the checks that replace the model's frames.
     plusargs += manifest.get("testbench_plusargs", [])

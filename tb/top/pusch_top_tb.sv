@@ -81,6 +81,7 @@ module pusch_top_tb;
   int      times_file    = 0;     // start and end time of every complete frame
   int      expect_log_code = 0;   // an error log entry of this code must be read at the end
   int      expect_counter  = -1;  // the counter at this offset must be nonzero at the end
+  string   expected_log    = "";  // the error log must hold exactly these entries, oldest first
 
   initial begin
     string path;
@@ -104,6 +105,7 @@ module pusch_top_tb;
     if ($value$plusargs("frame_times=%s", path)) times_file = $fopen(path, "w");
     void'($value$plusargs("expect_log_code=%d", expect_log_code));
     void'($value$plusargs("expect_counter=%h", expect_counter));
+    void'($value$plusargs("expected_log=%s", expected_log));
   end
 
   // REFERENCE CLOCK
@@ -1044,6 +1046,8 @@ module pusch_top_tb;
     logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
     int          missing;
     bit          log_code_seen;
+    int          log_read;
+    logic [127:0] log_expected[$];   // code, slot, symbol and ue, 32 bits each
     bit          counter_found;
     bit          lossy;
     realtime     worst_us;
@@ -1102,7 +1106,17 @@ module pusch_top_tb;
     if (pll_losses_injected == 0 && sticky[1:0] != 2'b00) fail($sformatf("STICKY shows a PLL lock loss (%b)", sticky[1:0]));
 
     // Error log, oldest entry first
+    if (expected_log != "") begin
+      int fd, code, slot, symbol, ue;
+      fd = $fopen(expected_log, "r");
+      if (fd == 0) fail($sformatf("cannot open %s", expected_log));
+      else begin
+        while ($fscanf(fd, "%d %d %d %d", code, slot, symbol, ue) == 4) log_expected.push_back({code, slot, symbol, ue});
+        $fclose(fd);
+      end
+    end
     log_code_seen = 1'b0;
+    log_read = 0;
     spi_acquire();
     for (int entry = 0; entry < 17; entry++) begin
       logic [31:0] value;
@@ -1110,9 +1124,17 @@ module pusch_top_tb;
       if (!value[31]) break;
       $display("tb: error log: code %0d slot %0d symbol %0d ue %0d", value[27:24], value[23:8], value[7:4], value[3:0]);
       if (int'(value[27:24]) == expect_log_code) log_code_seen = 1'b1;
+      if (expected_log != "" && log_read < log_expected.size()
+          && {int'(value[27:24]), int'(value[23:8]), int'(value[7:4]), int'(value[3:0])} != log_expected[log_read])
+        fail($sformatf("error log entry %0d is code %0d slot %0d symbol %0d ue %0d, the model logs code %0d slot %0d symbol %0d ue %0d",
+                       log_read, value[27:24], value[23:8], value[7:4], value[3:0], log_expected[log_read][127:96],
+                       log_expected[log_read][95:64], log_expected[log_read][63:32], log_expected[log_read][31:0]));
+      log_read++;
     end
     spi_release();
     if (expect_log_code != 0 && !log_code_seen) fail($sformatf("no error log entry of code %0d", expect_log_code));
+    if (expected_log != "" && log_read != log_expected.size())
+      fail($sformatf("error log holds %0d entries, the model logs %0d", log_read, log_expected.size()));
 
     // Interrupt follows STICKY and IRQ_ENABLE
     if (irq_n !== !(|(sticky & irq_enable)))

@@ -124,9 +124,11 @@ def test_committed_case_is_what_the_generator_writes(tmp_path, name):
     builder = generator.CASES[name](size=manifest["parameters"]["size"], seed=manifest["seed"])
     builder.build()
     builder.write(tmp_path, manifest["command"])
+    assert (tmp_path / "expected_log.txt").is_file() == (CASES / name / "expected_log.txt").is_file()
     for file in ("tables.spi", "rx_lanes.hex", "rx_clock.txt", "expected_frames.txt",
-                 "expected_counters.txt", "manifest.json"):
-        assert (tmp_path / file).read_bytes() == (CASES / name / file).read_bytes(), file
+                 "expected_counters.txt", "expected_log.txt", "manifest.json"):
+        if (tmp_path / file).is_file():
+            assert (tmp_path / file).read_bytes() == (CASES / name / file).read_bytes(), file
     assert manifest["rx_words"] <= 45_000
 
 
@@ -165,3 +167,29 @@ def test_constellations_have_unit_power():
     points = generator.modulate(bits, 1, np.arange(4))
     assert np.allclose(np.abs(points), 1.0)
     assert np.allclose(points[1] / points[0], 1j * (1 - 2 * bits[1, 0]) / (1 - 2 * bits[0, 0]))
+
+
+def slip_followers(builder):
+    """The frames sent after the one with the slip, with the idle words ahead of each."""
+    frames = builder.writer.frames
+    slip_words = [word for _, word, _ in builder.slips]
+    index = next(n for n, frame in enumerate(frames) if any(frame.start <= w < frame.end for w in slip_words))
+    return [(frame.header.slot, frame.start - before.end) for before, frame in zip(frames[index:], frames[index + 1:])]
+
+
+@pytest.mark.parametrize("name", ["lane_slip", "lane_slip_next_slot", "lane_slip_late"])
+def test_slip_cases_send_the_next_frames_at_the_minimum_spacing(name):
+    builder = generator.CASES[name]()
+    builder.build()
+    followers = slip_followers(builder)[:3]
+    assert [gap for _, gap in followers] == [link.RX_IDLE_BEFORE_FRAME] * 3
+    if name != "lane_slip":
+        assert followers[0][0] == builder.slots[1].number
+
+    # An idle gap after the slip breaks the check
+    builder = generator.CASES[name]()
+    for frame in builder.slots[0].frames:
+        if frame.slip is not None:
+            frame.gap_after = 100
+    builder.build()
+    assert slip_followers(builder)[0][1] > link.RX_IDLE_BEFORE_FRAME

@@ -187,6 +187,33 @@ def test_receiver_reports_bit_error_slip_and_lost_clock():
     assert received[1].verdict == "clock" and received[2].verdict == "good"
 
 
+@pytest.mark.parametrize("kind, skew", [("drop", 1), ("drop", 2), ("repeat", 0), ("repeat", 3)])
+def test_receiver_takes_the_new_rotation_at_the_next_frame(kind, skew):
+    rng = np.random.default_rng(9)
+    writer, _ = stream(rng)
+    second = writer.frames[1]
+    assert writer.frames[2].start - second.end == link.RX_IDLE_BEFORE_FRAME
+    skews = [6] * link.RX_LANES
+    skews[4] = skew
+    nibbles = link.stream_to_nibbles(writer.words(), skews, slips=[(4, second.start + 6, kind)])
+    receiver = link.LinkReceiver(nibbles)
+    assert [f.verdict for f in receiver.frames()] == ["good", "crc", "good", "good"]
+    assert receiver.alignment_faults == 0
+
+
+def test_receiver_deskew_range_is_six_words():
+    rng = np.random.default_rng(10)
+    writer, _ = stream(rng, frames=2)
+    # Lane 7 lags by whole idle nibbles, so the 40 idle words ahead of the first frame take it
+    for lag_bits, good in ((24, True), (28, False)):
+        lanes = link.words_to_lane_bits(writer.words(), link.RX_LANES)
+        lanes[7] = np.concatenate([np.tile([1, 1, 0, 0], lag_bits // 4), lanes[7]])[:lanes.shape[1]]
+        receiver = link.LinkReceiver(link.stream_to_nibbles(link.lane_bits_to_words(lanes)))
+        verdicts = [f.verdict for f in receiver.frames()]
+        assert (receiver.alignment_faults == 0) == good
+        assert verdicts == (["good", "good"] if good else [])
+
+
 def test_clock_plan_rejects_bad_files(tmp_path):
     plan = link.ClockPlan(ppm=-42.5, losses=[(100, 10.0)])
     path = tmp_path / "rx_clock.txt"
