@@ -31,7 +31,7 @@ Where the interface and the specification leave a choice, the model takes these,
 * An allocation mismatch is counted once per UE, at its last frame, when that frame is good.
 * Two kind 4 descriptors that select one UE-symbol are a table error.
 
-Counters whose value depends on a choice that is still open are written as ``# name unchecked: reason`` lines and are not checked. These are ``alignment_losses`` always, ``frames_accepted`` where good frames fall in dropped slots, and ``sequence_errors`` and ``slots_dropped`` where a frame of a later slot ends an open slot or the store is exhausted.
+Counters whose value depends on a choice that is still open are written as ``# name unchecked: reason`` lines and are not checked. These are ``alignment_losses`` in every case but the lane slip cases, where it must read 0, ``frames_accepted`` where good frames fall in dropped slots, and ``sequence_errors`` and ``slots_dropped`` where a frame of a later slot ends an open slot or the store is exhausted.
 
 Cases
 -----

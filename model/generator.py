@@ -557,8 +557,6 @@ class CaseBuilder:
         result = None
         if run_model:
             result = chain.run_case(folder)
-            chain.write_expected_frames(folder / "expected_frames.txt", result.outputs)
-            chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
             manifest["expected_frames"] = len(result.outputs)
             manifest["expected_aborts"] = sum(1 for record in result.outputs if record.frame.abort)
             if self.check_log:
@@ -566,6 +564,10 @@ class CaseBuilder:
                     raise chain.ChainError(f"{self.name}: the case has an event that the model does not log")
                 chain.write_expected_log(folder / "expected_log.txt", result.error_log)
                 manifest["expected_log_entries"] = len(result.error_log)
+                # No lane misses a sync, so the device must not count an alignment loss either
+                result.unchecked.pop("alignment_losses")
+            chain.write_expected_frames(folder / "expected_frames.txt", result.outputs)
+            chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
             if self.pacing == "spaced":
                 estimate = chain.estimate_latency(result, self.clock)
                 manifest["latency_estimate"] = estimate.summary()
