@@ -38,14 +38,14 @@ Idle, alignment and sync
 
 Between frames every lane sends the idle nibble ``0xC`` (``1100``) in every word cycle. A frame starts with two sync words in which every nibble is ``0xF`` and then ``0x0``. A frame is preceded by at least 4 idle words on the input link and at least 2 idle words on the output link.
 
-The receiver aligns each lane on its own. A lane first locks on 9 identical nibbles that are a rotation of ``1100``, because no other rotation of ``1100`` equals itself. From then on the lane takes its bit boundary afresh from every frame, at the 12 bits ``1100 1111 0000`` of the last idle nibble and the two sync nibbles, wherever they fall within the lane's nibbles. The lanes are deskewed on sync word 1. The deskew range is 24 bit times (6 word cycles) between the earliest and the latest lane, bit skew included.
+The receiver aligns each lane on its own. A lane first locks on 9 identical nibbles that are a rotation of ``1100``, and the rotation it sees gives its bit boundary. From then on the lane takes its bit boundary afresh from every frame, at the 12 bits ``1100 1111 0000`` of the last idle nibble and the two sync nibbles, wherever they fall within the lane's nibbles. The lanes are deskewed on sync word 1. The deskew range is 24 bit times (6 word cycles) between the earliest and the latest lane, bit skew included.
 
 A bit that a lane drops or repeats therefore costs one frame at most. The outcome depends on where the slip falls:
 
 =================================================== ==================================================================================
 Slip                                                Outcome
 =================================================== ==================================================================================
-in the payload or trailer words of a frame          The frame fails its CRC check (error code 1) and the rest of its slot is dropped. The next frame is received normally after the usual 4 idle words, in this slot or the next.
+in the payload or trailer words of a frame          The frame fails its CRC check (error code 1), unless the lane's later bits in the frame happen to read the same, and the rest of its slot is dropped. The next frame is received normally after the usual 4 idle words, in this slot or the next.
 in the idle words, before the last idle nibble      No effect.
 in the 12 bits of the sync sequence                 Alignment loss, as below.
 in the header words                                 The frame is lost, but its item count may be misread, so the frames that follow it are not specified.
