@@ -16,7 +16,7 @@ FIFO_LIMIT = 1395                   # the specification's worst RX FIFO fill
 DRAIN_PER_WORD = chain.WALK_RE_RATE / chain.TX_MHZ
 COMMIT_MARGIN = 700                 # rx words (5 us) between a commit's end and its slot's first frame
 LEAD_IN = 512                       # idle words before the first frame, for lane alignment
-REALIGN_GAP = 2048                  # idle words after a lane slip or a lost clock
+REALIGN_GAP = 2048                  # idle words after a lost clock
 TAIL = 256
 
 E_LIMIT = (1 << 18) - 1 - 16
@@ -71,7 +71,7 @@ class FramePlan:
     drop: bool = False
     item_count: int = None
     bit_error_item: int = None
-    slip: tuple = None              # (lane, item)
+    slip: tuple = None              # (lane, item, "drop" or "repeat")
     cut_item: int = None
     cut_us: float = 0.0
     gap_after: int = 0
@@ -425,6 +425,7 @@ class CaseBuilder:
         self.full_bank_writes = False
         self.commit_index = {}
         self.symbol_time = False        # spaced pacing counts the symbols that carry no frame
+        self.check_log = False          # write the model's error log for the testbench to compare
 
     # TABLES
 
@@ -519,8 +520,8 @@ class CaseBuilder:
             self.bit_errors.append((base + stream_bit // link.RX_WORD_BITS,
                                     link.RX_WORD_BITS - 1 - stream_bit % link.RX_WORD_BITS))
         if frame.slip is not None:
-            lane, item = frame.slip
-            self.slips.append((lane, base + (link.ITEM_BITS * item) // link.RX_WORD_BITS, "drop"))
+            lane, item, kind = frame.slip
+            self.slips.append((lane, base + (link.ITEM_BITS * item) // link.RX_WORD_BITS, kind))
         if frame.cut_item is not None:
             self.clock.losses.append(self.writer.clock_losses[-1])
         self._after_frame(frame, start, slot_position)
@@ -556,10 +557,17 @@ class CaseBuilder:
         result = None
         if run_model:
             result = chain.run_case(folder)
-            chain.write_expected_frames(folder / "expected_frames.txt", result.outputs)
-            chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
             manifest["expected_frames"] = len(result.outputs)
             manifest["expected_aborts"] = sum(1 for record in result.outputs if record.frame.abort)
+            if self.check_log:
+                if not result.log_complete:
+                    raise chain.ChainError(f"{self.name}: the case has an event that the model does not log")
+                chain.write_expected_log(folder / "expected_log.txt", result.error_log)
+                manifest["expected_log_entries"] = len(result.error_log)
+                # No lane misses a sync, so the device must not count an alignment loss either
+                result.unchecked.pop("alignment_losses")
+            chain.write_expected_frames(folder / "expected_frames.txt", result.outputs)
+            chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
             if self.pacing == "spaced":
                 estimate = chain.estimate_latency(result, self.clock)
                 manifest["latency_estimate"] = estimate.summary()
@@ -911,9 +919,43 @@ def case_crc_after_cb(size="ci", seed=108):
 
 def case_lane_slip(size="ci", seed=109):
     def apply(builder, frame, item):
-        frame.slip = (int(builder.rng.integers(0, link.RX_LANES)), item)
-        frame.gap_after = REALIGN_GAP
+        frame.slip = (int(builder.rng.integers(0, link.RX_LANES)), item, "drop")
+        builder.check_log = True
     return _error_case("lane_slip", size, seed, apply)
+
+
+def _slip_before_next_slot(name, size, seed, kind):
+    """A slip in the last frame of a slot, followed by the next slot's frames.
+
+    The slipped lane is the only earliest lane for a drop and the latest for a
+    repeat, with a skew that makes the slip move its sync word 1 by a whole word."""
+    builder = _builder(name, size, seed, {"kind": kind})
+    rng = builder.rng
+    # The first slot is long enough for the second slot's commit to end before it does.
+    _small_slots(builder, 1, symbols=12, prbs=24)
+    _small_slots(builder, 1, SLOT_BASE + 1, prbs=24)
+    lane = int(rng.integers(0, link.RX_LANES))
+    if kind == "drop":
+        builder.skew = [int(v) for v in rng.integers(5, 13, link.RX_LANES)]
+        builder.skew[lane] = 1
+    else:
+        builder.skew = [int(v) for v in rng.integers(0, 12, link.RX_LANES)]
+        builder.skew[lane] = 12
+    frame = builder.slots[0].frames[-1]
+    item = int(rng.integers(frame.header.items // 4, 3 * frame.header.items // 4))
+    frame.slip = (lane, item, kind)
+    builder.check_log = True
+    builder.notes.append(f"slot {builder.slots[0].number} symbol {frame.symbol} ue {frame.ue}: lane {lane} "
+                         f"{'drops' if kind == 'drop' else 'repeats'} a bit at item {item} of the slot's last frame")
+    return builder
+
+
+def case_lane_slip_next_slot(size="ci", seed=118):
+    return _slip_before_next_slot("lane_slip_next_slot", size, seed, "drop")
+
+
+def case_lane_slip_late(size="ci", seed=119):
+    return _slip_before_next_slot("lane_slip_late", size, seed, "repeat")
 
 
 def _shows_fifo_loss(builder):
@@ -1092,6 +1134,8 @@ CASES = {
     "dmrs2_256qam": case_dmrs2_256qam,
     "crc_after_cb": case_crc_after_cb,
     "lane_slip": case_lane_slip,
+    "lane_slip_next_slot": case_lane_slip_next_slot,
+    "lane_slip_late": case_lane_slip_late,
     "lost_clock": case_lost_clock,
     "missing_last_frame": case_missing_last_frame,
     "next_slot_first": case_next_slot_first,
