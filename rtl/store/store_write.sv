@@ -142,6 +142,8 @@ module store_write
   logic [1:0]       dead_valid;
   logic [1:0][15:0] dead_slot;
   logic [1:0]       abort_half;
+  logic [31:0]      swept_valid;  // aborts sent from the configuration of swept_slot
+  logic [15:0]      swept_slot [32];
 
   initial begin
     live     = '0;
@@ -264,6 +266,8 @@ module store_write
   logic            flag_doomed;
   logic            s1_dead;          // the entry's slot was dropped
   logic            flag_dead;
+  logic            s1_swept;         // and its aborts have left from the configuration
+  logic            flag_swept;
   logic            flag_open;
   logic            flag_live;
   logic            take;
@@ -368,6 +372,7 @@ module store_write
     s1_doomed_flag <= flag_doomed;
     s1_live        <= flag_live;
     s1_dead        <= flag_dead;
+    s1_swept       <= flag_swept;
     if (write_context) work_q <= work;
   end
 
@@ -491,16 +496,18 @@ module store_write
           event_valid = s1.valid != '0;
           event_code  = ERR_ALLOCATION;
         end else begin
-          write_context = 1'b1;
-          start_live    = 1'b1;
           if (s1_unusable) begin
-            doom_one    = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
-          end else if (s1_dead) begin
-            doom_one = 1'b1;
-          end else begin
-            accept = 1'b1;
+          end
+
+          // A dropped slot's UE whose aborts the sweep already sent from its
+          // configuration is discarded here, so its CBs are not aborted twice.
+          if (!(s1_dead && s1_swept)) begin
+            write_context = 1'b1;
+            start_live    = 1'b1;
+            if (s1_unusable || s1_dead) doom_one = 1'b1;
+            else                        accept   = 1'b1;
           end
         end
       end else if (s1_live) begin
@@ -955,6 +962,12 @@ module store_write
   logic        sweep_captured;
   logic [4:0]  sweep_pick;          // config_select whenever a sweep is armed
   logic        sweep_parity;
+  logic        sweep_swept;         // the configuration's aborts were sent before
+  logic        sweep_again;         // the context stays doomed for a second pass
+  logic        sweep_held_live;
+  logic        sweep_held_again;
+  logic        sweep_clear;         // the go clears the doomed flag
+  logic [1:0]  parity_doom;         // a parity is doomed in this cycle
 
   // LOWEST DOOMED CONTEXT
   // Registered, without the context whose sweep is held in this cycle, so it
@@ -1120,6 +1133,23 @@ module store_write
   assign armed_next   = config_for_sweep && !sweep_armed && !sweep_held && (!stall || doomed[s1_context]);
   assign sweep_parity = sweep_context[4];
   assign sweep_go     = sweep_held && !group_reset && !hard_reset && !(take && s1.token) && !queue_busy;
+  assign sweep_clear  = sweep_go && !sweep_held_again;
+
+  // SECOND PASS
+  // A live context can hold a slot older than the one its parity dropped, and
+  // then only a pass over its configuration names the dropped slot's CBs. The
+  // go leaves such a context doomed, and the sweep finds it again once it is
+  // no longer live. A parity doomed while the sweep is armed does the same,
+  // because the pass was decided on the dropped slot from before.
+  always_comb begin
+    parity_doom = '0;
+    if (doom_parity || (abort_token && abort_half[s1.parity])) parity_doom[s1.parity] = 1'b1;
+    if (fail_q) parity_doom[fail_parity] = 1'b1;
+  end
+
+  assign sweep_again = parity_doom[sweep_parity]
+                    || (sweep_live && dead_valid[sweep_parity] && dead_slot[sweep_parity] != sweep_read.slot);
+  assign sweep_swept = swept_valid[sweep_context] && swept_slot[sweep_context] == config_data.slot;
 
   always_ff @(posedge clock) begin
     if (group_reset || hard_reset) sweep_held <= 1'b0;
@@ -1127,7 +1157,24 @@ module store_write
     sweep_held_context <= sweep_context;
     sweep_held_entry   <= sweep_entry;
     sweep_held_push    <= sweep_push;
+    sweep_held_live    <= sweep_live;
+    sweep_held_again   <= sweep_again;
   end
+
+  // ABORTS SENT FROM A CONFIGURATION
+  // Cleared by a group reset, because the completion queue that held them is
+  // cleared as well.
+  always_ff @(posedge clock) begin
+    if (hard_reset || group_reset) begin
+      swept_valid <= '0;
+    end else begin
+      if (sweep_go && !sweep_held_live && sweep_held_push) swept_valid[sweep_held_context] <= 1'b1;
+      if (start_live) swept_valid[s1_context] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock)
+    if (sweep_go && !sweep_held_live && sweep_held_push) swept_slot[sweep_held_context] <= sweep_held_entry.slot;
 
   always_comb begin
     sweep_push  = 1'b0;
@@ -1169,6 +1216,7 @@ module store_write
       sweep_push                 = config_data.valid && dead_valid[sweep_parity]
                                 && config_data.slot == dead_slot[sweep_parity]
                                 && !(sweep_captured && sweep_read.slot == config_data.slot)
+                                && !sweep_swept
                                 && config_data.cb_count != '0;
     end
     sweep_entry.ue = sweep_context[3:0];
@@ -1205,10 +1253,8 @@ module store_write
     end else if (group_reset) begin
       doomed_next = '1;
     end else begin
-      if (sweep_go) begin
-        doomed_next[sweep_held_context] = 1'b0;
-        live_next[sweep_held_context]   = 1'b0;
-      end
+      if (sweep_clear) doomed_next[sweep_held_context] = 1'b0;
+      if (sweep_go)    live_next[sweep_held_context]   = 1'b0;
       if (start_live) live_next[s1_context] = 1'b1;
       if (stall && live[s1_context] && !doomed[s1_context]) doomed_next[s1_context] = 1'b1;
       if (doom_one) doomed_next[s1_context] = 1'b1;
@@ -1229,12 +1275,14 @@ module store_write
     logic [4:0] index;
     logic       same;
     logic       swept;
-    index = stall ? s1_context : a_context;
-    same  = s1_valid && s1_context == index;
-    swept = sweep_go && sweep_held_context == index;
+    logic       cleared;
+    index   = stall ? s1_context : a_context;
+    same    = s1_valid && s1_context == index;
+    swept   = sweep_go && sweep_held_context == index;
+    cleared = sweep_clear && sweep_held_context == index;
     flag_doomed = !hard_reset
                && (group_reset
-                   || (doomed[index] && !swept)
+                   || (doomed[index] && !cleared)
                    || (fail_q && fail_parity == index[4])
                    || (same && (doom_one || (stall && live[s1_context] && !doomed[s1_context])))
                    || (s1.parity == index[4] && (doom_parity || (abort_token && abort_half[s1.parity]))));
@@ -1259,6 +1307,8 @@ module store_write
     table_slot  = stall ? s1_config.slot : a_table.slot;
     unusable    = stall ? s1_unusable : a_unusable;
     flag_dead   = dead_valid[parity] && table_slot == dead_slot[parity];
+    flag_swept  = swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
+               && swept_slot[{parity, stall ? s1.ue : a_entry.ue}] == table_slot;
     flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
   end
 

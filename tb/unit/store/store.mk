@@ -7,8 +7,11 @@ UNIT_STORE_TB  := $(UNIT_STORE_DIR)/obj/store_tb
 UNIT_STORE_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --timescale 1ns/1ps -O2 --top-module store_tb
 
-# Four seeds of three UEs a slot, and two of two UEs, which stall more often
-UNIT_STORE_RUNS := "+seed=1" "+seed=2" "+seed=3" "+seed=4" "+seed=5 +pool=2 +slots=100" "+seed=6 +pool=2 +slots=100"
+# Four seeds of three UEs a slot, two of two UEs, which stall more often, one
+# that exhausts the store before a UE's first entry, and one that drops a slot
+# while a UE's context still holds the slot before
+UNIT_STORE_RUNS := "+seed=1" "+seed=2" "+seed=3" "+seed=4" "+seed=5 +pool=2 +slots=100" "+seed=6 +pool=2 +slots=100" \
+  "+seed=1 +exhaust" "+seed=7 +pool=2 +slots=100"
 
 .PHONY: unit-store unit-store-seeds unit-store-misses unit-store-faults
 
@@ -32,19 +35,10 @@ unit-store-seeds: $(UNIT_STORE_TB)
 	echo "unit-store: $$failed of $$run runs failed"; test $$failed -eq 0
 
 # LISTED MISSES
-# Each run must fail with exactly its listed errors, and the target fails
-# once it passes or fails in another way.
-#
-# exhaust: a slot exhausted by UE 0 before UE 1's first entry arrives sends
-# UE 1's abort frames twice. The sweep aborts UE 1 from its configuration,
-# and UE 1's first entry then finds the slot dead and dooms it again.
-#
-# drop: a slot dropped while a UE's context still waits for the sweep of its
-# slot before sends no abort frames for that UE, which never started. The one
-# sweep serves the slot before and clears the context.
-UNIT_STORE_MISSES := \
-  "exhaust|+seed=1 +exhaust|ERROR slot [0-9]* UE 1 CB [01](: left 2 times| left after CB [01])$$" \
-  "drop|+seed=7 +pool=2 +slots=100 +drop_early|ERROR (slot 1085 UE 0 CB [0-2]: never left|the CBs of slot 1085 UE 0 never left)$$"
+# Entries of name|arguments|pattern. Each run must fail with exactly its
+# listed errors, and the target fails once it passes or fails in another way.
+# None are listed.
+UNIT_STORE_MISSES :=
 
 unit-store-misses: $(UNIT_STORE_TB)
 	@for miss in $(UNIT_STORE_MISSES); do \

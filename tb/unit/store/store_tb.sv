@@ -303,7 +303,6 @@ module store_tb;
 
   // Every frame of a slot: symbol by symbol, UE by UE, REs then the good token.
   bit reset_hook = 1'b0;
-  bit drop_early = 1'b0;        // a drop need not wait for the slot before
 
   // A cut slot ends after cut_after frames with the walker's two abort
   // tokens, as for a dropped slot.
@@ -364,24 +363,10 @@ module store_tb;
         if (reset_hook) reset_while_held();
       end
     end
-    // The sweep that sends a dropped slot's aborts for a UE that never
-    // started is lost if that UE's context still waits for the sweep of its
-    // slot before, so the drop waits until that slot's CBs have left, as a
-    // millisecond of slot spacing does in the device.
+    // The drop does not wait for the slot before of its parity, so a UE's
+    // context may still hold that slot when the abort tokens arrive.
     if (cut_after >= 0) begin
       llr_entry_t entry;
-      for (int earlier = first_plan - 1; earlier >= 0 && plan_slot[earlier] >= plan_slot[first_plan] - 16 && !drop_early;
-           earlier--) begin
-        if (plan_slot[earlier] % 2 != plan_slot[first_plan] % 2) continue;
-        for (int wait_cycles = 0; !plan_done(earlier); wait_cycles++) begin
-          if (wait_cycles == 100000) begin
-            $display("store_tb: ERROR the CBs of slot %0d UE %0d never left", plan_slot[earlier], plan_ue[earlier]);
-            config_errors++;
-            break;
-          end
-          @(negedge clk_walk);
-        end
-      end
       for (int plan = first_plan; plan <= last_plan; plan++) plan_cut[plan] = 1'b1;
       entry        = base_entry(first_plan, 13);
       entry.token  = 1'b1;
@@ -590,7 +575,6 @@ module store_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     exhaust = $test$plusargs("exhaust");
-    drop_early = $test$plusargs("drop_early");
 
     repeat (20) @(negedge clk_walk);
     walk_hard_reset = 1'b0;
