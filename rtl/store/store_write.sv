@@ -130,6 +130,7 @@ module store_write
   // CONTEXT STATE
   context_t             context_main  [32];
   sweep_t               context_sweep [32];
+  logic [15:0]          context_slot  [32];   // the sweep copy's slot, read a cycle ahead
 
   logic [31:0] live;       // a slot is open in the context
   logic [31:0] captured;   // context_main holds a slot's configuration
@@ -815,6 +816,7 @@ module store_write
     if (c_write_context) begin
       context_main[c_context]  <= work_q;
       context_sweep[c_context] <= c_sweep;
+      context_slot[c_context]  <= c_sweep.slot;
     end
   end
 
@@ -968,6 +970,10 @@ module store_write
   logic        sweep_held_again;
   logic        sweep_clear;         // the go clears the doomed flag
   logic [1:0]  parity_doom;         // a parity is doomed in this cycle
+  logic [1:0]  parity_doom_q;
+  logic        sweep_older;         // the copy's slot is not the dropped slot
+  logic        sweep_swept_valid;
+  logic [15:0] sweep_swept_slot;
 
   // LOWEST DOOMED CONTEXT
   // Registered, without the context whose sweep is held in this cycle, so it
@@ -1139,17 +1145,24 @@ module store_write
   // A live context can hold a slot older than the one its parity dropped, and
   // then only a pass over its configuration names the dropped slot's CBs. The
   // go leaves such a context doomed, and the sweep finds it again once it is
-  // no longer live. A parity doomed while the sweep is armed does the same,
-  // because the pass was decided on the dropped slot from before.
+  // no longer live. The slot compare is made a cycle ahead at the
+  // configuration address, so a parity doomed in that cycle or while the
+  // sweep is armed forces the second pass as well.
   always_comb begin
     parity_doom = '0;
     if (doom_parity || (abort_token && abort_half[s1.parity])) parity_doom[s1.parity] = 1'b1;
     if (fail_q) parity_doom[fail_parity] = 1'b1;
   end
 
-  assign sweep_again = parity_doom[sweep_parity]
-                    || (sweep_live && dead_valid[sweep_parity] && dead_slot[sweep_parity] != sweep_read.slot);
-  assign sweep_swept = swept_valid[sweep_context] && swept_slot[sweep_context] == config_data.slot;
+  always_ff @(posedge clock) begin
+    parity_doom_q     <= parity_doom;
+    sweep_older       <= dead_valid[config_address[4]] && dead_slot[config_address[4]] != context_slot[config_address];
+    sweep_swept_valid <= swept_valid[config_address];
+    sweep_swept_slot  <= swept_slot[config_address];
+  end
+
+  assign sweep_again = parity_doom[sweep_parity] || parity_doom_q[sweep_parity] || (sweep_live && sweep_older);
+  assign sweep_swept = sweep_swept_valid && sweep_swept_slot == config_data.slot;
 
   always_ff @(posedge clock) begin
     if (group_reset || hard_reset) sweep_held <= 1'b0;
@@ -1160,6 +1173,19 @@ module store_write
     sweep_held_live    <= sweep_live;
     sweep_held_again   <= sweep_again;
   end
+
+`ifndef SYNTHESIS
+  // The values read a cycle ahead must be those of the armed context, and a
+  // live context that holds a slot older than the dropped one must go again.
+  always_ff @(posedge clock) begin
+    if (!hard_reset && !group_reset && sweep_armed) begin
+      if (sweep_swept_valid != swept_valid[sweep_context] || sweep_swept_slot != swept_slot[sweep_context])
+        $error("store_write: the early read of the swept slot differs from the context's");
+      if (sweep_live && dead_valid[sweep_parity] && dead_slot[sweep_parity] != sweep_read.slot && !sweep_again)
+        $error("store_write: a context that holds an older slot than the dropped one is swept only once");
+    end
+  end
+`endif
 
   // ABORTS SENT FROM A CONFIGURATION
   // Cleared by a group reset, because the completion queue that held them is

@@ -56,13 +56,13 @@ unit-store-misses: $(UNIT_STORE_TB)
 	  fi; \
 	done
 
-# Each fault breaks the register behind the LLR FIFO in one way: it takes a
-# new entry during a stall, the FIFO is popped during a stall, or the core
-# reset clears it.
+# Each fault breaks the registers behind the LLR FIFO in one way: the head
+# takes a new entry during a stall, the FIFO is popped during a stall, or the
+# core reset clears them.
 UNIT_STORE_FAULTS := \
-  "s/    if (!head_valid || head_pop) head_entry <= fifo_entry;/    head_entry <= fifo_entry;/" \
-  "s/assign fifo_pop = !fifo_empty \&\& (!head_valid || head_pop);/assign fifo_pop = !fifo_empty;/" \
-  "s/    if (walk_reset)                   head_valid <= 1'b0;/    if (walk_reset || core_reset)     head_valid <= 1'b0;/"
+  "s/    if (head_advance) head_entry  <= ahead_entry;/    head_entry  <= ahead_entry;/" \
+  "s/  assign fifo_pop     = !fifo_empty \&\& ahead_load;/  assign fifo_pop     = !fifo_empty;/" \
+  "s/      if (head_advance) head_valid  <= ahead_valid;/      if (head_advance || core_reset) head_valid  <= ahead_valid \&\& !core_reset;/"
 
 # The configuration check must also fail on a bad input, a context written
 # twice before the store has read it.
