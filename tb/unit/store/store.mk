@@ -7,11 +7,12 @@ UNIT_STORE_TB  := $(UNIT_STORE_DIR)/obj/store_tb
 UNIT_STORE_VERILATOR := verilator --binary --build-jobs 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --timescale 1ns/1ps -O2 --top-module store_tb
 
-# Four seeds of three UEs a slot, two of two UEs, which stall more often, one
-# that exhausts the store before a UE's first entry, and one that drops a slot
-# while a UE's context still holds the slot before
+# Four seeds of three UEs a slot and two of two UEs, which stall more often.
+# The exhaustion run fills the store before a UE's first entry, seed 12 finds
+# the store full twice in random traffic, and seed 51 drops a slot while a
+# UE's context still holds that UE's slot before.
 UNIT_STORE_RUNS := "+seed=1" "+seed=2" "+seed=3" "+seed=4" "+seed=5 +pool=2 +slots=100" "+seed=6 +pool=2 +slots=100" \
-  "+seed=1 +exhaust" "+seed=7 +pool=2 +slots=100"
+  "+seed=1 +exhaust" "+seed=12" "+seed=51 +pool=2 +slots=100"
 
 .PHONY: unit-store unit-store-seeds unit-store-misses unit-store-faults
 
