@@ -119,7 +119,7 @@ H1 53:0      zero
 
 Payload word ``w`` carries LLRs ``14w`` to ``14w + 13`` of the CB in rate-matching output order (the sequence ``e`` of TS 38.212 section 5.4.2.2, before bit interleaving). LLR ``14w + n`` is in bits ``5n + 4`` to ``5n``. Bits 71:70 are zero, and so are LLR fields past E. An LLR is 5-bit two's complement from -15 to +15, and a positive value means that the bit is more likely 0. The LLR count in trailer 0 is E, or 0 in an abort frame.
 
-An abort frame has the abort bit set, the CB's slot, ue, cb, stream, qm and e fields, no payload, and an LLR count of 0. It is sent for every CB that was open, completed but not yet released, queued or being read when its slot is dropped or its store group is reset. A CB that has started on the link when it is aborted is cut at the next word boundary and is followed by its abort frame, so the decoder sees a CRC error and then the abort.
+An abort frame has the abort bit set, the CB's slot, ue, cb, stream, qm and e fields, no payload, and an LLR count of 0. It is sent for every CB that was open, completed but not yet released, queued or being read when its slot is dropped or its store group is reset, and once for every CB of a UE of a dropped slot whose REs had not yet arrived. A CB that has started on the link when it is aborted is cut at the next word boundary and is followed by its abort frame, so the decoder sees a CRC error and then the abort.
 
 CBs of one UE and stream leave in CB order. A completed UCI stream leaves ahead of every data CB that is still queued, and no data CB waits for UCI of its own UE. Otherwise CBs leave in the order in which they are released.
 

@@ -321,6 +321,8 @@ more data REs than the CBs need, or fewer                 allocation mismatch, d
 
 A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
 
+Every CB of a dropped slot leaves exactly once, as data if it was released and as an abort frame otherwise. The store's abort sweep sends the aborts of a UE whose first RE has not arrived from that UE's table. A UE's context can still hold the UE's slot before of the same parity when the slot is dropped, and the sweep then passes over the context twice, once for the slot before and once for the table. A UE whose aborts have left in this way is discarded when its first RE arrives later.
+
 The walker derives the expected frames of a slot from its table: one frame per valid UE for every symbol from first_symbol to first_symbol + symbol_count - 1, in UE order within a symbol. When the last expected frame has been accepted the slot is closed. A symbol in which no UE has a frame carries nothing on the link, so the timeout counts from the last accepted frame of symbol s to the next expected frame of symbol s', and fires after (s' - s + 2) symbol periods of 3,291 walk cycles. For the next UE in the same symbol that is 6,583 walk cycles (71.4 us). A flat 71.4 us would drop a valid slot whose UEs leave symbols empty.
 
 A missing last frame of slot n is normally found by the first frame of slot n+1, which is accepted as usual, and only slot n's open and unreleased CBs are aborted. CBs of slot n that completed in earlier, good frames are released as usual.
@@ -328,7 +330,7 @@ A missing last frame of slot n is normally found by the first frame of slot n+1,
 Page exhaustion
 ~~~~~~~~~~~~~~~
 
-When a CB needs a page and none is free, or a good verdict finds the 64-entry completion queue full, the store aborts every unreleased CB of that slot at once (open, or complete and waiting for its verdict), returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave. The next slot starts with the returned pages.
+When a CB needs a page and none is free, or a good verdict finds the 64-entry completion queue full, the store aborts every unreleased CB of that slot at once (open, or complete and waiting for its verdict), returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave, and a UE of the slot that has not started gets its abort frames as in a dropped slot. The next slot starts with the returned pages.
 
 For example, 16 UEs of 17 PRBs each, two layers, 256-QAM and C = 1 give E = 13 x 17 x 12 x 2 x 8 = 42,432, which is 95 pages a CB and 1,520 pages in all, against 768. The 16 open CBs reach the free pages about 6 symbols into the slot, and the slot is lost. That traffic is outside the envelope (1,520 pages against 384).
 

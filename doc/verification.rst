@@ -178,13 +178,13 @@ Store
 
 ``tb/unit/store/store_tb.sv`` writes ``pusch_store``'s LLR FIFO as the demapper does, plays the walker's context memory, and takes the CB frames on the tx side with cb_ready and word_ready each low on 30% of cycles and both held low for 50 to 400 cycles before one slot in ten. Its reference fills a UE's CBs in order and puts the LLR of bit i of RE j at position i E / Qm + j (numerics note, De-interleaving). Every CB must leave exactly once with the right header (slot, UE, CB, Qm, E and the timestamp of the frame that completed it) and payload, CBs of a UE must leave in order, and the pages in use must return to zero.
 
-* Each run sends 120 slots of up to three UEs (100 slots of up to two in the last two runs) with random Qm, layer count, CB count and E. 40% of slot numbers are skipped, so a UE's next slot of the same parity often starts while the sweep of its last one is still due, and the write port stalls with an entry held behind the LLR FIFO.
-* 12% of the slots with two or more UEs are dropped after a random frame with the walker's two abort tokens. CBs whose frame had its good token before the drop must leave as data, and the rest as abort frames.
+* Each run sends 120 slots of up to three UEs (100 slots of up to two in the runs with two UEs) with random Qm, layer count, CB count and E. 40% of slot numbers are skipped, so a UE's next slot of the same parity often starts while the sweep of its last one is still due, and the write port stalls with an entry held behind the LLR FIFO.
+* 12% of the slots with two or more UEs are dropped after a random frame with the walker's two abort tokens. CBs whose frame had its good token before the drop must leave as data, and the rest as abort frames. The drop does not wait for the slot before of its parity, so a UE's context may still hold that UE's slot before when the tokens arrive.
 * An entry is then held on purpose. The tx side stops, the completion queue fills with the releases of four slots of 16 single-symbol UEs, and a later slot's first entry waits for a sweep that cannot push. The FIFO is drained, so the held entry is the only one past core, and core is reset for 8 cycles. The FIFO must report full to core during the reset, the held entry must still be held 40 walk cycles later, and the next entry is offered in the first cycle after the reset. No slot has REs in core, so the walker model drops none, and every CB of the held slot must leave as data once the tx side resumes.
 
 The testbench counts stalls and finds the held entry at the entry handshake of the store's write port (``store_write``'s own ports), which is the only place it looks inside the store.
 
-The walker model keeps two rules that a millisecond between slots of one parity gives the device. A slot starts only after the abort frames of a dropped slot of its parity have left, and a slot is dropped only after the CBs of the slot before of its parity have left. Without them the store loses abort frames (see the listed misses below).
+The walker model keeps one rule that a millisecond between slots of one parity gives the device. A slot starts only after the abort frames of a dropped slot of its parity have left, because the walker rewrites the configurations of the parity at that start, and the sweep must read the dropped slot's configurations before then (the configuration check below fails otherwise).
 
 ``tb/unit/store/context_config_check.sv`` checks the store's assumption that a context's configuration is never rewritten before the store has read it for the slot before. It watches the context memory's write port and the store's write port, where an entry that starts a slot reads its configuration in the next cycle. It fails on a rewrite before that read, on a slot start that finds a configuration it has already read, and on a slot start that reads a configuration written for another slot. After a slot abort, the sweep reads the configuration of a UE of the dropped slot whose first entry never came, at a cycle that the ports do not show, so any read of that address then counts. The check can therefore miss a rewrite that lands in the few cycles between that first read and the sweep's own. The store testbench instantiates it, and the top-level testbench does not.
 
@@ -211,34 +211,34 @@ Descriptors with an empty pattern are not counted against the 24, because they r
 Results
 ~~~~~~~
 
-Run with ``make unit-store`` and ``make unit-walker`` on the testbenches of ac8b3b9.
+The store runs are of ``make unit-store`` at 4b03537, and the walker run of ``make unit-walker`` on the testbench of ac8b3b9. Store-full events are those of code 8, from a missing page or from a full completion queue at a good verdict.
 
-====================== ======== ===== ================ ========================= ========
-Run                    Entries  CBs   Aborted CBs      Stalls (in random slots)  Result
-====================== ======== ===== ================ ========================= ========
-store seed 1           2,969    486   19 (8 slots)     24 (1)                    pass
-store seed 2           3,708    554   11 (6 slots)     28 (4)                    pass
-store seed 3           3,548    541   12 (5 slots)     35 (6)                    pass
-store seed 4           3,506    490   10 (3 slots)     28 (5)                    pass
-store seed 5, two UEs  2,249    399   4 (3 slots)      27 (7)                    pass
-store seed 6, two UEs  2,534    423   1 (1 slot)       32 (7)                    pass
-walker                 \        \     \                \                         19 of 19
-====================== ======== ===== ================ ========================= ========
+======================== ======== ===== ===================== ========================= ========
+Run                      Entries  CBs   Aborted CBs           Stalls (in random slots)  Result
+======================== ======== ===== ===================== ========================= ========
+store seed 1             3,472    512   8 (5 slots)           36 (4)                    pass
+store seed 2             3,591    518   13 (7 slots)          27 (6)                    pass
+store seed 3             3,597    528   8 (3 slots)           40 (8)                    pass
+store seed 4             3,300    532   20 (8 slots)          37 (7)                    pass
+store seed 5, two UEs    2,227    418   4 (2 slots)           32 (3)                    pass
+store seed 6, two UEs    2,437    422   0                     35 (9)                    pass
+store seed 1, exhaustion 25,550   526   14 (5 slots, 1 full)  36 (4)                    pass
+store seed 12            3,231    520   33 (4 slots, 2 full)  35 (8)                    pass
+store seed 51, two UEs   2,526    445   10 (1 slot, 2 full)   38 (10)                   pass
+walker                   \        \     \                     \                         19 of 19
+======================== ======== ===== ===================== ========================= ========
 
 Every store run held an entry through the core reset. The entry offered in the first cycle after the reset was refused in every run, because the FIFO still reported full, and it was taken when offered again. The commit race split at 136 and 137 walk cycles after the commit pulse, which is the commit's crossing and the pass over the bank's descriptors.
 
-Two runs fail and are listed misses of ``make unit-store``, which fails if either passes or fails in another way:
-
-* ``+exhaust`` adds a slot in which UE 0 needs 786 pages in symbol 0 and UE 1 starts in symbol 1. UE 1's two abort frames each leave twice. The store sweeps UE 1 as a UE of the dead slot whose first entry never came and sends its aborts from its configuration. UE 1's first entry then finds the slot dead and dooms the context again, and a second sweep sends the aborts again. A completion queue found full at a good verdict dooms the slot the same way, and seed 36 reached it so at e9f94e4.
-* ``+drop_early`` (seed 7, two UEs) drops a slot while UE 0's context still waits for the sweep of UE 0's slot before. That one sweep sends the slot before's release and clears the context, so the dropped slot's three CBs of UE 0, which never started, get no abort frame. The model aborts every CB of a dropped slot that was not released.
+The last three store runs hold the cases of a dropped slot's UE that has not started. ``+exhaust`` adds a slot in which UE 0 needs 786 pages in symbol 0 and UE 1 starts in symbol 1, after the exhaustion. Seed 12 finds the completion queue full at a good verdict in both parities, and four UEs then start in the dead slot. Seed 51 drops a slot while UE 0's context still holds UE 0's slot before. With the store write port of 2e49a74, the first two sent the aborts of those UEs twice and the third sent none for UE 0's three CBs. Of the seeds 8 to 120, each with up to three and with up to two UEs, seven runs failed in one of these two ways on 2e49a74, and all 226 runs pass on c1db656. The store has no listed misses.
 
 Each testbench is also run on bad inputs, and each must fail:
 
-* the store with the register behind the LLR FIFO reloaded during a stall, the FIFO popped during a stall, and the register cleared by the core reset;
+* the store with the head register behind the LLR FIFO reloaded during a stall, the FIFO popped during a stall, and the head register cleared by the core reset;
 * the configuration check on a context written twice before the store has read it;
 * the walker with the higher bank winning a shared slot number, a write to a bank in use taken, a list limit of 25, a descriptor pass that stops before the last descriptor, and a preload kept after a write to its bank.
 
-These are not covered by the unit testbenches: a core reset while entries wait in the LLR FIFO (the walker's abort tokens for both parities), resets of walk or tx (the store group), a full completion queue at a good verdict in the committed runs, and transform-precoded UEs.
+These are not covered by the unit testbenches: a core reset while entries wait in the LLR FIFO (the walker's abort tokens for both parities), resets of walk or tx (the store group), and transform-precoded UEs.
 
 Checks seen to fail
 -------------------
