@@ -267,8 +267,7 @@ module store_write
   logic            flag_doomed;
   logic            s1_dead;          // the entry's slot was dropped
   logic            flag_dead;
-  logic            s1_swept;         // and its aborts have left from the configuration
-  logic            flag_swept;
+  logic            flag_swept;       // a slot start whose aborts left from its configuration
   logic            flag_open;
   logic            flag_live;
   logic            take;
@@ -370,10 +369,9 @@ module store_write
                  : (c_write_context && c_context == a_context) ? work_q
                  : context_main[a_context];
     end
-    s1_doomed_flag <= flag_doomed;
+    s1_doomed_flag <= flag_doomed || flag_swept;
     s1_live        <= flag_live;
     s1_dead        <= flag_dead;
-    s1_swept       <= flag_swept;
     if (write_context) work_q <= work;
   end
 
@@ -497,18 +495,16 @@ module store_write
           event_valid = s1.valid != '0;
           event_code  = ERR_ALLOCATION;
         end else begin
+          write_context = 1'b1;
+          start_live    = 1'b1;
           if (s1_unusable) begin
+            doom_one    = 1'b1;
             event_valid = 1'b1;
             event_code  = ERR_ALLOCATION;
-          end
-
-          // A dropped slot's UE whose aborts the sweep already sent from its
-          // configuration is discarded here, so its CBs are not aborted twice.
-          if (!(s1_dead && s1_swept)) begin
-            write_context = 1'b1;
-            start_live    = 1'b1;
-            if (s1_unusable || s1_dead) doom_one = 1'b1;
-            else                        accept   = 1'b1;
+          end else if (s1_dead) begin
+            doom_one = 1'b1;
+          end else begin
+            accept = 1'b1;
           end
         end
       end else if (s1_live) begin
@@ -1333,7 +1329,9 @@ module store_write
     table_slot  = stall ? s1_config.slot : a_table.slot;
     unusable    = stall ? s1_unusable : a_unusable;
     flag_dead   = dead_valid[parity] && table_slot == dead_slot[parity];
-    flag_swept  = swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
+    // A dropped slot's UE whose aborts the sweep already sent from its
+    // configuration is discarded as if doomed, so they are not sent twice.
+    flag_swept  = start && flag_dead && swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
                && swept_slot[{parity, stall ? s1.ue : a_entry.ue}] == table_slot;
     flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
   end
