@@ -211,7 +211,7 @@ Descriptors with an empty pattern are not counted against the 24, because they r
 Results
 ~~~~~~~
 
-The store runs are of ``make unit-store`` at 4b03537, and the walker run of ``make unit-walker`` on the testbench of ac8b3b9. Store-full events are those of code 8, from a missing page or from a full completion queue at a good verdict.
+The store runs are of ``make unit-store`` at d1fe20e, and the walker run of ``make unit-walker`` on the testbench of ac8b3b9. Store-full events are those of code 8, from a missing page or from a full completion queue at a good verdict.
 
 ======================== ======== ===== ===================== ========================= ========
 Run                      Entries  CBs   Aborted CBs           Stalls (in random slots)  Result
@@ -230,7 +230,7 @@ walker                   \        \     \                     \                 
 
 Every store run held an entry through the core reset. The entry offered in the first cycle after the reset was refused in every run, because the FIFO still reported full, and it was taken when offered again. The commit race split at 136 and 137 walk cycles after the commit pulse, which is the commit's crossing and the pass over the bank's descriptors.
 
-The last three store runs hold the cases of a dropped slot's UE that has not started. ``+exhaust`` adds a slot in which UE 0 needs 786 pages in symbol 0 and UE 1 starts in symbol 1, after the exhaustion. Seed 12 finds the completion queue full at a good verdict in both parities, and four UEs then start in the dead slot. Seed 51 drops a slot while UE 0's context still holds UE 0's slot before. With the store write port of 2e49a74, the first two sent the aborts of those UEs twice and the third sent none for UE 0's three CBs. Of the seeds 8 to 120, each with up to three and with up to two UEs, seven runs failed in one of these two ways on 2e49a74, and all 226 runs pass on c1db656. The store has no listed misses.
+The last three store runs hold the cases of a dropped slot's UE that has not started. ``+exhaust`` adds a slot in which UE 0 needs 786 pages in symbol 0 and UE 1 starts in symbol 1, after the exhaustion. Seed 12 finds the completion queue full at a good verdict in both parities, and four UEs then start in the dead slot. Seed 51 drops a slot while UE 0's context still holds UE 0's slot before. With the store write port of 2e49a74, the first two sent the aborts of those UEs twice and the third sent none for UE 0's three CBs. Of the seeds 8 to 120, each with up to three and with up to two UEs, seven runs failed in one of these two ways on 2e49a74, and all 226 runs pass on c1db656 and on d1fe20e. The store has no listed misses.
 
 Each testbench is also run on bad inputs, and each must fail:
 

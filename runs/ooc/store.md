@@ -412,3 +412,40 @@ The new simulation assertions compare the registered configuration address with 
 - The configuration memory that `config_address` reads is LUT RAM in `pusch_core`, outside the store, and its registered read there is unchanged.
 - A missing page leaves the context memory holding the context as if the page had been taken. Only the parity's discarded entries and the next slot start could read it, and the slot start builds its context from the table. store_exhausted reaches a missing page (code 8) and passes, and we did not check which other runs do.
 - `make sim-gate`, `make sim-x` and `make coverage` were not run.
+
+## Abort sweep over a dropped slot's UEs that had not started
+
+The store sent some abort frames twice and others never. A UE whose first RE had not arrived when its slot was doomed (a missing page, a full completion queue at a good verdict, or the walker's abort tokens) was aborted by the sweep from its table. When its first entry arrived later in the same slot, it found the slot dead, doomed its context again, and a second sweep sent the same aborts. A UE whose context still held its slot before of the same parity got one sweep only, which served that older slot and cleared the context, so the dropped slot's CBs of that UE were never aborted.
+
+We made these changes in `store_write`:
+
+- A sweep that finds a live context holding an older slot than the dropped one leaves the context doomed, so a second pass reads its table as for a UE that never started. The slot compare is made a cycle ahead at the configuration address against a LUT copy of the sweep copy's slot (`context_slot`), and a parity doomed in that cycle or while the sweep is armed forces the second pass too.
+- A pass that sends a UE's aborts from its table records the slot (`swept_valid`, `swept_slot`). A later pass skips that table, and a slot start of that UE in that slot is discarded through stage B's registered doomed flag.
+
+The first commit (c1db656) put the discard into the write-context decision, and the walk clock's worst path on seed 1 ran through it (117.18 MHz). The discard now uses the registered doomed flag (d1fe20e). The baseline is the record above for 15ad9db, whose store RTL equals that of 2e49a74 apart from an assertion. We did not rerun it.
+
+| Clock | Target (MHz) | 15ad9db, seeds 1 and 2 | c1db656, seeds 1 and 2 | d1fe20e, seeds 1 and 2 |
+|---|---|---|---|---|
+| clk_core | 164 | 261.78, 219.20 | 267.81, 232.23 | 249.38, 264.06 |
+| clk_walk | 123 | 129.57, 135.74 | 117.18, 124.29 | 126.79, 123.26 |
+| clk_tx | 184 | 169.78, 192.90 | 178.86, 165.10 | 181.03, 185.87 |
+| TRELLIS_COMB | 9,500 | 9,602 | | 10,003 |
+| TRELLIS_FF | | 6,562 | | 6,616 |
+| TRELLIS_RAMW (DPR16X4) | | 446 | | 470 |
+| DP16KD | | 105 | | 105 |
+
+```
+Info: Max frequency for clock 'clk_core': 264.06 MHz (PASS at 164.02 MHz)
+Info: Max frequency for clock   'clk_tx': 185.87 MHz (PASS at 184.03 MHz)
+Info: Max frequency for clock 'clk_walk': 123.26 MHz (PASS at 123.00 MHz)
+  walk (seed 1): sweep_context -> context_sweep -> captured slot compare -> sweep_push -> sweep_held_push   7.89 ns
+  walk (seed 2): walk_group_q -> write_context -> forward -> context_q                                     8.11 ns
+  tx (seeds 1 and 2): read_port.fifo_memory -> cb_valid -> pop -> reserved_next -> reserved               5.37 to 5.52 ns
+```
+
+On d1fe20e seed 2 meets all three clocks with a third of margin, and seed 1 meets walk but not tx, as on 15ad9db. The walk margin on seed 2 is 0.26 MHz. The tx logic is unchanged, so its figures (165.10 to 185.87 MHz over these runs) move with placement alone. The store grows by 401 LUT4 sites, from the swept-slot and copied-slot LUT memories (24 more DPR16X4) and their 16-bit compares, and is now 503 sites over the specification's 9,500.
+
+Not checked here:
+
+- Seeds 3 and 4 were not run, and the store was not placed in context.
+- The crossings were not timed, as in the runs above.
