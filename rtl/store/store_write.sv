@@ -1071,7 +1071,8 @@ module store_write
 
   // The lowest doomed context is doomed by construction, and a stalled one is
   // checked. One sweep at a time is in flight, because the flags it read do
-  // not show that sweep yet and a context must never be swept twice.
+  // not show that sweep yet and a context must never be swept twice for one
+  // slot. Only the second pass below comes back to a context on purpose.
   always_ff @(posedge clock) begin
     if (group_reset) begin
       sweep_armed <= 1'b0;
