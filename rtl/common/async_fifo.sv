@@ -1,7 +1,8 @@
 // Dual-clock first-word fall-through FIFO with Gray-coded pointers.
 module async_fifo #(
-    parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 4
+    parameter int WIDTH           = 8,
+    parameter int DEPTH_LOG2      = 4,
+    parameter bit OUTPUT_REGISTER = DEPTH_LOG2 >= 10   // block RAM read through its output register
 ) (
     input  logic                  write_clock,
     // Each reset is used on its own clock and also asserts the peer side.
@@ -128,10 +129,6 @@ module async_fifo #(
 
   always_ff @(posedge read_clock) read_peer_running <= !read_clear && read_peer_seen;
 
-  // STORAGE
-  logic [WIDTH-1:0] memory [DEPTH];
-  logic [WIDTH-1:0] sync_read_word;
-
   // POINTERS
   // The flags, memory-holds and levels are registered from next values.
   // Each side keeps its own pointer and the pointer one step on in Gray
@@ -170,10 +167,6 @@ module async_fifo #(
     else                                 write_level <= write_count;
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
-  end
-
   // The Gray pointer that crosses follows the write by a cycle, so the
   // entry is in memory before the read side can see it.
   always_ff @(posedge write_clock) begin
@@ -202,43 +195,42 @@ module async_fifo #(
   always_ff @(posedge write_clock) write_blocked <= write_clear || !write_peer_seen || pointers_full_next;
 
   // READ SIDE
-  pointer_t sync_write_gray [2];
-  pointer_t read_count;        // next value of the level
-  logic     word_valid;
-  logic     word_valid_next;
-  logic     word_shown;       // word_valid once the peer is running
-  logic     pop;
-  logic     fetch;
-  logic     memory_holds;     // unread entries in memory
-  pointer_t read_gray_now;
-  pointer_t read_gray_step;
+  // A fetched word reaches the head registers READ_STAGES cycles after its
+  // fetch. Up to PREFETCH words are held there or in flight, enough for a pop
+  // in every cycle.
+  localparam int READ_STAGES = OUTPUT_REGISTER ? 2 : 0;
+  localparam int PREFETCH    = READ_STAGES + 1;
+
+  pointer_t         sync_write_gray [2];
+  pointer_t         read_count;        // next value of the level
+  pointer_t         held_next;         // words held or in flight after this cycle
+  logic             head_valid_next;
+  logic             word_shown;        // head word valid once the peer is running
+  logic             pop;
+  logic             fetch;
+  logic             memory_holds;      // unread entries in memory
+  logic [WIDTH-1:0] memory_word;       // fetched word as it arrives
+  pointer_t         read_gray_now;
+  pointer_t         read_gray_step;
   (* keep *) pointer_t write_parity;
 
   assign write_parity = group_parity(sync_write_gray[1]);
 
   // As on the write side, empty adds the registered resets to its register.
-  // A fetch in the first cycle of a clear only loads the output word, which
-  // the clear then marks invalid.
+  // A fetch in the first cycle of a clear only loads the head registers,
+  // which the clear then marks invalid.
   assign empty      = !word_shown || read_reset || read_peer_reset;
-  assign read_data  = sync_read_word;
   assign pop        = read_enable && !empty;
-  assign fetch      = read_peer_running && memory_holds && (!word_valid || pop);
-  assign word_valid_next = fetch || (word_valid && !pop);
-  assign read_count = from_group_parity(write_parity) - read_binary - pointer_t'(fetch)
-                    + pointer_t'(word_valid_next);
+  assign read_count = from_group_parity(write_parity) - read_binary - pointer_t'(fetch) + held_next;
 
   always_ff @(posedge read_clock) begin
     if (read_clear || !read_peer_seen) begin
       word_shown <= 1'b0;
       read_level <= '0;
     end else begin
-      word_shown <= word_valid_next;
+      word_shown <= head_valid_next;
       read_level <= read_count;
     end
-  end
-
-  always_ff @(posedge read_clock) begin
-    if (fetch) sync_read_word <= memory[read_binary[DEPTH_LOG2-1:0]];
   end
 
   always_ff @(posedge read_clock) begin
@@ -247,7 +239,6 @@ module async_fifo #(
       read_gray          <= '0;
       sync_write_gray[0] <= '0;
       sync_write_gray[1] <= '0;
-      word_valid         <= 1'b0;
       memory_holds       <= 1'b0;
       read_gray_now      <= '0;
       read_gray_step     <= to_gray(pointer_t'(1));
@@ -257,7 +248,6 @@ module async_fifo #(
         read_gray_now  <= read_gray_step;
         read_gray_step <= to_gray(read_binary + pointer_t'(2));
       end
-      word_valid         <= word_valid_next;
       read_gray          <= read_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
@@ -265,6 +255,150 @@ module async_fifo #(
                                   : read_gray_now != sync_write_gray[1];
     end
   end
+
+  generate
+    if (READ_STAGES == 0) begin : direct
+      // HEAD REGISTER
+      logic             word_valid;
+      logic             word_valid_next;
+      logic [WIDTH-1:0] sync_read_word;
+
+      assign fetch           = read_peer_running && memory_holds && (!word_valid || pop);
+      assign word_valid_next = fetch || (word_valid && !pop);
+      assign head_valid_next = word_valid_next;
+      assign held_next       = pointer_t'(word_valid_next);
+      assign read_data       = sync_read_word;
+
+      always_ff @(posedge read_clock) begin
+        if (read_clear) word_valid <= 1'b0;
+        else            word_valid <= word_valid_next;
+      end
+
+      always_ff @(posedge read_clock) begin
+        if (fetch) sync_read_word <= memory_word;
+      end
+
+    end else begin : prefetch
+      // IN FLIGHT
+      logic [READ_STAGES:0] fetched;
+
+      assign fetched[0] = fetch;
+
+      always_ff @(posedge read_clock) begin
+        if (read_clear) fetched[READ_STAGES:1] <= '0;
+        else            fetched[READ_STAGES:1] <= fetched[READ_STAGES-1:0];
+      end
+
+      // CREDIT
+      // A fetch is made only when the word will find a free head register,
+      // counting the words in flight, so the block RAM pipeline never stalls.
+      logic [1:0] outstanding;
+      logic [1:0] outstanding_next;
+      logic       outstanding_full;
+
+      assign fetch            = read_peer_running && memory_holds && (!outstanding_full || pop);
+      assign outstanding_next = outstanding + 2'(fetch) - 2'(pop);
+      assign held_next        = pointer_t'(outstanding_next);
+
+      always_ff @(posedge read_clock) begin
+        if (read_clear) begin
+          outstanding      <= '0;
+          outstanding_full <= 1'b0;
+        end else begin
+          outstanding      <= outstanding_next;
+          outstanding_full <= outstanding_next == 2'(PREFETCH);
+        end
+      end
+
+      // HEAD REGISTERS
+      // Held words form a queue whose head is read_data. A pop shifts the
+      // queue, and an arriving word takes the first register left free.
+      logic [WIDTH-1:0]    held_word [PREFETCH];
+      logic [PREFETCH-1:0] held_valid;      // held_valid[0] is the head
+      logic [PREFETCH-1:0] kept;
+      logic [PREFETCH-1:0] load;
+
+      always_comb begin
+        for (int slot = 0; slot < PREFETCH; slot++) begin
+          kept[slot] = pop ? (slot + 1 < PREFETCH && held_valid[(slot + 1) % PREFETCH]) : held_valid[slot];
+          load[slot] = fetched[READ_STAGES] && !kept[slot] && (slot == 0 || kept[(slot + PREFETCH - 1) % PREFETCH]);
+        end
+      end
+
+      assign head_valid_next = kept[0] || load[0];
+      assign read_data       = held_word[0];
+
+      always_ff @(posedge read_clock) begin
+        if (read_clear) held_valid <= '0;
+        else            held_valid <= kept | load;
+      end
+
+      always_ff @(posedge read_clock) begin
+        for (int slot = 0; slot < PREFETCH; slot++) begin
+          if (load[slot])                      held_word[slot] <= memory_word;
+          else if (pop && slot + 1 < PREFETCH) held_word[slot] <= held_word[(slot + 1) % PREFETCH];
+        end
+      end
+
+`ifndef SYNTHESIS
+      always_ff @(posedge read_clock) begin
+        if (!read_clear && fetched[READ_STAGES] && load == '0)
+          $fatal(1, "async_fifo: a prefetched word found no free head register");
+      end
+`endif
+    end
+  endgenerate
+
+  // STORAGE
+  // The 1,024-entry block RAM FIFOs place their EBRs directly, because Yosys
+  // does not use the EBR output register.
+`ifdef SYNTHESIS
+  localparam bit PLACED = OUTPUT_REGISTER && DEPTH_LOG2 == 10;
+`else
+  localparam bit PLACED = 1'b0;
+`endif
+
+  generate
+    if (PLACED) begin : placed
+      localparam int BLOCKS = (WIDTH + 17) / 18;
+
+      logic [18*BLOCKS-1:0] write_word;
+      logic [18*BLOCKS-1:0] read_word;
+
+      assign write_word  = (18 * BLOCKS)'(write_data);
+      assign memory_word = read_word[WIDTH-1:0];
+
+      for (genvar block = 0; block < BLOCKS; block++) begin : ebr
+        async_fifo_block_ram ram (
+            .write_clock  (write_clock),
+            .write_enable (write_accept),
+            .write_address(write_binary[9:0]),
+            .write_data   (write_word[18*block+:18]),
+            .read_clock   (read_clock),
+            .read_address (read_binary[9:0]),
+            .read_data    (read_word[18*block+:18])
+        );
+      end
+
+    end else begin : inferred
+      logic [WIDTH-1:0] memory [DEPTH];
+
+      always_ff @(posedge write_clock) begin
+        if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+      end
+
+      if (READ_STAGES == 0) begin : lut_read
+        assign memory_word = memory[read_binary[DEPTH_LOG2-1:0]];
+      end else begin : registered_read
+        logic [WIDTH-1:0] memory_stage;
+
+        always_ff @(posedge read_clock) begin
+          memory_stage <= memory[read_binary[DEPTH_LOG2-1:0]];
+          memory_word  <= memory_stage;
+        end
+      end
+    end
+  endgenerate
 
 `ifndef SYNTHESIS
   // CLEAR CHECKS
@@ -289,3 +423,65 @@ module async_fifo #(
 `endif
 
 endmodule
+
+`ifdef SYNTHESIS
+// One EBR of 1,024 by 18 bits, read two cycles after the address through its output register.
+/* verilator lint_off DECLFILENAME */
+module async_fifo_block_ram (
+  input  logic        write_clock,
+  input  logic        write_enable,
+  input  logic [9:0]  write_address,
+  input  logic [17:0] write_data,
+
+  input  logic        read_clock,
+  input  logic [9:0]  read_address,
+  output logic [17:0] read_data
+);
+
+  // The DP16KD declaration comes from the store's page memory.
+  DP16KD #(
+    .DATA_WIDTH_A        (18),
+    .DATA_WIDTH_B        (18),
+    .REGMODE_A           ("NOREG"),
+    .REGMODE_B           ("OUTREG"),
+    .RESETMODE           ("SYNC"),
+    .ASYNC_RESET_RELEASE ("SYNC"),
+    .CSDECODE_A          ("0b000"),
+    .CSDECODE_B          ("0b000"),
+    .WRITEMODE_A         ("NORMAL"),
+    .WRITEMODE_B         ("NORMAL"),
+    .GSR                 ("DISABLED")
+  ) ebr (
+    .CLKA(write_clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
+    .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
+    .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
+    .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+    .DIA17(write_data[17]), .DIA16(write_data[16]), .DIA15(write_data[15]), .DIA14(write_data[14]),
+    .DIA13(write_data[13]), .DIA12(write_data[12]), .DIA11(write_data[11]), .DIA10(write_data[10]),
+    .DIA9(write_data[9]), .DIA8(write_data[8]), .DIA7(write_data[7]), .DIA6(write_data[6]),
+    .DIA5(write_data[5]), .DIA4(write_data[4]), .DIA3(write_data[3]), .DIA2(write_data[2]),
+    .DIA1(write_data[1]), .DIA0(write_data[0]),
+    .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+    .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+
+    .CLKB(read_clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
+    .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
+    .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
+    .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+    .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+    .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .DOB17(read_data[17]), .DOB16(read_data[16]), .DOB15(read_data[15]), .DOB14(read_data[14]),
+    .DOB13(read_data[13]), .DOB12(read_data[12]), .DOB11(read_data[11]), .DOB10(read_data[10]),
+    .DOB9(read_data[9]), .DOB8(read_data[8]), .DOB7(read_data[7]), .DOB6(read_data[6]),
+    .DOB5(read_data[5]), .DOB4(read_data[4]), .DOB3(read_data[3]), .DOB2(read_data[2]),
+    .DOB1(read_data[1]), .DOB0(read_data[0])
+  );
+
+endmodule
+/* verilator lint_on DECLFILENAME */
+`endif

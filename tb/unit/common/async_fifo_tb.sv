@@ -1,10 +1,13 @@
 // Self-checking test of async_fifo with resets of each side in mid-traffic.
 `timescale 1ns / 1ps
-module async_fifo_tb;
+module async_fifo_tb #(
+    parameter bit OUTPUT_REGISTER = 1'b0
+);
 
   localparam int WIDTH      = 32;
   localparam int DEPTH_LOG2 = 4;
   localparam int DEPTH      = 1 << DEPTH_LOG2;
+  localparam int PREFETCH   = OUTPUT_REGISTER ? 3 : 1;   // words outside the memory on the read side
 
   // CONFIGURATION
   real write_half_period = 3.617;    // 138.24 MHz
@@ -26,8 +29,9 @@ module async_fifo_tb;
   logic [DEPTH_LOG2:0] read_level;
 
   async_fifo #(
-      .WIDTH     (WIDTH),
-      .DEPTH_LOG2(DEPTH_LOG2)
+      .WIDTH          (WIDTH),
+      .DEPTH_LOG2     (DEPTH_LOG2),
+      .OUTPUT_REGISTER(OUTPUT_REGISTER)
   ) dut (
       .write_clock (write_clock),
       .write_reset (write_reset),
@@ -77,6 +81,13 @@ module async_fifo_tb;
   string       side_name[2]       = '{"write", "read"};
   bit          traffic_on      = 1'b1;
   bit          draining        = 1'b0;
+  bit          filling         = 1'b0;
+  bit          bursting        = 1'b0;
+  bit          burst_started   = 1'b0;
+  bit          burst_done      = 1'b0;
+  int          burst_expected  = 0;
+  int          burst_pops      = 0;
+  int          burst_late_pops = 0;
 
   task automatic fail(string message);
     errors++;
@@ -130,7 +141,8 @@ module async_fifo_tb;
     end
 
     // Offer a word in every one of the first cycles after a reset ends.
-    if (!traffic_on || draining)       write_enable <= 1'b0;
+    if (filling)                       write_enable <= 1'b1;
+    else if (!traffic_on || draining)  write_enable <= 1'b0;
     else if (write_reset)              write_enable <= 1'b1;
     else if (write_after_reset < 4)    write_enable <= 1'b1;
     else                               write_enable <= ($urandom_range(99) < 70);
@@ -160,7 +172,7 @@ module async_fifo_tb;
       read_after_reset <= read_after_reset + 1;
     end
     if (write_reset && !empty) fail("empty is low while the write side is in reset");
-    if (int'(read_level) > DEPTH + 1) fail("read level above the depth and the output register");
+    if (int'(read_level) > DEPTH + PREFETCH) fail("read level above the depth and the prefetched words");
     if (!empty && read_level == '0) fail("read level is zero while empty is low");
 
     // First-word fall-through data holds until it is read.
@@ -184,7 +196,21 @@ module async_fifo_tb;
       held_data  <= read_data;
     end
 
-    if (!traffic_on)                  read_enable <= 1'b0;
+    // Back-to-back reads: from the first pop, every cycle must pop until
+    // the FIFO is empty, and nothing may follow.
+    if (bursting) begin
+      if (read_enable && !empty) begin
+        if (burst_done) burst_late_pops++;
+        else            burst_pops++;
+        burst_started = 1'b1;
+      end else if (burst_started) begin
+        burst_done = 1'b1;
+      end
+    end
+
+    if (filling)                      read_enable <= 1'b0;
+    else if (bursting)                read_enable <= 1'b1;
+    else if (!traffic_on)             read_enable <= 1'b0;
     else if (draining)                read_enable <= 1'b1;
     else if (read_reset)              read_enable <= 1'b1;
     else if (read_after_reset < 4)    read_enable <= 1'b1;
@@ -244,6 +270,27 @@ module async_fifo_tb;
     if (!empty) fail("FIFO not empty after the drain");
     if (write_level != '0 || read_level != '0) fail("a level is not zero after the drain");
 
+    // BACK-TO-BACK READS
+    // Fill the FIFO with the reader stopped, let the levels settle, then
+    // read it out with read_enable held high.
+    filling = 1'b1;
+    wait (full);
+    repeat (40) @(posedge read_clock);
+    filling = 1'b0;
+    repeat (20) @(posedge read_clock);
+    burst_expected = int'(read_level);
+    if (burst_expected != DEPTH + PREFETCH)
+      fail($sformatf("read level %0d when full, expected %0d", burst_expected, DEPTH + PREFETCH));
+    bursting = 1'b1;
+    repeat (burst_expected + 40) @(posedge read_clock);
+    bursting = 1'b0;
+    if (!burst_done) fail("the back-to-back read did not end");
+    if (burst_pops != burst_expected || burst_late_pops != 0)
+      fail($sformatf("back-to-back read gave %0d words in a row and %0d after a gap, of %0d", burst_pops,
+                     burst_late_pops, burst_expected));
+    if (!empty || write_level != '0 || read_level != '0) fail("the FIFO is not empty after the back-to-back read");
+    if (expected.size() != 0) fail($sformatf("%0d written words never arrived", expected.size()));
+
     // Activity floor: a run that exercised too little does not pass.
     if (write_resets < 20 || read_resets < 20) fail("too few resets");
     if (first_writes < 10 || first_reads < 10) fail("too few transfers in the first cycle after a reset");
@@ -254,6 +301,8 @@ module async_fifo_tb;
           || reads_at_end[side] < 10)
         fail($sformatf("too few transfers offered as the %s reset starts or ends", side_name[side]));
 
+    $display("async_fifo_tb: back-to-back read of %0d words: %0d in consecutive read cycles, %0d after a gap",
+             burst_expected, burst_pops, burst_late_pops);
     $display("async_fifo_tb: writes %0d reads %0d lost at resets %0d write resets %0d read resets %0d first-cycle writes %0d reads %0d",
              writes, reads, lost, write_resets, read_resets, first_writes, first_reads);
     $display("async_fifo_tb: offered in the first cycle of the write reset: writes %0d reads %0d, after it: writes %0d reads %0d",

@@ -8,13 +8,26 @@ UNIT_COMMON_RUNS := \
   "+write_half=8.138 +read_half=3.617 +seed=2" \
   "+write_half=3.617 +read_half=16.67 +seed=3 +cycles=60000"
 
+# Each FIFO is built twice: with the LUT RAM read into one head register (0)
+# and with the block RAM read through its output register and prefetch (1).
+UNIT_COMMON_MODES := 0 1
+
 # Each mutant breaks the FIFO in one way that the testbench must catch. They
 # are built with SYNTHESIS defined, which leaves out the FIFO's own checks.
+# The last three break the prefetch: a fetch only with a free register left
+# before the pop, a word taken a stage early, and head registers that a
+# clear leaves valid.
 UNIT_COMMON_MUTANTS := \
   "s/full         = write_blocked || write_reset || write_peer_reset;/full         = write_blocked;/" \
   "s/empty      = !word_shown || read_reset || read_peer_reset;/empty      = !word_shown;/" \
   "s/\.reset_in (read_reset),/.reset_in (1'b0),/" \
-  "s/if (write_accept) memory/if (write_enable) memory/"
+  "s/if (write_accept) memory/if (write_enable) memory/" \
+  "s/(!outstanding_full || pop);/!outstanding_full;/" \
+  "s/load\[slot\] = fetched\[READ_STAGES\]/load[slot] = fetched[READ_STAGES-1]/" \
+  "s/if (read_clear) held_valid <= '0;/if (read_clear) held_valid <= held_valid;/"
+
+# Mutants run on the prefetch build
+UNIT_COMMON_PREFETCH_MUTANTS := 5 6 7
 
 # The first two again with the FIFO's checks, which must stop the run
 UNIT_COMMON_CHECK_MUTANTS := 1 2
@@ -28,13 +41,17 @@ UNIT_COMMON_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-ZEROD
 unit-common: unit-common-fifo unit-common-mutants
 
 unit-common-fifo:
-	mkdir -p $(UNIT_COMMON_DIR)/fifo
-	verilator --binary --timing -Wall $(UNIT_COMMON_WAIVERS) --timescale 1ns/1ps -Mdir $(UNIT_COMMON_DIR)/fifo \
-	  -o async_fifo_tb --top-module async_fifo_tb $(UNIT_COMMON_RTL) $(UNIT_COMMON_TB) > $(UNIT_COMMON_DIR)/fifo/build.log
-	@run=0; for args in $(UNIT_COMMON_RUNS); do \
-	  run=$$((run + 1)); \
-	  $(UNIT_COMMON_DIR)/fifo/async_fifo_tb $$args | tee $(UNIT_COMMON_DIR)/fifo/run$$run.log; \
-	  grep -q "^async_fifo_tb: PASS" $(UNIT_COMMON_DIR)/fifo/run$$run.log || { echo "unit-common: run $$run failed"; exit 1; }; \
+	@for mode in $(UNIT_COMMON_MODES); do \
+	  dir=$(UNIT_COMMON_DIR)/fifo$$mode; mkdir -p $$dir; \
+	  verilator --binary --timing -Wall $(UNIT_COMMON_WAIVERS) --timescale 1ns/1ps -Mdir $$dir \
+	    -GOUTPUT_REGISTER=$$mode -o async_fifo_tb --top-module async_fifo_tb $(UNIT_COMMON_RTL) $(UNIT_COMMON_TB) \
+	    > $$dir/build.log || { cat $$dir/build.log; echo "unit-common: build $$mode failed"; exit 1; }; \
+	  run=0; for args in $(UNIT_COMMON_RUNS); do \
+	    run=$$((run + 1)); \
+	    echo "unit-common: OUTPUT_REGISTER=$$mode run $$run"; \
+	    $$dir/async_fifo_tb $$args | tee $$dir/run$$run.log; \
+	    grep -q "^async_fifo_tb: PASS" $$dir/run$$run.log || { echo "unit-common: mode $$mode run $$run failed"; exit 1; }; \
+	  done; \
 	done
 
 unit-common-mutants:
@@ -43,17 +60,19 @@ unit-common-mutants:
 	  sed -e "$$mutation" rtl/common/async_fifo.sv > $$dir/async_fifo.sv; \
 	  if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo.sv; then \
 	    echo "unit-common: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
+	  mode=0; if echo " $(UNIT_COMMON_PREFETCH_MUTANTS) " | grep -q " $$index "; then mode=1; fi; \
 	  for checks in testbench fifo; do \
 	    if [ $$checks = fifo ] && ! echo " $(UNIT_COMMON_CHECK_MUTANTS) " | grep -q " $$index "; then continue; fi; \
-	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="ERROR.*first cycle"; \
+	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="ERROR"; \
 	    else define=; pattern="async_fifo: "; shown="$$pattern"; fi; \
-	    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $$define -Mdir $$dir/$$checks -o async_fifo_tb \
+	    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $$define -GOUTPUT_REGISTER=$$mode \
+	      -Mdir $$dir/$$checks -o async_fifo_tb \
 	      --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
 	      $(UNIT_COMMON_TB) > $$dir/$$checks.build.log 2>&1 \
 	      || { echo "unit-common: mutant $$index does not build"; exit 1; }; \
 	    $$dir/$$checks/async_fifo_tb +seed=1 +cycles=40000 > $$dir/$$checks.run.log 2>&1 || true; \
 	    if grep -q "$$pattern" $$dir/$$checks.run.log; then \
-	      echo "unit-common: mutant $$index caught by the $$checks checks: $$(grep -m1 "$$shown" $$dir/$$checks.run.log || grep -m1 ERROR $$dir/$$checks.run.log)"; \
+	      echo "unit-common: mutant $$index caught by the $$checks checks: $$(grep -m1 "$$shown" $$dir/$$checks.run.log)"; \
 	    else echo "unit-common: mutant $$index ($$mutation) NOT caught by the $$checks checks"; exit 1; fi; \
 	  done; \
 	done
