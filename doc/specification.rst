@@ -310,7 +310,24 @@ Resets and clock loss
 
 reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the rx and tx domain resets each leave a register of their own (``rx_reset_local`` and ``tx_reset_local`` in ``pusch_core``), which asserts and releases in the same way. The receiver takes the rx reset through one more register (``receiver_reset`` in ``pusch_rx``), which also asserts without the rx clock. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), and the framer takes the tx reset through its own ``framer_reset``, so these reset a cycle later and leave reset a cycle later. The floorplan places each such register beside its unit. Data path registers have no reset.
 
-An async FIFO drives its full, empty and level outputs from registers. Full and empty also take the FIFO's own registered reset and the synchronized reset of its far side, so the FIFO refuses a transfer from the first cycle of a reset of either side, and it accepts nothing until both sides are out of reset. The levels read zero from the second cycle of a reset. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole. The framer's header and word ready flags are registers that tx_reset clears a cycle before the framer's own reset starts, so its ports also refuse from the first cycle of that reset.
+Every async FIFO shows its oldest word on read_data whenever empty is low, and read_enable pops it. read_data always comes from a register. A FIFO of 1,024 entries keeps its memory in EBR and reads it through the EBR output register, so a word leaves the memory two read cycles after its fetch. Three head registers hold the words fetched ahead, and a word is fetched only when the words held or in flight leave a register free for it. A pop can therefore follow in every read cycle, and the memory's pipeline never stalls. The EBRs of these FIFOs are placed directly, because Yosys does not use the output register. A smaller FIFO keeps its memory in LUT RAM and loads one head register from it.
+
+The write level counts the words in memory, and full is set when the memory holds every entry. The read level also counts the words held or in flight on the read side. A FIFO of 1,024 entries can therefore hold 1,027 words and its read level can reach 1,027, and a LUT RAM FIFO holds one word more than its depth. The first word written into an empty FIFO shows at the fourth read edge after the write side's Gray pointer register takes it (the sixth with the EBR read). No user depends on that delay or on the read level:
+
+================== ======= ======= ===================================================================
+FIFO               Entries Memory  What its users rely on
+================== ======= ======= ===================================================================
+RX FIFO            1,024   EBR     full, write level for the deframer's room check and reset test, empty
+frame header       64      LUT RAM full, write level for the deframer's reset test, empty
+walk to core       32      LUT RAM full, empty
+LLR FIFO           1,024   EBR     write level for the merge's bypass read and free count, full, empty
+freed pages        16      LUT RAM full and write level for the reader's room, empty
+store error events 16      LUT RAM full, empty
+walker status      16      LUT RAM full, empty
+tx latency         16      LUT RAM empty
+================== ======= ======= ===================================================================
+
+An async FIFO drives its full, empty and level outputs from registers. Full and empty also take the FIFO's own registered reset and the synchronized reset of its far side, so the FIFO refuses a transfer from the first cycle of a reset of either side, and it accepts nothing until both sides are out of reset. The levels read zero from the second cycle of a reset, and a reset of either side also empties the head registers and drops the words in flight. A writer that cannot stall (the rx deframer and the IDFT) discards what it would have written. The first cycle after a reset ends is an ordinary cycle: a transfer offered in it is either accepted whole or refused whole. The framer's header and word ready flags are registers that tx_reset clears a cycle before the framer's own reset starts, so its ports also refuse from the first cycle of that reset.
 
 ======== ====================================================================================================
 Domain   A reset of this domain alone, in mid-traffic

@@ -140,7 +140,7 @@ module async_fifo #(
   pointer_t write_binary;
   pointer_t write_gray;
   pointer_t read_binary;
-  pointer_t read_gray;
+  pointer_t read_gray;           // words popped, as the write side sees them
 
   // WRITE SIDE
   pointer_t sync_read_gray [2];
@@ -203,7 +203,10 @@ module async_fifo #(
 
   pointer_t         sync_write_gray [2];
   pointer_t         read_count;        // next value of the level
-  pointer_t         held_next;         // words held or in flight after this cycle
+  pointer_t         level_kept;        // next value of the level without a pop
+  pointer_t         popped_binary;
+  pointer_t         popped_gray_now;
+  pointer_t         popped_gray_step;
   logic             head_valid_next;
   logic             word_shown;        // head word valid once the peer is running
   logic             pop;
@@ -221,7 +224,13 @@ module async_fifo #(
   // which the clear then marks invalid.
   assign empty      = !word_shown || read_reset || read_peer_reset;
   assign pop        = read_enable && !empty;
-  assign read_count = from_group_parity(write_parity) - read_binary - pointer_t'(fetch) + held_next;
+
+  // The level and the pointer that crosses to the write side count pops, so
+  // the words in the head registers and in flight stay in both levels and
+  // keep their entries from being written. Only the pop, which comes late,
+  // selects the level.
+  assign level_kept = from_group_parity(write_parity) - popped_binary;
+  assign read_count = pop ? level_kept - 1'b1 : level_kept;
 
   always_ff @(posedge read_clock) begin
     if (read_clear || !read_peer_seen) begin
@@ -236,19 +245,27 @@ module async_fifo #(
   always_ff @(posedge read_clock) begin
     if (read_clear) begin
       read_binary        <= '0;
+      popped_binary      <= '0;
       read_gray          <= '0;
       sync_write_gray[0] <= '0;
       sync_write_gray[1] <= '0;
       memory_holds       <= 1'b0;
       read_gray_now      <= '0;
       read_gray_step     <= to_gray(pointer_t'(1));
+      popped_gray_now    <= '0;
+      popped_gray_step   <= to_gray(pointer_t'(1));
     end else begin
       if (fetch) begin
         read_binary    <= read_binary + 1'b1;
         read_gray_now  <= read_gray_step;
         read_gray_step <= to_gray(read_binary + pointer_t'(2));
       end
-      read_gray          <= read_gray_now;
+      if (pop) begin
+        popped_binary    <= popped_binary + 1'b1;
+        popped_gray_now  <= popped_gray_step;
+        popped_gray_step <= to_gray(popped_binary + pointer_t'(2));
+      end
+      read_gray          <= popped_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
       memory_holds       <= fetch ? read_gray_step != sync_write_gray[1]
@@ -266,7 +283,6 @@ module async_fifo #(
       assign fetch           = read_peer_running && memory_holds && (!word_valid || pop);
       assign word_valid_next = fetch || (word_valid && !pop);
       assign head_valid_next = word_valid_next;
-      assign held_next       = pointer_t'(word_valid_next);
       assign read_data       = sync_read_word;
 
       always_ff @(posedge read_clock) begin
@@ -298,7 +314,6 @@ module async_fifo #(
 
       assign fetch            = read_peer_running && memory_holds && (!outstanding_full || pop);
       assign outstanding_next = outstanding + 2'(fetch) - 2'(pop);
-      assign held_next        = pointer_t'(outstanding_next);
 
       always_ff @(posedge read_clock) begin
         if (read_clear) begin

@@ -165,10 +165,10 @@ module pusch_store
   );
 
   // FIFO HEAD REGISTERS
-  // The FIFO's block RAM has no output register, so its entries pass two
-  // registers on the way to the write port. The write port works out its
-  // configuration address a cycle ahead from both, so neither the block RAM
-  // nor the head's slot-start test reaches that address. A stall holds both.
+  // The FIFO's entries pass two registers on the way to the write port.
+  // The write port works out its configuration address a cycle ahead from
+  // both, so neither the FIFO nor the head's slot-start test reaches that
+  // address. A stall holds both.
   store_entry_t ahead_entry;
   logic         ahead_valid;
   logic         head_advance;

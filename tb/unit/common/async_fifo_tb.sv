@@ -7,7 +7,6 @@ module async_fifo_tb #(
   localparam int WIDTH      = 32;
   localparam int DEPTH_LOG2 = 4;
   localparam int DEPTH      = 1 << DEPTH_LOG2;
-  localparam int PREFETCH   = OUTPUT_REGISTER ? 3 : 1;   // words outside the memory on the read side
 
   // CONFIGURATION
   real write_half_period = 3.617;    // 138.24 MHz
@@ -172,7 +171,7 @@ module async_fifo_tb #(
       read_after_reset <= read_after_reset + 1;
     end
     if (write_reset && !empty) fail("empty is low while the write side is in reset");
-    if (int'(read_level) > DEPTH + PREFETCH) fail("read level above the depth and the prefetched words");
+    if (int'(read_level) > DEPTH) fail("read level above the depth");
     if (!empty && read_level == '0) fail("read level is zero while empty is low");
 
     // First-word fall-through data holds until it is read.
@@ -279,8 +278,8 @@ module async_fifo_tb #(
     filling = 1'b0;
     repeat (20) @(posedge read_clock);
     burst_expected = int'(read_level);
-    if (burst_expected != DEPTH + PREFETCH)
-      fail($sformatf("read level %0d when full, expected %0d", burst_expected, DEPTH + PREFETCH));
+    if (burst_expected != DEPTH)
+      fail($sformatf("read level %0d when full, expected %0d", burst_expected, DEPTH));
     bursting = 1'b1;
     repeat (burst_expected + 40) @(posedge read_clock);
     bursting = 1'b0;
