@@ -216,6 +216,21 @@ module async_fifo_tb #(
     else                              read_enable <= ($urandom_range(99) < 60);
   end
 
+  // PREFETCH AT A CLEAR
+  // Read-side clears that find words in flight or behind the head register
+  int clears_with_prefetch = 0;
+
+  if (OUTPUT_REGISTER) begin : prefetch_probe
+    logic clear_before = 1'b0;
+
+    always @(posedge read_clock) begin
+      if (dut.read_clear && !clear_before
+          && (dut.prefetch.fetched[2:1] != '0 || dut.prefetch.held_valid[2:1] != '0))
+        clears_with_prefetch++;
+      clear_before <= dut.read_clear;
+    end
+  end
+
   // RESETS
   // Resets change a little after a clock edge, as from a register.
   task automatic reset_write(int length);
@@ -294,12 +309,14 @@ module async_fifo_tb #(
     if (write_resets < 20 || read_resets < 20) fail("too few resets");
     if (first_writes < 10 || first_reads < 10) fail("too few transfers in the first cycle after a reset");
     if (reads < cycles / 4) fail("too few reads");
+    if (OUTPUT_REGISTER && clears_with_prefetch < 10) fail("too few clears with prefetched words");
     if (full_cycles == 0) fail("the FIFO was never full");
     for (int side = 0; side < 2; side++)
       if (writes_at_start[side] < 10 || reads_at_start[side] < 10 || writes_at_end[side] < 10
           || reads_at_end[side] < 10)
         fail($sformatf("too few transfers offered as the %s reset starts or ends", side_name[side]));
 
+    if (OUTPUT_REGISTER) $display("async_fifo_tb: clears with prefetched words %0d", clears_with_prefetch);
     $display("async_fifo_tb: back-to-back read of %0d words: %0d in consecutive read cycles, %0d after a gap",
              burst_expected, burst_pops, burst_late_pops);
     $display("async_fifo_tb: writes %0d reads %0d lost at resets %0d write resets %0d read resets %0d first-cycle writes %0d reads %0d",
