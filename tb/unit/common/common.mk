@@ -14,20 +14,26 @@ UNIT_COMMON_MODES := 0 1
 
 # Each mutant breaks the FIFO in one way that the testbench must catch. They
 # are built with SYNTHESIS defined, which leaves out the FIFO's own checks.
-# The last three break the prefetch: a fetch only with a free register left
-# before the pop, a word taken a stage early, and head registers that a
-# clear leaves valid.
+# The last four break the read side: the fetch count crossing in place of the
+# pop count, a fetch only with a free register left before the pop, a word
+# taken a stage early, and head registers that a clear leaves valid.
 UNIT_COMMON_MUTANTS := \
   "s/full         = write_blocked || write_reset || write_peer_reset;/full         = write_blocked;/" \
   "s/empty      = !word_shown || read_reset || read_peer_reset;/empty      = !word_shown;/" \
   "s/\.reset_in (read_reset),/.reset_in (1'b0),/" \
   "s/if (write_accept) memory/if (write_enable) memory/" \
+  "s/read_gray          <= popped_gray_now;/read_gray          <= read_gray_now;/" \
   "s/(!outstanding_full || pop);/!outstanding_full;/" \
   "s/load\[slot\] = fetched\[READ_STAGES\]/load[slot] = fetched[READ_STAGES-1]/" \
   "s/if (read_clear) held_valid <= '0;/if (read_clear) held_valid <= held_valid;/"
 
 # Mutants run on the prefetch build
-UNIT_COMMON_PREFETCH_MUTANTS := 5 6 7
+UNIT_COMMON_PREFETCH_MUTANTS := 5 6 7 8
+
+# A write refused as full lands on the entry of the oldest word not yet
+# popped, which is usually in a head register already. Mutant 4 therefore
+# runs with the slow read clock, so the FIFO fills before the first fetch.
+UNIT_COMMON_SLOW_MUTANTS := 4
 
 # The first two again with the FIFO's checks, which must stop the run
 UNIT_COMMON_CHECK_MUTANTS := 1 2
@@ -61,6 +67,7 @@ unit-common-mutants:
 	  if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo.sv; then \
 	    echo "unit-common: mutant $$index ($$mutation) does not apply"; exit 1; fi; \
 	  mode=0; if echo " $(UNIT_COMMON_PREFETCH_MUTANTS) " | grep -q " $$index "; then mode=1; fi; \
+	  clocks=; if echo " $(UNIT_COMMON_SLOW_MUTANTS) " | grep -q " $$index "; then clocks="+write_half=3.617 +read_half=16.67"; fi; \
 	  for checks in testbench fifo; do \
 	    if [ $$checks = fifo ] && ! echo " $(UNIT_COMMON_CHECK_MUTANTS) " | grep -q " $$index "; then continue; fi; \
 	    if [ $$checks = testbench ]; then define=-DSYNTHESIS; pattern="^async_fifo_tb: FAIL"; shown="ERROR"; \
@@ -70,7 +77,7 @@ unit-common-mutants:
 	      --top-module async_fifo_tb rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$dir/async_fifo.sv \
 	      $(UNIT_COMMON_TB) > $$dir/$$checks.build.log 2>&1 \
 	      || { echo "unit-common: mutant $$index does not build"; exit 1; }; \
-	    $$dir/$$checks/async_fifo_tb +seed=1 +cycles=40000 > $$dir/$$checks.run.log 2>&1 || true; \
+	    $$dir/$$checks/async_fifo_tb $$clocks +seed=1 +cycles=40000 > $$dir/$$checks.run.log 2>&1 || true; \
 	    if grep -q "$$pattern" $$dir/$$checks.run.log; then \
 	      echo "unit-common: mutant $$index caught by the $$checks checks: $$(grep -m1 "$$shown" $$dir/$$checks.run.log)"; \
 	    else echo "unit-common: mutant $$index ($$mutation) NOT caught by the $$checks checks"; exit 1; fi; \
