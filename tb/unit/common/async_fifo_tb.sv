@@ -1,11 +1,11 @@
 // Self-checking test of async_fifo with resets of each side in mid-traffic.
 `timescale 1ns / 1ps
 module async_fifo_tb #(
-    parameter bit OUTPUT_REGISTER = 1'b0
+    parameter bit OUTPUT_REGISTER = 1'b0,
+    parameter int DEPTH_LOG2      = 4
 );
 
   localparam int WIDTH      = 32;
-  localparam int DEPTH_LOG2 = 4;
   localparam int DEPTH      = 1 << DEPTH_LOG2;
 
   // CONFIGURATION

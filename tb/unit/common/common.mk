@@ -12,6 +12,17 @@ UNIT_COMMON_RUNS := \
 # and with the block RAM read through its output register and prefetch (1).
 UNIT_COMMON_MODES := 0 1
 
+# A third build has the 1,024 entries and the DP16KD that synthesis places,
+# with the testbench's EBR model. SYNTHESIS leaves out the FIFO's own checks.
+UNIT_COMMON_PLACED := -DSYNTHESIS -GOUTPUT_REGISTER=1 -GDEPTH_LOG2=10 tb/top/gate_cells.sv
+UNIT_COMMON_PLACED_FAULT := s/\.ADB4(read_address\[0\])/.ADB4(read_address[1])/
+
+# The first two clock pairs only. With the slow read clock, resets empty so
+# many of the 1,024 entries that the reads fall below the testbench's floor.
+UNIT_COMMON_PLACED_RUNS := \
+  "+write_half=3.617 +read_half=5.425 +seed=1" \
+  "+write_half=8.138 +read_half=3.617 +seed=2"
+
 # Each mutant breaks the FIFO in one way that the testbench must catch. They
 # are built with SYNTHESIS defined, which leaves out the FIFO's own checks.
 # The last four break the read side: the fetch count crossing in place of the
@@ -42,9 +53,9 @@ UNIT_COMMON_CHECK_MUTANTS := 1 2
 # run-time clock periods
 UNIT_COMMON_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-ZERODLY
 
-.PHONY: unit-common unit-common-fifo unit-common-mutants
+.PHONY: unit-common unit-common-fifo unit-common-placed unit-common-mutants
 
-unit-common: unit-common-fifo unit-common-mutants
+unit-common: unit-common-fifo unit-common-placed unit-common-mutants
 
 unit-common-fifo:
 	@for mode in $(UNIT_COMMON_MODES); do \
@@ -59,6 +70,30 @@ unit-common-fifo:
 	    grep -q "^async_fifo_tb: PASS" $$dir/run$$run.log || { echo "unit-common: mode $$mode run $$run failed"; exit 1; }; \
 	  done; \
 	done
+
+# The placed build runs once as it is and once with an EBR address pin moved.
+unit-common-placed:
+	@dir=$(UNIT_COMMON_DIR)/placed; mkdir -p $$dir; \
+	sed -e "$(UNIT_COMMON_PLACED_FAULT)" rtl/common/async_fifo.sv > $$dir/async_fifo_fault.sv; \
+	if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo_fault.sv; then \
+	  echo "unit-common: the placed fault does not apply"; exit 1; fi; \
+	for build in good fault; do \
+	  source=rtl/common/async_fifo.sv; [ $$build = fault ] && source=$$dir/async_fifo_fault.sv; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(UNIT_COMMON_PLACED) \
+	    -Mdir $$dir/$$build -o async_fifo_tb --top-module async_fifo_tb rtl/common/reset_sync.sv \
+	    rtl/common/sync_bit.sv $$source $(UNIT_COMMON_TB) > $$dir/$$build.build.log 2>&1 \
+	    || { tail -20 $$dir/$$build.build.log; echo "unit-common: placed build $$build failed"; exit 1; }; \
+	done; \
+	run=0; for args in $(UNIT_COMMON_PLACED_RUNS); do \
+	  run=$$((run + 1)); \
+	  echo "unit-common: placed EBR run $$run"; \
+	  $$dir/good/async_fifo_tb $$args | grep "^async_fifo_tb" | tee $$dir/run$$run.log; \
+	  grep -q "^async_fifo_tb: PASS" $$dir/run$$run.log || { echo "unit-common: placed run $$run failed"; exit 1; }; \
+	done; \
+	$$dir/fault/async_fifo_tb +seed=1 +cycles=40000 > $$dir/fault.run.log 2>&1 || true; \
+	if grep -q "^async_fifo_tb: FAIL" $$dir/fault.run.log; then \
+	  echo "unit-common: placed fault caught: $$(grep -m1 ERROR $$dir/fault.run.log)"; \
+	else echo "unit-common: placed fault ($(UNIT_COMMON_PLACED_FAULT)) NOT caught"; exit 1; fi
 
 unit-common-mutants:
 	@index=0; for mutation in $(UNIT_COMMON_MUTANTS); do \
