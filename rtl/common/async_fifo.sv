@@ -103,12 +103,12 @@ module async_fifo #(
   end
 
   // Three stages, so the peer's cleared pointer has passed this side's
-  // synchronizer before the first transfer. The flag and level registers
-  // are the third stage.
+  // synchronizer and the decode register behind it before the first
+  // transfer. The flag and level registers are the fourth stage.
   logic write_peer_seen;
 
   sync_bit #(
-      .STAGES(2)
+      .STAGES(3)
   ) write_peer_running_sync (
       .clock   (write_clock),
       .reset   (write_clear),
@@ -119,7 +119,7 @@ module async_fifo #(
   logic read_peer_seen;
 
   sync_bit #(
-      .STAGES(2)
+      .STAGES(3)
   ) read_peer_running_sync (
       .clock   (read_clock),
       .reset   (read_clear),
@@ -143,7 +143,8 @@ module async_fifo #(
   pointer_t read_gray;           // words popped, as the write side sees them
 
   // WRITE SIDE
-  pointer_t sync_read_gray [2];
+  pointer_t sync_read_gray [3];  // [2] beside its binary decode
+  pointer_t read_decoded;
   pointer_t write_count;       // next value of the level
   logic     write_accept;
   logic     pointers_full_next;
@@ -152,6 +153,9 @@ module async_fifo #(
   pointer_t write_gray_step;     // Gray code of write_binary + 1
   (* keep *) pointer_t read_parity;
 
+  // The peer pointer is decoded into a register before the level uses it,
+  // which keeps the decode off the level's adder. Full compares the Gray copy
+  // of the same sample, so the flag and the level agree.
   assign read_parity = group_parity(sync_read_gray[1]);
 
   // Full is the flag register and the two registered resets that can start
@@ -159,7 +163,7 @@ module async_fifo #(
   // reset. The level has no such term and shows zero from the second cycle.
   assign full         = write_blocked || write_reset || write_peer_reset;
   assign write_accept = write_enable && !full;
-  assign write_count  = write_binary + pointer_t'(write_accept) - from_group_parity(read_parity);
+  assign write_count  = write_binary + pointer_t'(write_accept) - read_decoded;
 
   // The count is only meaningful once the peer's pointer has been seen.
   always_ff @(posedge write_clock) begin
@@ -175,6 +179,8 @@ module async_fifo #(
       write_gray        <= '0;
       sync_read_gray[0] <= '0;
       sync_read_gray[1] <= '0;
+      sync_read_gray[2] <= '0;
+      read_decoded      <= '0;
       write_gray_now    <= '0;
       write_gray_step   <= to_gray(pointer_t'(1));
     end else begin
@@ -186,11 +192,13 @@ module async_fifo #(
       write_gray        <= write_gray_now;
       sync_read_gray[0] <= read_gray;
       sync_read_gray[1] <= sync_read_gray[0];
+      sync_read_gray[2] <= sync_read_gray[1];
+      read_decoded      <= from_group_parity(read_parity);
     end
   end
 
-  assign pointers_full_next = write_accept ? write_gray_step == (sync_read_gray[1] ^ FULL_GRAY)
-                                           : write_gray_now == (sync_read_gray[1] ^ FULL_GRAY);
+  assign pointers_full_next = write_accept ? write_gray_step == (sync_read_gray[2] ^ FULL_GRAY)
+                                           : write_gray_now == (sync_read_gray[2] ^ FULL_GRAY);
 
   always_ff @(posedge write_clock) write_blocked <= write_clear || !write_peer_seen || pointers_full_next;
 
@@ -202,6 +210,7 @@ module async_fifo #(
   localparam int PREFETCH    = READ_STAGES + 1;
 
   pointer_t         sync_write_gray [2];
+  pointer_t         write_decoded;     // sync_write_gray[1] a cycle later, in binary
   pointer_t         read_count;        // next value of the level
   pointer_t         level_kept;        // next value of the level without a pop
   pointer_t         popped_binary;
@@ -217,6 +226,8 @@ module async_fifo #(
   pointer_t         read_gray_step;
   (* keep *) pointer_t write_parity;
 
+  // The level takes the decoded peer pointer a cycle after memory-holds has
+  // compared it, which is still no later than the word shows.
   assign write_parity = group_parity(sync_write_gray[1]);
 
   // As on the write side, empty adds the registered resets to its register.
@@ -229,7 +240,7 @@ module async_fifo #(
   // the words in the head registers and in flight stay in both levels and
   // keep their entries from being written. Only the pop, which comes late,
   // selects the level.
-  assign level_kept = from_group_parity(write_parity) - popped_binary;
+  assign level_kept = write_decoded - popped_binary;
   assign read_count = pop ? level_kept - 1'b1 : level_kept;
 
   always_ff @(posedge read_clock) begin
@@ -249,6 +260,7 @@ module async_fifo #(
       read_gray          <= '0;
       sync_write_gray[0] <= '0;
       sync_write_gray[1] <= '0;
+      write_decoded      <= '0;
       memory_holds       <= 1'b0;
       read_gray_now      <= '0;
       read_gray_step     <= to_gray(pointer_t'(1));
@@ -268,6 +280,7 @@ module async_fifo #(
       read_gray          <= popped_gray_now;
       sync_write_gray[0] <= write_gray;
       sync_write_gray[1] <= sync_write_gray[0];
+      write_decoded      <= from_group_parity(write_parity);
       memory_holds       <= fetch ? read_gray_step != sync_write_gray[1]
                                   : read_gray_now != sync_write_gray[1];
     end
