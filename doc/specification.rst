@@ -312,7 +312,7 @@ reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every 
 
 Every async FIFO shows its oldest word on read_data whenever empty is low, and read_enable pops it. read_data always comes from a register. A FIFO of 1,024 entries keeps its memory in EBR and reads it through the EBR output register, so a word leaves the memory two read cycles after its fetch. Three head registers hold the words fetched ahead, and a word is fetched only when the words held or in flight leave a register free for it. A pop can therefore follow in every read cycle, and the memory's pipeline never stalls. The EBRs of these FIFOs are placed directly, because Yosys does not use the output register. A smaller FIFO keeps its memory in LUT RAM and loads one head register from it.
 
-Both levels count every word that has been written and not yet popped, because the pointer that crosses to the write side counts pops rather than fetches. A word in the head registers or in flight therefore keeps its memory entry, a FIFO holds exactly its depth, and a write level of zero means that nothing is left on the read side either. The first word written into an empty FIFO shows at the fourth read edge after the write side's Gray pointer register takes it (the sixth with the EBR read). No user depends on that delay:
+Both levels count every word that has been written and not yet popped, because the pointer that crosses to the write side counts pops rather than fetches. A word in the head registers or in flight therefore keeps its memory entry, a FIFO holds exactly its depth, and a write level of zero means that nothing is left on the read side either. Each side decodes the synchronized peer pointer into a register before its level uses it, and full compares the Gray copy of the same sample, so full and the write level always agree. The first word written into an empty FIFO shows at the fourth read edge after the write side's Gray pointer register takes it (the sixth with the EBR read). No user depends on that delay:
 
 ================== ======= ======= ===================================================================
 FIFO               Entries Memory  What its users rely on
