@@ -17,7 +17,11 @@ module ctrl_error_log
     output logic        store_arrived,    // ctrl pulse with store_code
     output error_t      store_code,
 
-    input  logic [1:0][1:0] core_overflow,  // events per cycle, 0 to 2 (bypass, IDFT)
+    input  logic        core_clock,
+    input  logic        core_reset,
+    input  logic [1:0]  core_valid,       // first loss of a frame (bypass, IDFT)
+    input  logic [1:0][8:0] core_tag,     // {parity, symbol, ue}
+    input  logic [1:0][15:0] parity_slot, // ctrl, slot of each parity
 
     input  logic        pop,
     output logic [31:0] head,             // {valid, 3'b0, entry}, zero when empty
@@ -68,32 +72,49 @@ module ctrl_error_log
   assign store_code    = error_t'(store_head[27:24]);
 
   // CORE OVERFLOWS
-  // The overflow pulses carry no slot, symbol or UE, so their entries hold
-  // zeros there. Each source keeps a count of events still to be logged,
-  // and an entry is written only in a cycle without a walker or store entry.
-  // An event that finds its count at the limit is flagged like a full log.
-  logic [1:0][3:0] core_pending;
-  logic [1:0][4:0] core_sum;
+  // Each source crosses through a FIFO of its own, so both can log in one
+  // core cycle. The slot comes from the parity in the ctrl domain. An entry
+  // is taken only in a cycle without a walker or store entry.
+  logic [1:0]      core_lost;
+  logic [1:0]      core_full;
+  logic [1:0]      core_empty;
   logic [1:0]      core_taken;
-  logic [1:0]      core_dropped;
+  logic [1:0][9:0] core_head;
   logic            core_write;
-  logic [3:0]      core_code;
-
-  assign core_write    = !walker_valid && !store_arrived && core_pending != '0;
-  assign core_taken[0] = core_write && core_pending[0] != '0;
-  assign core_taken[1] = core_write && core_pending[0] == '0;
-  assign core_code     = core_taken[0] ? CODE_IDFT_OVERFLOW : CODE_BYPASS_OVERFLOW;
+  logic            core_pick;       // 0 IDFT, 1 bypass
+  logic [9:0]      core_fields;     // {lost before, parity, symbol, ue}
 
   for (genvar source = 0; source < 2; source++) begin : g_core
-    assign core_sum[source]     = 5'(core_pending[source]) + 5'(core_overflow[source]) - 5'(core_taken[source]);
-    assign core_dropped[source] = core_sum[source][4];
-
-    always_ff @(posedge clock) begin
-      if (reset || clear)             core_pending[source] <= '0;
-      else if (core_dropped[source])  core_pending[source] <= '1;
-      else                            core_pending[source] <= core_sum[source][3:0];
+    always_ff @(posedge core_clock) begin
+      if (core_reset)                                      core_lost[source] <= 1'b0;
+      else if (core_valid[source] && core_full[source])    core_lost[source] <= 1'b1;
+      else if (core_valid[source])                         core_lost[source] <= 1'b0;
     end
+
+    async_fifo #(
+        .WIDTH     (10),
+        .DEPTH_LOG2(4)
+    ) core_fifo (
+        .write_clock (core_clock),
+        .write_reset (core_reset),
+        .write_enable(core_valid[source]),
+        .write_data  ({core_lost[source], core_tag[source]}),
+        .full        (core_full[source]),
+        .write_level (),
+        .read_clock  (clock),
+        .read_reset  (reset),
+        .read_enable (core_taken[source]),
+        .read_data   (core_head[source]),
+        .empty       (core_empty[source]),
+        .read_level  ()
+    );
   end
+
+  assign core_write    = !walker_valid && !store_arrived && core_empty != 2'b11;
+  assign core_pick     = core_empty[0];
+  assign core_taken[0] = core_write && !core_pick;
+  assign core_taken[1] = core_write && core_pick;
+  assign core_fields   = core_pick ? core_head[1] : core_head[0];
 
   // LOG
   logic [27:0] memory [DEPTH];
@@ -109,7 +130,8 @@ module ctrl_error_log
   always_comb begin
     if (walker_valid)       write_entry = walker_entry;
     else if (store_arrived) write_entry = store_head[27:0];
-    else                    write_entry = {core_code, 24'd0};
+    else                    write_entry = {core_pick ? CODE_BYPASS_OVERFLOW : CODE_IDFT_OVERFLOW,
+                                           core_fields[8] ? parity_slot[1] : parity_slot[0], core_fields[7:0]};
   end
 
   assign full        = (write_pointer[3:0] == read_pointer[3:0]) && (write_pointer[4] != read_pointer[4]);
@@ -126,7 +148,7 @@ module ctrl_error_log
       read_pointer  <= '0;
       overflow      <= 1'b0;
     end else begin
-      overflow <= (write && full) || (store_arrived && store_head[28]) || core_dropped != '0;
+      overflow <= (write && full) || (store_arrived && store_head[28]) || (core_write && core_fields[9]);
       if (write && !full) write_pointer <= write_pointer + 5'd1;
       if (pop && !empty)  read_pointer  <= read_pointer + 5'd1;
     end

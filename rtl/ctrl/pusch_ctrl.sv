@@ -82,8 +82,12 @@ module pusch_ctrl
     input  logic [3:0]       store_error_ue,
 
     // CORE DOMAIN: OVERFLOWS
-    input  logic             idft_overflow,              // pulses
-    input  logic             bypass_overflow
+    input  logic             idft_overflow,              // pulses, one a lost entry
+    input  logic             bypass_overflow,
+    input  logic             idft_overflow_first,        // pulses, first loss of a frame
+    input  logic             bypass_overflow_first,
+    input  logic [8:0]       idft_overflow_tag,          // {parity, symbol, ue}
+    input  logic [8:0]       bypass_overflow_tag
 );
 
   // REGISTER MAP
@@ -112,7 +116,7 @@ module pusch_ctrl
   localparam logic [15:0] THROTTLE_HIGH_RESET    = 16'd696;
   localparam logic [15:0] THROTTLE_LOW_RESET     = 16'd576;
   localparam logic [15:0] LATENCY_LIMIT_RESET    = 16'd3686;   // 60 us
-  localparam int          STICKY_BITS            = 9;
+  localparam int          STICKY_BITS            = 12;
 
   typedef logic [21:0] word_address_t;
 
@@ -344,6 +348,25 @@ module pusch_ctrl
     assign core_overflow[source] = 2'(core_arrived[source][0]) + 2'(core_arrived[source][1]);
   end
 
+  // SLOT OF EACH PARITY
+  // Core events carry only the slot parity. The slot is that of the last
+  // bank the walker held for that parity, which changes two slots apart.
+  logic [1:0][15:0] parity_slot;
+  logic [63:0]      bank_slots;
+
+  assign bank_slots = bank_slot;
+
+  always_ff @(posedge clk_ctrl) begin
+    if (power_reset) begin
+      parity_slot <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (bank_in_use[bank] && !bank_slots[16 * bank]) parity_slot[0] <= bank_slots[16 * bank +: 16];
+        if (bank_in_use[bank] && bank_slots[16 * bank])  parity_slot[1] <= bank_slots[16 * bank +: 16];
+      end
+    end
+  end
+
   // ERROR LOG
   logic [31:0] log_head;
   logic        log_pop;
@@ -363,7 +386,11 @@ module pusch_ctrl
       .store_entry  ({store_error_code, store_error_slot, store_error_symbol, store_error_ue}),
       .store_arrived(store_arrived),
       .store_code   (store_code),
-      .core_overflow(core_overflow),
+      .core_clock   (clk_core),
+      .core_reset   (core_reset),
+      .core_valid   ({bypass_overflow_first, idft_overflow_first}),
+      .core_tag     ({bypass_overflow_tag, idft_overflow_tag}),
+      .parity_slot  (parity_slot),
       .pop          (log_pop),
       .head         (log_head),
       .overflow     (log_overflow)
@@ -517,6 +544,9 @@ module pusch_ctrl
   assign sticky_set[6] = table_write_refused;
   assign sticky_set[7] = latency_miss;
   assign sticky_set[8] = uci_descriptor;
+  assign sticky_set[9] = rx_fifo_overflow;
+  assign sticky_set[10] = core_overflow[0] != '0;
+  assign sticky_set[11] = core_overflow[1] != '0;
 
   always_ff @(posedge clk_ctrl) begin
     if (power_reset) begin

@@ -6,7 +6,8 @@ module pusch_merge
   parameter int SINR_DEPTH    = 1024, // one EBR
   parameter int FRAME_DEPTH   = 64,   // LUT RAM
   parameter int HOLD_LEVEL    = 24,   // free entries kept for the demapper pipeline
-  parameter int BYPASS_BELOW  = 64    // store FIFO entries under which the bypass may go
+  parameter int BYPASS_BELOW  = 64,   // store FIFO entries under which the bypass may go
+  parameter int TOKEN_SPARE   = 64    // main words that only tokens may take
 ) (
   input  logic          clock,
   input  logic          reset,
@@ -14,6 +15,8 @@ module pusch_merge
   input  logic          bypass_valid,
   input  symbol_entry_t bypass_entry,
   output logic          bypass_overflow,   // pulse, an entry was lost
+  output logic          overflow_first,    // pulse, first loss of a frame
+  output logic [8:0]    overflow_tag,      // {parity, symbol, ue} with overflow_first
 
   input  logic          transform_valid,
   input  symbol_entry_t transform_entry,
@@ -52,7 +55,8 @@ module pusch_merge
 
   typedef struct packed {
     logic          token;        // 1
-    logic [13:0]   spare;
+    logic [12:0]   spare;
+    logic          pair;         // decoded as two bad tokens
     cw_index_t     cw_index;
     logic [3:0]    ue;
     logic          parity;
@@ -128,6 +132,7 @@ module pusch_merge
 
     encode_token.token          <= 1'b1;
     encode_token.spare          <= '0;
+    encode_token.pair           <= 1'b0;
     encode_token.cw_index       <= bypass_entry.cw_index;
     encode_token.ue             <= bypass_entry.ue;
     encode_token.parity         <= bypass_entry.parity;
@@ -149,7 +154,10 @@ module pusch_merge
   // WRITE
   // The codes above assume that the RE word before was stored. After a lost
   // RE word, or a reset, the next one carries its own SINR and frame fields.
+  // RE words leave the last TOKEN_SPARE main words to tokens, so that a full
+  // buffer still passes the verdicts that abort what it lost.
   logic          main_full;
+  logic          main_spare_only;
   logic          sinr_full;
   logic          frame_full;
   logic          last_lost;
@@ -164,7 +172,8 @@ module pusch_merge
   assign force_own  = last_lost && !encode_is_token;
   assign need_sinr  = !encode_is_token && (encode_pop_sinr || force_own);
   assign need_frame = !encode_is_token && (encode_word.frame_pop || force_own);
-  assign write_main = encode_valid && !main_full && !(need_sinr && sinr_full) && !(need_frame && frame_full);
+  assign write_main = encode_valid && (encode_is_token ? !main_full : !main_spare_only)
+                   && !(need_sinr && sinr_full) && !(need_frame && frame_full);
   assign write_sinr = write_main && need_sinr;
   assign write_frame = write_main && need_frame;
 
@@ -184,6 +193,67 @@ module pusch_merge
       bypass_overflow <= encode_valid && !write_main;
       if (encode_valid && !encode_is_token) last_lost <= !write_main;
     end
+  end
+
+  // VERDICT OF A FRAME WITH A LOST ENTRY
+  // A CB that lost an RE must never be released, so the next token of its
+  // UE and parity is stored bad. The store acts on the second bad token of a
+  // parity, so that token is decoded twice and drops the slot as a bad frame
+  // does. A walker abort token is already one of a pair and is left alone.
+  logic [NUM_CONTEXTS-1:0] context_lost;
+  logic [4:0]              encode_context;
+  logic                    token_forced;
+  token_word_t             write_token;
+
+  assign encode_context = encode_is_token ? {encode_token.parity, encode_token.ue}
+                                          : {encode_frame.fields.parity, encode_frame.fields.ue};
+  assign token_forced   = encode_token.good && context_lost[encode_context];
+
+  always_comb begin
+    write_token = encode_token;
+    if (token_forced) begin
+      write_token.good = 1'b0;
+      write_token.pair = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      context_lost <= '0;
+    end else if (encode_valid) begin
+      if (encode_is_token) begin
+        if (write_main) context_lost[encode_context] <= 1'b0;
+      end else if (!write_main) begin
+        context_lost[encode_context] <= 1'b1;
+      end else if (encode_word.slot_start) begin
+        context_lost[encode_context] <= 1'b0;
+      end
+    end
+  end
+
+  // LOSS EVENTS
+  // Every lost entry is counted, and the first loss after a token is logged
+  // with the frame's tags.
+  logic       loss;
+  logic [8:0] loss_tag;
+  logic [8:0] last_tag;
+  logic       fresh;
+
+  assign loss     = encode_valid && !write_main;
+  assign loss_tag = encode_is_token ? {encode_token.parity, encode_token.symbol, encode_token.ue}
+                                    : {encode_frame.fields.parity, encode_frame.fields.symbol, encode_frame.fields.ue};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fresh          <= 1'b1;
+      overflow_first <= 1'b0;
+    end else begin
+      overflow_first <= loss && (fresh || loss_tag != last_tag);
+      if (encode_valid && encode_is_token) fresh <= 1'b1;
+      else if (loss)                       fresh <= 1'b0;
+    end
+    if (loss) last_tag <= loss_tag;
+    overflow_tag <= loss_tag;
   end
 
   // BUFFERS
@@ -215,17 +285,18 @@ module pusch_merge
       sinr_write  <= write_sinr;
       frame_write <= write_frame;
     end
-    main_data  <= encode_is_token ? WORD_BITS'(encode_token) : WORD_BITS'(write_word);
+    main_data  <= encode_is_token ? WORD_BITS'(write_token) : WORD_BITS'(write_word);
     sinr_data  <= encode_sinr_low;
     frame_data <= encode_frame;
   end
 
-  merge_fifo #(.WIDTH(WORD_BITS), .DEPTH(DEPTH), .BLOCK_RAM(1)) main_buffer (
+  merge_fifo #(.WIDTH(WORD_BITS), .DEPTH(DEPTH), .BLOCK_RAM(1), .SPARE(TOKEN_SPARE)) main_buffer (
     .clock       (clock),
     .reset       (reset),
     .write       (main_write),
     .write_data  (main_data),
     .full        (main_full),
+    .spare_only  (main_spare_only),
     .stored      (main_stored),
     .head_valid  (main_head_valid),
     .head        (main_head),
@@ -238,6 +309,7 @@ module pusch_merge
     .write       (sinr_write),
     .write_data  (sinr_data),
     .full        (sinr_full),
+    .spare_only  (),
     .stored      (),
     .head_valid  (sinr_head_valid),
     .head        (sinr_head),
@@ -250,6 +322,7 @@ module pusch_merge
     .write       (frame_write),
     .write_data  (frame_data),
     .full        (frame_full),
+    .spare_only  (),
     .stored      (),
     .head_valid  (frame_head_valid),
     .head        (frame_head),
@@ -280,6 +353,7 @@ module pusch_merge
   sinr_t         read_sinr_low;
   sinr_t         read_sinr_high;
   frame_t        read_frame;       // index is that of the last RE word
+  logic          pair_second;      // first token of a pair decoded
 
   assign head_word  = re_word_t'(main_head);
   assign head_token = token_word_t'(main_head);
@@ -289,7 +363,7 @@ module pusch_merge
                    && (head_word.token || head_word.sinr_low != SINR_POP || sinr_head_valid)
                    && (head_word.token || !head_word.frame_pop || frame_head_valid);
   assign decode     = head_ready && !decoded_full;
-  assign main_pop   = decode;
+  assign main_pop   = decode && !(head_word.token && head_token.pair && !pair_second);
   assign sinr_pop   = decode && !head_word.token && head_word.sinr_low == SINR_POP;
   assign frame_pop  = decode && !head_word.token && head_word.frame_pop;
 
@@ -338,11 +412,13 @@ module pusch_merge
     if (reset) begin
       decoded_count     <= '0;
       decoded_full      <= 1'b0;
+      pair_second       <= 1'b0;
       decoded_read      <= 1'b0;
       decoded_write     <= 1'b0;
       bypass_head_valid <= 1'b0;
     end else begin
       if (decode)      decoded_write <= !decoded_write;
+      if (decode && head_word.token && head_token.pair) pair_second <= !pair_second;
       if (take_bypass) decoded_read  <= !decoded_read;
       decoded_count     <= decoded_count + 2'(decode) - 2'(take_bypass);
       decoded_full      <= decoded_count + 2'(decode) - 2'(take_bypass) == 2'd2;
@@ -383,7 +459,15 @@ module pusch_merge
     if (reset) begin
       stored_entries.delete();
     end else begin
-      if (write_main) stored_entries.push_back(encode_entry);
+      if (write_main && encode_is_token && token_forced) begin
+        symbol_entry_t forced;
+        forced      = encode_entry;
+        forced.good = 1'b0;
+        stored_entries.push_back(forced);
+        stored_entries.push_back(forced);
+      end else if (write_main) begin
+        stored_entries.push_back(encode_entry);
+      end
       if (decode) begin
         if (decoded != stored_entries[0])
           $error("pusch_merge: decoded entry %h differs from the stored %h", decoded, stored_entries[0]);
@@ -439,7 +523,8 @@ endmodule
 module merge_fifo #(
   parameter int WIDTH     = 72,
   parameter int DEPTH     = 1024,
-  parameter int BLOCK_RAM = 1       // 1: 1,024 x 18 EBR through the output register, 0: LUT RAM
+  parameter int BLOCK_RAM = 1,      // 1: 1,024 x 18 EBR through the output register, 0: LUT RAM
+  parameter int SPARE     = 0
 ) (
   input  logic             clock,
   input  logic             reset,
@@ -447,6 +532,7 @@ module merge_fifo #(
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
+  output logic             spare_only,     // no more than SPARE words free
   output logic [12:0]      stored,
 
   output logic             head_valid,
@@ -493,6 +579,7 @@ module merge_fifo #(
       stored        <= '0;
       filled        <= 1'b0;
       full          <= 1'b0;
+      spare_only    <= 1'b0;
       issue_1       <= 1'b0;
       issue_2       <= 1'b0;
       outstanding   <= '0;
@@ -503,6 +590,7 @@ module merge_fifo #(
       stored  <= issue ? 13'(stored_write - 1'b1) : 13'(stored_write);
       filled  <= issue ? stored_write > 14'd1 : stored_write != '0;
       full    <= issue ? stored_write >= 14'(DEPTH) : stored_write >= 14'(DEPTH - 1);
+      spare_only <= issue ? stored_write >= 14'(DEPTH - SPARE) : stored_write >= 14'(DEPTH - SPARE - 1);
       issue_1 <= issue;
       issue_2 <= issue_1;
       case ({issue, pop})

@@ -87,6 +87,10 @@ module pusch_core
   logic [3:0]       store_error_ue;
   logic             transform_overflow;
   logic             bypass_overflow;
+  logic             transform_overflow_first;
+  logic             bypass_overflow_first;
+  logic [8:0]       transform_overflow_tag;    // {parity, symbol, ue}
+  logic [8:0]       bypass_overflow_tag;
 
   pusch_ctrl ctrl (
     .clk_ctrl              (clk_ctrl),
@@ -152,7 +156,11 @@ module pusch_core
     .store_error_symbol    (store_error_symbol),
     .store_error_ue        (store_error_ue),
     .idft_overflow         (transform_overflow),
-    .bypass_overflow       (bypass_overflow)
+    .bypass_overflow       (bypass_overflow),
+    .idft_overflow_first   (transform_overflow_first),
+    .bypass_overflow_first (bypass_overflow_first),
+    .idft_overflow_tag     (transform_overflow_tag),
+    .bypass_overflow_tag   (bypass_overflow_tag)
   );
 
   // RESET DISTRIBUTION
@@ -339,6 +347,32 @@ module pusch_core
     .overflow  (transform_overflow)
   );
 
+  // IDFT OVERFLOW TAGS
+  // The IDFT's overflow pulse follows the input entry that was lost, or the
+  // token of the transform that was lost, by one cycle, so it takes the tags
+  // of the last input entry. The first loss after a token is logged.
+  logic [8:0] transform_input_tag;
+  logic       transform_input_token;
+  logic [8:0] transform_logged_tag;
+  logic       transform_fresh;
+
+  always_ff @(posedge clk_core) begin
+    if (idft_valid) transform_input_tag <= {idft_entry.parity, idft_entry.symbol, idft_entry.ue};
+    if (core_reset) begin
+      transform_input_token    <= 1'b0;
+      transform_fresh          <= 1'b1;
+      transform_overflow_first <= 1'b0;
+    end else begin
+      transform_input_token    <= idft_valid && idft_entry.token;
+      transform_overflow_first <= transform_overflow
+                                  && (transform_fresh || transform_input_tag != transform_logged_tag);
+      if (transform_input_token) transform_fresh <= 1'b1;
+      else if (transform_overflow) transform_fresh <= 1'b0;
+    end
+    if (transform_overflow) transform_logged_tag <= transform_input_tag;
+    transform_overflow_tag <= transform_input_tag;
+  end
+
   // MERGE AND DEMAPPER
   logic          store_full;
   logic [10:0]   store_level;
@@ -349,13 +383,22 @@ module pusch_core
 
   // Five rows of bypass buffer stand in for the three that the IDFT's latency
   // bound needs, because the present IDFT holds its output far longer (over 3,200
-  // entries fill in tp_pair_then_cp and 4,162 in a full-rate slot).
-  pusch_merge #(.BYPASS_BLOCKS(5)) merge (
+  // entries fill in tp_pair_then_cp and 4,162 in a full-rate slot). The
+  // overflow test builds the testbench with three rows, so that case overflows.
+`ifdef PUSCH_BYPASS_ROWS
+  localparam int BYPASS_ROWS = `PUSCH_BYPASS_ROWS;
+`else
+  localparam int BYPASS_ROWS = 5;
+`endif
+
+  pusch_merge #(.BYPASS_BLOCKS(BYPASS_ROWS)) merge (
     .clock           (clk_core),
     .reset           (core_reset),
     .bypass_valid    (bypass_valid),
     .bypass_entry    (bypass_entry),
     .bypass_overflow (bypass_overflow),
+    .overflow_first  (bypass_overflow_first),
+    .overflow_tag    (bypass_overflow_tag),
     .transform_valid (transform_valid),
     .transform_entry (transform_entry),
     .transform_ready (transform_ready),

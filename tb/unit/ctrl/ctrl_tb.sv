@@ -67,6 +67,10 @@ module ctrl_tb;
   logic [27:0]      store_error = '0;
   logic             idft_overflow = 1'b0;
   logic             bypass_overflow = 1'b0;
+  logic             idft_overflow_first = 1'b0;
+  logic             bypass_overflow_first = 1'b0;
+  logic [8:0]       idft_overflow_tag = '0;
+  logic [8:0]       bypass_overflow_tag = '0;
 
   localparam int EVENT_CRC      = 0;
   localparam int EVENT_LENGTH   = 1;
@@ -141,7 +145,11 @@ module ctrl_tb;
       .store_error_symbol   (store_error[7:4]),
       .store_error_ue       (store_error[3:0]),
       .idft_overflow        (idft_overflow),
-      .bypass_overflow      (bypass_overflow)
+      .bypass_overflow      (bypass_overflow),
+      .idft_overflow_first  (idft_overflow_first),
+      .bypass_overflow_first(bypass_overflow_first),
+      .idft_overflow_tag    (idft_overflow_tag),
+      .bypass_overflow_tag  (bypass_overflow_tag)
   );
 
   // STORE MODEL
@@ -277,15 +285,26 @@ module ctrl_tb;
     @(negedge clk_walk); store_error_valid = 1'b0;
   endtask
 
-  // core overflows in consecutive core cycles
-  task automatic overflow_idft(input int count);
-    repeat (count) begin @(negedge clk_core); idft_overflow = 1'b1; end
-    @(negedge clk_core); idft_overflow = 1'b0;
+  // core overflows in consecutive core cycles, a new frame every few losses
+  // with the UE of the tag counting up
+  task automatic overflow_idft(input int count, input int frame_losses, input logic [8:0] tag);
+    for (int loss = 0; loss < count; loss++) begin
+      @(negedge clk_core);
+      idft_overflow       = 1'b1;
+      idft_overflow_first = loss % frame_losses == 0;
+      idft_overflow_tag   = tag + 9'(loss / frame_losses);
+    end
+    @(negedge clk_core); idft_overflow = 1'b0; idft_overflow_first = 1'b0;
   endtask
 
-  task automatic overflow_bypass(input int count);
-    repeat (count) begin @(negedge clk_core); bypass_overflow = 1'b1; end
-    @(negedge clk_core); bypass_overflow = 1'b0;
+  task automatic overflow_bypass(input int count, input int frame_losses, input logic [8:0] tag);
+    for (int loss = 0; loss < count; loss++) begin
+      @(negedge clk_core);
+      bypass_overflow       = 1'b1;
+      bypass_overflow_first = loss % frame_losses == 0;
+      bypass_overflow_tag   = tag + 9'(loss / frame_losses);
+    end
+    @(negedge clk_core); bypass_overflow = 1'b0; bypass_overflow_first = 1'b0;
   endtask
 
   task automatic latency_value(input timestamp_t value);
@@ -436,7 +455,7 @@ module ctrl_tb;
     check("CBs sent", words[10], 32'd777);
     check("CBs aborted", words[11], 32'd1);
     check("store exhaustion events", words[12], 32'd2);
-    expect_register("STICKY after store exhaustion", STICKY, 32'h0000_0010);
+    expect_register("STICKY after store exhaustion", STICKY, 32'h0000_0210);
 
     // Counter clear, which also empties the error log
     spi_write(CONTROL, 32'h0000_0101);
@@ -480,20 +499,23 @@ module ctrl_tb;
     // counted, and the overflow sets STICKY bit 5
     log_store({4'd10, 16'h0000, 4'd0, 4'd0}, 17);
     #500;
-    expect_register("STICKY after log overflow", STICKY, 32'h0000_0030);
+    expect_register("STICKY after log overflow", STICKY, 32'h0000_0230);
     expect_register("allocation mismatches after 17", COUNTERS + 24'h38, 32'd18);
     for (int entry = 0; entry < 16; entry++) begin
       expect_register($sformatf("ERROR_LOG entry %0d of 16", entry), ERROR_LOG, 32'h8A00_0000);
     end
     expect_register("ERROR_LOG empty after 16", ERROR_LOG, 32'd0);
 
-    // Core overflows: each is counted at its rate of one per core cycle and
-    // logged behind the walker and store entries of the same cycles
+    // Core overflows: each lost entry is counted at its rate of one per core
+    // cycle, and the first loss of each frame is logged with its tags behind
+    // the walker and store entries of the same cycles. The slot is that of
+    // the bank in use with the tag's parity (bank 2 0x2222, bank 3 0x3333).
     spi_write(CONTROL, 32'h0000_0101);
-    spi_write(STICKY, 32'h0000_01FF);
+    spi_write(STICKY, 32'h0000_0FFF);
+    bank_in_use = 4'b1100;
     fork
-      overflow_idft(5);
-      overflow_bypass(3);
+      overflow_idft(5, 3, {1'b1, 4'd7, 4'd8});
+      overflow_bypass(3, 3, {1'b0, 4'd4, 4'd2});
       log_walker({4'd3, 16'h0042, 4'd7, 4'd9});
       log_store({4'd10, 16'h0043, 4'd1, 4'd2}, 2);
     join
@@ -504,31 +526,36 @@ module ctrl_tb;
       idft_entries   = 0;
       bypass_entries = 0;
       other_entries  = 0;
-      for (int entry = 0; entry < 12; entry++) begin
+      for (int entry = 0; entry < 7; entry++) begin
         read_one(ERROR_LOG, word);
-        if (word == 32'h8B00_0000) idft_entries++;
-        else if (word == 32'h8C00_0000) bypass_entries++;
+        if (word == 32'h8B33_3378 && idft_entries == 0) idft_entries++;
+        else if (word == 32'h8B33_3379 && idft_entries == 1) idft_entries++;
+        else if (word == 32'h8C22_2242) bypass_entries++;
         else if (word == 32'h8300_4279 || word == 32'h8A00_4312) other_entries++;
-        else if (word != 32'd0 || entry != 11) check("ERROR_LOG entry with core overflows", word, 32'hFFFF_FFFF);
+        else if (word != 32'd0 || entry != 6) check("ERROR_LOG entry with core overflows", word, 32'hFFFF_FFFF);
       end
-      check("IDFT overflow entries", 32'(idft_entries), 32'd5);
-      check("bypass overflow entries", 32'(bypass_entries), 32'd3);
+      check("IDFT overflow entries in order", 32'(idft_entries), 32'd2);
+      check("bypass overflow entries", 32'(bypass_entries), 32'd1);
       check("walker and store entries among them", 32'(other_entries), 32'd3);
     end
-    expect_register("STICKY after core overflows", STICKY, 32'h0000_0000);
+    expect_register("STICKY after core overflows", STICKY, 32'h0000_0C00);
+    bank_in_use = 4'b0100;
 
     // A long burst is counted whole. The log keeps 16 entries and flags
-    // the rest, and the counter clear restarts the count.
-    overflow_bypass(1000);
+    // the frames that it cannot keep.
+    spi_write(STICKY, 32'h0000_0FFF);
+    overflow_bypass(1000, 2, {1'b0, 4'd0, 4'd0});
     #500;
     expect_register("CORE_OVERFLOWS after a burst", CORE_OVERFLOWS, 32'd1008);
-    expect_register("STICKY after a burst", STICKY, 32'h0000_0020);
+    expect_register("STICKY after a burst", STICKY, 32'h0000_0820);
     for (int entry = 0; entry < 16; entry++) begin
-      expect_register($sformatf("ERROR_LOG burst entry %0d", entry), ERROR_LOG, 32'h8C00_0000);
+      read_one(ERROR_LOG, word);
+      if (word[31:16] != 16'h8C22) check($sformatf("ERROR_LOG burst entry %0d", entry), word, 32'h8C22_FFFF);
     end
     expect_register("ERROR_LOG empty after the burst", ERROR_LOG, 32'd0);
     spi_write(CONTROL, 32'h0000_0101);
     expect_register("CORE_OVERFLOWS after clear", CORE_OVERFLOWS, 32'd0);
+    spi_write(STICKY, 32'h0000_0FFF);
 
     // STICKY write-one-to-clear and irq_n
     spi_write(STICKY, 32'h0000_0030);
