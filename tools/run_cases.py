@@ -43,6 +43,15 @@ def prepare(case, folder):
             for word, duration in clock.losses:
                 handle.write(f"loss {word} {duration * 1000.0:.3f}\n")
 
+        # slot, symbol and UE of every frame sent, which the log entries of
+        # the overflow codes must name
+        nibbles = link.read_lanes_hex(case / "rx_lanes.hex")
+        receiver = link.LinkReceiver(nibbles, clock.losses)
+        with open(folder / "frames.txt", "w") as handle:
+            for received in receiver.frames():
+                header = received.header
+                handle.write(f"{header.slot} {header.symbol} {header.ue}\n")
+
         transactions = chain.read_spi_file(case / "tables.spi")
         with open(folder / "spi.txt", "w") as handle:
             for transaction in transactions:

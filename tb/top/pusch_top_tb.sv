@@ -13,7 +13,7 @@ module pusch_top_tb;
   localparam int      RX_DELAY_TAP = 36;                 // half a UI at 25 ps a tap
   localparam int      THROTTLE_HIGH_PAGES = 696;
   localparam int      THROTTLE_LOW_PAGES  = 576;
-  localparam int      IRQ_ENABLE_BITS     = 32'h1FF;
+  localparam int      IRQ_ENABLE_BITS     = 32'hFFF;
   localparam int      MAX_REPORTED = 5;
 
   // REGISTERS
@@ -1038,12 +1038,32 @@ module pusch_top_tb;
     $fclose(fd);
   endtask
 
+  // Frames sent, as {slot, symbol, ue}
+  logic [23:0] frames_sent[$];
+
+  function automatic bit frame_sent(input logic [23:0] key);
+    foreach (frames_sent[index]) if (frames_sent[index] == key) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic load_frames();
+    int fd, slot, symbol, ue;
+    fd = $fopen({prep_dir, "/frames.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/frames.txt", prep_dir);
+      $fatal(1);
+    end
+    while ($fscanf(fd, "%d %d %d", slot, symbol, ue) == 3) frames_sent.push_back({16'(slot), 4'(symbol), 4'(ue)});
+    $fclose(fd);
+  endtask
+
   task automatic final_checks();
     logic [31:0] counters[];
     logic [31:0] block[];
     logic [31:0] status, sticky, irq_enable, store_pages, latency_worst, latency_limit, latency_misses;
     int          missing;
     bit          log_code_seen;
+    bit [15:0]   log_codes;
     bit          counter_found;
     bit          lossy;
     realtime     worst_us;
@@ -1103,6 +1123,7 @@ module pusch_top_tb;
 
     // Error log, oldest entry first
     log_code_seen = 1'b0;
+    log_codes     = '0;
     spi_acquire();
     for (int entry = 0; entry < 17; entry++) begin
       logic [31:0] value;
@@ -1110,9 +1131,17 @@ module pusch_top_tb;
       if (!value[31]) break;
       $display("tb: error log: code %0d slot %0d symbol %0d ue %0d", value[27:24], value[23:8], value[7:4], value[3:0]);
       if (int'(value[27:24]) == expect_log_code) log_code_seen = 1'b1;
+      log_codes[value[27:24]] = 1'b1;
+      // RX FIFO, IDFT and bypass overflows name the frame that lost data
+      if ((value[27:24] == 4'd5 || value[27:24] == 4'd11 || value[27:24] == 4'd12) && !frame_sent(value[23:0]))
+        fail($sformatf("error log code %0d names slot %0d symbol %0d ue %0d, which is not a frame of the case",
+                       value[27:24], value[23:8], value[7:4], value[3:0]));
     end
     spi_release();
     if (expect_log_code != 0 && !log_code_seen) fail($sformatf("no error log entry of code %0d", expect_log_code));
+    if (log_codes[5] && !sticky[9]) fail("RX FIFO overflow logged without STICKY bit 9");
+    if (log_codes[11] && !sticky[10]) fail("IDFT overflow logged without STICKY bit 10");
+    if (log_codes[12] && !sticky[11]) fail("bypass overflow logged without STICKY bit 11");
 
     // Interrupt follows STICKY and IRQ_ENABLE
     if (irq_n !== !(|(sticky & irq_enable)))
@@ -1183,6 +1212,7 @@ module pusch_top_tb;
     load_spi();
     load_expected();
     load_counters();
+    load_frames();
 
     // Reset and PLL lock, then an SPI access that starts as reset_n rises.
     // reset_n falls after time zero, so that every asynchronous reset sees an
