@@ -13,7 +13,7 @@ SIM_VERILATOR := verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal 
                  --build-jobs 4 -y tb/models
 SIM_IO_FILES  := rtl/top/pusch_top.sv rtl/top/pusch_io.sv rtl/top/clock_plls.sv rtl/top/rx_phy.sv rtl/top/tx_phy.sv
 
-.PHONY: sim sim-full sim-tokens sim-gate sim-x sim-selftest sim-smoke coverage
+.PHONY: sim sim-full sim-tokens sim-gate sim-x sim-selftest sim-smoke sim-bypass coverage
 
 # RTL TESTBENCH
 $(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
@@ -25,10 +25,23 @@ $(SIM_BUILD)/rtl/pusch_top_tb: $(SIM_SOURCES)
 # their expected files here. pacing_overflow is left out, because the model
 # does not follow an RX FIFO overflow and its expected files come from the
 # paced twin of its slots.
-sim: $(SIM_BUILD)/rtl/pusch_top_tb sim-selftest
+sim: $(SIM_BUILD)/rtl/pusch_top_tb sim-selftest sim-bypass
 	$(PYTHON) -m model run $(SIM_CASES)/smoke_qpsk $(SIM_CASES)/reset_base $(SIM_CASES)/pacing_line_rate \
 	  $(SIM_CASES)/empty_symbols
 	$(PYTHON) tools/run_cases.py ci --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/ci --jobs $(SIM_JOBS) --wall 600
+
+# BYPASS OVERFLOW
+# With three rows of bypass buffer tp_pair_then_cp overflows it. Every CB that
+# lost an RE must then be aborted, the others must leave exact, and the log
+# must name the frame that lost it.
+$(SIM_BUILD)/rtl3/pusch_top_tb: $(SIM_SOURCES)
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) -DPUSCH_BYPASS_ROWS=3 -Mdir $(@D) -o pusch_top_tb --top-module pusch_top_tb -f rtl/files.f \
+	  $(SIM_TB) > $(SIM_BUILD)/rtl3.build.log 2>&1 || { tail -30 $(SIM_BUILD)/rtl3.build.log; exit 1; }
+
+sim-bypass: $(SIM_BUILD)/rtl3/pusch_top_tb
+	$(PYTHON) tools/run_cases.py cases tp_pair_then_cp --binary $< --cases $(SIM_CASES) --out $(SIM_BUILD)/bypass \
+	  --jobs 1 --wall 600 --plusargs "+relaxed +expect_log_code=12"
 
 sim-smoke: $(SIM_BUILD)/rtl/pusch_top_tb
 	$(PYTHON) tools/run_cases.py cases smoke_qpsk --binary $< --out $(SIM_BUILD)/smoke --jobs 1
