@@ -153,7 +153,7 @@ Offset  Name             Type  Content
 0x0004  VERSION          RO    bits 15:8 major, 7:0 minor, bit 16 set in the upgrade image
 0x0008  CONTROL          RW    bit 0 enable (frames are discarded while it is 0, reset value 1), bits 7:4 hold the rx, walk, core and tx domains in reset (bit 4 rx to bit 7 tx), bit 8 clear the counters, LATENCY_MISSES, CORE_OVERFLOWS and the error log (self-clearing)
 0x000C  STATUS           RO    bit 0 core PLL locked, 1 tx PLL locked, 2 rx clock present, 3 input link aligned, 4 throttle, 11:8 domains in reset (rx, walk, core, tx)
-0x0010  STICKY           W1C   bit 0 core PLL lock lost, 1 tx PLL lock lost, 2 rx clock lost, 3 slot dropped, 4 store exhausted, 5 error log overflow, 6 table write refused, 7 60 us bound missed, 8 UCI descriptor in a base image
+0x0010  STICKY           W1C   bit 0 core PLL lock lost, 1 tx PLL lock lost, 2 rx clock lost, 3 slot dropped, 4 store exhausted, 5 error log overflow, 6 table write refused, 7 60 us bound missed, 8 UCI descriptor in a base image, 9 RX FIFO overflow, 10 IDFT overflow, 11 bypass buffer overflow
 0x0014  IRQ_ENABLE       RW    STICKY bits that assert irq_n
 0x0018  THROTTLE_HIGH    RW    pages in use at or above which throttle is asserted
 0x001C  THROTTLE_LOW     RW    pages in use at or below which throttle is released
@@ -207,7 +207,7 @@ Code    Event
 12      bypass buffer overflow (a CP-OFDM entry lost)
 ======= ===================================================
 
-Entries of codes 11 and 12 carry zero slot, symbol and UE. Up to 15 of each code wait for a free log cycle, and a further one is counted but not logged and sets STICKY bit 5. An alignment loss in an open slot drops the slot and is logged with the slot and the expected symbol and UE. Outside an open slot it is logged with the last slot number, the last symbol and UE 0.
+Entries of codes 5, 11 and 12 carry the slot, symbol and UE of the frame that lost data. An IDFT or bypass buffer overflow is logged once per frame, at its first lost entry, while CORE_OVERFLOWS counts every lost entry. Its slot is that of the last table bank that the walker held for a slot of the same parity (slot number bit 0), which is exact while the host does not commit a bank that the walker holds. Up to 16 entries of each of the two codes wait for a free log cycle, behind walker and store entries, and a further one is not logged and sets STICKY bit 5. An alignment loss in an open slot drops the slot and is logged with the slot and the expected symbol and UE. Outside an open slot it is logged with the last slot number, the last symbol and UE 0.
 
 Table banks
 -----------

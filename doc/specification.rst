@@ -152,7 +152,7 @@ Three rows (3,072 entries, 6,144 REs) cover the 2,935 entries above with 4.7% to
 
 The present IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs, and tp_pair_then_cp at CI size fills more than 3,200 entries. The image therefore builds the buffer with five rows (5,120 entries, 21 EBR in all) until the IDFT meets its bound, because the full-rate slot that overflowed a 3,072-entry buffer before reached 4,162 entries. With five rows the image of 2ebfb13 packs into 191 of the 208 EBR (``make pack``).
 
-When any of the three memories is full, the entry is lost, counted in CORE_OVERFLOWS and logged as code 12, as the interface note states. The read side issues a word only when its queue of four words and a head register has room for every word in flight, so every flag that the merge decides on leaves a register. A word reaches the decoded entries about five core cycles after it is written.
+When any of the three memories is full, an RE word is lost, counted in CORE_OVERFLOWS and logged as code 12 at the first loss of its frame, as the interface note states. RE words leave the last 64 main words to tokens, and the frame's token is stored bad (see errors, verdicts and slot drops). The read side issues a word only when its queue of four words and a head register has room for every word in flight, so every flag that the merge decides on leaves a register. A word reaches the decoded entries about five core cycles after it is written.
 
 Output link
 -----------
@@ -290,6 +290,7 @@ throttle watermarks                   ctrl, walk   2-flop bus, taken when two sa
 domain resets (CONTROL bits 7:4)      ctrl, all    asynchronous assert, 2-flop synchronous release  none
 counter events, rx and walker errors  all, ctrl    event crossing (count and toggle), 2 flops       16.28 ns
 IDFT and bypass overflows             core, ctrl   two event crossings per source, alternate events 8.13 ns
+overflow log entries                  core, ctrl   async FIFO per source, Gray pointers             8.13 ns
 store error events                    walk, ctrl   async FIFO, Gray pointers                        10.85 ns
 walker status, commit replies, events walk, ctrl   async FIFO, Gray pointers, 16 entries            10.85 ns
 throttle, sticky events               walk, ctrl   toggle or level, 2 flops                         16.28 ns
@@ -346,11 +347,16 @@ CRC, length or sequence error, or a frame with no table   drop the rest of the s
 RX FIFO overflow, lost rx clock, alignment loss           the same
 frame of slot n+1 while slot n still expects a frame      abort slot n's open and unreleased CBs, accept the frame
 expected frame missing, no later frame                    abort slot n's open and unreleased CBs at the timeout, log code 7
+bypass buffer overflow                                    the frame's token is stored bad, which drops the rest of the slot in the store, log code 12
 no free page                                              see page exhaustion below
 more data REs than the CBs need, or fewer                 allocation mismatch, drop the extra REs or abort the last CB
 ======================================================== ===================================================================
 
 A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
+
+The bypass buffer is the one place after the walker where a CP-OFDM RE can be lost, and the walker does not learn of it. The merge therefore keeps a flag per UE and slot parity that a lost RE word sets. The next token of that UE and parity that it stores is made bad and is marked as a pair, so the decode sends it twice. The store acts on the second bad token of a parity, as it does on a walker's slot abort, so the slot is dropped in the store alone while the walker goes on with it. A bad token from the walker is already one of a pair and is stored as it is. A slot-start RE word clears the flag, so a loss whose token was also lost does not reach the UE's next slot. Note that a transform-precoded CB of the slot whose good token is still inside the IDFT is aborted too, because its token reaches the store after the pair.
+
+Tokens need only main words, so RE words are refused once 64 words are left and those are kept for tokens. That is twice the 32 frames of the sizing case above. A token that still finds no room is lost, and the UE's next token of that parity is then made bad instead.
 
 The walker derives the expected frames of a slot from its table: one frame per valid UE for every symbol from first_symbol to first_symbol + symbol_count - 1, in UE order within a symbol. When the last expected frame has been accepted the slot is closed. A symbol in which no UE has a frame carries nothing on the link, so the timeout counts from the last accepted frame of symbol s to the next expected frame of symbol s', and fires after (s' - s + 2) symbol periods of 3,291 walk cycles. For the next UE in the same symbol that is 6,583 walk cycles (71.4 us). A flat 71.4 us would drop a valid slot whose UEs leave symbols empty.
 

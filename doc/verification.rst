@@ -83,6 +83,13 @@ Empty symbols
 
 empty_symbols has UEs in symbols 0 to 3 and 10 to 13 only. Its generator sends the empty symbols as idle words (``symbol_time`` of the case builder), so symbol 10 starts 7 symbol periods after symbol 3. The walker's timeout there is 9 periods, and a flat timeout of 2 periods would drop the slot.
 
+Bypass buffer overflow
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim`` also runs tp_pair_then_cp on a testbench built with three rows of bypass buffer (``-DPUSCH_BYPASS_ROWS=3``), which its CP-OFDM REs overflow. The run has the relaxed check and must read an error log entry of code 12. Every CB that lost an RE must therefore leave as an abort frame, and every CB that leaves as data must equal the model's.
+
+In every case the testbench also checks that each log entry of codes 5, 11 and 12 names the slot, symbol and UE of a frame that the case sends, taken from the case's lanes by ``tools/run_cases.py``, and that the code's STICKY bit (9, 10 or 11) is set. No CI case overflows the IDFT.
+
 Reset tests
 -----------
 
