@@ -82,7 +82,7 @@ module pusch_ctrl
     input  logic [3:0]       store_error_ue,
 
     // CORE DOMAIN: OVERFLOWS
-    input  logic             idft_overflow,              // pulses, one a lost entry
+    input  logic             idft_overflow,              // pulses, one per lost entry
     input  logic             bypass_overflow,
     input  logic             idft_overflow_first,        // pulses, first loss of a frame
     input  logic             bypass_overflow_first,
