@@ -365,6 +365,8 @@ more data REs than the CBs need, or fewer                 allocation mismatch, d
 
 A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
 
+Every CB of a dropped slot leaves exactly once, as data if it was released and as an abort frame otherwise. The store's abort sweep sends the aborts of a UE whose first RE has not arrived from that UE's table. A UE's context can still hold the UE's slot before of the same parity when the slot is dropped, and the sweep then passes over the context twice, once for the slot before and once for the table. A UE whose aborts have left in this way is discarded when its first RE arrives later.
+
 The bypass buffer is the one place after the walker where a CP-OFDM RE can be lost, and the walker does not learn of it. The merge therefore keeps a flag per UE and slot parity that a lost RE word sets. The next token of that UE and parity that it stores is made bad and is marked as a pair, so the decode sends it twice. The store acts on the second bad token of a parity, as it does on a walker's slot abort, so the slot is dropped in the store alone while the walker goes on with it. A bad token from the walker is already one of a pair and is stored as it is. A slot-start RE word clears the flag, so a loss whose token was also lost does not reach the UE's next slot. Note that a transform-precoded CB of the slot whose good token is still inside the IDFT is aborted too, because its token reaches the store after the pair.
 
 Tokens need only main words, so RE words are refused once 64 words are left and those are kept for tokens. That is twice the 32 frames of the sizing case above. A token that still finds no room is lost, and the UE's next token of that parity is then made bad instead.
@@ -376,7 +378,7 @@ A missing last frame of slot n is normally found by the first frame of slot n+1,
 Page exhaustion
 ~~~~~~~~~~~~~~~
 
-When a CB needs a page and none is free, or a good verdict finds the 64-entry completion queue full, the store aborts every unreleased CB of that slot at once (open, or complete and waiting for its verdict), returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave. The next slot starts with the returned pages.
+When a CB needs a page and none is free, or a good verdict finds the 64-entry completion queue full, the store aborts every unreleased CB of that slot at once (open, or complete and waiting for its verdict), returns their pages, logs code 8 and counts the event. It keeps accepting that slot's LLRs at full rate and discards them until the slot ends, so the pipeline never backs up. CBs of the slot that were already released still leave, and a UE of the slot that has not started gets its abort frames as in a dropped slot. The next slot starts with the returned pages.
 
 For example, 16 UEs of 17 PRBs each, two layers, 256-QAM and C = 1 give E = 13 x 17 x 12 x 2 x 8 = 42,432, which is 95 pages a CB and 1,520 pages in all, against 768. The 16 open CBs reach the free pages about 6 symbols into the slot, and the slot is lost. That traffic is outside the envelope (1,520 pages against 384).
 
