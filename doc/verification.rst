@@ -275,3 +275,7 @@ The top-level testbench's own checks are run on bad input as follows:
 * ``tb/top/store_lag.py`` fails on frame times without the word 0 line and on an unparsed line.
 
 The last five were run by hand on scratch copies at 35650c3 and 860e497 and are not part of ``make test``.
+
+The bypass overflow run and the log field check were also run by hand on the RTL of c56f1eb built with three bypass rows. That run fails on CBs 3 and 4 of slot 12097, UE 2, which leave as data with wrong LLRs, on its code 12 entries of slot 0, symbol 0, UE 0, and on STICKY bit 11. ``make unit-merge`` drives the merge alone with one row of bypass buffer behind a stalled store, and its three planted faults must each fail: the token of a frame with a lost entry left good (the behaviour of c56f1eb), the bad token decoded once, and no main words kept for tokens.
+
+The IDFT's overflow tags were checked only by hand, on a scratch copy of fe43b68 whose IDFT drops every transform of UE 1 as one of bad length. tp_pair_then_cp then logs code 11 for slot 12096, symbol 13, UE 1 and sets STICKY bit 10. The same run shows that UE 1's CB of that slot leaves neither as data nor as an abort frame.
