@@ -1,6 +1,8 @@
 import re
 
 DSP_ROWS = (10, 34, 58)
+UPPER_EBR_ROWS = (22, 46)
+LOWER_EBR_ROWS = (70, 82)
 
 
 def natural_key(name):
@@ -30,66 +32,66 @@ for name, cell in ctx.cells:
 taken_sites = set()
 placed = set()
 
-EBR_ROWS = (22, 46, 70, 82)
-EBR_COLUMNS = sorted({site[0] for site in sites["DP16KD"]})
-# The store's pages take the right 24 columns of every block RAM row, beside
-# the store's reader and the framer at the transmit banks on the right edge.
-PAGE_EDGE = EBR_COLUMNS[-24]
 
-
-def group_of(kind, prefix):
-    return sorted(((name, cell) for name, cell in blocks[kind]
-                   if name not in placed and name.startswith(prefix)), key=lambda item: natural_key(item[0]))
-
-
-def assign(kind, prefixes, regions, required=True):
-    """Give each named group the next free sites of the regions, column by column from the left."""
-    free = []
-    for rows, first_x, last_x in regions:
-        free += sorted(site for site in sites[kind]
-                       if site[1] in rows and first_x <= site[0] <= last_x)
-    for prefix in prefixes:
-        group = group_of(kind, prefix)
-        if not group:
-            if required:
-                raise RuntimeError(f"floorplan: no {kind} named {prefix}*")
-            continue
-        chosen = [site for site in free if site[3] not in taken_sites][:len(group)]
-        if len(chosen) < len(group):
-            raise RuntimeError(f"floorplan: {prefix}* needs {len(group)} {kind} sites, {len(chosen)} are free")
-        for (name, cell), site in zip(group, chosen):
-            cell.setAttr("BEL", site[3])
-            taken_sites.add(site[3])
-            placed.add(name)
-        columns = [site[0] for site in chosen]
-        rows = sorted({site[1] for site in chosen})
-        print(f"floorplan: {len(group):3d} {kind:10s} {prefix}* at x {min(columns)} to {max(columns)}, rows {rows}")
+def assign(kind, prefix, rows, first_x, last_x):
+    group = sorted(((name, cell) for name, cell in blocks[kind]
+                    if name not in placed and name.startswith(prefix)), key=lambda item: natural_key(item[0]))
+    if not group:
+        raise RuntimeError(f"floorplan: no {kind} named {prefix}*")
+    free = [site for site in sites[kind]
+            if site[3] not in taken_sites and site[1] in rows and first_x <= site[0] <= last_x]
+    if len(free) < len(group):
+        raise RuntimeError(f"floorplan: {prefix}* needs {len(group)} {kind} sites, {len(free)} are free")
+    chosen = sorted(free[:len(group)])
+    for (name, cell), site in zip(group, chosen):
+        cell.setAttr("BEL", site[3])
+        taken_sites.add(site[3])
+        placed.add(name)
+    columns = [site[0] for site in chosen]
+    print(f"floorplan: {len(group):3d} {kind:10s} {prefix}* at x {min(columns)} to {max(columns)}")
 
 
 # Only the block RAMs and multipliers are fixed, and the placer gathers each
 # unit's logic around its own. Left free, the static placer spread the IDFT's
 # multipliers over the whole width of the die and router2 did not converge.
-# The units follow the data from the receive bank on the left edge to the
-# transmit banks on the right edge.
-IDFT_ORDER = [f"core.transform.g_position[{position}]." for position in range(1, 8)] + \
-             ["core.transform.combine.", "core.transform.reorder.", "core.transform."]
+# Each group takes the free sites of its rows column by column from the left,
+# and a group that the netlist does not hold is skipped. The IDFT's groups
+# are named for the image's prime-factor IDFT and for the rebuilt one.
+OLD_IDFT_UNITS = ["core.transform.first."] + [f"core.transform.g_unit[{unit}]." for unit in range(1, 7)]
+REBUILT_IDFT = [f"core.transform.g_position[{position}]." for position in range(1, 8)] + \
+               ["core.transform.combine.", "core.transform.reorder."]
+
+
+def assign_present(kind, prefixes, rows, first_x, last_x):
+    for prefix in prefixes:
+        if any(name.startswith(prefix) and name not in placed for name, _ in blocks[kind]):
+            assign(kind, prefix, rows, first_x, last_x)
+
 
 # MULTIPLIERS
-# The IDFT's positions run left to right over the upper two DSP rows, and the
-# demapper takes the middle of the third, below the bypass buffer and the
-# store's write side.
-assign("MULT18X18D", IDFT_ORDER, [(DSP_ROWS[:2], 0, 84)], required=False)
-assign("MULT18X18D", ["core.demapper."], [(DSP_ROWS[2:], 16, 125), (DSP_ROWS[:2], 85, 125)])
+# The IDFT's stages run left to right over the upper two DSP rows, and the
+# demapper takes the right of all three.
+assign_present("MULT18X18D", OLD_IDFT_UNITS + REBUILT_IDFT + ["core.transform."], DSP_ROWS[:2], 0, 84)
+assign("MULT18X18D", "core.demapper.", DSP_ROWS, 85, 125)
 
-# BLOCK RAM
-# Receiver and walker tables at the left of the upper rows, then the IDFT in
-# data order, then the bypass buffer and the store's FIFOs and tables in the
-# lower rows, and the pages at the right of all four rows.
-left = [(EBR_ROWS[:2], 0, PAGE_EDGE - 1), (EBR_ROWS[2:], 0, PAGE_EDGE - 1)]
-assign("DP16KD", ["core.store.pages."], [(EBR_ROWS, PAGE_EDGE, 125)])
-assign("DP16KD", ["core.rx.", "core.walk."], left)
-assign("DP16KD", IDFT_ORDER, left, required=False)
-assign("DP16KD", ["core.merge.", "core.store.llr_fifo", "core.store."], left[1:] + left[:1], required=False)
+# UPPER BLOCK RAM ROWS
+# Receiver and walker tables at the left, then the IDFT's memories in the
+# order that the data passes them, and the bypass buffer at the right.
+OLD_IDFT_MEMORIES = ["core.transform.input_", "core.transform.first.", "core.transform.plan_rom",
+                     "core.transform.g_unit[1].", "core.transform.g_twiddles[0].", "core.transform.g_unit[2].",
+                     "core.transform.g_unit[3].", "core.transform.g_twiddles[1].", "core.transform.g_unit[4].",
+                     "core.transform.g_unit[5].", "core.transform.g_twiddles[2].", "core.transform.g_unit[6].",
+                     "core.transform.output_"]
+assign("DP16KD", "core.rx.", UPPER_EBR_ROWS, 0, 80)
+assign("DP16KD", "core.walk.", UPPER_EBR_ROWS, 0, 80)
+assign_present("DP16KD", OLD_IDFT_MEMORIES + REBUILT_IDFT + ["core.transform.", "core.store.links"],
+               UPPER_EBR_ROWS, 0, 80)
+assign("DP16KD", "core.merge.", UPPER_EBR_ROWS, 81, 125)
+
+# LOWER BLOCK RAM ROWS
+# The store's 96 pages, then its LLR FIFO and free list at the right.
+assign("DP16KD", "core.store.pages.", LOWER_EBR_ROWS, 0, 125)
+assign("DP16KD", "core.store.", LOWER_EBR_ROWS, 0, 125)
 
 # RESET LINES
 # The register that feeds each global reset line takes the first flip-flop of
