@@ -9,6 +9,7 @@ RE_WIDTH = 12
 INPUT_GAIN = 32
 CONSTANT_BITS = 15
 MAX_LENGTH = 3240
+POSITIONS = 7
 
 # nearest integers to 32768 exp(+j 2 pi m / r)
 RADIX_CONSTANTS = {
@@ -18,16 +19,47 @@ RADIX_CONSTANTS = {
     5: [(32768, 0), (10126, 31164), (-26510, 19261), (-26510, -19261), (10126, -31164)],
 }
 RADIX_SHIFT = {2: 1, 3: 1, 4: 2, 5: 2}
-TWIDDLE_BASE = {1: 1024, 2: 729, 3: 125}
+COMBINE_SHIFT = 1
+
+# radices each stage position can run, position 1 first
+POSITION_RADICES = ({2, 4}, {2, 3}, {2, 3}, {2, 3, 4}, {3, 4, 5}, {3, 4, 5}, {2, 3, 4, 5})
+
+# M = 3,240 takes radix 4 first, which saves a stage of fixed delay, and passes position 6
+PLAN_OVERRIDE = {3240: [4, 3, 3, 3, 3, 1, 5]}
+
+# TWIDDLE TABLE
+
+QUARTER_BITS = 10
+QUARTER = 1 << QUARTER_BITS                # table words, a quarter circle
+CIRCLE = 4 * QUARTER                       # phase steps per circle
+PHASE_BITS = 16                            # fraction bits of the phase accumulator
+COSINE = np.rint(32768 * np.cos(2 * np.pi * np.arange(QUARTER) / CIRCLE)).astype(np.int64)
 
 
-def twiddle_table(base):
-    angle = 2 * np.pi * np.arange(base) / base
-    return (np.rint(32768 * np.cos(angle)).astype(np.int64),
-            np.rint(32768 * np.sin(angle)).astype(np.int64))
+def phase_step(ncur):
+    """R(Ncur), the phase of one step of e in units of 2^-16 table steps."""
+    return (CIRCLE * 2 ** PHASE_BITS + ncur // 2) // ncur
 
 
-TWIDDLES = {dimension: twiddle_table(base) for dimension, base in TWIDDLE_BASE.items()}
+def twiddle_index(e, ncur):
+    """Table step of exp(+j 2 pi e / Ncur), 0 .. CIRCLE - 1."""
+    return rs(np.asarray(e, dtype=np.int64) * phase_step(ncur), PHASE_BITS) % CIRCLE
+
+
+def twiddle_value(index):
+    """(real, imaginary) of table step index, from the quarter table and the quadrant."""
+    index = np.asarray(index, dtype=np.int64)
+    quadrant = index >> QUARTER_BITS
+    i = index & (QUARTER - 1)
+    cosine = COSINE[i]
+    sine = np.where(i == 0, 0, COSINE[(QUARTER - i) % QUARTER])
+    real = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [cosine, -sine, -cosine], sine)
+    imag = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [sine, cosine, -sine], -cosine)
+    return real, imag
+
+
+def twiddle(e, ncur):
+    return twiddle_value(twiddle_index(e, ncur))
 
 
 # LENGTHS AND PLAN
@@ -59,23 +91,37 @@ def _is_length(m):
 LENGTHS = [m for m in range(12, MAX_LENGTH + 1, 12) if _is_length(m)]
 
 
-def dimension_sizes(m):
-    p, q, c = factors(m)
-    return 2 ** p, 3 ** q, 5 ** c
+def _place(rest, position):
+    """Radices of positions position .. 7 with product rest, or None. 1 is a pass."""
+    if position == POSITIONS - 1:
+        return [rest] if rest in POSITION_RADICES[position] else None
+    for radix in sorted(POSITION_RADICES[position]):
+        if rest % radix == 0:
+            tail = _place(rest // radix, position + 1)
+            if tail is not None:
+                return [radix] + tail
+    tail = _place(rest, position + 1)
+    return None if tail is None else [1] + tail
 
 
-def stage_plan(m):
-    """Stages in order, as (dimension, radix) with dimensions 1, 2 and 3."""
-    p, q, c = factors(m)
-    plan = [(1, 4)] * (p // 2)
-    if p % 2:
-        plan.append((1, 2))
-    plan += [(2, 3)] * q + [(3, 5)] * c
+def position_plan(m):
+    """Radix of each of the seven positions for one half (N = M / 2), 1 where passed."""
+    factors(m)
+    if m in PLAN_OVERRIDE:
+        return list(PLAN_OVERRIDE[m])
+    plan = _place(m // 2, 0)
+    if plan is None:
+        raise ValueError(f"no plan for M = {m}")
     return plan
 
 
+def stage_plan(m):
+    """Radices of one half in stage order, passed positions left out."""
+    return [radix for radix in position_plan(m) if radix > 1]
+
+
 def total_shift(m):
-    return sum(RADIX_SHIFT[radix] for _, radix in stage_plan(m))
+    return sum(RADIX_SHIFT[radix] for radix in stage_plan(m)) + COMBINE_SHIFT
 
 
 def output_gain(m):
@@ -87,15 +133,8 @@ G_M = {m: output_gain(m) for m in LENGTHS}
 
 # INDEX MAPS
 
-def input_index(m):
-    """Input sample n held at array position [n1, n2, n3] before the first stage."""
-    n1, n2, n3 = dimension_sizes(m)
-    i1, i2, i3 = np.meshgrid(np.arange(n1), np.arange(n2), np.arange(n3), indexing="ij")
-    return (i1 * (m // n1) + i2 * (m // n2) + i3 * (m // n3)) % m
-
-
 def digit_reverse(radices):
-    """Frequency held at each position of one dimension after its last stage."""
+    """Frequency held at each position of a half after its last stage."""
     size = math.prod(radices)
     frequency = np.zeros(size, dtype=np.int64)
     for position in range(size):
@@ -113,139 +152,130 @@ def digit_reverse(radices):
     return frequency
 
 
-def dimension_radices(m, dimension):
-    return [radix for d, radix in stage_plan(m) if d == dimension]
+def half_order(m):
+    """k of E[k] and O[k] in the order they leave the pipelines."""
+    return digit_reverse(stage_plan(m))
 
 
-def output_index(m):
-    """Output frequency k held at array position [i1, i2, i3] after the last stage."""
-    sizes = dimension_sizes(m)
-    per_dimension = []
-    for dimension, size in zip((1, 2, 3), sizes):
-        radices = dimension_radices(m, dimension)
-        per_dimension.append(digit_reverse(radices) if radices else np.zeros(1, dtype=np.int64))
-    k1, k2, k3 = np.meshgrid(*per_dimension, indexing="ij")
-    k = np.arange(m)
-    lookup = {(a, b, c): value for value, a, b, c in
-              zip(k, k % sizes[0], k % sizes[1], k % sizes[2])}
-    result = np.empty(k1.shape, dtype=np.int64)
-    for index in np.ndindex(k1.shape):
-        result[index] = lookup[(int(k1[index]), int(k2[index]), int(k3[index]))]
-    return result
+def write_order(m):
+    """Output index pairs (k, k + M/2) in the order the combining stage writes them."""
+    k = half_order(m)
+    return np.stack([k, k + m // 2], axis=1)
 
 
 # STAGES
 
-def _split(array, axis, ncur, radix):
-    """View an axis as (sub-sequence, m, n) for position n + m L of each sub-sequence."""
-    moved = np.moveaxis(array, axis, -1)
-    shape = moved.shape[:-1] + (moved.shape[-1] // ncur, radix, ncur // radix)
-    return moved.reshape(shape)
-
-
-def _merge(split, axis, full_shape):
-    moved_shape = tuple(np.delete(full_shape, axis)) + (full_shape[axis],)
-    return np.moveaxis(split.reshape(moved_shape), -1, axis)
-
-
-def _fixed_stage(real, imag, dimension, radix, ncur):
-    axis = dimension - 1
-    shape = real.shape
-    a_real = _split(real, axis, ncur, radix)
-    a_imag = _split(imag, axis, ncur, radix)
+def _fixed_stage(real, imag, radix, ncur):
+    """One DIF stage on every sub-block of length ncur of a half."""
     length = ncur // radix
+    a_real = real.reshape(-1, radix, length)
+    a_imag = imag.reshape(-1, radix, length)
     shift = CONSTANT_BITS + RADIX_SHIFT[radix]
     constants = RADIX_CONSTANTS[radix]
-    table_real, table_imag = TWIDDLES[dimension]
-    base = TWIDDLE_BASE[dimension]
     n = np.arange(length)
-
     out_real = np.empty_like(a_real)
     out_imag = np.empty_like(a_imag)
     for k in range(radix):
-        sum_real = np.zeros(a_real.shape[:-2] + (length,), dtype=np.int64)
+        sum_real = np.zeros((a_real.shape[0], length), dtype=np.int64)
         sum_imag = np.zeros_like(sum_real)
         for m_index in range(radix):
             c_real, c_imag = constants[(k * m_index) % radix]
-            x_real = a_real[..., m_index, :]
-            x_imag = a_imag[..., m_index, :]
+            x_real = a_real[:, m_index, :]
+            x_imag = a_imag[:, m_index, :]
             sum_real += x_real * c_real - x_imag * c_imag
             sum_imag += x_real * c_imag + x_imag * c_real
         b_real = sat(rs(sum_real, shift), WIDTH)
         b_imag = sat(rs(sum_imag, shift), WIDTH)
-
         if ncur > radix:
-            index = (n * k * (base // ncur)) % base
-            w_real = table_real[index]
-            w_imag = table_imag[index]
+            w_real, w_imag = twiddle((n * k) % ncur, ncur)
             b_real, b_imag = (sat(rs(b_real * w_real - b_imag * w_imag, CONSTANT_BITS), WIDTH),
                               sat(rs(b_real * w_imag + b_imag * w_real, CONSTANT_BITS), WIDTH))
-        out_real[..., k, :] = b_real
-        out_imag[..., k, :] = b_imag
-    return _merge(out_real, axis, shape), _merge(out_imag, axis, shape)
+        out_real[:, k, :] = b_real
+        out_imag[:, k, :] = b_imag
+    return out_real.reshape(-1), out_imag.reshape(-1)
 
 
-def _float_stage(values, dimension, radix, ncur):
-    axis = dimension - 1
-    shape = values.shape
-    a = _split(values, axis, ncur, radix)
+def _float_stage(values, radix, ncur):
     length = ncur // radix
+    a = values.reshape(-1, radix, length)
     n = np.arange(length)
     out = np.empty_like(a)
     for k in range(radix):
-        total = np.zeros(a.shape[:-2] + (length,), dtype=np.complex128)
+        total = np.zeros((a.shape[0], length), dtype=np.complex128)
         for m_index in range(radix):
-            total += a[..., m_index, :] * np.exp(2j * np.pi * ((k * m_index) % radix) / radix)
+            total += a[:, m_index, :] * np.exp(2j * np.pi * ((k * m_index) % radix) / radix)
         if ncur > radix:
             total *= np.exp(2j * np.pi * n * k / ncur)
-        out[..., k, :] = total
-    return _merge(out, axis, shape)
+        out[:, k, :] = total
+    return out.reshape(-1)
 
 
 def _stage_lengths(m):
-    sizes = dict(zip((1, 2, 3), dimension_sizes(m)))
-    for dimension, radix in stage_plan(m):
-        yield dimension, radix, sizes[dimension]
-        sizes[dimension] //= radix
+    ncur = m // 2
+    for radix in stage_plan(m):
+        yield radix, ncur
+        ncur //= radix
 
 
 # TRANSFORMS
 
-def pfa_array(i, q, m=None):
-    """Values after the last stage, before the output map and gain."""
+def half_fixed(real, imag, m):
+    """One pipeline: N = M/2 samples in natural order, out in the order of half_order."""
+    for radix, ncur in _stage_lengths(m):
+        real, imag = _fixed_stage(real, imag, radix, ncur)
+    return real, imag
+
+
+def combine_fixed(e_real, e_imag, o_real, o_imag, m):
+    """Combining stage on the pipelines' outputs, pairs (X[k], X[k + M/2]) in write order."""
+    k = half_order(m)
+    w_real, w_imag = twiddle(k, m)
+    t_real = sat(rs(o_real * w_real - o_imag * w_imag, CONSTANT_BITS), WIDTH)
+    t_imag = sat(rs(o_real * w_imag + o_imag * w_real, CONSTANT_BITS), WIDTH)
+    low = (sat(rs(e_real + t_real, COMBINE_SHIFT), WIDTH), sat(rs(e_imag + t_imag, COMBINE_SHIFT), WIDTH))
+    high = (sat(rs(e_real - t_real, COMBINE_SHIFT), WIDTH), sat(rs(e_imag - t_imag, COMBINE_SHIFT), WIDTH))
+    return low, high
+
+
+def transform_fixed(i, q):
+    """X[k] before the output gain, natural order, 18-bit."""
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
-    m = len(i) if m is None else m
-    source = input_index(m)
-    real = i[source] * INPUT_GAIN
-    imag = q[source] * INPUT_GAIN
-    for dimension, radix, ncur in _stage_lengths(m):
-        real, imag = _fixed_stage(real, imag, dimension, radix, ncur)
-    return real, imag
+    m = len(i)
+    real = i * INPUT_GAIN
+    imag = q * INPUT_GAIN
+    e_real, e_imag = half_fixed(real[0::2], imag[0::2], m)
+    o_real, o_imag = half_fixed(real[1::2], imag[1::2], m)
+    low, high = combine_fixed(e_real, e_imag, o_real, o_imag, m)
+    order = write_order(m)
+    y_real = np.empty(m, dtype=np.int64)
+    y_imag = np.empty(m, dtype=np.int64)
+    y_real[order[:, 0]], y_imag[order[:, 0]] = low
+    y_real[order[:, 1]], y_imag[order[:, 1]] = high
+    return y_real, y_imag
 
 
 def idft_fixed(i, q):
     """Inverse transform precoding of one symbol, RE format in and out."""
-    m = len(i)
-    real, imag = pfa_array(i, q, m)
-    frequency = output_index(m).reshape(-1)
-    y_real = np.empty(m, dtype=np.int64)
-    y_imag = np.empty(m, dtype=np.int64)
-    y_real[frequency] = real.reshape(-1)
-    y_imag[frequency] = imag.reshape(-1)
-    gain = G_M[m]
+    y_real, y_imag = transform_fixed(i, q)
+    gain = G_M[len(y_real)]
     return sat(rs(y_real * gain, 16), RE_WIDTH), sat(rs(y_imag * gain, 16), RE_WIDTH)
 
 
 def idft_float(x):
-    """The same prime-factor algorithm in double precision, no scaling, sum of x[n] exp(+j 2 pi n k / M)."""
+    """The same algorithm in double precision with exact twiddles, no scaling, sum of x[n] exp(+j 2 pi n k / M)."""
     x = np.asarray(x, dtype=np.complex128)
     m = len(x)
-    values = x[input_index(m)]
-    for dimension, radix, ncur in _stage_lengths(m):
-        values = _float_stage(values, dimension, radix, ncur)
+    halves = []
+    for part in (x[0::2], x[1::2]):
+        for radix, ncur in _stage_lengths(m):
+            part = _float_stage(part, radix, ncur)
+        halves.append(part)
+    k = half_order(m)
+    rotated = halves[1] * np.exp(2j * np.pi * k / m)
     out = np.empty(m, dtype=np.complex128)
-    out[output_index(m).reshape(-1)] = values.reshape(-1)
+    out[k] = halves[0] + rotated
+    out[k + m // 2] = halves[0] - rotated
     return out
 
 
@@ -260,6 +290,23 @@ def snr_db(i, q):
     reference = idft_reference(i, q)
     error = (out_i + 1j * out_q) - reference
     return 10 * np.log10(np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
+
+
+def twiddle_error_db():
+    """Worst and mean power of table twiddle error against the exact value, over every twiddle used."""
+    errors = []
+    for m in LENGTHS:
+        uses = [(m, np.arange(m // 2))]
+        for radix, ncur in _stage_lengths(m):
+            if ncur > radix:
+                uses.append((ncur, (np.arange(ncur // radix)[:, None] * np.arange(radix)) % ncur))
+        for ncur, e in uses:
+            e = np.asarray(e).reshape(-1)
+            real, imag = twiddle(e, ncur)
+            exact = 32768 * np.exp(2j * np.pi * e / ncur)
+            errors.append(np.abs(real + 1j * imag - exact) / 32768)
+    errors = np.concatenate(errors)
+    return 20 * np.log10(errors.max()), 10 * np.log10(np.mean(errors ** 2))
 
 
 # PTRS SAMPLES
