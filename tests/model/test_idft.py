@@ -4,10 +4,12 @@ import numpy as np
 import pytest
 
 import model.idft as idft
+import tools.idft_schedule as idft_schedule
 from model.fixed import rs, sat
 
 SNR_LIMIT_DB = 45.0
 FLOAT_TOLERANCE = 1e-9
+LATENCY_LIMIT = 3240
 
 
 # CHECKS
@@ -32,62 +34,55 @@ def float_failures(lengths, seed=3):
     return failures
 
 
+def scalar_twiddle(e, ncur):
+    """Table twiddle of the numerics note, from the phase index and the quadrant."""
+    step = (4096 * 65536 + ncur // 2) // ncur
+    index = ((e * step + 32768) >> 16) % 4096
+    quadrant, i = divmod(index, 1024)
+    cosine = round(32768 * math.cos(2 * math.pi * i / 4096))
+    sine = 0 if i == 0 else round(32768 * math.cos(2 * math.pi * (1024 - i) / 4096))
+    return [(cosine, sine), (-sine, cosine), (-cosine, -sine), (sine, -cosine)][quadrant]
+
+
 def scalar_idft(i, q):
     """Integer transform written element by element from the numerics note."""
     m = len(i)
-    p, qq, c = idft.factors(m)
-    sizes = [2 ** p, 3 ** qq, 5 ** c]
-    bases = [1024, 729, 125]
-    values = {}
-    for n1 in range(sizes[0]):
-        for n2 in range(sizes[1]):
-            for n3 in range(sizes[2]):
-                n = (n1 * (m // sizes[0]) + n2 * (m // sizes[1]) + n3 * (m // sizes[2])) % m
-                values[(n1, n2, n3)] = (32 * int(i[n]), 32 * int(q[n]))
-
-    radices_of = [[4] * (p // 2) + [2] * (p % 2), [3] * qq, [5] * c]
+    half = m // 2
     shifts = {2: 1, 3: 1, 4: 2, 5: 2}
-    total_shift = 0
-    for axis in range(3):
-        ncur = sizes[axis]
-        for r in radices_of[axis]:
-            total_shift += shifts[r]
+    radices = [r for r in idft.position_plan(m) if r > 1]
+
+    def pipeline(samples):
+        values = list(samples)
+        ncur = half
+        for r in radices:
+            length = ncur // r
             constants = [(round(32768 * math.cos(2 * math.pi * k / r)),
                           round(32768 * math.sin(2 * math.pi * k / r))) for k in range(r)]
-            length = ncur // r
-            updated = {}
-            for key in values:
-                position = key[axis]
-                if position % ncur >= length:
-                    continue
-                start = position - position % ncur
-                n = position % ncur
-                a = []
-                for m_index in range(r):
-                    other = list(key)
-                    other[axis] = start + n + m_index * length
-                    a.append(values[tuple(other)])
-                for k in range(r):
-                    real = sum(ar * constants[(k * m_index) % r][0] - ai * constants[(k * m_index) % r][1]
-                               for m_index, (ar, ai) in enumerate(a))
-                    imag = sum(ar * constants[(k * m_index) % r][1] + ai * constants[(k * m_index) % r][0]
-                               for m_index, (ar, ai) in enumerate(a))
-                    br = int(sat(rs(real, 15 + shifts[r]), 18))
-                    bi = int(sat(rs(imag, 15 + shifts[r]), 18))
-                    if ncur > r:
-                        e = (n * k * bases[axis] // ncur) % bases[axis]
-                        wr = round(32768 * math.cos(2 * math.pi * e / bases[axis]))
-                        wi = round(32768 * math.sin(2 * math.pi * e / bases[axis]))
-                        br, bi = (int(sat(rs(br * wr - bi * wi, 15), 18)),
-                                  int(sat(rs(br * wi + bi * wr, 15), 18)))
-                    other = list(key)
-                    other[axis] = start + n + k * length
-                    updated[tuple(other)] = (br, bi)
+            updated = [None] * half
+            for start in range(0, half, ncur):
+                for n in range(length):
+                    a = [values[start + n + j * length] for j in range(r)]
+                    for k in range(r):
+                        real = sum(ar * constants[(k * j) % r][0] - ai * constants[(k * j) % r][1]
+                                   for j, (ar, ai) in enumerate(a))
+                        imag = sum(ar * constants[(k * j) % r][1] + ai * constants[(k * j) % r][0]
+                                   for j, (ar, ai) in enumerate(a))
+                        br = int(sat(rs(real, 15 + shifts[r]), 18))
+                        bi = int(sat(rs(imag, 15 + shifts[r]), 18))
+                        if ncur > r:
+                            wr, wi = scalar_twiddle((n * k) % ncur, ncur)
+                            br, bi = (int(sat(rs(br * wr - bi * wi, 15), 18)),
+                                      int(sat(rs(br * wi + bi * wr, 15), 18)))
+                        updated[start + n + k * length] = (br, bi)
             values = updated
             ncur //= r
+        return values
 
-    def frequency(position, radices):
-        size = math.prod(radices)
+    even = pipeline((32 * int(i[n]), 32 * int(q[n])) for n in range(0, m, 2))
+    odd = pipeline((32 * int(i[n]), 32 * int(q[n])) for n in range(1, m, 2))
+
+    def frequency(position):
+        size = half
         digits = []
         for r in radices:
             size //= r
@@ -99,14 +94,20 @@ def scalar_idft(i, q):
             place *= r
         return value
 
-    gain = round(2 ** 16 * 2 ** total_shift / (32 * math.sqrt(m)))
-    crt = {(k % sizes[0], k % sizes[1], k % sizes[2]): k for k in range(m)}
+    p, qq, c = idft.factors(m)
+    gain = round(2 ** 16 * 2 ** (p + qq + 2 * c) / (32 * math.sqrt(m)))
     out_i = np.zeros(m, dtype=np.int64)
     out_q = np.zeros(m, dtype=np.int64)
-    for key, (real, imag) in values.items():
-        k = crt[tuple(frequency(key[axis], radices_of[axis]) for axis in range(3))]
-        out_i[k] = sat(rs(real * gain, 16), 12)
-        out_q[k] = sat(rs(imag * gain, 16), 12)
+    for position in range(half):
+        k = frequency(position)
+        (er, ei), (orr, oi) = even[position], odd[position]
+        wr, wi = scalar_twiddle(k, m)
+        tr = int(sat(rs(orr * wr - oi * wi, 15), 18))
+        ti = int(sat(rs(orr * wi + oi * wr, 15), 18))
+        for index, (xr, xi) in ((k, (er + tr, ei + ti)), (k + half, (er - tr, ei - ti))):
+            xr, xi = int(sat(rs(xr, 1), 18)), int(sat(rs(xi, 1), 18))
+            out_i[index] = sat(rs(xr * gain, 16), 12)
+            out_q[index] = sat(rs(xi * gain, 16), 12)
     return out_i, out_q
 
 
@@ -124,11 +125,23 @@ def scalar_failures(lengths, seed=11):
 
 # TESTS
 
-def test_53_lengths_and_seven_stages():
+# G_M of the prime-factor model, which the demapper's level gain assumes
+OLD_GAINS = {12: 4730, 24: 6689, 36: 5461, 60: 8461, 384: 26755, 2916: 9709, 3000: 38289,
+             3072: 75674, 3240: 18422}
+
+
+def test_53_lengths_and_seven_positions():
     assert len(idft.LENGTHS) == 53
     assert idft.LENGTHS[0] == 12 and idft.LENGTHS[-1] == 3240 and 2916 in idft.LENGTHS
-    assert max(len(idft.stage_plan(m)) for m in idft.LENGTHS) == 7
     assert all(m == 12 * (m // 12) for m in idft.LENGTHS)
+    for m in idft.LENGTHS:
+        plan = idft.position_plan(m)
+        assert len(plan) == idft.POSITIONS == 7
+        assert math.prod(plan) == m // 2
+        assert plan[-1] > 1
+        for radix, allowed in zip(plan, idft.POSITION_RADICES):
+            assert radix == 1 or radix in allowed
+    assert idft.position_plan(2916) == [2, 3, 3, 3, 3, 3, 3]
 
 
 def test_constants_are_nearest_integers():
@@ -136,24 +149,41 @@ def test_constants_are_nearest_integers():
         for m_index, (real, imag) in enumerate(constants):
             assert real == round(32768 * math.cos(2 * math.pi * m_index / r))
             assert imag == round(32768 * math.sin(2 * math.pi * m_index / r))
-    for dimension, base in idft.TWIDDLE_BASE.items():
-        angle = 2 * np.pi * np.arange(base) / base
-        for exact, table in zip((np.cos(angle), np.sin(angle)), idft.TWIDDLES[dimension]):
-            distance = np.abs(32768 * exact - np.floor(32768 * exact) - 0.5)
-            assert distance.min() > 1e-4
-            assert np.array_equal(table, np.rint(32768 * exact))
+    exact = 32768 * np.cos(2 * np.pi * np.arange(idft.QUARTER) / idft.CIRCLE)
+    assert np.abs(exact - np.floor(exact) - 0.5).min() > 1e-4
+    assert np.array_equal(idft.COSINE, np.rint(exact))
+    assert len(idft.COSINE) == 1024
 
 
-def test_gain_fits_17_bits():
+def test_twiddle_index_and_quadrants():
+    for ncur in (4, 12, 20, 1620, 3240):
+        assert idft.twiddle(0, ncur) == (32768, 0)
+        quarter = idft.twiddle(ncur // 4, ncur)
+        assert (int(quarter[0]), int(quarter[1])) == (0, 32768)
+        half = idft.twiddle(ncur // 2, ncur)
+        assert (int(half[0]), int(half[1])) == (-32768, 0)
+    for m in (36, 3240):
+        for e in range(0, m, 7):
+            real, imag = idft.twiddle(e, m)
+            assert (int(real), int(imag)) == scalar_twiddle(e, m)
+    worst, mean = idft.twiddle_error_db()
+    assert worst < -61 and mean < -67
+
+
+def test_gain_unchanged():
     assert max(idft.G_M.values()) < 2 ** 17
+    for m, gain in OLD_GAINS.items():
+        assert idft.G_M[m] == gain
     for m in idft.LENGTHS:
-        assert idft.G_M[m] == round(2 ** 16 * 2 ** idft.total_shift(m) / (32 * math.sqrt(m)))
+        p, q, c = idft.factors(m)
+        assert idft.total_shift(m) == p + q + 2 * c
+        assert idft.G_M[m] == round(2 ** 16 * 2 ** (p + q + 2 * c) / (32 * math.sqrt(m)))
 
 
-def test_index_maps_are_permutations():
+def test_write_order_is_a_permutation():
     for m in idft.LENGTHS:
-        assert np.array_equal(np.sort(idft.input_index(m).reshape(-1)), np.arange(m))
-        assert np.array_equal(np.sort(idft.output_index(m).reshape(-1)), np.arange(m))
+        order = idft.write_order(m)
+        assert np.array_equal(np.sort(order.reshape(-1)), np.arange(m))
 
 
 def test_float_algorithm_matches_numpy():
@@ -201,18 +231,61 @@ def test_snr_check_catches_a_conjugated_constant(monkeypatch):
     assert failed == [60, 3240]
 
 
-def test_snr_check_catches_one_bad_twiddle(monkeypatch):
-    real, imag = (table.copy() for table in idft.TWIDDLES[2])
-    imag[81] = -imag[81]
-    monkeypatch.setitem(idft.TWIDDLES, 2, (real, imag))
+def test_snr_check_catches_a_bad_stretch_of_the_table(monkeypatch):
+    cosine = idft.COSINE.copy()
+    cosine[300:316] = -cosine[300:316]
+    monkeypatch.setattr(idft, "COSINE", cosine)
     assert [m for m, _ in snr_failures([2916])] == [2916]
+    assert scalar_failures([2916]) == [2916]
 
 
 def test_float_check_catches_a_missing_digit_reversal(monkeypatch):
     monkeypatch.setattr(idft, "digit_reverse", lambda radices: np.arange(math.prod(radices)))
-    assert [m for m, _ in float_failures([12, 48, 3240])] == [48, 3240]
+    assert [m for m, _ in float_failures([12, 48, 3240])] == [12, 48, 3240]
 
 
 def test_scalar_check_catches_round_half_down(monkeypatch):
     monkeypatch.setattr(idft, "rs", lambda v, n: (np.asarray(v, dtype=np.int64) + (1 << (n - 1)) - 1) >> n)
     assert scalar_failures([60, 3240]) == [60, 3240]
+
+
+# SCHEDULE
+
+def latency_failures(lengths):
+    return [m for m in lengths if not idft_schedule.lone_latency(m) <= LATENCY_LIMIT]
+
+
+def order_failures():
+    failures = []
+    for (name, pattern), result in idft_schedule.order_runs().items():
+        worst = max(row["latency"] for row in result["transforms"])
+        if not worst <= LATENCY_LIMIT:
+            failures.append((name, pattern, worst))
+    return failures
+
+
+def test_steady_period_is_half_of_m():
+    for m in idft.LENGTHS:
+        assert idft_schedule.steady_period(m) == m // 2
+
+
+def test_lone_latency_is_m_half_plus_d_plus_p():
+    for m in idft.LENGTHS:
+        latency = idft_schedule.lone_latency(m)
+        assert latency == m // 2 + idft_schedule.natural_delay(m) + idft_schedule.fixed_delay(m)
+    assert latency_failures(idft.LENGTHS) == []
+
+
+def test_mixed_orders_meet_the_latency_bound():
+    assert order_failures() == []
+
+
+def test_latency_check_catches_a_longer_combining_stage(monkeypatch):
+    monkeypatch.setattr(idft_schedule, "COMBINE", idft_schedule.COMBINE + 4)
+    assert latency_failures([2916, 3240]) == [3240]
+
+
+def test_order_check_catches_one_read_port_per_line(monkeypatch):
+    monkeypatch.setattr(idft_schedule, "SHARED_READ", tuple(range(idft.POSITIONS)))
+    failed = {(name, pattern) for name, pattern, _ in order_failures()}
+    assert failed == {("3240_36", "walker"), ("3240_36", "full"), ("2880_384", "walker"), ("2880_384", "full")}
