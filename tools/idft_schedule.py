@@ -125,10 +125,12 @@ def run_position(position, transforms):
 
 def run_reorder(transforms):
     """transforms: (m, arrivals at the combining stage). Returns the last read slot of each
-    transform and the peak words held."""
-    events = []
+    transform and the peak address span per bank, from the read pointer to the furthest write."""
+    writes_all = []
+    reads_all = []
     last_reads = []
     previous = -1
+    base = 0
     for m, arrivals in transforms:
         writes = arrivals + COMBINE
         half = m // 2
@@ -141,9 +143,17 @@ def run_reorder(transforms):
         for j in range(half):
             previous = max(previous + 1, int(pair_ready[j]))
             reads[j] = previous
-        events += [(int(w), 2) for w in writes] + [(int(r), -2) for r in reads]
+        # the pair address of X[k] is k >> 1, and X[k + M/2] sits at (k + M/2) >> 1
+        furthest = base + np.maximum(k >> 1, (k + half) >> 1)
+        writes_all.append(np.stack([writes, furthest], axis=1))
+        reads_all.append(reads)
         last_reads.append(int(reads[-1]))
-    return last_reads, _sweep(events)
+        base += half
+    writes_all = np.concatenate(writes_all)
+    reads_all = np.concatenate(reads_all)
+    read_before = np.searchsorted(reads_all, writes_all[:, 0], side="right")
+    span = int(np.max(writes_all[:, 1] - read_before + 1))
+    return last_reads, span
 
 
 # WHOLE IDFT
@@ -163,6 +173,7 @@ def run(transforms):
              "latency": last + READ - int(cycles[-1])}
             for (m, cycles), last in zip(transforms, last_reads)]
     return {"transforms": rows, "lines": line_peaks, "queues": queue_peaks, "reorder": reorder_peak}
+
 
 
 def natural_delay(m):
@@ -238,7 +249,7 @@ def order_table(runs):
         rows.append((name.replace("_", ", "), pattern, worst["latency"], worst["m"], lines, queues,
                      result["reorder"]))
     return _table(("Order", "Input", "Worst latency", "of M", "Line peaks per position",
-                   "Queue peaks", "Reorder peak"), rows)
+                   "Queue peaks", "Reorder span"), rows)
 
 
 def _pair(arguments):
@@ -272,7 +283,7 @@ def capacity_table(runs):
         reorder = max(r["reorder"] for _, _, _, r in chosen)
         rows.append((pattern, f"{worst[0]} ({worst[1]} in {worst[2]}, {worst[3]})", " ".join(lines),
                      " ".join(str(q) for q in queues), reorder))
-    return _table(("Input", "Worst latency", "Line peaks per position", "Queue peaks", "Reorder peak"),
+    return _table(("Input", "Worst latency", "Line peaks per position", "Queue peaks", "Reorder span"),
                   rows)
 
 
