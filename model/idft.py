@@ -22,7 +22,7 @@ RADIX_SHIFT = {2: 1, 3: 1, 4: 2, 5: 2}
 COMBINE_SHIFT = 1
 
 # radices each stage position can run, position 1 first
-POSITION_RADICES = ({2, 4}, {2, 3}, {2, 3}, {2, 3, 4}, {3, 4, 5}, {3, 4, 5}, {2, 3, 4, 5})
+POSITION_RADICES = ({2, 4}, {2, 3}, {2, 3}, {2, 3}, {3, 4, 5}, {3, 4, 5}, {2, 3, 4, 5})
 
 # M = 3,240 takes radix 4 first, which saves a stage of fixed delay, and passes position 6
 PLAN_OVERRIDE = {3240: [4, 3, 3, 3, 3, 1, 5]}
