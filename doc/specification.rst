@@ -61,37 +61,151 @@ The interface note states this spacing as the sender's pacing rule. A credit cap
 IDFT
 ----
 
-A symbol carries at most 6,552 transform-precoded samples over both layers (for example 3,240 and 36 on each layer). At 2 samples per core cycle that is 3,276 of the 4,388.6 core cycles of a symbol (74.6%). The mixed orders are the budget's test cases:
+A symbol carries at most 6,552 transform-precoded samples over both layers (for example 3,240 and 36 on each layer). At 2 samples per core cycle that is 3,276 of the 4,388.6 core cycles of a symbol (74.6%), and the walker delivers at most 1.5 samples a core cycle on average. The IDFT never stalls its input, keeps 2 samples per cycle at every length, and emits every transform's last sample at most 3,240 cycles (26.4 us) after its last input sample. The mixed orders 3,240, 36, 3,240, 36 and 2,880, 384, 2,880, 384 on both layers are the budget's test cases.
 
-========================== ======= ============== ===========================
-Order in one symbol        Samples Cycles         Cycles if short ones wait
-========================== ======= ============== ===========================
-3,240, 36, 3,240, 36       6,552   3,276 (74.6%)  6,480 (148%)
-2,880, 384, 2,880, 384     6,528   3,264 (74.4%)  5,760 (131%)
-========================== ======= ============== ===========================
+Structure
+~~~~~~~~~
 
-The last column adds (N_long - N_short) / 2 cycles per pair, which a delay-feedback pipeline costs when a short transform may not start until a long one has left. The IDFT therefore never stalls its input. A short transform that finishes behind a long one waits at the output, and that wait is latency only. While a 3,240-point transform drains (1,620 cycles), at most 1,620 x 184.32 / 122.88 = 2,430 samples of shorter transforms can arrive, which bounds the output wait buffer.
+The IDFT works in decimation-in-frequency order on the natural-order input. The input stage splits each transform of ``M`` samples into its even and odd samples, and two pipelines of ``N = M/2`` points take one sample each per cycle. Each pipeline has seven stage positions, and a position runs one DIF stage of radix 2, 3, 4 or 5 or passes its input through. Both pipelines follow one plan and share all control, so ``E[k]`` and ``O[k]`` leave them in the same cycle. A radix-2 combining stage forms ``X[k]`` and ``X[k + N]`` from them, the output gain ``G_M`` scales both into the RE format, and a banked reorder memory is read in natural order, two samples a cycle, as soon as both words of a read are written. The reader then removes PTRS samples, assigns codeword indices and passes the verdict tokens, as before.
 
-We budget the IDFT latency at M core cycles from a transform's last input sample to its last output sample, which is 26.4 us for M = 3,240. A transform that waits behind a longer one finishes at most N_short / 2 cycles after it, so the bound stays 26.4 us plus 0.15 us.
+========================= ====================================================================
+Block                     Content
+========================= ====================================================================
+Input stage               frame check, even/odd pairing, pad of a cut-short transform
+Position 1 to 7           line RAMs, output queue, butterfly, twiddle multiplier (1 to 6)
+Combining stage           twiddle ``W_M^k``, add and subtract, gain ``G_M``, 12-bit saturation
+Reorder memory            two banks of 4,096 words of 24 bits
+Reader                    natural-order read, PTRS removal, codeword index, tokens, overflow
+========================= ====================================================================
 
-The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate. Later changes to the control added up to five cycles per transform, which was counted from the design and not measured again.
+Stage plan
+~~~~~~~~~~
 
-The RTL also falls short of the throughput budget at some long lengths. A probe testbench, which is not in the repository, sent one length back to back at two samples per cycle with the output always ready and measured the steady period per transform at ebea77a, in core cycles against M / 2:
+Position 1 runs radix 2 or 4, positions 2 to 4 radix 2 or 3, positions 5 and 6 radix 3, 4 or 5, and position 7 any radix. Radix 5 is built only at positions 5 to 7, because ``5^3`` is the highest power in any length and the radix-5 butterfly is the costly one. A plan is searched position by position with the smallest radix first, and position 7 always runs the last stage, so it never needs a twiddle. Small radices first keep one line at the long positions, where every line is a block RAM. ``M = 3,240`` alone takes radix 4 at position 1 and passes position 6, because a seventh stage would add 8 cycles of fixed pipeline and its latency has 3 cycles to spare. A passed position is one register.
 
-========= ========= ==============================
-M         Period    Limited by
-========= ========= ==============================
-3,240     2,190     ring 6 (radix-5 last stage)
-3,072     2,388     rings 2 and 3
-3,000     1,885     ring 6
-2,916     2,001     rings 1 and 2
-2,880     1,746     ring 6
-2,592     1,785     rings 3 and 4
-2,304     1,239     ring 5
-1,536     773       none
-========= ========= ==============================
+The plan of every length, ``D(M)``, ``P(M)``, the latency of a lone transform, its margin to 3,240 cycles and the steady period of the length back to back less ``M/2`` are in the generated table below. The steady period is exactly ``M/2`` at every length.
 
-A unit can start a group only when the previous unit has written all r positions it reads, which span (r - 1) / r of the unit's block, and a ring of 1,024 positions holds exactly one radix-4 block of unit 2 at M = 3,072, so the units ahead of it wait for room. Two 3,072-point transforms per symbol need 4,776 of the 4,388 core cycles, so a run of such symbols builds a backlog without limit, and two 3,240-point transforms need 4,380. Doubling all six stage rings brings every length to M / 2 + 9 cycles with the same outputs, at 18 more EBR, and doubling rings 2 and 3 alone fixes 3,072 at 4 EBR. The image has 2 EBR left, so neither is built.
+.. include:: idft/plan.rst
+
+Stage position
+~~~~~~~~~~~~~~
+
+A position of radix ``r`` on sub-blocks of ``Ncur`` samples has span ``L = Ncur / r``, and a sample of a sub-block belongs to group ``n1 = 0 .. r-1`` (``L`` samples each). The position holds ``r - 1`` line RAMs per pipeline, each a circular buffer, and an output queue.
+
+* A sample of group ``i < r - 1`` is written into line ``i``.
+* A sample of group ``r - 1`` triggers the butterfly at ``n2``. It reads word ``n2`` of lines 0 to ``r - 2``, forms ``y_0 .. y_{r-1}``, puts ``y_0`` into the output queue and writes ``y_{i+1}`` back into line ``i`` in place.
+* The output reads in k1-major order, ``y_0`` from the queue and ``y_k`` from line ``k - 1``, one word a cycle, and multiplies it by its twiddle.
+
+Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A word that is still in the write delay is taken from the delay registers instead of the RAM (spans under 6 words, for example ``L = 1`` at position 7).
+
+The butterfly cannot wait, because it is tied to the input. Where a shorter transform follows a longer one, its butterflies run while the longer one's results still leave from the same line. Every line is therefore built as two banks by word address parity, each with one write and one read port, and the output looks two words ahead. Consecutive butterflies read alternate banks, so in every cycle one of the output's next two words sits in the other bank, and the output takes one word a cycle whatever the butterflies do. Lines 1 and 2 of position 1 carry only ``M = 3,240``, whose butterflies never overlap its own drain, so they have one bank. With one read port per line and the butterfly first (the schedule model's ``SHARED_READ``), an earlier transform waits for every butterfly of a later one. 3,240, 36 then ends 3,252 cycles after its last input at the walker's pace and 2,880, 384 ends 3,256, so that variant misses the bound.
+
+When a shorter span follows a longer one, the short transform's words go into the next free words of each line, and its results wait until the long one's have left. The capacities below are the worst peaks of the schedule model over every pair ``A, B, A, B`` with ``A`` of 2,304 or more, rounded up to a power of two.
+
+======== ================== ============ =========== ======= =======================
+Position Lines per pipeline Words a line Queue words Banks   Memory per pipeline
+======== ================== ============ =========== ======= =======================
+1        3                  1,024, 512   512         2, 1, 1 5 EBR
+2        2                  512          256         2       5 EBR
+3        2                  256          128         2       4 EBR, queue in LUT RAM
+4        2                  128          64          2       LUT RAM
+5        4                  64           32          2       LUT RAM
+6        4                  16           8           2       LUT RAM
+7        4                  4            4           none    registers
+======== ================== ============ =========== ======= =======================
+
+A line or queue of 1,024 or 512 words is a PDPW16KD bank of 512 x 36 bits. The peaks hold at the walker's pace. An unbroken 2 samples a cycle over pairs of long transforms reaches 1,173 words in line 0 of position 1 and 600 in its queue (3,240 behind 3,072), which the walker cannot produce, because a burst of 2 lasts only while the walk-to-core FIFO has entries. The RTL checks in simulation that no line or queue is written when full.
+
+.. include:: idft/pairs.rst
+
+Butterflies and fixed pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The butterflies compute the numerics note's sums exactly. The constant products of radix 3 (28,378) and radix 5 are shift-and-add, and radix 2 and 4 need adders only. Each position's delays are fixed, whatever radix a transform uses there, and the schedule model uses the same figures.
+
+===================================== ============= ==========================================
+Step                                  Cycles        Content
+===================================== ============= ==========================================
+Input stage                           2             port register, pairing register
+Butterfly, position 1                 3             adders, rounding and saturation
+Butterfly, positions 2 to 4           4             radix 3 constant product, sums, rounding
+Butterfly, positions 5 to 7           5             radix 5 constant products, sums, rounding
+Output slot to next position          4             MULT18X18D input and output registers, sum, rounding
+Output slot, position 7               1             no twiddle
+Passed position                       1             register
+Combining stage to reorder write      7             twiddle product 2, sum 1, add and subtract 1, gain 2, saturation 1
+Reorder read to out_entry             3             EBR with output register, out_entry register
+===================================== ============= ==========================================
+
+``P(M)`` is their sum over the plan less one, and a lone transform's latency is ``M/2 + D(M) + P(M)``. ``D(M)`` is how long the natural-order read runs past the last write. At ``M = 3,240`` it is 1,559 cycles and ``P`` is 58, which gives 3,237 cycles against 3,240. Every added register on that path costs one cycle of the 3-cycle margin, so the RTL must keep these figures, and the unit testbench checks them.
+
+Twiddles
+~~~~~~~~
+
+Every twiddle comes from one quarter-wave table of 1,024 words, ``C[i] = round(32768 cos(2 pi i / 4096))``, addressed by a rounded phase index (numerics note). The table error is at most -62.0 dB of a twiddle and -68.7 dB in power over every twiddle used. Positions 1 to 6 and the combining stage each need one twiddle a cycle, and both pipelines use it in the same cycle, so 7 values a cycle are read. A value needs ``C[i]`` and ``C[1024 - i]``, which are the two ports of one DP16KD of 1,024 x 18, so the table is kept in 7 copies of one EBR each. The phase accumulator of each position adds ``k x R(Ncur)`` per step and subtracts ``Ncur x R(Ncur)`` on wrap, so it needs no multiplier. ``R(Ncur)`` and ``Ncur x R(Ncur)`` come from a per-length table.
+
+Multipliers
+~~~~~~~~~~~
+
+Positions 1 to 6 of each pipeline and the combining stage each have one complex multiplier of 4 MULT18X18D (real and imaginary parts rounded separately), which is 2 x 6 x 4 + 4 = 52. The gain ``G_M`` of ``X[k]`` and ``X[k + N]`` takes 4 more, so the IDFT uses 56. Every multiplier is mult18_registered.
+
+Reorder memory
+~~~~~~~~~~~~~~
+
+The reorder memory holds samples after the gain, 12-bit I and Q in 24 bits. Output index ``x`` of a transform is written to bank ``(x mod 2) XOR (x >= N)`` at pair address ``base + (x >> 1)``, where ``base`` advances by ``N`` per transform. ``X[k]`` and ``X[k + N]`` therefore go to different banks in one cycle, and a read of ``X[2j]`` and ``X[2j + 1]`` takes one word of each bank at one address. The reader keeps the write position of each pair in incremental mixed-radix counters (the digit reversal of the plan) and reads pair ``j`` only after the cycle in which both of its words were written, so no word carries a valid bit.
+
+A transform writes across its whole window of ``N`` pair addresses in digit-reversed order while the transform ahead may still be unread. A write to pair address ``a`` therefore needs ``a - read_pointer < 4,096``. The schedule model's worst span is 3,117 addresses per bank (3,240-point transforms back to back at 2 samples a cycle), and 2,632 at the walker's pace, so each bank has 4,096 words in 6 EBR of 4,096 x 4 bits, 12 EBR in all.
+
+When the output is stalled long enough that a write would reach ``read_pointer + 4,096``, the transform being written is lost. Its remaining writes are dropped, the reader skips its window without emitting any of it, its verdict token still goes through, and the loss counts as an IDFT overflow (code 11). A transform can only be lost before the reader enters its window, because a window of at most 1,620 addresses fits behind any read pointer inside it.
+
+Cut-short transforms
+~~~~~~~~~~~~~~~~~~~~
+
+The IDFT only ever sees whole transforms. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage completes the transform with zero samples, one pair a cycle, and forces the frame's verdict token bad. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry arrives while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped, and its token is forced bad too. Both count as an IDFT overflow.
+
+A pad takes up to ``M/2 - 1`` cycles (1,619 at ``M = 3,240``). Samples that arrive during a pad wait in a 64-entry pad FIFO in LUT RAM and enter at one pair a cycle after it. The walker resumes only at the first clean frame of a later slot, so a pad normally ends before any sample arrives. A sample that finds the pad FIFO full is lost as an IDFT overflow, and its own transform is then padded in turn. The output of a padded transform is ``M`` samples with codeword indices as for a whole transform, followed by its bad token, so the store aborts the CBs that it reaches.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A transform that follows a longer one at a position leaves that position after the longer one's results, so its latency grows by the wait. The plan of ``M = 3,240`` has the longest delay at every position where the other long lengths run a stage, so it inherits none. In the schedule model, every pair of lengths ``A, B, A, B`` at the walker's pace ends within 3,237 cycles of each transform's last input, and both mixed orders (4 symbols, at the walker's pace and at an unbroken 2 samples a cycle) meet the bound:
+
+.. include:: idft/orders.rst
+
+At an unbroken 2 samples a cycle some pairs of long lengths miss. A 3,240 behind a 3,072 then ends 3,609 cycles after its last input, because each position keeps the longer of the two delays and no idle input cycle lets it recover. Bursts at that rate last only as long as the walk-to-core FIFO's contents, so the bound is stated for the walker's pace.
+
+The schedule model (``tools/idft_schedule.py``) counts core cycles from the cycle in which the port register takes an entry. It models each position's butterfly and output slots with the delays above, and the reorder reads. It leaves out tokens, which take an input cycle but no pipeline slot, and it assumes ``out_ready`` high. The RTL must match its latencies to within 2 cycles per transform and its peaks to within 4 words.
+
+Resources
+~~~~~~~~~
+
+=================================== ======== ====== ======= ==============================================
+Part                                LUT4     EBR    Mults   Derivation
+=================================== ======== ====== ======= ==============================================
+Butterflies, both pipelines         8,900    0      0       adder counts of the radices built, 22 bits
+Twiddle sums and rounding           1,000    0      0       2 adders of 37 bits per multiplier pair
+Line and queue RAM, positions 3-7   4,600    8      0       LUT RAM at six sites per 16 x 4 bits
+Lines and queues, positions 1 and 2 200      20     0       banks and look-ahead registers
+Twiddle table and index             600      7      48      7 copies, phase accumulators
+Combining stage and gain            300      0      8
+Reorder memory and reader           800      12     0
+Input stage, pad, control           1,000    0      0
+Total                               17,400   47     56
+Design point                        11,500   16-24  52-56
+=================================== ======== ====== ======= ==============================================
+
+The LUT4 figures are estimates from adder and RAM counts, not a synthesis. The structure misses the design point's EBR by about 23 and its LUT4 by about 5,900. A line RAM is one EBR even when it holds 128 words, the two banks of every line that a later transform can read double the block count at positions 2 and 3, and the reorder memory needs 4,096 words per bank because of the address span above. With one bank per line the lines would take 7 fewer EBR at positions 2 and 3, but the latency bound is then missed as stated above.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+The unit testbench compares the output of pusch_tp_path with ``model/idft.py`` bit for bit, samples and tokens, and checks these figures:
+
+* every one of the 53 lengths alone, with the latency of the plan table exactly, and each length back to back with the steady period ``M/2``;
+* both mixed orders on both layers at the walker's pace over 4 symbols, and at an unbroken 2 samples a cycle, every latency at most 3,240 cycles and within 2 cycles of the orders table;
+* a transform cut short by a token, by a first entry and by a short last entry in the middle of an ``M = 3,240`` transform, then an ``M = 36`` transform of the next slot bit-exact, the padded transform's token bad and code 11 counted once each;
+* an output stall long enough to lose a transform, the lost transform's token passed and nothing of it emitted;
+* no input sample refused in any of the above, and no line, queue or reorder word written while full.
 
 From transform precoding to CP-OFDM
 -----------------------------------
@@ -104,7 +218,7 @@ The backlog sits in the bypass buffer, because IDFT output has priority at the m
 * the store writing the transform's output, which leaves the IDFT at 245.76 M/s and enters the store at 184.32 M/s, 3,240 / 184.32 - 3,240 / 245.76 = 4.4 us;
 * the 128 REs allowed into the LLR FIFO ahead of it, 0.7 us.
 
-That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the budgeted IDFT needs at least 2,903 entries of 2 REs. The RTL's IDFT takes 42.4 us, which adds 16 us of CP-OFDM REs (about 1,470 entries), and at 3,072 entries the buffer overflowed in this case at CI size (tp_pair_then_cp) and in one of the 200 full-rate slots. The buffer therefore has 4,608 entries (9,216 REs), and the full-rate slot that overflowed peaks at 4,162 entries. The RTL keeps the full 139-bit core entry, which is 36 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
+That is 31.5 us at 184.32 M RE/s, or 5,806 REs, so the budgeted IDFT needs at least 2,903 entries of 2 REs. The buffer has 4,608 entries (9,216 REs), and the full-rate slot with the highest fill peaks at 4,162 entries. The RTL keeps the full 139-bit core entry, which is 36 EBR. If the fields that are constant over a frame (index base, UE, parity, symbol, Qm, scale) were kept once per frame, an entry would be 72 bits (two REs and their SINR index) and the buffer 12 EBR, with one more for the SINR items and frame fields. A fluid model of this case (two slots at full load, input at the spacing above, the bypass read below 128 REs in the LLR FIFO) gave a peak of 5,439 REs in the bypass buffer and 938 in the LLR FIFO, and 38.8 us from the end of a symbol's last frame to the store for both the last transform-precoded sample and the last CP-OFDM RE of symbols 0 and 1. The model is not part of the repository.
 
 Output link
 -----------
@@ -128,9 +242,9 @@ Largest backlog                   6,967 words  2,612 words  link time x 138.24 M
 Largest E alone on the link       97,400       36,500       (backlog - 4) x 14, rounded down
 ================================= ============ ============ =========================================
 
-With the measured IDFT latency of 42.4 us in place of 26.4 us, the class B release delay is 57.1 us and only 2.9 us (about 400 words) of link time is left, so a class B CB over about 5,500 LLRs misses the bound. The figures in the table keep the budgeted latency, and the miss is open.
+The IDFT term is the bound of the IDFT section, 3,240 core cycles from a transform's last input sample to its last output sample whatever precedes it.
 
-A CB is in class B when its UE is transform-precoded, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline includes the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
+IDFT output has priority over the bypass buffer at the merge, and the store writes only 0.46% faster than the walker, so a CP-OFDM RE that reaches the merge while the IDFT emits waits behind the whole transform. For example, a 273-PRB CP-OFDM UE on layer 1 in the same symbol as a transform-precoded UE of ``M = 3,240`` on layer 0 reaches the store about 17.6 us after it leaves the walker. A CB is therefore in class B when its UE is transform-precoded, when it completes in the same symbol as a transform-precoded UE, or when it completes in a symbol that follows the last symbol holding a transform-precoded UE before the store has caught up. The store catches up by 6,583 minus the data REs of each symbol, and it has caught up once those differences add to 5,806. For example, a full DMRS symbol does it alone. Every other CB is in class A. The fixed pipeline includes the FIFO crossings, the walker, layer demap, demapper, store write, the verdict token, the completion FIFO and the start of the read, which come to roughly 180 cycles. It is an assumption until the full-rate run measures it.
 
 A single CB can miss the bound with an empty queue (M = 3,240, QPSK at the lowest rate and C = 1 give E = 84,240, which with its header is 6,022 words, over the class B backlog of 2,612). A symbol in which 16 UEs each complete a CB of E = 10,000 needs 16 x (715 + 8) = 11,568 words, over either backlog.
 
@@ -344,7 +458,7 @@ These inputs are not from the customer and are checked only as stated:
 
 * the sender keeps the symbol spacing of 4,937 rx cycles and sends a symbol within its own period;
 * the sender's clock runs within 100 ppm of ours (the interface note gives 100 ppm against nominal, and our reference's own error adds to that, at 4.6 walk cycles a slot per 100 ppm);
-* the IDFT latency is at most M core cycles from the last input sample to the last output sample;
+* the IDFT latency is at most 3,240 core cycles from a transform's last input sample to its last output sample, which the schedule model shows at the walker's pace and the RTL has not yet shown;
 * the fixed pipeline adds at most 2 us;
 * the host can change allocations 4 slots after it sees throttle;
 * the LVDS25E limit, from the pin plan.
