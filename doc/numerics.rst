@@ -25,24 +25,24 @@ LLR                       5-bit two's complement    -15 to +15, positive means b
 IDFT
 ----
 
-A transform-precoded UE sends ``M = 12 x prb_count`` samples per data symbol, and ``M = 2^p x 3^q x 5^c`` with ``p >= 2`` and ``q >= 1``. The receiver computes ``X[k] = sum_n x[n] exp(+j 2 pi n k / M)`` as a prime-factor transform over the three coprime factors ``N1 = 2^p``, ``N2 = 3^q`` and ``N3 = 5^c``, so twiddle factors appear only inside a factor.
+A transform-precoded UE sends ``M = 12 x prb_count`` samples per data symbol, and ``M = 2^p x 3^q x 5^c`` with ``p >= 2`` and ``q >= 1``. The receiver computes ``X[k] = sum_n x[n] exp(+j 2 pi n k / M)`` by splitting the input into its even and odd samples, transforming each half of ``N = M/2`` points by decimation in frequency, and combining the halves with one radix-2 stage.
 
 Input map
 ~~~~~~~~~
 
-Each input RE is multiplied by 32 and placed in a three-dimensional array ``A[n1][n2][n3] = 32 x[(n1 M/N1 + n2 M/N2 + n3 M/N3) mod M]``.
+Each input RE is multiplied by 32. The even pipeline takes ``e[n] = 32 x[2n]`` and the odd pipeline ``o[n] = 32 x[2n + 1]`` for ``n = 0 .. N-1``, both in natural order.
 
 Stages
 ~~~~~~
 
-The stages run in this fixed order: ``floor(p / 2)`` radix-4 stages along dimension 1, one radix-2 stage along dimension 1 when ``p`` is odd, ``q`` radix-3 stages along dimension 2, and ``c`` radix-5 stages along dimension 3. That is at most 7 stages for the allowed lengths. Every stage is a decimation-in-frequency stage along its own dimension.
+Both halves run the same stages in the order of the stage plan, which the specification tabulates for every length (``model/idft.py`` ``position_plan``, passed positions left out). The product of the radices is ``N``.
 
-A stage of radix ``r`` works on sub-sequences of the current length ``Ncur`` along its dimension (``Ncur`` is the dimension's size at its first stage and is divided by ``r`` after each stage). With ``L = Ncur / r``, for every sub-sequence and every ``n`` in ``0 .. L-1`` it takes ``a_m = A[n + m L]`` for ``m = 0 .. r-1`` (positions along the dimension, relative to the sub-sequence) and forms
+A stage of radix ``r`` works on sub-blocks of the current length ``Ncur`` (``N`` at the first stage, divided by ``r`` after each stage). With ``L = Ncur / r``, for every sub-block and every ``n`` in ``0 .. L-1`` it takes ``a_m = A[n + m L]`` for ``m = 0 .. r-1`` (positions relative to the sub-block) and forms
 
 * ``b_k = sat(rs(sum_m a_m C_r[(k m) mod r], 15 + s_r), 18)`` for ``k = 0 .. r-1``,
-* ``t_k = sat(rs(b_k T(Ncur, n k), 15), 18)`` when ``Ncur > r``, and ``t_k = b_k`` in the last stage of the dimension,
+* ``t_k = sat(rs(b_k T(Ncur, (n k) mod Ncur), 15), 18)`` when ``Ncur > r``, and ``t_k = b_k`` in the last stage,
 
-and writes ``t_k`` back at position ``n + k L``. The real and imaginary parts are rounded and saturated separately.
+and writes ``t_k`` at position ``n + k L``. Real and imaginary parts are rounded and saturated separately, and ``b T`` is the complex product of exact integers.
 
 =========== ============================================================================== =====
 Radix ``r`` ``C_r[m]`` (real, imaginary)                                                   s_r
@@ -53,14 +53,34 @@ Radix ``r`` ``C_r[m]`` (real, imaginary)                                        
 5           (32768, 0), (10126, 31164), (-26510, 19261), (-26510, -19261), (10126, -31164) 2
 =========== ============================================================================== =====
 
-``C_r[m]`` is the nearest integer to ``32768 exp(+j 2 pi m / r)``. The twiddle is ``T(Ncur, e) = W_B[(e x B / Ncur) mod B]`` with one table per dimension, ``B = 1024`` for dimension 1, ``729`` for dimension 2 and ``125`` for dimension 3, and ``W_B[i]`` the nearest integers to ``32768 cos(2 pi i / B)`` and ``32768 sin(2 pi i / B)``. No entry of these tables falls on a half.
+``C_r[m]`` is the nearest integer to ``32768 exp(+j 2 pi m / r)``.
 
-Output map
-~~~~~~~~~~
+Twiddles
+~~~~~~~~
 
-After the last stage the value at position ``i_d`` along dimension ``d`` belongs to frequency ``k_d``, where the digits of ``i_d`` in the mixed radix of that dimension's stages (first stage most significant) are the digits of ``k_d`` with the first stage least significant. The output index is the ``k`` in ``0 .. M-1`` with ``k mod N1 = k1``, ``k mod N2 = k2`` and ``k mod N3 = k3``.
+``T(Ncur, e)`` approximates ``32768 exp(+j 2 pi e / Ncur)`` from a quarter-wave table ``C[i] = round(32768 cos(2 pi i / 4096))`` for ``i = 0 .. 1023``, in which no entry falls on a half.
 
-Each output value ``y[k]`` is scaled back to the RE format with ``out[k] = sat(rs(y[k] G_M, 16), 12)``, where ``S`` is the sum of ``s_r`` over the transform's stages and ``G_M`` is the nearest integer to ``2^16 x 2^S / (32 sqrt(M))``. The output therefore has the unit-power scale of the input, because the inverse of transform precoding includes ``1 / sqrt(M)``.
+1. ``R(Ncur) = floor((4096 x 2^16 + floor(Ncur / 2)) / Ncur)``, the nearest integer to ``2^28 / Ncur``.
+2. ``idx = rs(e x R(Ncur), 16) mod 4096``, the table step of the phase.
+3. ``quadrant = idx >> 10`` and ``i = idx mod 1024``. ``c = C[i]``, and ``s = C[1024 - i]`` for ``i > 0`` and ``s = 0`` for ``i = 0``.
+4. ``T`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for quadrant 0, 1, 2 or 3.
+
+For example ``T(Ncur, 0) = (32768, 0)`` and ``T(Ncur, Ncur/4) = (0, 32768)``.
+
+Combining stage
+~~~~~~~~~~~~~~~
+
+Let ``E`` and ``O`` be the two halves after their last stage, and ``k`` the frequency held at position ``i`` of a half. The digits of ``i`` in the mixed radix of the stages (first stage most significant) are the digits of ``k`` with the first stage least significant. For every position
+
+* ``u = sat(rs(O[i] T(M, k), 15), 18)``,
+* ``X[k] = sat(rs(E[i] + u, 1), 18)`` and ``X[k + N] = sat(rs(E[i] - u, 1), 18)``.
+
+The shift of 1 is the combining stage's ``s_r``, so ``S``, the sum of ``s_r`` over the stages and the combining stage, is ``p + q + 2c`` at every length.
+
+Output
+~~~~~~
+
+Each output value is scaled back to the RE format with ``out[k] = sat(rs(X[k] G_M, 16), 12)``, where ``G_M`` is the nearest integer to ``2^16 x 2^S / (32 sqrt(M))``. The output has the unit-power scale of the input, because the inverse of transform precoding includes ``1 / sqrt(M)``. The values are written in the order of the positions, ``X[k]`` and ``X[k + N]`` together, and read in natural order ``k = 0 .. M-1``.
 
 The model reports the error of every length against ``numpy.fft`` in double precision on the same input, as the ratio of signal power to error power. The specification requires at least 45 dB at every length.
 
