@@ -98,7 +98,7 @@ A position of radix ``r`` on sub-blocks of ``Ncur`` samples has span ``L = Ncur 
 
 Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A butterfly operand that is not yet in the RAM when its read is issued is taken from the write-delay registers, which hold each word for the write delay and the 2 cycles of look-ahead, and an output read of a result written back less than 3 cycles earlier is taken from the butterfly's result register. Both happen only at spans under 8 words (for example ``L = 1`` at position 7), where the lines are registers.
 
-The butterfly cannot wait, because it is tied to the input. Where a shorter transform follows a longer one, its butterflies run while the longer one's results still leave from the same line. Every line is therefore built as two banks by word address parity, each with one write and one read port, and the output looks two words ahead. Consecutive butterflies read alternate banks, so in every cycle one of the output's next two words sits in the other bank, and the output takes one word a cycle whatever the butterflies do. Lines 1 and 2 of position 1 carry only ``M = 3,240``, whose butterflies never overlap its own drain, so they have one bank. With one read port per line and the butterfly first (the schedule model's ``SHARED_READ``), an earlier transform waits for every butterfly of a later one. 3,240, 36 then ends 3,252 cycles after its last input at the walker's pace and 2,880, 384 ends 3,256, so that variant misses the bound.
+The butterfly cannot wait, because it is tied to the input. Where a shorter transform follows a longer one, its butterflies run while the longer one's results still leave from the same line. Every line is therefore built as two banks by word address parity, each with one write and one read port, and the output looks two words ahead. Consecutive butterflies read alternate banks, so in every cycle one of the output's next two words sits in the other bank, and the output takes one word a cycle whatever the butterflies do. Lines 1 and 2 of position 1 carry only ``M = 3,240`` and have one bank. When 3,240-point transforms run back to back at 2 samples a cycle, the next one's butterflies start while the last 5 words of line 2 are still due, so the last 6 results of every sub-block in these two lines are kept in registers, and the output takes them there. The schedule model places every butterfly read and output fetch in its bank. With line 0 of position 1 in one bank, 3,240, 36 ends 3,244 cycles after its last input at the walker's pace. With one read port per line and the butterfly first (the schedule model's ``SHARED_READ``), an earlier transform waits for every butterfly of a later one. 3,240, 36 then ends 3,252 cycles after its last input at the walker's pace and 2,880, 384 ends 3,256, so that variant misses the bound.
 
 When a shorter span follows a longer one, the short transform's words go into the next free words of each line, and its results wait until the long one's have left. The capacities below are the worst peaks of the schedule model over every pair ``A, B, A, B`` with ``A`` of 2,304 or more, rounded up to a power of two.
 
@@ -174,7 +174,7 @@ A transform that follows a longer one at a position leaves that position after t
 
 At an unbroken 2 samples a cycle some pairs of long lengths miss. A 3,240 behind a 3,072 then ends 3,609 cycles after its last input, because each position keeps the longer of the two delays and no idle input cycle lets it recover. Bursts at that rate last only as long as the walk-to-core FIFO's contents, so the bound is stated for the walker's pace.
 
-The schedule model (``tools/idft_schedule.py``) counts core cycles from the cycle in which the port register takes an entry. It models each position's butterfly and output slots with the delays above, and the reorder reads. It leaves out tokens, which take an input cycle but no pipeline slot, and it assumes ``out_ready`` high. The RTL must match its latencies to within 2 cycles per transform and its peaks to within 4 words.
+The schedule model (``tools/idft_schedule.py``) counts core cycles from the cycle in which the port register takes an entry. It models each position's butterfly reads, line banks, output fetches and slots with the delays above, and the reorder reads. It treats the bypass registers of short spans as bank reads, which can only delay the output. It leaves out tokens, which take an input cycle but no pipeline slot, and it assumes ``out_ready`` high. The RTL must match its latencies to within 2 cycles per transform and its peaks to within 4 words.
 
 Resources
 ~~~~~~~~~

@@ -15,7 +15,10 @@ BUTTERFLY = (3, 4, 4, 4, 5, 5, 5)        # group r-1 sample in the input registe
 OUTPUT = (4, 4, 4, 4, 4, 4, 1)           # output slot to the next input register, position 7 has no twiddle
 PASS = 1                                 # a passed position is one register
 SHARED_READ = ()                         # positions whose lines have one read port for butterfly and output
-TAIL_EXTRA = 1                           # last BUTTERFLY + 1 line results of a sub-block go to registers
+BANKED = (0, 1, 2, 3, 4, 5)              # positions whose lines are two banks by address parity
+SINGLE_BANK = {0: (1, 2)}                # lines of a banked position that have one bank
+LOOK_AHEAD = 2                           # line words the output may fetch ahead of its slot
+TAIL_EXTRA = 1                           # last BUTTERFLY + 1 results of a sub-block in a one-bank line go to registers
 COMBINE = 7                              # input of the combining stage to the reorder write
 READ = 3                                 # reorder read slot to out_entry
 
@@ -69,26 +72,43 @@ def run_position(position, transforms):
     butterfly = BUTTERFLY[position]
     output = OUTPUT[position]
 
-    # butterfly reads of the lines, by cycle
+    # butterfly reads of the lines by cycle, and the address of every line word
     shapes = []
+    addresses = []
     reading = {}
+    banks = {}
+    counters = {}
+    single = SINGLE_BANK.get(position, ())
     for (m, arrivals), plan in zip(transforms, plans):
         r = plan[position]
         if r == 1:
             shapes.append(None)
+            addresses.append(None)
             continue
         ncur = (m // 2) // int(np.prod(plan[:position]))
         groups = arrivals.reshape(-1, r, ncur // r)
         shapes.append(groups)
-        for cycle in groups[:, r - 1, :].reshape(-1):
-            reading[int(cycle)] = max(reading.get(int(cycle), 0), r - 1)
+        words = np.empty((groups.shape[0], r - 1, groups.shape[2]), dtype=np.int64)
+        for g in range(r - 1):
+            start = counters.get(g, 0)
+            words[:, g, :] = start + np.arange(words[:, g, :].size).reshape(groups.shape[0], -1)
+            counters[g] = start + words[:, g, :].size
+        addresses.append(words)
+        for block in range(groups.shape[0]):
+            for n in range(groups.shape[2]):
+                cycle = int(groups[block, r - 1, n])
+                reading[cycle] = max(reading.get(cycle, 0), r - 1)
+                used = banks.setdefault(cycle, set())
+                for g in range(r - 1):
+                    used.add((g, None if g in single else int(words[block, g, n]) & 1))
 
     # output slots in order, line words fetched ahead into the prefetch registers
     lines = {}
     queue = []
     result = []
     slots = []
-    for (m, arrivals), plan, groups in zip(transforms, plans, shapes):
+    fetched = {}
+    for (m, arrivals), plan, groups, words in zip(transforms, plans, shapes, addresses):
         if groups is None:
             out = np.empty(m // 2, dtype=np.int64)
             for index, cycle in enumerate(arrivals + PASS - output):
@@ -111,6 +131,19 @@ def run_position(position, transforms):
                     if k >= 1 and not tail and position in SHARED_READ:
                         while reading.get(slot, 0) > k - 1:
                             slot += 1
+                    elif k >= 1 and position in BANKED and position not in SHARED_READ and not (
+                            tail and k - 1 in single):
+                        line = k - 1
+                        bank = (line, None if line in single else int(words[block, line, n]) & 1)
+                        fetch = ready
+                        if len(slots) >= LOOK_AHEAD:
+                            fetch = max(fetch, slots[-LOOK_AHEAD])
+                        while (bank in banks.get(fetch, ()) or (line, None) in banks.get(fetch, ())
+                               or (bank[1] is None and any(b[0] == line for b in banks.get(fetch, ())))
+                               or bank in fetched.get(fetch, ())):
+                            fetch += 1
+                        fetched.setdefault(fetch, set()).add(bank)
+                        slot = max(slot, fetch)
                     if k >= 1:
                         lines[k - 1].append((slot, -1))
                     elif slot > ready:

@@ -268,6 +268,8 @@ def order_failures():
 def test_steady_period_is_half_of_m():
     for m in idft.LENGTHS:
         assert idft_schedule.steady_period(m) == m // 2
+        rows = idft_schedule.run(idft_schedule.input_cycles([m] * 4, "full"))["transforms"]
+        assert max(row["latency"] for row in rows) == idft_schedule.lone_latency(m)
 
 
 def test_lone_latency_is_m_half_plus_d_plus_p():
@@ -298,3 +300,15 @@ def test_committed_schedule_tables_are_what_the_generator_writes():
     assert (root / "plan.rst").read_text() == header.format("lengths") + "\n".join(idft_schedule.length_table()) + "\n"
     runs = idft_schedule.order_runs()
     assert (root / "orders.rst").read_text() == header.format("orders") + "\n".join(idft_schedule.order_table(runs)) + "\n"
+
+
+def test_order_check_catches_one_bank_in_line_0_of_position_1(monkeypatch):
+    monkeypatch.setitem(idft_schedule.SINGLE_BANK, 0, (0, 1, 2))
+    failed = {(name, pattern) for name, pattern, _ in order_failures()}
+    assert failed == {("3240_36", "walker"), ("3240_36", "full"), ("2880_384", "full")}
+
+
+def test_period_check_catches_position_1_without_tail_registers(monkeypatch):
+    monkeypatch.setattr(idft_schedule, "TAIL_EXTRA", -10)
+    rows = idft_schedule.run(idft_schedule.input_cycles([3240] * 4, "full"))["transforms"]
+    assert max(row["latency"] for row in rows) > LATENCY_LIMIT
