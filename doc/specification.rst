@@ -114,7 +114,7 @@ Position Lines per pipeline Words a line Queue words Banks   Memory per pipeline
 7        4                  4            4           none    registers
 ======== ================== ============ =========== ======= =======================
 
-A line or queue of 1,024 or 512 words is a PDPW16KD bank of 512 x 36 bits. The peaks hold at the walker's pace. An unbroken 2 samples a cycle over pairs of long transforms reaches 1,173 words in line 0 of position 1 and 600 in its queue (3,240 behind 3,072), which the walker cannot produce, because a burst of 2 lasts only while the walk-to-core FIFO has entries. The RTL checks in simulation that no line or queue is written when full.
+A block RAM bank or queue is a PDPW16KD of 512 x 36 bits, so a line of 512 words in two banks takes two blocks, each half used. The peaks hold at the walker's pace. An unbroken 2 samples a cycle over pairs of long transforms reaches 1,173 words in line 0 of position 1 and 600 in its queue (3,240 behind 3,072), which the walker cannot produce, because a burst of 2 lasts only while the walk-to-core FIFO has entries. The RTL checks in simulation that no line or queue is written when full.
 
 .. include:: idft/pairs.rst
 
