@@ -168,7 +168,7 @@ A pad takes up to ``M/2 - 1`` cycles (1,619 at ``M = 3,240``). Samples that arri
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A transform that follows a longer one at a position leaves that position after the longer one's results, so its latency grows by the wait. The plan of ``M = 3,240`` has the longest delay at every position where the other long lengths run a stage, so it inherits none. In the schedule model, every pair of lengths ``A, B, A, B`` at the walker's pace ends within 3,237 cycles of each transform's last input, and both mixed orders (4 symbols, at the walker's pace and at an unbroken 2 samples a cycle) meet the bound:
+A transform that follows a longer one at a position leaves that position after the longer one's results, so its latency grows by the wait. With its radix-4 first stage (1,215 cycles), the delay of ``M = 3,240`` from the input to the output of every position is at least that of any other length, so it never waits behind another transform at a position. In the schedule model, every pair of lengths ``A, B, A, B`` at the walker's pace ends within 3,237 cycles of each transform's last input, and both mixed orders (4 symbols, at the walker's pace and at an unbroken 2 samples a cycle) meet the bound:
 
 .. include:: idft/orders.rst
 
@@ -194,7 +194,7 @@ Total                               17,400   47     56
 Design point                        11,500   16-24  52-56
 =================================== ======== ====== ======= ==============================================
 
-The LUT4 figures are estimates from adder and RAM counts, not a synthesis. The structure misses the design point's EBR by about 23 and its LUT4 by about 5,900. A line RAM is one EBR even when it holds 128 words, the two banks of every line that a later transform can read double the block count at positions 2 and 3, and the reorder memory needs 4,096 words per bank because of the address span above. With one bank per line the lines would take 7 fewer EBR at positions 2 and 3, but the latency bound is then missed as stated above.
+The LUT4 figures are estimates from adder and RAM counts, not a synthesis. The structure misses the design point's EBR by about 23 and its LUT4 by about 5,900. A line RAM is one EBR even when it holds 128 words, the two banks of every line that a later transform can read double the block count at positions 2 and 3, and the reorder memory needs 4,096 words per bank because of the address span above. With one bank per line the lines would take 8 fewer EBR at positions 2 and 3, but the latency bound is then missed as stated above.
 
 Unit testbench
 ~~~~~~~~~~~~~~
