@@ -322,8 +322,21 @@ def capacity_table(runs):
 
 def main():
     parser = argparse.ArgumentParser(description="cycle schedule of the IDFT stage positions")
-    parser.add_argument("table", choices=("lengths", "orders", "pairs"))
+    parser.add_argument("table", choices=("lengths", "orders", "pairs", "run"))
+    parser.add_argument("--lengths", type=int, nargs="+", default=[3240, 36],
+                        help="transform lengths in input order, for run")
+    parser.add_argument("--pattern", choices=("full", "walker"), default="walker")
     arguments = parser.parse_args()
+    if arguments.table == "run":
+        result = run(input_cycles(arguments.lengths, arguments.pattern))
+        for row in result["transforms"]:
+            print(f"M {row['m']:5d}  last input {row['last_in']:7d}  last output {row['last_out']:7d}"
+                  f"  latency {row['latency']:5d}")
+        for position, (lines, queue) in enumerate(zip(result["lines"], result["queues"]), 1):
+            peaks = " ".join(f"{line}:{value}" for line, value in lines.items()) or "passed"
+            print(f"position {position}  line peaks {peaks}  queue peak {queue}")
+        print(f"reorder span {result['reorder']} words per bank")
+        return 0
     if arguments.table == "lengths":
         lines = length_table()
     elif arguments.table == "orders":
