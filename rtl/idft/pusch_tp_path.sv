@@ -1,7 +1,8 @@
 // Transform precoding path: inverse DFT of each symbol, PTRS removal and codeword indices.
 module pusch_tp_path
   import pusch_pkg::*;
-  import idft_tables::*;
+  import idft_tables_pkg::*;
+  import idft_record_pkg::*;
 (
   input  logic          clock,
   input  logic          reset,
@@ -16,509 +17,514 @@ module pusch_tp_path
   output logic          overflow        // pulse, an input sample or frame was lost
 );
 
-  // RING SIZES IN WORDS OF TWO POSITIONS
-  localparam int INPUT_WORDS  = 4096;    // per bank of one sample
-  localparam int RING_WORDS   = 512;
-  localparam int LAST_WORDS   = 2048;
-  localparam int OUTPUT_WORDS = 4096;    // per bank of one sample
-  localparam int QUEUE_DEPTH  = 32;
-  localparam int CONFIG_DEPTH = 16;
+  localparam int SKID_DEPTH   = 4;
+  localparam int RECORD_DEPTH = 64;
+  localparam int LENGTH_DEPTH = 64;
 
-  function automatic logic not_after(input logic [19:0] a, input logic [19:0] b);
-    return $signed(b - a) >= 0;
-  endfunction
-
-  // INPUT RING
-  logic [19:0] frame_base;
-  logic [11:0] count;
-  logic [19:0] input_free;
-  logic        write_even;
-  logic        write_odd;
-  logic [11:0] address_even;
-  logic [11:0] address_odd;
-  logic [23:0] data_even;
-  logic [23:0] data_odd;
-  logic        lost_sample;
-
-  logic [3:0]  frame_ue;
-  logic        frame_parity;
-  logic [3:0]  frame_symbol;
-  logic        frame_slot_start;
-  logic [31:0] start_pending;        // per slot parity and UE, a dropped frame began the slot
-  logic [4:0]  frame_context;
-  logic [3:0]  frame_qm;
-  logic [7:0]  frame_llr_scale;
-  logic [5:0]  frame_index;          // length index of the first entry's PRB count
-  logic [11:0] frame_length;
-  logic [11:0] remaining;            // frame_length - count
-
-  logic        sample_valid;
-  logic [1:0]  samples;
-  assign sample_valid = in_valid && !in_entry.token && in_entry.valid[0];
-  assign samples      = in_entry.valid[1] ? 2'd2 : 2'd1;
-
-  // positions of the two samples of an entry, the first at frame_base + count
-  always_comb begin
-    logic [19:0] position [2];
-    logic        fits [2];
-    position[0] = frame_base + 20'(count);
-    position[1] = position[0] + 20'd1;
-    for (int n = 0; n < 2; n++) fits[n] = !not_after(input_free + 20'(2 * INPUT_WORDS), position[n]);
-    write_even   = 1'b0;
-    write_odd    = 1'b0;
-    address_even = position[0][0] ? 12'(position[1][19:1]) : 12'(position[0][19:1]);
-    address_odd  = position[0][0] ? 12'(position[0][19:1]) : 12'(position[1][19:1]);
-    data_even    = position[0][0] ? in_entry.re[1] : in_entry.re[0];
-    data_odd     = position[0][0] ? in_entry.re[0] : in_entry.re[1];
-    lost_sample  = 1'b0;
-    if (sample_valid) begin
-      for (int n = 0; n < 2; n++) begin
-        if (n < samples) begin
-          if (fits[n]) begin
-            if (position[n][0]) write_odd = 1'b1;
-            else write_even = 1'b1;
-          end else begin
-            lost_sample = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  // The ring writes are registered, and the frame they close is released to
-  // the first stage a cycle later with them.
-  logic        store_even;
-  logic        store_odd;
-  logic [11:0] store_address [2];
-  logic [23:0] store_data [2];
-  logic [19:0] stored_base;
+  // PORT REGISTER
+  logic        port_valid;
+  walk_entry_t port;
+  logic [5:0]  port_index;
 
   always_ff @(posedge clock) begin
-    store_even       <= write_even && !reset;
-    store_odd        <= write_odd && !reset;
-    store_address[0] <= address_even;
-    store_address[1] <= address_odd;
-    store_data[0]    <= data_even;
-    store_data[1]    <= data_odd;
-    stored_base      <= reset ? '0 : frame_base;
+    port_valid <= in_valid && !reset;
+    port       <= in_entry;
+    port_index <= in_entry.prb_count > 9'd273 ? 6'(LENGTH_INVALID) : LENGTH_INDEX[in_entry.prb_count];
   end
-
-  logic [23:0] input_data [2];
-  logic [11:0] input_address [2];
-  logic        input_read;
-
-  idft_ram #(.WIDTH(24), .DEPTH(INPUT_WORDS)) input_even (
-    .clock(clock), .write_enable(store_even), .write_address(store_address[0]), .write_data(store_data[0]),
-    .read_enable(input_read), .read_address(input_address[0]), .read_data(input_data[0]));
-  idft_ram #(.WIDTH(24), .DEPTH(INPUT_WORDS)) input_odd (
-    .clock(clock), .write_enable(store_odd), .write_address(store_address[1]), .write_data(store_data[1]),
-    .read_enable(input_read), .read_address(input_address[1]), .read_data(input_data[1]));
 
   // The layer demap sends transform-precoded entries only, and their per-RE
   // SINR items are replaced by the frame's smallest one.
   logic unused_fields;
-  assign unused_fields = ^{in_entry.sinr, in_entry.transform_precoding};
+  assign unused_fields = ^{port.sinr, port.transform_precoding};
 
-  // FRAME AND TOKEN QUEUE
-  // record: 0 token, 12:1 M, 16:13 ue, 17 parity, 21:18 symbol, 22 slot start or good,
-  // frame: 26:23 qm, 34:27 llr_scale, 35 PTRS, 37:36 groups, 38 samples, 54:39 sinr_min,
-  // 60:55 length index; token: 38:23 timestamp, 42:39 qm, 50:43 llr_scale, 51 slot start
-  logic [63:0] record;
-  logic        record_push;
-  logic [63:0] queue_head;
-  logic        queue_empty;
-  logic        queue_full;
-  logic        queue_pop;
-  logic [5:0]  index;
-  logic        bad_length;
-  logic        short_or_long;
+  // FRAME CHECK AND PAIRING
+  logic        open;                 // a transform takes samples
+  logic        skip;                 // a frame of a length that is not allowed
+  logic        sent;                 // a pair of the open transform has left
+  logic        held;                 // an even sample waits for its odd one
+  re_t         held_sample;
+  logic        extra;                // the closed frame has lost extra samples
+  logic        bad_pending;          // the next token is forced bad
+  logic [11:0] count;
+  logic [11:0] frame_length;
+  logic [5:0]  frame_index;
+  logic [3:0]  frame_ue;
+  logic        frame_parity;
+  logic [3:0]  frame_symbol;
+  logic        frame_slot_start;
+  logic [3:0]  frame_qm;
+  logic [7:0]  frame_llr_scale;
+  logic [31:0] start_pending;        // per slot parity and UE, a lost frame began the slot
 
-  assign index = length_index(in_entry.prb_count);
+  typedef struct packed {
+    logic        cut;
+    logic        first;
+    logic [5:0]  length;
+    logic [35:0] even;
+    logic [35:0] odd;
+  } item_t;
 
-  // A frame whose sample count is not 12 x prb_count of its first entry is
-  // dropped like one with a length that is not allowed. Its samples are
-  // overwritten by the next frame, and its token still goes through. The
-  // samples still due are counted down from the first entry, so the check
-  // compares a register with a constant, and a frame of one entry is always
-  // short.
+  function automatic logic [35:0] scaled(input re_t sample);
+    return {18'($signed(sample.i)) << 5, 18'($signed(sample.q)) << 5};
+  endfunction
+
+  logic begin_frame_skipped;
+  assign begin_frame_skipped = port_valid && !port.token && port.first && port_index == 6'd63;
+
+  item_t       items [3];
+  logic [2:0]  item_valid;
+  record_t     records [2];
+  logic [1:0]  record_valid;
+  logic        length_push;
+  logic        lost;
+
+  logic        next_open;
+  logic        next_skip;
+  logic        next_sent;
+  logic        next_held;
+  re_t         next_held_sample;
+  logic        next_extra;
+  logic        next_bad_pending;
+  logic [11:0] next_count;
+
   always_comb begin
-    if (in_entry.first) short_or_long = 1'b1;
-    else if (!sample_valid) short_or_long = remaining != 12'd0;
-    else if (in_entry.valid[1]) short_or_long = remaining != 12'd2;
-    else short_or_long = remaining != 12'd1;
-  end
-  assign frame_context = in_entry.first ? {in_entry.parity, in_entry.ue} : {frame_parity, frame_ue};
+    logic        begin_frame;
+    logic        close_cut;
+    logic        pair_out;
+    logic [1:0]  samples;
+    logic [11:0] limit;
+    logic [5:0]  index;
+    item_t       pair;
+    item_t       marker;
+    record_t     old_frame;
+    record_t     frame;
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clock)
-    if (!reset && remaining != frame_length - count)
-      $fatal(1, "pusch_tp_path: the samples still due disagree with the count");
-`endif
+    next_open        = open;
+    next_skip        = skip;
+    next_sent        = sent;
+    next_held        = held;
+    next_held_sample = held_sample;
+    next_extra       = extra;
+    next_bad_pending = bad_pending;
+    next_count       = count;
+    items            = '{default: '0};
+    item_valid       = '0;
+    records          = '{default: '0};
+    record_valid     = '0;
+    length_push      = 1'b0;
+    lost             = 1'b0;
 
-  always_comb begin
-    record      = '0;
-    record_push = 1'b0;
-    bad_length  = 1'b0;
-    if (in_valid && in_entry.token) begin
-      record_push    = 1'b1;
-      record[0]      = 1'b1;
-      record[16:13]  = in_entry.ue;
-      record[17]     = in_entry.parity;
-      record[21:18]  = in_entry.symbol;
-      record[22]     = in_entry.good;
-      record[38:23]  = in_entry.timestamp;
-      record[42:39]  = in_entry.qm;
-      record[50:43]  = in_entry.llr_scale;
-      record[51]     = in_entry.slot_start && in_entry.good;
-    end else if (in_valid && in_entry.last) begin
-      record[12:1]   = frame_length;
-      bad_length     = frame_index == 6'd63 || short_or_long;
-      record_push    = !bad_length;
-      record[16:13]  = in_entry.first ? in_entry.ue : frame_ue;
-      record[17]     = in_entry.first ? in_entry.parity : frame_parity;
-      record[21:18]  = in_entry.first ? in_entry.symbol : frame_symbol;
-      record[22]     = frame_slot_start || in_entry.slot_start || start_pending[frame_context];
-      record[26:23]  = in_entry.first ? in_entry.qm : frame_qm;
-      record[34:27]  = in_entry.first ? in_entry.llr_scale : frame_llr_scale;
-      record[35]     = in_entry.ptrs_enable;
-      record[37:36]  = in_entry.ptrs_groups;
-      record[38]     = in_entry.ptrs_samples;
-      record[54:39]  = in_entry.sinr_min;
-      record[60:55]  = frame_index;
-    end
-  end
+    begin_frame = port_valid && !port.token && port.first;
+    samples     = !port_valid || port.token ? 2'd0 : port.valid[1] ? 2'd2 : port.valid[0] ? 2'd1 : 2'd0;
+    limit       = begin_frame ? LENGTH_M[port_index < 6'(LENGTH_COUNT) ? port_index : 6'd0] : frame_length;
+    index       = begin_frame ? port_index : frame_index;
 
-  idft_fifo #(.WIDTH(64), .DEPTH(QUEUE_DEPTH), .LATE(1'b1)) queue (
-    .clock(clock), .reset(reset), .push(record_push), .push_data(record),
-    .pop(queue_pop), .head(queue_head), .empty(queue_empty), .full(queue_full));
+    old_frame            = '0;
+    old_frame.frame      = 1'b1;
+    old_frame.cut        = 1'b1;
+    old_frame.m          = frame_length;
+    old_frame.index      = frame_index;
+    old_frame.ue         = frame_ue;
+    old_frame.parity     = frame_parity;
+    old_frame.symbol     = frame_symbol;
+    old_frame.slot_start = frame_slot_start || start_pending[{frame_parity, frame_ue}];
+    old_frame.qm         = frame_qm;
+    old_frame.llr_scale  = frame_llr_scale;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      frame_base       <= '0;
-      count            <= '0;
-      remaining        <= frame_length;
-      frame_slot_start <= 1'b0;
-      start_pending    <= '0;
-      overflow         <= 1'b0;
+    frame              = old_frame;
+    frame.cut          = 1'b0;
+    frame.m            = limit;
+    frame.index        = index;
+    frame.ptrs_enable  = port.ptrs_enable;
+    frame.ptrs_groups  = port.ptrs_groups;
+    frame.ptrs_samples = port.ptrs_samples;
+    frame.sinr_min     = port.sinr_min;
+    if (begin_frame) begin
+      frame.ue         = port.ue;
+      frame.parity     = port.parity;
+      frame.symbol     = port.symbol;
+      frame.slot_start = port.slot_start || start_pending[{port.parity, port.ue}];
+      frame.qm         = port.qm;
+      frame.llr_scale  = port.llr_scale;
     end else begin
-      overflow <= lost_sample || bad_length || (record_push && queue_full);
-      if (in_valid && !in_entry.token) begin
-        if (in_entry.first) begin
-          frame_ue        <= in_entry.ue;
-          frame_parity    <= in_entry.parity;
-          frame_symbol    <= in_entry.symbol;
-          frame_qm        <= in_entry.qm;
-          frame_llr_scale <= in_entry.llr_scale;
-          frame_index     <= index;
-          frame_length    <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
+      frame.slot_start = old_frame.slot_start || port.slot_start;
+    end
+
+    // an open transform cut by a token or a new frame
+    close_cut = port_valid && open && (port.token || port.first);
+    if (close_cut) begin
+      lost      = 1'b1;
+      next_open = 1'b0;
+      if (sent) begin
+        items[0].cut    = 1'b1;
+        items[0].length = frame_index;
+        item_valid[0]   = 1'b1;
+        records[0]      = old_frame;
+        record_valid[0] = 1'b1;
+      end
+    end
+
+    if (begin_frame) begin
+      next_open        = port_index != 6'd63;
+      next_skip        = port_index == 6'd63;
+      next_sent        = 1'b0;
+      next_held        = 1'b0;
+      next_extra       = 1'b0;
+      next_bad_pending = 1'b0;
+      next_count       = '0;
+      if (port_index == 6'd63) lost = 1'b1;
+    end
+
+    // samples of the open transform up to M, the rest dropped
+    pair        = '0;
+    pair.first  = next_count == 12'd0 || (next_count == 12'd1 && next_held);
+    pair.length = index;
+    pair_out    = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      if (2'(n) < samples) begin
+        if (next_open) begin
+          if (next_held) begin
+            pair.even = scaled(next_held_sample);
+            pair.odd  = scaled(port.re[n]);
+            pair_out  = 1'b1;
+            next_held = 1'b0;
+          end else begin
+            next_held        = 1'b1;
+            next_held_sample = port.re[n];
+          end
+          next_count = next_count + 12'd1;
+          if (next_count == limit) next_open = 1'b0;
+        end else if (!next_skip) begin
+          next_extra = 1'b1;
         end
-        if (in_entry.last) remaining <= in_entry.first ? (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2)
-                                                       : frame_length;
-        else if (in_entry.first) remaining <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2)
-                                              - count - (sample_valid ? 12'(samples) : 12'd0);
-        else if (sample_valid) remaining <= remaining - 12'(samples);
-        frame_slot_start <= (frame_slot_start && !in_entry.first) || in_entry.slot_start;
-        if (in_entry.last) begin
-          count            <= '0;
-          frame_slot_start <= 1'b0;
-          // the slot start of a dropped frame goes to the UE's next frame
-          start_pending[frame_context] <= bad_length && record[22];
-          if (!bad_length) frame_base <= frame_base + 20'(record[12:1]);
-        end else if (sample_valid) begin
-          count <= count + 12'(samples);
+      end
+    end
+    if (pair_out) begin
+      items[1]      = pair;
+      item_valid[1] = 1'b1;
+      next_sent     = 1'b1;
+      length_push   = pair.first;
+    end
+
+    // a whole transform closes at its M-th sample
+    if (pair_out && !next_open && next_count == limit) begin
+      records[1]      = frame;
+      record_valid[1] = 1'b1;
+    end
+
+    // a frame whose last entry leaves it short
+    if (port_valid && !port.token && port.last) begin
+      if (next_open) begin
+        lost             = 1'b1;
+        next_open        = 1'b0;
+        next_bad_pending = 1'b1;
+        if (next_sent) begin
+          items[2].cut    = 1'b1;
+          items[2].length = index;
+          item_valid[2]   = 1'b1;
+          records[1]      = frame;
+          records[1].cut  = 1'b1;
+          record_valid[1] = 1'b1;
         end
+      end else if (next_extra) begin
+        lost             = 1'b1;
+        next_bad_pending = 1'b1;
+      end
+      next_extra = 1'b0;
+      next_skip  = 1'b0;
+    end
+
+    // the token, forced bad behind a cut or long frame
+    if (port_valid && port.token) begin
+      records[1].token            = 1'b1;
+      records[1].token_ue         = port.ue;
+      records[1].token_parity     = port.parity;
+      records[1].token_symbol     = port.symbol;
+      records[1].token_good       = port.good && !bad_pending && !extra && !close_cut;
+      records[1].token_timestamp  = port.timestamp;
+      records[1].token_qm         = port.qm;
+      records[1].token_llr_scale  = port.llr_scale;
+      records[1].token_slot_start = port.slot_start && port.good;
+      record_valid[1]             = 1'b1;
+      if (extra) lost = 1'b1;
+      next_bad_pending = 1'b0;
+      next_extra       = 1'b0;
+      next_skip        = 1'b0;
+      // a cut frame and its token share one record
+      if (record_valid[0]) begin
+        records[0].token            = 1'b1;
+        records[0].token_ue         = records[1].token_ue;
+        records[0].token_parity     = records[1].token_parity;
+        records[0].token_symbol     = records[1].token_symbol;
+        records[0].token_good       = 1'b0;
+        records[0].token_timestamp  = records[1].token_timestamp;
+        records[0].token_qm         = records[1].token_qm;
+        records[0].token_llr_scale  = records[1].token_llr_scale;
+        records[0].token_slot_start = records[1].token_slot_start;
+        record_valid[1]             = 1'b0;
       end
     end
   end
 
-  // PLAN SEQUENCER
-  // A frame's unit words are written into the configuration queues one word
-  // a cycle as they leave the ROM, and every queue takes the entry in the
-  // cycle its last word is written. The queues are checked for room before
-  // the first read, because only the sequencer pushes them.
-  localparam int QUEUES = 7;                 // queue 0 feeds the first stage
-
-  logic [35:0] plan_rom [PLAN_DEPTH];
-  initial for (int n = 0; n < PLAN_DEPTH; n++) plan_rom[n] = PLAN[n];
-
-  logic        busy;
-  logic        settle;
-  logic        room;                       // every configuration queue has room
-  logic        start;
-  logic        job_push;
-  logic        job_full;
-
-  logic        address_valid;
-  logic [3:0]  address_word;
-  logic [9:0]  plan_address;
-  logic        word_valid;
-  logic [3:0]  word_number;
-  logic [35:0] plan_word;
-  logic        held_valid;
-  logic [3:0]  held_number;
-  logic [35:0] held_word;                  // fabric copy beside the ROM
-  logic        commit [QUEUES];            // one copy per queue
-
-  assign start     = !busy && !settle && room && !job_full && !queue_empty && !queue_head[0];
-  assign job_push  = commit[0] || (!busy && !queue_empty && queue_head[0] && !job_full);
-  assign queue_pop = job_push;
-
-  always_ff @(posedge clock) begin
-    plan_word   <= plan_rom[plan_address];
-    held_word   <= plan_word;
-    word_number <= address_word;
-    held_number <= word_number;
-  end
-
   always_ff @(posedge clock) begin
     if (reset) begin
-      busy          <= 1'b0;
-      settle        <= 1'b0;
-      address_valid <= 1'b0;
-      word_valid    <= 1'b0;
-      held_valid    <= 1'b0;
+      open          <= 1'b0;
+      skip          <= 1'b0;
+      sent          <= 1'b0;
+      held          <= 1'b0;
+      extra         <= 1'b0;
+      bad_pending   <= 1'b0;
+      count         <= '0;
+      start_pending <= '0;
     end else begin
-      word_valid <= address_valid;
-      held_valid <= word_valid;
-      settle     <= commit[0];
-      if (start) begin
-        busy          <= 1'b1;
-        address_valid <= 1'b1;
-        address_word  <= '0;
-        plan_address  <= {queue_head[60:55], 4'd0} - 10'(queue_head[60:55]);
-      end else if (address_valid) begin
-        address_word <= address_word + 4'd1;
-        plan_address <= plan_address + 10'd1;
-        if (address_word == 4'(PLAN_UNIT_WORDS - 1)) address_valid <= 1'b0;
+      open        <= next_open;
+      skip        <= next_skip;
+      sent        <= next_sent;
+      held        <= next_held;
+      held_sample <= next_held_sample;
+      extra       <= next_extra;
+      bad_pending <= next_bad_pending;
+      count       <= next_count;
+      if (port_valid && !port.token && port.first) begin
+        frame_length     <= LENGTH_M[port_index < 6'(LENGTH_COUNT) ? port_index : 6'd0];
+        frame_index      <= port_index;
+        frame_ue         <= port.ue;
+        frame_parity     <= port.parity;
+        frame_symbol     <= port.symbol;
+        frame_slot_start <= port.slot_start;
+        frame_qm         <= port.qm;
+        frame_llr_scale  <= port.llr_scale;
+      end else if (port_valid && !port.token && port.slot_start) begin
+        frame_slot_start <= 1'b1;
       end
-      if (commit[0]) busy <= 1'b0;
+      // The slot start of a lost frame goes to the UE's next frame.
+      for (int n = 0; n < 2; n++)
+        if (record_valid[n] && records[n].frame)
+          start_pending[{records[n].parity, records[n].ue}] <= records[n].cut && records[n].slot_start;
+      if (begin_frame_skipped && port.slot_start) start_pending[{port.parity, port.ue}] <= 1'b1;
     end
   end
 
-  // CONFIGURATION QUEUES
-  // Queue 0 holds words 0 to 2 and queue u words 2u + 1 and 2u + 2.
-  logic [4:0]  config_write [QUEUES];
-  logic [4:0]  config_read  [QUEUES];
-  logic        config_full  [QUEUES];
-  logic        config_take  [QUEUES];
-  logic        config_ready [QUEUES];      // registered, the queue holds an entry
-  logic [35:0] config_head  [QUEUES][3];
+  // SKID QUEUE
+  // A cut marker takes a slot of its own, so the pairs behind it wait here
+  // until the input leaves an idle cycle.
+  item_t      skid [SKID_DEPTH];
+  logic [2:0] skid_count;
+  item_t      pair_register;
+  logic       pair_valid;
+  logic       skid_full;
 
-  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-    localparam int SLICES = q == 0 ? 3 : 2;
-    localparam int FIRST  = q == 0 ? 0 : 2 * q + 1;
-
-    logic [35:0] data;
-    logic        write [SLICES];
-
-    always_ff @(posedge clock) begin
-      data <= held_word;
-      for (int h = 0; h < SLICES; h++) write[h] <= held_valid && held_number == 4'(FIRST + h);
-      commit[q] <= held_valid && held_number == 4'(PLAN_UNIT_WORDS - 1) && !reset;
+  always_ff @(posedge clock) begin
+    item_t      list [SKID_DEPTH + 3];
+    logic [2:0] listed;
+    listed = '0;
+    for (int n = 0; n < SKID_DEPTH + 3; n++) list[n] = '0;
+    for (int n = 0; n < SKID_DEPTH; n++) if (3'(n) < skid_count) list[n] = skid[n];
+    listed = skid_count;
+    for (int n = 0; n < 3; n++) begin
+      if (item_valid[n]) begin
+        list[listed] = items[n];
+        listed = listed + 3'd1;
+      end
     end
-
-    for (genvar h = 0; h < SLICES; h++) begin : g_slice
-      logic [35:0] memory [CONFIG_DEPTH];
-      always_ff @(posedge clock) if (write[h]) memory[config_write[q][3:0]] <= data;
-      assign config_head[q][h] = memory[config_read[q][3:0]];
-    end
-    if (SLICES == 2) begin : g_unused
-      assign config_head[q][2] = '0;
-    end
-
-    logic [4:0] read_next;
-    assign read_next      = config_read[q] + 5'd1;
-    assign config_full[q] = config_write[q] == {~config_read[q][4], config_read[q][3:0]};
-
-    always_ff @(posedge clock) begin
-      if (reset) begin
-        config_write[q] <= '0;
-        config_read[q]  <= '0;
-        config_ready[q] <= 1'b0;
+    skid_full <= 1'b0;
+    if (reset) begin
+      pair_valid <= 1'b0;
+      skid_count <= '0;
+    end else begin
+      pair_valid    <= listed != 3'd0;
+      pair_register <= list[0];
+      for (int n = 0; n < SKID_DEPTH; n++) skid[n] <= list[n + 1];
+      if (listed > 3'(SKID_DEPTH + 1)) begin
+        skid_count <= 3'(SKID_DEPTH);
+        skid_full  <= 1'b1;
       end else begin
-        if (commit[q]) config_write[q] <= config_write[q] + 5'd1;
-        if (config_take[q] && config_ready[q]) config_read[q] <= read_next;
-        config_ready[q] <= commit[q] || (config_ready[q] && !(config_take[q] && config_write[q] == read_next));
+        skid_count <= listed == 3'd0 ? 3'd0 : listed - 3'd1;
       end
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && skid_full) $error("pusch_tp_path: the skid queue behind a cut marker overflowed");
+`endif
+
+  // RECORD QUEUE
+  // Two frame records in one cycle (a cut frame and a one-entry frame behind
+  // it) leave the second in a register for the next cycle.
+  record_t record_head;
+  logic    record_empty;
+  logic    record_full;
+  logic    record_pop;
+  record_t record_push_data;
+  logic    record_push;
+  record_t spare;
+  logic    spare_valid;
+  logic    spare_lost;
+
+  always_comb begin
+    record_push      = spare_valid || record_valid != 2'b00;
+    record_push_data = spare_valid ? spare : record_valid[0] ? records[0] : records[1];
+    spare_lost       = spare_valid && record_valid == 2'b11;
+  end
+
   always_ff @(posedge clock) begin
-    room <= 1'b1;
-    for (int q = 0; q < QUEUES; q++) if (config_full[q]) room <= 1'b0;
+    if (reset) spare_valid <= 1'b0;
+    else spare_valid <= spare_valid ? record_valid != 2'b00 : record_valid == 2'b11;
+    spare <= spare_valid && !record_valid[0] ? records[1] : spare_valid ? records[0] : records[1];
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock)
-    for (int q = 0; q < QUEUES; q++)
-      if (!reset && start && config_full[q]) $fatal(1, "pusch_tp_path: a plan is read for a full configuration queue");
+    if (!reset && spare_lost) $error("pusch_tp_path: three frame records in two cycles");
 `endif
 
-  // STAGE UNITS
-  logic [19:0] written [8];      // written[s]: positions written into ring s (ring 0 is the input)
-  logic [19:0] freed   [8];      // freed[s]: positions of ring s that its reader has finished
+  idft_fifo #(.WIDTH($bits(record_t)), .DEPTH(RECORD_DEPTH)) record_queue (
+    .clock(clock), .reset(reset), .push(record_push), .push_data(record_push_data),
+    .pop(record_pop), .head(record_head), .empty(record_empty), .full(record_full));
 
-  assign written[0]  = stored_base;
-  assign input_free  = freed[0];
+  // TRANSFORM LENGTH_COUNT FOR THE COMBINING STAGE
+  logic [5:0] length_head;
+  logic       length_empty;
+  logic       length_full;
+  logic       length_pop;
 
-  logic         first_valid;
-  logic [107:0] first_config;
-  logic         first_pop;
+  idft_fifo #(.WIDTH(6), .DEPTH(LENGTH_DEPTH)) length_queue (
+    .clock(clock), .reset(reset), .push(length_push), .push_data(items[1].length),
+    .pop(length_pop), .head(length_head), .empty(length_empty), .full(length_full));
 
-  assign first_valid    = config_ready[0];
-  assign first_config   = {config_head[0][2], config_head[0][1], config_head[0][0]};
-  assign config_take[0] = first_pop;
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!reset && record_push && record_full) $error("pusch_tp_path: the record queue overflowed");
+    if (!reset && length_push && length_full) $error("pusch_tp_path: the length queue overflowed");
+  end
+`endif
 
-  // TWIDDLE ROMS
-  // Units 1 and 2, 3 and 4, and 5 and 6 share a ROM, one port each. Unit 6
-  // scales by the gain, so its port is idle.
-  logic [1:0]         twiddle_select [1:6];
-  logic [9:0]         twiddle_index  [1:6];
-  logic signed [17:0] twiddle_cosine [1:6];
-  logic signed [17:0] twiddle_sine   [1:6];
+  // STAGE POSITIONS
+  logic        stage_valid  [8];
+  logic        stage_first  [8];
+  logic        stage_cut    [8];
+  logic [5:0]  stage_length [8];
+  logic [35:0] stage_even   [8];
+  logic [35:0] stage_odd    [8];
+  logic [7:1]  position_overflow;
 
-  for (genvar pair = 0; pair < 3; pair++) begin : g_twiddles
-    logic [1:0]         rom_select [2];
-    logic [9:0]         rom_index  [2];
-    logic signed [17:0] rom_cosine [2];
-    logic signed [17:0] rom_sine   [2];
-    for (genvar port = 0; port < 2; port++) begin : g_port
-      assign rom_select[port]                    = twiddle_select[2*pair + 1 + port];
-      assign rom_index[port]                     = twiddle_index[2*pair + 1 + port];
-      assign twiddle_cosine[2*pair + 1 + port]   = rom_cosine[port];
-      assign twiddle_sine[2*pair + 1 + port]     = rom_sine[port];
-    end
-    idft_twiddle_rom twiddles (
-      .clock        (clock),
-      .table_select (rom_select),
-      .index        (rom_index),
-      .cosine       (rom_cosine),
-      .sine         (rom_sine)
+  assign stage_valid[0]  = pair_valid && !pair_register.cut;
+  assign stage_first[0]  = pair_register.first;
+  assign stage_cut[0]    = pair_valid && pair_register.cut;
+  assign stage_length[0] = pair_register.length;
+  assign stage_even[0]   = pair_register.even;
+  assign stage_odd[0]    = pair_register.odd;
+
+  for (genvar p = 1; p <= 7; p++) begin : g_position
+    idft_position #(.POSITION(p)) position (
+      .clock     (clock),
+      .reset     (reset),
+      .in_valid  (stage_valid[p-1]),
+      .in_first  (stage_first[p-1]),
+      .in_cut    (stage_cut[p-1]),
+      .in_length (stage_length[p-1]),
+      .in_even   (stage_even[p-1]),
+      .in_odd    (stage_odd[p-1]),
+      .out_valid (stage_valid[p]),
+      .out_first (stage_first[p]),
+      .out_cut   (stage_cut[p]),
+      .out_length(stage_length[p]),
+      .out_even  (stage_even[p]),
+      .out_odd   (stage_odd[p]),
+      .overflow  (position_overflow[p])
     );
   end
 
-  logic        ring_write   [1:7];
-  logic [11:0] ring_waddr   [1:7];
-  logic [71:0] ring_wdata   [1:7];
-  logic        ring_read    [1:6];
-  logic [11:0] ring_raddr   [1:6];
-  logic [71:0] ring_rdata   [1:6];
+  // COMBINING STAGE AND GAIN
+  logic        write_valid;
+  logic        write_cut;
+  logic        write_first;
+  logic [5:0]  write_length;
+  logic [11:0] write_k;
+  logic [23:0] write_low;
+  logic [23:0] write_high;
+  logic        combine_late;
 
-  idft_first #(.IN_DEPTH(INPUT_WORDS), .OUT_DEPTH(RING_WORDS)) first (
+  idft_combine combine (
+    .clock       (clock),
+    .reset       (reset),
+    .length_valid(!length_empty),
+    .length_head (length_head),
+    .length_pop  (length_pop),
+    .in_valid    (stage_valid[7]),
+    .in_first    (stage_first[7]),
+    .in_cut      (stage_cut[7]),
+    .in_length   (stage_length[7]),
+    .in_even     (stage_even[7]),
+    .in_odd      (stage_odd[7]),
+    .out_valid   (write_valid),
+    .out_first   (write_first),
+    .out_cut     (write_cut),
+    .out_length  (write_length),
+    .out_k       (write_k),
+    .out_low     (write_low),
+    .out_high    (write_high),
+    .late        (combine_late)
+  );
+
+  // REORDER MEMORY AND READER
+  logic        reader_valid;
+  logic [12:0] read_pointer;
+  logic [6:0]  read_sequence;
+  logic        read_enable;
+  logic [11:0] read_address;
+  logic [23:0] read_data [2];
+  logic [6:0]  write_sequence;
+  logic [11:0] write_count;
+  logic        sequence_lost;
+  logic        reorder_lost;
+
+  idft_reorder reorder (
     .clock         (clock),
     .reset         (reset),
-    .config_valid  (first_valid),
-    .config_data   (first_config),
-    .config_pop    (first_pop),
-    .in_written    (written[0]),
-    .in_free       (freed[0]),
-    .read_enable   (input_read),
-    .read_address  (input_address),
-    .read_data     (input_data),
-    .out_free      (freed[1]),
-    .out_written   (written[1]),
-    .write_enable  (ring_write[1]),
-    .write_address (ring_waddr[1][$clog2(RING_WORDS)-1:0]),
-    .write_data    (ring_wdata[1])
+    .in_valid      (write_valid),
+    .in_first      (write_first),
+    .in_cut        (write_cut),
+    .in_length     (write_length),
+    .in_k          (write_k),
+    .in_low        (write_low),
+    .in_high       (write_high),
+    .read_pointer  (read_pointer),
+    .read_sequence (read_sequence),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_sequence(write_sequence),
+    .write_count   (write_count),
+    .sequence_lost (sequence_lost),
+    .lost          (reorder_lost)
   );
 
-  for (genvar u = 1; u <= 6; u++) begin : g_unit
-    localparam int IN_WORDS  = u == 6 ? LAST_WORDS : RING_WORDS;
-    localparam int OUT_WORDS = u == 5 ? LAST_WORDS : u == 6 ? OUTPUT_WORDS : RING_WORDS;
-    localparam bit IS_LAST   = u == 6;
+  assign reader_valid = !record_empty;
 
-    logic        config_valid;
-    logic [71:0] config_data;
-    logic        config_pop;
-
-    assign config_valid   = config_ready[u];
-    assign config_data    = {config_head[u][1], config_head[u][0]};
-    assign config_take[u] = config_pop;
-
-    // ring u between unit u-1 and unit u
-    idft_ram #(.WIDTH(72), .DEPTH(IN_WORDS)) ring (
-      .clock(clock), .write_enable(ring_write[u]), .write_address(ring_waddr[u][$clog2(IN_WORDS)-1:0]),
-      .write_data(ring_wdata[u]), .read_enable(ring_read[u]),
-      .read_address(ring_raddr[u][$clog2(IN_WORDS)-1:0]), .read_data(ring_rdata[u]));
-
-    logic [$clog2(OUT_WORDS)-1:0] waddr;
-    logic [(IS_LAST ? 48 : 72)-1:0] wdata;
-
-    // Stages after the first are aligned to the last unit, so radix 5 falls on
-    // units 4 to 6 only and radix 2 and 4 on units 1 to 5 only.
-    idft_unit #(.IN_DEPTH(IN_WORDS), .OUT_DEPTH(OUT_WORDS), .LAST(IS_LAST),
-                .RADIX4(u <= 5), .RADIX5(u >= 4)) unit (
-      .clock         (clock),
-      .reset         (reset),
-      .config_valid  (config_valid),
-      .config_data   (config_data),
-      .config_pop    (config_pop),
-      .in_written    (written[u]),
-      .in_free       (freed[u]),
-      .read_enable   (ring_read[u]),
-      .read_address  (ring_raddr[u][$clog2(IN_WORDS)-1:0]),
-      .read_data     (ring_rdata[u]),
-      .out_free      (freed[u+1]),
-      .out_written   (written[u+1]),
-      .write_enable  (ring_write[u+1]),
-      .write_address (waddr),
-      .write_data    (wdata),
-      .twiddle_select(twiddle_select[u]),
-      .twiddle_index (twiddle_index[u]),
-      .twiddle_cosine(twiddle_cosine[u]),
-      .twiddle_sine  (twiddle_sine[u])
-    );
-    assign ring_waddr[u+1] = 12'(waddr);
-    assign ring_wdata[u+1] = 72'(wdata);
-    assign ring_raddr[u][11:$clog2(IN_WORDS)] = '0;
-  end
-  assign ring_waddr[1][11:$clog2(RING_WORDS)] = '0;
-
-  // OUTPUT RING AND READER
-  logic        output_read;
-  logic [11:0] output_address [2];
-  logic [23:0] output_data    [2];
-
-  idft_ram #(.WIDTH(24), .DEPTH(OUTPUT_WORDS)) output_even (
-    .clock(clock), .write_enable(ring_write[7]), .write_address(ring_waddr[7][11:0] ),
-    .write_data(ring_wdata[7][23:0]), .read_enable(output_read), .read_address(output_address[0]),
-    .read_data(output_data[0]));
-  idft_ram #(.WIDTH(24), .DEPTH(OUTPUT_WORDS)) output_odd (
-    .clock(clock), .write_enable(ring_write[7]), .write_address(ring_waddr[7][11:0]),
-    .write_data(ring_wdata[7][47:24]), .read_enable(output_read), .read_address(output_address[1]),
-    .read_data(output_data[1]));
-
-  logic        job_valid;
-  logic [63:0] job_data;
-  logic        job_pop;
-  logic        job_empty;
-
-  idft_fifo #(.WIDTH(64), .DEPTH(QUEUE_DEPTH)) job_queue (
-    .clock(clock), .reset(reset), .push(job_push), .push_data(queue_head),
-    .pop(job_pop), .head(job_data), .empty(job_empty), .full(job_full));
-  assign job_valid = !job_empty;
-
-  // reader words of the next job, on the ROM's second port
-  logic [9:0]  fetch_address;
-  logic [35:0] fetch_word;
-  always_ff @(posedge clock) fetch_word <= plan_rom[fetch_address];
-
-  idft_reader #(.DEPTH(OUTPUT_WORDS)) reader (
-    .clock        (clock),
-    .reset        (reset),
-    .job_valid    (job_valid),
-    .job_data     (job_data),
-    .job_pop      (job_pop),
-    .plan_address (fetch_address),
-    .plan_word    (fetch_word),
-    .in_written   (written[7]),
-    .in_free      (freed[7]),
-    .read_enable  (output_read),
-    .read_address (output_address),
-    .read_data    (output_data),
-    .out_valid    (out_valid),
-    .out_ready    (out_ready),
-    .out_entry    (out_entry)
+  idft_reader reader (
+    .clock         (clock),
+    .reset         (reset),
+    .record_valid  (reader_valid),
+    .record_data   (record_head),
+    .record_pop    (record_pop),
+    .write_sequence(write_sequence),
+    .write_count   (write_count),
+    .sequence_lost (sequence_lost),
+    .read_pointer  (read_pointer),
+    .read_sequence (read_sequence),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_entry     (out_entry)
   );
+
+  // OVERFLOW
+  always_ff @(posedge clock)
+    overflow <= !reset && (lost || skid_full || (record_push && record_full) || (length_push && length_full)
+                           || spare_lost || |position_overflow || reorder_lost || combine_late);
 
 endmodule

@@ -1,0 +1,348 @@
+// Radix-2 combining stage of the two pipelines with its twiddle, and the output gain.
+module idft_combine
+  import idft_tables_pkg::*;
+(
+  input  logic               clock,
+  input  logic               reset,
+
+  input  logic               length_valid,   // lengths of the transforms in input order
+  input  logic [5:0]         length_head,
+  output logic               length_pop,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_cut,
+  input  logic [5:0]         in_length,
+  input  logic [35:0]        in_even,
+  input  logic [35:0]        in_odd,
+
+  output logic               out_valid,      // seven cycles after the input
+  output logic               out_first,
+  output logic               out_cut,
+  output logic               out_lose,       // the twiddle came late, the transform is lost
+  output logic [5:0]         out_length,
+  output logic [11:0]        out_k,
+  output logic [23:0]        out_low,        // X[k] in the RE format
+  output logic [23:0]        out_high,       // X[k + N]
+  output logic               late            // pulse
+);
+
+  localparam int SLOTS       = 7;
+  localparam int QUEUE_DEPTH = 16;
+
+  // DIGIT TABLES
+  // The digits of the output position are kept right-aligned in seven slots,
+  // the last stage in slot 6, and a slot without a stage has radix 1. Each
+  // carry position has its own step of k and of the phase k R(M).
+  function automatic int slot_radix(input int n, input int slot);
+    int stages;
+    stages = int'(STAGE_COUNT[n]);
+    return slot < SLOTS - stages ? 1 : int'(STAGE_RADIX[n][slot - (SLOTS - stages)]);
+  endfunction
+
+  function automatic longint k_weight(input int n, input int slot);
+    longint weight;
+    weight = 1;
+    for (int w = 0; w < slot; w++) weight *= slot_radix(n, w);
+    return weight;
+  endfunction
+
+  function automatic longint k_step(input int n, input int slot);
+    longint step;
+    step = k_weight(n, slot);
+    for (int w = slot + 1; w < SLOTS; w++) step -= (slot_radix(n, w) - 1) * k_weight(n, w);
+    return step;
+  endfunction
+
+  logic [2:0]  digit_last_table [LENGTH_COUNT][SLOTS];
+  logic [11:0] k_step_table [LENGTH_COUNT][SLOTS];
+  logic [27:0] phase_delta_table [LENGTH_COUNT][SLOTS];
+
+  for (genvar n = 0; n < LENGTH_COUNT; n++) begin : g_length
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign digit_last_table[n][slot]  = 3'(slot_radix(n, slot) - 1);
+      assign k_step_table[n][slot]      = 12'(k_step(n, slot));
+      assign phase_delta_table[n][slot] = 28'(k_step(n, slot) * longint'(COMBINE_STEP[n]));
+    end
+  end
+
+  // TWIDDLE GENERATOR
+  // The twiddles are read ahead in the order of the outputs, because a
+  // sample's twiddle must meet it at the multiplier in the cycle it arrives.
+  logic                   generating;
+  logic [2:0]             generate_sequence;
+  logic [SLOTS-1:0][2:0]  digit;
+  logic [SLOTS-1:0][2:0]  digit_last;
+  logic [SLOTS-1:0][11:0] k_delta;
+  logic [SLOTS-1:0][27:0] phase_delta;
+  logic [27:0]            phase;
+  logic [11:0]            k;
+  logic [5:0]             issue_pointer;
+  logic [5:0]             write_pointer;
+  logic [5:0]             read_pointer;
+  logic [5:0]             start_pointer [8];
+  logic                   issue;
+  logic                   abort;
+  logic                   final_step;
+  logic [2:0]             carry_slot;
+
+  logic [5:0] queued;
+  assign queued = issue_pointer - read_pointer;
+  assign issue  = generating && !abort && (queued[5] || queued < 6'(QUEUE_DEPTH));
+
+  always_comb begin
+    final_step = 1'b1;
+    carry_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (digit[slot] != digit_last[slot]) begin
+        final_step = 1'b0;
+        carry_slot = 3'(slot);
+      end
+    end
+  end
+
+  assign length_pop = length_valid && (!generating || (issue && final_step) || abort);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      generating        <= 1'b0;
+      generate_sequence <= '0;
+      issue_pointer     <= '0;
+    end else begin
+      if (issue) issue_pointer <= issue_pointer + 6'd1;
+      if (issue) begin
+        phase <= phase + phase_delta[carry_slot];
+        k     <= k + k_delta[carry_slot];
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (3'(slot) == carry_slot) digit[slot] <= digit[slot] + 3'd1;
+          else if (3'(slot) > carry_slot) digit[slot] <= '0;
+        end
+      end
+      if ((issue && final_step) || abort) begin
+        generating        <= 1'b0;
+        generate_sequence <= generate_sequence + 3'd1;
+      end
+      if (length_pop) begin
+        generating  <= 1'b1;
+        phase       <= '0;
+        k           <= '0;
+        digit       <= '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          digit_last[slot]  <= digit_last_table[length_head][slot];
+          k_delta[slot]     <= k_step_table[length_head][slot];
+          phase_delta[slot] <= phase_delta_table[length_head][slot];
+        end
+        start_pointer[(issue && final_step) || abort ? generate_sequence + 3'd1 : generate_sequence]
+          <= issue ? issue_pointer + 6'd1 : issue_pointer;
+      end
+    end
+  end
+
+  // TWIDDLE TABLE READ
+  // Each twiddle's phase k R(M) is loaded into the twiddle source, whose
+  // value follows TWIDDLE_LATENCY + 1 cycles later, with its k and queue slot.
+  localparam int TABLE_DELAY = TWIDDLE_LATENCY + 1;
+
+  logic               table_valid [TABLE_DELAY];
+  logic [11:0]        table_k [TABLE_DELAY];
+  logic [5:0]         table_slot [TABLE_DELAY];
+  logic signed [17:0] twiddle_real;
+  logic signed [17:0] twiddle_imag;
+
+  idft_twiddle source (
+    .clock    (clock),
+    .restart  (1'b0),
+    .advance  (1'b0),
+    .load     (issue),
+    .step     (phase),
+    .real_part(twiddle_real),
+    .imag_part(twiddle_imag)
+  );
+
+  always_ff @(posedge clock) begin
+    table_valid[0] <= issue && !reset;
+    table_k[0]     <= k;
+    table_slot[0]  <= issue_pointer;
+    for (int stage = 1; stage < TABLE_DELAY; stage++) begin
+      table_valid[stage] <= table_valid[stage - 1] && !reset;
+      table_k[stage]     <= table_k[stage - 1];
+      table_slot[stage]  <= table_slot[stage - 1];
+    end
+  end
+
+  typedef struct packed {
+    logic signed [17:0] real_part;
+    logic signed [17:0] imag_part;
+    logic [11:0]        k;
+  } twiddle_t;
+
+  twiddle_t twiddle_value;
+  assign twiddle_value = '{real_part: twiddle_real, imag_part: twiddle_imag, k: table_k[TABLE_DELAY - 1]};
+
+  // TWIDDLE QUEUE
+  twiddle_t queue [QUEUE_DEPTH];
+  twiddle_t head;
+  logic     readable;
+  logic [5:0] written;
+
+  always_ff @(posedge clock) if (table_valid[TABLE_DELAY - 1]) queue[table_slot[TABLE_DELAY - 1][3:0]] <= twiddle_value;
+  assign head    = queue[read_pointer[3:0]];
+  assign written = write_pointer - read_pointer;
+  assign readable = !written[5] && written != 6'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset) write_pointer <= '0;
+    else if (table_valid[TABLE_DELAY - 1]) write_pointer <= table_slot[TABLE_DELAY - 1] + 6'd1;
+  end
+
+  // SAMPLE SIDE
+  // A cut marker drops the rest of its transform's twiddles, so the read
+  // pointer jumps to the first twiddle of the transform behind it.
+  logic [2:0]  sample_sequence;
+  logic [11:0] sample_count;
+  logic [11:0] sample_last;
+  logic        sample_late;
+
+  assign abort = in_cut && generating && generate_sequence == sample_sequence;
+  assign sample_late = in_valid && !readable;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_pointer    <= '0;
+      sample_sequence <= '0;
+      sample_count    <= '0;
+    end else if (in_cut) begin
+      sample_sequence <= sample_sequence + 3'd1;
+      sample_count    <= '0;
+      if (generate_sequence == sample_sequence || (generate_sequence == sample_sequence + 3'd1 && !generating))
+        read_pointer <= issue_pointer;
+      else
+        read_pointer <= start_pointer[sample_sequence + 3'd1];
+    end else if (in_valid) begin
+      read_pointer <= read_pointer + 6'd1;
+      if (in_first) begin
+        sample_count <= 12'd1;
+        sample_last  <= 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]) - 12'd1;
+      end else if (sample_count == sample_last) begin
+        sample_sequence <= sample_sequence + 3'd1;
+        sample_count    <= '0;
+      end else begin
+        sample_count <= sample_count + 12'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && sample_late) $warning("idft_combine: a sample arrived before its twiddle");
+`endif
+
+  // PIPELINE CONTROL
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        cut;
+    logic        lose;
+    logic [5:0]  length;
+    logic [11:0] k;
+  } control_t;
+
+  control_t control [8];
+  always_comb begin
+    control[0].valid  = in_valid;
+    control[0].first  = in_first;
+    control[0].cut    = in_cut;
+    control[0].lose   = sample_late;
+    control[0].length = in_length;
+    control[0].k      = head.k;
+  end
+
+  always_ff @(posedge clock)
+    for (int stage = 1; stage < 8; stage++) begin
+      control[stage] <= control[stage - 1];
+      if (reset) begin
+        control[stage].valid <= 1'b0;
+        control[stage].cut   <= 1'b0;
+      end
+    end
+
+  assign out_valid  = control[7].valid;
+  assign out_first  = control[7].first;
+  assign out_cut    = control[7].cut;
+  assign out_lose   = control[7].lose;
+  assign out_length = control[7].length;
+  assign out_k      = control[7].k;
+
+  always_ff @(posedge clock) late <= !reset && sample_late;
+
+  // TWIDDLE PRODUCT
+  logic signed [17:0] even_real [4];
+  logic signed [17:0] even_imag [4];
+  logic signed [35:0] product [4];
+
+  always_ff @(posedge clock) begin
+    even_real[1] <= in_even[35:18];
+    even_imag[1] <= in_even[17:0];
+    for (int stage = 2; stage < 4; stage++) begin
+      even_real[stage] <= even_real[stage - 1];
+      even_imag[stage] <= even_imag[stage - 1];
+    end
+  end
+
+  mult18_registered product_rr (.clock(clock), .a(in_odd[35:18]), .b(head.real_part), .p(product[0]));
+  mult18_registered product_ii (.clock(clock), .a(in_odd[17:0]),  .b(head.imag_part), .p(product[1]));
+  mult18_registered product_ri (.clock(clock), .a(in_odd[35:18]), .b(head.imag_part), .p(product[2]));
+  mult18_registered product_ir (.clock(clock), .a(in_odd[17:0]),  .b(head.real_part), .p(product[3]));
+
+  function automatic logic signed [17:0] round_saturate(input logic signed [37:0] value, input int shift);
+    logic signed [37:0] rounded;
+    rounded = (value + (38'sd1 <<< (shift - 1))) >>> shift;
+    if (rounded > 38'sd131071) return 18'sd131071;
+    if (rounded < -38'sd131072) return -18'sd131072;
+    return 18'(rounded);
+  endfunction
+
+  // SUM
+  logic signed [17:0] rotated_real;
+  logic signed [17:0] rotated_imag;
+  always_ff @(posedge clock) begin
+    rotated_real <= round_saturate(38'(product[0]) - 38'(product[1]), 15);
+    rotated_imag <= round_saturate(38'(product[2]) + 38'(product[3]), 15);
+  end
+
+  // ADD AND SUBTRACT
+  logic signed [17:0] low_real;
+  logic signed [17:0] low_imag;
+  logic signed [17:0] high_real;
+  logic signed [17:0] high_imag;
+  logic signed [17:0] gain;
+  always_ff @(posedge clock) begin
+    low_real  <= round_saturate(38'(even_real[3]) + 38'(rotated_real), 1);
+    low_imag  <= round_saturate(38'(even_imag[3]) + 38'(rotated_imag), 1);
+    high_real <= round_saturate(38'(even_real[3]) - 38'(rotated_real), 1);
+    high_imag <= round_saturate(38'(even_imag[3]) - 38'(rotated_imag), 1);
+    gain      <= 18'(GAIN[control[3].length < 6'(LENGTH_COUNT) ? control[3].length : 6'd0]);
+  end
+
+  // GAIN
+  logic signed [35:0] scaled [4];
+  mult18_registered gain_low_real  (.clock(clock), .a(low_real),  .b(gain), .p(scaled[0]));
+  mult18_registered gain_low_imag  (.clock(clock), .a(low_imag),  .b(gain), .p(scaled[1]));
+  mult18_registered gain_high_real (.clock(clock), .a(high_real), .b(gain), .p(scaled[2]));
+  mult18_registered gain_high_imag (.clock(clock), .a(high_imag), .b(gain), .p(scaled[3]));
+
+  // SATURATION
+  function automatic logic [11:0] to_re(input logic signed [35:0] value);
+    logic signed [36:0] rounded;
+    rounded = (37'(value) + 37'sd32768) >>> 16;
+    if (rounded > 37'sd2047) return 12'h7ff;
+    if (rounded < -37'sd2048) return 12'h800;
+    return 12'(rounded);
+  endfunction
+
+  always_ff @(posedge clock) begin
+    out_low  <= {to_re(scaled[0]), to_re(scaled[1])};
+    out_high <= {to_re(scaled[2]), to_re(scaled[3])};
+  end
+
+endmodule

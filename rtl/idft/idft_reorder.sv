@@ -1,0 +1,183 @@
+// Reorder memory of the IDFT: two banks of 4,096 samples written in digit-reversed order.
+module idft_reorder
+  import idft_tables_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_cut,
+  input  logic        in_lose,
+  input  logic [5:0]  in_length,
+  input  logic [11:0] in_k,
+  input  logic [23:0] in_low,           // X[k]
+  input  logic [23:0] in_high,          // X[k + N]
+
+  input  logic [12:0] read_pointer,     // pair address of the reader
+  input  logic [6:0]  read_sequence,    // transform the reader is in
+  input  logic        read_enable,
+  input  logic [11:0] read_address,
+  output logic [23:0] read_data [2],    // two cycles after the address
+
+  output logic [6:0]  write_sequence,   // transform being written
+  output logic [11:0] write_count,      // its pairs written, this cycle's included
+  output logic        sequence_lost,    // the reader's transform is lost
+  output logic        lost              // pulse
+);
+
+  localparam int SPAN = 4096;
+
+  // WRITE POSITION
+  logic [12:0]  base;
+  logic [11:0]  count;
+  logic [11:0]  half;
+  logic [6:0]   sequence_number;
+  logic         losing;
+  logic [127:0] lost_flags;
+
+  logic [11:0] pair_half;
+  logic [11:0] pair_count;
+  logic [12:0] address_low;
+  logic [12:0] address_high;
+  logic        reader_behind;
+  logic        too_far;
+  logic        drop;
+  logic        write;
+  logic        last_pair;
+  logic [6:0]  sequence_ahead;
+
+  assign pair_half      = in_first ? 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]) : half;
+  assign pair_count     = in_first ? 12'd0 : count;
+  assign address_low    = base + 13'(in_k >> 1);
+  assign address_high   = base + 13'((in_k + pair_half) >> 1);
+  assign sequence_ahead = sequence_number - read_sequence;
+  assign reader_behind  = sequence_ahead != 7'd0 && !sequence_ahead[6];
+  assign too_far        = 13'(address_high - read_pointer) >= 13'(SPAN);
+  assign drop           = in_lose || (reader_behind && too_far) || (losing && !in_first);
+  assign write          = in_valid && !drop;
+  assign last_pair      = in_valid && pair_count == pair_half - 12'd1;
+
+  assign write_sequence = sequence_number;
+  assign write_count    = in_valid ? pair_count + 12'd1 : count;
+  assign sequence_lost  = lost_flags[read_sequence];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      base            <= '0;
+      count           <= '0;
+      sequence_number <= '0;
+      losing          <= 1'b0;
+      lost_flags      <= '0;
+      lost            <= 1'b0;
+    end else begin
+      lost <= in_valid && drop && !(losing && !in_first);
+      if (in_valid) begin
+        half <= pair_half;
+        if (drop) begin
+          losing                      <= 1'b1;
+          lost_flags[sequence_number] <= 1'b1;
+        end else if (in_first) begin
+          losing <= 1'b0;
+        end
+        if (last_pair) begin
+          count           <= '0;
+          base            <= base + 13'(pair_half);
+          sequence_number <= sequence_number + 7'd1;
+          losing          <= 1'b0;
+          lost_flags[sequence_number + 7'd1] <= 1'b0;
+        end else begin
+          count <= pair_count + 12'd1;
+        end
+      end else if (in_cut) begin
+        count           <= '0;
+        sequence_number <= sequence_number + 7'd1;
+        losing          <= 1'b0;
+        lost_flags[sequence_number + 7'd1] <= 1'b0;
+      end
+    end
+  end
+
+  // BANKS
+  // X[k] goes to bank k mod 2 and X[k + N] to the other, so a read of
+  // X[2j] and X[2j + 1] takes one word of each bank at one address.
+  logic [11:0] bank_address [2];
+  logic [23:0] bank_data [2];
+
+  always_comb begin
+    bank_address[0] = in_k[0] ? address_high[11:0] : address_low[11:0];
+    bank_address[1] = in_k[0] ? address_low[11:0] : address_high[11:0];
+    bank_data[0]    = in_k[0] ? in_high : in_low;
+    bank_data[1]    = in_k[0] ? in_low : in_high;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+`ifdef SYNTHESIS
+    // Each bank is six EBR of 4,096 x 4 bits, read through the output
+    // register, which keeps the EBR's clock-to-output delay off the fabric.
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+      logic [3:0] word;
+      DP16KD #(
+        .DATA_WIDTH_A        (4),
+        .DATA_WIDTH_B        (4),
+        .REGMODE_A           ("NOREG"),
+        .REGMODE_B           ("OUTREG"),
+        .RESETMODE           ("SYNC"),
+        .ASYNC_RESET_RELEASE ("SYNC"),
+        .CSDECODE_A          ("0b000"),
+        .CSDECODE_B          ("0b000"),
+        .WRITEMODE_A         ("NORMAL"),
+        .WRITEMODE_B         ("NORMAL"),
+        .GSR                 ("DISABLED")
+      ) ebr (
+        .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA13(bank_address[bank][11]), .ADA12(bank_address[bank][10]), .ADA11(bank_address[bank][9]),
+        .ADA10(bank_address[bank][8]), .ADA9(bank_address[bank][7]), .ADA8(bank_address[bank][6]),
+        .ADA7(bank_address[bank][5]), .ADA6(bank_address[bank][4]), .ADA5(bank_address[bank][3]),
+        .ADA4(bank_address[bank][2]), .ADA3(bank_address[bank][1]), .ADA2(bank_address[bank][0]),
+        .ADA1(1'b0), .ADA0(1'b0),
+        .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+        .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0), .DIA8(1'b0), .DIA7(1'b0), .DIA6(1'b0),
+        .DIA5(1'b0), .DIA4(1'b0),
+        .DIA3(bank_data[bank][4*slice+3]), .DIA2(bank_data[bank][4*slice+2]),
+        .DIA1(bank_data[bank][4*slice+1]), .DIA0(bank_data[bank][4*slice]),
+        .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+        .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+
+        .CLKB(clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB13(read_address[11]), .ADB12(read_address[10]), .ADB11(read_address[9]),
+        .ADB10(read_address[8]), .ADB9(read_address[7]), .ADB8(read_address[6]),
+        .ADB7(read_address[5]), .ADB6(read_address[4]), .ADB5(read_address[3]),
+        .ADB4(read_address[2]), .ADB3(read_address[1]), .ADB2(read_address[0]),
+        .ADB1(1'b0), .ADB0(1'b0),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+        .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .DOB17(), .DOB16(), .DOB15(), .DOB14(), .DOB13(), .DOB12(), .DOB11(), .DOB10(), .DOB9(),
+        .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(),
+        .DOB3(word[3]), .DOB2(word[2]), .DOB1(word[1]), .DOB0(word[0])
+      );
+      assign read_data[bank][4*slice +: 4] = word;
+    end
+    logic unused_read;
+    assign unused_read = read_enable;
+`else
+    logic [23:0] memory [SPAN];
+    logic [23:0] word;
+
+    always_ff @(posedge clock) begin
+      if (write) memory[bank_address[bank]] <= bank_data[bank];
+      word <= memory[read_address];
+      read_data[bank] <= word;
+    end
+
+    always_ff @(posedge clock)
+      if (write && read_enable && bank_address[bank] == read_address)
+        $fatal(1, "idft_reorder: word %0d of bank %0d is read in the cycle it is written",
+               read_address, bank);
+`endif
+  end
+
+endmodule
