@@ -32,39 +32,42 @@ module idft_combine
 
   // DIGIT TABLES
   // The digits of the output position are kept right-aligned in seven slots,
-  // the last stage in slot 6, and a slot without a stage has radix 1. Each
-  // carry position has its own step of k and of the phase k R(M).
-  function automatic int slot_radix(input int n, input int slot);
+  // the last stage in slot 6, and a slot without a stage has radix 1. A step
+  // that carries into a slot moves k by the slot's weight plus the next
+  // slot's weight less N, and the phase k R(M) by that times R(M).
+  function automatic longint slot_radix(input logic [5:0] n, input int slot);
     int stages;
     stages = int'(STAGE_COUNT[n]);
-    return slot < SLOTS - stages ? 1 : int'(STAGE_RADIX[n][slot - (SLOTS - stages)]);
+    return slot < SLOTS - stages ? 1 : longint'(STAGE_RADIX[n][slot - (SLOTS - stages)]);
   endfunction
 
-  function automatic longint k_weight(input int n, input int slot);
-    longint weight;
-    weight = 1;
-    for (int w = 0; w < slot; w++) weight *= slot_radix(n, w);
-    return weight;
-  endfunction
+  typedef struct packed {
+    logic [SLOTS-1:0][2:0]  digit_last;
+    logic [SLOTS-1:0][11:0] k_step;
+    logic [SLOTS-1:0][27:0] phase_delta;
+  } digits_t;
 
-  function automatic longint k_step(input int n, input int slot);
-    longint step;
-    step = k_weight(n, slot);
-    for (int w = slot + 1; w < SLOTS; w++) step -= (slot_radix(n, w) - 1) * k_weight(n, w);
-    return step;
-  endfunction
+  // The table is kept in LUTs, because Yosys would otherwise give it six EBR.
+  (* rom_style = "logic" *) digits_t digit_table [64];
 
-  logic [2:0]  digit_last_table [LENGTH_COUNT][SLOTS];
-  logic [11:0] k_step_table [LENGTH_COUNT][SLOTS];
-  logic [27:0] phase_delta_table [LENGTH_COUNT][SLOTS];
-
-  for (genvar n = 0; n < LENGTH_COUNT; n++) begin : g_length
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign digit_last_table[n][slot]  = 3'(slot_radix(n, slot) - 1);
-      assign k_step_table[n][slot]      = 12'(k_step(n, slot));
-      assign phase_delta_table[n][slot] = 28'(k_step(n, slot) * longint'(COMBINE_STEP[n]));
+  initial begin
+    for (int n = 0; n < 64; n++) digit_table[n] = '0;
+    for (int n = 0; n < LENGTH_COUNT; n++) begin
+      longint weight [SLOTS + 1];
+      longint step;
+      weight[0] = 1;
+      for (int slot = 0; slot < SLOTS; slot++) weight[slot + 1] = weight[slot] * slot_radix(6'(n), slot);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        step = weight[slot] + weight[slot + 1] - weight[SLOTS];
+        digit_table[n].digit_last[slot]  = 3'(slot_radix(6'(n), slot) - 1);
+        digit_table[n].k_step[slot]      = 12'(step);
+        digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
+      end
     end
   end
+
+  digits_t digits_head;
+  assign digits_head = digit_table[length_head];
 
   // TWIDDLE GENERATOR
   // The twiddles are read ahead in the order of the outputs, because a
@@ -127,11 +130,9 @@ module idft_combine
         phase       <= '0;
         k           <= '0;
         digit       <= '0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          digit_last[slot]  <= digit_last_table[length_head][slot];
-          k_delta[slot]     <= k_step_table[length_head][slot];
-          phase_delta[slot] <= phase_delta_table[length_head][slot];
-        end
+        digit_last  <= digits_head.digit_last;
+        k_delta     <= digits_head.k_step;
+        phase_delta <= digits_head.phase_delta;
         start_pointer[(issue && final_step) || abort ? generate_sequence + 3'd1 : generate_sequence]
           <= issue ? issue_pointer + 6'd1 : issue_pointer;
       end

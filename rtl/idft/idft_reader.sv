@@ -31,36 +31,44 @@ module idft_reader
   // POSITION TABLES
   // The reader steps k by two. Apart from the first stage's digit, the
   // digits of k / 2 (or k / 4 for a radix-4 first stage) count in the
-  // radices of the later stages, the second stage lowest. Each carry position
-  // moves the write position by its own delta.
-  function automatic int stage_radix(input int n, input int stage);
-    return stage < 7 ? int'(STAGE_RADIX[n][stage]) : 1;
+  // radices of the later stages, the second stage lowest. A carry into slot
+  // s moves the write position by w(s + 2) + w(s + 1) - w(1), where w(u) is N
+  // over the product of the first u radices.
+  function automatic longint stage_radix(input logic [5:0] n, input int stage);
+    return stage < 7 ? longint'(STAGE_RADIX[n][stage]) : 1;
   endfunction
 
-  function automatic longint write_weight(input int n, input int stage);
-    longint weight;
-    weight = longint'(LENGTH_HALF[n]);
-    for (int s = 0; s <= stage; s++) weight /= stage_radix(n, s);
-    return weight;
-  endfunction
+  typedef struct packed {
+    logic [11:0]            m;
+    logic [11:0]            half;
+    logic                   radix4;
+    logic [11:0]            quarter;
+    logic [SLOTS-1:0][2:0]  digit_last;
+    logic [SLOTS-1:0][11:0] delta;
+  } shape_t;
 
-  function automatic longint position_delta(input int n, input int slot);
-    longint delta;
-    delta = write_weight(n, slot + 1);
-    for (int below = 0; below < slot; below++)
-      delta -= (stage_radix(n, below + 1) - 1) * write_weight(n, below + 1);
-    return delta;
-  endfunction
+  // The table is kept in LUTs, because Yosys would otherwise give it EBR.
+  (* rom_style = "logic" *) shape_t shape_table [64];
 
-  logic [2:0]  digit_last_table [LENGTH_COUNT][SLOTS];
-  logic [11:0] delta_table [LENGTH_COUNT][SLOTS];
-
-  for (genvar n = 0; n < LENGTH_COUNT; n++) begin : g_length
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign digit_last_table[n][slot] = 3'(stage_radix(n, slot + 1) - 1);
-      assign delta_table[n][slot]      = 12'(position_delta(n, slot));
+  initial begin
+    for (int n = 0; n < 64; n++) shape_table[n] = '0;
+    for (int n = 0; n < LENGTH_COUNT; n++) begin
+      longint weight [8];
+      shape_table[n].m       = LENGTH_M[n];
+      shape_table[n].half    = 12'(LENGTH_HALF[n]);
+      shape_table[n].radix4  = STAGE_RADIX[n][0] == 3'd4;
+      shape_table[n].quarter = 12'(LENGTH_HALF[n] / STAGE_RADIX[n][0]);
+      weight[0] = longint'(LENGTH_HALF[n]);
+      for (int stage = 0; stage < 7; stage++) weight[stage + 1] = weight[stage] / stage_radix(6'(n), stage);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        shape_table[n].digit_last[slot] = 3'(stage_radix(6'(n), slot + 1) - 1);
+        shape_table[n].delta[slot]      = 12'(weight[slot + 2] + weight[slot + 1] - weight[1]);
+      end
     end
   end
+
+  shape_t shape;
+  assign shape = shape_table[record_data.index];
 
   // NEXT RECORD
   // The record behind the running one is taken from the queue early, with
@@ -81,14 +89,19 @@ module idft_reader
   assign record_pop = record_valid && (!next_valid || take);
 
   always_ff @(posedge clock) begin
-    logic [5:0]  n;
     logic [14:0] m;
     logic [2:0]  code;
     logic [14:0] multiple [8];
-    n    = record_data.index < 6'(LENGTH_COUNT) ? record_data.index : 6'd0;
-    m    = 15'(record_data.m);
+    m    = 15'(shape.m);
     code = {record_data.ptrs_groups, record_data.ptrs_samples};
-    for (int s = 0; s < 8; s++) multiple[s] = 15'(s) * m;
+    multiple[0] = '0;
+    multiple[1] = m;
+    multiple[2] = m << 1;
+    multiple[3] = (m << 1) + m;
+    multiple[4] = m << 2;
+    multiple[5] = (m << 2) + m;
+    multiple[6] = (m << 2) + (m << 1);
+    multiple[7] = (m << 3) - m;
     if (reset) begin
       next_valid <= 1'b0;
     end else if (record_pop) begin
@@ -98,13 +111,11 @@ module idft_reader
     end
     if (record_pop) begin
       next              <= record_data;
-      next_half         <= 12'(LENGTH_HALF[n]);
-      next_radix4       <= STAGE_RADIX[n][0] == 3'd4;
-      next_quarter      <= STAGE_RADIX[n][0] == 3'd4 ? 12'(LENGTH_HALF[n] >> 2) : 12'(LENGTH_HALF[n] >> 1);
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        next_digit_last[slot] <= digit_last_table[n][slot];
-        next_delta[slot]      <= delta_table[n][slot];
-      end
+      next_half         <= shape.half;
+      next_radix4       <= shape.radix4;
+      next_quarter      <= shape.quarter;
+      next_digit_last   <= shape.digit_last;
+      next_delta        <= shape.delta;
       next_group_length <= record_data.ptrs_samples ? 3'd4 : 3'd2;
       next_groups       <= code[2] ? 4'd8 : code[1] ? 4'd4 : 4'd2;
       for (int s = 0; s < 8; s++) next_start[s] <= '0;
@@ -195,8 +206,8 @@ module idft_reader
   logic [4:0]  clear_context;
 
   assign next_context  = {next.parity, next.ue};
-  assign clear_now     = emit && current.token_slot_start;
-  assign clear_context = {current.token_parity, current.token_ue};
+  assign clear_now     = emit && current.slot_start;
+  assign clear_context = {current.parity, current.ue};
   assign cw_next       = cw + cw_index_t'(kept);
 
   // PTRS MEMBERSHIP OF k AND k + 1
@@ -437,20 +448,20 @@ module idft_reader
     fifo_push = tag[2].valid;
     if (tag[2].token) begin
       fifo_in.token      = 1'b1;
-      fifo_in.ue         = token_record[2].token_ue;
-      fifo_in.parity     = token_record[2].token_parity;
-      fifo_in.symbol     = token_record[2].token_symbol;
-      fifo_in.good       = token_record[2].token_good && !token_force_bad[2];
-      fifo_in.timestamp  = token_record[2].token_timestamp;
-      fifo_in.qm         = token_record[2].token_qm;
-      fifo_in.llr_scale  = token_record[2].token_llr_scale;
-      fifo_in.slot_start = token_record[2].token_slot_start;
+      fifo_in.ue         = token_record[2].ue;
+      fifo_in.parity     = token_record[2].parity;
+      fifo_in.symbol     = token_record[2].symbol;
+      fifo_in.good       = token_record[2].good && !token_force_bad[2];
+      fifo_in.timestamp  = token_record[2].value;
+      fifo_in.qm         = token_record[2].qm;
+      fifo_in.llr_scale  = token_record[2].llr_scale;
+      fifo_in.slot_start = token_record[2].slot_start;
     end else begin
       fifo_in.valid      = tag[2].keep == 2'b11 ? 2'b11 : 2'b01;
       fifo_in.re[0]      = tag[2].keep[0] ? sample_even : sample_odd;
       fifo_in.re[1]      = tag[2].keep == 2'b11 ? sample_odd : '0;
-      fifo_in.sinr[0]    = token_record[2].sinr_min;
-      fifo_in.sinr[1]    = tag[2].keep == 2'b11 ? token_record[2].sinr_min : '0;
+      fifo_in.sinr[0]    = token_record[2].value;
+      fifo_in.sinr[1]    = tag[2].keep == 2'b11 ? token_record[2].value : '0;
       fifo_in.cw_index   = tag[2].cw;
       fifo_in.ue         = token_record[2].ue;
       fifo_in.parity     = token_record[2].parity;

@@ -26,7 +26,7 @@ module idft_reorder
   output logic        lost              // pulse
 );
 
-  localparam int SPAN = 4096;
+  localparam int WINDOW = 4096;
 
   // WRITE POSITION
   logic [12:0]  base;
@@ -38,7 +38,7 @@ module idft_reorder
 
   logic [11:0] pair_half;
   logic [11:0] pair_count;
-  logic [12:0] address_low;
+  logic [11:0] address_low;
   logic [12:0] address_high;
   logic        reader_behind;
   logic        too_far;
@@ -49,11 +49,11 @@ module idft_reorder
 
   assign pair_half      = in_first ? 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]) : half;
   assign pair_count     = in_first ? 12'd0 : count;
-  assign address_low    = base + 13'(in_k >> 1);
+  assign address_low    = base[11:0] + (in_k >> 1);
   assign address_high   = base + 13'((in_k + pair_half) >> 1);
   assign sequence_ahead = sequence_number - read_sequence;
   assign reader_behind  = sequence_ahead != 7'd0 && !sequence_ahead[6];
-  assign too_far        = 13'(address_high - read_pointer) >= 13'(SPAN);
+  assign too_far        = 13'(address_high - read_pointer) >= 13'(WINDOW);
   assign drop           = in_lose || (reader_behind && too_far) || (losing && !in_first);
   assign write          = in_valid && !drop;
   assign last_pair      = in_valid && pair_count == pair_half - 12'd1;
@@ -105,8 +105,8 @@ module idft_reorder
   logic [23:0] bank_data [2];
 
   always_comb begin
-    bank_address[0] = in_k[0] ? address_high[11:0] : address_low[11:0];
-    bank_address[1] = in_k[0] ? address_low[11:0] : address_high[11:0];
+    bank_address[0] = in_k[0] ? address_high[11:0] : address_low;
+    bank_address[1] = in_k[0] ? address_low : address_high[11:0];
     bank_data[0]    = in_k[0] ? in_high : in_low;
     bank_data[1]    = in_k[0] ? in_low : in_high;
   end
@@ -164,7 +164,7 @@ module idft_reorder
     logic unused_read;
     assign unused_read = read_enable;
 `else
-    logic [23:0] memory [SPAN];
+    logic [23:0] memory [WINDOW];
     logic [23:0] word;
 
     always_ff @(posedge clock) begin

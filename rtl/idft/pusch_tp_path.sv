@@ -26,16 +26,20 @@ module pusch_tp_path
   walk_entry_t port;
   logic [5:0]  port_index;
 
+  // The table is kept in LUTs, because Yosys would otherwise give it an EBR.
+  (* rom_style = "logic" *) logic [5:0] index_table [512];
+  initial for (int n = 0; n < 512; n++) index_table[n] = n < 274 ? LENGTH_INDEX[n] : 6'(LENGTH_INVALID);
+
   always_ff @(posedge clock) begin
     port_valid <= in_valid && !reset;
     port       <= in_entry;
-    port_index <= in_entry.prb_count > 9'd273 ? 6'(LENGTH_INVALID) : LENGTH_INDEX[in_entry.prb_count];
+    port_index <= index_table[in_entry.prb_count];
   end
 
   // The layer demap sends transform-precoded entries only, and their per-RE
   // SINR items are replaced by the frame's smallest one.
   logic unused_fields;
-  assign unused_fields = ^{port.sinr, port.transform_precoding};
+  assign unused_fields = ^{port.sinr, port.transform_precoding, port.prb_count};
 
   // FRAME CHECK AND PAIRING
   logic        open;                 // a transform takes samples
@@ -95,7 +99,6 @@ module pusch_tp_path
     logic [11:0] limit;
     logic [5:0]  index;
     item_t       pair;
-    item_t       marker;
     record_t     old_frame;
     record_t     frame;
 
@@ -122,7 +125,6 @@ module pusch_tp_path
     old_frame            = '0;
     old_frame.frame      = 1'b1;
     old_frame.cut        = 1'b1;
-    old_frame.m          = frame_length;
     old_frame.index      = frame_index;
     old_frame.ue         = frame_ue;
     old_frame.parity     = frame_parity;
@@ -133,12 +135,11 @@ module pusch_tp_path
 
     frame              = old_frame;
     frame.cut          = 1'b0;
-    frame.m            = limit;
     frame.index        = index;
     frame.ptrs_enable  = port.ptrs_enable;
     frame.ptrs_groups  = port.ptrs_groups;
     frame.ptrs_samples = port.ptrs_samples;
-    frame.sinr_min     = port.sinr_min;
+    frame.value        = port.sinr_min;
     if (begin_frame) begin
       frame.ue         = port.ue;
       frame.parity     = port.parity;
@@ -234,34 +235,29 @@ module pusch_tp_path
       next_skip  = 1'b0;
     end
 
-    // the token, forced bad behind a cut or long frame
+    // the token, forced bad behind a cut or long frame, and sharing one
+    // record with a cut frame
     if (port_valid && port.token) begin
-      records[1].token            = 1'b1;
-      records[1].token_ue         = port.ue;
-      records[1].token_parity     = port.parity;
-      records[1].token_symbol     = port.symbol;
-      records[1].token_good       = port.good && !bad_pending && !extra && !close_cut;
-      records[1].token_timestamp  = port.timestamp;
-      records[1].token_qm         = port.qm;
-      records[1].token_llr_scale  = port.llr_scale;
-      records[1].token_slot_start = port.slot_start && port.good;
-      record_valid[1]             = 1'b1;
+      records[1]            = '0;
+      records[1].token      = 1'b1;
+      records[1].ue         = port.ue;
+      records[1].parity     = port.parity;
+      records[1].symbol     = port.symbol;
+      records[1].good       = port.good && !bad_pending && !extra && !close_cut;
+      records[1].value      = port.timestamp;
+      records[1].qm         = port.qm;
+      records[1].llr_scale  = port.llr_scale;
+      records[1].slot_start = port.slot_start && port.good;
+      record_valid[1]       = 1'b1;
       if (extra) lost = 1'b1;
       next_bad_pending = 1'b0;
       next_extra       = 1'b0;
       next_skip        = 1'b0;
-      // a cut frame and its token share one record
       if (record_valid[0]) begin
-        records[0].token            = 1'b1;
-        records[0].token_ue         = records[1].token_ue;
-        records[0].token_parity     = records[1].token_parity;
-        records[0].token_symbol     = records[1].token_symbol;
-        records[0].token_good       = 1'b0;
-        records[0].token_timestamp  = records[1].token_timestamp;
-        records[0].token_qm         = records[1].token_qm;
-        records[0].token_llr_scale  = records[1].token_llr_scale;
-        records[0].token_slot_start = records[1].token_slot_start;
-        record_valid[1]             = 1'b0;
+        records[1].frame = 1'b1;
+        records[1].cut   = 1'b1;
+        records[0]       = records[1];
+        record_valid     = 2'b01;
       end
     end
   end
@@ -299,7 +295,7 @@ module pusch_tp_path
       end
       // The slot start of a lost frame goes to the UE's next frame.
       for (int n = 0; n < 2; n++)
-        if (record_valid[n] && records[n].frame)
+        if (record_valid[n] && records[n].frame && !records[n].token)
           start_pending[{records[n].parity, records[n].ue}] <= records[n].cut && records[n].slot_start;
       if (begin_frame_skipped && port.slot_start) start_pending[{port.parity, port.ue}] <= 1'b1;
     end
@@ -440,6 +436,7 @@ module pusch_tp_path
   logic        write_valid;
   logic        write_cut;
   logic        write_first;
+  logic        write_lose;
   logic [5:0]  write_length;
   logic [11:0] write_k;
   logic [23:0] write_low;
@@ -465,6 +462,7 @@ module pusch_tp_path
     .out_k       (write_k),
     .out_low     (write_low),
     .out_high    (write_high),
+    .out_lose    (write_lose),
     .late        (combine_late)
   );
 
@@ -486,6 +484,7 @@ module pusch_tp_path
     .in_valid      (write_valid),
     .in_first      (write_first),
     .in_cut        (write_cut),
+    .in_lose       (write_lose),
     .in_length     (write_length),
     .in_k          (write_k),
     .in_low        (write_low),
