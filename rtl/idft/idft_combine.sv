@@ -16,19 +16,22 @@ module idft_combine
   input  logic [35:0]        in_even,
   input  logic [35:0]        in_odd,
 
-  output logic               out_valid,      // seven cycles after the input
-  output logic               out_first,
-  output logic               out_cut,
-  output logic               out_lose,       // the twiddle came late, the transform is lost
-  output logic [5:0]         out_length,
-  output logic [11:0]        out_k,
-  output logic [23:0]        out_low,        // X[k] in the RE format
+  output logic               write_valid,    // a cycle ahead of the data
+  output logic               write_first,
+  output logic               write_last,     // last pair of its transform
+  output logic               write_cut,
+  output logic [11:0]        write_half,     // N
+  output logic               write_bank,     // k mod 2, the bank of X[k]
+  output logic [11:0]        write_low,      // k >> 1
+  output logic [11:0]        write_high,     // (k + N) >> 1
+  output logic [23:0]        out_low,        // X[k] in the RE format, seven cycles after the input
   output logic [23:0]        out_high,       // X[k + N]
-  output logic               late            // pulse
+  output logic               dropped         // pulse, the wait queue was full
 );
 
   localparam int SLOTS       = 7;
   localparam int QUEUE_DEPTH = 16;
+  localparam int WAIT_DEPTH  = 32;
 
   // DIGIT TABLES
   // The digits of the output position are kept right-aligned in seven slots,
@@ -51,14 +54,14 @@ module idft_combine
   (* rom_style = "logic" *) digits_t digit_table [64];
 
   initial begin
+    longint weight;
+    longint step;
     for (int n = 0; n < 64; n++) digit_table[n] = '0;
     for (int n = 0; n < LENGTH_COUNT; n++) begin
-      longint weight [SLOTS + 1];
-      longint step;
-      weight[0] = 1;
-      for (int slot = 0; slot < SLOTS; slot++) weight[slot + 1] = weight[slot] * slot_radix(6'(n), slot);
+      weight = 1;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        step = weight[slot] + weight[slot + 1] - weight[SLOTS];
+        step   = weight * (1 + slot_radix(6'(n), slot)) - longint'(LENGTH_HALF[n]);
+        weight = weight * slot_radix(6'(n), slot);
         digit_table[n].digit_last[slot]  = 3'(slot_radix(6'(n), slot) - 1);
         digit_table[n].k_step[slot]      = 12'(step);
         digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
@@ -196,34 +199,95 @@ module idft_combine
     else if (table_valid[TABLE_DELAY - 1]) write_pointer <= table_slot[TABLE_DELAY - 1] + 6'd1;
   end
 
+  // WAIT QUEUE
+  // A sample whose twiddle has not been read yet waits here, and so does
+  // everything behind it. This happens only behind a cut marker, because the
+  // marker drops the twiddles read ahead and the next transform's twiddles
+  // are read again from its first. The queue empties in the input's idle
+  // cycles.
+  typedef struct packed {
+    logic        cut;
+    logic        first;
+    logic [5:0]  length;
+    logic [35:0] even;
+    logic [35:0] odd;
+  } item_t;
+
+  item_t      wait_queue [WAIT_DEPTH];
+  logic [5:0] wait_write;
+  logic [5:0] wait_read;
+  logic       wait_empty;
+  logic       wait_full;
+  logic       arriving_valid;
+  item_t      arriving;
+  item_t      item;
+  logic       go;
+  logic       wait_push;
+  logic       wait_pop;
+
+  assign arriving_valid = in_valid || in_cut;
+  assign arriving       = '{cut: in_cut, first: in_first, length: in_length, even: in_even, odd: in_odd};
+  assign wait_empty     = wait_write == wait_read;
+  assign wait_full      = wait_write == {~wait_read[5], wait_read[4:0]};
+  assign item           = wait_empty ? arriving : wait_queue[wait_read[4:0]];
+  assign go             = (!wait_empty || arriving_valid) && (item.cut || readable);
+  assign wait_pop       = !wait_empty && go;
+  assign wait_push      = arriving_valid && !(wait_empty && go) && !wait_full;
+
+  always_ff @(posedge clock) if (wait_push) wait_queue[wait_write[4:0]] <= arriving;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_write <= '0;
+      wait_read  <= '0;
+    end else begin
+      if (wait_push) wait_write <= wait_write + 6'd1;
+      if (wait_pop) wait_read <= wait_read + 6'd1;
+    end
+    dropped <= !reset && arriving_valid && !(wait_empty && go) && wait_full;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && arriving_valid && !(wait_empty && go) && wait_full)
+      $error("idft_combine: the wait queue behind a cut marker overflowed");
+`endif
+
   // SAMPLE SIDE
   // A cut marker drops the rest of its transform's twiddles, so the read
   // pointer jumps to the first twiddle of the transform behind it.
+  logic        go_valid;
+  logic        go_cut;
   logic [2:0]  sample_sequence;
   logic [11:0] sample_count;
   logic [11:0] sample_last;
-  logic        sample_late;
+  logic [11:0] sample_half;
+  logic [11:0] item_half;
 
-  assign abort = in_cut && generating && generate_sequence == sample_sequence;
-  assign sample_late = in_valid && !readable;
+  assign go_valid = go && !item.cut;
+  assign go_cut   = go && item.cut;
+  assign abort    = go_cut && generating && generate_sequence == sample_sequence;
+  assign item_half = item.first ? 12'(LENGTH_HALF[item.length < 6'(LENGTH_COUNT) ? item.length : 6'd0])
+                                : sample_half;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       read_pointer    <= '0;
       sample_sequence <= '0;
       sample_count    <= '0;
-    end else if (in_cut) begin
+    end else if (go_cut) begin
       sample_sequence <= sample_sequence + 3'd1;
       sample_count    <= '0;
       if (generate_sequence == sample_sequence || (generate_sequence == sample_sequence + 3'd1 && !generating))
         read_pointer <= issue_pointer;
       else
         read_pointer <= start_pointer[sample_sequence + 3'd1];
-    end else if (in_valid) begin
+    end else if (go_valid) begin
       read_pointer <= read_pointer + 6'd1;
-      if (in_first) begin
+      if (item.first) begin
         sample_count <= 12'd1;
-        sample_last  <= 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]) - 12'd1;
+        sample_half  <= item_half;
+        sample_last  <= item_half - 12'd1;
       end else if (sample_count == sample_last) begin
         sample_sequence <= sample_sequence + 3'd1;
         sample_count    <= '0;
@@ -233,33 +297,30 @@ module idft_combine
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clock)
-    if (!reset && sample_late) $warning("idft_combine: a sample arrived before its twiddle");
-`endif
-
   // PIPELINE CONTROL
   typedef struct packed {
     logic        valid;
     logic        first;
+    logic        last;
     logic        cut;
-    logic        lose;
     logic [5:0]  length;
+    logic [11:0] half;
     logic [11:0] k;
   } control_t;
 
-  control_t control [8];
+  control_t control [7];
   always_comb begin
-    control[0].valid  = in_valid;
-    control[0].first  = in_first;
-    control[0].cut    = in_cut;
-    control[0].lose   = sample_late;
-    control[0].length = in_length;
+    control[0].valid  = go_valid;
+    control[0].first  = item.first;
+    control[0].last   = !item.first && sample_count == sample_last;
+    control[0].cut    = go_cut;
+    control[0].length = item.length;
+    control[0].half   = item_half;
     control[0].k      = head.k;
   end
 
   always_ff @(posedge clock)
-    for (int stage = 1; stage < 8; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       control[stage] <= control[stage - 1];
       if (reset) begin
         control[stage].valid <= 1'b0;
@@ -267,14 +328,18 @@ module idft_combine
       end
     end
 
-  assign out_valid  = control[7].valid;
-  assign out_first  = control[7].first;
-  assign out_cut    = control[7].cut;
-  assign out_lose   = control[7].lose;
-  assign out_length = control[7].length;
-  assign out_k      = control[7].k;
+  // The reorder memory forms its addresses a cycle ahead of the data.
+  always_ff @(posedge clock) begin
+    write_low  <= control[5].k >> 1;
+    write_high <= (control[5].k + control[5].half) >> 1;
+  end
 
-  always_ff @(posedge clock) late <= !reset && sample_late;
+  assign write_valid = control[6].valid;
+  assign write_first = control[6].first;
+  assign write_last  = control[6].last;
+  assign write_cut   = control[6].cut;
+  assign write_half  = control[6].half;
+  assign write_bank  = control[6].k[0];
 
   // TWIDDLE PRODUCT
   logic signed [17:0] even_real [4];
@@ -282,18 +347,18 @@ module idft_combine
   logic signed [35:0] product [4];
 
   always_ff @(posedge clock) begin
-    even_real[1] <= in_even[35:18];
-    even_imag[1] <= in_even[17:0];
+    even_real[1] <= item.even[35:18];
+    even_imag[1] <= item.even[17:0];
     for (int stage = 2; stage < 4; stage++) begin
       even_real[stage] <= even_real[stage - 1];
       even_imag[stage] <= even_imag[stage - 1];
     end
   end
 
-  mult18_registered product_rr (.clock(clock), .a(in_odd[35:18]), .b(head.real_part), .p(product[0]));
-  mult18_registered product_ii (.clock(clock), .a(in_odd[17:0]),  .b(head.imag_part), .p(product[1]));
-  mult18_registered product_ri (.clock(clock), .a(in_odd[35:18]), .b(head.imag_part), .p(product[2]));
-  mult18_registered product_ir (.clock(clock), .a(in_odd[17:0]),  .b(head.real_part), .p(product[3]));
+  mult18_registered product_rr (.clock(clock), .a(item.odd[35:18]), .b(head.real_part), .p(product[0]));
+  mult18_registered product_ii (.clock(clock), .a(item.odd[17:0]),  .b(head.imag_part), .p(product[1]));
+  mult18_registered product_ri (.clock(clock), .a(item.odd[35:18]), .b(head.imag_part), .p(product[2]));
+  mult18_registered product_ir (.clock(clock), .a(item.odd[17:0]),  .b(head.real_part), .p(product[3]));
 
   function automatic logic signed [17:0] round_saturate(input logic signed [37:0] value, input int shift);
     logic signed [37:0] rounded;

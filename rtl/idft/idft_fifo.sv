@@ -16,7 +16,9 @@ module idft_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // LUT RAM, because Yosys would move a register behind the head into the
+  // read port and take an EBR.
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
   logic [AW:0]      write_pointer;
   logic [AW:0]      read_pointer;
   logic [AW:0]      shown_pointer;    // write pointer as the read side sees it

@@ -51,29 +51,35 @@ module idft_reader
   (* rom_style = "logic" *) shape_t shape_table [64];
 
   initial begin
+    longint first;
+    longint weight;
+    longint below;
     for (int n = 0; n < 64; n++) shape_table[n] = '0;
     for (int n = 0; n < LENGTH_COUNT; n++) begin
-      longint weight [8];
       shape_table[n].m       = LENGTH_M[n];
       shape_table[n].half    = 12'(LENGTH_HALF[n]);
       shape_table[n].radix4  = STAGE_RADIX[n][0] == 3'd4;
       shape_table[n].quarter = 12'(LENGTH_HALF[n] / STAGE_RADIX[n][0]);
-      weight[0] = longint'(LENGTH_HALF[n]);
-      for (int stage = 0; stage < 7; stage++) weight[stage + 1] = weight[stage] / stage_radix(6'(n), stage);
+      first  = longint'(LENGTH_HALF[n]) / stage_radix(6'(n), 0);
+      weight = first;
       for (int slot = 0; slot < SLOTS; slot++) begin
+        below  = weight / stage_radix(6'(n), slot + 1);
         shape_table[n].digit_last[slot] = 3'(stage_radix(6'(n), slot + 1) - 1);
-        shape_table[n].delta[slot]      = 12'(weight[slot + 2] + weight[slot + 1] - weight[1]);
+        shape_table[n].delta[slot]      = 12'(below + weight - first);
+        weight = below;
       end
     end
   end
 
-  shape_t shape;
-  assign shape = shape_table[record_data.index];
-
   // NEXT RECORD
-  // The record behind the running one is taken from the queue early, with
-  // its PTRS group starts and position deltas, so a transform can begin in
-  // the cycle after the last read of the one ahead.
+  // Two records behind the running one are taken from the queue early, the
+  // first with its shape and the second also with its PTRS group starts, so
+  // a transform can begin in the cycle after the last read of the one ahead.
+  record_t fetched;
+  shape_t  fetched_shape;
+  logic    fetched_valid;
+  logic    move;
+
   record_t                next;
   logic                   next_valid;
   logic [11:0]            next_half;
@@ -86,14 +92,25 @@ module idft_reader
   logic [2:0]             next_group_length;
   logic                   take;
 
-  assign record_pop = record_valid && (!next_valid || take);
+  assign move       = fetched_valid && (!next_valid || take);
+  assign record_pop = record_valid && (!fetched_valid || move);
+
+  always_ff @(posedge clock) begin
+    if (reset) fetched_valid <= 1'b0;
+    else if (record_pop) fetched_valid <= 1'b1;
+    else if (move) fetched_valid <= 1'b0;
+    if (record_pop) begin
+      fetched       <= record_data;
+      fetched_shape <= shape_table[record_data.index];
+    end
+  end
 
   always_ff @(posedge clock) begin
     logic [14:0] m;
     logic [2:0]  code;
     logic [14:0] multiple [8];
-    m    = 15'(shape.m);
-    code = {record_data.ptrs_groups, record_data.ptrs_samples};
+    m    = 15'(fetched_shape.m);
+    code = {fetched.ptrs_groups, fetched.ptrs_samples};
     multiple[0] = '0;
     multiple[1] = m;
     multiple[2] = m << 1;
@@ -104,19 +121,19 @@ module idft_reader
     multiple[7] = (m << 3) - m;
     if (reset) begin
       next_valid <= 1'b0;
-    end else if (record_pop) begin
+    end else if (move) begin
       next_valid <= 1'b1;
     end else if (take) begin
       next_valid <= 1'b0;
     end
-    if (record_pop) begin
-      next              <= record_data;
-      next_half         <= shape.half;
-      next_radix4       <= shape.radix4;
-      next_quarter      <= shape.quarter;
-      next_digit_last   <= shape.digit_last;
-      next_delta        <= shape.delta;
-      next_group_length <= record_data.ptrs_samples ? 3'd4 : 3'd2;
+    if (move) begin
+      next              <= fetched;
+      next_half         <= fetched_shape.half;
+      next_radix4       <= fetched_shape.radix4;
+      next_quarter      <= fetched_shape.quarter;
+      next_digit_last   <= fetched_shape.digit_last;
+      next_delta        <= fetched_shape.delta;
+      next_group_length <= fetched.ptrs_samples ? 3'd4 : 3'd2;
       next_groups       <= code[2] ? 4'd8 : code[1] ? 4'd4 : 4'd2;
       for (int s = 0; s < 8; s++) next_start[s] <= '0;
       case (code)

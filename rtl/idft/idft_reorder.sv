@@ -5,12 +5,14 @@ module idft_reorder
   input  logic        clock,
   input  logic        reset,
 
-  input  logic        in_valid,
+  input  logic        in_valid,         // a cycle ahead of the data
   input  logic        in_first,
+  input  logic        in_last,
   input  logic        in_cut,
-  input  logic        in_lose,
-  input  logic [5:0]  in_length,
-  input  logic [11:0] in_k,
+  input  logic [11:0] in_half,
+  input  logic        in_bank,          // k mod 2
+  input  logic [11:0] in_low_address,   // k >> 1
+  input  logic [11:0] in_high_address,  // (k + N) >> 1
   input  logic [23:0] in_low,           // X[k]
   input  logic [23:0] in_high,          // X[k + N]
 
@@ -28,68 +30,81 @@ module idft_reorder
 
   localparam int WINDOW = 4096;
 
+  // ADDRESSES
+  // The base moves on as the last pair of a transform is addressed, so the
+  // next transform's first pair is addressed against it in the cycle after.
+  logic [12:0] base;
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic        pair_cut;
+  logic        pair_bank;
+  logic [11:0] pair_low;
+  logic [11:0] pair_high;
+  logic        pair_far;
+
+  always_ff @(posedge clock) begin
+    logic [12:0] high;
+    high       = base + 13'(in_high_address);
+    pair_valid <= in_valid && !reset;
+    pair_cut   <= in_cut && !reset;
+    pair_first <= in_first;
+    pair_last  <= in_last;
+    pair_bank  <= in_bank;
+    pair_low   <= base[11:0] + in_low_address;
+    pair_high  <= high[11:0];
+    pair_far   <= 13'(high - read_pointer) >= 13'(WINDOW);
+    if (reset) base <= '0;
+    else if (in_valid && in_last) base <= base + 13'(in_half);
+  end
+
   // WRITE POSITION
-  logic [12:0]  base;
+  // A transform is lost when a write would reach the reader's pointer plus
+  // the window while the reader is still behind it. Once the reader is in a
+  // transform, none of its writes can reach that far.
   logic [11:0]  count;
-  logic [11:0]  half;
   logic [6:0]   sequence_number;
   logic         losing;
   logic [127:0] lost_flags;
+  logic [6:0]   sequence_ahead;
+  logic         reader_behind;
+  logic         drop;
+  logic         write;
 
-  logic [11:0] pair_half;
-  logic [11:0] pair_count;
-  logic [11:0] address_low;
-  logic [12:0] address_high;
-  logic        reader_behind;
-  logic        too_far;
-  logic        drop;
-  logic        write;
-  logic        last_pair;
-  logic [6:0]  sequence_ahead;
-
-  assign pair_half      = in_first ? 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]) : half;
-  assign pair_count     = in_first ? 12'd0 : count;
-  assign address_low    = base[11:0] + (in_k >> 1);
-  assign address_high   = base + 13'((in_k + pair_half) >> 1);
   assign sequence_ahead = sequence_number - read_sequence;
   assign reader_behind  = sequence_ahead != 7'd0 && !sequence_ahead[6];
-  assign too_far        = 13'(address_high - read_pointer) >= 13'(WINDOW);
-  assign drop           = in_lose || (reader_behind && too_far) || (losing && !in_first);
-  assign write          = in_valid && !drop;
-  assign last_pair      = in_valid && pair_count == pair_half - 12'd1;
+  assign drop           = (pair_far && reader_behind) || (losing && !pair_first);
+  assign write          = pair_valid && !drop;
 
   assign write_sequence = sequence_number;
-  assign write_count    = in_valid ? pair_count + 12'd1 : count;
+  assign write_count    = pair_valid ? (pair_first ? 12'd1 : count + 12'd1) : count;
   assign sequence_lost  = lost_flags[read_sequence];
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      base            <= '0;
       count           <= '0;
       sequence_number <= '0;
       losing          <= 1'b0;
       lost_flags      <= '0;
       lost            <= 1'b0;
     end else begin
-      lost <= in_valid && drop && !(losing && !in_first);
-      if (in_valid) begin
-        half <= pair_half;
+      lost <= pair_valid && drop && !(losing && !pair_first);
+      if (pair_valid) begin
         if (drop) begin
           losing                      <= 1'b1;
           lost_flags[sequence_number] <= 1'b1;
-        end else if (in_first) begin
+        end else if (pair_first) begin
           losing <= 1'b0;
         end
-        if (last_pair) begin
+        if (pair_last) begin
           count           <= '0;
-          base            <= base + 13'(pair_half);
           sequence_number <= sequence_number + 7'd1;
           losing          <= 1'b0;
           lost_flags[sequence_number + 7'd1] <= 1'b0;
         end else begin
-          count <= pair_count + 12'd1;
+          count <= write_count;
         end
-      end else if (in_cut) begin
+      end else if (pair_cut) begin
         count           <= '0;
         sequence_number <= sequence_number + 7'd1;
         losing          <= 1'b0;
@@ -105,10 +120,10 @@ module idft_reorder
   logic [23:0] bank_data [2];
 
   always_comb begin
-    bank_address[0] = in_k[0] ? address_high[11:0] : address_low;
-    bank_address[1] = in_k[0] ? address_low : address_high[11:0];
-    bank_data[0]    = in_k[0] ? in_high : in_low;
-    bank_data[1]    = in_k[0] ? in_low : in_high;
+    bank_address[0] = pair_bank ? pair_high : pair_low;
+    bank_address[1] = pair_bank ? pair_low : pair_high;
+    bank_data[0]    = pair_bank ? in_high : in_low;
+    bank_data[1]    = pair_bank ? in_low : in_high;
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank

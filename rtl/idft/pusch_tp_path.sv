@@ -25,15 +25,17 @@ module pusch_tp_path
   logic        port_valid;
   walk_entry_t port;
   logic [5:0]  port_index;
+  logic [11:0] port_length;
 
   // The table is kept in LUTs, because Yosys would otherwise give it an EBR.
   (* rom_style = "logic" *) logic [5:0] index_table [512];
   initial for (int n = 0; n < 512; n++) index_table[n] = n < 274 ? LENGTH_INDEX[n] : 6'(LENGTH_INVALID);
 
   always_ff @(posedge clock) begin
-    port_valid <= in_valid && !reset;
-    port       <= in_entry;
-    port_index <= index_table[in_entry.prb_count];
+    port_valid  <= in_valid && !reset;
+    port        <= in_entry;
+    port_index  <= index_table[in_entry.prb_count];
+    port_length <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
   end
 
   // The layer demap sends transform-precoded entries only, and their per-RE
@@ -49,8 +51,11 @@ module pusch_tp_path
   re_t         held_sample;
   logic        extra;                // the closed frame has lost extra samples
   logic        bad_pending;          // the next token is forced bad
-  logic [11:0] count;
-  logic [11:0] frame_length;
+  logic        whole;                // a long frame's record waits for its last entry
+  record_t     whole_record;
+  logic [11:0] remaining;            // samples still due
+  logic        remaining_one;
+  logic        remaining_two;
   logic [5:0]  frame_index;
   logic [3:0]  frame_ue;
   logic        frame_parity;
@@ -72,55 +77,79 @@ module pusch_tp_path
     return {18'($signed(sample.i)) << 5, 18'($signed(sample.q)) << 5};
   endfunction
 
-  logic begin_frame_skipped;
-  assign begin_frame_skipped = port_valid && !port.token && port.first && port_index == 6'd63;
-
-  item_t       items [3];
-  logic [2:0]  item_valid;
+  logic        begin_frame;
+  logic        begin_valid;
+  logic        token;
+  logic        ended;                // the frame's last entry
+  logic        close_cut;
+  logic        close_short;
+  logic        close_whole;
+  logic        closing;
+  logic [1:0]  item_valid;           // marker ahead of the pair, marker behind it
+  logic        pair_out;
+  item_t       pair;
+  record_t     frame;
   record_t     records [2];
   logic [1:0]  record_valid;
-  logic        length_push;
   logic        lost;
 
   logic        next_open;
-  logic        next_skip;
-  logic        next_sent;
   logic        next_held;
-  re_t         next_held_sample;
   logic        next_extra;
   logic        next_bad_pending;
-  logic [11:0] next_count;
+  logic        next_whole;
+  logic [11:0] next_remaining;
 
   always_comb begin
-    logic        begin_frame;
-    logic        close_cut;
-    logic        pair_out;
-    logic [1:0]  samples;
-    logic [11:0] limit;
-    logic [5:0]  index;
-    item_t       pair;
-    record_t     old_frame;
-    record_t     frame;
-
-    next_open        = open;
-    next_skip        = skip;
-    next_sent        = sent;
-    next_held        = held;
-    next_held_sample = held_sample;
-    next_extra       = extra;
-    next_bad_pending = bad_pending;
-    next_count       = count;
-    items            = '{default: '0};
-    item_valid       = '0;
-    records          = '{default: '0};
-    record_valid     = '0;
-    length_push      = 1'b0;
-    lost             = 1'b0;
+    logic       now_open;
+    logic       now_held;
+    logic       now_sent;
+    logic       now_skip;
+    logic       now_one;
+    logic       now_two;
+    logic       take0;
+    logic       take1;
+    logic       sample0;
+    logic       sample1;
+    logic [5:0] index;
+    record_t    old_frame;
 
     begin_frame = port_valid && !port.token && port.first;
-    samples     = !port_valid || port.token ? 2'd0 : port.valid[1] ? 2'd2 : port.valid[0] ? 2'd1 : 2'd0;
-    limit       = begin_frame ? LENGTH_M[port_index < 6'(LENGTH_COUNT) ? port_index : 6'd0] : frame_length;
-    index       = begin_frame ? port_index : frame_index;
+    begin_valid = begin_frame && port_index != 6'(LENGTH_INVALID);
+    token       = port_valid && port.token;
+    ended       = port_valid && !port.token && port.last;
+    sample0     = port_valid && !port.token && port.valid[0];
+    sample1     = port_valid && !port.token && port.valid[1];
+
+    now_open = begin_frame ? begin_valid : open;
+    now_held = !begin_frame && held;
+    now_sent = !begin_frame && sent;
+    now_skip = begin_frame ? !begin_valid : skip;
+    now_one  = !begin_frame && remaining_one;
+    now_two  = !begin_frame && remaining_two;
+    index    = begin_frame ? port_index : frame_index;
+
+    // samples up to M, the rest dropped
+    take0          = sample0 && now_open;
+    take1          = sample1 && now_open && !now_one;
+    pair_out       = now_held ? take0 : take1;
+    pair           = '0;
+    pair.first     = !now_sent;
+    pair.length    = index;
+    pair.even      = scaled(now_held ? held_sample : port.re[0]);
+    pair.odd       = scaled(now_held ? port.re[0] : port.re[1]);
+    next_held      = now_held ? take1 : take0 && !take1;
+    next_remaining = (begin_frame ? port_length : remaining) - 12'(take0) - 12'(take1);
+    close_whole    = take1 ? now_two : take0 && now_one;
+    next_extra     = (!begin_frame && extra) || (sample0 && !now_open && !now_skip)
+                  || (sample1 && !now_skip && (!now_open || now_one));
+
+    // an open transform cut by a token or a new frame, or left short by its last entry
+    close_cut   = open && (token || begin_frame);
+    close_short = ended && now_open && !close_whole;
+    closing     = close_whole || (close_short && (now_sent || pair_out));
+    item_valid  = {close_short && (now_sent || pair_out), close_cut && sent};
+    next_open   = now_open && !close_whole && !close_short && !token;
 
     old_frame            = '0;
     old_frame.frame      = 1'b1;
@@ -134,7 +163,7 @@ module pusch_tp_path
     old_frame.llr_scale  = frame_llr_scale;
 
     frame              = old_frame;
-    frame.cut          = 1'b0;
+    frame.cut          = close_short;
     frame.index        = index;
     frame.ptrs_enable  = port.ptrs_enable;
     frame.ptrs_groups  = port.ptrs_groups;
@@ -151,95 +180,37 @@ module pusch_tp_path
       frame.slot_start = old_frame.slot_start || port.slot_start;
     end
 
-    // an open transform cut by a token or a new frame
-    close_cut = port_valid && open && (port.token || port.first);
-    if (close_cut) begin
-      lost      = 1'b1;
-      next_open = 1'b0;
-      if (sent) begin
-        items[0].cut    = 1'b1;
-        items[0].length = frame_index;
-        item_valid[0]   = 1'b1;
-        records[0]      = old_frame;
-        record_valid[0] = 1'b1;
-      end
+    // Record 0 is a cut frame or a long frame's record, each ahead of what
+    // ended it. Record 1 is the frame closed by this entry or the token, and
+    // a token takes a cut frame into its own record.
+    records      = '{default: '0};
+    record_valid = '0;
+    next_whole   = whole;
+    if (close_cut && sent) begin
+      records[0]      = old_frame;
+      record_valid[0] = 1'b1;
     end
-
-    if (begin_frame) begin
-      next_open        = port_index != 6'd63;
-      next_skip        = port_index == 6'd63;
-      next_sent        = 1'b0;
-      next_held        = 1'b0;
-      next_extra       = 1'b0;
-      next_bad_pending = 1'b0;
-      next_count       = '0;
-      if (port_index == 6'd63) lost = 1'b1;
+    if (whole && (begin_frame || token)) begin
+      records[0]      = whole_record;
+      record_valid[0] = 1'b1;
+      next_whole      = 1'b0;
+    end else if (whole && ended) begin
+      records[1]       = whole_record;
+      records[1].value = port.sinr_min;
+      record_valid[1]  = 1'b1;
+      next_whole       = 1'b0;
     end
-
-    // samples of the open transform up to M, the rest dropped
-    pair        = '0;
-    pair.first  = next_count == 12'd0 || (next_count == 12'd1 && next_held);
-    pair.length = index;
-    pair_out    = 1'b0;
-    for (int n = 0; n < 2; n++) begin
-      if (2'(n) < samples) begin
-        if (next_open) begin
-          if (next_held) begin
-            pair.even = scaled(next_held_sample);
-            pair.odd  = scaled(port.re[n]);
-            pair_out  = 1'b1;
-            next_held = 1'b0;
-          end else begin
-            next_held        = 1'b1;
-            next_held_sample = port.re[n];
-          end
-          next_count = next_count + 12'd1;
-          if (next_count == limit) next_open = 1'b0;
-        end else if (!next_skip) begin
-          next_extra = 1'b1;
-        end
-      end
-    end
-    if (pair_out) begin
-      items[1]      = pair;
-      item_valid[1] = 1'b1;
-      next_sent     = 1'b1;
-      length_push   = pair.first;
-    end
-
-    // a whole transform closes at its M-th sample
-    if (pair_out && !next_open && next_count == limit) begin
+    if (closing && ended) begin
       records[1]      = frame;
       record_valid[1] = 1'b1;
+    end else if (closing) begin
+      next_whole = 1'b1;
     end
-
-    // a frame whose last entry leaves it short
-    if (port_valid && !port.token && port.last) begin
-      if (next_open) begin
-        lost             = 1'b1;
-        next_open        = 1'b0;
-        next_bad_pending = 1'b1;
-        if (next_sent) begin
-          items[2].cut    = 1'b1;
-          items[2].length = index;
-          item_valid[2]   = 1'b1;
-          records[1]      = frame;
-          records[1].cut  = 1'b1;
-          record_valid[1] = 1'b1;
-        end
-      end else if (next_extra) begin
-        lost             = 1'b1;
-        next_bad_pending = 1'b1;
-      end
-      next_extra = 1'b0;
-      next_skip  = 1'b0;
-    end
-
-    // the token, forced bad behind a cut or long frame, and sharing one
-    // record with a cut frame
-    if (port_valid && port.token) begin
+    if (token) begin
       records[1]            = '0;
       records[1].token      = 1'b1;
+      records[1].frame      = close_cut && sent;
+      records[1].cut        = close_cut && sent;
       records[1].ue         = port.ue;
       records[1].parity     = port.parity;
       records[1].symbol     = port.symbol;
@@ -248,18 +219,13 @@ module pusch_tp_path
       records[1].qm         = port.qm;
       records[1].llr_scale  = port.llr_scale;
       records[1].slot_start = port.slot_start && port.good;
-      record_valid[1]       = 1'b1;
-      if (extra) lost = 1'b1;
-      next_bad_pending = 1'b0;
-      next_extra       = 1'b0;
-      next_skip        = 1'b0;
-      if (record_valid[0]) begin
-        records[1].frame = 1'b1;
-        records[1].cut   = 1'b1;
-        records[0]       = records[1];
-        record_valid     = 2'b01;
-      end
+      record_valid          = {1'b1, record_valid[0] && !(close_cut && sent)};
     end
+
+    next_bad_pending = (bad_pending && !token && !begin_frame) || close_short || (ended && next_extra);
+    lost = close_cut || close_short || (begin_frame && !begin_valid) || (ended && next_extra && !close_short)
+        || (token && extra);
+    if (token || ended) next_extra = 1'b0;
   end
 
   always_ff @(posedge clock) begin
@@ -270,34 +236,34 @@ module pusch_tp_path
       held          <= 1'b0;
       extra         <= 1'b0;
       bad_pending   <= 1'b0;
-      count         <= '0;
-      start_pending <= '0;
+      whole         <= 1'b0;
+      remaining     <= '0;
+      remaining_one <= 1'b0;
+      remaining_two <= 1'b0;
     end else begin
-      open        <= next_open;
-      skip        <= next_skip;
-      sent        <= next_sent;
-      held        <= next_held;
-      held_sample <= next_held_sample;
-      extra       <= next_extra;
-      bad_pending <= next_bad_pending;
-      count       <= next_count;
-      if (port_valid && !port.token && port.first) begin
-        frame_length     <= LENGTH_M[port_index < 6'(LENGTH_COUNT) ? port_index : 6'd0];
-        frame_index      <= port_index;
-        frame_ue         <= port.ue;
-        frame_parity     <= port.parity;
-        frame_symbol     <= port.symbol;
-        frame_slot_start <= port.slot_start;
-        frame_qm         <= port.qm;
-        frame_llr_scale  <= port.llr_scale;
-      end else if (port_valid && !port.token && port.slot_start) begin
-        frame_slot_start <= 1'b1;
-      end
-      // The slot start of a lost frame goes to the UE's next frame.
-      for (int n = 0; n < 2; n++)
-        if (record_valid[n] && records[n].frame && !records[n].token)
-          start_pending[{records[n].parity, records[n].ue}] <= records[n].cut && records[n].slot_start;
-      if (begin_frame_skipped && port.slot_start) start_pending[{port.parity, port.ue}] <= 1'b1;
+      open          <= next_open;
+      skip          <= begin_frame ? !begin_valid : skip && !token && !ended;
+      sent          <= (sent && !begin_frame) || pair_out;
+      held          <= next_held;
+      extra         <= next_extra;
+      bad_pending   <= next_bad_pending;
+      whole         <= next_whole;
+      remaining     <= next_remaining;
+      remaining_one <= next_remaining == 12'd1;
+      remaining_two <= next_remaining == 12'd2;
+    end
+    held_sample <= held && !begin_frame ? port.re[1] : port.re[0];
+    if (closing && !ended) whole_record <= frame;
+    if (begin_frame) begin
+      frame_index      <= port_index;
+      frame_ue         <= port.ue;
+      frame_parity     <= port.parity;
+      frame_symbol     <= port.symbol;
+      frame_slot_start <= port.slot_start;
+      frame_qm         <= port.qm;
+      frame_llr_scale  <= port.llr_scale;
+    end else if (port_valid && !port.token && port.slot_start) begin
+      frame_slot_start <= 1'b1;
     end
   end
 
@@ -312,16 +278,26 @@ module pusch_tp_path
 
   always_ff @(posedge clock) begin
     item_t      list [SKID_DEPTH + 3];
+    item_t      marker;
     logic [2:0] listed;
-    listed = '0;
     for (int n = 0; n < SKID_DEPTH + 3; n++) list[n] = '0;
     for (int n = 0; n < SKID_DEPTH; n++) if (3'(n) < skid_count) list[n] = skid[n];
-    listed = skid_count;
-    for (int n = 0; n < 3; n++) begin
-      if (item_valid[n]) begin
-        list[listed] = items[n];
-        listed = listed + 3'd1;
-      end
+    listed     = skid_count;
+    marker     = '0;
+    marker.cut = 1'b1;
+    if (item_valid[0]) begin
+      list[listed]        = marker;
+      list[listed].length = frame_index;
+      listed              = listed + 3'd1;
+    end
+    if (pair_out) begin
+      list[listed] = pair;
+      listed       = listed + 3'd1;
+    end
+    if (item_valid[1]) begin
+      list[listed]        = marker;
+      list[listed].length = pair.length;
+      listed              = listed + 3'd1;
     end
     skid_full <= 1'b0;
     if (reset) begin
@@ -330,6 +306,12 @@ module pusch_tp_path
     end else begin
       pair_valid    <= listed != 3'd0;
       pair_register <= list[0];
+      // A marker carries no samples, so with nothing waiting the pair's
+      // samples go to the register whatever leads the list.
+      if (skid_count == 3'd0) begin
+        pair_register.even <= pair.even;
+        pair_register.odd  <= pair.odd;
+      end
       for (int n = 0; n < SKID_DEPTH; n++) skid[n] <= list[n + 1];
       if (listed > 3'(SKID_DEPTH + 1)) begin
         skid_count <= 3'(SKID_DEPTH);
@@ -346,28 +328,47 @@ module pusch_tp_path
 `endif
 
   // RECORD QUEUE
-  // Two frame records in one cycle (a cut frame and a one-entry frame behind
-  // it) leave the second in a register for the next cycle.
-  record_t record_head;
-  logic    record_empty;
-  logic    record_full;
-  logic    record_pop;
-  record_t record_push_data;
-  logic    record_push;
-  record_t spare;
-  logic    spare_valid;
-  logic    spare_lost;
+  // The records are registered ahead of the queue. Two frame records in one
+  // cycle (a cut frame and a one-entry frame behind it) leave the second in
+  // a spare register for the next cycle.
+  record_t    records_held [2];
+  logic [1:0] records_held_valid;
+  record_t    record_head;
+  logic       record_empty;
+  logic       record_full;
+  logic       record_pop;
+  record_t    record_push_data;
+  logic       record_push;
+  record_t    spare;
+  logic       spare_valid;
+  logic       spare_lost;
+
+  always_ff @(posedge clock) begin
+    records_held       <= records;
+    records_held_valid <= reset ? 2'b00 : record_valid;
+    if (reset) begin
+      start_pending <= '0;
+    end else begin
+      // The slot start of a lost frame goes to the UE's next frame.
+      for (int n = 0; n < 2; n++)
+        if (records_held_valid[n] && records_held[n].frame && !records_held[n].token)
+          start_pending[{records_held[n].parity, records_held[n].ue}]
+            <= records_held[n].cut && records_held[n].slot_start;
+      if (begin_frame && !begin_valid && port.slot_start) start_pending[{port.parity, port.ue}] <= 1'b1;
+    end
+  end
 
   always_comb begin
-    record_push      = spare_valid || record_valid != 2'b00;
-    record_push_data = spare_valid ? spare : record_valid[0] ? records[0] : records[1];
-    spare_lost       = spare_valid && record_valid == 2'b11;
+    record_push      = spare_valid || records_held_valid != 2'b00;
+    record_push_data = spare_valid ? spare : records_held_valid[0] ? records_held[0] : records_held[1];
+    spare_lost       = spare_valid && records_held_valid == 2'b11;
   end
 
   always_ff @(posedge clock) begin
     if (reset) spare_valid <= 1'b0;
-    else spare_valid <= spare_valid ? record_valid != 2'b00 : record_valid == 2'b11;
-    spare <= spare_valid && !record_valid[0] ? records[1] : spare_valid ? records[0] : records[1];
+    else spare_valid <= spare_valid ? records_held_valid != 2'b00 : records_held_valid == 2'b11;
+    spare <= spare_valid && !records_held_valid[0] ? records_held[1]
+           : spare_valid ? records_held[0] : records_held[1];
   end
 
 `ifndef SYNTHESIS
@@ -375,18 +376,25 @@ module pusch_tp_path
     if (!reset && spare_lost) $error("pusch_tp_path: three frame records in two cycles");
 `endif
 
-  idft_fifo #(.WIDTH($bits(record_t)), .DEPTH(RECORD_DEPTH)) record_queue (
+  idft_fifo #(.WIDTH($bits(record_t)), .DEPTH(RECORD_DEPTH), .LATE(1'b1)) record_queue (
     .clock(clock), .reset(reset), .push(record_push), .push_data(record_push_data),
     .pop(record_pop), .head(record_head), .empty(record_empty), .full(record_full));
 
-  // TRANSFORM LENGTH_COUNT FOR THE COMBINING STAGE
+  // TRANSFORM LENGTHS FOR THE COMBINING STAGE
+  logic       length_push;
+  logic [5:0] length_index;
   logic [5:0] length_head;
   logic       length_empty;
   logic       length_full;
   logic       length_pop;
 
-  idft_fifo #(.WIDTH(6), .DEPTH(LENGTH_DEPTH)) length_queue (
-    .clock(clock), .reset(reset), .push(length_push), .push_data(items[1].length),
+  always_ff @(posedge clock) begin
+    length_push  <= !reset && pair_out && pair.first;
+    length_index <= pair.length;
+  end
+
+  idft_fifo #(.WIDTH(6), .DEPTH(LENGTH_DEPTH), .LATE(1'b1)) length_queue (
+    .clock(clock), .reset(reset), .push(length_push), .push_data(length_index),
     .pop(length_pop), .head(length_head), .empty(length_empty), .full(length_full));
 
 `ifndef SYNTHESIS
@@ -434,14 +442,16 @@ module pusch_tp_path
 
   // COMBINING STAGE AND GAIN
   logic        write_valid;
-  logic        write_cut;
   logic        write_first;
-  logic        write_lose;
-  logic [5:0]  write_length;
-  logic [11:0] write_k;
+  logic        write_last;
+  logic        write_cut;
+  logic [11:0] write_half;
+  logic        write_bank;
+  logic [11:0] write_low_address;
+  logic [11:0] write_high_address;
   logic [23:0] write_low;
   logic [23:0] write_high;
-  logic        combine_late;
+  logic        combine_dropped;
 
   idft_combine combine (
     .clock       (clock),
@@ -455,15 +465,17 @@ module pusch_tp_path
     .in_length   (stage_length[7]),
     .in_even     (stage_even[7]),
     .in_odd      (stage_odd[7]),
-    .out_valid   (write_valid),
-    .out_first   (write_first),
-    .out_cut     (write_cut),
-    .out_length  (write_length),
-    .out_k       (write_k),
+    .write_valid (write_valid),
+    .write_first (write_first),
+    .write_last  (write_last),
+    .write_cut   (write_cut),
+    .write_half  (write_half),
+    .write_bank  (write_bank),
+    .write_low   (write_low_address),
+    .write_high  (write_high_address),
     .out_low     (write_low),
     .out_high    (write_high),
-    .out_lose    (write_lose),
-    .late        (combine_late)
+    .dropped     (combine_dropped)
   );
 
   // REORDER MEMORY AND READER
@@ -481,14 +493,16 @@ module pusch_tp_path
   idft_reorder reorder (
     .clock         (clock),
     .reset         (reset),
-    .in_valid      (write_valid),
-    .in_first      (write_first),
-    .in_cut        (write_cut),
-    .in_lose       (write_lose),
-    .in_length     (write_length),
-    .in_k          (write_k),
-    .in_low        (write_low),
-    .in_high       (write_high),
+    .in_valid       (write_valid),
+    .in_first       (write_first),
+    .in_last        (write_last),
+    .in_cut         (write_cut),
+    .in_half        (write_half),
+    .in_bank        (write_bank),
+    .in_low_address (write_low_address),
+    .in_high_address(write_high_address),
+    .in_low         (write_low),
+    .in_high        (write_high),
     .read_pointer  (read_pointer),
     .read_sequence (read_sequence),
     .read_enable   (read_enable),
@@ -524,6 +538,6 @@ module pusch_tp_path
   // OVERFLOW
   always_ff @(posedge clock)
     overflow <= !reset && (lost || skid_full || (record_push && record_full) || (length_push && length_full)
-                           || spare_lost || |position_overflow || reorder_lost || combine_late);
+                           || spare_lost || |position_overflow || reorder_lost || combine_dropped);
 
 endmodule
