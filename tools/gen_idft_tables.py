@@ -83,6 +83,8 @@ def generate():
     out += matrix("STAGE_RADIX", 3, stages, "radix of each stage in stage order, 1 past the last")
     out += matrix("RADIX", 3, [[r[0] for r in t] for t in tables], "radix at each position, 1 where passed")
     out += matrix("SUBBLOCK", 11, [[r[1] for r in t] for t in tables], "Ncur at the input of each position")
+    out += matrix("BLOCKS", 11, [[(m // 2) // r[1] for r in t] for t, m in zip(tables, LENGTHS)],
+                  "sub-blocks of each position, N / Ncur")
     out += matrix("SPAN", 11, [[r[2] for r in t] for t in tables], "span L = Ncur / r, 0 where passed")
     out += matrix("PHASE_STEP", 28, [[r[3] for r in t] for t in tables],
                   "R(Ncur) of positions 1 to 6, 0 where no twiddle")

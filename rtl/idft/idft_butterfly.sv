@@ -1,0 +1,288 @@
+// DIF butterfly of radix 2, 3, 4 or 5 on one pipeline, rounded and saturated to 18 bits.
+module idft_butterfly #(
+  parameter int POSITION = 1
+) (
+  input  logic        clock,
+  input  logic [2:0]  radix,          // with the operands
+  input  logic [35:0] operand [5],    // {I, Q}, a_0 .. a_{r-1}
+  output logic [35:0] result  [5]     // y_0 .. y_{r-1}, LATENCY cycles later
+);
+
+  localparam int LATENCY = POSITION == 1 ? 3 : POSITION <= 4 ? 4 : 5;
+  localparam bit HAS_2   = POSITION <= 4 || POSITION == 7;
+  localparam bit HAS_3   = POSITION >= 2;
+  localparam bit HAS_4   = POSITION == 1 || POSITION >= 5;
+  localparam bit HAS_5   = POSITION >= 5;
+
+  typedef logic signed [17:0] part_t;
+  typedef logic signed [47:0] wide_t;
+
+  function automatic part_t re(input logic [35:0] word); return part_t'(word[35:18]); endfunction
+  function automatic part_t im(input logic [35:0] word); return part_t'(word[17:0]);  endfunction
+
+  function automatic part_t saturate(input wide_t value);
+    if (value > wide_t'(131071))       return part_t'(131071);
+    else if (value < wide_t'(-131072)) return part_t'(-131072);
+    else                               return part_t'(value);
+  endfunction
+
+  // rs(value, shift) then saturation to 18 bits
+  function automatic part_t round_saturate(input wide_t value, input int shift);
+    return saturate((value + (wide_t'(1) <<< (shift - 1))) >>> shift);
+  endfunction
+
+  // value >>> shift then saturation, where the rounding constant is already in value
+  function automatic part_t shift_saturate(input wide_t value, input int shift);
+    return saturate(value >>> shift);
+  endfunction
+
+  function automatic logic [35:0] pack(input part_t real_part, input part_t imag_part);
+    return {real_part, imag_part};
+  endfunction
+
+  // RADIX PIPELINE
+  logic [2:0] radix_delay [LATENCY];
+
+  always_ff @(posedge clock) begin
+    radix_delay[0] <= radix;
+    for (int i = 1; i < LATENCY; i++) radix_delay[i] <= radix_delay[i-1];
+  end
+
+  logic [35:0] y2 [2];
+  logic [35:0] y3 [3];
+  logic [35:0] y4 [4];
+  logic [35:0] y5 [5];
+
+  // RADIX 2
+  if (HAS_2) begin : g_radix2
+    wide_t sum_re, sum_im, difference_re, difference_im;
+    logic [35:0] stage [2][LATENCY];
+
+    always_ff @(posedge clock) begin
+      sum_re        <= wide_t'(re(operand[0])) + wide_t'(re(operand[1]));
+      sum_im        <= wide_t'(im(operand[0])) + wide_t'(im(operand[1]));
+      difference_re <= wide_t'(re(operand[0])) - wide_t'(re(operand[1]));
+      difference_im <= wide_t'(im(operand[0])) - wide_t'(im(operand[1]));
+    end
+
+    always_ff @(posedge clock) begin
+      stage[0][1] <= pack(round_saturate(sum_re, 1), round_saturate(sum_im, 1));
+      stage[1][1] <= pack(round_saturate(difference_re, 1), round_saturate(difference_im, 1));
+      for (int i = 2; i < LATENCY; i++) begin
+        stage[0][i] <= stage[0][i-1];
+        stage[1][i] <= stage[1][i-1];
+      end
+    end
+
+    assign y2[0] = stage[0][LATENCY-1];
+    assign y2[1] = stage[1][LATENCY-1];
+  end else begin : g_no_radix2
+    assign y2 = '{default: '0};
+  end
+
+  // RADIX 4
+  if (HAS_4) begin : g_radix4
+    wide_t s02_re, s02_im, d02_re, d02_im, s13_re, s13_im, d13_re, d13_im;
+    wide_t x_re [4], x_im [4];
+    logic [35:0] stage [4][LATENCY];
+
+    always_ff @(posedge clock) begin
+      s02_re <= wide_t'(re(operand[0])) + wide_t'(re(operand[2]));
+      s02_im <= wide_t'(im(operand[0])) + wide_t'(im(operand[2]));
+      d02_re <= wide_t'(re(operand[0])) - wide_t'(re(operand[2]));
+      d02_im <= wide_t'(im(operand[0])) - wide_t'(im(operand[2]));
+      s13_re <= wide_t'(re(operand[1])) + wide_t'(re(operand[3]));
+      s13_im <= wide_t'(im(operand[1])) + wide_t'(im(operand[3]));
+      d13_re <= wide_t'(re(operand[1])) - wide_t'(re(operand[3]));
+      d13_im <= wide_t'(im(operand[1])) - wide_t'(im(operand[3]));
+    end
+
+    // y_1 = (a0 - a2) + j (a1 - a3), y_3 its mirror
+    always_ff @(posedge clock) begin
+      x_re[0] <= s02_re + s13_re;  x_im[0] <= s02_im + s13_im;
+      x_re[1] <= d02_re - d13_im;  x_im[1] <= d02_im + d13_re;
+      x_re[2] <= s02_re - s13_re;  x_im[2] <= s02_im - s13_im;
+      x_re[3] <= d02_re + d13_im;  x_im[3] <= d02_im - d13_re;
+    end
+
+    always_ff @(posedge clock)
+      for (int k = 0; k < 4; k++) begin
+        stage[k][2] <= pack(round_saturate(x_re[k], 2), round_saturate(x_im[k], 2));
+        for (int i = 3; i < LATENCY; i++) stage[k][i] <= stage[k][i-1];
+      end
+
+    for (genvar k = 0; k < 4; k++) begin : g_out
+      assign y4[k] = stage[k][LATENCY-1];
+    end
+  end else begin : g_no_radix4
+    assign y4 = '{default: '0};
+  end
+
+  // RADIX 3
+  // y_1 = 32768 a0 - 16384 S + j 28378 D and y_2 its mirror, with S = a1 + a2,
+  // D = a1 - a2 and 28378 = 2^15 - 2^12 - 2^8 - 2^5 - 2^3 + 2^1. The rounding
+  // constant 2^15 enters as 16384 x 2 through a0 + 1.
+  if (HAS_3) begin : g_radix3
+    wide_t sum_re, sum_im, difference_re, difference_im, first_re, first_im;
+    wide_t base_re, base_im, zero_re, zero_im;
+    wide_t k1_re, k1_im, k2_re, k2_im, k3_re, k3_im;
+    wide_t minus_re, minus_im, plus_re, plus_im, rest_re, rest_im;
+    logic [35:0] zero_word;
+    logic [35:0] stage [3][LATENCY];
+
+    always_ff @(posedge clock) begin
+      sum_re        <= wide_t'(re(operand[1])) + wide_t'(re(operand[2]));
+      sum_im        <= wide_t'(im(operand[1])) + wide_t'(im(operand[2]));
+      difference_re <= wide_t'(re(operand[1])) - wide_t'(re(operand[2]));
+      difference_im <= wide_t'(im(operand[1])) - wide_t'(im(operand[2]));
+      first_re      <= wide_t'(re(operand[0])) + 1;
+      first_im      <= wide_t'(im(operand[0])) + 1;
+    end
+
+    always_ff @(posedge clock) begin
+      base_re <= (first_re <<< 1) - sum_re;
+      base_im <= (first_im <<< 1) - sum_im;
+      zero_re <= first_re + sum_re;
+      zero_im <= first_im + sum_im;
+      k1_re   <= (difference_re <<< 15) - (difference_re <<< 12);
+      k1_im   <= (difference_im <<< 15) - (difference_im <<< 12);
+      k2_re   <= (difference_re <<< 8) + (difference_re <<< 5);
+      k2_im   <= (difference_im <<< 8) + (difference_im <<< 5);
+      k3_re   <= (difference_re <<< 3) - (difference_re <<< 1);
+      k3_im   <= (difference_im <<< 3) - (difference_im <<< 1);
+    end
+
+    // 28378 D = k1 - k2 - k3
+    always_ff @(posedge clock) begin
+      minus_re  <= (base_re <<< 14) - k1_im;
+      plus_re   <= (base_re <<< 14) + k1_im;
+      minus_im  <= (base_im <<< 14) - k1_re;
+      plus_im   <= (base_im <<< 14) + k1_re;
+      rest_re   <= k2_im + k3_im;
+      rest_im   <= k2_re + k3_re;
+      zero_word <= pack(shift_saturate(zero_re, 1), shift_saturate(zero_im, 1));
+    end
+
+    always_ff @(posedge clock) begin
+      stage[0][3] <= zero_word;
+      stage[1][3] <= pack(shift_saturate(minus_re + rest_re, 16), shift_saturate(plus_im - rest_im, 16));
+      stage[2][3] <= pack(shift_saturate(plus_re - rest_re, 16), shift_saturate(minus_im + rest_im, 16));
+      for (int i = 4; i < LATENCY; i++)
+        for (int k = 0; k < 3; k++) stage[k][i] <= stage[k][i-1];
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_out
+      assign y3[k] = stage[k][LATENCY-1];
+    end
+  end else begin : g_no_radix3
+    assign y3 = '{default: '0};
+  end
+
+  // RADIX 5
+  // With S14 = a1 + a4, S23 = a2 + a3, U = S14 + S23, V = S14 - S23 and the
+  // differences D14, D23, y_1 = A1 + j B1, y_4 = A1 - j B1, y_2 = A2 + j B2 and
+  // y_3 = A2 - j B2, where A = 8192 (4 a0 - U) +- 18318 V, B1 = 31164 D14 +
+  // 19261 D23 and B2 = 19261 D14 - 31164 D23, all exact.
+  if (HAS_5) begin : g_radix5
+    wide_t s14_re, s14_im, d14_re, d14_im, s23_re, s23_im, d23_re, d23_im, first_re, first_im;
+    wide_t u_re, u_im, v_re, v_im, c14_re, c14_im, c23_re, c23_im, e14_re, e14_im, e23_re, e23_im;
+    wide_t zero_re, zero_im, a_re, a_im, w_re, w_im, b1_re, b1_im, b2_re, b2_im, first2_re, first2_im;
+    logic [35:0] zero_word;
+    logic [35:0] stage [5][LATENCY];
+
+    function automatic wide_t times31164(input wide_t x);
+      return (x <<< 15) - (x <<< 11) + (x <<< 9) - (x <<< 6) - (x <<< 2);
+    endfunction
+    function automatic wide_t times19261(input wide_t x);
+      return (x <<< 14) + (x <<< 12) - (x <<< 10) - (x <<< 8) + (x <<< 6) - (x <<< 2) + x;
+    endfunction
+    function automatic wide_t times18318(input wide_t x);
+      return (x <<< 14) + (x <<< 11) - (x <<< 7) + (x <<< 4) - (x <<< 1);
+    endfunction
+
+    always_ff @(posedge clock) begin
+      s14_re <= wide_t'(re(operand[1])) + wide_t'(re(operand[4]));
+      s14_im <= wide_t'(im(operand[1])) + wide_t'(im(operand[4]));
+      d14_re <= wide_t'(re(operand[1])) - wide_t'(re(operand[4]));
+      d14_im <= wide_t'(im(operand[1])) - wide_t'(im(operand[4]));
+      s23_re <= wide_t'(re(operand[2])) + wide_t'(re(operand[3]));
+      s23_im <= wide_t'(im(operand[2])) + wide_t'(im(operand[3]));
+      d23_re <= wide_t'(re(operand[2])) - wide_t'(re(operand[3]));
+      d23_im <= wide_t'(im(operand[2])) - wide_t'(im(operand[3]));
+      first_re <= wide_t'(re(operand[0])) + 2;
+      first_im <= wide_t'(im(operand[0])) + 2;
+    end
+
+    always_ff @(posedge clock) begin
+      u_re   <= s14_re + s23_re;
+      u_im   <= s14_im + s23_im;
+      v_re   <= s14_re - s23_re;
+      v_im   <= s14_im - s23_im;
+      c14_re <= times31164(d14_re);
+      c14_im <= times31164(d14_im);
+      c23_re <= times31164(d23_re);
+      c23_im <= times31164(d23_im);
+      e14_re <= times19261(d14_re);
+      e14_im <= times19261(d14_im);
+      e23_re <= times19261(d23_re);
+      e23_im <= times19261(d23_im);
+      first2_re <= first_re;
+      first2_im <= first_im;
+    end
+
+    // the rounding constant 2^16 is 8192 x 8 through a0 + 2
+    always_ff @(posedge clock) begin
+      zero_re <= first2_re + u_re;
+      zero_im <= first2_im + u_im;
+      a_re    <= ((first2_re <<< 2) - u_re) <<< 13;
+      a_im    <= ((first2_im <<< 2) - u_im) <<< 13;
+      w_re    <= times18318(v_re);
+      w_im    <= times18318(v_im);
+      b1_re   <= c14_re + e23_re;
+      b1_im   <= c14_im + e23_im;
+      b2_re   <= e14_re - c23_re;
+      b2_im   <= e14_im - c23_im;
+    end
+
+    wide_t a1_re, a1_im, a2_re, a2_im, b1d_re, b1d_im, b2d_re, b2d_im;
+
+    always_ff @(posedge clock) begin
+      a1_re  <= a_re + w_re;
+      a1_im  <= a_im + w_im;
+      a2_re  <= a_re - w_re;
+      a2_im  <= a_im - w_im;
+      b1d_re <= b1_re;
+      b1d_im <= b1_im;
+      b2d_re <= b2_re;
+      b2d_im <= b2_im;
+      zero_word <= pack(shift_saturate(zero_re, 2), shift_saturate(zero_im, 2));
+    end
+
+    always_ff @(posedge clock) begin
+      stage[0][4] <= zero_word;
+      stage[1][4] <= pack(shift_saturate(a1_re - b1d_im, 17), shift_saturate(a1_im + b1d_re, 17));
+      stage[4][4] <= pack(shift_saturate(a1_re + b1d_im, 17), shift_saturate(a1_im - b1d_re, 17));
+      stage[2][4] <= pack(shift_saturate(a2_re - b2d_im, 17), shift_saturate(a2_im + b2d_re, 17));
+      stage[3][4] <= pack(shift_saturate(a2_re + b2d_im, 17), shift_saturate(a2_im - b2d_re, 17));
+    end
+
+    for (genvar k = 0; k < 5; k++) begin : g_out
+      assign y5[k] = stage[k][LATENCY-1];
+    end
+  end else begin : g_no_radix5
+    assign y5 = '{default: '0};
+  end
+
+  // RESULT BY RADIX
+  always_comb begin
+    result = '{default: '0};
+    unique case (radix_delay[LATENCY-1])
+      3'd2:    for (int k = 0; k < 2; k++) result[k] = y2[k];
+      3'd3:    for (int k = 0; k < 3; k++) result[k] = y3[k];
+      3'd4:    for (int k = 0; k < 4; k++) result[k] = y4[k];
+      3'd5:    for (int k = 0; k < 5; k++) result[k] = y5[k];
+      default: result = '{default: '0};
+    endcase
+  end
+
+endmodule
