@@ -17,8 +17,10 @@ module idft_butterfly #(
   typedef logic signed [17:0] part_t;
   typedef logic signed [47:0] wide_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic part_t re(input logic [35:0] word); return part_t'(word[35:18]); endfunction
   function automatic part_t im(input logic [35:0] word); return part_t'(word[17:0]);  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic part_t saturate(input wide_t value);
     if (value > wide_t'(131071))       return part_t'(131071);

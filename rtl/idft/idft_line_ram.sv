@@ -19,19 +19,19 @@ module idft_line_ram #(
   // is left undefined.
   if (BLOCK) begin : g_block
     (* no_rw_check, ram_style = "block" *)
-    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] words [DEPTH];
 
     always_ff @(posedge clock) begin
-      if (write_enable) memory[write_address] <= write_data;
-      read_word <= memory[read_address];
+      if (write_enable) words[write_address] <= write_data;
+      read_word <= words[read_address];
     end
   end else begin : g_lut
     (* no_rw_check, ram_style = "distributed" *)
-    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] words [DEPTH];
 
     always_ff @(posedge clock) begin
-      if (write_enable) memory[write_address] <= write_data;
-      read_word <= memory[read_address];
+      if (write_enable) words[write_address] <= write_data;
+      read_word <= words[read_address];
     end
   end
 

@@ -47,7 +47,7 @@ module idft_position #(
   localparam int ADDRESS     = 10;
   localparam int SLOTS       = 5;                // descriptor pointer bits, 32 transforms in flight
   localparam int TWIDDLES    = 8;                // twiddles generated ahead of the output
-  localparam int TAILS       = POSITION == 1 ? 4 : 1;
+  localparam int SELECT      = $clog2(LINES);
 
   function automatic int line_bits(input int line);
     case (POSITION)
@@ -66,8 +66,8 @@ module idft_position #(
     return POSITION == 1 && line > 0;
   endfunction
 
-  function automatic logic bank_of(input int line, input logic [ADDRESS-1:0] address);
-    return single_bank(line) ? 1'b0 : address[0];
+  function automatic logic bank_of(input int line, input logic parity);
+    return single_bank(line) ? 1'b0 : parity;
   endfunction
 
   typedef logic [71:0] word_t;                   // {even, odd}
@@ -160,7 +160,7 @@ module idft_position #(
     logic [2:0]            radix;
     logic [1:0]            tail;                 // tail register of a radix-4 result y_3
     logic                  tail_valid;
-    logic [QUEUE_BITS-1:0] queue;
+    logic [QUEUE_BITS-1:0] queue_index;
     address_t [LINES-1:0]  address;
   } event_t;
 
@@ -173,7 +173,7 @@ module idft_position #(
     events[0].pass       = sample_pass;
     events[0].group      = sample_group;
     events[0].radix      = sample_radix;
-    events[0].queue      = queue_write;
+    events[0].queue_index = queue_write;
     events[0].tail       = 2'(sample_count - (sample_span - 11'd4));
     events[0].tail_valid = POSITION == 1 && sample_butterfly && sample_radix == 3'd4 &&
                            sample_count >= sample_span - 11'd4;
@@ -391,15 +391,16 @@ module idft_position #(
       ready  = 12'(block_butterfly + 12'(candidate_n[c])) - butterfly_ready_now > 12'd2048;
       free   = 1'b1;
       for (int line = 0; line < LINES; line++)
-        if (fetch_line[c] == 3'(line) && busy[line][bank_of(line, fetch_address[c])]) free = 1'b0;
+        if (fetch_line[c] == 3'(line) && busy[line][bank_of(line, fetch_address[c][0])]) free = 1'b0;
       if (c == 1 && fetch_line[1] == fetch_line[0] &&
-          bank_of(int'(fetch_line[0]), fetch_address[0]) == bank_of(int'(fetch_line[1]), fetch_address[1]))
+          bank_of(int'(fetch_line[0]), fetch_address[0][0]) == bank_of(int'(fetch_line[1]), fetch_address[1][0]))
         free = 1'b0;
       fetch_grant[c] = !REGISTERS && head_present && !is_marker && head_radix != 3'd1 &&
                        candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
                        index < 12'(head_radix - 3'd1) * 12'(head_span) &&
-                       window && ready && (free || fetch_tail[c]) && (c == 0 || fetch_grant[0]);
+                       window && ready && (free || fetch_tail[c]);
     end
+    fetch_grant[1] = fetch_grant[1] && fetch_grant[0];
   end
 
   always_comb
@@ -566,6 +567,9 @@ module idft_position #(
     assign generator_span   = SPAN[generator_head.length][INDEX];
     assign generator_blocks = BLOCKS[generator_head.length][INDEX];
     assign generator_rate   = PHASE_STEP[generator_head.length][INDEX];
+    logic unused_descriptor;
+    assign unused_descriptor = ^generator_head.cut_units;
+
     assign generator_active = twiddle_slot != write_slot && !generator_head.marker && generator_radix != 3'd1;
 
     assign step    = generator_k == 3'd1 ? generator_rate : generator_step;
@@ -683,7 +687,11 @@ module idft_position #(
     assign twiddle_value_valid = 1'b0;
     assign twiddle_head_re     = '0;
     assign twiddle_head_im     = '0;
+    assign twiddle_slot        = '0;
     always_ff @(posedge clock) twiddle_credit <= '0;
+
+    logic unused_twiddle;
+    assign unused_twiddle = ^{twiddle_value_valid, twiddle_head_re, twiddle_head_im, twiddle_slot, flush};
   end
 
   // DATA PATH
@@ -695,7 +703,7 @@ module idft_position #(
   assign sample = {in_even, in_odd};
 
   function automatic word_t stage(input logic [3:0] index);
-    return index == 4'd0 ? sample : delay_line[index - 4'd1];
+    return index == 4'd0 ? sample : delay_line[3'(index - 4'd1)];
   endfunction
 
   always_ff @(posedge clock) begin
@@ -727,7 +735,7 @@ module idft_position #(
     operand_radix_pipe[0] <= sample_radix;
     operand_radix_pipe[1] <= operand_radix_pipe[0];
     for (int line = 0; line < LINES; line++) begin
-      operand_bank_pipe[0][line]     <= bank_of(line, sample_address[line]);
+      operand_bank_pipe[0][line]     <= bank_of(line, sample_address[line][0]);
       operand_bank_pipe[1][line]     <= operand_bank_pipe[0][line];
       operand_register_pipe[0][line] <= sample_address[line][2:0];
       operand_register_pipe[1][line] <= operand_register_pipe[0][line];
@@ -755,7 +763,7 @@ module idft_position #(
         read_address[line][bank] = sample_address[line];
         for (int c = 0; c < 2; c++)
           if (fetch_grant[c] && !fetch_tail[c] && fetch_line[c] == 3'(line) &&
-              bank_of(line, fetch_address[c]) == 1'(bank))
+              bank_of(line, fetch_address[c][0]) == 1'(bank))
             read_address[line][bank] = fetch_address[c];
       end
 
@@ -766,17 +774,28 @@ module idft_position #(
         if (write_line[line]) line_register[line][written.address[line][2:0]] <= write_data[line];
       assign bank_read[line][0] = '0;
       assign bank_read[line][1] = '0;
+
+      logic unused_address;
+      assign unused_address = ^{read_address[line][0], read_address[line][1]};
     end else if (single_bank(line)) begin : g_single
+      word_t single_read;
+
       idft_line_ram #(.WIDTH(72), .DEPTH(1 << BITS), .BLOCK(1'b1)) memory (
         .clock,
         .write_enable  (write_line[line]),
         .write_address (written.address[line][BITS-1:0]),
         .write_data    (write_data[line]),
         .read_address  (read_address[line][0][BITS-1:0]),
-        .read_data     (bank_read[line][0])
+        .read_data     (single_read)
       );
-      assign bank_read[line][1] = bank_read[line][0];
+      assign bank_read[line][0] = single_read;
+      assign bank_read[line][1] = single_read;
+      assign line_register[line] = '{default: '0};
+
+      logic unused_address;
+      assign unused_address = ^read_address[line][1];
     end else begin : g_banks
+      assign line_register[line] = '{default: '0};
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         idft_line_ram #(.WIDTH(72), .DEPTH(1 << (BITS - 1)), .BLOCK(POSITION <= 3)) memory (
           .clock,
@@ -834,10 +853,10 @@ module idft_position #(
   end
 
   // tail of a radix-4 sub-block in the one-bank line 2 of position 1
-  word_t tail [TAILS];
+  word_t tail [4];
 
   always_ff @(posedge clock)
-    if (written.tail_valid) tail[written.tail % TAILS] <= results[3];
+    if (written.tail_valid) tail[written.tail] <= results[3];
 
   // QUEUE
   word_t queue_data;
@@ -852,10 +871,10 @@ module idft_position #(
     queue_history[2] <= queue_history[1];
   end
 
-  idft_line_ram #(.WIDTH(72), .DEPTH(QUEUE_DEPTH), .BLOCK(POSITION <= 2)) queue (
+  idft_line_ram #(.WIDTH(72), .DEPTH(QUEUE_DEPTH), .BLOCK(POSITION <= 2)) queue_memory (
     .clock,
     .write_enable  ((written.butterfly || written.pass) && !queue_full),
-    .write_address (written.queue),
+    .write_address (written.queue_index),
     .write_data    (queue_data),
     .read_address  (queue_read),
     .read_data     (queue_read_data)
@@ -884,7 +903,7 @@ module idft_position #(
       capture[c].line   = fetch_line[c];
       capture[c].parity = fetch_address[c][0];
       for (int line = 0; line < LINES; line++)
-        if (fetch_line[c] == 3'(line)) capture[c].bank = bank_of(line, fetch_address[c]);
+        if (fetch_line[c] == 3'(line)) capture[c].bank = bank_of(line, fetch_address[c][0]);
       for (int age = HISTORY - 1; age >= BUTTERFLY; age--)
         for (int line = 0; line < LINES; line++)
           if (events[age].butterfly && fetch_line[c] == 3'(line) &&
@@ -954,7 +973,7 @@ module idft_position #(
           events[BUTTERFLY].address[line] == slot_address)
         slot_now.from_result = is_line;
     for (int age = HISTORY - 1; age >= 0; age--)
-      if ((events[age].butterfly || events[age].pass) && events[age].queue == queue_read) begin
+      if ((events[age].butterfly || events[age].pass) && events[age].queue_index == queue_read) begin
         slot_now.queue_age        = 4'(age + 1);
         slot_now.queue_from_stage = events[age].pass;
       end
@@ -975,13 +994,13 @@ module idft_position #(
 
   always_comb begin
     if (current.line) begin
-      slot_word = hold[current.line_index][current.address[0]];
-      if (REGISTERS) slot_word = line_register[current.line_index][current.address[2:0]];
-      if (current.tail) slot_word = tail[current.tail_index % TAILS];
+      slot_word = hold[SELECT'(current.line_index)][current.address[0]];
+      if (REGISTERS) slot_word = line_register[SELECT'(current.line_index)][current.address[2:0]];
+      if (current.tail) slot_word = tail[current.tail_index];
       if (current.from_result) slot_word = result_history[0][current.line_index + 3'd1];
     end else if (current.queue_age == 4'd0) slot_word = queue_read_data;
     else if (current.queue_from_stage) slot_word = stage(current.queue_age - 4'd1);
-    else slot_word = queue_history[current.queue_age - 4'(BUTTERFLY) - 4'd1];
+    else slot_word = queue_history[2'(current.queue_age - 4'(BUTTERFLY) - 4'd1)];
   end
 
   // OUTPUT
@@ -1081,6 +1100,9 @@ module idft_position #(
   end else begin : g_direct
     always_ff @(posedge clock) output_word <= slot_word;
   end
+
+  logic unused_fields;
+  assign unused_fields = ^{head.closed, current};
 
   assign out_even = output_word[71:36];
   assign out_odd  = output_word[35:0];
