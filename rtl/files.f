@@ -29,12 +29,15 @@ rtl/store/store_read.sv
 rtl/store/pusch_store.sv
 rtl/rx/pusch_rx.sv
 rtl/tx/pusch_tx.sv
-rtl/idft/idft_tables.sv
-rtl/idft/idft_ram.sv
+rtl/idft/idft_tables_pkg.sv
+rtl/idft/idft_record_pkg.sv
 rtl/idft/idft_fifo.sv
-rtl/idft/idft_twiddle_rom.sv
-rtl/idft/idft_first.sv
-rtl/idft/idft_unit.sv
+rtl/idft/idft_twiddle.sv
+rtl/idft/idft_line_ram.sv
+rtl/idft/idft_butterfly.sv
+rtl/idft/idft_position.sv
+rtl/idft/idft_combine.sv
+rtl/idft/idft_reorder.sv
 rtl/idft/idft_reader.sv
 rtl/idft/pusch_tp_path.sv
 rtl/ctrl/ctrl_resets.sv

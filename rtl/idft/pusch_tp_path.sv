@@ -21,7 +21,10 @@ module pusch_tp_path
   localparam int RECORD_DEPTH = 64;
   localparam int LENGTH_DEPTH = 64;
 
-  // PORT REGISTER
+  // ENTRY
+  // Position 1 looks two cycles ahead of its input, and its input is the
+  // pairing register, so the frame check decides on the entry as it arrives
+  // and the port register holds its decisions.
   logic        port_valid;
   walk_entry_t port;
   logic [5:0]  port_index;
@@ -31,12 +34,10 @@ module pusch_tp_path
   (* rom_style = "logic" *) logic [5:0] index_table [512];
   initial for (int n = 0; n < 512; n++) index_table[n] = n < 274 ? LENGTH_INDEX[n] : 6'(LENGTH_INVALID);
 
-  always_ff @(posedge clock) begin
-    port_valid  <= in_valid && !reset;
-    port        <= in_entry;
-    port_index  <= index_table[in_entry.prb_count];
-    port_length <= (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
-  end
+  assign port_valid  = in_valid && !reset;
+  assign port        = in_entry;
+  assign port_index  = index_table[in_entry.prb_count];
+  assign port_length = (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
 
   // The layer demap sends transform-precoded entries only, and their per-RE
   // SINR items are replaced by the frame's smallest one.
@@ -267,6 +268,22 @@ module pusch_tp_path
     end
   end
 
+  // PORT REGISTER
+  // The pair and up to two cut markers, one ahead of the pair and one behind.
+  item_t      ported [3];
+  logic [2:0] ported_valid;
+
+  always_ff @(posedge clock) begin
+    ported[0]        <= '0;
+    ported[0].cut    <= 1'b1;
+    ported[0].length <= frame_index;
+    ported[1]        <= pair;
+    ported[2]        <= '0;
+    ported[2].cut    <= 1'b1;
+    ported[2].length <= pair.length;
+    ported_valid     <= reset ? 3'b000 : {item_valid[1], pair_out, item_valid[0]};
+  end
+
   // SKID QUEUE
   // A cut marker takes a slot of its own, so the pairs behind it wait here
   // until the input leaves an idle cycle.
@@ -278,26 +295,15 @@ module pusch_tp_path
 
   always_ff @(posedge clock) begin
     item_t      list [SKID_DEPTH + 3];
-    item_t      marker;
     logic [2:0] listed;
     for (int n = 0; n < SKID_DEPTH + 3; n++) list[n] = '0;
     for (int n = 0; n < SKID_DEPTH; n++) if (3'(n) < skid_count) list[n] = skid[n];
-    listed     = skid_count;
-    marker     = '0;
-    marker.cut = 1'b1;
-    if (item_valid[0]) begin
-      list[listed]        = marker;
-      list[listed].length = frame_index;
-      listed              = listed + 3'd1;
-    end
-    if (pair_out) begin
-      list[listed] = pair;
-      listed       = listed + 3'd1;
-    end
-    if (item_valid[1]) begin
-      list[listed]        = marker;
-      list[listed].length = pair.length;
-      listed              = listed + 3'd1;
+    listed = skid_count;
+    for (int n = 0; n < 3; n++) begin
+      if (ported_valid[n]) begin
+        list[listed] = ported[n];
+        listed       = listed + 3'd1;
+      end
     end
     skid_full <= 1'b0;
     if (reset) begin
@@ -309,8 +315,8 @@ module pusch_tp_path
       // A marker carries no samples, so with nothing waiting the pair's
       // samples go to the register whatever leads the list.
       if (skid_count == 3'd0) begin
-        pair_register.even <= pair.even;
-        pair_register.odd  <= pair.odd;
+        pair_register.even <= ported[1].even;
+        pair_register.odd  <= ported[1].odd;
       end
       for (int n = 0; n < SKID_DEPTH; n++) skid[n] <= list[n + 1];
       if (listed > 3'(SKID_DEPTH + 1)) begin
@@ -326,6 +332,36 @@ module pusch_tp_path
   always_ff @(posedge clock)
     if (!reset && skid_full) $error("pusch_tp_path: the skid queue behind a cut marker overflowed");
 `endif
+
+  // LOOK-AHEAD OF POSITION 1
+  // The pairing register two cycles on holds the second item of the skid
+  // queue and the port register, or else the first item decided now.
+  item_t ahead;
+  logic  ahead_valid;
+
+  always_comb begin
+    item_t      list [SKID_DEPTH + 3];
+    logic [2:0] listed;
+    for (int n = 0; n < SKID_DEPTH + 3; n++) list[n] = '0;
+    for (int n = 0; n < SKID_DEPTH; n++) if (3'(n) < skid_count) list[n] = skid[n];
+    listed = skid_count;
+    for (int n = 0; n < 3; n++) begin
+      if (ported_valid[n]) begin
+        list[listed] = ported[n];
+        listed       = listed + 3'd1;
+      end
+    end
+    ahead       = list[1];
+    ahead_valid = listed >= 3'd2;
+    if (listed < 3'd2) begin
+      ahead       = '0;
+      ahead.cut   = 1'b1;
+      ahead_valid = item_valid != 2'b00 || pair_out;
+      if (item_valid[0]) ahead.length = frame_index;
+      else if (pair_out) ahead = pair;
+      else ahead.length = pair.length;
+    end
+  end
 
   // RECORD QUEUE
   // The records are registered ahead of the queue. Two frame records in one
@@ -411,7 +447,16 @@ module pusch_tp_path
   logic [5:0]  stage_length [8];
   logic [35:0] stage_even   [8];
   logic [35:0] stage_odd    [8];
+  logic        early_valid  [8];     // stage_* two cycles ahead
+  logic        early_first  [8];
+  logic        early_cut    [8];
+  logic [5:0]  early_length [8];
   logic [7:1]  position_overflow;
+
+  assign early_valid[0]  = ahead_valid && !ahead.cut;
+  assign early_first[0]  = ahead_valid && !ahead.cut && ahead.first;
+  assign early_cut[0]    = ahead_valid && ahead.cut;
+  assign early_length[0] = ahead.length;
 
   assign stage_valid[0]  = pair_valid && !pair_register.cut;
   assign stage_first[0]  = pair_register.first;
@@ -422,8 +467,16 @@ module pusch_tp_path
 
   for (genvar p = 1; p <= 7; p++) begin : g_position
     idft_position #(.POSITION(p)) position (
-      .clock     (clock),
-      .reset     (reset),
+      .clock           (clock),
+      .reset           (reset),
+      .ahead_valid     (early_valid[p-1]),
+      .ahead_first     (early_first[p-1]),
+      .ahead_cut       (early_cut[p-1]),
+      .ahead_length    (early_length[p-1]),
+      .out_ahead_valid (early_valid[p]),
+      .out_ahead_first (early_first[p]),
+      .out_ahead_cut   (early_cut[p]),
+      .out_ahead_length(early_length[p]),
       .in_valid  (stage_valid[p-1]),
       .in_first  (stage_first[p-1]),
       .in_cut    (stage_cut[p-1]),

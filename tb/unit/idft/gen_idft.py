@@ -21,6 +21,7 @@ class Writer:
         self.idle = 0
         self.cycles = 0
         self.counters = {}
+        self.walker = False     # three entries in four cycles, the walker's pace
 
     def wait_until(self, cycle):
         if cycle > self.cycles:
@@ -28,6 +29,9 @@ class Writer:
             self.cycles = cycle
 
     def entry(self, fields, in_reset=False):
+        if self.walker and self.cycles % 4 == 3:
+            self.idle += 1
+            self.cycles += 1
         self.entries.append((-1 if in_reset else self.idle, fields))
         self.idle = 0
         self.cycles += 1
@@ -146,6 +150,9 @@ def build(rng, quick):
     order = list(rng.permutation(lengths))
 
     # EVERY LENGTH
+    # Long transforms packed into a symbol at an unbroken 2 samples a cycle
+    # can exceed the capacities, which hold at the walker's pace.
+    writer.walker = True
     slot = 0
     while order:
         ues = {}
@@ -162,6 +169,7 @@ def build(rng, quick):
         slot += 1
 
     # MIXED ORDERS BACK TO BACK
+    writer.walker = False
     for lengths_in_order in ORDERS:
         ues = {}
         for ue, m in enumerate(lengths_in_order):

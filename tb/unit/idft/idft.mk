@@ -1,5 +1,5 @@
 UNIT_IDFT_DIR := build/unit/idft
-UNIT_IDFT_RTL := rtl/pusch_pkg.sv rtl/idft/idft_tables.sv rtl/idft/pusch_tp_path.sv
+UNIT_IDFT_RTL := rtl/pusch_pkg.sv rtl/idft/idft_tables_pkg.sv rtl/idft/idft_record_pkg.sv rtl/idft/pusch_tp_path.sv
 UNIT_IDFT_TB  := $(UNIT_IDFT_DIR)/obj/idft_tb
 UNIT_IDFT_GEN := PYTHONPATH=. $(PYTHON) tb/unit/idft/gen_idft.py
 
@@ -34,7 +34,7 @@ unit-idft: $(UNIT_IDFT_TB)
 # Each fault keeps one queue of the path out of reset, and the reset run must
 # fail on the count named before the first colon.
 UNIT_IDFT_FAULTS := \
-  "leaked:pusch_tp_path.sv:s/\.reset(reset), \.push(job_push)/.reset(1'b0), .push(job_push)/" \
+  "leaked:pusch_tp_path.sv:s/\.reset(reset), \.push(record_push)/.reset(1'b0), .push(record_push)/" \
   "reset:idft_reader.sv:s/\.reset     (reset),/.reset     (1'b0),/"
 
 # The short set is run twice, the second time with one expected sample
@@ -65,7 +65,7 @@ unit-idft-selftest: $(UNIT_IDFT_TB)
 	    echo "unit-idft-selftest: fault $$index ($$mutation) does not apply"; exit 1; fi; \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 \
 	    -I$$dir/rtl -y $$dir/rtl -y rtl/common -Mdir $$dir/obj -o idft_tb --top-module idft_tb \
-	    rtl/pusch_pkg.sv $$dir/rtl/idft_tables.sv $$dir/rtl/pusch_tp_path.sv tb/unit/idft/idft_tb.sv \
+	    rtl/pusch_pkg.sv $$dir/rtl/idft_tables_pkg.sv $$dir/rtl/idft_record_pkg.sv $$dir/rtl/pusch_tp_path.sv tb/unit/idft/idft_tb.sv \
 	    > $$dir/build.log 2>&1 || { echo "unit-idft-selftest: fault $$index does not build"; exit 1; }; \
 	  $$dir/obj/idft_tb +dir=$(UNIT_IDFT_DIR)/resets +stall=10 > $$dir/run.log || true; \
 	  counts=$$(sed -n 's/^idft_tb: \([0-9]*\) outputs in reset, \([0-9]*\) stale outputs, \([0-9]*\) aborted tokens leaked$$/\1 \2 \3/p' $$dir/run.log); \
