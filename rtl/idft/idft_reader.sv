@@ -13,6 +13,7 @@ module idft_reader
 
   input  logic [6:0]    write_sequence,
   input  logic [11:0]   write_count,
+  input  logic          write_now,
   input  logic          sequence_lost,
   output logic [12:0]   read_pointer,
   output logic [6:0]    read_sequence,
@@ -47,6 +48,10 @@ module idft_reader
     logic [SLOTS-1:0][11:0] delta;
   } shape_t;
 
+  // With a radix-4 first stage the later digits step every other pair, and
+  // the step between them moves the position by 2N/4, so the deltas of such
+  // a length are kept less 2N/4.
+
   // The table is kept in LUTs, because Yosys would otherwise give it EBR.
   (* rom_style = "logic" *) shape_t shape_table [64];
 
@@ -65,7 +70,8 @@ module idft_reader
       for (int slot = 0; slot < SLOTS; slot++) begin
         below  = weight / stage_radix(6'(n), slot + 1);
         shape_table[n].digit_last[slot] = 3'(stage_radix(6'(n), slot + 1) - 1);
-        shape_table[n].delta[slot]      = 12'(below + weight - first);
+        shape_table[n].delta[slot]      = 12'(below + weight - first
+                                              - (STAGE_RADIX[n][0] == 3'd4 ? 2 * first : 0));
         weight = below;
       end
     end
@@ -174,6 +180,10 @@ module idft_reader
   logic [11:0]            quarter;
   logic [SLOTS-1:0][2:0]  digit;
   logic [SLOTS-1:0][2:0]  digit_last;
+  logic [SLOTS-1:0]       at_last;               // the digit is at its last value
+  logic [SLOTS-1:0]       last_zero;             // the digit's radix is 1
+  logic                   middle;                // j = N / 2 - 1
+  logic                   ending;                // j = N - 1
   logic [SLOTS-1:0][11:0] delta;
   logic [11:0]            position_even;         // write position of k = 2j mod N
   logic [11:0]            position_odd;          // and of k + 1, the later one
@@ -197,11 +207,12 @@ module idft_reader
   assign writer_at    = writer_ahead == 7'd0;
   assign writer_past  = writer_ahead != 7'd0 && !writer_ahead[6];
   assign lost_here    = (writer_at || writer_past) && sequence_lost;
-  assign ready        = writer_past || (writer_at && position_odd < write_count);
+  assign ready        = writer_past || (writer_at && (position_odd < write_count
+                                                      || (write_now && position_odd == write_count)));
 
   assign skip      = phase == READ && pair == 12'd0 && (current.cut || lost_here);
   assign step      = phase == READ && !skip && ready && credit;
-  assign last_step = step && pair == half - 12'd1;
+  assign last_step = step && ending;
   assign emit      = phase == TOKEN && credit;
   assign finish    = (phase == IDLE) || emit || ((last_step || skip) && !current.token);
   assign take      = next_valid && finish;
@@ -265,27 +276,27 @@ module idft_reader
 `endif
 
   // POSITION STEP
+  // Each digit keeps a registered flag of being at its last value, so the
+  // carry is found from flags alone.
   logic [SLOTS-1:0][2:0] digit_step;
-  logic [11:0]           position_step;
-  logic                  wrap;
+  logic [SLOTS-1:0]      last_step_flags;
+  logic [11:0]           increment;
   always_comb begin
     logic [2:0] carry_slot;
-    wrap       = 1'b1;
     carry_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (digit[slot] != digit_last[slot]) begin
-        wrap       = 1'b0;
-        carry_slot = 3'(slot);
+    for (int slot = SLOTS - 1; slot >= 0; slot--) if (!at_last[slot]) carry_slot = 3'(slot);
+    digit_step      = digit;
+    last_step_flags = at_last;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (3'(slot) < carry_slot) begin
+        digit_step[slot]      = '0;
+        last_step_flags[slot] = last_zero[slot];
+      end else if (3'(slot) == carry_slot) begin
+        digit_step[slot]      = digit[slot] + 3'd1;
+        last_step_flags[slot] = digit[slot] + 3'd1 == digit_last[slot];
       end
     end
-    digit_step = digit;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (3'(slot) < carry_slot || wrap) digit_step[slot] = '0;
-      else if (3'(slot) == carry_slot) digit_step[slot] = digit[slot] + 3'd1;
-    end
-    position_step = wrap ? 12'd0 : position_even + delta[carry_slot];
-    if (radix4 && !odd_step) position_step = position_even + (quarter << 1);
-    else if (radix4) position_step = position_step - (quarter << 1);
+    increment = radix4 && !odd_step ? quarter << 1 : delta[carry_slot];
   end
 
   // SEQUENCE
@@ -304,19 +315,25 @@ module idft_reader
         if (current.token) phase <= TOKEN;
       end
       if (step) begin
-        pair <= pair + 12'd1;
-        k    <= k + 12'd2;
-        if (pair == (half >> 1) - 12'd1) begin
+        pair          <= pair + 12'd1;
+        k             <= k + 12'd2;
+        middle        <= pair + 12'd2 == half >> 1;
+        ending        <= pair + 12'd2 == half;
+        if (middle) begin
           upper         <= 1'b1;
           digit         <= '0;
+          at_last       <= last_zero;
           odd_step      <= 1'b0;
           position_even <= '0;
           position_odd  <= quarter;
         end else begin
           odd_step <= radix4 && !odd_step;
-          if (!radix4 || odd_step) digit <= digit_step;
-          position_even <= position_step;
-          position_odd  <= position_step + quarter;
+          if (!radix4 || odd_step) begin
+            digit   <= digit_step;
+            at_last <= last_step_flags;
+          end
+          position_even <= position_even + increment;
+          position_odd  <= position_odd + increment;
         end
         if (passed) begin
           group  <= group + 3'd1;
@@ -349,6 +366,12 @@ module idft_reader
         quarter       <= next_quarter;
         digit         <= '0;
         digit_last    <= next_digit_last;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          at_last[slot]   <= next_digit_last[slot] == 3'd0;
+          last_zero[slot] <= next_digit_last[slot] == 3'd0;
+        end
+        middle        <= next_half == 12'd2;
+        ending        <= 1'b0;
         delta         <= next_delta;
         position_even <= '0;
         position_odd  <= next_quarter;

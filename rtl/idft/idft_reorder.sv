@@ -23,7 +23,8 @@ module idft_reorder
   output logic [23:0] read_data [2],    // two cycles after the address
 
   output logic [6:0]  write_sequence,   // transform being written
-  output logic [11:0] write_count,      // its pairs written, this cycle's included
+  output logic [11:0] write_count,      // its pairs written before this cycle
+  output logic        write_now,        // and one more in this cycle
   output logic        sequence_lost,    // the reader's transform is lost
   output logic        lost              // pulse
 );
@@ -77,7 +78,8 @@ module idft_reorder
   assign write          = pair_valid && !drop;
 
   assign write_sequence = sequence_number;
-  assign write_count    = pair_valid ? (pair_first ? 12'd1 : count + 12'd1) : count;
+  assign write_count    = count;
+  assign write_now      = pair_valid;
   assign sequence_lost  = lost_flags[read_sequence];
 
   always_ff @(posedge clock) begin
@@ -102,7 +104,7 @@ module idft_reorder
           losing          <= 1'b0;
           lost_flags[sequence_number + 7'd1] <= 1'b0;
         end else begin
-          count <= write_count;
+          count <= count + 12'd1;
         end
       end else if (pair_cut) begin
         count           <= '0;

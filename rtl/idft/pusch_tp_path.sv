@@ -42,7 +42,8 @@ module pusch_tp_path
   // The layer demap sends transform-precoded entries only, and their per-RE
   // SINR items are replaced by the frame's smallest one.
   logic unused_fields;
-  assign unused_fields = ^{port.sinr, port.transform_precoding, port.prb_count};
+  assign unused_fields = ^{port.sinr, port.transform_precoding, port.prb_count, early_valid[7], early_first[7],
+                           early_cut[7], early_length[7], ahead.even, ahead.odd};
 
   // FRAME CHECK AND PAIRING
   logic        open;                 // a transform takes samples
@@ -452,6 +453,8 @@ module pusch_tp_path
   logic        early_cut    [8];
   logic [5:0]  early_length [8];
   logic [7:1]  position_overflow;
+  logic [7:1]  carried;              // out_valid of a position, also high with a marker
+  logic [7:1]  carried_early;
 
   assign early_valid[0]  = ahead_valid && !ahead.cut;
   assign early_first[0]  = ahead_valid && !ahead.cut && ahead.first;
@@ -465,7 +468,12 @@ module pusch_tp_path
   assign stage_even[0]   = pair_register.even;
   assign stage_odd[0]    = pair_register.odd;
 
+  // A position raises out_valid with a cut marker as well, and a marker
+  // carries no sample, so the next one takes in_valid without it.
   for (genvar p = 1; p <= 7; p++) begin : g_position
+    assign stage_valid[p] = carried[p] && !stage_cut[p];
+    assign early_valid[p] = carried_early[p] && !early_cut[p];
+
     idft_position #(.POSITION(p)) position (
       .clock           (clock),
       .reset           (reset),
@@ -473,7 +481,7 @@ module pusch_tp_path
       .ahead_first     (early_first[p-1]),
       .ahead_cut       (early_cut[p-1]),
       .ahead_length    (early_length[p-1]),
-      .out_ahead_valid (early_valid[p]),
+      .out_ahead_valid (carried_early[p]),
       .out_ahead_first (early_first[p]),
       .out_ahead_cut   (early_cut[p]),
       .out_ahead_length(early_length[p]),
@@ -483,7 +491,7 @@ module pusch_tp_path
       .in_length (stage_length[p-1]),
       .in_even   (stage_even[p-1]),
       .in_odd    (stage_odd[p-1]),
-      .out_valid (stage_valid[p]),
+      .out_valid (carried[p]),
       .out_first (stage_first[p]),
       .out_cut   (stage_cut[p]),
       .out_length(stage_length[p]),
@@ -540,6 +548,7 @@ module pusch_tp_path
   logic [23:0] read_data [2];
   logic [6:0]  write_sequence;
   logic [11:0] write_count;
+  logic        write_now;
   logic        sequence_lost;
   logic        reorder_lost;
 
@@ -563,6 +572,7 @@ module pusch_tp_path
     .read_data     (read_data),
     .write_sequence(write_sequence),
     .write_count   (write_count),
+    .write_now     (write_now),
     .sequence_lost (sequence_lost),
     .lost          (reorder_lost)
   );
@@ -577,6 +587,7 @@ module pusch_tp_path
     .record_pop    (record_pop),
     .write_sequence(write_sequence),
     .write_count   (write_count),
+    .write_now     (write_now),
     .sequence_lost (sequence_lost),
     .read_pointer  (read_pointer),
     .read_sequence (read_sequence),
