@@ -39,12 +39,6 @@ module pusch_tp_path
   assign port_index  = index_table[in_entry.prb_count];
   assign port_length = (12'(in_entry.prb_count) << 3) + (12'(in_entry.prb_count) << 2);
 
-  // The layer demap sends transform-precoded entries only, and their per-RE
-  // SINR items are replaced by the frame's smallest one.
-  logic unused_fields;
-  assign unused_fields = ^{port.sinr, port.transform_precoding, port.prb_count, early_valid[7], early_first[7],
-                           early_cut[7], early_length[7], ahead.even, ahead.odd};
-
   // FRAME CHECK AND PAIRING
   logic        open;                 // a transform takes samples
   logic        skip;                 // a frame of a length that is not allowed
@@ -603,5 +597,11 @@ module pusch_tp_path
   always_ff @(posedge clock)
     overflow <= !reset && (lost || skid_full || (record_push && record_full) || (length_push && length_full)
                            || spare_lost || |position_overflow || reorder_lost || combine_dropped);
+
+  // The layer demap sends transform-precoded entries only, and their per-RE
+  // SINR items are replaced by the frame's smallest one.
+  logic unused_fields;
+  assign unused_fields = ^{port.sinr, port.transform_precoding, port.prb_count, early_valid[7], early_first[7],
+                           early_cut[7], early_length[7], ahead.even, ahead.odd};
 
 endmodule
