@@ -218,7 +218,10 @@ module idft_reader
   assign take      = next_valid && finish;
 
   assign read_sequence = sequence_number;
-  assign read_pointer  = base + 13'(pair);
+
+  // The pointer reaches the reorder memory's window check a cycle late,
+  // which can only make the check stricter, because the pointer never falls.
+  always_ff @(posedge clock) read_pointer <= base + 13'(pair);
 
   // CODEWORD INDEX PER SLOT PARITY AND UE
   // The counters are LUT RAM, so a reset clears their valid flags instead.
