@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every finding below is a fault in the plan, shown with a worked case and listed with its fix or the reason for none. Findings 1 to 12 came from the review of the plan by reviewers who had no part in it, and finding 13 from the pin data while the plan was drafted. Findings 14 to 22 are further faults found against the plan. The arithmetic behind the figures is in the specification. A test marked "not yet written" is still owed. Results name the commit they were run at.
+Every finding below is a fault in the plan, shown with a worked case and listed with its fix or the reason for none. Findings 1 to 12 came from the review of the plan by reviewers who had no part in it, and finding 13 from the pin data while the plan was drafted. Findings 14 to 22 are further faults found against the plan. Findings 23 to 28 came from a second review of the plan after the IDFT was changed to a decimation-in-frequency pipeline, and findings 29 to 31 from a review of the written IDFT design by a reviewer who had no part in it. The arithmetic behind the figures is in the specification. A test marked "not yet written" is still owed. Results name the commit they were run at.
 
 Findings
 --------
@@ -125,3 +125,48 @@ Findings
      - low
      - None. The store falls 24 REs behind and recovers in the next DMRS symbol, 0.13 us on one CB.
      - Full-size cases token_run and token_run_one in make sim-full (make sim-tokens) at 860e497: both bit-exact, the store 0.335 us behind symbol 3 at the run's last symbol, of which the tokens cost 0.166 us (31 REs) against the 0.13 us derived.
+   * - 23
+     - The rx clock is lost after 1,000 samples of an M = 3,240 transform. Each pipeline's first stage waits for inputs that never come, so the next slot's M = 36 becomes samples 500 to 517 of the stale block and every later transform is shifted.
+     - high
+     - The IDFT only ever sees whole transforms or a cut marker. Finding 29 replaced the zero pad of the plan by the marker.
+     - IDFT unit test (cut-short transforms, then the next slot's transform bit-exact) and top-level cases with a lost rx clock, an RX FIFO overflow and a walk reset in a long transform: not yet written.
+   * - 24
+     - A TP UE at M = 3,240 on layer 0, then CP-OFDM UEs of 3 and 273 PRBs. With IDFT output first at the merge, the 273-PRB UE's last RE reaches the store 17.6 us after it leaves the walker, against under 3 us in the HARQ budget.
+     - high
+     - The merge priority is stated, and a CP-OFDM CB that completes in the same symbol as a TP UE, or soon after, is in the budget's slower class (specification, HARQ bound).
+     - Top-level full-size case of this order with the worst latency reported: not yet written.
+   * - 25
+     - Digit-reversed writes make the natural-order read end D cycles after the last write (1,559 at M = 3,240), so a budget of M cycles leaves almost no fixed pipeline, and a 36 behind a 3,240 would end about 3,160 cycles after its last input.
+     - medium
+     - The latency is M/2 + D(M) + P(M) per length, tabulated, and every transform ends within 3,240 cycles of its last input whatever precedes it (specification, IDFT).
+     - IDFT unit test of every length alone and of a short transform behind two long ones: not yet written.
+   * - 26
+     - Exact twiddles for all 53 lengths need 93,312,000 steps per circle, and seven twiddles are needed each cycle.
+     - medium
+     - A 1,024-word quarter table addressed by a rounded phase index, in seven copies, with the model rounding the same way.
+     - Model error table at every length (54.3 dB worst, runs/idft_error) and the RTL bit-exact with the model in the IDFT unit test.
+   * - 27
+     - Upgrade. A TP UE with M = 36 and 2 HARQ-ACK bits. UCI is multiplexed before the DFT, so counters in the walker would pick mixed samples.
+     - medium
+     - For a TP UE the UCI counters run at the IDFT output beside PTRS removal, on the sample index.
+     - Upgrade top-level test with UCI on a TP UE with PTRS: not yet written.
+   * - 28
+     - The unit table sums to 136 to 144 EBR and 80 multipliers, while the totals of the plan were those of the replaced IDFT.
+     - low
+     - Totals restated from the unit table (about 160 EBR for the base image). The specification's resource table comes from the synthesized image (make resources).
+     - Resource table of the specification from make resources.
+   * - 29
+     - The last frame of a slot is an M = 3,240 transform cut after 60 pairs. A zero pad of 1,560 cycles then still runs when the next slot's first entries arrive, its 64-entry FIFO overflows, and the next slot's first four transforms (1,032, 710, 418 and 250 pairs) are lost and padded in turn. A FIFO big enough to lose nothing feeds the pipelines at an unbroken pair a cycle for 5,587 cycles, and the latency reaches 4,472 cycles.
+     - high
+     - No pad. The input stage sends a cut marker behind the cut transform's last pair, each position rewinds its line write pointers and drops the cut transform's unsent results, and the reader skips its window and passes its token forced bad. The next transform can enter the next cycle.
+     - IDFT unit test: M = 3,240 cut after 1 and after 1,619 pairs as the last frame of a slot, the next slot's transforms 100 cycles later bit-exact and within 3,240 cycles: not yet written.
+   * - 30
+     - M = 12 runs radix 2 at position 1 with a span of 3, and the operand written at t + 3 is read at t + 1 from a block RAM. Spans under 8 occur at 58 length and position pairs on block RAM or LUT RAM, not only at position 7.
+     - medium
+     - Every position takes an operand or an output word from its write-delay or result registers when it is read within the write delay and look-ahead of its write.
+     - IDFT unit test of all 53 lengths alone and back to back, bit-exact: not yet written.
+   * - 31
+     - 3,072, 288, 3,072, 288 at the walker's pace fills the position 4 queue to 63 of 64 words, while the RTL may run up to 4 words above the schedule model. An overfilled line would overwrite an earlier transform's words under a good CRC.
+     - low
+     - Every line, bank and queue holds the model's peak plus at least 4 words (the position 4 queue is 128 words), and has a full check that drops the write and counts an IDFT overflow.
+     - IDFT unit test with that pair, and a planted undersize that the check must catch: not yet written.

@@ -203,7 +203,7 @@ Code    Event
 8       store exhausted
 9       input link alignment lost
 10      allocation mismatch (more or fewer data REs than the CBs need)
-11      IDFT overflow (a transform of bad length, cut short or too long, an input sample lost during a pad, or a transform lost in the reorder memory)
+11      IDFT overflow (a transform of bad length, cut short or too long, a word dropped by a full stage memory, or a transform lost in the reorder memory)
 12      bypass buffer overflow (a CP-OFDM entry lost)
 ======= ===================================================
 
@@ -269,7 +269,7 @@ An RE of UE ``u`` on PRB ``p``, subcarrier ``k``, layer ``l`` and symbol ``s`` i
 
 A transform-precoded UE loses whole symbols only. A symbol of such a UE carries data only when no descriptor of kind 1 or 3 removes any of its REs, otherwise all its REs are removed. Kind 2 does not apply to it. Kind 4 selects the UE and the symbols as above and gives the PTRS sample positions in word 1 instead: bits 3:2 are the number of PTRS groups (2, 4 or 8 for codes 0, 1, 2) and bits 1:0 the samples per group (2 or 4 for codes 0, 1). The positions are those of TS 38.211 section 6.4.1.2.2.2 for ``M = 12 x prb_count``. The samples at those positions are removed after the IDFT.
 
-A transform-precoded frame whose sample count differs from ``12 x prb_count`` still leaves the IDFT as one whole transform of ``M`` samples. A short frame is completed with zero samples and a long one loses its extra samples, and in both cases the frame's verdict is bad, so its CBs are aborted, and code 11 is logged once. A frame whose ``prb_count`` is not an allowed length sends no samples, and its token passes unchanged.
+A transform-precoded frame whose sample count differs from ``12 x prb_count`` leaves the IDFT as its verdict token alone, forced bad, with none of its samples, so its UE's open CBs are aborted, and code 11 is logged once. A long frame loses its extra samples the same way. A frame whose ``prb_count`` is not an allowed length sends no samples, and its token passes unchanged.
 
 Kinds 5 to 8 are the UCI kinds (5 HARQ-ACK reserved set, 6 HARQ-ACK, 7 CSI part 1, 8 CSI part 2). They are placed by a count and a spacing per symbol instead of a pattern. Word 0 keeps kind, all_ues (zero) and ue, and has the symbol in bits 17:14 and the count of REs in bits 12:0. Word 1 has the spacing in bits 12:0 and the first position in bits 25:13, both counted over the REs that the kind is placed on. The base image stores these descriptors but does not separate UCI, and it sets STICKY bit 8 when a committed bank holds one.
 

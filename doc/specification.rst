@@ -71,7 +71,7 @@ The IDFT works in decimation-in-frequency order on the natural-order input. The 
 ========================= ====================================================================
 Block                     Content
 ========================= ====================================================================
-Input stage               frame check, even/odd pairing, pad of a cut-short transform
+Input stage               frame check, even/odd pairing, cut marker of a cut-short transform
 Position 1 to 7           line RAMs, output queue, butterfly, twiddle multiplier (1 to 6)
 Combining stage           twiddle ``W_M^k``, add and subtract, gain ``G_M``, 12-bit saturation
 Reorder memory            two banks of 4,096 words of 24 bits
@@ -96,7 +96,7 @@ A position of radix ``r`` on sub-blocks of ``Ncur`` samples has span ``L = Ncur 
 * A sample of group ``r - 1`` triggers the butterfly at ``n2``. It reads word ``n2`` of lines 0 to ``r - 2``, forms ``y_0 .. y_{r-1}``, puts ``y_0`` into the output queue and writes ``y_{i+1}`` back into line ``i`` in place.
 * The output reads in k1-major order, ``y_0`` from the queue and ``y_k`` from line ``k - 1``, one word a cycle, and multiplies it by its twiddle.
 
-Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A butterfly operand that is not yet in the RAM when its read is issued is taken from the write-delay registers, which hold each word for the write delay and the 2 cycles of look-ahead, and an output read of a result written back less than 3 cycles earlier is taken from the butterfly's result register. Both happen only at spans under 8 words (for example ``L = 1`` at position 7), where the lines are registers.
+Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A butterfly operand that is not yet in the RAM when its read is issued is taken from the write-delay registers, which hold each word for the write delay and the 2 cycles of look-ahead, and an output read of a result written back less than 3 cycles earlier is taken from the butterfly's result register. Both happen only at spans under 8 words, which occur at every position (``M = 12`` has ``L = 3`` at position 1, on a block RAM), so every position has both bypasses.
 
 The butterfly cannot wait, because it is tied to the input. Where a shorter transform follows a longer one, its butterflies run while the longer one's results still leave from the same line. Every line is therefore built as two banks by word address parity, each with one write and one read port, and the output looks two words ahead. Consecutive butterflies read alternate banks, so in every cycle one of the output's next two words sits in the other bank, and the output takes one word a cycle whatever the butterflies do. Lines 1 and 2 of position 1 carry only ``M = 3,240`` and have one bank. When 3,240-point transforms run back to back at 2 samples a cycle, the next one's butterflies start while the last 5 words of line 2 are still due, so the last 6 results of every sub-block in these two lines are kept in registers, and the output takes them there. The schedule model places every butterfly read and output fetch in its bank. With line 0 of position 1 in one bank, 3,240, 36 ends 3,244 cycles after its last input at the walker's pace. With one read port per line and the butterfly first (the schedule model's ``SHARED_READ``), an earlier transform waits for every butterfly of a later one. 3,240, 36 then ends 3,252 cycles after its last input at the walker's pace and 2,880, 384 ends 3,256, so that variant misses the bound.
 
@@ -108,7 +108,7 @@ Position Lines per pipeline Words a line Queue words Banks   Memory per pipeline
 1        3                  1,024, 512   512         2, 1, 1 5 EBR
 2        2                  512          256         2       5 EBR
 3        2                  256          128         2       4 EBR, queue in LUT RAM
-4        2                  128          64          2       LUT RAM
+4        2                  128          128         2       LUT RAM
 5        4                  64           32          2       LUT RAM
 6        4                  16           8           2       LUT RAM
 7        4                  4            4           none    registers
@@ -161,9 +161,13 @@ When the output is stalled long enough that a write would reach ``read_pointer +
 Cut-short transforms
 ~~~~~~~~~~~~~~~~~~~~
 
-The IDFT only ever sees whole transforms. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage completes the transform with zero samples, one pair a cycle, and forces the frame's verdict token bad. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry arrives while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped, and its token is forced bad too. Both count as an IDFT overflow.
+The IDFT only ever sees whole transforms or a cut marker. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage sends a cut marker in a cycle of its own behind the transform's last pair and forces the frame's verdict token bad. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry arrives while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped, and its token is forced bad too. Both count as an IDFT overflow.
 
-A pad takes up to ``M/2 - 1`` cycles (1,619 at ``M = 3,240``). Samples that arrive during a pad wait in a 64-entry pad FIFO in LUT RAM and enter at one pair a cycle after it. The walker resumes only at the first clean frame of a later slot, so a pad normally ends before any sample arrives. A sample that finds the pad FIFO full is lost as an IDFT overflow, and its own transform is then padded in turn. The output of a padded transform is ``M`` samples with codeword indices as for a whole transform, followed by its bad token, so the store aborts the CBs that it reaches.
+Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes its token, which is bad. A cut transform therefore leaves no samples, only its bad token, and the store aborts the UE's open CBs on it.
+
+A zero pad to ``M`` samples was the first plan. It was dropped because a pad of up to ``M/2 - 1`` cycles that starts in the last symbol of a slot still runs when the next slot's first samples arrive, and either loses them or feeds the pipelines at a full pair a cycle for thousands of cycles, past the latency bound (review finding 29).
+
+Every line, bank and queue holds the schedule model's peak plus at least 4 words, the deviation allowed between the RTL and the model. A write that would overwrite an unread word is dropped and counted as an IDFT overflow, and the simulation stops on it.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +193,7 @@ Lines and queues, positions 1 and 2 200      20     0       banks and look-ahead
 Twiddle table and index             600      7      48      7 copies, phase accumulators
 Combining stage and gain            300      0      8
 Reorder memory and reader           800      12     0
-Input stage, pad, control           1,000    0      0
+Input stage, marker, control       1,000    0      0
 Total                               17,400   47     56
 Design point                        11,500   16-24  52-56
 =================================== ======== ====== ======= ==============================================
@@ -203,7 +207,7 @@ The unit testbench compares the output of pusch_tp_path with ``model/idft.py`` b
 
 * every one of the 53 lengths alone, with the latency of the plan table exactly, and each length back to back with the steady period ``M/2``;
 * both mixed orders on both layers at the walker's pace over 4 symbols, and at an unbroken 2 samples a cycle, every latency at most 3,240 cycles and within 2 cycles of the orders table;
-* a transform cut short by a token, by a first entry and by a short last entry in the middle of an ``M = 3,240`` transform, then an ``M = 36`` transform of the next slot bit-exact, the padded transform's token bad and code 11 counted once each;
+* a transform cut short by a token, by a first entry and by a short last entry in the middle of an ``M = 3,240`` transform, and one cut after 1 and after 1,619 pairs as the last frame of a slot with the next slot's transforms 100 cycles later, each followed by the next transform bit-exact and within 3,240 cycles, the cut transform leaving no samples and a bad token, and code 11 counted once each;
 * an output stall long enough to lose a transform, the lost transform's token passed and nothing of it emitted;
 * no input sample refused in any of the above, and no line, queue or reorder word written while full.
 
