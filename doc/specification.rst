@@ -193,7 +193,7 @@ Lines and queues, positions 1 and 2 200      20     0       banks and look-ahead
 Twiddle table and index             600      7      48      7 copies, phase accumulators
 Combining stage and gain            300      0      8
 Reorder memory and reader           800      12     0
-Input stage, marker, control       1,000    0      0
+Input stage, marker, control        1,000    0      0
 Total                               17,400   47     56
 Design point                        11,500   16-24  52-56
 =================================== ======== ====== ======= ==============================================
