@@ -1,119 +1,194 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
+import re
+import sys
 
 import numpy as np
 
-from model.idft import LENGTHS, idft_fixed, ptrs_positions, qam_symbol
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "tools"))
 
-SYMBOL_CYCLES = 4388  # core cycles per symbol period
-SLOT_SAMPLES = 6552   # transform-precoded samples per symbol, both layers
+from model.idft import LENGTHS, idft_fixed, ptrs_positions, qam_symbol  # noqa: E402
+import idft_schedule  # noqa: E402
+
+SYMBOL_CYCLES = 4388.57   # core cycles per symbol period
+SYMBOL_SAMPLES = 6552     # transform-precoded samples per symbol, both layers
+LATENCY_BOUND = 3240      # last input pair to last output sample
+MODEL_TOLERANCE = 2       # RTL latency against the schedule model, per transform
 PTRS_CODES = {(2, 2): (0, 0), (2, 4): (0, 1), (4, 2): (1, 0), (4, 4): (1, 1), (8, 4): (2, 1)}
-ORDERS = ((3240, 36, 3240, 36), (2880, 384, 2880, 384))
+ENTRY_FIELDS = ("valid", "i0", "q0", "i1", "q1", "ue", "parity", "symbol", "slot_start", "first",
+                "last", "token", "good", "timestamp", "qm", "llr_scale", "prb_count", "ptrs_enable",
+                "ptrs_groups", "ptrs_samples", "sinr_min")
+ITEM_FIELDS = ("token", "i", "q", "cw_index", "sinr", "ue", "parity", "symbol", "qm", "llr_scale",
+               "slot_start", "good", "timestamp")
+PLAN_TABLE = pathlib.Path(__file__).resolve().parents[3] / "doc" / "idft" / "plan.rst"
+
+
+def plan_table():
+    """Latency and period excess of every length, as the specification tabulates them."""
+    rows = {}
+    for line in PLAN_TABLE.read_text().splitlines():
+        match = re.match(r"^(\d+)\s+((?:[2-5-] ){6}[2-5-])\s+(\d+)\s+(\d+)\s+(\d+)\s+(-?\d+)\s+(\d+)\s*$", line)
+        if match:
+            m, d, p, latency, period = (int(match.group(n)) for n in (1, 3, 4, 5, 7))
+            if latency != m // 2 + d + p:
+                raise SystemExit(f"gen_idft: plan table row of M = {m} has latency {latency},"
+                                 f" not M/2 + D + P = {m // 2 + d + p}")
+            rows[m] = (latency, period)
+    if sorted(rows) != sorted(LENGTHS):
+        raise SystemExit(f"gen_idft: plan table has {len(rows)} rows, not the {len(LENGTHS)} lengths")
+    return rows
 
 
 class Writer:
-    """Collects the cycle-by-cycle input entries and the expected output items."""
+    """Input entries with their cycles, expected output items and the timing checks of one run."""
 
-    def __init__(self):
-        self.entries = []       # (idle cycles before, fields)
-        self.items = []         # expected RE and token items in output order
-        self.idle = 0
-        self.cycles = 0
-        self.counters = {}
-
-    def wait_until(self, cycle):
-        if cycle > self.cycles:
-            self.idle += cycle - self.cycles
-            self.cycles = cycle
-
-    def entry(self, fields, in_reset=False):
-        self.entries.append((-1 if in_reset else self.idle, fields))
-        self.idle = 0
-        self.cycles += 1
-
-    def wait_outputs(self, count):
-        """No input until this many items of the segment have come out."""
-        self.entries.append((-2, dict(count=count, idle=self.idle)))
-        self.idle = 0
-
-    def reset(self, cycles=0):
-        """Ends the segment of expected items. With cycles, a reset with no input
-        is asserted here, and without, the reset that a cut frame asserted ends
-        here. The next entry comes in the first cycle after the reset."""
-        if cycles:
-            self.entries.append((-3, dict(count=cycles, idle=self.idle)))
-        self.items.append(dict(token=-1))
-        self.idle = 0
-        self.cycles = 0
+    def __init__(self, rng):
+        self.rng = rng
+        self.lines = []         # stimulus lines in order
+        self.items = []         # expected items in output order, token -1 ends a reset segment
+        self.timing = []        # timing check lines
+        self.cycle = 0          # next free input cycle of the group
+        self.last = -1          # cycle of the last entry written
+        self.group = []         # (transform, m, pair cycles) since the last drain
+        self.segment = 0        # index of the first item of the reset segment
+        self.transforms = 0
+        self.overflows = 0
         self.counters = {ue: 0 for ue in range(16)}
 
-    def frame(self, rng, ue, parity, symbol, m, slot_start, qm, llr_scale, ptrs, kind="qam", cut=None):
-        if kind == "qam":
-            i, q = qam_symbol(rng, m)
-        elif kind == "uniform":
-            i, q = rng.integers(-2048, 2048, size=(2, m))
+    # INPUT CYCLES
+    def walker(self):
+        while self.cycle % 4 == 3:
+            self.cycle += 1
+
+    def wait_until(self, cycle):
+        self.cycle = max(self.cycle, cycle)
+
+    def next_symbol(self):
+        index = int(np.ceil(self.cycle / SYMBOL_CYCLES - 1e-9))
+        self.wait_until(int(np.ceil(index * SYMBOL_CYCLES)))
+
+    def entry(self, fields, mark=-1, in_reset=False):
+        idle = self.cycle - self.last - 1
+        code = -1 if in_reset else idle
+        if in_reset and idle:
+            raise ValueError("an entry in reset follows the one before it directly")
+        self.lines.append([code] + [int(fields[f]) for f in ENTRY_FIELDS] + [mark])
+        self.last = self.cycle
+        self.cycle += 1
+
+    def special(self, code, count, idle=None):
+        if idle is None:
+            idle = max(0, self.cycle - self.last - 1)
+        self.lines.append([code, count, idle] + [0] * (len(ENTRY_FIELDS) - 2) + [-1])
+        self.cycle = 0
+        self.last = -1
+
+    def drain(self, timed=True, idle=16):
+        """No input until every item so far has come out, then a fresh group of transforms."""
+        if timed and self.group:
+            result = idft_schedule.run([(m, np.array(cycles)) for _, m, cycles in self.group])
+            for (transform, m, _), row in zip(self.group, result["transforms"]):
+                self.timing.append(f"L {transform} {m} {row['latency']} {MODEL_TOLERANCE} {LATENCY_BOUND}")
+        self.group = []
+        self.special(-2, len(self.items) - self.segment, idle)
+
+    def hold_output(self, on):
+        self.special(-4, int(on))
+
+    def reset(self, cycles=0):
+        """Ends the reset segment. With cycles, reset is asserted here with no input, and without,
+        the entries marked in_reset asserted it. The next entry comes in the first cycle after."""
+        if cycles:
+            self.special(-3, cycles)
         else:
-            i = np.full(m, 2047, dtype=np.int64)
-            q = np.full(m, -2048, dtype=np.int64)
-        sinr_min = int(rng.integers(0, 65536))
-        timestamp = int(rng.integers(0, 65536))
-        groups, samples = ptrs if ptrs else (2, 2)
-        group_code, sample_code = PTRS_CODES[(groups, samples)]
+            self.cycle = 0
+            self.last = -1
+        self.items.append(dict(token=-1))
+        self.segment = len(self.items)
+        self.group = []
+        self.counters = {ue: 0 for ue in range(16)}
 
-        for n in range(m // 2):
-            if cut and n == cut[0] + cut[1]:
-                break
-            self.entry(in_reset=bool(cut) and n >= cut[0], fields=dict(
-                valid=3, i0=i[2 * n], q0=q[2 * n], i1=i[2 * n + 1], q1=q[2 * n + 1],
-                ue=ue, parity=parity, symbol=symbol, slot_start=int(slot_start and n == 0),
-                first=int(n == 0), last=int(n == m // 2 - 1), token=0, good=0, timestamp=0,
-                qm=qm, llr_scale=llr_scale, prb_count=m // 12, ptrs_enable=int(bool(ptrs)),
-                ptrs_groups=group_code, ptrs_samples=sample_code,
-                sinr_min=sinr_min if n == m // 2 - 1 else 0))
-        if not cut:
-            self.entry(dict(
-                valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol, slot_start=0,
-                first=0, last=0, token=1, good=1, timestamp=timestamp, qm=qm, llr_scale=llr_scale,
-                prb_count=m // 12, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
+    # FRAMES AND TOKENS
+    def samples(self, m, kind):
+        if kind == "qam":
+            return qam_symbol(self.rng, m)
+        if kind == "uniform":
+            return self.rng.integers(-2048, 2048, size=(2, m))
+        return np.full(m, 2047, dtype=np.int64), np.full(m, -2048, dtype=np.int64)
 
-        # The items of a cut frame stay in the segment, and the reset drops them with the rest.
+    def frame(self, ue, parity, symbol, m, slot_start=False, qm=2, llr_scale=64, ptrs=None,
+              kind="qam", pace="full", pairs=None, last_at=None, reset_at=None, expect=True):
+        """One transform-precoded frame. pairs cuts it after that many pairs with no last entry,
+        and last_at sends the last entry early. With reset_at, the pairs from there up to pairs
+        are offered in reset, and the frame's items stay expected for the reset to drop."""
+        i, q = self.samples(m, kind)
+        sinr_min = int(self.rng.integers(0, 65536))
+        groups, per_group = ptrs if ptrs else (2, 2)
+        group_code, sample_code = PTRS_CODES[(groups, per_group)]
+        transform = self.transforms
+        self.transforms += 1
+        sent = m // 2 if pairs is None else pairs
+        ends = m // 2 - 1 if last_at is None else last_at
+        cycles = []
+        for n in range(min(sent, ends + 1)):
+            if pace == "walker":
+                self.walker()
+            whole = pairs is None and last_at is None
+            cycles.append(self.cycle)
+            self.entry(mark=transform if whole and n == ends else -1,
+                       in_reset=reset_at is not None and n >= reset_at, fields=dict(
+                           valid=3, i0=i[2 * n], q0=q[2 * n], i1=i[2 * n + 1], q1=q[2 * n + 1],
+                           ue=ue, parity=parity, symbol=symbol, slot_start=int(slot_start and n == 0),
+                           first=int(n == 0), last=int(n == ends), token=0, good=0, timestamp=0,
+                           qm=qm, llr_scale=llr_scale, prb_count=m // 12, ptrs_enable=int(bool(ptrs)),
+                           ptrs_groups=group_code, ptrs_samples=sample_code,
+                           sinr_min=sinr_min if n == ends else 0))
+        if reset_at is None and (pairs is not None or last_at is not None):
+            return None
+        if reset_at is None:
+            self.group.append((transform, m, cycles))
+
+        # The items of a frame cut by a reset stay in its segment, and the reset drops them.
+        if not expect:
+            return None
         out_i, out_q = idft_fixed(i, q)
         keep = np.ones(m, dtype=bool)
         if ptrs:
-            keep[ptrs_positions(m, groups, samples)] = False
+            keep[ptrs_positions(m, groups, per_group)] = False
         if slot_start:
             self.counters[ue] = 0
-        for k in np.flatnonzero(keep):
+        kept = np.flatnonzero(keep)
+        for k in kept:
             self.items.append(dict(
                 token=0, i=out_i[k], q=out_q[k], cw_index=self.counters[ue], sinr=sinr_min, ue=ue,
                 parity=parity, symbol=symbol, qm=qm, llr_scale=llr_scale,
-                slot_start=int(slot_start and self.counters[ue] == 0), good=0, timestamp=0))
+                slot_start=int(slot_start and self.counters[ue] == 0), good=0, timestamp=0,
+                mark=transform if k == kept[-1] else -1))
             self.counters[ue] += 1
-        self.items.append(dict(
-            token=1, i=0, q=0, cw_index=0, sinr=0, ue=ue, parity=parity, symbol=symbol, qm=qm,
-            llr_scale=llr_scale, slot_start=0, good=1, timestamp=timestamp))
+        return transform
 
-    def masked_frame(self, rng, ue, parity, symbol, qm, llr_scale):
-        """A symbol whose REs are all removed (DMRS) sends only its token."""
-        timestamp = int(rng.integers(0, 65536))
-        self.entry(dict(
-            valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol, slot_start=0,
-            first=0, last=0, token=1, good=1, timestamp=timestamp, qm=qm, llr_scale=llr_scale,
-            prb_count=0, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
-        self.items.append(dict(
-            token=1, i=0, q=0, cw_index=0, sinr=0, ue=ue, parity=parity, symbol=symbol, qm=qm,
-            llr_scale=llr_scale, slot_start=0, good=1, timestamp=timestamp))
+    def token(self, ue, parity, symbol, good=1, expect_good=None, pace="full", queue=None):
+        timestamp = int(self.rng.integers(0, 65536))
+        fields = dict(valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol,
+                      slot_start=0, first=0, last=0, token=1, good=good, timestamp=timestamp, qm=0,
+                      llr_scale=0, prb_count=0, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0,
+                      sinr_min=0)
+        item = dict(token=1, ue=ue, parity=parity, symbol=symbol,
+                    good=good if expect_good is None else expect_good, timestamp=timestamp)
+        if queue is not None:
+            queue.append((fields, item))
+            return
+        if pace == "walker":
+            self.walker()
+        self.entry(fields)
+        self.items.append(item)
 
-    def abort(self, rng, parity):
-        timestamp = int(rng.integers(0, 65536))
-        self.entry(dict(
-            valid=0, i0=0, q0=0, i1=0, q1=0, ue=0, parity=parity, symbol=0, slot_start=0, first=0,
-            last=0, token=1, good=0, timestamp=timestamp, qm=0, llr_scale=0, prb_count=0,
-            ptrs_enable=0, ptrs_groups=0, ptrs_samples=0, sinr_min=0))
-        self.items.append(dict(
-            token=1, i=0, q=0, cw_index=0, sinr=0, ue=0, parity=parity, symbol=0, qm=0,
-            llr_scale=0, slot_start=0, good=0, timestamp=timestamp))
+    def tokens(self, queue):
+        for fields, item in queue:
+            self.entry(fields)
+            self.items.append(item)
+        queue.clear()
 
 
 def random_ptrs(rng, m):
@@ -123,143 +198,260 @@ def random_ptrs(rng, m):
     return options[rng.integers(len(options))]
 
 
-def next_symbol(writer):
-    writer.wait_until(writer.cycles + (-writer.cycles) % SYMBOL_CYCLES)
+def configuration(rng):
+    return dict(qm=int(rng.choice([1, 2, 4, 6, 8])), llr_scale=int(rng.integers(0, 256)))
 
 
-def add_slot(writer, rng, slot, ues, symbols, dmrs_symbol=None):
-    """Frames of one slot, symbol by symbol and UE by UE, each symbol at the start of its period."""
-    parity = slot & 1
-    for symbol in range(symbols):
-        next_symbol(writer)
-        for ue, (m, qm, llr_scale, ptrs, kind) in sorted(ues.items()):
-            if symbol == dmrs_symbol:
-                writer.masked_frame(rng, ue, parity, symbol, qm, llr_scale)
-            else:
-                writer.frame(rng, ue, parity, symbol, m, symbol == 0, qm, llr_scale,
-                             ptrs[symbol] if ptrs else None, kind)
+def symbol_of(writer, slot, symbol, lengths, pace="walker", ptrs=False, kinds=("qam",)):
+    """One symbol's frames at the start of its period, UE by UE, each with its token behind it."""
+    writer.next_symbol()
+    for ue, m in enumerate(lengths):
+        kind = str(writer.rng.choice(kinds))
+        writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, ptrs=random_ptrs(writer.rng, m)
+                     if ptrs else None, kind=kind, pace=pace, **configuration(writer.rng))
+        writer.token(ue, slot & 1, symbol, pace=pace)
 
 
-def build(rng, quick):
-    writer = Writer()
-    lengths = [12, 36, 60, 384, 3240] if quick else list(LENGTHS)
-    order = list(rng.permutation(lengths))
+# RUNS
 
-    # EVERY LENGTH
+def run_alone(writer):
+    """Every length alone at a pair a cycle, latency against the plan table."""
+    table = plan_table()
+    for m in LENGTHS:
+        kind = str(writer.rng.choice(["qam", "qam", "uniform", "constant"]))
+        transform = writer.frame(0, 0, 0, m, slot_start=True, kind=kind, **configuration(writer.rng))
+        writer.token(0, 0, 0)
+        writer.timing.append(f"L {transform} {m} {table[m][0]} 0 {LATENCY_BOUND}")
+        writer.group = []
+        writer.drain(timed=False)
+
+
+def run_period(writer):
+    """Four frames of every length back to back at a pair a cycle, their tokens behind the fourth."""
+    table = plan_table()
+    for m in LENGTHS:
+        queue = []
+        transforms = []
+        for ue in range(4):
+            transforms.append(writer.frame(ue, 0, 0, m, slot_start=True, kind="uniform",
+                                           **configuration(writer.rng)))
+            writer.token(ue, 0, 0, queue=queue)
+        writer.tokens(queue)
+        writer.timing.append(f"P {m} {transforms[2]} {transforms[3]} {m // 2 + table[m][1]}")
+        writer.drain()
+
+
+def run_orders(writer):
+    """Both mixed orders, 3,072 and 288, and a short transform behind two long ones."""
+    orders = ((3240, 36, 3240, 36), (2880, 384, 2880, 384), (3072, 288, 3072, 288), (3240, 3240, 36))
+
+    # WALKER PACE, FOUR SYMBOLS
+    for slot, order in enumerate(orders):
+        for symbol in range(4):
+            symbol_of(writer, slot, symbol, order)
+        writer.drain()
+
+    # UNBROKEN PAIR A CYCLE
+    for slot, order in enumerate(orders):
+        queue = []
+        for symbol in range(4 if len(order) == 4 else 1):
+            for ue, m in enumerate(order):
+                writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, **configuration(writer.rng))
+                writer.token(ue, slot & 1, symbol, queue=queue)
+        writer.tokens(queue)
+        writer.drain()
+
+
+def run_slot(writer):
+    """A whole slot of 3,072-point transforms on both layers, then random orders at the walker's pace."""
+    for symbol in range(14):
+        symbol_of(writer, 0, symbol, (3072, 3072), kinds=("qam", "uniform"))
+    writer.drain()
+
+    for slot in range(1, 4):
+        for symbol in range(4):
+            lengths = []
+            while len(lengths) < 16:
+                m = int(writer.rng.choice(LENGTHS))
+                if sum(lengths) + m > SYMBOL_SAMPLES:
+                    break
+                lengths.append(m)
+            symbol_of(writer, slot, symbol, lengths, ptrs=True, kinds=("qam", "qam", "uniform", "constant"))
+        writer.drain()
+
+
+def run_stalled(writer):
+    """Every length with PTRS in slots of up to 16 UEs, masked symbols, an abort and two resets.
+    The testbench stalls the output here, so only values are checked."""
+    order = [int(m) for m in writer.rng.permutation(LENGTHS)]
     slot = 0
     while order:
-        ues = {}
-        used = 0
-        while order and len(ues) < 16 and used + order[0] <= SLOT_SAMPLES:
-            m = int(order.pop(0))
-            used += m
-            kind = "qam" if rng.random() < 0.85 else str(rng.choice(["uniform", "constant"]))
-            ues[len(ues)] = (m, int(rng.choice([1, 2, 4, 6, 8])), int(rng.integers(0, 256)),
-                             [random_ptrs(rng, m) for _ in range(3)], kind)
-        add_slot(writer, rng, slot, ues, 3, dmrs_symbol=1)
+        ues = []
+        while order and len(ues) < 16 and sum(ues) + order[0] <= SYMBOL_SAMPLES:
+            ues.append(order.pop(0))
+        settings = [dict(configuration(writer.rng), kind=str(writer.rng.choice(["qam", "uniform", "constant"],
+                                                                                p=[0.8, 0.1, 0.1])))
+                    for _ in ues]
+        for symbol in range(3):
+            writer.next_symbol()
+            for ue, m in enumerate(ues):
+                setting = settings[ue]
+                if symbol == 1:
+                    writer.token(ue, slot & 1, symbol, pace="walker")
+                    continue
+                writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, qm=setting["qm"],
+                             llr_scale=setting["llr_scale"], ptrs=random_ptrs(writer.rng, m),
+                             kind=setting["kind"], pace="walker")
+                writer.token(ue, slot & 1, symbol, pace="walker")
         if slot == 1:
-            writer.abort(rng, slot & 1)
+            writer.token(0, slot & 1, 0, good=0)
         slot += 1
+    writer.drain(timed=False)
 
-    # MIXED ORDERS BACK TO BACK
-    for lengths_in_order in ORDERS:
-        ues = {}
-        for ue, m in enumerate(lengths_in_order):
-            ptrs = [None, (8, 4) if m >= 36 else (2, 2), (2, 2)]
-            ues[ue] = (m, int(rng.choice([1, 2, 4, 6, 8])), int(rng.integers(0, 256)), ptrs, "qam")
-        add_slot(writer, rng, slot, ues, 1 if quick else 3)
-        slot += 1
-    return writer
-
-
-def build_resets(rng):
-    writer = Writer()
-
-    def ue(m, ptrs=None):
-        return (m, int(rng.choice([1, 2, 4, 6, 8])), int(rng.integers(0, 256)), [ptrs] * 3, "qam")
-
-    def cut_frame(ue_number, parity, symbol, m, slot_start, cut):
-        _, qm, llr_scale, _, _ = ue(m)
-        writer.frame(rng, ue_number, parity, symbol, m, slot_start, qm, llr_scale, None, cut=cut)
-
-    # LONG TRANSFORM CUT IN ITS INPUT
-    add_slot(writer, rng, 0, {0: ue(3240), 1: ue(36, (2, 2))}, 1)
-    next_symbol(writer)
-    cut_frame(0, 0, 1, 3240, False, (810, 3))
+    # RESET IN A LONG TRANSFORM, AN ENTRY IN THE FIRST CYCLE AFTER
+    symbol_of(writer, slot, 0, (3240, 36))
+    writer.next_symbol()
+    writer.frame(0, slot & 1, 1, 3240, pairs=813, reset_at=810)
     writer.reset()
+    slot += 1
+    symbol_of(writer, slot, 0, (36, 3240, 384), ptrs=True)
+    writer.drain(timed=False)
 
-    # SHORT TRANSFORM BEHIND A LONG ONE, CUT IN ITS INPUT
-    add_slot(writer, rng, 1, {0: ue(3240, (8, 4))}, 1)
-    cut_frame(1, 1, 0, 36, True, (9, 2))
-    writer.reset()
-
-    # LONG TRANSFORM CUT IN ITS OUTPUT, SHORT ONE WAITING
-    add_slot(writer, rng, 2, {0: ue(3240), 1: ue(36)}, 1)
-    writer.wait_outputs(1000)
+    # RESET WHILE A LONG TRANSFORM LEAVES
+    symbol_of(writer, slot + 1, 0, (3240, 36))
+    writer.special(-2, len(writer.items) - writer.segment - 3000)
     writer.reset(4)
-
-    # TOKENS FIRST, THEN A CUT IN THE MIDDLE OF THE WORK
-    add_slot(writer, rng, 3, {0: ue(3240), 1: ue(36), 2: ue(3240, (4, 4)), 3: ue(36)}, 2, dmrs_symbol=0)
-    writer.wait_until(writer.cycles + 600)
-    writer.reset(1)
-
-    # CLEAN SLOT
-    ptrs = [(2, 2), None, (4, 2)]
-    add_slot(writer, rng, 4, {0: (3240, 2, 100, ptrs, "qam"), 1: (36, 1, 200, ptrs, "qam"),
-                              2: (384, 8, 50, ptrs, "uniform"), 3: (12, 4, 30, [None] * 3, "qam")},
-             3, dmrs_symbol=1)
-    return writer
+    slot += 2
+    symbol_of(writer, slot, 0, (12, 3240, 36, 1536), ptrs=True)
+    writer.drain(timed=False)
 
 
-ENTRY_FIELDS = ("valid", "i0", "q0", "i1", "q1", "ue", "parity", "symbol", "slot_start", "first",
-                "last", "token", "good", "timestamp", "qm", "llr_scale", "prb_count", "ptrs_enable",
-                "ptrs_groups", "ptrs_samples", "sinr_min")
-ITEM_FIELDS = ("token", "i", "q", "cw_index", "sinr", "ue", "parity", "symbol", "qm", "llr_scale",
-               "slot_start", "good", "timestamp")
+def run_cuts(writer):
+    """Transforms cut short as a dropped slot, a walk reset and a short frame bring them, and a
+    transform lost in the reorder memory. Each leaves only a bad token and one overflow pulse."""
+    slot = 0
+
+    def next_slot(lengths, gap=None):
+        nonlocal slot
+        slot += 1
+        if gap is None:
+            writer.next_symbol()
+        else:
+            writer.cycle += gap
+        for ue, m in enumerate(lengths):
+            transform = writer.frame(ue + 4, slot & 1, 0, m, slot_start=True, pace="walker",
+                                     **configuration(writer.rng))
+            writer.token(ue + 4, slot & 1, 0, pace="walker")
+            writer.timing.append(f"L {transform} {m} -1 0 {LATENCY_BOUND}")
+
+    # DROPPED SLOT IN A LONG TRANSFORM, THE ABORT TOKEN CUTS IT
+    for pairs in (810, 1, 1619):
+        symbol_of(writer, slot, 0, (36, 3240))
+        writer.next_symbol()
+        writer.frame(0, slot & 1, 13, 3240, pairs=pairs, pace="walker")
+        writer.token(0, slot & 1, 0, good=0, pace="walker")
+        writer.overflows += 1
+        next_slot((36, 3240, 36), gap=100)
+        writer.group = []
+        writer.drain(timed=False)
+
+    # SHORT LAST ENTRY, ITS OWN TOKEN FORCED BAD
+    writer.next_symbol()
+    writer.frame(1, slot & 1, 13, 3240, last_at=799, pace="walker")
+    writer.token(1, slot & 1, 13, good=1, expect_good=0, pace="walker")
+    writer.overflows += 1
+    next_slot((36, 384))
+    writer.group = []
+    writer.drain(timed=False)
+
+    # FIRST ENTRY OF THE NEXT SLOT WHILE THE TRANSFORM IS OPEN
+    # The cut frame has no token, so the next token in the stream is taken as the one forced bad.
+    writer.next_symbol()
+    writer.frame(2, slot & 1, 13, 3240, pairs=1200, pace="walker")
+    writer.overflows += 1
+    slot += 1
+    transform = writer.frame(5, slot & 1, 0, 36, slot_start=True, pace="walker")
+    writer.token(5, slot & 1, 0, good=1, expect_good=0, pace="walker")
+    writer.timing.append(f"L {transform} 36 -1 0 {LATENCY_BOUND}")
+    next_slot((36,), gap=0)
+    writer.group = []
+    writer.drain(timed=False)
+
+    # OUTPUT HELD UNTIL THE THIRD LONG TRANSFORM OVERRUNS THE REORDER MEMORY
+    slot += 1
+    writer.hold_output(True)
+    for ue in range(3):
+        writer.frame(ue, slot & 1, 0, 3240, slot_start=True, expect=ue < 2, **configuration(writer.rng))
+        writer.token(ue, slot & 1, 0, expect_good=0 if ue == 2 else None)
+    writer.overflows += 1
+    writer.cycle += 3600
+    writer.hold_output(False)
+    writer.group = []
+    next_slot((36, 3240))
+    writer.group = []
+    writer.drain(timed=False)
+
+
+def run_selftest(writer):
+    """A short case for the planted faults: three lengths alone, a cut and a reset."""
+    table = plan_table()
+    for m in (12, 384, 3240):
+        transform = writer.frame(0, 0, 0, m, slot_start=True, kind="uniform", **configuration(writer.rng))
+        writer.token(0, 0, 0)
+        writer.timing.append(f"L {transform} {m} {table[m][0]} 0 {LATENCY_BOUND}")
+        writer.group = []
+        writer.drain(timed=False)
+
+    writer.frame(0, 1, 13, 3240, pairs=400)
+    writer.token(0, 1, 0, good=0)
+    writer.overflows += 1
+    writer.cycle += 100
+    writer.frame(1, 0, 0, 36, slot_start=True)
+    writer.token(1, 0, 0)
+    writer.drain(timed=False)
+
+    symbol_of(writer, 2, 0, (384, 36))
+    writer.next_symbol()
+    writer.frame(0, 0, 1, 384, pairs=103, reset_at=100)
+    writer.reset()
+    symbol_of(writer, 3, 0, (36, 384))
+    writer.drain(timed=False)
+
+
+RUNS = {"selftest": run_selftest, "alone": run_alone, "period": run_period, "orders": run_orders, "slot": run_slot,
+        "stalled": run_stalled, "cuts": run_cuts}
 
 
 def main():
     parser = argparse.ArgumentParser(description="stimulus and expected output for the IDFT testbench")
+    parser.add_argument("run", choices=sorted(RUNS))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--quick", action="store_true", help="five lengths and one symbol per order")
-    parser.add_argument("--resets", action="store_true", help="resets in mid-traffic instead of the lengths")
-    parser.add_argument("--corrupt", action="store_true",
-                        help="change one expected sample, to show that the testbench fails")
     arguments = parser.parse_args()
 
-    rng = np.random.default_rng(arguments.seed)
-    writer = build_resets(rng) if arguments.resets else build(rng, arguments.quick)
-    if arguments.corrupt:
-        # With resets the changed sample is the first one after the second reset.
-        if arguments.resets:
-            first = [n for n, item in enumerate(writer.items) if item["token"] == -1][1]
-        else:
-            first = len(writer.items) // 2
-        item = next(item for item in writer.items[first:] if item["token"] == 0)
-        item["i"] = item["i"] + 1 if item["i"] < 2047 else 2046
+    writer = Writer(np.random.default_rng(arguments.seed))
+    RUNS[arguments.run](writer)
+    writer.timing.append(f"O {writer.overflows}")
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    # Lines of -2 (wait for outputs) and -3 (reset with no input) carry a count
-    # and the idle cycles ahead of them. A segment of expected items ends with
-    # a line whose token field is -1.
+    # Stimulus lines: idle cycles or a code, the entry fields, and the transform whose last pair it
+    # is. Codes: -1 an entry offered in reset, -2 wait for a count of items of the segment, -3
+    # reset for a count of cycles, -4 hold the output (1) or release it (0); the last three carry
+    # their count and idle cycles in the next two columns. A segment ends with a token of -1.
     with open(out / "stimulus.txt", "w") as stimulus:
-        for idle, fields in writer.entries:
-            if idle < -1:
-                values = [idle, fields["count"], fields["idle"]] + [0] * (len(ENTRY_FIELDS) - 2)
-            else:
-                values = [idle] + [fields[f] for f in ENTRY_FIELDS]
-            stimulus.write(" ".join(str(int(v)) for v in values) + "\n")
+        for line in writer.lines:
+            stimulus.write(" ".join(str(int(v)) for v in line) + "\n")
     with open(out / "expected.txt", "w") as expected:
         for item in writer.items:
-            expected.write(" ".join(str(int(item.get(f, 0))) for f in ITEM_FIELDS) + "\n")
+            values = [item.get(f, 0) for f in ITEM_FIELDS] + [item.get("mark", -1)]
+            expected.write(" ".join(str(int(v)) for v in values) + "\n")
+    with open(out / "timing.txt", "w") as timing:
+        timing.write("\n".join(writer.timing) + "\n")
     samples = sum(1 for item in writer.items if item["token"] == 0)
     tokens = sum(1 for item in writer.items if item["token"] == 1)
-    resets = len(writer.items) - samples - tokens
-    entries = sum(1 for idle, _ in writer.entries if idle >= -1)
-    print(f"gen_idft: {entries} entries, {samples} samples, {tokens} tokens "
-          f"and {resets} resets, in {out}")
+    print(f"gen_idft: {arguments.run}, {len(writer.lines)} lines, {samples} samples, {tokens} tokens,"
+          f" {len(writer.timing) - 1} timing checks, {writer.overflows} overflows, in {out}")
 
 
 if __name__ == "__main__":

@@ -1,77 +1,72 @@
-UNIT_IDFT_DIR := build/unit/idft
-UNIT_IDFT_RTL := rtl/pusch_pkg.sv rtl/idft/idft_tables.sv rtl/idft/pusch_tp_path.sv
-UNIT_IDFT_TB  := $(UNIT_IDFT_DIR)/obj/idft_tb
-UNIT_IDFT_GEN := PYTHONPATH=. $(PYTHON) tb/unit/idft/gen_idft.py
+UNIT_IDFT_DIR  := build/unit/idft
+UNIT_IDFT_TB   := $(UNIT_IDFT_DIR)/obj/idft_tb
+UNIT_IDFT_GEN  := PYTHONPATH=. $(PYTHON) tb/unit/idft/gen_idft.py
+UNIT_IDFT_JOBS ?= 4
 
-.PHONY: unit-idft unit-idft-selftest
+# Runs and their output stall in percent of cycles. Latency and period are
+# checked only where the output is always ready.
+UNIT_IDFT_RUNS := alone:0 period:0 orders:0 slot:0 cuts:0 stalled:10
+UNIT_IDFT_CHECKS := values latency bound period overflow protocol resets
 
-$(UNIT_IDFT_TB): tb/unit/idft/idft_tb.sv $(UNIT_IDFT_RTL) $(wildcard rtl/idft/*.sv rtl/common/*.sv)
+.PHONY: unit-idft unit-idft-runs unit-idft-selftest
+
+$(UNIT_IDFT_TB): tb/unit/idft/idft_tb.sv rtl/pusch_pkg.sv $(wildcard rtl/idft/*.sv rtl/idft/*.svh rtl/common/*.sv)
 	mkdir -p $(UNIT_IDFT_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -Irtl/idft \
 	  -y rtl/idft -y rtl/common -Mdir $(UNIT_IDFT_DIR)/obj -o idft_tb --top-module idft_tb \
-	  $(UNIT_IDFT_RTL) tb/unit/idft/idft_tb.sv > $(UNIT_IDFT_DIR)/build.log 2>&1 \
+	  rtl/pusch_pkg.sv $(filter %_tables.sv %_pkg.sv,$(wildcard rtl/idft/*.sv)) tb/unit/idft/idft_tb.sv \
+	  > $(UNIT_IDFT_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(UNIT_IDFT_DIR)/build.log; exit 1; }
 
-# All 53 lengths and both mixed orders without output stalls, the short set
-# with the output stalled on 10% of cycles, and the resets in mid-traffic at
-# the same stalls. The last line sums the three runs.
+# The self-test runs even when a run fails, and both must pass.
 unit-idft: $(UNIT_IDFT_TB)
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/full
-	$(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/full > $(UNIT_IDFT_DIR)/full.log || true
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/stalled --quick --seed 2
-	$(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/stalled +stall=10 > $(UNIT_IDFT_DIR)/stalled.log || true
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/resets --resets --seed 3
-	$(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/resets +stall=10 > $(UNIT_IDFT_DIR)/resets.log || true
-	@passed=0; failed=0; for run in full stalled resets; do \
-	  grep "^idft_tb" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/"; \
-	  counts=$$(sed -n 's/^idft_tb: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(UNIT_IDFT_DIR)/$$run.log); \
-	  set -- $${counts:-0 1}; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
-	  grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIR)/$$run.log || [ "$$2" -gt 0 ] || failed=$$((failed + 1)); \
+	@status=0; $(MAKE) --no-print-directory unit-idft-runs || status=1; \
+	$(MAKE) --no-print-directory unit-idft-selftest || status=1; \
+	exit $$status
+
+# A run without its PASS line fails, whatever its counts say.
+unit-idft-runs: $(UNIT_IDFT_TB)
+	@for run in $(UNIT_IDFT_RUNS); do echo "$${run%%:*} $${run#*:}"; done \
+	  | xargs -P $(UNIT_IDFT_JOBS) -L 1 sh -c '$(UNIT_IDFT_GEN) $$0 --out $(UNIT_IDFT_DIR)/$$0 > $(UNIT_IDFT_DIR)/$$0.gen.log 2>&1 \
+	      && $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/$$0 +stall=$$1 > $(UNIT_IDFT_DIR)/$$0.log 2>&1; true'
+	@missed=0; for run in $(UNIT_IDFT_RUNS); do \
+	  run=$${run%%:*}; \
+	  if ! grep -q "^gen_idft:" $(UNIT_IDFT_DIR)/$$run.gen.log; then \
+	    echo "idft_tb $$run: the generator failed"; tail -n 5 $(UNIT_IDFT_DIR)/$$run.gen.log; missed=$$((missed + 1)); continue; fi; \
+	  grep "^idft_tb: check" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/"; \
+	  if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIR)/$$run.log; then echo "idft_tb $$run: PASS"; \
+	  else echo "idft_tb $$run: FAIL"; missed=$$((missed + 1)); fi; \
 	done; \
-	echo "unit-idft: $$passed passed, $$failed failed"; \
-	test "$$failed" -eq 0
+	echo "unit-idft: $$missed of $(words $(UNIT_IDFT_RUNS)) runs failed"; \
+	unrun=0; for check in $(UNIT_IDFT_CHECKS); do \
+	  grep -qs "^idft_tb: check $$check \(PASS\|FAIL\)" $(foreach run,$(UNIT_IDFT_RUNS),$(UNIT_IDFT_DIR)/$(firstword $(subst :, ,$(run))).log) \
+	    || { echo "unit-idft: check $$check was not run in any run"; unrun=$$((unrun + 1)); }; \
+	done; \
+	test "$$missed" -eq 0 && test "$$unrun" -eq 0
 
-# Each fault keeps one queue of the path out of reset, and the reset run must
-# fail on the count named before the first colon.
-UNIT_IDFT_FAULTS := \
-  "leaked:pusch_tp_path.sv:s/\.reset(reset), \.push(job_push)/.reset(1'b0), .push(job_push)/" \
-  "reset:idft_reader.sv:s/\.reset     (reset),/.reset     (1'b0),/"
+# Each planted fault runs on the self-test case, and the check named before
+# the colon must fail more often than in the same run without the fault.
+UNIT_IDFT_FAULTS := values:value:0 latency:delay:0 bound:delay:0 protocol:hold:10 protocol:reset:0 overflow:overflow:0
 
-# The short set is run twice, the second time with one expected sample
-# changed, and so is the reset run, where the changed sample is the first one
-# after a reset. The testbench must count exactly one more failure in each.
 unit-idft-selftest: $(UNIT_IDFT_TB)
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/short --quick
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/corrupt --quick --corrupt
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/resets --resets --seed 3
-	$(UNIT_IDFT_GEN) --out $(UNIT_IDFT_DIR)/corrupt-resets --resets --seed 3 --corrupt
-	@for run in short corrupt resets corrupt-resets; do \
-	  $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/$$run > $(UNIT_IDFT_DIR)/$$run.log || true; \
+	@$(UNIT_IDFT_GEN) selftest --out $(UNIT_IDFT_DIR)/selftest > $(UNIT_IDFT_DIR)/selftest.gen.log
+	@rm -f $(UNIT_IDFT_DIR)/selftest-*.log
+	@for stall in 0 10; do \
+	  $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall > $(UNIT_IDFT_DIR)/selftest-clean$$stall.log 2>&1 || true; \
 	done
-	short=$$(sed -n 's/^idft_tb: [0-9]* passed, \([0-9]*\) failed$$/\1/p' $(UNIT_IDFT_DIR)/short.log); \
-	corrupt=$$(sed -n 's/^idft_tb: [0-9]* passed, \([0-9]*\) failed$$/\1/p' $(UNIT_IDFT_DIR)/corrupt.log); \
-	resets=$$(sed -n 's/^idft_tb: [0-9]* passed, \([0-9]*\) failed$$/\1/p' $(UNIT_IDFT_DIR)/resets.log); \
-	after=$$(sed -n 's/^idft_tb: [0-9]* passed, \([0-9]*\) failed$$/\1/p' $(UNIT_IDFT_DIR)/corrupt-resets.log); \
-	echo "unit-idft-selftest: $${short:-no count} failed on the short set, $${corrupt:-no count} with one sample changed"; \
-	echo "unit-idft-selftest: $${resets:-no count} failed on the reset run, $${after:-no count} with one sample after a reset changed"; \
-	test -n "$$short" && test -n "$$corrupt" && test -n "$$resets" && test -n "$$after" \
-	  && test "$$corrupt" -eq "$$((short + 1))" && test "$$after" -eq "$$((resets + 1))"
-	@index=0; for fault in $(UNIT_IDFT_FAULTS); do \
-	  index=$$((index + 1)); dir=$(UNIT_IDFT_DIR)/fault$$index; rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  count=$${fault%%:*}; rest=$${fault#*:}; file=$${rest%%:*}; mutation=$${rest#*:}; \
-	  cp rtl/idft/*.sv $$dir/rtl/; \
-	  sed -e "$$mutation" rtl/idft/$$file > $$dir/rtl/$$file; \
-	  if cmp -s rtl/idft/$$file $$dir/rtl/$$file; then \
-	    echo "unit-idft-selftest: fault $$index ($$mutation) does not apply"; exit 1; fi; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 \
-	    -I$$dir/rtl -y $$dir/rtl -y rtl/common -Mdir $$dir/obj -o idft_tb --top-module idft_tb \
-	    rtl/pusch_pkg.sv $$dir/rtl/idft_tables.sv $$dir/rtl/pusch_tp_path.sv tb/unit/idft/idft_tb.sv \
-	    > $$dir/build.log 2>&1 || { echo "unit-idft-selftest: fault $$index does not build"; exit 1; }; \
-	  $$dir/obj/idft_tb +dir=$(UNIT_IDFT_DIR)/resets +stall=10 > $$dir/run.log || true; \
-	  counts=$$(sed -n 's/^idft_tb: \([0-9]*\) outputs in reset, \([0-9]*\) stale outputs, \([0-9]*\) aborted tokens leaked$$/\1 \2 \3/p' $$dir/run.log); \
-	  set -- $$counts; \
-	  case $$count in reset) found=$${1:-0};; leaked) found=$${3:-0};; esac; \
-	  if grep -q "^idft_tb: FAIL" $$dir/run.log && [ "$$found" -gt 0 ]; then \
-	    echo "unit-idft-selftest: fault $$index caught, $${1:-no} outputs in reset, $${2:-no} stale outputs, $${3:-no} aborted tokens leaked"; \
-	  else echo "unit-idft-selftest: fault $$index ($$mutation) NOT caught"; exit 1; fi; \
-	done
+	@caught=0; missed=0; for fault in $(UNIT_IDFT_FAULTS); do \
+	  check=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; stall=$${rest#*:}; \
+	  log=$(UNIT_IDFT_DIR)/selftest-$$name.log; \
+	  [ -f $$log ] || { $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall +fault=$$name > $$log 2>&1 || true; }; \
+	  before=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $(UNIT_IDFT_DIR)/selftest-clean$$stall.log); \
+	  after=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $$log); \
+	  if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ]; then \
+	    echo "unit-idft-selftest: fault $$name caught by check $$check ($$before failed without it, $$after with it)"; \
+	    caught=$$((caught + 1)); \
+	  else \
+	    echo "unit-idft-selftest: fault $$name NOT caught by check $$check ($${before:-no count} without it, $${after:-no count} with it)"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "unit-idft-selftest: $$caught caught, $$missed missed"; \
+	test "$$missed" -eq 0

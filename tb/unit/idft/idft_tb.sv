@@ -1,17 +1,18 @@
-// Unit testbench of the transform precoding path against the model's expected samples.
+// Unit testbench of the transform precoding path against the model, bit for bit and cycle for cycle.
 module idft_tb;
   import pusch_pkg::*;
 
-  localparam int DRAIN_CYCLES = 200000;
+  localparam int WAIT_CYCLES = 200000;
 
   logic          clock = 1'b0;
   logic          reset = 1'b1;
   logic          in_valid = 1'b0;
   walk_entry_t   in_entry = '0;
-  logic          out_valid;
+  int            in_mark = -1;     // transform whose last pair is offered
   logic          out_ready;
-  symbol_entry_t out_entry;
-  logic          overflow;
+  logic          dut_out_valid;
+  symbol_entry_t dut_out_entry;
+  logic          dut_overflow;
 
   always #4 clock = ~clock;
 
@@ -20,223 +21,330 @@ module idft_tb;
     .reset    (reset),
     .in_valid (in_valid),
     .in_entry (in_entry),
-    .out_valid(out_valid),
+    .out_valid(dut_out_valid),
     .out_ready(out_ready),
-    .out_entry(out_entry),
-    .overflow (overflow)
+    .out_entry(dut_out_entry),
+    .overflow (dut_overflow)
   );
+
+  longint cycle = 0;
+
+  always @(posedge clock) cycle <= cycle + 1;
+
+  // PLANTED FAULTS
+  // Each fault changes what the checks see at the ports, so it needs no
+  // knowledge of the RTL inside.
+  string         fault;
+  logic          out_valid;
+  symbol_entry_t out_entry;
+  logic          overflow;
+  int            handshakes = 0;
+  logic          delayed_valid [4];
+  symbol_entry_t delayed_entry [4];
+
+  initial if (!$value$plusargs("fault=%s", fault)) fault = "none";
+
+  always @(posedge clock) begin
+    if (out_valid && out_ready) handshakes <= handshakes + 1;
+    delayed_valid[0] <= dut_out_valid;
+    delayed_entry[0] <= dut_out_entry;
+    for (int n = 1; n < 4; n++) begin
+      delayed_valid[n] <= delayed_valid[n - 1];
+      delayed_entry[n] <= delayed_entry[n - 1];
+    end
+  end
+
+  always_comb begin
+    out_valid = dut_out_valid;
+    out_entry = dut_out_entry;
+    overflow  = dut_overflow;
+    case (fault)
+      "value":    if (handshakes == 1000 && !dut_out_entry.token) out_entry.re[0].i[0] = !dut_out_entry.re[0].i[0];
+      // Four more output registers, with the output always ready.
+      "delay": begin
+        out_valid = delayed_valid[3];
+        out_entry = delayed_entry[3];
+      end
+      // The entry changes while it waits for out_ready.
+      "hold":     if (!out_ready && !dut_out_entry.token) out_entry.re[0].q[0] = !dut_out_entry.re[0].q[0];
+      "reset":    if (reset) out_valid = 1'b1;
+      "overflow": overflow = 1'b0;
+      default: ;
+    endcase
+  end
 
   // OUTPUT STALLS
   // The consumer shares the reset, so it takes nothing while reset is asserted.
   int   stall_percent;
   logic ready_draw = 1'b1;
+  logic hold = 1'b0;
 
   initial if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
 
   always @(posedge clock) ready_draw <= $urandom_range(99) >= stall_percent;
-  assign out_ready = ready_draw && !reset;
+  assign out_ready = ready_draw && !reset && !hold;
 
   // FILES
   string directory;
   int    stimulus_file;
   int    expected_file;
+  int    timing_file;
 
   initial begin
     if (!$value$plusargs("dir=%s", directory)) directory = "build/unit/idft";
     stimulus_file = $fopen({directory, "/stimulus.txt"}, "r");
     expected_file = $fopen({directory, "/expected.txt"}, "r");
-    if (stimulus_file == 0 || expected_file == 0) begin
+    timing_file   = $fopen({directory, "/timing.txt"}, "r");
+    if (stimulus_file == 0 || expected_file == 0 || timing_file == 0) begin
       $display("idft_tb: cannot open the files in %s", directory);
       $fatal(1);
     end
   end
 
-  // DRIVE
-  // An entry line with idle -1 is offered while reset is asserted. A line of
-  // -2 holds the input until a count of items of the segment has come out,
-  // and a line of -3 asserts reset for a count of cycles with no input. Both
-  // wait their idle cycles first.
-  int  sent = 0;
-  bit  driving_done = 0;
-  bit  traffic = 0;
-  int  segment_out = 0;
-  longint cycle = 0;
+  // CHECKS
+  // Every check keeps its own count of failures, and the summary prints them all.
+  typedef enum int {VALUES, LATENCY, BOUND, PERIOD, OVERFLOW, PROTOCOL, RESETS, CHECKS} check_t;
+  string check_names [CHECKS] = '{"values", "latency", "bound", "period", "overflow", "protocol", "resets"};
+  int    check_failed [CHECKS];
+  int    check_run [CHECKS];
 
-  always @(posedge clock) cycle <= cycle + 1;
+  initial foreach (check_failed[n]) begin
+    check_failed[n] = 0;
+    check_run[n] = 0;
+  end
+
+  task automatic fail(input check_t check, input string message);
+    check_failed[check]++;
+    if (check_failed[check] <= 10) $display("idft_tb: cycle %0d %s: %s", cycle, check_names[check], message);
+  endtask
+
+  // DRIVE
+  // Stimulus codes: -1 an entry offered in reset, -2 wait until a count of
+  // items of the segment has come out, -3 reset for a count of cycles, -4
+  // hold the output or release it. Codes -2 to -4 carry their count and the
+  // idle cycles after the wait (-2) or before the action (-3, -4).
+  int sent = 0;
+  bit driving_done = 0;
+  bit traffic = 0;
+  int segment_out = 0;
 
   initial begin
-    int idle, valid, i0, q0, i1, q1, ue, parity, symbol, slot_start, first, last, token, good;
-    int timestamp, qm, llr_scale, prb_count, ptrs_enable, ptrs_groups, ptrs_samples, sinr_min;
-    int fields, wait_cycles;
+    int values [23];
+    int fields;
 
     repeat (8) @(posedge clock);
     reset <= 1'b0;
     traffic = 1;
     repeat (4) @(posedge clock);
     while (!$feof(stimulus_file)) begin
-      fields = $fscanf(stimulus_file,
-                       "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
-                       idle, valid, i0, q0, i1, q1, ue, parity, symbol, slot_start, first, last,
-                       token, good, timestamp, qm, llr_scale, prb_count, ptrs_enable, ptrs_groups,
-                       ptrs_samples, sinr_min);
-      if (fields != 22) begin
+      fields = 0;
+      for (int f = 0; f < 23; f++) if ($fscanf(stimulus_file, "%d", values[f]) == 1) fields++;
+      if (fields == 0 && $feof(stimulus_file)) break;
+      if (fields != 23) begin
         $display("idft_tb: stimulus line %0d has %0d fields", sent + 1, fields);
         $fatal(1);
       end
-      if (idle < -1) begin
-        wait_cycles = 0;
+
+      if (values[0] < -1) begin
         reset    <= 1'b0;
         in_valid <= 1'b0;
         in_entry <= '0;
-        repeat (i0) @(posedge clock);
-        if (idle == -3) begin
-          reset <= 1'b1;
-          repeat (valid) @(posedge clock);
-        end else begin
-          while (segment_out < valid && wait_cycles < DRAIN_CYCLES) begin
-            @(posedge clock);
-            wait_cycles++;
+        in_mark  <= -1;
+        case (values[0])
+          -2: begin
+            int waited;
+            waited = 0;
+            while (segment_out < values[1] && waited < WAIT_CYCLES) begin
+              @(posedge clock);
+              waited++;
+            end
+            if (segment_out < values[1])
+              fail(VALUES, $sformatf("%0d of %0d items out after %0d cycles", segment_out, values[1], waited));
+            repeat (values[2]) @(posedge clock);
           end
-        end
+          -3: begin
+            repeat (values[2]) @(posedge clock);
+            reset <= 1'b1;
+            repeat (values[1]) @(posedge clock);
+          end
+          -4: begin
+            repeat (values[2]) @(posedge clock);
+            hold <= values[1] != 0;
+          end
+          default: begin
+            $display("idft_tb: stimulus code %0d", values[0]);
+            $fatal(1);
+          end
+        endcase
         continue;
       end
-      reset <= idle == -1;
-      if (idle > 0) begin
+
+      reset <= values[0] == -1;
+      if (values[0] > 0) begin
         in_valid <= 1'b0;
         in_entry <= '0;
-        repeat (idle) @(posedge clock);
+        in_mark  <= -1;
+        repeat (values[0]) @(posedge clock);
       end
       in_valid                     <= 1'b1;
+      in_mark                      <= values[22];
       in_entry                     <= '0;
-      in_entry.valid               <= 2'(valid);
-      in_entry.re[0].i             <= 12'(i0);
-      in_entry.re[0].q             <= 12'(q0);
-      in_entry.re[1].i             <= 12'(i1);
-      in_entry.re[1].q             <= 12'(q1);
-      in_entry.ue                  <= 4'(ue);
-      in_entry.parity              <= 1'(parity);
-      in_entry.symbol              <= 4'(symbol);
-      in_entry.slot_start          <= 1'(slot_start);
-      in_entry.first               <= 1'(first);
-      in_entry.last                <= 1'(last);
-      in_entry.token               <= 1'(token);
-      in_entry.good                <= 1'(good);
-      in_entry.timestamp           <= 16'(timestamp);
+      in_entry.valid               <= 2'(values[1]);
+      in_entry.re[0].i             <= 12'(values[2]);
+      in_entry.re[0].q             <= 12'(values[3]);
+      in_entry.re[1].i             <= 12'(values[4]);
+      in_entry.re[1].q             <= 12'(values[5]);
+      in_entry.ue                  <= 4'(values[6]);
+      in_entry.parity              <= 1'(values[7]);
+      in_entry.symbol              <= 4'(values[8]);
+      in_entry.slot_start          <= 1'(values[9]);
+      in_entry.first               <= 1'(values[10]);
+      in_entry.last                <= 1'(values[11]);
+      in_entry.token               <= 1'(values[12]);
+      in_entry.good                <= 1'(values[13]);
+      in_entry.timestamp           <= 16'(values[14]);
       in_entry.transform_precoding <= 1'b1;
-      in_entry.qm                  <= 4'(qm);
-      in_entry.llr_scale           <= 8'(llr_scale);
-      in_entry.prb_count           <= 9'(prb_count);
-      in_entry.ptrs_enable         <= 1'(ptrs_enable);
-      in_entry.ptrs_groups         <= 2'(ptrs_groups);
-      in_entry.ptrs_samples        <= 1'(ptrs_samples);
-      in_entry.sinr_min            <= 16'(sinr_min);
+      in_entry.qm                  <= 4'(values[15]);
+      in_entry.llr_scale           <= 8'(values[16]);
+      in_entry.prb_count           <= 9'(values[17]);
+      in_entry.ptrs_enable         <= 1'(values[18]);
+      in_entry.ptrs_groups         <= 2'(values[19]);
+      in_entry.ptrs_samples        <= 1'(values[20]);
+      in_entry.sinr_min            <= 16'(values[21]);
       sent++;
       @(posedge clock);
     end
     reset    <= 1'b0;
     in_valid <= 1'b0;
     in_entry <= '0;
+    in_mark  <= -1;
     driving_done = 1;
   end
 
-  // EXPECTED ITEMS
-  // An item with token -1 ends a segment. A reset drops what is left of the
-  // segment, and nothing of it may come out afterwards.
-  typedef int item_t [13];
+  // EXPECTED ITEMS AND TIMING
+  // An item with token -1 ends a reset segment. Item field 13 is the
+  // transform whose last sample it is.
+  typedef int item_t [14];
   item_t expected [$];
-  int    segment_ends [$];
+  int    segment_ends = 0;
+
+  typedef struct {
+    int transform;
+    int length;
+    int latency;     // -1 for the bound alone
+    int tolerance;
+    int bound;
+  } latency_t;
+  typedef struct {
+    int length;
+    int earlier;
+    int later;
+    int limit;
+  } period_t;
+  latency_t latencies [$];
+  period_t  periods [$];
+  int       overflows_expected = -1;
 
   initial begin
     item_t item;
     int    fields;
+    string kind;
     while (!$feof(expected_file)) begin
       fields = 0;
-      for (int f = 0; f < 13; f++) fields += $fscanf(expected_file, "%d", item[f]);
-      if (fields == 13) begin
-        if (item[0] == -1) segment_ends.push_back(expected.size());
+      for (int f = 0; f < 14; f++) if ($fscanf(expected_file, "%d", item[f]) == 1) fields++;
+      if (fields == 14) begin
+        if (item[0] == -1) segment_ends++;
         expected.push_back(item);
-      end
-      else if (fields > 0 || !$feof(expected_file)) begin
+      end else if (fields > 0 || !$feof(expected_file)) begin
         $display("idft_tb: expected line %0d has %0d fields", expected.size() + 1, fields);
         $fatal(1);
       end
     end
+    while ($fscanf(timing_file, "%s", kind) == 1) begin
+      if (kind == "L") begin
+        latency_t row;
+        if ($fscanf(timing_file, "%d %d %d %d %d", row.transform, row.length, row.latency, row.tolerance,
+                    row.bound) != 5) begin
+          $display("idft_tb: timing line L %0d is short", latencies.size() + 1);
+          $fatal(1);
+        end
+        latencies.push_back(row);
+      end else if (kind == "P") begin
+        period_t row;
+        if ($fscanf(timing_file, "%d %d %d %d", row.length, row.earlier, row.later, row.limit) != 4) begin
+          $display("idft_tb: timing line P %0d is short", periods.size() + 1);
+          $fatal(1);
+        end
+        periods.push_back(row);
+      end else if (kind == "O") begin
+        if ($fscanf(timing_file, "%d", overflows_expected) != 1) begin
+          $display("idft_tb: timing line O is short");
+          $fatal(1);
+        end
+      end else begin
+        $display("idft_tb: timing line of kind %s", kind);
+        $fatal(1);
+      end
+    end
+    if (overflows_expected < 0) begin
+      $display("idft_tb: timing file has no overflow line");
+      $fatal(1);
+    end
   end
 
-  // CHECK
-  // The output is compared sample by sample and token by token, so the packing
-  // of samples into entries after PTRS removal is free.
-  int received = 0;
-  int position = 0;
-  int passed = 0;
-  int failed = 0;
-  int samples = 0;
-  int tokens = 0;
+  longint input_cycle [int];
+  longint output_cycle [int];
 
-  task automatic report(input string what, input item_t got, input item_t want);
-    failed++;
-    if (failed <= 20)
-      $display("idft_tb: cycle %0d %s %0d got %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d want %0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d",
-               cycle, what, received, got[1], got[2], got[3], got[4], got[5], got[7], got[10], got[11],
-               want[1], want[2], want[3], want[4], want[5], want[7], want[10], want[11]);
-  endtask
+  always @(posedge clock)
+    if (!reset && in_valid && in_mark >= 0) input_cycle[in_mark] = cycle;
 
   // RESETS
+  // The output seen at the edge that first samples reset was registered
+  // before it, so it is neither taken nor flagged.
+  int position = 0;
   int resets = 0;
   int aborted = 0;
   int after_reset = 0;
-  int in_reset_outputs = 0;
-  int stale_outputs = 0;
-  int leaked = 0;
   int completed = 0;        // frames and tokens taken since the last reset
   item_t aborted_tokens [$];
   bit reset_before = 1'b1;
 
+  function automatic item_t token_key(input item_t item);
+    item_t key;
+    key = item;
+    key[8] = 0;
+    key[9] = 0;
+    key[13] = -1;
+    return key;
+  endfunction
+
   function automatic bit is_aborted(input item_t got);
     if (got[0] != 1) return 0;
-    foreach (aborted_tokens[n]) if (got == aborted_tokens[n]) return 1;
+    foreach (aborted_tokens[n]) if (token_key(got) == aborted_tokens[n]) return 1;
     return 0;
   endfunction
 
-  // The output seen at the edge that first samples reset was registered
-  // before it, so it is neither taken nor flagged.
   always @(posedge clock) begin
     if (reset && !reset_before && traffic) begin
       int next;
       next = position;
       while (next < expected.size() && expected[next][0] != -1) next++;
       resets++;
+      check_run[RESETS]++;
       aborted += next - position;
       $display("idft_tb: cycle %0d reset %0d, %0d items of the segment out, %0d aborted",
                cycle, resets, segment_out, next - position);
-      if (next >= expected.size()) begin
-        $display("idft_tb: cycle %0d reset that the expected items do not have", cycle);
-        failed++;
-      end else if (next == position) begin
-        $display("idft_tb: cycle %0d reset with nothing in flight", cycle);
-        failed++;
-      end
-      for (int n = position; n < next; n++) begin
-        if (expected[n][0] == 1) begin
-          item_t token;
-          token = expected[n];
-          token[8] = 0;
-          token[9] = 0;
-          aborted_tokens.push_back(token);
-        end
-      end
+      if (next >= expected.size()) fail(RESETS, "reset that the expected items do not have");
+      else if (next == position) fail(RESETS, "reset with nothing in flight");
+      for (int n = position; n < next; n++)
+        if (expected[n][0] == 1) aborted_tokens.push_back(token_key(expected[n]));
       position = next + 1;
       segment_out = 0;
       completed = 0;
-    end else if (reset && reset_before && out_valid) begin
-      in_reset_outputs++;
-      failed++;
-      if (in_reset_outputs <= 5) $display("idft_tb: cycle %0d out_valid while reset is asserted", cycle);
+    end else if (reset && reset_before && traffic && out_valid) begin
+      fail(PROTOCOL, "out_valid while reset is asserted");
     end else if (!reset && out_valid && resets > 0 && completed == 0) begin
-      stale_outputs++;
-      failed++;
-      if (stale_outputs <= 5)
-        $display("idft_tb: cycle %0d out_valid before any frame or token has been taken since the reset", cycle);
+      fail(PROTOCOL, "out_valid before any frame or token has been taken since the reset");
     end
     if (!reset && in_valid) begin
       if (in_entry.token || in_entry.last) completed++;
@@ -245,32 +353,52 @@ module idft_tb;
     reset_before = reset;
   end
 
-  // INPUT NEVER REFUSED
+  // OVERFLOW PULSES
   int overflows = 0;
 
+  always @(posedge clock) if (!reset && overflow) overflows++;
+
+  // PORT PROTOCOL
+  // An offered entry stays unchanged until it is taken.
+  logic          waiting = 1'b0;
+  symbol_entry_t waiting_entry;
+
   always @(posedge clock) begin
-    if (!reset && overflow) begin
-      overflows++;
-      failed++;
-      if (overflows <= 10) $display("idft_tb: cycle %0d overflow, an input was lost", cycle);
+    if (!reset && traffic) begin
+      check_run[PROTOCOL]++;
+      if ($isunknown(out_valid) || out_valid && $isunknown(out_entry))
+        fail(PROTOCOL, "unknown bits on out_valid or a valid out_entry");
+      if (waiting && (!out_valid || out_entry != waiting_entry))
+        fail(PROTOCOL, "out_entry changed or out_valid fell before out_ready took it");
+      if (out_valid && out_entry.token && out_entry.valid != 2'b00)
+        fail(PROTOCOL, $sformatf("token with valid bits %b", out_entry.valid));
+      if (out_valid && !out_entry.token && out_entry.valid == 2'b00) fail(PROTOCOL, "entry with no sample");
+      if (out_valid && out_entry.valid == 2'b10) fail(PROTOCOL, "valid[1] without valid[0]");
     end
+    waiting       = !reset && out_valid && !out_ready;
+    waiting_entry = out_entry;
   end
+
+  // OUTPUT VALUES
+  // The output is compared sample by sample and token by token, so the
+  // packing of samples into entries after PTRS removal is free. qm and
+  // llr_scale of a token are not compared.
+  int passed = 0;
+  int samples = 0;
+  int tokens = 0;
+
+  function automatic string describe(input item_t item);
+    return $sformatf("%0d %0d cw %0d sinr %0d ue %0d symbol %0d start %0d good %0d stamp %0d",
+                     item[1], item[2], item[3], item[4], item[5], item[7], item[10], item[11], item[12]);
+  endfunction
 
   always @(posedge clock) begin
     if (!reset && out_valid && out_ready) begin
-      item_t got;
-      item_t want;
-      int    count;
+      int count;
       count = out_entry.token ? 1 : int'(out_entry.valid[0]) + int'(out_entry.valid[1]);
-      if (out_entry.token && out_entry.valid != 2'b00) begin
-        $display("idft_tb: cycle %0d token with valid bits %b", cycle, out_entry.valid);
-        failed++;
-      end
-      if (out_entry.valid == 2'b10) begin
-        $display("idft_tb: cycle %0d valid[1] without valid[0]", cycle);
-        failed++;
-      end
       for (int n = 0; n < count; n++) begin
+        item_t got;
+        item_t want;
         got[0]  = int'(out_entry.token);
         got[1]  = out_entry.token ? 0 : int'($signed(out_entry.re[n].i));
         got[2]  = out_entry.token ? 0 : int'($signed(out_entry.re[n].q));
@@ -284,73 +412,114 @@ module idft_tb;
         got[10] = n == 0 ? int'(out_entry.slot_start) : 0;
         got[11] = out_entry.token ? int'(out_entry.good) : 0;
         got[12] = out_entry.token ? int'(out_entry.timestamp) : 0;
+        got[13] = -1;
+        check_run[VALUES]++;
+
         // Resynchronise on tokens, so an error stays inside its own frame.
         if (got[0] == 1)
           while (position < expected.size() && expected[position][0] == 0) begin
-            report("missing sample", got, expected[position]);
+            fail(VALUES, {"missing sample, want ", describe(expected[position])});
             position++;
           end
         if (position >= expected.size() || expected[position][0] == -1) begin
-          if (is_aborted(got)) begin
-            leaked++;
-            report("aborted token leaked", got, got);
-          end else begin
-            $display("idft_tb: cycle %0d output beyond the expected items of its segment", cycle);
-            failed++;
-          end
+          if (is_aborted(got)) fail(RESETS, {"token of an aborted segment came out ", describe(got)});
+          else fail(VALUES, {"output beyond the expected items of its segment ", describe(got)});
         end else if (got[0] == 0 && expected[position][0] == 1) begin
-          report("extra sample", got, expected[position]);
+          fail(VALUES, {"extra sample ", describe(got), ", want token ", describe(expected[position])});
         end else begin
           want = expected[position];
-          // qm and llr_scale of a token are not checked
+          if (want[13] >= 0) output_cycle[want[13]] = cycle;
+          want[13] = -1;
           if (want[0] == 1) begin
             want[8] = 0;
             want[9] = 0;
           end
           if (got == want) passed++;
-          else if (is_aborted(got)) begin
-            leaked++;
-            report("aborted token leaked", got, want);
-          end else report(want[0] ? "token" : "sample", got, want);
+          else if (is_aborted(got)) fail(RESETS, {"token of an aborted segment came out ", describe(got)});
+          else fail(VALUES, $sformatf("%s %0d got %s want %s", want[0] ? "token" : "sample", position,
+                                      describe(got), describe(want)));
           segment_out++;
           if (want[0] != 0) tokens++;
           else samples++;
           position++;
         end
-        received++;
       end
     end
   end
 
   // END OF RUN
+  function automatic string verdict(input int failed, input int run);
+    if (failed != 0) return "FAIL";
+    if (run == 0) return "not run";
+    return "PASS";
+  endfunction
+
   initial begin
     int idle = 0;
     wait (driving_done);
-    while (position < expected.size() && idle < DRAIN_CYCLES) begin
+    while (position < expected.size() && idle < WAIT_CYCLES) begin
       @(posedge clock);
       idle = out_valid && out_ready ? 0 : idle + 1;
     end
     repeat (100) @(posedge clock);
-    if (position < expected.size()) begin
-      $display("idft_tb: %0d expected items never came out", expected.size() - position);
-      failed += expected.size() - position;
+    if (position < expected.size()) fail(VALUES, $sformatf("%0d expected items never came out", expected.size() - position));
+
+    // Latency runs from the edge that takes a transform's last pair to the
+    // edge that takes its last sample.
+    foreach (latencies[n]) begin
+      latency_t row;
+      longint   measured;
+      row = latencies[n];
+      check_run[BOUND]++;
+      if (row.latency >= 0) check_run[LATENCY]++;
+      if (!input_cycle.exists(row.transform) || !output_cycle.exists(row.transform)) begin
+        fail(BOUND, $sformatf("transform %0d (M = %0d) has no %s", row.transform, row.length,
+                              input_cycle.exists(row.transform) ? "last sample out" : "last pair in"));
+        continue;
+      end
+      measured = output_cycle[row.transform] - input_cycle[row.transform];
+      if (measured > row.bound)
+        fail(BOUND, $sformatf("transform %0d (M = %0d) latency %0d over %0d", row.transform, row.length,
+                              measured, row.bound));
+      if (row.latency >= 0 && (measured > row.latency + row.tolerance || measured < row.latency - row.tolerance))
+        fail(LATENCY, $sformatf("transform %0d (M = %0d) latency %0d, want %0d within %0d", row.transform,
+                                row.length, measured, row.latency, row.tolerance));
     end
-    if (resets != segment_ends.size() || after_reset != resets) begin
-      $display("idft_tb: %0d resets planned, %0d made, %0d entries taken in the first cycle after one",
-               segment_ends.size(), resets, after_reset);
-      failed++;
+
+    foreach (periods[n]) begin
+      period_t row;
+      row = periods[n];
+      check_run[PERIOD]++;
+      if (!output_cycle.exists(row.earlier) || !output_cycle.exists(row.later))
+        fail(PERIOD, $sformatf("M = %0d has no last sample of transform %0d or %0d", row.length, row.earlier, row.later));
+      else if (output_cycle[row.later] - output_cycle[row.earlier] > row.limit)
+        fail(PERIOD, $sformatf("M = %0d period %0d over %0d", row.length,
+                               output_cycle[row.later] - output_cycle[row.earlier], row.limit));
     end
-    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked, %0d overflows, %0d cycles",
-             sent, samples, tokens, overflows, cycle);
-    if (resets > 0) begin
-      $display("idft_tb: %0d resets, %0d items aborted, %0d entries taken in the first cycle after a reset",
-               resets, aborted, after_reset);
-      $display("idft_tb: %0d outputs in reset, %0d stale outputs, %0d aborted tokens leaked",
-               in_reset_outputs, stale_outputs, leaked);
+
+    check_run[OVERFLOW]++;
+    if (overflows != overflows_expected)
+      fail(OVERFLOW, $sformatf("%0d overflow pulses, want %0d", overflows, overflows_expected));
+
+    if (resets != segment_ends || after_reset != resets) begin
+      check_run[RESETS]++;
+      fail(RESETS, $sformatf("%0d resets planned, %0d made, %0d entries taken in the first cycle after one",
+                             segment_ends, resets, after_reset));
     end
-    $display("idft_tb: %s", failed != 0 || passed == 0 ? "FAIL" : "PASS");
-    $display("idft_tb: %0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed == 0) $fatal(1);
+
+    $display("idft_tb: %0d entries sent, %0d samples and %0d tokens checked, %0d overflow pulses, %0d resets, %0d items aborted, %0d cycles",
+             sent, samples, tokens, overflows, resets, aborted, cycle);
+    for (int n = 0; n < CHECKS; n++)
+      $display("idft_tb: check %s %s, %0d failed of %0d", check_names[n], verdict(check_failed[n], check_run[n]),
+               check_failed[n], check_run[n]);
+    begin
+      int failed;
+      failed = 0;
+      foreach (check_failed[n]) failed += check_failed[n];
+      $display("idft_tb: %s", failed != 0 || passed == 0 ? "FAIL" : "PASS");
+      $display("idft_tb: %0d passed, %0d failed", passed, failed);
+      if (failed != 0 || passed == 0) $fatal(1);
+    end
     $finish;
   end
 
