@@ -44,23 +44,40 @@ unit-idft-runs: $(UNIT_IDFT_TB)
 	done; \
 	test "$$missed" -eq 0 && test "$$unrun" -eq 0
 
-# Each planted fault runs on the self-test case, and the check named before
-# the colon must fail more often than in the same run without the fault.
+# The self-test runs the testbench on a stand-in that replays the expected
+# output at the expected latency, so it needs no RTL. The clean replay must
+# pass, and under each planted fault the check named before the colon must
+# fail more often than in the same run without the fault.
+UNIT_IDFT_REPLAY := $(UNIT_IDFT_DIR)/replay/idft_tb
 UNIT_IDFT_FAULTS := values:value:0 latency:delay:0 bound:delay:0 protocol:hold:10 protocol:reset:0 overflow:overflow:0
 
-unit-idft-selftest: $(UNIT_IDFT_TB)
+$(UNIT_IDFT_REPLAY): tb/unit/idft/idft_tb.sv tb/unit/idft/idft_replay.sv rtl/pusch_pkg.sv
+	mkdir -p $(UNIT_IDFT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -DREPLAY \
+	  -Mdir $(UNIT_IDFT_DIR)/replay -o idft_tb --top-module idft_tb \
+	  rtl/pusch_pkg.sv tb/unit/idft/idft_replay.sv tb/unit/idft/idft_tb.sv > $(UNIT_IDFT_DIR)/replay.log 2>&1 \
+	  || { tail -n 30 $(UNIT_IDFT_DIR)/replay.log; exit 1; }
+
+unit-idft-selftest: $(UNIT_IDFT_REPLAY)
 	@$(UNIT_IDFT_GEN) selftest --out $(UNIT_IDFT_DIR)/selftest > $(UNIT_IDFT_DIR)/selftest.gen.log
 	@rm -f $(UNIT_IDFT_DIR)/selftest-*.log
 	@for stall in 0 10; do \
-	  $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall > $(UNIT_IDFT_DIR)/selftest-clean$$stall.log 2>&1 || true; \
+	  $(UNIT_IDFT_REPLAY) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall > $(UNIT_IDFT_DIR)/selftest-clean$$stall.log 2>&1 || true; \
 	done
-	@caught=0; missed=0; for fault in $(UNIT_IDFT_FAULTS); do \
+	@caught=0; missed=0; \
+	if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIR)/selftest-clean0.log; then \
+	  echo "unit-idft-selftest: the replayed expected output passes"; \
+	else \
+	  echo "unit-idft-selftest: the replayed expected output FAILS"; grep "^idft_tb" $(UNIT_IDFT_DIR)/selftest-clean0.log | head -20; \
+	  missed=$$((missed + 1)); \
+	fi; \
+	for fault in $(UNIT_IDFT_FAULTS); do \
 	  check=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; stall=$${rest#*:}; \
 	  log=$(UNIT_IDFT_DIR)/selftest-$$name.log; \
-	  [ -f $$log ] || { $(UNIT_IDFT_TB) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall +fault=$$name > $$log 2>&1 || true; }; \
+	  [ -f $$log ] || { $(UNIT_IDFT_REPLAY) +dir=$(UNIT_IDFT_DIR)/selftest +stall=$$stall +fault=$$name > $$log 2>&1 || true; }; \
 	  before=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $(UNIT_IDFT_DIR)/selftest-clean$$stall.log); \
 	  after=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $$log); \
-	  if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ]; then \
+	  if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ] && grep -q "^idft_tb: FAIL" $$log; then \
 	    echo "unit-idft-selftest: fault $$name caught by check $$check ($$before failed without it, $$after with it)"; \
 	    caught=$$((caught + 1)); \
 	  else \

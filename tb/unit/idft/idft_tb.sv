@@ -16,7 +16,12 @@ module idft_tb;
 
   always #4 clock = ~clock;
 
+`ifdef REPLAY
+  idft_replay dut (
+    .mark     (in_mark),
+`else
   pusch_tp_path dut (
+`endif
     .clock    (clock),
     .reset    (reset),
     .in_valid (in_valid),
@@ -473,8 +478,11 @@ module idft_tb;
       check_run[BOUND]++;
       if (row.latency >= 0) check_run[LATENCY]++;
       if (!input_cycle.exists(row.transform) || !output_cycle.exists(row.transform)) begin
-        fail(BOUND, $sformatf("transform %0d (M = %0d) has no %s", row.transform, row.length,
-                              input_cycle.exists(row.transform) ? "last sample out" : "last pair in"));
+        string message;
+        message = $sformatf("transform %0d (M = %0d) has no %s", row.transform, row.length,
+                            input_cycle.exists(row.transform) ? "last sample out" : "last pair in");
+        fail(BOUND, message);
+        if (row.latency >= 0) fail(LATENCY, message);
         continue;
       end
       measured = output_cycle[row.transform] - input_cycle[row.transform];
