@@ -84,12 +84,14 @@ class Writer:
         self.cycle = 0
         self.last = -1
 
-    def drain(self, timed=True, idle=16):
-        """No input until every item so far has come out, then a fresh group of transforms."""
+    def drain(self, timed=True, model=True, idle=16):
+        """No input until every item so far has come out, then a fresh group of transforms. A timed
+        group is held to the latency bound, and with model also to the schedule model."""
         if timed and self.group:
             result = idft_schedule.run([(m, np.array(cycles)) for _, m, cycles in self.group])
             for (transform, m, _), row in zip(self.group, result["transforms"]):
-                self.timing.append(f"L {transform} {m} {row['latency']} {MODEL_TOLERANCE} {LATENCY_BOUND}")
+                latency = row["latency"] if model else -1
+                self.timing.append(f"L {transform} {m} {latency} {MODEL_TOLERANCE} {LATENCY_BOUND}")
         self.group = []
         self.special(-2, len(self.items) - self.segment, idle)
 
@@ -268,6 +270,8 @@ def run_slot(writer):
         symbol_of(writer, 0, symbol, (3072, 3072), kinds=("qam", "uniform"))
     writer.drain()
 
+    # Random orders are held to the bound alone. The schedule model gives a token no output cycle,
+    # so short transforms queued behind a long one leave a cycle per token later than it says.
     for slot in range(1, 4):
         for symbol in range(4):
             lengths = []
@@ -277,7 +281,7 @@ def run_slot(writer):
                     break
                 lengths.append(m)
             symbol_of(writer, slot, symbol, lengths, ptrs=True, kinds=("qam", "qam", "uniform", "constant"))
-        writer.drain()
+        writer.drain(model=False)
 
 
 def run_stalled(writer):
