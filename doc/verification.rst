@@ -125,6 +125,64 @@ Symbol                  Release delay   Lag            Lag, twin
 
 Within slot n the tokens cost nothing measurable. The walker's pause at the first frame of slot n+1 adds 0.43 us to both runs, and in the last symbol the 16-frame run recovers less of it. The tokens cost 0.166 us (31 REs) at the run's end, against the 0.13 us (24 REs) that the specification derives. The frame times resolve one link word (7.2 ns). The full ``make sim-full`` was not run for this figure, only these two cases through ``make sim-tokens``.
 
+IDFT unit testbench
+-------------------
+
+``make unit-idft`` (part of ``make unit-test``) drives pusch_tp_path at its ports from files that ``tb/unit/idft/gen_idft.py`` writes with ``model/idft.py`` and the schedule model (``tools/idft_schedule.py``). Samples and tokens are compared one by one, so the packing of samples into entries after PTRS removal is free. We count a latency from the edge that takes a transform's last pair to the edge that takes its last kept sample, as the schedule model does. The figures come from the specification (IDFT), and the plan table is read from ``doc/idft/plan.rst``.
+
+The six runs build into one binary and run four at a time, in about 40 seconds on the old RTL.
+
+======== ============= ======================================================================
+Run      Output        Content
+======== ============= ======================================================================
+alone    always ready  every length alone at a pair a cycle
+period   always ready  four frames of every length back to back at a pair a cycle, their four tokens after the last
+orders   always ready  3,240, 36, 3,240, 36, then 2,880, 384, 2,880, 384, 3,072, 288, 3,072, 288 and 3,240, 3,240, 36, over four symbols at the walker's pace and again at an unbroken pair a cycle
+slot     always ready  14 symbols of two 3,072-point transforms, then 12 symbols of random lengths with PTRS, up to 16 UEs and 6,552 samples a symbol, at the walker's pace
+cuts     always ready  M = 3,240 cut by a slot abort after 810, 1 and 1,619 pairs with the next slot 100 cycles later, cut by a short last entry and by the next slot's first entry, and three 3,240-point transforms with the output held until the third overruns the reorder memory
+stalled  10% stalled   every length with random PTRS in slots of up to 16 UEs, masked symbols and a slot abort, a reset in a 3,240-point transform with an entry in the first cycle after it, and a reset while one leaves
+======== ============= ======================================================================
+
+At the walker's pace three pairs go in every four cycles and each token takes the cycle after its frame. At an unbroken pair a cycle the tokens follow the last frame, because the specification's steady period and orders table leave tokens out.
+
+Each check prints its own line with the count of failures, and a run fails on any of them or on a missing summary:
+
+========= ==========================================================================
+Check     Rule
+========= ==========================================================================
+values    every sample and token as the model gives it, nothing missing or extra
+latency   alone: the plan table's latency exactly; mixed orders and the 3,072-point slot: within 2 cycles of the schedule model on the same input cycles
+bound     every transform with the output always ready ends within 3,240 cycles of its last input
+period    spacing of the last samples of the third and fourth frame at most ``M/2`` plus the table's excess, which is 0
+overflow  pulses on ``overflow`` counted between waits for the output to drain and over the run, one for each cut or lost transform and none elsewhere
+protocol  no ``out_valid`` in reset or before an input after a reset, an offered entry held until it is taken, no valid bits on a token, no ``valid`` of ``10``
+resets    each reset falls with items in flight, nothing of the aborted items comes out later, and an entry is taken in the first cycle after it
+========= ==========================================================================
+
+The testbench takes these readings where the specification leaves a choice:
+
+* The token that a cut transform leaves is the next token at the port. When the next frame's first entry cuts a transform, that frame's own token therefore comes out bad.
+* A transform lost in the reorder memory passes its token forced bad, as a cut one does.
+* A frame after a cut starts a slot or belongs to another UE, because the specification does not say whether a cut transform's samples advance the codeword index.
+* Random orders are held to the bound alone. The schedule model gives a token no output cycle, so short transforms that queue behind a long one leave one cycle per queued token later than the model (up to 8 cycles in the slot run, on the replay below).
+* PTRS stay out of the runs compared with the schedule model, which times the last pair read and not the last kept sample.
+
+``make unit-idft`` also runs the self-test. It builds the testbench around ``tb/unit/idft/idft_replay.sv``, which replays the expected output at the expected latency, and the clean replay of a short case must pass every check. Each planted fault then acts between the replay and the checks and must raise its check's count:
+
+========= ======================================================= ==================
+Fault     Change                                                  Caught by
+========= ======================================================= ==================
+value     one sample bit flipped in the 1,001st entry taken        values
+delay     four more output registers                              latency and bound (3,241 cycles at ``M = 3,240``)
+hold      a waiting entry changed while ``out_ready`` is low       protocol
+reset     ``out_valid`` asserted in reset                          protocol
+overflow  the overflow pulse suppressed                           overflow
+========= ======================================================= ==================
+
+The faults need no RTL, so they stay valid while the RTL changes. A planted undersize of a stage memory (review finding 31) needs the rebuilt RTL and is not yet part of the self-test. The testbench does not check the peaks of the lines and queues against the schedule model, which are not visible at the ports. It leaves the frame with more than ``M`` samples out, because the specification keeps the first ``M`` samples while the interface note sends no samples.
+
+The testbench has not yet been run on the rebuilt RTL. At the commit that added it, against the RTL before the rebuild (old arithmetic and schedule), every run builds and fails on values and latency as expected, and the protocol and reset checks pass. The replay passes every check of the alone, period, orders, slot and stalled runs, and the overflow check of the cuts run fails on it at the lost transform, which the replay does not model.
+
 Files
 -----
 
