@@ -14,7 +14,7 @@ $(UNIT_IDFT_TB): tb/unit/idft/idft_tb.sv rtl/pusch_pkg.sv $(wildcard rtl/idft/*.
 	mkdir -p $(UNIT_IDFT_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -Irtl/idft \
 	  -y rtl/idft -y rtl/common -Mdir $(UNIT_IDFT_DIR)/obj -o idft_tb --top-module idft_tb \
-	  rtl/pusch_pkg.sv $(filter %_tables.sv %_pkg.sv,$(wildcard rtl/idft/*.sv)) tb/unit/idft/idft_tb.sv \
+	  rtl/pusch_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/idft/*.sv)) $(filter %_tables.sv,$(wildcard rtl/idft/*.sv)) tb/unit/idft/idft_tb.sv \
 	  > $(UNIT_IDFT_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(UNIT_IDFT_DIR)/build.log; exit 1; }
 
