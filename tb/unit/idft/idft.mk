@@ -12,7 +12,7 @@ UNIT_IDFT_CHECKS := values latency bound period overflow protocol resets
 
 $(UNIT_IDFT_TB): tb/unit/idft/idft_tb.sv rtl/pusch_pkg.sv $(wildcard rtl/idft/*.sv rtl/idft/*.svh rtl/common/*.sv)
 	mkdir -p $(UNIT_IDFT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -Irtl/idft \
+	verilator --binary --timing -j $(UNIT_IDFT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -Irtl/idft \
 	  -y rtl/idft -y rtl/common -Mdir $(UNIT_IDFT_DIR)/obj -o idft_tb --top-module idft_tb \
 	  rtl/pusch_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/idft/*.sv)) $(filter %_tables.sv,$(wildcard rtl/idft/*.sv)) tb/unit/idft/idft_tb.sv \
 	  > $(UNIT_IDFT_DIR)/build.log 2>&1 \
@@ -33,7 +33,8 @@ unit-idft-runs: $(UNIT_IDFT_TB)
 	  run=$${run%%:*}; \
 	  if ! grep -q "^gen_idft:" $(UNIT_IDFT_DIR)/$$run.gen.log; then \
 	    echo "idft_tb $$run: the generator failed"; tail -n 5 $(UNIT_IDFT_DIR)/$$run.gen.log; missed=$$((missed + 1)); continue; fi; \
-	  grep "^idft_tb: check" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/"; \
+	  grep "^idft_tb: check" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/" || true; \
+	  grep -m 3 "%Error\|%Fatal" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^/idft_tb $$run: /" || true; \
 	  if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIR)/$$run.log; then echo "idft_tb $$run: PASS"; \
 	  else echo "idft_tb $$run: FAIL"; missed=$$((missed + 1)); fi; \
 	done; \
@@ -53,7 +54,7 @@ UNIT_IDFT_FAULTS := values:value:0 latency:delay:0 bound:delay:0 protocol:hold:1
 
 $(UNIT_IDFT_REPLAY): tb/unit/idft/idft_tb.sv tb/unit/idft/idft_replay.sv rtl/pusch_pkg.sv
 	mkdir -p $(UNIT_IDFT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -DREPLAY \
+	verilator --binary --timing -j $(UNIT_IDFT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -DREPLAY \
 	  -Mdir $(UNIT_IDFT_DIR)/replay -o idft_tb --top-module idft_tb \
 	  rtl/pusch_pkg.sv tb/unit/idft/idft_replay.sv tb/unit/idft/idft_tb.sv > $(UNIT_IDFT_DIR)/replay.log 2>&1 \
 	  || { tail -n 30 $(UNIT_IDFT_DIR)/replay.log; exit 1; }
