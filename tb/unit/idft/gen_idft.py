@@ -54,6 +54,7 @@ class Writer:
         self.segment = 0        # index of the first item of the reset segment
         self.transforms = 0
         self.overflows = 0
+        self.drained_overflows = 0
         self.counters = {ue: 0 for ue in range(16)}
 
     # INPUT CYCLES
@@ -77,10 +78,10 @@ class Writer:
         self.last = self.cycle
         self.cycle += 1
 
-    def special(self, code, count, idle=None):
+    def special(self, code, count, idle=None, overflows=-1):
         if idle is None:
             idle = max(0, self.cycle - self.last - 1)
-        self.lines.append([code, count, idle] + [0] * (len(ENTRY_FIELDS) - 2) + [-1])
+        self.lines.append([code, count, idle, overflows] + [0] * (len(ENTRY_FIELDS) - 3) + [-1])
         self.cycle = 0
         self.last = -1
 
@@ -93,7 +94,8 @@ class Writer:
                 latency = row["latency"] if model else -1
                 self.timing.append(f"L {transform} {m} {latency} {MODEL_TOLERANCE} {LATENCY_BOUND}")
         self.group = []
-        self.special(-2, len(self.items) - self.segment, idle)
+        self.special(-2, len(self.items) - self.segment, idle, self.overflows - self.drained_overflows)
+        self.drained_overflows = self.overflows
 
     def hold_output(self, on):
         self.special(-4, int(on))
@@ -204,14 +206,16 @@ def configuration(rng):
     return dict(qm=int(rng.choice([1, 2, 4, 6, 8])), llr_scale=int(rng.integers(0, 256)))
 
 
-def symbol_of(writer, slot, symbol, lengths, pace="walker", ptrs=False, kinds=("qam",)):
-    """One symbol's frames at the start of its period, UE by UE, each with its token behind it."""
-    writer.next_symbol()
-    for ue, m in enumerate(lengths):
-        kind = str(writer.rng.choice(kinds))
-        writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, ptrs=random_ptrs(writer.rng, m)
-                     if ptrs else None, kind=kind, pace=pace, **configuration(writer.rng))
-        writer.token(ue, slot & 1, symbol, pace=pace)
+def slot_of(writer, slot, lengths, symbols=1, pace="walker", ptrs=False, kinds=("qam",)):
+    """Symbols of one slot, each at the start of its period, UE by UE with a token behind every
+    frame. A UE keeps its length and configuration over the slot, as the interface requires."""
+    settings = [dict(configuration(writer.rng), kind=str(writer.rng.choice(kinds))) for _ in lengths]
+    for symbol in range(symbols):
+        writer.next_symbol()
+        for ue, m in enumerate(lengths):
+            writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0,
+                         ptrs=random_ptrs(writer.rng, m) if ptrs else None, pace=pace, **settings[ue])
+            writer.token(ue, slot & 1, symbol, pace=pace)
 
 
 # RUNS
@@ -249,16 +253,16 @@ def run_orders(writer):
 
     # WALKER PACE, FOUR SYMBOLS
     for slot, order in enumerate(orders):
-        for symbol in range(4):
-            symbol_of(writer, slot, symbol, order)
+        slot_of(writer, slot, order, 4)
         writer.drain()
 
     # UNBROKEN PAIR A CYCLE
     for slot, order in enumerate(orders):
         queue = []
+        settings = [configuration(writer.rng) for _ in order]
         for symbol in range(4 if len(order) == 4 else 1):
             for ue, m in enumerate(order):
-                writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, **configuration(writer.rng))
+                writer.frame(ue, slot & 1, symbol, m, slot_start=symbol == 0, **settings[ue])
                 writer.token(ue, slot & 1, symbol, queue=queue)
         writer.tokens(queue)
         writer.drain()
@@ -266,21 +270,19 @@ def run_orders(writer):
 
 def run_slot(writer):
     """A whole slot of 3,072-point transforms on both layers, then random orders at the walker's pace."""
-    for symbol in range(14):
-        symbol_of(writer, 0, symbol, (3072, 3072), kinds=("qam", "uniform"))
+    slot_of(writer, 0, (3072, 3072), 14, kinds=("qam", "uniform"))
     writer.drain()
 
     # Random orders are held to the bound alone. The schedule model gives a token no output cycle,
     # so short transforms queued behind a long one leave a cycle per token later than it says.
-    for slot in range(1, 4):
-        for symbol in range(4):
-            lengths = []
-            while len(lengths) < 16:
-                m = int(writer.rng.choice(LENGTHS))
-                if sum(lengths) + m > SYMBOL_SAMPLES:
-                    break
-                lengths.append(m)
-            symbol_of(writer, slot, symbol, lengths, ptrs=True, kinds=("qam", "qam", "uniform", "constant"))
+    for slot in range(1, 7):
+        lengths = []
+        while len(lengths) < 16:
+            m = int(writer.rng.choice(LENGTHS))
+            if sum(lengths) + m > SYMBOL_SAMPLES:
+                break
+            lengths.append(m)
+        slot_of(writer, slot, lengths, 2, ptrs=True, kinds=("qam", "qam", "uniform", "constant"))
         writer.drain(model=False)
 
 
@@ -313,20 +315,20 @@ def run_stalled(writer):
     writer.drain(timed=False)
 
     # RESET IN A LONG TRANSFORM, AN ENTRY IN THE FIRST CYCLE AFTER
-    symbol_of(writer, slot, 0, (3240, 36))
+    slot_of(writer, slot, (3240, 36))
     writer.next_symbol()
     writer.frame(0, slot & 1, 1, 3240, pairs=813, reset_at=810)
     writer.reset()
     slot += 1
-    symbol_of(writer, slot, 0, (36, 3240, 384), ptrs=True)
+    slot_of(writer, slot, (36, 3240, 384), ptrs=True)
     writer.drain(timed=False)
 
     # RESET WHILE A LONG TRANSFORM LEAVES
-    symbol_of(writer, slot + 1, 0, (3240, 36))
+    slot_of(writer, slot + 1, (3240, 36))
     writer.special(-2, len(writer.items) - writer.segment - 3000)
     writer.reset(4)
     slot += 2
-    symbol_of(writer, slot, 0, (12, 3240, 36, 1536), ptrs=True)
+    slot_of(writer, slot, (12, 3240, 36, 1536), ptrs=True)
     writer.drain(timed=False)
 
 
@@ -350,9 +352,9 @@ def run_cuts(writer):
 
     # DROPPED SLOT IN A LONG TRANSFORM, THE ABORT TOKEN CUTS IT
     for pairs in (810, 1, 1619):
-        symbol_of(writer, slot, 0, (36, 3240))
+        slot_of(writer, slot, (36, 3240))
         writer.next_symbol()
-        writer.frame(0, slot & 1, 13, 3240, pairs=pairs, pace="walker")
+        writer.frame(2, slot & 1, 13, 3240, slot_start=True, pairs=pairs, pace="walker")
         writer.token(0, slot & 1, 0, good=0, pace="walker")
         writer.overflows += 1
         next_slot((36, 3240, 36), gap=100)
@@ -361,7 +363,7 @@ def run_cuts(writer):
 
     # SHORT LAST ENTRY, ITS OWN TOKEN FORCED BAD
     writer.next_symbol()
-    writer.frame(1, slot & 1, 13, 3240, last_at=799, pace="walker")
+    writer.frame(1, slot & 1, 13, 3240, slot_start=True, last_at=799, pace="walker")
     writer.token(1, slot & 1, 13, good=1, expect_good=0, pace="walker")
     writer.overflows += 1
     next_slot((36, 384))
@@ -371,7 +373,7 @@ def run_cuts(writer):
     # FIRST ENTRY OF THE NEXT SLOT WHILE THE TRANSFORM IS OPEN
     # The cut frame has no token, so the next token in the stream is taken as the one forced bad.
     writer.next_symbol()
-    writer.frame(2, slot & 1, 13, 3240, pairs=1200, pace="walker")
+    writer.frame(2, slot & 1, 13, 3240, slot_start=True, pairs=1200, pace="walker")
     writer.overflows += 1
     slot += 1
     transform = writer.frame(5, slot & 1, 0, 36, slot_start=True, pace="walker")
@@ -406,7 +408,7 @@ def run_selftest(writer):
         writer.group = []
         writer.drain(timed=False)
 
-    writer.frame(0, 1, 13, 3240, pairs=400)
+    writer.frame(0, 1, 13, 3240, slot_start=True, pairs=400)
     writer.token(0, 1, 0, good=0)
     writer.overflows += 1
     writer.cycle += 100
@@ -414,11 +416,11 @@ def run_selftest(writer):
     writer.token(1, 0, 0)
     writer.drain(timed=False)
 
-    symbol_of(writer, 2, 0, (384, 36))
+    slot_of(writer, 2, (384, 36))
     writer.next_symbol()
     writer.frame(0, 0, 1, 384, pairs=103, reset_at=100)
     writer.reset()
-    symbol_of(writer, 3, 0, (36, 384))
+    slot_of(writer, 3, (36, 384))
     writer.drain(timed=False)
 
 
@@ -441,8 +443,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     # Stimulus lines: idle cycles or a code, the entry fields, and the transform whose last pair it
     # is. Codes: -1 an entry offered in reset, -2 wait for a count of items of the segment, -3
-    # reset for a count of cycles, -4 hold the output (1) or release it (0); the last three carry
-    # their count and idle cycles in the next two columns. A segment ends with a token of -1.
+    # reset for a count of cycles, -4 hold the output (1) or release it (0). The last three carry
+    # their count and idle cycles in the next two columns, and -2 the overflow pulses due since
+    # the last wait, or -1. A segment of expected items ends with a token of -1.
     with open(out / "stimulus.txt", "w") as stimulus:
         for line in writer.lines:
             stimulus.write(" ".join(str(int(v)) for v in line) + "\n")

@@ -127,8 +127,11 @@ module idft_tb;
   // Stimulus codes: -1 an entry offered in reset, -2 wait until a count of
   // items of the segment has come out, -3 reset for a count of cycles, -4
   // hold the output or release it. Codes -2 to -4 carry their count and the
-  // idle cycles after the wait (-2) or before the action (-3, -4).
+  // idle cycles after the wait (-2) or before the action (-3, -4). A wait
+  // also carries the overflow pulses due since the last wait, or -1.
   int sent = 0;
+  int overflows = 0;
+  int overflows_waited = 0;
   bit driving_done = 0;
   bit traffic = 0;
   int segment_out = 0;
@@ -166,6 +169,13 @@ module idft_tb;
             if (segment_out < values[1])
               fail(VALUES, $sformatf("%0d of %0d items out after %0d cycles", segment_out, values[1], waited));
             repeat (values[2]) @(posedge clock);
+            if (values[3] >= 0) begin
+              check_run[OVERFLOW]++;
+              if (overflows - overflows_waited != values[3])
+                fail(OVERFLOW, $sformatf("%0d overflow pulses since the last wait, want %0d",
+                                         overflows - overflows_waited, values[3]));
+            end
+            overflows_waited = overflows;
           end
           -3: begin
             repeat (values[2]) @(posedge clock);
@@ -359,8 +369,6 @@ module idft_tb;
   end
 
   // OVERFLOW PULSES
-  int overflows = 0;
-
   always @(posedge clock) if (!reset && overflow) overflows++;
 
   // PORT PROTOCOL
