@@ -393,6 +393,10 @@ def run_cuts(writer):
     writer.cycle += 3600
     writer.hold_output(False)
     writer.group = []
+
+    # The lost transform's window still counts against the reorder memory, so the next slot waits
+    # until the reader has passed it.
+    writer.drain(timed=False)
     next_slot((36, 3240))
     writer.group = []
     writer.drain(timed=False)
