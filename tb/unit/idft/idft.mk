@@ -33,7 +33,7 @@ unit-idft-runs: $(UNIT_IDFT_TB)
 	  run=$${run%%:*}; \
 	  if ! grep -q "^gen_idft:" $(UNIT_IDFT_DIR)/$$run.gen.log; then \
 	    echo "idft_tb $$run: the generator failed"; tail -n 5 $(UNIT_IDFT_DIR)/$$run.gen.log; missed=$$((missed + 1)); continue; fi; \
-	  grep "^idft_tb: check" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/" || true; \
+	  grep "^idft_tb: check\|^idft_tb: worst" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/" || true; \
 	  grep -m 3 "%Error\|%Fatal" $(UNIT_IDFT_DIR)/$$run.log | sed -e "s/^/idft_tb $$run: /" || true; \
 	  if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIR)/$$run.log; then echo "idft_tb $$run: PASS"; \
 	  else echo "idft_tb $$run: FAIL"; missed=$$((missed + 1)); fi; \

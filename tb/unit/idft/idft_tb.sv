@@ -467,6 +467,9 @@ module idft_tb;
     return "PASS";
   endfunction
 
+  longint worst_latency;
+  int     worst_length;
+
   initial begin
     int idle = 0;
     wait (driving_done);
@@ -479,6 +482,7 @@ module idft_tb;
 
     // Latency runs from the edge that takes a transform's last pair to the
     // edge that takes its last sample.
+    worst_latency = -1;
     foreach (latencies[n]) begin
       latency_t row;
       longint   measured;
@@ -494,6 +498,10 @@ module idft_tb;
         continue;
       end
       measured = output_cycle[row.transform] - input_cycle[row.transform];
+      if (measured > worst_latency) begin
+        worst_latency = measured;
+        worst_length  = row.length;
+      end
       if (measured > row.bound)
         fail(BOUND, $sformatf("transform %0d (M = %0d) latency %0d over %0d", row.transform, row.length,
                               measured, row.bound));
@@ -512,6 +520,9 @@ module idft_tb;
         fail(PERIOD, $sformatf("M = %0d period %0d over %0d", row.length,
                                output_cycle[row.later] - output_cycle[row.earlier], row.limit));
     end
+
+    if (worst_latency >= 0)
+      $display("idft_tb: worst latency %0d cycles, at M = %0d", worst_latency, worst_length);
 
     check_run[OVERFLOW]++;
     if (overflows != overflows_expected)
