@@ -34,12 +34,12 @@ Findings
      - A delay-feedback IDFT cannot start a short transform until a long one has left. 3,240, 36, 3,240, 36 on two layers needs 148% of the IDFT, and 2,880, 384, 2,880, 384 needs 131%. The input cannot stall, so the slot is lost.
      - high
      - The IDFT takes any order of lengths back to back at 2 samples per cycle. Short transforms wait at the output, which costs latency only.
-     - IDFT unit test (make unit-idft), runs orders and period: both orders at the walker's pace and at an unbroken pair a cycle within 3,240 cycles and 2 cycles of the schedule model, and every length's steady period at M/2, with no overflow. Written, not yet run on the rebuilt RTL. Top-level idft_orders at 7ed7497 on the RTL before the rebuild: frames right, but 3 CBs miss 60 us (listed miss, IDFT latency).
+     - IDFT unit test (make unit-idft), runs orders and period: both orders at the walker's pace and at an unbroken pair a cycle within 3,240 cycles and 2 cycles of the schedule model, and every length's steady period at M/2, with no overflow: pass on the rebuilt RTL at 4c0c87e. Top-level idft_orders at 7ed7497 on the RTL before the rebuild: frames right, but 3 CBs miss 60 us (listed miss, IDFT latency).
    * - 5
      - M = 2,916 leaves 1,458 = 2 x 3^6 per half-pipeline, which needs seven stages where the plan had six.
      - high
      - Seven stage positions (about 8 more MULT18X18D).
-     - Model IDFT test over all 53 lengths at 45 dB (tests/model/test_idft.py): pass. IDFT unit test over all 53 lengths bit-exact (runs alone, period and stalled): written, not yet run on the rebuilt RTL.
+     - Model IDFT test over all 53 lengths at 45 dB (tests/model/test_idft.py): pass. IDFT unit test over all 53 lengths bit-exact (runs alone, period and stalled): pass at 4c0c87e.
    * - 6
      - Upgrade. If every UCI stream of a UE must leave before its data, a data CB that completes in symbol 0 waits for HARQ-ACK from symbol 3, at least 107 us, and 11 CBs of a 273-PRB 256-QAM UE miss 60 us.
      - high
@@ -129,7 +129,7 @@ Findings
      - The rx clock is lost after 1,000 samples of an M = 3,240 transform. Each pipeline's first stage waits for inputs that never come, so the next slot's M = 36 becomes samples 500 to 517 of the stale block and every later transform is shifted.
      - high
      - The IDFT only ever sees whole transforms or a cut marker. Finding 29 replaced the zero pad of the plan by the marker.
-     - IDFT unit test, run cuts (M = 3,240 cut by a slot abort, a short last entry and a first entry, then the next slot's transforms bit-exact): written, not yet run on the rebuilt RTL. Top-level cases with a lost rx clock, an RX FIFO overflow and a walk reset in a long transform: not yet written.
+     - IDFT unit test, run cuts (M = 3,240 cut by a slot abort, a short last entry and a first entry, then the next slot's transforms bit-exact): fails at 4c0c87e, position 2 stops at the first cut marker (listed miss). Top-level cases with a lost rx clock, an RX FIFO overflow and a walk reset in a long transform: not yet written.
    * - 24
      - A TP UE at M = 3,240 on layer 0, then CP-OFDM UEs of 3 and 273 PRBs. With IDFT output first at the merge, the 273-PRB UE's last RE reaches the store 17.6 us after it leaves the walker, against under 3 us in the HARQ budget.
      - high
@@ -139,12 +139,12 @@ Findings
      - Digit-reversed writes make the natural-order read end D cycles after the last write (1,559 at M = 3,240), so a budget of M cycles leaves almost no fixed pipeline, and a 36 behind a 3,240 would end about 3,160 cycles after its last input.
      - medium
      - The latency is M/2 + D(M) + P(M) per length, tabulated, and every transform ends within 3,240 cycles of its last input whatever precedes it (specification, IDFT).
-     - IDFT unit test, runs alone (every length's latency exactly as tabulated) and orders (3,240, 3,240, 36 within 3,240 cycles): written, not yet run on the rebuilt RTL.
+     - IDFT unit test, runs alone (every length's latency exactly as tabulated) and orders (3,240, 3,240, 36 within 3,240 cycles): pass at 4c0c87e.
    * - 26
      - Exact twiddles for all 53 lengths need 93,312,000 steps per circle, and seven twiddles are needed each cycle.
      - medium
      - A 1,024-word quarter table addressed by a rounded phase index, in seven copies, with the model rounding the same way.
-     - Model error table at every length (54.3 dB worst, runs/idft_error). The IDFT unit test compares the RTL with the model bit for bit: written, not yet run on the rebuilt RTL.
+     - Model error table at every length (54.3 dB worst, runs/idft_error). The IDFT unit test compares the RTL with the model bit for bit: pass at 4c0c87e in every run that completes.
    * - 27
      - Upgrade. A TP UE with M = 36 and 2 HARQ-ACK bits. UCI is multiplexed before the DFT, so counters in the walker would pick mixed samples.
      - medium
@@ -159,14 +159,14 @@ Findings
      - The last frame of a slot is an M = 3,240 transform cut after 60 pairs. A zero pad of 1,560 cycles then still runs when the next slot's first entries arrive, its 64-entry FIFO overflows, and the next slot's first four transforms (1,032, 710, 418 and 250 pairs) are lost and padded in turn. A FIFO big enough to lose nothing feeds the pipelines at an unbroken pair a cycle for 5,587 cycles, and the latency reaches 4,472 cycles.
      - high
      - No pad. The input stage sends a cut marker behind the cut transform's last pair, each position rewinds its line write pointers and drops the cut transform's unsent results, and the reader skips its window and passes its token forced bad. The next transform can enter the next cycle.
-     - IDFT unit test, run cuts: M = 3,240 cut after 1, 810 and 1,619 pairs as the last frame of a slot, the next slot's transforms 100 cycles later bit-exact and within 3,240 cycles, one overflow pulse each: written, not yet run on the rebuilt RTL.
+     - IDFT unit test, run cuts: M = 3,240 cut after 1, 810 and 1,619 pairs as the last frame of a slot, the next slot's transforms 100 cycles later bit-exact and within 3,240 cycles, one overflow pulse each: fails at 4c0c87e, position 2 stops at the first cut marker (listed miss).
    * - 30
      - M = 12 runs radix 2 at position 1 with a span of 3, and the operand written at t + 3 is read at t + 1 from a block RAM. Spans under 8 occur at 58 length and position pairs on block RAM or LUT RAM, not only at position 7.
      - medium
      - Every position takes an operand or an output word from its write-delay or result registers when it is read within the write delay and look-ahead of its write.
-     - IDFT unit test, runs alone and period (all 53 lengths alone and four back to back, bit-exact): written, not yet run on the rebuilt RTL.
+     - IDFT unit test, runs alone and period (all 53 lengths alone and four back to back, bit-exact): pass at 4c0c87e.
    * - 31
      - 3,072, 288, 3,072, 288 at the walker's pace fills the position 4 queue to 63 of 64 words, while the RTL may run up to 4 words above the schedule model. An overfilled line would overwrite an earlier transform's words under a good CRC.
      - low
      - Every line, bank and queue holds the model's peak plus at least 4 words (the position 4 queue is 128 words), and has a full check that drops the write and counts an IDFT overflow.
-     - IDFT unit test, run orders (3,072, 288, 3,072, 288 at the walker's pace with no overflow pulse): written, not yet run on the rebuilt RTL. A planted undersize that the check must catch: not yet written, because it needs the rebuilt RTL.
+     - IDFT unit test, run orders (3,072, 288, 3,072, 288 at the walker's pace with no overflow pulse): pass at 4c0c87e. A planted undersize that the check must catch: not yet written.

@@ -130,7 +130,7 @@ IDFT unit testbench
 
 ``make unit-idft`` (part of ``make unit-test``) drives pusch_tp_path at its ports from files that ``tb/unit/idft/gen_idft.py`` writes with ``model/idft.py`` and the schedule model (``tools/idft_schedule.py``). Samples and tokens are compared one by one, so the packing of samples into entries after PTRS removal is free. We count a latency from the edge that takes a transform's last pair to the edge that takes its last kept sample, as the schedule model does. The figures come from the specification (IDFT), and the plan table is read from ``doc/idft/plan.rst``.
 
-The six runs build into one binary and run four at a time, in about 40 seconds on the old RTL.
+The six runs share one binary and run four at a time.
 
 ======== ============= ======================================================================
 Run      Output        Content
@@ -164,7 +164,7 @@ The testbench takes these readings where the specification leaves a choice:
 * The token that a cut transform leaves is the next token at the port. When the next frame's first entry cuts a transform, that frame's own token therefore comes out bad.
 * A transform lost in the reorder memory passes its token forced bad, as a cut one does.
 * A frame after a cut starts a slot or belongs to another UE, because the specification does not say whether a cut transform's samples advance the codeword index.
-* Random orders are held to the bound alone. The schedule model gives a token no output cycle, so short transforms that queue behind a long one leave one cycle per queued token later than the model (up to 8 cycles in the slot run, on the replay below).
+* Random orders are held to the bound alone. The schedule model gives a token no output cycle, so short transforms that queue behind a long one leave one cycle per queued token later than the model. On the slot run's random orders without PTRS, compared with the model, both the replay below and the rebuilt RTL at 4c0c87e missed it by up to 6 cycles.
 * PTRS stay out of the runs compared with the schedule model, which times the last pair read and not the last kept sample.
 
 ``make unit-idft`` also runs the self-test. It builds the testbench around ``tb/unit/idft/idft_replay.sv``, which replays the expected output at the expected latency, and the clean replay of a short case must pass every check. Each planted fault then acts between the replay and the checks and must raise its check's count:
@@ -181,7 +181,20 @@ overflow  the overflow pulse suppressed                           overflow
 
 The faults need no RTL, so they stay valid while the RTL changes. A planted undersize of a stage memory (review finding 31) needs the rebuilt RTL and is not yet part of the self-test. The testbench does not check the peaks of the lines and queues against the schedule model, which are not visible at the ports. It leaves the frame with more than ``M`` samples out, because the specification keeps the first ``M`` samples while the interface note sends no samples.
 
-The testbench has not yet been run on the rebuilt RTL. At the commit that added it, against the RTL before the rebuild (old arithmetic and schedule), every run builds and fails on values and latency as expected, and the protocol and reset checks pass. The replay passes every check of the alone, period, orders, slot and stalled runs, and the overflow check of the cuts run fails on it at the lost transform, which the replay does not model.
+We ran ``make unit-idft`` with the testbench at 83332e0 on the rebuilt RTL at 4c0c87e, before its merge. It took 1 min 40 s from an empty build folder, of which the build took about 60 s.
+
+======== ========================================================== ====================
+Run      Result                                                     Worst latency
+======== ========================================================== ====================
+alone    pass, every latency exactly as tabulated                   3,237 at M = 3,240
+period   pass, every steady period at most ``M/2``                  3,237 at M = 3,240
+orders   pass, every transform within 2 cycles of the model         3,237 at M = 3,240
+slot     pass                                                       3,076 at M = 3,072
+cuts     fail: the RTL stops at the first cut marker                not reached
+stalled  pass, both resets and the entries after them               not timed
+======== ========================================================== ====================
+
+The cuts run is a listed miss. Position 2 stops on its own assertion that a cut marker carries a sample, at the first cut and again with the slot abort cut after 1, 810 or 1,619 pairs or the short last entry as the only cut. The lost transform alone (a scratch copy of the run, not part of ``make unit-idft``) passes, with its token bad and one overflow pulse. The self-test catches all six faults at 83332e0.
 
 Files
 -----
