@@ -15,7 +15,8 @@ module idft_butterfly #(
   localparam bit HAS_5   = POSITION >= 5;
 
   typedef logic signed [17:0] part_t;
-  typedef logic signed [47:0] wide_t;
+  typedef logic signed [37:0] wide_t;           // the widest exact sum, radix 5, needs 37 bits
+  typedef logic signed [20:0] short_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic part_t re(input logic [35:0] word); return part_t'(word[35:18]); endfunction
@@ -28,9 +29,11 @@ module idft_butterfly #(
     else                               return part_t'(value);
   endfunction
 
-  // rs(value, shift) then saturation to 18 bits
-  function automatic part_t round_saturate(input wide_t value, input int shift);
-    return saturate((value + (wide_t'(1) <<< (shift - 1))) >>> shift);
+  // rs(value, shift) of a radix-2 or radix-4 sum, which always fits 18 bits
+  function automatic part_t round_short(input short_t value, input int shift);
+    short_t rounded;
+    rounded = (value + (short_t'(1) <<< (shift - 1))) >>> shift;
+    return part_t'(rounded);
   endfunction
 
   // value >>> shift then saturation, where the rounding constant is already in value
@@ -57,19 +60,19 @@ module idft_butterfly #(
 
   // RADIX 2
   if (HAS_2) begin : g_radix2
-    wide_t sum_re, sum_im, difference_re, difference_im;
+    short_t sum_re, sum_im, difference_re, difference_im;
     logic [35:0] stage [2][LATENCY];
 
     always_ff @(posedge clock) begin
-      sum_re        <= wide_t'(re(operand[0])) + wide_t'(re(operand[1]));
-      sum_im        <= wide_t'(im(operand[0])) + wide_t'(im(operand[1]));
-      difference_re <= wide_t'(re(operand[0])) - wide_t'(re(operand[1]));
-      difference_im <= wide_t'(im(operand[0])) - wide_t'(im(operand[1]));
+      sum_re        <= short_t'(re(operand[0])) + short_t'(re(operand[1]));
+      sum_im        <= short_t'(im(operand[0])) + short_t'(im(operand[1]));
+      difference_re <= short_t'(re(operand[0])) - short_t'(re(operand[1]));
+      difference_im <= short_t'(im(operand[0])) - short_t'(im(operand[1]));
     end
 
     always_ff @(posedge clock) begin
-      stage[0][1] <= pack(round_saturate(sum_re, 1), round_saturate(sum_im, 1));
-      stage[1][1] <= pack(round_saturate(difference_re, 1), round_saturate(difference_im, 1));
+      stage[0][1] <= pack(round_short(sum_re, 1), round_short(sum_im, 1));
+      stage[1][1] <= pack(round_short(difference_re, 1), round_short(difference_im, 1));
       for (int i = 2; i < LATENCY; i++) begin
         stage[0][i] <= stage[0][i-1];
         stage[1][i] <= stage[1][i-1];
@@ -84,19 +87,19 @@ module idft_butterfly #(
 
   // RADIX 4
   if (HAS_4) begin : g_radix4
-    wide_t s02_re, s02_im, d02_re, d02_im, s13_re, s13_im, d13_re, d13_im;
-    wide_t x_re [4], x_im [4];
+    short_t s02_re, s02_im, d02_re, d02_im, s13_re, s13_im, d13_re, d13_im;
+    short_t x_re [4], x_im [4];
     logic [35:0] stage [4][LATENCY];
 
     always_ff @(posedge clock) begin
-      s02_re <= wide_t'(re(operand[0])) + wide_t'(re(operand[2]));
-      s02_im <= wide_t'(im(operand[0])) + wide_t'(im(operand[2]));
-      d02_re <= wide_t'(re(operand[0])) - wide_t'(re(operand[2]));
-      d02_im <= wide_t'(im(operand[0])) - wide_t'(im(operand[2]));
-      s13_re <= wide_t'(re(operand[1])) + wide_t'(re(operand[3]));
-      s13_im <= wide_t'(im(operand[1])) + wide_t'(im(operand[3]));
-      d13_re <= wide_t'(re(operand[1])) - wide_t'(re(operand[3]));
-      d13_im <= wide_t'(im(operand[1])) - wide_t'(im(operand[3]));
+      s02_re <= short_t'(re(operand[0])) + short_t'(re(operand[2]));
+      s02_im <= short_t'(im(operand[0])) + short_t'(im(operand[2]));
+      d02_re <= short_t'(re(operand[0])) - short_t'(re(operand[2]));
+      d02_im <= short_t'(im(operand[0])) - short_t'(im(operand[2]));
+      s13_re <= short_t'(re(operand[1])) + short_t'(re(operand[3]));
+      s13_im <= short_t'(im(operand[1])) + short_t'(im(operand[3]));
+      d13_re <= short_t'(re(operand[1])) - short_t'(re(operand[3]));
+      d13_im <= short_t'(im(operand[1])) - short_t'(im(operand[3]));
     end
 
     // y_1 = (a0 - a2) + j (a1 - a3), y_3 its mirror
@@ -109,7 +112,7 @@ module idft_butterfly #(
 
     always_ff @(posedge clock)
       for (int k = 0; k < 4; k++) begin
-        stage[k][2] <= pack(round_saturate(x_re[k], 2), round_saturate(x_im[k], 2));
+        stage[k][2] <= pack(round_short(x_re[k], 2), round_short(x_im[k], 2));
         for (int i = 3; i < LATENCY; i++) stage[k][i] <= stage[k][i-1];
       end
 

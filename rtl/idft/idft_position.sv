@@ -135,7 +135,7 @@ module idft_position #(
       sample_group = group;
     end
     sample_pass       = ahead_valid && sample_radix == 3'd1;
-    sample_butterfly  = ahead_valid && sample_radix != 3'd1 && sample_group == sample_radix - 3'd1;
+    sample_butterfly  = ahead_valid && !ahead_first && radix != 3'd1 && group == radix - 3'd1;
     sample_line       = ahead_valid && sample_radix != 3'd1 && sample_group != sample_radix - 3'd1;
     sample_last_count = sample_count == sample_span - 11'd1;
     sample_last_group = sample_group == sample_radix - 3'd1;
@@ -266,6 +266,7 @@ module idft_position #(
   logic [10:0] head_span;
   logic [10:0] head_blocks;
   logic [10:0] head_half;
+  logic [10:0] head_subblock;
 
   logic [2:0]  k;
   logic [10:0] n;
@@ -286,18 +287,68 @@ module idft_position #(
 
   logic butterfly_pipe [BUTTERFLY];
 
+  // The head's table values are kept in registers, read one cycle ahead
+  // with this cycle's push and cut written through, so the slot decision
+  // starts from registers. Only a transform that arrives at an empty
+  // position is looked up in the cycle of its first sample.
+  typedef struct packed {
+    logic [2:0]  radix;
+    logic [10:0] span;
+    logic [10:0] blocks;
+    logic [10:0] half;
+    logic [10:0] subblock;
+  } shape_t;
+
+  shape_t              shapes [1 << SLOTS];
+  shape_t              push_shape;
+  shape_t              head_shape;
+  shape_t              next_shape;
+  descriptor_t         next_head;
+  descriptor_t         head_register;
+  logic [SLOTS:0]      next_read_slot;
+
+  assign push_shape = '{radix: sample_radix, span: sample_span, blocks: BLOCKS[ahead_length][INDEX],
+                        half: LENGTH_HALF[ahead_length], subblock: SUBBLOCK[ahead_length][INDEX]};
+
+  always_comb begin
+    next_read_slot = read_slot + (SLOTS+1)'(slot_end_transform);
+    next_head      = descriptors[next_read_slot[SLOTS-1:0]];
+    next_shape     = shapes[next_read_slot[SLOTS-1:0]];
+    if ((push_transform || push_marker) && write_slot == next_read_slot) begin
+      next_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+      next_shape = push_shape;
+    end
+    if (cut_open && write_slot - 1'b1 == next_read_slot) begin
+      next_head.cut       = 1'b1;
+      next_head.cut_units = units;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    head_register <= next_head;
+    head_shape    <= next_shape;
+    if ((push_transform || push_marker) && !descriptor_full) shapes[write_slot[SLOTS-1:0]] <= push_shape;
+  end
+
   always_comb begin
     head_present = read_slot != write_slot || push_transform || push_marker;
-    if (read_slot != write_slot) head = descriptors[read_slot[SLOTS-1:0]];
-    else begin
-      head        = '0;
-      head.length = ahead_length;
-      head.marker = push_marker;
+    if (read_slot != write_slot) begin
+      head          = head_register;
+      head_radix    = head_shape.radix;
+      head_span     = head_shape.span;
+      head_blocks   = head_shape.blocks;
+      head_half     = head_shape.half;
+      head_subblock = head_shape.subblock;
+    end else begin
+      head          = '0;
+      head.length   = ahead_length;
+      head.marker   = push_marker;
+      head_radix    = push_shape.radix;
+      head_span     = push_shape.span;
+      head_blocks   = push_shape.blocks;
+      head_half     = push_shape.half;
+      head_subblock = push_shape.subblock;
     end
-    head_radix  = RADIX[head.length][INDEX];
-    head_span   = SPAN[head.length][INDEX];
-    head_blocks = BLOCKS[head.length][INDEX];
-    head_half   = LENGTH_HALF[head.length];
   end
 
   // word kinds of the next slot
@@ -324,11 +375,12 @@ module idft_position #(
   logic [10:0] fetch_n;
   logic [11:0] fetched;                          // line words of the sub-block fetched so far
   logic [11:0] slot_index;                       // line word index of the slot, (k - 1) L + n
+  logic [11:0] place;                            // place of the slot in its sub-block, k L + n
 
   logic pass_available, queue_available, line_available;
   logic slot, slot_end_block, slot_end_transform;
 
-  assign slot_index      = 12'(k - 3'd1) * 12'(head_span) + 12'(n);
+  assign slot_index      = place - 12'(head_span);
   assign pass_available  = pass_issued + 12'(sample_pass) != pass_taken;
   assign butterfly_ready_now = butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-1]);
   assign queue_available = butterfly_ready_now != butterfly_taken;
@@ -387,7 +439,7 @@ module idft_position #(
       fetch_tail[c] = POSITION == 1 && head_radix == 3'd4 && candidate_k[c] == 3'd3 &&
                       candidate_n[c] >= head_span - 11'd4;
       // index + L is the word's place in the sub-block, k L + n that of the slot
-      window = 12'(index) + 12'(head_span) <= 12'(k) * 12'(head_span) + 12'(n) + (slot ? 12'd2 : 12'd1);
+      window = 12'(index) + 12'(head_span) <= place + (slot ? 12'd2 : 12'd1);
       ready  = 12'(block_butterfly + 12'(candidate_n[c])) - butterfly_ready_now > 12'd2048;
       free   = 1'b1;
       for (int line = 0; line < LINES; line++)
@@ -397,7 +449,7 @@ module idft_position #(
         free = 1'b0;
       fetch_grant[c] = !REGISTERS && head_present && !is_marker && head_radix != 3'd1 &&
                        candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
-                       index < 12'(head_radix - 3'd1) * 12'(head_span) &&
+                       index < 12'(head_subblock - head_span) &&
                        window && ready && (free || fetch_tail[c]);
     end
     fetch_grant[1] = fetch_grant[1] && fetch_grant[0];
@@ -428,6 +480,8 @@ module idft_position #(
       fetched <= fetched + 12'(fetch_grant[0]) + 12'(fetch_grant[1]);
     end
 
+    if (slot && (is_queue || is_line)) place <= place + 12'd1;
+
     if (slot) begin
       started <= 1'b1;
       if (is_pass) begin
@@ -451,6 +505,7 @@ module idft_position #(
         end else n <= n + 11'd1;
       end
       if (slot_end_block) begin
+        place           <= '0;
         block           <= block + 11'd1;
         block_butterfly <= block_butterfly + 12'(head_span);
         fetch_k         <= 3'd1;
@@ -460,6 +515,7 @@ module idft_position #(
           if (3'(line) < head_radix - 3'd1) output_base[line] <= output_base[line] + address_t'(head_span);
       end
       if (slot_end_transform) begin
+        place           <= '0;
         k               <= '0;
         n               <= '0;
         block           <= '0;
@@ -473,6 +529,7 @@ module idft_position #(
     end
 
     if (reset) begin
+      place            <= '0;
       k                <= '0;
       n                <= '0;
       block            <= '0;
@@ -562,15 +619,22 @@ module idft_position #(
     logic        clear_pipe;
     logic        slot_line_pipe [2];
 
-    assign generator_head   = descriptors[twiddle_slot[SLOTS-1:0]];
-    assign generator_radix  = RADIX[generator_head.length][INDEX];
-    assign generator_span   = SPAN[generator_head.length][INDEX];
-    assign generator_blocks = BLOCKS[generator_head.length][INDEX];
-    assign generator_rate   = PHASE_STEP[generator_head.length][INDEX];
+    logic        generator_loaded;               // parameters of twiddle_slot in the registers below
+
+    assign generator_head = descriptors[twiddle_slot[SLOTS-1:0]];
+
+    always_ff @(posedge clock) begin
+      generator_radix  <= RADIX[generator_head.length][INDEX];
+      generator_span   <= SPAN[generator_head.length][INDEX];
+      generator_blocks <= BLOCKS[generator_head.length][INDEX];
+      generator_rate   <= PHASE_STEP[generator_head.length][INDEX];
+    end
+
     logic unused_descriptor;
     assign unused_descriptor = ^generator_head.cut_units;
 
-    assign generator_active = twiddle_slot != write_slot && !generator_head.marker && generator_radix != 3'd1;
+    assign generator_active = generator_loaded && twiddle_slot != write_slot && !generator_head.marker &&
+                              generator_radix != 3'd1;
 
     assign step    = generator_k == 3'd1 ? generator_rate : generator_step;
     assign issue   = generator_active && !generator_done && outstanding < 5'(TWIDDLES) && !flush;
@@ -592,17 +656,21 @@ module idft_position #(
         end else generator_n <= generator_n + 11'd1;
       end
 
+      generator_loaded <= twiddle_slot != write_slot;
+
       // move on past a finished transform once it is closed uncut, and past
       // passed transforms and markers at once
       if (flush || (slot_end_transform && twiddle_slot == read_slot)) begin
+        generator_loaded <= 1'b0;
         twiddle_slot     <= read_slot + 1'b1;
         generator_k      <= 3'd1;
         generator_n      <= '0;
         generator_block  <= '0;
         generator_done   <= 1'b0;
-      end else if (twiddle_slot != write_slot &&
+      end else if (generator_loaded && twiddle_slot != write_slot &&
                    (generator_head.marker || generator_radix == 3'd1 ||
                     (generator_done && generator_head.closed && !generator_head.cut))) begin
+        generator_loaded <= 1'b0;
         twiddle_slot     <= twiddle_slot + 1'b1;
         generator_k      <= 3'd1;
         generator_n      <= '0;
@@ -611,6 +679,7 @@ module idft_position #(
       end
 
       if (reset) begin
+        generator_loaded <= 1'b0;
         twiddle_slot    <= '0;
         generator_k     <= 3'd1;
         generator_n     <= '0;
