@@ -285,7 +285,10 @@ module idft_position #(
   logic [QUEUE_BITS-1:0] queue_read;
   logic [4:0]  twiddle_credit;
 
-  logic butterfly_pipe [BUTTERFLY];
+  logic        butterfly_pipe [BUTTERFLY];
+  logic        slot;                             // a word or marker takes the slot two cycles ahead
+  logic        slot_end_block;
+  logic        slot_end_transform;
 
   // The head's table values are kept in registers, read one cycle ahead
   // with this cycle's push and cut written through, so the slot decision
@@ -378,7 +381,6 @@ module idft_position #(
   logic [11:0] place;                            // place of the slot in its sub-block, k L + n
 
   logic pass_available, queue_available, line_available;
-  logic slot, slot_end_block, slot_end_transform;
 
   assign slot_index      = place - 12'(head_span);
   assign pass_available  = pass_issued + 12'(sample_pass) != pass_taken;

@@ -109,8 +109,15 @@ class Case:
                 f.write(f"{first} {cut} {index} {even:09x} {odd:09x} {time}\n")
 
 
-def build(position, rng, quick, corrupt):
+def build(position, rng, quick, corrupt, overfill):
     case = Case(position)
+    if overfill:
+        # 3,240 behind 3,072 at an unbroken 2 samples a cycle needs 1,173 words of
+        # position 1's line 0, which holds 1,024
+        order = [3072, 3240, 3072, 3240]
+        runs = input_cycles(order, "full")
+        case.timed(order, [a for _, a in runs], rng, full_scale=False)
+        return case
     lengths = LENGTHS[:12] + [1536, 2880, 3240] if quick else LENGTHS
 
     # every length alone, then back to back with itself
@@ -159,11 +166,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true", help="12 short lengths and three long ones")
     parser.add_argument("--corrupt", action="store_true", help="change one expected word at every position")
+    parser.add_argument("--overfill", action="store_true", help="a pair of long lengths that overfills position 1")
     arguments = parser.parse_args()
     pathlib.Path(arguments.out).mkdir(parents=True, exist_ok=True)
     for position in range(POSITIONS):
         rng = np.random.default_rng(arguments.seed * 10 + position)
-        build(position, rng, arguments.quick, arguments.corrupt).write(arguments.out)
+        build(position, rng, arguments.quick, arguments.corrupt, arguments.overfill).write(arguments.out)
     return 0
 
 

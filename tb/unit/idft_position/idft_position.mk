@@ -17,17 +17,25 @@ $(UNIT_POSITION_TB): tb/unit/idft_position/idft_position_tb.sv $(UNIT_POSITION_R
 # model's output cycles, on all 53 lengths, mixed orders, random pace and cuts.
 unit-idft_position: $(UNIT_POSITION_TB)
 	$(UNIT_POSITION_GEN) --out $(UNIT_POSITION_DIR)/full
-	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/full > $(UNIT_POSITION_DIR)/full.log 2>&1 || true
+	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/full +verilator+error+limit+1000000 > $(UNIT_POSITION_DIR)/full.log 2>&1 || true
 	@grep "^idft_position_tb: position" $(UNIT_POSITION_DIR)/full.log || true
 	@grep -q "^idft_position_tb: PASS" $(UNIT_POSITION_DIR)/full.log \
 	  || { grep -v "^idft_position_tb: position [0-9], " $(UNIT_POSITION_DIR)/full.log | head -40; exit 1; }
 
-# The short set with one expected word changed at every position must fail on exactly those seven words.
+# The short set with one expected word changed at every position must fail on
+# exactly those seven words, and a pair of long transforms at an unbroken 2
+# samples a cycle must overfill line 0 of position 1 and be counted there.
 unit-idft_position-selftest: $(UNIT_POSITION_TB)
+	$(UNIT_POSITION_GEN) --out $(UNIT_POSITION_DIR)/overfill --overfill
+	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/overfill +verilator+error+limit+1000000 \
+	  > $(UNIT_POSITION_DIR)/overfill.log 2>&1 || true
+	count=$$(grep -c "^idft_position_tb: position 1 cycle [0-9]* overflow" $(UNIT_POSITION_DIR)/overfill.log || true); \
+	echo "unit-idft_position-selftest: $$count overflow pulses at position 1 on the overfilling pair"; \
+	test "$$count" -gt 0
 	$(UNIT_POSITION_GEN) --out $(UNIT_POSITION_DIR)/short --quick
 	$(UNIT_POSITION_GEN) --out $(UNIT_POSITION_DIR)/corrupt --quick --corrupt
-	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/short > $(UNIT_POSITION_DIR)/short.log 2>&1 || true
-	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/corrupt > $(UNIT_POSITION_DIR)/corrupt.log 2>&1 || true
+	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/short +verilator+error+limit+1000000 > $(UNIT_POSITION_DIR)/short.log 2>&1 || true
+	$(UNIT_POSITION_TB) +dir=$(UNIT_POSITION_DIR)/corrupt +verilator+error+limit+1000000 > $(UNIT_POSITION_DIR)/corrupt.log 2>&1 || true
 	short=$$(sed -n 's/^idft_position_tb: [0-9]* words, \([0-9]*\) failed.*/\1/p' $(UNIT_POSITION_DIR)/short.log); \
 	corrupt=$$(sed -n 's/^idft_position_tb: [0-9]* words, \([0-9]*\) failed.*/\1/p' $(UNIT_POSITION_DIR)/corrupt.log); \
 	echo "unit-idft_position-selftest: $${short:-no count} failed on the short set, $${corrupt:-no count} with seven words changed"; \
