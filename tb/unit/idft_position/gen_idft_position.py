@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
-from model.idft import LENGTHS, POSITIONS, _fixed_stage, position_plan  # noqa: E402
+from model.idft import INPUT_GAIN, LENGTHS, POSITIONS, _fixed_stage, half_fixed, position_plan, qam_symbol  # noqa: E402
 from tools.idft_schedule import input_cycles, run_position  # noqa: E402
 
 GAP = 64                     # idle cycles between cases, enough to empty every position
@@ -160,6 +160,37 @@ def build(position, rng, quick, corrupt, overfill):
     return case
 
 
+def chain(rng, quick):
+    """Whole transforms through positions 1 to 7 in a row, checked at the output of position 7."""
+    events = []
+    expected = []
+    start = 16
+    lengths = LENGTHS[:12] + [1536, 2880, 3240] if quick else LENGTHS
+    groups = [[m] for m in lengths] + [[3240, 36, 3240, 36], [2880, 384, 2880, 384], [36, 3240, 36, 12]]
+    for group in groups:
+        for pattern in ("walker", "full"):
+            stream = [(m, a + start) for m, a in input_cycles(group, pattern)]
+            halves = []
+            for m, arrivals in stream:
+                i, q = qam_symbol(rng, m)
+                even = (i[0::2] * INPUT_GAIN, q[0::2] * INPUT_GAIN)
+                odd = (i[1::2] * INPUT_GAIN, q[1::2] * INPUT_GAIN)
+                index = LENGTHS.index(m)
+                for n in range(m // 2):
+                    events.append((int(arrivals[n]) - 2, 0, int(n == 0), index,
+                                   pack(even[0][n], even[1][n]), pack(odd[0][n], odd[1][n])))
+                halves.append((half_fixed(even[0], even[1], m), half_fixed(odd[0], odd[1], m), index))
+            timed = stream
+            for position in range(POSITIONS):
+                timed, _, _ = run_position(position, timed)
+            for (m, times), (out_even, out_odd, index) in zip(timed, halves):
+                for n in range(m // 2):
+                    expected.append((int(n == 0), 0, index, pack(out_even[0][n], out_even[1][n]),
+                                     pack(out_odd[0][n], out_odd[1][n]), int(times[n])))
+            start = int(max(max(a) for _, a in timed)) + 200
+    return events, expected
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -167,8 +198,18 @@ def main():
     parser.add_argument("--quick", action="store_true", help="12 short lengths and three long ones")
     parser.add_argument("--corrupt", action="store_true", help="change one expected word at every position")
     parser.add_argument("--overfill", action="store_true", help="a pair of long lengths that overfills position 1")
+    parser.add_argument("--chain", action="store_true", help="whole transforms through the seven positions in a row")
     arguments = parser.parse_args()
     pathlib.Path(arguments.out).mkdir(parents=True, exist_ok=True)
+    if arguments.chain:
+        events, expected = chain(np.random.default_rng(arguments.seed), arguments.quick)
+        with open(pathlib.Path(arguments.out) / "chain.stimulus", "w") as f:
+            for cycle, cut, first, index, even, odd in sorted(events, key=lambda e: e[0]):
+                f.write(f"{cycle} {cut} {first} {index} {even:09x} {odd:09x}\n")
+        with open(pathlib.Path(arguments.out) / "chain.expected", "w") as f:
+            for first, cut, index, even, odd, time in expected:
+                f.write(f"{first} {cut} {index} {even:09x} {odd:09x} {time}\n")
+        return 0
     for position in range(POSITIONS):
         rng = np.random.default_rng(arguments.seed * 10 + position)
         build(position, rng, arguments.quick, arguments.corrupt, arguments.overfill).write(arguments.out)
