@@ -400,8 +400,8 @@ module idft_position #(
   end
 
   // FETCH
-  // Up to two line words a cycle, in order, each no more than two slots ahead
-  // and only from a bank that no butterfly reads in this cycle.
+  // Up to two line words a cycle, in order, at most two words past the next
+  // slot and only from a bank that no butterfly reads in this cycle.
   logic        fetch_grant [2];
   logic [2:0]  fetch_line [2];
   address_t    fetch_address [2];
@@ -418,7 +418,7 @@ module idft_position #(
         if (single_bank(line)) begin
           busy[line][0] = 1'b1;
           busy[line][1] = 1'b1;
-        end else busy[line][sample_address[line][0]] = 1'b1;
+        end else busy[line][base[line][0] ^ count[0]] = 1'b1;
       end
     end
   end
@@ -441,7 +441,7 @@ module idft_position #(
       fetch_tail[c] = POSITION == 1 && head_radix == 3'd4 && candidate_k[c] == 3'd3 &&
                       candidate_n[c] >= head_span - 11'd4;
       // index + L is the word's place in the sub-block, k L + n that of the slot
-      window = 12'(index) + 12'(head_span) <= place + (slot ? 12'd2 : 12'd1);
+      window = 12'(index) + 12'(head_span) <= place + 12'd2;
       ready  = 12'(block_butterfly + 12'(candidate_n[c])) - butterfly_ready_now > 12'd2048;
       free   = 1'b1;
       for (int line = 0; line < LINES; line++)
@@ -952,12 +952,14 @@ module idft_position #(
   );
 
   // FETCHED WORDS
-  // A fetched line word waits in the hold register of its line and address
-  // parity until its slot, which comes at least one cycle after the fetch.
+  // A fetched line word waits in the hold register of its line and low
+  // address bits until its slot, which comes at least one cycle after the
+  // fetch. Fetches run at most three words ahead, so a register is free again
+  // before its next capture.
   typedef struct packed {
     logic       valid;
     logic [2:0] line;
-    logic       parity;
+    logic [1:0] word;                            // hold register, address bits 1:0
     logic       bank;
     logic [1:0] history;                         // result history stage
     logic       from_history;
@@ -965,14 +967,14 @@ module idft_position #(
 
   capture_t capture [2];
   capture_t capture_pipe [2][2];
-  word_t    hold [LINES][2];
+  word_t    hold [LINES][4];
 
   always_comb
     for (int c = 0; c < 2; c++) begin
       capture[c]        = '0;
       capture[c].valid  = fetch_grant[c] && !fetch_tail[c];
       capture[c].line   = fetch_line[c];
-      capture[c].parity = fetch_address[c][0];
+      capture[c].word   = fetch_address[c][1:0];
       for (int line = 0; line < LINES; line++)
         if (fetch_line[c] == 3'(line)) capture[c].bank = bank_of(line, fetch_address[c][0]);
       for (int age = HISTORY - 1; age >= BUTTERFLY; age--)
@@ -998,10 +1000,10 @@ module idft_position #(
   always_ff @(posedge clock)
     for (int c = 0; c < 2; c++)
       for (int line = 0; line < LINES; line++)
-        for (int parity = 0; parity < 2; parity++)
+        for (int word = 0; word < 4; word++)
           if (capture_pipe[1][c].valid && capture_pipe[1][c].line == 3'(line) &&
-              capture_pipe[1][c].parity == 1'(parity))
-            hold[line][parity] <= capture_pipe[1][c].from_history ?
+              capture_pipe[1][c].word == 2'(word))
+            hold[line][word] <= capture_pipe[1][c].from_history ?
                                   result_history[capture_pipe[1][c].history][line+1] :
                                   bank_read[line][capture_pipe[1][c].bank];
 
@@ -1065,7 +1067,7 @@ module idft_position #(
 
   always_comb begin
     if (current.line) begin
-      slot_word = hold[SELECT'(current.line_index)][current.address[0]];
+      slot_word = hold[SELECT'(current.line_index)][current.address[1:0]];
       if (REGISTERS) slot_word = line_register[SELECT'(current.line_index)][current.address[2:0]];
       if (current.tail) slot_word = tail[current.tail_index];
       if (current.from_result) slot_word = result_history[0][current.line_index + 3'd1];
@@ -1141,13 +1143,13 @@ module idft_position #(
       mult18_registered ir (.clock, .a(data_im), .b(twiddle_re), .p(products[p][3]));
 
       always_ff @(posedge clock) begin
-        sums[p][0] <= 38'(products[p][0]) - 38'(products[p][1]) + 38'sd16384;
-        sums[p][1] <= 38'(products[p][2]) + 38'(products[p][3]) + 38'sd16384;
+        sums[p][0] <= 38'(products[p][0]) - 38'(products[p][1]);
+        sums[p][1] <= 38'(products[p][2]) + 38'(products[p][3]);
       end
 
       function automatic part_t saturate(input logic signed [37:0] value);
         logic signed [37:0] shifted;
-        shifted = value >>> 15;
+        shifted = (value + 38'sd16384) >>> 15;
         if (shifted > 38'sd131071)       return part_t'(131071);
         else if (shifted < -38'sd131072) return part_t'(-131072);
         else                             return part_t'(shifted);
