@@ -187,88 +187,85 @@ module idft_butterfly #(
   // With S14 = a1 + a4, S23 = a2 + a3, U = S14 + S23, V = S14 - S23 and the
   // differences D14, D23, y_1 = A1 + j B1, y_4 = A1 - j B1, y_2 = A2 + j B2 and
   // y_3 = A2 - j B2, where A = 8192 (4 a0 - U) +- 18318 V, B1 = 31164 D14 +
-  // 19261 D23 and B2 = 19261 D14 - 31164 D23, all exact.
+  // 19261 D23 and B2 = 19261 D14 - 31164 D23, all exact. The constant
+  // products are sums of shifted terms, at most two adders deep in a stage.
   if (HAS_5) begin : g_radix5
-    wide_t s14_re, s14_im, d14_re, d14_im, s23_re, s23_im, d23_re, d23_im, first_re, first_im;
-    wide_t u_re, u_im, v_re, v_im, c14_re, c14_im, c23_re, c23_im, e14_re, e14_im, e23_re, e23_im;
-    wide_t zero_re, zero_im, a_re, a_im, w_re, w_im, b1_re, b1_im, b2_re, b2_im, first2_re, first2_im;
+    typedef struct packed {
+      wide_t re;
+      wide_t im;
+    } complex_t;
+
+    function automatic complex_t add(input complex_t x, input complex_t y);
+      return '{re: x.re + y.re, im: x.im + y.im};
+    endfunction
+    function automatic complex_t subtract(input complex_t x, input complex_t y);
+      return '{re: x.re - y.re, im: x.im - y.im};
+    endfunction
+    function automatic complex_t shift(input complex_t x, input int bits);
+      return '{re: x.re <<< bits, im: x.im <<< bits};
+    endfunction
+    function automatic complex_t operand_value(input logic [35:0] word);
+      return '{re: wide_t'(re(word)), im: wide_t'(im(word))};
+    endfunction
+
+    complex_t s14, d14, s23, d23, first;
+    complex_t u, v, z1, s23_delay, first_delay;
+    complex_t c14_ab, c23_ab, e14_ab, e23_ab, e14_cd, e23_cd, d14_delay, d23_delay;
+    complex_t b1, b2, w_ab, v_delay, z, zero;
+    complex_t a1, a2, b1_delay, b2_delay;
     logic [35:0] zero_word;
     logic [35:0] stage [5][LATENCY];
 
-    function automatic wide_t times31164(input wide_t x);
-      return (x <<< 15) - (x <<< 11) + (x <<< 9) - (x <<< 6) - (x <<< 2);
-    endfunction
-    function automatic wide_t times19261(input wide_t x);
-      return (x <<< 14) + (x <<< 12) - (x <<< 10) - (x <<< 8) + (x <<< 6) - (x <<< 2) + x;
-    endfunction
-    function automatic wide_t times18318(input wide_t x);
-      return (x <<< 14) + (x <<< 11) - (x <<< 7) + (x <<< 4) - (x <<< 1);
-    endfunction
-
+    // 31164 = 2^15 - 2^11 + 2^9 - 2^6 - 2^2, 19261 = 2^14 + 2^12 - 2^10 - 2^8 + 2^6 - 2^2 + 1
     always_ff @(posedge clock) begin
-      s14_re <= wide_t'(re(operand[1])) + wide_t'(re(operand[4]));
-      s14_im <= wide_t'(im(operand[1])) + wide_t'(im(operand[4]));
-      d14_re <= wide_t'(re(operand[1])) - wide_t'(re(operand[4]));
-      d14_im <= wide_t'(im(operand[1])) - wide_t'(im(operand[4]));
-      s23_re <= wide_t'(re(operand[2])) + wide_t'(re(operand[3]));
-      s23_im <= wide_t'(im(operand[2])) + wide_t'(im(operand[3]));
-      d23_re <= wide_t'(re(operand[2])) - wide_t'(re(operand[3]));
-      d23_im <= wide_t'(im(operand[2])) - wide_t'(im(operand[3]));
-      first_re <= wide_t'(re(operand[0])) + 2;
-      first_im <= wide_t'(im(operand[0])) + 2;
+      s14   <= add(operand_value(operand[1]), operand_value(operand[4]));
+      d14   <= subtract(operand_value(operand[1]), operand_value(operand[4]));
+      s23   <= add(operand_value(operand[2]), operand_value(operand[3]));
+      d23   <= subtract(operand_value(operand[2]), operand_value(operand[3]));
+      first <= add(operand_value(operand[0]), '{re: 2, im: 2});
     end
 
     always_ff @(posedge clock) begin
-      u_re   <= s14_re + s23_re;
-      u_im   <= s14_im + s23_im;
-      v_re   <= s14_re - s23_re;
-      v_im   <= s14_im - s23_im;
-      c14_re <= times31164(d14_re);
-      c14_im <= times31164(d14_im);
-      c23_re <= times31164(d23_re);
-      c23_im <= times31164(d23_im);
-      e14_re <= times19261(d14_re);
-      e14_im <= times19261(d14_im);
-      e23_re <= times19261(d23_re);
-      e23_im <= times19261(d23_im);
-      first2_re <= first_re;
-      first2_im <= first_im;
+      u           <= add(s14, s23);
+      v           <= subtract(s14, s23);
+      z1          <= subtract(subtract(shift(first, 2), s14), s23);
+      first_delay <= first;
+      c14_ab      <= add(subtract(shift(d14, 15), shift(d14, 11)), subtract(shift(d14, 9), shift(d14, 6)));
+      c23_ab      <= add(subtract(shift(d23, 15), shift(d23, 11)), subtract(shift(d23, 9), shift(d23, 6)));
+      e14_ab      <= subtract(add(shift(d14, 14), shift(d14, 12)), add(shift(d14, 10), shift(d14, 8)));
+      e23_ab      <= subtract(add(shift(d23, 14), shift(d23, 12)), add(shift(d23, 10), shift(d23, 8)));
+      e14_cd      <= add(subtract(shift(d14, 6), shift(d14, 2)), d14);
+      e23_cd      <= add(subtract(shift(d23, 6), shift(d23, 2)), d23);
+      d14_delay   <= d14;
+      d23_delay   <= d23;
+    end
+
+    // 18318 = 2^14 + 2^11 - 2^7 + 2^4 - 2^1
+    always_ff @(posedge clock) begin
+      b1      <= add(subtract(c14_ab, shift(d14_delay, 2)), add(e23_ab, e23_cd));
+      b2      <= subtract(add(e14_ab, e14_cd), subtract(c23_ab, shift(d23_delay, 2)));
+      w_ab    <= add(add(shift(v, 14), shift(v, 11)), subtract(shift(v, 4), shift(v, 7)));
+      v_delay <= v;
+      z       <= shift(z1, 13);
+      zero    <= add(first_delay, u);
     end
 
     // the rounding constant 2^16 is 8192 x 8 through a0 + 2
     always_ff @(posedge clock) begin
-      zero_re <= first2_re + u_re;
-      zero_im <= first2_im + u_im;
-      a_re    <= ((first2_re <<< 2) - u_re) <<< 13;
-      a_im    <= ((first2_im <<< 2) - u_im) <<< 13;
-      w_re    <= times18318(v_re);
-      w_im    <= times18318(v_im);
-      b1_re   <= c14_re + e23_re;
-      b1_im   <= c14_im + e23_im;
-      b2_re   <= e14_re - c23_re;
-      b2_im   <= e14_im - c23_im;
+      a1        <= add(z, subtract(w_ab, shift(v_delay, 1)));
+      a2        <= subtract(z, subtract(w_ab, shift(v_delay, 1)));
+      b1_delay  <= b1;
+      b2_delay  <= b2;
+      zero_word <= pack(shift_saturate(zero.re, 2), shift_saturate(zero.im, 2));
     end
 
-    wide_t a1_re, a1_im, a2_re, a2_im, b1d_re, b1d_im, b2d_re, b2d_im;
-
-    always_ff @(posedge clock) begin
-      a1_re  <= a_re + w_re;
-      a1_im  <= a_im + w_im;
-      a2_re  <= a_re - w_re;
-      a2_im  <= a_im - w_im;
-      b1d_re <= b1_re;
-      b1d_im <= b1_im;
-      b2d_re <= b2_re;
-      b2d_im <= b2_im;
-      zero_word <= pack(shift_saturate(zero_re, 2), shift_saturate(zero_im, 2));
-    end
-
+    // j B = -B_im + j B_re
     always_ff @(posedge clock) begin
       stage[0][4] <= zero_word;
-      stage[1][4] <= pack(shift_saturate(a1_re - b1d_im, 17), shift_saturate(a1_im + b1d_re, 17));
-      stage[4][4] <= pack(shift_saturate(a1_re + b1d_im, 17), shift_saturate(a1_im - b1d_re, 17));
-      stage[2][4] <= pack(shift_saturate(a2_re - b2d_im, 17), shift_saturate(a2_im + b2d_re, 17));
-      stage[3][4] <= pack(shift_saturate(a2_re + b2d_im, 17), shift_saturate(a2_im - b2d_re, 17));
+      stage[1][4] <= pack(shift_saturate(a1.re - b1_delay.im, 17), shift_saturate(a1.im + b1_delay.re, 17));
+      stage[4][4] <= pack(shift_saturate(a1.re + b1_delay.im, 17), shift_saturate(a1.im - b1_delay.re, 17));
+      stage[2][4] <= pack(shift_saturate(a2.re - b2_delay.im, 17), shift_saturate(a2.im + b2_delay.re, 17));
+      stage[3][4] <= pack(shift_saturate(a2.re + b2_delay.im, 17), shift_saturate(a2.im - b2_delay.re, 17));
     end
 
     for (genvar k = 0; k < 5; k++) begin : g_out
