@@ -14,7 +14,11 @@ module idft_reader
   input  logic [6:0]    write_sequence,
   input  logic [11:0]   write_count,
   input  logic          write_now,
+  input  logic [11:0]   write_count_next,
+  input  logic          write_now_next,
+  input  logic          write_advance,
   input  logic          sequence_lost,
+  input  logic          following_lost,
   output logic [12:0]   read_pointer,
   output logic [6:0]    read_sequence,
   output logic          read_enable,
@@ -185,8 +189,8 @@ module idft_reader
   logic                   middle;                // j = N / 2 - 1
   logic                   ending;                // j = N - 1
   logic [SLOTS-1:0][11:0] delta;
-  logic [11:0]            position_even;         // write position of k = 2j mod N
-  logic [11:0]            position_odd;          // and of k + 1, the later one
+  logic [11:0]            position_odd;          // write position of k + 1 = 2j + 1 mod N, after k's
+  logic [11:0]            position_next;
   logic                   upper;                 // j >= N / 2, the banks swap
   logic                   token_bad;             // the transform ahead was lost
 
@@ -202,13 +206,50 @@ module idft_reader
   logic        emit;
   logic        finish;
 
+  // The writer's lead over the reader in transforms is counted in a
+  // register, so the reader compares no sequence numbers.
   logic [6:0] writer_ahead;
-  assign writer_ahead = write_sequence - sequence_number;
-  assign writer_at    = writer_ahead == 7'd0;
-  assign writer_past  = writer_ahead != 7'd0 && !writer_ahead[6];
-  assign lost_here    = (writer_at || writer_past) && sequence_lost;
-  assign ready        = writer_past || (writer_at && (position_odd < write_count
-                                                      || (write_now && position_odd == write_count)));
+  logic       advanced;                          // the reader's transform moved on last cycle
+  logic [6:0] writer_ahead_next;
+  assign writer_ahead_next = writer_ahead + 7'(write_advance) - 7'(skip || last_step);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      writer_ahead <= '0;
+      writer_at    <= 1'b1;
+      writer_past  <= 1'b0;
+      advanced     <= 1'b0;
+    end else begin
+      writer_ahead <= writer_ahead_next;
+      writer_at    <= writer_ahead_next == 7'd0;
+      writer_past  <= writer_ahead_next != 7'd0 && !writer_ahead_next[6];
+      advanced     <= skip || last_step;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && writer_ahead != write_sequence - sequence_number)
+      $fatal(1, "idft_reader: the writer's counted lead differs from the sequence numbers");
+`endif
+
+  assign lost_here = (writer_at || writer_past) && (advanced ? following_lost : sequence_lost);
+
+  // Whether the pair can be read is decided a cycle ahead from the next
+  // values of the position and of the reorder memory's count.
+  logic ready_next;
+  assign ready_next = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
+                   || (writer_ahead_next == 7'd0 && (position_next < write_count_next
+                                                     || (write_now_next && position_next == write_count_next)));
+
+  always_ff @(posedge clock) ready <= !reset && ready_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && ready != (writer_past || (writer_at && (position_odd < write_count
+                                                           || (write_now && position_odd == write_count)))))
+      $fatal(1, "idft_reader: the registered ready differs from the position and count");
+`endif
 
   assign skip      = phase == READ && pair == 12'd0 && (current.cut || lost_here);
   assign step      = phase == READ && !skip && ready && credit;
@@ -302,6 +343,14 @@ module idft_reader
     increment = radix4 && !odd_step ? quarter << 1 : delta[carry_slot];
   end
 
+  always_comb begin
+    position_next = position_odd;
+    if (step) position_next = middle ? quarter : position_odd + increment;
+    if (take) position_next = next_quarter;
+  end
+
+  always_ff @(posedge clock) position_odd <= position_next;
+
   // SEQUENCE
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -327,16 +376,12 @@ module idft_reader
           digit         <= '0;
           at_last       <= last_zero;
           odd_step      <= 1'b0;
-          position_even <= '0;
-          position_odd  <= quarter;
         end else begin
           odd_step <= radix4 && !odd_step;
           if (!radix4 || odd_step) begin
             digit   <= digit_step;
             at_last <= last_step_flags;
           end
-          position_even <= position_even + increment;
-          position_odd  <= position_odd + increment;
         end
         if (passed) begin
           group  <= group + 3'd1;
@@ -376,8 +421,6 @@ module idft_reader
         middle        <= next_half == 12'd2;
         ending        <= 1'b0;
         delta         <= next_delta;
-        position_even <= '0;
-        position_odd  <= next_quarter;
         upper         <= 1'b0;
         start         <= next_start;
         group         <= '0;
@@ -458,10 +501,16 @@ module idft_reader
   logic [4:0]    committed;
 
   always_ff @(posedge clock) begin
-    if (reset) committed <= '0;
-    else committed <= committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
+    logic [4:0] committed_next;
+    committed_next = committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
+    if (reset) begin
+      committed <= '0;
+      credit    <= 1'b1;
+    end else begin
+      committed <= committed_next;
+      credit    <= committed_next < 5'(OUTPUT_DEPTH);
+    end
   end
-  assign credit = committed < 5'(OUTPUT_DEPTH);
 
   idft_fifo #(.WIDTH($bits(symbol_entry_t)), .DEPTH(OUTPUT_DEPTH)) output_fifo (
     .clock     (clock),

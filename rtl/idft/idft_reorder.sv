@@ -23,9 +23,13 @@ module idft_reorder
   output logic [23:0] read_data [2],    // two cycles after the address
 
   output logic [6:0]  write_sequence,   // transform being written
+  output logic        write_advance,    // and the next one from the next cycle
   output logic [11:0] write_count,      // its pairs written before this cycle
   output logic        write_now,        // and one more in this cycle
-  output logic        sequence_lost,    // the reader's transform is lost
+  output logic [11:0] write_count_next, // both a cycle on
+  output logic        write_now_next,
+  output logic        sequence_lost,    // registered, the reader's transform is lost
+  output logic        following_lost,   // registered, the transform after it is
   output logic        lost              // pulse
 );
 
@@ -78,9 +82,24 @@ module idft_reorder
   assign write          = pair_valid && !drop;
 
   assign write_sequence = sequence_number;
-  assign write_count    = count;
-  assign write_now      = pair_valid;
-  assign sequence_lost  = lost_flags[read_sequence];
+  assign write_count      = count;
+  assign write_now        = pair_valid;
+  assign write_now_next   = in_valid && !reset;
+  assign write_count_next = pair_valid ? (pair_last ? 12'd0 : count + 12'd1) : pair_cut ? 12'd0 : count;
+  assign write_advance  = (pair_valid && pair_last) || pair_cut;
+
+  // The flags of the reader's transform and the one after it are looked up a
+  // cycle ahead, with the flag being set or cleared in that cycle.
+  always_ff @(posedge clock) begin
+    logic [6:0] after;
+    logic       setting;
+    after          = read_sequence + 7'd1;
+    setting        = pair_valid && drop;
+    sequence_lost  <= (lost_flags[read_sequence] && !(write_advance && sequence_number + 7'd1 == read_sequence))
+                   || (setting && sequence_number == read_sequence);
+    following_lost <= (lost_flags[after] && !(write_advance && sequence_number + 7'd1 == after))
+                   || (setting && sequence_number == after);
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

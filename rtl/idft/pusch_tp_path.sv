@@ -543,8 +543,12 @@ module pusch_tp_path
   logic [11:0] read_address;
   logic [23:0] read_data [2];
   logic [6:0]  write_sequence;
+  logic        write_advance;
+  logic        following_lost;
   logic [11:0] write_count;
   logic        write_now;
+  logic [11:0] write_count_next;
+  logic        write_now_next;
   logic        sequence_lost;
   logic        reorder_lost;
 
@@ -567,9 +571,13 @@ module pusch_tp_path
     .read_address  (read_address),
     .read_data     (read_data),
     .write_sequence(write_sequence),
+    .write_advance (write_advance),
     .write_count   (write_count),
     .write_now     (write_now),
+    .write_count_next(write_count_next),
+    .write_now_next(write_now_next),
     .sequence_lost (sequence_lost),
+    .following_lost(following_lost),
     .lost          (reorder_lost)
   );
 
@@ -582,9 +590,13 @@ module pusch_tp_path
     .record_data   (record_head),
     .record_pop    (record_pop),
     .write_sequence(write_sequence),
+    .write_advance (write_advance),
     .write_count   (write_count),
     .write_now     (write_now),
+    .write_count_next(write_count_next),
+    .write_now_next(write_now_next),
     .sequence_lost (sequence_lost),
+    .following_lost(following_lost),
     .read_pointer  (read_pointer),
     .read_sequence (read_sequence),
     .read_enable   (read_enable),
