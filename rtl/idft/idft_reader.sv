@@ -187,6 +187,7 @@ module idft_reader
   logic [SLOTS-1:0]       at_last;               // the digit is at its last value
   logic [SLOTS-1:0]       last_zero;             // the digit's radix is 1
   logic                   middle;                // j = N / 2 - 1
+  logic                   at_start;              // j = 0
   logic                   ending;                // j = N - 1
   logic [SLOTS-1:0][11:0] delta;
   logic [11:0]            position_odd;          // write position of k + 1 = 2j + 1 mod N, after k's
@@ -237,10 +238,25 @@ module idft_reader
 
   // Whether the pair can be read is decided a cycle ahead from the next
   // values of the position and of the reorder memory's count.
+  // The position is compared in each of its next values, and the step and
+  // the next record pick the result late.
+  function automatic logic written(input logic [11:0] position);
+    return position < write_count_next || (write_now_next && position == write_count_next);
+  endfunction
+
   logic ready_next;
-  assign ready_next = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
-                   || (writer_ahead_next == 7'd0 && (position_next < write_count_next
-                                                     || (write_now_next && position_next == write_count_next)));
+  logic written_next;
+  always_comb begin
+    logic written_stay;
+    logic written_step;
+    logic written_new;
+    written_stay = written(position_odd);
+    written_step = written(middle ? quarter : position_odd + increment);
+    written_new  = written(next_quarter);
+    written_next = take ? written_new : step ? written_step : written_stay;
+    ready_next   = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
+                || (writer_ahead_next == 7'd0 && written_next);
+  end
 
   always_ff @(posedge clock) ready <= !reset && ready_next;
 
@@ -251,7 +267,7 @@ module idft_reader
       $fatal(1, "idft_reader: the registered ready differs from the position and count");
 `endif
 
-  assign skip      = phase == READ && pair == 12'd0 && (current.cut || lost_here);
+  assign skip      = phase == READ && at_start && (current.cut || lost_here);
   assign step      = phase == READ && !skip && ready && credit;
   assign last_step = step && ending;
   assign emit      = phase == TOKEN && credit;
@@ -370,6 +386,7 @@ module idft_reader
         pair          <= pair + 12'd1;
         k             <= k + 12'd2;
         middle        <= pair + 12'd2 == half >> 1;
+        at_start      <= 1'b0;
         ending        <= pair + 12'd2 == half;
         if (middle) begin
           upper         <= 1'b1;
@@ -419,6 +436,7 @@ module idft_reader
           last_zero[slot] <= next_digit_last[slot] == 3'd0;
         end
         middle        <= next_half == 12'd2;
+        at_start      <= 1'b1;
         ending        <= 1'b0;
         delta         <= next_delta;
         upper         <= 1'b0;
