@@ -290,10 +290,11 @@ module idft_position #(
   logic        slot_end_block;
   logic        slot_end_transform;
 
-  // The head's table values are kept in registers, read one cycle ahead
-  // with this cycle's push and cut written through, so the slot decision
-  // starts from registers. Only a transform that arrives at an empty
-  // position is looked up in the cycle of its first sample.
+  // The head descriptor and its table values are kept in registers, loaded
+  // from the entry that heads the queue next cycle with this cycle's push and
+  // cut written through, so the slot decision starts from registers. A
+  // transform that reaches an empty position can only pass its first sample
+  // in that cycle, which needs its radix alone.
   typedef struct packed {
     logic [2:0]  radix;
     logic [10:0] span;
@@ -308,23 +309,38 @@ module idft_position #(
   shape_t              next_shape;
   descriptor_t         next_head;
   descriptor_t         head_register;
-  logic [SLOTS:0]      next_read_slot;
+  logic                empty;                    // no descriptor queued, the head is this cycle's push
+  descriptor_t         stay_head, advance_head;
+  shape_t              stay_shape, advance_shape;
 
   assign push_shape = '{radix: sample_radix, span: sample_span, blocks: BLOCKS[ahead_length][INDEX],
                         half: LENGTH_HALF[ahead_length], subblock: SUBBLOCK[ahead_length][INDEX]};
 
+  assign empty = read_slot == write_slot;
+
   always_comb begin
-    next_read_slot = read_slot + (SLOTS+1)'(slot_end_transform);
-    next_head      = descriptors[next_read_slot[SLOTS-1:0]];
-    next_shape     = shapes[next_read_slot[SLOTS-1:0]];
-    if ((push_transform || push_marker) && write_slot == next_read_slot) begin
-      next_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
-      next_shape = push_shape;
+    stay_head     = descriptors[read_slot[SLOTS-1:0]];
+    stay_shape    = shapes[read_slot[SLOTS-1:0]];
+    advance_head  = descriptors[SLOTS'(read_slot[SLOTS-1:0] + 1'b1)];
+    advance_shape = shapes[SLOTS'(read_slot[SLOTS-1:0] + 1'b1)];
+    if ((push_transform || push_marker) && write_slot == read_slot) begin
+      stay_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+      stay_shape = push_shape;
     end
-    if (cut_open && write_slot - 1'b1 == next_read_slot) begin
-      next_head.cut       = 1'b1;
-      next_head.cut_units = units;
+    if ((push_transform || push_marker) && write_slot == read_slot + 1'b1) begin
+      advance_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+      advance_shape = push_shape;
     end
+    if (cut_open && write_slot - 1'b1 == read_slot) begin
+      stay_head.cut       = 1'b1;
+      stay_head.cut_units = units;
+    end
+    if (cut_open && write_slot - 1'b1 == read_slot + 1'b1) begin
+      advance_head.cut       = 1'b1;
+      advance_head.cut_units = units;
+    end
+    next_head  = slot_end_transform ? advance_head : stay_head;
+    next_shape = slot_end_transform ? advance_shape : stay_shape;
   end
 
   always_ff @(posedge clock) begin
@@ -334,24 +350,14 @@ module idft_position #(
   end
 
   always_comb begin
-    head_present = read_slot != write_slot || push_transform || push_marker;
-    if (read_slot != write_slot) begin
-      head          = head_register;
-      head_radix    = head_shape.radix;
-      head_span     = head_shape.span;
-      head_blocks   = head_shape.blocks;
-      head_half     = head_shape.half;
-      head_subblock = head_shape.subblock;
-    end else begin
-      head          = '0;
-      head.length   = ahead_length;
-      head.marker   = push_marker;
-      head_radix    = push_shape.radix;
-      head_span     = push_shape.span;
-      head_blocks   = push_shape.blocks;
-      head_half     = push_shape.half;
-      head_subblock = push_shape.subblock;
-    end
+    head_present  = !empty || push_transform || push_marker;
+    head          = head_register;
+    head_radix    = head_shape.radix;
+    head_span     = head_shape.span;
+    head_blocks   = head_shape.blocks;
+    head_half     = head_shape.half;
+    head_subblock = head_shape.subblock;
+    if (empty) head.length = ahead_length;
   end
 
   // word kinds of the next slot
@@ -361,11 +367,11 @@ module idft_position #(
   logic       cut_here;
 
   always_comb begin
-    cut_here     = head.cut && unit == head.cut_units && (head_radix == 3'd1 || k == 3'd0);
-    is_marker    = head_present && (head.marker || cut_here);
-    is_pass      = head_present && !is_marker && head_radix == 3'd1;
-    is_queue     = head_present && !is_marker && head_radix != 3'd1 && k == 3'd0;
-    is_line      = head_present && !is_marker && head_radix != 3'd1 && k != 3'd0;
+    cut_here     = !empty && head.cut && unit == head.cut_units && (head_radix == 3'd1 || k == 3'd0);
+    is_marker    = empty ? push_marker : head.marker || cut_here;
+    is_pass      = empty ? push_transform && push_shape.radix == 3'd1 : !is_marker && head_radix == 3'd1;
+    is_queue     = !empty && !is_marker && head_radix != 3'd1 && k == 3'd0;
+    is_line      = !empty && !is_marker && head_radix != 3'd1 && k != 3'd0;
     slot_line    = k - 3'd1;
     slot_address = '0;
     for (int line = 0; line < LINES; line++)
@@ -449,7 +455,7 @@ module idft_position #(
       if (c == 1 && fetch_line[1] == fetch_line[0] &&
           bank_of(int'(fetch_line[0]), fetch_address[0][0]) == bank_of(int'(fetch_line[1]), fetch_address[1][0]))
         free = 1'b0;
-      fetch_grant[c] = !REGISTERS && head_present && !is_marker && head_radix != 3'd1 &&
+      fetch_grant[c] = !REGISTERS && !empty && !is_marker && head_radix != 3'd1 &&
                        candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
                        index < 12'(head_subblock - head_span) &&
                        window && ready && (free || fetch_tail[c]);
@@ -589,7 +595,7 @@ module idft_position #(
   logic signed [17:0] twiddle_head_im;
   logic               flush;                     // output reached a cut twiddled transform
 
-  assign flush = slot && is_marker && !head.marker && head_radix != 3'd1;
+  assign flush = slot && cut_here && head_radix != 3'd1;
 
   if (TWIDDLED) begin : g_twiddle
     localparam int LATENCY = TWIDDLE_LATENCY + 1;   // issue to the FIFO input
