@@ -264,9 +264,10 @@ module idft_position #(
   descriptor_t head;
   logic [2:0]  head_radix;
   logic [10:0] head_span;
-  logic [10:0] head_blocks;
-  logic [10:0] head_half;
-  logic [10:0] head_subblock;
+  logic [10:0] head_span_last;
+  logic [10:0] head_blocks_last;
+  logic [10:0] head_half_last;
+  logic [10:0] head_line_words;
 
   logic [2:0]  k;
   logic [10:0] n;
@@ -298,9 +299,10 @@ module idft_position #(
   typedef struct packed {
     logic [2:0]  radix;
     logic [10:0] span;
-    logic [10:0] blocks;
-    logic [10:0] half;
-    logic [10:0] subblock;
+    logic [10:0] span_last;                      // span - 1
+    logic [10:0] blocks_last;
+    logic [10:0] half_last;
+    logic [10:0] line_words;                     // (radix - 1) span, line words of a sub-block
   } shape_t;
 
   shape_t              shapes [1 << SLOTS];
@@ -313,8 +315,10 @@ module idft_position #(
   descriptor_t         stay_head, advance_head;
   shape_t              stay_shape, advance_shape;
 
-  assign push_shape = '{radix: sample_radix, span: sample_span, blocks: BLOCKS[ahead_length][INDEX],
-                        half: LENGTH_HALF[ahead_length], subblock: SUBBLOCK[ahead_length][INDEX]};
+  assign push_shape = '{radix: sample_radix, span: sample_span, span_last: sample_span - 11'd1,
+                        blocks_last: BLOCKS[ahead_length][INDEX] - 11'd1,
+                        half_last: LENGTH_HALF[ahead_length] - 11'd1,
+                        line_words: SUBBLOCK[ahead_length][INDEX] - sample_span};
 
   assign empty = read_slot == write_slot;
 
@@ -354,9 +358,10 @@ module idft_position #(
     head          = head_register;
     head_radix    = head_shape.radix;
     head_span     = head_shape.span;
-    head_blocks   = head_shape.blocks;
-    head_half     = head_shape.half;
-    head_subblock = head_shape.subblock;
+    head_span_last   = head_shape.span_last;
+    head_blocks_last = head_shape.blocks_last;
+    head_half_last   = head_shape.half_last;
+    head_line_words  = head_shape.line_words;
     if (empty) head.length = ahead_length;
   end
 
@@ -383,12 +388,11 @@ module idft_position #(
   logic [2:0]  fetch_k;
   logic [10:0] fetch_n;
   logic [11:0] fetched;                          // line words of the sub-block fetched so far
-  logic [11:0] slot_index;                       // line word index of the slot, (k - 1) L + n
+  logic [11:0] slot_index;                       // line words slotted in the sub-block, (k - 1) L + n
   logic [11:0] place;                            // place of the slot in its sub-block, k L + n
 
   logic pass_available, queue_available, line_available;
 
-  assign slot_index      = place - 12'(head_span);
   assign pass_available  = pass_issued + 12'(sample_pass) != pass_taken;
   assign butterfly_ready_now = butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-1]);
   assign queue_available = butterfly_ready_now != butterfly_taken;
@@ -400,9 +404,9 @@ module idft_position #(
     else if (is_pass)  slot = pass_available;
     else if (is_queue) slot = queue_available && reserve < 3'(DELAY);
     else if (is_line)  slot = line_available && reserve < 3'(DELAY);
-    slot_end_block     = slot && is_line && k == head_radix - 3'd1 && n == head_span - 11'd1;
-    slot_end_transform = slot && (is_marker || (is_pass && unit == head_half - 11'd1) ||
-                                  (slot_end_block && block == head_blocks - 11'd1));
+    slot_end_block     = slot && is_line && k == head_radix - 3'd1 && n == head_span_last;
+    slot_end_transform = slot && (is_marker || (is_pass && !empty && unit == head_half_last) ||
+                                  (slot_end_block && block == head_blocks_last));
   end
 
   // FETCH
@@ -432,8 +436,8 @@ module idft_position #(
   always_comb begin
     candidate_k[0] = fetch_k;
     candidate_n[0] = fetch_n;
-    candidate_k[1] = fetch_n == head_span - 11'd1 ? fetch_k + 3'd1 : fetch_k;
-    candidate_n[1] = fetch_n == head_span - 11'd1 ? 11'd0 : fetch_n + 11'd1;
+    candidate_k[1] = fetch_n == head_span_last ? fetch_k + 3'd1 : fetch_k;
+    candidate_n[1] = fetch_n == head_span_last ? 11'd0 : fetch_n + 11'd1;
     for (int c = 0; c < 2; c++) begin
       logic [11:0] index;
       logic        window;
@@ -457,7 +461,7 @@ module idft_position #(
         free = 1'b0;
       fetch_grant[c] = !REGISTERS && !empty && !is_marker && head_radix != 3'd1 &&
                        candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
-                       index < 12'(head_subblock - head_span) &&
+                       index < 12'(head_line_words) &&
                        window && ready && (free || fetch_tail[c]);
     end
     fetch_grant[1] = fetch_grant[1] && fetch_grant[0];
@@ -479,8 +483,8 @@ module idft_position #(
 
     if (fetch_grant[0]) begin
       if (fetch_grant[1]) begin
-        fetch_k <= candidate_n[1] == head_span - 11'd1 ? candidate_k[1] + 3'd1 : candidate_k[1];
-        fetch_n <= candidate_n[1] == head_span - 11'd1 ? 11'd0 : candidate_n[1] + 11'd1;
+        fetch_k <= candidate_n[1] == head_span_last ? candidate_k[1] + 3'd1 : candidate_k[1];
+        fetch_n <= candidate_n[1] == head_span_last ? 11'd0 : candidate_n[1] + 11'd1;
       end else begin
         fetch_k <= candidate_k[1];
         fetch_n <= candidate_n[1];
@@ -489,6 +493,7 @@ module idft_position #(
     end
 
     if (slot && (is_queue || is_line)) place <= place + 12'd1;
+    if (slot && is_line) slot_index <= slot_index + 12'd1;
 
     if (slot) begin
       started <= 1'b1;
@@ -501,19 +506,20 @@ module idft_position #(
         butterfly_taken <= butterfly_taken + 12'd1;
         unit            <= unit + 11'd1;
         queue_read      <= queue_read + 1'b1;
-        if (n == head_span - 11'd1) begin
+        if (n == head_span_last) begin
           n <= '0;
           k <= 3'd1;
         end else n <= n + 11'd1;
       end
       if (is_line) begin
-        if (n == head_span - 11'd1) begin
+        if (n == head_span_last) begin
           n <= '0;
           k <= k == head_radix - 3'd1 ? 3'd0 : k + 3'd1;
         end else n <= n + 11'd1;
       end
       if (slot_end_block) begin
         place           <= '0;
+        slot_index      <= '0;
         block           <= block + 11'd1;
         block_butterfly <= block_butterfly + 12'(head_span);
         fetch_k         <= 3'd1;
@@ -524,6 +530,7 @@ module idft_position #(
       end
       if (slot_end_transform) begin
         place           <= '0;
+        slot_index      <= '0;
         k               <= '0;
         n               <= '0;
         block           <= '0;
@@ -538,6 +545,7 @@ module idft_position #(
 
     if (reset) begin
       place            <= '0;
+      slot_index       <= '0;
       k                <= '0;
       n                <= '0;
       block            <= '0;
