@@ -264,9 +264,10 @@ module idft_position #(
   descriptor_t head;
   logic [2:0]  head_radix;
   logic [10:0] head_span;
-  logic [10:0] head_blocks;
-  logic [10:0] head_half;
-  logic [10:0] head_subblock;
+  logic [10:0] head_span_last;
+  logic [10:0] head_blocks_last;
+  logic [10:0] head_half_last;
+  logic [10:0] head_line_words;
 
   logic [2:0]  k;
   logic [10:0] n;
@@ -290,16 +291,18 @@ module idft_position #(
   logic        slot_end_block;
   logic        slot_end_transform;
 
-  // The head's table values are kept in registers, read one cycle ahead
-  // with this cycle's push and cut written through, so the slot decision
-  // starts from registers. Only a transform that arrives at an empty
-  // position is looked up in the cycle of its first sample.
+  // The head descriptor and its table values are kept in registers, loaded
+  // from the entry that heads the queue next cycle with this cycle's push and
+  // cut written through, so the slot decision starts from registers. A
+  // transform that reaches an empty position can only pass its first sample
+  // in that cycle, which needs its radix alone.
   typedef struct packed {
     logic [2:0]  radix;
     logic [10:0] span;
-    logic [10:0] blocks;
-    logic [10:0] half;
-    logic [10:0] subblock;
+    logic [10:0] span_last;                      // span - 1
+    logic [10:0] blocks_last;
+    logic [10:0] half_last;
+    logic [10:0] line_words;                     // (radix - 1) span, line words of a sub-block
   } shape_t;
 
   shape_t              shapes [1 << SLOTS];
@@ -308,23 +311,40 @@ module idft_position #(
   shape_t              next_shape;
   descriptor_t         next_head;
   descriptor_t         head_register;
-  logic [SLOTS:0]      next_read_slot;
+  logic                empty;                    // no descriptor queued, the head is this cycle's push
+  descriptor_t         stay_head, advance_head;
+  shape_t              stay_shape, advance_shape;
 
-  assign push_shape = '{radix: sample_radix, span: sample_span, blocks: BLOCKS[ahead_length][INDEX],
-                        half: LENGTH_HALF[ahead_length], subblock: SUBBLOCK[ahead_length][INDEX]};
+  assign push_shape = '{radix: sample_radix, span: sample_span, span_last: sample_span - 11'd1,
+                        blocks_last: BLOCKS[ahead_length][INDEX] - 11'd1,
+                        half_last: LENGTH_HALF[ahead_length] - 11'd1,
+                        line_words: SUBBLOCK[ahead_length][INDEX] - sample_span};
+
+  assign empty = read_slot == write_slot;
 
   always_comb begin
-    next_read_slot = read_slot + (SLOTS+1)'(slot_end_transform);
-    next_head      = descriptors[next_read_slot[SLOTS-1:0]];
-    next_shape     = shapes[next_read_slot[SLOTS-1:0]];
-    if ((push_transform || push_marker) && write_slot == next_read_slot) begin
-      next_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
-      next_shape = push_shape;
+    stay_head     = descriptors[read_slot[SLOTS-1:0]];
+    stay_shape    = shapes[read_slot[SLOTS-1:0]];
+    advance_head  = descriptors[SLOTS'(read_slot[SLOTS-1:0] + 1'b1)];
+    advance_shape = shapes[SLOTS'(read_slot[SLOTS-1:0] + 1'b1)];
+    if ((push_transform || push_marker) && write_slot == read_slot) begin
+      stay_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+      stay_shape = push_shape;
     end
-    if (cut_open && write_slot - 1'b1 == next_read_slot) begin
-      next_head.cut       = 1'b1;
-      next_head.cut_units = units;
+    if ((push_transform || push_marker) && write_slot == read_slot + 1'b1) begin
+      advance_head  = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+      advance_shape = push_shape;
     end
+    if (cut_open && write_slot - 1'b1 == read_slot) begin
+      stay_head.cut       = 1'b1;
+      stay_head.cut_units = units;
+    end
+    if (cut_open && write_slot - 1'b1 == read_slot + 1'b1) begin
+      advance_head.cut       = 1'b1;
+      advance_head.cut_units = units;
+    end
+    next_head  = slot_end_transform ? advance_head : stay_head;
+    next_shape = slot_end_transform ? advance_shape : stay_shape;
   end
 
   always_ff @(posedge clock) begin
@@ -334,24 +354,15 @@ module idft_position #(
   end
 
   always_comb begin
-    head_present = read_slot != write_slot || push_transform || push_marker;
-    if (read_slot != write_slot) begin
-      head          = head_register;
-      head_radix    = head_shape.radix;
-      head_span     = head_shape.span;
-      head_blocks   = head_shape.blocks;
-      head_half     = head_shape.half;
-      head_subblock = head_shape.subblock;
-    end else begin
-      head          = '0;
-      head.length   = ahead_length;
-      head.marker   = push_marker;
-      head_radix    = push_shape.radix;
-      head_span     = push_shape.span;
-      head_blocks   = push_shape.blocks;
-      head_half     = push_shape.half;
-      head_subblock = push_shape.subblock;
-    end
+    head_present  = !empty || push_transform || push_marker;
+    head          = head_register;
+    head_radix    = head_shape.radix;
+    head_span     = head_shape.span;
+    head_span_last   = head_shape.span_last;
+    head_blocks_last = head_shape.blocks_last;
+    head_half_last   = head_shape.half_last;
+    head_line_words  = head_shape.line_words;
+    if (empty) head.length = ahead_length;
   end
 
   // word kinds of the next slot
@@ -361,11 +372,11 @@ module idft_position #(
   logic       cut_here;
 
   always_comb begin
-    cut_here     = head.cut && unit == head.cut_units && (head_radix == 3'd1 || k == 3'd0);
-    is_marker    = head_present && (head.marker || cut_here);
-    is_pass      = head_present && !is_marker && head_radix == 3'd1;
-    is_queue     = head_present && !is_marker && head_radix != 3'd1 && k == 3'd0;
-    is_line      = head_present && !is_marker && head_radix != 3'd1 && k != 3'd0;
+    cut_here     = !empty && head.cut && unit == head.cut_units && (head_radix == 3'd1 || k == 3'd0);
+    is_marker    = empty ? push_marker : head.marker || cut_here;
+    is_pass      = empty ? push_transform && push_shape.radix == 3'd1 : !is_marker && head_radix == 3'd1;
+    is_queue     = !empty && !is_marker && head_radix != 3'd1 && k == 3'd0;
+    is_line      = !empty && !is_marker && head_radix != 3'd1 && k != 3'd0;
     slot_line    = k - 3'd1;
     slot_address = '0;
     for (int line = 0; line < LINES; line++)
@@ -377,12 +388,11 @@ module idft_position #(
   logic [2:0]  fetch_k;
   logic [10:0] fetch_n;
   logic [11:0] fetched;                          // line words of the sub-block fetched so far
-  logic [11:0] slot_index;                       // line word index of the slot, (k - 1) L + n
+  logic [11:0] slot_index;                       // line words slotted in the sub-block, (k - 1) L + n
   logic [11:0] place;                            // place of the slot in its sub-block, k L + n
 
   logic pass_available, queue_available, line_available;
 
-  assign slot_index      = place - 12'(head_span);
   assign pass_available  = pass_issued + 12'(sample_pass) != pass_taken;
   assign butterfly_ready_now = butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-1]);
   assign queue_available = butterfly_ready_now != butterfly_taken;
@@ -394,9 +404,9 @@ module idft_position #(
     else if (is_pass)  slot = pass_available;
     else if (is_queue) slot = queue_available && reserve < 3'(DELAY);
     else if (is_line)  slot = line_available && reserve < 3'(DELAY);
-    slot_end_block     = slot && is_line && k == head_radix - 3'd1 && n == head_span - 11'd1;
-    slot_end_transform = slot && (is_marker || (is_pass && unit == head_half - 11'd1) ||
-                                  (slot_end_block && block == head_blocks - 11'd1));
+    slot_end_block     = slot && is_line && k == head_radix - 3'd1 && n == head_span_last;
+    slot_end_transform = slot && (is_marker || (is_pass && !empty && unit == head_half_last) ||
+                                  (slot_end_block && block == head_blocks_last));
   end
 
   // FETCH
@@ -426,8 +436,8 @@ module idft_position #(
   always_comb begin
     candidate_k[0] = fetch_k;
     candidate_n[0] = fetch_n;
-    candidate_k[1] = fetch_n == head_span - 11'd1 ? fetch_k + 3'd1 : fetch_k;
-    candidate_n[1] = fetch_n == head_span - 11'd1 ? 11'd0 : fetch_n + 11'd1;
+    candidate_k[1] = fetch_n == head_span_last ? fetch_k + 3'd1 : fetch_k;
+    candidate_n[1] = fetch_n == head_span_last ? 11'd0 : fetch_n + 11'd1;
     for (int c = 0; c < 2; c++) begin
       logic [11:0] index;
       logic        window;
@@ -449,9 +459,9 @@ module idft_position #(
       if (c == 1 && fetch_line[1] == fetch_line[0] &&
           bank_of(int'(fetch_line[0]), fetch_address[0][0]) == bank_of(int'(fetch_line[1]), fetch_address[1][0]))
         free = 1'b0;
-      fetch_grant[c] = !REGISTERS && head_present && !is_marker && head_radix != 3'd1 &&
+      fetch_grant[c] = !REGISTERS && !empty && !is_marker && head_radix != 3'd1 &&
                        candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
-                       index < 12'(head_subblock - head_span) &&
+                       index < 12'(head_line_words) &&
                        window && ready && (free || fetch_tail[c]);
     end
     fetch_grant[1] = fetch_grant[1] && fetch_grant[0];
@@ -473,8 +483,8 @@ module idft_position #(
 
     if (fetch_grant[0]) begin
       if (fetch_grant[1]) begin
-        fetch_k <= candidate_n[1] == head_span - 11'd1 ? candidate_k[1] + 3'd1 : candidate_k[1];
-        fetch_n <= candidate_n[1] == head_span - 11'd1 ? 11'd0 : candidate_n[1] + 11'd1;
+        fetch_k <= candidate_n[1] == head_span_last ? candidate_k[1] + 3'd1 : candidate_k[1];
+        fetch_n <= candidate_n[1] == head_span_last ? 11'd0 : candidate_n[1] + 11'd1;
       end else begin
         fetch_k <= candidate_k[1];
         fetch_n <= candidate_n[1];
@@ -483,6 +493,7 @@ module idft_position #(
     end
 
     if (slot && (is_queue || is_line)) place <= place + 12'd1;
+    if (slot && is_line) slot_index <= slot_index + 12'd1;
 
     if (slot) begin
       started <= 1'b1;
@@ -495,19 +506,20 @@ module idft_position #(
         butterfly_taken <= butterfly_taken + 12'd1;
         unit            <= unit + 11'd1;
         queue_read      <= queue_read + 1'b1;
-        if (n == head_span - 11'd1) begin
+        if (n == head_span_last) begin
           n <= '0;
           k <= 3'd1;
         end else n <= n + 11'd1;
       end
       if (is_line) begin
-        if (n == head_span - 11'd1) begin
+        if (n == head_span_last) begin
           n <= '0;
           k <= k == head_radix - 3'd1 ? 3'd0 : k + 3'd1;
         end else n <= n + 11'd1;
       end
       if (slot_end_block) begin
         place           <= '0;
+        slot_index      <= '0;
         block           <= block + 11'd1;
         block_butterfly <= block_butterfly + 12'(head_span);
         fetch_k         <= 3'd1;
@@ -518,6 +530,7 @@ module idft_position #(
       end
       if (slot_end_transform) begin
         place           <= '0;
+        slot_index      <= '0;
         k               <= '0;
         n               <= '0;
         block           <= '0;
@@ -532,6 +545,7 @@ module idft_position #(
 
     if (reset) begin
       place            <= '0;
+      slot_index       <= '0;
       k                <= '0;
       n                <= '0;
       block            <= '0;
@@ -589,7 +603,7 @@ module idft_position #(
   logic signed [17:0] twiddle_head_im;
   logic               flush;                     // output reached a cut twiddled transform
 
-  assign flush = slot && is_marker && !head.marker && head_radix != 3'd1;
+  assign flush = slot && cut_here && head_radix != 3'd1;
 
   if (TWIDDLED) begin : g_twiddle
     localparam int LATENCY = TWIDDLE_LATENCY + 1;   // issue to the FIFO input
