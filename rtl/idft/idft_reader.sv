@@ -238,27 +238,6 @@ module idft_reader
 
   // Whether the pair can be read is decided a cycle ahead from the next
   // values of the position and of the reorder memory's count.
-  // The position is compared in each of its next values, and the step and
-  // the next record pick the result late.
-  function automatic logic written(input logic [11:0] position);
-    return position < write_count_next || (write_now_next && position == write_count_next);
-  endfunction
-
-  logic ready_next;
-  logic written_next;
-  always_comb begin
-    logic written_stay;
-    logic written_step;
-    logic written_new;
-    written_stay = written(position_odd);
-    written_step = written(middle ? quarter : position_odd + increment);
-    written_new  = written(next_quarter);
-    written_next = take ? written_new : step ? written_step : written_stay;
-    ready_next   = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
-                || (writer_ahead_next == 7'd0 && written_next);
-  end
-
-  always_ff @(posedge clock) ready <= !reset && ready_next;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock)
@@ -366,6 +345,28 @@ module idft_reader
   end
 
   always_ff @(posedge clock) position_odd <= position_next;
+
+  // The position is compared in each of its next values, and the step and
+  // the next record pick the result late.
+  function automatic logic written(input logic [11:0] position);
+    return position < write_count_next || (write_now_next && position == write_count_next);
+  endfunction
+
+  logic ready_next;
+  logic written_next;
+  always_comb begin
+    logic written_stay;
+    logic written_step;
+    logic written_new;
+    written_stay = written(position_odd);
+    written_step = written(middle ? quarter : position_odd + increment);
+    written_new  = written(next_quarter);
+    written_next = take ? written_new : step ? written_step : written_stay;
+    ready_next   = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
+                || (writer_ahead_next == 7'd0 && written_next);
+  end
+
+  always_ff @(posedge clock) ready <= !reset && ready_next;
 
   // SEQUENCE
   always_ff @(posedge clock) begin
