@@ -227,7 +227,6 @@ module idft_combine
 
   assign arriving_valid = in_valid || in_cut;
   assign arriving       = '{cut: in_cut, first: in_first, length: in_length, even: in_even, odd: in_odd};
-  assign wait_empty     = wait_write == wait_read;
   assign wait_full      = wait_write == {~wait_read[5], wait_read[4:0]};
   assign item           = wait_empty ? arriving : wait_queue[wait_read[4:0]];
   assign go             = (!wait_empty || arriving_valid) && (item.cut || readable);
@@ -237,12 +236,18 @@ module idft_combine
   always_ff @(posedge clock) if (wait_push) wait_queue[wait_write[4:0]] <= arriving;
 
   always_ff @(posedge clock) begin
+    logic [5:0] write_next;
+    logic [5:0] read_next;
+    write_next = wait_push ? wait_write + 6'd1 : wait_write;
+    read_next  = wait_pop ? wait_read + 6'd1 : wait_read;
     if (reset) begin
       wait_write <= '0;
       wait_read  <= '0;
+      wait_empty <= 1'b1;
     end else begin
-      if (wait_push) wait_write <= wait_write + 6'd1;
-      if (wait_pop) wait_read <= wait_read + 6'd1;
+      wait_write <= write_next;
+      wait_read  <= read_next;
+      wait_empty <= write_next == read_next;
     end
     dropped <= !reset && arriving_valid && !(wait_empty && go) && wait_full;
   end
@@ -260,7 +265,6 @@ module idft_combine
   logic        go_cut;
   logic [2:0]  sample_sequence;
   logic [11:0] sample_count;
-  logic [11:0] sample_last;
   logic [11:0] sample_half;
   logic [11:0] item_half;
 
@@ -287,8 +291,7 @@ module idft_combine
       if (item.first) begin
         sample_count <= 12'd1;
         sample_half  <= item_half;
-        sample_last  <= item_half - 12'd1;
-      end else if (sample_count == sample_last) begin
+      end else if (sample_count + 12'd1 == sample_half) begin
         sample_sequence <= sample_sequence + 3'd1;
         sample_count    <= '0;
       end else begin
@@ -312,7 +315,7 @@ module idft_combine
   always_comb begin
     control[0].valid  = go_valid;
     control[0].first  = item.first;
-    control[0].last   = !item.first && sample_count == sample_last;
+    control[0].last   = !item.first && sample_count + 12'd1 == sample_half;
     control[0].cut    = go_cut;
     control[0].length = item.length;
     control[0].half   = item_half;
