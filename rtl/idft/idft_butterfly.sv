@@ -31,9 +31,7 @@ module idft_butterfly #(
 
   // rs(value, shift) of a radix-2 or radix-4 sum, which always fits 18 bits
   function automatic part_t round_short(input short_t value, input int shift);
-    short_t rounded;
-    rounded = (value + (short_t'(1) <<< (shift - 1))) >>> shift;
-    return part_t'(rounded);
+    return part_t'((value + (short_t'(1) <<< (shift - 1))) >>> shift);
   endfunction
 
   // value >>> shift then saturation, where the rounding constant is already in value
@@ -209,7 +207,7 @@ module idft_butterfly #(
     endfunction
 
     complex_t s14, d14, s23, d23, first;
-    complex_t u, v, z1, s23_delay, first_delay;
+    complex_t u, v, z1, first_delay;
     complex_t c14_ab, c23_ab, e14_ab, e23_ab, e14_cd, e23_cd, d14_delay, d23_delay;
     complex_t b1, b2, w_ab, v_delay, z, zero;
     complex_t a1, a2, b1_delay, b2_delay;

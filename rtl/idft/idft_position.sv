@@ -260,7 +260,6 @@ module idft_position #(
   end
 
   // OUTPUT STATE
-  logic        head_present;
   descriptor_t head;
   logic [2:0]  head_radix;
   logic [10:0] head_span;
@@ -354,7 +353,6 @@ module idft_position #(
   end
 
   always_comb begin
-    head_present  = !empty || push_transform || push_marker;
     head          = head_register;
     head_radix    = head_shape.radix;
     head_span     = head_shape.span;
@@ -385,16 +383,15 @@ module idft_position #(
   end
 
   // fetch progress in the current sub-block, line words in order
-  logic [2:0]  fetch_k;
-  logic [10:0] fetch_n;
   logic [11:0] fetched;                          // line words of the sub-block fetched so far
   logic [11:0] slot_index;                       // line words slotted in the sub-block, (k - 1) L + n
   logic [11:0] place;                            // place of the slot in its sub-block, k L + n
+  logic [11:0] place_limit;                      // place + 2, the last place a fetch may reach
 
   logic pass_available, queue_available, line_available;
 
   assign pass_available  = pass_issued + 12'(sample_pass) != pass_taken;
-  assign butterfly_ready_now = butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-1]);
+  assign butterfly_ready_now = butterfly_ready;
   assign queue_available = butterfly_ready_now != butterfly_taken;
   assign line_available  = (REGISTERS || slot_index < fetched) && (!TWIDDLED || twiddle_credit != 5'd0);
 
@@ -411,20 +408,92 @@ module idft_position #(
 
   // FETCH
   // Up to two line words a cycle, in order, at most two words past the next
-  // slot and only from a bank that no butterfly reads in this cycle.
+  // slot and only from a bank that no butterfly reads in this cycle. The next
+  // two line words are kept in registers, set up at the end of a sub-block or
+  // transform, or when a transform reaches an empty position.
+  typedef struct packed {
+    logic        valid;                          // a line word of the sub-block
+    logic [2:0]  k;
+    logic [10:0] n;
+    logic [11:0] index;                          // (k - 1) L + n
+    logic [11:0] place;                          // index + L, the word's place in the sub-block
+    logic [11:0] butterfly;                      // global index of its butterfly
+    address_t    address;
+    logic        tail;
+  } candidate_t;
+
+  candidate_t  candidate [2];
+  candidate_t  first_candidate, second_candidate, after_one, after_two, block_first, block_second;
+  candidate_t  transform_first, transform_second;
+  logic        next_present;                     // a descriptor heads the queue after this cycle's pop
+  logic        candidate_setup;                  // set the candidates up from the sub-block start
   logic        fetch_grant [2];
   logic [2:0]  fetch_line [2];
   address_t    fetch_address [2];
   logic        fetch_tail [2];
-  logic [2:0]  candidate_k [2];
-  logic [10:0] candidate_n [2];
   logic        busy [LINES][2];                  // bank read by this cycle's butterfly
+
+  function automatic candidate_t next_word(input candidate_t word);
+    candidate_t result;
+    result = word;
+    if (word.n == head_span_last) begin
+      result.k         = word.k + 3'd1;
+      result.n         = '0;
+      result.butterfly = block_butterfly;
+      result.address   = '0;
+      for (int line = 0; line < LINES; line++)
+        if (word.k == 3'(line)) result.address = output_base[line];
+    end else begin
+      result.n         = word.n + 11'd1;
+      result.butterfly = word.butterfly + 12'd1;
+      result.address   = word.address + 1'b1;
+    end
+    result.index = word.index + 12'd1;
+    result.place = word.place + 12'd1;
+    result.valid = word.valid && word.index + 12'd1 < 12'(head_line_words);
+    result.tail  = POSITION == 1 && head_radix == 3'd4 && result.k == 3'd3 && result.n >= head_span - 11'd4;
+    return result;
+  endfunction
+
+  always_comb begin
+    first_candidate           = '0;
+    first_candidate.valid     = !empty && head_radix != 3'd1 && head_line_words != 11'd0;
+    first_candidate.k         = 3'd1;
+    first_candidate.place     = 12'(head_span);
+    first_candidate.butterfly = block_butterfly;
+    first_candidate.address   = output_base[0];
+    second_candidate          = next_word(first_candidate);
+    block_first               = first_candidate;
+    block_first.valid         = head_line_words != 11'd0;
+    block_first.butterfly     = block_butterfly + 12'(head_span);
+    block_first.address       = output_base[0] + address_t'(head_span);
+    block_second              = next_word(block_first);
+
+    // first two line words of the next transform, whose span is at least 2
+    next_present                = (read_slot + 1'b1 != write_slot) || push_transform || push_marker;
+    transform_first             = '0;
+    transform_first.valid       = next_present && !next_head.marker && next_shape.radix != 3'd1 &&
+                                  next_shape.line_words != 11'd0;
+    transform_first.k           = 3'd1;
+    transform_first.place       = 12'(next_shape.span);
+    transform_first.butterfly   = slot_end_block ? block_butterfly + 12'(head_span) : butterfly_taken;
+    transform_first.address     = slot_end_block ? output_base[0] + address_t'(head_span) : output_base[0];
+    transform_second            = transform_first;
+    transform_second.valid      = transform_first.valid && next_shape.line_words > 11'd1;
+    transform_second.n          = 11'd1;
+    transform_second.index      = 12'd1;
+    transform_second.place      = transform_first.place + 12'd1;
+    transform_second.butterfly  = transform_first.butterfly + 12'd1;
+    transform_second.address    = transform_first.address + 1'b1;
+    after_one                 = next_word(candidate[1]);
+    after_two                 = next_word(after_one);
+  end
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       busy[line][0] = 1'b0;
       busy[line][1] = 1'b0;
-      if (sample_butterfly && 3'(line) < sample_radix - 3'd1) begin
+      if (sample_butterfly && 3'(line) < radix - 3'd1) begin
         if (single_bank(line)) begin
           busy[line][0] = 1'b1;
           busy[line][1] = 1'b1;
@@ -434,37 +503,46 @@ module idft_position #(
   end
 
   always_comb begin
-    candidate_k[0] = fetch_k;
-    candidate_n[0] = fetch_n;
-    candidate_k[1] = fetch_n == head_span_last ? fetch_k + 3'd1 : fetch_k;
-    candidate_n[1] = fetch_n == head_span_last ? 11'd0 : fetch_n + 11'd1;
     for (int c = 0; c < 2; c++) begin
-      logic [11:0] index;
-      logic        window;
-      logic        ready;
-      logic        free;
-      index            = fetched + 12'(c);
-      fetch_line[c]    = candidate_k[c] - 3'd1;
-      fetch_address[c] = '0;
-      for (int line = 0; line < LINES; line++)
-        if (fetch_line[c] == 3'(line)) fetch_address[c] = output_base[line] + address_t'(candidate_n[c]);
-      fetch_tail[c] = POSITION == 1 && head_radix == 3'd4 && candidate_k[c] == 3'd3 &&
-                      candidate_n[c] >= head_span - 11'd4;
-      // index + L is the word's place in the sub-block, k L + n that of the slot
-      window = 12'(index) + 12'(head_span) <= place + 12'd2;
-      ready  = 12'(block_butterfly + 12'(candidate_n[c])) - butterfly_ready_now > 12'd2048;
+      logic window;
+      logic ready;
+      logic free;
+      fetch_line[c]    = candidate[c].k - 3'd1;
+      fetch_address[c] = candidate[c].address;
+      fetch_tail[c]    = candidate[c].tail;
+      window = candidate[c].place <= place_limit;
+      ready  = candidate[c].butterfly - butterfly_ready_now > 12'd2048;
       free   = 1'b1;
       for (int line = 0; line < LINES; line++)
         if (fetch_line[c] == 3'(line) && busy[line][bank_of(line, fetch_address[c][0])]) free = 1'b0;
       if (c == 1 && fetch_line[1] == fetch_line[0] &&
           bank_of(int'(fetch_line[0]), fetch_address[0][0]) == bank_of(int'(fetch_line[1]), fetch_address[1][0]))
         free = 1'b0;
-      fetch_grant[c] = !REGISTERS && !empty && !is_marker && head_radix != 3'd1 &&
-                       candidate_k[c] != 3'd0 && candidate_k[c] < head_radix &&
-                       index < 12'(head_line_words) &&
-                       window && ready && (free || fetch_tail[c]);
+      fetch_grant[c] = !REGISTERS && !candidate_setup && candidate[c].valid && window && ready &&
+                       (free || fetch_tail[c]);
     end
     fetch_grant[1] = fetch_grant[1] && fetch_grant[0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (slot_end_block && !slot_end_transform) begin
+      candidate[0] <= block_first;
+      candidate[1] <= block_second;
+    end else if (slot_end_transform) begin
+      candidate[0] <= transform_first;
+      candidate[1] <= transform_second;
+    end else if (candidate_setup) begin
+      candidate[0] <= first_candidate;
+      candidate[1] <= second_candidate;
+    end else if (fetch_grant[1]) begin
+      candidate[0] <= after_one;
+      candidate[1] <= after_two;
+    end else if (fetch_grant[0]) begin
+      candidate[0] <= candidate[1];
+      candidate[1] <= after_one;
+    end
+    candidate_setup <= (slot_end_transform && !next_present) || (candidate_setup && empty);
+    if (reset) candidate_setup <= 1'b1;
   end
 
   always_comb
@@ -476,23 +554,17 @@ module idft_position #(
     butterfly_pipe[0] <= sample_butterfly;
     for (int i = 1; i < BUTTERFLY; i++) butterfly_pipe[i] <= butterfly_pipe[i-1];
     butterfly_issued <= butterfly_issued + 12'(sample_butterfly);
-    butterfly_ready  <= butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-1]);
+    butterfly_ready  <= butterfly_ready + 12'(butterfly_pipe[BUTTERFLY-2]);
     pass_issued      <= pass_issued + 12'(sample_pass);
     if (slot && !is_pass) reserve <= REGISTERS ? 3'd0 : 3'(DELAY - 1);
     else if (!slot)       reserve <= reserve == 3'd0 ? 3'd0 : reserve - 3'd1;
 
-    if (fetch_grant[0]) begin
-      if (fetch_grant[1]) begin
-        fetch_k <= candidate_n[1] == head_span_last ? candidate_k[1] + 3'd1 : candidate_k[1];
-        fetch_n <= candidate_n[1] == head_span_last ? 11'd0 : candidate_n[1] + 11'd1;
-      end else begin
-        fetch_k <= candidate_k[1];
-        fetch_n <= candidate_n[1];
-      end
-      fetched <= fetched + 12'(fetch_grant[0]) + 12'(fetch_grant[1]);
-    end
+    if (fetch_grant[0]) fetched <= fetched + 12'(fetch_grant[0]) + 12'(fetch_grant[1]);
 
-    if (slot && (is_queue || is_line)) place <= place + 12'd1;
+    if (slot && (is_queue || is_line)) begin
+      place       <= place + 12'd1;
+      place_limit <= place_limit + 12'd1;
+    end
     if (slot && is_line) slot_index <= slot_index + 12'd1;
 
     if (slot) begin
@@ -519,25 +591,23 @@ module idft_position #(
       end
       if (slot_end_block) begin
         place           <= '0;
+        place_limit     <= 12'd2;
         slot_index      <= '0;
         block           <= block + 11'd1;
         block_butterfly <= block_butterfly + 12'(head_span);
-        fetch_k         <= 3'd1;
-        fetch_n         <= '0;
         fetched         <= '0;
         for (int line = 0; line < LINES; line++)
           if (3'(line) < head_radix - 3'd1) output_base[line] <= output_base[line] + address_t'(head_span);
       end
       if (slot_end_transform) begin
         place           <= '0;
+        place_limit     <= 12'd2;
         slot_index      <= '0;
         k               <= '0;
         n               <= '0;
         block           <= '0;
         unit            <= '0;
         started         <= 1'b0;
-        fetch_k         <= 3'd1;
-        fetch_n         <= '0;
         fetched         <= '0;
         block_butterfly <= slot_end_block ? block_butterfly + 12'(head_span) : butterfly_taken;
       end
@@ -545,6 +615,7 @@ module idft_position #(
 
     if (reset) begin
       place            <= '0;
+      place_limit      <= 12'd2;
       slot_index       <= '0;
       k                <= '0;
       n                <= '0;
@@ -552,8 +623,6 @@ module idft_position #(
       unit             <= '0;
       started          <= 1'b0;
       reserve          <= '0;
-      fetch_k          <= 3'd1;
-      fetch_n          <= '0;
       fetched          <= '0;
       butterfly_issued <= '0;
       butterfly_ready  <= '0;
