@@ -708,12 +708,24 @@ module idft_position #(
 
     assign generator_head = descriptors[twiddle_slot[SLOTS-1:0]];
 
-    always_ff @(posedge clock) begin
-      generator_radix  <= RADIX[generator_head.length][INDEX];
-      generator_span   <= SPAN[generator_head.length][INDEX];
-      generator_blocks <= BLOCKS[generator_head.length][INDEX];
-      generator_rate   <= PHASE_STEP[generator_head.length][INDEX];
-    end
+    // in LUTs, which Yosys would otherwise turn into a block RAM ROM
+    typedef struct packed {
+      logic [2:0]  radix;
+      logic [10:0] span;
+      logic [10:0] blocks;
+      logic [27:0] rate;
+    } generator_row_t;
+
+    (* rom_style = "logic" *) generator_row_t generator_table [64];
+
+    initial
+      for (int length = 0; length < 64; length++)
+        generator_table[length] = length < LENGTH_COUNT ?
+          '{radix: RADIX[length][INDEX], span: SPAN[length][INDEX], blocks: BLOCKS[length][INDEX],
+            rate: PHASE_STEP[length][INDEX]} : '0;
+
+    always_ff @(posedge clock)
+      {generator_radix, generator_span, generator_blocks, generator_rate} <= generator_table[generator_head.length];
 
     logic unused_descriptor;
     assign unused_descriptor = ^generator_head.cut_units;
