@@ -130,7 +130,8 @@ module idft_chain_tb;
       if (have_want) failures++;
       $display("idft_chain_tb: %0d words, %0d failed, %0d off the schedule model (at most %0d cycles)",
                words, failures, late, worst);
-      $display(failures == 0 && late == 0 ? "idft_chain_tb: PASS" : "idft_chain_tb: FAIL");
+      if (failures == 0 && late == 0) $display("idft_chain_tb: PASS");
+      else $display("idft_chain_tb: FAIL");
       $finish;
     end
   end
