@@ -472,14 +472,14 @@ module idft_position #(
     // first two line words of the next transform, whose span is at least 2
     next_present                = (read_slot + 1'b1 != write_slot) || push_transform || push_marker;
     transform_first             = '0;
-    transform_first.valid       = next_present && !next_head.marker && next_shape.radix != 3'd1 &&
-                                  next_shape.line_words != 11'd0;
+    transform_first.valid       = next_present && !advance_head.marker && advance_shape.radix != 3'd1 &&
+                                  advance_shape.line_words != 11'd0;
     transform_first.k           = 3'd1;
-    transform_first.place       = 12'(next_shape.span);
-    transform_first.butterfly   = slot_end_block ? block_butterfly + 12'(head_span) : butterfly_taken;
-    transform_first.address     = slot_end_block ? output_base[0] + address_t'(head_span) : output_base[0];
+    transform_first.place       = 12'(advance_shape.span);
+    transform_first.butterfly   = is_line ? block_butterfly + 12'(head_span) : butterfly_taken;
+    transform_first.address     = is_line ? output_base[0] + address_t'(head_span) : output_base[0];
     transform_second            = transform_first;
-    transform_second.valid      = transform_first.valid && next_shape.line_words > 11'd1;
+    transform_second.valid      = transform_first.valid && advance_shape.line_words > 11'd1;
     transform_second.n          = 11'd1;
     transform_second.index      = 12'd1;
     transform_second.place      = transform_first.place + 12'd1;
