@@ -472,14 +472,14 @@ module idft_position #(
     // first two line words of the next transform, whose span is at least 2
     next_present                = (read_slot + 1'b1 != write_slot) || push_transform || push_marker;
     transform_first             = '0;
-    transform_first.valid       = next_present && !next_head.marker && next_shape.radix != 3'd1 &&
-                                  next_shape.line_words != 11'd0;
+    transform_first.valid       = next_present && !advance_head.marker && advance_shape.radix != 3'd1 &&
+                                  advance_shape.line_words != 11'd0;
     transform_first.k           = 3'd1;
-    transform_first.place       = 12'(next_shape.span);
-    transform_first.butterfly   = slot_end_block ? block_butterfly + 12'(head_span) : butterfly_taken;
-    transform_first.address     = slot_end_block ? output_base[0] + address_t'(head_span) : output_base[0];
+    transform_first.place       = 12'(advance_shape.span);
+    transform_first.butterfly   = is_line ? block_butterfly + 12'(head_span) : butterfly_taken;
+    transform_first.address     = is_line ? output_base[0] + address_t'(head_span) : output_base[0];
     transform_second            = transform_first;
-    transform_second.valid      = transform_first.valid && next_shape.line_words > 11'd1;
+    transform_second.valid      = transform_first.valid && advance_shape.line_words > 11'd1;
     transform_second.n          = 11'd1;
     transform_second.index      = 12'd1;
     transform_second.place      = transform_first.place + 12'd1;
@@ -708,12 +708,24 @@ module idft_position #(
 
     assign generator_head = descriptors[twiddle_slot[SLOTS-1:0]];
 
-    always_ff @(posedge clock) begin
-      generator_radix  <= RADIX[generator_head.length][INDEX];
-      generator_span   <= SPAN[generator_head.length][INDEX];
-      generator_blocks <= BLOCKS[generator_head.length][INDEX];
-      generator_rate   <= PHASE_STEP[generator_head.length][INDEX];
-    end
+    // in LUTs, which Yosys would otherwise turn into a block RAM ROM
+    typedef struct packed {
+      logic [2:0]  radix;
+      logic [10:0] span;
+      logic [10:0] blocks;
+      logic [27:0] rate;
+    } generator_row_t;
+
+    (* rom_style = "logic" *) generator_row_t generator_table [64];
+
+    initial
+      for (int length = 0; length < 64; length++)
+        generator_table[length] = length < LENGTH_COUNT ?
+          '{radix: RADIX[length][INDEX], span: SPAN[length][INDEX], blocks: BLOCKS[length][INDEX],
+            rate: PHASE_STEP[length][INDEX]} : '0;
+
+    always_ff @(posedge clock)
+      {generator_radix, generator_span, generator_blocks, generator_rate} <= generator_table[generator_head.length];
 
     logic unused_descriptor;
     assign unused_descriptor = ^generator_head.cut_units;
