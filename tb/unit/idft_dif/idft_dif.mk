@@ -1,0 +1,90 @@
+UNIT_IDFT_DIF_DIR  := build/unit/idft_dif
+UNIT_IDFT_DIF_TB   := $(UNIT_IDFT_DIF_DIR)/obj/idft_tb
+UNIT_IDFT_DIF_GEN  := PYTHONPATH=. $(PYTHON) tb/unit/idft_dif/gen_idft.py
+UNIT_IDFT_DIF_JOBS ?= 4
+
+# Runs and their output stall in percent of cycles. Latency and period are
+# checked only where the output is always ready.
+UNIT_IDFT_DIF_RUNS := alone:0 period:0 orders:0 slot:0 cuts:0 stalled:10
+UNIT_IDFT_DIF_CHECKS := values latency bound period overflow protocol resets
+
+.PHONY: unit-idft_dif unit-idft_dif-runs unit-idft_dif-selftest
+
+$(UNIT_IDFT_DIF_TB): tb/unit/idft_dif/idft_tb.sv rtl/pusch_pkg.sv $(wildcard rtl/idft_dif/*.sv rtl/idft_dif/*.svh rtl/common/*.sv)
+	mkdir -p $(UNIT_IDFT_DIF_DIR)
+	verilator --binary --timing -j $(UNIT_IDFT_DIF_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -Irtl/idft_dif \
+	  -y rtl/idft_dif -y rtl/common -Mdir $(UNIT_IDFT_DIF_DIR)/obj -o idft_tb --top-module idft_tb \
+	  rtl/pusch_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/idft_dif/*.sv)) $(filter %_tables.sv,$(wildcard rtl/idft_dif/*.sv)) tb/unit/idft_dif/idft_tb.sv \
+	  > $(UNIT_IDFT_DIF_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(UNIT_IDFT_DIF_DIR)/build.log; exit 1; }
+
+# The self-test runs even when a run fails, and both must pass.
+unit-idft_dif: $(UNIT_IDFT_DIF_TB)
+	@status=0; $(MAKE) --no-print-directory unit-idft_dif-runs || status=1; \
+	$(MAKE) --no-print-directory unit-idft_dif-selftest || status=1; \
+	exit $$status
+
+# A run without its PASS line fails, whatever its counts say.
+unit-idft_dif-runs: $(UNIT_IDFT_DIF_TB)
+	@for run in $(UNIT_IDFT_DIF_RUNS); do echo "$${run%%:*} $${run#*:}"; done \
+	  | xargs -P $(UNIT_IDFT_DIF_JOBS) -L 1 sh -c '$(UNIT_IDFT_DIF_GEN) $$0 --out $(UNIT_IDFT_DIF_DIR)/$$0 > $(UNIT_IDFT_DIF_DIR)/$$0.gen.log 2>&1 \
+	      && $(UNIT_IDFT_DIF_TB) +dir=$(UNIT_IDFT_DIF_DIR)/$$0 +stall=$$1 > $(UNIT_IDFT_DIF_DIR)/$$0.log 2>&1; true'
+	@missed=0; for run in $(UNIT_IDFT_DIF_RUNS); do \
+	  run=$${run%%:*}; \
+	  if ! grep -q "^gen_idft:" $(UNIT_IDFT_DIF_DIR)/$$run.gen.log; then \
+	    echo "idft_tb $$run: the generator failed"; tail -n 5 $(UNIT_IDFT_DIF_DIR)/$$run.gen.log; missed=$$((missed + 1)); continue; fi; \
+	  grep "^idft_tb: check\|^idft_tb: worst" $(UNIT_IDFT_DIF_DIR)/$$run.log | sed -e "s/^idft_tb:/idft_tb $$run:/" || true; \
+	  grep -m 3 "%Error\|%Fatal" $(UNIT_IDFT_DIF_DIR)/$$run.log | sed -e "s/^/idft_tb $$run: /" || true; \
+	  if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIF_DIR)/$$run.log; then echo "idft_tb $$run: PASS"; \
+	  else echo "idft_tb $$run: FAIL"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "unit-idft_dif: $$missed of $(words $(UNIT_IDFT_DIF_RUNS)) runs failed"; \
+	unrun=0; for check in $(UNIT_IDFT_DIF_CHECKS); do \
+	  grep -qs "^idft_tb: check $$check \(PASS\|FAIL\)" $(foreach run,$(UNIT_IDFT_DIF_RUNS),$(UNIT_IDFT_DIF_DIR)/$(firstword $(subst :, ,$(run))).log) \
+	    || { echo "unit-idft_dif: check $$check was not run in any run"; unrun=$$((unrun + 1)); }; \
+	done; \
+	test "$$missed" -eq 0 && test "$$unrun" -eq 0
+
+# The self-test runs the testbench on a stand-in that replays the expected
+# output at the expected latency, so it needs no RTL. The clean replay must
+# pass, and under each planted fault the check named before the colon must
+# fail more often than in the same run without the fault.
+UNIT_IDFT_DIF_REPLAY := $(UNIT_IDFT_DIF_DIR)/replay/idft_tb
+UNIT_IDFT_DIF_FAULTS := values:value:0 latency:delay:0 bound:delay:0 protocol:hold:10 protocol:reset:0 overflow:overflow:0
+
+$(UNIT_IDFT_DIF_REPLAY): tb/unit/idft_dif/idft_tb.sv tb/unit/idft_dif/idft_replay.sv rtl/pusch_pkg.sv
+	mkdir -p $(UNIT_IDFT_DIF_DIR)
+	verilator --binary --timing -j $(UNIT_IDFT_DIF_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --timescale 1ns/1ps -O2 -DREPLAY \
+	  -Mdir $(UNIT_IDFT_DIF_DIR)/replay -o idft_tb --top-module idft_tb \
+	  rtl/pusch_pkg.sv tb/unit/idft_dif/idft_replay.sv tb/unit/idft_dif/idft_tb.sv > $(UNIT_IDFT_DIF_DIR)/replay.log 2>&1 \
+	  || { tail -n 30 $(UNIT_IDFT_DIF_DIR)/replay.log; exit 1; }
+
+unit-idft_dif-selftest: $(UNIT_IDFT_DIF_REPLAY)
+	@$(UNIT_IDFT_DIF_GEN) selftest --out $(UNIT_IDFT_DIF_DIR)/selftest > $(UNIT_IDFT_DIF_DIR)/selftest.gen.log
+	@rm -f $(UNIT_IDFT_DIF_DIR)/selftest-*.log
+	@for stall in 0 10; do \
+	  $(UNIT_IDFT_DIF_REPLAY) +dir=$(UNIT_IDFT_DIF_DIR)/selftest +stall=$$stall > $(UNIT_IDFT_DIF_DIR)/selftest-clean$$stall.log 2>&1 || true; \
+	done
+	@caught=0; missed=0; \
+	if grep -q "^idft_tb: PASS" $(UNIT_IDFT_DIF_DIR)/selftest-clean0.log; then \
+	  echo "unit-idft_dif-selftest: the replayed expected output passes"; \
+	else \
+	  echo "unit-idft_dif-selftest: the replayed expected output FAILS"; grep "^idft_tb" $(UNIT_IDFT_DIF_DIR)/selftest-clean0.log | head -20; \
+	  missed=$$((missed + 1)); \
+	fi; \
+	for fault in $(UNIT_IDFT_DIF_FAULTS); do \
+	  check=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; stall=$${rest#*:}; \
+	  log=$(UNIT_IDFT_DIF_DIR)/selftest-$$name.log; \
+	  [ -f $$log ] || { $(UNIT_IDFT_DIF_REPLAY) +dir=$(UNIT_IDFT_DIF_DIR)/selftest +stall=$$stall +fault=$$name > $$log 2>&1 || true; }; \
+	  before=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $(UNIT_IDFT_DIF_DIR)/selftest-clean$$stall.log); \
+	  after=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $$log); \
+	  if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ] && grep -q "^idft_tb: FAIL" $$log; then \
+	    echo "unit-idft_dif-selftest: fault $$name caught by check $$check ($$before failed without it, $$after with it)"; \
+	    caught=$$((caught + 1)); \
+	  else \
+	    echo "unit-idft_dif-selftest: fault $$name NOT caught by check $$check ($${before:-no count} without it, $${after:-no count} with it)"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "unit-idft_dif-selftest: $$caught caught, $$missed missed"; \
+	test "$$missed" -eq 0
