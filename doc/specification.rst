@@ -242,21 +242,21 @@ Unit                              Required               Design
 --------------------------------- ---------------------- ---------------------- ------------------------------------------
 \                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
-LVDS receive, deskew, deframe     2,800    4      0      2,722    5      0      LUTs before the header FIFO, see below
-Tables, mask walker, layer demap  7,600    12     0      5,637    4      0      walk-to-core FIFO in LUT RAM
-Bypass buffer and merge           \        \      \      1,007    36     0      bypass buffer, 9,216 REs
-IDFT                              11,500   16     56     21,214   52     70     seven ring-coupled stage units, see below
-Soft demapper                     4,600    2      24     2,391    0      46     metric and gain products in DSP blocks
-Paged store and LLR FIFO          9,500    96     0      9,205    105    0      link table, free list and LLR FIFO in EBR
-LVDS transmit, framing            3,000    4      0      1,242    0      0
-Registers, slot timing, counters  2,400    2      0      1,754    0      0
-Context configuration memory      \        \      \      240      0      0      32 x 60 bits of LUT RAM in the core
+LVDS receive, deskew, deframe     2,800    4      0      3,634    5      0      header FIFO, rotation search per lane
+Tables, mask walker, layer demap  7,600    12     0      6,118    4      0      walk-to-core FIFO in LUT RAM
+Bypass buffer and merge           \        \      \      1,633    21     0      five rows until the IDFT meets its bound
+IDFT                              11,500   16     56     21,273   52     70     seven ring-coupled stage units
+Soft demapper                     4,600    2      24     2,414    0      46     metric and gain products in DSP blocks
+Paged store and LLR FIFO          9,500    96     0      9,979    105    0      link table, free list and LLR FIFO in EBR
+LVDS transmit, framing            3,000    4      0      1,169    0      0
+Registers, slot timing, counters  2,400    2      0      2,183    0      0
+Context memory and other glue     \        \      \      308      0      0      32 x 60 bits of LUT RAM in the core
 Upgrade: UCI planes               4,100    8      0      \        \      \      not built
-Total                             45,500   144    80     45,504   202    116
-Share of the LFE5U-85F                                   54%      97%    74%
+Total                             45,500   144    80     48,711   187    116
+Share of the LFE5U-85F                                   58%      90%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image at a2b0898 (Yosys LUT4 sites, with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The IDFT is still 1.8 times its budget, and its stage units hold about 15,000 of its sites. The receiver's EBR figure is that of the RX FIFO word of 9dccb7b, and its LUT figure predates the header FIFO, which adds about 570 LUT4 to the receiver out of context (the receiver's run record). EBR use is 202 of 208, so little that needs block RAM can be added without taking it from elsewhere. nextpnr packs the whole image into 49,102 LUT4 sites (58%), about 3,600 more than the sum above, and the difference was not traced (the full-device run record in runs).
+The design's figures are per unit from the synthesized image of 5fdc093 (``make resources``, LUT4 sites with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The image still carries the prime-factor IDFT, 1.8 times its budget. The rebuilt IDFT (doc/idft_rebuild.rst) packs into 132,318 LUT4 sites alone, so it does not fit yet, and the bypass buffer keeps five rows (21 EBR) until the image's IDFT meets its latency bound, when three rows (13 EBR) hold the derived backlog. With the rebuilt IDFT's 58 EBR in place of 52 and three bypass rows, the image would use 185 EBR, against the plan's 160.
 
 Floorplan
 ---------
@@ -273,7 +273,7 @@ bypass buffer                                                           EBR 22, 
 store pages, LLR FIFO, free list                                        EBR 70, 82       4 to 120
 ======================================================================= ================ ==============
 
-Each group takes the free sites of its rows column by column from the left, in the order of the table. The registers that feed the core and walk reset lines take the nearest free slices to their DCCA buffers (x = 67, y = 2). The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
+Each group takes the free sites of its rows column by column from the left, in the order of the table. The registers that feed the core and walk reset lines take the nearest free slices to their DCCA buffers (x = 66 and 67, y = 2), each in a tile of its own, because one tile cannot hold flip-flops of two clock domains. A layout that put the store's pages in the right 24 columns of all four EBR rows, nearer the transmit banks, used 16% more wire on the same netlist and left router2 at about 8,000 overused wires after 13 iterations, with the congestion around the store's write side, so the pages stay along the lower two rows (runs/full/5fdc093.md). The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
 
 Clock crossings
 ---------------

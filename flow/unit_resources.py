@@ -37,7 +37,7 @@ def count(netlist, top):
 def table(counts):
     units = [unit for _, unit, _ in UNITS]
     order = list(dict.fromkeys(units + [OTHER_UNIT]))
-    header = ("Unit", "LUT4", "CCU2C", "LUT4 with carry", "LUT RAM 16x4", "FF", "EBR", "MULT18X18D")
+    header = ("Unit", "LUT4", "CCU2C", "LUT RAM 16x4", "LUT4 sites", "FF", "EBR", "MULT18X18D")
     rows = []
     total = collections.Counter()
     for unit in order:
@@ -55,9 +55,10 @@ def table(counts):
     return "\n".join(lines)
 
 
+# A carry cell fills two LUT4 sites and a 16 x 4 LUT RAM six, as nextpnr packs them.
 def row(unit, found):
-    luts = found["LUT4"] + 2 * found["CCU2C"]
-    return (unit, f"{found['LUT4']:,}", f"{found['CCU2C']:,}", f"{luts:,}", f"{found['TRELLIS_DPR16X4']:,}",
+    sites = found["LUT4"] + 2 * found["CCU2C"] + 6 * found["TRELLIS_DPR16X4"]
+    return (unit, f"{found['LUT4']:,}", f"{found['CCU2C']:,}", f"{found['TRELLIS_DPR16X4']:,}", f"{sites:,}",
             f"{found['TRELLIS_FF']:,}", f"{found['DP16KD']:,}", f"{found['MULT18X18D']:,}")
 
 
