@@ -1140,7 +1140,8 @@ module pusch_top_tb;
     log_read = 0;
     spi_acquire();
     for (int entry = 0; entry < 17; entry++) begin
-      logic [31:0] value;
+      logic [31:0]  value;
+      logic [127:0] wanted;
       read_register(REG_ERROR_LOG, value);
       if (!value[31]) break;
       $display("tb: error log: code %0d slot %0d symbol %0d ue %0d", value[27:24], value[23:8], value[7:4], value[3:0]);
@@ -1150,11 +1151,13 @@ module pusch_top_tb;
       if ((value[27:24] == 4'd5 || value[27:24] == 4'd11 || value[27:24] == 4'd12) && !frame_sent(value[23:0]))
         fail($sformatf("error log code %0d names slot %0d symbol %0d ue %0d, which is not a frame of the case",
                        value[27:24], value[23:8], value[7:4], value[3:0]));
+      // Icarus takes no part-select of a queue element, so the entry is copied first
+      wanted = log_read < log_expected.size() ? log_expected[log_read] : '0;
       if (expected_log != "" && log_read < log_expected.size()
-          && {int'(value[27:24]), int'(value[23:8]), int'(value[7:4]), int'(value[3:0])} != log_expected[log_read])
+          && {int'(value[27:24]), int'(value[23:8]), int'(value[7:4]), int'(value[3:0])} != wanted)
         fail($sformatf("error log entry %0d is code %0d slot %0d symbol %0d ue %0d, the model logs code %0d slot %0d symbol %0d ue %0d",
-                       log_read, value[27:24], value[23:8], value[7:4], value[3:0], log_expected[log_read][127:96],
-                       log_expected[log_read][95:64], log_expected[log_read][63:32], log_expected[log_read][31:0]));
+                       log_read, value[27:24], value[23:8], value[7:4], value[3:0], wanted[127:96],
+                       wanted[95:64], wanted[63:32], wanted[31:0]));
       log_read++;
     end
     spi_release();
