@@ -1059,6 +1059,10 @@ module pusch_top_tb;
     $fclose(fd);
   endtask
 
+  // Expected error log, code, slot, symbol and ue in 32 bits each. It is kept
+  // outside the task because Icarus crashes on a queue in an automatic task.
+  logic [127:0] log_expected[$];
+
   task automatic final_checks();
     logic [31:0] counters[];
     logic [31:0] block[];
@@ -1067,7 +1071,6 @@ module pusch_top_tb;
     bit          log_code_seen;
     bit [15:0]   log_codes;
     int          log_read;
-    logic [127:0] log_expected[$];   // code, slot, symbol and ue, 32 bits each
     bit          counter_found;
     bit          lossy;
     realtime     worst_us;
