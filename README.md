@@ -53,8 +53,8 @@ Figures name the commit and the run that made them. The CI figures below are fro
 | Unit testbenches | bit-exact or rule-exact with their planted faults caught: FIFO library (reset terms, back-to-back pops, placed block RAM), control, merge and bypass buffer (lost entries force their frame's token bad), demapper, image's IDFT, store (write-port stalls, held entry through a core reset, exactly-once aborts, configuration rewrite check), walker and tables (refused writes, commit races, two banks with one slot, 24 and 128 descriptors) | `make unit-test` in `make test` at 5e7dc7b |
 | Rebuilt IDFT, unit testbench | all six runs bit-exact (every length alone and back to back, both mixed orders at the walker's pace and at two samples a cycle, a slot of 3,072-point transforms, random orders, cut-short and lost transforms, stalls and resets), latency 3,237 cycles at M = 3,240 against 3,240, steady period M / 2 at every length | `make unit-idft_dif` at 5e7dc7b |
 | Top-level testbench, CI cases | 32 passed and 1 listed miss (idft_orders), plus tp_pair_then_cp on a build with three bypass rows, including the sender pacing cases, empty symbols 4 to 9, three lane slip cases checked against the model's error log, a bypass overflow with its log entry, and nine reset and PLL lock tests (rx, walk, core, tx, ctrl, the SPI side, each PLL and the reference) with an access in the first cycle after each, and its eight planted faults caught | `make sim` in `make test` at 5e7dc7b |
-| Line coverage of the RTL | 94.4% (3,826 of 4,054 lines) over the CI cases, against the release's 90%, not rerun since | `make coverage` at 7ed7497 |
-| Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist, not rerun since | `make sim-x` at 7ed7497 and a2b0898, `make sim-gate` at 7ed7497 |
+| Line coverage of the RTL | 94.6% (4,407 of 4,660 lines) over the CI cases, against the release's 90% | `make coverage` at a62877d |
+| Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output (572 s), and in Verilator on the synthesized netlist | `make sim-x` and `make sim-gate` with the RTL and testbench of 82213d4 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted, not rerun since | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
 | 13 data symbols of 16 frames | both token cases bit-exact at full size, the store 0.335 us behind symbol 3 at the last symbol, tokens 0.166 us of it | `make sim-tokens` at 860e497 |
 | Out-of-context timing (a third above each clock) | walker 134.9 and 123.9 MHz at 123 (79aa856), receiver rx 193.8, 183.6 and 191.1 and walk side 180.5, 182.9 and 188.0 at 184 (a0f2c63), store walk 126.8 and 123.3, tx 181.0 and 185.9, core 249.4 and 264.1 (d1fe20e), merge and bypass buffer 188.5 and 189.0 at 164 (79e221d), layer demap 180.6 and 189.7 at 164, demapper 190.7 at 164, framer 216.7 and 206.3 at 184 (7eaaf26), control 167.1 and 164.2 at 82 (dacfc35), image's IDFT 103.6 and 99.0 at 164 (43471f5); two seeds each unless one figure is given | `runs/ooc/` |
@@ -84,7 +84,7 @@ Failing tests, kept in the run as listed misses:
 
 Open and unchecked:
 
-9. The 200 full-rate slots, coverage, the four-state run and the netlist smoke case were not rerun after this round of closure and fault fixes. The full-rate run missed 60 us 12 times (worst 76.89 us) at 7ed7497, from the IDFT throughput of item 1.
+9. The 200 full-rate slots were not rerun after this round of closure and fault fixes. They missed 60 us 12 times (worst 76.89 us) at 7ed7497, from the IDFT throughput of item 1. The four-state run and the netlist smoke case cover only smoke_qpsk, which has no transform-precoded frame.
 10. tp_lengths is credit-paced, so its latency is not checked, and it shows 2 CBs over 60 us (61.26 us), from the IDFT latency.
 11. The rebuilt IDFT and the image disagree in places the documents leave open: a cut by the next frame's first entry forces the next token at the port bad, which belongs to the next frame and often another UE, so the cut UE gets no bad token of its own; a frame longer than M leaves its first M samples; a stage memory's overflow is counted but does not force its transform's token bad; its skid, wait and record queues are not proved never to overflow; and tokens take a reader cycle each, so the RTL runs up to 6 cycles behind the schedule model on random orders, which the testbench holds to the 3,240-cycle bound alone. Its files are linted by their unit testbenches with most warnings off, not by `make lint`, and its positions were linted with -Wall only by hand. The top-level cases with the rebuilt IDFT (lost rx clock, RX FIFO overflow and walk reset in a long transform, and the full-size TP-then-CP cases of review findings 3, 14 and 24) are not written.
 12. When the image's IDFT drops a transform that holds a UE's first entry of the slot, that UE's CB leaves neither as data nor as an abort frame (a scratch probe at fe43b68). The IDFT overflow's log tags assume that the overflow pulse follows the lost input by one cycle, and no CI case overflows the IDFT.
