@@ -84,6 +84,7 @@ module idft_position #(
     logic [10:0] cut_units;                      // butterflies or passed samples before the cut
   } descriptor_t;
 
+  (* ram_style = "distributed" *)
   descriptor_t         descriptors [1 << SLOTS];
   logic [SLOTS:0]      write_slot;
   logic [SLOTS:0]      read_slot;
@@ -637,19 +638,44 @@ module idft_position #(
   end
 
   // DESCRIPTOR AND QUEUE BOOKKEEPING
-  always_ff @(posedge clock) begin
+  // A push, the last sample and a cut never meet in one cycle, so the
+  // descriptors take one whole-entry write a cycle and sit in LUT RAM. The
+  // open entry's copy supplies the fields that a close or cut keeps.
+  descriptor_t      open_descriptor;             // entry write_slot - 1
+  descriptor_t      descriptor_data;
+  logic             descriptor_write;
+  logic [SLOTS-1:0] descriptor_address;
+
+  always_comb begin
+    descriptor_write   = 1'b0;
+    descriptor_address = write_slot[SLOTS-1:0] - 1'b1;
+    descriptor_data    = open_descriptor;
     if ((push_transform || push_marker) && !descriptor_full) begin
-      descriptors[write_slot[SLOTS-1:0]] <= '{length: ahead_length, marker: push_marker,
-                                             closed: push_marker, cut: 1'b0, cut_units: '0};
-      write_slot <= write_slot + 1'b1;
+      descriptor_write   = 1'b1;
+      descriptor_address = write_slot[SLOTS-1:0];
+      descriptor_data    = '{length: ahead_length, marker: push_marker, closed: push_marker, cut: 1'b0, cut_units: '0};
+    end else begin
+      if (ahead_valid && !sample_first && remaining == 11'd1) begin
+        descriptor_write       = 1'b1;
+        descriptor_data.closed = 1'b1;
+      end
+      if (cut_open) begin
+        descriptor_write          = 1'b1;
+        descriptor_data.closed    = 1'b1;
+        descriptor_data.cut       = 1'b1;
+        descriptor_data.cut_units = units;
+      end
     end
-    if (ahead_valid && !sample_first && remaining == 11'd1)
-      descriptors[write_slot[SLOTS-1:0] - 1'b1].closed <= 1'b1;
-    if (cut_open) begin
-      descriptors[write_slot[SLOTS-1:0] - 1'b1].closed    <= 1'b1;
-      descriptors[write_slot[SLOTS-1:0] - 1'b1].cut       <= 1'b1;
-      descriptors[write_slot[SLOTS-1:0] - 1'b1].cut_units <= units;
+  end
+
+  always_ff @(posedge clock)
+    if (descriptor_write) begin
+      descriptors[descriptor_address] <= descriptor_data;
+      open_descriptor                 <= descriptor_data;
     end
+
+  always_ff @(posedge clock) begin
+    if ((push_transform || push_marker) && !descriptor_full) write_slot <= write_slot + 1'b1;
     if (slot_end_transform) read_slot <= read_slot + 1'b1;
 
     queue_write <= queue_write + QUEUE_BITS'(sample_pass || sample_butterfly);
@@ -910,7 +936,9 @@ module idft_position #(
 
   // LINE MEMORIES
   word_t    bank_read [LINES][2];
-  word_t    line_register [LINES][8];
+  word_t    register_operand [LINES];            // position 7, butterfly read
+  word_t    register_slot [LINES];               // position 7, output read
+  logic [2:0] slot_register;                     // output read address, position 7
   word_t    results [5];
   logic     write_line [LINES];
   word_t    write_data [LINES];
@@ -936,8 +964,14 @@ module idft_position #(
   for (genvar line = 0; line < LINES; line++) begin : g_line
     localparam int BITS = line_bits(line);
     if (REGISTERS) begin : g_registers
+      (* ram_style = "distributed" *)
+      word_t words [8];
+
       always_ff @(posedge clock)
-        if (write_line[line]) line_register[line][written.address[line][2:0]] <= write_data[line];
+        if (write_line[line]) words[written.address[line][2:0]] <= write_data[line];
+
+      assign register_operand[line] = words[operand_register_pipe[1][line]];
+      assign register_slot[line]    = words[slot_register];
       assign bank_read[line][0] = '0;
       assign bank_read[line][1] = '0;
 
@@ -956,12 +990,14 @@ module idft_position #(
       );
       assign bank_read[line][0] = single_read;
       assign bank_read[line][1] = single_read;
-      assign line_register[line] = '{default: '0};
+      assign register_operand[line] = '0;
+      assign register_slot[line]    = '0;
 
       logic unused_address;
       assign unused_address = ^read_address[line][1];
     end else begin : g_banks
-      assign line_register[line] = '{default: '0};
+      assign register_operand[line] = '0;
+      assign register_slot[line]    = '0;
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         idft_line_ram #(.WIDTH(72), .DEPTH(1 << (BITS - 1)), .BLOCK(POSITION <= 3)) memory (
           .clock,
@@ -982,7 +1018,7 @@ module idft_position #(
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      if (REGISTERS) line_operand[line] = line_register[line][operand_register_pipe[1][line]];
+      if (REGISTERS) line_operand[line] = register_operand[line];
       else           line_operand[line] = bank_read[line][operand_bank_pipe[1][line]];
       if (operand_age_pipe[1][line] != 4'd0) line_operand[line] = stage(operand_age_pipe[1][line]);
     end
@@ -1159,11 +1195,12 @@ module idft_position #(
   slot_t current;
   word_t slot_word;
   assign current = slot_pipe[1];
+  assign slot_register = current.address[2:0];
 
   always_comb begin
     if (current.line) begin
       slot_word = hold[SELECT'(current.line_index)][current.address[1:0]];
-      if (REGISTERS) slot_word = line_register[SELECT'(current.line_index)][current.address[2:0]];
+      if (REGISTERS) slot_word = register_slot[SELECT'(current.line_index)];
       if (current.tail) slot_word = tail[current.tail_index];
       if (current.from_result) slot_word = result_history[0][current.line_index + 3'd1];
     end else if (current.queue_age == 4'd0) slot_word = queue_read_data;
@@ -1308,6 +1345,8 @@ module idft_position #(
       if (line_full) $error("idft_position %0d: line written while full", POSITION);
       if (queue_full) $error("idft_position %0d: queue written while full", POSITION);
       if (descriptor_full) $error("idft_position %0d: descriptor written while full", POSITION);
+      if ((push_transform || push_marker) && ((ahead_valid && !sample_first && remaining == 11'd1) || cut_open))
+        $error("idft_position %0d: descriptor push meets a close or cut", POSITION);
     end
 `endif
 
