@@ -71,9 +71,15 @@ A position of radix ``r`` on sub-blocks of ``Ncur`` samples has span ``L = Ncur 
 * A sample of group ``r - 1`` triggers the butterfly at ``n2``. It reads word ``n2`` of lines 0 to ``r - 2``, forms ``y_0 .. y_{r-1}``, puts ``y_0`` into the output queue and writes ``y_{i+1}`` back into line ``i`` in place.
 * The output reads in k1-major order, ``y_0`` from the queue and ``y_k`` from line ``k - 1``, one word a cycle, and multiplies it by its twiddle.
 
-Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A butterfly operand that is not yet in the RAM when its read is issued is taken from the write-delay registers, which hold each word for the write delay and the 2 cycles of look-ahead, and an output read of a result written back less than 3 cycles earlier is taken from the butterfly's result register. Both happen only at spans under 8 words, which occur at every position (``M = 12`` has ``L = 3`` at position 1, on a block RAM), so every position has both bypasses.
+Input samples are written with the same delay as the butterfly results, so a line takes at most one write a cycle. The butterfly's line reads are issued two cycles before its sample arrives, from the position ahead's output slot, so the block RAM's output register costs no latency. A butterfly operand that is not yet in the RAM when its read is issued is taken from the sample history, a 16-word LUT RAM that every input word enters and that is read at its write pointer less the word's age, and an output read of a result written back less than 3 cycles earlier is taken from the butterfly's result register. Both happen only at spans under 8 words, which occur at every position (``M = 12`` has ``L = 3`` at position 1, on a block RAM), so every position has both bypasses.
 
 The butterfly cannot wait, because it is tied to the input. Where a shorter transform follows a longer one, its butterflies run while the longer one's results still leave from the same line. Every line is therefore built as two banks by word address parity, each with one write and one read port, and the output looks two words ahead. Consecutive butterflies read alternate banks, so in every cycle one of the output's next two words sits in the other bank, and the output takes one word a cycle whatever the butterflies do. Lines 1 and 2 of position 1 carry only ``M = 3,240`` and have one bank. When 3,240-point transforms run back to back at 2 samples a cycle, the next one's butterflies start while the last 5 words of line 2 are still due, so the last 6 results of every sub-block in these two lines are kept in registers, and the output takes them there. The schedule model places every butterfly read and output fetch in its bank. With line 0 of position 1 in one bank, 3,240, 36 ends 3,244 cycles after its last input at the walker's pace. With one read port per line and the butterfly first (the schedule model's ``SHARED_READ``), an earlier transform waits for every butterfly of a later one. 3,240, 36 then ends 3,252 cycles after its last input at the walker's pace and 2,880, 384 ends 3,256, so that variant misses the bound.
+
+Every small store of a position is a LUT RAM with one write port, so that no store needs a wide read multiplexer.
+
+* The descriptor queue takes one whole-entry write a cycle, because a push, the last sample of a transform and a cut never meet in one cycle. A close or cut rewrites the open entry from a register copy of it.
+* The two line words that the output fetches ahead wait in one LUT RAM per line and address parity, because the two fetches of a cycle are consecutive words of one line or words of two lines. A word of a two-bank line comes from the bank of its parity.
+* The lines of position 7 are LUT RAMs of 8 words, with one read port for the butterfly and one for the output.
 
 When a shorter span follows a longer one, the short transform's words go into the next free words of each line, and its results wait until the long one's have left. The capacities below are the worst peaks of the schedule model over every pair ``A, B, A, B`` with ``A`` of 2,304 or more, rounded up to a power of two.
 
@@ -86,7 +92,7 @@ Position Lines per pipeline Words a line Queue words Banks   Memory per pipeline
 4        2                  128          128         2       LUT RAM
 5        4                  64           32          2       LUT RAM
 6        4                  16           8           2       LUT RAM
-7        4                  4            4           none    registers
+7        4                  4            4           none    LUT RAM
 ======== ================== ============ =========== ======= =======================
 
 A block RAM bank or queue is a PDPW16KD of 512 x 36 bits, so a line of 512 words in two banks takes two blocks, each half used. The peaks hold at the walker's pace. An unbroken 2 samples a cycle over pairs of long transforms reaches 1,173 words in line 0 of position 1 and 600 in its queue (3,240 behind 3,072), which the walker cannot produce, because a burst of 2 lasts only while the walk-to-core FIFO has entries. The RTL checks in simulation that no line or queue is written when full.

@@ -894,8 +894,20 @@ module idft_position #(
 
   assign sample = {in_even, in_odd};
 
+  // Every input word is also written into a 16-word LUT RAM, so a bypass read
+  // of age a is one read at the pointer less a instead of a wide multiplexer
+  // over the delay line. Only pointer differences matter, so it has no reset.
+  (* ram_style = "distributed" *)
+  word_t      history [16];
+  logic [3:0] history_pointer = '0;
+
+  always_ff @(posedge clock) begin
+    history[history_pointer] <= sample;
+    history_pointer          <= history_pointer + 4'd1;
+  end
+
   function automatic word_t stage(input logic [3:0] index);
-    return index == 4'd0 ? sample : delay_line[3'(index - 4'd1)];
+    return index == 4'd0 ? sample : history[history_pointer - index];
   endfunction
 
   always_ff @(posedge clock) begin
@@ -905,7 +917,7 @@ module idft_position #(
 
   // BUTTERFLY OPERAND SOURCES
   // A line word written fewer than HISTORY cycles before the read is taken
-  // from the delay line instead of the RAM.
+  // from the sample history instead of the RAM.
   logic [3:0] operand_age [LINES];               // 0 for the RAM
   logic [3:0] operand_age_pipe [2][LINES];
   logic [2:0] operand_radix_pipe [2];
@@ -1091,14 +1103,14 @@ module idft_position #(
     logic       valid;
     logic [2:0] line;
     logic [1:0] word;                            // hold register, address bits 1:0
-    logic       bank;
     logic [1:0] history;                         // result history stage
     logic       from_history;
   } capture_t;
 
   capture_t capture [2];
   capture_t capture_pipe [2][2];
-  word_t    hold [LINES][4];
+  word_t    hold_read [LINES][2];                // by address bit 0
+  logic     hold_word;                           // address bit 1 of the slot's word
 
   always_comb
     for (int c = 0; c < 2; c++) begin
@@ -1106,8 +1118,6 @@ module idft_position #(
       capture[c].valid  = fetch_grant[c] && !fetch_tail[c];
       capture[c].line   = fetch_line[c];
       capture[c].word   = fetch_address[c][1:0];
-      for (int line = 0; line < LINES; line++)
-        if (fetch_line[c] == 3'(line)) capture[c].bank = bank_of(line, fetch_address[c][0]);
       for (int age = HISTORY - 1; age >= BUTTERFLY; age--)
         for (int line = 0; line < LINES; line++)
           if (events[age].butterfly && fetch_line[c] == 3'(line) &&
@@ -1128,15 +1138,37 @@ module idft_position #(
     end
   end
 
-  always_ff @(posedge clock)
-    for (int c = 0; c < 2; c++)
-      for (int line = 0; line < LINES; line++)
-        for (int word = 0; word < 4; word++)
+  // Two captures in one cycle are consecutive words of a line or words of two
+  // lines, so every line and address parity takes at most one. Each pair of
+  // hold registers is therefore a LUT RAM, and a word of a two-bank line comes
+  // from the bank of its parity.
+  for (genvar line = 0; line < LINES; line++) begin : g_hold
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      (* ram_style = "distributed" *)
+      word_t words [2];
+      logic  write;
+      logic  address;
+      word_t data;
+
+      always_comb begin
+        write   = 1'b0;
+        address = 1'b0;
+        data    = bank_read[line][parity];
+        for (int c = 0; c < 2; c++)
           if (capture_pipe[1][c].valid && capture_pipe[1][c].line == 3'(line) &&
-              capture_pipe[1][c].word == 2'(word))
-            hold[line][word] <= capture_pipe[1][c].from_history ?
-                                  result_history[capture_pipe[1][c].history][line+1] :
-                                  bank_read[line][capture_pipe[1][c].bank];
+              capture_pipe[1][c].word[0] == 1'(parity)) begin
+            write   = 1'b1;
+            address = capture_pipe[1][c].word[1];
+            if (capture_pipe[1][c].from_history) data = result_history[capture_pipe[1][c].history][line+1];
+          end
+      end
+
+      always_ff @(posedge clock)
+        if (write) words[address] <= data;
+
+      assign hold_read[line][parity] = words[hold_word];
+    end
+  end
 
   // SLOT SOURCE
   typedef struct packed {
@@ -1196,10 +1228,11 @@ module idft_position #(
   word_t slot_word;
   assign current = slot_pipe[1];
   assign slot_register = current.address[2:0];
+  assign hold_word     = current.address[1];
 
   always_comb begin
     if (current.line) begin
-      slot_word = hold[SELECT'(current.line_index)][current.address[1:0]];
+      slot_word = hold_read[SELECT'(current.line_index)][current.address[0]];
       if (REGISTERS) slot_word = register_slot[SELECT'(current.line_index)];
       if (current.tail) slot_word = tail[current.tail_index];
       if (current.from_result) slot_word = result_history[0][current.line_index + 3'd1];
@@ -1347,6 +1380,9 @@ module idft_position #(
       if (descriptor_full) $error("idft_position %0d: descriptor written while full", POSITION);
       if ((push_transform || push_marker) && ((ahead_valid && !sample_first && remaining == 11'd1) || cut_open))
         $error("idft_position %0d: descriptor push meets a close or cut", POSITION);
+      if (capture_pipe[1][0].valid && capture_pipe[1][1].valid &&
+          capture_pipe[1][0].line == capture_pipe[1][1].line && capture_pipe[1][0].word[0] == capture_pipe[1][1].word[0])
+        $error("idft_position %0d: two captures in one hold RAM", POSITION);
     end
 `endif
 
