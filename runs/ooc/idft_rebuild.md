@@ -63,6 +63,57 @@ The input stage decides on each entry as it arrives, because position 1 takes it
 
 `make ooc UNIT=idft_position FREQ=164` times position 1, the parameter's default, alone. On the position of db7e48b (run at 184e512) it reached 49.19 MHz, packed into 13,160 TRELLIS_COMB, 5,624 FF, 13 DP16KD and 8 MULT18X18D (Yosys: 9,698 LUT4, 1,257 CCU2C). Its critical path runs from the descriptor write slot through the overflow and shape logic into the head register (20.3 ns, 14.8 ns routing). The position has changed since, and positions 2 to 7 were not timed alone.
 
+## Stage positions by area
+
+We synthesized each position alone with the Yosys commands of `make ooc` and `-G POSITION=p`, that is `read_slang -D SYNTHESIS` of `idft_tables_pkg`, `mult18_registered`, `idft_twiddle`, `idft_line_ram`, `idft_butterfly` and `idft_position`, then `synth_ecp5 -nowidelut -top idft_position` and `stat`. LUT4 sites count a carry cell as two and a 16 x 4 LUT RAM as six, as `make resources` does. The packed figures are the TRELLIS_COMB cells of `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only` on the same netlists. None of these runs was placed.
+
+To find where the logic goes, we assigned every LUT4 and carry cell of the flattened netlist to the registers, RAMs and multipliers that its output cone reaches. At 3cf8eea the largest parts were these:
+
+- The hold registers of the fetched line words, four words of 72 bits per line, with a five-way input multiplexer per capture and the output's multiplexer over all of them (2,415 sites and 864 FF at position 1, 3,629 sites and 1,152 FF at position 5).
+- The descriptor queue, 32 entries in flip-flops with partial writes at two addresses and three 32-way read multiplexers (1,593 sites at position 1, measured by the change below).
+- The bypass multiplexers over the delay line, up to 9 words of 72 bits for each line operand and for the queue word.
+- At position 7, the line registers (2,304 FF) with their 8-way operand and 32-way output multiplexers.
+- At positions 5 to 7, the two butterflies, each about 4,900 sites and 3,200 FF, nearly all in the radix-5 and radix-3 datapaths that are built beside radix 4 (and radix 2 at position 7).
+
+The 38-bit sums of radix 3 and 5 were not a large part, because Yosys had already trimmed most of their sign bits. Sizing every register to its exact range saved 349 sites and 136 FF per butterfly at position 5 (4,885 to 4,536 sites, the butterfly synthesized alone).
+
+| Position | LUT4 sites, 3cf8eea | LUT4 sites, 7b8d38d | Packed, 3cf8eea | Packed, 7b8d38d | FF, 3cf8eea | FF, 7b8d38d | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 13,936 | 11,526 | 14,586 | 12,180 | 5,767 | 4,067 | 11 | 8 |
+| 2 | 12,724 | 9,965 | 13,350 | 10,595 | 5,824 | 4,392 | 11 | 8 |
+| 3 | 15,378 | 12,774 | 16,016 | 13,408 | 5,896 | 4,464 | 9 | 8 |
+| 4 | 18,029 | 15,395 | 18,671 | 16,037 | 6,185 | 4,753 | 1 | 8 |
+| 5 | 28,488 | 23,970 | 29,714 | 25,192 | 12,428 | 10,168 | 1 | 8 |
+| 6 | 25,943 | 21,392 | 27,169 | 22,614 | 12,402 | 10,142 | 1 | 8 |
+| 7 | 20,563 | 14,772 | 21,605 | 15,806 | 11,697 | 8,321 | 0 | 0 |
+| Sum | 135,061 | 109,794 | 141,111 | 115,832 | 60,199 | 46,307 | 34 | 48 |
+
+EBR and multipliers did not change, and the twiddle block holds one EBR at each of positions 1 to 6. At 7b8d38d Yosys gives these cells:
+
+| Position | LUT4 | CCU2C | DPR16X4 |
+|---|---|---|---|
+| 1 | 7,212 | 1,278 | 293 |
+| 2 | 5,985 | 1,327 | 221 |
+| 3 | 7,104 | 1,308 | 509 |
+| 4 | 7,947 | 1,333 | 797 |
+| 5 | 13,196 | 3,104 | 761 |
+| 6 | 12,126 | 3,106 | 509 |
+| 7 | 7,416 | 2,814 | 288 |
+
+The steps and what each gained:
+
+| Commit | Change | Measured on |
+|---|---|---|
+| 8703f1a | radix-3 and radix-5 registers at their exact widths | position 5 butterfly, 4,885 to 4,536 sites |
+| 806c26c | descriptor queue in LUT RAM with one write a cycle, position 7 lines in LUT RAM | position 1, 13,936 to 12,343 sites, and position 7, 20,563 to 17,012 |
+| 7b8d38d | hold words in one LUT RAM per line and parity, bypass words from a 16-word LUT RAM | position 5, 25,699 with the hold RAMs alone, 23,970 with both |
+
+Both `make unit-idft_position` (with `unit-idft_position-selftest`) and `make unit-idft_dif` passed on the tree of each of 806c26c and 7b8d38d, with every word and output cycle unchanged. 8703f1a was not run alone in them. Its butterfly was compared with the butterfly of 3cf8eea in a testbench outside the repository, over 2,000,000 cycles of random and full-scale operands at every position and radix, without a difference.
+
+Sums of positions packed alone differ from the whole path. The positions of 3cf8eea pack into 141,111 TRELLIS_COMB in all, where the whole path of 0454994 packed into 132,318 with its surroundings. Taking the saving of 25,279 cells from that run gives about 107,000 for the whole IDFT, 128% of the device's 83,640. Adding the 8,270 cells of the path around the positions (df984d0) to the sum of 115,832 gives 124,102, or 148%. Both are estimates, since the whole path was not packed at 7b8d38d.
+
+What is left in a position is mostly the input multiplexers of the hold RAMs (1,957 sites at position 1, 2,439 at position 5), the fetch candidates (about 850), the twiddle generator (about 600), the slot word and output multiplexers (about 1,500) and, at positions 5 to 7, the two butterflies (about 4,500 each). Sharing one butterfly datapath across the radices of a position was not tried.
+
 ## Latency against the schedule model
 
 The figures above are timing only. In simulation at df984d0 the path's latency equals the schedule model's on every one of the 53 lengths alone (3,237 cycles at M = 3,240) and on 63 pairs `A, B, A, B` with `A` of 2,304 or more and `B` of 12, 36, 384, 1,536, 2,304, 3,072 or 3,240 at the walker's pace, with no difference of even one cycle. `make unit-idft` checks the latencies against the tabulated ones and passes its six runs at df984d0.
@@ -72,4 +123,5 @@ The figures above are timing only. In simulation at df984d0 the path's latency e
 - No run placed and routed the whole path, because it does not fit.
 - Every run used the default seed.
 - Positions 2 to 7 were not timed alone.
+- The positions of 7b8d38d were synthesized and packed, not placed or timed.
 - The input stage's path from `in_entry` was not timed against the walker's output.
