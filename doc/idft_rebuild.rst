@@ -1,7 +1,7 @@
 Rebuilt IDFT
 ============
 
-The IDFT of the image (``rtl/idft``) is the prime-factor design that the specification describes. It misses its size, clock, latency and throughput, so it is being replaced by the decimation-in-frequency pipeline below, whose RTL is in ``rtl/idft_dif`` and whose bit-exact model is ``model/idft_dif.py``. The rebuilt IDFT keeps the ports of ``pusch_tp_path``. It is bit-exact with its model and meets its latency and throughput in its unit testbench, but its stage positions take far more logic than the design estimated, so the whole IDFT packs into 132,318 LUT4 sites, 158% of the device, and it is not yet part of the image. This note is its specification, and it replaces the IDFT sections of the specification and the numerics note when the rebuilt IDFT enters the image.
+The IDFT of the image (``rtl/idft``) is the prime-factor design that the specification describes. It misses its size, clock, latency and throughput, so it is being replaced by the decimation-in-frequency pipeline below, whose RTL is in ``rtl/idft_dif`` and whose bit-exact model is ``model/idft_dif.py``. The rebuilt IDFT keeps the ports of ``pusch_tp_path``. It is bit-exact with its model and meets its latency and throughput in its unit testbench, but its stage positions take far more logic than the design estimated, so the whole IDFT packs into 123,827 LUT4 sites, 148% of the device, and it is not yet part of the image. This note is its specification, and it replaces the IDFT sections of the specification and the numerics note when the rebuilt IDFT enters the image.
 
 Status
 ------
@@ -26,13 +26,13 @@ Status
      - every position and radix bit-exact against the model's stage arithmetic
      - ``make unit-idft_position``
    * - Resources
-     - 132,318 LUT4 sites, 57,846 FF, 58 EBR and 56 multipliers at 0454994, 107,000 to 124,000 LUT4 sites estimated at 7b8d38d, against 11,500 LUT4, 16 to 24 EBR and 56 multipliers
+     - 123,827 LUT4 sites, 49,157 FF, 47 EBR and 56 multipliers at 7b8d38d, against 11,500 LUT4, 16 to 24 EBR and 56 multipliers
      - ``runs/ooc/idft_rebuild.md``
    * - Clock of the path around the positions
      - 88.2 to 90.9 MHz against 164
      - ``runs/ooc/idft_rebuild.md``
 
-Synthesized alone at 7b8d38d, positions 1 to 4 take 9,965 to 15,395 LUT4 sites and 4,067 to 4,753 FF each, and positions 5 to 7 take 14,772 to 23,970 LUT4 sites and 8,321 to 10,168 FF, where the design estimated a few hundred LUT RAM sites each for positions 5 to 7. Each twiddle block holds one EBR. From these runs the whole IDFT is estimated at 107,000 to 124,000 LUT4 sites, 128% to 148% of the device. The RTL differs from this note in three places. The output queues of positions 1 to 7 hold 512, 256, 256, 256, 128, 32 and 8 words, because a transform that passes a position waits in that position's queue behind a longer one, which the schedule model's queue peaks leave out. On a cut marker a position rewinds to the start of the open sub-block rather than of the transform, and sends its complete sub-blocks and the first outputs already queued before the marker. A frame longer than ``M`` leaves its first ``M`` samples and its token forced bad, where the ports section below says none of its samples.
+Synthesized alone at 7b8d38d, positions 1 to 4 take 9,965 to 15,395 LUT4 sites and 4,067 to 4,753 FF each, and positions 5 to 7 take 14,772 to 23,970 LUT4 sites and 8,321 to 10,168 FF, where the design estimated a few hundred LUT RAM sites each for positions 5 to 7. Each twiddle block holds one EBR. The whole IDFT packs into 123,827 LUT4 sites at 7b8d38d, 148% of the device, with 49,157 FF, 47 EBR and 56 multipliers. The RTL differs from this note in three places. The output queues of positions 1 to 7 hold 512, 256, 256, 256, 128, 32 and 8 words, because a transform that passes a position waits in that position's queue behind a longer one, which the schedule model's queue peaks leave out. On a cut marker a position rewinds to the start of the open sub-block rather than of the transform, and sends its complete sub-blocks and the first outputs already queued before the marker. A frame longer than ``M`` leaves its first ``M`` samples and its token forced bad, where the ports section below says none of its samples.
 
 Shrinking the positions to the design's figures is the next step, and the top-level cases with the rebuilt IDFT (the expected frames of the transform-precoded cases change with its arithmetic) wait for it.
 

@@ -110,7 +110,17 @@ The steps and what each gained:
 
 Both `make unit-idft_position` (with `unit-idft_position-selftest`) and `make unit-idft_dif` passed on the tree of each of 806c26c and 7b8d38d, with every word and output cycle unchanged. 8703f1a was not run alone in them. Its butterfly was compared with the butterfly of 3cf8eea in a testbench outside the repository, over 2,000,000 cycles of random and full-scale operands at every position and radix, without a difference.
 
-Sums of positions packed alone differ from the whole path. The positions of 3cf8eea pack into 141,111 TRELLIS_COMB in all, where the whole path of 0454994 packed into 132,318 with its surroundings. Taking the saving of 25,279 cells from that run gives about 107,000 for the whole IDFT, 128% of the device's 83,640. Adding the 8,270 cells of the path around the positions (df984d0) to the sum of 115,832 gives 124,102, or 148%. Both are estimates, since the whole path was not packed at 7b8d38d.
+The whole path of 7b8d38d, synthesized with all of `rtl/idft_dif` and the DP16KD black box and packed the same way, takes 123,827 LUT4 sites, 148% of the device's 83,640. It still does not fit.
+
+```
+Info: 	              DP16KD:      47/    208    22%
+Info: 	          MULT18X18D:      56/    156    35%
+Info: 	          TRELLIS_FF:   49157/  83640    58%
+Info: 	        TRELLIS_COMB:  123827/  83640   148%
+Info: 	        TRELLIS_RAMW:    3537/  10455    33%
+```
+
+Yosys gives 66,579 LUT4, 14,818 CCU2C and 3,537 DPR16X4 for it. The sum of the positions packed alone (115,832) and the 8,270 cells of the path around them at df984d0 comes to 124,102, close to this run. The whole path was last packed at 0454994 (132,318), so its saving against 3cf8eea is not measured directly.
 
 What is left in a position is mostly the input multiplexers of the hold RAMs (1,957 sites at position 1, 2,439 at position 5), the fetch candidates (about 850), the twiddle generator (about 600), the slot word and output multiplexers (about 1,500) and, at positions 5 to 7, the two butterflies (about 4,500 each). Sharing one butterfly datapath across the radices of a position was not tried.
 
@@ -123,5 +133,5 @@ The figures above are timing only. In simulation at df984d0 the path's latency e
 - No run placed and routed the whole path, because it does not fit.
 - Every run used the default seed.
 - Positions 2 to 7 were not timed alone.
-- The positions of 7b8d38d were synthesized and packed, not placed or timed.
+- The positions and the whole path of 7b8d38d were synthesized and packed, not placed or timed.
 - The input stage's path from `in_entry` was not timed against the walker's output.
