@@ -120,7 +120,12 @@ Info: 	        TRELLIS_COMB:  123827/  83640   148%
 Info: 	        TRELLIS_RAMW:    3537/  10455    33%
 ```
 
-Yosys gives 66,579 LUT4, 14,818 CCU2C and 3,537 DPR16X4 for it. The sum of the positions packed alone (115,832) and the 8,270 cells of the path around them at df984d0 comes to 124,102, close to this run. The whole path was last packed at 0454994 (132,318), so its saving against 3cf8eea is not measured directly.
+Yosys gives 66,579 LUT4, 14,818 CCU2C and 3,537 DPR16X4 for it. The sum of the positions packed alone (115,832) and the 8,270 cells of the path around them at df984d0 comes to 124,102, close to this run. The whole path of 3cf8eea, run the same way, packs into 138,401 LUT4 sites (165%), 58,529 FF, 47 EBR and 56 multipliers (Yosys: 88,003 LUT4, 15,133 CCU2C and 2,289 DPR16X4), so the whole path saves 14,574 sites and 9,372 FF, less than the 25,279 sites that the positions save when packed alone.
+
+| Whole path | LUT4 sites, packed | FF | EBR | Multipliers |
+|---|---|---|---|---|
+| 3cf8eea | 138,401 | 58,529 | 47 | 56 |
+| 7b8d38d | 123,827 | 49,157 | 47 | 56 |
 
 What is left in a position is mostly the input multiplexers of the hold RAMs (1,957 sites at position 1, 2,439 at position 5), the fetch candidates (about 850), the twiddle generator (about 600), the slot word and output multiplexers (about 1,500) and, at positions 5 to 7, the two butterflies (about 4,500 each). Sharing one butterfly datapath across the radices of a position was not tried.
 
