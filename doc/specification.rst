@@ -256,7 +256,7 @@ Total                             45,500   144    80     48,711   187    116
 Share of the LFE5U-85F                                   58%      90%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image of 5fdc093 (``make resources``, LUT4 sites with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The image still carries the prime-factor IDFT, 1.8 times its budget. The rebuilt IDFT (doc/idft_rebuild.rst) packs into 132,318 LUT4 sites alone, so it does not fit yet, and the bypass buffer keeps five rows (21 EBR) until the image's IDFT meets its latency bound, when three rows (13 EBR) hold the derived backlog. With the rebuilt IDFT's 58 EBR in place of 52 and three bypass rows, the image would use 185 EBR, against the plan's 160.
+The design's figures are per unit from the synthesized image of 5fdc093 (``make resources``, LUT4 sites with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The image still carries the prime-factor IDFT, 1.8 times its budget. The rebuilt IDFT (doc/idft_rebuild.rst) packs into 123,827 LUT4 sites alone (7b8d38d), so it does not fit yet, and the bypass buffer keeps five rows (21 EBR) until the image's IDFT meets its latency bound, when three rows (13 EBR) hold the derived backlog. With the rebuilt IDFT's 47 EBR in place of 52 and three bypass rows, the image would use 174 EBR, against the plan's 160.
 
 Floorplan
 ---------
