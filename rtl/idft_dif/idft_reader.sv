@@ -246,12 +246,43 @@ module idft_reader
       $fatal(1, "idft_reader: the registered ready differs from the position and count");
 `endif
 
+  // A transform never starts and ends in one step, so the last step needs no
+  // skip term. The next record is taken in the cycle after a skip, because
+  // the take is decided a cycle ahead and a skip is known only in its cycle.
   assign skip      = phase == READ && at_start && (current.cut || lost_here);
   assign step      = phase == READ && !skip && ready && credit;
-  assign last_step = step && ending;
+  assign last_step = phase == READ && ending && ready && credit;
   assign emit      = phase == TOKEN && credit;
   assign finish    = (phase == IDLE) || emit || ((last_step || skip) && !current.token);
-  assign take      = next_valid && finish;
+
+  logic   ready_next;
+  logic   written_next;
+  phase_t phase_next;
+  logic   next_valid_next;
+  logic   credit_next;
+  logic   take_next;
+  always_comb begin
+    phase_next = phase;
+    if ((skip || last_step) && current.token) phase_next = TOKEN;
+    if (finish) phase_next = IDLE;
+    if (take) phase_next = next.frame ? READ : TOKEN;
+    next_valid_next = move || (next_valid && !take);
+    take_next = next_valid_next && (phase_next == IDLE || (phase_next == TOKEN && credit_next)
+                                    || (phase_next == READ && ready_next && credit_next
+                                        && (take ? 1'b0 : step ? pair + 12'd2 == half : ending)
+                                        && !(take ? next.token : current.token)));
+  end
+
+  always_ff @(posedge clock) take <= !reset && take_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && take != (next_valid && ((phase == IDLE) || emit || (last_step && !current.token))))
+      $fatal(1, "idft_reader: the registered take differs from the running record's end");
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && at_start && ending)
+      $fatal(1, "idft_reader: a transform starts and ends in one step");
+`endif
 
   assign read_sequence = sequence_number;
 
@@ -352,8 +383,6 @@ module idft_reader
     return position < write_count_next || (write_now_next && position == write_count_next);
   endfunction
 
-  logic ready_next;
-  logic written_next;
   always_comb begin
     logic written_stay;
     logic written_step;
@@ -519,15 +548,17 @@ module idft_reader
   logic          fifo_full;
   logic [4:0]    committed;
 
+  logic [4:0] committed_next;
+  assign committed_next = committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
+  assign credit_next    = committed_next < 5'(OUTPUT_DEPTH);
+
   always_ff @(posedge clock) begin
-    logic [4:0] committed_next;
-    committed_next = committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
     if (reset) begin
       committed <= '0;
       credit    <= 1'b1;
     end else begin
       committed <= committed_next;
-      credit    <= committed_next < 5'(OUTPUT_DEPTH);
+      credit    <= credit_next;
     end
   end
 
