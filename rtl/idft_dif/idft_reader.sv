@@ -351,8 +351,9 @@ module idft_reader
   logic [SLOTS-1:0][2:0] digit_step;
   logic [SLOTS-1:0]      last_step_flags;
   logic [11:0]           increment;
+  logic [11:0]           digit_increment;       // delta of the next carry slot
+  logic [2:0] carry_slot;
   always_comb begin
-    logic [2:0] carry_slot;
     carry_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) if (!at_last[slot]) carry_slot = 3'(slot);
     digit_step      = digit;
@@ -366,8 +367,37 @@ module idft_reader
         last_step_flags[slot] = digit[slot] + 3'd1 == digit_last[slot];
       end
     end
-    increment = radix4 && !odd_step ? quarter << 1 : delta[carry_slot];
+    increment = radix4 && !odd_step ? quarter << 1 : digit_increment;
   end
+
+  // The delta of the next carry is selected a cycle ahead. Slot 0 always
+  // holds a stage, so it takes every carry except the one after it reaches
+  // its last value, which goes to the lowest upper slot not at its last.
+  logic [SLOTS-1:0] upper_carry;               // one-hot, slots 1 and up
+  logic [11:0]      upper_delta;
+  logic             low_ends;
+  always_comb begin
+    upper_carry = '0;
+    upper_delta = '0;
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      upper_carry[slot] = !at_last[slot];
+      for (int below = 1; below < slot; below++) upper_carry[slot] = upper_carry[slot] && at_last[below];
+      upper_delta = upper_delta | (upper_carry[slot] ? delta[slot] : '0);
+    end
+    low_ends = !at_last[0] && digit[0] + 3'd1 == digit_last[0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (take) digit_increment <= next_delta[0];
+    else if (step && middle) digit_increment <= delta[0];
+    else if (step && (!radix4 || odd_step)) digit_increment <= low_ends ? upper_delta : delta[0];
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && !(&at_last) && digit_increment != delta[carry_slot])
+      $fatal(1, "idft_reader: the delta selected ahead differs from the carry slot's");
+`endif
 
   always_comb begin
     position_next = position_odd;
