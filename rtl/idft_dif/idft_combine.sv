@@ -96,15 +96,35 @@ module idft_combine
   assign queued = issue_pointer - read_pointer;
   assign issue  = generating && !abort && (queued[5] || queued < 6'(QUEUE_DEPTH));
 
+  // Each digit keeps a flag of being at its last value, and the step of the
+  // next issue is selected a cycle ahead. The last slot always holds a
+  // stage, so it carries on every step that does not take it to its last
+  // value, and otherwise the carry goes to the lowest-weighted upper slot
+  // that is not at its last value.
+  logic [SLOTS-1:0]  at_last;
+  logic [SLOTS-1:0]  last_zero;              // the slot has radix 1
+  logic [11:0]       k_step;
+  logic [27:0]       phase_step;
+  logic [SLOTS-2:0]  upper_carry;            // one-hot
+  logic              last_ends;              // the last slot reaches its last value on this issue
+  logic [11:0]       upper_k_step;
+  logic [27:0]       upper_phase_step;
+
   always_comb begin
-    final_step = 1'b1;
+    final_step = &at_last;
     carry_slot = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (digit[slot] != digit_last[slot]) begin
-        final_step = 1'b0;
-        carry_slot = 3'(slot);
-      end
+    for (int slot = 0; slot < SLOTS; slot++) if (!at_last[slot]) carry_slot = 3'(slot);
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      upper_carry[slot] = !at_last[slot];
+      for (int above = slot + 1; above < SLOTS - 1; above++) upper_carry[slot] = upper_carry[slot] && at_last[above];
     end
+    upper_k_step     = '0;
+    upper_phase_step = '0;
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      upper_k_step     = upper_k_step | (upper_carry[slot] ? k_delta[slot] : '0);
+      upper_phase_step = upper_phase_step | (upper_carry[slot] ? phase_delta[slot] : '0);
+    end
+    last_ends = !at_last[SLOTS-1] && digit[SLOTS-1] + 3'd1 == digit_last[SLOTS-1];
   end
 
   assign length_pop = length_valid && (!generating || (issue && final_step) || abort);
@@ -117,11 +137,18 @@ module idft_combine
     end else begin
       if (issue) issue_pointer <= issue_pointer + 6'd1;
       if (issue) begin
-        phase <= phase + phase_delta[carry_slot];
-        k     <= k + k_delta[carry_slot];
+        phase      <= phase + phase_step;
+        k          <= k + k_step;
+        k_step     <= last_ends ? upper_k_step : k_delta[SLOTS-1];
+        phase_step <= last_ends ? upper_phase_step : phase_delta[SLOTS-1];
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (3'(slot) == carry_slot) digit[slot] <= digit[slot] + 3'd1;
-          else if (3'(slot) > carry_slot) digit[slot] <= '0;
+          if (3'(slot) == carry_slot) begin
+            digit[slot]   <= digit[slot] + 3'd1;
+            at_last[slot] <= digit[slot] + 3'd1 == digit_last[slot];
+          end else if (3'(slot) > carry_slot) begin
+            digit[slot]   <= '0;
+            at_last[slot] <= last_zero[slot];
+          end
         end
       end
       if ((issue && final_step) || abort) begin
@@ -136,11 +163,28 @@ module idft_combine
         digit_last  <= digits_head.digit_last;
         k_delta     <= digits_head.k_step;
         phase_delta <= digits_head.phase_delta;
+        k_step      <= digits_head.k_step[SLOTS-1];
+        phase_step  <= digits_head.phase_delta[SLOTS-1];
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          at_last[slot]   <= digits_head.digit_last[slot] == 3'd0;
+          last_zero[slot] <= digits_head.digit_last[slot] == 3'd0;
+        end
         start_pointer[(issue && final_step) || abort ? generate_sequence + 3'd1 : generate_sequence]
           <= issue ? issue_pointer + 6'd1 : issue_pointer;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && generating) begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (at_last[slot] != (digit[slot] == digit_last[slot]))
+          $fatal(1, "idft_combine: the last-digit flag of slot %0d differs from its digit", slot);
+      if (!final_step && (phase_step != phase_delta[carry_slot] || k_step != k_delta[carry_slot]))
+        $fatal(1, "idft_combine: the step selected ahead differs from the carry slot's");
+    end
+`endif
 
   // TWIDDLE TABLE READ
   // Each twiddle's phase k R(M) is loaded into the twiddle source, whose
