@@ -69,8 +69,20 @@ module idft_combine
     end
   end
 
+  // The head's digits are looked up into a register, and a length is popped
+  // only when the register holds its digits. The head changes only on a pop
+  // or when the queue fills from empty, and neither is followed by a pop in
+  // the next cycle unless a cut marker aborts the transform just started.
   digits_t digits_head;
-  assign digits_head = digit_table[length_head];
+  logic    digits_ready;
+  logic    length_usable;
+
+  always_ff @(posedge clock) begin
+    digits_head  <= digit_table[length_head];
+    digits_ready <= !reset && length_valid && !length_pop;
+  end
+
+  assign length_usable = length_valid && digits_ready;
 
   // TWIDDLE GENERATOR
   // The twiddles are read ahead in the order of the outputs, because a
@@ -127,7 +139,7 @@ module idft_combine
     last_ends = !at_last[SLOTS-1] && digit[SLOTS-1] + 3'd1 == digit_last[SLOTS-1];
   end
 
-  assign length_pop = length_valid && (!generating || (issue && final_step) || abort);
+  assign length_pop = length_usable && (!generating || (issue && final_step) || abort);
 
   always_ff @(posedge clock) begin
     if (reset) begin
