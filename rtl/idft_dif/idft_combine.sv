@@ -265,6 +265,7 @@ module idft_combine
     logic        cut;
     logic        first;
     logic [5:0]  length;
+    logic [11:0] half;                       // N, looked up as the sample arrives
     logic [35:0] even;
     logic [35:0] odd;
   } item_t;
@@ -282,7 +283,9 @@ module idft_combine
   logic       wait_pop;
 
   assign arriving_valid = in_valid || in_cut;
-  assign arriving       = '{cut: in_cut, first: in_first, length: in_length, even: in_even, odd: in_odd};
+  assign arriving       = '{cut: in_cut, first: in_first, length: in_length,
+                            half: 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]),
+                            even: in_even, odd: in_odd};
   assign wait_full      = wait_write == {~wait_read[5], wait_read[4:0]};
   assign item           = wait_empty ? arriving : wait_queue[wait_read[4:0]];
   assign go             = (!wait_empty || arriving_valid) && (item.cut || readable);
@@ -327,8 +330,7 @@ module idft_combine
   assign go_valid = go && !item.cut;
   assign go_cut   = go && item.cut;
   assign abort    = go_cut && generating && generate_sequence == sample_sequence;
-  assign item_half = item.first ? 12'(LENGTH_HALF[item.length < 6'(LENGTH_COUNT) ? item.length : 6'd0])
-                                : sample_half;
+  assign item_half = item.first ? item.half : sample_half;
 
   always_ff @(posedge clock) begin
     if (reset) begin
