@@ -62,24 +62,30 @@ module idft_combine
       for (int slot = 0; slot < SLOTS; slot++) begin
         step   = weight * (1 + slot_radix(6'(n), slot)) - longint'(LENGTH_HALF[n]);
         weight = weight * slot_radix(6'(n), slot);
-        digit_table[n].digit_last[slot]  = 3'(slot_radix(6'(n), slot) - 1);
-        digit_table[n].k_step[slot]      = 12'(step);
-        digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
+        digit_table[n].digit_last[slot] = 3'(slot_radix(6'(n), slot) - 1);
+        if (slot_radix(6'(n), slot) > 1) begin
+          digit_table[n].k_step[slot]      = 12'(step);
+          digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
+        end
       end
     end
   end
 
-  // The head's digits are looked up into a register, and a length is popped
-  // only when the register holds its digits. The head changes only on a pop
-  // or when the queue fills from empty, and neither is followed by a pop in
-  // the next cycle unless a cut marker aborts the transform just started.
-  digits_t digits_head;
-  logic    digits_ready;
-  logic    length_usable;
+  // The head's index and then its digits are registered, and a length is
+  // popped only when the head has stood for two cycles. The head changes only
+  // on a pop or when the queue fills from empty, and a pop follows within two
+  // cycles only when a cut marker aborts the transform just started.
+  logic [5:0] head_index;
+  logic       index_ready;
+  digits_t    digits_head;
+  logic       digits_ready;
+  logic       length_usable;
 
   always_ff @(posedge clock) begin
-    digits_head  <= digit_table[length_head];
-    digits_ready <= !reset && length_valid && !length_pop;
+    head_index   <= length_head;
+    index_ready  <= !reset && length_valid && !length_pop;
+    digits_head  <= digit_table[head_index];
+    digits_ready <= !reset && index_ready && !length_pop;
   end
 
   assign length_usable = length_valid && digits_ready;

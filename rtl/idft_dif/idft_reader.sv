@@ -74,8 +74,9 @@ module idft_reader
       for (int slot = 0; slot < SLOTS; slot++) begin
         below  = weight / stage_radix(6'(n), slot + 1);
         shape_table[n].digit_last[slot] = 3'(stage_radix(6'(n), slot + 1) - 1);
-        shape_table[n].delta[slot]      = 12'(below + weight - first
-                                              - (STAGE_RADIX[n][0] == 3'd4 ? 2 * first : 0));
+        if (stage_radix(6'(n), slot + 1) > 1)
+          shape_table[n].delta[slot] = 12'(below + weight - first
+                                           - (STAGE_RADIX[n][0] == 3'd4 ? 2 * first : 0));
         weight = below;
       end
     end
