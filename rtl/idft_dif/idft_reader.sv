@@ -388,11 +388,15 @@ module idft_reader
     low_ends = !at_last[0] && digit[0] + 3'd1 == digit_last[0];
   end
 
-  always_ff @(posedge clock) begin
-    if (take) digit_increment <= next_delta[0];
-    else if (step && middle) digit_increment <= delta[0];
-    else if (step && (!radix4 || odd_step)) digit_increment <= low_ends ? upper_delta : delta[0];
+  logic [11:0] digit_increment_next;
+  always_comb begin
+    digit_increment_next = digit_increment;
+    if (step && middle) digit_increment_next = delta[0];
+    else if (step && (!radix4 || odd_step)) digit_increment_next = low_ends ? upper_delta : delta[0];
+    if (take) digit_increment_next = next_delta[0];
   end
+
+  always_ff @(posedge clock) digit_increment <= digit_increment_next;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock)
@@ -400,13 +404,38 @@ module idft_reader
       $fatal(1, "idft_reader: the delta selected ahead differs from the carry slot's");
 `endif
 
+  // The position after the next step is kept in a register, formed a cycle
+  // ahead for the next record, for a step and for neither.
+  logic [11:0] position_after;
+  logic [11:0] after_take;
+  logic [11:0] after_step;
+  always_comb begin
+    logic        middle_stepped;
+    logic        odd_stepped;
+    logic [11:0] increment_stepped;
+    middle_stepped    = pair + 12'd2 == half >> 1;
+    odd_stepped       = !middle && radix4 && !odd_step;
+    increment_stepped = radix4 && !odd_stepped ? quarter << 1 : digit_increment_next;
+    after_step = middle_stepped ? quarter : position_after + increment_stepped;
+    after_take = next_half == 12'd2 ? next_quarter
+               : next_quarter + (next_radix4 ? next_quarter << 1 : next_delta[0]);
+  end
+
+  always_ff @(posedge clock) position_after <= take ? after_take : step ? after_step : position_after;
+
   always_comb begin
     position_next = position_odd;
-    if (step) position_next = middle ? quarter : position_odd + increment;
+    if (step) position_next = position_after;
     if (take) position_next = next_quarter;
   end
 
   always_ff @(posedge clock) position_odd <= position_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && position_after != (middle ? quarter : position_odd + increment))
+      $fatal(1, "idft_reader: the position after the step differs from the position and increment");
+`endif
 
   // The position is compared in each of its next values, and the step and
   // the next record pick the result late.
@@ -419,7 +448,7 @@ module idft_reader
     logic written_step;
     logic written_new;
     written_stay = written(position_odd);
-    written_step = written(middle ? quarter : position_odd + increment);
+    written_step = written(position_after);
     written_new  = written(next_quarter);
     written_next = take ? written_new : step ? written_step : written_stay;
     ready_next   = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
