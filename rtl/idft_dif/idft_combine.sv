@@ -335,8 +335,19 @@ module idft_combine
 
   assign go_valid = go && !item.cut;
   assign go_cut   = go && item.cut;
-  assign abort    = go_cut && generating && generate_sequence == sample_sequence;
   assign item_half = item.first ? item.half : sample_half;
+
+  // A cut marker stops the generator a cycle later, so the generator's
+  // enables start from a register. The twiddle that it may issue in the
+  // marker's cycle belongs to the cut transform and is skipped, and a second
+  // marker in the next cycle sees the generator as the abort leaves it.
+  logic       generating_now;
+  logic [2:0] sequence_now;
+  assign generating_now = generating && !abort;
+  assign sequence_now   = abort ? generate_sequence + 3'd1 : generate_sequence;
+
+  always_ff @(posedge clock)
+    abort <= !reset && go_cut && generating_now && sequence_now == sample_sequence && !(issue && final_step);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -346,8 +357,8 @@ module idft_combine
     end else if (go_cut) begin
       sample_sequence <= sample_sequence + 3'd1;
       sample_count    <= '0;
-      if (generate_sequence == sample_sequence || (generate_sequence == sample_sequence + 3'd1 && !generating))
-        read_pointer <= issue_pointer;
+      if (sequence_now == sample_sequence || (sequence_now == sample_sequence + 3'd1 && !generating_now))
+        read_pointer <= issue ? issue_pointer + 6'd1 : issue_pointer;
       else
         read_pointer <= start_pointer[sample_sequence + 3'd1];
     end else if (go_valid) begin
