@@ -19,6 +19,8 @@ module idft_reader
   input  logic          write_advance,
   input  logic          sequence_lost,
   input  logic          following_lost,
+  input  logic          sequence_lost_next,
+  input  logic          following_lost_next,
   output logic [12:0]   read_pointer,
   output logic [6:0]    read_sequence,
   output logic          read_enable,
@@ -235,7 +237,18 @@ module idft_reader
       $fatal(1, "idft_reader: the writer's counted lead differs from the sequence numbers");
 `endif
 
-  assign lost_here = (writer_at || writer_past) && (advanced ? following_lost : sequence_lost);
+  // The lost test is registered from the next values of its inputs, so the
+  // skip and the step start from it.
+  always_ff @(posedge clock)
+    lost_here <= !reset && (writer_ahead_next == 7'd0 || !writer_ahead_next[6])
+              && (skip || last_step ? following_lost_next : sequence_lost_next);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && at_start
+        && lost_here != ((writer_at || writer_past) && (advanced ? following_lost : sequence_lost)))
+      $fatal(1, "idft_reader: the registered lost test differs from the writer's flags");
+`endif
 
   // Whether the pair can be read is decided a cycle ahead from the next
   // values of the position and of the reorder memory's count.

@@ -30,6 +30,8 @@ module idft_reorder
   output logic        write_now_next,
   output logic        sequence_lost,    // registered, the reader's transform is lost
   output logic        following_lost,   // registered, the transform after it is
+  output logic        sequence_lost_next,
+  output logic        following_lost_next,
   output logic        lost              // pulse
 );
 
@@ -90,15 +92,20 @@ module idft_reorder
 
   // The flags of the reader's transform and the one after it are looked up a
   // cycle ahead, with the flag being set or cleared in that cycle.
-  always_ff @(posedge clock) begin
+  always_comb begin
     logic [6:0] after;
     logic       setting;
-    after          = read_sequence + 7'd1;
-    setting        = pair_valid && drop;
-    sequence_lost  <= (lost_flags[read_sequence] && !(write_advance && sequence_number + 7'd1 == read_sequence))
-                   || (setting && sequence_number == read_sequence);
-    following_lost <= (lost_flags[after] && !(write_advance && sequence_number + 7'd1 == after))
-                   || (setting && sequence_number == after);
+    after               = read_sequence + 7'd1;
+    setting             = pair_valid && drop;
+    sequence_lost_next  = (lost_flags[read_sequence] && !(write_advance && sequence_number + 7'd1 == read_sequence))
+                       || (setting && sequence_number == read_sequence);
+    following_lost_next = (lost_flags[after] && !(write_advance && sequence_number + 7'd1 == after))
+                       || (setting && sequence_number == after);
+  end
+
+  always_ff @(posedge clock) begin
+    sequence_lost  <= sequence_lost_next;
+    following_lost <= following_lost_next;
   end
 
   always_ff @(posedge clock) begin

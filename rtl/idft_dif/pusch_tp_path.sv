@@ -545,11 +545,13 @@ module pusch_tp_path
   logic [6:0]  write_sequence;
   logic        write_advance;
   logic        following_lost;
+  logic        following_lost_next;
   logic [11:0] write_count;
   logic        write_now;
   logic [11:0] write_count_next;
   logic        write_now_next;
   logic        sequence_lost;
+  logic        sequence_lost_next;
   logic        reorder_lost;
 
   idft_reorder reorder (
@@ -578,6 +580,8 @@ module pusch_tp_path
     .write_now_next(write_now_next),
     .sequence_lost (sequence_lost),
     .following_lost(following_lost),
+    .sequence_lost_next (sequence_lost_next),
+    .following_lost_next(following_lost_next),
     .lost          (reorder_lost)
   );
 
@@ -597,6 +601,8 @@ module pusch_tp_path
     .write_now_next(write_now_next),
     .sequence_lost (sequence_lost),
     .following_lost(following_lost),
+    .sequence_lost_next (sequence_lost_next),
+    .following_lost_next(following_lost_next),
     .read_pointer  (read_pointer),
     .read_sequence (read_sequence),
     .read_enable   (read_enable),
