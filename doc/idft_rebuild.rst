@@ -29,7 +29,7 @@ Status
      - 132,318 LUT4 sites, 57,846 FF, 58 EBR and 56 multipliers, against 11,500 LUT4, 16 to 24 EBR and 56 multipliers
      - ``runs/ooc/idft_rebuild.md``
    * - Clock of the path around the positions
-     - 88.2 to 90.9 MHz against 164
+     - 101.4 and 105.9 MHz against 164 on seeds 1 and 2 (b8136bd)
      - ``runs/ooc/idft_rebuild.md``
 
 Positions 5 to 7 take about 14,000 to 17,000 LUT4 and 11,000 FF each, where the design estimated a few hundred LUT RAM sites each, and their twiddle blocks take two or three EBR where one was planned. The RTL differs from this note in three places. The output queues of positions 1 to 7 hold 512, 256, 256, 256, 128, 32 and 8 words, because a transform that passes a position waits in that position's queue behind a longer one, which the schedule model's queue peaks leave out. On a cut marker a position rewinds to the start of the open sub-block rather than of the transform, and sends its complete sub-blocks and the first outputs already queued before the marker. A frame longer than ``M`` leaves its first ``M`` samples and its token forced bad, where the ports section below says none of its samples.
@@ -129,6 +129,8 @@ Reorder memory
 
 The reorder memory holds samples after the gain, 12-bit I and Q in 24 bits. Output index ``x`` of a transform is written to bank ``(x mod 2) XOR (x >= N)`` at pair address ``base + (x >> 1)``, where ``base`` advances by ``N`` per transform. ``X[k]`` and ``X[k + N]`` therefore go to different banks in one cycle, and a read of ``X[2j]`` and ``X[2j + 1]`` takes one word of each bank at one address. The reader keeps the write position of each pair in incremental mixed-radix counters (the digit reversal of the plan) and reads pair ``j`` only after the cycle in which both of its words were written, so no word carries a valid bit.
 
+The reader decides each step's successor a cycle ahead, so that its wide loads start at registers. It keeps the delta of the next carry and the write position after the next step in registers, registers the lost test from the next values of its inputs, and takes the next record in a register that it sets from the next phase, credit and readiness. The combining stage's twiddle generator likewise keeps its last-digit flags and the next step in registers, and it looks up the digits of the length queue's head two cycles before it can pop the length. None of these registers changes the latency of a transform that follows a whole one.
+
 A transform writes across its whole window of ``N`` pair addresses in digit-reversed order while the transform ahead may still be unread. A write to pair address ``a`` therefore needs ``a - read_pointer < 4,096``. The schedule model's worst span is 3,117 addresses per bank (3,240-point transforms back to back at 2 samples a cycle), and 2,632 at the walker's pace, so each bank has 4,096 words in 6 EBR of 4,096 x 4 bits, 12 EBR in all.
 
 When the output is stalled long enough that a write would reach ``read_pointer + 4,096``, the transform being written is lost. Its remaining writes are dropped, the reader skips its window without emitting any of it, its verdict token still goes through, and the loss counts as an IDFT overflow (code 11). A transform can only be lost before the reader enters its window, because a window of at most 1,620 addresses fits behind any read pointer inside it.
@@ -138,7 +140,7 @@ Cut-short transforms
 
 The IDFT only ever sees whole transforms or a cut marker. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage sends a cut marker in a cycle of its own behind the transform's last pair and forces the frame's verdict token bad. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry arrives while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped, and its token is forced bad too. Both count as an IDFT overflow.
 
-Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes its token, which is bad. A cut transform therefore leaves no samples, only its bad token, and the store aborts the UE's open CBs on it.
+Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes its token, which is bad. A cut transform therefore leaves no samples, only its bad token, and the store aborts the UE's open CBs on it. When the skipped record carries no token, the reader takes the next record a cycle after the skip. The combining stage stops its twiddle generator a cycle after the marker and skips the twiddle issued in the marker's cycle. The unit testbench checks these cases for values and for the 3,240-cycle bound, but not for exact latency.
 
 A zero pad to ``M`` samples was the first plan. It was dropped because a pad of up to ``M/2 - 1`` cycles that starts in the last symbol of a slot still runs when the next slot's first samples arrive, and either loses them or feeds the pipelines at a full pair a cycle for thousands of cycles, past the latency bound (review finding 29).
 

@@ -44,7 +44,7 @@ To time the logic around the positions, we replaced each `idft_position` by regi
 | 0454994 | 90.88 | combining stage, wait-queue pointers through the empty test, the head's length lookup and N - 1 into the sample counter (11.0 ns, 7.3 ns routing) | empty flag in a register, last sample tested against N (df984d0) |
 | df984d0 | 88.17 | reader, lost flag through the skip, the last step and the next record into the load of the running registers (11.3 ns, 8.3 ns routing) | none yet |
 
-With pass-through positions the path packs into 8,270 TRELLIS_COMB, 3,446 FF, 13 DP16KD and 8 MULT18X18D at df984d0 (Yosys: 5,764 LUT4, 589 CCU2C, 159 DPR16X4). The path around the positions therefore misses 164 MHz, and at 88 to 91 MHz it also misses its own 122.88 MHz. The last critical path is the load of the reader's running registers when one transform's last read and the next record meet in a cycle. The load reaches about 400 register bits (counted in the RTL), so its enable is a long net.
+With pass-through positions the path packs into 8,270 TRELLIS_COMB, 3,446 FF, 13 DP16KD and 8 MULT18X18D at df984d0 (Yosys: 5,764 LUT4, 589 CCU2C, 159 DPR16X4). At that commit the last critical path was the load of the reader's running registers when one transform's last read and the next record meet in a cycle. The load reaches about 400 register bits (counted in the RTL), so its enable is a long net.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source reorder.following_lost_TRELLIS_FF_Q.Q
@@ -56,6 +56,35 @@ Info:      setup  0.29  11.34 Source reader.digit_TRELLIS_FF_Q_8.LSR
 Info: 3.02 ns logic, 8.32 ns routing
 ERROR: Max frequency for clock 'clock': 88.17 MHz (FAIL at 164.00 MHz)
 ```
+
+### Decisions a cycle ahead
+
+The next series moved the control decisions around the positions a cycle ahead, so that each wide load or long compare starts at a register. No output value changed, and neither did any latency that the testbench checks exactly. `make unit-idft_dif` passed all six runs and its self-test after every commit, with 3,237 cycles at `M = 3,240`. These runs used a new pass-through stand-in (again kept outside the repository) and the same Yosys and nextpnr commands, on seeds 1 and 2 side by side (`--seed 1`, `--seed 2`). On the unchanged path of 3cf8eea this stand-in gives 97.58 and 91.53 MHz, so its figures are a few MHz above those of the earlier stand-in, and the two series should not be compared row by row.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Critical path on the slower seed | Change that followed |
+|---|---|---|---|---|
+| 3cf8eea | 97.58 | 91.53 | reader, last-digit flags through the carry search, the delta, the position adder and the written test into `ready` (10.9 ns) | take of the next record decided a cycle ahead into a register (570ade4) |
+| 570ade4 | 93.75 | 85.99 | reader, the same chain, now ending at the registered take (11.6 ns) | next digit delta selected a cycle ahead (d77f187), combining stage's last-digit flags and next step (e3c8f30) |
+| e3c8f30 | 91.76 | 91.92 | combining stage, the length queue's LUT RAM through the digit table into the generator's load (10.9 ns) | digits of the queue's head in a register (80ab41d) |
+| 80ab41d | 91.09 | 91.90 | combining stage, wait queue read through the item and the length table into the control pipeline (11.0 ns) | N looked up on arrival and kept in the wait queue (b2d4349) |
+| b2d4349 | 93.25 | 96.91 | reader, increment, position adder and written test into the take (10.7 ns) | head index registered ahead of the digit table, radix-1 slots zeroed (87e4e4b), position after the step in a register (11f51c7) |
+| 87e4e4b | 98.53 | 93.75 | combining stage, wait queue read through the cut test, abort, issue and length pop into the generator's load (10.7 ns) | abort of the generator a cycle after the cut marker (c51cd38) |
+| 11f51c7 | 94.97 | 102.24 | reader, lost flags through the skip, the writer's lead and the written test into the take (10.5 ns) | none, run on the way |
+| c51cd38 | 97.66 | 99.12 | reader, the writer's lead and the skip into the take and `ready` (10.2 ns) | lost test registered from next values (b8136bd) |
+| b8136bd | 101.37 | 105.93 | reader, phase and start flags through the step into the position after the step (9.9 ns) | none yet |
+
+At b8136bd the path packs into 8,417 TRELLIS_COMB and 3,814 FF on seed 1 (Yosys: 5,907 LUT4, 575 CCU2C, 165 DPR16X4, 13 DP16KD, 8 MULT18X18D), against 8,252 and 3,447 at 3cf8eea (5,822 LUT4). The registered digits of the queue's head (301 bits), the position after the step and the selected steps account for most of the added flip-flops. Zeroing the steps of radix-1 slots did not shrink the combining stage's digit table measurably, so the table still takes about 1,000 LUT4.
+
+The path around the positions therefore still misses 164 MHz on both seeds, and at 101 to 106 MHz it still misses its own 122.88 MHz. The remaining paths all run through the reader's step, which combines the ready and credit flags, the skip and the PTRS tests and fans out to the position, the digits and the read pipeline. On seed 2 the slowest path runs from the reorder memory's count through `write_count_next` and the written test into the take (9.4 ns).
+
+```
+Info:   clk-to-q  0.40  0.40 Source reader.phase_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.86 Source reader.position_after_TRELLIS_FF_Q_7.DI
+Info: 3.32 ns logic, 6.55 ns routing
+ERROR: Max frequency for clock 'clock': 101.37 MHz (FAIL at 164.00 MHz)
+```
+
+Two changes move a decision by a cycle outside the latency-checked runs. The reader takes the next record a cycle after it skips a cut or lost transform that carries no token, and the twiddle generator stops a cycle after a cut marker and skips the twiddle that it issued in the marker's cycle. The cut and stalled runs pass bit-exact with both. A one-cycle gap after every transform's last read was also tried, and it failed the period and orders runs (latency 3,240 at `M = 3,240` back to back), so the take decides the last step's hand-over from the next value of `ready`.
 
 The input stage decides on each entry as it arrives, because position 1 takes its control two cycles ahead of its input and its input is the pairing register. Its path starts at `in_entry`, which comes from the walker's output in the device and from a port out of context, so this run does not time it against its real source.
 
@@ -70,6 +99,7 @@ The figures above are timing only. In simulation at df984d0 the path's latency e
 ## Not run
 
 - No run placed and routed the whole path, because it does not fit.
-- Every run used the default seed.
+- The runs before 3cf8eea used the default seed, and the later ones seeds 1 and 2 only.
+- The assertions added with the registered take and the registered lost test were not seen to fail on a planted fault. Those of the combining stage's selected step and of the reader's position after the step were.
 - Positions 2 to 7 were not timed alone.
 - The input stage's path from `in_entry` was not timed against the walker's output.
