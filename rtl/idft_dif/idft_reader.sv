@@ -402,12 +402,11 @@ module idft_reader
   end
 
   logic [11:0] digit_increment_next;
-  logic [11:0] digit_increment_stepped;
   always_comb begin
-    digit_increment_stepped = digit_increment;
-    if (middle) digit_increment_stepped = delta[0];
-    else if (!radix4 || odd_step) digit_increment_stepped = low_ends ? upper_delta : delta[0];
-    digit_increment_next = take ? next_delta[0] : step ? digit_increment_stepped : digit_increment;
+    digit_increment_next = digit_increment;
+    if (step && middle) digit_increment_next = delta[0];
+    else if (step && (!radix4 || odd_step)) digit_increment_next = low_ends ? upper_delta : delta[0];
+    if (take) digit_increment_next = next_delta[0];
   end
 
   always_ff @(posedge clock) digit_increment <= digit_increment_next;
@@ -429,7 +428,7 @@ module idft_reader
     logic [11:0] increment_stepped;
     middle_stepped    = pair + 12'd2 == half >> 1;
     odd_stepped       = !middle && radix4 && !odd_step;
-    increment_stepped = radix4 && !odd_stepped ? quarter << 1 : digit_increment_stepped;
+    increment_stepped = radix4 && !odd_stepped ? quarter << 1 : digit_increment_next;
     after_step = middle_stepped ? quarter : position_after + increment_stepped;
     after_take = next_half == 12'd2 ? next_quarter
                : next_quarter + (next_radix4 ? next_quarter << 1 : next_delta[0]);
