@@ -71,7 +71,10 @@ The next series moved the control decisions around the positions a cycle ahead, 
 | 87e4e4b | 98.53 | 93.75 | combining stage, wait queue read through the cut test, abort, issue and length pop into the generator's load (10.7 ns) | abort of the generator a cycle after the cut marker (c51cd38) |
 | 11f51c7 | 94.97 | 102.24 | reader, lost flags through the skip, the writer's lead and the written test into the take (10.5 ns) | none, run on the way |
 | c51cd38 | 97.66 | 99.12 | reader, the writer's lead and the skip into the take and `ready` (10.2 ns) | lost test registered from next values (b8136bd) |
-| b8136bd | 101.37 | 105.93 | reader, phase and start flags through the step into the position after the step (9.9 ns) | none yet |
+| b8136bd | 101.37 | 105.93 | reader, phase and start flags through the step into the position after the step (9.9 ns) | increment after a step formed without the step (28147f0) |
+| 28147f0 | 89.36 | 94.70 | combining stage, last-digit flags through the issue and the length pop into the digit registers' reset (11.2 ns) | reverted, so the RTL is that of b8136bd again |
+
+The change at 28147f0 shortened the reader's path but moved the placement so that the combining stage's generator load became the slowest path, 12 MHz below b8136bd on seed 1. With two seeds per commit, differences of a few MHz between rows are within the spread of the placer.
 
 At b8136bd the path packs into 8,417 TRELLIS_COMB and 3,814 FF on seed 1 (Yosys: 5,907 LUT4, 575 CCU2C, 165 DPR16X4, 13 DP16KD, 8 MULT18X18D), against 8,252 and 3,447 at 3cf8eea (5,822 LUT4). The registered digits of the queue's head (301 bits), the position after the step and the selected steps account for most of the added flip-flops. Zeroing the steps of radix-1 slots did not shrink the combining stage's digit table measurably, so the table still takes about 1,000 LUT4.
 
