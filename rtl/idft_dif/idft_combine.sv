@@ -62,15 +62,33 @@ module idft_combine
       for (int slot = 0; slot < SLOTS; slot++) begin
         step   = weight * (1 + slot_radix(6'(n), slot)) - longint'(LENGTH_HALF[n]);
         weight = weight * slot_radix(6'(n), slot);
-        digit_table[n].digit_last[slot]  = 3'(slot_radix(6'(n), slot) - 1);
-        digit_table[n].k_step[slot]      = 12'(step);
-        digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
+        digit_table[n].digit_last[slot] = 3'(slot_radix(6'(n), slot) - 1);
+        if (slot_radix(6'(n), slot) > 1) begin
+          digit_table[n].k_step[slot]      = 12'(step);
+          digit_table[n].phase_delta[slot] = 28'(step * longint'(COMBINE_STEP[n]));
+        end
       end
     end
   end
 
-  digits_t digits_head;
-  assign digits_head = digit_table[length_head];
+  // The head's index and then its digits are registered, and a length is
+  // popped only when the head has stood for two cycles. The head changes only
+  // on a pop or when the queue fills from empty, and a pop follows within two
+  // cycles only when a cut marker aborts the transform just started.
+  logic [5:0] head_index;
+  logic       index_ready;
+  digits_t    digits_head;
+  logic       digits_ready;
+  logic       length_usable;
+
+  always_ff @(posedge clock) begin
+    head_index   <= length_head;
+    index_ready  <= !reset && length_valid && !length_pop;
+    digits_head  <= digit_table[head_index];
+    digits_ready <= !reset && index_ready && !length_pop;
+  end
+
+  assign length_usable = length_valid && digits_ready;
 
   // TWIDDLE GENERATOR
   // The twiddles are read ahead in the order of the outputs, because a
@@ -96,18 +114,38 @@ module idft_combine
   assign queued = issue_pointer - read_pointer;
   assign issue  = generating && !abort && (queued[5] || queued < 6'(QUEUE_DEPTH));
 
+  // Each digit keeps a flag of being at its last value, and the step of the
+  // next issue is selected a cycle ahead. The last slot always holds a
+  // stage, so it carries on every step that does not take it to its last
+  // value, and otherwise the carry goes to the lowest-weighted upper slot
+  // that is not at its last value.
+  logic [SLOTS-1:0]  at_last;
+  logic [SLOTS-1:0]  last_zero;              // the slot has radix 1
+  logic [11:0]       k_step;
+  logic [27:0]       phase_step;
+  logic [SLOTS-2:0]  upper_carry;            // one-hot
+  logic              last_ends;              // the last slot reaches its last value on this issue
+  logic [11:0]       upper_k_step;
+  logic [27:0]       upper_phase_step;
+
   always_comb begin
-    final_step = 1'b1;
+    final_step = &at_last;
     carry_slot = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (digit[slot] != digit_last[slot]) begin
-        final_step = 1'b0;
-        carry_slot = 3'(slot);
-      end
+    for (int slot = 0; slot < SLOTS; slot++) if (!at_last[slot]) carry_slot = 3'(slot);
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      upper_carry[slot] = !at_last[slot];
+      for (int above = slot + 1; above < SLOTS - 1; above++) upper_carry[slot] = upper_carry[slot] && at_last[above];
     end
+    upper_k_step     = '0;
+    upper_phase_step = '0;
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      upper_k_step     = upper_k_step | (upper_carry[slot] ? k_delta[slot] : '0);
+      upper_phase_step = upper_phase_step | (upper_carry[slot] ? phase_delta[slot] : '0);
+    end
+    last_ends = !at_last[SLOTS-1] && digit[SLOTS-1] + 3'd1 == digit_last[SLOTS-1];
   end
 
-  assign length_pop = length_valid && (!generating || (issue && final_step) || abort);
+  assign length_pop = length_usable && (!generating || (issue && final_step) || abort);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -117,11 +155,18 @@ module idft_combine
     end else begin
       if (issue) issue_pointer <= issue_pointer + 6'd1;
       if (issue) begin
-        phase <= phase + phase_delta[carry_slot];
-        k     <= k + k_delta[carry_slot];
+        phase      <= phase + phase_step;
+        k          <= k + k_step;
+        k_step     <= last_ends ? upper_k_step : k_delta[SLOTS-1];
+        phase_step <= last_ends ? upper_phase_step : phase_delta[SLOTS-1];
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (3'(slot) == carry_slot) digit[slot] <= digit[slot] + 3'd1;
-          else if (3'(slot) > carry_slot) digit[slot] <= '0;
+          if (3'(slot) == carry_slot) begin
+            digit[slot]   <= digit[slot] + 3'd1;
+            at_last[slot] <= digit[slot] + 3'd1 == digit_last[slot];
+          end else if (3'(slot) > carry_slot) begin
+            digit[slot]   <= '0;
+            at_last[slot] <= last_zero[slot];
+          end
         end
       end
       if ((issue && final_step) || abort) begin
@@ -136,11 +181,28 @@ module idft_combine
         digit_last  <= digits_head.digit_last;
         k_delta     <= digits_head.k_step;
         phase_delta <= digits_head.phase_delta;
+        k_step      <= digits_head.k_step[SLOTS-1];
+        phase_step  <= digits_head.phase_delta[SLOTS-1];
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          at_last[slot]   <= digits_head.digit_last[slot] == 3'd0;
+          last_zero[slot] <= digits_head.digit_last[slot] == 3'd0;
+        end
         start_pointer[(issue && final_step) || abort ? generate_sequence + 3'd1 : generate_sequence]
           <= issue ? issue_pointer + 6'd1 : issue_pointer;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && generating) begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (at_last[slot] != (digit[slot] == digit_last[slot]))
+          $fatal(1, "idft_combine: the last-digit flag of slot %0d differs from its digit", slot);
+      if (!final_step && (phase_step != phase_delta[carry_slot] || k_step != k_delta[carry_slot]))
+        $fatal(1, "idft_combine: the step selected ahead differs from the carry slot's");
+    end
+`endif
 
   // TWIDDLE TABLE READ
   // Each twiddle's phase k R(M) is loaded into the twiddle source, whose
@@ -209,6 +271,7 @@ module idft_combine
     logic        cut;
     logic        first;
     logic [5:0]  length;
+    logic [11:0] half;                       // N, looked up as the sample arrives
     logic [35:0] even;
     logic [35:0] odd;
   } item_t;
@@ -226,7 +289,9 @@ module idft_combine
   logic       wait_pop;
 
   assign arriving_valid = in_valid || in_cut;
-  assign arriving       = '{cut: in_cut, first: in_first, length: in_length, even: in_even, odd: in_odd};
+  assign arriving       = '{cut: in_cut, first: in_first, length: in_length,
+                            half: 12'(LENGTH_HALF[in_length < 6'(LENGTH_COUNT) ? in_length : 6'd0]),
+                            even: in_even, odd: in_odd};
   assign wait_full      = wait_write == {~wait_read[5], wait_read[4:0]};
   assign item           = wait_empty ? arriving : wait_queue[wait_read[4:0]];
   assign go             = (!wait_empty || arriving_valid) && (item.cut || readable);
@@ -270,9 +335,19 @@ module idft_combine
 
   assign go_valid = go && !item.cut;
   assign go_cut   = go && item.cut;
-  assign abort    = go_cut && generating && generate_sequence == sample_sequence;
-  assign item_half = item.first ? 12'(LENGTH_HALF[item.length < 6'(LENGTH_COUNT) ? item.length : 6'd0])
-                                : sample_half;
+  assign item_half = item.first ? item.half : sample_half;
+
+  // A cut marker stops the generator a cycle later, so the generator's
+  // enables start from a register. The twiddle that it may issue in the
+  // marker's cycle belongs to the cut transform and is skipped, and a second
+  // marker in the next cycle sees the generator as the abort leaves it.
+  logic       generating_now;
+  logic [2:0] sequence_now;
+  assign generating_now = generating && !abort;
+  assign sequence_now   = abort ? generate_sequence + 3'd1 : generate_sequence;
+
+  always_ff @(posedge clock)
+    abort <= !reset && go_cut && generating_now && sequence_now == sample_sequence && !(issue && final_step);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -282,8 +357,8 @@ module idft_combine
     end else if (go_cut) begin
       sample_sequence <= sample_sequence + 3'd1;
       sample_count    <= '0;
-      if (generate_sequence == sample_sequence || (generate_sequence == sample_sequence + 3'd1 && !generating))
-        read_pointer <= issue_pointer;
+      if (sequence_now == sample_sequence || (sequence_now == sample_sequence + 3'd1 && !generating_now))
+        read_pointer <= issue ? issue_pointer + 6'd1 : issue_pointer;
       else
         read_pointer <= start_pointer[sample_sequence + 3'd1];
     end else if (go_valid) begin

@@ -19,6 +19,8 @@ module idft_reader
   input  logic          write_advance,
   input  logic          sequence_lost,
   input  logic          following_lost,
+  input  logic          sequence_lost_next,
+  input  logic          following_lost_next,
   output logic [12:0]   read_pointer,
   output logic [6:0]    read_sequence,
   output logic          read_enable,
@@ -74,8 +76,9 @@ module idft_reader
       for (int slot = 0; slot < SLOTS; slot++) begin
         below  = weight / stage_radix(6'(n), slot + 1);
         shape_table[n].digit_last[slot] = 3'(stage_radix(6'(n), slot + 1) - 1);
-        shape_table[n].delta[slot]      = 12'(below + weight - first
-                                              - (STAGE_RADIX[n][0] == 3'd4 ? 2 * first : 0));
+        if (stage_radix(6'(n), slot + 1) > 1)
+          shape_table[n].delta[slot] = 12'(below + weight - first
+                                           - (STAGE_RADIX[n][0] == 3'd4 ? 2 * first : 0));
         weight = below;
       end
     end
@@ -234,7 +237,18 @@ module idft_reader
       $fatal(1, "idft_reader: the writer's counted lead differs from the sequence numbers");
 `endif
 
-  assign lost_here = (writer_at || writer_past) && (advanced ? following_lost : sequence_lost);
+  // The lost test is registered from the next values of its inputs, so the
+  // skip and the step start from it.
+  always_ff @(posedge clock)
+    lost_here <= !reset && (writer_ahead_next == 7'd0 || !writer_ahead_next[6])
+              && (skip || last_step ? following_lost_next : sequence_lost_next);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && at_start
+        && lost_here != ((writer_at || writer_past) && (advanced ? following_lost : sequence_lost)))
+      $fatal(1, "idft_reader: the registered lost test differs from the writer's flags");
+`endif
 
   // Whether the pair can be read is decided a cycle ahead from the next
   // values of the position and of the reorder memory's count.
@@ -246,12 +260,43 @@ module idft_reader
       $fatal(1, "idft_reader: the registered ready differs from the position and count");
 `endif
 
+  // A transform never starts and ends in one step, so the last step needs no
+  // skip term. The next record is taken in the cycle after a skip, because
+  // the take is decided a cycle ahead and a skip is known only in its cycle.
   assign skip      = phase == READ && at_start && (current.cut || lost_here);
   assign step      = phase == READ && !skip && ready && credit;
-  assign last_step = step && ending;
+  assign last_step = phase == READ && ending && ready && credit;
   assign emit      = phase == TOKEN && credit;
   assign finish    = (phase == IDLE) || emit || ((last_step || skip) && !current.token);
-  assign take      = next_valid && finish;
+
+  logic   ready_next;
+  logic   written_next;
+  phase_t phase_next;
+  logic   next_valid_next;
+  logic   credit_next;
+  logic   take_next;
+  always_comb begin
+    phase_next = phase;
+    if ((skip || last_step) && current.token) phase_next = TOKEN;
+    if (finish) phase_next = IDLE;
+    if (take) phase_next = next.frame ? READ : TOKEN;
+    next_valid_next = move || (next_valid && !take);
+    take_next = next_valid_next && (phase_next == IDLE || (phase_next == TOKEN && credit_next)
+                                    || (phase_next == READ && ready_next && credit_next
+                                        && (take ? 1'b0 : step ? pair + 12'd2 == half : ending)
+                                        && !(take ? next.token : current.token)));
+  end
+
+  always_ff @(posedge clock) take <= !reset && take_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && take != (next_valid && ((phase == IDLE) || emit || (last_step && !current.token))))
+      $fatal(1, "idft_reader: the registered take differs from the running record's end");
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && at_start && ending)
+      $fatal(1, "idft_reader: a transform starts and ends in one step");
+`endif
 
   assign read_sequence = sequence_number;
 
@@ -320,8 +365,9 @@ module idft_reader
   logic [SLOTS-1:0][2:0] digit_step;
   logic [SLOTS-1:0]      last_step_flags;
   logic [11:0]           increment;
+  logic [11:0]           digit_increment;       // delta of the next carry slot
+  logic [2:0] carry_slot;
   always_comb begin
-    logic [2:0] carry_slot;
     carry_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) if (!at_last[slot]) carry_slot = 3'(slot);
     digit_step      = digit;
@@ -335,16 +381,74 @@ module idft_reader
         last_step_flags[slot] = digit[slot] + 3'd1 == digit_last[slot];
       end
     end
-    increment = radix4 && !odd_step ? quarter << 1 : delta[carry_slot];
+    increment = radix4 && !odd_step ? quarter << 1 : digit_increment;
   end
+
+  // The delta of the next carry is selected a cycle ahead. Slot 0 always
+  // holds a stage, so it takes every carry except the one after it reaches
+  // its last value, which goes to the lowest upper slot not at its last.
+  logic [SLOTS-1:0] upper_carry;               // one-hot, slots 1 and up
+  logic [11:0]      upper_delta;
+  logic             low_ends;
+  always_comb begin
+    upper_carry = '0;
+    upper_delta = '0;
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      upper_carry[slot] = !at_last[slot];
+      for (int below = 1; below < slot; below++) upper_carry[slot] = upper_carry[slot] && at_last[below];
+      upper_delta = upper_delta | (upper_carry[slot] ? delta[slot] : '0);
+    end
+    low_ends = !at_last[0] && digit[0] + 3'd1 == digit_last[0];
+  end
+
+  logic [11:0] digit_increment_next;
+  always_comb begin
+    digit_increment_next = digit_increment;
+    if (step && middle) digit_increment_next = delta[0];
+    else if (step && (!radix4 || odd_step)) digit_increment_next = low_ends ? upper_delta : delta[0];
+    if (take) digit_increment_next = next_delta[0];
+  end
+
+  always_ff @(posedge clock) digit_increment <= digit_increment_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && !(&at_last) && digit_increment != delta[carry_slot])
+      $fatal(1, "idft_reader: the delta selected ahead differs from the carry slot's");
+`endif
+
+  // The position after the next step is kept in a register, formed a cycle
+  // ahead for the next record, for a step and for neither.
+  logic [11:0] position_after;
+  logic [11:0] after_take;
+  logic [11:0] after_step;
+  always_comb begin
+    logic        middle_stepped;
+    logic        odd_stepped;
+    logic [11:0] increment_stepped;
+    middle_stepped    = pair + 12'd2 == half >> 1;
+    odd_stepped       = !middle && radix4 && !odd_step;
+    increment_stepped = radix4 && !odd_stepped ? quarter << 1 : digit_increment_next;
+    after_step = middle_stepped ? quarter : position_after + increment_stepped;
+    after_take = next_half == 12'd2 ? next_quarter
+               : next_quarter + (next_radix4 ? next_quarter << 1 : next_delta[0]);
+  end
+
+  always_ff @(posedge clock) position_after <= take ? after_take : step ? after_step : position_after;
 
   always_comb begin
     position_next = position_odd;
-    if (step) position_next = middle ? quarter : position_odd + increment;
+    if (step) position_next = position_after;
     if (take) position_next = next_quarter;
   end
 
   always_ff @(posedge clock) position_odd <= position_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && phase == READ && position_after != (middle ? quarter : position_odd + increment))
+      $fatal(1, "idft_reader: the position after the step differs from the position and increment");
+`endif
 
   // The position is compared in each of its next values, and the step and
   // the next record pick the result late.
@@ -352,14 +456,12 @@ module idft_reader
     return position < write_count_next || (write_now_next && position == write_count_next);
   endfunction
 
-  logic ready_next;
-  logic written_next;
   always_comb begin
     logic written_stay;
     logic written_step;
     logic written_new;
     written_stay = written(position_odd);
-    written_step = written(middle ? quarter : position_odd + increment);
+    written_step = written(position_after);
     written_new  = written(next_quarter);
     written_next = take ? written_new : step ? written_step : written_stay;
     ready_next   = (writer_ahead_next != 7'd0 && !writer_ahead_next[6])
@@ -519,15 +621,17 @@ module idft_reader
   logic          fifo_full;
   logic [4:0]    committed;
 
+  logic [4:0] committed_next;
+  assign committed_next = committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
+  assign credit_next    = committed_next < 5'(OUTPUT_DEPTH);
+
   always_ff @(posedge clock) begin
-    logic [4:0] committed_next;
-    committed_next = committed + 5'(issue || emit) - 5'(out_ready && !fifo_empty);
     if (reset) begin
       committed <= '0;
       credit    <= 1'b1;
     end else begin
       committed <= committed_next;
-      credit    <= committed_next < 5'(OUTPUT_DEPTH);
+      credit    <= credit_next;
     end
   end
 
