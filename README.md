@@ -71,7 +71,7 @@ This is the one list of what is missed, open or weak. Each has its reason.
 Targets missed:
 
 1. The image's IDFT is the prime-factor design of 21,273 LUT4 sites, 52 EBR and 70 multipliers (5fdc093), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Out of context it reaches 103.6 and 99.0 MHz against 164 (43471f5), below its own 122.88 MHz. Its latency is 5,215 cycles (42.4 us) at M = 3,240 against the 3,240 cycles of the HARQ budget, and seven lengths from 2,304 up take longer than M / 2 a transform, so two 3,072-point transforms a symbol build a backlog without limit.
-2. The rebuilt IDFT (`rtl/idft_dif`, doc/idft_rebuild.rst) meets its latency and throughput and is bit-exact in its unit testbench, but it packs into 123,827 LUT4 sites (148% of the device), 49,157 FF, 47 EBR and 56 multipliers (7b8d38d, 138,401 sites before its positions were cut down), so it cannot enter the image. The biggest remaining costs in each position are the hold RAMs' input multiplexers (about 2,000 to 2,400 sites), the output multiplexers (about 1,500) and, at positions 5 to 7, the butterflies built for every radix in parallel (about 4,500 each). Each position alone reached only 60 to 83 MHz against 164 before that change (a5cdef2 and earlier, not measured since), limited by its output decision loop, and the logic around the positions 88 to 91 MHz (df984d0), limited by the reader's load of about 400 registers when one transform ends and the next starts. This is the first build of that structure; the specification's figures stand as its target.
+2. The rebuilt IDFT (`rtl/idft_dif`, doc/idft_rebuild.rst) meets its latency and throughput and is bit-exact in its unit testbench, but it packs into 123,827 LUT4 sites (148% of the device), 49,157 FF, 47 EBR and 56 multipliers (7b8d38d, 138,401 sites before its positions were cut down), so it cannot enter the image. The biggest remaining costs in each position are the hold RAMs' input multiplexers (about 2,000 to 2,400 sites), the output multiplexers (about 1,500) and, at positions 5 to 7, the butterflies built for every radix in parallel (about 4,500 each). Each position alone reached only 60 to 83 MHz against 164 before that change (a5cdef2 and earlier, not measured since), limited by its output decision loop, and the logic around the positions 101.4 and 105.9 MHz on seeds 1 and 2 (b8136bd, timed with the positions replaced by a pass-through stand-in kept outside the repository), limited by the reader's step, whose readiness, credit, skip and PTRS tests fan out widely. The combining stage's per-length digit table still takes about 1,000 LUT4. This is the first build of that structure; the specification's figures stand as its target.
 3. Only ctrl and SPI meet their clocks on the whole device (5fdc093, seed 2, timing-driven): core 82.5 MHz against 122.88, walk 66.8 against 92.16, tx 127.0 and rx 108.1 against 138.24, against 62.2 to 67.1, 62.7 to 68.6, 70.5 to 82.6 and 105.1 to 115.1 at f9c547c. Seeds 1 and 3 did not route, congested at the left edge where the receiver, grown by its header FIFO and lane rotation search, meets the IDFT's first units. The worst paths are the image IDFT's unit 4, the walker's early table address into the tables' block RAM far above the walker's logic, the page data into the reader's rotation, and the receiver's rotation compare into its lane enables, about 80% routing (runs/full/5fdc093.md). The release criterion of every clock on the committed seed and one other is not met. A floorplan with the store's pages in the right columns of all four EBR rows did not route (runs/full/5fdc093.md).
 4. The store's walk side reaches 126.8 and 123.3 MHz out of context and its tx side 181.0 and 185.9 against 184 (d1fe20e), so seed 1 misses the tx margin. The store takes 10,003 LUT4 sites against 9,500.
 5. The receiver's walk side reaches 180.5 to 188.0 MHz out of context over three seeds against 184 (a0f2c63), and its rx side 183.6 on seed 2.
