@@ -86,7 +86,7 @@ Open and unchecked:
 
 9. The 200 full-rate slots were not rerun after this round of closure and fault fixes. They missed 60 us 12 times (worst 76.89 us) at 7ed7497, from the IDFT throughput of item 1. The four-state run and the netlist smoke case cover only smoke_qpsk, which has no transform-precoded frame.
 10. tp_lengths is credit-paced, so its latency is not checked, and it shows 2 CBs over 60 us (61.26 us), from the IDFT latency.
-11. The rebuilt IDFT and the image disagree in places the documents leave open: a cut by the next frame's first entry forces the next token at the port bad, which belongs to the next frame and often another UE, so the cut UE gets no bad token of its own; a frame longer than M leaves its first M samples; a stage memory's overflow is counted but does not force its transform's token bad; its skid, wait and record queues are not proved never to overflow; and tokens take a reader cycle each, so the RTL runs up to 6 cycles behind the schedule model on random orders, which the testbench holds to the 3,240-cycle bound alone. Its files are linted by their unit testbenches with most warnings off, not by `make lint`, and its positions were linted with -Wall only by hand. The top-level cases with the rebuilt IDFT (lost rx clock, RX FIFO overflow and walk reset in a long transform, and the full-size TP-then-CP cases of review findings 3, 14 and 24) are not written.
+11. The rebuilt IDFT and the image disagree in places the documents leave open: a cut by the next frame's first entry forces the next token at the port bad, which belongs to the next frame and often another UE, so the cut UE gets no bad token of its own; a frame longer than M leaves its first M samples; a stage memory's overflow is counted but does not force its transform's token bad; its skid, wait and record queues are not proved never to overflow; and tokens take a reader cycle each, so the RTL runs up to 6 cycles behind the schedule model on random orders, which the testbench holds to the 3,240-cycle bound alone. Its files are linted by their unit testbenches with most warnings off, not by `make lint`, and its positions were linted with -Wall only by hand. A position's single descriptor write relies on the input rule that a cut marker never carries a sample, and its hold RAMs on the fetch order, both checked only by simulation errors. After a cut or lost transform the reader takes the next record a cycle later, which the cuts run checks only against the 3,240-cycle bound, and a second cut right after an abort is handled by reasoning alone. The out-of-context figures of the path around the positions come from a pass-through stand-in outside the repository, and `make ooc` takes no seed. The top-level cases with the rebuilt IDFT (lost rx clock, RX FIFO overflow and walk reset in a long transform, and the full-size TP-then-CP cases of review findings 3, 14 and 24) are not written.
 12. When the image's IDFT drops a transform that holds a UE's first entry of the slot, that UE's CB leaves neither as data nor as an abort frame (a scratch probe at fe43b68). The IDFT overflow's log tags assume that the overflow pulse follows the lost input by one cycle, and no CI case overflows the IDFT.
 13. A bypass overflow dooms the whole slot parity in the store, including transform-precoded CBs whose good tokens are still in the IDFT, and it neither counts a dropped slot nor sets STICKY bit 3. A token that finds even the 64 words reserved for tokens full is lost. The slot number of codes 11 and 12 is wrong if the host commits a bank that the walker holds. Clearing the log does not empty the two crossing FIFOs of the tagged events. The top-level check confirms that each entry names a frame of the case, not the exact frame.
 14. The RX delay taps are set by the host (RX_DELAY); the image does not train them. A lane slip now costs only its own frame and the device agrees with the model, but the model does not follow an alignment loss (code 9 and the lane's relock after about 10 idle words), and no CI case reaches one. While the parser hunts through a dropped frame, payload bits can open a window or set a lane's rotation, which can lose the next frame too. A slip in the header words is not specified. The error log is compared with the model only in the slip cases.
