@@ -45,14 +45,14 @@ Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and t
 
 ## Status
 
-Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 5e7dc7b (12 stages passed in 45 minutes on a machine busy with three place-and-route runs), whose image RTL and tests are those of this commit but for two testbench fixes for Icarus.
+Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 3d15ab7, whose files differ from this commit's only in this README: 12 stages passed in 46 minutes, over twice the aim of 20, mostly in the unit testbenches, whose planted faults each build their own Verilator binary.
 
 | Item | Result | Source |
 |---|---|---|
 | Model against its references | image's IDFT within 45 dB at every one of the 53 lengths (worst 54.9 dB at M = 3,072), rebuilt IDFT's model too (worst 54.3 dB at M = 3,072), demapper equal to an exact max-log search, de-interleaver equal to the TS 38.212 loop, CRC check value | `runs/idft_error/snr_per_length.rst` (c33d242), `runs/idft_rebuild/snr_per_length.rst` (f5b9f10), `make model-test` |
-| Unit testbenches | bit-exact or rule-exact with their planted faults caught: FIFO library (reset terms, back-to-back pops, placed block RAM), control, merge and bypass buffer (lost entries force their frame's token bad), demapper, image's IDFT, store (write-port stalls, held entry through a core reset, exactly-once aborts, configuration rewrite check), walker and tables (refused writes, commit races, two banks with one slot, 24 and 128 descriptors) | `make unit-test` in `make test` at 5e7dc7b |
-| Rebuilt IDFT, unit testbench | all six runs bit-exact (every length alone and back to back, both mixed orders at the walker's pace and at two samples a cycle, a slot of 3,072-point transforms, random orders, cut-short and lost transforms, stalls and resets), latency 3,237 cycles at M = 3,240 against 3,240, steady period M / 2 at every length | `make unit-idft_dif` at 5e7dc7b |
-| Top-level testbench, CI cases | 32 passed and 1 listed miss (idft_orders), plus tp_pair_then_cp on a build with three bypass rows, including the sender pacing cases, empty symbols 4 to 9, three lane slip cases checked against the model's error log, a bypass overflow with its log entry, and nine reset and PLL lock tests (rx, walk, core, tx, ctrl, the SPI side, each PLL and the reference) with an access in the first cycle after each, and its eight planted faults caught | `make sim` in `make test` at 5e7dc7b |
+| Unit testbenches | bit-exact or rule-exact with their planted faults caught: FIFO library (reset terms, back-to-back pops, placed block RAM), control, merge and bypass buffer (lost entries force their frame's token bad), demapper, image's IDFT, store (write-port stalls, held entry through a core reset, exactly-once aborts, configuration rewrite check), walker and tables (refused writes, commit races, two banks with one slot, 24 and 128 descriptors) | `make unit-test` in `make test` at 3d15ab7 |
+| Rebuilt IDFT, unit testbench | all six runs bit-exact (every length alone and back to back, both mixed orders at the walker's pace and at two samples a cycle, a slot of 3,072-point transforms, random orders, cut-short and lost transforms, stalls and resets), latency 3,237 cycles at M = 3,240 against 3,240, steady period M / 2 at every length | `make unit-idft_dif` in `make test` at 3d15ab7 |
+| Top-level testbench, CI cases | 32 passed and 1 listed miss (idft_orders), plus tp_pair_then_cp on a build with three bypass rows, including the sender pacing cases, empty symbols 4 to 9, three lane slip cases checked against the model's error log, a bypass overflow with its log entry, and nine reset and PLL lock tests (rx, walk, core, tx, ctrl, the SPI side, each PLL and the reference) with an access in the first cycle after each, and its eight planted faults caught | `make sim` in `make test` at 3d15ab7 |
 | Line coverage of the RTL | 94.6% (4,407 of 4,660 lines) over the CI cases, against the release's 90% | `make coverage` at a62877d |
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output (572 s), and in Verilator on the synthesized netlist | `make sim-x` and `make sim-gate` with the RTL and testbench of 82213d4 |
 | 200 full-rate slots | 7,669 of 7,669 frames right and none missing, 12 CBs over 60 us (worst 76.89 us, all in slot 12173), throttle never asserted, not rerun since | `tools/run_cases.py cases full_rate_200` with the testbench of 7ed7497 |
@@ -62,7 +62,7 @@ Figures name the commit and the run that made them. The CI figures below are fro
 | Clock crossings on the routed device | every crossing passes the rule of its synchronizer on seed 2 of 5fdc093, the one that routed, and each rule fails its crafted report | `flow/cdc_check.py` on the reports of `make seeds`, `make cdc-cases` |
 | Resources | 48,711 LUT4 sites, 48,241 FF, 187 of 208 EBR and 116 of 156 multipliers in the synthesized image, per unit in the specification | `make resources` at 5fdc093 |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
-| Planted faults | six drawn faults, two in the demapper, one in the FIFO and three in the constraints, all caught | `make mutants` in `make test` at 5e7dc7b |
+| Planted faults | six drawn faults, two in the demapper, one in the FIFO and three in the constraints, all caught | `make mutants` in `make test` at 3d15ab7 |
 
 ## Known issues
 
