@@ -3,6 +3,7 @@ import math
 import numpy as np
 
 from model.fixed import rs, sat
+from model.idft_dif import ptrs_positions, qam_symbol  # noqa: F401, shared with the rebuilt IDFT
 
 WIDTH = 18
 RE_WIDTH = 12
@@ -262,46 +263,7 @@ def snr_db(i, q):
     return 10 * np.log10(np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
 
 
-# PTRS SAMPLES
-
-def ptrs_positions(m, groups, samples):
-    """Sample indices of PTRS in a transform-precoded symbol of length m, in increasing order."""
-    if (groups, samples) == (2, 2):
-        positions = [s * (m // 4) + k - 1 for s in (1, 3) for k in (0, 1)]
-    elif (groups, samples) == (2, 4):
-        positions = list(range(4)) + [m + k for k in range(-4, 0)]
-    elif (groups, samples) == (4, 2):
-        positions = [s * m // 8 + k - 1 for s in (1, 3, 5, 7) for k in (0, 1)]
-    elif (groups, samples) == (4, 4):
-        positions = (list(range(4))
-                     + [s * m // 4 + m // 8 + k for s in (1, 2) for k in range(-2, 2)]
-                     + [m + k for k in range(-4, 0)])
-    elif (groups, samples) == (8, 4):
-        positions = (list(range(4))
-                     + [s * m // 8 + m // 16 + k for s in range(1, 7) for k in range(-2, 2)]
-                     + [m + k for k in range(-4, 0)])
-    else:
-        raise ValueError(f"no PTRS pattern for {groups} groups of {samples} samples")
-    positions = np.array(positions, dtype=np.int64)
-    if np.any(np.diff(positions) <= 0) or positions[0] < 0 or positions[-1] >= m:
-        raise ValueError(f"{groups} groups of {samples} samples do not fit M = {m}")
-    return positions
-
-
 # ERROR REPORT
-
-def qam_symbol(rng, m):
-    """One symbol of unit-power QAM at a random order, with noise at 30 dB, in RE format."""
-    qm = int(rng.choice([2, 4, 6, 8]))
-    side = 2 ** (qm // 2)
-    levels = 2 * rng.integers(0, side, size=(2, m)) - (side - 1)
-    energy = 2 * (side ** 2 - 1) / 3
-    x = (levels[0] + 1j * levels[1]) / np.sqrt(energy)
-    x += (rng.normal(size=m) + 1j * rng.normal(size=m)) * np.sqrt(0.5e-3)
-    i = sat(np.rint(512 * x.real).astype(np.int64), RE_WIDTH)
-    q = sat(np.rint(512 * x.imag).astype(np.int64), RE_WIDTH)
-    return i, q
-
 
 def error_table(lengths=None, symbols=16, seed=1):
     """Signal to error power of idft_fixed against numpy.fft, per length over random symbols."""
