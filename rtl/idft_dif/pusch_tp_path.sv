@@ -76,6 +76,7 @@ module pusch_tp_path
   logic        begin_frame;
   logic        begin_valid;
   logic        token;
+  logic        own_token;            // the token carries the last begun frame's UE, parity and symbol
   logic        ended;                // the frame's last entry
   logic        close_cut;
   logic        close_short;
@@ -113,6 +114,7 @@ module pusch_tp_path
     begin_frame = port_valid && !port.token && port.first;
     begin_valid = begin_frame && port_index != 6'(LENGTH_INVALID);
     token       = port_valid && port.token;
+    own_token   = token && port.ue == frame_ue && port.parity == frame_parity && port.symbol == frame_symbol;
     ended       = port_valid && !port.token && port.last;
     sample0     = port_valid && !port.token && port.valid[0];
     sample1     = port_valid && !port.token && port.valid[1];
@@ -202,6 +204,9 @@ module pusch_tp_path
     end else if (closing) begin
       next_whole = 1'b1;
     end
+    // A token is forced bad only when it is the badly closed frame's own.
+    // After a walk reset the next token can be another frame's, alone or
+    // behind samples, and that one passes as sent.
     if (token) begin
       records[1]            = '0;
       records[1].token      = 1'b1;
@@ -210,7 +215,7 @@ module pusch_tp_path
       records[1].ue         = port.ue;
       records[1].parity     = port.parity;
       records[1].symbol     = port.symbol;
-      records[1].good       = port.good && !bad_pending && !extra && !close_cut;
+      records[1].good       = port.good && !(own_token && (bad_pending || extra || close_cut));
       records[1].value      = port.timestamp;
       records[1].qm         = port.qm;
       records[1].llr_scale  = port.llr_scale;
@@ -218,8 +223,8 @@ module pusch_tp_path
       record_valid          = {1'b1, record_valid[0] && !(close_cut && sent)};
     end
 
-    // The token forced bad is the frame's own. A frame cut by the next
-    // frame's first entry has none, and the next frame's is left as sent.
+    // The frame's own token is the next token at the port. A frame cut by
+    // the next frame's first entry gets none, so the first entry ends the wait.
     next_bad_pending = (bad_pending && !token && !begin_frame) || close_short || (ended && next_extra);
     lost = close_cut || close_short || (begin_frame && !begin_valid) || (ended && next_extra && !close_short)
         || (token && extra);
