@@ -197,6 +197,7 @@ module idft_reader
   logic [11:0]            position_next;
   logic                   upper;                 // j >= N / 2, the banks swap
   logic                   token_bad;             // the transform ahead was lost
+  logic [8:0]             lost_frame;            // its parity, UE and symbol
 
   logic        credit;
   logic        ready;
@@ -580,6 +581,8 @@ module idft_reader
 
   always_ff @(posedge clock) if (last_step || lost_start) counters[context_id] <= '{owed: lost_start, count: cw_next};
 
+  always_ff @(posedge clock) if (skip) lost_frame <= {current.parity, current.ue, current.symbol};
+
 `ifndef SYNTHESIS
   always_ff @(posedge clock)
     if (!reset && take && next.frame && next_half == 12'd0)
@@ -616,12 +619,14 @@ module idft_reader
 
   // The token's fields stay in the running record until its entry is
   // formed, because the next record is taken only after the emit and the
-  // token is the last item of its record.
+  // token is the last item of its record. Only the lost transform's own
+  // token is forced bad, because the token after it can be another frame's
+  // when its own never came.
   record_t token_record [3];
   logic    token_force_bad [3];
   always_ff @(posedge clock) begin
     token_record[0]    <= current;
-    token_force_bad[0] <= token_bad;
+    token_force_bad[0] <= token_bad && {current.parity, current.ue, current.symbol} == lost_frame;
     for (int stage = 1; stage < 3; stage++) begin
       token_record[stage]    <= token_record[stage - 1];
       token_force_bad[stage] <= token_force_bad[stage - 1];
