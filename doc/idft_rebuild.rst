@@ -139,14 +139,16 @@ The reader decides each step's successor a cycle ahead, so that its wide loads s
 
 A transform writes across its whole window of ``N`` pair addresses in digit-reversed order while the transform ahead may still be unread. A write to pair address ``a`` therefore needs ``a - read_pointer < 4,096``. The schedule model's worst span is 3,117 addresses per bank (3,240-point transforms back to back at 2 samples a cycle), and 2,632 at the walker's pace, so each bank has 4,096 words in 6 EBR of 4,096 x 4 bits, 12 EBR in all.
 
-When the output is stalled long enough that a write would reach ``read_pointer + 4,096``, the transform being written is lost. Its remaining writes are dropped, the reader skips its window without emitting any of it, its verdict token leaves forced bad, and the loss counts as an IDFT overflow (code 11). A transform can only be lost before the reader enters its window, because a window of at most 1,620 addresses fits behind any read pointer inside it. The write base and the reader's pointer are 17 bits wide, because a lost transform still moves the base, so the window test holds while the writer leads by up to 63 transforms, the limit of the 7-bit sequence numbers.
+When the output is stalled long enough that a write would reach ``read_pointer + 4,096``, the transform being written is lost. Its remaining writes are dropped, the reader skips its window without emitting any of it, its own verdict token leaves forced bad (see cut-short transforms below), and the loss counts as an IDFT overflow (code 11). A transform can only be lost before the reader enters its window, because a window of at most 1,620 addresses fits behind any read pointer inside it. The write base and the reader's pointer are 17 bits wide, because a lost transform still moves the base, so the window test holds while the writer leads by up to 63 transforms, the limit of the 7-bit sequence numbers.
 
 Cut-short transforms
 --------------------
 
-The IDFT only ever sees whole transforms or a cut marker. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage sends a cut marker in a cycle of its own behind the transform's last pair and forces the cut frame's own verdict token bad when it follows. The token of a later frame is never changed. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry arrives while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped, and its token is forced bad too. Both count as an IDFT overflow.
+The IDFT only ever sees whole transforms or a cut marker. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage sends a cut marker in a cycle of its own behind the transform's last pair. Any token closes the open transform, whichever frame it belongs to, so no stage waits for samples that will not come. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry or lone token can arrive while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped. Both count as an IDFT overflow.
 
-Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes its token, which is bad. A cut transform therefore leaves no samples and at most its own token, forced bad, and the store drops the rest of the slot on that token (see the ports below). When the skipped record carries no token, the reader takes the next record a cycle after the skip. The combining stage stops its twiddle generator a cycle after the marker and skips the twiddle issued in the marker's cycle. When markers come faster than the generator takes lengths, a transform whose marker has already passed is stopped as its length is taken, before it issues a twiddle. A position drops its twiddles in flight when its output reaches a cut transform. The unit testbench checks these cases for values and for the 3,240-cycle bound, but not for exact latency.
+The verdict token of a frame that was cut short or too long, or of a transform lost in the reorder memory, is forced bad only when it is that frame's own. It must be the next token after the frame, and its UE, slot parity and symbol must be the frame's. A first entry ends the wait, because a frame cut by another frame's first entry never gets a token. Every other token leaves as sent, whether it comes alone or behind its own frame's samples, and whatever transform was left open before it.
+
+Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes the token that closed it, if any, with the verdict that the input stage gave it. A cut transform therefore leaves no samples and at most its own token, forced bad, and the store drops the rest of the slot on that token (see the ports below). When the skipped record carries no token, the reader takes the next record a cycle after the skip. The combining stage stops its twiddle generator a cycle after the marker and skips the twiddle issued in the marker's cycle. When markers come faster than the generator takes lengths, a transform whose marker has already passed is stopped as its length is taken, before it issues a twiddle. A position drops its twiddles in flight when its output reaches a cut transform. The unit testbench checks these cases for values and for the 3,240-cycle bound, but not for exact latency.
 
 A zero pad to ``M`` samples was the first plan. It was dropped because a pad of up to ``M/2 - 1`` cycles that starts in the last symbol of a slot still runs when the next slot's first samples arrive, and either loses them or feeds the pipelines at a full pair a cycle for thousands of cycles, past the latency bound (review finding 29).
 
@@ -290,8 +292,8 @@ Frame                                     What leaves the rebuilt IDFT
 ========================================= ==========================================================
 ``12 x prb_count`` samples                its samples and its token
 fewer samples (cut short)                 no samples, and its own token forced bad when one follows
-more samples                              its first ``M`` samples and its token forced bad
-transform lost in the reorder memory      its token alone, forced bad
+more samples                              its first ``M`` samples, and its own token forced bad
+transform lost in the reorder memory      its own token alone, forced bad
 ``prb_count`` not an allowed length       its token alone, unchanged (the host must not configure it)
 ========================================= ==========================================================
 
