@@ -399,6 +399,15 @@ flushed_twiddles  three cuts within a twiddle latency of each other, then whole 
 cut_last_group    63 transforms cut in a sub-block's last group at every position, then 3,240 and 3,072-point transforms
 ================= ======================================================================
 
+The generator gives every token the verdict of the note's rule for cut-short transforms. The open transform's own token is expected bad, and so is a cut frame's own token that arrives before the next first entry. Every other token is expected exactly as sent, and a frame that another frame's first entry or token cuts must leave no token of its own. We take a token with a cut frame's UE, parity and symbol that arrives after a later first entry for the token of a later frame, and expect it as sent.
+
+``make unit-idft_dif`` also runs the rule runs' self-test on the replay below, with a short case that holds each of these orders and a frame that may be lost. A frame lost as the note allows must pass, and each of these planted faults must raise the values count:
+
+* the samples of the losable frame hidden with its token left good, or hidden after its tenth sample;
+* another frame's token that cuts an open transform forced bad;
+* a cut frame's own token left good;
+* a later frame's token with a cut frame's UE, parity and symbol forced bad.
+
 ``make unit-idft_dif-powerup`` (part of ``make unit-test``) repeats the six runs from an all-ones and two random power-up states.
 
 At the walker's pace three pairs go in every four cycles and each token takes the cycle after its frame. At an unbroken pair a cycle the tokens follow the last frame, because the note's steady period and orders table leave tokens out.

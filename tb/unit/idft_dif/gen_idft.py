@@ -56,6 +56,8 @@ class Writer:
         self.overflows = 0
         self.drained_overflows = 0
         self.counters = {ue: 0 for ue in range(16)}
+        self.open_key = None    # UE, parity and symbol of the transform that takes samples
+        self.cut_key = None     # a cut frame whose own token is forced bad if it comes next
 
     # INPUT CYCLES
     def walker(self):
@@ -115,6 +117,8 @@ class Writer:
         self.segment = len(self.items)
         self.group = []
         self.counters = {ue: 0 for ue in range(16)}
+        self.open_key = None
+        self.cut_key = None
 
     # FRAMES AND TOKENS
     def samples(self, m, kind):
@@ -140,6 +144,10 @@ class Writer:
         self.transforms += 1
         sent = m // 2 if pairs is None else pairs
         ends = m // 2 - 1 if last_at is None else last_at
+
+        # A first entry ends the wait for a cut frame's own token, and a short last entry starts one.
+        self.cut_key = (ue, parity, symbol) if last_at is not None and sent > last_at else None
+        self.open_key = (ue, parity, symbol) if sent <= ends else None
         cycles = []
         for n in range(min(sent, ends + 1)):
             if pace == "walker":
@@ -179,36 +187,55 @@ class Writer:
             self.counters[ue] += 1
         return transform
 
-    def token(self, ue, parity, symbol, good=1, expect_good=None, pace="full", queue=None, losable=False):
-        """A verdict token. The token of a losable frame is expected as sent if the frame's samples
-        came out, and bad otherwise."""
+    def token(self, ue, parity, symbol, good=1, expect_good=None, pace="full", queue=None, losable=False,
+              slot_start=False):
+        """A verdict token, expected as the verdict rule gives it unless expect_good says otherwise. The
+        token of a losable frame is expected as sent if the frame's samples came out, and bad otherwise."""
+        if slot_start and not good:
+            raise ValueError("a bad token carries no slot start")
         timestamp = int(self.rng.integers(0, 65536))
         fields = dict(valid=0, i0=0, q0=0, i1=0, q1=0, ue=ue, parity=parity, symbol=symbol,
-                      slot_start=0, first=0, last=0, token=1, good=good, timestamp=timestamp, qm=0,
-                      llr_scale=0, prb_count=0, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0,
+                      slot_start=int(slot_start), first=0, last=0, token=1, good=good, timestamp=timestamp,
+                      qm=0, llr_scale=0, prb_count=0, ptrs_enable=0, ptrs_groups=0, ptrs_samples=0,
                       sinr_min=0)
-        item = dict(token=3 if losable else 1, ue=ue, parity=parity, symbol=symbol,
-                    good=good if expect_good is None else expect_good, timestamp=timestamp)
+        item = dict(token=3 if losable else 1, ue=ue, parity=parity, symbol=symbol, slot_start=int(slot_start),
+                    timestamp=timestamp)
         if queue is not None:
-            queue.append((fields, item))
+            queue.append((fields, item, expect_good))
             return
         if pace == "walker":
             self.walker()
+        self.send_token(fields, item, expect_good)
+
+    def verdict(self, key):
+        """True when the path forces this token bad: the open transform's own token, or a cut frame's
+        own token with no first entry since the cut. Any other token leaves as sent."""
+        forced = key in (self.open_key, self.cut_key)
+        if self.open_key is not None and key != self.open_key:
+            self.cut_key = self.open_key
+        elif forced:
+            self.cut_key = None
+        self.open_key = None
+        return forced
+
+    def send_token(self, fields, item, expect_good):
+        forced = self.verdict((fields["ue"], fields["parity"], fields["symbol"]))
+        if forced and (expect_good or fields["slot_start"]):
+            raise ValueError(f"token of UE {fields['ue']}, parity {fields['parity']}, symbol {fields['symbol']}"
+                             " is a cut frame's own, which the path forces bad")
+        item["good"] = 0 if forced else fields["good"] if expect_good is None else expect_good
+        if fields["slot_start"]:
+            self.counters[fields["ue"]] = 0
         self.entry(fields)
         self.items.append(item)
-
-    def cut_token(self, ue, parity, symbol):
-        """A bad token that the path may send for a cut frame that had none of its own."""
-        self.items.append(dict(token=4, ue=ue, parity=parity, symbol=symbol, good=0))
 
     def hold_window(self, first, last):
         """out_ready low from input cycle first to last, counted from the run's first input cycle."""
         self.timing.append(f"H {first} {last}")
 
     def tokens(self, queue):
-        for fields, item in queue:
-            self.entry(fields)
-            self.items.append(item)
+        for fields, item, expect_good in queue:
+            self.send_token(fields, item, expect_good)
         queue.clear()
 
 
@@ -468,12 +495,11 @@ def run_window_stall(writer):
 
 
 def run_cut_by_frame(writer):
-    """A transform left open, as after a walk reset, and cut by another UE's first entry. The token
-    forced bad is the cut frame's, never the next frame's."""
+    """A transform left open, as after a walk reset, and cut by another UE's first entry. The cut frame
+    has no token of its own, so nothing of it comes out, and the next frame's token leaves as sent."""
     writer.next_symbol()
     writer.frame(4, 0, 2, 1296, pairs=200, pace="walker")
     writer.overflows += 1
-    writer.cut_token(4, 0, 2)
     transform = writer.frame(9, 1, 0, 360, slot_start=True, pace="walker", **configuration(writer.rng))
     writer.token(9, 1, 0, pace="walker")
     writer.timing.append(f"L {transform} 360 -1 0 {LATENCY_BOUND}")
@@ -537,7 +563,6 @@ def run_flushed_twiddles(writer):
     writer.token(1, 0, 0, expect_good=0, pace="walker")
     writer.overflows += 1
     writer.frame(2, 0, 0, 480, slot_start=True, pairs=190, pace="walker")
-    writer.cut_token(2, 0, 0)
     writer.overflows += 1
     writer.frame(3, 0, 0, 48, slot_start=True, pairs=18, pace="walker")
     writer.token(3, 0, 0, expect_good=0, pace="walker")
@@ -602,9 +627,7 @@ def run_cut_last_group(writer):
             writer.frame(ue, 0, 1, m, last_at=pairs - 1, pace="walker")
         else:
             writer.frame(ue, 0, 1, m, pairs=pairs, pace="walker")
-        if kind == "first":
-            writer.cut_token(ue, 0, 1)
-        else:
+        if kind != "first":
             writer.token(ue, 0, 1, expect_good=0, pace="walker")
         writer.overflows += 1
 
@@ -644,16 +667,23 @@ def run_selftest(writer):
 
 
 def run_selftest_rules(writer):
-    """A short case for the planted faults of the optional items: a frame that may be lost, and a cut
-    frame that may get a bad token of its own."""
+    """A short case for the planted faults of a frame that may be lost and of the verdict rule: a
+    transform cut by another frame's lone token and then its own, and one cut by a first entry and
+    followed by a lone token and a frame of its UE, parity and symbol."""
     for ue, m in enumerate((384, 384, 36)):
         writer.frame(ue, 0, 0, m, slot_start=True, kind="uniform", losable=ue == 1, **configuration(writer.rng))
         writer.token(ue, 0, 0, losable=ue == 1)
     writer.frame(4, 0, 2, 384, pairs=50)
     writer.overflows += 1
-    writer.cut_token(4, 0, 2)
-    writer.frame(9, 1, 0, 36, slot_start=True)
-    writer.token(9, 1, 0)
+    writer.token(9, 1, 0, slot_start=True)
+    writer.token(4, 0, 2)
+    writer.frame(5, 0, 3, 384, pairs=60)
+    writer.overflows += 1
+    writer.frame(9, 1, 1, 36)
+    writer.token(9, 1, 1)
+    writer.token(5, 0, 3)
+    writer.frame(5, 0, 3, 36, slot_start=True)
+    writer.token(5, 0, 3)
     writer.drain(timed=False)
 
 
@@ -682,8 +712,7 @@ def main():
     # overflow pulse (2). The last three carry their count and idle cycles in the next two columns,
     # and -2 the overflow pulses due since the last wait, or -1. The token column of an expected
     # item is 0 for a sample, 1 for a token, 2 and 3 for the sample and token of a frame that may
-    # be lost, and 4 for a bad token that may come for a cut frame. A segment of expected items
-    # ends with a token of -1.
+    # be lost. A segment of expected items ends with a token of -1.
     with open(out / "stimulus.txt", "w") as stimulus:
         for line in writer.lines:
             stimulus.write(" ".join(str(int(v)) for v in line) + "\n")
@@ -694,7 +723,7 @@ def main():
     with open(out / "timing.txt", "w") as timing:
         timing.write("\n".join(writer.timing) + "\n")
     samples = sum(1 for item in writer.items if item["token"] in (0, 2))
-    tokens = sum(1 for item in writer.items if item["token"] in (1, 3, 4))
+    tokens = sum(1 for item in writer.items if item["token"] in (1, 3))
     checks = sum(1 for line in writer.timing if line[0] in "LP")
     print(f"gen_idft: {arguments.run}, {len(writer.lines)} lines, {samples} samples, {tokens} tokens,"
           f" {checks} timing checks, {writer.overflows} overflows, in {out}")

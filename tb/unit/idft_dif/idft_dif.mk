@@ -138,14 +138,13 @@ UNIT_IDFT_DIF_POWERUP_STATES := ones:1:1 random1:2:1 random2:2:2
 unit-idft_dif-powerup: $(UNIT_IDFT_DIF_TB)
 	$(call UNIT_IDFT_DIF_STATE_RUNS,unit-idft_dif-powerup,$(UNIT_IDFT_DIF_RUNS),$(UNIT_IDFT_DIF_POWERUP_STATES),powerup)
 
-# The checks of a frame that may be lost and of a cut frame's optional
-# token get planted faults of their own on the replay. Each fault of the
-# first list must fail the check before its colon more often than the clean
-# replay. The second list loses a frame as the design note allows (its
-# samples gone, its token bad, one overflow pulse) or leaves out the cut
-# frame's token, and must pass.
-UNIT_IDFT_DIF_RULE_FAULTS  := values:lost_good values:partial values:cut_good
-UNIT_IDFT_DIF_RULE_ALLOWED := lost cut_absent
+# The checks of a frame that may be lost and of the verdict rule get planted
+# faults of their own on the replay. Each fault of the first list must fail
+# the check before its colon more often than the clean replay. The second
+# list loses a frame as the design note allows (its samples gone, its token
+# bad, one overflow pulse) and must pass.
+UNIT_IDFT_DIF_RULE_FAULTS  := values:lost_good values:partial values:other_bad values:own_good values:later_bad
+UNIT_IDFT_DIF_RULE_ALLOWED := lost
 
 unit-idft_dif-rules-selftest: $(UNIT_IDFT_DIF_REPLAY)
 	@$(UNIT_IDFT_DIF_GEN) selftest_rules --out $(UNIT_IDFT_DIF_DIR)/selftest_rules > $(UNIT_IDFT_DIF_DIR)/selftest_rules.gen.log
@@ -165,12 +164,6 @@ unit-idft_dif-rules-selftest: $(UNIT_IDFT_DIF_REPLAY)
 	done; \
 	grep -q "^idft_tb: 1 losable frames lost" $(UNIT_IDFT_DIF_DIR)/selftest_rules-lost.log \
 	  || { echo "unit-idft_dif-rules-selftest: fault lost did not lose a frame"; missed=$$((missed + 1)); }; \
-	clean=$$(sed -n "s/^idft_tb: .* and \([0-9]*\) tokens checked.*/\1/p" $(UNIT_IDFT_DIF_DIR)/selftest_rules-none.log); \
-	absent=$$(sed -n "s/^idft_tb: .* and \([0-9]*\) tokens checked.*/\1/p" $(UNIT_IDFT_DIF_DIR)/selftest_rules-cut_absent.log); \
-	if [ -z "$$clean" ] || [ -z "$$absent" ] || [ "$$absent" -ne $$((clean - 1)) ]; then \
-	  echo "unit-idft_dif-rules-selftest: fault cut_absent checked $${absent:-no} tokens against $${clean:-no}"; \
-	  missed=$$((missed + 1)); \
-	fi; \
 	for fault in $(UNIT_IDFT_DIF_RULE_FAULTS); do \
 	  check=$${fault%%:*}; name=$${fault#*:}; log=$(UNIT_IDFT_DIF_DIR)/selftest_rules-$$name.log; \
 	  before=$$(sed -n "s/^idft_tb: check $$check [A-Za-z ]*, \([0-9]*\) failed of [0-9]*$$/\1/p" $(UNIT_IDFT_DIF_DIR)/selftest_rules-none.log); \

@@ -22,7 +22,6 @@ module idft_replay
   typedef int item_t [14];
   typedef struct {
     int            kind;          // 0 samples, 1 token, -1 end of a reset segment
-    bit            unsent;        // a cut frame's token, with no input token of its own
     int            transform;
     int            from_end;      // entries of its transform after this one
     int            token_index;   // tokens before it in its segment
@@ -94,8 +93,7 @@ module idft_replay
     start  = entries.size();
     for (int n = 0; n < items.size(); n++) begin
       replay_t row;
-      row.unsent      = items[n][0] == 4;
-      row.kind        = row.unsent ? 1 : items[n][0];
+      row.kind        = items[n][0];
       row.transform   = -1;
       row.from_end    = 0;
       row.token_index = tokens;
@@ -159,7 +157,7 @@ module idft_replay
   bit  reset_seen = 1'b1;      // the reset at time 0 drops nothing
 
   function automatic bit ready_to_send(input replay_t row);
-    if (row.kind == 1) return row.unsent ? tokens_in >= row.token_index : tokens_in > row.token_index;
+    if (row.kind == 1) return tokens_in > row.token_index;
     if (row.kind != 0 || row.transform < 0 || !due.exists(row.transform)) return 0;
     return cycle + 1 >= due[row.transform] - row.from_end;
   endfunction

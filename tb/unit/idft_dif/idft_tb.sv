@@ -49,6 +49,7 @@ module idft_tb;
   int            waiting_kind = 0;    // kind of the next expected item, registered
   int            losable_count = 0;   // samples taken of the losable frame now due
   logic          fault_pulse = 1'b0;
+  int            token_class = 0;     // class of the next token to leave
 
   initial if (!$value$plusargs("fault=%s", fault)) fault = "none";
 
@@ -86,9 +87,10 @@ module idft_tb;
         if (waiting_kind == 2 && dut_out_entry.token) out_entry.good = 1'b0;
         overflow = dut_overflow || fault_pulse;
       end
-      // The bad token of a cut frame comes out good, or does not come out.
-      "cut_good":   if (waiting_kind == 4 && dut_out_entry.token) out_entry.good = 1'b1;
-      "cut_absent": if (waiting_kind == 4 && dut_out_entry.token) out_valid = 1'b0;
+      // The verdict rule broken for one class of token.
+      "other_bad": if (dut_out_entry.token && token_class == 1) out_entry.good = 1'b0;
+      "own_good":  if (dut_out_entry.token && token_class == 2) out_entry.good = 1'b1;
+      "later_bad": if (dut_out_entry.token && token_class == 3) out_entry.good = 1'b0;
       default: ;
     endcase
   end
@@ -96,6 +98,61 @@ module idft_tb;
   always @(posedge clock)
     fault_pulse <= (fault == "lost" || fault == "partial") && waiting_kind == 2 && dut_out_valid && out_ready
                    && dut_out_entry.token;
+
+  // TOKEN CLASSES
+  // Each input token is classed by what came before it at the input: 1 the
+  // token of another frame that cuts an open transform, 2 a cut frame's own
+  // token with no first entry since the cut, 3 a token with the UE, parity
+  // and symbol of a frame cut before the last first entry, 0 any other.
+  // Tokens leave in input order, so the classes wait in a queue.
+  typedef logic [8:0] key_t;
+  int   token_classes [$];
+  logic input_open = 1'b0;
+  key_t open_key;
+  logic cut_waiting = 1'b0;
+  key_t cut_key;
+  logic stale_valid = 1'b0;
+  key_t stale_key;
+
+  always @(posedge clock) begin
+    key_t key;
+    int   class_of;
+    key = {in_entry.ue, in_entry.parity, in_entry.symbol};
+    if (reset) begin
+      token_classes.delete();
+      input_open  = 1'b0;
+      cut_waiting = 1'b0;
+      stale_valid = 1'b0;
+    end else begin
+      if (out_valid && out_ready && dut_out_entry.token && token_classes.size() > 0) void'(token_classes.pop_front());
+      if (in_valid && in_entry.token) begin
+        class_of = 0;
+        if (input_open) class_of = key == open_key ? 2 : 1;
+        else if (cut_waiting && key == cut_key) class_of = 2;
+        else if (stale_valid && key == stale_key) class_of = 3;
+        if (input_open && key != open_key) begin
+          cut_waiting = 1'b1;
+          cut_key     = open_key;
+        end else if (class_of == 2) begin
+          cut_waiting = 1'b0;
+        end
+        input_open = 1'b0;
+        token_classes.push_back(class_of);
+      end else if (in_valid) begin
+        if (in_entry.first && (input_open || cut_waiting)) begin
+          stale_valid = 1'b1;
+          stale_key   = input_open ? open_key : cut_key;
+        end
+        if (in_entry.first) begin
+          cut_waiting = 1'b0;
+          input_open  = 1'b1;
+          open_key    = key;
+        end
+        if (in_entry.last) input_open = 1'b0;
+      end
+    end
+    token_class <= token_classes.size() > 0 ? token_classes[0] : 0;
+  end
 
   // OUTPUT STALLS
   // The consumer shares the reset, so it takes nothing while reset is asserted.
@@ -285,8 +342,7 @@ module idft_tb;
   // EXPECTED ITEMS AND TIMING
   // An item with token -1 ends a reset segment. Item field 13 is the
   // transform whose last sample it is. Token 2 and 3 are the samples and
-  // token of a frame that the reorder memory may lose, and 4 is a bad token
-  // that may come for a cut frame that had none of its own.
+  // token of a frame that the reorder memory may lose.
   typedef int item_t [14];
   item_t expected [$];
   int    segment_ends = 0;
@@ -497,15 +553,6 @@ module idft_tb;
         got[13] = -1;
         check_run[VALUES]++;
 
-        // A cut frame's optional token is taken if it comes, by UE, parity
-        // and symbol, and passed over otherwise.
-        while (position < expected.size() && expected[position][0] == 4
-               && !(got[0] == 1 && got[5] == expected[position][5] && got[6] == expected[position][6]
-                    && got[7] == expected[position][7])) begin
-          position++;
-          segment_out++;
-        end
-
         // A losable frame whose token comes before any of its samples was lost.
         if (got[0] == 1 && losable_taken == 0 && position < expected.size() && expected[position][0] == 2) begin
           while (position < expected.size() && expected[position][0] == 2) begin
@@ -541,11 +588,6 @@ module idft_tb;
               if (losable_lost) want[11] = 0;
               losable_taken = 0;
               losable_lost  = 1'b0;
-            end
-            // The cut frame sent no token, so its timestamp is free.
-            4: begin
-              want[0]  = 1;
-              want[12] = got[12];
             end
             default: ;
           endcase
