@@ -385,7 +385,7 @@ cuts     always ready  M = 3,240 cut by a slot abort after 810, 1 and 1,619 pair
 stalled  10% stalled   every length with random PTRS in slots of up to 16 UEs, masked symbols and a slot abort, a reset in a 3,240-point transform with an entry in the first cycle after it, and a reset while one leaves
 ======== ============= ======================================================================
 
-``make unit-idft_dif-rules`` (part of ``make unit-test``) adds seven runs on the rules of cut and lost transforms, each from a zero and three random power-up states, checked for values, tokens, overflow pulses and the 3,240-cycle bound, and failed by any simulation error:
+``make unit-idft_dif-rules`` (part of ``make unit-test``) adds eight runs on the rules of cut and lost transforms, each from a zero and three random power-up states, checked for values, tokens, overflow pulses and the 3,240-cycle bound, and failed by any simulation error:
 
 ================= ======================================================================
 Run               Content
@@ -393,6 +393,7 @@ Run               Content
 after_cuts        a whole 1,728, a 72 cut by its token, a 240 closed short, then a whole 180
 window_stall      twelve transforms from 216 to 3,240 points under four long output stalls, the second read in its window while later ones are lost
 cut_by_frame      200 entries of a 1,296 cut by another UE's first entry, whose token must pass as sent
+cut_by_token      200 entries of a slot-start 1,296 cut by the lone slot-start token of another UE in the next slot, which must pass as sent, then that UE's whole 360
 cut_start         a slot-start transform cut by its token, whose slot start moves to the UE's next transform
 lost_start        a slot-start transform lost in the reorder memory, the same
 flushed_twiddles  three cuts within a twiddle latency of each other, then whole transforms

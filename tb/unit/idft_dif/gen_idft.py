@@ -507,6 +507,21 @@ def run_cut_by_frame(writer):
     writer.drain(timed=False)
 
 
+def run_cut_by_token(writer):
+    """A transform left open, as after a walk reset, and cut by the lone token of another UE's symbol
+    without samples in the next slot. That token leaves as sent, and the UE's next transform follows
+    at once and must be whole."""
+    writer.next_symbol()
+    writer.frame(4, 0, 0, 1296, slot_start=True, pairs=200, pace="walker")
+    writer.overflows += 1
+    writer.token(9, 1, 0, slot_start=True, pace="walker")
+    transform = writer.frame(9, 1, 1, 360, pace="walker", **configuration(writer.rng))
+    writer.token(9, 1, 1, pace="walker")
+    writer.timing.append(f"L {transform} 360 -1 0 {LATENCY_BOUND}")
+    writer.group = []
+    writer.drain(timed=False)
+
+
 def run_cut_start(writer):
     """A slot-start transform cut by its token, and then by its short last entry. The UE's next
     transform begins the new slot at codeword index 0."""
@@ -689,7 +704,8 @@ def run_selftest_rules(writer):
 
 RUNS = {"selftest": run_selftest, "selftest_rules": run_selftest_rules, "alone": run_alone, "period": run_period, "orders": run_orders, "slot": run_slot,
         "stalled": run_stalled, "cuts": run_cuts, "after_cuts": run_after_cuts, "window_stall": run_window_stall,
-        "cut_by_frame": run_cut_by_frame, "cut_start": run_cut_start, "lost_start": run_lost_start,
+        "cut_by_frame": run_cut_by_frame, "cut_by_token": run_cut_by_token,
+        "cut_start": run_cut_start, "lost_start": run_lost_start,
         "flushed_twiddles": run_flushed_twiddles, "cut_last_group": run_cut_last_group}
 
 
