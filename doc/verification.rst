@@ -385,7 +385,7 @@ cuts     always ready  M = 3,240 cut by a slot abort after 810, 1 and 1,619 pair
 stalled  10% stalled   every length with random PTRS in slots of up to 16 UEs, masked symbols and a slot abort, a reset in a 3,240-point transform with an entry in the first cycle after it, and a reset while one leaves
 ======== ============= ======================================================================
 
-``make unit-idft_dif-rules`` (part of ``make unit-test``) adds eight runs on the rules of cut and lost transforms, each from a zero and three random power-up states, checked for values, tokens, overflow pulses and the 3,240-cycle bound, and failed by any simulation error:
+``make unit-idft_dif-rules`` (part of ``make unit-test``) adds nine runs on the rules of cut and lost transforms, each from a zero and three random power-up states, checked for values, tokens, overflow pulses and the 3,240-cycle bound, and failed by any simulation error:
 
 ================= ======================================================================
 Run               Content
@@ -394,6 +394,7 @@ after_cuts        a whole 1,728, a 72 cut by its token, a 240 closed short, then
 window_stall      twelve transforms from 216 to 3,240 points under four long output stalls, the second read in its window while later ones are lost
 cut_by_frame      200 entries of a 1,296 cut by another UE's first entry, whose token must pass as sent
 cut_by_token      200 entries of a slot-start 1,296 cut by the lone slot-start token of another UE in the next slot, which must pass as sent, then that UE's whole 360
+left_open         96 random transforms left open, each followed by one to four of: its own token, lone tokens and whole frames of other UEs, parities or symbols (most often one field changed), more transforms left open, and after a first entry a lone token or whole frame with a cut frame's UE, parity and symbol
 cut_start         a slot-start transform cut by its token, whose slot start moves to the UE's next transform
 lost_start        a slot-start transform lost in the reorder memory, the same
 flushed_twiddles  three cuts within a twiddle latency of each other, then whole transforms
@@ -430,6 +431,7 @@ resets    each reset falls with items in flight, nothing of the aborted items co
 The testbench holds these limits:
 
 * A frame after a cut starts a slot or belongs to another UE, so the codeword index that the note gives after a cut or lost transform is not checked.
+* A cut frame's own token is sent only before the next first entry, because after one the path cannot tell it from the token of a later frame with the same UE, parity and symbol.
 * Random orders are held to the bound alone. The schedule model gives a token no output cycle, so short transforms that queue behind a long one leave one cycle per queued token later than the model. On the slot run's random orders without PTRS, compared with the model, both the replay below and the rebuilt RTL at 4c0c87e missed it by up to 6 cycles.
 * PTRS stay out of the runs compared with the schedule model, which times the last pair read and not the last kept sample.
 

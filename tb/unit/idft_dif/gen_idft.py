@@ -522,6 +522,85 @@ def run_cut_by_token(writer):
     writer.drain(timed=False)
 
 
+def other_key(rng, key, taken):
+    """A UE, parity and symbol that differ from key in one field (most often), two or all three, and
+    are not taken."""
+    while True:
+        changed = rng.permutation(3)[:int(rng.choice([1, 2, 3], p=[0.6, 0.25, 0.15]))]
+        ue, parity, symbol = key
+        if 0 in changed:
+            ue = (ue + int(rng.integers(1, 16))) % 16
+        if 1 in changed:
+            parity ^= 1
+        if 2 in changed:
+            symbol = (symbol + int(rng.integers(1, 14))) % 14
+        if (ue, parity, symbol) not in taken:
+            return ue, parity, symbol
+
+
+def run_left_open(writer):
+    """Transforms left open and then followed at random by their own token, by lone tokens and whole
+    frames of other UEs, parities and symbols, by other transforms left open, and after a first entry
+    by a lone token or a whole frame with a cut frame's UE, parity and symbol. Only a cut frame's own
+    token that comes before the next first entry is forced bad, and every whole frame is bit-exact."""
+    rng = writer.rng
+    whole_lengths = [m for m in LENGTHS if m <= 1296]
+
+    def whole(key):
+        m = int(rng.choice(whole_lengths))
+        transform = writer.frame(*key, m, slot_start=True, ptrs=random_ptrs(rng, m), pace="walker",
+                                 **configuration(rng))
+        writer.timing.append(f"L {transform} {m} -1 0 {LATENCY_BOUND}")
+        writer.token(*key, good=int(rng.random() < 0.8), pace="walker")
+
+    def left_open(key):
+        m = int(rng.choice(LENGTHS))
+        writer.frame(*key, m, slot_start=bool(rng.random() < 0.5), pairs=int(rng.integers(1, m // 2)),
+                     pace="walker")
+        writer.overflows += 1
+
+    taken = set()
+    for _ in range(96):
+        writer.next_symbol()
+        cut = (int(rng.integers(16)), int(rng.integers(2)), int(rng.integers(14)))
+        taken = {cut}
+        passed = []     # cut frames with a first entry since
+        left_open(cut)
+        for _ in range(int(rng.integers(1, 5))):
+            steps = ["lone", "whole", "open"] + (["own"] if cut else []) + (["later"] if passed else [])
+            step = str(rng.choice(steps))
+            if step == "own":
+                writer.token(*cut, pace="walker")
+                cut = None
+            elif step == "lone":
+                key = other_key(rng, cut or (0, 0, 0), taken)
+                good = int(rng.random() < 0.8)
+                writer.token(*key, good=good, slot_start=bool(good and rng.random() < 0.3), pace="walker")
+            elif step == "later":
+                key = passed[int(rng.integers(len(passed)))]
+                if rng.random() < 0.5:
+                    writer.token(*key, pace="walker")
+                else:
+                    whole(key)
+                    passed += [cut] if cut else []
+                    cut = None
+            else:
+                key = other_key(rng, cut or (0, 0, 0), taken)
+                taken.add(key)
+                passed += [cut] if cut else []
+                cut = None
+                if step == "whole":
+                    whole(key)
+                else:
+                    left_open(key)
+                    cut = key
+
+    # The last transform left open needs a first entry behind it.
+    whole(other_key(rng, (0, 0, 0), taken))
+    writer.group = []
+    writer.drain(timed=False)
+
+
 def run_cut_start(writer):
     """A slot-start transform cut by its token, and then by its short last entry. The UE's next
     transform begins the new slot at codeword index 0."""
@@ -704,7 +783,7 @@ def run_selftest_rules(writer):
 
 RUNS = {"selftest": run_selftest, "selftest_rules": run_selftest_rules, "alone": run_alone, "period": run_period, "orders": run_orders, "slot": run_slot,
         "stalled": run_stalled, "cuts": run_cuts, "after_cuts": run_after_cuts, "window_stall": run_window_stall,
-        "cut_by_frame": run_cut_by_frame, "cut_by_token": run_cut_by_token,
+        "cut_by_frame": run_cut_by_frame, "cut_by_token": run_cut_by_token, "left_open": run_left_open,
         "cut_start": run_cut_start, "lost_start": run_lost_start,
         "flushed_twiddles": run_flushed_twiddles, "cut_last_group": run_cut_last_group}
 

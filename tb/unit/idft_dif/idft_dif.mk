@@ -124,8 +124,8 @@ endef
 # Each holds the path to one rule of the design note on cut-short and lost
 # transforms or on the slot start, from a zero power-up state and three
 # random ones. They stay out of unit-idft_dif.
-UNIT_IDFT_DIF_RULES       := after_cuts:0 window_stall:0 cut_by_frame:0 cut_by_token:0 cut_start:0 \
-                             lost_start:0 flushed_twiddles:0 cut_last_group:0
+UNIT_IDFT_DIF_RULES       := after_cuts:0 window_stall:0 cut_by_frame:0 cut_by_token:0 left_open:0 \
+                             cut_start:0 lost_start:0 flushed_twiddles:0 cut_last_group:0
 UNIT_IDFT_DIF_RULE_STATES := zero:0:1 random1:2:1 random2:2:2 random3:2:3
 
 unit-idft_dif-rules: $(UNIT_IDFT_DIF_TB)
