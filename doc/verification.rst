@@ -401,7 +401,7 @@ flushed_twiddles  three cuts within a twiddle latency of each other, then whole 
 cut_last_group    63 transforms cut in a sub-block's last group at every position, then 3,240 and 3,072-point transforms
 ================= ======================================================================
 
-The generator gives every token the verdict of the note's rule for cut-short transforms. The open transform's own token is expected bad, and so is a cut frame's own token that arrives before the next first entry. Every other token is expected exactly as sent, and a frame that another frame's first entry or token cuts must leave no token of its own. We take a token with a cut frame's UE, parity and symbol that arrives after a later first entry for the token of a later frame, and expect it as sent.
+The generator gives every token the verdict of the note's rule for cut-short transforms. The open transform's own token is expected bad, and so is a cut frame's own token that arrives before the next first entry. Every other token is expected exactly as sent, and a frame that another frame's first entry or token cuts must leave no token of its own. We take a token with a cut frame's UE, parity and symbol that arrives after a later first entry for the token of a later frame, and expect it as sent. ``make model-test`` holds the generator to this rule on two short orders, and checks that it refuses a good expectation for a cut frame's own token.
 
 ``make unit-idft_dif`` also runs the rule runs' self-test on the replay below, with a short case that holds each of these orders and a frame that may be lost. A frame lost as the note allows must pass, and each of these planted faults must raise the values count:
 

@@ -1,5 +1,6 @@
 import math
 import pathlib
+import sys
 
 import numpy as np
 import pytest
@@ -7,6 +8,10 @@ import pytest
 import model.idft_dif as idft
 import tools.idft_schedule as idft_schedule
 from model.fixed import rs, sat
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "tb" / "unit" / "idft_dif"))
+
+import gen_idft  # noqa: E402
 
 SNR_LIMIT_DB = 45.0
 FLOAT_TOLERANCE = 1e-9
@@ -312,3 +317,41 @@ def test_period_check_catches_position_1_without_tail_registers(monkeypatch):
     monkeypatch.setattr(idft_schedule, "TAIL_EXTRA", -10)
     rows = idft_schedule.run(idft_schedule.input_cycles([3240] * 4, "full"))["transforms"]
     assert max(row["latency"] for row in rows) > LATENCY_LIMIT
+
+
+# VERDICTS OF THE UNIT TESTBENCH'S GENERATOR
+
+def token_verdicts(writer):
+    return [(item["ue"], item["parity"], item["symbol"], item["good"]) for item in writer.items if item["token"] == 1]
+
+
+def test_lone_token_after_an_open_transform_leaves_as_sent():
+    writer = gen_idft.Writer(np.random.default_rng(1))
+    writer.frame(4, 0, 0, 1296, slot_start=True, pairs=200)
+    writer.token(9, 1, 0, slot_start=True)
+    writer.frame(9, 1, 1, 360)
+    writer.token(9, 1, 1)
+    assert token_verdicts(writer) == [(9, 1, 0, 1), (9, 1, 1, 1)]
+
+
+def test_only_a_cut_frames_own_token_before_the_next_first_entry_is_bad():
+    writer = gen_idft.Writer(np.random.default_rng(1))
+    writer.frame(4, 0, 2, 384, pairs=50)
+    writer.token(4, 1, 2)
+    writer.token(4, 0, 3)
+    writer.token(4, 0, 2)
+    writer.frame(5, 0, 3, 384, pairs=60)
+    writer.frame(9, 1, 1, 36)
+    writer.token(9, 1, 1)
+    writer.token(5, 0, 3)
+    writer.frame(6, 0, 0, 36, last_at=10)
+    writer.token(6, 0, 0)
+    assert token_verdicts(writer) == [(4, 1, 2, 1), (4, 0, 3, 1), (4, 0, 2, 0), (9, 1, 1, 1), (5, 0, 3, 1), (6, 0, 0, 0)]
+
+
+def test_generator_refuses_a_good_cut_frames_own_token():
+    writer = gen_idft.Writer(np.random.default_rng(1))
+    writer.frame(4, 0, 2, 384, pairs=50)
+    writer.token(9, 1, 0)
+    with pytest.raises(ValueError, match="cut frame's own"):
+        writer.token(4, 0, 2, expect_good=1)
