@@ -394,7 +394,7 @@ after_cuts        a whole 1,728, a 72 cut by its token, a 240 closed short, then
 window_stall      twelve transforms from 216 to 3,240 points under four long output stalls, the second read in its window while later ones are lost
 cut_by_frame      200 entries of a 1,296 cut by another UE's first entry, whose token must pass as sent
 cut_by_token      200 entries of a slot-start 1,296 cut by the lone slot-start token of another UE in the next slot, which must pass as sent, then that UE's whole 360
-left_open         96 random transforms left open, each followed by one to four of: its own token, lone tokens and whole frames of other UEs, parities or symbols (most often one field changed), more transforms left open, and after a first entry a lone token or whole frame with a cut frame's UE, parity and symbol
+left_open         96 random transforms left open or closed by a short last entry, each followed by one to four of: its own token, lone tokens and whole frames of other UEs, parities or symbols (most often one field changed), more transforms left open, and after a first entry a lone token or whole frame with a cut frame's UE, parity and symbol
 cut_start         a slot-start transform cut by its token, whose slot start moves to the UE's next transform
 lost_start        a slot-start transform lost in the reorder memory, the same
 flushed_twiddles  three cuts within a twiddle latency of each other, then whole transforms

@@ -539,10 +539,11 @@ def other_key(rng, key, taken):
 
 
 def run_left_open(writer):
-    """Transforms left open and then followed at random by their own token, by lone tokens and whole
-    frames of other UEs, parities and symbols, by other transforms left open, and after a first entry
-    by a lone token or a whole frame with a cut frame's UE, parity and symbol. Only a cut frame's own
-    token that comes before the next first entry is forced bad, and every whole frame is bit-exact."""
+    """Transforms left open or closed by a short last entry, and then followed at random by their own
+    token, by lone tokens and whole frames of other UEs, parities and symbols, by other such transforms,
+    and after a first entry by a lone token or a whole frame with a cut frame's UE, parity and symbol.
+    Only a cut frame's own token that comes before the next first entry is forced bad, and every whole
+    frame is bit-exact."""
     rng = writer.rng
     whole_lengths = [m for m in LENGTHS if m <= 1296]
 
@@ -555,8 +556,11 @@ def run_left_open(writer):
 
     def left_open(key):
         m = int(rng.choice(LENGTHS))
-        writer.frame(*key, m, slot_start=bool(rng.random() < 0.5), pairs=int(rng.integers(1, m // 2)),
-                     pace="walker")
+        pairs = int(rng.integers(1, m // 2))
+        if rng.random() < 0.25:
+            writer.frame(*key, m, slot_start=bool(rng.random() < 0.5), last_at=pairs - 1, pace="walker")
+        else:
+            writer.frame(*key, m, slot_start=bool(rng.random() < 0.5), pairs=pairs, pace="walker")
         writer.overflows += 1
 
     taken = set()
