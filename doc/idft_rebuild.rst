@@ -146,7 +146,7 @@ Cut-short transforms
 
 The IDFT only ever sees whole transforms or a cut marker. The input stage of pusch_tp_path counts the samples of the open transform against ``12 x prb_count`` of its first entry. When a token or a first entry arrives while the transform is open, or the frame's last entry closes it short, the input stage sends a cut marker in a cycle of its own behind the transform's last pair. Any token closes the open transform, whichever frame it belongs to, so no stage waits for samples that will not come. A dropped slot (lost rx clock, RX FIFO overflow, missing frame) arrives this way, and after a walk reset the next frame's first entry or lone token can arrive while the old transform is open. A frame of more than ``M`` samples has its extra samples dropped. Both count as an IDFT overflow.
 
-The verdict token of a frame that was cut short or too long, or of a transform lost in the reorder memory, is forced bad only when it is that frame's own. It must be the next token after the frame, and its UE, slot parity and symbol must be the frame's. A first entry ends the wait, because a frame cut by another frame's first entry never gets a token. Every other token leaves as sent, whether it comes alone or behind its own frame's samples, and whatever transform was left open before it.
+The verdict token of a frame that was cut short or too long is forced bad only when it is that frame's own, which means that its UE, slot parity and symbol are the frame's and that it comes before the next first entry, with or without lone tokens of other frames in between. A first entry ends the wait, because a frame cut by another frame's first entry never gets a token. The token of a transform lost in the reorder memory is forced bad when it is the next token that the reader emits and carries that transform's UE, slot parity and symbol. Every other token leaves as sent, whether it comes alone or behind its own frame's samples, and whatever transform was left open before it.
 
 Each position passes the marker in order. On the marker its input side rewinds the line write pointers to the cut transform's first word, so the next transform, which can enter in the next cycle, is written from there. Its output side sends whatever of the cut transform it has already queued, drops the rest without moving its line read pointers, and then sends the marker on. The reorder memory and the reader treat the marker like a lost transform: the reader skips its window, emits none of its samples and passes the token that closed it, if any, with the verdict that the input stage gave it. A cut transform therefore leaves no samples and at most its own token, forced bad, and the store drops the rest of the slot on that token (see the ports below). When the skipped record carries no token, the reader takes the next record a cycle after the skip. The combining stage stops its twiddle generator a cycle after the marker and skips the twiddle issued in the marker's cycle. When markers come faster than the generator takes lengths, a transform whose marker has already passed is stopped as its length is taken, before it issues a twiddle. A position drops its twiddles in flight when its output reaches a cut transform. The unit testbench checks these cases for values and for the 3,240-cycle bound, but not for exact latency.
 

@@ -46,7 +46,7 @@ module pusch_tp_path
   logic        held;                 // an even sample waits for its odd one
   re_t         held_sample;
   logic        extra;                // the closed frame has lost extra samples
-  logic        bad_pending;          // the next token is forced bad
+  logic        bad_pending;          // the frame's own token is forced bad
   logic        whole;                // a long frame's record waits for its last entry
   record_t     whole_record;
   logic [11:0] remaining;            // samples still due
@@ -205,8 +205,8 @@ module pusch_tp_path
       next_whole = 1'b1;
     end
     // A token is forced bad only when it is the badly closed frame's own.
-    // After a walk reset the next token can be another frame's, alone or
-    // behind samples, and that one passes as sent.
+    // After a walk reset the next token can be another frame's, and that
+    // one passes as sent.
     if (token) begin
       records[1]            = '0;
       records[1].token      = 1'b1;
@@ -223,9 +223,11 @@ module pusch_tp_path
       record_valid          = {1'b1, record_valid[0] && !(close_cut && sent)};
     end
 
-    // The frame's own token is the next token at the port. A frame cut by
-    // the next frame's first entry gets none, so the first entry ends the wait.
-    next_bad_pending = (bad_pending && !token && !begin_frame) || close_short || (ended && next_extra);
+    // The bad verdict waits for the frame's own token, past the lone tokens
+    // of other frames. A frame cut by the next frame's first entry gets none,
+    // so the first entry ends the wait.
+    next_bad_pending = (bad_pending && !own_token && !begin_frame) || close_short || (ended && next_extra)
+                    || (token && !own_token && (close_cut || extra));
     lost = close_cut || close_short || (begin_frame && !begin_valid) || (ended && next_extra && !close_short)
         || (token && extra);
     if (token || ended) next_extra = 1'b0;
