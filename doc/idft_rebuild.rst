@@ -1,7 +1,7 @@
 Rebuilt IDFT
 ============
 
-The IDFT of the image (``rtl/idft``) is the prime-factor design that the specification describes. It misses its size, clock, latency and throughput, so it is being replaced by the decimation-in-frequency pipeline below, whose RTL is in ``rtl/idft_dif`` and whose bit-exact model is ``model/idft_dif.py``. The rebuilt IDFT keeps the ports of ``pusch_tp_path``. It is bit-exact with its model and meets its latency and throughput in its unit testbench, but its stage positions take far more logic than the design estimated, so the whole IDFT packs into 123,827 LUT4 sites, 148% of the device, and it is not yet part of the image. This note is its specification, and it replaces the IDFT sections of the specification and the numerics note when the rebuilt IDFT enters the image.
+The IDFT of the image (``rtl/idft``) is the prime-factor design that the specification describes. It misses its size, clock, latency and throughput, so it is being replaced by the decimation-in-frequency pipeline below, whose RTL is in ``rtl/idft_dif`` and whose bit-exact model is ``model/idft_dif.py``. The rebuilt IDFT keeps the ports of ``pusch_tp_path``. It is bit-exact with its model and meets its latency and throughput in its unit testbench, but its stage positions take far more logic than the design estimated, so the whole IDFT packs into 124,015 LUT4 sites (f9974c5), 148% of the device, and it is not yet part of the image. This note is its specification, and it replaces the IDFT sections of the specification and the numerics note when the rebuilt IDFT enters the image.
 
 Status
 ------
