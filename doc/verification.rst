@@ -23,7 +23,7 @@ Model rules
 Where the interface and the specification leave a choice, the model takes these, and the testbench checks against them:
 
 * A slot is aborted at frame ``f`` when ``f`` has a bad verdict or is out of sequence, when a timeout or an rx clock loss falls before ``f``, or when ``f`` belongs to another slot. Every CB whose last RE lies in a frame before ``f`` is sent as data. Every other CB of the slot gets an abort frame, and the rest of the slot's frames are discarded.
-* Every valid UE's CBs of a slot that was opened get exactly one frame each. A slot that was never opened (its frames were all lost) gets none.
+* Every valid UE's CBs of a slot that was opened get exactly one frame each. A slot that was never opened (its frames were all lost) gets none, except a committed slot with a valid UE that lies between the last slot seen and the first frame after an rx clock loss. The loss took that slot whole, so it is opened from its table and dropped, and its CBs leave as abort frames.
 * A frame of a new slot with a committed table opens the slot even when it is not the slot's first expected frame, and the slot is then aborted at once. A new slot without a committed table is dropped and its frames discarded.
 * A frame must carry the PRB start, PRB count and layer fields of its UE entry, otherwise it is out of sequence. A frame with a PRB count of 0 or over 273 is not checked against these fields, and the receiver hunts for the next sync from the end of its header words.
 * A symbol over the descriptor list limit drops the slot at the symbol's first frame.
@@ -74,8 +74,12 @@ first_frame_prb_zero    12,181   credit a slot's first frame with a PRB count of
 first_frame_crc         10,079   credit CRC error in a slot's first frame, a transform of M = 144
 first_frame_descriptors 16,073   credit 25 descriptors of kind 3 on a CP-OFDM UE in a slot's first symbol
 first_frame_clock       10,106   credit rx clock stops 10% into a slot's only frame
+first_frame_clock_early 10,106   credit rx clock stops 5% into a slot's only frame
 prb_count_over          10,374   credit a slot's first frame with a PRB count of 274
 align_loss_count        28,276   symbol a lane drops a bit in sync word 1, two more frames 4 idle words behind
+first_slot_clock        5,928    credit rx clock stops 13% into the first frame after reset_n, the rest of its slot never sent
+clock_two_slots         16,056   credit rx clock stops for 600 us early in a slot's first frame, so it takes that slot and the next
+first_slot_frame_lost   7,536    credit the first slot after reset_n without its first frame
 token_run               131,825  symbol 13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
 token_run_one           131,661  symbol the same REs in one frame a symbol (build only)
 full_rate_200           13.9 M   symbol 200 full-load slots inside the host envelope, TP at QPSK in some (build only)
@@ -116,6 +120,17 @@ The cases from mask_one_layer to align_loss_count check rules of the interface t
 * For a PRB count out of range the receiver hunts for the next sync through the rest of the frame, where payload bits could repeat the sync sequence. The generator takes the first seed whose words there repeat it on no lane.
 * The model does not log codes 3, 6 and 10, so first_frame_order, first_frame_clock and first_frame_descriptors require an entry of that code instead of an exact log.
 * In align_loss_count the slipped lane's first header bit is 1, so its sync sequence does not appear one bit later, and the two frames after the lost one come before the lane can lock again. The number of code 9 entries therefore depends on the frames' last bits, and the testbench requires that the alignment loss counter equals it (``+log_count_code=9 +log_count_counter=b4``).
+
+Slots lost before the walker opens them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+first_slot_clock, clock_two_slots and first_slot_frame_lost lose slots that the walker cannot open from a frame of their own. Each slot has two or three CP-OFDM UEs in symbols 1 to 3 with DMRS in symbol 2.
+
+* In first_slot_clock the rx clock stops for 8 us after 8 words of the first frame after reset_n (4 payload words, 13% of the frame). Every header word is then at the pins on every lane, but the receiver has not read the header yet. Nothing more of the slot is sent, and the next slot is whole.
+* clock_two_slots commits slots n-1 to n+2 on banks 1, 0, 2 and 3 before its first frame. Slot n-1 is whole, the rx clock stops for 600 us at the same point of slot n's first frame, nothing of slots n and n+1 is sent, and slot n+2 is whole.
+* first_slot_frame_lost sends the first slot after reset_n without UE 0's frame of symbol 1. It runs twice, once with rx_clk running from time zero and once (first_slot_frame_lost_rx_late) with rx_clk and rx_data idle until 2 us after reset_n rises, so that the walk domain sees the link down before the setup clears the counters.
+
+The model drops the slots that a clock loss takes whole (see the model rules), so every CB of slots n and n+1 must leave exactly once as an abort frame, and every counter must read as the model gives it. The model does not log codes 3 and 6, so the manifests give the log instead: code 6 for slot n, followed in clock_two_slots by code 6 for slot n+1, and code 3 for the slot of first_slot_frame_lost. The log must hold exactly these entries in this order. Their symbol and UE are not checked, because the interface fixes them only for a slot lost after a slot seen whole.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
@@ -243,7 +258,12 @@ pll_lock_losses                0x009C   table_writes_refused           0x00BC
    ``code slot symbol ue`` in decimal for each error log entry, oldest first. The testbench reads the error log after the counters and requires exactly these entries. The model logs only CRC and length errors, so only cases without any other logged event can have it, and the generator refuses to write the file for the others.
 
 ``manifest.json``
-   Seed, case, parameters, the command that wrote the folder, the slots, the lane skew and ppm, notes on where events were placed, and for symbol-paced cases the latency estimate.
+   Seed, case, parameters, the command that wrote the folder, the slots, the lane skew and ppm, notes on where events were placed, and for symbol-paced cases the latency estimate. Where the testbench checks more than the model's files, the manifest of a case that ``tb/top/gen_cases.py`` writes also gives:
+
+   * ``testbench_plusargs``, the testbench arguments of every run of the case;
+   * ``testbench_log``, the error log entries that the log must hold in order (``entries``) and those that it must not hold (``absent``), each as code, slot, symbol and UE with ``null`` for any value;
+   * ``testbench_counters``, counters that every run checks, the relaxed ones included;
+   * ``testbench_runs``, the name and own arguments of each run where the case runs more than once.
 
 The testbench configures the device (reset, CONTROL enable, watermarks, counter clear) before it sends word 0, and reads the counters after the last word and the last expected frame.
 

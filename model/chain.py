@@ -386,6 +386,28 @@ class Chain:
             self.counters["slot_timeouts"] += 1
             self._abort_slot("timeout")
 
+    def _slots_lost_whole(self, received):
+        """Open and drop every committed slot between the last slot seen and the first frame after an rx clock loss.
+
+        The loss took all of their frames. A slot whose bank holds no valid UE leaves nothing."""
+        if self.open is not None or self.last_slot is None or self.previous_end is None:
+            return
+        if not any(self.previous_end - 1 <= loss_word < received.start for loss_word, _ in self.clock.losses):
+            return
+        seen = self.last_slot
+        span = (received.header.slot - seen) & 0xFFFF
+        if span >= 0x8000:
+            return
+        for step in sorted({(slot - seen) & 0xFFFF for slot in self.memory.committed if slot is not None}):
+            if not 0 < step < span:
+                continue
+            slot = (seen + step) & 0xFFFF
+            bank_index = self.memory.bank_for_slot(slot)
+            if not any(entry.valid for entry in self.memory.bank(bank_index).ues):
+                continue
+            self._open_slot(slot, bank_index)
+            self._abort_slot("rx clock lost")
+
     def frame(self, received):
         if received.verdict == "align":
             self._alignment_loss(received)
@@ -397,6 +419,7 @@ class Chain:
         self.frames.append(record)
 
         self._between_frames(received.start)
+        self._slots_lost_whole(received)
         if received.verdict == "good":
             self.counters["frames_accepted"] += 1
         elif received.verdict == "crc":

@@ -90,26 +90,71 @@ def prepare(case, folder):
                 if not frame.abort:
                     handle.write(f"{frame.slot} {frame.ue} {frame.cb} {frame.stream} {record.frame_index}\n")
 
+        manifest = json.loads((case / "manifest.json").read_text())
         frames = chain.read_expected_frames(case / "expected_frames.txt")
+
+        # Counters of the manifest are checked in every run of the case, the
+        # relaxed ones included, and the model's only where the run is exact.
         counters = chain.read_expected_counters(case / "expected_counters.txt")
+        always = manifest.get("testbench_counters", {})
+        for name, value in always.items():
+            if name not in COUNTER_OFFSETS or not isinstance(value, int):
+                raise CaseError(f"{case}/manifest.json: testbench counter {name} {value!r}")
+            if counters.get(name, value) != value:
+                raise CaseError(f"{case}: counter {name} is {counters[name]} in expected_counters.txt "
+                                f"and {value} in the manifest")
+        counters.update(always)
         with open(folder / "counters.txt", "w") as handle:
             for name, value in counters.items():
                 handle.write(f"{COUNTER_OFFSETS[name]:x} {value}\n")
+        with open(folder / "counters_every_run.txt", "w") as handle:
+            for name in always:
+                handle.write(f"{COUNTER_OFFSETS[name]:x}\n")
 
         log = folder / "log.txt"
         log.unlink(missing_ok=True)
-        if (case / "expected_log.txt").is_file():
-            with open(case / "expected_log.txt") as handle, open(log, "w") as out:
-                for number, line in enumerate(handle, 1):
-                    fields = line.split()
-                    if len(fields) != 4 or not all(field.isdigit() for field in fields):
-                        raise CaseError(f"{case}/expected_log.txt:{number}: not code, slot, symbol and ue: {line.strip()!r}")
-                    out.write(" ".join(fields) + "\n")
-
-        manifest = json.loads((case / "manifest.json").read_text())
+        rules = log_rules(case, manifest)
+        if rules:
+            log.write_text("\n".join(rules) + "\n")
     except (OSError, ValueError, KeyError) as error:
         raise CaseError(f"{case}: {error}") from None
     return manifest, frames
+
+
+def log_rules(case, manifest):
+    """Lines of the testbench's log file, code, slot, symbol and UE each, -1 for any value.
+
+    'exact' holds the log to the 'entry' lines in their order, and no entry may
+    match an 'absent' line. The model's log comes from expected_log.txt, and
+    the manifest's testbench_log gives what the model does not log."""
+    lines = []
+    if (case / "expected_log.txt").is_file():
+        if "testbench_log" in manifest:
+            raise CaseError(f"{case}: an error log in both expected_log.txt and the manifest")
+        lines.append("exact")
+        with open(case / "expected_log.txt") as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 4 or not all(field.isdigit() for field in fields):
+                    raise CaseError(f"{case}/expected_log.txt:{number}: not code, slot, symbol and ue: {line.strip()!r}")
+                lines.append("entry " + " ".join(fields))
+        return lines
+
+    rules = manifest.get("testbench_log")
+    if rules is None:
+        return lines
+    if not isinstance(rules, dict) or set(rules) - {"entries", "absent"}:
+        raise CaseError(f"{case}/manifest.json: testbench_log takes entries and absent, not {rules!r}")
+    for kind in ("entries", "absent"):
+        for entry in rules.get(kind, []):
+            if (not isinstance(entry, list) or len(entry) != 4
+                    or not all(field is None or isinstance(field, int) and field >= 0 for field in entry)):
+                raise CaseError(f"{case}/manifest.json: testbench_log {kind} {entry!r} is not code, slot, symbol, ue")
+            word = "entry" if kind == "entries" else "absent"
+            lines.append(word + " " + " ".join("-1" if field is None else str(field) for field in entry))
+    if "entries" in rules:
+        lines.insert(0, "exact")
+    return lines
 
 
 # RUNS
@@ -266,6 +311,22 @@ def case_folders(root, names=None):
     if names:
         folders = [path for path in folders if path.name in names]
     return folders
+
+
+def case_runs(root, names, plusargs):
+    """One run per case folder, or one per entry of its manifest's testbench_runs, each with its own plusargs.
+
+    A name selects a folder with all its runs, or a single run."""
+    runs = []
+    for path in case_folders(root):
+        try:
+            variants = json.loads((path / "manifest.json").read_text()).get("testbench_runs")
+        except (OSError, ValueError) as error:
+            raise CaseError(f"{path}/manifest.json: {error}") from None
+        for name, extra in (variants or {path.name: []}).items():
+            if not names or name in names or path.name in names:
+                runs.append(Run(name, path, plusargs + list(extra), True))
+    return runs
 
 
 Miss = collections.namedtuple("Miss", "reason failures")
@@ -440,18 +501,21 @@ def main(argv=None):
 
     reset_names = {name for name, _, _ in RESET_TESTS} | {name for name, _ in POWER_UP_TESTS}
     case_names = [name for name in arguments.names if name not in reset_names]
-    folders = case_folders(ROOT / arguments.cases, case_names)
-    if arguments.names and not case_names:
-        folders = []
-    elif case_names and len(folders) != len(case_names):
-        found = {path.name for path in folders}
-        print(f"run_cases: no case folder for {sorted(set(case_names) - found)}")
+    extra = extra + ["+pins_latency"]
+    runs = []
+    if case_names or not arguments.names:
+        try:
+            runs = case_runs(ROOT / arguments.cases, case_names, extra)
+        except CaseError as error:
+            print(f"run_cases: {error}")
+            return 1
+    unknown = set(case_names) - {run.name for run in runs} - {run.case.name for run in runs}
+    if unknown:
+        print(f"run_cases: no case folder or run for {sorted(unknown)}")
         return 1
-    if not folders and not (arguments.mode == "ci" and arguments.names):
+    if not runs and not (arguments.mode == "ci" and arguments.names):
         print(f"run_cases: no case folders under {arguments.cases}")
         return 1
-    extra = extra + ["+pins_latency"]
-    runs = [Run(path.name, path, extra, True) for path in folders]
     if arguments.mode == "ci" and not arguments.no_resets:
         base = ROOT / arguments.cases / "reset_base"
         for name, kind, trigger in RESET_TESTS:

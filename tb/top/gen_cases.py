@@ -14,9 +14,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 import numpy as np  # noqa: E402
 
 from model import chain, generator, link  # noqa: E402
-from model.generator import (REALIGN_GAP, SLOT_BASE, SlotSpec, _bank, _builder, _dmrs, _entry,  # noqa: E402
-                             _random_slots, _small_slots, fill_slot)
-from model.tables import KIND_PTRS, KIND_RESERVED, Descriptor  # noqa: E402
+from model.generator import (COMMIT_MARGIN, REALIGN_GAP, SLOT_BASE, SlotSpec, Transaction, _bank,  # noqa: E402
+                             _builder, _dmrs, _entry, _random_slots, _small_slots, fill_slot)
+from model.tables import KIND_PTRS, KIND_RESERVED, Descriptor, bank_writes, spi_commit, spi_write  # noqa: E402
 
 
 # CASES
@@ -390,6 +390,103 @@ def case_align_loss_count(seed=316):
     return builder
 
 
+# TABLES WRITTEN AHEAD
+# Every slot's table is written and committed into the bank given for it
+# before the first frame, so that the SPI port is free for the timed CONTROL
+# writes and a bank can be chosen that the slot order would not give.
+TABLES_AHEAD_MARGIN = 4 * COMMIT_MARGIN
+
+
+def commit_ahead(builder, banks):
+    for plan, bank_index in zip(builder.slots, banks):
+        for address, words in bank_writes(bank_index, plan.bank, builder.bank_contents[bank_index]):
+            builder.transactions.append(Transaction(0, spi_write(address, words)))
+        builder.transactions.append(Transaction(0, spi_commit(bank_index, plan.number)))
+        builder.bank_contents[bank_index] = plan.bank
+        plan.write_table = False
+    scheduled = chain.schedule_spi([chain.SpiTransaction(t.word, t.data) for t in builder.transactions])
+    builder.lead_in = max(builder.lead_in, scheduled[-1].end + TABLES_AHEAD_MARGIN)
+
+
+# Two CP-OFDM UEs in symbols 1 to 3, DMRS in symbol 2. UE 1's frame is 63
+# words long and UE 6's 33.
+def _two_ue_bank(rng, cb_counts=None):
+    entries = {
+        1: _entry(layer=0, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=8),
+        6: _entry(two_layers=True, qm=2, first_symbol=1, symbol_count=3, prb_start=8, prb_count=4),
+    }
+    return _bank(rng, entries, [_dmrs((2,), 0x555)], cb_counts, e_limit=600)
+
+
+# SLOTS LOST TO AN RX CLOCK LOSS
+# The clock stops 4 payload words into a slot's first frame (8 of its 63
+# words), when the header words are at the pins on every lane but long before
+# the receiver reads them, and nothing more of the slot is sent.
+CLOCK_CUT_ITEM = 8
+
+
+def _cut_first_frame(builder, plan, loss_us):
+    frame = plan.frames[0]
+    frame.cut_item, frame.cut_us, frame.gap_after = CLOCK_CUT_ITEM, loss_us, REALIGN_GAP
+    for later in plan.frames[1:]:
+        later.drop = True
+    cut_after = 4 + link.ITEM_BITS * CLOCK_CUT_ITEM // link.RX_WORD_BITS
+    if 16 + max(builder.skew) > 4 * cut_after:
+        raise AssertionError(f"{builder.name}: a header word is still on its way when the clock stops")
+    return frame, cut_after
+
+
+def case_first_slot_clock(seed=321):
+    builder = _builder("first_slot_clock", "ci", seed, {})
+    rng = builder.rng
+    for number in (SLOT_BASE, SLOT_BASE + 1):
+        builder.add_slot(fill_slot(rng, number, _two_ue_bank(rng)))
+    frame, cut_after = _cut_first_frame(builder, builder.slots[0], 8.0)
+    length = 2 + link.input_frame_length(frame.header)
+    builder.notes.append(f"slot {SLOT_BASE} symbol 1 ue 1: the first frame after reset_n, rx clock lost for 8 us "
+                         f"after {cut_after} of its {length} words, nothing more of the slot sent")
+    return builder
+
+
+CLOCK_LONG_US = 600.0
+
+
+def case_clock_two_slots(seed=322):
+    builder = _builder("clock_two_slots", "ci", seed, {})
+    rng = builder.rng
+    for number in range(SLOT_BASE - 1, SLOT_BASE + 3):
+        builder.add_slot(fill_slot(rng, number, _two_ue_bank(rng)))
+    commit_ahead(builder, [1, 0, 2, 3])
+    builder.slots[0].frames[-1].gap_after = FIRST_GAP_WORDS
+    _, cut_after = _cut_first_frame(builder, builder.slots[1], CLOCK_LONG_US)
+    for frame in builder.slots[2].frames:
+        frame.drop = True
+    builder.notes.append(f"slot {SLOT_BASE - 1} on bank 1 whole, slots {SLOT_BASE} to {SLOT_BASE + 2} on banks 0, 2 "
+                         f"and 3; rx clock lost for {CLOCK_LONG_US:.0f} us after {cut_after} words of slot "
+                         f"{SLOT_BASE}'s first frame, nothing of slots {SLOT_BASE} and {SLOT_BASE + 1} sent")
+    return builder
+
+
+# SLOT WITHOUT ITS FIRST FRAME
+# The first slot after reset_n lacks UE 0's frame of symbol 1.
+
+def case_first_slot_frame_lost(seed=323):
+    builder = _builder("first_slot_frame_lost", "ci", seed, {})
+    rng = builder.rng
+    entries = {
+        0: _entry(layer=0, qm=2, first_symbol=1, symbol_count=3, prb_start=0, prb_count=6),
+        5: _entry(two_layers=True, qm=4, first_symbol=1, symbol_count=3, prb_start=6, prb_count=4),
+        12: _entry(layer=1, qm=6, first_symbol=1, symbol_count=3, prb_start=0, prb_count=5),
+    }
+    bank = _bank(rng, entries, [_dmrs((2,), 0x555)], e_limit=600)
+    for number in (SLOT_BASE, SLOT_BASE + 1):
+        builder.add_slot(fill_slot(rng, number, copy.deepcopy(bank)))
+    builder.slots[0].frames[0].drop = True
+    builder.notes.append(f"slot {SLOT_BASE}: the first slot after reset_n, sent without UE 0's frame of symbol 1, "
+                         f"slot {SLOT_BASE + 1} has the same table and is whole")
+    return builder
+
+
 def slot_middles(builder):
     """rx word index in the middle of each slot's middle frame, where a reset test strikes."""
     middles = []
@@ -419,6 +516,9 @@ CASES = {
     "first_frame_clock_early": case_first_frame_clock_early,
     "prb_count_over": case_prb_count_over,
     "align_loss_count": case_align_loss_count,
+    "first_slot_clock": case_first_slot_clock,
+    "clock_two_slots": case_clock_two_slots,
+    "first_slot_frame_lost": case_first_slot_frame_lost,
 }
 
 # Checks that the testbench adds to the model's files. The model logs only CRC
@@ -432,6 +532,26 @@ TESTBENCH_PLUSARGS = {
     "first_frame_clock": lambda builder: ["+expect_log_code=6"],
     "first_frame_clock_early": lambda builder: ["+expect_log_code=6"],
     "align_loss_count": lambda builder: ["+expect_log_code=9", "+log_count_code=9", "+log_count_counter=b4"],
+}
+
+# Error log that the testbench requires where the model logs nothing: the
+# entries in order (code, slot, symbol and UE, None for any field) and entries
+# that must not appear.
+TESTBENCH_LOG = {
+    "first_slot_clock": lambda builder: {"entries": [[6, SLOT_BASE, None, None]]},
+    "clock_two_slots": lambda builder: {"entries": [[6, SLOT_BASE, None, None], [6, SLOT_BASE + 1, None, None]]},
+    "first_slot_frame_lost": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+}
+
+# Cases run more than once, each run with its own testbench arguments. The
+# slot without its first frame is also run with the rx clock starting 2 us
+# after reset_n, which leaves the walker a link loss from before the counter
+# clear of the setup.
+TESTBENCH_RUNS = {
+    "first_slot_frame_lost": lambda builder: {
+        "first_slot_frame_lost": [],
+        "first_slot_frame_lost_rx_late": ["+rx_clock_start_ns=2000"],
+    },
 }
 
 # Cases that break the pacing rule: expected frames from the paced twin, and the
@@ -471,6 +591,10 @@ def main(argv=None):
         manifest["slot_middle_words"] = slot_middles(builder)
         if name in TESTBENCH_PLUSARGS:
             manifest["testbench_plusargs"] = TESTBENCH_PLUSARGS[name](builder)
+        if name in TESTBENCH_LOG:
+            manifest["testbench_log"] = TESTBENCH_LOG[name](builder)
+        if name in TESTBENCH_RUNS:
+            manifest["testbench_runs"] = TESTBENCH_RUNS[name](builder)
         if twin is not None:
             dropped = [plan.number for plan in builder.slots if plan.unpaced]
             manifest["expected_frames"] = len(result.outputs)
@@ -479,8 +603,8 @@ def main(argv=None):
             manifest["testbench_plusargs"] = ["+relaxed", f"+recover_slot={builder.slots[-1].number}",
                                               "+expect_log_code=5", "+expect_counter=94"]
         manifest_path.write_text(json.dumps(manifest, indent=2) + "\n")
-        aborts = sum(1 for record in result.outputs if record.frame.abort)
-        print(f"{folder}: {len(builder.writer.words())} rx words, {len(result.outputs)} output frames, "
+        aborts = manifest.get("expected_aborts", sum(1 for record in result.outputs if record.frame.abort))
+        print(f"{folder}: {len(builder.writer.words())} rx words, {manifest['expected_frames']} output frames, "
               f"{aborts} aborts")
     return 0
 

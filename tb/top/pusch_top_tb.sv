@@ -74,17 +74,23 @@ module pusch_top_tb;
   bit      pins_latency;       // latency at the pins from the case's frame ends
   bit      power_up;           // reset_n low from time zero
   bit      rx_clock_late;      // rx_clk idle until reset_n has risen
+  realtime rx_clock_start_ns = 0.0;  // and for this long after it
   int      recover_slot = -1;  // reset tests: this slot and later ones must leave as data
   realtime timeout_us   = 400.0;
   string   reset_kind   = "";
   int      reset_word   = -1;
   int      reset_frame  = -1;
   realtime reset_hold_ns = 4000.0;
+  longint  reset_bit   = -1;      // the hold write ends reset_offset_ns after this input bit at the pins
+  realtime reset_offset_ns = 0.0;
+  longint  release_bit = -1;      // the release write ends release_offset_ns after this input bit at the pins
+  realtime release_offset_ns = 0.0;
+  realtime release_after_ns = -1.0;  // the release write ends this long after the hold write
   int      received_file = 0;     // every complete frame, in the format of expected_frames.txt
   int      times_file    = 0;     // start and end time of every complete frame
   int      expect_log_code = 0;   // an error log entry of this code must be read at the end
   int      expect_counter  = -1;  // the counter at this offset must be nonzero at the end
-  string   expected_log    = "";  // the error log must hold exactly these entries, oldest first
+  string   expected_log    = "";  // rules for the error log: its exact entries, entries it must not hold
   int      log_count_code    = 0;   // entries of this code must equal the counter at log_count_counter
   int      log_count_counter = -1;
 
@@ -103,6 +109,7 @@ module pusch_top_tb;
     pins_latency  = $test$plusargs("pins_latency");
     power_up      = $test$plusargs("power_up");
     rx_clock_late = $test$plusargs("rx_clock_after_reset");
+    if ($value$plusargs("rx_clock_start_ns=%f", rx_clock_start_ns)) rx_clock_late = 1'b1;
     if (power_up) reset_n = 1'b0;
     void'($value$plusargs("recover_slot=%d", recover_slot));
     void'($value$plusargs("timeout_us=%f", timeout_us));
@@ -110,6 +117,11 @@ module pusch_top_tb;
     void'($value$plusargs("reset_word=%d", reset_word));
     void'($value$plusargs("reset_frame=%d", reset_frame));
     void'($value$plusargs("reset_hold_ns=%f", reset_hold_ns));
+    void'($value$plusargs("reset_bit=%d", reset_bit));
+    void'($value$plusargs("reset_offset_ns=%f", reset_offset_ns));
+    void'($value$plusargs("release_bit=%d", release_bit));
+    void'($value$plusargs("release_offset_ns=%f", release_offset_ns));
+    void'($value$plusargs("release_after_ns=%f", release_after_ns));
     if ($value$plusargs("received=%s", path)) received_file = $fopen(path, "w");
     if ($value$plusargs("frame_times=%s", path)) times_file = $fopen(path, "w");
     void'($value$plusargs("expect_log_code=%d", expect_log_code));
@@ -208,7 +220,10 @@ module pusch_top_tb;
     logic [43:0] word;
 
     wait (rx_words.size() > 0);
-    if (rx_clock_late) wait (reset_released);
+    if (rx_clock_late) begin
+      wait (reset_released);
+      #(rx_clock_start_ns);
+    end
     start     = $realtime;
     edges     = 0;
     next_loss = 0;
@@ -1092,10 +1107,63 @@ module pusch_top_tb;
     endcase
   endfunction
 
+  // TIMED WRITES
+  // A hold or release can be timed so that spi_cs_n rises at the end of its
+  // CONTROL write a given time after an input bit reaches the pins (bit b of
+  // the lane stream is bit 3 - b % 4 of word b / 4). The word's time is
+  // counted on from a word being sent, so no rx clock loss may lie between.
+  localparam realtime WRITE_NS = (2 * 64 + 1) * SCK_HALF;  // one-word write, spi_cs_n fall to rise
+  realtime cs_rise_ns = 0.0;
+
+  always @(posedge spi_cs_n) cs_rise_ns = $realtime;
+
+  function automatic realtime write_lead_ns(input realtime offset_ns);
+    return WRITE_NS - offset_ns + 1000.0;
+  endfunction
+
+  // Leaves the SPI port held, so that the first access after a release follows at once
+  task automatic timed_write(input logic [31:0] value, input longint stream_bit, input realtime offset_ns,
+                             input string what);
+    int      word, anchor;
+    realtime word_ns, target;
+    word   = int'(stream_bit / 4);
+    anchor = word;
+    if (write_lead_ns(offset_ns) > 0.0) anchor = word - int'($ceil(write_lead_ns(offset_ns) / (4.0 * rx_ui)));
+    if (words_sent > anchor)
+      fail($sformatf("%s: rx word %0d already sent, too late to time the write from bit %0d", what, words_sent,
+                     stream_bit));
+    wait (words_sent >= anchor);
+    foreach (loss_word[index])
+      if (loss_word[index] >= (word < anchor ? word : anchor) - 1 && loss_word[index] < (word > anchor ? word : anchor))
+        fail($sformatf("%s: the rx clock loss after word %0d lies between words %0d and %0d", what,
+                       loss_word[index], anchor, word));
+    word_ns = $realtime + 4.0 * (word - words_sent) * rx_ui;
+    target  = word_ns + (stream_bit % 4) * rx_ui + offset_ns;
+    end_write_at(value, target, what);
+    $display("tb: %s: spi_cs_n rose at %0.3f us, %0.3f us after input bit %0d reached the pins", what,
+             cs_rise_ns / 1000.0, (cs_rise_ns - target + offset_ns) / 1000.0, stream_bit);
+  endtask
+
+  task automatic end_write_at(input logic [31:0] value, input realtime target, input string what);
+    if (target - WRITE_NS < $realtime)
+      fail($sformatf("%s: a write ending at %0.3f us should have started already", what, target / 1000.0));
+    else #(target - WRITE_NS - $realtime);
+    spi_acquire();
+    write_register(REG_CONTROL, value);
+    if (cs_rise_ns < target - 1.0 || cs_rise_ns > target + 1.0)
+      fail($sformatf("%s: spi_cs_n rose at %0.3f us, planned for %0.3f us", what, cs_rise_ns / 1000.0,
+                     target / 1000.0));
+  endtask
+
   initial begin : reset_events
     wait (stream_go);
     if (reset_kind != "") begin
-      if (reset_word >= 0) wait (words_sent >= reset_word);
+      if (reset_bit >= 0) begin
+        if (domain_bit(reset_kind) < 0) begin
+          $display("tb: FAIL, +reset_bit needs a domain hold, not %s", reset_kind);
+          $fatal(1);
+        end
+      end else if (reset_word >= 0) wait (words_sent >= reset_word);
       else wait (data_frames + abort_frames >= reset_frame && frame_in_payload && payload_seen >= 8);
       reset_at = $realtime;
       $display("tb: %s reset at %0.3f us, rx word %0d, output frame %0d", reset_kind, $realtime / 1000.0,
@@ -1128,12 +1196,26 @@ module pusch_top_tb;
         spi_paused = 1'b0;
         wait_link_aligned("reset_n");
       end else if (domain_bit(reset_kind) >= 0) begin
-        spi_acquire();
-        write_register(REG_CONTROL, CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)));
+        realtime hold_end;
+        if (reset_bit >= 0)
+          timed_write(CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)), reset_bit, reset_offset_ns,
+                      {reset_kind, " hold"});
+        else begin
+          spi_acquire();
+          write_register(REG_CONTROL, CONTROL_ENABLE | (32'h1 << domain_bit(reset_kind)));
+        end
+        hold_end = cs_rise_ns;
         spi_release();
-        #(reset_hold_ns);
-        spi_acquire();
-        write_register(REG_CONTROL, CONTROL_ENABLE);
+        if (release_bit >= 0) timed_write(CONTROL_ENABLE, release_bit, release_offset_ns, {reset_kind, " release"});
+        else if (release_after_ns >= 0.0) begin
+          end_write_at(CONTROL_ENABLE, hold_end + release_after_ns, {reset_kind, " release"});
+          $display("tb: %s release: spi_cs_n rose %0.3f us after the hold write", reset_kind,
+                   (cs_rise_ns - hold_end) / 1000.0);
+        end else begin
+          #(reset_hold_ns);
+          spi_acquire();
+          write_register(REG_CONTROL, CONTROL_ENABLE);
+        end
         first_access({reset_kind, " reset"}, 1'b0);
         spi_release();
         wait_link_aligned({reset_kind, " reset"});
@@ -1184,6 +1266,8 @@ module pusch_top_tb;
   // ===========================================================================
   int          counter_offset[$];
   longint      counter_value[$];
+  bit          counter_always[$];  // checked in relaxed runs too
+  int          counter_every_run[$];
 
   task automatic load_counters();
     int     fd, offset;
@@ -1196,8 +1280,29 @@ module pusch_top_tb;
     while ($fscanf(fd, "%h %d", offset, value) == 2) begin
       counter_offset.push_back(offset);
       counter_value.push_back(value);
+      counter_always.push_back(1'b0);
     end
     $fclose(fd);
+    fd = $fopen({prep_dir, "/counters_every_run.txt"}, "r");
+    if (fd == 0) begin
+      $display("tb: FAIL, cannot open %s/counters_every_run.txt", prep_dir);
+      $fatal(1);
+    end
+    while ($fscanf(fd, "%h", offset) == 1) counter_every_run.push_back(offset);
+    $fclose(fd);
+    foreach (counter_every_run[run_index]) begin
+      bit found;
+      found = 1'b0;
+      foreach (counter_offset[index])
+        if (counter_offset[index] == counter_every_run[run_index]) begin
+          counter_always[index] = 1'b1;
+          found = 1'b1;
+        end
+      if (!found) begin
+        $display("tb: FAIL, counters_every_run.txt names %h, which counters.txt lacks", counter_every_run[run_index]);
+        $fatal(1);
+      end
+    end
   endtask
 
   // Frames sent, as {slot, symbol, ue}
@@ -1224,9 +1329,28 @@ module pusch_top_tb;
     $fclose(fd);
   endtask
 
-  // Expected error log, code, slot, symbol and ue in 32 bits each. It is kept
-  // outside the task because Icarus crashes on a queue in an automatic task.
+  // Error log rules, code, slot, symbol and ue in 32 bits each, all ones for
+  // any value. They are kept outside the task because Icarus crashes on a
+  // queue in an automatic task.
   logic [127:0] log_expected[$];
+  logic [127:0] log_absent[$];
+  bit           log_exact = 1'b0;
+
+  function automatic bit log_matches(input logic [127:0] rule, input logic [31:0] value);
+    return (rule[127:96] == '1 || rule[127:96] == {28'h0, value[27:24]})
+           && (rule[95:64] == '1 || rule[95:64] == {16'h0, value[23:8]})
+           && (rule[63:32] == '1 || rule[63:32] == {28'h0, value[7:4]})
+           && (rule[31:0] == '1 || rule[31:0] == {28'h0, value[3:0]});
+  endfunction
+
+  function automatic string log_field(input logic [31:0] rule);
+    return rule == '1 ? "any" : $sformatf("%0d", rule);
+  endfunction
+
+  function automatic string log_rule_text(input logic [127:0] rule);
+    return $sformatf("code %s slot %s symbol %s ue %s", log_field(rule[127:96]), log_field(rule[95:64]),
+                     log_field(rule[63:32]), log_field(rule[31:0]));
+  endfunction
 
   task automatic final_checks();
     logic [31:0] counters[];
@@ -1263,8 +1387,8 @@ module pusch_top_tb;
         counter_found = 1'b1;
         if (got == 0) fail($sformatf("counter at %h is 0, expected an event", counter_offset[index]));
       end
-      if (relaxed && counter_offset[index] != 'h9C) continue;
-      if (relaxed) begin
+      if (relaxed && counter_offset[index] != 'h9C && !counter_always[index]) continue;
+      if (relaxed && counter_offset[index] == 'h9C) begin
         if (got != counter_value[index] + pll_losses_injected)
           fail($sformatf("counter at %h is %0d, expected %0d", counter_offset[index], got,
                          counter_value[index] + pll_losses_injected));
@@ -1298,11 +1422,21 @@ module pusch_top_tb;
 
     // Error log, oldest entry first
     if (expected_log != "") begin
-      int fd, code, slot, symbol, ue;
+      int    fd, code, slot, symbol, ue;
+      string kind;
       fd = $fopen(expected_log, "r");
       if (fd == 0) fail($sformatf("cannot open %s", expected_log));
       else begin
-        while ($fscanf(fd, "%d %d %d %d", code, slot, symbol, ue) == 4) log_expected.push_back({code, slot, symbol, ue});
+        while ($fscanf(fd, "%s", kind) == 1) begin
+          if (kind == "exact") log_exact = 1'b1;
+          else if ((kind == "entry" || kind == "absent") && $fscanf(fd, "%d %d %d %d", code, slot, symbol, ue) == 4) begin
+            if (kind == "entry") log_expected.push_back({code, slot, symbol, ue});
+            else log_absent.push_back({code, slot, symbol, ue});
+          end else begin
+            $display("tb: FAIL, cannot parse %s at %s", expected_log, kind);
+            $fatal(1);
+          end
+        end
         $fclose(fd);
       end
     end
@@ -1326,17 +1460,22 @@ module pusch_top_tb;
                        value[27:24], value[23:8], value[7:4], value[3:0]));
       // Icarus takes no part-select of a queue element, so the entry is copied first
       wanted = log_read < log_expected.size() ? log_expected[log_read] : '0;
-      if (expected_log != "" && log_read < log_expected.size()
-          && {int'(value[27:24]), int'(value[23:8]), int'(value[7:4]), int'(value[3:0])} != wanted)
-        fail($sformatf("error log entry %0d is code %0d slot %0d symbol %0d ue %0d, the model logs code %0d slot %0d symbol %0d ue %0d",
-                       log_read, value[27:24], value[23:8], value[7:4], value[3:0], wanted[127:96],
-                       wanted[95:64], wanted[63:32], wanted[31:0]));
+      if (log_exact && log_read < log_expected.size() && !log_matches(wanted, value))
+        fail($sformatf("error log entry %0d is code %0d slot %0d symbol %0d ue %0d, expected %s", log_read,
+                       value[27:24], value[23:8], value[7:4], value[3:0], log_rule_text(wanted)));
+      foreach (log_absent[index]) begin
+        logic [127:0] rule;
+        rule = log_absent[index];
+        if (log_matches(rule, value))
+          fail($sformatf("error log entry %0d is code %0d slot %0d symbol %0d ue %0d, which the case rules out (%s)",
+                         log_read, value[27:24], value[23:8], value[7:4], value[3:0], log_rule_text(rule)));
+      end
       log_read++;
     end
     spi_release();
     if (expect_log_code != 0 && !log_code_seen) fail($sformatf("no error log entry of code %0d", expect_log_code));
-    if (expected_log != "" && log_read != log_expected.size())
-      fail($sformatf("error log holds %0d entries, the model logs %0d", log_read, log_expected.size()));
+    if (log_exact && log_read != log_expected.size())
+      fail($sformatf("error log holds %0d entries, expected %0d", log_read, log_expected.size()));
     if (log_count_counter >= 0 && counters[(log_count_counter - 'h80) / 4] != log_code_entries)
       fail($sformatf("counter at %h is %0d, the error log holds %0d entries of code %0d", log_count_counter,
                      counters[(log_count_counter - 'h80) / 4], log_code_entries, log_count_code));

@@ -162,6 +162,17 @@ def test_slot_lost_at_its_first_frame_aborts_every_cb(way):
     assert result.error_log == ([(logged[way], 88, first.symbol, first.ue)] if way in logged else [])
 
 
+@pytest.mark.parametrize("name, lost", [("first_slot_clock", 1), ("clock_two_slots", 2)])
+def test_slots_a_clock_loss_takes_whole_abort_every_cb(name, lost):
+    result = chain.run_case(CASES / name)
+    dropped = {(generator.SLOT_BASE + n) & 0xFFFF for n in range(lost)}
+    assert missing_frames(result) == []
+    assert set(result.banks) >= dropped
+    assert {record.frame.slot for record in result.outputs if record.frame.abort} == dropped
+    assert all(record.frame.abort for record in result.outputs if record.frame.slot in dropped)
+    assert result.counters["slots_dropped"] == lost and result.counters["rx_clock_losses"] == 1
+
+
 def test_descriptor_list_of_24_keeps_the_slot():
     result = generator.run_plans([two_ue_plan(24)])
     assert result.counters["slots_dropped"] == 0 and result.counters["allocation_mismatches"] == 0
