@@ -80,13 +80,16 @@ align_loss_count        28,276   symbol a lane drops a bit in sync word 1, two m
 first_slot_clock        5,928    credit rx clock stops 13% into the first frame after reset_n, the rest of its slot never sent
 clock_two_slots         16,056   credit rx clock stops for 600 us early in a slot's first frame, so it takes that slot and the next
 first_slot_frame_lost   7,536    credit the first slot after reset_n without its first frame
+walk_hold_next_slot     35,642   symbol walk held from the middle of a slot, released 0 to 2 us before the next slot's first frame
+core_hold_next_slot     52,743   symbol core held from the middle of a slot, released 5 or 35 us into the next slot
+tp_walk_hold            32,153   symbol walk held for 5 to 15 us from inside a frame of M = 1,200
 token_run               131,825  symbol 13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
 token_run_one           131,661  symbol the same REs in one frame a symbol (build only)
 full_rate_200           13.9 M   symbol 200 full-load slots inside the host envelope, TP at QPSK in some (build only)
 full_rate_cut           varies   symbol chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ======================= ======== ====== ==========================================================================================
 
-smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to align_loss_count are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
+smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to tp_walk_hold are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench holds the CBs of symbol-paced cases to the 60 us bound (see latency at the pins below). Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
 
@@ -131,6 +134,19 @@ first_slot_clock, clock_two_slots and first_slot_frame_lost lose slots that the 
 * first_slot_frame_lost sends the first slot after reset_n without UE 0's frame of symbol 1. It runs twice, once with rx_clk running from time zero and once (first_slot_frame_lost_rx_late) with rx_clk and rx_data idle until 2 us after reset_n rises, so that the walk domain sees the link down before the setup clears the counters.
 
 The model drops the slots that a clock loss takes whole (see the model rules), so every CB of slots n and n+1 must leave exactly once as an abort frame, and every counter must read as the model gives it. The model does not log codes 3 and 6, so the manifests give the log instead: code 6 for slot n, followed in clock_two_slots by code 6 for slot n+1, and code 3 for the slot of first_slot_frame_lost. The log must hold exactly these entries in this order. Their symbol and UE are not checked, because the interface fixes them only for a slot lost after a slot seen whole.
+
+Holds across a slot boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+walk_hold_next_slot, core_hold_next_slot and tp_walk_hold hold a domain through CONTROL in slot n and release it around slot n+1. Their slots are symbol-paced, and every table is written and committed at least 2,800 rx words (20 us) before slot n, so the SPI port is free for the two CONTROL writes. Each case runs once per hold or release point (``testbench_runs``).
+
+The testbench can time a CONTROL write so that spi_cs_n rises at its end a given time after a given bit of the input stream reaches the pins on the earliest lane (``+reset_bit``, ``+reset_offset_ns``, ``+release_bit``, ``+release_offset_ns``), or a given time after the hold write ended (``+release_after_ns``). It counts the time on from an rx word that it has just sent. A run fails when that word has already passed, when an rx clock loss lies in between, or when spi_cs_n rises more than 1 ns from its planned time, for example because a table write held the port.
+
+* walk_hold_next_slot has two UEs in symbols 1 to 3 in each of two slots. CONTROL = 0x21 is written from the middle of slot n, so slot n's later frames arrive while walk is held, and CONTROL = 0x01 ends 0, 1 or 2 us before slot n+1's first frame starts at the pins, more than a symbol period after slot n's last symbol started. Every CB of slot n must leave once, as data or abort frame, and every CB of slot n+1 as data. The log must hold no entry of slot n+1 and none of code 4. The specification's walk row does not yet say how a held slot's frame that arrives after the release is logged, and no frame of slot n arrives then, so no log entry of slot n is required.
+* core_hold_next_slot holds core (CONTROL = 0x41) from the middle of slot n and releases it 5 or 35 us after slot n+1's first frame started. Slot n's UEs have one CB each, which completes in symbol 3, so none is released before the hold. The expected files are the model's with every CB of slots n and n+1 made an abort frame, slots dropped 2 and the CB counts to match, and slot n+2 must leave whole as data. The documents give no log code for a slot that a core reset drops, so the log, frames accepted and sequence errors are not checked.
+* tp_walk_hold has transform-precoded UE 3 (100 PRBs, M = 1,200, QPSK) and CP-OFDM UE 9 (4 PRBs) in symbols 1 to 3, with the same table in slot n+1. CONTROL = 0x21 ends when UE 3's frame of symbol 1 is 25 to 75% through at the pins, at eight points, and CONTROL = 0x01 ends 5, 10 or 15 us later. Every CB of slot n must leave once, as data or abort frame, slot n+1 must leave whole as data, and the log must hold exactly one entry, code 3 for slot n, which slot n's frame of symbol 2 causes when it arrives after the release.
+
+In walk_hold_next_slot and tp_walk_hold the counters of CRC errors, length errors, slots without a table, rx clock losses, allocation mismatches, store exhaustion and refused table writes must read 0 (``testbench_counters``). The walk row lets the others count the frames lost in the hold.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
@@ -366,7 +382,7 @@ Every check of the model tests is also run on a bad input, in the tests themselv
 
 The top-level testbench's own checks are run on bad input as follows:
 
-* ``make sim-selftest`` runs the stand-in core ``tb/top/stub_core.sv`` once clean, once clean with the SPI reset test, and once with each of its eight planted faults (a flipped payload bit, a dropped frame, a counter off by one, a wrong CRC, a repeated frame, two CBs of a UE swapped, throttle with an empty store, and a write word cut short by spi_cs_n that is taken), each of which must fail;
+* ``make sim-selftest`` runs the stand-in core ``tb/top/stub_core.sv`` once clean, once clean with the SPI reset test, and once with each of its eight planted faults (a flipped payload bit, a dropped frame, a counter off by one, a wrong CRC, a repeated frame, two CBs of a UE swapped, throttle with an empty store, and a write word cut short by spi_cs_n that is taken), each of which must fail. It also times a hold and a release where the SPI port is free, which must pass, and a release planned before an rx word already sent, a release that a table write delays and a hold planned across the rx clock loss of first_slot_clock, each of which must fail;
 * the checks of pacing_line_rate, run on the input of pacing_overflow with its relaxed checks removed, fail on the aborted CBs;
 * the log code and counter checks of pacing_overflow fail when asked for code 9 and a nonzero rx clock loss counter;
 * empty_symbols fails on an RTL copy whose walker uses a flat timeout of two symbol periods, with UE 2's three CBs aborted;

@@ -221,6 +221,28 @@ SELFTEST_FAULTS = {
 SELFTEST_SPI_RESET = {8}
 
 
+def timed_write_runs(case, lost_clock_case, extra):
+    """Timed CONTROL writes on the stand-in core, which takes a hold without effect.
+
+    A hold and release placed where the SPI port is free must each end on their
+    time. A release planned before a word already sent, one that a table write
+    delays and a hold planned across an rx clock loss must fail."""
+    scheduled = chain.read_spi_file(case / "tables.spi")
+    _, free_from, free_to = max((later.start - earlier.end, earlier.end, later.start)
+                                for earlier, later in zip(scheduled, scheduled[1:]))
+    hold = ["+relaxed", "+reset_kind=walk", f"+reset_bit={4 * (free_from + 1000)}"]
+    (loss, _), = link.ClockPlan.read(lost_clock_case / "rx_clock.txt").losses
+    return [
+        Run("clean_timed_hold", case, extra + hold + [f"+release_bit={4 * (free_from + 2500)}",
+                                                      "+release_offset_ns=-1000"], True),
+        Run("fault9_timed_release_too_late", case, extra + hold + [f"+release_bit={4 * free_from}"], False),
+        Run("fault10_timed_release_port_busy", case,
+            extra + hold + [f"+release_bit={4 * (free_to + 500)}"], False),
+        Run("fault11_timed_hold_across_a_clock_loss", lost_clock_case,
+            extra + ["+relaxed", "+reset_kind=walk", f"+reset_bit={4 * (loss + 50)}"], False),
+    ]
+
+
 def run_one(command, run, out, wall_limit, coverage=False):
     folder = out / run.name
     try:
@@ -497,6 +519,7 @@ def main(argv=None):
         runs += [Run(f"fault{number}_{text.replace(' ', '_')}", case,
                      extra + [f"+stub_fault={number}"] + (spi_reset if number in SELFTEST_SPI_RESET else []), False)
                  for number, text in SELFTEST_FAULTS.items()]
+        runs += timed_write_runs(case, ROOT / arguments.cases / "first_slot_clock", extra)
         return 0 if execute(arguments.binary, runs, out, arguments.jobs, arguments.wall) else 1
 
     reset_names = {name for name, _, _ in RESET_TESTS} | {name for name, _ in POWER_UP_TESTS}

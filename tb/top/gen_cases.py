@@ -3,6 +3,7 @@
 import argparse
 import copy
 import json
+import math
 import shlex
 import shutil
 import sys
@@ -408,6 +409,17 @@ def commit_ahead(builder, banks):
     builder.lead_in = max(builder.lead_in, scheduled[-1].end + TABLES_AHEAD_MARGIN)
 
 
+def tables_done(builder):
+    """rx word at which the last table transaction has ended."""
+    scheduled = chain.schedule_spi([chain.SpiTransaction(t.word, t.data) for t in builder.transactions])
+    return max(transaction.end for transaction in scheduled)
+
+
+def pin_bit(builder, word):
+    """Stream bit at which a word starts on the earliest lane, which the testbench times writes from."""
+    return 4 * word + min(builder.skew)
+
+
 # Two CP-OFDM UEs in symbols 1 to 3, DMRS in symbol 2. UE 1's frame is 63
 # words long and UE 6's 33.
 def _two_ue_bank(rng, cb_counts=None):
@@ -487,6 +499,163 @@ def case_first_slot_frame_lost(seed=323):
     return builder
 
 
+# HOLDS ACROSS A SLOT BOUNDARY
+# Symbol-paced slots with every table committed well before the first one.
+# CONTROL holds walk or core from the middle of slot n, and the release is
+# timed against slot n+1's first frame at the pins.
+WRITE_WORDS = 300           # a one-word register write, about 2.15 us
+HOLD_GAP_WORDS = 8000       # idle after slot n, so that slot n+1 starts after more than a symbol period
+
+
+def _hold_slots(name, seed, count, cb_counts=None):
+    builder = _builder(name, "ci", seed, {}, pacing="spaced")
+    rng = builder.rng
+    for number in range(SLOT_BASE, SLOT_BASE + count):
+        builder.add_slot(fill_slot(rng, number, _two_ue_bank(rng, cb_counts if number == SLOT_BASE else None)))
+    commit_ahead(builder, list(range(count)))
+    builder.slots[0].frames[-1].gap_after = HOLD_GAP_WORDS
+    return builder
+
+
+def hold_words(builder):
+    """rx words of the hold write, of slot n's last symbol and of slot n+1's first frame."""
+    frames = builder.writer.frames
+    hold = slot_middles(builder)[0]
+    last_symbol = next(frame.start for frame in frames if frame.header.slot == SLOT_BASE
+                       and frame.header.symbol == builder.slots[0].frames[-1].symbol)
+    slot_n_end = max(frame.end for frame in frames if frame.header.slot == SLOT_BASE)
+    next_first = next(frame.start for frame in frames if frame.header.slot == SLOT_BASE + 1)
+    if tables_done(builder) > hold:
+        raise AssertionError(f"{builder.name}: a table write still holds the SPI port at the hold")
+    return hold, last_symbol, slot_n_end, next_first
+
+
+# WALK HELD INTO THE NEXT SLOT
+# Walk is held over the end of slot n and released 0 to 2 us before slot
+# n+1's first frame starts at the pins.
+WALK_RELEASE_US = (0, 1, 2)
+
+
+def case_walk_hold_next_slot(seed=324):
+    builder = _hold_slots("walk_hold_next_slot", seed, 2)
+    builder.notes.append(f"slot {SLOT_BASE}: CONTROL = 0x21 from the middle of the slot, slot {SLOT_BASE + 1}'s "
+                         "first frame starts 0, 1 or 2 us after the release write ends (one run each), more than a "
+                         f"symbol period after slot {SLOT_BASE}'s last symbol began")
+    builder.notes.append(f"slot {SLOT_BASE}: every frame after the hold arrives while walk is held, so the walk row "
+                         "of the specification leaves no log entry for it, and each CB must leave once as data or "
+                         "abort; the log code of a held slot's frame after the release is not checked")
+    return builder
+
+
+def walk_hold_runs(builder):
+    hold, last_symbol, slot_n_end, next_first = hold_words(builder)
+    release_bit = pin_bit(builder, next_first)
+    earliest = next_first - math.ceil(max(WALK_RELEASE_US) * link.WORD_RATE_HZ / 1e6) - WRITE_WORDS
+    if earliest < last_symbol + generator.SYMBOL_WORDS or earliest < slot_n_end:
+        raise AssertionError("walk_hold_next_slot: the release comes within a symbol period of slot n's last symbol")
+    return {f"walk_hold_release_{lead}us": [f"+release_bit={release_bit}", f"+release_offset_ns={-1000 * lead}"]
+            for lead in WALK_RELEASE_US}
+
+
+def walk_hold_plusargs(builder):
+    hold, *_ = hold_words(builder)
+    return ["+relaxed", f"+recover_slot={SLOT_BASE + 1}", "+reset_kind=walk", f"+reset_word={hold}"]
+
+
+# Counters that no document lets a walk or core hold change
+HOLD_COUNTERS = {"crc_errors": 0, "length_errors": 0, "slots_without_table": 0, "rx_clock_losses": 0,
+                 "allocation_mismatches": 0, "store_exhaustion_events": 0, "table_writes_refused": 0}
+
+
+# CORE HELD INTO THE NEXT SLOT
+# Core is held from the middle of slot n and released 5 or 35 us after slot
+# n+1's first frame started. Slot n's UEs have one CB each, which completes in
+# symbol 3, so no CB of slot n is released before the hold.
+CORE_RELEASE_US = (5, 35)
+
+
+def case_core_hold_next_slot(seed=325):
+    builder = _hold_slots("core_hold_next_slot", seed, 3, cb_counts={1: 1, 6: 1})
+    builder.notes.append(f"slot {SLOT_BASE}: CONTROL = 0x41 from the middle of the slot, released 5 or 35 us "
+                         f"after slot {SLOT_BASE + 1}'s first frame started (one run each)")
+    builder.notes.append("the documents give no log code for a slot that a core reset drops, so the log is not "
+                         "checked, nor are frames accepted and sequence errors")
+    return builder
+
+
+def core_hold_runs(builder):
+    *_, next_first = hold_words(builder)
+    return {f"core_hold_release_{delay}us": [f"+release_bit={pin_bit(builder, next_first)}",
+                                             f"+release_offset_ns={1000 * delay}"] for delay in CORE_RELEASE_US}
+
+
+def core_hold_plusargs(builder):
+    hold, *_ = hold_words(builder)
+    return ["+reset_kind=core", f"+reset_word={hold}"]
+
+
+def drop_whole(folder, slots, reason):
+    """Expected files with every CB of the given slots as an abort frame."""
+    frames = chain.read_expected_frames(folder / "expected_frames.txt")
+    for frame in frames:
+        if frame.slot in slots:
+            frame.abort, frame.llrs = True, None
+    chain.write_expected_frames(folder / "expected_frames.txt",
+                                [chain.OutputRecord(frame, order) for order, frame in enumerate(frames)])
+    counters = chain.read_expected_counters(folder / "expected_counters.txt")
+    counters["cbs_aborted"] = sum(1 for frame in frames if frame.abort)
+    counters["cbs_sent"] = len(frames) - counters["cbs_aborted"]
+    counters["slots_dropped"] += len(slots)
+    unchecked = {line[2:].split(" unchecked: ")[0]: line.split(" unchecked: ", 1)[1].strip()
+                 for line in (folder / "expected_counters.txt").read_text().splitlines() if line.startswith("# ")}
+    unchecked.update(reason)
+    chain.write_expected_counters(folder / "expected_counters.txt", counters, unchecked)
+    return len(frames), counters["cbs_aborted"]
+
+
+CORE_HOLD_UNCHECKED = {
+    "frames_accepted": "the documents do not say whether a frame that the walker takes while core is held counts",
+    "sequence_errors": "the documents give no log code for a slot that a core reset drops",
+}
+
+
+# WALK HELD INSIDE A TRANSFORM
+# Walk is held when UE 3's transform-precoded frame of symbol 1 is 25 to 75%
+# through at the pins, and released 5 to 15 us later. Slot n+1 has the same
+# table.
+TP_HOLD_POINTS = ((0.25, 5), (0.32, 15), (0.39, 10), (0.46, 5), (0.54, 15), (0.61, 10), (0.68, 5), (0.75, 15))
+
+
+def case_tp_walk_hold(seed=326):
+    builder = _builder("tp_walk_hold", "ci", seed, {}, pacing="spaced")
+    rng = builder.rng
+    entries = {
+        3: _entry(transform_precoding=True, layer=0, qm=2, first_symbol=1, symbol_count=3, prb_start=0,
+                  prb_count=100),
+        9: _entry(layer=1, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=4),
+    }
+    bank = _bank(rng, entries, e_limit=2500)
+    for number in (SLOT_BASE, SLOT_BASE + 1):
+        builder.add_slot(fill_slot(rng, number, copy.deepcopy(bank)))
+    commit_ahead(builder, [0, 1])
+    builder.notes.append(f"slot {SLOT_BASE} symbol 1 ue 3: CONTROL = 0x21 when the frame is 25 to 75% through at "
+                         "the pins and 0x01 5 to 15 us later (one run per point), slot "
+                         f"{SLOT_BASE + 1} has the same table")
+    return builder
+
+
+def tp_walk_hold_runs(builder):
+    frame = sent_frame(builder, SLOT_BASE, 1, 3)
+    if tables_done(builder) > frame.start - WRITE_WORDS:
+        raise AssertionError("tp_walk_hold: a table write still holds the SPI port at the hold")
+    runs = {}
+    for fraction, release_us in TP_HOLD_POINTS:
+        bit = pin_bit(builder, frame.start) + round(fraction * 4 * (frame.end - frame.start))
+        runs[f"tp_walk_hold_{round(100 * fraction)}"] = [f"+reset_bit={bit}",
+                                                          f"+release_after_ns={1000 * release_us}"]
+    return runs
+
+
 def slot_middles(builder):
     """rx word index in the middle of each slot's middle frame, where a reset test strikes."""
     middles = []
@@ -519,6 +688,9 @@ CASES = {
     "first_slot_clock": case_first_slot_clock,
     "clock_two_slots": case_clock_two_slots,
     "first_slot_frame_lost": case_first_slot_frame_lost,
+    "walk_hold_next_slot": case_walk_hold_next_slot,
+    "core_hold_next_slot": case_core_hold_next_slot,
+    "tp_walk_hold": case_tp_walk_hold,
 }
 
 # Checks that the testbench adds to the model's files. The model logs only CRC
@@ -532,6 +704,9 @@ TESTBENCH_PLUSARGS = {
     "first_frame_clock": lambda builder: ["+expect_log_code=6"],
     "first_frame_clock_early": lambda builder: ["+expect_log_code=6"],
     "align_loss_count": lambda builder: ["+expect_log_code=9", "+log_count_code=9", "+log_count_counter=b4"],
+    "walk_hold_next_slot": walk_hold_plusargs,
+    "core_hold_next_slot": core_hold_plusargs,
+    "tp_walk_hold": lambda builder: ["+relaxed", f"+recover_slot={SLOT_BASE + 1}", "+reset_kind=walk"],
 }
 
 # Error log that the testbench requires where the model logs nothing: the
@@ -541,6 +716,20 @@ TESTBENCH_LOG = {
     "first_slot_clock": lambda builder: {"entries": [[6, SLOT_BASE, None, None]]},
     "clock_two_slots": lambda builder: {"entries": [[6, SLOT_BASE, None, None], [6, SLOT_BASE + 1, None, None]]},
     "first_slot_frame_lost": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+    "walk_hold_next_slot": lambda builder: {"absent": [[None, SLOT_BASE + 1, None, None], [4, None, None, None]]},
+    "tp_walk_hold": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+}
+
+# Counters that every run of a relaxed case checks
+TESTBENCH_COUNTERS = {
+    "walk_hold_next_slot": HOLD_COUNTERS,
+    "tp_walk_hold": HOLD_COUNTERS,
+}
+
+# Slots that a case drops whole where the model goes on with them, and the
+# counters that the documents then leave open
+DROPPED_WHOLE = {
+    "core_hold_next_slot": ({SLOT_BASE, SLOT_BASE + 1}, CORE_HOLD_UNCHECKED),
 }
 
 # Cases run more than once, each run with its own testbench arguments. The
@@ -552,6 +741,9 @@ TESTBENCH_RUNS = {
         "first_slot_frame_lost": [],
         "first_slot_frame_lost_rx_late": ["+rx_clock_start_ns=2000"],
     },
+    "walk_hold_next_slot": walk_hold_runs,
+    "core_hold_next_slot": core_hold_runs,
+    "tp_walk_hold": tp_walk_hold_runs,
 }
 
 # Cases that break the pacing rule: expected frames from the paced twin, and the
@@ -595,6 +787,13 @@ def main(argv=None):
             manifest["testbench_log"] = TESTBENCH_LOG[name](builder)
         if name in TESTBENCH_RUNS:
             manifest["testbench_runs"] = TESTBENCH_RUNS[name](builder)
+        if name in TESTBENCH_COUNTERS:
+            manifest["testbench_counters"] = TESTBENCH_COUNTERS[name]
+        if name in DROPPED_WHOLE:
+            slots, unchecked = DROPPED_WHOLE[name]
+            manifest["expected_frames"], manifest["expected_aborts"] = drop_whole(folder, slots, unchecked)
+            manifest["expected_files"] = (f"the model's, with every CB of slots {sorted(slots)} made an abort frame "
+                                          "and the counters that follow")
         if twin is not None:
             dropped = [plan.number for plan in builder.slots if plan.unpaced]
             manifest["expected_frames"] = len(result.outputs)

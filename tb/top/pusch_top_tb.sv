@@ -1166,8 +1166,9 @@ module pusch_top_tb;
       end else if (reset_word >= 0) wait (words_sent >= reset_word);
       else wait (data_frames + abort_frames >= reset_frame && frame_in_payload && payload_seen >= 8);
       reset_at = $realtime;
-      $display("tb: %s reset at %0.3f us, rx word %0d, output frame %0d", reset_kind, $realtime / 1000.0,
-               words_sent, frames_checked + 1);
+      if (reset_bit < 0)
+        $display("tb: %s reset at %0.3f us, rx word %0d, output frame %0d", reset_kind, $realtime / 1000.0,
+                 words_sent, frames_checked + 1);
       if (reset_kind == "spi") begin
         logic [31:0] value;
         spi_acquire();
@@ -1344,7 +1345,8 @@ module pusch_top_tb;
   endfunction
 
   function automatic string log_field(input logic [31:0] rule);
-    return rule == '1 ? "any" : $sformatf("%0d", rule);
+    if (rule == '1) return "any";
+    return $sformatf("%0d", rule);
   endfunction
 
   function automatic string log_rule_text(input logic [127:0] rule);

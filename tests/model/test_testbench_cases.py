@@ -1,4 +1,5 @@
 import json
+import shutil
 import sys
 from pathlib import Path
 
@@ -42,3 +43,54 @@ def test_rx_hold_needs_the_spi_port_free():
     builder.build()
     with pytest.raises(AssertionError, match="holds the SPI port"):
         gen_cases.rx_hold_plusargs(builder)
+
+
+def test_clock_cut_needs_every_header_word_at_the_pins(monkeypatch):
+    monkeypatch.setattr(gen_cases, "CLOCK_CUT_ITEM", 0)
+    with pytest.raises(AssertionError, match="header word is still on its way"):
+        gen_cases.case_first_slot_clock()
+
+
+def test_holds_need_the_spi_port_free():
+    builder = gen_cases.case_walk_hold_next_slot()
+    builder.build()
+    hold = gen_cases.slot_middles(builder)[0]
+    builder.transactions.append(gen_cases.Transaction(hold - 10, gen_cases.spi_write(0x14, [0])))
+    with pytest.raises(AssertionError, match="holds the SPI port"):
+        gen_cases.hold_words(builder)
+
+
+def test_walk_release_comes_a_symbol_period_after_slot_n(monkeypatch):
+    monkeypatch.setattr(gen_cases, "HOLD_GAP_WORDS", 0)
+    builder = gen_cases.case_walk_hold_next_slot()
+    builder.build()
+    with pytest.raises(AssertionError, match="within a symbol period"):
+        gen_cases.walk_hold_runs(builder)
+
+
+def test_log_rules_refuse_a_malformed_manifest(tmp_path):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import run_cases
+    rules = run_cases.log_rules(CASES / "first_slot_clock", {"testbench_log": {"entries": [[6, 12096, None, None]]}})
+    assert rules == ["exact", "entry 6 12096 -1 -1"]
+    for rules in ({"entries": [[6, 12096, None]]}, {"entries": [[6, -1, None, None]]}, {"present": []}):
+        with pytest.raises(run_cases.CaseError):
+            run_cases.log_rules(tmp_path, {"testbench_log": rules})
+    with pytest.raises(run_cases.CaseError, match="both"):
+        run_cases.log_rules(CASES / "lane_slip", {"testbench_log": {"absent": []}})
+
+
+def test_manifest_counters_must_agree_with_the_model(tmp_path):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import run_cases
+    case = tmp_path / "case"
+    shutil.copytree(CASES / "walk_hold_next_slot", case)
+    run_cases.prepare(case, tmp_path / "prep")
+    every_run = (tmp_path / "prep" / "counters_every_run.txt").read_text().split()
+    assert every_run == ["84", "88", "90", "98", "b8", "b0", "bc"]
+    for counters in ({"slots_without_table": 1}, {"no_such_counter": 0}):
+        manifest = json.loads((case / "manifest.json").read_text())
+        manifest["testbench_counters"] = counters
+        (case / "manifest.json").write_text(json.dumps(manifest))
+        with pytest.raises(run_cases.CaseError):
+            run_cases.prepare(case, tmp_path / "prep")
