@@ -57,7 +57,6 @@ module pusch_tables
   } request_t;
 
   typedef struct packed {
-    logic        restart;
     logic        reply_valid;
     logic        reply_ok;
     logic [3:0]  in_use;
@@ -102,6 +101,19 @@ module pusch_tables
                       memory_read_part[1][13:0], memory_read_part[0]};
 
   // CROSSINGS
+  // The walk half of the bank state resets with ctrl, which holds the other
+  // half, through reset_ctrl brought into walk. A walk reset leaves it alone,
+  // so committed banks, a pass, and requests and replies in flight all
+  // outlive it. Only reset_n and a core PLL lock loss reset ctrl, and both
+  // reset walk too.
+  logic     reset_tables;
+
+  reset_sync tables_reset_sync (
+    .clock    (clock_walk),
+    .reset_in (reset_ctrl),
+    .reset_out(reset_tables)
+  );
+
   logic     request_valid;
   logic     request_ready;
   request_t request_data;
@@ -117,7 +129,7 @@ module pusch_tables
     .source_ready     (request_ready),
     .source_data      (request_data),
     .destination_clock(clock_walk),
-    .destination_reset(reset_walk),
+    .destination_reset(1'b0),
     .destination_valid(request_arrived),
     .destination_data (request_arrival)
   );
@@ -133,7 +145,7 @@ module pusch_tables
     .DEPTH_LOG2(4)
   ) status_fifo (
     .write_clock (clock_walk),
-    .write_reset (reset_walk),
+    .write_reset (reset_tables),
     .write_enable(status_write),
     .write_data  (status_word),
     .full        (status_full),
@@ -168,35 +180,23 @@ module pusch_tables
   logic        commit_pending;
   logic [1:0]  commit_pending_bank;
   logic [15:0] commit_pending_slot;
-  logic [3:0]  resend;
   logic        send_uncommit;
   logic        send_commit;
-  logic        send_resend;
-  logic [1:0]  resend_bank;
   logic        status_seen;
-
-  always_comb begin
-    resend_bank = 2'd0;
-    for (int bank = 3; bank >= 0; bank--) if (resend[bank]) resend_bank = 2'(bank);
-  end
 
   assign status_seen   = !status_empty;
   assign send_uncommit = write_pending && !write_requested;
   assign send_commit   = !send_uncommit && commit_pending && !write_pending;
-  assign send_resend   = !send_uncommit && !send_commit && (resend != 4'd0);
 
   always_comb begin
-    request_valid = request_ready && (send_uncommit || send_commit || send_resend);
+    request_valid = request_ready && (send_uncommit || send_commit);
     request_data  = '0;
     if (send_uncommit) begin
       request_data.uncommit = 1'b1;
       request_data.bank     = pending_bank;
-    end else if (send_commit) begin
+    end else begin
       request_data.bank = commit_pending_bank;
       request_data.slot = commit_pending_slot;
-    end else begin
-      request_data.bank = resend_bank;
-      request_data.slot = committed_slot[resend_bank];
     end
   end
 
@@ -207,7 +207,6 @@ module pusch_tables
       write_pending   <= 1'b0;
       write_requested <= 1'b0;
       commit_pending  <= 1'b0;
-      resend          <= 4'd0;
       bank_committed  <= 4'd0;
       bank_in_use     <= 4'd0;
       committed_slot  <= '0;
@@ -243,24 +242,11 @@ module pusch_tables
         bank_committed[commit_pending_bank] <= 1'b1;
         committed_slot[commit_pending_bank] <= commit_pending_slot;
       end
-      if (request_valid && send_resend) resend[resend_bank] <= 1'b0;
 
       // status from walk
       if (status_seen) begin
         bank_in_use <= status_head.in_use;
-        if (status_head.restart) begin
-          // The walker lost its bank state and any request in flight, so a
-          // held write goes ahead and every other committed bank is sent again.
-          resend <= bank_committed & ~(write_pending ? 4'(1) << pending_bank : 4'd0);
-          if (write_pending) begin
-            write_pending                <= 1'b0;
-            bank_committed[pending_bank] <= 1'b0;
-            memory_write                 <= 1'b1;
-            memory_write_row             <= {pending_bank, pending_word[8:1]};
-            memory_write_odd             <= pending_word[0];
-            memory_write_data            <= pending_data;
-          end
-        end else if (status_head.reply_valid && write_pending) begin
+        if (status_head.reply_valid && write_pending) begin
           write_pending <= 1'b0;
           if (status_head.reply_ok) begin
             bank_committed[pending_bank] <= 1'b0;
@@ -343,7 +329,7 @@ module pusch_tables
 
   always_ff @(posedge clock_walk) begin
     for (int bank = 0; bank < 4; bank++)
-      head_equal[bank] <= ((!reset_walk && pass_done && pass_bank == 2'(bank)) ? walk_pending_slot[bank] : walk_slot[bank])
+      head_equal[bank] <= ((!reset_tables && pass_done && pass_bank == 2'(bank)) ? walk_pending_slot[bank] : walk_slot[bank])
                           == head_slot;
   end
 
@@ -359,27 +345,32 @@ module pusch_tables
   assign in_use_now            = walk_in_use | claim;
 
   // WALK: REQUESTS, PASS AND STATUS
-  logic       restart_pending;
   logic       reply_valid;
   logic       reply_ok;
   logic       uci_found;
   logic [3:0] in_use_reported;
   logic       take_request;
 
-  assign take_request = request_arrived;
+  // The request crossing runs through every reset. A request that arrives
+  // while the tables are cleared was sent before the ctrl reset, so it is
+  // dropped.
+  assign take_request = request_arrived && !reset_tables;
   assign bank_changed = take_request ? 4'(1) << request_arrival.bank : 4'd0;
 
+  // A walk reset drops only the walker's claim on its bank.
   always_ff @(posedge clock_walk) begin
-    if (reset_walk) begin
+    if (reset_walk || reset_tables) walk_in_use <= 4'd0;
+    else                            walk_in_use <= release_bank ? 4'd0 : in_use_now;
+  end
+
+  always_ff @(posedge clock_walk) begin
+    if (reset_tables) begin
       walk_committed <= 4'd0;
       walk_pending   <= 4'd0;
-      walk_in_use    <= 4'd0;
       pass_active    <= 1'b0;
       pass_sent      <= 1'b0;
       pass_issued    <= 1'b0;
     end else begin
-      walk_in_use <= release_bank ? 4'd0 : in_use_now;
-
       // descriptor pass on a pending bank
       pass_sent          <= pass_active && !read_enable && !pass_index[7];
       pass_sent_index    <= pass_index[6:0];
@@ -425,14 +416,12 @@ module pusch_tables
   // A reply waits in reply_valid until the status FIFO takes it. Events that
   // meet a full status FIFO are lost, which the ctrl drain rate rules out.
   always_ff @(posedge clock_walk) begin
-    if (reset_walk) begin
-      restart_pending <= 1'b1;
+    if (reset_tables) begin
       reply_valid     <= 1'b0;
       uci_found       <= 1'b0;
       in_use_reported <= 4'd0;
     end else begin
       if (status_write) begin
-        restart_pending <= 1'b0;
         reply_valid     <= 1'b0;
         uci_found       <= 1'b0;
         in_use_reported <= status_word.in_use;
@@ -447,7 +436,6 @@ module pusch_tables
 
   always_comb begin
     status_word                = '0;
-    status_word.restart        = restart_pending;
     status_word.reply_valid    = reply_valid;
     status_word.reply_ok       = reply_ok;
     status_word.in_use         = walk_in_use;
@@ -459,7 +447,7 @@ module pusch_tables
     status_word.error_slot     = event_error_slot;
     status_word.error_symbol   = event_error_symbol;
     status_word.error_ue       = event_error_ue;
-    status_write = !status_full && (restart_pending || reply_valid || uci_found
+    status_write = !status_full && (reply_valid || uci_found
                                     || walk_in_use != in_use_reported || event_frame_accepted
                                     || event_slot_dropped || event_error_valid);
   end

@@ -21,16 +21,19 @@ unit-walker-run: $(UNIT_WALKER_TB)
 	@grep -E "^walker_tb|%Error" $(UNIT_WALKER_DIR)/run.log
 	@grep -q "^walker_tb: PASS" $(UNIT_WALKER_DIR)/run.log && ! grep -q "%Error" $(UNIT_WALKER_DIR)/run.log
 
-# Each fault breaks one outcome of the interface note: the higher bank wins
-# a shared slot number, a write to a bank in use is taken, the list limit is
-# one descriptor higher, the descriptor pass stops before the last one, or a
-# write to a preloaded bank keeps the preload.
+# Each fault breaks one outcome of the interface note or the specification:
+# the higher bank wins a shared slot number, a write to a bank in use is
+# taken, the list limit is one descriptor higher, the descriptor pass stops
+# before the last one, a write to a preloaded bank keeps the preload, a walk
+# reset clears the tables, or a commit sent before reset_n outlives it.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LIST_SLOTS     = 24,/parameter int LIST_SLOTS     = 25,/" \
   "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/" \
-  "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/"
+  "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/" \
+  "rtl/walker/pusch_tables.sv:s/    .reset_in (reset_ctrl),/    .reset_in (reset_ctrl || reset_walk),/" \
+  "rtl/walker/pusch_tables.sv:s/    .destination_reset(1'b0),/    .destination_reset(reset_tables),/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

@@ -438,11 +438,78 @@ module walker_tb;
     count = slot_res(301, scale);
     check(count == 12 && scale == 19, $sformatf("slot 301 on bank 3 (%0d REs, llr_scale %0d)", count, scale));
 
+    // TABLES THROUGH A WALK RESET
+    // Bank 3 holds slot 401 when walk is reset alone. While walk is held,
+    // bank 1 is committed for slot 403 and bank 2, committed and idle, is
+    // written. The frames of slots 401 and 403 are offered in the first
+    // cycle after the reset and must find their banks. The writes must be
+    // taken, and slot 405 then uses the written bank 2.
+    write_ue(3, 0, 1, 12);
+    host_commit(3, 401);
+    write_ue(1, 0, 1, 12, 1);
+    wait_walk(3000);
+    refused = 0;
+    @(negedge clock_walk);
+    reset_walk = 1'b1;
+    wait_walk(20);
+    host_commit(1, 403);
+    write_ue(2, 0, 1, 12, 3);
+    wait_walk(400);
+    @(negedge clock_walk);
+    reset_walk = 1'b0;
+    push_frame(401, 0, 0);
+    push_frame(403, 0, 0);
+    wait_walk(3000);
+    count = slot_res(401, scale);
+    check(count == 12 && scale == 19 && logged(ERR_NO_TABLE, 401) == 0,
+          $sformatf("slot 401 right after a walk reset uses bank 3 committed before it (%0d REs, llr_scale %0d, %0d code 4)",
+                    count, scale, logged(ERR_NO_TABLE, 401)));
+    count = slot_res(403, scale);
+    check(count == 12 && scale == 33 && logged(ERR_NO_TABLE, 403) == 0,
+          $sformatf("slot 403 right after a walk reset uses bank 1 committed during it (%0d REs, llr_scale %0d, %0d code 4)",
+                    count, scale, logged(ERR_NO_TABLE, 403)));
+    check(refused == 0 && !bank_committed[2], $sformatf("writes to idle bank 2 during a walk reset are taken (%0d refusals, committed %0d)",
+                                                      refused, bank_committed[2]));
+    host_commit(2, 405);
+    wait_walk(3000);
+    push_slot(405, 0, 1);
+    wait_walk(3000);
+    count = slot_res(405, scale);
+    check(count == 11 && scale == 66, $sformatf("slot 405 uses bank 2 as written during the walk reset (%0d REs, llr_scale %0d)",
+                                               count, scale));
+
+    // TABLES LOST WITH CTRL
+    // reset_n resets ctrl, walk and core together. Bank 3 committed before it
+    // for slot 407, and bank 1 whose commit for slot 409 is still crossing
+    // when the reset starts, are both gone afterwards: their slots are
+    // dropped with code 4 and no bank shows committed.
+    host_commit(3, 407);
+    wait_walk(3000);
+    host_commit(1, 409);
+    @(negedge clock_ctrl);
+    reset_ctrl = 1'b1;
+    reset_walk = 1'b1;
+    reset_core = 1'b1;
+    repeat (20) @(negedge clock_ctrl);
+    reset_ctrl = 1'b0;
+    reset_walk = 1'b0;
+    reset_core = 1'b0;
+    wait_walk(1000);
+    push_frame(407, 0, 0);
+    push_frame(409, 0, 0);
+    wait_walk(3000);
+    check(bank_committed == 4'd0, $sformatf("no bank shows committed after reset_n (%b)", bank_committed));
+    count = slot_res(407, scale) + slot_res(409, scale);
+    check(count == 0 && logged(ERR_NO_TABLE, 407) == 1 && logged(ERR_NO_TABLE, 409) == 1,
+          $sformatf("slots 407 and 409 are dropped with code 4 after reset_n (%0d REs, %0d and %0d code 4)", count,
+                    logged(ERR_NO_TABLE, 407), logged(ERR_NO_TABLE, 409)));
+
     // No event other than those provoked above
     begin
       int unexpected = 0;
       foreach (log_code[index]) begin
         if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
+            && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 407 || log_slot[index] == 409))
             && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)) begin
           unexpected++;
           $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
