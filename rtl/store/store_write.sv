@@ -493,8 +493,10 @@ module store_write
         // discarded until the context's next slot
       end else if (s1.slot_start) begin
         if (!s1_config.valid) begin
-          event_valid = s1.valid != '0;
-          event_code  = ERR_ALLOCATION;
+          // The walker writes a UE's context before any RE of its slot, so
+          // only a walk reset, which clears the contexts, leaves a slot start
+          // without one. Its slot was dropped by that reset, and the entry is
+          // discarded without an event.
         end else begin
           write_context = 1'b1;
           start_live    = 1'b1;
