@@ -296,6 +296,7 @@ completed CB descriptors              walk, tx     async FIFO, Gray pointers    
 freed pages                           tx, walk     async FIFO, Gray pointers                        7.23 ns
 table banks                           ctrl, walk   dual-clock EBR, banks in use refuse writes       none
 bank commit                           ctrl, walk   req/ack handshake, data held until ack           10.85 ns
+ctrl reset to the walk-side banks     ctrl, walk   asynchronous assert, 2-flop synchronous release  none
 SPI words, write                      sck, ctrl    toggle with held 32-bit word                     16.28 ns
 SPI words, read                       ctrl, sck    held word loaded during the turnaround byte      16.67 ns
 configuration                         ctrl, all    req/ack handshake, applied at slot boundaries    7.23 ns
@@ -347,7 +348,7 @@ An async FIFO drives its full, empty and level outputs from registers. Full and 
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. A hold through CONTROL bit 4 is logged as code 6 too, but it counts no rx clock loss and sets no STICKY bit 2. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry, and the held slot's frames that arrive after the reset are logged as code 4. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and the free list is rebuilt once walk and tx are both out of reset. Tables survive.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. The held slot's entries that leave core after the reset are discarded by the store without an event, unless the walker has opened the slot again (see below). Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay in use, and commits, table writes and their replies go on during the reset, so a slot can start in the first cycle after it. The first frame of the held slot that arrives after the reset opens the slot again from its bank. The frame is not the slot's first, so the slot is dropped at once and logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above. Every CB of the slot that has not left by then leaves as an abort frame, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. A UE of the held slot that had no RE in the store at the reset leaves no frame if no frame of the slot arrives after the reset.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
