@@ -82,7 +82,7 @@ clock_two_slots         16,056   credit rx clock stops for 600 us early in a slo
 first_slot_frame_lost   7,536    credit the first slot after reset_n without its first frame
 walk_hold_next_slot     35,642   symbol walk held from the middle of a slot, released 0 to 2 us before the next slot's first frame
 core_hold_next_slot     52,743   symbol core held from the middle of a slot, released 5 or 35 us into the next slot
-tp_walk_hold            32,153   symbol walk held for 5 to 15 us from inside a frame of M = 1,200
+tp_walk_hold            32,153   symbol walk held from inside a frame of M = 1,200, or just past it, for 3 to 15 us
 token_run               131,825  symbol 13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
 token_run_one           131,661  symbol the same REs in one frame a symbol (build only)
 full_rate_200           13.9 M   symbol 200 full-load slots inside the host envelope, TP at QPSK in some (build only)
@@ -144,7 +144,7 @@ The testbench can time a CONTROL write so that spi_cs_n rises at its end a given
 
 * walk_hold_next_slot has two UEs in symbols 1 to 3 in each of two slots. CONTROL = 0x21 is written from the middle of slot n, so slot n's later frames arrive while walk is held, and CONTROL = 0x01 ends 0, 1 or 2 us before slot n+1's first frame starts at the pins, more than a symbol period after slot n's last symbol started. Every CB of slot n must leave once, as data or abort frame, and every CB of slot n+1 as data. The log must hold no entry of slot n+1 and none of code 4. The specification's walk row does not yet say how a held slot's frame that arrives after the release is logged, and no frame of slot n arrives then, so no log entry of slot n is required.
 * core_hold_next_slot holds core (CONTROL = 0x41) from the middle of slot n and releases it 5 or 35 us after slot n+1's first frame started. Slot n's UEs have one CB each, which completes in symbol 3, so none is released before the hold. The expected files are the model's with every CB of slots n and n+1 made an abort frame, slots dropped 2 and the CB counts to match, and slot n+2 must leave whole as data. The documents give no log code for a slot that a core reset drops, so the log, frames accepted and sequence errors are not checked.
-* tp_walk_hold has transform-precoded UE 3 (100 PRBs, M = 1,200, QPSK) and CP-OFDM UE 9 (4 PRBs) in symbols 1 to 3, with the same table in slot n+1. CONTROL = 0x21 ends when UE 3's frame of symbol 1 is 25 to 75% through at the pins, at eight points, and CONTROL = 0x01 ends 5, 10 or 15 us later. Every CB of slot n must leave once, as data or abort frame, slot n+1 must leave whole as data, and the log must hold exactly one entry, code 3 for slot n, which slot n's frame of symbol 2 causes when it arrives after the release.
+* tp_walk_hold has transform-precoded UE 3 (100 PRBs, M = 1,200, QPSK) and CP-OFDM UE 9 (4 PRBs) in symbols 1 to 3, with the same table in slot n+1. CONTROL = 0x21 ends when UE 3's frame of symbol 1 is 25 to 75% through at the pins, at eight points, and CONTROL = 0x01 ends 5, 10 or 15 us later. Three more points end the hold 1.5, 1.75 and 2 frame lengths after the frame's start at the pins, with the release 3, 6 and 10 us later. The walker lags the pins by the RX FIFO's fill, so at these points it is at the end of the transform or just past it, while the transform is still in the IDFT and its slot start reaches the store after the release. Every CB of slot n must leave once, as data or abort frame, slot n+1 must leave whole as data, and the log must hold exactly one entry, code 3 for slot n, which slot n's frame of symbol 2 causes when it arrives after the release.
 
 In walk_hold_next_slot and tp_walk_hold the counters of CRC errors, length errors, slots without a table, rx clock losses, allocation mismatches, store exhaustion and refused table writes must read 0 (``testbench_counters``). The walk row lets the others count the frames lost in the hold.
 

@@ -622,8 +622,12 @@ CORE_HOLD_UNCHECKED = {
 # WALK HELD INSIDE A TRANSFORM
 # Walk is held when UE 3's transform-precoded frame of symbol 1 is 25 to 75%
 # through at the pins, and released 5 to 15 us later. Slot n+1 has the same
-# table.
-TP_HOLD_POINTS = ((0.25, 5), (0.32, 15), (0.39, 10), (0.46, 5), (0.54, 15), (0.61, 10), (0.68, 5), (0.75, 15))
+# table. The walker lags the pins by the RX FIFO's fill, so it is still in the
+# transform or just past its last entry at the three later points, measured
+# in the same frame lengths from its start, where the transform is still in
+# the IDFT when walk is held.
+TP_HOLD_POINTS = ((0.25, 5), (0.32, 15), (0.39, 10), (0.46, 5), (0.54, 15), (0.61, 10), (0.68, 5), (0.75, 15),
+                  (1.5, 3), (1.75, 6), (2.0, 10))
 
 
 def case_tp_walk_hold(seed=326):
@@ -639,7 +643,8 @@ def case_tp_walk_hold(seed=326):
         builder.add_slot(fill_slot(rng, number, copy.deepcopy(bank)))
     commit_ahead(builder, [0, 1])
     builder.notes.append(f"slot {SLOT_BASE} symbol 1 ue 3: CONTROL = 0x21 when the frame is 25 to 75% through at "
-                         "the pins and 0x01 5 to 15 us later (one run per point), slot "
+                         "the pins and 0x01 5 to 15 us later, or 1.5 to 2 frame lengths after its start and 0x01 "
+                         "3 to 10 us later (one run per point), slot "
                          f"{SLOT_BASE + 1} has the same table")
     return builder
 
