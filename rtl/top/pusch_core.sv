@@ -253,6 +253,10 @@ module pusch_core
   // RX CLOCK PRESENCE AND ENABLE
   // The rx toggle is watched in the walk domain. Without an edge for 64 walk
   // cycles (about 6 rx clock divider periods) the link is taken as down.
+  // From a walk reset the link counts as down until the first edge, so that
+  // link_error marks only the loss of a link that ran. The toggle's
+  // synchronizer and last value are not reset, because a reset value could
+  // show an edge that the receiver never made.
   logic       rx_alive_walk;
   logic       rx_alive_last;
   logic [6:0] rx_quiet;
@@ -261,16 +265,15 @@ module pusch_core
   logic       enable_walk;
   logic       walker_read;
 
-  sync_bit rx_alive_sync (.clock(clk_walk), .reset(walk_reset), .data_in(rx_alive), .data_out(rx_alive_walk));
+  sync_bit rx_alive_sync (.clock(clk_walk), .reset(1'b0), .data_in(rx_alive), .data_out(rx_alive_walk));
   sync_bit enable_sync   (.clock(clk_walk), .reset(walk_reset), .data_in(control_enable), .data_out(enable_walk));
 
   always_ff @(posedge clk_walk) begin
+    rx_alive_last <= rx_alive_walk;
     if (walk_reset) begin
-      rx_alive_last  <= 1'b0;
-      rx_quiet       <= '0;
-      link_down_last <= 1'b0;
+      rx_quiet       <= 7'h40;
+      link_down_last <= 1'b1;
     end else begin
-      rx_alive_last  <= rx_alive_walk;
       link_down_last <= link_down;
       if (rx_alive_walk != rx_alive_last) rx_quiet <= '0;
       else if (!rx_quiet[6]) rx_quiet <= rx_quiet + 1'b1;

@@ -645,10 +645,12 @@ module pusch_walker
   // A frame that goes missing after the link was down was lost with it, even
   // when no slot was open to drop at the time (a slot's first frame cut before
   // the receiver had read its header), so it is logged as a lost rx clock.
+  // Only a loss of a link that was up counts, which link_error marks, and not
+  // the time after a reset before the receiver first runs.
   always_ff @(posedge clock) begin
-    if (reset)          link_lost <= 1'b0;
-    else if (link_down) link_lost <= 1'b1;
-    else if (accepted)  link_lost <= 1'b0;
+    if (reset)           link_lost <= 1'b0;
+    else if (link_error) link_lost <= 1'b1;
+    else if (accepted)   link_lost <= 1'b0;
   end
 
   // Control registers
