@@ -309,7 +309,7 @@ commit or write to a preloaded bank           the walker preloads the bank of sl
 two CBs complete in one cycle                 both are released, the lower UE number first
 abort of a CB while it is being read          the frame is cut at the next word boundary, its pages are returned after the read stops, and its abort frame follows
 a frame of slot n+1 while slot n is open      slot n is dropped and logged as code 3, which counts a sequence error and a dropped slot and sets STICKY bit 3. Its open and unreleased CBs are aborted, and the frame is accepted
-every frame of slot n+1 lost with rx_clk      when the walker last saw slot n and the first frame after the loss is of slot n+2 (or n+4, n+6 and so on), slot n+1 is dropped and logged as code 6 with the symbol and UE of its first expected frame, which counts a dropped slot and sets STICKY bit 3. Every CB of its table leaves as an abort frame, and the frame is then taken as usual. This needs slot n+1's bank to be committed, with a valid UE, when the frame reaches the walker. Otherwise, and when the frame's slot is n+3, n+5 and so on, the lost slots leave no entry and no abort frame
+slots lost whole with rx_clk                  every slot after the last one that the walker opened and before the slot m of the first frame after the loss, among m - 4 to m - 1, whose bank is committed when the frame reaches the walker, is dropped in slot order and logged as code 6 with the symbol and UE of its first expected frame. Each counts a dropped slot and sets STICKY bit 3, every CB of its table leaves once as an abort frame, and the frame is then taken as usual. Before the walker has opened a slot after a walk reset, m - 4 to m - 1 are all looked at. A lost slot without a committed bank or with no valid UE, and one below m - 4, leaves no entry and no abort frame
 expected frame missing                        the open slot is dropped (code 7) and its CBs aborted when the walker has taken no entry for (s' - s + 2) symbol periods of 3,291 walk cycles since it took the last entry of symbol s, where s' is the symbol of the next expected frame (s' = s inside a frame). The walker takes that entry up to 7.6 us after the frame ends at the pins, as the RX FIFO drains
 no free page, or a full completion queue      every unreleased CB of the slot is aborted at once, its pages returned, and the slot's LLRs discarded up to its end
 reset of one domain during a transfer         see the specification, no port accepts a transfer while the logic behind it is in reset

@@ -75,6 +75,19 @@ The budgets here assume that the sender starts the frames of a symbol no earlier
 
 The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
 
+The first frame after a loss meets an empty FIFO, but the walker first drops the slots that the loss took whole (see resets and clock loss). A slot whose parity is that of the slot dropped two before it, the frame's own slot included, also waits for the store's sweep of that drop. A probe of the walker in two lost-clock runs of the top-level testbench, which is not in the repository, measured with core idle a search of up to 12 walk cycles and 51 cycles for each dropped slot (lookup, load of 32 rows, plan and abort). The sweep ended 87 to 91 cycles after the drop's abort tokens, about 40 cycles after the next lookup would have come. Each cycle of pause adds 2 REs to the fill at the frame's last RE, which is 0.212 R + 5.5 REs for a frame of R REs without a pause. With a slot start of 184 cycles (a first scan of 128 descriptors), the largest first frame that stays within the 2,048 REs is:
+
+============= ============ ==============
+Slots dropped Added pause  Largest frame
+============= ============ ==============
+1             63 cycles    6,552 REs
+2             154 cycles   6,446 REs
+3             245 cycles   5,587 REs
+4             336 cycles   4,729 REs
+============= ============ ==============
+
+We assume that core holds no earlier entries when the loss ends, so the abort tokens reach the store at once. Behind an IDFT or bypass buffer backlog the sweep waits for it, and the first frame after a loss that drops two slots or more can then overflow the FIFO, which drops that slot as well (code 5). The pause also delays the CBs of that first symbol, which the HARQ budget does not include.
+
 The per-frame fields cross once per frame, so an RX FIFO word (rx_word_t) holds only what changes within a frame:
 
 ============================== ====
@@ -349,7 +362,7 @@ Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. A hold through CONTROL bit 4 is logged as code 6 too, but it counts no rx clock loss and sets no STICKY bit 2. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
 walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. The held slot's entries that leave core after the reset are discarded by the store without an event, unless the walker has opened the slot again (see below). Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay in use, and commits, table writes and their replies go on during the reset, so a slot can start in the first cycle after it. The first frame of the held slot that arrives after the reset opens the slot again from its bank. The frame is not the slot's first, so the slot is dropped at once and logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above. Every CB of the slot that has not left by then leaves as an abort frame, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. A UE of the held slot that had no RE in the store at the reset leaves no frame if no frame of the slot arrives after the reset.
-core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. Frames are accepted from the next slot.
+core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. A slot whose first frame arrives while those aborts wait for core is opened and dropped behind them without a log entry, so its CBs leave as abort frames. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
 ======== ====================================================================================================
@@ -358,7 +371,9 @@ The list of CBs that need abort frames (every CB that holds pages) is kept in a 
 
 A lost rx clock holds rx in reset, with an asynchronous assert and a synchronous release when the clock returns. The reset empties the RX FIFO, so frames that were received whole but still wait in it are lost with the frame in progress. The walker sees the toggle synchronizer stop and drops the open slot as above, from the oldest frame it has not taken. A frame cut after its header is reported after the reset, so a slot whose first frame it was is dropped with code 6 as well. Until the walker accepts a frame again, a frame missing or out of sequence is logged as code 6 with the expected frame. CBs whose last RE the walker took before the loss, in a frame with a good verdict, still leave as data.
 
-The receiver reads a frame's header 14 words or more after it reaches the pins, so a loss early in a slot's only frame can leave the walker nothing of that slot. The walker keeps a flag from the loss until it accepts a frame. While it is set, a first frame of a slot with the parity of the last slot seen (n) makes the walker open slot n+1 from its committed bank before that frame, and drop it as the frame of a later slot, with code 6. Opening the slot writes its table to the context memory, from which the store's abort sweep sends its CBs. The walker waits a cycle before the lookup, so the tables compare slot n+1 from a register. A slot n+1 whose table has no valid UE is closed without a drop. Only n+1 is dropped in this way, and only when the frame's slot has the parity of n. A frame of n+1's parity would open its slot right after the drop, and its table could overwrite n+1's contexts before the sweep has read them. The interface note's section on where requests meet gives the outcome.
+Only the loss of a link that was up counts as a loss. From a walk reset the link is taken as down until the receiver first toggles, and a frame out of sequence before the walker accepts its first frame is then logged as code 3.
+
+The receiver reads a frame's header 14 words or more after it reaches the pins, so a loss can leave the walker nothing of a slot, from a slot's only frame cut early to every frame of several slots. The walker keeps a flag from the loss until it accepts a frame. While it is set, the first frame of a later slot m makes the walker look for committed banks of the slots between the last slot that it opened and m, among the four slot numbers below m. After a walk reset, before it has opened a slot, it looks at those four alone. It opens each slot that it finds from its bank, in slot order, and drops it at once with code 6 and the symbol and UE of its first expected frame. Opening a slot writes its table to the context memory, from which the store's abort sweep sends its CBs. A slot whose table has no valid UE is closed without a drop. A slot whose bank is no longer committed when the walker looks is passed over, because none of its CBs can be named. Each slot number is compared with the banks from a register, so the search takes two walk cycles for each number, and the pause that it adds is derived in the section on the RX FIFO. The interface note's section on where requests meet gives the outcome.
 
 A lock loss of the TX PLL resets tx and the store group. A lock loss of the core PLL resets core, walk and ctrl. These survive it, because only reset_n resets them:
 
@@ -389,6 +404,8 @@ more data REs than the CBs need, or fewer                 allocation mismatch, d
 A dropped slot ends when a frame of a later slot with a committed table arrives. CBs of the dropped slot that were released before the error are not recalled.
 
 Every CB of a dropped slot leaves exactly once, as data if it was released and as an abort frame otherwise. Both tokens of a walker's slot abort carry symbol 15 and, in the time stamp, the slot number of the table that the walker opened last for that parity. The store takes the dropped slot from them, so its abort sweep sends the aborts of a UE whose first RE has not arrived from that UE's table, even when no RE of the slot reached the store. A UE's context can still hold the UE's slot before of the same parity when the slot is dropped, and the sweep then passes over the context twice, once for the slot before and once for the table. A UE whose aborts have left in this way is discarded when its first RE arrives later.
+
+The next slot of the same parity overwrites those tables in the context memory. The store therefore tells the walker when the sweep of a walker's slot abort has ended (both tokens are in and no context of the parity is doomed), and the walker opens no slot of that parity before then. When the walk-to-core FIFO reports full, a core reset may have lost the tokens, so the walker sends again each abort whose sweep it still awaits. A store group reset sweeps both parities and also ends the wait.
 
 The bypass buffer is the one place after the walker where a CP-OFDM RE can be lost, and the walker does not learn of it. The merge therefore keeps a flag per UE and slot parity that a lost RE word sets. The next token of that UE and parity that it stores is made bad and is marked as a pair, so the decode sends it twice. The store acts on the second bad token of a parity, as it does on a walker's slot abort, so the slot is dropped in the store alone while the walker goes on with it. A bad token from the walker is already one of a pair and is stored as it is. A slot-start RE word clears the flag, so a loss whose token was also lost does not reach the UE's next slot. Note that a transform-precoded CB of the slot whose good token is still inside the IDFT is aborted too, because its token reaches the store after the pair.
 

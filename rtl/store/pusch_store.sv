@@ -34,6 +34,7 @@ module pusch_store
   output logic [3:0]             error_symbol,
   output logic [3:0]             error_ue,
   output logic [1:0]             extra_res,
+  output logic [1:0]             sweep_done,         // pulse per parity, a walker's slot abort is swept
 
   // TX
   input  logic                   clk_tx,
@@ -239,7 +240,8 @@ module pusch_store
       .error_slot    (error_slot),
       .error_symbol  (error_symbol),
       .error_ue      (error_ue),
-      .extra_res     (extra_res)
+      .extra_res     (extra_res),
+      .sweep_done    (sweep_done)
   );
 
   // PAGE CHAIN LINKS

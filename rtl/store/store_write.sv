@@ -50,7 +50,8 @@ module store_write
   output logic [15:0]                          error_slot,
   output logic [3:0]                           error_symbol,
   output logic [3:0]                           error_ue,
-  output logic [1:0]                           extra_res
+  output logic [1:0]                           extra_res,
+  output logic [1:0]                           sweep_done       // pulse per parity
 );
 
   typedef struct packed {
@@ -1164,6 +1165,33 @@ module store_write
   end
 
   assign sweep_again = parity_doom[sweep_parity] || parity_doom_q[sweep_parity] || (sweep_live && sweep_older);
+
+  // WALKER ABORT SWEEPS
+  // The sweep of a walker's slot abort reads the dropped slot's tables from
+  // the walker's context memory, so the walker opens no slot of that parity
+  // until the sweep has ended: both tokens are in and no context of the
+  // parity is doomed. A group reset sweeps both parities and ends any wait,
+  // because tokens may be lost in it.
+  logic [1:0] walker_sweep;
+
+  always_ff @(posedge clock) begin
+    sweep_done <= 2'b00;
+    if (hard_reset) begin
+      walker_sweep <= 2'b00;
+    end else if (group_reset) begin
+      walker_sweep <= 2'b11;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (walker_abort && s1.parity == 1'(half)) begin
+          walker_sweep[half] <= 1'b1;
+        end else if (walker_sweep[half] && !abort_half[half] && doomed[16*half +: 16] == '0 && !parity_doom[half]) begin
+          walker_sweep[half] <= 1'b0;
+          sweep_done[half]   <= 1'b1;
+        end
+      end
+    end
+  end
+
   assign sweep_swept = sweep_swept_valid && sweep_swept_slot == config_data.slot;
 
   always_ff @(posedge clock) begin

@@ -289,6 +289,7 @@ module pusch_core
   logic            context_write;
   logic [4:0]      context_write_address;
   context_config_t context_write_data;
+  logic [1:0]      sweep_done;
   logic          idft_valid;
   walk_entry_t   idft_entry;
   logic          bypass_valid;
@@ -326,6 +327,7 @@ module pusch_core
     .context_write         (context_write),
     .context_write_address (context_write_address),
     .context_write_data    (context_write_data),
+    .sweep_done            (sweep_done),
     .clock_core          (clk_core),
     .reset_core          (core_reset),
     .idft_valid          (idft_valid),
@@ -475,6 +477,7 @@ module pusch_core
     .error_symbol    (store_error_symbol),
     .error_ue        (store_error_ue),
     .extra_res       (),
+    .sweep_done      (sweep_done),
     .clk_tx          (clk_tx),
     .tx_reset        (tx_reset_local),
     .tx_hard_reset   (tx_hard_reset),

@@ -39,6 +39,7 @@ module pusch_walk_top
   output logic                              context_write,
   output logic [4:0]                        context_write_address,
   output context_config_t                   context_write_data,
+  input  logic [1:0]                        sweep_done,
 
   // CORE DOMAIN
   input  logic                              clock_core,
@@ -146,6 +147,7 @@ module pusch_walk_top
     .head_descriptor_count  (head_descriptor_count),
     .release_bank           (release_bank),
     .bank_changed           (bank_changed),
+    .sweep_done             (sweep_done),
     .event_frame_accepted   (event_frame_accepted),
     .event_slot_dropped     (event_slot_dropped),
     .event_error_valid      (event_error_valid),

@@ -5,7 +5,8 @@ module pusch_walker
 #(
   parameter int LIST_SLOTS     = 24,    // descriptors of kinds 1 to 3 per symbol
   parameter int TIMEOUT_CYCLES = 6583,  // two symbol periods
-  parameter int SYMBOL_CYCLES  = 3291
+  parameter int SYMBOL_CYCLES  = 3291,
+  parameter int LOSS_WINDOW    = 4      // slot numbers before a frame's slot that a link loss can drop
 ) (
   input  logic                              clock,
   input  logic                              reset,
@@ -33,6 +34,7 @@ module pusch_walker
   input  logic [7:0]                        head_descriptor_count,
   output logic                              release_bank,
   input  logic [3:0]                        bank_changed,     // pulse, a request for the bank reached walk
+  input  logic [1:0]                        sweep_done,       // pulse per parity, the store swept a slot abort
 
   // events
   output logic                              event_frame_accepted,
@@ -193,7 +195,9 @@ module pusch_walker
   logic        frame_tag;
   logic        parity;
   logic        skip_pending;   // the next lookup is for slot_next
-  logic        slot_skipped;   // the slot was opened only to drop it
+  logic        slot_skipped;   // the slot was opened only to drop it, lost with the link
+  logic        slot_held;      // the slot was opened only to drop it, behind held abort tokens
+  logic        slot_known;     // slot_next follows an opened slot or a search
 
   assign parity = slot[0];
 
@@ -329,6 +333,33 @@ module pusch_walker
   error_t        link_error_pending_code;
   logic          link_lost;     // the link went down since the last accepted frame
   logic          skip_c;
+  logic          jump_c;
+  logic          advance_c;
+  logic          lookup_c;
+  logic          hold_c;
+
+  // LOST SLOT SEARCH
+  // After a link loss the committed slots between the last slot and the head
+  // frame's slot are opened and dropped in slot order, by stepping slot_next
+  // through the window of LOSS_WINDOW numbers below the frame's slot. The
+  // compares are registered, and a step waits a cycle for them and for the
+  // table lookup of slot_next (preload_hit) to follow it.
+  logic [15:0]   search_gap;      // head frame's slot less slot_next
+  logic          search_before;   // slot_next lies before the head frame's slot
+  logic          search_far;      // slot_next lies outside the window, or is not known
+  logic          search_settled;
+  logic          slot_next_write;
+
+  // SWEEP OWED
+  // The store's abort sweep names the CBs of a dropped slot from the context
+  // memory, so no slot of a parity is opened until the store has swept that
+  // parity's last slot abort. A token lost in core would leave the sweep
+  // owed for good, so a start gives up waiting after TIMEOUT_CYCLES, longer
+  // than any token takes through core.
+  logic [1:0]    sweep_owed;
+  logic          sweep_blocked;   // a slot start waits for a sweep
+  logic [$clog2(TIMEOUT_CYCLES+1)-1:0] sweep_wait;
+  logic          sweep_expired;
 
   assign header_new_slot = (state == S_IDLE) || !head_check.same_slot;
   assign set_ready       = head_check.set_ready;
@@ -417,6 +448,11 @@ module pusch_walker
     abort_ue_c        = in_frame ? frame_ue : expected.ue;
     set_slot_c        = 1'b0;
     skip_c            = 1'b0;
+    jump_c            = 1'b0;
+    advance_c         = 1'b0;
+    lookup_c          = 1'b0;
+    hold_c            = 1'b0;
+    sweep_blocked     = 1'b0;
 
     item_a.sof       = head.sof;
     item_a.eof       = head.eof;
@@ -451,23 +487,40 @@ module pusch_walker
               take         = 1'b1;
             end else if (head.sof && header_new_slot) begin
               if (!abort_busy) begin
-                // After a link loss, a frame of the parity after slot_next
-                // means that every frame of slot_next was lost. That slot is
-                // opened first and dropped, so its CBs leave as aborts. The
-                // lookup waits a cycle for the head slot compare to take
-                // slot_next.
-                if (!skip_pending && link_lost && state != S_IDLE && preload_hit
-                    && head.header.slot[0] != slot_next[0])
-                  skip_c = 1'b1;
-                else
+                // After a link loss, every committed slot between the last
+                // one and the frame's slot lost all its frames. Each is
+                // opened and dropped, so its CBs leave as aborts. The lookup
+                // of a skipped slot waits a cycle for the head slot compare
+                // to take slot_next.
+                if (link_lost && !skip_pending) begin
+                  if (!search_settled) begin
+                    // wait for the compares
+                  end else if (search_far) begin
+                    jump_c = 1'b1;
+                  end else if (search_before && !preload_hit) begin
+                    advance_c = 1'b1;
+                  end else if (search_before) begin
+                    skip_c        = !sweep_owed[slot_next[0]];
+                    sweep_blocked = sweep_owed[slot_next[0]];
+                  end else if (!sweep_owed[head_slot[0]]) begin
+                    lookup_c   = 1'b1;
+                    next_state = S_LOOKUP;
+                  end else begin
+                    sweep_blocked = 1'b1;
+                  end
+                end else if (!sweep_owed[head_slot[0]]) begin
+                  lookup_c   = 1'b1;
                   next_state = S_LOOKUP;
+                end else begin
+                  sweep_blocked = 1'b1;
+                end
               end else if (core_full) begin
-                // Abort tokens are held up by a core reset, so this slot cannot
-                // start behind them and is dropped.
-                event_slot_drop_c = 1'b1;
-                event_slot_c      = head_slot;
-                set_slot_c        = 1'b1;
-                next_state        = S_DROPPED;
+                // Abort tokens are held up by a core reset, so this slot
+                // cannot start behind them. It is opened and dropped, so its
+                // CBs leave as aborts once the tokens move.
+                lookup_c   = 1'b1;
+                hold_c     = 1'b1;
+                next_state = S_LOOKUP;
               end
             end else if (head.sof && state == S_CLOSED) begin
               event_log_c  = 1'b1;
@@ -501,10 +554,16 @@ module pusch_walker
         S_PLAN:    next_state = S_PREPARE;
         S_PREPARE: begin
           if (!plan_kick && !plan_busy && !scan_active && !scan_start) begin
-            if (slot_skipped && occupied == 14'd0) begin
-              // a skipped slot without frames has nothing to drop
+            if ((slot_skipped || slot_held) && occupied == 14'd0) begin
+              // a slot without frames has nothing to drop
               next_state = S_CLOSED;
               release_c  = 1'b1;
+            end else if (slot_skipped) begin
+              abort_c      = 1'b1;
+              abort_log_c  = 1'b1;
+              abort_code_c = ERR_RX_CLOCK;
+            end else if (slot_held) begin
+              abort_c = 1'b1;
             end else begin
               next_state = S_OPEN;
             end
@@ -653,6 +712,16 @@ module pusch_walker
     else if (accepted)   link_lost <= 1'b0;
   end
 
+  assign slot_next_write = state == S_LOOKUP || set_slot_c || jump_c || advance_c;
+
+  assign search_gap = head.header.slot - slot_next;
+
+  always_ff @(posedge clock) begin
+    search_before  <= search_gap != 16'd0 && !search_gap[15];
+    search_far     <= !slot_known || (!search_gap[15] && search_gap > 16'(LOSS_WINDOW));
+    search_settled <= !reset && head_valid && !take && !slot_next_write && bank_changed == 4'd0;
+  end
+
   // Control registers
   always_ff @(posedge clock) begin
     event_frame_accepted <= 1'b0;
@@ -677,6 +746,8 @@ module pusch_walker
       idle_cycles   <= '0;
       skip_pending  <= 1'b0;
       slot_skipped  <= 1'b0;
+      slot_held     <= 1'b0;
+      slot_known    <= 1'b0;
     end else begin
       state <= next_state;
 
@@ -692,10 +763,16 @@ module pusch_walker
       if (state == S_LOOKUP || set_slot_c) begin
         slot      <= head_slot;
         slot_next <= head_slot + 16'd1;
+      end else if (jump_c) begin
+        slot_next <= head.header.slot - 16'(LOSS_WINDOW);
+      end else if (advance_c) begin
+        slot_next <= slot_next + 16'd1;
       end
+      if (state == S_LOOKUP || set_slot_c || jump_c) slot_known <= 1'b1;
       if (skip_c)                            skip_pending <= 1'b1;
       else if (state == S_LOOKUP || output_lost) skip_pending <= 1'b0;
       if (state == S_LOOKUP)                 slot_skipped <= skip_pending;
+      if (lookup_c)                          slot_held    <= hold_c;
       if (state == S_LOOKUP && head_hit) begin
         bank             <= head_bank;
         descriptor_count <= head_descriptor_count;
@@ -712,7 +789,7 @@ module pusch_walker
 
       if (state == S_PLAN) begin
         plan_kick           <= 1'b1;
-        scan_start          <= occupied != 14'd0 && !slot_preloaded && !slot_skipped;
+        scan_start          <= occupied != 14'd0 && !slot_preloaded && !slot_skipped && !slot_held;
         scan_symbol_request <= first_symbol;
       end
       if (preload_loading && load_done) begin
@@ -785,7 +862,7 @@ module pusch_walker
   assign fast_start      = head_hit && preload_ready && head_bank == preload_bank && !bank_changed[preload_bank];
 
   always_ff @(posedge clock) begin
-    preload_hit       <= lookup_hit && state != S_LOOKUP && bank_changed == 4'd0;
+    preload_hit       <= lookup_hit && !slot_next_write && bank_changed == 4'd0;
     lookup_loaded     <= state == S_LOOKUP && head_hit && !reset;
     if (reset) begin
       preload_loading  <= 1'b0;
@@ -1321,17 +1398,20 @@ module pusch_walker
   logic [1:0][15:0] open_slot;
   logic [1:0]       owed_valid;
   logic [1:0][15:0] owed_slot;
+  logic             slot_opened;   // open, or dropped as it would open
+
+  assign slot_opened = state == S_OPEN || (state == S_PREPARE && abort_c);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       open_valid <= 2'b00;
       owed_valid <= 2'b00;
     end else begin
-      if (state == S_OPEN) open_valid[parity] <= 1'b1;
+      if (slot_opened) open_valid[parity] <= 1'b1;
       for (int half = 0; half < 2; half++)
         if (item_a2.valid && item_a2.abort_parity[half]) owed_valid[half] <= open_valid[half];
     end
-    if (state == S_OPEN) open_slot[parity] <= slot;
+    if (slot_opened) open_slot[parity] <= slot;
     for (int half = 0; half < 2; half++)
       if (item_a2.valid && item_a2.abort_parity[half]) owed_slot[half] <= open_valid[half] ? open_slot[half] : '0;
   end
@@ -1356,10 +1436,17 @@ module pusch_walker
   assign write_data   = item_e.valid && item_e.data && (valid_e != 2'b00 || item_e.eof);
   assign owed_parity  = !owed[0];
 
+  logic token_pair_end;   // the second token of a slot abort is written
+
+  assign token_pair_end = !write_data && owed != 2'd0 && !core_full && owed_second;
+
+  // A core reset can lose tokens whose sweep is still owed, so those aborts
+  // are sent again.
   always_comb begin
     owed_next = owed;
-    if (!write_data && owed != 2'd0 && !core_full && owed_second) owed_next[owed_parity] = 1'b0;
+    if (token_pair_end) owed_next[owed_parity] = 1'b0;
     if (item_e.valid) owed_next = owed_next | item_e.abort_parity;
+    if (core_full)    owed_next = owed_next | sweep_owed;
   end
 
   always_comb begin
@@ -1421,6 +1508,24 @@ module pusch_walker
       if (write_data && core_full) output_lost <= 1'b1;
       if (!write_data && owed != 2'd0 && !core_full) owed_second <= !owed_second;
       owed <= owed_next;
+    end
+  end
+
+  // An abort that names no slot needs no table, so only a named one is owed.
+  always_ff @(posedge clock) begin
+    if (reset || !sweep_blocked) sweep_wait <= '0;
+    else if (!sweep_expired)     sweep_wait <= sweep_wait + 1'b1;
+    sweep_expired <= !reset && sweep_blocked && sweep_wait == ($bits(sweep_wait))'(TIMEOUT_CYCLES - 1);
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sweep_owed <= 2'b00;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (token_pair_end && owed_parity == 1'(half) && owed_valid[half])  sweep_owed[half] <= 1'b1;
+        else if (core_full || sweep_done[half] || sweep_expired)         sweep_owed[half] <= 1'b0;
+      end
     end
   end
 

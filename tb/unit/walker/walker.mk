@@ -25,7 +25,9 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # the higher bank wins a shared slot number, a write to a bank in use is
 # taken, the list limit is one descriptor higher, the descriptor pass stops
 # before the last one, a write to a preloaded bank keeps the preload, a walk
-# reset clears the tables, or a commit sent before reset_n outlives it.
+# reset clears the tables, a commit sent before reset_n outlives it, the link
+# counts as lost from reset, a link loss drops no slot it took whole, or a
+# slot opens before the sweep of the last abort of its parity.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
@@ -33,7 +35,10 @@ UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/" \
   "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/" \
   "rtl/walker/pusch_tables.sv:s/    .reset_in (reset_ctrl),/    .reset_in (reset_ctrl || reset_walk),/" \
-  "rtl/walker/pusch_tables.sv:s/    .destination_reset(1'b0),/    .destination_reset(reset_tables),/"
+  "rtl/walker/pusch_tables.sv:s/    .destination_reset(1'b0),/    .destination_reset(reset_tables),/" \
+  "rtl/walker/pusch_walker.sv:s/else if (link_error) link_lost <= 1'b1;/else if (link_down)  link_lost <= 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/parameter int LOSS_WINDOW    = 4 /parameter int LOSS_WINDOW    = 0 /" \
+  "rtl/walker/pusch_walker.sv:s/owed_valid\[half\])  sweep_owed\[half\] <= 1'b1;/owed_valid[half])  sweep_owed[half] <= 1'b0;/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

@@ -1,4 +1,4 @@
-// Unit testbench of the table banks and the walker's choice of bank, against the interface note's outcomes.
+// Unit testbench of the table banks, the walker's choice of bank and its slot drops, against the interface note's outcomes.
 module walker_tb;
   import pusch_pkg::*;
 
@@ -44,6 +44,12 @@ module walker_tb;
   walk_entry_t     idft_entry;
   logic            bypass_valid;
   symbol_entry_t   bypass_entry;
+  logic [1:0]      sweep_done = 2'b00;
+
+  // The link counts as down from reset until the receiver first runs, which
+  // is no loss, so link_error stays low then.
+  logic            link_down  = 1'b1;
+  logic            link_error = 1'b0;
 
   pusch_walk_top dut (
     .clock_ctrl           (clock_ctrl),
@@ -71,12 +77,13 @@ module walker_tb;
     .rx_entry             (rx_entry),
     .rx_empty             (rx_empty),
     .rx_read              (rx_read),
-    .link_down            (1'b0),
-    .link_error           (1'b0),
-    .link_error_code      (ERR_NONE),
+    .link_down            (link_down),
+    .link_error           (link_error),
+    .link_error_code      (ERR_RX_CLOCK),
     .context_write        (context_write),
     .context_write_address(context_write_address),
     .context_write_data   (context_write_data),
+    .sweep_done           (sweep_done),
     .clock_core           (clock_core),
     .reset_core           (reset_core),
     .idft_valid           (idft_valid),
@@ -150,6 +157,12 @@ module walker_tb;
     commit_valid = 1'b0;
   endtask
 
+  // Commits of several banks in a row, spaced as the SPI port spaces them
+  task automatic host_commit_spaced(int bank, int slot);
+    host_commit(bank, slot);
+    repeat (130) @(negedge clock_ctrl);
+  endtask
+
   // UE 0: CP-OFDM, one layer, QPSK, one PRB, one CB of all its data REs.
   // The bank is told apart by llr_scale (16 + bank + 16 x mark).
   task automatic write_ue(int bank, int first, int count, int data_res, int mark = 0);
@@ -193,6 +206,68 @@ module walker_tb;
       log_slot.push_back(int'(error_slot));
     end
   end
+
+  // Slot numbers of the tables loaded into the context registers
+  int context_loads [int];
+
+  always @(posedge clock_walk) begin
+    if (!reset_walk && context_write) begin
+      if (context_loads.exists(int'(context_write_data.slot))) context_loads[int'(context_write_data.slot)]++;
+      else                                                     context_loads[int'(context_write_data.slot)] = 1;
+    end
+  end
+
+  int dropped = 0;
+
+  always @(posedge clock_ctrl) if (!reset_ctrl && slot_dropped) dropped++;
+
+  // STORE SWEEP STAND-IN
+  // The store's sweep of a slot abort ends a while after the abort's bypass
+  // token, the second of its pair. A test can hold the answer back. The slot
+  // that each abort names is kept, -1 for an abort that names none.
+  localparam int SWEEP_CYCLES = 100;
+
+  bit sweep_hold = 1'b0;
+  int sweep_queue [$];
+  int abort_named [$];
+
+  always @(posedge clock_core) begin
+    if (!reset_core && bypass_valid && bypass_entry.token && !bypass_entry.good) begin
+      sweep_queue.push_back(int'(bypass_entry.parity));
+      abort_named.push_back(bypass_entry.symbol == 4'hF ? int'(bypass_entry.timestamp) : -1);
+    end
+  end
+
+  initial begin : sweep_stand_in
+    forever begin
+      int parity;
+      while (sweep_queue.size() == 0) @(negedge clock_walk);
+      parity = sweep_queue.pop_front();
+      repeat (SWEEP_CYCLES) @(negedge clock_walk);
+      while (sweep_hold) @(negedge clock_walk);
+      sweep_done[parity] = 1'b1;
+      @(negedge clock_walk);
+      sweep_done = 2'b00;
+    end
+  end
+
+  function automatic int aborts_naming(int slot);
+    int count = 0;
+    foreach (abort_named[index]) if (abort_named[index] == slot) count++;
+    return count;
+  endfunction
+
+  // A loss of the link after it was up: link_error marks it and link_down
+  // stays high for the given walk cycles.
+  task automatic link_loss(int cycles);
+    @(negedge clock_walk);
+    link_down  = 1'b1;
+    link_error = 1'b1;
+    @(negedge clock_walk);
+    link_error = 1'b0;
+    repeat (cycles) @(negedge clock_walk);
+    link_down  = 1'b0;
+  endtask
 
   function automatic int tag_of(int slot, int symbol, int subcarrier);
     return int'({12'(slot), 4'd0, 4'(symbol), 4'(subcarrier)});
@@ -252,6 +327,19 @@ module walker_tb;
     reset_walk = 1'b0;
     reset_core = 1'b0;
     repeat (200) @(negedge clock_walk);
+    link_down = 1'b0;
+
+    // OUT OF ORDER BEFORE THE FIRST ACCEPT
+    // The link was down from reset until the receiver ran, which is no loss,
+    // so slot 401 sent from its second symbol is a sequence error (code 3).
+    write_ue(2, 0, 2, 24);
+    host_commit(2, 401);
+    wait_walk(3000);
+    push_frame(401, 1, 0);
+    wait_walk(2000);
+    check(logged(ERR_SEQUENCE, 401) == 1 && logged(ERR_RX_CLOCK, 401) == 0,
+          $sformatf("slot 401 out of order after the start-up link down: code 3 (%0d code 3, %0d code 6)",
+                    logged(ERR_SEQUENCE, 401), logged(ERR_RX_CLOCK, 401)));
 
     // TWO BANKS WITH ONE SLOT NUMBER
     // Banks 3 and 1 both committed with slot 1, bank 3 first: bank 1 is used.
@@ -438,54 +526,216 @@ module walker_tb;
     count = slot_res(301, scale);
     check(count == 12 && scale == 19, $sformatf("slot 301 on bank 3 (%0d REs, llr_scale %0d)", count, scale));
 
-    // TABLES THROUGH A WALK RESET
-    // Bank 3 holds slot 401 when walk is reset alone. While walk is held,
-    // bank 1 is committed for slot 403 and bank 2, committed and idle, is
-    // written. The frames of slots 401 and 403 are offered in the first
-    // cycle after the reset and must find their banks. The writes must be
-    // taken, and slot 405 then uses the written bank 2.
+    // SWEEP BEFORE A SLOT OF THE SAME PARITY
+    // Slot 601 is dropped (out of order), and its abort's sweep is held. Slot
+    // 603 has the same parity, so its table must not reach the context
+    // registers until the sweep has ended. Slot 602 in between does not wait.
+    // Bank 0 still holds the 128 descriptors, so it serves only a dropped slot.
+    write_ue(0, 0, 2, 24);
+    write_ue(1, 0, 1, 12);
     write_ue(3, 0, 1, 12);
-    host_commit(3, 401);
+    host_commit_spaced(0, 601);
+    host_commit_spaced(1, 602);
+    host_commit_spaced(3, 603);
+    wait_walk(4000);
+    sweep_hold = 1'b1;
+    push_frame(601, 1, 0);
+    wait_walk(2000);
+    push_slot(602, 0, 1);
+    wait_walk(2000);
+    push_slot(603, 0, 1);
+    wait_walk(3000);
+    count = slot_res(602, scale);
+    check(count == 12, $sformatf("slot 602 of the other parity goes ahead while slot 601's sweep is held (%0d REs)", count));
+    check(!context_loads.exists(603) && slot_res(603, scale) == 0,
+          $sformatf("slot 603 waits for slot 601's sweep (%0d context writes, %0d REs)",
+                    context_loads.exists(603) ? context_loads[603] : 0, slot_res(603, scale)));
+    sweep_hold = 1'b0;
+    wait_walk(3000);
+    count = slot_res(603, scale);
+    check(count == 12 && scale == 19, $sformatf("slot 603 starts once the sweep has ended (%0d REs, llr_scale %0d)", count, scale));
+
+    // SLOTS LOST WITH THE LINK
+    // Slot 700 is whole, then the link is lost and every frame of slots 701
+    // and 702 with it. Their banks are committed, so each is opened and
+    // dropped in slot order with code 6 and an abort that names it, before
+    // slot 703 starts.
+    write_ue(0, 0, 1, 12);
+    write_ue(1, 0, 1, 12);
+    write_ue(2, 0, 1, 12);
+    write_ue(3, 0, 1, 12);
+    host_commit_spaced(1, 700);
+    host_commit_spaced(0, 701);
+    host_commit_spaced(2, 702);
+    host_commit_spaced(3, 703);
+    wait_walk(4000);
+    push_slot(700, 0, 1);
+    wait_walk(2000);
+    link_loss(100);
+    wait_walk(200);
+    push_slot(703, 0, 1);
+    wait_walk(4000);
+    check(logged(ERR_RX_CLOCK, 701) == 1 && logged(ERR_RX_CLOCK, 702) == 1,
+          $sformatf("slots 701 and 702 lost whole are logged as code 6 (%0d and %0d entries)", logged(ERR_RX_CLOCK, 701),
+                    logged(ERR_RX_CLOCK, 702)));
+    check(context_loads.exists(701) && context_loads.exists(702) && aborts_naming(701) == 1 && aborts_naming(702) == 1,
+          $sformatf("slots 701 and 702 are loaded and aborted by name (%0d and %0d aborts)", aborts_naming(701),
+                    aborts_naming(702)));
+    begin
+      int first_701 = -1;
+      int first_702 = -1;
+      foreach (abort_named[index]) begin
+        if (abort_named[index] == 701 && first_701 < 0) first_701 = index;
+        if (abort_named[index] == 702 && first_702 < 0) first_702 = index;
+      end
+      check(first_701 >= 0 && first_701 < first_702, "slot 701 is aborted before slot 702");
+    end
+    count = slot_res(703, scale);
+    check(count == 12 && scale == 19 && logged(ERR_RX_CLOCK, 703) == 0,
+          $sformatf("slot 703 after the loss is whole (%0d REs, llr_scale %0d)", count, scale));
+
+    // A LOSS BEFORE THE FIRST SLOT
+    // After a walk reset no slot has been seen, so the walker looks for lost
+    // slots among the four slot numbers below the frame's. Slot 801 is lost
+    // whole, slot 797 is committed but outside that window, and slot 802
+    // follows.
+    write_ue(0, 0, 1, 12);
+    write_ue(2, 0, 1, 12);
+    write_ue(3, 0, 1, 12);
+    host_commit_spaced(0, 797);
+    host_commit_spaced(2, 801);
+    host_commit_spaced(3, 802);
+    wait_walk(4000);
+    @(negedge clock_walk);
+    reset_walk = 1'b1;
+    link_down  = 1'b1;
+    wait_walk(20);
+    reset_walk = 1'b0;
+    wait_walk(100);
+    link_down = 1'b0;
+    wait_walk(4000);
+    link_loss(100);
+    wait_walk(200);
+    push_slot(802, 0, 1);
+    wait_walk(4000);
+    check(logged(ERR_RX_CLOCK, 801) == 1 && aborts_naming(801) == 1 && logged(ERR_RX_CLOCK, 797) == 0
+          && aborts_naming(797) == 0,
+          $sformatf("after a walk reset, slot 801 lost whole is dropped and slot 797 is not (%0d and %0d aborts)",
+                    aborts_naming(801), aborts_naming(797)));
+    count = slot_res(802, scale);
+    check(count == 12 && scale == 19, $sformatf("slot 802 after the loss is whole (%0d REs, llr_scale %0d)", count, scale));
+
+    // A SLOT BEHIND ABORT TOKENS HELD BY A CORE RESET
+    // Slot 901 is open when core is reset, so its writes are refused and its
+    // abort waits. Slot 902 starts while the tokens are held. It is opened
+    // and dropped, and its abort names it once core is back.
+    write_ue(1, 0, 2, 24);
+    write_ue(2, 0, 2, 24);
+    host_commit_spaced(1, 901);
+    host_commit_spaced(2, 902);
+    wait_walk(4000);
+    push_frame(901, 0, 0);
+    wait_walk(300);
+    @(negedge clock_core);
+    reset_core = 1'b1;
+    wait_walk(50);
+    push_frame(901, 1, 0);
+    wait_walk(300);
+    dropped_after = dropped;
+    push_slot(902, 0, 2);
+    wait_walk(1000);
+    @(negedge clock_core);
+    reset_core = 1'b0;
+    wait_walk(3000);
+    check(context_loads.exists(902) && aborts_naming(902) == 1 && aborts_naming(901) == 1 && dropped == dropped_after + 1,
+          $sformatf("slot 902 behind held tokens is loaded, dropped once and aborted by name (%0d aborts, %0d drops)",
+                    aborts_naming(902), dropped - dropped_after));
+
+    // A LOSS AFTER A WHOLE SLOT
+    // The same out-of-order start as slot 401, now after a loss of a link
+    // that was up, is logged as a lost rx clock.
+    write_ue(3, 0, 2, 24);
+    host_commit(3, 1001);
+    wait_walk(4000);
+    link_loss(100);
+    wait_walk(200);
+    push_frame(1001, 1, 0);
+    wait_walk(2000);
+    check(logged(ERR_RX_CLOCK, 1001) == 1, $sformatf("slot 1001 out of order after a loss: code 6 (%0d entries)",
+                                                      logged(ERR_RX_CLOCK, 1001)));
+
+    // A SWEEP THAT NEVER ENDS
+    // A token lost in core would leave the sweep owed, so a slot start gives
+    // up waiting after two symbol periods. Slot 1101 is dropped with its
+    // sweep held (code 6, as no frame was accepted since the loss), and slot
+    // 1103 of the same parity starts without it.
+    write_ue(1, 0, 2, 24);
+    write_ue(3, 0, 1, 12);
+    host_commit_spaced(1, 1101);
+    host_commit_spaced(3, 1103);
+    wait_walk(4000);
+    sweep_hold = 1'b1;
+    push_frame(1101, 1, 0);
+    wait_walk(2000);
+    push_slot(1103, 0, 1);
+    wait_walk(3000);
+    count = slot_res(1103, scale);
+    check(count == 0, $sformatf("slot 1103 waits while slot 1101's sweep is owed (%0d REs)", count));
+    wait_walk(5000);
+    count = slot_res(1103, scale);
+    check(count == 12 && scale == 19, $sformatf("slot 1103 starts after two symbol periods without the sweep (%0d REs, llr_scale %0d)",
+                                                count, scale));
+    sweep_hold = 1'b0;
+    wait_walk(500);
+
+    // TABLES THROUGH A WALK RESET
+    // Bank 3 holds slot 1201 when walk is reset alone. While walk is held,
+    // bank 1 is committed for slot 1203 and bank 2, committed and idle, is
+    // written. The frames of slots 1201 and 1203 are offered in the first
+    // cycle after the reset and must find their banks. The writes must be
+    // taken, and slot 1205 then uses the written bank 2.
+    write_ue(3, 0, 1, 12);
+    host_commit(3, 1201);
     write_ue(1, 0, 1, 12, 1);
     wait_walk(3000);
     refused = 0;
     @(negedge clock_walk);
     reset_walk = 1'b1;
     wait_walk(20);
-    host_commit(1, 403);
+    host_commit(1, 1203);
     write_ue(2, 0, 1, 12, 3);
     wait_walk(400);
     @(negedge clock_walk);
     reset_walk = 1'b0;
-    push_frame(401, 0, 0);
-    push_frame(403, 0, 0);
+    push_frame(1201, 0, 0);
+    push_frame(1203, 0, 0);
     wait_walk(3000);
-    count = slot_res(401, scale);
-    check(count == 12 && scale == 19 && logged(ERR_NO_TABLE, 401) == 0,
-          $sformatf("slot 401 right after a walk reset uses bank 3 committed before it (%0d REs, llr_scale %0d, %0d code 4)",
-                    count, scale, logged(ERR_NO_TABLE, 401)));
-    count = slot_res(403, scale);
-    check(count == 12 && scale == 33 && logged(ERR_NO_TABLE, 403) == 0,
-          $sformatf("slot 403 right after a walk reset uses bank 1 committed during it (%0d REs, llr_scale %0d, %0d code 4)",
-                    count, scale, logged(ERR_NO_TABLE, 403)));
+    count = slot_res(1201, scale);
+    check(count == 12 && scale == 19 && logged(ERR_NO_TABLE, 1201) == 0,
+          $sformatf("slot 1201 right after a walk reset uses bank 3 committed before it (%0d REs, llr_scale %0d, %0d code 4)",
+                    count, scale, logged(ERR_NO_TABLE, 1201)));
+    count = slot_res(1203, scale);
+    check(count == 12 && scale == 33 && logged(ERR_NO_TABLE, 1203) == 0,
+          $sformatf("slot 1203 right after a walk reset uses bank 1 committed during it (%0d REs, llr_scale %0d, %0d code 4)",
+                    count, scale, logged(ERR_NO_TABLE, 1203)));
     check(refused == 0 && !bank_committed[2], $sformatf("writes to idle bank 2 during a walk reset are taken (%0d refusals, committed %0d)",
                                                       refused, bank_committed[2]));
-    host_commit(2, 405);
+    host_commit(2, 1205);
     wait_walk(3000);
-    push_slot(405, 0, 1);
+    push_slot(1205, 0, 1);
     wait_walk(3000);
-    count = slot_res(405, scale);
-    check(count == 11 && scale == 66, $sformatf("slot 405 uses bank 2 as written during the walk reset (%0d REs, llr_scale %0d)",
+    count = slot_res(1205, scale);
+    check(count == 11 && scale == 66, $sformatf("slot 1205 uses bank 2 as written during the walk reset (%0d REs, llr_scale %0d)",
                                                count, scale));
 
     // TABLES LOST WITH CTRL
     // reset_n resets ctrl, walk and core together. Bank 3 committed before it
-    // for slot 407, and bank 1 whose commit for slot 409 is still crossing
+    // for slot 1207, and bank 1 whose commit for slot 1209 is still crossing
     // when the reset starts, are both gone afterwards: their slots are
     // dropped with code 4 and no bank shows committed.
-    host_commit(3, 407);
+    host_commit(3, 1207);
     wait_walk(3000);
-    host_commit(1, 409);
+    host_commit(1, 1209);
     @(negedge clock_ctrl);
     reset_ctrl = 1'b1;
     reset_walk = 1'b1;
@@ -495,22 +745,24 @@ module walker_tb;
     reset_walk = 1'b0;
     reset_core = 1'b0;
     wait_walk(1000);
-    push_frame(407, 0, 0);
-    push_frame(409, 0, 0);
+    push_frame(1207, 0, 0);
+    push_frame(1209, 0, 0);
     wait_walk(3000);
     check(bank_committed == 4'd0, $sformatf("no bank shows committed after reset_n (%b)", bank_committed));
-    count = slot_res(407, scale) + slot_res(409, scale);
-    check(count == 0 && logged(ERR_NO_TABLE, 407) == 1 && logged(ERR_NO_TABLE, 409) == 1,
-          $sformatf("slots 407 and 409 are dropped with code 4 after reset_n (%0d REs, %0d and %0d code 4)", count,
-                    logged(ERR_NO_TABLE, 407), logged(ERR_NO_TABLE, 409)));
+    count = slot_res(1207, scale) + slot_res(1209, scale);
+    check(count == 0 && logged(ERR_NO_TABLE, 1207) == 1 && logged(ERR_NO_TABLE, 1209) == 1,
+          $sformatf("slots 1207 and 1209 are dropped with code 4 after reset_n (%0d REs, %0d and %0d code 4)", count,
+                    logged(ERR_NO_TABLE, 1207), logged(ERR_NO_TABLE, 1209)));
 
     // No event other than those provoked above
     begin
       int unexpected = 0;
       foreach (log_code[index]) begin
         if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
-            && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 407 || log_slot[index] == 409))
-            && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)) begin
+            && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 1207 || log_slot[index] == 1209))
+            && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)
+            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601})
+            && !(log_code[index] == ERR_RX_CLOCK && log_slot[index] inside {701, 702, 801, 1001, 1101})) begin
           unexpected++;
           $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
         end
