@@ -344,6 +344,7 @@ module pusch_walker
   // through the window of LOSS_WINDOW numbers below the frame's slot. The
   // compares are registered, and a step waits a cycle for them and for the
   // table lookup of slot_next (preload_hit) to follow it.
+  logic          searching;       // a link loss is not yet followed by a lookup
   logic [15:0]   search_gap;      // head frame's slot less slot_next
   logic          search_before;   // slot_next lies before the head frame's slot
   logic          search_far;      // slot_next lies outside the window, or is not known
@@ -492,22 +493,15 @@ module pusch_walker
                 // opened and dropped, so its CBs leave as aborts. The lookup
                 // of a skipped slot waits a cycle for the head slot compare
                 // to take slot_next.
-                if (link_lost && !skip_pending) begin
-                  if (!search_settled) begin
-                    // wait for the compares
-                  end else if (search_far) begin
-                    jump_c = 1'b1;
-                  end else if (search_before && !preload_hit) begin
-                    advance_c = 1'b1;
-                  end else if (search_before) begin
-                    skip_c        = !sweep_owed[slot_next[0]];
-                    sweep_blocked = sweep_owed[slot_next[0]];
-                  end else if (!sweep_owed[head_slot[0]]) begin
-                    lookup_c   = 1'b1;
-                    next_state = S_LOOKUP;
-                  end else begin
-                    sweep_blocked = 1'b1;
-                  end
+                if (searching && !search_settled) begin
+                  // wait for the compares
+                end else if (searching && search_far) begin
+                  jump_c = 1'b1;
+                end else if (searching && search_before && !preload_hit) begin
+                  advance_c = 1'b1;
+                end else if (searching && search_before) begin
+                  skip_c        = !sweep_owed[slot_next[0]];
+                  sweep_blocked = sweep_owed[slot_next[0]];
                 end else if (!sweep_owed[head_slot[0]]) begin
                   lookup_c   = 1'b1;
                   next_state = S_LOOKUP;
@@ -714,6 +708,7 @@ module pusch_walker
 
   assign slot_next_write = state == S_LOOKUP || set_slot_c || jump_c || advance_c;
 
+  assign searching  = link_lost && !skip_pending;
   assign search_gap = head.header.slot - slot_next;
 
   always_ff @(posedge clock) begin
@@ -1511,13 +1506,13 @@ module pusch_walker
     end
   end
 
-  // An abort that names no slot needs no table, so only a named one is owed.
   always_ff @(posedge clock) begin
     if (reset || !sweep_blocked) sweep_wait <= '0;
     else if (!sweep_expired)     sweep_wait <= sweep_wait + 1'b1;
     sweep_expired <= !reset && sweep_blocked && sweep_wait == ($bits(sweep_wait))'(TIMEOUT_CYCLES - 1);
   end
 
+  // An abort that names no slot needs no table, so only a named one is owed.
   always_ff @(posedge clock) begin
     if (reset) begin
       sweep_owed <= 2'b00;

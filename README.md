@@ -46,7 +46,7 @@ Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and t
 
 ## Status
 
-Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 137ab63, whose files differ from this commit's only in this README, the run record of runs/full/137ab63.md and its picture: 13 stages passed in 7.7 minutes.
+Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 137ab63, whose files differ from this commit's in this README, the run record of runs/full/137ab63.md and its picture, and the walker's slot-start decision, written once more as one chain with the same conditions (lint, the walker unit testbench and `make sim` pass on it, and the layout run was not repeated): 13 stages passed in 7.7 minutes.
 
 | Item | Result | Source |
 |---|---|---|
