@@ -391,34 +391,41 @@ module async_fifo #(
   endgenerate
 
   // STORAGE
-  // The 1,024-entry block RAM FIFOs place their EBRs directly, because Yosys
-  // does not use the EBR output register.
+  // The block RAM FIFOs of 1,024 and 2,048 entries place their EBRs directly,
+  // because Yosys does not use the EBR output register.
 `ifdef SYNTHESIS
-  localparam bit PLACED = OUTPUT_REGISTER && DEPTH_LOG2 == 10;
+  localparam bit PLACED = OUTPUT_REGISTER && (DEPTH_LOG2 == 10 || DEPTH_LOG2 == 11);
 `else
   localparam bit PLACED = 1'b0;
 `endif
 
   generate
     if (PLACED) begin : placed
-      localparam int BLOCKS = (WIDTH + 17) / 18;
+      localparam int BLOCK_WIDTH = DEPTH_LOG2 == 11 ? 9 : 18;
+      localparam int BLOCKS      = (WIDTH + BLOCK_WIDTH - 1) / BLOCK_WIDTH;
 
-      logic [18*BLOCKS-1:0] write_word;
-      logic [18*BLOCKS-1:0] read_word;
+      logic [BLOCK_WIDTH*BLOCKS-1:0] write_word;
+      logic [BLOCK_WIDTH*BLOCKS-1:0] read_word;
 
-      assign write_word  = (18 * BLOCKS)'(write_data);
+      assign write_word  = (BLOCK_WIDTH * BLOCKS)'(write_data);
       assign memory_word = read_word[WIDTH-1:0];
 
       for (genvar block = 0; block < BLOCKS; block++) begin : ebr
-        async_fifo_block_ram ram (
+        logic [17:0] block_read;
+
+        async_fifo_block_ram #(
+            .ADDRESS_BITS(DEPTH_LOG2)
+        ) ram (
             .write_clock  (write_clock),
             .write_enable (write_accept),
-            .write_address(write_binary[9:0]),
-            .write_data   (write_word[18*block+:18]),
+            .write_address(write_binary[DEPTH_LOG2-1:0]),
+            .write_data   (18'(write_word[BLOCK_WIDTH*block+:BLOCK_WIDTH])),
             .read_clock   (read_clock),
-            .read_address (read_binary[9:0]),
-            .read_data    (read_word[18*block+:18])
+            .read_address (read_binary[DEPTH_LOG2-1:0]),
+            .read_data    (block_read)
         );
+
+        assign read_word[BLOCK_WIDTH*block+:BLOCK_WIDTH] = block_read[BLOCK_WIDTH-1:0];
       end
 
     end else begin : inferred
@@ -466,23 +473,39 @@ module async_fifo #(
 endmodule
 
 `ifdef SYNTHESIS
-// One EBR of 1,024 by 18 bits, read two cycles after the address through its output register.
+// One EBR of 1,024 by 18 or 2,048 by 9 bits, read two cycles after the address through its output register.
 /* verilator lint_off DECLFILENAME */
-module async_fifo_block_ram (
-  input  logic        write_clock,
-  input  logic        write_enable,
-  input  logic [9:0]  write_address,
-  input  logic [17:0] write_data,
+module async_fifo_block_ram #(
+  parameter int ADDRESS_BITS = 10   // 10 or 11
+) (
+  input  logic                    write_clock,
+  input  logic                    write_enable,
+  input  logic [ADDRESS_BITS-1:0] write_address,
+  input  logic [17:0]             write_data,
 
-  input  logic        read_clock,
-  input  logic [9:0]  read_address,
-  output logic [17:0] read_data
+  input  logic                    read_clock,
+  input  logic [ADDRESS_BITS-1:0] read_address,
+  output logic [17:0]             read_data
 );
+
+  localparam int DATA_WIDTH = ADDRESS_BITS == 11 ? 9 : 18;
+
+  logic [13:0] address_a;
+  logic [13:0] address_b;
+
+  // At 18 bits the two low bits of port A are its byte enables.
+  if (ADDRESS_BITS == 11) begin : narrow
+    assign address_a = {write_address, 3'b000};
+    assign address_b = {read_address, 3'b000};
+  end else begin : wide
+    assign address_a = {write_address, 4'b0011};
+    assign address_b = {read_address, 4'b0000};
+  end
 
   // The DP16KD declaration comes from the store's page memory.
   DP16KD #(
-    .DATA_WIDTH_A        (18),
-    .DATA_WIDTH_B        (18),
+    .DATA_WIDTH_A        (DATA_WIDTH),
+    .DATA_WIDTH_B        (DATA_WIDTH),
     .REGMODE_A           ("NOREG"),
     .REGMODE_B           ("OUTREG"),
     .RESETMODE           ("SYNC"),
@@ -495,10 +518,10 @@ module async_fifo_block_ram (
   ) ebr (
     .CLKA(write_clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable), .RSTA(1'b0),
     .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-    .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
-    .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
-    .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
-    .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+    .ADA13(address_a[13]), .ADA12(address_a[12]), .ADA11(address_a[11]), .ADA10(address_a[10]),
+    .ADA9(address_a[9]), .ADA8(address_a[8]), .ADA7(address_a[7]), .ADA6(address_a[6]),
+    .ADA5(address_a[5]), .ADA4(address_a[4]), .ADA3(address_a[3]),
+    .ADA2(address_a[2]), .ADA1(address_a[1]), .ADA0(address_a[0]),
     .DIA17(write_data[17]), .DIA16(write_data[16]), .DIA15(write_data[15]), .DIA14(write_data[14]),
     .DIA13(write_data[13]), .DIA12(write_data[12]), .DIA11(write_data[11]), .DIA10(write_data[10]),
     .DIA9(write_data[9]), .DIA8(write_data[8]), .DIA7(write_data[7]), .DIA6(write_data[6]),
@@ -509,10 +532,10 @@ module async_fifo_block_ram (
 
     .CLKB(read_clock), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-    .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
-    .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
-    .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
-    .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .ADB13(address_b[13]), .ADB12(address_b[12]), .ADB11(address_b[11]), .ADB10(address_b[10]),
+    .ADB9(address_b[9]), .ADB8(address_b[8]), .ADB7(address_b[7]), .ADB6(address_b[6]),
+    .ADB5(address_b[5]), .ADB4(address_b[4]), .ADB3(address_b[3]),
+    .ADB2(address_b[2]), .ADB1(address_b[1]), .ADB0(address_b[0]),
     .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
     .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
     .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),

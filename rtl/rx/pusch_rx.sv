@@ -2,7 +2,7 @@
 module pusch_rx
   import pusch_pkg::*;
 #(
-    parameter int FIFO_DEPTH_LOG2 = 10
+    parameter int FIFO_DEPTH_LOG2 = 11
 ) (
     // rx domain
     input  logic                      clk_rx,
