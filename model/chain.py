@@ -96,7 +96,7 @@ NO_TABLE_CYCLES = 3
 ABORT_CYCLES = 8                    # abort tokens ahead of the lookup when a frame of a new slot ends an open one
 CHECK_START_CYCLES = 5              # from a descriptor's read to its first UE check
 CROSSING_US = 0.069                 # from an entry's write in rx to its earliest read in walk
-RX_FIFO_ENTRIES = 1024
+RX_FIFO_ENTRIES = 2048
 RX_FIFO_SPARE = 4                   # writes the deframer allows for beyond the level it sees
 SKID_CYCLES = 2                     # entries the walker holds outside the FIFO
 EMPTY_EARLIEST_US = 0.49            # from the last rx word before a clock loss to the FIFO reading empty
@@ -708,7 +708,7 @@ PIPELINE_US = 2.0                # the specification's assumed fixed pipeline
 FRAMING_WORDS = 6
 IDLE_WORDS = 2
 LATENCY_BOUND_US = 60.0
-RX_FIFO_RES = 2048
+RX_FIFO_RES = 2 * RX_FIFO_ENTRIES
 
 
 @dataclass
