@@ -12,13 +12,16 @@ UNIT_COMMON_RUNS := \
 # and with the block RAM read through its output register and prefetch (1).
 UNIT_COMMON_MODES := 0 1
 
-# A third build has the 1,024 entries and the DP16KD that synthesis places,
-# with the testbench's EBR model. SYNTHESIS leaves out the FIFO's own checks.
-UNIT_COMMON_PLACED := -DSYNTHESIS -GOUTPUT_REGISTER=1 -GDEPTH_LOG2=10 tb/top/gate_cells.sv
-UNIT_COMMON_PLACED_FAULT := s/\.ADB4(read_address\[0\])/.ADB4(read_address[1])/
+# Two more builds have the 1,024 and 2,048 entries and the DP16KD that
+# synthesis places, with the testbench's EBR model. SYNTHESIS leaves out the
+# FIFO's own checks. Each fault puts read address bit 1 on the EBR's bit 0.
+UNIT_COMMON_PLACED        := -DSYNTHESIS -GOUTPUT_REGISTER=1 tb/top/gate_cells.sv
+UNIT_COMMON_PLACED_DEPTHS := 10 11
+UNIT_COMMON_PLACED_FAULT_10 := s/{read_address, 4'b0000}/{read_address[9:1], read_address[1], 4'b0000}/
+UNIT_COMMON_PLACED_FAULT_11 := s/{read_address, 3'b000}/{read_address[10:1], read_address[1], 3'b000}/
 
 # The first two clock pairs only. With the slow read clock, resets empty so
-# many of the 1,024 entries that the reads fall below the testbench's floor.
+# many of the entries that the reads fall below the testbench's floor.
 UNIT_COMMON_PLACED_RUNS := \
   "+write_half=3.617 +read_half=5.425 +seed=1" \
   "+write_half=8.138 +read_half=3.617 +seed=2"
@@ -71,29 +74,32 @@ unit-common-fifo:
 	  done; \
 	done
 
-# The placed build runs once as it is and once with an EBR address pin moved.
+# Each placed build runs once as it is and once with its fault.
 unit-common-placed:
-	@dir=$(UNIT_COMMON_DIR)/placed; mkdir -p $$dir; \
-	sed -e "$(UNIT_COMMON_PLACED_FAULT)" rtl/common/async_fifo.sv > $$dir/async_fifo_fault.sv; \
-	if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo_fault.sv; then \
-	  echo "unit-common: the placed fault does not apply"; exit 1; fi; \
-	for build in good fault; do \
-	  source=rtl/common/async_fifo.sv; [ $$build = fault ] && source=$$dir/async_fifo_fault.sv; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(UNIT_COMMON_PLACED) \
-	    -Mdir $$dir/$$build -o async_fifo_tb --top-module async_fifo_tb rtl/common/reset_sync.sv \
-	    rtl/common/sync_bit.sv $$source $(UNIT_COMMON_TB) > $$dir/$$build.build.log 2>&1 \
-	    || { tail -20 $$dir/$$build.build.log; echo "unit-common: placed build $$build failed"; exit 1; }; \
-	done; \
-	run=0; for args in $(UNIT_COMMON_PLACED_RUNS); do \
-	  run=$$((run + 1)); \
-	  echo "unit-common: placed EBR run $$run"; \
-	  $$dir/good/async_fifo_tb $$args | grep "^async_fifo_tb" | tee $$dir/run$$run.log; \
-	  grep -q "^async_fifo_tb: PASS" $$dir/run$$run.log || { echo "unit-common: placed run $$run failed"; exit 1; }; \
-	done; \
-	$$dir/fault/async_fifo_tb +seed=1 +cycles=40000 > $$dir/fault.run.log 2>&1 || true; \
-	if grep -q "^async_fifo_tb: FAIL" $$dir/fault.run.log; then \
-	  echo "unit-common: placed fault caught: $$(grep -m1 ERROR $$dir/fault.run.log)"; \
-	else echo "unit-common: placed fault ($(UNIT_COMMON_PLACED_FAULT)) NOT caught"; exit 1; fi
+	@for depth in $(UNIT_COMMON_PLACED_DEPTHS); do \
+	  dir=$(UNIT_COMMON_DIR)/placed$$depth; mkdir -p $$dir; \
+	  case $$depth in 10) fault="$(UNIT_COMMON_PLACED_FAULT_10)";; *) fault="$(UNIT_COMMON_PLACED_FAULT_11)";; esac; \
+	  sed -e "$$fault" rtl/common/async_fifo.sv > $$dir/async_fifo_fault.sv; \
+	  if cmp -s rtl/common/async_fifo.sv $$dir/async_fifo_fault.sv; then \
+	    echo "unit-common: the placed fault of depth $$depth does not apply"; exit 1; fi; \
+	  for build in good fault; do \
+	    source=rtl/common/async_fifo.sv; [ $$build = fault ] && source=$$dir/async_fifo_fault.sv; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(UNIT_COMMON_PLACED) \
+	      -GDEPTH_LOG2=$$depth -Mdir $$dir/$$build -o async_fifo_tb --top-module async_fifo_tb \
+	      rtl/common/reset_sync.sv rtl/common/sync_bit.sv $$source $(UNIT_COMMON_TB) > $$dir/$$build.build.log 2>&1 \
+	      || { tail -20 $$dir/$$build.build.log; echo "unit-common: placed build $$build of depth $$depth failed"; exit 1; }; \
+	  done; \
+	  run=0; for args in $(UNIT_COMMON_PLACED_RUNS); do \
+	    run=$$((run + 1)); \
+	    echo "unit-common: placed EBR, DEPTH_LOG2=$$depth, run $$run"; \
+	    $$dir/good/async_fifo_tb $$args | grep "^async_fifo_tb" | tee $$dir/run$$run.log; \
+	    grep -q "^async_fifo_tb: PASS" $$dir/run$$run.log || { echo "unit-common: placed run $$run of depth $$depth failed"; exit 1; }; \
+	  done; \
+	  $$dir/fault/async_fifo_tb +seed=1 +cycles=40000 > $$dir/fault.run.log 2>&1 || true; \
+	  if grep -q "^async_fifo_tb: FAIL" $$dir/fault.run.log; then \
+	    echo "unit-common: placed fault of depth $$depth caught: $$(grep -m1 ERROR $$dir/fault.run.log)"; \
+	  else echo "unit-common: placed fault of depth $$depth ($$fault) NOT caught"; exit 1; fi; \
+	done
 
 unit-common-mutants:
 	@index=0; for mutation in $(UNIT_COMMON_MUTANTS); do \
