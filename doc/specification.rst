@@ -10,7 +10,7 @@ Units and clocks
 Unit                                    Clock        Rate it must hold
 ======================================= ============ =============================================
 LVDS receive, deskew, deframe           rx 138.24    one 44-bit link word per cycle
-RX FIFO                                 rx to walk   1,024 entries of 2 REs
+RX FIFO                                 rx to walk   2,048 entries of 2 REs
 Tables, mask walker, RE extraction      walk 92.16   2 REs per cycle, no bubble
 Layer demap, index, bypass buffer       core 122.88  2 REs per cycle
 IDFT                                    core 122.88  the walker's 1.5 samples per cycle, in bursts of 2 per cycle while the walk-to-core FIFO drains, any order of lengths
@@ -73,20 +73,40 @@ The input link moves 44 bits per rx cycle. Items are 24 bits, so 6 cycles carry 
 
 The budgets here assume that the sender starts the frames of a symbol no earlier than one symbol period (4,937 rx cycles, 35.71 us) after it started those of the previous symbol that carries a frame, and sends a symbol's frames back to back. The worst symbol is a single 6,552-RE frame. Its payload is ceil(273 x 26 x 24 / 44) = 3,872 words (28.01 us), and the walker starts 4 words after the frame starts, so at the last RE the FIFO holds 6,552 - 184.32 x (28.01 - 0.03) = 1,395 REs. They leave in 1,395 / 184.32 = 7.6 us. The walker needs 6,552 / 184.32 = 35.55 us for the symbol, which is less than the 35.71 us period (35.70 us with the sender 105 ppm fast against our clock), so a symbol never starts on a FIFO left over from the last one.
 
-The RX FIFO has 1,024 entries of 2 REs (2,048 REs), a margin of 47% over 1,395. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted), within 16 REs of the levels the testbench reads from the RTL, which leaves a margin of 34%. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
+The RX FIFO has 2,048 entries of 2 REs (4,096 REs). The deframer's room check keeps 4 entries for writes that its level does not show yet, so 4,088 REs can be filled, and 1,395 REs is 34% of that. The derivation leaves out the walker's slot-start pause and the receiver's own pipeline. The model times the walker's reads with both, and the fill it gives reaches 1,532 REs in the CI cases (store_exhausted, 37%), within 16 REs of the levels the testbench reads from the RTL. After an rx clock loss the FIFO reads empty 0.49 to 0.59 us after the last rx word, and the model counts a frame as lost when its last entry has not been read by then.
 
-The first frame after a loss meets an empty FIFO, but the walker first drops the slots that the loss took whole (see resets and clock loss). A slot whose parity is that of the slot dropped two before it, the frame's own slot included, also waits for the store's sweep of that drop. A probe of the walker in two lost-clock runs of the top-level testbench, which is not in the repository, measured with core idle a search of up to 12 walk cycles and 51 cycles for each dropped slot (lookup, load of 32 rows, plan and abort). The sweep ended 87 to 91 cycles after the drop's abort tokens, about 40 cycles after the next lookup would have come. Each cycle of pause adds 2 REs to the fill at the frame's last RE, which is 0.212 R + 5.5 REs for a frame of R REs without a pause. With a slot start of 184 cycles (a first scan of 128 descriptors), the largest first frame that stays within the 2,048 REs is:
+The depth is set by the first frame after a link loss. That frame meets an empty FIFO, but before it opens the frame's slot the walker opens and drops each committed slot that the loss took whole (see resets and clock loss). A slot whose parity is that of a slot dropped two before it, the frame's own slot included, also waits until the store has swept that drop. Each walk cycle of this pause adds 2 REs to the fill at the frame's last RE. We measured the steps with a probe of the walker and the store in the top-level testbench, which is not in the repository, in four runs with a loss of 1.1 ms that took three slots whole, with core idle:
 
-============= ============ ==============
-Slots dropped Added pause  Largest frame
-============= ============ ==============
-1             63 cycles    6,552 REs
-2             154 cycles   6,446 REs
-3             245 cycles   5,587 REs
-4             336 cycles   4,729 REs
-============= ============ ==============
+=========================================================== =========== ====================================================
+Step                                                        Walk cycles Note
+=========================================================== =========== ====================================================
+first entry of the frame to the first drop's search step    1 to 12     up to 12 in an earlier probe of two other runs
+search step of a dropped slot to the next one               51          lookup, load of 32 rows, plan, abort, tokens out
+search step of a dropped slot to its abort                  43
+abort to the second abort token at the store                42 to 43    through core, idle
+second abort token to the end of the store's sweep          52 to 55    16 contexts of 3 cycles, and the pipeline
+end of the sweep to the walker's next search step           1
+slot start of the frame's own slot, lookup to first accept  169 to 170  42 and a scan of 128 descriptors
+=========================================================== =========== ====================================================
 
-We assume that core holds no earlier entries when the loss ends, so the abort tokens reach the store at once. Behind an IDFT or bypass buffer backlog the sweep waits for it, and the first frame after a loss that drops two slots or more can then overflow the FIFO, which drops that slot as well (code 5). The pause also delays the CBs of that first symbol, which the HARQ budget does not include.
+The sweep takes the lowest doomed context, arms it, holds its completion entry and pushes it, and arms the next context in the cycle after the push. A walker's abort dooms all 16 contexts of its parity, so the sweep takes the same time whatever the UEs, and one completion entry names every CB of a context, so the number of CBs does not lengthen it. The probe saw the same 52 cycles with 2 and with 16 valid UEs. A push waits while the completion queue is full, and in a cycle in which the write port takes a token, and each wait costs its context about 3 cycles. The next drop's first token reaches the store while a sweep runs, and in one run its take held a push back by 3 cycles. The queue has 64 entries, and the drops whose sweeps the walker waits for push at most 48, so it never fills if it holds nothing else.
+
+The sweep wait of a drop whose search step comes at cycle S therefore ends by S + 142, and the next search step comes at the later of the last one plus 51 and the end of the sweep wait of the drop two before. The bound below takes LOSS_WINDOW (4) drops, each bank with 16 valid UEs and 128 descriptors, and then a slot start of 190 cycles, which is the scan rule of the model when descriptor 127 checks 16 transform-precoded UEs. Four banks cannot hold four lost slots and the frame's own, so the bound is above what the RTL can meet. With three drops the frame's slot starts at cycle 205, and with four the frame's slot has no bank and its lookup only logs code 4.
+
+================ ===== ========================================
+Search step      Cycle What holds it
+================ ===== ========================================
+first drop       12    search
+second drop      63    first drop's steps
+third drop       154   sweep of the first drop
+fourth drop      205   third drop's steps, second drop's sweep
+frame's slot     296   sweep of the third drop
+first accept     486   slot start of 190 cycles
+================ ===== ========================================
+
+Without a pause the fill at the frame's last RE is 1,396 REs with the sender 105 ppm fast. A pause of 486 cycles (5.27 us) adds 972 REs, so the fill reaches 2,368 REs, 58% of the FIFO, with 1,720 REs (860 walk cycles, 9.3 us) to spare. In the probe the frame's slot held one two-layer UE of 273 PRBs in symbols 0 to 2 behind three dropped slots of two UEs and one descriptor, or of 16 UEs and 128 descriptors, and the rx clock stopped 5 to 15% into the first lost slot's first frame. The walker took the frame 360 to 364 cycles after its first entry showed, and the FIFO held 1,064 to 1,068 entries (up to 2,136 REs) at its last word. The RTL with 1,024 entries overflowed on the same input and dropped that slot.
+
+The bound assumes that core and the completion queue hold nothing from before the loss when the first drop's abort tokens leave the walker, which the RTL does not ensure. A loss that takes three slots whole lasts more than a slot period when the sender sends each slot in its own 500 us, and core and the output link empty in that time. Two slots can be lost whole in about one symbol period (the last symbol of one slot and the first of the next), and an IDFT or bypass buffer backlog left from before the loss then holds back the first drop's tokens. Only the frame's own slot waits for that sweep, so the pause is 344 cycles plus the delay, and the FIFO holds a delay of up to 1,002 cycles (10.9 us). A sweep that never ends, for example when a core reset has lost its tokens, holds the walker until its time-out of two symbol periods, and the first frame then overflows the FIFO, which drops its slot as well (code 5). The pause also delays the CBs of that first symbol by up to 5.3 us, which the HARQ budget does not include.
 
 The per-frame fields cross once per frame, so an RX FIFO word (rx_word_t) holds only what changes within a frame:
 
@@ -100,12 +120,12 @@ good flag and error code       5
 Total                          87
 ============================== ====
 
-87 bits fit in five EBR side by side at 1,024 x 18 (90 bits), against nine for the 147-bit entry that carried the header and the end time in every word. The capacity is unchanged at 1,024 words. The other fields go as follows:
+87 bits fit in ten EBR side by side at 2,048 x 9 (90 bits), against 17 for the 147-bit entry that carried the header and the end time in every word. The other fields go as follows:
 
 * The frame header (44 bits) goes into a header FIFO of 64 entries in LUT RAM when the receiver has decoded it, ahead of the frame's first word. On the walk side two registers hold the headers of the frame being read and of the next one, so a word waits until its frame's header is held, and both FIFOs are read from registers only.
 * The time base at the frame's last word (16 bits) rides in the SINR field of the last word. The walk side gives the last word the SINR items of the word before it, which lies in the same PRB because a PRB has 6 or 12 words. Only a frame with a bad verdict can have a single word.
 
-Under the pacing rule the walker finishes a symbol's frames within 35.55 us plus at most one slot-start pause of under 2 us, against a spacing of 35.71 us, so the RX FIFO holds the frames of at most two symbols (32 frames) at once. The header FIFO has twice that room. A frame that finds either FIFO without room at its start writes only its last word, with its header and an overflow verdict, if both FIFOs have room for them at its verdict. A reset of either side clears both FIFOs, and a frame whose header was cleared in this way writes nothing more of its own words. A frame that an rx reset or a lost rx clock cuts after the receiver has read its first header word is written once more after the reset, as its header and a lone verdict word with code 6. Every last word in the RX FIFO therefore has its header in the header FIFO.
+Under the pacing rule the walker finishes a symbol's frames within 35.55 us plus at most one slot-start pause of under 2 us, or the 5.3 us of pause after a link loss and a slot start, against a spacing of 35.71 us, so the RX FIFO holds the frames of at most two symbols (32 frames) at once. The header FIFO has twice that room. A frame that finds either FIFO without room at its start writes only its last word, with its header and an overflow verdict, if both FIFOs have room for them at its verdict. A reset of either side clears both FIFOs, and a frame whose header was cleared in this way writes nothing more of its own words. A frame that an rx reset or a lost rx clock cuts after the receiver has read its first header word is written once more after the reset, as its header and a lone verdict word with code 6. Every last word in the RX FIFO therefore has its header in the header FIFO.
 
 The interface note states this spacing as the sender's pacing rule. A credit capped at 6,552 REs alone would not be enough. A sender that had saved a full credit could run at line rate for 6,552 / (233.94 - 183.47) = 130 us with 408-RE frames, which would fill the FIFO to 6,552 x (233.94 - 184.32) / (233.94 - 183.47) = 6,442 REs and delay the last RE by 35 us.
 
@@ -257,7 +277,7 @@ Unit                              Required               Design
 --------------------------------- ---------------------- ---------------------- ------------------------------------------
 \                                 LUTs     EBR    Mults  LUTs     EBR    Mults  Why the design differs
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
-LVDS receive, deskew, deframe     2,800    4      0      3,652    5      0      header FIFO, rotation search per lane
+LVDS receive, deskew, deframe     2,800    4      0      3,652    10     0      RX FIFO depth, header FIFO, lane search
 Tables, mask walker, layer demap  7,600    12     0      6,295    4      0      walk-to-core FIFO in LUT RAM
 Bypass buffer and merge           \        \      \      1,631    21     0      five rows until the IDFT meets its bound
 IDFT                              11,500   16     56     21,241   52     70     seven ring-coupled stage units
@@ -267,11 +287,11 @@ LVDS transmit, framing            3,000    4      0      1,258    0      0
 Registers, slot timing, counters  2,400    2      0      1,941    0      0
 Context memory and other glue     \        \      \      300      0      0      32 x 60 bits of LUT RAM in the core
 Upgrade: UCI planes               4,100    8      0      \        \      \      not built
-Total                             45,500   144    80     48,784   187    116
-Share of the LFE5U-85F                                   58%      90%    74%
+Total                             45,500   144    80     48,784   192    116
+Share of the LFE5U-85F                                   58%      92%    74%
 ================================= ======== ====== ====== ======== ====== ====== ==========================================
 
-The design's figures are per unit from the synthesized image of 131b73b (``make resources``, LUT4 sites with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut. The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The image still carries the prime-factor IDFT, 1.8 times its budget. The rebuilt IDFT (doc/idft_rebuild.rst) packs into 124,015 LUT4 sites alone (f9974c5), so it does not fit yet, and the bypass buffer keeps five rows (21 EBR) until the image's IDFT meets its latency bound, when three rows (13 EBR) hold the derived backlog. With the rebuilt IDFT's 47 EBR in place of 52 and three bypass rows, the image would use 174 EBR, against the plan's 160.
+The design's figures are per unit from the synthesized image of 131b73b (``make resources``, LUT4 sites with two per carry cell and six per 16 x 4 LUT RAM, which is how nextpnr fills them). They are neither padded nor cut, except that the receiver's EBR and the EBR total are those of 8508198, whose RX FIFO of 2,048 entries adds five EBR and no LUT4 to the receiver placed alone (``make ooc``). The required rows for the tables and walker and for RE extraction and layer demap are added together, because the layer demap sits in the walker's hierarchy. The image still carries the prime-factor IDFT, 1.8 times its budget. The rebuilt IDFT (doc/idft_rebuild.rst) packs into 124,015 LUT4 sites alone (f9974c5), so it does not fit yet, and the bypass buffer keeps five rows (21 EBR) until the image's IDFT meets its latency bound, when three rows (13 EBR) hold the derived backlog. With the rebuilt IDFT's 47 EBR in place of 52 and three bypass rows, the image would use 179 EBR, against the plan's 160.
 
 Floorplan
 ---------
@@ -338,14 +358,14 @@ Resets and clock loss
 
 reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the rx and tx domain resets each leave a register of their own (``rx_reset_local`` and ``tx_reset_local`` in ``pusch_core``), which asserts and releases in the same way. The receiver takes the rx reset through one more register (``receiver_reset`` in ``pusch_rx``), which also asserts without the rx clock. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), and the framer takes the tx reset through its own ``framer_reset``, so these reset a cycle later and leave reset a cycle later. The floorplan places each such register beside its unit. Data path registers have no reset.
 
-Every async FIFO shows its oldest word on read_data whenever empty is low, and read_enable pops it. read_data always comes from a register. A FIFO of 1,024 entries keeps its memory in EBR and reads it through the EBR output register, so a word leaves the memory two read cycles after its fetch. Three head registers hold the words fetched ahead, and a word is fetched only when the words held or in flight leave a register free for it. A pop can therefore follow in every read cycle, and the memory's pipeline never stalls. The EBRs of these FIFOs are placed directly, because Yosys does not use the output register. A smaller FIFO keeps its memory in LUT RAM and loads one head register from it.
+Every async FIFO shows its oldest word on read_data whenever empty is low, and read_enable pops it. read_data always comes from a register. A FIFO of 1,024 or 2,048 entries keeps its memory in EBR and reads it through the EBR output register, so a word leaves the memory two read cycles after its fetch. Three head registers hold the words fetched ahead, and a word is fetched only when the words held or in flight leave a register free for it. A pop can therefore follow in every read cycle, and the memory's pipeline never stalls. The EBRs of these FIFOs are placed directly, because Yosys does not use the output register. A smaller FIFO keeps its memory in LUT RAM and loads one head register from it.
 
 Both levels count every word that has been written and not yet popped, because the pointer that crosses to the write side counts pops rather than fetches. A word in the head registers or in flight therefore keeps its memory entry, a FIFO holds exactly its depth, and a write level of zero means that nothing is left on the read side either. Each side decodes the synchronized peer pointer into a register before its level uses it, and full compares the Gray copy of the same sample, so full and the write level always agree. The first word written into an empty FIFO shows at the fourth read edge after the write side's Gray pointer register takes it (the sixth with the EBR read). No user depends on that delay:
 
 ================== ======= ======= ===================================================================
 FIFO               Entries Memory  What its users rely on
 ================== ======= ======= ===================================================================
-RX FIFO            1,024   EBR     full, write level for the deframer's room check and reset test, empty
+RX FIFO            2,048   EBR     full, write level for the deframer's room check and reset test, empty
 frame header       64      LUT RAM full, write level for the deframer's reset test, empty
 walk to core       32      LUT RAM full, empty
 LLR FIFO           1,024   EBR     write level for the merge's bypass read and free count, full, empty
