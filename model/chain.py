@@ -102,6 +102,14 @@ SKID_CYCLES = 2                     # entries the walker holds outside the FIFO
 EMPTY_EARLIEST_US = 0.49            # from the last rx word before a clock loss to the FIFO reading empty
 EMPTY_LATEST_US = 0.59
 
+# WALK HOLDS
+# A walk reset empties the RX FIFO and the store group. The model places it
+# against its own read times and refuses a hold that lands where those times
+# cannot decide the outcome.
+HOLD_MARGIN_US = 1.0                # the reset's crossing from ctrl and the spread of the read times
+HOLD_RELEASE_US = 6.0               # from a CP-OFDM CB's last read to its last word on the link, at the most
+HOLD_WRITE_US = 0.5                 # from a frame's last word at the pins to its last RX FIFO write, at the most
+
 
 def scan_cycles(bank, symbol):
     """Walk cycles of the descriptor scan of a symbol, one per descriptor at the least.
@@ -220,6 +228,15 @@ class RxDrain:
         return None
 
 
+@dataclass
+class WalkHold:
+    """CONTROL holds walk in reset from start_us to end_us, in us from the start of word 0 at the pins."""
+    start_us: float
+    end_us: float
+    started: bool = False
+    ended: bool = False
+
+
 # CHAIN
 
 @dataclass
@@ -257,6 +274,7 @@ class SlotState:
     position: int = 0
     last_symbol: int = 0
     exhausted: bool = False
+    held: bool = False             # kept through a walk reset, dropped at its next frame
 
 
 @dataclass
@@ -280,7 +298,7 @@ class ChainResult:
 class Chain:
     """Frame sequencing, extraction, demapping and code block assembly of the whole image."""
 
-    def __init__(self, clock=None, demap=None, deinterleave=None):
+    def __init__(self, clock=None, demap=None, deinterleave=None, holds=()):
         if demap is None:
             from model.demapper import demap
         if deinterleave is None:
@@ -304,6 +322,8 @@ class Chain:
         self.slot_log = []
         self.error_log = []
         self.drain = RxDrain(self.clock)
+        self.holds = sorted(holds, key=lambda hold: hold.start_us)
+        self.caught = []               # CBs that a walk hold takes before they leave
 
     # EVENTS
 
@@ -418,6 +438,8 @@ class Chain:
                              header.ue, header.symbol, received.verdict)
         self.frames.append(record)
 
+        if self._turned_away(received):
+            return
         self._between_frames(received.start)
         self._slots_lost_whole(received)
         if received.verdict == "good":
@@ -430,6 +452,15 @@ class Chain:
         if received.verdict != "clock" and self._lost_in_fifo(received, record):
             self.previous_end = received.end
             return
+
+        if self.open is not None and self.open.held:
+            # The slot that a walk reset held is dropped at its next frame as
+            # code 3, which counts a sequence error and a dropped slot.
+            self.counters["sequence_errors"] += 1
+            self._abort_slot("walk reset")
+            if header.slot == self.last_slot:
+                self.previous_end = received.end
+                return
 
         if self.open is not None and header.slot != self.open.slot:
             # The specification aborts slot n here but does not say whether this
@@ -520,7 +551,10 @@ class Chain:
             return
 
         for block in completed:
-            self._release(block, index)
+            if self._caught_by_hold(record):
+                self.caught.append(block)
+            else:
+                self._release(block, index)
 
         if header.symbol == entry.symbols[-1]:
             if codeword.mismatch:
@@ -558,6 +592,8 @@ class Chain:
         elif self.open is None:
             bank = None
         first, record.taken = self.drain.frame(received, pause, bank)
+        if self._emptied_by_hold(record):
+            return True
         loss = self.drain.lost(received, record.taken)
         if loss is None:
             return False
@@ -570,6 +606,84 @@ class Chain:
             self._open_slot(header.slot, bank_index)
             self._abort_slot("rx clock lost")
         return True
+
+    # WALK HOLDS
+
+    def _pending_hold(self):
+        return next((hold for hold in self.holds if not hold.ended), None)
+
+    def _walk_reset(self, hold):
+        """The walker keeps the open slot through the reset and drops it at the slot's next frame."""
+        if hold.started:
+            return
+        hold.started = True
+        self.unchecked["frames_accepted"] = "frames turned away or emptied from the RX FIFO in a walk hold"
+        if self.open is not None:
+            self.open.held = True
+        elif self.caught:
+            raise ChainError(f"a walk hold at {hold.start_us:.3f} us takes CBs of a slot that is already closed")
+        self.previous_end = None
+
+    def _walk_release(self, hold):
+        self._walk_reset(hold)
+        hold.ended = True
+        self.previous_end = None
+        self.drain.free = max(self.drain.free, hold.end_us)
+        self.drain.symbol = None
+        self.drain.set_ready = 0.0
+        self.drain.queued.clear()
+
+    def _turned_away(self, received):
+        """A frame that arrives while walk is held is discarded at the full RX FIFO and counted as an overflow."""
+        hold = self._pending_hold()
+        if hold is None:
+            return False
+        start = self.clock.time_us(received.start)
+        end = self.clock.time_us(received.end)
+        if start > hold.end_us + HOLD_MARGIN_US:
+            self._walk_release(hold)
+            return self._turned_away(received)
+        if end < hold.start_us - HOLD_WRITE_US:
+            return False
+        if start > hold.start_us + HOLD_MARGIN_US and end < hold.end_us - HOLD_MARGIN_US:
+            self._walk_reset(hold)
+            self.counters["rx_fifo_overflows"] += 1
+            return True
+        raise ChainError(f"frame at word {received.start} is at the pins from {start:.3f} to {end:.3f} us, "
+                         f"within {HOLD_MARGIN_US} us of the walk hold from {hold.start_us:.3f} "
+                         f"to {hold.end_us:.3f} us")
+
+    def _emptied_by_hold(self, record):
+        """A frame sent before the hold whose last entry the walker had not read is lost with the FIFO.
+
+        A frame read within the margin of the hold is taken as read, which
+        changes no outcome unless it completes a CB, and _caught_by_hold refuses
+        those that could still leave."""
+        hold = self._pending_hold()
+        if hold is None or hold.started or record.taken < hold.start_us + HOLD_MARGIN_US:
+            return False
+        self._walk_reset(hold)
+        return True
+
+    def _caught_by_hold(self, record):
+        """Whether a walk hold takes a CB completed by this frame before it has left on the link.
+
+        A CP-OFDM CB leaves within HOLD_RELEASE_US of its last read. A transform
+        takes M core cycles from its last input in the timing estimate below,
+        and the model does not place a hold after that."""
+        hold = self._pending_hold()
+        if hold is None or hold.started:
+            return False
+        if record.transform_length:
+            earliest = record.taken + record.transform_length / CORE_MHZ
+            if hold.start_us < earliest - HOLD_MARGIN_US:
+                return True
+        elif hold.start_us > record.taken + HOLD_RELEASE_US + HOLD_MARGIN_US:
+            return False
+        elif hold.start_us < record.taken - HOLD_MARGIN_US:
+            return True
+        raise ChainError(f"a CB completes in the frame at word {record.start}, read at {record.taken:.3f} us, "
+                         f"too close to the walk hold at {hold.start_us:.3f} us to tell whether it leaves")
 
     def _advance(self, state, header, received):
         state.position += 1
@@ -600,9 +714,9 @@ class Chain:
                            list(self.error_log), complete)
 
 
-def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None):
+def run(received_frames, transactions, clock, stream_end, demap=None, deinterleave=None, holds=()):
     """Run the chain over received frames and SPI transactions in rx word order."""
-    chain = Chain(clock, demap, deinterleave)
+    chain = Chain(clock, demap, deinterleave, holds)
     pending = list(transactions)
     for received in received_frames:
         while pending and pending[0].end <= received.start:
@@ -615,8 +729,8 @@ def run(received_frames, transactions, clock, stream_end, demap=None, deinterlea
     return chain.result()
 
 
-def run_case(folder, demap=None, deinterleave=None):
-    """Run the model from a case folder's input files."""
+def run_case(folder, demap=None, deinterleave=None, holds=()):
+    """Run the model from a case folder's input files, with the walk holds of one testbench run."""
     folder = Path(folder)
     for name in ("tables.spi", "rx_lanes.hex", "rx_clock.txt"):
         if not (folder / name).is_file():
@@ -625,7 +739,7 @@ def run_case(folder, demap=None, deinterleave=None):
     transactions = read_spi_file(folder / "tables.spi")
     nibbles = link.read_lanes_hex(folder / "rx_lanes.hex")
     receiver = link.LinkReceiver(nibbles, clock.losses, report_alignment=True)
-    result = run(receiver.frames(), transactions, clock, len(nibbles), demap, deinterleave)
+    result = run(receiver.frames(), transactions, clock, len(nibbles), demap, deinterleave, holds)
     if result.rx_fifo_peak > 2 * (RX_FIFO_ENTRIES - RX_FIFO_SPARE):
         raise ChainError(f"{folder}: the RX FIFO would hold {result.rx_fifo_peak} REs, "
                          f"and the model does not follow an overflow")
