@@ -243,9 +243,30 @@ def timed_write_runs(case, lost_clock_case, extra):
     ]
 
 
+def run_view(case, name, folder):
+    """The case's files as one run sees them: those of runs/<name>/ in place of the case's own.
+
+    A run whose files differ from the case's keeps them there, for example
+    its own expected frames after a hold or its own input after a clock cut."""
+    own = case / "runs" / name
+    if not own.is_dir():
+        return case
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    for path in own.iterdir():
+        if not (case / path.name).is_file():
+            raise CaseError(f"{own}: {path.name} replaces no file of the case")
+    for path in case.iterdir():
+        if path.is_file():
+            source = own / path.name if (own / path.name).is_file() else path
+            (folder / path.name).symlink_to(source.resolve())
+    return folder
+
+
 def run_one(command, run, out, wall_limit, coverage=False):
     folder = out / run.name
     try:
+        run = run._replace(case=run_view(run.case, run.name, folder / "case"))
         manifest, frames = prepare(run.case, folder / "prep")
     except CaseError as error:
         return run, False, f"input files: {error}", 0.0, [f"input files: {error}"]
@@ -345,7 +366,12 @@ def case_runs(root, names, plusargs):
             variants = json.loads((path / "manifest.json").read_text()).get("testbench_runs")
         except (OSError, ValueError) as error:
             raise CaseError(f"{path}/manifest.json: {error}") from None
-        for name, extra in (variants or {path.name: []}).items():
+        variants = variants or {path.name: []}
+        if (path / "runs").is_dir():
+            strays = sorted(own.name for own in (path / "runs").iterdir() if own.name not in variants)
+            if strays:
+                raise CaseError(f"{path}/runs: {strays} name no run of the case")
+        for name, extra in variants.items():
             if not names or name in names or path.name in names:
                 runs.append(Run(name, path, plusargs + list(extra), True))
     return runs

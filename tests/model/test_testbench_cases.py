@@ -18,15 +18,17 @@ def test_testbench_case_is_what_its_generator_writes(tmp_path, name):
     assert gen_cases.main([name, "--out", str(tmp_path)]) == 0
     written = tmp_path / name
     committed = CASES / name
-    assert sorted(path.name for path in written.iterdir()) == sorted(path.name for path in committed.iterdir())
-    for path in written.iterdir():
+    files = sorted(path.relative_to(written) for path in written.rglob("*") if path.is_file())
+    assert files == sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    for relative in files:
+        path = written / relative
         if path.name == "manifest.json":
             # The command names the output folder, which differs here
-            new, old = (json.loads(file.read_text()) for file in (path, committed / path.name))
+            new, old = (json.loads(file.read_text()) for file in (path, committed / relative))
             assert new.pop("command").split(" --out")[0] == old.pop("command").split(" --out")[0]
             assert new == old
         else:
-            assert path.read_bytes() == (committed / path.name).read_bytes(), path.name
+            assert path.read_bytes() == (committed / relative).read_bytes(), str(relative)
 
 
 
@@ -94,3 +96,4 @@ def test_manifest_counters_must_agree_with_the_model(tmp_path):
         (case / "manifest.json").write_text(json.dumps(manifest))
         with pytest.raises(run_cases.CaseError):
             run_cases.prepare(case, tmp_path / "prep")
+
