@@ -32,6 +32,7 @@ Where the interface and the specification leave a choice, the model takes these,
 * Pages are counted as the specification states (tiles of 7 REs by Qm rows, ``floor(64 / Qm)`` tiles a page), for the CB being filled and for CBs waiting for their frame's verdict. A released CB leaves the store at once in the model.
 * An allocation mismatch is counted once per UE, at its last frame, when that frame is good.
 * Two kind 4 descriptors that select one UE-symbol are a table error.
+* A walk hold is placed against the model's RX FIFO read times. A frame that arrives at the pins while walk is held is turned away and counts an RX FIFO overflow, and a frame still in the FIFO at the hold is lost with it. A CB leaves as data only if it has left on the link before the hold, which the model takes to be within 6 us of its frame's last read for CP-OFDM and never within M core cycles of it for a transform. The held slot is dropped as a sequence error at the next frame after the release. The model refuses a hold within 1 us of a frame at the pins or of a CB that it cannot place either way, and it does not run the timeout across a hold.
 
 Counters that the model does not follow are written as ``# name unchecked: reason`` lines and are not checked. These are ``alignment_losses`` in every case without an expected error log (the cases with one must read 0), ``frames_accepted`` where good frames fall in dropped slots, and ``sequence_errors`` and ``slots_dropped`` where a frame of a later slot ends an open slot or the store is exhausted.
 
@@ -83,13 +84,16 @@ first_slot_frame_lost   7,536    credit the first slot after reset_n without its
 walk_hold_next_slot     35,642   symbol walk held from the middle of a slot, released 0 to 2 us before the next slot's first frame
 core_hold_next_slot     52,743   symbol core held from the middle of a slot, released 5 or 35 us into the next slot
 tp_walk_hold            32,153   symbol walk held from inside a frame of M = 1,200, or just past it, for 3 to 15 us
+walk_reset_unsent_cp    66,128   symbol walk held 10 to 90 us into slot n, before UE 11's first frame, released after the slot
+walk_reset_unsent_tp    36,302   symbol walk held 1 to 6 us after the frames of symbol 1, while UE 3's transform is in the IDFT
+loss_three_slots_full   45,710   symbol rx clock lost 1.1 ms from early in slot n's first frame, then a 6,552-RE frame of slot n+3
 token_run               131,825  symbol 13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
 token_run_one           131,661  symbol the same REs in one frame a symbol (build only)
 full_rate_200           13.9 M   symbol 200 full-load slots inside the host envelope, TP at QPSK in some (build only)
 full_rate_cut           varies   symbol chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ======================= ======== ====== ==========================================================================================
 
-smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to tp_walk_hold are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
+smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to loss_three_slots_full are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench holds the CBs of symbol-paced cases to the 60 us bound (see latency at the pins below). Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
 
@@ -127,24 +131,26 @@ The cases from mask_one_layer to align_loss_count check rules of the interface t
 Slots lost before the walker opens them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-first_slot_clock, clock_two_slots and first_slot_frame_lost lose slots that the walker cannot open from a frame of their own. Each slot has two or three CP-OFDM UEs in symbols 1 to 3 with DMRS in symbol 2.
+first_slot_clock, clock_two_slots, first_slot_frame_lost and loss_three_slots_full lose slots that the walker cannot open from a frame of their own. Each of those slots has two or three CP-OFDM UEs in symbols 1 to 3 with DMRS in symbol 2.
 
 * In first_slot_clock the rx clock stops for 8 us after 8 words of the first frame after reset_n (4 payload words, 13% of the frame). Every header word is then at the pins on every lane, but the receiver has not read the header yet. Nothing more of the slot is sent, and the next slot is whole.
 * clock_two_slots commits slots n-1 to n+2 on banks 1, 0, 2 and 3 before its first frame. Slot n-1 is whole, the rx clock stops for 600 us at the same point of slot n's first frame, nothing of slots n and n+1 is sent, and slot n+2 is whole.
 * first_slot_frame_lost sends the first slot after reset_n without UE 0's frame of symbol 1. It runs twice, once with rx_clk running from time zero and once (first_slot_frame_lost_rx_late) with rx_clk and rx_data idle until 2 us after reset_n rises, so that the walk domain sees the link down before the setup clears the counters.
+* loss_three_slots_full commits slots n-1 to n+2 on banks 1, 0, 2 and 3 as clock_two_slots does, with the sender 100 ppm fast. The rx clock stops for 1.1 ms 6, 9, 12 or 15% into slot n's first frame (7 to 12 words, one run each), after its header words reach the pins on every lane and before the receiver reads them, so the walker sees nothing of slots n to n+2. Once slot n-1 has left bank 1, bank 1 is written for slot n+3 with one two-layer UE of 273 PRBs in symbols 0 to 2, 127 unused descriptors and a DMRS descriptor at 127. Slot n+3's three frames of 6,552 REs follow one symbol period apart. Its first frame meets the walker's drop of three lost slots behind a first scan of 128 descriptors, and slot n+3 must leave whole with no RX FIFO overflow.
 
-The model drops the slots that a clock loss takes whole (see the model rules), so every CB of slots n and n+1 must leave exactly once as an abort frame, and every counter must read as the model gives it. The model does not log codes 3 and 6, so the manifests give the log instead: code 6 for slot n, followed in clock_two_slots by code 6 for slot n+1, and code 3 for the slot of first_slot_frame_lost. The log must hold exactly these entries in this order. Their symbol and UE are not checked, because the interface fixes them only for a slot lost after a slot seen whole.
+The model drops the slots that a clock loss takes whole (see the model rules), so every CB of slots n and n+1 (and n+2 in loss_three_slots_full) must leave exactly once as an abort frame, and every counter must read as the model gives it. The model does not log codes 3 and 6, so the manifests give the log instead: code 6 for slot n, followed in clock_two_slots by code 6 for slot n+1 and in loss_three_slots_full by code 6 for slots n+1 and n+2, and code 3 for the slot of first_slot_frame_lost. The log must hold exactly these entries in this order. Their symbol and UE are not checked, because the interface fixes them only for a slot lost after a slot seen whole.
 
 Holds across a slot boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-walk_hold_next_slot, core_hold_next_slot and tp_walk_hold hold a domain through CONTROL in slot n and release it around slot n+1. Their slots are symbol-paced, and every table is written and committed at least 2,800 rx words (20 us) before slot n, so the SPI port is free for the two CONTROL writes. Each case runs once per hold or release point (``testbench_runs``).
+walk_hold_next_slot, core_hold_next_slot, tp_walk_hold and the two walk_reset_unsent cases hold a domain through CONTROL in slot n and release it around slot n+1. Their slots are symbol-paced, and every table is written and committed at least 2,800 rx words (20 us) before slot n, so the SPI port is free for the two CONTROL writes. Each case runs once per hold or release point (``testbench_runs``).
 
 The testbench can time a CONTROL write so that spi_cs_n rises at its end a given time after a given bit of the input stream reaches the pins on the earliest lane (``+reset_bit``, ``+reset_offset_ns``, ``+release_bit``, ``+release_offset_ns``), or a given time after the hold write ended (``+release_after_ns``). It counts the time on from an rx word that it has just sent. A run fails when that word has already passed, when an rx clock loss lies in between, or when spi_cs_n rises more than 1 ns from its planned time, for example because a table write held the port.
 
 * walk_hold_next_slot has two UEs in symbols 1 to 3 in each of two slots. CONTROL = 0x21 is written from the middle of slot n, so slot n's later frames arrive while walk is held, and CONTROL = 0x01 ends 0, 1 or 2 us before slot n+1's first frame starts at the pins, more than a symbol period after slot n's last symbol started. Every CB of slot n must leave once, as data or abort frame, and every CB of slot n+1 as data. The log must hold no entry of slot n+1 and none of code 4. The specification's walk row does not yet say how a held slot's frame that arrives after the release is logged, and no frame of slot n arrives then, so no log entry of slot n is required.
 * core_hold_next_slot holds core (CONTROL = 0x41) from the middle of slot n and releases it 5 or 35 us after slot n+1's first frame started. Slot n's UEs have one CB each, which completes in symbol 3, so none is released before the hold. The expected files are the model's with every CB of slots n and n+1 made an abort frame, slots dropped 2 and the CB counts to match, and slot n+2 must leave whole as data. The documents give no log code for a slot that a core reset drops, so the log, frames accepted and sequence errors are not checked.
 * tp_walk_hold has transform-precoded UE 3 (100 PRBs, M = 1,200, QPSK) and CP-OFDM UE 9 (4 PRBs) in symbols 1 to 3, with the same table in slot n+1. CONTROL = 0x21 ends when UE 3's frame of symbol 1 is 25 to 75% through at the pins, at eight points, and CONTROL = 0x01 ends 5, 10 or 15 us later. Three more points end the hold 1.5, 1.75 and 2 frame lengths after the frame's start at the pins, with the release 3, 6 and 10 us later. The walker lags the pins by the RX FIFO's fill, so at these points it is at the end of the transform or just past it, while the transform is still in the IDFT and its slot start reaches the store after the release. Every CB of slot n must leave once, as data or abort frame, slot n+1 must leave whole as data, and the log must hold exactly one entry, code 3 for slot n, which slot n's frame of symbol 2 causes when it arrives after the release.
+* walk_reset_unsent_cp has UE 2 in symbols 1 to 3 with two CBs and UE 11 on two layers in symbols 6 to 8, and walk_reset_unsent_tp has transform-precoded UE 3 (M = 1,200) in symbol 1 alone and CP-OFDM UE 9 in symbols 1 to 3. Both share the table with slot n+1. CONTROL = 0x21 ends 10, 26, 44, 58, 80 or 90 us after UE 2's frame of symbol 1 starts at the pins, or 1, 2.7, 4.3 or 6 us after UE 9's frame of symbol 1 ends there, and CONTROL = 0x01 ends 36 to 56 us after slot n's last frame ends, 8 us or more before slot n+1's first frame. No frame of slot n arrives after the release, and UE 11, or UE 3, has no RE in the store at the hold. The model runs once per hold (see the model rules). Every CB of slot n must leave exactly once, as data where it left before the hold and otherwise as an abort frame, so every CB of UE 11 and of UE 3 leaves as an abort frame. Slot n+1 must leave whole, the counters must read as the model gives them (one slot dropped, one sequence error and an RX FIFO overflow for each frame turned away), and the log must hold exactly code 3 for slot n, whose symbol and UE are not checked.
 
 In walk_hold_next_slot and tp_walk_hold the counters of CRC errors, length errors, slots without a table, rx clock losses, allocation mismatches, store exhaustion and refused table writes must read 0 (``testbench_counters``). The walk row lets the others count the frames lost in the hold.
 
@@ -240,7 +246,7 @@ Within slot n the tokens cost nothing measurable. The walker's pause at the firs
 Files
 -----
 
-Each case folder holds six files, all generated, and the cases with an expected error log a seventh.
+Each case folder holds six files, all generated, the cases with an expected error log a seventh, and a case whose runs differ a folder of their files.
 
 ``tables.spi``
    One SPI transaction per line, ``<rx word index> <byte> <byte> ...`` in hex, as sent on spi_mosi. The testbench starts a transaction when it has sent that rx word, or when the previous transaction has ended, with SCK at 30 MHz. The generator places every commit at least 700 rx words (5 us) before the first frame of its slot at that rate. Only write and COMMIT transactions appear. In CI cases the generator writes only words that differ from what the bank last held, so the banks must read as zero at the start of the case (the EBR contents after configuration). Full-size cases write every word of a bank, as the specification's host does.
@@ -272,6 +278,9 @@ pll_lock_losses                0x009C   table_writes_refused           0x00BC
 
 ``expected_log.txt``
    ``code slot symbol ue`` in decimal for each error log entry, oldest first. The testbench reads the error log after the counters and requires exactly these entries. The model logs only CRC and length errors, so only cases without any other logged event can have it, and the generator refuses to write the file for the others.
+
+``runs/<run>/``
+   Files of one run of the case that differ from the case's own, which hold the first run's. ``tools/run_cases.py`` puts them in place of the case's files for that run, and a file that replaces nothing or a folder that names no run fails the case. The walk reset cases keep each hold's expected files here, and loss_three_slots_full the input files of each cut point.
 
 ``manifest.json``
    Seed, case, parameters, the command that wrote the folder, the slots, the lane skew and ppm, notes on where events were placed, and for symbol-paced cases the latency estimate. Where the testbench checks more than the model's files, the manifest of a case that ``tb/top/gen_cases.py`` writes also gives:

@@ -398,13 +398,18 @@ def case_align_loss_count(seed=316):
 TABLES_AHEAD_MARGIN = 4 * COMMIT_MARGIN
 
 
+def commit_table(builder, plan, bank_index, word=0):
+    """Write a slot's table into a bank and commit it, from the given rx word on."""
+    for address, words in bank_writes(bank_index, plan.bank, builder.bank_contents[bank_index]):
+        builder.transactions.append(Transaction(word, spi_write(address, words)))
+    builder.transactions.append(Transaction(word, spi_commit(bank_index, plan.number)))
+    builder.bank_contents[bank_index] = plan.bank
+    plan.write_table = False
+
+
 def commit_ahead(builder, banks):
     for plan, bank_index in zip(builder.slots, banks):
-        for address, words in bank_writes(bank_index, plan.bank, builder.bank_contents[bank_index]):
-            builder.transactions.append(Transaction(0, spi_write(address, words)))
-        builder.transactions.append(Transaction(0, spi_commit(bank_index, plan.number)))
-        builder.bank_contents[bank_index] = plan.bank
-        plan.write_table = False
+        commit_table(builder, plan, bank_index)
     scheduled = chain.schedule_spi([chain.SpiTransaction(t.word, t.data) for t in builder.transactions])
     builder.lead_in = max(builder.lead_in, scheduled[-1].end + TABLES_AHEAD_MARGIN)
 
@@ -437,12 +442,13 @@ def _two_ue_bank(rng, cb_counts=None):
 CLOCK_CUT_ITEM = 8
 
 
-def _cut_first_frame(builder, plan, loss_us):
+def _cut_first_frame(builder, plan, loss_us, cut_item=None):
     frame = plan.frames[0]
-    frame.cut_item, frame.cut_us, frame.gap_after = CLOCK_CUT_ITEM, loss_us, REALIGN_GAP
+    cut_item = CLOCK_CUT_ITEM if cut_item is None else cut_item
+    frame.cut_item, frame.cut_us, frame.gap_after = cut_item, loss_us, REALIGN_GAP
     for later in plan.frames[1:]:
         later.drop = True
-    cut_after = 4 + link.ITEM_BITS * CLOCK_CUT_ITEM // link.RX_WORD_BITS
+    cut_after = 4 + link.ITEM_BITS * cut_item // link.RX_WORD_BITS
     if 16 + max(builder.skew) > 4 * cut_after:
         raise AssertionError(f"{builder.name}: a header word is still on its way when the clock stops")
     return frame, cut_after
@@ -661,6 +667,208 @@ def tp_walk_hold_runs(builder):
     return runs
 
 
+# WALK RESET BEFORE A UE'S FIRST FRAME
+# Slots n and n+1 share a table. Walk is held while slot n is open and before
+# a UE of it has sent anything, and released after slot n's last frame, so that
+# no frame of slot n arrives after the release. The held slot must then be
+# dropped at slot n+1's first frame, and every CB of that UE must leave as an
+# abort frame. Each run places the hold on its own, so the model runs once per
+# run with that hold, and a run whose frames differ from the first run's has
+# its own expected files.
+UNSENT_GAP_WORDS = 8850     # slot n's last frame to slot n+1's first, 64 us
+
+
+def _unsent_slots(name, seed, entries, cb_counts):
+    builder = _builder(name, "ci", seed, {}, pacing="spaced")
+    rng = builder.rng
+    bank = _bank(rng, entries, [_dmrs((2,), 0x555)], cb_counts, e_limit=600)
+    for number in (SLOT_BASE, SLOT_BASE + 1):
+        builder.add_slot(fill_slot(rng, number, copy.deepcopy(bank)))
+    commit_ahead(builder, [0, 1])
+    builder.slots[0].frames[-1].gap_after = UNSENT_GAP_WORDS
+    return builder
+
+
+# UE 2 in symbols 1 to 3 with two CBs, UE 11 in symbols 6 to 8. Each run pairs a
+# hold, in us after UE 2's frame of symbol 1 starts at the pins, with a
+# release, in us after slot n's last frame ends. The holds stay clear of the
+# few us after each of UE 2's frames in which the model cannot tell whether a
+# CB has left.
+UNSENT_CP_POINTS = ((10, 36), (26, 40), (44, 44), (58, 48), (80, 52), (90, 56))
+
+
+def case_walk_reset_unsent_cp(seed=327):
+    entries = {
+        2: _entry(layer=0, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=6),
+        11: _entry(two_layers=True, qm=2, first_symbol=6, symbol_count=3, prb_start=6, prb_count=9),
+    }
+    builder = _unsent_slots("walk_reset_unsent_cp", seed, entries, {2: 2, 11: 2})
+    builder.notes.append(f"slot {SLOT_BASE}: CONTROL = 0x21 10 to 90 us after UE 2's frame of symbol 1 starts at "
+                         "the pins, before UE 11's first frame (symbol 6), and 0x01 36 to 56 us after the slot's "
+                         f"last frame ends (one run each); slot {SLOT_BASE + 1} has the same table")
+    return builder
+
+
+# Transform-precoded UE 3 (M = 1,200) in symbol 1 alone and CP-OFDM UE 9 in
+# symbols 1 to 3. Walk is held 1 to 6 us after UE 9's frame of symbol 1 ends
+# at the pins, while UE 3's transform is still in the IDFT.
+UNSENT_TP_POINTS = ((1.0, 36), (2.7, 43), (4.3, 49), (6.0, 56))
+
+
+def case_walk_reset_unsent_tp(seed=328):
+    entries = {
+        3: _entry(transform_precoding=True, layer=0, qm=2, first_symbol=1, symbol_count=1, prb_start=0,
+                  prb_count=100),
+        9: _entry(layer=1, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=4),
+    }
+    builder = _unsent_slots("walk_reset_unsent_tp", seed, entries, {3: 2, 9: 1})
+    builder.notes.append(f"slot {SLOT_BASE}: CONTROL = 0x21 1 to 6 us after UE 9's frame of symbol 1 ends at the "
+                         "pins, while UE 3's transform is in the IDFT, and 0x01 36 to 56 us after the slot's last "
+                         f"frame ends (one run each); slot {SLOT_BASE + 1} has the same table")
+    return builder
+
+
+def stream_time_us(builder, stream_bit):
+    """Time at which a stream bit reaches the pins, from the start of word 0."""
+    period = builder.clock.time_us(1) - builder.clock.time_us(0)
+    return builder.clock.time_us(stream_bit // 4) + stream_bit % 4 * period / 4
+
+
+def walk_reset_runs(builder, anchor, points):
+    """Testbench arguments and the model's walk hold of each run.
+
+    anchor is the stream bit that each hold is timed from, and every release
+    is timed from the end of slot n's last frame."""
+    if tables_done(builder) > anchor // 4 - WRITE_WORDS:
+        raise AssertionError(f"{builder.name}: a table write still holds the SPI port at the hold")
+    last_end = max(frame.end for frame in builder.writer.frames if frame.header.slot == SLOT_BASE)
+    release_bit = pin_bit(builder, last_end)
+    runs = {}
+    for hold_us, release_us in points:
+        name = f"{builder.name}_{f'{hold_us:g}'.replace('.', 'p')}us"
+        plusargs = ["+reset_kind=walk", f"+reset_bit={anchor}", f"+reset_offset_ns={round(1000 * hold_us)}",
+                    f"+release_bit={release_bit}", f"+release_offset_ns={1000 * release_us}"]
+        hold = chain.WalkHold(stream_time_us(builder, anchor) + hold_us,
+                              stream_time_us(builder, release_bit) + release_us)
+        runs[name] = (plusargs, hold)
+    return runs
+
+
+def unsent_cp_runs(builder):
+    return walk_reset_runs(builder, pin_bit(builder, sent_frame(builder, SLOT_BASE, 1, 2).start), UNSENT_CP_POINTS)
+
+
+def unsent_tp_runs(builder):
+    return walk_reset_runs(builder, pin_bit(builder, sent_frame(builder, SLOT_BASE, 1, 9).end), UNSENT_TP_POINTS)
+
+
+# THREE SLOTS LOST WHOLE BEFORE A FULL FIRST FRAME
+# Slot n-1 on bank 1 is whole, slots n to n+2 are committed on banks 0, 2 and 3,
+# and the rx clock stops 6 to 15% into slot n's first frame for 1.1 ms, when
+# its header words are at the pins but before the receiver reads them. Once
+# slot n-1 has left bank 1, bank 1 takes slot n+3: one two-layer UE of 273 PRBs
+# in symbols 0 to 2, whose first frame of 6,552 REs meets the walker after it
+# has dropped the three lost slots, behind a first scan of all 128
+# descriptors. The sender runs 100 ppm fast. Each cut point shifts the later
+# words, so each run has its own input files.
+LOSS_CUT_FRACTIONS = (0.06, 0.09, 0.12, 0.15)
+LOSS_THREE_US = 1100.0
+FULL_BANK_DELAY_WORDS = 600     # after slot n-1's last frame, when the walker has left bank 1
+HEADER_READ_WORDS = 14          # the receiver reads a header this many words after it reaches the pins, at the least
+
+
+def _full_band_bank(rng):
+    entries = {0: _entry(two_layers=True, qm=2, first_symbol=0, symbol_count=3, prb_start=0, prb_count=273)}
+    unused = [Descriptor() for _ in range(127)]
+    return _bank(rng, entries, unused + [_dmrs((2,), 0x555)], e_limit=6000)
+
+
+def loss_three_slots_case(fraction, seed=329):
+    builder = _builder("loss_three_slots_full", "ci", seed, {"cut_fraction": fraction}, pacing="spaced", ppm=100.0)
+    rng = builder.rng
+    for number in range(SLOT_BASE - 1, SLOT_BASE + 3):
+        builder.add_slot(fill_slot(rng, number, _two_ue_bank(rng)))
+    builder.add_slot(fill_slot(rng, SLOT_BASE + 3, _full_band_bank(rng)))
+    commit_ahead(builder, [1, 0, 2, 3])
+    builder.slots[0].frames[-1].gap_after = FIRST_GAP_WORDS
+    items = builder.slots[1].frames[0].header.items
+    _, cut_after = _cut_first_frame(builder, builder.slots[1], LOSS_THREE_US, round(fraction * items))
+    if cut_after >= HEADER_READ_WORDS:
+        raise AssertionError(f"{builder.name}: the receiver has read the header when the clock stops")
+    for plan in builder.slots[2:4]:
+        for later in plan.frames:
+            later.drop = True
+
+    trial = copy.deepcopy(builder)
+    trial.build()
+    last_end = max(sent.end for sent in trial.writer.frames if sent.header.slot == (SLOT_BASE - 1) & 0xFFFF)
+    commit_table(builder, builder.slots[4], 1, last_end + FULL_BANK_DELAY_WORDS)
+    builder.notes.append(f"slot {SLOT_BASE - 1} on bank 1 whole, slots {SLOT_BASE} to {SLOT_BASE + 2} on banks 0, 2 "
+                         f"and 3; rx clock lost for {LOSS_THREE_US:.0f} us after {cut_after} words of slot "
+                         f"{SLOT_BASE}'s first frame ({100 * fraction:.1f}% of its items), nothing more of slots "
+                         f"{SLOT_BASE} to {SLOT_BASE + 2} sent; bank 1 written for slot {SLOT_BASE + 3} "
+                         f"{FULL_BANK_DELAY_WORDS} words after slot {SLOT_BASE - 1}'s last frame, one UE of "
+                         "6,552 REs a frame, 127 unused descriptors and a DMRS descriptor at 127")
+    return builder
+
+
+def case_loss_three_slots_full(seed=329):
+    return loss_three_slots_case(LOSS_CUT_FRACTIONS[0], seed)
+
+
+def loss_three_slots_variants():
+    return {f"loss_three_slots_full_{round(100 * fraction)}pct": loss_three_slots_case(fraction)
+            for fraction in LOSS_CUT_FRACTIONS}
+
+
+# FILES OF EACH RUN
+# The first run's expected and input files stand in the case folder. A later
+# run's files go under runs/<run>/ where they differ, and tools/run_cases.py
+# puts them in place for that run.
+RUN_FILES = ("tables.spi", "rx_lanes.hex", "rx_clock.txt", "expected_frames.txt", "expected_counters.txt")
+
+
+def place_run_files(folder, scratch):
+    """scratch maps each run, in order, to a folder of its files."""
+    first, *others = scratch.items()
+    for file in RUN_FILES:
+        if (first[1] / file).is_file():
+            shutil.copy(first[1] / file, folder / file)
+    shutil.rmtree(folder / "runs", ignore_errors=True)
+    for run, files in others:
+        for file in RUN_FILES:
+            if (files / file).is_file() and (files / file).read_bytes() != (folder / file).read_bytes():
+                (folder / "runs" / run).mkdir(parents=True, exist_ok=True)
+                shutil.copy(files / file, folder / "runs" / run / file)
+
+
+def hold_run_files(folder, runs, scratch):
+    """The model's expected files for each run, with that run's walk hold."""
+    files = {}
+    for run, (_, hold) in runs.items():
+        result = chain.run_case(folder, holds=[hold])
+        files[run] = Path(scratch) / run
+        files[run].mkdir()
+        chain.write_expected_frames(files[run] / "expected_frames.txt", result.outputs)
+        chain.write_expected_counters(files[run] / "expected_counters.txt", result.counters, result.unchecked)
+    return files
+
+
+def variant_run_files(command, scratch):
+    files = {}
+    for run, builder in loss_three_slots_variants().items():
+        files[run] = Path(scratch) / run
+        builder.build()
+        builder.write(files[run], command)
+    return files
+
+
+WALK_RESETS = {
+    "walk_reset_unsent_cp": unsent_cp_runs,
+    "walk_reset_unsent_tp": unsent_tp_runs,
+}
+
+
 def slot_middles(builder):
     """rx word index in the middle of each slot's middle frame, where a reset test strikes."""
     middles = []
@@ -696,6 +904,9 @@ CASES = {
     "walk_hold_next_slot": case_walk_hold_next_slot,
     "core_hold_next_slot": case_core_hold_next_slot,
     "tp_walk_hold": case_tp_walk_hold,
+    "walk_reset_unsent_cp": case_walk_reset_unsent_cp,
+    "walk_reset_unsent_tp": case_walk_reset_unsent_tp,
+    "loss_three_slots_full": case_loss_three_slots_full,
 }
 
 # Checks that the testbench adds to the model's files. The model logs only CRC
@@ -723,6 +934,9 @@ TESTBENCH_LOG = {
     "first_slot_frame_lost": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
     "walk_hold_next_slot": lambda builder: {"absent": [[None, SLOT_BASE + 1, None, None], [4, None, None, None]]},
     "tp_walk_hold": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+    "walk_reset_unsent_cp": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+    "walk_reset_unsent_tp": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+    "loss_three_slots_full": lambda builder: {"entries": [[6, SLOT_BASE + n, None, None] for n in range(3)]},
 }
 
 # Counters that every run of a relaxed case checks
@@ -749,6 +963,9 @@ TESTBENCH_RUNS = {
     "walk_hold_next_slot": walk_hold_runs,
     "core_hold_next_slot": core_hold_runs,
     "tp_walk_hold": tp_walk_hold_runs,
+    "walk_reset_unsent_cp": lambda builder: {run: plusargs for run, (plusargs, _) in unsent_cp_runs(builder).items()},
+    "walk_reset_unsent_tp": lambda builder: {run: plusargs for run, (plusargs, _) in unsent_tp_runs(builder).items()},
+    "loss_three_slots_full": lambda builder: {run: [] for run in loss_three_slots_variants()},
 }
 
 # Cases that break the pacing rule: expected frames from the paced twin, and the
@@ -799,6 +1016,18 @@ def main(argv=None):
             manifest["expected_frames"], manifest["expected_aborts"] = drop_whole(folder, slots, unchecked)
             manifest["expected_files"] = (f"the model's, with every CB of slots {sorted(slots)} made an abort frame "
                                           "and the counters that follow")
+        if name in WALK_RESETS or name == "loss_three_slots_full":
+            with tempfile.TemporaryDirectory() as scratch:
+                if name in WALK_RESETS:
+                    files = hold_run_files(folder, WALK_RESETS[name](builder), scratch)
+                else:
+                    files = variant_run_files(command, scratch)
+                place_run_files(folder, files)
+            frames = chain.read_expected_frames(folder / "expected_frames.txt")
+            manifest["expected_frames"] = len(frames)
+            manifest["expected_aborts"] = sum(1 for frame in frames if frame.abort)
+            manifest["expected_files"] = ("the model's for the first run, and under runs/ the files of a later run "
+                                          "that differ from them")
         if twin is not None:
             dropped = [plan.number for plan in builder.slots if plan.unpaced]
             manifest["expected_frames"] = len(result.outputs)

@@ -97,3 +97,54 @@ def test_manifest_counters_must_agree_with_the_model(tmp_path):
         with pytest.raises(run_cases.CaseError):
             run_cases.prepare(case, tmp_path / "prep")
 
+
+def test_walk_hold_refuses_what_it_cannot_place():
+    builder = gen_cases.case_walk_reset_unsent_cp()
+    builder.build()
+    frames = {(sent.header.symbol, sent.header.ue): sent for sent in builder.writer.frames
+              if sent.header.slot == gen_cases.SLOT_BASE}
+    release_us = builder.clock.time_us(frames[8, 11].end) + 40.0
+
+    # UE 2's last CB completes in symbol 3, and the hold comes 2 us after that frame
+    near = gen_cases.chain.WalkHold(builder.clock.time_us(frames[3, 2].end) + 2.0, release_us)
+    with pytest.raises(gen_cases.chain.ChainError, match="too close to the walk hold"):
+        gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[near])
+
+    # The hold starts while UE 11's frame of symbol 6 is at the pins
+    middle = (frames[6, 11].start + frames[6, 11].end) // 2
+    across = gen_cases.chain.WalkHold(builder.clock.time_us(middle), release_us)
+    with pytest.raises(gen_cases.chain.ChainError, match="within 1.0 us of the walk hold"):
+        gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[across])
+
+
+def test_walk_hold_drops_the_held_slot_at_the_next_frame():
+    builder = gen_cases.case_walk_reset_unsent_cp()
+    builder.build()
+    _, hold = gen_cases.unsent_cp_runs(builder)["walk_reset_unsent_cp_90us"]
+    result = gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[hold])
+    held = [record.frame for record in result.outputs if record.frame.slot == gen_cases.SLOT_BASE]
+    assert [(frame.ue, frame.abort) for frame in held] == [(2, False), (2, False), (11, True), (11, True)]
+    assert (result.counters["slots_dropped"], result.counters["sequence_errors"]) == (1, 1)
+    assert result.counters["rx_fifo_overflows"] == 3
+
+
+def test_loss_cut_comes_before_the_receiver_reads_the_header():
+    with pytest.raises(AssertionError, match="has read the header"):
+        gen_cases.loss_three_slots_case(0.3)
+
+
+def test_run_files_must_belong_to_a_run(tmp_path):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import run_cases
+    case = tmp_path / "walk_reset_unsent_cp"
+    shutil.copytree(CASES / "walk_reset_unsent_cp", case)
+    view = run_cases.run_view(case, "walk_reset_unsent_cp_80us", tmp_path / "view")
+    assert (view / "expected_frames.txt").read_bytes() == \
+        (case / "runs" / "walk_reset_unsent_cp_80us" / "expected_frames.txt").read_bytes()
+    assert (view / "rx_lanes.hex").resolve() == (case / "rx_lanes.hex").resolve()
+    (case / "runs" / "walk_reset_unsent_cp_80us" / "stray.txt").write_text("")
+    with pytest.raises(run_cases.CaseError, match="replaces no file"):
+        run_cases.run_view(case, "walk_reset_unsent_cp_80us", tmp_path / "view")
+    shutil.move(case / "runs" / "walk_reset_unsent_cp_80us", case / "runs" / "walk_reset_unsent_cp_81us")
+    with pytest.raises(run_cases.CaseError, match="name no run"):
+        run_cases.case_runs(tmp_path, [], [])
