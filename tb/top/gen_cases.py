@@ -668,13 +668,10 @@ def tp_walk_hold_runs(builder):
 
 
 # WALK RESET BEFORE A UE'S FIRST FRAME
-# Slots n and n+1 share a table. Walk is held while slot n is open and before
-# a UE of it has sent anything, and released after slot n's last frame, so that
-# no frame of slot n arrives after the release. The held slot must then be
-# dropped at slot n+1's first frame, and every CB of that UE must leave as an
-# abort frame. Each run places the hold on its own, so the model runs once per
-# run with that hold, and a run whose frames differ from the first run's has
-# its own expected files.
+# Slots n and n+1 share a table. Walk is held while slot n is open, before one
+# of its UEs has sent a frame, and released after slot n's last frame. The
+# model runs once for each run's hold, because the CBs that leave as data
+# before the hold differ from run to run.
 UNSENT_GAP_WORDS = 8850     # slot n's last frame to slot n+1's first, 64 us
 
 
@@ -854,18 +851,24 @@ def hold_run_files(folder, runs, scratch):
     return files
 
 
-def variant_run_files(command, scratch):
+def variant_run_files(variants, command, scratch):
+    """Each run's input and expected files, from a builder of its own."""
     files = {}
-    for run, builder in loss_three_slots_variants().items():
+    for run, builder in variants.items():
         files[run] = Path(scratch) / run
         builder.build()
         builder.write(files[run], command)
     return files
 
 
+# Cases whose runs differ in their walk hold, and cases whose runs differ in
+# their input
 WALK_RESETS = {
     "walk_reset_unsent_cp": unsent_cp_runs,
     "walk_reset_unsent_tp": unsent_tp_runs,
+}
+INPUT_VARIANTS = {
+    "loss_three_slots_full": loss_three_slots_variants,
 }
 
 
@@ -1016,12 +1019,12 @@ def main(argv=None):
             manifest["expected_frames"], manifest["expected_aborts"] = drop_whole(folder, slots, unchecked)
             manifest["expected_files"] = (f"the model's, with every CB of slots {sorted(slots)} made an abort frame "
                                           "and the counters that follow")
-        if name in WALK_RESETS or name == "loss_three_slots_full":
+        if name in WALK_RESETS or name in INPUT_VARIANTS:
             with tempfile.TemporaryDirectory() as scratch:
                 if name in WALK_RESETS:
                     files = hold_run_files(folder, WALK_RESETS[name](builder), scratch)
                 else:
-                    files = variant_run_files(command, scratch)
+                    files = variant_run_files(INPUT_VARIANTS[name](), command, scratch)
                 place_run_files(folder, files)
             frames = chain.read_expected_frames(folder / "expected_frames.txt")
             manifest["expected_frames"] = len(frames)
