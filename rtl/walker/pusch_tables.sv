@@ -27,6 +27,7 @@ module pusch_tables
   // WALK DOMAIN
   input  logic             clock_walk,
   input  logic             reset_walk,
+  output logic             tables_reset,          // the walk half of the bank state resets
   input  logic             read_enable,
   input  logic [9:0]       read_address,          // {bank, row}
   output logic [63:0]      read_data,             // two cycles after the address
@@ -113,6 +114,8 @@ module pusch_tables
     .reset_in (reset_ctrl),
     .reset_out(reset_tables)
   );
+
+  assign tables_reset = reset_tables;
 
   logic     request_valid;
   logic     request_ready;

@@ -64,6 +64,7 @@ module pusch_walk_top
   logic [7:0]  head_descriptor_count;
   logic        release_bank;
   logic [3:0]  bank_changed;
+  logic        tables_reset;
   logic        event_frame_accepted;
   logic        event_slot_dropped;
   logic        event_error_valid;
@@ -101,6 +102,7 @@ module pusch_walk_top
     .error_ue               (error_ue),
     .clock_walk             (clock_walk),
     .reset_walk             (reset_walk),
+    .tables_reset           (tables_reset),
     .read_enable            (table_read_enable),
     .read_address           (table_read_address),
     .read_data              (table_read_data),
@@ -127,6 +129,7 @@ module pusch_walk_top
   pusch_walker walker (
     .clock                  (clock_walk),
     .reset                  (reset_walk),
+    .tables_reset           (tables_reset),
     .rx_entry               (rx_entry),
     .rx_empty               (rx_empty),
     .rx_read                (rx_read),

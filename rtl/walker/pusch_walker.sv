@@ -10,6 +10,7 @@ module pusch_walker
 ) (
   input  logic                              clock,
   input  logic                              reset,
+  input  logic                              tables_reset,     // reset_n or a core PLL lock loss, not a walk reset
 
   // RX FIFO, first-word fall-through
   input  rx_entry_t                         rx_entry,
@@ -198,6 +199,8 @@ module pusch_walker
   logic        slot_skipped;   // the slot was opened only to drop it, lost with the link
   logic        slot_held;      // the slot was opened only to drop it, behind held abort tokens
   logic        slot_known;     // slot_next follows an opened slot or a search
+  logic        slot_resweep;   // the slot was opened only to drop it, held through a walk reset
+  logic        use_next;       // the lookup is for slot_next, skip_pending or reopen_pending
 
   assign parity = slot[0];
 
@@ -312,7 +315,7 @@ module pusch_walker
 
   // The lookup cycle reads row 0 of the bank it finds, so the load gains back
   // the cycle of the EBR output register. A miss discards that read.
-  assign head_slot          = skip_pending ? slot_next : head.header.slot;
+  assign head_slot          = use_next ? slot_next : head.header.slot;
   assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
   assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
                             : load_issue_active   ? {bank, 3'b000, load_issue_row}
@@ -337,6 +340,7 @@ module pusch_walker
   logic          advance_c;
   logic          lookup_c;
   logic          hold_c;
+  logic          reopen_c;
 
   // LOST SLOT SEARCH
   // After a link loss the committed slots between the last slot and the head
@@ -361,6 +365,33 @@ module pusch_walker
   logic          sweep_blocked;   // a slot start waits for a sweep
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] sweep_wait;
   logic          sweep_expired;
+
+  // HELD SLOTS
+  // A walk reset clears the store's contexts and the context memory, so a UE
+  // of a slot in progress whose first entry had not reached the store would
+  // leave no frame. The last slot looked up in each parity is therefore kept
+  // through a walk reset, and reset only with the tables. After the reset,
+  // and once the store has swept its contexts, each kept slot is opened again
+  // from its bank, the older first. One that was open returns to S_OPEN,
+  // where the usual rules drop it. One that had closed or dropped is dropped
+  // at once without an event. Either way the store's sweep then names every
+  // CB from the context memory. A closed slot is kept for TIMEOUT_CYCLES, the
+  // bound taken for an entry's way through core, and a dropped one until the
+  // store has swept its abort.
+  localparam int AGE_BITS = $clog2(TIMEOUT_CYCLES + 1);
+
+  logic [1:0]                 held_valid;
+  logic [1:0][15:0]           held_slot;
+  logic [1:0]                 held_open;      // open, or starting as an open slot
+  logic [1:0]                 held_closed;    // every frame taken
+  logic [1:0][AGE_BITS-1:0]   held_age;       // walk cycles since it closed
+  logic [1:0]                 reopen;         // kept slots still to open after the reset
+  logic                       reopen_first;   // parity of the older of two
+  logic                       reopen_parity;
+  logic                       reopen_pending; // the next lookup opens a kept slot
+  logic [1:0]                 reset_sweep;    // the store's sweep after the reset is owed
+
+  assign reopen_parity = (reopen == 2'b11) ? reopen_first : reopen[1];
 
   assign header_new_slot = (state == S_IDLE) || !head_check.same_slot;
   assign set_ready       = head_check.set_ready;
@@ -453,6 +484,7 @@ module pusch_walker
     advance_c         = 1'b0;
     lookup_c          = 1'b0;
     hold_c            = 1'b0;
+    reopen_c          = 1'b0;
     sweep_blocked     = 1'b0;
 
     item_a.sof       = head.sof;
@@ -480,8 +512,18 @@ module pusch_walker
     end else begin
       case (state)
         S_IDLE, S_CLOSED, S_DROPPED: begin
-          // head_check.same_slot is a cycle late after the slot number changes
-          if (head_valid && !slot_written) begin
+          // Kept slots go first. The lookup waits a cycle for the bank
+          // compare to take slot_next.
+          if (reopen_pending) begin
+            if (!abort_busy) begin
+              lookup_c   = 1'b1;
+              next_state = S_LOOKUP;
+            end
+          end else if (reopen != 2'b00) begin
+            if (reset_sweep != 2'b00) sweep_blocked = 1'b1;
+            else if (!abort_busy)     reopen_c      = 1'b1;
+          end else if (head_valid && !slot_written) begin
+            // head_check.same_slot is a cycle late after the slot number changes
             if (head_check.alignment) begin
               event_log_c  = 1'b1;
               event_code_c = ERR_ALIGN;
@@ -532,6 +574,9 @@ module pusch_walker
             // the skipped slot's bank was taken back since the check
             set_slot_c = 1'b1;
             next_state = S_DROPPED;
+          end else if (!head_hit && reopen_pending) begin
+            // the kept slot's bank is gone, so none of its CBs can be named
+            next_state = S_IDLE;
           end else if (!head_hit) begin
             event_slot_drop_c = 1'b1;
             event_log_c       = 1'b1;
@@ -548,7 +593,7 @@ module pusch_walker
         S_PLAN:    next_state = S_PREPARE;
         S_PREPARE: begin
           if (!plan_kick && !plan_busy && !scan_active && !scan_start) begin
-            if ((slot_skipped || slot_held) && occupied == 14'd0) begin
+            if ((slot_skipped || slot_held || slot_resweep) && occupied == 14'd0) begin
               // a slot without frames has nothing to drop
               next_state = S_CLOSED;
               release_c  = 1'b1;
@@ -556,7 +601,7 @@ module pusch_walker
               abort_c      = 1'b1;
               abort_log_c  = 1'b1;
               abort_code_c = ERR_RX_CLOCK;
-            end else if (slot_held) begin
+            end else if (slot_held || slot_resweep) begin
               abort_c = 1'b1;
             end else begin
               next_state = S_OPEN;
@@ -662,7 +707,7 @@ module pusch_walker
         item_a.valid      = 1'b1;
         item_a.data       = 1'b0;
         item_a.abort_parity      = parity ? 2'b10 : 2'b01;
-        event_slot_drop_c = 1'b1;
+        event_slot_drop_c = !slot_resweep;
         event_log_c       = abort_log_c;
         event_code_c      = abort_code_c;
         event_symbol_c    = abort_symbol_c;
@@ -706,7 +751,7 @@ module pusch_walker
     else if (accepted)   link_lost <= 1'b0;
   end
 
-  assign slot_next_write = state == S_LOOKUP || set_slot_c || jump_c || advance_c;
+  assign slot_next_write = state == S_LOOKUP || set_slot_c || jump_c || advance_c || reopen_c;
 
   assign searching  = link_lost && !skip_pending;
   assign search_gap = head.header.slot - slot_next;
@@ -742,7 +787,10 @@ module pusch_walker
       skip_pending  <= 1'b0;
       slot_skipped  <= 1'b0;
       slot_held     <= 1'b0;
+      slot_resweep  <= 1'b0;
       slot_known    <= 1'b0;
+      use_next      <= 1'b0;
+      reopen_pending <= 1'b0;
     end else begin
       state <= next_state;
 
@@ -762,11 +810,18 @@ module pusch_walker
         slot_next <= head.header.slot - 16'(LOSS_WINDOW);
       end else if (advance_c) begin
         slot_next <= slot_next + 16'd1;
+      end else if (reopen_c) begin
+        slot_next <= held_slot[reopen_parity];
       end
       if (state == S_LOOKUP || set_slot_c || jump_c) slot_known <= 1'b1;
       if (skip_c)                            skip_pending <= 1'b1;
       else if (state == S_LOOKUP || output_lost) skip_pending <= 1'b0;
+      if (reopen_c)                          reopen_pending <= 1'b1;
+      else if (state == S_LOOKUP || output_lost) reopen_pending <= 1'b0;
+      if (skip_c || reopen_c)                use_next <= 1'b1;
+      else if (state == S_LOOKUP || output_lost) use_next <= 1'b0;
       if (state == S_LOOKUP)                 slot_skipped <= skip_pending;
+      if (state == S_LOOKUP)                 slot_resweep <= reopen_pending && !held_open[head_slot[0]];
       if (lookup_c)                          slot_held    <= hold_c;
       if (state == S_LOOKUP && head_hit) begin
         bank             <= head_bank;
@@ -784,7 +839,7 @@ module pusch_walker
 
       if (state == S_PLAN) begin
         plan_kick           <= 1'b1;
-        scan_start          <= occupied != 14'd0 && !slot_preloaded && !slot_skipped && !slot_held;
+        scan_start          <= occupied != 14'd0 && !slot_preloaded && !slot_skipped && !slot_held && !slot_resweep;
         scan_symbol_request <= first_symbol;
       end
       if (preload_loading && load_done) begin
@@ -1521,6 +1576,62 @@ module pusch_walker
         if (token_pair_end && owed_parity == 1'(half) && owed_valid[half])  sweep_owed[half] <= 1'b1;
         else if (core_full || sweep_done[half] || sweep_expired)         sweep_owed[half] <= 1'b0;
       end
+    end
+  end
+
+  // HELD SLOT RECORD
+  always_ff @(posedge clock) begin
+    if (tables_reset) begin
+      held_valid  <= 2'b00;
+      held_open   <= 2'b00;
+      held_closed <= 2'b00;
+    end else if (!reset) begin
+      for (int half = 0; half < 2; half++) begin
+        if (held_closed[half] && held_age[half] == AGE_BITS'(TIMEOUT_CYCLES)) held_valid[half] <= 1'b0;
+        if (!held_open[half] && !held_closed[half] && sweep_owed[half] && sweep_done[half]
+            && owed_slot[half] == held_slot[half])
+          held_valid[half] <= 1'b0;
+      end
+
+      if (release_c && next_state == S_CLOSED) begin
+        held_open[parity]   <= 1'b0;
+        held_closed[parity] <= 1'b1;
+      end
+      if (abort_c) begin
+        held_open[parity]   <= 1'b0;
+        held_closed[parity] <= 1'b0;
+      end
+      if (output_lost) begin
+        held_closed <= 2'b00;
+        if (state == S_OPEN) held_open[parity] <= 1'b0;
+      end
+
+      if (state == S_LOOKUP && head_hit) begin
+        held_valid[head_slot[0]]  <= 1'b1;
+        held_slot[head_slot[0]]   <= head_slot;
+        held_open[head_slot[0]]   <= reopen_pending ? held_open[head_slot[0]] : !skip_pending && !slot_held;
+        held_closed[head_slot[0]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int half = 0; half < 2; half++) begin
+      if (!held_closed[half])                                        held_age[half] <= '0;
+      else if (!reset && held_age[half] != AGE_BITS'(TIMEOUT_CYCLES)) held_age[half] <= held_age[half] + 1'b1;
+    end
+  end
+
+  // A group reset ends with a sweep of both parities in the store.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reopen       <= tables_reset ? 2'b00 : held_valid;
+      reopen_first <= 1'((held_slot[1] - held_slot[0]) >> 15);
+      reset_sweep  <= 2'b11;
+    end else begin
+      if (state == S_LOOKUP && reopen_pending) reopen[head_slot[0]] <= 1'b0;
+      for (int half = 0; half < 2; half++)
+        if (sweep_done[half] || sweep_expired) reset_sweep[half] <= 1'b0;
     end
   end
 

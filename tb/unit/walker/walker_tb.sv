@@ -44,7 +44,7 @@ module walker_tb;
   walk_entry_t     idft_entry;
   logic            bypass_valid;
   symbol_entry_t   bypass_entry;
-  logic [1:0]      sweep_done = 2'b00;
+  logic [1:0]      sweep_done;
 
   // The link counts as down from reset until the receiver first runs, which
   // is no loss, so link_error stays low then.
@@ -131,6 +131,10 @@ module walker_tb;
     for (int symbol = first; symbol < first + count; symbol++) push_frame(slot, symbol, 0);
   endtask
 
+  task automatic push_pair(int slot);
+    for (int symbol = 0; symbol < 4; symbol++) push_frame(slot, symbol, symbol / 2);
+  endtask
+
   // HOST
   // Table words are written one per 32 SCK periods at 30 MHz (65 ctrl
   // cycles), as the SPI port delivers them.
@@ -163,13 +167,23 @@ module walker_tb;
     repeat (130) @(negedge clock_ctrl);
   endtask
 
-  // UE 0: CP-OFDM, one layer, QPSK, one PRB, one CB of all its data REs.
-  // The bank is told apart by llr_scale (16 + bank + 16 x mark).
-  task automatic write_ue(int bank, int first, int count, int data_res, int mark = 0);
-    host_write(bank, 'h000, {1'b1, 1'b0, 1'b0, 1'b0, 4'd2, 4'(first), 4'(count), 8'(16 + bank + 16 * mark), 8'd0});
-    host_write(bank, 'h004, {7'd0, 9'd0, 7'd0, 9'd1});
-    host_write(bank, 'h008, {8'd1, 8'd1, 16'd0});
-    host_write(bank, 'h00C, 32'(2 * data_res));
+  // UE 0 unless named: CP-OFDM, one layer, QPSK, one PRB, one CB of all its
+  // data REs. The bank is told apart by llr_scale (16 + bank + 16 x mark).
+  task automatic write_ue(int bank, int first, int count, int data_res, int mark = 0, int ue = 0);
+    host_write(bank, 16 * ue + 'h000, {1'b1, 1'b0, 1'b0, 1'b0, 4'd2, 4'(first), 4'(count), 8'(16 + bank + 16 * mark), 8'd0});
+    host_write(bank, 16 * ue + 'h004, {7'd0, 9'd0, 7'd0, 9'd1});
+    host_write(bank, 16 * ue + 'h008, {8'd1, 8'd1, 16'd0});
+    host_write(bank, 16 * ue + 'h00C, 32'(2 * data_res));
+  endtask
+
+  // UE 0 in symbols 0 and 1, UE 1 in symbols 2 and 3
+  task automatic write_pair(int bank);
+    write_ue(bank, 0, 2, 24);
+    write_ue(bank, 2, 2, 24, 0, 1);
+  endtask
+
+  task automatic clear_ue(int bank, int ue);
+    host_write(bank, 16 * ue, 32'd0);
   endtask
 
   // A descriptor for UE 0 on layer 0 in one symbol and one PRB
@@ -199,23 +213,42 @@ module walker_tb;
 
   int log_code [$];
   int log_slot [$];
+  int log_symbol [$];
+  int log_ue [$];
 
   always @(posedge clock_ctrl) begin
     if (!reset_ctrl && error_valid) begin
       log_code.push_back(int'(error_code));
       log_slot.push_back(int'(error_slot));
+      log_symbol.push_back(int'(error_symbol));
+      log_ue.push_back(int'(error_ue));
     end
   end
 
   // Slot numbers of the tables loaded into the context registers
   int context_loads [int];
 
+  // and the slot of each load in order, with the walk cycle of its first write
+  int load_order [$];
+  int load_cycle [$];
+  int walk_cycle = 0;
+
+  always @(posedge clock_walk) walk_cycle++;
+
   always @(posedge clock_walk) begin
     if (!reset_walk && context_write) begin
       if (context_loads.exists(int'(context_write_data.slot))) context_loads[int'(context_write_data.slot)]++;
       else                                                     context_loads[int'(context_write_data.slot)] = 1;
+      if (context_write_address[3:0] == 4'd0) begin
+        load_order.push_back(int'(context_write_data.slot));
+        load_cycle.push_back(walk_cycle);
+      end
     end
   end
+
+  function automatic int loads_of(int slot);
+    return context_loads.exists(slot) ? context_loads[slot] / 16 : 0;
+  endfunction
 
   int dropped = 0;
 
@@ -227,9 +260,13 @@ module walker_tb;
   // that each abort names is kept, -1 for an abort that names none.
   localparam int SWEEP_CYCLES = 100;
 
-  bit sweep_hold = 1'b0;
-  int sweep_queue [$];
-  int abort_named [$];
+  bit         sweep_hold = 1'b0;
+  int         sweep_queue [$];
+  int         abort_named [$];
+  logic [1:0] abort_swept = 2'b00;
+  logic [1:0] group_swept = 2'b00;
+
+  assign sweep_done = abort_swept | group_swept;
 
   always @(posedge clock_core) begin
     if (!reset_core && bypass_valid && bypass_entry.token && !bypass_entry.good) begin
@@ -245,9 +282,24 @@ module walker_tb;
       parity = sweep_queue.pop_front();
       repeat (SWEEP_CYCLES) @(negedge clock_walk);
       while (sweep_hold) @(negedge clock_walk);
-      sweep_done[parity] = 1'b1;
+      abort_swept[parity] = 1'b1;
       @(negedge clock_walk);
-      sweep_done = 2'b00;
+      abort_swept = 2'b00;
+    end
+  end
+
+  // A walk reset resets the store group too, which then sweeps both parities.
+  // A test can hold that sweep back as well.
+  bit group_sweep_hold = 1'b0;
+
+  initial begin : group_sweep_stand_in
+    forever begin
+      @(negedge reset_walk);
+      repeat (SWEEP_CYCLES) @(negedge clock_walk);
+      while (group_sweep_hold) @(negedge clock_walk);
+      group_swept = 2'b11;
+      @(negedge clock_walk);
+      group_swept = 2'b00;
     end
   end
 
@@ -292,6 +344,32 @@ module walker_tb;
     foreach (log_code[index]) if (log_code[index] == code && log_slot[index] == slot) count++;
     return count;
   endfunction
+
+  function automatic int logged_at(int code, int slot, int symbol, int ue);
+    int count = 0;
+    foreach (log_code[index])
+      if (log_code[index] == code && log_slot[index] == slot && log_symbol[index] == symbol && log_ue[index] == ue) count++;
+    return count;
+  endfunction
+
+  function automatic int logged_any(int slot);
+    int count = 0;
+    foreach (log_slot[index]) if (log_slot[index] == slot) count++;
+    return count;
+  endfunction
+
+  // Walk held in reset for 400 cycles, as CONTROL = 0x21 then 0x01 does. The
+  // link counts as down from the reset until the receiver's next toggle.
+  task automatic walk_hold();
+    @(negedge clock_walk);
+    reset_walk = 1'b1;
+    link_down  = 1'b1;
+    wait_walk(400);
+    @(negedge clock_walk);
+    reset_walk = 1'b0;
+    wait_walk(10);
+    link_down = 1'b0;
+  endtask
 
   task automatic wait_walk(int cycles);
     repeat (cycles) @(negedge clock_walk);
@@ -728,6 +806,163 @@ module walker_tb;
     check(count == 11 && scale == 66, $sformatf("slot 1205 uses bank 2 as written during the walk reset (%0d REs, llr_scale %0d)",
                                                count, scale));
 
+
+    // WALK RESET WITH THE SLOT OPEN
+    // Banks 1 and 3 hold UE 0 in symbols 0 and 1 and UE 1 in symbols 2 and 3.
+    // Slot 1301 has taken UE 0's frame of symbol 0 when walk is held, so UE 1
+    // has no RE anywhere. Once the store has swept after the reset, the
+    // walker loads slot 1301 again and waits for its first frame. A frame of
+    // the slot that is not that frame drops it as code 3 with its own symbol
+    // and UE, and the abort names slot 1301, so the sweep reaches UE 1.
+    write_pair(1);
+    write_pair(3);
+    host_commit_spaced(1, 1301);
+    host_commit_spaced(3, 1302);
+    wait_walk(4000);
+    push_frame(1301, 0, 0);
+    wait_walk(500);
+    dropped_after = dropped;
+    group_sweep_hold = 1'b1;
+    walk_hold();
+    wait_walk(1000);
+    check(loads_of(1301) == 1, $sformatf("slot 1301 is not loaded again before the store's sweep after the reset (%0d loads)",
+                                         loads_of(1301)));
+    group_sweep_hold = 1'b0;
+    wait_walk(1000);
+    check(loads_of(1301) == 2 && aborts_naming(1301) == 0,
+          $sformatf("slot 1301, open at a walk reset, is loaded again and waits (%0d loads, %0d aborts)", loads_of(1301),
+                    aborts_naming(1301)));
+    push_frame(1301, 2, 1);
+    wait_walk(2000);
+    check(logged_at(ERR_SEQUENCE, 1301, 2, 1) == 1 && logged_any(1301) == 1 && aborts_naming(1301) == 1
+          && dropped == dropped_after + 1,
+          $sformatf("its frame of symbol 2 drops slot 1301 as code 3 with symbol 2 and UE 1 (%0d entries, %0d aborts, %0d drops)",
+                    logged_any(1301), aborts_naming(1301), dropped - dropped_after));
+    push_pair(1302);
+    wait_walk(3000);
+    count = slot_res(1302, scale);
+    check(count == 48 && logged_any(1302) == 0, $sformatf("slot 1302 after it is whole (%0d REs)", count));
+
+    // WALK RESET, THEN A LATER SLOT
+    // As above, but the next frame after the reset is slot 1304's first. It
+    // drops slot 1303 as code 3 with the expected frame, symbol 0 and UE 0,
+    // and then starts its own slot.
+    host_commit_spaced(1, 1303);
+    host_commit_spaced(3, 1304);
+    wait_walk(9000);
+    push_frame(1303, 0, 0);
+    wait_walk(500);
+    dropped_after = dropped;
+    walk_hold();
+    wait_walk(2000);
+    push_pair(1304);
+    wait_walk(3000);
+    check(logged_at(ERR_SEQUENCE, 1303, 0, 0) == 1 && logged_any(1303) == 1 && aborts_naming(1303) == 1
+          && loads_of(1303) == 2 && dropped == dropped_after + 1,
+          $sformatf("slot 1304's first frame drops slot 1303 as code 3 with symbol 0 and UE 0 (%0d entries, %0d aborts, %0d loads)",
+                    logged_any(1303), aborts_naming(1303), loads_of(1303)));
+    count = slot_res(1304, scale);
+    check(count == 48 && logged_any(1304) == 0, $sformatf("slot 1304 is whole (%0d REs)", count));
+
+    // WALK RESET, THEN NOTHING
+    // No frame follows the reset, so slot 1305 is dropped at the timeout of
+    // its first frame (code 7, symbol 0, UE 0).
+    host_commit_spaced(1, 1305);
+    wait_walk(9000);
+    push_frame(1305, 0, 0);
+    wait_walk(500);
+    dropped_after = dropped;
+    walk_hold();
+    wait_walk(5000);
+    check(aborts_naming(1305) == 0, $sformatf("slot 1305 is not dropped before the timeout (%0d aborts)", aborts_naming(1305)));
+    wait_walk(4000);
+    check(logged_at(ERR_TIMEOUT, 1305, 0, 0) == 1 && logged_any(1305) == 1 && aborts_naming(1305) == 1
+          && dropped == dropped_after + 1,
+          $sformatf("slot 1305 without a frame after the reset times out as code 7 (%0d entries, %0d aborts, %0d drops)",
+                    logged_any(1305), aborts_naming(1305), dropped - dropped_after));
+
+    // WALK RESET AFTER THE SLOT CLOSED
+    // Slot 1307 has taken every frame when walk is held, but entries of it
+    // may still be in core. It is loaded again and dropped at once, without
+    // a log entry or a dropped slot, so the sweep names what never reached
+    // the store. Slot 1309 closed more than two symbol periods before its
+    // reset and is left alone.
+    host_commit_spaced(1, 1307);
+    host_commit_spaced(3, 1309);
+    wait_walk(9000);
+    push_pair(1307);
+    wait_walk(1000);
+    dropped_after = dropped;
+    walk_hold();
+    wait_walk(2000);
+    count = slot_res(1307, scale);
+    check(count == 48 && loads_of(1307) == 2 && aborts_naming(1307) == 1 && logged_any(1307) == 0 && dropped == dropped_after,
+          $sformatf("slot 1307, closed at a walk reset, is loaded again and aborted by name without an event (%0d REs, %0d loads, %0d aborts, %0d entries, %0d drops)",
+                    count, loads_of(1307), aborts_naming(1307), logged_any(1307), dropped - dropped_after));
+    push_pair(1309);
+    wait_walk(9000);
+    walk_hold();
+    wait_walk(2000);
+    check(slot_res(1309, scale) == 48 && loads_of(1309) == 1 && aborts_naming(1309) == 0,
+          $sformatf("slot 1309, closed two symbol periods before a walk reset, is left alone (%0d loads, %0d aborts)",
+                    loads_of(1309), aborts_naming(1309)));
+
+    // WALK RESET AFTER THE SLOT DROPPED
+    // Slot 1311 is dropped out of order and its sweep is held when walk is
+    // held, so the store may never sweep its abort. It is loaded again after
+    // the reset and aborted by name a second time, without a second event.
+    // Slot 1313's sweep ended before its reset, so it is left alone.
+    host_commit_spaced(1, 1311);
+    host_commit_spaced(3, 1313);
+    wait_walk(4000);
+    sweep_hold = 1'b1;
+    push_frame(1311, 1, 0);
+    wait_walk(1000);
+    dropped_after = dropped;
+    walk_hold();
+    wait_walk(2000);
+    sweep_hold = 1'b0;
+    wait_walk(1000);
+    check(logged(ERR_SEQUENCE, 1311) == 1 && logged_any(1311) == 1 && aborts_naming(1311) == 2 && loads_of(1311) == 2
+          && dropped == dropped_after,
+          $sformatf("slot 1311, dropped with its sweep owed at a walk reset, is aborted by name again (%0d entries, %0d aborts, %0d loads, %0d more drops)",
+                    logged_any(1311), aborts_naming(1311), loads_of(1311), dropped - dropped_after));
+    push_frame(1313, 1, 0);
+    wait_walk(2000);
+    walk_hold();
+    wait_walk(2000);
+    check(logged(ERR_SEQUENCE, 1313) == 1 && aborts_naming(1313) == 1 && loads_of(1313) == 1,
+          $sformatf("slot 1313, swept before its walk reset, is left alone (%0d aborts, %0d loads)", aborts_naming(1313),
+                    loads_of(1313)));
+
+    // WALK RESET WITH TWO SLOTS KEPT
+    // Slot 1315 has closed and slot 1316 is open when walk is held. Slot 1315
+    // is loaded and dropped first, then slot 1316 is loaded and waits, and a
+    // frame of slot 1316 drops it.
+    host_commit_spaced(1, 1315);
+    host_commit_spaced(3, 1316);
+    wait_walk(9000);
+    push_pair(1315);
+    push_frame(1316, 0, 0);
+    wait_walk(1000);
+    begin
+      int loads_before;
+      loads_before = load_order.size();
+      walk_hold();
+      wait_walk(2000);
+      check(load_order.size() == loads_before + 2 && load_order[loads_before] == 1315 && load_order[loads_before + 1] == 1316,
+            $sformatf("slots 1315 and 1316 are loaded again in slot order after a walk reset (%0d loads)",
+                      load_order.size() - loads_before));
+    end
+    push_frame(1316, 3, 1);
+    wait_walk(2000);
+    check(aborts_naming(1315) == 1 && logged_any(1315) == 0 && logged_at(ERR_SEQUENCE, 1316, 3, 1) == 1
+          && aborts_naming(1316) == 1,
+          $sformatf("slot 1315 is aborted without an event and slot 1316 as code 3 (%0d and %0d aborts)", aborts_naming(1315),
+                    aborts_naming(1316)));
+    clear_ue(1, 1);
+    clear_ue(3, 1);
+
     // TABLES LOST WITH CTRL
     // reset_n resets ctrl, walk and core together. Bank 3 committed before it
     // for slot 1207, and bank 1 whose commit for slot 1209 is still crossing
@@ -761,7 +996,8 @@ module walker_tb;
         if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
             && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 1207 || log_slot[index] == 1209))
             && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)
-            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601})
+            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316})
+            && !(log_code[index] == ERR_TIMEOUT && log_slot[index] == 1305)
             && !(log_code[index] == ERR_RX_CLOCK && log_slot[index] inside {701, 702, 801, 1001, 1101})) begin
           unexpected++;
           $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
