@@ -813,7 +813,7 @@ module pusch_walker
       end else if (reopen_c) begin
         slot_next <= held_slot[reopen_parity];
       end
-      if (state == S_LOOKUP || set_slot_c || jump_c) slot_known <= 1'b1;
+      if ((state == S_LOOKUP && (head_hit || !reopen_pending)) || set_slot_c || jump_c) slot_known <= 1'b1;
       if (skip_c)                            skip_pending <= 1'b1;
       else if (state == S_LOOKUP || output_lost) skip_pending <= 1'b0;
       if (reopen_c)                          reopen_pending <= 1'b1;

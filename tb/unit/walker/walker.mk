@@ -27,7 +27,11 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # before the last one, a write to a preloaded bank keeps the preload, a walk
 # reset clears the tables, a commit sent before reset_n outlives it, the link
 # counts as lost from reset, a link loss drops no slot it took whole, or a
-# slot opens before the sweep of the last abort of its parity.
+# slot opens before the sweep of the last abort of its parity. After a walk
+# reset: no kept slot is opened again, an open one is dropped at once, the
+# drop of a closed one counts, a kept slot opens before the store's sweep, a
+# closed slot is kept for good, a swept one is kept, a kept slot is opened
+# again and again, or the newer of two goes first.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
@@ -38,7 +42,15 @@ UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/    .destination_reset(1'b0),/    .destination_reset(reset_tables),/" \
   "rtl/walker/pusch_walker.sv:s/else if (link_error) link_lost <= 1'b1;/else if (link_down)  link_lost <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LOSS_WINDOW    = 4 /parameter int LOSS_WINDOW    = 0 /" \
-  "rtl/walker/pusch_walker.sv:s/owed_valid\[half\])  sweep_owed\[half\] <= 1'b1;/owed_valid[half])  sweep_owed[half] <= 1'b0;/"
+  "rtl/walker/pusch_walker.sv:s/owed_valid\[half\])  sweep_owed\[half\] <= 1'b1;/owed_valid[half])  sweep_owed[half] <= 1'b0;/" \
+  "rtl/walker/pusch_walker.sv:s/reopen       <= tables_reset ? 2'b00 : held_valid;/reopen       <= 2'b00;/" \
+  "rtl/walker/pusch_walker.sv:s/slot_resweep <= reopen_pending && !held_open\[head_slot\[0\]\];/slot_resweep <= reopen_pending;/" \
+  "rtl/walker/pusch_walker.sv:s/event_slot_drop_c = !slot_resweep;/event_slot_drop_c = 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/reset_sweep  <= 2'b11;/reset_sweep  <= 2'b00;/" \
+  "rtl/walker/pusch_walker.sv:s/if (held_closed\[half\] && held_age\[half\] == AGE_BITS'(TIMEOUT_CYCLES))/if (1'b0)/" \
+  "rtl/walker/pusch_walker.sv:s/&& owed_slot\[half\] == held_slot\[half\])/\&\& 1'b0)/" \
+  "rtl/walker/pusch_walker.sv:s/reopen_pending) reopen\[head_slot\[0\]\] <= 1'b0;/reopen_pending) reopen[head_slot[0]] <= 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/reopen_first <= 1'((held_slot\[1\] - held_slot\[0\]) >> 15);/reopen_first <= !1'((held_slot[1] - held_slot[0]) >> 15);/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

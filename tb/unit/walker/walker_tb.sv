@@ -834,14 +834,13 @@ module walker_tb;
                     aborts_naming(1301)));
     push_frame(1301, 2, 1);
     wait_walk(2000);
-    check(logged_at(ERR_SEQUENCE, 1301, 2, 1) == 1 && logged_any(1301) == 1 && aborts_naming(1301) == 1
-          && dropped == dropped_after + 1,
-          $sformatf("its frame of symbol 2 drops slot 1301 as code 3 with symbol 2 and UE 1 (%0d entries, %0d aborts, %0d drops)",
-                    logged_any(1301), aborts_naming(1301), dropped - dropped_after));
     push_pair(1302);
     wait_walk(3000);
     count = slot_res(1302, scale);
-    check(count == 48 && logged_any(1302) == 0, $sformatf("slot 1302 after it is whole (%0d REs)", count));
+    check(logged_at(ERR_SEQUENCE, 1301, 2, 1) == 1 && logged_any(1301) == 1 && aborts_naming(1301) == 1
+          && dropped == dropped_after + 1 && count == 48 && logged_any(1302) == 0,
+          $sformatf("its frame of symbol 2 drops slot 1301 as code 3 with symbol 2 and UE 1, and slot 1302 is whole (%0d entries, %0d aborts, %0d drops, %0d REs)",
+                    logged_any(1301), aborts_naming(1301), dropped - dropped_after, count));
 
     // WALK RESET, THEN A LATER SLOT
     // As above, but the next frame after the reset is slot 1304's first. It
@@ -960,6 +959,21 @@ module walker_tb;
           && aborts_naming(1316) == 1,
           $sformatf("slot 1315 is aborted without an event and slot 1316 as code 3 (%0d and %0d aborts)", aborts_naming(1315),
                     aborts_naming(1316)));
+
+    // WALK RESET, THEN A LINK LOSS
+    // Slot 1317 is open again after the reset when the link is lost, which
+    // drops it as code 6 with its first frame, symbol 0 and UE 0.
+    host_commit_spaced(1, 1317);
+    wait_walk(9000);
+    push_frame(1317, 0, 0);
+    wait_walk(500);
+    walk_hold();
+    wait_walk(1000);
+    link_loss(100);
+    wait_walk(1000);
+    check(logged_at(ERR_RX_CLOCK, 1317, 0, 0) == 1 && logged_any(1317) == 1 && aborts_naming(1317) == 1,
+          $sformatf("a link loss after the reset drops slot 1317 as code 6 with symbol 0 and UE 0 (%0d entries, %0d aborts)",
+                    logged_any(1317), aborts_naming(1317)));
     clear_ue(1, 1);
     clear_ue(3, 1);
 
@@ -998,7 +1012,7 @@ module walker_tb;
             && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)
             && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316})
             && !(log_code[index] == ERR_TIMEOUT && log_slot[index] == 1305)
-            && !(log_code[index] == ERR_RX_CLOCK && log_slot[index] inside {701, 702, 801, 1001, 1101})) begin
+            && !(log_code[index] == ERR_RX_CLOCK && log_slot[index] inside {701, 702, 801, 1001, 1101, 1317})) begin
           unexpected++;
           $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
         end
