@@ -361,7 +361,7 @@ An async FIFO drives its full, empty and level outputs from registers. Full and 
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. A hold through CONTROL bit 4 is logged as code 6 too, but it counts no rx clock loss and sets no STICKY bit 2. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. The held slot's entries that leave core after the reset are discarded by the store without an event, unless the walker has opened the slot again (see below). Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay in use, and commits, table writes and their replies go on during the reset, so a slot can start in the first cycle after it. The first frame of the held slot that arrives after the reset opens the slot again from its bank. The frame is not the slot's first, so the slot is dropped at once and logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above. Every CB of the slot that has not left by then leaves as an abort frame, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. A UE of the held slot that had no RE in the store at the reset leaves no frame if no frame of the slot arrives after the reset.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay committed, and commits, table writes and their replies go on during the reset. Through the reset the walker keeps, for each parity, the last slot whose bank it found, unless that slot took every frame more than 6,583 walk cycles (two symbol periods) before the reset or was dropped and its abort swept. Once the store has swept after the reset, or after 6,583 walk cycles without that sweep, the walker opens each kept slot again from its bank, the older first, before it takes any frame. A slot can therefore start in the first cycle after the reset only when no slot is kept. A kept slot that was open, or starting, expects its first frame again and is dropped by the usual rules: a frame of the slot is logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above, the first frame of a later slot as code 3 with the symbol and UE of the kept slot's first frame, after which it starts its own slot, 6,583 walk cycles without a frame as code 7, and a lost rx clock as code 6. Each counts a dropped slot and sets STICKY bit 3. A kept slot that had taken every frame or had been dropped, or that the walker was opening only to drop it, is dropped at once without a log entry or a count. Opening the slot writes its table to the context memory, so the store's sweep of its abort names every CB of every UE, and every CB of the slot that has not left by then leaves once as an abort frame, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. The slot's entries that leave core after the reset and before it is opened again are discarded by the store without an event. If the host has uncommitted the kept slot's bank or committed it for another slot during the reset, nothing is logged and the CBs of UEs that had no RE in the store leave no frame.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. A slot whose first frame arrives while those aborts wait for core is opened and dropped behind them without a log entry, so its CBs leave as abort frames. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
