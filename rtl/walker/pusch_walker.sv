@@ -436,7 +436,7 @@ module pusch_walker
   logic        plan_start;
   logic        plan_kick;        // start planning the slot's first frame
   logic        accepted;
-  logic        slot_written;
+  logic        head_wait;
   logic        plan_first;       // plan the slot's first frame
 
 
@@ -512,18 +512,10 @@ module pusch_walker
     end else begin
       case (state)
         S_IDLE, S_CLOSED, S_DROPPED: begin
-          // Kept slots go first. The lookup waits a cycle for the bank
-          // compare to take slot_next.
-          if (reopen_pending) begin
-            if (!abort_busy) begin
-              lookup_c   = 1'b1;
-              next_state = S_LOOKUP;
-            end
-          end else if (reopen != 2'b00) begin
-            if (reset_sweep != 2'b00) sweep_blocked = 1'b1;
-            else if (!abort_busy)     reopen_c      = 1'b1;
-          end else if (head_valid && !slot_written) begin
-            // head_check.same_slot is a cycle late after the slot number changes
+          // head_check.same_slot is a cycle late after the slot number
+          // changes, and kept slots go before any frame, so both hold the
+          // head through one registered term off the take path.
+          if (head_valid && !head_wait) begin
             if (head_check.alignment) begin
               event_log_c  = 1'b1;
               event_code_c = ERR_ALIGN;
@@ -566,6 +558,15 @@ module pusch_walker
             end else begin
               take = 1'b1;
             end
+          end else if (reopen_pending) begin
+            // the lookup waits a cycle for the bank compare to take slot_next
+            if (!abort_busy) begin
+              lookup_c   = 1'b1;
+              next_state = S_LOOKUP;
+            end
+          end else if (reopen != 2'b00) begin
+            if (reset_sweep != 2'b00) sweep_blocked = 1'b1;
+            else if (!abort_busy)     reopen_c      = 1'b1;
           end
         end
 
@@ -770,7 +771,7 @@ module pusch_walker
     release_bank         <= 1'b0;
     plan_kick            <= 1'b0;
     accepted             <= accept;
-    slot_written         <= state == S_LOOKUP || set_slot_c;
+    head_wait            <= state == S_LOOKUP || set_slot_c || reopen != 2'b00;
     scan_start           <= 1'b0;
     switch_delayed       <= switch_set;
     if (reset) begin
@@ -779,7 +780,7 @@ module pusch_walker
       slot_next     <= 16'd1;
       timeout       <= 1'b0;
       accepted      <= 1'b0;
-      slot_written  <= 1'b0;
+      head_wait     <= !tables_reset && held_valid != 2'b00;
       in_frame      <= 1'b0;
       frame_tag     <= 1'b0;
       current_valid <= 1'b0;
