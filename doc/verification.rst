@@ -147,7 +147,7 @@ walk_hold_next_slot, core_hold_next_slot, tp_walk_hold and the two walk_reset_un
 
 The testbench can time a CONTROL write so that spi_cs_n rises at its end a given time after a given bit of the input stream reaches the pins on the earliest lane (``+reset_bit``, ``+reset_offset_ns``, ``+release_bit``, ``+release_offset_ns``), or a given time after the hold write ended (``+release_after_ns``). It counts the time on from an rx word that it has just sent. A run fails when that word has already passed, when an rx clock loss lies in between, or when spi_cs_n rises more than 1 ns from its planned time, for example because a table write held the port.
 
-* walk_hold_next_slot has two UEs in symbols 1 to 3 in each of two slots. CONTROL = 0x21 is written from the middle of slot n, so slot n's later frames arrive while walk is held, and CONTROL = 0x01 ends 0, 1 or 2 us before slot n+1's first frame starts at the pins, more than a symbol period after slot n's last symbol started. Every CB of slot n must leave once, as data or abort frame, and every CB of slot n+1 as data. The log must hold no entry of slot n+1 and none of code 4. The specification's walk row does not yet say how a held slot's frame that arrives after the release is logged, and no frame of slot n arrives then, so no log entry of slot n is required.
+* walk_hold_next_slot has two UEs in symbols 1 to 3 in each of two slots. CONTROL = 0x21 is written from the middle of slot n, so slot n's later frames arrive while walk is held, and CONTROL = 0x01 ends 0, 1 or 2 us before slot n+1's first frame starts at the pins, more than a symbol period after slot n's last symbol started. Every CB of slot n must leave once, as data or abort frame, and every CB of slot n+1 as data. The log must hold no entry of slot n+1 and none of code 4. By the specification's walk row slot n is opened again after the release and logged as code 3 when slot n+1's first frame arrives, and the case does not check that entry.
 * core_hold_next_slot holds core (CONTROL = 0x41) from the middle of slot n and releases it 5 or 35 us after slot n+1's first frame started. Slot n's UEs have one CB each, which completes in symbol 3, so none is released before the hold. The expected files are the model's with every CB of slots n and n+1 made an abort frame, slots dropped 2 and the CB counts to match, and slot n+2 must leave whole as data. The documents give no log code for a slot that a core reset drops, so the log, frames accepted and sequence errors are not checked.
 * tp_walk_hold has transform-precoded UE 3 (100 PRBs, M = 1,200, QPSK) and CP-OFDM UE 9 (4 PRBs) in symbols 1 to 3, with the same table in slot n+1. CONTROL = 0x21 ends when UE 3's frame of symbol 1 is 25 to 75% through at the pins, at eight points, and CONTROL = 0x01 ends 5, 10 or 15 us later. Three more points end the hold 1.5, 1.75 and 2 frame lengths after the frame's start at the pins, with the release 3, 6 and 10 us later. The walker lags the pins by the RX FIFO's fill, so at these points it is at the end of the transform or just past it, while the transform is still in the IDFT and its slot start reaches the store after the release. Every CB of slot n must leave once, as data or abort frame, slot n+1 must leave whole as data, and the log must hold exactly one entry, code 3 for slot n, which slot n's frame of symbol 2 causes when it arrives after the release.
 * walk_reset_unsent_cp has UE 2 in symbols 1 to 3 with two CBs and UE 11 on two layers in symbols 6 to 8, and walk_reset_unsent_tp has transform-precoded UE 3 (M = 1,200) in symbol 1 alone and CP-OFDM UE 9 in symbols 1 to 3. Both share the table with slot n+1. CONTROL = 0x21 ends 10, 26, 44, 58, 80 or 90 us after UE 2's frame of symbol 1 starts at the pins, or 1, 2.7, 4.3 or 6 us after UE 9's frame of symbol 1 ends there, and CONTROL = 0x01 ends 36 to 56 us after slot n's last frame ends, 8 us or more before slot n+1's first frame. No frame of slot n arrives after the release, and UE 11, or UE 3, has no RE in the store at the hold. The model runs once per hold (see the model rules). Every CB of slot n must leave exactly once, as data where it left before the hold and otherwise as an abort frame, so every CB of UE 11 and of UE 3 leaves as an abort frame. Slot n+1 must leave whole, the counters must read as the model gives them (one slot dropped, one sequence error and an RX FIFO overflow for each frame turned away), and the log must hold exactly code 3 for slot n, whose symbol and UE are not checked.
