@@ -95,6 +95,7 @@ module store_read
 
   // ISSUE
   state_t      state;
+  logic        loading;        // state is LOAD
   completion_t current;
   logic        stale;
   logic [7:0]  block;          // CB of the entry being issued
@@ -134,6 +135,7 @@ module store_read
   logic        link_valid;     // link_next belongs to page
   logic        res_block_small;
   logic [17:0] res_block_held;
+  logic [17:0] e_block_held;
   logic        block_steady;
   logic        page_is_last;   // page == chain_last, valid with link_valid
   logic        page_end;       // the next pair starts a new page
@@ -151,7 +153,6 @@ module store_read
   logic        last_row_first;      // last_row_at(0, qm)
 
   assign stale       = current.epoch != tx_epoch;
-  assign cb_index = current.cb_first + block;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
   assign res_block = (cb_index < current.cb_short_count) ? res_short : res_long;
@@ -187,7 +188,7 @@ module store_read
     slot.header.cb        = cb_index;
     slot.header.stream    = STREAM_DATA;
     slot.header.qm        = current.qm;
-    slot.header.e         = e_block;
+    slot.header.e         = e_block_held;
     slot.header.timestamp = current.timestamp;
     slot.header.aborted   = block_aborted;
     slot.entry_end        = block_end;
@@ -294,24 +295,35 @@ module store_read
     block_end     <= block == block_final;
   end
 
+  // The entry is taken from a flag of its own, so the wide load does not
+  // wait on the state decode.
+  always_ff @(posedge clock) begin
+    if (loading) current <= entry;
+  end
+
   always_ff @(posedge clock) begin
     if (group_reset) begin
       state        <= IDLE;
+      loading      <= 1'b0;
       entry_next   <= 1'b0;
       block_ready  <= 1'b0;
       block_steady <= 1'b0;
     end else begin
+      loading      <= 1'b0;
       entry_next   <= 1'b0;
       block_steady <= 1'b1;
       block_ready  <= block_steady;
       case (state)
         IDLE: begin
-          if (!cut_pending && entry_available && !entry_next) state <= LOAD;
+          if (!cut_pending && entry_available && !entry_next) begin
+            state   <= LOAD;
+            loading <= 1'b1;
+          end
         end
 
         LOAD: begin
-          current     <= entry;
           block        <= entry_at_done ? delivered : '0;
+          cb_index     <= entry.cb_first + (entry_at_done ? delivered : '0);
           block_steady <= 1'b0;
           block_ready  <= 1'b0;
           block_page  <= entry.first_page;
@@ -364,6 +376,7 @@ module store_read
           end else if (issue) begin
             if (slot.header.aborted) begin
               block        <= block + 1'b1;
+              cb_index     <= cb_index + 1'b1;
               block_steady <= 1'b0;
               block_ready  <= 1'b0;
             end else begin
@@ -422,6 +435,7 @@ module store_read
         FLUSH: begin
           if (issue) begin
             block        <= block + 1'b1;
+            cb_index     <= cb_index + 1'b1;
             block_steady <= 1'b0;
             block_ready  <= 1'b0;
             state        <= BLOCK;
@@ -467,6 +481,7 @@ module store_read
   // cycles after the block or the row length changes.
   always_ff @(posedge clock) begin
     res_block_held  <= res_block;
+    e_block_held    <= e_block;
     res_block_small <= res_block_held <= 18'd14;
     page_is_last    <= page == current.chain_last;
   end
@@ -480,8 +495,9 @@ module store_read
     for (int lane = 0; lane < 14; lane++) begin
       slot_masked.fill_mask[lane]   = 4'(lane) < slot_delay[0].fill;
       slot_masked.after_mask[lane]  = 4'(lane) < slot_delay[0].fill_after;
-      slot_masked.count_mask[lane]  = (4'(lane) >= slot_delay[0].fill && 5'(lane) < slot_delay[0].fill_end)
-                                   || 5'(lane + 14) < slot_delay[0].fill_end;
+      slot_masked.count_mask[lane]  = slot_delay[0].kind == SLOT_PAIR
+                                   && ((4'(lane) >= slot_delay[0].fill && 5'(lane) < slot_delay[0].fill_end)
+                                       || 5'(lane + 14) < slot_delay[0].fill_end);
     end
   end
   logic  [LATENCY-1:0] slot_valid;
@@ -498,17 +514,18 @@ module store_read
   // FUNNEL
   // Rows rarely end on a word, so each pair of words is rotated onto the LLRs
   // left over from the last one. The rotation is registered ahead of the merge.
+  // Only a pair's lanes are rotated, the others are cleared, so the merge can
+  // OR a header into the same lanes.
+  /* verilator lint_off UNUSEDSIGNAL */
   slot_t                funnel_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 funnel_valid;
   logic [13:0][4:0]     chunk;
   logic [13:0][4:0]     rotated;
-  /* verilator lint_off UNUSEDSIGNAL */
-  slot_t                merge_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                 merge_valid;
   logic                 merge_drop;      // the merge writes no item
+  logic                 merge_write;     // and the merge writes one
   logic [13:0][4:0]     merge_rotated;
-  logic [13:0][4:0]     combined;
   logic [13:0][4:0]     accumulator;
   logic [13:0][4:0]     accumulator_next;
   logic                 item_write;
@@ -541,64 +558,100 @@ module store_read
     for (int lane = 0; lane < 14; lane++) rotated[lane] = funnel_slot.count_mask[lane] ? turned[4][lane] : '0;
   end
 
-  always_ff @(posedge clock) begin
-    if (group_reset) begin
-      merge_valid <= 1'b0;
-      merge_drop  <= 1'b0;
-    end else begin
-      merge_valid <= funnel_valid;
-      merge_drop  <= funnel_valid && ((funnel_slot.kind == SLOT_PAIR && !funnel_slot.emit)
-                                      || (funnel_slot.kind == SLOT_FLUSH && !funnel_slot.fill_mask[0]));
-    end
-    merge_slot    <= funnel_slot;
-    merge_rotated <= rotated;
-  end
+  // MERGE CONTROLS
+  // Every choice of the merge is decoded from the funnel's slot and
+  // registered with the rotation, so that the item, its write and the
+  // accumulator each take one LUT level from registers.
+  logic [13:0]      payload_from_accumulator;
+  logic [13:0]      accumulator_keep;
+  logic [13:0]      accumulator_from_rotated;
+  logic [69:0]      merge_header;      // the header's payload, zero for other items
+  item_t            merge_flags;       // the item without its payload
+
+  logic [13:0]      funnel_from_accumulator;
+  logic [13:0]      funnel_keep;
+  logic [13:0]      funnel_from_rotated;
+  logic [69:0]      funnel_header;
+  item_t            funnel_flags;
+  logic             funnel_write;
 
   always_comb begin
-    for (int lane = 0; lane < 14; lane++)
-      combined[lane] = merge_slot.fill_mask[lane] ? accumulator[lane] : merge_rotated[lane];
+    funnel_from_accumulator = '0;
+    funnel_keep             = '1;
+    funnel_from_rotated     = '0;
+    funnel_header           = '0;
+    funnel_flags            = '0;
+    funnel_flags.cb_final   = funnel_slot.cb_final;
+    funnel_flags.entry_end  = funnel_slot.entry_end;
+    funnel_write            = 1'b0;
 
-    item_write       = 1'b0;
-    item             = '0;
-    item.cb_final    = merge_slot.cb_final;
-    item.entry_end   = merge_slot.entry_end;
-    accumulator_next = accumulator;
-
-    if (merge_valid) begin
-      case (merge_slot.kind)
+    if (funnel_valid) begin
+      case (funnel_slot.kind)
         SLOT_HEADER: begin
-          item_write     = 1'b1;
-          item.is_header = 1'b1;
-          item.payload   = 70'(merge_slot.header);
+          funnel_write           = 1'b1;
+          funnel_flags.is_header = 1'b1;
+          funnel_header          = 70'(funnel_slot.header);
         end
         SLOT_PAIR: begin
-          if (merge_slot.emit) begin
-            item_write   = 1'b1;
-            item.payload = combined;
-            item.last    = merge_slot.block_last && merge_slot.after_mask == '0;
-            for (int lane = 0; lane < 14; lane++)
-              accumulator_next[lane] = merge_slot.after_mask[lane] ? merge_rotated[lane] : '0;
+          funnel_write = funnel_slot.emit;
+          if (funnel_slot.emit) begin
+            funnel_from_accumulator = funnel_slot.fill_mask;
+            funnel_keep             = '0;
+            funnel_from_rotated     = funnel_slot.after_mask;
+            funnel_flags.last       = funnel_slot.block_last && funnel_slot.after_mask == '0;
           end else begin
-            accumulator_next = combined;
+            funnel_keep             = funnel_slot.fill_mask;
+            funnel_from_rotated     = '1;
           end
-          item.cb_final  = item.last;
-          item.entry_end = merge_slot.entry_end && item.last;
+          funnel_flags.cb_final  = funnel_flags.last;
+          funnel_flags.entry_end = funnel_slot.entry_end && funnel_flags.last;
         end
         SLOT_FLUSH: begin
-          item_write       = merge_slot.fill_mask[0];
-          item.payload     = accumulator;
-          item.last        = 1'b1;
-          accumulator_next = '0;
+          funnel_write            = funnel_slot.fill_mask[0];
+          funnel_from_accumulator = '1;
+          funnel_keep             = '0;
+          funnel_flags.last       = 1'b1;
         end
         SLOT_CUT: begin
-          item_write     = 1'b1;
-          item.last      = 1'b1;
-          item.cut       = 1'b1;
-          item.cb_final  = 1'b0;
-          item.entry_end = 1'b0;
+          funnel_write           = 1'b1;
+          funnel_flags.last      = 1'b1;
+          funnel_flags.cut       = 1'b1;
+          funnel_flags.cb_final  = 1'b0;
+          funnel_flags.entry_end = 1'b0;
         end
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      merge_valid      <= 1'b0;
+      merge_drop       <= 1'b0;
+      merge_write      <= 1'b0;
+      accumulator_keep <= '1;
+    end else begin
+      merge_valid      <= funnel_valid;
+      merge_drop       <= funnel_valid && !funnel_write;
+      merge_write      <= funnel_write;
+      accumulator_keep <= funnel_keep;
+    end
+    merge_rotated            <= rotated;
+    payload_from_accumulator <= funnel_from_accumulator;
+    accumulator_from_rotated <= funnel_from_rotated;
+    merge_header             <= funnel_header;
+    merge_flags              <= funnel_flags;
+  end
+
+  always_comb begin
+    item_write   = merge_write;
+    item         = merge_flags;
+    item.payload = merge_header;
+    for (int lane = 0; lane < 14; lane++) begin
+      item.payload[5*lane +: 5] = payload_from_accumulator[lane] ? accumulator[lane]
+                                                                 : merge_rotated[lane] | merge_header[5*lane +: 5];
+      accumulator_next[lane]    = accumulator_keep[lane]         ? accumulator[lane]
+                                : accumulator_from_rotated[lane] ? merge_rotated[lane] : '0;
     end
   end
 
@@ -607,25 +660,37 @@ module store_read
   always_ff @(posedge clock) accumulator <= accumulator_next;
 
   // OUTPUT FIFO
+  // The oldest item waits in a register of its own (out_item), so the
+  // framer's handshake starts at flops. An item that finds the FIFO empty
+  // goes straight into that register, which keeps the latency of a FIFO
+  // read through its memory, and the register's load takes only the
+  // framer's ready.
   item_t                 fifo_memory [FIFO_DEPTH];
   logic [FIFO_LOG2:0]    fifo_write;
   logic [FIFO_LOG2:0]    fifo_read;
   logic                  fifo_empty;
   logic                  fifo_single;    // one item held
   logic [FIFO_LOG2:0]    fifo_read_after;
-  item_t                 head;
+  item_t                 out_item;
+  logic                  out_valid;
+  logic                  out_load;       // out_item is free or taken
+  logic                  out_from_fifo;
   logic                  pop;
 
-  assign head        = fifo_memory[fifo_read[FIFO_LOG2-1:0]];
-  assign fifo_single = fifo_write == fifo_read_after;
+  assign fifo_single   = fifo_write == fifo_read_after;
+  assign out_load      = !out_valid || (out_item.is_header ? cb_ready : word_ready);
+  assign out_from_fifo = out_load && (!fifo_empty || item_write);
 
   always_ff @(posedge clock) begin
     if (item_write) fifo_memory[fifo_write[FIFO_LOG2-1:0]] <= item;
   end
 
-  // Empty is registered, so the framer's handshake does not wait on a
-  // pointer compare, and the count of places taken is worked out one up and
-  // one down ahead of the issue and the pop.
+  always_ff @(posedge clock) begin
+    if (out_load) out_item <= fifo_empty ? item : fifo_memory[fifo_read[FIFO_LOG2-1:0]];
+  end
+
+  // Empty is registered, and the count of places taken is worked out one up
+  // and one down ahead of the issue and the pop.
   logic [4:0] reserved_base;
   logic [4:0] reserved_up;
   logic [4:0] reserved_down;
@@ -642,13 +707,15 @@ module store_read
       fifo_read       <= '0;
       fifo_read_after <= (FIFO_LOG2 + 1)'(1);
       fifo_empty      <= 1'b1;
+      out_valid       <= 1'b0;
     end else begin
       if (item_write) fifo_write <= fifo_write + 1'b1;
-      if (pop) begin
+      if (out_from_fifo) begin
         fifo_read       <= fifo_read + 1'b1;
         fifo_read_after <= fifo_read_after + 1'b1;
       end
-      fifo_empty <= !item_write && (pop ? fifo_single : fifo_empty);
+      fifo_empty <= fifo_empty ? !(item_write && !out_load) : !item_write && out_load && fifo_single;
+      if (out_load) out_valid <= !fifo_empty || item_write;
     end
   end
 
@@ -764,18 +831,40 @@ module store_read
   end
 
   always_ff @(posedge clock) begin
-    if (checks_armed && !group_reset && item_write && fifo_write - fifo_read == (FIFO_LOG2 + 1)'(FIFO_DEPTH) && !pop)
+    if (checks_armed && !group_reset && item_write && fifo_write - fifo_read == (FIFO_LOG2 + 1)'(FIFO_DEPTH) && !out_from_fifo)
       $error("store_read: output FIFO overflow");
+  end
+
+  // The output register holds an item exactly when the FIFO of one memory
+  // without it would, and the FIFO is empty while the register is.
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && !out_valid && !fifo_empty)
+      $error("store_read: the output register is empty while the FIFO holds items");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && loading != (state == LOAD))
+      $error("store_read: the load flag disagrees with the state");
+  end
+
+  logic index_armed;
+
+  initial index_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (loading) index_armed <= 1'b1;
+    if (index_armed && !loading && cb_index != current.cb_first + block)
+      $error("store_read: the kept CB index disagrees with the block");
   end
 `endif
 
   always_comb begin
-    cb_valid   = !port_reset && !fifo_empty && head.is_header;
-    cb_header  = cb_header_t'(head.payload[$bits(cb_header_t)-1:0]);
-    word_valid = !port_reset && !fifo_empty && !head.is_header;
-    word_data  = head.payload;
-    word_last  = head.last;
-    word_abort = head.cut;
+    cb_valid   = !port_reset && out_valid && out_item.is_header;
+    cb_header  = cb_header_t'(out_item.payload[$bits(cb_header_t)-1:0]);
+    word_valid = !port_reset && out_valid && !out_item.is_header;
+    word_data  = out_item.payload;
+    word_last  = out_item.last;
+    word_abort = out_item.cut;
     pop        = (cb_valid && cb_ready) || (word_valid && word_ready);
   end
 
@@ -786,8 +875,8 @@ module store_read
   always_ff @(posedge clock) begin
     if (hard_reset) begin
       delivered <= '0;
-    end else if (pop && head.cb_final) begin
-      delivered <= head.entry_end ? '0 : delivered + 1'b1;
+    end else if (pop && out_item.cb_final) begin
+      delivered <= out_item.entry_end ? '0 : delivered + 1'b1;
     end
   end
 
@@ -798,7 +887,7 @@ module store_read
   // last item can leave.
   always_ff @(posedge clock) begin
     if (hard_reset) entry_done <= 1'b0;
-    else            entry_done <= pop && head.cb_final && head.entry_end;
+    else            entry_done <= pop && out_item.cb_final && out_item.entry_end;
   end
 
   assign entry_rewind = group_reset;

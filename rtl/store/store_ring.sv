@@ -14,7 +14,7 @@ module store_ring
   input  logic        read_clock,
   input  logic        read_hard_reset,
   output logic        available,        // an entry at the issue pointer, registered
-  output completion_t issue_data,
+  output completion_t issue_data,       // entry at the issue pointer of the cycle before
   input  logic        issue_next,
   input  logic        rewind,           // issue pointer back to the oldest undelivered entry
   input  logic        done_next,
@@ -121,7 +121,31 @@ module store_ring
     end
   end
 
-  assign issue_data    = memory[issue_pointer[DEPTH_LOG2-1:0]];
+  // The read is registered, so the pointer's route to the spread LUT memory
+  // ends at this register. The reader loads an entry a cycle after it finds
+  // it available, and the pointer is held in that cycle, so the register
+  // then holds the entry.
+  always_ff @(posedge read_clock) issue_data <= memory[issue_pointer[DEPTH_LOG2-1:0]];
+
   assign issue_at_done = issue_pointer == done_pointer;
+
+`ifndef SYNTHESIS
+  // Once the pointer has held for a cycle at an available entry, the
+  // registered entry must equal the memory there.
+  logic     read_checks_armed;
+  logic     available_before;
+  pointer_t issue_pointer_before;
+
+  initial read_checks_armed = 1'b0;
+
+  always_ff @(posedge read_clock) begin
+    if (read_hard_reset) read_checks_armed <= 1'b1;
+    available_before     <= available && !read_hard_reset;
+    issue_pointer_before <= issue_pointer;
+    if (read_checks_armed && !read_hard_reset && available_before && issue_pointer == issue_pointer_before
+        && issue_data != memory[issue_pointer[DEPTH_LOG2-1:0]])
+      $error("store_ring: the registered entry differs from the memory at the issue pointer");
+  end
+`endif
 
 endmodule
