@@ -38,8 +38,11 @@ module store_ring
   endfunction
 
   // The pointers are cleared by reset_n alone. A store group reset leaves the
-  // entries in place, so that the reader can still send their aborts.
-  completion_t memory [DEPTH];
+  // entries in place, so that the reader can still send their aborts. The
+  // memory is kept in LUTs, because Yosys would move it into block RAM
+  // once its read is registered, which puts the EBR's output delay and a
+  // site outside the floorplan on the entry's path.
+  (* ram_style = "distributed" *) completion_t memory [DEPTH];
 
   pointer_t write_pointer;
   pointer_t write_gray;
