@@ -72,8 +72,9 @@ module pusch_tx
   logic [BUFFER_LOG2:0]   buffer_count;
   logic [BUFFER_LOG2:0]   terminal_count;   // beats with last or cut
   logic [BUFFER_LOG2:0]   cut_count;
+  logic                   cut_held;         // cut_count is not zero
   beat_t                  head;
-  logic                   head_valid;
+  logic                   head_valid;       // buffer_count is not zero
   logic                   pop;
   logic                   push;
 
@@ -86,7 +87,6 @@ module pusch_tx
   assign push_terminal = push && (word_last || word_abort);
   assign pop_terminal  = pop && (head.last || head.cut);
   assign head         = buffer[buffer_read[BUFFER_LOG2-1:0]];
-  assign head_valid   = buffer_count != '0;
   assign push         = word_valid && word_ready;
 
   always_ff @(posedge clk_tx) begin
@@ -100,6 +100,8 @@ module pusch_tx
       buffer_count   <= '0;
       terminal_count <= '0;
       cut_count      <= '0;
+      cut_held       <= 1'b0;
+      head_valid     <= 1'b0;
       word_ready     <= 1'b0;
       data_ready     <= 1'b0;
     end else begin
@@ -113,6 +115,10 @@ module pusch_tx
                      || (buffer_count == (BUFFER_LOG2 + 1)'(PREFILL - 1) && push && !pop);
       cut_count      <= cut_count + (BUFFER_LOG2 + 1)'(push && word_abort)
                                   - (BUFFER_LOG2 + 1)'(pop && head.cut);
+      // Both flags are kept with their counts, so the sequencer and the pop
+      // do not wait on a compare.
+      head_valid     <= push || (pop ? buffer_count > (BUFFER_LOG2 + 1)'(1) : head_valid);
+      cut_held       <= (push && word_abort) || ((pop && head.cut) ? cut_count > (BUFFER_LOG2 + 1)'(1) : cut_held);
       // Registered, so it counts the word accepted in this cycle. tx_reset
       // runs a cycle ahead of framer_reset, so it shuts the port for the
       // first cycle of the framer's reset.
@@ -226,19 +232,24 @@ module pusch_tx
         if (idle_count != 2'd2) idle_count <= idle_count + 1'b1;
         if (discarding && head_valid && (head.last || head.cut)) discarding <= 1'b0;
 
+        // The next header and its length are taken in every idle cycle, so
+        // their wide enables depend on the state alone. Nothing reads them
+        // before the frame starts, and an own abort frame keeps the header
+        // of the frame it ends.
+        if (!abort_pending) frame_header <= next_header;
+        llrs_left        <= next_header.e;
+        llrs_within_word <= next_header.e <= 18'(LLRS_PER_WORD);
+
         if (frame_go) begin
           if (abort_pending) begin
             frame_header.aborted <= 1'b1;
             abort_pending        <= 1'b0;
             state         <= SYNC0;
-          end else if (cut_count != '0 && !next_header.aborted) begin
+          end else if (cut_held && !next_header.aborted) begin
             // Cut by the store before its frame began: drop its words and
             // wait for the store's abort header.
             discarding <= 1'b1;
           end else begin
-            frame_header     <= next_header;
-            llrs_left        <= next_header.e;
-            llrs_within_word <= next_header.e <= 18'(LLRS_PER_WORD);
             state        <= SYNC0;
           end
         end
@@ -282,6 +293,20 @@ module pusch_tx
     end
   end
 
+
+`ifndef SYNTHESIS
+  // The kept flags must agree with their counts once the framer has been
+  // reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk_tx) begin
+    if (framer_reset) checks_armed <= 1'b1;
+    if (checks_armed && !framer_reset && (head_valid != (buffer_count != '0) || cut_held != (cut_count != '0)))
+      $error("pusch_tx: a kept buffer flag disagrees with its count");
+  end
+`endif
 
   // =========================================================================
   // CRC AND OUTPUT PIPELINE
