@@ -295,10 +295,20 @@ module store_read
     block_end     <= block == block_final;
   end
 
-  // The entry is taken from a flag of its own, so the wide load does not
-  // wait on the state decode.
+  // The entry and its first page are taken from a flag of their own, so the
+  // wide loads do not wait on the state decode. A group reset cancels the
+  // load, as it does the rest of LOAD.
+  logic rows_leave;      // ROWS moves on to FLUSH after this cycle's issue
+
+  assign rows_leave = issue && state == ROWS && last_pair && last_row;
+
   always_ff @(posedge clock) begin
-    if (loading) current <= entry;
+    if (loading && !group_reset) current <= entry;
+  end
+
+  always_ff @(posedge clock) begin
+    if (loading && !group_reset)        block_page <= entry.first_page;
+    else if (rows_leave && !group_reset) block_page <= link_next;
   end
 
   always_ff @(posedge clock) begin
@@ -323,10 +333,8 @@ module store_read
 
         LOAD: begin
           block        <= entry_at_done ? delivered : '0;
-          cb_index     <= entry.cb_first + (entry_at_done ? delivered : '0);
           block_steady <= 1'b0;
           block_ready  <= 1'b0;
-          block_page  <= entry.first_page;
           data_read   <= 1'b0;
           last_pair   <= 1'b0;
           pair_count_kept <= 4'd14;
@@ -343,7 +351,8 @@ module store_read
           quotient = partial >= 3'd3;
           divide_step <= divide_step + 1'b1;
           if (divide_step == '1) begin
-            // the Qm flags settle
+            // the Qm flags settle, and the CB index is counted from here
+            cb_index <= current.cb_first + block;
           end else if (divide_step == '0) begin
             divide_value     <= current.e_short[17:1];
             divide_remainder <= '0;
@@ -409,7 +418,6 @@ module store_read
               last_row        <= last_row_step;
               last_row_step   <= row == qm_less_three;
               if (last_row) begin
-                block_page      <= link_next;
                 next_block_page <= link_next;
                 data_read       <= 1'b1;
                 state           <= FLUSH;
@@ -847,13 +855,9 @@ module store_read
       $error("store_read: the load flag disagrees with the state");
   end
 
-  logic index_armed;
-
-  initial index_armed = 1'b0;
-
   always_ff @(posedge clock) begin
-    if (loading) index_armed <= 1'b1;
-    if (index_armed && !loading && cb_index != current.cb_first + block)
+    if (checks_armed && !group_reset && (state == BLOCK || state == ROWS || state == FLUSH)
+        && cb_index != current.cb_first + block)
       $error("store_read: the kept CB index disagrees with the block");
   end
 `endif
