@@ -164,6 +164,7 @@ module pusch_tx
   logic                   discarding;      // dropping the rest of a cut CB's words
   logic [17:0]            llrs_left;
   logic                   llrs_within_word; // llrs_left is 14 or less
+  logic [LLRS_PER_WORD-1:0] lanes_kept;     // fields of the word below llrs_left
   logic                   frame_go;
 
   logic [TX_WORD_BITS-1:0] emit_word;
@@ -174,6 +175,13 @@ module pusch_tx
   logic                    emit_sent;
   logic                    emit_aborted;
 
+  // The payload mask is kept a word ahead. Every field is kept unless the
+  // word is the last one, whose fields stop at the LLRs left.
+  function automatic logic [LLRS_PER_WORD-1:0] lanes_below(input logic last_word, input logic [3:0] left);
+    for (int field = 0; field < LLRS_PER_WORD; field++)
+      lanes_below[field] = !last_word || left > 4'(field);
+  endfunction
+
   assign frame_go   = state == IDLE && idle_count != 2'd0 && !discarding
                    && (abort_pending || (next_valid && (next_header.aborted || data_ready)));
   assign take_next  = frame_go && !abort_pending;
@@ -181,7 +189,7 @@ module pusch_tx
   always_comb begin
     logic [69:0] mask;
     for (int field = 0; field < LLRS_PER_WORD; field++)
-      mask[5*field +: 5] = (!llrs_within_word || llrs_left[3:0] > 4'(field)) ? 5'h1F : 5'h00;
+      mask[5*field +: 5] = {5{lanes_kept[field]}};
 
     pop            = 1'b0;
     emit_word      = IDLE_WORD;
@@ -239,6 +247,7 @@ module pusch_tx
         if (!abort_pending) frame_header <= next_header;
         llrs_left        <= next_header.e;
         llrs_within_word <= next_header.e <= 18'(LLRS_PER_WORD);
+        lanes_kept       <= lanes_below(next_header.e <= 18'(LLRS_PER_WORD), next_header.e[3:0]);
 
         if (frame_go) begin
           if (abort_pending) begin
@@ -266,6 +275,7 @@ module pusch_tx
       PAYLOAD: begin
         llrs_left        <= llrs_left - 18'(LLRS_PER_WORD);
         llrs_within_word <= llrs_left <= 18'(2 * LLRS_PER_WORD);
+        lanes_kept       <= lanes_below(llrs_left <= 18'(2 * LLRS_PER_WORD), llrs_left[3:0] - 4'(LLRS_PER_WORD));
         if (!head_valid || head.cut || head.last != llrs_within_word) begin
           // Cut at this word boundary
           state         <= IDLE;
@@ -305,6 +315,11 @@ module pusch_tx
     if (framer_reset) checks_armed <= 1'b1;
     if (checks_armed && !framer_reset && (head_valid != (buffer_count != '0) || cut_held != (cut_count != '0)))
       $error("pusch_tx: a kept buffer flag disagrees with its count");
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (checks_armed && !framer_reset && state == PAYLOAD && lanes_kept != lanes_below(llrs_within_word, llrs_left[3:0]))
+      $error("pusch_tx: the kept payload mask disagrees with the LLRs left");
   end
 `endif
 
