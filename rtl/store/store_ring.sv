@@ -21,7 +21,10 @@ module store_ring
   output logic        issue_at_done
 );
 
-  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int DEPTH      = 1 << DEPTH_LOG2;
+  localparam int ENTRY_BITS = $bits(completion_t);
+  localparam int PARTS      = 4;
+  localparam int PART_BITS  = 28;          // whole LUT memories of four bits
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
@@ -38,12 +41,7 @@ module store_ring
   endfunction
 
   // The pointers are cleared by reset_n alone. A store group reset leaves the
-  // entries in place, so that the reader can still send their aborts. The
-  // memory is kept in LUTs, because Yosys would move it into block RAM
-  // once its read is registered, which puts the EBR's output delay and a
-  // site outside the floorplan on the entry's path.
-  (* ram_style = "distributed" *) completion_t memory [DEPTH];
-
+  // entries in place, so that the reader can still send their aborts.
   pointer_t write_pointer;
   pointer_t write_gray;
   pointer_t done_gray_sync [2];
@@ -57,10 +55,6 @@ module store_ring
   pointer_t write_gray_sync [2];
 
   // WRITE SIDE
-
-  always_ff @(posedge write_clock) begin
-    if (write_enable && !full) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
-  end
 
   // The fill flags are registered from the next write pointer and the done
   // pointer already decoded, which only makes them late to clear.
@@ -91,6 +85,14 @@ module store_ring
 
   // READ SIDE
 
+  pointer_t done_after;
+  pointer_t issue_after;
+
+  always_comb begin
+    done_after  = done_next ? done_plus : done_pointer;
+    issue_after = rewind ? done_after : issue_next ? issue_plus : issue_pointer;
+  end
+
   always_ff @(posedge read_clock) begin
     if (read_hard_reset) begin
       issue_pointer      <= '0;
@@ -103,11 +105,6 @@ module store_ring
       done_plus          <= pointer_t'(1);
       available          <= 1'b0;
     end else begin
-      pointer_t done_after;
-      pointer_t issue_after;
-      done_after  = done_next ? done_plus : done_pointer;
-      issue_after = rewind ? done_after : issue_next ? issue_plus : issue_pointer;
-
       issue_pointer <= issue_after;
       issue_plus    <= issue_after + 1'b1;
       done_pointer  <= done_after;
@@ -124,17 +121,23 @@ module store_ring
     end
   end
 
-  // The read is registered, so the pointer's route to the spread LUT memory
-  // ends at this register. The reader loads an entry a cycle after it finds
-  // it available, and the pointer is held in that cycle, so the register
-  // then holds the entry.
-  always_ff @(posedge read_clock) issue_data <= memory[issue_pointer[DEPTH_LOG2-1:0]];
-
   assign issue_at_done = issue_pointer == done_pointer;
 
+  // MEMORY
+  // Four parts, each with its own copy of the issue pointer, and a read
+  // registered every cycle, so that no register drives the whole memory and
+  // the route to it ends at a flop. The reader loads an entry a cycle after
+  // it finds it available, and the pointer is held in that cycle, so the
+  // register then holds the entry. The parts are kept in LUTs, because
+  // Yosys would move a registered read into block RAM, whose output delay
+  // and site outside the floorplan would then be on the entry's path.
+  logic [ENTRY_BITS-1:0] write_word;
+  logic [ENTRY_BITS-1:0] read_word;
+
+  assign write_word = write_data;
+  assign issue_data = completion_t'(read_word);
+
 `ifndef SYNTHESIS
-  // Once the pointer has held for a cycle at an available entry, the
-  // registered entry must equal the memory there.
   logic     read_checks_armed;
   logic     available_before;
   pointer_t issue_pointer_before;
@@ -145,10 +148,38 @@ module store_ring
     if (read_hard_reset) read_checks_armed <= 1'b1;
     available_before     <= available && !read_hard_reset;
     issue_pointer_before <= issue_pointer;
-    if (read_checks_armed && !read_hard_reset && available_before && issue_pointer == issue_pointer_before
-        && issue_data != memory[issue_pointer[DEPTH_LOG2-1:0]])
-      $error("store_ring: the registered entry differs from the memory at the issue pointer");
   end
 `endif
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    localparam int LOW   = part * PART_BITS;
+    localparam int WIDTH = part == PARTS - 1 ? ENTRY_BITS - LOW : PART_BITS;
+
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+    logic [DEPTH_LOG2-1:0] read_address;   // issue_pointer, kept
+
+    always_ff @(posedge write_clock) begin
+      if (write_enable && !full) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_word[LOW +: WIDTH];
+    end
+
+    (* keep *) always_ff @(posedge read_clock) begin
+      if (read_hard_reset) read_address <= '0;
+      else                 read_address <= issue_after[DEPTH_LOG2-1:0];
+    end
+
+    always_ff @(posedge read_clock) read_word[LOW +: WIDTH] <= memory[read_address];
+
+`ifndef SYNTHESIS
+    // Once the pointer has held for a cycle at an available entry, the
+    // registered entry must equal the memory there.
+    always_ff @(posedge read_clock) begin
+      if (read_checks_armed && !read_hard_reset && read_address != issue_pointer[DEPTH_LOG2-1:0])
+        $error("store_ring: an address copy differs from the issue pointer");
+      if (read_checks_armed && !read_hard_reset && available_before && issue_pointer == issue_pointer_before
+          && read_word[LOW +: WIDTH] != memory[issue_pointer[DEPTH_LOG2-1:0]])
+        $error("store_ring: the registered entry differs from the memory at the issue pointer");
+    end
+`endif
+  end
 
 endmodule
