@@ -672,7 +672,9 @@ module store_read
   // framer's handshake starts at flops. An item that finds the FIFO empty
   // goes straight into that register, which keeps the latency of a FIFO
   // read through its memory, and the register's load takes only the
-  // framer's ready.
+  // framer's ready. The load leaves out port_reset, which is a copy of the
+  // group reset, so an item it takes in a reset cycle is cleared with the
+  // rest of the FIFO.
   item_t                 fifo_memory [FIFO_DEPTH];
   logic [FIFO_LOG2:0]    fifo_write;
   logic [FIFO_LOG2:0]    fifo_read;
