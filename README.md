@@ -58,9 +58,9 @@ Figures name the commit and the run that made them. The CI figures below are fro
 | Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist (788 s) | `make sim-x` at 137ab63, `make sim-gate` at 973eb2d |
 | Full-size cases and 200 full-rate slots | 17 passed and 5 listed misses of the 60 us bound (item 12); full_rate_200 has 7,669 of 7,669 frames right and none missing, throttle never asserted | `make sim-full` at 973eb2d (1,386 s) |
 | 13 data symbols of 16 frames | both token cases bit-exact at full size, the store 0.335 us behind symbol 3 at the last symbol, tokens 0.166 us of it | `make sim-tokens` in `make sim-full` at 973eb2d |
-| Out-of-context timing (a third above each clock) | walker 127.7, 124.0, 127.2 and 125.0 MHz at 123 (b5e2ddb), receiver rx 185.1 and walk side 192.1 at 184 (9491f12), store walk 126.8 and 123.3, tx 181.0 and 185.9, core 249.4 and 264.1 (d1fe20e), merge and bypass buffer 188.5 and 189.0 at 164 (79e221d), layer demap 180.6 and 189.7 at 164, demapper 190.7 at 164, framer 216.7 and 206.3 at 184 (7eaaf26), control 167.1 and 164.2 at 82 (dacfc35), image's IDFT 103.6 and 99.0 at 164 (43471f5); two seeds each unless one figure is given | `runs/ooc/`, `make ooc` |
-| Whole device | heap placer, timing-driven, with the hard-block floorplan: seeds 1 to 4 route. Seed 1 uses 52,736 of 83,640 LUT4 sites (63%), 48,378 FF, 187 of 208 EBR and 116 of 156 multipliers. No seed meets every clock: on seed 1 core reaches 74.1 MHz, walk 83.7, tx 129.9, rx 122.0, ctrl 105.5 and SPI 145.9. Over the four seeds core reaches 74.1 to 94.2, walk 79.8 to 90.5 (met on none), tx 117.5 to 131.8 and rx 116.2 to 131.7. No hold violation is reported | `runs/full/137ab63.md` |
-| Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds, worst Gray pointer skew 1.28 ns, and each rule fails its crafted report | `make seeds SEEDS="1 2 3 4"` at 137ab63, `make cdc-cases` |
+| Out-of-context timing (a third above each clock) | walker with tables and layer demap 123.9, 124.1 and 128.1 MHz at 123 (bfc191d), receiver rx 196.3 and 184.4 and walk side 191.2 and 193.4 at 184 (8508198), store walk 125.2 and 127.6 and tx 177.9 and 171.8 (c89d49d), store core 249.4 and 264.1 (d1fe20e), merge and bypass buffer 188.5 and 189.0 at 164 (79e221d), layer demap 180.6 and 189.7 at 164, demapper 190.7 at 164, framer 211.0 and 198.4 at 184 (b71011d), control 167.1 and 164.2 at 82 (dacfc35), image's IDFT 103.6 and 99.0 at 164 (43471f5); two seeds each unless one figure is given | `runs/ooc/`, `make ooc` (the walker's, receiver's, store's and framer's newest figures by the same command, seeds 2 and 3 by hand, not in `runs/ooc/`) |
+| Whole device | heap placer, timing-driven, with the hard-block floorplan: seeds 1 to 4 route. Seed 1 uses 52,898 of 83,640 LUT4 sites (63%), 48,738 FF, 192 of 208 EBR and 116 of 156 multipliers. No seed meets every clock: on seed 1 core reaches 85.7 MHz, walk 83.4, tx 145.6, rx 126.1, ctrl 104.7 and SPI 132.9. Over the four seeds core reaches 84.5 to 85.7, walk 83.4 to 89.3 (met on none), tx 141.9 to 153.7 (met on all) and rx 107.9 to 126.1. No hold violation is reported | `runs/full/d2db471.md` |
+| Clock crossings on the routed device | every crossing passes the rule of its synchronizer on all four seeds, worst Gray pointer skew 2.08 ns, and each rule fails its crafted report | `make seeds SEEDS="1 2 3 4"` at d2db471, `make cdc-cases` |
 | Resources | 48,869 LUT4 sites, 192 of 208 EBR and 116 of 156 multipliers in the synthesized image, per unit in the specification (the units' LUT4 figures are those of 131b73b) | `make resources` at 8508198 |
 | Pins | every port has its ball, bank and I/O standard from the Trellis database | `make pins` |
 | Planted faults | nine drawn faults, all caught: two in the demapper, one in the FIFO, three pin or I/O faults in the LPF judged by `make pins`, a halved clock in the LPF judged by the timing report of `timing-cases`, and one each in `flow/report.py` and `flow/cdc_check.py` | `make mutants` in `make test` at c0129e4 |
@@ -73,8 +73,8 @@ Targets missed:
 
 1. The image's IDFT is the prime-factor design of 21,241 LUT4 sites, 52 EBR and 70 multipliers (131b73b), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Out of context it reaches 103.6 and 99.0 MHz against 164 (43471f5), below its own 122.88 MHz. Its latency is 5,215 cycles (42.4 us) at M = 3,240 against the 3,240 cycles of the HARQ budget, and seven lengths from 2,304 up take longer than M / 2 a transform, so two 3,072-point transforms a symbol build a backlog without limit.
 2. The rebuilt IDFT (`rtl/idft_dif`, doc/idft_rebuild.rst) meets its latency and throughput and is bit-exact in its unit testbench, but it packs into 124,015 LUT4 sites (148% of the device), 47 EBR and 56 multipliers (f9974c5), so it cannot enter the image. The biggest remaining costs in each position are the hold RAMs' input multiplexers (about 2,000 to 2,400 sites), the output multiplexers (about 1,500) and, at positions 5 to 7, the butterflies built for every radix in parallel (about 4,500 each). Each position alone reached only 60 to 83 MHz against 164 (a5cdef2 and earlier, not measured since), limited by its output decision loop, and the logic around the positions 101.4 and 105.9 MHz on seeds 1 and 2 (b8136bd, timed with the positions replaced by a pass-through stand-in kept outside the repository), limited by the reader's step. The specification's figures stand as its target.
-3. No seed meets every clock on the whole device (137ab63, heap placer, seeds 1 to 4, runs/full/137ab63.md). On the committed seed 1 core reaches 74.1 MHz against 122.88, walk 83.7 against 92.16, tx 129.9 and rx 122.0 against 138.24, while ctrl and SPI meet theirs. The best of each over the four seeds is core 94.2, walk 90.5, tx 131.8 and rx 131.7. Walk, which met its clock on four of eight seeds of 131b73b, now misses on all four, and its worst path on seed 1 is the store write stall into the LLR FIFO prefetch's clock enables (10.8 ns of routing); the next worst walk paths were not read. The worst core path is the image IDFT's stage unit 6, the worst rx path the receiver reset into the header FIFO, and the worst tx path the store queue's issue pointer into the reader's block page. The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
-4. The store's walk side reaches 126.8 and 123.3 MHz out of context and its tx side 181.0 and 185.9 against 184 (d1fe20e), so seed 1 misses the tx margin. The store takes 10,051 LUT4 sites against 9,500 (131b73b).
+3. No seed meets every clock on the whole device (d2db471, heap placer, seeds 1 to 4, runs/full/d2db471.md). On the committed seed 1 core reaches 85.7 MHz against 122.88, walk 83.4 against 92.16 and rx 126.1 against 138.24, while tx (145.6), ctrl and SPI meet theirs. This is below 131b73b's seed 1 (core 87.6, walk 92.9 and met, tx 131.7, rx 133.8), which the listed miss gave before, on core, walk and rx, so the miss has grown. Over the four seeds walk reaches 83.4 to 89.3 MHz and rx 107.9 to 126.1, and tx meets its clock on all four since the store reader's and framer's changes. The worst walk path on seed 1 is the store write port's `hold` into the `ready` enables (10.2 ns of routing), the worst rx path ends at a receiver register placed 30 columns from the receiver, and the worst core path is the image IDFT's stage unit 6. Seed to seed the figures move by 10% or more. Changes to the receiver and FIFO library, the image IDFT and merge and the walker and store write side each improved their units out of context, but routed together with the rest they made router2 diverge on 3 or 4 of 4 seeds, with the overuse where the walker, tables, control block and store page nets meet, so they are not in the image. The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
+4. The store's walk side reaches 125.2 and 127.6 MHz out of context and its tx side 177.9 and 171.8 against 184 (c89d49d), so both seeds miss the tx margin, on the reader's issue decision. The store takes 10,051 LUT4 sites against 9,500 (131b73b). The completion queue's registered read relies on the reader holding the issue pointer from its idle decision into the load, and the framer's header register changes in every idle cycle because nothing reads it there; both are held by simulation checks only.
 5. The receiver's rx side reaches 196.3 and 184.4 MHz out of context against 184 on seeds 1 and 2 (8508198), a margin of 0.4 MHz on seed 2, and its walk side 191.2 and 193.4. The walker with its tables and layer demap (`pusch_walk_top`) reaches 123.9, 124.1 and 128.1 MHz on seeds 1 to 3 at its target of 123 (bfc191d), against 133.2, 131.2 and 123.3 before the walk reset's reopen of kept slots.
 6. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
 7. EBR use is 192 of 208 against the plan's 160 for the base image. The RX FIFO takes 10 EBR for 2,048 entries, which the pause after a link loss needs. The bypass buffer keeps five rows (21 EBR) because the image's IDFT latency overfills three, and the rebuilt IDFT needs 47 EBR, so with it and three bypass rows the image would use 179.
@@ -124,7 +124,7 @@ Open and unchecked:
 26. The demapper's bit-test rounding is exact only while sinr x llr_scale x R stays below 2^47, which the largest values meet with 0.4% headroom, and its 15-bit u assumes 12-bit REs and a level gain of at most 106,811.
 27. The RX FIFO fill reaches 1,532 REs in the CI cases against the derivation's 1,395, 37% of the 4,088 REs the deframer's room check lets it fill. The 64-header FIFO beside it rests on the pacing rule, and its peak was not measured. The rule that a reset in mid-frame writes nothing more of that frame assumes both FIFOs reset within a cycle of each other, and no test places a reset at each cycle of a frame.
 28. The crossing check finds synchronizers and waivers by cell name, and the SPI state-enable waiver matches every flop named after the spi_mosi decode. The asynchronous set mode of the reset synchronizer stages is assumed by the check, not read from the report. It sees only what nextpnr times: clock-tree skew, the dual-clock memories' write-to-read paths and the capture of a PLL lock loss are unchecked. It takes its bounds from the report's clock constraints, so a halved clock passes it and only the timing verdict catches it. The small routed design of `timing-cases` exercises the single-bit, Gray pointer and reset rules without waivers, so the waivers are checked only on whole-device seeds.
-29. An async FIFO's levels still show the old count in the first cycle of a reset, where only full and empty refuse. The framer's refusal in the first cycle of its reset follows from its construction and no test targets it. nextpnr's eight global nets are all in use, so the rx and tx resets leave local registers, and Yosys merged two identical tx reset registers despite `keep`.
+29. An async FIFO's levels still show the old count in the first cycle of a reset, where only full and empty refuse. The framer's refusal in the first cycle of its reset follows from its construction and no test targets it. nextpnr's eight global nets are all in use, so the rx and tx resets leave local registers, and Yosys merges identical registers unless `(* keep *)` is on the process of every copy (keep on the signal does nothing), and the framer's `framer_reset` appears merged with the store's tx reset register, whose net name the framer's reset path carries in a routed seed of b71011d.
 30. The store tests leave some paths unreached: a core reset with entries still in the LLR FIFO followed by abort tokens for both parities, walk or tx resets of the store group in the store testbench, transform-precoded UEs there, and a new slot's tables arriving before the sweep reads a dropped slot's. The swept-slot record is matched by 16-bit slot number, so a UE idle for 65,536 slots could match a stale record. A store group reset clears the records, so aborts sent from tables before it can leave again after it. A UE discarded at its first entry after its aborts left logs no code 10 if its table is also unusable. The configuration check runs in the store unit test only. Both store and walker testbenches look inside their units in a few places, so a rename breaks their build.
 31. The top-level testbench does not rewrite tables that reset_n or a core PLL lock loss clears, so in reset_ctrl, lock_core_pll and lock_both_ref_stopped the first whole slot after the reset is the fourth, and CBs of the two before may go missing. The cases of slots lost at their first frame, of the rx clock loss and of the descriptor limit check the log code only, not its slot, symbol and UE, and tp_rx_hold_next_slot compares no counters. Where the hold lands in tp_rx_hold_next_slot rests on the testbench's SPI write time. The model still leaves frames accepted and the code 3 of a later slot's frame unchecked. The model stops at an RX FIFO overflow, so the data or abort split of pacing_overflow's dropped slot is not checked against it. Listed misses are matched with their exact figures, so an RTL change that moves a latency fails the stage until the list is updated.
 32. CONTROL bit 0 set again while a frame arrives may make the walker take the rest of that frame as the rest of the cut one. The interface note forbids it and leaves the outcome open.
