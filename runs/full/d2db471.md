@@ -41,9 +41,10 @@ Changes to the receiver and FIFO library (head registers that never shift, write
 | walk reset mend, RX FIFO, receiver, IDFT, merge, store reader and framer | 0 of 2, and 0 of 2 with `--placer-heap-beta 0.8 --tmg-ripup` | |
 | walk reset mend, RX FIFO, IDFT, merge, store reader and framer | 1 of 4 | seed 3: 95.52, 90.24, 130.62, 130.41 |
 | the same with the receiver and walker | 1 of 4 | seed 3: 93.76, 84.79, 126.09, 114.65 |
+| walk reset mend, RX FIFO, store reader and framer, receiver and FIFO library (without the kept reset copies), walker and store write side | 3 of 4 | seed 1: 83.64, 89.19, 133.26, 125.88; seed 2: 84.88, 75.36, 124.78, 122.76; seed 3: 80.22, 89.70, 142.65, 124.15 |
 | walk reset mend, RX FIFO, store reader and framer (this commit) | 4 of 4 | above |
 
-The IDFT's changes are common to every candidate that diverged. An earlier state of them alone on 52973b0 routed on seed 1 (core 91.93 MHz), as did the receiver's first change alone and the store reader's, framer's and walker's changes together. Timing-driven rip-up on the placement of this commit's seeds 1 and 2 ran past 370 iterations without ending and was stopped, so it gave no figures.
+The IDFT's changes are common to every candidate that diverged on most seeds. Without them, the receiver's and walker's changes routed three seeds of four, with rx higher than this commit on those seeds but tx below its clock on two and walk 75.4 MHz on one, so this commit leaves them out too. An earlier state of them alone on 52973b0 routed on seed 1 (core 91.93 MHz), as did the receiver's first change alone and the store reader's, framer's and walker's changes together. Timing-driven rip-up on the placement of this commit's seeds 1 and 2 ran past 370 iterations without ending and was stopped, so it gave no figures.
 
 Seed 1, coloured by unit (IDFT blue, walker yellow, receiver grey, bypass buffer purple, demapper green, store red, transmitter cyan, control brown):
 
