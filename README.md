@@ -73,7 +73,7 @@ Targets missed:
 
 1. The image's IDFT is the prime-factor design of 21,241 LUT4 sites, 52 EBR and 70 multipliers (131b73b), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Out of context it reaches 103.6 and 99.0 MHz against 164 (43471f5), below its own 122.88 MHz. Its latency is 5,215 cycles (42.4 us) at M = 3,240 against the 3,240 cycles of the HARQ budget, and seven lengths from 2,304 up take longer than M / 2 a transform, so two 3,072-point transforms a symbol build a backlog without limit.
 2. The rebuilt IDFT (`rtl/idft_dif`, doc/idft_rebuild.rst) meets its latency and throughput and is bit-exact in its unit testbench, but it packs into 124,015 LUT4 sites (148% of the device), 47 EBR and 56 multipliers (f9974c5), so it cannot enter the image. The biggest remaining costs in each position are the hold RAMs' input multiplexers (about 2,000 to 2,400 sites), the output multiplexers (about 1,500) and, at positions 5 to 7, the butterflies built for every radix in parallel (about 4,500 each). Each position alone reached only 60 to 83 MHz against 164 (a5cdef2 and earlier, not measured since), limited by its output decision loop, and the logic around the positions 101.4 and 105.9 MHz on seeds 1 and 2 (b8136bd, timed with the positions replaced by a pass-through stand-in kept outside the repository), limited by the reader's step. The specification's figures stand as its target.
-3. No seed meets every clock on the whole device (d2db471, heap placer, seeds 1 to 4, runs/full/d2db471.md). On the committed seed 1 core reaches 85.7 MHz against 122.88, walk 83.4 against 92.16 and rx 126.1 against 138.24, while tx (145.6), ctrl and SPI meet theirs. This is below 131b73b's seed 1 (core 87.6, walk 92.9 and met, tx 131.7, rx 133.8), which the listed miss gave before, on core, walk and rx, so the miss has grown. Over the four seeds walk reaches 83.4 to 89.3 MHz and rx 107.9 to 126.1, and tx meets its clock on all four since the store reader's and framer's changes. The worst walk path on seed 1 is the store write port's `hold` into the `ready` enables (10.2 ns of routing), the worst rx path ends at a receiver register placed 30 columns from the receiver, and the worst core path is the image IDFT's stage unit 6. Seed to seed the figures move by 10% or more. Changes to the receiver and FIFO library, the image IDFT and merge and the walker and store write side each improved their units out of context, but routed together with the rest they made router2 diverge on 3 or 4 of 4 seeds, with the overuse where the walker, tables, control block and store page nets meet, so they are not in the image. The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
+3. No seed meets every clock on the whole device (d2db471, heap placer, seeds 1 to 4, runs/full/d2db471.md). On the committed seed 1 core reaches 85.7 MHz against 122.88, walk 83.4 against 92.16 and rx 126.1 against 138.24, while tx (145.6), ctrl and SPI meet theirs. This is below 131b73b's seed 1 (core 87.6, walk 92.9 and met, tx 131.7, rx 133.8), which the listed miss gave before, on core, walk and rx, so the miss has grown. Over the four seeds walk reaches 83.4 to 89.3 MHz and rx 107.9 to 126.1, and tx meets its clock on all four since the store reader's and framer's changes. The worst walk path on seed 1 is the store write port's `hold` into the `ready` enables (10.2 ns of routing), the worst rx path ends at a receiver register placed 30 columns from the receiver, and the worst core path is the image IDFT's stage unit 6. Seed to seed the figures move by 10% or more. Changes to the receiver and FIFO library, the image IDFT and merge and the walker and store write side each improved their units out of context, but every combination with the IDFT's changes made router2 diverge on 3 or 4 of 4 seeds, with the overuse where the walker, tables, control block and store page nets meet, and the receiver's and walker's changes without them routed 3 of 4 seeds with tx below its clock on two, so none of them is in the image. The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
 4. The store's walk side reaches 125.2 and 127.6 MHz out of context and its tx side 177.9 and 171.8 against 184 (c89d49d), so both seeds miss the tx margin, on the reader's issue decision. The store takes 10,051 LUT4 sites against 9,500 (131b73b). The completion queue's registered read relies on the reader holding the issue pointer from its idle decision into the load, and the framer's header register changes in every idle cycle because nothing reads it there; both are held by simulation checks only.
 5. The receiver's rx side reaches 196.3 and 184.4 MHz out of context against 184 on seeds 1 and 2 (8508198), a margin of 0.4 MHz on seed 2, and its walk side 191.2 and 193.4. The walker with its tables and layer demap (`pusch_walk_top`) reaches 123.9, 124.1 and 128.1 MHz on seeds 1 to 3 at its target of 123 (bfc191d), against 133.2, 131.2 and 123.3 before the walk reset's reopen of kept slots.
 6. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
