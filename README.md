@@ -55,7 +55,7 @@ Figures name the commit and the run that made them. The CI figures below are fro
 | Rebuilt IDFT, unit testbench | all six runs bit-exact (every length alone and back to back, both mixed orders at the walker's pace and at two samples a cycle, a slot of 3,072-point transforms, random orders, cut-short and lost transforms, stalls and resets), also from three other power-up states, and nine rule runs of cut and lost transforms from four power-up states each (cut_by_token and left_open included, in which a token of another frame after an open transform must leave unchanged); latency 3,237 cycles at M = 3,240 against 3,240, steady period M / 2 at every length | `make unit-idft_dif`, `unit-idft_dif-rules` and `unit-idft_dif-powerup` in `make test` at 6b0d1a4 |
 | Top-level testbench, CI cases | 80 passed and 1 listed miss (idft_orders), plus tp_pair_then_cp on a build with three bypass rows. The cases include sender pacing, empty symbols 4 to 9, lane slips against the model's error log, a bypass overflow, a descriptor on one layer of a two-layer UE, a transform left open before the next slot, slots lost at their first frame (order, PRB count 0 and 274, CRC error, 25 descriptors, rx clock lost 5% and 10% in), slots that a link loss takes whole (the first slot after reset_n, two slots in a 600 us loss), a missing first frame after reset_n, walk holds released just before the next slot, a core hold over the next slot's first frame, walk holds in and just past a transform-precoded frame, walk holds before a UE's first frame of the slot and while a transform is in the IDFT, released after the slot's last frame, three slots lost whole before a 6,552-RE first frame on a bank of 128 descriptors, the alignment loss count, nine reset and PLL lock tests held to whole data from the slot after the reset, except slots whose tables reset_n or a core PLL lock loss cleared, and two runs from random power-up state. Every data CB is timed at the pins against 60 us and LATENCY_WORST within a ctrl cycle of the pins' figure less its offset. The eight planted faults of the testbench and three bad timed writes are caught | `make sim` in `make test` at 6b0d1a4 |
 | Line coverage of the RTL | 95.5% (4,524 of 4,738 lines) over the CI cases, against the release's 90% | `make coverage` at 973eb2d |
-| Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist (788 s) | `make sim-x` at 137ab63, `make sim-gate` at 973eb2d |
+| Four-state run and netlist smoke case | smoke_qpsk passes in Icarus on the elaborated design with no unknown output, and in Verilator on the synthesized netlist (788 s) | `make sim-x` at 3dc8708, `make sim-gate` at 973eb2d |
 | Full-size cases and 200 full-rate slots | 17 passed and 5 listed misses of the 60 us bound (item 12); full_rate_200 has 7,669 of 7,669 frames right and none missing, throttle never asserted | `make sim-full` at 973eb2d (1,386 s) |
 | 13 data symbols of 16 frames | both token cases bit-exact at full size, the store 0.335 us behind symbol 3 at the last symbol, tokens 0.166 us of it | `make sim-tokens` in `make sim-full` at 973eb2d |
 | Out-of-context timing (a third above each clock) | walker with tables and layer demap 123.9, 124.1 and 128.1 MHz at 123 (bfc191d), receiver rx 196.3 and 184.4 and walk side 191.2 and 193.4 at 184 (8508198), store walk 125.2 and 127.6 and tx 177.9 and 171.8 (c89d49d), store core 249.4 and 264.1 (d1fe20e), merge and bypass buffer 188.5 and 189.0 at 164 (79e221d), layer demap 180.6 and 189.7 at 164, demapper 190.7 at 164, framer 211.0 and 198.4 at 184 (b71011d), control 167.1 and 164.2 at 82 (dacfc35), image's IDFT 103.6 and 99.0 at 164 (43471f5); two seeds each unless one figure is given | `runs/ooc/`, `make ooc` (the walker's, receiver's, store's and framer's newest figures by the same command, seeds 2 and 3 by hand, not in `runs/ooc/`) |
