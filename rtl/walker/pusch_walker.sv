@@ -200,7 +200,7 @@ module pusch_walker
   logic        slot_held;      // the slot was opened only to drop it, behind held abort tokens
   logic        slot_known;     // slot_next follows an opened slot or a search
   logic        slot_resweep;   // the slot was opened only to drop it, held through a walk reset
-  logic        use_next;       // the lookup is for slot_next, skip_pending or reopen_pending
+  logic        use_next;       // the lookup is for slot_next
 
   assign parity = slot[0];
 
@@ -315,6 +315,7 @@ module pusch_walker
 
   // The lookup cycle reads row 0 of the bank it finds, so the load gains back
   // the cycle of the EBR output register. A miss discards that read.
+  assign use_next           = skip_pending || reopen_pending;
   assign head_slot          = use_next ? slot_next : head.header.slot;
   assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
   assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
@@ -790,7 +791,6 @@ module pusch_walker
       slot_held     <= 1'b0;
       slot_resweep  <= 1'b0;
       slot_known    <= 1'b0;
-      use_next      <= 1'b0;
       reopen_pending <= 1'b0;
     end else begin
       state <= next_state;
@@ -819,8 +819,6 @@ module pusch_walker
       else if (state == S_LOOKUP || output_lost) skip_pending <= 1'b0;
       if (reopen_c)                          reopen_pending <= 1'b1;
       else if (state == S_LOOKUP || output_lost) reopen_pending <= 1'b0;
-      if (skip_c || reopen_c)                use_next <= 1'b1;
-      else if (state == S_LOOKUP || output_lost) use_next <= 1'b0;
       if (state == S_LOOKUP)                 slot_skipped <= skip_pending;
       if (state == S_LOOKUP)                 slot_resweep <= reopen_pending && !held_open[head_slot[0]];
       if (lookup_c)                          slot_held    <= hold_c;

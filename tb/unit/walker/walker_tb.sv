@@ -303,10 +303,14 @@ module walker_tb;
     end
   end
 
-  function automatic int aborts_naming(int slot);
+  function automatic int count_of(int values [$], int value);
     int count = 0;
-    foreach (abort_named[index]) if (abort_named[index] == slot) count++;
+    foreach (values[index]) if (values[index] == value) count++;
     return count;
+  endfunction
+
+  function automatic int aborts_naming(int slot);
+    return count_of(abort_named, slot);
   endfunction
 
   // A loss of the link after it was up: link_error marks it and link_down
@@ -353,9 +357,7 @@ module walker_tb;
   endfunction
 
   function automatic int logged_any(int slot);
-    int count = 0;
-    foreach (log_slot[index]) if (log_slot[index] == slot) count++;
-    return count;
+    return count_of(log_slot, slot);
   endfunction
 
   // Walk held in reset for 400 cycles, as CONTROL = 0x21 then 0x01 does. The

@@ -46,7 +46,7 @@ Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and t
 
 ## Status
 
-Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 6b0d1a4, whose files differ from this commit's in this README and the run record of runs/full/d2db471.md: 13 stages passed in 10.9 minutes.
+Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at 6b0d1a4, whose files differ from this commit's in this README, the run record of runs/full/d2db471.md, the walker's lookup select, now the two pending flags it copied rather than a register of its own, and a counting helper of the walker unit testbench (lint, the walker unit testbench and `make sim` pass on them, and the layout was not run again): 13 stages passed in 10.9 minutes.
 
 | Item | Result | Source |
 |---|---|---|
