@@ -315,7 +315,6 @@ module pusch_walker
 
   // The lookup cycle reads row 0 of the bank it finds, so the load gains back
   // the cycle of the EBR output register. A miss discards that read.
-  assign use_next           = skip_pending || reopen_pending;
   assign head_slot          = use_next ? slot_next : head.header.slot;
   assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
   assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
@@ -393,6 +392,7 @@ module pusch_walker
   logic [1:0]                 reset_sweep;    // the store's sweep after the reset is owed
 
   assign reopen_parity = (reopen == 2'b11) ? reopen_first : reopen[1];
+  assign use_next      = skip_pending || reopen_pending;
 
   assign header_new_slot = (state == S_IDLE) || !head_check.same_slot;
   assign set_ready       = head_check.set_ready;
