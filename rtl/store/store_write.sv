@@ -1218,12 +1218,14 @@ module store_write
 `endif
 
   // ABORTS SENT FROM A CONFIGURATION
-  // Cleared by a group reset, because the completion queue that held them is
-  // cleared as well.
+  // Kept through a group reset, because the completion queue keeps its
+  // entries and the reader sends each of their CBs once. A sweep after the
+  // reset, when the walker opens the dropped slot again, therefore passes
+  // over the UEs whose aborts were pushed before it.
   always_ff @(posedge clock) begin
-    if (hard_reset || group_reset) begin
+    if (hard_reset) begin
       swept_valid <= '0;
-    end else begin
+    end else if (!group_reset) begin
       if (sweep_go && !sweep_held_live && sweep_held_push) swept_valid[sweep_held_context] <= 1'b1;
       if (start_live) swept_valid[s1_context] <= 1'b0;
     end

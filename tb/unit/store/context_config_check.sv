@@ -14,6 +14,8 @@ module context_config_check
   input  logic            entry_taken,     // an entry leaves the LLR FIFO head into the write port
   input  logic            entry_start,     // with entry_taken: a slot's first entry of its context
   input  logic            entry_abort,     // with entry_taken: a slot abort token
+  input  logic            entry_named,     // with entry_abort: the walker's abort, which names its slot
+  input  logic [15:0]     entry_slot,      // with entry_named: that slot
   input  logic [4:0]      entry_context,   // {parity, ue}
   input  logic [4:0]      read_address,
   input  context_config_t read_data,       // one cycle after the address
@@ -69,10 +71,12 @@ module context_config_check
       end
 
       // Only the dropped slot's own configurations, not those already
-      // written for the next slot of the parity.
+      // written for the next slot of the parity. The walker's abort names
+      // the dropped slot, which may have started no context.
       if (entry_taken && entry_abort)
         for (int ue = 0; ue < 16; ue++)
-          if (unread[{entry_context[4], 4'(ue)}] && written_slot[{entry_context[4], 4'(ue)}] == open_slot[entry_context[4]])
+          if (unread[{entry_context[4], 4'(ue)}]
+              && written_slot[{entry_context[4], 4'(ue)}] == (entry_named ? entry_slot : open_slot[entry_context[4]]))
             sweep_owed[{entry_context[4], 4'(ue)}] <= 1'b1;
 
       // WALKER WRITES

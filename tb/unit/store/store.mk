@@ -57,13 +57,15 @@ unit-store-misses: $(UNIT_STORE_TB)
 	  fi; \
 	done
 
-# Each fault breaks the registers behind the LLR FIFO in one way: the head
-# takes a new entry during a stall, the FIFO is popped during a stall, or the
-# core reset clears them.
+# The first three faults break the registers behind the LLR FIFO in one
+# way each: the head takes a new entry during a stall, the FIFO is popped
+# during a stall, or the core reset clears them. The fourth forgets at a
+# group reset which UEs' aborts the sweep has sent from their tables.
 UNIT_STORE_FAULTS := \
-  "s/    if (head_advance) head_entry  <= ahead_entry;/    head_entry  <= ahead_entry;/" \
-  "s/  assign fifo_pop     = !fifo_empty \&\& ahead_load;/  assign fifo_pop     = !fifo_empty;/" \
-  "s/      if (head_advance) head_valid  <= ahead_valid;/      if (head_advance || core_reset) head_valid  <= ahead_valid \&\& !core_reset;/"
+  "rtl/store/pusch_store.sv:s/    if (head_advance) head_entry  <= ahead_entry;/    head_entry  <= ahead_entry;/" \
+  "rtl/store/pusch_store.sv:s/  assign fifo_pop     = !fifo_empty \&\& ahead_load;/  assign fifo_pop     = !fifo_empty;/" \
+  "rtl/store/pusch_store.sv:s/      if (head_advance) head_valid  <= ahead_valid;/      if (head_advance || core_reset) head_valid  <= ahead_valid \&\& !core_reset;/" \
+  "rtl/store/store_write.sv:s/    end else if (!group_reset) begin/    end else if (group_reset) begin swept_valid <= '0; end else begin/"
 
 # The configuration check must also fail on a bad input, a context written
 # twice before the store has read it.
@@ -75,14 +77,15 @@ unit-store-faults: $(UNIT_STORE_TB)
 	else echo "unit-store: early configuration NOT caught"; exit 1; fi
 	@index=0; for fault in $(UNIT_STORE_FAULTS); do \
 	  index=$$((index + 1)); dir=$(UNIT_STORE_DIR)/fault$$index; mkdir -p $$dir; \
-	  sed -e "$$fault" rtl/store/pusch_store.sv > $$dir/pusch_store.sv; \
-	  if cmp -s rtl/store/pusch_store.sv $$dir/pusch_store.sv; then \
-	    echo "unit-store: fault $$index ($$fault) does not apply"; exit 1; fi; \
-	  sources=$$(echo $(UNIT_STORE_RTL) | sed -e "s@rtl/store/pusch_store.sv@$$dir/pusch_store.sv@"); \
+	  file=$${fault%%:*}; edit=$${fault#*:}; \
+	  sed -e "$$edit" $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then \
+	    echo "unit-store: fault $$index ($$edit) does not apply"; exit 1; fi; \
+	  sources=$$(echo $(UNIT_STORE_RTL) | sed -e "s@$$file@$$dir/$$(basename $$file)@"); \
 	  $(UNIT_STORE_VERILATOR) -Mdir $$dir/obj -o store_tb $$sources $(UNIT_STORE_TB_SRC) > $$dir/build.log 2>&1 \
 	    || { echo "unit-store: fault $$index does not build"; exit 1; }; \
 	  timeout 120 $$dir/obj/store_tb +seed=1 > $$dir/run.log 2>&1 || true; \
 	  if grep -q "^store_tb: PASS" $$dir/run.log; then \
-	    echo "unit-store: fault $$index ($$fault) NOT caught"; exit 1; fi; \
+	    echo "unit-store: fault $$index ($$edit) NOT caught"; exit 1; fi; \
 	  echo "unit-store: fault $$index caught: $$(grep -m1 -E 'ERROR|%Error|^store_tb: FAIL' $$dir/run.log || echo 'no summary line')"; \
 	done

@@ -1,4 +1,4 @@
-// Unit testbench of the store under write-port stalls and a core reset, against a de-interleaving reference.
+// Unit testbench of the store under write-port stalls, a core reset and walk resets, against a de-interleaving reference.
 module store_tb;
   import pusch_pkg::*;
   import store_pkg::*;
@@ -125,6 +125,8 @@ module store_tb;
     .entry_taken  (dut.write_port.entry_valid && dut.write_port.entry_pop),
     .entry_start  (dut.write_port.entry.slot_start),
     .entry_abort  (dut.write_port.entry.token && !dut.write_port.entry.good),
+    .entry_named  (dut.write_port.entry.symbol == ABORT_SLOT_SYMBOL),
+    .entry_slot   (dut.write_port.entry.timestamp),
     .entry_context({dut.write_port.entry.parity, dut.write_port.entry.ue}),
     .read_address (config_address),
     .read_data    (config_data),
@@ -528,9 +530,95 @@ module store_tb;
     end join_none
   endtask
 
-  // SLOT PLANS
   int slot_number = 1000;
 
+  // WALK RESET IN A WALKER'S SWEEP
+  // The walker drops a slot in which UE 0 has started and UEs 1 to 5 have
+  // not, and its abort names the slot. Walk is reset once the sweep has
+  // pushed the given number of entries. As for a kept slot, the walker then
+  // writes the tables again and aborts the slot by name once more, after the
+  // store's own sweep. Each CB of the slot must still leave once.
+  int sweep_reset_trials = 0;
+  int sweep_reset_errors = 0;
+
+  task automatic walker_abort(int plan);
+    llr_entry_t entry;
+    entry           = base_entry(plan, int'(ABORT_SLOT_SYMBOL));
+    entry.token     = 1'b1;
+    entry.good      = 1'b0;
+    entry.timestamp = 16'(plan_slot[plan]);
+    repeat (2) offer(entry);
+  endtask
+
+  task automatic sweep_reset_trial(int pushes);
+    int         first_plan = plan_count;
+    int         seen = 0;
+    int         swept = 0;
+    llr_entry_t entry;
+    for (int ue = 0; ue < 6; ue++) begin
+      int plan;
+      plan = add_fixed_plan(slot_number, ue, 1, 3, 2, 1, 2, 2, 40);
+      plan_res[plan][1] = 4;
+      plan_res[plan][2] = 4;
+      plan_res[plan][3] = 32;
+      plan_cut[plan]    = 1'b1;
+    end
+    for (int plan = first_plan; plan < plan_count; plan++) write_config(plan);
+
+    // UE 0's frame of symbol 1, which ends no CB
+    for (int re = 0; re < 4; re += 2) begin
+      entry = base_entry(first_plan, 1);
+      entry.slot_start = re == 0;
+      entry.valid      = 2'b11;
+      for (int n = 0; n < 2; n++)
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          entry.llr[n][bit_index] = 5'(llr_memory[8 * (plan_base[first_plan] + re + n) + bit_index]);
+      offer(entry);
+    end
+    entry       = base_entry(first_plan, 1);
+    entry.token = 1'b1;
+    entry.good  = 1'b1;
+    offer(entry);
+    plan_sent[first_plan] = 4;
+    walker_abort(first_plan);
+
+    for (int wait_cycles = 0; seen < pushes; wait_cycles++) begin
+      if (wait_cycles == 5000) begin
+        $display("store_tb: ERROR the sweep of slot %0d pushed %0d entries, not %0d", plan_slot[first_plan], seen, pushes);
+        sweep_reset_errors++;
+        break;
+      end
+      @(posedge clk_walk);
+      if (dut.write_port.push) seen++;
+    end
+    @(negedge clk_walk);
+    walk_reset = 1'b1;
+    repeat (20) @(negedge clk_walk);
+    walk_reset = 1'b0;
+    for (int wait_cycles = 0; swept != 2'b11; wait_cycles++) begin
+      if (wait_cycles == 5000) begin
+        $display("store_tb: ERROR the store's sweep after the walk reset never ended");
+        sweep_reset_errors++;
+        break;
+      end
+      @(posedge clk_walk);
+      swept = swept | int'(dut.sweep_done);
+    end
+    for (int plan = first_plan; plan < plan_count; plan++) write_config(plan);
+    walker_abort(first_plan);
+    slot_number++;
+
+    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
+      bit done = 1'b1;
+      for (int plan = first_plan; plan < plan_count; plan++) done = done && plan_done(plan);
+      if (done) break;
+      @(negedge clk_walk);
+    end
+    repeat (500) @(negedge clk_walk);
+    sweep_reset_trials++;
+  endtask
+
+  // SLOT PLANS
   task automatic run_slot(int ue_pool, int symbols, int largest, int cut_percent);
     int first_plan = plan_count;
     int last_plan;
@@ -640,6 +728,21 @@ module store_tb;
       slot_number++;
       for (int slot = 0; slot < 2; slot++) run_slot(3, 3, 24, 0);
     end
+
+    // WALK RESETS IN WALKER SWEEPS
+    // After everything before has left, so that no CB is on the link, and
+    // for a reset after UE 0's entry, after UE 1's, and after UE 3's.
+    begin
+      longint idle;
+      idle = 0;
+      while (idle < IDLE_LIMIT && !all_received()) begin
+        @(negedge clk_walk);
+        idle = ($time - last_output_time) / 10;
+      end
+    end
+    sweep_reset_trial(1);
+    sweep_reset_trial(2);
+    sweep_reset_trial(4);
 
     // DRAIN
     begin
@@ -770,18 +873,22 @@ module store_tb;
     $display("store_tb: %0d stall cycles in %0d stalls (%0d in random traffic), core reset while held %0s, first entry after it %0s",
              stall_cycles, stall_episodes, traffic_stalls, reset_done ? "done" : "NOT REACHED",
              first_cycle_refused ? "refused and sent again" : "taken");
-    $display("store_tb: pages in use at the end %0d, configuration rule violations %0d", pages_in_use,
-             config_violations);
+    $display("store_tb: pages in use at the end %0d, configuration rule violations %0d, walk resets in walker sweeps %0d",
+             pages_in_use, config_violations, sweep_reset_trials);
     if (traffic_stalls == 0) begin
       $display("store_tb: ERROR the write port never stalled in random traffic");
       failed++;
     end
     if (!reset_done) failed++;
+    if (sweep_reset_trials != 3) begin
+      $display("store_tb: ERROR %0d of 3 walk resets in walker sweeps were run", sweep_reset_trials);
+      failed++;
+    end
     if (pages_in_use != 0) begin
       $display("store_tb: ERROR %0d pages were not returned", pages_in_use);
       failed++;
     end
-    failed += output_errors + event_errors + reset_errors + config_violations + config_errors;
+    failed += output_errors + event_errors + reset_errors + config_violations + config_errors + sweep_reset_errors;
     $display("store_tb: %0d passed, %0d failed", passed, failed);
     $display("store_tb: %s", failed == 0 ? "PASS" : "FAIL");
     $finish;
