@@ -381,7 +381,7 @@ An async FIFO drives its full, empty and level outputs from registers. Full and 
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. A hold through CONTROL bit 4 is logged as code 6 too, but it counts no rx clock loss and sets no STICKY bit 2. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay committed, and commits, table writes and their replies go on during the reset. Through the reset the walker keeps, for each parity, the last slot whose bank it found, unless that slot took every frame more than 6,583 walk cycles (two symbol periods) before the reset or was dropped and its abort swept. Once the store has swept after the reset, or after 6,583 walk cycles without that sweep, the walker opens each kept slot again from its bank, the older first, before it takes any frame. A slot can therefore start in the first cycle after the reset only when no slot is kept. A kept slot that was open, or starting, expects its first frame again and is dropped by the usual rules: a frame of the slot is logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above, the first frame of a later slot as code 3 with the symbol and UE of the kept slot's first frame, after which it starts its own slot, 6,583 walk cycles without a frame as code 7, and a lost rx clock as code 6. Each counts a dropped slot and sets STICKY bit 3. A kept slot that had taken every frame or had been dropped, or that the walker was opening only to drop it, is dropped at once without a log entry or a count. Opening the slot writes its table to the context memory, so the store's sweep of its abort names every CB of every UE, and every CB of the slot that has not left by then leaves once as an abort frame, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. The slot's entries that leave core after the reset and before it is opened again are discarded by the store without an event. If the host has uncommitted the kept slot's bank or committed it for another slot during the reset, nothing is logged and the CBs of UEs that had no RE in the store leave no frame.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay committed, and commits, table writes and their replies go on during the reset. Through the reset the walker keeps, for each parity, the last slot whose bank it found, unless that slot took every frame more than 6,583 walk cycles (two symbol periods) before the reset or was dropped and its abort swept. It also keeps the number of the last slot that it opened and a pending rx clock loss. Once the store has swept after the reset, or after 6,583 walk cycles without that sweep, the walker opens each kept slot again from its bank, the older first, before it takes any frame. A kept slot that was open, or that the walker had found and not yet opened or dropped, expects its first frame again and is dropped by the usual rules: a frame of the slot is logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above, the first frame of a later slot as code 3 with the symbol and UE of the kept slot's first frame, after which it starts its own slot, 6,583 walk cycles without a frame as code 7, and a lost rx clock as code 6. While a loss from before the reset is pending, code 6 with the expected frame's symbol and UE takes the place of code 3. Each counts a dropped slot and sets STICKY bit 3. A kept slot that had taken every frame or had been dropped is dropped at once without a log entry or a count. Opening the slot writes its table to the context memory, and the store's sweep of its abort then sends an abort frame for every CB of each UE that had no RE in the store and whose aborts the store had not already queued from its table before the reset. The reset itself aborts the CBs of the UEs that had an RE in the store, so every CB of the slot that has not left by the reset leaves once as an abort frame, in CB order for each UE, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. After the kept slots, the first frame of a later slot m starts the lost-slot search below from the last slot that the walker opened. Each committed slot after that one and before m, among m - 4 to m - 1, lost every frame to the reset, and it is opened and dropped in slot order as code 3 with the symbol and UE of its first expected frame, or as code 6 while a loss is pending. Each counts a dropped slot and sets STICKY bit 3, and every CB of its table leaves once as an abort frame. The first such drop waits for the store's sweep after the reset, so a slot can start within a few cycles of the reset only when no slot is kept and none was lost. A slot's entries that leave core after the reset and before it is opened again are discarded by the store without an event. If the host has uncommitted a kept or lost slot's bank or committed it for another slot during the reset, nothing is logged for it and the CBs of its UEs that had no RE in the store leave no frame.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. A slot whose first frame arrives while those aborts wait for core is opened and dropped behind them without a log entry, so its CBs leave as abort frames. Frames are accepted from the next slot.
 tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
@@ -391,9 +391,9 @@ The list of CBs that need abort frames (every CB that holds pages) is kept in a 
 
 A lost rx clock holds rx in reset, with an asynchronous assert and a synchronous release when the clock returns. The reset empties the RX FIFO, so frames that were received whole but still wait in it are lost with the frame in progress. The walker sees the toggle synchronizer stop and drops the open slot as above, from the oldest frame it has not taken. A frame cut after its header is reported after the reset, so a slot whose first frame it was is dropped with code 6 as well. Until the walker accepts a frame again, a frame missing or out of sequence is logged as code 6 with the expected frame. CBs whose last RE the walker took before the loss, in a frame with a good verdict, still leave as data.
 
-Only the loss of a link that was up counts as a loss. From a walk reset the link is taken as down until the receiver first toggles, and a frame out of sequence before the walker accepts its first frame is then logged as code 3.
+Only the loss of a link that was up counts as a loss. From a walk reset the link is taken as down until the receiver first toggles, which is no loss, so a frame out of sequence before the walker accepts its first frame is logged as code 3 unless a loss from before the reset is still pending.
 
-The receiver reads a frame's header 14 words or more after it reaches the pins, so a loss can leave the walker nothing of a slot, from a slot's only frame cut early to every frame of several slots. The walker keeps a flag from the loss until it accepts a frame. While it is set, the first frame of a later slot m makes the walker look for committed banks of the slots between the last slot that it opened and m, among the four slot numbers below m. After a walk reset, before it has opened a slot, it looks at those four alone. It opens each slot that it finds from its bank, in slot order, and drops it at once with code 6 and the symbol and UE of its first expected frame. Opening a slot writes its table to the context memory, from which the store's abort sweep sends its CBs. A slot whose table has no valid UE is closed without a drop. A slot whose bank is no longer committed when the walker looks is passed over, because none of its CBs can be named. Each slot number is compared with the banks from a register, so the search takes two walk cycles for each number, and the pause that it adds is derived in the section on the RX FIFO. The interface note's section on where requests meet gives the outcome.
+The receiver reads a frame's header 14 words or more after it reaches the pins, so a loss can leave the walker nothing of a slot, from a slot's only frame cut early to every frame of several slots. A walk reset can do the same, because the rx side discards frames while it lasts. The walker keeps a flag from the loss or the walk reset until it accepts a frame. While it is set, the first frame of a later slot m makes the walker look for committed banks of the slots between the last slot that it opened and m, among the four slot numbers below m. Before it has opened a slot since reset_n or a core PLL lock loss, it looks at those four alone. It opens each slot that it finds from its bank, in slot order, and drops it at once with the symbol and UE of its first expected frame, as code 6 while a loss of the link is pending and as code 3 otherwise. The loss and the number of the last slot opened survive a walk reset, and a slot that the walker has found but not yet dropped when walk is reset is kept and dropped after it as the walk row states, so each slot is logged and counted once. Opening a slot writes its table to the context memory, from which the store's abort sweep sends its CBs. A slot whose table has no valid UE is closed without a drop. A slot whose bank is no longer committed when the walker looks is passed over, because none of its CBs can be named. Each slot number is compared with the banks from a register, so the search takes two walk cycles for each number. The pause that it adds after a link loss is derived in the section on the RX FIFO, and the pause after a walk reset, with the kept slots and the store's sweep ahead of it, is not derived. The interface note's section on where requests meet gives the outcome.
 
 A lock loss of the TX PLL resets tx and the store group. A lock loss of the core PLL resets core, walk and ctrl. These survive it, because only reset_n resets them:
 

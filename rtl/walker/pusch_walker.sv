@@ -335,6 +335,7 @@ module pusch_walker
   logic          link_error_pending;
   error_t        link_error_pending_code;
   logic          link_lost;     // the link went down since the last accepted frame
+  logic          search_armed;  // a link loss or walk reset since the last accepted frame
   logic          skip_c;
   logic          jump_c;
   logic          advance_c;
@@ -343,12 +344,15 @@ module pusch_walker
   logic          reopen_c;
 
   // LOST SLOT SEARCH
-  // After a link loss the committed slots between the last slot and the head
-  // frame's slot are opened and dropped in slot order, by stepping slot_next
-  // through the window of LOSS_WINDOW numbers below the frame's slot. The
-  // compares are registered, and a step waits a cycle for them and for the
-  // table lookup of slot_next (preload_hit) to follow it.
-  logic          searching;       // a link loss is not yet followed by a lookup
+  // After a link loss or a walk reset the committed slots between the last
+  // slot and the head frame's slot are opened and dropped in slot order, by
+  // stepping slot_next through the window of LOSS_WINDOW numbers below the
+  // frame's slot. The compares are registered, and a step waits a cycle for
+  // them and for the table lookup of slot_next (preload_hit) to follow it.
+  // slot_next survives a walk reset, so the search starts after the last
+  // slot looked up, and a slot that the reset caught before its drop was
+  // logged is kept as an open slot below.
+  logic          searching;       // a link loss or walk reset is not yet followed by a lookup
   logic [15:0]   search_gap;      // head frame's slot less slot_next
   logic          search_before;   // slot_next lies before the head frame's slot
   logic          search_far;      // slot_next lies outside the window, or is not known
@@ -372,12 +376,13 @@ module pusch_walker
   // leave no frame. The last slot looked up in each parity is therefore kept
   // through a walk reset, and reset only with the tables. After the reset,
   // and once the store has swept its contexts, each kept slot is opened again
-  // from its bank, the older first. One that was open returns to S_OPEN,
-  // where the usual rules drop it. One that had closed or dropped is dropped
-  // at once without an event. Either way the store's sweep then names every
-  // CB from the context memory. A closed slot is kept for TIMEOUT_CYCLES, the
-  // bound taken for an entry's way through core, and a dropped one until the
-  // store has swept its abort.
+  // from its bank, the older first. One that was open, or looked up and not
+  // yet opened or dropped, returns to S_OPEN, where the usual rules drop it.
+  // One that had closed or dropped is dropped at once without an event.
+  // Either way the store's sweep then names every CB from the context memory,
+  // and passes over the UEs whose aborts it has already sent. A closed slot
+  // is kept for TIMEOUT_CYCLES, the bound taken for an entry's way through
+  // core, and a dropped one until the store has swept its abort.
   localparam int AGE_BITS = $clog2(TIMEOUT_CYCLES + 1);
 
   logic [1:0]                 held_valid;
@@ -390,6 +395,7 @@ module pusch_walker
   logic                       reopen_parity;
   logic                       reopen_pending; // the next lookup opens a kept slot
   logic [1:0]                 reset_sweep;    // the store's sweep after the reset is owed
+  logic [15:0]                slot_resume;    // slot_next at the reset, for after the kept slots
 
   assign reopen_parity = (reopen == 2'b11) ? reopen_first : reopen[1];
   assign use_next      = skip_pending || reopen_pending;
@@ -535,8 +541,10 @@ module pusch_walker
                 end else if (searching && search_before && !preload_hit) begin
                   advance_c = 1'b1;
                 end else if (searching && search_before) begin
-                  skip_c        = !sweep_owed[slot_next[0]];
-                  sweep_blocked = sweep_owed[slot_next[0]];
+                  // The end of the store's sweep after a walk reset would
+                  // pass for the end of this drop's sweep, so it waits for it.
+                  skip_c        = !sweep_owed[slot_next[0]] && !reset_sweep[slot_next[0]];
+                  sweep_blocked = sweep_owed[slot_next[0]] || reset_sweep[slot_next[0]];
                 end else if (!sweep_owed[head_slot[0]]) begin
                   lookup_c   = 1'b1;
                   next_state = S_LOOKUP;
@@ -602,7 +610,7 @@ module pusch_walker
             end else if (slot_skipped) begin
               abort_c      = 1'b1;
               abort_log_c  = 1'b1;
-              abort_code_c = ERR_RX_CLOCK;
+              abort_code_c = link_lost ? ERR_RX_CLOCK : ERR_SEQUENCE;
             end else if (slot_held || slot_resweep) begin
               abort_c = 1'b1;
             end else begin
@@ -746,16 +754,24 @@ module pusch_walker
   // when no slot was open to drop at the time (a slot's first frame cut before
   // the receiver had read its header), so it is logged as a lost rx clock.
   // Only a loss of a link that was up counts, which link_error marks, and not
-  // the time after a reset before the receiver first runs.
+  // the time after a reset before the receiver first runs. A walk reset
+  // keeps a loss, and it starts a search of its own, because frames that it
+  // turned away can take slots whole.
   always_ff @(posedge clock) begin
-    if (reset)           link_lost <= 1'b0;
-    else if (link_error) link_lost <= 1'b1;
-    else if (accepted)   link_lost <= 1'b0;
+    if (tables_reset)              link_lost <= 1'b0;
+    else if (!reset && link_error) link_lost <= 1'b1;
+    else if (!reset && accepted)   link_lost <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (tables_reset)              search_armed <= 1'b0;
+    else if (reset || link_error)  search_armed <= 1'b1;
+    else if (accepted)             search_armed <= 1'b0;
   end
 
   assign slot_next_write = state == S_LOOKUP || set_slot_c || jump_c || advance_c || reopen_c;
 
-  assign searching  = link_lost && !skip_pending;
+  assign searching  = search_armed && !skip_pending;
   assign search_gap = head.header.slot - slot_next;
 
   always_ff @(posedge clock) begin
@@ -778,7 +794,6 @@ module pusch_walker
     if (reset) begin
       state         <= S_IDLE;
       slot          <= '0;
-      slot_next     <= 16'd1;
       timeout       <= 1'b0;
       accepted      <= 1'b0;
       head_wait     <= !tables_reset && held_valid != 2'b00;
@@ -790,8 +805,12 @@ module pusch_walker
       slot_skipped  <= 1'b0;
       slot_held     <= 1'b0;
       slot_resweep  <= 1'b0;
-      slot_known    <= 1'b0;
       reopen_pending <= 1'b0;
+
+      // A kept slot's lookup borrows slot_next, which then returns to the
+      // value that it had at the reset.
+      if (reopen_pending) slot_next   <= slot_resume;
+      else                slot_resume <= slot_next;
     end else begin
       state <= next_state;
 
@@ -804,9 +823,12 @@ module pusch_walker
       event_error_ue       <= event_ue_c;
       release_bank         <= release_c;
 
-      if (state == S_LOOKUP || set_slot_c) begin
+      if ((state == S_LOOKUP && !reopen_pending) || set_slot_c) begin
         slot      <= head_slot;
         slot_next <= head_slot + 16'd1;
+      end else if (state == S_LOOKUP) begin
+        slot      <= head_slot;
+        slot_next <= slot_resume;
       end else if (jump_c) begin
         slot_next <= head.header.slot - 16'(LOSS_WINDOW);
       end else if (advance_c) begin
@@ -892,6 +914,11 @@ module pusch_walker
       else if (!timeout)          idle_cycles <= idle_cycles + 16'd1;
       timeout <= state == S_OPEN && !take && timeout_soon;
     end
+
+    // The search after a walk reset starts from the last slot looked up, so
+    // only the tables' reset clears it.
+    if (tables_reset) slot_next  <= 16'd1;
+    if (tables_reset) slot_known <= 1'b0;
   end
 
   always_ff @(posedge clock) begin
@@ -1608,7 +1635,7 @@ module pusch_walker
       if (state == S_LOOKUP && head_hit) begin
         held_valid[head_slot[0]]  <= 1'b1;
         held_slot[head_slot[0]]   <= head_slot;
-        held_open[head_slot[0]]   <= reopen_pending ? held_open[head_slot[0]] : !skip_pending && !slot_held;
+        held_open[head_slot[0]]   <= reopen_pending ? held_open[head_slot[0]] : 1'b1;
         held_closed[head_slot[0]] <= 1'b0;
       end
     end

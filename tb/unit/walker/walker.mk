@@ -31,7 +31,13 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # reset: no kept slot is opened again, an open one is dropped at once, the
 # drop of a closed one counts, a kept slot opens before the store's sweep, a
 # closed slot is kept for good, a swept one is kept, a kept slot is opened
-# again and again, or the newer of two goes first.
+# again and again, or the newer of two goes first. Across a walk reset: the
+# reset starts no search, it clears a pending link loss, a slot caught
+# before its drop was logged is kept as one to drop without an event, the
+# reset forgets the last slot looked up, the search drops a slot before the
+# store's sweep after the reset, a slot that the search finds without a
+# link loss is logged as code 6, or a kept slot's lookup leaves the search
+# after that slot.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
@@ -40,7 +46,7 @@ UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/" \
   "rtl/walker/pusch_tables.sv:s/    .reset_in (reset_ctrl),/    .reset_in (reset_ctrl || reset_walk),/" \
   "rtl/walker/pusch_tables.sv:s/    .destination_reset(1'b0),/    .destination_reset(reset_tables),/" \
-  "rtl/walker/pusch_walker.sv:s/else if (link_error) link_lost <= 1'b1;/else if (link_down)  link_lost <= 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/else if (!reset && link_error) link_lost <= 1'b1;/else if (!reset \&\& link_down)  link_lost <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LOSS_WINDOW    = 4 /parameter int LOSS_WINDOW    = 0 /" \
   "rtl/walker/pusch_walker.sv:s/owed_valid\[half\])  sweep_owed\[half\] <= 1'b1;/owed_valid[half])  sweep_owed[half] <= 1'b0;/" \
   "rtl/walker/pusch_walker.sv:s/reopen       <= tables_reset ? 2'b00 : held_valid;/reopen       <= 2'b00;/" \
@@ -50,7 +56,14 @@ UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_walker.sv:s/if (held_closed\[half\] && held_age\[half\] == AGE_BITS'(TIMEOUT_CYCLES))/if (1'b0)/" \
   "rtl/walker/pusch_walker.sv:s/&& owed_slot\[half\] == held_slot\[half\])/\&\& 1'b0)/" \
   "rtl/walker/pusch_walker.sv:s/reopen_pending) reopen\[head_slot\[0\]\] <= 1'b0;/reopen_pending) reopen[head_slot[0]] <= 1'b1;/" \
-  "rtl/walker/pusch_walker.sv:s/reopen_first <= 1'((held_slot\[1\] - held_slot\[0\]) >> 15);/reopen_first <= !1'((held_slot[1] - held_slot[0]) >> 15);/"
+  "rtl/walker/pusch_walker.sv:s/reopen_first <= 1'((held_slot\[1\] - held_slot\[0\]) >> 15);/reopen_first <= !1'((held_slot[1] - held_slot[0]) >> 15);/" \
+  "rtl/walker/pusch_walker.sv:s/else if (reset || link_error)  search_armed <= 1'b1;/else if (link_error)  search_armed <= 1'b1;/" \
+  "rtl/walker/pusch_walker.sv:s/if (tables_reset)              link_lost <= 1'b0;/if (tables_reset || reset)     link_lost <= 1'b0;/" \
+  "rtl/walker/pusch_walker.sv:s/<= reopen_pending ? held_open\[head_slot\[0\]\] : 1'b1;/<= reopen_pending ? held_open[head_slot[0]] : !skip_pending \&\& !slot_held;/" \
+  "rtl/walker/pusch_walker.sv:s/if (tables_reset) slot_known <= 1'b0;/if (tables_reset || reset) slot_known <= 1'b0;/" \
+  "rtl/walker/pusch_walker.sv:s/skip_c        = !sweep_owed\[slot_next\[0\]\] && !reset_sweep\[slot_next\[0\]\];/skip_c        = !sweep_owed[slot_next[0]];/" \
+  "rtl/walker/pusch_walker.sv:s/abort_code_c = link_lost ? ERR_RX_CLOCK : ERR_SEQUENCE;/abort_code_c = ERR_RX_CLOCK;/" \
+  "rtl/walker/pusch_walker.sv:s/slot_next <= slot_resume;/slot_next <= head_slot + 16'd1;/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

@@ -361,11 +361,13 @@ module walker_tb;
   endfunction
 
   // Walk held in reset for 400 cycles, as CONTROL = 0x21 then 0x01 does. The
-  // link counts as down from the reset until the receiver's next toggle.
-  task automatic walk_hold();
+  // link counts as down from the reset until the receiver's next toggle. The
+  // reset empties the RX FIFO, which a test can ask for.
+  task automatic walk_hold(bit empty_fifo = 1'b0);
     @(negedge clock_walk);
     reset_walk = 1'b1;
     link_down  = 1'b1;
+    if (empty_fifo) rx_head = rx_tail;
     wait_walk(400);
     @(negedge clock_walk);
     reset_walk = 1'b0;
@@ -375,6 +377,11 @@ module walker_tb;
 
   task automatic wait_walk(int cycles);
     repeat (cycles) @(negedge clock_walk);
+  endtask
+
+  // Waits for the first context write of a slot's table
+  task automatic wait_load(int slot);
+    @(posedge clock_walk iff (!reset_walk && context_write && int'(context_write_data.slot) == slot));
   endtask
 
   // RESULTS
@@ -674,11 +681,11 @@ module walker_tb;
     check(count == 12 && scale == 19 && logged(ERR_RX_CLOCK, 703) == 0,
           $sformatf("slot 703 after the loss is whole (%0d REs, llr_scale %0d)", count, scale));
 
-    // A LOSS BEFORE THE FIRST SLOT
-    // After a walk reset no slot has been seen, so the walker looks for lost
-    // slots among the four slot numbers below the frame's. Slot 801 is lost
-    // whole, slot 797 is committed but outside that window, and slot 802
-    // follows.
+    // A LOSS FAR FROM THE LAST SLOT
+    // After a walk reset and a loss, the last slot opened (703) lies far
+    // below the frame's, so the walker looks for lost slots among the four
+    // slot numbers below the frame's. Slot 801 is lost whole, slot 797 is
+    // committed but outside that window, and slot 802 follows.
     write_ue(0, 0, 1, 12);
     write_ue(2, 0, 1, 12);
     write_ue(3, 0, 1, 12);
@@ -979,6 +986,159 @@ module walker_tb;
     clear_ue(1, 1);
     clear_ue(3, 1);
 
+    // WALK RESET OVER A WHOLE SLOT
+    // Every frame of slot 1402 arrives while walk is held, so the walker never
+    // looks it up. Slot 1403's first frame makes the search drop it as code 3
+    // with its first expected frame (symbol 1, UE 2), once the store's sweep
+    // after the reset has ended. Slot 1401 closed long before the reset and
+    // lies in the window, and it is left alone.
+    write_ue(2, 0, 1, 12);
+    clear_ue(0, 0);
+    write_ue(0, 1, 2, 24, 0, 2);
+    write_ue(1, 0, 1, 12);
+    host_commit_spaced(2, 1401);
+    host_commit_spaced(0, 1402);
+    host_commit_spaced(1, 1403);
+    wait_walk(4000);
+    push_slot(1401, 0, 1);
+    wait_walk(9000);
+    dropped_after = dropped;
+    group_sweep_hold = 1'b1;
+    walk_hold();
+    push_slot(1403, 0, 1);
+    wait_walk(1000);
+    check(loads_of(1402) == 0 && aborts_naming(1402) == 0,
+          $sformatf("slot 1402 is not dropped before the store's sweep after the reset (%0d loads, %0d aborts)",
+                    loads_of(1402), aborts_naming(1402)));
+    group_sweep_hold = 1'b0;
+    wait_walk(3000);
+    check(logged_at(ERR_SEQUENCE, 1402, 1, 2) == 1 && logged_any(1402) == 1 && aborts_naming(1402) == 1
+          && loads_of(1402) == 1 && dropped == dropped_after + 1,
+          $sformatf("slot 1402, lost whole to a walk hold, is dropped as code 3 with symbol 1 and UE 2 (%0d entries, %0d aborts, %0d loads, %0d drops)",
+                    logged_any(1402), aborts_naming(1402), loads_of(1402), dropped - dropped_after));
+    count = slot_res(1403, scale);
+    check(count == 12 && logged_any(1403) == 0 && logged_any(1401) == 0 && aborts_naming(1401) == 0 && loads_of(1401) == 1,
+          $sformatf("slot 1403 is whole and slot 1401 before the reset is left alone (%0d REs, %0d aborts of 1401)",
+                    count, aborts_naming(1401)));
+
+    // WALK RESET DURING THE LOST-SLOT SEARCH
+    // Slots 1405 and 1406 are lost with the link. The walk reset comes while
+    // the search loads slot 1405, before its drop is logged, and the RX FIFO
+    // loses slot 1407's frame. Both slots are still dropped once as code 6
+    // with their first expected frames, and slot 1407 sent again is whole.
+    write_ue(3, 0, 1, 12);
+    host_commit_spaced(2, 1404);
+    host_commit_spaced(3, 1405);
+    host_commit_spaced(0, 1406);
+    host_commit_spaced(1, 1407);
+    wait_walk(4000);
+    push_slot(1404, 0, 1);
+    wait_walk(2000);
+    link_loss(100);
+    wait_walk(200);
+    dropped_after = dropped;
+    push_slot(1407, 0, 1);
+    wait_load(1405);
+    walk_hold(1'b1);
+    push_slot(1407, 0, 1);
+    wait_walk(4000);
+    count = slot_res(1407, scale);
+    check(logged_at(ERR_RX_CLOCK, 1405, 0, 0) == 1 && logged_any(1405) == 1 && aborts_naming(1405) == 1
+          && logged_at(ERR_RX_CLOCK, 1406, 1, 2) == 1 && logged_any(1406) == 1 && aborts_naming(1406) == 1
+          && dropped == dropped_after + 2 && count == 12 && logged_any(1407) == 0,
+          $sformatf("slots 1405 and 1406 are dropped once as code 6 across a walk reset in the search, and slot 1407 is whole (%0d and %0d entries, %0d and %0d aborts, %0d drops, %0d REs)",
+                    logged_any(1405), logged_any(1406), aborts_naming(1405), aborts_naming(1406), dropped - dropped_after,
+                    count));
+
+    // WALK RESET DURING A SEARCH DROP'S SWEEP
+    // As above, but slot 1409's drop is logged and its sweep held when walk
+    // is reset. Slot 1409 is aborted by name again without a second event,
+    // the search goes on from slot 1410, and slot 1411 is whole.
+    host_commit_spaced(2, 1408);
+    host_commit_spaced(3, 1409);
+    host_commit_spaced(0, 1410);
+    host_commit_spaced(1, 1411);
+    wait_walk(4000);
+    push_slot(1408, 0, 1);
+    wait_walk(2000);
+    link_loss(100);
+    wait_walk(200);
+    dropped_after = dropped;
+    sweep_hold = 1'b1;
+    push_slot(1411, 0, 1);
+    while (aborts_naming(1409) == 0) wait_walk(1);
+    walk_hold(1'b1);
+    sweep_hold = 1'b0;
+    push_slot(1411, 0, 1);
+    wait_walk(4000);
+    count = slot_res(1411, scale);
+    check(logged(ERR_RX_CLOCK, 1409) == 1 && logged_any(1409) == 1 && aborts_naming(1409) == 2
+          && logged_at(ERR_RX_CLOCK, 1410, 1, 2) == 1 && logged_any(1410) == 1 && aborts_naming(1410) >= 1
+          && dropped == dropped_after + 2 && count == 12 && logged_any(1411) == 0,
+          $sformatf("slot 1409, dropped with its sweep owed at the reset, is aborted again without an event, slot 1410 is dropped once and slot 1411 is whole (%0d and %0d entries, %0d and %0d aborts, %0d drops, %0d REs)",
+                    logged_any(1409), logged_any(1410), aborts_naming(1409), aborts_naming(1410), dropped - dropped_after,
+                    count));
+
+    // WALK RESET DURING A DROP BEHIND HELD TOKENS
+    // Slot 1413 starts while a core reset holds slot 1412's abort, and walk is
+    // reset while it is loaded to be dropped. It is kept as a slot that had
+    // not started, so its next frame drops it as code 3 and it counts once.
+    write_ue(1, 0, 2, 24);
+    write_ue(2, 0, 2, 24);
+    host_commit_spaced(1, 1412);
+    host_commit_spaced(2, 1413);
+    wait_walk(4000);
+    push_frame(1412, 0, 0);
+    wait_walk(300);
+    @(negedge clock_core);
+    reset_core = 1'b1;
+    wait_walk(50);
+    push_frame(1412, 1, 0);
+    wait_walk(300);
+    dropped_after = dropped;
+    push_frame(1413, 0, 0);
+    wait_load(1413);
+    fork
+      walk_hold(1'b1);
+      begin
+        wait_walk(100);
+        @(negedge clock_core);
+        reset_core = 1'b0;
+      end
+    join
+    wait_walk(1000);
+    push_frame(1413, 1, 0);
+    wait_walk(3000);
+    check(logged_at(ERR_SEQUENCE, 1413, 1, 0) == 1 && logged_any(1413) == 1 && aborts_naming(1413) == 1
+          && dropped == dropped_after + 1,
+          $sformatf("slot 1413, caught by a walk reset before its drop behind held tokens, counts once (%0d entries, %0d aborts, %0d drops)",
+                    logged_any(1413), aborts_naming(1413), dropped - dropped_after));
+
+    // WALK RESET AFTER A DROP, WITH AN OLDER SLOT KEPT
+    // Slot 1415 has closed and slot 1416 has been dropped and swept when walk
+    // is held, so only slot 1415 is kept. Its lookup after the reset must not
+    // take the search back to slot 1416, which slot 1417's first frame would
+    // then drop a second time.
+    write_ue(3, 0, 1, 12);
+    host_commit_spaced(3, 1415);
+    host_commit_spaced(0, 1416);
+    host_commit_spaced(1, 1417);
+    wait_walk(4000);
+    push_slot(1415, 0, 1);
+    wait_walk(1000);
+    push_frame(1416, 2, 2);
+    wait_walk(1000);
+    dropped_after = dropped;
+    walk_hold();
+    wait_walk(1000);
+    push_slot(1417, 0, 2);
+    wait_walk(3000);
+    count = slot_res(1417, scale);
+    check(logged_at(ERR_SEQUENCE, 1416, 2, 2) == 1 && logged_any(1416) == 1 && aborts_naming(1416) == 1
+          && loads_of(1416) == 1 && aborts_naming(1415) == 1 && dropped == dropped_after && count == 24,
+          $sformatf("slot 1416, dropped before the reset, is not dropped again after slot 1415's lookup (%0d entries, %0d aborts, %0d loads, %0d more drops, %0d REs of 1417)",
+                    logged_any(1416), aborts_naming(1416), loads_of(1416), dropped - dropped_after, count));
+
     // TABLES LOST WITH CTRL
     // reset_n resets ctrl, walk and core together. Bank 3 committed before it
     // for slot 1207, and bank 1 whose commit for slot 1209 is still crossing
@@ -1012,9 +1172,10 @@ module walker_tb;
         if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
             && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 1207 || log_slot[index] == 1209))
             && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)
-            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316})
+            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316, 1402, 1413, 1416})
             && !(log_code[index] == ERR_TIMEOUT && log_slot[index] == 1305)
-            && !(log_code[index] == ERR_RX_CLOCK && log_slot[index] inside {701, 702, 801, 1001, 1101, 1317})) begin
+            && !(log_code[index] == ERR_RX_CLOCK
+                 && log_slot[index] inside {701, 702, 801, 1001, 1101, 1317, 1405, 1406, 1409, 1410})) begin
           unexpected++;
           $display("walker_tb: ERROR unexpected event code %0d slot %0d", log_code[index], log_slot[index]);
         end
