@@ -32,7 +32,8 @@ Where the interface and the specification leave a choice, the model takes these,
 * Pages are counted as the specification states (tiles of 7 REs by Qm rows, ``floor(64 / Qm)`` tiles a page), for the CB being filled and for CBs waiting for their frame's verdict. A released CB leaves the store at once in the model.
 * An allocation mismatch is counted once per UE, at its last frame, when that frame is good.
 * Two kind 4 descriptors that select one UE-symbol are a table error.
-* A walk hold is placed against the model's RX FIFO read times. A frame that arrives at the pins while walk is held is turned away and counts an RX FIFO overflow, and a frame still in the FIFO at the hold is lost with it. A CB leaves as data only if it has left on the link before the hold, which the model takes to be within 6 us of its frame's last read for CP-OFDM and never within M core cycles of it for a transform. The held slot is dropped as a sequence error at the next frame after the release. The model refuses a hold that starts or ends within 1 us of a frame at the pins (0.5 us after its end), or that falls where it cannot tell whether a CB has left, and it does not run the timeout across a hold.
+* A walk hold is placed against the model's RX FIFO read times. A frame that arrives at the pins while walk is held, or that ends there more than 0.05 us after the hold write, is turned away or cut and counts an RX FIFO overflow. A frame still in the FIFO at the hold is lost with it and counts nothing. A CB leaves as data only if it has left on the link before the hold, which the model takes to be within 6 us of its frame's last read for CP-OFDM and never within M core cycles of it for a transform. The held slot is dropped as a sequence error at the next frame after the release. The model refuses a hold that starts from 0.05 us before to 0.2 us after a frame ends at the pins, a release within 1 us of a frame at the pins, and a hold that falls where it cannot tell whether a CB has left, and it does not run the timeout across a hold.
+* A slot that the walker had not opened and that lost a frame to a walk hold is opened from its bank at the first frame after the release and dropped as a sequence error, unless that frame is of the slot itself, which then drops it by the rules above. A clock loss before the hold keeps its lost-slot search through the hold, and the search runs at that frame as it would have at the first frame after the loss, so a lost slot that the hold also took is dropped as a lost slot. A slot that has closed or dropped is never dropped again, so every CB of a dropped slot leaves exactly once.
 
 Counters that the model does not follow are written as ``# name unchecked: reason`` lines and are not checked. These are ``alignment_losses`` in every case without an expected error log (the cases with one must read 0), ``frames_accepted`` where good frames fall in dropped slots, and ``sequence_errors`` and ``slots_dropped`` where a frame of a later slot ends an open slot or the store is exhausted.
 

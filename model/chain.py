@@ -105,10 +105,13 @@ EMPTY_LATEST_US = 0.59
 # WALK HOLDS
 # A walk reset empties the RX FIFO and the store group. The model places it
 # against its own read times and refuses a hold that lands where those times
-# cannot decide the outcome.
+# cannot decide the outcome. On the RTL of a42a282 the RX FIFO refuses writes
+# 0.03 to 0.05 us after spi_cs_n rises at the end of the hold write, and the
+# receiver takes a frame's verdict 0.09 us after its last word at the pins.
 HOLD_MARGIN_US = 1.0                # the reset's crossing from ctrl and the spread of the read times
 HOLD_RELEASE_US = 6.0               # from a CP-OFDM CB's last read to its last word on the link, at the most
-HOLD_WRITE_US = 0.5                 # from a frame's last word at the pins to its last RX FIFO write, at the most
+HOLD_WRITE_US = 0.2                 # from a frame's last word at the pins to its verdict in the RX FIFO, at the most
+HOLD_CUT_US = 0.05                  # a frame ending later than this after the hold starts loses its verdict
 
 
 def scan_cycles(bank, symbol):
@@ -324,6 +327,8 @@ class Chain:
         self.drain = RxDrain(self.clock)
         self.holds = sorted(holds, key=lambda hold: hold.start_us)
         self.caught = []               # CBs that a walk hold takes before they leave
+        self.hold_lost = set()         # slots not yet opened that lost a frame to a walk hold
+        self.loss_pending = False      # a walk hold came between a clock loss and the search it starts
 
     # EVENTS
 
@@ -409,11 +414,17 @@ class Chain:
     def _slots_lost_whole(self, received):
         """Open and drop every committed slot between the last slot seen and the first frame after an rx clock loss.
 
-        The loss took all of their frames. A slot whose bank holds no valid UE leaves nothing."""
-        if self.open is not None or self.last_slot is None or self.previous_end is None:
+        The loss took all of their frames. A slot whose bank holds no valid UE leaves nothing,
+        and a slot that has already closed or dropped leaves nothing more. A walk hold after
+        the loss leaves the search to the first frame after the release."""
+        if self.open is not None or self.last_slot is None:
             return
-        if not any(self.previous_end - 1 <= loss_word < received.start for loss_word, _ in self.clock.losses):
-            return
+        if not self.loss_pending:
+            if self.previous_end is None:
+                return
+            if not any(self.previous_end - 1 <= loss_word < received.start for loss_word, _ in self.clock.losses):
+                return
+        self.loss_pending = False
         seen = self.last_slot
         span = (received.header.slot - seen) & 0xFFFF
         if span >= 0x8000:
@@ -423,10 +434,35 @@ class Chain:
                 continue
             slot = (seen + step) & 0xFFFF
             bank_index = self.memory.bank_for_slot(slot)
-            if not any(entry.valid for entry in self.memory.bank(bank_index).ues):
+            if slot in self._ended_slots() or not any(entry.valid for entry in self.memory.bank(bank_index).ues):
                 continue
             self._open_slot(slot, bank_index)
             self._abort_slot("rx clock lost")
+
+    def _ended_slots(self):
+        return {slot for slot, *_ in self.slot_log}
+
+    def _drop_lost_in_hold(self, own_slot=None):
+        """Open and drop each slot that a walk hold took frames of before the walker opened it.
+
+        Its frames were turned away or emptied from the RX FIFO, so it is dropped
+        after the release as a sequence error, once. The slot of the frame after
+        the release is left to that frame."""
+        lost = self.hold_lost - {own_slot} - self._ended_slots()
+        self.hold_lost = set()
+        if not lost:
+            return
+        if self.open is not None:
+            raise ChainError(f"slots {sorted(lost)} lost frames to a walk hold while slot {self.open.slot} "
+                             "was open, which the model does not follow")
+        reference = self.last_slot if self.last_slot is not None else min(lost)
+        for slot in sorted(lost, key=lambda number: (number - reference) & 0xFFFF):
+            bank_index = self.memory.bank_for_slot(slot)
+            if bank_index is None or not any(entry.valid for entry in self.memory.bank(bank_index).ues):
+                continue
+            self._open_slot(slot, bank_index)
+            self.counters["sequence_errors"] += 1
+            self._abort_slot("walk reset")
 
     def frame(self, received):
         if received.verdict == "align":
@@ -442,6 +478,7 @@ class Chain:
             return
         self._between_frames(received.start)
         self._slots_lost_whole(received)
+        self._drop_lost_in_hold(header.slot)
         if received.verdict == "good":
             self.counters["frames_accepted"] += 1
         elif received.verdict == "crc":
@@ -613,7 +650,10 @@ class Chain:
         return next((hold for hold in self.holds if not hold.ended), None)
 
     def _walk_reset(self, hold):
-        """The walker keeps the open slot through the reset and drops it at the slot's next frame."""
+        """The walker keeps the open slot through the reset and drops it at the slot's next frame.
+
+        A clock loss since the last frame still has its search for the slots it took
+        whole, at the first frame after the release."""
         if hold.started:
             return
         hold.started = True
@@ -622,7 +662,15 @@ class Chain:
             self.open.held = True
         elif self.caught:
             raise ChainError(f"a walk hold at {hold.start_us:.3f} us takes CBs of a slot that is already closed")
+        if self.last_slot is not None and self.previous_end is not None and any(
+                self.previous_end - 1 <= loss_word and self.clock.time_us(loss_word) < hold.start_us
+                for loss_word, _ in self.clock.losses):
+            self.loss_pending = True
         self.previous_end = None
+
+    def _lost_to_hold(self, slot):
+        if (self.open is None or slot != self.open.slot) and slot not in self._ended_slots():
+            self.hold_lost.add(slot)
 
     def _walk_release(self, hold):
         self._walk_reset(hold)
@@ -634,7 +682,12 @@ class Chain:
         self.drain.queued.clear()
 
     def _turned_away(self, received):
-        """A frame that arrives while walk is held is discarded at the full RX FIFO and counted as an overflow."""
+        """A frame that arrives while walk is held, or is still arriving when the hold starts, is lost.
+
+        The RX FIFO reports full from the hold, so the frame is discarded or loses
+        the rest of its words, and it counts an RX FIFO overflow. A frame whose
+        verdict lands at the hold's start could go either way, and one that ends
+        after the release writes its last word, so the model refuses both."""
         hold = self._pending_hold()
         if hold is None:
             return False
@@ -645,13 +698,17 @@ class Chain:
             return self._turned_away(received)
         if end < hold.start_us - HOLD_WRITE_US:
             return False
-        if start > hold.start_us + HOLD_MARGIN_US and end < hold.end_us - HOLD_MARGIN_US:
+        if end > hold.start_us + HOLD_CUT_US and end < hold.end_us - HOLD_MARGIN_US:
             self._walk_reset(hold)
             self.counters["rx_fifo_overflows"] += 1
+            self._lost_to_hold(received.header.slot)
             return True
+        if end <= hold.start_us + HOLD_CUT_US:
+            raise ChainError(f"frame at word {received.start} ends at the pins at {end:.3f} us, within "
+                             f"{HOLD_WRITE_US} us before or {HOLD_CUT_US} us after the walk hold at "
+                             f"{hold.start_us:.3f} us")
         raise ChainError(f"frame at word {received.start} is at the pins from {start:.3f} to {end:.3f} us, "
-                         f"within {HOLD_MARGIN_US} us of the walk hold from {hold.start_us:.3f} "
-                         f"to {hold.end_us:.3f} us")
+                         f"within {HOLD_MARGIN_US} us of the walk release at {hold.end_us:.3f} us")
 
     def _emptied_by_hold(self, record):
         """A frame sent before the hold whose last entry the walker had not read is lost with the FIFO.
@@ -663,6 +720,7 @@ class Chain:
         if hold is None or hold.started or record.taken < hold.start_us + HOLD_MARGIN_US:
             return False
         self._walk_reset(hold)
+        self._lost_to_hold(record.slot)
         return True
 
     def _caught_by_hold(self, record):
@@ -696,6 +754,7 @@ class Chain:
     def finish(self, stream_end):
         """End of the input stream: an open slot times out if the stream ran long enough."""
         if self.open is None:
+            self._drop_lost_in_hold()
             return
         self._between_frames(stream_end)
         if self.open is not None:

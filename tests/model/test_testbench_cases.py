@@ -110,11 +110,30 @@ def test_walk_hold_refuses_what_it_cannot_place():
     with pytest.raises(gen_cases.chain.ChainError, match="too close to the walk hold"):
         gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[near])
 
-    # The hold starts while UE 11's frame of symbol 6 is at the pins
-    middle = (frames[6, 11].start + frames[6, 11].end) // 2
-    across = gen_cases.chain.WalkHold(builder.clock.time_us(middle), release_us)
-    with pytest.raises(gen_cases.chain.ChainError, match="within 1.0 us of the walk hold"):
+    # UE 11's frame of symbol 6 ends at the pins just after the hold starts
+    across = gen_cases.chain.WalkHold(builder.clock.time_us(frames[6, 11].end) - 0.02, release_us)
+    with pytest.raises(gen_cases.chain.ChainError, match="0.05 us after the walk hold"):
         gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[across])
+
+    # The release comes while UE 11's frame of symbol 8 is at the pins
+    middle = (frames[8, 11].start + frames[8, 11].end) // 2
+    late = gen_cases.chain.WalkHold(builder.clock.time_us(frames[6, 11].start) - 5.0, builder.clock.time_us(middle))
+    with pytest.raises(gen_cases.chain.ChainError, match="of the walk release"):
+        gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[late])
+
+
+def test_walk_hold_inside_a_frame_loses_the_frame():
+    builder = gen_cases.case_walk_reset_unsent_cp()
+    builder.build()
+    frames = {(sent.header.symbol, sent.header.ue): sent for sent in builder.writer.frames
+              if sent.header.slot == gen_cases.SLOT_BASE}
+    middle = (frames[6, 11].start + frames[6, 11].end) // 2
+    hold = gen_cases.chain.WalkHold(builder.clock.time_us(middle), builder.clock.time_us(frames[8, 11].end) + 40.0)
+    result = gen_cases.chain.run_case(CASES / "walk_reset_unsent_cp", holds=[hold])
+    held = [record.frame for record in result.outputs if record.frame.slot == gen_cases.SLOT_BASE]
+    assert [(frame.ue, frame.abort) for frame in held] == [(2, False), (2, False), (11, True), (11, True)]
+    assert result.counters["rx_fifo_overflows"] == 3
+    assert (result.counters["slots_dropped"], result.counters["sequence_errors"]) == (1, 1)
 
 
 def test_walk_hold_drops_the_held_slot_at_the_next_frame():
