@@ -88,13 +88,15 @@ tp_walk_hold            32,153   symbol walk held from inside a frame of M = 1,2
 walk_reset_unsent_cp    66,128   symbol walk held 10 to 90 us into slot n, before UE 11's first frame, released after the slot
 walk_reset_unsent_tp    36,302   symbol walk held 1 to 6 us after the frames of symbol 1, while UE 3's transform is in the IDFT
 loss_three_slots_full   45,710   symbol rx clock lost 1.1 ms from early in slot n's first frame, then a 6,552-RE frame of slot n+3
+walk_reset_whole_slot   65,902   symbol walk held from 1.1 to 10 us before slot n's first frame to 36 to 56 us after its last
+walk_reset_after_loss   56,776   symbol rx clock lost 600 us in slot n, walk held in the lost-slot search or slot n's sweep
 token_run               131,825  symbol 13 data symbols of 16 frames at 256-QAM, DMRS at symbol 2 (build only)
 token_run_one           131,661  symbol the same REs in one frame a symbol (build only)
 full_rate_200           13.9 M   symbol 200 full-load slots inside the host envelope, TP at QPSK in some (build only)
 full_rate_cut           varies   symbol chosen slots of full_rate_200 sent alone, slot 12161 by default (build only)
 ======================= ======== ====== ==========================================================================================
 
-smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to loss_three_slots_full are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
+smoke_qpsk, reset_base, pacing_line_rate, pacing_overflow, empty_symbols and the cases from mask_one_layer to walk_reset_after_loss are written by ``tb/top/gen_cases.py`` through the model's generator, and the two token cases by the generator itself. ``make sim`` runs the model again on the expected files of smoke_qpsk, reset_base, pacing_line_rate and empty_symbols, which are not among the model's own cases. pacing_overflow is left out (see below). ``make model-test`` writes every case of ``tb/top/gen_cases.py`` again and compares it with the committed files.
 
 Credit pacing keeps the interface's RE credit, four idle words before a frame and an RX FIFO fill of at most 1,395 REs, but sends symbols closer than one symbol period, so latency is not checked on those cases. Symbol pacing adds the specification's spacing of 4,937 rx cycles between symbol starts, and those cases keep the specification's host envelope (at QPSK where transform-precoded symbols would otherwise break it). Full-size cases are all symbol-paced, and their manifests count any breach of the envelope. The testbench holds the CBs of symbol-paced cases to the 60 us bound (see latency at the pins below). Each case has its own ppm offset within 100 ppm and a per-lane skew of up to 12 bits (3 word cycles). store_exhausted is over the aim of 20,000 words because 43,008 REs at 256-QAM fill the store, and the sender cannot deliver them faster than the walker drains them.
 
@@ -154,6 +156,18 @@ The testbench can time a CONTROL write so that spi_cs_n rises at its end a given
 * walk_reset_unsent_cp has UE 2 in symbols 1 to 3 with two CBs and UE 11 on two layers in symbols 6 to 8, and walk_reset_unsent_tp has transform-precoded UE 3 (M = 1,200) in symbol 1 alone and CP-OFDM UE 9 in symbols 1 to 3. Both share the table with slot n+1. CONTROL = 0x21 ends 10, 26, 44, 58, 80 or 90 us after UE 2's frame of symbol 1 starts at the pins, or 1, 2.7, 4.3 or 6 us after UE 9's frame of symbol 1 ends there, and CONTROL = 0x01 ends 36 to 56 us after slot n's last frame ends, 8 us or more before slot n+1's first frame. No frame of slot n arrives after the release, and UE 11, or UE 3, has no RE in the store at the hold. The model runs once per hold (see the model rules). Every CB of slot n must leave exactly once, as data where it left before the hold and otherwise as an abort frame, so every CB of UE 11 and of UE 3 leaves as an abort frame. Slot n+1 must leave whole, the counters must read as the model gives them (one slot dropped, one sequence error and an RX FIFO overflow for each frame turned away), and the log must hold exactly code 3 for slot n, whose symbol and UE are not checked.
 
 In walk_hold_next_slot and tp_walk_hold the counters of CRC errors, length errors, slots without a table, rx clock losses, allocation mismatches, store exhaustion and refused table writes must read 0 (``testbench_counters``). The walk row lets the others count the frames lost in the hold.
+
+Walk holds over slots the walker has not opened
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+walk_reset_whole_slot and walk_reset_after_loss hold walk while a slot has frames on the link that the walker has not opened. They are symbol-paced, time both CONTROL writes as above and run the model once per hold. Every CB of a dropped slot must leave exactly once as an abort frame, in CB order within its UE, every other CB as data, and STICKY bit 3 must be set at the end (``+expect_sticky=8``). The log entries are checked for their code and slot only.
+
+* walk_reset_whole_slot has UE 2 in symbols 1 to 3 and a UE B in symbols 6 to 8, with the same table in slot n+1. The first table has UE 2 and UE 5 (layer 1) on 2 PRBs and one CB each, the second UE 2 on 5 PRBs with 2 CBs and UE 9 on two layers of 6 PRBs with 3 CBs, and the third UE 2 on 7 PRBs with 3 CBs and UE 14 on two layers of 11 PRBs with 2 CBs. CONTROL = 0x21 ends 1.1, 3 or 10 us before slot n's first frame starts at the pins with the first table, 2.5 us with the second and 6 us with the third, and CONTROL = 0x01 ends 36 to 56 us after slot n's last frame ends. Each later table has its own input files under ``runs/``. All six frames of slot n are turned away, so every CB of slot n leaves as an abort frame and slot n+1 leaves whole. The counters must read one slot dropped, one sequence error and six RX FIFO overflows, and the log must hold exactly code 3 for slot n.
+* walk_reset_after_loss commits slots n-1 to n+2 on banks 1, 0, 2 and 3 as clock_two_slots does, and slot n+3 on bank 1 once slot n-1 has left it. Every slot has UE 2 (8 PRBs, 3 CBs) and UE 9 (two layers of 4 PRBs, 2 CBs) in symbols 1 to 3, with DMRS over all of symbol 1. Slot n-1 is whole, the rx clock stops for 600 us 10% into slot n's first frame, before the receiver reads its header, and nothing more of slots n and n+1 is sent. Slot n+2's first frame then starts the walker's search for the two lost slots. CONTROL = 0x21 ends from 0.4 us before to 0.8 us after that frame starts at the pins in six search runs and 1.42 to 2.2 us after it in five sweep runs, and CONTROL = 0x01 ends 5 to 15 us later. Slot n+2's frames of symbol 1 are turned away, cut or emptied from the RX FIFO by the hold, or reach the walker before it and complete no CB, and its later frames arrive after the release. Slots n, n+1 and n+2 must each be dropped once, so their 15 CBs leave as abort frames, slots n-1 and n+3 leave whole, and the counters read three slots dropped, one rx clock loss and the overflows of the frames that the hold cut. The log must hold code 6 for slot n, code 6 for slot n+1 and an entry of any code for slot n+2, in this order. Slot n+2 is logged as code 6 where the loss is still pending and as code 3 where the walker had found its bank, so sequence errors are not checked.
+
+We measured where these holds reach the walker with a probe of its state in a scratch copy of the testbench, which is not in the repository, on the RTL of a42a282. Walk enters reset and the RX FIFO reports full 0.03 to 0.05 us after spi_cs_n rises, and the receiver takes a frame's verdict 0.09 us after the frame ends at the pins. In walk_reset_after_loss the walker reads slot n+2's first frame 0.24 us after it starts at the pins, looks up slot n at 0.28 us and drops it at 0.73 us, looks up slot n+1 at 0.83 us and drops it at 1.29 us, and looks up slot n+2 at 1.81 us, when the store's sweep of slot n has ended (1.79 us). The search runs therefore reset the walker before it reads the frame (-0.4 and 0 us), in slot n's search step (0.29 and 0.36 us), between slot n's drop and slot n+1's lookup (0.7 us) and in slot n+1's search step (0.8 us). The sweep runs reset it while the store sweeps slot n (1.42 and 1.6 us) and in slot n+2's lookup and load (1.8 to 2.2 us). The model does not add the search's pause to its read times, so it takes the frames of symbol 1 as read before the later holds, where the walker still held them in the RX FIFO. They complete no CB, so the outcome does not change.
+
+On the RTL of a42a282 every run of walk_reset_whole_slot fails: no frame of slot n leaves, slots dropped, sequence errors and CBs aborted read 0, the log is empty and STICKY bit 3 is clear. Ten of the eleven runs of walk_reset_after_loss fail. In the search runs slot n+1 leaves no log entry and no frame, except its abort frames at 0.8 us, and slots dropped reads 1 up to 0.36 us and 2 at 0.7 and 0.8 us. Up to 0.36 us slot n leaves no log entry either, and at -0.4 and 0 us no frame. The log holds code 3 for slot n+2 in every run. In the sweep runs at 1.42, 1.6, 2.0 and 2.2 us the CBs of slot n, or of slot n+1 at 2.0 and 2.2 us, leave twice and CBs aborted reads 18 or 20. The sweep run at 1.8 us passes.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
@@ -281,7 +295,7 @@ pll_lock_losses                0x009C   table_writes_refused           0x00BC
    ``code slot symbol ue`` in decimal for each error log entry, oldest first. The testbench reads the error log after the counters and requires exactly these entries. The model logs only CRC and length errors, so only cases without any other logged event can have it, and the generator refuses to write the file for the others.
 
 ``runs/<run>/``
-   Files of one run of the case that differ from the case's own, which hold the first run's. ``tools/run_cases.py`` puts them in place of the case's files for that run, and a file that replaces nothing or a folder that names no run fails the case. The walk reset cases keep each hold's expected files here, and loss_three_slots_full the input files of each cut point.
+   Files of one run of the case that differ from the case's own, which hold the first run's. ``tools/run_cases.py`` puts them in place of the case's files for that run, and a file that replaces nothing or a folder that names no run fails the case. The walk reset cases keep each hold's expected files here, loss_three_slots_full the input files of each cut point and walk_reset_whole_slot those of each table.
 
 ``manifest.json``
    Seed, case, parameters, the command that wrote the folder, the slots, the lane skew and ppm, notes on where events were placed, and for symbol-paced cases the latency estimate. Where the testbench checks more than the model's files, the manifest of a case that ``tb/top/gen_cases.py`` writes also gives:
@@ -388,7 +402,8 @@ Every check of the model tests is also run on a bad input, in the tests themselv
 * the one-frame-per-CB check on a dropped and a repeated frame;
 * ``python3 -m model run`` on a flipped payload bit and a changed counter;
 * the pacing check on a frame moved too close to the one before;
-* the envelope check on a single CB of E = 90,720.
+* the envelope check on a single CB of E = 90,720;
+* the exactly-once check of the walk hold tests on a model that drops no slot lost to a hold, and on one whose walk reset ends the lost-slot search.
 
 The top-level testbench's own checks are run on bad input as follows:
 
@@ -399,7 +414,7 @@ The top-level testbench's own checks are run on bad input as follows:
 * reset_ctrl fails on a copy of reset_base with one payload bit of the last slot flipped;
 * ``tb/top/store_lag.py`` fails on frame times without the word 0 line and on an unparsed line.
 
-The last five were run by hand on scratch copies at 35650c3 and 860e497 and are not part of ``make test``.
+The last five were run by hand on scratch copies at 35650c3 and 860e497 and are not part of ``make test``. The STICKY check of ``+expect_sticky`` fails in every run of walk_reset_whole_slot on the RTL of a42a282, which drops no slot there (STICKY 00000200 lacks bits 00000008).
 
 The checks added at 2b01699, b4e3227 and 866c642 were run by hand on bad input with the testbench of 1d14fb1, and each failed:
 

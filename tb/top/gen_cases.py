@@ -818,6 +818,142 @@ def loss_three_slots_variants():
             for fraction in LOSS_CUT_FRACTIONS}
 
 
+# WALK RESET OVER A WHOLE SLOT
+# Slots n and n+1 share a table: UE 2 in symbols 1 to 3 and a UE B of 5 to 14
+# in symbols 6 to 8. Walk is held from 1.1 to 10 us before slot n's first
+# frame until 36 to 56 us after its last, so every frame of slot n is turned
+# away and the walker sees nothing of it. A table other than the first has
+# input files of its own under runs/, so it gets one hold.
+WHOLE_SLOT_TABLES = (
+    # UE B, two layers, PRBs of UE 2 and of UE B, CBs of UE 2 and of UE B, then hold and release in us
+    ((5, False, 2, 2, 1, 1), ((1.1, 36), (3.0, 42), (10.0, 56))),
+    ((9, True, 5, 6, 2, 3), ((2.5, 48),)),
+    ((14, True, 7, 11, 3, 2), ((6.0, 52),)),
+)
+
+
+def whole_slot_case(table, seed=330):
+    ue_b, two_layers, prbs_2, prbs_b, cbs_2, cbs_b = table
+    entries = {
+        2: _entry(layer=0, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=prbs_2),
+        ue_b: _entry(two_layers=two_layers, layer=0 if two_layers else 1, qm=2, first_symbol=6, symbol_count=3,
+                     prb_start=prbs_2, prb_count=prbs_b),
+    }
+    builder = _unsent_slots("walk_reset_whole_slot", seed, entries, {2: cbs_2, ue_b: cbs_b})
+    builder.notes.append(f"slot {SLOT_BASE}: CONTROL = 0x21 1.1 to 10 us before the slot's first frame starts at the "
+                         "pins and 0x01 36 to 56 us after its last frame ends, so every frame of the slot is turned "
+                         f"away; slot {SLOT_BASE + 1} has the same table")
+    builder.notes.append("tables of the runs, UE 2 in symbols 1 to 3 and UE B in symbols 6 to 8: " + "; ".join(
+        f"UE 2 on {prbs} PRBs with {cbs} CB{'s' if cbs > 1 else ''} and UE {ue} on {prbs_ue} PRBs "
+        f"{'of two layers' if layers else 'of layer 1'} with {cbs_ue} CB{'s' if cbs_ue > 1 else ''}"
+        for (ue, layers, prbs, prbs_ue, cbs, cbs_ue), _ in WHOLE_SLOT_TABLES))
+    return builder
+
+
+def case_walk_reset_whole_slot(seed=330):
+    return whole_slot_case(WHOLE_SLOT_TABLES[0][0], seed)
+
+
+def whole_slot_runs():
+    """Each run's builder, testbench arguments and walk hold."""
+    runs = {}
+    for table, holds in WHOLE_SLOT_TABLES:
+        for hold_us, release_us in holds:
+            builder = whole_slot_case(table)
+            builder.build()
+            frames = [sent for sent in builder.writer.frames if sent.header.slot == SLOT_BASE]
+            name = f"walk_reset_whole_slot_ue{table[0]}_{f'{hold_us:g}'.replace('.', 'p')}us"
+            runs[name] = (builder, *timed_hold(builder, pin_bit(builder, frames[0].start), -hold_us,
+                                               pin_bit(builder, max(sent.end for sent in frames)), release_us))
+    return runs
+
+
+def timed_hold(builder, hold_bit, hold_us, release_bit, release_us):
+    """Testbench arguments and the model's walk hold, each write timed from a stream bit.
+
+    Without a release bit the release is timed from the hold write. The
+    testbench starts the hold write a microsecond ahead of its own length,
+    and a table write must not hold the SPI port then."""
+    lead_words = math.ceil(max(0.0, 1.0 - hold_us) * link.WORD_RATE_HZ / 1e6) + WRITE_WORDS
+    if tables_done(builder) > hold_bit // 4 - lead_words:
+        raise AssertionError(f"{builder.name}: a table write still holds the SPI port at the hold")
+    start = stream_time_us(builder, hold_bit) + hold_us
+    plusargs = ["+reset_kind=walk", f"+reset_bit={hold_bit}", f"+reset_offset_ns={round(1000 * hold_us)}"]
+    if release_bit is None:
+        plusargs.append(f"+release_after_ns={round(1000 * release_us)}")
+        return plusargs, chain.WalkHold(start, start + release_us)
+    plusargs += [f"+release_bit={release_bit}", f"+release_offset_ns={round(1000 * release_us)}"]
+    return plusargs, chain.WalkHold(start, stream_time_us(builder, release_bit) + release_us)
+
+
+# WALK RESET AFTER A LINK LOSS
+# Slot n-1 on bank 1 is whole, slots n to n+2 are committed on banks 0, 2 and
+# 3, and the rx clock stops 10% into slot n's first frame for 600 us, before
+# the receiver reads its header. Nothing more of slots n and n+1 is sent, and
+# slot n+2's first frame starts the walker's search for the two lost slots.
+# Walk is held from 0.4 us before to 0.8 us after that frame starts at the
+# pins, around the search, or from 1.42 to 2.2 us after it, around the
+# store's sweep of slot n's aborts, and released 5 to 15 us later. Every slot
+# has the same table, with DMRS over all of symbol 1, so slot n+2's frames
+# that reach the walker before the hold complete no CB. Slot n+2's later
+# symbols arrive after the release, and slot n+3 on bank 1 follows whole.
+LOSS_HOLD_CUT_FRACTION = 0.1
+SEARCH_HOLDS = ((-0.4, 5), (0.0, 8), (0.29, 10), (0.36, 15), (0.7, 12), (0.8, 6))
+SWEEP_HOLDS = ((1.42, 14), (1.6, 5), (1.8, 8), (2.0, 11), (2.2, 15))
+
+
+def _lost_slot_bank(rng):
+    entries = {
+        2: _entry(layer=0, qm=4, first_symbol=1, symbol_count=3, prb_start=0, prb_count=8),
+        9: _entry(two_layers=True, qm=2, first_symbol=1, symbol_count=3, prb_start=8, prb_count=4),
+    }
+    return _bank(rng, entries, [_dmrs((1,))], {2: 3, 9: 2}, e_limit=600)
+
+
+def case_walk_reset_after_loss(seed=331):
+    builder = _builder("walk_reset_after_loss", "ci", seed, {"cut_fraction": LOSS_HOLD_CUT_FRACTION},
+                       pacing="spaced")
+    rng = builder.rng
+    bank = _lost_slot_bank(rng)
+    for number in range(SLOT_BASE - 1, SLOT_BASE + 4):
+        builder.add_slot(fill_slot(rng, number, copy.deepcopy(bank)))
+    commit_ahead(builder, [1, 0, 2, 3])
+    builder.slots[0].frames[-1].gap_after = FIRST_GAP_WORDS
+    items = builder.slots[1].frames[0].header.items
+    _, cut_after = _cut_first_frame(builder, builder.slots[1], CLOCK_LONG_US, round(LOSS_HOLD_CUT_FRACTION * items))
+    if cut_after >= HEADER_READ_WORDS:
+        raise AssertionError(f"{builder.name}: the receiver has read the header when the clock stops")
+    for frame in builder.slots[2].frames:
+        frame.drop = True
+
+    trial = copy.deepcopy(builder)
+    trial.build()
+    last_end = max(sent.end for sent in trial.writer.frames if sent.header.slot == (SLOT_BASE - 1) & 0xFFFF)
+    commit_table(builder, builder.slots[4], 1, last_end + FULL_BANK_DELAY_WORDS)
+    builder.notes.append(f"slot {SLOT_BASE - 1} on bank 1 whole, slots {SLOT_BASE} to {SLOT_BASE + 2} on banks 0, 2 "
+                         f"and 3, slot {SLOT_BASE + 3} on bank 1 again, all with one table (UE 2 with 3 CBs and UE 9 "
+                         "with 2, symbols 1 to 3, DMRS over all of symbol 1); rx clock lost for "
+                         f"{CLOCK_LONG_US:.0f} us after {cut_after} words of slot {SLOT_BASE}'s first frame, nothing "
+                         f"more of slots {SLOT_BASE} and {SLOT_BASE + 1} sent")
+    builder.notes.append(f"CONTROL = 0x21 from 0.4 us before to 0.8 us after slot {SLOT_BASE + 2}'s first frame "
+                         "starts at the pins (search runs) or 1.42 to 2.2 us after it (sweep runs), 0x01 5 to 15 us "
+                         f"later; slot {SLOT_BASE + 2}'s frames of symbol 1 are turned away or lost with the RX FIFO "
+                         "or taken before the hold, its later frames arrive after the release, and every CB of slots "
+                         f"{SLOT_BASE} to {SLOT_BASE + 2} must leave exactly once as an abort frame")
+    return builder
+
+
+def after_loss_runs(builder):
+    first = sent_frame(builder, SLOT_BASE + 2, 1, 2)
+    runs = {}
+    for family, points in (("search", SEARCH_HOLDS), ("sweep", SWEEP_HOLDS)):
+        for hold_us, release_us in points:
+            plusargs, hold = timed_hold(builder, pin_bit(builder, first.start), hold_us, None, release_us)
+            name = f"walk_reset_after_loss_{family}_{f'{hold_us:g}'.replace('.', 'p').replace('-', 'm')}us"
+            runs[name] = (plusargs, hold)
+    return runs
+
+
 # FILES OF EACH RUN
 # The first run's expected and input files stand in the case folder. A later
 # run's files go under runs/<run>/ where they differ, and tools/run_cases.py
@@ -839,15 +975,30 @@ def place_run_files(folder, scratch):
                 shutil.copy(files / file, folder / "runs" / run / file)
 
 
-def hold_run_files(folder, runs, scratch):
+def hold_run_files(folder, runs, scratch, unchecked=None):
     """The model's expected files for each run, with that run's walk hold."""
     files = {}
     for run, (_, hold) in runs.items():
-        result = chain.run_case(folder, holds=[hold])
         files[run] = Path(scratch) / run
         files[run].mkdir()
-        chain.write_expected_frames(files[run] / "expected_frames.txt", result.outputs)
-        chain.write_expected_counters(files[run] / "expected_counters.txt", result.counters, result.unchecked)
+        write_hold_expected(folder, files[run], hold, unchecked)
+    return files
+
+
+def write_hold_expected(case, folder, hold, unchecked=None):
+    result = chain.run_case(case, holds=[hold])
+    result.unchecked.update(unchecked or {})
+    chain.write_expected_frames(folder / "expected_frames.txt", result.outputs)
+    chain.write_expected_counters(folder / "expected_counters.txt", result.counters, result.unchecked)
+
+
+def variant_hold_run_files(runs, command, scratch):
+    """Each run's input files from a builder of its own, and the model's expected files with its walk hold."""
+    files = {}
+    for run, (builder, _, hold) in runs.items():
+        files[run] = Path(scratch) / run
+        builder.write(files[run], command, run_model=False)
+        write_hold_expected(files[run], files[run], hold)
     return files
 
 
@@ -861,14 +1012,28 @@ def variant_run_files(variants, command, scratch):
     return files
 
 
-# Cases whose runs differ in their walk hold, and cases whose runs differ in
-# their input
+# Cases whose runs differ in their walk hold, cases whose runs differ in
+# their input, and cases whose runs differ in both
 WALK_RESETS = {
     "walk_reset_unsent_cp": unsent_cp_runs,
     "walk_reset_unsent_tp": unsent_tp_runs,
+    "walk_reset_after_loss": after_loss_runs,
 }
 INPUT_VARIANTS = {
     "loss_three_slots_full": loss_three_slots_variants,
+}
+HOLD_VARIANTS = {
+    "walk_reset_whole_slot": whole_slot_runs,
+}
+
+# Counters of the walk reset cases that the documents leave open. Slot n+2
+# loses its frames to the hold while the lost-slot search is still due, so
+# it is logged as code 6 where the rx clock loss still counts, and as code 3
+# where the walker had found its bank.
+HOLD_UNCHECKED = {
+    "walk_reset_after_loss": {
+        "sequence_errors": "slot n+2 may be logged as code 3 or 6, and only code 3 counts a sequence error",
+    },
 }
 
 
@@ -910,6 +1075,8 @@ CASES = {
     "walk_reset_unsent_cp": case_walk_reset_unsent_cp,
     "walk_reset_unsent_tp": case_walk_reset_unsent_tp,
     "loss_three_slots_full": case_loss_three_slots_full,
+    "walk_reset_whole_slot": case_walk_reset_whole_slot,
+    "walk_reset_after_loss": case_walk_reset_after_loss,
 }
 
 # Checks that the testbench adds to the model's files. The model logs only CRC
@@ -926,6 +1093,8 @@ TESTBENCH_PLUSARGS = {
     "walk_hold_next_slot": walk_hold_plusargs,
     "core_hold_next_slot": core_hold_plusargs,
     "tp_walk_hold": lambda builder: ["+relaxed", f"+recover_slot={SLOT_BASE + 1}", "+reset_kind=walk"],
+    "walk_reset_whole_slot": lambda builder: ["+expect_sticky=8"],
+    "walk_reset_after_loss": lambda builder: ["+expect_sticky=8"],
 }
 
 # Error log that the testbench requires where the model logs nothing: the
@@ -940,6 +1109,9 @@ TESTBENCH_LOG = {
     "walk_reset_unsent_cp": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
     "walk_reset_unsent_tp": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
     "loss_three_slots_full": lambda builder: {"entries": [[6, SLOT_BASE + n, None, None] for n in range(3)]},
+    "walk_reset_whole_slot": lambda builder: {"entries": [[3, SLOT_BASE, None, None]]},
+    "walk_reset_after_loss": lambda builder: {"entries": [[6, SLOT_BASE, None, None], [6, SLOT_BASE + 1, None, None],
+                                                          [None, SLOT_BASE + 2, None, None]]},
 }
 
 # Counters that every run of a relaxed case checks
@@ -969,6 +1141,8 @@ TESTBENCH_RUNS = {
     "walk_reset_unsent_cp": lambda builder: {run: plusargs for run, (plusargs, _) in unsent_cp_runs(builder).items()},
     "walk_reset_unsent_tp": lambda builder: {run: plusargs for run, (plusargs, _) in unsent_tp_runs(builder).items()},
     "loss_three_slots_full": lambda builder: {run: [] for run in loss_three_slots_variants()},
+    "walk_reset_whole_slot": lambda builder: {run: plusargs for run, (_, plusargs, _) in whole_slot_runs().items()},
+    "walk_reset_after_loss": lambda builder: {run: plusargs for run, (plusargs, _) in after_loss_runs(builder).items()},
 }
 
 # Cases that break the pacing rule: expected frames from the paced twin, and the
@@ -1019,10 +1193,12 @@ def main(argv=None):
             manifest["expected_frames"], manifest["expected_aborts"] = drop_whole(folder, slots, unchecked)
             manifest["expected_files"] = (f"the model's, with every CB of slots {sorted(slots)} made an abort frame "
                                           "and the counters that follow")
-        if name in WALK_RESETS or name in INPUT_VARIANTS:
+        if name in WALK_RESETS or name in INPUT_VARIANTS or name in HOLD_VARIANTS:
             with tempfile.TemporaryDirectory() as scratch:
                 if name in WALK_RESETS:
-                    files = hold_run_files(folder, WALK_RESETS[name](builder), scratch)
+                    files = hold_run_files(folder, WALK_RESETS[name](builder), scratch, HOLD_UNCHECKED.get(name))
+                elif name in HOLD_VARIANTS:
+                    files = variant_hold_run_files(HOLD_VARIANTS[name](), command, scratch)
                 else:
                     files = variant_run_files(INPUT_VARIANTS[name](), command, scratch)
                 place_run_files(folder, files)

@@ -90,6 +90,7 @@ module pusch_top_tb;
   int      times_file    = 0;     // start and end time of every complete frame
   int      expect_log_code = 0;   // an error log entry of this code must be read at the end
   int      expect_counter  = -1;  // the counter at this offset must be nonzero at the end
+  logic [31:0] expect_sticky = '0;  // STICKY bits that must be set at the end
   string   expected_log    = "";  // rules for the error log: its exact entries, entries it must not hold
   int      log_count_code    = 0;   // entries of this code must equal the counter at log_count_counter
   int      log_count_counter = -1;
@@ -126,6 +127,7 @@ module pusch_top_tb;
     if ($value$plusargs("frame_times=%s", path)) times_file = $fopen(path, "w");
     void'($value$plusargs("expect_log_code=%d", expect_log_code));
     void'($value$plusargs("expect_counter=%h", expect_counter));
+    void'($value$plusargs("expect_sticky=%h", expect_sticky));
     void'($value$plusargs("expected_log=%s", expected_log));
     void'($value$plusargs("log_count_code=%d", log_count_code));
     void'($value$plusargs("log_count_counter=%h", log_count_counter));
@@ -1421,6 +1423,8 @@ module pusch_top_tb;
       fail($sformatf("throttle asserted with a peak of %0d pages", store_pages[31:16]));
     if (pll_losses_injected > 0 && sticky[1:0] == 2'b00) fail("STICKY shows no PLL lock loss");
     if (pll_losses_injected == 0 && sticky[1:0] != 2'b00) fail($sformatf("STICKY shows a PLL lock loss (%b)", sticky[1:0]));
+    if ((sticky & expect_sticky) != expect_sticky)
+      fail($sformatf("STICKY %h lacks bits %h", sticky, expect_sticky & ~sticky));
 
     // Error log, oldest entry first
     if (expected_log != "") begin

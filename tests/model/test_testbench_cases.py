@@ -1,3 +1,4 @@
+import collections
 import json
 import shutil
 import sys
@@ -145,6 +146,71 @@ def test_walk_hold_drops_the_held_slot_at_the_next_frame():
     assert [(frame.ue, frame.abort) for frame in held] == [(2, False), (2, False), (11, True), (11, True)]
     assert (result.counters["slots_dropped"], result.counters["sequence_errors"]) == (1, 1)
     assert result.counters["rx_fifo_overflows"] == 3
+
+
+def frames_once(result, slots):
+    """Problems with the rule that every CB of each slot's table leaves exactly once."""
+    problems = []
+    sent = collections.Counter((record.frame.slot, record.frame.ue, record.frame.cb) for record in result.outputs)
+    for slot in slots:
+        bank = result.banks.get(slot)
+        if bank is None:
+            problems.append(f"slot {slot} was never opened")
+            continue
+        for ue, entry in enumerate(bank.ues):
+            if entry.valid:
+                problems += [f"slot {slot} ue {ue} cb {cb}: {sent[slot, ue, cb]} frames"
+                             for cb in range(entry.cb_count) if sent[slot, ue, cb] != 1]
+    return problems
+
+
+def test_walk_hold_over_a_whole_slot_drops_it_once(tmp_path):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import run_cases
+    slots = (gen_cases.SLOT_BASE, gen_cases.SLOT_BASE + 1)
+    for name, (_, _, hold) in gen_cases.whole_slot_runs().items():
+        view = run_cases.run_view(CASES / "walk_reset_whole_slot", name, tmp_path / name)
+        result = gen_cases.chain.run_case(view, holds=[hold])
+        assert frames_once(result, slots) == [], name
+        assert all(record.frame.abort == (record.frame.slot == slots[0]) for record in result.outputs), name
+        counters = result.counters
+        assert (counters["rx_fifo_overflows"], counters["slots_dropped"], counters["sequence_errors"]) == (6, 1, 1)
+
+
+def test_whole_slot_check_fails_without_the_drop(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases.chain.Chain, "_drop_lost_in_hold", lambda self, own_slot=None: None)
+    (_, _, hold), *_ = gen_cases.whole_slot_runs().values()
+    result = gen_cases.chain.run_case(CASES / "walk_reset_whole_slot", holds=[hold])
+    assert frames_once(result, [gen_cases.SLOT_BASE]) == [f"slot {gen_cases.SLOT_BASE} was never opened"]
+
+
+def test_walk_hold_after_a_clock_loss_drops_each_lost_slot_once():
+    builder = gen_cases.case_walk_reset_after_loss()
+    builder.build()
+    lost = {gen_cases.SLOT_BASE + n for n in range(3)}
+    for name, (_, hold) in gen_cases.after_loss_runs(builder).items():
+        result = gen_cases.chain.run_case(CASES / "walk_reset_after_loss", holds=[hold])
+        assert frames_once(result, range(gen_cases.SLOT_BASE - 1, gen_cases.SLOT_BASE + 4)) == [], name
+        assert all(record.frame.abort == (record.frame.slot in lost) for record in result.outputs), name
+        assert (result.counters["slots_dropped"], result.counters["rx_clock_losses"]) == (3, 1), name
+        overflows = 2 if "search" in name and not name.endswith(("0p7us", "0p8us")) else 1 if "search" in name else 0
+        assert result.counters["rx_fifo_overflows"] == overflows, name
+
+
+def test_lost_slot_check_fails_when_the_hold_ends_the_search(monkeypatch):
+    builder = gen_cases.case_walk_reset_after_loss()
+    builder.build()
+    _, hold = gen_cases.after_loss_runs(builder)["walk_reset_after_loss_search_0p29us"]
+    original = gen_cases.chain.Chain._walk_reset
+
+    def forgetful(self, hold):
+        original(self, hold)
+        self.loss_pending = False
+
+    monkeypatch.setattr(gen_cases.chain.Chain, "_walk_reset", forgetful)
+    result = gen_cases.chain.run_case(CASES / "walk_reset_after_loss", holds=[hold])
+    assert frames_once(result, [gen_cases.SLOT_BASE, gen_cases.SLOT_BASE + 1]) == \
+        [f"slot {gen_cases.SLOT_BASE + 1} was never opened"]
 
 
 def test_loss_cut_comes_before_the_receiver_reads_the_header():
