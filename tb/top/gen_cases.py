@@ -1027,9 +1027,9 @@ HOLD_VARIANTS = {
 }
 
 # Counters of the walk reset cases that the documents leave open. Slot n+2
-# loses its frames to the hold while the lost-slot search is still due, so
-# it is logged as code 6 where the rx clock loss still counts, and as code 3
-# where the walker had found its bank.
+# loses its frames to the hold while the lost-slot search is still due, and
+# the documents do not say whether it is then logged as code 6, for the loss,
+# or as code 3, as a slot that the walker kept.
 HOLD_UNCHECKED = {
     "walk_reset_after_loss": {
         "sequence_errors": "slot n+2 may be logged as code 3 or 6, and only code 3 counts a sequence error",
