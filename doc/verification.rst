@@ -163,11 +163,9 @@ Walk holds over slots the walker has not opened
 walk_reset_whole_slot and walk_reset_after_loss hold walk while a slot has frames on the link that the walker has not opened. They are symbol-paced, time both CONTROL writes as above and run the model once per hold. Every CB of a dropped slot must leave exactly once as an abort frame, in CB order within its UE, every other CB as data, and STICKY bit 3 must be set at the end (``+expect_sticky=8``). The log entries are checked for their code and slot only.
 
 * walk_reset_whole_slot has UE 2 in symbols 1 to 3 and a UE B in symbols 6 to 8, with the same table in slot n+1. The first table has UE 2 and UE 5 (layer 1) on 2 PRBs and one CB each, the second UE 2 on 5 PRBs with 2 CBs and UE 9 on two layers of 6 PRBs with 3 CBs, and the third UE 2 on 7 PRBs with 3 CBs and UE 14 on two layers of 11 PRBs with 2 CBs. CONTROL = 0x21 ends 1.1, 3 or 10 us before slot n's first frame starts at the pins with the first table, 2.5 us with the second and 6 us with the third, and CONTROL = 0x01 ends 36 to 56 us after slot n's last frame ends. Each later table has its own input files under ``runs/``. All six frames of slot n are turned away, so every CB of slot n leaves as an abort frame and slot n+1 leaves whole. The counters must read one slot dropped, one sequence error and six RX FIFO overflows, and the log must hold exactly code 3 for slot n.
-* walk_reset_after_loss commits slots n-1 to n+2 on banks 1, 0, 2 and 3 as clock_two_slots does, and slot n+3 on bank 1 once slot n-1 has left it. Every slot has UE 2 (8 PRBs, 3 CBs) and UE 9 (two layers of 4 PRBs, 2 CBs) in symbols 1 to 3, with DMRS over all of symbol 1. Slot n-1 is whole, the rx clock stops for 600 us 10% into slot n's first frame, before the receiver reads its header, and nothing more of slots n and n+1 is sent. Slot n+2's first frame then starts the walker's search for the two lost slots. CONTROL = 0x21 ends from 0.4 us before to 0.8 us after that frame starts at the pins in six search runs and 1.42 to 2.2 us after it in five sweep runs, and CONTROL = 0x01 ends 5 to 15 us later. Slot n+2's frames of symbol 1 are turned away, cut or emptied from the RX FIFO by the hold, or reach the walker before it and complete no CB, and its later frames arrive after the release. Slots n, n+1 and n+2 must each be dropped once, so their 15 CBs leave as abort frames, slots n-1 and n+3 leave whole, and the counters read three slots dropped, one rx clock loss and the overflows of the frames that the hold cut. The log must hold code 6 for slot n, code 6 for slot n+1 and an entry of any code for slot n+2, in this order. The documents do not fix whether slot n+2 is logged as code 6, as a slot of a loss still pending, or as code 3, as a slot that the walker kept, so its code and the sequence errors are not checked.
+* walk_reset_after_loss commits slots n-1 to n+2 on banks 1, 0, 2 and 3 as clock_two_slots does, and slot n+3 on bank 1 once slot n-1 has left it. Every slot has UE 2 (8 PRBs, 3 CBs) and UE 9 (two layers of 4 PRBs, 2 CBs) in symbols 1 to 3, with DMRS over all of symbol 1. Slot n-1 is whole, the rx clock stops for 600 us 10% into slot n's first frame, before the receiver reads its header, and nothing more of slots n and n+1 is sent. Slot n+2's first frame then starts the walker's search for the two lost slots. CONTROL = 0x21 ends from 0.4 us before to 0.8 us after that frame starts at the pins in six search runs and 1.42 to 2.2 us after it in five sweep runs, and CONTROL = 0x01 ends 5 to 15 us later. Slot n+2's frames of symbol 1 are turned away, cut or emptied from the RX FIFO by the hold, or reach the walker before it and complete no CB, and its later frames arrive after the release. Slots n, n+1 and n+2 must each be dropped once, so their 15 CBs leave as abort frames, slots n-1 and n+3 leave whole, and the counters read three slots dropped, one rx clock loss and the overflows of the frames that the hold cut. The log must hold code 6 for slot n, code 6 for slot n+1 and an entry of any code for slot n+2, in this order. The walk row logs slot n+2 as code 6, because the loss is still pending when the walker drops it, but the case checks neither that code nor the sequence errors.
 
-We measured where these holds reach the walker with a probe of its state in a scratch copy of the testbench, which is not in the repository, on the RTL of a42a282. Walk enters reset and the RX FIFO reports full 0.03 to 0.05 us after spi_cs_n rises, and the receiver takes a frame's verdict 0.09 us after the frame ends at the pins. In walk_reset_after_loss the walker reads slot n+2's first frame 0.24 us after it starts at the pins, looks up slot n at 0.28 us and drops it at 0.73 us, looks up slot n+1 at 0.83 us and drops it at 1.29 us, and looks up slot n+2 at 1.81 us, when the store's sweep of slot n has ended (1.79 us). The search runs therefore reset the walker before it reads the frame (-0.4 and 0 us), in slot n's search step (0.29 and 0.36 us), between slot n's drop and slot n+1's lookup (0.7 us) and in slot n+1's search step (0.8 us). The sweep runs reset it while the store sweeps slot n (1.42 and 1.6 us) and in slot n+2's lookup and load (1.8 to 2.2 us). The model does not add the search's pause to its read times, so it takes the frames of symbol 1 as read before the later holds, where the walker still held them in the RX FIFO. They complete no CB, so the outcome does not change.
-
-On the RTL of a42a282 every run of walk_reset_whole_slot fails: no frame of slot n leaves, slots dropped, sequence errors and CBs aborted read 0, the log is empty and STICKY bit 3 is clear. Ten of the eleven runs of walk_reset_after_loss fail. In the search runs slot n+1 leaves no log entry and no frame, except its abort frames at 0.8 us, and slots dropped reads 1 up to 0.36 us and 2 at 0.7 and 0.8 us. Up to 0.36 us slot n leaves no log entry either, and at -0.4 and 0 us no frame. The log holds code 3 for slot n+2 in every run. In the sweep runs at 1.42, 1.6, 2.0 and 2.2 us the CBs of slot n, or of slot n+1 at 2.0 and 2.2 us, leave twice and CBs aborted reads 18 or 20. The sweep run at 1.8 us passes.
+Where these holds reach the walker was measured with a probe of its state in a scratch copy of the testbench, which is not in the repository, on the walker before its search was kept across a walk reset. Walk enters reset and the RX FIFO reports full 0.03 to 0.05 us after spi_cs_n rises, and the receiver takes a frame's verdict 0.09 us after the frame ends at the pins. In walk_reset_after_loss the walker reads slot n+2's first frame 0.24 us after it starts at the pins, looks up slot n at 0.28 us and drops it at 0.73 us, looks up slot n+1 at 0.83 us and drops it at 1.29 us, and looks up slot n+2 at 1.81 us, when the store's sweep of slot n has ended (1.79 us). The search runs therefore reset the walker before it reads the frame (-0.4 and 0 us), in slot n's search step (0.29 and 0.36 us), between slot n's drop and slot n+1's lookup (0.7 us) and in slot n+1's search step (0.8 us). The sweep runs reset it while the store sweeps slot n (1.42 and 1.6 us) and in slot n+2's lookup and load (1.8 to 2.2 us). The model does not add the search's pause to its read times, so it takes the frames of symbol 1 as read before the later holds, where the walker still held them in the RX FIFO. They complete no CB, so the outcome does not change.
 
 Latency at the pins
 ~~~~~~~~~~~~~~~~~~~
