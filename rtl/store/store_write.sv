@@ -836,16 +836,18 @@ module store_write
   // staged in stage C, and a closed tile is read back a cycle later in
   // stage D. The REs of an entry always go to different memories, so each
   // memory needs one write port.
-  logic [4:0] d_context;
-  logic       d_copy;
+  logic d_copy;
 
-  always_ff @(posedge clock) begin
-    d_context <= c_context;
-    d_copy    <= c_copy[0];
-  end
+  always_ff @(posedge clock) d_copy <= c_copy[0];
 
+  // Each memory has its own copy of the read address, because the eight
+  // memories spread over the write port and one register could not reach
+  // them all within a walk cycle. The copies are kept, or Yosys merges them.
   for (genvar slot = 1; slot < SLOTS; slot++) begin : g_staging
     logic [LANE_BITS-1:0] staging [32];
+    logic [4:0]           d_context;
+
+    (* keep *) always_ff @(posedge clock) d_context <= c_context;
 
     always_ff @(posedge clock) begin
       if (c_write[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
@@ -858,6 +860,9 @@ module store_write
   for (genvar copy = 0; copy < 2; copy++) begin : g_first
     logic [LANE_BITS-1:0] staging [32];
     logic [LANE_BITS-1:0] first;
+    logic [4:0]           d_context;
+
+    (* keep *) always_ff @(posedge clock) d_context <= c_context;
 
     always_ff @(posedge clock) begin
       if (c_write[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
