@@ -259,6 +259,11 @@ module store_write
   logic            accept_base_re;   // and the entry carries REs
   logic            fail_same;        // the entry in B has the parity of fail_q
   logic            hold;             // stall, or the parity lost a page in the last cycle
+  logic            hold_context;     // a copy of hold for the context write
+  logic            write_base;       // write_context apart from the stall and a missing page
+  logic            write_fast;       // write_context, from registered terms
+  logic            forward_base;     // forward apart from the context write
+  logic            flag_write;
   logic            s1_doomed_flag;   // the context's flags as the entry entered B
   logic            s1_live;
   logic            s1_doomed;
@@ -374,7 +379,7 @@ module store_write
     s1_doomed_flag <= flag_doomed || flag_swept;
     s1_live        <= flag_live;
     s1_dead        <= flag_dead;
-    if (write_context) work_q <= work;
+    if (write_fast) work_q <= work;
   end
 
   // FREE LIST
@@ -422,7 +427,7 @@ module store_write
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
 
   assign context_read = context_q;
-  assign forward      = a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
+  assign forward      = forward_base && write_fast;
 
   // STALL DECISION
   // Taken a cycle ahead from the flags as they are, so the entry in stage B
@@ -768,7 +773,7 @@ module store_write
       c_write_context <= 1'b0;
       c_link_write    <= 1'b0;
     end else begin
-      c_write_context <= write_context;
+      c_write_context <= write_fast;
       c_link_write    <= chain_write;
     end
     c_fail           <= fail;
@@ -923,6 +928,12 @@ module store_write
   // The registered acceptance must match the decision.
   always_ff @(posedge clock) begin
     if (!hard_reset && accept_fast != accept) $error("store_write: the registered acceptance is wrong");
+  end
+
+  always_ff @(posedge clock) begin
+    if (!hard_reset && write_fast != write_context) $error("store_write: the registered context write is wrong");
+    if (!hard_reset && forward != (a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start))
+      $error("store_write: the registered forward is wrong");
   end
 
   // The flags put together for stage B must be those the registers take.
@@ -1373,6 +1384,7 @@ module store_write
     flag_swept  = start && flag_dead && swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
                && swept_slot[{parity, stall ? s1.ue : a_entry.ue}] == table_slot;
     flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
+    flag_write  = !abort && !flag_doomed && !flag_swept && (start ? table_valid : flag_live);
   end
 
   always_ff @(posedge clock) begin
@@ -1383,10 +1395,15 @@ module store_write
   end
 
   // The stall and the missing-page term in one register, so the RE logic
-  // starts from flops.
-  always_ff @(posedge clock) begin
+  // starts from flops. The context write has its own copy.
+  (* keep *) always_ff @(posedge clock) begin
     if (hard_reset) hold <= 1'b0;
     else            hold <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) hold_context <= 1'b0;
+    else            hold_context <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
   end
 
   // ACCEPTANCE
@@ -1405,6 +1422,22 @@ module store_write
     end else begin
       accept_base    <= s1_valid_next && !group_reset_next && flag_open;
       accept_base_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
+    end
+  end
+
+  // CONTEXT WRITE
+  // Registered like the acceptance, so the missing-page term of the cycle
+  // before and the flag selects stay off the forward select of context_q.
+  assign write_fast = write_base && !hold_context;
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) begin
+      write_base   <= 1'b0;
+      forward_base <= 1'b0;
+    end else begin
+      write_base   <= s1_valid_next && !group_reset_next && flag_write;
+      forward_base <= stall ? a_valid && s1_valid && a_context == s1_context && !a_entry.slot_start
+                            : entry_valid && a_valid && {entry.parity, entry.ue} == a_context && !entry.slot_start;
     end
   end
 
