@@ -145,27 +145,43 @@ module pusch_walker
   endfunction
 
   // INPUT SKID
-  // Two entries, so rx_read depends on registers only.
-  rx_entry_t  skid_head;
-  rx_entry_t  skid_next;
-  logic [1:0] skid_count;
-  logic       head_valid;
-  rx_entry_t  head;
-  logic       take;
+  // Two entries, so rx_read depends on registers only. An entry stays in its
+  // place until taken and the head is picked by an index, so the entries'
+  // clock enables, which sit at the RX FIFO, stay off the take path. The
+  // flags that the take decision reads are kept beside the head check.
+  rx_entry_t [1:0] skid;
+  logic            skid_write;     // place of the next read
+  logic            skid_read;      // place of the head
+  logic [1:0]      skid_count;
+  logic            head_valid;
+  rx_entry_t       head;
+  logic            head_sof;
+  logic            head_eof;
+  logic            head_good;
+  logic            take;
 
   assign rx_read    = !rx_empty && (skid_count != 2'd2);
   assign head_valid = skid_count != 2'd0;
-  assign head       = skid_head;
+
+  always_comb begin
+    head      = skid[skid_read];
+    head.sof  = head_sof;
+    head.eof  = head_eof;
+    head.good = head_good;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
     end else begin
       skid_count <= skid_count + 2'(rx_read) - 2'(take);
+      skid_write <= skid_write ^ rx_read;
+      skid_read  <= skid_read ^ take;
     end
-    if (take)                                  skid_head <= (skid_count == 2'd2) ? skid_next : rx_entry;
-    else if (rx_read && skid_count == 2'd0)    skid_head <= rx_entry;
-    if (rx_read && (skid_count - 2'(take)) == 2'd1) skid_next <= rx_entry;
+    if (rx_read && !skid_write) skid[0] <= rx_entry;
+    if (rx_read &&  skid_write) skid[1] <= rx_entry;
   end
 
   // UE TABLE OF THE OPEN SLOT
@@ -1037,17 +1053,22 @@ module pusch_walker
     check_header.overflow   = check_header.set_switch ? next_overflow : current_overflow;
   endfunction
 
-  head_check_t check_skid0;
-  head_check_t check_skid1;
-  head_check_t check_rx;
+  head_check_t [1:0] check_skid;
+  head_check_t       check_rx;
+  logic              next_from_rx;   // the head of the next cycle is read in this one
+  logic              next_place;
 
-  assign check_skid0 = check_header(skid_head.header, skid_head.sof, skid_head.eof, skid_head.error);
-  assign check_skid1 = check_header(skid_next.header, skid_next.sof, skid_next.eof, skid_next.error);
-  assign check_rx    = check_header(rx_entry.header, rx_entry.sof, rx_entry.eof, rx_entry.error);
+  assign check_skid[0] = check_header(skid[0].header, skid[0].sof, skid[0].eof, skid[0].error);
+  assign check_skid[1] = check_header(skid[1].header, skid[1].sof, skid[1].eof, skid[1].error);
+  assign check_rx      = check_header(rx_entry.header, rx_entry.sof, rx_entry.eof, rx_entry.error);
+  assign next_from_rx  = take ? skid_count != 2'd2 : skid_count == 2'd0;
+  assign next_place    = skid_read ^ take;
 
   always_ff @(posedge clock) begin
-    if (take) head_check <= (skid_count == 2'd2) ? check_skid1 : check_rx;
-    else      head_check <= (skid_count == 2'd0) ? check_rx : check_skid0;
+    head_check <= next_from_rx ? check_rx : check_skid[next_place];
+    head_sof   <= next_from_rx ? rx_entry.sof : skid[next_place].sof;
+    head_eof   <= next_from_rx ? rx_entry.eof : skid[next_place].eof;
+    head_good  <= next_from_rx ? rx_entry.good : skid[next_place].good;
   end
 
   assign timeout_soon = idle_cycles + 16'd1 >= idle_limit;
