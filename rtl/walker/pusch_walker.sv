@@ -328,12 +328,14 @@ module pusch_walker
   logic [15:0] scan_tp_ues;
   logic        scan_issue;
   logic        scan_reset;
+  logic        scan_more;      // scan_index < descriptor_count
+  logic        in_lookup;      // state == S_LOOKUP
 
   // The lookup cycle reads row 0 of the bank it finds, so the load gains back
   // the cycle of the EBR output register. A miss discards that read.
   assign head_slot          = use_next ? slot_next : head.header.slot;
-  assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
-  assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
+  assign table_read_enable  = in_lookup || load_issue_active || scan_issue;
+  assign table_read_address = in_lookup           ? {head_bank, 8'd0}
                             : load_issue_active   ? {bank, 3'b000, load_issue_row}
                                                   : {bank, 1'b1, scan_index[6:0]};
 
@@ -1274,11 +1276,44 @@ module pusch_walker
 
   assign scan_reset = lookup_loaded && !slot_preloaded;
   assign scan_data  = table_read_data;
-  assign scan_issue = scan_active && !load_issue_active && state != S_LOOKUP && (scan_index < descriptor_count)
-                      && check_count <= 4'(CHECK_DEPTH - 4);
+  assign scan_issue = scan_active && !load_issue_active && !in_lookup && scan_more && check_count <= 4'(CHECK_DEPTH - 4);
   assign scan_idle  = !scan_issue && !scan_issued && !scan_data_valid && !list_write && !ptrs_write && !check_push
                       && check_count == 4'd0 && check_current.ues == 16'd0 && !check_1_valid && !check_2_valid
-                      && (scan_index >= descriptor_count);
+                      && !scan_more;
+
+  // The table read enable and address start from registers. The state is
+  // kept one-hot for the lookup, and the scan's end compare is taken a cycle
+  // ahead for every way its index or the descriptor count can change. The
+  // count changes during a scan only in a lookup, which the scanner reset
+  // follows.
+  logic scan_restart;
+  logic scan_step;
+  logic count_from_head;
+
+  assign scan_restart    = !reset && !scan_reset && scan_start;
+  assign scan_step       = !reset && !scan_reset && !scan_start && scan_issue;
+  assign count_from_head = !reset && in_lookup && head_hit;
+
+  always_ff @(posedge clock) begin
+    in_lookup <= !reset && (lookup_c || (in_lookup && output_lost));
+    if (scan_restart)
+      scan_more <= (count_from_head ? head_descriptor_count : descriptor_count) != 8'd0;
+    else if (scan_step)
+      scan_more <= scan_index + 8'd1 < descriptor_count;
+    else if (count_from_head)
+      scan_more <= scan_index < head_descriptor_count;
+    else if (!reset && preload_go)
+      scan_more <= scan_index < lookup_descriptor_count;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!reset && in_lookup != (state == S_LOOKUP))
+      $error("pusch_walker: the kept lookup state differs from the state");
+    if (!reset && scan_active && scan_more != (scan_index < descriptor_count))
+      $error("pusch_walker: the kept scan end differs from the count");
+  end
+`endif
 
   always_ff @(posedge clock) begin
     scan_issued     <= scan_issue;
