@@ -1384,7 +1384,7 @@ module store_write
     flag_swept  = start && flag_dead && swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
                && swept_slot[{parity, stall ? s1.ue : a_entry.ue}] == table_slot;
     flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
-    flag_write  = !abort && !flag_doomed && !flag_swept && (start ? table_valid : flag_live);
+    flag_write  = !abort && (start ? table_valid : flag_live);
   end
 
   always_ff @(posedge clock) begin
@@ -1428,7 +1428,9 @@ module store_write
   // CONTEXT WRITE
   // Registered like the acceptance, so the missing-page term of the cycle
   // before and the flag selects stay off the forward select of context_q.
-  assign write_fast = write_base && !hold_context;
+  // The doomed flag is added here from its own register, which keeps the
+  // flag lookup off the registered term.
+  assign write_fast = write_base && !hold_context && !s1_doomed_flag;
 
   always_ff @(posedge clock) begin
     if (hard_reset) begin
