@@ -1282,36 +1282,34 @@ module pusch_walker
                       && !scan_more;
 
   // The table read enable and address start from registers. The state is
-  // kept one-hot for the lookup, and the scan's end compare is taken a cycle
-  // ahead for every way its index or the descriptor count can change. The
-  // count changes during a scan only in a lookup, which the scanner reset
-  // follows.
+  // kept one-hot for the lookup, and the scan's end compare is registered
+  // with the index steps, so it follows a new descriptor count a cycle late.
+  // The count changes only in a lookup hit and a preload start. Both start a
+  // table load, which holds the scan off in the next cycle, and a preload
+  // starts only with the scanner idle. A scan left running by a lookup hit is
+  // reset in the next cycle, unless the slot was preloaded, and a preloaded
+  // slot has finished its scan, which the assertion below checks.
   logic scan_restart;
   logic scan_step;
-  logic count_from_head;
 
-  assign scan_restart    = !reset && !scan_reset && scan_start;
-  assign scan_step       = !reset && !scan_reset && !scan_start && scan_issue;
-  assign count_from_head = !reset && in_lookup && head_hit;
+  assign scan_restart = !reset && !scan_reset && scan_start;
+  assign scan_step    = !reset && !scan_reset && !scan_start && scan_issue;
 
   always_ff @(posedge clock) begin
     in_lookup <= !reset && (lookup_c || (in_lookup && output_lost));
-    if (scan_restart)
-      scan_more <= (count_from_head ? head_descriptor_count : descriptor_count) != 8'd0;
-    else if (scan_step)
-      scan_more <= scan_index + 8'd1 < descriptor_count;
-    else if (count_from_head)
-      scan_more <= scan_index < head_descriptor_count;
-    else if (!reset && preload_go)
-      scan_more <= scan_index < lookup_descriptor_count;
+    if (scan_restart)   scan_more <= descriptor_count != 8'd0;
+    else if (scan_step) scan_more <= scan_index + 8'd1 < descriptor_count;
+    else                scan_more <= scan_index < descriptor_count;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock) begin
     if (!reset && in_lookup != (state == S_LOOKUP))
       $error("pusch_walker: the kept lookup state differs from the state");
-    if (!reset && scan_active && scan_more != (scan_index < descriptor_count))
+    if (!reset && scan_active && !lookup_loaded && scan_more != (scan_index < descriptor_count))
       $error("pusch_walker: the kept scan end differs from the count");
+    if (!reset && scan_active && lookup_loaded && !scan_reset)
+      $error("pusch_walker: a scan runs on through a lookup of a preloaded slot");
   end
 `endif
 
