@@ -254,6 +254,7 @@ module store_write
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      s1_context;
   logic            stall;            // registered
+  logic            stall_pop;        // a copy of stall for the pop of the head register
   logic            stall_next;
   logic            accept_base;      // accept_fast apart from the stall and a missing page
   logic            accept_base_re;   // and the entry carries REs
@@ -344,7 +345,7 @@ module store_write
   // A slot start waits while its context still holds an earlier slot, so the
   // sweep sends that slot's aborts first.
   assign take      = s1_valid && !stall;
-  assign entry_pop = entry_valid && !stall;
+  assign entry_pop = entry_valid && !stall_pop;
 
   always_ff @(posedge clock) begin
     if (hard_reset) begin
@@ -456,9 +457,16 @@ module store_write
     stall_next = stall_next && !group_reset_next;
   end
 
-  always_ff @(posedge clock) begin
+  // The pop reaches the LLR FIFO's prefetch at the far end of the store, so
+  // it has its own copy of the stall, kept apart from the decision's.
+  (* keep *) always_ff @(posedge clock) begin
     if (hard_reset) stall <= 1'b0;
     else            stall <= stall_next;
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) stall_pop <= 1'b0;
+    else            stall_pop <= stall_next;
   end
 
   always_comb begin
