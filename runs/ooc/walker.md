@@ -158,3 +158,80 @@ Not checked or not met:
 - Seeds 3 and 4 were not run, and the whole device was not placed with these changes.
 - The crossing check was not run, because the out-of-context flow writes no detailed timing report.
 
+
+## Walk clock paths of the whole device
+
+On the whole device at a42a282 the walk clock reached 77.0 to 90.4 MHz over four seeds, and each seed named a different worst path. We took the four paths and removed the cause of each.
+
+- Seed 1 ran from the state through the take decision and `skid_count` into the clock enable of `skid_next`, 4.83 ns away at the RX FIFO. Both skid entries now stay in place until taken, and the head is picked by an index. Their clock enables take only `rx_read`, which depends on registers and the FIFO's empty flag. The head's sof, eof and good are registered beside the head check, so the take decision does not wait for the index select.
+- Seed 3 ran from the state through seven LUTs into `scan_issue` and on to the table EBR. The lookup state is kept in a register of its own (`in_lookup`), and the scan's end compare (`scan_more`) is registered with the index steps. A new descriptor count reaches the compare a cycle late. The count changes only in a lookup hit and a preload start, and both start a table load, which holds the scan off in that cycle. A scan that runs through a lookup hit is reset in the next cycle unless the slot was preloaded, and a preloaded slot has finished its scan. Assertions check both registers and that last rule.
+- Seed 2 ran from `fail_q` through `fail_same`, `s1_live` and `write_context` into the forward select of `context_q`. The context write and the forward select are now registered from the next values of their terms, as the acceptance already was. The forward select is one LUT of four registers (`forward_base`, `write_base`, a kept copy of `hold` and the doomed flag). Assertions compare both with the decision.
+- Seed 4 ran from `d_context` to the place-0 staging memory 41 columns away (8.03 ns of routing). Each of the eight staging memories now has its own kept copy of the read address.
+
+The first version of the scan compare also followed the count in the lookup cycle itself, which put the tables' bank match into `scan_more` (8.94 ns out of context), and the first version of the context write took the swept-slot lookup into `write_base` (7.59 ns). Both were taken out again before the runs in the table. No change alters the walker's or the store's cycle behaviour.
+
+Out of context we ran `make ooc UNIT=pusch_walk_top FREQ=123` and the store's commands above, on seeds 1 and 2 each.
+
+| Clock | Target (MHz) | a42a282, seeds 1 and 2 | c7df7d8, seeds 1 and 2 |
+|---|---|---|---|
+| `pusch_walk_top` walk | 123 | 128.12, 131.96 | 125.03, 128.60 |
+| `pusch_walk_top` core | 123 | 190.95, 183.96 | 181.62, 185.19 |
+| `pusch_store` walk | 123 | 128.06, 122.29 | 127.03, 126.73 |
+| `pusch_store` tx | 184 | 180.83, 197.36 | 188.39, 206.48 |
+| `pusch_store` core | 164 | 237.98, 182.05 | 208.38, 216.08 |
+
+```
+pusch_walk_top, a42a282, seed 1: head_check -> accept (4 LUTs) -> skid_count -> skid_head            7.81 ns
+pusch_walk_top, c7df7d8, seed 1: walk_committed -> head_hit -> load_restart -> in_use_now -> walk_committed  8.00 ns
+pusch_store,    c7df7d8, seed 1: a_entry -> sweep_held_again -> a_unusable -> accept_base_re                7.87 ns
+pusch_store,    c7df7d8, seed 2: doomed -> lowest_group -> lowest_doomed                                    7.89 ns
+```
+
+The out-of-context figures move within the spread between seeds, so they show only that the units still meet 123 MHz and that the removed paths do not return. The walker's worst path is now the tables' commit loop, where a commit request in the lookup cycle needs the claim of that cycle, and the store's are in the abort sweep, which we did not change.
+
+In synthesis `pusch_walk_top` has 4,584 LUT4, 416 CCU2C and 5,901 flip-flops (4,583, 412 and 5,898 at a42a282) and `pusch_store` 6,523 LUT4, 342 CCU2C and 7,327 flip-flops (6,497, 343 and 7,290). The image has 28,693 LUT4, 7,245 CCU2C and 48,777 flip-flops against 28,747, 7,232 and 48,737.
+
+### Whole device
+
+We ran `make seeds SEEDS="1 2"` on c7df7d8. Both seeds routed (router2 94 and 68 iterations), hold is met and the crossing check passes on both. The walk clock rose on both seeds but is not met, and the other clocks moved with placement, because their logic did not change.
+
+| Seed | Commit | core | walk | tx | rx | LUT4 sites | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| target | | 122.88 | 92.17 | 138.27 | 138.27 | | |
+| 1 | a42a282 | 82.95 | 81.43 | 143.72 | 130.33 | 52,933 | 48,737 |
+| 2 | a42a282 | 81.31 | 77.00 | 137.12 | 123.87 | 52,933 | 48,737 |
+| 1 | c7df7d8 | 90.32 | 85.84 | 151.72 | 112.47 | 52,915 | 48,777 |
+| 2 | c7df7d8 | 82.94 | 83.21 | 141.84 | 127.86 | 52,915 | 48,777 |
+
+None of the four paths above came back. The worst walk paths of c7df7d8 are both in the store write port:
+
+```
+seed 1: write_port.hold (94,61) -> u0 -> accept_base_re -> need_x (66,72) -> need_y -> open_first (97,65) -> c_fields   11.65 ns, 9.99 ns routing
+seed 2: write_port.stall (91,52) -> head_advance -> ahead_load -> llr_fifo.pop -> prefetch held_word CE (118,75)         12.02 ns, 10.90 ns routing
+```
+
+The stall register drove the decision and, through the store's head and ahead registers, the LLR FIFO's prefetch at the far end of the store. The pop now takes its own kept copy of the stall (`stall_pop`, 6c88927). The seed 1 path is the decision loop itself, spread over 31 columns, with `hold` at its start. A copy of `hold` for the context write came with c7df7d8, and the rest of its fanout is the RE logic of the decision, which we left as it is.
+
+We ran the two seeds again on 6c88927 (52,984 LUT4 sites, 48,778 flip-flops). Both routed (router2 221 and 124 iterations), with hold met and the crossing check passing.
+
+| Seed | Commit | core | walk | tx | rx |
+|---|---|---|---|---|---|
+| 1 | 6c88927 | 85.25 | 85.81 | 141.28 | 119.63 |
+| 2 | 6c88927 | 89.08 | 80.85 | 133.10 | 123.50 |
+
+No walk path runs through the pop any more. Seed 1 is limited by the RX FIFO's read side, from the receiver's `header_current` through the FIFO's pop into its prefetch registers 23 columns away, and seed 2 by the same decision loop as seed 1 of c7df7d8, now into the ready pages:
+
+```
+seed 1: rx.header_current (28,49) -> entry_fifo.pop (28,38) -> prefetch fetched (5,35) -> held_word (10,16)                11.65 ns, 10.17 ns routing
+seed 2: write_port.accept_base_re (88,51) -> u0 (88,63) -> need_x (70,72) -> need_y -> page_available (99,75) -> ready   12.37 ns, 10.35 ns routing
+```
+
+So the walk clock of the whole device is now set by the store write port's decision loop, from the registered acceptance and `hold` through the RE logic to the page and context registers, spread over about 30 columns of the write port, and by the RX FIFO's pop, which is not in the walker. Seed 2 lost 2.4 MHz against c7df7d8, and we take that for placement, because the two netlists differ by one flip-flop and by 57 LUT4 that synthesis mapped differently. Cutting that loop needs a smaller region for the decision or fewer LUT levels between the acceptance and the page test, and we did not attempt it here.
+
+Every step passed `make lint`, the walker and store unit testbenches and the synthesis of its unit. On c7df7d8 and on 6c88927 `make sim` gave 80 passes and idft_orders as its listed miss, with the figures of tests/known_misses.txt (62.45 us, four CBs), and `make unit-walker` (53 checks, 18 faults caught) and `make unit-store` (9 runs, 3 faults caught) passed on the last commit. Each new assertion was run once against a planted fault in a copy of the RTL. The context write without its doomed flag failed only in the exhaustion run of the store testbench, the forward select without its valid term failed in the run of seed 1, and the scan end compare stepped by two and a lookup state that never clears failed in the walker testbench.
+
+Not checked:
+
+- The assertion for a scan that runs through the lookup of a preloaded slot never failed. In the walker testbench no scan is active at any lookup, even with the scanner reset removed, so that rule rests on the reasoning above. The same goes for the forward select's slot-start term, whose removal failed no run.
+- The stall copy of 6c88927 was not placed out of context.
+- The tables' commit loop, now the walker's worst path out of context, and the store's decision loop behind `hold` were left as they are.
