@@ -254,11 +254,17 @@ module store_write
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      s1_context;
   logic            stall;            // registered
+  logic            stall_pop;        // a copy of stall for the pop of the head register
   logic            stall_next;
   logic            accept_base;      // accept_fast apart from the stall and a missing page
   logic            accept_base_re;   // and the entry carries REs
   logic            fail_same;        // the entry in B has the parity of fail_q
   logic            hold;             // stall, or the parity lost a page in the last cycle
+  logic            hold_context;     // a copy of hold for the context write
+  logic            write_base;       // write_context apart from the stall and a missing page
+  logic            write_fast;       // write_context, from registered terms
+  logic            forward_base;     // forward apart from the context write
+  logic            flag_write;
   logic            s1_doomed_flag;   // the context's flags as the entry entered B
   logic            s1_live;
   logic            s1_doomed;
@@ -339,7 +345,7 @@ module store_write
   // A slot start waits while its context still holds an earlier slot, so the
   // sweep sends that slot's aborts first.
   assign take      = s1_valid && !stall;
-  assign entry_pop = entry_valid && !stall;
+  assign entry_pop = entry_valid && !stall_pop;
 
   always_ff @(posedge clock) begin
     if (hard_reset) begin
@@ -374,7 +380,7 @@ module store_write
     s1_doomed_flag <= flag_doomed || flag_swept;
     s1_live        <= flag_live;
     s1_dead        <= flag_dead;
-    if (write_context) work_q <= work;
+    if (write_fast) work_q <= work;
   end
 
   // FREE LIST
@@ -422,7 +428,7 @@ module store_write
   assign pages_in_use   = 10'(fresh - 11'(free_count) - 11'(ready_count) - 11'(fetched));
 
   assign context_read = context_q;
-  assign forward      = a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start;
+  assign forward      = forward_base && write_fast;
 
   // STALL DECISION
   // Taken a cycle ahead from the flags as they are, so the entry in stage B
@@ -451,9 +457,16 @@ module store_write
     stall_next = stall_next && !group_reset_next;
   end
 
-  always_ff @(posedge clock) begin
+  // The pop reaches the LLR FIFO's prefetch at the far end of the store, so
+  // it has its own copy of the stall, kept apart from the decision's.
+  (* keep *) always_ff @(posedge clock) begin
     if (hard_reset) stall <= 1'b0;
     else            stall <= stall_next;
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) stall_pop <= 1'b0;
+    else            stall_pop <= stall_next;
   end
 
   always_comb begin
@@ -768,7 +781,7 @@ module store_write
       c_write_context <= 1'b0;
       c_link_write    <= 1'b0;
     end else begin
-      c_write_context <= write_context;
+      c_write_context <= write_fast;
       c_link_write    <= chain_write;
     end
     c_fail           <= fail;
@@ -836,16 +849,18 @@ module store_write
   // staged in stage C, and a closed tile is read back a cycle later in
   // stage D. The REs of an entry always go to different memories, so each
   // memory needs one write port.
-  logic [4:0] d_context;
-  logic       d_copy;
+  logic d_copy;
 
-  always_ff @(posedge clock) begin
-    d_context <= c_context;
-    d_copy    <= c_copy[0];
-  end
+  always_ff @(posedge clock) d_copy <= c_copy[0];
 
+  // Each memory has its own copy of the read address, because the eight
+  // memories spread over the write port and one register could not reach
+  // them all within a walk cycle. The copies are kept, or Yosys merges them.
   for (genvar slot = 1; slot < SLOTS; slot++) begin : g_staging
     logic [LANE_BITS-1:0] staging [32];
+    logic [4:0]           d_context;
+
+    (* keep *) always_ff @(posedge clock) d_context <= c_context;
 
     always_ff @(posedge clock) begin
       if (c_write[0] && c_slot[0] == 3'(slot))      staging[c_context] <= c_lanes[0];
@@ -858,6 +873,9 @@ module store_write
   for (genvar copy = 0; copy < 2; copy++) begin : g_first
     logic [LANE_BITS-1:0] staging [32];
     logic [LANE_BITS-1:0] first;
+    logic [4:0]           d_context;
+
+    (* keep *) always_ff @(posedge clock) d_context <= c_context;
 
     always_ff @(posedge clock) begin
       if (c_write[0] && c_slot[0] == '0 && c_copy[0] == 1'(copy))      staging[c_context] <= c_lanes[0];
@@ -918,6 +936,12 @@ module store_write
   // The registered acceptance must match the decision.
   always_ff @(posedge clock) begin
     if (!hard_reset && accept_fast != accept) $error("store_write: the registered acceptance is wrong");
+  end
+
+  always_ff @(posedge clock) begin
+    if (!hard_reset && write_fast != write_context) $error("store_write: the registered context write is wrong");
+    if (!hard_reset && forward != (a_valid && s1_valid && a_context == s1_context && write_context && !a_entry.slot_start))
+      $error("store_write: the registered forward is wrong");
   end
 
   // The flags put together for stage B must be those the registers take.
@@ -1370,6 +1394,7 @@ module store_write
     flag_swept  = start && flag_dead && swept_valid[{parity, stall ? s1.ue : a_entry.ue}]
                && swept_slot[{parity, stall ? s1.ue : a_entry.ue}] == table_slot;
     flag_open   = !abort && !flag_doomed && (start ? table_valid && !unusable && !flag_dead : flag_live);
+    flag_write  = !abort && (start ? table_valid : flag_live);
   end
 
   always_ff @(posedge clock) begin
@@ -1380,10 +1405,15 @@ module store_write
   end
 
   // The stall and the missing-page term in one register, so the RE logic
-  // starts from flops.
-  always_ff @(posedge clock) begin
+  // starts from flops. The context write has its own copy.
+  (* keep *) always_ff @(posedge clock) begin
     if (hard_reset) hold <= 1'b0;
     else            hold <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) hold_context <= 1'b0;
+    else            hold_context <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
   end
 
   // ACCEPTANCE
@@ -1402,6 +1432,24 @@ module store_write
     end else begin
       accept_base    <= s1_valid_next && !group_reset_next && flag_open;
       accept_base_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
+    end
+  end
+
+  // CONTEXT WRITE
+  // Registered like the acceptance, so the missing-page term of the cycle
+  // before and the flag selects stay off the forward select of context_q.
+  // The doomed flag is added here from its own register, which keeps the
+  // flag lookup off the registered term.
+  assign write_fast = write_base && !hold_context && !s1_doomed_flag;
+
+  always_ff @(posedge clock) begin
+    if (hard_reset) begin
+      write_base   <= 1'b0;
+      forward_base <= 1'b0;
+    end else begin
+      write_base   <= s1_valid_next && !group_reset_next && flag_write;
+      forward_base <= stall ? a_valid && s1_valid && a_context == s1_context && !a_entry.slot_start
+                            : entry_valid && a_valid && {entry.parity, entry.ue} == a_context && !entry.slot_start;
     end
   end
 
