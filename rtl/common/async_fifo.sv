@@ -174,8 +174,13 @@ module async_fifo #(
   // Full is the flag register and the two registered resets that can start
   // in this cycle, so a write is refused from the first cycle of either
   // reset. The level has no such term and shows zero from the second cycle.
+  // The memory, the pointers and the level take a write past the flag
+  // register alone, so no reset net reaches the block RAM write enables. In
+  // the first cycle of a reset such a write lands on an entry that the read
+  // side cannot hold, because the flag register was clear, and the clear
+  // wins over every pointer and level update it makes.
   assign full         = write_blocked || write_reset || write_peer_reset;
-  assign write_accept = write_enable && !full;
+  assign write_accept = write_enable && !write_blocked;
   assign write_count  = write_binary + pointer_t'(write_accept) - read_decoded;
 
   // The count is only meaningful once the peer's pointer has been seen.
@@ -455,8 +460,10 @@ module async_fifo #(
 
   always_ff @(posedge write_clock) begin
     write_clear_before <= write_clear;
-    if ((write_reset || write_peer_reset) && write_accept)
+    if ((write_reset || write_peer_reset) && write_enable && !full)
       $fatal(1, "async_fifo: a write was taken during a reset");
+    if (write_armed && write_clear_before && write_binary != '0)
+      $fatal(1, "async_fifo: a write during a reset moved the write pointer");
     if (write_armed && write_clear_before && (!full || write_level != '0))
       $fatal(1, "async_fifo: the write side is open in the cycle after a clear");
   end

@@ -47,16 +47,46 @@ module pusch_rx
   // =========================================================================
   // RESET
   // =========================================================================
-  // The rx reset comes from the control block across the die. This register
-  // is placed beside the receiver and drives every rx reset in it. It asserts
-  // with rx_reset, also without the rx clock, and releases a cycle after it.
-  (* keep *) logic receiver_reset;
+  // The rx reset comes from the control block across the die. Each group of
+  // the receiver takes it from a register of its own, which asserts with
+  // rx_reset, also without the rx clock, and releases a cycle after it. The
+  // copy that reaches the walk side through the FIFOs is kept apart, so the
+  // placer does not pull the local copies towards the walker. Every process
+  // carries keep, because Yosys merges identical registers otherwise.
+  (* keep *) logic receiver_reset;   // FIFOs and the walk side
+  (* keep *) logic link_reset;       // lane alignment, deskew and delay taps
+  (* keep *) logic parser_reset;     // parser, gearbox and pairing
+  (* keep *) logic writer_reset;     // verdict, FIFO writes and events
 
-  initial receiver_reset = 1'b1;
+  initial begin
+    receiver_reset = 1'b1;
+    link_reset     = 1'b1;
+    parser_reset   = 1'b1;
+    writer_reset   = 1'b1;
+  end
 
+  (* keep *)
   always_ff @(posedge clk_rx or posedge rx_reset) begin
     if (rx_reset) receiver_reset <= 1'b1;
     else          receiver_reset <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_rx or posedge rx_reset) begin
+    if (rx_reset) link_reset <= 1'b1;
+    else          link_reset <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_rx or posedge rx_reset) begin
+    if (rx_reset) parser_reset <= 1'b1;
+    else          parser_reset <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_rx or posedge rx_reset) begin
+    if (rx_reset) writer_reset <= 1'b1;
+    else          writer_reset <= 1'b0;
   end
 
   typedef enum logic [2:0] {
@@ -128,7 +158,7 @@ module pusch_rx
 
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) begin
-      if (receiver_reset || unlock[lane]) begin
+      if (link_reset || unlock[lane]) begin
         locked[lane]       <= 1'b0;
         repeat_count[lane] <= '0;
         slip[lane]         <= '0;
@@ -158,6 +188,7 @@ module pusch_rx
   // cycle.
   logic [RX_LANES-1:0]                     lane_enable;   // from the parser, registered
   logic [RX_LANES-1:0]                     lane_synced;   // lane_sync a cycle later
+  logic                                    any_synced;    // some lane in lane_synced
   logic [RX_LANES-1:0][3:0]                delay_line [DESKEW_DELAY];
   logic [RX_LANES-1:0][3:0]                tap;
   logic [RX_LANES-1:0][2:0]                arrival;
@@ -196,14 +227,15 @@ module pusch_rx
   end
 
   always_ff @(posedge clk_rx) begin
-    lane_synced        <= receiver_reset ? '0 : lane_sync;
+    lane_synced        <= link_reset ? '0 : lane_sync;
+    any_synced         <= !link_reset && |lane_sync;
     window_done        <= 1'b0;
     start_pending      <= 1'b0;
     align_fail_pending <= 1'b0;
     unlock             <= '0;
 
     if (!window_open) begin
-      if (|lane_synced) begin
+      if (any_synced) begin
         window_open  <= 1'b1;
         window_count <= 3'd1;
         arrived      <= lane_synced;
@@ -244,7 +276,7 @@ module pusch_rx
       align_fail_pending <= 1'b1;
     end
 
-    if (receiver_reset) begin
+    if (link_reset) begin
       window_open   <= 1'b0;
       window_done   <= 1'b0;
       window_failed      <= 1'b0;
@@ -260,8 +292,8 @@ module pusch_rx
 
   always_ff @(posedge clk_rx) begin
     for (int lane = 0; lane < RX_LANES; lane++) word[4*lane +: 4] <= delay_line[tap[lane] - 1][lane];
-    word_start      <= start_pending && !receiver_reset;
-    word_align_fail <= align_fail_pending && !receiver_reset;
+    word_start      <= start_pending && !link_reset;
+    word_align_fail <= align_fail_pending && !link_reset;
   end
 
   // =========================================================================
@@ -283,13 +315,16 @@ module pusch_rx
     return value == 3'd0 ? 2'd1 : 2'd2;
   endfunction
 
-  // Items of the frame from the registered header, 13 per PRB and layer
-  logic [12:0] prb_thirteen;
-  logic [12:0] header_items;
+  // Items of the frame, 13 per PRB and layer, taken from header word 0 as it
+  // is parsed, so the count loads from a register in header word 1
   logic [12:0] frame_items;
 
-  assign prb_thirteen = (13'(header.prb_count) << 3) + (13'(header.prb_count) << 2) + 13'(header.prb_count);
-  assign header_items = header.two_layers ? prb_thirteen << 1 : prb_thirteen;
+  function automatic logic [12:0] items_of(logic [8:0] prbs, logic two_layers);
+    logic [12:0] prb_thirteen;
+
+    prb_thirteen = (13'(prbs) << 3) + (13'(prbs) << 2) + 13'(prbs);
+    return two_layers ? prb_thirteen << 1 : prb_thirteen;
+  endfunction
 
   assign payload_last = (state == PAYLOAD) && payload_within[0];
 
@@ -328,8 +363,8 @@ module pusch_rx
 
     if (state == HEADER1) payload_within <= '0;
 
-    if (state == HEADER1)      frame_items <= header_items;
-    if (state == HEADER1)      items_left  <= header_items;
+    if (state == HEADER0)      frame_items <= items_of(word[10:2], word[1]);
+    if (state == HEADER1)      items_left  <= frame_items;
     else if (payload_last)     items_left <= '0;
     else if (state == PAYLOAD) items_left <= items_left - 13'(phase_items(phase));
   end
@@ -354,7 +389,7 @@ module pusch_rx
         default:  lane_enable[lane] <= 1'b0;
       endcase
     end
-    if (receiver_reset) lane_enable <= '0;
+    if (link_reset) lane_enable <= '0;
   end
 
   // Gearbox
@@ -403,8 +438,8 @@ module pusch_rx
   // Item flags are decoded a cycle ahead from the next state, phase, count
   // and position, so the pairing enables start at registers. The header is
   // loaded in HEADER0, when no flag can be set, and holds through the payload.
-  assign payload_following = !receiver_reset && (state == HEADER1 ? header_valid : state == PAYLOAD && !payload_last);
-  assign item_b_following  = !receiver_reset && state == PAYLOAD && !payload_last && !phase_hot[5] && !items_single_next;
+  assign payload_following = !parser_reset && (state == HEADER1 ? header_valid : state == PAYLOAD && !payload_last);
+  assign item_b_following  = !parser_reset && state == PAYLOAD && !payload_last && !phase_hot[5] && !items_single_next;
   assign position_following = state == PAYLOAD ? position_next : 26'd1;
 
   always_ff @(posedge clk_rx) begin
@@ -423,19 +458,27 @@ module pusch_rx
     item_b_sinr_load <= item_b_following && b_sinr;
   end
 
-  always_comb begin
-    pair_valid = 1'b0;
-    pair_re    = {re_t'(item_b), re_t'(item_a)};
-    if (pending_valid && item_a_re) begin
-      pair_valid = 1'b1;
-      pair_re    = {re_t'(item_a), pending_re};
-    end else if (pending_valid && item_b_re) begin
-      pair_valid = 1'b1;
-      pair_re    = {re_t'(item_b), pending_re};
-    end else if (item_a_re && item_b_re) begin
-      pair_valid = 1'b1;
-    end
+  // A pair takes item A, item B or the pending RE. The gearbox is two LUT
+  // levels deep from word, so the pair is registered as its items and two
+  // selects, and the select is made on the far side of that register.
+  logic [23:0] pair_item_a;
+  logic [23:0] pair_item_b;
+  re_t         pair_pending;
+  logic        pair_upper_a;        // item A in the upper RE, else item B
+  logic        pair_lower_pending;  // pending RE in the lower RE, else item A
+
+  assign pair_valid = (pending_valid && (item_a_re || item_b_re)) || (item_a_re && item_b_re);
+
+  always_ff @(posedge clk_rx) begin
+    pair_item_a        <= item_a;
+    pair_item_b        <= item_b;
+    pair_pending       <= pending_re;
+    pair_upper_a       <= pending_valid && item_a_re;
+    pair_lower_pending <= pending_valid;
   end
+
+  assign pair_re = {pair_upper_a ? re_t'(pair_item_a) : re_t'(pair_item_b),
+                    pair_lower_pending ? pair_pending : re_t'(pair_item_a)};
 
   assign position_first       = position[0];
   assign position_second      = position[1];
@@ -481,7 +524,7 @@ module pusch_rx
     live_a_sinr  = position_first || (header.two_layers && position_second);
     live_b_sinr  = position_last || (header.two_layers && position_first);
 
-    if (receiver_reset) decode_armed <= 1'b1;
+    if (parser_reset) decode_armed <= 1'b1;
     if (decode_armed) begin
       assert (phase_hot == 6'd1 << phase)
         else $error("pusch_rx: phase_hot %b against phase %0d", phase_hot, phase);
@@ -506,7 +549,7 @@ module pusch_rx
   always_ff @(posedge clk_rx) begin
     verdict_pending <= 1'b0;
     header_reject   <= 1'b0;
-    if (receiver_reset) begin
+    if (parser_reset) begin
       state <= HUNT;
     end else begin
       case (state)
@@ -558,7 +601,7 @@ module pusch_rx
   end
 
   always_ff @(posedge clk_rx) begin
-    if (receiver_reset || state != PAYLOAD) begin
+    if (parser_reset || state != PAYLOAD) begin
       phase     <= '0;
       phase_hot <= 6'd1;
     end else begin
@@ -599,7 +642,7 @@ module pusch_rx
       .source_clock     (clk_ctrl),
       .source_count     (time_base_gray),
       .destination_clock(clk_rx),
-      .destination_reset(receiver_reset),
+      .destination_reset(writer_reset),
       .destination_count(time_base)
   );
 
@@ -619,6 +662,7 @@ module pusch_rx
   error_t        verdict_error;
   logic          room_for_pair;
   rx_word_t      pair_word;         // a registered pair, written in the next cycle
+  rx_word_t      pair_entry;        // pair_word with its REs selected
   logic          pair_word_valid;
   logic          pair_word_last;
   frame_header_t header_write_data;
@@ -629,6 +673,7 @@ module pusch_rx
   logic          frame_lost;        // a FIFO reset took the header with it
   logic          fifos_resetting;
   logic          cut_write;         // the header of a frame cut by a reset goes out
+  logic          cut_go;            // cut write issued from the hunt a cycle before
   logic          cut_pending;
   frame_header_t cut_header;
   logic          frame_open;        // header words taken, last word not yet written
@@ -641,6 +686,11 @@ module pusch_rx
   // resets its level reads zero and the FIFO refuses the write itself.
   always_ff @(posedge clk_rx) begin
     room_for_pair <= fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 4);
+  end
+
+  always_comb begin
+    pair_entry    = pair_word;
+    pair_entry.re = pair_re;
   end
 
   // The CRC settles a cycle before verdict_ready and is compared here.
@@ -706,14 +756,27 @@ module pusch_rx
     pair_word_last  <= pair_last;
     pair_word       <= '0;
     pair_word.sof   <= first_pair;
-    pair_word.re    <= pair_re;
     pair_word.sinr  <= pair_sinr;
     if (pair_valid) first_pair <= 1'b0;
 
-    fifo_write_data <= pair_word;
+    fifo_write_data <= pair_entry;
+
+    // A cut frame's header comes from a register of its own and gives way to
+    // every other write, so no reset or parser decode reaches the write data.
+    if (cut_go) begin
+      fifo_write_data       <= '0;
+      fifo_write_data.sof   <= 1'b1;
+      fifo_write_data.eof   <= 1'b1;
+      fifo_write_data.error <= ERR_RX_CLOCK;
+      fifo_write_data.sinr  <= {16'd0, time_base};
+      header_write_data     <= cut_header;
+      fifo_write            <= verdict_only_written;
+      header_write          <= verdict_only_written;
+    end
+
     if (pair_word_valid) begin
       if (pair_word_last) begin
-        held_word <= pair_word;
+        held_word <= pair_entry;
       end else if (frame_recorded && !frame_lost && !frame_overflow && room_for_pair) begin
         fifo_write    <= 1'b1;
         frame_written <= 1'b1;
@@ -761,18 +824,7 @@ module pusch_rx
       event_overflow        <= !verdict_only_written;
     end
 
-    if (cut_write) begin
-      fifo_write_data       <= '0;
-      fifo_write_data.sof   <= 1'b1;
-      fifo_write_data.eof   <= 1'b1;
-      fifo_write_data.error <= ERR_RX_CLOCK;
-      fifo_write_data.sinr  <= {16'd0, time_base};
-      header_write_data     <= cut_header;
-      fifo_write            <= verdict_only_written;
-      header_write          <= verdict_only_written;
-    end
-
-    if (receiver_reset) begin
+    if (writer_reset) begin
       fifo_write      <= 1'b0;
       header_write    <= 1'b0;
       pair_word_valid <= 1'b0;
@@ -801,18 +853,24 @@ module pusch_rx
   // (sync words included) can stop it with header word 0 taken and word 1
   // not yet parsed. A frame that the clock cuts before the parser has taken
   // header word 0 leaves no trace.
+  //
+  // The write is issued from the hunt and made a cycle later. Only an
+  // alignment failure can meet it there and takes the cycle, and the write is
+  // issued again a cycle after. A verdict, a header reject or a pair would
+  // need a frame since the reset, which clears cut_pending. The assertion
+  // below checks that.
   initial begin
     rx_running  = 1'b0;
     frame_open  = 1'b0;
     cut_pending = 1'b0;
   end
 
-  assign cut_write = cut_pending && !receiver_reset && state == HUNT && !verdict_ready && !header_reject
-                  && !word_align_fail;
+  assign cut_write = cut_go && !word_align_fail;
 
   always_ff @(posedge clk_rx) begin
-    rx_running <= !receiver_reset;
-    if (receiver_reset) begin
+    rx_running <= !writer_reset;
+    cut_go     <= !writer_reset && cut_pending && !cut_go && state == HUNT;
+    if (writer_reset) begin
       if (rx_running && (frame_open || (state == HEADER1 && header_valid))) begin
         cut_pending <= 1'b1;
         cut_header  <= header;
@@ -826,12 +884,18 @@ module pusch_rx
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk_rx) begin
+    if (!writer_reset && cut_go)
+      assert (!verdict_ready && !header_reject && !pair_word_valid)
+        else $error("pusch_rx: a cut frame's write met a verdict, header reject or pair");
+  end
+
   // Last word's SINR against the word written before it
   sinr_t [1:0] sinr_before_last;
 
   always_ff @(posedge clk_rx) begin
     if (pair_word_valid && !pair_word_last) sinr_before_last <= pair_word.sinr;
-    if (!receiver_reset && pair_word_valid && pair_word_last && frame_written && !frame_overflow && !frame_lost)
+    if (!writer_reset && pair_word_valid && pair_word_last && frame_written && !frame_overflow && !frame_lost)
       assert (pair_word.sinr == sinr_before_last)
         else $error("pusch_rx: the last word's SINR items differ from the word before it");
   end
@@ -981,7 +1045,7 @@ module pusch_rx
       .source_ready     (),
       .source_data      (tap_request_data),
       .destination_clock(clk_rx),
-      .destination_reset(receiver_reset),
+      .destination_reset(link_reset),
       .destination_valid(tap_update_valid),
       .destination_data (tap_update)
   );
@@ -1007,7 +1071,7 @@ module pusch_rx
       end
     end
 
-    if (receiver_reset) begin
+    if (link_reset) begin
       move_phase     <= '0;
       tap_target     <= '0;
       tap_current    <= '0;
@@ -1026,10 +1090,10 @@ module pusch_rx
   // Every frame dropped at the deskew counts as an alignment loss, as it is
   // logged, including those that follow before the unlocked lanes relock.
   always_ff @(posedge clk_rx) begin
-    if (receiver_reset) alive_count <= '0;
+    if (link_reset) alive_count <= '0;
     else          alive_count <= alive_count + 1'b1;
-    link_up              <= &locked && !receiver_reset;
-    event_alignment_loss <= word_align_fail && !receiver_reset;
+    link_up              <= &locked && !link_reset;
+    event_alignment_loss <= word_align_fail && !link_reset;
   end
 
   sync_bit alive_sync (
@@ -1056,7 +1120,7 @@ module pusch_rx
   for (genvar index = 0; index < 5; index++) begin : g_event
     event_sync counter_sync (
         .source_clock     (clk_rx),
-        .source_reset     (receiver_reset),
+        .source_reset     (writer_reset),
         .source_event     (rx_events[index]),
         .destination_clock(clk_ctrl),
         .destination_reset(ctrl_reset),
