@@ -233,3 +233,56 @@ Not checked or not met:
 - A frame whose header is cleared by a reset of either side writes nothing more. That rule rests on both FIFOs reporting full for longer than the two cycles that the reset test takes, and on their resets being at most one cycle apart. The reset tests pass, but no test places a reset at each cycle of a frame.
 - The crossing check was not run, because the out-of-context flow writes no detailed timing report. The new crossings are the header FIFO's Gray pointers and the rx reset into the walk-side header registers (a reset synchronizer). The routed rx to walk path of seed 1 was 1.88 ns, the reset assertion into that synchronizer.
 
+
+## Receiver reset copies and registered write-side selects
+
+In the routed device of a42a282 the worst clk_rx paths started at `receiver_reset`, one register that drove every rx reset in the receiver and also the RX FIFO and header FIFO resets, which reach the walk side. On seeds 1 and 2 it ran through `cut_write` and the write data multiplexer into `fifo_write_data` (7.67 and 8.07 ns, 6.7 and 7.1 ns of it routing). On seed 3 it ran through the FIFO's `full` term into the EBR write enables, and on seed 4 the path went from `word` through the gearbox and the pair select into `pair_word` (three LUTs and a 3.3 ns net). Out of context at a42a282 the worst clk_rx path was the same cut write, five LUT levels from `state` into `fifo_write_data`.
+
+We changed the following (13ce8c6):
+
+- The rx reset leaves four registers, each with keep on its own process. `link_reset` drives lane alignment, deskew and the delay taps, `parser_reset` the parser and item flags, and `writer_reset` the verdict, the FIFO writes and the event counters. `receiver_reset` is left for the two FIFOs and the walk-side header clear, which cross into clk_walk. All four assert with `rx_reset` and release on the same edge, so no behaviour changes. The synthesized image keeps four flip-flops.
+- A cut frame's write is issued by a register (`cut_go`) from the hunt and made a cycle later, with the lowest priority in the write data multiplexer, so neither a reset nor the parser state reaches `fifo_write_data`. Only an alignment failure can meet it and then takes the cycle, after which the write is issued again. A simulation assertion checks that a verdict, a header reject or a pair never meets it. In a scratch copy that also issued it on every verdict, smoke_qpsk stopped on that assertion.
+- The pair is registered as its two gearbox items, the pending RE and two selects, and the select is made after that register. The write data takes the same cycle as before, so every RE reaches the RX FIFO in the same cycle as at a42a282.
+- The frame's item count is computed from header word 0 as it is parsed, and the deskew window opens on a registered any-lane flag in place of an 11-input OR.
+- In `async_fifo` the memory, the write pointer and the level take a write past the registered `write_blocked` alone. `full` still has both reset terms. A write in the first cycle of a reset therefore lands on an entry that the read side cannot hold, and the clear wins over the pointer and level updates. A new FIFO check stops on a write pointer that is not zero after a clear. It stopped a scratch copy that loaded the pointer with the write accept in the clear, but the testbench's own checks missed that copy.
+
+Out of context we ran `make ooc UNIT=pusch_rx FREQ=184` and the same netlist with `--seed 2`:
+
+| Figure | a42a282 | 13ce8c6 |
+|---|---|---|
+| clk_rx, seed 1 / 2 (MHz) | 196.27 / 184.37 | 200.40 / 193.91 |
+| clk_walk, seed 1 / 2 (MHz) | 191.24 / 193.39 | 180.73 / 175.62 |
+| worst clk_rx path, seed 1 | `state` through `cut_write` into `fifo_write_data`, 5.09 ns | `state` through `header_valid` into the enable of `cut_pending`, 4.99 ns |
+| worst clk_rx path, seed 2 | `state` into the enable of `cut_pending`, 5.42 ns | CRC partial term into `frame_items`, 5.16 ns |
+| LUT4 and flip-flops | 3,837 and 2,999 | 3,950 and 3,030 |
+
+clk_walk is held to 184 MHz here. Against its own 123 MHz its worst path, the RX FIFO head register select, keeps more than 50 MHz of margin. The walk-side logic was not changed. In the synthesized image (`make synth`) the receiver adds 25 LUT4 and 31 flip-flops and saves 11 carry cells.
+
+We routed the whole device with `make seeds SEEDS="1 2"` on 13ce8c6. Both seeds routed (zero overused wires at iterations 188 and 205, against 78 and 122 at a42a282), and the crossing check passed:
+
+| Clock | Target | a42a282 seed 1 / 2 | 13ce8c6 seed 1 / 2 |
+|---|---|---|---|
+| clk_core | 122.88 | 82.95 / 81.31 | 91.17 / 86.27 |
+| clk_walk | 92.16 | 81.43 / 77.00 | 84.33 / 86.69 |
+| clk_tx | 138.24 | 143.72 / 137.12 | 141.18 / 124.88 |
+| clk_rx | 138.24 | 130.33 / 123.87 | 112.65 / 134.16 |
+| clk_ctrl | 61.44 | 109.17 / 98.08 | 98.72 / 93.89 |
+
+No worst clk_rx path starts at `receiver_reset` or at the pair select any longer, but clk_rx fell on seed 1. Its worst path there is a lone deskew flip-flop that the placer put in a spare slot of the IDFT reader's carry cells, 70 columns from the receiver:
+
+```
+routing 3.44 core.rx.arrived_TRELLIS_FF_Q_9 (74,48)->(4,44)
+logic   0.18 core.rx.arrived_TRELLIS_FF_Q_9_LSR_LUT4_Z_C_LUT4_Z (4,44)
+logic   0.18 core.rx.arrived_TRELLIS_FF_Q_9_LSR_LUT4_Z (4,44)->(4,48)
+routing 3.12 core.rx.arrived_TRELLIS_FF_Q_9_LSR_LUT4_D (4,48)->(74,48)
+8.88 ns, 7.58 ns routing
+```
+
+Five `sync_rotation` flip-flops and three more `arrived` flip-flops sit between x 60 and 75 on that seed. On seed 2 the worst clk_rx path is the RX FIFO's synchronized peer reset, placed at (54,44), through the shared write clear into the header FIFO's `write_gray_step` (7.45 ns, 6.4 ns routing). The worst clk_tx path of seed 2 is in the store's read port (`last_row` into `next_block_page`), which this change does not touch.
+
+Not checked or not met:
+
+- clk_rx misses 133.76 MHz on seed 1, and clk_tx lost 12 MHz on seed 2. Seeds 3 and 4 were not run, and the whole device was routed once on 13ce8c6.
+- router2 needed 188 and 205 iterations against 78 and 122 at a42a282. We did not trace which nets held it up.
+- Nothing keeps the deskew flip-flops next to their loads. The FIFO's peer reset synchronizer and its write clear still reach the write side across the die.
+- make sim gives 80 passed and 1 listed miss (idft_orders). unit-common, unit-store, unit-walker and unit-ctrl pass. No top-level case forces an alignment failure in the cycle of a cut write.
