@@ -117,6 +117,8 @@ module idft_unit #(
   logic        nlow_last;
   logic        high_last;
   logic        top_last;
+  logic [11:0] head_span;
+  logic        head_seen;
 
   assign ready     = not_after(needed, in_written) && not_after(needed, out_limit);
   assign start     = active && !in_group && gap == 0 && ready;
@@ -131,10 +133,25 @@ module idft_unit #(
   assign frame_end = half && block_end && high_last && top_last;
   assign nu        = wrap_add(nu_n, nu_top, table_size);
 
-  assign config_pop    = !active && config_valid;
+  assign config_pop    = !active && config_valid && head_seen;
   assign read_enable   = issue;
   assign read_address  = IN_BITS'({x_now, half});
   assign in_free       = {x, 2'b00};
+
+  // PLAN AT THE HEAD
+  // The span of the plan at the queue head is registered, which keeps the
+  // queue's LUT RAM and the span adder out of the pop cycle, so a plan is
+  // taken only after it has stood at the head for a cycle.
+  always_ff @(posedge clock) begin
+    head_span <= next_span;
+    head_seen <= !reset && config_valid && !config_pop;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && config_pop && head_span != next_span)
+      $fatal(1, "idft_unit: a plan was taken before its span had settled");
+`endif
 
   // COUNT ENDS
   // The last-count flags are registered to keep the counter compares off the
@@ -186,8 +203,8 @@ module idft_unit #(
         twiddle_on   <= LAST ? 1'b0 : config_data[66];
         table_select <= config_data[68:67];
         gain         <= config_data[62:46];
-        span         <= next_span;
-        needed       <= {x + 18'(next_span), 2'b10};
+        span         <= head_span;
+        needed       <= {x + 18'(head_span), 2'b10};
         table_size   <= table_size_of(config_data[68:67]);
         // a smaller radix after radix 5 also waits for the three late cycles
         gap          <= RADIX5 && previous_radix == 3'd5 && config_data[2:0] != 3'd5 ? 3'(4'd8 - 4'(config_data[2:0]))
@@ -378,6 +395,7 @@ module idft_unit #(
   logic        sequencing;
   logic [17:0] x_k;
   logic [9:0]  index_k;
+  logic        k_last;                   // registered, see OUTPUT SELECTS
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -390,7 +408,7 @@ module idft_unit #(
       x_k        <= group_waiting.x;
       index_k    <= '0;
     end else if (sequencing) begin
-      if (k == group_h.radix - 3'd1) sequencing <= 1'b0;
+      if (k_last) sequencing <= 1'b0;
       k       <= k + 3'd1;
       x_k     <= x_k + 18'(group_h.width);
       index_k <= wrap_add(index_k, group_h.nu, table_size_of(group_h.table_select));
@@ -405,25 +423,65 @@ module idft_unit #(
       $fatal(1, "idft_unit: a group is ready before the previous one has been sequenced");
 `endif
 
-  // OUTPUT SIGNS AND SELECTS
+  // OUTPUT SELECTS
   // Every output is x + y. Radix 2 and 4 take x from s02 or d02 and y from s13
   // or j d13. Radix 3 and 5 take x from X0, X1 or X1 +- P0 and y from j P,
   // j SA or j SB, so y holds the other component.
-  logic [2:0] radix_h;
-  logic       first_output;
-  logic       odd_pair;                  // radix 4, outputs 1 and 3
-  logic       middle_pair;               // radix 5, outputs 2 and 3
-  logic       minus_y [2];
-  logic       minus_v [2];
+  typedef struct packed {
+    logic       last;
+    logic       first;
+    logic       odd_pair;                // radix 4, outputs 1 and 3
+    logic       middle_pair;             // radix 5, outputs 2 and 3
+    logic [1:0] minus_y;
+    logic [1:0] minus_v;
+    logic [1:0] flip;                    // radix 5, sign of y in z
+  } selects_t;
 
-  assign radix_h      = group_h.radix;
-  assign first_output = k == 3'd0;
-  assign odd_pair     = radix_h == 3'd4 && k[0];
-  assign middle_pair  = radix_h == 3'd5 && (k == 3'd2 || k == 3'd3);
-  assign minus_y[0]   = radix_h == 3'd3 ? k == 3'd1 : k == 3'd1 || k == 3'd2;
-  assign minus_y[1]   = radix_h == 3'd3 ? k == 3'd2 : k == 3'd3 || k == 3'd4;
-  assign minus_v[0]   = radix_h == 3'd2 ? k[0] : k == 3'd1 || k == 3'd2;
-  assign minus_v[1]   = radix_h == 3'd2 ? k[0] : k == 3'd2 || k == 3'd3;
+  function automatic selects_t selects_of(input logic [2:0] r, input logic [2:0] n);
+    selects_t s;
+    s.last        = n == r - 3'd1;
+    s.first       = n == 3'd0;
+    s.odd_pair    = r == 3'd4 && n[0];
+    s.middle_pair = r == 3'd5 && (n == 3'd2 || n == 3'd3);
+    s.minus_y[0]  = r == 3'd3 ? n == 3'd1 : n == 3'd1 || n == 3'd2;
+    s.minus_y[1]  = r == 3'd3 ? n == 3'd2 : n == 3'd3 || n == 3'd4;
+    s.minus_v[0]  = r == 3'd2 ? n[0] : n == 3'd1 || n == 3'd2;
+    s.minus_v[1]  = r == 3'd2 ? n[0] : n == 3'd2 || n == 3'd3;
+    s.flip        = RADIX5 ? {2{s.middle_pair}} ^ s.minus_y : 2'b00;
+    return s;
+  endfunction
+
+  // The selects of an output are decoded from the k and radix that the
+  // sequence loads next, so they leave registers along with k and the
+  // decode stays off the carry chains of the sums.
+  logic [2:0] radix_h;
+  logic [2:0] radix_load;
+  logic [2:0] k_load;
+  selects_t   selects;
+  logic       first_output;
+  logic       odd_pair;
+  logic       middle_pair;
+  logic [1:0] minus_y;
+  logic [1:0] minus_v;
+
+  assign radix_h    = group_h.radix;
+  assign radix_load = reset ? 3'd0 : ready_valid ? group_waiting.radix : radix_h;
+  assign k_load     = reset ? k : ready_valid ? 3'd0 : sequencing ? k + 3'd1 : k;
+
+  always_ff @(posedge clock) selects <= selects_of(radix_load, k_load);
+
+  assign k_last       = selects.last;
+  assign first_output = selects.first;
+  assign odd_pair     = selects.odd_pair;
+  assign middle_pair  = selects.middle_pair;
+  assign minus_y      = selects.minus_y;
+  assign minus_v      = selects.minus_v;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && sequencing && selects != selects_of(radix_h, k))
+      $fatal(1, "idft_unit: the registered output selects differ from k and the radix");
+`endif
 
   logic [2:0] radix_1;
   logic [2:0] radix_2;
@@ -657,7 +715,8 @@ module idft_unit #(
 
     // CONSTANT PRODUCTS
     // The operand is split as 2^LOW_BITS h + l so that h fits the multiplier.
-    logic signed [35:0] constant_product [2];
+    logic signed [35:0] high_product [2];    // the product of h, times 2^LOW_BITS
+    logic signed [18:0] low_product [2];     // the product of l
     for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_multiplier
       logic signed [19:0]     source;
       logic signed [17:0]     operand_high;
@@ -671,10 +730,12 @@ module idft_unit #(
         low_1 <= source[LOW_BITS-1:0];
         low_2 <= low_1;
       end
-      assign constant_product[c] = (raw <<< LOW_BITS) + 36'(low_product_of(2'(low_2), code_2));
+      assign high_product[c]     = raw <<< LOW_BITS;
+      assign low_product[c]      = low_product_of(2'(low_2), code_2);
     end
     if (!RADIX5) begin : g_one_multiplier
-      assign constant_product[1] = '0;
+      assign high_product[1]     = '0;
+      assign low_product[1]      = '0;
     end
 
     // HELD VALUES
@@ -741,22 +802,50 @@ module idft_unit #(
 
     if (RADIX5) begin : g_hold_five
       for (genvar c = 0; c < 2; c++) begin : g_component
+        // m1 is held from its product to the second pair sum and is zero at
+        // every other time, so each product takes a single adder behind the
+        // multiplier, and m1 and the low part meet in an adder of their own.
         logic signed [35:0] hold_m1;
+        logic signed [35:0] offset;
         logic signed [35:0] pair_total;
-        assign pair_total = hold_m1 + constant_product[c];
+`ifdef SYNTHESIS
+        logic [35:0] offset_a;
+        logic [35:0] offset_b;
+        logic [18:0] offset_carry;
+        assign offset_a        = hold_m1;
+        assign offset_b        = 36'(low_product[c]);
+        assign offset_carry[0] = 1'b0;
+        for (genvar i = 0; i < 18; i++) begin : g_offset
+          CCU2C #(.INIT0(16'h96AA), .INIT1(16'h96AA), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            .CIN(offset_carry[i]), .COUT(offset_carry[i+1]),
+            .A0(offset_a[2*i]), .B0(offset_b[2*i]), .C0(1'b0), .D0(1'b1), .S0(offset[2*i]),
+            .A1(offset_a[2*i+1]), .B1(offset_b[2*i+1]), .C1(1'b0), .D1(1'b1), .S1(offset[2*i+1]));
+        end
+`else
+        assign offset = hold_m1 + 36'(low_product[c]);
+`endif
+        assign pair_total = offset + high_product[c];
         always_ff @(posedge clock) begin
-          if (after_3[3]) hold_m1 <= '0;
-          if (after_5[4]) hold_m1 <= constant_product[c];
+          if (after_5[4]) hold_m1 <= pair_total;
+          if (after_5[6] || reset) hold_m1 <= '0;
           if (after_3[4] || after_5[6]) hold_sa[c] <= pair_total;
           if (after_5[5]) hold_sb[c] <= pair_total;
           if (ready_valid) hold_p[c] <= '0;
-          if (after_5[7]) hold_p[c] <= constant_product[c];
+          if (after_5[7]) hold_p[c] <= pair_total;
         end
+
+`ifndef SYNTHESIS
+        always_ff @(posedge clock)
+          if (!reset && (after_5[4] || after_5[7] || after_3[4]) && hold_m1 != '0)
+            $fatal(1, "idft_unit: a product was taken while m1 was held");
+`endif
       end
     end else begin : g_hold_three
+      logic signed [35:0] constant_product;
+      assign constant_product = high_product[0] + 36'(low_product[0]);
       always_ff @(posedge clock) begin
-        if (after_3[4]) hold_sa[0] <= constant_product[0];
-        if (after_3[5]) hold_sa[1] <= constant_product[0];
+        if (after_3[4]) hold_sa[0] <= constant_product;
+        if (after_3[5]) hold_sa[1] <= constant_product;
       end
       assign hold_p  = '{default: '0};
       assign hold_sb = '{default: '0};
@@ -784,7 +873,7 @@ module idft_unit #(
       logic signed [20:0] pair_next;
 
       assign y_other   = RADIX5 && middle_pair ? hold_sb[O] : hold_sa[O];
-      assign flip      = RADIX5 ? middle_pair ^ minus_y[c] : 1'b0;
+      assign flip      = selects.flip[c];
       assign y_pair    = (odd_pair ? 21'(hold_d13[O]) : 21'(hold_s13[c])) ^ {21{minus_v[c]}};
       assign low_carry = minus_z[c] && z[c][12:0] == '0;
 
@@ -902,7 +991,7 @@ module idft_unit #(
 
   always_ff @(posedge clock) begin
     o1.valid   <= sequencing && !reset;
-    o1.last    <= k == group_h.radix - 3'd1;
+    o1.last    <= k_last;
     o1.address <= OUT_BITS'({x_k, group_h.half});
     o1.written <= group_h.written;
   end
