@@ -119,8 +119,6 @@ module idft_unit #(
   logic        top_last;
   logic [11:0] head_span;
   logic        head_seen;
-  logic [9:0]  nu_n_step;              // registered, see ROTATION STEPS
-  logic [9:0]  nu_top_step;
 
   assign ready     = not_after(needed, in_written) && not_after(needed, out_limit);
   assign start     = active && !in_group && gap == 0 && ready;
@@ -139,23 +137,6 @@ module idft_unit #(
   assign read_enable   = issue;
   assign read_address  = IN_BITS'({x_now, half});
   assign in_free       = {x, 2'b00};
-
-  // ROTATION STEPS
-  // The stepped rotations are registered to keep the modular adders off the
-  // issue path. They are used only at the end of a group with half set, and
-  // such an end is at least two cycles after any change of their inputs,
-  // which happens at a plan load or at such an end.
-  always_ff @(posedge clock) begin
-    nu_n_step   <= wrap_add(nu_n, step_n, table_size);
-    nu_top_step <= wrap_add(nu_top, step_top, table_size);
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clock)
-    if (!reset && active && issue && group_end && half
-        && {nu_n_step, nu_top_step} != {wrap_add(nu_n, step_n, table_size), wrap_add(nu_top, step_top, table_size)})
-      $fatal(1, "idft_unit: a registered rotation step was used before it had settled");
-`endif
 
   // PLAN AT THE HEAD
   // The span of the plan at the queue head is registered, which keeps the
@@ -258,11 +239,11 @@ module idft_unit #(
                 high <= high_last ? '0 : high_next;
                 if (high_last) begin
                   top    <= top + 3'd1;
-                  nu_top <= nu_top_step;
+                  nu_top <= wrap_add(nu_top, step_top, table_size);
                 end
               end else begin
                 nlow <= nlow_next;
-                nu_n <= nu_n_step;
+                nu_n <= wrap_add(nu_n, step_n, table_size);
               end
             end
             if (frame_end) active <= 1'b0;
