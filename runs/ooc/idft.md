@@ -232,3 +232,55 @@ Not checked here:
 - The unit testbench never reaches the bypass or the slot-start clear, because every frame there is followed by its token and no masked symbol carries a slot start. In the top-level cases, tp_ptrs_boundary reaches the clear three times and no case reaches the bypass. Both were run bit-exact, with the reader's trace unchanged, on a stimulus outside the repository with frames of one context back to back without tokens (six bypasses) and slot-start tokens followed by a queued frame (a count read two cycles after the pop).
 - The frame end term of `quiet` is reached only with the output stalled most of the time, which the unit test's 10% does not do.
 - The block ran on seeds 1 and 2 only, and the control-alone runs place it on an emptier die.
+
+## Output selects, plan span and radix-5 products
+
+On the whole image at a42a282 (`make seeds`, heap placer, floorplan) the core clock reached 82.95, 81.31, 89.37 and 81.73 MHz on seeds 1 to 4. Each of the four critical paths ended in a stage unit and was 75 to 82% routing:
+
+- Seeds 1 and 2, units 6 and 5: from `group_h` through the decode of k and the radix into the carry chain that adds `hold_p` and the signed pair sum of z (12.06 and 12.30 ns). Four LUT levels sat ahead of the chain, one of them behind a net of 5.07 ns.
+- Seed 3, unit 4: from the configuration queue's read pointer through its LUT RAM, the span adder and `x + span` into `needed` (11.19 ns).
+- Seed 4, unit 6: from a constant multiplier's output through the adder of the low part and the pair-sum adder into `hold_sa` (12.24 ns), two carry chains behind the multiplier.
+
+```
+  routing 1.87 (122,16) -> (100,12)  g_unit[6].unit.k_TRELLIS_FF_Q_1_DI_LUT4_C_D_LUT4_D_Z_LUT4_Z_D[2]
+  routing 5.07 (99,12) -> (88,13)    g_unit[6].unit.g_lane[0].hold_p[1]_CCU2C_A1_B0_LUT4_Z_D
+  setup        (92,14)               g_unit[6].unit.g_lane[0].z[0]_TRELLIS_FF_Q_68
+```
+
+Commit 9289f44 removes these causes:
+
+- The output selects (last and first output, pair choices, signs and the sign of y in z) are decoded from the k and radix that the sequence loads next and registered. The chains of z and the pair sums take them from registers, and the first output clears z through the register's synchronous reset.
+- The span of the plan at the queue head is registered in every cycle, and a unit takes a plan only once it has stood at the head for a cycle. The pop cycle is left with `x + span` from registers.
+- m1 is held only from its product to the second pair sum and cleared after it, and the low part of each product is added to the held m1 in an adder of its own. Each product then passes a single adder behind its multiplier, and the unit has as many adders as before.
+
+Each value that is now taken from a register is compared with its live value in simulation, and the run stops on a difference: the selects while a group is sequenced and the head span at a pop. The run also stops if a product is taken while m1 is held. Each of these checks stopped the short set once on a planted fault in a copy of `idft_unit.sv` (selects decoded from the present k and radix, the head span loaded only at a pop, m1 never cleared).
+
+`make unit-idft` passes (181,319 items). We traced the cycle of every input entry taken and of every output entry with its token, valid bits and codeword index, and the trace was identical to that of a42a282 in all three runs. The trace harness is not in the repository. A unit that waits on an empty queue now takes its plan a cycle later, which moved no output in these runs.
+
+At 9289f44 both seeds of the image moved to the issue control of units 1 and 2, from `needed` or `out_limit` through `ready`, `issue` and `group_end`, then through the modular adder of `nu_n` and its select (10.44 ns on seed 1, 11.07 ns on seed 2). The block alone was limited by the same cone on both seeds of a42a282 and on seed 1 of 9289f44. Commit 0d4bf54 registered the stepped rotations in every cycle, which holds because they are used only at the end of a group with half set, at least two cycles after their inputs last changed. Its check stopped the short set on a planted fault as well. The block alone then reached 103.42 and 116.35 MHz, limited by the reader's PTRS decision on seed 1. The image reached 87.96 MHz on seed 1, limited by the input ring's address and frame check into `overflow`, after 201 router2 iterations, and router2 diverged on seed 2 (533 overused wires at iteration 385, stopped after 41 minutes). That may be the spread between placements rather than the change, but we took the change out again (4d1829a), so the branch keeps the logic of 9289f44.
+
+| Core clock (MHz) | a42a282 | 9289f44 | 0d4bf54 |
+|---|---|---|---|
+| Block alone, seed 1 | 101.15 | 99.88 | 103.42 |
+| Block alone, seed 2 | 106.99 | 109.34 | 116.35 |
+| Image, seed 1 | 82.95 | 95.82 | 87.96 |
+| Image, seed 2 | 81.31 | 90.33 | not routed |
+
+The block's seed 2 runs used nextpnr by hand on the JSON of `make ooc` with `--seed 2`, and the image runs used `make seeds SEEDS="1 2"`.
+
+| Image run | core | walk | tx | rx | router2 iterations |
+|---|---|---|---|---|---|
+| a42a282, seed 1 | 82.95 | 81.43 | 143.72 | 130.33 | 78 |
+| a42a282, seed 2 | 81.31 | 77.00 | 137.12 | 123.87 | 122 |
+| 9289f44, seed 1 | 95.82 | 90.00 | 131.84 | 124.02 | 64 |
+| 9289f44, seed 2 | 90.33 | 92.16 | 140.55 | 105.14 | 74 |
+| 0d4bf54, seed 1 | 87.96 | 76.12 | 135.92 | 113.19 | 201 |
+
+Yosys `stat` of the image gives 28,733 LUT4, 7,222 CCU2C and 48,857 FF at 9289f44 against 28,747, 7,232 and 48,737 at a42a282. That is 34 LUT4 sites fewer (two per carry cell) and 120 FF more. The block alone packs to 23,300 LUT4 and 25,217 FF against 23,330 and 25,097. No run of the block reported a hold violation.
+
+Not checked here:
+
+- Seeds 3 and 4 of the image were not run, and the image ran once per commit. The walk, tx and rx clocks moved by up to 15% between these runs without a change in their units.
+- The block alone at 9289f44 was 1.3% below a42a282 on seed 1 and 2.2% above it on seed 2, limited on both by the issue control that 0d4bf54 shortened.
+- The adder of m1 and the low part is built from carry cells under `SYNTHESIS`, and the simulation uses the sum it stands for. The gate-level simulation was not run.
+- `make sim` ran at 4d1829a, which has the logic of 9289f44, and gave 80 passed with idft_orders as the listed miss (worst 62.45 us). It was not run at 0d4bf54.
