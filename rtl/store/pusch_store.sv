@@ -34,7 +34,7 @@ module pusch_store
   output logic [3:0]             error_symbol,
   output logic [3:0]             error_ue,
   output logic [1:0]             extra_res,
-  output logic [1:0]             sweep_done,         // pulse per parity, a walker's slot abort is swept
+  output logic [1:0]             sweep_done,         // pulse per parity, a walker's slot abort is swept, 2'b11 in a group reset
 
   // TX
   input  logic                   clk_tx,

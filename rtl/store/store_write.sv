@@ -51,7 +51,7 @@ module store_write
   output logic [3:0]                           error_symbol,
   output logic [3:0]                           error_ue,
   output logic [1:0]                           extra_res,
-  output logic [1:0]                           sweep_done       // pulse per parity
+  output logic [1:0]                           sweep_done       // pulse per parity, 2'b11 through a group reset
 );
 
   typedef struct packed {
@@ -1170,8 +1170,9 @@ module store_write
   // The sweep of a walker's slot abort reads the dropped slot's tables from
   // the walker's context memory, so the walker opens no slot of that parity
   // until the sweep has ended: both tokens are in and no context of the
-  // parity is doomed. A group reset sweeps both parities and ends any wait,
-  // because tokens may be lost in it.
+  // parity is doomed. A group reset sweeps both parities afterwards, one
+  // done pulse each. Tokens may be lost in the reset, so sweep_done is held
+  // at 2'b11 through it, and the walker sends such an abort again.
   logic [1:0] walker_sweep;
 
   always_ff @(posedge clock) begin
@@ -1180,6 +1181,7 @@ module store_write
       walker_sweep <= 2'b00;
     end else if (group_reset) begin
       walker_sweep <= 2'b11;
+      sweep_done   <= 2'b11;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (walker_abort && s1.parity == 1'(half)) begin
@@ -1191,6 +1193,18 @@ module store_write
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The doomed flags clear one context a cycle, so the sweeps of the two
+  // parities never end together and 2'b11 marks the group reset alone.
+  logic group_reset_last;
+
+  always_ff @(posedge clock) begin
+    group_reset_last <= group_reset;
+    if (!hard_reset && !group_reset_last && sweep_done == 2'b11)
+      $error("store_write: the sweeps of both parities ended in one cycle");
+  end
+`endif
 
   assign sweep_swept = sweep_swept_valid && sweep_swept_slot == config_data.slot;
 

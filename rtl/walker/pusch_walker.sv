@@ -35,7 +35,7 @@ module pusch_walker
   input  logic [7:0]                        head_descriptor_count,
   output logic                              release_bank,
   input  logic [3:0]                        bank_changed,     // pulse, a request for the bank reached walk
-  input  logic [1:0]                        sweep_done,       // pulse per parity, the store swept a slot abort
+  input  logic [1:0]                        sweep_done,       // pulse per parity, the store swept a slot abort, 2'b11 in its group reset
 
   // events
   output logic                              event_frame_accepted,
@@ -370,6 +370,29 @@ module pusch_walker
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] sweep_wait;
   logic          sweep_expired;
 
+  // A group reset of the store alone (tx reset, TX PLL lock loss) loses the
+  // sweep in hand and any token in its way, and the sweep after it ends like
+  // a slot abort's. The store shows the reset as sweep_done at 2'b11. Each
+  // slot abort owed from the reset to the end of that sweep is sent again
+  // after it, and its sweep stays owed until then, so the store sweeps the
+  // slot from the context memory again and passes over the UEs already sent.
+  // sweep_done comes from the far side of the device, so it is registered
+  // here first.
+  logic [1:0]    sweep_done_q;
+  logic          store_reset;
+  logic [1:0]    swept;           // sweep_done outside a store reset
+  logic [1:0]    resend;          // slot aborts to send again after the store's sweep
+  logic [1:0]    resend_go;
+  logic [1:0]    reset_sweep;     // the store's sweep after a group reset is owed
+
+  always_ff @(posedge clock) sweep_done_q <= sweep_done;
+
+  assign store_reset = sweep_done_q == 2'b11;
+  assign swept       = store_reset ? 2'b00 : sweep_done_q;
+
+  // A pair of tokens is never split, so a resend waits for the pair in hand.
+  assign resend_go   = (store_reset || owed_second) ? 2'b00 : resend & ~reset_sweep;
+
   // HELD SLOTS
   // A walk reset clears the store's contexts and the context memory, so a UE
   // of a slot in progress whose first entry had not reached the store would
@@ -394,7 +417,6 @@ module pusch_walker
   logic                       reopen_first;   // parity of the older of two
   logic                       reopen_parity;
   logic                       reopen_pending; // the next lookup opens a kept slot
-  logic [1:0]                 reset_sweep;    // the store's sweep after the reset is owed
   logic [15:0]                slot_resume;    // slot_next at the reset, for after the kept slots
 
   assign reopen_parity = (reopen == 2'b11) ? reopen_first : reopen[1];
@@ -1523,6 +1545,7 @@ module pusch_walker
     if (token_pair_end) owed_next[owed_parity] = 1'b0;
     if (item_e.valid) owed_next = owed_next | item_e.abort_parity;
     if (core_full)    owed_next = owed_next | sweep_owed;
+    owed_next = owed_next | resend_go;
   end
 
   always_comb begin
@@ -1600,7 +1623,20 @@ module pusch_walker
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (token_pair_end && owed_parity == 1'(half) && owed_valid[half])  sweep_owed[half] <= 1'b1;
-        else if (core_full || sweep_done[half] || sweep_expired)         sweep_owed[half] <= 1'b0;
+        else if (!resend[half] && (core_full || swept[half] || sweep_expired)) sweep_owed[half] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      resend <= 2'b00;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (resend_go[half])
+          resend[half] <= 1'b0;
+        else if ((store_reset || reset_sweep[half]) && owed_valid[half] && (owed[half] || sweep_owed[half]))
+          resend[half] <= 1'b1;
       end
     end
   end
@@ -1614,7 +1650,7 @@ module pusch_walker
     end else if (!reset) begin
       for (int half = 0; half < 2; half++) begin
         if (held_closed[half] && held_age[half] == AGE_BITS'(TIMEOUT_CYCLES)) held_valid[half] <= 1'b0;
-        if (!held_open[half] && !held_closed[half] && sweep_owed[half] && sweep_done[half]
+        if (!held_open[half] && !held_closed[half] && sweep_owed[half] && swept[half] && !resend[half]
             && owed_slot[half] == held_slot[half])
           held_valid[half] <= 1'b0;
       end
@@ -1657,7 +1693,8 @@ module pusch_walker
     end else begin
       if (state == S_LOOKUP && reopen_pending) reopen[head_slot[0]] <= 1'b0;
       for (int half = 0; half < 2; half++)
-        if (sweep_done[half] || sweep_expired) reset_sweep[half] <= 1'b0;
+        if (store_reset)                      reset_sweep[half] <= 1'b1;
+        else if (swept[half] || sweep_expired) reset_sweep[half] <= 1'b0;
     end
   end
 

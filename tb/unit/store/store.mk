@@ -60,12 +60,14 @@ unit-store-misses: $(UNIT_STORE_TB)
 # The first three faults break the registers behind the LLR FIFO in one
 # way each: the head takes a new entry during a stall, the FIFO is popped
 # during a stall, or the core reset clears them. The fourth forgets at a
-# group reset which UEs' aborts the sweep has sent from their tables.
+# group reset which UEs' aborts the sweep has sent from their tables, and
+# the fifth does not show the group reset on sweep_done.
 UNIT_STORE_FAULTS := \
   "rtl/store/pusch_store.sv:s/    if (head_advance) head_entry  <= ahead_entry;/    head_entry  <= ahead_entry;/" \
   "rtl/store/pusch_store.sv:s/  assign fifo_pop     = !fifo_empty \&\& ahead_load;/  assign fifo_pop     = !fifo_empty;/" \
   "rtl/store/pusch_store.sv:s/      if (head_advance) head_valid  <= ahead_valid;/      if (head_advance || core_reset) head_valid  <= ahead_valid \&\& !core_reset;/" \
-  "rtl/store/store_write.sv:s/    end else if (!group_reset) begin/    end else if (group_reset) begin swept_valid <= '0; end else begin/"
+  "rtl/store/store_write.sv:s/    end else if (!group_reset) begin/    end else if (group_reset) begin swept_valid <= '0; end else begin/" \
+  "rtl/store/store_write.sv:s/      sweep_done   <= 2'b11;/      sweep_done   <= 2'b00;/"
 
 # The configuration check must also fail on a bad input, a context written
 # twice before the store has read it.

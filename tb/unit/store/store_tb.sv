@@ -1,4 +1,4 @@
-// Unit testbench of the store under write-port stalls, a core reset and walk resets, against a de-interleaving reference.
+// Unit testbench of the store under write-port stalls, a core reset, walk resets and tx resets, against a de-interleaving reference.
 module store_tb;
   import pusch_pkg::*;
   import store_pkg::*;
@@ -618,6 +618,74 @@ module store_tb;
     sweep_reset_trials++;
   endtask
 
+  // TX RESET IN A WALKER'S SWEEP
+  // No UE of the dropped slot has an RE in the store, and the store group is
+  // reset from the tx side once the sweep has pushed the given number of
+  // entries, or with the tokens still in the LLR FIFO for none. The store
+  // must hold sweep_done at 2'b11 through the reset and end each parity's
+  // sweep apart after it. As the walker does then, the abort names the slot
+  // once more, with the tables that the reset left in the context memory.
+  // Each CB of the slot must still leave once.
+  int tx_sweep_trials = 0;
+
+  task automatic tx_sweep_trial(int pushes);
+    int         first_plan = plan_count;
+    int         seen = 0;
+    int         level_cycles = 0;
+    bit         reset_seen = 1'b0;
+    logic [1:0] swept = 2'b00;
+    for (int ue = 0; ue < 6; ue++) begin
+      int plan;
+      plan = add_fixed_plan(slot_number, ue, 1, 3, 2, 1, 2, 2, 40);
+      plan_res[plan][1] = 4;
+      plan_res[plan][2] = 4;
+      plan_res[plan][3] = 32;
+      plan_cut[plan]    = 1'b1;
+    end
+    for (int plan = first_plan; plan < plan_count; plan++) write_config(plan);
+    walker_abort(first_plan);
+
+    for (int wait_cycles = 0; seen < pushes; wait_cycles++) begin
+      if (wait_cycles == 5000) begin
+        $display("store_tb: ERROR the sweep of slot %0d pushed %0d entries, not %0d", plan_slot[first_plan], seen, pushes);
+        sweep_reset_errors++;
+        break;
+      end
+      @(posedge clk_walk);
+      if (dut.write_port.push) seen++;
+    end
+    @(negedge clk_tx);
+    tx_reset = 1'b1;
+    repeat (20) @(negedge clk_tx);
+    tx_reset = 1'b0;
+    for (int wait_cycles = 0; swept != 2'b11; wait_cycles++) begin
+      if (wait_cycles == 5000) begin
+        $display("store_tb: ERROR the store's sweep after the tx reset never ended");
+        sweep_reset_errors++;
+        break;
+      end
+      @(posedge clk_walk);
+      if (dut.write_port.group_reset) reset_seen = 1'b1;
+      if (dut.sweep_done == 2'b11) level_cycles++;
+      else if (reset_seen && !dut.write_port.group_reset) swept = swept | dut.sweep_done;
+    end
+    if (level_cycles == 0) begin
+      $display("store_tb: ERROR sweep_done did not show the store group reset of slot %0d's sweep", plan_slot[first_plan]);
+      sweep_reset_errors++;
+    end
+    walker_abort(first_plan);
+    slot_number++;
+
+    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
+      bit done = 1'b1;
+      for (int plan = first_plan; plan < plan_count; plan++) done = done && plan_done(plan);
+      if (done) break;
+      @(negedge clk_walk);
+    end
+    repeat (500) @(negedge clk_walk);
+    tx_sweep_trials++;
+  endtask
+
   // SLOT PLANS
   task automatic run_slot(int ue_pool, int symbols, int largest, int cut_percent);
     int first_plan = plan_count;
@@ -729,9 +797,10 @@ module store_tb;
       for (int slot = 0; slot < 2; slot++) run_slot(3, 3, 24, 0);
     end
 
-    // WALK RESETS IN WALKER SWEEPS
-    // After everything before has left, so that no CB is on the link, and
-    // for a reset after UE 0's entry, after UE 1's, and after UE 3's.
+    // WALK AND TX RESETS IN WALKER SWEEPS
+    // After everything before has left, so that no CB is on the link. A walk
+    // reset comes after UE 0's entry, after UE 1's, and after UE 3's, and a
+    // tx reset before the sweep, after UE 1's entry and after UE 3's.
     begin
       longint idle;
       idle = 0;
@@ -743,6 +812,9 @@ module store_tb;
     sweep_reset_trial(1);
     sweep_reset_trial(2);
     sweep_reset_trial(4);
+    tx_sweep_trial(0);
+    tx_sweep_trial(2);
+    tx_sweep_trial(4);
 
     // DRAIN
     begin
@@ -873,8 +945,8 @@ module store_tb;
     $display("store_tb: %0d stall cycles in %0d stalls (%0d in random traffic), core reset while held %0s, first entry after it %0s",
              stall_cycles, stall_episodes, traffic_stalls, reset_done ? "done" : "NOT REACHED",
              first_cycle_refused ? "refused and sent again" : "taken");
-    $display("store_tb: pages in use at the end %0d, configuration rule violations %0d, walk resets in walker sweeps %0d",
-             pages_in_use, config_violations, sweep_reset_trials);
+    $display("store_tb: pages in use at the end %0d, configuration rule violations %0d, walk resets in walker sweeps %0d, tx resets %0d",
+             pages_in_use, config_violations, sweep_reset_trials, tx_sweep_trials);
     if (traffic_stalls == 0) begin
       $display("store_tb: ERROR the write port never stalled in random traffic");
       failed++;
@@ -882,6 +954,10 @@ module store_tb;
     if (!reset_done) failed++;
     if (sweep_reset_trials != 3) begin
       $display("store_tb: ERROR %0d of 3 walk resets in walker sweeps were run", sweep_reset_trials);
+      failed++;
+    end
+    if (tx_sweep_trials != 3) begin
+      $display("store_tb: ERROR %0d of 3 tx resets in walker sweeps were run", tx_sweep_trials);
       failed++;
     end
     if (pages_in_use != 0) begin

@@ -37,7 +37,8 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # reset forgets the last slot looked up, the search drops a slot before the
 # store's sweep after the reset, a slot that the search finds without a
 # link loss is logged as code 6, or a kept slot's lookup leaves the search
-# after that slot.
+# after that slot. Across a tx reset: a slot abort whose sweep the store's
+# group reset cut short is not sent again.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
   "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
@@ -63,7 +64,8 @@ UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_walker.sv:s/if (tables_reset) slot_known <= 1'b0;/if (tables_reset || reset) slot_known <= 1'b0;/" \
   "rtl/walker/pusch_walker.sv:s/skip_c        = !sweep_owed\[slot_next\[0\]\] && !reset_sweep\[slot_next\[0\]\];/skip_c        = !sweep_owed[slot_next[0]];/" \
   "rtl/walker/pusch_walker.sv:s/abort_code_c = link_lost ? ERR_RX_CLOCK : ERR_SEQUENCE;/abort_code_c = ERR_RX_CLOCK;/" \
-  "rtl/walker/pusch_walker.sv:s/slot_next <= slot_resume;/slot_next <= head_slot + 16'd1;/"
+  "rtl/walker/pusch_walker.sv:s/slot_next <= slot_resume;/slot_next <= head_slot + 16'd1;/" \
+  "rtl/walker/pusch_walker.sv:s/          resend\[half\] <= 1'b1;/          resend[half] <= 1'b0;/"
 
 unit-walker-faults:
 	@index=0; for fault in $(UNIT_WALKER_FAULTS); do \

@@ -257,51 +257,102 @@ module walker_tb;
   // STORE SWEEP STAND-IN
   // The store's sweep of a slot abort ends a while after the abort's bypass
   // token, the second of its pair. A test can hold the answer back. The slot
-  // that each abort names is kept, -1 for an abort that names none.
+  // that each abort names is kept, -1 for an abort that names none, with the
+  // walk cycle of its token.
   localparam int SWEEP_CYCLES = 100;
 
   bit         sweep_hold = 1'b0;
   int         sweep_queue [$];
   int         abort_named [$];
-  logic [1:0] abort_swept = 2'b00;
-  logic [1:0] group_swept = 2'b00;
+  int         abort_cycle [$];
+  int         done_queue [$];
+  logic [1:0] done_pulse = 2'b00;
 
-  assign sweep_done = abort_swept | group_swept;
+  // The store group is reset by a walk reset, or alone by a tx reset. The
+  // store holds sweep_done at 2'b11 through it and for three walk cycles
+  // after, and it loses the sweeps in hand and any token that reaches it
+  // meanwhile. It then sweeps both parities, one done pulse each.
+  logic       store_tx_reset = 1'b0;
+  logic [2:0] store_group_tail = '0;
+  logic       store_group;
+  int         group_epoch = 0;
+
+  always @(posedge clock_walk) store_group_tail <= {store_group_tail[1:0], reset_walk || store_tx_reset};
+
+  assign store_group = reset_walk || store_tx_reset || store_group_tail != '0;
+  assign sweep_done  = store_group ? 2'b11 : done_pulse;
+
+  always @(posedge store_group) begin
+    group_epoch++;
+    sweep_queue.delete();
+    done_queue.delete();
+  end
+
+  always @(negedge clock_walk) begin
+    done_pulse <= 2'b00;
+    if (done_queue.size() != 0) done_pulse <= 2'(1 << done_queue.pop_front());
+  end
 
   always @(posedge clock_core) begin
     if (!reset_core && bypass_valid && bypass_entry.token && !bypass_entry.good) begin
-      sweep_queue.push_back(int'(bypass_entry.parity));
+      if (!store_group) sweep_queue.push_back(int'(bypass_entry.parity));
       abort_named.push_back(bypass_entry.symbol == 4'hF ? int'(bypass_entry.timestamp) : -1);
+      abort_cycle.push_back(walk_cycle);
     end
   end
 
   initial begin : sweep_stand_in
     forever begin
       int parity;
+      int epoch;
       while (sweep_queue.size() == 0) @(negedge clock_walk);
       parity = sweep_queue.pop_front();
+      epoch  = group_epoch;
       repeat (SWEEP_CYCLES) @(negedge clock_walk);
       while (sweep_hold) @(negedge clock_walk);
-      abort_swept[parity] = 1'b1;
-      @(negedge clock_walk);
-      abort_swept = 2'b00;
+      if (epoch == group_epoch && !store_group) done_queue.push_back(parity);
     end
   end
 
-  // A walk reset resets the store group too, which then sweeps both parities.
-  // A test can hold that sweep back as well.
+  // A test can hold the sweep after a group reset back as well.
   bit group_sweep_hold = 1'b0;
 
   initial begin : group_sweep_stand_in
     forever begin
-      @(negedge reset_walk);
+      int epoch;
+      @(negedge store_group);
+      epoch = group_epoch;
       repeat (SWEEP_CYCLES) @(negedge clock_walk);
       while (group_sweep_hold) @(negedge clock_walk);
-      group_swept = 2'b11;
-      @(negedge clock_walk);
-      group_swept = 2'b00;
+      if (epoch == group_epoch && !store_group) begin
+        done_queue.push_back(0);
+        done_queue.push_back(1);
+      end
     end
   end
+
+  // The store group reset alone, as a tx reset or a TX PLL lock loss gives it
+  task automatic tx_hold(int cycles = 100);
+    @(negedge clock_walk);
+    store_tx_reset = 1'b1;
+    repeat (cycles) @(negedge clock_walk);
+    store_tx_reset = 1'b0;
+  endtask
+
+  // Walk cycle of the given abort naming a slot, counted from 1, or -1
+  function automatic int abort_cycle_of(int slot, int which);
+    int seen = 0;
+    foreach (abort_named[index]) begin
+      if (abort_named[index] == slot) seen++;
+      if (abort_named[index] == slot && seen == which) return abort_cycle[index];
+    end
+    return -1;
+  endfunction
+
+  function automatic int load_cycle_of(int slot);
+    foreach (load_order[index]) if (load_order[index] == slot) return load_cycle[index];
+    return -1;
+  endfunction
 
   function automatic int count_of(int values [$], int value);
     int count = 0;
@@ -1139,6 +1190,74 @@ module walker_tb;
           $sformatf("slot 1416, dropped before the reset, is not dropped again after slot 1415's lookup (%0d entries, %0d aborts, %0d loads, %0d more drops, %0d REs of 1417)",
                     logged_any(1416), aborts_naming(1416), loads_of(1416), dropped - dropped_after, count));
 
+    // TX RESET DURING A DROPPED SLOT'S SWEEP
+    // A tx reset resets the store group alone. Slot 1501 is dropped out of
+    // order and its sweep is held when the store group is reset, which ends
+    // that sweep. Only once the store's sweep after the reset has ended is
+    // slot 1501 aborted by name again, without a second event, and slot 1503
+    // of the same parity waits for that abort's sweep.
+    host_commit_spaced(1, 1501);
+    host_commit_spaced(3, 1503);
+    wait_walk(4000);
+    dropped_after = dropped;
+    sweep_hold = 1'b1;
+    push_frame(1501, 1, 0);
+    wait_walk(1000);
+    group_sweep_hold = 1'b1;
+    tx_hold();
+    sweep_hold = 1'b0;
+    push_slot(1503, 0, 1);
+    wait_walk(1000);
+    count = slot_res(1503, scale);
+    check(aborts_naming(1501) == 1 && count == 0,
+          $sformatf("slot 1501 is not aborted again, and slot 1503 does not start, before the store's sweep after a tx reset (%0d aborts, %0d REs)",
+                    aborts_naming(1501), count));
+    group_sweep_hold = 1'b0;
+    wait_walk(3000);
+    count = slot_res(1503, scale);
+    check(logged(ERR_SEQUENCE, 1501) == 1 && logged_any(1501) == 1 && aborts_naming(1501) == 2 && loads_of(1501) == 1
+          && dropped == dropped_after + 1,
+          $sformatf("slot 1501, dropped with its sweep owed at a tx reset, is aborted by name again without an event (%0d entries, %0d aborts, %0d loads, %0d drops)",
+                    logged_any(1501), aborts_naming(1501), loads_of(1501), dropped - dropped_after));
+    check(count == 12 && load_cycle_of(1503) > abort_cycle_of(1501, 2) + SWEEP_CYCLES,
+          $sformatf("slot 1503 is whole and starts after the sweep of slot 1501's second abort (%0d REs, load at %0d, abort at %0d)",
+                    count, load_cycle_of(1503), abort_cycle_of(1501, 2)));
+
+    // TX RESET OVER A DROP'S TOKENS
+    // Slot 1505 is dropped while the store group is in reset, so the store
+    // never sees its tokens. Its abort is sent again after the store's sweep.
+    host_commit_spaced(2, 1505);
+    wait_walk(4000);
+    dropped_after = dropped;
+    fork
+      tx_hold(400);
+      begin
+        wait_walk(20);
+        push_frame(1505, 1, 0);
+      end
+    join
+    check(aborts_naming(1505) == 1,
+          $sformatf("slot 1505 is dropped during a tx reset (%0d aborts)", aborts_naming(1505)));
+    wait_walk(2000);
+    check(logged(ERR_SEQUENCE, 1505) == 1 && logged_any(1505) == 1 && aborts_naming(1505) == 2 && dropped == dropped_after + 1,
+          $sformatf("slot 1505, whose tokens met a tx reset, is aborted by name again without an event (%0d entries, %0d aborts, %0d drops)",
+                    logged_any(1505), aborts_naming(1505), dropped - dropped_after));
+
+    // TX RESET WITH THE SLOT OPEN
+    // Slot 1507 is open and owes no sweep at a tx reset, so nothing is sent
+    // again and the slot goes on.
+    host_commit_spaced(1, 1507);
+    wait_walk(4000);
+    push_frame(1507, 0, 0);
+    wait_walk(500);
+    tx_hold();
+    push_frame(1507, 1, 0);
+    wait_walk(2000);
+    count = slot_res(1507, scale);
+    check(count == 24 && aborts_naming(1507) == 0 && logged_any(1507) == 0,
+          $sformatf("slot 1507, open at a tx reset, is whole and not aborted (%0d REs, %0d aborts)", count,
+                    aborts_naming(1507)));
+
     // TABLES LOST WITH CTRL
     // reset_n resets ctrl, walk and core together. Bank 3 committed before it
     // for slot 1207, and bank 1 whose commit for slot 1209 is still crossing
@@ -1172,7 +1291,8 @@ module walker_tb;
         if (!(log_code[index] == ERR_NO_TABLE && log_slot[index] >= 9 && log_slot[index] < 9 + 2 * 48)
             && !(log_code[index] == ERR_NO_TABLE && (log_slot[index] == 1207 || log_slot[index] == 1209))
             && !(log_code[index] == ERR_ALLOCATION && log_slot[index] == 203)
-            && !(log_code[index] == ERR_SEQUENCE && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316, 1402, 1413, 1416})
+            && !(log_code[index] == ERR_SEQUENCE
+                 && log_slot[index] inside {401, 601, 1301, 1303, 1311, 1313, 1316, 1402, 1413, 1416, 1501, 1505})
             && !(log_code[index] == ERR_TIMEOUT && log_slot[index] == 1305)
             && !(log_code[index] == ERR_RX_CLOCK
                  && log_slot[index] inside {701, 702, 801, 1001, 1101, 1317, 1405, 1406, 1409, 1410})) begin
