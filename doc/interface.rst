@@ -311,6 +311,7 @@ abort of a CB while it is being read          the frame is cut at the next word 
 a frame of slot n+1 while slot n is open      slot n is dropped and logged as code 3, which counts a sequence error and a dropped slot and sets STICKY bit 3. Its open and unreleased CBs are aborted, and the frame is accepted
 slots lost whole with rx_clk                  every slot after the last one that the walker opened and before the slot m of the first frame after the loss, among m - 4 to m - 1, whose bank is committed when the frame reaches the walker, is dropped in slot order and logged as code 6 with the symbol and UE of its first expected frame. Each counts a dropped slot and sets STICKY bit 3, every CB of its table leaves once as an abort frame, and the frame is then taken as usual. Before the walker has opened a slot since reset_n or a core PLL lock loss, m - 4 to m - 1 are all looked at. A walk reset keeps the loss and the last slot opened, and a slot that the walker has found but not yet logged when walk is reset is dropped after it as code 6 with the same symbol and UE at the first frame of a later slot, so each lost slot is logged and counted once. A lost slot without a committed bank or with no valid UE, and one below m - 4, leaves no entry and no abort frame
 walk reset in mid-traffic                     frames that arrive during the reset are lost and count as RX FIFO overflows. Each slot that the walker had opened and not finished, and each committed slot after the last one that it opened and before the slot m of the first frame after the release, among m - 4 to m - 1, is dropped once, counts a dropped slot and sets STICKY bit 3, and every CB of it that has not left leaves once as an abort frame, in CB order for each UE. The log entry of each drop is the one that the specification's walk row gives, and for a slot lost whole it is code 3 with the symbol and UE of its first expected frame, or code 6 while an rx clock loss from before the reset is pending. A slot whose bank the host uncommits or commits for another slot during the reset is not dropped, and the CBs of its UEs that had no RE in the store leave no frame
+tx reset in mid-traffic                       the store group is reset and the walker goes on. Every CB that was open, queued or being read is aborted once tx is out of reset. A slot that the walker dropped before the reset, or before the store's sweep after it, and whose abort the store had not swept is aborted by name again after that sweep, without a log entry or a count, and no slot of its parity starts before the store has swept it. Every CB of such a slot that has not left leaves once as an abort frame, in CB order for each UE. A TX PLL lock loss has the same outcome
 expected frame missing                        the open slot is dropped (code 7) and its CBs aborted when the walker has taken no entry for (s' - s + 2) symbol periods of 3,291 walk cycles since it took the last entry of symbol s, where s' is the symbol of the next expected frame (s' = s inside a frame). The walker takes that entry up to 7.6 us after the frame ends at the pins, as the RX FIFO drains
 no free page, or a full completion queue      every unreleased CB of the slot is aborted at once, its pages returned, and the slot's LLRs discarded up to its end
 reset of one domain during a transfer         see the specification, no port accepts a transfer while the logic behind it is in reset

@@ -381,9 +381,9 @@ An async FIFO drives its full, empty and level outputs from registers. Full and 
 Domain   A reset of this domain alone, in mid-traffic
 ======== ====================================================================================================
 rx       The frame in progress is lost and the walker sees empty. The walker drops the open slot (code 6) and aborts its open and unreleased CBs. A hold through CONTROL bit 4 is logged as code 6 too, but it counts no rx clock loss and sets no STICKY bit 2. After the reset the lanes realign on idle, and frames are accepted from the next slot that has a committed table.
-walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay committed, and commits, table writes and their replies go on during the reset. Through the reset the walker keeps, for each parity, the last slot whose bank it found, unless that slot took every frame more than 6,583 walk cycles (two symbol periods) before the reset or was dropped and its abort swept. It also keeps the number of the last slot that it opened and a pending rx clock loss. Once the store has swept after the reset, or after 6,583 walk cycles without that sweep, the walker opens each kept slot again from its bank, the older first, before it takes any frame. A kept slot that was open, or that the walker had found and not yet opened or dropped, expects its first frame again and is dropped by the usual rules: a frame of the slot is logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above, the first frame of a later slot as code 3 with the symbol and UE of the kept slot's first frame, after which it starts its own slot, 6,583 walk cycles without a frame as code 7, and a lost rx clock as code 6. While a loss from before the reset is pending, code 6 with the expected frame's symbol and UE takes the place of code 3. Each counts a dropped slot and sets STICKY bit 3. A kept slot that had taken every frame or had been dropped is dropped at once without a log entry or a count. Opening the slot writes its table to the context memory, and the store's sweep of its abort then sends an abort frame for every CB of each UE that had no RE in the store and whose aborts the store had not already queued from its table before the reset. The reset itself aborts the CBs of the UEs that had an RE in the store, so every CB of the slot that has not left by the reset leaves once as an abort frame, in CB order for each UE, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. After the kept slots, the first frame of a later slot m starts the lost-slot search below from the last slot that the walker opened. Each committed slot after that one and before m, among m - 4 to m - 1, lost every frame to the reset, and it is opened and dropped in slot order as code 3 with the symbol and UE of its first expected frame, or as code 6 while a loss is pending. Each counts a dropped slot and sets STICKY bit 3, and every CB of its table leaves once as an abort frame. The first such drop waits for the store's sweep after the reset, so a slot can start within a few cycles of the reset only when no slot is kept and none was lost. A slot's entries that leave core after the reset and before it is opened again are discarded by the store without an event. If the host has uncommitted a kept or lost slot's bank or committed it for another slot during the reset, nothing is logged for it and the CBs of its UEs that had no RE in the store leave no frame.
+walk     The walker, the page allocator and the store write reset, and so does the store group (allocator, both store ports, completion FIFO, freed-page FIFO). The rx side discards frames while the RX FIFO reports full, and the rest of the frame whose header the reset cleared. Those frames count as RX FIFO overflows and set STICKY bit 9, without a code 5 entry. A frame that starts during the reset and ends after it writes its last word with an overflow verdict, which is logged as code 5. Core discards its output while the LLR FIFO reports full. Abort frames are sent for every CB that was open, queued or being read, and for the CBs not yet opened of each UE that had an RE in the store, and the free list is rebuilt once walk and tx are both out of reset. Tables survive: the committed banks stay committed, and commits, table writes and their replies go on during the reset. Through the reset the walker keeps, for each parity, the last slot whose bank it found, unless that slot took every frame more than 6,583 walk cycles (two symbol periods) before the reset or was dropped and its abort swept. It also keeps the number of the last slot that it opened and a pending rx clock loss. Once the store has swept after the reset, or after 6,583 walk cycles without that sweep, the walker opens each kept slot again from its bank, the older first, before it takes any frame. A kept slot that was open, or that the walker had found and not yet opened or dropped, expects its first frame again and is dropped by the usual rules: a frame of the slot is logged as a sequence error (code 3) with that frame's symbol and UE, or as code 5 as above, the first frame of a later slot as code 3 with the symbol and UE of the kept slot's first frame, after which it starts its own slot, 6,583 walk cycles without a frame as code 7, and a lost rx clock as code 6. While a loss from before the reset is pending, code 6 with the expected frame's symbol and UE takes the place of code 3. Each counts a dropped slot and sets STICKY bit 3. A kept slot that had taken every frame or had been dropped is dropped at once without a log entry or a count. Opening the slot writes its table to the context memory, and the store's sweep of its abort then sends an abort frame for every CB of each UE that had no RE in the store and whose aborts the store had not already queued from its table before the reset. The reset itself aborts the CBs of the UEs that had an RE in the store, so every CB of the slot that has not left by the reset leaves once as an abort frame, in CB order for each UE, except that a CB whose last RE and good verdict passed the walker before the reset can still leave as data. After the kept slots, the first frame of a later slot m starts the lost-slot search below from the last slot that the walker opened. Each committed slot after that one and before m, among m - 4 to m - 1, lost every frame to the reset, and it is opened and dropped in slot order as code 3 with the symbol and UE of its first expected frame, or as code 6 while a loss is pending. Each counts a dropped slot and sets STICKY bit 3, and every CB of its table leaves once as an abort frame. The first such drop waits for the store's sweep after the reset, so a slot can start within a few cycles of the reset only when no slot is kept and none was lost. A slot abort that the walker sends before that sweep has ended is sent again after it, as the tx row states. A slot's entries that leave core after the reset and before it is opened again are discarded by the store without an event. If the host has uncommitted a kept or lost slot's bank or committed it for another slot during the reset, nothing is logged for it and the CBs of its UEs that had no RE in the store leave no frame.
 core     The IDFT, layer demap and demapper lose their contents. The walker discards its writes while the walk-to-core FIFO reports full, drops every slot with REs in core (up to two, by slot parity) and aborts their open and unreleased CBs. A slot whose first frame arrives while those aborts wait for core is opened and dropped behind them without a log entry, so its CBs leave as abort frames. Frames are accepted from the next slot.
-tx       The store group resets as for walk. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset.
+tx       The store group resets as for walk, and so it does for a TX PLL lock loss. The CB being read is cut at the next word boundary, and abort frames follow for every CB that was open, queued or being read once tx is out of reset. The walker is not reset and its context memory is kept, but the reset ends the store's sweep of a walker's slot abort and loses the tokens that reach the store during it. The store therefore shows the reset to the walker on both parities' sweep-done lines, and after it tells the end of each parity's sweep apart. A slot abort whose sweep the walker owes at the reset, or that it sends before the store's sweep after the reset has ended, is sent again once that sweep has ended, without a log entry or a count, and no slot of its parity starts until the store has swept it. That sweep sends an abort frame for every CB of each UE of the dropped slot that had no RE in the store and whose aborts the store had not already queued from its table, so every CB of the slot that has not left by the reset leaves once as an abort frame, in CB order for each UE.
 ctrl     Not reset alone. It resets only with reset_n or a core PLL lock loss.
 ======== ====================================================================================================
 
