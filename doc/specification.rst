@@ -425,7 +425,7 @@ A dropped slot ends when a frame of a later slot with a committed table arrives.
 
 Every CB of a dropped slot leaves exactly once, as data if it was released and as an abort frame otherwise. Both tokens of a walker's slot abort carry symbol 15 and, in the time stamp, the slot number of the table that the walker opened last for that parity. The store takes the dropped slot from them, so its abort sweep sends the aborts of a UE whose first RE has not arrived from that UE's table, even when no RE of the slot reached the store. A UE's context can still hold the UE's slot before of the same parity when the slot is dropped, and the sweep then passes over the context twice, once for the slot before and once for the table. A UE whose aborts have left in this way is discarded when its first RE arrives later.
 
-The next slot of the same parity overwrites those tables in the context memory. The store therefore tells the walker when the sweep of a walker's slot abort has ended (both tokens are in and no context of the parity is doomed), and the walker opens no slot of that parity before then. When the walk-to-core FIFO reports full, a core reset may have lost the tokens, so the walker sends again each abort whose sweep it still awaits. A store group reset sweeps both parities and also ends the wait.
+The next slot of the same parity overwrites those tables in the context memory. The store therefore tells the walker when the sweep of a walker's slot abort has ended (both tokens are in and no context of the parity is doomed), and the walker opens no slot of that parity before then. When the walk-to-core FIFO reports full, a core reset may have lost the tokens, so the walker sends again each abort whose sweep it still awaits. A store group reset sweeps both parities, and the walker then sends again each abort whose sweep it still awaited, as the reset table's tx row states, and waits for that sweep.
 
 The bypass buffer is the one place after the walker where a CP-OFDM RE can be lost, and the walker does not learn of it. The merge therefore keeps a flag per UE and slot parity that a lost RE word sets. The next token of that UE and parity that it stores is made bad and is marked as a pair, so the decode sends it twice. The store acts on the second bad token of a parity, as it does on a walker's slot abort, so the slot is dropped in the store alone while the walker goes on with it. A bad token from the walker is already one of a pair and is stored as it is. A slot-start RE word clears the flag, so a loss whose token was also lost does not reach the UE's next slot. Note that a transform-precoded CB of the slot whose good token is still inside the IDFT is aborted too, because its token reaches the store after the pair.
 
