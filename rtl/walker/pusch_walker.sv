@@ -145,27 +145,43 @@ module pusch_walker
   endfunction
 
   // INPUT SKID
-  // Two entries, so rx_read depends on registers only.
-  rx_entry_t  skid_head;
-  rx_entry_t  skid_next;
-  logic [1:0] skid_count;
-  logic       head_valid;
-  rx_entry_t  head;
-  logic       take;
+  // Two entries, so rx_read depends on registers only. An entry stays in its
+  // place until taken and the head is picked by an index, so the entries'
+  // clock enables, which sit at the RX FIFO, stay off the take path. The
+  // flags that the take decision reads are kept beside the head check.
+  rx_entry_t [1:0] skid;
+  logic            skid_write;     // place of the next read
+  logic            skid_read;      // place of the head
+  logic [1:0]      skid_count;
+  logic            head_valid;
+  rx_entry_t       head;
+  logic            head_sof;
+  logic            head_eof;
+  logic            head_good;
+  logic            take;
 
   assign rx_read    = !rx_empty && (skid_count != 2'd2);
   assign head_valid = skid_count != 2'd0;
-  assign head       = skid_head;
+
+  always_comb begin
+    head      = skid[skid_read];
+    head.sof  = head_sof;
+    head.eof  = head_eof;
+    head.good = head_good;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
     end else begin
       skid_count <= skid_count + 2'(rx_read) - 2'(take);
+      skid_write <= skid_write ^ rx_read;
+      skid_read  <= skid_read ^ take;
     end
-    if (take)                                  skid_head <= (skid_count == 2'd2) ? skid_next : rx_entry;
-    else if (rx_read && skid_count == 2'd0)    skid_head <= rx_entry;
-    if (rx_read && (skid_count - 2'(take)) == 2'd1) skid_next <= rx_entry;
+    if (rx_read && !skid_write) skid[0] <= rx_entry;
+    if (rx_read &&  skid_write) skid[1] <= rx_entry;
   end
 
   // UE TABLE OF THE OPEN SLOT
@@ -312,12 +328,14 @@ module pusch_walker
   logic [15:0] scan_tp_ues;
   logic        scan_issue;
   logic        scan_reset;
+  logic        scan_more;      // scan_index < descriptor_count
+  logic        in_lookup;      // state == S_LOOKUP
 
   // The lookup cycle reads row 0 of the bank it finds, so the load gains back
   // the cycle of the EBR output register. A miss discards that read.
   assign head_slot          = use_next ? slot_next : head.header.slot;
-  assign table_read_enable  = state == S_LOOKUP || load_issue_active || scan_issue;
-  assign table_read_address = (state == S_LOOKUP) ? {head_bank, 8'd0}
+  assign table_read_enable  = in_lookup || load_issue_active || scan_issue;
+  assign table_read_address = in_lookup           ? {head_bank, 8'd0}
                             : load_issue_active   ? {bank, 3'b000, load_issue_row}
                                                   : {bank, 1'b1, scan_index[6:0]};
 
@@ -1064,17 +1082,22 @@ module pusch_walker
     check_header.overflow   = check_header.set_switch ? next_overflow : current_overflow;
   endfunction
 
-  head_check_t check_skid0;
-  head_check_t check_skid1;
-  head_check_t check_rx;
+  head_check_t [1:0] check_skid;
+  head_check_t       check_rx;
+  logic              next_from_rx;   // the head of the next cycle is read in this one
+  logic              next_place;
 
-  assign check_skid0 = check_header(skid_head.header, skid_head.sof, skid_head.eof, skid_head.error);
-  assign check_skid1 = check_header(skid_next.header, skid_next.sof, skid_next.eof, skid_next.error);
-  assign check_rx    = check_header(rx_entry.header, rx_entry.sof, rx_entry.eof, rx_entry.error);
+  assign check_skid[0] = check_header(skid[0].header, skid[0].sof, skid[0].eof, skid[0].error);
+  assign check_skid[1] = check_header(skid[1].header, skid[1].sof, skid[1].eof, skid[1].error);
+  assign check_rx      = check_header(rx_entry.header, rx_entry.sof, rx_entry.eof, rx_entry.error);
+  assign next_from_rx  = take ? skid_count != 2'd2 : skid_count == 2'd0;
+  assign next_place    = skid_read ^ take;
 
   always_ff @(posedge clock) begin
-    if (take) head_check <= (skid_count == 2'd2) ? check_skid1 : check_rx;
-    else      head_check <= (skid_count == 2'd0) ? check_rx : check_skid0;
+    head_check <= next_from_rx ? check_rx : check_skid[next_place];
+    head_sof   <= next_from_rx ? rx_entry.sof : skid[next_place].sof;
+    head_eof   <= next_from_rx ? rx_entry.eof : skid[next_place].eof;
+    head_good  <= next_from_rx ? rx_entry.good : skid[next_place].good;
   end
 
   assign timeout_soon = idle_cycles + 16'd1 >= idle_limit;
@@ -1280,11 +1303,42 @@ module pusch_walker
 
   assign scan_reset = lookup_loaded && !slot_preloaded;
   assign scan_data  = table_read_data;
-  assign scan_issue = scan_active && !load_issue_active && state != S_LOOKUP && (scan_index < descriptor_count)
-                      && check_count <= 4'(CHECK_DEPTH - 4);
+  assign scan_issue = scan_active && !load_issue_active && !in_lookup && scan_more && check_count <= 4'(CHECK_DEPTH - 4);
   assign scan_idle  = !scan_issue && !scan_issued && !scan_data_valid && !list_write && !ptrs_write && !check_push
                       && check_count == 4'd0 && check_current.ues == 16'd0 && !check_1_valid && !check_2_valid
-                      && (scan_index >= descriptor_count);
+                      && !scan_more;
+
+  // The table read enable and address start from registers. The state is
+  // kept one-hot for the lookup, and the scan's end compare is registered
+  // with the index steps, so it follows a new descriptor count a cycle late.
+  // The count changes only in a lookup hit and a preload start. Both start a
+  // table load, which holds the scan off in the next cycle, and a preload
+  // starts only with the scanner idle. A scan left running by a lookup hit is
+  // reset in the next cycle, unless the slot was preloaded, and a preloaded
+  // slot has finished its scan, which the assertion below checks.
+  logic scan_restart;
+  logic scan_step;
+
+  assign scan_restart = !reset && !scan_reset && scan_start;
+  assign scan_step    = !reset && !scan_reset && !scan_start && scan_issue;
+
+  always_ff @(posedge clock) begin
+    in_lookup <= !reset && (lookup_c || (in_lookup && output_lost));
+    if (scan_restart)   scan_more <= descriptor_count != 8'd0;
+    else if (scan_step) scan_more <= scan_index + 8'd1 < descriptor_count;
+    else                scan_more <= scan_index < descriptor_count;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!reset && in_lookup != (state == S_LOOKUP))
+      $error("pusch_walker: the kept lookup state differs from the state");
+    if (!reset && scan_active && !lookup_loaded && scan_more != (scan_index < descriptor_count))
+      $error("pusch_walker: the kept scan end differs from the count");
+    if (!reset && scan_active && lookup_loaded && !scan_reset)
+      $error("pusch_walker: a scan runs on through a lookup of a preloaded slot");
+  end
+`endif
 
   always_ff @(posedge clock) begin
     scan_issued     <= scan_issue;
