@@ -357,8 +357,28 @@ module pusch_tables
   // The request crossing runs through every reset. A request that arrives
   // while the tables are cleared was sent before the ctrl reset, so it is
   // dropped.
-  assign take_request = request_arrived && !reset_tables;
+  // A request that meets the walker's lookup cycle is held for a cycle, so
+  // its bank test reads walk_in_use alone and the claim of that cycle stays
+  // off walk_committed. The crossing's own latency varies by a cycle, and its
+  // data stays put for several cycles after it arrives.
+  logic request_held;
+
+  assign take_request = (request_arrived || request_held) && !lookup_valid && !reset_tables;
   assign bank_changed = take_request ? 4'(1) << request_arrival.bank : 4'd0;
+
+  always_ff @(posedge clock_walk) begin
+    if (reset_tables) request_held <= 1'b0;
+    else              request_held <= (request_arrived || request_held) && lookup_valid;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock_walk) begin
+    if (!reset_tables && take_request && claim != 4'd0)
+      $error("pusch_tables: a request was taken in a claim cycle");
+    if (!reset_tables && request_held && (request_arrived || lookup_valid))
+      $error("pusch_tables: a held request met another request or lookup");
+  end
+`endif
 
   // A walk reset drops only the walker's claim on its bank.
   always_ff @(posedge clock_walk) begin
@@ -401,13 +421,13 @@ module pusch_tables
       // requests from ctrl, which override a pass in progress
       if (take_request) begin
         if (request_arrival.uncommit) begin
-          if (!in_use_now[request_arrival.bank]) begin
+          if (!walk_in_use[request_arrival.bank]) begin
             walk_committed[request_arrival.bank] <= 1'b0;
             walk_pending[request_arrival.bank]   <= 1'b0;
             if (pass_active && pass_bank == request_arrival.bank) pass_active <= 1'b0;
           end
         end else begin
-          walk_committed[request_arrival.bank]    <= in_use_now[request_arrival.bank] && walk_committed[request_arrival.bank];
+          walk_committed[request_arrival.bank]    <= walk_in_use[request_arrival.bank] && walk_committed[request_arrival.bank];
           walk_pending[request_arrival.bank]      <= 1'b1;
           walk_pending_slot[request_arrival.bank] <= request_arrival.slot;
           if (pass_active && pass_bank == request_arrival.bank) pass_active <= 1'b0;
@@ -431,7 +451,7 @@ module pusch_tables
       end
       if (take_request && request_arrival.uncommit) begin
         reply_valid <= 1'b1;
-        reply_ok    <= !in_use_now[request_arrival.bank];
+        reply_ok    <= !walk_in_use[request_arrival.bank];
       end
       if (pass_done && pass_uci) uci_found <= 1'b1;
     end

@@ -40,7 +40,7 @@ unit-walker-run: $(UNIT_WALKER_TB)
 # after that slot.
 UNIT_WALKER_FAULTS := \
   "rtl/walker/pusch_tables.sv:s/for (int bank = 3; bank >= 0; bank--) if (head_match\[bank\])/for (int bank = 0; bank < 4; bank++) if (head_match[bank])/" \
-  "rtl/walker/pusch_tables.sv:s/reply_ok    <= !in_use_now\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
+  "rtl/walker/pusch_tables.sv:s/reply_ok    <= !walk_in_use\[request_arrival.bank\];/reply_ok    <= 1'b1;/" \
   "rtl/walker/pusch_walker.sv:s/parameter int LIST_SLOTS     = 24,/parameter int LIST_SLOTS     = 25,/" \
   "rtl/walker/pusch_tables.sv:s/pass_count <= {1'b0, pass_arrival_index} + 8'd1;/pass_count <= {1'b0, pass_arrival_index};/" \
   "rtl/walker/pusch_walker.sv:s/if (bank_changed\[preload_bank\] || set_slot_c) begin/if (set_slot_c) begin/" \
