@@ -357,38 +357,46 @@ module async_fifo #(
       end
 
       // HEAD REGISTERS
-      // Held words form a queue whose head is read_data. A pop shifts the
-      // queue, and an arriving word takes the first register left free.
-      logic [WIDTH-1:0]    held_word [PREFETCH];
-      logic [PREFETCH-1:0] held_valid;      // held_valid[0] is the head
-      logic [PREFETCH-1:0] kept;
-      logic [PREFETCH-1:0] load;
+      // Arriving words are written in turn into a ring, and the head is picked
+      // by an index. The pop, which comes late, then drives only the index and
+      // the count and never the enables of the word registers.
+      localparam int SLOT_BITS  = $clog2(PREFETCH);
+      localparam int COUNT_BITS = $clog2(PREFETCH + 1);
 
-      always_comb begin
-        for (int slot = 0; slot < PREFETCH; slot++) begin
-          kept[slot] = pop ? (slot + 1 < PREFETCH && held_valid[(slot + 1) % PREFETCH]) : held_valid[slot];
-          load[slot] = fetched[READ_STAGES] && !kept[slot] && (slot == 0 || kept[(slot + PREFETCH - 1) % PREFETCH]);
+      logic [PREFETCH-1:0][WIDTH-1:0] held_word;   // packed, so it stays in flip-flops
+      logic [COUNT_BITS-1:0] held_count;
+      logic [COUNT_BITS-1:0] held_count_next;
+      logic [SLOT_BITS-1:0]  write_slot;
+      logic [SLOT_BITS-1:0]  read_slot;
+
+      function automatic logic [SLOT_BITS-1:0] slot_after(logic [SLOT_BITS-1:0] slot);
+        return (slot == SLOT_BITS'(PREFETCH - 1)) ? '0 : slot + 1'b1;
+      endfunction
+
+      assign held_count_next = held_count + COUNT_BITS'(fetched[READ_STAGES]) - COUNT_BITS'(pop);
+      assign head_valid_next = held_count_next != '0;
+      assign read_data       = held_word[read_slot];
+
+      always_ff @(posedge read_clock) begin
+        if (read_clear) begin
+          held_count <= '0;
+          write_slot <= '0;
+          read_slot  <= '0;
+        end else begin
+          held_count <= held_count_next;
+          if (fetched[READ_STAGES]) write_slot <= slot_after(write_slot);
+          if (pop)                  read_slot  <= slot_after(read_slot);
         end
       end
 
-      assign head_valid_next = kept[0] || load[0];
-      assign read_data       = held_word[0];
-
       always_ff @(posedge read_clock) begin
-        if (read_clear) held_valid <= '0;
-        else            held_valid <= kept | load;
-      end
-
-      always_ff @(posedge read_clock) begin
-        for (int slot = 0; slot < PREFETCH; slot++) begin
-          if (load[slot])                      held_word[slot] <= memory_word;
-          else if (pop && slot + 1 < PREFETCH) held_word[slot] <= held_word[(slot + 1) % PREFETCH];
-        end
+        for (int slot = 0; slot < PREFETCH; slot++)
+          if (fetched[READ_STAGES] && write_slot == SLOT_BITS'(slot)) held_word[slot] <= memory_word;
       end
 
 `ifndef SYNTHESIS
       always_ff @(posedge read_clock) begin
-        if (read_armed && !read_clear && fetched[READ_STAGES] && load == '0)
+        if (read_armed && !read_clear && fetched[READ_STAGES] && held_count == COUNT_BITS'(PREFETCH) && !pop)
           $fatal(1, "async_fifo: a prefetched word found no free head register");
       end
 `endif

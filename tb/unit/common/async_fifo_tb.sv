@@ -225,7 +225,7 @@ module async_fifo_tb #(
 
     always @(posedge read_clock) begin
       if (dut.read_clear && !clear_before
-          && (dut.prefetch.fetched[2:1] != '0 || dut.prefetch.held_valid[2:1] != '0))
+          && (dut.prefetch.fetched[2:1] != '0 || dut.prefetch.held_count > 2'd1))
         clears_with_prefetch++;
       clear_before <= dut.read_clear;
     end

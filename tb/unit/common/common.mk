@@ -38,8 +38,8 @@ UNIT_COMMON_MUTANTS := \
   "s/if (write_accept) memory/if (write_enable) memory/" \
   "s/read_gray          <= popped_gray_now;/read_gray          <= read_gray_now;/" \
   "s/(!outstanding_full || pop);/!outstanding_full;/" \
-  "s/load\[slot\] = fetched\[READ_STAGES\]/load[slot] = fetched[READ_STAGES-1]/" \
-  "s/if (read_clear) held_valid <= '0;/if (read_clear) held_valid <= held_valid;/"
+  "s/if (fetched\[READ_STAGES\] \&\& write_slot/if (fetched[READ_STAGES-1] \&\& write_slot/" \
+  "s/held_count <= '0;/held_count <= held_count;/"
 
 # Mutants run on the prefetch build
 UNIT_COMMON_PREFETCH_MUTANTS := 5 6 7 8
