@@ -166,6 +166,8 @@ module store_write
   logic                 abort_token;
   logic                 walker_abort;    // and it names the dropped slot
   logic                 alloc;
+  logic                 page_need;       // alloc_x or alloc_y, from the page decision's copies
+  logic [1:0]           flush_pick;      // the flushed half takes the new page
   logic                 chain_write;
   page_t                chain_page;
   page_t                chain_next;
@@ -261,6 +263,8 @@ module store_write
   logic            fail_same;        // the entry in B has the parity of fail_q
   logic            hold;             // stall, or the parity lost a page in the last cycle
   logic            hold_context;     // a copy of hold for the context write
+  logic            hold_page;        // a copy of hold for the page decision
+  logic            accept_page_re;   // a copy of accept_base_re for the page decision
   logic            write_base;       // write_context apart from the stall and a missing page
   logic            write_fast;       // write_context, from registered terms
   logic            forward_base;     // forward apart from the context write
@@ -490,6 +494,7 @@ module store_write
     flush_now     = '0;
     flush_tile    = '0;
     flush_page    = '0;
+    flush_pick    = '0;
     flush_word    = '0;
     data_push     = 1'b0;
     data_entry    = '0;
@@ -584,9 +589,16 @@ module store_write
     cy      = go && s1.valid[0] && s1.valid[1] && y_term;
     alloc_x = close_x && need_x;
     alloc_y = cy && need_y;
-    fail    = (alloc_x || alloc_y) && !page_available;
-    alloc   = (alloc_x || alloc_y) && page_available;
     ended   = e1 || e2;
+
+    // The free list and the missing-page term start from their own copies
+    // of hold and the acceptance, because the RE logic spreads the originals
+    // over the write port. page_need equals alloc_x || alloc_y.
+    page_need = accept_page_re && !hold_page && !all_done
+             && ((need_x && (s1.valid[0] ? x0_term || (s1.valid[1] && x1_both) : s1.valid[1] && x1_only))
+                 || (need_y && s1.valid[0] && s1.valid[1] && y_term));
+    fail      = page_need && !page_available;
+    alloc     = page_need && page_available;
 
     if (accept_fast && !s1.token) begin
       extra_count = 2'(s1.valid[0] && all_done) + 2'(s1.valid[1] && (all_done || (e1 && last_cb)));
@@ -606,12 +618,14 @@ module store_write
     if (close_x) begin
       flush_now[work.tile_half]  = 1'b1;
       flush_page[work.tile_half] = alloc_x ? alloc_page : work.page;
+      flush_pick[work.tile_half] = alloc_x;
       flush_word[work.tile_half] = work.tile_word;
     end
     if (cy) begin
       flush_now[half_y]  = 1'b1;
       flush_tile[half_y] = 1'b1;
       flush_page[half_y] = (alloc_x || alloc_y) ? alloc_page : work.page;
+      flush_pick[half_y] = alloc_x || alloc_y;
       flush_word[half_y] = word_y;
     end
 
@@ -729,10 +743,10 @@ module store_write
     work_fields.e_short        = work.e_short;
     work_fields.cb_open        = work.cb_open;
     work_fields.cb_release     = work.cb_release;
-    work_fields.open_paged     = work.open_paged;
-    work_fields.page           = work.page;
-    work_fields.open_first     = work.open_first;
-    work_fields.pending_first  = work.pending_first;
+    work_fields.open_paged     = 1'b0;   // the page fields are set in stage C
+    work_fields.page           = '0;
+    work_fields.open_first     = '0;
+    work_fields.pending_first  = '0;
     work_fields.timestamp      = s1.timestamp;
     work_fields.pending        = '0;
     work_fields.unopened       = '0;
@@ -770,6 +784,12 @@ module store_write
   page_t                     c_before_first;
   page_t                     c_before_pending;
   logic [1:0]                c_write;         // RE places staged
+  logic                      c_alloc;         // the entry took a page
+  page_t                     c_page_new;      // the page it took
+  logic                      c_ended;
+  logic                      c_ended_first;   // it ended a CB with none pending
+  logic [1:0]                c_flush_pick;
+  page_t                     c_open_first;
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
@@ -798,18 +818,33 @@ module store_write
     c_shift      <= re_shift;
     c_llr        <= s1.llr;
     c_flush_tile <= flush_tile;
-    c_flush_page <= flush_page;
+    c_alloc       <= alloc;
+    c_page_new    <= alloc_page;
+    c_ended       <= ended;
+    c_ended_first <= ended && context_read.none_pending;
+    c_flush_pick  <= flush_pick;
     c_flush_word <= flush_word;
     c_qm         <= work.qm;
     c_link_page  <= chain_page;
     c_link_next  <= chain_next;
   end
 
-  // The sweep's counts are worked out here, off its own path.
+  // The page fields and the sweep's counts are worked out here, so the page
+  // decision reaches one flag register instead of every field.
   sweep_t c_sweep;
 
+  assign c_open_first = (c_alloc && !c_before_paged) ? c_page_new : c_before_first;
+
+  for (genvar half = 0; half < 2; half++) begin : g_flush_page
+    assign c_flush_page[half] = c_flush_pick[half] ? c_page_new : c_before_page;
+  end
+
   always_comb begin
-    c_sweep = c_fields;
+    c_sweep               = c_fields;
+    c_sweep.open_paged    = !c_ended && (c_before_paged || c_alloc);
+    c_sweep.page          = c_alloc ? c_page_new : c_before_page;
+    c_sweep.open_first    = c_open_first;
+    c_sweep.pending_first = c_ended_first ? c_open_first : c_before_pending;
     if (c_fail) begin
       c_sweep.cb_open       = c_before_open;
       c_sweep.open_paged    = c_before_paged;
@@ -931,6 +966,32 @@ module store_write
         && a_unusable != (!(a_table.qm inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8}) || a_table.cb_count == '0
                           || a_table.e_short < 18'(a_table.qm) << 1))
       $error("store_write: the kept table test differs from the table");
+  end
+
+  // The page fields put together in stage C must be those of the decision.
+  logic        check_paged;
+  page_t       check_page;
+  page_t       check_first;
+  page_t       check_pending;
+  page_t [1:0] check_flush_page;
+
+  always_ff @(posedge clock) begin
+    check_paged      <= work.open_paged;
+    check_page       <= work.page;
+    check_first      <= work.open_first;
+    check_pending    <= work.pending_first;
+    check_flush_page <= flush_page;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!hard_reset && page_need != (alloc_x || alloc_y)) $error("store_write: the page decision's copy differs");
+    if (!hard_reset && c_write_context && !c_fail
+        && (c_sweep.open_paged != check_paged || c_sweep.page != check_page
+            || c_sweep.open_first != check_first || c_sweep.pending_first != check_pending))
+      $error("store_write: the page fields of stage C differ from the decision");
+    for (int half = 0; half < 2; half++)
+      if (!hard_reset && c_flush_now[half] && !c_fail && c_flush_page[half] != check_flush_page[half])
+        $error("store_write: the flushed page of stage C differs from the decision");
   end
 
   // The registered acceptance must match the decision.
@@ -1416,6 +1477,11 @@ module store_write
     else            hold_context <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
   end
 
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) hold_page <= 1'b0;
+    else            hold_page <= stall_next || (!group_reset && fail && (stall || a_entry.parity == s1.parity));
+  end
+
   // ACCEPTANCE
   // Registered from the next values of its terms. The stall and the
   // missing-page term are added in stage B.
@@ -1426,13 +1492,18 @@ module store_write
   assign s1_token_next = stall ? s1.token : a_entry.token;
 
   always_ff @(posedge clock) begin
-    if (hard_reset) begin
-      accept_base    <= 1'b0;
-      accept_base_re <= 1'b0;
-    end else begin
-      accept_base    <= s1_valid_next && !group_reset_next && flag_open;
-      accept_base_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
-    end
+    if (hard_reset) accept_base <= 1'b0;
+    else            accept_base <= s1_valid_next && !group_reset_next && flag_open;
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) accept_base_re <= 1'b0;
+    else            accept_base_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
+  end
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (hard_reset) accept_page_re <= 1'b0;
+    else            accept_page_re <= s1_valid_next && !group_reset_next && flag_open && !s1_token_next;
   end
 
   // CONTEXT WRITE
