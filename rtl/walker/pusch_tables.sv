@@ -372,10 +372,17 @@ module pusch_tables
   end
 
 `ifndef SYNTHESIS
+  // armed by the first table reset, because the registers power up at random
+  logic request_checks_armed;
+
+  initial request_checks_armed = 1'b0;
+
+  always_ff @(posedge clock_walk) if (reset_tables) request_checks_armed <= 1'b1;
+
   always_ff @(posedge clock_walk) begin
-    if (!reset_tables && take_request && claim != 4'd0)
+    if (request_checks_armed && !reset_tables && take_request && claim != 4'd0)
       $error("pusch_tables: a request was taken in a claim cycle");
-    if (!reset_tables && request_held && (request_arrived || lookup_valid))
+    if (request_checks_armed && !reset_tables && request_held && (request_arrived || lookup_valid))
       $error("pusch_tables: a held request met another request or lookup");
   end
 `endif
