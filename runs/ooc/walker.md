@@ -235,3 +235,40 @@ Not checked:
 - The assertion for a scan that runs through the lookup of a preloaded slot never failed. In the walker testbench no scan is active at any lookup, even with the scanner reset removed, so that rule rests on the reasoning above. The same goes for the forward select's slot-start term, whose removal failed no run.
 - The stall copy of 6c88927 was not placed out of context.
 - The tables' commit loop, now the walker's worst path out of context, and the store's decision loop behind `hold` were left as they are.
+
+## Walk clock paths, second round
+
+After the first round the whole-device walk paths were the store write port's decision loop and the RX FIFO's pop, and out of context the walker's worst path was the tables' commit loop. We removed the cause of each.
+
+- The store's page decision (the page test, the ready pages, the missing-page term and `hold`) now starts from its own kept copies of `hold` and `accept_base_re` (`hold_page`, `accept_page_re`), so the placer can keep it beside the free list. The RE logic keeps the originals.
+- The context's page fields in the sweep copy (`page`, `open_first`, `pending_first`, `open_paged`) and the two flushed pages are put together in stage C from a registered page-taken flag, the page taken and the fields from before the decision. The decision now reaches three flag registers instead of about 50 field bits of `c_fields` and `c_flush_page`. Assertions compare both with the decision's own values.
+- The async FIFO's prefetched words are written into a ring of three head registers, and the head is picked by a registered index. The pop drives only the index and the counts, and no longer the enables of every head register. The fetch still waits for the pop when all three registers are taken, because a fourth register would cost a word of flip-flops in both block RAM FIFOs. Empty, the levels and the head word are unchanged cycle for cycle (only the stale word shown while empty differs).
+- A table request that meets the walker's lookup cycle is held for one cycle, so the commit and uncommit tests read `walk_in_use` alone and the claim of the lookup cycle no longer feeds `walk_committed`. This delays such a request and its `bank_changed` pulse by one walk cycle, which the request crossing's own latency already does depending on the clock phases.
+
+| Clock | Target (MHz) | integ (510b96a), seeds 1 and 2 | d50b71d, seeds 1 and 2 |
+|---|---|---|---|
+| `pusch_walk_top` walk | 123 | 131.73, 125.72 | 126.10, 125.93 |
+| `pusch_walk_top` core | 123 | 160.64, 166.33 | 161.81, 178.32 |
+| `pusch_store` walk | 123 | 123.35, 128.80 | 125.41, 130.11 |
+| `pusch_store` tx | 184 | 194.40, 176.58 | 181.92, 183.12 |
+| `pusch_store` core | 164 | 226.19, 233.75 | 268.67, 230.57 |
+
+```
+pusch_walk_top, integ,   seed 1: head_equal -> fast_start -> in_use_now -> walk_pending                   7.59 ns
+pusch_walk_top, d50b71d, seed 1: event_error_code (LSR) -> load_sent -> preload_go -> ... -> next_ready   7.93 ns
+pusch_walk_top, d50b71d, seed 2: item_a2 -> head_sof -> hold_c -> event_error_valid                      7.95 ns
+pusch_store,    d50b71d, seed 1: live -> a_valid -> stall                                                 7.98 ns
+pusch_store,    d50b71d, seed 2: sweep_candidate -> sweep_held_again -> accept_base_re                    7.69 ns
+```
+
+The commit loop is gone from the walker's worst paths, and the store's worst walk paths are the flag lookup of the stall and the acceptance, which the decision loop no longer reaches. The later commits change simulation code only. The figures move within the spread between seeds, so out of context they show only that the removed paths do not return. Both store runs end with status 1 because nextpnr reports the tx miss as an error without `--timing-allow-fail`. Their walk figures come from complete routes.
+
+In synthesis `pusch_walk_top` has 4,627 LUT4 and 5,919 flip-flops (4,646 and 5,918 at integ) and `pusch_store` 6,538 LUT4 and 7,287 flip-flops (6,554 and 7,328). The image has 28,834 LUT4, 7,235 CCU2C and 48,789 flip-flops against 28,868, 7,234 and 48,826.
+
+`make lint`, `make unit-walker`, `make unit-store`, `make unit-common` and `make synth` passed. Each new store assertion failed once against a planted fault in the RTL (the copy's page test without `need_x`, `open_first` without its paged test, the flushed page without its pick). In the walker testbench no request ever meets a lookup cycle, so the hold is not exercised there, and the claim-cycle assertion did not fail when the lookup gate was removed. Inverting the gate made the held-request assertion fail. The first `make sim` of d50b71d failed power_up_random and power_up_rx_clock_late on that assertion, because the registers power up at random before the first table reset, so the table checks are now armed by that reset. On 41b9ae9 `make sim` gave 96 passes and idft_orders as its listed miss (62.45 us, four CBs).
+
+Not checked:
+
+- The whole device was not placed with these changes, so whether the two whole-device paths are gone there is not known.
+- Seeds 3 and 4 were not run.
+- The held table request is reached by no unit test. Whether the top-level cases reach it was not measured.
