@@ -96,9 +96,14 @@ module store_read
   // ISSUE
   state_t      state;
   logic        loading;        // state is LOAD
-  completion_t current;
-  logic        stale;
+  /* verilator lint_off UNUSEDSIGNAL */
+  completion_t current;        // first_page goes to block_page from the entry itself
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        stale;          // the entry is of an earlier epoch, registered
+  logic        chain_unread;   // its pages past the data CBs go back unread, registered
   logic [7:0]  block;          // CB of the entry being issued
+  logic [7:0]  block_first;    // CB that a load starts at, registered
+  logic        finished;       // the last state was FINISH
   logic [7:0]  block_total;    // kept from the loaded entry
   logic [7:0]  block_final;    // block_total - 1
   logic        block_ready;    // the flags below belong to block
@@ -107,6 +112,7 @@ module store_read
   logic        block_end;
   logic [16:0] divide_value;
   logic [4:0]  divide_step;
+  logic        divide_last;    // DIVIDE ends in this cycle, registered
   logic [1:0]  divide_remainder;
   logic [17:0] res_short;
   logic [17:0] res_long;
@@ -119,8 +125,6 @@ module store_read
   logic [4:0]  row_base;
   page_t       page;
   page_t       block_page;
-  page_t       next_block_page;
-  logic        data_read;      // a data CB of the entry was read
   logic [4:0]  reserved;       // FIFO places taken by items and slots in flight
   logic        freed_room;
   logic        issue;          // registered
@@ -133,12 +137,21 @@ module store_read
   logic [3:0]  pair_count_kept; // pair_count, kept
   logic        link_settle;
   logic        link_valid;     // link_next belongs to page
-  logic        res_block_small;
+  logic        res_block_small;  // res_block_held <= 14
+  logic        res_block_short;  // res_block_held <= 28
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] remaining_under_43;   // negative while remaining <= 42
+  logic [18:0] res_block_under_15;
+  logic [18:0] res_block_under_29;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0] res_block_held;
   logic [17:0] e_block_held;
   logic        block_steady;
   logic        page_is_last;   // page == chain_last, valid with link_valid
   logic        page_end;       // the next pair starts a new page
+  logic        pair_ends_page; // last_pair || page_end, kept
+  logic        chain_take;     // a page of the unread chain is freed, registered
+  logic        chain_advance;  // and the page moves on to its link
   logic [3:0]  pair_count;
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
@@ -152,7 +165,6 @@ module store_read
   logic        page_end_first;      // page_end_at(0, qm)
   logic        last_row_first;      // last_row_at(0, qm)
 
-  assign stale       = current.epoch != tx_epoch;
   assign e_long   = current.e_short + (18'(current.qm) << current.two_layers);
   assign e_block  = (cb_index < current.cb_short_count) ? current.e_short : e_long;
   assign res_block = (cb_index < current.cb_short_count) ? res_short : res_long;
@@ -213,9 +225,7 @@ module store_read
         slot.kind      = SLOT_FLUSH;
         slot.cb_final  = 1'b1;
       end
-      CHAIN: if (freed_room && link_valid) begin
-        free_now = 1'b1;
-      end
+      CHAIN: free_now = chain_take;
       IDLE: if (issue) begin
         slot.kind = SLOT_CUT;
       end
@@ -260,15 +270,45 @@ module store_read
 
   // PAGE
   // The page has its own register with its loads decoded beside the state
-  // machine, so the load does not wait on the machine's decisions.
-  logic page_from_block;
-  logic page_from_link;
-  logic page_from_chain;
+  // machine, so the load does not wait on the machine's decisions. The terms
+  // are kept as nets of their own, so that synthesis does not chain them.
+  logic            page_turn;         // an issue in this cycle takes a new page
+  (* keep *) logic page_chain_start;
+  (* keep *) logic page_from_link;    // a new page is the link of this one
+  logic            page_load;
 
-  assign page_from_block = issue && ((state == BLOCK && !block_aborted) || (state == ROWS && last_pair));
-  assign page_from_link  = (issue && state == ROWS && !last_pair && page_end)
-                        || (state == CHAIN && freed_room && link_valid && !page_is_last);
-  assign page_from_chain = state == BLOCK && block_ready && !block_more && current.chain_free && !stale;
+  assign page_chain_start = state == BLOCK && block_ready && !block_more && chain_unread;
+  assign page_from_link   = state == CHAIN || (state == ROWS && !last_pair);
+  assign page_load        = (issue && page_turn) || page_chain_start || chain_advance;
+
+  // Whether an issue takes a new page is registered from the values that
+  // the state machine will hold in the next cycle. It is needed only with
+  // an issue, and an issue in BLOCK follows a cycle in which the CB and its
+  // flags held still.
+  always_ff @(posedge clock) begin
+    case (state)
+      BLOCK:   page_turn <= issue ? res_block_small : !block_aborted;
+      ROWS:    page_turn <= !issue    ? pair_ends_page
+                          : last_pair ? res_block_small && !last_row
+                          :             remaining_small || (!page_end && page_end_step);
+      default: page_turn <= 1'b0;
+    endcase
+  end
+
+  // A page of the unread chain is freed, and the page moved on, a cycle
+  // after the room and the link are seen, so that both start at flops. The
+  // registered take keeps the next one from following at once, while the
+  // link still shows valid. A page still reaches the freed-page FIFO four
+  // cycles after the level that let it go, as a pair's does.
+  always_ff @(posedge clock) begin
+    if (group_reset) begin
+      chain_take    <= 1'b0;
+      chain_advance <= 1'b0;
+    end else begin
+      chain_take    <= state == CHAIN && freed_room && link_valid && !chain_take;
+      chain_advance <= state == CHAIN && freed_room && link_valid && !chain_take && !page_is_last;
+    end
+  end
 
   // The link of a new page arrives two cycles after it.
   always_ff @(posedge clock) begin
@@ -276,15 +316,16 @@ module store_read
       link_settle <= 1'b0;
       link_valid  <= 1'b0;
     end else begin
-      link_settle <= !(page_from_block || page_from_link || page_from_chain);
-      link_valid  <= link_settle && !(page_from_block || page_from_link || page_from_chain);
+      link_settle <= !page_load;
+      link_valid  <= link_settle && !page_load;
     end
   end
 
+  // The chain of unread pages starts at block_page too, which holds the
+  // entry's first page until a CB has been read and the page after the
+  // last CB's chain from then on.
   always_ff @(posedge clock) begin
-    if (page_from_block)      page <= block_page;
-    else if (page_from_link)  page <= link_next;
-    else if (page_from_chain) page <= data_read ? next_block_page : current.first_page;
+    if (page_load) page <= page_from_link ? link_next : block_page;
   end
 
   // The CB flags are registered, and BLOCK waits a cycle after the block
@@ -297,45 +338,59 @@ module store_read
 
   // The entry and its first page are taken from a flag of their own, so the
   // wide loads do not wait on the state decode. A group reset cancels the
-  // load, as it does the rest of LOAD.
-  logic rows_leave;      // ROWS moves on to FLUSH after this cycle's issue
+  // load, as it does the rest of LOAD. The next CB's first page is taken a
+  // cycle after the last pair, from a register. The link read still shows
+  // it then, because it lags the page by two cycles and the last pair
+  // waited for a page that had held for two, and nothing reads block_page
+  // before BLOCK has waited.
+  logic rows_left;       // ROWS moved on to FLUSH in the last cycle
 
-  assign rows_leave = issue && state == ROWS && last_pair && last_row;
+  always_ff @(posedge clock) rows_left <= issue && state == ROWS && last_pair && last_row && !group_reset;
 
   always_ff @(posedge clock) begin
     if (loading && !group_reset) current <= entry;
   end
 
+  // The queue's pointers do not move between IDLE's decision and LOAD,
+  // except that the done pointer can reach the issue pointer, and then the
+  // count of CBs delivered has already been cleared.
+  always_ff @(posedge clock) block_first <= entry_at_done ? delivered : '0;
+
+  // The queue takes a copy of its own, which is placed beside its pointers.
+  (* keep *) always_ff @(posedge clock) begin
+    if (group_reset) entry_next <= 1'b0;
+    else             entry_next <= state == FINISH;
+  end
+
   always_ff @(posedge clock) begin
     if (loading && !group_reset)        block_page <= entry.first_page;
-    else if (rows_leave && !group_reset) block_page <= link_next;
+    else if (rows_left)                  block_page <= link_next;
   end
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
       state        <= IDLE;
       loading      <= 1'b0;
-      entry_next   <= 1'b0;
+      finished     <= 1'b0;
       block_ready  <= 1'b0;
       block_steady <= 1'b0;
     end else begin
       loading      <= 1'b0;
-      entry_next   <= 1'b0;
+      finished     <= 1'b0;
       block_steady <= 1'b1;
       block_ready  <= block_steady;
       case (state)
         IDLE: begin
-          if (!cut_pending && entry_available && !entry_next) begin
+          if (!cut_pending && entry_available && !finished) begin
             state   <= LOAD;
             loading <= 1'b1;
           end
         end
 
         LOAD: begin
-          block        <= entry_at_done ? delivered : '0;
+          block        <= block_first;
           block_steady <= 1'b0;
           block_ready  <= 1'b0;
-          data_read   <= 1'b0;
           last_pair   <= 1'b0;
           pair_count_kept <= 4'd14;
           divide_step <= '1;
@@ -357,33 +412,24 @@ module store_read
             divide_value     <= current.e_short[17:1];
             divide_remainder <= '0;
             res_short        <= current.e_short >> qm_shift;
-            if (!qm_six) begin
-              state        <= BLOCK;
-              block_steady <= 1'b0;
-              block_ready  <= 1'b0;
-            end
           end else begin
             divide_value     <= divide_value << 1;
             res_short        <= {res_short[16:0], quotient};
             divide_remainder <= quotient ? 2'(partial - 3'd3) : 2'(partial);
-            if (divide_step == 5'd17) begin
-              res_short    <= {1'b0, res_short[15:0], quotient};
-              state        <= BLOCK;
-              block_steady <= 1'b0;
-              block_ready  <= 1'b0;
-            end
+            if (divide_step == 5'd17) res_short <= {1'b0, res_short[15:0], quotient};
+          end
+          if (divide_last) begin
+            state        <= BLOCK;
+            block_steady <= 1'b0;
+            block_ready  <= 1'b0;
           end
         end
 
-        BLOCK: if (block_ready) begin
-          if (!block_more) begin
-            if (current.chain_free && !stale) begin
-              state       <= CHAIN;
-            end else begin
-              state <= FINISH;
-            end
-          end else if (issue) begin
-            if (slot.header.aborted) begin
+        // An issue in BLOCK always has the CB flags ready and a CB left, as
+        // the check of the registered issue states.
+        BLOCK: begin
+          if (issue) begin
+            if (block_aborted) begin
               block        <= block + 1'b1;
               cb_index     <= cb_index + 1'b1;
               block_steady <= 1'b0;
@@ -397,10 +443,13 @@ module store_read
               page_end        <= 1'b0;
               page_end_step   <= page_end_first;
               remaining       <= res_block_held;
-              remaining_small <= res_block_held <= 18'd28;
+              remaining_small <= res_block_short;
               last_pair       <= res_block_small;
+              pair_ends_page  <= res_block_small;
               pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
             end
+          end else if (block_ready && !block_more) begin
+            state <= chain_unread ? CHAIN : FINISH;
           end
         end
 
@@ -411,21 +460,19 @@ module store_read
               page_end        <= 1'b0;
               page_end_step   <= page_end_first;
               remaining       <= res_block_held;
-              remaining_small <= res_block_held <= 18'd28;
+              remaining_small <= res_block_short;
               last_pair       <= res_block_small;
+              pair_ends_page  <= res_block_small;
               pair_count_kept <= res_block_small ? res_block_held[3:0] : 4'd14;
               row             <= row + 1'b1;
               last_row        <= last_row_step;
               last_row_step   <= row == qm_less_three;
-              if (last_row) begin
-                next_block_page <= link_next;
-                data_read       <= 1'b1;
-                state           <= FLUSH;
-              end
+              if (last_row) state <= FLUSH;
             end else begin
               remaining       <= remaining - 18'd14;
-              remaining_small <= remaining <= 18'd42;
+              remaining_small <= remaining_under_43[18];
               last_pair       <= remaining_small;
+              pair_ends_page  <= remaining_small || (!page_end && page_end_step);
               pair_count_kept <= remaining_small ? remaining[3:0] + 4'd2 : 4'd14;
               if (page_end) begin
                 row_base      <= '0;
@@ -451,17 +498,12 @@ module store_read
         end
 
         CHAIN: begin
-          if (free_now) begin
-            if (page_is_last) begin
-              state <= FINISH;
-            end else begin
-            end
-          end
+          if (chain_take && page_is_last) state <= FINISH;
         end
 
         FINISH: begin
-          entry_next <= 1'b1;
-          state      <= IDLE;
+          finished <= 1'b1;
+          state    <= IDLE;
         end
 
         default: state <= IDLE;
@@ -471,8 +513,15 @@ module store_read
 
   assign res_long = res_short + (current.two_layers ? 18'd2 : 18'd1);
 
-  // The Qm flags and the CB count are decoded from the loaded entry, and
-  // DIVIDE waits a cycle for them.
+  // DIVIDE ends at step 0, or at step 17 for Qm 6, and the flag is set a
+  // step ahead from Qm as loaded, so the state change takes a register.
+  always_ff @(posedge clock) begin
+    divide_last <= state == DIVIDE && ((divide_step == '1 && current.qm != 4'd6) || divide_step == 5'd16);
+  end
+
+  // The Qm flags, the CB count and the epoch test are decoded from the
+  // loaded entry, and DIVIDE waits a cycle for them. The epoch flags reach
+  // the CB flags a cycle later still, which BLOCK's wait covers.
   always_ff @(posedge clock) begin
     row_limit      <= 7'sd32 - 7'(current.qm << 2);
     qm_less_three  <= current.qm - 4'd3;
@@ -481,16 +530,26 @@ module store_read
     qm_one         <= current.qm == 4'd1;
     page_end_first <= page_end_at('0, current.qm);
     last_row_first <= last_row_at('0, current.qm);
+    stale          <= current.epoch != tx_epoch;
+    chain_unread   <= current.chain_free && current.epoch == tx_epoch;
     block_total    <= current.data_count + current.abort_count;
     block_final    <= current.data_count + current.abort_count - 1'b1;
   end
+
+  // The compares with a constant are taken from the borrow of a
+  // subtraction, so that they map to a carry chain and not to a chain of
+  // LUTs.
+  assign remaining_under_43 = {1'b0, remaining} - 19'd43;
+  assign res_block_under_15 = {1'b0, res_block_held} - 19'd15;
+  assign res_block_under_29 = {1'b0, res_block_held} - 19'd29;
 
   // The row length of a block is registered twice, and BLOCK waits two
   // cycles after the block or the row length changes.
   always_ff @(posedge clock) begin
     res_block_held  <= res_block;
     e_block_held    <= e_block;
-    res_block_small <= res_block_held <= 18'd14;
+    res_block_small <= res_block_under_15[18];
+    res_block_short <= res_block_under_29[18];
     page_is_last    <= page == current.chain_last;
   end
 
@@ -521,9 +580,10 @@ module store_read
 
   // FUNNEL
   // Rows rarely end on a word, so each pair of words is rotated onto the LLRs
-  // left over from the last one. The rotation is registered ahead of the merge.
-  // Only a pair's lanes are rotated, the others are cleared, so the merge can
-  // OR a header into the same lanes.
+  // left over from the last one. The rotation is registered halfway, with
+  // the merge controls, and finished in the merge. Only a pair's lanes are
+  // rotated, the others are cleared, so the merge can OR a header into the
+  // same lanes.
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t                funnel_slot;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -533,7 +593,8 @@ module store_read
   logic                 merge_valid;
   logic                 merge_drop;      // the merge writes no item
   logic                 merge_write;     // and the merge writes one
-  logic [13:0][4:0]     merge_rotated;
+  logic [1:0]           merge_fill;      // the upper bits of the pair's fill
+  logic [13:0]          merge_count_mask;
   logic [13:0][4:0]     accumulator;
   logic [13:0][4:0]     accumulator_next;
   logic                 item_write;
@@ -544,7 +605,10 @@ module store_read
 
   // The rotation is a barrel of four 2:1 stages (by 1, 2, 4 and 8 lanes,
   // modulo 14), and the lanes past the pair's LLRs are cleared at its end.
+  // The first two stages turn the words as they arrive from the page memory,
+  // which is placed away from the reader, and the last two are in the merge.
   logic [4:0][13:0][4:0] turned;
+  logic [13:0][4:0]      turned_half;
 
   always_comb begin
     for (int lane = 0; lane < 7; lane++) begin
@@ -556,20 +620,40 @@ module store_read
   assign turned[0] = chunk;
 
   for (genvar stage = 0; stage < 4; stage++) begin : g_turn
+    logic [13:0][4:0] from;
+    logic             by;
+
+    if (stage < 2) begin : g_early
+      assign from = turned[stage];
+      assign by   = funnel_slot.fill[stage];
+    end else if (stage == 2) begin : g_half
+      assign from = turned_half;
+      assign by   = merge_fill[0];
+    end else begin : g_late
+      assign from = turned[stage];
+      assign by   = merge_fill[1];
+    end
+
     for (genvar lane = 0; lane < 14; lane++) begin : g_lane
-      assign turned[stage+1][lane] = funnel_slot.fill[stage] ? turned[stage][(lane + 14 - (1 << stage) % 14) % 14]
-                                                             : turned[stage][lane];
+      assign turned[stage+1][lane] = by ? from[(lane + 14 - (1 << stage) % 14) % 14] : from[lane];
     end
   end
 
+  always_ff @(posedge clock) begin
+    turned_half      <= turned[2];
+    merge_fill       <= funnel_slot.fill[3:2];
+    merge_count_mask <= funnel_slot.count_mask;
+  end
+
   always_comb begin
-    for (int lane = 0; lane < 14; lane++) rotated[lane] = funnel_slot.count_mask[lane] ? turned[4][lane] : '0;
+    for (int lane = 0; lane < 14; lane++) rotated[lane] = merge_count_mask[lane] ? turned[4][lane] : '0;
   end
 
   // MERGE CONTROLS
   // Every choice of the merge is decoded from the funnel's slot and
-  // registered with the rotation, so that the item, its write and the
-  // accumulator each take one LUT level from registers.
+  // registered with the first half of the rotation, so that the item and
+  // the accumulator take one LUT level after the last two stages, and the
+  // item's write one level from registers.
   logic [13:0]      payload_from_accumulator;
   logic [13:0]      accumulator_keep;
   logic [13:0]      accumulator_from_rotated;
@@ -644,7 +728,6 @@ module store_read
       merge_write      <= funnel_write;
       accumulator_keep <= funnel_keep;
     end
-    merge_rotated            <= rotated;
     payload_from_accumulator <= funnel_from_accumulator;
     accumulator_from_rotated <= funnel_from_rotated;
     merge_header             <= funnel_header;
@@ -657,9 +740,9 @@ module store_read
     item.payload = merge_header;
     for (int lane = 0; lane < 14; lane++) begin
       item.payload[5*lane +: 5] = payload_from_accumulator[lane] ? accumulator[lane]
-                                                                 : merge_rotated[lane] | merge_header[5*lane +: 5];
+                                                                 : rotated[lane] | merge_header[5*lane +: 5];
       accumulator_next[lane]    = accumulator_keep[lane]         ? accumulator[lane]
-                                : accumulator_from_rotated[lane] ? merge_rotated[lane] : '0;
+                                : accumulator_from_rotated[lane] ? rotated[lane] : '0;
     end
   end
 
@@ -699,17 +782,27 @@ module store_read
     if (out_load) out_item <= fifo_empty ? item : fifo_memory[fifo_read[FIFO_LOG2-1:0]];
   end
 
-  // Empty is registered, and the count of places taken is worked out one up
-  // and one down ahead of the issue and the pop.
-  logic [4:0] reserved_base;
-  logic [4:0] reserved_up;
-  logic [4:0] reserved_down;
+  // The count of places taken moves by one signed step from the issue, the
+  // drop and the framer's take, so a single adder follows them. The take
+  // leaves out port_reset, because the count is cleared after every group
+  // reset and no credit is taken from it in between.
+  logic       taken;
+  logic [1:0] reserved_step;   // -2 to +1
   logic [4:0] reserved_next;
   logic       credit;
 
-  assign reserved_base = reserved - 5'(merge_drop);
-  assign reserved_up   = reserved_base + 1'b1;
-  assign reserved_down = reserved_base - 1'b1;
+  assign taken = out_valid && (out_item.is_header ? cb_ready : word_ready);
+
+  always_comb begin
+    case ({issue, taken, merge_drop})
+      3'b100:                 reserved_step = 2'b01;
+      3'b011:                 reserved_step = 2'b10;
+      3'b010, 3'b001, 3'b111: reserved_step = 2'b11;
+      default:                reserved_step = 2'b00;
+    endcase
+  end
+
+  assign reserved_next = reserved + {{3{reserved_step[1]}}, reserved_step};
 
   always_ff @(posedge clock) begin
     if (group_reset) begin
@@ -747,17 +840,23 @@ module store_read
   // comes back a cycle later than the count, and at most 16 places are ever
   // taken. A pair's page reaches the freed-page FIFO four cycles after the
   // level that let it issue, so five places are kept for pages in flight.
-  assign reserved_next = (issue == pop) ? reserved_base : issue ? reserved_up : reserved_down;
+  // Both terms are kept as nets, so that synthesis does not chain them.
+  (* keep *) logic places_room;
+  (* keep *) logic pages_room;
+
+  // Below 14 and below 15 places, written out so that no carry chain comes
+  // in front of the credit.
+  assign places_room = reset_local || (!reserved[4] && !(&reserved[3:1] && (issue || reserved[0])));
+  assign pages_room  = !freed_full && freed_level <= 5'd11;
 
   always_ff @(posedge clock) begin
-    if (group_reset) credit <= 1'b0;
-    else             credit <= (reset_local || (issue ? reserved < 5'(FIFO_DEPTH - 2) : reserved < 5'(FIFO_DEPTH - 1)))
-                               && !freed_full && freed_level <= 5'd11;
-  end
-
-  always_ff @(posedge clock) begin
-    if (group_reset) freed_room <= 1'b0;
-    else             freed_room <= !freed_full && freed_level <= 5'd11;
+    if (group_reset) begin
+      credit     <= 1'b0;
+      freed_room <= 1'b0;
+    end else begin
+      credit     <= places_room && pages_room;
+      freed_room <= pages_room;
+    end
   end
 
   // ISSUE DECISION
@@ -766,29 +865,30 @@ module store_read
   // that the state machine's registers will hold then, which are known in
   // this cycle. A pair that moves on to a linked page waits while the link
   // of a page taken in the last cycle is still being read.
-  logic rows_next;
-  logic issue_next;
+  // Each state's term is kept as a net of its own, and the pair's term
+  // within ROWS too, so that synthesis does not chain them behind each other.
+  (* keep *) logic rows_after_pair;   // ROWS, a pair issued in this cycle
+  (* keep *) logic rows_after_wait;   // ROWS, none issued
+  (* keep *) logic issue_rows;
+  (* keep *) logic issue_block;
+  (* keep *) logic issue_other;
 
   always_comb begin
-    rows_next = 1'b0;
-    if (state == BLOCK)     rows_next = !(res_block_small && qm_one);
-    else if (!issue)        rows_next = link_settle || !(last_pair ? last_row : page_end);
-    else if (last_pair)     rows_next = !(res_block_small && last_row_step);
-    else if (page_end)      rows_next = !(remaining_small && last_row);
-    else                    rows_next = link_settle || !(remaining_small ? last_row : page_end_step);
-
-    case (state)
-      IDLE, FINISH: issue_next = cut_pending && !(state == IDLE && issue) && !framer_reset && !hard_reset;
-      BLOCK:        issue_next = issue ? !block_aborted && rows_next : block_steady && block_more;
-      ROWS:         issue_next = (issue && last_pair && last_row) || rows_next;
-      FLUSH:        issue_next = !issue;
-      default:      issue_next = 1'b0;
-    endcase
+    if (last_pair)     rows_after_pair = last_row || !(res_block_small && last_row_step);
+    else if (page_end) rows_after_pair = !(remaining_small && last_row);
+    else               rows_after_pair = link_settle || !(remaining_small ? last_row : page_end_step);
   end
+
+  assign rows_after_wait = link_settle || !(last_pair ? last_row : page_end);
+  assign issue_rows      = state == ROWS && (issue ? rows_after_pair : rows_after_wait);
+  assign issue_block     = state == BLOCK && (issue ? !block_aborted && !(res_block_small && qm_one)
+                                                    : block_steady && block_more);
+  assign issue_other     = (state == FLUSH && !issue)
+                        || ((state == FINISH || (state == IDLE && !issue)) && cut_pending && !framer_reset && !hard_reset);
 
   always_ff @(posedge clock) begin
     if (group_reset) issue <= 1'b0;
-    else             issue <= issue_next && credit;
+    else             issue <= credit && (issue_rows || issue_block || issue_other);
   end
 
 `ifndef SYNTHESIS
@@ -830,6 +930,42 @@ module store_read
       $error("store_read: a kept row flag disagrees with its field");
   end
 
+  // The link taken a cycle after the last pair must be the one that the
+  // last pair waited for.
+  page_t link_before;
+
+  always_ff @(posedge clock) link_before <= link_next;
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && rows_left && link_next != link_before)
+      $error("store_read: the link moved before the next CB's first page was taken");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && issue
+        && page_turn != ((state == BLOCK && !block_aborted) || (state == ROWS && (last_pair || page_end))))
+      $error("store_read: the registered page turn disagrees with the state");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && state == ROWS && pair_ends_page != (last_pair || page_end))
+      $error("store_read: the kept page end of the pair disagrees with its flags");
+  end
+
+  // The epoch flags are a cycle behind the entry, and BLOCK reads them only
+  // after its wait.
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && state == BLOCK
+        && (stale != (current.epoch != tx_epoch) || chain_unread != (current.chain_free && current.epoch == tx_epoch)))
+      $error("store_read: a kept epoch flag disagrees with the entry");
+  end
+
+  // The single step must equal the issue less the pop and the drop.
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && reserved_next != reserved + 5'(issue) - 5'(pop) - 5'(merge_drop))
+      $error("store_read: the step of the count of places disagrees with the issue, pop and drop");
+  end
+
   always_ff @(posedge clock) begin
     if (checks_armed && reset_local && !group_reset && (issue || pop || merge_drop))
       $error("store_read: the count of places changes in the cycle after a group reset");
@@ -850,6 +986,19 @@ module store_read
   always_ff @(posedge clock) begin
     if (checks_armed && !group_reset && !out_valid && !fifo_empty)
       $error("store_read: the output register is empty while the FIFO holds items");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && state == DIVIDE
+        && divide_last != ((divide_step == '0 && !qm_six) || divide_step == 5'd17))
+      $error("store_read: the registered end of DIVIDE disagrees with its step");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && state == LOAD && block_first != (entry_at_done ? delivered : '0))
+      $error("store_read: the registered first CB disagrees with the queue");
+    if (checks_armed && entry_next != finished)
+      $error("store_read: the queue's copy of the step disagrees with the state");
   end
 
   always_ff @(posedge clock) begin
