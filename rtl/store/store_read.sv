@@ -127,6 +127,8 @@ module store_read
   page_t       block_page;
   logic [4:0]  reserved;       // FIFO places taken by items and slots in flight
   logic        freed_room;
+  (* keep *) logic places_room;   // the output FIFO has room for an issue
+  (* keep *) logic pages_room;    // the freed-page FIFO has room, unregistered
   logic        issue;          // registered
   slot_t       slot;
   logic        free_now;
@@ -151,7 +153,6 @@ module store_read
   logic        page_end;       // the next pair starts a new page
   logic        pair_ends_page; // last_pair || page_end, kept
   logic        chain_take;     // a page of the unread chain is freed, registered
-  logic        chain_advance;  // and the page moves on to its link
   logic [3:0]  pair_count;
   logic        remaining_small; // remaining <= 28, kept
   logic        last_row_step;   // row + 2 == qm, kept
@@ -273,13 +274,12 @@ module store_read
   // machine, so the load does not wait on the machine's decisions. The terms
   // are kept as nets of their own, so that synthesis does not chain them.
   logic            page_turn;         // an issue in this cycle takes a new page
-  (* keep *) logic page_chain_start;
+  logic            chain_start;       // BLOCK moves on to CHAIN, registered
   (* keep *) logic page_from_link;    // a new page is the link of this one
   logic            page_load;
 
-  assign page_chain_start = state == BLOCK && block_ready && !block_more && chain_unread;
   assign page_from_link   = state == CHAIN || (state == ROWS && !last_pair);
-  assign page_load        = (issue && page_turn) || page_chain_start || chain_advance;
+  assign page_load        = (issue && page_turn) || chain_start || (chain_take && !page_is_last);
 
   // Whether an issue takes a new page is registered from the values that
   // the state machine will hold in the next cycle. It is needed only with
@@ -295,19 +295,20 @@ module store_read
     endcase
   end
 
-  // A page of the unread chain is freed, and the page moved on, a cycle
-  // after the room and the link are seen, so that both start at flops. The
-  // registered take keeps the next one from following at once, while the
-  // link still shows valid. A page still reaches the freed-page FIFO four
-  // cycles after the level that let it go, as a pair's does.
+  // BLOCK's flags hold still once it has waited, so the cycle in which it
+  // moves on to CHAIN is the one after its wait ends with no CB left.
   always_ff @(posedge clock) begin
-    if (group_reset) begin
-      chain_take    <= 1'b0;
-      chain_advance <= 1'b0;
-    end else begin
-      chain_take    <= state == CHAIN && freed_room && link_valid && !chain_take;
-      chain_advance <= state == CHAIN && freed_room && link_valid && !chain_take && !page_is_last;
-    end
+    chain_start <= !group_reset && state == BLOCK && block_steady && !block_ready && !block_more && chain_unread;
+  end
+
+  // A page of the unread chain is freed in the cycle in which the room and
+  // the link are first seen, but the decision is registered from the values
+  // that give them, so that the free and the page load start at a flop. In
+  // CHAIN only a take loads the page, so the take's own register stands for
+  // the load. The take of the last page ends CHAIN.
+  always_ff @(posedge clock) begin
+    if (group_reset) chain_take <= 1'b0;
+    else             chain_take <= state == CHAIN && !chain_take && pages_room && link_settle;
   end
 
   // The link of a new page arrives two cycles after it.
@@ -841,8 +842,6 @@ module store_read
   // taken. A pair's page reaches the freed-page FIFO four cycles after the
   // level that let it issue, so five places are kept for pages in flight.
   // Both terms are kept as nets, so that synthesis does not chain them.
-  (* keep *) logic places_room;
-  (* keep *) logic pages_room;
 
   // Below 14 and below 15 places, written out so that no carry chain comes
   // in front of the credit.
@@ -939,6 +938,16 @@ module store_read
   always_ff @(posedge clock) begin
     if (checks_armed && !group_reset && rows_left && link_next != link_before)
       $error("store_read: the link moved before the next CB's first page was taken");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && chain_start != (state == BLOCK && block_ready && !block_more && chain_unread))
+      $error("store_read: the registered start of CHAIN disagrees with the CB flags");
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_armed && !group_reset && state == CHAIN && chain_take != (freed_room && link_valid))
+      $error("store_read: the registered take of the unread chain disagrees with the room and the link");
   end
 
   always_ff @(posedge clock) begin
