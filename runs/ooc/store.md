@@ -449,3 +449,58 @@ Not checked here:
 
 - Seeds 3 and 4 were not run, and the store was not placed in context.
 - The crossings were not timed, as in the runs above.
+
+## Tx decisions from registers
+
+We reran a42a282 with the commands above on seeds 1 to 6 and take the rerun as the baseline, because the store and the shared FIFO have changed since the figures recorded above. It reached 180.83, 197.36 and 189.54 MHz on clk_tx on seeds 1 to 3, so seed 1 missed the 184 MHz constraint. The three worst tx paths were all decisions that waited on logic in front of a wide load:
+
+```
+  seed 1: merge_drop -> reserved_base (CCU2C) -> reserved_up (CCU2C) -> reserved_next -> reserved   5.53 ns
+  seed 2: pages.read_data (1.85 ns route) -> four rotation stages -> merge_rotated                5.07 ns
+  seed 3: current.chain_free -> stale -> chain load -> page CE                                    5.28 ns
+```
+
+The detailed net timings of report.json give the arrival at every flop input, and they showed a dozen more reader endpoints between 4.5 and 5.5 ns (the credit, the issue, the state, block_page and block, remaining_small). Most of them were chains of five to seven LUTs that ABC had made from cones of 8 to 20 inputs, because it relaxes every path up to the depth of the walk logic. We changed `store_read` as follows:
+
+- The count of places moves by one signed step (-2 to +1) worked out from the issue, the drop and the framer's take, so a single adder follows the step. The take leaves out the port reset, because the count is cleared after every group reset.
+- The credit's two terms and the issue's terms for ROWS, BLOCK and the other states are kept as nets of their own, and the limit of 14 and 15 places is written out in bits.
+- Whether an issue takes a new page (`page_turn`), the start of CHAIN, the take of an unread chain page, the next CB's first page, the end of DIVIDE, the epoch flags and the first CB of a load are registered a cycle ahead, from the values that the state machine will hold. The unread chain starts at `block_page`, which always equals the page that the removed `next_block_page` and `data_read` chose.
+- The row-length compares (14, 28 and 42) are taken from the borrow of a subtraction, so they map to carry chains.
+- The first two stages of the rotation are registered with the merge controls and the last two are done in the merge, so the long route from the page memory is followed by two LUT levels and the latency stays the same.
+- The completion queue takes its own copy of the entry step, which is placed beside its pointers.
+
+| Clock | Target (MHz) | a42a282, seeds 1 to 6 | faedcaa, seeds 1 to 6 | a388f40, seeds 1 to 6 |
+|---|---|---|---|---|
+| clk_core | 164 | 237.98, 182.05, 238.21, 229.73, 233.21, 218.34 | 237.81, 221.14, 231.96, 245.10, 246.97, 223.96 | 242.13, 257.07, 213.72, 237.08, 231.05, 266.81 |
+| clk_walk | 123 | 128.06, 122.29, 124.58, 128.29, 119.80, 129.57 | 118.79, 121.98, 136.80, 123.38, 122.94, 122.47 | 125.77, 117.98, 128.93, 125.57, 123.64, 131.15 |
+| clk_tx | 184 | 180.83, 197.36, 189.54, 200.12, 201.37, 209.03 | 216.36, 214.92, 198.06, 222.72, 199.60, 218.10 | 210.17, 210.44, 208.55, 210.93, 214.22, 212.22 |
+
+| Resource | a42a282 | faedcaa | a388f40 |
+|---|---|---|---|
+| LUT4 (synthesis) | 6,497 | 6,478 | 6,445 |
+| CCU2C (synthesis) | 343 | 340 | 341 |
+| TRELLIS_FF | 7,290 | 7,301 | 7,299 |
+| DPR16X4 | 470 | 470 | 470 |
+| DP16KD | 105 | 105 | 105 |
+| TRELLIS_COMB (nextpnr) | 10,313 | 10,276 | 10,245 |
+
+```
+Info: Max frequency for clock 'clk_core': 257.07 MHz (PASS at 164.02 MHz)
+Info: Max frequency for clock   'clk_tx': 210.44 MHz (PASS at 184.03 MHz)
+ERROR: Max frequency for clock 'clk_walk': 117.98 MHz (FAIL at 123.00 MHz)
+  tx (seed 3): current -> e_long (CCU2C) -> e_block -> e_block_held                 4.80 ns
+  tx (seed 1): freed_fifo.write_peer_reset -> write_level                           4.76 ns
+  tx (seed 2): merge_fill -> rotation stages 3 and 4 -> item -> output FIFO memory  4.75 ns
+```
+
+clk_tx now reaches 208 to 214 MHz on all six seeds, and no tx endpoint of these runs arrives later than 4.80 ns. The worst paths are spread over the reader's merge, its row setup, the credit and the freed-page FIFO, so none of them alone sets the clock. The first commit (faedcaa) freed an unread chain's page only every fourth cycle, which sent the abort frames of store_exhausted 2.95 us late, and the second (a388f40) frees them at the former rate from a registered take. On seed 3 faedcaa was limited by the completion queue (`done_pointer` to the read address copies, 5.05 ns), whose four address copies share one next-value net in synthesis.
+
+The walk logic is unchanged, and clk_walk moved with placement alone. Its mean over the six seeds is 125.5 MHz against 125.4 MHz before, but seeds 1, 2 and 4 are below their figures of a42a282, and seed 2 misses 123 MHz through the walk group reset's route into the write port (8.48 ns, 7.00 ns of it routing). Over the intermediate netlists of this change clk_walk ranged from 111.2 to 136.8 MHz.
+
+The reader's behaviour at its ports is unchanged. `make sim` passes (80 runs and the listed miss idft_orders), and the received frames and frame times of all 81 runs are equal, byte for byte, to those of a42a282. The nine runs of `make unit-store` give the same logs as a42a282. The new simulation checks compare each registered decision with the decision taken from the registers of its own cycle, the single step of the count with the issue, pop and drop, and the link taken for the next CB with the link that the last pair waited for. Each failed on a planted fault in a copy of the RTL, six of them in the store unit testbench and four in top-level runs (smoke_qpsk, lock_tx_pll and lane_slip among them), because the unit testbench has no row that crosses a page, no stale entry and no unread chain of more than one page.
+
+Not checked here:
+
+- No test reaches a stale entry with an unread chain, so the epoch term of `chain_unread` is covered only by its check, which was not seen to fail for that term.
+- The crossings were not timed and the whole device was not placed with this change.
+- `make sim-gate`, `make sim-x` and `make coverage` were not run.
