@@ -115,6 +115,28 @@ for flop in lines:
     taken_tiles.add(site[:2])
     print(f"floorplan: {flop} at {site[3]}, next to {buffer}")
 
+# RECEIVER REGISTERS
+# The receiver's reset registers and its lanes' arrival flags each have a
+# set or reset term of their own, and a tile takes only two, so the placer
+# left them 30 to 70 columns from the receiver, next to other units' spare
+# tiles. Each takes a tile of its own beside the rx clock buffer.
+receiver_flops = sorted((name for name, cell in cells.items()
+                         if cell.type == "TRELLIS_FF"
+                         and re.match(r"core\.rx\.(\w+_reset|arrived)_TRELLIS_FF", name)), key=natural_key)
+if len(receiver_flops) < 4:
+    raise RuntimeError(f"floorplan: expected the receiver's reset and arrival flip-flops, found {receiver_flops}")
+rx_buffer = cells.get("$gbuf$clk_rx")
+if rx_buffer is None or rx_buffer.bel is None:
+    raise RuntimeError("floorplan: the rx clock buffer $gbuf$clk_rx is not placed")
+rx_anchor = ctx.getBelLocation(rx_buffer.bel)
+for flop in receiver_flops:
+    free = [site for site in slice_flops if site[3] not in taken_sites and site[:2] not in taken_tiles]
+    site = min(free, key=lambda site: (abs(site[0] - rx_anchor.x - 4) + abs(site[1] - rx_anchor.y - 4), site))
+    cells[flop].setAttr("BEL", site[3])
+    taken_sites.add(site[3])
+    taken_tiles.add(site[:2])
+print(f"floorplan: {len(receiver_flops)} receiver flip-flops in tiles of their own next to $gbuf$clk_rx")
+
 unplaced = [name for kind in blocks for name, _ in blocks[kind] if name not in placed]
 if unplaced:
     raise RuntimeError(f"floorplan: {len(unplaced)} block RAMs or multipliers have no site, such as {unplaced[:3]}")
