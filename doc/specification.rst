@@ -145,7 +145,7 @@ The last column adds (N_long - N_short) / 2 cycles per pair, which a delay-feedb
 
 We budget the IDFT latency at M core cycles from a transform's last input sample to its last output sample, which is 26.4 us for M = 3,240. A transform that waits behind a longer one finishes at most N_short / 2 cycles after it, so the bound stays 26.4 us plus 0.15 us.
 
-The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate. Later changes to the control added up to five cycles per transform, which was counted from the design and not measured again.
+The RTL does not meet this budget. Its first stage needs the whole transform before it starts, the stage units add about M / 2 between them, and the output is read in natural order only after the last stage, so it measures 5,215 cycles (42.4 us) for M = 3,240 alone and 5,244 cycles (42.7 us) for a short transform behind two long ones at the walker's pace. Meeting M cycles needs another structure, for example one that runs its stages at twice the sample rate. Later changes to the control added up to five cycles per transform, which was counted from the design and not measured again, and a stage unit that waits on an empty plan queue takes a plan one cycle after it arrives.
 
 The RTL also falls short of the throughput budget at some long lengths. A probe testbench, which is not in the repository, sent one length back to back at two samples per cycle with the output always ready and measured the steady period per transform at ebea77a, in core cycles against M / 2:
 
