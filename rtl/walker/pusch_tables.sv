@@ -332,8 +332,8 @@ module pusch_tables
 
   always_ff @(posedge clock_walk) begin
     for (int bank = 0; bank < 4; bank++)
-      head_equal[bank] <= ((!reset_tables && pass_done && pass_bank == 2'(bank)) ? walk_pending_slot[bank] : walk_slot[bank])
-                          == head_slot;
+      head_equal[bank] <= (!reset_tables && pass_done && pass_bank == 2'(bank)) ? walk_pending_slot[bank] == head_slot
+                                                                              : walk_slot[bank] == head_slot;
   end
 
   always_comb begin
