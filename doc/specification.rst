@@ -308,7 +308,7 @@ bypass buffer                                                           EBR 22, 
 store pages, LLR FIFO, free list                                        EBR 70, 82       4 to 120
 ======================================================================= ================ ==============
 
-Each group takes the free sites of its rows column by column from the left, in the order of the table. The registers that feed the core and walk reset lines take the nearest free slices to their DCCA buffers (x = 66 and 67, y = 2), each in a tile of its own, because one tile cannot hold flip-flops of two clock domains. A layout that put the store's pages in the right 24 columns of all four EBR rows, nearer the transmit banks, used 16% more wire on the same netlist and left router2 at about 8,000 overused wires after 13 iterations, with the congestion around the store's write side, so the pages stay along the lower two rows (runs/full/5fdc093.md). The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
+Each group takes the free sites of its rows column by column from the left, in the order of the table. The registers that feed the core and walk reset lines take the nearest free slices to their DCCA buffers (x = 66 and 67, y = 2), each in a tile of its own, because one tile cannot hold flip-flops of two clock domains. The receiver's four reset registers and its 11 lane arrival flags take tiles of their own nearest to a point four columns and four rows from the rx clock buffer, because each arrival flag has a set or reset term of its own, a tile takes only two, and the placer otherwise left them 30 to 70 columns from the receiver. A layout that put the store's pages in the right 24 columns of all four EBR rows, nearer the transmit banks, used 16% more wire on the same netlist and left router2 at about 8,000 overused wires after 13 iterations, with the congestion around the store's write side, so the pages stay along the lower two rows (runs/full/5fdc093.md). The CI stage ``floorplan`` fails if a block RAM or multiplier of the netlist has no site, for example after a rename.
 
 Clock crossings
 ---------------
@@ -356,7 +356,7 @@ PLL lock, reset_n                     pins, all    asynchronous assert, 2-flop s
 Resets and clock loss
 ---------------------
 
-reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the rx and tx domain resets each leave a register of their own (``rx_reset_local`` and ``tx_reset_local`` in ``pusch_core``), which asserts and releases in the same way. The receiver takes the rx reset through one more register (``receiver_reset`` in ``pusch_rx``), which also asserts without the rx clock. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), and the framer takes the tx reset through its own ``framer_reset``, so these reset a cycle later and leave reset a cycle later. The floorplan places each such register beside its unit. Data path registers have no reset.
+reset_n resets everything. CONTROL bits 7:4 hold single domains in reset. Every domain reset synchronizer powers up asserted, so no domain leaves configuration out of reset before its clock runs. The core and walk resets reach their flip-flops over a global line each. A register beside each line's buffer feeds it, asserting with the synchronizer and releasing one cycle after it. nextpnr routes eight global nets, and the six clocks and these two lines fill them, so the rx and tx domain resets each leave a register of their own (``rx_reset_local`` and ``tx_reset_local`` in ``pusch_core``), which asserts and releases in the same way. The receiver takes the rx reset through four more registers (``receiver_reset`` for its FIFOs and the walk side, ``link_reset``, ``parser_reset`` and ``writer_reset`` in ``pusch_rx``), which assert together, also without the rx clock, and release together. The store takes the tx reset and both sides of reset_n through registers of its own (``tx_reset_local``, ``tx_hard_reset_local`` and ``walk_hard_reset_local`` in ``pusch_store``), and the framer takes the tx reset through its own ``framer_reset``, so these reset a cycle later and leave reset a cycle later. The floorplan places each such register beside its unit. Data path registers have no reset.
 
 Every async FIFO shows its oldest word on read_data whenever empty is low, and read_enable pops it. read_data always comes from a register. A FIFO of 1,024 or 2,048 entries keeps its memory in EBR and reads it through the EBR output register, so a word leaves the memory two read cycles after its fetch. Three head registers hold the words fetched ahead, and a word is fetched only when the words held or in flight leave a register free for it. A pop can therefore follow in every read cycle, and the memory's pipeline never stalls. The EBRs of these FIFOs are placed directly, because Yosys does not use the output register. A smaller FIFO keeps its memory in LUT RAM and loads one head register from it.
 
