@@ -46,7 +46,7 @@ Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and t
 
 ## Status
 
-Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at dc9c502, whose files differ from this commit's only in this README: 13 stages passed in 20.5 minutes, slightly over the aim of 20, most of it in the walker's and store's planted-fault builds. The layout run is of 5f6a670, whose files differ from dc9c502's only in the documents and `runs/`.
+Figures name the commit and the run that made them. The CI figures below are from a clean-clone `.ci/run` at dc9c502, whose files differ from this commit's only in this README: 13 stages passed in 20.5 minutes, slightly over the aim of 20. The layout run is of 5f6a670, whose files differ from dc9c502's only in the documents and `runs/`.
 
 | Item | Result | Source |
 |---|---|---|
