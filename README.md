@@ -73,7 +73,7 @@ Targets missed:
 
 1. The image's IDFT is the prime-factor design of 21,241 LUT4 sites, 52 EBR and 70 multipliers (131b73b), against the specification's 11,500 LUTs, 16 EBR and 56 multipliers. Out of context it reaches 99.9 and 109.3 MHz against 164 (9289f44, whose IDFT RTL is this commit's), below its own 122.88 MHz. Its latency is 5,215 cycles (42.4 us) at M = 3,240 against the 3,240 cycles of the HARQ budget, and seven lengths from 2,304 up take longer than M / 2 a transform, so two 3,072-point transforms a symbol build a backlog without limit.
 2. The rebuilt IDFT (`rtl/idft_dif`, doc/idft_rebuild.rst) meets its latency and throughput and is bit-exact in its unit testbench, but it packs into 124,015 LUT4 sites (148% of the device), 47 EBR and 56 multipliers (f9974c5), so it cannot enter the image. The biggest remaining costs in each position are the hold RAMs' input multiplexers (about 2,000 to 2,400 sites), the output multiplexers (about 1,500) and, at positions 5 to 7, the butterflies built for every radix in parallel (about 4,500 each). Each position alone reached only 60 to 83 MHz against 164 (a5cdef2 and earlier, not measured since), limited by its output decision loop, and the logic around the positions 101.4 and 105.9 MHz on seeds 1 and 2 (b8136bd, timed with the positions replaced by a pass-through stand-in kept outside the repository), limited by the reader's step. The specification's figures stand as its target.
-3. No seed meets every clock on the whole device (5f6a670, heap placer, seeds 1 to 4, runs/full/5f6a670.md). On the committed seed 1 core reaches 88.8 MHz against 122.88, walk 82.4 against 92.16 and rx 137.9 against 138.24, while tx (149.0), ctrl and SPI meet theirs. Core, tx and rx are at or above 131b73b's seed 1 (core 87.6, tx 131.7, rx 133.8), which this item gave before, but walk is below its 92.9 and misses its clock, so the miss is not repaired. On seeds 2 and 3 walk comes within 1.5 and 0.4 MHz of its clock and rx meets its clock on seed 3, and router2 diverged on seed 4. The worst walk path on seed 1 is a single net from the store write port's `flush_page_q` that detours 11.5 ns across 15 columns through the block where the store's page nets, the walker's tables and the control block meet (x 40 to 56, y 56 to 79), and on seeds 2 and 3 it is the walker's `keep_e` into the walk-to-core FIFO's `write_accept` (six LUTs). The worst core path is the image IDFT's first stage, and the worst rx path the receiver's item decode. Seed to seed the figures move by 10% or more. Region constraints made the heap placer stall, and a higher placer timing weight made router2 diverge (the run record lists both). The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
+3. No seed meets every clock on the whole device (5f6a670, heap placer, seeds 1 to 4, runs/full/5f6a670.md). On the committed seed 1 core reaches 88.8 MHz against 122.88, walk 82.4 against 92.16 and rx 137.9 against 138.24, while tx (149.0), ctrl and SPI meet theirs. Core, tx and rx are at or above 131b73b's seed 1 (core 87.6, tx 131.7, rx 133.8), which this item gave before, but walk is below its 92.9 and misses its clock, so the miss is not repaired. On seeds 2 and 3 walk comes within 1.5 and 0.4 MHz of its clock and rx meets its clock on seed 3, and router2 diverged on seed 4. The worst walk path on seed 1 is a single net from the store write port's `flush_page_q` that detours 11.5 ns across 15 columns through the block where the store's page nets, the walker's tables and the control block meet (x 40 to 56, y 56 to 79), and on seeds 2 and 3 it is the walker's `keep_e` into the walk-to-core FIFO's `write_accept` (six LUTs). The worst core path is the image IDFT's first stage, and the worst rx path the receiver's item decode. The floorplan places the receiver's reset registers and lane arrival flags, but its 22 `sync_rotation` flags, each with a set or reset term of its own, are left to the placer and can still land far from the receiver. Seed to seed the figures move by 10% or more. Region constraints made the heap placer stall, and a higher placer timing weight made router2 diverge (the run record lists both). The release criterion of every clock on the committed seed and one other is not met. The static placer of the earlier runs no longer converges on da40ae7, and its placement of 131b73b made nextpnr abort in its annealing refinement on all 16 seeds tried, a fault of the tool that was not traced to a cell, so the flow uses the heap placer.
 4. The store's tx side reaches 216.5, 204.3 and 206.7 MHz out of context on seeds 1 to 3 against 184, and its walk side 127.6, 119.9 and 124.2 against 123 (6a4f6c1, whose store RTL is this commit's), so seed 2 misses the walk margin, on the route of the walk group reset into the write port. The reader's next tx limit is the completion queue's read address copies, which synthesis drives from one shared next-value net. The store takes 10,051 LUT4 sites against 9,500 (131b73b). The completion queue's registered read relies on the reader holding the issue pointer from its idle decision into the load, and the framer's header register changes in every idle cycle because nothing reads it there; both are held by simulation checks only.
 5. The receiver's rx side reaches 221.6 and 195.0 MHz out of context against 184 on seeds 1 and 2, and its walk side 205.7 and 210.8 (6a4f6c1, whose receiver RTL is this commit's). The walker with its tables and layer demap (`pusch_walk_top`) reaches 128.8 and 126.5 MHz on seeds 1 and 2 at its target of 123 (5f6a670), with the tables' descriptor pass into the head compare and the walker's take decision (about six LUTs) as its worst paths.
 6. Lanes 16 and 17 of the output link are emulated LVDS (LVDS25E), because the right side has 17 true pairs for 18 lanes and a clock. The assumed data-sheet limit of 300 Mb/s is below the 552.96 Mb/s of the link, so those two lanes miss the specification's rate. The 16 true lanes carry 8.85 Gb/s against the 7.34 Gb/s peak.
