@@ -550,11 +550,8 @@ module store_tb;
     repeat (2) offer(entry);
   endtask
 
-  task automatic sweep_reset_trial(int pushes);
-    int         first_plan = plan_count;
-    int         seen = 0;
-    int         swept = 0;
-    llr_entry_t entry;
+  // six UEs of one CB list each, cut short, for the sweep trials
+  task automatic add_sweep_plans();
     for (int ue = 0; ue < 6; ue++) begin
       int plan;
       plan = add_fixed_plan(slot_number, ue, 1, 3, 2, 1, 2, 2, 40);
@@ -563,6 +560,36 @@ module store_tb;
       plan_res[plan][3] = 32;
       plan_cut[plan]    = 1'b1;
     end
+  endtask
+
+  task automatic wait_sweep_pushes(int first_plan, int pushes);
+    int seen = 0;
+    for (int wait_cycles = 0; seen < pushes; wait_cycles++) begin
+      if (wait_cycles == 5000) begin
+        $display("store_tb: ERROR the sweep of slot %0d pushed %0d entries, not %0d", plan_slot[first_plan], seen, pushes);
+        sweep_reset_errors++;
+        break;
+      end
+      @(posedge clk_walk);
+      if (dut.write_port.push) seen++;
+    end
+  endtask
+
+  task automatic wait_plans_done(int first_plan);
+    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
+      bit done = 1'b1;
+      for (int plan = first_plan; plan < plan_count; plan++) done = done && plan_done(plan);
+      if (done) break;
+      @(negedge clk_walk);
+    end
+    repeat (500) @(negedge clk_walk);
+  endtask
+
+  task automatic sweep_reset_trial(int pushes);
+    int         first_plan = plan_count;
+    int         swept = 0;
+    llr_entry_t entry;
+    add_sweep_plans();
     for (int plan = first_plan; plan < plan_count; plan++) write_config(plan);
 
     // UE 0's frame of symbol 1, which ends no CB
@@ -582,15 +609,7 @@ module store_tb;
     plan_sent[first_plan] = 4;
     walker_abort(first_plan);
 
-    for (int wait_cycles = 0; seen < pushes; wait_cycles++) begin
-      if (wait_cycles == 5000) begin
-        $display("store_tb: ERROR the sweep of slot %0d pushed %0d entries, not %0d", plan_slot[first_plan], seen, pushes);
-        sweep_reset_errors++;
-        break;
-      end
-      @(posedge clk_walk);
-      if (dut.write_port.push) seen++;
-    end
+    wait_sweep_pushes(first_plan, pushes);
     @(negedge clk_walk);
     walk_reset = 1'b1;
     repeat (20) @(negedge clk_walk);
@@ -608,13 +627,7 @@ module store_tb;
     walker_abort(first_plan);
     slot_number++;
 
-    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
-      bit done = 1'b1;
-      for (int plan = first_plan; plan < plan_count; plan++) done = done && plan_done(plan);
-      if (done) break;
-      @(negedge clk_walk);
-    end
-    repeat (500) @(negedge clk_walk);
+    wait_plans_done(first_plan);
     sweep_reset_trials++;
   endtask
 
@@ -630,30 +643,14 @@ module store_tb;
 
   task automatic tx_sweep_trial(int pushes);
     int         first_plan = plan_count;
-    int         seen = 0;
     int         level_cycles = 0;
     bit         reset_seen = 1'b0;
     logic [1:0] swept = 2'b00;
-    for (int ue = 0; ue < 6; ue++) begin
-      int plan;
-      plan = add_fixed_plan(slot_number, ue, 1, 3, 2, 1, 2, 2, 40);
-      plan_res[plan][1] = 4;
-      plan_res[plan][2] = 4;
-      plan_res[plan][3] = 32;
-      plan_cut[plan]    = 1'b1;
-    end
+    add_sweep_plans();
     for (int plan = first_plan; plan < plan_count; plan++) write_config(plan);
     walker_abort(first_plan);
 
-    for (int wait_cycles = 0; seen < pushes; wait_cycles++) begin
-      if (wait_cycles == 5000) begin
-        $display("store_tb: ERROR the sweep of slot %0d pushed %0d entries, not %0d", plan_slot[first_plan], seen, pushes);
-        sweep_reset_errors++;
-        break;
-      end
-      @(posedge clk_walk);
-      if (dut.write_port.push) seen++;
-    end
+    wait_sweep_pushes(first_plan, pushes);
     @(negedge clk_tx);
     tx_reset = 1'b1;
     repeat (20) @(negedge clk_tx);
@@ -676,13 +673,7 @@ module store_tb;
     walker_abort(first_plan);
     slot_number++;
 
-    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
-      bit done = 1'b1;
-      for (int plan = first_plan; plan < plan_count; plan++) done = done && plan_done(plan);
-      if (done) break;
-      @(negedge clk_walk);
-    end
-    repeat (500) @(negedge clk_walk);
+    wait_plans_done(first_plan);
     tx_sweep_trials++;
   endtask
 
